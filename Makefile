@@ -1,0 +1,59 @@
+BUILD ?= build
+RTL := $(shell cat rtl/files.f)
+ECP5_MODELS := $(wildcard sim/ecp5/*.v)
+SEED ?= $(shell cat flow/seed)
+
+.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci synth pack pnr ooc model release ci clean
+
+all: lint refmodel sim-ci synth pack
+
+# lint
+lint: lint-verilator lint-slang lint-icarus
+
+lint-verilator:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing --top-module ussuri_bf_top $(RTL) $(ECP5_MODELS)
+
+lint-slang:
+	mkdir -p $(BUILD)/lint
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang --top ussuri_bf_top $(RTL)" 
+
+lint-icarus:
+	mkdir -p $(BUILD)/lint
+	iverilog -g2012 -o $(BUILD)/lint/icarus.vvp -s ussuri_bf_top $(RTL) $(ECP5_MODELS)
+
+# reference model
+coefficients:
+	python3 refmodel/gen_coefficients.py
+
+refmodel:
+	python3 refmodel/gen_coefficients.py --check
+	python3 -m unittest discover -s refmodel/tests -t refmodel
+
+# simulation
+sim:
+	python3 scripts/run_case.py --all
+
+sim-ci:
+	python3 scripts/run_case.py --ci
+
+# implementation
+synth:
+	BUILD=$(BUILD)/flow flow/synth.sh
+
+pack: synth
+	BUILD=$(BUILD)/flow flow/pnr.sh --pack-only
+
+pnr: synth
+	BUILD=$(BUILD)/flow SEED=$(SEED) flow/pnr.sh
+
+ooc:
+	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133
+	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133
+	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133
+
+# protocol models
+model:
+	$(MAKE) -C models
+
+clean:
+	rm -rf $(BUILD)/*

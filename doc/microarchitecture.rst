@@ -1,0 +1,287 @@
+Microarchitecture
+=================
+
+The design is a chain of units in the array domain fed by two capture domains
+and read by one output domain. Every unit after the elastic buffers runs on the
+16-cycle frame schedule and has a fixed latency, so the cycle on which a sample
+or a frame is at any point follows from the epoch alone.
+
+Units and files
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Clock
+     - File
+   * - ``ussuri_bf_top``
+     - 1
+     - all
+     - ``rtl/ussuri_bf_top.sv``
+   * - ``converter_port``
+     - 2
+     - capture A or B
+     - ``rtl/converter_port.sv``
+   * - ``capture_crossing``
+     - 2
+     - capture and array
+     - ``rtl/capture_crossing.sv``
+   * - ``element_front_end``
+     - 8
+     - array
+     - ``rtl/element_front_end.sv``
+   * - ``clock_supervisor``
+     - 2
+     - array
+     - ``rtl/clock_supervisor.sv``
+   * - ``polyphase_filter``
+     - 1
+     - array
+     - ``rtl/polyphase_filter.sv``
+   * - ``real_dft``
+     - 1
+     - array
+     - ``rtl/real_dft.sv``
+   * - ``beamformer``
+     - 2
+     - array
+     - ``rtl/beamformer.sv``
+   * - ``output_framer``
+     - 1
+     - array and output
+     - ``rtl/output_framer.sv``
+   * - ``lvds_transmitter``
+     - 1
+     - output
+     - ``rtl/lvds_transmitter.sv``
+   * - ``control``
+     - 1
+     - array
+     - ``rtl/control.sv``
+
+Shared constants and types are in the package ``ussuri_pkg``
+(``rtl/ussuri_pkg.sv``). The prototype coefficients are in the generated package
+``prototype_pkg`` (``rtl/generated/prototype_pkg.sv``), written by the
+coefficient generator of the reference model.
+
+Port conventions
+----------------
+
+Multi-element ports are packed two-dimensional vectors, outer index first, for
+example ``logic [7:0][11:0] sample`` with ``sample[e]`` for element ``e``.
+Signed quantities are declared ``signed`` at the point of use. Resets are active
+high and named after their domain (``array_reset``). Each unit registers its
+outputs.
+
+A streaming interface carries ``*_first`` (high on the first cycle of a frame),
+the data of that cycle and a per-frame tag. The tag is valid on the cycle
+``*_first`` is high and is held until the next ``*_first``. The tag type is
+``ussuri_pkg::frame_tag_t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Set by
+   * - ``timestamp``
+     - 48
+     - ``control``, at filterbank entry
+   * - ``idle``
+     - 1
+     - ``control`` (no epoch)
+   * - ``element_valid``
+     - 8
+     - ``polyphase_filter``
+   * - ``channel_saturated``
+     - 1
+     - ``polyphase_filter``, ORed by ``real_dft``
+
+Epoch and schedule
+------------------
+
+``control`` registers ``board_sync`` and keeps the epoch. It broadcasts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``epoch_set``
+     - an epoch is in force
+   * - ``epoch_start``
+     - one-cycle pulse on the sync cycle ``S`` that sets a new epoch
+   * - ``sync_on_epoch``
+     - one-cycle pulse on a sync cycle that agrees with the epoch (every later
+       sync on a frame boundary), and on ``S`` itself
+   * - ``epoch_cycle[47:0]``
+     - array cycles since ``S``; 0 on the cycle after ``epoch_start``
+   * - ``filter_first``
+     - high when the sample entering the filterbank this cycle has index
+       ``16f``; that is, ``epoch_cycle - FILTER_CYCLE`` is a non-negative
+       multiple of 16
+   * - ``filter_tag``
+     - tag for the frame starting at the filterbank input this cycle
+
+The package holds the schedule constants. ``RELEASE_CYCLE`` is the value of
+``epoch_cycle`` on which sample 0 leaves the elastic buffers,
+``FRONT_END_LATENCY`` is the fixed front end pipeline, and
+``FILTER_CYCLE = RELEASE_CYCLE + FRONT_END_LATENCY`` is the value on which
+sample 0 enters the filterbank. ``SLOT_CYCLE`` is the value on which the slot of
+frame 0 is launched from the array side.
+
+Capture path
+------------
+
+``converter_port`` holds the DCO input, its ECLKSYNCB and CLKDIVF (A on ECLK0
+and CLKDIVF L0, B on ECLK1 and CLKDIVF L1), one DELAYF and IDDRX2F per lane and
+for the FCO, the bit-slip and 4-to-6 gearbox, the frame lock and the training
+engine. It writes one entry per sample into ``capture_crossing``: four 12-bit
+samples and a frame-check flag. The capture pipeline delay from the pins to the
+write is made the same for every bit-slip and every CLKDIVF start phase, using
+ALIGNWD to put the divider in a fixed phase relative to the frame clock.
+
+``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers. Its
+read side samples the Gray write pointer on four phases of the array clock
+(rising edges of ``array_clk`` and ``array_clk_90``, falling edges of both) and
+keeps the quarter-cycle edge map. On ``sync_on_epoch`` while the converter is
+locked and waiting to align, it sets the read pointer from the write count
+sampled on the held capture phase plus the held sample offset, so that the entry
+read on ``epoch_cycle = RELEASE_CYCLE + n`` is sample ``n``. A read that finds
+its entry missing returns an invalid sample and sets the underrun flag. It never
+waits. A reset of either side holds both sides until both pointers are clear.
+
+``element_front_end`` takes one element of the released stream, applies the
+alignment delay of 0 to 15 samples, checks the ramp pattern when enabled and
+removes DC. An element with alignment delay ``d`` presents converter sample
+``n - d`` as sample ``n``, so its data reaches the filterbank ``d`` samples
+later and the schedule is unchanged. The output is
+``sample`` (12-bit, zero when invalid) and ``sample_valid`` on the cycle
+``epoch_cycle = FILTER_CYCLE + n``.
+
+``clock_supervisor`` watches a capture-domain toggle from the array domain,
+declares the bit clock lost after 64 array cycles without a change, holds the
+capture domain in reset while it is lost and releases it after 256 cycles of
+steady toggling.
+
+Filterbank and DFT
+------------------
+
+``polyphase_filter`` has inputs ``in_first``, ``in_sample[7:0][11:0]``,
+``in_valid[7:0]`` and ``in_tag``, and outputs ``out_first``,
+``out_branch[7:0][17:0]`` (branch ``p`` of every element in output cycle ``p``
+of the frame) and ``out_tag``. It fills ``element_valid`` from a count of
+consecutive valid samples per element, 128 or more at the frame's last sample,
+and ``channel_saturated`` from its requantization. Its latency is the package
+constant ``FILTER_LATENCY`` from ``in_first`` to ``out_first``.
+
+``real_dft`` takes the branch stream and the tag and contains both corner turns.
+In output cycle ``c`` of a frame it presents subband ``s = c / 2`` of elements
+``4g`` to ``4g + 3`` with ``g = c mod 2``, as ``out_subband_i[3:0][15:0]`` and
+``out_subband_q[3:0][15:0]``, with ``out_first`` on ``c = 0`` and the tag.
+Its latency is ``DFT_LATENCY``.
+
+Beamformer
+----------
+
+Each ``beamformer`` takes the subband stream, mutes invalid elements, reads four
+complex weights per cycle from the active bank and accumulates elements 0 to 3
+and 4 to 7 over two cycles. It outputs ``out_valid`` with ``out_subband[2:0]``,
+``out_i[11:0]`` and ``out_q[11:0]`` on the second cycle of each subband, and
+``out_first`` with subband 0. The bank, pointing and output shift are taken from
+``control`` at ``in_first`` and returned as ``out_bank``, ``out_pointing`` and
+``out_shift`` with ``out_saturated``. The weight table has a write port
+(``weight_write``, ``weight_bank``, ``weight_pointing``, ``weight_subband``,
+``weight_element``, ``weight_i``, ``weight_q``). The beamformer does not refuse
+writes; ``control`` does, before the port. Its latency is
+``BEAMFORMER_LATENCY``.
+
+``control`` presents ``frame_bank``, ``frame_pointing`` and ``frame_shift`` for
+the frame that starts at the beamformer input on this cycle, with a pending
+activation already applied, and updates its active bank on the same edge.
+
+Output
+------
+
+``output_framer`` collects both beams for one frame, builds the header and the
+check code and writes the 768-bit slot into the frame buffer (EBR, Gray
+pointers). The output side reads a slot every 24 output cycles, counted from its
+first edge after CLKDIVF R0 leaves reset. The array releases that reset on an
+even epoch cycle, samples an output-domain toggle on even and odd array edges
+over a timed related-clock path, pulses ALIGNWD until the divider phase is the
+design value, and only then starts the slot counter on an even epoch cycle.
+A slot whose frame is missing is sent idle and counted.
+
+``lvds_transmitter`` holds the two ECLKSYNCB and CLKDIVF (R0 for data, R1 for
+the forwarded clock) and the ten ODDRX2F, and shifts the serializer word by two
+bits when the epoch is odd.
+
+Register port
+-------------
+
+``control`` has a register port in the array domain. Until the host port is
+built, ``ussuri_bf_top`` ties the requests off and the testbench drives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``register_request``
+     - in
+     - request this cycle, taken when ``register_ready`` is high
+   * - ``register_write``
+     - in
+     - write (1) or read (0)
+   * - ``register_address[15:0]``
+     - in
+     - word address
+   * - ``register_write_data[31:0]``
+     - in
+     - write data
+   * - ``register_ready``
+     - out
+     - low while the array domain is in reset
+   * - ``register_read_valid``
+     - out
+     - read data valid, two cycles after the request
+   * - ``register_read_data[31:0]``
+     - out
+     - read data
+
+The RESET register (``0x004``, write only) pulses a domain reset for 16 array
+cycles: bit 0 capture A, bit 1 capture B, bit 2 array, bit 3 output, bit 4
+Ethernet. The array reset it causes does not clear the register port's
+configuration registers.
+
+Latency budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Array cycles, worst case
+   * - frame accumulation (first to last sample of the frame)
+     - 16
+   * - lane pins to elastic buffer write
+     - to be filled from the capture pipeline
+   * - release margin
+     - to be filled
+   * - alignment delay
+     - 15
+   * - front end pipeline
+     - ``FRONT_END_LATENCY``
+   * - filterbank
+     - ``FILTER_LATENCY``
+   * - DFT with corner turns
+     - ``DFT_LATENCY``
+   * - beamformer
+     - ``BEAMFORMER_LATENCY``
+   * - framer and buffer
+     - to be filled
+   * - serializer and slot
+     - 16 plus the ODDRX2F path

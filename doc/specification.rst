@@ -1,0 +1,372 @@
+Specification
+=============
+
+ussuri-bf is an eight-element beamforming channelizer on an LFE5U-85F (grade 8,
+CABGA554). Two quad 12-bit converters deliver eight elements at 100 MS/s. Each
+element is split by a 16-branch polyphase filterbank and a 16-point real DFT
+into eight critically sampled complex subbands at 6.25 MS/s, the Nyquist bin
+dropped. Two beams per subband are formed from all eight elements with complex
+weights from a double-buffered table of 128 pointings. The beams leave on eight
+LVDS data pairs with a clock pair and a frame pair.
+
+All processing runs in the array domain at 100 MHz with one sample per element
+per cycle. A polyphase frame is 16 samples (160 ns). Every unit after the
+element front end works on the 16-cycle frame schedule, and the output link
+carries one frame in one 160 ns slot.
+
+This document gives the arithmetic that the reference model and the RTL share
+bit for bit, the frame schedule, the latency budget and the rules for sync,
+reset and converter loss. The ports, registers and the output frame format are
+in the interface specification. Module boundaries are in the microarchitecture
+document.
+
+Arithmetic conventions
+----------------------
+
+Every value is a two's complement integer. A requantization from a wide
+accumulator ``a`` to ``w`` bits with a right shift of ``s`` is written
+``rq(a, s, w)`` and is defined as
+
+.. code-block:: none
+
+   rq(a, s, w) = clamp((a + 2**(s-1)) >> s, -2**(w-1), 2**(w-1) - 1)
+
+where ``>>`` is an arithmetic shift (floor division by ``2**s``). This is
+round half up followed by saturation. For ``s = 0`` no rounding constant is
+added. A result that was clamped is a saturation event and is counted in the
+frame status.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Format
+     - Requantization
+   * - converter sample
+     - 12-bit two's complement, ``x``
+     - none
+   * - element stream after DC removal
+     - 12-bit, ``y``
+     - saturated to 12 bits
+   * - prototype coefficient
+     - 18-bit, ``h[m]``, ``m`` = 0 to 127
+     - generated, sum close to ``2**20``
+   * - branch value
+     - 18-bit, ``u[p]``, ``p`` = 0 to 15
+     - ``rq(acc, 11, 18)``
+   * - DFT twiddle
+     - 16-bit, ``C[k]``, ``S[k]``, scale ``2**14``
+     - fixed table below
+   * - subband
+     - 16-bit I and Q, ``X[b]``, ``b`` = 0 to 7
+     - ``rq(acc, 19, 16)``
+   * - weight
+     - 17-bit I and Q, sign-extended to 18 bits in the table
+     - none
+   * - beam
+     - 12-bit I and Q
+     - ``rq(acc, 16 + shift, 12)``, ``shift`` = 0 to 15 per beam
+
+Converter lanes
+---------------
+
+Each element uses two lanes at 600 Mb/s. Lane ``2e`` of a converter carries
+bits 11 to 6 of element ``e``'s sample and lane ``2e + 1`` carries bits 5 to 0,
+most significant bit first, so one sample takes six bit times (10 ns) on both
+lanes at once. The frame clock (FCO) is high for the first three bit times of
+each sample and low for the last three. The bit clock (DCO) is a 300 MHz DDR
+clock whose rising and falling edges are centred in the bits, a rising edge in
+the first bit of each sample.
+
+The following figures are assumed for the converter and board. They set the
+default capture constants in the image and the stimulus of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+   * - converter pipeline latency
+     - 8 sample clocks
+   * - first bit of sample ``n`` at the FPGA lane pins
+     - ``n * 10 ns + 80 ns + tpd``
+   * - ``tpd``, converter A, nominal
+     - 4.0 ns
+   * - ``tpd``, converter B, nominal
+     - 6.5 ns
+   * - ``tpd`` drift after calibration
+     - within +-0.5 ns
+   * - lane-to-lane skew at the pins, before deskew
+     - within +-0.3 ns
+   * - board sync period
+     - a multiple of 16 samples, at most ``2**16`` samples (655.36 us)
+
+Sample ``n`` is the sample that both converters take on the reference edge at
+``n * 10 ns``. The reference reaches the converters and the FPGA with matched
+delay, so the array clock, which is zero-delay to the reference pins, has its
+rising edge at the same instants.
+
+DC removal
+----------
+
+Each element removes its DC with a first-order estimator of time constant
+``2**12`` samples. The state is a signed accumulator ``acc`` of 28 bits,
+cleared by power-on, by an array reset and when an epoch is set.
+
+.. code-block:: none
+
+   dc   = acc >> 12
+   full = x - dc
+   y    = clamp(full, -2048, 2047)
+   acc  = acc + full          (only for a valid sample)
+
+When DC removal is disabled by register, ``y = x`` and ``acc`` keeps its value.
+The estimate is frozen while the element's samples are invalid, and an invalid
+sample enters the filterbank as zero.
+
+Polyphase filterbank
+--------------------
+
+The prototype is a 128-tap linear-phase lowpass ``h[m]``. It is a windowed
+sinc with its -6 dB point at the subband edge, 3.125 MHz, windowed by a Kaiser
+window, scaled so that the coefficients sum to about ``2**20`` and rounded to
+18-bit integers. The coefficients are written by the project's coefficient
+generator, and its committed output is the only source of the values.
+
+In cycle ``p`` of frame ``f`` each element computes branch ``p`` from its
+current sample and the samples at the same position in the seven previous
+frames:
+
+.. code-block:: none
+
+   acc[p] = sum over k = 0..7 of h[16*(7-k) + p] * y[16*(f-k) + p]
+   u[p]   = rq(acc[p], 11, 18)
+
+Here ``y[n]`` is the element stream at sample index ``n``, with ``k = 0`` the
+current sample. The window therefore spans samples ``16f - 112`` to
+``16f + 15``, the oldest sample meeting ``h[0]``.
+
+Real DFT
+--------
+
+The 16-point real DFT keeps bins 0 to 7. Bin 8 (the Nyquist bin) is dropped,
+and bins 9 to 15 are the conjugates of bins 7 to 1.
+
+.. code-block:: none
+
+   accI[b] =   sum over p = 0..15 of u[p] * C[(b*p) mod 16]
+   accQ[b] = - sum over p = 0..15 of u[p] * S[(b*p) mod 16]
+   X[b]    = rq(accI[b], 19, 16) + j * rq(accQ[b], 19, 16)
+
+The twiddles are the integers below (cosine and sine of ``2*pi*k/16`` scaled by
+``2**14`` and rounded). Bin 0 has ``Q = 0`` exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``C[k]``
+     - 16384
+     - 15137
+     - 11585
+     - 6270
+     - 0
+     - -6270
+     - -11585
+     - -15137
+   * - ``S[k]``
+     - 0
+     - 6270
+     - 11585
+     - 15137
+     - 16384
+     - 15137
+     - 11585
+     - 6270
+
+For ``k`` = 8 to 15, ``C[k] = -C[k-8]`` and ``S[k] = -S[k-8]``. Any
+factorization is allowed in the RTL as long as the accumulators are exact.
+
+A full-scale sinusoid at a subband centre gives a subband amplitude of about
+``2**14``, 6 dB below full scale. A full-scale DC input saturates bin 0.
+
+Beamformer
+----------
+
+Beam ``q`` (0 or 1) of subband ``b`` is the complex sum over the eight elements
+of weight times subband sample:
+
+.. code-block:: none
+
+   W[e]  = WI + j*WQ     weight of (bank, beam q, pointing, subband b, element e)
+   acc   = sum over e = 0..7 of W[e] * Xm[e][b]
+   beam  = rq(Re(acc), 16 + shift[q], 12) + j * rq(Im(acc), 16 + shift[q], 12)
+
+``Xm[e][b]`` is ``X[b]`` of element ``e`` when that element is valid in the
+frame, and zero when it is not, so an invalid element is muted in both beams.
+The complex product may be computed with three real multipliers, because the
+result is exact. The bank is the active bank of the frame and the pointing is
+beam ``q``'s pointing register, both taken at the frame boundary and both
+reported in the frame header.
+
+Element validity
+----------------
+
+A sample is valid when its converter is locked and aligned, the elastic buffer
+held the sample when it was released, and the frame clock check passed for the
+word that carried it. Validity is decided per converter, so the four elements
+of one converter share it. An element is valid in frame ``f`` when every sample
+of its window (``16f - 112`` to ``16f + 15``) was valid, that is, after 128
+consecutive valid samples. The frame header's valid mask carries this flag for
+each element, and the beamformer mutes an element that is not valid. The values
+computed for an invalid element are never seen at the output, and saturation of
+an invalid element's branch values or subbands is not reported.
+
+An element with alignment delay ``d`` takes converter sample ``n - d`` as its
+sample ``n``, together with that sample's validity. Samples before the epoch
+(``n - d < 0``) are invalid.
+
+The registers LOSS and JOIN of each converter give the sample index of the first
+invalid sample of its latest loss and of the first valid sample after its latest
+realignment, so the set of valid samples is known exactly from outside.
+
+The first missing sample or frame clock error makes the converter's samples
+invalid from that sample on, so the element is invalid in the header of the
+frame that contains it. The samples stay invalid until the converter has
+retrained and realigned at a sync pulse, and the element stays invalid until
+its window is full of valid samples again, eight frames after realignment.
+
+Frame schedule
+--------------
+
+The epoch is set by the board sync. The sync cycle ``S`` is the array cycle on
+which the registered sync input is first seen high. Sample 0 of the epoch is the
+sample taken on the reference edge of cycle ``S``, and frame ``f`` holds samples
+``16f`` to ``16f + 15``. Every release, frame and slot is counted from ``S`` in
+array cycles, so the position of every sample in the design is fixed by the
+epoch alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Array cycle
+   * - sync registered
+     - ``S``
+   * - sample ``n`` released from the elastic buffer
+     - ``S + RELEASE_CYCLE + n``
+   * - sample ``n`` enters the filterbank
+     - ``S + FILTER_CYCLE + n``
+   * - slot of frame ``f`` starts at the output pins
+     - ``S + SLOT_CYCLE + 16f`` (plus the fixed output path delay)
+
+The constants are given in the latency budget below. The frame timestamp is the
+sample index of the frame's first sample, ``16f``, as a 48-bit count. It
+restarts at 0 when an epoch is set.
+
+Latency
+-------
+
+Latency is measured from the first bit of the first sample of a frame at the
+converter lane pins to the end of the last bit of that frame's slot at the
+output pins. It must be below 2 us, and after every reset and resync the output
+slot of sample index ``n`` must leave at exactly the same time relative to the
+reference edge of sample ``n``. The input-pin figure moves only with the
+converter's own ``tpd`` drift.
+
+The worst case is taken with the largest element alignment delay (15 samples)
+and the smallest converter ``tpd``. The budget is derived stage by stage in the
+latency budget table of the microarchitecture document, and the measured figure
+is recorded with each simulation run.
+
+Sync, alignment and resync
+--------------------------
+
+The first sync pulse after a converter is locked aligns it. The array side of
+the elastic buffer samples the converter's write count on the capture phase held
+for that converter and takes the entry that is ``SAMPLE_OFFSET`` writes after
+the sampled count as sample 0. The capture phase and the sample offset of each
+converter are constants of the image, derived from the assumed converter timing
+above and loaded into their registers at power-on. The host may pin other values
+before the first alignment. Both are held through retrains, array resets and
+resyncs, so the two converters' elements always enter the filterbank on the
+same sample index. The phase measured by the four samplers is used only for the
+phase alarm.
+
+A sync pulse that falls on a frame boundary of the current epoch only checks the
+epoch. A pulse on any other sample is counted and flagged in the status, and is
+otherwise ignored, unless the host has requested a resync. A requested resync
+sets a new epoch at the next sync pulse. All elements are realigned on the new
+epoch, their DC estimates are cleared and they are invalid until their windows
+refill, the timestamp restarts at 0, and the output domain restarts from the new
+epoch. Frames of the old epoch that have not left the output are dropped. When the new epoch falls on
+an odd array cycle relative to the output clock, the serializer word is shifted
+by two bits (3.33 ns), so the pin-to-pin latency is unchanged.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously. Every dual-clock buffer is reset as a unit: a reset of either
+side holds both sides, and neither side leaves reset until both pointers are
+cleared. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - power-on
+     - every domain and every configuration register (active bank, pointings,
+       output shifts, capture phases and sample offsets, alignment delays)
+   * - PLL lock loss
+     - every domain; configuration registers keep their values
+   * - capture A or B alone
+     - that converter retrains, its elements are invalid until it realigns at
+       a sync pulse and its windows refill; the other converter and the output
+       continue without a gap
+   * - array alone
+     - datapath state (DC estimates, filter history, epoch, timestamp) restarts
+       and configuration registers keep their values; the output sends idle
+       frames until the next sync sets the epoch, and the output domain is
+       restarted from that epoch
+   * - output alone
+     - the link restarts at the next slot with the same latency; frames not
+       sent meanwhile are counted
+   * - Ethernet alone
+     - the command in flight is dropped; processing and tables are untouched
+
+Converter loss and retrain
+--------------------------
+
+Loss of the bit clock is detected by the array-side clock supervisor, and loss
+of frame lock by the frame clock check. Either one invalidates the converter's
+samples at once, resets its capture domain and starts an unaided retrain. The
+other converter keeps flowing. The budget from loss to valid output is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bound
+   * - detection of a stopped bit clock
+     - 10 us
+   * - training (eye search on the frame clock, word alignment, lock check)
+     - 250 us
+   * - wait for the next sync pulse
+     - 655.36 us (assumed sync period)
+   * - refill of the filter window
+     - 1.28 us
+   * - total
+     - 916.64 us, within the 1 ms requirement

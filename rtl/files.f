@@ -1,0 +1,2 @@
+rtl/ussuri_pkg.sv
+rtl/generated/prototype_pkg.sv

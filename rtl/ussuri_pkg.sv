@@ -1,0 +1,44 @@
+package ussuri_pkg;
+
+  // sizes
+  localparam int ELEMENTS = 8;
+  localparam int SUBBANDS = 8;
+  localparam int BRANCHES = 16;
+  localparam int TAPS = 8;
+  localparam int POINTINGS = 128;
+  localparam int BEAMS = 2;
+
+  // widths
+  localparam int SAMPLE_WIDTH = 12;
+  localparam int BRANCH_WIDTH = 18;
+  localparam int COEFFICIENT_WIDTH = 18;
+  localparam int SUBBAND_WIDTH = 16;
+  localparam int WEIGHT_WIDTH = 17;
+  localparam int BEAM_WIDTH = 12;
+  localparam int TIMESTAMP_WIDTH = 48;
+
+  // requantization shifts
+  localparam int FILTER_SHIFT = 11;
+  localparam int DFT_SHIFT = 19;
+  localparam int BEAM_SHIFT_BASE = 16;
+
+  // schedule, in array cycles of epoch_cycle
+  localparam int RELEASE_CYCLE = 16;
+  localparam int FRONT_END_LATENCY = 20;
+  localparam int FILTER_CYCLE = RELEASE_CYCLE + FRONT_END_LATENCY;
+  localparam int FILTER_LATENCY = 8;
+  localparam int DFT_LATENCY = 24;
+  localparam int BEAMFORMER_LATENCY = 12;
+  localparam int SLOT_CYCLE = FILTER_CYCLE + FILTER_LATENCY + DFT_LATENCY + BEAMFORMER_LATENCY + 24;
+
+  localparam logic [15:0] HEADER_MARKER = 16'hC35A;
+  localparam logic [31:0] IDENTITY = 32'h55424630;
+
+  typedef struct packed {
+    logic [TIMESTAMP_WIDTH-1:0] timestamp;
+    logic idle;
+    logic [ELEMENTS-1:0] element_valid;
+    logic channel_saturated;
+  } frame_tag_t;
+
+endpackage
