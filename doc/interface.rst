@@ -207,7 +207,8 @@ subbands 0 to 7 in order, each as beam 0 I, beam 0 Q, beam 1 I, beam 1 Q of 12
 bits, then header bits ``H[383]`` down to ``H[32]``. These are exactly 92 bytes.
 
 An idle frame carries the marker, zero timestamp, zero mask, the configured bank,
-pointings and shifts, the idle status bit, a zero payload and a valid check code.
+pointings and shifts, the idle status bit with bits 14 to 10 and 6 as in any
+other frame, a zero payload and a valid check code.
 Before the output domain has been started, the data and frame pairs are held low
 and the clock pair runs.
 

@@ -123,6 +123,11 @@ cleared by power-on, by an array reset and when an epoch is set.
    y    = clamp(full, -2048, 2047)
    acc  = acc + full          (only for a valid sample)
 
+The pattern check, when enabled, expects each element's converter samples to
+form a ramp, each sample one more than the previous one modulo 4096, and counts
+every sample that is not. It observes the samples only and changes nothing in
+the datapath.
+
 When DC removal is disabled by register, ``y = x`` and ``acc`` keeps its value.
 The estimate is frozen while the element's samples are invalid, and an invalid
 sample enters the filterbank as zero.
@@ -132,8 +137,12 @@ Polyphase filterbank
 
 The prototype is a 128-tap linear-phase lowpass ``h[m]``. It is a windowed
 sinc with its -6 dB point at the subband edge, 3.125 MHz, windowed by a Kaiser
-window, scaled so that the coefficients sum to about ``2**20`` and rounded to
-18-bit integers. The coefficients are written by the project's coefficient
+window with beta 6.2, scaled so that the rounded coefficients sum to exactly
+``2**20`` (the two centre taps take the rounding error) and rounded to 18-bit
+integers. The quantized prototype has a gain of -6.02 dB at 3.125 MHz, a
+passband ripple of 0.011 dB peak to peak up to 1.5625 MHz and a stopband
+attenuation of 63.3 dB from 4.6875 MHz, the frequency whose alias falls in the
+central half of the neighbouring subband. The coefficients are written by the project's coefficient
 generator, and its committed output is the only source of the values.
 
 In cycle ``p`` of frame ``f`` each element computes branch ``p`` from its
@@ -199,7 +208,11 @@ For ``k`` = 8 to 15, ``C[k] = -C[k-8]`` and ``S[k] = -S[k-8]``. Any
 factorization is allowed in the RTL as long as the accumulators are exact.
 
 A full-scale sinusoid at a subband centre gives a subband amplitude of about
-``2**14``, 6 dB below full scale. A full-scale DC input saturates bin 0.
+``2**14`` (16376), 6 dB below full scale. A full-scale DC input with DC removal
+disabled brings bin 0 to its limit (32752 for 2047, -32768 for -2048) without
+saturating it. The largest sum of ``|h|`` over one branch is 103330, so a
+branch value can never be clamped, and the channel saturation flag comes from
+the DFT alone.
 
 Beamformer
 ----------
@@ -226,7 +239,8 @@ Element validity
 A sample is valid when its converter is locked and aligned, the elastic buffer
 held the sample when it was released, and the frame clock check passed for the
 word that carried it. Validity is decided per converter, so the four elements
-of one converter share it. An element is valid in frame ``f`` when every sample
+of one converter share it. Elements 0 to 3 are converter A's elements 0 to 3,
+and elements 4 to 7 are converter B's. An element is valid in frame ``f`` when every sample
 of its window (``16f - 112`` to ``16f + 15``) was valid, that is, after 128
 consecutive valid samples. The frame header's valid mask carries this flag for
 each element, and the beamformer mutes an element that is not valid. The values
@@ -245,7 +259,9 @@ The first missing sample or frame clock error makes the converter's samples
 invalid from that sample on, so the element is invalid in the header of the
 frame that contains it. The samples stay invalid until the converter has
 retrained and realigned at a sync pulse, and the element stays invalid until
-its window is full of valid samples again, eight frames after realignment.
+its window is full of valid samples again. With the first valid sample ``JOIN``
+and alignment delay ``d``, the first valid frame is the smallest ``f`` with
+``16f - 112 >= JOIN + d``, the eighth or ninth frame after realignment.
 
 Frame schedule
 --------------

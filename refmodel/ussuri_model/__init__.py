@@ -1,0 +1,50 @@
+from .arithmetic import (
+    BANKS,
+    BEAMS,
+    BRANCHES,
+    ELEMENTS,
+    POINTINGS,
+    SUBBANDS,
+    TWIDDLE_COSINE,
+    TWIDDLE_SINE,
+    load_coefficients,
+    prototype_coefficients,
+    rq,
+    to_signed,
+    to_unsigned,
+)
+from .datapath import beamform, dc_remove, polyphase, real_dft
+from .frame import (
+    ASYNCHRONOUS_STATUS,
+    PREDICTED_STATUS,
+    STATUS_BITS,
+    DecodedFrame,
+    FrameHeader,
+    check_code,
+    compare_frame,
+    crc32_bzip2,
+    decode_frame,
+    encode_frame,
+    header_bits,
+    idle_frame,
+    payload_bits,
+    slot_bits,
+    word_from_slot_bits,
+)
+from .segment import FrameConfig, SegmentResult, run_segment
+from .stimulus import (
+    band_limited_noise,
+    channel_overload,
+    plane_wave,
+    pointing_delay,
+    quantize,
+    ramp,
+    random_weights,
+    steering_weights,
+    subband_frequency,
+    tone,
+    weight_table,
+    weight_words,
+    write_memory,
+)
+from .validity import converter_of, converter_valid_samples, element_sample_valid, window_valid
