@@ -139,9 +139,17 @@ Capture path
 and CLKDIVF L0, B on ECLK1 and CLKDIVF L1), one DELAYF and IDDRX2F per lane and
 for the FCO, the bit-slip and 4-to-6 gearbox, the frame lock and the training
 engine. It writes one entry per sample into ``capture_crossing``: four 12-bit
-samples and a frame-check flag. The capture pipeline delay from the pins to the
-write is made the same for every bit-slip and every CLKDIVF start phase, using
-ALIGNWD to put the divider in a fixed phase relative to the frame clock.
+samples and a frame-check flag. The gearbox writes each sample in the capture cycle whose IDDRX2F word
+holds its last bit, so the bit-slip count does not change the write time. The
+two CLKDIVF start phases differ by 3.33 ns, which is one sample period modulo the
+6.67 ns capture clock, so both put the writes at the same instants within the
+array cycle. They differ only in which sample of each pair is written 34.17 ns
+and which 37.5 ns after its first bit arrives, and the sample count seen by any
+phase in the 6.67 ns gap is the same. The divider is therefore not aligned with
+ALIGNWD. The clock supervisor stops the edge clock with ECLKSYNCB and resets
+CLKDIVF while the bit clock is lost, so the divider never leaves reset while its
+clock is racing. All nine DELAYF cells of a converter share one tap, the centre
+of the frame clock's eye found by training.
 
 ``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers. Its
 read side samples the Gray write pointer on four phases of the array clock

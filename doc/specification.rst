@@ -281,13 +281,15 @@ epoch alone.
    * - sync registered
      - ``S``
    * - sample ``n`` released from the elastic buffer
-     - ``S + RELEASE_CYCLE + n``
+     - ``S + 1 + RELEASE_CYCLE + n``
    * - sample ``n`` enters the filterbank
-     - ``S + FILTER_CYCLE + n``
+     - ``S + 1 + FILTER_CYCLE + n``
    * - slot of frame ``f`` starts at the output pins
-     - ``S + SLOT_CYCLE + 16f`` (plus the fixed output path delay)
+     - ``S + 1 + SLOT_CYCLE + 16f`` (plus the fixed output path delay)
 
-The constants are given in the latency budget below. The frame timestamp is the
+The counter ``epoch_cycle`` is 0 on cycle ``S + 1``. The constants are those
+of the package ``ussuri_pkg`` and are derived in the latency budget of the
+microarchitecture document. The frame timestamp is the
 sample index of the frame's first sample, ``16f``, as a 48-bit count. It
 restarts at 0 when an epoch is set.
 
@@ -319,6 +321,48 @@ before the first alignment. Both are held through retrains, array resets and
 resyncs, so the two converters' elements always enter the filterbank on the
 same sample index. The phase measured by the four samplers is used only for the
 phase alarm.
+
+The constants follow from where the buffer writes fall within the array cycle.
+The last bit of a sample is caught 10.83 ns after its first bit reaches the
+pins, the IDDRX2F word follows 3.33 or 6.67 ns later and three registers add
+20 ns, so each sample is written 34.17 or 37.5 ns after its first bit arrives.
+Two writes fall in every 10 ns, leaving a gap of 6.67 ns between them. The
+capture phase is the quarter cycle that lies in this gap farthest from both
+writes, and the sample offset counts the writes after that sampling instant up
+to sample 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Converter
+     - ``tpd``
+     - Writes, modulo 10 ns
+     - Capture phase
+     - Sample offset
+     - Distance to the nearest write
+   * - A
+     - 4.0 ns
+     - 1.50 and 8.17 ns
+     - 2 (180 degrees)
+     - 11
+     - 3.50 ns, 2.67 ns at 0.5 ns drift
+   * - B
+     - 6.5 ns
+     - 0.67 and 4.00 ns
+     - 3 (270 degrees)
+     - 11
+     - 3.17 ns, 2.67 ns at 0.5 ns drift
+
+These figures use zero insertion delay on the edge clock. The insertion delay of
+the device shifts every write by the same amount, so the constants are checked
+against the EDGE_MAP register on the first board and re-derived if a write lies
+within 2 ns of the held phase.
+
+For a converter with another ``tpd`` the host pins the phase whose sampling
+instant lies in the 6.67 ns gap of the edge map, farthest from both writes, and
+the offset that releases sample 0 on its scheduled cycle. Moving ``tpd`` later by
+one sample period (10 ns) moves every write by one sample, so the same phase
+holds and the offset rises by one.
 
 A sync pulse that falls on a frame boundary of the current epoch only checks the
 epoch. A pulse on any other sample is counted and flagged in the status, and is

@@ -24,12 +24,18 @@ package ussuri_pkg;
 
   // schedule, in array cycles of epoch_cycle
   localparam int RELEASE_CYCLE = 16;
-  localparam int FRONT_END_LATENCY = 20;
+  localparam int FRONT_END_LATENCY = 3;
   localparam int FILTER_CYCLE = RELEASE_CYCLE + FRONT_END_LATENCY;
   localparam int FILTER_LATENCY = 8;
-  localparam int DFT_LATENCY = 24;
-  localparam int BEAMFORMER_LATENCY = 12;
-  localparam int SLOT_CYCLE = FILTER_CYCLE + FILTER_LATENCY + DFT_LATENCY + BEAMFORMER_LATENCY + 24;
+  localparam int DFT_LATENCY = 40;
+  localparam int BEAMFORMER_LATENCY = 13;
+  localparam int SLOT_CYCLE = 2 * ((FILTER_CYCLE + FILTER_LATENCY + DFT_LATENCY + BEAMFORMER_LATENCY + 31) / 2);
+
+  // capture phase (quarter of array_clk) and sample offset for the assumed converter timing
+  localparam logic [1:0] CAPTURE_PHASE_A = 2'd2;
+  localparam logic [4:0] SAMPLE_OFFSET_A = 5'd11;
+  localparam logic [1:0] CAPTURE_PHASE_B = 2'd3;
+  localparam logic [4:0] SAMPLE_OFFSET_B = 5'd11;
 
   localparam logic [15:0] HEADER_MARKER = 16'hC35A;
   localparam logic [31:0] IDENTITY = 32'h55424630;

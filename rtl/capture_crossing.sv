@@ -1,0 +1,331 @@
+module capture_crossing
+  import ussuri_pkg::*;
+#(
+  parameter int EDGE_WINDOW = 64,
+  parameter int PRESENT_LIMIT = 10
+) (
+  input  logic             capture_clk,
+  input  logic             write_reset,
+  input  logic             write,
+  input  logic [3:0][11:0] write_sample,
+  input  logic             write_frame_ok,
+  input  logic             write_locked,
+  input  logic [14:0]      write_training_status,
+
+  input  logic             array_clk,
+  input  logic             array_clk_90,
+  input  logic             array_reset,
+  input  logic             power_on_reset,
+  input  logic [1:0]       capture_phase,
+  input  logic [4:0]       sample_offset,
+  input  logic             epoch_start,
+  input  logic             sync_on_epoch,
+  input  logic [31:0]      epoch_cycle,
+  output logic [3:0][11:0] sample,
+  output logic             sample_valid,
+  output logic             locked,
+  output logic             aligned,
+  output logic             underrun,
+  output logic             frame_lock_lost,
+  output logic             phase_alarm,
+  output logic [3:0]       edge_map,
+  output logic [3:0]       recorded_edge_map,
+  output logic [31:0]      loss_index,
+  output logic [31:0]      join_index,
+  output logic [15:0]      training_status
+);
+
+  localparam int ENTRY_WIDTH = 4 * SAMPLE_WIDTH + 1;
+  localparam int LEAD = 4;
+  localparam int WAIT_WIDTH = $clog2(RELEASE_CYCLE + 1);
+  localparam int WINDOW_WIDTH = $clog2(EDGE_WINDOW);
+
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    for (int index = 0; index < 5; index++)
+      gray_to_binary[index] = ^(gray >> index);
+  endfunction
+
+  // reset as a unit: either request holds the write side, and the read side
+  // is held until the write side has left reset
+  logic write_hold;
+  logic read_hold;
+
+  sync_reset write_hold_synchronizer (
+    .clk      (capture_clk),
+    .reset_in (write_reset | array_reset),
+    .reset_out(write_hold)
+  );
+
+  sync_reset read_hold_synchronizer (
+    .clk      (array_clk),
+    .reset_in (array_reset | write_hold),
+    .reset_out(read_hold)
+  );
+
+  // write side
+  logic [ENTRY_WIDTH-1:0] memory [16];
+  logic [4:0] write_count;
+  logic [4:0] write_count_next;
+  logic [4:0] write_gray;
+
+  assign write_count_next = write_count + 1'b1;
+
+  always_ff @(posedge capture_clk)
+    if (write)
+      memory[write_count[3:0]] <= {write_frame_ok, write_sample};
+
+  always_ff @(posedge capture_clk or posedge write_hold)
+    if (write_hold) begin
+      write_count <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_count <= write_count_next;
+      write_gray <= write_count_next ^ (write_count_next >> 1);
+    end
+
+  // Write pointer samplers on the four quarter phases. Each phase has two
+  // flops on its own edge and lands on the array_clk rising edge three cycles
+  // after its sampling instant, so every phase has the same total delay. The
+  // hops between edges are 5 ns or more.
+  (* async_reg = "true" *) logic [4:0] rise_first;
+  (* async_reg = "true" *) logic [4:0] rise_second;
+  logic [4:0] rise_third;
+  (* async_reg = "true" *) logic [4:0] rise90_first;
+  (* async_reg = "true" *) logic [4:0] rise90_second;
+  logic [4:0] rise90_third;
+  (* async_reg = "true" *) logic [4:0] fall_first;
+  (* async_reg = "true" *) logic [4:0] fall_second;
+  logic [4:0] fall_third;
+  (* async_reg = "true" *) logic [4:0] fall90_first;
+  (* async_reg = "true" *) logic [4:0] fall90_second;
+  logic [4:0] fall90_third;
+  logic [3:0][4:0] landed;
+  logic [4:0] landed_last_quarter;
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      rise_first <= '0;
+      rise_second <= '0;
+      rise_third <= '0;
+      rise90_third <= '0;
+      fall_third <= '0;
+      landed <= '0;
+      landed_last_quarter <= '0;
+    end else begin
+      rise_first <= write_gray;
+      rise_second <= rise_first;
+      rise_third <= rise_second;
+      rise90_third <= rise90_second;
+      fall_third <= fall_second;
+      landed <= {fall90_third, fall_third, rise90_third, rise_third};
+      landed_last_quarter <= landed[3];
+    end
+
+  always_ff @(posedge array_clk_90 or posedge read_hold)
+    if (read_hold) begin
+      rise90_first <= '0;
+      rise90_second <= '0;
+    end else begin
+      rise90_first <= write_gray;
+      rise90_second <= rise90_first;
+    end
+
+  always_ff @(negedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      fall_first <= '0;
+      fall_second <= '0;
+      fall90_third <= '0;
+    end else begin
+      fall_first <= write_gray;
+      fall_second <= fall_first;
+      fall90_third <= fall90_second;
+    end
+
+  always_ff @(negedge array_clk_90 or posedge read_hold)
+    if (read_hold) begin
+      fall90_first <= '0;
+      fall90_second <= '0;
+    end else begin
+      fall90_first <= write_gray;
+      fall90_second <= fall90_first;
+    end
+
+  // status from the capture side
+  logic locked_previous;
+
+  sync_bit locked_synchronizer (
+    .clk  (array_clk),
+    .reset(read_hold),
+    .d    (write_locked),
+    .q    (locked)
+  );
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      locked_previous <= 1'b0;
+      frame_lock_lost <= 1'b0;
+    end else begin
+      locked_previous <= locked;
+      frame_lock_lost <= locked_previous && !locked;
+    end
+
+  // the status is stable from before the lock flag rose
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      training_status <= '0;
+    else begin
+      training_status[15] <= locked;
+      if (locked && !locked_previous)
+        training_status[14:0] <= write_training_status;
+    end
+
+  // quarter-cycle edge map: bit q is set when a write edge fell between the
+  // samplers of phases q and q + 1
+  logic [3:0] edges_now;
+  logic [3:0] edges_window;
+  logic [WINDOW_WIDTH-1:0] window_count;
+  logic map_valid;
+  logic recorded_valid;
+  logic [1:0] phase_before;
+
+  assign edges_now = {landed_last_quarter != landed[0], landed[2] != landed[3],
+                      landed[1] != landed[2], landed[0] != landed[1]};
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      edges_window <= '0;
+      window_count <= '0;
+      edge_map <= '0;
+      map_valid <= 1'b0;
+    end else if (!locked) begin
+      edges_window <= '0;
+      window_count <= '0;
+      map_valid <= 1'b0;
+    end else begin
+      window_count <= window_count + 1'b1;
+      edges_window <= edges_window | edges_now;
+      if (window_count == WINDOW_WIDTH'(EDGE_WINDOW - 1)) begin
+        edge_map <= edges_window | edges_now;
+        edges_window <= '0;
+        map_valid <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      recorded_edge_map <= '0;
+      recorded_valid <= 1'b0;
+    end else if (aligned && map_valid && !recorded_valid) begin
+      recorded_edge_map <= edge_map;
+      recorded_valid <= 1'b1;
+    end
+
+  assign phase_before = capture_phase - 1'b1;
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold)
+      phase_alarm <= 1'b0;
+    else
+      phase_alarm <= map_valid && recorded_valid &&
+                     (edge_map[capture_phase] != recorded_edge_map[capture_phase] ||
+                      edge_map[phase_before] != recorded_edge_map[phase_before]);
+
+  // alignment and release
+  typedef enum logic [1:0] {IDLE, ARMING, RELEASING} read_state_t;
+
+  read_state_t read_state;
+  logic [2:0] align_delay;
+  logic [4:0] read_pointer;
+  logic [WAIT_WIDTH-1:0] wait_count;
+  logic [4:0] held_count;
+  logic [4:0] occupancy;
+  logic present;
+  logic read_active;
+  logic [ENTRY_WIDTH-1:0] entry;
+  logic release_ok;
+
+  assign held_count = gray_to_binary(landed[capture_phase]);
+  assign occupancy = held_count - read_pointer;
+  assign present = occupancy != '0 && occupancy <= 5'(PRESENT_LIMIT);
+  assign read_active = read_state == RELEASING || (read_state == ARMING && wait_count == '0);
+  assign entry = memory[read_pointer[3:0]];
+  assign release_ok = read_active && present && entry[ENTRY_WIDTH-1];
+
+  // The count sampled at phase p in the sync cycle lands three cycles later.
+  // The pointer is loaded so that it reaches count + offset in cycle
+  // RELEASE_CYCLE after the sync, whose read is registered onto the output in
+  // the cycle with epoch_cycle = RELEASE_CYCLE.
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      read_state <= IDLE;
+      aligned <= 1'b0;
+      align_delay <= '0;
+      read_pointer <= '0;
+      wait_count <= '0;
+      sample <= '0;
+      sample_valid <= 1'b0;
+      underrun <= 1'b0;
+    end else begin
+      align_delay <= {align_delay[1:0],
+                      sync_on_epoch && locked && (read_state == IDLE || epoch_start)};
+      sample_valid <= release_ok;
+      sample <= release_ok ? entry[ENTRY_WIDTH-2:0] : '0;
+      underrun <= read_active && !present;
+
+      if (read_state != IDLE)
+        read_pointer <= read_pointer + 1'b1;
+      if (read_state == ARMING && wait_count != '0)
+        wait_count <= wait_count - 1'b1;
+      if (read_state == ARMING && wait_count == '0)
+        read_state <= RELEASING;
+      if (read_active && !release_ok) begin
+        read_state <= IDLE;
+        aligned <= 1'b0;
+      end
+
+      if (epoch_start) begin
+        read_state <= IDLE;
+        aligned <= 1'b0;
+      end else if (align_delay[2]) begin
+        read_state <= ARMING;
+        aligned <= 1'b1;
+        read_pointer <= held_count + sample_offset - 5'(RELEASE_CYCLE - LEAD);
+        wait_count <= WAIT_WIDTH'(RELEASE_CYCLE - LEAD);
+      end
+    end
+
+  // sample indices of the latest loss and join
+  logic epoch_pending;
+  logic tracking;
+  logic tracking_start;
+  logic previous_valid;
+  logic [31:0] released_index;
+
+  assign tracking_start = epoch_pending && epoch_cycle == 32'(RELEASE_CYCLE);
+  assign released_index = epoch_cycle - 32'(RELEASE_CYCLE);
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      epoch_pending <= 1'b0;
+      tracking <= 1'b0;
+      previous_valid <= 1'b0;
+      loss_index <= '0;
+      join_index <= '0;
+    end else begin
+      if (epoch_start) begin
+        epoch_pending <= 1'b1;
+        tracking <= 1'b0;
+      end else if (tracking_start) begin
+        epoch_pending <= 1'b0;
+        tracking <= 1'b1;
+      end
+      if (!epoch_start && (tracking || tracking_start)) begin
+        if (sample_valid && (!previous_valid || tracking_start))
+          join_index <= released_index;
+        if (!sample_valid && previous_valid)
+          loss_index <= released_index;
+        previous_valid <= sample_valid;
+      end
+    end
+
+endmodule

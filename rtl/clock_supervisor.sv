@@ -1,0 +1,111 @@
+module clock_supervisor #(
+  parameter int LOST_CYCLES = 64,
+  parameter int STEADY_CYCLES = 256,
+  parameter int GAP_CYCLES = 8,
+  parameter int DIVIDER_RESET_CYCLES = 16
+) (
+  input  logic array_clk,
+  input  logic reset,
+  input  logic clock_toggle,
+  input  logic retrain_request,
+  output logic capture_reset_request,
+  output logic edge_clock_stop,
+  output logic divider_reset,
+  output logic clock_lost,
+  output logic clock_lost_event
+);
+
+  typedef enum logic [1:0] {LOST, DIVIDER_RESET, STEADY, RUN} state_t;
+
+  localparam int COUNT_WIDTH = $clog2(STEADY_CYCLES + 1) + 1;
+
+  logic toggle_sync;
+  logic toggle_previous;
+  logic toggled;
+  logic [COUNT_WIDTH-1:0] quiet_count;
+  logic [COUNT_WIDTH-1:0] count;
+  state_t state;
+
+  sync_bit toggle_synchronizer (
+    .clk  (array_clk),
+    .reset(reset),
+    .d    (clock_toggle),
+    .q    (toggle_sync)
+  );
+
+  assign toggled = toggle_sync != toggle_previous;
+
+  // cycles since the last toggle
+  always_ff @(posedge array_clk or posedge reset)
+    if (reset) begin
+      toggle_previous <= 1'b0;
+      quiet_count <= '0;
+    end else begin
+      toggle_previous <= toggle_sync;
+      if (toggled)
+        quiet_count <= '0;
+      else if (quiet_count != COUNT_WIDTH'(LOST_CYCLES))
+        quiet_count <= quiet_count + 1'b1;
+    end
+
+  // loss, divider restart and release
+  always_ff @(posedge array_clk or posedge reset)
+    if (reset) begin
+      state <= LOST;
+      count <= '0;
+      clock_lost_event <= 1'b0;
+    end else begin
+      clock_lost_event <= 1'b0;
+      count <= count + 1'b1;
+      if (retrain_request) begin
+        state <= LOST;
+        count <= '0;
+      end else
+        case (state)
+          LOST:
+            if (quiet_count < COUNT_WIDTH'(GAP_CYCLES)) begin
+              state <= DIVIDER_RESET;
+              count <= '0;
+            end
+          DIVIDER_RESET:
+            if (count == COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 1)) begin
+              state <= STEADY;
+              count <= '0;
+            end
+          STEADY:
+            if (quiet_count == COUNT_WIDTH'(LOST_CYCLES)) begin
+              state <= LOST;
+              count <= '0;
+            end else if (quiet_count >= COUNT_WIDTH'(GAP_CYCLES))
+              count <= '0;
+            else if (count == COUNT_WIDTH'(STEADY_CYCLES - 1))
+              state <= RUN;
+          RUN:
+            if (quiet_count == COUNT_WIDTH'(LOST_CYCLES)) begin
+              state <= LOST;
+              count <= '0;
+              clock_lost_event <= 1'b1;
+            end
+          default:
+            state <= LOST;
+        endcase
+    end
+
+  // The edge clock is stopped around the divider reset, so the divider
+  // restarts on a clean edge instead of a release that races the clock. The
+  // outputs drive asynchronous inputs, so they come straight from flops.
+  always_ff @(posedge array_clk or posedge reset)
+    if (reset) begin
+      capture_reset_request <= 1'b1;
+      edge_clock_stop <= 1'b0;
+      divider_reset <= 1'b0;
+      clock_lost <= 1'b1;
+    end else begin
+      capture_reset_request <= state != RUN;
+      edge_clock_stop <= state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 2);
+      divider_reset <= state == DIVIDER_RESET && count >= COUNT_WIDTH'(DIVIDER_RESET_CYCLES / 4) &&
+                       count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES * 5 / 8);
+      clock_lost <= state == LOST;
+    end
+
+endmodule

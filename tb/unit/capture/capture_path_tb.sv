@@ -1,0 +1,671 @@
+`timescale 1ps/1ps
+
+// Release check of one converter's stream against the epoch, with the
+// LOSS and JOIN indices modelled alongside the crossing.
+module release_monitor
+  import ussuri_pkg::*;
+#(
+  parameter int CONVERTER = 0
+) (
+  input logic             array_clk,
+  input logic [3:0][11:0] sample,
+  input logic             sample_valid,
+  input logic [31:0]      epoch_cycle,
+  input longint           epoch_origin,
+  input logic             epoch_start,
+  input logic             array_reset,
+  input logic [31:0]      loss_index,
+  input logic [31:0]      join_index
+);
+
+  int value_errors = 0;
+  int index_errors = 0;
+  longint valid_count = 0;
+  int joins = 0;
+  int losses = 0;
+  longint last_join = -1;
+  longint last_loss = -1;
+  longint last_join_time = 0;
+  bit valid_now = 1'b0;
+
+  bit pending = 1'b0;
+  bit tracking = 1'b0;
+  bit previous_valid = 1'b0;
+  logic [31:0] expected_loss = '0;
+  logic [31:0] expected_join = '0;
+
+  always @(negedge array_clk) begin
+    longint n;
+    longint index;
+    bit start;
+    n = longint'(epoch_cycle) - RELEASE_CYCLE;
+    index = epoch_origin + n;
+    valid_now = sample_valid;
+
+    if (array_reset) begin
+      pending = 1'b0;
+      tracking = 1'b0;
+      previous_valid = 1'b0;
+      expected_loss = '0;
+      expected_join = '0;
+    end else if (loss_index !== expected_loss || join_index !== expected_join) begin
+      if (index_errors < 10)
+        $display("%0t converter %0d: LOSS %0d JOIN %0d, expected %0d %0d", $time, CONVERTER,
+                 loss_index, join_index, expected_loss, expected_join);
+      index_errors++;
+    end
+
+    if (sample_valid) begin
+      valid_count++;
+      for (int element = 0; element < 4; element++)
+        if (sample[element] !== capture_tb_pkg::sample_value(CONVERTER, element, index)) begin
+          if (value_errors < 10)
+            $display("%0t converter %0d element %0d: epoch_cycle %0d released %0d, expected sample %0d (%0d)",
+                     $time, CONVERTER, element, epoch_cycle, sample[element], index,
+                     capture_tb_pkg::sample_value(CONVERTER, element, index));
+          value_errors++;
+        end
+    end
+
+    start = pending && epoch_cycle == RELEASE_CYCLE;
+    if (array_reset)
+      ;
+    else if (epoch_start) begin
+      pending = 1'b1;
+      tracking = 1'b0;
+    end else if (start) begin
+      pending = 1'b0;
+      tracking = 1'b1;
+    end
+    if (!epoch_start && (tracking || start)) begin
+      if (sample_valid && (!previous_valid || start)) begin
+        expected_join = 32'(n);
+        joins++;
+        last_join = n;
+        last_join_time = $time;
+      end
+      if (!sample_valid && previous_valid) begin
+        expected_loss = 32'(n);
+        losses++;
+        last_loss = n;
+      end
+      previous_valid = sample_valid;
+    end
+  end
+
+endmodule
+
+module capture_path_tb
+  import ussuri_pkg::*;
+#(
+  parameter bit FULL_SIZE = 1'b0
+);
+
+  localparam int SETTLE = FULL_SIZE ? 16 : 4;
+  localparam int DWELL = FULL_SIZE ? 128 : 8;
+  localparam int LOCK = FULL_SIZE ? 1024 : 64;
+  localparam longint SYNC_PERIOD = 256;
+  localparam logic [4:0] PROBE_OFFSET = 5'd8;
+
+  int passed = 0;
+  int failed = 0;
+  bit measure_edges = 1'b0;
+
+  function automatic string bin_ranges(bit [99:0] occupied);
+    string text;
+    text = "";
+    for (int index = 0; index < 100; index++)
+      if (occupied[index] && (index == 0 || !occupied[index-1]))
+        text = {text, $sformatf(" %0d", index * 100)};
+      else if (!occupied[index] && index > 0 && occupied[index-1])
+        text = {text, $sformatf("..%0d ps", index * 100)};
+    if (occupied[99])
+      text = {text, "..10000 ps"};
+    return text;
+  endfunction
+
+  task automatic check(bit condition, string name);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // clocks: array_clk rises at every multiple of 10 ns, array_clk_90 2.5 ns later
+  logic array_clk = 1'b1;
+  logic array_clk_90 = 1'b0;
+
+  initial forever #5000 array_clk = ~array_clk;
+  initial begin
+    #2500;
+    forever begin
+      array_clk_90 = ~array_clk_90;
+      #5000;
+    end
+  end
+
+  // resets rise at 1 ns so that four-state simulators see an edge
+  logic power_on_reset = 1'b0;
+  logic array_reset = 1'b0;
+
+  initial begin
+    #1000;
+    power_on_reset = 1'b1;
+    array_reset = 1'b1;
+  end
+
+  // control stand-in: board sync, epoch and epoch_cycle
+  longint sync_phase = 150;
+  bit resync_request = 1'b0;
+  bit epoch_set = 1'b0;
+  longint epoch_sync = 0;
+  longint epoch_origin = 0;
+  int sync_mismatches = 0;
+  logic epoch_start = 1'b0;
+  logic sync_on_epoch = 1'b0;
+  logic [47:0] epoch_cycle = '0;
+
+  always @(posedge array_clk) begin
+    longint cycle;
+    bit sync;
+    cycle = $time / 10000;
+    sync = cycle >= sync_phase && (cycle - sync_phase) % SYNC_PERIOD == 0;
+    epoch_start <= 1'b0;
+    sync_on_epoch <= 1'b0;
+    if (array_reset)
+      epoch_set = 1'b0;
+    else if (sync) begin
+      if (!epoch_set || resync_request) begin
+        epoch_set = 1'b1;
+        resync_request = 1'b0;
+        epoch_sync = cycle;
+        epoch_start <= 1'b1;
+        sync_on_epoch <= 1'b1;
+      end else if ((cycle - epoch_sync) % 16 == 0)
+        sync_on_epoch <= 1'b1;
+      else
+        sync_mismatches++;
+    end
+    if (epoch_set && cycle == epoch_sync + 1) begin
+      epoch_cycle <= '0;
+      epoch_origin = epoch_sync;
+    end else
+      epoch_cycle <= epoch_cycle + 1'b1;
+  end
+
+  // two converters, each with its supervisor, port, crossing and four probes
+  logic [1:0] retrain_request = '0;
+  logic [1:0] aligned;
+  logic [1:0] phase_alarm;
+  logic [1:0] underrun;
+  logic [1:0] frame_lock_lost;
+  logic [1:0] clock_lost_event;
+  logic [1:0] port_locked;
+  int underruns [2] = '{0, 0};
+  int frame_losses [2] = '{0, 0};
+  int clock_losses [2] = '{0, 0};
+  int alarm_cycles [2] = '{0, 0};
+
+  for (genvar converter_index = 0; converter_index < 2; converter_index++) begin : converter
+    localparam logic [1:0] DEFAULT_PHASE = converter_index == 0 ? CAPTURE_PHASE_A : CAPTURE_PHASE_B;
+    localparam logic [4:0] DEFAULT_OFFSET = converter_index == 0 ? SAMPLE_OFFSET_A : SAMPLE_OFFSET_B;
+
+    logic dco;
+    logic fco;
+    logic [7:0] lane;
+    logic capture_reset_request;
+    logic edge_clock_stop;
+    logic divider_reset;
+    logic clock_lost;
+    logic capture_clk;
+    logic capture_reset;
+    logic clock_toggle;
+    logic write;
+    logic [3:0][11:0] write_sample;
+    logic write_frame_ok;
+    logic write_locked;
+    logic [14:0] write_training_status;
+    logic [3:0][11:0] sample;
+    logic sample_valid;
+    logic locked;
+    logic [3:0] edge_map;
+    logic [3:0] recorded_edge_map;
+    logic [31:0] loss_index;
+    logic [31:0] join_index;
+    logic [15:0] training_status;
+
+    converter_stimulus #(.CONVERTER(converter_index)) stimulus (
+      .dco (dco),
+      .fco (fco),
+      .lane(lane)
+    );
+
+    clock_supervisor supervisor (
+      .array_clk            (array_clk),
+      .reset                (power_on_reset),
+      .clock_toggle         (clock_toggle),
+      .retrain_request      (retrain_request[converter_index]),
+      .capture_reset_request(capture_reset_request),
+      .edge_clock_stop      (edge_clock_stop),
+      .divider_reset        (divider_reset),
+      .clock_lost           (clock_lost),
+      .clock_lost_event     (clock_lost_event[converter_index])
+    );
+
+    converter_port #(
+      .SETTLE_CYCLES(SETTLE),
+      .SWEEP_DWELL  (DWELL),
+      .LOCK_DWELL   (LOCK)
+    ) port (
+      .dco                  (dco),
+      .fco                  (fco),
+      .lane                 (lane),
+      .edge_clock_stop      (edge_clock_stop),
+      .divider_reset        (divider_reset),
+      .capture_reset_request(capture_reset_request),
+      .power_on_reset       (power_on_reset),
+      .capture_clk          (capture_clk),
+      .capture_reset        (capture_reset),
+      .clock_toggle         (clock_toggle),
+      .write                (write),
+      .write_sample         (write_sample),
+      .write_frame_ok       (write_frame_ok),
+      .locked               (write_locked),
+      .training_status      (write_training_status)
+    );
+
+    capture_crossing crossing (
+      .capture_clk          (capture_clk),
+      .write_reset          (capture_reset),
+      .write                (write),
+      .write_sample         (write_sample),
+      .write_frame_ok       (write_frame_ok),
+      .write_locked         (write_locked),
+      .write_training_status(write_training_status),
+      .array_clk            (array_clk),
+      .array_clk_90         (array_clk_90),
+      .array_reset          (array_reset),
+      .power_on_reset       (power_on_reset),
+      .capture_phase        (DEFAULT_PHASE),
+      .sample_offset        (DEFAULT_OFFSET),
+      .epoch_start          (epoch_start),
+      .sync_on_epoch        (sync_on_epoch),
+      .epoch_cycle          (epoch_cycle[31:0]),
+      .sample               (sample),
+      .sample_valid         (sample_valid),
+      .locked               (locked),
+      .aligned              (aligned[converter_index]),
+      .underrun             (underrun[converter_index]),
+      .frame_lock_lost      (frame_lock_lost[converter_index]),
+      .phase_alarm          (phase_alarm[converter_index]),
+      .edge_map             (edge_map),
+      .recorded_edge_map    (recorded_edge_map),
+      .loss_index           (loss_index),
+      .join_index           (join_index),
+      .training_status      (training_status)
+    );
+
+    release_monitor #(.CONVERTER(converter_index)) monitor (
+      .array_clk   (array_clk),
+      .sample      (sample),
+      .sample_valid(sample_valid),
+      .epoch_cycle (epoch_cycle[31:0]),
+      .epoch_origin(epoch_origin),
+      .epoch_start (epoch_start),
+      .array_reset (array_reset),
+      .loss_index  (loss_index),
+      .join_index  (join_index)
+    );
+
+    assign port_locked[converter_index] = write_locked;
+
+    // probes: every phase at a fixed offset, to measure the true offset
+    for (genvar phase = 0; phase < 4; phase++) begin : probe
+      logic [3:0][11:0] probe_sample;
+      logic probe_valid;
+      logic probe_previous = 1'b0;
+      int minimum = 99;
+      int maximum = -99;
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      capture_crossing probe_crossing (
+        .capture_clk          (capture_clk),
+        .write_reset          (capture_reset),
+        .write                (write),
+        .write_sample         (write_sample),
+        .write_frame_ok       (write_frame_ok),
+        .write_locked         (write_locked),
+        .write_training_status(write_training_status),
+        .array_clk            (array_clk),
+        .array_clk_90         (array_clk_90),
+        .array_reset          (array_reset),
+        .power_on_reset       (power_on_reset),
+        .capture_phase        (2'(phase)),
+        .sample_offset        (PROBE_OFFSET),
+        .epoch_start          (epoch_start),
+        .sync_on_epoch        (sync_on_epoch),
+        .epoch_cycle          (epoch_cycle[31:0]),
+        .sample               (probe_sample),
+        .sample_valid         (probe_valid),
+        .locked               (),
+        .aligned              (),
+        .underrun             (),
+        .frame_lock_lost      (),
+        .phase_alarm          (),
+        .edge_map             (),
+        .recorded_edge_map    (),
+        .loss_index           (),
+        .join_index           (),
+        .training_status      ()
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
+
+      always @(negedge array_clk) begin
+        int released;
+        int expected;
+        int offset;
+        if (probe_valid && !probe_previous) begin
+          released = capture_tb_pkg::sample_index(converter_index, probe_sample[0]);
+          expected = int'((epoch_origin + longint'(epoch_cycle[31:0]) - RELEASE_CYCLE) % 4096);
+          offset = int'(PROBE_OFFSET) + (expected - released + 6 * 4096 + 2048) % 4096 - 2048;
+          $display("%0t probe converter %0d phase %0d: true offset %0d", $time, converter_index,
+                   phase, offset);
+          if (offset < minimum)
+            minimum = offset;
+          if (offset > maximum)
+            maximum = offset;
+        end
+        probe_previous = probe_valid;
+      end
+    end
+
+    // write edge positions within the array cycle at the nominal tpd, 100 ps bins
+    bit [99:0] edge_bins = '0;
+    always @(crossing.write_gray)
+      if (!crossing.write_hold && locked && measure_edges)
+        edge_bins[($time % 10000) / 100] = 1'b1;
+
+    // divider phase against the sample grid at each lock
+    bit [1:0] phases_seen = '0;
+    real clock_seen = 0.0;
+    always @(posedge capture_clk)
+      clock_seen = $realtime;
+    always @(posedge write_locked) begin
+      real position;
+      int phase_index;
+      position = (clock_seen - 80000.0 - stimulus.tpd_ps - 10000.0 / 12.0) / (10000.0 / 3.0);
+      phase_index = int'($floor(position + 0.5));
+      phases_seen[((phase_index % 2) + 2) % 2] = 1'b1;
+      $display("%0t converter %0d locked: tap %0d, slips %0d, divider phase %0d", $time,
+               converter_index, write_training_status[6:0], write_training_status[10:8],
+               ((phase_index % 2) + 2) % 2);
+    end
+  end
+
+  always @(posedge array_clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (underrun[index])
+        underruns[index]++;
+      if (frame_lock_lost[index])
+        frame_losses[index]++;
+      if (clock_lost_event[index])
+        clock_losses[index]++;
+      if (phase_alarm[index])
+        alarm_cycles[index]++;
+    end
+  end
+
+  // scenario helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge array_clk);
+  endtask
+
+  task automatic wait_valid(int converter_index, int limit, output bit ok);
+    ok = 1'b0;
+    for (int count = 0; count < limit; count++) begin
+      @(negedge array_clk);
+      if ((converter_index == 0 ? converter[0].monitor.valid_now : converter[1].monitor.valid_now)) begin
+        ok = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  function automatic int value_errors;
+    return converter[0].monitor.value_errors + converter[1].monitor.value_errors +
+           converter[0].monitor.index_errors + converter[1].monitor.index_errors;
+  endfunction
+
+  function automatic int losses(int converter_index);
+    return converter_index == 0 ? converter[0].monitor.losses : converter[1].monitor.losses;
+  endfunction
+
+  function automatic longint last_join(int converter_index);
+    return converter_index == 0 ? converter[0].monitor.last_join : converter[1].monitor.last_join;
+  endfunction
+
+  task automatic drift(int converter_index, int target_ps);
+    int now;
+    now = converter_index == 0 ? converter[0].stimulus.tpd_ps : converter[1].stimulus.tpd_ps;
+    while (now != target_ps) begin
+      now += target_ps > now ? 5 : -5;
+      if (converter_index == 0)
+        converter[0].stimulus.tpd_ps = now;
+      else
+        converter[1].stimulus.tpd_ps = now;
+      cycles(1);
+    end
+  endtask
+
+  task automatic steady(string name, int count);
+    int errors_before;
+    int losses_before [2];
+    int underruns_before [2];
+    errors_before = value_errors();
+    losses_before[0] = losses(0);
+    losses_before[1] = losses(1);
+    underruns_before[0] = underruns[0];
+    underruns_before[1] = underruns[1];
+    cycles(count);
+    if (value_errors() != errors_before || losses(0) != losses_before[0] || losses(1) != losses_before[1] ||
+        underruns[0] != underruns_before[0] || underruns[1] != underruns_before[1] ||
+        !converter[0].monitor.valid_now || !converter[1].monitor.valid_now)
+      $display("%0t %s: errors %0d, losses %0d %0d, underruns %0d %0d, valid %0d %0d", $time, name,
+               value_errors() - errors_before, losses(0) - losses_before[0], losses(1) - losses_before[1],
+               underruns[0] - underruns_before[0], underruns[1] - underruns_before[1],
+               converter[0].monitor.valid_now, converter[1].monitor.valid_now);
+    check(value_errors() == errors_before && losses(0) == losses_before[0] &&
+          losses(1) == losses_before[1] && underruns[0] == underruns_before[0] &&
+          underruns[1] == underruns_before[1] &&
+          converter[0].monitor.valid_now && converter[1].monitor.valid_now, name);
+  endtask
+
+  int tpd_a;
+  int tpd_b;
+  int seed;
+  int divider_mode;
+  longint started;
+  longint lock_time [2];
+  bit ok;
+  bit ok_b;
+
+  initial begin
+    if (!$value$plusargs("tpd_a=%d", tpd_a))
+      tpd_a = 4000;
+    if (!$value$plusargs("tpd_b=%d", tpd_b))
+      tpd_b = 6500;
+    if (!$value$plusargs("divider_mode=%d", divider_mode))
+      divider_mode = 0;
+    ecp5_sim::clkdivf_late_mode = divider_mode;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    converter[0].stimulus.tpd_ps = tpd_a;
+    converter[1].stimulus.tpd_ps = tpd_b;
+    for (int index = 0; index < 9; index++) begin
+      converter[0].stimulus.skew_ps[index] = int'($urandom_range(600)) - 300;
+      converter[1].stimulus.skew_ps[index] = int'($urandom_range(600)) - 300;
+    end
+    $display("tpd A %0d ps, B %0d ps, divider mode %0d, seed %0d, full size %0d", tpd_a, tpd_b,
+             ecp5_sim::clkdivf_late_mode, seed, FULL_SIZE);
+
+    #95000;
+    power_on_reset = 1'b0;
+    array_reset = 1'b0;
+
+    // power-on training and first alignment
+    started = $time;
+    fork
+      begin
+        @(posedge port_locked[0]);
+        lock_time[0] = $time;
+      end
+      begin
+        @(posedge port_locked[1]);
+        lock_time[1] = $time;
+      end
+    join_any
+    wait (port_locked == 2'b11);
+    $display("training: converter A locked %0d ns, B %0d ns after power-on reset",
+             (lock_time[0] - started) / 1000, (lock_time[1] - started) / 1000);
+    if (FULL_SIZE) begin
+      check(lock_time[0] - started < 250_000_000 && lock_time[1] - started < 250_000_000,
+            "full-size training within 250 us");
+      cycles(600);
+    end else begin
+      wait_valid(0, 2000, ok);
+      wait_valid(1, 2000, ok_b);
+      check(ok && ok_b, "both converters aligned after power-on");
+      measure_edges = 1'b1;
+      steady("sample n released on RELEASE_CYCLE + n after power-on", 3000);
+      measure_edges = 1'b0;
+      check(converter[0].monitor.last_join % 16 == 0 && converter[1].monitor.last_join % 16 == 0,
+            "first joins on a sync sample");
+
+      // drift within the assumed +-0.5 ns
+      fork
+        begin
+          drift(0, 4500);
+          drift(0, 3500);
+          drift(0, tpd_a);
+        end
+        begin
+          drift(1, 6000);
+          drift(1, 7000);
+          drift(1, tpd_b);
+        end
+      join
+      steady("drift over the assumed +-0.5 ns: no slip", 500);
+      check(alarm_cycles[0] == 0 && alarm_cycles[1] == 0, "no phase alarm within the assumed drift");
+
+      // bit clock of A stopped for 3 us
+      converter[0].stimulus.dco_running = 1'b0;
+      cycles(300);
+      check(clock_losses[0] == 1 && clock_losses[1] == 0, "bit clock loss detected on A only");
+      check(converter[1].monitor.losses == 0 && converter[1].monitor.valid_now,
+            "B keeps flowing while A is lost");
+      converter[0].stimulus.dco_running = 1'b1;
+      wait_valid(0, 6000, ok);
+      check(ok && converter[1].monitor.losses == 0, "A rejoins after the bit clock returns, B undisturbed");
+      check(converter[0].monitor.last_join % 16 == 0, "A rejoins on a sync sample");
+      steady("sample n released on RELEASE_CYCLE + n after a bit clock loss", 2000);
+
+      // frame clock error on B
+      converter[1].stimulus.corrupt_sample = ($time - 80000) / 10000 + 20;
+      cycles(60);
+      check(frame_losses[1] == 1 && frame_losses[0] == 0, "frame lock loss detected on B only");
+      check(!converter[1].monitor.valid_now && converter[0].monitor.losses == 1,
+            "B invalid after a frame clock error, A undisturbed");
+      wait_valid(1, 6000, ok);
+      check(ok, "B rejoins after retraining");
+      steady("sample n released on RELEASE_CYCLE + n after a frame lock loss", 2000);
+
+      // capture resets from the register, several times, for both divider phases
+      for (int round = 0; round < 4; round++) begin
+        retrain_request = round % 2 == 0 ? 2'b01 : 2'b11;
+        cycles(16);
+        retrain_request = '0;
+        wait_valid(0, 6000, ok);
+        wait_valid(1, 6000, ok_b);
+        check(ok && ok_b, $sformatf("rejoin after capture reset %0d", round));
+        steady($sformatf("sample n released on RELEASE_CYCLE + n after capture reset %0d", round), 600);
+      end
+
+      // phase alarm: A drifts 2.2 ns late, an edge enters the quarter next to its phase
+      drift(0, tpd_a + 2200);
+      cycles(300);
+      check(alarm_cycles[0] > 0, "phase alarm raised when an edge nears the held phase");
+      check(converter[0].monitor.valid_now && value_errors() == 0, "no slip at 2.2 ns of drift");
+      drift(0, tpd_a);
+      cycles(300);
+      check(!phase_alarm[0], "phase alarm clears when the edge moves back");
+
+      // resync onto a sync pulse five samples later
+      resync_request = 1'b1;
+      sync_phase = sync_phase + 5;
+      wait (epoch_start);
+      cycles(RELEASE_CYCLE + 4);
+      wait_valid(0, 2000, ok);
+      wait_valid(1, 2000, ok_b);
+      $display("%0t resync: joins at %0d and %0d", $time, last_join(0), last_join(1));
+      check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both rejoin on sample 0 of a new epoch");
+      steady("sample n released on RELEASE_CYCLE + n after a resync", 1000);
+
+      // array reset alone in mid-traffic
+      @(negedge array_clk);
+      array_reset = 1'b1;
+      cycles(16);
+      @(negedge array_clk);
+      array_reset = 1'b0;
+      @(negedge array_clk);
+      check(!converter[0].sample_valid && !converter[1].sample_valid && underrun == 2'b00,
+            "no release in the first cycle after an array reset");
+      wait_valid(0, 2000, ok);
+      wait_valid(1, 2000, ok_b);
+      check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both rejoin after an array reset");
+      steady("sample n released on RELEASE_CYCLE + n after an array reset", 1000);
+    end
+
+    check(value_errors() == 0, "every released sample matched its index");
+    if (!FULL_SIZE) begin
+      $display("divider phases seen: A %b, B %b", converter[0].phases_seen, converter[1].phases_seen);
+      if (ecp5_sim::clkdivf_late_mode != 2)
+        check(converter[0].phases_seen == 2'b11 && converter[1].phases_seen == 2'b11,
+              "both divider start phases exercised on A and B");
+      check(converter[0].probe[CAPTURE_PHASE_A].minimum == int'(SAMPLE_OFFSET_A) &&
+            converter[0].probe[CAPTURE_PHASE_A].maximum == int'(SAMPLE_OFFSET_A) &&
+            converter[1].probe[CAPTURE_PHASE_B].minimum == int'(SAMPLE_OFFSET_B) &&
+            converter[1].probe[CAPTURE_PHASE_B].maximum == int'(SAMPLE_OFFSET_B),
+            "measured offset at the default phase equals the default offset");
+    end
+    for (int index = 0; index < 2; index++)
+      $display("converter %0d: %0d samples checked, %0d joins, %0d losses, %0d underruns, write edges at%s",
+               index, index == 0 ? converter[0].monitor.valid_count : converter[1].monitor.valid_count,
+               index == 0 ? converter[0].monitor.joins : converter[1].monitor.joins, losses(index),
+               underruns[index], bin_ranges(index == 0 ? converter[0].edge_bins : converter[1].edge_bins));
+    for (int phase = 0; phase < 4; phase++)
+      $display("probe phase %0d: offset A %0d..%0d, B %0d..%0d", phase,
+               phase == 0 ? converter[0].probe[0].minimum : phase == 1 ? converter[0].probe[1].minimum :
+               phase == 2 ? converter[0].probe[2].minimum : converter[0].probe[3].minimum,
+               phase == 0 ? converter[0].probe[0].maximum : phase == 1 ? converter[0].probe[1].maximum :
+               phase == 2 ? converter[0].probe[2].maximum : converter[0].probe[3].maximum,
+               phase == 0 ? converter[1].probe[0].minimum : phase == 1 ? converter[1].probe[1].minimum :
+               phase == 2 ? converter[1].probe[2].minimum : converter[1].probe[3].minimum,
+               phase == 0 ? converter[1].probe[0].maximum : phase == 1 ? converter[1].probe[1].maximum :
+               phase == 2 ? converter[1].probe[2].maximum : converter[1].probe[3].maximum);
+    $display("late divider starts: %0d", ecp5_sim::clkdivf_late_count);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(FULL_SIZE ? 64'd400_000_000 : 64'd800_000_000);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
