@@ -15,7 +15,7 @@ lint-verilator:
 
 lint-slang:
 	mkdir -p $(BUILD)/lint
-	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang --top ussuri_bf_top $(RTL)" 
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top ussuri_bf_top $(RTL)"
 
 lint-icarus:
 	mkdir -p $(BUILD)/lint
@@ -54,6 +54,9 @@ ooc:
 # protocol models
 model:
 	$(MAKE) -C models
+
+ci:
+	python3 scripts/ci.py
 
 clean:
 	rm -rf $(BUILD)/*

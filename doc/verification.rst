@@ -1,0 +1,364 @@
+Verification
+============
+
+The image is verified against the bit-exact reference model of the
+specification. The top-level testbench drives the converter lanes at bit level,
+reads the output pairs and checks every frame against the model. Lint,
+constraint checks, synthesis and packing for the device run beside it, and
+planted faults test that these checks catch errors.
+
+Checks fall into two sets. The CI set runs on every change from a clean
+checkout and aims at twenty minutes on 15 cores. The release set holds the
+full-size runs, which are run outside CI from a clean checkout before a
+release.
+
+Continuous integration
+----------------------
+
+``.ci/run`` installs the Debian packages that CI needs (``make``, ``g++``,
+``git``, ``perl`` and NumPy for the chosen Python), checks that yosys with
+``read_slang``, nextpnr-ecp5, ecppack, Verilator, Icarus and ``vvp`` are
+installed and then runs ``make ci``. A missing tool fails the run. ``make ci``
+runs ``scripts/ci.py``, which starts every check below in parallel, prints one
+line per check with its verdict and reason, and ends with the line
+``N passed, N failed``. Logs are written to ``build/ci/logs`` and the results to
+``build/ci/results.json``. The number of checks run side by side is the
+number of cores, or ``CI_JOBS`` where it is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 44 8
+
+   * - Check
+     - Command
+     - Fails when
+     - Time-out (s)
+   * - ``lint-verilator``
+     - ``make lint-verilator``
+     - Verilator ``--lint-only -Wall`` reports any warning or error
+     - 600
+   * - ``lint-slang``
+     - ``make lint-slang``
+     - slang (``read_slang`` in yosys) cannot elaborate the top
+     - 600
+   * - ``lint-icarus``
+     - ``make lint-icarus``
+     - Icarus ``-g2012`` cannot compile and elaborate the top
+     - 600
+   * - ``refmodel``
+     - ``make refmodel``
+     - a model unit test fails, or the committed coefficients differ from the
+       generator's output
+     - 600
+   * - ``lpf``
+     - ``scripts/check_lpf.py``
+     - a pin, I/O standard, I/O setting or clock of the constraint file differs
+       from the tables of the pin plan and the clock plan
+     - 300
+   * - ``pin-plan``
+     - ``scripts/pin_plan.py --check``
+     - the committed constraint file or pin table differs from the pin plan
+       generator's output
+     - 300
+   * - ``sim``
+     - ``scripts/run_case.py --ci``
+     - a result line reads ``FAIL``, the closing ``N passed, N failed`` line is
+       missing, or no case ran
+     - 1200
+   * - ``synth``
+     - ``make synth``
+     - yosys exits with an error
+     - 1200
+   * - ``pack``
+     - ``make pack`` (after ``synth``)
+     - see below
+     - 900
+   * - ``ci-machinery``
+     - ``python3 -m unittest`` in ``scripts/faults``
+     - a unit test of the fault operators, the line following, the verdicts or
+       the CI log parsers fails, or none ran
+     - 300
+   * - ``fault-table``
+     - (internal)
+     - the fault table is missing, malformed or not committed, has fewer than
+       three active rows, or has no active row in the constraints or flow
+       settings
+     - none
+   * - ``fault-F``\ *nnn*
+     - ``scripts/faults/plant.py``
+     - the planted fault is not caught, its line is lost, or it does not build
+     - 1500
+
+The ``sim`` set is the cases of ``tests/cases`` marked for CI. Together they
+must cover short frames with stalls, converter errors, domain resets and
+drifting converter clocks.
+
+The ``pack`` check runs nextpnr-ecp5 with ``--pack-only`` for the LFE5U-85F in
+the CABGA554 package and reads its log. It fails on any of the following:
+
+- nextpnr exits with an error, or the log has no utilisation report
+- a resource of the device utilisation or the LUT4 count is over its capacity
+- the LUT4 capacity is not 83,640 (another device was packed)
+- any log line reports an unconstrained port
+- a packed port has no ``IO_TYPE`` in ``constraints/ussuri_bf.lpf``, or a
+  ``LOCATE`` names no packed port
+- a flow script contains ``--lpf-allow-unconstrained``
+
+The derived clock frequencies that nextpnr reports after packing are recorded
+in ``results.json`` but are not compared with the clock plan.
+
+A check whose command cannot start, crashes or times out fails. Nothing is
+skipped.
+
+Release runs
+------------
+
+A release runs the full-size set from a clean checkout with one make target,
+outside CI. Its figures and a short record of each deciding run are kept in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Passes when
+   * - full-length simulation (Verilator)
+     - every case of ``tests/cases`` passes and the stated rates are shown
+   * - place and route
+     - every clock meets setup and hold on the committed seed and on at least
+       one of three other seeds, all four reported, without an allow-fail or
+       allow-unconstrained option
+   * - clock crossings
+     - every crossing is listed, synchronized and bounded in the routed delays
+   * - coverage
+     - the testbench covers at least 90% of the RTL lines
+   * - netlist smoke test
+     - the smoke case passes on the synthesized netlist
+   * - four-state run (Icarus)
+     - no control output is unknown after reset
+   * - bitstream
+     - ecppack writes the bitstream
+   * - protocol models (``make model``)
+     - the Murphi models finish without a violation or deadlock
+
+Planted faults
+--------------
+
+CI plants faults in copies of the design and fails unless its checks catch each
+one. The faults are listed in the committed table ``tests/faults/faults.tsv``.
+Every CI run plants each active row, and the table must hold at least three
+active rows, one of them in the constraints or flow settings.
+
+Drawing
+~~~~~~~
+
+``scripts/faults/draw.py`` draws lines at random and appends one row per line.
+RTL rows come from the files of ``rtl/files.f`` and settings rows from
+``constraints/ussuri_bf.lpf``, ``flow/*.sh``, ``flow/*.ys`` and ``flow/seed``.
+The first table is started with a seed, which is kept in its first line. Row
+*n* uses a random generator seeded with the table seed and *n*, so a draw
+depends only on the seed, the row number and the files.
+
+For each row the script takes a line uniformly from the lines of its pool that
+some operator applies to and that no earlier row holds. It then picks one of the
+operators that apply to that line, and one of the places on the line where that
+operator applies. Comment and blank lines take no operator.
+
+Before a row is appended, an RTL fault is elaborated by slang and a fault in a
+shell script is parsed with ``sh -n``. A row that fails is appended with the
+status ``removed`` and another is drawn. Later draws only append rows.
+
+.. list-table:: Operators
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Operator
+     - Files
+     - Change
+   * - ``invert_condition``
+     - RTL
+     - an ``if`` or ``while`` condition, or the condition of ``?:``, becomes
+       ``!(...)``
+   * - ``off_by_one``
+     - RTL, flow
+     - a numeric literal is incremented, or decremented where the increment
+       does not fit its size. The zero end of a range such as ``[7:0]`` is left
+       alone.
+   * - ``swap_operands``
+     - RTL
+     - the operands of ``-``, a comparison or a shift are exchanged, or the two
+       parts of a concatenation
+   * - ``changed_operator``
+     - RTL
+     - a binary operator is replaced (``+`` and ``-``, ``&`` and ``|``, ``&&``
+       and ``||``, ``==`` and ``!=``, ``<`` and ``<=``, ``>`` and ``>=``, ``^``
+       by ``&``)
+   * - ``dropped_register``
+     - RTL
+     - a reader of a register that is assigned ``reg <= source`` takes
+       ``(source)`` instead, so one pipeline stage is bypassed
+   * - ``changed_pll_divider``
+     - RTL, flow
+     - a ``CLKI_DIV``, ``CLKFB_DIV`` or ``CLKOP`` to ``CLKOS3`` divider is
+       incremented
+   * - ``changed_locate``
+     - constraints
+     - a ``LOCATE`` site moves to a free bonded pin of the same bank and pair
+       side, taken from the Trellis I/O database
+   * - ``changed_io_type``
+     - constraints
+     - ``LVDS`` or ``LVDS25`` becomes ``LVCMOS25``, ``LVCMOS25`` becomes
+       ``LVCMOS33`` and so on
+   * - ``changed_io_setting``
+     - constraints
+     - a ``DRIVE``, ``SLEWRATE``, ``DIFFRESISTOR``, ``PULLMODE`` or
+       ``TERMINATION`` value changes
+   * - ``lowered_frequency``
+     - constraints, flow
+     - a ``FREQUENCY`` constraint or a ``--freq`` option is lowered by 10%
+   * - ``dropped_constraint``
+     - constraints
+     - a constraint line is commented out
+   * - ``dropped_option``
+     - flow
+     - one option of a tool command is removed, with its value. Options that
+       only name an input, an output or a log, or set the thread count, are
+       left alone.
+
+Table
+~~~~~
+
+The table is tab-separated. Its first line names the generator and the seed and
+its second line the columns. Tabs, line breaks and backslashes inside a field
+are written as ``\t``, ``\n`` and ``\\``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Content
+   * - ``id``
+     - ``F`` and the row number, never reused
+   * - ``file``
+     - the file the line was drawn from
+   * - ``line``
+     - its line number at the draw
+   * - ``scope``
+     - the enclosing module or package (RTL), the port (constraints), or the
+       file and command word (flow)
+   * - ``before``, ``after``
+     - the nearest non-blank lines above and below
+   * - ``anchor``
+     - the drawn line without its indentation
+   * - ``operator``
+     - the operator
+   * - ``target``, ``occurrence``
+     - the text that is replaced and which of its occurrences in the anchor
+   * - ``replacement``
+     - the text put in its place
+   * - ``status``
+     - ``active``, ``equivalent`` or ``removed``
+   * - ``reason``
+     - why a row is equivalent or removed
+
+Following a line
+~~~~~~~~~~~~~~~~
+
+A row follows its line when the line is moved, renamed or rewritten. The line
+is searched for in every file of its kind, its own file first.
+
+1. A line whose text equals the anchor, apart from white space, is taken. Where
+   several lines qualify, the one whose neighbours and scope best match the row
+   is taken, and between equal lines the one nearest the drawn line number.
+2. Otherwise the most similar line is taken, scored by its own text, its
+   neighbours, its scope and its file. Its text must be at least 60% similar to
+   the anchor, or for RTL still hold the innermost expression around the
+   target, and its score must be at least 0.7. A constraint row only follows
+   lines of its own port. Where that port no longer appears, it follows the
+   line that equals the anchor apart from the port name.
+3. On an unchanged line the recorded occurrence of the target is replaced. On a
+   rewritten line the operator is applied again, at the place whose text equals
+   the target, or else at the place most similar to it.
+
+Two rewritten candidates whose scores lie within 0.02 of each other, or two
+equal lines at the same distance, make the row ambiguous. An ambiguous row, or
+one whose line is not found, fails its check. If its logic was deleted, the row
+is marked ``removed`` with that reason and another row is drawn.
+
+Planting
+~~~~~~~~
+
+``scripts/faults/plant.py`` applies one row to a copy of the working tree in
+``build/ci/faults/<id>/``, without ``build/`` and ``.git``, so the working tree
+is never changed. Only the drawn line differs from the original. It then runs
+the checks that can catch the fault, cheapest first, and stops at the first
+check that catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row in
+     - Checks, in order
+   * - RTL
+     - ``lint-slang``, ``lint-verilator``, ``lint-icarus``, ``sim``
+   * - constraints
+     - ``lpf``, then ``pack`` on the baseline netlist
+   * - flow
+     - ``synth``, ``pack``
+
+A check catches a fault when it fails on the copy and passes on the unchanged
+design. Where the unchanged design already fails the check, it catches the fault
+only with a failure the unchanged design does not have, which is a result line
+of ``sim`` that passes there and fails here, or for the other checks a new
+diagnostic line. A fault that ``lint-slang`` rejects while the unchanged design
+passes, or a flow script that no longer parses, does not build, and its row
+must be marked ``removed``. In CI the
+baseline results come from the same run of ``scripts/ci.py``. When
+``plant.py`` is run alone it computes them in ``build/ci/faults/baseline/``.
+
+The generator checks (``pin-plan`` and the coefficient check of ``refmodel``)
+never count as catching a fault. They flag every edit of a generated file
+without judging it.
+
+Statuses
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Status
+     - Meaning
+   * - ``active``
+     - planted in every CI run
+   * - ``equivalent``
+     - shown not to change the behaviour or the build, with the reason. The
+       row stays listed and another row is drawn.
+   * - ``removed``
+     - the fault does not build, or its logic was deleted. The row stays listed
+       and another row is drawn.
+
+Statuses and reasons are set by hand. Rows are never deleted or reordered.
+
+Commands
+~~~~~~~~
+
+.. code-block:: none
+
+   python3 scripts/faults/draw.py --seed SEED --rtl 2 --settings 1   # new table
+   python3 scripts/faults/draw.py --rtl 1                            # one more row
+   python3 scripts/faults/plant.py --show                            # locate every row
+   python3 scripts/faults/plant.py --id F002                         # plant one row
+
+Known limits
+~~~~~~~~~~~~
+
+CI does not place or route. A fault that only changes placement or timing, such
+as another seed in ``flow/seed`` or a dropped optimization option, passes every
+CI check and fails its row until a check for it exists.
+
+A mutant simulation that hangs is stopped by the ``sim`` time-out and counts as
+caught, but it holds its cores until then.
