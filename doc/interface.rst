@@ -8,8 +8,8 @@ listed in the pin plan, and clocks in the clock and reset plan.
 Top-level ports
 ---------------
 
-A differential pair is one port, the true side of the pair, with the I/O
-standard LVDS25.
+A differential pair is one port, the true side of the pair, with the I/O type
+LVDS in a bank at VCCIO 2.5 V (LVDS below).
 
 .. list-table::
    :header-rows: 1
@@ -21,23 +21,23 @@ standard LVDS25.
    * - ``ref_clk``
      - in
      - 1
-     - 100 MHz sample reference, LVDS25
+     - 100 MHz sample reference LVDS
    * - ``board_sync``
      - in
      - 1
-     - board sync pulse, LVDS25, registered on the array clock
+     - board sync pulse LVDS, registered on the array clock
    * - ``adc_a_dco``, ``adc_b_dco``
      - in
      - 1
-     - converter bit clock, 300 MHz DDR, LVDS25
+     - converter bit clock, 300 MHz DDR LVDS
    * - ``adc_a_fco``, ``adc_b_fco``
      - in
      - 1
-     - converter frame clock, LVDS25
+     - converter frame clock LVDS
    * - ``adc_a_lane``, ``adc_b_lane``
      - in
      - 8
-     - converter data lanes, 600 Mb/s, LVDS25; lane ``2e`` carries bits 11 to
+     - converter data lanes, 600 Mb/s, LVDS; lane ``2e`` carries bits 11 to
        6 of element ``e``, lane ``2e + 1`` bits 5 to 0
    * - ``adc_a_spi_cs_n``, ``adc_b_spi_cs_n``
      - out
@@ -58,15 +58,15 @@ standard LVDS25.
    * - ``link_data``
      - out
      - 8
-     - output data pairs, 600 Mb/s, LVDS25
+     - output data pairs, 600 Mb/s LVDS
    * - ``link_clk``
      - out
      - 1
-     - forwarded 300 MHz DDR clock, centred on the data bits, LVDS25
+     - forwarded 300 MHz DDR clock, centred on the data bits LVDS
    * - ``link_frame``
      - out
      - 1
-     - slot marker, LVDS25
+     - slot marker LVDS
    * - ``eth_ref_clk``
      - in
      - 1

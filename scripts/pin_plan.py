@@ -23,48 +23,48 @@ LVDS_INPUT_ATTRIBUTES = {"DIFFRESISTOR": "100"}
 # port, pin, I/O standard, direction, expected bank, expected pin function, attributes
 GROUPS = [
     ("converter A, bank 7", [
-        ("adc_a_dco", "K4", "LVDS25", "in", 7, "PCLKT7_1", LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_fco", "K5", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[0]", "M6", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[1]", "J6", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[2]", "H4", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[3]", "F5", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[4]", "F2", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[5]", "E4", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[6]", "D2", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_lane[7]", "E3", "LVDS25", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_a_spi_cs_n", "C4", "LVCMOS25", "out", 7, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
-        ("adc_a_reset", "C3", "LVCMOS25", "out", 7, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
+        ("adc_a_dco", "K4", "LVDS", "in", 7, "PCLKT7_1", LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_fco", "K5", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[0]", "M6", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[1]", "J6", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[2]", "H4", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[3]", "F5", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[4]", "F2", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[5]", "E4", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[6]", "D2", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_lane[7]", "E3", "LVDS", "in", 7, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_a_spi_cs_n", "C4", "LVCMOS25", "out", 7, None, {"SLEWRATE": "SLOW"}),
+        ("adc_a_reset", "C3", "LVCMOS25", "out", 7, None, {"SLEWRATE": "SLOW"}),
     ]),
     ("converter B and converter SPI, bank 6", [
-        ("adc_b_dco", "H3", "LVDS25", "in", 6, "PCLKT6_1", LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_fco", "K2", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[0]", "K3", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[1]", "L2", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[2]", "K1", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[3]", "N3", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[4]", "P4", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[5]", "P6", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[6]", "R4", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_lane[7]", "R6", "LVDS25", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
-        ("adc_b_spi_cs_n", "U6", "LVCMOS25", "out", 6, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
-        ("adc_b_reset", "U4", "LVCMOS25", "out", 6, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
-        ("adc_spi_sclk", "V4", "LVCMOS25", "out", 6, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
-        ("adc_spi_sdio", "U5", "LVCMOS25", "inout", 6, None, {"SLEWRATE": "SLOW", "DRIVE": "4", "PULLMODE": "UP"}),
+        ("adc_b_dco", "H3", "LVDS", "in", 6, "PCLKT6_1", LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_fco", "K2", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[0]", "K3", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[1]", "L2", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[2]", "K1", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[3]", "N3", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[4]", "P4", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[5]", "P6", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[6]", "R4", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_lane[7]", "R6", "LVDS", "in", 6, None, LVDS_INPUT_ATTRIBUTES),
+        ("adc_b_spi_cs_n", "U6", "LVCMOS25", "out", 6, None, {"SLEWRATE": "SLOW"}),
+        ("adc_b_reset", "U4", "LVCMOS25", "out", 6, None, {"SLEWRATE": "SLOW"}),
+        ("adc_spi_sclk", "V4", "LVCMOS25", "out", 6, None, {"SLEWRATE": "SLOW"}),
+        ("adc_spi_sdio", "U5", "LVCMOS25", "inout", 6, None, {"SLEWRATE": "SLOW", "PULLMODE": "UP"}),
     ]),
     ("reference, sync and output link, bank 3", [
-        ("ref_clk", "W25", "LVDS25", "in", 3, "LRC_GPLL0T_IN", LVDS_INPUT_ATTRIBUTES),
-        ("board_sync", "U26", "LVDS25", "in", 3, None, LVDS_INPUT_ATTRIBUTES),
-        ("link_data[0]", "K25", "LVDS25", "out", 3, None, {}),
-        ("link_data[1]", "L25", "LVDS25", "out", 3, None, {}),
-        ("link_data[2]", "N26", "LVDS25", "out", 3, None, {}),
-        ("link_data[3]", "P23", "LVDS25", "out", 3, None, {}),
-        ("link_clk", "R23", "LVDS25", "out", 3, None, {}),
-        ("link_frame", "V23", "LVDS25", "out", 3, None, {}),
-        ("link_data[4]", "W23", "LVDS25", "out", 3, None, {}),
-        ("link_data[5]", "T24", "LVDS25", "out", 3, None, {}),
-        ("link_data[6]", "P25", "LVDS25", "out", 3, None, {}),
-        ("link_data[7]", "V26", "LVDS25", "out", 3, None, {}),
+        ("ref_clk", "W25", "LVDS", "in", 3, "LRC_GPLL0T_IN", LVDS_INPUT_ATTRIBUTES),
+        ("board_sync", "U26", "LVDS", "in", 3, None, LVDS_INPUT_ATTRIBUTES),
+        ("link_data[0]", "K25", "LVDS", "out", 3, None, {}),
+        ("link_data[1]", "L25", "LVDS", "out", 3, None, {}),
+        ("link_data[2]", "N26", "LVDS", "out", 3, None, {}),
+        ("link_data[3]", "P23", "LVDS", "out", 3, None, {}),
+        ("link_clk", "R23", "LVDS", "out", 3, None, {}),
+        ("link_frame", "V23", "LVDS", "out", 3, None, {}),
+        ("link_data[4]", "W23", "LVDS", "out", 3, None, {}),
+        ("link_data[5]", "T24", "LVDS", "out", 3, None, {}),
+        ("link_data[6]", "P25", "LVDS", "out", 3, None, {}),
+        ("link_data[7]", "V26", "LVDS", "out", 3, None, {}),
     ]),
     ("RGMII and PHY management, bank 1", [
         ("eth_ref_clk", "A24", "LVCMOS25", "in", 1, "URC_GPLL1T_IN", {}),
@@ -74,22 +74,22 @@ GROUPS = [
         ("rgmii_rxd[1]", "B13", "LVCMOS25", "in", 1, None, {}),
         ("rgmii_rxd[2]", "B14", "LVCMOS25", "in", 1, None, {}),
         ("rgmii_rxd[3]", "A14", "LVCMOS25", "in", 1, None, {}),
-        ("rgmii_txc", "B17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST", "DRIVE": "8"}),
-        ("rgmii_tx_ctl", "C17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST", "DRIVE": "8"}),
-        ("rgmii_txd[0]", "D17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST", "DRIVE": "8"}),
-        ("rgmii_txd[1]", "E17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST", "DRIVE": "8"}),
-        ("rgmii_txd[2]", "C18", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST", "DRIVE": "8"}),
-        ("rgmii_txd[3]", "D18", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST", "DRIVE": "8"}),
-        ("phy_mdc", "E19", "LVCMOS25", "out", 1, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
-        ("phy_mdio", "D19", "LVCMOS25", "inout", 1, None, {"SLEWRATE": "SLOW", "DRIVE": "4", "PULLMODE": "UP"}),
-        ("phy_reset_n", "C19", "LVCMOS25", "out", 1, None, {"SLEWRATE": "SLOW", "DRIVE": "4"}),
+        ("rgmii_txc", "B17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST"}),
+        ("rgmii_tx_ctl", "C17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST"}),
+        ("rgmii_txd[0]", "D17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST"}),
+        ("rgmii_txd[1]", "E17", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST"}),
+        ("rgmii_txd[2]", "C18", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST"}),
+        ("rgmii_txd[3]", "D18", "LVCMOS25", "out", 1, None, {"SLEWRATE": "FAST"}),
+        ("phy_mdc", "E19", "LVCMOS25", "out", 1, None, {"SLEWRATE": "SLOW"}),
+        ("phy_mdio", "D19", "LVCMOS25", "inout", 1, None, {"SLEWRATE": "SLOW", "PULLMODE": "UP"}),
+        ("phy_reset_n", "C19", "LVCMOS25", "out", 1, None, {"SLEWRATE": "SLOW"}),
     ]),
     ("board reset and status, bank 0", [
         ("board_reset_n", "E8", "LVCMOS25", "in", 0, None, {"PULLMODE": "UP"}),
-        ("status_led[0]", "D8", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW", "DRIVE": "8"}),
-        ("status_led[1]", "D9", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW", "DRIVE": "8"}),
-        ("status_led[2]", "C9", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW", "DRIVE": "8"}),
-        ("status_led[3]", "E10", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW", "DRIVE": "8"}),
+        ("status_led[0]", "D8", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW"}),
+        ("status_led[1]", "D9", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW"}),
+        ("status_led[2]", "C9", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW"}),
+        ("status_led[3]", "E10", "LVCMOS25", "out", 0, None, {"SLEWRATE": "SLOW"}),
     ]),
 ]
 
@@ -144,17 +144,6 @@ def complement(pin, pins, by_site):
     return name
 
 
-def side(pins, pin):
-    site = pins[pin]
-    if site["col"] == 0:
-        return "left"
-    if site["row"] == 0:
-        return "top"
-    if site["pio"] in "CD" or site["col"] > 100 and site["row"] < 95:
-        return "right"
-    return "bottom"
-
-
 def build_rows(pins, by_site):
     rows = []
     used = {}
@@ -175,8 +164,6 @@ def build_rows(pins, by_site):
                     if direction == "out":
                         if bank not in TRUE_LVDS_BANKS or site["pio"] != "A":
                             raise PinError(f"{port}: {pin} is not an A/B pair of a true LVDS bank")
-                    if site["col"] != 0 and site["row"] == 0:
-                        raise PinError(f"{port}: {pin} is on the top edge, which has no LVDS25")
                 for taken in [pin] + ([pair] if pair else []):
                     if taken in used:
                         raise PinError(f"{port}: {taken} already holds {used[taken]}")
@@ -190,12 +177,12 @@ def build_rows(pins, by_site):
     for converter, dco in (("adc_a", "adc_a_dco"), ("adc_b", "adc_b_dco")):
         dco_bank = next(r["bank"] for r in rows if r["port"] == dco)
         for row in rows:
-            if row["port"].startswith(converter + "_") and row["standard"] == "LVDS25":
+            if row["port"].startswith(converter + "_") and row["standard"] == "LVDS":
                 if row["bank"] != dco_bank:
                     errors.append(f"{row['port']} is outside bank {dco_bank} of {dco}")
     for bank in sorted({r["bank"] for r in rows}):
         for row in rows:
-            if row["bank"] == bank and not row["standard"].endswith("25"):
+            if row["bank"] == bank and row["standard"] not in ("LVDS", "LVCMOS25"):
                 errors.append(f"{row['port']}: {row['standard']} does not match VCCIO {BANK_VCCIO[bank]} V")
     if errors:
         raise PinError("\n".join(errors))
@@ -203,10 +190,7 @@ def build_rows(pins, by_site):
 
 
 def lpf_text(rows):
-    lines = [f"# generated by scripts/pin_plan.py from the {DEVICE} {PACKAGE} Trellis I/O database; edit the assignment there",
-             ""]
-    lines.append("BLOCK RESETPATHS;")
-    lines.append("BLOCK ASYNCPATHS;")
+    lines = [f"# generated by scripts/pin_plan.py from the {DEVICE} {PACKAGE} Trellis I/O database; edit the assignment there"]
     groups = []
     for row in rows:
         if row["group"] not in groups:

@@ -1,0 +1,40 @@
+#!/bin/sh
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD:-$root/build/flow}
+seed=${SEED:-1}
+threads=${THREADS:-3}
+export CLOCK_SITES="$build/clock_sites.txt"
+
+# pack only: resource and constraint check without placement
+if [ "${1:-}" = "--pack-only" ]; then
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json "$build/ussuri_bf.json" \
+    --lpf "$root/constraints/ussuri_bf.lpf" \
+    --pack-only --log "$build/pack.log" > "$build/pack.out" 2>&1
+  exit $?
+fi
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$build/ussuri_bf.json" \
+  --lpf "$root/constraints/ussuri_bf.lpf" \
+  --placer static --seed "$seed" --threads "$threads" \
+  --report "$build/report.json" \
+  --placed-svg "$build/placed.svg" \
+  --textcfg "$build/ussuri_bf.config" \
+  --post-route "$root/flow/clock_sites.py" \
+  --log "$build/pnr.log" > "$build/pnr.out" 2>&1
+pnr_status=$?
+
+# the excerpt is written for failed runs too
+python3 "$root/scripts/timing_report.py" --log "$build/pnr.log" \
+  --clock-plan "$root/doc/clock_reset.rst" "$build/report.json" > "$build/timing.txt"
+report_status=$?
+cat "$build/timing.txt"
+
+if [ $pnr_status -ne 0 ] || [ $report_status -ne 0 ]; then
+  echo "pnr: nextpnr status $pnr_status, timing report status $report_status" >&2
+  exit 1
+fi
+
+ecppack --compress "$build/ussuri_bf.config" "$build/ussuri_bf.bit"
