@@ -21,19 +21,19 @@ LVDS in a bank at VCCIO 2.5 V (LVDS below).
    * - ``ref_clk``
      - in
      - 1
-     - 100 MHz sample reference LVDS
+     - 100 MHz sample reference, LVDS
    * - ``board_sync``
      - in
      - 1
-     - board sync pulse LVDS, registered on the array clock
+     - board sync pulse, LVDS, registered on the array clock
    * - ``adc_a_dco``, ``adc_b_dco``
      - in
      - 1
-     - converter bit clock, 300 MHz DDR LVDS
+     - converter bit clock, 300 MHz DDR, LVDS
    * - ``adc_a_fco``, ``adc_b_fco``
      - in
      - 1
-     - converter frame clock LVDS
+     - converter frame clock, LVDS
    * - ``adc_a_lane``, ``adc_b_lane``
      - in
      - 8
@@ -58,15 +58,15 @@ LVDS in a bank at VCCIO 2.5 V (LVDS below).
    * - ``link_data``
      - out
      - 8
-     - output data pairs, 600 Mb/s LVDS
+     - output data pairs, 600 Mb/s, LVDS
    * - ``link_clk``
      - out
      - 1
-     - forwarded 300 MHz DDR clock, centred on the data bits LVDS
+     - forwarded 300 MHz DDR clock, centred on the data bits, LVDS
    * - ``link_frame``
      - out
      - 1
-     - slot marker LVDS
+     - slot marker, LVDS
    * - ``eth_ref_clk``
      - in
      - 1
