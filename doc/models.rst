@@ -1,0 +1,571 @@
+Protocol models
+===============
+
+Two Murphi models check the host command protocol and the bank activation
+pipeline before the host port is written. The command protocol model works on
+messages: a host and the host port exchange requests and responses over a
+network that loses, duplicates and reorders them. The bank activation model
+works clock edge by clock edge: the command engine in the Ethernet domain
+sends weight writes and activations through an ordered dual-clock FIFO to the
+array, which answers through a second FIFO, and either domain may be reset
+while commands are in flight.
+
+Both models are checked with rumur. ``make model`` (``make -C models``)
+generates each verifier with three threads, compiles it with ``cc -O2
+-mcx16``, runs it under a 300 s limit and prints its states and wall time. It
+fails on a violation, a deadlock, a liveness failure, a time-out or a missing
+summary. ``make -C models check-mutants`` checks that every mutant below is
+caught and that the test cases in ``tests/cases/host`` match the
+counterexamples, and ``make -C models cases`` rewrites those cases. Fields
+that are idle are undefined in the models (``undefine``), which keeps the
+state count down and turns any read of an idle field into an error.
+
+Command protocol
+----------------
+
+The host has one request outstanding. Every request carries the host's
+session number and a sequence number, and every response echoes both, with
+the opcode and a status. The port holds a key (session, last sequence number)
+and the response it cached for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request at the port
+     - Port action
+   * - no key (after a reset and its hold-off)
+     - execute, cache, answer
+   * - session differs from the key's
+     - execute, cache, answer (first request of a new session)
+   * - same session, same number
+     - answer from the cache, do not execute
+   * - same session, number = last + 1
+     - execute, cache, answer
+   * - same session, any other number
+     - answer ``Rejected`` with expected = last + 1
+
+The host sends a new command with the next number, retransmits the
+outstanding request at any time and discards every response whose session and
+number differ from the outstanding request's. Commands are ``activate bank
+b``, ``weight write`` naming its bank and value, and ``register write``. A
+weight write to the active bank is answered ``Refused``. The host knows the
+power-on state of the array, updates its view from every answer, and forgets
+the field a command touches until the command is answered. A restarted host
+knows nothing, draws a fresh session and any first number.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+     - Reason
+   * - sequence numbers
+     - 3
+     - 65,536
+     - smallest count in which last − 1, last and last + 1 differ, and it
+       wraps every three commands
+   * - sessions
+     - 2
+     - 65,536
+     - a restart needs one value other than the old session's
+   * - message lifetime
+     - 2 new numbers
+     - see the decisions
+     - the largest lifetime that passes with three numbers
+   * - request channel
+     - 2 messages
+     -
+     - a retransmission or duplicate meets the original or a stale request
+   * - response channel
+     - 1 message
+     -
+     - a second response in flight is either stale, and discarded by the
+       host, or a copy of the first
+   * - banks
+     - 2
+     - 2
+     -
+   * - port resets per run
+     - 2
+     -
+     - a replay after a reset, then a second reset in the replayed exchange
+   * - host restarts per run
+     - 1
+     -
+     - a restart whose first number equals the port's last
+
+A message carries an age that counts the new numbers the host has taken since
+it was sent. The network drops it when the age reaches the lifetime, so the
+lifetime stands for the network's maximum message lifetime. The port reset
+discards every request still in flight, which stands for the hold-off. The
+host restart discards every message in flight, which stands for the host's
+wait.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+     - Fails when
+   * - host view of the array is correct
+     - invariant
+     - a field the host knows differs from the array (active bank, weights,
+       register)
+   * - a stale or repeated command changed the array state
+     - assertion
+     - any execution other than the first of the outstanding request changes
+       the array, except a request of an abandoned session before the new
+       session's first command
+   * - the outstanding request was rejected
+     - error
+     - the port rejects the request the host is waiting for
+   * - response to another command
+     - error
+     - a response with the outstanding key carries another opcode
+   * - refusal of a command that cannot be refused
+     - error
+     - ``Refused`` answers anything but a weight write
+   * - host gets an answer
+     - liveness
+     - from some reachable state the host can never again be idle
+   * - deadlock
+     - rumur
+     - no rule changes the state
+
+Ownership is checked through the refusal (the host owns only the inactive
+bank), data through the host's view, order through the stale or repeated
+execution check and the rejection errors, and deadlock through the liveness
+property. Once the reset and restart budgets are used, the liveness property
+has to hold without them, so neither a reset nor a restart counts as
+progress.
+
+Left out
+~~~~~~~~
+
+Execution is atomic at the port. The path through the crossing to the array
+is the subject of the bank activation model. Corrupted datagrams (dropped by
+the UDP checksum), ARP, read data, snapshot and power reads and the host's
+time-out are left out, and the host may retransmit at any moment. Session
+freshness is assumed. The model does not show what happens when a random
+session happens to equal the one the port holds.
+
+Bank activation pipeline
+------------------------
+
+Every rule that fires is one clock edge of the Ethernet or the array domain,
+or the assertion or release of a domain reset. The two clocks interleave with
+no bound on their ratio. Pointers cross through two-flop synchronizers. A
+frame boundary may fall on any array edge.
+
+The command engine starts an activation (one entry) or a weight write (two
+entries of one bank and value) and waits for its answer. The array side takes
+an activation into a pending register and applies it at the next frame
+boundary, then answers ``Activated``. It refuses a write word to the active
+bank, and after the last word answers ``Written`` or ``Refused``. A later
+activation replaces a pending one. Entries behind a pending activation are not
+held back, because the plan states no such stall.
+
+The two FIFOs reset as one unit through a four-phase handshake. The Ethernet
+side leads and the array side follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - State
+     - Behaviour
+   * - Ethernet
+     - Run
+     - transfers. On its own domain reset or on seeing ``need`` it drops the
+       command in flight, raises ``request`` and goes to Clear
+   * - Ethernet
+     - Clear
+     - on seeing ``acknowledge`` with its domain reset released, clears its
+       pointers, drops ``request`` and goes to Release
+   * - Ethernet
+     - Release
+     - on seeing ``acknowledge`` low goes to Run
+   * - array
+     - Run
+     - transfers. On seeing ``request`` clears its pointers, drops a pending
+       activation and a partly done write, raises ``acknowledge`` and goes to
+       Clear. On its own domain reset raises ``need`` and goes to Hold
+   * - array
+     - Hold
+     - on seeing ``request`` clears its pointers, drops ``need``, raises
+       ``acknowledge`` and goes to Clear
+   * - array
+     - Clear
+     - on seeing ``request`` low with its domain reset released, drops
+       ``acknowledge`` and goes to Run
+
+Each side clears its pointers only while the far side is in Clear, and keeps
+its pointer synchronizers at zero outside Run, so a pointer is never sampled
+while it jumps. The handshake runs on the free-running clocks and is not
+cleared by the domain resets. A domain reset is held by its synchronizer until
+the handshake has taken it (Ethernet side in Clear, array side out of Run).
+The active bank and the weights survive every reset in the model, and an
+array reset drops a pending activation.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Reason
+   * - entry FIFO depth
+     - 2
+     - a weight write fills it, and the pointers wrap
+   * - answer FIFO depth
+     - 1
+     - one answer per command, one command outstanding
+   * - words per weight write
+     - 2
+     - a reset can split a write
+   * - banks
+     - 2
+     -
+   * - synchronizer depth
+     - 2 flops
+     - as built
+   * - domain resets per run
+     - 2, either side
+     - two resets meet in one handshake
+   * - entry serial number (check only)
+     - 4 values
+     - detects a reordering within a depth of 2
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+     - Fails when
+   * - host port view of the banks is correct
+     - invariant
+     - the engine's known active bank or bank contents differ from the array
+   * - write landed in the active bank
+     - assertion
+     - a write word changes the active bank
+   * - write reached a bank with an activation pending
+     - assertion
+     - a write word lands in the bank that a pending activation will make
+       active
+   * - write answered before all its words landed
+     - assertion
+     - ``Written`` comes back while a word of the write is missing
+   * - entry read twice or after a reset discarded it
+     - error
+     - the array reads a FIFO slot that holds no live entry (replay)
+   * - entry overwritten before it was read
+     - error
+     - the engine writes over a live entry (silent loss)
+   * - entries out of order
+     - assertion
+     - entries read since the last reset are not consecutive
+   * - answer with no command waiting, answer to another command, answer
+       names another bank
+     - error
+     - an answer the engine does not expect
+   * - answer FIFO overflow, answer read twice or after a reset discarded it
+     - error
+     - the answer path loses or replays an answer
+   * - commands complete and the crossing runs
+     - liveness
+     - from some reachable state the engine can never again be idle with both
+       sides in Run
+   * - deadlock
+     - rumur
+     - no rule changes the state
+
+Left out
+~~~~~~~~
+
+The model keeps binary pointers and relies on the clearing rule above for
+Gray-code safety. It does not model the bits of a pointer resolving
+separately. The clock ratio is unbounded, which admits more interleavings than
+125 MHz against 100 MHz. A weight block is two words, and there are no
+sessions, sequence numbers or network (those are the command protocol
+model's). Register reads, the status path, the ``activation pending`` status
+bit and a stopped clock (PLL lock loss resets every domain) are left out. The
+engine starts a command only while the crossing runs.
+
+Results
+-------
+
+Both runs used three threads of a shared 15-core machine (load average about
+7) and were started by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - State size
+     - Wall time
+     - Result
+   * - command protocol
+     - 2,012,790
+     - 16,256,518
+     - 88 bits
+     - 42.8 s
+     - no violation, liveness holds
+   * - bank activation
+     - 4,602,296
+     - 17,235,127
+     - 120 bits
+     - 57.5 s
+     - no violation, liveness holds
+
+A second ``make model`` took 47.1 s and 68.4 s. The state search takes 16 s
+and 14 s, and the rest is the liveness proof.
+Larger sizes of the command protocol model ran too long and were cut to the
+sizes above: four sequence numbers with two response slots took 32,280,435
+states and 456 s, and three sequence numbers with two response slots took
+24,195,933 states and 741 s (both with an earlier, looser restart rule and
+an extra cover statement).
+``make -C models check-mutants`` took 54 s and 68 s in two runs.
+
+The command protocol model shows that a host that keeps its obligations never
+has its outstanding request rejected. Rejections reach the host only for stale
+requests, which it discards. The bank activation model asserts that no write
+reaches a bank with an activation pending, and the assertion holds. A copy in
+which the array holds entries back behind a pending activation reached the
+same 4,602,296 states, so such a stall would change nothing. The case of the
+Interface's "Requests that meet" table in which a weight write and an
+activation of its bank are in flight together therefore cannot arise from the
+host port.
+
+Decisions
+---------
+
+These were needed to make the models pass and belong in the interface
+specification.
+
+#. Every request carries a 16-bit session number and a 16-bit sequence number.
+   Every response echoes both, with the opcode. A rejection also carries the
+   expected number (last + 1).
+#. The port keys its replay cache on session and sequence number together. A
+   request of another session is the first of a new session and is executed.
+#. A restarted host draws a session different from its previous one and from
+   the one the port holds (in practice a random 16-bit value, which leaves a
+   1 in 65,536 chance of a repeat).
+#. After a reset the host port drops every request for a hold-off longer than
+   the network's message lifetime, then takes the next request as new.
+   Proposed: the lifetime is assumed to be at most 10 ms on the local segment,
+   and the hold-off is 2\ :sup:`21` cycles of ``ethernet_clk`` (16.8 ms).
+#. A restarted host waits at least the message lifetime before its first
+   request.
+#. The message lifetime must be shorter than the time the host needs for
+   32,768 requests, because a stale request and the response it causes can
+   together span twice the lifetime before a response is matched to a
+   wrapped number. The model fails with a lifetime of three numbers out of
+   three and passes with two. At the minimum exchange of two 84-byte frame
+   times (1.34 µs), 32,768 requests take 44 ms, against the 10 ms assumed.
+#. The host discards any response whose session and number differ from its
+   outstanding request. A rejection of the outstanding request, or a response
+   with its key and another opcode, is a protocol error, and the host then
+   starts a new session. The host does not adopt the expected number.
+#. Every command is idempotent. Activation names its bank, and a weight write
+   names its bank.
+#. Every command is answered from the array side: a weight write after its
+   last word (``Written`` or ``Refused``), an activation after it has taken
+   effect at a frame boundary.
+#. The Ethernet-to-array FIFO and the answer FIFO reset as one unit through
+   the handshake above, with the Ethernet side leading. Pointers are cleared
+   only while the far side is in Clear, and pointer synchronizers are held at
+   zero outside Run.
+#. The handshake flops are on the free-running clocks, not on the domain
+   resets, and a domain reset is held until the handshake has taken it.
+#. A unit reset drops the command in flight at both ends. The engine sends no
+   answer, a pending activation and a partly done write are dropped, and the
+   active bank and the weights keep their values. An array reset also drops a
+   pending activation.
+#. The array does not hold entries back behind a pending activation, so a
+   later activation replaces a pending one, as the Interface states.
+
+Counterexamples
+---------------
+
+Each mutant changes one design choice of a model. Every one is caught, and
+its trace is kept as a test case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Trace
+   * - ``sequence_only``
+     - cache keyed by the sequence number only
+     - activate 0 executed as 65535, host restarts, its first request
+       (activate 1, also 65535) is answered from the cache and never executed
+   * - ``toggle_activation``
+     - activation toggles the bank
+     - activation executed, port reset, the retransmission is taken as new
+       and toggles back (design review, DR-5)
+   * - ``no_hold_off``
+     - no hold-off after a port reset
+     - a duplicate of the previous request, sent before the reset, is taken as
+       new after it and switches the bank back
+   * - ``restart_without_wait``
+     - restarted host does not wait
+     - the old session's activate 0 arrives after the new session's activate
+       1 and is taken as a new session
+   * - ``long_lifetime``
+     - lifetime of three numbers
+     - a duplicate from three commands back has wrapped to last + 1 and is
+       executed
+   * - ``one_sided_reset``
+     - each domain reset clears only its own pointers
+     - after an Ethernet reset the engine writes over an entry the array has
+       not read (design review, DR-4)
+   * - ``handshake_on_domain_reset``
+     - the domain reset restarts the handshake asynchronously
+     - a second Ethernet reset during Release takes a stale
+       ``acknowledge``, the Ethernet side runs while the array side clears
+       again, and the array reads a discarded entry
+   * - ``short_reset``
+     - domain reset released before the handshake takes it
+     - an Ethernet reset shorter than a clock period is never seen, the
+       dropped activation stays in the FIFO and a later write reaches its bank
+       while it is pending
+   * - ``pending_survives_reset``
+     - a unit reset keeps the pending activation
+     - the old activation takes effect after the reset and its answer reaches
+       an engine with no command waiting
+   * - ``early_answer``
+     - activation answered when read from the FIFO
+     - the engine believes bank 1 active before the frame boundary
+   * - ``no_refusal``
+     - writes to the active bank not refused
+     - the first write lands in bank 0 while it is active
+
+The work on the models found four more faults, which were fixed as decisions
+rather than kept as switches. With four sequence numbers, a lifetime of three
+and a host that adopted the expected number, a stale rejection matched the
+outstanding request after a wrap. The host resent its command under the
+adopted number, and the port answered it from the cache of the previous
+command, so the command was silently lost (decisions 6 and 7). An earlier
+order check flagged every re-execution of an answered request, and the trace
+showed that after a port reset a retransmission of the request already
+answered is executed again ahead of the next request. That execution leaves
+the array unchanged, so the check was narrowed to changes of the array. The
+two handshake faults are the ``handshake_on_domain_reset`` and
+``short_reset`` mutants.
+
+Test cases
+----------
+
+``tests/cases/host/<model>_<mutant>.txt`` holds one counterexample each,
+generated by ``models/trace_to_case.py`` from rumur's full trace. A file has
+one item per line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``# generated by ...``
+     - origin
+   * - ``model``, ``mutant``
+     - the model, the mutant and its switch
+   * - ``violation``
+     - the check that the mutant broke
+   * - ``scope port`` or ``scope host``
+     - ``port``: a correct port keeps the check on this stimulus. ``host``:
+       the stimulus breaks a host obligation, so a correct port fails the
+       check too, and the case shows why the obligation exists
+   * - events
+     - one per line, in order
+   * - ``end``
+     - end of the case
+
+Command protocol events, in which the testbench acts as host and network:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``send Rn session=s sequence=q opcode=o [bank=b] [value=v]``
+     - the host sends request ``Rn``
+   * - ``duplicate Rn of=Rm``, ``duplicate An of=Am``
+     - the network copies a message
+   * - ``lose Rn``, ``lose An``
+     - the network drops a message
+   * - ``expire Rn``, ``expire An``
+     - the message outlives the lifetime (after a port reset or host restart,
+       or by age) and is never delivered
+   * - ``deliver Rn response=An [sent_before_reset]``
+     - the port receives ``Rn``. Its answer, if any, is called ``An``.
+       ``response=lost`` means the network drops it. ``sent_before_reset``
+       marks a request sent before the last port reset, which the testbench
+       delivers inside the hold-off
+   * - ``receive An``
+     - the host receives ``An``
+   * - ``port_reset``
+     - Ethernet domain reset alone
+   * - ``host_restart session=s first_sequence=q``
+     - the host restarts, forgets the array state and uses ``q`` next
+
+Sequence numbers are 16-bit. The model's numbers are mapped by counting from
+65535, and a restart keeps the offset of its first number from the previous
+one, so a first number that equals the port's last stays equal. A response
+that a correct port does not send (for example to a request dropped in the
+hold-off) is skipped by the later events that name it.
+
+Bank activation events, in which the testbench drives both clocks edge by edge
+in the order given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``command opcode=Activate bank=b``
+     - the host port starts an activation
+   * - ``command opcode=WeightWrite bank=b value=v``
+     - the host port starts a two-word weight write of pattern ``v``
+   * - ``ethernet_clock``, ``array_clock``
+     - one rising edge of that clock
+   * - ``array_clock frame_boundary``
+     - an array edge on which a frame starts at the beamformer
+   * - ``ethernet_reset assert``, ``array_reset assert``
+     - the domain reset source is asserted
+   * - ``ethernet_reset release``, ``array_reset release``
+     - the source is released (a correct design may hold the reset longer)
+
+The testbench applies the checks of the model named in the file: the host's
+view against the array, no change of the array by a stale or repeated command,
+every entry read once and in order, only expected answers, no write in the
+active bank or in a bank with an activation pending, and at the end an idle
+engine with the crossing running.
+
+Open points
+-----------
+
+The models assume every command is idempotent. In the Interface's register
+map, a weight write through WEIGHT_ADDRESS, WEIGHT_I and WEIGHT_Q relies on the
+address left by earlier writes and increments it. PATTERN_ERRORS clears on
+read, EVENTS clears on write, and CONTROL bit 0 and the RESET bits start
+actions. A repeated request after a port reset would repeat these, so a host
+request for a weight block must carry its own start address with the bank,
+and the other accesses need a stated outcome when repeated. A write of RESET
+bit 4 through the host port resets the port itself. Its answer has to leave
+before the reset, and a lost answer makes the host's retransmission reset the
+port again. None of this is modelled.
