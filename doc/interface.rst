@@ -388,3 +388,167 @@ Requests that meet
      - counted and flagged, epoch unchanged
    * - register read and write to the same address in one cycle
      - cannot happen; the register port carries one request per cycle
+
+Host command protocol
+---------------------
+
+The host port is not built yet. This section fixes its protocol, which the
+protocol models check. The host port answers ARP and carries one UDP command
+exchange at a time on UDP port 4950. Every field is big-endian.
+
+.. list-table:: Request
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - magic, ``0x5542``
+   * - 2
+     - 2
+     - session number, drawn at random at each host start
+   * - 4
+     - 2
+     - sequence number
+   * - 6
+     - 1
+     - opcode
+   * - 7
+     - 1
+     - zero
+   * - 8
+     - 4
+     - address
+   * - 12
+     - 2
+     - word count ``n``, at most 362
+   * - 14
+     - 2
+     - zero
+   * - 16
+     - ``4n``
+     - data words
+
+.. list-table:: Response
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - magic, ``0x5542``
+   * - 2
+     - 2
+     - session number of the request
+   * - 4
+     - 2
+     - sequence number of the request
+   * - 6
+     - 1
+     - opcode of the request
+   * - 7
+     - 1
+     - result: 0 done, 1 rejected sequence, 2 refused (active bank), 3 bad
+       request
+   * - 8
+     - 2
+     - expected sequence number (last executed plus one)
+   * - 10
+     - 2
+     - word count ``n``
+   * - 12
+     - ``4n``
+     - data words
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Address and data
+   * - ``0x01``
+     - register read
+     - first register address; the response carries ``n`` words
+   * - ``0x02``
+     - register write
+     - first register address, ``n`` words
+   * - ``0x03``
+     - weight block write
+     - bit 31 bank, bit 30 beam, bits 14:0 the first word (element in bits
+       14:12, I or Q in bit 11, pointing and subband in bits 10:0); ``n``
+       words, each a 17-bit weight in bits 16:0, written to consecutive words
+       of the block
+   * - ``0x04``
+     - activate bank
+     - bit 0 the bank; answered after the bank has taken effect at a frame
+       boundary
+   * - ``0x05``
+     - snapshot arm
+     - none
+   * - ``0x06``
+     - snapshot read
+     - first sample word; ``n`` words of two samples each
+   * - ``0x07``
+     - power read
+     - first integrator; ``n`` words
+   * - ``0x08``
+     - status
+     - none; the response carries STATUS, EVENTS and the frame counters
+
+A full weight bank for both beams is 32,768 words, so it takes 91 requests.
+With one request outstanding, each costs its 1,470-byte frame time on the wire
+(about 12 us), the array-side execution and the host's turnaround ``T``. The
+load time is therefore at least 91 times (16.7 us plus ``T``).
+
+Sequence rules
+~~~~~~~~~~~~~~
+
+The port keeps the session and sequence number of the last request it executed
+and that request's response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - a session other than the one held
+     - the first request of a new session; executed and its response cached
+   * - the held session, sequence = last + 1
+     - executed once and its response cached
+   * - the held session, sequence = last
+     - the cached response is sent again, nothing is executed
+   * - the held session, any other sequence
+     - rejected with the expected number, nothing is executed
+   * - any request in the hold-off after a host port reset
+     - dropped without a response
+
+After a reset of the host port, the port drops every request for a hold-off of
+``2**21`` cycles of ``ethernet_clk`` (16.8 ms), longer than the assumed message
+lifetime of 10 ms on the local segment, and then takes the next request as new.
+A restarted host draws a new session number, different from its previous one,
+and waits at least the message lifetime before its first request. A host
+discards every response whose session and sequence number differ from its
+outstanding request. A rejection of its outstanding request is a protocol error,
+after which the host starts a new session.
+
+Every command is idempotent. A weight block write names its bank, beam and
+address and is refused as a whole if the bank is active when it reaches the
+table, and an activation names its bank. A command in flight when the host port,
+the array or the crossing between them is reset is dropped without a response,
+so the host retransmits it, and a pending activation or a partly written block
+is dropped while the active bank and the weights keep their values. Register
+writes with a side effect (the resync request in CONTROL, EVENTS, RESET and the
+cleared-on-read PATTERN_ERRORS) are not idempotent, so a retransmission after a
+lost response can repeat them. Writing RESET bit 4 through the host port resets
+the port itself, and its response is not sent.
+
+The two dual-clock FIFOs between the Ethernet and array domains (commands and
+answers) are reset as one unit through a four-phase handshake on the
+free-running clocks, with the Ethernet side leading. Each side clears its
+pointers only while the other side is clearing, and a domain reset is held until
+the handshake has taken it, so no entry is replayed or lost silently. Writes and
+activations pass through the command FIFO in order, and the array does not hold
+entries back behind a pending activation, so a later activation replaces a
+pending one.
