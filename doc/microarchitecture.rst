@@ -268,28 +268,58 @@ configuration registers.
 Latency budget
 --------------
 
+The budget follows sample 0 of frame 0, from its first bit at the lane pins to
+the end of the last bit of its slot, at the package constants
+``RELEASE_CYCLE = 16``, ``FRONT_END_LATENCY = 3``, ``FILTER_LATENCY = 8``,
+``DFT_LATENCY = 40``, ``BEAMFORMER_LATENCY = 13`` and ``SLOT_CYCLE = 110``. The
+first bit of sample 0 reaches the pins at ``80 ns + tpd`` after the reference
+edge of cycle ``S``, and every later step is counted in array cycles from ``S``.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Array cycles, worst case
-   * - frame accumulation (first to last sample of the frame)
-     - 16
-   * - lane pins to elastic buffer write
-     - to be filled from the capture pipeline
-   * - release margin
-     - to be filled
+     - Cycles
+     - Reached at
+   * - lane pins to buffer write (deserializer, gearbox, three registers)
+     - 3.75 at most
+     - ``S + 11.75 + tpd/10 ns``
+   * - buffer write to release (synchronizer and margin)
+     - to ``RELEASE_CYCLE``
+     - ``S + 17``
    * - alignment delay
-     - 15
-   * - front end pipeline
-     - ``FRONT_END_LATENCY``
-   * - filterbank
-     - ``FILTER_LATENCY``
-   * - DFT with corner turns
-     - ``DFT_LATENCY``
+     - 0 to 15
+     - data of sample ``-d`` released at ``S + 17 - d``
+   * - front end (delay line read, pattern check, DC removal)
+     - 3
+     - ``S + 20``, filterbank entry
+   * - filterbank, branch 0 out
+     - 8
+     - ``S + 28``
+   * - frame accumulation and DFT with both corner turns
+     - 40
+     - ``S + 68``, subband 0 of elements 0 to 3
    * - beamformer
-     - ``BEAMFORMER_LATENCY``
-   * - framer and buffer
-     - to be filled
-   * - serializer and slot
-     - 16 plus the ODDRX2F path
+     - 13
+     - ``S + 81``, subband 0 of both beams
+   * - framer collection, header, check code and frame buffer
+     - 30
+     - ``S + 111``, slot start at the pins
+   * - slot
+     - 16
+     - ``S + 127``, last bit at the pins
+   * - output path (ODDRX2F, edge clock, pad)
+     - under 0.5
+     -
+
+The pin-to-pin latency is therefore ``1270 ns - 80 ns - tpd + 10 d`` plus the
+output path delay. At the smallest ``tpd`` (3.5 ns) and the largest alignment
+delay (15) it is 1336.5 ns plus the output path delay, 663 ns inside the 2 us
+limit. The output slot of sample ``n`` leaves at ``1110 ns + 10 n`` after the
+reference edge of cycle ``S``, whatever the converter timing.
+
+The filterbank's tag is complete only on the last output cycle of its frame
+(``out_first + 15``), because the valid count and the saturation flag depend on
+the frame's last sample. ``real_dft`` takes the tag at branch 15 and presents a
+complete tag with its ``out_first``. The filterbank starts a new epoch when
+``in_first`` carries timestamp 0, which happens only when an epoch is set.
