@@ -22,6 +22,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --report "$build/report.json" \
   --placed-svg "$build/placed.svg" \
   --textcfg "$build/ussuri_bf.config" \
+  --write "$build/routed.json" \
   --post-route "$root/flow/clock_sites.py" \
   --log "$build/pnr.log" > "$build/pnr.out" 2>&1
 pnr_status=$?
@@ -31,6 +32,10 @@ python3 "$root/scripts/timing_report.py" --log "$build/pnr.log" \
   --clock-plan "$root/doc/clock_reset.rst" "$build/report.json" > "$build/timing.txt"
 report_status=$?
 cat "$build/timing.txt"
+
+if [ -f "$build/routed.json" ]; then
+  python3 "$root/scripts/placement_png.py" "$build/routed.json" "$build/placement.png" || report_status=1
+fi
 
 if [ $pnr_status -ne 0 ] || [ $report_status -ne 0 ]; then
   echo "pnr: nextpnr status $pnr_status, timing report status $report_status" >&2

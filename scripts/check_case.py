@@ -1,0 +1,885 @@
+#!/usr/bin/env python3
+"""Check one top-level testbench run against the reference model and the timing rules."""
+
+import argparse
+import json
+import pathlib
+import sys
+import traceback
+from dataclasses import dataclass, field
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "refmodel"))
+
+import ussuri_model as model  # noqa: E402
+
+SAMPLE_PS = 10000
+SLOT_PS = 160000
+PIN_OFFSET_PS = 80000
+LATENCY_LIMIT_PS = 2_000_000
+HALF_BIT_PS = 10000 / 12
+IDENTITY = 0x55424630
+
+# register addresses
+CONTROL, STATUS, RESET, ACTIVATE, POINTING, OUTPUT_SHIFT = 0x001, 0x002, 0x004, 0x008, 0x009, 0x00A
+LOSS = {0: 0x014, 1: 0x016}
+JOIN = {0: 0x015, 1: 0x017}
+SYNC_MISMATCH, FRAMES_LOST, WEIGHT_REFUSED, EDGE_MAP = 0x034, 0x035, 0x033, 0x012
+ALIGNED_BIT = {0: 3, 1: 4}
+RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4}
+
+# window after a converter event in which its status bits may be either value
+DETECTION_PS = 12_000_000
+# a slot may be cut short this long after an output restart
+RESTART_PS = 400_000
+# and this long after the sync pulse that sets a new epoch
+EPOCH_RESTART_PS = 2_000_000
+# training, wait for a sync pulse and margin, in the short sync period of the cases
+ALIGN_WITHIN_US = 250.0
+# event code of a capture reset among the converter pin flags
+CAPTURE_RESET = 8
+# the first invalid sample may be a few samples before the event at the pins
+LEAD_PS = 200_000
+# window after a sync pulse or register write in which the frame header may show either value
+PROPAGATION_PS = 2_500_000
+
+
+@dataclass
+class Register:
+    kind: str
+    request_ps: int
+    request_cycle: int
+    taken_ps: int
+    taken_cycle: int
+    address: int
+    data: int
+    ok: bool
+    read_delay: int = -1
+
+
+@dataclass
+class Slot:
+    index: int
+    start_ps: int
+    end_ps: int
+    frame_errors: int
+    pairs: list
+    decoded: object = None
+
+
+@dataclass
+class Epoch:
+    frames: list = field(default_factory=list)
+    origin: int = -1
+    origin_ps: int = -1
+    trigger: str = ""
+    trigger_ps: int = -1
+
+
+class Report:
+    def __init__(self, quiet=False):
+        self.lines = []
+        self.quiet = quiet
+        self.figures = {}
+
+    def check(self, condition, text):
+        verdict = "PASS" if condition else "FAIL"
+        self.lines.append(f"{verdict} {text}")
+        print(f"{verdict} {text}", flush=True)
+        return condition
+
+    def info(self, text):
+        if not self.quiet:
+            print(f"INFO {text}", flush=True)
+
+    @property
+    def failed(self):
+        return sum(1 for line in self.lines if line.startswith("FAIL"))
+
+
+def parse_events(path):
+    events = {"register": [], "ready": [], "sync": [], "mark": [], "flags": [], "led": [], "late_mode": [],
+              "ready_low_wait": []}
+    pending_delay = []
+    for line in path.read_text().splitlines():
+        items = line.split()
+        if not items:
+            continue
+        kind = items[0]
+        if kind == "register":
+            register = Register(items[1], int(items[2]), int(items[3]), int(items[4]), int(items[5]),
+                                int(items[6], 16), int(items[7], 16), items[8] == "1")
+            if register.kind == "R" and pending_delay:
+                register.read_delay = pending_delay.pop(0)
+            events["register"].append(register)
+        elif kind == "read_valid":
+            pending_delay.append(int(items[2]))
+        elif kind == "ready":
+            events["ready"].append((int(items[1]), int(items[2]), int(items[3])))
+        elif kind == "sync":
+            events["sync"].append((int(items[1]), int(items[2])))
+        elif kind == "mark":
+            events["mark"].append((int(items[1]), int(items[2]), int(items[3])))
+        elif kind == "converter_flags":
+            events["flags"].append((int(items[1]), int(items[2]), int(items[3]), int(items[4])))
+        elif kind == "led":
+            events["led"].append((int(items[1]), items[2]))
+        elif kind == "late_mode":
+            events["late_mode"].append((int(items[1]), int(items[2])))
+        elif kind == "ready_low_wait":
+            events["ready_low_wait"].append((int(items[1]), int(items[2]), int(items[3]), int(items[4])))
+        elif kind in ("board_reset", "board_reset_release"):
+            events.setdefault(kind, []).append(int(items[1]))
+        elif kind == "link_clock_gap":
+            events.setdefault(kind, []).append((int(items[1]), int(items[2])))
+        elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count"):
+            events[kind] = items[1:]
+    return events
+
+
+def parse_slots(path):
+    slots = []
+    partial = []
+    for line in path.read_text().splitlines():
+        items = line.split()
+        if len(items) == 5 and items[0] == "partial":
+            partial.append((int(items[1]), int(items[2]), int(items[3]), int(items[4])))
+            continue
+        if len(items) != 13 or items[0] != "slot":
+            raise ValueError(f"unparsed slot line: {line}")
+        slots.append(Slot(int(items[1]), int(items[2]), int(items[3]), int(items[4]), [int(word, 16) for word in items[5:]]))
+    return slots, partial
+
+
+def reads_of(registers, address):
+    return [register for register in registers if register.kind == "R" and register.address == address and register.ok]
+
+
+def writes_of(registers, address):
+    return [register for register in registers if register.kind == "W" and register.address == address]
+
+
+def value_at(writes, time_ps, initial):
+    value = initial
+    for write in writes:
+        if write.taken_ps <= time_ps:
+            value = write.data
+    return value
+
+
+def window_values(writes, start_ps, end_ps, initial, transform):
+    """Register values that may apply to a frame whose values were taken between start and end."""
+    values = {transform(value_at(writes, start_ps, initial))}
+    for write in writes:
+        if start_ps < write.taken_ps <= end_ps:
+            values.add(transform(write.data))
+    return values
+
+
+class Checker:
+    def __init__(self, directory, report, model_shift=None):
+        self.directory = directory
+        self.report = report
+        self.case = json.loads((directory / "case.json").read_text())
+        self.name = self.case["name"]
+        self.config = self.case["resolved_config"]
+        stimulus = np.load(directory / "stimulus.npz")
+        self.samples = stimulus["samples"]
+        self.tpd = stimulus["tpd"]
+        self.flags = stimulus["flags"]
+        self.skews = stimulus["skews"]
+        self.weights = (stimulus["weights_i"], stimulus["weights_q"])
+        self.events = parse_events(directory / "events.txt")
+        self.slots, self.partial_slots = parse_slots(directory / "slots.txt")
+        self.registers = self.events["register"]
+        self.pulses = self.events["sync"]
+        self.model_shift = model_shift or {}
+        self.expect = self.case.get("expect", {})
+
+    # helpers
+    def pin_ps(self, converter, sample, lane=2):
+        return sample * SAMPLE_PS + PIN_OFFSET_PS + int(self.tpd[converter, sample]) + int(self.skews[converter, lane])
+
+    def check(self, condition, text):
+        return self.report.check(condition, text)
+
+    def run(self):
+        self.check_link()
+        self.check_registers()
+        self.split_epochs()
+        if not self.epochs:
+            self.check(False, "no epoch was set: no frame left the output with a timestamp")
+            return
+        self.find_origins()
+        self.find_validity()
+        self.check_frames()
+        self.check_grid()
+        self.check_latency()
+        self.check_status_bits()
+        self.check_converter_events()
+        self.check_resets()
+        self.check_counters()
+        figures = self.report.figures
+        if self.events.get("clkdivf_late_count"):
+            figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
+        if not self.model_shift:
+            (self.directory / "figures.json").write_text(json.dumps(figures, indent=1))
+
+    # output link
+    def check_link(self):
+        phase = self.events.get("link_phase")
+        self.check(len(self.slots) > 0, f"output slots decoded ({len(self.slots)})")
+        if not self.slots:
+            return
+        restarts = self.output_restarts()
+
+        def near_restart(start_ps, end_ps=None):
+            end_ps = start_ps if end_ps is None else end_ps
+            return any(start <= end_ps and start_ps <= end for start, end in restarts)
+
+        errors = [slot.index for slot in self.slots
+                  if slot.frame_errors and not near_restart(slot.start_ps, slot.end_ps)]
+        cut = [item for item in self.partial_slots if not near_restart(item[1], item[2])]
+        self.check(not errors and not cut,
+                   f"frame pair high for bits 0 to 47 of every slot, slots cut short only by a restart "
+                   f"({len(errors)} slots with frame errors, {len(cut)} cut short elsewhere, "
+                   f"{len(self.partial_slots)} cut short in all)")
+        if phase:
+            low, high, count, misaligned = float(phase[0]), float(phase[1]), int(phase[2]), int(phase[3])
+            self.report.figures["link_clock_to_data_ps"] = [low, high]
+            self.check(count > 0 and abs(low - HALF_BIT_PS) <= 50 and abs(high - HALF_BIT_PS) <= 50 and misaligned == 0,
+                       f"link clock edge centred on the data bits ({low:.0f} to {high:.0f} ps after a data change, "
+                       f"{count} changes, {misaligned} slots starting on a falling edge)")
+        else:
+            self.check(False, "link clock to data phase was not reported")
+        clock = self.events.get("link_clock")
+        if clock:
+            # the power-on reset may stop the clock pair
+            held = list(zip(self.events.get("board_reset", []), self.events.get("board_reset_release", [])[1:]))
+            gaps = [gap for gap in self.events.get("link_clock_gap", [])
+                    if not any(start <= gap[1] and gap[0] <= end + 1_000_000 for start, end in held)]
+            unlisted = int(clock[1]) > len(self.events.get("link_clock_gap", []))
+            self.check(not gaps and not unlisted,
+                       f"link clock runs without a gap outside power-on resets ({len(gaps)} gaps, "
+                       f"{clock[1]} in all, first {gaps[:2]})")
+        else:
+            self.check(False, "link clock gaps were not reported")
+        bad = []
+        for slot in self.slots:
+            slot.decoded = model.decode_frame(slot.pairs)
+            slot.intact = slot.decoded.check_ok and slot.decoded.marker_ok and slot.frame_errors == 0
+            if not (slot.intact and slot.decoded.reserved_zero) and not near_restart(slot.start_ps, slot.end_ps):
+                bad.append(slot.index)
+        self.check(not bad, f"marker, reserved bits and check code of every slot away from restarts "
+                            f"({len(bad)} bad, first {bad[:5]})")
+        gaps = self.events.get("link_clock_gap", [])
+        for slot in self.slots:
+            if any(slot.start_ps < gap_end and gap_start < slot.end_ps for gap_start, gap_end in gaps):
+                slot.intact = False
+        stretched = [slot.index for slot in self.slots if slot.decoded.check_ok and not slot.intact]
+        if stretched:
+            self.report.info(f"{self.name}: slots {stretched[:8]} span a stop of the link clock and are left out")
+        self.received = [slot for slot in self.slots if slot.decoded.marker_ok]
+        self.slots = [slot for slot in self.slots if slot.intact]
+    def output_restarts(self):
+        """Windows (start, end) in ps in which the output link may restart."""
+        triggers = []
+        for write in writes_of(self.registers, RESET):
+            if write.data & ((1 << RESET_BITS["output"]) | (1 << RESET_BITS["array"])):
+                triggers.append(write.taken_ps)
+        for write in writes_of(self.registers, CONTROL):
+            if write.data & 1:
+                triggers.append(write.taken_ps)
+        triggers += self.events.get("board_reset", [])
+        windows = [(time_ps, time_ps + RESTART_PS) for time_ps in triggers]
+        # a restart from a new epoch follows the next sync pulse
+        for time_ps in triggers + self.events.get("board_reset_release", []):
+            following = [pulse_ps for _, pulse_ps in self.pulses if pulse_ps > time_ps]
+            for pulse_ps in following[:3]:
+                windows.append((pulse_ps, pulse_ps + EPOCH_RESTART_PS))
+        return windows
+
+    # register port
+    def check_registers(self):
+        identity = reads_of(self.registers, 0x000)
+        self.check(bool(identity) and all(read.data == IDENTITY for read in identity),
+                   f"IDENTITY reads its constant ({[hex(read.data) for read in identity[:2]]})")
+        failed = [register for register in self.registers if not register.ok]
+        self.check(not failed, f"every register access completed ({len(failed)} without read data)")
+        delays = sorted({register.read_delay for register in self.registers if register.kind == "R" and register.ok})
+        self.check(delays == [2], f"read data valid two cycles after the request (seen {delays})")
+        refused = reads_of(self.registers, WEIGHT_REFUSED)
+        self.check(bool(refused) and refused[0].data == 0, "weight writes to the inactive bank accepted (WEIGHT_REFUSED 0)")
+
+    # epochs
+    def split_epochs(self):
+        self.epochs = []
+        current = None
+        self.idle_slots = []
+        for slot in self.slots:
+            header = slot.decoded.header
+            if header.idle:
+                self.idle_slots.append(slot)
+                continue
+            if current is None or header.timestamp <= current.frames[-1].decoded.header.timestamp:
+                current = Epoch()
+                self.epochs.append(current)
+            current.frames.append(slot)
+        self.epochs = [epoch for epoch in self.epochs if epoch.frames]
+        bad_idle = [slot.index for slot in self.idle_slots
+                    if slot.decoded.header.timestamp != 0 or slot.decoded.header.element_valid != 0
+                    or slot.decoded.beam_i.any() or slot.decoded.beam_q.any()]
+        self.check(not bad_idle, f"idle frames carry zero timestamp, mask and payload ({len(self.idle_slots)} idle, "
+                                 f"{len(bad_idle)} wrong)")
+        self.report.info(f"{self.name}: {len(self.epochs)} epochs with "
+                         f"{[len(epoch.frames) for epoch in self.epochs]} frames")
+
+    def triggers(self):
+        """Events after which the next sync pulse sets an epoch: power-on, array resets and resyncs."""
+        found = [(time_ps, "power-on") for time_ps in self.events.get("board_reset_release", [])]
+        rises = [item for item in self.events["ready"] if item[2] == 1]
+        for write in writes_of(self.registers, RESET):
+            if write.data & (1 << RESET_BITS["array"]):
+                # the array leaves reset when the register port is ready again
+                after = [time_ps for time_ps, cycle, _ in rises if cycle > write.taken_cycle]
+                found.append((after[0] if after else write.taken_ps + 16 * SAMPLE_PS, "array reset"))
+        for write in writes_of(self.registers, CONTROL):
+            if write.data & 1:
+                found.append((write.taken_ps, "resync"))
+        return sorted(found)
+
+    def find_origins(self):
+        """Sync pulse of each epoch: the first after its trigger, or the second when the first came within the
+        guard time after the trigger; the choice between those two is made by the slot timing of the first
+        epoch."""
+        triggers = self.triggers()
+        guard = self.case.get("sync_guard_us", 0.3) * 1_000_000
+        reference = None
+        for number, epoch in enumerate(self.epochs):
+            first = epoch.frames[0]
+            if first.decoded.header.timestamp != 0 and number > 0:
+                # the output restarted inside an epoch
+                epoch.origin = self.epochs[number - 1].origin
+                epoch.origin_ps = self.epochs[number - 1].origin_ps
+                epoch.trigger = "continued"
+                continue
+            before = [item for item in triggers if item[0] < first.start_ps]
+            if not before:
+                self.check(False, f"epoch {number}: no power-on, reset or resync before its first frame")
+                continue
+            trigger_ps, trigger = before[-1]
+            candidates = [pulse for pulse in self.pulses if trigger_ps < pulse[1] < first.start_ps]
+            if not candidates:
+                self.check(False, f"epoch {number}: no sync pulse between the {trigger} and the first frame")
+                continue
+            allowed = candidates[:2] if candidates[0][1] - trigger_ps <= guard else candidates[:1]
+            chosen = allowed[-1] if reference is None else None
+            if reference is not None:
+                for pulse in allowed:
+                    if first.end_ps - (pulse[0] + first.decoded.header.timestamp) * SAMPLE_PS == reference:
+                        chosen = pulse
+                if chosen is None:
+                    chosen = allowed[-1]
+                    matching = [pulse for pulse in candidates
+                                if first.end_ps - pulse[0] * SAMPLE_PS == reference]
+                    self.check(False, f"epoch {number}: set by the first sync pulse after the {trigger} "
+                                      f"(the slot timing fits pulse {matching[:1]} instead of {allowed})")
+            epoch.origin, epoch.origin_ps = chosen
+            epoch.trigger, epoch.trigger_ps = trigger, trigger_ps
+            if reference is None:
+                reference = first.end_ps - (epoch.origin + first.decoded.header.timestamp) * SAMPLE_PS
+            self.report.info(f"{self.name}: epoch {number} set by the sync pulse at sample {epoch.origin} after the "
+                             f"{trigger} at {trigger_ps / 1e6:.3f} us")
+
+    # converter validity from LOSS and JOIN
+    def find_validity(self):
+        for number, epoch in enumerate(self.epochs):
+            if epoch.trigger == "continued":
+                epoch.validity = self.epochs[number - 1].validity
+                continue
+            end_ps = self.epochs[number + 1].origin_ps if number + 1 < len(self.epochs) else 1 << 62
+            # registers read after the next reset or resync no longer describe this epoch
+            stops = self.events.get("board_reset", []) + [
+                write.taken_ps for write in self.registers if write.kind == "W" and (
+                    (write.address == RESET and write.data & (1 << RESET_BITS["array"])) or
+                    (write.address == CONTROL and write.data & 1))]
+            end_ps = min([end_ps] + [time_ps for time_ps in stops if time_ps > epoch.origin_ps])
+            epoch.validity = []
+            epoch.end_ps = end_ps
+            poll_ps = int(self.case.get("poll_us", 2.0) * 1_000_000) + 500_000
+            for converter in (0, 1):
+                status = reads_of(self.registers, STATUS)
+                intervals = []
+                # a value counts when it changes; the first JOIN of the epoch also counts while aligned
+                for address in (JOIN[converter], LOSS[converter]):
+                    previous = None
+                    first = True
+                    for read in reads_of(self.registers, address):
+                        if read.taken_ps <= epoch.origin_ps:
+                            previous = read.data
+                            continue
+                        if read.taken_ps >= end_ps:
+                            break
+                        index_now = (read.taken_ps - epoch.origin_ps) // SAMPLE_PS
+                        changed = read.data != previous
+                        previous = read.data
+                        if read.data > index_now:
+                            continue
+                        if address == JOIN[converter]:
+                            nearby = [item for item in status if abs(item.taken_ps - read.taken_ps) <= poll_ps
+                                      and epoch.origin_ps < item.taken_ps < end_ps]
+                            aligned = any(item.data >> ALIGNED_BIT[converter] & 1 for item in nearby)
+                            if (changed or first) and aligned and not any(item[0] == read.data for item in intervals):
+                                intervals.append([read.data, None])
+                            first = False
+                        elif changed:
+                            for interval in intervals:
+                                if interval[0] < read.data and interval[1] is None:
+                                    interval[1] = read.data
+                intervals.sort()
+                epoch.validity.append([tuple(interval) for interval in intervals])
+            self.report.info(f"{self.name}: epoch {number} validity A {epoch.validity[0]}, B {epoch.validity[1]}")
+
+            # every converter aligns within the training budget of the epoch's start
+            within_ps = int(self.expect.get("align_within_us", ALIGN_WITHIN_US) * 1_000_000)
+            last_ps = min(end_ps, self.slots[-1].start_ps if self.slots else 0)
+            if last_ps - epoch.trigger_ps >= within_ps:
+                late = [letter for converter, letter in enumerate("AB") if not any(
+                    epoch.origin_ps + join * SAMPLE_PS <= epoch.trigger_ps + within_ps
+                    for join, _ in epoch.validity[converter])]
+                self.check(not late, f"epoch {number}: both converters aligned within "
+                                     f"{within_ps / 1e6:.0f} us of the {epoch.trigger} (not aligned: {late})")
+
+    # frames against the model
+    def with_power_on(self, writes, value):
+        """Writes of a configuration register with its reset value at every board reset."""
+        resets = [Register("W", time_ps, 0, time_ps, 0, 0, value, True)
+                  for time_ps in self.events.get("board_reset", [])]
+        return sorted(writes + resets, key=lambda register: register.taken_ps)
+
+    def frame_configs(self, epoch):
+        """Bank, pointings and shifts per frame, taken from the headers after checking them against the writes."""
+        pointing_writes = self.with_power_on(writes_of(self.registers, POINTING), 0)
+        shift_writes = self.with_power_on(writes_of(self.registers, OUTPUT_SHIFT), 0x44)
+        activate_writes = self.with_power_on(writes_of(self.registers, ACTIVATE), 0)
+        configs = {}
+        wrong = []
+        for slot in epoch.frames:
+            header = slot.decoded.header
+            start = slot.start_ps - LATENCY_LIMIT_PS - SLOT_PS
+            pointings = window_values(pointing_writes, start, slot.start_ps, 0, lambda v: (v & 0x7F, v >> 8 & 0x7F))
+            shifts = window_values(shift_writes, start, slot.start_ps, 0x44, lambda v: (v & 0xF, v >> 4 & 0xF))
+            banks = window_values(activate_writes, start, slot.start_ps, 0, lambda v: v & 1)
+            if header.pointing not in pointings or header.shift not in shifts or header.bank not in banks:
+                wrong.append((slot.index, header.bank, header.pointing, header.shift))
+            configs[header.timestamp // 16] = model.FrameConfig(header.bank, tuple(header.pointing), tuple(header.shift))
+        return configs, wrong
+
+    def check_frames(self):
+        total_wrong = 0
+        total_frames = 0
+        align_delay = self.config["align_delay"]
+        for number, epoch in enumerate(self.epochs):
+            if epoch.origin < 0:
+                continue
+            configs, wrong_config = self.frame_configs(epoch)
+            self.check(not wrong_config, f"epoch {number}: bank, pointings and shifts in the headers follow the "
+                                         f"register writes ({len(wrong_config)} wrong, first {wrong_config[:2]})")
+            frames = max(configs) + 1
+            history = 16
+            start = epoch.origin - history
+            converter_samples = np.zeros((8, frames * 16 + history), dtype=np.int64)
+            for element in range(8):
+                shift = self.model_shift.get("AB"[element // 4], 0)
+                first = start - shift
+                indices = np.arange(first, first + converter_samples.shape[1])
+                inside = (indices >= 0) & (indices < self.samples.shape[1])
+                converter_samples[element, inside] = self.samples[element, indices[inside]]
+            frame_config = [configs.get(frame, model.FrameConfig()) for frame in range(frames)]
+            result = model.run_segment(converter_samples, epoch.validity, align_delay, frame_config, self.weights,
+                                       dc_enable=self.config["dc_enable"], first_index=-history, frames=frames)
+            mismatches = {}
+            for slot in epoch.frames:
+                frame = slot.decoded.header.timestamp // 16
+                differences = model.compare_frame(result.headers[frame], result.beams(frame), slot.pairs)
+                if differences:
+                    mismatches[slot.index] = (frame, differences)
+            total_frames += len(epoch.frames)
+            total_wrong += len(mismatches)
+            kinds = {}
+            for frame, differences in mismatches.values():
+                for difference in differences:
+                    kind = difference.split(":")[0].split("[")[0]
+                    kinds[kind] = kinds.get(kind, 0) + 1
+            valid_frames = sum(1 for slot in epoch.frames if slot.decoded.header.element_valid)
+            detail = ""
+            if mismatches:
+                index, (frame, differences) = next(iter(mismatches.items()))
+                detail = f"; first at slot {index} frame {frame}: {differences[:3]}; kinds {kinds}"
+            self.check(not mismatches, f"epoch {number}: every beam sample and header field matches the model "
+                                       f"({len(epoch.frames)} frames, {valid_frames} with valid elements, "
+                                       f"{len(mismatches)} wrong{detail})")
+            epoch.mismatches = mismatches
+            epoch.result = result
+            if mismatches and not self.model_shift and valid_frames:
+                self.diagnose(number, epoch, configs, frames)
+        self.report.figures["frames_checked"] = total_frames
+        self.report.figures["frames_wrong"] = total_wrong
+        if total_frames:
+            valid = sum(1 for epoch in self.epochs for slot in epoch.frames
+                        if slot.decoded.header.element_valid == 0xFF)
+            minimum = self.expect.get("min_valid_frames", 1)
+            self.check(valid >= minimum, f"enough frames with all eight elements valid ({valid}, at least {minimum})")
+
+    # slot grid
+    def check_grid(self):
+        restarts = self.output_restarts()
+        starts = {epoch.frames[0].index for epoch in self.epochs}
+        odd = []
+        for previous, slot in zip(self.slots, self.slots[1:]):
+            gap = slot.start_ps - previous.start_ps
+            if abs(gap - SLOT_PS) <= 2 or slot.index in starts:
+                continue
+            if any(start <= slot.start_ps <= end + 3_000_000 for start, end in restarts):
+                continue
+            odd.append((slot.index, gap))
+        self.check(not odd, f"slots every 160 ns except where the output restarts ({len(odd)} other gaps, "
+                            f"first {odd[:4]})")
+
+    def diagnose(self, number, epoch, configs, frames):
+        """Report the converter sample shifts, if any, under which the epoch matches the model."""
+        align_delay = self.config["align_delay"]
+        frame_config = [configs.get(frame, model.FrameConfig()) for frame in range(frames)]
+        history = 16
+        matches = []
+        for shift_a in range(-2, 3):
+            for shift_b in range(-2, 3):
+                converter_samples = np.zeros((8, frames * 16 + history), dtype=np.int64)
+                for element in range(8):
+                    first = epoch.origin - history - (shift_a if element < 4 else shift_b)
+                    indices = np.arange(first, first + converter_samples.shape[1])
+                    inside = (indices >= 0) & (indices < self.samples.shape[1])
+                    converter_samples[element, inside] = self.samples[element, indices[inside]]
+                result = model.run_segment(converter_samples, epoch.validity, align_delay, frame_config,
+                                           self.weights, dc_enable=self.config["dc_enable"], first_index=-history,
+                                           frames=frames)
+                wrong = sum(1 for slot in epoch.frames if slot.decoded.header.element_valid and model.compare_frame(
+                    result.headers[slot.decoded.header.timestamp // 16],
+                    result.beams(slot.decoded.header.timestamp // 16), slot.pairs))
+                if wrong == 0:
+                    matches.append((shift_a, shift_b))
+        self.report.info(f"{self.name}: epoch {number} frames with valid elements match the model with converter "
+                         f"(A, B) samples late by {matches if matches else 'no shift within 2 samples'}")
+        self.report.figures.setdefault("sample_shift_matches", []).append([number, matches])
+
+    # latency
+    def check_latency(self):
+        relative = set()
+        pin_to_pin = []
+        align_delay = self.config["align_delay"]
+        for number, epoch in enumerate(self.epochs):
+            if epoch.origin < 0:
+                continue
+            previous = None
+            spacing_wrong = 0
+            for slot in epoch.frames:
+                timestamp = slot.decoded.header.timestamp
+                sample = epoch.origin + timestamp
+                relative.add(slot.end_ps - sample * SAMPLE_PS)
+                for element in range(8):
+                    converter = element // 4
+                    source = sample - align_delay[element]
+                    if 0 <= source < self.tpd.shape[1]:
+                        pin_to_pin.append(slot.end_ps - self.pin_ps(converter, source, 2 + 2 * (element % 4)))
+                if previous is not None and slot.start_ps - previous.start_ps != SLOT_PS * (
+                        timestamp - previous.decoded.header.timestamp) // 16:
+                    spacing_wrong += 1
+                previous = slot
+            self.check(spacing_wrong == 0, f"epoch {number}: slots follow the frame timestamps at 160 ns per frame "
+                                           f"({spacing_wrong} off)")
+        if not pin_to_pin:
+            self.check(False, "latency could not be measured")
+            return
+        self.report.figures["output_after_reference_ps"] = sorted(relative)
+        self.report.figures["pin_to_pin_ps"] = [min(pin_to_pin), max(pin_to_pin)]
+        spread = max(relative) - min(relative)
+        self.check(spread == 0, f"slot end after the reference edge of its first sample identical in every frame, "
+                                f"reset and resync ({sorted(relative)[:4]} ps, spread {spread} ps)")
+        self.check(max(pin_to_pin) < LATENCY_LIMIT_PS,
+                   f"pin-to-pin latency below 2 us ({min(pin_to_pin) / 1000:.3f} to {max(pin_to_pin) / 1000:.3f} ns)")
+        expected = self.expect.get("output_after_reference_ps")
+        if expected is not None:
+            self.check(sorted(relative) == [expected],
+                       f"slot end after the reference edge equals the figure of the other cases ({expected} ps)")
+
+    # asynchronous status bits
+    def converter_event_times(self, converter):
+        """Times (ps) at which the converter was disturbed: pin events and capture resets."""
+        times = []
+        for item in self.events["flags"]:
+            if item[0] == converter and item[2]:
+                times.append(item[3])
+        for write in writes_of(self.registers, RESET):
+            if write.data & (1 << converter) or write.data & (1 << RESET_BITS["array"]):
+                times.append(write.taken_ps)
+        times += self.events.get("board_reset", [])
+        return sorted(times)
+
+    def check_status_bits(self):
+        for converter, name in ((0, "aligned_a"), (1, "aligned_b")):
+            disturbances = self.converter_event_times(converter)
+            wrong = []
+            for epoch in self.epochs:
+                if epoch.origin < 0:
+                    continue
+                joins = [interval[0] for interval in epoch.validity[converter]]
+                join_times = [epoch.origin_ps + join * SAMPLE_PS for join in joins]
+                for slot in epoch.frames:
+                    observed = getattr(slot.decoded.header, name)
+                    near = any(-LEAD_PS <= slot.start_ps - time_ps <= DETECTION_PS for time_ps in disturbances) or any(
+                        0 <= slot.start_ps - time_ps <= PROPAGATION_PS for time_ps in join_times)
+                    if near:
+                        continue
+                    sample = (slot.start_ps - epoch.origin_ps) // SAMPLE_PS
+                    expected = any(join <= sample and (loss is None or sample < loss)
+                                   for join, loss in epoch.validity[converter])
+                    if observed != expected:
+                        wrong.append(slot.index)
+            self.check(not wrong, f"{name} follows the converter state away from events ({len(wrong)} frames wrong, "
+                                  f"first {wrong[:4]})")
+
+        # phase alarms
+        for name in ("phase_alarm_a", "phase_alarm_b"):
+            raised = [slot.index for slot in self.slots if getattr(slot.decoded.header, name)]
+            expectation = self.expect.get(name)
+            if expectation is None:
+                self.report.info(f"{self.name}: {name} set in {len(raised)} frames")
+            elif expectation:
+                self.check(bool(raised), f"{name} raised ({len(raised)} frames)")
+            else:
+                self.check(not raised, f"{name} never raised ({len(raised)} frames)")
+
+        # an edge in the held quarter must raise the alarm
+        status = reads_of(self.registers, STATUS)
+        held_phase = {}
+        for converter in (0, 1):
+            missed = []
+            captures = reads_of(self.registers, 0x010 + converter)
+            for read in reads_of(self.registers, EDGE_MAP):
+                before = [capture for capture in captures if capture.taken_ps < read.taken_ps]
+                if not before:
+                    continue
+                held = before[-1].data & 3
+                held_phase[converter] = held
+                quarters = read.data >> (4 * converter) & 0xF
+                if not quarters >> held & 1:
+                    continue
+                nearby = [item for item in status if abs(item.taken_ps - read.taken_ps) <= 2_500_000]
+                if not any(item.data >> (1 + converter) & 1 for item in nearby):
+                    continue
+                if not any(item.data >> (5 + converter) & 1 for item in nearby):
+                    missed.append(read.taken_ps)
+            self.check(not missed, f"phase alarm {'AB'[converter]} raised whenever the edge map has a write edge "
+                                   f"in the held quarter ({len(missed)} reads without it, "
+                                   f"first at {[round(time_ps / 1e6, 2) for time_ps in missed[:3]]} us)")
+
+        # sync mismatch against pulses off the epoch
+        off_epoch = []
+        for number, epoch in enumerate(self.epochs):
+            if epoch.origin < 0:
+                continue
+            end_ps = getattr(epoch, "end_ps", 1 << 62)
+            for sample, time_ps in self.pulses:
+                if epoch.origin_ps < time_ps < end_ps and (sample - epoch.origin) % 16:
+                    served = any(epoch2.origin == sample for epoch2 in self.epochs)
+                    if not served:
+                        off_epoch.append(time_ps)
+        flagged = [slot for slot in self.slots if slot.decoded.header.sync_mismatch]
+        unexplained = [slot.index for slot in flagged
+                       if not any(0 <= slot.start_ps - time_ps <= PROPAGATION_PS for time_ps in off_epoch)]
+        missed = [time_ps for time_ps in off_epoch
+                  if time_ps < self.slots[-1].start_ps - PROPAGATION_PS and not any(
+                      0 <= slot.start_ps - time_ps <= PROPAGATION_PS for slot in flagged)]
+        self.check(not unexplained and not missed,
+                   f"sync_mismatch flagged after each of {len(off_epoch)} pulses off the epoch and nowhere else "
+                   f"({len(unexplained)} unexplained, {len(missed)} missed)")
+        self.off_epoch = off_epoch
+
+        # activation pending
+        activations = [write.taken_ps for write in writes_of(self.registers, ACTIVATE)]
+        pending = [slot.index for slot in self.slots if slot.decoded.header.activation_pending
+                   and not any(0 <= slot.start_ps - time_ps <= PROPAGATION_PS for time_ps in activations)]
+        self.check(not pending, f"activation_pending only after an activation ({len(pending)} frames outside)")
+
+    # converter loss and rejoin
+    def check_converter_events(self):
+        for converter in (0, 1):
+            letter = "AB"[converter]
+            flagged = [item for item in self.events["flags"] if item[0] == converter]
+            starts = []
+            previous = 0
+            for _, sample, flags, base_ps in flagged:
+                if flags and not previous:
+                    starts.append((sample, flags, base_ps))
+                if not flags and previous:
+                    starts[-1] = starts[-1] + (sample, base_ps)
+                previous = flags
+            # a capture reset through the register port, taken as an event on the sample at the pins then
+            for write in writes_of(self.registers, RESET):
+                if write.data & (1 << converter) and not write.data & (1 << RESET_BITS["array"]):
+                    starts.append((write.taken_ps // SAMPLE_PS, CAPTURE_RESET, write.taken_ps))
+            starts.sort(key=lambda item: item[2])
+            for start in starts:
+                sample, flags, base_ps = start[:3]
+                epoch = next((epoch for epoch in reversed(self.epochs)
+                              if epoch.origin >= 0 and epoch.origin_ps <= base_ps), None)
+                if epoch is None:
+                    continue
+                index = sample - epoch.origin
+                valid_then = any(join <= index and (loss is None or loss > index - 24)
+                                 for join, loss in epoch.validity[converter])
+                if not valid_then:
+                    self.report.info(f"{self.name}: converter {letter} event at sample {index} found it invalid "
+                                     f"already")
+                    continue
+                losses = [interval[1] for interval in epoch.validity[converter] if interval[1] is not None]
+                after = [loss for loss in losses if loss >= index - 24]
+                if flags == CAPTURE_RESET:
+                    bound = (index - 24, index + 4)
+                    label = "capture reset"
+                elif flags & 1:
+                    bound = (index - 4, index)
+                    label = "bit clock stopped"
+                else:
+                    bound = (index, index)
+                    label = "frame clock error" if flags & 2 else "lanes idle"
+                loss = after[0] if after else None
+                self.check(loss is not None and bound[0] <= loss <= bound[1],
+                           f"converter {letter} {label}: LOSS at the first missing sample (event at sample {index}, "
+                           f"LOSS {loss}, allowed {bound[0]} to {bound[1]})")
+                # rejoin
+                restore_ps = start[4] if len(start) > 4 else base_ps
+                joins = [interval[0] for interval in epoch.validity[converter] if interval[0] > index]
+                if not joins:
+                    ended = [other for other in self.epochs if other.origin_ps > epoch.origin_ps]
+                    if ended:
+                        self.report.info(f"{self.name}: converter {letter} did not rejoin after the {label} before "
+                                         f"the next epoch")
+                        continue
+                    expected = self.expect.get("rejoin", True)
+                    self.check(not expected, f"converter {letter} rejoined after the {label} (no JOIN seen)")
+                    continue
+                join = joins[0]
+                join_ps = epoch.origin_ps + join * SAMPLE_PS
+                on_pulse = any(pulse == epoch.origin + join for pulse, _ in self.pulses)
+                self.check(on_pulse, f"converter {letter} rejoined on a sync pulse after the {label} (JOIN {join})")
+                valid = [slot for slot in epoch.frames
+                         if (epoch.origin + slot.decoded.header.timestamp) * SAMPLE_PS > base_ps and
+                         all(slot.decoded.header.element_valid >> (4 * converter + element) & 1 for element in range(4))]
+                if valid:
+                    from_loss = valid[0].end_ps - base_ps
+                    self.report.figures.setdefault("time_to_valid_us", []).append(
+                        [letter, label, round((valid[0].end_ps - restore_ps) / 1e6, 3), round(from_loss / 1e6, 3),
+                         round((join_ps - restore_ps) / 1e6, 3)])
+                    self.check(from_loss <= 1_000_000_000,
+                               f"converter {letter} valid again within 1 ms of the {label} "
+                               f"({(valid[0].end_ps - restore_ps) / 1e6:.3f} us after it ended, "
+                               f"{from_loss / 1e6:.3f} us after it began)")
+                else:
+                    self.check(False, f"converter {letter} valid again after the {label} (no valid frame seen)")
+            # the other converter is untouched
+            other = 1 - converter
+            if starts and not [item for item in self.events["flags"] if item[0] == other and item[2]] and not any(
+                    write.data & ((1 << other) | (1 << RESET_BITS["array"]))
+                    for write in writes_of(self.registers, RESET)) and not self.events.get("board_reset"):
+                intervals = [len(epoch.validity[other]) for epoch in self.epochs if epoch.origin >= 0]
+                self.check(all(count <= 1 for count in intervals),
+                           f"converter {'AB'[other]} kept flowing while converter {letter} was disturbed "
+                           f"(intervals per epoch {intervals})")
+
+    # accesses right after resets
+    def check_resets(self):
+        ready = self.events["ready"]
+        for write in writes_of(self.registers, RESET):
+            domains = [name for name, bit in RESET_BITS.items() if write.data >> bit & 1]
+            label = f"{'+'.join(domains)} reset at {write.taken_ps / 1e6:.3f} us"
+            after = [register for register in self.registers if register.taken_ps > write.taken_ps][:6]
+            marker_writes = [register for register in after if register.kind == "W" and register.address == 0x030]
+            marker_reads = [register for register in after if register.kind == "R" and register.address == 0x030]
+            if not marker_writes or not marker_reads:
+                self.check(False, f"{label}: accesses after the reset were logged")
+                continue
+            marker = marker_writes[0]
+            self.check(marker_reads[0].data == marker.data,
+                       f"{label}: write right after the reset read back ({marker_reads[0].data:#x} vs {marker.data:#x})")
+            if "array" in domains:
+                lows = [item for item in ready if item[1] >= write.taken_cycle and item[2] == 0]
+                highs = [item for item in ready if lows and item[1] > lows[0][1] and item[2] == 1]
+                if not lows or not highs:
+                    self.check(False, f"{label}: register_ready fell and rose")
+                    continue
+                self.check(marker is after[0] and marker.taken_cycle == highs[0][1]
+                           and lows[0][1] <= marker.request_cycle <= highs[0][1],
+                           f"{label}: request held through the reset taken in the first ready cycle "
+                           f"(taken in cycle {marker.taken_cycle}, ready from {highs[0][1]}, "
+                           f"low for {highs[0][1] - lows[0][1]} cycles)")
+                before = [register for register in self.registers if register.taken_ps < write.taken_ps]
+                for address, name in ((POINTING, "POINTING"), (OUTPUT_SHIFT, "OUTPUT_SHIFT")):
+                    written = [register for register in before if register.kind == "W" and register.address == address]
+                    reads = [register for register in after if register.kind == "R" and register.address == address]
+                    if written and reads:
+                        self.check(reads[0].data == written[-1].data,
+                                   f"{label}: {name} kept through the array reset ({reads[0].data:#x})")
+            else:
+                dropped = [item for item in ready if write.taken_cycle <= item[1] <= write.taken_cycle + 40 and item[2] == 0]
+                offsets = [register.taken_cycle - write.taken_cycle for register in after]
+                self.check(not dropped and all(register.ok for register in after) and offsets[:2] == [16, 17],
+                           f"{label}: register port kept serving across the end of the reset "
+                           f"(accesses {offsets} cycles after the reset write)")
+
+    def check_counters(self):
+        final = {}
+        for address in (SYNC_MISMATCH, FRAMES_LOST):
+            reads = reads_of(self.registers, address)
+            final[address] = reads[-1].data if reads else None
+        self.report.figures["sync_mismatch_count"] = final[SYNC_MISMATCH]
+        self.report.figures["frames_lost_count"] = final[FRAMES_LOST]
+        expected = len([time_ps for time_ps in self.off_epoch if time_ps < self.registers[-1].taken_ps])
+        self.check(final[SYNC_MISMATCH] == expected,
+                   f"SYNC_MISMATCH counts the pulses off the epoch (read {final[SYNC_MISMATCH]}, expected {expected})")
+        missing = 0
+        for epoch in self.epochs:
+            first, last = epoch.frames[0].start_ps, epoch.frames[-1].start_ps
+            stamps = sorted({slot.decoded.header.timestamp for slot in self.received
+                             if first <= slot.start_ps <= last and not slot.decoded.header.idle})
+            missing += sum((b - a) // 16 - 1 for a, b in zip(stamps, stamps[1:]) if b > a)
+        self.report.info(f"{self.name}: FRAMES_LOST {final[FRAMES_LOST]}, {missing} timestamps missing at the output")
+        self.check(final[FRAMES_LOST] is not None and final[FRAMES_LOST] >= missing,
+                   f"FRAMES_LOST ({final[FRAMES_LOST]}) covers the frames missing at the output ({missing})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("directory", type=pathlib.Path)
+    parser.add_argument("--model-shift", action="append", default=[],
+                        help="CONVERTER:SAMPLES, feed the model a converter's samples this many samples late")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+    shift = {}
+    for item in args.model_shift:
+        converter, samples = item.split(":")
+        shift[converter] = int(samples)
+    report = Report(args.quiet)
+    try:
+        Checker(args.directory, report, shift).run()
+    except Exception as error:
+        report.check(False, f"checker stopped: {type(error).__name__}: {error}")
+        traceback.print_exc()
+    print(f"{len(report.lines) - report.failed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

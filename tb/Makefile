@@ -1,0 +1,40 @@
+ROOT := $(abspath ..)
+BUILD ?= $(ROOT)/build/sim
+JOBS ?= 4
+
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator top clean
+
+all: ecp5 top
+
+# primitive models
+MODELS := $(ROOT)/sim/ecp5/ecp5_primitives.v
+
+ecp5: ecp5-icarus ecp5-verilator
+
+ecp5-icarus:
+	mkdir -p $(BUILD)/ecp5
+	iverilog -g2012 -o $(BUILD)/ecp5/selftest.vvp -s ecp5_selftest $(MODELS) ecp5/ecp5_selftest.sv
+	vvp -n $(BUILD)/ecp5/selftest.vvp | tee $(BUILD)/ecp5/icarus.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ecp5/icarus.log
+
+ecp5-verilator:
+	mkdir -p $(BUILD)/ecp5
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module ecp5_selftest \
+	  -Mdir $(BUILD)/ecp5/verilator $(MODELS) ecp5/ecp5_selftest.sv > $(BUILD)/ecp5/verilator_build.log
+	$(BUILD)/ecp5/verilator/Vecp5_selftest | tee $(BUILD)/ecp5/verilator.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ecp5/verilator.log
+
+# top-level testbench
+RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
+TOP_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
+REGISTER_PATH ?= dut.control
+
+top: $(BUILD)/top/Vtb_top
+
+$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/tb_top.sv
+	mkdir -p $(BUILD)/top
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module tb_top \
+	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) top/tb_top.sv
+
+clean:
+	rm -rf $(BUILD)

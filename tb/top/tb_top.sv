@@ -1,0 +1,448 @@
+`timescale 1ps/1ps
+
+`ifndef TB_ARRAY_CLK
+`define TB_ARRAY_CLK dut.array_clk
+`endif
+
+// hierarchy holding the register port signals
+`ifndef TB_REGISTER_PATH
+`define TB_REGISTER_PATH dut
+`endif
+
+module tb_top;
+  import ecp5_sim::*;
+
+  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_SYNCS = 1 << 14;
+  localparam real SAMPLE_PS = 10000.0;
+  localparam real BIT_PS = 10000.0 / 6.0;
+  localparam real PIN_OFFSET_PS = 80000.0;
+
+  // script opcodes
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_CYCLES = 3;
+  localparam int OP_LATE = 4;
+  localparam int OP_MARK = 5;
+  localparam int OP_WAIT_RESET = 6;
+  localparam int OP_BOARD_RESET = 7;
+
+  string case_dir;
+  integer events_file;
+  integer slots_file;
+
+  // case settings
+  integer sample_count;
+  longint run_ps;
+  longint board_reset_ps;
+  integer sync_count;
+  integer skew_ps[0:1][0:9];
+  logic [95:0] samples[0:MAX_SAMPLES-1];
+  logic [31:0] sync_samples[0:MAX_SYNCS-1];
+  logic [31:0] timing_a[0:MAX_SAMPLES-1];
+  logic [31:0] timing_b[0:MAX_SAMPLES-1];
+  bit settings_loaded = 1'b0;
+
+  // pins
+  reg ref_clk = 1'b0;
+  reg board_sync = 1'b0;
+  reg board_reset_n = 1'b0;
+  reg pin[0:1][0:9];
+  wire [7:0] link_data;
+  wire link_clk;
+  wire link_frame;
+  wire [3:0] status_led;
+  wire adc_a_spi_cs_n, adc_b_spi_cs_n, adc_a_reset, adc_b_reset, adc_spi_sclk;
+  wire adc_spi_sdio;
+  wire rgmii_txc, rgmii_tx_ctl;
+  wire [3:0] rgmii_txd;
+  wire phy_mdc, phy_mdio, phy_reset_n;
+
+  initial
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 10; s++)
+        pin[c][s] = 1'b0;
+
+  ussuri_bf_top dut (
+    .ref_clk(ref_clk),
+    .board_sync(board_sync),
+    .adc_a_dco(pin[0][0]), .adc_b_dco(pin[1][0]),
+    .adc_a_fco(pin[0][1]), .adc_b_fco(pin[1][1]),
+    .adc_a_lane({pin[0][9], pin[0][8], pin[0][7], pin[0][6], pin[0][5], pin[0][4], pin[0][3], pin[0][2]}),
+    .adc_b_lane({pin[1][9], pin[1][8], pin[1][7], pin[1][6], pin[1][5], pin[1][4], pin[1][3], pin[1][2]}),
+    .adc_a_spi_cs_n(adc_a_spi_cs_n), .adc_b_spi_cs_n(adc_b_spi_cs_n),
+    .adc_a_reset(adc_a_reset), .adc_b_reset(adc_b_reset),
+    .adc_spi_sclk(adc_spi_sclk), .adc_spi_sdio(adc_spi_sdio),
+    .link_data(link_data), .link_clk(link_clk), .link_frame(link_frame),
+    .eth_ref_clk(ref_clk), .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'b0),
+    .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
+    .phy_mdc(phy_mdc), .phy_mdio(phy_mdio), .phy_reset_n(phy_reset_n),
+    .board_reset_n(board_reset_n),
+    .status_led(status_led)
+  );
+
+  // settings
+  initial begin
+    integer file;
+    integer code;
+    integer value;
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      $fatal(1, "tb_top: +case_dir= is required");
+    if (!$value$plusargs("late_match=%s", clkdivf_late_match))
+      clkdivf_late_match = "";
+
+    file = $fopen({case_dir, "/tb.cfg"}, "r");
+    if (file == 0)
+      $fatal(1, "tb_top: cannot open %s/tb.cfg", case_dir);
+    code = $fscanf(file, "%d", sample_count);
+    code = $fscanf(file, "%d", run_ps);
+    code = $fscanf(file, "%d", board_reset_ps);
+    code = $fscanf(file, "%d", value);
+    pll_lock_cycles = value;
+    code = $fscanf(file, "%d", value);
+    iddr_setup_ps = value;
+    code = $fscanf(file, "%d", value);
+    clkdivf_late_mode = value;
+    code = $fscanf(file, "%d", sync_count);
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 10; s++)
+        code = $fscanf(file, "%d", skew_ps[c][s]);
+    if (code != 1)
+      $fatal(1, "tb_top: tb.cfg is short");
+    $fclose(file);
+    if (sample_count > MAX_SAMPLES || sync_count > MAX_SYNCS)
+      $fatal(1, "tb_top: case too long");
+
+    $readmemh({case_dir, "/samples.hex"}, samples, 0, sample_count - 1);
+    $readmemh({case_dir, "/timing_a.hex"}, timing_a, 0, sample_count - 1);
+    $readmemh({case_dir, "/timing_b.hex"}, timing_b, 0, sample_count - 1);
+    if (sync_count > 0)
+      $readmemh({case_dir, "/sync.hex"}, sync_samples, 0, sync_count - 1);
+
+    events_file = $fopen({case_dir, "/events.txt"}, "w");
+    slots_file = $fopen({case_dir, "/slots.txt"}, "w");
+    if (events_file == 0 || slots_file == 0)
+      $fatal(1, "tb_top: cannot write to %s", case_dir);
+    $fdisplay(events_file, "start %0d %0d %0d", sample_count, run_ps, clkdivf_late_mode);
+    settings_loaded = 1'b1;
+  end
+
+  // reference, 100 MHz with rising edges on multiples of 10 ns
+  initial begin
+    #5000;
+    forever #5000 ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    wait (settings_loaded);
+    #(board_reset_ps);
+    board_reset_n = 1'b1;
+    $fdisplay(events_file, "board_reset_release %0d", $realtime);
+  end
+
+  // board sync, high for one reference period centred on the edge of its sample
+  initial begin
+    wait (settings_loaded);
+    for (int i = 0; i < sync_count; i++) begin
+      real rise;
+      rise = sync_samples[i] * SAMPLE_PS - SAMPLE_PS / 2.0;
+      if (rise > $realtime)
+        #(rise - $realtime);
+      board_sync = 1'b1;
+      $fdisplay(events_file, "sync %0d %0d", sync_samples[i], longint'(sync_samples[i]) * 10000);
+      #(SAMPLE_PS);
+      board_sync = 1'b0;
+    end
+  end
+
+  // converter lanes: signal 0 is DCO, 1 is FCO, 2 to 9 are lanes 0 to 7
+  task automatic drive_signal(input int converter, input int signal);
+    logic [7:0] flags;
+    logic [11:0] sample;
+    logic [7:0] previous_flags;
+    logic [31:0] timing;
+    real base;
+    real edge_time;
+    logic value;
+    int lane;
+    int element;
+    wait (settings_loaded);
+    previous_flags = 8'b0;
+    for (int n = 0; n < sample_count; n++) begin
+      timing = (converter == 0) ? timing_a[n] : timing_b[n];
+      flags = timing[31:24];
+      base = n * SAMPLE_PS + PIN_OFFSET_PS + timing[23:0] + skew_ps[converter][signal];
+      if (signal == 0 && flags != previous_flags)
+        $fdisplay(events_file, "converter_flags %0d %0d %0d %0d", converter, n, flags, longint'(base));
+      previous_flags = flags;
+      for (int k = 0; k < 6; k++) begin
+        if (signal == 0) begin
+          edge_time = base + (k + 0.5) * BIT_PS;
+          value = (k % 2 == 0) && !flags[0];
+        end else if (signal == 1) begin
+          edge_time = base + k * BIT_PS;
+          value = (k < 3) ^ flags[1];
+        end else begin
+          edge_time = base + k * BIT_PS;
+          lane = signal - 2;
+          element = converter * 4 + lane / 2;
+          sample = samples[n][element * 12 +: 12];
+          value = (lane % 2 == 0) ? sample[11 - k] : sample[5 - k];
+        end
+        if (flags[2])
+          value = 1'b0;
+        if (edge_time > $realtime)
+          #(edge_time - $realtime);
+        pin[converter][signal] = value;
+      end
+    end
+  endtask
+
+  longint pin_edges[0:1][0:9];
+
+  for (genvar c = 0; c < 2; c++) begin : converter
+    for (genvar s = 0; s < 10; s++) begin : signal
+      initial begin
+        pin_edges[c][s] = 0;
+        drive_signal(c, s);
+      end
+      always @(posedge pin[c][s])
+        pin_edges[c][s] = pin_edges[c][s] + 1;
+    end
+  end
+
+  // array clock cycles are numbered by their rising edge, counted in time from the first one, so the
+  // number does not depend on the order of processes within a time step
+  wire array_clk = `TB_ARRAY_CLK;
+  real array_phase = -1.0;
+  logic ready_mid_cycle = 1'b0;
+
+  initial begin
+    @(posedge array_clk);
+    array_phase = $realtime - $floor($realtime / SAMPLE_PS) * SAMPLE_PS;
+  end
+
+  // the rising edge that is next after, or at, the present time
+  function automatic longint edge_index();
+    return longint'($ceil(($realtime - array_phase) / SAMPLE_PS - 0.25));
+  endfunction
+
+  // the ready level seen mid-cycle is the one the next rising edge samples
+  always @(negedge array_clk) begin
+    if (`TB_REGISTER_PATH.register_ready !== ready_mid_cycle && settings_loaded)
+      $fdisplay(events_file, "ready %0d %0d %0d", $realtime, edge_index(), `TB_REGISTER_PATH.register_ready);
+    ready_mid_cycle = (`TB_REGISTER_PATH.register_ready === 1'b1);
+  end
+
+  initial begin
+    force `TB_REGISTER_PATH.register_request = 1'b0;
+    force `TB_REGISTER_PATH.register_write = 1'b0;
+    force `TB_REGISTER_PATH.register_address = 16'b0;
+    force `TB_REGISTER_PATH.register_write_data = 32'b0;
+  end
+
+  // one request, held until taken; the request is changed 1 ps after an edge, and a
+  // write may follow the previous access in the next cycle
+  real access_end_ps = -1.0;
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit ok);
+    longint request_cycle;
+    longint taken_cycle;
+    real request_time;
+    ok = 1'b1;
+    read_data = 32'b0;
+    if ($realtime != access_end_ps) begin
+      @(posedge array_clk);
+      #1;
+    end
+    force `TB_REGISTER_PATH.register_request = 1'b1;
+    force `TB_REGISTER_PATH.register_write = write;
+    force `TB_REGISTER_PATH.register_address = address;
+    force `TB_REGISTER_PATH.register_write_data = data;
+    request_cycle = edge_index();
+    request_time = $realtime;
+    forever begin
+      @(negedge array_clk);
+      if (`TB_REGISTER_PATH.register_ready === 1'b1) begin
+        @(posedge array_clk);
+        break;
+      end
+      @(posedge array_clk);
+    end
+    taken_cycle = edge_index();
+    #1;
+    force `TB_REGISTER_PATH.register_request = 1'b0;
+    access_end_ps = $realtime;
+    if (!write) begin
+      ok = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 8; wait_cycles++) begin
+        @(negedge array_clk);
+        if (`TB_REGISTER_PATH.register_read_valid === 1'b1) begin
+          read_data = `TB_REGISTER_PATH.register_read_data;
+          ok = 1'b1;
+          $fdisplay(events_file, "read_valid %0d %0d", $realtime, edge_index() - taken_cycle);
+          break;
+        end
+      end
+    end
+    $fdisplay(events_file, "register %s %0d %0d %0d %0d %h %h %0d", write ? "W" : "R", longint'(request_time),
+              request_cycle, $realtime, taken_cycle, address, write ? data : read_data, ok);
+  endtask
+
+  initial begin
+    integer file;
+    integer code;
+    longint at_ps;
+    integer opcode;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] read_data;
+    bit ok;
+    wait (settings_loaded);
+    file = $fopen({case_dir, "/script.txt"}, "r");
+    if (file == 0)
+      $fatal(1, "tb_top: cannot open %s/script.txt", case_dir);
+    forever begin
+      code = $fscanf(file, "%d %d %h %h", at_ps, opcode, first, second);
+      if (code != 4)
+        break;
+      if (at_ps > $realtime)
+        #(at_ps - $realtime);
+      case (opcode)
+        OP_WRITE: register_access(1'b1, first[15:0], second, read_data, ok);
+        OP_READ: register_access(1'b0, first[15:0], 32'b0, read_data, ok);
+        OP_CYCLES: repeat (first) @(posedge array_clk);
+        OP_LATE: begin
+          clkdivf_late_mode = first;
+          $fdisplay(events_file, "late_mode %0d %0d", $realtime, first);
+        end
+        OP_MARK: $fdisplay(events_file, "mark %0d %0d %0d %0d", $realtime, edge_index(), first, second);
+        OP_BOARD_RESET: begin
+          board_reset_n = 1'b0;
+          $fdisplay(events_file, "board_reset %0d", $realtime);
+          #(longint'(first) * 1000);
+          board_reset_n = 1'b1;
+          $fdisplay(events_file, "board_reset_release %0d", $realtime);
+        end
+        OP_WAIT_RESET: begin
+          int waited;
+          waited = 0;
+          @(negedge array_clk);
+          while (`TB_REGISTER_PATH.register_ready === 1'b1 && waited < first) begin
+            @(negedge array_clk);
+            waited = waited + 1;
+          end
+          $fdisplay(events_file, "ready_low_wait %0d %0d %0d %0d", $realtime, edge_index(), waited,
+                    `TB_REGISTER_PATH.register_ready);
+        end
+        default: $fatal(1, "tb_top: unknown script opcode %0d", opcode);
+      endcase
+    end
+    $fclose(file);
+  end
+
+  // output link
+  reg [95:0] slot_word[0:7];
+  integer bit_index = -1;
+  integer slot_count = 0;
+  integer frame_errors = 0;
+  reg frame_previous = 1'b0;
+  real first_edge = 0.0;
+  real previous_edge = 0.0;
+  real data_change[0:7];
+  real phase_min = 1.0e9;
+  real phase_max = -1.0e9;
+  longint phase_count = 0;
+  integer misaligned_starts = 0;
+
+  initial
+    for (int k = 0; k < 8; k++)
+      data_change[k] = -1.0;
+
+  for (genvar k = 0; k < 8; k++) begin : data_monitor
+    always @(posedge link_data[k] or negedge link_data[k])
+      data_change[k] = $realtime;
+  end
+
+  real clock_gap_max = 0.0;
+  integer clock_gaps = 0;
+
+  always @(posedge link_clk or negedge link_clk) begin
+    real now;
+    reg rising;
+    reg frame_bit;
+    now = $realtime;
+    if (previous_edge > 0.0 && now - previous_edge > 1.1 * BIT_PS) begin
+      clock_gaps = clock_gaps + 1;
+      if (clock_gaps <= 20)
+        $fdisplay(events_file, "link_clock_gap %0d %0d", longint'(previous_edge), longint'(now));
+    end
+    if (previous_edge > 0.0 && now - previous_edge > clock_gap_max)
+      clock_gap_max = now - previous_edge;
+    rising = link_clk;
+    frame_bit = link_frame;
+    for (int k = 0; k < 8; k++)
+      if (data_change[k] > previous_edge && data_change[k] <= now && now - previous_edge <= 1.1 * BIT_PS) begin
+        if (now - data_change[k] < phase_min)
+          phase_min = now - data_change[k];
+        if (now - data_change[k] > phase_max)
+          phase_max = now - data_change[k];
+        phase_count = phase_count + 1;
+      end
+    // a frame pair rising inside a slot cuts it short; the part received is logged
+    if (frame_bit === 1'b1 && frame_previous !== 1'b1) begin
+      if (bit_index > 0 && bit_index < 96) begin
+        $fdisplay(slots_file, "partial %0d %0d %0d %0d", slot_count, longint'(first_edge), longint'(now), bit_index);
+        slot_count = slot_count + 1;
+      end
+      if (!rising)
+        misaligned_starts = misaligned_starts + 1;
+      bit_index = 0;
+      frame_errors = 0;
+      first_edge = now;
+    end
+    if (bit_index >= 0 && bit_index < 96) begin
+      for (int k = 0; k < 8; k++)
+        slot_word[k] = {slot_word[k][94:0], link_data[k] === 1'b1};
+      if (frame_bit !== (bit_index < 48))
+        frame_errors = frame_errors + 1;
+      bit_index = bit_index + 1;
+      if (bit_index == 96) begin
+        real half_bit;
+        half_bit = (now - first_edge) / 95.0 / 2.0;
+        $fdisplay(slots_file, "slot %0d %0d %0d %0d %h %h %h %h %h %h %h %h", slot_count,
+                  longint'(first_edge - half_bit), longint'(now + half_bit), frame_errors,
+                  slot_word[0], slot_word[1], slot_word[2], slot_word[3],
+                  slot_word[4], slot_word[5], slot_word[6], slot_word[7]);
+        slot_count = slot_count + 1;
+        bit_index = -1;
+      end
+    end
+    frame_previous = frame_bit;
+    previous_edge = now;
+  end
+
+  // status
+  reg [3:0] led_previous = 4'b0;
+  always @(status_led)
+    if (status_led !== led_previous && settings_loaded) begin
+      $fdisplay(events_file, "led %0d %b", $realtime, status_led);
+      led_previous = status_led;
+    end
+
+  initial begin
+    wait (settings_loaded);
+    #(run_ps);
+    $fdisplay(events_file, "link_phase %.1f %.1f %0d %0d", phase_min, phase_max, phase_count, misaligned_starts);
+    $fdisplay(events_file, "link_clock %.1f %0d %0d", clock_gap_max, clock_gaps, longint'(previous_edge));
+    $fdisplay(events_file, "clkdivf_late_count %0d", clkdivf_late_count);
+    for (int c = 0; c < 2; c++)
+      $fdisplay(events_file, "pin_rising_edges %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", c, pin_edges[c][0],
+                pin_edges[c][1], pin_edges[c][2], pin_edges[c][3], pin_edges[c][4], pin_edges[c][5],
+                pin_edges[c][6], pin_edges[c][7], pin_edges[c][8], pin_edges[c][9]);
+    $fdisplay(events_file, "end %0d %0d %0d", $realtime, edge_index(), slot_count);
+    $fclose(events_file);
+    $fclose(slots_file);
+    $finish;
+  end
+endmodule
