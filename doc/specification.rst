@@ -253,7 +253,10 @@ sample ``n``, together with that sample's validity. Samples before the epoch
 
 The registers LOSS and JOIN of each converter give the sample index of the first
 invalid sample of its latest loss and of the first valid sample after its latest
-realignment, so the set of valid samples is known exactly from outside.
+realignment, so the set of valid samples is known exactly from outside. Both read 0 after
+power-on and after an array reset. When a resync sets a new epoch, JOIN of a
+converter that aligns on it becomes 0, and LOSS of a converter that misses it
+becomes 0.
 
 The first missing sample or frame clock error makes the converter's samples
 invalid from that sample on, so the element is invalid in the header of the
@@ -345,7 +348,7 @@ to sample 0.
      - 1.50 and 8.17 ns
      - 2 (180 degrees)
      - 11
-     - 3.50 ns, 2.67 ns at 0.5 ns drift
+     - 3.17 ns, 2.67 ns at 0.5 ns drift
    * - B
      - 6.5 ns
      - 0.67 and 4.00 ns
