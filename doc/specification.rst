@@ -255,8 +255,8 @@ The registers LOSS and JOIN of each converter give the sample index of the first
 invalid sample of its latest loss and of the first valid sample after its latest
 realignment, so the set of valid samples is known exactly from outside. Both read 0 after
 power-on and after an array reset. When a resync sets a new epoch, JOIN of a
-converter that aligns on it becomes 0, and LOSS of a converter that misses it
-becomes 0.
+converter that aligns on it becomes 0, and LOSS of a converter that was valid
+and misses it becomes 0.
 
 The first missing sample or frame clock error makes the converter's samples
 invalid from that sample on, so the element is invalid in the header of the
