@@ -45,8 +45,10 @@ module capture_crossing
       gray_to_binary[index] = ^(gray >> index);
   endfunction
 
-  // reset as a unit: either request holds the write side, and the read side
-  // is held until the write side has left reset
+  // Reset as a unit: either request holds the write side, and the read side
+  // is held until the write side has left reset. The array reset sets
+  // write_hold asynchronously, so write_hold alone holds the read side and no
+  // gate sits on this capture to array path.
   logic write_hold;
   logic read_hold;
 
@@ -58,7 +60,7 @@ module capture_crossing
 
   sync_reset read_hold_synchronizer (
     .clk      (array_clk),
-    .reset_in (array_reset | write_hold),
+    .reset_in (write_hold),
     .reset_out(read_hold)
   );
 
@@ -86,7 +88,8 @@ module capture_crossing
   // Write pointer samplers on the four quarter phases. Each phase has two
   // flops on its own edge and lands on the array_clk rising edge three cycles
   // after its sampling instant, so every phase has the same total delay. The
-  // hops between edges are 5 ns or more.
+  // hops between edges are 5 ns or 7.5 ns and carry no logic. The landing
+  // flops convert the counts to binary.
   (* async_reg = "true" *) logic [4:0] rise_first;
   (* async_reg = "true" *) logic [4:0] rise_second;
   logic [4:0] rise_third;
@@ -117,7 +120,8 @@ module capture_crossing
       rise_third <= rise_second;
       rise90_third <= rise90_second;
       fall_third <= fall_second;
-      landed <= {fall90_third, fall_third, rise90_third, rise_third};
+      landed <= {gray_to_binary(fall90_third), gray_to_binary(fall_third),
+                 gray_to_binary(rise90_third), gray_to_binary(rise_third)};
       landed_last_quarter <= landed[3];
     end
 
@@ -244,7 +248,7 @@ module capture_crossing
   logic [ENTRY_WIDTH-1:0] entry;
   logic release_ok;
 
-  assign held_count = gray_to_binary(landed[capture_phase]);
+  assign held_count = landed[capture_phase];
   assign occupancy = held_count - read_pointer;
   assign present = occupancy != '0 && occupancy <= 5'(PRESENT_LIMIT);
   assign read_active = read_state == RELEASING || (read_state == ARMING && wait_count == '0);

@@ -25,16 +25,21 @@ module element_front_end
   // sample n at DELAYED_CYCLE + n and the DC stage at FIRST_CYCLE + n
   logic epoch_seen;
   logic [COUNT_WIDTH-1:0] since_epoch;
+  logic first_sample;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       epoch_seen <= 1'b0;
       since_epoch <= '0;
-    end else if (epoch_start) begin
-      epoch_seen <= 1'b1;
-      since_epoch <= '0;
-    end else if (since_epoch != '1)
-      since_epoch <= since_epoch + 1'b1;
+      first_sample <= 1'b0;
+    end else begin
+      first_sample <= epoch_seen && !epoch_start && since_epoch == COUNT_WIDTH'(FIRST_CYCLE - 1);
+      if (epoch_start) begin
+        epoch_seen <= 1'b1;
+        since_epoch <= '0;
+      end else if (since_epoch != '1)
+        since_epoch <= since_epoch + 1'b1;
+    end
 
   // alignment delay line
   logic [SAMPLE_WIDTH:0] delay_line [16];
@@ -74,9 +79,7 @@ module element_front_end
   logic signed [ACCUMULATOR_WIDTH-DC_SHIFT-1:0] dc;
   logic signed [ACCUMULATOR_WIDTH-DC_SHIFT:0] full;
   logic signed [SAMPLE_WIDTH-1:0] clamped;
-  logic first_sample;
 
-  assign first_sample = epoch_seen && since_epoch == COUNT_WIDTH'(FIRST_CYCLE);
   assign accumulator_base = first_sample ? '0 : accumulator;
   assign dc = accumulator_base[ACCUMULATOR_WIDTH-1:DC_SHIFT];
   assign full = (ACCUMULATOR_WIDTH-DC_SHIFT+1)'($signed(delayed_sample)) - dc;

@@ -256,9 +256,10 @@ module capture_path_tb
     );
 
     converter_port #(
-      .SETTLE_CYCLES(SETTLE),
-      .SWEEP_DWELL  (DWELL),
-      .LOCK_DWELL   (LOCK)
+      .SETTLE_CYCLES      (SETTLE),
+      .SWEEP_DWELL        (DWELL),
+      .LOCK_DWELL         (LOCK),
+      .SEPARATE_FRAME_EDGE(converter_index == 1)
     ) port (
       .dco                  (dco),
       .fco                  (fco),
