@@ -11,7 +11,7 @@ all: lint refmodel sim-ci synth pack
 lint: lint-verilator lint-slang lint-icarus
 
 lint-verilator:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing --top-module ussuri_bf_top $(RTL) $(ECP5_MODELS)
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module ussuri_bf_top rtl/lint.vlt $(RTL) $(ECP5_MODELS)
 
 lint-slang:
 	mkdir -p $(BUILD)/lint

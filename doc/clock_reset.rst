@@ -87,6 +87,11 @@ nextpnr reports after global promotion.
      - 125 MHz
      - Ethernet PLL CLKOP
      - derived
+   * - JTAG
+     - ``jtag_bridge.jtag_clock``
+     - 25 MHz at most
+     - JTCK of the JTAGG cell through a DCCA
+     - ``FREQUENCY NET "jtag_bridge.jtag_clock" 25 MHZ``
 
 The 300 MHz edge clocks (the converters' bit clocks after ECLKSYNCB and the
 array PLL's CLKOP and CLKOS) run only on dedicated edge clock routing into the
@@ -346,6 +351,16 @@ domains. Minimum delays between domains are not reported.
      - read data, status
      - dual-clock buffers with Gray pointers; status by two-flop synchronizers
      - 10.00 ns
+   * - ``jtag_bridge.jtag_clock``
+     - ``array_clk``
+     - request toggle and request word of the JTAG register bridge
+     - toggle handshake; the word is held from Update-DR until acknowledged
+     - 10 ns
+   * - ``array_clk``
+     - ``jtag_bridge.jtag_clock``
+     - acknowledge toggle, read data, refused flag and reset
+     - toggle handshake; the data is held until the next request
+     - 10 ns
 
 The capture bound is the guard that the four-phase sampler leaves between the
 held sampling edge and the nearest write edge with the gearbox write pattern

@@ -60,6 +60,10 @@ Units and files
      - 1
      - array
      - ``rtl/control.sv``
+   * - ``jtag_register_bridge``
+     - 1
+     - JTAG and array
+     - ``rtl/jtag_register_bridge.sv``
 
 Shared constants and types are in the package ``ussuri_pkg``
 (``rtl/ussuri_pkg.sv``). The prototype coefficients are in the generated package
@@ -73,7 +77,11 @@ Multi-element ports are packed two-dimensional vectors, outer index first, for
 example ``logic [7:0][11:0] sample`` with ``sample[e]`` for element ``e``.
 Signed quantities are declared ``signed`` at the point of use. Resets are active
 high and named after their domain (``array_reset``). Each unit registers its
-outputs.
+outputs, with three exceptions in ``control``. ``epoch_start`` and
+``sync_on_epoch`` are the AND of the sync input register and a flop prepared a
+cycle earlier, because they must be high on the first cycle the input register
+shows the pulse, and ``register_ready`` is the inverse of the array reset flop,
+so an access is taken on the first cycle after the reset ends.
 
 A streaming interface carries ``*_first`` (high on the first cycle of a frame),
 the data of that cycle and a per-frame tag. The tag is valid on the cycle
@@ -86,6 +94,9 @@ the data of that cycle and a per-frame tag. The tag is valid on the cycle
    * - Field
      - Width
      - Set by
+   * - ``epoch_first``
+     - 1
+     - ``control``, on the first frame of an epoch
    * - ``timestamp``
      - 48
      - ``control``, at filterbank entry
@@ -230,7 +241,11 @@ Register port
 -------------
 
 ``control`` has a register port in the array domain. Until the host port is
-built, ``ussuri_bf_top`` ties the requests off and the testbench drives them.
+built, the port is driven by the JTAG register bridge, which carries requests
+from the device's JTAG port (user register ER1) by a toggle handshake. Its scan
+format and its outcomes are given in the JTAG register bridge document. The
+testbench drives the port directly by forcing the request nets of the top
+level.
 
 .. list-table::
    :header-rows: 1

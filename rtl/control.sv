@@ -213,6 +213,7 @@ module control
       filter_first <= filter_first_next;
       beam_first <= beam_first_next;
       if (filter_first_next) begin
+        filter_tag.epoch_first <= schedule_count == FILTER_AHEAD;
         filter_tag.timestamp <= epoch_cycle - FILTER_TIMESTAMP_OFFSET;
         filter_tag.idle <= 1'b0;
         filter_tag.element_valid <= '0;

@@ -19,4 +19,5 @@ rtl/output_reader.sv
 rtl/output_framer.sv
 rtl/lvds_transmitter.sv
 rtl/control.sv
+rtl/jtag_register_bridge.sv
 rtl/ussuri_bf_top.sv

@@ -34,7 +34,7 @@ module polyphase_filter
   logic [$clog2(TAPS)-1:0] tap_age;
   logic last_sample;
 
-  assign epoch_start = in_first && (in_tag.timestamp == '0);
+  assign epoch_start = in_first && in_tag.epoch_first;
   assign branch_index = in_first ? 4'd0 : branch_count;
   assign last_sample = framing && !in_first && (branch_count == 4'(BRANCHES - 1));
 

@@ -232,17 +232,34 @@ module ussuri_bf_top
   logic        register_read_valid;
   logic [31:0] register_read_data;
 
-  // the register port is driven by the host port once it is built
+  // register port: the JTAG bridge until the host port is built
+  logic        register_request;
+  logic        register_write;
+  logic [15:0] register_address;
+  logic [31:0] register_write_data;
+
+  jtag_register_bridge jtag_bridge (
+    .array_clk          (array_clk),
+    .power_on_reset     (power_on_reset),
+    .register_request   (register_request),
+    .register_write     (register_write),
+    .register_address   (register_address),
+    .register_write_data(register_write_data),
+    .register_ready     (register_ready),
+    .register_read_valid(register_read_valid),
+    .register_read_data (register_read_data)
+  );
+
   control control (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
     .power_on_reset     (power_on_reset),
     .array_pll_locked   (array_pll_locked),
     .board_sync         (board_sync),
-    .register_request   (1'b0),
-    .register_write     (1'b0),
-    .register_address   (16'd0),
-    .register_write_data(32'd0),
+    .register_request   (register_request),
+    .register_write     (register_write),
+    .register_address   (register_address),
+    .register_write_data(register_write_data),
     .register_ready     (register_ready),
     .register_read_valid(register_read_valid),
     .register_read_data (register_read_data),
@@ -325,7 +342,10 @@ module ussuri_bf_top
       .clock_lost_event     (clock_lost_event[converter])
     );
 
-    converter_port port (
+    // converter B needs a second edge clock in bank 6, see the clock plan
+    converter_port #(
+      .SEPARATE_FRAME_EDGE(converter == 1)
+    ) port (
       .dco                  (dco[converter]),
       .fco                  (fco[converter]),
       .lane                 (lane[converter]),

@@ -41,6 +41,7 @@ package ussuri_pkg;
   localparam logic [31:0] IDENTITY = 32'h55424630;
 
   typedef struct packed {
+    logic epoch_first;
     logic [TIMESTAMP_WIDTH-1:0] timestamp;
     logic idle;
     logic [ELEMENTS-1:0] element_valid;

@@ -109,7 +109,7 @@ CLOCK_GROUP = {
     "eth_ref_clk": "RGMII and PHY management, bank 1",
     "rgmii_rxc": "RGMII and PHY management, bank 1",
 }
-NET_CLOCKS = []
+NET_CLOCKS = [("jtag_bridge.jtag_clock", 25)]
 
 
 class PinError(Exception):

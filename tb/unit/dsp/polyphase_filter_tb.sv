@@ -112,6 +112,7 @@ module polyphase_filter_tb;
 
     if (cycle >= 0 && cycle < cycles) begin
       {array_reset, in_first, in_tag.idle, in_tag.timestamp, in_valid, in_sample} = stimulus[cycle];
+      in_tag.epoch_first = in_tag.timestamp == '0;
       in_tag.element_valid = '0;
       in_tag.channel_saturated = 1'b0;
     end else if (cycle == cycles) begin

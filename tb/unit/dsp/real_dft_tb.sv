@@ -150,6 +150,7 @@ module real_dft_tb #(
       if (CHAIN) begin
         {array_reset, sample_first, sample_tag.idle, sample_tag.timestamp, sample_valid, sample} =
           SAMPLE_STIMULUS_WIDTH'(stimulus[cycle]);
+        sample_tag.epoch_first = sample_tag.timestamp == '0;
       end else begin
         {array_reset, drive_first, drive_tag.timestamp, drive_tag.idle, drive_tag.element_valid,
          drive_tag.channel_saturated, drive_branch} = BRANCH_STIMULUS_WIDTH'(stimulus[cycle]);

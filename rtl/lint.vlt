@@ -1,0 +1,19 @@
+`verilator_config
+
+// receive side and Ethernet clock wait for the host port
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'rgmii_r*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'ethernet_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'reset_request'\[4\]*"
+
+// both beams carry the same schedule, so the framer reads beam 0's copy
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_valid'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_subband'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_tag'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_bank'\[1\]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'beam_tag'\[58\]*"
+
+// the supervisor's level output is only read through its event pulse
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'clock_lost'*"
+
+// the training engine is kept beside its port so both are timed together
+lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_training*"

@@ -1,0 +1,251 @@
+"""Lint control and the JTAG register bridge and run their unit testbenches.
+
+Every testbench run must end with "N passed, N failed" and exit cleanly, or it
+counts as failed. With --mutants each check is shown to fail on a faulty copy
+of the RTL or of the JTAGG model instead.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+
+PACKAGE = "rtl/ussuri_pkg.sv"
+RESET = "rtl/sync_reset.sv"
+CONTROL = "rtl/control.sv"
+BRIDGE = "rtl/jtag_register_bridge.sv"
+JTAG_MODEL = "sim/ecp5/ecp5_jtag.v"
+PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
+
+# testbench: sources in compile order; the ECP5 models carry their own timescale and come last
+BENCHES = {
+    "control_tb": [PACKAGE, RESET, CONTROL, "tb/unit/control/control_tb.sv"],
+    "bridge_tb": [PACKAGE, RESET, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
+}
+
+# run: simulator, testbench, plusargs
+RUNS = [
+    ("control_icarus", "icarus", "control_tb", []),
+    ("control_verilator", "verilator", "control_tb", []),
+    ("bridge_icarus_tck_25MHz", "icarus", "bridge_tb", ["+tck_half_ns=20"]),
+    ("bridge_icarus_tck_7.7MHz", "icarus", "bridge_tb", ["+tck_half_ns=65"]),
+    ("bridge_icarus_tck_150MHz", "icarus", "bridge_tb", ["+tck_half_ns=3.3"]),
+    ("bridge_verilator_tck_25MHz", "verilator", "bridge_tb", ["+tck_half_ns=20"]),
+]
+
+# mutant: file, text replaced (exactly once), replacement, testbench, check that must fail
+MUTANTS = [
+    (CONTROL, "shift_1 <= 4'd4;", "shift_1 <= 4'd5;", "control_tb", "reset_values"),
+    (CONTROL, "      filter_tag <= '0;", "      filter_tag <= 'x;", "control_tb", "no_unknown_output"),
+    (CONTROL, "        epoch_cycle <= '0;", "        epoch_cycle <= 48'd1;", "control_tb", "epoch"),
+    (CONTROL, "SCHEDULE_WIDTH'(FILTER_CYCLE - 1)", "SCHEDULE_WIDTH'(FILTER_CYCLE)", "control_tb", "schedule"),
+    (CONTROL, "epoch_cycle[3:0] == 4'hE", "epoch_cycle[3:0] == 4'hD", "control_tb", "sync_on_epoch"),
+    (CONTROL, "sync_mismatch <= sync_input && edge_armed && !epoch_armed;", "sync_mismatch <= 1'b0;",
+     "control_tb", "sync_mismatch"),
+    (CONTROL, "(resync_request && !sync_sets_epoch)", "resync_request", "control_tb", "resync"),
+    (CONTROL, "register_read_valid <= read_pending;", "register_read_valid <= register_request && !register_write;",
+     "control_tb", "read_latency"),
+    (CONTROL, "weight_write[weight_address[13]] <= 1'b1;", "weight_write[0] <= 1'b1;", "control_tb", "weight_write"),
+    (CONTROL, "weight_address[14] == frame_bank", "weight_address[14] != frame_bank", "control_tb", "weight_refusal"),
+    (CONTROL, "frame_bank <= beam_first_next && activation_pending_next ? pending_bank_next : active_bank_next;",
+     "frame_bank <= active_bank_next;", "control_tb", "activation"),
+    (CONTROL, "reset_count <= 4'd15;", "reset_count <= 4'd14;", "control_tb", "reset_pulse"),
+    (CONTROL, "assign register_ready = !array_reset;", "assign register_ready = 1'b1;", "control_tb", "ready_in_reset"),
+    (CONTROL, "    if (power_on_reset) begin\n      resync_request <= 1'b0;",
+     "    if (power_on_reset || array_reset) begin\n      resync_request <= 1'b0;", "control_tb", "config_kept"),
+    (CONTROL, "assign register_ready = !array_reset;",
+     "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
+     "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n  assign register_ready = ready_late;",
+     "control_tb", "first_cycle_after_reset"),
+    (CONTROL, "pattern_clear[read_address[2:0]] <= 1'b1;", "pattern_clear[0] <= 1'b1;", "control_tb", "pattern_clear"),
+    (CONTROL, "      pointing_1 <= '0;", "      pointing_1 <= pointing_1;", "control_tb", "power_on_reset"),
+    (JTAG_MODEL, "assign JTCK = tck;", "assign JTCK = TCK;", "bridge_tb", "jtag_idle"),
+    (JTAG_MODEL, "data_shift <= {tdi, data_shift[31:1]};", "data_shift <= {data_shift[30:0], tdi};",
+     "bridge_tb", "jtag_idcode"),
+    (BRIDGE, "request_write <= scan[48];", "request_write <= scan[47];", "bridge_tb", "jtag_write"),
+    (BRIDGE, "array_read_data <= register_read_valid ? register_read_data : '0;", "array_read_data <= '0;",
+     "bridge_tb", "jtag_read"),
+    (BRIDGE, "            if (register_ready) begin", "            if (1'b1) begin", "bridge_tb", "jtag_refused"),
+    (BRIDGE, "if (register_read_valid || !register_ready) begin", "if (register_read_valid) begin",
+     "bridge_tb", "jtag_refused_mid_read"),
+    (BRIDGE, "        if (in_flight)\n          ignored <= 1'b1;", "        if (1'b0)\n          ignored <= 1'b1;",
+     "bridge_tb", "jtag_in_flight"),
+    (BRIDGE, "        if (in_flight)\n          ignored <= 1'b1;", "        if (1'b0)\n          ignored <= 1'b1;",
+     "bridge_tb", "crossing_stable"),
+    (BRIDGE, "er1_scanned && scan_count == SCAN_FULL &&", "er1_scanned &&", "bridge_tb", "jtag_short_scan"),
+    (BRIDGE, "jtag_update && er1_scanned &&", "jtag_update &&", "bridge_tb", "jtag_other_instruction"),
+    (BRIDGE, "      jtag_reset_stage <= '1;", "      jtag_reset_stage <= '0;", "bridge_tb", "jtag_power_on"),
+]
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
+
+
+def run(command, log, timeout=1200):
+    """Run a command from the repository root, keep its output in log and return (status, output)."""
+    try:
+        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
+        output, status = result.stdout, result.returncode
+    except FileNotFoundError as error:
+        output, status = f"cannot run {command[0]}: {error}\n", 127
+    except subprocess.TimeoutExpired as error:
+        output, status = f"{command[0]} timed out after {timeout} s\n{error.output or ''}", 124
+    log.write_text(output)
+    return status, output
+
+
+def require(tools):
+    missing = [tool for tool in tools if shutil.which(tool) is None]
+    for tool in missing:
+        print(f"FAIL missing tool: {tool}")
+    return not missing
+
+
+def lint(build):
+    """Verilator -Wall, slang through yosys and Icarus on each module alone; any finding fails."""
+    directory = build / "lint"
+    directory.mkdir(parents=True, exist_ok=True)
+    blackboxes = subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE, text=True).stdout.strip()
+    blackboxes += "/ecp5/cells_bb.v"
+    passed = failed = 0
+    for top, files, models in (("control", [CONTROL], []), ("jtag_register_bridge", [BRIDGE], [JTAG_MODEL, PRIMITIVES]),
+                               ("JTAGG", [], [JTAG_MODEL])):
+        sources = [PACKAGE] + files
+        checks = {
+            "verilator": ["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ps/1ps", "--top-module", top,
+                          "tb/unit/control/lint.vlt"] + sources + models,
+            "icarus": ["iverilog", "-g2012", "-o", str(directory / f"{top}.vvp"), "-s", top] + sources + models,
+        }
+        if files:
+            checks["slang"] = ["yosys", "-p", f"read_slang --empty-blackboxes -v {blackboxes} --top {top} "
+                               + " ".join(sources)]
+        for tool, command in checks.items():
+            status, output = run(command, directory / f"{top}_{tool}.log")
+            if tool == "slang":
+                clean = status == 0 and "Build succeeded: 0 errors, 0 warnings" in output
+            elif tool == "verilator":
+                clean = status == 0 and not re.search(r"^%(Warning|Error)", output, re.MULTILINE)
+            else:
+                clean = status == 0 and output.strip() == ""
+            if clean:
+                passed += 1
+                print(f"PASS lint {tool} {top}")
+            else:
+                failed += 1
+                print(f"FAIL lint {tool} {top} (see {directory / f'{top}_{tool}.log'})")
+    return passed, failed
+
+
+def build_bench(simulator, bench, build, sources):
+    """Compile a testbench; return the command that runs it, or None."""
+    directory = build / f"{simulator}_{bench}"
+    directory.mkdir(parents=True, exist_ok=True)
+    if simulator == "icarus":
+        command_file = directory / "timescale.f"
+        command_file.write_text("+timescale+1ns/1ps\n")
+        binary = directory / f"{bench}.vvp"
+        command = ["iverilog", "-g2012", "-c", str(command_file), "-o", str(binary), "-s", bench] + sources
+        runner = ["vvp", "-n", str(binary)]
+    else:
+        jobs = os.environ.get("JOBS", "3")
+        command = ["verilator", "--binary", "--timing", "-j", jobs, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--timescale", "1ns/1ps", "--top-module", bench, "-Mdir", str(directory / "obj"),
+                   "-o", bench] + sources
+        runner = [str(directory / "obj" / bench)]
+    status, _ = run(command, directory / "build.log")
+    if status != 0:
+        print(f"FAIL build {simulator} {bench} (see {directory / 'build.log'})")
+        return None
+    return runner
+
+
+def simulate(name, runner, plusargs, log):
+    """Run one testbench; return (passed, failed, failing check names, output)."""
+    status, output = run(runner + plusargs, log)
+    found = SUMMARY.findall(output)
+    if not found:
+        return 0, 1, ["no summary line"], output
+    passed, failures = (int(value) for value in found[-1])
+    names = re.findall(r"^FAIL (\w+)", output, re.MULTILINE)
+    if status != 0 and failures == 0:
+        return passed, 1, [f"exit status {status}"], output
+    if passed + failures == 0:
+        return 0, 1, ["no check ran"], output
+    return passed, failures, names, output
+
+
+def tests(build):
+    passed, failed = lint(build)
+    runners = {}
+    for name, simulator, bench, plusargs in RUNS:
+        key = (simulator, bench)
+        if key not in runners:
+            runners[key] = build_bench(simulator, bench, build, BENCHES[bench])
+        if runners[key] is None:
+            failed += 1
+            print(f"FAIL {name}: no build")
+            continue
+        run_passed, run_failed, names, _ = simulate(name, runners[key], plusargs, build / f"{name}.log")
+        passed += run_passed
+        failed += run_failed
+        state = "PASS" if run_failed == 0 else "FAIL"
+        detail = "" if run_failed == 0 else " (" + ", ".join(sorted(set(names))) + ")"
+        print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")
+    return passed, failed
+
+
+def mutants(build):
+    passed = failed = 0
+    for index, (path, original, replacement, bench, target) in enumerate(MUTANTS):
+        directory = build / "mutants" / f"{index:02d}_{target}"
+        directory.mkdir(parents=True, exist_ok=True)
+        text = (ROOT / path).read_text()
+        if text.count(original) != 1:
+            print(f"FAIL mutant {index} {target}: the text to replace occurs {text.count(original)} times in {path}")
+            failed += 1
+            continue
+        mutated = directory / Path(path).name
+        mutated.write_text(text.replace(original, replacement))
+        sources = [str(mutated) if name == path else name for name in BENCHES[bench]]
+        runner = build_bench("icarus", bench, directory, sources)
+        if runner is None:
+            failed += 1
+            continue
+        _, _, names, _ = simulate(target, runner, [], directory / "run.log")
+        if target in names:
+            passed += 1
+            print(f"PASS mutant {index} caught by {target}")
+        else:
+            failed += 1
+            print(f"FAIL mutant {index} not caught by {target} (failing: {', '.join(sorted(set(names))) or 'none'})")
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mutants", action="store_true", help="show that each check fails on its planted fault")
+    parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
+    args = parser.parse_args()
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+
+    if not require(["iverilog", "vvp", "verilator", "yosys", "yosys-config"]):
+        print("control: 0 passed, 1 failed")
+        return 1
+    if args.mutants:
+        passed, failed = mutants(build)
+        print(f"control mutants: {passed} passed, {failed} failed")
+    else:
+        passed, failed = tests(build)
+        print(f"control: {passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
