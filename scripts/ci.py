@@ -102,6 +102,10 @@ def check_definitions(root, build):
         "ci-machinery": ([sys.executable, "-m", "unittest", "discover", "-s", "scripts/faults", "-p", "test_*.py"],
                             300, parse_unittest),
         "pack": (make + ["-o", "synth", "pack"], 900, parse_pack),
+        "unit-capture": (["bash", "tb/unit/capture/run.sh"], 900, parse_sim),
+        "unit-dsp": ([sys.executable, "tb/unit/dsp/run_dsp_tests.py", "--simulator", "verilator"], 900, parse_sim),
+        "unit-output": ([sys.executable, "tb/unit/output/run_tests.py"], 900, parse_sim),
+        "unit-control": ([sys.executable, "tb/unit/control/run_tests.py"], 900, parse_sim),
     }
 
 

@@ -19,10 +19,23 @@ import table  # noqa: E402
 IGNORED = {".git", "build", "__pycache__"}
 
 
+UNIT_TESTS = [
+    ("unit-capture", ("converter_port", "capture_crossing", "clock_supervisor", "element_front_end", "sync_")),
+    ("unit-dsp", ("polyphase_filter", "dft_", "real_dft", "prototype_pkg")),
+    ("unit-output", ("beamformer", "weight_block", "output_", "frame_buffer", "crc32", "lvds_transmitter")),
+    ("unit-control", ("control", "jtag_register_bridge")),
+]
+
+
+def unit_test(path):
+    name = os.path.basename(path)
+    return [check for check, prefixes in UNIT_TESTS if name.startswith(prefixes)]
+
+
 def catchers(row):
     kind = table.row_kind(row)
     if kind == "rtl":
-        return ["lint-slang", "lint-verilator", "lint-icarus", "sim"]
+        return ["lint-slang", "lint-verilator", "lint-icarus"] + unit_test(row["file"]) + ["sim"]
     if kind == "constraints":
         return ["lpf", "pack"]
     return ["synth", "pack"]
