@@ -3,7 +3,7 @@ RTL := $(shell cat rtl/files.f)
 ECP5_MODELS := $(wildcard sim/ecp5/*.v)
 SEED ?= $(shell cat flow/seed)
 
-.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci synth pack pnr ooc model release ci clean
+.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci synth pack pnr pnr-seeds ooc model release ci clean
 
 all: lint refmodel sim-ci synth pack
 
@@ -46,10 +46,23 @@ pack: synth
 pnr: synth
 	BUILD=$(BUILD)/flow SEED=$(SEED) flow/pnr.sh
 
+# the committed seed and three others, side by side on one synthesis
+SEEDS ?= $(SEED) 2 3 4
+
+pnr-seeds: synth
+	for seed in $(SEEDS); do \
+	  mkdir -p $(BUILD)/flow/seed$$seed && ln -sf ../ussuri_bf.json $(BUILD)/flow/seed$$seed/ussuri_bf.json && \
+	  (BUILD=$(BUILD)/flow/seed$$seed SEED=$$seed flow/pnr.sh > $(BUILD)/flow/seed$$seed/run.out 2>&1; \
+	   echo "seed $$seed: exit $$?" >> $(BUILD)/flow/seeds.txt) & \
+	done; wait; cat $(BUILD)/flow/seeds.txt
+
 ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133
 	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133
 	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133
+
+# every result from the committed files
+release: lint refmodel sim ooc pnr-seeds model
 
 # protocol models
 model:

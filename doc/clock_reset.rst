@@ -264,123 +264,177 @@ which this I/O register first holds a high value.
 Crossings
 ---------
 
-nextpnr reports the worst path of every pair of clock domains as a maximum
-delay (clock to output, routing and setup) and checks no requirement on it.
-The timing report script compares each reported pair with the bound below and
-fails on a pair that is missing from this table or over its bound. nextpnr
-reports one path per pair, so the bound applies to every path between the two
-domains. Minimum delays between domains are not reported.
+Every path from a register on one clock to a register on another is taken
+from the routed design and held to the bound of its class. nextpnr writes its
+delays for the routed design (``--sdf``), and the crossing extraction script
+traces each path through the routed netlist from the launching register to
+the capturing one. A path's delay is the launching register's clock-to-output
+delay, the logic and routing delays on the way and the capturing register's
+setup time, as in nextpnr's own timing report, which leaves out the delays of
+the clock networks. The extraction also lists the buffer memories whose write
+and read ports are on different clocks, and the reset, alignment and stop
+inputs of the dividers and edge clock buffers, which nextpnr does not time.
+
+The timing report script gives each listed path the first class below whose
+clocks, launching register and capturing register all match. It fails on a
+path that matches no class, on a path over the bound of its class and on a
+missing or unreadable list. It also requires that the worst listed path of
+each pair of clock edges equals the worst path that nextpnr reports for that
+pair, so the list and nextpnr's timer cover the same paths. A register is
+matched by its signal name in the RTL (``framer.sequencer.run``), by its cell
+name in the routed netlist or by the source file that holds it
+(``sync_bit.sv``), and ``*`` stands for any text. Minimum delays between
+domains are not reported.
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
-     - Data
-     - Method
+     - Class
+     - Launch
+     - Capture
      - Bound
-   * - ``capture_clk[0]``
-     - ``array_clk``
-     - four samples, frame check, write pointer, status
-     - dual-clock buffer of depth 16 with a Gray write pointer sampled on four
-       phases of the array clock; status by two-flop synchronizers
+   * - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``, ``array_clk_90``
+     - capture write pointer
+     - ``*.crossing.write_gray*``
+     - ``*.crossing.rise_first*``, ``*.crossing.rise90_first*``,
+       ``*.crossing.fall_first*``, ``*.crossing.fall90_first*``
      - 1.58 ns
-   * - ``capture_clk[0]``
-     - ``array_clk_90``
-     - write pointer
-     - quarter-phase samplers of the same buffer
-     - 1.58 ns
-   * - ``capture_clk[1]``
-     - ``array_clk``
-     - as converter A
-     - as converter A
-     - 1.58 ns
-   * - ``capture_clk[1]``
-     - ``array_clk_90``
-     - as converter A
-     - as converter A
-     - 1.58 ns
-   * - ``array_clk``
-     - ``capture_clk[0]``
-     - reset and read pointer of the buffer
-     - two-flop synchronizers; the buffer resets as a unit
-     - 6.67 ns
-   * - ``array_clk``
-     - ``capture_clk[1]``
-     - as converter A
-     - as converter A
-     - 6.67 ns
-   * - ``array_clk``
-     - ``array_clk_90``
-     - sampler control
-     - same PLL, 90° apart
-     - 2.50 ns
-   * - ``array_clk_90``
-     - ``array_clk``
-     - sampled write pointer
-     - same PLL, 90° apart; falling-edge samplers leave a quarter period
-     - 2.50 ns
    * - ``array_clk``
      - ``output_clk``
-     - frame buffer write pointer, output reset release, ALIGNWD
-     - EBR frame buffer with Gray pointers; reset released on an even epoch
-       cycle; related clocks of one PLL
+     - frame buffer write pointer
+     - ``framer.write_pointer_gray*``
+     - ``framer.reader.pointer_sync.stage*``
+     - 10.00 ns
+   * - ``array_clk``
+     - ``output_clk``
+     - run and word shift
+     - ``framer.sequencer.run``, ``framer.sequencer.word_shift``
+     - ``output_reader.sv``
      - 1.83 ns
    * - ``output_clk``
      - ``array_clk``
-     - read pointer, output toggle
-     - Gray pointer; toggle sampled on a timed related-clock path
+     - output toggle
+     - ``framer.reader.output_toggle``
+     - ``framer.sequencer.toggle_sample``
      - 1.83 ns
-   * - ``array_clk``
-     - ``transmitter.forward_sclk``
-     - reset of the forwarded-clock divider and serializer
-     - reset only; the serializer sends a constant pattern
-     - none
-   * - ``rgmii_rxc``
-     - ``ethernet_clk``
-     - received bytes
-     - elastic buffer with Gray pointers, ±100 ppm
-     - 8.00 ns
-   * - ``ethernet_clk``
+   * - ``array_clk``, ``array_clk_90``
+     - ``array_clk``, ``array_clk_90``
+     - quarter-phase hop
+     - any
+     - ``capture_crossing.sv``
+     - 2.50 ns
+   * - any
+     - any
+     - synchronizer input
+     - any
+     - ``sync_bit.sv``, ``sync_reset.sv``, ``jtag_bridge.request_sync[0]``,
+       ``jtag_bridge.acknowledge_sync[0]``, ``jtag_bridge.jtag_reset_stage*``
+     - reported only
+   * - ``capture_clk[0]``, ``capture_clk[1]``
      - ``array_clk``
-     - commands, weight writes
-     - dual-clock buffers with Gray pointers, in order
-     - 8.00 ns
-   * - ``array_clk``
-     - ``ethernet_clk``
-     - read data, status
-     - dual-clock buffers with Gray pointers; status by two-flop synchronizers
+     - training status word
+     - ``*.crossing.write_training_status*``
+     - ``capture_crossing.sv``
      - 10.00 ns
    * - ``jtag_bridge.jtag_clock``
      - ``array_clk``
-     - request toggle and request word of the JTAG register bridge
-     - toggle handshake; the word is held from Update-DR until acknowledged
-     - 10 ns
+     - JTAG request word
+     - ``jtag_bridge.request_write``, ``jtag_bridge.request_address*``,
+       ``jtag_bridge.request_data*``
+     - ``jtag_register_bridge.sv``
+     - 10.00 ns
    * - ``array_clk``
      - ``jtag_bridge.jtag_clock``
-     - acknowledge toggle, read data, refused flag and reset
-     - toggle handshake; the data is held until the next request
-     - 10 ns
+     - JTAG result word
+     - ``jtag_register_bridge.sv``
+     - ``jtag_register_bridge.sv``
+     - 10.00 ns
+   * - ``capture_clk[0]``, ``capture_clk[1]``, ``array_clk``
+     - ``array_clk``, ``output_clk``
+     - buffer memory
+     - ``*.crossing.memory.*``, ``framer.low_block.memory.*``,
+       ``framer.high_block.memory.*``
+     - ``*.crossing.memory.*``, ``framer.low_block.memory.*``,
+       ``framer.high_block.memory.*``
+     - reported only
+   * - ``array_clk``
+     - any
+     - divider and edge clock control
+     - any
+     - ``*.port.divider``, ``*.port.edge_clock``,
+       ``*.port.frame_edge.frame_edge_clock``, ``transmitter.data_divider``
+     - reported only
+   * - ``array_clk``
+     - ``transmitter.forward_sclk``
+     - forwarded clock divider reset
+     - any
+     - ``transmitter.forward_divider``, ``link_clk$tr_io$IOL``
+     - reported only
 
-The capture bound is the guard that the four-phase sampler leaves between the
-held sampling edge and the nearest write edge with the gearbox write pattern
-(2.08 ns), less the converter delay drift that the specification allows after
-calibration (0.5 ns). The 1.25 ns guard that holds for any write pattern is not
-used as the bound. The bounds of the two synchronized directions and of the
-Ethernet buffers are one period of the source clock, which keeps the Gray
-pointer bits within one code step. The array and output clocks are related.
-The closest launch-to-capture separation between them is 3.33 ns, from an array
-edge to the next output edge and from an output edge to the next array edge.
-The output clock is delayed by the uncompensated ECLKSYNCB and CLKDIVF path.
-This offset is assumed to be at most 1.5 ns, which leaves 1.83 ns. The 90°
-pair has a quarter period of 2.5 ns between the closest edges. The forwarded
-clock divider runs 0.83 ns after the output clock, so an array edge and its
-next forwarded-clock edge can be less than the assumed offset apart. The only
-path into that domain is the reset of its divider and serializer, which
-carries no data and is not bounded. Its release must be synchronized in the
-forwarded-clock domain. Paths to and
-from I/O pins appear in the report as ``<async>`` and are covered by the
-interface timing budgets instead.
+The capture write pointer's bound is the guard that the four-phase sampler
+leaves between the held sampling edge and the nearest write edge with the
+gearbox write pattern (2.08 ns), less the converter delay drift that the
+specification allows after calibration (0.5 ns). Within it every sampler takes
+the pointer on the side of the write edge chosen at the first alignment, and
+the bits of the Gray code arrive within one code step. The 1.25 ns guard that
+holds for any write pattern is not used as the bound.
+
+The frame buffer's write pointer changes once per frame. One array period
+(10 ns) keeps its bits within one code step and inside the 13 ns that the
+framer's schedule leaves before the read side checks the pointer.
+
+The array and output clocks come from one PLL, and their rising edges
+coincide every 20 ns. Between two coincident edges, one array edge falls
+midway between two output edges, and the other two output edges lie 3.33 ns
+from it. The sequencer changes ``run`` and ``word_shift`` only on the midway
+array edges, so the output edge that takes them follows 3.33 ns later. The
+output toggle changes on every output edge, and the array edge that takes it
+follows 3.33 ns or more later. A toggle launched on a coincident edge is taken
+one array period later, because the output clock lags the array clock. That
+lag is the uncompensated ECLKSYNCB and CLKDIVF path, assumed to be at most
+1.5 ns, which leaves 1.83 ns from output to array. The same bound is applied
+from array to output, where a late output edge adds time, so it is
+conservative in that direction.
+
+The closest edges of ``array_clk`` and ``array_clk_90`` are a quarter period
+(2.5 ns) apart. The sampler hops themselves have 5 ns or 7.5 ns. The read
+side's reset is released on an array edge and must reach the quarter-phase
+samplers within the same 2.5 ns.
+
+A synchronizer's first stage is bounded by its mean time between failures,
+not by a delay, so its paths are listed with their delays and not checked.
+Reset synchronizers take the reset asynchronously on both stages and release
+it through them.
+
+A held word is stable from before its toggle or flag crosses until the
+receiving side has taken it. The receiver takes the word at least one of its
+own periods after its synchronizer first samples the toggle or flag, so one
+array period (10 ns), the shorter of the two receiving periods, bounds every
+held word. The training status is taken when the synchronized lock flag
+rises.
+
+The buffer memories cross inside their cells. An entry is written no later
+than the write edge that advances the Gray pointer past it, and the read side
+sees that pointer only through its samplers, two or more of its own edges
+later, so there is no routed path to bound.
+
+nextpnr does not time the reset and alignment inputs of the CLKDIVF dividers
+or the stop inputs of the ECLKSYNCB buffers. The capture pipeline delay is
+made constant over the capture dividers' phase, and the output divider's
+phase is measured through the output toggle and corrected by ALIGNWD, so
+their delays set no phase and are listed only.
+
+The forwarded clock divider and its serializer are reset from the array
+clock, and the release is not synchronized to ``transmitter.forward_sclk``.
+The serializer sends the constant pattern 1010 on the 90° edge clock, so
+neither the divider's phase nor the edge that ends the reset changes what
+leaves the pin, and the paths carry no data. They are listed only.
+
+Paths to and from I/O pins are covered by the interface timing budgets
+instead.
 
 Resets
 ------

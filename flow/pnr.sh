@@ -23,13 +23,20 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placed-svg "$build/placed.svg" \
   --textcfg "$build/ussuri_bf.config" \
   --write "$build/routed.json" \
+  --sdf "$build/routed.sdf" \
   --post-route "$root/flow/clock_sites.py" \
   --log "$build/pnr.log" > "$build/pnr.out" 2>&1
 pnr_status=$?
 
+# crossing paths of the routed design; a stale table must not survive a failed run
+rm -f "$build/crossings.tsv"
+python3 "$root/flow/crossing_paths.py" --netlist "$build/ussuri_bf.json" \
+  --routed "$build/routed.json" --sdf "$build/routed.sdf" --output "$build/crossings.tsv"
+
 # the excerpt is written for failed runs too
 python3 "$root/scripts/timing_report.py" --log "$build/pnr.log" \
-  --clock-plan "$root/doc/clock_reset.rst" "$build/report.json" > "$build/timing.txt"
+  --clock-plan "$root/doc/clock_reset.rst" --crossings "$build/crossings.tsv" \
+  "$build/report.json" > "$build/timing.txt"
 report_status=$?
 cat "$build/timing.txt"
 
