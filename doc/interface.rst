@@ -173,10 +173,12 @@ Frame header
      - converter B locked and aligned when the frame was sent
    * - 12
      - phase_alarm_a
-     - converter A write edge near its held capture phase
+     - a write edge of converter A lies in a quarter cycle next to its held
+       capture phase
    * - 11
      - phase_alarm_b
-     - converter B write edge near its held capture phase
+     - a write edge of converter B lies in a quarter cycle next to its held
+       capture phase
    * - 10
      - sync_mismatch
      - a sync pulse off the epoch arrived since the previous frame
@@ -249,7 +251,8 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - EVENTS
      - RW1C
      - 0
-     - sticky: bit 0 underrun A, bit 1 underrun B, bit 2 sync mismatch, bit 3
+     - sticky: bit 0 underrun A (a release found its entry missing or not
+       written in time), bit 1 underrun B, bit 2 sync mismatch, bit 3
        weight write refused, bit 4 bit clock lost A, bit 5 bit clock lost B,
        bit 6 frame lock lost A, bit 7 frame lock lost B, bit 8 output
        underrun
@@ -283,7 +286,8 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - RO
      -
      - bits 3:0 converter A, bits 7:4 converter B, quarter cycles holding a
-       write edge, bits 11:8 and 15:12 the maps recorded at first alignment
+       write edge (bit ``q`` for the quarter from phase ``q`` to ``q + 1``),
+       bits 11:8 and 15:12 the maps recorded at first alignment
    * - ``0x014``
      - LOSS_A
      - RO
@@ -309,7 +313,8 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - TRAINING_A
      - RO
      -
-     - bits 6:0 frame clock delay tap, bits 10:8 word slip, bit 15 locked
+     - bits 6:0 frame clock delay tap, bits 10:8 word slip, bit 14 sample
+       offset refused (outside 5 to 14), bit 15 locked
    * - ``0x019``
      - TRAINING_B
      - RO

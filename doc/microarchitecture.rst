@@ -162,7 +162,19 @@ CLKDIVF while the bit clock is lost, so the divider never leaves reset while its
 clock is racing. All nine DELAYF cells of a converter share one tap, the centre
 of the frame clock's eye found by training.
 
-``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers. Its
+``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers.
+When sample 0 is read, the buffer holds ``RELEASE_CYCLE - 3 - offset``
+entries, which must lie between 1 and 10, so the crossing serves sample offsets
+from ``RELEASE_CYCLE - 13`` to ``RELEASE_CYCLE - 4`` (5 to 14). It refuses any
+other offset at the sync pulse and shows the refusal in bit 14 of the TRAINING
+register. The occupancy seen by each read is compared with the one two reads
+earlier, and a change fails the release at the first entry that was not written
+in time, so a bit clock gap of a few samples, far shorter than the clock
+supervisor's detection time, invalidates the converter instead of shifting its
+samples. A frame clock error is passed on as a loss only after the release of
+the entries written before it, so LOSS is exact. ``aligned`` rises with the first
+valid sample released after an alignment, requires the converter to be locked,
+and falls on any failed release. Its
 read side samples the Gray write pointer on four phases of the array clock
 (rising edges of ``array_clk`` and ``array_clk_90``, falling edges of both) and
 keeps the quarter-cycle edge map. On ``sync_on_epoch`` while the converter is
@@ -285,8 +297,8 @@ Latency budget
 
 The budget follows sample 0 of frame 0, from its first bit at the lane pins to
 the end of the last bit of its slot, at the package constants
-``RELEASE_CYCLE = 16``, ``FRONT_END_LATENCY = 3``, ``FILTER_LATENCY = 8``,
-``DFT_LATENCY = 40``, ``BEAMFORMER_LATENCY = 13`` and ``SLOT_CYCLE = 110``. The
+``RELEASE_CYCLE = 18``, ``FRONT_END_LATENCY = 3``, ``FILTER_LATENCY = 8``,
+``DFT_LATENCY = 40``, ``BEAMFORMER_LATENCY = 13`` and ``SLOT_CYCLE = 112``. The
 first bit of sample 0 reaches the pins at ``80 ns + tpd`` after the reference
 edge of cycle ``S``, and every later step is counted in array cycles from ``S``.
 
@@ -301,37 +313,41 @@ edge of cycle ``S``, and every later step is counted in array cycles from ``S``.
      - ``S + 11.75 + tpd/10 ns``
    * - buffer write to release (synchronizer and margin)
      - to ``RELEASE_CYCLE``
-     - ``S + 17``
+     - ``S + 19``
    * - alignment delay
      - 0 to 15
-     - data of sample ``-d`` released at ``S + 17 - d``
+     - data of sample ``-d`` released at ``S + 19 - d``
    * - front end (delay line read, pattern check, DC removal)
      - 3
-     - ``S + 20``, filterbank entry
+     - ``S + 22``, filterbank entry
    * - filterbank, branch 0 out
      - 8
-     - ``S + 28``
+     - ``S + 30``
    * - frame accumulation and DFT with both corner turns
      - 40
-     - ``S + 68``, subband 0 of elements 0 to 3
+     - ``S + 70``, subband 0 of elements 0 to 3
    * - beamformer
      - 13
-     - ``S + 81``, subband 0 of both beams
+     - ``S + 83``, subband 0 of both beams
    * - framer collection, header, check code and frame buffer
      - 30
-     - ``S + 111``, slot start at the pins
+     - ``S + 113``, slot start at the pins
    * - slot
      - 16
-     - ``S + 127``, last bit at the pins
+     - ``S + 129``, last bit at the pins
    * - output path (ODDRX2F, edge clock, pad)
      - under 0.5
      -
 
-The pin-to-pin latency is therefore ``1270 ns - 80 ns - tpd + 10 d`` plus the
+The pin-to-pin latency is therefore ``1290 ns - 80 ns - tpd + 10 d`` plus the
 output path delay. At the smallest ``tpd`` (3.5 ns) and the largest alignment
-delay (15) it is 1336.5 ns plus the output path delay, 663 ns inside the 2 us
-limit. The output slot of sample ``n`` leaves at ``1110 ns + 10 n`` after the
+delay (15) it is 1356.5 ns plus the output path delay, 643.5 ns inside the 2 us
+limit. The output slot of sample ``n`` leaves at ``1130 ns + 10 n`` after the
 reference edge of cycle ``S``, whatever the converter timing.
+
+The case ``dr10_latency_max_delay`` measures 1353.9 to 1356.8 ns at that
+corner, and every case finds the slot end 1,290,001 ps after the reference edge
+of the frame's first sample (the models' output path delay is 1 ps).
 
 The filterbank's tag is complete only on the last output cycle of its frame
 (``out_first + 15``), because the valid count and the saturation flag depend on

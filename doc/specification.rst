@@ -323,7 +323,9 @@ above and loaded into their registers at power-on. The host may pin other values
 before the first alignment. Both are held through retrains, array resets and
 resyncs, so the two converters' elements always enter the filterbank on the
 same sample index. The phase measured by the four samplers is used only for the
-phase alarm.
+phase alarm, which is raised while a write edge lies in either quarter cycle
+next to the held phase, that is, within at most 2.5 ns of its sampling instant.
+At the constants below no write comes that close within the assumed drift.
 
 The constants follow from where the buffer writes fall within the array cycle.
 The last bit of a sample is caught 10.83 ns after its first bit reaches the

@@ -165,13 +165,22 @@ module capture_crossing
   );
 
   always_ff @(posedge array_clk or posedge read_hold)
-    if (read_hold) begin
+    if (read_hold)
       locked_previous <= 1'b0;
-      frame_lock_lost <= 1'b0;
-    end else begin
+    else
       locked_previous <= locked;
-      frame_lock_lost <= locked_previous && !locked;
-    end
+
+  // Offsets served. The count sampled in the sync cycle has grown by
+  // FIRST_OCCUPANCY when sample 0 is read, so the offset must leave between
+  // one and PRESENT_LIMIT entries present then. Any other offset is refused
+  // at the sync pulse and reported in bit 14 of the training status.
+  localparam int FIRST_OCCUPANCY = RELEASE_CYCLE - 3;
+  localparam int OFFSET_LAST = FIRST_OCCUPANCY - 1;
+  localparam int OFFSET_FIRST = FIRST_OCCUPANCY - PRESENT_LIMIT;
+
+  logic offset_served;
+
+  assign offset_served = int'(sample_offset) >= OFFSET_FIRST && int'(sample_offset) <= OFFSET_LAST;
 
   // the status is stable from before the lock flag rose
   always_ff @(posedge array_clk or posedge array_reset)
@@ -181,6 +190,7 @@ module capture_crossing
       training_status[15] <= locked;
       if (locked && !locked_previous)
         training_status[14:0] <= write_training_status;
+      training_status[14] <= !offset_served;
     end
 
   // quarter-cycle edge map: bit q is set when a write edge fell between the
@@ -230,9 +240,7 @@ module capture_crossing
     if (read_hold)
       phase_alarm <= 1'b0;
     else
-      phase_alarm <= map_valid && recorded_valid &&
-                     (edge_map[capture_phase] != recorded_edge_map[capture_phase] ||
-                      edge_map[phase_before] != recorded_edge_map[phase_before]);
+      phase_alarm <= map_valid && (edge_map[capture_phase] || edge_map[phase_before]);
 
   // alignment and release
   typedef enum logic [1:0] {IDLE, ARMING, RELEASING} read_state_t;
@@ -247,13 +255,49 @@ module capture_crossing
   logic read_active;
   logic [ENTRY_WIDTH-1:0] entry;
   logic release_ok;
+  logic [4:0] occupancy_previous;
+  logic [4:0] occupancy_earlier;
+  logic [1:0] reads_seen;
+  logic slip_seen;
+  logic [4:0] slip_entry;
+  logic slip_now;
+  logic slip_reached;
 
   assign held_count = landed[capture_phase];
   assign occupancy = held_count - read_pointer;
   assign present = occupancy != '0 && occupancy <= 5'(PRESENT_LIMIT);
   assign read_active = read_state == RELEASING || (read_state == ARMING && wait_count == '0);
   assign entry = memory[read_pointer[3:0]];
-  assign release_ok = read_active && present && entry[ENTRY_WIDTH-1];
+  assign release_ok = read_active && present && !slip_reached && entry[ENTRY_WIDTH-1];
+
+  // Missing writes. The held count grows by two writes every two cycles, so
+  // the occupancy of two reads ago returns unless writes were lost or added,
+  // as in a bit clock gap too short for the supervisor. A change marks the
+  // held count as the first entry not written in time, and the release fails
+  // on reaching it instead of passing on shifted samples.
+  assign slip_now = read_state == RELEASING && reads_seen == 2'd2 && occupancy != occupancy_earlier;
+  assign slip_reached = slip_seen && read_pointer == slip_entry;
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      occupancy_previous <= '0;
+      occupancy_earlier <= '0;
+      reads_seen <= '0;
+      slip_seen <= 1'b0;
+      slip_entry <= '0;
+    end else if (!read_active || !release_ok) begin
+      reads_seen <= '0;
+      slip_seen <= 1'b0;
+    end else begin
+      occupancy_previous <= occupancy;
+      occupancy_earlier <= occupancy_previous;
+      if (reads_seen != 2'd2)
+        reads_seen <= reads_seen + 1'b1;
+      if (slip_now && !slip_seen) begin
+        slip_seen <= 1'b1;
+        slip_entry <= held_count;
+      end
+    end
 
   // The count sampled at phase p in the sync cycle lands three cycles later.
   // The pointer is loaded so that it reaches count + offset in cycle
@@ -274,7 +318,7 @@ module capture_crossing
                       sync_on_epoch && locked && (read_state == IDLE || epoch_start)};
       sample_valid <= release_ok;
       sample <= release_ok ? entry[ENTRY_WIDTH-2:0] : '0;
-      underrun <= read_active && !present;
+      underrun <= read_active && (!present || slip_reached);
 
       if (read_state != IDLE)
         read_pointer <= read_pointer + 1'b1;
@@ -285,16 +329,35 @@ module capture_crossing
       if (read_active && !release_ok) begin
         read_state <= IDLE;
         aligned <= 1'b0;
-      end
+      end else if (read_active)
+        aligned <= locked;
 
       if (epoch_start) begin
         read_state <= IDLE;
         aligned <= 1'b0;
-      end else if (align_delay[2]) begin
+      end else if (align_delay[2] && offset_served) begin
         read_state <= ARMING;
-        aligned <= 1'b1;
         read_pointer <= held_count + sample_offset - 5'(RELEASE_CYCLE - LEAD);
         wait_count <= WAIT_WIDTH'(RELEASE_CYCLE - LEAD);
+      end
+    end
+
+  // A lost frame lock is passed on only once the release has stopped, so the
+  // samples written ahead of the error leave the buffer before the retrain
+  // resets it and the loss falls on the first bad sample.
+  logic lock_loss_pending;
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold) begin
+      lock_loss_pending <= 1'b0;
+      frame_lock_lost <= 1'b0;
+    end else begin
+      frame_lock_lost <= 1'b0;
+      if (locked_previous && !locked)
+        lock_loss_pending <= 1'b1;
+      else if (lock_loss_pending && read_state == IDLE) begin
+        lock_loss_pending <= 1'b0;
+        frame_lock_lost <= 1'b1;
       end
     end
 

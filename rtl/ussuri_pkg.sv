@@ -23,7 +23,7 @@ package ussuri_pkg;
   localparam int BEAM_SHIFT_BASE = 16;
 
   // schedule, in array cycles of epoch_cycle
-  localparam int RELEASE_CYCLE = 16;
+  localparam int RELEASE_CYCLE = 18;
   localparam int FRONT_END_LATENCY = 3;
   localparam int FILTER_CYCLE = RELEASE_CYCLE + FRONT_END_LATENCY;
   localparam int FILTER_LATENCY = 8;

@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 import traceback
 from dataclasses import dataclass, field
@@ -28,6 +29,21 @@ LOSS = {0: 0x014, 1: 0x016}
 JOIN = {0: 0x015, 1: 0x017}
 SYNC_MISMATCH, FRAMES_LOST, WEIGHT_REFUSED, EDGE_MAP = 0x034, 0x035, 0x033, 0x012
 ALIGNED_BIT = {0: 3, 1: 4}
+CAPTURE = {0: 0x010, 1: 0x011}
+TRAINING = {0: 0x018, 1: 0x019}
+# capture phase and sample offset of the image, as CAPTURE words
+IMAGE_CAPTURE = {0: 0x0B02, 1: 0x0B03}
+
+
+def served_offsets():
+    """Sample offsets the crossing serves: sample 0 must find between 1 and 10 entries present when it is read,
+    RELEASE_CYCLE - 3 writes after the sampled count."""
+    package = (ROOT / "rtl" / "ussuri_pkg.sv").read_text()
+    found = re.search(r"localparam int RELEASE_CYCLE = (\d+);", package)
+    if not found:
+        raise ValueError("RELEASE_CYCLE not found in the package")
+    first_occupancy = int(found.group(1)) - 3
+    return range(first_occupancy - 10, first_occupancy)
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4}
 
 # window after a converter event in which its status bits may be either value
@@ -219,6 +235,9 @@ class Checker:
         self.check_latency()
         self.check_status_bits()
         self.check_converter_events()
+        self.check_loss_frames()
+        self.check_capture_registers()
+        self.check_offset_refusal()
         self.check_resets()
         self.check_counters()
         figures = self.report.figures
@@ -798,6 +817,99 @@ class Checker:
                 self.check(all(count <= 1 for count in intervals),
                            f"converter {'AB'[other]} kept flowing while converter {letter} was disturbed "
                            f"(intervals per epoch {intervals})")
+
+    # element mask around each loss
+    def check_loss_frames(self):
+        """The element is invalid in the header of the frame holding its first invalid sample (LOSS plus its
+        alignment delay) and valid in the frame before, when that frame's window was full."""
+        align_delay = self.config["align_delay"]
+        masks = {}
+        for epoch in self.epochs:
+            for slot in epoch.frames:
+                masks[(epoch.origin, slot.decoded.header.timestamp // 16)] = slot.decoded.header.element_valid
+        minimum = self.expect.get("loss_frames")
+        for converter, letter in enumerate("AB"):
+            checked = []
+            wrong = []
+            unseen = []
+            for epoch in self.epochs:
+                if epoch.origin < 0 or epoch.trigger == "continued":
+                    continue
+                for join, loss in epoch.validity[converter]:
+                    if loss is None:
+                        continue
+                    for element in range(4 * converter, 4 * converter + 4):
+                        delay = align_delay[element]
+                        frame = (loss + delay) // 16
+                        full_before = join + delay <= 16 * (frame - 1) - 112
+                        here = masks.get((epoch.origin, frame))
+                        before = masks.get((epoch.origin, frame - 1))
+                        if here is None or (full_before and before is None):
+                            unseen.append((loss, element))
+                            continue
+                        checked.append((loss, element, frame, full_before))
+                        if here >> element & 1 or (full_before and not before >> element & 1):
+                            wrong.append((loss, element, frame, here, before))
+            if not checked and not unseen and minimum is None:
+                continue
+            with_before = sum(1 for item in checked if item[3])
+            enough = minimum is None or (with_before >= minimum and not unseen)
+            self.check(not wrong and enough,
+                       f"converter {letter}: element invalid in the frame holding LOSS plus its alignment delay and "
+                       f"valid in the frame before ({len(checked)} element losses checked, {with_before} with the "
+                       f"frame before, {len(unseen)} not in the output, {len(wrong)} wrong, first {wrong[:2]})")
+
+    # capture constants after power-on
+    def check_capture_registers(self):
+        expected = self.expect.get("capture_registers")
+        if expected is None:
+            return
+        releases = self.events.get("board_reset_release", [])
+        for converter, letter in enumerate("AB"):
+            phase, offset = expected[letter]
+            value = (phase & 3) | (offset & 0x1F) << 8
+            reads = reads_of(self.registers, CAPTURE[converter])
+            other = [f"{read.data:#x}" for read in reads if read.data != value]
+            unread = [time_ps for number, time_ps in enumerate(releases) if not any(
+                time_ps < read.taken_ps < (releases[number + 1] if number + 1 < len(releases) else 1 << 62)
+                for read in reads)]
+            self.check(bool(reads) and not other and not unread,
+                       f"CAPTURE_{letter} reads phase {phase} and offset {offset} after each of {len(releases)} "
+                       f"power-ons ({len(reads)} reads, {len(other)} other values {other[:2]}, "
+                       f"{len(unread)} power-ons unread)")
+
+    # sample offsets outside the crossing's range
+    def check_offset_refusal(self):
+        """TRAINING bit 14 is set exactly while the held sample offset is one the crossing cannot serve, and a
+        converter never joins on such an offset."""
+        resets = self.events.get("board_reset_release", []) + [
+            write.taken_ps for write in writes_of(self.registers, RESET) if write.data & (1 << RESET_BITS["array"])]
+        served = served_offsets()
+        for converter, letter in enumerate("AB"):
+            writes = self.with_power_on(writes_of(self.registers, CAPTURE[converter]), IMAGE_CAPTURE[converter])
+
+            def refused(time_ps):
+                return (value_at(writes, time_ps, IMAGE_CAPTURE[converter]) >> 8 & 0x1F) not in served
+
+            settle_ps = 100_000
+            reads = [read for read in reads_of(self.registers, TRAINING[converter])
+                     if not any(0 <= read.taken_ps - time_ps <= settle_ps for time_ps in resets)
+                     and not any(0 <= read.taken_ps - write.taken_ps <= settle_ps for write in writes)]
+            wrong = [read.taken_ps for read in reads if bool(read.data >> 14 & 1) != refused(read.taken_ps)]
+            flagged = sum(1 for read in reads if read.data >> 14 & 1)
+            joined = [join for epoch in self.epochs if epoch.origin >= 0 and epoch.trigger != "continued"
+                      for join, _ in epoch.validity[converter] if refused(epoch.origin_ps + join * SAMPLE_PS)]
+            self.check(bool(reads) and not wrong and not joined,
+                       f"TRAINING_{letter} bit 14 set exactly while the held sample offset is outside "
+                       f"{served.start} to {served.stop - 1}, and no join on such an offset "
+                       f"({len(reads)} reads, {flagged} flagged, {len(wrong)} wrong, first at "
+                       f"{[round(time_ps / 1e6, 2) for time_ps in wrong[:3]]} us, joins {joined[:2]})")
+        refusals = self.expect.get("offset_refused")
+        if refusals is not None:
+            for converter, letter in enumerate("AB"):
+                flagged = any(read.data >> 14 & 1 for read in reads_of(self.registers, TRAINING[converter]))
+                self.check(flagged == bool(refusals.get(letter)),
+                           f"TRAINING_{letter} bit 14 {'seen' if refusals.get(letter) else 'never'} set")
 
     # accesses right after resets
     def check_resets(self):

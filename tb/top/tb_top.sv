@@ -189,7 +189,7 @@ module tb_top;
           sample = samples[n][element * 12 +: 12];
           value = (lane % 2 == 0) ? sample[11 - k] : sample[5 - k];
         end
-        if (flags[2])
+        if (flags[2] && signal != 0)
           value = 1'b0;
         if (edge_time > $realtime)
           #(edge_time - $realtime);
