@@ -385,19 +385,22 @@ module control
   assign read_align_delay = read_address[15:3] == ADDRESS_ALIGN_DELAY[15:3];
   assign read_pattern_errors = read_address[15:3] == ADDRESS_PATTERN_ERRORS[15:3];
 
+  // The clear is decoded in the cycle whose edge samples the count, so the
+  // front end restarts its count on that same edge and an error in that cycle
+  // is kept for the next read instead of being lost.
+  assign pattern_clear = (read_pending && read_pattern_errors) ? ELEMENTS'(1) << read_address[2:0] : '0;
+
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       read_pending <= 1'b0;
       read_address <= '0;
       register_read_valid <= 1'b0;
       register_read_data <= '0;
-      pattern_clear <= '0;
     end else begin
       read_pending <= register_request && !register_write;
       if (register_request && !register_write)
         read_address <= register_address;
       register_read_valid <= read_pending;
-      pattern_clear <= '0;
       if (read_pending) begin
         case (read_address)
           ADDRESS_IDENTITY:       register_read_data <= IDENTITY;
@@ -429,8 +432,6 @@ module control
             else
               register_read_data <= '0;
         endcase
-        if (read_pattern_errors)
-          pattern_clear[read_address[2:0]] <= 1'b1;
       end
     end
 

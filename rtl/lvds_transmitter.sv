@@ -16,7 +16,7 @@ module lvds_transmitter (
   output logic link_clk
 );
 
-  // edge clocks: bank 3 ECLK0 for the data, ECLK1 at 90 degrees for the clock pair
+  // bank 3 edge clocks, one for the data and one at 90 degrees for the clock pair
   logic eclk_data;
   logic eclk_forward;
   logic forward_sclk;

@@ -557,11 +557,10 @@ module control_tb;
     address = 16'h02E;
     @(negedge clk);
     request = 1'b0;
-    check(PATTERN_CLEAR, pattern_clear === 8'h00, "pattern_clear early");
+    // the clear comes with the edge that samples the count, a cycle before the data
+    check(PATTERN_CLEAR, pattern_clear === 8'h40 && read_valid === 1'b0, $sformatf("pattern_clear %b", pattern_clear));
     @(negedge clk);
-    check(PATTERN_CLEAR, pattern_clear === 8'h40 && read_valid === 1'b1, $sformatf("pattern_clear %b", pattern_clear));
-    @(negedge clk);
-    check(PATTERN_CLEAR, pattern_clear === 8'h00, "pattern_clear longer than one cycle");
+    check(PATTERN_CLEAR, pattern_clear === 8'h00 && read_valid === 1'b1, "pattern_clear longer than one cycle");
 
     // power-on reset clears the configuration
     board_reset = 1'b1;
