@@ -232,11 +232,12 @@ the same bit clock pin, and the frame clock's DELAYF and IDDRX2F instances are
 named so that they sort before the lane instances. That edge clock takes bank 6
 ECLK0, the lane edge clock takes ECLK1 and CLKDIVF L1, and converter A keeps
 ECLK0 and CLKDIVF L0. Both synchronizers are fed from the same pin through the
-same kind of path, and the frame clock's own DELAYF absorbs the small static
-skew between the two edge clock trees during training. nextpnr does not time
-edge clock nets, so that skew is not reported. A test place and route of the
-capture clocking with this arrangement packed and routed with the sites listed
-above.
+same kind of path. All nine DELAYF cells of the converter share the tap that
+centres the frame clock's eye on its own edge clock, so the small static skew
+between the two edge clock trees moves the lanes' sampling point away from the
+centre of their eye by that skew. nextpnr does not time edge clock nets, so that
+skew is not reported. A test place and route of the capture clocking with this
+arrangement packed and routed with the sites listed above.
 
 In bank 3 the same rule decides which of the two PLL outputs gets ECLK0. Both
 indices work, since each right CLKDIVF takes the bank 3 edge clock of its own
@@ -433,8 +434,8 @@ The serializer sends the constant pattern 1010 on the 90° edge clock, so
 neither the divider's phase nor the edge that ends the reset changes what
 leaves the pin, and the paths carry no data. They are listed only.
 
-Paths to and from I/O pins are covered by the interface timing budgets
-instead.
+Paths to and from I/O pins are not in this table. They belong in the timing
+budgets of the external interfaces, which are not written yet.
 
 Resets
 ------
@@ -457,17 +458,18 @@ power-on reset.
    * - ``array_reset``
      - board reset, array PLL lock loss, RESET bit 2
      - ``array_clk``
-     - epoch, timestamp and datapath state; the register port reports not
+     - epoch, timestamp and datapath state, and both sides of the capture
+       buffers (the converters stay trained); the register port reports not
        ready
    * - capture A or B
-     - clock supervisor (bit clock lost, RESET bit 0 or 1, frame lock lost,
-       array reset)
+     - clock supervisor (board reset, array PLL lock loss, bit clock lost,
+       RESET bit 0 or 1, frame lock lost)
      - ``capture_clk[0]`` or ``capture_clk[1]``
      - converter port and the write side of its buffer; the read side is held
        until both pointers are clear
    * - CLKDIVF L0 or L1
-     - clock supervisor
-     - array clock, for 16 cycles
+     - clock supervisor, when the bit clock returns
+     - array clock, after 6 cycles, inside a 14-cycle stop of the edge clock
      - divider phase
    * - output
      - board reset, array PLL lock loss, RESET bit 3, array reset
@@ -478,6 +480,6 @@ power-on reset.
      - ``ethernet_clk``
      - host port; the PHY reset output stays low until the host port is built
 
-The RESET register pulses its domain reset requests for 16 array cycles. Its
-pulse counter is cleared only by the power-on reset, so an array reset that it
-requests runs to the end.
+The RESET register (Interface, section Register map) pulses the domain reset
+requests. Its pulse counter is cleared only by the power-on reset, so an array
+reset that it requests runs to the end.

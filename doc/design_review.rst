@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again later by reading the plan and the requirements. Each row gives a failing
 case that the review showed, its severity, the fix now in the design and the
-test or run that covers it. A row whose last column says "open" has no test yet.
+test or run that covers it. Where a test is still missing, the last column
+says so. The cases are in ``tests/cases`` and run in the top-level testbench,
+and the models are the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +22,14 @@ test or run that covers it. A row whose last column says "open" has no test yet.
      - A 300 MHz clock at 90 degrees taken from CLKOS2 or CLKOS3 has no
        dedicated route to a right-side edge clock, so the forwarded clock pair
        would pass through fabric with an unbounded delay against a 1.67 ns bit.
-     - CLKOP (0 degrees) feeds bank 3 ECLK0 and CLKDIVF R0 for the data, CLKOS
-       (90 degrees) feeds ECLK1 and CLKDIVF R1 for the clock pair, CLKOS2 is
-       the zero-delay array clock and CLKOS3 the array clock at 90 degrees.
-     - open
+     - CLKOP (0 degrees) feeds one bank 3 edge clock and its CLKDIVF for the
+       data, CLKOS (90 degrees) feeds the other edge clock and CLKDIVF for the
+       clock pair, CLKOS2 is the zero-delay array clock and CLKOS3 the array
+       clock at 90 degrees. The placer puts the data on ECLK1 and CLKDIVF R1.
+     - the routed clock site list of every full run (``clock_sites.txt`` from
+       ``flow/clock_sites.py``: CLKOP and CLKOS drive the bank 3 ECLKSYNCB
+       cells directly) and the top-level checker's test that the link clock
+       edges are centred on the data bits
    * - DR-2
      - high
      - The write pointer moves on 150 MHz edges and is sampled at 100 MHz, so
@@ -31,7 +37,9 @@ test or run that covers it. A row whose last column says "open" has no test yet.
        sit 0.83 ns from a write edge.
      - Four sampling phases, leaving at least 2.08 ns with the gearbox pattern
        and 1.25 ns in any case.
-     - open
+     - case ``dr02_phase_sweep`` (each converter's ``tpd`` stepped over 20 ns
+       with resets, constants pinned by the specification's rule); the
+       converter timing table in the specification
    * - DR-3
      - high
      - Choosing the sampling phase again at each lock lets 40 ps of drift near
@@ -40,14 +48,17 @@ test or run that covers it. A row whose last column says "open" has no test yet.
      - The phase is held through retrains, array resets and resyncs, with a
        phase alarm in the guard band (see DR-13 for where the phase comes
        from).
-     - open
+     - cases ``dr03_retrain_tie`` (converter A retrained after drifting next
+       to a tie, same sample index and latency) and ``dr03_phase_alarm``
    * - DR-4
      - high
      - A one-sided reset of a Gray-pointer buffer leaves the other side with a
        false occupancy, so commands are replayed.
      - Every dual-clock buffer is reset as a unit and neither side leaves reset
        until both pointers are clear.
-     - open
+     - bank activation model (mutant ``one_sided_reset`` caught) and case
+       ``domain_resets`` for the capture, array and output domains; the
+       Ethernet-domain test waits for the host port
    * - DR-5
      - high
      - A toggling bank swap replayed after an Ethernet reset runs twice, and a
@@ -55,13 +66,16 @@ test or run that covers it. A row whose last column says "open" has no test yet.
      - Every command is idempotent, writes name their bank, writes to the
        active bank are refused, the next request after a reset is new, and a
        rejection carries the expected number.
-     - open
+     - command protocol model (mutant ``toggle_activation`` caught) and the
+       host cases in ``tests/cases/host``; the replay test after an Ethernet
+       reset waits for the host port
    * - DR-6
      - high
      - An array reset returned bank select and pointings to zero, so beams ran
        from a half-loaded bank flagged valid.
      - Configuration registers are reset only at power-on.
-     - open
+     - case ``domain_resets`` (bank, pointings and shifts read back after an
+       array reset in mid-traffic)
    * - DR-7
      - medium
      - An epoch pulse crossing to the output clock, or the CLKDIVF reset
@@ -70,7 +84,11 @@ test or run that covers it. A row whose last column says "open" has no test yet.
      - No pulse crosses; the divider phase is checked from the array side and
        corrected with ALIGNWD, and the slot counter starts on an even epoch
        cycle.
-     - open
+     - case ``dr07_divider_start`` (divider catching the release late and
+       early, slot end time identical), the output unit test
+       ``divider_phase``, and the crossing check of every full run (run and
+       word-shift paths 1.514 ns and the output toggle 0.973 ns against
+       1.83 ns on seed 1)
    * - DR-8
      - medium
      - A resync one sample late puts the epoch on an odd array edge, half an
@@ -78,32 +96,41 @@ test or run that covers it. A row whose last column says "open" has no test yet.
      - Syncs off the epoch are ignored unless a resync is requested; a resync
        restarts the output and shifts the serializer word by two bits on an odd
        epoch.
-     - open
+     - case ``dr08_resync_late`` (slot end time identical to the
+       picosecond)
    * - DR-9
      - medium
      - Weight blocks assumed in thirds of the die are up to 60 columns from
        their multipliers with one register stage.
      - Floorplan by DSP and EBR rows, and two register stages on the weight
        path with addresses issued early.
-     - open
+     - out-of-context beamformer at 147.3 to 171.3 MHz on four seeds (target
+       133 MHz) and the first full place and route with its placement
+       picture
    * - DR-10
      - medium
      - The latency estimate used a typical alignment delay and left out corner
        turns, frame accumulation and the last bits of the slot.
      - Latency is defined pin to pin with every stage at its worst case.
-     - open
+     - case ``dr10_latency_max_delay`` (1.354 to 1.357 us pin to pin at
+       alignment delay 15 and ``tpd`` 3.5 ns)
    * - DR-11
      - medium
      - A full weight bank cannot be loaded in 1.2 ms with one request
        outstanding.
-     - The figure is 90 requests of (16.7 us plus the host turnaround).
-     - open
+     - The figure is 91 requests of (16.5 us plus the host turnaround), as
+       derived in the Interface, Host command protocol.
+     - open: needs the host port testbench
    * - DR-12
      - medium
      - The retrain budget left 43 us for detecting a lost converter.
      - Detection within 10 us, training within 250 us, sync period at most
        655.36 us, 916.64 us in all.
-     - open
+     - cases ``dr12_dco_loss`` (2.56 us sync period) and
+       ``dr12_full_length`` (655.36 us sync period, full training dwells,
+       loss placed so the retrained converter waits almost a full period:
+       valid again 802.906 us after the loss, converter B bit exact
+       throughout)
    * - DR-13
      - high
      - At power-on each converter picks its own capture phase near a tie
@@ -112,9 +139,10 @@ test or run that covers it. A row whose last column says "open" has no test yet.
        write earlier than A. The elements then differ by one sample and the
        latency can move by 10 ns between power cycles.
      - The capture phase and sample offset of each converter are image
-       constants from the converter timing budget, applied before the first
-       alignment; the measured phase only drives the alarm.
-     - open
+       constants derived from the assumed converter timing in the
+       Specification, Converter lanes, applied before the first alignment; the
+       measured phase only drives the alarm.
+     - case ``power_on_tie``
    * - DR-14
      - high
      - When a converter's bit clock stops, its buffer runs dry in 0.16 us, but
@@ -125,7 +153,7 @@ test or run that covers it. A row whose last column says "open" has no test yet.
        converter from that sample, zeros enter the filterbank, the DC
        estimate is frozen, and the elements are muted until their windows
        refill after realignment.
-     - open
+     - cases ``dr12_dco_loss`` and ``loss_frame``
    * - DR-15
      - medium
      - After an ALIGNWD correction of a divider that caught its reset release
@@ -133,7 +161,8 @@ test or run that covers it. A row whose last column says "open" has no test yet.
        one output cycle late.
      - The slot counter is held until the divider phase is correct and then
        started on an even epoch cycle over the related-clock path.
-     - open
+     - case ``dr07_divider_start`` and the output unit test
+       ``divider_phase``
    * - DR-16
      - medium
      - A restarted host program whose first sequence number equals the last
@@ -142,4 +171,7 @@ test or run that covers it. A row whose last column says "open" has no test yet.
      - Every request carries a session number chosen at each host start; the
        cached response is returned only when session and sequence number both
        match, and the first request of a new session is new.
-     - open
+     - command protocol model (mutant ``sequence_only`` caught, cases
+       ``command_protocol_sequence_only`` and
+       ``command_protocol_restart_without_wait``); the host port testbench is
+       open

@@ -94,7 +94,8 @@ LVDS in a bank at VCCIO 2.5 V (LVDS below).
    * - ``status_led``
      - out
      - 4
-     - array PLL locked, converter A aligned, converter B aligned, epoch set
+     - bit 0 array PLL locked, bit 1 converter A aligned, bit 2 converter B
+       aligned, bit 3 epoch set
 
 Output link
 -----------
@@ -210,15 +211,20 @@ bits, then header bits ``H[383]`` down to ``H[32]``. These are exactly 92 bytes.
 
 An idle frame carries the marker, zero timestamp, zero mask, the configured bank,
 pointings and shifts, the idle status bit with bits 14 to 10 and 6 as in any
-other frame, a zero payload and a valid check code.
-Before the output domain has been started, the data and frame pairs are held low
-and the clock pair runs.
+other frame, a zero payload and a valid check code. A slot whose frame was not
+complete in the frame buffer when the slot began is sent as zeros on the data
+pairs with the frame pair running, so its marker and check code fail, and it
+sets the output underrun event. Before the output domain has been started, the
+data and frame pairs are held low and the clock pair runs.
 
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses. Configuration registers are reset
-only at power-on, never by an array reset. Unused bits read as zero.
+Registers are 32 bits wide at word addresses. Configuration registers, EVENTS
+and the counters WEIGHT_REFUSED, SYNC_MISMATCH and FRAMES_LOST are reset only at
+power-on, never by an array reset. PATTERN_ERRORS is also cleared by an array
+reset, and LOSS and JOIN follow the specification, section Element validity.
+Unused bits, write-only registers and unassigned addresses read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +262,14 @@ only at power-on, never by an array reset. Unused bits read as zero.
        weight write refused, bit 4 bit clock lost A, bit 5 bit clock lost B,
        bit 6 frame lock lost A, bit 7 frame lock lost B, bit 8 output
        underrun
+   * - ``0x004``
+     - RESET
+     - WO
+     -
+     - a write with any of bits 4:0 set pulses those domain resets for 16 array
+       cycles: bit 0 capture A, bit 1 capture B, bit 2 array, bit 3 output,
+       bit 4 Ethernet; a write during a pulse adds its bits and restarts the
+       16 cycles
    * - ``0x008``
      - ACTIVATE
      - WO
@@ -275,7 +289,7 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - CAPTURE_A
      - RW
      - image constant
-     - bits 1:0 capture phase, bits 12:8 sample offset (signed)
+     - bits 1:0 capture phase, bits 12:8 sample offset
    * - ``0x011``
      - CAPTURE_B
      - RW
@@ -298,7 +312,8 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - JOIN_A
      - RO
      -
-     - bits 31:0 of the sample index at which converter A last realigned
+     - bits 31:0 of the sample index of converter A's first valid sample
+       after its latest realignment
    * - ``0x016``
      - LOSS_B
      - RO
@@ -314,7 +329,8 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - RO
      -
      - bits 6:0 frame clock delay tap, bits 10:8 word slip, bit 14 sample
-       offset refused (outside 5 to 14), bit 15 locked
+       offset refused (outside the range served by the crossing, see the
+       Microarchitecture, section Capture path), bit 15 locked
    * - ``0x019``
      - TRAINING_B
      - RO
@@ -336,7 +352,7 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - RW
      - 0
      - bits 2:0 element, 5:3 subband, 12:6 pointing, 13 beam, 14 bank;
-       incremented after each weight write
+       incremented after each write of WEIGHT_Q, refused or not
    * - ``0x031``
      - WEIGHT_I
      - RW
@@ -361,7 +377,8 @@ only at power-on, never by an array reset. Unused bits read as zero.
      - FRAMES_LOST
      - RO
      - 0
-     - count of slots sent idle or not sent while the epoch was set
+     - count of slots sent idle, sent as zeros or not sent while the epoch
+       was set
 
 A weight write takes effect in the bank and location of WEIGHT_ADDRESS at the
 time WEIGHT_Q is written. A pointing or output shift write and a bank activation
@@ -481,10 +498,10 @@ exchange at a time on UDP port 4950. Every field is big-endian.
      - first register address, ``n`` words
    * - ``0x03``
      - weight block write
-     - bit 31 bank, bit 30 beam, bits 14:0 the first word (element in bits
-       14:12, I or Q in bit 11, pointing and subband in bits 10:0); ``n``
-       words, each a 17-bit weight in bits 16:0, written to consecutive words
-       of the block
+     - bit 31 bank, bit 30 beam, bits 13:0 the first word (element in bits
+       13:11, I or Q in bit 10, pointing in bits 9:3, subband in bits 2:0);
+       ``n`` words, each a 17-bit weight in bits 16:0, written to consecutive
+       words of the block
    * - ``0x04``
      - activate bank
      - bit 0 the bank; answered after the bank has taken effect at a frame
@@ -503,9 +520,11 @@ exchange at a time on UDP port 4950. Every field is big-endian.
      - none; the response carries STATUS, EVENTS and the frame counters
 
 A full weight bank for both beams is 32,768 words, so it takes 91 requests.
-With one request outstanding, each costs its 1,470-byte frame time on the wire
-(about 12 us), the array-side execution and the host's turnaround ``T``. The
-load time is therefore at least 91 times (16.7 us plus ``T``).
+With one request outstanding, each costs its frame time on the wire (1,530
+byte times with headers, preamble and gap, about 12.2 us), the response frame
+(about 0.7 us), the array-side execution of 362 weight writes at one per array
+cycle (3.6 us) and the host's turnaround ``T``. The load time is therefore at
+least 91 times (16.5 us plus ``T``), about 1.5 ms plus ``91 T``.
 
 Sequence rules
 ~~~~~~~~~~~~~~
@@ -544,7 +563,7 @@ table, and an activation names its bank. A command in flight when the host port,
 the array or the crossing between them is reset is dropped without a response,
 so the host retransmits it, and a pending activation or a partly written block
 is dropped while the active bank and the weights keep their values. Register
-writes with a side effect (the resync request in CONTROL, EVENTS, RESET and the
+accesses with a side effect (the resync request in CONTROL, EVENTS, RESET and the
 cleared-on-read PATTERN_ERRORS) are not idempotent, so a retransmission after a
 lost response can repeat them. Writing RESET bit 4 through the host port resets
 the port itself, and its response is not sent.

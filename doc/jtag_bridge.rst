@@ -159,8 +159,8 @@ on which the cell takes it, and carries the bit that a TAP data register would
 hold after the rising edge before. JTCK is placed on a global clock through a
 DCCA.
 
-The crossings of the bridge are listed below, with the bound on the routed
-delay that the handshake needs.
+The crossings of the bridge are listed below. The bounds on their routed
+delays are given in the Clock and reset plan, section Crossings.
 
 .. list-table::
    :header-rows: 1
@@ -168,24 +168,18 @@ delay that the handshake needs.
    * - From
      - To
      - Signals
-     - Bound on the routed delay
    * - JTAG (falling TCK)
      - array
      - request toggle, into two flops
-     - synchronizer
    * - JTAG (falling TCK)
      - array
      - request word, 49 bits, held until acknowledged
-     - 10 ns (one array cycle)
    * - array
      - JTAG (falling TCK)
      - acknowledge toggle, into two flops
-     - synchronizer
    * - array
      - JTAG (falling TCK)
      - read data and refused flag, held until the next request
-     - 10 ns
    * - array (power-on reset)
      - JTAG (falling TCK)
      - reset, asserted asynchronously, released through two flops
-     - synchronizer

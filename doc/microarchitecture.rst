@@ -147,20 +147,22 @@ Capture path
 ------------
 
 ``converter_port`` holds the DCO input, its ECLKSYNCB and CLKDIVF (A on ECLK0
-and CLKDIVF L0, B on ECLK1 and CLKDIVF L1), one DELAYF and IDDRX2F per lane and
+and CLKDIVF L0, B on ECLK1 and CLKDIVF L1, with a second ECLKSYNCB for B's frame
+clock as given in the Clock and reset plan), one DELAYF and IDDRX2F per lane and
 for the FCO, the bit-slip and 4-to-6 gearbox, the frame lock and the training
 engine. It writes one entry per sample into ``capture_crossing``: four 12-bit
-samples and a frame-check flag. The gearbox writes each sample in the capture cycle whose IDDRX2F word
-holds its last bit, so the bit-slip count does not change the write time. The
-two CLKDIVF start phases differ by 3.33 ns, which is one sample period modulo the
-6.67 ns capture clock, so both put the writes at the same instants within the
-array cycle. They differ only in which sample of each pair is written 34.17 ns
-and which 37.5 ns after its first bit arrives, and the sample count seen by any
-phase in the 6.67 ns gap is the same. The divider is therefore not aligned with
-ALIGNWD. The clock supervisor stops the edge clock with ECLKSYNCB and resets
-CLKDIVF while the bit clock is lost, so the divider never leaves reset while its
-clock is racing. All nine DELAYF cells of a converter share one tap, the centre
-of the frame clock's eye found by training.
+samples and a frame-check flag. The gearbox writes each sample in the capture
+cycle whose IDDRX2F word holds its last bit, so the bit-slip count does not
+change the write time. The two CLKDIVF start phases differ by 3.33 ns, which is
+one sample period modulo the 6.67 ns capture clock, so both put the writes at
+the same instants within the array cycle. They differ only in which sample of
+each pair takes the earlier of the two write delays given in the specification,
+section Sync, alignment and resync, and the sample count seen by any phase in
+the gap between the two writes is the same. The divider is therefore not
+aligned with ALIGNWD. When the bit clock returns, the clock supervisor stops
+the edge clock with ECLKSYNCB and resets CLKDIVF inside the stop, so the
+divider never leaves reset on a running clock. All nine DELAYF cells of a
+converter share one tap, the centre of the frame clock's eye found by training.
 
 ``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers.
 When sample 0 is read, the buffer holds ``RELEASE_CYCLE - 3 - offset``
@@ -194,8 +196,8 @@ later and the schedule is unchanged. The output is
 
 ``clock_supervisor`` watches a capture-domain toggle from the array domain,
 declares the bit clock lost after 64 array cycles without a change, holds the
-capture domain in reset while it is lost and releases it after 256 cycles of
-steady toggling.
+capture domain in reset while it is lost and releases it after the divider
+restart (16 cycles) and 256 further cycles of steady toggling.
 
 Filterbank and DFT
 ------------------
@@ -239,15 +241,18 @@ Output
 ``output_framer`` collects both beams for one frame, builds the header and the
 check code and writes the 768-bit slot into the frame buffer (EBR, Gray
 pointers). The output side reads a slot every 24 output cycles, counted from its
-first edge after CLKDIVF R0 leaves reset. The array releases that reset on an
-even epoch cycle, samples an output-domain toggle on even and odd array edges
+first edge after the data CLKDIVF leaves reset. The array releases that reset on
+an even epoch cycle, samples an output-domain toggle on even and odd array edges
 over a timed related-clock path, pulses ALIGNWD until the divider phase is the
 design value, and only then starts the slot counter on an even epoch cycle.
-A slot whose frame is missing is sent idle and counted.
+A slot whose frame is not complete in the buffer when the slot begins is sent as
+zeros and counted.
 
-``lvds_transmitter`` holds the two ECLKSYNCB and CLKDIVF (R0 for data, R1 for
-the forwarded clock) and the ten ODDRX2F, and shifts the serializer word by two
-bits when the epoch is odd.
+``lvds_transmitter`` holds the two ECLKSYNCB and CLKDIVF of bank 3, one for the
+data and frame pairs and one for the forwarded clock, and the ten ODDRX2F, and
+shifts the serializer word by two bits when the epoch is odd. Which edge clock
+index each pair of cells gets is given in the Clock and reset plan, section Edge
+clocks and dividers.
 
 Register port
 -------------
@@ -287,10 +292,9 @@ level.
      - out
      - read data
 
-The RESET register (``0x004``, write only) pulses a domain reset for 16 array
-cycles: bit 0 capture A, bit 1 capture B, bit 2 array, bit 3 output, bit 4
-Ethernet. The array reset it causes does not clear the register port's
-configuration registers.
+The domain reset requests come from the RESET register (Interface, section
+Register map). The array reset that it causes does not clear the configuration
+registers of ``control``.
 
 Latency budget
 --------------

@@ -170,7 +170,7 @@ an activation into a pending register and applies it at the next frame
 boundary, then answers ``Activated``. It refuses a write word to the active
 bank, and after the last word answers ``Written`` or ``Refused``. A later
 activation replaces a pending one. Entries behind a pending activation are not
-held back, because the plan states no such stall.
+held back, because the design has no such stall.
 
 The two FIFOs reset as one unit through a four-phase handshake. The Ethernet
 side leads and the array side follows.
@@ -353,8 +353,8 @@ host port.
 Decisions
 ---------
 
-These were needed to make the models pass and belong in the interface
-specification.
+These were needed to make the models pass. They are stated as rules in the
+Interface, section Host command protocol.
 
 #. Every request carries a 16-bit session number and a 16-bit sequence number.
    Every response echoes both, with the opcode. A rejection also carries the
@@ -365,9 +365,9 @@ specification.
    the one the port holds (in practice a random 16-bit value, which leaves a
    1 in 65,536 chance of a repeat).
 #. After a reset the host port drops every request for a hold-off longer than
-   the network's message lifetime, then takes the next request as new.
-   Proposed: the lifetime is assumed to be at most 10 ms on the local segment,
-   and the hold-off is 2\ :sup:`21` cycles of ``ethernet_clk`` (16.8 ms).
+   the network's message lifetime, then takes the next request as new. The
+   assumed lifetime and the hold-off are given in the Interface, section
+   Sequence rules.
 #. A restarted host waits at least the message lifetime before its first
    request.
 #. The message lifetime must be shorter than the time the host needs for
@@ -375,7 +375,7 @@ specification.
    together span twice the lifetime before a response is matched to a
    wrapped number. The model fails with a lifetime of three numbers out of
    three and passes with two. At the minimum exchange of two 84-byte frame
-   times (1.34 µs), 32,768 requests take 44 ms, against the 10 ms assumed.
+   times (1.34 µs), 32,768 requests take 44 ms, against the assumed lifetime.
 #. The host discards any response whose session and number differ from its
    outstanding request. A rejection of the outstanding request, or a response
    with its key and another opcode, is a protocol error, and the host then
@@ -417,7 +417,7 @@ its trace is kept as a test case.
    * - ``toggle_activation``
      - activation toggles the bank
      - activation executed, port reset, the retransmission is taken as new
-       and toggles back (design review, DR-5)
+       and toggles back (DR-5 of the Design review)
    * - ``no_hold_off``
      - no hold-off after a port reset
      - a duplicate of the previous request, sent before the reset, is taken as
@@ -433,7 +433,7 @@ its trace is kept as a test case.
    * - ``one_sided_reset``
      - each domain reset clears only its own pointers
      - after an Ethernet reset the engine writes over an entry the array has
-       not read (design review, DR-4)
+       not read (DR-4 of the Design review)
    * - ``handshake_on_domain_reset``
      - the domain reset restarts the handshake asynchronously
      - a second Ethernet reset during Release takes a stale
@@ -563,9 +563,8 @@ The models assume every command is idempotent. In the Interface's register
 map, a weight write through WEIGHT_ADDRESS, WEIGHT_I and WEIGHT_Q relies on the
 address left by earlier writes and increments it. PATTERN_ERRORS clears on
 read, EVENTS clears on write, and CONTROL bit 0 and the RESET bits start
-actions. A repeated request after a port reset would repeat these, so a host
-request for a weight block must carry its own start address with the bank,
-and the other accesses need a stated outcome when repeated. A write of RESET
-bit 4 through the host port resets the port itself. Its answer has to leave
-before the reset, and a lost answer makes the host's retransmission reset the
-port again. None of this is modelled.
+actions. The Interface's weight block write therefore carries its own bank and
+start address, and the Interface states that a retransmitted register write
+with a side effect can repeat it and that a write of RESET bit 4 through the
+host port is not answered, so a retransmission of that write resets the port
+again. None of this is modelled.

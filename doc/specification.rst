@@ -14,11 +14,9 @@ per cycle. A polyphase frame is 16 samples (160 ns). Every unit after the
 element front end works on the 16-cycle frame schedule, and the output link
 carries one frame in one 160 ns slot.
 
-This document gives the arithmetic that the reference model and the RTL share
-bit for bit, the frame schedule, the latency budget and the rules for sync,
-reset and converter loss. The ports, registers and the output frame format are
-in the interface specification. Module boundaries are in the microarchitecture
-document.
+The reference model and the RTL share the arithmetic below bit for bit. The
+ports, the registers and the output frame format are given in the Interface, and
+the module boundaries in the Microarchitecture.
 
 Arithmetic conventions
 ----------------------
@@ -33,8 +31,8 @@ accumulator ``a`` to ``w`` bits with a right shift of ``s`` is written
 
 where ``>>`` is an arithmetic shift (floor division by ``2**s``). This is
 round half up followed by saturation. For ``s = 0`` no rounding constant is
-added. A result that was clamped is a saturation event and is counted in the
-frame status.
+added. A result that was clamped is a saturation event and is flagged in the
+status field of the frame header.
 
 Data formats
 ------------
@@ -53,7 +51,7 @@ Data formats
      - saturated to 12 bits
    * - prototype coefficient
      - 18-bit, ``h[m]``, ``m`` = 0 to 127
-     - generated, sum close to ``2**20``
+     - generated, below
    * - branch value
      - 18-bit, ``u[p]``, ``p`` = 0 to 15
      - ``rq(acc, 11, 18)``
@@ -208,10 +206,10 @@ For ``k`` = 8 to 15, ``C[k] = -C[k-8]`` and ``S[k] = -S[k-8]``. Any
 factorization is allowed in the RTL as long as the accumulators are exact.
 
 A full-scale sinusoid at a subband centre gives a subband amplitude of about
-``2**14`` (16376), 6 dB below full scale. A full-scale DC input with DC removal
-disabled brings bin 0 to its limit (32752 for 2047, -32768 for -2048) without
-saturating it. The largest sum of ``|h|`` over one branch is 103330, so a
-branch value can never be clamped, and the channel saturation flag comes from
+``2**14`` (16376), 6 dB below full scale. A steady full-scale DC input with DC
+removal disabled brings bin 0 to its limit (32752 for 2047, -32768 for -2048)
+without saturating it. The largest sum of ``|h|`` over one branch is 103330, so
+a branch value can never be clamped, and the channel saturation flag comes from
 the DFT alone.
 
 Beamformer
@@ -291,8 +289,8 @@ epoch alone.
      - ``S + 1 + SLOT_CYCLE + 16f`` (plus the fixed output path delay)
 
 The counter ``epoch_cycle`` is 0 on cycle ``S + 1``. The constants are those
-of the package ``ussuri_pkg`` and are derived in the latency budget of the
-microarchitecture document. The frame timestamp is the
+of the package ``ussuri_pkg`` and are derived in the Microarchitecture, section
+Latency budget. The frame timestamp is the
 sample index of the frame's first sample, ``16f``, as a 48-bit count. It
 restarts at 0 when an epoch is set.
 
@@ -308,8 +306,8 @@ converter's own ``tpd`` drift.
 
 The worst case is taken with the largest element alignment delay (15 samples)
 and the smallest converter ``tpd``. The budget is derived stage by stage in the
-latency budget table of the microarchitecture document, and the measured figure
-is recorded with each simulation run.
+Microarchitecture, section Latency budget, and the measured figure is recorded
+with each simulation run.
 
 Sync, alignment and resync
 --------------------------

@@ -73,6 +73,11 @@ number of cores, or ``CI_JOBS`` where it is set.
      - ``make pack`` (after ``synth``)
      - see below
      - 900
+   * - ``unit-capture``, ``unit-dsp``, ``unit-output``, ``unit-control``
+     - the unit testbench runners in ``tb/unit``
+     - a unit check fails, or the closing ``N passed, N failed`` line is
+       missing
+     - 900
    * - ``ci-machinery``
      - ``python3 -m unittest`` in ``scripts/faults``
      - a unit test of the fault operators, the line following, the verdicts or
@@ -114,8 +119,12 @@ Release runs
 ------------
 
 A release runs the full-size set from a clean checkout with one make target,
-outside CI. Its figures and a short record of each deciding run are kept in
-``runs/``.
+``make release``, outside CI. Its figures and a short record of each deciding
+run are kept in ``runs/``. The make target covers the simulation, place and
+route on four seeds with the crossing check and bitstream, the out-of-context
+runs and the protocol models. Coverage, the netlist smoke test and the
+four-state run of the top level have no target yet and are listed as open in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +312,9 @@ check that catches it.
    * - Row in
      - Checks, in order
    * - RTL
-     - ``lint-slang``, ``lint-verilator``, ``lint-icarus``, ``sim``
+     - ``lint-slang``, ``lint-verilator``, ``lint-icarus``, the unit
+       testbench of the file's unit (``unit-capture``, ``unit-dsp``,
+       ``unit-output`` or ``unit-control``), ``sim``
    * - constraints
      - ``lpf``, then ``pack`` on the baseline netlist
    * - flow
