@@ -314,7 +314,7 @@ domains are not reported.
      - run and word shift
      - ``framer.sequencer.run``, ``framer.sequencer.word_shift``
      - ``output_reader.sv``
-     - 1.83 ns
+     - 3.33 ns
    * - ``output_clk``
      - ``array_clk``
      - output toggle
@@ -396,9 +396,10 @@ output toggle changes on every output edge, and the array edge that takes it
 follows 3.33 ns or more later. A toggle launched on a coincident edge is taken
 one array period later, because the output clock lags the array clock. That
 lag is the uncompensated ECLKSYNCB and CLKDIVF path, assumed to be at most
-1.5 ns, which leaves 1.83 ns from output to array. The same bound is applied
-from array to output, where a late output edge adds time, so it is
-conservative in that direction.
+1.5 ns, which leaves 1.83 ns from output to array. From array to output the lag
+only delays the capturing edge, so the setup bound is the full 3.33 ns, and the
+hold margin is 3.33 ns less the lag plus the path delay, positive for any lag
+below 3.33 ns.
 
 The closest edges of ``array_clk`` and ``array_clk_90`` are a quarter period
 (2.5 ns) apart. The sampler hops themselves have 5 ns or 7.5 ns. The read

@@ -12,6 +12,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_tag'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_bank'\[1\]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'beam_tag'\[58\]*"
 
+// the framer's schedule needs only the low byte of the epoch count
+lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'epoch_cycle'*"
+
 // the supervisor's level output is only read through its event pulse
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'clock_lost'*"
 

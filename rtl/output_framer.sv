@@ -55,8 +55,8 @@ module output_framer
   // The write pointer of a slot moves 21 cycles after its beamformer frame
   // starts, and the read side checks it through a two-flop synchronizer 4 or
   // 5 cycles before the slot, so a lead of 30 cycles leaves 13 ns of margin.
-  if (FRAME_LEAD < 30 || FRAME_LEAD > 31 || SLOT_CYCLE % 2 != 0) begin : schedule_check
-    $error("SLOT_CYCLE must be even and 30 or 31 cycles after the beamformer output");
+  if (FRAME_LEAD < 30 || FRAME_LEAD > 31 || SLOT_CYCLE % 2 != 0 || SLOT_CYCLE > 255) begin : schedule_check
+    $error("SLOT_CYCLE must be even, below 256 and 30 or 31 cycles after the beamformer output");
   end
 
   // frame schedule, phase 0 when the beamformer frame starts
@@ -68,12 +68,14 @@ module output_framer
   logic frame_allowed;
   logic slot_allowed;
   logic start_allowed;
+  logic beam_reached;
+  logic slot_reached;
 
   assign phase = epoch_running ? 4'(epoch_cycle[3:0] - 4'(BEAM_CYCLE)) : free_phase;
   assign frame_boundary = (phase == 4'd0);
   assign reference_odd = phase[0] ^ 1'(FRAME_LEAD % 2);
-  assign frame_allowed = epoch_running && (epoch_cycle >= 48'(BEAM_CYCLE));
-  assign slot_allowed = epoch_running && (epoch_cycle >= 48'(SLOT_CYCLE));
+  assign frame_allowed = epoch_running && beam_reached;
+  assign slot_allowed = epoch_running && slot_reached;
   assign start_allowed = epoch_running ? frame_allowed : !epoch_set;
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -83,6 +85,21 @@ module output_framer
     end else begin
       epoch_running <= epoch_start || (epoch_running && epoch_set);
       free_phase <= phase + 4'd1;
+    end
+
+  // The epoch count runs up from 0, so the first match of its low byte is the
+  // cycle itself, and the sticky flags replace two 48-bit compares that sat in
+  // front of the frame buffer's write port.
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      beam_reached <= 1'b0;
+      slot_reached <= 1'b0;
+    end else if (epoch_start) begin
+      beam_reached <= 1'b0;
+      slot_reached <= 1'b0;
+    end else begin
+      beam_reached <= beam_reached || epoch_cycle[7:0] == 8'(BEAM_CYCLE - 1);
+      slot_reached <= slot_reached || epoch_cycle[7:0] == 8'(SLOT_CYCLE - 1);
     end
 
   // output domain start, divider phase and run
