@@ -61,7 +61,7 @@ module output_framer
 
   // frame schedule, phase 0 when the beamformer frame starts
   logic epoch_running;
-  logic [3:0] free_phase;
+  logic epoch_restart;
   logic [3:0] phase;
   logic frame_boundary;
   logic reference_odd;
@@ -71,20 +71,25 @@ module output_framer
   logic beam_reached;
   logic slot_reached;
 
-  assign phase = epoch_running ? 4'(epoch_cycle[3:0] - 4'(BEAM_CYCLE)) : free_phase;
-  assign frame_boundary = (phase == 4'd0);
+  assign frame_boundary = (phase == 4'd0) && !epoch_restart;
   assign reference_odd = phase[0] ^ 1'(FRAME_LEAD % 2);
   assign frame_allowed = epoch_running && beam_reached;
   assign slot_allowed = epoch_running && slot_reached;
   assign start_allowed = epoch_running ? frame_allowed : !epoch_set;
 
+  // The framer follows a new epoch one cycle late, from epoch_restart, so the
+  // sync pin's register drives one flop here instead of the whole schedule. The
+  // phase counter is loaded for the cycle after, and the boundary is blanked in
+  // the one cycle whose phase may still be the old epoch's.
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       epoch_running <= 1'b0;
-      free_phase <= '0;
+      epoch_restart <= 1'b0;
+      phase <= '0;
     end else begin
-      epoch_running <= epoch_start || (epoch_running && epoch_set);
-      free_phase <= phase + 4'd1;
+      epoch_restart <= epoch_start;
+      epoch_running <= epoch_restart || (epoch_running && epoch_set);
+      phase <= epoch_restart ? 4'(1 - BEAM_CYCLE) : phase + 4'd1;
     end
 
   // The epoch count runs up from 0, so the first match of its low byte is the
@@ -94,7 +99,7 @@ module output_framer
     if (array_reset) begin
       beam_reached <= 1'b0;
       slot_reached <= 1'b0;
-    end else if (epoch_start) begin
+    end else if (epoch_restart) begin
       beam_reached <= 1'b0;
       slot_reached <= 1'b0;
     end else begin
@@ -125,7 +130,7 @@ module output_framer
     .reference_odd,
     .frame_boundary,
     .start_allowed,
-    .restart(epoch_start),
+    .restart(epoch_restart),
     .output_toggle,
     .divider_reset,
     .divider_align,
