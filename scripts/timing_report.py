@@ -208,10 +208,13 @@ def main():
             if key not in table_worst:
                 verdict = "FAIL, no path in the crossing table"
                 failures.append(f"nextpnr reports {path['from']} -> {path['to']}, the crossing table has no path")
-            elif abs(table_worst[key] - delay) > PAIR_TOLERANCE:
+            elif table_worst[key] < delay - PAIR_TOLERANCE:
+                # a table below nextpnr has missed part of a path, so its bounds prove nothing
                 verdict = f"FAIL, crossing table worst {table_worst[key]:.3f} ns"
                 failures.append(f"{path['from']} -> {path['to']}: nextpnr {delay:.3f} ns, "
                                 f"crossing table {table_worst[key]:.3f} ns")
+            elif table_worst[key] > delay + PAIR_TOLERANCE:
+                verdict = f"crossing table worst {table_worst[key]:.3f} ns, above nextpnr and so conservative"
             else:
                 verdict = "matches the crossing table"
         out.append(f"  {path['from']} -> {path['to']}: {delay:.3f} ns  {verdict}")
