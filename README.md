@@ -45,8 +45,96 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 
 ## Status
 
-STATUS_TABLE
+Simulation and place and route figures are from commit d31f772 (runs in
+`runs/2026-12-21-seeds-d31f772` and a full `make sim` on a clean clone of that
+commit). The later commits change run records, documents and the crossing
+report's agreement rule only. CI was run on commit b51c5ac.
+
+| Item | Result | Where |
+|---|---|---|
+| Full path bit-exact against the reference model | met: 16 top-level cases, 657 checks passed, 0 failed, including resets of the capture, array and output domains alone with an access in the first cycle after each, a resync one sample late, the DR-2 phase sweep, power-on near a tie and a full-length converter loss | `make sim`, `tests/cases` |
+| Same sample index for all eight elements after sync | met: every case checks bit-exact beams with steering weights and rejects a model with either converter shifted by one sample | `tests/cases` |
+| Latency under 2 us, identical after every reset and resync | met in simulation: worst case 1353.9 to 1356.8 ns pin to pin (alignment delay 15, `tpd` 3.5 ns); the slot end is 1,290,001 ps after the reference edge of its frame's first sample in every frame of every case | case `dr10_latency_max_delay`, microarchitecture latency budget |
+| Converter loss flagged, other converter flowing, rejoin within 1 ms | met in simulation: valid again 802.906 us after the loss with a 655.36 us sync period, converter B bit exact throughout | case `dr12_full_length` |
+| Every clock met on the committed seed, hold too | met on seed 1: array 112.91 MHz, capture 219.73 and 214.92 MHz, output 175.72 MHz, JTAG 222.57 MHz, no hold violation, bitstream packed | `runs/2026-12-21-seeds-d31f772` |
+| The same on at least one of three other seeds | met on seed 3 (array 100.16 MHz); seeds 2 and 4 miss the array clock at 98.62 and 97.41 MHz | `runs/2026-12-21-seeds-d31f772` |
+| Clock crossings listed, synchronized and bounded in the routed delays | met on seed 1: 332 crossing paths classified, each within its class bound | `flow/crossing_paths.py`, clock and reset plan |
+| Out-of-context timing a third above the clock | met: filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); capture training 244.7 to 270.1 MHz (target 200 MHz) | `runs/2026-12-21-out-of-context` |
+| Every port with pin and I/O standard | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
+| Protocol models | met: command protocol 2,012,790 states in 42.8 s, bank activation 4,602,296 states in 57.5 s, no violation; 11 mutants caught | `make model`, protocol models document |
+| CI | met: 18 passed, 0 failed, about 4 minutes on 15 cores | `make ci` |
+| Planted faults | three active faults (JTAG bridge, output framer, LPF), each caught in CI; one row shown equivalent | `tests/faults/faults.tsv` |
 
 ## Known issues
 
-KNOWN_ISSUES
+- The host port (RGMII MAC, ARP, IPv4/UDP, command engine), the snapshot
+  buffer, the power monitor and the converter SPI engine are not built. Their
+  pins are present and their outputs are held at idle levels. The register
+  port is reached through the JTAG register bridge meanwhile. Because of this,
+  the Ethernet-domain parts of DR-4 and DR-5, the full-bank load time of DR-11
+  and the host port testbench of DR-16 are open, and the counterexample cases
+  in `tests/cases/host` have no testbench to run in yet.
+- Timestamped beam switching is not built; it is planned after the first
+  release.
+- The array clock has little margin at full size. On commit d31f772 seeds 2
+  and 4 miss it at 98.62 and 97.41 MHz and seed 3 meets it with 0.02 ns of
+  slack. Seed 2's worst path runs from the sync pin's I/O register through the
+  sync decode, which is combinational by design so that the sync cycle is the
+  first cycle the register shows the pulse, across the die to `control`'s
+  frame-start decodes; seed 4's from the CAPTURE_A register across the die to
+  converter A's release check. The committed seed meets it at 112.91 MHz. The
+  next fixes are in the run record.
+- Release checks not yet made: line coverage of the RTL by the testbench (no
+  coverage run exists), the smoke test on the synthesized netlist (no
+  simulation models of DP16KD and MULT18X18D in the project), and a four-state
+  Icarus run of the whole top level (the top-level testbench runs in Verilator
+  only; the front end, filterbank, DFT, output and control unit tests run
+  four-state in Icarus).
+- The image uses about 19,000 LUT4 against the 44,300 estimate, because the
+  host port, snapshot and power monitor are not built and the front end and
+  filterbank keep their delay lines in distributed RAM (no EBR). The DFT takes
+  about 4,900 LUT4 against its estimate of 3,500.
+- If the first training pass of a converter fails, a second pass takes the
+  training to about 283 us, over the 250 us of the retrain budget. Only the
+  first pass fits (about 144 us).
+- All nine DELAYF cells of a converter share the tap found on the frame clock,
+  so lane-to-lane skew and the skew between converter B's two edge clock trees
+  are not deskewed per lane. The testbench uses +-0.3 ns of lane skew.
+- Converter B's frame clock is captured on a second edge clock of bank 6,
+  because nextpnr assigns edge clocks by cell name and would otherwise give
+  both converters CLKDIVF L0.
+- The capture constants (phase and sample offset) were derived with the
+  simulation models' zero edge clock insertion delay. They must be checked
+  against EDGE_MAP on the first board.
+- A write edge drifting across the held capture phase, beyond the guard band
+  and after the phase alarm, now causes a loss and a realignment one sample off
+  instead of lasting until the next retrain.
+- The phase alarm resolves a quarter cycle (2.5 ns), so it is raised for any
+  write within one quarter of the held phase.
+- The JTAG bridge relies on JTAGG timing taken from public open-source use of
+  the primitive, not from vendor documentation; it has not been on a board.
+- The crossing check does not check minimum delays, the crossings inside
+  dual-port memories, or that every synchronizer input is one bit or
+  Gray-coded. The OR gates before three asynchronous presets are assumed
+  glitch-free, and the forwarded clock divider and its serializer leave reset
+  together without the usual DDR reset sequence.
+- The top-level checker does not itself check the detection time (10 us) and
+  training time (250 us) of a converter loss; `dr12_full_length` measured them
+  (0.64 to 0.74 us and 142.3 to 142.5 us) with a separate script. It also
+  cannot require the retrained converter to join on a named sync pulse, so a
+  shorter training would silently make that case less severe. Its
+  `activation_pending` check fails on idle frames before a first epoch that
+  comes late, so cases start the sync early.
+- Register writes with side effects (the resync request, EVENTS, RESET and the
+  cleared-on-read PATTERN_ERRORS) are not idempotent, so through the future
+  host port a retransmission after a lost response can repeat them. A RESET of
+  the host port through the host port has no response.
+- The protocol models bound the number of port resets, host restarts and
+  domain resets per run and keep one response slot; longer fault sequences are
+  not explored.
+- CI does not place or route, so a fault that changes only placement or timing
+  (another seed, a dropped optimization option) cannot be caught in CI.
+- The pattern check is tested in the front end unit testbench only, not in a
+  top-level case.
+- The LVDS I/O type is `LVDS` at VCCIO 2.5 V; `LVDS25` does not pack with this
+  flow.
