@@ -105,8 +105,9 @@ and the models are the protocol models.
      - Floorplan by DSP and EBR rows, and two register stages on the weight
        path with addresses issued early.
      - out-of-context beamformer at 147.3 to 171.3 MHz on four seeds (target
-       133 MHz) and the first full place and route with its placement
-       picture
+       133 MHz) and the full place and route of commit d31f772 with its
+       placement picture; the weight blocks are placed by nextpnr without the
+       row floorplan, which is not yet needed on the committed seed
    * - DR-10
      - medium
      - The latency estimate used a typical alignment delay and left out corner
