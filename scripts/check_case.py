@@ -214,7 +214,7 @@ class Checker:
         self.model_shift = model_shift or {}
         self.expect = self.case.get("expect", {})
 
-    # helpers
+    # small utilities
     def pin_ps(self, converter, sample, lane=2):
         return sample * SAMPLE_PS + PIN_OFFSET_PS + int(self.tpd[converter, sample]) + int(self.skews[converter, lane])
 

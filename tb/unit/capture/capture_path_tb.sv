@@ -419,7 +419,7 @@ module capture_path_tb
     end
   end
 
-  // scenario helpers
+  // scenario tasks
   task automatic cycles(int count);
     repeat (count) @(posedge array_clk);
   endtask
