@@ -66,6 +66,7 @@ release: lint refmodel sim ooc pnr-seeds model
 
 # protocol models
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C models
 
 ci:

@@ -35,7 +35,7 @@ weights, and the beams leave on ten LVDS pairs.
 | `make synth`, `make pack`, `make pnr` | synthesis, pack only, full place and route on the committed seed |
 | `make pnr-seeds` | place and route on the committed seed and seeds 2 to 4 side by side |
 | `make ooc` | out-of-context timing of the filterbank, DFT and beamformer |
-| `make model` | Murphi models (outside CI) |
+| `make model` | Murphi models (outside CI); installs Debian's rumur if it is missing |
 | `make release` | every result above from the committed files |
 
 Test command: `make ci`
