@@ -48,7 +48,8 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 Simulation and place and route figures are from commit d31f772 (runs in
 `runs/2026-12-21-seeds-d31f772` and a full `make sim` on a clean clone of that
 commit). The later commits change run records, documents and the crossing
-report's agreement rule only. CI was run on commit f98fbcd.
+report's agreement rule, comments and the model target only. CI was run on
+commit f98fbcd.
 
 | Item | Result | Where |
 |---|---|---|
