@@ -12,6 +12,8 @@ module element_front_end
   input  logic                    in_valid,
   output logic [SAMPLE_WIDTH-1:0] sample,
   output logic                    sample_valid,
+  output logic [SAMPLE_WIDTH-1:0] raw_sample,
+  output logic                    raw_valid,
   output logic [15:0]             pattern_errors
 );
 
@@ -105,6 +107,15 @@ module element_front_end
       else
         accumulator <= accumulator_base;
     end
+
+  // raw tap for the snapshot buffer, on the same cycle as the filterbank input
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      raw_sample <= '0;
+    else
+      raw_sample <= delayed_valid ? delayed_sample : '0;
+
+  assign raw_valid = sample_valid;
 
   // ramp pattern check
   logic [SAMPLE_WIDTH-1:0] previous_sample;

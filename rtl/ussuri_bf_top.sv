@@ -398,6 +398,8 @@ module ussuri_bf_top
   // element front ends
   logic [ELEMENTS-1:0][SAMPLE_WIDTH-1:0] filter_sample;
   logic [ELEMENTS-1:0] filter_valid;
+  logic [ELEMENTS-1:0][SAMPLE_WIDTH-1:0] raw_sample;
+  logic [ELEMENTS-1:0] raw_valid;
 
   for (genvar element = 0; element < ELEMENTS; element++) begin : front_end
     element_front_end front_end (
@@ -412,6 +414,8 @@ module ussuri_bf_top
       .in_valid      (element_valid[element / 4]),
       .sample        (filter_sample[element]),
       .sample_valid  (filter_valid[element]),
+      .raw_sample    (raw_sample[element]),
+      .raw_valid     (raw_valid[element]),
       .pattern_errors(pattern_errors[element])
     );
   end
