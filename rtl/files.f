@@ -18,6 +18,8 @@ rtl/output_sequencer.sv
 rtl/output_reader.sv
 rtl/output_framer.sv
 rtl/lvds_transmitter.sv
+rtl/snapshot_buffer.sv
+rtl/power_monitor.sv
 rtl/control.sv
 rtl/jtag_register_bridge.sv
 rtl/ussuri_bf_top.sv
