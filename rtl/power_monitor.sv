@@ -98,7 +98,7 @@ module power_monitor
   logic [BEAMS-1:0][SUBBANDS-1:0] mask_next;
   logic accept;
   logic arrived;
-  logic [TERM_DELAY:1] complete;
+  logic [TERM_DELAY-1:1] complete;
 
   for (genvar b = 0; b < BEAMS; b++) begin : arrival
     logic [SUBBANDS-1:0] received;
@@ -127,7 +127,7 @@ module power_monitor
         arriving <= 1'b0;
       else if (first_1[0])
         arriving <= accept;
-      complete <= {complete[TERM_DELAY-1:1], arrived};
+      complete <= {complete[TERM_DELAY-2:1], arrived};
     end
 
   // POWER_FRAMES: the third frame that starts after a write ends the period,
@@ -223,12 +223,14 @@ module power_monitor
   // Passes: a frame's commit adds its 16 terms, and a publication writes the
   // integrators to a result bank and clears them. Each beam's integrators
   // rotate through one adder, one integrator per two cycles, and each result
-  // takes two writes (bits 31:0, then 39:32), so a pass is 16 cycles plus the
-  // last write. Frames arrive every 16 cycles or more, so passes never meet.
+  // takes two writes (bits 31:0, then 39:32), so a pass is 16 steps and its
+  // last write falls in the first step of the next pass. Frames arrive every
+  // 16 cycles or more, so a commit never waits for more than one pass.
   logic commit_waiting;
   logic end_request;
   logic pass_active;
   logic [3:0] pass_step;
+  logic pass_free;
   logic pass_add;
   logic pass_publish;
   logic tail;
@@ -236,7 +238,7 @@ module power_monitor
   logic start_commit;
   logic start_publish;
 
-  // period in progress
+  // period in progress, and the set on its way to a bank
   logic [15:0] period_frames;
   logic [TIMESTAMP_WIDTH-1:0] period_first;
   logic period_bank;
@@ -244,29 +246,45 @@ module power_monitor
   logic [2:0] period_flags;
   logic [15:0] frames_active;
   logic [15:0] phase;
+  logic [31:0] published;
+  logic [TIMESTAMP_WIDTH-1:0] outgoing_first;
+  logic [2:0] outgoing_flags;
+  logic [15:0] outgoing_frames;
+  logic outgoing_bank;
 
-  // bank handling: read, latest and written banks are always different
+  // Three banks: the one read, the latest complete one and the one written
+  // are always different. The written bank is chosen in the first step of a
+  // pass, when the set of the pass before has become the latest.
   logic [1:0] read_bank;
   logic [1:0] latest_bank;
   logic [1:0] write_bank;
   logic [1:0] latest_now;
   logic [1:0] free_bank;
-  logic [31:0] published;
 
+  // The decisions for the frame to commit are registered every cycle. Their
+  // inputs change only at a frame's arrival or at a pass start, and a commit
+  // starts at least three cycles after the one and 16 after the other.
   logic [15:0] frame_phase;
   logic [15:0] frame_frames;
   logic frame_ends;
+  logic [15:0] frame_phase_next;
   logic [2:0] frame_flags;
 
   assign frame_phase = frame_epoch_first ? 16'd0 : phase;
   assign frame_frames = frame_epoch_first ? frames_pending : frames_active;
-  assign frame_ends = frame_phase == frame_frames - 16'd1 || frame_effect;
-  assign frame_flags = {frame_valid != '1,
-                        period_frames != '0 && frame_pointing != period_pointing,
-                        period_frames != '0 && frame_bank != period_bank};
 
-  assign start_commit = (complete[TERM_DELAY] || commit_waiting) && !pass_active;
-  assign start_publish = complete == '0 && !commit_waiting && !pass_active && end_request && period_frames != '0;
+  always_ff @(posedge array_clk) begin
+    frame_ends <= frame_phase == frame_frames - 16'd1 || frame_effect;
+    frame_phase_next <= frame_effect ? remainder[15:0] :
+                        frame_phase == frame_frames - 16'd1 ? 16'd0 : frame_phase + 16'd1;
+    frame_flags <= {frame_valid != '1,
+                    period_frames != '0 && frame_pointing != period_pointing,
+                    period_frames != '0 && frame_bank != period_bank};
+  end
+
+  assign pass_free = !pass_active || pass_step == 4'd15;
+  assign start_commit = (complete[TERM_DELAY-1] || commit_waiting) && pass_free;
+  assign start_publish = complete == '0 && !commit_waiting && pass_free && end_request && period_frames != '0;
   assign latest_now = tail ? tail_bank : latest_bank;
   assign free_bank = read_bank != latest_now ? 2'd3 - read_bank - latest_now :
                      latest_now == 2'd2 ? 2'd0 : latest_now + 2'd1;
@@ -295,11 +313,15 @@ module power_monitor
       period_flags <= '0;
       frames_active <= DEFAULT_FRAMES;
       phase <= '0;
+      published <= '0;
+      outgoing_first <= '0;
+      outgoing_flags <= '0;
+      outgoing_frames <= '0;
+      outgoing_bank <= 1'b0;
       read_bank <= '0;
       latest_bank <= '0;
       write_bank <= 2'd1;
       period_number <= '0;
-      published <= '0;
       for (int k = 0; k < BANKS; k++) begin
         header_period[k] <= '0;
         header_first[k] <= '0;
@@ -308,10 +330,10 @@ module power_monitor
         header_bank[k] <= 1'b0;
       end
     end else begin
-      commit_waiting <= (complete[TERM_DELAY] || commit_waiting) && pass_active;
+      commit_waiting <= (complete[TERM_DELAY-1] || commit_waiting) && !start_commit;
       if (cancel)
         end_request <= 1'b1;
-      else if (start_publish || (!pass_active && complete == '0 && !commit_waiting && period_frames == '0))
+      else if (start_publish || (pass_free && complete == '0 && !commit_waiting && period_frames == '0))
         end_request <= 1'b0;
 
       // pass sequence
@@ -320,22 +342,20 @@ module power_monitor
         pass_step <= '0;
         pass_add <= start_commit;
         pass_publish <= start_publish || frame_ends;
-        write_bank <= free_bank;
       end else if (pass_active) begin
         pass_step <= pass_step + 4'd1;
         if (pass_step == 4'd15)
           pass_active <= 1'b0;
       end
       tail <= pass_active && pass_step == 4'd15 && pass_publish;
-      tail_bank <= write_bank;
+      if (pass_step == 4'd15)
+        tail_bank <= write_bank;
 
-      // period in progress and the published header
+      // period in progress
       if (start_commit) begin
-        if (frame_epoch_first)
+        if (frame_epoch_first || frame_effect)
           frames_active <= frames_pending;
-        else if (frame_effect)
-          frames_active <= frames_pending;
-        phase <= frame_effect ? remainder[15:0] : frame_phase == frame_frames - 16'd1 ? 16'd0 : frame_phase + 16'd1;
+        phase <= frame_phase_next;
         if (period_frames == '0) begin
           period_first <= frame_timestamp;
           period_bank <= frame_bank;
@@ -344,12 +364,10 @@ module power_monitor
         if (frame_ends) begin
           period_frames <= '0;
           period_flags <= '0;
-          published <= published + 32'd1;
-          header_period[free_bank] <= published + 32'd1;
-          header_first[free_bank] <= period_frames == '0 ? frame_timestamp : period_first;
-          header_flags[free_bank] <= period_flags | frame_flags;
-          header_frames[free_bank] <= period_frames + 16'd1;
-          header_bank[free_bank] <= period_frames == '0 ? frame_bank : period_bank;
+          outgoing_first <= period_frames == '0 ? frame_timestamp : period_first;
+          outgoing_flags <= period_flags | frame_flags;
+          outgoing_frames <= period_frames + 16'd1;
+          outgoing_bank <= period_frames == '0 ? frame_bank : period_bank;
         end else begin
           period_frames <= period_frames + 16'd1;
           period_flags <= period_flags | frame_flags;
@@ -357,12 +375,21 @@ module power_monitor
       end else if (start_publish) begin
         period_frames <= '0;
         period_flags <= '0;
+        outgoing_first <= period_first;
+        outgoing_flags <= period_flags;
+        outgoing_frames <= period_frames;
+        outgoing_bank <= period_bank;
+      end
+
+      // bank and header of a publication, in its first step
+      if (pass_active && pass_step == 4'd0 && pass_publish) begin
+        write_bank <= free_bank;
         published <= published + 32'd1;
         header_period[free_bank] <= published + 32'd1;
-        header_first[free_bank] <= period_first;
-        header_flags[free_bank] <= period_flags;
-        header_frames[free_bank] <= period_frames;
-        header_bank[free_bank] <= period_bank;
+        header_first[free_bank] <= outgoing_first;
+        header_flags[free_bank] <= outgoing_flags;
+        header_frames[free_bank] <= outgoing_frames;
+        header_bank[free_bank] <= outgoing_bank;
       end
 
       // the set is complete after its last write

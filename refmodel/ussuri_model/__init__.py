@@ -31,6 +31,25 @@ from .frame import (
     slot_bits,
     word_from_slot_bits,
 )
+from .monitor import (
+    DEFAULT_POWER_FRAMES,
+    INTEGRATOR_WIDTH,
+    POWER_WORDS,
+    SNAPSHOT_SAMPLES,
+    SNAPSHOT_WORDS,
+    ArrayReset,
+    EpochStart,
+    FramesWrite,
+    PowerFrame,
+    PowerSet,
+    power_frames,
+    power_sets,
+    raw_samples,
+    snapshot_element_valid,
+    snapshot_start,
+    snapshot_word,
+    snapshot_words,
+)
 from .segment import FrameConfig, SegmentResult, run_segment
 from .stimulus import (
     band_limited_noise,
