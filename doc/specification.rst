@@ -433,3 +433,196 @@ other converter keeps flowing. The budget from loss to valid output is
      - 1.28 us
    * - total
      - 916.64 us, within the 1 ms requirement
+
+Snapshot buffer
+---------------
+
+The snapshot buffer keeps 4,096 consecutive raw samples of all eight elements,
+taken at the same sample indices for every element. A raw sample is the
+element's sample after the alignment delay and before DC removal, so raw sample
+``n`` of an element with alignment delay ``d`` is converter sample ``n - d``
+with that sample's validity. An invalid sample is stored as zero with its valid
+flag clear.
+
+The crossing releases converter sample ``m`` on ``epoch_cycle = RELEASE_CYCLE +
+m``. The alignment delay presents it as element sample ``m + d`` exactly ``d``
+cycles later, and the delay line read, its register and the output register of
+the front end add ``FRONT_END_LATENCY`` (3) cycles. The front end therefore
+presents raw sample ``n`` on the cycle
+
+.. code-block:: none
+
+   epoch_cycle = RELEASE_CYCLE + FRONT_END_LATENCY + n = FILTER_CYCLE + n
+
+whatever the alignment delay, which is the cycle on which the same sample
+enters the filterbank. The index of a raw sample follows the convention of the
+frame timestamp, and the first sample of frame ``f`` has index ``16f``. Only
+samples with index 0 or more are stored.
+
+An arm (SNAPSHOT_CONTROL bit 0, or the snapshot arm command) is taken on the
+first cycle on which no snapshot read command is executing. Taking it increments
+the capture number, sets armed, clears complete and cut, and sets FIRST to 0.
+Storing starts at the first sample that reaches the buffer on the cycle the arm
+is taken or later whose index is a multiple of 8 and, in trigger mode 1, is at
+or above the 48-bit trigger index. A trigger index already passed therefore
+starts at once. An arm taken while no epoch is set waits for the next epoch and
+starts at its sample 0. The index of the first stored sample is shown in FIRST,
+the buffer stores 4,096 consecutive samples and then shows complete. A new arm
+while armed or storing abandons the capture in progress, and the words it wrote
+stay in the memory.
+
+Each element has 512 words of eight samples and their valid flags in three
+512 x 36 blocks. Word ``w`` of the snapshot read covers element ``w[13:11]`` and
+the samples ``FIRST + 2 w[10:0]`` and ``FIRST + 2 w[10:0] + 1``.
+
+.. list-table:: Snapshot read word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 11:0
+     - even sample
+   * - 15
+     - valid flag of the even sample
+   * - 27:16
+     - odd sample
+   * - 31
+     - valid flag of the odd sample
+   * - 14:12, 30:28
+     - zero
+
+The eight samples of a word are written three cycles after the last of them
+reaches the buffer. A word not yet written reads as what the memory holds, which
+is zero after configuration or a word of an earlier capture, and a read of a
+word on the cycle it is written returns an undefined value. The memory keeps its
+contents through every reset.
+
+.. list-table:: SNAPSHOT_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - armed
+     - an arm is taken and storing has not started
+   * - 1
+     - storing
+     - samples are being stored
+   * - 2
+     - complete
+     - all 4,096 samples are in the memory
+   * - 3
+     - cut
+     - the capture ended early, below
+   * - 15:8
+     - element valid
+     - bit ``e`` set when every sample of element ``e`` written so far was valid
+   * - 31:16
+     - capture number
+     - incremented when an arm is taken, 0 at power-on
+
+The status shows a taken arm three cycles after the cycle on which it was
+taken.
+
+.. list-table:: Snapshot buffer events
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - capture reset of a converter
+     - its elements' samples are invalid and are stored as zero with their
+       flags clear; the capture goes on
+   * - array reset while armed or storing
+     - the capture ends with cut set; the words written stay
+   * - new epoch while armed or storing, replacing an epoch in force
+     - the capture ends with cut set; the sample on the sync cycle is not
+       stored. An arm taken while no epoch is set is not cut by the epoch that
+       follows
+   * - arm while a snapshot read command executes
+     - the arm waits until the command has finished, so one read command never
+       mixes two captures; a later arm replaces a waiting one, and an arm
+       waiting at an array reset is kept
+   * - Ethernet reset
+     - a read in flight is dropped; the capture is untouched
+   * - power-on
+     - status, capture number and FIRST are cleared
+
+Power monitor
+-------------
+
+The power monitor has 16 integrators, ``k = beam * 8 + subband``. Each adds
+``I*I + Q*Q`` of its beam and subband from every beam frame into an unsigned
+40-bit sum. A frame adds at most ``2**23`` to an integrator and a period holds
+at most 65,535 frames, and ``2**23 * 65,535 < 2**39``, so the sum never
+overflows and is not saturated. A beam frame counts when all eight subband
+samples of both beams reach the monitor. Idle frames carry no beam output and
+are not counted. An invalid element enters the beams as zero, as in the output,
+and marks the period.
+
+The integration period is ``N`` frames, the value of POWER_FRAMES (0 is taken as
+1). A period ends after frame ``f`` when ``f + 1`` is a multiple of ``N``, so
+every full period starts at a frame number (timestamp / 16) that is a multiple
+of ``N``. The first period of an epoch starts at its frame 0. A period also ends
+early, with the frames it holds, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - End of the period in progress
+   * - new epoch
+     - at once; frames of the old epoch whose last beam sample reaches the
+       monitor on the sync cycle or later are not counted, and counting resumes
+       with frame 0 of the new epoch
+   * - array reset
+     - at once; a frame cut by the reset is not counted, and counting resumes
+       with frame 0 of the next epoch
+   * - write of POWER_FRAMES
+     - after the third frame of the epoch whose first beam sample reaches the
+       monitor on a cycle after the write; the new ``N`` applies from the next
+       frame, whose period ends at the next multiple of ``N``. A later write
+       before that restarts the count, and at a new epoch the written ``N``
+       applies from frame 0
+
+The write takes effect three frames late because the monitor finds the phase of
+the next frame within the new period by a serial remainder of its 44-bit frame
+number, which takes 44 cycles.
+
+A bank activation or a pointing change inside a period does not end it. A
+completed period is published as a result set of 37 words. POWER_STATUS holds
+the number of the latest published period, counted from 1 after power-on (0
+before the first). A period that ends with its last frame is published 22 cycles
+after the last beam sample of that frame reaches the monitor, and one ended by a
+new epoch or an array reset within 40 cycles of the sync cycle or the start of
+the reset. A period without frames is not published.
+
+.. list-table:: Power result set
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - period number
+   * - 1
+     - bits 31:0 of the timestamp of the period's first frame
+   * - 2
+     - bits 15:0: bits 47:32 of that timestamp; bit 16: a frame's bank differs
+       from the first frame's; bit 17: a frame's pointing of either beam
+       differs from the first frame's; bit 18: an element was invalid in a
+       frame
+   * - 3
+     - number of frames integrated
+   * - 4
+     - bit 0: bank of the first frame
+   * - ``5 + 2k``
+     - bits 31:0 of integrator ``k``
+   * - ``6 + 2k``
+     - bits 7:0: bits 39:32 of integrator ``k``
+
+The result sets are kept in three banks, so the bank being read, the latest
+complete set and the set being written are always different. A power read
+command takes the latest complete set when it starts, including one completed
+on that cycle, and later publications go to the other banks, so one command
+reads one period. The integrators and the result sets are cleared only at
+power-on.
