@@ -14,6 +14,7 @@ module beamformer
   input  logic [3:0] frame_shift,
 
   input  logic weight_write,
+  input  logic [1:0] weight_write_part,
   input  logic weight_bank,
   input  logic [$clog2(POINTINGS)-1:0] weight_pointing,
   input  logic [$clog2(SUBBANDS)-1:0] weight_subband,
@@ -141,7 +142,8 @@ module beamformer
   assign write_word_i = {weight_i[WEIGHT_WIDTH-1], weight_i};
   assign write_word_q = {weight_q[WEIGHT_WIDTH-1], weight_q};
 
-  // weight table: 2 banks x 8 elements x (I, Q) blocks of 1K x 18
+  // weight table: 2 banks x 8 elements x (I, Q) blocks of 1K x 18; a write
+  // enables the I block, the Q block or both
   logic [WORD_WIDTH-1:0] block_i [BANKS][ELEMENTS];
   logic [WORD_WIDTH-1:0] block_q [BANKS][ELEMENTS];
 
@@ -153,7 +155,7 @@ module beamformer
 
       weight_block #(.WIDTH(WORD_WIDTH), .DEPTH(2 ** ADDRESS_WIDTH)) weight_i_block (
         .clk(array_clk),
-        .write_enable(write_here),
+        .write_enable(write_here && weight_write_part[0]),
         .write_address({weight_pointing, weight_subband}),
         .write_data(write_word_i),
         .read_enable(read_enable[b * GROUPS + e / LANES]),
@@ -163,7 +165,7 @@ module beamformer
 
       weight_block #(.WIDTH(WORD_WIDTH), .DEPTH(2 ** ADDRESS_WIDTH)) weight_q_block (
         .clk(array_clk),
-        .write_enable(write_here),
+        .write_enable(write_here && weight_write_part[1]),
         .write_address({weight_pointing, weight_subband}),
         .write_data(write_word_q),
         .read_enable(read_enable[b * GROUPS + e / LANES]),

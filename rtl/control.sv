@@ -12,9 +12,11 @@ module control
   input  logic        register_write,
   input  logic [15:0] register_address,
   input  logic [31:0] register_write_data,
+  input  logic        register_replay,
   output logic        register_ready,
   output logic        register_read_valid,
   output logic [31:0] register_read_data,
+  input  logic        replay_command,
 
   // epoch and schedule
   output logic        epoch_set,
@@ -30,9 +32,24 @@ module control
   output logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] frame_pointing,
   output logic [BEAMS-1:0][3:0]                 frame_shift,
   output logic                                  activation_pending,
+  input  logic                                  host_activate,
+  input  logic                                  host_activate_bank,
+  output logic                                  activation_done,
+
+  // host weight port
+  input  logic                            host_weight_write,
+  input  logic                            host_weight_bank,
+  input  logic                            host_weight_beam,
+  input  logic [$clog2(ELEMENTS)-1:0]     host_weight_element,
+  input  logic                            host_weight_part,
+  input  logic [$clog2(POINTINGS)-1:0]    host_weight_pointing,
+  input  logic [$clog2(SUBBANDS)-1:0]     host_weight_subband,
+  input  logic [WEIGHT_WIDTH-1:0]         host_weight_value,
+  output logic                            host_weight_refused,
 
   // weight table write port
   output logic [BEAMS-1:0]                weight_write,
+  output logic [1:0]                      weight_write_part,
   output logic                            weight_bank,
   output logic [$clog2(POINTINGS)-1:0]    weight_pointing,
   output logic [$clog2(SUBBANDS)-1:0]     weight_subband,
@@ -47,7 +64,32 @@ module control
   output logic [ELEMENTS-1:0][3:0]   align_delay,
   output logic [1:0][1:0]            capture_phase,
   output logic [1:0][4:0]            sample_offset,
-  output logic [4:0]                 reset_request,
+  output logic [5:0]                 reset_request,
+
+  // converter spi and resets, index 0 converter A and 1 converter B
+  output logic                       spi_sclk,
+  output logic [1:0]                 spi_select_n,
+  output logic                       spi_sdio_out,
+  output logic                       spi_sdio_enable,
+  input  logic                       spi_sdio_in,
+  output logic [1:0]                 converter_reset,
+  input  logic [1:0]                 pattern_request,
+  output logic [1:0]                 pattern_active,
+
+  // snapshot and power monitor
+  output logic                       snapshot_arm,
+  output logic                       snapshot_trigger_mode,
+  output logic [47:0]                snapshot_trigger_index,
+  input  logic [31:0]                snapshot_status,
+  input  logic [47:0]                snapshot_first_index,
+  output logic [15:0]                power_frames,
+  output logic                       power_frames_written,
+  input  logic [31:0]                power_period_number,
+
+  // host port
+  output logic [47:0]                host_mac,
+  output logic [31:0]                host_ip,
+  input  logic [7:0][31:0]           host_counter,
 
   // status, index 0 converter A and 1 converter B
   input  logic [1:0]                 capture_locked,
@@ -71,9 +113,11 @@ module control
   localparam int SCHEDULE_WIDTH = $clog2(BEAM_START + 1);
   localparam logic [SCHEDULE_WIDTH-1:0] SCHEDULE_LIMIT = SCHEDULE_WIDTH'(BEAM_START);
 
-  // the first signals are decoded from epoch_cycle one cycle ahead
+  // the first signals are registered from a decode of epoch_cycle one cycle
+  // ahead, which is itself registered from a decode one cycle before that
   localparam logic [SCHEDULE_WIDTH-1:0] FILTER_AHEAD = SCHEDULE_WIDTH'(FILTER_CYCLE - 1);
-  localparam logic [SCHEDULE_WIDTH-1:0] BEAM_AHEAD = SCHEDULE_WIDTH'(BEAM_START - 1);
+  localparam logic [SCHEDULE_WIDTH-1:0] FILTER_EARLY = SCHEDULE_WIDTH'(FILTER_CYCLE - 2);
+  localparam logic [SCHEDULE_WIDTH-1:0] BEAM_EARLY = SCHEDULE_WIDTH'(BEAM_START - 2);
   localparam logic [47:0] FILTER_TIMESTAMP_OFFSET = 48'(FILTER_CYCLE - 1);
 
   // register addresses
@@ -82,6 +126,7 @@ module control
   localparam logic [15:0] ADDRESS_STATUS = 16'h002;
   localparam logic [15:0] ADDRESS_EVENTS = 16'h003;
   localparam logic [15:0] ADDRESS_RESET = 16'h004;
+  localparam logic [15:0] ADDRESS_REPLAYED = 16'h005;
   localparam logic [15:0] ADDRESS_ACTIVATE = 16'h008;
   localparam logic [15:0] ADDRESS_POINTING = 16'h009;
   localparam logic [15:0] ADDRESS_OUTPUT_SHIFT = 16'h00A;
@@ -102,6 +147,26 @@ module control
   localparam logic [15:0] ADDRESS_WEIGHT_REFUSED = 16'h033;
   localparam logic [15:0] ADDRESS_SYNC_MISMATCH = 16'h034;
   localparam logic [15:0] ADDRESS_FRAMES_LOST = 16'h035;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_CONTROL = 16'h040;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_TRIGGER_LOW = 16'h041;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_TRIGGER_HIGH = 16'h042;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_STATUS = 16'h043;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_FIRST_LOW = 16'h044;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_FIRST_HIGH = 16'h045;
+  localparam logic [15:0] ADDRESS_POWER_FRAMES = 16'h048;
+  localparam logic [15:0] ADDRESS_POWER_STATUS = 16'h049;
+  localparam logic [15:0] ADDRESS_HOST_MAC_HIGH = 16'h050;
+  localparam logic [15:0] ADDRESS_HOST_MAC_LOW = 16'h051;
+  localparam logic [15:0] ADDRESS_HOST_IP = 16'h052;
+  localparam logic [15:0] ADDRESS_HOST_COUNTERS = 16'h054;
+  localparam logic [15:0] ADDRESS_SPI_COMMAND = 16'h060;
+  localparam logic [15:0] ADDRESS_SPI_STATUS = 16'h061;
+  localparam logic [15:0] ADDRESS_CONVERTER_RESET = 16'h062;
+
+  // reset values
+  localparam logic [15:0] POWER_FRAMES_DEFAULT = 16'd6250;
+  localparam logic [47:0] HOST_MAC_DEFAULT = 48'h0255_4246_0001;
+  localparam logic [31:0] HOST_IP_DEFAULT = 32'hC0A8_0A02;
 
   logic write_strobe;
   logic write_control;
@@ -116,7 +181,15 @@ module control
   logic write_weight_address;
   logic write_weight_i;
   logic write_weight_q;
-  logic unused_write_data;
+  logic write_snapshot_control;
+  logic write_snapshot_trigger_low;
+  logic write_snapshot_trigger_high;
+  logic write_power_frames;
+  logic write_host_mac_high;
+  logic write_host_mac_low;
+  logic write_host_ip;
+  logic write_spi_command;
+  logic write_converter_reset;
 
   // register_ready is the inverse of the reset synchronizer flop rather than a
   // flop of its own, so that a request in the first cycle after the reset is taken.
@@ -134,7 +207,30 @@ module control
   assign write_weight_address = write_strobe && register_address == ADDRESS_WEIGHT_ADDRESS;
   assign write_weight_i = write_strobe && register_address == ADDRESS_WEIGHT_I;
   assign write_weight_q = write_strobe && register_address == ADDRESS_WEIGHT_Q;
-  assign unused_write_data = ^register_write_data[31:WEIGHT_WIDTH];
+  assign write_snapshot_control = write_strobe && register_address == ADDRESS_SNAPSHOT_CONTROL;
+  assign write_snapshot_trigger_low = write_strobe && register_address == ADDRESS_SNAPSHOT_TRIGGER_LOW;
+  assign write_snapshot_trigger_high = write_strobe && register_address == ADDRESS_SNAPSHOT_TRIGGER_HIGH;
+  assign write_power_frames = write_strobe && register_address == ADDRESS_POWER_FRAMES;
+  assign write_host_mac_high = write_strobe && register_address == ADDRESS_HOST_MAC_HIGH;
+  assign write_host_mac_low = write_strobe && register_address == ADDRESS_HOST_MAC_LOW;
+  assign write_host_ip = write_strobe && register_address == ADDRESS_HOST_IP;
+  assign write_spi_command = write_strobe && register_address == ADDRESS_SPI_COMMAND;
+  assign write_converter_reset = write_strobe && register_address == ADDRESS_CONVERTER_RESET;
+
+  // side effects, skipped for an access of a replayed host command
+  logic resync_write;
+  logic events_clear;
+  logic reset_write;
+  logic weight_commit;
+  logic snapshot_arm_write;
+  logic spi_command_write;
+
+  assign resync_write = write_control && register_write_data[0] && !register_replay;
+  assign events_clear = write_events && !register_replay;
+  assign reset_write = write_reset && !register_replay;
+  assign weight_commit = write_weight_q && !register_replay;
+  assign snapshot_arm_write = write_snapshot_control && register_write_data[0] && !register_replay;
+  assign spi_command_write = write_spi_command && !register_replay;
 
   // board sync, first register in the i/o cell
   (* syn_useioff *) logic sync_input;
@@ -147,24 +243,22 @@ module control
   // first shows the pulse, so they are that register gated by a flop armed one
   // cycle earlier. A flop of their own would need a second sampler on the pin.
   logic resync_request;
-  logic resync_request_next;
   logic sync_sets_epoch;
-  logic epoch_set_next;
   logic start_next;
   logic boundary_next;
   logic edge_armed;
   logic start_armed;
   logic epoch_armed;
+  logic epoch_restart;
 
   assign sync_sets_epoch = sync_input && start_armed;
   assign epoch_start = sync_sets_epoch;
   assign sync_on_epoch = sync_input && epoch_armed;
 
-  assign resync_request_next = (write_control && register_write_data[0]) || (resync_request && !sync_sets_epoch);
-  assign epoch_set_next = epoch_set || sync_sets_epoch;
-  assign start_next = !epoch_set_next || resync_request_next;
-  // the next cycle is the last of a frame of the epoch
-  assign boundary_next = epoch_set && !sync_sets_epoch && epoch_cycle[3:0] == 4'hE;
+  // The arming flops are loaded only in cycles without the sync input, and in
+  // those no epoch starts, so their decodes leave the sync decode out.
+  assign start_next = !epoch_set || resync_write || resync_request;
+  assign boundary_next = epoch_set && epoch_cycle[3:0] == 4'hE;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
@@ -172,36 +266,45 @@ module control
       start_armed <= 1'b0;
       epoch_armed <= 1'b0;
       sync_mismatch <= 1'b0;
+      epoch_restart <= 1'b0;
     end else begin
       edge_armed <= !sync_input;
       start_armed <= !sync_input && start_next;
       epoch_armed <= !sync_input && (start_next || boundary_next);
       sync_mismatch <= sync_input && edge_armed && !epoch_armed;
+      epoch_restart <= sync_sets_epoch;
     end
 
   // schedule
   // schedule_count follows epoch_cycle up to BEAM_START, which is enough to
   // tell whether the first frame has reached the filterbank or the beamformer.
   logic [SCHEDULE_WIDTH-1:0] schedule_count;
+  logic filter_early;
+  logic beam_early;
   logic filter_first_next;
   logic beam_first_next;
   logic beam_first;
 
-  assign filter_first_next = epoch_set && !sync_sets_epoch && schedule_count >= FILTER_AHEAD &&
-                             epoch_cycle[3:0] == FILTER_AHEAD[3:0];
-  assign beam_first_next = epoch_set && !sync_sets_epoch && schedule_count >= BEAM_AHEAD &&
-                           epoch_cycle[3:0] == BEAM_AHEAD[3:0];
+  // The frame starts are decoded from the schedule a cycle before they are
+  // needed, as if the epoch went on. A restart in the cycle of the decode is
+  // removed a cycle later by epoch_restart, and a restart in the cycle of use
+  // by the sync decode itself, so the sync input register reaches the frame
+  // start flops through one gate instead of the schedule compares.
+  assign filter_first_next = filter_early && !epoch_restart && !sync_sets_epoch;
+  assign beam_first_next = beam_early && !epoch_restart && !sync_sets_epoch;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       epoch_set <= 1'b0;
       epoch_cycle <= '0;
       schedule_count <= '0;
+      filter_early <= 1'b0;
+      beam_early <= 1'b0;
       filter_first <= 1'b0;
       filter_tag <= '0;
       beam_first <= 1'b0;
     end else begin
-      epoch_set <= epoch_set_next;
+      epoch_set <= epoch_set || sync_sets_epoch;
       if (sync_sets_epoch) begin
         epoch_cycle <= '0;
         schedule_count <= '0;
@@ -210,6 +313,8 @@ module control
         if (schedule_count != SCHEDULE_LIMIT)
           schedule_count <= schedule_count + 1'b1;
       end
+      filter_early <= epoch_set && schedule_count >= FILTER_EARLY && epoch_cycle[3:0] == FILTER_EARLY[3:0];
+      beam_early <= epoch_set && schedule_count >= BEAM_EARLY && epoch_cycle[3:0] == BEAM_EARLY[3:0];
       filter_first <= filter_first_next;
       beam_first <= beam_first_next;
       if (filter_first_next) begin
@@ -236,9 +341,11 @@ module control
 
   // frame_bank is registered one cycle ahead. It follows active_bank again on
   // the first edge of an array reset that cancels the boundary it announced.
+  // A register write and a host activation in one cycle: the register wins.
   assign active_bank_next = beam_first && activation_pending ? pending_bank : active_bank;
-  assign pending_bank_next = write_activate ? register_write_data[0] : pending_bank;
-  assign activation_pending_next = write_activate || (activation_pending && !beam_first);
+  assign pending_bank_next = write_activate ? register_write_data[0] :
+                             host_activate ? host_activate_bank : pending_bank;
+  assign activation_pending_next = write_activate || host_activate || (activation_pending && !beam_first);
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -263,7 +370,7 @@ module control
         dc_enable <= register_write_data[1];
         pattern_enable <= register_write_data[2];
       end
-      resync_request <= resync_request_next;
+      resync_request <= resync_write || (resync_request && !sync_sets_epoch);
 
       if (write_pointing) begin
         pointing_0 <= register_write_data[6:0];
@@ -292,7 +399,7 @@ module control
 
       if (write_weight_address)
         weight_address <= register_write_data[14:0];
-      else if (write_weight_q)
+      else if (weight_commit)
         weight_address <= weight_address + 15'd1;
       if (write_weight_i)
         weight_i_register <= register_write_data[WEIGHT_WIDTH-1:0];
@@ -301,14 +408,65 @@ module control
   assign frame_pointing = {pointing_1, pointing_0};
   assign frame_shift = {shift_1, shift_0};
 
-  // weight writes; a write that names the bank in use this cycle is refused
-  logic weight_refused;
+  // host activation, answered at the boundary that ends the pending activation
+  logic activation_waiting;
 
-  assign weight_refused = write_weight_q && weight_address[14] == frame_bank;
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      activation_waiting <= 1'b0;
+      activation_done <= 1'b0;
+    end else begin
+      activation_waiting <= host_activate || (activation_waiting && !(beam_first && activation_pending));
+      activation_done <= activation_waiting && beam_first && activation_pending;
+    end
+
+  // register weight writes
+  // A WEIGHT_Q write that meets a host weight write waits in a one-word slot
+  // until the port is free. A second one while the slot is held is refused.
+  logic weight_slot_valid;
+  logic [14:0] weight_slot_address;
+  logic [WEIGHT_WIDTH-1:0] weight_slot_i;
+  logic [WEIGHT_WIDTH-1:0] weight_slot_q;
+  logic register_weight_request;
+  logic register_weight_issue;
+  logic register_weight_lost;
+  logic [14:0] register_weight_address;
+  logic [WEIGHT_WIDTH-1:0] register_weight_i;
+  logic [WEIGHT_WIDTH-1:0] register_weight_q;
+
+  assign register_weight_request = weight_commit || weight_slot_valid;
+  assign register_weight_issue = register_weight_request && !host_weight_write && !array_reset;
+  assign register_weight_lost = weight_commit && weight_slot_valid && !register_weight_issue;
+  assign register_weight_address = weight_slot_valid ? weight_slot_address : weight_address;
+  assign register_weight_i = weight_slot_valid ? weight_slot_i : weight_i_register;
+  assign register_weight_q = weight_slot_valid ? weight_slot_q : register_write_data[WEIGHT_WIDTH-1:0];
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      weight_slot_valid <= 1'b0;
+      weight_slot_address <= '0;
+      weight_slot_i <= '0;
+      weight_slot_q <= '0;
+    end else if (weight_commit && (weight_slot_valid ? register_weight_issue : !register_weight_issue)) begin
+      weight_slot_valid <= 1'b1;
+      weight_slot_address <= weight_address;
+      weight_slot_i <= weight_i_register;
+      weight_slot_q <= register_write_data[WEIGHT_WIDTH-1:0];
+    end else if (register_weight_issue)
+      weight_slot_valid <= 1'b0;
+
+  // weight writes; a write that names the bank in use this cycle is refused
+  logic register_weight_refused;
+  logic [1:0] refusals;
+
+  assign host_weight_refused = host_weight_write && host_weight_bank == frame_bank;
+  assign register_weight_refused = register_weight_issue && register_weight_address[14] == frame_bank;
+  assign refusals = 2'(host_weight_refused) + 2'(register_weight_refused || register_weight_lost);
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       weight_write <= '0;
+      weight_write_part <= '0;
       weight_bank <= 1'b0;
       weight_pointing <= '0;
       weight_subband <= '0;
@@ -317,27 +475,40 @@ module control
       weight_q <= '0;
     end else begin
       weight_write <= '0;
-      if (write_weight_q && !weight_refused) begin
-        weight_write[weight_address[13]] <= 1'b1;
-        weight_bank <= weight_address[14];
-        weight_pointing <= weight_address[12:6];
-        weight_subband <= weight_address[5:3];
-        weight_element <= weight_address[2:0];
-        weight_i <= weight_i_register;
-        weight_q <= register_write_data[WEIGHT_WIDTH-1:0];
+      weight_write_part <= '0;
+      if (host_weight_write) begin
+        if (!host_weight_refused) begin
+          weight_write[host_weight_beam] <= 1'b1;
+          weight_write_part <= host_weight_part ? 2'b10 : 2'b01;
+          weight_bank <= host_weight_bank;
+          weight_pointing <= host_weight_pointing;
+          weight_subband <= host_weight_subband;
+          weight_element <= host_weight_element;
+          weight_i <= host_weight_value;
+          weight_q <= host_weight_value;
+        end
+      end else if (register_weight_issue && !register_weight_refused) begin
+        weight_write[register_weight_address[13]] <= 1'b1;
+        weight_write_part <= 2'b11;
+        weight_bank <= register_weight_address[14];
+        weight_pointing <= register_weight_address[12:6];
+        weight_subband <= register_weight_address[5:3];
+        weight_element <= register_weight_address[2:0];
+        weight_i <= register_weight_i;
+        weight_q <= register_weight_q;
       end
     end
 
   // domain reset pulses; the counter survives the array reset it causes
-  logic [4:0] reset_mask;
+  logic [5:0] reset_mask;
   logic [3:0] reset_count;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       reset_mask <= '0;
       reset_count <= '0;
-    end else if (write_reset && register_write_data[4:0] != 5'd0) begin
-      reset_mask <= reset_mask | register_write_data[4:0];
+    end else if (reset_write && register_write_data[5:0] != 6'd0) begin
+      reset_mask <= reset_mask | register_write_data[5:0];
       reset_count <= 4'd15;
     end else if (reset_count != 4'd0)
       reset_count <= reset_count - 4'd1;
@@ -346,15 +517,190 @@ module control
 
   assign reset_request = reset_mask;
 
+  // snapshot, power monitor and host port settings, cleared only at power-on
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      snapshot_arm <= 1'b0;
+      snapshot_trigger_mode <= 1'b0;
+      snapshot_trigger_index <= '0;
+      power_frames <= POWER_FRAMES_DEFAULT;
+      power_frames_written <= 1'b0;
+      host_mac <= HOST_MAC_DEFAULT;
+      host_ip <= HOST_IP_DEFAULT;
+      converter_reset <= '0;
+    end else begin
+      snapshot_arm <= snapshot_arm_write;
+      if (snapshot_arm_write)
+        snapshot_trigger_mode <= register_write_data[1];
+      if (write_snapshot_trigger_low)
+        snapshot_trigger_index[31:0] <= register_write_data;
+      if (write_snapshot_trigger_high)
+        snapshot_trigger_index[47:32] <= register_write_data[15:0];
+      if (write_power_frames)
+        power_frames <= register_write_data[15:0];
+      power_frames_written <= write_power_frames;
+      if (write_host_mac_high)
+        host_mac[47:32] <= register_write_data[15:0];
+      if (write_host_mac_low)
+        host_mac[31:0] <= register_write_data;
+      if (write_host_ip)
+        host_ip <= register_write_data;
+      if (write_converter_reset)
+        converter_reset <= register_write_data[1:0];
+    end
+
+  // converter spi
+  // A transfer is 24 bits, R/W, W1:W0, a 13-bit address and 8 data bits, MSB
+  // first, at array_clk / 8. transfer_count counts cycles from the chip select
+  // and the pins follow it one cycle later through the output flops.
+  localparam int SPI_BITS = 24;
+  localparam logic [7:0] SPI_END = 8'(8 * SPI_BITS);
+  localparam logic [4:0] SPI_TURNAROUND = 5'd16;
+  localparam logic [2:0] SPI_GAP_END = 3'd7;
+  localparam logic [12:0] PATTERN_ADDRESS = 13'h00D;
+  localparam logic [7:0] PATTERN_ON = 8'h0F;
+  localparam logic [7:0] PATTERN_OFF = 8'h00;
+
+  logic [1:0] pattern_wanted;
+  logic [1:0] pattern_due;
+  logic command_pending;
+  logic command_converter;
+  logic command_read;
+  logic [12:0] command_address;
+  logic [7:0] command_data;
+  logic spi_busy;
+  logic spi_ignored;
+  logic transfer_active;
+  logic transfer_gap;
+  logic transfer_command;
+  logic transfer_read;
+  logic transfer_converter;
+  logic transfer_pattern;
+  logic [7:0] transfer_count;
+  logic [2:0] gap_count;
+  logic [23:0] transfer_frame;
+  logic transfer_bus;
+  logic transfer_end;
+  logic sdio_sample;
+  logic [7:0] read_shift;
+  logic [7:0] spi_read_data;
+
+  sync_bit #(.WIDTH(2)) pattern_synchronizer (
+    .clk  (array_clk),
+    .reset(power_on_reset),
+    .d    (pattern_request),
+    .q    (pattern_wanted)
+  );
+
+  // a converter held in reset has its registers at their defaults
+  assign pattern_due = (pattern_wanted ^ pattern_active) & ~converter_reset;
+  assign spi_busy = command_pending || (transfer_active && transfer_command);
+  assign spi_ignored = spi_command_write && spi_busy;
+  assign transfer_bus = transfer_active && transfer_count < SPI_END;
+  assign transfer_end = transfer_active && transfer_count == SPI_END;
+
+  // training requests go ahead of a waiting command
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      command_pending <= 1'b0;
+      command_converter <= 1'b0;
+      command_read <= 1'b0;
+      command_address <= '0;
+      command_data <= '0;
+      transfer_active <= 1'b0;
+      transfer_gap <= 1'b0;
+      transfer_command <= 1'b0;
+      transfer_read <= 1'b0;
+      transfer_converter <= 1'b0;
+      transfer_pattern <= 1'b0;
+      transfer_count <= '0;
+      gap_count <= '0;
+      transfer_frame <= '0;
+      read_shift <= '0;
+      spi_read_data <= '0;
+      pattern_active <= '0;
+    end else begin
+      if (spi_command_write && !spi_busy) begin
+        command_pending <= 1'b1;
+        command_converter <= register_write_data[31];
+        command_read <= register_write_data[30];
+        command_address <= register_write_data[28:16];
+        command_data <= register_write_data[7:0];
+      end
+
+      if (!transfer_active && !transfer_gap) begin
+        transfer_count <= '0;
+        if (pattern_due != 2'b00) begin
+          transfer_active <= 1'b1;
+          transfer_command <= 1'b0;
+          transfer_read <= 1'b0;
+          transfer_converter <= !pattern_due[0];
+          transfer_pattern <= pattern_due[0] ? pattern_wanted[0] : pattern_wanted[1];
+          transfer_frame <= {1'b0, 2'b00, PATTERN_ADDRESS,
+                             (pattern_due[0] ? pattern_wanted[0] : pattern_wanted[1]) ? PATTERN_ON : PATTERN_OFF};
+        end else if (command_pending) begin
+          command_pending <= 1'b0;
+          transfer_active <= 1'b1;
+          transfer_command <= 1'b1;
+          transfer_read <= command_read;
+          transfer_converter <= command_converter;
+          transfer_frame <= {command_read, 2'b00, command_address, command_data};
+        end
+      end else if (transfer_active) begin
+        transfer_count <= transfer_count + 8'd1;
+        if (transfer_count[2:0] == 3'd7)
+          transfer_frame <= {transfer_frame[22:0], 1'b0};
+        if (transfer_read && transfer_count[2:0] == 3'd5 && transfer_count[7:3] >= SPI_TURNAROUND)
+          read_shift <= {read_shift[6:0], sdio_sample};
+        if (transfer_end) begin
+          transfer_active <= 1'b0;
+          transfer_command <= 1'b0;
+          transfer_gap <= 1'b1;
+          gap_count <= '0;
+          if (transfer_command && transfer_read)
+            spi_read_data <= read_shift;
+        end
+      end else begin
+        gap_count <= gap_count + 3'd1;
+        if (gap_count == SPI_GAP_END)
+          transfer_gap <= 1'b0;
+      end
+
+      // the test pattern is in force once its write has ended
+      for (int c = 0; c < 2; c++)
+        if (converter_reset[c])
+          pattern_active[c] <= 1'b0;
+        else if (transfer_end && !transfer_command && transfer_converter == 1'(c))
+          pattern_active[c] <= transfer_pattern;
+    end
+
+  // spi pins, SCLK idle low; SDIO is released after the 16th bit of a read
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      spi_sclk <= 1'b0;
+      spi_select_n <= 2'b11;
+      spi_sdio_out <= 1'b0;
+      spi_sdio_enable <= 1'b0;
+      sdio_sample <= 1'b0;
+    end else begin
+      spi_sclk <= transfer_bus && transfer_count[2];
+      spi_select_n[0] <= !(transfer_bus && !transfer_converter);
+      spi_select_n[1] <= !(transfer_bus && transfer_converter);
+      spi_sdio_out <= transfer_bus && transfer_frame[23];
+      spi_sdio_enable <= transfer_bus && !(transfer_read && transfer_count[7:3] >= SPI_TURNAROUND);
+      sdio_sample <= spi_sdio_in;
+    end
+
   // events and counters, cleared only at power-on
-  logic [8:0] events;
-  logic [8:0] event_set;
+  logic [9:0] events;
+  logic [9:0] event_set;
   logic [31:0] weight_refused_count;
   logic [31:0] sync_mismatch_count;
   logic [31:0] frames_lost_count;
+  logic [31:0] replayed_count;
 
-  assign event_set = {output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
-                      clock_lost_event[0], weight_refused, sync_mismatch, underrun[1], underrun[0]};
+  assign event_set = {spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
+                      clock_lost_event[0], refusals != 2'd0, sync_mismatch, underrun[1], underrun[0]};
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -362,51 +708,63 @@ module control
       weight_refused_count <= '0;
       sync_mismatch_count <= '0;
       frames_lost_count <= '0;
+      replayed_count <= '0;
     end else begin
-      events <= (events & ~(write_events ? register_write_data[8:0] : 9'd0)) | event_set;
-      if (weight_refused && weight_refused_count != '1)
-        weight_refused_count <= weight_refused_count + 32'd1;
+      events <= (events & ~(events_clear ? register_write_data[9:0] : 10'd0)) | event_set;
+      if (refusals != 2'd0)
+        weight_refused_count <= weight_refused_count > ~32'(refusals) ? '1 : weight_refused_count + 32'(refusals);
       if (sync_mismatch && sync_mismatch_count != '1)
         sync_mismatch_count <= sync_mismatch_count + 32'd1;
       if (frame_lost && epoch_set && frames_lost_count != '1)
         frames_lost_count <= frames_lost_count + 32'd1;
+      if (replay_command && replayed_count != '1)
+        replayed_count <= replayed_count + 32'd1;
     end
 
   // register reads, data two cycles after the request
   logic        read_pending;
+  logic        read_replay;
   logic [15:0] read_address;
   logic [31:0] status_value;
   logic        read_align_delay;
   logic        read_pattern_errors;
+  logic        read_host_counter;
 
   assign status_value = {21'd0, array_pll_locked, output_aligned, active_bank, activation_pending,
                          phase_alarm[1], phase_alarm[0], capture_aligned[1], capture_aligned[0],
                          capture_locked[1], capture_locked[0], epoch_set};
   assign read_align_delay = read_address[15:3] == ADDRESS_ALIGN_DELAY[15:3];
   assign read_pattern_errors = read_address[15:3] == ADDRESS_PATTERN_ERRORS[15:3];
+  assign read_host_counter = read_address[15:4] == ADDRESS_HOST_COUNTERS[15:4] &&
+                             read_address[3:0] >= ADDRESS_HOST_COUNTERS[3:0] &&
+                             read_address[3:0] < ADDRESS_HOST_COUNTERS[3:0] + 4'd8;
 
   // The clear is decoded in the cycle whose edge samples the count, so the
   // front end restarts its count on that same edge and an error in that cycle
   // is kept for the next read instead of being lost.
-  assign pattern_clear = (read_pending && read_pattern_errors) ? ELEMENTS'(1) << read_address[2:0] : '0;
+  assign pattern_clear = (read_pending && read_pattern_errors && !read_replay) ? ELEMENTS'(1) << read_address[2:0] : '0;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       read_pending <= 1'b0;
+      read_replay <= 1'b0;
       read_address <= '0;
       register_read_valid <= 1'b0;
       register_read_data <= '0;
     end else begin
       read_pending <= register_request && !register_write;
-      if (register_request && !register_write)
+      if (register_request && !register_write) begin
         read_address <= register_address;
+        read_replay <= register_replay;
+      end
       register_read_valid <= read_pending;
       if (read_pending) begin
         case (read_address)
           ADDRESS_IDENTITY:       register_read_data <= IDENTITY;
           ADDRESS_CONTROL:        register_read_data <= {29'd0, pattern_enable, dc_enable, resync_request};
           ADDRESS_STATUS:         register_read_data <= status_value;
-          ADDRESS_EVENTS:         register_read_data <= {23'd0, events};
+          ADDRESS_EVENTS:         register_read_data <= {22'd0, events};
+          ADDRESS_REPLAYED:       register_read_data <= replayed_count;
           ADDRESS_POINTING:       register_read_data <= {17'd0, pointing_1, 1'b0, pointing_0};
           ADDRESS_OUTPUT_SHIFT:   register_read_data <= {24'd0, shift_1, shift_0};
           ADDRESS_CAPTURE_A:      register_read_data <= {19'd0, sample_offset[0], 6'd0, capture_phase[0]};
@@ -424,11 +782,25 @@ module control
           ADDRESS_WEIGHT_REFUSED: register_read_data <= weight_refused_count;
           ADDRESS_SYNC_MISMATCH:  register_read_data <= sync_mismatch_count;
           ADDRESS_FRAMES_LOST:    register_read_data <= frames_lost_count;
+          ADDRESS_SNAPSHOT_TRIGGER_LOW:  register_read_data <= snapshot_trigger_index[31:0];
+          ADDRESS_SNAPSHOT_TRIGGER_HIGH: register_read_data <= {16'd0, snapshot_trigger_index[47:32]};
+          ADDRESS_SNAPSHOT_STATUS:       register_read_data <= snapshot_status;
+          ADDRESS_SNAPSHOT_FIRST_LOW:    register_read_data <= snapshot_first_index[31:0];
+          ADDRESS_SNAPSHOT_FIRST_HIGH:   register_read_data <= {16'd0, snapshot_first_index[47:32]};
+          ADDRESS_POWER_FRAMES:          register_read_data <= {16'd0, power_frames};
+          ADDRESS_POWER_STATUS:          register_read_data <= power_period_number;
+          ADDRESS_HOST_MAC_HIGH:         register_read_data <= {16'd0, host_mac[47:32]};
+          ADDRESS_HOST_MAC_LOW:          register_read_data <= host_mac[31:0];
+          ADDRESS_HOST_IP:               register_read_data <= host_ip;
+          ADDRESS_SPI_STATUS:            register_read_data <= {spi_busy, 23'd0, spi_read_data};
+          ADDRESS_CONVERTER_RESET:       register_read_data <= {30'd0, converter_reset};
           default:
             if (read_align_delay)
               register_read_data <= {28'd0, align_delay[read_address[2:0]]};
             else if (read_pattern_errors)
               register_read_data <= {16'd0, pattern_errors[read_address[2:0]]};
+            else if (read_host_counter)
+              register_read_data <= host_counter[3'(read_address[3:0] - ADDRESS_HOST_COUNTERS[3:0])];
             else
               register_read_data <= '0;
         endcase

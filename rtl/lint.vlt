@@ -3,7 +3,7 @@
 // receive side and Ethernet clock wait for the host port
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'rgmii_r*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'ethernet_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'reset_request'\[4\]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'reset_request'\[5:4\]*"
 
 // both beams carry the same schedule, so the framer reads beam 0's copy
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_valid'*"

@@ -161,7 +161,7 @@ module ussuri_bf_top
   // array domain resets
   logic power_on_reset;
   logic array_reset;
-  logic [4:0] reset_request;
+  logic [5:0] reset_request;
 
   sync_reset power_on_synchronizer (
     .clk      (array_clk),
@@ -198,6 +198,7 @@ module ussuri_bf_top
   logic [BEAMS-1:0][3:0] frame_shift;
   logic        activation_pending;
   logic [BEAMS-1:0] weight_write;
+  logic [1:0]  weight_write_part;
   logic        weight_bank;
   logic [$clog2(POINTINGS)-1:0] weight_pointing;
   logic [$clog2(SUBBANDS)-1:0] weight_subband;
@@ -210,6 +211,8 @@ module ussuri_bf_top
   logic [ELEMENTS-1:0][3:0] align_delay;
   logic [1:0][1:0] capture_phase;
   logic [1:0][4:0] sample_offset;
+  logic        spi_sdio_out;
+  logic        spi_sdio_enable;
 
   logic [1:0]        capture_locked;
   logic [1:0]        capture_aligned;
@@ -250,6 +253,9 @@ module ussuri_bf_top
     .register_read_data (register_read_data)
   );
 
+  // ports of the host port, snapshot buffer and power monitor are tied off
+  // until those units are built
+  /* verilator lint_off PINCONNECTEMPTY */
   control control (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
@@ -260,9 +266,11 @@ module ussuri_bf_top
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),
+    .register_replay    (1'b0),
     .register_ready     (register_ready),
     .register_read_valid(register_read_valid),
     .register_read_data (register_read_data),
+    .replay_command     (1'b0),
     .epoch_set          (epoch_set),
     .epoch_start        (epoch_start),
     .sync_on_epoch      (sync_on_epoch),
@@ -274,7 +282,20 @@ module ussuri_bf_top
     .frame_pointing     (frame_pointing),
     .frame_shift        (frame_shift),
     .activation_pending (activation_pending),
+    .host_activate      (1'b0),
+    .host_activate_bank (1'b0),
+    .activation_done    (),
+    .host_weight_write  (1'b0),
+    .host_weight_bank   (1'b0),
+    .host_weight_beam   (1'b0),
+    .host_weight_element('0),
+    .host_weight_part   (1'b0),
+    .host_weight_pointing('0),
+    .host_weight_subband('0),
+    .host_weight_value  ('0),
+    .host_weight_refused(),
     .weight_write       (weight_write),
+    .weight_write_part  (weight_write_part),
     .weight_bank        (weight_bank),
     .weight_pointing    (weight_pointing),
     .weight_subband     (weight_subband),
@@ -288,6 +309,25 @@ module ussuri_bf_top
     .capture_phase      (capture_phase),
     .sample_offset      (sample_offset),
     .reset_request      (reset_request),
+    .spi_sclk           (adc_spi_sclk),
+    .spi_select_n       ({adc_b_spi_cs_n, adc_a_spi_cs_n}),
+    .spi_sdio_out       (spi_sdio_out),
+    .spi_sdio_enable    (spi_sdio_enable),
+    .spi_sdio_in        (adc_spi_sdio),
+    .converter_reset    ({adc_b_reset, adc_a_reset}),
+    .pattern_request    (2'b00),
+    .pattern_active     (),
+    .snapshot_arm       (),
+    .snapshot_trigger_mode(),
+    .snapshot_trigger_index(),
+    .snapshot_status    ('0),
+    .snapshot_first_index('0),
+    .power_frames       (),
+    .power_frames_written(),
+    .power_period_number('0),
+    .host_mac           (),
+    .host_ip            (),
+    .host_counter       ('0),
     .capture_locked     (capture_locked),
     .capture_aligned    (capture_aligned),
     .phase_alarm        (phase_alarm),
@@ -304,6 +344,9 @@ module ussuri_bf_top
     .output_underrun    (output_underrun),
     .frame_lost         (frame_lost)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign adc_spi_sdio = spi_sdio_enable ? spi_sdio_out : 1'bz;
 
   // converter ports, index 0 converter A and 1 converter B
   logic [1:0] dco;
@@ -475,6 +518,7 @@ module ussuri_bf_top
       .frame_pointing (frame_pointing[beam]),
       .frame_shift    (frame_shift[beam]),
       .weight_write   (weight_write[beam]),
+      .weight_write_part(weight_write_part),
       .weight_bank    (weight_bank),
       .weight_pointing(weight_pointing),
       .weight_subband (weight_subband),
@@ -559,11 +603,6 @@ module ussuri_bf_top
   assign status_led = {epoch_set, capture_aligned[1], capture_aligned[0], array_pll_locked};
 
   // idle levels of ports whose units are not built
-  assign adc_a_spi_cs_n = 1'b1;
-  assign adc_b_spi_cs_n = 1'b1;
-  assign adc_a_reset = 1'b0;
-  assign adc_b_reset = 1'b0;
-  assign adc_spi_sclk = 1'b0;
   assign rgmii_txc = 1'b0;
   assign rgmii_tx_ctl = 1'b0;
   assign rgmii_txd = 4'd0;

@@ -22,13 +22,30 @@ module control_tb;
     FIRST_CYCLE_AFTER_RESET,
     PATTERN_CLEAR,
     POWER_ON_RESET,
+    REGISTER_MAP,
+    SNAPSHOT_ARM,
+    REPLAY,
+    REPLAYED,
+    HOST_WEIGHT,
+    WEIGHT_SLOT,
+    HOST_ACTIVATION,
+    SPI_FRAME,
+    SPI_SCLK,
+    SPI_CS,
+    SPI_SDIO,
+    SPI_READ,
+    SPI_BUSY,
+    SPI_TRAINING,
+    CONVERTER_RESET,
     CHECKS
   } check_t;
 
   string check_name [CHECKS] = '{
     "reset_values", "no_unknown_output", "epoch", "schedule", "sync_on_epoch", "sync_mismatch", "resync",
     "read_latency", "weight_write", "weight_refusal", "activation", "reset_pulse", "ready_in_reset",
-    "config_kept", "first_cycle_after_reset", "pattern_clear", "power_on_reset"};
+    "config_kept", "first_cycle_after_reset", "pattern_clear", "power_on_reset", "register_map", "snapshot_arm",
+    "replay", "replayed", "host_weight", "weight_slot", "host_activation", "spi_frame", "spi_sclk", "spi_cs",
+    "spi_sdio", "spi_read", "spi_busy", "spi_training", "converter_reset"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -47,7 +64,7 @@ module control_tb;
   logic extra_array_reset = 1'b0;
   logic power_on_reset;
   logic array_reset;
-  logic [4:0] reset_request;
+  logic [5:0] reset_request;
 
   always #5 clk = !clk;
 
@@ -90,6 +107,44 @@ module control_tb;
   logic [1:0][4:0] sample_offset;
   logic [ELEMENTS-1:0][15:0] pattern_errors;
   logic frame_lost = 1'b0;
+  logic replay = 1'b0;
+  logic replay_command = 1'b0;
+  logic host_activate = 1'b0;
+  logic host_activate_bank = 1'b0;
+  logic activation_done;
+  logic host_weight_write = 1'b0;
+  logic host_weight_bank = 1'b0;
+  logic host_weight_beam = 1'b0;
+  logic [2:0] host_weight_element = '0;
+  logic host_weight_part = 1'b0;
+  logic [6:0] host_weight_pointing = '0;
+  logic [2:0] host_weight_subband = '0;
+  logic [WEIGHT_WIDTH-1:0] host_weight_value = '0;
+  logic host_weight_refused;
+  logic [1:0] weight_write_part;
+  logic spi_sclk;
+  logic [1:0] spi_select_n;
+  logic spi_sdio_out;
+  logic spi_sdio_enable;
+  wire sdio;
+  logic [1:0] converter_reset;
+  logic [1:0] pattern_request = 2'b00;
+  logic [1:0] pattern_active;
+  logic snapshot_arm;
+  logic snapshot_trigger_mode;
+  logic [47:0] snapshot_trigger_index;
+  logic [31:0] snapshot_status = 32'h0123_8705;
+  logic [47:0] snapshot_first_index = 48'h9A8B_1234_5678;
+  logic [15:0] power_frames;
+  logic power_frames_written;
+  logic [31:0] power_period_number = 32'h0002_0777;
+  logic [47:0] host_mac;
+  logic [31:0] host_ip;
+  logic [7:0][31:0] host_counter;
+
+  for (genvar k = 0; k < 8; k++) begin : counters
+    assign host_counter[k] = 32'hC0DE_0000 + 32'(k * 17);
+  end
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : errors
     assign pattern_errors[e] = 16'h0100 + 16'(e);
@@ -108,6 +163,8 @@ module control_tb;
     .register_ready     (ready),
     .register_read_valid(read_valid),
     .register_read_data (read_data),
+    .register_replay    (replay),
+    .replay_command     (replay_command),
     .epoch_set          (epoch_set),
     .epoch_start        (epoch_start),
     .sync_on_epoch      (sync_on_epoch),
@@ -119,7 +176,20 @@ module control_tb;
     .frame_pointing     (frame_pointing),
     .frame_shift        (frame_shift),
     .activation_pending (activation_pending),
+    .host_activate      (host_activate),
+    .host_activate_bank (host_activate_bank),
+    .activation_done    (activation_done),
+    .host_weight_write  (host_weight_write),
+    .host_weight_bank   (host_weight_bank),
+    .host_weight_beam   (host_weight_beam),
+    .host_weight_element(host_weight_element),
+    .host_weight_part   (host_weight_part),
+    .host_weight_pointing(host_weight_pointing),
+    .host_weight_subband(host_weight_subband),
+    .host_weight_value  (host_weight_value),
+    .host_weight_refused(host_weight_refused),
     .weight_write       (weight_write),
+    .weight_write_part  (weight_write_part),
     .weight_bank        (weight_bank),
     .weight_pointing    (weight_pointing),
     .weight_subband     (weight_subband),
@@ -133,6 +203,25 @@ module control_tb;
     .capture_phase      (capture_phase),
     .sample_offset      (sample_offset),
     .reset_request      (reset_request),
+    .spi_sclk           (spi_sclk),
+    .spi_select_n       (spi_select_n),
+    .spi_sdio_out       (spi_sdio_out),
+    .spi_sdio_enable    (spi_sdio_enable),
+    .spi_sdio_in        (sdio),
+    .converter_reset    (converter_reset),
+    .pattern_request    (pattern_request),
+    .pattern_active     (pattern_active),
+    .snapshot_arm       (snapshot_arm),
+    .snapshot_trigger_mode(snapshot_trigger_mode),
+    .snapshot_trigger_index(snapshot_trigger_index),
+    .snapshot_status    (snapshot_status),
+    .snapshot_first_index(snapshot_first_index),
+    .power_frames       (power_frames),
+    .power_frames_written(power_frames_written),
+    .power_period_number(power_period_number),
+    .host_mac           (host_mac),
+    .host_ip            (host_ip),
+    .host_counter       (host_counter),
     .capture_locked     (2'b11),
     .capture_aligned    (2'b01),
     .phase_alarm        (2'b10),
@@ -217,11 +306,16 @@ module control_tb;
                filter_first, filter_tag, sync_mismatch, frame_bank, frame_pointing, frame_shift,
                activation_pending, weight_write, weight_bank, weight_pointing, weight_subband,
                weight_element, weight_i, weight_q, dc_enable, pattern_enable, pattern_clear,
-               align_delay, capture_phase, sample_offset, reset_request}) !== 1'bx,
+               align_delay, capture_phase, sample_offset, reset_request, activation_done, host_weight_refused,
+               weight_write_part, spi_sclk, spi_select_n, spi_sdio_out, spi_sdio_enable, converter_reset,
+               pattern_active, snapshot_arm, snapshot_trigger_mode, snapshot_trigger_index, power_frames,
+               power_frames_written, host_mac, host_ip}) !== 1'bx,
             "unknown output");
   end
 
   // register access; the request is changed on falling edges and held until taken
+  bit replaying = 1'b0;
+
   task automatic access(input bit is_write, input logic [15:0] where, input logic [31:0] data,
                         output logic [31:0] value);
     @(negedge clk);
@@ -229,10 +323,12 @@ module control_tb;
     write = is_write;
     address = where;
     write_data = data;
+    replay = replaying;
     while (ready !== 1'b1)
       @(negedge clk);
     @(negedge clk);
     request = 1'b0;
+    replay = 1'b0;
     value = 'x;
     if (!is_write) begin
       check(READ_LATENCY, read_valid === 1'b0, "read data one cycle after the request");
@@ -578,9 +674,641 @@ module control_tb;
 
     check(SCHEDULE, filter_frames > 8, $sformatf("only %0d filterbank frames", filter_frames));
     check(ACTIVATION, bank_changes == 3, $sformatf("only %0d bank changes", bank_changes));
+
+    register_map_test();
+    host_weight_test();
+    host_activation_test();
+    replay_test();
+    spi_test();
     report();
     $finish;
   end
+
+  // pulses and writes seen at the outputs, counted at the end of their cycle
+  int snapshot_arms = 0;
+  logic last_arm_mode = 1'b0;
+  int power_writes = 0;
+  int activations_done = 0;
+  int reset_cycles = 0;
+  int clear_cycles = 0;
+  int weight_writes = 0;
+  logic [60:0] weight_log [16];
+
+  always @(posedge clk)
+    if (power_on_seen) begin
+      if (snapshot_arm === 1'b1) begin
+        snapshot_arms++;
+        last_arm_mode = snapshot_trigger_mode;
+      end
+      if (power_frames_written === 1'b1)
+        power_writes++;
+      if (activation_done === 1'b1)
+        activations_done++;
+      if (reset_request !== 6'd0)
+        reset_cycles++;
+      if (pattern_clear !== '0)
+        clear_cycles++;
+      if (weight_write !== '0) begin
+        weight_log[weight_writes % 16] = {weight_write, weight_write_part, weight_bank, weight_pointing,
+                                          weight_subband, weight_element, weight_i, weight_q};
+        weight_writes++;
+      end
+    end
+
+  function automatic logic [60:0] weight_entry(input logic [1:0] beams, input logic [1:0] part, input logic bank,
+                                               input logic [6:0] pointing, input logic [2:0] subband,
+                                               input logic [2:0] element, input logic [16:0] weight_i_value,
+                                               input logic [16:0] weight_q_value);
+    return {beams, part, bank, pointing, subband, element, weight_i_value, weight_q_value};
+  endfunction
+
+  task automatic expect_register(input check_t which, input logic [15:0] where, input logic [31:0] expected);
+    logic [31:0] value;
+    read_register(where, value);
+    check(which, value === expected, $sformatf("register %h reads %h, expected %h", where, value, expected));
+  endtask
+
+  // new registers: reset values, status inputs, and writes reaching the outputs
+  task automatic register_map_test;
+    int arms;
+    int writes;
+    int count;
+
+    expect_register(REGISTER_MAP, 16'h005, 32'd0);
+    expect_register(REGISTER_MAP, 16'h041, 32'd0);
+    expect_register(REGISTER_MAP, 16'h042, 32'd0);
+    expect_register(REGISTER_MAP, 16'h048, 32'd6250);
+    expect_register(REGISTER_MAP, 16'h050, 32'h0000_0255);
+    expect_register(REGISTER_MAP, 16'h051, 32'h4246_0001);
+    expect_register(REGISTER_MAP, 16'h052, 32'hC0A8_0A02);
+    expect_register(REGISTER_MAP, 16'h061, 32'd0);
+    expect_register(REGISTER_MAP, 16'h062, 32'd0);
+    check(REGISTER_MAP, power_frames === 16'd6250 && host_mac === 48'h0255_4246_0001 && host_ip === 32'hC0A8_0A02 &&
+                        snapshot_trigger_index === '0 && converter_reset === 2'b00, "outputs at power-on");
+
+    // write-only registers and the addresses around the counters read as zero
+    expect_register(REGISTER_MAP, 16'h040, 32'd0);
+    expect_register(REGISTER_MAP, 16'h060, 32'd0);
+    expect_register(REGISTER_MAP, 16'h053, 32'd0);
+    expect_register(REGISTER_MAP, 16'h05C, 32'd0);
+
+    expect_register(REGISTER_MAP, 16'h043, snapshot_status);
+    expect_register(REGISTER_MAP, 16'h044, snapshot_first_index[31:0]);
+    expect_register(REGISTER_MAP, 16'h045, {16'd0, snapshot_first_index[47:32]});
+    expect_register(REGISTER_MAP, 16'h049, power_period_number);
+    for (int k = 0; k < 8; k++)
+      expect_register(REGISTER_MAP, 16'h054 + 16'(k), host_counter[k]);
+
+    write_register(16'h041, 32'h89AB_CDEF);
+    write_register(16'h042, 32'hFFFF_0012);
+    check(REGISTER_MAP, snapshot_trigger_index === 48'h0012_89AB_CDEF,
+          $sformatf("snapshot_trigger_index %h", snapshot_trigger_index));
+    expect_register(REGISTER_MAP, 16'h041, 32'h89AB_CDEF);
+    expect_register(REGISTER_MAP, 16'h042, 32'h0000_0012);
+
+    writes = power_writes;
+    write_register(16'h048, 32'hABCD_0010);
+    @(negedge clk);
+    check(REGISTER_MAP, power_frames === 16'h0010 && power_writes == writes + 1,
+          $sformatf("power_frames %h, %0d write pulses", power_frames, power_writes - writes));
+    expect_register(REGISTER_MAP, 16'h048, 32'h0000_0010);
+
+    write_register(16'h050, 32'h1234_0A0B);
+    write_register(16'h051, 32'h0C0D_0E0F);
+    write_register(16'h052, 32'h0A00_0001);
+    check(REGISTER_MAP, host_mac === 48'h0A0B_0C0D_0E0F && host_ip === 32'h0A00_0001,
+          $sformatf("host_mac %h host_ip %h", host_mac, host_ip));
+    expect_register(REGISTER_MAP, 16'h050, 32'h0000_0A0B);
+    expect_register(REGISTER_MAP, 16'h051, 32'h0C0D_0E0F);
+    expect_register(REGISTER_MAP, 16'h052, 32'h0A00_0001);
+
+    // RESET bit 5 pulses the receive domain reset alone
+    @(negedge clk);
+    request = 1'b1;
+    write = 1'b1;
+    address = 16'h004;
+    write_data = 32'h0000_0020;
+    @(negedge clk);
+    request = 1'b0;
+    count = 0;
+    while (reset_request === 6'h20 && count < 40) begin
+      count++;
+      @(negedge clk);
+    end
+    check(REGISTER_MAP, count == 16 && reset_request === 6'h00,
+          $sformatf("RESET bit 5 pulse %0d cycles, %b", count, reset_request));
+
+    // snapshot arm: one pulse per write with bit 0, the trigger mode beside it
+    arms = snapshot_arms;
+    write_register(16'h040, 32'h0000_0003);
+    @(negedge clk);
+    check(SNAPSHOT_ARM, snapshot_arms == arms + 1 && last_arm_mode === 1'b1, "arm at index");
+    write_register(16'h040, 32'h0000_0002);
+    @(negedge clk);
+    check(SNAPSHOT_ARM, snapshot_arms == arms + 1 && snapshot_trigger_mode === 1'b1, "a write without bit 0 armed");
+    write_register(16'h040, 32'h0000_0001);
+    @(negedge clk);
+    check(SNAPSHOT_ARM, snapshot_arms == arms + 2 && last_arm_mode === 1'b0, "immediate arm");
+
+    // converter resets
+    write_register(16'h062, 32'hFFFF_FFFE);
+    check(CONVERTER_RESET, converter_reset === 2'b10, $sformatf("converter_reset %b", converter_reset));
+    expect_register(CONVERTER_RESET, 16'h062, 32'h0000_0002);
+    write_register(16'h062, 32'h0000_0001);
+    check(CONVERTER_RESET, converter_reset === 2'b01, $sformatf("converter_reset %b", converter_reset));
+    write_register(16'h062, 32'h0000_0000);
+    check(CONVERTER_RESET, converter_reset === 2'b00, $sformatf("converter_reset %b", converter_reset));
+  endtask
+
+  task automatic present_host_weight(input logic bank, input logic beam, input logic [2:0] element, input logic part,
+                                     input logic [6:0] pointing, input logic [2:0] subband, input logic [16:0] value);
+    host_weight_write = 1'b1;
+    host_weight_bank = bank;
+    host_weight_beam = beam;
+    host_weight_element = element;
+    host_weight_part = part;
+    host_weight_pointing = pointing;
+    host_weight_subband = subband;
+    host_weight_value = value;
+  endtask
+
+  // host weight port; bank 0 is active here
+  task automatic host_weight_test;
+    logic [31:0] refused;
+    logic [31:0] value;
+    int writes;
+
+    @(negedge clk);
+    present_host_weight(1'b1, 1'b1, 3'd5, 1'b1, 7'h29, 3'd3, 17'h1ABCD);
+    #1;
+    check(HOST_WEIGHT, host_weight_refused === 1'b0, "write to the inactive bank refused");
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    check(HOST_WEIGHT, weight_write === 2'b10 && weight_write_part === 2'b10 && weight_bank === 1'b1 &&
+                       weight_pointing === 7'h29 && weight_subband === 3'd3 && weight_element === 3'd5 &&
+                       weight_q === 17'h1ABCD,
+          $sformatf("Q write: beams %b part %b bank %b q %h", weight_write, weight_write_part, weight_bank, weight_q));
+    @(negedge clk);
+    check(HOST_WEIGHT, weight_write === 2'b00 && weight_write_part === 2'b00, "host write longer than one cycle");
+    present_host_weight(1'b1, 1'b0, 3'd2, 1'b0, 7'h11, 3'd6, 17'h00F0F);
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    check(HOST_WEIGHT, weight_write === 2'b01 && weight_write_part === 2'b01 && weight_bank === 1'b1 &&
+                       weight_pointing === 7'h11 && weight_subband === 3'd6 && weight_element === 3'd2 &&
+                       weight_i === 17'h00F0F,
+          $sformatf("I write: beams %b part %b i %h", weight_write, weight_write_part, weight_i));
+
+    // a write naming the active bank is refused in its own cycle and counted
+    read_register(16'h033, refused);
+    writes = weight_writes;
+    @(negedge clk);
+    present_host_weight(1'b0, 1'b0, 3'd1, 1'b1, 7'h01, 3'd1, 17'h00001);
+    #1;
+    check(HOST_WEIGHT, host_weight_refused === 1'b1, "write to the active bank not refused");
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    #1;
+    check(HOST_WEIGHT, host_weight_refused === 1'b0, "refusal without a write");
+    @(negedge clk);
+    check(HOST_WEIGHT, weight_writes == writes, "refused host write reached the table");
+    expect_register(HOST_WEIGHT, 16'h033, refused + 32'd1);
+    read_register(16'h003, value);
+    check(HOST_WEIGHT, value[3] === 1'b1, "EVENTS bit 3 not set by a refused host write");
+    write_register(16'h003, 32'h0000_0008);
+
+    // a WEIGHT_Q write that meets a host write goes out in the next free cycle
+    write_register(16'h030, 32'h0000_408C);
+    write_register(16'h031, 32'h0000_0777);
+    writes = weight_writes;
+    @(negedge clk);
+    request = 1'b1;
+    write = 1'b1;
+    address = 16'h032;
+    write_data = 32'h0000_0555;
+    present_host_weight(1'b1, 1'b1, 3'd2, 1'b0, 7'h03, 3'd0, 17'h00111);
+    @(negedge clk);
+    request = 1'b0;
+    host_weight_write = 1'b0;
+    repeat (3) @(negedge clk);
+    check(WEIGHT_SLOT, weight_writes == writes + 2, $sformatf("%0d writes for one host and one register write",
+                                                              weight_writes - writes));
+    check(WEIGHT_SLOT, weight_log[writes % 16] === weight_entry(2'b10, 2'b01, 1'b1, 7'h03, 3'd0, 3'd2, 17'h00111, 17'h00111),
+          $sformatf("first write %h, not the host write", weight_log[writes % 16]));
+    check(WEIGHT_SLOT, weight_log[(writes + 1) % 16] === weight_entry(2'b01, 2'b11, 1'b1, 7'h02, 3'd1, 3'd4, 17'h00777, 17'h00555),
+          $sformatf("second write %h, not the register write", weight_log[(writes + 1) % 16]));
+    expect_register(WEIGHT_SLOT, 16'h030, 32'h0000_408D);
+
+    // two WEIGHT_Q writes during a host block: the first waits, the second is refused
+    read_register(16'h033, refused);
+    writes = weight_writes;
+    @(negedge clk);
+    present_host_weight(1'b1, 1'b0, 3'd7, 1'b1, 7'h7F, 3'd7, 17'h00222);
+    request = 1'b1;
+    write = 1'b1;
+    address = 16'h032;
+    write_data = 32'h0000_0666;
+    @(negedge clk);
+    write_data = 32'h0000_0999;
+    @(negedge clk);
+    request = 1'b0;
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    repeat (3) @(negedge clk);
+    check(WEIGHT_SLOT, weight_writes == writes + 4, $sformatf("%0d writes for three host writes and a waiting one",
+                                                              weight_writes - writes));
+    check(WEIGHT_SLOT, weight_log[(writes + 3) % 16] === weight_entry(2'b01, 2'b11, 1'b1, 7'h02, 3'd1, 3'd5, 17'h00777, 17'h00666),
+          $sformatf("waiting write %h", weight_log[(writes + 3) % 16]));
+    expect_register(WEIGHT_SLOT, 16'h033, refused + 32'd1);
+    expect_register(WEIGHT_SLOT, 16'h030, 32'h0000_408F);
+    write_register(16'h003, 32'h0000_0008);
+  endtask
+
+  // host activation, answered at the boundary where it takes effect
+  task automatic host_activation_test;
+    int done;
+    int count;
+
+    sync_pulse(1);
+    @(negedge clk);
+    check(HOST_ACTIVATION, epoch_set === 1'b1, "no epoch for the activation test");
+    repeat (20) @(negedge clk);
+
+    done = activations_done;
+    host_activate = 1'b1;
+    host_activate_bank = 1'b1;
+    @(negedge clk);
+    host_activate = 1'b0;
+    check(HOST_ACTIVATION, activation_pending === 1'b1, "host activation not pending");
+    count = 0;
+    while (activation_pending === 1'b1 && count < 200) begin
+      check(HOST_ACTIVATION, activation_done === 1'b0, "answered before the boundary");
+      count++;
+      @(negedge clk);
+    end
+    check(HOST_ACTIVATION, activation_done === 1'b1 && frame_bank === 1'b1,
+          $sformatf("after the boundary: done %b bank %b", activation_done, frame_bank));
+    @(negedge clk);
+    check(HOST_ACTIVATION, activation_done === 1'b0 && activations_done == done + 1,
+          "activation_done not a single pulse");
+
+    // replaced by a register activation before the boundary: answered at that boundary
+    repeat (2) @(negedge clk);
+    host_activate = 1'b1;
+    host_activate_bank = 1'b0;
+    @(negedge clk);
+    host_activate = 1'b0;
+    write_register(16'h008, 32'h1);
+    while (activation_pending === 1'b1)
+      @(negedge clk);
+    check(HOST_ACTIVATION, activation_done === 1'b1 && frame_bank === 1'b1,
+          $sformatf("replaced activation: done %b bank %b", activation_done, frame_bank));
+    @(negedge clk);
+    check(HOST_ACTIVATION, activations_done == done + 2, "replaced activation not answered once");
+
+    // a register activation alone is not answered to the host
+    write_register(16'h008, 32'h1);
+    while (activation_pending === 1'b1)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+    check(HOST_ACTIVATION, activations_done == done + 2, "a register activation was answered");
+  endtask
+
+  // side effects skipped for a replayed command, and REPLAYED
+  task automatic replay_test;
+    logic [31:0] value;
+    logic [31:0] refused;
+    int seen;
+
+    replaying = 1'b1;
+    write_register(16'h001, 32'h0000_0007);
+    replaying = 1'b0;
+    expect_register(REPLAY, 16'h001, 32'h0000_0006);
+    write_register(16'h001, 32'h0000_0002);
+
+    // bank 1 is active: a host write to it sets EVENTS bit 3
+    @(negedge clk);
+    present_host_weight(1'b1, 1'b0, 3'd0, 1'b0, 7'h00, 3'd0, 17'h00001);
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    replaying = 1'b1;
+    write_register(16'h003, 32'h0000_03FF);
+    replaying = 1'b0;
+    read_register(16'h003, value);
+    check(REPLAY, value[3] === 1'b1, "EVENTS cleared by a replayed write");
+    write_register(16'h003, 32'h0000_0008);
+    read_register(16'h003, value);
+    check(REPLAY, value[3] === 1'b0, "EVENTS not cleared by a write");
+
+    seen = reset_cycles;
+    replaying = 1'b1;
+    write_register(16'h004, 32'h0000_0003);
+    replaying = 1'b0;
+    repeat (20) @(negedge clk);
+    check(REPLAY, reset_cycles == seen, "RESET pulsed by a replayed write");
+
+    seen = clear_cycles;
+    replaying = 1'b1;
+    read_register(16'h02C, value);
+    replaying = 1'b0;
+    check(REPLAY, value === 32'h0000_0104 && clear_cycles == seen, "PATTERN_ERRORS cleared by a replayed read");
+    read_register(16'h02C, value);
+    check(REPLAY, clear_cycles == seen + 1, "PATTERN_ERRORS not cleared by a read");
+
+    read_register(16'h033, refused);
+    write_register(16'h030, 32'h0000_0010);
+    seen = weight_writes;
+    replaying = 1'b1;
+    write_register(16'h032, 32'h0000_0123);
+    replaying = 1'b0;
+    expect_register(REPLAY, 16'h030, 32'h0000_0010);
+    write_register(16'h030, 32'h0000_4010);
+    replaying = 1'b1;
+    write_register(16'h032, 32'h0000_0123);
+    replaying = 1'b0;
+    repeat (2) @(negedge clk);
+    check(REPLAY, weight_writes == seen, "a replayed WEIGHT_Q wrote the table");
+    expect_register(REPLAY, 16'h030, 32'h0000_4010);
+    expect_register(REPLAY, 16'h033, refused);
+
+    seen = snapshot_arms;
+    replaying = 1'b1;
+    write_register(16'h040, 32'h0000_0001);
+    replaying = 1'b0;
+    repeat (2) @(negedge clk);
+    check(REPLAY, snapshot_arms == seen, "a replayed SNAPSHOT_CONTROL armed");
+
+    // accesses without side effects are carried out
+    replaying = 1'b1;
+    write_register(16'h009, 32'h0000_0305);
+    read_register(16'h009, value);
+    replaying = 1'b0;
+    check(REPLAY, value === 32'h0000_0305 && frame_pointing === {7'h03, 7'h05}, "replayed POINTING write not applied");
+
+    // REPLAYED counts the executor's pulses, not the accesses
+    expect_register(REPLAYED, 16'h005, 32'd0);
+    repeat (3) begin
+      @(negedge clk);
+      replay_command = 1'b1;
+      @(negedge clk);
+      replay_command = 1'b0;
+    end
+    expect_register(REPLAYED, 16'h005, 32'd3);
+  endtask
+
+  // converter SPI model
+  // Each converter has 8192 registers. The model samples SDIO on SCLK rising
+  // edges, checks the assumed setup and hold, and for a read drives the data
+  // bits 10 ns after each falling edge from the 16th bit on.
+  localparam realtime SPI_HALF = 40.0;
+  localparam realtime SPI_SETUP = 2.0;
+  localparam realtime SPI_HOLD = 2.0;
+  localparam realtime SPI_OUTPUT_DELAY = 10.0;
+
+  logic [7:0] model_registers [2][8192];
+  logic model_drive = 1'b0;
+  logic model_bit = 1'b0;
+  int model_converter = -1;
+  int model_rises = 0;
+  logic model_read = 1'b0;
+  logic [12:0] model_address = '0;
+  logic [23:0] model_frame = '0;
+  realtime select_fall_time = 0.0;
+  realtime select_rise_time = 0.0;
+  realtime last_rise_time = 0.0;
+  realtime last_fall_time = 0.0;
+  realtime last_sdio_change = 0.0;
+  logic [24:0] transfer_log [64];
+  int transfers = 0;
+  int pattern_early = 0;
+
+  assign sdio = spi_sdio_enable ? spi_sdio_out : 1'bz;
+  assign sdio = model_drive ? model_bit : 1'bz;
+  pullup (sdio);
+
+  initial
+    for (int c = 0; c < 2; c++)
+      for (int a = 0; a < 8192; a++)
+        model_registers[c][a] = 8'(a * 7 + c * 64 + 1);
+
+  always @(negedge spi_select_n[0] or negedge spi_select_n[1]) begin
+    check(SPI_CS, spi_select_n === 2'b10 || spi_select_n === 2'b01, $sformatf("chip selects %b", spi_select_n));
+    check(SPI_CS, spi_sclk === 1'b0, "chip select fell with SCLK high");
+    model_converter = spi_select_n[0] === 1'b0 ? 0 : 1;
+    model_rises = 0;
+    model_frame = '0;
+    select_fall_time = $realtime;
+  end
+
+  always @(posedge spi_sclk)
+    if (power_on_seen) begin
+      if (model_converter < 0)
+        check(SPI_SCLK, 1'b0, "SCLK rose without a chip select");
+      else begin
+        if (model_rises == 0)
+          check(SPI_CS, $realtime - select_fall_time == SPI_HALF,
+                $sformatf("first SCLK rise %0.2f ns after the chip select", $realtime - select_fall_time));
+        else
+          check(SPI_SCLK, $realtime - last_rise_time == 2 * SPI_HALF,
+                $sformatf("SCLK period %0.2f ns", $realtime - last_rise_time));
+        check(SPI_SDIO, $realtime - last_sdio_change >= SPI_SETUP,
+              $sformatf("SDIO setup %0.2f ns", $realtime - last_sdio_change));
+        check(SPI_SDIO, sdio === 1'b0 || sdio === 1'b1, $sformatf("SDIO %b at bit %0d", sdio, model_rises));
+        if (model_rises == 0)
+          model_read = sdio;
+        model_frame = {model_frame[22:0], sdio};
+        model_rises++;
+        if (model_rises == 16)
+          model_address = model_frame[12:0];
+        if (model_rises <= 16 || !model_read)
+          check(SPI_SDIO, spi_sdio_enable === 1'b1 && model_drive === 1'b0,
+                $sformatf("SDIO not driven by the FPGA alone at bit %0d", model_rises));
+        else
+          check(SPI_SDIO, spi_sdio_enable === 1'b0 && model_drive === 1'b1,
+                $sformatf("SDIO not released to the converter at bit %0d", model_rises));
+        last_rise_time = $realtime;
+      end
+    end
+
+  always @(negedge spi_sclk)
+    if (model_converter >= 0 && spi_select_n !== 2'b11) begin
+      check(SPI_SCLK, $realtime - last_rise_time == SPI_HALF, $sformatf("SCLK high %0.2f ns", $realtime - last_rise_time));
+      last_fall_time = $realtime;
+      if (model_read && model_rises >= 16 && model_rises < 24) begin
+        #(SPI_OUTPUT_DELAY);
+        model_bit = model_registers[model_converter][model_address][23 - model_rises];
+        model_drive = 1'b1;
+      end
+    end
+
+  always @(posedge spi_select_n[0] or posedge spi_select_n[1])
+    if (model_converter >= 0 && spi_select_n === 2'b11) begin
+      check(SPI_CS, model_rises == 24, $sformatf("%0d SCLK rises in a transfer", model_rises));
+      check(SPI_CS, $realtime - last_rise_time == SPI_HALF && spi_sclk === 1'b0,
+            $sformatf("chip select rose %0.2f ns after the last rise", $realtime - last_rise_time));
+      model_drive = 1'b0;
+      if (!model_read)
+        model_registers[model_converter][model_frame[20:8]] = model_frame[7:0];
+      transfer_log[transfers % 64] = {1'(model_converter), model_frame};
+      transfers++;
+      select_rise_time = $realtime;
+      model_converter = -1;
+    end
+
+  always @(sdio) begin
+    if (model_converter >= 0 && model_rises > 0)
+      check(SPI_SDIO, $realtime - last_rise_time >= SPI_HOLD, $sformatf("SDIO hold %0.2f ns", $realtime - last_rise_time));
+    last_sdio_change = $realtime;
+  end
+
+  // the FPGA changes SDIO only with a falling SCLK edge or a chip select edge
+  always @(spi_sdio_out or spi_sdio_enable)
+    if (power_on_seen) begin : fpga_sdio_change
+      realtime changed;
+      changed = $realtime;
+      #0.001;
+      check(SPI_SDIO, changed == last_fall_time || changed == select_fall_time || changed == select_rise_time,
+            $sformatf("FPGA changed SDIO at %0.3f ns, off an SCLK falling edge", changed));
+    end
+
+  // pattern_active must follow only after the write's chip select has risen
+  always @(posedge pattern_active[0] or posedge pattern_active[1])
+    if (power_on_seen && spi_select_n !== 2'b11)
+      pattern_early++;
+
+  task automatic spi_command(input logic converter, input logic read, input logic [12:0] where, input logic [7:0] data);
+    write_register(16'h060, {converter, read, 1'b0, where, 8'd0, data});
+  endtask
+
+  task automatic wait_transfers(input int count);
+    int cycles;
+    cycles = 0;
+    while (transfers < count && cycles < 2000) begin
+      cycles++;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic expect_transfer(input check_t which, input int index, input logic converter, input logic [23:0] frame);
+    check(which, transfers > index && transfer_log[index % 64] === {converter, frame},
+          $sformatf("transfer %0d is %h, expected %h", index, transfer_log[index % 64], {converter, frame}));
+  endtask
+
+  task automatic spi_test;
+    logic [31:0] value;
+    int first;
+    int cycles;
+
+    // a write to converter A, then a write and a read back on converter B
+    first = transfers;
+    spi_command(1'b0, 1'b0, 13'h0123, 8'hA5);
+    read_register(16'h061, value);
+    check(SPI_BUSY, value[31] === 1'b1, "not busy during a command");
+    wait_transfers(first + 1);
+    expect_transfer(SPI_FRAME, first, 1'b0, {1'b0, 2'b00, 13'h0123, 8'hA5});
+    check(SPI_FRAME, model_registers[0][13'h0123] === 8'hA5, "converter A register not written");
+    repeat (12) @(negedge clk);
+    read_register(16'h061, value);
+    check(SPI_BUSY, value[31] === 1'b0, "busy after the command");
+
+    spi_command(1'b1, 1'b0, 13'h1ABC, 8'h3C);
+    wait_transfers(first + 2);
+    expect_transfer(SPI_FRAME, first + 1, 1'b1, {1'b0, 2'b00, 13'h1ABC, 8'h3C});
+    repeat (12) @(negedge clk);
+    spi_command(1'b1, 1'b1, 13'h1ABC, 8'h00);
+    wait_transfers(first + 3);
+    expect_transfer(SPI_FRAME, first + 2, 1'b1, {1'b1, 2'b00, 13'h1ABC, 8'h3C});
+    repeat (2) @(negedge clk);
+    read_register(16'h061, value);
+    check(SPI_READ, value === {1'b0, 23'd0, 8'h3C}, $sformatf("SPI_STATUS %h after reading back 3C", value));
+    repeat (12) @(negedge clk);
+    spi_command(1'b0, 1'b1, 13'h0042, 8'h00);
+    wait_transfers(first + 4);
+    repeat (2) @(negedge clk);
+    read_register(16'h061, value);
+    check(SPI_READ, value === {24'd0, model_registers[0][13'h0042]},
+          $sformatf("SPI_STATUS %h, converter A register 042 holds %h", value, model_registers[0][13'h0042]));
+
+    // a command while busy is ignored and sets EVENTS bit 9
+    repeat (12) @(negedge clk);
+    read_register(16'h003, value);
+    check(SPI_BUSY, value[9] === 1'b0, "EVENTS bit 9 set before any ignored command");
+    first = transfers;
+    spi_command(1'b0, 1'b0, 13'h0001, 8'h11);
+    spi_command(1'b1, 1'b0, 13'h0002, 8'h22);
+    read_register(16'h003, value);
+    check(SPI_BUSY, value[9] === 1'b1, "EVENTS bit 9 not set by a command while busy");
+    wait_transfers(first + 2);
+    check(SPI_BUSY, transfers == first + 1, "the ignored command was sent");
+    expect_transfer(SPI_BUSY, first, 1'b0, {1'b0, 2'b00, 13'h0001, 8'h11});
+    write_register(16'h003, 32'h0000_0200);
+    read_register(16'h003, value);
+    check(SPI_BUSY, value[9] === 1'b0, "EVENTS bit 9 not cleared");
+
+    // a replayed SPI_COMMAND is not sent
+    first = transfers;
+    replaying = 1'b1;
+    spi_command(1'b1, 1'b0, 13'h0003, 8'h33);
+    replaying = 1'b0;
+    read_register(16'h061, value);
+    check(REPLAY, value[31] === 1'b0, "busy after a replayed SPI_COMMAND");
+    wait_transfers(first + 1);
+    check(REPLAY, transfers == first, "a replayed SPI_COMMAND was sent");
+
+    // a training request writes the ramp test pattern, and pattern_active follows the write
+    first = transfers;
+    #3.3;
+    pattern_request[1] = 1'b1;
+    wait_transfers(first + 1);
+    expect_transfer(SPI_TRAINING, first, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    repeat (2) @(negedge clk);
+    check(SPI_TRAINING, pattern_active === 2'b10, $sformatf("pattern_active %b after the pattern write", pattern_active));
+
+    // while training uses the bus, a command and a second request wait, and the request goes first
+    #3.3;
+    pattern_request[1] = 1'b0;
+    while (spi_select_n[1] !== 1'b0)
+      @(negedge clk);
+    first = transfers;
+    spi_command(1'b0, 1'b0, 13'h0444, 8'h44);
+    read_register(16'h061, value);
+    check(SPI_TRAINING, value[31] === 1'b1 && pattern_active === 2'b10, "command not waiting behind training");
+    #3.3;
+    pattern_request[0] = 1'b1;
+    wait_transfers(first + 3);
+    expect_transfer(SPI_TRAINING, first, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h00});
+    expect_transfer(SPI_TRAINING, first + 1, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    expect_transfer(SPI_TRAINING, first + 2, 1'b0, {1'b0, 2'b00, 13'h0444, 8'h44});
+    read_register(16'h003, value);
+    check(SPI_TRAINING, value[9] === 1'b0, "the waiting command was taken as ignored");
+    check(SPI_TRAINING, pattern_active === 2'b01, $sformatf("pattern_active %b", pattern_active));
+
+    // a converter in reset is at its defaults: its pattern is cleared and written again after the reset
+    first = transfers;
+    write_register(16'h062, 32'h0000_0001);
+    check(CONVERTER_RESET, converter_reset === 2'b01, "converter A reset not driven");
+    repeat (2) @(negedge clk);
+    check(SPI_TRAINING, pattern_active === 2'b00, "pattern_active kept through a converter reset");
+    repeat (400) @(negedge clk);
+    check(SPI_TRAINING, transfers == first, "SPI write to a converter in reset");
+    write_register(16'h062, 32'h0000_0000);
+    wait_transfers(first + 1);
+    expect_transfer(SPI_TRAINING, first, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    repeat (2) @(negedge clk);
+    check(SPI_TRAINING, pattern_active === 2'b01, "pattern not written again after the converter reset");
+    #3.3;
+    pattern_request[0] = 1'b0;
+    wait_transfers(first + 2);
+    expect_transfer(SPI_TRAINING, first + 1, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h00});
+    repeat (2) @(negedge clk);
+    check(SPI_TRAINING, pattern_active === 2'b00 && pattern_early == 0,
+          $sformatf("pattern_active %b, %0d rises before the chip select", pattern_active, pattern_early));
+
+    // the bus is idle afterwards
+    cycles = transfers;
+    repeat (300) @(negedge clk);
+    check(SPI_CS, transfers == cycles && spi_select_n === 2'b11 && spi_sclk === 1'b0 && spi_sdio_enable === 1'b0,
+          "bus not idle");
+  endtask
 
   // array reset on the previous falling edge
   logic array_reset_before = 1'b0;

@@ -2,7 +2,9 @@
 
 Every testbench run must end with "N passed, N failed" and exit cleanly, or it
 counts as failed. With --mutants each check is shown to fail on a faulty copy
-of the RTL or of the JTAGG model instead.
+of the RTL or of the JTAGG model instead. With --against REV the control of
+revision REV and the current one run in lockstep on random traffic, and every
+output of the older port list must agree on every cycle.
 """
 
 import argparse
@@ -18,6 +20,7 @@ HERE = Path(__file__).resolve().parent
 
 PACKAGE = "rtl/ussuri_pkg.sv"
 RESET = "rtl/sync_reset.sv"
+SYNC_BIT = "rtl/sync_bit.sv"
 CONTROL = "rtl/control.sv"
 BRIDGE = "rtl/jtag_register_bridge.sv"
 JTAG_MODEL = "sim/ecp5/ecp5_jtag.v"
@@ -25,8 +28,8 @@ PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
 
 # testbench: sources in compile order; the ECP5 models carry their own timescale and come last
 BENCHES = {
-    "control_tb": [PACKAGE, RESET, CONTROL, "tb/unit/control/control_tb.sv"],
-    "bridge_tb": [PACKAGE, RESET, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
+    "control_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
+    "bridge_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
 }
 
 # run: simulator, testbench, plusargs
@@ -114,7 +117,7 @@ def lint(build):
     blackboxes = subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE, text=True).stdout.strip()
     blackboxes += "/ecp5/cells_bb.v"
     passed = failed = 0
-    for top, files, models in (("control", [CONTROL], []), ("jtag_register_bridge", [BRIDGE], [JTAG_MODEL, PRIMITIVES]),
+    for top, files, models in (("control", [SYNC_BIT, CONTROL], []), ("jtag_register_bridge", [BRIDGE], [JTAG_MODEL, PRIMITIVES]),
                                ("JTAGG", [], [JTAG_MODEL])):
         sources = [PACKAGE] + files
         checks = {
@@ -227,9 +230,42 @@ def mutants(build):
     return passed, failed
 
 
+def equivalence(build, revision, cycles):
+    """Run the lockstep testbench of the current control against the control of a git revision."""
+    directory = build / "equivalence"
+    directory.mkdir(parents=True, exist_ok=True)
+    shown = subprocess.run(["git", "show", f"{revision}:{CONTROL}"], cwd=ROOT, stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True)
+    if shown.returncode != 0 or shown.stdout.count("module control\n") != 1:
+        print(f"FAIL equivalence: no control module in {revision}:{CONTROL}")
+        return 0, 1
+    reference = directory / "control_reference.sv"
+    reference.write_text(shown.stdout.replace("module control\n", "module control_reference\n"))
+    sources = [PACKAGE, RESET, SYNC_BIT, str(reference), CONTROL, "tb/unit/control/equivalence_tb.sv"]
+    passed = failed = 0
+    for simulator, run_cycles in (("verilator", cycles), ("icarus", cycles // 20)):
+        runner = build_bench(simulator, "equivalence_tb", directory, sources)
+        if runner is None:
+            failed += 1
+            continue
+        name = f"equivalence_{simulator}_{revision}"
+        run_passed, run_failed, names, output = simulate(name, runner, [f"+cycles={run_cycles}"],
+                                                         directory / f"{simulator}.log")
+        for line in output.splitlines():
+            if " cycles, " in line:
+                print(f"INFO {simulator}: {line}")
+        passed += run_passed
+        failed += run_failed
+        state = "PASS" if run_failed == 0 else "FAIL"
+        print(f"{state} {name}: {run_passed} passed, {run_failed} failed")
+    return passed, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", action="store_true", help="show that each check fails on its planted fault")
+    parser.add_argument("--against", metavar="REV", help="lockstep comparison with the control of a git revision")
+    parser.add_argument("--cycles", type=int, default=2_000_000, help="cycles of the lockstep comparison")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
     args = parser.parse_args()
     build = Path(args.build)
@@ -238,7 +274,10 @@ def main():
     if not require(["iverilog", "vvp", "verilator", "yosys", "yosys-config"]):
         print("control: 0 passed, 1 failed")
         return 1
-    if args.mutants:
+    if args.against:
+        passed, failed = equivalence(build, args.against, args.cycles)
+        print(f"control equivalence: {passed} passed, {failed} failed")
+    elif args.mutants:
         passed, failed = mutants(build)
         print(f"control mutants: {passed} passed, {failed} failed")
     else:

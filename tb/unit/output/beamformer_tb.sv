@@ -52,7 +52,8 @@ module beamformer_tb;
     .array_clk(clk), .array_reset(reset),
     .in_first, .in_subband_i, .in_subband_q, .in_tag,
     .frame_bank, .frame_pointing, .frame_shift,
-    .weight_write, .weight_bank, .weight_pointing, .weight_subband, .weight_element, .weight_i, .weight_q,
+    .weight_write, .weight_write_part(2'b11), .weight_bank, .weight_pointing, .weight_subband, .weight_element,
+    .weight_i, .weight_q,
     .out_first, .out_valid, .out_subband, .out_i, .out_q, .out_bank, .out_pointing, .out_shift,
     .out_saturated, .out_tag
   );
