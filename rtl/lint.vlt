@@ -3,7 +3,7 @@
 // receive side and Ethernet clock wait for the host port
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'rgmii_r*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'ethernet_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'reset_request'\[4\]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'reset_request'\[5:4\]*"
 
 // the raw tap waits for the snapshot buffer
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'raw_*"
