@@ -1,0 +1,612 @@
+module host_executor (
+  input  logic        array_clk,
+  input  logic        array_reset,
+  input  logic        power_on_reset,
+
+  // command and answer FIFOs
+  input  logic        command_valid,
+  input  logic [35:0] command_head,
+  output logic        command_read,
+  output logic        answer_write,
+  output logic [35:0] answer_entry,
+  input  logic        answer_ready,
+  input  logic        crossing_clear,
+
+  // register master
+  output logic        host_request,
+  output logic        host_write,
+  output logic [15:0] host_address,
+  output logic [31:0] host_write_data,
+  output logic        host_replay,
+  input  logic        host_ready,
+  input  logic        host_read_valid,
+  input  logic [31:0] host_read_data,
+  output logic        replay_command,
+
+  // weight table
+  output logic        host_weight_write,
+  output logic        host_weight_bank,
+  output logic        host_weight_beam,
+  output logic [2:0]  host_weight_element,
+  output logic        host_weight_part,
+  output logic [6:0]  host_weight_pointing,
+  output logic [2:0]  host_weight_subband,
+  output logic [16:0] host_weight_value,
+  input  logic        host_weight_refused,
+
+  // bank activation
+  output logic        host_activate,
+  output logic        host_activate_bank,
+  output logic        host_activate_cancel,
+  input  logic        activation_done,
+
+  // snapshot buffer
+  output logic        snapshot_read_enable,
+  output logic [13:0] snapshot_read_word,
+  output logic        snapshot_read_busy,
+  input  logic [31:0] snapshot_read_data,
+  input  logic [15:0] snapshot_capture,
+
+  // power monitor
+  output logic        power_read_start,
+  output logic        power_read_enable,
+  output logic [5:0]  power_read_word,
+  input  logic [31:0] power_read_data
+);
+
+  localparam logic [15:0] MAX_WORDS = 16'd362;
+  localparam logic [15:0] STATUS_WORDS = 16'd14;
+  localparam logic [5:0]  POWER_LAST_WORD = 6'd36;
+  localparam logic [2:0]  QUEUE_DEPTH = 3'd4;
+
+  localparam logic [2:0] KIND_KEY = 3'd0;
+  localparam logic [2:0] KIND_HEADER = 3'd1;
+  localparam logic [2:0] KIND_ADDRESS = 3'd2;
+  localparam logic [2:0] KIND_DATA = 3'd3;
+  localparam logic [2:0] ANSWER_HEADER = 3'd0;
+  localparam logic [2:0] ANSWER_DATA = 3'd3;
+
+  localparam logic [7:0] RESULT_DONE = 8'd0;
+  localparam logic [7:0] RESULT_REFUSED = 8'd2;
+  localparam logic [7:0] RESULT_BAD = 8'd3;
+  localparam logic [7:0] RESULT_REPLAYED = 8'd4;
+
+  localparam logic [7:0] OPCODE_REGISTER_READ = 8'h01;
+  localparam logic [7:0] OPCODE_REGISTER_WRITE = 8'h02;
+  localparam logic [7:0] OPCODE_WEIGHT_WRITE = 8'h03;
+  localparam logic [7:0] OPCODE_ACTIVATE = 8'h04;
+  localparam logic [7:0] OPCODE_SNAPSHOT_ARM = 8'h05;
+  localparam logic [7:0] OPCODE_SNAPSHOT_READ = 8'h06;
+  localparam logic [7:0] OPCODE_POWER_READ = 8'h07;
+  localparam logic [7:0] OPCODE_STATUS = 8'h08;
+
+  localparam logic [15:0] ADDRESS_SNAPSHOT_CONTROL = 16'h040;
+  localparam logic [15:0] ADDRESS_SNAPSHOT_TRIGGER_LOW = 16'h041;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    HEADER,
+    ADDRESS,
+    PLAN,
+    DISCARD,
+    REGISTER_WRITE,
+    WRITE_DRAIN,
+    WEIGHT_WRITE,
+    WEIGHT_DRAIN,
+    ACTIVATE_WAIT,
+    ARM_TRIGGER,
+    ARM_CONTROL,
+    ARM_GRANT,
+    ARM_WAIT,
+    READ_HEADER,
+    READ,
+    FINISH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SOURCE_REGISTER,
+    SOURCE_STATUS,
+    SOURCE_SNAPSHOT,
+    SOURCE_POWER
+  } source_t;
+
+  function automatic logic [15:0] status_address(input logic [15:0] word);
+    case (word)
+      16'd0:   return 16'h002;
+      16'd1:   return 16'h003;
+      16'd2:   return 16'h034;
+      16'd3:   return 16'h035;
+      16'd4:   return 16'h033;
+      16'd5:   return 16'h005;
+      default: return 16'h054 + (word - 16'd6);
+    endcase
+  endfunction
+
+  state_t      state;
+  source_t     source;
+  logic [31:0] command_key;
+  logic [7:0]  opcode;
+  logic [15:0] word_count;
+  logic [31:0] command_address;
+  logic        data_follows;
+  logic        bad;
+  logic        refused;
+  logic        replay;
+  logic [15:0] index;
+  logic [15:0] returned;
+  logic [15:0] register_address;
+  logic [31:0] read_word_next;
+  logic [13:0] weight_index;
+  logic [1:0]  activation_age;
+  logic [15:0] capture_before;
+
+  // replay key, kept through every reset but power-on
+  logic [31:0] stored_key;
+  logic        key_valid;
+  logic        key_match;
+  logic        key_take;
+
+  assign key_match = key_valid && stored_key == command_key;
+  assign key_take = state == PLAN && !bad && !crossing_clear;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      stored_key <= '0;
+      key_valid <= 1'b0;
+    end else if (key_take) begin
+      stored_key <= command_key;
+      key_valid <= 1'b1;
+    end
+
+  // plan checks
+  logic count_fits;
+  logic register_range_fits;
+  logic weight_range_fits;
+  logic plan_valid;
+
+  assign count_fits = word_count <= MAX_WORDS;
+  assign register_range_fits = command_address[31:16] == 16'd0 &&
+                               {1'b0, command_address[15:0]} + {1'b0, word_count} <= 17'h10000;
+  assign weight_range_fits = word_count != 16'd0 &&
+                             {1'b0, command_address[13:0]} + word_count[14:0] <= 15'd16384;
+
+  always_comb
+    case (opcode)
+      OPCODE_REGISTER_READ:  plan_valid = count_fits && register_range_fits && !data_follows;
+      OPCODE_REGISTER_WRITE: plan_valid = count_fits && register_range_fits && data_follows == (word_count != 16'd0);
+      OPCODE_WEIGHT_WRITE:   plan_valid = count_fits && weight_range_fits && data_follows;
+      OPCODE_ACTIVATE:       plan_valid = !data_follows;
+      OPCODE_SNAPSHOT_ARM:   plan_valid = (word_count == 16'd0 && !data_follows) || (word_count == 16'd2 && data_follows);
+      OPCODE_SNAPSHOT_READ:  plan_valid = count_fits && !data_follows;
+      OPCODE_POWER_READ:     plan_valid = count_fits && !data_follows;
+      OPCODE_STATUS:         plan_valid = !data_follows;
+      default:               plan_valid = 1'b0;
+    endcase
+
+  // answer queue
+  // Read data returns two cycles after its request, so a read is issued only
+  // while the queue has room for it and for every read still in flight.
+  logic [3:0][35:0] queue;
+  logic [1:0]       queue_head;
+  logic [1:0]       queue_tail;
+  logic [2:0]       queue_count;
+  logic [2:0]       reserved;
+  logic             room;
+  logic             queue_pop;
+  logic             push;
+  logic [35:0]      push_entry;
+
+  assign room = {1'b0, queue_count} + {1'b0, reserved} < {1'b0, QUEUE_DEPTH};
+  assign answer_write = queue_count != 3'd0;
+  assign answer_entry = queue[queue_head];
+  assign queue_pop = answer_write && answer_ready;
+
+  // read returns
+  logic [2:0]  pipe_valid;
+  logic [2:0]  pipe_zero;
+  logic        return_strobe;
+  logic [31:0] return_data;
+  logic        issue;
+  logic        request_free;
+  logic        weight_stop;
+  logic [7:0]  result;
+
+  assign request_free = !host_request || host_ready;
+  assign weight_stop = host_weight_write && host_weight_refused;
+  assign result = bad ? RESULT_BAD : refused ? RESULT_REFUSED : replay ? RESULT_REPLAYED : RESULT_DONE;
+
+  logic from_register;
+
+  assign from_register = source == SOURCE_REGISTER || source == SOURCE_STATUS;
+  assign return_strobe = from_register ? host_read_valid : pipe_valid[2];
+  assign return_data = from_register ? host_read_data :
+                       pipe_zero[2] ? '0 :
+                       source == SOURCE_SNAPSHOT ? snapshot_read_data : power_read_data;
+
+  assign issue = state == READ && index != word_count && room &&
+                 (request_free || source == SOURCE_SNAPSHOT || source == SOURCE_POWER);
+
+  always_comb begin
+    push = 1'b0;
+    push_entry = '0;
+    case (state)
+      READ_HEADER:
+        if (room) begin
+          push = 1'b1;
+          push_entry = {word_count == 16'd0, ANSWER_HEADER, replay ? RESULT_REPLAYED : RESULT_DONE, 8'd0, word_count};
+        end
+      READ:
+        if (return_strobe) begin
+          push = 1'b1;
+          push_entry = {returned == word_count - 16'd1, ANSWER_DATA, return_data};
+        end
+      FINISH:
+        if (room) begin
+          push = 1'b1;
+          push_entry = {1'b1, ANSWER_HEADER, result, 24'd0};
+        end
+      default: ;
+    endcase
+  end
+
+  // entries taken from the command FIFO
+  always_comb
+    case (state)
+      IDLE, HEADER, ADDRESS, DISCARD:
+        command_read = command_valid;
+      REGISTER_WRITE, ARM_TRIGGER:
+        command_read = command_valid && request_free;
+      WEIGHT_WRITE:
+        command_read = command_valid && !weight_stop;
+      default:
+        command_read = 1'b0;
+    endcase
+
+  logic [2:0]  head_kind;
+  logic        head_last;
+  logic [31:0] head_data;
+  logic        data_fits;
+
+  assign head_kind = command_head[34:32];
+  assign head_last = command_head[35];
+  assign head_data = command_head[31:0];
+  assign data_fits = index < word_count && head_kind == KIND_DATA;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      state <= IDLE;
+      source <= SOURCE_REGISTER;
+      command_key <= '0;
+      opcode <= '0;
+      word_count <= '0;
+      command_address <= '0;
+      data_follows <= 1'b0;
+      bad <= 1'b0;
+      refused <= 1'b0;
+      replay <= 1'b0;
+      index <= '0;
+      returned <= '0;
+      register_address <= '0;
+      read_word_next <= '0;
+      weight_index <= '0;
+      activation_age <= '0;
+      capture_before <= '0;
+      queue <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      reserved <= '0;
+      pipe_valid <= '0;
+      pipe_zero <= '0;
+      host_request <= 1'b0;
+      host_write <= 1'b0;
+      host_address <= '0;
+      host_write_data <= '0;
+      replay_command <= 1'b0;
+      host_weight_write <= 1'b0;
+      host_weight_bank <= 1'b0;
+      host_weight_beam <= 1'b0;
+      host_weight_element <= '0;
+      host_weight_part <= 1'b0;
+      host_weight_pointing <= '0;
+      host_weight_subband <= '0;
+      host_weight_value <= '0;
+      host_activate <= 1'b0;
+      host_activate_bank <= 1'b0;
+      host_activate_cancel <= 1'b0;
+      snapshot_read_enable <= 1'b0;
+      snapshot_read_word <= '0;
+      snapshot_read_busy <= 1'b0;
+      power_read_start <= 1'b0;
+      power_read_enable <= 1'b0;
+      power_read_word <= '0;
+    end else if (crossing_clear) begin
+      // unit reset: the command is dropped without an answer, and a pending
+      // activation is withdrawn from control
+      host_activate_cancel <= state == ACTIVATE_WAIT;
+      state <= IDLE;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      reserved <= '0;
+      pipe_valid <= '0;
+      host_request <= 1'b0;
+      replay_command <= 1'b0;
+      host_weight_write <= 1'b0;
+      host_activate <= 1'b0;
+      snapshot_read_enable <= 1'b0;
+      snapshot_read_busy <= 1'b0;
+      power_read_start <= 1'b0;
+      power_read_enable <= 1'b0;
+    end else begin
+      host_activate <= 1'b0;
+      host_activate_cancel <= 1'b0;
+      replay_command <= 1'b0;
+      power_read_start <= 1'b0;
+      snapshot_read_enable <= 1'b0;
+      power_read_enable <= 1'b0;
+      if (host_ready)
+        host_request <= 1'b0;
+
+      // answer queue
+      if (push) begin
+        queue[queue_tail] <= push_entry;
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop)
+        queue_head <= queue_head + 2'd1;
+      queue_count <= queue_count + {2'd0, push} - {2'd0, queue_pop};
+
+      // snapshot and power read pipeline
+      pipe_valid <= {pipe_valid[1:0], 1'b0};
+      pipe_zero <= {pipe_zero[1:0], 1'b0};
+
+      case (state)
+        IDLE:
+          if (command_valid) begin
+            command_key <= head_data;
+            bad <= head_kind != KIND_KEY;
+            refused <= 1'b0;
+            replay <= 1'b0;
+            index <= '0;
+            returned <= '0;
+            if (head_last) begin
+              bad <= 1'b1;
+              state <= FINISH;
+            end else
+              state <= HEADER;
+          end
+
+        HEADER:
+          if (command_valid) begin
+            opcode <= head_data[31:24];
+            word_count <= head_data[15:0];
+            if (head_kind != KIND_HEADER || head_last)
+              bad <= 1'b1;
+            if (head_last)
+              state <= FINISH;
+            else
+              state <= ADDRESS;
+          end
+
+        ADDRESS:
+          if (command_valid) begin
+            command_address <= head_data;
+            data_follows <= !head_last;
+            if (head_kind != KIND_ADDRESS)
+              bad <= 1'b1;
+            state <= PLAN;
+          end
+
+        PLAN: begin
+          replay <= key_match && !bad;
+          replay_command <= key_match && !bad;
+          register_address <= command_address[15:0];
+          read_word_next <= command_address;
+          weight_index <= command_address[13:0];
+          if (bad || !plan_valid) begin
+            bad <= 1'b1;
+            if (data_follows)
+              state <= DISCARD;
+            else
+              state <= FINISH;
+          end else
+            case (opcode)
+              OPCODE_REGISTER_READ: begin
+                source <= SOURCE_REGISTER;
+                state <= READ_HEADER;
+              end
+              OPCODE_REGISTER_WRITE:
+                if (data_follows)
+                  state <= REGISTER_WRITE;
+                else
+                  state <= FINISH;
+              OPCODE_WEIGHT_WRITE:
+                state <= WEIGHT_WRITE;
+              OPCODE_ACTIVATE: begin
+                host_activate <= 1'b1;
+                host_activate_bank <= command_address[0];
+                activation_age <= '0;
+                state <= ACTIVATE_WAIT;
+              end
+              OPCODE_SNAPSHOT_ARM: begin
+                register_address <= ADDRESS_SNAPSHOT_TRIGGER_LOW;
+                if (data_follows)
+                  state <= ARM_TRIGGER;
+                else
+                  state <= ARM_CONTROL;
+              end
+              OPCODE_SNAPSHOT_READ: begin
+                source <= SOURCE_SNAPSHOT;
+                snapshot_read_busy <= 1'b1;
+                state <= READ_HEADER;
+              end
+              OPCODE_POWER_READ: begin
+                source <= SOURCE_POWER;
+                power_read_start <= 1'b1;
+                state <= READ_HEADER;
+              end
+              default: begin
+                source <= SOURCE_STATUS;
+                word_count <= STATUS_WORDS;
+                state <= READ_HEADER;
+              end
+            endcase
+        end
+
+        DISCARD:
+          if (command_valid && head_last)
+            state <= FINISH;
+
+        // register write and snapshot trigger words, one access per data entry
+        REGISTER_WRITE, ARM_TRIGGER:
+          if (command_valid && request_free) begin
+            if (data_fits) begin
+              host_request <= 1'b1;
+              host_write <= 1'b1;
+              host_address <= register_address;
+              host_write_data <= head_data;
+              register_address <= register_address + 16'd1;
+            end else
+              bad <= 1'b1;
+            index <= index + 16'd1;
+            if (head_last) begin
+              if (index + 16'd1 != word_count)
+                bad <= 1'b1;
+              if (state == ARM_TRIGGER && index + 16'd1 == word_count && data_fits)
+                state <= ARM_CONTROL;
+              else
+                state <= WRITE_DRAIN;
+            end
+          end
+
+        WRITE_DRAIN:
+          if (request_free)
+            state <= FINISH;
+
+        // The block is refused as a whole when its first word is refused. A
+        // later refusal means an activation took effect in the block, and the
+        // rest of the block is skipped.
+        WEIGHT_WRITE:
+          if (weight_stop) begin
+            refused <= 1'b1;
+            host_weight_write <= 1'b0;
+            state <= DISCARD;
+          end else if (command_valid) begin
+            host_weight_write <= data_fits;
+            if (data_fits) begin
+              host_weight_bank <= command_address[31];
+              host_weight_beam <= command_address[30];
+              host_weight_element <= weight_index[13:11];
+              host_weight_part <= weight_index[10];
+              host_weight_pointing <= weight_index[9:3];
+              host_weight_subband <= weight_index[2:0];
+              host_weight_value <= head_data[16:0];
+              weight_index <= weight_index + 14'd1;
+            end else
+              bad <= 1'b1;
+            index <= index + 16'd1;
+            if (head_last) begin
+              if (index + 16'd1 != word_count)
+                bad <= 1'b1;
+              state <= WEIGHT_DRAIN;
+            end
+          end else
+            host_weight_write <= 1'b0;
+
+        WEIGHT_DRAIN: begin
+          if (weight_stop)
+            refused <= 1'b1;
+          host_weight_write <= 1'b0;
+          state <= FINISH;
+        end
+
+        // activation_done in the cycle of host_activate or the next belongs
+        // to an activation that was already pending
+        ACTIVATE_WAIT: begin
+          if (activation_age != 2'd2)
+            activation_age <= activation_age + 2'd1;
+          if (activation_done && activation_age == 2'd2)
+            state <= FINISH;
+        end
+
+        ARM_CONTROL:
+          if (request_free) begin
+            host_request <= 1'b1;
+            host_write <= 1'b1;
+            host_address <= ADDRESS_SNAPSHOT_CONTROL;
+            host_write_data <= {30'd0, command_address[0], 1'b1};
+            state <= ARM_GRANT;
+          end
+
+        ARM_GRANT:
+          if (host_ready) begin
+            capture_before <= snapshot_capture;
+            if (replay)
+              state <= FINISH;
+            else
+              state <= ARM_WAIT;
+          end
+
+        ARM_WAIT:
+          if (snapshot_capture != capture_before)
+            state <= FINISH;
+
+        READ_HEADER:
+          if (room) begin
+            index <= '0;
+            returned <= '0;
+            if (word_count == 16'd0) begin
+              snapshot_read_busy <= 1'b0;
+              state <= IDLE;
+            end else
+              state <= READ;
+          end
+
+        READ: begin
+          if (issue) begin
+            index <= index + 16'd1;
+            read_word_next <= read_word_next + 32'd1;
+            register_address <= register_address + 16'd1;
+            case (source)
+              SOURCE_REGISTER, SOURCE_STATUS: begin
+                host_request <= 1'b1;
+                host_write <= 1'b0;
+                host_address <= source == SOURCE_STATUS ? status_address(index) : register_address;
+              end
+              SOURCE_SNAPSHOT: begin
+                pipe_valid[0] <= 1'b1;
+                pipe_zero[0] <= read_word_next[31:14] != '0;
+                snapshot_read_enable <= read_word_next[31:14] == '0;
+                snapshot_read_word <= read_word_next[13:0];
+              end
+              default: begin
+                pipe_valid[0] <= 1'b1;
+                pipe_zero[0] <= read_word_next[31:6] != '0 || read_word_next[5:0] > POWER_LAST_WORD;
+                power_read_enable <= read_word_next[31:6] == '0 && read_word_next[5:0] <= POWER_LAST_WORD;
+                power_read_word <= read_word_next[5:0];
+              end
+            endcase
+          end
+          reserved <= reserved + {2'd0, issue} - {2'd0, return_strobe};
+          if (return_strobe) begin
+            returned <= returned + 16'd1;
+            if (returned + 16'd1 == word_count) begin
+              snapshot_read_busy <= 1'b0;
+              state <= IDLE;
+            end
+          end
+        end
+
+        FINISH:
+          if (room)
+            state <= IDLE;
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+
+  assign host_replay = replay;
+
+endmodule
