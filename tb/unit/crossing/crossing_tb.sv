@@ -1,0 +1,1392 @@
+module crossing_tb;
+
+  // checks
+  typedef enum int {
+    HOST_VIEW,
+    ACTIVE_BANK_WRITE,
+    PENDING_BANK_WRITE,
+    ANSWERED_BEFORE_LANDED,
+    ENTRY_REPLAYED,
+    ENTRY_LOST,
+    ENTRY_ORDER,
+    ENTRY_CONTENT,
+    UNEXPECTED_ANSWER,
+    ANSWER_FIFO,
+    LIVENESS,
+    NO_TRANSFER_IN_RESET,
+    FIRST_CYCLE_AFTER_RESET,
+    RESULT,
+    READ_DATA,
+    SIDE_EFFECTS,
+    REPLAY_RULE,
+    JTAG,
+    REFUSAL_IN_BLOCK,
+    CASE_FILE,
+    CHECKS
+  } check_t;
+
+  string check_name [CHECKS] = '{
+    "host_view", "active_bank_write", "pending_bank_write", "answered_before_landed", "entry_replayed",
+    "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
+    "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
+    "jtag", "refusal_in_block", "case_file"};
+  int evaluated [CHECKS];
+  int failed [CHECKS];
+
+  task automatic check(input check_t which, input bit ok, input string detail);
+    evaluated[which]++;
+    if (!ok) begin
+      if (failed[which] < 5)
+        $display("FAIL %s: %s (at %0t ps)", check_name[which], detail, $time);
+      failed[which]++;
+    end
+  endtask
+
+  // clocks and resets
+  logic ethernet_clk = 1'b0;
+  logic array_clk = 1'b0;
+  logic board_reset = 1'b1;
+  logic ethernet_source = 1'b0;
+  logic array_source = 1'b0;
+  logic power_on_reset;
+  logic array_reset;
+  logic ethernet_reset_request;
+  logic [4:0] reset_request;
+
+  assign ethernet_reset_request = board_reset || ethernet_source || reset_request[4];
+
+  sync_reset power_on_synchronizer (.clk(array_clk), .reset_in(board_reset), .reset_out(power_on_reset));
+  sync_reset array_synchronizer (.clk(array_clk), .reset_in(board_reset || array_source || reset_request[2]),
+                                 .reset_out(array_reset));
+
+  // ethernet side, driven by the command engine below
+  logic        ethernet_reset;
+  logic        command_ready;
+  logic        command_write = 1'b0;
+  logic [35:0] command_entry = '0;
+  logic        answer_valid;
+  logic [35:0] answer_entry;
+  logic        answer_read = 1'b0;
+  logic        crossing_running;
+
+  // array side
+  logic        command_valid;
+  logic [35:0] command_head;
+  logic        command_read;
+  logic        answer_write;
+  logic [35:0] answer_entry_array;
+  logic        answer_ready;
+  logic        crossing_clear;
+
+  logic        host_request;
+  logic        host_write;
+  logic [15:0] host_address;
+  logic [31:0] host_write_data;
+  logic        host_replay;
+  logic        host_ready;
+  logic        host_read_valid;
+  logic [31:0] host_read_data;
+  logic        replay_command;
+
+  logic        jtag_request = 1'b0;
+  logic        jtag_write = 1'b0;
+  logic [15:0] jtag_address = '0;
+  logic [31:0] jtag_write_data = '0;
+  logic        jtag_ready;
+  logic        jtag_read_valid;
+  logic [31:0] jtag_read_data;
+
+  logic        register_request;
+  logic        register_write;
+  logic [15:0] register_address;
+  logic [31:0] register_write_data;
+  logic        register_replay;
+  logic        register_ready;
+  logic        register_read_valid;
+  logic [31:0] register_read_data;
+
+  logic        host_weight_write;
+  logic        host_weight_bank;
+  logic        host_weight_beam;
+  logic [2:0]  host_weight_element;
+  logic        host_weight_part;
+  logic [6:0]  host_weight_pointing;
+  logic [2:0]  host_weight_subband;
+  logic [16:0] host_weight_value;
+  logic        host_weight_refused;
+  logic        frame_bank;
+  logic        host_activate;
+  logic        host_activate_bank;
+  logic        host_activate_cancel;
+  logic        activation_done;
+  logic        activation_pending;
+  logic        active_bank;
+  logic        pending_bank;
+
+  logic        snapshot_arm;
+  logic        snapshot_trigger_mode;
+  logic [47:0] snapshot_trigger_index;
+  logic [31:0] snapshot_status;
+  logic        snapshot_read_enable;
+  logic [13:0] snapshot_read_word;
+  logic        snapshot_read_busy;
+  logic [31:0] snapshot_read_data;
+  logic        power_read_start;
+  logic        power_read_enable;
+  logic [5:0]  power_read_word;
+  logic [31:0] power_read_data;
+  logic [31:0] period_number;
+
+  logic        frame_boundary = 1'b0;
+  logic [8:0]  event_set = '0;
+
+  localparam logic [16:0] PATTERN_FALSE = 17'h0A5A5;
+  localparam logic [16:0] PATTERN_TRUE = 17'h15A5A;
+
+  host_crossing crossing (
+    .ethernet_clk          (ethernet_clk),
+    .ethernet_reset_request(ethernet_reset_request),
+    .ethernet_reset        (ethernet_reset),
+    .command_ready         (command_ready),
+    .command_write         (command_write),
+    .command_entry         (command_entry),
+    .answer_valid          (answer_valid),
+    .answer_entry          (answer_entry),
+    .answer_read           (answer_read),
+    .crossing_running      (crossing_running),
+    .array_clk             (array_clk),
+    .array_reset           (array_reset),
+    .power_on_reset        (power_on_reset),
+    .command_valid         (command_valid),
+    .command_head          (command_head),
+    .command_read          (command_read),
+    .answer_write          (answer_write),
+    .answer_entry_in       (answer_entry_array),
+    .answer_ready          (answer_ready),
+    .crossing_clear        (crossing_clear)
+  );
+
+  host_executor executor (
+    .array_clk           (array_clk),
+    .array_reset         (array_reset),
+    .power_on_reset      (power_on_reset),
+    .command_valid       (command_valid),
+    .command_head        (command_head),
+    .command_read        (command_read),
+    .answer_write        (answer_write),
+    .answer_entry        (answer_entry_array),
+    .answer_ready        (answer_ready),
+    .crossing_clear      (crossing_clear),
+    .host_request        (host_request),
+    .host_write          (host_write),
+    .host_address        (host_address),
+    .host_write_data     (host_write_data),
+    .host_replay         (host_replay),
+    .host_ready          (host_ready),
+    .host_read_valid     (host_read_valid),
+    .host_read_data      (host_read_data),
+    .replay_command      (replay_command),
+    .host_weight_write   (host_weight_write),
+    .host_weight_bank    (host_weight_bank),
+    .host_weight_beam    (host_weight_beam),
+    .host_weight_element (host_weight_element),
+    .host_weight_part    (host_weight_part),
+    .host_weight_pointing(host_weight_pointing),
+    .host_weight_subband (host_weight_subband),
+    .host_weight_value   (host_weight_value),
+    .host_weight_refused (host_weight_refused),
+    .host_activate       (host_activate),
+    .host_activate_bank  (host_activate_bank),
+    .host_activate_cancel(host_activate_cancel),
+    .activation_done     (activation_done),
+    .snapshot_read_enable(snapshot_read_enable),
+    .snapshot_read_word  (snapshot_read_word),
+    .snapshot_read_busy  (snapshot_read_busy),
+    .snapshot_read_data  (snapshot_read_data),
+    .snapshot_capture    (snapshot_status[31:16]),
+    .power_read_start    (power_read_start),
+    .power_read_enable   (power_read_enable),
+    .power_read_word     (power_read_word),
+    .power_read_data     (power_read_data)
+  );
+
+  register_arbiter arbiter (
+    .array_clk          (array_clk),
+    .array_reset        (array_reset),
+    .jtag_request       (jtag_request),
+    .jtag_write         (jtag_write),
+    .jtag_address       (jtag_address),
+    .jtag_write_data    (jtag_write_data),
+    .jtag_ready         (jtag_ready),
+    .jtag_read_valid    (jtag_read_valid),
+    .jtag_read_data     (jtag_read_data),
+    .host_request       (host_request),
+    .host_write         (host_write),
+    .host_address       (host_address),
+    .host_write_data    (host_write_data),
+    .host_replay        (host_replay),
+    .host_ready         (host_ready),
+    .host_read_valid    (host_read_valid),
+    .host_read_data     (host_read_data),
+    .register_request   (register_request),
+    .register_write     (register_write),
+    .register_address   (register_address),
+    .register_write_data(register_write_data),
+    .register_replay    (register_replay),
+    .register_ready     (register_ready),
+    .register_read_valid(register_read_valid),
+    .register_read_data (register_read_data)
+  );
+
+  control_standin #(.INITIAL_WEIGHT(PATTERN_FALSE)) control (
+    .array_clk             (array_clk),
+    .array_reset           (array_reset),
+    .power_on_reset        (power_on_reset),
+    .frame_boundary        (frame_boundary),
+    .event_set             (event_set),
+    .register_request      (register_request),
+    .register_write        (register_write),
+    .register_address      (register_address),
+    .register_write_data   (register_write_data),
+    .register_replay       (register_replay),
+    .register_ready        (register_ready),
+    .register_read_valid   (register_read_valid),
+    .register_read_data    (register_read_data),
+    .replay_command        (replay_command),
+    .host_weight_write     (host_weight_write),
+    .host_weight_bank      (host_weight_bank),
+    .host_weight_beam      (host_weight_beam),
+    .host_weight_element   (host_weight_element),
+    .host_weight_part      (host_weight_part),
+    .host_weight_pointing  (host_weight_pointing),
+    .host_weight_subband   (host_weight_subband),
+    .host_weight_value     (host_weight_value),
+    .host_weight_refused   (host_weight_refused),
+    .frame_bank            (frame_bank),
+    .host_activate         (host_activate),
+    .host_activate_bank    (host_activate_bank),
+    .host_activate_cancel  (host_activate_cancel),
+    .activation_done       (activation_done),
+    .activation_pending    (activation_pending),
+    .active_bank           (active_bank),
+    .pending_bank          (pending_bank),
+    .snapshot_arm          (snapshot_arm),
+    .snapshot_trigger_mode (snapshot_trigger_mode),
+    .snapshot_trigger_index(snapshot_trigger_index),
+    .snapshot_status       (snapshot_status),
+    .reset_request         (reset_request)
+  );
+
+  snapshot_standin snapshot (
+    .array_clk     (array_clk),
+    .power_on_reset(power_on_reset),
+    .arm           (snapshot_arm),
+    .read_enable   (snapshot_read_enable),
+    .read_word     (snapshot_read_word),
+    .read_busy     (snapshot_read_busy),
+    .read_data     (snapshot_read_data),
+    .status        (snapshot_status)
+  );
+
+  power_standin power (
+    .array_clk     (array_clk),
+    .power_on_reset(power_on_reset),
+    .read_start    (power_read_start),
+    .read_enable   (power_read_enable),
+    .read_word     (power_read_word),
+    .read_data     (power_read_data),
+    .period_number (period_number)
+  );
+
+  // clock schedule
+  longint ethernet_next = 0;
+  longint array_next = 0;
+  int     ethernet_cycles = 0;
+  int     array_cycles = 0;
+  int     boundary_period = 16;
+  bit     boundary_once = 1'b0;
+  int     epoch_delay = 0;
+  bit     random_commands = 1'b0;
+
+  // JTAG master
+  typedef enum int {
+    JTAG_IDLE,
+    JTAG_READ
+  } jtag_state_t;
+
+  jtag_state_t jtag_state = JTAG_IDLE;
+  bit          jtag_traffic = 1'b0;
+  bit          jtag_taken;
+  bit          jtag_valid_sample;
+  logic [31:0] jtag_data_sample;
+  logic [15:0] jtag_read_address;
+  int          jtag_wait;
+  bit          array_was_reset = 1'b0;
+  int          array_first_cycles = 0;
+  bit          jtag_first = 1'b0;
+  bit          jtag_oneshot = 1'b0;
+  logic [15:0] jtag_oneshot_address;
+  logic [31:0] jtag_oneshot_data;
+
+  // shadow of both FIFOs, from the memory ports of the crossing
+  bit          command_live [512];
+  int          command_serial [512];
+  logic [35:0] command_content [512];
+  logic [35:0] command_prefetch [$];
+  int          command_next_serial = 0;
+  int          command_last_serial = -1;
+  bit          answer_live [512];
+  logic [35:0] answer_content [512];
+  logic [35:0] answer_prefetch [$];
+
+  // command engine
+  typedef enum int {
+    ENGINE_IDLE,
+    ENGINE_SENDING,
+    ENGINE_WAITING
+  } engine_state_t;
+
+  localparam int OPCODE_REGISTER_READ = 1;
+  localparam int OPCODE_REGISTER_WRITE = 2;
+  localparam int OPCODE_WEIGHT_WRITE = 3;
+  localparam int OPCODE_ACTIVATE = 4;
+  localparam int OPCODE_SNAPSHOT_ARM = 5;
+  localparam int OPCODE_SNAPSHOT_READ = 6;
+  localparam int OPCODE_POWER_READ = 7;
+  localparam int OPCODE_STATUS = 8;
+
+  string         mode = "case";
+  int            seed = 1;
+  engine_state_t engine_state = ENGINE_IDLE;
+  logic [35:0]   transmit [$];
+  int            transmit_index;
+  bit            hold_answers = 1'b0;
+
+  // the command in flight
+  bit            command_loaded = 1'b0;
+  bit            retransmit = 1'b0;
+  int            command_opcode;
+  logic [31:0]   command_address;
+  int            command_count;
+  logic [31:0]   command_data [$];
+  logic [15:0]   command_session = 16'h1234;
+  logic [15:0]   command_sequence = 16'hFFFF;
+  int            command_bank;
+  int            command_value;
+  bit            command_bad;
+  int            command_effects;
+  int            effects_first;
+  int            effects_start;
+  int            writes_start;
+  int            taken_start;
+  bit            expect_replay;
+  int            transmissions;
+
+  // answer being received
+  bit            answer_open = 1'b0;
+  bit            answer_orphan = 1'b0;
+  int            answer_result;
+  int            answer_count;
+  logic [31:0]   answer_words [$];
+  int            last_result = -1;
+  int            answers_received = 0;
+  int            commands_dropped = 0;
+
+  // host view of the array (case mode)
+  int            belief_active = 0;
+  int            belief_weight [2] = '{0, 0};
+
+  // keys that reached execution
+  bit            key_taken [65536];
+
+  // case commands not yet started
+  int            case_opcode [$];
+  int            case_bank [$];
+  int            case_value [$];
+
+  function automatic logic [16:0] pattern(input int value);
+    return value != 0 ? PATTERN_TRUE : PATTERN_FALSE;
+  endfunction
+
+  function automatic logic [16:0] table_word(input int bank, input int beam, input int word);
+    return control.weights[(bank << 15) | (beam << 14) | word];
+  endfunction
+
+  // entries of the loaded command
+  task automatic build_entries();
+    transmit.delete();
+    transmit.push_back({1'b0, 3'd0, command_session, command_sequence});
+    transmit.push_back({1'b0, 3'd1, 8'(command_opcode), 8'd0, 16'(command_count)});
+    transmit.push_back({command_data.size() == 0, 3'd2, command_address});
+    foreach (command_data[i])
+      transmit.push_back({i == command_data.size() - 1, 3'd3, command_data[i]});
+    transmit_index = 0;
+  endtask
+
+  task automatic new_command(input int opcode, input logic [31:0] address, input int count, input bit bad);
+    command_opcode = opcode;
+    command_address = address;
+    command_count = count;
+    command_bad = bad;
+    command_data.delete();
+    command_sequence = command_sequence + 16'd1;
+    command_loaded = 1'b1;
+    retransmit = 1'b0;
+    transmissions = 0;
+    effects_first = control.effects();
+  endtask
+
+  task automatic drop_command();
+    if (engine_state == ENGINE_SENDING && transmit_index == 0) begin
+      engine_state = ENGINE_IDLE;
+      return;
+    end
+    if (engine_state != ENGINE_IDLE) begin
+      commands_dropped++;
+      if (mode == "case") begin
+        if (command_opcode == OPCODE_ACTIVATE)
+          belief_active = -1;
+        else
+          belief_weight[command_bank] = -1;
+        command_loaded = 1'b0;
+      end else
+        retransmit = 1'b1;
+    end
+    engine_state = ENGINE_IDLE;
+    answer_open = 1'b0;
+    answer_orphan = 1'b0;
+  endtask
+
+  // a case command becomes the loaded command
+  task automatic load_case_command();
+    int opcode;
+    opcode = case_opcode.pop_front();
+    command_bank = case_bank.pop_front();
+    command_value = case_value.pop_front();
+    if (opcode == OPCODE_ACTIVATE) begin
+      new_command(OPCODE_ACTIVATE, 32'(command_bank), 0, 1'b0);
+      belief_active = -1;
+    end else begin
+      new_command(OPCODE_WEIGHT_WRITE, {1'(command_bank), 31'd0}, 2, 1'b0);
+      command_data.push_back({15'd0, pattern(command_value)});
+      command_data.push_back({15'd0, pattern(command_value)});
+      belief_weight[command_bank] = -1;
+    end
+  endtask
+
+  task automatic start_transmission();
+    build_entries();
+    transmissions++;
+    expect_replay = key_taken[command_sequence];
+    effects_start = control.effects();
+    writes_start = control.weight_write_count;
+    taken_start = snapshot.taken_count;
+    engine_state = ENGINE_SENDING;
+  endtask
+
+  // random commands
+  logic [31:0] jtag_plain [256];
+  int          random_state;
+
+  function automatic int random_below(input int limit);
+    int value;
+    value = $random(random_state);
+    if (value < 0)
+      value = -value;
+    return value % limit;
+  endfunction
+
+  task automatic make_random_command();
+    int choice;
+    int count;
+    int start;
+    choice = random_below(100);
+    if (choice < 14) begin
+      count = 1 + random_below(8);
+      new_command(OPCODE_REGISTER_WRITE, 32'h100 + 32'(random_below(200)), count, 1'b0);
+      repeat (count)
+        command_data.push_back($random(random_state));
+    end else if (choice < 24) begin
+      new_command(OPCODE_REGISTER_READ, 32'h100 + 32'(random_below(200)), 1 + random_below(8), 1'b0);
+    end else if (choice < 28) begin
+      new_command(OPCODE_REGISTER_READ, 32'h100, 1 + random_below(256), 1'b0);
+    end else if (choice < 48) begin
+      count = 1 + random_below(362);
+      start = random_below(16384 - count + 1);
+      command_bank = random_below(2);
+      new_command(OPCODE_WEIGHT_WRITE, {1'(command_bank), 1'(random_below(2)), 16'd0, 14'(start)}, count, 1'b0);
+      repeat (count)
+        command_data.push_back({15'd0, 17'($random(random_state))});
+    end else if (choice < 56) begin
+      command_bank = random_below(2);
+      new_command(OPCODE_ACTIVATE, 32'(command_bank), 0, 1'b0);
+    end else if (choice < 60) begin
+      if (random_below(2) == 0)
+        new_command(OPCODE_SNAPSHOT_ARM, 32'(random_below(2)), 0, 1'b0);
+      else begin
+        new_command(OPCODE_SNAPSHOT_ARM, 32'(random_below(2)), 2, 1'b0);
+        command_data.push_back($random(random_state));
+        command_data.push_back(32'(random_below(65536)));
+      end
+    end else if (choice < 66) begin
+      new_command(OPCODE_SNAPSHOT_READ, random_below(3) == 0 ? 32'(16300 + random_below(200)) : 32'(random_below(16384)),
+                  1 + random_below(362), 1'b0);
+    end else if (choice < 71) begin
+      new_command(OPCODE_POWER_READ, 32'(random_below(40)), 1 + random_below(50), 1'b0);
+    end else if (choice < 76) begin
+      new_command(OPCODE_STATUS, 32'd0, 0, 1'b0);
+    end else if (choice < 86) begin
+      // one access with a side effect
+      case (random_below(4))
+        0: begin
+          new_command(OPCODE_REGISTER_WRITE, 32'h001, 1, 1'b0);
+          command_data.push_back(32'h3);
+        end
+        1: begin
+          new_command(OPCODE_REGISTER_WRITE, 32'h003, 1, 1'b0);
+          command_data.push_back(32'h1FF);
+        end
+        2: begin
+          new_command(OPCODE_REGISTER_WRITE, 32'h060, 1, 1'b0);
+          command_data.push_back($random(random_state));
+        end
+        default:
+          new_command(OPCODE_REGISTER_READ, 32'h028 + 32'(random_below(8)), 1, 1'b0);
+      endcase
+      command_effects = 1;
+    end else if (choice < 89) begin
+      // reset of the ethernet domain or of the array domain through the host port
+      new_command(OPCODE_REGISTER_WRITE, 32'h004, 1, 1'b0);
+      command_data.push_back(random_below(2) == 0 ? 32'h10 : 32'h04);
+      command_effects = 1;
+    end else if (choice < 93) begin
+      case (random_below(4))
+        0: new_command(9 + random_below(200), 32'd0, 0, 1'b1);
+        1: new_command(OPCODE_REGISTER_READ, 32'h100, 363 + random_below(100), 1'b1);
+        2: new_command(OPCODE_WEIGHT_WRITE, 32'd0, 0, 1'b1);
+        default: begin
+          new_command(OPCODE_REGISTER_WRITE, 32'h100, 3, 1'b1);
+          command_data.push_back(32'h1);
+        end
+      endcase
+    end else begin
+      new_command(OPCODE_REGISTER_WRITE, 32'h100 + 32'(random_below(200)), 1, 1'b0);
+      command_data.push_back($random(random_state));
+    end
+    if (choice < 76 || choice >= 93)
+      command_effects = 0;
+    if (command_opcode == OPCODE_SNAPSHOT_ARM)
+      command_effects = 1;
+    if (command_bad)
+      command_effects = 0;
+  endtask
+
+  // answers
+  task automatic receive_entry(input logic [35:0] entry);
+    if (!answer_open) begin
+      if (entry[34:32] != 3'd0) begin
+        check(UNEXPECTED_ANSWER, 1'b0, $sformatf("answer data word %h without a header", entry));
+        return;
+      end
+      answer_orphan = engine_state != ENGINE_WAITING;
+      check(UNEXPECTED_ANSWER, !answer_orphan, $sformatf("answer with no command waiting, header %h", entry));
+      answer_result = entry[31:24];
+      answer_count = entry[15:0];
+      answer_words.delete();
+      if (entry[35]) begin
+        check(UNEXPECTED_ANSWER, answer_count == 0, "answer header marked last with a word count");
+        if (!answer_orphan)
+          complete_answer();
+      end else
+        answer_open = 1'b1;
+    end else begin
+      check(UNEXPECTED_ANSWER, entry[34:32] == 3'd3, $sformatf("answer entry %h is not a data word", entry));
+      answer_words.push_back(entry[31:0]);
+      if (entry[35]) begin
+        answer_open = 1'b0;
+        check(UNEXPECTED_ANSWER, answer_words.size() == answer_count,
+              $sformatf("answer carries %0d words, header says %0d", answer_words.size(), answer_count));
+        if (!answer_orphan)
+          complete_answer();
+        answer_orphan = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic complete_answer();
+    answers_received++;
+    last_result = answer_result;
+    if (mode == "case")
+      check_case_answer();
+    else
+      check_answer();
+    engine_state = ENGINE_IDLE;
+    command_loaded = 1'b0;
+    retransmit = 1'b0;
+  endtask
+
+  task automatic check_case_answer();
+    if (command_opcode == OPCODE_ACTIVATE) begin
+      check(UNEXPECTED_ANSWER, answer_result == 0, $sformatf("activation answered with result %0d", answer_result));
+      belief_active = command_bank;
+    end else if (answer_result == 0) begin
+      check(ANSWERED_BEFORE_LANDED, table_word(command_bank, 0, 0) == pattern(command_value) &&
+            table_word(command_bank, 0, 1) == pattern(command_value),
+            $sformatf("write of bank %0d answered before both words landed", command_bank));
+      belief_weight[command_bank] = command_value;
+      belief_active = 1 - command_bank;
+    end else if (answer_result == 2)
+      belief_active = command_bank;
+    else
+      check(UNEXPECTED_ANSWER, 1'b0, $sformatf("weight write answered with result %0d", answer_result));
+  endtask
+
+  // random and directed answers, checked against the stand-ins
+  logic [31:0] register_model [512];
+
+  function automatic logic [31:0] status_expected(input int word);
+    logic [15:0] address;
+    case (word)
+      0: address = 16'h002;
+      1: address = 16'h003;
+      2: address = 16'h034;
+      3: address = 16'h035;
+      4: address = 16'h033;
+      5: address = 16'h005;
+      default: address = 16'h054 + 16'(word - 6);
+    endcase
+    return control.read_value(address);
+  endfunction
+
+  task automatic check_answer();
+    int expected;
+    int effects_total;
+    int effects_now;
+    bit data_ok;
+    logic [31:0] word;
+    logic [31:0] period;
+
+    if (command_bad)
+      expected = 3;
+    else if (command_opcode == OPCODE_WEIGHT_WRITE && command_bank == int'(active_bank))
+      expected = 2;
+    else
+      expected = expect_replay ? 4 : 0;
+    check(RESULT, answer_result == expected,
+          $sformatf("opcode %0d sequence %0d: result %0d, expected %0d", command_opcode, command_sequence,
+                    answer_result, expected));
+
+    effects_now = control.effects();
+    effects_total = effects_now - effects_first;
+    if (answer_result == 4)
+      check(SIDE_EFFECTS, effects_now == effects_start,
+            $sformatf("replayed opcode %0d applied %0d side effects", command_opcode, effects_now - effects_start));
+    if (answer_result == 0)
+      check(SIDE_EFFECTS, effects_total == command_effects,
+            $sformatf("opcode %0d applied %0d side effects, expected %0d", command_opcode, effects_total,
+                      command_effects));
+    else
+      check(SIDE_EFFECTS, effects_total <= command_effects,
+            $sformatf("opcode %0d applied %0d side effects over %0d transmissions, at most %0d", command_opcode,
+                      effects_total, transmissions, command_effects));
+    if (answer_result == 3 || (answer_result == 2 && mode == "random"))
+      check(SIDE_EFFECTS, control.weight_write_count == writes_start,
+            $sformatf("refused or bad opcode %0d wrote %0d weights", command_opcode,
+                      control.weight_write_count - writes_start));
+
+    data_ok = 1'b1;
+    case (command_opcode)
+      // a malformed write keeps the words it wrote before its end was seen
+      OPCODE_REGISTER_WRITE:
+        foreach (command_data[i])
+          if (i < command_count && command_address + i >= 32'h100 && command_address + i < 32'h300) begin
+            register_model[command_address + i - 32'h100] = command_data[i];
+            data_ok &= control.plain[command_address + i - 32'h100] == command_data[i];
+          end
+
+      OPCODE_REGISTER_READ:
+        if (!command_bad) begin
+          data_ok = answer_words.size() == command_count;
+          foreach (answer_words[i])
+            if (command_address + i >= 32'h100 && command_address + i < 32'h300)
+              data_ok &= answer_words[i] == register_model[command_address + i - 32'h100];
+            else if (command_address < 32'h028 || command_address > 32'h02F)
+              data_ok = 1'b0;
+        end
+
+      OPCODE_WEIGHT_WRITE:
+        if (answer_result == 0 || answer_result == 4)
+          foreach (command_data[i]) begin
+            word = command_data[i];
+            data_ok &= table_word(command_address[31], command_address[30], command_address[13:0] + i) == word[16:0];
+          end
+
+      OPCODE_ACTIVATE:
+        data_ok = int'(active_bank) == command_bank && !activation_pending;
+
+      OPCODE_SNAPSHOT_ARM:
+        if (answer_result == 0)
+          data_ok = snapshot.taken_count == taken_start + 1;
+        else if (answer_result == 4)
+          data_ok = snapshot.taken_count == taken_start;
+
+      OPCODE_SNAPSHOT_READ: begin
+        data_ok = answer_words.size() == command_count;
+        foreach (answer_words[i]) begin
+          word = command_address + i;
+          data_ok &= answer_words[i] == (word < 16384 ? {8'hA5, 2'b00, word[13:0], 8'h5A} : 32'd0);
+        end
+      end
+
+      OPCODE_POWER_READ: begin
+        data_ok = answer_words.size() == command_count;
+        period = 32'hFFFF_FFFF;
+        foreach (answer_words[i]) begin
+          word = command_address + i;
+          if (word > 36)
+            data_ok &= answer_words[i] == 32'd0;
+          else begin
+            if (period == 32'hFFFF_FFFF) begin
+              period = answer_words[i];
+              period = period >> 16;
+            end
+            data_ok &= answer_words[i] == {period[15:0], 10'd0, word[5:0]};
+          end
+        end
+      end
+
+      OPCODE_STATUS: begin
+        data_ok = answer_words.size() == 14;
+        foreach (answer_words[i])
+          data_ok &= answer_words[i] == status_expected(i);
+      end
+
+      default: ;
+    endcase
+    check(READ_DATA, data_ok, $sformatf("opcode %0d sequence %0d: data or state after the answer differ",
+                                        command_opcode, command_sequence));
+  endtask
+
+  // ethernet edge
+  bit          did_write;
+  bit          did_read;
+  logic [35:0] read_sample;
+  bit          ethernet_was_down = 1'b1;
+  int          ethernet_first_cycles = 0;
+
+  task automatic engine_prepare();
+    if ((ethernet_reset || !crossing_running) && engine_state != ENGINE_IDLE)
+      drop_command();
+    if ((ethernet_reset || !crossing_running) && answer_open) begin
+      answer_open = 1'b0;
+      answer_orphan = 1'b0;
+    end
+
+    if (engine_state == ENGINE_IDLE && !ethernet_reset && crossing_running) begin
+      if (mode == "case" && !command_loaded && case_opcode.size() != 0)
+        load_case_command();
+      if (mode == "random" && !command_loaded && random_commands)
+        make_random_command();
+      if (command_loaded)
+        start_transmission();
+    end
+
+    command_write = engine_state == ENGINE_SENDING && !ethernet_reset;
+    command_entry = engine_state == ENGINE_SENDING ? transmit[transmit_index] : '0;
+    answer_read = !ethernet_reset && !hold_answers;
+
+    // the first cycle the crossing runs again
+    if (crossing_running && ethernet_was_down && command_write) begin
+      check(FIRST_CYCLE_AFTER_RESET, command_ready, "command port not ready in the first cycle the crossing runs");
+      ethernet_first_cycles++;
+    end
+    ethernet_was_down = !crossing_running;
+  endtask
+
+  task automatic ethernet_monitor();
+    int slot;
+    if (ethernet_reset)
+      check(NO_TRANSFER_IN_RESET, !command_ready && !answer_valid, "ethernet port offers a transfer in reset");
+
+    did_write = command_write && command_ready;
+    did_read = answer_read && answer_valid;
+    read_sample = answer_entry;
+
+    if (crossing.command_commit) begin
+      slot = int'(crossing.command_write_pointer[8:0]);
+      check(ENTRY_LOST, !command_live[slot], $sformatf("entry overwritten in slot %0d before it was read", slot));
+      command_live[slot] = 1'b1;
+      command_serial[slot] = command_next_serial++;
+      command_content[slot] = crossing.command_stage_entry[2];
+    end
+    if (did_read) begin
+      if (answer_prefetch.size() != 0) begin
+        check(ANSWER_FIFO, answer_prefetch[0] == read_sample, "answer entry differs from the one written");
+        void'(answer_prefetch.pop_front());
+      end else
+        check(ANSWER_FIFO, 1'b0, "answer taken with no entry read from the memory");
+    end
+    if (crossing.answer_read_enable) begin
+      slot = int'(crossing.answer_read_pointer[8:0]);
+      check(ANSWER_FIFO, answer_live[slot], $sformatf("answer slot %0d read twice or after a reset", slot));
+      answer_live[slot] = 1'b0;
+      answer_prefetch.push_back(answer_content[slot]);
+    end
+    if (crossing.ethernet_clear) begin
+      for (int i = 0; i < 512; i++)
+        answer_live[i] = 1'b0;
+      answer_prefetch.delete();
+    end
+  endtask
+
+  task automatic engine_commit();
+    if (did_write) begin
+      transmit_index++;
+      if (transmit_index == transmit.size())
+        engine_state = ENGINE_WAITING;
+    end
+    if (did_read)
+      receive_entry(read_sample);
+  endtask
+
+  task automatic ethernet_edge();
+    engine_prepare();
+    #1;
+    ethernet_monitor();
+    ethernet_clk = 1'b1;
+    #1;
+    engine_commit();
+    ethernet_clk = 1'b0;
+  endtask
+
+  // array edge
+  task automatic jtag_prepare();
+    jtag_request = 1'b0;
+    jtag_first = 1'b0;
+    if (jtag_state == JTAG_IDLE && !array_reset && jtag_oneshot && !array_was_reset) begin
+      jtag_request = 1'b1;
+      jtag_write = 1'b1;
+      jtag_address = jtag_oneshot_address;
+      jtag_write_data = jtag_oneshot_data;
+    end else if (jtag_state == JTAG_IDLE && !array_reset && (array_was_reset || (jtag_traffic && random_below(4) == 0))) begin
+      jtag_first = array_was_reset;
+      jtag_request = 1'b1;
+      jtag_write = !array_was_reset && random_below(2) == 0;
+      jtag_address = random_below(8) == 0 ? 16'h000 : 16'h200 + 16'(random_below(256));
+      jtag_write_data = $random(random_state);
+      if (jtag_write && jtag_address == 16'h000)
+        jtag_address = 16'h200;
+    end
+    if (array_reset)
+      array_was_reset = 1'b1;
+  endtask
+
+  task automatic jtag_commit();
+    if (jtag_request) begin
+      if (jtag_first) begin
+        check(FIRST_CYCLE_AFTER_RESET, jtag_taken, "JTAG access refused in the first cycle after the array reset");
+        array_first_cycles++;
+        array_was_reset = 1'b0;
+      end
+      if (jtag_taken) begin
+        if (jtag_oneshot && jtag_write && jtag_address == jtag_oneshot_address)
+          jtag_oneshot = 1'b0;
+        else if (jtag_write)
+          jtag_plain[jtag_address[7:0]] = jtag_write_data;
+        else begin
+          jtag_state = JTAG_READ;
+          jtag_read_address = jtag_address;
+          jtag_wait = 0;
+        end
+      end
+    end else if (jtag_state == JTAG_READ) begin
+      jtag_wait++;
+      if (jtag_valid_sample) begin
+        check(JTAG, jtag_wait == 2, $sformatf("JTAG read data after %0d cycles", jtag_wait));
+        check(JTAG, jtag_data_sample == (jtag_read_address == 16'h000 ? 32'h5542_4630 :
+                                         jtag_plain[jtag_read_address[7:0]]),
+              $sformatf("JTAG read of %h returned %h", jtag_read_address, jtag_data_sample));
+        jtag_state = JTAG_IDLE;
+      end else if (jtag_wait > 2 || array_reset)
+        jtag_state = JTAG_IDLE;
+    end
+  endtask
+
+  task automatic array_monitor();
+    int slot;
+    if (array_reset)
+      check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready && !host_ready && !jtag_ready,
+            "array port offers a transfer in reset");
+    if (crossing.array_state != 0)
+      check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready, "array side transfers outside Run");
+    if (!power_on_reset)
+      check(JTAG, !(jtag_read_valid && jtag_state != JTAG_READ), "JTAG read data with no JTAG read in flight");
+    jtag_taken = jtag_request && jtag_ready;
+    jtag_valid_sample = jtag_read_valid;
+    jtag_data_sample = jtag_read_data;
+
+    if (executor.key_take)
+      key_taken[executor.command_key[15:0]] = 1'b1;
+
+    if (crossing.command_read_enable) begin
+      slot = int'(crossing.command_read_pointer[8:0]);
+      check(ENTRY_REPLAYED, command_live[slot], $sformatf("slot %0d read twice or after a reset discarded it", slot));
+      if (command_live[slot]) begin
+        if (command_last_serial >= 0)
+          check(ENTRY_ORDER, command_serial[slot] == command_last_serial + 1,
+                $sformatf("entry %0d read after entry %0d", command_serial[slot], command_last_serial));
+        command_last_serial = command_serial[slot];
+      end
+      command_live[slot] = 1'b0;
+      command_prefetch.push_back(command_content[slot]);
+    end
+    if (command_read && command_valid) begin
+      if (command_prefetch.size() != 0)
+        check(ENTRY_CONTENT, command_prefetch[0] == command_head,
+              $sformatf("executor took %h, expected %h", command_head, command_prefetch[0]));
+      else
+        check(ENTRY_CONTENT, 1'b0, "executor took an entry that was never read from the memory");
+      void'(command_prefetch.pop_front());
+    end
+    if (crossing.answer_commit) begin
+      slot = int'(crossing.answer_write_pointer[8:0]);
+      check(ANSWER_FIFO, !answer_live[slot], $sformatf("answer slot %0d overwritten before it was read", slot));
+      answer_live[slot] = 1'b1;
+      answer_content[slot] = crossing.answer_stage_entry[2];
+    end
+    if (crossing.array_clear) begin
+      for (int i = 0; i < 512; i++)
+        command_live[i] = 1'b0;
+      command_prefetch.delete();
+      command_last_serial = -1;
+    end
+  endtask
+
+  task automatic array_edge(input bit boundary);
+    frame_boundary = boundary;
+    jtag_prepare();
+    #1;
+    array_monitor();
+    array_clk = 1'b1;
+    #1;
+    jtag_commit();
+    array_clk = 1'b0;
+    frame_boundary = 1'b0;
+  endtask
+
+  // state checks after every event
+  task automatic check_state();
+    if (mode == "case") begin
+      check(HOST_VIEW, belief_active < 0 || belief_active == int'(active_bank),
+            $sformatf("host port believes bank %0d active, array uses %0d", belief_active, active_bank));
+      for (int b = 0; b < 2; b++)
+        check(HOST_VIEW, belief_weight[b] < 0 ||
+              (table_word(b, 0, 0) == pattern(belief_weight[b]) && table_word(b, 0, 1) == pattern(belief_weight[b])),
+              $sformatf("host port's view of bank %0d differs from the table", b));
+    end
+    check(ACTIVE_BANK_WRITE, control.active_write_count == 0, "a weight write landed in the bank in use");
+    if (mode != "directed")
+      check(PENDING_BANK_WRITE, control.pending_write_count == 0,
+            "a weight write reached a bank with an activation pending");
+  endtask
+
+  // free-running clocks with a drifting phase
+
+  function automatic longint ethernet_period();
+    return 64'd8000 + longint'($rtoi(60.0 * $sin(6.283185307 * real'(ethernet_cycles) / 2711.0)));
+  endfunction
+
+  // pending asynchronous reset
+  bit     reset_pending = 1'b0;
+  longint reset_assert_at;
+  longint reset_release_at;
+  bit     reset_ethernet;
+  bit     reset_asserted = 1'b0;
+  int     ethernet_resets = 0;
+  int     array_resets = 0;
+  int     block_resets = 0;
+
+  task automatic apply_reset_events(input longint horizon);
+    if (reset_pending && !reset_asserted && reset_assert_at <= horizon) begin
+      if (reset_assert_at > $time)
+        #(reset_assert_at - $time);
+      if (reset_ethernet)
+        ethernet_source = 1'b1;
+      else
+        array_source = 1'b1;
+      reset_asserted = 1'b1;
+    end
+    if (reset_pending && reset_asserted && reset_release_at <= horizon) begin
+      if (reset_release_at > $time)
+        #(reset_release_at - $time);
+      ethernet_source = 1'b0;
+      array_source = 1'b0;
+      reset_asserted = 1'b0;
+      reset_pending = 1'b0;
+    end
+  endtask
+
+  task automatic step();
+    longint next;
+    next = ethernet_next < array_next ? ethernet_next : array_next;
+    apply_reset_events(next);
+    if (next > $time)
+      #(next - $time);
+    if (ethernet_next <= array_next) begin
+      ethernet_edge();
+      ethernet_cycles++;
+      ethernet_next = ethernet_next + ethernet_period();
+    end else begin
+      if (epoch_delay > 0)
+        epoch_delay--;
+      array_edge(boundary_once || (boundary_period > 0 && epoch_delay == 0 && array_cycles % boundary_period == 0));
+      boundary_once = 1'b0;
+      if (array_reset)
+        epoch_delay = 40 + random_below(400);
+      array_cycles++;
+      array_next = array_next + 64'd10000;
+    end
+    check_state();
+  endtask
+
+  task automatic schedule_reset(input bit ethernet, input longint width);
+    reset_pending = 1'b1;
+    reset_asserted = 1'b0;
+    reset_ethernet = ethernet;
+    reset_assert_at = $time + 64'(random_below(9000)) + 1;
+    reset_release_at = reset_assert_at + width;
+    if (ethernet)
+      ethernet_resets++;
+    else
+      array_resets++;
+  endtask
+
+  function automatic bit settled();
+    return engine_state == ENGINE_IDLE && !command_loaded && case_opcode.size() == 0 && crossing_running &&
+           !crossing_clear && !answer_valid && !reset_pending && !ethernet_reset && !array_reset &&
+           executor.state == 0 && !command_valid && !answer_write && !crossing.answer_head_valid;
+  endfunction
+
+  // the engine must become idle with both sides running
+  task automatic settle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!settled() && waited < limit) begin
+      step();
+      waited++;
+    end
+    check(LIVENESS, settled(), $sformatf("%s: not idle with the crossing running after %0d edges", what, limit));
+    // nothing may arrive afterwards
+    repeat (400)
+      step();
+    check(LIVENESS, settled(), $sformatf("%s: activity after the engine settled", what));
+  endtask
+
+  task automatic power_up();
+    board_reset = 1'b1;
+    repeat (20)
+      step();
+    board_reset = 1'b0;
+    while (!(crossing_running && !crossing_clear && !ethernet_reset) && array_cycles < 400)
+      step();
+  endtask
+
+  // case replay
+  task automatic run_case(input string path);
+    int file;
+    int status;
+    string line;
+    string word;
+    string argument;
+    string opcode_name;
+    int bank;
+    int value;
+    int events;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(CASE_FILE, 1'b0, $sformatf("cannot open case %s", path));
+      return;
+    end
+    events = 0;
+    while (!$feof(file)) begin
+      status = $fgets(line, file);
+      if (status == 0)
+        break;
+      word = "";
+      argument = "";
+      status = $sscanf(line, "%s %s", word, argument);
+      if (status < 1 || word.len() == 0 || word.substr(0, 0) == "#")
+        continue;
+      if (word == "model" || word == "mutant" || word == "violation") begin
+        $display("case %s: %s", word, line.substr(word.len() + 1, line.len() - 2));
+        continue;
+      end
+      if (word == "scope") begin
+        if (argument != "port")
+          check(CASE_FILE, 1'b0, $sformatf("unsupported scope %s", argument));
+        continue;
+      end
+      if (word == "end")
+        break;
+      events++;
+      if (word == "command") begin
+        bank = 0;
+        value = 0;
+        if ($sscanf(line, "command opcode=Activate bank=%d", bank) == 1) begin
+          case_opcode.push_back(OPCODE_ACTIVATE);
+          case_bank.push_back(bank);
+          case_value.push_back(0);
+        end else if ($sscanf(line, "command opcode=WeightWrite bank=%d value=%d", bank, value) == 2) begin
+          case_opcode.push_back(OPCODE_WEIGHT_WRITE);
+          case_bank.push_back(bank);
+          case_value.push_back(value);
+        end else
+          check(CASE_FILE, 1'b0, $sformatf("unparsed command line: %s", line));
+      end else if (word == "ethernet_clock") begin
+        ethernet_edge();
+        ethernet_cycles++;
+      end else if (word == "array_clock") begin
+        array_edge(argument == "frame_boundary");
+        array_cycles++;
+      end else if (word == "ethernet_reset" && (argument == "assert" || argument == "release")) begin
+        ethernet_source = argument == "assert";
+        #1;
+        if (ethernet_reset && engine_state != ENGINE_IDLE)
+          drop_command();
+      end else if (word == "array_reset" && (argument == "assert" || argument == "release")) begin
+        array_source = argument == "assert";
+        #1;
+      end else
+        check(CASE_FILE, 1'b0, $sformatf("unparsed line: %s", line));
+      check_state();
+    end
+    $fclose(file);
+    check(CASE_FILE, events > 0, "case holds no event");
+    $display("case: %0d events replayed, %0d commands dropped, %0d answers", events, commands_dropped,
+             answers_received);
+
+    // afterwards both clocks run freely with a frame boundary every 64 array cycles
+    ethernet_next = $time + 4;
+    array_next = $time + 9;
+    boundary_period = 64;
+    settle(20000, "end of case");
+    $display("case: %0d commands dropped, %0d answers in all", commands_dropped, answers_received);
+  endtask
+
+  // random traffic with resets of either side in mid-command and mid-block
+  task automatic run_random(input int commands);
+    int done;
+    int cooldown;
+    done = 0;
+    cooldown = 0;
+    random_commands = 1'b1;
+    jtag_traffic = 1'b1;
+    while (answers_received < commands && array_cycles < 4000000) begin
+      step();
+      if (cooldown > 0)
+        cooldown--;
+      else if (!reset_pending && !ethernet_reset && !array_reset && !crossing_clear) begin
+        if (executor.state == 7 && random_below(150) == 0) begin
+          schedule_reset(random_below(2) == 0, 64'(1 + random_below(200000)));
+          block_resets++;
+          cooldown = 3000;
+        end else if (engine_state != ENGINE_IDLE && random_below(20000) == 0) begin
+          schedule_reset(random_below(2) == 0, 64'(1 + random_below(200000)));
+          cooldown = 3000;
+        end
+      end
+    end
+    random_commands = 1'b0;
+    jtag_traffic = 1'b0;
+    settle(200000, "end of random traffic");
+    $display("random: %0d answers, %0d commands dropped, %0d ethernet and %0d array resets (%0d in a weight block), ",
+             answers_received, commands_dropped, ethernet_resets, array_resets, block_resets);
+    $display("random: %0d ethernet and %0d array first-cycle accesses, %0d replayed commands, %0d array cycles",
+             ethernet_first_cycles, array_first_cycles, control.replayed_count, array_cycles);
+    check(FIRST_CYCLE_AFTER_RESET, ethernet_first_cycles > 0 && array_first_cycles > 0,
+          "no access was made in the first cycle after a reset");
+  endtask
+
+  // directed: one command, run to its answer
+  task automatic send_and_wait(input int limit);
+    int waited;
+    waited = 0;
+    while ((command_loaded || engine_state != ENGINE_IDLE) && waited < limit) begin
+      step();
+      waited++;
+    end
+    check(LIVENESS, !command_loaded && engine_state == ENGINE_IDLE, "directed command not answered");
+  endtask
+
+  // run horizon the answer has reached the ethernet side, then reset the ethernet domain
+  task automatic lose_answer(input int limit);
+    int waited;
+    waited = 0;
+    hold_answers = 1'b1;
+    while (!answer_valid && waited < limit) begin
+      step();
+      waited++;
+    end
+    check(REPLAY_RULE, answer_valid, "answer did not reach the ethernet side");
+    schedule_reset(1'b1, 64'd30000);
+    while (reset_pending || ethernet_reset || !crossing_running)
+      step();
+    hold_answers = 1'b0;
+  endtask
+
+  task automatic run_directed();
+    int earlier;
+    int resets_before;
+    int stop_word;
+    int written;
+
+    // a write of EVENTS executed, its answer lost, then sent again
+    event_set = 9'h1FF;
+    step();
+    step();
+    step();
+    event_set = '0;
+    new_command(OPCODE_REGISTER_WRITE, 32'h003, 1, 1'b0);
+    command_data.push_back(32'h1FF);
+    command_effects = 1;
+    earlier = control.replayed_count;
+    lose_answer(5000);
+    check(REPLAY_RULE, control.events == 9'h000 && control.events_clear_count == 1, "EVENTS not cleared once");
+    event_set = 9'h0F0;
+    repeat (4)
+      step();
+    event_set = '0;
+    send_and_wait(5000);
+    check(REPLAY_RULE, last_result == 4, $sformatf("EVENTS write sent again answered %0d", last_result));
+    check(REPLAY_RULE, control.events == 9'h0F0 && control.events_clear_count == 1,
+          "replayed EVENTS write cleared the events again");
+    check(REPLAY_RULE, control.replayed_count == earlier + 1, "REPLAYED not counted once");
+
+    // a write of RESET bit 4 resets the port, is not answered, and its retransmission does not reset again
+    resets_before = ethernet_resets;
+    new_command(OPCODE_REGISTER_WRITE, 32'h004, 1, 1'b0);
+    command_data.push_back(32'h10);
+    command_effects = 1;
+    send_and_wait(20000);
+    check(REPLAY_RULE, transmissions == 2, $sformatf("RESET write sent %0d times", transmissions));
+    check(REPLAY_RULE, last_result == 4, $sformatf("RESET write sent again answered %0d", last_result));
+    check(REPLAY_RULE, control.reset_write_count == 1, "the retransmitted RESET write reset the port again");
+
+    // weight block, activation, PATTERN_ERRORS read and snapshot arm, each sent again after a lost answer
+    new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b0, 30'd100}, 8, 1'b0);
+    command_bank = 1;
+    for (int i = 0; i < 8; i++)
+      command_data.push_back(32'h100 + 32'(i));
+    command_effects = 0;
+    earlier = control.weight_write_count;
+    lose_answer(5000);
+    send_and_wait(5000);
+    check(REPLAY_RULE, last_result == 4 && control.weight_write_count == earlier + 16,
+          $sformatf("weight block sent again: result %0d, %0d words written", last_result,
+                    control.weight_write_count - earlier));
+
+    new_command(OPCODE_ACTIVATE, 32'd1, 0, 1'b0);
+    command_bank = 1;
+    lose_answer(5000);
+    send_and_wait(5000);
+    check(REPLAY_RULE, last_result == 4 && active_bank, $sformatf("activation sent again answered %0d", last_result));
+
+    new_command(OPCODE_REGISTER_READ, 32'h02A, 1, 1'b0);
+    command_effects = 1;
+    lose_answer(5000);
+    earlier = control.pattern_clear_count;
+    send_and_wait(5000);
+    check(REPLAY_RULE, last_result == 4 && control.pattern_clear_count == earlier && answer_words.size() == 1 &&
+          answer_words[0] != 0, "replayed PATTERN_ERRORS read cleared the count or returned none");
+
+    new_command(OPCODE_SNAPSHOT_ARM, 32'd0, 0, 1'b0);
+    command_effects = 1;
+    lose_answer(5000);
+    earlier = snapshot.taken_count;
+    send_and_wait(5000);
+    check(REPLAY_RULE, last_result == 4 && snapshot.taken_count == earlier && control.arm_count == 1,
+          "replayed snapshot arm armed again");
+
+    // a new key after the replays executes normally
+    new_command(OPCODE_REGISTER_WRITE, 32'h060, 1, 1'b0);
+    command_data.push_back(32'h0000_0ABC);
+    command_effects = 1;
+    send_and_wait(5000);
+    check(REPLAY_RULE, last_result == 0 && control.spi_count == 1, "a new command after the replays not executed");
+
+    // a JTAG activation of the block's bank takes effect in the middle of a block
+    boundary_period = 0;
+    new_command(OPCODE_WEIGHT_WRITE, {1'b0, 1'b1, 30'd1000}, 362, 1'b0);
+    command_bank = 0;
+    for (int i = 0; i < 362; i++)
+      command_data.push_back(32'h1_0000 + 32'(i));
+    earlier = control.weight_refused_count;
+    written = control.weight_write_count;
+    while (executor.state != 7 || executor.index < 100)
+      step();
+    jtag_oneshot_address = 16'h008;
+    jtag_oneshot_data = 32'h0;
+    jtag_oneshot = 1'b1;
+    while (jtag_oneshot || !activation_pending)
+      step();
+    boundary_once = 1'b1;
+    send_and_wait(20000);
+    stop_word = control.weight_write_count - written;
+    check(REFUSAL_IN_BLOCK, last_result == 2, $sformatf("block cut by an activation answered %0d", last_result));
+    check(REFUSAL_IN_BLOCK, control.weight_refused_count == earlier + 1,
+          $sformatf("%0d refusals counted", control.weight_refused_count - earlier));
+    check(REFUSAL_IN_BLOCK, stop_word > 0 && stop_word < 362, $sformatf("%0d words written", stop_word));
+    for (int i = 0; i < 362; i++)
+      check(REFUSAL_IN_BLOCK, (table_word(0, 1, 1000 + i) == 17'(32'h1_0000 + 32'(i))) == (i < stop_word),
+            $sformatf("word %0d of the block", i));
+    boundary_period = 16;
+    settle(20000, "end of directed tests");
+  endtask
+
+  initial begin
+    string path;
+    if ($value$plusargs("mode=%s", mode))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    random_state = seed;
+    for (int i = 0; i < 256; i++)
+      jtag_plain[i] = 32'h0;
+    for (int i = 0; i < 512; i++)
+      register_model[i] = 32'h0;
+    power_up();
+    if ($value$plusargs("case=%s", path))
+      run_case(path);
+    else if (mode == "random") begin
+      int commands;
+      commands = 400;
+      if ($value$plusargs("commands=%d", commands))
+        ;
+      run_random(commands);
+    end else if (mode == "directed")
+      run_directed();
+    else
+      check(LIVENESS, 1'b0, "no case and no mode given");
+
+    begin
+      int passed;
+      int failures;
+      passed = 0;
+      failures = 0;
+      for (int c = 0; c < CHECKS; c++)
+        if (evaluated[c] > 0) begin
+          if (failed[c] == 0) begin
+            passed++;
+            $display("PASS %s (%0d evaluations)", check_name[c], evaluated[c]);
+          end else begin
+            failures++;
+            $display("FAIL %s: %0d of %0d evaluations failed", check_name[c], failed[c], evaluated[c]);
+          end
+        end
+      $display("%0d passed, %0d failed", passed, failures);
+    end
+    $finish;
+  end
+
+endmodule
