@@ -1,0 +1,38 @@
+`pragma diagnostic ignore="-Wduplicate-definition"
+// Fabric stand-ins for the DDR I/O cells, for out-of-context timing only: nextpnr
+// packs IDDRX1F and ODDRX1F only next to a top-level pin, which an
+// out-of-context run does not have. The image uses the real cells.
+module IDDRX1F (input logic D, input logic SCLK, input logic RST, output logic Q0, output logic Q1);
+  logic rise_bit;
+  logic fall_bit;
+
+  always_ff @(negedge SCLK)
+    fall_bit <= D;
+
+  always_ff @(posedge SCLK or posedge RST)
+    if (RST) begin
+      rise_bit <= 1'b0;
+      Q0 <= 1'b0;
+      Q1 <= 1'b0;
+    end else begin
+      rise_bit <= D;
+      Q0 <= rise_bit;
+      Q1 <= fall_bit;
+    end
+endmodule
+
+module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
+  logic [1:0] captured;
+  logic [1:0] sending;
+
+  always_ff @(posedge SCLK or posedge RST)
+    if (RST) begin
+      captured <= '0;
+      sending <= '0;
+    end else begin
+      captured <= {D1, D0};
+      sending <= captured;
+    end
+
+  assign Q = SCLK ? sending[0] : sending[1];
+endmodule

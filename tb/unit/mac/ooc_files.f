@@ -1,0 +1,7 @@
+rtl/sync_reset.sv
+rtl/rgmii_receiver.sv
+rtl/mac_receiver.sv
+rtl/mac_transmitter.sv
+rtl/rgmii_transmitter.sv
+tb/unit/mac/fabric_ddr.sv
+tb/unit/mac/mac_layer.sv
