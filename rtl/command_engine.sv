@@ -1,0 +1,467 @@
+module command_engine #(
+  parameter int HOST_HOLD_OFF_CYCLES = 2 ** 21
+) (
+  input  logic        ethernet_clk,
+  input  logic        ethernet_reset,
+
+  // request datagrams
+  input  logic        request_start,
+  input  logic        request_byte_valid,
+  input  logic [7:0]  request_byte,
+  input  logic        request_end,
+  input  logic        request_good,
+  input  logic [47:0] peer_mac,
+  input  logic [31:0] peer_ip,
+  input  logic [15:0] peer_port,
+
+  // response datagram
+  output logic        response_request,
+  output logic [10:0] response_length,
+  output logic [15:0] response_sum,
+  output logic [47:0] response_mac,
+  output logic [31:0] response_ip,
+  output logic [15:0] response_port,
+  input  logic [10:0] response_read_address,
+  output logic [7:0]  response_read_data,
+  input  logic        response_done,
+
+  // crossing to the array domain
+  output logic        command_write,
+  output logic [35:0] command_entry,
+  input  logic        command_ready,
+  input  logic        answer_valid,
+  input  logic [35:0] answer_entry,
+  output logic        answer_read,
+  input  logic        crossing_running,
+
+  input  logic [7:0][31:0] host_counter,
+  output logic        count_bad_request
+);
+
+  localparam logic [15:0] MAGIC = 16'h5542;
+  localparam int MAXIMUM_WORDS = 362;
+  localparam logic [7:0] OPCODE_REGISTER_WRITE = 8'h02;
+  localparam logic [7:0] OPCODE_WEIGHT_WRITE = 8'h03;
+  localparam logic [7:0] OPCODE_ACTIVATE = 8'h04;
+  localparam logic [7:0] OPCODE_SNAPSHOT_ARM = 8'h05;
+  localparam logic [7:0] OPCODE_STATUS = 8'h08;
+  localparam logic [7:0] RESULT_REJECTED = 8'd1;
+  localparam logic [7:0] RESULT_BAD_REQUEST = 8'd3;
+  localparam logic [2:0] KIND_KEY = 3'd0;
+  localparam logic [2:0] KIND_HEADER = 3'd1;
+  localparam logic [2:0] KIND_ADDRESS = 3'd2;
+  localparam logic [2:0] KIND_DATA = 3'd3;
+  localparam logic [2:0] ANSWER_HEADER = 3'd0;
+  localparam int HOLD_OFF_WIDTH = $clog2(HOST_HOLD_OFF_CYCLES + 2);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    CHECK,
+    COPY_KEY,
+    COPY_HEADER,
+    COPY_ADDRESS,
+    COPY_DATA,
+    ANSWER,
+    APPEND,
+    CACHE,
+    PREPARE,
+    SEND
+  } state_t;
+
+  state_t state;
+
+  // response memory: two halves of 512 words, one holds the cached response
+  // and the other takes the next request's data words and then its answer
+  (* ram_style = "block" *) logic [31:0] memory [1024];
+  logic        memory_write;
+  logic [9:0]  memory_write_address;
+  logic [31:0] memory_write_data;
+  logic        memory_read;
+  logic [9:0]  memory_read_address;
+  logic [31:0] memory_read_data;
+
+  always_ff @(posedge ethernet_clk)
+    if (memory_write)
+      memory[memory_write_address] <= memory_write_data;
+
+  always_ff @(posedge ethernet_clk)
+    if (memory_read)
+      memory_read_data <= memory[memory_read_address];
+
+  // hold-off after reset
+  logic [HOLD_OFF_WIDTH-1:0] hold_off_count;
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset)
+      hold_off_count <= HOLD_OFF_WIDTH'(HOST_HOLD_OFF_CYCLES);
+    else if (hold_off_count != '0)
+      hold_off_count <= hold_off_count - 1'b1;
+
+  // request fields
+  logic        receiving;
+  logic [10:0] byte_count;
+  logic [23:0] word_shift;
+  logic [15:0] magic;
+  logic [15:0] session;
+  logic [15:0] sequence_number;
+  logic [7:0]  opcode;
+  logic [31:0] address;
+  logic [15:0] word_count;
+  logic        datagram_good;
+  logic [15:0] carried;
+  logic        request_valid;
+
+  // held key and cached response
+  logic        key_valid;
+  logic [15:0] key_session;
+  logic [15:0] key_sequence;
+  logic        cache_half;
+  logic [7:0]  cache_opcode;
+  logic [7:0]  cache_result;
+  logic [8:0]  cache_count;
+  logic [26:0] cache_sum;
+
+  // response being built or sent
+  logic [15:0] response_session;
+  logic [15:0] response_sequence;
+  logic [7:0]  response_opcode;
+  logic [7:0]  response_result;
+  logic [15:0] response_expected;
+  logic [8:0]  response_count;
+  logic [26:0] response_data_sum;
+  logic [27:0] sum_accumulator;
+  logic [3:0]  sum_step;
+
+  // command copy and answer
+  logic [8:0]  fetch_index;
+  logic [8:0]  send_index;
+  logic        word_valid;
+  logic        fetch;
+  logic        consume;
+  logic [7:0]  answer_result;
+  logic [8:0]  answer_count;
+  logic [26:0] answer_sum;
+  logic [2:0]  append_index;
+  logic [31:0] append_word;
+  logic        staging_half;
+
+  assign staging_half = !cache_half;
+  assign append_word = host_counter[append_index];
+
+  always_comb begin
+    carried = 16'd0;
+    if (opcode == OPCODE_REGISTER_WRITE || opcode == OPCODE_WEIGHT_WRITE || opcode == OPCODE_SNAPSHOT_ARM)
+      carried = word_count;
+  end
+
+  assign request_valid = opcode >= 8'h01 && opcode <= 8'h08 && word_count <= 16'(MAXIMUM_WORDS)
+                         && 18'(byte_count) == 18'd16 + {carried, 2'b00}
+                         && (opcode != OPCODE_ACTIVATE || word_count == 16'd0)
+                         && (opcode != OPCODE_STATUS || word_count == 16'd0)
+                         && (opcode != OPCODE_SNAPSHOT_ARM || word_count == 16'd0 || word_count == 16'd2);
+
+  logic copying;
+  assign copying = state == COPY_KEY || state == COPY_HEADER || state == COPY_ADDRESS || state == COPY_DATA;
+  assign consume = state == COPY_DATA && word_valid && command_ready;
+  assign fetch = copying && 16'(fetch_index) != carried && (!word_valid || consume);
+
+  always_comb begin
+    command_entry = '0;
+    command_write = 1'b0;
+    case (state)
+      COPY_KEY: begin
+        command_entry = {1'b0, KIND_KEY, session, sequence_number};
+        command_write = command_ready;
+      end
+      COPY_HEADER: begin
+        command_entry = {1'b0, KIND_HEADER, opcode, 8'h00, word_count};
+        command_write = command_ready;
+      end
+      COPY_ADDRESS: begin
+        command_entry = {carried == 16'd0, KIND_ADDRESS, address};
+        command_write = command_ready;
+      end
+      COPY_DATA: begin
+        command_entry = {16'(send_index) == carried - 16'd1, KIND_DATA, memory_read_data};
+        command_write = consume;
+      end
+      default: ;
+    endcase
+  end
+
+  // answers outside a command are stale and are discarded
+  assign answer_read = answer_valid && !copying;
+
+  // memory ports
+  logic [10:0] response_offset;
+  logic        request_word;
+  logic        answer_word;
+
+  assign request_word = state == IDLE && receiving && request_byte_valid && byte_count >= 11'd16
+                        && byte_count[1:0] == 2'd3;
+  assign answer_word = state == ANSWER && answer_valid && answer_entry[34:32] != ANSWER_HEADER
+                       && answer_count != 9'(MAXIMUM_WORDS);
+  assign memory_write = request_word || answer_word || state == APPEND;
+  assign memory_write_address = state == IDLE ? {staging_half, byte_count[10:2] - 9'd4} : {staging_half, answer_count};
+  assign memory_write_data = state == IDLE ? {word_shift, request_byte}
+                             : state == APPEND ? append_word : answer_entry[31:0];
+
+  assign response_offset = response_read_address - 11'd12;
+  assign memory_read = copying ? fetch : 1'b1;
+  assign memory_read_address = copying ? {staging_half, fetch_index} : {cache_half, response_offset[10:2]};
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset) begin
+      state <= IDLE;
+      receiving <= 1'b0;
+      byte_count <= '0;
+      word_shift <= '0;
+      magic <= '0;
+      session <= '0;
+      sequence_number <= '0;
+      opcode <= '0;
+      address <= '0;
+      word_count <= '0;
+      datagram_good <= 1'b0;
+      key_valid <= 1'b0;
+      key_session <= '0;
+      key_sequence <= '0;
+      cache_half <= 1'b0;
+      cache_opcode <= '0;
+      cache_result <= '0;
+      cache_count <= '0;
+      cache_sum <= '0;
+      response_session <= '0;
+      response_sequence <= '0;
+      response_opcode <= '0;
+      response_result <= '0;
+      response_expected <= '0;
+      response_count <= '0;
+      response_data_sum <= '0;
+      response_mac <= '0;
+      response_ip <= '0;
+      response_port <= '0;
+      response_sum <= '0;
+      response_request <= 1'b0;
+      sum_accumulator <= '0;
+      sum_step <= '0;
+      fetch_index <= '0;
+      send_index <= '0;
+      word_valid <= 1'b0;
+      answer_result <= '0;
+      answer_count <= '0;
+      answer_sum <= '0;
+      append_index <= '0;
+      count_bad_request <= 1'b0;
+    end else begin
+      count_bad_request <= 1'b0;
+
+      // request datagram into the staging half
+      if (request_start && state == IDLE) begin
+        receiving <= 1'b1;
+        byte_count <= '0;
+      end
+      if (receiving && request_byte_valid) begin
+        byte_count <= byte_count + 11'd1;
+        word_shift <= {word_shift[15:0], request_byte};
+        case (byte_count)
+          11'd0, 11'd1:   magic <= {magic[7:0], request_byte};
+          11'd2, 11'd3:   session <= {session[7:0], request_byte};
+          11'd4, 11'd5:   sequence_number <= {sequence_number[7:0], request_byte};
+          11'd6:          opcode <= request_byte;
+          11'd8, 11'd9, 11'd10, 11'd11:
+                          address <= {address[23:0], request_byte};
+          11'd12, 11'd13: word_count <= {word_count[7:0], request_byte};
+          default: ;
+        endcase
+      end
+      if (request_end && receiving) begin
+        receiving <= 1'b0;
+        datagram_good <= request_good;
+        response_mac <= peer_mac;
+        response_ip <= peer_ip;
+        response_port <= peer_port;
+        state <= CHECK;
+      end
+
+      // copy pipeline
+      if (fetch)
+        fetch_index <= fetch_index + 9'd1;
+      if (fetch)
+        word_valid <= 1'b1;
+      else if (consume)
+        word_valid <= 1'b0;
+      if (consume)
+        send_index <= send_index + 9'd1;
+
+      case (state)
+        IDLE: ;
+
+        CHECK: begin
+          state <= IDLE;
+          response_session <= session;
+          response_sequence <= sequence_number;
+          response_opcode <= opcode;
+          response_expected <= key_valid ? key_sequence + 16'd1 : 16'd0;
+          response_count <= '0;
+          response_data_sum <= '0;
+          sum_accumulator <= '0;
+          sum_step <= '0;
+          fetch_index <= '0;
+          send_index <= '0;
+          word_valid <= 1'b0;
+          if (!datagram_good || hold_off_count != '0)
+            state <= IDLE;
+          else if (byte_count < 11'd16 || magic != MAGIC)
+            count_bad_request <= 1'b1;
+          else if (!request_valid) begin
+            count_bad_request <= 1'b1;
+            response_result <= RESULT_BAD_REQUEST;
+            state <= PREPARE;
+          end else if (key_valid && session == key_session && sequence_number == key_sequence) begin
+            response_opcode <= cache_opcode;
+            response_result <= cache_result;
+            response_count <= cache_count;
+            response_data_sum <= cache_sum;
+            state <= PREPARE;
+          end else if (!key_valid || session != key_session || sequence_number == key_sequence + 16'd1) begin
+            if (crossing_running)
+              state <= COPY_KEY;
+          end else begin
+            response_result <= RESULT_REJECTED;
+            state <= PREPARE;
+          end
+        end
+
+        COPY_KEY:
+          if (command_ready)
+            state <= COPY_HEADER;
+
+        COPY_HEADER:
+          if (command_ready)
+            state <= COPY_ADDRESS;
+
+        COPY_ADDRESS:
+          if (command_ready) begin
+            answer_count <= '0;
+            answer_sum <= '0;
+            if (carried == 16'd0)
+              state <= ANSWER;
+            else
+              state <= COPY_DATA;
+          end
+
+        COPY_DATA:
+          if (consume && 16'(send_index) == carried - 16'd1)
+            state <= ANSWER;
+
+        ANSWER:
+          if (answer_valid) begin
+            if (answer_entry[34:32] == ANSWER_HEADER)
+              answer_result <= answer_entry[31:24];
+            else if (answer_count != 9'(MAXIMUM_WORDS)) begin
+              answer_count <= answer_count + 9'd1;
+              answer_sum <= answer_sum + 27'(answer_entry[31:16]) + 27'(answer_entry[15:0]);
+            end
+            if (answer_entry[35]) begin
+              append_index <= '0;
+              if (opcode == OPCODE_STATUS)
+                state <= APPEND;
+              else
+                state <= CACHE;
+            end
+          end
+
+        APPEND: begin
+          answer_count <= answer_count + 9'd1;
+          answer_sum <= answer_sum + 27'(append_word[31:16]) + 27'(append_word[15:0]);
+          append_index <= append_index + 3'd1;
+          if (append_index == 3'd7)
+            state <= CACHE;
+        end
+
+        CACHE: begin
+          key_valid <= 1'b1;
+          key_session <= session;
+          key_sequence <= sequence_number;
+          cache_half <= staging_half;
+          cache_opcode <= opcode;
+          cache_result <= answer_result;
+          cache_count <= answer_count;
+          cache_sum <= answer_sum;
+          response_result <= answer_result;
+          response_expected <= sequence_number + 16'd1;
+          response_count <= answer_count;
+          response_data_sum <= answer_sum;
+          state <= PREPARE;
+        end
+
+        PREPARE: begin
+          sum_step <= sum_step + 4'd1;
+          case (sum_step)
+            4'd0: sum_accumulator <= sum_accumulator + 28'(MAGIC);
+            4'd1: sum_accumulator <= sum_accumulator + 28'(response_session);
+            4'd2: sum_accumulator <= sum_accumulator + 28'(response_sequence);
+            4'd3: sum_accumulator <= sum_accumulator + 28'({response_opcode, response_result});
+            4'd4: sum_accumulator <= sum_accumulator + 28'(response_expected);
+            4'd5: sum_accumulator <= sum_accumulator + 28'(response_count);
+            4'd6: sum_accumulator <= sum_accumulator + 28'(response_data_sum);
+            4'd7: sum_accumulator <= 28'(sum_accumulator[15:0]) + 28'(sum_accumulator[27:16]);
+            default: begin
+              response_sum <= sum_accumulator[15:0] + 16'(sum_accumulator[16]);
+              response_request <= 1'b1;
+              state <= SEND;
+            end
+          endcase
+        end
+
+        SEND:
+          if (response_done) begin
+            response_request <= 1'b0;
+            state <= IDLE;
+          end
+
+        default:
+          state <= IDLE;
+      endcase
+
+      // a reset of the crossing drops the command in flight
+      if (!crossing_running && (copying || state == ANSWER))
+        state <= IDLE;
+    end
+
+  assign response_length = 11'd12 + {response_count, 2'b00};
+
+  // response bytes, one cycle after the address
+  logic       response_header;
+  logic [1:0] response_byte;
+  logic [7:0] header_byte;
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset) begin
+      response_header <= 1'b1;
+      response_byte <= '0;
+      header_byte <= '0;
+    end else begin
+      response_header <= response_read_address < 11'd12;
+      response_byte <= response_offset[1:0];
+      case (response_read_address[3:0])
+        4'd0:  header_byte <= MAGIC[15:8];
+        4'd1:  header_byte <= MAGIC[7:0];
+        4'd2:  header_byte <= response_session[15:8];
+        4'd3:  header_byte <= response_session[7:0];
+        4'd4:  header_byte <= response_sequence[15:8];
+        4'd5:  header_byte <= response_sequence[7:0];
+        4'd6:  header_byte <= response_opcode;
+        4'd7:  header_byte <= response_result;
+        4'd8:  header_byte <= response_expected[15:8];
+        4'd9:  header_byte <= response_expected[7:0];
+        4'd10: header_byte <= 8'(response_count >> 8);
+        4'd11: header_byte <= response_count[7:0];
+        default: header_byte <= 8'h00;
+      endcase
+    end
+
+  assign response_read_data = response_header ? header_byte : memory_read_data[8 * (3 - 32'(response_byte)) +: 8];
+
+endmodule

@@ -1,0 +1,665 @@
+module host_protocol #(
+  parameter logic [15:0] COMMAND_PORT = 16'd4950
+) (
+  input  logic        ethernet_clk,
+  input  logic        ethernet_reset,
+  input  logic [47:0] host_mac,
+  input  logic [31:0] host_ip,
+
+  // receive frame buffer
+  input  logic        rx_frame_ready,
+  input  logic [10:0] rx_frame_length,
+  output logic [10:0] rx_read_address,
+  input  logic [7:0]  rx_read_data,
+  output logic        rx_frame_release,
+
+  // transmitter
+  output logic        tx_request,
+  output logic [10:0] tx_length,
+  input  logic [10:0] tx_read_address,
+  output logic [7:0]  tx_read_data,
+  input  logic        tx_done,
+
+  // request datagrams to the command engine
+  output logic        request_start,
+  output logic        request_byte_valid,
+  output logic [7:0]  request_byte,
+  output logic        request_end,
+  output logic        request_good,
+  output logic [47:0] peer_mac,
+  output logic [31:0] peer_ip,
+  output logic [15:0] peer_port,
+
+  // responses from the command engine
+  input  logic        response_request,
+  input  logic [10:0] response_length,
+  input  logic [15:0] response_sum,
+  input  logic [47:0] response_mac,
+  input  logic [31:0] response_ip,
+  input  logic [15:0] response_port,
+  output logic [10:0] response_read_address,
+  input  logic [7:0]  response_read_data,
+  output logic        response_done,
+
+  // dropped frames
+  output logic        count_destination,
+  output logic        count_ipv4,
+  output logic        count_protocol,
+  output logic        count_udp
+);
+
+  localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
+  localparam logic [15:0] ETHERTYPE_ARP = 16'h0806;
+  localparam logic [7:0] PROTOCOL_ICMP = 8'd1;
+  localparam logic [7:0] PROTOCOL_UDP = 8'd17;
+
+  // byte 0 is the most significant; index counts from a field start at offset 2 modulo 4
+  function automatic logic [7:0] address_byte(input logic [31:0] address, input logic [1:0] index);
+    return address[8 * (3 - 32'(index)) +: 8];
+  endfunction
+
+  typedef enum logic [3:0] {
+    RX_IDLE,
+    RX_READ,
+    RX_SUM,
+    RX_FOLD_HIGH,
+    RX_FOLD_CARRY,
+    RX_DECIDE,
+    RX_ARP_WAIT,
+    RX_ICMP_WAIT,
+    RX_RELEASE,
+    RX_GAP
+  } rx_state_t;
+
+  typedef enum logic [1:0] {
+    SOURCE_ARP,
+    SOURCE_ICMP,
+    SOURCE_UDP
+  } source_t;
+
+  typedef enum logic [2:0] {
+    TX_IDLE,
+    TX_SUM,
+    TX_FOLD_HIGH,
+    TX_FOLD_CARRY,
+    TX_SEND,
+    TX_GAP
+  } tx_state_t;
+
+  rx_state_t rx_state;
+  tx_state_t tx_state;
+  source_t tx_source;
+
+  // fetch pipeline: address, then buffer data, then registered byte
+  logic [10:0] frame_length;
+  logic [10:0] read_address;
+  logic [10:0] fetch_end;
+  logic        reading;
+  logic        fetch_valid;
+  logic [10:0] fetch_offset;
+  logic        byte_valid;
+  logic [10:0] offset;
+  logic [7:0]  data;
+
+  // parsed fields
+  logic        destination_own;
+  logic        destination_broadcast;
+  logic [47:0] source_mac;
+  logic [15:0] ethertype;
+  logic        arp_fixed_ok;
+  logic [47:0] arp_sender_mac;
+  logic [31:0] arp_sender_ip;
+  logic        arp_target_own;
+  logic        ip_format_ok;
+  logic        fragment_ok;
+  logic [15:0] total_length;
+  logic [16:0] ip_limit;
+  logic [7:0]  protocol;
+  logic [31:0] ip_source;
+  logic        ip_destination_own;
+  logic [15:0] transport_first;
+  logic [15:0] transport_second;
+  logic [15:0] udp_length;
+  logic [15:0] udp_checksum;
+  logic        streaming;
+
+  // one's complement sums: IPv4 header, UDP pseudo header addresses and ports, and the rest
+  logic [20:0] header_sum;
+  logic [20:0] address_sum;
+  logic [26:0] payload_sum;
+  logic [26:0] header_total;
+  logic [26:0] udp_total;
+  logic [26:0] icmp_total;
+  logic [26:0] reply_total;
+  logic [15:0] header_fold;
+  logic [15:0] udp_fold;
+  logic [15:0] icmp_fold;
+  logic [15:0] reply_fold;
+
+  logic        arp_pending;
+  logic [47:0] arp_peer_mac;
+  logic [31:0] arp_peer_ip;
+  logic        icmp_pending;
+  logic        icmp_done;
+
+  // byte offsets of the fields, in frame order
+  logic in_ip_payload;
+  logic transport_ok;
+  logic udp_start_ok;
+
+  assign in_ip_payload = 17'(offset) < ip_limit;
+  assign transport_ok = ethertype == ETHERTYPE_IPV4 && ip_format_ok && fragment_ok && total_length >= 16'd28
+                        && ip_limit <= 17'(frame_length) && ip_destination_own;
+  assign udp_start_ok = (destination_own || destination_broadcast) && transport_ok && protocol == PROTOCOL_UDP
+                        && transport_second == COMMAND_PORT;
+
+  logic ipv4_ok;
+  logic arp_ok;
+  logic icmp_ok;
+  logic udp_ok;
+
+  assign ipv4_ok = ip_format_ok && fragment_ok && total_length >= 16'd20 && ip_limit <= 17'(frame_length)
+                   && frame_length >= 11'd34 && ip_destination_own && header_fold == 16'hFFFF;
+  assign arp_ok = frame_length >= 11'd42 && arp_fixed_ok && arp_target_own;
+  assign icmp_ok = total_length >= 16'd28 && transport_first == 16'h0800 && icmp_fold == 16'hFFFF;
+  assign udp_ok = udp_length == total_length - 16'd20 && (udp_checksum == 16'h0000 || udp_fold == 16'hFFFF);
+
+  // receive
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset) begin
+      rx_state <= RX_IDLE;
+      frame_length <= '0;
+      read_address <= '0;
+      fetch_end <= '0;
+      reading <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_offset <= '0;
+      byte_valid <= 1'b0;
+      offset <= '0;
+      data <= '0;
+      destination_own <= 1'b0;
+      destination_broadcast <= 1'b0;
+      source_mac <= '0;
+      ethertype <= '0;
+      arp_fixed_ok <= 1'b0;
+      arp_sender_mac <= '0;
+      arp_sender_ip <= '0;
+      arp_target_own <= 1'b0;
+      ip_format_ok <= 1'b0;
+      fragment_ok <= 1'b0;
+      total_length <= '0;
+      ip_limit <= '0;
+      protocol <= '0;
+      ip_source <= '0;
+      ip_destination_own <= 1'b0;
+      transport_first <= '0;
+      transport_second <= '0;
+      udp_length <= '0;
+      udp_checksum <= '0;
+      streaming <= 1'b0;
+      header_sum <= '0;
+      address_sum <= '0;
+      payload_sum <= '0;
+      header_total <= '0;
+      udp_total <= '0;
+      icmp_total <= '0;
+      reply_total <= '0;
+      header_fold <= '0;
+      udp_fold <= '0;
+      icmp_fold <= '0;
+      reply_fold <= '0;
+      arp_pending <= 1'b0;
+      arp_peer_mac <= '0;
+      arp_peer_ip <= '0;
+      icmp_pending <= 1'b0;
+      rx_frame_release <= 1'b0;
+      request_start <= 1'b0;
+      request_byte_valid <= 1'b0;
+      request_byte <= '0;
+      request_end <= 1'b0;
+      request_good <= 1'b0;
+      count_destination <= 1'b0;
+      count_ipv4 <= 1'b0;
+      count_protocol <= 1'b0;
+      count_udp <= 1'b0;
+    end else begin
+      rx_frame_release <= 1'b0;
+      request_start <= 1'b0;
+      request_byte_valid <= 1'b0;
+      request_end <= 1'b0;
+      count_destination <= 1'b0;
+      count_ipv4 <= 1'b0;
+      count_protocol <= 1'b0;
+      count_udp <= 1'b0;
+
+      // fetch
+      fetch_valid <= reading;
+      fetch_offset <= read_address;
+      byte_valid <= fetch_valid;
+      offset <= fetch_offset;
+      data <= rx_read_data;
+      if (reading) begin
+        read_address <= read_address + 11'd1;
+        if (read_address + 11'd1 >= fetch_end)
+          reading <= 1'b0;
+      end
+
+      // fields
+      if (byte_valid) begin
+        if (offset < 11'd6) begin
+          destination_own <= destination_own && data == host_mac[8 * (5 - offset[2:0]) +: 8];
+          destination_broadcast <= destination_broadcast && data == 8'hFF;
+        end
+        if (offset >= 11'd6 && offset < 11'd12)
+          source_mac <= {source_mac[39:0], data};
+        if (offset == 11'd12 || offset == 11'd13)
+          ethertype <= {ethertype[7:0], data};
+
+        // hardware type 1, IPv4, lengths 6 and 4, request
+        case (offset)
+          11'd14, 11'd17, 11'd20: arp_fixed_ok <= arp_fixed_ok && data == 8'h00;
+          11'd15, 11'd21:         arp_fixed_ok <= arp_fixed_ok && data == 8'h01;
+          11'd16:                 arp_fixed_ok <= arp_fixed_ok && data == 8'h08;
+          11'd18:                 arp_fixed_ok <= arp_fixed_ok && data == 8'h06;
+          11'd19:                 arp_fixed_ok <= arp_fixed_ok && data == 8'h04;
+          default: ;
+        endcase
+        if (offset >= 11'd22 && offset < 11'd28)
+          arp_sender_mac <= {arp_sender_mac[39:0], data};
+        if (offset >= 11'd28 && offset < 11'd32)
+          arp_sender_ip <= {arp_sender_ip[23:0], data};
+        if (offset >= 11'd38 && offset < 11'd42)
+          arp_target_own <= arp_target_own && data == address_byte(host_ip, offset[1:0] + 2'd2);
+
+        if (offset == 11'd14)
+          ip_format_ok <= data == 8'h45;
+        if (offset == 11'd16 || offset == 11'd17)
+          total_length <= {total_length[7:0], data};
+        if (offset == 11'd18)
+          ip_limit <= 17'd14 + 17'(total_length);
+        if (offset == 11'd20)
+          fragment_ok <= data[5:0] == 6'd0;
+        if (offset == 11'd21)
+          fragment_ok <= fragment_ok && data == 8'h00;
+        if (offset == 11'd23)
+          protocol <= data;
+        if (offset >= 11'd26 && offset < 11'd30)
+          ip_source <= {ip_source[23:0], data};
+        if (offset >= 11'd30 && offset < 11'd34)
+          ip_destination_own <= ip_destination_own && data == address_byte(host_ip, offset[1:0] + 2'd2);
+        if (offset >= 11'd34 && offset < 11'd36)
+          transport_first <= {transport_first[7:0], data};
+        if (offset >= 11'd36 && offset < 11'd38)
+          transport_second <= {transport_second[7:0], data};
+        if (offset >= 11'd38 && offset < 11'd40)
+          udp_length <= {udp_length[7:0], data};
+        if (offset >= 11'd40 && offset < 11'd42)
+          udp_checksum <= {udp_checksum[7:0], data};
+
+        // sums, high byte on even offsets
+        if (offset >= 11'd14 && offset < 11'd34)
+          header_sum <= header_sum + (offset[0] ? 21'(data) : 21'({data, 8'h00}));
+        if (offset >= 11'd26 && offset < 11'd38)
+          address_sum <= address_sum + (offset[0] ? 21'(data) : 21'({data, 8'h00}));
+        if (offset >= 11'd38 && in_ip_payload)
+          payload_sum <= payload_sum + (offset[0] ? 27'(data) : 27'({data, 8'h00}));
+
+        // read no further than the frame needs
+        if (offset == 11'd5 && !(destination_own && data == host_mac[7:0])
+            && !(destination_broadcast && data == 8'hFF))
+          fetch_end <= 11'd6;
+        if (offset == 11'd13) begin
+          if ({ethertype[7:0], data} == ETHERTYPE_ARP) begin
+            if (frame_length > 11'd42)
+              fetch_end <= 11'd42;
+          end else if ({ethertype[7:0], data} != ETHERTYPE_IPV4)
+            fetch_end <= 11'd14;
+        end
+        if (offset == 11'd19 && ethertype == ETHERTYPE_IPV4 && ip_limit < 17'(frame_length))
+          fetch_end <= ip_limit[10:0];
+
+        // command datagram payload
+        if (offset == 11'd41 && udp_start_ok) begin
+          streaming <= 1'b1;
+          request_start <= 1'b1;
+        end
+        if (streaming && offset >= 11'd42 && in_ip_payload) begin
+          request_byte_valid <= 1'b1;
+          request_byte <= data;
+        end
+      end
+
+      case (rx_state)
+        RX_IDLE:
+          if (rx_frame_ready) begin
+            frame_length <= rx_frame_length;
+            fetch_end <= rx_frame_length;
+            read_address <= '0;
+            reading <= rx_frame_length != 11'd0;
+            destination_own <= 1'b1;
+            destination_broadcast <= 1'b1;
+            arp_fixed_ok <= 1'b1;
+            arp_target_own <= 1'b1;
+            ip_format_ok <= 1'b0;
+            fragment_ok <= 1'b0;
+            ip_destination_own <= 1'b1;
+            ethertype <= '0;
+            total_length <= '0;
+            ip_limit <= '0;
+            protocol <= '0;
+            transport_first <= '0;
+            transport_second <= '0;
+            udp_length <= '0;
+            udp_checksum <= '0;
+            streaming <= 1'b0;
+            header_sum <= '0;
+            address_sum <= '0;
+            payload_sum <= '0;
+            rx_state <= RX_READ;
+          end
+
+        RX_READ:
+          if (!reading && !fetch_valid && !byte_valid)
+            rx_state <= RX_SUM;
+
+        RX_SUM: begin
+          header_total <= 27'(header_sum);
+          udp_total <= payload_sum + 27'(address_sum) + 27'(PROTOCOL_UDP) + 27'(udp_length);
+          icmp_total <= payload_sum + 27'(transport_first) + 27'(transport_second);
+          reply_total <= payload_sum;
+          rx_state <= RX_FOLD_HIGH;
+        end
+
+        RX_FOLD_HIGH: begin
+          header_total <= {11'd0, header_total[15:0]} + {16'd0, header_total[26:16]};
+          udp_total <= {11'd0, udp_total[15:0]} + {16'd0, udp_total[26:16]};
+          icmp_total <= {11'd0, icmp_total[15:0]} + {16'd0, icmp_total[26:16]};
+          reply_total <= {11'd0, reply_total[15:0]} + {16'd0, reply_total[26:16]};
+          rx_state <= RX_FOLD_CARRY;
+        end
+
+        RX_FOLD_CARRY: begin
+          header_fold <= header_total[15:0] + 16'(header_total[16]);
+          udp_fold <= udp_total[15:0] + 16'(udp_total[16]);
+          icmp_fold <= icmp_total[15:0] + 16'(icmp_total[16]);
+          reply_fold <= reply_total[15:0] + 16'(reply_total[16]);
+          rx_state <= RX_DECIDE;
+        end
+
+        RX_DECIDE: begin
+          rx_state <= RX_RELEASE;
+          if (streaming) begin
+            request_end <= 1'b1;
+            request_good <= ipv4_ok && udp_ok;
+            streaming <= 1'b0;
+          end
+          if (!(destination_own || destination_broadcast))
+            count_destination <= 1'b1;
+          else if (ethertype == ETHERTYPE_ARP) begin
+            if (arp_ok)
+              rx_state <= RX_ARP_WAIT;
+          end else if (ethertype == ETHERTYPE_IPV4) begin
+            if (!ipv4_ok)
+              count_ipv4 <= 1'b1;
+            else if (protocol == PROTOCOL_ICMP) begin
+              if (icmp_ok) begin
+                icmp_pending <= 1'b1;
+                rx_state <= RX_ICMP_WAIT;
+              end else
+                count_protocol <= 1'b1;
+            end else if (protocol == PROTOCOL_UDP) begin
+              if (total_length < 16'd28)
+                count_udp <= 1'b1;
+              else if (transport_second != COMMAND_PORT)
+                count_protocol <= 1'b1;
+              else if (!udp_ok)
+                count_udp <= 1'b1;
+            end else
+              count_protocol <= 1'b1;
+          end else
+            count_protocol <= 1'b1;
+        end
+
+        // one reply waits in the slot; a second request waits here for it
+        RX_ARP_WAIT:
+          if (!arp_pending) begin
+            arp_pending <= 1'b1;
+            arp_peer_mac <= arp_sender_mac;
+            arp_peer_ip <= arp_sender_ip;
+            rx_state <= RX_RELEASE;
+          end
+
+        // the echo reply reads its payload from the receive buffer
+        RX_ICMP_WAIT:
+          if (icmp_done) begin
+            icmp_pending <= 1'b0;
+            rx_state <= RX_RELEASE;
+          end
+
+        RX_RELEASE: begin
+          rx_frame_release <= 1'b1;
+          rx_state <= RX_GAP;
+        end
+
+        // the buffer's ready follows the release a cycle later
+        RX_GAP:
+          rx_state <= RX_IDLE;
+
+        default:
+          rx_state <= RX_IDLE;
+      endcase
+
+      if (tx_state == TX_SEND && tx_done && tx_source == SOURCE_ARP)
+        arp_pending <= 1'b0;
+    end
+
+  assign peer_mac = source_mac;
+  assign peer_ip = ip_source;
+  assign peer_port = transport_first;
+
+  // transmit: one reply at a time, the source after the last one served first
+  logic [47:0] tx_peer_mac;
+  logic [31:0] tx_peer_ip;
+  logic [15:0] tx_peer_port;
+  logic [15:0] tx_total_length;
+  logic [15:0] tx_udp_length;
+  logic [15:0] tx_icmp_checksum;
+  logic [7:0]  tx_protocol;
+  logic [15:0] tx_ip_checksum;
+  logic [15:0] tx_udp_checksum;
+  logic [19:0] ip_accumulator;
+  logic [19:0] udp_accumulator;
+  logic [3:0]  sum_step;
+  source_t     last_source;
+  logic        grant_arp;
+  logic        grant_icmp;
+  logic        grant_udp;
+
+  always_comb begin
+    grant_arp = 1'b0;
+    grant_icmp = 1'b0;
+    grant_udp = 1'b0;
+    case (last_source)
+      SOURCE_ARP:
+        if (icmp_pending && rx_state == RX_ICMP_WAIT) grant_icmp = 1'b1;
+        else if (response_request) grant_udp = 1'b1;
+        else if (arp_pending) grant_arp = 1'b1;
+      SOURCE_ICMP:
+        if (response_request) grant_udp = 1'b1;
+        else if (arp_pending) grant_arp = 1'b1;
+        else if (icmp_pending && rx_state == RX_ICMP_WAIT) grant_icmp = 1'b1;
+      default:
+        if (arp_pending) grant_arp = 1'b1;
+        else if (icmp_pending && rx_state == RX_ICMP_WAIT) grant_icmp = 1'b1;
+        else if (response_request) grant_udp = 1'b1;
+    endcase
+  end
+
+  // checksum terms, one pair per step
+  logic [10:0][15:0] ip_terms;
+  logic [10:0][15:0] udp_terms;
+  logic [15:0] ip_term;
+  logic [15:0] udp_term;
+
+  assign ip_terms = {16'h4500, tx_total_length, 16'h4000, {8'd64, tx_protocol}, host_ip, tx_peer_ip,
+                     16'h0000, 16'h0000, 16'h0000};
+  assign udp_terms = {response_sum, 16'(PROTOCOL_UDP), tx_udp_length, tx_udp_length, host_ip, tx_peer_ip,
+                      COMMAND_PORT, tx_peer_port, 16'h0000};
+  assign ip_term = ip_terms[4'd10 - sum_step];
+  assign udp_term = udp_terms[4'd10 - sum_step];
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset) begin
+      tx_state <= TX_IDLE;
+      tx_source <= SOURCE_ARP;
+      last_source <= SOURCE_UDP;
+      tx_request <= 1'b0;
+      tx_length <= '0;
+      tx_peer_mac <= '0;
+      tx_peer_ip <= '0;
+      tx_peer_port <= '0;
+      tx_total_length <= '0;
+      tx_udp_length <= '0;
+      tx_icmp_checksum <= '0;
+      tx_protocol <= '0;
+      tx_ip_checksum <= '0;
+      tx_udp_checksum <= '0;
+      ip_accumulator <= '0;
+      udp_accumulator <= '0;
+      sum_step <= '0;
+      icmp_done <= 1'b0;
+      response_done <= 1'b0;
+    end else begin
+      icmp_done <= 1'b0;
+      response_done <= 1'b0;
+
+      case (tx_state)
+        TX_IDLE: begin
+          ip_accumulator <= '0;
+          udp_accumulator <= '0;
+          sum_step <= '0;
+          if (grant_arp || grant_icmp || grant_udp)
+            tx_state <= TX_SUM;
+          if (grant_arp) begin
+            tx_source <= SOURCE_ARP;
+            tx_peer_mac <= arp_peer_mac;
+            tx_peer_ip <= arp_peer_ip;
+            tx_length <= 11'd42;
+          end
+          if (grant_icmp) begin
+            tx_source <= SOURCE_ICMP;
+            tx_peer_mac <= source_mac;
+            tx_peer_ip <= ip_source;
+            tx_total_length <= total_length;
+            tx_protocol <= PROTOCOL_ICMP;
+            tx_icmp_checksum <= ~reply_fold;
+            tx_length <= ip_limit[10:0];
+          end
+          if (grant_udp) begin
+            tx_source <= SOURCE_UDP;
+            tx_peer_mac <= response_mac;
+            tx_peer_ip <= response_ip;
+            tx_peer_port <= response_port;
+            tx_total_length <= 16'd28 + 16'(response_length);
+            tx_udp_length <= 16'd8 + 16'(response_length);
+            tx_protocol <= PROTOCOL_UDP;
+            tx_length <= 11'd42 + response_length;
+          end
+        end
+
+        TX_SUM: begin
+          ip_accumulator <= ip_accumulator + 20'(ip_term);
+          udp_accumulator <= udp_accumulator + 20'(udp_term);
+          sum_step <= sum_step + 4'd1;
+          if (sum_step == 4'd9)
+            tx_state <= TX_FOLD_HIGH;
+        end
+
+        TX_FOLD_HIGH: begin
+          ip_accumulator <= 20'(ip_accumulator[15:0]) + 20'(ip_accumulator[19:16]);
+          udp_accumulator <= 20'(udp_accumulator[15:0]) + 20'(udp_accumulator[19:16]);
+          tx_state <= TX_FOLD_CARRY;
+        end
+
+        TX_FOLD_CARRY: begin
+          tx_ip_checksum <= ~(ip_accumulator[15:0] + 16'(ip_accumulator[16]));
+          tx_udp_checksum <= ~(udp_accumulator[15:0] + 16'(udp_accumulator[16]));
+          tx_request <= 1'b1;
+          tx_state <= TX_SEND;
+        end
+
+        TX_SEND:
+          if (tx_done) begin
+            tx_request <= 1'b0;
+            last_source <= tx_source;
+            icmp_done <= tx_source == SOURCE_ICMP;
+            response_done <= tx_source == SOURCE_UDP;
+            tx_state <= TX_GAP;
+          end
+
+        // the engine and the parser clear their requests a cycle after done
+        TX_GAP:
+          tx_state <= TX_IDLE;
+
+        default:
+          tx_state <= TX_IDLE;
+      endcase
+    end
+
+  // reply bytes, registered against the transmitter's address
+  typedef enum logic [1:0] {
+    BYTE_HEADER,
+    BYTE_RECEIVED,
+    BYTE_RESPONSE
+  } byte_source_t;
+
+  logic [7:0] header_byte;
+  logic [7:0] header_byte_q;
+  byte_source_t byte_source;
+  logic [15:0] udp_checksum_sent;
+
+  // an all-zero UDP checksum is sent as all ones
+  assign udp_checksum_sent = tx_udp_checksum == 16'h0000 ? 16'hFFFF : tx_udp_checksum;
+
+  logic [41:0][7:0] arp_frame;
+  logic [41:0][7:0] ip_frame;
+  logic [63:0] transport_header;
+
+  assign arp_frame = {tx_peer_mac, host_mac, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002, host_mac, host_ip,
+                      tx_peer_mac, tx_peer_ip};
+  assign transport_header = tx_source == SOURCE_UDP ? {COMMAND_PORT, tx_peer_port, tx_udp_length, udp_checksum_sent}
+                                                    : {16'h0000, tx_icmp_checksum, 32'h0000_0000};
+  assign ip_frame = {tx_peer_mac, host_mac, 16'h0800, 8'h45, 8'h00, tx_total_length, 16'h0000, 16'h4000, 8'd64,
+                     tx_protocol, tx_ip_checksum, host_ip, tx_peer_ip, transport_header};
+
+  logic [5:0] header_index;
+
+  assign header_index = 6'd41 - tx_read_address[5:0];
+  assign header_byte = tx_read_address >= 11'd42 ? 8'h00
+                       : tx_source == SOURCE_ARP ? arp_frame[header_index] : ip_frame[header_index];
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset) begin
+      header_byte_q <= '0;
+      byte_source <= BYTE_HEADER;
+    end else begin
+      header_byte_q <= header_byte;
+      if (tx_source == SOURCE_ICMP && tx_read_address >= 11'd38)
+        byte_source <= BYTE_RECEIVED;
+      else if (tx_source == SOURCE_UDP && tx_read_address >= 11'd42)
+        byte_source <= BYTE_RESPONSE;
+      else
+        byte_source <= BYTE_HEADER;
+    end
+
+  always_comb
+    case (byte_source)
+      BYTE_RECEIVED: tx_read_data = rx_read_data;
+      BYTE_RESPONSE: tx_read_data = response_read_data;
+      default:       tx_read_data = header_byte_q;
+    endcase
+
+  assign rx_read_address = tx_state == TX_SEND && tx_source == SOURCE_ICMP ? tx_read_address : read_address;
+  assign response_read_address = tx_read_address - 11'd42;
+
+endmodule
