@@ -22,4 +22,15 @@ rtl/snapshot_buffer.sv
 rtl/power_monitor.sv
 rtl/control.sv
 rtl/jtag_register_bridge.sv
+rtl/bus_synchronizer.sv
+rtl/rgmii_receiver.sv
+rtl/mac_receiver.sv
+rtl/mac_transmitter.sv
+rtl/rgmii_transmitter.sv
+rtl/host_protocol.sv
+rtl/command_engine.sv
+rtl/host_port.sv
+rtl/host_crossing.sv
+rtl/host_executor.sv
+rtl/register_arbiter.sv
 rtl/ussuri_bf_top.sv

@@ -1,6 +1,9 @@
 module ussuri_bf_top
   import ussuri_pkg::*;
-(
+#(
+  parameter int HOST_HOLD_OFF_CYCLES = 2 ** 21,
+  parameter int PHY_RESET_CYCLES = 2 ** 20
+) (
   input  logic       ref_clk,
   input  logic       board_sync,
 
@@ -234,28 +237,101 @@ module ussuri_bf_top
   logic        register_ready;
   logic        register_read_valid;
   logic [31:0] register_read_data;
-
-  // register port: the JTAG bridge until the host port is built
   logic        register_request;
   logic        register_write;
   logic [15:0] register_address;
   logic [31:0] register_write_data;
+  logic        register_replay;
+
+  // register port masters: the JTAG bridge and the host executor
+  logic        jtag_request;
+  logic        jtag_write;
+  logic [15:0] jtag_address;
+  logic [31:0] jtag_write_data;
+  logic        jtag_ready;
+  logic        jtag_read_valid;
+  logic [31:0] jtag_read_data;
 
   jtag_register_bridge jtag_bridge (
     .array_clk          (array_clk),
     .power_on_reset     (power_on_reset),
+    .register_request   (jtag_request),
+    .register_write     (jtag_write),
+    .register_address   (jtag_address),
+    .register_write_data(jtag_write_data),
+    .register_ready     (jtag_ready),
+    .register_read_valid(jtag_read_valid),
+    .register_read_data (jtag_read_data)
+  );
+
+  logic        host_request;
+  logic        host_write;
+  logic [15:0] host_address;
+  logic [31:0] host_write_data;
+  logic        host_replay;
+  logic        host_ready;
+  logic        host_read_valid;
+  logic [31:0] host_read_data;
+
+  register_arbiter arbiter (
+    .array_clk          (array_clk),
+    .array_reset        (array_reset),
+    .jtag_request       (jtag_request),
+    .jtag_write         (jtag_write),
+    .jtag_address       (jtag_address),
+    .jtag_write_data    (jtag_write_data),
+    .jtag_ready         (jtag_ready),
+    .jtag_read_valid    (jtag_read_valid),
+    .jtag_read_data     (jtag_read_data),
+    .host_request       (host_request),
+    .host_write         (host_write),
+    .host_address       (host_address),
+    .host_write_data    (host_write_data),
+    .host_replay        (host_replay),
+    .host_ready         (host_ready),
+    .host_read_valid    (host_read_valid),
+    .host_read_data     (host_read_data),
     .register_request   (register_request),
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),
+    .register_replay    (register_replay),
     .register_ready     (register_ready),
     .register_read_valid(register_read_valid),
     .register_read_data (register_read_data)
   );
 
-  // ports of the host port, snapshot buffer and power monitor are tied off
-  // until those units are built
-  /* verilator lint_off PINCONNECTEMPTY */
+  // host executor ports of control, the snapshot buffer and the power monitor
+  logic        replay_command;
+  logic        host_activate;
+  logic        host_activate_bank;
+  logic        host_activate_cancel;
+  logic        activation_done;
+  logic        host_weight_write;
+  logic        host_weight_bank;
+  logic        host_weight_beam;
+  logic [2:0]  host_weight_element;
+  logic        host_weight_part;
+  logic [6:0]  host_weight_pointing;
+  logic [2:0]  host_weight_subband;
+  logic [16:0] host_weight_value;
+  logic        host_weight_refused;
+  logic        snapshot_arm;
+  logic        snapshot_trigger_mode;
+  logic [47:0] snapshot_trigger_index;
+  logic [31:0] snapshot_status;
+  logic [47:0] snapshot_first_index;
+  logic [15:0] power_frames;
+  logic        power_frames_written;
+  logic [31:0] power_period_number;
+  logic [47:0] host_mac;
+  logic [31:0] host_ip;
+  logic [7:0][31:0] host_counter;
+  logic [1:0]  pattern_request;
+
+  assign pattern_request = 2'b00;
+  logic [1:0]  pattern_active;
+
   control control (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
@@ -266,11 +342,11 @@ module ussuri_bf_top
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),
-    .register_replay    (1'b0),
+    .register_replay    (register_replay),
     .register_ready     (register_ready),
     .register_read_valid(register_read_valid),
     .register_read_data (register_read_data),
-    .replay_command     (1'b0),
+    .replay_command     (replay_command),
     .epoch_set          (epoch_set),
     .epoch_start        (epoch_start),
     .sync_on_epoch      (sync_on_epoch),
@@ -282,18 +358,18 @@ module ussuri_bf_top
     .frame_pointing     (frame_pointing),
     .frame_shift        (frame_shift),
     .activation_pending (activation_pending),
-    .host_activate      (1'b0),
-    .host_activate_bank (1'b0),
-    .activation_done    (),
-    .host_weight_write  (1'b0),
-    .host_weight_bank   (1'b0),
-    .host_weight_beam   (1'b0),
-    .host_weight_element('0),
-    .host_weight_part   (1'b0),
-    .host_weight_pointing('0),
-    .host_weight_subband('0),
-    .host_weight_value  ('0),
-    .host_weight_refused(),
+    .host_activate(host_activate),
+    .host_activate_bank(host_activate_bank),
+    .activation_done(activation_done),
+    .host_weight_write(host_weight_write),
+    .host_weight_bank(host_weight_bank),
+    .host_weight_beam(host_weight_beam),
+    .host_weight_element(host_weight_element),
+    .host_weight_part(host_weight_part),
+    .host_weight_pointing(host_weight_pointing),
+    .host_weight_subband(host_weight_subband),
+    .host_weight_value(host_weight_value),
+    .host_weight_refused(host_weight_refused),
     .weight_write       (weight_write),
     .weight_write_part  (weight_write_part),
     .weight_bank        (weight_bank),
@@ -315,19 +391,19 @@ module ussuri_bf_top
     .spi_sdio_enable    (spi_sdio_enable),
     .spi_sdio_in        (adc_spi_sdio),
     .converter_reset    ({adc_b_reset, adc_a_reset}),
-    .pattern_request    (2'b00),
-    .pattern_active     (),
-    .snapshot_arm       (),
-    .snapshot_trigger_mode(),
-    .snapshot_trigger_index(),
-    .snapshot_status    ('0),
-    .snapshot_first_index('0),
-    .power_frames       (),
-    .power_frames_written(),
-    .power_period_number('0),
-    .host_mac           (),
-    .host_ip            (),
-    .host_counter       ('0),
+    .pattern_request    (pattern_request),
+    .pattern_active(pattern_active),
+    .snapshot_arm(snapshot_arm),
+    .snapshot_trigger_mode(snapshot_trigger_mode),
+    .snapshot_trigger_index(snapshot_trigger_index),
+    .snapshot_status(snapshot_status),
+    .snapshot_first_index(snapshot_first_index),
+    .power_frames(power_frames),
+    .power_frames_written(power_frames_written),
+    .power_period_number(power_period_number),
+    .host_mac(host_mac),
+    .host_ip(host_ip),
+    .host_counter(host_counter),
     .capture_locked     (capture_locked),
     .capture_aligned    (capture_aligned),
     .phase_alarm        (phase_alarm),
@@ -344,7 +420,6 @@ module ussuri_bf_top
     .output_underrun    (output_underrun),
     .frame_lost         (frame_lost)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   assign adc_spi_sdio = spi_sdio_enable ? spi_sdio_out : 1'bz;
 
@@ -606,11 +681,181 @@ module ussuri_bf_top
   // status
   assign status_led = {epoch_set, capture_aligned[1], capture_aligned[0], array_pll_locked};
 
-  // idle levels of ports whose units are not built
-  assign rgmii_txc = 1'b0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd = 4'd0;
-  assign phy_mdc = 1'b0;
-  assign phy_reset_n = 1'b0;
+  // snapshot buffer and power monitor
+  logic        snapshot_read_enable;
+  logic [13:0] snapshot_read_word;
+  logic        snapshot_read_busy;
+  logic [31:0] snapshot_read_data;
+  logic        power_read_start;
+  logic        power_read_enable;
+  logic [5:0]  power_read_word;
+  logic [31:0] power_read_data;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  snapshot_buffer snapshot (
+    .array_clk      (array_clk),
+    .power_on_reset (power_on_reset),
+    .array_reset    (array_reset),
+    .epoch_set      (epoch_set),
+    .epoch_start    (epoch_start),
+    .epoch_cycle    (epoch_cycle),
+    .raw_sample     (raw_sample),
+    .raw_valid      (raw_valid),
+    .arm            (snapshot_arm),
+    .trigger_mode   (snapshot_trigger_mode),
+    .trigger_index  (snapshot_trigger_index),
+    .read_busy      (snapshot_read_busy),
+    .read_enable    (snapshot_read_enable),
+    .read_word      (snapshot_read_word),
+    .read_data      (snapshot_read_data),
+    .read_data_valid(),
+    .status         (snapshot_status),
+    .first_index    (snapshot_first_index)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  power_monitor power (
+    .array_clk     (array_clk),
+    .power_on_reset(power_on_reset),
+    .array_reset   (array_reset),
+    .epoch_start   (epoch_start),
+    .beam_first    (beam_first),
+    .beam_valid    (beam_valid),
+    .beam_subband  (beam_subband),
+    .beam_i        (beam_i),
+    .beam_q        (beam_q),
+    .beam_bank     (beam_bank[0]),
+    .beam_pointing (beam_pointing),
+    .beam_tag      (beam_tag[0]),
+    .frames        (power_frames),
+    .frames_written(power_frames_written),
+    .read_start    (power_read_start),
+    .read_enable   (power_read_enable),
+    .read_word     (power_read_word),
+    .read_data     (power_read_data),
+    .period_number (power_period_number)
+  );
+
+  // host port: Ethernet and RGMII receive domains, and the crossing to the array
+  logic ethernet_reset_request;
+  logic receive_reset_request;
+  logic phy_reset_request;
+  logic ethernet_reset;
+  logic command_write;
+  logic [35:0] command_entry;
+  logic command_ready;
+  logic answer_valid;
+  logic [35:0] answer_entry;
+  logic answer_read;
+  logic crossing_running;
+  logic command_valid;
+  logic [35:0] command_head;
+  logic command_read;
+  logic answer_write;
+  logic [35:0] answer_entry_in;
+  logic answer_ready;
+  logic crossing_clear;
+
+  assign phy_reset_request = !board_reset_n || !ethernet_pll_locked;
+  assign ethernet_reset_request = phy_reset_request || reset_request[4];
+  assign receive_reset_request = phy_reset_request || reset_request[5];
+
+  host_crossing crossing (
+    .ethernet_clk          (ethernet_clk),
+    .ethernet_reset_request(ethernet_reset_request),
+    .ethernet_reset        (ethernet_reset),
+    .command_ready         (command_ready),
+    .command_write         (command_write),
+    .command_entry         (command_entry),
+    .answer_valid          (answer_valid),
+    .answer_entry          (answer_entry),
+    .answer_read           (answer_read),
+    .crossing_running      (crossing_running),
+    .array_clk             (array_clk),
+    .array_reset           (array_reset),
+    .power_on_reset        (power_on_reset),
+    .command_valid         (command_valid),
+    .command_head          (command_head),
+    .command_read          (command_read),
+    .answer_write          (answer_write),
+    .answer_entry_in       (answer_entry_in),
+    .answer_ready          (answer_ready),
+    .crossing_clear        (crossing_clear)
+  );
+
+  host_port #(
+    .HOST_HOLD_OFF_CYCLES(HOST_HOLD_OFF_CYCLES),
+    .PHY_RESET_CYCLES    (PHY_RESET_CYCLES)
+  ) host (
+    .ethernet_clk         (ethernet_clk),
+    .rgmii_rxc            (rgmii_rxc),
+    .array_clk            (array_clk),
+    .power_on_reset       (power_on_reset),
+    .ethernet_reset       (ethernet_reset),
+    .receive_reset_request(receive_reset_request),
+    .phy_reset_request    (phy_reset_request),
+    .rgmii_rx_ctl         (rgmii_rx_ctl),
+    .rgmii_rxd            (rgmii_rxd),
+    .rgmii_txc            (rgmii_txc),
+    .rgmii_tx_ctl         (rgmii_tx_ctl),
+    .rgmii_txd            (rgmii_txd),
+    .phy_reset_n          (phy_reset_n),
+    .phy_mdc              (phy_mdc),
+    .phy_mdio             (phy_mdio),
+    .host_mac             (host_mac),
+    .host_ip              (host_ip),
+    .host_counter         (host_counter),
+    .command_write        (command_write),
+    .command_entry        (command_entry),
+    .command_ready        (command_ready),
+    .answer_valid         (answer_valid),
+    .answer_entry         (answer_entry),
+    .answer_read          (answer_read),
+    .crossing_running     (crossing_running)
+  );
+
+  host_executor executor (
+    .array_clk           (array_clk),
+    .array_reset         (array_reset),
+    .power_on_reset      (power_on_reset),
+    .command_valid       (command_valid),
+    .command_head        (command_head),
+    .command_read        (command_read),
+    .answer_write        (answer_write),
+    .answer_entry        (answer_entry_in),
+    .answer_ready        (answer_ready),
+    .crossing_clear      (crossing_clear),
+    .host_request        (host_request),
+    .host_write          (host_write),
+    .host_address        (host_address),
+    .host_write_data     (host_write_data),
+    .host_replay         (host_replay),
+    .host_ready          (host_ready),
+    .host_read_valid     (host_read_valid),
+    .host_read_data      (host_read_data),
+    .replay_command      (replay_command),
+    .host_weight_write   (host_weight_write),
+    .host_weight_bank    (host_weight_bank),
+    .host_weight_beam    (host_weight_beam),
+    .host_weight_element (host_weight_element),
+    .host_weight_part    (host_weight_part),
+    .host_weight_pointing(host_weight_pointing),
+    .host_weight_subband (host_weight_subband),
+    .host_weight_value   (host_weight_value),
+    .host_weight_refused (host_weight_refused),
+    .host_activate       (host_activate),
+    .host_activate_bank  (host_activate_bank),
+    .host_activate_cancel(host_activate_cancel),
+    .activation_done     (activation_done),
+    .snapshot_read_enable(snapshot_read_enable),
+    .snapshot_read_word  (snapshot_read_word),
+    .snapshot_read_busy  (snapshot_read_busy),
+    .snapshot_read_data  (snapshot_read_data),
+    .snapshot_capture    (snapshot_status[31:16]),
+    .power_read_start    (power_read_start),
+    .power_read_enable   (power_read_enable),
+    .power_read_word     (power_read_word),
+    .power_read_data     (power_read_data)
+  );
 
 endmodule
