@@ -122,6 +122,25 @@ def lint_test(simulator):
 
 # raw tap of the element front end
 
+def check_raw_tap(lines, converter, valid, delay, samples, offset=0):
+    raw, raw_valid = model.raw_samples(converter, (valid, valid), [delay] * 8, samples)
+    checked = 0
+    errors = []
+    for epoch_cycle, observed_valid, observed, _, _ in lines:
+        # a log line shows the tap of the cycle before
+        index = epoch_cycle - 1 - FILTER_CYCLE - offset
+        if index < 0 or index >= samples:
+            if observed_valid and epoch_cycle > 2 and offset == 0:
+                errors.append(f"valid raw sample at epoch_cycle {epoch_cycle - 1}, before sample 0")
+            continue
+        expected = int(raw[index, 0]) & 0xFFF
+        if (observed_valid, observed) != (int(raw_valid[index, 0]), expected):
+            errors.append(f"index {index}: ({observed_valid}, {observed}), expected "
+                          f"({int(raw_valid[index, 0])}, {expected})")
+        checked += 1
+    return errors, checked
+
+
 def raw_tap_test(simulator):
     notes = []
     for delay, seed in ((0, 1), (7, 2), (15, 3)):
@@ -138,29 +157,19 @@ def raw_tap_test(simulator):
                                            os.path.join(HERE, "raw_tap_tb.sv")],
                  directory, [f"+dir={directory}", f"+delay={delay}"])
         converter = np.tile(values, (8, 1))
-        raw, raw_valid = model.raw_samples(converter, (valid, valid), [delay] * 8, samples)
-        checked = 0
-        errors = []
-        for line in open(os.path.join(directory, "raw.log")):
-            epoch_cycle, observed_valid, observed, _, _ = (int(field) for field in line.split())
-            # the log line shows the tap of the cycle before
-            index = epoch_cycle - 1 - FILTER_CYCLE
-            if index < 0 or index >= samples:
-                if observed_valid and epoch_cycle > 2:
-                    errors.append(f"valid raw sample at epoch_cycle {epoch_cycle - 1}, before sample 0")
-                continue
-            expected = int(raw[index, 0]) & 0xFFF
-            if (observed_valid, observed) != (int(raw_valid[index, 0]), expected):
-                errors.append(f"index {index}: ({observed_valid}, {observed}), expected "
-                              f"({int(raw_valid[index, 0])}, {expected})")
-            checked += 1
+        lines = [[int(field) for field in line.split()] for line in open(os.path.join(directory, "raw.log"))]
+        errors, checked = check_raw_tap(lines, converter, valid, delay, samples)
         if errors:
             raise Failure(f"delay {delay}: " + summary(errors))
         if checked < samples - FILTER_CYCLE - 2:
             raise Failure(f"delay {delay}: only {checked} samples checked")
+        # negative controls: a delay off by one sample, or the tap one cycle late
+        if not check_raw_tap(lines, converter, valid, delay + 1 if delay < 15 else delay - 1, samples)[0] or \
+                not check_raw_tap(lines, converter, valid, delay, samples, offset=1)[0]:
+            raise Failure(f"delay {delay}: a negative control passed the checks")
         notes.append(f"delay {delay}: {checked}")
     return ("raw sample n is converter sample n - d on epoch_cycle FILTER_CYCLE + n, zero when invalid ("
-            + ", ".join(notes) + " samples)")
+            + ", ".join(notes) + " samples); a delay or cycle off by one fails as it must")
 
 
 # snapshot buffer
