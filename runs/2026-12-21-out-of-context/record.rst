@@ -59,6 +59,19 @@ frequency and worst path.
      - 172.1 MHz (seed 1)
      - Schedule outputs are decoded a cycle early from a 7-bit count instead of
        the 48-bit epoch counter.
+   * - ``snapshot_buffer``
+     - 133 MHz
+     - 141.04 MHz (seed 1)
+     - 141.04 and 139.65 MHz (seeds 1 and 2)
+     - The sample pair read goes from the block's 9-bit port, the element
+       select is the block's output reset, and an OR of eight elements meets
+       the output register; this read path is the worst path.
+   * - ``power_monitor``
+     - 133 MHz
+     - 124.39 MHz (seed 1)
+     - 143.45 and 156.69 MHz (seeds 1 and 2)
+     - The period decision (phase compare against N) fed the pass start and
+       the header writes in one cycle; it is now registered a cycle ahead.
 
 The filterbank and the DFT were run on one seed only. The output framer was
 timed at 136 MHz (array side) and 196 MHz (output side) against 100 and
