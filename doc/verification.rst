@@ -73,7 +73,7 @@ number of cores, or ``CI_JOBS`` where it is set.
      - ``make pack`` (after ``synth``)
      - see below
      - 900
-   * - ``unit-capture``, ``unit-dsp``, ``unit-output``, ``unit-control``
+   * - ``unit-capture``, ``unit-dsp``, ``unit-output``, ``unit-control``, ``unit-mac``
      - the unit testbench runners in ``tb/unit``
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
@@ -314,7 +314,7 @@ check that catches it.
    * - RTL
      - ``lint-slang``, ``lint-verilator``, ``lint-icarus``, the unit
        testbench of the file's unit (``unit-capture``, ``unit-dsp``,
-       ``unit-output`` or ``unit-control``), ``sim``
+       ``unit-output``, ``unit-control`` or ``unit-mac``), ``sim``
    * - constraints
      - ``lpf``, then ``pack`` on the baseline netlist
    * - flow

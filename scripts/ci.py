@@ -106,6 +106,7 @@ def check_definitions(root, build):
         "unit-dsp": ([sys.executable, "tb/unit/dsp/run_dsp_tests.py", "--simulator", "verilator"], 900, parse_sim),
         "unit-output": ([sys.executable, "tb/unit/output/run_tests.py"], 900, parse_sim),
         "unit-control": ([sys.executable, "tb/unit/control/run_tests.py"], 900, parse_sim),
+        "unit-mac": ([sys.executable, "tb/unit/mac/run_tests.py"], 900, parse_sim),
     }
 
 

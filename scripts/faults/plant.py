@@ -24,6 +24,7 @@ UNIT_TESTS = [
     ("unit-dsp", ("polyphase_filter", "dft_", "real_dft", "prototype_pkg")),
     ("unit-output", ("beamformer", "weight_block", "output_", "frame_buffer", "crc32", "lvds_transmitter")),
     ("unit-control", ("control", "jtag_register_bridge")),
+    ("unit-mac", ("rgmii_", "mac_")),
 ]
 
 

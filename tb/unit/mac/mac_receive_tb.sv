@@ -550,6 +550,24 @@ module mac_receive_tb;
     end
     repeat (50) @(posedge ethernet_clk);
 
+    report();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // a run that hangs still reports every check
+  initial begin
+    longint timeout_us;
+    timeout_us = 2000;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    #(timeout_us * 1000000);
+    report();
+    $display("FAIL timeout (%0d us)", timeout_us);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  task automatic report();
     $display("%0d frames sent at the minimum gap", minimum_gap_frames);
     if (content_ok)
       content_detail = $sformatf("%0d of %0d frames delivered byte-exact", delivered, expected_count[GOOD]);
@@ -588,17 +606,9 @@ module mac_receive_tb;
     if (overflow_run && ppm > 0)
       check("overflow_marked", longest_cut_marked, "the over-long frame closed with an error at overflow");
     check("no_unknown", known_ok, "control outputs known after the board reset");
-    $display("%0d symbols sent, %0d frames, %0d ns, deepest buffer fill %0d entries",
-             symbols_sent, frame_id, $time / 1000, deepest);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
-  end
-
-  initial begin
-    #(64'd2_000_000_000);
-    $display("FAIL timeout");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
-  end
+    $display("%0d symbols sent, %0d frames, %0d ns", symbols_sent, frame_id, $time / 1000);
+    if (!overflow_run)
+      $display("deepest buffer fill %0d entries of 16", deepest);
+  endtask
 
 endmodule

@@ -362,9 +362,10 @@ module mac_transmit_tb;
     if (first_after_reset_ps < 0 && reset_release_time > 0)
       first_after_reset_ps = $time - reset_release_time;
 
+  int done_expected = 0;
+
   initial begin
     int lengths [$];
-    int done_expected;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("frames=%d", random_frames));
     begin
@@ -427,6 +428,24 @@ module mac_transmit_tb;
 
     repeat (400) @(posedge ethernet_clk);
 
+    report();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // a run that hangs still reports every check
+  initial begin
+    longint timeout_us;
+    timeout_us = 2000;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    #(timeout_us * 1000000);
+    report();
+    $display("FAIL timeout (%0d us)", timeout_us);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  task automatic report();
     check("tx_preamble", preamble_ok, "seven 0x55 and the SFD before every frame");
     check("tx_data", data_ok && frames_seen > 0, $sformatf("%0d frames at the pins, %0d cut by the reset %s",
                                                             frames_seen, cut_seen, pins_detail));
@@ -447,15 +466,6 @@ module mac_transmit_tb;
           $sformatf("%0d frames received, %0d good, %0d with both buffers full, %0d bad, expected %0d and 1 cut %s",
                     loop_frames, loop_good, loop_full, loop_bad, done_expected, loop_detail));
     check("no_unknown", known_ok, "control outputs known out of reset");
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
-  end
-
-  initial begin
-    #(64'd1_000_000_000);
-    $display("FAIL timeout");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
-  end
+  endtask
 
 endmodule
