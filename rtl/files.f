@@ -20,4 +20,8 @@ rtl/output_framer.sv
 rtl/lvds_transmitter.sv
 rtl/control.sv
 rtl/jtag_register_bridge.sv
+rtl/rgmii_receiver.sv
+rtl/mac_receiver.sv
+rtl/mac_transmitter.sv
+rtl/rgmii_transmitter.sv
 rtl/ussuri_bf_top.sv
