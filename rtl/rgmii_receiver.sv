@@ -123,11 +123,17 @@ module rgmii_receiver (
   logic                 write_enable;
   entry_t               write_entry;
 
-  assign occupancy = write_count - gray_to_binary(read_gray_second);
+  logic [INDEX_WIDTH:0] read_count_seen;
 
-  // a data byte needs two free entries, so the frame can always be closed
-  assign room = occupancy <= (INDEX_WIDTH + 1)'(DEPTH - 2);
-  assign space = occupancy <= (INDEX_WIDTH + 1)'(DEPTH - 1);
+  assign occupancy = write_count - read_count_seen;
+
+  // A data byte needs two free entries, so the frame can always be closed.
+  // Both flags are registered a cycle early and allow for the one write that
+  // cycle can add, which keeps the pointer arithmetic off the write path.
+  always_ff @(posedge rgmii_rxc) begin
+    room <= occupancy <= (INDEX_WIDTH + 1)'(DEPTH - 3);
+    space <= occupancy <= (INDEX_WIDTH + 1)'(DEPTH - 2);
+  end
 
   always_ff @(posedge rgmii_rxc)
     if (write_hold && acknowledged) begin
@@ -135,9 +141,11 @@ module rgmii_receiver (
       write_gray <= '0;
       read_gray_first <= '0;
       read_gray_second <= '0;
+      read_count_seen <= '0;
     end else begin
       read_gray_first <= read_gray;
       read_gray_second <= read_gray_first;
+      read_count_seen <= gray_to_binary(read_gray_second);
       if (write_enable) begin
         write_count <= write_count + 1'b1;
         write_gray <= (write_count + 1'b1) ^ ((write_count + 1'b1) >> 1);

@@ -34,5 +34,6 @@ module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D
       sending <= captured;
     end
 
-  assign Q = SCLK ? sending[0] : sending[1];
+  // the output multiplexer is left out, so the clock drives no logic
+  assign Q = sending[0] ^ sending[1];
 endmodule

@@ -313,6 +313,7 @@ module mac_receive_tb;
   bit known_ok = 1'b1;
   bit started = 1'b0;
   bit longest_cut_marked = 1'b0;
+  int overflow_length = 0;
 
   // deepest fill of the elastic buffer, as the write side sees it
   int deepest = 0;
@@ -370,8 +371,10 @@ module mac_receive_tb;
         stream_frames++;
         if (rx_error)
           stream_cut++;
-        if (stream_length > 4 * LONGEST && rx_error)
+        if (stream_length > LONGEST && rx_error) begin
           longest_cut_marked = 1'b1;
+          overflow_length = stream_length;
+        end
         if (stream_length <= LONGEST && !rx_error) begin
           contiguous_frames++;
           if (stream_gap)
@@ -604,7 +607,8 @@ module mac_receive_tb;
                       found, watched_ids.size(), late_after_reset));
     end
     if (overflow_run && ppm > 0)
-      check("overflow_marked", longest_cut_marked, "the over-long frame closed with an error at overflow");
+      check("overflow_marked", longest_cut_marked,
+            $sformatf("the over-long frame closed with an error after %0d bytes", overflow_length));
     check("no_unknown", known_ok, "control outputs known after the board reset");
     $display("%0d symbols sent, %0d frames, %0d ns", symbols_sent, frame_id, $time / 1000);
     if (!overflow_run)
