@@ -484,3 +484,259 @@ power-on reset.
 The RESET register (Interface, section Register map) pulses the domain reset
 requests. Its pulse counter is cleared only by the power-on reset, so an array
 reset that it requests runs to the end.
+
+RGMII receive domain
+--------------------
+
+The PHY recovers the receive clock from the link partner, so ``rgmii_rxc``
+(pin D13, PCLKT1_0, 125 MHz ±100 ppm) has no fixed relation to
+``ethernet_clk``. It is promoted to a global network and clocks only the five
+IDDRX1F cells of RX_CTL and RXD and the write side of the receive elastic
+buffer: the byte register, the preamble and start of frame delimiter parser,
+the write pointer and the write side of the reset handshake. The PHY is
+assumed to run in RGMII mode with internal receive delay, so the data at the
+pins is centred on both RXC edges.
+
+Each IDDRX1F takes the rising-edge nibble on Q0 and the falling-edge nibble on
+Q1, so a byte is ``{Q1, Q0}`` of the four data cells. RX_DV is the rising-edge
+value of RX_CTL and RX_ER is the exclusive OR of its two values. Outside a
+frame (RX_DV low) RX_ER and the data carry carrier extension or in-band status,
+which are ignored.
+
+The receive reset ``receive_reset_request`` is the OR of the board reset, the
+Ethernet PLL lock loss and RESET bit 5. It is an asynchronous level. The RGMII
+receive logic takes it, together with ``ethernet_reset``, through a
+``sync_reset`` on ``rgmii_rxc``. If the PHY stops RXC the write side simply
+stays in reset until the clock returns.
+
+Receive elastic buffer
+----------------------
+
+The buffer carries the frame bytes from ``rgmii_rxc`` to ``ethernet_clk``. It
+holds 16 entries of 11 bits (the byte, first, last and error) in distributed
+RAM, written on ``rgmii_rxc`` and read asynchronously by the Ethernet side.
+Both pointers are five-bit Gray counts, each taken through two flops on the
+other clock. The preamble and the start of frame delimiter are not written, and
+each byte is written one cycle late, because the last byte is known only when
+RX_DV falls.
+
+The read side starts a frame three cycles after it first sees the frame's
+first entry and then reads one entry per cycle. A frame of up to 1,522 bytes
+therefore leaves the buffer without a gap, and ``rx_valid`` stays high from the
+first byte to the last.
+
+Depth
+~~~~~
+
+Both clocks are 125 MHz ±100 ppm, so their frequencies differ by at most
+200 ppm. Over the longest frame that the receiver accepts (1,522 bytes after
+the delimiter) the two sides drift apart by
+
+.. code-block:: none
+
+   1,522 bytes * 200e-6 = 0.30 byte
+
+The read side sees a new entry two or three of its cycles after it is
+written. When it starts a frame after its three-cycle wait, between five and
+seven entries are therefore written and unread, and the read side sees at
+least two of them. An underflow needs a drift of more than two entries
+(10,000 bytes at 200 ppm). The write side sees the read pointer one cycle
+later than the read side sees the write pointer, because it converts the Gray
+count to binary in a register, and it registers its room flag a cycle early.
+Its view of the fill is at most
+
+.. code-block:: none
+
+   7 unread + 0.3 drift + 4 cycles of read pointer latency = 11.3 entries
+
+It writes a data byte only while its view a cycle earlier showed at most 13
+entries (two free entries after that cycle's own write, one for the byte and
+one for an entry that closes the frame). That leaves 1.7 entries of drift,
+8,500 bytes at 200 ppm, so 16 entries carry every frame up to 1,522 bytes with
+the clocks anywhere in their tolerance. The count is conservative. The drift does not accumulate from frame to
+frame. The read side empties the buffer within eight cycles of the last
+write, and the next frame's first entry is written no earlier than the
+inter-frame gap (64 bit times at a receiver) plus the preamble and delimiter
+later.
+
+In the unit testbench at ±100 ppm and ±200 ppm the write side's view reached
+at most 9 entries. At +1,000 ppm an over-long frame overflowed after 5,832
+bytes, about 5.8 entries of drift, and was closed with an error.
+
+Overflow and errors
+~~~~~~~~~~~~~~~~~~~
+
+When the write side's view leaves no room for a data byte, it writes the held
+byte as the last byte of the frame with the error flag, and drops the rest of
+the frame. RX_ER during a frame does the same. The entry kept free for this
+means that a frame that has started in the buffer is always closed. A frame is
+dropped without a trace only if the buffer is full when its first byte would
+be written, which needs a gap shorter than the 802.3 minimum.
+
+Reset as a unit
+~~~~~~~~~~~~~~~
+
+Either reset (the receive reset or ``ethernet_reset``) sets ``write_hold`` on
+the write side at once, and writing stops. The pointers are then cleared by a
+handshake, so that neither side ever samples a Gray count that jumps:
+
+#. The read side sees ``write_hold`` through two flops and sets
+   ``read_clear``, which holds its read pointer and its copy of the write
+   pointer at zero. An Ethernet reset sets ``read_clear`` directly.
+#. The write side sees ``read_clear`` through two flops, clears its write
+   pointer and its copy of the read pointer, and drops ``write_hold`` once the
+   reset request has ended.
+#. The read side sees ``write_hold`` low and drops ``read_clear``.
+#. The write side sees ``read_clear`` low and starts writing again
+   (``write_running``).
+
+Writes start again only after step 4, so an acknowledge that is still high
+from an earlier reset can only ever clear pointers that are already zero.
+``receive_in_reset`` is high from the moment the read side sees
+``write_running`` low until it sees it high again, so a frame whose preamble
+starts after ``receive_in_reset`` falls is received whole. While
+``receive_in_reset`` is high the read side reads nothing. A frame that had
+already started at the output when the buffer stopped is closed with one byte
+that carries ``rx_last`` and ``rx_error``, so the MAC counts it and drops it.
+A frame none of whose bytes had left the buffer is discarded with the buffer,
+as any frame that arrives during a reset. A frame whose preamble started before
+the write side was running is ignored until RX_DV falls.
+
+Crossing paths
+~~~~~~~~~~~~~~
+
+The names are relative to the ``rgmii_receiver`` instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Class
+     - Launch
+     - Capture
+     - Bound
+   * - ``rgmii_rxc``
+     - ``ethernet_clk``
+     - receive write pointer
+     - ``write_gray*``
+     - ``write_gray_first*``
+     - 7.50 ns
+   * - ``ethernet_clk``
+     - ``rgmii_rxc``
+     - receive read pointer
+     - ``read_gray*``
+     - ``read_gray_first*``
+     - 7.50 ns
+   * - ``rgmii_rxc``
+     - ``ethernet_clk``
+     - synchronizer input
+     - ``write_hold``, ``write_running``
+     - ``hold_seen[0]``, ``running_seen[0]``
+     - reported only
+   * - ``ethernet_clk``
+     - ``rgmii_rxc``
+     - synchronizer input
+     - ``read_clear``, any reset
+     - ``clear_seen[0]``, ``sync_reset.sv``
+     - reported only
+   * - ``rgmii_rxc``
+     - ``ethernet_clk``
+     - buffer memory
+     - ``memory.*``
+     - ``rx_data*``, ``rx_first``, ``rx_last``, ``rx_error``, ``rx_valid``,
+       ``read_count*``, ``read_gray*``, ``in_frame``, ``start_wait*``,
+       ``frame_open``, ``receive_in_reset``
+     - reported only
+
+A pointer's bits must reach the first capture flops within one period of the
+writing clock, so that the sampler sees at most one step of the Gray code. The
+bound leaves 0.5 ns of the 8 ns period for clock skew between the bits, since
+nextpnr leaves clock network delays out. An entry is written at least one
+write cycle before the write pointer step that covers it is launched, and it is
+read two or more read cycles after that step is seen, so the asynchronous read
+of the distributed RAM has no timed path across the domains.
+
+RGMII timing budget
+-------------------
+
+The budgets are at the FPGA pins and at the PHY's internal samplers, for the
+PHY in RGMII mode with internal delay on both directions (Reduced Gigabit
+Media Independent Interface, version 2.0, timing table). Figures marked assumed are not measured or taken from a
+device-specific data sheet here. The IDDRX1F and ODDRX1F figures are those of
+the timing database that nextpnr uses for speed grade 8, at the I/O logic cell.
+The board traces of each direction are assumed matched to within 0.1 ns.
+
+Receive
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - data valid before each RXC edge at the FPGA pins (PHY, assumed)
+     - 1.2 ns
+   * - data valid after each RXC edge at the FPGA pins (PHY, assumed)
+     - 1.2 ns
+   * - board skew between RXC and the data (assumed)
+     - ±0.1 ns
+   * - IDDRX1F setup at the cell
+     - 0.305 ns
+   * - IDDRX1F hold at the cell
+     - 0.197 ns
+   * - RXC high or low time (RGMII v2.0, 45 % of 8 ns), against the IDDRX1F
+       minimum clock pulse width of 2.0 ns
+     - 3.6 ns
+
+Let Δ be the delay from the RXC pin through the global network to the I/O
+logic clock, less the delay from a data pin to its I/O logic input. The
+window closes when
+
+.. code-block:: none
+
+   setup:  1.2 - 0.1 + Δ >= 0.305   so Δ >= -0.80 ns
+   hold:   1.2 - 0.1 - Δ >= 0.197   so Δ <= +0.90 ns
+
+nextpnr models clock networks as zero delay, so Δ is not reported by the
+tools used here. It must come from the vendor's timing model or a measurement
+on the board. If Δ is outside the range, a DELAYF with a fixed tap value
+(25 ps per tap, up to 3.2 ns) on each of the five inputs moves the data into
+the window without changing the RTL around it. This is a known open item of
+the budget.
+
+Transmit
+~~~~~~~~
+
+TXC comes from an ODDRX1F that sends 1 then 0, in the same bank and on the
+same clock as the five data cells, so clock and data leave edge-aligned and
+the PHY's internal transmit delay centres the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ODDRX1F clock to output at the cell
+     - 0.739 to 0.743 ns
+   * - skew between TXC and the data at the FPGA pins, same bank, same I/O
+       type (assumed)
+     - ±0.2 ns
+   * - board skew between TXC and the data (assumed)
+     - ±0.1 ns
+   * - TXC high or low time (ODDRX1F from the 50 % PLL output, assumed)
+     - 3.8 ns
+   * - PHY transmit delay (assumed)
+     - 1.8 to 2.2 ns
+   * - PHY sampler setup and hold (RGMII v2.0 receive figures, assumed to hold
+       at the internal sampler)
+     - 1.0 ns each
+
+.. code-block:: none
+
+   setup:  1.8 - 0.2 - 0.1 = 1.5 ns  >= 1.0 ns, margin 0.5 ns
+   hold:   3.8 - 2.2 - 0.2 - 0.1 = 1.3 ns  >= 1.0 ns, margin 0.3 ns
+
+The equal clock-to-output delays of the six ODDRX1F cells cancel. TXC runs
+through an Ethernet reset, because the ODDRX1F cells are not reset and only
+the registers in front of them are.
