@@ -60,6 +60,7 @@ ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133
 	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133
 	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133
+	FILES=$(CURDIR)/tb/unit/mac/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh mac_layer 167
 
 # every result from the committed files
 release: lint refmodel sim ooc pnr-seeds model
