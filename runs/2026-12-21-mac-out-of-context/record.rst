@@ -17,24 +17,30 @@ each seed.
 
    * - Clock
      - Target
-     - First version (seeds 1 to 3)
+     - First version
+     - Room flags registered (seeds 1 to 3)
      - Final version (seeds 1 to 3)
-     - Cause and fix
    * - ``rgmii_rxc``
      - 167 MHz
+     - 181.5 MHz (seed 1)
      - 180.0, 189.1, 207.2 MHz
      - 245.2, 241.4, 250.5 MHz
-     - The write side converted the read pointer from Gray code, subtracted
-       it and compared the fill in front of the write enable of the
-       distributed RAM. The conversion now has its own register and both room
-       flags are registered a cycle early with one entry of allowance.
    * - ``ethernet_clk``
      - 167 MHz
+     - 197.2 MHz (seed 1)
      - 197.4, 196.3, 194.3 MHz
      - 230.5, 227.6, 213.0 MHz
-     - No change to the Ethernet-side logic; the figures move with placement.
-       The worst paths are the frame verdict into the stored length and the
-       transmit request into the frame counters.
+
+In the first version the write side converted the read pointer from Gray code,
+subtracted it from the write count and compared the fill in front of the write
+enable of the distributed RAM. Registering the two room flags a cycle early,
+with one entry of allowance for that cycle's write, took the compare off the
+write path, and the worst path then ran from the second synchronizer flop
+through the conversion into the flags. The conversion now has its own
+register, at the cost of one more cycle of read pointer latency on the write
+side. The Ethernet-side logic did not change; its figures move with placement,
+and its worst paths are the frame verdict into the stored length and the
+transmit request into the frame counters.
 
 Utilization of the final version: 464 logic LUT4, 90 carry LUT4 and 12 LUT4
 of distributed RAM before packing (618 slices' combinational halves after
