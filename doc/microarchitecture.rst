@@ -358,3 +358,107 @@ The filterbank's tag is complete only on the last output cycle of its frame
 the frame's last sample. ``real_dft`` takes the tag at branch 15 and presents a
 complete tag with its ``out_first``. The filterbank starts a new epoch when
 ``in_first`` carries timestamp 0, which happens only when an epoch is set.
+
+RGMII MAC
+---------
+
+The MAC layer of the host port has four modules. ``rgmii_receiver`` decodes the
+pins, strips the preamble and the start of frame delimiter and carries the
+bytes through the receive elastic buffer into ``ethernet_clk`` (clock and reset
+plan, sections RGMII receive domain and Receive elastic buffer).
+``mac_receiver`` checks each frame and keeps good frames in two buffers for the
+protocol logic. ``mac_transmitter`` frames a packet read from its source, and
+``rgmii_transmitter`` drives the pins.
+
+Receive byte stream
+~~~~~~~~~~~~~~~~~~~
+
+``rgmii_receiver`` delivers a frame from the destination address to the last
+FCS byte, one byte per cycle without a gap for frames of up to 1,522 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``rx_valid``
+     - ``rx_data`` holds a byte
+   * - ``rx_first``, ``rx_last``
+     - first and last byte of a frame; both are high on a one-byte frame
+   * - ``rx_error``
+     - with ``rx_last`` only: the frame was cut by RX_ER, by a buffer overflow
+       or by a receive reset, and its last byte may not be a frame byte
+   * - ``receive_in_reset``
+     - the buffer is held in reset; nothing but the byte that closes a cut
+       frame is delivered while it is high
+
+Frame checks
+~~~~~~~~~~~~
+
+``mac_receiver`` counts the frame bytes and runs the CRC-32 of IEEE 802.3
+over all of them, FCS included. A frame is good when the register ends on the
+residue ``0xDEBB20E3``. The verdict is taken in the cycle after the last byte,
+and exactly one counter pulses for each frame, in the first matching row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Counter
+   * - both buffers held when its first byte arrives
+     - ``count_too_long``
+   * - more than 1,522 bytes with the FCS
+     - ``count_too_long``
+   * - closed with ``rx_error``
+     - ``count_bad_fcs``
+   * - fewer than 64 bytes with the FCS
+     - ``count_runt``
+   * - FCS wrong
+     - ``count_bad_fcs``
+   * - otherwise
+     - ``count_good``, and the frame is kept
+
+Frame buffers
+~~~~~~~~~~~~~
+
+The two buffers of 2,048 bytes share one 4,096-byte memory (two DP16KD), with
+the buffer index as the top address bit. A frame is written into the buffer
+that is to be read next if that one is free, otherwise into the other, so
+frames are read in arrival order. A dropped frame frees its buffer in the
+verdict cycle. ``rx_frame_ready`` and ``rx_frame_length`` (FCS removed, 60 to
+1,518) describe the oldest kept frame. ``rx_read_data`` is the byte at
+``rx_read_address`` of that frame one cycle later, and ``rx_frame_release``
+frees it and presents the next kept frame in the following cycle.
+
+Two buffers let one frame arrive while the previous one is processed. A
+consumer that reads every byte at one per cycle needs as long as the frame
+took on the wire, so after a long frame and a short one the third frame may
+find both buffers held and is dropped and counted. The command protocol keeps
+one request outstanding, so this does not occur with a single host.
+
+Transmit
+~~~~~~~~
+
+A source holds ``tx_request`` high with ``tx_length`` (14 to 1,514, not
+checked) while ``mac_transmitter`` is idle. The transmitter takes the request
+in the first cycle it is idle and the gap has passed, and it sends seven
+preamble bytes, the delimiter, the frame read from the source, zero padding up
+to 60 bytes and the FCS. It reads one byte per cycle: ``tx_read_address`` is
+the byte that leaves ``txd_byte`` two cycles later, and the source returns its
+data one cycle after the address. ``tx_done`` pulses in the first cycle after
+the last FCS byte has left ``txd_byte``, and ``tx_enable`` stays low for 12
+cycles after each frame. The source keeps the frame unchanged until
+``tx_done`` and lowers ``tx_request`` within 11 cycles of it unless it has the
+next frame ready, in which case that frame follows after exactly 12 idle
+bytes. ``rgmii_transmitter`` registers ``txd_byte`` and ``tx_enable`` and
+sends them through ODDRX1F cells, the low nibble while TXC is high, so a byte
+reaches the pins two cycles after it appears on ``txd_byte``.
+
+Resets
+~~~~~~
+
+``ethernet_reset`` clears ``mac_receiver`` (buffers, kept frames and the frame
+in progress, which is not counted), ``mac_transmitter`` (a frame in progress is
+cut at the pins) and the read side of the receive buffer. A request held
+through the reset is taken in the first cycle after it. The receive reset
+holds only the elastic buffer, and ``mac_receiver`` keeps running.
