@@ -373,3 +373,84 @@ CI check and fails its row until a check for it exists.
 
 A mutant simulation that hangs is stopped by the ``sim`` time-out and counts as
 caught, but it holds its cores until then.
+
+MAC unit testbench
+------------------
+
+``tb/unit/mac/run_tests.py`` lints each MAC module alone (Verilator ``-Wall``,
+slang and Icarus) and runs two testbenches. ``mac_receive_tb`` drives
+``rgmii_receiver`` and ``mac_receiver`` at the pins, with the data 2 ns ahead of
+each RXC edge as a PHY with internal delay gives it, and with the receive clock
+offset from ``ethernet_clk`` so that the phase between them drifts through
+every value. Frames are random, back to back at the 12-byte gap wherever the
+consumer can keep up (the run prints how many), and include the shortest and
+longest frames, bad FCS, runts, too long frames, RX_ER in a frame and in a
+preamble, a one-byte preamble, gaps of 8 bytes, both buffers full, a receive
+reset and an Ethernet reset in mid-frame, and a frame whose preamble starts at
+the first RXC edge after each reset. A consumer reads every kept frame. The
+FCS of the frames is computed by the testbench, whose CRC is checked against
+the standard check value ``0xCBF43926``. ``mac_transmit_tb`` decodes the pins
+of ``mac_transmitter`` and ``rgmii_transmitter`` 2 ns after each TXC edge and
+loops them into a second receive path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+   * - ``receive_plus_100ppm``, ``receive_minus_100ppm``
+     - RXC at +100 and -100 ppm
+   * - ``receive_plus_200ppm``, ``receive_minus_200ppm``
+     - RXC at +200 and -200 ppm, both clocks at opposite ends of their tolerance
+   * - ``receive_overflow_plus_1000ppm``, ``receive_underflow_minus_1000ppm``
+     - a 12,000-byte frame at ±1,000 ppm, which overflows or underflows the buffer
+   * - ``receive_four_state``, ``transmit_four_state``
+     - short runs in Icarus
+   * - ``transmit``
+     - 31 frames back to back, 4 after pauses, an Ethernet reset in mid-frame
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``good_frames``
+     - every good frame read from the buffers byte-exact, with its length, in
+       order, and no other frame
+   * - ``count_good``, ``count_bad_fcs``, ``count_runt``, ``count_too_long``
+     - each counter equals the frames of its class
+   * - ``count_pulses``
+     - one cycle per pulse, one counter at a time
+   * - ``stream_framing``, ``stream_contiguous``
+     - the byte stream out of the elastic buffer opens and closes every frame,
+       carries the error flag only on a last byte, and has no gap inside a frame
+       of up to 1,522 bytes
+   * - ``cut_marked``, ``overflow_marked``
+     - the frames cut by RX_ER, a receive reset or an overflow, and only they,
+       close with ``rx_error``
+   * - ``reset_quiet``, ``reset_taken``, ``first_after_reset``
+     - no transfer while in reset except the closing byte, every receive reset
+       holds the buffer, and the frames sent at the first edge after a reset
+       are delivered
+   * - ``tx_preamble``, ``tx_data``, ``tx_padding``, ``tx_fcs``
+     - seven 0x55 and 0xD5, the source bytes, zeros up to 60 bytes, the FCS
+   * - ``tx_gap``, ``tx_control``, ``tx_clock``, ``tx_edge_aligned``
+     - at least 12 idle bytes (exactly 12 back to back), TX_CTL equal on both
+       edges, TXC at 8 ns and 4 ns high, data changing only on TXC edges and
+       frames starting on a rising one
+   * - ``tx_done``, ``tx_reset``, ``loopback``
+     - one pulse per frame in the cycle after its last byte, a frame cut by the
+       reset and the next one at the pins 32 ns after it, every frame received
+       back with its FCS
+   * - ``no_unknown``, ``crc_reference``
+     - control outputs known after reset, the testbench CRC
+
+``run_tests.py --mutants`` shows each check failing once. It copies one file
+with one planted fault, runs a short Icarus run and passes only if the named
+check fails. The faults are in the RTL except two in the receive testbench: a
+wrong expected check value for ``crc_reference``, and for
+``first_after_reset`` a frame sent two cycles after the reset starts instead
+of after ``receive_in_reset`` falls. The RTL faults that were tried for
+``first_after_reset`` (``receive_in_reset`` falling before the write side
+runs) are absorbed by the two-cycle latency of the input registers, so the
+check cannot tell them from the design.
