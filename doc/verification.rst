@@ -403,7 +403,7 @@ loops them into a second receive path.
    * - ``receive_plus_200ppm``, ``receive_minus_200ppm``
      - RXC at +200 and -200 ppm, both clocks at opposite ends of their tolerance
    * - ``receive_overflow_plus_1000ppm``, ``receive_underflow_minus_1000ppm``
-     - a 12,000-byte frame at ±1,000 ppm, which overflows or underflows the buffer
+     - a 12,000-byte frame at ±1,000 ppm, far past the drift the buffer absorbs
    * - ``receive_four_state``, ``transmit_four_state``
      - short runs in Icarus
    * - ``transmit``
