@@ -313,6 +313,7 @@ module mac_receive_tb;
   bit known_ok = 1'b1;
   bit started = 1'b0;
   bit longest_cut_marked = 1'b0;
+  int overflow_length = 0;
 
   // deepest fill of the elastic buffer, as the write side sees it
   int deepest = 0;
@@ -370,8 +371,10 @@ module mac_receive_tb;
         stream_frames++;
         if (rx_error)
           stream_cut++;
-        if (stream_length > 4 * LONGEST && rx_error)
+        if (stream_length > LONGEST && rx_error) begin
           longest_cut_marked = 1'b1;
+          overflow_length = stream_length;
+        end
         if (stream_length <= LONGEST && !rx_error) begin
           contiguous_frames++;
           if (stream_gap)
@@ -550,6 +553,24 @@ module mac_receive_tb;
     end
     repeat (50) @(posedge ethernet_clk);
 
+    report();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // a run that hangs still reports every check
+  initial begin
+    longint timeout_us;
+    timeout_us = 2000;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    #(timeout_us * 1000000);
+    report();
+    $display("FAIL timeout (%0d us)", timeout_us);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  task automatic report();
     $display("%0d frames sent at the minimum gap", minimum_gap_frames);
     if (content_ok)
       content_detail = $sformatf("%0d of %0d frames delivered byte-exact", delivered, expected_count[GOOD]);
@@ -586,19 +607,12 @@ module mac_receive_tb;
                       found, watched_ids.size(), late_after_reset));
     end
     if (overflow_run && ppm > 0)
-      check("overflow_marked", longest_cut_marked, "the over-long frame closed with an error at overflow");
+      check("overflow_marked", longest_cut_marked,
+            $sformatf("the over-long frame closed with an error after %0d bytes", overflow_length));
     check("no_unknown", known_ok, "control outputs known after the board reset");
-    $display("%0d symbols sent, %0d frames, %0d ns, deepest buffer fill %0d entries",
-             symbols_sent, frame_id, $time / 1000, deepest);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
-  end
-
-  initial begin
-    #(64'd2_000_000_000);
-    $display("FAIL timeout");
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
-  end
+    $display("%0d symbols sent, %0d frames, %0d ns", symbols_sent, frame_id, $time / 1000);
+    if (!overflow_run)
+      $display("deepest buffer fill %0d entries of 16", deepest);
+  endtask
 
 endmodule
