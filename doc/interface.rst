@@ -221,10 +221,11 @@ Register map
 ------------
 
 Registers are 32 bits wide at word addresses. Configuration registers, EVENTS
-and the counters WEIGHT_REFUSED, SYNC_MISMATCH and FRAMES_LOST are reset only at
-power-on, never by an array reset. PATTERN_ERRORS is also cleared by an array
-reset, and LOSS and JOIN follow the specification, section Element validity.
-Unused bits, write-only registers and unassigned addresses read as zero.
+and the counters WEIGHT_REFUSED, SYNC_MISMATCH, FRAMES_LOST and REPLAYED are
+reset only at power-on, never by an array reset. PATTERN_ERRORS is also cleared
+by an array reset, HOST_COUNTERS by an Ethernet reset, and LOSS and JOIN follow
+the specification, section Element validity. Every counter saturates. Unused
+bits, write-only registers and unassigned addresses read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -261,15 +262,21 @@ Unused bits, write-only registers and unassigned addresses read as zero.
        written in time), bit 1 underrun B, bit 2 sync mismatch, bit 3
        weight write refused, bit 4 bit clock lost A, bit 5 bit clock lost B,
        bit 6 frame lock lost A, bit 7 frame lock lost B, bit 8 output
-       underrun
+       underrun, bit 9 SPI command ignored (written while busy)
    * - ``0x004``
      - RESET
      - WO
      -
-     - a write with any of bits 4:0 set pulses those domain resets for 16 array
+     - a write with any of bits 5:0 set pulses those domain resets for 16 array
        cycles: bit 0 capture A, bit 1 capture B, bit 2 array, bit 3 output,
-       bit 4 Ethernet; a write during a pulse adds its bits and restarts the
-       16 cycles
+       bit 4 Ethernet, bit 5 RGMII receive; a write during a pulse adds its
+       bits and restarts the 16 cycles
+   * - ``0x005``
+     - REPLAYED
+     - RO
+     - 0
+     - count of host commands executed as replays, with their side effects
+       skipped
    * - ``0x008``
      - ACTIVATE
      - WO
@@ -367,7 +374,9 @@ Unused bits, write-only registers and unassigned addresses read as zero.
      - WEIGHT_REFUSED
      - RO
      - 0
-     - count of weight writes refused because they named the active bank
+     - count of weight writes, from WEIGHT_Q or the host, refused because they
+       named the active bank, and of WEIGHT_Q writes refused at a full write
+       slot (below)
    * - ``0x034``
      - SYNC_MISMATCH
      - RO
@@ -379,11 +388,114 @@ Unused bits, write-only registers and unassigned addresses read as zero.
      - 0
      - count of slots sent idle, sent as zeros or not sent while the epoch
        was set
+   * - ``0x040``
+     - SNAPSHOT_CONTROL
+     - WO
+     -
+     - bit 0 arm, bit 1 trigger mode (0 immediate, 1 at the SNAPSHOT_TRIGGER
+       index)
+   * - ``0x041``
+     - SNAPSHOT_TRIGGER_LOW
+     - RW
+     - 0
+     - bits 31:0 of the trigger sample index
+   * - ``0x042``
+     - SNAPSHOT_TRIGGER_HIGH
+     - RW
+     - 0
+     - bits 47:32 of the trigger sample index in bits 15:0
+   * - ``0x043``
+     - SNAPSHOT_STATUS
+     - RO
+     -
+     - bit 0 armed (waiting for the trigger), bit 1 storing, bit 2 complete,
+       bit 3 cut, bits 15:8 elements valid for every stored sample, bits 31:16
+       capture number (incremented at each arm taken)
+   * - ``0x044``
+     - SNAPSHOT_FIRST_LOW
+     - RO
+     -
+     - bits 31:0 of the sample index of the first stored sample
+   * - ``0x045``
+     - SNAPSHOT_FIRST_HIGH
+     - RO
+     -
+     - bits 47:32 of that index in bits 15:0
+   * - ``0x048``
+     - POWER_FRAMES
+     - RW
+     - 6250
+     - bits 15:0 integration period in frames (0 is taken as 1); a write ends
+       the period in progress
+   * - ``0x049``
+     - POWER_STATUS
+     - RO
+     -
+     - number of the latest completed integration period (0 before the first)
+   * - ``0x050``
+     - HOST_MAC_HIGH
+     - RW
+     - ``0x0000_0255``
+     - MAC address byte 0 in bits 15:8 and byte 1 in bits 7:0 (byte 0 is sent
+       first)
+   * - ``0x051``
+     - HOST_MAC_LOW
+     - RW
+     - ``0x4246_0001``
+     - MAC address bytes 2 to 5, byte 2 in bits 31:24
+   * - ``0x052``
+     - HOST_IP
+     - RW
+     - ``0xC0A8_0A02``
+     - IPv4 address (192.168.10.2), first octet in bits 31:24
+   * - ``0x054`` to ``0x05B``
+     - HOST_COUNTERS_0 to 7
+     - RO
+     - 0
+     - received frames: 0 good, 1 dropped for a bad FCS, 2 dropped as runts,
+       3 dropped as too long or at a full buffer, 4 dropped for another
+       destination MAC, 5 dropped for a bad IPv4 header (checksum, version,
+       IHL, fragment or length), 6 dropped for another protocol or UDP port,
+       7 dropped for a bad UDP datagram (checksum, length, magic or count)
+   * - ``0x060``
+     - SPI_COMMAND
+     - WO
+     -
+     - bit 31 converter (0 A, 1 B), bit 30 read, bits 28:16 converter
+       register address, bits 7:0 write data; a write while busy is ignored and
+       sets EVENTS bit 9
+   * - ``0x061``
+     - SPI_STATUS
+     - RO
+     - 0
+     - bit 31 busy (a command waiting or in transfer), bits 7:0 data of the
+       last read
+   * - ``0x062``
+     - CONVERTER_RESET
+     - RW
+     - 0
+     - bit 0 drives ``adc_a_reset``, bit 1 drives ``adc_b_reset``
 
 A weight write takes effect in the bank and location of WEIGHT_ADDRESS at the
 time WEIGHT_Q is written. A pointing or output shift write and a bank activation
 take effect at the next frame boundary of the beamformer, and the frame header
 reports the values actually used.
+
+The host writes weights through a port of its own, one table word (the I or the
+Q part) per cycle, and is told in the same cycle when the word names the active
+bank and is refused. A WEIGHT_Q write that meets a host weight write waits in a
+one-word slot and reaches the table in the first cycle without one, where the
+active bank is checked again. A second WEIGHT_Q write while the slot is held is
+refused and counted. WEIGHT_ADDRESS advances on every WEIGHT_Q write.
+
+An access that belongs to a replayed host command (see the Host command
+protocol) is executed without its side effects. A replayed write does not set
+the resync request (CONTROL bit 0, the other bits are written), does not clear
+EVENTS, pulse RESET, commit WEIGHT_Q or advance WEIGHT_ADDRESS, arm the snapshot
+through SNAPSHOT_CONTROL or start an SPI_COMMAND, and a replayed read of
+PATTERN_ERRORS returns the count without clearing it. REPLAYED counts each
+replayed command once. The converter SPI transfers are described in the
+specification, section Converter SPI.
 
 Requests that meet
 ------------------

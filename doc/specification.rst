@@ -433,3 +433,91 @@ other converter keeps flowing. The budget from loss to valid output is
      - 1.28 us
    * - total
      - 916.64 us, within the 1 ms requirement
+
+Converter SPI
+-------------
+
+Both converters are configured over one 3-wire SPI bus with a shared clock
+(``adc_spi_sclk``) and a shared bidirectional data line (``adc_spi_sdio``), and
+one chip select each (``adc_a_spi_cs_n``, ``adc_b_spi_cs_n``). The host starts a
+transfer with a write of SPI_COMMAND and follows it in SPI_STATUS (Interface,
+section Register map). The converter reset pins are levels set by
+CONVERTER_RESET. The SPI engine and these registers are reset only at power-on,
+so an array reset does not cut a transfer.
+
+A transfer is 24 bits, most significant bit first: the R/W bit (1 for a read),
+W1 and W0 (both 0, one data byte), the 13-bit register address and 8 data bits.
+SCLK is the array clock divided by 8 (12.5 MHz, 80 ns) with a 50 % duty cycle
+and is low between transfers. The FPGA changes SDIO and the chip select only
+with a falling SCLK edge, and the converter samples SDIO on rising edges. Times
+below are at the FPGA pins, from the fall of the chip select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - chip select falls, bit 0 (R/W) driven
+     - 0
+   * - SCLK rises for bit ``k`` (``k`` = 0 to 23)
+     - ``80k + 40`` ns
+   * - SCLK falls and bit ``k + 1`` is driven
+     - ``80k + 80`` ns
+   * - read: SDIO released, the converter drives data bit 7
+     - 1280 ns, after the rise of bit 15
+   * - read: data bit ``7 - j`` sampled by the FPGA
+     - ``1320 + 80j`` ns, the rise of bit ``16 + j``
+   * - chip select rises with the last falling edge
+     - 1920 ns
+   * - chip select high before the next transfer
+     - at least 100 ns
+
+A write of SPI_COMMAND while a command waits or is in transfer is ignored and
+sets EVENTS bit 9. SPI_STATUS bit 31 is high from the write until the chip
+select of that command rises, and the data of a read is in SPI_STATUS bits 7:0
+from then on. A replayed SPI_COMMAND is not sent.
+
+Converter training can ask for the converter's ramp test pattern through a
+request level per converter from its capture domain. The engine writes the
+assumed test-pattern register (address ``0x00D``) with ``0x0F`` when the request
+rises and with ``0x00`` when it falls. A training write goes ahead of a waiting
+command, which is neither ignored nor flagged, but never cuts a transfer
+already on the bus. The pattern is reported active to the converter port from
+the rise of the chip select that ends its write. While a converter is held in
+reset its pattern is taken as off and no training write is sent to it, so a
+standing request is written again after the reset.
+
+The following converter figures are assumed, like the lane timing above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+   * - SCLK frequency
+     - at most 25 MHz
+   * - SDIO setup and hold to the SCLK rising edge
+     - 2 ns each
+   * - SDIO output valid after the SCLK falling edge
+     - at most 10 ns
+   * - chip select setup and hold to SCLK
+     - 2 ns each
+   * - test-pattern register
+     - address ``0x00D``, ``0x0F`` ramp (each sample one more than the
+       previous, wrapping), ``0x00`` normal data
+
+SCLK, SDIO, its output enable and both chip selects leave fabric flops clocked
+on the same array clock edge. With ``d`` the largest difference of their
+clock-to-pin delays plus board skew, the converter sees 40 ns minus ``d`` of
+setup and of hold on every bit and on the chip select, against 2 ns. For a read
+the converter output is valid at most 10 ns after the SCLK falling edge reaches
+it, and the FPGA samples SDIO in an input flop on the array clock edge that
+launches the next rising edge, 40 ns after the edge that launched the falling
+one. With ``o`` the clock-to-pin delay of SCLK, ``i`` the pin-to-flop delay of
+SDIO and ``b`` the board delay out and back, the read setup margin is
+``40 - (o + b + 10 + i)`` ns, and the hold margin is 40 ns plus the converter's
+own output hold, because the converter changes SDIO only after the next falling
+edge. With an allowance of 15 ns for ``o + i``, 2 ns for ``b`` and 5 ns for
+``d``, which is not yet taken from a routed design, the write margins are 33 ns
+and the read setup margin is 13 ns at 12.5 MHz, and SCLK runs at half the
+assumed limit.

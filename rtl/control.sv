@@ -336,6 +336,8 @@ module control
   logic active_bank_next;
   logic pending_bank_next;
   logic activation_pending_next;
+  (* keep *) logic frame_bank_boundary;
+  (* keep *) logic frame_bank_held;
   logic [14:0] weight_address;
   logic [WEIGHT_WIDTH-1:0] weight_i_register;
 
@@ -346,6 +348,12 @@ module control
   assign pending_bank_next = write_activate ? register_write_data[0] :
                              host_activate ? host_activate_bank : pending_bank;
   assign activation_pending_next = write_activate || host_activate || (activation_pending && !beam_first);
+
+  // The two candidates are kept as nets of their own, so the sync decode
+  // selects between them in the last gate before frame_bank.
+  assign frame_bank_boundary = beam_early && !epoch_restart && activation_pending_next ? pending_bank_next :
+                                                                                         active_bank_next;
+  assign frame_bank_held = active_bank_next;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -395,7 +403,7 @@ module control
       pending_bank <= pending_bank_next;
       activation_pending <= activation_pending_next;
       active_bank <= active_bank_next;
-      frame_bank <= beam_first_next && activation_pending_next ? pending_bank_next : active_bank_next;
+      frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;
 
       if (write_weight_address)
         weight_address <= register_write_data[14:0];
@@ -692,8 +700,13 @@ module control
     end
 
   // events and counters, cleared only at power-on
+  // Refusals are counted a cycle late from a register, off the path of the
+  // refusal decode. A read cannot see the difference, because the earliest
+  // read after the refused write samples the count two cycles after it.
   logic [9:0] events;
   logic [9:0] event_set;
+  logic [1:0] refused_late;
+  logic [32:0] refused_sum;
   logic [31:0] weight_refused_count;
   logic [31:0] sync_mismatch_count;
   logic [31:0] frames_lost_count;
@@ -701,18 +714,20 @@ module control
 
   assign event_set = {spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
                       clock_lost_event[0], refusals != 2'd0, sync_mismatch, underrun[1], underrun[0]};
+  assign refused_sum = {1'b0, weight_refused_count} + 33'(refused_late);
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       events <= '0;
+      refused_late <= '0;
       weight_refused_count <= '0;
       sync_mismatch_count <= '0;
       frames_lost_count <= '0;
       replayed_count <= '0;
     end else begin
       events <= (events & ~(events_clear ? register_write_data[9:0] : 10'd0)) | event_set;
-      if (refusals != 2'd0)
-        weight_refused_count <= weight_refused_count > ~32'(refusals) ? '1 : weight_refused_count + 32'(refusals);
+      refused_late <= refusals;
+      weight_refused_count <= refused_sum[32] ? '1 : refused_sum[31:0];
       if (sync_mismatch && sync_mismatch_count != '1)
         sync_mismatch_count <= sync_mismatch_count + 32'd1;
       if (frame_lost && epoch_set && frames_lost_count != '1)

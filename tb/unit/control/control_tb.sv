@@ -266,7 +266,8 @@ module control_tb;
                                         (expected_cycle - FILTER_CYCLE) % 16 == 0),
             $sformatf("filter_first %b at epoch_cycle %0d", filter_first, expected_cycle));
       if (filter_first === 1'b1) begin
-        check(SCHEDULE, filter_tag.timestamp === 48'(expected_cycle - FILTER_CYCLE) && filter_tag.idle === 1'b0,
+        check(SCHEDULE, filter_tag.timestamp === 48'(expected_cycle - FILTER_CYCLE) && filter_tag.idle === 1'b0 &&
+                        filter_tag.epoch_first === (expected_cycle == FILTER_CYCLE),
               $sformatf("timestamp %0d at epoch_cycle %0d", filter_tag.timestamp, expected_cycle));
         held_timestamp = filter_tag.timestamp;
         filter_frames++;
@@ -678,6 +679,8 @@ module control_tb;
     register_map_test();
     host_weight_test();
     host_activation_test();
+    restart_test(1);
+    restart_test(2);
     replay_test();
     spi_test();
     report();
@@ -973,6 +976,38 @@ module control_tb;
     check(HOST_ACTIVATION, activations_done == done + 2, "a register activation was answered");
   endtask
 
+  // A resync whose sync cycle is one or two cycles before a filterbank and a
+  // beamformer frame start of the old epoch: neither start may follow, and a
+  // pending activation waits for the new epoch's first boundary.
+  task automatic restart_test(input int lead);
+    int count;
+    logic bank;
+
+    check(SCHEDULE, (FILTER_CYCLE - 1) % 16 == (BEAM_START - 1) % 16, "frame starts not on one phase");
+    while (!(epoch_cycle >= 48'(BEAM_START) && epoch_cycle[3:0] == 4'(BEAM_START % 16 + 1)))
+      @(negedge clk);
+    bank = !frame_bank;
+    write_register(16'h008, {31'd0, bank});
+    write_register(16'h001, 32'h0000_0003);
+    while (!(epoch_cycle >= 48'(BEAM_START) && epoch_cycle[3:0] == 4'(BEAM_START % 16 - lead - 2)))
+      @(negedge clk);
+    sync_pulse(1);
+    check(SCHEDULE, epoch_start === 1'b1 && epoch_cycle[3:0] === 4'(BEAM_START % 16 - lead),
+          $sformatf("sync cycle at epoch_cycle %0d", epoch_cycle));
+    repeat (3) begin
+      @(negedge clk);
+      check(SCHEDULE, filter_first === 1'b0, "frame start of the old epoch after the restart");
+      check(ACTIVATION, frame_bank === !bank && activation_pending === 1'b1, "bank changed after the restart");
+    end
+    count = 0;
+    while (activation_pending === 1'b1 && count < 200) begin
+      count++;
+      @(negedge clk);
+    end
+    check(ACTIVATION, frame_bank === bank && epoch_cycle === 48'(BEAM_START + 1),
+          $sformatf("activation ended at epoch_cycle %0d", epoch_cycle));
+  endtask
+
   // side effects skipped for a replayed command, and REPLAYED
   task automatic replay_test;
     logic [31:0] value;
@@ -985,9 +1020,9 @@ module control_tb;
     expect_register(REPLAY, 16'h001, 32'h0000_0006);
     write_register(16'h001, 32'h0000_0002);
 
-    // bank 1 is active: a host write to it sets EVENTS bit 3
+    // a host write to the active bank sets EVENTS bit 3
     @(negedge clk);
-    present_host_weight(1'b1, 1'b0, 3'd0, 1'b0, 7'h00, 3'd0, 17'h00001);
+    present_host_weight(frame_bank, 1'b0, 3'd0, 1'b0, 7'h00, 3'd0, 17'h00001);
     @(negedge clk);
     host_weight_write = 1'b0;
     replaying = 1'b1;
@@ -1063,6 +1098,7 @@ module control_tb;
   localparam realtime SPI_SETUP = 2.0;
   localparam realtime SPI_HOLD = 2.0;
   localparam realtime SPI_OUTPUT_DELAY = 10.0;
+  localparam realtime SPI_SELECT_HIGH = 100.0;
 
   logic [7:0] model_registers [2][8192];
   logic model_drive = 1'b0;
@@ -1073,7 +1109,7 @@ module control_tb;
   logic [12:0] model_address = '0;
   logic [23:0] model_frame = '0;
   realtime select_fall_time = 0.0;
-  realtime select_rise_time = 0.0;
+  realtime select_rise_time = -1000.0;
   realtime last_rise_time = 0.0;
   realtime last_fall_time = 0.0;
   realtime last_sdio_change = 0.0;
@@ -1093,6 +1129,8 @@ module control_tb;
   always @(negedge spi_select_n[0] or negedge spi_select_n[1]) begin
     check(SPI_CS, spi_select_n === 2'b10 || spi_select_n === 2'b01, $sformatf("chip selects %b", spi_select_n));
     check(SPI_CS, spi_sclk === 1'b0, "chip select fell with SCLK high");
+    check(SPI_CS, $realtime - select_rise_time >= SPI_SELECT_HIGH,
+          $sformatf("chip select high %0.2f ns between transfers", $realtime - select_rise_time));
     model_converter = spi_select_n[0] === 1'b0 ? 0 : 1;
     model_rises = 0;
     model_frame = '0;
@@ -1172,8 +1210,11 @@ module control_tb;
 
   // pattern_active must follow only after the write's chip select has risen
   always @(posedge pattern_active[0] or posedge pattern_active[1])
-    if (power_on_seen && spi_select_n !== 2'b11)
-      pattern_early++;
+    if (power_on_seen) begin
+      #0.001;
+      if (spi_select_n !== 2'b11)
+        pattern_early++;
+    end
 
   task automatic spi_command(input logic converter, input logic read, input logic [12:0] where, input logic [7:0] data);
     write_register(16'h060, {converter, read, 1'b0, where, 8'd0, data});
