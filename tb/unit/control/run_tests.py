@@ -246,8 +246,26 @@ def simulate(name, runner, plusargs, log):
     return passed, failures, names, output
 
 
+def sync_depth(build, control=CONTROL):
+    """Synthesize control alone and check the LUT levels behind the sync input register."""
+    directory = build / "sync_depth"
+    directory.mkdir(parents=True, exist_ok=True)
+    netlist = directory / "control.json"
+    status, _ = run(["yosys", "-q", "-p", f"read_slang {PACKAGE} {SYNC_BIT} {control} --top control; "
+                     f"synth_ecp5 -top control -nowidelut -json {netlist}"], directory / "synth.log")
+    if status != 0:
+        print(f"FAIL sync_depth: synthesis failed (see {directory / 'synth.log'})")
+        return 0, 1
+    status, output = run([sys.executable, str(HERE / "sync_depth.py"), str(netlist)], directory / "depth.log")
+    print(output.strip().splitlines()[0] if output.strip() else "FAIL sync_depth: no output")
+    return (1, 0) if status == 0 and output.startswith("PASS") else (0, 1)
+
+
 def tests(build):
     passed, failed = lint(build)
+    depth_passed, depth_failed = sync_depth(build)
+    passed += depth_passed
+    failed += depth_failed
     runners = {}
     for name, simulator, bench, plusargs in RUNS:
         key = (simulator, bench)
@@ -327,6 +345,7 @@ def equivalence(build, revision, cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", action="store_true", help="show that each check fails on its planted fault")
+    parser.add_argument("--depth-of", metavar="FILE", help="run only the sync depth check, on another control source")
     parser.add_argument("--against", metavar="REV", help="lockstep comparison with the control of a git revision")
     parser.add_argument("--cycles", type=int, default=2_000_000, help="cycles of the lockstep comparison")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
@@ -337,7 +356,10 @@ def main():
     if not require(["iverilog", "vvp", "verilator", "yosys", "yosys-config"]):
         print("control: 0 passed, 1 failed")
         return 1
-    if args.against:
+    if args.depth_of:
+        passed, failed = sync_depth(build, args.depth_of)
+        print(f"control sync depth: {passed} passed, {failed} failed")
+    elif args.against:
         passed, failed = equivalence(build, args.against, args.cycles)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
