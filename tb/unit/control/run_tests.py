@@ -47,17 +47,27 @@ MUTANTS = [
     (CONTROL, "shift_1 <= 4'd4;", "shift_1 <= 4'd5;", "control_tb", "reset_values"),
     (CONTROL, "      filter_tag <= '0;", "      filter_tag <= 'x;", "control_tb", "no_unknown_output"),
     (CONTROL, "        epoch_cycle <= '0;", "        epoch_cycle <= 48'd1;", "control_tb", "epoch"),
+    (CONTROL, "SCHEDULE_WIDTH'(FILTER_CYCLE - 2)", "SCHEDULE_WIDTH'(FILTER_CYCLE - 1)", "control_tb", "schedule"),
     (CONTROL, "SCHEDULE_WIDTH'(FILTER_CYCLE - 1)", "SCHEDULE_WIDTH'(FILTER_CYCLE)", "control_tb", "schedule"),
+    (CONTROL, "assign filter_first_next = filter_early && !epoch_restart && !sync_sets_epoch;",
+     "assign filter_first_next = filter_early && !sync_sets_epoch;", "control_tb", "schedule"),
+    (CONTROL, "assign beam_first_next = beam_early && !epoch_restart && !sync_sets_epoch;",
+     "assign beam_first_next = beam_early && !sync_sets_epoch;", "control_tb", "activation"),
     (CONTROL, "epoch_cycle[3:0] == 4'hE", "epoch_cycle[3:0] == 4'hD", "control_tb", "sync_on_epoch"),
     (CONTROL, "sync_mismatch <= sync_input && edge_armed && !epoch_armed;", "sync_mismatch <= 1'b0;",
      "control_tb", "sync_mismatch"),
     (CONTROL, "(resync_request && !sync_sets_epoch)", "resync_request", "control_tb", "resync"),
     (CONTROL, "register_read_valid <= read_pending;", "register_read_valid <= register_request && !register_write;",
      "control_tb", "read_latency"),
-    (CONTROL, "weight_write[weight_address[13]] <= 1'b1;", "weight_write[0] <= 1'b1;", "control_tb", "weight_write"),
+    (CONTROL, "weight_write[register_weight_address[13]] <= 1'b1;", "weight_write[0] <= 1'b1;", "control_tb",
+     "weight_write"),
     (CONTROL, "weight_address[14] == frame_bank", "weight_address[14] != frame_bank", "control_tb", "weight_refusal"),
-    (CONTROL, "frame_bank <= beam_first_next && activation_pending_next ? pending_bank_next : active_bank_next;",
-     "frame_bank <= active_bank_next;", "control_tb", "activation"),
+    (CONTROL, "frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;",
+     "frame_bank <= frame_bank_held;", "control_tb", "activation"),
+    (CONTROL, "beam_early && !epoch_restart && activation_pending_next", "beam_early && activation_pending_next",
+     "control_tb", "activation"),
+    (CONTROL, "frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;",
+     "frame_bank <= frame_bank_boundary;", "control_tb", "activation"),
     (CONTROL, "reset_count <= 4'd15;", "reset_count <= 4'd14;", "control_tb", "reset_pulse"),
     (CONTROL, "assign register_ready = !array_reset;", "assign register_ready = 1'b1;", "control_tb", "ready_in_reset"),
     (CONTROL, "    if (power_on_reset) begin\n      resync_request <= 1'b0;",
@@ -66,8 +76,61 @@ MUTANTS = [
      "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
      "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n  assign register_ready = ready_late;",
      "control_tb", "first_cycle_after_reset"),
-    (CONTROL, "pattern_clear[read_address[2:0]] <= 1'b1;", "pattern_clear[0] <= 1'b1;", "control_tb", "pattern_clear"),
+    (CONTROL, "ELEMENTS'(1) << read_address[2:0]", "ELEMENTS'(1)", "control_tb", "pattern_clear"),
     (CONTROL, "      pointing_1 <= '0;", "      pointing_1 <= pointing_1;", "control_tb", "power_on_reset"),
+    (CONTROL, "HOST_IP_DEFAULT = 32'hC0A8_0A02;", "HOST_IP_DEFAULT = 32'hC0A8_0A01;", "control_tb", "register_map"),
+    (CONTROL, "ADDRESS_HOST_COUNTERS[3:0] + 4'd8;", "ADDRESS_HOST_COUNTERS[3:0] + 4'd7;", "control_tb", "register_map"),
+    (CONTROL, "register_write_data[5:0] != 6'd0", "register_write_data[4:0] != 5'd0", "control_tb", "register_map"),
+    (CONTROL, "power_frames_written <= write_power_frames;", "power_frames_written <= 1'b0;", "control_tb",
+     "register_map"),
+    (CONTROL, "snapshot_trigger_mode <= register_write_data[1];", "snapshot_trigger_mode <= register_write_data[0];",
+     "control_tb", "snapshot_arm"),
+    (CONTROL, "assign resync_write = write_control && register_write_data[0] && !register_replay;",
+     "assign resync_write = write_control && register_write_data[0];", "control_tb", "replay"),
+    (CONTROL, "assign events_clear = write_events && !register_replay;", "assign events_clear = write_events;",
+     "control_tb", "replay"),
+    (CONTROL, "assign reset_write = write_reset && !register_replay;", "assign reset_write = write_reset;",
+     "control_tb", "replay"),
+    (CONTROL, "read_pattern_errors && !read_replay", "read_pattern_errors", "control_tb", "replay"),
+    (CONTROL, "assign weight_commit = write_weight_q && !register_replay;", "assign weight_commit = write_weight_q;",
+     "control_tb", "replay"),
+    (CONTROL, "assign snapshot_arm_write = write_snapshot_control && register_write_data[0] && !register_replay;",
+     "assign snapshot_arm_write = write_snapshot_control && register_write_data[0];", "control_tb", "replay"),
+    (CONTROL, "assign spi_command_write = write_spi_command && !register_replay;",
+     "assign spi_command_write = write_spi_command;", "control_tb", "replay"),
+    (CONTROL, "replayed_count <= replayed_count + 32'd1;", "replayed_count <= replayed_count + 32'd2;", "control_tb",
+     "replayed"),
+    (CONTROL, "host_weight_write && host_weight_bank == frame_bank;", "host_weight_write && 1'b0;", "control_tb",
+     "host_weight"),
+    (CONTROL, "weight_write_part <= host_weight_part ? 2'b10 : 2'b01;", "weight_write_part <= 2'b11;", "control_tb",
+     "host_weight"),
+    (CONTROL, "register_weight_request && !host_weight_write && !array_reset;", "register_weight_request && !array_reset;",
+     "control_tb", "weight_slot"),
+    (CONTROL, "assign register_weight_lost = weight_commit && weight_slot_valid && !register_weight_issue;",
+     "assign register_weight_lost = 1'b0;", "control_tb", "weight_slot"),
+    (CONTROL, "activation_done <= activation_waiting && beam_first && activation_pending;",
+     "activation_done <= activation_waiting && activation_pending;", "control_tb", "host_activation"),
+    (CONTROL, "activation_waiting <= host_activate ||", "activation_waiting <= write_activate || host_activate ||",
+     "control_tb", "host_activation"),
+    (CONTROL, "spi_sdio_out <= transfer_bus && transfer_frame[23];", "spi_sdio_out <= transfer_bus && transfer_frame[22];",
+     "control_tb", "spi_frame"),
+    (CONTROL, "spi_sclk <= transfer_bus && transfer_count[2];", "spi_sclk <= transfer_bus && transfer_count[1];",
+     "control_tb", "spi_sclk"),
+    (CONTROL, "SPI_END = 8'(8 * SPI_BITS);", "SPI_END = 8'(8 * SPI_BITS + 4);", "control_tb", "spi_cs"),
+    (CONTROL, "transfer_read && transfer_count[7:3] >= SPI_TURNAROUND);",
+     "transfer_read && transfer_count[7:3] > SPI_TURNAROUND);", "control_tb", "spi_sdio"),
+    (CONTROL, "read_shift <= {read_shift[6:0], sdio_sample};", "read_shift <= {sdio_sample, read_shift[7:1]};",
+     "control_tb", "spi_read"),
+    (CONTROL, "assign spi_busy = command_pending || (transfer_active && transfer_command);",
+     "assign spi_busy = command_pending;", "control_tb", "spi_busy"),
+    (CONTROL, "        if (pattern_due != 2'b00) begin", "        if (pattern_due != 2'b00 && !command_pending) begin",
+     "control_tb", "spi_training"),
+    (CONTROL, "else if (transfer_end && !transfer_command", "else if (transfer_active && !transfer_command",
+     "control_tb", "spi_training"),
+    (CONTROL, "(pattern_wanted ^ pattern_active) & ~converter_reset;", "(pattern_wanted ^ pattern_active);",
+     "control_tb", "spi_training"),
+    (CONTROL, "converter_reset <= register_write_data[1:0];",
+     "converter_reset <= {register_write_data[0], register_write_data[1]};", "control_tb", "converter_reset"),
     (JTAG_MODEL, "assign JTCK = tck;", "assign JTCK = TCK;", "bridge_tb", "jtag_idle"),
     (JTAG_MODEL, "data_shift <= {tdi, data_shift[31:1]};", "data_shift <= {data_shift[30:0], tdi};",
      "bridge_tb", "jtag_idcode"),
@@ -183,8 +246,26 @@ def simulate(name, runner, plusargs, log):
     return passed, failures, names, output
 
 
+def sync_depth(build, control=CONTROL):
+    """Synthesize control alone and check the LUT levels behind the sync input register."""
+    directory = build / "sync_depth"
+    directory.mkdir(parents=True, exist_ok=True)
+    netlist = directory / "control.json"
+    status, _ = run(["yosys", "-q", "-p", f"read_slang {PACKAGE} {SYNC_BIT} {control} --top control; "
+                     f"synth_ecp5 -top control -nowidelut -json {netlist}"], directory / "synth.log")
+    if status != 0:
+        print(f"FAIL sync_depth: synthesis failed (see {directory / 'synth.log'})")
+        return 0, 1
+    status, output = run([sys.executable, str(HERE / "sync_depth.py"), str(netlist)], directory / "depth.log")
+    print(output.strip().splitlines()[0] if output.strip() else "FAIL sync_depth: no output")
+    return (1, 0) if status == 0 and output.startswith("PASS") else (0, 1)
+
+
 def tests(build):
     passed, failed = lint(build)
+    depth_passed, depth_failed = sync_depth(build)
+    passed += depth_passed
+    failed += depth_failed
     runners = {}
     for name, simulator, bench, plusargs in RUNS:
         key = (simulator, bench)
@@ -264,6 +345,7 @@ def equivalence(build, revision, cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", action="store_true", help="show that each check fails on its planted fault")
+    parser.add_argument("--depth-of", metavar="FILE", help="run only the sync depth check, on another control source")
     parser.add_argument("--against", metavar="REV", help="lockstep comparison with the control of a git revision")
     parser.add_argument("--cycles", type=int, default=2_000_000, help="cycles of the lockstep comparison")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
@@ -274,7 +356,10 @@ def main():
     if not require(["iverilog", "vvp", "verilator", "yosys", "yosys-config"]):
         print("control: 0 passed, 1 failed")
         return 1
-    if args.against:
+    if args.depth_of:
+        passed, failed = sync_depth(build, args.depth_of)
+        print(f"control sync depth: {passed} passed, {failed} failed")
+    elif args.against:
         passed, failed = equivalence(build, args.against, args.cycles)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
