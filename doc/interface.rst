@@ -411,12 +411,129 @@ Requests that meet
    * - register read and write to the same address in one cycle
      - cannot happen; the register port carries one request per cycle
 
+Host port
+---------
+
+The host port is a gigabit Ethernet port on RGMII with one MAC address and one
+IPv4 address. It answers ARP and ICMP echo requests and carries the host
+command protocol over UDP. The PHY is strapped, so ``phy_mdc`` is held low and
+``phy_mdio`` is never driven. ``phy_reset_n`` is held low for ``2**20`` cycles
+of ``ethernet_clk`` (8.4 ms) after the board reset or a lock loss of the
+Ethernet PLL. A reset of the host port alone (RESET bit 4) does not reset the
+PHY.
+
+.. list-table:: Address registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Content
+   * - ``0x050``
+     - HOST_MAC_HIGH
+     - ``0x0000_0255``
+     - MAC address byte 0 in bits 15:8 and byte 1 in bits 7:0
+   * - ``0x051``
+     - HOST_MAC_LOW
+     - ``0x4246_0001``
+     - MAC address bytes 2 to 5, byte 2 in bits 31:24
+   * - ``0x052``
+     - HOST_IP
+     - ``0xC0A8_0A02``
+     - IPv4 address, most significant byte in bits 31:24
+
+Byte 0 of the MAC address is sent first, so the reset address is
+02:55:42:46:00:01 (locally administered) and the reset IPv4 address is
+192.168.10.2. A write takes effect in the Ethernet domain within a
+microsecond. These registers are reset only at power-on.
+
+Received frames
+~~~~~~~~~~~~~~~
+
+The MAC passes on a frame with a good FCS and a length of 64 to 1,522 bytes
+including the FCS. The host port takes it when its destination MAC address is
+the own address or the broadcast address, and then by its EtherType:
+
+* ARP (``0x0806``). A request (hardware type 1, protocol type ``0x0800``,
+  address lengths 6 and 4, operation 1) whose target protocol address is the
+  own IPv4 address is answered with an ARP reply to the sender hardware and
+  protocol addresses of the request. Any other ARP frame is ignored and not
+  counted.
+* IPv4 (``0x0800``). The header must have version 4 and IHL 5, a correct
+  header checksum, a total length from 20 to the frame length less 14 (the
+  bytes after it are padding), the MF flag and the fragment offset clear, and
+  the own IPv4 address as destination. DF, TOS, identification, TTL and the
+  source address are not checked.
+* ICMP (protocol 1). An echo request (type 8, code 0) with a correct ICMP
+  checksum is answered with an echo reply that carries the same identifier,
+  sequence number and data, whatever their length up to the largest frame.
+* UDP (protocol 17) to port 4950. The UDP length must equal the IPv4 total
+  length less 20, and the UDP checksum must be correct unless it is zero (not
+  computed by the sender). The payload is a request of the host command
+  protocol.
+
+Each reply goes to the source MAC address of the frame it answers (for ARP,
+the sender hardware address). An echo reply or a response has an IPv4 header
+with TOS 0, identification 0, DF set, TTL 64 and the own address as source. A
+response of the command protocol is sent from UDP port 4950 to the source
+address and port of the request it answers, with a computed UDP checksum
+(``0xFFFF`` when it computes to zero). ARP replies, echo replies and responses
+wait for the transmitter in turn, so none is lost to another. An ARP request
+that arrives while an earlier ARP reply waits is held in the receive buffer
+until that reply has been sent.
+
+A request carries at most 16 + 4 × 362 = 1,464 bytes of UDP payload (a frame
+of 1,506 bytes without FCS) and a response at most 1,460 bytes (1,502 bytes).
+
+Counters
+~~~~~~~~
+
+Eight 32-bit counters count the frames received and the frames dropped, in
+HOST_COUNTERS. Each saturates at ``0xFFFF_FFFF`` and is cleared by every reset
+of the Ethernet domain (power-on, Ethernet PLL lock loss, RESET bit 4). The
+array-domain copy that the registers show follows the counters within about
+0.1 us. A frame counted as received is counted in at most one of the drop
+counters ``0x058`` to ``0x05B``. ARP frames that are not answered, and requests
+dropped in the hold-off or while a command executes (Host command protocol,
+section Sequence rules), are not counted.
+
+.. list-table:: HOST_COUNTERS
+   :header-rows: 1
+
+   * - Address
+     - Counts
+   * - ``0x054``
+     - frames received with a good FCS and an accepted length
+   * - ``0x055``
+     - frames dropped for a bad FCS
+   * - ``0x056``
+     - frames dropped as runts (below 64 bytes with FCS)
+   * - ``0x057``
+     - frames dropped as too long (above 1,522 bytes with FCS) or because both
+       receive buffers were full
+   * - ``0x058``
+     - frames dropped for a destination MAC address other than the own or the
+       broadcast address (multicast included)
+   * - ``0x059``
+     - IPv4 frames dropped for their header: version, IHL, header checksum,
+       total length, fragmentation or destination address
+   * - ``0x05A``
+     - frames dropped for their protocol: an EtherType other than ARP and IPv4
+       (VLAN tagged frames included), an IP protocol other than ICMP and UDP,
+       a UDP port other than 4950, or an ICMP message other than a valid echo
+       request (another type or code, or a bad ICMP checksum)
+   * - ``0x05B``
+     - UDP datagrams to port 4950 dropped for their UDP header or payload (UDP
+       checksum, UDP length, an IPv4 datagram too short for a UDP header, a
+       payload shorter than the 16-byte request header, a wrong magic), and
+       requests answered with result 3
+
 Host command protocol
 ---------------------
 
-The host port is not built yet. This section fixes its protocol, which the
-protocol models check. The host port answers ARP and carries one UDP command
-exchange at a time on UDP port 4950. Every field is big-endian.
+The host port carries one command exchange at a time in UDP datagrams to and
+from port 4950 (section Host port above). The protocol models check its
+sequence rules. Every field is big-endian.
 
 .. list-table:: Request
    :header-rows: 1
@@ -472,17 +589,40 @@ exchange at a time on UDP port 4950. Every field is big-endian.
      - opcode of the request
    * - 7
      - 1
-     - result: 0 done, 1 rejected sequence, 2 refused (active bank), 3 bad
-       request
+     - result, below
    * - 8
      - 2
-     - expected sequence number (last executed plus one)
+     - expected sequence number (last executed plus one, 0 when the port
+       holds no key)
    * - 10
      - 2
-     - word count ``n``
+     - word count ``n``, the words the command returns
    * - 12
      - ``4n``
      - data words
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Result
+     - Name
+     - Meaning
+   * - 0
+     - done
+     - executed
+   * - 1
+     - rejected sequence
+     - nothing executed, the expected number is in the response
+   * - 2
+     - refused
+     - a weight block write named the active bank, nothing written
+   * - 3
+     - bad request
+     - the request failed a check below, nothing executed
+   * - 4
+     - replayed
+     - executed again after a host port reset with every side effect
+       skipped (section Side effects)
 
 .. list-table:: Commands
    :header-rows: 1
@@ -508,23 +648,38 @@ exchange at a time on UDP port 4950. Every field is big-endian.
        boundary
    * - ``0x05``
      - snapshot arm
-     - none
+     - bit 0 the trigger mode (0 immediate, 1 at the trigger index); ``n`` is
+       0, or 2 with the trigger sample index (bits 31:0, then bits 47:32 in
+       15:0); answered when the arm is taken
    * - ``0x06``
      - snapshot read
      - first sample word; ``n`` words of two samples each
    * - ``0x07``
      - power read
-     - first integrator; ``n`` words
+     - first word of the result set; ``n`` words
    * - ``0x08``
      - status
-     - none; the response carries STATUS, EVENTS and the frame counters
+     - none; the response carries 14 words: STATUS, EVENTS, SYNC_MISMATCH,
+       FRAMES_LOST, WEIGHT_REFUSED, REPLAYED and the eight HOST_COUNTERS
+
+A request is checked before the sequence rules. A datagram with a payload
+shorter than 16 bytes or a magic other than ``0x5542`` is not a request and is
+dropped. A request is answered with result 3 (word count 0) when its opcode is
+0 or above 8, its word count is above 362, its word count is not 0 for
+``0x04`` and ``0x08`` or not 0 or 2 for ``0x05``, or its UDP payload is not
+16 + 4n bytes for ``0x02``, ``0x03`` and ``0x05`` and 16 bytes for the other
+opcodes. Both are counted in HOST_COUNTERS ``0x05B``, and neither changes the
+key the port holds.
 
 A full weight bank for both beams is 32,768 words, so it takes 91 requests.
 With one request outstanding, each costs its frame time on the wire (1,530
-byte times with headers, preamble and gap, about 12.2 us), the response frame
-(about 0.7 us), the array-side execution of 362 weight writes at one per array
-cycle (3.6 us) and the host's turnaround ``T``. The load time is therefore at
-least 91 times (16.5 us plus ``T``), about 1.5 ms plus ``91 T``.
+byte times with headers, preamble and gap, about 12.2 us), the host port's
+pass over the stored frame at one byte per ``ethernet_clk`` cycle (1,506
+cycles, 12.0 us), the array-side execution of 362 weight writes at one per
+array cycle (3.6 us, which covers the copy of the 365 entries into the
+crossing), the response frame (about 0.7 us) and the host's turnaround ``T``.
+The load time is therefore at least 91 times (28.5 us plus ``T``), about
+2.6 ms plus ``91 T``.
 
 Sequence rules
 ~~~~~~~~~~~~~~
@@ -547,10 +702,14 @@ and that request's response.
      - rejected with the expected number, nothing is executed
    * - any request in the hold-off after a host port reset
      - dropped without a response
+   * - any request while a command executes or its response waits to be sent
+     - dropped without a response; the response of the executing command
+       follows, so a retransmission of the executing request is answered once
 
 After a reset of the host port, the port drops every request for a hold-off of
 ``2**21`` cycles of ``ethernet_clk`` (16.8 ms), longer than the assumed message
 lifetime of 10 ms on the local segment, and then takes the next request as new.
+ARP and ICMP echo requests are answered during the hold-off.
 A restarted host draws a new session number, different from its previous one,
 and waits at least the message lifetime before its first request. A host
 discards every response whose session and sequence number differ from its
@@ -562,11 +721,33 @@ address and is refused as a whole if the bank is active when it reaches the
 table, and an activation names its bank. A command in flight when the host port,
 the array or the crossing between them is reset is dropped without a response,
 so the host retransmits it, and a pending activation or a partly written block
-is dropped while the active bank and the weights keep their values. Register
-accesses with a side effect (the resync request in CONTROL, EVENTS, RESET and the
-cleared-on-read PATTERN_ERRORS) are not idempotent, so a retransmission after a
-lost response can repeat them. Writing RESET bit 4 through the host port resets
-the port itself, and its response is not sent.
+is dropped while the active bank and the weights keep their values.
+
+Side effects
+~~~~~~~~~~~~
+
+The array side keeps the key (session and sequence number) of the last command
+that reached execution, reset only at power-on. A command with that key is a
+replay. It is executed again except for its side effects, which are skipped,
+and it is answered with result 4 and counted in REPLAYED. The side effects
+are the resync request of CONTROL bit 0, EVENTS (write 1 to clear), RESET, the
+clear on read of PATTERN_ERRORS (a replayed read returns the count without
+clearing it), WEIGHT_Q (its commit and the increment of WEIGHT_ADDRESS), the
+arm of SNAPSHOT_CONTROL, SPI_COMMAND and the snapshot arm command. A JTAG
+access carries no key and always has its effects.
+
+A replay arises only after a reset of the host port, which clears the port's
+key, when the host retransmits a request whose command had already executed.
+A write of RESET bit 4 through the host port, for example, resets the port
+before its response is sent. The host retransmits after the hold-off, and the
+retransmission is answered with result 4 without resetting the port again.
+
+The register port of ``control`` has two masters, the JTAG register bridge
+and the host port. A fixed-priority arbiter passes one access per cycle, JTAG
+first, and each access is atomic. The order between accesses of the two
+masters is free. The WEIGHT_ADDRESS, WEIGHT_I and WEIGHT_Q registers are
+shared state, so the host writes weights with the weight block write command,
+which does not use them.
 
 The two dual-clock FIFOs between the Ethernet and array domains (commands and
 answers) are reset as one unit through a four-phase handshake on the

@@ -63,6 +63,7 @@ module command_engine #(
     COPY_DATA,
     ANSWER,
     APPEND,
+    DRAIN,
     CACHE,
     PREPARE,
     SEND
@@ -143,10 +144,30 @@ module command_engine #(
   logic [26:0] answer_sum;
   logic [2:0]  append_index;
   logic [31:0] append_word;
+  logic [1:0]  drain_count;
+
+  // checksum of the answer words, two stages behind the memory writes
+  logic        sum_load;
+  logic [31:0] sum_word;
+  logic        half_valid;
+  logic [16:0] half_sum;
   logic        staging_half;
 
   assign staging_half = !cache_half;
   assign append_word = host_counter[append_index];
+
+  // The header fields settle at byte 13 and the datagram ends at least four
+  // cycles after its last byte, so these compares are registered ahead of CHECK.
+  logic        header_ok;
+  logic [17:0] expected_length;
+  logic        same_session;
+  logic        same_sequence;
+  logic        next_sequence;
+  logic        magic_ok;
+  logic        short_datagram;
+  logic        holding_off;
+  logic [8:0]  carried_words;
+  logic [8:0]  final_index;
 
   always_comb begin
     carried = 16'd0;
@@ -154,16 +175,40 @@ module command_engine #(
       carried = word_count;
   end
 
-  assign request_valid = opcode >= 8'h01 && opcode <= 8'h08 && word_count <= 16'(MAXIMUM_WORDS)
-                         && 18'(byte_count) == 18'd16 + {carried, 2'b00}
-                         && (opcode != OPCODE_ACTIVATE || word_count == 16'd0)
-                         && (opcode != OPCODE_STATUS || word_count == 16'd0)
-                         && (opcode != OPCODE_SNAPSHOT_ARM || word_count == 16'd0 || word_count == 16'd2);
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset) begin
+      header_ok <= 1'b0;
+      expected_length <= '0;
+      same_session <= 1'b0;
+      same_sequence <= 1'b0;
+      next_sequence <= 1'b0;
+      magic_ok <= 1'b0;
+      short_datagram <= 1'b1;
+      holding_off <= 1'b1;
+      carried_words <= '0;
+      final_index <= '0;
+    end else begin
+      header_ok <= opcode >= 8'h01 && opcode <= 8'h08 && word_count <= 16'(MAXIMUM_WORDS)
+                   && (opcode != OPCODE_ACTIVATE || word_count == 16'd0)
+                   && (opcode != OPCODE_STATUS || word_count == 16'd0)
+                   && (opcode != OPCODE_SNAPSHOT_ARM || word_count == 16'd0 || word_count == 16'd2);
+      expected_length <= 18'd16 + {carried, 2'b00};
+      same_session <= session == key_session;
+      same_sequence <= sequence_number == key_sequence;
+      next_sequence <= sequence_number == key_sequence + 16'd1;
+      magic_ok <= magic == MAGIC;
+      short_datagram <= byte_count < 11'd16;
+      holding_off <= hold_off_count != '0;
+      carried_words <= carried[8:0];
+      final_index <= carried[8:0] - 9'd1;
+    end
+
+  assign request_valid = header_ok && 18'(byte_count) == expected_length;
 
   logic copying;
   assign copying = state == COPY_KEY || state == COPY_HEADER || state == COPY_ADDRESS || state == COPY_DATA;
   assign consume = state == COPY_DATA && word_valid && command_ready;
-  assign fetch = copying && 16'(fetch_index) != carried && (!word_valid || consume);
+  assign fetch = copying && fetch_index != carried_words && (!word_valid || consume);
 
   always_comb begin
     command_entry = '0;
@@ -178,11 +223,11 @@ module command_engine #(
         command_write = command_ready;
       end
       COPY_ADDRESS: begin
-        command_entry = {carried == 16'd0, KIND_ADDRESS, address};
+        command_entry = {carried_words == 9'd0, KIND_ADDRESS, address};
         command_write = command_ready;
       end
       COPY_DATA: begin
-        command_entry = {16'(send_index) == carried - 16'd1, KIND_DATA, memory_read_data};
+        command_entry = {send_index == final_index, KIND_DATA, memory_read_data};
         command_write = consume;
       end
       default: ;
@@ -252,6 +297,11 @@ module command_engine #(
       answer_count <= '0;
       answer_sum <= '0;
       append_index <= '0;
+      drain_count <= '0;
+      sum_load <= 1'b0;
+      sum_word <= '0;
+      half_valid <= 1'b0;
+      half_sum <= '0;
       count_bad_request <= 1'b0;
     end else begin
       count_bad_request <= 1'b0;
@@ -284,6 +334,13 @@ module command_engine #(
         state <= CHECK;
       end
 
+      sum_load <= answer_word || state == APPEND;
+      sum_word <= state == APPEND ? append_word : answer_entry[31:0];
+      half_valid <= sum_load;
+      half_sum <= 17'(sum_word[31:16]) + 17'(sum_word[15:0]);
+      if (half_valid)
+        answer_sum <= answer_sum + 27'(half_sum);
+
       // copy pipeline
       if (fetch)
         fetch_index <= fetch_index + 9'd1;
@@ -310,21 +367,21 @@ module command_engine #(
           fetch_index <= '0;
           send_index <= '0;
           word_valid <= 1'b0;
-          if (!datagram_good || hold_off_count != '0)
+          if (!datagram_good || holding_off)
             state <= IDLE;
-          else if (byte_count < 11'd16 || magic != MAGIC)
+          else if (short_datagram || !magic_ok)
             count_bad_request <= 1'b1;
           else if (!request_valid) begin
             count_bad_request <= 1'b1;
             response_result <= RESULT_BAD_REQUEST;
             state <= PREPARE;
-          end else if (key_valid && session == key_session && sequence_number == key_sequence) begin
+          end else if (key_valid && same_session && same_sequence) begin
             response_opcode <= cache_opcode;
             response_result <= cache_result;
             response_count <= cache_count;
             response_data_sum <= cache_sum;
             state <= PREPARE;
-          end else if (!key_valid || session != key_session || sequence_number == key_sequence + 16'd1) begin
+          end else if (!key_valid || !same_session || next_sequence) begin
             if (crossing_running)
               state <= COPY_KEY;
           end else begin
@@ -345,38 +402,42 @@ module command_engine #(
           if (command_ready) begin
             answer_count <= '0;
             answer_sum <= '0;
-            if (carried == 16'd0)
+            if (carried_words == 9'd0)
               state <= ANSWER;
             else
               state <= COPY_DATA;
           end
 
         COPY_DATA:
-          if (consume && 16'(send_index) == carried - 16'd1)
+          if (consume && send_index == final_index)
             state <= ANSWER;
 
         ANSWER:
           if (answer_valid) begin
             if (answer_entry[34:32] == ANSWER_HEADER)
               answer_result <= answer_entry[31:24];
-            else if (answer_count != 9'(MAXIMUM_WORDS)) begin
+            else if (answer_count != 9'(MAXIMUM_WORDS))
               answer_count <= answer_count + 9'd1;
-              answer_sum <= answer_sum + 27'(answer_entry[31:16]) + 27'(answer_entry[15:0]);
-            end
             if (answer_entry[35]) begin
               append_index <= '0;
+              drain_count <= '0;
               if (opcode == OPCODE_STATUS)
                 state <= APPEND;
               else
-                state <= CACHE;
+                state <= DRAIN;
             end
           end
 
         APPEND: begin
           answer_count <= answer_count + 9'd1;
-          answer_sum <= answer_sum + 27'(append_word[31:16]) + 27'(append_word[15:0]);
           append_index <= append_index + 3'd1;
           if (append_index == 3'd7)
+            state <= DRAIN;
+        end
+
+        DRAIN: begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == 2'd2)
             state <= CACHE;
         end
 

@@ -35,9 +35,8 @@ module host_port #(
   input  logic        crossing_running
 );
 
-  // the PHY is strapped, so management stays idle
+  // the PHY is strapped, so MDC stays low and MDIO is never driven
   assign phy_mdc = 1'b0;
-  assign phy_mdio = 1'bz;
 
   // PHY reset after board reset or Ethernet PLL lock loss
   localparam int PHY_COUNT_WIDTH = $clog2(PHY_RESET_CYCLES + 2);

@@ -64,6 +64,7 @@ module host_protocol #(
     RX_SUM,
     RX_FOLD_HIGH,
     RX_FOLD_CARRY,
+    RX_FLAGS,
     RX_DECIDE,
     RX_ARP_WAIT,
     RX_ICMP_WAIT,
@@ -98,8 +99,11 @@ module host_protocol #(
   logic        fetch_valid;
   logic [10:0] fetch_offset;
   logic        byte_valid;
-  logic [10:0] offset;
+  logic [5:0]  offset;
   logic [7:0]  data;
+  logic [10:0] read_next;
+  logic        in_ip_payload;
+  logic        near;
 
   // parsed fields
   logic        destination_own;
@@ -142,27 +146,20 @@ module host_protocol #(
   logic        icmp_pending;
   logic        icmp_done;
 
-  // byte offsets of the fields, in frame order
-  logic in_ip_payload;
+  // registered a cycle after their fields, ahead of the offsets that use them
   logic transport_ok;
   logic udp_start_ok;
+  logic limit_inside;
+  logic frame_long;
 
-  assign in_ip_payload = 17'(offset) < ip_limit;
-  assign transport_ok = ethertype == ETHERTYPE_IPV4 && ip_format_ok && fragment_ok && total_length >= 16'd28
-                        && ip_limit <= 17'(frame_length) && ip_destination_own;
-  assign udp_start_ok = (destination_own || destination_broadcast) && transport_ok && protocol == PROTOCOL_UDP
-                        && transport_second == COMMAND_PORT;
-
+  // decision flags, registered in RX_FLAGS
   logic ipv4_ok;
   logic arp_ok;
   logic icmp_ok;
   logic udp_ok;
-
-  assign ipv4_ok = ip_format_ok && fragment_ok && total_length >= 16'd20 && ip_limit <= 17'(frame_length)
-                   && frame_length >= 11'd34 && ip_destination_own && header_fold == 16'hFFFF;
-  assign arp_ok = frame_length >= 11'd42 && arp_fixed_ok && arp_target_own;
-  assign icmp_ok = total_length >= 16'd28 && transport_first == 16'h0800 && icmp_fold == 16'hFFFF;
-  assign udp_ok = udp_length == total_length - 16'd20 && (udp_checksum == 16'h0000 || udp_fold == 16'hFFFF);
+  logic udp_short;
+  logic command_port;
+  logic destination_ok;
 
   // receive
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
@@ -170,6 +167,20 @@ module host_protocol #(
       rx_state <= RX_IDLE;
       frame_length <= '0;
       read_address <= '0;
+      read_next <= 11'd1;
+      in_ip_payload <= 1'b0;
+      near <= 1'b0;
+      limit_inside <= 1'b0;
+      transport_ok <= 1'b0;
+      udp_start_ok <= 1'b0;
+      frame_long <= 1'b0;
+      ipv4_ok <= 1'b0;
+      arp_ok <= 1'b0;
+      icmp_ok <= 1'b0;
+      udp_ok <= 1'b0;
+      udp_short <= 1'b0;
+      command_port <= 1'b0;
+      destination_ok <= 1'b0;
       fetch_end <= '0;
       reading <= 1'b0;
       fetch_valid <= 1'b0;
@@ -236,94 +247,103 @@ module host_protocol #(
       fetch_valid <= reading;
       fetch_offset <= read_address;
       byte_valid <= fetch_valid;
-      offset <= fetch_offset;
+      offset <= fetch_offset[5:0];
       data <= rx_read_data;
+      in_ip_payload <= 17'(fetch_offset) < ip_limit;
+      near <= fetch_offset < 11'd64;
+      limit_inside <= ip_limit < 17'(frame_length);
+      transport_ok <= ethertype == ETHERTYPE_IPV4 && ip_format_ok && fragment_ok && total_length >= 16'd28
+                      && ip_limit <= 17'(frame_length) && ip_destination_own;
+      udp_start_ok <= (destination_own || destination_broadcast) && transport_ok && protocol == PROTOCOL_UDP
+                      && transport_second == COMMAND_PORT;
       if (reading) begin
-        read_address <= read_address + 11'd1;
-        if (read_address + 11'd1 >= fetch_end)
+        read_address <= read_next;
+        read_next <= read_next + 11'd1;
+        if (read_next >= fetch_end)
           reading <= 1'b0;
       end
 
       // fields
       if (byte_valid) begin
-        if (offset < 11'd6) begin
+        if (near && offset < 6'd6) begin
           destination_own <= destination_own && data == host_mac[8 * (5 - offset[2:0]) +: 8];
           destination_broadcast <= destination_broadcast && data == 8'hFF;
         end
-        if (offset >= 11'd6 && offset < 11'd12)
+        if (near && offset >= 6'd6 && offset < 6'd12)
           source_mac <= {source_mac[39:0], data};
-        if (offset == 11'd12 || offset == 11'd13)
+        if (near && offset[5:1] == 5'd6)
           ethertype <= {ethertype[7:0], data};
 
         // hardware type 1, IPv4, lengths 6 and 4, request
-        case (offset)
-          11'd14, 11'd17, 11'd20: arp_fixed_ok <= arp_fixed_ok && data == 8'h00;
-          11'd15, 11'd21:         arp_fixed_ok <= arp_fixed_ok && data == 8'h01;
-          11'd16:                 arp_fixed_ok <= arp_fixed_ok && data == 8'h08;
-          11'd18:                 arp_fixed_ok <= arp_fixed_ok && data == 8'h06;
-          11'd19:                 arp_fixed_ok <= arp_fixed_ok && data == 8'h04;
-          default: ;
-        endcase
-        if (offset >= 11'd22 && offset < 11'd28)
+        if (near)
+          case (offset)
+            6'd14, 6'd17, 6'd20: arp_fixed_ok <= arp_fixed_ok && data == 8'h00;
+            6'd15, 6'd21:        arp_fixed_ok <= arp_fixed_ok && data == 8'h01;
+            6'd16:               arp_fixed_ok <= arp_fixed_ok && data == 8'h08;
+            6'd18:               arp_fixed_ok <= arp_fixed_ok && data == 8'h06;
+            6'd19:               arp_fixed_ok <= arp_fixed_ok && data == 8'h04;
+            default: ;
+          endcase
+        if (near && offset >= 6'd22 && offset < 6'd28)
           arp_sender_mac <= {arp_sender_mac[39:0], data};
-        if (offset >= 11'd28 && offset < 11'd32)
+        if (near && offset >= 6'd28 && offset < 6'd32)
           arp_sender_ip <= {arp_sender_ip[23:0], data};
-        if (offset >= 11'd38 && offset < 11'd42)
+        if (near && offset >= 6'd38 && offset < 6'd42)
           arp_target_own <= arp_target_own && data == address_byte(host_ip, offset[1:0] + 2'd2);
 
-        if (offset == 11'd14)
+        if (near && offset == 6'd14)
           ip_format_ok <= data == 8'h45;
-        if (offset == 11'd16 || offset == 11'd17)
+        if (near && offset[5:1] == 5'd8)
           total_length <= {total_length[7:0], data};
-        if (offset == 11'd18)
+        if (near && offset == 6'd18)
           ip_limit <= 17'd14 + 17'(total_length);
-        if (offset == 11'd20)
+        if (near && offset == 6'd20)
           fragment_ok <= data[5:0] == 6'd0;
-        if (offset == 11'd21)
+        if (near && offset == 6'd21)
           fragment_ok <= fragment_ok && data == 8'h00;
-        if (offset == 11'd23)
+        if (near && offset == 6'd23)
           protocol <= data;
-        if (offset >= 11'd26 && offset < 11'd30)
+        if (near && offset >= 6'd26 && offset < 6'd30)
           ip_source <= {ip_source[23:0], data};
-        if (offset >= 11'd30 && offset < 11'd34)
+        if (near && offset >= 6'd30 && offset < 6'd34)
           ip_destination_own <= ip_destination_own && data == address_byte(host_ip, offset[1:0] + 2'd2);
-        if (offset >= 11'd34 && offset < 11'd36)
+        if (near && offset >= 6'd34 && offset < 6'd36)
           transport_first <= {transport_first[7:0], data};
-        if (offset >= 11'd36 && offset < 11'd38)
+        if (near && offset >= 6'd36 && offset < 6'd38)
           transport_second <= {transport_second[7:0], data};
-        if (offset >= 11'd38 && offset < 11'd40)
+        if (near && offset >= 6'd38 && offset < 6'd40)
           udp_length <= {udp_length[7:0], data};
-        if (offset >= 11'd40 && offset < 11'd42)
+        if (near && offset >= 6'd40 && offset < 6'd42)
           udp_checksum <= {udp_checksum[7:0], data};
 
         // sums, high byte on even offsets
-        if (offset >= 11'd14 && offset < 11'd34)
+        if (near && offset >= 6'd14 && offset < 6'd34)
           header_sum <= header_sum + (offset[0] ? 21'(data) : 21'({data, 8'h00}));
-        if (offset >= 11'd26 && offset < 11'd38)
+        if (near && offset >= 6'd26 && offset < 6'd38)
           address_sum <= address_sum + (offset[0] ? 21'(data) : 21'({data, 8'h00}));
-        if (offset >= 11'd38 && in_ip_payload)
+        if ((!near || offset >= 6'd38) && in_ip_payload)
           payload_sum <= payload_sum + (offset[0] ? 27'(data) : 27'({data, 8'h00}));
 
         // read no further than the frame needs
-        if (offset == 11'd5 && !(destination_own && data == host_mac[7:0])
+        if (near && offset == 6'd5 && !(destination_own && data == host_mac[7:0])
             && !(destination_broadcast && data == 8'hFF))
           fetch_end <= 11'd6;
-        if (offset == 11'd13) begin
+        if (near && offset == 6'd13) begin
           if ({ethertype[7:0], data} == ETHERTYPE_ARP) begin
-            if (frame_length > 11'd42)
+            if (frame_long)
               fetch_end <= 11'd42;
           end else if ({ethertype[7:0], data} != ETHERTYPE_IPV4)
             fetch_end <= 11'd14;
         end
-        if (offset == 11'd19 && ethertype == ETHERTYPE_IPV4 && ip_limit < 17'(frame_length))
+        if (near && offset == 6'd20 && ethertype == ETHERTYPE_IPV4 && limit_inside)
           fetch_end <= ip_limit[10:0];
 
         // command datagram payload
-        if (offset == 11'd41 && udp_start_ok) begin
+        if (near && offset == 6'd41 && udp_start_ok) begin
           streaming <= 1'b1;
           request_start <= 1'b1;
         end
-        if (streaming && offset >= 11'd42 && in_ip_payload) begin
+        if (streaming && (!near || offset >= 6'd42) && in_ip_payload) begin
           request_byte_valid <= 1'b1;
           request_byte <= data;
         end
@@ -333,8 +353,10 @@ module host_protocol #(
         RX_IDLE:
           if (rx_frame_ready) begin
             frame_length <= rx_frame_length;
+            frame_long <= rx_frame_length > 11'd42;
             fetch_end <= rx_frame_length;
             read_address <= '0;
+            read_next <= 11'd1;
             reading <= rx_frame_length != 11'd0;
             destination_own <= 1'b1;
             destination_broadcast <= 1'b1;
@@ -383,6 +405,18 @@ module host_protocol #(
           udp_fold <= udp_total[15:0] + 16'(udp_total[16]);
           icmp_fold <= icmp_total[15:0] + 16'(icmp_total[16]);
           reply_fold <= reply_total[15:0] + 16'(reply_total[16]);
+          rx_state <= RX_FLAGS;
+        end
+
+        RX_FLAGS: begin
+          destination_ok <= destination_own || destination_broadcast;
+          ipv4_ok <= ip_format_ok && fragment_ok && total_length >= 16'd20 && ip_limit <= 17'(frame_length)
+                     && frame_length >= 11'd34 && ip_destination_own && header_fold == 16'hFFFF;
+          arp_ok <= frame_length >= 11'd42 && arp_fixed_ok && arp_target_own;
+          icmp_ok <= total_length >= 16'd28 && transport_first == 16'h0800 && icmp_fold == 16'hFFFF;
+          udp_ok <= udp_length == total_length - 16'd20 && (udp_checksum == 16'h0000 || udp_fold == 16'hFFFF);
+          udp_short <= total_length < 16'd28;
+          command_port <= transport_second == COMMAND_PORT;
           rx_state <= RX_DECIDE;
         end
 
@@ -393,7 +427,7 @@ module host_protocol #(
             request_good <= ipv4_ok && udp_ok;
             streaming <= 1'b0;
           end
-          if (!(destination_own || destination_broadcast))
+          if (!destination_ok)
             count_destination <= 1'b1;
           else if (ethertype == ETHERTYPE_ARP) begin
             if (arp_ok)
@@ -408,9 +442,9 @@ module host_protocol #(
               end else
                 count_protocol <= 1'b1;
             end else if (protocol == PROTOCOL_UDP) begin
-              if (total_length < 16'd28)
+              if (udp_short)
                 count_udp <= 1'b1;
-              else if (transport_second != COMMAND_PORT)
+              else if (!command_port)
                 count_protocol <= 1'b1;
               else if (!udp_ok)
                 count_udp <= 1'b1;
@@ -500,6 +534,8 @@ module host_protocol #(
   logic [10:0][15:0] udp_terms;
   logic [15:0] ip_term;
   logic [15:0] udp_term;
+  logic [15:0] ip_term_q;
+  logic [15:0] udp_term_q;
 
   assign ip_terms = {16'h4500, tx_total_length, 16'h4000, {8'd64, tx_protocol}, host_ip, tx_peer_ip,
                      16'h0000, 16'h0000, 16'h0000};
@@ -527,6 +563,8 @@ module host_protocol #(
       ip_accumulator <= '0;
       udp_accumulator <= '0;
       sum_step <= '0;
+      ip_term_q <= '0;
+      udp_term_q <= '0;
       icmp_done <= 1'b0;
       response_done <= 1'b0;
     end else begin
@@ -567,11 +605,16 @@ module host_protocol #(
           end
         end
 
+        // each term is registered a step before it is added
         TX_SUM: begin
-          ip_accumulator <= ip_accumulator + 20'(ip_term);
-          udp_accumulator <= udp_accumulator + 20'(udp_term);
+          ip_term_q <= ip_term;
+          udp_term_q <= udp_term;
+          if (sum_step != 4'd0) begin
+            ip_accumulator <= ip_accumulator + 20'(ip_term_q);
+            udp_accumulator <= udp_accumulator + 20'(udp_term_q);
+          end
           sum_step <= sum_step + 4'd1;
-          if (sum_step == 4'd9)
+          if (sum_step == 4'd10)
             tx_state <= TX_FOLD_HIGH;
         end
 
@@ -621,20 +664,21 @@ module host_protocol #(
   // an all-zero UDP checksum is sent as all ones
   assign udp_checksum_sent = tx_udp_checksum == 16'h0000 ? 16'hFFFF : tx_udp_checksum;
 
-  logic [41:0][7:0] arp_frame;
-  logic [41:0][7:0] ip_frame;
+  // 64 bytes with the first in the top element, so that the inverted address indexes them
+  logic [63:0][7:0] arp_frame;
+  logic [63:0][7:0] ip_frame;
   logic [63:0] transport_header;
 
   assign arp_frame = {tx_peer_mac, host_mac, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002, host_mac, host_ip,
-                      tx_peer_mac, tx_peer_ip};
+                      tx_peer_mac, tx_peer_ip, 176'd0};
   assign transport_header = tx_source == SOURCE_UDP ? {COMMAND_PORT, tx_peer_port, tx_udp_length, udp_checksum_sent}
                                                     : {16'h0000, tx_icmp_checksum, 32'h0000_0000};
   assign ip_frame = {tx_peer_mac, host_mac, 16'h0800, 8'h45, 8'h00, tx_total_length, 16'h0000, 16'h4000, 8'd64,
-                     tx_protocol, tx_ip_checksum, host_ip, tx_peer_ip, transport_header};
+                     tx_protocol, tx_ip_checksum, host_ip, tx_peer_ip, transport_header, 176'd0};
 
   logic [5:0] header_index;
 
-  assign header_index = 6'd41 - tx_read_address[5:0];
+  assign header_index = ~tx_read_address[5:0];
   assign header_byte = tx_read_address >= 11'd42 ? 8'h00
                        : tx_source == SOURCE_ARP ? arp_frame[header_index] : ip_frame[header_index];
 

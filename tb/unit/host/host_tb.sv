@@ -252,14 +252,17 @@ module host_tb;
         base = (transmit_tail % SLOTS) * 2048;
         check(TRANSMIT_RULES, length >= 14 && length <= 1518, $sformatf("transmit length %0d", length));
         repeat (transmit_gap) @(posedge clk);
-        for (int c = 0; c < length + 2; c++) begin
+        // data is taken on the falling edge, half a cycle after the edge that registers it
+        for (int c = 0; c <= length; c++) begin
+          @(posedge clk);
           if (c < length)
             tx_read_address <= 11'(c);
-          @(posedge clk);
-          if (c >= 1 && c <= length)
+          @(negedge clk);
+          if (c >= 1)
             transmit_store[base + c - 1] = tx_read_data;
           check(TRANSMIT_RULES, tx_request === 1'b1 || ethernet_reset, "transmit request dropped before done");
         end
+        @(posedge clk);
         tx_done <= 1'b1;
         @(posedge clk);
         tx_done <= 1'b0;
