@@ -20,4 +20,7 @@ rtl/output_framer.sv
 rtl/lvds_transmitter.sv
 rtl/control.sv
 rtl/jtag_register_bridge.sv
+rtl/bus_synchronizer.sv
+rtl/host_protocol.sv
+rtl/command_engine.sv
 rtl/ussuri_bf_top.sv

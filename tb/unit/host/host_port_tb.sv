@@ -165,16 +165,18 @@ module host_port_tb;
     repeat (40) @(posedge array_clk);
     check(COUNTER_SATURATION, host_counter[1] == 32'hFFFF_FFFF, $sformatf("counter %h", host_counter[1]));
 
-    // an Ethernet reset clears them
+    // an Ethernet reset clears them and returns the addresses to their reset values until the next transfer
     ethernet_reset = 1'b1;
     repeat (5) @(posedge ethernet_clk);
+    check(ADDRESS_CROSSING, dut.ethernet_mac == 48'h0255_4246_0001 && dut.ethernet_ip == 32'hC0A8_0A02,
+          "addresses in the Ethernet reset");
     ethernet_reset = 1'b0;
     repeat (40) @(posedge array_clk);
     check(COUNTER_RESET, host_counter == '0, "counters kept through an Ethernet reset");
 
-    // addresses reach the Ethernet domain, and hold the reset values at power-on
+    // addresses reach the Ethernet domain
     check(ADDRESS_CROSSING, dut.ethernet_mac == 48'h0255_4246_0001 && dut.ethernet_ip == 32'hC0A8_0A02,
-          "reset addresses");
+          "power-on addresses");
     @(posedge array_clk);
     host_mac <= 48'h0255_4246_00A5;
     host_ip <= 32'h0A00_0063;

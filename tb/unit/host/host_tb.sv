@@ -584,10 +584,13 @@ module host_tb;
   endtask
 
   // wait until every frame is parsed, the engine is idle and nothing is in transmission
+  bit settled;
+
   task automatic quiet();
     int calm;
     calm = 0;
-    while (calm < 40) begin
+    settled = 0;
+    for (int c = 0; c < 100000 && calm < 40; c++) begin
       @(posedge clk);
       if (receive_head == receive_tail && !tx_request && !response_request && execute_countdown < 0
           && answer_head == answer_tail && engine.state == 0 && protocol.rx_state == 0)
@@ -595,6 +598,7 @@ module host_tb;
       else
         calm = 0;
     end
+    settled = calm >= 40;
   endtask
 
   task automatic expect_response(input check_t which, input logic [15:0] session, input logic [15:0] sequence_number,
@@ -617,6 +621,7 @@ module host_tb;
   task automatic expect_silence(input check_t which, input string what);
     bit found;
     quiet();
+    check(which, settled, {what, ": the port did not return to idle"});
     take_reply(found, 1);
     check(which, !found, {what, ": unexpected frame sent"});
   endtask
