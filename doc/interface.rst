@@ -491,8 +491,8 @@ Counters
 Eight 32-bit counters count the frames received and the frames dropped, in
 HOST_COUNTERS. Each saturates at ``0xFFFF_FFFF`` and is cleared by every reset
 of the Ethernet domain (power-on, Ethernet PLL lock loss, RESET bit 4). The
-array-domain copy that the registers show follows the counters within about
-0.1 us. A frame counted as received is counted in at most one of the drop
+array-domain copy that the registers show follows the counters within
+0.2 us. A frame counted as received is counted in at most one of the drop
 counters ``0x058`` to ``0x05B``. ARP frames that are not answered, and requests
 dropped in the hold-off or while a command executes (Host command protocol,
 section Sequence rules), are not counted.

@@ -69,7 +69,8 @@ module host_protocol #(
     RX_ARP_WAIT,
     RX_ICMP_WAIT,
     RX_RELEASE,
-    RX_GAP
+    RX_GAP,
+    RX_SETTLE
   } rx_state_t;
 
   typedef enum logic [1:0] {
@@ -475,8 +476,11 @@ module host_protocol #(
           rx_state <= RX_GAP;
         end
 
-        // the buffer's ready follows the release a cycle later
+        // two cycles for the buffer's ready to follow the release
         RX_GAP:
+          rx_state <= RX_SETTLE;
+
+        RX_SETTLE:
           rx_state <= RX_IDLE;
 
         default:

@@ -252,20 +252,20 @@ module host_tb;
         base = (transmit_tail % SLOTS) * 2048;
         check(TRANSMIT_RULES, length >= 14 && length <= 1518, $sformatf("transmit length %0d", length));
         repeat (transmit_gap) @(posedge clk);
-        // data is taken on the falling edge, half a cycle after the edge that registers it
+        // The address changes and the data is taken on falling edges, so the
+        // order of the testbench and the design at a rising edge cannot matter.
         for (int c = 0; c <= length; c++) begin
-          @(posedge clk);
-          if (c < length)
-            tx_read_address <= 11'(c);
           @(negedge clk);
           if (c >= 1)
             transmit_store[base + c - 1] = tx_read_data;
+          if (c < length)
+            tx_read_address = 11'(c);
           check(TRANSMIT_RULES, tx_request === 1'b1 || ethernet_reset, "transmit request dropped before done");
         end
-        @(posedge clk);
-        tx_done <= 1'b1;
-        @(posedge clk);
-        tx_done <= 1'b0;
+        @(negedge clk);
+        tx_done = 1'b1;
+        @(negedge clk);
+        tx_done = 1'b0;
         if (!ethernet_reset) begin
           transmit_lengths[transmit_tail % SLOTS] = length;
           transmit_tail = transmit_tail + 1;
