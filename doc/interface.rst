@@ -736,10 +736,10 @@ clearing it), WEIGHT_Q (its commit and the increment of WEIGHT_ADDRESS), the
 arm of SNAPSHOT_CONTROL, SPI_COMMAND and the snapshot arm command. A JTAG
 access carries no key and always has its effects.
 
-A replay arises only after a reset of the host port, which clears the port's
-key, when the host retransmits a request whose command had already executed.
-A write of RESET bit 4 through the host port, for example, resets the port
-before its response is sent. The host retransmits after the hold-off, and the
+A replay arises when a command has executed but its response was lost to a
+reset of the host port, the array or the crossing, and the host retransmits
+the request, which the port then takes as new. A write of RESET bit 4 through
+the host port, for example, resets the port before its response is sent. The host retransmits after the hold-off, and the
 retransmission is answered with result 4 without resetting the port again.
 
 The register port of ``control`` has two masters, the JTAG register bridge
