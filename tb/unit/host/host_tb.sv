@@ -252,17 +252,20 @@ module host_tb;
         base = (transmit_tail % SLOTS) * 2048;
         check(TRANSMIT_RULES, length >= 14 && length <= 1518, $sformatf("transmit length %0d", length));
         repeat (transmit_gap) @(posedge clk);
-        for (int c = 0; c < length + 2; c++) begin
-          if (c < length)
-            tx_read_address <= 11'(c);
-          @(posedge clk);
-          if (c >= 1 && c <= length)
+        // The address changes and the data is taken on falling edges, so the
+        // order of the testbench and the design at a rising edge cannot matter.
+        for (int c = 0; c <= length; c++) begin
+          @(negedge clk);
+          if (c >= 1)
             transmit_store[base + c - 1] = tx_read_data;
+          if (c < length)
+            tx_read_address = 11'(c);
           check(TRANSMIT_RULES, tx_request === 1'b1 || ethernet_reset, "transmit request dropped before done");
         end
-        tx_done <= 1'b1;
-        @(posedge clk);
-        tx_done <= 1'b0;
+        @(negedge clk);
+        tx_done = 1'b1;
+        @(negedge clk);
+        tx_done = 1'b0;
         if (!ethernet_reset) begin
           transmit_lengths[transmit_tail % SLOTS] = length;
           transmit_tail = transmit_tail + 1;
@@ -581,10 +584,13 @@ module host_tb;
   endtask
 
   // wait until every frame is parsed, the engine is idle and nothing is in transmission
+  bit settled;
+
   task automatic quiet();
     int calm;
     calm = 0;
-    while (calm < 40) begin
+    settled = 0;
+    for (int c = 0; c < 100000 && calm < 40; c++) begin
       @(posedge clk);
       if (receive_head == receive_tail && !tx_request && !response_request && execute_countdown < 0
           && answer_head == answer_tail && engine.state == 0 && protocol.rx_state == 0)
@@ -592,6 +598,7 @@ module host_tb;
       else
         calm = 0;
     end
+    settled = calm >= 40;
   endtask
 
   task automatic expect_response(input check_t which, input logic [15:0] session, input logic [15:0] sequence_number,
@@ -614,6 +621,7 @@ module host_tb;
   task automatic expect_silence(input check_t which, input string what);
     bit found;
     quiet();
+    check(which, settled, {what, ": the port did not return to idle"});
     take_reply(found, 1);
     check(which, !found, {what, ": unexpected frame sent"});
   endtask
