@@ -2,7 +2,7 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator top clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator top phy-loopback clean
 
 all: ecp5 top
 
@@ -27,14 +27,29 @@ ecp5-verilator:
 # top-level testbench
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 TOP_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
-REGISTER_PATH ?= dut.control
+REGISTER_PATH ?= dut.jtag_bridge
+HOST_HOLD_OFF_CYCLES ?= 4096
+PHY_RESET_CYCLES ?= 64
+# the top takes the host port parameters once the host port is in it
+HOST_DEFINES := $(if $(shell grep -l HOST_HOLD_OFF_CYCLES $(ROOT)/rtl/ussuri_bf_top.sv),\
+  +define+TB_HOST_PARAMETERS +define+TB_HOST_HOLD_OFF_CYCLES=$(HOST_HOLD_OFF_CYCLES) \
+  +define+TB_PHY_RESET_CYCLES=$(PHY_RESET_CYCLES))
 
 top: $(BUILD)/top/Vtb_top
 
-$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/tb_top.sv
+$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/tb_top.sv top/rgmii_phy_model.sv
 	mkdir -p $(BUILD)/top
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module tb_top \
-	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) top/tb_top.sv
+	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) $(HOST_DEFINES) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) \
+	  top/rgmii_phy_model.sv top/tb_top.sv
+
+# the PHY model with its two directions joined
+phy-loopback: $(BUILD)/loopback/Vrgmii_phy_loopback
+
+$(BUILD)/loopback/Vrgmii_phy_loopback: top/rgmii_phy_model.sv
+	mkdir -p $(BUILD)/loopback
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module rgmii_phy_loopback \
+	  -Mdir $(BUILD)/loopback top/rgmii_phy_model.sv
 
 clean:
 	rm -rf $(BUILD)

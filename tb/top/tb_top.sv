@@ -56,14 +56,25 @@ module tb_top;
   wire adc_spi_sdio;
   wire rgmii_txc, rgmii_tx_ctl;
   wire [3:0] rgmii_txd;
+  wire rgmii_rxc, rgmii_rx_ctl;
+  wire [3:0] rgmii_rxd;
   wire phy_mdc, phy_mdio, phy_reset_n;
+  logic reset_written = 1'b0;
 
   initial
     for (int c = 0; c < 2; c++)
       for (int s = 0; s < 10; s++)
         pin[c][s] = 1'b0;
 
+  // host port timing shortened for simulation
+`ifdef TB_HOST_PARAMETERS
+  ussuri_bf_top #(
+    .HOST_HOLD_OFF_CYCLES(`TB_HOST_HOLD_OFF_CYCLES),
+    .PHY_RESET_CYCLES    (`TB_PHY_RESET_CYCLES)
+  ) dut (
+`else
   ussuri_bf_top dut (
+`endif
     .ref_clk(ref_clk),
     .board_sync(board_sync),
     .adc_a_dco(pin[0][0]), .adc_b_dco(pin[1][0]),
@@ -74,12 +85,32 @@ module tb_top;
     .adc_a_reset(adc_a_reset), .adc_b_reset(adc_b_reset),
     .adc_spi_sclk(adc_spi_sclk), .adc_spi_sdio(adc_spi_sdio),
     .link_data(link_data), .link_clk(link_clk), .link_frame(link_frame),
-    .eth_ref_clk(ref_clk), .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'b0),
+    .eth_ref_clk(ref_clk), .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .phy_mdc(phy_mdc), .phy_mdio(phy_mdio), .phy_reset_n(phy_reset_n),
     .board_reset_n(board_reset_n),
     .status_led(status_led)
   );
+
+  rgmii_phy_model phy (
+    .phy_reset_n (phy_reset_n),
+    .trigger     (reset_written),
+    .rgmii_rxc   (rgmii_rxc),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_rxd   (rgmii_rxd),
+    .rgmii_txc   (rgmii_txc),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txd   (rgmii_txd)
+  );
+
+  // PHY management pins stay idle: the PHY is strapped
+  always @(phy_mdc or phy_mdio)
+    if (settings_loaded && (phy_mdc !== 1'b0 || phy_mdio !== 1'bz))
+      $fdisplay(events_file, "phy_management %0d %b %b", $realtime, phy_mdc, phy_mdio);
+
+  always @(phy_reset_n)
+    if (settings_loaded)
+      $fdisplay(events_file, "phy_reset_n %0d %b", $realtime, phy_reset_n);
 
   // settings
   initial begin
@@ -287,7 +318,91 @@ module tb_top;
     end
     $fdisplay(events_file, "register %s %0d %0d %0d %0d %h %h %0d", write ? "W" : "R", longint'(request_time),
               request_cycle, $realtime, taken_cycle, address, write ? data : read_data, ok);
+    if (write && address == 16'h0004) begin
+      reset_written = 1'b1;
+      #1 reset_written = 1'b0;
+    end
   endtask
+
+  // the case script and the host's groups share the register port; each holds it for a group of lines
+  localparam int OWNER_NONE = 0;
+  localparam int OWNER_SCRIPT = 1;
+  localparam int OWNER_HOST = 2;
+  int port_owner = OWNER_NONE;
+
+  task automatic port_acquire(input int owner);
+    while (port_owner != OWNER_NONE)
+      @(posedge array_clk);
+    port_owner = owner;
+  endtask
+
+  task automatic script_step(input integer opcode, input logic [31:0] first, input logic [31:0] second,
+                             output logic [31:0] read_data);
+    bit ok;
+    read_data = 32'b0;
+    case (opcode)
+      OP_WRITE: register_access(1'b1, first[15:0], second, read_data, ok);
+      OP_READ: register_access(1'b0, first[15:0], 32'b0, read_data, ok);
+      OP_CYCLES: repeat (first) @(posedge array_clk);
+      OP_LATE: begin
+        clkdivf_late_mode = first;
+        $fdisplay(events_file, "late_mode %0d %0d", $realtime, first);
+      end
+      OP_MARK: $fdisplay(events_file, "mark %0d %0d %0d %0d", $realtime, edge_index(), first, second);
+      OP_BOARD_RESET: begin
+        board_reset_n = 1'b0;
+        $fdisplay(events_file, "board_reset %0d", $realtime);
+        #(longint'(first) * 1000);
+        board_reset_n = 1'b1;
+        $fdisplay(events_file, "board_reset_release %0d", $realtime);
+      end
+      OP_WAIT_RESET: begin
+        int waited;
+        waited = 0;
+        @(negedge array_clk);
+        while (`TB_REGISTER_PATH.register_ready === 1'b1 && waited < first) begin
+          @(negedge array_clk);
+          waited = waited + 1;
+        end
+        $fdisplay(events_file, "ready_low_wait %0d %0d %0d %0d", $realtime, edge_index(), waited,
+                  `TB_REGISTER_PATH.register_ready);
+      end
+      default: $fatal(1, "tb_top: unknown script opcode %0d", opcode);
+    endcase
+  endtask
+
+  initial begin
+    wait (settings_loaded);
+    forever begin
+      longint group;
+      longint at_ps;
+      int size;
+      string line;
+      wait (phy.script_group.size() > 0);
+      group = phy.script_group.pop_front();
+      at_ps = phy.script_at.pop_front();
+      size = phy.script_size.pop_front();
+      if (at_ps > $realtime)
+        #(at_ps - $realtime);
+      port_acquire(OWNER_HOST);
+      $fdisplay(events_file, "host_group %0d %0d %0d", group, $realtime, size);
+      line = "";
+      for (int k = 0; k < size; k++) begin
+        integer opcode;
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [31:0] read_data;
+        opcode = phy.script_opcode.pop_front();
+        first = phy.script_first.pop_front();
+        second = phy.script_second.pop_front();
+        script_step(opcode, first, second, read_data);
+        if (opcode == OP_READ)
+          line = {line, $sformatf(" %h", read_data)};
+      end
+      port_owner = OWNER_NONE;
+      phy.report($sformatf("script_done %0d %0d%s", group, longint'($realtime), line));
+    end
+  end
 
   initial begin
     integer file;
@@ -297,7 +412,6 @@ module tb_top;
     logic [31:0] first;
     logic [31:0] second;
     logic [31:0] read_data;
-    bit ok;
     wait (settings_loaded);
     file = $fopen({case_dir, "/script.txt"}, "r");
     if (file == 0)
@@ -306,38 +420,17 @@ module tb_top;
       code = $fscanf(file, "%d %d %h %h", at_ps, opcode, first, second);
       if (code != 4)
         break;
-      if (at_ps > $realtime)
+      if (at_ps > $realtime) begin
+        if (port_owner == OWNER_SCRIPT)
+          port_owner = OWNER_NONE;
         #(at_ps - $realtime);
-      case (opcode)
-        OP_WRITE: register_access(1'b1, first[15:0], second, read_data, ok);
-        OP_READ: register_access(1'b0, first[15:0], 32'b0, read_data, ok);
-        OP_CYCLES: repeat (first) @(posedge array_clk);
-        OP_LATE: begin
-          clkdivf_late_mode = first;
-          $fdisplay(events_file, "late_mode %0d %0d", $realtime, first);
-        end
-        OP_MARK: $fdisplay(events_file, "mark %0d %0d %0d %0d", $realtime, edge_index(), first, second);
-        OP_BOARD_RESET: begin
-          board_reset_n = 1'b0;
-          $fdisplay(events_file, "board_reset %0d", $realtime);
-          #(longint'(first) * 1000);
-          board_reset_n = 1'b1;
-          $fdisplay(events_file, "board_reset_release %0d", $realtime);
-        end
-        OP_WAIT_RESET: begin
-          int waited;
-          waited = 0;
-          @(negedge array_clk);
-          while (`TB_REGISTER_PATH.register_ready === 1'b1 && waited < first) begin
-            @(negedge array_clk);
-            waited = waited + 1;
-          end
-          $fdisplay(events_file, "ready_low_wait %0d %0d %0d %0d", $realtime, edge_index(), waited,
-                    `TB_REGISTER_PATH.register_ready);
-        end
-        default: $fatal(1, "tb_top: unknown script opcode %0d", opcode);
-      endcase
+      end
+      if (port_owner != OWNER_SCRIPT)
+        port_acquire(OWNER_SCRIPT);
+      script_step(opcode, first, second, read_data);
     end
+    if (port_owner == OWNER_SCRIPT)
+      port_owner = OWNER_NONE;
     $fclose(file);
   end
 

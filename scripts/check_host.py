@@ -1,0 +1,606 @@
+#!/usr/bin/env python3
+"""Check the host port's side of a top-level run: the frames at the PHY, the command protocol and the data."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import host_traffic as host  # noqa: E402
+
+SAMPLE_PS = 10000
+LATENCY_PS = 2_000_000
+GAP_PS = host.GAP_BYTES * host.BYTE_PS
+# request on the wire, response, execution of 362 weights, from the interface's load time figure
+REQUEST_TIME_PS = 16_500_000
+# counter index of each dropped frame kind in HOST_COUNTERS
+COUNTER_OF = {"fcs": 1, "runt": 2, "destination": 4, "ip_checksum": 5, "port": 6}
+COUNTER_NAMES = ["good", "bad FCS", "runt", "too long or full", "wrong destination", "bad IPv4 header",
+                 "wrong protocol or port", "bad UDP"]
+# outcome of each command protocol counterexample on a correct port: the active bank at the end, and the
+# results of the delivered messages (None: no response)
+TRACE_OUTCOMES = {
+    "command_protocol_long_lifetime": dict(bank=1, results={"R1": 0, "R3": 0, "R4": 0, "R2": host.REJECTED}),
+    "command_protocol_no_hold_off": dict(bank=1, results={"R1": 0, "R3": 0, "R2": None}),
+    "command_protocol_sequence_only": dict(bank=1, results={"R1": 0, "R2": 0}),
+    "command_protocol_toggle_activation": dict(bank=1, results={"R1": 0, "R2": (None, host.REPLAYED)}),
+    # scope host: the restarted host skipped its wait, so the old session's request is taken as new
+    "command_protocol_restart_without_wait": dict(bank=0, results={"R2": 0, "R1": 0}),
+}
+
+
+class Report:
+    """Stand-in for the top-level checker's report when this script runs alone."""
+
+    def __init__(self):
+        self.lines = []
+
+    def check(self, condition, text):
+        verdict = "PASS" if condition else "FAIL"
+        self.lines.append(f"{verdict} {text}")
+        print(f"{verdict} {text}", flush=True)
+        return condition
+
+    def info(self, text):
+        print(f"INFO {text}", flush=True)
+
+    @property
+    def failed(self):
+        return sum(1 for line in self.lines if line.startswith("FAIL"))
+
+
+def parse_sent(path):
+    frames = {}
+    settings = None
+    phy = {}
+    for line in path.read_text().splitlines():
+        items = line.split()
+        if not items:
+            continue
+        if items[0] == "queued":
+            frames[int(items[1])] = dict(queued=int(items[2]), at=int(items[3]), raw=bytes.fromhex(items[5]))
+        elif items[0] == "sent":
+            frames[int(items[1])].update(start=int(items[2]), end=int(items[3]))
+        elif items[0] == "settings":
+            settings = [float(value) for value in items[1:]]
+        elif items[0] in ("phy_reset", "phy_reset_release", "clock_start", "host_end"):
+            phy.setdefault(items[0], []).append(int(items[1]))
+        else:
+            raise ValueError(f"unparsed line in the PHY's send log: {line}")
+    return frames, settings, phy
+
+
+def parse_received(path):
+    frames = []
+    summary = None
+    timing = []
+    for line in path.read_text().splitlines():
+        items = line.split()
+        if not items:
+            continue
+        if items[0] == "received":
+            frames.append(dict(index=int(items[1]), start=int(items[2]), end=int(items[3]), gap=int(items[4]),
+                               error=int(items[5]), raw=bytes.fromhex(items[6]) if len(items) > 6 else b""))
+        elif items[0] == "summary":
+            summary = [int(value) for value in items[1:]]
+        elif items[0] == "timing":
+            timing.append(line)
+        else:
+            raise ValueError(f"unparsed line in the PHY's receive log: {line}")
+    return frames, summary, timing
+
+
+class HostChecker:
+    def __init__(self, directory, report, checker=None, loopback=False):
+        self.directory = directory
+        self.host_dir = directory / "host"
+        self.report = report
+        self.checker = checker
+        self.loopback = loopback
+        self.plan = json.loads((self.host_dir / "plan.json").read_text())
+        self.sent, self.settings, self.phy = parse_sent(self.host_dir / "phy_sent.txt")
+        self.received, self.summary, self.timing = parse_received(self.host_dir / "phy_received.txt")
+        self.log = [json.loads(line) for line in (self.host_dir / "host_log.jsonl").read_text().splitlines()]
+        self.resets = self.reset_windows()
+
+    def check(self, condition, text):
+        return self.report.check(condition, f"host: {text}")
+
+    def reset_windows(self):
+        """Times after which frames of the host port may be cut or dropped: Ethernet resets and the hold-off."""
+        hold_off = int(self.plan.get("hold_off_cycles", 4096)) * host.BYTE_PS
+        windows = []
+        if self.checker is not None:
+            for register in self.checker.registers:
+                if register.kind == "W" and register.address == host.RESET and register.data & 0x10:
+                    windows.append((register.taken_ps, register.taken_ps + hold_off + 4_000_000, "ethernet"))
+                if register.kind == "W" and register.address == host.RESET and register.data & 0x20:
+                    windows.append((register.taken_ps, register.taken_ps + 400_000, "receive"))
+        for entry in self.log:
+            if entry["kind"] == "command" and entry["label"] == "reset_write":
+                request = self.sent[entry["requests"][0]]
+                windows.append((request["start"], request["start"] + hold_off + 4_000_000, "ethernet"))
+        return windows
+
+    def near_reset(self, start, end, kinds=("ethernet",)):
+        return any(low <= end and start <= high for low, high, kind in self.resets if kind in kinds)
+
+    def run(self):
+        self.decoded = {}
+        self.check_phy()
+        self.check_frames()
+        self.check_matching()
+        self.check_log()
+        self.check_counters()
+        self.check_load_time()
+        self.check_traces()
+        if self.checker is not None:
+            self.check_activation()
+            self.check_snapshots()
+            self.check_power()
+
+    # the PHY
+    def check_phy(self):
+        if self.summary is None:
+            self.check(False, "the PHY model's summary line is missing")
+            return
+        count, errors, period_min, period_max, high_min, high_max, left, sent = self.summary
+        self.check(errors == 0 and not self.timing,
+                   f"transmit data stable 1 ns either side of the PHY's sampling edge ({errors} violations "
+                   f"{self.timing[:2]})")
+        if count:
+            self.check(7990 <= period_min <= period_max <= 8010 and 3500 <= high_min <= high_max <= 4500,
+                       f"TXC at 125 MHz ({period_min} to {period_max} ps, high {high_min} to {high_max} ps)")
+        self.check(left == 0 and sent == len(self.sent),
+                   f"every frame of the host was sent ({sent} of {len(self.sent)}, {left} left in the queue)")
+        ppm = self.settings[0] if self.settings else None
+        self.report.info(f"PHY receive clock {ppm} ppm, data {self.settings[2] - self.settings[3]:.0f} to "
+                         f"{self.settings[2] + self.settings[3]:.0f} ps before each RXC edge" if self.settings else
+                         "PHY settings missing")
+        if self.checker is not None:
+            release = self.phy.get("phy_reset_release", [])
+            management = [item for item in self.checker.events.get("phy_management", [])]
+            first = min((frame["start"] for frame in self.sent.values() if "start" in frame), default=None)
+            self.check(bool(release) and (first is None or release[0] < first) and not management,
+                       f"phy_reset_n released ({release[:1]} ps) before the first frame, MDC low and MDIO "
+                       f"released throughout ({len(management)} changes)")
+
+    def check_frames(self):
+        bad = []
+        cut = []
+        for frame in self.received:
+            body, preamble = host.strip_preamble(frame["raw"])
+            fault = None
+            if frame["error"]:
+                fault = "TX_ER or an unknown level"
+            elif body is None or preamble != 7:
+                fault = f"preamble of {preamble} bytes or no SFD"
+            elif frame["gap"] >= 0 and frame["gap"] < GAP_PS:
+                fault = f"gap {frame['gap']} ps"
+            elif len(body) > 1522:
+                fault = f"{len(body)} bytes"
+            decoded = host.decode(body) if body is not None else None
+            if fault is None and decoded.fault:
+                fault = decoded.fault
+            if fault is None and not self.loopback:
+                fault = self.addressing(decoded)
+            if decoded is not None and decoded.source == host.HOST_MAC and self.loopback:
+                continue
+            self.decoded[frame["index"]] = decoded
+            if fault:
+                if self.near_reset(frame["start"], frame["end"]):
+                    cut.append((frame["index"], fault))
+                else:
+                    bad.append((frame["index"], round(frame["start"] / 1e6, 3), fault))
+        self.check(not bad, f"every frame from the port has 7 preamble bytes, the SFD, a good FCS, at least 64 bytes, "
+                            f"a gap of 12 bytes and correct ARP, IPv4, ICMP and UDP fields ({len(self.received)} "
+                            f"frames, {len(bad)} bad, first {bad[:3]}, {len(cut)} cut by a reset {cut[:2]})")
+
+    def addressing(self, frame):
+        if frame.source != host.PORT_MAC:
+            return f"source MAC {frame.source.hex()}"
+        if frame.kind == "arp":
+            fields = frame.fields
+            if (fields["operation"], fields["sender_mac"], fields["sender_ip"], fields["target_mac"],
+                    fields["target_ip"]) != (2, host.PORT_MAC, host.PORT_IP, host.HOST_MAC, host.HOST_IP):
+                return "ARP reply fields"
+            return None if frame.destination == host.HOST_MAC else "ARP reply destination"
+        if frame.destination != host.HOST_MAC:
+            return f"destination MAC {frame.destination.hex()}"
+        if frame.ip["source"] != host.PORT_IP or frame.ip["destination"] != host.HOST_IP:
+            return "IPv4 addresses"
+        if frame.kind == "icmp":
+            return None if frame.fields["type"] == 0 and frame.fields["code"] == 0 else "ICMP type"
+        if frame.kind == "response":
+            if frame.udp["source_port"] != host.COMMAND_PORT:
+                return f"UDP source port {frame.udp['source_port']}"
+            return None
+        return f"a {frame.kind} frame from the port"
+
+    # every response answers a request that was sent before it
+    def check_matching(self):
+        requests = {}
+        for identifier, frame in sorted(self.sent.items()):
+            decoded = host.decode(frame["raw"])
+            frame["decoded"] = decoded
+            if decoded.kind == "request" and decoded.fault is None:
+                key = (decoded.fields["session"], decoded.fields["sequence"], decoded.fields["opcode"])
+                requests.setdefault(key, []).append(frame)
+        self.requests = requests
+        orphans = []
+        wrong_expected = []
+        pings = []
+        for frame in self.received:
+            decoded = self.decoded.get(frame["index"])
+            if decoded is None or decoded.fault:
+                continue
+            if decoded.kind == "response":
+                fields = decoded.fields
+                key = (fields["session"], fields["sequence"], fields["opcode"])
+                earlier = [item for item in requests.get(key, []) if item.get("end", 1 << 62) < frame["start"]]
+                if not earlier:
+                    orphans.append((frame["index"], key))
+                elif fields["result"] in (host.DONE, host.REFUSED, host.REPLAYED) and \
+                        fields["expected"] != (fields["sequence"] + 1) & 0xFFFF:
+                    wrong_expected.append((frame["index"], fields["sequence"], fields["expected"]))
+                elif fields["result"] == host.REJECTED and fields["expected"] == fields["sequence"]:
+                    wrong_expected.append((frame["index"], fields["sequence"], fields["expected"]))
+            if decoded.kind == "icmp":
+                echoes = [item for item in self.sent.values() if item["decoded"].kind == "icmp"
+                          and item["decoded"].fields["sequence"] == decoded.fields["sequence"]
+                          and item["decoded"].fields["identifier"] == decoded.fields["identifier"]
+                          and item["decoded"].fields["data"] == decoded.fields["data"]
+                          and item.get("end", 1 << 62) < frame["start"]]
+                if not echoes:
+                    pings.append(frame["index"])
+        self.check(not orphans, f"every response echoes the session, sequence number and opcode of a request sent "
+                                f"before it ({len(orphans)} others, first {orphans[:3]})")
+        self.check(not wrong_expected, f"expected number is the sequence number plus one in every executed "
+                                       f"response ({len(wrong_expected)} wrong, first {wrong_expected[:3]})")
+        self.check(not pings, f"every echo reply carries the identifier, sequence number and data of an echo "
+                              f"request ({len(pings)} others)")
+        late = []
+        for low, high, kind in self.resets:
+            if kind != "ethernet":
+                continue
+            # a request that arrived after the reset and in the hold-off must not be answered
+            for key, frames in requests.items():
+                inside = [item for item in frames if low + 1_000_000 < item.get("end", 0) < high - 4_000_000]
+                for item in inside:
+                    answered = [frame for frame in self.received if self.decoded.get(frame["index"]) is not None
+                                and self.decoded[frame["index"]].kind == "response"
+                                and (self.decoded[frame["index"]].fields["session"],
+                                     self.decoded[frame["index"]].fields["sequence"],
+                                     self.decoded[frame["index"]].fields["opcode"]) == key
+                                and item["end"] < frame["start"] < item["end"] + 8_000_000
+                                and not any(other["end"] < frame["start"] and other["end"] > item["end"]
+                                            for other in frames)]
+                    if answered:
+                        late.append((key, item["end"]))
+        if any(kind == "ethernet" for _, _, kind in self.resets):
+            self.check(not late, f"no request reaching the port in the hold-off after an Ethernet reset is answered "
+                                 f"({len(late)} answered, first {late[:2]})")
+
+    def response_of(self, entry):
+        frame = self.received[entry["received"]] if entry.get("received") is not None else None
+        return frame, self.decoded.get(entry["received"]) if frame is not None else None
+
+    # the host's steps against the frames the PHY saw
+    def check_log(self):
+        wrong = []
+        unanswered = []
+        for entry in self.log:
+            kind = entry["kind"]
+            if kind == "command":
+                frame, decoded = self.response_of(entry)
+                if decoded is None or decoded.fault or decoded.kind != "response":
+                    wrong.append((entry["label"], entry["sequence"], "response frame not decodable"))
+                    continue
+                fields = decoded.fields
+                if (fields["session"], fields["sequence"], fields["opcode"]) != (entry["session"], entry["sequence"],
+                                                                                 entry["opcode"]):
+                    wrong.append((entry["label"], entry["sequence"], "key"))
+                    continue
+                expect = entry.get("expect") or {}
+                result = expect.get("result", host.DONE)
+                if fields["result"] != result:
+                    wrong.append((entry["label"], entry["sequence"], f"result {fields['result']}, expected {result}"))
+                    continue
+                if entry["opcode"] in (host.READ, host.SNAPSHOT_READ, host.POWER_READ) and \
+                        fields["count"] != entry["count"]:
+                    wrong.append((entry["label"], entry["sequence"], f"{fields['count']} words for {entry['count']}"))
+                if entry["opcode"] == host.STATUS and fields["count"] != 14:
+                    wrong.append((entry["label"], entry["sequence"], f"status of {fields['count']} words"))
+                if entry["opcode"] in (host.WRITE, host.WEIGHTS, host.ACTIVATE, host.SNAPSHOT_ARM) and fields["count"]:
+                    wrong.append((entry["label"], entry["sequence"], f"{fields['count']} words in a write response"))
+                if "words" in expect and expect["words"] and decoded.words != expect["words"]:
+                    wrong.append((entry["label"], entry["sequence"],
+                                  f"words {[hex(word) for word in decoded.words[:4]]}, expected "
+                                  f"{[hex(word) for word in expect['words'][:4]]}"))
+                for index, mask, value in expect.get("masked", []):
+                    if index >= len(decoded.words) or decoded.words[index] & mask != value:
+                        wrong.append((entry["label"], entry["sequence"], f"word {index} & {mask:#x} != {value:#x}"))
+            elif kind == "unanswered":
+                unanswered.append((entry["label"], entry["sequence"], len(entry["requests"])))
+            elif kind == "arp" and entry["received"] is None:
+                unanswered.append(("arp", None, 1))
+            elif kind == "ping":
+                if (entry["received"] is not None) != (entry["expect"] == "reply"):
+                    wrong.append(("ping", entry["sequence"], f"reply {entry['received']}, expected {entry['expect']}"))
+            elif kind == "protocol_error":
+                wrong.append((entry.get("label"), entry["fields"]["sequence"], f"protocol error {entry['fields']}"))
+            elif kind in ("late", "step_skipped", "aborted"):
+                wrong.append((kind, None, json.dumps(entry)[:120]))
+        commands = sum(1 for entry in self.log if entry["kind"] == "command")
+        self.check(commands > 0 and not wrong, f"every command answered with its key, the expected result and data "
+                                              f"({commands} commands, {len(wrong)} wrong, first {wrong[:3]})")
+        self.check(not unanswered, f"every request answered after retransmission ({len(unanswered)} unanswered, "
+                                   f"first {unanswered[:3]})")
+        planned = [entry for entry in self.log if entry["kind"] == "step"]
+        self.check(bool(planned) and self.log[-1]["kind"] == "end",
+                   f"the host ran its {len(self.plan.get('steps', []))} steps to the end "
+                   f"({len(planned)} started, last record {self.log[-1]['kind'] if self.log else None})")
+
+    # HOST_COUNTERS from the status responses around the dropped frames
+    def check_counters(self):
+        bad = [entry for entry in self.log if entry["kind"] == "bad"]
+        if not bad:
+            return
+        statuses = [entry for entry in self.log if entry["kind"] == "command" and entry["opcode"] == host.STATUS]
+        for kind in COUNTER_OF:
+            sent = [entry for entry in bad if entry["frame"] == kind]
+            if not sent:
+                continue
+            time = self.sent[sent[0]["requests"] if "requests" in sent[0] else sent[0]["request"]]["start"]
+            before = [entry for entry in statuses if self.sent[entry["requests"][-1]]["start"] < time]
+            after = [entry for entry in statuses if self.sent[entry["requests"][-1]]["start"] > time]
+            if not before or not after:
+                self.check(False, f"HOST_COUNTERS read before and after the {kind} frame")
+                continue
+            first = self.words_of(before[-1])
+            second = self.words_of(after[0])
+            if first is None or second is None:
+                self.check(False, f"status responses around the {kind} frame decodable")
+                continue
+            low = self.sent[before[-1]["requests"][-1]]["start"]
+            high = self.sent[after[0]["requests"][-1]]["start"]
+            between = [frame for frame in self.sent.values() if low < frame.get("start", 0) < high]
+            expected = [0] * 8
+            for frame in between:
+                expected[self.category(frame["raw"])] += 1
+            deltas = [(second[6 + k] - first[6 + k]) & 0xFFFFFFFF for k in range(8)]
+            counter = COUNTER_OF[kind]
+            # the status request itself is counted good on arrival, before or after its own read
+            good_ok = expected[0] <= deltas[0] <= expected[0] + 1
+            others = all(deltas[k] == expected[k] for k in range(1, 8))
+            self.check(deltas[counter] >= 1 and others and good_ok,
+                       f"{kind} frame dropped without a response and counted as {COUNTER_NAMES[counter]} "
+                       f"(counter changes {deltas}, expected {expected} with good up to one more)")
+        answered = []
+        for entry in bad:
+            frame = self.sent[entry["request"]]
+            decoded = host.decode(frame["raw"], with_fcs=False) if entry["frame"] != "fcs" else None
+            fields = decoded.fields if decoded is not None and decoded.kind == "request" else None
+            if fields is None:
+                continue
+            for received in self.decoded.values():
+                if received is not None and received.kind == "response" and (
+                        received.fields["session"], received.fields["sequence"]) == (fields["session"],
+                                                                                    fields["sequence"]):
+                    answered.append(entry["frame"])
+        self.check(not answered, f"no response to a dropped frame ({answered})")
+
+    def category(self, raw):
+        """The HOST_COUNTERS entry that a frame sent by the host falls in."""
+        if len(raw) < 64:
+            return 2
+        if host.fcs(raw[:-4]) != raw[-4:]:
+            return 1
+        return 0
+
+    def words_of(self, entry):
+        frame, decoded = self.response_of(entry)
+        if decoded is None or decoded.fault:
+            return None
+        return decoded.words
+
+    def check_load_time(self):
+        for entry in self.log:
+            if entry["kind"] != "load_time":
+                continue
+            measured = entry["end"] - entry["start"]
+            turnaround = entry["turnaround"]
+            per_request = measured / max(entry["requests"], 1)
+            figure = 91 * (REQUEST_TIME_PS + turnaround)
+            self.report.info(f"weight load of {entry['words']} words in {entry['requests']} requests took "
+                             f"{measured / 1e6:.1f} us, {per_request / 1e6:.2f} us per request; the interface's "
+                             f"figure for a full bank is 91 x (16.5 us + T) = {figure / 1e6:.1f} us with T = "
+                             f"{turnaround / 1e6:.1f} us")
+            if entry["words"] == 32768:
+                self.check(measured <= 1.25 * figure and entry["refused"] == 0,
+                           f"full bank of 32,768 words loaded in {measured / 1e6:.1f} us, within a quarter above "
+                           f"91 x (16.5 us + T) = {figure / 1e6:.1f} us ({entry['requests']} requests, "
+                           f"{entry['refused']} refused)")
+
+    def check_traces(self):
+        traces = {}
+        current = None
+        for entry in self.log:
+            if entry["kind"] == "trace":
+                current = entry["file"]
+                traces[current] = dict(scope=entry["scope"], delivered={}, end=None)
+            elif entry["kind"] == "trace_deliver" and current:
+                traces[current]["delivered"][entry["message"]] = entry
+            elif entry["kind"] == "trace_end" and current:
+                traces[current]["end"] = entry
+        for name, trace in traces.items():
+            outcome = TRACE_OUTCOMES.get(name)
+            if outcome is None:
+                self.check(False, f"{name}: no expected outcome is listed for this counterexample")
+                continue
+            status = trace["end"]["status"] if trace["end"] else None
+            bank = status >> 8 & 1 if status is not None else None
+            results = {}
+            for message, entry in trace["delivered"].items():
+                results[message] = entry["result"]
+            wrong = []
+            for message, expected in outcome["results"].items():
+                allowed = expected if isinstance(expected, tuple) else (expected,)
+                if results.get(message, "missing") not in allowed:
+                    wrong.append((message, results.get(message, "missing"), expected))
+            purpose = "the check holds on a correct port" if trace["scope"] == "port" else \
+                "the broken host obligation changes the array on a correct port"
+            self.check(bank == outcome["bank"] and not wrong,
+                       f"{name} (scope {trace['scope']}): {purpose} (active bank {bank}, expected {outcome['bank']}; "
+                       f"results {results}, {len(wrong)} unexpected {wrong[:2]})")
+
+    # bank switch
+    def check_activation(self):
+        slots = self.checker.slots
+        for entry in self.log:
+            if entry["kind"] != "command" or entry["opcode"] != host.ACTIVATE or entry["label"] != "activate":
+                continue
+            bank = entry["address"] & 1
+            request_end = self.sent[entry["requests"][0]].get("end", 0)
+            answer = entry["answered"][0]
+            switched = [slot for slot in slots if slot.start_ps > request_end and slot.decoded.header.bank == bank
+                        and not slot.decoded.header.idle]
+            if not switched:
+                self.check(False, f"bank {bank} used in a frame after its activation")
+                continue
+            first = switched[0]
+            before = [slot for slot in slots if request_end < slot.start_ps < first.start_ps
+                      and slot.decoded.header.bank != bank]
+            epoch = next((epoch for epoch in reversed(self.checker.epochs) if epoch.origin_ps <= first.start_ps), None)
+            sample_ps = epoch.origin_ps + first.decoded.header.timestamp * SAMPLE_PS if epoch else None
+            self.check(sample_ps is not None and sample_ps < answer < first.end_ps + LATENCY_PS,
+                       f"activation of bank {bank} answered after the boundary of frame "
+                       f"{first.decoded.header.timestamp // 16}, the first whose header names bank {bank} "
+                       f"(its first sample at {sample_ps / 1e6 if sample_ps else 0:.3f} us, answer at "
+                       f"{answer / 1e6:.3f} us, slot end {first.end_ps / 1e6:.3f} us, {len(before)} frames of the "
+                       f"old bank after the request)")
+
+    def responses(self, label_prefix):
+        found = []
+        for entry in self.log:
+            if entry["kind"] == "command" and entry["label"].startswith(label_prefix):
+                frame, decoded = self.response_of(entry)
+                if decoded is not None and not decoded.fault:
+                    found.append((entry, decoded))
+        return found
+
+    # snapshot against the stimulus
+    def check_snapshots(self):
+        snapshots = [entry for entry in self.log if entry["kind"] == "snapshot"]
+        samples = self.checker.samples
+        align_delay = self.checker.config["align_delay"]
+        for snapshot in snapshots:
+            status = snapshot["status"]
+            if not status:
+                self.check(False, f"snapshot {snapshot['number']} completed")
+                continue
+            complete = status[0] >> 2 & 1
+            first_index = status[1] | (status[2] & 0xFFFF) << 32
+            reads = self.responses(f"snapshot_read {snapshot['number']}")
+            epoch = next((epoch for epoch in reversed(self.checker.epochs) if epoch.origin >= 0), None)
+            wrong = []
+            compared = 0
+            flags_clear = 0
+            for entry, decoded in reads:
+                for offset, word in enumerate(decoded.words):
+                    address = entry["address"] + offset
+                    element = address >> 11
+                    for half in range(2):
+                        index = first_index + 2 * (address & 0x7FF) + half
+                        value = word >> (16 * half) & 0xFFF
+                        valid = word >> (16 * half + 15) & 1
+                        source = epoch.origin + index - align_delay[element]
+                        expected_valid = self.valid(epoch, element // 4, index)
+                        expected = int(samples[element, source]) & 0xFFF if expected_valid else 0
+                        if word >> (16 * half + 12) & 7:
+                            wrong.append((element, index, "unused bits"))
+                        if expected_valid is None:
+                            continue
+                        compared += 1
+                        flags_clear += not valid
+                        if valid != expected_valid or value != expected:
+                            wrong.append((element, index, f"{value:#05x}/{valid}", f"{expected:#05x}/{expected_valid}"))
+            self.check(complete and first_index % 8 == 0 and compared and not wrong,
+                       f"snapshot {snapshot['number']}: {compared} samples of {len(reads)} reads equal the stimulus "
+                       f"at sample index {first_index} for all eight elements ({len(wrong)} wrong, first "
+                       f"{wrong[:3]}, {flags_clear} flagged invalid)")
+
+    def valid(self, epoch, converter, index):
+        """Validity of a converter's sample, None within 4 samples of a loss or join."""
+        for join, loss in epoch.validity[converter]:
+            if abs(index - join) <= 4 or (loss is not None and abs(index - loss) <= 4):
+                return None
+        return int(any(join <= index and (loss is None or index < loss) for join, loss in epoch.validity[converter]))
+
+    # power against the model's beams
+    def check_power(self):
+        reads = self.responses("power")
+        if not reads:
+            return
+        epoch = next((epoch for epoch in reversed(self.checker.epochs) if getattr(epoch, "result", None)), None)
+        seen = {}
+        for entry, decoded in reads:
+            words = decoded.words
+            if len(words) == 37 and words[0]:
+                seen[words[0]] = words
+        checked = []
+        wrong = []
+        for number, words in sorted(seen.items()):
+            first = words[1] | (words[2] & 0xFFFF) << 32
+            flags = words[2] >> 16
+            frames = words[3]
+            integrators = [words[5 + 2 * k] | (words[6 + 2 * k] & 0xFF) << 32 for k in range(16)]
+            start = first // 16
+            if epoch is None or start + frames > epoch.result.frames:
+                wrong.append((number, "frames outside the checked epoch"))
+                continue
+            expected = [0] * 16
+            banks = set()
+            for frame in range(start, start + frames):
+                beam_i, beam_q = epoch.result.beams(frame)
+                banks.add(epoch.result.headers[frame].bank)
+                for beam in range(2):
+                    for subband in range(8):
+                        expected[beam * 8 + subband] += int(beam_i[beam, subband]) ** 2 + int(beam_q[beam, subband]) ** 2
+            bank_changed = len(banks) > 1
+            if integrators != expected or bool(flags & 1) != bank_changed or \
+                    (words[4] & 1) != epoch.result.headers[start].bank:
+                wrong.append((number, first, frames, flags, integrators[:2], expected[:2]))
+            checked.append((number, frames, bank_changed))
+        with_change = sum(1 for item in checked if item[2])
+        self.check(len(checked) >= 2 and with_change >= 1 and not wrong,
+                   f"power of {len(checked)} periods equals the sum of I^2 + Q^2 of the model's beams, bank flag and "
+                   f"first bank as the headers ({with_change} with a bank change, {len(wrong)} wrong, "
+                   f"first {wrong[:2]})")
+
+
+def check(checker):
+    """Hook for the top-level checker."""
+    HostChecker(checker.directory, checker.report, checker).run()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("directory", type=pathlib.Path)
+    parser.add_argument("--loopback", action="store_true", help="a run of the PHY model with its directions joined")
+    args = parser.parse_args()
+    report = Report()
+    try:
+        HostChecker(args.directory, report, loopback=args.loopback).run()
+    except Exception as error:
+        report.check(False, f"host checker stopped: {type(error).__name__}: {error}")
+    print(f"{len(report.lines) - report.failed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

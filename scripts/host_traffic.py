@@ -1,0 +1,792 @@
+#!/usr/bin/env python3
+"""Host side of the host port in the top-level testbench: frames, the command protocol and the case scenarios."""
+
+import argparse
+import json
+import os
+import pathlib
+import random
+import struct
+import subprocess
+import sys
+import time
+import zlib
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+
+# addresses of the interface
+PORT_MAC = bytes.fromhex("025542460001")
+PORT_IP = bytes([192, 168, 10, 2])
+HOST_MAC = bytes.fromhex("02000000000a")
+HOST_IP = bytes([192, 168, 10, 1])
+OTHER_MAC = bytes.fromhex("025542460099")
+BROADCAST = b"\xff" * 6
+COMMAND_PORT = 4950
+HOST_PORT = 50950
+MAGIC = 0x5542
+MAX_WORDS = 362
+
+# opcodes and results
+READ, WRITE, WEIGHTS, ACTIVATE, SNAPSHOT_ARM, SNAPSHOT_READ, POWER_READ, STATUS = range(1, 9)
+DONE, REJECTED, REFUSED, BAD_REQUEST, REPLAYED = range(5)
+
+# registers
+CONTROL, EVENTS, RESET, REPLAYED_COUNT = 0x001, 0x003, 0x004, 0x005
+PATTERN_ERRORS = 0x028
+WEIGHT_ADDRESS, WEIGHT_I, WEIGHT_REFUSED = 0x030, 0x031, 0x033
+SNAPSHOT_STATUS, SNAPSHOT_FIRST_LOW = 0x043, 0x044
+POWER_FRAMES = 0x048
+SPI_COMMAND, SPI_STATUS = 0x060, 0x061
+RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4, "receive": 5}
+
+# testbench script opcodes (tb_top.sv)
+OP_WRITE, OP_READ, OP_CYCLES, OP_MARK, OP_WAIT_RESET = 1, 2, 3, 5, 6
+
+NANOSECOND = 1000
+MICROSECOND = 1_000_000
+BYTE_PS = 8000
+GAP_BYTES = 12
+
+
+# frames
+def fcs(data):
+    return struct.pack("<I", zlib.crc32(data) & 0xFFFFFFFF)
+
+
+def ethernet(destination, source, ethertype, payload, pad=True):
+    frame = destination + source + struct.pack(">H", ethertype) + payload
+    if pad and len(frame) < 60:
+        frame += bytes(60 - len(frame))
+    return frame + fcs(frame)
+
+
+def checksum(data):
+    if len(data) % 2:
+        data += b"\0"
+    total = sum(struct.unpack(f">{len(data) // 2}H", data))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+def ipv4(source, destination, protocol, payload, identification=0, bad_checksum=False):
+    header = struct.pack(">BBHHHBBH4s4s", 0x45, 0, 20 + len(payload), identification, 0x4000, 64, protocol, 0,
+                         source, destination)
+    value = checksum(header) ^ (0x5A5A if bad_checksum else 0)
+    return header[:10] + struct.pack(">H", value) + header[12:] + payload
+
+
+def udp(source_ip, destination_ip, source_port, destination_port, payload):
+    length = 8 + len(payload)
+    pseudo = source_ip + destination_ip + struct.pack(">BBH", 0, 17, length)
+    header = struct.pack(">HHHH", source_port, destination_port, length, 0)
+    value = checksum(pseudo + header + payload) or 0xFFFF
+    return header[:6] + struct.pack(">H", value) + payload
+
+
+def arp(operation, sender_mac, sender_ip, target_mac, target_ip):
+    return struct.pack(">HHBBH6s4s6s4s", 1, 0x0800, 6, 4, operation, sender_mac, sender_ip, target_mac, target_ip)
+
+
+def icmp_echo(kind, identifier, sequence, data):
+    header = struct.pack(">BBHHH", kind, 0, 0, identifier, sequence)
+    value = checksum(header + data)
+    return header[:2] + struct.pack(">H", value) + header[4:] + data
+
+
+def request_payload(session, sequence, opcode, address, words=(), count=None):
+    count = len(words) if count is None else count
+    return struct.pack(">HHHBBIHH", MAGIC, session, sequence, opcode, 0, address & 0xFFFFFFFF, count, 0) + b"".join(
+        struct.pack(">I", word & 0xFFFFFFFF) for word in words)
+
+
+def response_payload(session, sequence, opcode, result, expected, words=()):
+    return struct.pack(">HHHBBHH", MAGIC, session, sequence, opcode, result, expected, len(words)) + b"".join(
+        struct.pack(">I", word & 0xFFFFFFFF) for word in words)
+
+
+def command_frame(payload, destination=PORT_MAC, port=COMMAND_PORT, bad_ip=False, source_mac=HOST_MAC,
+                  identification=0):
+    datagram = udp(HOST_IP, PORT_IP, HOST_PORT, port, payload)
+    return ethernet(destination, source_mac, 0x0800, ipv4(HOST_IP, PORT_IP, 17, datagram, identification, bad_ip))
+
+
+# decoding; every field the interface fixes is checked, and the first fault found is returned
+class Decoded:
+    def __init__(self, raw):
+        self.raw = raw
+        self.kind = "unknown"
+        self.fault = None
+        self.fields = {}
+
+
+def decode(raw, with_fcs=True):
+    """Decode a frame from the destination MAC to the FCS."""
+    frame = Decoded(raw)
+    if with_fcs:
+        if len(raw) < 64:
+            frame.fault = f"frame of {len(raw)} bytes with FCS, below 64"
+            return frame
+        if fcs(raw[:-4]) != raw[-4:]:
+            frame.fault = "bad FCS"
+            return frame
+        body = raw[:-4]
+    else:
+        body = raw
+    if len(body) < 14:
+        frame.fault = "shorter than an Ethernet header"
+        return frame
+    frame.destination, frame.source = body[0:6], body[6:12]
+    ethertype = struct.unpack(">H", body[12:14])[0]
+    payload = body[14:]
+    if ethertype == 0x0806:
+        frame.kind = "arp"
+        if len(payload) < 28:
+            frame.fault = "short ARP"
+            return frame
+        values = struct.unpack(">HHBBH6s4s6s4s", payload[:28])
+        frame.fields = dict(zip(("hardware", "protocol", "hardware_length", "protocol_length", "operation",
+                                 "sender_mac", "sender_ip", "target_mac", "target_ip"), values))
+        if values[:4] != (1, 0x0800, 6, 4):
+            frame.fault = "ARP hardware or protocol fields"
+        return frame
+    if ethertype != 0x0800:
+        frame.fault = f"ethertype {ethertype:#06x}"
+        return frame
+    if len(payload) < 20:
+        frame.fault = "short IPv4 header"
+        return frame
+    version_ihl, _, total, identification, fragment, ttl, protocol, _, source, destination = struct.unpack(
+        ">BBHHHBBH4s4s", payload[:20])
+    frame.ip = dict(total=total, identification=identification, fragment=fragment, ttl=ttl, protocol=protocol,
+                    source=source, destination=destination)
+    if version_ihl != 0x45:
+        frame.fault = f"IPv4 version and IHL {version_ihl:#x}"
+        return frame
+    if checksum(payload[:20]) != 0:
+        frame.fault = "IPv4 header checksum"
+        return frame
+    if total < 20 or total > len(payload) or fragment & 0x3FFF:
+        frame.fault = f"IPv4 length {total} of {len(payload)} or fragment {fragment:#x}"
+        return frame
+    if len(body) > 60 and total != len(payload):
+        frame.fault = f"IPv4 length {total} but {len(payload)} bytes follow the Ethernet header"
+        return frame
+    data = payload[20:total]
+    if protocol == 1:
+        frame.kind = "icmp"
+        if checksum(data) != 0:
+            frame.fault = "ICMP checksum"
+            return frame
+        kind, code, _, identifier, sequence = struct.unpack(">BBHHH", data[:8])
+        frame.fields = dict(type=kind, code=code, identifier=identifier, sequence=sequence, data=data[8:])
+        return frame
+    if protocol != 17:
+        frame.fault = f"IP protocol {protocol}"
+        return frame
+    frame.kind = "udp"
+    source_port, destination_port, length, value = struct.unpack(">HHHH", data[:8])
+    frame.udp = dict(source_port=source_port, destination_port=destination_port, length=length, checksum=value)
+    if length != len(data):
+        frame.fault = f"UDP length {length} of {len(data)}"
+        return frame
+    if value:
+        pseudo = source + destination + struct.pack(">BBH", 0, 17, length)
+        if checksum(pseudo + data) != 0:
+            frame.fault = "UDP checksum"
+            return frame
+    message = data[8:]
+    if len(message) >= 12 and destination_port == HOST_PORT:
+        frame.kind = "response"
+        magic, session, sequence, opcode, result, expected, count = struct.unpack(">HHHBBHH", message[:12])
+        frame.fields = dict(magic=magic, session=session, sequence=sequence, opcode=opcode, result=result,
+                            expected=expected, count=count)
+        if magic != MAGIC:
+            frame.fault = f"magic {magic:#x}"
+        elif len(message) != 12 + 4 * count:
+            frame.fault = f"{count} words but {len(message) - 12} bytes"
+        frame.words = [struct.unpack(">I", message[12 + 4 * k:16 + 4 * k])[0] for k in range((len(message) - 12) // 4)]
+    elif len(message) >= 16 and destination_port == COMMAND_PORT:
+        frame.kind = "request"
+        magic, session, sequence, opcode, _, address, count, _ = struct.unpack(">HHHBBIHH", message[:16])
+        frame.fields = dict(magic=magic, session=session, sequence=sequence, opcode=opcode, address=address,
+                            count=count)
+        frame.words = [struct.unpack(">I", message[16 + 4 * k:20 + 4 * k])[0] for k in range((len(message) - 16) // 4)]
+    return frame
+
+
+# link to the PHY model through two named pipes, in lock-step with the simulation
+class Link:
+    def __init__(self, directory):
+        self.directory = directory
+        self.commands = open(directory / "to_phy", "w")
+        self.reports = open(directory / "from_phy", "r")
+        self.now = 0
+        self.trigger_ps = -1
+        self.next_id = 0
+        self.sent = {}
+        self.received = []
+        self.inbox = []
+        self.groups = {}
+        self.closed = False
+
+    def send(self, frame, at_ps=None, after_trigger_ps=None):
+        identifier = self.next_id
+        self.next_id += 1
+        if after_trigger_ps is not None:
+            self.commands.write(f"after_trigger {identifier} {after_trigger_ps} {frame.hex()}\n")
+        else:
+            self.commands.write(f"frame {identifier} {max(at_ps or 0, 0)} {frame.hex()}\n")
+        self.sent[identifier] = None
+        return identifier
+
+    def script(self, lines, at_ps):
+        """Register accesses through the testbench's JTAG path, run as one group."""
+        identifier = self.next_id
+        self.next_id += 1
+        self.commands.write(f"script {identifier} {len(lines)} {at_ps}\n")
+        for opcode, first, second in lines:
+            self.commands.write(f"{opcode} {first & 0xFFFFFFFF:x} {second & 0xFFFFFFFF:x}\n")
+        self.groups[identifier] = None
+        return identifier
+
+    def wait(self, until_ps):
+        """Run the simulation until the time given or the next report. Returns False when it has ended."""
+        if self.closed:
+            return False
+        self.commands.write(f"wait {int(until_ps)} 0\n")
+        self.commands.flush()
+        while True:
+            line = self.reports.readline()
+            if not line:
+                self.closed = True
+                return False
+            items = line.split()
+            if items[0] == "now":
+                self.now = int(items[1])
+                self.trigger_ps = int(items[2])
+                return True
+            if items[0] == "sent":
+                self.sent[int(items[1])] = (int(items[2]), int(items[3]))
+            elif items[0] == "received":
+                entry = dict(index=int(items[1]), start=int(items[2]), end=int(items[3]), gap=int(items[4]),
+                             error=int(items[5]), raw=bytes.fromhex(items[6]) if len(items) > 6 else b"")
+                self.received.append(entry)
+                self.inbox.append(entry)
+            elif items[0] == "script_done":
+                self.groups[int(items[1])] = [int(items[2])] + [int(value, 16) for value in items[3:]]
+
+    def run_until(self, until_ps):
+        while self.now < until_ps and self.wait(until_ps):
+            pass
+
+    def finish(self):
+        if not self.closed:
+            self.commands.write("end 0 0\n")
+            self.commands.flush()
+            self.closed = True
+
+
+def strip_preamble(raw):
+    """Frame bytes after the SFD; the preamble and SFD are checked by the caller."""
+    if len(raw) < 8:
+        return None, 0
+    count = 0
+    while count < len(raw) and raw[count] == 0x55:
+        count += 1
+    if count >= len(raw) or raw[count] != 0xD5:
+        return None, count
+    return raw[count + 1:], count
+
+
+class ProtocolError(Exception):
+    pass
+
+
+class Host:
+    def __init__(self, link, log, settings):
+        self.link = link
+        self.log = log
+        self.settings = settings
+        self.random = random.Random(settings.get("seed", 1))
+        self.session = self.random.randrange(1, 0x10000)
+        self.sequence = self.random.randrange(0, 0x10000)
+        self.turnaround_ps = int(settings.get("turnaround_us", 1.0) * MICROSECOND)
+        self.timeout_ps = int(settings.get("timeout_us", 60.0) * MICROSECOND)
+        self.lifetime_ps = int(settings.get("lifetime_us", 5.0) * MICROSECOND)
+        self.last_frame_end = 0
+        self.identification = 1
+
+    def record(self, kind, **fields):
+        self.log.write(json.dumps(dict(kind=kind, **fields)) + "\n")
+        self.log.flush()
+
+    def send(self, frame, at_ps=None, **fields):
+        at_ps = self.link.now + self.turnaround_ps if at_ps is None else at_ps
+        identifier = self.link.send(frame, at_ps)
+        return identifier
+
+    def take(self, match):
+        """Remove and return the first received frame in the inbox that ``match`` accepts."""
+        for entry in list(self.link.inbox):
+            body, _ = strip_preamble(entry["raw"])
+            frame = decode(body) if body is not None else Decoded(entry["raw"])
+            if body is None:
+                frame.fault = "preamble or SFD"
+            self.link.inbox.remove(entry)
+            if frame.fault is None and match(frame):
+                return entry, frame
+            self.record("ignored", received=entry["index"], kind_seen=frame.kind, fault=frame.fault)
+        return None, None
+
+    def expect_frame(self, match, deadline_ps):
+        while True:
+            entry, frame = self.take(match)
+            if entry is not None:
+                return entry, frame
+            if self.link.now >= deadline_ps or not self.link.wait(deadline_ps):
+                return None, None
+
+    # protocol: one outstanding request, retransmitted until its own response comes back
+    def command(self, opcode, address=0, words=(), count=None, label="", expect=None, retries=None,
+                at_ps=None, lose_responses=0, expect_no_response=False):
+        retries = self.settings.get("retries", 8) if retries is None else retries
+        sequence = self.sequence
+        payload = request_payload(self.session, sequence, opcode, address, words, count)
+        frame = command_frame(payload, identification=self.next_identification())
+        requests = []
+        started = None
+        for attempt in range(retries + 1):
+            identifier = self.send(frame, at_ps if attempt == 0 else None)
+            requests.append(identifier)
+            deadline = max(self.link.now, at_ps or 0) + self.timeout_ps
+
+            def match(candidate):
+                return candidate.kind == "response" and candidate.destination == HOST_MAC
+
+            while True:
+                entry, response = self.expect_frame(match, deadline)
+                if entry is None:
+                    break
+                key = (response.fields["session"], response.fields["sequence"])
+                if key != (self.session, sequence):
+                    self.record("stale", received=entry["index"], key=list(key))
+                    continue
+                if lose_responses > 0:
+                    lose_responses -= 1
+                    self.record("lost", received=entry["index"], key=list(key))
+                    continue
+                if response.fields["opcode"] != opcode or response.fields["result"] == REJECTED:
+                    self.record("protocol_error", received=entry["index"], fields=response.fields, label=label)
+                    self.new_session()
+                    return None
+                self.sequence = (sequence + 1) & 0xFFFF
+                started = self.link.sent.get(requests[0])
+                self.record("command", label=label, session=self.session, sequence=sequence, opcode=opcode,
+                            address=address, count=len(words) if count is None else count, requests=requests,
+                            received=entry["index"], result=response.fields["result"], words=response.words[:8],
+                            first_sent=started, answered=[entry["start"], entry["end"]], expect=expect)
+                return response
+            if expect_no_response and attempt == 0:
+                self.record("no_response", label=label, session=self.session, sequence=sequence, opcode=opcode,
+                            requests=requests, expect=expect)
+                return None
+            if self.link.closed:
+                break
+        self.record("unanswered", label=label, session=self.session, sequence=sequence, opcode=opcode,
+                    requests=requests, expect=expect)
+        return None
+
+    def next_identification(self):
+        self.identification = (self.identification + 1) & 0xFFFF
+        return self.identification
+
+    def new_session(self, first_sequence=None):
+        previous = self.session
+        while self.session == previous:
+            self.session = self.random.randrange(1, 0x10000)
+        self.sequence = self.random.randrange(0, 0x10000) if first_sequence is None else first_sequence
+        self.link.run_until(self.link.now + self.lifetime_ps)
+        self.record("session", session=self.session, previous=previous, sequence=self.sequence, at=self.link.now)
+
+    def read(self, address, count=1, **options):
+        return self.command(READ, address, count=count, **options)
+
+    def write(self, address, words, **options):
+        return self.command(WRITE, address, words, **options)
+
+
+# scenario steps
+class Scenario:
+    def __init__(self, host, plan, directory):
+        self.host = host
+        self.link = host.link
+        self.plan = plan
+        self.directory = directory
+        self.offset_ps = int(plan.get("offset_us", 150.0) * MICROSECOND)
+        self.snapshot_index = 0
+
+    def at(self, step):
+        if "at_us" in step:
+            return self.offset_ps + int(step["at_us"] * MICROSECOND)
+        return None
+
+    def run(self):
+        for number, step in enumerate(self.plan.get("steps", [])):
+            if self.link.closed:
+                self.host.record("step_skipped", step=number, op=step["op"], reason="simulation ended")
+                continue
+            start = self.at(step)
+            if start is not None:
+                if start < self.link.now:
+                    self.host.record("late", step=number, op=step["op"], planned=start, now=self.link.now)
+                self.link.run_until(start)
+            self.host.record("step", step=number, op=step["op"], at=self.link.now, settings=step)
+            getattr(self, "op_" + step["op"])(step)
+        self.link.finish()
+
+    def op_wait(self, step):
+        self.link.run_until(self.link.now + int(step.get("us", 1.0) * MICROSECOND))
+
+    def op_ready(self, step):
+        """The port drops requests in its hold-off after power-on; the host retransmits until answered."""
+        self.host.command(STATUS, label="ready", retries=step.get("retries", 40))
+
+    def op_arp(self, step):
+        frame = ethernet(BROADCAST, HOST_MAC, 0x0806, arp(1, HOST_MAC, HOST_IP, bytes(6), PORT_IP))
+        identifier = self.host.send(frame)
+        entry, reply = self.host.expect_frame(
+            lambda candidate: candidate.kind == "arp" and candidate.fields["operation"] == 2,
+            self.link.now + self.host.timeout_ps)
+        self.host.record("arp", request=identifier, received=entry["index"] if entry else None)
+
+    def op_ping(self, step):
+        size = step.get("bytes", 56)
+        identifier = step.get("identifier", 0x1234)
+        sequence = step.get("sequence", 1)
+        data = bytes((index * 7 + sequence) & 0xFF for index in range(size))
+        packet = ipv4(HOST_IP, PORT_IP, 1, icmp_echo(8, identifier, sequence, data), self.host.next_identification())
+        frame = ethernet(PORT_MAC, HOST_MAC, 0x0800, packet)
+        after = step.get("after_trigger_ns")
+        if after is not None:
+            request = self.link.send(frame, after_trigger_ps=int(after * NANOSECOND))
+        else:
+            request = self.host.send(frame, self.at(step))
+        entry, reply = self.host.expect_frame(
+            lambda candidate: candidate.kind == "icmp" and candidate.fields["type"] == 0
+            and candidate.fields["sequence"] == sequence, self.link.now + self.host.timeout_ps)
+        self.host.record("ping", request=request, received=entry["index"] if entry else None, sequence=sequence,
+                         expect=step.get("expect", "reply"))
+
+    def op_bad(self, step):
+        """A command that the port must drop, sent with a sequence number the host does not use next."""
+        kind = step["kind"]
+        payload = request_payload(self.host.session, (self.host.sequence + 0x8000) & 0xFFFF, READ, 0, count=1)
+        if kind == "fcs":
+            frame = command_frame(payload)
+            frame = frame[:-1] + bytes([frame[-1] ^ 0x01])
+        elif kind == "runt":
+            frame = command_frame(payload)[:40]
+            frame = frame + fcs(frame)
+        elif kind == "destination":
+            frame = command_frame(payload, destination=OTHER_MAC)
+        elif kind == "port":
+            frame = command_frame(payload, port=COMMAND_PORT + 1)
+        elif kind == "ip_checksum":
+            frame = command_frame(payload, bad_ip=True)
+        else:
+            raise ValueError(f"unknown bad frame {kind}")
+        identifier = self.host.send(frame)
+        self.link.run_until(self.link.now + int(step.get("quiet_us", 20.0) * MICROSECOND))
+        self.host.record("bad", frame=kind, request=identifier)
+
+    def op_status(self, step):
+        self.host.command(STATUS, label=step.get("label", "status"))
+
+    def op_read(self, step):
+        self.host.read(step["address"], step.get("count", 1), label=step.get("label", "read"),
+                       expect=step.get("expect"))
+
+    def op_write(self, step):
+        self.host.write(step["address"], step["words"], label=step.get("label", "write"),
+                        expect=step.get("expect"))
+
+    def op_jtag(self, step):
+        """Register accesses through the testbench's JTAG path, for resets in mid-traffic."""
+        lines = [tuple(line) for line in step["lines"]]
+        at_ps = self.link.now + int(step.get("delay_us", 0.0) * MICROSECOND)
+        self.link.script(lines, at_ps)
+
+    def reset_lines(self, domains, marker):
+        bits = sum(1 << RESET_BITS[domain] for domain in domains)
+        lines = [(OP_MARK, marker, 0), (OP_WRITE, RESET, bits)]
+        if "array" in domains:
+            lines += [(OP_WAIT_RESET, 64, 0), (OP_WRITE, WEIGHT_ADDRESS, marker), (OP_READ, WEIGHT_ADDRESS, 0),
+                      (OP_READ, 0x009, 0), (OP_READ, 0x00A, 0), (OP_READ, 0x002, 0)]
+        else:
+            lines += [(OP_CYCLES, 14, 0), (OP_WRITE, WEIGHT_ADDRESS, marker), (OP_READ, 0x002, 0),
+                      (OP_READ, WEIGHT_ADDRESS, 0), (OP_READ, 0x009, 0)]
+        return lines
+
+    def op_reset(self, step):
+        """A domain reset through RESET, ``delay_us`` after the next request leaves the host (or now)."""
+        marker = 0x2000 + len(self.link.groups)
+        delay = int(step.get("delay_us", 0.0) * MICROSECOND)
+        self.link.script(self.reset_lines(step["domains"], marker), self.link.now + delay)
+        self.host.record("reset", domains=step["domains"], planned=self.link.now + delay)
+
+    def op_load_weights(self, step):
+        requests = self.plan["weights"]["requests"]
+        reset_at = step.get("reset_at_request")
+        started = self.link.now
+        refused = 0
+        for number, (bank, beam, first, values) in enumerate(requests):
+            if reset_at is not None and number == reset_at:
+                self.op_reset(dict(domains=step.get("reset_domains", ["ethernet"]), delay_us=step.get("delay_us", 4.0)))
+            address = bank << 31 | beam << 30 | first
+            response = self.host.command(WEIGHTS, address, values, label="weights",
+                                         expect=dict(result=DONE, words=[]))
+            if response is None:
+                break
+            refused += response.fields["result"] == REFUSED
+        self.host.record("load_time", requests=len(requests), words=sum(len(item[3]) for item in requests),
+                         start=started, end=self.link.now, turnaround=self.host.turnaround_ps, refused=refused)
+
+    def op_activate(self, step):
+        self.host.command(ACTIVATE, step["bank"], label="activate", expect=dict(result=DONE))
+
+    def op_snapshot(self, step):
+        mode = step.get("mode", 0)
+        words = [] if mode == 0 else [step["index"] & 0xFFFFFFFF, step["index"] >> 32]
+        arm = self.host.command(SNAPSHOT_ARM, mode, words, label="snapshot_arm", expect=dict(result=DONE))
+        if arm is None:
+            return
+        deadline = self.link.now + int(step.get("within_us", 200.0) * MICROSECOND)
+        status = None
+        while self.link.now < deadline:
+            response = self.host.read(SNAPSHOT_STATUS, 3, label="snapshot_status")
+            if response is None:
+                return
+            status = response.words
+            if status[0] >> 2 & 1:
+                break
+            self.link.run_until(self.link.now + int(step.get("poll_us", 5.0) * MICROSECOND))
+        ranges = []
+        if step.get("read", "all") == "all":
+            ranges = [(0, 16384)]
+        else:
+            per_element = step["read"]["per_element"]
+            ranges = [(element << 11, per_element) for element in range(8)]
+        for first, count in ranges:
+            for start in range(first, first + count, MAX_WORDS):
+                size = min(MAX_WORDS, first + count - start)
+                self.host.command(SNAPSHOT_READ, start, count=size, label=f"snapshot_read {self.snapshot_index}")
+        after = self.host.read(SNAPSHOT_STATUS, 3, label="snapshot_status_after")
+        self.host.record("snapshot", number=self.snapshot_index, status=status,
+                         status_after=after.words if after else None)
+        self.snapshot_index += 1
+
+    def op_power(self, step):
+        """Power reads until ``periods`` new periods have been read."""
+        seen = set()
+        deadline = self.link.now + int(step.get("within_us", 200.0) * MICROSECOND)
+        while len(seen) < step.get("periods", 2) and self.link.now < deadline:
+            response = self.host.command(POWER_READ, 0, count=37, label="power")
+            if response is None:
+                return
+            number = response.words[0] if response.words else 0
+            if number and number not in seen:
+                seen.add(number)
+                if step.get("activate_in_period") is not None and len(seen) == 1:
+                    self.host.command(ACTIVATE, step["activate_in_period"], label="activate")
+            self.link.run_until(self.link.now + int(step.get("poll_us", 2.0) * MICROSECOND))
+
+    def op_spi(self, step):
+        converter = 1 if step.get("converter", "A") == "B" else 0
+        for read in (False, True):
+            command = converter << 31 | int(read) << 30 | (step["address"] & 0x1FFF) << 16 | (
+                0 if read else step["value"] & 0xFF)
+            self.host.write(SPI_COMMAND, [command], label="spi_read" if read else "spi_write")
+            deadline = self.link.now + int(step.get("within_us", 20.0) * MICROSECOND)
+            while self.link.now < deadline:
+                status = self.host.read(SPI_STATUS, label="spi_status", expect=dict(spi=step))
+                if status is None or not status.words[0] >> 31:
+                    break
+                self.link.run_until(self.link.now + 1 * MICROSECOND)
+
+    def op_restart(self, step):
+        """A host restart: new session; ``same`` keeps the last sequence number used (DR-16)."""
+        last = (self.host.sequence - 1) & 0xFFFF
+        self.host.new_session(last if step.get("first_sequence") == "same" else None)
+
+    def op_replay(self, step):
+        """A command whose responses are lost, a port reset, then its retransmission after the hold-off."""
+        self.host.command(step["opcode"], step.get("address", 0), step.get("words", []), count=step.get("count"),
+                          label=step.get("label", "replay"), lose_responses=1, retries=step.get("retries", 12),
+                          expect=dict(result=step.get("result", REPLAYED)))
+
+    def op_reset_write(self, step):
+        """RESET bit 4 through the host port: no response, the retransmission after the hold-off is a replay."""
+        self.host.write(RESET, [1 << RESET_BITS["ethernet"]], label="reset_write", retries=step.get("retries", 12),
+                        expect=dict(result=REPLAYED))
+
+    def op_trace(self, step):
+        run_trace(self, ROOT / "tests" / "cases" / "host" / f"{step['file']}.txt", step)
+
+
+def run_trace(scenario, path, step):
+    """A counterexample of the command protocol model, with the testbench as host and network."""
+    host = scenario.host
+    link = scenario.link
+    lines = [line.split() for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    scope = next((items[1] for items in lines if items[0] == "scope"), "port")
+    sessions = {}
+    messages = {}
+    outstanding = None
+    host.record("trace", file=path.stem, scope=scope)
+    for items in lines:
+        event = items[0]
+        arguments = dict(item.split("=", 1) for item in items[1:] if "=" in item)
+        flags = [item for item in items[1:] if "=" not in item]
+        if event == "send":
+            session = sessions.setdefault(arguments["session"], host.random.randrange(1, 0x10000))
+            sequence = int(arguments["sequence"])
+            bank = int(arguments.get("bank", 0))
+            opcode = ACTIVATE if arguments["opcode"] == "Activate" else WRITE
+            payload = request_payload(session, sequence, opcode, bank)
+            messages[items[1]] = dict(frame=command_frame(payload, identification=host.next_identification()),
+                                      session=session, sequence=sequence, opcode=opcode, bank=bank)
+            outstanding = messages[items[1]]
+        elif event == "duplicate":
+            original = arguments["of"]
+            if original in messages:
+                messages[items[1]] = dict(messages[original])
+        elif event == "deliver":
+            message = messages[items[1]]
+            identifier = host.send(message["frame"])
+            entry, response = host.expect_frame(
+                lambda candidate: candidate.kind == "response"
+                and (candidate.fields["session"], candidate.fields["sequence"]) == (message["session"],
+                                                                                  message["sequence"]),
+                link.now + host.timeout_ps)
+            lost = arguments.get("response") == "lost"
+            host.record("trace_deliver", message=items[1], request=identifier, session=message["session"],
+                        sequence=message["sequence"], opcode=message["opcode"], bank=message["bank"],
+                        received=entry["index"] if entry else None,
+                        result=response.fields["result"] if response else None, lost=lost,
+                        before_reset="sent_before_reset" in flags, scope=scope)
+            if response is not None and not lost:
+                messages[arguments["response"]] = dict(response=response.fields)
+        elif event == "port_reset":
+            scenario.op_reset(dict(domains=["ethernet"]))
+            # the duplicate sent before the reset reaches the port inside the hold-off
+            link.run_until(link.now + int(step.get("reset_wait_us", 2.0) * MICROSECOND))
+        elif event == "host_restart":
+            sessions[arguments["session"]] = host.random.randrange(1, 0x10000)
+            host.record("trace_restart", session=sessions[arguments["session"]])
+        elif event in ("lose", "expire", "receive"):
+            host.record("trace_" + event, message=items[1])
+    # the port's state afterwards: the active bank read through the status command, in a session of its own
+    link.run_until(link.now + int(step.get("settle_us", 40.0) * MICROSECOND))
+    host.new_session()
+    response = host.command(STATUS, label="trace_status", retries=12)
+    host.record("trace_end", file=path.stem, scope=scope, status=response.words[0] if response else None)
+
+
+# plan written at case generation
+def weight_requests(bank, table_i, table_q, words):
+    """Weight block requests for one bank: ``all`` covers both beams, otherwise the pointings named."""
+    requests = []
+    for beam in range(2):
+        block = []
+        for word in range(16384):
+            element, part, pointing, subband = word >> 11, word >> 10 & 1, word >> 3 & 0x7F, word & 7
+            table = table_q if part else table_i
+            block.append(int(table[bank, beam, pointing, subband, element]) & 0x1FFFF)
+        if words == "all":
+            for first in range(0, 16384, MAX_WORDS):
+                requests.append((bank, beam, first, block[first:first + MAX_WORDS]))
+        else:
+            pointing = words[beam]
+            for element in range(8):
+                for part in range(2):
+                    first = element << 11 | part << 10 | pointing << 3
+                    requests.append((bank, beam, first, block[first:first + 8]))
+    return requests
+
+
+def prepare(case, directory, table_i, table_q):
+    """Fill the weights that the host loads into the model's tables and write the host's files."""
+    settings = case.get("host")
+    if not settings:
+        return None
+    import numpy as np
+    sys.path.insert(0, str(ROOT / "refmodel"))
+    import ussuri_model as model
+    host_dir = directory / "host"
+    host_dir.mkdir(parents=True, exist_ok=True)
+    for stale in host_dir.iterdir():
+        stale.unlink()
+    plan = dict(settings, offset_us=case.get("offset_us", 150.0))
+    loaded = settings.get("weights")
+    if loaded:
+        bank = loaded["bank"]
+        random_i, random_q = model.random_weights(loaded.get("seed", 5), loaded.get("amplitude", 8192))
+        table_i[bank] = 0
+        table_q[bank] = 0
+        words = loaded.get("words", "all")
+        if words == "all":
+            table_i[bank] = random_i[bank]
+            table_q[bank] = random_q[bank]
+        else:
+            for beam in range(2):
+                table_i[bank, beam, words[beam]] = random_i[bank, beam, words[beam]]
+                table_q[bank, beam, words[beam]] = random_q[bank, beam, words[beam]]
+        plan["weights"] = dict(loaded, requests=weight_requests(bank, table_i, table_q, words))
+    (host_dir / "plan.json").write_text(json.dumps(plan))
+    phy = settings.get("phy", {})
+    rng = np.random.Generator(np.random.PCG64(case.get("seed", 1)))
+    figures = [phy.get("ppm", 100.0), phy.get("start_phase_ps", float(rng.uniform(0, 8000))),
+               phy.get("data_lead_ps", 2000.0), phy.get("lead_swing_ps", 800.0),
+               phy.get("lead_period_us", 37.0) * 1e6, phy.get("startup_us", 1.0) * 1e6,
+               phy.get("sample_delay_ps", 2000.0)]
+    (host_dir / "phy.cfg").write_text(" ".join(f"{value}" for value in figures) + "\n")
+    return host_dir
+
+
+def open_pipes(host_dir):
+    for name in ("to_phy", "from_phy"):
+        path = host_dir / name
+        if path.exists():
+            path.unlink()
+        os.mkfifo(path)
+
+
+def run_host(host_dir):
+    plan = json.loads((host_dir / "plan.json").read_text())
+    with open(host_dir / "host_log.jsonl", "w") as log:
+        link = Link(host_dir)
+        host = Host(link, log, plan)
+        scenario = Scenario(host, plan, host_dir)
+        try:
+            scenario.run()
+        except BrokenPipeError:
+            host.record("aborted", reason="the simulation closed its pipe")
+        finally:
+            try:
+                link.finish()
+            except BrokenPipeError:
+                pass
+        host.record("end", now=link.now)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("host_dir", type=pathlib.Path, help="the case's host folder, with plan.json and the pipes")
+    args = parser.parse_args()
+    run_host(args.host_dir)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
