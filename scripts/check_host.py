@@ -368,10 +368,12 @@ class HostChecker:
                 continue
             low = self.sent[before[-1]["requests"][-1]]["start"]
             high = self.sent[after[0]["requests"][-1]]["start"]
-            between = [frame for frame in self.sent.values() if low < frame.get("start", 0) < high]
+            between = [frame for frame in self.sent.values() if low < frame.get("start", 0) < high
+                       and frame["raw"][6:12] != host.PORT_MAC]
             expected = [0] * 8
             for frame in between:
-                expected[self.category(frame["raw"])] += 1
+                for index in self.category(frame["raw"]):
+                    expected[index] += 1
             deltas = [(second[6 + k] - first[6 + k]) & 0xFFFFFFFF for k in range(8)]
             counter = COUNTER_OF[kind]
             # the status request itself is counted good on arrival, before or after its own read
@@ -395,12 +397,22 @@ class HostChecker:
         self.check(not answered, f"no response to a dropped frame ({answered})")
 
     def category(self, raw):
-        """The HOST_COUNTERS entry that a frame sent by the host falls in."""
+        """The HOST_COUNTERS entries that a frame sent by the host counts in: the MAC's verdict, then the
+        protocol's drop reason for a good frame."""
         if len(raw) < 64:
-            return 2
+            return [2]
         if host.fcs(raw[:-4]) != raw[-4:]:
-            return 1
-        return 0
+            return [1]
+        frame = host.decode(raw)
+        if frame.destination not in (host.PORT_MAC, host.BROADCAST):
+            return [0, 4]
+        if frame.kind == "arp":
+            return [0]
+        if frame.fault and frame.fault.startswith("IPv4"):
+            return [0, 5]
+        if frame.kind not in ("request", "icmp"):
+            return [0, 6]
+        return [0]
 
     def words_of(self, entry):
         frame, decoded = self.response_of(entry)

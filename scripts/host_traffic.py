@@ -123,6 +123,7 @@ class Decoded:
 def decode(raw, with_fcs=True):
     """Decode a frame from the destination MAC to the FCS."""
     frame = Decoded(raw)
+    frame.destination, frame.source = raw[0:6], raw[6:12]
     if with_fcs:
         if len(raw) < 64:
             frame.fault = f"frame of {len(raw)} bytes with FCS, below 64"
@@ -229,6 +230,7 @@ class Link:
         self.inbox = []
         self.groups = {}
         self.closed = False
+        self.responder = None
 
     def send(self, frame, at_ps=None, after_trigger_ps=None):
         identifier = self.next_id
@@ -265,6 +267,8 @@ class Link:
             if items[0] == "now":
                 self.now = int(items[1])
                 self.trigger_ps = int(items[2])
+                if self.responder is not None:
+                    self.responder(self)
                 return True
             if items[0] == "sent":
                 self.sent[int(items[1])] = (int(items[2]), int(items[3]))
@@ -780,10 +784,194 @@ def run_host(host_dir):
         host.record("end", now=link.now)
 
 
+# stand-in for the host port, for the self-test of the PHY model, the host and the checker
+class FakePort:
+    def __init__(self):
+        self.registers = {0x000: 0x55424630, WEIGHT_I: 0}
+        self.counters = [0] * 8
+        self.key = None
+        self.cache = None
+        self.bank = 0
+
+    def __call__(self, link):
+        for entry in list(link.inbox):
+            body, _ = strip_preamble(entry["raw"])
+            if body is None or body[6:12] != HOST_MAC:
+                continue
+            link.inbox.remove(entry)
+            reply = self.receive(body)
+            if reply is not None:
+                link.send(reply, link.now + 500 * NANOSECOND)
+
+    def receive(self, raw):
+        if len(raw) < 64:
+            self.counters[2] += 1
+            return None
+        if fcs(raw[:-4]) != raw[-4:]:
+            self.counters[1] += 1
+            return None
+        self.counters[0] += 1
+        frame = decode(raw)
+        if frame.kind == "arp" and frame.fields["target_ip"] == PORT_IP:
+            return ethernet(frame.source, PORT_MAC, 0x0806, arp(2, PORT_MAC, PORT_IP, frame.source, frame.fields["sender_ip"]))
+        if frame.destination != PORT_MAC:
+            self.counters[4] += 1
+            return None
+        if frame.fault and frame.fault.startswith("IPv4"):
+            self.counters[5] += 1
+            return None
+        if frame.kind == "icmp":
+            fields = frame.fields
+            packet = ipv4(PORT_IP, HOST_IP, 1, icmp_echo(0, fields["identifier"], fields["sequence"], fields["data"]))
+            return ethernet(HOST_MAC, PORT_MAC, 0x0800, packet)
+        if frame.kind != "request":
+            self.counters[6] += 1
+            return None
+        fields = frame.fields
+        key = (fields["session"], fields["sequence"])
+        if self.key is not None and key == self.key:
+            payload = self.cache
+        elif self.key is not None and key[0] == self.key[0] and key[1] != (self.key[1] + 1) & 0xFFFF:
+            payload = response_payload(key[0], key[1], fields["opcode"], REJECTED, (self.key[1] + 1) & 0xFFFF)
+        else:
+            words = self.execute(fields, frame.words)
+            payload = response_payload(key[0], key[1], fields["opcode"], DONE, (key[1] + 1) & 0xFFFF, words)
+            self.key = key
+            self.cache = payload
+        datagram = udp(PORT_IP, HOST_IP, COMMAND_PORT, HOST_PORT, payload)
+        return ethernet(HOST_MAC, PORT_MAC, 0x0800, ipv4(PORT_IP, HOST_IP, 17, datagram))
+
+    def execute(self, fields, words):
+        opcode, address, count = fields["opcode"], fields["address"], fields["count"]
+        if opcode == READ:
+            return [self.registers.get(address + k, 0) for k in range(count)]
+        if opcode == WRITE:
+            for k, word in enumerate(words):
+                self.registers[address + k] = word
+        if opcode == ACTIVATE:
+            self.bank = address & 1
+        if opcode == STATUS:
+            return [self.bank << 8, 0, 0, 0, 0, 0] + self.counters
+        return []
+
+
+SELFTEST_PLAN = {
+    "turnaround_us": 1.0, "timeout_us": 30.0, "offset_us": 0.0, "seed": 3,
+    "steps": [
+        {"op": "ready", "at_us": 2.0}, {"op": "arp"}, {"op": "ping", "bytes": 1000},
+        {"op": "read", "address": 0, "expect": {"words": [0x55424630]}},
+        {"op": "write", "address": WEIGHT_I, "words": [0x1A5A5]},
+        {"op": "read", "address": WEIGHT_I, "expect": {"words": [0x1A5A5]}},
+        {"op": "status"}, {"op": "bad", "kind": "fcs"}, {"op": "status"}, {"op": "bad", "kind": "runt"},
+        {"op": "status"}, {"op": "bad", "kind": "destination"}, {"op": "status"},
+        {"op": "bad", "kind": "ip_checksum"}, {"op": "status"}, {"op": "bad", "kind": "port"}, {"op": "status"},
+        {"op": "read", "address": 0, "count": 362}, {"op": "restart", "first_sequence": "same"},
+        {"op": "write", "address": WEIGHT_I, "words": [0x00777]},
+        {"op": "read", "address": WEIGHT_I, "expect": {"words": [0x00777]}},
+    ],
+}
+
+
+def plant(source, target, fault):
+    """Copy a finished run and corrupt one response at the PHY: its FCS, its sequence number or a data word."""
+    import shutil
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target, ignore=shutil.ignore_patterns("to_phy", "from_phy"))
+    path = target / "host" / "phy_received.txt"
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines):
+        items = line.split()
+        if items[0] != "received":
+            continue
+        raw = bytes.fromhex(items[6])
+        body, _ = strip_preamble(raw)
+        frame = decode(body)
+        if frame.kind != "response" or frame.source != PORT_MAC or frame.fields["opcode"] != READ:
+            continue
+        fields = frame.fields
+        words = list(frame.words)
+        sequence = fields["sequence"]
+        if fault == "fcs":
+            body = body[:-1] + bytes([body[-1] ^ 0x80])
+        else:
+            if fault == "sequence":
+                sequence = (sequence + 1) & 0xFFFF
+            elif fault == "data":
+                words[0] ^= 0x100
+            payload = response_payload(fields["session"], sequence, fields["opcode"], fields["result"],
+                                       fields["expected"], words)
+            datagram = udp(PORT_IP, HOST_IP, COMMAND_PORT, HOST_PORT, payload)
+            body = ethernet(HOST_MAC, PORT_MAC, 0x0800, ipv4(PORT_IP, HOST_IP, 17, datagram))
+        items[6] = (raw[:8] + body).hex()
+        lines[number] = " ".join(items)
+        break
+    path.write_text("\n".join(lines) + "\n")
+
+
+def selftest(directory):
+    """Loopback of the PHY model with a Python port: the host and the checker must agree, and the checker must
+    reject each planted fault."""
+    results = []
+    built = subprocess.run(["make", "-C", str(ROOT / "tb"), "phy-loopback", "JOBS=4"], capture_output=True, text=True)
+    if built.returncode != 0:
+        return [("FAIL", f"PHY model loopback build ({built.stderr[-300:]})")]
+    host_dir = directory / "host"
+    host_dir.mkdir(parents=True, exist_ok=True)
+    for stale in host_dir.iterdir():
+        stale.unlink()
+    (host_dir / "plan.json").write_text(json.dumps(SELFTEST_PLAN))
+    (host_dir / "phy.cfg").write_text("-100.0 3100.0 2000.0 800.0 7000000.0 1000000.0 0.0\n")
+    open_pipes(host_dir)
+    binary = ROOT / "build" / "sim" / "loopback" / "Vrgmii_phy_loopback"
+    started = time.time()
+    with open(host_dir / "sim.log", "w") as log:
+        simulation = subprocess.Popen([str(binary), f"+host_dir={host_dir}", "+run_ps=2000000000"], stdout=log,
+                                      stderr=subprocess.STDOUT)
+        plan = SELFTEST_PLAN
+        with open(host_dir / "host_log.jsonl", "w") as host_log:
+            link = Link(host_dir)
+            link.responder = FakePort()
+            host = Host(link, host_log, plan)
+            Scenario(host, plan, host_dir).run()
+            host.record("end", now=link.now)
+        simulation.wait(timeout=600)
+    results.append(("PASS" if simulation.returncode == 0 else "FAIL",
+                    f"PHY model loopback ran ({time.time() - started:.0f} s, exit {simulation.returncode})"))
+    checker = [sys.executable, str(ROOT / "scripts" / "check_host.py"), str(directory), "--loopback"]
+    clean = subprocess.run(checker, capture_output=True, text=True)
+    (directory / "check.log").write_text(clean.stdout + clean.stderr)
+    failed = [line for line in clean.stdout.splitlines() if line.startswith("FAIL")]
+    results.append(("PASS" if clean.returncode == 0 else "FAIL",
+                    f"host checker accepts the loopback with the Python port ({clean.stdout.splitlines()[-1]}"
+                    f"{'; ' + failed[0] if failed else ''})"))
+    for fault in ("fcs", "sequence", "data"):
+        target = directory.parent / f"{directory.name}_{fault}"
+        plant(directory, target, fault)
+        run = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_host.py"), str(target), "--loopback"],
+                             capture_output=True, text=True)
+        (target / "check.log").write_text(run.stdout + run.stderr)
+        failures = [line[5:] for line in run.stdout.splitlines() if line.startswith("FAIL ")]
+        crashed = any("checker stopped" in line for line in failures)
+        results.append(("PASS" if run.returncode == 1 and failures and not crashed else "FAIL",
+                        f"host checker rejects a response with a planted {fault} fault "
+                        f"({failures[0][:110] if failures else 'not caught'})"))
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("host_dir", type=pathlib.Path, help="the case's host folder, with plan.json and the pipes")
+    parser.add_argument("host_dir", type=pathlib.Path, nargs="?",
+                        help="the case's host folder, with plan.json and the pipes")
+    parser.add_argument("--selftest", action="store_true", help="PHY model loopback and checker self-test")
     args = parser.parse_args()
+    if args.selftest:
+        results = selftest(ROOT / "build" / "sim" / "host_selftest")
+        for verdict, text in results:
+            print(f"{verdict} {text}")
+        passed = sum(1 for verdict, _ in results if verdict == "PASS")
+        print(f"{passed} passed, {len(results) - passed} failed")
+        return 0 if passed == len(results) else 1
     run_host(args.host_dir)
     return 0
 
