@@ -13,6 +13,7 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "refmodel"))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 import ussuri_model as model  # noqa: E402
 
@@ -146,6 +147,8 @@ def parse_events(path):
             events["late_mode"].append((int(items[1]), int(items[2])))
         elif kind == "ready_low_wait":
             events["ready_low_wait"].append((int(items[1]), int(items[2]), int(items[3]), int(items[4])))
+        elif kind in ("phy_management", "phy_reset_n", "host_group"):
+            events.setdefault(kind, []).append(items[1:])
         elif kind in ("board_reset", "board_reset_release"):
             events.setdefault(kind, []).append(int(items[1]))
         elif kind == "link_clock_gap":
@@ -213,6 +216,11 @@ class Checker:
         self.pulses = self.events["sync"]
         self.model_shift = model_shift or {}
         self.expect = self.case.get("expect", {})
+        self.host = (directory / "host" / "plan.json").exists()
+        if self.host:
+            import check_host
+            self.registers = sorted(self.registers + check_host.register_writes(directory, Register),
+                                    key=lambda register: register.taken_ps)
 
     # small utilities
     def pin_ps(self, converter, sample, lane=2):
@@ -240,6 +248,9 @@ class Checker:
         self.check_offset_refusal()
         self.check_resets()
         self.check_counters()
+        if self.host:
+            import check_host
+            check_host.check(self)
         figures = self.report.figures
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])

@@ -321,9 +321,21 @@ class HostChecker:
                     wrong.append((entry["label"], entry["sequence"],
                                   f"words {[hex(word) for word in decoded.words[:4]]}, expected "
                                   f"{[hex(word) for word in expect['words'][:4]]}"))
+                if expect.get("first_try") and len(entry["requests"]) != 1:
+                    wrong.append((entry["label"], entry["sequence"], f"{len(entry['requests'])} transmissions"))
+                if expect.get("nonzero") and not any(decoded.words):
+                    wrong.append((entry["label"], entry["sequence"], "zero"))
+                if "same_as" in expect:
+                    others = [self.words_of(other) for other in self.log if other["kind"] == "command"
+                              and other["label"] == expect["same_as"]]
+                    if not others or others[0] != decoded.words:
+                        wrong.append((entry["label"], entry["sequence"], f"words differ from {expect['same_as']}"))
                 for index, mask, value in expect.get("masked", []):
                     if index >= len(decoded.words) or decoded.words[index] & mask != value:
                         wrong.append((entry["label"], entry["sequence"], f"word {index} & {mask:#x} != {value:#x}"))
+            elif kind == "spi":
+                if entry["status"] is None or entry["status"] >> 31 or entry["status"] & 0xFF != entry["value"]:
+                    wrong.append(("spi", entry["address"], f"status {entry['status']}, value {entry['value']:#x}"))
             elif kind == "unanswered":
                 unanswered.append((entry["label"], entry["sequence"], len(entry["requests"])))
             elif kind == "arp" and entry["received"] is None:
@@ -593,6 +605,45 @@ class HostChecker:
                    f"power of {len(checked)} periods equals the sum of I^2 + Q^2 of the model's beams, bank flag and "
                    f"first bank as the headers ({with_change} with a bank change, {len(wrong)} wrong, "
                    f"first {wrong[:2]})")
+
+
+def register_writes(directory, register_class):
+    """Writes that took effect through the host port, from every executed response at the PHY, for the top-level
+    checker's bank and epoch rules. An activation or resync lands between its request and its response, and the
+    response leaves soon after, so it is dated half a microsecond before the response."""
+    host_dir = directory / "host"
+    if not (host_dir / "phy_received.txt").exists():
+        return []
+    sent, _, _ = parse_sent(host_dir / "phy_sent.txt")
+    received, _, _ = parse_received(host_dir / "phy_received.txt")
+    requests = {}
+    for frame in sent.values():
+        decoded = host.decode(frame["raw"])
+        if decoded.kind == "request" and decoded.fault is None:
+            fields = decoded.fields
+            requests.setdefault((fields["session"], fields["sequence"], fields["opcode"]), []).append((frame, decoded))
+    writes = []
+    for frame in received:
+        body, _ = host.strip_preamble(frame["raw"])
+        decoded = host.decode(body) if body is not None else None
+        if decoded is None or decoded.fault or decoded.kind != "response" or decoded.fields["result"] != host.DONE:
+            continue
+        fields = decoded.fields
+        candidates = [item for item in requests.get((fields["session"], fields["sequence"], fields["opcode"]), [])
+                      if item[0].get("end", 1 << 62) < frame["start"]]
+        if not candidates:
+            continue
+        request = candidates[-1][1]
+        time_ps = frame["start"] - 500_000
+        if fields["opcode"] == host.ACTIVATE:
+            writes.append(register_class("W", time_ps, 0, time_ps, 0, host.ACTIVATE_REGISTER,
+                                         request.fields["address"] & 1, True))
+        elif fields["opcode"] == host.WRITE:
+            for offset, word in enumerate(request.words):
+                if request.fields["address"] + offset in (host.CONTROL, host.ACTIVATE_REGISTER):
+                    writes.append(register_class("W", time_ps, 0, time_ps, 0, request.fields["address"] + offset,
+                                                 word, True))
+    return writes
 
 
 def check(checker):

@@ -31,7 +31,7 @@ READ, WRITE, WEIGHTS, ACTIVATE, SNAPSHOT_ARM, SNAPSHOT_READ, POWER_READ, STATUS 
 DONE, REJECTED, REFUSED, BAD_REQUEST, REPLAYED = range(5)
 
 # registers
-CONTROL, EVENTS, RESET, REPLAYED_COUNT = 0x001, 0x003, 0x004, 0x005
+CONTROL, EVENTS, RESET, REPLAYED_COUNT, ACTIVATE_REGISTER = 0x001, 0x003, 0x004, 0x005, 0x008
 PATTERN_ERRORS = 0x028
 WEIGHT_ADDRESS, WEIGHT_I, WEIGHT_REFUSED = 0x030, 0x031, 0x033
 SNAPSHOT_STATUS, SNAPSHOT_FIRST_LOW = 0x043, 0x044
@@ -446,6 +446,12 @@ class Scenario:
                     self.host.record("late", step=number, op=step["op"], planned=start, now=self.link.now)
                 self.link.run_until(start)
             self.host.record("step", step=number, op=step["op"], at=self.link.now, settings=step)
+            # register accesses and resets through the JTAG path while the step's command is in flight
+            for lines in step.get("jtag_during", []):
+                self.link.script([tuple(line) for line in lines["lines"]],
+                                 self.link.now + int(lines["delay_us"] * MICROSECOND))
+            if "reset" in step:
+                self.op_reset(step["reset"])
             getattr(self, "op_" + step["op"])(step)
         self.link.finish()
 
@@ -509,11 +515,37 @@ class Scenario:
 
     def op_read(self, step):
         self.host.read(step["address"], step.get("count", 1), label=step.get("label", "read"),
-                       expect=step.get("expect"))
+                       expect=step.get("expect"), lose_responses=step.get("lose", 0), retries=step.get("retries"))
 
     def op_write(self, step):
         self.host.write(step["address"], step["words"], label=step.get("label", "write"),
-                        expect=step.get("expect"))
+                        expect=step.get("expect"), lose_responses=step.get("lose", 0), retries=step.get("retries"))
+
+    def op_receive_reset(self, step):
+        """A receive domain reset in the middle of a long echo request, whose tail must be ignored and the next
+        frame received, then a reset between frames with a frame starting just after it ends."""
+        start = self.link.now + self.host.turnaround_ps
+        long_data = bytes(range(256)) * 5 + bytes(120)
+        frames = []
+        for sequence, data in ((101, long_data), (102, bytes(32))):
+            packet = ipv4(HOST_IP, PORT_IP, 1, icmp_echo(8, 0x4242, sequence, data), self.host.next_identification())
+            frames.append(self.link.send(ethernet(PORT_MAC, HOST_MAC, 0x0800, packet), start))
+        self.op_reset(dict(domains=["receive"], delay_us=step.get("delay_us", 5.0) + self.host.turnaround_ps / 1e6))
+        self.link.run_until(self.link.now + 30 * MICROSECOND)
+        for sequence, identifier, expect in ((101, frames[0], "none"), (102, frames[1], "reply")):
+            entry, _ = self.host.expect_frame(lambda candidate, sequence=sequence: candidate.kind == "icmp"
+                                              and candidate.fields["sequence"] == sequence, self.link.now)
+            self.host.record("ping", request=identifier, received=entry["index"] if entry else None,
+                             sequence=sequence, expect=expect)
+        packet = ipv4(HOST_IP, PORT_IP, 1, icmp_echo(8, 0x4242, 103, bytes(32)), self.host.next_identification())
+        delay = int(step.get("after_ns", 184) * NANOSECOND)
+        identifier = self.link.send(ethernet(PORT_MAC, HOST_MAC, 0x0800, packet), after_trigger_ps=delay)
+        self.op_reset(dict(domains=["receive"], delay_us=2.0))
+        self.link.run_until(self.link.now + 30 * MICROSECOND)
+        entry, _ = self.host.expect_frame(lambda candidate: candidate.kind == "icmp"
+                                          and candidate.fields["sequence"] == 103, self.link.now)
+        self.host.record("ping", request=identifier, received=entry["index"] if entry else None, sequence=103,
+                         expect="reply", after_trigger_ns=delay / NANOSECOND)
 
     def op_jtag(self, step):
         """Register accesses through the testbench's JTAG path, for resets in mid-traffic."""
@@ -580,7 +612,7 @@ class Scenario:
             ranges = [(0, 16384)]
         else:
             per_element = step["read"]["per_element"]
-            ranges = [(element << 11, per_element) for element in range(8)]
+            ranges = [(element << 11 | step["read"].get("from", 0), per_element) for element in range(8)]
         for first, count in ranges:
             for start in range(first, first + count, MAX_WORDS):
                 size = min(MAX_WORDS, first + count - start)
@@ -612,11 +644,14 @@ class Scenario:
                 0 if read else step["value"] & 0xFF)
             self.host.write(SPI_COMMAND, [command], label="spi_read" if read else "spi_write")
             deadline = self.link.now + int(step.get("within_us", 20.0) * MICROSECOND)
+            status = None
             while self.link.now < deadline:
-                status = self.host.read(SPI_STATUS, label="spi_status", expect=dict(spi=step))
+                status = self.host.read(SPI_STATUS, label="spi_status")
                 if status is None or not status.words[0] >> 31:
                     break
                 self.link.run_until(self.link.now + 1 * MICROSECOND)
+        self.host.record("spi", converter=converter, address=step["address"], value=step["value"],
+                         status=status.words[0] if status else None)
 
     def op_restart(self, step):
         """A host restart: new session; ``same`` keeps the last sequence number used (DR-16)."""
@@ -646,7 +681,8 @@ def run_trace(scenario, path, step):
     scope = next((items[1] for items in lines if items[0] == "scope"), "port")
     sessions = {}
     messages = {}
-    outstanding = None
+    reset_at = None
+    hold_off = int(scenario.plan.get("hold_off_cycles", 4096)) * BYTE_PS
     host.record("trace", file=path.stem, scope=scope)
     for items in lines:
         event = items[0]
@@ -660,13 +696,15 @@ def run_trace(scenario, path, step):
             payload = request_payload(session, sequence, opcode, bank)
             messages[items[1]] = dict(frame=command_frame(payload, identification=host.next_identification()),
                                       session=session, sequence=sequence, opcode=opcode, bank=bank)
-            outstanding = messages[items[1]]
         elif event == "duplicate":
             original = arguments["of"]
             if original in messages:
                 messages[items[1]] = dict(messages[original])
         elif event == "deliver":
             message = messages[items[1]]
+            if reset_at is not None and "sent_before_reset" not in flags:
+                # a request sent after the reset reaches the port after its hold-off
+                link.run_until(max(link.now, reset_at + hold_off + 5 * MICROSECOND))
             identifier = host.send(message["frame"])
             entry, response = host.expect_frame(
                 lambda candidate: candidate.kind == "response"
@@ -683,6 +721,7 @@ def run_trace(scenario, path, step):
                 messages[arguments["response"]] = dict(response=response.fields)
         elif event == "port_reset":
             scenario.op_reset(dict(domains=["ethernet"]))
+            reset_at = link.now
             # the duplicate sent before the reset reaches the port inside the hold-off
             link.run_until(link.now + int(step.get("reset_wait_us", 2.0) * MICROSECOND))
         elif event == "host_restart":

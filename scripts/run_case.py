@@ -15,8 +15,10 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "refmodel"))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 import ussuri_model as model  # noqa: E402
+import host_traffic  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "sim"
@@ -400,6 +402,7 @@ def generate(case, name, directory):
                 case.get("iddr_setup_ps", 30), case.get("late_mode", 0), len(pulses)]
     settings += [int(value) for value in skews.reshape(-1)]
     (directory / "tb.cfg").write_text("".join(f"{value}\n" for value in settings))
+    host_traffic.prepare(case, directory, table_i, table_q)
     np.savez_compressed(directory / "stimulus.npz", samples=samples, tpd=tpd, flags=flags, skews=skews,
                         pulses=np.array(pulses, dtype=np.int64), weights_i=table_i, weights_q=table_q)
     (directory / "case.json").write_text(json.dumps(dict(case, name=name, resolved_config=config,
@@ -475,6 +478,13 @@ def run_one(path, binary, args):
         command.append(f"+late_match={case['late_match']}")
     timeout = case.get("timeout_s", args.timeout)
     simulated = time.time()
+    # the host runs beside the simulation, in lock-step through the PHY model's pipes
+    host = None
+    if case.get("host"):
+        host_traffic.open_pipes(directory / "host")
+        command.append(f"+host_dir={directory / 'host'}")
+        host = subprocess.Popen([sys.executable, str(ROOT / "scripts" / "host_traffic.py"), str(directory / "host")],
+                                stdout=open(directory / "host.log", "w"), stderr=subprocess.STDOUT)
     try:
         with open(directory / "sim.log", "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
@@ -483,6 +493,13 @@ def run_one(path, binary, args):
     except subprocess.TimeoutExpired:
         sim_ok = False
         detail = f"timed out after {timeout} s"
+    if host is not None:
+        try:
+            host_exit = host.wait(timeout=60)
+        except subprocess.TimeoutExpired:
+            host.kill()
+            host_exit = "time-out"
+        results.append(("PASS" if host_exit == 0 else "FAIL", f"{name}: host process ended (exit {host_exit})"))
     sim_seconds = time.time() - simulated
     results.append(("PASS" if sim_ok else "FAIL", f"{name}: simulation ran to the end ({detail}, {sim_seconds:.0f} s)"))
     if not sim_ok:
@@ -545,6 +562,9 @@ def main():
             print(f"{verdict} {text}", flush=True)
             results.append((verdict, text))
     if args.ci or args.checker:
+        for verdict, text in host_traffic.selftest(BUILD / "host_selftest"):
+            print(f"{verdict} {text}", flush=True)
+            results.append((verdict, text))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for verdict, text in pool.map(lambda item: checker_selftest(*item), CHECKER_FAULTS):
                 print(f"{verdict} {text}", flush=True)
