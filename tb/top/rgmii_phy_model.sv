@@ -128,7 +128,9 @@ module rgmii_phy_model (
       start = queue_after_trigger[0] ? (trigger_ps < 0 ? -1 : trigger_ps + queue_at[0]) : queue_at[0];
       if (queue_after_trigger[0] && trigger_ps >= 0 && trigger_ps + queue_at[0] < $realtime - NOMINAL_PERIOD_PS)
         start = -1;
-      if (start >= 0 && $realtime >= start - NOMINAL_PERIOD_PS) begin
+      // the gap after the previous frame is at least 12 bytes
+      if (start >= 0 && $realtime >= start - NOMINAL_PERIOD_PS &&
+          edge_time(half_cycles) >= last_end_ps + 12 * NOMINAL_PERIOD_PS - 1.0) begin
         frame.delete();
         for (int k = 0; k < 7; k++)
           frame.push_back(8'h55);
