@@ -60,6 +60,40 @@ CAPTURE_RESET = 8
 LEAD_PS = 200_000
 # window after a sync pulse or register write in which the frame header may show either value
 PROPAGATION_PS = 2_500_000
+EVENTS = 0x003
+SPI_COMMAND, SPI_STATUS, CONVERTER_RESET = 0x060, 0x061, 0x062
+PATTERN_ERRORS = 0x028
+SPI_IGNORED_BIT = 9
+# a command may wait this long for the bus, a read of SPI_STATUS this close to a transfer end is not decided
+SPI_START_PS = 5_000_000
+SPI_MARGIN_PS = 300_000
+# a sample's ramp check falls this many cycles after the sync cycle, plus the sample index
+PATTERN_CYCLE = 22
+PATTERN_MARGIN_PS = 200_000
+# a bit clock stopped this long must be seen by the clock supervisor itself
+SUPERVISOR_STOP_PS = 2_000_000
+# sync registration and the crossing of the locked flag, around a STATUS read
+LOCK_MARGIN_PS = 100_000
+
+
+def loss_bounds():
+    """Detection and training bounds in us from the table of the specification, section Converter loss and
+    retrain."""
+    text = (ROOT / "doc" / "specification.rst").read_text()
+    parts = re.split(r"\n(Converter loss and retrain)\n-+\n", text)
+    if len(parts) < 3:
+        raise ValueError("the specification has no section Converter loss and retrain")
+    section = re.split(r"\n[^\n]+\n-{3,}\n", parts[2])[0]
+    rows = re.findall(r"\*\s+-\s+([^\n]+)\n\s+-\s+([\d.]+) us", section)
+    bounds = {}
+    for step, value in rows:
+        if step.startswith("detection"):
+            bounds["detection"] = float(value)
+        elif step.startswith("training") or step.startswith("retrain"):
+            bounds["training"] = float(value)
+    if set(bounds) != {"detection", "training"}:
+        raise ValueError(f"detection or training bound not found in the specification (rows {rows})")
+    return bounds
 
 
 @dataclass
@@ -73,6 +107,16 @@ class Register:
     data: int
     ok: bool
     read_delay: int = -1
+
+
+@dataclass
+class SpiTransfer:
+    converter: int
+    read: bool
+    address: int
+    data: int
+    start_ps: int
+    end_ps: int
 
 
 @dataclass
@@ -117,7 +161,8 @@ class Report:
 
 def parse_events(path):
     events = {"register": [], "ready": [], "sync": [], "mark": [], "flags": [], "led": [], "late_mode": [],
-              "ready_low_wait": []}
+              "ready_low_wait": [], "spi_violation": [], "spi_transfer": [], "converter_reset": [],
+              "test_pattern": []}
     pending_delay = []
     for line in path.read_text().splitlines():
         items = line.split()
@@ -150,6 +195,15 @@ def parse_events(path):
             events.setdefault(kind, []).append(int(items[1]))
         elif kind == "link_clock_gap":
             events.setdefault(kind, []).append((int(items[1]), int(items[2])))
+        elif kind == "spi_violation":
+            events[kind].append((items[1], int(items[2]), " ".join(items[3:])))
+        elif kind == "spi_transfer":
+            events[kind].append(SpiTransfer("AB".index(items[1]), items[2] == "R", int(items[3], 16),
+                                            int(items[4], 16), int(items[5]), int(items[6])))
+        elif kind == "converter_reset":
+            events[kind].append(("AB".index(items[1]), int(items[2]), int(items[3])))
+        elif kind == "test_pattern":
+            events[kind].append((int(items[1]), int(items[2]), int(items[3])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count"):
             events[kind] = items[1:]
     return events
@@ -213,6 +267,28 @@ class Checker:
         self.pulses = self.events["sync"]
         self.model_shift = model_shift or {}
         self.expect = self.case.get("expect", {})
+        self.ramp_samples()
+
+    def ramp_samples(self):
+        """Samples sent as the converter's ramp test pattern (sample n carries n modulo 4096) replace the case's."""
+        self.samples = self.samples.copy()
+        changes = sorted(self.events["test_pattern"], key=lambda item: item[1])
+        self.ramp_intervals = []
+        for converter in (0, 1):
+            start = None
+            for which, sample, value in changes:
+                if which != converter:
+                    continue
+                if value and start is None:
+                    start = sample
+                elif not value and start is not None:
+                    self.ramp_intervals.append((converter, start, sample))
+                    start = None
+            if start is not None:
+                self.ramp_intervals.append((converter, start, self.samples.shape[1]))
+        for converter, start, stop in self.ramp_intervals:
+            count = np.arange(start, stop) % 4096
+            self.samples[4 * converter:4 * converter + 4, start:stop] = np.where(count >= 2048, count - 4096, count)
 
     # small utilities
     def pin_ps(self, converter, sample, lane=2):
@@ -235,7 +311,10 @@ class Checker:
         self.check_latency()
         self.check_status_bits()
         self.check_converter_events()
+        self.check_loss_bounds()
         self.check_loss_frames()
+        self.check_spi()
+        self.check_pattern()
         self.check_capture_registers()
         self.check_offset_refusal()
         self.check_resets()
@@ -464,12 +543,15 @@ class Checker:
             # every converter aligns within the training budget of the epoch's start
             within_ps = int(self.expect.get("align_within_us", ALIGN_WITHIN_US) * 1_000_000)
             last_ps = min(end_ps, self.slots[-1].start_ps if self.slots else 0)
-            if last_ps - epoch.trigger_ps >= within_ps:
+            # an epoch set after the budget finds both converters locked, so they align on its first pulse
+            deadline_ps = max(epoch.trigger_ps + within_ps, epoch.origin_ps)
+            if last_ps >= deadline_ps:
                 late = [letter for converter, letter in enumerate("AB") if not any(
-                    epoch.origin_ps + join * SAMPLE_PS <= epoch.trigger_ps + within_ps
+                    epoch.origin_ps + join * SAMPLE_PS <= deadline_ps
                     for join, _ in epoch.validity[converter])]
                 self.check(not late, f"epoch {number}: both converters aligned within "
-                                     f"{within_ps / 1e6:.0f} us of the {epoch.trigger} (not aligned: {late})")
+                                     f"{within_ps / 1e6:.0f} us of the {epoch.trigger}, or on the first pulse of an "
+                                     f"epoch set later (not aligned: {late})")
 
     # frames against the model
     def with_power_on(self, writes, value):
@@ -726,11 +808,20 @@ class Checker:
                    f"({len(unexplained)} unexplained, {len(missed)} missed)")
         self.off_epoch = off_epoch
 
-        # activation pending
-        activations = [write.taken_ps for write in writes_of(self.registers, ACTIVATE)]
+        # activation pending, from the write to the first frame boundary after it; without an epoch there is
+        # no frame boundary, so an activation waits for the first epoch
+        running = [(epoch.origin_ps, getattr(epoch, "end_ps", 1 << 62)) for epoch in self.epochs if epoch.origin >= 0]
+        windows = []
+        for write in writes_of(self.registers, ACTIVATE):
+            inside = any(start <= write.taken_ps < end for start, end in running)
+            later = [start for start, _ in running if start > write.taken_ps]
+            boundary_ps = write.taken_ps if inside else (later[0] if later else 1 << 62)
+            windows.append((write.taken_ps, boundary_ps + PROPAGATION_PS))
         pending = [slot.index for slot in self.slots if slot.decoded.header.activation_pending
-                   and not any(0 <= slot.start_ps - time_ps <= PROPAGATION_PS for time_ps in activations)]
-        self.check(not pending, f"activation_pending only after an activation ({len(pending)} frames outside)")
+                   and not any(start <= slot.start_ps <= end for start, end in windows)]
+        waited = max([(end - start) / 1e6 for start, end in windows] or [0.0])
+        self.check(not pending, f"activation_pending only between an activation and the first frame boundary after "
+                                f"it ({len(pending)} frames outside, longest wait {waited:.1f} us)")
 
     # converter loss and rejoin
     def check_converter_events(self):
@@ -817,6 +908,297 @@ class Checker:
                 self.check(all(count <= 1 for count in intervals),
                            f"converter {'AB'[other]} kept flowing while converter {letter} was disturbed "
                            f"(intervals per epoch {intervals})")
+
+    def disturbances(self, converter):
+        """Pin events and capture resets of a converter as (first sample, flags, start ps, restore ps)."""
+        found = []
+        for _, sample, flags, base_ps in [item for item in self.events["flags"] if item[0] == converter]:
+            if flags and (not found or found[-1][3] is not None):
+                found.append([sample, flags, base_ps, None])
+            elif flags:
+                found[-1][1] |= flags
+            elif found and found[-1][3] is None:
+                found[-1][3] = base_ps
+        for write in writes_of(self.registers, RESET):
+            if write.data & (1 << converter) and not write.data & (1 << RESET_BITS["array"]):
+                found.append([write.taken_ps // SAMPLE_PS, CAPTURE_RESET, write.taken_ps,
+                              write.taken_ps + 16 * SAMPLE_PS])
+        return sorted(tuple(item) for item in found)
+
+    # detection, training and rejoin of every loss
+    def check_loss_bounds(self):
+        """Every loss of a converter, as LOSS shows it, is detected within the specification's detection bound,
+        the converter is locked again within its training bound after the disturbance ends, and it rejoins on
+        the first sync pulse of the epoch after it is locked again (and on the pulse a case names)."""
+        bounds = loss_bounds()
+        self.report.figures["loss_bounds_us"] = bounds
+        status = reads_of(self.registers, STATUS)
+        events = reads_of(self.registers, EVENTS)
+        event_clears = writes_of(self.registers, EVENTS)
+        named = self.expect.get("rejoin_pulses", {})
+        end_ps = self.registers[-1].taken_ps if self.registers else 0
+        for converter, letter in enumerate("AB"):
+            disturbances = self.disturbances(converter)
+            losses = []
+            for number, epoch in enumerate(self.epochs):
+                if epoch.origin < 0 or epoch.trigger == "continued":
+                    continue
+                intervals = sorted(epoch.validity[converter])
+                for position, (join, loss) in enumerate(intervals):
+                    if loss is None:
+                        continue
+                    rejoin = intervals[position + 1][0] if position + 1 < len(intervals) else None
+                    losses.append((epoch, number, loss, rejoin))
+            ordinals = []
+            for epoch, number, loss, rejoin in losses:
+                loss_ps = epoch.origin_ps + loss * SAMPLE_PS
+                cause = None
+                for sample, flags, start_ps, restore_ps in disturbances:
+                    index = sample - epoch.origin
+                    low, high = (index - 24, index + 4) if flags == CAPTURE_RESET else (index - 4, index)
+                    if low <= loss <= high:
+                        cause = (flags, start_ps, restore_ps if restore_ps is not None else end_ps)
+                        break
+                if cause is None:
+                    flags, start_ps, restore_ps = 0, loss_ps, loss_ps
+                    label = f"loss at sample {loss} without a pin event"
+                else:
+                    flags, start_ps, restore_ps = cause
+                    label = ("capture reset" if flags == CAPTURE_RESET else "bit clock stop" if flags & 1 else
+                             "frame clock error" if flags & 2 else "lanes idle") + f" at sample {loss}"
+                epoch_end = getattr(epoch, "end_ps", 1 << 62)
+
+                # detection: the converter seen out of service
+                stopped = flags & 1 and restore_ps - start_ps >= SUPERVISOR_STOP_PS
+                status_bits = (1 << (1 + converter)) if stopped else (1 << (1 + converter)) | (1 << (3 + converter))
+                event_bits = (1 << (4 + converter)) if stopped else (
+                    (1 << converter) | (1 << (4 + converter)) | (1 << (6 + converter)))
+                seen = [read.taken_ps for read in status if read.taken_ps >= start_ps and
+                        (read.data & status_bits) != status_bits]
+                before = [read for read in events if read.taken_ps < start_ps]
+                held = before[-1].data if before else 0
+                for write in event_clears:
+                    if before and before[-1].taken_ps < write.taken_ps < start_ps:
+                        held &= ~write.data
+                seen += [read.taken_ps for read in events if read.taken_ps >= start_ps and
+                         read.data & event_bits & ~held]
+                if cause is not None:
+                    detected = min(seen) if seen else None
+                    if detected is None and end_ps - start_ps < bounds["detection"] * 1e6:
+                        self.check(False, f"converter {letter} {label}: the run ended before the detection bound")
+                    else:
+                        delay = None if detected is None else (detected - start_ps) / 1e6
+                        self.report.figures.setdefault("detection_us", []).append([letter, label, delay])
+                        self.check(delay is not None and delay <= bounds["detection"],
+                                   f"converter {letter} {label}: out of service within {bounds['detection']:g} us "
+                                   f"({'STATUS locked or bit clock lost' if stopped else 'STATUS or EVENTS'} seen "
+                                   f"{'never' if delay is None else f'after at most {delay:.2f} us'})")
+
+                # training: locked again after the disturbance; a short stall that the frame check does not see
+                # leaves the converter locked, and it only realigns
+                rejoin_ps = epoch.origin_ps + rejoin * SAMPLE_PS if rejoin is not None else 1 << 62
+                after = [read for read in status if read.taken_ps >= start_ps]
+                first_unlocked = next((index for index, read in enumerate(after)
+                                       if not read.data >> (1 + converter) & 1), None)
+                if first_unlocked is None or after[first_unlocked].taken_ps > rejoin_ps:
+                    if rejoin is None and epoch_end >= end_ps:
+                        self.check(False, f"converter {letter} {label}: rejoined (locked throughout, no JOIN seen)")
+                        continue
+                    locked_ps = unlocked_ps = restore_ps
+                    self.report.info(f"{self.name}: converter {letter} {label}: stayed locked, no retraining")
+                else:
+                    first_locked = next((index for index, read in enumerate(after)
+                                         if index > first_unlocked and read.data >> (1 + converter) & 1), None)
+                    if first_locked is None:
+                        if epoch_end < end_ps:
+                            self.report.info(f"{self.name}: converter {letter} {label}: not locked again before "
+                                             f"the next epoch")
+                            continue
+                        self.check(False, f"converter {letter} {label}: locked again within "
+                                          f"{bounds['training']:g} us (not locked again, run ends "
+                                          f"{(end_ps - restore_ps) / 1e6:.1f} us later)")
+                        continue
+                    locked_ps = after[first_locked].taken_ps
+                    unlocked_ps = max(after[first_locked - 1].taken_ps, restore_ps)
+                    training = ((unlocked_ps - restore_ps) / 1e6, (locked_ps - restore_ps) / 1e6)
+                    self.report.figures.setdefault("training_us", []).append(
+                        [letter, label, round(training[0], 3), round(training[1], 3)])
+                    self.check(training[1] <= bounds["training"],
+                               f"converter {letter} {label}: locked again within {bounds['training']:g} us of the end "
+                               f"of the disturbance ({training[0]:.2f} to {training[1]:.2f} us)")
+
+                # rejoin on the first pulse of the epoch after the lock
+                if rejoin is None:
+                    continue
+                on_epoch = [time_ps for sample, time_ps in self.pulses
+                            if time_ps > epoch.origin_ps and (sample - epoch.origin) % 16 == 0]
+                join_ps = rejoin_ps
+                earliest = next((time_ps for time_ps in on_epoch if time_ps > unlocked_ps - LOCK_MARGIN_PS), None)
+                latest = next((time_ps for time_ps in on_epoch if time_ps > locked_ps + LOCK_MARGIN_PS), None)
+                self.check(earliest is not None and earliest <= join_ps <= (latest or 1 << 62),
+                           f"converter {letter} {label}: rejoined on the first sync pulse after it locked again "
+                           f"(JOIN {rejoin} at {join_ps / 1e6:.2f} us, locked between {unlocked_ps / 1e6:.2f} and "
+                           f"{locked_ps / 1e6:.2f} us)")
+                ordinals.append(sum(1 for time_ps in on_epoch if start_ps < time_ps <= join_ps))
+            if letter in named:
+                self.check(ordinals == named[letter],
+                           f"converter {letter} rejoined on the sync pulses the case names, counted from each loss "
+                           f"(pulse {ordinals}, named {named[letter]})")
+
+    # converter SPI against the converter model
+    def check_spi(self):
+        violations = self.events["spi_violation"]
+        transfers = self.events["spi_transfer"]
+        self.check(not violations, f"converter SPI within the assumed converter timing ({len(transfers)} transfers, "
+                                   f"{len(violations)} violations, first {violations[:2]})")
+        commands = writes_of(self.registers, SPI_COMMAND)
+        resets = writes_of(self.registers, CONVERTER_RESET)
+        if not commands and not resets and not self.expect.get("spi"):
+            return
+        self.check(bool(commands), f"SPI commands were issued ({len(commands)})")
+
+        # each command taken while the engine is idle gives one transfer; training may add test pattern writes
+        unmatched = list(transfers)
+        accepted = []
+        ignored = []
+        wrong = []
+        busy_until = -1
+        for command in commands:
+            converter = command.data >> 31 & 1
+            read = bool(command.data >> 30 & 1)
+            address = command.data >> 16 & 0x1FFF
+            data = command.data & 0xFF
+            if command.taken_ps < busy_until:
+                ignored.append(command)
+                continue
+            if abs(command.taken_ps - busy_until) < SPI_MARGIN_PS:
+                wrong.append((round(command.taken_ps / 1e6, 3), "issued at the end of a transfer, not decided"))
+                continue
+            match = next((transfer for transfer in unmatched if transfer.start_ps > command.taken_ps), None)
+            if match is None or match.start_ps - command.taken_ps > SPI_START_PS:
+                wrong.append((round(command.taken_ps / 1e6, 3), "no transfer"))
+                busy_until = command.taken_ps + SPI_START_PS
+                continue
+            unmatched.remove(match)
+            if (match.converter, match.read, match.address) != (converter, read, address) or (
+                    not read and match.data != data):
+                wrong.append((round(command.taken_ps / 1e6, 3), f"sent {'AB'[match.converter]} "
+                              f"{'R' if match.read else 'W'} {match.address:#x} {match.data:#x}"))
+            accepted.append((command, match))
+            busy_until = match.end_ps
+        training = [transfer for transfer in unmatched if not transfer.read and transfer.address == 0x00D
+                    and transfer.data in (0x00, 0x0F)]
+        other = [transfer for transfer in unmatched if transfer not in training]
+        self.check(not wrong and not other,
+                   f"every SPI command taken while idle sent once on its converter with its address and data "
+                   f"({len(accepted)} sent, {len(ignored)} ignored as busy, {len(training)} test pattern writes "
+                   f"by training, {len(other)} other transfers, wrong {wrong[:3]})")
+
+        # SPI_STATUS: busy until the transfer has ended, then the data of the last read
+        status_reads = reads_of(self.registers, SPI_STATUS)
+        bad = []
+        last_data = None
+        transfer_ends = [(match.end_ps, match) for _, match in accepted]
+        for read in status_reads:
+            done = [match for end_ps, match in transfer_ends if end_ps + SPI_MARGIN_PS < read.taken_ps]
+            running = [match for command, match in accepted
+                       if command.taken_ps < read.taken_ps < match.end_ps - SPI_MARGIN_PS]
+            undecided = any(abs(read.taken_ps - end_ps) <= SPI_MARGIN_PS for end_ps, _ in transfer_ends)
+            if undecided:
+                continue
+            reads_done = [match for match in done if match.read]
+            last_data = reads_done[-1].data if reads_done else None
+            busy = bool(read.data >> 31 & 1)
+            if busy != bool(running) or (not running and last_data is not None and read.data & 0xFF != last_data):
+                bad.append((round(read.taken_ps / 1e6, 3), f"{read.data:#x}", bool(running), last_data))
+        self.check(bool(status_reads) and not bad,
+                   f"SPI_STATUS busy during each transfer and holding the data of the last read after it "
+                   f"({len(status_reads)} reads, {len(bad)} wrong, first {bad[:2]})")
+
+        # a command ignored as busy sets EVENTS bit 9
+        events = reads_of(self.registers, EVENTS)
+        missed = [command.taken_ps for command in ignored
+                  if not any(read.taken_ps > command.taken_ps and read.data >> SPI_IGNORED_BIT & 1 for read in events)]
+        early = [read.taken_ps for read in events if read.data >> SPI_IGNORED_BIT & 1
+                 and not any(command.taken_ps < read.taken_ps for command in ignored)]
+        self.check(not missed and not early,
+                   f"EVENTS bit 9 set after each SPI command ignored as busy and not before "
+                   f"({len(ignored)} ignored, {len(missed)} not flagged, {len(early)} flagged early)")
+
+        # the converter reset pins follow CONVERTER_RESET
+        pins = self.events["converter_reset"]
+        wrong_pins = []
+        for converter, letter in enumerate("AB"):
+            level = 0
+            changes = []
+            for write in self.with_power_on(resets, 0):
+                if write.data >> converter & 1 != level:
+                    level = write.data >> converter & 1
+                    changes.append((write.taken_ps, level))
+            edges = [(edge_ps, edge) for which, edge_ps, edge in pins if which == converter]
+            if len(edges) != len(changes) or any(
+                    edge != level or not 0 <= edge_ps - time_ps <= 1_000_000
+                    for (time_ps, level), (edge_ps, edge) in zip(changes, edges)):
+                wrong_pins.append((letter, changes[:3], edges[:3]))
+        self.check(not wrong_pins, f"adc_a_reset and adc_b_reset follow CONVERTER_RESET ({len(resets)} writes, "
+                                   f"{len(pins)} pin changes, wrong {wrong_pins[:3]})")
+
+    # ramp pattern check against the samples each element saw
+    def check_pattern(self):
+        reads = {element: reads_of(self.registers, PATTERN_ERRORS + element) for element in range(8)}
+        if not any(reads.values()):
+            if self.config.get("pattern_check"):
+                self.check(False, "PATTERN_ERRORS was never read while the pattern check is on")
+            return
+        control = self.with_power_on(writes_of(self.registers, CONTROL), 2)
+        clears = self.events.get("board_reset", []) + [
+            write.taken_ps for write in writes_of(self.registers, RESET) if write.data & (1 << RESET_BITS["array"])]
+        align_delay = self.config["align_delay"]
+        wrong = []
+        total = 0
+        planted = 0
+        for element in range(8):
+            converter = element // 4
+            delay = align_delay[element]
+            errors = []
+            for epoch in self.epochs:
+                if epoch.origin < 0 or epoch.trigger == "continued":
+                    continue
+                last = (min(getattr(epoch, "end_ps", 1 << 62), self.registers[-1].taken_ps) - epoch.origin_ps) \
+                    // SAMPLE_PS
+                valid = np.zeros(max(last, 0) + 1, dtype=bool)
+                for join, loss in epoch.validity[converter]:
+                    valid[max(join + delay, 0):(loss + delay if loss is not None else len(valid))] = True
+                index = np.arange(len(valid))
+                source = epoch.origin + index - delay
+                inside = (source >= 0) & (source < self.samples.shape[1])
+                values = np.zeros(len(valid), dtype=np.int64)
+                values[inside] = self.samples[element, source[inside]]
+                broken = np.zeros(len(valid), dtype=bool)
+                broken[1:] = valid[1:] & valid[:-1] & ((values[1:] - values[:-1] - 1) % 4096 != 0)
+                for sample in np.nonzero(broken)[0]:
+                    time_ps = epoch.origin_ps + (PATTERN_CYCLE + int(sample)) * SAMPLE_PS
+                    if time_ps <= getattr(epoch, "end_ps", 1 << 62) and value_at(control, time_ps, 2) >> 2 & 1:
+                        errors.append(time_ps)
+            errors.sort()
+            planted += len(errors)
+            previous_ps = -1
+            for read in reads[element]:
+                start_ps = max([previous_ps] + [time_ps for time_ps in clears if time_ps < read.taken_ps])
+                low = sum(1 for time_ps in errors if start_ps + PATTERN_MARGIN_PS < time_ps
+                          <= read.taken_ps - PATTERN_MARGIN_PS)
+                high = sum(1 for time_ps in errors if start_ps - PATTERN_MARGIN_PS < time_ps
+                           <= read.taken_ps + PATTERN_MARGIN_PS)
+                seen = read.data & 0xFFFF
+                if not min(low, 0xFFFF) <= seen <= min(high, 0xFFFF) or read.data >> 16:
+                    wrong.append((element, round(read.taken_ps / 1e6, 3), seen, low, high))
+                total += seen
+                previous_ps = read.taken_ps
+        expected = self.expect.get("pattern_errors")
+        self.check(not wrong and (expected is None or planted == expected),
+                   f"PATTERN_ERRORS of each element equals the model's count of ramp breaks since the previous read "
+                   f"({sum(len(items) for items in reads.values())} reads, {total} errors counted, model {planted}"
+                   f"{'' if expected is None else f', case {expected}'}, wrong {wrong[:3]})")
 
     # element mask around each loss
     def check_loss_frames(self):

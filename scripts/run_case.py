@@ -43,6 +43,9 @@ WEIGHT_Q = 0x032
 WEIGHT_REFUSED = 0x033
 SYNC_MISMATCH = 0x034
 FRAMES_LOST = 0x035
+SPI_COMMAND = 0x060
+SPI_STATUS = 0x061
+CONVERTER_RESET = 0x062
 POLLED = [STATUS, EVENTS, LOSS["A"], JOIN["A"], LOSS["B"], JOIN["B"], EDGE_MAP, TRAINING["A"], TRAINING["B"],
           SYNC_MISMATCH, FRAMES_LOST]
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4}
@@ -248,7 +251,9 @@ def generate(case, name, directory):
             start = sample_of(event["at_us"])
             length = sample_of(event["for_us"]) if "for_us" in event else event.get("samples", 1)
             flag = {"dco_stop": FLAG_DCO_STOP, "fco_error": FLAG_FCO_ERROR, "lanes_idle": FLAG_LANES_IDLE}[op]
-            flags[index, start:start + length] |= flag
+            # a repeated error: one sample in every so many, across the length
+            step = event.get("every_samples", 1)
+            flags[index, start:start + length:step] |= flag
 
     # sync pulses
     sync = case.get("sync", {})
@@ -274,8 +279,14 @@ def generate(case, name, directory):
         if second - first < 2:
             raise ValueError(f"sync pulses at {first} and {second} overlap")
 
-    # samples
+    # samples, with errors planted on single elements
     samples = signal_samples(case.get("signal", [{"type": "noise", "rms": 200.0, "seed": seed}]), count)
+    for event in case.get("events", []):
+        if event["op"] == "sample_error":
+            element = event["element"]
+            span = slice(sample_of(event["at_us"]), sample_of(event["at_us"]) + event.get("samples", 1))
+            changed = (samples[element, span] ^ event.get("xor", 0x555)) & 0xFFF
+            samples[element, span] = np.where(changed >= 2048, changed - 4096, changed)
 
     # register script
     script = Script()
@@ -336,7 +347,7 @@ def generate(case, name, directory):
         op = event["op"]
         at = event.get("at_us")
         if op in ("reset", "resync", "write", "read", "activate", "pointing", "shift", "late_mode", "mark",
-                  "board_reset", "load_weights"):
+                  "board_reset", "load_weights", "spi", "converter_reset"):
             script.add(at, OP_MARK, number, 0)
         if op == "reset":
             bits = sum(1 << RESET_BITS[domain] for domain in event["domains"])
@@ -383,6 +394,15 @@ def generate(case, name, directory):
             script.write(at, OUTPUT_SHIFT, event["shift"][0] | (event["shift"][1] << 4))
         elif op == "late_mode":
             script.add(at, OP_LATE, event["mode"])
+        elif op == "spi":
+            # converter, read, 13-bit address and data as SPI_COMMAND carries them
+            command = ("AB".index(event["converter"]) << 31) | (int(event.get("read", False)) << 30)
+            script.write(at, SPI_COMMAND, command | (event["address"] & 0x1FFF) << 16 | event.get("data", 0) & 0xFF)
+            for delay in event.get("status_us", []):
+                script.read(at + delay, SPI_STATUS)
+        elif op == "converter_reset":
+            script.write(at, CONVERTER_RESET, event["value"])
+            script.read(at, CONVERTER_RESET)
 
     # files
     (directory / "script.txt").write_text(script.text())
@@ -423,14 +443,18 @@ CHECKER_FAULTS = [("none", "domain_resets"), ("beam", "domain_resets"), ("mask",
                   ("read_delay", "ci_array_events"), ("clock_gap", "ci_array_events"),
                   ("sync_count", "ci_array_events"), ("config_reset", "domain_resets"),
                   ("edge_alarm", "ci_array_events")]
+# converter loss bounds; the full-length case keeps its offset, so its loss falls where it does in simulation
+CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_loss"),
+                   ("none", "dr12_full_length", 150.0), ("training", "dr12_full_length", 150.0),
+                   ("short_training", "dr12_full_length", 150.0)]
 
 
-def checker_selftest(fault, case_name):
+def checker_selftest(fault, case_name, offset_us=0.0):
     """Run the checker on the output of an ideal design, with or without a planted fault."""
     directory = BUILD / "checker" / f"{case_name}_{fault}"
     case = json.loads((CASES / f"{case_name}.json").read_text())
     # the ideal design trains at once
-    case["offset_us"] = 0
+    case["offset_us"] = offset_us
     generate(case, case_name, directory)
     synthetic = subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "synthetic_run.py"), str(directory),
                                 f"--fault={fault}"], capture_output=True, text=True)

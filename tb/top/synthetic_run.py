@@ -31,9 +31,12 @@ LOSS = {0: LOSS_BY_LETTER["A"], 1: LOSS_BY_LETTER["B"]}
 CYCLE = 10000
 SLOT = 160000
 OUTPUT_AFTER_REFERENCE = 1_234_567
-TRAINING_PS = 3_000_000
+# retraining after a loss, about what the image takes; the first training at power-on is immediate
+TRAINING_PS = 142_500_000
+DETECTION_PS = 700_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
-          "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm"]
+          "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
+          "detection", "training", "short_training", "rejoin_pulse"]
 
 
 def load(directory):
@@ -122,6 +125,13 @@ def main():
             epochs.append(following[0])
     epochs = sorted(set(epochs))
 
+    def training_ps(converter):
+        if args.fault == "training" and converter == 0:
+            return 260_000_000
+        if args.fault == "short_training":
+            return 3_000_000
+        return TRAINING_PS
+
     # converter validity per epoch, in epoch sample indices
     def validity(origin, end):
         result = []
@@ -136,6 +146,10 @@ def main():
                 if address == RESET and data & (1 << converter):
                     disturbances.append([at // CYCLE, at // CYCLE + 1, 8])
             disturbances = sorted(item for item in disturbances if origin <= item[0] < end)
+            for start, stop, kind in disturbances:
+                unlocked.setdefault(converter, set()).add(
+                    (start * CYCLE + (15_000_000 if args.fault == "detection" and converter == 0 else DETECTION_PS),
+                     stop * CYCLE + training_ps(converter)))
             intervals = []
             ready_at = origin * CYCLE - 1
             for start, stop, kind in disturbances + [[None, None, 0]]:
@@ -144,17 +158,20 @@ def main():
                 if not joins:
                     break
                 join = joins[0]
+                if args.fault == "rejoin_pulse" and converter == 0 and ready_at > origin * CYCLE and len(joins) > 1:
+                    join = joins[1]
                 if start is not None and start < join:
-                    ready_at = stop * CYCLE + TRAINING_PS
+                    ready_at = stop * CYCLE + training_ps(converter)
                     continue
                 loss = None if start is None else start - (2 if kind & 1 else 0)
                 intervals.append((join - origin, None if loss is None else loss - origin))
                 if start is None:
                     break
-                ready_at = stop * CYCLE + TRAINING_PS
+                ready_at = stop * CYCLE + training_ps(converter)
             result.append(intervals)
         return result
 
+    unlocked = {}
     off_epoch = []
     for number, origin in enumerate(epochs):
         end = epochs[number + 1] if number + 1 < len(epochs) else 1 << 40
@@ -276,9 +293,13 @@ def main():
         elif address == STATUS:
             value = 0
             for converter in (0, 1):
-                events_before = sorted(item for item in loss_join.get(converter, []) if item[0] <= taken_ps)
+                late = 14_500_000 if args.fault == "detection" and converter == 0 else 0
+                events_before = sorted(item for item in loss_join.get(converter, [])
+                                       if item[0] + (late if item[1] == LOSS[converter] else 0) <= taken_ps)
                 if events_before and events_before[-1][1] == JOIN[converter]:
-                    value |= (1 << (3 + converter)) | (1 << (1 + converter))
+                    value |= 1 << (3 + converter)
+                if not any(lost <= taken_ps < back for lost, back in unlocked.get(converter, ())):
+                    value |= 1 << (1 + converter)
         elif address == 0x012 and args.fault == "edge_alarm":
             value = 0xFF
         elif address == SYNC_MISMATCH:
