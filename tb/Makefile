@@ -31,10 +31,10 @@ REGISTER_PATH ?= dut.control
 
 top: $(BUILD)/top/Vtb_top
 
-$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/tb_top.sv
+$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/converter_spi_model.sv top/tb_top.sv
 	mkdir -p $(BUILD)/top
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module tb_top \
-	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) top/tb_top.sv
+	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) top/converter_spi_model.sv top/tb_top.sv
 
 clean:
 	rm -rf $(BUILD)

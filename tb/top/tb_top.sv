@@ -155,6 +155,40 @@ module tb_top;
     end
   end
 
+  // converter SPI and the ramp test pattern
+  wire [1:0] ramp_pattern;
+  bit ramp_sample[0:1][0:MAX_SAMPLES-1];
+
+  converter_spi_model #(.NAME("A")) converter_a_spi (
+    .sclk(adc_spi_sclk), .cs_n(adc_a_spi_cs_n), .sdio(adc_spi_sdio), .converter_reset(adc_a_reset),
+    .log_file(events_file), .ramp_pattern(ramp_pattern[0])
+  );
+
+  converter_spi_model #(.NAME("B")) converter_b_spi (
+    .sclk(adc_spi_sclk), .cs_n(adc_b_spi_cs_n), .sdio(adc_spi_sdio), .converter_reset(adc_b_reset),
+    .log_file(events_file), .ramp_pattern(ramp_pattern[1])
+  );
+
+  // A sample takes the ramp when the pattern is set a full sample period before its first bit could reach
+  // the pins, so all ten signals of a converter agree on it.
+  for (genvar c = 0; c < 2; c++) begin : pattern_select
+    initial begin
+      bit previous;
+      real due;
+      wait (settings_loaded);
+      previous = 1'b0;
+      for (int n = 0; n < sample_count; n++) begin
+        due = n * SAMPLE_PS + PIN_OFFSET_PS - SAMPLE_PS;
+        if (due > $realtime)
+          #(due - $realtime);
+        ramp_sample[c][n] = ramp_pattern[c];
+        if (ramp_pattern[c] != previous)
+          $fdisplay(events_file, "test_pattern %0d %0d %0d", c, n, ramp_pattern[c]);
+        previous = ramp_pattern[c];
+      end
+    end
+  end
+
   // converter lanes: signal 0 is DCO, 1 is FCO, 2 to 9 are lanes 0 to 7
   task automatic drive_signal(input int converter, input int signal);
     logic [7:0] flags;
@@ -186,7 +220,7 @@ module tb_top;
           edge_time = base + k * BIT_PS;
           lane = signal - 2;
           element = converter * 4 + lane / 2;
-          sample = samples[n][element * 12 +: 12];
+          sample = ramp_sample[converter][n] ? 12'(n) : samples[n][element * 12 +: 12];
           value = (lane % 2 == 0) ? sample[11 - k] : sample[5 - k];
         end
         if (flags[2] && signal != 0)
