@@ -1094,6 +1094,18 @@ class Checker:
                    f"({len(accepted)} sent, {len(ignored)} ignored as busy, {len(training)} test pattern writes "
                    f"by training, {len(other)} other transfers, wrong {wrong[:3]})")
 
+        expected_reads = self.expect.get("spi_reads")
+        if expected_reads is not None:
+            seen = [["AB"[match.converter], match.address, match.data] for _, match in accepted if match.read]
+            self.check(seen == expected_reads, f"SPI reads return the converter registers the case expects "
+                                               f"(read {seen}, expected {expected_reads})")
+        expected_patterns = self.expect.get("test_pattern")
+        if expected_patterns is not None:
+            counts = {letter: sum(1 for converter, _, _ in self.ramp_intervals if converter == index)
+                      for index, letter in enumerate("AB")}
+            self.check(counts == expected_patterns, f"lanes switched to the ramp test pattern as often as the case "
+                                                    f"expects ({counts}, expected {expected_patterns})")
+
         # SPI_STATUS: busy until the transfer has ended, then the data of the last read
         status_reads = reads_of(self.registers, SPI_STATUS)
         bad = []
