@@ -249,7 +249,7 @@ def window_values(writes, start_ps, end_ps, initial, transform):
 
 
 class Checker:
-    def __init__(self, directory, report, model_shift=None):
+    def __init__(self, directory, report, model_shift=None, tamper=None):
         self.directory = directory
         self.report = report
         self.case = json.loads((directory / "case.json").read_text())
@@ -267,6 +267,10 @@ class Checker:
         self.pulses = self.events["sync"]
         self.model_shift = model_shift or {}
         self.expect = self.case.get("expect", {})
+        # a negative control: the last read of a register is changed by the given amount
+        for address, delta in (tamper or {}).items():
+            last = reads_of(self.registers, address)[-1]
+            last.data = (last.data + delta) & 0xFFFFFFFF
         self.ramp_samples()
 
     def ramp_samples(self):
@@ -1077,7 +1081,6 @@ class Checker:
             match = next((transfer for transfer in unmatched if transfer.start_ps > command.taken_ps), None)
             if match is None or match.start_ps - command.taken_ps > SPI_START_PS:
                 wrong.append((round(command.taken_ps / 1e6, 3), "no transfer"))
-                busy_until = command.taken_ps + SPI_START_PS
                 continue
             unmatched.remove(match)
             if (match.converter, match.read, match.address) != (converter, read, address) or (
@@ -1371,6 +1374,8 @@ def main():
     parser.add_argument("directory", type=pathlib.Path)
     parser.add_argument("--model-shift", action="append", default=[],
                         help="CONVERTER:SAMPLES, feed the model a converter's samples this many samples late")
+    parser.add_argument("--tamper-read", action="append", default=[],
+                        help="ADDRESS:DELTA, change the last read of a register by this amount")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     shift = {}
@@ -1379,7 +1384,9 @@ def main():
         shift[converter] = int(samples)
     report = Report(args.quiet)
     try:
-        Checker(args.directory, report, shift).run()
+        tamper = {int(address, 0): int(delta, 0) for address, delta in
+                  (item.split(":") for item in args.tamper_read)}
+        Checker(args.directory, report, shift, tamper).run()
     except Exception as error:
         report.check(False, f"checker stopped: {type(error).__name__}: {error}")
         traceback.print_exc()

@@ -446,7 +446,7 @@ CHECKER_FAULTS = [("none", "domain_resets"), ("beam", "domain_resets"), ("mask",
 # converter loss bounds; the full-length case keeps its offset, so its loss falls where it does in simulation
 CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_loss"),
                    ("none", "dr12_full_length", 150.0), ("training", "dr12_full_length", 150.0),
-                   ("short_training", "dr12_full_length", 150.0)]
+                   ("short_training", "dr12_full_length", 150.0), ("spi_violation", "nominal")]
 
 
 def checker_selftest(fault, case_name, offset_us=0.0):
@@ -525,13 +525,18 @@ def run_one(path, binary, args):
     # negative control: the checker must reject the run when the model is set wrong on purpose
     for control in case.get("negative_controls", []):
         arguments = [sys.executable, str(ROOT / "scripts" / "check_case.py"), str(directory)]
-        arguments += [f"--model-shift={control['converter']}:{control['samples']}", "--quiet"]
+        if "read" in control:
+            arguments += [f"--tamper-read={control['read']}:{control.get('delta', 1)}", "--quiet"]
+            text = f"checker rejects the run with the last read of register {control['read']:#05x} changed by " \
+                   f"{control.get('delta', 1)}"
+        else:
+            arguments += [f"--model-shift={control['converter']}:{control['samples']}", "--quiet"]
+            text = f"checker rejects a model with converter {control['converter']} shifted by " \
+                   f"{control['samples']} sample(s)"
         wrong = subprocess.run(arguments, capture_output=True, text=True)
         caught = wrong.returncode == 1 and any(
             line.startswith("FAIL ") and control.get("expect", "beam sample") in line for line in wrong.stdout.splitlines())
-        results.append(("PASS" if caught else "FAIL",
-                         f"{name}: checker rejects a model with converter {control['converter']} shifted by "
-                         f"{control['samples']} sample(s)"))
+        results.append(("PASS" if caught else "FAIL", f"{name}: {text}"))
     return name, results, time.time() - started
 
 
@@ -568,6 +573,11 @@ def main():
             verdict, text = model_selftest(simulator, args.build_jobs)
             print(f"{verdict} {text}", flush=True)
             results.append((verdict, text))
+        spi = subprocess.run(["make", "-C", str(ROOT / "tb"), "spi-model"], capture_output=True, text=True)
+        summary = [line for line in spi.stdout.splitlines() if line.endswith(" failed") and " passed, " in line]
+        results.append(("PASS" if spi.returncode == 0 and summary else "FAIL",
+                        f"converter SPI model self-test in icarus ({summary[-1] if summary else 'no summary'})"))
+        print(f"{results[-1][0]} {results[-1][1]}", flush=True)
     if args.ci or args.checker:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for verdict, text in pool.map(lambda item: checker_selftest(*item), CHECKER_FAULTS):

@@ -2,9 +2,9 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator top clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator spi-model top clean
 
-all: ecp5 top
+all: ecp5 spi-model top
 
 # primitive models
 MODELS := $(ROOT)/sim/ecp5/ecp5_primitives.v
@@ -23,6 +23,14 @@ ecp5-verilator:
 	  -Mdir $(BUILD)/ecp5/verilator $(MODELS) ecp5/ecp5_selftest.sv > $(BUILD)/ecp5/verilator_build.log
 	$(BUILD)/ecp5/verilator/Vecp5_selftest | tee $(BUILD)/ecp5/verilator.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ecp5/verilator.log
+
+# converter SPI model
+spi-model:
+	mkdir -p $(BUILD)/spi
+	iverilog -g2012 -o $(BUILD)/spi/selftest.vvp -s converter_spi_selftest top/converter_spi_model.sv \
+	  top/converter_spi_selftest.sv
+	cd $(BUILD)/spi && vvp -n selftest.vvp | tee icarus.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/spi/icarus.log
 
 # top-level testbench
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))

@@ -16,7 +16,8 @@ module converter_spi_model #(
   inout  wire    sdio,
   input  wire    converter_reset,
   input  integer log_file,
-  output logic   ramp_pattern
+  output logic   ramp_pattern,
+  output int     violations
 );
 
   localparam logic [12:0] TEST_PATTERN = 13'h00D;
@@ -33,7 +34,11 @@ module converter_spi_model #(
     for (int address = 0; address < REGISTERS; address++)
       registers[address] = 8'h00;
 
+  initial
+    violations = 0;
+
   task automatic violation(input string message);
+    violations = violations + 1;
     $fdisplay(log_file, "spi_violation %s %0d %s", NAME, longint'($realtime), message);
   endtask
 
@@ -104,11 +109,14 @@ module converter_spi_model #(
   end
 
   // read data follow each falling edge after the 16th bit, at the latest valid time
+  int position;
+  real edge_ps;
+
   always @(negedge sclk) begin
     fall_ps = $realtime;
     if (selected && reading && bit_count >= 16 && bit_count < 24) begin
-      automatic int position = 23 - bit_count;
-      automatic real edge_ps = $realtime;
+      position = 23 - bit_count;
+      edge_ps = $realtime;
       #(OUTPUT_VALID_PS);
       if (selected && fall_ps == edge_ps) begin
         drive = 1'b1;

@@ -36,7 +36,7 @@ TRAINING_PS = 142_500_000
 DETECTION_PS = 700_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
-          "detection", "training", "short_training", "rejoin_pulse"]
+          "detection", "training", "short_training", "rejoin_pulse", "spi_violation"]
 
 
 def load(directory):
@@ -311,6 +311,8 @@ def main():
         events.append(f"read_valid {taken_ps + 25000} {3 if args.fault == 'read_delay' else 2}")
         events.append(f"register R {at + 1} {cycle} {taken_ps} {taken_cycle} {address:04x} {value:08x} 1")
 
+    if args.fault == "spi_violation":
+        events.append(f"spi_violation B {run_ps // 2} setup: SDIO changed 1900 ps before the SCLK rising edge of bit 3")
     events.append("link_phase 833.0 834.0 1000 0")
     if args.fault == "clock_gap":
         events.append(f"link_clock_gap {run_ps // 2} {run_ps // 2 + 50000}")

@@ -161,12 +161,12 @@ module tb_top;
 
   converter_spi_model #(.NAME("A")) converter_a_spi (
     .sclk(adc_spi_sclk), .cs_n(adc_a_spi_cs_n), .sdio(adc_spi_sdio), .converter_reset(adc_a_reset),
-    .log_file(events_file), .ramp_pattern(ramp_pattern[0])
+    .log_file(events_file), .ramp_pattern(ramp_pattern[0]), .violations()
   );
 
   converter_spi_model #(.NAME("B")) converter_b_spi (
     .sclk(adc_spi_sclk), .cs_n(adc_b_spi_cs_n), .sdio(adc_spi_sdio), .converter_reset(adc_b_reset),
-    .log_file(events_file), .ramp_pattern(ramp_pattern[1])
+    .log_file(events_file), .ramp_pattern(ramp_pattern[1]), .violations()
   );
 
   // A sample takes the ramp when the pattern is set a full sample period before its first bit could reach
