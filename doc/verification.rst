@@ -96,7 +96,26 @@ number of cores, or ``CI_JOBS`` where it is set.
 
 The ``sim`` set is the cases of ``tests/cases`` marked for CI. Together they
 must cover short frames with stalls, converter errors, domain resets and
-drifting converter clocks.
+drifting converter clocks. The set also runs the self-tests of the ECP5 models
+and of the converter SPI model, and the checker on the output of an ideal design
+with and without planted faults, among them a late detection, a long and a
+short training, a rejoin one sync pulse late and an SPI timing violation. The
+converter-side cases of the CI set are listed below with the item they cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``late_epoch``
+     - a first sync pulse after the alignment budget: activation pending until the
+       first frame boundary of the first epoch, both converters aligned on its first
+       pulse
+   * - ``pattern_check``
+     - the ramp pattern check (CONTROL bit 2) at the top level: PATTERN_ERRORS of every
+       element against the model's count, with planted errors on one element of each
+       converter, an alignment delay and the check switched off across an error
 
 The ``pack`` check runs nextpnr-ecp5 with ``--pack-only`` for the LFE5U-85F in
 the CABGA554 package and reads its log. It fails on any of the following:
@@ -122,7 +141,30 @@ A release runs the full-size set from a clean checkout with one make target,
 ``make release``, outside CI. Its figures and a short record of each deciding
 run are kept in ``runs/``. The make target covers the simulation, place and
 route on four seeds with the crossing check and bitstream, the out-of-context
-runs and the protocol models. Coverage, the netlist smoke test and the
+runs and the protocol models. The converter-side cases outside the CI set are
+listed below with the item they cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``spi_registers``
+     - converter SPI through SPI_COMMAND, SPI_STATUS and CONVERTER_RESET against the
+       converter model: write and read of each converter, a command ignored while busy,
+       a converter reset, the ramp test pattern on each converter's lanes, and the
+       assumed converter timing on every transfer
+   * - ``lane_skew_limit``
+     - lane-to-lane skew at the assumed limit (0.6 ns), of both signs on each converter
+   * - ``first_pass_fail``
+     - a retrain whose first pass fails (frame clock inverted in one sample of 40 across
+       the first eye search), within the training bound
+   * - ``drift_past_phase``
+     - a converter delay drifting past the held capture phase, beyond the guard band of
+       the phase alarm: the converter never valid on another sample index
+   * - ``dr12_full_length``
+     - the full loss budget, with the rejoin held on the second sync pulse after the loss Coverage, the netlist smoke test and the
 four-state run of the top level have no target yet and are listed as open in
 the README.
 
