@@ -446,7 +446,8 @@ CHECKER_FAULTS = [("none", "domain_resets"), ("beam", "domain_resets"), ("mask",
 # converter loss bounds; the full-length case keeps its offset, so its loss falls where it does in simulation
 CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_loss"),
                    ("none", "dr12_full_length", 150.0), ("training", "dr12_full_length", 150.0),
-                   ("short_training", "dr12_full_length", 150.0), ("spi_violation", "nominal")]
+                   ("short_training", "dr12_full_length", 150.0), ("spi_violation", "nominal"),
+                   ("none", "late_epoch", 150.0), ("activation_pending", "late_epoch", 150.0)]
 
 
 def checker_selftest(fault, case_name, offset_us=0.0):

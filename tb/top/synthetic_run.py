@@ -36,7 +36,7 @@ TRAINING_PS = 142_500_000
 DETECTION_PS = 700_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
-          "detection", "training", "short_training", "rejoin_pulse", "spi_violation"]
+          "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending"]
 
 
 def load(directory):
@@ -231,7 +231,9 @@ def main():
                            for pulse in off_epoch)
             header = model.FrameHeader(**{**header.__dict__, "aligned_a": aligned[0], "aligned_b": aligned[1],
                                           "sync_mismatch": mismatch,
-                                          "phase_alarm_a": args.fault == "phase" and frame == 40})
+                                          "phase_alarm_a": args.fault == "phase" and frame == 40,
+                                          "activation_pending": args.fault == "activation_pending" and
+                                          number == 0 and 100 <= frame < 110})
             beams = result.beams(frame)
             if args.fault == "beam" and number == 0 and frame == 30:
                 beams = (beams[0] + 1, beams[1])
@@ -249,11 +251,15 @@ def main():
         one = np.zeros((2, 8), dtype=np.int64)
         one[0, 3] = 1
         idle = model.encode_frame(model.FrameHeader(idle=True, shift=(4, 4)), (one, one * 0))
+    # an activation made before the first epoch waits for its first frame boundary
+    activated = min([at for at, _, address, _ in writes if address == ACTIVATE] or [1 << 62])
+    first_boundary = epochs[0] * CYCLE if epochs else 1 << 62
+    waiting = model.idle_frame(0, (0, 0), (4, 4), activation_pending=True)
     times = sorted(frames_by_time)
     current = start_ps
     for frame_start in times:
         while current + SLOT <= frame_start:
-            slots.append((current, idle))
+            slots.append((current, waiting if activated <= current < first_boundary else idle))
             current += SLOT
         slots.append((frame_start, frames_by_time[frame_start]))
         current = frame_start + SLOT
