@@ -1006,7 +1006,8 @@ class Checker:
                                        if not read.data >> (1 + converter) & 1), None)
                 if first_unlocked is None or after[first_unlocked].taken_ps > rejoin_ps:
                     if rejoin is None and epoch_end >= end_ps:
-                        self.check(False, f"converter {letter} {label}: rejoined (locked throughout, no JOIN seen)")
+                        self.check(not self.expect.get("rejoin", True),
+                                   f"converter {letter} {label}: rejoined (locked throughout, no JOIN seen)")
                         continue
                     locked_ps = unlocked_ps = restore_ps
                     self.report.info(f"{self.name}: converter {letter} {label}: stayed locked, no retraining")
