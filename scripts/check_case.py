@@ -1079,7 +1079,15 @@ class Checker:
             if abs(command.taken_ps - busy_until) < SPI_MARGIN_PS:
                 wrong.append((round(command.taken_ps / 1e6, 3), "issued at the end of a transfer, not decided"))
                 continue
-            match = next((transfer for transfer in unmatched if transfer.start_ps > command.taken_ps), None)
+            # a training write of the test pattern register may go ahead of a waiting command
+            sent = (converter, read, address, data)
+
+            def training(transfer):
+                return (not transfer.read and transfer.address == 0x00D and transfer.data in (0x00, 0x0F) and
+                        (transfer.converter, transfer.read, transfer.address, transfer.data) != sent)
+
+            match = next((transfer for transfer in unmatched
+                          if transfer.start_ps > command.taken_ps and not training(transfer)), None)
             if match is None or match.start_ps - command.taken_ps > SPI_START_PS:
                 wrong.append((round(command.taken_ps / 1e6, 3), "no transfer"))
                 continue
