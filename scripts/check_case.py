@@ -200,6 +200,8 @@ def parse_events(path):
         elif kind == "spi_transfer":
             events[kind].append(SpiTransfer("AB".index(items[1]), items[2] == "R", int(items[3], 16),
                                             int(items[4], 16), int(items[5]), int(items[6])))
+        elif kind == "spi_ignored":
+            events.setdefault(kind, []).append(("AB".index(items[1]), int(items[2])))
         elif kind == "converter_reset":
             events[kind].append(("AB".index(items[1]), int(items[2]), int(items[3])))
         elif kind == "test_pattern":

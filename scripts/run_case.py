@@ -416,6 +416,9 @@ def generate(case, name, directory):
         words = (flags[index] << 24) | tpd[index]
         (directory / f"timing_{letter}.hex").write_text("".join(f"{int(word):08x}\n" for word in words))
     (directory / "sync.hex").write_text("".join(f"{pulse:08x}\n" for pulse in pulses))
+    (directory / "spi_model.txt").write_text("".join(
+        f"{event['converter']} {ps_of(event['at_us'])} {event.get('writes', 1)}\n"
+        for event in case.get("events", []) if event["op"] == "ignore_pattern"))
     settings = [count, ps_of(run_us), ps_of(case.get("board_reset_us", 0.2)), case.get("pll_lock_cycles", 64),
                 case.get("iddr_setup_ps", 30), case.get("late_mode", 0), len(pulses)]
     settings += [int(value) for value in skews.reshape(-1)]

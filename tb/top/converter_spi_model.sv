@@ -34,6 +34,30 @@ module converter_spi_model #(
     for (int address = 0; address < REGISTERS; address++)
       registers[address] = 8'h00;
 
+  // A case may have the converter ignore its next writes of the ramp test pattern after a given time, so a
+  // training pass sees normal data. Lines of spi_model.txt in the case directory: converter, time, count.
+  longint ignore_after_ps = 0;
+  int ignore_count = 0;
+
+  initial begin
+    string directory;
+    string letter;
+    longint after_ps;
+    int count;
+    integer file;
+    if ($value$plusargs("case_dir=%s", directory)) begin
+      file = $fopen({directory, "/spi_model.txt"}, "r");
+      if (file != 0) begin
+        while ($fscanf(file, "%s %d %d", letter, after_ps, count) == 3)
+          if (letter == NAME) begin
+            ignore_after_ps = after_ps;
+            ignore_count = count;
+          end
+        $fclose(file);
+      end
+    end
+  end
+
   initial
     violations = 0;
 
@@ -135,7 +159,11 @@ module converter_spi_model #(
         $fdisplay(log_file, "spi_transfer %s R %h %h %0d %0d", NAME, shift[20:8], read_data, start_ps,
                   longint'($realtime));
       else begin
-        if (shift[20:8] < 13'(REGISTERS))
+        if (shift[20:8] == TEST_PATTERN && shift[7:0] == 8'h0F && ignore_count > 0 &&
+            longint'($realtime) >= ignore_after_ps) begin
+          ignore_count = ignore_count - 1;
+          $fdisplay(log_file, "spi_ignored %s %0d", NAME, longint'($realtime));
+        end else if (shift[20:8] < 13'(REGISTERS))
           registers[shift[15:8]] = shift[7:0];
         $fdisplay(log_file, "spi_transfer %s W %h %h %0d %0d", NAME, shift[20:8], shift[7:0], start_ps,
                   longint'($realtime));
