@@ -1058,6 +1058,13 @@ class Checker:
         transfers = self.events["spi_transfer"]
         self.check(not violations, f"converter SPI within the assumed converter timing ({len(transfers)} transfers, "
                                    f"{len(violations)} violations, first {violations[:2]})")
+        planned = {letter: sum(event.get("writes", 1) for event in self.case.get("events", [])
+                               if event["op"] == "ignore_pattern" and event["converter"] == letter) for letter in "AB"}
+        if any(planned.values()):
+            ignored = {letter: sum(1 for which, _ in self.events.get("spi_ignored", []) if which == index)
+                       for index, letter in enumerate("AB")}
+            self.check(ignored == planned, f"the converter ignored the ramp test pattern writes the case plans "
+                                           f"({ignored}, planned {planned})")
         commands = writes_of(self.registers, SPI_COMMAND)
         resets = writes_of(self.registers, CONVERTER_RESET)
         if not commands and not resets and not self.expect.get("spi"):
