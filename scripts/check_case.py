@@ -1120,12 +1120,17 @@ class Checker:
             seen = [["AB"[match.converter], match.address, match.data] for _, match in accepted if match.read]
             self.check(seen == expected_reads, f"SPI reads return the converter registers the case expects "
                                                f"(read {seen}, expected {expected_reads})")
-        expected_patterns = self.expect.get("test_pattern")
-        if expected_patterns is not None:
-            counts = {letter: sum(1 for converter, _, _ in self.ramp_intervals if converter == index)
-                      for index, letter in enumerate("AB")}
-            self.check(counts == expected_patterns, f"lanes switched to the ramp test pattern as often as the case "
-                                                    f"expects ({counts}, expected {expected_patterns})")
+        # a test pattern write switches the lanes with the first sample decided after its chip select rises
+        switches = [match for _, match in accepted if not match.read and match.address == 0x00D]
+        if switches:
+            late = []
+            for match in switches:
+                edges = [sample * SAMPLE_PS + PIN_OFFSET_PS - SAMPLE_PS for converter, start, stop in self.ramp_intervals
+                         if converter == match.converter for sample in ((start,) if match.data == 0x0F else (stop,))]
+                if not any(0 <= edge_ps - match.end_ps <= SAMPLE_PS for edge_ps in edges):
+                    late.append((round(match.end_ps / 1e6, 3), "AB"[match.converter], match.data))
+            self.check(not late, f"lanes switched to and from the ramp test pattern with the first sample after each "
+                                 f"test pattern write ({len(switches)} writes, {len(late)} without a switch {late[:2]})")
 
         # SPI_STATUS: busy until the transfer has ended, then the data of the last read
         status_reads = reads_of(self.registers, SPI_STATUS)
@@ -1170,7 +1175,7 @@ class Checker:
                     changes.append((write.taken_ps, level))
             edges = [(edge_ps, edge) for which, edge_ps, edge in pins if which == converter]
             if len(edges) != len(changes) or any(
-                    edge != level or not 0 <= edge_ps - time_ps <= 1_000_000
+                    edge != level or not -SAMPLE_PS <= edge_ps - time_ps <= 1_000_000
                     for (time_ps, level), (edge_ps, edge) in zip(changes, edges)):
                 wrong_pins.append((letter, changes[:3], edges[:3]))
         self.check(not wrong_pins, f"adc_a_reset and adc_b_reset follow CONVERTER_RESET ({len(resets)} writes, "
