@@ -723,8 +723,10 @@ class Checker:
 
     # asynchronous status bits
     def converter_event_times(self, converter):
-        """Times (ps) at which the converter was disturbed: pin events and capture resets."""
-        times = []
+        """Times (ps) at which the converter was disturbed: pin events, capture resets and losses that LOSS shows
+        without either, such as a write edge drifting across the held phase."""
+        times = [epoch.origin_ps + loss * SAMPLE_PS for epoch in self.epochs if epoch.origin >= 0
+                 for _, loss in epoch.validity[converter] if loss is not None]
         for item in self.events["flags"]:
             if item[0] == converter and item[2]:
                 times.append(item[3])
@@ -1034,9 +1036,15 @@ class Checker:
                                f"converter {letter} {label}: locked again within {bounds['training']:g} us of the end "
                                f"of the disturbance ({training[0]:.2f} to {training[1]:.2f} us)")
 
-                # rejoin on the first pulse of the epoch after the lock
+                # rejoin on the first pulse of the epoch after the lock, or after the CAPTURE write that
+                # releases a converter held after a write edge crossed its capture phase
                 if rejoin is None:
                     continue
+                releases = [write.taken_ps for write in writes_of(self.registers, CAPTURE[converter])
+                            if loss_ps < write.taken_ps < rejoin_ps]
+                if releases:
+                    unlocked_ps = max(unlocked_ps, releases[-1])
+                    locked_ps = max(locked_ps, releases[-1])
                 on_epoch = [time_ps for sample, time_ps in self.pulses
                             if time_ps > epoch.origin_ps and (sample - epoch.origin) % 16 == 0]
                 join_ps = rejoin_ps
