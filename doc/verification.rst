@@ -160,9 +160,13 @@ listed below with the item they cover.
    * - ``first_pass_fail``
      - a retrain whose first pass fails (frame clock inverted in one sample of 40 across
        the first eye search), within the training bound
+   * - ``first_pass_no_ramp``
+     - a retrain whose first pass fails because the converter ignores the first write of
+       its ramp test pattern, within the training bound
    * - ``drift_past_phase``
      - a converter delay drifting past the held capture phase, beyond the guard band of
-       the phase alarm: the converter never valid on another sample index
+       the phase alarm: the converter never valid on another sample index, and joining
+       bit exact once the capture constants of the rule are pinned
    * - ``dr12_full_length``
      - the full loss budget, with the rejoin held on the second sync pulse after the loss Coverage, the netlist smoke test and the
 four-state run of the top level have no target yet and are listed as open in
