@@ -45,6 +45,9 @@ WEIGHT_Q = 0x032
 WEIGHT_REFUSED = 0x033
 SYNC_MISMATCH = 0x034
 FRAMES_LOST = 0x035
+SPI_COMMAND = 0x060
+SPI_STATUS = 0x061
+CONVERTER_RESET = 0x062
 POLLED = [STATUS, EVENTS, LOSS["A"], JOIN["A"], LOSS["B"], JOIN["B"], EDGE_MAP, TRAINING["A"], TRAINING["B"],
           SYNC_MISMATCH, FRAMES_LOST]
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4}
@@ -250,7 +253,9 @@ def generate(case, name, directory):
             start = sample_of(event["at_us"])
             length = sample_of(event["for_us"]) if "for_us" in event else event.get("samples", 1)
             flag = {"dco_stop": FLAG_DCO_STOP, "fco_error": FLAG_FCO_ERROR, "lanes_idle": FLAG_LANES_IDLE}[op]
-            flags[index, start:start + length] |= flag
+            # a repeated error: one sample in every so many, across the length
+            step = event.get("every_samples", 1)
+            flags[index, start:start + length:step] |= flag
 
     # sync pulses
     sync = case.get("sync", {})
@@ -276,8 +281,14 @@ def generate(case, name, directory):
         if second - first < 2:
             raise ValueError(f"sync pulses at {first} and {second} overlap")
 
-    # samples
+    # samples, with errors planted on single elements
     samples = signal_samples(case.get("signal", [{"type": "noise", "rms": 200.0, "seed": seed}]), count)
+    for event in case.get("events", []):
+        if event["op"] == "sample_error":
+            element = event["element"]
+            span = slice(sample_of(event["at_us"]), sample_of(event["at_us"]) + event.get("samples", 1))
+            changed = (samples[element, span] ^ event.get("xor", 0x555)) & 0xFFF
+            samples[element, span] = np.where(changed >= 2048, changed - 4096, changed)
 
     # register script
     script = Script()
@@ -338,7 +349,7 @@ def generate(case, name, directory):
         op = event["op"]
         at = event.get("at_us")
         if op in ("reset", "resync", "write", "read", "activate", "pointing", "shift", "late_mode", "mark",
-                  "board_reset", "load_weights"):
+                  "board_reset", "load_weights", "spi", "converter_reset"):
             script.add(at, OP_MARK, number, 0)
         if op == "reset":
             bits = sum(1 << RESET_BITS[domain] for domain in event["domains"])
@@ -385,6 +396,15 @@ def generate(case, name, directory):
             script.write(at, OUTPUT_SHIFT, event["shift"][0] | (event["shift"][1] << 4))
         elif op == "late_mode":
             script.add(at, OP_LATE, event["mode"])
+        elif op == "spi":
+            # converter, read, 13-bit address and data as SPI_COMMAND carries them
+            command = ("AB".index(event["converter"]) << 31) | (int(event.get("read", False)) << 30)
+            script.write(at, SPI_COMMAND, command | (event["address"] & 0x1FFF) << 16 | event.get("data", 0) & 0xFF)
+            for delay in event.get("status_us", []):
+                script.read(at + delay, SPI_STATUS)
+        elif op == "converter_reset":
+            script.write(at, CONVERTER_RESET, event["value"])
+            script.read(at, CONVERTER_RESET)
 
     # files
     (directory / "script.txt").write_text(script.text())
@@ -398,6 +418,9 @@ def generate(case, name, directory):
         words = (flags[index] << 24) | tpd[index]
         (directory / f"timing_{letter}.hex").write_text("".join(f"{int(word):08x}\n" for word in words))
     (directory / "sync.hex").write_text("".join(f"{pulse:08x}\n" for pulse in pulses))
+    (directory / "spi_model.txt").write_text("".join(
+        f"{event['converter']} {ps_of(event['at_us'])} {event.get('writes', 1)}\n"
+        for event in case.get("events", []) if event["op"] == "ignore_pattern"))
     settings = [count, ps_of(run_us), ps_of(case.get("board_reset_us", 0.2)), case.get("pll_lock_cycles", 64),
                 case.get("iddr_setup_ps", 30), case.get("late_mode", 0), len(pulses)]
     settings += [int(value) for value in skews.reshape(-1)]
@@ -426,14 +449,19 @@ CHECKER_FAULTS = [("none", "domain_resets"), ("beam", "domain_resets"), ("mask",
                   ("read_delay", "ci_array_events"), ("clock_gap", "ci_array_events"),
                   ("sync_count", "ci_array_events"), ("config_reset", "domain_resets"),
                   ("edge_alarm", "ci_array_events")]
+# converter loss bounds; the full-length case keeps its offset, so its loss falls where it does in simulation
+CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_loss"),
+                   ("none", "dr12_full_length", 150.0), ("training", "dr12_full_length", 150.0),
+                   ("short_training", "dr12_full_length", 150.0), ("spi_violation", "nominal"),
+                   ("none", "late_epoch", 150.0), ("activation_pending", "late_epoch", 150.0)]
 
 
-def checker_selftest(fault, case_name):
+def checker_selftest(fault, case_name, offset_us=0.0):
     """Run the checker on the output of an ideal design, with or without a planted fault."""
     directory = BUILD / "checker" / f"{case_name}_{fault}"
     case = json.loads((CASES / f"{case_name}.json").read_text())
     # the ideal design trains at once
-    case["offset_us"] = 0
+    case["offset_us"] = offset_us
     generate(case, case_name, directory)
     synthetic = subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "synthetic_run.py"), str(directory),
                                 f"--fault={fault}"], capture_output=True, text=True)
@@ -518,13 +546,18 @@ def run_one(path, binary, args):
     # negative control: the checker must reject the run when the model is set wrong on purpose
     for control in case.get("negative_controls", []):
         arguments = [sys.executable, str(ROOT / "scripts" / "check_case.py"), str(directory)]
-        arguments += [f"--model-shift={control['converter']}:{control['samples']}", "--quiet"]
+        if "read" in control:
+            arguments += [f"--tamper-read={control['read']}:{control.get('delta', 1)}", "--quiet"]
+            text = f"checker rejects the run with the last read of register {control['read']:#05x} changed by " \
+                   f"{control.get('delta', 1)}"
+        else:
+            arguments += [f"--model-shift={control['converter']}:{control['samples']}", "--quiet"]
+            text = f"checker rejects a model with converter {control['converter']} shifted by " \
+                   f"{control['samples']} sample(s)"
         wrong = subprocess.run(arguments, capture_output=True, text=True)
         caught = wrong.returncode == 1 and any(
             line.startswith("FAIL ") and control.get("expect", "beam sample") in line for line in wrong.stdout.splitlines())
-        results.append(("PASS" if caught else "FAIL",
-                         f"{name}: checker rejects a model with converter {control['converter']} shifted by "
-                         f"{control['samples']} sample(s)"))
+        results.append(("PASS" if caught else "FAIL", f"{name}: {text}"))
     return name, results, time.time() - started
 
 
@@ -561,6 +594,11 @@ def main():
             verdict, text = model_selftest(simulator, args.build_jobs)
             print(f"{verdict} {text}", flush=True)
             results.append((verdict, text))
+        spi = subprocess.run(["make", "-C", str(ROOT / "tb"), "spi-model"], capture_output=True, text=True)
+        summary = [line for line in spi.stdout.splitlines() if line.endswith(" failed") and " passed, " in line]
+        results.append(("PASS" if spi.returncode == 0 and summary else "FAIL",
+                        f"converter SPI model self-test in icarus ({summary[-1] if summary else 'no summary'})"))
+        print(f"{results[-1][0]} {results[-1][1]}", flush=True)
     if args.ci or args.checker:
         for verdict, text in host_traffic.selftest(BUILD / "host_selftest"):
             print(f"{verdict} {text}", flush=True)

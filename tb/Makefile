@@ -2,9 +2,9 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator top phy-loopback clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator spi-model top phy-loopback clean
 
-all: ecp5 top
+all: ecp5 spi-model top
 
 # primitive models
 MODELS := $(ROOT)/sim/ecp5/ecp5_primitives.v
@@ -24,6 +24,14 @@ ecp5-verilator:
 	$(BUILD)/ecp5/verilator/Vecp5_selftest | tee $(BUILD)/ecp5/verilator.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ecp5/verilator.log
 
+# converter SPI model
+spi-model:
+	mkdir -p $(BUILD)/spi
+	iverilog -g2012 -o $(BUILD)/spi/selftest.vvp -s converter_spi_selftest top/converter_spi_model.sv \
+	  top/converter_spi_selftest.sv
+	cd $(BUILD)/spi && vvp -n selftest.vvp | tee icarus.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/spi/icarus.log
+
 # top-level testbench
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 TOP_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
@@ -37,11 +45,11 @@ HOST_DEFINES := $(if $(shell grep -l HOST_HOLD_OFF_CYCLES $(ROOT)/rtl/ussuri_bf_
 
 top: $(BUILD)/top/Vtb_top
 
-$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/tb_top.sv top/rgmii_phy_model.sv
+$(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/rgmii_phy_model.sv top/converter_spi_model.sv top/tb_top.sv
 	mkdir -p $(BUILD)/top
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module tb_top \
 	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) $(HOST_DEFINES) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) \
-	  top/rgmii_phy_model.sv top/tb_top.sv
+	  top/rgmii_phy_model.sv top/converter_spi_model.sv top/tb_top.sv
 
 # the PHY model with its two directions joined
 phy-loopback: $(BUILD)/loopback/Vrgmii_phy_loopback
