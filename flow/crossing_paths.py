@@ -18,7 +18,8 @@ class NetlistError(Exception):
 
 
 def clock_name(net):
-    return net.replace("$glbnet$", "")
+    # a clock taken straight from its pin keeps the I/O buffer's suffix in nextpnr's names
+    return re.sub(r"\$TRELLIS_IO_IN$", "", net.replace("$glbnet$", ""))
 
 
 def unescape(name):
