@@ -34,6 +34,7 @@ module control
   output logic                                  activation_pending,
   input  logic                                  host_activate,
   input  logic                                  host_activate_bank,
+  input  logic                                  host_activate_cancel,
   output logic                                  activation_done,
 
   // host weight port
@@ -74,6 +75,7 @@ module control
   input  logic                       spi_sdio_in,
   output logic [1:0]                 converter_reset,
   input  logic [1:0]                 pattern_request,
+  input  logic [1:0]                 clock_present,
   output logic [1:0]                 pattern_active,
 
   // snapshot and power monitor
@@ -336,6 +338,9 @@ module control
   logic active_bank_next;
   logic pending_bank_next;
   logic activation_pending_next;
+  logic activation_by_host;
+  logic host_activate_taken;
+  logic activation_withdrawn;
   (* keep *) logic frame_bank_boundary;
   (* keep *) logic frame_bank_held;
   logic [14:0] weight_address;
@@ -344,10 +349,16 @@ module control
   // frame_bank is registered one cycle ahead. It follows active_bank again on
   // the first edge of an array reset that cancels the boundary it announced.
   // A register write and a host activation in one cycle: the register wins.
+  // A cancel or an array reset withdraws the pending activation only while the
+  // host made it. A cancel in the boundary cycle comes too late, because
+  // frame_bank has already announced the bank.
+  assign host_activate_taken = host_activate && !host_activate_cancel;
+  assign activation_withdrawn = activation_by_host && (host_activate_cancel || array_reset);
   assign active_bank_next = beam_first && activation_pending ? pending_bank : active_bank;
   assign pending_bank_next = write_activate ? register_write_data[0] :
-                             host_activate ? host_activate_bank : pending_bank;
-  assign activation_pending_next = write_activate || host_activate || (activation_pending && !beam_first);
+                             host_activate_taken ? host_activate_bank : pending_bank;
+  assign activation_pending_next = write_activate || host_activate_taken ||
+                                   (activation_pending && !beam_first && !activation_withdrawn);
 
   // The two candidates are kept as nets of their own, so the sync decode
   // selects between them in the last gate before frame_bank.
@@ -371,6 +382,7 @@ module control
       frame_bank <= 1'b0;
       pending_bank <= 1'b0;
       activation_pending <= 1'b0;
+      activation_by_host <= 1'b0;
       weight_address <= '0;
       weight_i_register <= '0;
     end else begin
@@ -402,6 +414,10 @@ module control
       // a later activation before the boundary replaces the pending one
       pending_bank <= pending_bank_next;
       activation_pending <= activation_pending_next;
+      if (write_activate)
+        activation_by_host <= 1'b0;
+      else if (host_activate_taken)
+        activation_by_host <= 1'b1;
       active_bank <= active_bank_next;
       frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;
 
@@ -417,6 +433,7 @@ module control
   assign frame_shift = {shift_1, shift_0};
 
   // host activation, answered at the boundary that ends the pending activation
+  // unless the host's command was cancelled first
   logic activation_waiting;
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -424,8 +441,9 @@ module control
       activation_waiting <= 1'b0;
       activation_done <= 1'b0;
     end else begin
-      activation_waiting <= host_activate || (activation_waiting && !(beam_first && activation_pending));
-      activation_done <= activation_waiting && beam_first && activation_pending;
+      activation_waiting <= host_activate_taken ||
+                            (activation_waiting && !(beam_first && activation_pending) && !host_activate_cancel);
+      activation_done <= activation_waiting && beam_first && activation_pending && !host_activate_cancel;
     end
 
   // register weight writes
@@ -567,11 +585,17 @@ module control
   localparam logic [2:0] SPI_GAP_END = 3'd7;
   localparam logic [12:0] PATTERN_ADDRESS = 13'h00D;
   localparam logic [7:0] PATTERN_ON = 8'h0F;
-  localparam logic [7:0] PATTERN_OFF = 8'h00;
 
   logic [1:0] pattern_wanted;
+  logic [1:0] pattern_held;
   logic [1:0] pattern_due;
+  logic [1:0] pattern_owned;
+  logic [1:0][7:0] pattern_shadow;
+  logic command_take;
   logic command_pending;
+  logic command_waited;
+  logic command_shadowed;
+  logic training_first;
   logic command_converter;
   logic command_read;
   logic [12:0] command_address;
@@ -600,17 +624,29 @@ module control
     .q    (pattern_wanted)
   );
 
-  // a converter held in reset has its registers at their defaults
-  assign pattern_due = (pattern_wanted ^ pattern_active) & ~converter_reset;
+  // A request from a converter without its bit clock is dropped, because the
+  // capture domain that drives it may have stopped with the level high. A
+  // converter held in reset has its registers at their defaults.
+  assign pattern_held = pattern_wanted & clock_present;
+  assign pattern_due = (pattern_held ^ pattern_active) & ~converter_reset;
+  assign pattern_owned = (pattern_held | pattern_active) & ~converter_reset;
   assign spi_busy = command_pending || (transfer_active && transfer_command);
   assign spi_ignored = spi_command_write && spi_busy;
+  assign command_take = spi_command_write && !spi_busy;
+
+  // a write of the test-pattern register while training owns it stays in the shadow
+  assign command_shadowed = !command_read && command_address == PATTERN_ADDRESS && pattern_owned[command_converter];
+
+  // training goes first, except over a command that has already waited for one training write
+  assign training_first = pattern_due != 2'b00 && !(command_pending && command_waited);
+
   assign transfer_bus = transfer_active && transfer_count < SPI_END;
   assign transfer_end = transfer_active && transfer_count == SPI_END;
 
-  // training requests go ahead of a waiting command
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       command_pending <= 1'b0;
+      command_waited <= 1'b0;
       command_converter <= 1'b0;
       command_read <= 1'b0;
       command_address <= '0;
@@ -628,31 +664,36 @@ module control
       spi_read_data <= '0;
       pattern_active <= '0;
     end else begin
-      if (spi_command_write && !spi_busy) begin
+      if (command_take) begin
         command_pending <= 1'b1;
+        command_waited <= transfer_active;
         command_converter <= register_write_data[31];
         command_read <= register_write_data[30];
         command_address <= register_write_data[28:16];
         command_data <= register_write_data[7:0];
-      end
+      end else if (command_pending && transfer_active)
+        command_waited <= 1'b1;
 
       if (!transfer_active && !transfer_gap) begin
         transfer_count <= '0;
-        if (pattern_due != 2'b00) begin
+        if (training_first) begin
           transfer_active <= 1'b1;
           transfer_command <= 1'b0;
           transfer_read <= 1'b0;
           transfer_converter <= !pattern_due[0];
-          transfer_pattern <= pattern_due[0] ? pattern_wanted[0] : pattern_wanted[1];
+          transfer_pattern <= pattern_due[0] ? pattern_held[0] : pattern_held[1];
           transfer_frame <= {1'b0, 2'b00, PATTERN_ADDRESS,
-                             (pattern_due[0] ? pattern_wanted[0] : pattern_wanted[1]) ? PATTERN_ON : PATTERN_OFF};
+                             (pattern_due[0] ? pattern_held[0] : pattern_held[1]) ? PATTERN_ON :
+                             pattern_shadow[!pattern_due[0]]};
         end else if (command_pending) begin
           command_pending <= 1'b0;
-          transfer_active <= 1'b1;
-          transfer_command <= 1'b1;
-          transfer_read <= command_read;
-          transfer_converter <= command_converter;
-          transfer_frame <= {command_read, 2'b00, command_address, command_data};
+          if (!command_shadowed) begin
+            transfer_active <= 1'b1;
+            transfer_command <= 1'b1;
+            transfer_read <= command_read;
+            transfer_converter <= command_converter;
+            transfer_frame <= {command_read, 2'b00, command_address, command_data};
+          end
         end
       end else if (transfer_active) begin
         transfer_count <= transfer_count + 8'd1;
@@ -681,6 +722,18 @@ module control
         else if (transfer_end && !transfer_command && transfer_converter == 1'(c))
           pattern_active[c] <= transfer_pattern;
     end
+
+  // test-pattern register as last written by SPI_COMMAND, restored when training ends
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      pattern_shadow <= '0;
+    else
+      for (int c = 0; c < 2; c++)
+        if (converter_reset[c])
+          pattern_shadow[c] <= '0;
+        else if (command_take && register_write_data[31] == 1'(c) && !register_write_data[30] &&
+                 register_write_data[28:16] == PATTERN_ADDRESS)
+          pattern_shadow[c] <= register_write_data[7:0];
 
   // spi pins, SCLK idle low; SDIO is released after the 16th bit of a read
   always_ff @(posedge array_clk or posedge power_on_reset)

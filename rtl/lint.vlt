@@ -18,8 +18,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'beam_tag'\[5
 // the framer's schedule needs only the low byte of the epoch count
 lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'epoch_cycle'*"
 
-// the supervisor's level output is only read through its event pulse
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'clock_lost'*"
-
 // the training engine is kept beside its port so both are timed together
 lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_training*"

@@ -331,6 +331,7 @@ module ussuri_bf_top
 
   assign pattern_request = 2'b00;
   logic [1:0]  pattern_active;
+  logic [1:0]  clock_present;
 
   control control (
     .array_clk          (array_clk),
@@ -360,6 +361,7 @@ module ussuri_bf_top
     .activation_pending (activation_pending),
     .host_activate(host_activate),
     .host_activate_bank(host_activate_bank),
+    .host_activate_cancel(host_activate_cancel),
     .activation_done(activation_done),
     .host_weight_write(host_weight_write),
     .host_weight_bank(host_weight_bank),
@@ -392,6 +394,7 @@ module ussuri_bf_top
     .spi_sdio_in        (adc_spi_sdio),
     .converter_reset    ({adc_b_reset, adc_a_reset}),
     .pattern_request    (pattern_request),
+    .clock_present      (clock_present),
     .pattern_active(pattern_active),
     .snapshot_arm(snapshot_arm),
     .snapshot_trigger_mode(snapshot_trigger_mode),
@@ -459,6 +462,8 @@ module ussuri_bf_top
       .clock_lost           (clock_lost),
       .clock_lost_event     (clock_lost_event[converter])
     );
+
+    assign clock_present[converter] = !clock_lost;
 
     // converter B needs a second edge clock in bank 6, see the clock plan
     converter_port #(

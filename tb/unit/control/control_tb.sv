@@ -37,6 +37,10 @@ module control_tb;
     SPI_BUSY,
     SPI_TRAINING,
     CONVERTER_RESET,
+    HOST_CANCEL,
+    SPI_SHADOW,
+    SPI_CLOCK_PRESENT,
+    SPI_WAIT,
     CHECKS
   } check_t;
 
@@ -45,7 +49,8 @@ module control_tb;
     "read_latency", "weight_write", "weight_refusal", "activation", "reset_pulse", "ready_in_reset",
     "config_kept", "first_cycle_after_reset", "pattern_clear", "power_on_reset", "register_map", "snapshot_arm",
     "replay", "replayed", "host_weight", "weight_slot", "host_activation", "spi_frame", "spi_sclk", "spi_cs",
-    "spi_sdio", "spi_read", "spi_busy", "spi_training", "converter_reset"};
+    "spi_sdio", "spi_read", "spi_busy", "spi_training", "converter_reset", "host_cancel", "spi_shadow",
+    "spi_clock_present", "spi_wait"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -111,6 +116,7 @@ module control_tb;
   logic replay_command = 1'b0;
   logic host_activate = 1'b0;
   logic host_activate_bank = 1'b0;
+  logic host_activate_cancel = 1'b0;
   logic activation_done;
   logic host_weight_write = 1'b0;
   logic host_weight_bank = 1'b0;
@@ -129,6 +135,7 @@ module control_tb;
   wire sdio;
   logic [1:0] converter_reset;
   logic [1:0] pattern_request = 2'b00;
+  logic [1:0] clock_present = 2'b11;
   logic [1:0] pattern_active;
   logic snapshot_arm;
   logic snapshot_trigger_mode;
@@ -178,6 +185,7 @@ module control_tb;
     .activation_pending (activation_pending),
     .host_activate      (host_activate),
     .host_activate_bank (host_activate_bank),
+    .host_activate_cancel(host_activate_cancel),
     .activation_done    (activation_done),
     .host_weight_write  (host_weight_write),
     .host_weight_bank   (host_weight_bank),
@@ -210,6 +218,7 @@ module control_tb;
     .spi_sdio_in        (sdio),
     .converter_reset    (converter_reset),
     .pattern_request    (pattern_request),
+    .clock_present      (clock_present),
     .pattern_active     (pattern_active),
     .snapshot_arm       (snapshot_arm),
     .snapshot_trigger_mode(snapshot_trigger_mode),
@@ -247,6 +256,7 @@ module control_tb;
   logic last_frame_bank = 1'b0;
   logic last_pending = 1'b0;
   logic last_beam_boundary = 1'b0;
+  logic last_cancel = 1'b0;
   int filter_frames = 0;
   int bank_changes = 0;
 
@@ -288,11 +298,13 @@ module control_tb;
         bank_changes++;
       end
       if (last_pending === 1'b1 && activation_pending === 1'b0)
-        check(ACTIVATION, last_beam_boundary === 1'b1, "activation_pending cleared off a boundary");
+        check(ACTIVATION, last_beam_boundary === 1'b1 || last_cancel === 1'b1 || array_reset === 1'b1,
+              "activation_pending cleared off a boundary");
     end
     last_frame_bank = frame_bank;
     last_pending = activation_pending;
     last_beam_boundary = beam_boundary;
+    last_cancel = host_activate_cancel;
   end
 
   // four-state check of every output once the power-on reset has been released
@@ -681,8 +693,10 @@ module control_tb;
     host_activation_test();
     restart_test(1);
     restart_test(2);
+    host_cancel_test();
     replay_test();
     spi_test();
+    spi_training_test();
     report();
     $finish;
   end
@@ -1008,6 +1022,112 @@ module control_tb;
           $sformatf("activation ended at epoch_cycle %0d", epoch_cycle));
   endtask
 
+  // unit reset of the host crossing: the host's pending activation is withdrawn
+  // and not answered, and one made by a register write is kept
+  task automatic pulse_cancel;
+    host_activate_cancel = 1'b1;
+    @(negedge clk);
+    host_activate_cancel = 1'b0;
+  endtask
+
+  task automatic present_host_activation(input logic bank);
+    host_activate = 1'b1;
+    host_activate_bank = bank;
+    @(negedge clk);
+    host_activate = 1'b0;
+  endtask
+
+  task automatic host_cancel_test;
+    int done;
+    int changes;
+    logic bank;
+
+    // withdrawn a few cycles after it was made
+    wait_epoch_phase((BEAM_START + 2) % 16);
+    done = activations_done;
+    changes = bank_changes;
+    bank = frame_bank;
+    present_host_activation(!bank);
+    repeat (3) @(negedge clk);
+    check(HOST_CANCEL, activation_pending === 1'b1, "host activation not pending");
+    pulse_cancel();
+    check(HOST_CANCEL, activation_pending === 1'b0, "host activation still pending after the cancel");
+    repeat (40) @(negedge clk);
+    check(HOST_CANCEL, frame_bank === bank && bank_changes == changes && activations_done == done,
+          $sformatf("after a cancel: bank %b, %0d changes, %0d answers", frame_bank, bank_changes - changes,
+                    activations_done - done));
+
+    // withdrawn in the cycle after it was made, and in its own cycle
+    wait_epoch_phase((BEAM_START + 2) % 16);
+    host_activate = 1'b1;
+    host_activate_bank = !bank;
+    @(negedge clk);
+    host_activate = 1'b0;
+    pulse_cancel();
+    check(HOST_CANCEL, activation_pending === 1'b0, "cancel in the cycle after the activation missed it");
+    host_activate = 1'b1;
+    host_activate_cancel = 1'b1;
+    @(negedge clk);
+    host_activate = 1'b0;
+    host_activate_cancel = 1'b0;
+    check(HOST_CANCEL, activation_pending === 1'b0, "cancel in the cycle of the activation missed it");
+    repeat (40) @(negedge clk);
+    check(HOST_CANCEL, frame_bank === bank && bank_changes == changes && activations_done == done,
+          "an activation cancelled at once took effect or was answered");
+
+    // a register activation is kept
+    wait_epoch_phase((BEAM_START + 2) % 16);
+    write_register(16'h008, {31'd0, !bank});
+    pulse_cancel();
+    check(HOST_CANCEL, activation_pending === 1'b1, "register activation withdrawn by a cancel");
+    while (activation_pending === 1'b1)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+    check(HOST_CANCEL, frame_bank === !bank && activations_done == done, "register activation after a cancel");
+    bank = frame_bank;
+
+    // a host activation replaced by a register one: the register's is kept, no answer
+    wait_epoch_phase((BEAM_START + 1) % 16);
+    present_host_activation(bank);
+    write_register(16'h008, {31'd0, !bank});
+    pulse_cancel();
+    check(HOST_CANCEL, activation_pending === 1'b1, "replacing register activation withdrawn by a cancel");
+    while (activation_pending === 1'b1)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+    check(HOST_CANCEL, frame_bank === !bank && activations_done == done,
+          $sformatf("replaced host activation: bank %b, %0d answers", frame_bank, activations_done - done));
+    bank = frame_bank;
+
+    // a host activation still answered when no cancel comes
+    present_host_activation(!bank);
+    while (activation_pending === 1'b1)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+    check(HOST_CANCEL, frame_bank === !bank && activations_done == done + 1, "host activation without a cancel");
+    bank = frame_bank;
+
+    // an array reset drops the host's pending activation and keeps a register one
+    present_host_activation(!bank);
+    extra_array_reset = 1'b1;
+    repeat (3) @(negedge clk);
+    extra_array_reset = 1'b0;
+    wait_array_reset_end();
+    check(HOST_CANCEL, activation_pending === 1'b0, "host activation kept through an array reset");
+    write_register(16'h008, {31'd0, !bank});
+    extra_array_reset = 1'b1;
+    repeat (3) @(negedge clk);
+    extra_array_reset = 1'b0;
+    wait_array_reset_end();
+    check(HOST_CANCEL, activation_pending === 1'b1, "register activation dropped by an array reset");
+    sync_pulse(1);
+    while (activation_pending === 1'b1)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+    check(HOST_CANCEL, frame_bank === !bank && activations_done == done + 1,
+          $sformatf("after the array resets: bank %b, %0d answers", frame_bank, activations_done - done));
+  endtask
+
   // side effects skipped for a replayed command, and REPLAYED
   task automatic replay_test;
     logic [31:0] value;
@@ -1304,7 +1424,7 @@ module control_tb;
     repeat (2) @(negedge clk);
     check(SPI_TRAINING, pattern_active === 2'b10, $sformatf("pattern_active %b after the pattern write", pattern_active));
 
-    // while training uses the bus, a command and a second request wait, and the request goes first
+    // a command waits for the training write on the bus, then goes ahead of a request made meanwhile
     #3.3;
     pattern_request[1] = 1'b0;
     while (spi_select_n[1] !== 1'b0)
@@ -1317,8 +1437,8 @@ module control_tb;
     pattern_request[0] = 1'b1;
     wait_transfers(first + 3);
     expect_transfer(SPI_TRAINING, first, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h00});
-    expect_transfer(SPI_TRAINING, first + 1, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
-    expect_transfer(SPI_TRAINING, first + 2, 1'b0, {1'b0, 2'b00, 13'h0444, 8'h44});
+    expect_transfer(SPI_TRAINING, first + 1, 1'b0, {1'b0, 2'b00, 13'h0444, 8'h44});
+    expect_transfer(SPI_TRAINING, first + 2, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
     read_register(16'h003, value);
     check(SPI_TRAINING, value[9] === 1'b0, "the waiting command was taken as ignored");
     check(SPI_TRAINING, pattern_active === 2'b01, $sformatf("pattern_active %b", pattern_active));
@@ -1349,6 +1469,172 @@ module control_tb;
     repeat (300) @(negedge clk);
     check(SPI_CS, transfers == cycles && spi_select_n === 2'b11 && spi_sclk === 1'b0 && spi_sdio_enable === 1'b0,
           "bus not idle");
+  endtask
+
+  // converter A's bit clock drops out and returns halfway through every write on its chip select
+  bit clock_flapping = 1'b0;
+
+  always @(negedge spi_select_n[0])
+    if (clock_flapping) begin
+      repeat (96) @(negedge clk);
+      if (clock_flapping)
+        clock_present[0] = !clock_present[0];
+    end
+
+  task automatic wait_pattern_active(input logic [1:0] expected);
+    int cycles;
+    cycles = 0;
+    while (pattern_active !== expected && cycles < 2000) begin
+      cycles++;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic spi_training_test;
+    logic [31:0] value;
+    int first;
+    int cycles;
+
+    // a ramp set by the host survives training, whose end writes the shadow back
+    first = transfers;
+    spi_command(1'b0, 1'b0, 13'h00D, 8'h0F);
+    wait_transfers(first + 1);
+    expect_transfer(SPI_SHADOW, first, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    repeat (12) @(negedge clk);
+    #3.3;
+    pattern_request[0] = 1'b1;
+    wait_transfers(first + 2);
+    expect_transfer(SPI_SHADOW, first + 1, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    wait_pattern_active(2'b01);
+    #3.3;
+    pattern_request[0] = 1'b0;
+    wait_transfers(first + 3);
+    expect_transfer(SPI_SHADOW, first + 2, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    wait_pattern_active(2'b00);
+    check(SPI_SHADOW, model_registers[0][13'h00D] === 8'h0F, "host ramp lost after training");
+
+    // a host write of the test-pattern register while training holds it stays in the shadow
+    first = transfers;
+    #3.3;
+    pattern_request[1] = 1'b1;
+    wait_transfers(first + 1);
+    expect_transfer(SPI_TRAINING, first, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    wait_pattern_active(2'b10);
+    repeat (12) @(negedge clk);
+    spi_command(1'b1, 1'b0, 13'h00D, 8'h05);
+    read_register(16'h061, value);
+    check(SPI_SHADOW, value[31] === 1'b0, "busy after a write kept in the shadow");
+    repeat (300) @(negedge clk);
+    check(SPI_SHADOW, transfers == first + 1 && model_registers[1][13'h00D] === 8'h0F,
+          $sformatf("test-pattern write sent during training, converter register %h", model_registers[1][13'h00D]));
+
+    // other accesses to that converter go out at once, reads of the test-pattern register included
+    spi_command(1'b1, 1'b0, 13'h0123, 8'h5A);
+    cycles = 0;
+    while (transfers < first + 2 && cycles < 2000) begin
+      cycles++;
+      @(negedge clk);
+    end
+    expect_transfer(SPI_WAIT, first + 1, 1'b1, {1'b0, 2'b00, 13'h0123, 8'h5A});
+    check(SPI_WAIT, cycles < 8 * 24 + 16, $sformatf("command to a converter in training took %0d cycles", cycles));
+    repeat (12) @(negedge clk);
+    spi_command(1'b1, 1'b1, 13'h00D, 8'h00);
+    wait_transfers(first + 3);
+    expect_transfer(SPI_SHADOW, first + 2, 1'b1, {1'b1, 2'b00, 13'h00D, 8'h0F});
+    repeat (2) @(negedge clk);
+    read_register(16'h061, value);
+    check(SPI_SHADOW, value === 32'h0000_000F, $sformatf("SPI_STATUS %h after reading the pattern register", value));
+    check(SPI_SHADOW, pattern_active === 2'b10, "training pattern dropped by host accesses");
+
+    // the end of training writes the value the host set meanwhile
+    #3.3;
+    pattern_request[1] = 1'b0;
+    wait_transfers(first + 4);
+    expect_transfer(SPI_SHADOW, first + 3, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h05});
+    wait_pattern_active(2'b00);
+    check(SPI_SHADOW, model_registers[1][13'h00D] === 8'h05, "host value not restored after training");
+
+    // a converter reset returns the shadow to 0x00, as it does the register
+    write_register(16'h062, 32'h0000_0001);
+    repeat (4) @(negedge clk);
+    write_register(16'h062, 32'h0000_0000);
+    first = transfers;
+    #3.3;
+    pattern_request[0] = 1'b1;
+    wait_transfers(first + 1);
+    wait_pattern_active(2'b01);
+    #3.3;
+    pattern_request[0] = 1'b0;
+    wait_transfers(first + 2);
+    expect_transfer(SPI_SHADOW, first + 1, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h00});
+    wait_pattern_active(2'b00);
+
+    // a request left high by a converter without its bit clock is dropped
+    first = transfers;
+    spi_command(1'b0, 1'b0, 13'h00D, 8'h0C);
+    wait_transfers(first + 1);
+    repeat (12) @(negedge clk);
+    #3.3;
+    pattern_request[0] = 1'b1;
+    wait_transfers(first + 2);
+    wait_pattern_active(2'b01);
+    clock_present[0] = 1'b0;
+    wait_transfers(first + 3);
+    expect_transfer(SPI_CLOCK_PRESENT, first + 2, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0C});
+    wait_pattern_active(2'b00);
+    check(SPI_CLOCK_PRESENT, pattern_active === 2'b00, "pattern kept for a converter without its bit clock");
+    repeat (12) @(negedge clk);
+    spi_command(1'b0, 1'b0, 13'h00D, 8'h0B);
+    wait_transfers(first + 4);
+    expect_transfer(SPI_CLOCK_PRESENT, first + 3, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0B});
+
+    // the clock returns with the request still high, so the pattern is written again
+    clock_present[0] = 1'b1;
+    wait_transfers(first + 5);
+    expect_transfer(SPI_CLOCK_PRESENT, first + 4, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    wait_pattern_active(2'b01);
+    check(SPI_CLOCK_PRESENT, pattern_active === 2'b01, "pattern not written when the bit clock returned");
+
+    // a command taken between two transfers waits for a training write that is due
+    first = transfers;
+    spi_command(1'b1, 1'b0, 13'h0300, 8'h30);
+    while (spi_select_n[1] !== 1'b0)
+      @(negedge clk);
+    #3.3;
+    pattern_request[1] = 1'b1;
+    wait_transfers(first + 1);
+    spi_command(1'b1, 1'b0, 13'h0301, 8'h31);
+    wait_transfers(first + 3);
+    expect_transfer(SPI_TRAINING, first, 1'b1, {1'b0, 2'b00, 13'h0300, 8'h30});
+    expect_transfer(SPI_TRAINING, first + 1, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h0F});
+    expect_transfer(SPI_TRAINING, first + 2, 1'b1, {1'b0, 2'b00, 13'h0301, 8'h31});
+    #3.3;
+    pattern_request[1] = 1'b0;
+    wait_transfers(first + 4);
+    expect_transfer(SPI_SHADOW, first + 3, 1'b1, {1'b0, 2'b00, 13'h00D, 8'h05});
+    wait_pattern_active(2'b01);
+
+    // back-to-back training writes hold a command back for one write only
+    clock_flapping = 1'b1;
+    clock_present[0] = 1'b0;
+    while (spi_select_n[0] !== 1'b0)
+      @(negedge clk);
+    first = transfers;
+    spi_command(1'b1, 1'b0, 13'h0456, 8'h77);
+    wait_transfers(first + 2);
+    expect_transfer(SPI_WAIT, first, 1'b0, {1'b0, 2'b00, 13'h00D, 8'h0B});
+    expect_transfer(SPI_WAIT, first + 1, 1'b1, {1'b0, 2'b00, 13'h0456, 8'h77});
+    wait_transfers(first + 4);
+    check(SPI_WAIT, transfers == first + 4, "training writes stopped while the bit clock flapped");
+    spi_command(1'b1, 1'b0, 13'h0457, 8'h78);
+    wait_transfers(first + 6);
+    expect_transfer(SPI_WAIT, first + 5, 1'b1, {1'b0, 2'b00, 13'h0457, 8'h78});
+    clock_flapping = 1'b0;
+    #3.3;
+    pattern_request[0] = 1'b0;
+    clock_present[0] = 1'b1;
+    repeat (1000) @(negedge clk);
+    check(SPI_WAIT, pattern_active === 2'b00 && spi_select_n === 2'b11, "training writes go on after the flapping");
   endtask
 
   // array reset on the previous falling edge
