@@ -463,7 +463,8 @@ bits, write-only registers and unassigned addresses read as zero.
      -
      - bit 31 converter (0 A, 1 B), bit 30 read, bits 28:16 converter
        register address, bits 7:0 write data; a write while busy is ignored and
-       sets EVENTS bit 9
+       sets EVENTS bit 9; a write of register ``0x00D`` also sets that
+       converter's shadow, and is not sent while training holds the register
    * - ``0x061``
      - SPI_STATUS
      - RO
@@ -481,6 +482,16 @@ time WEIGHT_Q is written. A pointing or output shift write and a bank activation
 take effect at the next frame boundary of the beamformer, and the frame header
 reports the values actually used.
 
+The host activates a bank through a port of its own, and is answered at the
+boundary where the activation takes effect or is replaced. When the crossing
+between the Ethernet and array domains is reset as a unit while that answer is
+awaited, the host's activation is withdrawn if it is still the pending one, and
+it is not answered. An array reset withdraws it in the same way. A pending
+activation made by a write of ACTIVATE is kept in both cases, also when it has
+replaced the host's. A withdrawal in the boundary cycle itself comes too late,
+because the bank of that frame is already presented, so the activation takes
+effect there but is still not answered.
+
 The host writes weights through a port of its own, one table word (the I or the
 Q part) per cycle, and is told in the same cycle when the word names the active
 bank and is refused. A WEIGHT_Q write that meets a host weight write waits in a
@@ -494,8 +505,15 @@ the resync request (CONTROL bit 0, the other bits are written), does not clear
 EVENTS, pulse RESET, commit WEIGHT_Q or advance WEIGHT_ADDRESS, arm the snapshot
 through SNAPSHOT_CONTROL or start an SPI_COMMAND, and a replayed read of
 PATTERN_ERRORS returns the count without clearing it. REPLAYED counts each
-replayed command once. The converter SPI transfers are described in the
-specification, section Converter SPI.
+replayed command once.
+
+The converter SPI transfers are described in the specification, section
+Converter SPI. Training writes the converter's test-pattern register
+(``0x00D``) and ends by writing back the shadow, the value of the latest
+SPI_COMMAND write of ``0x00D`` to that converter (``0x00`` after power-on or a
+converter reset). A training request counts only while the clock supervisor
+sees that converter's bit clock, and the loss of the clock ends the pattern
+like a falling request. A command waits for at most one training write.
 
 Requests that meet
 ------------------
@@ -513,6 +531,10 @@ Requests that meet
      - refused and counted; the table is unchanged
    * - two activations before a frame boundary
      - the later one wins at the boundary
+   * - host activation pending and a unit reset of the host crossing or an
+       array reset
+     - the host's activation is withdrawn and not answered; a pending one made
+       by a write of ACTIVATE is kept
    * - activation of the bank that is already active
      - no change, answered at the next frame boundary
    * - resync request and a periodic sync on the epoch
@@ -520,6 +542,13 @@ Requests that meet
        off the epoch)
    * - periodic sync off the epoch without a resync request
      - counted and flagged, epoch unchanged
+   * - SPI_COMMAND write of ``0x00D`` while training holds that converter's
+       test-pattern register
+     - the value goes to the shadow only and is written to the converter when
+       training ends
+   * - SPI_COMMAND and training writes due together
+     - training goes first, except over a command that has already waited for
+       one training write
    * - register read and write to the same address in one cycle
      - cannot happen; the register port carries one request per cycle
 

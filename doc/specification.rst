@@ -667,18 +667,40 @@ below are at the FPGA pins, from the fall of the chip select.
 
 A write of SPI_COMMAND while a command waits or is in transfer is ignored and
 sets EVENTS bit 9. SPI_STATUS bit 31 is high from the write until the chip
-select of that command rises, and the data of a read is in SPI_STATUS bits 7:0
+select of that command rises, or until the engine takes it for a write that is
+kept in the shadow (below), and the data of a read is in SPI_STATUS bits 7:0
 from then on. A replayed SPI_COMMAND is not sent.
 
 Converter training can ask for the converter's ramp test pattern through a
-request level per converter from its capture domain. The engine writes the
-assumed test-pattern register (address ``0x00D``) with ``0x0F`` when the request
-rises and with ``0x00`` when it falls. A training write goes ahead of a waiting
-command, which is neither ignored nor flagged, but never cuts a transfer
-already on the bus. The pattern is reported active to the converter port from
-the rise of the chip select that ends its write. While a converter is held in
-reset its pattern is taken as off and no training write is sent to it, so a
-standing request is written again after the reset.
+request level per converter from its capture domain. The request counts only
+while the array-side clock supervisor sees that converter's bit clock, because
+a capture domain whose clock has stopped can leave its request high. The
+engine writes the assumed test-pattern register (address ``0x00D``) with
+``0x0F`` when the request rises. When it falls, or the bit clock is lost, the
+engine writes the register back with the value the host last set. The pattern
+is reported active to the converter port from the rise of the chip select that
+ends its write.
+
+The engine keeps a shadow of register ``0x00D`` for each converter. It is
+``0x00`` at power-on and while CONVERTER_RESET holds that converter in reset,
+as the register itself is, and every SPI_COMMAND write of ``0x00D`` that is
+taken sets it. Training holds a converter's test-pattern register from its
+request until the write that ends the pattern. A host write of ``0x00D`` to
+that converter in this time changes only the shadow and is not sent, so it
+reaches the converter with the write at the end of training. A host test
+pattern, such as the ramp for a self-test with the pattern check enabled,
+therefore survives a retrain. Reads of ``0x00D`` and accesses to the
+converter's other registers are sent as usual during training, and such a read
+returns ``0x0F``.
+
+A training write goes ahead of a waiting command, which is neither ignored nor
+flagged, but never cuts a transfer already on the bus. A command that has
+waited for one training write goes ahead of the next, so a command waits for
+at most one training write and the gaps around it (2.1 us), never for the
+whole training, even while a bit clock that comes and goes keeps training
+writes due. While a converter is held in reset its pattern is taken as off and
+no training write is sent to it, so a standing request is written again after
+the reset.
 
 The following converter figures are assumed, like the lane timing above.
 
