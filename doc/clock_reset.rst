@@ -353,13 +353,39 @@ domains are not reported.
      - ``jtag_register_bridge.sv``
      - ``jtag_register_bridge.sv``
      - 10.00 ns
-   * - ``capture_clk[0]``, ``capture_clk[1]``, ``array_clk``
-     - ``array_clk``, ``output_clk``
+   * - ``capture_clk[0]``, ``capture_clk[1]``, ``array_clk``, ``ethernet_clk``, ``rgmii_rxc``
+     - ``array_clk``, ``output_clk``, ``ethernet_clk``
      - buffer memory
      - ``*.crossing.memory.*``, ``framer.low_block.memory.*``,
-       ``framer.high_block.memory.*``
+       ``framer.high_block.memory.*``, ``crossing.command_memory.*``,
+       ``crossing.answer_memory.*``, ``host.rgmii_receiver.memory.*``
      - ``*.crossing.memory.*``, ``framer.low_block.memory.*``,
-       ``framer.high_block.memory.*``
+       ``framer.high_block.memory.*``, ``crossing.command_memory.*``,
+       ``crossing.answer_memory.*``, ``host.rgmii_receiver.memory.*``
+     - reported only
+   * - ``rgmii_rxc``, ``ethernet_clk``
+     - ``ethernet_clk``, ``rgmii_rxc``
+     - receive buffer pointers and handshake
+     - ``rgmii_receiver.sv``
+     - ``rgmii_receiver.sv``
+     - 7.50 ns
+   * - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - host crossing pointers and handshake
+     - ``host_crossing.sv``
+     - ``host_crossing.sv``
+     - 7.50 ns
+   * - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - held word
+     - ``bus_synchronizer.sv``
+     - ``bus_synchronizer.sv``
+     - 8.00 ns
+   * - ``array_clk``
+     - ``ethernet_clk``
+     - Ethernet reset hold
+     - ``control.sv``
+     - ``crossing.ethernet_reset``
      - reported only
    * - ``array_clk``
      - any
@@ -414,9 +440,21 @@ it through them.
 A held word is stable from before its toggle or flag crosses until the
 receiving side has taken it. The receiver takes the word at least one of its
 own periods after its synchronizer first samples the toggle or flag, so one
-array period (10 ns), the shorter of the two receiving periods, bounds every
-held word. The training status is taken when the synchronized lock flag
-rises.
+period of the receiving clock bounds every held word. The capture domains'
+training status is held to the array period (10 ns). The bus synchronizers
+between the array and Ethernet domains (the MAC and IPv4 addresses one way,
+the host counters the other) are held to the Ethernet period (8 ns), the
+shorter of their two receiving periods. The training status is taken when the
+synchronized lock flag rises.
+
+The receive buffer's pointers and handshake flags, and the host crossing's
+Gray pointers and four-phase handshake flags, must reach their first capture
+flops within one period of the faster clock of the pair, so that a sampler
+sees at most one step of a Gray count. Their bound is the 8 ns Ethernet period
+less 0.5 ns for the clock skew between the bits, which nextpnr leaves out.
+The Ethernet reset hold is set asynchronously by the RESET register's pulse
+and released through the host crossing's handshake, so its paths are listed
+only.
 
 The buffer memories cross inside their cells. An entry is written no later
 than the write edge that advances the Gray pointer past it, and the read side
@@ -605,49 +643,8 @@ the write side was running is ignored until RX_DV falls.
 Crossing paths
 ~~~~~~~~~~~~~~
 
-The names are relative to the ``rgmii_receiver`` instance.
-
-.. list-table::
-   :header-rows: 1
-
-   * - From
-     - To
-     - Class
-     - Launch
-     - Capture
-     - Bound
-   * - ``rgmii_rxc``
-     - ``ethernet_clk``
-     - receive write pointer
-     - ``write_gray*``
-     - ``write_gray_first*``
-     - 7.50 ns
-   * - ``ethernet_clk``
-     - ``rgmii_rxc``
-     - receive read pointer
-     - ``read_gray*``
-     - ``read_gray_first*``
-     - 7.50 ns
-   * - ``rgmii_rxc``
-     - ``ethernet_clk``
-     - synchronizer input
-     - ``write_hold``, ``write_running``
-     - ``hold_seen[0]``, ``running_seen[0]``
-     - reported only
-   * - ``ethernet_clk``
-     - ``rgmii_rxc``
-     - synchronizer input
-     - ``read_clear``, any reset
-     - ``clear_seen[0]``, ``sync_reset.sv``
-     - reported only
-   * - ``rgmii_rxc``
-     - ``ethernet_clk``
-     - buffer memory
-     - ``memory.*``
-     - ``rx_data*``, ``rx_first``, ``rx_last``, ``rx_error``, ``rx_valid``,
-       ``read_count*``, ``read_gray*``, ``in_frame``, ``start_wait*``,
-       ``frame_open``, ``receive_in_reset``
-     - reported only
+The buffer's paths are held to the receive buffer class of the crossing table
+above (section Crossings). The pointer bound is 7.50 ns.
 
 A pointer's bits must reach the first capture flops within one period of the
 writing clock, so that the sampler sees at most one step of the Gray code. The
