@@ -19,6 +19,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$build/ussuri_bf.json" \
   --lpf "$root/constraints/ussuri_bf.lpf" \
   --placer static --seed "$seed" --threads "$threads" \
+  --pre-place "$root/flow/floorplan.py" \
   --report "$build/report.json" \
   --placed-svg "$build/placed.svg" \
   --textcfg "$build/ussuri_bf.config" \
