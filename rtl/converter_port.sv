@@ -1,9 +1,13 @@
 module converter_port #(
   parameter int SETTLE_CYCLES = 16,
-  parameter int SWEEP_DWELL = 128,
+  parameter int SWEEP_DWELL = 104,
   parameter int LOCK_DWELL = 1024,
   parameter int HALF_EYE_TAPS = 33,
   parameter int MIN_EYE_TAPS = 12,
+  parameter bit LANE_TRAINING = 1'b1,
+  parameter int PATTERN_TIMEOUT = 2048,
+  parameter int PATTERN_SETTLE = 256,
+  parameter int VERIFY_SAMPLES = 128,
   parameter bit SEPARATE_FRAME_EDGE = 1'b0
 ) (
   input  logic            dco,
@@ -13,6 +17,8 @@ module converter_port #(
   input  logic            divider_reset,
   input  logic            capture_reset_request,
   input  logic            power_on_reset,
+  input  logic            pattern_active,
+  output logic            pattern_request,
   output logic            capture_clk,
   output logic            capture_reset,
   output logic            clock_toggle,
@@ -77,7 +83,7 @@ module converter_port #(
   logic [LANES-1:0] delayed;
   logic [LANES-1:0][3:0] deserialized;
   logic delay_loadn;
-  logic delay_move;
+  logic [LANES-1:0] delay_move;
   logic delay_direction;
   logic frame_edge_clk;
 
@@ -105,7 +111,7 @@ module converter_port #(
     ) delay (
       .A        (pins[index]),
       .LOADN    (delay_loadn),
-      .MOVE     (delay_move),
+      .MOVE     (delay_move[index]),
       .DIRECTION(delay_direction),
       .Z        (delayed[index]),
       .CFLAG    ()
@@ -133,7 +139,7 @@ module converter_port #(
     ) delay (
       .A        (pins[index]),
       .LOADN    (delay_loadn),
-      .MOVE     (delay_move),
+      .MOVE     (delay_move[index]),
       .DIRECTION(delay_direction),
       .Z        (delayed[index]),
       .CFLAG    ()
@@ -153,17 +159,32 @@ module converter_port #(
     );
   end
 
+  logic pattern_active_capture;
+
+  sync_bit pattern_synchronizer (
+    .clk  (capture_clk),
+    .reset(capture_reset),
+    .d    (pattern_active),
+    .q    (pattern_active_capture)
+  );
+
   // gearbox, frame lock and training
   converter_training #(
-    .SETTLE_CYCLES(SETTLE_CYCLES),
-    .SWEEP_DWELL  (SWEEP_DWELL),
-    .LOCK_DWELL   (LOCK_DWELL),
-    .HALF_EYE_TAPS(HALF_EYE_TAPS),
-    .MIN_EYE_TAPS (MIN_EYE_TAPS)
+    .SETTLE_CYCLES  (SETTLE_CYCLES),
+    .SWEEP_DWELL    (SWEEP_DWELL),
+    .LOCK_DWELL     (LOCK_DWELL),
+    .HALF_EYE_TAPS  (HALF_EYE_TAPS),
+    .MIN_EYE_TAPS   (MIN_EYE_TAPS),
+    .LANE_TRAINING  (LANE_TRAINING),
+    .PATTERN_TIMEOUT(PATTERN_TIMEOUT),
+    .PATTERN_SETTLE (PATTERN_SETTLE),
+    .VERIFY_SAMPLES (VERIFY_SAMPLES)
   ) training (
     .capture_clk    (capture_clk),
     .capture_reset  (capture_reset),
     .power_on_reset (power_on_capture),
+    .pattern_active (pattern_active_capture),
+    .pattern_request(pattern_request),
     .deserialized   (deserialized),
     .delay_loadn    (delay_loadn),
     .delay_move     (delay_move),
@@ -179,17 +200,23 @@ endmodule
 
 module converter_training #(
   parameter int SETTLE_CYCLES = 16,
-  parameter int SWEEP_DWELL = 128,
+  parameter int SWEEP_DWELL = 104,
   parameter int LOCK_DWELL = 1024,
   parameter int HALF_EYE_TAPS = 33,
-  parameter int MIN_EYE_TAPS = 12
+  parameter int MIN_EYE_TAPS = 12,
+  parameter bit LANE_TRAINING = 1'b1,
+  parameter int PATTERN_TIMEOUT = 2048,
+  parameter int PATTERN_SETTLE = 256,
+  parameter int VERIFY_SAMPLES = 128
 ) (
   input  logic             capture_clk,
   input  logic             capture_reset,
   input  logic             power_on_reset,
+  input  logic             pattern_active,
+  output logic             pattern_request,
   input  logic [8:0][3:0]  deserialized,
   output logic             delay_loadn,
-  output logic             delay_move,
+  output logic [8:0]       delay_move,
   output logic             delay_direction,
   output logic             write,
   output logic [3:0][11:0] write_sample,
@@ -200,16 +227,32 @@ module converter_training #(
 
   localparam int LANES = 9;
   localparam int FRAME_LANE = 8;
+  localparam int ROTATIONS = 6;
   localparam logic [5:0] FRAME_PATTERN = 6'b111000;
   localparam logic [6:0] LAST_TAP = 7'd127;
   localparam logic [6:0] MIDDLE_TAP = 7'd64;
-  localparam int TIMER_WIDTH = $clog2(SETTLE_CYCLES + SWEEP_DWELL + LOCK_DWELL + 1) + 1;
+  localparam int LONGEST_WAIT = PATTERN_TIMEOUT > LOCK_DWELL ? PATTERN_TIMEOUT : LOCK_DWELL;
+  localparam int TIMER_WIDTH = $clog2(SETTLE_CYCLES + SWEEP_DWELL + PATTERN_SETTLE + LONGEST_WAIT + VERIFY_SAMPLES + 1) + 1;
+
+  // The ramp check needs a high-order lane to step at least once in every
+  // dwell, which takes 65 consecutive sample pairs (98 capture cycles).
+  if (LANE_TRAINING && SWEEP_DWELL < 100) begin : dwell_check
+    $error("converter_training: SWEEP_DWELL must be at least 100 with LANE_TRAINING");
+  end
 
   // the six bits of a sample that ends at bit 8 + shift of a three-word
   // history, first bit in bit 5
   function automatic logic [5:0] sample_bits(input logic [11:0] bits, input logic [1:0] shift);
     for (int index = 0; index < 6; index++)
       sample_bits[5-index] = bits[3 + int'(shift) + index];
+  endfunction
+
+  // the six bits that end rotation bits before the sample end, in a
+  // four-word history
+  function automatic logic [5:0] rotated_bits(input logic [15:0] bits, input logic [1:0] shift,
+                                              input int rotation);
+    for (int index = 0; index < 6; index++)
+      rotated_bits[5-index] = bits[7 + int'(shift) - rotation + index];
   endfunction
 
   // The timer is loaded with n - 2 and counts down. Its sign bit is then set
@@ -222,47 +265,42 @@ module converter_training #(
   logic [LANES-1:0][3:0] word_now;
   logic [LANES-1:0][3:0] word_previous;
   logic [LANES-1:0][3:0] word_older;
+  logic [LANES-1:0][3:0] word_oldest;
   logic [LANES-1:0][11:0] history;
+  logic [LANES-1:0][15:0] long_history;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       word_now <= '0;
       word_previous <= '0;
       word_older <= '0;
+      word_oldest <= '0;
     end else begin
       word_now <= deserialized;
       word_previous <= word_now;
       word_older <= word_previous;
+      word_oldest <= word_older;
     end
 
   for (genvar index = 0; index < LANES; index++) begin : lane_history
     assign history[index] = {word_now[index], word_previous[index], word_older[index]};
+    assign long_history[index] = {history[index], word_oldest[index]};
   end
 
-  // Frame clock checks are computed from the incoming word one cycle ahead of
-  // the history they describe. frame_match[s] holds when the frame pattern ends
-  // at bit s of the newest word. While sweeping, the raw stream must repeat
-  // every three words and hold a rotation of the frame pattern.
+  // Frame clock match for word alignment, computed from the incoming word one
+  // cycle ahead of the history it describes. frame_match[s] holds when the
+  // frame pattern ends at bit s of the newest word.
   logic [11:0] frame_next;
-  logic [5:0] frame_window;
   logic [3:0] frame_match;
-  logic frame_error;
 
   assign frame_next = {deserialized[FRAME_LANE], word_now[FRAME_LANE], word_previous[FRAME_LANE]};
-  assign frame_window = frame_next[11:6];
 
   always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset) begin
+    if (capture_reset)
       frame_match <= '0;
-      frame_error <= 1'b0;
-    end else begin
+    else
       for (int shift = 0; shift < 4; shift++)
         frame_match[shift] <= sample_bits(frame_next, 2'(shift)) == FRAME_PATTERN;
-      frame_error <= deserialized[FRAME_LANE] != word_older[FRAME_LANE] ||
-                     !(frame_window == 6'b111000 || frame_window == 6'b110001 ||
-                       frame_window == 6'b100011 || frame_window == 6'b000111 ||
-                       frame_window == 6'b001110 || frame_window == 6'b011100);
-    end
 
   // Gearbox: a sample is taken in the cycle whose word holds its last bit, so
   // the write time depends only on when the bits arrive, not on the slip
@@ -308,27 +346,98 @@ module converter_training #(
       end
     end
 
-  // words modulo three, for the sweep signature
-  logic [1:0] word_phase;
+  // Sweep check. Every lane keeps the six words that end 0 to 5 bits before
+  // each sample end, so one of them holds whole samples whatever the bit
+  // alignment. A rotation survives a dwell when its word follows the frame
+  // pattern (frame clock) or the ramp (data lanes, most significant half
+  // equal or one up, least significant half one up) at every sample.
+  logic [LANES-1:0][ROTATIONS-1:0][5:0] rotation_word;
+  logic rotation_valid;
+  logic [LANES-1:0][ROTATIONS-1:0] survivors;
+  logic [LANES-1:0] lane_good;
+  logic [LANES-1:0][2:0] lane_rotation;
+  logic dwell_active;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset)
-      word_phase <= '0;
+      rotation_valid <= 1'b0;
     else
-      word_phase <= word_phase == 2'd2 ? 2'd0 : word_phase + 1'b1;
+      rotation_valid <= emit;
+
+  for (genvar index = 0; index < LANES; index++) begin : lane_check
+    for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : rotation_check
+      logic [5:0] word;
+      logic follows;
+
+      assign word = rotation_word[index][rotation];
+
+      if (index == FRAME_LANE) begin : frame
+        assign follows = word == FRAME_PATTERN;
+      end else begin : data
+        logic [5:0] previous;
+
+        always_ff @(posedge capture_clk or posedge capture_reset)
+          if (capture_reset)
+            previous <= '0;
+          else if (rotation_valid)
+            previous <= word;
+
+        if (index % 2 == 1) begin : low_half
+          assign follows = word == previous + 6'd1;
+        end else begin : high_half
+          assign follows = word == previous || word == previous + 6'd1;
+        end
+      end
+
+      always_ff @(posedge capture_clk or posedge capture_reset)
+        if (capture_reset) begin
+          rotation_word[index][rotation] <= '0;
+          survivors[index][rotation] <= 1'b0;
+        end else begin
+          if (emit)
+            rotation_word[index][rotation] <= rotated_bits(long_history[index], sample_end[1:0], rotation);
+          if (!dwell_active)
+            survivors[index][rotation] <= 1'b1;
+          else if (rotation_valid && !follows)
+            survivors[index][rotation] <= 1'b0;
+        end
+    end
+
+    // good when exactly one rotation survived the dwell
+    logic [ROTATIONS-1:0] lane_survivors;
+    logic [2:0] survivor;
+
+    assign lane_survivors = survivors[index];
+    assign lane_good[index] = lane_survivors != '0 && (lane_survivors & (lane_survivors - 1'b1)) == '0;
+    assign lane_rotation[index] = survivor;
+
+    always_comb begin
+      survivor = '0;
+      for (int rotation = 0; rotation < ROTATIONS; rotation++)
+        if (lane_survivors[rotation])
+          survivor = 3'(rotation);
+    end
+  end
 
   // training engine
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     START,
+    PATTERN_ON,
     SWEEP_WAIT,
     SWEEP_COUNT,
     SWEEP_EVALUATE,
     SWEEP_FINISH,
+    SCORE_FRAME,
+    SCORE_LANES,
     CHOOSE,
+    RETURN,
     STEP_HIGH,
     STEP_LOW,
     ALIGN_WAIT,
     ALIGN_CHECK,
+    VERIFY,
+    PATTERN_OFF,
+    PATTERN_CLEAR,
     LOCK_CHECK,
     LOCKED
   } state_t;
@@ -338,38 +447,41 @@ module converter_training #(
   logic [TIMER_WIDTH-1:0] timer;
   logic timer_done;
   logic [6:0] tap;
-  logic tap_at_end;
-  logic [7:0] steps;
-  logic steps_done;
   logic [2:0] slips;
-  logic error_seen;
-  logic [3:0] signature;
-  logic run_active;
-  logic [6:0] run_start;
-  logic [3:0] run_signature;
-  logic run_closes;
-  logic closing;
+  logic [1:0] passes;
+  logic [LANES-1:0][6:0] remaining;
+  logic [LANES-1:0] stepping;
+  logic [6:0] preferred_tap;
+
+  // eye table: the longest run of good taps of every lane and rotation
+  logic [LANES*ROTATIONS-1:0] eye_valid;
+  logic [LANES*ROTATIONS-1:0][6:0] eye_first;
+  logic [LANES*ROTATIONS-1:0][6:0] eye_last;
+
+  // scoring feed and results
+  logic [3:0] feed_index;
+  logic feed_active;
   logic scoring;
   logic best_valid;
   logic [6:0] best_tap;
-  logic [7:0] best_steps;
-  logic best_at_last;
-  logic [6:0] preferred_tap;
+  logic [2:0] best_rotation;
+  logic [6:0] half_eye;
+  logic [FRAME_LANE-1:0] lane_found;
+  logic [FRAME_LANE-1:0][6:0] lane_centre;
+
+  // ramp verification of whole samples
+  logic [3:0][11:0] sample_previous;
+  logic ramp_error;
 
   assign timer_done = timer[TIMER_WIDTH-1];
-  // steps holds the delay steps still to make less one, so its sign bit ends
-  // the stepping
-  assign steps_done = steps[7];
-  assign run_closes = run_active && (error_seen || signature != run_signature);
-  assign closing = (state == SWEEP_EVALUATE && run_closes) || (state == SWEEP_FINISH && timer_done && run_active);
+  assign dwell_active = state == SWEEP_COUNT;
 
-  // tap has been steady through the settle time and dwell when SWEEP_EVALUATE
-  // reads this flag
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset)
-      tap_at_end <= 1'b0;
-    else
-      tap_at_end <= tap == LAST_TAP;
+  always_comb begin
+    ramp_error = !frame_good;
+    for (int element = 0; element < 4; element++)
+      if (write_sample[element] != sample_previous[element] + 12'd1)
+        ramp_error = 1'b1;
+  end
 
   always_ff @(posedge capture_clk or posedge power_on_reset)
     if (power_on_reset)
@@ -378,119 +490,228 @@ module converter_training #(
       preferred_tap <= tap;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset)
+      sample_previous <= '0;
+    else if (write)
+      sample_previous <= write_sample;
+
+  // Runs of good taps on one rotation. A run closes one cycle after the
+  // dwell that ends it, and the table keeps the longest run of each rotation,
+  // so a tap that passes by chance at the edge of an eye, where the ramp's
+  // high-order lanes have few transitions, forms a short run of its own.
+  logic sweep_end;
+
+  assign sweep_end = state == SWEEP_EVALUATE && tap == LAST_TAP;
+
+  for (genvar index = 0; index < LANES; index++) begin : lane_eye
+    logic run_active;
+    logic [2:0] run_rotation;
+    logic [6:0] run_start;
+    logic close_valid;
+    logic [2:0] close_rotation;
+    logic [6:0] close_start;
+    logic [6:0] close_end;
+    logic [6:0] close_length;
+
+    assign close_length = close_end - close_start;
+
+    always_ff @(posedge capture_clk or posedge capture_reset)
+      if (capture_reset) begin
+        run_active <= 1'b0;
+        run_rotation <= '0;
+        run_start <= '0;
+        close_valid <= 1'b0;
+        close_rotation <= '0;
+        close_start <= '0;
+        close_end <= '0;
+      end else begin
+        close_valid <= 1'b0;
+        if (state == START)
+          run_active <= 1'b0;
+        else if (state == SWEEP_EVALUATE) begin
+          if (run_active && (sweep_end || !lane_good[index] || lane_rotation[index] != run_rotation)) begin
+            close_valid <= 1'b1;
+            close_rotation <= run_rotation;
+            close_start <= run_start;
+            close_end <= tap - 1'b1;
+          end
+          if (lane_good[index] && sweep_end && lane_rotation[index] == run_rotation)
+            close_end <= tap;
+          run_active <= lane_good[index] && !sweep_end;
+          if (lane_good[index] && (!run_active || lane_rotation[index] != run_rotation)) begin
+            run_rotation <= lane_rotation[index];
+            run_start <= tap;
+          end
+        end
+      end
+
+    for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : rotation_eye
+      localparam int ENTRY = index * ROTATIONS + rotation;
+
+      always_ff @(posedge capture_clk or posedge capture_reset)
+        if (capture_reset) begin
+          eye_valid[ENTRY] <= 1'b0;
+          eye_first[ENTRY] <= '0;
+          eye_last[ENTRY] <= '0;
+        end else if (state == START)
+          eye_valid[ENTRY] <= 1'b0;
+        else if (close_valid && close_rotation == 3'(rotation) &&
+                 (!eye_valid[ENTRY] || close_length > eye_last[ENTRY] - eye_first[ENTRY])) begin
+          eye_valid[ENTRY] <= 1'b1;
+          eye_first[ENTRY] <= close_start;
+          eye_last[ENTRY] <= close_end;
+        end
+    end
+  end
+
+  always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       state <= START;
       returning <= 1'b0;
       timer <= timer_load(2);
       tap <= '0;
-      steps <= '0;
       slips <= '0;
+      passes <= 2'd1;
       slip <= 1'b0;
-      error_seen <= 1'b0;
-      signature <= '0;
-      run_active <= 1'b0;
-      run_start <= '0;
-      run_signature <= '0;
       locked <= 1'b0;
+      pattern_request <= 1'b0;
+      remaining <= '0;
+      stepping <= '0;
+      feed_index <= '0;
+      feed_active <= 1'b0;
       delay_loadn <= 1'b0;
-      delay_move <= 1'b0;
+      delay_move <= '0;
       delay_direction <= 1'b0;
     end else begin
       slip <= 1'b0;
+      feed_active <= 1'b0;
       timer <= timer - 1'b1;
 
       case (state)
         START: begin
           delay_loadn <= 1'b0;
           delay_direction <= 1'b0;
+          pattern_request <= 1'b0;
           tap <= '0;
           slips <= '0;
-          run_active <= 1'b0;
           locked <= 1'b0;
-          if (timer_done) begin
+          if (timer_done && !(LANE_TRAINING && pattern_active)) begin
             delay_loadn <= 1'b1;
-            state <= SWEEP_WAIT;
-            timer <= timer_load(SETTLE_CYCLES);
+            if (LANE_TRAINING) begin
+              pattern_request <= 1'b1;
+              state <= PATTERN_ON;
+              timer <= timer_load(PATTERN_TIMEOUT);
+            end else begin
+              state <= SWEEP_WAIT;
+              timer <= timer_load(SETTLE_CYCLES);
+            end
           end
         end
 
-        // eye search on the frame clock
+        // the converter sends its ramp from PATTERN_SETTLE cycles after the
+        // acknowledge at the latest
+        PATTERN_ON:
+          if (pattern_active) begin
+            state <= SWEEP_WAIT;
+            timer <= timer_load(PATTERN_SETTLE);
+          end else if (timer_done) begin
+            state <= START;
+            timer <= timer_load(2);
+            if (passes != 2'd3)
+              passes <= passes + 1'b1;
+          end
+
+        // every lane steps through the taps together
         SWEEP_WAIT:
           if (timer_done) begin
             state <= SWEEP_COUNT;
             timer <= timer_load(SWEEP_DWELL);
-            error_seen <= 1'b0;
           end
-        SWEEP_COUNT: begin
-          if (frame_error)
-            error_seen <= 1'b1;
-          if (word_phase == 2'd0)
-            signature <= word_now[FRAME_LANE];
+        SWEEP_COUNT:
           if (timer_done)
             state <= SWEEP_EVALUATE;
-        end
         SWEEP_EVALUATE: begin
-          if (error_seen)
-            run_active <= 1'b0;
-          else if (!run_active || signature != run_signature) begin
-            run_active <= 1'b1;
-            run_start <= tap;
-            run_signature <= signature;
-          end
           timer <= timer_load(2);
-          if (tap_at_end)
+          if (tap == LAST_TAP)
             state <= SWEEP_FINISH;
           else begin
             tap <= tap + 1'b1;
-            steps <= '0;
+            stepping <= '1;
             returning <= 1'b0;
             state <= STEP_HIGH;
           end
         end
-        SWEEP_FINISH:
-          if (timer_done)
-            state <= CHOOSE;
 
-        // move every lane to the chosen centre once the last run is scored
-        CHOOSE:
-          if (!scoring) begin
-            if (!best_valid) begin
-              state <= START;
-              timer <= timer_load(2);
-            end else begin
-              delay_direction <= 1'b1;
-              steps <= best_steps;
-              tap <= best_tap;
-              returning <= 1'b1;
-              if (best_at_last) begin
-                state <= ALIGN_WAIT;
-                timer <= timer_load(SETTLE_CYCLES);
-              end else begin
-                state <= STEP_HIGH;
-                timer <= timer_load(2);
-              end
+        // score the frame clock's eyes, then each lane's eye on the frame
+        // clock's rotation, once the last runs are in the table
+        SWEEP_FINISH: begin
+          state <= SCORE_FRAME;
+          feed_index <= '0;
+        end
+        SCORE_FRAME:
+          if (feed_index != 4'(ROTATIONS)) begin
+            feed_active <= 1'b1;
+            feed_index <= feed_index + 1'b1;
+          end else if (!feed_active && !scoring) begin
+            if (!best_valid || !LANE_TRAINING)
+              state <= CHOOSE;
+            else begin
+              state <= SCORE_LANES;
+              feed_index <= '0;
             end
           end
+        SCORE_LANES:
+          if (feed_index != 4'(FRAME_LANE)) begin
+            feed_active <= 1'b1;
+            feed_index <= feed_index + 1'b1;
+          end else if (!feed_active && !scoring)
+            state <= CHOOSE;
+
+        // move each lane back from the last tap to its own centre
+        CHOOSE:
+          if (!best_valid || (LANE_TRAINING && lane_found != '1)) begin
+            state <= START;
+            timer <= timer_load(2);
+            if (passes != 2'd3)
+              passes <= passes + 1'b1;
+          end else begin
+            delay_direction <= 1'b1;
+            returning <= 1'b1;
+            tap <= best_tap;
+            remaining[FRAME_LANE] <= LAST_TAP - best_tap;
+            for (int index = 0; index < FRAME_LANE; index++)
+              remaining[index] <= LAST_TAP - (LANE_TRAINING ? lane_centre[index] : best_tap);
+            state <= RETURN;
+          end
+        RETURN: begin
+          timer <= timer_load(2);
+          for (int index = 0; index < LANES; index++)
+            stepping[index] <= remaining[index] != '0;
+          if (remaining == '0) begin
+            state <= ALIGN_WAIT;
+            timer <= timer_load(SETTLE_CYCLES);
+          end else
+            state <= STEP_HIGH;
+        end
         STEP_HIGH: begin
-          delay_move <= 1'b1;
+          delay_move <= stepping;
           if (timer_done) begin
-            delay_move <= 1'b0;
+            delay_move <= '0;
             state <= STEP_LOW;
             timer <= timer_load(2);
-            steps <= steps - 1'b1;
+            if (returning)
+              for (int index = 0; index < LANES; index++)
+                if (stepping[index])
+                  remaining[index] <= remaining[index] - 1'b1;
           end
         end
         STEP_LOW:
           if (timer_done) begin
-            if (steps_done) begin
-              if (returning)
-                state <= ALIGN_WAIT;
-              else
-                state <= SWEEP_WAIT;
+            if (returning)
+              state <= RETURN;
+            else begin
+              state <= SWEEP_WAIT;
               timer <= timer_load(SETTLE_CYCLES);
-            end else begin
-              state <= STEP_HIGH;
-              timer <= timer_load(2);
             end
           end
 
@@ -501,17 +722,59 @@ module converter_training #(
         ALIGN_CHECK:
           if (write) begin
             if (frame_good) begin
-              state <= LOCK_CHECK;
-              timer <= timer_load(LOCK_DWELL);
+              if (LANE_TRAINING) begin
+                state <= VERIFY;
+                timer <= timer_load(VERIFY_SAMPLES + 1);
+              end else begin
+                state <= LOCK_CHECK;
+                timer <= timer_load(LOCK_DWELL);
+              end
             end else if (slips == 3'd5) begin
               state <= START;
               timer <= timer_load(2);
+              if (passes != 2'd3)
+                passes <= passes + 1'b1;
             end else begin
               slip <= 1'b1;
               slips <= slips + 1'b1;
               state <= ALIGN_WAIT;
               timer <= timer_load(SETTLE_CYCLES);
             end
+          end
+
+        // Every element must count up by one from sample to sample, which
+        // shows that every lane takes its bits from the same sample as the
+        // frame clock. The first sample only seeds the comparison.
+        VERIFY: begin
+          timer <= timer;
+          if (write) begin
+            timer <= timer - 1'b1;
+            if (ramp_error && timer != timer_load(VERIFY_SAMPLES + 1)) begin
+              state <= START;
+              timer <= timer_load(2);
+              if (passes != 2'd3)
+                passes <= passes + 1'b1;
+            end else if (timer_done) begin
+              state <= PATTERN_OFF;
+              pattern_request <= 1'b0;
+              timer <= timer_load(PATTERN_TIMEOUT);
+            end
+          end
+        end
+        PATTERN_OFF:
+          if (!pattern_active) begin
+            state <= PATTERN_CLEAR;
+            timer <= timer_load(PATTERN_SETTLE);
+          end else if (timer_done) begin
+            state <= START;
+            timer <= timer_load(2);
+            if (passes != 2'd3)
+              passes <= passes + 1'b1;
+          end
+        PATTERN_CLEAR:
+          if (timer_done) begin
+            state <= LOCK_CHECK;
+            timer <= timer_load(LOCK_DWELL);
           end
 
         // lock check and frame monitoring
@@ -522,6 +785,8 @@ module converter_training #(
             if (!frame_good) begin
               state <= START;
               timer <= timer_load(2);
+              if (passes != 2'd3)
+                passes <= passes + 1'b1;
             end else if (timer_done) begin
               state <= LOCKED;
               locked <= 1'b1;
@@ -542,29 +807,42 @@ module converter_training #(
       endcase
     end
 
-  // Eye scoring: a run closed at one tap is scored over the next six cycles
-  // while the delay lines step on, and CHOOSE waits for the last one. The
-  // centre is corrected for runs cut by either end of the range.
-  logic closed_valid;
-  logic [6:0] closed_start;
-  logic [6:0] closed_end;
-  logic closed_high_open;
+  // Eye scoring, one table entry per cycle: the frame clock's six rotations,
+  // then each data lane at the frame clock's rotation. A run cut by an end of
+  // the range is centred half an eye from its inner edge, with the frame
+  // clock's own half width once it has been measured on an uncut eye.
+  logic feed_valid;
+  logic feed_lane;
+  logic [2:0] feed_slot;
+  logic [6:0] feed_first;
+  logic [6:0] feed_last;
+  logic [5:0] feed_entry;
+
+  assign feed_entry = state == SCORE_FRAME ? 6'(FRAME_LANE * ROTATIONS) + 6'(feed_index) - 6'd1 :
+                                             (6'(feed_index) - 6'd1) * 6'(ROTATIONS) + 6'(best_rotation);
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
-      closed_valid <= 1'b0;
-      closed_start <= '0;
-      closed_end <= '0;
-      closed_high_open <= 1'b0;
+      feed_valid <= 1'b0;
+      feed_lane <= 1'b0;
+      feed_slot <= '0;
+      feed_first <= '0;
+      feed_last <= '0;
     end else begin
-      closed_valid <= closing;
-      closed_start <= run_start;
-      closed_end <= state == SWEEP_FINISH ? LAST_TAP : tap - 1'b1;
-      closed_high_open <= state == SWEEP_FINISH;
+      feed_valid <= 1'b0;
+      if (feed_active) begin
+        feed_lane <= state != SCORE_FRAME;
+        feed_slot <= 3'(feed_index - 1'b1);
+        feed_valid <= eye_valid[feed_entry];
+        feed_first <= eye_first[feed_entry];
+        feed_last <= eye_last[feed_entry];
+      end
     end
 
   // sums and differences
   logic sums_valid;
+  logic sums_lane;
+  logic [2:0] sums_slot;
   logic sums_high_open;
   logic sums_low_open;
   logic [6:0] run_length;
@@ -572,10 +850,15 @@ module converter_training #(
   logic end_below_half;
   logic [6:0] end_less_half;
   logic [7:0] start_plus_half;
+  logic [6:0] half;
+
+  assign half = feed_lane ? half_eye : 7'(HALF_EYE_TAPS);
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       sums_valid <= 1'b0;
+      sums_lane <= 1'b0;
+      sums_slot <= '0;
       sums_high_open <= 1'b0;
       sums_low_open <= 1'b0;
       run_length <= '0;
@@ -584,34 +867,48 @@ module converter_training #(
       end_less_half <= '0;
       start_plus_half <= '0;
     end else begin
-      sums_valid <= closed_valid;
-      sums_high_open <= closed_high_open;
-      sums_low_open <= closed_start == '0;
-      run_length <= closed_end - closed_start;
-      centre_plain <= 7'(({1'b0, closed_start} + {1'b0, closed_end}) >> 1);
-      end_below_half <= closed_end < 7'(HALF_EYE_TAPS);
-      end_less_half <= closed_end - 7'(HALF_EYE_TAPS);
-      start_plus_half <= {1'b0, closed_start} + 8'(HALF_EYE_TAPS);
+      sums_valid <= feed_valid;
+      sums_lane <= feed_lane;
+      sums_slot <= feed_slot;
+      sums_high_open <= feed_last == LAST_TAP;
+      sums_low_open <= feed_first == '0;
+      run_length <= feed_last - feed_first;
+      centre_plain <= 7'(({1'b0, feed_first} + {1'b0, feed_last}) >> 1);
+      end_below_half <= feed_last < half;
+      end_less_half <= feed_last - half;
+      start_plus_half <= {1'b0, feed_first} + {1'b0, half};
     end
 
   // low end correction and width
   logic low_valid;
+  logic low_lane;
+  logic [2:0] low_slot;
   logic low_high_open;
+  logic low_uncut;
   logic low_wide;
+  logic [5:0] low_half;
   logic [6:0] low_centre;
   logic [6:0] start_plus_half_limited;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       low_valid <= 1'b0;
+      low_lane <= 1'b0;
+      low_slot <= '0;
       low_high_open <= 1'b0;
+      low_uncut <= 1'b0;
       low_wide <= 1'b0;
+      low_half <= '0;
       low_centre <= '0;
       start_plus_half_limited <= '0;
     end else begin
       low_valid <= sums_valid;
+      low_lane <= sums_lane;
+      low_slot <= sums_slot;
       low_high_open <= sums_high_open;
+      low_uncut <= !sums_low_open && !sums_high_open;
       low_wide <= run_length >= 7'(MIN_EYE_TAPS - 1);
+      low_half <= run_length[6:1];
       if (sums_low_open && end_below_half)
         low_centre <= '0;
       else if (sums_low_open && end_less_half < centre_plain)
@@ -623,26 +920,37 @@ module converter_training #(
 
   // high end correction
   logic centre_valid;
-  logic centre_wide;
+  logic centre_lane;
+  logic [2:0] centre_slot;
+  logic centre_uncut;
+  logic [5:0] centre_half;
   logic [6:0] centre;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       centre_valid <= 1'b0;
-      centre_wide <= 1'b0;
+      centre_lane <= 1'b0;
+      centre_slot <= '0;
+      centre_uncut <= 1'b0;
+      centre_half <= '0;
       centre <= '0;
     end else begin
-      centre_valid <= low_valid;
-      centre_wide <= low_wide;
+      centre_valid <= low_valid && low_wide;
+      centre_lane <= low_lane;
+      centre_slot <= low_slot;
+      centre_uncut <= low_uncut;
+      centre_half <= low_half;
       if (low_high_open && start_plus_half_limited > low_centre)
         centre <= start_plus_half_limited;
       else
         centre <= low_centre;
     end
 
-  // distance from the tap of the previous lock
+  // distance of a frame clock eye from the tap of the previous lock
   logic offset_valid;
-  logic offset_wide;
+  logic offset_uncut;
+  logic [5:0] offset_half;
+  logic [2:0] offset_slot;
   logic [6:0] offset_centre;
   logic centre_above;
   logic [6:0] offset_up;
@@ -651,76 +959,69 @@ module converter_training #(
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       offset_valid <= 1'b0;
-      offset_wide <= 1'b0;
+      offset_uncut <= 1'b0;
+      offset_half <= '0;
+      offset_slot <= '0;
       offset_centre <= '0;
       centre_above <= 1'b0;
       offset_up <= '0;
       offset_down <= '0;
     end else begin
-      offset_valid <= centre_valid;
-      offset_wide <= centre_wide;
+      offset_valid <= centre_valid && !centre_lane;
+      offset_uncut <= centre_uncut;
+      offset_half <= centre_half;
+      offset_slot <= centre_slot;
       offset_centre <= centre;
       centre_above <= centre > preferred_tap;
       offset_up <= centre - preferred_tap;
       offset_down <= preferred_tap - centre;
     end
 
-  // Runs close at least two cycles apart, so a run compared with the best one
-  // here sees the update made by the run ahead of it.
+  // the nearest wide eye of the frame clock wins
   logic [6:0] offset_distance;
-  logic distance_wide;
-  logic distance_closer;
-  logic [6:0] distance_centre;
-  logic [6:0] distance;
   logic [6:0] best_distance;
   logic improves;
 
   assign offset_distance = centre_above ? offset_up : offset_down;
-
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset) begin
-      distance_wide <= 1'b0;
-      distance_closer <= 1'b0;
-      distance_centre <= '0;
-      distance <= '0;
-    end else begin
-      distance_wide <= offset_valid && offset_wide;
-      distance_closer <= offset_distance < best_distance;
-      distance_centre <= offset_centre;
-      distance <= offset_distance;
-    end
-
-  // The closest wide run wins, with its return steps ready for CHOOSE. START
-  // is entered only with the pipeline empty, so it needs only clear the flag.
-  assign improves = distance_wide && (!best_valid || distance_closer);
+  assign improves = offset_valid && (!best_valid || offset_distance < best_distance);
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       best_valid <= 1'b0;
       best_tap <= '0;
+      best_rotation <= '0;
       best_distance <= '0;
-      best_steps <= '0;
-      best_at_last <= 1'b0;
-    end else begin
-      if (state == START)
-        best_valid <= 1'b0;
-      else if (improves)
-        best_valid <= 1'b1;
-      if (improves) begin
-        best_tap <= distance_centre;
-        best_distance <= distance;
-        best_steps <= {1'b0, LAST_TAP - distance_centre} - 8'd1;
-        best_at_last <= distance_centre == LAST_TAP;
-      end
+      half_eye <= 7'(HALF_EYE_TAPS);
+    end else if (state == START) begin
+      best_valid <= 1'b0;
+      half_eye <= 7'(HALF_EYE_TAPS);
+    end else if (improves) begin
+      best_valid <= 1'b1;
+      best_tap <= offset_centre;
+      best_rotation <= offset_slot;
+      best_distance <= offset_distance;
+      half_eye <= offset_uncut ? {1'b0, offset_half} : 7'(HALF_EYE_TAPS);
     end
 
-  // a run is being scored in this cycle
+  // lane centres on the frame clock's rotation
+  always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset) begin
+      lane_found <= '0;
+      lane_centre <= '0;
+    end else if (state == START)
+      lane_found <= '0;
+    else if (centre_valid && centre_lane) begin
+      lane_found[centre_slot] <= 1'b1;
+      lane_centre[centre_slot] <= centre;
+    end
+
+  // an entry is in the scoring pipeline
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset)
       scoring <= 1'b0;
     else
-      scoring <= closing || closed_valid || sums_valid || low_valid || centre_valid || offset_valid;
+      scoring <= feed_active || feed_valid || sums_valid || low_valid || centre_valid || offset_valid;
 
-  assign training_status = {4'b0000, slips, 1'b0, tap};
+  assign training_status = {2'b00, passes, slips, 1'b0, tap};
 
 endmodule

@@ -20,3 +20,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'clock_lost'*
 
 // the training engine is kept beside its port so both are timed together
 lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_training*"
+
+// the ramp request waits for control's converter SPI engine
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'pattern_request'*"

@@ -1,6 +1,8 @@
 module ussuri_bf_top
   import ussuri_pkg::*;
-(
+#(
+  parameter bit LANE_TRAINING = 1'b0
+) (
   input  logic       ref_clk,
   input  logic       board_sync,
 
@@ -313,6 +315,14 @@ module ussuri_bf_top
   logic [1:0][3:0][11:0] element_sample;
   logic [1:0] element_valid;
 
+  // Per-lane training needs the converter's ramp, which control's SPI engine
+  // sets on pattern_request. Until control drives pattern_active, the ports
+  // train every lane on the frame clock's tap (LANE_TRAINING = 0).
+  logic [1:0] pattern_request;
+  logic [1:0] pattern_active;
+
+  assign pattern_active = 2'b00;
+
   assign dco = {adc_b_dco, adc_a_dco};
   assign fco = {adc_b_fco, adc_a_fco};
   assign lane = {adc_b_lane, adc_a_lane};
@@ -342,8 +352,11 @@ module ussuri_bf_top
       .clock_lost_event     (clock_lost_event[converter])
     );
 
-    // converter B needs a second edge clock in bank 6, see the clock plan
+    // Converter B needs a second edge clock in bank 6, see the clock plan.
+    // Training on the frame clock alone keeps the dwell of its own budget.
     converter_port #(
+      .SWEEP_DWELL        (LANE_TRAINING ? 104 : 128),
+      .LANE_TRAINING      (LANE_TRAINING),
       .SEPARATE_FRAME_EDGE(converter == 1)
     ) port (
       .dco                  (dco[converter]),
@@ -353,6 +366,8 @@ module ussuri_bf_top
       .divider_reset        (divider_reset),
       .capture_reset_request(capture_reset_request),
       .power_on_reset       (power_on_reset),
+      .pattern_active       (pattern_active[converter]),
+      .pattern_request      (pattern_request[converter]),
       .capture_clk          (capture_clk[converter]),
       .capture_reset        (capture_reset),
       .clock_toggle         (clock_toggle),
