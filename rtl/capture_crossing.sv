@@ -178,9 +178,33 @@ module capture_crossing
   localparam int OFFSET_LAST = FIRST_OCCUPANCY - 1;
   localparam int OFFSET_FIRST = FIRST_OCCUPANCY - PRESENT_LIMIT;
 
+  // Local copies of the capture phase and sample offset, so the release
+  // check never sees a path from the register file. A write takes effect one
+  // cycle later.
+  logic [1:0] held_phase;
+  logic [4:0] held_offset;
   logic offset_served;
+  logic [1:0] held_phase_previous;
+  logic [4:0] held_offset_previous;
+  logic pinned;
+  logic crossed;
 
-  assign offset_served = int'(sample_offset) >= OFFSET_FIRST && int'(sample_offset) <= OFFSET_LAST;
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      held_phase <= '0;
+      held_offset <= '0;
+      offset_served <= 1'b0;
+      held_phase_previous <= '0;
+      held_offset_previous <= '0;
+    end else begin
+      held_phase <= capture_phase;
+      held_offset <= sample_offset;
+      offset_served <= int'(sample_offset) >= OFFSET_FIRST && int'(sample_offset) <= OFFSET_LAST;
+      held_phase_previous <= held_phase;
+      held_offset_previous <= held_offset;
+    end
+
+  assign pinned = held_phase != held_phase_previous || held_offset != held_offset_previous;
 
   // the status is stable from before the lock flag rose
   always_ff @(posedge array_clk or posedge array_reset)
@@ -191,19 +215,27 @@ module capture_crossing
       if (locked && !locked_previous)
         training_status[14:0] <= write_training_status;
       training_status[14] <= !offset_served;
+      training_status[13] <= crossed;
     end
 
   // quarter-cycle edge map: bit q is set when a write edge fell between the
   // samplers of phases q and q + 1
   logic [3:0] edges_now;
   logic [3:0] edges_window;
+  logic [3:0] map_next;
   logic [WINDOW_WIDTH-1:0] window_count;
+  logic window_end;
   logic map_valid;
   logic recorded_valid;
   logic [1:0] phase_before;
+  logic release_failed;
+  logic window_failed;
+  logic map_fresh;
 
   assign edges_now = {landed_last_quarter != landed[0], landed[2] != landed[3],
                       landed[1] != landed[2], landed[0] != landed[1]};
+  assign map_next = edges_window | edges_now;
+  assign window_end = window_count == WINDOW_WIDTH'(EDGE_WINDOW - 1);
 
   always_ff @(posedge array_clk or posedge read_hold)
     if (read_hold) begin
@@ -217,13 +249,83 @@ module capture_crossing
       map_valid <= 1'b0;
     end else begin
       window_count <= window_count + 1'b1;
-      edges_window <= edges_window | edges_now;
-      if (window_count == WINDOW_WIDTH'(EDGE_WINDOW - 1)) begin
-        edge_map <= edges_window | edges_now;
+      edges_window <= map_next;
+      if (window_end) begin
+        edge_map <= map_next;
         edges_window <= '0;
         map_valid <= 1'b1;
       end
     end
+
+  // An alignment takes the write count only from a map that was completed
+  // after the lock and after the last failed release, so a write edge that
+  // crossed the held phase is seen before the count is used. The lock is
+  // taken here through its own synchronizer, which an array reset leaves
+  // alone, so the converters realign on the first sync after an array reset.
+  logic lock_steady;
+
+  sync_bit lock_steady_synchronizer (
+    .clk  (array_clk),
+    .reset(power_on_reset),
+    .d    (write_locked),
+    .q    (lock_steady)
+  );
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      window_failed <= 1'b0;
+      map_fresh <= 1'b0;
+    end else if (!lock_steady) begin
+      window_failed <= 1'b0;
+      map_fresh <= 1'b0;
+    end else if (locked && window_end) begin
+      window_failed <= 1'b0;
+      map_fresh <= !window_failed && !release_failed;
+    end else if (release_failed) begin
+      window_failed <= 1'b1;
+      map_fresh <= 1'b0;
+    end
+
+  // Side of the held sampling instant on which the nearest write edge lies:
+  // the quarter before it, the quarter after it, both or neither. A move from
+  // one side to the other is a crossing, which shifts the sampled count by one
+  // write, so the converter is held unaligned until the host pins its capture
+  // register again.
+  typedef enum logic [1:0] {CLEAR, BEFORE, AFTER} side_t;
+
+  side_t side;
+  logic quarter_before;
+  logic quarter_after;
+  logic straddle;
+
+  assign quarter_before = map_next[held_phase - 1'b1];
+  assign quarter_after = map_next[held_phase];
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      side <= CLEAR;
+      crossed <= 1'b0;
+    end else if (pinned) begin
+      side <= CLEAR;
+      crossed <= 1'b0;
+    end else if (locked && window_end) begin
+      if (quarter_before && !quarter_after) begin
+        side <= BEFORE;
+        if (side == AFTER)
+          crossed <= 1'b1;
+      end else if (quarter_after && !quarter_before) begin
+        side <= AFTER;
+        if (side == BEFORE)
+          crossed <= 1'b1;
+      end else if (!quarter_before && !quarter_after)
+        side <= CLEAR;
+    end
+
+  always_ff @(posedge array_clk or posedge read_hold)
+    if (read_hold)
+      straddle <= 1'b0;
+    else if (locked && window_end)
+      straddle <= quarter_before && quarter_after;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -234,13 +336,13 @@ module capture_crossing
       recorded_valid <= 1'b1;
     end
 
-  assign phase_before = capture_phase - 1'b1;
+  assign phase_before = held_phase - 1'b1;
 
   always_ff @(posedge array_clk or posedge read_hold)
     if (read_hold)
       phase_alarm <= 1'b0;
     else
-      phase_alarm <= map_valid && (edge_map[capture_phase] || edge_map[phase_before]);
+      phase_alarm <= map_valid && (edge_map[held_phase] || edge_map[phase_before]);
 
   // alignment and release
   typedef enum logic [1:0] {IDLE, ARMING, RELEASING} read_state_t;
@@ -263,12 +365,13 @@ module capture_crossing
   logic slip_now;
   logic slip_reached;
 
-  assign held_count = landed[capture_phase];
+  assign held_count = landed[held_phase];
   assign occupancy = held_count - read_pointer;
   assign present = occupancy != '0 && occupancy <= 5'(PRESENT_LIMIT);
   assign read_active = read_state == RELEASING || (read_state == ARMING && wait_count == '0);
   assign entry = memory[read_pointer[3:0]];
   assign release_ok = read_active && present && !slip_reached && entry[ENTRY_WIDTH-1];
+  assign release_failed = read_active && !release_ok;
 
   // Missing writes. The held count grows by two writes every two cycles, so
   // the occupancy of two reads ago returns unless writes were lost or added,
@@ -315,7 +418,8 @@ module capture_crossing
       underrun <= 1'b0;
     end else begin
       align_delay <= {align_delay[1:0],
-                      sync_on_epoch && locked && (read_state == IDLE || epoch_start)};
+                      sync_on_epoch && locked && map_fresh && !straddle && !crossed &&
+                      (read_state == IDLE || epoch_start)};
       sample_valid <= release_ok;
       sample <= release_ok ? entry[ENTRY_WIDTH-2:0] : '0;
       underrun <= read_active && (!present || slip_reached);
@@ -337,7 +441,7 @@ module capture_crossing
         aligned <= 1'b0;
       end else if (align_delay[2] && offset_served) begin
         read_state <= ARMING;
-        read_pointer <= held_count + sample_offset - 5'(RELEASE_CYCLE - LEAD);
+        read_pointer <= held_count + held_offset - 5'(RELEASE_CYCLE - LEAD);
         wait_count <= WAIT_WIDTH'(RELEASE_CYCLE - LEAD);
       end
     end
