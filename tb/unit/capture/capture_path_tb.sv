@@ -98,12 +98,18 @@ endmodule
 module capture_path_tb
   import ussuri_pkg::*;
 #(
-  parameter bit FULL_SIZE = 1'b0
+  parameter bit FULL_SIZE = 1'b0,
+  parameter bit LANE_TRAINING = 1'b1
 );
 
-  localparam int SETTLE = FULL_SIZE ? 16 : 4;
-  localparam int DWELL = FULL_SIZE ? 128 : 8;
+  localparam int SETTLE = FULL_SIZE ? 16 : 8;
+  localparam int DWELL = LANE_TRAINING ? 104 : FULL_SIZE ? 128 : 8;
   localparam int LOCK = FULL_SIZE ? 1024 : 64;
+  localparam int PATTERN_SETTLE = FULL_SIZE ? 256 : 32;
+  localparam int PATTERN_TIMEOUT = FULL_SIZE ? 2048 : 1024;
+  localparam int VERIFY = FULL_SIZE ? 128 : 32;
+  // request synchronizer and one 24-bit transfer at 12.5 MHz
+  localparam longint RESPONSE_PS = 2_100_000;
   localparam longint SYNC_PERIOD = 256;
   localparam logic [4:0] PROBE_OFFSET = 5'd8;
 
@@ -208,11 +214,11 @@ module capture_path_tb
   int frame_losses [2] = '{0, 0};
   int clock_losses [2] = '{0, 0};
   int alarm_cycles [2] = '{0, 0};
+  int pattern_while_locked [2] = '{0, 0};
+  logic [1:0][1:0] pinned_phase = {CAPTURE_PHASE_B, CAPTURE_PHASE_A};
+  logic [1:0][4:0] pinned_offset = {SAMPLE_OFFSET_B, SAMPLE_OFFSET_A};
 
   for (genvar converter_index = 0; converter_index < 2; converter_index++) begin : converter
-    localparam logic [1:0] DEFAULT_PHASE = converter_index == 0 ? CAPTURE_PHASE_A : CAPTURE_PHASE_B;
-    localparam logic [4:0] DEFAULT_OFFSET = converter_index == 0 ? SAMPLE_OFFSET_A : SAMPLE_OFFSET_B;
-
     logic dco;
     logic fco;
     logic [7:0] lane;
@@ -236,6 +242,29 @@ module capture_path_tb
     logic [31:0] loss_index;
     logic [31:0] join_index;
     logic [15:0] training_status;
+    logic pattern_request;
+    logic pattern_active = 1'b0;
+    int ignore_requests = 0;
+    int pattern_writes = 0;
+
+    // Stand-in for control's SPI engine and the converter's test pattern
+    // register. A request ignored here is acknowledged while the converter
+    // keeps sending normal samples.
+    initial forever begin
+      @(posedge pattern_request);
+      #(RESPONSE_PS);
+      pattern_writes++;
+      if (ignore_requests > 0)
+        ignore_requests--;
+      else
+        stimulus.pattern_on = 1'b1;
+      pattern_active = 1'b1;
+      wait (!pattern_request);
+      #(RESPONSE_PS);
+      pattern_writes++;
+      stimulus.pattern_on = 1'b0;
+      pattern_active = 1'b0;
+    end
 
     converter_stimulus #(.CONVERTER(converter_index)) stimulus (
       .dco (dco),
@@ -259,6 +288,10 @@ module capture_path_tb
       .SETTLE_CYCLES      (SETTLE),
       .SWEEP_DWELL        (DWELL),
       .LOCK_DWELL         (LOCK),
+      .LANE_TRAINING      (LANE_TRAINING),
+      .PATTERN_TIMEOUT    (PATTERN_TIMEOUT),
+      .PATTERN_SETTLE     (PATTERN_SETTLE),
+      .VERIFY_SAMPLES     (VERIFY),
       .SEPARATE_FRAME_EDGE(converter_index == 1)
     ) port (
       .dco                  (dco),
@@ -268,6 +301,8 @@ module capture_path_tb
       .divider_reset        (divider_reset),
       .capture_reset_request(capture_reset_request),
       .power_on_reset       (power_on_reset),
+      .pattern_active       (pattern_active),
+      .pattern_request      (pattern_request),
       .capture_clk          (capture_clk),
       .capture_reset        (capture_reset),
       .clock_toggle         (clock_toggle),
@@ -290,8 +325,8 @@ module capture_path_tb
       .array_clk_90         (array_clk_90),
       .array_reset          (array_reset),
       .power_on_reset       (power_on_reset),
-      .capture_phase        (DEFAULT_PHASE),
-      .sample_offset        (DEFAULT_OFFSET),
+      .capture_phase        (pinned_phase[converter_index]),
+      .sample_offset        (pinned_offset[converter_index]),
       .epoch_start          (epoch_start),
       .sync_on_epoch        (sync_on_epoch),
       .epoch_cycle          (epoch_cycle[31:0]),
@@ -400,9 +435,12 @@ module capture_path_tb
       position = (clock_seen - 80000.0 - stimulus.tpd_ps - 10000.0 / 12.0) / (10000.0 / 3.0);
       phase_index = int'($floor(position + 0.5));
       phases_seen[((phase_index % 2) + 2) % 2] = 1'b1;
-      $display("%0t converter %0d locked: tap %0d, slips %0d, divider phase %0d", $time,
-               converter_index, write_training_status[6:0], write_training_status[10:8],
-               ((phase_index % 2) + 2) % 2);
+      $display("%0t converter %0d locked: frame clock tap %0d, lane taps %0d %0d %0d %0d %0d %0d %0d %0d, slips %0d, pass %0d, divider phase %0d",
+               $time, converter_index, write_training_status[6:0],
+               port.training.lane_centre[0], port.training.lane_centre[1], port.training.lane_centre[2],
+               port.training.lane_centre[3], port.training.lane_centre[4], port.training.lane_centre[5],
+               port.training.lane_centre[6], port.training.lane_centre[7], write_training_status[10:8],
+               write_training_status[12:11], ((phase_index % 2) + 2) % 2);
     end
   end
 
@@ -417,6 +455,10 @@ module capture_path_tb
       if (phase_alarm[index])
         alarm_cycles[index]++;
     end
+    if (converter[0].write_locked && converter[0].stimulus.pattern_on)
+      pattern_while_locked[0]++;
+    if (converter[1].write_locked && converter[1].stimulus.pattern_on)
+      pattern_while_locked[1]++;
   end
 
   // scenario tasks
@@ -488,10 +530,252 @@ module capture_path_tb
   int tpd_b;
   int seed;
   int divider_mode;
+  int skew_limit;
+  int skew_mode;
+  int eye_closure;
+  string scenario;
   longint started;
   longint lock_time [2];
   bit ok;
   bit ok_b;
+
+  // training status as the crossing reports it
+  function automatic logic [15:0] training(int converter_index);
+    return converter_index == 0 ? converter[0].training_status : converter[1].training_status;
+  endfunction
+
+  task automatic power_on;
+    #95000;
+    power_on_reset = 1'b0;
+    array_reset = 1'b0;
+    started = $time;
+    fork
+      begin
+        @(posedge port_locked[0]);
+        lock_time[0] = $time;
+      end
+      begin
+        @(posedge port_locked[1]);
+        lock_time[1] = $time;
+      end
+    join
+    $display("training: converter A locked %0d ns, B %0d ns after power-on reset",
+             (lock_time[0] - started) / 1000, (lock_time[1] - started) / 1000);
+  endtask
+
+  task automatic aligned_after_power_on;
+    wait_valid(0, 4000, ok);
+    wait_valid(1, 4000, ok_b);
+    check(ok && ok_b, "both converters aligned after power-on");
+  endtask
+
+  // retrains, drifts, resyncs and resets, each followed by a bit-exact check
+  task automatic main_scenario;
+    power_on();
+    aligned_after_power_on();
+    measure_edges = 1'b1;
+    steady("sample n released on RELEASE_CYCLE + n after power-on", 3000);
+    measure_edges = 1'b0;
+    check(converter[0].monitor.last_join % 16 == 0 && converter[1].monitor.last_join % 16 == 0,
+          "first joins on a sync sample");
+
+    // drift within the assumed +-0.5 ns
+    fork
+      begin
+        drift(0, 4500);
+        drift(0, 3500);
+        drift(0, tpd_a);
+      end
+      begin
+        drift(1, 6000);
+        drift(1, 7000);
+        drift(1, tpd_b);
+      end
+    join
+    steady("drift over the assumed +-0.5 ns: no slip", 500);
+    check(alarm_cycles[0] == 0 && alarm_cycles[1] == 0, "no phase alarm within the assumed drift");
+
+    // bit clock of A stopped for 3 us
+    converter[0].stimulus.dco_running = 1'b0;
+    cycles(300);
+    check(clock_losses[0] == 1 && clock_losses[1] == 0, "bit clock loss detected on A only");
+    check(converter[1].monitor.losses == 0 && converter[1].monitor.valid_now,
+          "B keeps flowing while A is lost");
+    converter[0].stimulus.dco_running = 1'b1;
+    wait_valid(0, 20000, ok);
+    check(ok && converter[1].monitor.losses == 0, "A rejoins after the bit clock returns, B undisturbed");
+    check(converter[0].monitor.last_join % 16 == 0, "A rejoins on a sync sample");
+    steady("sample n released on RELEASE_CYCLE + n after a bit clock loss", 2000);
+
+    // frame clock error on B
+    converter[1].stimulus.corrupt_sample = ($time - 80000 - converter[1].stimulus.tpd_ps) / 10000 + 20;
+    cycles(60);
+    check(frame_losses[1] == 1 && frame_losses[0] == 0, "frame lock loss detected on B only");
+    check(!converter[1].monitor.valid_now && converter[0].monitor.losses == 1,
+          "B invalid after a frame clock error, A undisturbed");
+    wait_valid(1, 20000, ok);
+    check(ok, "B rejoins after retraining");
+    steady("sample n released on RELEASE_CYCLE + n after a frame lock loss", 2000);
+
+    // capture resets from the register, for both divider phases
+    for (int round = 0; round < 2; round++) begin
+      retrain_request = round % 2 == 0 ? 2'b01 : 2'b11;
+      cycles(16);
+      retrain_request = '0;
+      wait_valid(0, 20000, ok);
+      wait_valid(1, 20000, ok_b);
+      check(ok && ok_b, $sformatf("rejoin after capture reset %0d", round));
+      steady($sformatf("sample n released on RELEASE_CYCLE + n after capture reset %0d", round), 600);
+    end
+
+    // phase alarm: A drifts 2.2 ns late, an edge enters the quarter next to its phase
+    drift(0, tpd_a + 2200);
+    cycles(300);
+    check(alarm_cycles[0] > 0, "phase alarm raised when an edge nears the held phase");
+    check(converter[0].monitor.valid_now && value_errors() == 0, "no slip at 2.2 ns of drift");
+    drift(0, tpd_a);
+    cycles(300);
+    check(!phase_alarm[0], "phase alarm clears when the edge moves back");
+
+    // resync onto a sync pulse five samples later
+    resync_request = 1'b1;
+    sync_phase = sync_phase + 5;
+    wait (epoch_start);
+    cycles(RELEASE_CYCLE + 4);
+    wait_valid(0, 2000, ok);
+    wait_valid(1, 2000, ok_b);
+    $display("%0t resync: joins at %0d and %0d", $time, last_join(0), last_join(1));
+    check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both rejoin on sample 0 of a new epoch");
+    steady("sample n released on RELEASE_CYCLE + n after a resync", 1000);
+
+    // array reset alone in mid-traffic
+    @(negedge array_clk);
+    array_reset = 1'b1;
+    cycles(16);
+    @(negedge array_clk);
+    array_reset = 1'b0;
+    @(negedge array_clk);
+    check(!converter[0].sample_valid && !converter[1].sample_valid && underrun == 2'b00,
+          "no release in the first cycle after an array reset");
+    wait_valid(0, 2000, ok);
+    wait_valid(1, 2000, ok_b);
+    check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both rejoin after an array reset");
+    steady("sample n released on RELEASE_CYCLE + n after an array reset", 1000);
+
+    check(pattern_while_locked[0] == 0 && pattern_while_locked[1] == 0,
+          "the ramp pattern is off whenever a converter is locked");
+    $display("divider phases seen: A %b, B %b", converter[0].phases_seen, converter[1].phases_seen);
+    check(converter[0].probe[CAPTURE_PHASE_A].minimum == int'(SAMPLE_OFFSET_A) &&
+          converter[0].probe[CAPTURE_PHASE_A].maximum == int'(SAMPLE_OFFSET_A) &&
+          converter[1].probe[CAPTURE_PHASE_B].minimum == int'(SAMPLE_OFFSET_B) &&
+          converter[1].probe[CAPTURE_PHASE_B].maximum == int'(SAMPLE_OFFSET_B),
+          "measured offset at the default phase equals the default offset");
+  endtask
+
+  // A shared tap must lose bits at the assumed skew and eye closure, which
+  // shows that the skew limit is one that needs per-lane training.
+  task automatic shared_tap_scenario;
+    power_on();
+    aligned_after_power_on();
+    cycles(3000);
+    $display("shared tap: %0d value errors", value_errors());
+    check(value_errors() > 0, "a shared tap loses bits at the assumed lane skew");
+  endtask
+
+  // The first pass of converter A is answered without the ramp, so it finds
+  // no data lane eye and a second pass locks. Full-size dwells, so the times
+  // are those of the retrain budget.
+  task automatic first_pass_scenario;
+    longint relock;
+    longint passes_time;
+    converter[0].ignore_requests = 1;
+    power_on();
+    cycles(10);
+    $display("passes: A %0d, B %0d; writes: A %0d, B %0d", converter[0].port.training.passes,
+             converter[1].port.training.passes, converter[0].pattern_writes, converter[1].pattern_writes);
+    check(converter[0].port.training.passes == 2'd2 && converter[1].port.training.passes == 2'd1,
+          "A locks on its second pass, B on its first");
+    check(training(0)[12:11] == 2'd2 && training(1)[12:11] == 2'd1, "TRAINING bits 12:11 give the passes");
+    check(lock_time[1] - started < 139_000_000, "one pass within 139 us");
+    check(lock_time[0] - started < 278_000_000, "two passes within 278 us");
+
+    // the same on a capture reset in mid-traffic
+    aligned_after_power_on();
+    converter[0].ignore_requests = 1;
+    retrain_request = 2'b01;
+    cycles(16);
+    retrain_request = '0;
+    relock = $time;
+    @(posedge port_locked[0]);
+    passes_time = $time - relock;
+    $display("retrain of A with a failed first pass: locked %0d ns after the capture reset", passes_time / 1000);
+    check(passes_time < 278_000_000 && converter[0].port.training.passes == 2'd2,
+          "retrain with a failed first pass within 278 us");
+    wait_valid(0, 70000, ok);
+    check(ok && value_errors() == 0, "A rejoins bit exact after two passes");
+    check(pattern_while_locked[0] == 0 && pattern_while_locked[1] == 0,
+          "the ramp pattern is off whenever a converter is locked");
+  endtask
+
+  task automatic hold_unaligned(string name, int periods);
+    int joins_before;
+    joins_before = converter[0].monitor.joins;
+    repeat (periods) begin
+      cycles(int'(SYNC_PERIOD));
+      if (converter[0].monitor.valid_now)
+        break;
+    end
+    check(!converter[0].monitor.valid_now && converter[0].monitor.joins == joins_before &&
+          training(0)[13] == 1'b1, name);
+  endtask
+
+  // A write edge drifting across the held phase: the converter stays invalid
+  // and flagged until its capture register is written with another value.
+  // Past the crossing the held phase is outside the gap between the two
+  // writes of a pair, so the host pins the phase that is inside it.
+  task automatic drift_scenario;
+    int losses_before;
+    power_on();
+    aligned_after_power_on();
+    steady("aligned before the drift", 1000);
+
+    // A drifts 4 ns late; its early write crosses the 180 degree instant at +3.5 ns
+    losses_before = losses(0);
+    drift(0, 8000);
+    cycles(300);
+    check(alarm_cycles[0] > 0 && losses(0) == losses_before + 1, "crossing of the held phase: alarm, then one loss");
+    hold_unaligned("after the crossing A stays invalid with TRAINING bit 13 set", 8);
+    check(converter[1].monitor.losses == 0 && converter[1].monitor.valid_now, "B undisturbed by A's crossing");
+
+    // writes at 5.5 and 2.17 ns: 0 degrees is farthest from both, offset 12
+    pinned_phase[0] = 2'd0;
+    pinned_offset[0] = SAMPLE_OFFSET_A + 5'd1;
+    wait_valid(0, 2000, ok);
+    check(ok && training(0)[13] == 1'b0, "A rejoins after the phase the rule gives is pinned");
+    steady("sample n released on RELEASE_CYCLE + n after the pin", 1000);
+
+    // the write at 5.5 ns comes to 0.9 ns before the 0 degree instant, still valid
+    drift(0, 11600);
+    steady("a write 0.9 ns before the held instant: no slip", 1000);
+
+    // and 1 ns further, across it, while the bit clock is stopped
+    converter[0].stimulus.dco_running = 1'b0;
+    cycles(100);
+    drift(0, 12600);
+    converter[0].stimulus.dco_running = 1'b1;
+    @(posedge port_locked[0]);
+    hold_unaligned("a crossing during a retrain keeps A invalid", 8);
+
+    // back across while held: the flag stays until the register is written
+    drift(0, 11600);
+    hold_unaligned("a crossing back does not clear the flag", 4);
+    pinned_offset[0] = SAMPLE_OFFSET_A + 5'd2;
+    cycles(4);
+    pinned_offset[0] = SAMPLE_OFFSET_A + 5'd1;
+    wait_valid(0, 2000, ok);
+    check(ok, "A rejoins after its register is written again");
+    steady("sample n released on RELEASE_CYCLE + n after the second pin", 1000);
+  endtask
 
   initial begin
     if (!$value$plusargs("tpd_a=%d", tpd_a))
@@ -503,145 +787,76 @@ module capture_path_tb
     ecp5_sim::clkdivf_late_mode = divider_mode;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("skew_limit=%d", skew_limit))
+      skew_limit = 600;
+    if (!$value$plusargs("skew_mode=%d", skew_mode))
+      skew_mode = 0;
+    if (!$value$plusargs("eye_closure=%d", eye_closure))
+      eye_closure = 30;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "main";
+    ecp5_sim::iddr_setup_ps = eye_closure;
     void'($urandom(seed));
     converter[0].stimulus.tpd_ps = tpd_a;
     converter[1].stimulus.tpd_ps = tpd_b;
-    for (int index = 0; index < 9; index++) begin
-      converter[0].stimulus.skew_ps[index] = int'($urandom_range(600)) - 300;
-      converter[1].stimulus.skew_ps[index] = int'($urandom_range(600)) - 300;
-    end
-    $display("tpd A %0d ps, B %0d ps, divider mode %0d, seed %0d, full size %0d", tpd_a, tpd_b,
-             ecp5_sim::clkdivf_late_mode, seed, FULL_SIZE);
 
-    #95000;
-    power_on_reset = 1'b0;
-    array_reset = 1'b0;
-
-    // power-on training and first alignment
-    started = $time;
-    fork
-      begin
-        @(posedge port_locked[0]);
-        lock_time[0] = $time;
+    // Skews of the lanes against their frame clock: random within the limit,
+    // or at the limit with both signs. The frame clock itself sits anywhere
+    // within a bit of the bit clock.
+    for (int index = 0; index < 2; index++) begin
+      int frame_skew;
+      frame_skew = int'($urandom_range(800)) - 400;
+      for (int lane_index = 0; lane_index < 8; lane_index++) begin
+        int lane_skew;
+        if (skew_mode == 1)
+          lane_skew = ((lane_index + index) % 2 == 0) == (lane_index < 4) ? skew_limit : -skew_limit;
+        else
+          lane_skew = int'($urandom_range(2 * skew_limit)) - skew_limit;
+        if (index == 0)
+          converter[0].stimulus.skew_ps[lane_index] = frame_skew + lane_skew;
+        else
+          converter[1].stimulus.skew_ps[lane_index] = frame_skew + lane_skew;
       end
-      begin
-        @(posedge port_locked[1]);
-        lock_time[1] = $time;
-      end
-    join_any
-    wait (port_locked == 2'b11);
-    $display("training: converter A locked %0d ns, B %0d ns after power-on reset",
-             (lock_time[0] - started) / 1000, (lock_time[1] - started) / 1000);
-    if (FULL_SIZE) begin
-      check(lock_time[0] - started < 250_000_000 && lock_time[1] - started < 250_000_000,
-            "full-size training within 250 us");
-      cycles(600);
-    end else begin
-      wait_valid(0, 2000, ok);
-      wait_valid(1, 2000, ok_b);
-      check(ok && ok_b, "both converters aligned after power-on");
-      measure_edges = 1'b1;
-      steady("sample n released on RELEASE_CYCLE + n after power-on", 3000);
-      measure_edges = 1'b0;
-      check(converter[0].monitor.last_join % 16 == 0 && converter[1].monitor.last_join % 16 == 0,
-            "first joins on a sync sample");
-
-      // drift within the assumed +-0.5 ns
-      fork
-        begin
-          drift(0, 4500);
-          drift(0, 3500);
-          drift(0, tpd_a);
-        end
-        begin
-          drift(1, 6000);
-          drift(1, 7000);
-          drift(1, tpd_b);
-        end
-      join
-      steady("drift over the assumed +-0.5 ns: no slip", 500);
-      check(alarm_cycles[0] == 0 && alarm_cycles[1] == 0, "no phase alarm within the assumed drift");
-
-      // bit clock of A stopped for 3 us
-      converter[0].stimulus.dco_running = 1'b0;
-      cycles(300);
-      check(clock_losses[0] == 1 && clock_losses[1] == 0, "bit clock loss detected on A only");
-      check(converter[1].monitor.losses == 0 && converter[1].monitor.valid_now,
-            "B keeps flowing while A is lost");
-      converter[0].stimulus.dco_running = 1'b1;
-      wait_valid(0, 6000, ok);
-      check(ok && converter[1].monitor.losses == 0, "A rejoins after the bit clock returns, B undisturbed");
-      check(converter[0].monitor.last_join % 16 == 0, "A rejoins on a sync sample");
-      steady("sample n released on RELEASE_CYCLE + n after a bit clock loss", 2000);
-
-      // frame clock error on B
-      converter[1].stimulus.corrupt_sample = ($time - 80000) / 10000 + 20;
-      cycles(60);
-      check(frame_losses[1] == 1 && frame_losses[0] == 0, "frame lock loss detected on B only");
-      check(!converter[1].monitor.valid_now && converter[0].monitor.losses == 1,
-            "B invalid after a frame clock error, A undisturbed");
-      wait_valid(1, 6000, ok);
-      check(ok, "B rejoins after retraining");
-      steady("sample n released on RELEASE_CYCLE + n after a frame lock loss", 2000);
-
-      // capture resets from the register, several times, for both divider phases
-      for (int round = 0; round < 4; round++) begin
-        retrain_request = round % 2 == 0 ? 2'b01 : 2'b11;
-        cycles(16);
-        retrain_request = '0;
-        wait_valid(0, 6000, ok);
-        wait_valid(1, 6000, ok_b);
-        check(ok && ok_b, $sformatf("rejoin after capture reset %0d", round));
-        steady($sformatf("sample n released on RELEASE_CYCLE + n after capture reset %0d", round), 600);
-      end
-
-      // phase alarm: A drifts 2.2 ns late, an edge enters the quarter next to its phase
-      drift(0, tpd_a + 2200);
-      cycles(300);
-      check(alarm_cycles[0] > 0, "phase alarm raised when an edge nears the held phase");
-      check(converter[0].monitor.valid_now && value_errors() == 0, "no slip at 2.2 ns of drift");
-      drift(0, tpd_a);
-      cycles(300);
-      check(!phase_alarm[0], "phase alarm clears when the edge moves back");
-
-      // resync onto a sync pulse five samples later
-      resync_request = 1'b1;
-      sync_phase = sync_phase + 5;
-      wait (epoch_start);
-      cycles(RELEASE_CYCLE + 4);
-      wait_valid(0, 2000, ok);
-      wait_valid(1, 2000, ok_b);
-      $display("%0t resync: joins at %0d and %0d", $time, last_join(0), last_join(1));
-      check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both rejoin on sample 0 of a new epoch");
-      steady("sample n released on RELEASE_CYCLE + n after a resync", 1000);
-
-      // array reset alone in mid-traffic
-      @(negedge array_clk);
-      array_reset = 1'b1;
-      cycles(16);
-      @(negedge array_clk);
-      array_reset = 1'b0;
-      @(negedge array_clk);
-      check(!converter[0].sample_valid && !converter[1].sample_valid && underrun == 2'b00,
-            "no release in the first cycle after an array reset");
-      wait_valid(0, 2000, ok);
-      wait_valid(1, 2000, ok_b);
-      check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both rejoin after an array reset");
-      steady("sample n released on RELEASE_CYCLE + n after an array reset", 1000);
+      if (index == 0)
+        converter[0].stimulus.skew_ps[8] = frame_skew;
+      else
+        converter[1].stimulus.skew_ps[8] = frame_skew;
     end
+    $display("tpd A %0d ps, B %0d ps, divider mode %0d, seed %0d, full size %0d, lane training %0d, scenario %s",
+             tpd_a, tpd_b, ecp5_sim::clkdivf_late_mode, seed, FULL_SIZE, LANE_TRAINING, scenario);
+    $display("eye closure %0d ps; skews against the frame clock at A %0d: %0d %0d %0d %0d %0d %0d %0d %0d, at B %0d: %0d %0d %0d %0d %0d %0d %0d %0d",
+             eye_closure, converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[0] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[1] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[2] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[3] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[4] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[5] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[6] - converter[0].stimulus.skew_ps[8],
+             converter[0].stimulus.skew_ps[7] - converter[0].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[0] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[1] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[2] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[3] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[4] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[5] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[6] - converter[1].stimulus.skew_ps[8],
+             converter[1].stimulus.skew_ps[7] - converter[1].stimulus.skew_ps[8]);
 
-    check(value_errors() == 0, "every released sample matched its index");
-    if (!FULL_SIZE) begin
-      $display("divider phases seen: A %b, B %b", converter[0].phases_seen, converter[1].phases_seen);
-      if (ecp5_sim::clkdivf_late_mode != 2)
-        check(converter[0].phases_seen == 2'b11 && converter[1].phases_seen == 2'b11,
-              "both divider start phases exercised on A and B");
-      check(converter[0].probe[CAPTURE_PHASE_A].minimum == int'(SAMPLE_OFFSET_A) &&
-            converter[0].probe[CAPTURE_PHASE_A].maximum == int'(SAMPLE_OFFSET_A) &&
-            converter[1].probe[CAPTURE_PHASE_B].minimum == int'(SAMPLE_OFFSET_B) &&
-            converter[1].probe[CAPTURE_PHASE_B].maximum == int'(SAMPLE_OFFSET_B),
-            "measured offset at the default phase equals the default offset");
-    end
+    if (scenario == "shared_tap")
+      shared_tap_scenario();
+    else if (scenario == "first_pass")
+      first_pass_scenario();
+    else if (scenario == "drift")
+      drift_scenario();
+    else if (scenario == "main")
+      main_scenario();
+    else
+      check(1'b0, {"known scenario ", scenario});
+
+    if (scenario != "shared_tap")
+      check(value_errors() == 0, "every released sample matched its index");
     for (int index = 0; index < 2; index++)
       $display("converter %0d: %0d samples checked, %0d joins, %0d losses, %0d underruns, write edges at%s",
                index, index == 0 ? converter[0].monitor.valid_count : converter[1].monitor.valid_count,
@@ -663,7 +878,7 @@ module capture_path_tb
   end
 
   initial begin
-    #(FULL_SIZE ? 64'd400_000_000 : 64'd800_000_000);
+    #(64'd4_000_000_000);
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -17,6 +17,7 @@ module converter_stimulus #(
   int tpd_ps = 4000;
   int skew_ps [9];
   bit dco_running = 1'b1;
+  bit pattern_on = 1'b0;
   longint corrupt_sample = -1;
 
   initial begin
@@ -40,7 +41,8 @@ module converter_stimulus #(
     logic [11:0] word;
     logic [5:0] bits;
     for (longint sample = 0; ; sample++) begin
-      word = capture_tb_pkg::sample_value(CONVERTER, index / 2, sample);
+      word = pattern_on ? capture_tb_pkg::ramp_value(CONVERTER, index / 2, sample) :
+                          capture_tb_pkg::sample_value(CONVERTER, index / 2, sample);
       bits = index % 2 == 0 ? word[11:6] : word[5:0];
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
         wait_until(bit_start(sample, bit_index, skew_ps[index]));

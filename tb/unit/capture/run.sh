@@ -22,7 +22,9 @@ build() {
   fi
 }
 
-build path --top-module capture_path_tb -o capture_path_tb \
+build lane --top-module capture_path_tb -o capture_path_tb \
+  $RTL sim/ecp5/ecp5_primitives.v $TB || exit 1
+build shared --top-module capture_path_tb -GLANE_TRAINING=0 -o capture_path_tb \
   $RTL sim/ecp5/ecp5_primitives.v $TB || exit 1
 build full --top-module capture_path_tb -GFULL_SIZE=1 -o capture_path_tb \
   $RTL sim/ecp5/ecp5_primitives.v $TB || exit 1
@@ -38,40 +40,55 @@ fi
 total_passed=0
 total_failed=0
 
-run() {
+# runs go side by side, JOBS at a time, and are summed in order afterwards
+names=()
+start() {
   local name=$1
-  local binary=$2
-  shift 2
-  local log="$BUILD/$name.log"
-  timeout 1200 "$binary" "$@" > "$log" 2>&1
-  local summary
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+    sleep 1
+  done
+  timeout 1200 "$@" > "$BUILD/$name.log" 2>&1 &
+  names+=("$name")
+}
+
+# lane skews against the frame clock at the assumed limit (0.6 ns, both signs)
+# or random within it, with the assumed eye closure (0.6 ns) or the ideal eye
+LIMIT="+skew_mode=1 +eye_closure=600"
+RANDOM_SKEW="+skew_mode=0 +eye_closure=600"
+start lane_limit_early "$BUILD/obj_lane/capture_path_tb" +divider_mode=0 +seed=1 $LIMIT
+start lane_limit_late "$BUILD/obj_lane/capture_path_tb" +divider_mode=1 +seed=2 $LIMIT
+start lane_random "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +seed=4 $RANDOM_SKEW
+start tpd_low "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +seed=2 +tpd_a=3500 +tpd_b=6000 $RANDOM_SKEW
+start tpd_high "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +seed=3 +tpd_a=4500 +tpd_b=7000 +skew_mode=0 +eye_closure=30
+start drift_rule "$BUILD/obj_lane/capture_path_tb" +scenario=drift +divider_mode=2 +seed=6 $RANDOM_SKEW
+start shared_tap_fails "$BUILD/obj_shared/capture_path_tb" +scenario=shared_tap +seed=1 $LIMIT
+start shared_tap_nominal "$BUILD/obj_shared/capture_path_tb" +divider_mode=2 +seed=7 +skew_limit=300 +eye_closure=30
+start full_size_first_pass "$BUILD/obj_full/capture_path_tb" +scenario=first_pass +divider_mode=2 +seed=5 $LIMIT
+start front_end "$BUILD/obj_front/element_front_end_tb"
+start front_end_four_state vvp -n "$BUILD/element_front_end_tb.vvp"
+wait
+
+for name in "${names[@]}"; do
+  log="$BUILD/$name.log"
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$summary" ]; then
     echo "FAIL $name: no summary line (see $log)"
     total_failed=$((total_failed + 1))
-    return
+    continue
   fi
-  local passed=${summary%% passed*}
-  local failed=${summary#*, }
+  passed=${summary%% passed*}
+  failed=${summary#*, }
   failed=${failed%% failed}
   total_passed=$((total_passed + passed))
   total_failed=$((total_failed + failed))
   echo "$name: $summary"
   grep -E '^FAIL' "$log" | sed "s/^/  $name: /"
-}
-
-run divider_early "$BUILD/obj_path/capture_path_tb" +divider_mode=0 +seed=1
-run divider_late "$BUILD/obj_path/capture_path_tb" +divider_mode=1 +seed=1
-run divider_random "$BUILD/obj_path/capture_path_tb" +divider_mode=2 +seed=4
-run tpd_low "$BUILD/obj_path/capture_path_tb" +divider_mode=2 +seed=2 +tpd_a=3500 +tpd_b=6000
-run tpd_high "$BUILD/obj_path/capture_path_tb" +divider_mode=2 +seed=3 +tpd_a=4500 +tpd_b=7000
-run full_size_training "$BUILD/obj_full/capture_path_tb" +divider_mode=2 +seed=5
-run front_end "$BUILD/obj_front/element_front_end_tb"
-run front_end_four_state vvp -n "$BUILD/element_front_end_tb.vvp"
+done
 
 # every converter must have locked in both divider start phases over the suite
 for converter in 0 1; do
-  phases=$(cat "$BUILD"/divider_*.log "$BUILD"/tpd_*.log 2>/dev/null |
+  phases=$(cat "$BUILD"/lane_*.log "$BUILD"/tpd_*.log 2>/dev/null |
            sed -n "s/.*converter $converter locked: .*divider phase \([01]\)$/\1/p" | sort -u | tr -d '\n')
   if [ "$phases" = "01" ]; then
     echo "divider phases of converter $converter over the suite: 0 and 1"
