@@ -232,11 +232,11 @@ the same bit clock pin, and the frame clock's DELAYF and IDDRX2F instances are
 named so that they sort before the lane instances. That edge clock takes bank 6
 ECLK0, the lane edge clock takes ECLK1 and CLKDIVF L1, and converter A keeps
 ECLK0 and CLKDIVF L0. Both synchronizers are fed from the same pin through the
-same kind of path. All nine DELAYF cells of the converter share the tap that
-centres the frame clock's eye on its own edge clock, so the small static skew
-between the two edge clock trees moves the lanes' sampling point away from the
-centre of their eye by that skew. nextpnr does not time edge clock nets, so that
-skew is not reported. A test place and route of the capture clocking with this
+same kind of path. Every DELAYF is trained on its own (Specification, section
+Lane training), so the static skew between the two edge clock trees is taken up
+by each lane's delay like any other lane skew, within the lane skew that the
+specification assumes. nextpnr does not time edge clock nets, so that skew is
+not reported. A test place and route of the capture clocking with this
 arrangement packed and routed with the sites listed above.
 
 In bank 3 the same rule decides which of the two PLL outputs gets ECLK0. Both
@@ -244,6 +244,86 @@ indices work, since each right CLKDIVF takes the bank 3 edge clock of its own
 index. With the serializer instance names in use (``clock_serializer`` sorts
 before ``data_lane``), the forwarded clock takes ECLK0 and CLKDIVF R0, and the
 data takes ECLK1 and CLKDIVF R1.
+
+Capture phase margin
+--------------------
+
+The capture constants are derived in the specification with ideal clock
+trees. The routed design of seed 1 on commit d31f772 (nextpnr-ecp5, its routed
+netlist and SDF) gives these delays for the clock paths that set where a write
+falls against the array clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Routed delay
+   * - DCO pin to the ECLKSYNCB input
+     - 0.25 ns
+   * - ECLKSYNCB output to the bank edge clock buffer
+     - 0.10 ns
+   * - edge clock to the IDDRX2F ECLK pins and to CLKDIVF
+     - 0
+   * - CLKDIVF output to its DCCA
+     - 0.15 ns
+   * - DCCA to the write pointer flops and the IDDRX2F SCLK pins
+     - 0
+   * - DCO pin to the write pointer clock, in all
+     - 0.50 ns
+   * - reference pin to the PLL's CLKI
+     - 0.25 ns
+   * - CLKOS2 to the array clock DCCA
+     - 0.15 ns
+   * - DCCA to the array clock leaves and to CLKFB
+     - 0
+   * - reference pin to the array clock leaves, in all (the PLL aligns CLKFB
+       with CLKI, so only the input path remains)
+     - 0.25 ns
+   * - write pointer, clock edge to the samplers' inputs (converter A, B)
+     - 0.78 to 1.37 ns, 0.78 to 1.17 ns
+
+nextpnr's ECP5 timing model gives the dedicated clock wires fixed delays and
+the global and edge clock distribution and the ECLKSYNCB, CLKDIVF, DCCA and PLL
+cells none, so the SDF holds zero for them. The figures above are therefore
+what the router knows. The insertion delays that it does not model are left to
+the EDGE_MAP check on the first board, as the specification says.
+
+Against the array clock every write moves 0.50 - 0.25 = 0.25 ns later than in
+the ideal derivation, and the samplers see it between its clock edge plus the
+shortest and the longest pointer path. The margin is the time from the last
+sight of the write before the held instant to the instant, and from the instant
+to the first sight of the write after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Converter
+     - Writes, modulo 10 ns
+     - Seen by the samplers
+     - Held phase
+     - Margin before, after
+     - Nearest at 0.5 ns drift
+     - Next best phase
+   * - A
+     - 1.75, 8.42 ns
+     - 2.53 to 3.12, 9.20 to 9.79 ns
+     - 2 (5.0 ns)
+     - 1.88 ns, 4.20 ns
+     - 1.38 ns
+     - 3, 1.70 ns
+   * - B
+     - 0.92, 4.25 ns
+     - 1.70 to 2.09, 5.03 to 5.42 ns
+     - 3 (7.5 ns)
+     - 2.08 ns, 4.20 ns
+     - 1.58 ns
+     - 0, 1.70 ns
+
+No write crosses a sampling instant between the ideal and the routed figures,
+so the sample offsets do not move, and the held phases stay the best of the
+four. The constants are unchanged: CAPTURE_PHASE_A = 2, SAMPLE_OFFSET_A = 11,
+CAPTURE_PHASE_B = 3, SAMPLE_OFFSET_B = 11. The longest routed pointer path
+(1.37 ns) is within the 1.58 ns bound of the capture write pointer class.
 
 Global clocks
 -------------

@@ -289,7 +289,8 @@ Unused bits, write-only registers and unassigned addresses read as zero.
      - CAPTURE_A
      - RW
      - image constant
-     - bits 1:0 capture phase, bits 12:8 sample offset
+     - bits 1:0 capture phase, bits 12:8 sample offset; taken by the
+       crossing one cycle after the register changes
    * - ``0x011``
      - CAPTURE_B
      - RW
@@ -328,8 +329,11 @@ Unused bits, write-only registers and unassigned addresses read as zero.
      - TRAINING_A
      - RO
      -
-     - bits 6:0 frame clock delay tap, bits 10:8 word slip, bit 14 sample
-       offset refused (outside the range served by the crossing, see the
+     - bits 6:0 frame clock delay tap, bits 10:8 word slip, bits 12:11
+       training passes of the latest lock (3 for three or more), bit 13 write
+       edge crossed the held capture phase (the converter stays unaligned
+       until CAPTURE_A is written with another value), bit 14 sample offset
+       refused (outside the range served by the crossing, see the
        Microarchitecture, section Capture path), bit 15 locked
    * - ``0x019``
      - TRAINING_B

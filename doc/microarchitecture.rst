@@ -161,10 +161,49 @@ section Sync, alignment and resync, and the sample count seen by any phase in
 the gap between the two writes is the same. The divider is therefore not
 aligned with ALIGNWD. When the bit clock returns, the clock supervisor stops
 the edge clock with ECLKSYNCB and resets CLKDIVF inside the stop, so the
-divider never leaves reset on a running clock. All nine DELAYF cells of a
-converter share one tap, the centre of the frame clock's eye found by training.
+divider never leaves reset on a running clock.
+
+Each DELAYF has its own MOVE input, and LOADN and DIRECTION are shared. The
+training engine (``converter_training``) runs the pass of the specification,
+section Lane training. For the ramp it raises ``pattern_request``, a
+capture-domain level that ``control`` synchronizes, and waits for
+``pattern_active``, an array-domain level that the port synchronizes. During
+the sweep every lane keeps six rotated 6-bit words per sample and one survivor
+flag per rotation, and at the end of each dwell the longest run of good taps
+of each lane and rotation goes into a table of 54 entries (last tap and length).
+After the sweep one scoring pipeline takes the frame clock's six entries and
+then each lane's entry on the frame clock's rotation, one per cycle, and per
+lane step counters bring every delay back from tap 127 to its own centre. The
+parameter ``LANE_TRAINING`` set to 0 trains the frame clock alone and gives its
+tap to every lane, without the pattern. The top level uses it until ``control``
+drives ``pattern_active``, and passes a dwell of 128 cycles in that case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of ``converter_port``
+     - Direction
+     - Clock
+     - Meaning
+   * - ``pattern_request``
+     - out
+     - capture
+     - level, high while the pass needs the ramp test pattern
+   * - ``pattern_active``
+     - in
+     - array
+     - level, high after the transfer that sets the ramp has ended, low after
+       the one that clears it
+   * - ``training_status[14:0]``
+     - out
+     - capture
+     - frame clock tap (6:0), slips (10:8), passes (12:11), stable from
+       before ``locked`` rises
 
 ``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers.
+It registers ``capture_phase`` and ``sample_offset`` into local copies, and the
+range check of the offset with them, so no path runs from ``control``'s
+CAPTURE registers into the release check within one cycle.
 When sample 0 is read, the buffer holds ``RELEASE_CYCLE - 3 - offset``
 entries, which must lie between 1 and 10, so the crossing serves sample offsets
 from ``RELEASE_CYCLE - 13`` to ``RELEASE_CYCLE - 4`` (5 to 14). It refuses any
@@ -182,7 +221,13 @@ read side samples the Gray write pointer on four phases of the array clock
 keeps the quarter-cycle edge map. On ``sync_on_epoch`` while the converter is
 locked and waiting to align, it sets the read pointer from the write count
 sampled on the held capture phase plus the held sample offset, so that the entry
-read on ``epoch_cycle = RELEASE_CYCLE + n`` is sample ``n``. A read that finds
+read on ``epoch_cycle = RELEASE_CYCLE + n`` is sample ``n``. The alignment
+also needs an edge map completed since the lock and since the last failed
+release, no write edges on both sides of the held instant, and no crossing
+recorded. The side of the held instant that holds a write edge is kept in
+flops that only a power-on reset or a new value of the copies clears, so a
+crossing seen across a retrain or an array reset still holds the converter
+unaligned, as the specification, section Sync, alignment and resync, gives. A read that finds
 its entry missing returns an invalid sample and sets the underrun flag. It never
 waits. A reset of either side holds both sides until both pointers are clear.
 

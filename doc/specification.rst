@@ -97,10 +97,95 @@ default capture constants in the image and the stimulus of the testbench.
      - 6.5 ns
    * - ``tpd`` drift after calibration
      - within +-0.5 ns
-   * - lane-to-lane skew at the pins, before deskew
-     - within +-0.3 ns
+   * - skew of any data lane against its converter's frame clock at the
+       IDDRX2F (converter outputs, board, input paths and, for converter B,
+       the two edge clock trees of bank 6)
+     - within +-0.6 ns
+   * - eye closure at the IDDRX2F (converter jitter and duty-cycle
+       distortion, bit clock jitter, IDDRX2F setup and hold)
+     - 0.6 ns of the 1.667 ns bit
+   * - DELAYF step
+     - 25 ps, taps 0 to 127
+   * - difference between the eye widths of two lanes of one converter
+     - within 50 ps
+   * - ramp test pattern
+     - converter register 0x00D, value 0x0F: every element counts up by one
+       per sample, wrapping; value 0x00: normal samples
    * - board sync period
      - a multiple of 16 samples, at most ``2**16`` samples (655.36 us)
+
+Lane training
+-------------
+
+Each converter port trains the delay of its frame clock and of every data
+lane on its own. A training pass starts by raising ``pattern_request``.
+``control`` sets the converter's ramp test pattern through the converter SPI
+and raises ``pattern_active`` when the transfer has ended. After
+``pattern_active`` and 256 more capture cycles, the nine DELAYF step together
+from tap 0 to tap 127, and each lane is watched at every tap for a dwell of 104
+capture cycles (69 samples).
+
+During the dwell every lane keeps the six 6-bit words that end 0 to 5 bits
+before each sample end, one per bit rotation, so one of them holds whole
+samples whatever the bit alignment. A rotation survives the dwell when its word
+is the frame pattern ``111000`` at every sample (frame clock), is one more than
+the previous word modulo 64 (lane ``2e + 1``, low half), or is equal to or one
+more than the previous word (lane ``2e``, high half). The high half of a ramp
+steps only every 64 samples, so the dwell holds at least 65 sample pairs, the
+fewest for which one rotation alone survives from any start. A tap is good for
+a lane when exactly one rotation survives, and the lane's eye on a rotation is
+its longest run of good taps on that rotation.
+
+The frame clock takes the eye, at least 12 taps wide, whose centre is nearest
+the frame clock tap of the previous lock (tap 64 after power-on). Each data
+lane takes the centre of its own eye on the frame clock's rotation, so it
+samples its bits from the same sample as the frame clock. Within the assumed
+skew, which is less than half a bit, that is also the lane's eye whose centre
+is nearest the frame clock's. An eye cut by tap 0 or tap 127 is centred half
+an eye from its inner edge, using half the width of the frame clock's eye when
+that eye is uncut and 33 taps otherwise.
+
+The delays then step back to their own centres, the word alignment is found on
+the frame clock with up to five bit slips, and for 128 samples every element
+must count up by one from sample to sample. The port drops
+``pattern_request``, waits for ``pattern_active`` to fall and 256 capture
+cycles more, and checks the frame clock for 1,024 samples before it reports
+lock. The ramp is therefore never sent while the converter is locked.
+
+A pass fails when ``pattern_active`` does not rise or fall within 2,048
+capture cycles (13.65 us), when the frame clock has no eye of 12 taps or any
+lane has none on the frame clock's rotation, when no word alignment is found,
+or when the ramp check or the lock check sees an error. A failed pass is
+followed at once by another. TRAINING bits 12:11 give the number of passes of
+the latest lock (3 for three or more).
+
+The open eye is 1.667 - 0.6 = 1.067 ns (43 taps), 0.533 ns either side of its
+centre. Training places each lane within one step of its centre, and the edge
+found on either side adds one more, so 0.483 ns is left on an uncut eye and
+0.433 ns on a cut one, where the eye width is taken from the frame clock. A tap
+shared by every lane would centre the frame clock only and leave a lane
+skewed by ``s`` with ``0.483 - |s|`` ns, which is -0.117 ns at the assumed
+skew. The frame clock's centre lies within 33 taps of tap 64 (taps 31 to 97),
+because its eyes repeat every 66.7 taps, and a lane's centre lies ``s / 25 ps``
+taps from it. The delay line therefore reaches every lane's centre for ``|s|``
+up to 30 taps (0.75 ns), which leaves 0.15 ns of range at the assumed 0.6 ns,
+and 0.23 ns to half a bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane skew against the frame clock
+     - Margin, one tap for all lanes
+     - Margin, each lane trained
+   * - 0
+     - 0.483 ns
+     - 0.483 ns
+   * - +-0.6 ns (assumed limit)
+     - -0.117 ns (fails)
+     - 0.483 ns, 0.433 ns on a cut eye
+   * - +-0.75 ns
+     - -0.267 ns (fails)
+     - range of the delay line reached
 
 Sample ``n`` is the sample that both converters take on the reference edge at
 ``n * 10 ns``. The reference reaches the converters and the FPGA with matched
@@ -356,16 +441,68 @@ to sample 0.
      - 11
      - 3.17 ns, 2.67 ns at 0.5 ns drift
 
-These figures use zero insertion delay on the edge clock. The insertion delay of
-the device shifts every write by the same amount, so the constants are checked
-against the EDGE_MAP register on the first board and re-derived if a write lies
-within 2 ns of the held phase.
+These figures use ideal clock trees. With the routed delays of the clock paths
+(Clock and reset plan, section Capture phase margin) every write lies 0.25 ns
+later against the array clock, and the write pointer reaches the samplers up to
+1.37 ns after its clock edge. No write crosses a sampling instant, so the
+constants hold, with 1.88 ns (A) and 2.08 ns (B) between the held instant and
+the nearest write as the samplers see it, 1.38 ns and 1.58 ns at 0.5 ns of
+drift. The device's clock insertion delays that the router does not model
+shift every write by the same amount, so the constants are checked against the
+EDGE_MAP register on the first board and re-derived if a write lies within
+2 ns of the held phase.
+
+Each crossing keeps its own copy of CAPTURE_A or CAPTURE_B, so a write of the
+register takes effect in the crossing one array cycle after the register
+changes (the phase alarm and an alignment use the copy).
 
 For a converter with another ``tpd`` the host pins the phase whose sampling
 instant lies in the 6.67 ns gap of the edge map, farthest from both writes, and
 the offset that releases sample 0 on its scheduled cycle. Moving ``tpd`` later by
 one sample period (10 ns) moves every write by one sample, so the same phase
 holds and the offset rises by one.
+
+An alignment takes the write count only from an edge map completed after the
+converter locked and after its last failed release (64 array cycles), and
+never while that map shows write edges on both sides of the held instant
+within a quarter cycle. A sync pulse that comes earlier is ignored for that
+converter, which aligns on the next one.
+
+A write edge that drifts across the held sampling instant, past the assumed
+drift, moves the held phase out of the gap between the two writes of a pair.
+The count sampled there then depends on which divider start phase the last
+training met and on the parity of the sync cycle, so no fixed change of the
+sample offset by the direction of the crossing lands the rejoin on the held
+index. The converter is kept invalid instead, until the host pins it again:
+
+* The crossing tracks on which side of the held instant the nearest write
+  edge lies, from every edge map: before it (a write edge only in the quarter
+  cycle that ends at the held phase), after it (only in the quarter that starts
+  there), or neither. A change from before to after, or back, directly or
+  through maps with edges on both sides, is a crossing.
+* A crossing sets TRAINING bit 13. From then on no sync pulse aligns the
+  converter and its elements stay invalid, through retrains, array resets and
+  resyncs, until the host writes its CAPTURE register with a value other than
+  the one held, or a power-on reset. The host pins the phase that the rule
+  above gives for the new edge map, with its offset.
+* The side is kept while the converter is unlocked, so a crossing during a
+  retrain is found as long as the write edges move less than 1.6 ns
+  meanwhile. With the held instant in the 6.67 ns gap, a smaller move can
+  neither take a write out of one quarter and another into the opposite
+  quarter, nor carry a write across both quarters.
+* A crossing while the converter is aligned also changes the occupancy of the
+  buffer, so the release stops at the first entry not written in time and
+  LOSS gives the first invalid sample.
+
+For example, converter A drifting from its nominal ``tpd`` to 8.0 ns moves its
+writes from 1.50 and 8.17 ns to 5.50 and 2.17 ns modulo 10 ns. The write at
+5.50 ns has crossed the 180 degree instant, the phase alarm was raised from
+about 5.0 ns of ``tpd`` and the loss falls at about 7.5 ns. The gap is now 5.50
+to 12.17 ns. Its instant farthest from both writes is 0 degrees (2.17 ns after
+the write at 12.17 ns, against 2.00 ns for 270 degrees). At 4.0 ns a write
+(1.50 ns) lay between the 0 degree and 180 degree instants of the same cycle,
+so the 0 degree offset was one more than the 180 degree one, and no write has
+crossed the 0 degree instant since, so the host writes phase 0 and offset 12.
 
 A sync pulse that falls on a frame boundary of the current epoch only checks the
 epoch. A pulse on any other sample is counted and flagged in the status, and is
@@ -416,20 +553,89 @@ Converter loss and retrain
 Loss of the bit clock is detected by the array-side clock supervisor, and loss
 of frame lock by the frame clock check. Either one invalidates the converter's
 samples at once, resets its capture domain and starts an unaided retrain. The
-other converter keeps flowing. The budget from loss to valid output is
+other converter keeps flowing. The retrain takes two training passes at most
+within the budget, so a first pass that fails is covered. A converter that
+needs a third pass is still retrained without help, but may take longer than
+1 ms. The budget runs from the first invalid sample, or for a bit clock that
+stops, from its return.
+
+One pass takes at most 139.77 us at the image's figures (capture cycles of
+6.667 ns, dwell 104, settle 16, lock check 1,024 samples):
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Step of a pass
+     - Capture cycles
      - Bound
-   * - detection of a stopped bit clock
-     - 10 us
-   * - training (eye search on the frame clock, word alignment, lock check)
-     - 250 us
-   * - wait for the next sync pulse
-     - 655.36 us (assumed sync period)
-   * - refill of the filter window
+   * - start
+     - 2
+     - 0.01 us
+   * - request to ``pattern_active``: synchronizers, a converter SPI
+       transfer in progress, the other converter's training transfer and this
+       one (24 bits at 12.5 MHz, 2.0 us each)
+     -
+     - 6.10 us
+   * - pattern settling
+     - 256
+     - 1.71 us
+   * - sweep of 128 taps (dwell 104, hold 1, evaluation 1, step 4,
+       settle 16; the first tap without step and settle)
+     - 16,108
+     - 107.39 us
+   * - scoring of the eyes
+     - 39
+     - 0.26 us
+   * - return to the lane centres, 127 steps of 5 cycles at most
+     - 636
+     - 4.24 us
+   * - word alignment, six tries of 18 cycles
+     - 108
+     - 0.72 us
+   * - ramp check, 129 samples
+     - 194
+     - 1.29 us
+   * - request dropped to ``pattern_active`` low
+     -
+     - 6.10 us
+   * - pattern clearing
+     - 256
+     - 1.71 us
+   * - lock check, 1,024 samples
+     - 1,536
+     - 10.24 us
+   * - pass
+     -
+     - 139.77 us
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of a retrain
+     - Bound
+   * - detection: 64 array cycles without a bit clock toggle and the
+       synchronizer, or the first sample with a frame clock error
+     - 0.70 us
+   * - divider restart and steady clock (16 and 256 array cycles) and the
+       capture reset release
+     - 2.75 us
+   * - two training passes
+     - 279.54 us
+   * - wait for the next sync pulse: the longest assumed period and one edge
+       map window (64 array cycles) needed before an alignment
+     - 656.00 us
+   * - refill of the filter window: the first valid frame starts 128 samples
+       after the sync sample
      - 1.28 us
    * - total
-     - 916.64 us, within the 1 ms requirement
+     - 940.27 us, within the 1 ms requirement
+
+A third pass would end the budget at 1,080.04 us. With ``LANE_TRAINING = 0``
+(one tap for all lanes, dwell 128) a pass takes at most 143.3 us and two
+passes give 947.4 us.
+
+A test makes the first pass fail by having the converter model acknowledge
+the first test pattern write after the loss without switching to the ramp.
+That pass finds no lane eye on the frame clock's rotation and fails at the end
+of its sweep, about 115 us after it began. The second pass, after the next
+write, locks, and TRAINING bits 12:11 read 2.

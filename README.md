@@ -84,7 +84,9 @@ commit f98fbcd.
   first cycle the register shows the pulse, across the die to `control`'s
   frame-start decodes; seed 4's from the CAPTURE_A register across the die to
   converter A's release check. The committed seed meets it at 112.91 MHz. The
-  next fixes are in the run record.
+  crossings now keep local copies of the capture phase and sample offset, so
+  the second path ends at those copies; no full place and route has been run
+  since. The next fix for the first is in the run record.
 - Release checks not yet made: line coverage of the RTL by the testbench (no
   coverage run exists), the smoke test on the synthesized netlist (no
   simulation models of DP16KD and MULT18X18D in the project), and a four-state
@@ -95,21 +97,28 @@ commit f98fbcd.
   host port, snapshot and power monitor are not built and the front end and
   filterbank keep their delay lines in distributed RAM (no EBR). The DFT takes
   about 4,900 LUT4 against its estimate of 3,500.
-- If the first training pass of a converter fails, a second pass takes the
-  training to about 283 us, over the 250 us of the retrain budget. Only the
-  first pass fits (about 144 us).
-- All nine DELAYF cells of a converter share the tap found on the frame clock,
-  so lane-to-lane skew and the skew between converter B's two edge clock trees
-  are not deskewed per lane. The testbench uses +-0.3 ns of lane skew.
+- Each lane's delay is trained on its own against the converter's ramp test
+  pattern, but the top level builds the converter ports with
+  `LANE_TRAINING = 0` (every lane on the frame clock's tap, as before),
+  because `control` does not yet have the converter SPI engine that answers
+  `pattern_request` with `pattern_active`, and the top-level testbench's
+  converter model has no SPI. `pattern_active` is tied low in the top level.
+  Per-lane training, the failed first pass and the lane skew limit of
+  +-0.6 ns are tested only in the capture unit testbench meanwhile, where a
+  shared tap is shown to lose bits at that limit.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
   because nextpnr assigns edge clocks by cell name and would otherwise give
   both converters CLKDIVF L0.
-- The capture constants (phase and sample offset) were derived with the
-  simulation models' zero edge clock insertion delay. They must be checked
-  against EDGE_MAP on the first board.
-- A write edge drifting across the held capture phase, beyond the guard band
-  and after the phase alarm, now causes a loss and a realignment one sample off
-  instead of lasting until the next retrain.
+- The capture constants (phase and sample offset) were checked with the
+  routed delays of seed 1, but nextpnr's timing model gives the global and
+  edge clock distribution and the ECLKSYNCB, CLKDIVF, DCCA and PLL cells no
+  delay. They must still be checked against EDGE_MAP on the first board.
+- A write edge that drifts across the held capture phase keeps its converter
+  invalid until the host writes CAPTURE_A or CAPTURE_B with another value
+  (TRAINING bit 13); writing the same value does not clear it, because
+  `control` gives the crossing the register value and no write strobe.
+  A crossing during a retrain is found only if the write edges move less
+  than 1.6 ns while the converter is unlocked.
 - The phase alarm resolves a quarter cycle (2.5 ns), so it is raised for any
   write within one quarter of the held phase.
 - The JTAG bridge relies on JTAGG timing taken from public open-source use of
@@ -119,8 +128,9 @@ commit f98fbcd.
   Gray-coded. The OR gates before three asynchronous presets are assumed
   glitch-free, and the forwarded clock divider and its serializer leave reset
   together without the usual DDR reset sequence.
-- The top-level checker does not itself check the detection time (10 us) and
-  training time (250 us) of a converter loss; `dr12_full_length` measured them
+- The top-level checker does not itself check the detection time (0.7 us) and
+  training time (one pass of 142.4 us with a shared tap) of a converter loss;
+  `dr12_full_length` measured them
   (0.64 to 0.74 us and 142.3 to 142.5 us) with a separate script. It also
   cannot require the retrained converter to join on a named sync pulse, so a
   shorter training would silently make that case less severe. Its
