@@ -104,6 +104,11 @@ module capture_crossing
   logic [4:0] fall90_third;
   logic [3:0][4:0] landed;
   logic [4:0] landed_last_quarter;
+  logic [3:0][4:0] third;
+  logic [4:0] held_count;
+  logic [1:0] held_phase;
+
+  assign third = {fall90_third, fall_third, rise90_third, rise_third};
 
   always_ff @(posedge array_clk or posedge read_hold)
     if (read_hold) begin
@@ -114,6 +119,7 @@ module capture_crossing
       fall_third <= '0;
       landed <= '0;
       landed_last_quarter <= '0;
+      held_count <= '0;
     end else begin
       rise_first <= write_gray;
       rise_second <= rise_first;
@@ -123,6 +129,7 @@ module capture_crossing
       landed <= {gray_to_binary(fall90_third), gray_to_binary(fall_third),
                  gray_to_binary(rise90_third), gray_to_binary(rise_third)};
       landed_last_quarter <= landed[3];
+      held_count <= gray_to_binary(third[held_phase]);
     end
 
   always_ff @(posedge array_clk_90 or posedge read_hold)
@@ -181,7 +188,6 @@ module capture_crossing
   // Local copies of the capture phase and sample offset, so the release
   // check never sees a path from the register file. A write takes effect one
   // cycle later.
-  logic [1:0] held_phase;
   logic [4:0] held_offset;
   logic offset_served;
   logic [1:0] held_phase_previous;
@@ -351,7 +357,6 @@ module capture_crossing
   logic [2:0] align_delay;
   logic [4:0] read_pointer;
   logic [WAIT_WIDTH-1:0] wait_count;
-  logic [4:0] held_count;
   logic [4:0] occupancy;
   logic present;
   logic read_active;
@@ -365,7 +370,6 @@ module capture_crossing
   logic slip_now;
   logic slip_reached;
 
-  assign held_count = landed[held_phase];
   assign occupancy = held_count - read_pointer;
   assign present = occupancy != '0 && occupancy <= 5'(PRESENT_LIMIT);
   assign read_active = read_state == RELEASING || (read_state == ARMING && wait_count == '0);

@@ -247,14 +247,6 @@ module converter_training #(
       sample_bits[5-index] = bits[3 + int'(shift) + index];
   endfunction
 
-  // the six bits that end rotation bits before the sample end, in a
-  // four-word history
-  function automatic logic [5:0] rotated_bits(input logic [15:0] bits, input logic [1:0] shift,
-                                              input int rotation);
-    for (int index = 0; index < 6; index++)
-      rotated_bits[5-index] = bits[7 + int'(shift) - rotation + index];
-  endfunction
-
   // The timer is loaded with n - 2 and counts down. Its sign bit is then set
   // in the n-th cycle after the load, so every wait ends on a flop output.
   function automatic logic [TIMER_WIDTH-1:0] timer_load(input int cycles);
@@ -266,8 +258,9 @@ module converter_training #(
   logic [LANES-1:0][3:0] word_previous;
   logic [LANES-1:0][3:0] word_older;
   logic [LANES-1:0][3:0] word_oldest;
+  logic [LANES-1:0][3:0] word_first;
   logic [LANES-1:0][11:0] history;
-  logic [LANES-1:0][15:0] long_history;
+  logic [LANES-1:0][19:0] long_history;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
@@ -275,16 +268,18 @@ module converter_training #(
       word_previous <= '0;
       word_older <= '0;
       word_oldest <= '0;
+      word_first <= '0;
     end else begin
       word_now <= deserialized;
       word_previous <= word_now;
       word_older <= word_previous;
       word_oldest <= word_older;
+      word_first <= word_oldest;
     end
 
   for (genvar index = 0; index < LANES; index++) begin : lane_history
     assign history[index] = {word_now[index], word_previous[index], word_older[index]};
-    assign long_history[index] = {history[index], word_oldest[index]};
+    assign long_history[index] = {history[index], word_oldest[index], word_first[index]};
   end
 
   // Frame clock match for word alignment, computed from the incoming word one
@@ -346,70 +341,120 @@ module converter_training #(
       end
     end
 
-  // Sweep check. Every lane keeps the six words that end 0 to 5 bits before
-  // each sample end, so one of them holds whole samples whatever the bit
-  // alignment. A rotation survives a dwell when its word follows the frame
-  // pattern (frame clock) or the ramp (data lanes, most significant half
-  // equal or one up, least significant half one up) at every sample.
-  logic [LANES-1:0][ROTATIONS-1:0][5:0] rotation_word;
-  logic rotation_valid;
+  // Ramp check, a cycle after each write: ramp_error is set when a sample is
+  // not one more than the previous one on some element.
+  logic [3:0][11:0] ramp_expected;
+  logic ramp_checked;
+  logic ramp_error;
+
+  always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset) begin
+      ramp_expected <= '0;
+      ramp_checked <= 1'b0;
+      ramp_error <= 1'b0;
+    end else begin
+      ramp_checked <= write;
+      if (write) begin
+        ramp_error <= !frame_good || write_sample != ramp_expected;
+        for (int element = 0; element < 4; element++)
+          ramp_expected[element] <= write_sample[element] + 12'd1;
+      end
+    end
+
+  // Sweep check. Every third cycle a lane's last five words hold two whole
+  // samples for each of the six bit rotations, at fixed positions, so one
+  // rotation holds whole samples whatever the bit alignment, and the frame
+  // clock and the lanes count rotations alike. A rotation survives a dwell
+  // when its samples follow the frame pattern (frame clock) or the ramp (data
+  // lanes, most significant half equal or one up, least significant half one
+  // up), within the pair and from the previous pair.
+  logic [1:0] word_phase;
+  logic snapshot;
+  logic check;
   logic [LANES-1:0][ROTATIONS-1:0] survivors;
   logic [LANES-1:0] lane_good;
   logic [LANES-1:0][2:0] lane_rotation;
   logic dwell_active;
 
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset)
-      rotation_valid <= 1'b0;
-    else
-      rotation_valid <= emit;
+  assign snapshot = word_phase == 2'd0;
 
+  always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset) begin
+      word_phase <= '0;
+      check <= 1'b0;
+    end else begin
+      word_phase <= word_phase == 2'd2 ? 2'd0 : word_phase + 1'b1;
+      check <= snapshot;
+    end
+
+  // the steps between samples are registered at the snapshot and checked in
+  // the next cycle
   for (genvar index = 0; index < LANES; index++) begin : lane_check
     for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : rotation_check
-      logic [5:0] word;
+      logic [5:0] first;
+      logic [5:0] second;
       logic follows;
 
-      assign word = rotation_word[index][rotation];
+      // bit 0 of the history is the earliest, and a sample's first bit is its
+      // most significant
+      for (genvar position = 0; position < 6; position++) begin : bits
+        assign first[5-position] = long_history[index][2 + rotation + position];
+        assign second[5-position] = long_history[index][8 + rotation + position];
+      end
 
       if (index == FRAME_LANE) begin : frame
-        assign follows = word == FRAME_PATTERN;
-      end else begin : data
-        logic [5:0] previous;
-
         always_ff @(posedge capture_clk or posedge capture_reset)
           if (capture_reset)
+            follows <= 1'b0;
+          else if (snapshot)
+            follows <= first == FRAME_PATTERN && second == FRAME_PATTERN;
+      end else begin : data
+        logic [5:0] previous;
+        logic [5:0] step_in;
+        logic [5:0] step_out;
+
+        always_ff @(posedge capture_clk or posedge capture_reset)
+          if (capture_reset) begin
             previous <= '0;
-          else if (rotation_valid)
-            previous <= word;
+            step_in <= '0;
+            step_out <= '0;
+          end else if (snapshot) begin
+            previous <= second;
+            step_in <= first - previous;
+            step_out <= second - first;
+          end
 
         if (index % 2 == 1) begin : low_half
-          assign follows = word == previous + 6'd1;
+          assign follows = step_in == 6'd1 && step_out == 6'd1;
         end else begin : high_half
-          assign follows = word == previous || word == previous + 6'd1;
+          assign follows = step_in <= 6'd1 && step_out <= 6'd1;
         end
       end
 
       always_ff @(posedge capture_clk or posedge capture_reset)
-        if (capture_reset) begin
-          rotation_word[index][rotation] <= '0;
+        if (capture_reset)
           survivors[index][rotation] <= 1'b0;
-        end else begin
-          if (emit)
-            rotation_word[index][rotation] <= rotated_bits(long_history[index], sample_end[1:0], rotation);
-          if (!dwell_active)
-            survivors[index][rotation] <= 1'b1;
-          else if (rotation_valid && !follows)
-            survivors[index][rotation] <= 1'b0;
-        end
+        else if (!dwell_active)
+          survivors[index][rotation] <= 1'b1;
+        else if (check && !follows)
+          survivors[index][rotation] <= 1'b0;
     end
 
     // good when exactly one rotation survived the dwell
     logic [ROTATIONS-1:0] lane_survivors;
     logic [2:0] survivor;
 
+    // registered in SWEEP_HOLD, once the dwell's last check is in
     assign lane_survivors = survivors[index];
-    assign lane_good[index] = lane_survivors != '0 && (lane_survivors & (lane_survivors - 1'b1)) == '0;
-    assign lane_rotation[index] = survivor;
+
+    always_ff @(posedge capture_clk or posedge capture_reset)
+      if (capture_reset) begin
+        lane_good[index] <= 1'b0;
+        lane_rotation[index] <= '0;
+      end else begin
+        lane_good[index] <= lane_survivors != '0 && (lane_survivors & (lane_survivors - 1'b1)) == '0;
+        lane_rotation[index] <= survivor;
+      end
 
     always_comb begin
       survivor = '0;
@@ -425,6 +470,7 @@ module converter_training #(
     PATTERN_ON,
     SWEEP_WAIT,
     SWEEP_COUNT,
+    SWEEP_HOLD,
     SWEEP_EVALUATE,
     SWEEP_FINISH,
     SCORE_FRAME,
@@ -451,15 +497,19 @@ module converter_training #(
   logic [1:0] passes;
   logic [LANES-1:0][6:0] remaining;
   logic [LANES-1:0] stepping;
+  logic returned;
+  logic verify_seeded;
   logic [6:0] preferred_tap;
 
   // eye table: the longest run of good taps of every lane and rotation
   logic [LANES*ROTATIONS-1:0] eye_valid;
-  logic [LANES*ROTATIONS-1:0][6:0] eye_first;
   logic [LANES*ROTATIONS-1:0][6:0] eye_last;
+  logic [LANES*ROTATIONS-1:0][6:0] eye_length;
 
   // scoring feed and results
   logic [3:0] feed_index;
+  logic [3:0] feed_lane_index;
+  logic [2:0] feed_rotation;
   logic feed_active;
   logic scoring;
   logic best_valid;
@@ -469,19 +519,8 @@ module converter_training #(
   logic [FRAME_LANE-1:0] lane_found;
   logic [FRAME_LANE-1:0][6:0] lane_centre;
 
-  // ramp verification of whole samples
-  logic [3:0][11:0] sample_previous;
-  logic ramp_error;
-
   assign timer_done = timer[TIMER_WIDTH-1];
   assign dwell_active = state == SWEEP_COUNT;
-
-  always_comb begin
-    ramp_error = !frame_good;
-    for (int element = 0; element < 4; element++)
-      if (write_sample[element] != sample_previous[element] + 12'd1)
-        ramp_error = 1'b1;
-  end
 
   always_ff @(posedge capture_clk or posedge power_on_reset)
     if (power_on_reset)
@@ -489,19 +528,25 @@ module converter_training #(
     else if (state == LOCK_CHECK && write && frame_good && timer_done)
       preferred_tap <= tap;
 
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset)
-      sample_previous <= '0;
-    else if (write)
-      sample_previous <= write_sample;
-
   // Runs of good taps on one rotation. A run closes one cycle after the
-  // dwell that ends it, and the table keeps the longest run of each rotation,
+  // dwell that ends it and is written three cycles later, before the scoring
+  // reads the table. The table keeps the longest run of each rotation,
   // so a tap that passes by chance at the edge of an eye, where the ramp's
   // high-order lanes have few transitions, forms a short run of its own.
   logic sweep_end;
+  logic at_last_tap;
+  logic [6:0] tap_before;
 
-  assign sweep_end = state == SWEEP_EVALUATE && tap == LAST_TAP;
+  assign sweep_end = state == SWEEP_EVALUATE && at_last_tap;
+
+  always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset) begin
+      at_last_tap <= 1'b0;
+      tap_before <= '0;
+    end else begin
+      at_last_tap <= tap == LAST_TAP;
+      tap_before <= tap - 1'b1;
+    end
 
   for (genvar index = 0; index < LANES; index++) begin : lane_eye
     logic run_active;
@@ -509,11 +554,24 @@ module converter_training #(
     logic [6:0] run_start;
     logic close_valid;
     logic [2:0] close_rotation;
-    logic [6:0] close_start;
     logic [6:0] close_end;
     logic [6:0] close_length;
+    logic [6:0] length_before;
+    logic [6:0] length_here;
+    logic [ROTATIONS-1:0] lane_valid;
+    logic [ROTATIONS-1:0][6:0] lane_length;
+    logic longer;
 
-    assign close_length = close_end - close_start;
+    // the lengths of a run that ends before this tap or on it, ready in
+    // SWEEP_HOLD
+    always_ff @(posedge capture_clk or posedge capture_reset)
+      if (capture_reset) begin
+        length_before <= '0;
+        length_here <= '0;
+      end else begin
+        length_before <= tap_before - run_start;
+        length_here <= tap - run_start;
+      end
 
     always_ff @(posedge capture_clk or posedge capture_reset)
       if (capture_reset) begin
@@ -522,8 +580,8 @@ module converter_training #(
         run_start <= '0;
         close_valid <= 1'b0;
         close_rotation <= '0;
-        close_start <= '0;
         close_end <= '0;
+        close_length <= '0;
       end else begin
         close_valid <= 1'b0;
         if (state == START)
@@ -532,11 +590,13 @@ module converter_training #(
           if (run_active && (sweep_end || !lane_good[index] || lane_rotation[index] != run_rotation)) begin
             close_valid <= 1'b1;
             close_rotation <= run_rotation;
-            close_start <= run_start;
-            close_end <= tap - 1'b1;
+            close_end <= tap_before;
+            close_length <= length_before;
           end
-          if (lane_good[index] && sweep_end && lane_rotation[index] == run_rotation)
-            close_end <= tap;
+          if (lane_good[index] && sweep_end && lane_rotation[index] == run_rotation) begin
+            close_end <= LAST_TAP;
+            close_length <= length_here;
+          end
           run_active <= lane_good[index] && !sweep_end;
           if (lane_good[index] && (!run_active || lane_rotation[index] != run_rotation)) begin
             run_rotation <= lane_rotation[index];
@@ -545,21 +605,63 @@ module converter_training #(
         end
       end
 
+    // the closed run replaces the one of its rotation when it is longer
+    for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : lane_entry
+      assign lane_valid[rotation] = eye_valid[index * ROTATIONS + rotation];
+      assign lane_length[rotation] = eye_length[index * ROTATIONS + rotation];
+    end
+
+    logic compare_valid;
+    logic [2:0] compare_rotation;
+    logic [6:0] compare_last;
+    logic [6:0] compare_length;
+    logic stored_valid;
+    logic [6:0] stored_length;
+    logic [ROTATIONS-1:0] write_entry;
+    logic [6:0] write_last;
+    logic [6:0] write_length;
+
+    assign longer = !stored_valid || compare_length > stored_length;
+
+    always_ff @(posedge capture_clk or posedge capture_reset)
+      if (capture_reset) begin
+        compare_valid <= 1'b0;
+        compare_rotation <= '0;
+        compare_last <= '0;
+        compare_length <= '0;
+        stored_valid <= 1'b0;
+        stored_length <= '0;
+        write_entry <= '0;
+        write_last <= '0;
+        write_length <= '0;
+      end else begin
+        compare_valid <= close_valid;
+        compare_rotation <= close_rotation;
+        compare_last <= close_end;
+        compare_length <= close_length;
+        stored_valid <= lane_valid[close_rotation];
+        stored_length <= lane_length[close_rotation];
+        write_entry <= '0;
+        if (compare_valid && longer)
+          write_entry[compare_rotation] <= 1'b1;
+        write_last <= compare_last;
+        write_length <= compare_length;
+      end
+
     for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : rotation_eye
       localparam int ENTRY = index * ROTATIONS + rotation;
 
       always_ff @(posedge capture_clk or posedge capture_reset)
         if (capture_reset) begin
           eye_valid[ENTRY] <= 1'b0;
-          eye_first[ENTRY] <= '0;
           eye_last[ENTRY] <= '0;
+          eye_length[ENTRY] <= '0;
         end else if (state == START)
           eye_valid[ENTRY] <= 1'b0;
-        else if (close_valid && close_rotation == 3'(rotation) &&
-                 (!eye_valid[ENTRY] || close_length > eye_last[ENTRY] - eye_first[ENTRY])) begin
+        else if (write_entry[rotation]) begin
           eye_valid[ENTRY] <= 1'b1;
-          eye_first[ENTRY] <= close_start;
-          eye_last[ENTRY] <= close_end;
+          eye_last[ENTRY] <= write_last;
+          eye_length[ENTRY] <= write_length;
         end
     end
   end
@@ -577,7 +679,11 @@ module converter_training #(
       pattern_request <= 1'b0;
       remaining <= '0;
       stepping <= '0;
+      returned <= 1'b0;
+      verify_seeded <= 1'b0;
       feed_index <= '0;
+      feed_lane_index <= '0;
+      feed_rotation <= '0;
       feed_active <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= '0;
@@ -586,6 +692,7 @@ module converter_training #(
       slip <= 1'b0;
       feed_active <= 1'b0;
       timer <= timer - 1'b1;
+      returned <= remaining == '0;
 
       case (state)
         START: begin
@@ -629,12 +736,15 @@ module converter_training #(
           end
         SWEEP_COUNT:
           if (timer_done)
-            state <= SWEEP_EVALUATE;
+            state <= SWEEP_HOLD;
+        SWEEP_HOLD:
+          state <= SWEEP_EVALUATE;
         SWEEP_EVALUATE: begin
           timer <= timer_load(2);
-          if (tap == LAST_TAP)
+          if (tap == LAST_TAP) begin
             state <= SWEEP_FINISH;
-          else begin
+            timer <= timer_load(4);
+          end else begin
             tap <= tap + 1'b1;
             stepping <= '1;
             returning <= 1'b0;
@@ -644,26 +754,35 @@ module converter_training #(
 
         // score the frame clock's eyes, then each lane's eye on the frame
         // clock's rotation, once the last runs are in the table
-        SWEEP_FINISH: begin
-          state <= SCORE_FRAME;
-          feed_index <= '0;
-        end
+        SWEEP_FINISH:
+          if (timer_done) begin
+            state <= SCORE_FRAME;
+            feed_index <= '0;
+            feed_lane_index <= 4'(FRAME_LANE);
+            feed_rotation <= '0;
+          end
         SCORE_FRAME:
           if (feed_index != 4'(ROTATIONS)) begin
             feed_active <= 1'b1;
             feed_index <= feed_index + 1'b1;
+            if (feed_active)
+              feed_rotation <= feed_rotation + 1'b1;
           end else if (!feed_active && !scoring) begin
             if (!best_valid || !LANE_TRAINING)
               state <= CHOOSE;
             else begin
               state <= SCORE_LANES;
               feed_index <= '0;
+              feed_lane_index <= '0;
+              feed_rotation <= best_rotation;
             end
           end
         SCORE_LANES:
           if (feed_index != 4'(FRAME_LANE)) begin
             feed_active <= 1'b1;
             feed_index <= feed_index + 1'b1;
+            if (feed_active)
+              feed_lane_index <= feed_lane_index + 1'b1;
           end else if (!feed_active && !scoring)
             state <= CHOOSE;
 
@@ -681,13 +800,17 @@ module converter_training #(
             remaining[FRAME_LANE] <= LAST_TAP - best_tap;
             for (int index = 0; index < FRAME_LANE; index++)
               remaining[index] <= LAST_TAP - (LANE_TRAINING ? lane_centre[index] : best_tap);
-            state <= RETURN;
+            state <= STEP_LOW;
+            timer <= timer_load(2);
           end
+
+        // remaining changes only in CHOOSE and STEP_HIGH, two or more cycles
+        // ahead, so the registered returned is current here
         RETURN: begin
           timer <= timer_load(2);
           for (int index = 0; index < LANES; index++)
             stepping[index] <= remaining[index] != '0;
-          if (remaining == '0) begin
+          if (returned) begin
             state <= ALIGN_WAIT;
             timer <= timer_load(SETTLE_CYCLES);
           end else
@@ -724,6 +847,7 @@ module converter_training #(
             if (frame_good) begin
               if (LANE_TRAINING) begin
                 state <= VERIFY;
+                verify_seeded <= 1'b0;
                 timer <= timer_load(VERIFY_SAMPLES + 1);
               end else begin
                 state <= LOCK_CHECK;
@@ -747,9 +871,10 @@ module converter_training #(
         // frame clock. The first sample only seeds the comparison.
         VERIFY: begin
           timer <= timer;
-          if (write) begin
+          if (ramp_checked) begin
             timer <= timer - 1'b1;
-            if (ramp_error && timer != timer_load(VERIFY_SAMPLES + 1)) begin
+            verify_seeded <= 1'b1;
+            if (ramp_error && verify_seeded) begin
               state <= START;
               timer <= timer_load(2);
               if (passes != 2'd3)
@@ -811,32 +936,79 @@ module converter_training #(
   // then each data lane at the frame clock's rotation. A run cut by an end of
   // the range is centred half an eye from its inner edge, with the frame
   // clock's own half width once it has been measured on an uncut eye.
+  // each lane's entry on the rotation, then the lane
+  logic pick_active;
+  logic pick_lane;
+  logic [3:0] pick_index;
+  logic [2:0] pick_slot;
+  logic [LANES-1:0] pick_valid;
+  logic [LANES-1:0][6:0] pick_last;
+  logic [LANES-1:0][6:0] pick_length;
+  logic select_valid;
+  logic select_lane;
+  logic [2:0] select_slot;
+  logic [6:0] select_last;
+  logic [6:0] select_length;
   logic feed_valid;
   logic feed_lane;
   logic [2:0] feed_slot;
   logic [6:0] feed_first;
   logic [6:0] feed_last;
-  logic [5:0] feed_entry;
 
-  assign feed_entry = state == SCORE_FRAME ? 6'(FRAME_LANE * ROTATIONS) + 6'(feed_index) - 6'd1 :
-                                             (6'(feed_index) - 6'd1) * 6'(ROTATIONS) + 6'(best_rotation);
+  for (genvar index = 0; index < LANES; index++) begin : lane_pick
+    logic [ROTATIONS-1:0] valid;
+    logic [ROTATIONS-1:0][6:0] last;
+    logic [ROTATIONS-1:0][6:0] length;
+
+    for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : entry
+      assign valid[rotation] = eye_valid[index * ROTATIONS + rotation];
+      assign last[rotation] = eye_last[index * ROTATIONS + rotation];
+      assign length[rotation] = eye_length[index * ROTATIONS + rotation];
+    end
+
+    always_ff @(posedge capture_clk or posedge capture_reset)
+      if (capture_reset) begin
+        pick_valid[index] <= 1'b0;
+        pick_last[index] <= '0;
+        pick_length[index] <= '0;
+      end else begin
+        pick_valid[index] <= valid[feed_rotation];
+        pick_last[index] <= last[feed_rotation];
+        pick_length[index] <= length[feed_rotation];
+      end
+  end
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
+      pick_active <= 1'b0;
+      pick_lane <= 1'b0;
+      pick_index <= '0;
+      pick_slot <= '0;
+      select_valid <= 1'b0;
+      select_lane <= 1'b0;
+      select_slot <= '0;
+      select_last <= '0;
+      select_length <= '0;
       feed_valid <= 1'b0;
       feed_lane <= 1'b0;
       feed_slot <= '0;
       feed_first <= '0;
       feed_last <= '0;
     end else begin
-      feed_valid <= 1'b0;
-      if (feed_active) begin
-        feed_lane <= state != SCORE_FRAME;
-        feed_slot <= 3'(feed_index - 1'b1);
-        feed_valid <= eye_valid[feed_entry];
-        feed_first <= eye_first[feed_entry];
-        feed_last <= eye_last[feed_entry];
-      end
+      pick_active <= feed_active;
+      pick_lane <= state != SCORE_FRAME;
+      pick_index <= feed_lane_index;
+      pick_slot <= 3'(feed_index - 1'b1);
+      select_valid <= pick_active && pick_valid[pick_index];
+      select_lane <= pick_lane;
+      select_slot <= pick_slot;
+      select_last <= pick_last[pick_index];
+      select_length <= pick_length[pick_index];
+      feed_valid <= select_valid;
+      feed_lane <= select_lane;
+      feed_slot <= select_slot;
+      feed_first <= select_last - select_length;
+      feed_last <= select_last;
     end
 
   // sums and differences
@@ -1020,7 +1192,8 @@ module converter_training #(
     if (capture_reset)
       scoring <= 1'b0;
     else
-      scoring <= feed_active || feed_valid || sums_valid || low_valid || centre_valid || offset_valid;
+      scoring <= feed_active || pick_active || select_valid || feed_valid || sums_valid || low_valid ||
+                 centre_valid || offset_valid;
 
   assign training_status = {2'b00, passes, slips, 1'b0, tap};
 

@@ -102,7 +102,7 @@ module capture_path_tb
   parameter bit LANE_TRAINING = 1'b1
 );
 
-  localparam int SETTLE = FULL_SIZE ? 16 : 8;
+  localparam int SETTLE = FULL_SIZE ? 16 : 12;
   localparam int DWELL = LANE_TRAINING ? 104 : FULL_SIZE ? 128 : 8;
   localparam int LOCK = FULL_SIZE ? 1024 : 64;
   localparam int PATTERN_SETTLE = FULL_SIZE ? 256 : 32;
@@ -696,8 +696,8 @@ module capture_path_tb
     check(converter[0].port.training.passes == 2'd2 && converter[1].port.training.passes == 2'd1,
           "A locks on its second pass, B on its first");
     check(training(0)[12:11] == 2'd2 && training(1)[12:11] == 2'd1, "TRAINING bits 12:11 give the passes");
-    check(lock_time[1] - started < 139_000_000, "one pass within 139 us");
-    check(lock_time[0] - started < 278_000_000, "two passes within 278 us");
+    check(lock_time[1] - started < 142_520_000, "one pass within 139.77 us and the restart");
+    check(lock_time[0] - started < 282_290_000, "two passes within 279.54 us and the restart");
 
     // the same on a capture reset in mid-traffic
     aligned_after_power_on();
@@ -709,8 +709,8 @@ module capture_path_tb
     @(posedge port_locked[0]);
     passes_time = $time - relock;
     $display("retrain of A with a failed first pass: locked %0d ns after the capture reset", passes_time / 1000);
-    check(passes_time < 278_000_000 && converter[0].port.training.passes == 2'd2,
-          "retrain with a failed first pass within 278 us");
+    check(passes_time < 282_290_000 && converter[0].port.training.passes == 2'd2,
+          "retrain with a failed first pass within 279.54 us and the restart");
     wait_valid(0, 70000, ok);
     check(ok && value_errors() == 0, "A rejoins bit exact after two passes");
     check(pattern_while_locked[0] == 0 && pattern_while_locked[1] == 0,
