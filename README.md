@@ -48,8 +48,12 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 Simulation and place and route figures are from commit d31f772 (runs in
 `runs/2026-12-21-seeds-d31f772` and a full `make sim` on a clean clone of that
 commit). The later commits change run records, documents and the crossing
-report's agreement rule, comments and the model target only. CI was run on
-commit f98fbcd.
+report's agreement rule, comments and the model target, and then the capture
+path: per-lane training and the crossing's drift rule and capture register
+copies (`runs/2026-12-21-lane-training`). After those, the 16 top-level cases
+(657 checks), the CI cases and the capture unit testbench (230 checks) pass
+and the image synthesizes and packs, but no full place and route has been run.
+CI was run on commit f98fbcd.
 
 | Item | Result | Where |
 |---|---|---|
@@ -60,7 +64,7 @@ commit f98fbcd.
 | Every clock met on the committed seed, hold too | met on seed 1: array 112.91 MHz, capture 219.73 and 214.92 MHz, output 175.72 MHz, JTAG 222.57 MHz, no hold violation, bitstream packed | `runs/2026-12-21-seeds-d31f772` |
 | The same on at least one of three other seeds | met on seed 3 (array 100.16 MHz); seeds 2 and 4 miss the array clock at 98.62 and 97.41 MHz | `runs/2026-12-21-seeds-d31f772` |
 | Clock crossings listed, synchronized and bounded in the routed delays | met on seed 1: 332 crossing paths classified, each within its class bound | `flow/crossing_paths.py`, clock and reset plan |
-| Out-of-context timing a third above the clock | met: filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); capture training 244.7 to 270.1 MHz (target 200 MHz) | `runs/2026-12-21-out-of-context` |
+| Out-of-context timing a third above the clock | met for the filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); not met on every seed for the capture path: per-lane training 200.04, 195.66 and 207.86 MHz (target 200 MHz), crossing array side 146.37, 135.76 and 126.45 MHz (target 133 MHz) on seeds 1 to 3 | `runs/2026-12-21-out-of-context`, `runs/2026-12-21-lane-training` |
 | Every port with pin and I/O standard | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Protocol models | met: command protocol 2,012,790 states in 42.8 s, bank activation 4,602,296 states in 57.5 s, no violation; 11 mutants caught | `make model`, protocol models document |
 | CI | met: 18 passed, 0 failed, about 4 minutes on 15 cores | `make ci` |
@@ -121,6 +125,12 @@ commit f98fbcd.
   than 1.6 ns while the converter is unlocked.
 - The phase alarm resolves a quarter cycle (2.5 ns), so it is raised for any
   write within one quarter of the held phase.
+- The per-lane training engine is about 4,000 LUT and carry cells and 3,100
+  flip-flops per converter port, against 3,200 LUTs for both ports in the
+  plan's estimate, mostly the six rotation checks of every lane and the table
+  of eye runs. Out of context it meets 200 MHz on seeds 1 and 3 only, and the
+  crossing's array side misses 133 MHz on seed 3 on the half-cycle path into
+  the held count (1.05 ns of slack at 100 MHz).
 - The JTAG bridge relies on JTAGG timing taken from public open-source use of
   the primitive, not from vendor documentation; it has not been on a board.
 - The crossing check does not check minimum delays, the crossings inside
