@@ -487,7 +487,10 @@ side's reset is released on an array edge and must reach the quarter-phase
 samplers within the same 2.5 ns.
 
 A synchronizer's first stage is bounded by its mean time between failures,
-not by a delay, so its paths are listed with their delays and not checked.
+not by a delay, so its paths are listed with their delays and not checked. The
+converter training's ``pattern_request`` and ``control``'s ``pattern_active``
+are levels that stay put for microseconds, and each crosses through a
+``sync_bit`` synchronizer.
 Reset synchronizers take the reset asynchronously on both stages and release
 it through them.
 

@@ -168,8 +168,9 @@ training engine (``converter_training``) runs the pass of the specification,
 section Lane training. For the ramp it raises ``pattern_request``, a
 capture-domain level that ``control`` synchronizes, and waits for
 ``pattern_active``, an array-domain level that the port synchronizes. During
-the sweep every lane keeps six rotated 6-bit words per sample and one survivor
-flag per rotation, and at the end of each dwell the longest run of good taps
+the sweep every lane checks its last 20 bits every third cycle, two samples
+for each of six bit rotations, keeps one survivor flag per rotation, and at the
+end of each dwell the longest run of good taps
 of each lane and rotation goes into a table of 54 entries (last tap and length).
 After the sweep one scoring pipeline takes the frame clock's six entries and
 then each lane's entry on the frame clock's rotation, one per cycle, and per

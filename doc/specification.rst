@@ -125,14 +125,16 @@ and raises ``pattern_active`` when the transfer has ended. After
 from tap 0 to tap 127, and each lane is watched at every tap for a dwell of 104
 capture cycles (69 samples).
 
-During the dwell every lane keeps the six 6-bit words that end 0 to 5 bits
-before each sample end, one per bit rotation, so one of them holds whole
-samples whatever the bit alignment. A rotation survives the dwell when its word
-is the frame pattern ``111000`` at every sample (frame clock), is one more than
-the previous word modulo 64 (lane ``2e + 1``, low half), or is equal to or one
-more than the previous word (lane ``2e``, high half). The high half of a ramp
-steps only every 64 samples, so the dwell holds at least 65 sample pairs, the
-fewest for which one rotation alone survives from any start. A tap is good for
+Every third capture cycle the last 20 bits of each lane hold two whole
+samples for each of six bit rotations, so one rotation matches the lane's
+sample boundary whatever the bit alignment, and the frame clock and the lanes
+number their rotations alike. A rotation survives the dwell when, for every
+pair of consecutive samples, both are the frame pattern ``111000`` (frame
+clock), the second is one more than the first modulo 64 (lane ``2e + 1``, low
+half), or the second is equal to or one more than the first (lane ``2e``, high
+half). The high half of a ramp steps only every 64 samples, so the dwell holds
+at least 65 sample pairs (68 at 104 cycles), the fewest for which one rotation
+alone survives from any start. A tap is good for
 a lane when exactly one rotation survives, and the lane's eye on a rotation is
 its longest run of good taps on that rotation.
 
