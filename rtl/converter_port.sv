@@ -391,44 +391,49 @@ module converter_training #(
   // the next cycle
   for (genvar index = 0; index < LANES; index++) begin : lane_check
     for (genvar rotation = 0; rotation < ROTATIONS; rotation++) begin : rotation_check
-      logic [5:0] first;
-      logic [5:0] second;
       logic follows;
 
-      // bit 0 of the history is the earliest, and a sample's first bit is its
-      // most significant
-      for (genvar position = 0; position < 6; position++) begin : bits
-        assign first[5-position] = long_history[index][2 + rotation + position];
-        assign second[5-position] = long_history[index][8 + rotation + position];
-      end
+      if (index == FRAME_LANE || LANE_TRAINING) begin : used
+        logic [5:0] first;
+        logic [5:0] second;
 
-      if (index == FRAME_LANE) begin : frame
-        always_ff @(posedge capture_clk or posedge capture_reset)
-          if (capture_reset)
-            follows <= 1'b0;
-          else if (snapshot)
-            follows <= first == FRAME_PATTERN && second == FRAME_PATTERN;
-      end else begin : data
-        logic [5:0] previous;
-        logic [5:0] step_in;
-        logic [5:0] step_out;
-
-        always_ff @(posedge capture_clk or posedge capture_reset)
-          if (capture_reset) begin
-            previous <= '0;
-            step_in <= '0;
-            step_out <= '0;
-          end else if (snapshot) begin
-            previous <= second;
-            step_in <= first - previous;
-            step_out <= second - first;
-          end
-
-        if (index % 2 == 1) begin : low_half
-          assign follows = step_in == 6'd1 && step_out == 6'd1;
-        end else begin : high_half
-          assign follows = step_in <= 6'd1 && step_out <= 6'd1;
+        // bit 0 of the history is the earliest, and a sample's first bit is
+        // its most significant
+        for (genvar position = 0; position < 6; position++) begin : bits
+          assign first[5-position] = long_history[index][2 + rotation + position];
+          assign second[5-position] = long_history[index][8 + rotation + position];
         end
+
+        if (index == FRAME_LANE) begin : frame
+          always_ff @(posedge capture_clk or posedge capture_reset)
+            if (capture_reset)
+              follows <= 1'b0;
+            else if (snapshot)
+              follows <= first == FRAME_PATTERN && second == FRAME_PATTERN;
+        end else begin : data
+          logic [5:0] previous;
+          logic [5:0] step_in;
+          logic [5:0] step_out;
+
+          always_ff @(posedge capture_clk or posedge capture_reset)
+            if (capture_reset) begin
+              previous <= '0;
+              step_in <= '0;
+              step_out <= '0;
+            end else if (snapshot) begin
+              previous <= second;
+              step_in <= first - previous;
+              step_out <= second - first;
+            end
+
+          if (index % 2 == 1) begin : low_half
+            assign follows = step_in == 6'd1 && step_out == 6'd1;
+          end else begin : high_half
+            assign follows = step_in <= 6'd1 && step_out <= 6'd1;
+          end
+        end
+      end else begin : unused
+        assign follows = 1'b0;
       end
 
       always_ff @(posedge capture_clk or posedge capture_reset)

@@ -23,3 +23,6 @@ lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_tr
 
 // the ramp request waits for control's converter SPI engine
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'pattern_request'*"
+
+// the lanes' long history is read only by per-lane training
+lint_off -rule UNUSEDSIGNAL -file "*rtl/converter_port.sv" -match "*'long_history'*"
