@@ -67,6 +67,11 @@ the loss. The full-size unit run locked converter B after one pass 133.1 us
 after its power-on reset and converter A after two passes in 246.9 us, within
 the 139.77 us and 279.54 us of a pass and two passes plus the 2.75 us restart.
 
+The whole image synthesizes (``synth_ecp5 -nowidelut``) to 9,167 LUT4, 3,604
+CCU2C and 19,473 flip-flops with ``LANE_TRAINING = 0`` (commit d31f772: 8,273,
+3,488 and 18,521), and to 12,358 LUT4, 4,413 CCU2C and 24,155 flip-flops with
+``LANE_TRAINING = 1``; the first packs for the device.
+
 Not run: a full place and route of the image with these units, and the
 top-level cases with ``LANE_TRAINING = 1``, which need the converter SPI engine
 and a converter model that answers it.
