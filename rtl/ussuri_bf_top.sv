@@ -2,7 +2,8 @@ module ussuri_bf_top
   import ussuri_pkg::*;
 #(
   parameter int HOST_HOLD_OFF_CYCLES = 2 ** 21,
-  parameter int PHY_RESET_CYCLES = 2 ** 20
+  parameter int PHY_RESET_CYCLES = 2 ** 20,
+  parameter bit LANE_TRAINING = 1'b1
 ) (
   input  logic       ref_clk,
   input  logic       board_sync,
@@ -328,8 +329,6 @@ module ussuri_bf_top
   logic [31:0] host_ip;
   logic [7:0][31:0] host_counter;
   logic [1:0]  pattern_request;
-
-  assign pattern_request = 2'b00;
   logic [1:0]  pattern_active;
   logic [1:0]  clock_present;
 
@@ -465,8 +464,11 @@ module ussuri_bf_top
 
     assign clock_present[converter] = !clock_lost;
 
-    // converter B needs a second edge clock in bank 6, see the clock plan
+    // Converter B needs a second edge clock in bank 6, see the clock plan.
+    // Training on the frame clock alone keeps the dwell of its own budget.
     converter_port #(
+      .SWEEP_DWELL        (LANE_TRAINING ? 104 : 128),
+      .LANE_TRAINING      (LANE_TRAINING),
       .SEPARATE_FRAME_EDGE(converter == 1)
     ) port (
       .dco                  (dco[converter]),
@@ -476,6 +478,8 @@ module ussuri_bf_top
       .divider_reset        (divider_reset),
       .capture_reset_request(capture_reset_request),
       .power_on_reset       (power_on_reset),
+      .pattern_active       (pattern_active[converter]),
+      .pattern_request      (pattern_request[converter]),
       .capture_clk          (capture_clk[converter]),
       .capture_reset        (capture_reset),
       .clock_toggle         (clock_toggle),

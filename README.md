@@ -48,8 +48,12 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 Simulation and place and route figures are from commit d31f772 (runs in
 `runs/2026-12-21-seeds-d31f772` and a full `make sim` on a clean clone of that
 commit). The later commits change run records, documents and the crossing
-report's agreement rule, comments and the model target only. CI was run on
-commit f98fbcd.
+report's agreement rule, comments and the model target, and then the capture
+path: per-lane training and the crossing's drift rule and capture register
+copies (`runs/2026-12-21-lane-training`). After those, the 16 top-level cases
+(657 checks), the CI cases and the capture unit testbench (230 checks) pass
+and the image synthesizes and packs, but no full place and route has been run.
+CI was run on commit f98fbcd.
 
 | Item | Result | Where |
 |---|---|---|
@@ -60,7 +64,7 @@ commit f98fbcd.
 | Every clock met on the committed seed, hold too | met on seed 1: array 112.91 MHz, capture 219.73 and 214.92 MHz, output 175.72 MHz, JTAG 222.57 MHz, no hold violation, bitstream packed | `runs/2026-12-21-seeds-d31f772` |
 | The same on at least one of three other seeds | met on seed 3 (array 100.16 MHz); seeds 2 and 4 miss the array clock at 98.62 and 97.41 MHz | `runs/2026-12-21-seeds-d31f772` |
 | Clock crossings listed, synchronized and bounded in the routed delays | met on seed 1: 332 crossing paths classified, each within its class bound | `flow/crossing_paths.py`, clock and reset plan |
-| Out-of-context timing a third above the clock | met: filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); capture training 244.7 to 270.1 MHz (target 200 MHz) | `runs/2026-12-21-out-of-context` |
+| Out-of-context timing a third above the clock | met for the filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); not met on every seed for the capture path: per-lane training 200.04, 195.66 and 207.86 MHz (target 200 MHz), crossing array side 146.37, 135.76 and 126.45 MHz (target 133 MHz) on seeds 1 to 3 | `runs/2026-12-21-out-of-context`, `runs/2026-12-21-lane-training` |
 | Every port with pin and I/O standard | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Protocol models | met: command protocol 2,012,790 states in 42.8 s, bank activation 4,602,296 states in 57.5 s, no violation; 11 mutants caught | `make model`, protocol models document |
 | CI | met: 18 passed, 0 failed, about 4 minutes on 15 cores | `make ci` |
@@ -84,7 +88,9 @@ commit f98fbcd.
   first cycle the register shows the pulse, across the die to `control`'s
   frame-start decodes; seed 4's from the CAPTURE_A register across the die to
   converter A's release check. The committed seed meets it at 112.91 MHz. The
-  next fixes are in the run record.
+  crossings now keep local copies of the capture phase and sample offset, so
+  the second path ends at those copies; no full place and route has been run
+  since. The next fix for the first is in the run record.
 - Release checks not yet made: line coverage of the RTL by the testbench (no
   coverage run exists), the smoke test on the synthesized netlist (no
   simulation models of DP16KD and MULT18X18D in the project), and a four-state
@@ -95,23 +101,36 @@ commit f98fbcd.
   host port, snapshot and power monitor are not built and the front end and
   filterbank keep their delay lines in distributed RAM (no EBR). The DFT takes
   about 4,900 LUT4 against its estimate of 3,500.
-- If the first training pass of a converter fails, a second pass takes the
-  training to about 283 us, over the 250 us of the retrain budget. Only the
-  first pass fits (about 144 us).
-- All nine DELAYF cells of a converter share the tap found on the frame clock,
-  so lane-to-lane skew and the skew between converter B's two edge clock trees
-  are not deskewed per lane. The testbench uses +-0.3 ns of lane skew.
+- Each lane's delay is trained on its own against the converter's ramp test
+  pattern, but the top level builds the converter ports with
+  `LANE_TRAINING = 0` (every lane on the frame clock's tap, as before),
+  because `control` does not yet have the converter SPI engine that answers
+  `pattern_request` with `pattern_active`, and the top-level testbench's
+  converter model has no SPI. `pattern_active` is tied low in the top level.
+  Per-lane training, the failed first pass and the lane skew limit of
+  +-0.6 ns are tested only in the capture unit testbench meanwhile, where a
+  shared tap is shown to lose bits at that limit.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
   because nextpnr assigns edge clocks by cell name and would otherwise give
   both converters CLKDIVF L0.
-- The capture constants (phase and sample offset) were derived with the
-  simulation models' zero edge clock insertion delay. They must be checked
-  against EDGE_MAP on the first board.
-- A write edge drifting across the held capture phase, beyond the guard band
-  and after the phase alarm, now causes a loss and a realignment one sample off
-  instead of lasting until the next retrain.
+- The capture constants (phase and sample offset) were checked with the
+  routed delays of seed 1, but nextpnr's timing model gives the global and
+  edge clock distribution and the ECLKSYNCB, CLKDIVF, DCCA and PLL cells no
+  delay. They must still be checked against EDGE_MAP on the first board.
+- A write edge that drifts across the held capture phase keeps its converter
+  invalid until the host writes CAPTURE_A or CAPTURE_B with another value
+  (TRAINING bit 13); writing the same value does not clear it, because
+  `control` gives the crossing the register value and no write strobe.
+  A crossing during a retrain is found only if the write edges move less
+  than 1.6 ns while the converter is unlocked.
 - The phase alarm resolves a quarter cycle (2.5 ns), so it is raised for any
   write within one quarter of the held phase.
+- The per-lane training engine is about 4,000 LUT and carry cells and 3,100
+  flip-flops per converter port, against 3,200 LUTs for both ports in the
+  plan's estimate, mostly the six rotation checks of every lane and the table
+  of eye runs. Out of context it meets 200 MHz on seeds 1 and 3 only, and the
+  crossing's array side misses 133 MHz on seed 3 on the half-cycle path into
+  the held count (1.05 ns of slack at 100 MHz).
 - The JTAG bridge relies on JTAGG timing taken from public open-source use of
   the primitive, not from vendor documentation; it has not been on a board.
 - The crossing check does not check minimum delays, the crossings inside
@@ -119,8 +138,9 @@ commit f98fbcd.
   Gray-coded. The OR gates before three asynchronous presets are assumed
   glitch-free, and the forwarded clock divider and its serializer leave reset
   together without the usual DDR reset sequence.
-- The top-level checker does not itself check the detection time (10 us) and
-  training time (250 us) of a converter loss; `dr12_full_length` measured them
+- The top-level checker does not itself check the detection time (0.7 us) and
+  training time (one pass of 142.4 us with a shared tap) of a converter loss;
+  `dr12_full_length` measured them
   (0.64 to 0.74 us and 142.3 to 142.5 us) with a separate script. It also
   cannot require the retrained converter to join on a named sync pulse, so a
   shorter training would silently make that case less severe. Its
