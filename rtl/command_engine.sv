@@ -34,7 +34,6 @@ module command_engine #(
   output logic        answer_read,
   input  logic        crossing_running,
 
-  input  logic [7:0][31:0] host_counter,
   output logic        count_bad_request
 );
 
@@ -62,7 +61,6 @@ module command_engine #(
     COPY_ADDRESS,
     COPY_DATA,
     ANSWER,
-    APPEND,
     DRAIN,
     CACHE,
     PREPARE,
@@ -142,8 +140,6 @@ module command_engine #(
   logic [7:0]  answer_result;
   logic [8:0]  answer_count;
   logic [26:0] answer_sum;
-  logic [2:0]  append_index;
-  logic [31:0] append_word;
   logic [1:0]  drain_count;
 
   // checksum of the answer words, two stages behind the memory writes
@@ -154,7 +150,6 @@ module command_engine #(
   logic        staging_half;
 
   assign staging_half = !cache_half;
-  assign append_word = host_counter[append_index];
 
   // The header fields settle at byte 13 and the datagram ends at least four
   // cycles after its last byte, so these compares are registered ahead of CHECK.
@@ -246,10 +241,9 @@ module command_engine #(
                         && byte_count[1:0] == 2'd3;
   assign answer_word = state == ANSWER && answer_valid && answer_entry[34:32] != ANSWER_HEADER
                        && answer_count != 9'(MAXIMUM_WORDS);
-  assign memory_write = request_word || answer_word || state == APPEND;
+  assign memory_write = request_word || answer_word;
   assign memory_write_address = state == IDLE ? {staging_half, byte_count[10:2] - 9'd4} : {staging_half, answer_count};
-  assign memory_write_data = state == IDLE ? {word_shift, request_byte}
-                             : state == APPEND ? append_word : answer_entry[31:0];
+  assign memory_write_data = state == IDLE ? {word_shift, request_byte} : answer_entry[31:0];
 
   assign response_offset = response_read_address - 11'd12;
   assign memory_read = copying ? fetch : 1'b1;
@@ -296,7 +290,6 @@ module command_engine #(
       answer_result <= '0;
       answer_count <= '0;
       answer_sum <= '0;
-      append_index <= '0;
       drain_count <= '0;
       sum_load <= 1'b0;
       sum_word <= '0;
@@ -334,8 +327,8 @@ module command_engine #(
         state <= CHECK;
       end
 
-      sum_load <= answer_word || state == APPEND;
-      sum_word <= state == APPEND ? append_word : answer_entry[31:0];
+      sum_load <= answer_word;
+      sum_word <= answer_entry[31:0];
       half_valid <= sum_load;
       half_sum <= 17'(sum_word[31:16]) + 17'(sum_word[15:0]);
       if (half_valid)
@@ -419,21 +412,10 @@ module command_engine #(
             else if (answer_count != 9'(MAXIMUM_WORDS))
               answer_count <= answer_count + 9'd1;
             if (answer_entry[35]) begin
-              append_index <= '0;
               drain_count <= '0;
-              if (opcode == OPCODE_STATUS)
-                state <= APPEND;
-              else
-                state <= DRAIN;
+              state <= DRAIN;
             end
           end
-
-        APPEND: begin
-          answer_count <= answer_count + 9'd1;
-          append_index <= append_index + 3'd1;
-          if (append_index == 3'd7)
-            state <= DRAIN;
-        end
 
         DRAIN: begin
           drain_count <= drain_count + 2'd1;

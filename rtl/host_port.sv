@@ -251,7 +251,6 @@ module host_port #(
     .answer_entry         (answer_entry),
     .answer_read          (answer_read),
     .crossing_running     (crossing_running),
-    .host_counter         (counter),
     .count_bad_request    (count_bad_request)
   );
 
