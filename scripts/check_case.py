@@ -192,7 +192,7 @@ def parse_events(path):
             events["late_mode"].append((int(items[1]), int(items[2])))
         elif kind == "ready_low_wait":
             events["ready_low_wait"].append((int(items[1]), int(items[2]), int(items[3]), int(items[4])))
-        elif kind in ("phy_management", "phy_reset_n", "host_group"):
+        elif kind in ("phy_management", "phy_reset_n", "host_group", "receive_in_reset"):
             events.setdefault(kind, []).append(items[1:])
         elif kind in ("board_reset", "board_reset_release"):
             events.setdefault(kind, []).append(int(items[1]))

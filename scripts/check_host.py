@@ -15,6 +15,8 @@ import host_traffic as host  # noqa: E402
 SAMPLE_PS = 10000
 LATENCY_PS = 2_000_000
 GAP_PS = host.GAP_BYTES * host.BYTE_PS
+# a frame whose preamble starts this long after a RESET bit 5 write is received whole
+RECEIVE_RETURN_PS = 300_000
 # request on the wire, response, execution of 362 weights, from the interface's load time figure
 REQUEST_TIME_PS = 16_500_000
 # counter index of each dropped frame kind in HOST_COUNTERS
@@ -139,9 +141,22 @@ class HostChecker:
         self.check_load_time()
         self.check_traces()
         if self.checker is not None:
+            self.check_receive_return()
             self.check_activation()
             self.check_snapshots()
             self.check_power()
+
+    # the receive side after RESET bit 5; the echo request sent at the interface's figure is what is checked
+    def check_receive_return(self):
+        edges = [(int(time_ps), level == "1") for time_ps, level in self.checker.events.get("receive_in_reset", [])]
+        for register in self.checker.registers:
+            if register.kind != "W" or register.address != host.RESET or not register.data & 0x20:
+                continue
+            falls = [time_ps for time_ps, level in edges if not level and time_ps > register.taken_ps]
+            back = f"{(falls[0] - register.taken_ps) / 1e3:.0f} ns" if falls else "never"
+            self.report.info(f"host: receive_in_reset fell {back} after the RESET bit 5 write at "
+                             f"{register.taken_ps / 1e6:.3f} us (frames starting {RECEIVE_RETURN_PS / 1e3:.0f} ns "
+                             f"after the write must be received)")
 
     # the PHY
     def check_phy(self):
@@ -553,6 +568,16 @@ class HostChecker:
                         flags_clear += not valid
                         if valid != expected_valid or value != expected:
                             wrong.append((element, index, f"{value:#05x}/{valid}", f"{expected:#05x}/{expected_valid}"))
+            if snapshot.get("mode") == 1 and epoch is not None:
+                # storing starts at the first multiple of 8 at or after the trigger index, or at once if passed
+                trigger = snapshot["index"]
+                start = (trigger + 7) // 8 * 8
+                trigger_ps = epoch.origin_ps + trigger * SAMPLE_PS
+                exact = snapshot["armed"] < trigger_ps
+                self.check(first_index == start if exact else first_index >= start,
+                           f"snapshot {snapshot['number']}: armed for sample index {trigger} at "
+                           f"{snapshot['armed'] / 1e6:.3f} us ({trigger_ps / 1e6:.3f} us), first stored sample "
+                           f"{first_index}, expected {'' if exact else 'at least '}{start}")
             self.check(complete and first_index % 8 == 0 and compared and not wrong,
                        f"snapshot {snapshot['number']}: {compared} samples of {len(reads)} reads equal the stimulus "
                        f"at sample index {first_index} for all eight elements ({len(wrong)} wrong, first "
@@ -610,7 +635,8 @@ class HostChecker:
 def register_writes(directory, register_class):
     """Writes that took effect through the host port, from every executed response at the PHY, for the top-level
     checker's bank and epoch rules. An activation or resync lands between its request and its response, and the
-    response leaves soon after, so it is dated half a microsecond before the response."""
+    response leaves soon after, so it is dated half a microsecond before the response. A replay (result 4) runs
+    its activation again and writes CONTROL without the resync request, so it is taken the same way."""
     host_dir = directory / "host"
     if not (host_dir / "phy_received.txt").exists():
         return []
@@ -626,8 +652,10 @@ def register_writes(directory, register_class):
     for frame in received:
         body, _ = host.strip_preamble(frame["raw"])
         decoded = host.decode(body) if body is not None else None
-        if decoded is None or decoded.fault or decoded.kind != "response" or decoded.fields["result"] != host.DONE:
+        if decoded is None or decoded.fault or decoded.kind != "response" or \
+                decoded.fields["result"] not in (host.DONE, host.REPLAYED):
             continue
+        replayed = decoded.fields["result"] == host.REPLAYED
         fields = decoded.fields
         candidates = [item for item in requests.get((fields["session"], fields["sequence"], fields["opcode"]), [])
                       if item[0].get("end", 1 << 62) < frame["start"]]
@@ -640,9 +668,11 @@ def register_writes(directory, register_class):
                                          request.fields["address"] & 1, True))
         elif fields["opcode"] == host.WRITE:
             for offset, word in enumerate(request.words):
-                if request.fields["address"] + offset in (host.CONTROL, host.ACTIVATE_REGISTER):
-                    writes.append(register_class("W", time_ps, 0, time_ps, 0, request.fields["address"] + offset,
-                                                 word, True))
+                address = request.fields["address"] + offset
+                if address == host.CONTROL and replayed:
+                    word &= ~1
+                if address in (host.CONTROL, host.ACTIVATE_REGISTER):
+                    writes.append(register_class("W", time_ps, 0, time_ps, 0, address, word, True))
     return writes
 
 

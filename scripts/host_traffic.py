@@ -330,22 +330,25 @@ class Host:
         identifier = self.link.send(frame, at_ps)
         return identifier
 
-    def take(self, match):
-        """Remove and return the first received frame in the inbox that ``match`` accepts."""
+    def take(self, match, keep_others=False):
+        """Remove and return the first received frame in the inbox that ``match`` accepts. The frames before it
+        are dropped unless ``keep_others`` is set."""
         for entry in list(self.link.inbox):
             body, _ = strip_preamble(entry["raw"])
             frame = decode(body) if body is not None else Decoded(entry["raw"])
             if body is None:
                 frame.fault = "preamble or SFD"
-            self.link.inbox.remove(entry)
             if frame.fault is None and match(frame):
+                self.link.inbox.remove(entry)
                 return entry, frame
-            self.record("ignored", received=entry["index"], kind_seen=frame.kind, fault=frame.fault)
+            if not keep_others:
+                self.link.inbox.remove(entry)
+                self.record("ignored", received=entry["index"], kind_seen=frame.kind, fault=frame.fault)
         return None, None
 
-    def expect_frame(self, match, deadline_ps):
+    def expect_frame(self, match, deadline_ps, keep_others=False):
         while True:
-            entry, frame = self.take(match)
+            entry, frame = self.take(match, keep_others)
             if entry is not None:
                 return entry, frame
             if self.link.now >= deadline_ps or not self.link.wait(deadline_ps):
@@ -534,11 +537,12 @@ class Scenario:
         self.link.run_until(self.link.now + 30 * MICROSECOND)
         for sequence, identifier, expect in ((101, frames[0], "none"), (102, frames[1], "reply")):
             entry, _ = self.host.expect_frame(lambda candidate, sequence=sequence: candidate.kind == "icmp"
-                                              and candidate.fields["sequence"] == sequence, self.link.now)
+                                              and candidate.fields["sequence"] == sequence, self.link.now,
+                                              keep_others=True)
             self.host.record("ping", request=identifier, received=entry["index"] if entry else None,
                              sequence=sequence, expect=expect)
         packet = ipv4(HOST_IP, PORT_IP, 1, icmp_echo(8, 0x4242, 103, bytes(32)), self.host.next_identification())
-        delay = int(step.get("after_ns", 184) * NANOSECOND)
+        delay = int(step.get("after_ns", 300) * NANOSECOND)
         identifier = self.link.send(ethernet(PORT_MAC, HOST_MAC, 0x0800, packet), after_trigger_ps=delay)
         self.op_reset(dict(domains=["receive"], delay_us=2.0))
         self.link.run_until(self.link.now + 30 * MICROSECOND)
@@ -597,6 +601,7 @@ class Scenario:
         arm = self.host.command(SNAPSHOT_ARM, mode, words, label="snapshot_arm", expect=dict(result=DONE))
         if arm is None:
             return
+        arm_answered = self.link.now
         deadline = self.link.now + int(step.get("within_us", 200.0) * MICROSECOND)
         status = None
         while self.link.now < deadline:
@@ -619,7 +624,8 @@ class Scenario:
                 self.host.command(SNAPSHOT_READ, start, count=size, label=f"snapshot_read {self.snapshot_index}")
         after = self.host.read(SNAPSHOT_STATUS, 3, label="snapshot_status_after")
         self.host.record("snapshot", number=self.snapshot_index, status=status,
-                         status_after=after.words if after else None)
+                         status_after=after.words if after else None, mode=mode, index=step.get("index"),
+                         armed=arm_answered)
         self.snapshot_index += 1
 
     def op_power(self, step):

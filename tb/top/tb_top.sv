@@ -112,6 +112,11 @@ module tb_top;
     if (settings_loaded)
       $fdisplay(events_file, "phy_reset_n %0d %b", $realtime, phy_reset_n);
 
+  // receive buffer reset seen from the Ethernet side, to time the port's return after a receive reset
+  always @(dut.host.receive_in_reset)
+    if (settings_loaded)
+      $fdisplay(events_file, "receive_in_reset %0d %b", $realtime, dut.host.receive_in_reset);
+
   // settings
   initial begin
     integer file;
