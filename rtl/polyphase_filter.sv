@@ -192,6 +192,7 @@ module polyphase_filter
   logic [STAGES-1:1] last_stage;
   logic [ELEMENTS-1:0] frame_valid;
   logic [ELEMENTS-1:0] clamped_sticky;
+  logic held_epoch_first;
   logic [TIMESTAMP_WIDTH-1:0] held_timestamp;
   logic held_idle;
 
@@ -216,6 +217,7 @@ module polyphase_filter
         clamped_sticky <= clamped_sticky | row_clamped;
 
       if (first_stage[STAGES-1]) begin
+        out_tag.epoch_first <= held_epoch_first;
         out_tag.timestamp <= held_timestamp;
         out_tag.idle <= held_idle;
       end
@@ -235,6 +237,7 @@ module polyphase_filter
 
   always_ff @(posedge array_clk)
     if (in_first) begin
+      held_epoch_first <= in_tag.epoch_first;
       held_timestamp <= in_tag.timestamp;
       held_idle <= in_tag.idle;
     end
