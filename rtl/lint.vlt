@@ -23,3 +23,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'clock_lost'*
 
 // the training engine is kept beside its port so both are timed together
 lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_training*"
+
+// the receive buffer's reset state is watched only by the testbench
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host_port.sv" -match "*'receive_in_reset'*"
