@@ -183,7 +183,6 @@ module host_tb;
     .answer_entry         (answer_entry),
     .answer_read          (answer_read),
     .crossing_running     (crossing_running),
-    .host_counter         (host_counter),
     .count_bad_request    (count_bad_request)
   );
 
@@ -374,7 +373,7 @@ module host_tb;
       8'h01, 8'h06, 8'h07:
         words = count;
       8'h08:
-        words = 6;
+        words = 14;
       default: ;
     endcase
 
@@ -390,7 +389,8 @@ module host_tb;
     answers[answer_tail % 1024] = {words == 0, 3'd0, result, 8'h00, 16'(words)};
     answer_tail = answer_tail + 1;
     for (int i = 0; i < words; i++) begin
-      word = opcode == 8'h01 ? registers[(int'(address) + i) % 256] : 32'h5000_0000 + 32'(i);
+      word = opcode == 8'h01 ? registers[(int'(address) + i) % 256] :
+             opcode == 8'h08 && i >= 6 ? host_counter[i - 6] : 32'h5000_0000 + 32'(i);
       answers[answer_tail % 1024] = {i == words - 1, 3'd3, word};
       answer_tail = answer_tail + 1;
     end
@@ -912,7 +912,7 @@ module host_tb;
     push_frame();
     expect_response(CHECKSUM_ZERO, 16'h4321, 16'd8, 8'h08, 8'd0, 16'd9, 14, "UDP checksum zero");
 
-    // status: six words from the array, then the eight host counters
+    // status: the 14 words of the array, the eight host counters last, passed through
     send_request(16'h4321, 16'd9, 8'h08, 32'h0, 0);
     expect_response(STATUS, 16'h4321, 16'd9, 8'h08, 8'd0, 16'd10, 14, "status");
     begin
