@@ -119,9 +119,10 @@ and the models are the protocol models.
      - medium
      - A full weight bank cannot be loaded in 1.2 ms with one request
        outstanding.
-     - The figure is 91 requests of (16.5 us plus the host turnaround), as
-       derived in the Interface, Host command protocol.
-     - open: needs the host port testbench
+     - The figure is 92 requests, 2.89 ms plus 92 host turnarounds, as
+       derived in the Interface, section Host command protocol.
+     - case ``host_weights_full`` (2.987 ms measured against 2.986 ms with a
+       1 us turnaround)
    * - DR-12
      - medium
      - The retrain budget left 43 us for detecting a lost converter.

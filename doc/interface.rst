@@ -794,15 +794,56 @@ dropped. A request is answered with result 3 (word count 0) when its opcode is
 opcodes. Both are counted in HOST_COUNTERS ``0x05B``, and neither changes the
 key the port holds.
 
-A full weight bank for both beams is 32,768 words, so it takes 91 requests.
-With one request outstanding, each costs its frame time on the wire (1,530
-byte times with headers, preamble and gap, about 12.2 us), the host port's
-pass over the stored frame at one byte per ``ethernet_clk`` cycle (1,506
-cycles, 12.0 us), the array-side execution of 362 weight writes at one per
-array cycle (3.6 us, which covers the copy of the 365 entries into the
-crossing), the response frame (about 0.7 us) and the host's turnaround ``T``.
-The load time is therefore at least 91 times (28.5 us plus ``T``), about
-2.6 ms plus ``91 T``.
+A weight block write names one beam, so a full bank for both beams (two blocks
+of 16,384 words) takes 46 requests per beam, 45 of 362 words and one of 94,
+92 in all. With one request outstanding, a request of ``n`` words costs the
+steps below, one after the other. The MAC checks the FCS before the parser
+reads the frame, so the parser's pass follows the frame on the wire. The
+crossing offers a command to the array only once its last entry is in the
+command FIFO, so the execution follows the copy. The fixed latency covers the
+receive buffer and the frame check, both crossings, the response assembly and
+its checksums and the start of transmission. It was measured in the top-level
+testbench on requests of 8 words.
+
+.. list-table:: Weight block write
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - ``n`` = 362
+     - ``n`` = 94
+   * - request frame on the wire (preamble, 42 header bytes, 16 + 4n payload
+       bytes, FCS)
+     - (70 + 4n) × 8 ns
+     - 12.14 us
+     - 3.57 us
+   * - parser's pass over the stored frame (58 + 4n bytes)
+     - (58 + 4n) × 8 ns
+     - 12.05 us
+     - 3.47 us
+   * - copy of key, header, address and ``n`` words into the command FIFO
+     - (n + 3) × 8 ns
+     - 2.92 us
+     - 0.78 us
+   * - execution, one entry per array cycle
+     - (n + 3) × 10 ns
+     - 3.65 us
+     - 0.97 us
+   * - fixed latency
+     - 0.60 us
+     - 0.60 us
+     - 0.60 us
+   * - response frame (72 bytes with preamble, padding and FCS)
+     - 0.58 us
+     - 0.58 us
+     - 0.58 us
+   * - total, before the host's turnaround ``T``
+     -
+     - 31.94 us
+     - 9.96 us
+
+The load time of a full bank is therefore 90 × (31.94 us + T) +
+2 × (9.96 us + T) = 2.89 ms + 92 T, or 2.99 ms with T = 1 us.
 
 Sequence rules
 ~~~~~~~~~~~~~~

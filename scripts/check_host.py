@@ -17,8 +17,18 @@ LATENCY_PS = 2_000_000
 GAP_PS = host.GAP_BYTES * host.BYTE_PS
 # a frame whose preamble starts this long after a RESET bit 5 write is received whole
 RECEIVE_RETURN_PS = 300_000
-# request on the wire, response, execution of 362 weights, from the interface's load time figure
-REQUEST_TIME_PS = 16_500_000
+# weight block request of n words, from the interface's load time figure: the request frame on the wire, the pass
+# over the stored frame, the copy into the command FIFO, the execution, the fixed latency of the port and the
+# 72-byte response frame
+LOAD_FIXED_PS = 600_000
+LOAD_TOLERANCE = 0.02
+
+
+def request_time_ps(words):
+    return ((70 + 4 * words) * 8000 + (58 + 4 * words) * 8000 + (words + 3) * 8000 + (words + 3) * 10000
+            + LOAD_FIXED_PS + 72 * 8000)
+
+
 # counter index of each dropped frame kind in HOST_COUNTERS
 COUNTER_OF = {"fcs": 1, "runt": 2, "destination": 4, "ip_checksum": 5, "port": 6}
 COUNTER_NAMES = ["good", "bad FCS", "runt", "too long or full", "wrong destination", "bad IPv4 header",
@@ -448,22 +458,24 @@ class HostChecker:
         return decoded.words
 
     def check_load_time(self):
+        sizes = [len(request[3]) for request in self.plan.get("weights", {}).get("requests", [])]
         for entry in self.log:
             if entry["kind"] != "load_time":
                 continue
             measured = entry["end"] - entry["start"]
             turnaround = entry["turnaround"]
-            per_request = measured / max(entry["requests"], 1)
-            figure = 91 * (REQUEST_TIME_PS + turnaround)
+            figure = sum(request_time_ps(words) + turnaround for words in sizes)
+            full = figure if sizes and len(sizes) == entry["requests"] else None
             self.report.info(f"weight load of {entry['words']} words in {entry['requests']} requests took "
-                             f"{measured / 1e6:.1f} us, {per_request / 1e6:.2f} us per request; the interface's "
-                             f"figure for a full bank is 91 x (16.5 us + T) = {figure / 1e6:.1f} us with T = "
+                             f"{measured / 1e6:.1f} us, {measured / max(entry['requests'], 1) / 1e6:.2f} us per "
+                             f"request; the interface's figure is {figure / 1e6:.1f} us with T = "
                              f"{turnaround / 1e6:.1f} us")
-            if entry["words"] == 32768:
-                self.check(measured <= 1.25 * figure and entry["refused"] == 0,
-                           f"full bank of 32,768 words loaded in {measured / 1e6:.1f} us, within a quarter above "
-                           f"91 x (16.5 us + T) = {figure / 1e6:.1f} us ({entry['requests']} requests, "
-                           f"{entry['refused']} refused)")
+            if entry.get("reset_at") is not None or full is None:
+                continue
+            self.check(abs(measured - full) <= LOAD_TOLERANCE * full and entry["refused"] == 0,
+                       f"{entry['words']} weight words in {entry['requests']} requests loaded in "
+                       f"{measured / 1e6:.1f} us, within {LOAD_TOLERANCE:.0%} of the interface's figure "
+                       f"{full / 1e6:.1f} us ({entry['refused']} refused)")
 
     def check_traces(self):
         traces = {}

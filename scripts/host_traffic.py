@@ -590,7 +590,8 @@ class Scenario:
                 break
             refused += response.fields["result"] == REFUSED
         self.host.record("load_time", requests=len(requests), words=sum(len(item[3]) for item in requests),
-                         start=started, end=self.link.now, turnaround=self.host.turnaround_ps, refused=refused)
+                         start=started, end=self.link.now, turnaround=self.host.turnaround_ps, refused=refused,
+                         reset_at=reset_at)
 
     def op_activate(self, step):
         self.host.command(ACTIVATE, step["bank"], label="activate", expect=dict(result=DONE))

@@ -12,7 +12,7 @@
 module tb_top;
   import ecp5_sim::*;
 
-  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_SAMPLES = 1 << 19;
   localparam int MAX_SYNCS = 1 << 14;
   localparam real SAMPLE_PS = 10000.0;
   localparam real BIT_PS = 10000.0 / 6.0;
