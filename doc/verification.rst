@@ -168,7 +168,57 @@ listed below with the item they cover.
        the phase alarm: the converter never valid on another sample index, and joining
        bit exact once the capture constants of the rule are pinned
    * - ``dr12_full_length``
-     - the full loss budget, with the rejoin held on the second sync pulse after the loss Coverage, the netlist smoke test and the
+     - the full loss budget, with the rejoin held on the second sync pulse after the loss
+
+The host-side cases drive the host port through the PHY model and are listed
+below. The first four are in the CI set and take about four minutes of
+simulation together. The others are release cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``host_frames``
+     - ARP, ICMP echo, register read and write, each kind of bad frame dropped
+       without a response and counted in HOST_COUNTERS, receive clock 100 ppm fast
+   * - ``host_weights``
+     - weight block writes into the inactive bank, the activation answered after the
+       frame boundary whose header names the bank, the load time against the
+       Interface's figure
+   * - ``host_snapshot``
+     - two snapshots against the stimulus, the second armed at a trigger index and
+       taken across a bit clock stop of converter A
+   * - ``host_resets``
+     - Ethernet reset in mid-command and in mid-load, receive reset in mid-frame and
+       0.3 us before a frame, array reset in mid-command, each command answered after
+       retransmission (as a replay where it had reached execution)
+   * - ``host_frames_slow_phy``
+     - as ``host_frames`` with the receive clock 100 ppm slow, a full-size echo request
+       and a response of 362 words
+   * - ``host_weights_full``
+     - a full bank of 32,768 words in 92 requests, its activation and the load time
+       against the Interface's figure
+   * - ``host_snapshot_full``
+     - two full snapshots of 16,384 words, the second at a trigger index across a bit
+       clock stop
+   * - ``host_resets_full``
+     - as ``host_resets`` with a full bank cut by an Ethernet reset at request 40
+   * - ``host_power``
+     - power reads of four periods of 64 frames, one with a bank activation inside,
+       against the model's beams
+   * - ``host_spi``
+     - SPI_COMMAND write and read of both converters over UDP
+   * - ``host_side_effects``
+     - RESET bit 4 through the port answered as a replay after the hold-off, and
+       replays of an EVENTS clear, a resync request and a PATTERN_ERRORS read with no
+       effect repeated
+   * - ``host_protocol``
+     - every counterexample of the command protocol model through the PHY, and a
+       restarted host reusing its last sequence number
+
+Coverage, the netlist smoke test and the
 four-state run of the top level have no target yet and are listed as open in
 the README.
 
