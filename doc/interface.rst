@@ -537,13 +537,13 @@ PHY.
 A write of RESET bit 5 resets the RGMII receive side alone. A frame being
 received is dropped, and every frame whose preamble starts 0.3 us or more after
 the write is received whole. The 16-cycle pulse (160 ns) is followed by the
-unit reset of the receive buffer, a handshake through four two-flop
-synchronizers between ``rgmii_rxc`` and ``ethernet_clk`` (clock and reset plan,
-section Receive elastic buffer), which ends at most 112 ns after the pulse
-with one cycle of metastability at each synchronizer. The receiver then needs
-RX_CTL low for one cycle before a preamble, so in the worst case a frame is
-received whole from a preamble start 0.28 us after the write on. A frame that
-started earlier is ignored until RX_CTL falls.
+reset synchronizer on ``rgmii_rxc`` and the unit reset of the receive buffer
+(clock and reset plan, section Receive elastic buffer), whose handshake passes
+two-flop synchronizers three times. Together they end at most 112 ns after the
+pulse, with one cycle of metastability at each synchronizer. The receiver then
+needs RX_CTL low for one cycle before a preamble, so in the worst case a frame
+whose preamble starts 0.28 us after the write or later is received whole. A
+frame that started earlier is ignored until RX_CTL falls.
 
 .. list-table:: Address registers
    :header-rows: 1
