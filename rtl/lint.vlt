@@ -21,8 +21,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'epoch_cycle'
 // the training engine is kept beside its port so both are timed together
 lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_training*"
 
-// the ramp request waits for control's converter SPI engine
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'pattern_request'*"
-
 // the lanes' long history is read only by per-lane training
 lint_off -rule UNUSEDSIGNAL -file "*rtl/converter_port.sv" -match "*'long_history'*"
+
+// the receive buffer's reset state is watched only by the testbench
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host_port.sv" -match "*'receive_in_reset'*"

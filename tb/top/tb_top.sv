@@ -12,7 +12,7 @@
 module tb_top;
   import ecp5_sim::*;
 
-  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_SAMPLES = 1 << 19;
   localparam int MAX_SYNCS = 1 << 14;
   localparam real SAMPLE_PS = 10000.0;
   localparam real BIT_PS = 10000.0 / 6.0;
@@ -111,6 +111,11 @@ module tb_top;
   always @(phy_reset_n)
     if (settings_loaded)
       $fdisplay(events_file, "phy_reset_n %0d %b", $realtime, phy_reset_n);
+
+  // receive buffer reset seen from the Ethernet side, to time the port's return after a receive reset
+  always @(dut.host.receive_in_reset)
+    if (settings_loaded)
+      $fdisplay(events_file, "receive_in_reset %0d %b", $realtime, dut.host.receive_in_reset);
 
   // settings
   initial begin
