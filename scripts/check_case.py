@@ -85,13 +85,17 @@ def loss_bounds():
     if len(parts) < 3:
         raise ValueError("the specification has no section Converter loss and retrain")
     section = re.split(r"\n[^\n]+\n-{3,}\n", parts[2])[0]
-    rows = re.findall(r"\*\s+-\s+([^\n]+)\n\s+-\s+([\d.]+) us", section)
+    # a table cell may run over several lines
+    rows = [(" ".join(step.split()), float(value)) for step, value in
+            re.findall(r"\*\s+-\s+((?:(?!\n\s+-\s)[\s\S])+?)\n\s+-\s+([\d.]+) us", section)]
     bounds = {}
-    for step, value in rows:
-        if step.startswith("detection"):
-            bounds["detection"] = float(value)
-        elif step.startswith("training") or step.startswith("retrain"):
-            bounds["training"] = float(value)
+    # training runs from the end of detection to the wait for the sync pulse
+    steps = [step for step, _ in rows]
+    first = next((index for index, step in enumerate(steps) if step.startswith("detection")), None)
+    last = next((index for index, step in enumerate(steps) if step.startswith("wait for the next sync")), None)
+    if first is not None and last is not None and last > first + 1:
+        bounds["detection"] = rows[first][1]
+        bounds["training"] = round(sum(value for _, value in rows[first + 1:last]), 3)
     if set(bounds) != {"detection", "training"}:
         raise ValueError(f"detection or training bound not found in the specification (rows {rows})")
     return bounds
