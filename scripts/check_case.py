@@ -1012,8 +1012,12 @@ class Checker:
                     else:
                         delay = None if detected is None else (detected - start_ps) / 1e6
                         self.report.figures.setdefault("detection_us", []).append([letter, label, delay])
-                        self.check(delay is not None and delay <= bounds["detection"],
+                        # the status is polled, so the read that shows a detection comes up to one poll
+                        # interval and one access later
+                        seen_bound = bounds["detection"] + self.case.get("poll_us", 2.0) + 0.5
+                        self.check(delay is not None and delay <= seen_bound,
                                    f"converter {letter} {label}: out of service within {bounds['detection']:g} us "
+                                   f"and one poll ({seen_bound:g} us) "
                                    f"({'STATUS locked or bit clock lost' if stopped else 'STATUS or EVENTS'} seen "
                                    f"{'never' if delay is None else f'after at most {delay:.2f} us'})")
 

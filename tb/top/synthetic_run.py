@@ -127,7 +127,7 @@ def main():
 
     def training_ps(converter):
         if args.fault == "training" and converter == 0:
-            return 260_000_000
+            return 300_000_000
         if args.fault == "short_training":
             return 3_000_000
         return TRAINING_PS
