@@ -1100,7 +1100,7 @@ class Checker:
             sent = (converter, read, address, data)
 
             def training(transfer):
-                return (not transfer.read and transfer.address == 0x00D and transfer.data in (0x00, 0x0F) and
+                return (not transfer.read and transfer.address == 0x00D and
                         (transfer.converter, transfer.read, transfer.address, transfer.data) != sent)
 
             match = next((transfer for transfer in unmatched
@@ -1115,8 +1115,8 @@ class Checker:
                               f"{'R' if match.read else 'W'} {match.address:#x} {match.data:#x}"))
             accepted.append((command, match))
             busy_until = match.end_ps
-        training = [transfer for transfer in unmatched if not transfer.read and transfer.address == 0x00D
-                    and transfer.data in (0x00, 0x0F)]
+        # training writes the ramp and then the host's own setting back
+        training = [transfer for transfer in unmatched if not transfer.read and transfer.address == 0x00D]
         other = [transfer for transfer in unmatched if transfer not in training]
         self.check(not wrong and not other,
                    f"every SPI command taken while idle sent once on its converter with its address and data "
