@@ -76,24 +76,34 @@ SUPERVISOR_STOP_PS = 2_000_000
 LOCK_MARGIN_PS = 100_000
 
 
-def loss_bounds():
-    """Detection and training bounds in us from the table of the specification, section Converter loss and
-    retrain."""
-    text = (ROOT / "doc" / "specification.rst").read_text()
+def loss_bounds(text=None):
+    """Detection and training bounds in us from the retrain table of the specification, section Converter loss
+    and retrain. Training is every step after the detection and before the wait for a sync pulse, so a divider
+    restart that the table gives as its own step is part of it."""
+    if text is None:
+        text = (ROOT / "doc" / "specification.rst").read_text()
     parts = re.split(r"\n(Converter loss and retrain)\n-+\n", text)
     if len(parts) < 3:
         raise ValueError("the specification has no section Converter loss and retrain")
     section = re.split(r"\n[^\n]+\n-{3,}\n", parts[2])[0]
-    rows = re.findall(r"\*\s+-\s+([^\n]+)\n\s+-\s+([\d.]+) us", section)
-    bounds = {}
-    for step, value in rows:
-        if step.startswith("detection"):
-            bounds["detection"] = float(value)
-        elif step.startswith("training") or step.startswith("retrain"):
-            bounds["training"] = float(value)
-    if set(bounds) != {"detection", "training"}:
-        raise ValueError(f"detection or training bound not found in the specification (rows {rows})")
-    return bounds
+    for table in re.split(r"\.\. list-table::", section)[1:]:
+        rows = []
+        for row in re.split(r"\n\s*\* - ", table)[1:]:
+            cells = [" ".join(cell.split()) for cell in re.split(r"\n\s+- ", row)]
+            found = re.search(r"([\d,.]+) us", cells[-1]) if len(cells) > 1 else None
+            if found:
+                rows.append((cells[0], float(found.group(1).replace(",", ""))))
+        names = [name for name, _ in rows]
+        detection = next((index for index, name in enumerate(names) if name.startswith("detection")), None)
+        wait = next((index for index, name in enumerate(names) if name.startswith("wait")), None)
+        if detection is None or wait is None or wait <= detection + 1:
+            continue
+        if not any("training" in name for name in names[detection + 1:wait]):
+            continue
+        return {"detection": rows[detection][1], "training": round(sum(value for _, value in
+                                                                          rows[detection + 1:wait]), 3)}
+    raise ValueError("no table with detection, training and wait rows in the specification's section Converter "
+                     "loss and retrain")
 
 
 @dataclass
@@ -996,11 +1006,14 @@ class Checker:
                         self.check(False, f"converter {letter} {label}: the run ended before the detection bound")
                     else:
                         delay = None if detected is None else (detected - start_ps) / 1e6
-                        self.report.figures.setdefault("detection_us", []).append([letter, label, delay])
+                        earlier = [read.taken_ps for read in status if start_ps <= read.taken_ps < (detected or 0)]
+                        since = (max(earlier) - start_ps) / 1e6 if earlier else 0.0
+                        self.report.figures.setdefault("detection_us", []).append(
+                            [letter, label, round(since, 3), None if delay is None else round(delay, 3)])
                         self.check(delay is not None and delay <= bounds["detection"],
                                    f"converter {letter} {label}: out of service within {bounds['detection']:g} us "
                                    f"({'STATUS locked or bit clock lost' if stopped else 'STATUS or EVENTS'} seen "
-                                   f"{'never' if delay is None else f'after at most {delay:.2f} us'})")
+                                   f"{'never' if delay is None else f'between {since:.2f} and {delay:.2f} us'})")
 
                 # training: locked again after the disturbance; a short stall that the frame check does not see
                 # leaves the converter locked, and it only realigns

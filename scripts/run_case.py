@@ -342,6 +342,16 @@ def generate(case, name, directory):
     for address in POLLED + [CAPTURE["A"], CAPTURE["B"], WEIGHT_REFUSED, POINTING, OUTPUT_SHIFT, CONTROL]:
         script.read(run_us - 0.4, address)
 
+    # STATUS every 0.05 us and EVENTS every 0.1 us for 1.5 us after each converter disturbance, so the detection
+    # time of a loss is resolved finely enough for the specification's bound
+    for event in case.get("events", []):
+        if event["op"] in ("dco_stop", "fco_error", "lanes_idle") or (
+                event["op"] == "reset" and {"capture_a", "capture_b"} & set(event["domains"])):
+            for step in range(30):
+                script.read(event["at_us"] + 0.05 * step, STATUS)
+                if step % 2:
+                    script.read(event["at_us"] + 0.05 * step, EVENTS)
+
     pointing = list(config["pointing"])
     for number, event in enumerate(case.get("events", [])):
         op = event["op"]
