@@ -1,33 +1,37 @@
 Lane skew at the limit on the shared delay tap
 ==============================================
 
-The case ``lane_skew_limit`` was run on commit 5312bf8 with
+The case ``lane_skew_limit`` was run on commit 6bd0705 with
 ``python3 scripts/run_case.py lane_skew_limit`` (Verilator, 230 us of simulated
-time, 42 s). It puts every lane and the frame clock of each converter 0.6 ns
-early or late, both signs on each converter: converter A's frame clock is
-0.6 ns late and its lanes 0, 2, 4 and 6 are 0.6 ns early, converter B's frame
-clock is 0.6 ns early and the same lanes are 0.6 ns late. The bit clocks carry
-no skew. The limit of 0.6 ns is the value the case assumes until the
-specification states one.
+time, 47 s). Every data lane of each converter lies 0.6 ns before or after its
+converter's frame clock, the limit the specification assumes for that skew,
+with both signs on each converter: converter A's frame clock is 0.3 ns late and
+its lanes are at -0.3 and +0.9 ns, converter B's frame clock is 0.3 ns early and
+its lanes are at +0.3 and -0.9 ns. The bit clocks carry no skew. The IDDRX2F
+model takes a bit that changed within 600 ps before the sampling edge as random
+(``iddr_setup_ps``), which closes the eye by the 0.6 ns the specification
+assumes.
 
 Result
 ------
 
 The case fails. Both converters trained, locked and aligned on the expected
-sync pulses (TRAINING_A tap 42, TRAINING_B tap 90, JOIN_A 14080, JOIN_B 13824),
+sync pulses (TRAINING_A tap 43, TRAINING_B tap 67, JOIN_A 14080, JOIN_B 13824),
 and the link, latency, status and counter checks pass, but all 528 frames with
-valid elements differ from the reference model in their beam samples (8,407
-beam I and 7,356 beam Q values wrong). No shift of either converter's samples
+valid elements differ from the reference model in their beam samples (8,392
+beam I and 7,339 beam Q values wrong). No shift of either converter's samples
 by up to two samples makes them match, so the errors are bit errors, not a
 misalignment.
+
+An earlier version of the case, run on commit 5312bf8, put the lanes 1.2 ns
+from the frame clock without eye closure and failed in the same way.
 
 Cause
 -----
 
 All nine DELAYF cells of a converter take the tap that training centres on the
-frame clock's eye. A lane 1.2 ns from its frame clock is then sampled 1.2 ns
-away from the centre of its own 1.67 ns bit, 0.37 ns inside the neighbouring
-bit, so lanes 0, 2, 4 and 6 (bits 11 to 6 of every element) are taken from the
-wrong bit. Lanes on the frame clock's side of the skew are sampled at
-their centre. The case passes only with a delay tap trained per lane, and it is
-kept so that it shows when per-lane deskew works.
+frame clock's eye. The open eye is 1.067 ns, so a lane 0.6 ns from its frame
+clock is sampled 0.067 ns outside its own eye and its bits are random. The
+specification's margin table gives -0.117 ns for a shared tap at this skew.
+The case passes only with a delay tap trained per lane, and it is kept so that
+it shows when per-lane deskew works.
