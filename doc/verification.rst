@@ -156,7 +156,8 @@ listed below with the item they cover.
        a converter reset, the ramp test pattern on each converter's lanes, and the
        assumed converter timing on every transfer
    * - ``lane_skew_limit``
-     - lane-to-lane skew at the assumed limit (0.6 ns), of both signs on each converter
+     - skew of every data lane against its frame clock at the assumed limit (0.6 ns), of
+       both signs on each converter, with the assumed eye closure
    * - ``first_pass_fail``
      - a retrain whose first pass fails (frame clock inverted in one sample of 40 across
        the first eye search), within the training bound
