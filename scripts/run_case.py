@@ -342,15 +342,14 @@ def generate(case, name, directory):
     for address in POLLED + [CAPTURE["A"], CAPTURE["B"], WEIGHT_REFUSED, POINTING, OUTPUT_SHIFT, CONTROL]:
         script.read(run_us - 0.4, address)
 
-    # STATUS every 0.05 us and EVENTS every 0.1 us for 1.5 us after each converter disturbance, so the detection
-    # time of a loss is resolved finely enough for the specification's bound
+    # STATUS back to back (one read in three cycles) for about 1.5 us after each converter disturbance, then
+    # EVENTS, so the detection time of a loss is resolved finely enough for the specification's bound
     for event in case.get("events", []):
         if event["op"] in ("dco_stop", "fco_error", "lanes_idle") or (
                 event["op"] == "reset" and {"capture_a", "capture_b"} & set(event["domains"])):
-            for step in range(30):
-                script.read(event["at_us"] + 0.05 * step, STATUS)
-                if step % 2:
-                    script.read(event["at_us"] + 0.05 * step, EVENTS)
+            for step in range(50):
+                script.read(event["at_us"] + 0.01 * step, STATUS)
+            script.read(event["at_us"] + 0.5, EVENTS)
 
     pointing = list(config["pointing"])
     for number, event in enumerate(case.get("events", [])):
