@@ -25,6 +25,8 @@ UNIT_TESTS = [
     ("unit-output", ("beamformer", "weight_block", "output_", "frame_buffer", "crc32", "lvds_transmitter")),
     ("unit-control", ("control", "jtag_register_bridge")),
     ("unit-mac", ("rgmii_", "mac_")),
+    ("unit-host", ("host_protocol", "command_engine", "host_port", "bus_synchronizer")),
+    ("unit-snapshot", ("snapshot_buffer", "power_monitor")),
 ]
 
 
