@@ -56,10 +56,7 @@ module command_engine #(
   typedef enum logic [3:0] {
     IDLE,
     CHECK,
-    COPY_KEY,
-    COPY_HEADER,
-    COPY_ADDRESS,
-    COPY_DATA,
+    COPY,
     ANSWER,
     DRAIN,
     CACHE,
@@ -129,14 +126,28 @@ module command_engine #(
   logic [8:0]  response_count;
   logic [26:0] response_data_sum;
   logic [27:0] sum_accumulator;
+  logic [26:0] sum_term;
   logic [3:0]  sum_step;
 
   // command copy and answer
+  logic        copying;
+  logic        running;
+  logic [1:0]  lead_count;
   logic [8:0]  fetch_index;
-  logic [8:0]  send_index;
-  logic        word_valid;
-  logic        fetch;
-  logic        consume;
+  logic        issue;
+  logic        issue_lead;
+  logic        issued_all;
+  logic        stage_valid;
+  logic        stage_data;
+  logic        stage_last;
+  logic [35:0] stage_entry;
+  logic        push_valid;
+  logic        push_data;
+  logic        push_last;
+  logic [35:0] push_entry;
+  logic [31:0] push_word;
+  logic        answer_taken;
+  logic [35:0] answer_held;
   logic [7:0]  answer_result;
   logic [8:0]  answer_count;
   logic [26:0] answer_sum;
@@ -163,6 +174,7 @@ module command_engine #(
   logic        holding_off;
   logic [8:0]  carried_words;
   logic [8:0]  final_index;
+  logic        no_words;
 
   always_comb begin
     carried = 16'd0;
@@ -182,6 +194,7 @@ module command_engine #(
       holding_off <= 1'b1;
       carried_words <= '0;
       final_index <= '0;
+      no_words <= 1'b1;
     end else begin
       header_ok <= opcode >= 8'h01 && opcode <= 8'h08 && word_count <= 16'(MAXIMUM_WORDS)
                    && (opcode != OPCODE_ACTIVATE || word_count == 16'd0)
@@ -196,58 +209,53 @@ module command_engine #(
       holding_off <= hold_off_count != '0;
       carried_words <= carried[8:0];
       final_index <= carried[8:0] - 9'd1;
+      no_words <= carried[8:0] == 9'd0;
     end
 
   assign request_valid = header_ok && 18'(byte_count) == expected_length;
 
-  logic copying;
-  assign copying = state == COPY_KEY || state == COPY_HEADER || state == COPY_ADDRESS || state == COPY_DATA;
-  assign consume = state == COPY_DATA && word_valid && command_ready;
-  assign fetch = copying && fetch_index != carried_words && (!word_valid || consume);
+  // Entries pass through a queue of four, so command_ready drives only the
+  // queue pointers. An entry is issued two cycles before it is queued (the
+  // memory word is registered on the way), and only while the queue can take
+  // it even if nothing is written out meanwhile.
+  logic [3:0][35:0] queue;
+  logic [1:0]       queue_write_index;
+  logic [1:0]       queue_read_index;
+  logic [2:0]       queue_count;
+  logic             queue_pop;
+  logic [35:0]      queue_entry;
 
-  always_comb begin
-    command_entry = '0;
-    command_write = 1'b0;
-    case (state)
-      COPY_KEY: begin
-        command_entry = {1'b0, KIND_KEY, session, sequence_number};
-        command_write = command_ready;
-      end
-      COPY_HEADER: begin
-        command_entry = {1'b0, KIND_HEADER, opcode, 8'h00, word_count};
-        command_write = command_ready;
-      end
-      COPY_ADDRESS: begin
-        command_entry = {carried_words == 9'd0, KIND_ADDRESS, address};
-        command_write = command_ready;
-      end
-      COPY_DATA: begin
-        command_entry = {send_index == final_index, KIND_DATA, memory_read_data};
-        command_write = consume;
-      end
-      default: ;
-    endcase
-  end
+  assign issue_lead = lead_count != 2'd3;
+  assign issued_all = !issue_lead && fetch_index == carried_words;
+  assign issue = copying && !issued_all && 4'(queue_count) + 4'(stage_valid) + 4'(push_valid) <= 4'd3;
+  assign queue_entry = push_data ? {push_last, KIND_DATA, push_word} : push_entry;
+
+  assign command_write = queue_count != 3'd0;
+  assign command_entry = queue[queue_read_index];
+  assign queue_pop = command_write && command_ready;
+
+  always_ff @(posedge ethernet_clk)
+    if (push_valid)
+      queue[queue_write_index] <= queue_entry;
 
   // answers outside a command are stale and are discarded
   assign answer_read = answer_valid && !copying;
 
   // memory ports
-  logic [10:0] response_offset;
+  logic [8:0]  response_ahead;
   logic        request_word;
   logic        answer_word;
 
   assign request_word = state == IDLE && receiving && request_byte_valid && byte_count >= 11'd16
                         && byte_count[1:0] == 2'd3;
-  assign answer_word = state == ANSWER && answer_valid && answer_entry[34:32] != ANSWER_HEADER
+  assign answer_word = state == ANSWER && answer_taken && answer_held[34:32] != ANSWER_HEADER
                        && answer_count != 9'(MAXIMUM_WORDS);
   assign memory_write = request_word || answer_word;
   assign memory_write_address = state == IDLE ? {staging_half, byte_count[10:2] - 9'd4} : {staging_half, answer_count};
-  assign memory_write_data = state == IDLE ? {word_shift, request_byte} : answer_entry[31:0];
+  assign memory_write_data = state == IDLE ? {word_shift, request_byte} : answer_held[31:0];
 
-  assign response_offset = response_read_address - 11'd12;
-  assign memory_read = copying ? fetch : 1'b1;
-  assign memory_read_address = copying ? {staging_half, fetch_index} : {cache_half, response_offset[10:2]};
+  assign memory_read = copying ? issue && !issue_lead : 1'b1;
+  assign memory_read_address = copying ? {staging_half, fetch_index} : {cache_half, response_ahead};
 
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset) begin
@@ -281,12 +289,29 @@ module command_engine #(
       response_ip <= '0;
       response_port <= '0;
       response_sum <= '0;
+      response_length <= 11'd12;
       response_request <= 1'b0;
       sum_accumulator <= '0;
+      sum_term <= '0;
       sum_step <= '0;
+      copying <= 1'b0;
+      running <= 1'b0;
+      lead_count <= '0;
       fetch_index <= '0;
-      send_index <= '0;
-      word_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_data <= 1'b0;
+      stage_last <= 1'b0;
+      stage_entry <= '0;
+      push_valid <= 1'b0;
+      push_data <= 1'b0;
+      push_last <= 1'b0;
+      push_entry <= '0;
+      push_word <= '0;
+      queue_write_index <= '0;
+      queue_read_index <= '0;
+      queue_count <= '0;
+      answer_taken <= 1'b0;
+      answer_held <= '0;
       answer_result <= '0;
       answer_count <= '0;
       answer_sum <= '0;
@@ -327,22 +352,43 @@ module command_engine #(
         state <= CHECK;
       end
 
+      running <= crossing_running;
+      answer_taken <= answer_read;
+      answer_held <= answer_entry;
+      response_length <= 11'd12 + {response_count, 2'b00};
+
       sum_load <= answer_word;
-      sum_word <= answer_entry[31:0];
+      sum_word <= answer_held[31:0];
       half_valid <= sum_load;
       half_sum <= 17'(sum_word[31:16]) + 17'(sum_word[15:0]);
       if (half_valid)
         answer_sum <= answer_sum + 27'(half_sum);
 
-      // copy pipeline
-      if (fetch)
-        fetch_index <= fetch_index + 9'd1;
-      if (fetch)
-        word_valid <= 1'b1;
-      else if (consume)
-        word_valid <= 1'b0;
-      if (consume)
-        send_index <= send_index + 9'd1;
+      // copy pipeline: key, header and address, then the data words from the staging half
+      stage_valid <= issue;
+      if (issue) begin
+        stage_data <= !issue_lead;
+        stage_last <= fetch_index == final_index;
+        case (lead_count)
+          2'd0: stage_entry <= {1'b0, KIND_KEY, session, sequence_number};
+          2'd1: stage_entry <= {1'b0, KIND_HEADER, opcode, 8'h00, word_count};
+          default: stage_entry <= {no_words, KIND_ADDRESS, address};
+        endcase
+        if (issue_lead)
+          lead_count <= lead_count + 2'd1;
+        else
+          fetch_index <= fetch_index + 9'd1;
+      end
+      push_valid <= stage_valid;
+      push_data <= stage_data;
+      push_last <= stage_last;
+      push_entry <= stage_entry;
+      push_word <= memory_read_data;
+      if (push_valid)
+        queue_write_index <= queue_write_index + 2'd1;
+      if (queue_pop)
+        queue_read_index <= queue_read_index + 2'd1;
+      queue_count <= queue_count + 3'(push_valid) - 3'(queue_pop);
 
       case (state)
         IDLE: ;
@@ -357,9 +403,8 @@ module command_engine #(
           response_data_sum <= '0;
           sum_accumulator <= '0;
           sum_step <= '0;
+          lead_count <= '0;
           fetch_index <= '0;
-          send_index <= '0;
-          word_valid <= 1'b0;
           if (!datagram_good || holding_off)
             state <= IDLE;
           else if (short_datagram || !magic_ok)
@@ -375,43 +420,32 @@ module command_engine #(
             response_data_sum <= cache_sum;
             state <= PREPARE;
           end else if (!key_valid || !same_session || next_sequence) begin
-            if (crossing_running)
-              state <= COPY_KEY;
+            if (running) begin
+              copying <= 1'b1;
+              state <= COPY;
+            end
           end else begin
             response_result <= RESULT_REJECTED;
             state <= PREPARE;
           end
         end
 
-        COPY_KEY:
-          if (command_ready)
-            state <= COPY_HEADER;
-
-        COPY_HEADER:
-          if (command_ready)
-            state <= COPY_ADDRESS;
-
-        COPY_ADDRESS:
-          if (command_ready) begin
+        // the last entry has been written out
+        COPY:
+          if (issued_all && !stage_valid && !push_valid && queue_count == 3'd1 && queue_pop) begin
             answer_count <= '0;
             answer_sum <= '0;
-            if (carried_words == 9'd0)
-              state <= ANSWER;
-            else
-              state <= COPY_DATA;
+            copying <= 1'b0;
+            state <= ANSWER;
           end
 
-        COPY_DATA:
-          if (consume && send_index == final_index)
-            state <= ANSWER;
-
         ANSWER:
-          if (answer_valid) begin
-            if (answer_entry[34:32] == ANSWER_HEADER)
-              answer_result <= answer_entry[31:24];
+          if (answer_taken) begin
+            if (answer_held[34:32] == ANSWER_HEADER)
+              answer_result <= answer_held[31:24];
             else if (answer_count != 9'(MAXIMUM_WORDS))
               answer_count <= answer_count + 9'd1;
-            if (answer_entry[35]) begin
+            if (answer_held[35]) begin
               drain_count <= '0;
               state <= DRAIN;
             end
@@ -439,22 +473,28 @@ module command_engine #(
           state <= PREPARE;
         end
 
+        // each term is registered a step before it is added
         PREPARE: begin
           sum_step <= sum_step + 4'd1;
           case (sum_step)
-            4'd0: sum_accumulator <= sum_accumulator + 28'(MAGIC);
-            4'd1: sum_accumulator <= sum_accumulator + 28'(response_session);
-            4'd2: sum_accumulator <= sum_accumulator + 28'(response_sequence);
-            4'd3: sum_accumulator <= sum_accumulator + 28'({response_opcode, response_result});
-            4'd4: sum_accumulator <= sum_accumulator + 28'(response_expected);
-            4'd5: sum_accumulator <= sum_accumulator + 28'(response_count);
-            4'd6: sum_accumulator <= sum_accumulator + 28'(response_data_sum);
-            4'd7: sum_accumulator <= 28'(sum_accumulator[15:0]) + 28'(sum_accumulator[27:16]);
-            default: begin
+            4'd0: sum_term <= 27'(MAGIC);
+            4'd1: sum_term <= 27'(response_session);
+            4'd2: sum_term <= 27'(response_sequence);
+            4'd3: sum_term <= 27'({response_opcode, response_result});
+            4'd4: sum_term <= 27'(response_expected);
+            4'd5: sum_term <= 27'(response_count);
+            4'd6: sum_term <= response_data_sum;
+            default: sum_term <= '0;
+          endcase
+          case (sum_step)
+            4'd0: ;
+            4'd8: sum_accumulator <= 28'(sum_accumulator[15:0]) + 28'(sum_accumulator[27:16]);
+            4'd9: begin
               response_sum <= sum_accumulator[15:0] + 16'(sum_accumulator[16]);
               response_request <= 1'b1;
               state <= SEND;
             end
+            default: sum_accumulator <= sum_accumulator + 28'(sum_term);
           endcase
         end
 
@@ -468,43 +508,46 @@ module command_engine #(
           state <= IDLE;
       endcase
 
-      // a reset of the crossing drops the command in flight
-      if (!crossing_running && (copying || state == ANSWER))
+      // a reset of the crossing drops the command in flight and empties the queue
+      if (!running && (copying || state == ANSWER)) begin
+        copying <= 1'b0;
+        stage_valid <= 1'b0;
+        push_valid <= 1'b0;
+        queue_write_index <= '0;
+        queue_read_index <= '0;
+        queue_count <= '0;
         state <= IDLE;
+      end
     end
 
-  assign response_length = 11'd12 + {response_count, 2'b00};
+  // Response bytes come two cycles after their address. The transmitter reads
+  // one byte per cycle in order, so the memory is read two bytes ahead of the
+  // address and its word is registered before the byte is chosen.
+  logic [10:0] response_address;
+  logic [31:0] response_word;
+  logic [7:0]  header_byte;
 
-  // response bytes, one cycle after the address
-  logic       response_header;
-  logic [1:0] response_byte;
-  logic [7:0] header_byte;
+  // 16 bytes with the first in the top element, so that the inverted address indexes them
+  logic [15:0][7:0] header_bytes;
+
+  assign header_bytes = {MAGIC, response_session, response_sequence, response_opcode, response_result,
+                         response_expected, 8'(response_count >> 8), response_count[7:0], 32'd0};
+  assign header_byte = header_bytes[~response_address[3:0]];
 
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset) begin
-      response_header <= 1'b1;
-      response_byte <= '0;
-      header_byte <= '0;
+      response_ahead <= '0;
+      response_address <= '0;
+      response_word <= '0;
+      response_read_data <= '0;
     end else begin
-      response_header <= response_read_address < 11'd12;
-      response_byte <= response_offset[1:0];
-      case (response_read_address[3:0])
-        4'd0:  header_byte <= MAGIC[15:8];
-        4'd1:  header_byte <= MAGIC[7:0];
-        4'd2:  header_byte <= response_session[15:8];
-        4'd3:  header_byte <= response_session[7:0];
-        4'd4:  header_byte <= response_sequence[15:8];
-        4'd5:  header_byte <= response_sequence[7:0];
-        4'd6:  header_byte <= response_opcode;
-        4'd7:  header_byte <= response_result;
-        4'd8:  header_byte <= response_expected[15:8];
-        4'd9:  header_byte <= response_expected[7:0];
-        4'd10: header_byte <= 8'(response_count >> 8);
-        4'd11: header_byte <= response_count[7:0];
-        default: header_byte <= 8'h00;
-      endcase
+      response_ahead <= 9'((response_read_address - 11'd10) >> 2);
+      response_address <= response_read_address;
+      response_word <= memory_read_data;
+      if (response_address < 11'd12)
+        response_read_data <= header_byte;
+      else
+        response_read_data <= response_word[8 * (3 - 32'(response_address[1:0])) +: 8];
     end
-
-  assign response_read_data = response_header ? header_byte : memory_read_data[8 * (3 - 32'(response_byte)) +: 8];
 
 endmodule

@@ -153,6 +153,11 @@ module host_protocol #(
   logic limit_inside;
   logic frame_long;
 
+  // early ends of the read, applied a cycle after the byte that decides them
+  logic stop_destination;
+  logic stop_arp;
+  logic stop_type;
+
   // decision flags, registered in RX_FLAGS
   logic ipv4_ok;
   logic arp_ok;
@@ -183,6 +188,9 @@ module host_protocol #(
       command_port <= 1'b0;
       destination_ok <= 1'b0;
       fetch_end <= '0;
+      stop_destination <= 1'b0;
+      stop_arp <= 1'b0;
+      stop_type <= 1'b0;
       reading <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_offset <= '0;
@@ -243,6 +251,9 @@ module host_protocol #(
       count_ipv4 <= 1'b0;
       count_protocol <= 1'b0;
       count_udp <= 1'b0;
+      stop_destination <= 1'b0;
+      stop_arp <= 1'b0;
+      stop_type <= 1'b0;
 
       // fetch
       fetch_valid <= reading;
@@ -326,16 +337,11 @@ module host_protocol #(
           payload_sum <= payload_sum + (offset[0] ? 27'(data) : 27'({data, 8'h00}));
 
         // read no further than the frame needs
-        if (near && offset == 6'd5 && !(destination_own && data == host_mac[7:0])
-            && !(destination_broadcast && data == 8'hFF))
-          fetch_end <= 11'd6;
-        if (near && offset == 6'd13) begin
-          if ({ethertype[7:0], data} == ETHERTYPE_ARP) begin
-            if (frame_long)
-              fetch_end <= 11'd42;
-          end else if ({ethertype[7:0], data} != ETHERTYPE_IPV4)
-            fetch_end <= 11'd14;
-        end
+        stop_destination <= near && offset == 6'd5 && !(destination_own && data == host_mac[7:0])
+                            && !(destination_broadcast && data == 8'hFF);
+        stop_arp <= near && offset == 6'd13 && {ethertype[7:0], data} == ETHERTYPE_ARP && frame_long;
+        stop_type <= near && offset == 6'd13 && {ethertype[7:0], data} != ETHERTYPE_ARP
+                     && {ethertype[7:0], data} != ETHERTYPE_IPV4;
         if (near && offset == 6'd20 && ethertype == ETHERTYPE_IPV4 && limit_inside)
           fetch_end <= ip_limit[10:0];
 
@@ -349,6 +355,13 @@ module host_protocol #(
           request_byte <= data;
         end
       end
+
+      if (stop_destination)
+        fetch_end <= 11'd6;
+      if (stop_arp)
+        fetch_end <= 11'd42;
+      if (stop_type)
+        fetch_end <= 11'd14;
 
       case (rx_state)
         RX_IDLE:
@@ -662,6 +675,8 @@ module host_protocol #(
 
   logic [7:0] header_byte;
   logic [7:0] header_byte_q;
+  logic [7:0] received_byte;
+  logic [10:0] tx_ahead;
   byte_source_t byte_source;
   logic [15:0] udp_checksum_sent;
 
@@ -686,12 +701,20 @@ module host_protocol #(
   assign header_byte = tx_read_address >= 11'd42 ? 8'h00
                        : tx_source == SOURCE_ARP ? arp_frame[header_index] : ip_frame[header_index];
 
+  // The transmitter reads one byte per cycle in order, so the echo payload and
+  // the response are read two bytes ahead and reach tx_read_data from registers.
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset) begin
       header_byte_q <= '0;
+      received_byte <= '0;
+      tx_ahead <= '0;
+      response_read_address <= '0;
       byte_source <= BYTE_HEADER;
     end else begin
       header_byte_q <= header_byte;
+      received_byte <= rx_read_data;
+      tx_ahead <= tx_read_address + 11'd2;
+      response_read_address <= tx_read_address - 11'd40;
       if (tx_source == SOURCE_ICMP && tx_read_address >= 11'd38)
         byte_source <= BYTE_RECEIVED;
       else if (tx_source == SOURCE_UDP && tx_read_address >= 11'd42)
@@ -702,12 +725,11 @@ module host_protocol #(
 
   always_comb
     case (byte_source)
-      BYTE_RECEIVED: tx_read_data = rx_read_data;
+      BYTE_RECEIVED: tx_read_data = received_byte;
       BYTE_RESPONSE: tx_read_data = response_read_data;
       default:       tx_read_data = header_byte_q;
     endcase
 
-  assign rx_read_address = tx_state == TX_SEND && tx_source == SOURCE_ICMP ? tx_read_address : read_address;
-  assign response_read_address = tx_read_address - 11'd42;
+  assign rx_read_address = tx_state == TX_SEND && tx_source == SOURCE_ICMP ? tx_ahead : read_address;
 
 endmodule
