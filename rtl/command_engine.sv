@@ -136,6 +136,8 @@ module command_engine #(
   logic [8:0]  fetch_index;
   logic        issue;
   logic        issue_lead;
+  logic        issue_final;
+  logic        issue_more;
   logic        issued_all;
   logic        stage_valid;
   logic        stage_data;
@@ -172,7 +174,6 @@ module command_engine #(
   logic        magic_ok;
   logic        short_datagram;
   logic        holding_off;
-  logic [8:0]  carried_words;
   logic [8:0]  final_index;
   logic        no_words;
 
@@ -192,7 +193,6 @@ module command_engine #(
       magic_ok <= 1'b0;
       short_datagram <= 1'b1;
       holding_off <= 1'b1;
-      carried_words <= '0;
       final_index <= '0;
       no_words <= 1'b1;
     end else begin
@@ -207,7 +207,6 @@ module command_engine #(
       magic_ok <= magic == MAGIC;
       short_datagram <= byte_count < 11'd16;
       holding_off <= hold_off_count != '0;
-      carried_words <= carried[8:0];
       final_index <= carried[8:0] - 9'd1;
       no_words <= carried[8:0] == 9'd0;
     end
@@ -226,8 +225,9 @@ module command_engine #(
   logic [35:0]      queue_entry;
 
   assign issue_lead = lead_count != 2'd3;
-  assign issued_all = !issue_lead && fetch_index == carried_words;
-  assign issue = copying && !issued_all && 4'(queue_count) + 4'(stage_valid) + 4'(push_valid) <= 4'd3;
+  assign issued_all = !issue_more;
+  assign issue_final = issue_lead ? lead_count == 2'd2 && no_words : fetch_index == final_index;
+  assign issue = copying && issue_more && 4'(queue_count) + 4'(stage_valid) + 4'(push_valid) <= 4'd3;
   assign queue_entry = push_data ? {push_last, KIND_DATA, push_word} : push_entry;
 
   assign command_write = queue_count != 3'd0;
@@ -298,6 +298,7 @@ module command_engine #(
       running <= 1'b0;
       lead_count <= '0;
       fetch_index <= '0;
+      issue_more <= 1'b0;
       stage_valid <= 1'b0;
       stage_data <= 1'b0;
       stage_last <= 1'b0;
@@ -368,7 +369,8 @@ module command_engine #(
       stage_valid <= issue;
       if (issue) begin
         stage_data <= !issue_lead;
-        stage_last <= fetch_index == final_index;
+        stage_last <= issue_final;
+        issue_more <= !issue_final;
         case (lead_count)
           2'd0: stage_entry <= {1'b0, KIND_KEY, session, sequence_number};
           2'd1: stage_entry <= {1'b0, KIND_HEADER, opcode, 8'h00, word_count};
@@ -405,6 +407,7 @@ module command_engine #(
           sum_step <= '0;
           lead_count <= '0;
           fetch_index <= '0;
+          issue_more <= 1'b1;
           if (!datagram_good || holding_off)
             state <= IDLE;
           else if (short_datagram || !magic_ok)

@@ -106,6 +106,12 @@ module host_protocol #(
   logic        in_ip_payload;
   logic        near;
 
+  // offset ranges, registered with the offset
+  logic        in_header;
+  logic        in_addresses;
+  logic        past_udp_header;
+  logic        past_request_start;
+
   // parsed fields
   logic        destination_own;
   logic        destination_broadcast;
@@ -176,6 +182,10 @@ module host_protocol #(
       read_next <= 11'd1;
       in_ip_payload <= 1'b0;
       near <= 1'b0;
+      in_header <= 1'b0;
+      in_addresses <= 1'b0;
+      past_udp_header <= 1'b0;
+      past_request_start <= 1'b0;
       limit_inside <= 1'b0;
       transport_ok <= 1'b0;
       udp_start_ok <= 1'b0;
@@ -263,6 +273,10 @@ module host_protocol #(
       data <= rx_read_data;
       in_ip_payload <= 17'(fetch_offset) < ip_limit;
       near <= fetch_offset < 11'd64;
+      in_header <= fetch_offset >= 11'd14 && fetch_offset < 11'd34;
+      in_addresses <= fetch_offset >= 11'd26 && fetch_offset < 11'd38;
+      past_udp_header <= fetch_offset >= 11'd38;
+      past_request_start <= fetch_offset >= 11'd42;
       limit_inside <= ip_limit < 17'(frame_length);
       transport_ok <= ethertype == ETHERTYPE_IPV4 && ip_format_ok && fragment_ok && total_length >= 16'd28
                       && ip_limit <= 17'(frame_length) && ip_destination_own;
@@ -329,11 +343,11 @@ module host_protocol #(
           udp_checksum <= {udp_checksum[7:0], data};
 
         // sums, high byte on even offsets
-        if (near && offset >= 6'd14 && offset < 6'd34)
+        if (in_header)
           header_sum <= header_sum + (offset[0] ? 21'(data) : 21'({data, 8'h00}));
-        if (near && offset >= 6'd26 && offset < 6'd38)
+        if (in_addresses)
           address_sum <= address_sum + (offset[0] ? 21'(data) : 21'({data, 8'h00}));
-        if ((!near || offset >= 6'd38) && in_ip_payload)
+        if (past_udp_header && in_ip_payload)
           payload_sum <= payload_sum + (offset[0] ? 27'(data) : 27'({data, 8'h00}));
 
         // read no further than the frame needs
@@ -350,7 +364,7 @@ module host_protocol #(
           streaming <= 1'b1;
           request_start <= 1'b1;
         end
-        if (streaming && (!near || offset >= 6'd42) && in_ip_payload) begin
+        if (streaming && past_request_start && in_ip_payload) begin
           request_byte_valid <= 1'b1;
           request_byte <= data;
         end
@@ -695,22 +709,39 @@ module host_protocol #(
   assign ip_frame = {tx_peer_mac, host_mac, 16'h0800, 8'h45, 8'h00, tx_total_length, 16'h0000, 16'h4000, 8'd64,
                      tx_protocol, tx_ip_checksum, host_ip, tx_peer_ip, transport_header, 176'd0};
 
-  logic [5:0] header_index;
+  // The header byte is chosen in two registered steps from the address two
+  // bytes ahead, first one byte of each group of eight and then the group.
+  // That address is right from byte 2 on. Bytes 0 and 1 follow an address
+  // held at zero before the frame, so they are taken from the address itself,
+  // whose bits above 5 are left out because no header byte lies past 41.
+  logic [63:0][7:0] header_frame;
+  logic [7:0][7:0]  header_group;
+  logic [2:0]       group_index;
+  logic             header_past;
+  logic [7:0]       header_ahead;
 
-  assign header_index = ~tx_read_address[5:0];
-  assign header_byte = tx_read_address >= 11'd42 ? 8'h00
-                       : tx_source == SOURCE_ARP ? arp_frame[header_index] : ip_frame[header_index];
+  assign header_frame = tx_source == SOURCE_ARP ? arp_frame : ip_frame;
+  assign header_ahead = header_past ? 8'h00 : header_group[group_index];
+  assign header_byte = tx_read_address[5:1] != 5'd0 ? header_ahead
+                       : tx_read_address[0] ? tx_peer_mac[39:32] : tx_peer_mac[47:40];
 
   // The transmitter reads one byte per cycle in order, so the echo payload and
   // the response are read two bytes ahead and reach tx_read_data from registers.
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset) begin
+      header_group <= '0;
+      group_index <= '0;
+      header_past <= 1'b0;
       header_byte_q <= '0;
       received_byte <= '0;
       tx_ahead <= '0;
       response_read_address <= '0;
       byte_source <= BYTE_HEADER;
     end else begin
+      for (int group = 0; group < 8; group++)
+        header_group[group] <= header_frame[{3'(group), ~tx_ahead[2:0]}];
+      group_index <= ~tx_ahead[5:3];
+      header_past <= tx_ahead >= 11'd42;
       header_byte_q <= header_byte;
       received_byte <= rx_read_data;
       tx_ahead <= tx_read_address + 11'd2;
