@@ -61,6 +61,7 @@ ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133
 	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133
 	FILES=$(CURDIR)/tb/unit/mac/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh mac_layer 167
+	FILES=$(CURDIR)/tb/unit/host/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_port 167
 
 # every result from the committed files
 release: lint refmodel sim ooc pnr-seeds model

@@ -500,6 +500,14 @@ bytes. ``rgmii_transmitter`` registers ``txd_byte`` and ``tx_enable`` and
 sends them through ODDRX1F cells, the low nibble while TXC is high, so a byte
 reaches the pins two cycles after it appears on ``txd_byte``.
 
+The source in the image, ``host_protocol``, relies on the addresses of a frame
+rising by one per cycle once they leave zero. It reads the echo payload from
+the receive buffer and the response bytes from ``command_engine`` two bytes
+ahead of ``tx_read_address`` and registers them, so ``tx_read_data`` is a
+multiplexer of registers and no memory output reaches the transmitter in the
+same cycle. Header bytes 0 and 1 are taken from ``tx_read_address`` itself,
+because the address rests at zero before a frame.
+
 Resets
 ~~~~~~
 

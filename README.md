@@ -34,7 +34,7 @@ weights, and the beams leave on ten LVDS pairs.
 | `make sim` | every top-level case in `tests/cases/` |
 | `make synth`, `make pack`, `make pnr` | synthesis, pack only, full place and route on the committed seed |
 | `make pnr-seeds` | place and route on the committed seed and seeds 2 to 4 side by side |
-| `make ooc` | out-of-context timing of the filterbank, DFT and beamformer |
+| `make ooc` | out-of-context timing of the filterbank, DFT, beamformer, MAC layer and host port |
 | `make model` | Murphi models (outside CI); installs Debian's rumur if it is missing |
 | `make release` | every result above from the committed files |
 
@@ -64,7 +64,7 @@ CI was run on commit f98fbcd.
 | Every clock met on the committed seed, hold too | met on seed 1: array 112.91 MHz, capture 219.73 and 214.92 MHz, output 175.72 MHz, JTAG 222.57 MHz, no hold violation, bitstream packed | `runs/2026-12-21-seeds-d31f772` |
 | The same on at least one of three other seeds | met on seed 3 (array 100.16 MHz); seeds 2 and 4 miss the array clock at 98.62 and 97.41 MHz | `runs/2026-12-21-seeds-d31f772` |
 | Clock crossings listed, synchronized and bounded in the routed delays | met on seed 1: 332 crossing paths classified, each within its class bound | `flow/crossing_paths.py`, clock and reset plan |
-| Out-of-context timing a third above the clock | met for the filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); not met on every seed for the capture path: per-lane training 200.04, 195.66 and 207.86 MHz (target 200 MHz), crossing array side 146.37, 135.76 and 126.45 MHz (target 133 MHz) on seeds 1 to 3 | `runs/2026-12-21-out-of-context`, `runs/2026-12-21-lane-training` |
+| Out-of-context timing a third above the clock | met for the filterbank 157.48 MHz, DFT 152.25 MHz, beamformer 147.3 to 171.3 MHz (target 133 MHz); not met on every seed for the capture path: per-lane training 200.04, 195.66 and 207.86 MHz (target 200 MHz), crossing array side 146.37, 135.76 and 126.45 MHz (target 133 MHz) on seeds 1 to 3; met for the host port, `ethernet_clk` 180.15 and 179.89 MHz on seeds 1 and 2 (target 167 MHz) | `runs/2026-12-21-out-of-context`, `runs/2026-12-21-lane-training`, `runs/2026-12-21-host-out-of-context` |
 | Every port with pin and I/O standard | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Protocol models | met: command protocol 2,012,790 states in 42.8 s, bank activation 4,602,296 states in 57.5 s, no violation; 11 mutants caught | `make model`, protocol models document |
 | CI | met: 18 passed, 0 failed, about 4 minutes on 15 cores | `make ci` |
