@@ -2,7 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-again later by reading the plan and the requirements. Each row gives a failing
+again later by reading the plan and the requirements. The plan of the host
+port, the Ethernet to array crossing, the snapshot buffer, the power monitor
+and the converter SPI engine was reviewed in the same way before their
+testbenches ran (DR-24 to DR-31), and a reading of the converter port and the
+top-level checker gave DR-17 to DR-23. Each row gives a failing
 case that the review showed, its severity, the fix now in the design and the
 test or run that covers it. Where a test is still missing, the last column
 says so. The cases are in ``tests/cases`` and run in the top-level testbench,
@@ -175,5 +179,73 @@ and the models are the protocol models.
        match, and the first request of a new session is new.
      - command protocol model (mutant ``sequence_only`` caught, cases
        ``command_protocol_sequence_only`` and
-       ``command_protocol_restart_without_wait``); the host port testbench is
-       open
+       ``command_protocol_restart_without_wait``) and the top-level case
+       ``host_protocol``, which runs every command protocol counterexample
+       through the RGMII pins and restarts the host with its last sequence
+       number
+   * - DR-17
+     - high
+     - Every DELAYF of a converter took the tap found on the frame clock, so
+       nothing was deskewed between lanes. With each data lane 0.6 ns from
+       its frame clock (the assumed limit, both signs) and 0.6 ns of eye
+       closure, all 528 frames with valid elements carried bit errors while
+       marked valid.
+     - Each lane trains its own delay against the converter's ramp test
+       pattern, which training sets through the converter SPI engine, and
+       takes the eye whose centre is nearest the frame clock's. The assumed
+       skew and the margins are in the Specification, section Lane
+       training.
+     - case ``lane_skew_limit`` (failing on the shared tap, recorded in
+       runs/2026-12-21-lane-skew-limit), capture unit testbench
+   * - DR-18
+     - medium
+     - A retrain whose first pass fails took about 283 us against the
+       250 us training bound.
+     - The budget is derived again for two passes: detection 0.70 us,
+       divider restart 2.75 us, two passes 279.54 us, sync wait 656.00 us and
+       refill 1.28 us, 940.27 us in all.
+     - cases ``first_pass_fail`` (frame clock errors through the first pass)
+       and ``first_pass_no_ramp`` (the converter ignores the first test
+       pattern write)
+   * - DR-19
+     - high
+     - A write edge drifting across the held capture phase past the guard
+       band made the converter realign one sample off, marked valid (576
+       frames wrong).
+     - The crossing tracks on which side of the held sampling instant the
+       nearest write edge lies. A change of side holds the converter
+       unaligned (TRAINING bit 13) until CAPTURE is written with another
+       value or the image is powered on again.
+     - case ``drift_past_phase``, capture unit testbench
+   * - DR-20
+     - medium
+     - The checker did not itself check the detection and training bounds,
+       so a shorter training could make a case weaker without a failure.
+     - The checker reads both bounds from the Specification's retrain
+       table, checks every loss, and requires the rejoin on the first sync
+       pulse after the lock (or the pulse a case names).
+     - checker self-test faults ``detection``, ``training``,
+       ``short_training`` and ``rejoin_pulse``
+   * - DR-21
+     - low
+     - The activation check failed before a late first epoch, so cases set
+       their first sync pulse early.
+     - The check allows the activation to wait for the first epoch.
+     - case ``late_epoch``, checker self-test fault ``activation_pending``
+   * - DR-22
+     - low
+     - The ramp pattern check was tested only in its unit testbench.
+     - A top-level case runs the check with a clean ramp and planted errors
+       on one element of each converter.
+     - case ``pattern_check``
+   * - DR-23
+     - medium
+     - The capture phase and sample offset were derived with ideal clock
+       trees.
+     - Derived again with the routed delays of the committed seed's run of
+       commit d31f772 added to the board figures. The margins to the nearest
+       write are 1.88 ns (A) and 2.08 ns (B), so the constants stay. nextpnr
+       gives the clock trees, ECLKSYNCB, CLKDIVF, DCCA and PLL zero delay,
+       so the derivation is partial.
+     - Clock and reset plan, section Capture phase margin; open for the
+       clock network delays
