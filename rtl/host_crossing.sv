@@ -239,34 +239,50 @@ module host_crossing (
     end
 
   // answer read
-  logic     answer_head_valid;
-  logic     answer_pop;
-  logic     answer_read_enable;
-  pointer_t answer_read_pointer;
+  // The memory output is registered again in the fabric before it leaves, because
+  // the block's clock to output delay alone is over half a period.
+  logic        answer_memory_valid;
+  logic [35:0] answer_memory_data;
+  logic        answer_head_valid;
+  logic        answer_pop;
+  logic        answer_move;
+  logic        answer_read_enable;
+  pointer_t    answer_read_pointer;
 
   assign answer_valid = ethernet_running && !ethernet_reset && answer_head_valid;
   assign answer_pop = answer_read && ethernet_running && answer_head_valid;
+  assign answer_move = answer_memory_valid && (!answer_head_valid || answer_pop);
   assign answer_read_enable = ethernet_running && answer_write_seen != answer_read_pointer &&
-                              (!answer_head_valid || answer_pop);
+                              (!answer_memory_valid || answer_move);
 
   always_ff @(posedge ethernet_clk)
     if (answer_read_enable)
-      answer_entry <= answer_memory[answer_read_pointer[ADDRESS_WIDTH-1:0]];
+      answer_memory_data <= answer_memory[answer_read_pointer[ADDRESS_WIDTH-1:0]];
+
+  always_ff @(posedge ethernet_clk)
+    if (answer_move)
+      answer_entry <= answer_memory_data;
 
   always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
     if (ethernet_power_on) begin
+      answer_memory_valid <= 1'b0;
       answer_head_valid <= 1'b0;
       answer_read_pointer <= '0;
       answer_read_gray <= '0;
     end else if (ethernet_clear) begin
+      answer_memory_valid <= 1'b0;
       answer_head_valid <= 1'b0;
       answer_read_pointer <= '0;
       answer_read_gray <= '0;
     end else begin
       if (answer_read_enable) begin
-        answer_head_valid <= 1'b1;
+        answer_memory_valid <= 1'b1;
         answer_read_pointer <= answer_read_pointer + 1'b1;
-      end else if (answer_pop)
+      end else if (answer_move)
+        answer_memory_valid <= 1'b0;
+      if (answer_move)
+        answer_head_valid <= 1'b1;
+      else if (answer_pop)
         answer_head_valid <= 1'b0;
       answer_read_gray <= to_gray(answer_read_pointer);
     end
@@ -377,30 +393,40 @@ module host_crossing (
   // command read
   // Entries are offered only once the last entry of their command has been
   // written, so the executor never waits for the ethernet side in a command.
-  logic     command_head_valid;
-  logic     command_open;
-  logic     command_pop;
-  logic     command_read_enable;
-  pointer_t command_read_pointer;
-  pointer_t commands_taken;
+  logic        command_memory_valid;
+  logic [35:0] command_memory_data;
+  logic        command_head_valid;
+  logic        command_open;
+  logic        command_pop;
+  logic        command_move;
+  logic        command_read_enable;
+  pointer_t    command_read_pointer;
+  pointer_t    commands_taken;
 
   assign command_valid = array_open && command_head_valid && (command_open || command_count_seen != commands_taken);
   assign command_pop = command_read && command_valid;
+  assign command_move = command_memory_valid && (!command_head_valid || command_pop);
   assign command_read_enable = array_active && command_write_seen != command_read_pointer &&
-                               (!command_head_valid || command_pop);
+                               (!command_memory_valid || command_move);
 
   always_ff @(posedge array_clk)
     if (command_read_enable)
-      command_head <= command_memory[command_read_pointer[ADDRESS_WIDTH-1:0]];
+      command_memory_data <= command_memory[command_read_pointer[ADDRESS_WIDTH-1:0]];
+
+  always_ff @(posedge array_clk)
+    if (command_move)
+      command_head <= command_memory_data;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
+      command_memory_valid <= 1'b0;
       command_head_valid <= 1'b0;
       command_open <= 1'b0;
       command_read_pointer <= '0;
       commands_taken <= '0;
       command_read_gray <= '0;
     end else if (array_clear) begin
+      command_memory_valid <= 1'b0;
       command_head_valid <= 1'b0;
       command_open <= 1'b0;
       command_read_pointer <= '0;
@@ -408,9 +434,13 @@ module host_crossing (
       command_read_gray <= '0;
     end else begin
       if (command_read_enable) begin
-        command_head_valid <= 1'b1;
+        command_memory_valid <= 1'b1;
         command_read_pointer <= command_read_pointer + 1'b1;
-      end else if (command_pop)
+      end else if (command_move)
+        command_memory_valid <= 1'b0;
+      if (command_move)
+        command_head_valid <= 1'b1;
+      else if (command_pop)
         command_head_valid <= 1'b0;
       if (command_pop) begin
         command_open <= !command_head[35];

@@ -100,7 +100,8 @@ module host_executor (
     ARM_WAIT,
     READ_HEADER,
     READ,
-    FINISH
+    FINISH,
+    CHECK
   } state_t;
 
   typedef enum logic [1:0] {
@@ -110,15 +111,15 @@ module host_executor (
     SOURCE_POWER
   } source_t;
 
-  function automatic logic [15:0] status_address(input logic [15:0] word);
+  function automatic logic [15:0] status_address(input logic [3:0] word);
     case (word)
-      16'd0:   return 16'h002;
-      16'd1:   return 16'h003;
-      16'd2:   return 16'h034;
-      16'd3:   return 16'h035;
-      16'd4:   return 16'h033;
-      16'd5:   return 16'h005;
-      default: return 16'h054 + (word - 16'd6);
+      4'd0:    return 16'h002;
+      4'd1:    return 16'h003;
+      4'd2:    return 16'h034;
+      4'd3:    return 16'h035;
+      4'd4:    return 16'h033;
+      4'd5:    return 16'h005;
+      default: return 16'h04E + {12'd0, word};
     endcase
   endfunction
 
@@ -132,8 +133,15 @@ module host_executor (
   logic        bad;
   logic        refused;
   logic        replay;
-  logic [15:0] index;
-  logic [15:0] returned;
+  logic        plan_accepted;
+  logic        count_zero;
+  logic        count_one;
+  logic [15:0] words_left;
+  logic        words_done;
+  logic        words_final;
+  logic [15:0] returns_left;
+  logic        returns_final;
+  logic [3:0]  status_word;
   logic [15:0] register_address;
   logic [31:0] read_word_next;
   logic [13:0] weight_index;
@@ -148,6 +156,13 @@ module host_executor (
 
   assign key_match = key_valid && stored_key == command_key;
   assign key_take = state == PLAN && !bad && !crossing_clear;
+
+  // Counts run down, with their last steps decoded a cycle ahead, so that no
+  // 16-bit compare sits in front of the entry and request enables.
+  logic [15:0] words_next;
+  logic        words_step;
+
+  assign words_next = words_left - 16'd1;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -185,18 +200,20 @@ module host_executor (
 
   // answer queue
   // Read data returns two cycles after its request, so a read is issued only
-  // while the queue has room for it and for every read still in flight.
+  // while the queue has room for it and for every read still in flight. space
+  // counts the entries neither queued nor reserved by a read in flight.
   logic [3:0][35:0] queue;
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
   logic [2:0]       queue_count;
-  logic [2:0]       reserved;
+  logic [2:0]       space;
+  logic             space_take;
   logic             room;
   logic             queue_pop;
   logic             push;
   logic [35:0]      push_entry;
 
-  assign room = {1'b0, queue_count} + {1'b0, reserved} < {1'b0, QUEUE_DEPTH};
+  assign room = space != 3'd0;
   assign answer_write = queue_count != 3'd0;
   assign answer_entry = queue[queue_head];
   assign queue_pop = answer_write && answer_ready;
@@ -223,8 +240,9 @@ module host_executor (
                        pipe_zero[2] ? '0 :
                        source == SOURCE_SNAPSHOT ? snapshot_read_data : power_read_data;
 
-  assign issue = state == READ && index != word_count && room &&
+  assign issue = state == READ && !words_done && room &&
                  (request_free || source == SOURCE_SNAPSHOT || source == SOURCE_POWER);
+  assign space_take = issue || (push && state != READ);
 
   always_comb begin
     push = 1'b0;
@@ -233,12 +251,12 @@ module host_executor (
       READ_HEADER:
         if (room) begin
           push = 1'b1;
-          push_entry = {word_count == 16'd0, ANSWER_HEADER, replay ? RESULT_REPLAYED : RESULT_DONE, 8'd0, word_count};
+          push_entry = {count_zero, ANSWER_HEADER, replay ? RESULT_REPLAYED : RESULT_DONE, 8'd0, word_count};
         end
       READ:
         if (return_strobe) begin
           push = 1'b1;
-          push_entry = {returned == word_count - 16'd1, ANSWER_DATA, return_data};
+          push_entry = {returns_final, ANSWER_DATA, return_data};
         end
       FINISH:
         if (room) begin
@@ -262,6 +280,9 @@ module host_executor (
         command_read = 1'b0;
     endcase
 
+  assign words_step = issue || (command_read && (state == REGISTER_WRITE || state == ARM_TRIGGER ||
+                                                  state == WEIGHT_WRITE));
+
   logic [2:0]  head_kind;
   logic        head_last;
   logic [31:0] head_data;
@@ -270,7 +291,7 @@ module host_executor (
   assign head_kind = command_head[34:32];
   assign head_last = command_head[35];
   assign head_data = command_head[31:0];
-  assign data_fits = index < word_count && head_kind == KIND_DATA;
+  assign data_fits = !words_done && head_kind == KIND_DATA;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
@@ -284,8 +305,15 @@ module host_executor (
       bad <= 1'b0;
       refused <= 1'b0;
       replay <= 1'b0;
-      index <= '0;
-      returned <= '0;
+      plan_accepted <= 1'b0;
+      count_zero <= 1'b0;
+      count_one <= 1'b0;
+      words_left <= '0;
+      words_done <= 1'b1;
+      words_final <= 1'b0;
+      returns_left <= '0;
+      returns_final <= 1'b0;
+      status_word <= '0;
       register_address <= '0;
       read_word_next <= '0;
       weight_index <= '0;
@@ -295,7 +323,7 @@ module host_executor (
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      reserved <= '0;
+      space <= QUEUE_DEPTH;
       pipe_valid <= '0;
       pipe_zero <= '0;
       host_request <= 1'b0;
@@ -328,7 +356,7 @@ module host_executor (
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      reserved <= '0;
+      space <= QUEUE_DEPTH;
       pipe_valid <= '0;
       host_request <= 1'b0;
       replay_command <= 1'b0;
@@ -356,6 +384,14 @@ module host_executor (
       if (queue_pop)
         queue_head <= queue_head + 2'd1;
       queue_count <= queue_count + {2'd0, push} - {2'd0, queue_pop};
+      space <= space - {2'd0, space_take} + {2'd0, queue_pop};
+
+      // data words consumed or reads issued
+      if (words_step && !words_done) begin
+        words_left <= words_next;
+        words_done <= words_final;
+        words_final <= words_left == 16'd2;
+      end
 
       // snapshot and power read pipeline
       pipe_valid <= {pipe_valid[1:0], 1'b0};
@@ -368,8 +404,6 @@ module host_executor (
             bad <= head_kind != KIND_KEY;
             refused <= 1'b0;
             replay <= 1'b0;
-            index <= '0;
-            returned <= '0;
             if (head_last) begin
               bad <= 1'b1;
               state <= FINISH;
@@ -395,8 +429,18 @@ module host_executor (
             data_follows <= !head_last;
             if (head_kind != KIND_ADDRESS)
               bad <= 1'b1;
-            state <= PLAN;
+            state <= CHECK;
           end
+
+        CHECK: begin
+          plan_accepted <= plan_valid;
+          count_zero <= word_count == 16'd0;
+          count_one <= word_count == 16'd1;
+          words_left <= word_count;
+          words_done <= word_count == 16'd0;
+          words_final <= word_count == 16'd1;
+          state <= PLAN;
+        end
 
         PLAN: begin
           replay <= key_match && !bad;
@@ -404,7 +448,7 @@ module host_executor (
           register_address <= command_address[15:0];
           read_word_next <= command_address;
           weight_index <= command_address[13:0];
-          if (bad || !plan_valid) begin
+          if (bad || !plan_accepted) begin
             bad <= 1'b1;
             if (data_follows)
               state <= DISCARD;
@@ -449,6 +493,11 @@ module host_executor (
               default: begin
                 source <= SOURCE_STATUS;
                 word_count <= STATUS_WORDS;
+                count_zero <= 1'b0;
+                count_one <= 1'b0;
+                words_left <= STATUS_WORDS;
+                words_done <= 1'b0;
+                words_final <= 1'b0;
                 state <= READ_HEADER;
               end
             endcase
@@ -469,11 +518,10 @@ module host_executor (
               register_address <= register_address + 16'd1;
             end else
               bad <= 1'b1;
-            index <= index + 16'd1;
             if (head_last) begin
-              if (index + 16'd1 != word_count)
+              if (!words_final || words_done)
                 bad <= 1'b1;
-              if (state == ARM_TRIGGER && index + 16'd1 == word_count && data_fits)
+              if (state == ARM_TRIGGER && words_final && data_fits)
                 state <= ARM_CONTROL;
               else
                 state <= WRITE_DRAIN;
@@ -505,9 +553,8 @@ module host_executor (
               weight_index <= weight_index + 14'd1;
             end else
               bad <= 1'b1;
-            index <= index + 16'd1;
             if (head_last) begin
-              if (index + 16'd1 != word_count)
+              if (!words_final || words_done)
                 bad <= 1'b1;
               state <= WEIGHT_DRAIN;
             end
@@ -554,9 +601,10 @@ module host_executor (
 
         READ_HEADER:
           if (room) begin
-            index <= '0;
-            returned <= '0;
-            if (word_count == 16'd0) begin
+            returns_left <= word_count;
+            returns_final <= count_one;
+            status_word <= '0;
+            if (count_zero) begin
               snapshot_read_busy <= 1'b0;
               state <= IDLE;
             end else
@@ -565,14 +613,14 @@ module host_executor (
 
         READ: begin
           if (issue) begin
-            index <= index + 16'd1;
+            status_word <= status_word + 4'd1;
             read_word_next <= read_word_next + 32'd1;
             register_address <= register_address + 16'd1;
             case (source)
               SOURCE_REGISTER, SOURCE_STATUS: begin
                 host_request <= 1'b1;
                 host_write <= 1'b0;
-                host_address <= source == SOURCE_STATUS ? status_address(index) : register_address;
+                host_address <= source == SOURCE_STATUS ? status_address(status_word) : register_address;
               end
               SOURCE_SNAPSHOT: begin
                 pipe_valid[0] <= 1'b1;
@@ -588,10 +636,10 @@ module host_executor (
               end
             endcase
           end
-          reserved <= reserved + {2'd0, issue} - {2'd0, return_strobe};
           if (return_strobe) begin
-            returned <= returned + 16'd1;
-            if (returned + 16'd1 == word_count) begin
+            returns_left <= returns_left - 16'd1;
+            returns_final <= returns_left == 16'd2;
+            if (returns_final) begin
               snapshot_read_busy <= 1'b0;
               state <= IDLE;
             end

@@ -356,6 +356,7 @@ module crossing_tb;
   localparam int OPCODE_STATUS = 8;
 
   string         mode = "case";
+  bit            trace = 1'b0;
   int            seed = 1;
   engine_state_t engine_state = ENGINE_IDLE;
   logic [35:0]   transmit [$];
@@ -1064,7 +1065,8 @@ module crossing_tb;
   function automatic bit settled();
     return engine_state == ENGINE_IDLE && !command_loaded && case_opcode.size() == 0 && crossing_running &&
            !crossing_clear && !answer_valid && !reset_pending && !ethernet_reset && !array_reset &&
-           executor.state == 0 && !command_valid && !answer_write && !crossing.answer_head_valid;
+           executor.state == 0 && !command_valid && !answer_write && !crossing.answer_head_valid &&
+           !crossing.answer_memory_valid;
   endfunction
 
   // the engine must become idle with both sides running
@@ -1091,6 +1093,20 @@ module crossing_tb;
       step();
   endtask
 
+  // A model entry is several entries here: an activation is key, header and
+  // address, the first word of a weight write those and a data word, the
+  // second word one data word. An ethernet_clock event of a case finishes the
+  // model entry it starts and commits it to the memory.
+  function automatic bit model_entry_open();
+    if (crossing.command_stage != 3'b000)
+      return 1'b1;
+    if (engine_state != ENGINE_SENDING || transmit_index == 0)
+      return 1'b0;
+    if (command_opcode == OPCODE_ACTIVATE)
+      return transmit_index < 3;
+    return transmit_index < 4 || (transmit_index > 4 && transmit_index < 5);
+  endfunction
+
   // case replay
   task automatic run_case(input string path);
     int file;
@@ -1116,7 +1132,7 @@ module crossing_tb;
       word = "";
       argument = "";
       status = $sscanf(line, "%s %s", word, argument);
-      if (status < 1 || word.len() == 0 || word.substr(0, 0) == "#")
+      if (word.len() == 0 || word.substr(0, 0) == "#")
         continue;
       if (word == "model" || word == "mutant" || word == "violation") begin
         $display("case %s: %s", word, line.substr(word.len() + 1, line.len() - 2));
@@ -1146,6 +1162,10 @@ module crossing_tb;
       end else if (word == "ethernet_clock") begin
         ethernet_edge();
         ethernet_cycles++;
+        while (model_entry_open() && !ethernet_reset && crossing_running) begin
+          ethernet_edge();
+          ethernet_cycles++;
+        end
       end else if (word == "array_clock") begin
         array_edge(argument == "frame_boundary");
         array_cycles++;
@@ -1159,6 +1179,10 @@ module crossing_tb;
         #1;
       end else
         check(CASE_FILE, 1'b0, $sformatf("unparsed line: %s", line));
+      if (trace)
+        $display("%-24s ethernet %0d request %b reset %b | array %0d acknowledge %b need %b | engine %0d", word,
+                 crossing.ethernet_state, crossing.request, ethernet_reset, crossing.array_state,
+                 crossing.acknowledge, crossing.need, engine_state);
       check_state();
     end
     $fclose(file);
@@ -1178,12 +1202,23 @@ module crossing_tb;
   task automatic run_random(input int commands);
     int done;
     int cooldown;
+    int last_answers;
+    int last_progress;
     done = 0;
     cooldown = 0;
     random_commands = 1'b1;
     jtag_traffic = 1'b1;
-    while (answers_received < commands && array_cycles < 4000000) begin
+    last_answers = 0;
+    last_progress = 0;
+    while (answers_received < commands) begin
       step();
+      if (answers_received != last_answers) begin
+        last_answers = answers_received;
+        last_progress = array_cycles;
+      end else if (array_cycles - last_progress > 100000) begin
+        check(LIVENESS, 1'b0, $sformatf("no answer in 100000 array cycles, %0d answers so far", answers_received));
+        break;
+      end
       if (cooldown > 0)
         cooldown--;
       else if (!reset_pending && !ethernet_reset && !array_reset && !crossing_clear) begin
@@ -1323,7 +1358,7 @@ module crossing_tb;
       command_data.push_back(32'h1_0000 + 32'(i));
     earlier = control.weight_refused_count;
     written = control.weight_write_count;
-    while (executor.state != 7 || executor.index < 100)
+    while (executor.state != 7 || executor.words_left > 262)
       step();
     jtag_oneshot_address = 16'h008;
     jtag_oneshot_data = 32'h0;
@@ -1350,6 +1385,7 @@ module crossing_tb;
       ;
     if ($value$plusargs("seed=%d", seed))
       ;
+    trace = $test$plusargs("trace");
     random_state = seed;
     for (int i = 0; i < 256; i++)
       jtag_plain[i] = 32'h0;

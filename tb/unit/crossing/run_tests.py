@@ -1,0 +1,326 @@
+"""Lint the host path (crossing, executor, register arbiter) and run its testbench.
+
+The testbench replays every bank activation case of the protocol models edge
+by edge, runs random traffic with resets of either side and the directed
+replay tests. Every run must end with "N passed, N failed" and exit cleanly,
+or it counts as failed. With --mutants each design choice of the bank
+activation model is planted, reversed, in a copy of the RTL, and the copy must
+fail its case.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+
+RESET = "rtl/sync_reset.sv"
+CROSSING = "rtl/host_crossing.sv"
+EXECUTOR = "rtl/host_executor.sv"
+ARBITER = "rtl/register_arbiter.sv"
+SOURCES = [RESET, CROSSING, EXECUTOR, ARBITER, "tb/unit/crossing/standins.sv", "tb/unit/crossing/crossing_tb.sv"]
+
+CASES = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tests/cases/host").glob("bank_activation_*.txt"))
+EXTRA_CASES = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tests/cases/crossing").glob("*.txt"))
+
+# run: name, simulator, plusargs
+RUNS = ([(f"case_{Path(case).stem}", "icarus", [f"+case={case}"]) for case in CASES + EXTRA_CASES] +
+        [(f"case_{Path(case).stem}_verilator", "verilator", [f"+case={case}"]) for case in CASES] +
+        [("directed", "icarus", ["+mode=directed"]),
+         ("directed_verilator", "verilator", ["+mode=directed"]),
+         ("random_seed1", "icarus", ["+mode=random", "+seed=1", "+commands=3000"]),
+         ("random_seed2", "icarus", ["+mode=random", "+seed=2", "+commands=3000"]),
+         ("random_seed3_verilator", "verilator", ["+mode=random", "+seed=3", "+commands=20000"])])
+
+# mutant of the bank activation model: replacements in the RTL (each text exactly once), and its cases; at least
+# one case must fail on the planted copy
+HANDSHAKE_POWER_ON = """  always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
+    if (ethernet_power_on) begin
+      acknowledge_sync <= '0;
+      need_sync <= '0;
+      reset_sync <= '1;
+      request <= 1'b0;
+      ethernet_state <= ETHERNET_RUN;
+    end else begin"""
+
+MUTANTS = [
+    ("one_sided_reset", [
+        (CROSSING, "          if (reset_seen || need_seen) begin", "          if (1'b0) begin"),
+        (CROSSING, "else if (!request_level && ethernet_state == ETHERNET_CLEAR)", "else if (!request_level)"),
+        (CROSSING, "assign ethernet_clear = ethernet_state == ETHERNET_CLEAR && acknowledge_seen && !reset_seen;",
+         "assign ethernet_clear = reset_seen;"),
+        (CROSSING, "          end else if (array_reset_seen) begin", "          end else if (1'b0) begin"),
+        (CROSSING, "    else if (array_state != ARRAY_RUN)\n      array_reset_held <= 1'b0;",
+         "    else\n      array_reset_held <= 1'b0;"),
+        (CROSSING, "assign array_clear = array_state != ARRAY_CLEAR && request_seen;",
+         "assign array_clear = array_reset_seen;"),
+     ], ["tests/cases/host/bank_activation_one_sided_reset.txt"]),
+    ("handshake_on_domain_reset", [
+        (CROSSING, HANDSHAKE_POWER_ON,
+         HANDSHAKE_POWER_ON.replace("posedge ethernet_power_on)", "posedge ethernet_power_on or posedge ethernet_reset)")
+         .replace("    end else begin", "    end else if (ethernet_reset) begin\n      acknowledge_sync <= '0;\n"
+                  "      need_sync <= '0;\n      reset_sync <= '1;\n      request <= 1'b1;\n"
+                  "      ethernet_state <= ETHERNET_CLEAR;\n    end else begin")),
+     ], ["tests/cases/host/bank_activation_handshake_on_domain_reset.txt",
+         "tests/cases/crossing/bank_activation_handshake_spread.txt"]),
+    ("short_reset", [
+        (CROSSING, "reset_sync <= {reset_sync[0], ethernet_reset};", "reset_sync <= {reset_sync[0], ethernet_reset_request};"),
+        (CROSSING, "else if (!request_level && ethernet_state == ETHERNET_CLEAR)", "else if (!request_level)"),
+     ], ["tests/cases/host/bank_activation_short_reset.txt"]),
+    ("pending_survives_reset", [
+        (EXECUTOR, "host_activate_cancel <= state == ACTIVATE_WAIT;", "host_activate_cancel <= 1'b0;"),
+     ], ["tests/cases/host/bank_activation_pending_survives_reset.txt",
+         "tests/cases/crossing/bank_activation_pending_write.txt"]),
+    ("early_answer", [
+        (EXECUTOR, "if (activation_done && activation_age == 2'd2)", "if (1'b1)"),
+     ], ["tests/cases/host/bank_activation_early_answer.txt"]),
+    ("no_refusal", [
+        (EXECUTOR, "assign weight_stop = host_weight_write && host_weight_refused;", "assign weight_stop = 1'b0;"),
+     ], ["tests/cases/host/bank_activation_no_refusal.txt"]),
+]
+
+# fault planted in a copy of the RTL to show that a check of the testbench fails: name, replacements, plusargs, check
+RANDOM = ["+mode=random", "+seed=5", "+commands=400"]
+DIRECTED = ["+mode=directed"]
+CHECK_MUTANTS = [
+    ("replay_not_detected", [(EXECUTOR, "replay <= key_match && !bad;", "replay <= 1'b0;")], DIRECTED, "replay_rule"),
+    ("replay_not_passed", [(ARBITER, "assign register_replay = !jtag_request && host_request && host_replay;",
+                            "assign register_replay = 1'b0;")], DIRECTED, "replay_rule"),
+    ("replay_result", [(EXECUTOR, "replay ? RESULT_REPLAYED : RESULT_DONE;", "RESULT_DONE;")], RANDOM, "result"),
+    ("no_priority", [(ARBITER, "assign host_ready = register_ready && !jtag_request;",
+                      "assign host_ready = register_ready;")], RANDOM, "liveness"),
+    ("read_not_routed", [(ARBITER, "assign jtag_read_valid = register_read_valid && !host_read_owner[1];",
+                          "assign jtag_read_valid = register_read_valid;")], RANDOM, "jtag"),
+    ("power_words_not_zeroed", [(EXECUTOR, "read_word_next[5:0] > POWER_LAST_WORD;", "1'b0;")], RANDOM, "read_data"),
+    ("ready_in_reset", [(CROSSING, "assign command_ready = ethernet_running && !ethernet_reset && ",
+                         "assign command_ready = ethernet_running && ")], RANDOM, "no_transfer_in_reset"),
+    ("running_early", [(CROSSING, "assign crossing_running = ethernet_running;",
+                        "assign crossing_running = ethernet_running || ethernet_state == ETHERNET_RELEASE;")],
+     RANDOM, "first_cycle_after_reset"),
+    ("jtag_ready_late", [(ARBITER, "assign jtag_ready = register_ready;",
+                          "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
+                          "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
+                          "  assign jtag_ready = register_ready && ready_late;")], RANDOM, "first_cycle_after_reset"),
+    ("block_not_stopped", [(EXECUTOR, "            refused <= 1'b1;\n            host_weight_write <= 1'b0;\n"
+                                      "            state <= DISCARD;", "            refused <= 1'b1;")],
+     DIRECTED, "refusal_in_block"),
+    ("command_read_slot", [(CROSSING, "command_memory_data <= command_memory[command_read_pointer[ADDRESS_WIDTH-1:0]];",
+                            "command_memory_data <= command_memory[command_read_pointer[ADDRESS_WIDTH-1:0] ^ 9'd1];")],
+     RANDOM, "entry_content"),
+    ("answer_read_slot", [(CROSSING, "answer_memory_data <= answer_memory[answer_read_pointer[ADDRESS_WIDTH-1:0]];",
+                           "answer_memory_data <= answer_memory[answer_read_pointer[ADDRESS_WIDTH-1:0] ^ 9'd1];")],
+     RANDOM, "answer_fifo"),
+]
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
+
+
+def run(command, log, timeout=3000):
+    """Run a command from the repository root, keep its output in log and return (status, output)."""
+    try:
+        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
+        output, status = result.stdout, result.returncode
+    except FileNotFoundError as error:
+        output, status = f"cannot run {command[0]}: {error}\n", 127
+    except subprocess.TimeoutExpired as error:
+        output, status = f"{command[0]} timed out after {timeout} s\n{error.output or ''}", 124
+    log.write_text(output)
+    return status, output
+
+
+def require(tools):
+    missing = [tool for tool in tools if shutil.which(tool) is None]
+    for tool in missing:
+        print(f"FAIL missing tool: {tool}")
+    return not missing
+
+
+def lint(build):
+    """Verilator -Wall, slang through yosys and Icarus on each module alone; any finding fails."""
+    directory = build / "lint"
+    directory.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for top, path in (("host_crossing", CROSSING), ("host_executor", EXECUTOR), ("register_arbiter", ARBITER)):
+        sources = [RESET, path]
+        checks = {
+            "verilator": ["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ps/1ps", "--top-module", top,
+                          "tb/unit/crossing/lint.vlt"] + sources,
+            "slang": ["yosys", "-p", f"read_slang --empty-blackboxes --top {top} " + " ".join(sources)],
+            "icarus": ["iverilog", "-g2012", "-o", str(directory / f"{top}.vvp"), "-s", top] + sources,
+        }
+        for tool, command in checks.items():
+            status, output = run(command, directory / f"{top}_{tool}.log")
+            if tool == "slang":
+                clean = status == 0 and "Build succeeded: 0 errors, 0 warnings" in output
+            elif tool == "verilator":
+                clean = status == 0 and not re.search(r"^%(Warning|Error)", output, re.MULTILINE)
+            else:
+                clean = status == 0 and output.strip() == ""
+            if clean:
+                passed += 1
+                print(f"PASS lint {tool} {top}")
+            else:
+                failed += 1
+                print(f"FAIL lint {tool} {top} (see {directory / f'{top}_{tool}.log'})")
+    return passed, failed
+
+
+def build_bench(simulator, directory, sources):
+    """Compile the testbench; return the command that runs it, or None."""
+    directory.mkdir(parents=True, exist_ok=True)
+    if simulator == "icarus":
+        command_file = directory / "timescale.f"
+        command_file.write_text("+timescale+1ps/1ps\n")
+        binary = directory / "crossing_tb.vvp"
+        command = ["iverilog", "-g2012", "-c", str(command_file), "-o", str(binary), "-s", "crossing_tb"] + sources
+        runner = ["vvp", "-n", str(binary)]
+    else:
+        jobs = os.environ.get("JOBS", "3")
+        command = ["verilator", "--binary", "--timing", "-j", jobs, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--timescale", "1ps/1ps", "--top-module", "crossing_tb", "-Mdir", str(directory / "obj"),
+                   "-o", "crossing_tb"] + sources
+        runner = [str(directory / "obj" / "crossing_tb")]
+    status, _ = run(command, directory / "build.log")
+    if status != 0:
+        print(f"FAIL build {simulator} (see {directory / 'build.log'})")
+        return None
+    return runner
+
+
+def simulate(runner, plusargs, log):
+    """Run the testbench once; return (passed, failed, failing check names)."""
+    status, output = run(runner + plusargs, log)
+    found = SUMMARY.findall(output)
+    if not found:
+        return 0, 1, ["no summary line"]
+    passed, failures = (int(value) for value in found[-1])
+    names = sorted(set(re.findall(r"^FAIL (\w+)", output, re.MULTILINE)))
+    if status != 0 and failures == 0:
+        return passed, 1, [f"exit status {status}"]
+    if passed + failures == 0:
+        return 0, 1, ["no check ran"]
+    return passed, failures, names
+
+
+def tests(build, names):
+    passed, failed = lint(build)
+    runners = {}
+    for name, simulator, plusargs in RUNS:
+        if names and not any(part in name for part in names):
+            continue
+        if simulator not in runners:
+            runners[simulator] = build_bench(simulator, build / simulator, SOURCES)
+        if runners[simulator] is None:
+            failed += 1
+            print(f"FAIL {name}: no build")
+            continue
+        run_passed, run_failed, failing = simulate(runners[simulator], plusargs, build / f"{name}.log")
+        passed += run_passed
+        failed += run_failed
+        state = "PASS" if run_failed == 0 else "FAIL"
+        detail = "" if run_failed == 0 else " (" + ", ".join(failing) + ")"
+        print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")
+    return passed, failed
+
+
+def plant(name, replacements, directory):
+    """Write the mutated copies; return the source list, or None when a text to replace is not found once."""
+    texts = {}
+    for path, original, replacement in replacements:
+        text = texts.get(path, (ROOT / path).read_text())
+        if text.count(original) != 1:
+            print(f"FAIL mutant {name}: the text to replace occurs {text.count(original)} times in {path}")
+            return None
+        texts[path] = text.replace(original, replacement)
+    sources = []
+    for path in SOURCES:
+        if path in texts:
+            mutated = directory / Path(path).name
+            mutated.write_text(texts[path])
+            sources.append(str(mutated))
+        else:
+            sources.append(path)
+    return sources
+
+
+def check_mutants(build):
+    passed = failed = 0
+    for name, replacements, plusargs, target in CHECK_MUTANTS:
+        directory = build / "check_mutants" / name
+        directory.mkdir(parents=True, exist_ok=True)
+        sources = plant(name, replacements, directory)
+        runner = build_bench("icarus", directory, sources) if sources else None
+        if runner is None:
+            failed += 1
+            continue
+        _, _, failing = simulate(runner, plusargs, directory / "run.log")
+        if target in failing:
+            passed += 1
+            print(f"PASS check mutant {name} caught by {target}")
+        else:
+            failed += 1
+            print(f"FAIL check mutant {name} not caught by {target} (failing: {', '.join(failing) or 'none'})")
+    return passed, failed
+
+
+def mutants(build):
+    passed = failed = 0
+    for name, replacements, cases in MUTANTS:
+        directory = build / "mutants" / name
+        directory.mkdir(parents=True, exist_ok=True)
+        sources = plant(name, replacements, directory)
+        runner = build_bench("icarus", directory, sources) if sources else None
+        if runner is None:
+            failed += 1
+            continue
+        catches = 0
+        for case in cases:
+            _, run_failed, failing = simulate(runner, [f"+case={case}"], directory / f"{Path(case).stem}.log")
+            caught = run_failed > 0 and not any(check in ("case_file", "no summary line") for check in failing)
+            catches += caught
+            print(f"  {name} on {Path(case).stem}: " + ("caught by " + ", ".join(failing) if caught else "not caught"))
+        if catches:
+            passed += 1
+            print(f"PASS mutant {name}: caught by {catches} of {len(cases)} cases")
+        else:
+            failed += 1
+            print(f"FAIL mutant {name}: caught by none of its cases")
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mutants", action="store_true", help="show that each planted design fault fails its case")
+    parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/crossing/unit")
+    parser.add_argument("runs", nargs="*", help="run only the runs whose names contain one of these words")
+    args = parser.parse_args()
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+
+    if not require(["iverilog", "vvp", "verilator", "yosys"]):
+        print("crossing: 0 passed, 1 failed")
+        return 1
+    if not CASES:
+        print("FAIL no bank activation case in tests/cases/host")
+        print("crossing: 0 passed, 1 failed")
+        return 1
+    if args.mutants:
+        passed, failed = mutants(build)
+        check_passed, check_failed = check_mutants(build)
+        passed += check_passed
+        failed += check_failed
+        print(f"crossing mutants: {passed} passed, {failed} failed")
+    else:
+        passed, failed = tests(build, args.runs)
+        print(f"crossing: {passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
