@@ -327,6 +327,24 @@ domains are not reported.
      - any
      - ``capture_crossing.sv``
      - 2.50 ns
+   * - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - host handshake
+     - any
+     - ``*.request_sync[0]``, ``*.acknowledge_sync[0]``, ``*.need_sync[0]``
+     - reported only
+   * - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - host FIFO pointers
+     - ``host_crossing.sv``
+     - ``host_crossing.sv``
+     - 8.00 ns
+   * - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - host FIFO memory
+     - ``*.command_memory*``, ``*.answer_memory*``
+     - ``*.command_memory*``, ``*.answer_memory*``
+     - reported only
    * - any
      - any
      - synchronizer input
@@ -417,6 +435,30 @@ own periods after its synchronizer first samples the toggle or flag, so one
 array period (10 ns), the shorter of the two receiving periods, bounds every
 held word. The training status is taken when the synchronized lock flag
 rises.
+
+Every other path between the two clocks in ``host_crossing.sv`` is a bit of
+a Gray pointer (the synthesized netlist keeps no signal name for these flops,
+so they are matched by file). The host FIFO pointers change at most once per
+cycle of their own clock, by one Gray step. A bound of one Ethernet period (8 ns, the shorter of the two)
+keeps the bits of every pointer within one step of each other at the sampling
+flops, in both directions, so a landing register reads the old or the new
+value. The command count follows the entry pointer of the command's last entry
+by one Ethernet cycle, so the array side never sees a command before its
+entries. Each side clears its pointers only while the far side is in Clear
+and holds its pointer synchronizers at zero outside Run, so a cleared pointer
+is never sampled while it jumps (Protocol models document, section Bank
+activation pipeline). The handshake levels ``request``, ``acknowledge`` and
+``need`` are single flops on free-running clocks, taken by two-flop
+synchronizers, and are only reported.
+
+A domain reset of the host path is asserted asynchronously and can cut a write
+in the middle of a cycle. Each FIFO therefore keeps a written entry three
+cycles in a pipeline before the memory, and commits it only while its side
+still runs. The reset reaches the handshake through two flops within three
+edges, so an entry taken on an edge that the reset cut is never committed. The
+read and pop paths have no such pipeline, because a pointer they leave wrong
+is only seen by the far side before the handshake, whose clearing discards
+every entry involved.
 
 The buffer memories cross inside their cells. An entry is written no later
 than the write edge that advances the Gray pointer past it, and the read side

@@ -296,6 +296,306 @@ The domain reset requests come from the RESET register (Interface, section
 Register map). The array reset that it causes does not clear the configuration
 registers of ``control``.
 
+Host path
+---------
+
+Commands from the host port reach the array domain through ``host_crossing``,
+which holds a command FIFO (Ethernet to array) and an answer FIFO (array to
+Ethernet). ``host_executor`` takes the commands one at a time and reaches
+``control``'s register port through ``register_arbiter``, beside the JTAG
+register bridge. Weight blocks, activations and the snapshot and power reads
+go to their units directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - File
+   * - ``host_crossing``
+     - Ethernet and array
+     - ``rtl/host_crossing.sv``
+   * - ``host_executor``
+     - array
+     - ``rtl/host_executor.sv``
+   * - ``register_arbiter``
+     - array
+     - ``rtl/register_arbiter.sv``
+
+Entries
+~~~~~~~
+
+Both FIFOs carry 36-bit entries. Bit 35 marks the last entry of a command or
+an answer, bits 34:32 give the kind and bits 31:0 the data. A command is its
+key, its header, its address and then its data words. An answer is its header
+and then its data words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Kind
+     - Data
+   * - command
+     - 0 key
+     - session number in 31:16, sequence number in 15:0
+   * - command
+     - 1 header
+     - opcode in 31:24, word count ``n`` in 15:0
+   * - command
+     - 2 address
+     - address field of the request
+   * - command
+     - 3 data word
+     - one data word of the request
+   * - answer
+     - 0 header
+     - result in 31:24, word count in 15:0
+   * - answer
+     - 3 data word
+     - one word of the response
+
+Crossing
+~~~~~~~~
+
+Each FIFO is 512 entries deep in one DP16KD of 512 × 36. Pointers are 10-bit
+binary counters whose Gray copies are registered before they cross, pass two
+synchronizer flops and are converted back to binary in a landing register. A
+write waits three cycles in a pipeline before it reaches the memory, and it is
+dropped if the writing side has stopped running by then (see the Clock and
+reset plan, section Crossings). The read side registers the memory output once
+more in the fabric, so an entry is offered from a fabric register one cycle
+after the memory read. The command FIFO also publishes a count of complete
+commands, one cycle after the pointer of their last entry, and offers the
+entries of a command only after that count shows it. The executor therefore
+never waits for the Ethernet side inside a command.
+
+A port takes an entry on a clock edge where its valid or write input and its
+ready output are both high. ``command_ready`` and ``answer_valid`` are low
+while ``ethernet_reset`` is high or the Ethernet side is not in Run, and
+``command_valid`` and ``answer_ready`` are low while the array side is not in
+Run or its reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Clock
+     - Meaning
+   * - ``ethernet_reset_request``
+     - in
+     - async
+     - board reset, Ethernet PLL unlocked or RESET bit 4
+   * - ``ethernet_reset``
+     - out
+     - Ethernet
+     - reset of the Ethernet domain, asserted with the request, held until the
+       handshake is in Clear
+   * - ``command_ready``, ``command_write``, ``command_entry[35:0]``
+     - out, in, in
+     - Ethernet
+     - command FIFO write
+   * - ``answer_valid``, ``answer_entry[35:0]``, ``answer_read``
+     - out, out, in
+     - Ethernet
+     - answer FIFO read, first word fall-through
+   * - ``crossing_running``
+     - out
+     - Ethernet
+     - Ethernet side in Run with its reset released; the host port starts a
+       command only while it is high and drops its command when it falls
+   * - ``array_reset``, ``power_on_reset``
+     - in
+     - array
+     - domain reset and power-on reset, as in ``control``
+   * - ``command_valid``, ``command_head[35:0]``, ``command_read``
+     - out, out, in
+     - array
+     - command FIFO read, first word fall-through
+   * - ``answer_write``, ``answer_entry_in[35:0]``, ``answer_ready``
+     - in, in, out
+     - array
+     - answer FIFO write
+   * - ``crossing_clear``
+     - out
+     - array
+     - array side out of Run or its reset held; the executor drops its command
+
+The unit reset is the four-phase handshake of the Protocol models document,
+section Bank activation pipeline. The handshake flops (state, ``request``,
+``acknowledge``, ``need`` and their synchronizers) are cleared only by the
+power-on reset, which is synchronized to ``ethernet_clk`` inside the unit. The
+Ethernet side takes its domain reset from a flop that is set asynchronously
+by ``ethernet_reset_request`` and released on the first edge where the request
+synchronizer has released and the Ethernet side is in Clear. The array side
+takes ``array_reset`` through a similar flop, released once the array side has
+left Run. Each side sees the other's handshake level and its own held reset
+through two flops. It clears its pointers, its write pipeline and its read
+registers on the edge that moves it into the far side's Clear phase, and its
+pointer synchronizers read zero whenever it is not in Run. A domain reset of
+either side therefore always runs the whole handshake, and ``crossing_clear``
+stays high from the array side's first step out of Run until both sides run
+again.
+
+Executor
+~~~~~~~~
+
+The executor reads a command's key, header and address, checks the request in
+one more cycle and then executes it. The key, the header and the address are
+taken one per cycle and the data words one per cycle, held back only by the
+arbiter or by the weight refusal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Execution
+     - Answer
+   * - ``0x01`` register read
+     - ``n`` reads from the address up through the arbiter
+     - header and ``n`` words
+   * - ``0x02`` register write
+     - one write per data word, at consecutive addresses
+     - header
+   * - ``0x03`` weight block write
+     - one word per cycle on the host weight port of ``control``; the word
+       index is address bits 13:0 plus the word number, split into element
+       (13:11), part (10), pointing (9:3) and subband (2:0), with the bank
+       from bit 31 and the beam from bit 30
+     - header, after the last word has been offered
+   * - ``0x04`` activate bank
+     - ``host_activate`` with address bit 0, then wait for ``activation_done``
+     - header, after the boundary
+   * - ``0x05`` snapshot arm
+     - writes of SNAPSHOT_TRIGGER_LOW and SNAPSHOT_TRIGGER_HIGH when ``n`` is
+       2, then a write of SNAPSHOT_CONTROL with bit 0 set and address bit 0 as
+       the trigger mode, then wait until the capture number of the snapshot
+       status changes
+     - header, when the arm is taken
+   * - ``0x06`` snapshot read
+     - ``snapshot_read_busy`` high for the command, one read per cycle;
+       words past 16,383 read as zero without a read
+     - header and ``n`` words
+   * - ``0x07`` power read
+     - ``power_read_start``, then one read per cycle; words past 36 read as
+       zero without a read
+     - header and ``n`` words
+   * - ``0x08`` status
+     - reads of STATUS, EVENTS, SYNC_MISMATCH, FRAMES_LOST, WEIGHT_REFUSED,
+       REPLAYED and the 8 HOST_COUNTERS
+     - header and 14 words
+
+The result is 3 (bad request) for an unknown opcode, a word count over 362, a
+register range past ``0xFFFF``, a weight block of no words or past word
+16,383, an arm with a word count other than 0 or 2, data words where the
+opcode has none or none where it needs them, and an entry of the wrong kind.
+A bad command is not executed, except that a write whose data words turn out
+to differ from its word count keeps the words it wrote before its last entry
+arrived. Otherwise the result is 2 (refused) for a refused weight block, 4
+(replayed) for a replay and 0 (done) for anything else, in that order of
+precedence.
+
+The executor keeps the key of the last command that passed its checks. The key
+is cleared only by the power-on reset. A command whose key equals it is a
+replay: it is executed with ``host_replay`` high on each of its register
+accesses, so ``control`` skips their side effects, and ``replay_command``
+pulses once. A replayed arm does not wait for the capture number.
+
+A weight block is refused as a whole when ``host_weight_refused`` is high for
+its first word, and ``control`` counts one refusal. When a JTAG activation of
+the block's bank takes effect in the middle of a block, the words offered
+before that frame boundary are written, the word offered on the boundary is
+refused and counted, the rest of the block is skipped and the answer is 2.
+
+``control`` takes ``host_activate`` like a write of ACTIVATE, on the edge that
+ends its cycle, and raises ``activation_done`` for one cycle after the edge on
+which a pending activation took effect. The executor ignores
+``activation_done`` in the cycle of ``host_activate`` and the next, which
+belong to an activation that was already pending. It holds the next command
+until the answer, which changes nothing because the host port has one command
+outstanding (see the Protocol models document, section Results). Without an
+epoch there is no frame boundary, so an activation stays unanswered until an
+epoch is set or a reset drops it.
+
+An array reset clears the executor except for the key. A unit reset
+(``crossing_clear``) drops the command in execution without an answer,
+empties the answer queue and stops a weight block. If the command was an
+activation waiting for its boundary, ``host_activate_cancel`` pulses, and
+``control`` drops its pending activation unless it took effect on the same
+edge. Weights already written and the active bank are kept. Answers leave
+through a four-entry queue, and a read is issued only while the queue has room
+for its data and for every read still in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``command_valid``, ``command_head[35:0]``, ``command_read``
+     - in, in, out
+     - command FIFO
+   * - ``answer_write``, ``answer_entry[35:0]``, ``answer_ready``
+     - out, out, in
+     - answer FIFO
+   * - ``crossing_clear``
+     - in
+     - unit reset of the crossing
+   * - ``host_request``, ``host_write``, ``host_address[15:0]``,
+       ``host_write_data[31:0]``, ``host_replay``
+     - out
+     - register master, request held until ``host_ready``
+   * - ``host_ready``, ``host_read_valid``, ``host_read_data[31:0]``
+     - in
+     - from the arbiter
+   * - ``replay_command``
+     - out
+     - one pulse per replayed command, counted in REPLAYED
+   * - ``host_weight_write``, ``host_weight_bank``, ``host_weight_beam``,
+       ``host_weight_element[2:0]``, ``host_weight_part``,
+       ``host_weight_pointing[6:0]``, ``host_weight_subband[2:0]``,
+       ``host_weight_value[16:0]``
+     - out
+     - one weight word per cycle
+   * - ``host_weight_refused``
+     - in
+     - the word offered in this cycle names the bank in use
+   * - ``host_activate``, ``host_activate_bank``, ``host_activate_cancel``
+     - out
+     - activation and its withdrawal
+   * - ``activation_done``
+     - in
+     - a pending activation took effect
+   * - ``snapshot_read_enable``, ``snapshot_read_word[13:0]``,
+       ``snapshot_read_busy``
+     - out
+     - snapshot buffer read, data two cycles after the enable
+   * - ``snapshot_read_data[31:0]``, ``snapshot_capture[15:0]``
+     - in
+     - read data and the capture number (status bits 31:16)
+   * - ``power_read_start``, ``power_read_enable``, ``power_read_word[5:0]``
+     - out
+     - power monitor read, data two cycles after the enable
+   * - ``power_read_data[31:0]``
+     - in
+     - read data
+
+Register arbiter
+~~~~~~~~~~~~~~~~
+
+``register_arbiter`` joins the JTAG bridge and the executor on ``control``'s
+register port, with the signals of the Register port section for each master.
+JTAG has fixed priority: ``jtag_ready`` is ``register_ready`` and
+``host_ready`` is ``register_ready`` with no JTAG request in the cycle. The
+grant is combinational, because both masters count a request as taken on the
+edge that ends a cycle with ready high. Every access is one cycle, so accesses
+are atomic, and a host command of several accesses may have JTAG accesses
+between them. ``register_replay`` is ``host_replay`` on a cycle that grants
+the executor. The owner of each read is kept for the two cycles of
+``control``'s read latency, and ``register_read_valid`` and the read data go
+to that master only.
+
 Latency budget
 --------------
 

@@ -556,6 +556,66 @@ every entry read once and in order, only expected answers, no write in the
 active bank or in a bank with an activation pending, and at the end an idle
 engine with the crossing running.
 
+The bank activation cases are run by the host path testbench
+(``tb/unit/crossing``, ``python3 tb/unit/crossing/run_tests.py``) against
+``host_crossing``, ``host_executor`` and ``register_arbiter`` with
+behavioural stand-ins of ``control``, the snapshot buffer and the power
+monitor. The testbench is the command engine and applies the events in order.
+A model entry is several entries of the design: an activation is a key, a
+header and an address, the first word of a weight write those and one data
+word, and the second word one data word. An ``ethernet_clock`` event is one
+edge, followed by the further Ethernet edges needed to finish the model entry
+that it started and write it into the memory. Every other event is one edge
+or one change of a reset source. A command event that finds the engine busy,
+the crossing stopped or the Ethernet domain in reset waits for the first
+Ethernet edge where it can start. After the ``end`` line both clocks run
+freely, with a frame boundary every 64 array cycles, until the engine is idle
+with both sides of the crossing in Run, and 400 more edges follow in which
+nothing may arrive. A weight write of value ``v`` writes the pattern
+``0x15A5A`` (``v`` = 1) or ``0x0A5A5`` (``v`` = 0) into words 0 and 1 of beam
+0, and the table starts with ``0x0A5A5`` everywhere. The order of entries and
+the slots read or overwritten are checked on the memory ports of the FIFOs.
+The check that an answer names another bank does not apply, because an answer
+carries no bank and belongs to the one command outstanding.
+
+Every case passes on the design. The runner's ``--mutants`` option plants
+each design choice, reversed, in a copy of the RTL and requires that at least
+one of the mutant's cases fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Planted in the copy
+     - Result
+   * - ``one_sided_reset``
+     - each side clears its own pointers on its own domain reset, with no
+       handshake
+     - fails its case (entry overwritten, order)
+   * - ``handshake_on_domain_reset``
+     - the Ethernet handshake flops are reset by ``ethernet_reset``
+     - passes its case, because the held reset gives the array side time to
+       act on the falling request; fails
+       ``tests/cases/crossing/bank_activation_handshake_spread.txt``, the
+       same trace with the array edges spread out (entry read after a reset)
+   * - ``short_reset``
+     - the handshake samples the raw reset request, and the held reset is
+       released without waiting for Clear
+     - fails its case (host view, unexpected answer)
+   * - ``pending_survives_reset``
+     - no ``host_activate_cancel`` on a unit reset
+     - passes its case, because the dropped activation names the bank
+       already active and the executor's wait for its answer is dropped
+       too; fails ``tests/cases/crossing/bank_activation_pending_write.txt``,
+       in which the dropped activation names the other bank and a write to
+       that bank follows (write reached a bank with an activation pending)
+   * - ``early_answer``
+     - the activation is answered the cycle after ``host_activate``
+     - fails its case (host view)
+   * - ``no_refusal``
+     - the executor ignores ``host_weight_refused``
+     - fails its case (host view); the refusal itself is in ``control``
+
 Open points
 -----------
 

@@ -155,7 +155,7 @@ module host_executor (
   logic        key_take;
 
   assign key_match = key_valid && stored_key == command_key;
-  assign key_take = state == PLAN && !bad && !crossing_clear;
+  assign key_take = state == PLAN && !bad && plan_accepted && !crossing_clear;
 
   // Counts run down, with their last steps decoded a cycle ahead, so that no
   // 16-bit compare sits in front of the entry and request enables.
@@ -443,8 +443,8 @@ module host_executor (
         end
 
         PLAN: begin
-          replay <= key_match && !bad;
-          replay_command <= key_match && !bad;
+          replay <= key_match && !bad && plan_accepted;
+          replay_command <= key_match && !bad && plan_accepted;
           register_address <= command_address[15:0];
           read_word_next <= command_address;
           weight_index <= command_address[13:0];

@@ -88,7 +88,7 @@ MUTANTS = [
 RANDOM = ["+mode=random", "+seed=5", "+commands=400"]
 DIRECTED = ["+mode=directed"]
 CHECK_MUTANTS = [
-    ("replay_not_detected", [(EXECUTOR, "replay <= key_match && !bad;", "replay <= 1'b0;")], DIRECTED, "replay_rule"),
+    ("replay_not_detected", [(EXECUTOR, "replay <= key_match && !bad && plan_accepted;", "replay <= 1'b0;")], DIRECTED, "replay_rule"),
     ("replay_not_passed", [(ARBITER, "assign register_replay = !jtag_request && host_request && host_replay;",
                             "assign register_replay = 1'b0;")], DIRECTED, "replay_rule"),
     ("replay_result", [(EXECUTOR, "replay ? RESULT_REPLAYED : RESULT_DONE;", "RESULT_DONE;")], RANDOM, "result"),
