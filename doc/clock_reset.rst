@@ -451,27 +451,19 @@ domains are not reported.
      - ``jtag_register_bridge.sv``
      - ``jtag_register_bridge.sv``
      - 10.00 ns
-   * - ``capture_clk[0]``, ``capture_clk[1]``, ``array_clk``, ``ethernet_clk``, ``rgmii_rxc``
+   * - ``capture_clk[0]``, ``capture_clk[1]``, ``array_clk``, ``rgmii_rxc``
      - ``array_clk``, ``output_clk``, ``ethernet_clk``
      - buffer memory
      - ``*.crossing.memory.*``, ``framer.low_block.memory.*``,
-       ``framer.high_block.memory.*``, ``crossing.command_memory.*``,
-       ``crossing.answer_memory.*``, ``host.rgmii_receiver.memory.*``
+       ``framer.high_block.memory.*``, ``host.rgmii_receiver.memory.*``
      - ``*.crossing.memory.*``, ``framer.low_block.memory.*``,
-       ``framer.high_block.memory.*``, ``crossing.command_memory.*``,
-       ``crossing.answer_memory.*``, ``host.rgmii_receiver.memory.*``
+       ``framer.high_block.memory.*``, ``host.rgmii_receiver.memory.*``
      - reported only
    * - ``rgmii_rxc``, ``ethernet_clk``
      - ``ethernet_clk``, ``rgmii_rxc``
      - receive buffer pointers and handshake
      - ``rgmii_receiver.sv``
      - ``rgmii_receiver.sv``
-     - 7.50 ns
-   * - ``ethernet_clk``, ``array_clk``
-     - ``array_clk``, ``ethernet_clk``
-     - host crossing pointers and handshake
-     - ``host_crossing.sv``
-     - ``host_crossing.sv``
      - 7.50 ns
    * - ``ethernet_clk``, ``array_clk``
      - ``array_clk``, ``ethernet_clk``
@@ -548,12 +540,11 @@ the host counters the other) are held to the Ethernet period (8 ns), the
 shorter of their two receiving periods. The training status is taken when the
 synchronized lock flag rises.
 
-The receive buffer's pointers and handshake flags, and the host crossing's
-Gray pointers and four-phase handshake flags, must reach their first capture
-flops within one period of the faster clock of the pair, so that a sampler
-sees at most one step of a Gray count. Their bound is the 8 ns Ethernet period
-less 0.5 ns for the clock skew between the bits, which nextpnr leaves out.
-The Ethernet reset hold is set asynchronously by the RESET register's pulse
+The receive buffer's pointers and handshake flags must reach their first
+capture flops within one period of the faster clock of the pair, so that a
+sampler sees at most one step of a Gray count. Their bound is the 8 ns
+Ethernet period less 0.5 ns for the clock skew between the bits, which nextpnr
+leaves out. The Ethernet reset hold is set asynchronously by the RESET register's pulse
 and released through the host crossing's handshake, so its paths are listed
 only.
 

@@ -1,12 +1,8 @@
 `verilator_config
 
-// receive side and Ethernet clock wait for the host port
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'rgmii_r*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'ethernet_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'reset_request'\[5:4\]*"
-
-// the raw tap waits for the snapshot buffer
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'raw_*"
+// the held Ethernet reset is also sampled by the crossing's handshake, which
+// must see it through a synchronizer before it lets the reset go
+lint_off -rule SYNCASYNCNET -file "*rtl/ussuri_bf_top.sv" -match "*'ussuri_bf_top.ethernet_reset'*"
 
 // both beams carry the same schedule, so the framer reads beam 0's copy
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_valid'*"
