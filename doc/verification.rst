@@ -74,7 +74,7 @@ number of cores, or ``CI_JOBS`` where it is set.
      - see below
      - 900
    * - ``unit-capture``, ``unit-dsp``, ``unit-output``, ``unit-control``, ``unit-mac``,
-       ``unit-host``, ``unit-snapshot``
+       ``unit-host``, ``unit-snapshot``, ``unit-crossing``
      - the unit testbench runners in ``tb/unit``
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
@@ -412,8 +412,8 @@ check that catches it.
    * - RTL
      - ``lint-slang``, ``lint-verilator``, ``lint-icarus``, the unit
        testbench of the file's unit (``unit-capture``, ``unit-dsp``,
-       ``unit-output``, ``unit-control``, ``unit-mac``, ``unit-host`` or
-       ``unit-snapshot``), ``sim``
+       ``unit-output``, ``unit-control``, ``unit-mac``, ``unit-host``,
+       ``unit-snapshot`` or ``unit-crossing``), ``sim``
    * - constraints
      - ``lpf``, then ``pack`` on the baseline netlist
    * - flow

@@ -27,6 +27,7 @@ UNIT_TESTS = [
     ("unit-mac", ("rgmii_", "mac_")),
     ("unit-host", ("host_protocol", "command_engine", "host_port", "bus_synchronizer")),
     ("unit-snapshot", ("snapshot_buffer", "power_monitor")),
+    ("unit-crossing", ("host_crossing", "host_executor", "register_arbiter")),
 ]
 
 
