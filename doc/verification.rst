@@ -75,7 +75,9 @@ number of cores, or ``CI_JOBS`` where it is set.
      - 900
    * - ``unit-capture``, ``unit-dsp``, ``unit-output``, ``unit-control``, ``unit-mac``,
        ``unit-host``, ``unit-snapshot``, ``unit-crossing``
-     - the unit testbench runners in ``tb/unit``
+     - the unit testbench runners in ``tb/unit``; ``unit-crossing`` runs
+       its random traffic with a fifth of the commands (``--ci``), and the
+       full count runs without the option
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
      - 900

@@ -108,7 +108,7 @@ def check_definitions(root, build):
         "unit-control": ([sys.executable, "tb/unit/control/run_tests.py"], 900, parse_sim),
         "unit-mac": ([sys.executable, "tb/unit/mac/run_tests.py"], 900, parse_sim),
         "unit-host": ([sys.executable, "tb/unit/host/run_tests.py"], 900, parse_sim),
-        "unit-crossing": ([sys.executable, "tb/unit/crossing/run_tests.py"], 900, parse_sim),
+        "unit-crossing": ([sys.executable, "tb/unit/crossing/run_tests.py", "--ci"], 900, parse_sim),
         "unit-snapshot": ([sys.executable, "tb/unit/snapshot/run_tests.py", "--simulator", "verilator"], 900,
                           parse_sim),
     }
