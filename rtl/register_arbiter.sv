@@ -1,6 +1,7 @@
 module register_arbiter (
   input  logic        array_clk,
   input  logic        array_reset,
+  input  logic        power_on_reset,
 
   // JTAG bridge, first priority
   input  logic        jtag_request,
@@ -33,24 +34,57 @@ module register_arbiter (
 );
 
   // The grant is combinational, because a master counts its request as taken
-  // on the edge that ends a cycle in which it saw ready high.
+  // on the edge that ends a cycle in which it saw ready high. The granted
+  // access waits one cycle in a register before it reaches control, which cuts
+  // the path from the masters across the die into control's decode. The
+  // register is cleared only at power-on, so a write taken just before an
+  // array reset is held through it and reaches control in its first ready
+  // cycle. A read held that way is dropped instead, because both masters give
+  // up a read at an array reset and its data would answer their next read.
+  logic jtag_grant;
+  logic host_grant;
+  logic slot_request;
+  logic slot_host;
+  logic after_reset;
+
   assign jtag_ready = register_ready;
   assign host_ready = register_ready && !jtag_request;
+  assign jtag_grant = jtag_request && register_ready;
+  assign host_grant = host_request && !jtag_request && register_ready;
 
-  assign register_request = jtag_request || host_request;
-  assign register_write = jtag_request ? jtag_write : host_write;
-  assign register_address = jtag_request ? jtag_address : host_address;
-  assign register_write_data = jtag_request ? jtag_write_data : host_write_data;
-  assign register_replay = !jtag_request && host_request && host_replay;
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      after_reset <= 1'b1;
+    else
+      after_reset <= 1'b0;
 
-  // owner of each read in flight, two cycles to its data
+  assign register_request = slot_request && !(after_reset && !register_write);
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      slot_request <= 1'b0;
+      register_write <= 1'b0;
+      register_address <= '0;
+      register_write_data <= '0;
+      register_replay <= 1'b0;
+      slot_host <= 1'b0;
+    end else if (!slot_request || register_ready) begin
+      slot_request <= jtag_grant || host_grant;
+      register_write <= jtag_request ? jtag_write : host_write;
+      register_address <= jtag_request ? jtag_address : host_address;
+      register_write_data <= jtag_request ? jtag_write_data : host_write_data;
+      register_replay <= host_grant && host_replay;
+      slot_host <= host_grant;
+    end
+
+  // owner of each read in flight, two cycles from control taking it to its data
   logic [1:0] host_read_owner;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset)
       host_read_owner <= '0;
     else
-      host_read_owner <= {host_read_owner[0], !jtag_request && host_request && !host_write && register_ready};
+      host_read_owner <= {host_read_owner[0], register_request && slot_host && !register_write && register_ready};
 
   assign host_read_valid = register_read_valid && host_read_owner[1];
   assign host_read_data = host_read_owner[1] ? register_read_data : '0;

@@ -277,6 +277,7 @@ module ussuri_bf_top
   register_arbiter arbiter (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
+    .power_on_reset     (power_on_reset),
     .jtag_request       (jtag_request),
     .jtag_write         (jtag_write),
     .jtag_address       (jtag_address),

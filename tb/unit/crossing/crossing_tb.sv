@@ -213,6 +213,7 @@ module crossing_tb;
   register_arbiter arbiter (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
+    .power_on_reset     (power_on_reset),
     .jtag_request       (jtag_request),
     .jtag_write         (jtag_write),
     .jtag_address       (jtag_address),
@@ -903,12 +904,12 @@ module crossing_tb;
     end else if (jtag_state == JTAG_READ) begin
       jtag_wait++;
       if (jtag_valid_sample) begin
-        check(JTAG, jtag_wait == 2, $sformatf("JTAG read data after %0d cycles", jtag_wait));
+        check(JTAG, jtag_wait == 3, $sformatf("JTAG read data after %0d cycles", jtag_wait));
         check(JTAG, jtag_data_sample == (jtag_read_address == 16'h000 ? 32'h5542_4630 :
                                          jtag_plain[jtag_read_address[7:0]]),
               $sformatf("JTAG read of %h returned %h", jtag_read_address, jtag_data_sample));
         jtag_state = JTAG_IDLE;
-      end else if (jtag_wait > 2 || array_reset)
+      end else if (jtag_wait > 3 || array_reset)
         jtag_state = JTAG_IDLE;
     end
   endtask
