@@ -18,6 +18,7 @@ module host_executor (
   output logic [15:0] host_address,
   output logic [31:0] host_write_data,
   output logic        host_replay,
+  output logic        host_weight_block,
   input  logic        host_ready,
   input  logic        host_read_valid,
   input  logic [31:0] host_read_data,
@@ -46,6 +47,7 @@ module host_executor (
   output logic        snapshot_read_busy,
   input  logic [31:0] snapshot_read_data,
   input  logic [15:0] snapshot_capture,
+  input  logic        snapshot_storing,
 
   // power monitor
   output logic        power_read_start,
@@ -101,7 +103,8 @@ module host_executor (
     READ_HEADER,
     READ,
     FINISH,
-    CHECK
+    CHECK,
+    SNAPSHOT_WAIT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -147,12 +150,23 @@ module host_executor (
   logic [13:0] weight_index;
   logic [1:0]  activation_age;
   logic [15:0] capture_before;
+  logic [1:0]  storing_age;
 
-  // replay key, kept through every reset but power-on
+  // replay key and the count of the operations of its command that took effect,
+  // kept through every reset but power-on
   logic [31:0] stored_key;
   logic        key_valid;
+  logic [8:0]  stored_done;
   logic        key_match;
   logic        key_take;
+  logic        operation_done;
+
+  // A replay skips the operations already done and performs the rest.
+  logic [8:0]  skip_left;
+  logic        skipping;
+  logic        skip_step;
+  logic        counted;
+  logic        word_landing;
 
   assign key_match = key_valid && stored_key == command_key;
   assign key_take = state == PLAN && !bad && plan_accepted && !crossing_clear;
@@ -164,14 +178,32 @@ module host_executor (
 
   assign words_next = words_left - 16'd1;
 
+  // An operation counts on the edge where it takes effect: a register access
+  // when granted, a weight word when it reaches the table (a cycle after
+  // control takes it, because an array reset in between drops it), an
+  // activation when it is answered at its boundary. A unit reset of the
+  // crossing does not stop an operation already handed over, so these do not
+  // look at crossing_clear.
+  assign operation_done = (host_request && host_ready && counted) || word_landing ||
+                          (state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2);
+
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       stored_key <= '0;
       key_valid <= 1'b0;
-    end else if (key_take) begin
+      stored_done <= '0;
+    end else if (key_take && !key_match) begin
       stored_key <= command_key;
       key_valid <= 1'b1;
-    end
+      stored_done <= '0;
+    end else if (operation_done)
+      stored_done <= stored_done + 9'd1;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      word_landing <= 1'b0;
+    else
+      word_landing <= host_weight_write && !host_weight_refused;
 
   // plan checks
   logic count_fits;
@@ -282,6 +314,7 @@ module host_executor (
 
   assign words_step = issue || (command_read && (state == REGISTER_WRITE || state == ARM_TRIGGER ||
                                                   state == WEIGHT_WRITE));
+  assign skip_step = skipping && (words_step || (state == ARM_CONTROL && request_free));
 
   logic [2:0]  head_kind;
   logic        head_last;
@@ -319,6 +352,9 @@ module host_executor (
       weight_index <= '0;
       activation_age <= '0;
       capture_before <= '0;
+      storing_age <= '0;
+      skip_left <= '0;
+      skipping <= 1'b0;
       queue <= '0;
       queue_head <= '0;
       queue_tail <= '0;
@@ -330,7 +366,10 @@ module host_executor (
       host_write <= 1'b0;
       host_address <= '0;
       host_write_data <= '0;
+      host_replay <= 1'b0;
+      counted <= 1'b0;
       replay_command <= 1'b0;
+      host_weight_block <= 1'b0;
       host_weight_write <= 1'b0;
       host_weight_bank <= 1'b0;
       host_weight_beam <= 1'b0;
@@ -360,6 +399,7 @@ module host_executor (
       pipe_valid <= '0;
       host_request <= 1'b0;
       replay_command <= 1'b0;
+      host_weight_block <= 1'b0;
       host_weight_write <= 1'b0;
       host_activate <= 1'b0;
       snapshot_read_enable <= 1'b0;
@@ -391,6 +431,10 @@ module host_executor (
         words_left <= words_next;
         words_done <= words_final;
         words_final <= words_left == 16'd2;
+      end
+      if (skip_step) begin
+        skip_left <= skip_left - 9'd1;
+        skipping <= skip_left != 9'd1;
       end
 
       // snapshot and power read pipeline
@@ -443,8 +487,10 @@ module host_executor (
         end
 
         PLAN: begin
-          replay <= key_match && !bad && plan_accepted;
-          replay_command <= key_match && !bad && plan_accepted;
+          replay <= key_match && stored_done != 9'd0 && !bad && plan_accepted;
+          replay_command <= key_match && stored_done != 9'd0 && !bad && plan_accepted;
+          skip_left <= key_match ? stored_done : 9'd0;
+          skipping <= key_match && stored_done != 9'd0;
           register_address <= command_address[15:0];
           read_word_next <= command_address;
           weight_index <= command_address[13:0];
@@ -465,14 +511,19 @@ module host_executor (
                   state <= REGISTER_WRITE;
                 else
                   state <= FINISH;
-              OPCODE_WEIGHT_WRITE:
+              OPCODE_WEIGHT_WRITE: begin
+                host_weight_block <= 1'b1;
                 state <= WEIGHT_WRITE;
-              OPCODE_ACTIVATE: begin
-                host_activate <= 1'b1;
-                host_activate_bank <= command_address[0];
-                activation_age <= '0;
-                state <= ACTIVATE_WAIT;
               end
+              OPCODE_ACTIVATE:
+                if (key_match && stored_done != 9'd0)
+                  state <= FINISH;
+                else begin
+                  host_activate <= 1'b1;
+                  host_activate_bank <= command_address[0];
+                  activation_age <= '0;
+                  state <= ACTIVATE_WAIT;
+                end
               OPCODE_SNAPSHOT_ARM: begin
                 register_address <= ADDRESS_SNAPSHOT_TRIGGER_LOW;
                 if (data_follows)
@@ -483,7 +534,8 @@ module host_executor (
               OPCODE_SNAPSHOT_READ: begin
                 source <= SOURCE_SNAPSHOT;
                 snapshot_read_busy <= 1'b1;
-                state <= READ_HEADER;
+                storing_age <= '0;
+                state <= SNAPSHOT_WAIT;
               end
               OPCODE_POWER_READ: begin
                 source <= SOURCE_POWER;
@@ -511,7 +563,9 @@ module host_executor (
         REGISTER_WRITE, ARM_TRIGGER:
           if (command_valid && request_free) begin
             if (data_fits) begin
-              host_request <= 1'b1;
+              host_request <= !skipping;
+              host_replay <= 1'b0;
+              counted <= 1'b1;
               host_write <= 1'b1;
               host_address <= register_address;
               host_write_data <= head_data;
@@ -539,9 +593,10 @@ module host_executor (
           if (weight_stop) begin
             refused <= 1'b1;
             host_weight_write <= 1'b0;
+            host_weight_block <= 1'b0;
             state <= DISCARD;
           end else if (command_valid) begin
-            host_weight_write <= data_fits;
+            host_weight_write <= data_fits && !skipping;
             if (data_fits) begin
               host_weight_bank <= command_address[31];
               host_weight_beam <= command_address[30];
@@ -565,6 +620,7 @@ module host_executor (
           if (weight_stop)
             refused <= 1'b1;
           host_weight_write <= 1'b0;
+          host_weight_block <= 1'b0;
           state <= FINISH;
         end
 
@@ -577,22 +633,27 @@ module host_executor (
             state <= FINISH;
         end
 
+        // The arm counts as done when its write is granted, because the
+        // snapshot buffer keeps an arm through an array reset and takes it.
         ARM_CONTROL:
           if (request_free) begin
-            host_request <= 1'b1;
-            host_write <= 1'b1;
-            host_address <= ADDRESS_SNAPSHOT_CONTROL;
-            host_write_data <= {30'd0, command_address[0], 1'b1};
-            state <= ARM_GRANT;
+            if (skipping)
+              state <= FINISH;
+            else begin
+              host_request <= 1'b1;
+              host_replay <= 1'b0;
+              counted <= 1'b1;
+              host_write <= 1'b1;
+              host_address <= ADDRESS_SNAPSHOT_CONTROL;
+              host_write_data <= {30'd0, command_address[0], 1'b1};
+              state <= ARM_GRANT;
+            end
           end
 
         ARM_GRANT:
           if (host_ready) begin
             capture_before <= snapshot_capture;
-            if (replay)
-              state <= FINISH;
-            else
-              state <= ARM_WAIT;
+            state <= ARM_WAIT;
           end
 
         ARM_WAIT:
@@ -619,6 +680,8 @@ module host_executor (
             case (source)
               SOURCE_REGISTER, SOURCE_STATUS: begin
                 host_request <= 1'b1;
+                host_replay <= skipping;
+                counted <= source == SOURCE_REGISTER && !skipping;
                 host_write <= 1'b0;
                 host_address <= source == SOURCE_STATUS ? status_address(status_word) : register_address;
               end
@@ -646,6 +709,16 @@ module host_executor (
           end
         end
 
+        // A capture whose arm was taken just before read_busy rose starts
+        // storing up to three cycles later, so storing is looked at from the
+        // third cycle on.
+        SNAPSHOT_WAIT: begin
+          if (storing_age != 2'd2)
+            storing_age <= storing_age + 2'd1;
+          if (storing_age == 2'd2 && !snapshot_storing)
+            state <= READ_HEADER;
+        end
+
         FINISH:
           if (room)
             state <= IDLE;
@@ -655,6 +728,5 @@ module host_executor (
       endcase
     end
 
-  assign host_replay = replay;
 
 endmodule

@@ -7,6 +7,7 @@ module jtag_register_bridge (
   output logic [15:0] register_address,
   output logic [31:0] register_write_data,
   input  logic        register_ready,
+  input  logic        register_hold,
   input  logic        register_read_valid,
   input  logic [31:0] register_read_data
 );
@@ -204,7 +205,7 @@ module jtag_register_bridge (
         IDLE:
           if (request_sync[1] != request_seen) begin
             request_seen <= request_sync[1];
-            if (register_ready) begin
+            if (register_ready || register_hold) begin
               register_request <= 1'b1;
               register_write <= request_write;
               register_address <= request_address;
@@ -217,9 +218,12 @@ module jtag_register_bridge (
             end
           end
 
-        // taken on the edge that ends the request cycle if ready was high in it
+        // taken on the edge that ends the request cycle if ready was high in
+        // it; ready low with the hold is a wait, without the hold a reset
         ISSUE:
-          if (!register_ready || register_write) begin
+          if (register_hold)
+            register_request <= 1'b1;
+          else if (!register_ready || register_write) begin
             acknowledge_toggle <= !acknowledge_toggle;
             array_refused <= !register_ready;
             array_read_data <= '0;

@@ -250,6 +250,7 @@ module ussuri_bf_top
   logic [15:0] jtag_address;
   logic [31:0] jtag_write_data;
   logic        jtag_ready;
+  logic        jtag_hold;
   logic        jtag_read_valid;
   logic [31:0] jtag_read_data;
 
@@ -261,6 +262,7 @@ module ussuri_bf_top
     .register_address   (jtag_address),
     .register_write_data(jtag_write_data),
     .register_ready     (jtag_ready),
+    .register_hold      (jtag_hold),
     .register_read_valid(jtag_read_valid),
     .register_read_data (jtag_read_data)
   );
@@ -270,6 +272,7 @@ module ussuri_bf_top
   logic [15:0] host_address;
   logic [31:0] host_write_data;
   logic        host_replay;
+  logic        host_weight_block;
   logic        host_ready;
   logic        host_read_valid;
   logic [31:0] host_read_data;
@@ -282,6 +285,7 @@ module ussuri_bf_top
     .jtag_address       (jtag_address),
     .jtag_write_data    (jtag_write_data),
     .jtag_ready         (jtag_ready),
+    .jtag_hold          (jtag_hold),
     .jtag_read_valid    (jtag_read_valid),
     .jtag_read_data     (jtag_read_data),
     .host_request       (host_request),
@@ -289,6 +293,7 @@ module ussuri_bf_top
     .host_address       (host_address),
     .host_write_data    (host_write_data),
     .host_replay        (host_replay),
+    .host_weight_block  (host_weight_block),
     .host_ready         (host_ready),
     .host_read_valid    (host_read_valid),
     .host_read_data     (host_read_data),
@@ -839,6 +844,7 @@ module ussuri_bf_top
     .host_address        (host_address),
     .host_write_data     (host_write_data),
     .host_replay         (host_replay),
+    .host_weight_block   (host_weight_block),
     .host_ready          (host_ready),
     .host_read_valid     (host_read_valid),
     .host_read_data      (host_read_data),
@@ -861,6 +867,7 @@ module ussuri_bf_top
     .snapshot_read_busy  (snapshot_read_busy),
     .snapshot_read_data  (snapshot_read_data),
     .snapshot_capture    (snapshot_status[31:16]),
+    .snapshot_storing    (snapshot_status[1]),
     .power_read_start    (power_read_start),
     .power_read_enable   (power_read_enable),
     .power_read_word     (power_read_word),

@@ -62,6 +62,7 @@ module bridge_tb;
   logic [15:0] register_address;
   logic [31:0] register_write_data;
   logic register_ready;
+  logic register_hold = 1'b0;
   logic register_read_valid;
   logic [31:0] register_read_data;
   logic [BEAMS-1:0][6:0] frame_pointing;
@@ -73,7 +74,8 @@ module bridge_tb;
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),
-    .register_ready     (register_ready),
+    .register_ready     (register_ready && !register_hold),
+    .register_hold      (register_hold),
     .register_read_valid(register_read_valid),
     .register_read_data (register_read_data)
   );
@@ -85,7 +87,7 @@ module bridge_tb;
     .power_on_reset     (power_on_reset),
     .array_pll_locked   (1'b1),
     .board_sync         (1'b0),
-    .register_request   (register_request),
+    .register_request   (register_request && !register_hold),
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),

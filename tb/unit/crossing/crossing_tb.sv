@@ -21,6 +21,8 @@ module crossing_tb;
     REPLAY_RULE,
     JTAG,
     REFUSAL_IN_BLOCK,
+    JTAG_HOLD,
+    SNAPSHOT_STORING,
     CASE_FILE,
     CHECKS
   } check_t;
@@ -29,7 +31,7 @@ module crossing_tb;
     "host_view", "active_bank_write", "pending_bank_write", "answered_before_landed", "entry_replayed",
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
-    "jtag", "refusal_in_block", "case_file"};
+    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "case_file"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -83,6 +85,8 @@ module crossing_tb;
   logic [15:0] host_address;
   logic [31:0] host_write_data;
   logic        host_replay;
+  logic        host_weight_block;
+  logic        jtag_hold;
   logic        host_ready;
   logic        host_read_valid;
   logic [31:0] host_read_data;
@@ -182,6 +186,7 @@ module crossing_tb;
     .host_address        (host_address),
     .host_write_data     (host_write_data),
     .host_replay         (host_replay),
+    .host_weight_block   (host_weight_block),
     .host_ready          (host_ready),
     .host_read_valid     (host_read_valid),
     .host_read_data      (host_read_data),
@@ -204,6 +209,7 @@ module crossing_tb;
     .snapshot_read_busy  (snapshot_read_busy),
     .snapshot_read_data  (snapshot_read_data),
     .snapshot_capture    (snapshot_status[31:16]),
+    .snapshot_storing    (snapshot_status[1]),
     .power_read_start    (power_read_start),
     .power_read_enable   (power_read_enable),
     .power_read_word     (power_read_word),
@@ -218,6 +224,7 @@ module crossing_tb;
     .jtag_address       (jtag_address),
     .jtag_write_data    (jtag_write_data),
     .jtag_ready         (jtag_ready),
+    .jtag_hold          (jtag_hold),
     .jtag_read_valid    (jtag_read_valid),
     .jtag_read_data     (jtag_read_data),
     .host_request       (host_request),
@@ -225,6 +232,7 @@ module crossing_tb;
     .host_address       (host_address),
     .host_write_data    (host_write_data),
     .host_replay        (host_replay),
+    .host_weight_block  (host_weight_block),
     .host_ready         (host_ready),
     .host_read_valid    (host_read_valid),
     .host_read_data     (host_read_data),
@@ -379,8 +387,13 @@ module crossing_tb;
   int            effects_first;
   int            effects_start;
   int            writes_start;
+  int            writes_first;
   int            taken_start;
+  int            taken_first;
   bit            expect_replay;
+  int            operations_done;
+  int            operations_start;
+  int            activate_age;
   int            transmissions;
 
   // answer being received
@@ -435,6 +448,9 @@ module crossing_tb;
     retransmit = 1'b0;
     transmissions = 0;
     effects_first = control.effects();
+    writes_first = control.weight_write_count;
+    taken_first = snapshot.taken_count;
+    operations_done = 0;
   endtask
 
   task automatic drop_command();
@@ -479,6 +495,7 @@ module crossing_tb;
     build_entries();
     transmissions++;
     expect_replay = key_taken[command_sequence];
+    operations_start = operations_done;
     effects_start = control.effects();
     writes_start = control.weight_write_count;
     taken_start = snapshot.taken_count;
@@ -669,23 +686,22 @@ module crossing_tb;
 
     if (command_bad)
       expected = 3;
-    else if (command_opcode == OPCODE_WEIGHT_WRITE && command_bank == int'(active_bank))
+    else if (command_opcode == OPCODE_WEIGHT_WRITE && operations_start < command_count &&
+             command_bank == int'(active_bank))
       expected = 2;
     else
-      expected = expect_replay ? 4 : 0;
+      expected = expect_replay && operations_start > 0 ? 4 : 0;
     check(RESULT, answer_result == expected,
           $sformatf("opcode %0d sequence %0d: result %0d, expected %0d", command_opcode, command_sequence,
                     answer_result, expected));
 
+    // every operation takes effect once over all transmissions of a command
     effects_now = control.effects();
     effects_total = effects_now - effects_first;
-    if (answer_result == 4)
-      check(SIDE_EFFECTS, effects_now == effects_start,
-            $sformatf("replayed opcode %0d applied %0d side effects", command_opcode, effects_now - effects_start));
-    if (answer_result == 0)
+    if (answer_result == 0 || answer_result == 4)
       check(SIDE_EFFECTS, effects_total == command_effects,
-            $sformatf("opcode %0d applied %0d side effects, expected %0d", command_opcode, effects_total,
-                      command_effects));
+            $sformatf("opcode %0d applied %0d side effects over %0d transmissions, expected %0d", command_opcode,
+                      effects_total, transmissions, command_effects));
     else
       check(SIDE_EFFECTS, effects_total <= command_effects,
             $sformatf("opcode %0d applied %0d side effects over %0d transmissions, at most %0d", command_opcode,
@@ -694,6 +710,10 @@ module crossing_tb;
       check(SIDE_EFFECTS, control.weight_write_count == writes_start,
             $sformatf("refused or bad opcode %0d wrote %0d weights", command_opcode,
                       control.weight_write_count - writes_start));
+    if (command_opcode == OPCODE_WEIGHT_WRITE && (answer_result == 0 || answer_result == 4))
+      check(SIDE_EFFECTS, control.weight_write_count - writes_first == command_count,
+            $sformatf("block of %0d words written with %0d words over %0d transmissions", command_count,
+                      control.weight_write_count - writes_first, transmissions));
 
     data_ok = 1'b1;
     case (command_opcode)
@@ -729,7 +749,7 @@ module crossing_tb;
         if (answer_result == 0)
           data_ok = snapshot.taken_count == taken_start + 1;
         else if (answer_result == 4)
-          data_ok = snapshot.taken_count == taken_start;
+          data_ok = snapshot.taken_count - taken_first <= 1;
 
       OPCODE_SNAPSHOT_READ: begin
         data_ok = answer_words.size() == command_count;
@@ -913,8 +933,15 @@ module crossing_tb;
     end
   endtask
 
+  // a weight block from its first data entry taken to its last word presented
+  bit block_open = 1'b0;
+  bit block_closing = 1'b0;
+  bit block_stopped = 1'b0;
+  bit activate_waiting = 1'b0;
+
   task automatic array_monitor();
     int slot;
+    bit block_entry;
     if (array_reset)
       check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready && !host_ready && !jtag_ready,
             "array port offers a transfer in reset");
@@ -928,6 +955,44 @@ module crossing_tb;
 
     if (executor.key_take)
       key_taken[executor.command_key[15:0]] = 1'b1;
+
+    // operations of the command in flight that took effect
+    if (command_loaded) begin
+      if (host_request && host_ready && !host_replay &&
+          (command_opcode == OPCODE_REGISTER_READ || command_opcode == OPCODE_REGISTER_WRITE ||
+           command_opcode == OPCODE_SNAPSHOT_ARM))
+        operations_done++;
+      if (control.landing_valid && !array_reset && command_opcode == OPCODE_WEIGHT_WRITE)
+        operations_done++;
+      if (activation_done && activate_waiting && activate_age >= 2 && !array_reset) begin
+        operations_done++;
+        activate_waiting = 1'b0;
+      end
+    end
+    activate_age++;
+    if (host_activate && !host_activate_cancel && command_loaded && command_opcode == OPCODE_ACTIVATE) begin
+      activate_waiting = 1'b1;
+      activate_age = 0;
+    end
+    if (crossing_clear || array_reset)
+      activate_waiting = 1'b0;
+
+    // no JTAG access is granted while the host writes a weight block
+    check(JTAG_HOLD, !(jtag_taken && block_open), "JTAG access granted in the middle of a host weight block");
+    block_entry = command_read && command_valid && command_head[34:32] == 3'd3 && command_loaded &&
+                  command_opcode == OPCODE_WEIGHT_WRITE;
+    if (block_closing || crossing_clear || array_reset || (host_weight_write && host_weight_refused)) begin
+      block_open = 1'b0;
+      block_closing = 1'b0;
+    end
+    if (host_weight_write && host_weight_refused)
+      block_stopped = 1'b1;
+    if (block_entry && !block_stopped && !crossing_clear) begin
+      block_open = 1'b1;
+      block_closing = command_head[35];
+    end
+    if ((block_entry && command_head[35]) || crossing_clear || array_reset)
+      block_stopped = 1'b0;
 
     if (crossing.command_read_enable) begin
       slot = int'(crossing.command_read_pointer[8:0]);
@@ -986,6 +1051,7 @@ module crossing_tb;
               $sformatf("host port's view of bank %0d differs from the table", b));
     end
     check(ACTIVE_BANK_WRITE, control.active_write_count == 0, "a weight write landed in the bank in use");
+    check(SNAPSHOT_STORING, snapshot.read_while_storing == 0, "a snapshot read took a word while a capture was stored");
     if (mode != "directed")
       check(PENDING_BANK_WRITE, control.pending_write_count == 0,
             "a weight write reached a bank with an activation pending");
@@ -1308,7 +1374,8 @@ module crossing_tb;
     check(REPLAY_RULE, last_result == 4, $sformatf("RESET write sent again answered %0d", last_result));
     check(REPLAY_RULE, control.reset_write_count == 1, "the retransmitted RESET write reset the port again");
 
-    // weight block, activation, PATTERN_ERRORS read and snapshot arm, each sent again after a lost answer
+    // weight block, activation, PATTERN_ERRORS read and snapshot arm, each sent again after a lost answer;
+    // a replay performs no operation a second time
     new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b0, 30'd100}, 8, 1'b0);
     command_bank = 1;
     for (int i = 0; i < 8; i++)
@@ -1317,15 +1384,40 @@ module crossing_tb;
     earlier = control.weight_write_count;
     lose_answer(5000);
     send_and_wait(5000);
-    check(REPLAY_RULE, last_result == 4 && control.weight_write_count == earlier + 16,
+    check(REPLAY_RULE, last_result == 4 && control.weight_write_count == earlier + 8,
           $sformatf("weight block sent again: result %0d, %0d words written", last_result,
                     control.weight_write_count - earlier));
 
+    // the replayed activation must not undo a JTAG activation made after the first attempt
     new_command(OPCODE_ACTIVATE, 32'd1, 0, 1'b0);
     command_bank = 1;
     lose_answer(5000);
+    jtag_oneshot_address = 16'h008;
+    jtag_oneshot_data = 32'h0;
+    jtag_oneshot = 1'b1;
+    while (jtag_oneshot || activation_pending)
+      step();
+    command_bank = 0;
     send_and_wait(5000);
-    check(REPLAY_RULE, last_result == 4 && active_bank, $sformatf("activation sent again answered %0d", last_result));
+    check(REPLAY_RULE, last_result == 4 && !active_bank,
+          $sformatf("activation sent again answered %0d with bank %0d active", last_result, active_bank));
+
+    // an activation withdrawn by a unit reset before its boundary is executed when sent again
+    boundary_period = 0;
+    new_command(OPCODE_ACTIVATE, 32'd1, 0, 1'b0);
+    command_bank = 1;
+    while (executor.state != 9)
+      step();
+    repeat (20)
+      step();
+    schedule_reset(1'b1, 64'd30000);
+    while (reset_pending || ethernet_reset || !crossing_running)
+      step();
+    boundary_period = 16;
+    send_and_wait(20000);
+    check(REPLAY_RULE, last_result == 0 && active_bank && transmissions == 2,
+          $sformatf("withdrawn activation sent again answered %0d after %0d transmissions", last_result,
+                    transmissions));
 
     new_command(OPCODE_REGISTER_READ, 32'h02A, 1, 1'b0);
     command_effects = 1;
@@ -1342,6 +1434,19 @@ module crossing_tb;
     send_and_wait(5000);
     check(REPLAY_RULE, last_result == 4 && snapshot.taken_count == earlier && control.arm_count == 1,
           "replayed snapshot arm armed again");
+    while (snapshot.storing)
+      step();
+
+    // a snapshot read sent while the capture is stored waits for its end
+    new_command(OPCODE_SNAPSHOT_ARM, 32'd0, 0, 1'b0);
+    command_effects = 1;
+    send_and_wait(5000);
+    check(SNAPSHOT_STORING, last_result == 0 && snapshot.storing, "capture not storing after the arm was answered");
+    new_command(OPCODE_SNAPSHOT_READ, 32'd0, 16, 1'b0);
+    command_effects = 0;
+    send_and_wait(5000);
+    check(SNAPSHOT_STORING, last_result == 0 && answer_words.size() == 16,
+          $sformatf("snapshot read during a capture answered %0d with %0d words", last_result, answer_words.size()));
 
     // a new key after the replays executes normally
     new_command(OPCODE_REGISTER_WRITE, 32'h060, 1, 1'b0);
@@ -1350,20 +1455,84 @@ module crossing_tb;
     send_and_wait(5000);
     check(REPLAY_RULE, last_result == 0 && control.spi_count == 1, "a new command after the replays not executed");
 
-    // a JTAG activation of the block's bank takes effect in the middle of a block
+    // a JTAG array reset wins the port over a host EVENTS write, which never takes effect; the
+    // retransmission performs it
+    event_set = 9'h1FF;
+    repeat (3)
+      step();
+    event_set = '0;
+    new_command(OPCODE_REGISTER_WRITE, 32'h003, 1, 1'b0);
+    command_data.push_back(32'h1FF);
+    command_effects = 2;
+    earlier = control.events_clear_count;
+    while (executor.state != 5)
+      step();
+    jtag_oneshot_address = 16'h004;
+    jtag_oneshot_data = 32'h04;
+    jtag_oneshot = 1'b1;
+    send_and_wait(20000);
+    check(REPLAY_RULE, last_result == 0 && transmissions == 2 && control.events_clear_count == earlier + 1 &&
+          control.events == 9'h000,
+          $sformatf("EVENTS write dropped by an array reset: result %0d after %0d transmissions, %0d clears",
+                    last_result, transmissions, control.events_clear_count - earlier));
+
+    // a block cut by a unit reset: the retransmission writes the remaining words only
+    new_command(OPCODE_WEIGHT_WRITE, {1'b0, 1'b0, 30'd2000}, 300, 1'b0);
+    command_bank = 0;
+    for (int i = 0; i < 300; i++)
+      command_data.push_back(32'h0_2000 + 32'(i));
+    command_effects = 0;
+    written = control.weight_write_count;
+    while (executor.state != 7 || executor.words_left > 150)
+      step();
+    schedule_reset(1'b1, 64'd30000);
+    while (reset_pending || ethernet_reset || !crossing_running)
+      step();
+    send_and_wait(20000);
+    check(REPLAY_RULE, last_result == 4 && transmissions == 2 && control.weight_write_count == written + 300,
+          $sformatf("block cut by a unit reset: result %0d after %0d transmissions, %0d words written", last_result,
+                    transmissions, control.weight_write_count - written));
+    for (int i = 0; i < 300; i++)
+      check(REPLAY_RULE, table_word(0, 0, 2000 + i) == 17'(32'h0_2000 + 32'(i)), $sformatf("word %0d of the cut block", i));
+
+    // a JTAG activation sent in the middle of a block waits until the block is written
     boundary_period = 0;
     new_command(OPCODE_WEIGHT_WRITE, {1'b0, 1'b1, 30'd1000}, 362, 1'b0);
     command_bank = 0;
     for (int i = 0; i < 362; i++)
       command_data.push_back(32'h1_0000 + 32'(i));
-    earlier = control.weight_refused_count;
     written = control.weight_write_count;
     while (executor.state != 7 || executor.words_left > 262)
       step();
     jtag_oneshot_address = 16'h008;
     jtag_oneshot_data = 32'h0;
     jtag_oneshot = 1'b1;
+    send_and_wait(20000);
+    check(JTAG_HOLD, last_result == 0 && control.weight_write_count == written + 362,
+          $sformatf("block with a JTAG activation waiting answered %0d with %0d words", last_result,
+                    control.weight_write_count - written));
+    repeat (20)
+      step();
+    check(JTAG_HOLD, !jtag_oneshot && activation_pending && pending_bank == 1'b0,
+          "JTAG activation not taken after the block");
+    boundary_once = 1'b1;
+    step();
+    while (activation_pending)
+      step();
+
+    // an activation pending before a block takes effect in the middle of it
+    jtag_oneshot_address = 16'h008;
+    jtag_oneshot_data = 32'h1;
+    jtag_oneshot = 1'b1;
     while (jtag_oneshot || !activation_pending)
+      step();
+    new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b1, 30'd1000}, 362, 1'b0);
+    command_bank = 1;
+    for (int i = 0; i < 362; i++)
+      command_data.push_back(32'h1_0000 + 32'(i));
+    earlier = control.weight_refused_count;
+    written = control.weight_write_count;
+    while (executor.state != 7 || executor.words_left > 262)
       step();
     boundary_once = 1'b1;
     send_and_wait(20000);
@@ -1373,7 +1542,7 @@ module crossing_tb;
           $sformatf("%0d refusals counted", control.weight_refused_count - earlier));
     check(REFUSAL_IN_BLOCK, stop_word > 0 && stop_word < 362, $sformatf("%0d words written", stop_word));
     for (int i = 0; i < 362; i++)
-      check(REFUSAL_IN_BLOCK, (table_word(0, 1, 1000 + i) == 17'(32'h1_0000 + 32'(i))) == (i < stop_word),
+      check(REFUSAL_IN_BLOCK, (table_word(1, 1, 1000 + i) == 17'(32'h1_0000 + 32'(i))) == (i < stop_word),
             $sformatf("word %0d of the block", i));
     boundary_period = 16;
     settle(20000, "end of directed tests");

@@ -88,11 +88,26 @@ MUTANTS = [
 RANDOM = ["+mode=random", "+seed=5", "+commands=400"]
 DIRECTED = ["+mode=directed"]
 CHECK_MUTANTS = [
-    ("replay_not_detected", [(EXECUTOR, "replay <= key_match && !bad && plan_accepted;", "replay <= 1'b0;")], DIRECTED, "replay_rule"),
-    ("replay_not_passed", [(ARBITER, "assign register_replay = !jtag_request && host_request && host_replay;",
+    ("replay_not_detected", [(EXECUTOR, "replay <= key_match && stored_done != 9'd0 && !bad && plan_accepted;",
+                              "replay <= 1'b0;")], DIRECTED, "replay_rule"),
+    ("replay_not_passed", [(ARBITER, "assign register_replay = !jtag_active && host_request && host_replay;",
                             "assign register_replay = 1'b0;")], DIRECTED, "replay_rule"),
+    # the replay rule before the count of operations done: a key once taken skips everything
+    ("replay_skips_all", [(EXECUTOR, "      key_valid <= 1'b1;\n      stored_done <= '0;",
+                           "      key_valid <= 1'b1;\n      stored_done <= '1;")], DIRECTED, "replay_rule"),
+    ("replay_repeats_writes", [(EXECUTOR, "host_request <= !skipping;", "host_request <= 1'b1;"),
+                               (EXECUTOR, "host_weight_write <= data_fits && !skipping;",
+                                "host_weight_write <= data_fits;")], DIRECTED, "replay_rule"),
+    ("activation_counted_when_sent", [(EXECUTOR, "(state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2)",
+                                       "host_activate")], DIRECTED, "replay_rule"),
+    ("no_jtag_hold", [(ARBITER, "assign jtag_active = jtag_request && !host_weight_block;",
+                       "assign jtag_active = jtag_request;"),
+                      (ARBITER, "assign jtag_ready = register_ready && !host_weight_block;",
+                       "assign jtag_ready = register_ready;")], DIRECTED, "jtag_hold"),
+    ("read_during_storing", [(EXECUTOR, "if (storing_age == 2'd2 && !snapshot_storing)", "if (1'b1)")],
+     DIRECTED, "snapshot_storing"),
     ("replay_result", [(EXECUTOR, "replay ? RESULT_REPLAYED : RESULT_DONE;", "RESULT_DONE;")], RANDOM, "result"),
-    ("no_priority", [(ARBITER, "assign host_ready = register_ready && !jtag_request;",
+    ("no_priority", [(ARBITER, "assign host_ready = register_ready && !jtag_active;",
                       "assign host_ready = register_ready;")], RANDOM, "liveness"),
     ("read_not_routed", [(ARBITER, "assign jtag_read_valid = register_read_valid && !host_read_owner[1];",
                           "assign jtag_read_valid = register_read_valid;")], RANDOM, "jtag"),
@@ -102,10 +117,11 @@ CHECK_MUTANTS = [
     ("running_early", [(CROSSING, "assign crossing_running = ethernet_running;",
                         "assign crossing_running = ethernet_running || ethernet_state == ETHERNET_RELEASE;")],
      RANDOM, "first_cycle_after_reset"),
-    ("jtag_ready_late", [(ARBITER, "assign jtag_ready = register_ready;",
+    ("jtag_ready_late", [(ARBITER, "assign jtag_ready = register_ready && !host_weight_block;",
                           "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
                           "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
-                          "  assign jtag_ready = register_ready && ready_late;")], RANDOM, "first_cycle_after_reset"),
+                          "  assign jtag_ready = register_ready && !host_weight_block && ready_late;")],
+     RANDOM, "first_cycle_after_reset"),
     ("block_not_stopped", [(EXECUTOR, "            refused <= 1'b1;\n            host_weight_write <= 1'b0;\n"
                                       "            state <= DISCARD;", "            refused <= 1'b1;")],
      DIRECTED, "refusal_in_block"),

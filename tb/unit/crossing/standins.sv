@@ -105,6 +105,23 @@ module control_standin #(
   assign host_word = {host_weight_element, host_weight_part, host_weight_pointing, host_weight_subband};
 
   // activation and weights
+  // A word taken from the host port reaches the table a cycle later, and an
+  // array reset in between drops it, as in control.
+  logic        landing_valid;
+  int          landing_index;
+  logic [16:0] landing_value;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      landing_valid <= 1'b0;
+      landing_index <= 0;
+      landing_value <= '0;
+    end else begin
+      landing_valid <= host_weight_write && !host_weight_refused;
+      landing_index <= weight_index(host_weight_bank, host_weight_beam, host_word);
+      landing_value <= host_weight_value;
+    end
+
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       active_bank <= 1'b0;
@@ -116,7 +133,7 @@ module control_standin #(
       pending_write_count <= 0;
       active_write_count <= 0;
     end else begin
-      activation_done <= frame_boundary && activation_pending;
+      activation_done <= frame_boundary && activation_pending && !host_activate_cancel;
       if (frame_boundary && activation_pending)
         active_bank <= pending_bank;
 
@@ -129,12 +146,14 @@ module control_standin #(
       end else if (host_activate_cancel || frame_boundary || array_reset)
         activation_pending <= 1'b0;
 
+      if (landing_valid && !array_reset) begin
+        weights[landing_index] <= landing_value;
+        weight_write_count <= weight_write_count + 1;
+      end
       if (host_weight_write) begin
         if (host_weight_refused)
           weight_refused_count <= weight_refused_count + 1;
         else begin
-          weights[weight_index(host_weight_bank, host_weight_beam, host_word)] <= host_weight_value;
-          weight_write_count <= weight_write_count + 1;
           if (activation_pending && pending_bank == host_weight_bank && !(frame_boundary && activation_pending))
             pending_write_count <= pending_write_count + 1;
           if (host_weight_bank == frame_bank)
@@ -288,24 +307,37 @@ module snapshot_standin (
   output logic [31:0] status
 );
 
+  // an arm is taken three cycles after it arrives, and the capture starts two
+  // cycles after it is taken, as in the snapshot buffer
+  localparam int STORE_CYCLES = 300;
+
   int taken_count;
   int arm_while_busy;
+  int read_while_storing;
 
   logic [15:0] capture_number;
   logic        arm_waiting;
   logic [2:0]  arm_delay;
+  logic [1:0]  taken_stage;
+  logic        storing;
+  int          store_left;
   logic [31:0] read_stage;
 
-  assign status = {capture_number, 16'h0001};
+  assign status = {capture_number, 14'd0, storing, 1'b1};
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       capture_number <= '0;
       arm_waiting <= 1'b0;
       arm_delay <= '0;
+      taken_stage <= '0;
+      storing <= 1'b0;
+      store_left <= 0;
       taken_count <= 0;
       arm_while_busy <= 0;
+      read_while_storing <= 0;
     end else begin
+      taken_stage <= {taken_stage[0], 1'b0};
       if (arm) begin
         arm_waiting <= 1'b1;
         arm_delay <= 3'd3;
@@ -313,11 +345,23 @@ module snapshot_standin (
         arm_delay <= arm_delay - 3'd1;
       else if (arm_waiting && !read_busy) begin
         arm_waiting <= 1'b0;
-        capture_number <= capture_number + 16'd1;
-        taken_count <= taken_count + 1;
+        taken_stage[0] <= 1'b1;
       end
       if (arm && read_busy)
         arm_while_busy <= arm_while_busy + 1;
+
+      if (taken_stage[1]) begin
+        capture_number <= capture_number + 16'd1;
+        taken_count <= taken_count + 1;
+        storing <= 1'b1;
+        store_left <= STORE_CYCLES;
+      end else if (storing) begin
+        store_left <= store_left - 1;
+        if (store_left == 1)
+          storing <= 1'b0;
+      end
+      if (read_enable && storing)
+        read_while_storing <= read_while_storing + 1;
     end
 
   always_ff @(posedge array_clk) begin
