@@ -275,8 +275,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - REPLAYED
      - RO
      - 0
-     - count of host commands executed as replays, with their side effects
-       skipped
+     - count of host commands answered as replays (result 4), which skipped
+       operations already done
    * - ``0x008``
      - ACTIVATE
      - WO
@@ -503,13 +503,14 @@ one-word slot and reaches the table in the first cycle without one, where the
 active bank is checked again. A second WEIGHT_Q write while the slot is held is
 refused and counted. WEIGHT_ADDRESS advances on every WEIGHT_Q write.
 
-An access that belongs to a replayed host command (see the Host command
-protocol) is executed without its side effects. A replayed write does not set
-the resync request (CONTROL bit 0, the other bits are written), does not clear
-EVENTS, pulse RESET, commit WEIGHT_Q or advance WEIGHT_ADDRESS, arm the snapshot
-through SNAPSHOT_CONTROL or start an SPI_COMMAND, and a replayed read of
-PATTERN_ERRORS returns the count without clearing it. REPLAYED counts each
-replayed command once.
+An access marked as replayed by the host port is executed without its side
+effects. A replayed write does not set the resync request (CONTROL bit 0, the
+other bits are written), does not clear EVENTS, pulse RESET, commit WEIGHT_Q or
+advance WEIGHT_ADDRESS, arm the snapshot through SNAPSHOT_CONTROL or start an
+SPI_COMMAND, and a replayed read of PATTERN_ERRORS returns the count without
+clearing it. The host port marks only the reads it repeats in a replay (see the
+Host command protocol, section Side effects), because it skips every write
+already done. REPLAYED counts each command answered with result 4 once.
 
 The converter SPI transfers are described in the specification, section
 Converter SPI. Training writes the converter's test-pattern register
@@ -555,6 +556,18 @@ Requests that meet
        one training write
    * - register read and write to the same address in one cycle
      - cannot happen; the register port carries one request per cycle
+   * - JTAG access while the host port writes a weight block
+     - the JTAG access waits (``register_ready`` low at the bridge with the
+       hold set) from the command's plan to its last word, at most 362 + 3
+       array cycles (3.65 us); neither a WEIGHT_Q write nor an activation
+       through JTAG can fall between two words of a block
+   * - snapshot read command while a capture is stored (SNAPSHOT_STATUS
+       bit 1)
+     - the read waits until storing has ended, at most 4,096 + 8 array cycles
+       (41 us), so its words come from one capture
+   * - host command dropped by a reset after some of its operations
+     - the retransmission performs the rest, each operation once (Host command
+       protocol, section Side effects)
 
 Host port
 ---------
@@ -777,8 +790,8 @@ sequence rules. Every field is big-endian.
      - the request failed a check below, nothing executed
    * - 4
      - replayed
-     - executed again after a host port reset with every side effect
-       skipped (section Side effects)
+     - sent again after a reset, with the operations done by an earlier
+       attempt skipped (section Side effects)
 
 .. list-table:: Commands
    :header-rows: 1
@@ -924,25 +937,76 @@ Side effects
 ~~~~~~~~~~~~
 
 The array side keeps the key (session and sequence number) of the last command
-that reached execution, reset only at power-on. A command with that key is a
-replay. It is executed again except for its side effects, which are skipped,
-and it is answered with result 4 and counted in REPLAYED. The side effects
-are the resync request of CONTROL bit 0, EVENTS (write 1 to clear), RESET, the
-clear on read of PATTERN_ERRORS (a replayed read returns the count without
-clearing it), WEIGHT_Q (its commit and the increment of WEIGHT_ADDRESS), the
-arm of SNAPSHOT_CONTROL, SPI_COMMAND and the snapshot arm command. A JTAG
-access carries no key and always has its effects.
+that reached execution, and with it the number of that command's operations
+that have taken effect. Both are reset only at power-on. A command carries its
+operations in order, and each counts on the edge where it takes effect.
 
-A replay arises when a command has executed but its response was lost to a
-reset of the host port, the array or the crossing, and the host retransmits
-the request, which the port then takes as new. A write of RESET bit 4 through
-the host port, for example, resets the port before its response is sent. The host retransmits after the hold-off, and the
-retransmission is answered with result 4 without resetting the port again.
+.. list-table:: Operations counted
+   :header-rows: 1
+
+   * - Command
+     - Operations
+     - Counted when
+   * - register read and write
+     - one access per word
+     - the arbiter grants it
+   * - weight block write
+     - one word per data word
+     - it reaches the weight table, a cycle after control takes it
+   * - activate bank
+     - the activation
+     - it is answered at its frame boundary
+   * - snapshot arm
+     - the two trigger writes when ``n`` = 2, then the arm
+     - the arbiter grants the write (the snapshot buffer keeps an arm through
+       an array reset)
+   * - snapshot read, power read, status
+     - none
+     -
+
+A command with a new key starts the count at zero and performs every
+operation. A command with the held key is a replay. It skips the operations
+below the count and performs the rest with their full effect, each counted in
+turn. A skipped write is not issued at all, and a skipped weight word is not
+written. A skipped read is issued again with the replay mark, so the host still
+receives its data, and a read of PATTERN_ERRORS then returns the count without
+clearing it. A replay is answered with result 4 and counted in REPLAYED when it
+skipped at least one operation, and otherwise it is executed like a new
+command and answered with result 0. A refusal (result 2) and a bad request
+(result 3) take precedence. A JTAG access carries no key and always has its
+effects.
+
+A replay arises when a command was dropped by a reset of the host port, the
+array or the crossing between them, after its key was taken, and the host
+retransmits the request, which the port then takes as new. The count makes
+every operation take effect once over all attempts, wherever the command was
+cut. An access that a JTAG access kept from the port before an array reset,
+for example, was never granted and is performed by the retransmission. A write
+done before the cut is never repeated, so it cannot undo a JTAG write made
+between the attempts or end a power period a second time. A write of RESET
+bit 4 through the host port resets the port before its response is sent. The
+host retransmits after the hold-off, and the retransmission skips the write
+and is answered with result 4 without resetting the port again.
+
+An activation withdrawn by a reset before its boundary is not counted and is
+performed again. An activation withdrawn in the boundary cycle itself takes
+effect without an answer (section Register map) and is not counted either, so
+its retransmission activates the same bank again, which changes nothing unless
+a JTAG activation came in between.
+
+A snapshot read command waits until the snapshot buffer has stopped storing
+(SNAPSHOT_STATUS bit 1 low) before it reads, at most 4,096 + 8 array cycles.
+It raises ``read_busy`` first and looks at the status from the third cycle on,
+because an arm taken just before ``read_busy`` rose starts storing up to three
+cycles later. A capture armed before the read that starts storing during it,
+at a trigger index or at the first epoch, is not waited for.
 
 The register port of ``control`` has two masters, the JTAG register bridge
 and the host port. A fixed-priority arbiter passes one access per cycle, JTAG
 first, and each access is atomic. The order between accesses of the two
-masters is free. The WEIGHT_ADDRESS, WEIGHT_I and WEIGHT_Q registers are
+masters is free, except that JTAG is held while the host port writes a weight
+block (section Requests that meet). The bridge tells the hold, in which its
+request waits, from an array reset, in which it is refused. The WEIGHT_ADDRESS, WEIGHT_I and WEIGHT_Q registers are
 shared state, so the host writes weights with the weight block write command,
 which does not use them.
 

@@ -30,7 +30,8 @@ Ports
    * - ``register_request``, ``register_write``
      - out
      - 1, 1
-     - register port request, one cycle, and its direction
+     - register port request, one cycle or held through ``register_hold``,
+       and its direction
    * - ``register_address``, ``register_write_data``
      - out
      - 16, 32
@@ -43,6 +44,11 @@ Ports
      - in
      - 32
      - from ``control``
+   * - ``register_hold``
+     - in
+     - 1
+     - from the register arbiter: ``register_ready`` is low for a host weight
+       block, not for a reset, so the request waits
 
 The TAP pins are the dedicated JTAG pins of the device, so the JTAGG cell has
 no connection in the design.
@@ -130,6 +136,10 @@ result.
      - ignored, and flagged in the next result; the first request completes
    * - request while the array domain is in reset (``register_ready`` low)
      - not issued, reported done and refused
+   * - request while the host port writes a weight block (``register_hold``
+       high)
+     - held on the register port until the block ends, then completed as
+       usual; the wait is at most 365 array cycles
    * - array reset between a read request and its data
      - reported done and refused, with zero read data
    * - DR scan of another instruction
