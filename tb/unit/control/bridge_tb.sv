@@ -13,12 +13,14 @@ module bridge_tb;
     JTAG_SHORT_SCAN,
     JTAG_OTHER_INSTRUCTION,
     JTAG_POWER_ON,
+    JTAG_HOLD,
     CHECKS
   } check_t;
 
   string check_name [CHECKS] = '{
     "jtag_idle", "jtag_idcode", "jtag_write", "jtag_read", "jtag_refused", "jtag_refused_mid_read",
-    "jtag_in_flight", "crossing_stable", "jtag_short_scan", "jtag_other_instruction", "jtag_power_on"};
+    "jtag_in_flight", "crossing_stable", "jtag_short_scan", "jtag_other_instruction", "jtag_power_on",
+    "jtag_hold"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -373,6 +375,22 @@ module bridge_tb;
     jtag_access(1'b0, 16'h0009, 32'd0, result);
     check(JTAG_REFUSED, result.done === 1'b1 && result.refused === 1'b0 && result.read_data === 32'h0000_0305,
           $sformatf("POINTING after the refused write %h", result));
+
+    // a request during a hold waits for its end and is then completed
+    @(negedge clk);
+    register_hold = 1'b1;
+    fork
+      begin
+        repeat (400)
+          @(negedge clk);
+        check(JTAG_HOLD, frame_pointing === {7'h03, 7'h05}, "POINTING written during the hold");
+        register_hold = 1'b0;
+      end
+      jtag_access(1'b1, 16'h0009, 32'h0000_0707, result);
+    join
+    check(JTAG_HOLD, result.done === 1'b1 && result.refused === 1'b0, $sformatf("write result after the hold %h", result));
+    check(JTAG_HOLD, frame_pointing === {7'h07, 7'h07}, "POINTING not written after the hold");
+    jtag_access(1'b1, 16'h0009, 32'h0000_0305, result);
 
     // an array reset between a read request and its data
     fork
