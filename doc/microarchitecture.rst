@@ -520,8 +520,9 @@ arbiter or by the weight refusal.
        status changes
      - header, when the arm is taken
    * - ``0x06`` snapshot read
-     - ``snapshot_read_busy`` high for the command, one read per cycle;
-       words past 16,383 read as zero without a read
+     - ``snapshot_read_busy`` high for the command; from its third cycle on it
+       waits for ``snapshot_storing`` low, then one read per cycle; words
+       past 16,383 read as zero without a read
      - header and ``n`` words
    * - ``0x07`` power read
      - ``power_read_start``, then one read per cycle; words past 36 read as
@@ -539,14 +540,26 @@ opcode has none or none where it needs them, and an entry of the wrong kind.
 A bad command is not executed, except that a write whose data words turn out
 to differ from its word count keeps the words it wrote before its last entry
 arrived. Otherwise the result is 2 (refused) for a refused weight block, 4
-(replayed) for a replay and 0 (done) for anything else, in that order of
-precedence.
+(replayed) for a replay that skipped an operation and 0 (done) for anything
+else, in that order of precedence.
 
-The executor keeps the key of the last command that passed its checks. The key
-is cleared only by the power-on reset. A command whose key equals it is a
-replay: it is executed with ``host_replay`` high on each of its register
-accesses, so ``control`` skips their side effects, and ``replay_command``
-pulses once. A replayed arm does not wait for the capture number.
+The executor keeps the key of the last command that passed its checks and a
+9-bit count of that command's operations done, both cleared only by the
+power-on reset. A new key loads the count with zero. The count steps on a
+grant of a counted register access (``host_request`` and ``host_ready`` with
+the access marked counted, which a status read and a repeated read are not),
+one cycle after ``control`` takes a weight word (``word_landing``, cleared by
+an array reset like ``control``'s weight write register), and on the
+``activation_done`` that answers the activation. None of these look at
+``crossing_clear``, because an operation handed over before a unit reset still
+takes effect. A replay loads ``skip_left`` with the count, and while it is not
+zero each operation is skipped: a write or a weight word is consumed without a
+request, a register read is issued with ``host_replay`` high and not counted,
+an activation or an arm goes straight to the answer. ``replay_command`` pulses
+once for a replay with a count above zero.
+
+From its plan to its last word a weight block raises ``host_weight_block``,
+which holds the JTAG master off the register port.
 
 A weight block is refused as a whole when ``host_weight_refused`` is high for
 its first word, and ``control`` counts one refusal. When a JTAG activation of
@@ -591,7 +604,11 @@ for its data and for every read still in flight.
    * - ``host_request``, ``host_write``, ``host_address[15:0]``,
        ``host_write_data[31:0]``, ``host_replay``
      - out
-     - register master, request held until ``host_ready``
+     - register master, request held until ``host_ready``; ``host_replay``
+       marks a read repeated by a replay
+   * - ``host_weight_block``
+     - out
+     - a weight block is being written, JTAG is held
    * - ``host_ready``, ``host_read_valid``, ``host_read_data[31:0]``
      - in
      - from the arbiter
@@ -617,9 +634,11 @@ for its data and for every read still in flight.
        ``snapshot_read_busy``
      - out
      - snapshot buffer read, data two cycles after the enable
-   * - ``snapshot_read_data[31:0]``, ``snapshot_capture[15:0]``
+   * - ``snapshot_read_data[31:0]``, ``snapshot_capture[15:0]``,
+       ``snapshot_storing``
      - in
-     - read data and the capture number (status bits 31:16)
+     - read data, the capture number (status bits 31:16) and storing (status
+       bit 1)
    * - ``power_read_start``, ``power_read_enable``, ``power_read_word[5:0]``
      - out
      - power monitor read, data two cycles after the enable
@@ -632,8 +651,11 @@ Register arbiter
 
 ``register_arbiter`` joins the JTAG bridge and the executor on ``control``'s
 register port, with the signals of the Register port section for each master.
-JTAG has fixed priority: ``jtag_ready`` is ``register_ready`` and
-``host_ready`` is ``register_ready`` with no JTAG request in the cycle. The
+JTAG has fixed priority except during a host weight block: ``jtag_ready`` is
+``register_ready`` without ``host_weight_block``, which also goes to the
+bridge as ``jtag_hold`` so that its request waits instead of being refused,
+and ``host_ready`` is ``register_ready`` with no JTAG request granted in the
+cycle. The
 grant is combinational, because both masters count a request as taken on the
 edge that ends a cycle with ready high. Every access is one cycle, so accesses
 are atomic, and a host command of several accesses may have JTAG accesses

@@ -195,7 +195,7 @@ simulation together. The others are release cases.
    * - ``host_resets``
      - Ethernet reset in mid-command and in mid-load, receive reset in mid-frame and
        0.3 us before a frame, array reset in mid-command, each command answered after
-       retransmission (as a replay where it had reached execution)
+       retransmission (as a replay where an operation had taken effect)
    * - ``host_frames_slow_phy``
      - as ``host_frames`` with the receive clock 100 ppm slow, a full-size echo request
        and a response of 362 words

@@ -146,10 +146,11 @@ CI was run on commit f98fbcd.
   shorter training would silently make that case less severe. Its
   `activation_pending` check fails on idle frames before a first epoch that
   comes late, so cases start the sync early.
-- Register writes with side effects (the resync request, EVENTS, RESET and the
-  cleared-on-read PATTERN_ERRORS) are not idempotent, so through the future
-  host port a retransmission after a lost response can repeat them. A RESET of
-  the host port through the host port has no response.
+- A host command dropped by a reset is completed by its retransmission, which
+  skips the operations already done (Interface, section Side effects). An
+  activation withdrawn in the boundary cycle takes effect unanswered and is
+  performed again, and a snapshot read does not wait for a capture that was
+  armed before it and starts storing during it.
 - The protocol models bound the number of port resets, host restarts and
   domain resets per run and keep one response slot; longer fault sequences are
   not explored.
