@@ -1341,6 +1341,7 @@ module crossing_tb;
     int resets_before;
     int stop_word;
     int written;
+    int waited;
 
     // a write of EVENTS executed, its answer lost, then sent again
     event_set = 9'h1FF;
@@ -1395,8 +1396,12 @@ module crossing_tb;
     jtag_oneshot_address = 16'h008;
     jtag_oneshot_data = 32'h0;
     jtag_oneshot = 1'b1;
-    while (jtag_oneshot || activation_pending)
+    waited = 0;
+    while ((jtag_oneshot || activation_pending) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(jtag_oneshot || activation_pending), "directed wait for jtag_oneshot || activation_pending did not end");
     command_bank = 0;
     send_and_wait(5000);
     check(REPLAY_RULE, last_result == 4 && !active_bank,
@@ -1406,13 +1411,21 @@ module crossing_tb;
     boundary_period = 0;
     new_command(OPCODE_ACTIVATE, 32'd1, 0, 1'b0);
     command_bank = 1;
-    while (executor.state != 9)
+    waited = 0;
+    while ((executor.state != 9) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(executor.state != 9), "directed wait for executor.state != 9 did not end");
     repeat (20)
       step();
     schedule_reset(1'b1, 64'd30000);
-    while (reset_pending || ethernet_reset || !crossing_running)
+    waited = 0;
+    while ((reset_pending || ethernet_reset || !crossing_running) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(reset_pending || ethernet_reset || !crossing_running), "directed wait for reset_pending || ethernet_reset || !crossing_running did not end");
     boundary_period = 16;
     send_and_wait(20000);
     check(REPLAY_RULE, last_result == 0 && active_bank && transmissions == 2,
@@ -1434,8 +1447,12 @@ module crossing_tb;
     send_and_wait(5000);
     check(REPLAY_RULE, last_result == 4 && snapshot.taken_count == earlier && control.arm_count == 1,
           "replayed snapshot arm armed again");
-    while (snapshot.storing)
+    waited = 0;
+    while ((snapshot.storing) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(snapshot.storing), "directed wait for snapshot.storing did not end");
 
     // a snapshot read sent while the capture is stored waits for its end
     new_command(OPCODE_SNAPSHOT_ARM, 32'd0, 0, 1'b0);
@@ -1465,8 +1482,12 @@ module crossing_tb;
     command_data.push_back(32'h1FF);
     command_effects = 2;
     earlier = control.events_clear_count;
-    while (executor.state != 5)
+    waited = 0;
+    while ((executor.state != 5) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(executor.state != 5), "directed wait for executor.state != 5 did not end");
     jtag_oneshot_address = 16'h004;
     jtag_oneshot_data = 32'h04;
     jtag_oneshot = 1'b1;
@@ -1483,11 +1504,19 @@ module crossing_tb;
       command_data.push_back(32'h0_2000 + 32'(i));
     command_effects = 0;
     written = control.weight_write_count;
-    while (executor.state != 7 || executor.words_left > 150)
+    waited = 0;
+    while ((executor.state != 7 || executor.words_left > 150) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(executor.state != 7 || executor.words_left > 150), "directed wait for executor.state != 7 || executor.words_left > 150 did not end");
     schedule_reset(1'b1, 64'd30000);
-    while (reset_pending || ethernet_reset || !crossing_running)
+    waited = 0;
+    while ((reset_pending || ethernet_reset || !crossing_running) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(reset_pending || ethernet_reset || !crossing_running), "directed wait for reset_pending || ethernet_reset || !crossing_running did not end");
     send_and_wait(20000);
     check(REPLAY_RULE, last_result == 4 && transmissions == 2 && control.weight_write_count == written + 300,
           $sformatf("block cut by a unit reset: result %0d after %0d transmissions, %0d words written", last_result,
@@ -1502,8 +1531,12 @@ module crossing_tb;
     for (int i = 0; i < 362; i++)
       command_data.push_back(32'h1_0000 + 32'(i));
     written = control.weight_write_count;
-    while (executor.state != 7 || executor.words_left > 262)
+    waited = 0;
+    while ((executor.state != 7 || executor.words_left > 262) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(executor.state != 7 || executor.words_left > 262), "directed wait for executor.state != 7 || executor.words_left > 262 did not end");
     jtag_oneshot_address = 16'h008;
     jtag_oneshot_data = 32'h0;
     jtag_oneshot = 1'b1;
@@ -1517,23 +1550,35 @@ module crossing_tb;
           "JTAG activation not taken after the block");
     boundary_once = 1'b1;
     step();
-    while (activation_pending)
+    waited = 0;
+    while ((activation_pending) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(activation_pending), "directed wait for activation_pending did not end");
 
     // an activation pending before a block takes effect in the middle of it
     jtag_oneshot_address = 16'h008;
     jtag_oneshot_data = 32'h1;
     jtag_oneshot = 1'b1;
-    while (jtag_oneshot || !activation_pending)
+    waited = 0;
+    while ((jtag_oneshot || !activation_pending) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(jtag_oneshot || !activation_pending), "directed wait for jtag_oneshot || !activation_pending did not end");
     new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b1, 30'd1000}, 362, 1'b0);
     command_bank = 1;
     for (int i = 0; i < 362; i++)
       command_data.push_back(32'h1_0000 + 32'(i));
     earlier = control.weight_refused_count;
     written = control.weight_write_count;
-    while (executor.state != 7 || executor.words_left > 262)
+    waited = 0;
+    while ((executor.state != 7 || executor.words_left > 262) && waited < 50000) begin
       step();
+      waited++;
+    end
+    check(LIVENESS, !(executor.state != 7 || executor.words_left > 262), "directed wait for executor.state != 7 || executor.words_left > 262 did not end");
     boundary_once = 1'b1;
     send_and_wait(20000);
     stop_word = control.weight_write_count - written;
