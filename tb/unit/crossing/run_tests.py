@@ -123,7 +123,8 @@ CHECK_MUTANTS = [
                           "  assign jtag_ready = register_ready && !host_weight_block && ready_late;")],
      RANDOM, "first_cycle_after_reset"),
     ("block_not_stopped", [(EXECUTOR, "            refused <= 1'b1;\n            host_weight_write <= 1'b0;\n"
-                                      "            state <= DISCARD;", "            refused <= 1'b1;")],
+                                      "            host_weight_block <= 1'b0;\n            state <= DISCARD;",
+                            "            refused <= 1'b1;")],
      DIRECTED, "refusal_in_block"),
     ("command_read_slot", [(CROSSING, "command_memory_data <= command_memory[command_read_pointer[ADDRESS_WIDTH-1:0]];",
                             "command_memory_data <= command_memory[command_read_pointer[ADDRESS_WIDTH-1:0] ^ 9'd1];")],
