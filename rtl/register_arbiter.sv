@@ -9,6 +9,7 @@ module register_arbiter (
   input  logic [15:0] jtag_address,
   input  logic [31:0] jtag_write_data,
   output logic        jtag_ready,
+  output logic        jtag_hold,
   output logic        jtag_read_valid,
   output logic [31:0] jtag_read_data,
 
@@ -18,6 +19,7 @@ module register_arbiter (
   input  logic [15:0] host_address,
   input  logic [31:0] host_write_data,
   input  logic        host_replay,
+  input  logic        host_weight_block,
   output logic        host_ready,
   output logic        host_read_valid,
   output logic [31:0] host_read_data,
@@ -34,23 +36,28 @@ module register_arbiter (
 );
 
   // The grant is combinational, because a master counts its request as taken
-  // on the edge that ends a cycle in which it saw ready high. The granted
-  // access waits one cycle in a register before it reaches control, which cuts
-  // the path from the masters across the die into control's decode. The
-  // register is cleared only at power-on, so a write taken just before an
-  // array reset is held through it and reaches control in its first ready
-  // cycle. A read held that way is dropped instead, because both masters give
-  // up a read at an array reset and its data would answer their next read.
+  // on the edge that ends a cycle in which it saw ready high. JTAG waits while
+  // the host writes a weight block, so no JTAG write meets one of its words.
+  // The granted access waits one cycle in a register before it reaches
+  // control, which cuts the path from the masters across the die into
+  // control's decode. The register is cleared only at power-on, so a write
+  // taken just before an array reset is held through it and reaches control
+  // in its first ready cycle. A read held that way is dropped instead, because
+  // both masters give up a read at an array reset and its data would answer
+  // their next read.
+  logic jtag_active;
   logic jtag_grant;
   logic host_grant;
   logic slot_request;
   logic slot_host;
   logic after_reset;
 
-  assign jtag_ready = register_ready;
-  assign host_ready = register_ready && !jtag_request;
-  assign jtag_grant = jtag_request && register_ready;
-  assign host_grant = host_request && !jtag_request && register_ready;
+  assign jtag_active = jtag_request && !host_weight_block;
+  assign jtag_ready = register_ready && !host_weight_block;
+  assign jtag_hold = host_weight_block;
+  assign host_ready = register_ready && !jtag_active;
+  assign jtag_grant = jtag_active && register_ready;
+  assign host_grant = host_request && !jtag_active && register_ready;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset)
@@ -70,9 +77,9 @@ module register_arbiter (
       slot_host <= 1'b0;
     end else if (!slot_request || register_ready) begin
       slot_request <= jtag_grant || host_grant;
-      register_write <= jtag_request ? jtag_write : host_write;
-      register_address <= jtag_request ? jtag_address : host_address;
-      register_write_data <= jtag_request ? jtag_write_data : host_write_data;
+      register_write <= jtag_active ? jtag_write : host_write;
+      register_address <= jtag_active ? jtag_address : host_address;
+      register_write_data <= jtag_active ? jtag_write_data : host_write_data;
       register_replay <= host_grant && host_replay;
       slot_host <= host_grant;
     end
