@@ -6,25 +6,36 @@ import re
 # converter's pointer, samplers and read-side reset are kept in a small box
 # next to its bank, between the DSP and EBR rows.
 regions = {
-    0: ("capture_a", 10, 36, 17, 44),
-    1: ("capture_b", 10, 48, 17, 56),
+    "capture_a": (10, 36, 17, 44),
+    "capture_b": (10, 48, 17, 56),
+    # rows of the floorplan: beam 0 between the EBR rows R22 and R46 around
+    # the DSP row R34, beam 1 between R58 and R82 around R70
+    "beam_0": (20, 20, 110, 47),
+    "beam_1": (20, 57, 110, 83),
 }
-sampled = re.compile(r"^converter_path\[(\d)\]\.crossing\."
-                     r"(write_gray|write_count|rise_first|rise_second|rise90_first|rise90_second|"
-                     r"fall_first|fall_second|fall90_first|fall90_second|locked_synchronizer\.reset)")
+members = [
+    (re.compile(r"^converter_path\[0\]\.crossing\.(write_gray|write_count|rise_first|rise_second|rise90_first|"
+                r"rise90_second|fall_first|fall_second|fall90_first|fall90_second|locked_synchronizer\.reset)"),
+     "capture_a"),
+    (re.compile(r"^converter_path\[1\]\.crossing\.(write_gray|write_count|rise_first|rise_second|rise90_first|"
+                r"rise90_second|fall_first|fall_second|fall90_first|fall90_second|locked_synchronizer\.reset)"),
+     "capture_b"),
+    (re.compile(r"^beam_path\[0\]\.beamformer\."), "beam_0"),
+    (re.compile(r"^beam_path\[1\]\.beamformer\."), "beam_1"),
+]
 
-for converter, (name, x0, y0, x1, y1) in regions.items():
+for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-placed = {converter: 0 for converter in regions}
+placed = {name: 0 for name in regions}
 for cell_name, cell in ctx.cells:
-    match = sampled.match(cell_name)
-    if match:
-        converter = int(match.group(1))
-        ctx.constrainCellToRegion(cell_name, regions[converter][0])
-        placed[converter] += 1
+    for pattern, region in members:
+        if pattern.match(cell_name):
+            ctx.constrainCellToRegion(cell_name, region)
+            placed[region] += 1
+            break
 
-for converter, count in placed.items():
+for region, count in placed.items():
     if count == 0:
-        raise RuntimeError(f"floorplan: no capture sampler cell of converter {converter} found")
-    print(f"floorplan: {count} cells of converter {converter} kept in region {regions[converter][0]}")
+        raise RuntimeError(f"floorplan: no cell found for region {region}")
+    print(f"floorplan: {count} cells kept in region {region}")
