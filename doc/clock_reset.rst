@@ -633,7 +633,9 @@ power-on reset.
    * - Ethernet
      - board reset, Ethernet PLL lock loss, RESET bit 4
      - ``ethernet_clk``
-     - host port; the PHY reset output stays low until the host port is built
+     - host port and the Ethernet side of the host crossing, held until the
+       crossing's handshake has taken it; the PHY reset follows only the board
+       reset and the Ethernet PLL
 
 The RESET register (Interface, section Register map) pulses the domain reset
 requests. Its pulse counter is cleared only by the power-on reset, so an array

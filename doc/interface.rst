@@ -78,7 +78,7 @@ LVDS in a bank at VCCIO 2.5 V (LVDS below).
    * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
      - out
      - 1, 1, 4
-     - RGMII transmit; idle low until the host port is built
+     - RGMII transmit, TXC forwarded edge-aligned (the PHY adds the clock delay)
    * - ``phy_mdc``, ``phy_mdio``
      - out, inout
      - 1
@@ -86,7 +86,7 @@ LVDS in a bank at VCCIO 2.5 V (LVDS below).
    * - ``phy_reset_n``
      - out
      - 1
-     - PHY reset, held asserted (low) until the host port is built
+     - PHY reset, active low (see section Host port)
    * - ``board_reset_n``
      - in
      - 1

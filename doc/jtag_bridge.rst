@@ -2,7 +2,9 @@ JTAG register bridge
 ====================
 
 The JTAG register bridge gives a board user access to the register port of
-``control`` through the device's own JTAG port, until the host port is built.
+``control`` through the device's own JTAG port, beside the host port. Both
+reach ``control`` through the register arbiter (Microarchitecture, section
+Host path).
 It uses the user data register ER1 of the ECP5 TAP (instruction ``0x32``, in
 the 8-bit instruction register). Every DR scan of ER1 shifts in one 50-bit
 request and shifts out the result of the previous request. The request crosses

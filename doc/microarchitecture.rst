@@ -64,6 +64,58 @@ Units and files
      - 1
      - JTAG and array
      - ``rtl/jtag_register_bridge.sv``
+   * - ``snapshot_buffer``
+     - 1
+     - array
+     - ``rtl/snapshot_buffer.sv``
+   * - ``power_monitor``
+     - 1
+     - array
+     - ``rtl/power_monitor.sv``
+   * - ``host_port``
+     - 1
+     - Ethernet, RGMII receive and array
+     - ``rtl/host_port.sv``
+   * - ``rgmii_receiver``
+     - 1
+     - RGMII receive and Ethernet
+     - ``rtl/rgmii_receiver.sv``
+   * - ``mac_receiver``
+     - 1
+     - Ethernet
+     - ``rtl/mac_receiver.sv``
+   * - ``mac_transmitter``
+     - 1
+     - Ethernet
+     - ``rtl/mac_transmitter.sv``
+   * - ``rgmii_transmitter``
+     - 1
+     - Ethernet
+     - ``rtl/rgmii_transmitter.sv``
+   * - ``host_protocol``
+     - 1
+     - Ethernet
+     - ``rtl/host_protocol.sv``
+   * - ``command_engine``
+     - 1
+     - Ethernet
+     - ``rtl/command_engine.sv``
+   * - ``bus_synchronizer``
+     - 2
+     - array and Ethernet
+     - ``rtl/bus_synchronizer.sv``
+   * - ``host_crossing``
+     - 1
+     - Ethernet and array
+     - ``rtl/host_crossing.sv``
+   * - ``host_executor``
+     - 1
+     - array
+     - ``rtl/host_executor.sv``
+   * - ``register_arbiter``
+     - 1
+     - array
+     - ``rtl/register_arbiter.sv``
 
 Shared constants and types are in the package ``ussuri_pkg``
 (``rtl/ussuri_pkg.sv``). The prototype coefficients are in the generated package
@@ -303,12 +355,15 @@ clocks and dividers.
 Register port
 -------------
 
-``control`` has a register port in the array domain. Until the host port is
-built, the port is driven by the JTAG register bridge, which carries requests
-from the device's JTAG port (user register ER1) by a toggle handshake. Its scan
-format and its outcomes are given in the JTAG register bridge document. The
-testbench drives the port directly by forcing the request nets of the top
-level.
+``control`` has a register port in the array domain. Two masters reach it
+through the register arbiter: the JTAG register bridge, which carries requests
+from the device's JTAG port (user register ER1) by a toggle handshake, and the
+host executor. The arbiter gives JTAG the priority, holds it while the host
+writes a weight block, and registers the granted access for one cycle before
+it reaches ``control``, so a read returns its data three cycles after the
+grant. The bridge's scan format and outcomes are given in the JTAG register
+bridge document. The testbench drives the JTAG master's side directly by
+forcing the request nets of the bridge instance.
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,12 @@ UNITS = [
     ("transmitter", "transmitter", (220, 70, 170)),
     ("control", "control", (120, 120, 120)),
     ("jtag", "JTAG bridge", (90, 90, 90)),
+    ("host.", "host port", (140, 80, 30)),
+    ("crossing.", "host crossing", (30, 30, 30)),
+    ("executor.", "host executor", (30, 30, 30)),
+    ("arbiter.", "register arbiter", (30, 30, 30)),
+    ("snapshot.", "snapshot buffer", (250, 160, 160)),
+    ("power.", "power monitor", (110, 200, 250)),
 ]
 OTHER = (170, 170, 170)
 BACKGROUND = (250, 250, 250)
