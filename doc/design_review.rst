@@ -249,3 +249,79 @@ and the models are the protocol models.
        so the derivation is partial.
      - Clock and reset plan, section Capture phase margin; open for the
        clock network delays
+   * - DR-24
+     - high
+     - The replay key was kept from the moment a command passed its checks,
+       and a replay skipped every side effect. A register write of EVENTS and
+       then RESET, cut after the first access by an array reset (a JTAG
+       write of RESET bit 2 winning the arbiter), was answered as replayed on
+       retransmission and the converter was never retrained.
+     - The key is kept with a count of the operations the command performed
+       (register accesses granted, weight words landed, the activation taken
+       at its boundary, the arm). A replay performs again only the
+       operations at or after the count, and answers 4 only when it skipped
+       one.
+     - host crossing unit testbench, check ``replay_rule`` (planted fault
+       ``replay_skips_all``), case ``host_side_effects``
+   * - DR-25
+     - medium
+     - A replay repeated every write that was not on the side-effect list,
+       so a replayed activation undid a JTAG activation made in between, and
+       a replayed POWER_FRAMES write ended a power period a second time.
+     - Every performed write is skipped on replay (DR-24); reads are repeated
+       without their clear-on-read effect.
+     - check ``replay_rule`` (planted fault ``replay_repeats_writes``) and the
+       directed replay of an activation after a JTAG activation
+   * - DR-26
+     - medium
+     - A JTAG WEIGHT_Q write or activation in the middle of a host weight
+       block lost a word or left the bank half written and active.
+     - The arbiter holds the JTAG master while the executor writes a weight
+       block, at most 365 array cycles; the JTAG bridge waits on the hold
+       instead of refusing.
+     - check ``jtag_hold`` (planted faults ``no_jtag_hold`` and the bridge's
+       hold mutant)
+   * - DR-27
+     - medium
+     - Training wrote 0x00 to the converter's test-pattern register at its
+       end, overwriting a ramp that the host had set, and a request level
+       frozen by a stopped bit clock could block the SPI bus.
+     - A shadow of the register is written back at the end of training, a
+       host write during training updates only the shadow, the request is
+       masked while the bit clock is absent, and a command waits for at most
+       one training write.
+     - control unit testbench, checks ``spi_shadow``, ``spi_clock_present`` and
+       ``spi_wait``
+   * - DR-28
+     - medium
+     - A power period ended by an event in the middle of a beam frame would
+       hold half a frame, and frames in the pipeline at a new epoch had no
+       defined period.
+     - Already in the design: a frame counts only when all 16 of its beam
+       samples reach the monitor, a POWER_FRAMES write ends the period at a
+       frame boundary three frames later, and frames of the old epoch that
+       complete on or after the sync cycle are dropped.
+     - snapshot and power unit testbench (early end by a POWER_FRAMES write,
+       a new epoch with stale frames in flight, an array reset in mid-frame)
+   * - DR-29
+     - low
+     - An immediate snapshot arm taken before the epoch would be cut by the
+       epoch's arrival.
+     - Already in the design: an arm taken with no epoch waits for the
+       epoch and is not cut by it.
+     - snapshot and power unit testbench (immediate arm before the epoch)
+   * - DR-30
+     - low
+     - A snapshot read command that started while the buffer was storing
+       returned words of two captures.
+     - A read command waits until storing has ended, at most 4,104 array
+       cycles.
+     - check ``snapshot_storing`` (planted fault ``read_during_storing``)
+   * - DR-31
+     - low
+     - The full-bank load figure of 91 requests and 1.5 ms was optimistic: a
+       block write cannot cross beams, and the parser reads the stored frame
+       before the copy into the command FIFO.
+     - Restated from the design: 92 requests, 2.89 ms plus 92 host
+       turnarounds (DR-11).
+     - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us

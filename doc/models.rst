@@ -619,12 +619,16 @@ one of the mutant's cases fails on it.
 Open points
 -----------
 
-The models assume every command is idempotent. In the Interface's register
-map, a weight write through WEIGHT_ADDRESS, WEIGHT_I and WEIGHT_Q relies on the
-address left by earlier writes and increments it. PATTERN_ERRORS clears on
-read, EVENTS clears on write, and CONTROL bit 0 and the RESET bits start
-actions. The Interface's weight block write therefore carries its own bank and
-start address, and the Interface states that a retransmitted register write
-with a side effect can repeat it and that a write of RESET bit 4 through the
-host port is not answered, so a retransmission of that write resets the port
-again. None of this is modelled.
+The models take execution as atomic at the port and every command as
+idempotent. The design settles the register accesses with side effects (the
+resync request in CONTROL, EVENTS, RESET, the cleared-on-read PATTERN_ERRORS,
+WEIGHT_Q and the snapshot arm) by the replay rule of the Interface, section
+Host command protocol: the array side keeps the key of the last command that
+reached execution and a count of the operations it performed, and a command
+with the same key performs again only the operations not yet performed. That
+rule, the execution of a command as several operations that an array reset
+or a JTAG access can cut, and the register arbiter are not modelled. They are
+checked by the host crossing unit testbench (planted faults
+``replay_skips_all``, ``replay_repeats_writes`` and
+``activation_counted_when_sent``) and the top-level case
+``host_side_effects``.
