@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again later by reading the plan and the requirements. The plan of the host
 port, the Ethernet to array crossing, the snapshot buffer, the power monitor
-and the converter SPI engine was reviewed in the same way before their
-testbenches ran (DR-24 to DR-31), and a reading of the converter port and the
+and the converter SPI engine was reviewed in the same way while those units
+were being built (DR-24 to DR-31), and a reading of the converter port and the
 top-level checker gave DR-17 to DR-23. Each row gives a failing
 case that the review showed, its severity, the fix now in the design and the
 test or run that covers it. Where a test is still missing, the last column
