@@ -388,7 +388,8 @@ forcing the request nets of the bridge instance.
      - low while the array domain is in reset
    * - ``register_read_valid``
      - out
-     - read data valid, two cycles after the request
+     - read data valid, two cycles after ``control`` takes the request (three
+       after the arbiter grants it)
    * - ``register_read_data[31:0]``
      - out
      - read data
@@ -710,14 +711,19 @@ JTAG has fixed priority except during a host weight block: ``jtag_ready`` is
 ``register_ready`` without ``host_weight_block``, which also goes to the
 bridge as ``jtag_hold`` so that its request waits instead of being refused,
 and ``host_ready`` is ``register_ready`` with no JTAG request granted in the
-cycle. The
-grant is combinational, because both masters count a request as taken on the
-edge that ends a cycle with ready high. Every access is one cycle, so accesses
-are atomic, and a host command of several accesses may have JTAG accesses
-between them. ``register_replay`` is ``host_replay`` on a cycle that grants
-the executor. The owner of each read is kept for the two cycles of
-``control``'s read latency, and ``register_read_valid`` and the read data go
-to that master only.
+cycle. The grant is combinational, because both masters count a request as
+taken on the edge that ends a cycle with ready high. The granted access is
+registered and reaches ``control`` one cycle later, which keeps the path from
+either master out of ``control``'s decode, so a read returns its data three
+cycles after its grant. The register is cleared only at power-on: a write
+granted just before an array reset is held and reaches ``control`` in its
+first ready cycle, and a read held that way is dropped, because both masters
+give up a read at an array reset. Every access is one cycle, so accesses are
+atomic, and a host command of several accesses may have JTAG accesses between
+them. ``register_replay`` is ``host_replay`` on a cycle that grants the
+executor. The owner of each read is kept for the two cycles of ``control``'s
+read latency, and ``register_read_valid`` and the read data go to that master
+only.
 
 Latency budget
 --------------

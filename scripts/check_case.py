@@ -434,7 +434,8 @@ class Checker:
         failed = [register for register in self.registers if not register.ok]
         self.check(not failed, f"every register access completed ({len(failed)} without read data)")
         delays = sorted({register.read_delay for register in self.registers if register.kind == "R" and register.ok})
-        self.check(delays == [2], f"read data valid two cycles after the request (seen {delays})")
+        # two cycles in control and one in the register arbiter's grant register
+        self.check(delays == [3], f"read data valid three cycles after the request (seen {delays})")
         refused = reads_of(self.registers, WEIGHT_REFUSED)
         self.check(bool(refused) and refused[0].data == 0, "weight writes to the inactive bank accepted (WEIGHT_REFUSED 0)")
 

@@ -314,7 +314,7 @@ def main():
             value = 0
         elif address == FRAMES_LOST:
             value = 1000
-        events.append(f"read_valid {taken_ps + 25000} {3 if args.fault == 'read_delay' else 2}")
+        events.append(f"read_valid {taken_ps + 35000} {4 if args.fault == 'read_delay' else 3}")
         events.append(f"register R {at + 1} {cycle} {taken_ps} {taken_cycle} {address:04x} {value:08x} 1")
 
     if args.fault == "spi_violation":
