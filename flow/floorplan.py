@@ -8,10 +8,6 @@ import re
 regions = {
     "capture_a": (10, 36, 17, 44),
     "capture_b": (10, 48, 17, 56),
-    # rows of the floorplan: beam 0 between the EBR rows R22 and R46 around
-    # the DSP row R34, beam 1 between R58 and R82 around R70
-    "beam_0": (20, 20, 110, 47),
-    "beam_1": (20, 57, 110, 83),
 }
 members = [
     (re.compile(r"^converter_path\[0\]\.crossing\.(write_gray|write_count|rise_first|rise_second|rise90_first|"
@@ -20,8 +16,6 @@ members = [
     (re.compile(r"^converter_path\[1\]\.crossing\.(write_gray|write_count|rise_first|rise_second|rise90_first|"
                 r"rise90_second|fall_first|fall_second|fall90_first|fall90_second|locked_synchronizer\.reset)"),
      "capture_b"),
-    (re.compile(r"^beam_path\[0\]\.beamformer\."), "beam_0"),
-    (re.compile(r"^beam_path\[1\]\.beamformer\."), "beam_1"),
 ]
 
 for name, (x0, y0, x1, y1) in regions.items():
