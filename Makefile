@@ -62,6 +62,9 @@ ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133
 	FILES=$(CURDIR)/tb/unit/mac/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh mac_layer 167
 	FILES=$(CURDIR)/tb/unit/host/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_port 167
+	BUILD=$(BUILD)/ooc flow/ooc.sh snapshot_buffer 133
+	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133
+	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133
 
 # every result from the committed files
 release: lint refmodel sim ooc pnr-seeds model
