@@ -75,6 +75,9 @@ PATTERN_MARGIN_PS = 200_000
 SUPERVISOR_STOP_PS = 2_000_000
 # sync registration and the crossing of the locked flag, around a STATUS read
 LOCK_MARGIN_PS = 100_000
+# an alignment waits for an edge map window of 64 array cycles after the lock (Specification, section Sync,
+# alignment and resync), so a pulse within it is skipped
+EDGE_MAP_WINDOW_PS = 640_000
 
 
 def loss_bounds(text=None):
@@ -1078,7 +1081,8 @@ class Checker:
                             if time_ps > epoch.origin_ps and (sample - epoch.origin) % 16 == 0]
                 join_ps = rejoin_ps
                 earliest = next((time_ps for time_ps in on_epoch if time_ps > unlocked_ps - LOCK_MARGIN_PS), None)
-                latest = next((time_ps for time_ps in on_epoch if time_ps > locked_ps + LOCK_MARGIN_PS), None)
+                latest = next((time_ps for time_ps in on_epoch
+                               if time_ps > locked_ps + EDGE_MAP_WINDOW_PS + LOCK_MARGIN_PS), None)
                 self.check(earliest is not None and earliest <= join_ps <= (latest or 1 << 62),
                            f"converter {letter} {label}: rejoined on the first sync pulse after it locked again "
                            f"(JOIN {rejoin} at {join_ps / 1e6:.2f} us, locked between {unlocked_ps / 1e6:.2f} and "
