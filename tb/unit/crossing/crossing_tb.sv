@@ -1473,8 +1473,9 @@ module crossing_tb;
     send_and_wait(5000);
     check(REPLAY_RULE, last_result == 0 && control.spi_count == 1, "a new command after the replays not executed");
 
-    // a JTAG array reset wins the port over a host EVENTS write, which never takes effect; the
-    // retransmission performs it
+    // a JTAG array reset wins the port over a host EVENTS write. Either the write is cut by the reset and
+    // the retransmission performs it (result 0), or the write was granted first, is held by the arbiter
+    // through the reset and takes effect, and the retransmission skips it (result 4); it clears once
     event_set = 9'h1FF;
     repeat (3)
       step();
@@ -1493,7 +1494,8 @@ module crossing_tb;
     jtag_oneshot_data = 32'h04;
     jtag_oneshot = 1'b1;
     send_and_wait(20000);
-    check(REPLAY_RULE, last_result == 0 && transmissions == 2 && control.events_clear_count == earlier + 1 &&
+    check(REPLAY_RULE, (last_result == 0 || last_result == 4) && transmissions == 2 &&
+          control.events_clear_count == earlier + 1 &&
           control.events == 9'h000,
           $sformatf("EVENTS write dropped by an array reset: result %0d after %0d transmissions, %0d clears",
                     last_result, transmissions, control.events_clear_count - earlier));

@@ -315,14 +315,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", action="store_true", help="show that each planted design fault fails its case")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/crossing/unit")
-    parser.add_argument("--ci", action="store_true", help="the random runs with a fifth of their commands")
+    parser.add_argument("--ci", action="store_true", help="the Icarus runs only, random traffic with a fifth of its commands")
     parser.add_argument("runs", nargs="*", help="run only the runs whose names contain one of these words")
     args = parser.parse_args()
     if args.ci:
-        for index, (name, simulator, plusargs) in enumerate(RUNS):
-            RUNS[index] = (name, simulator, [f"+commands={int(argument.split('=')[1]) // 5}"
-                                             if argument.startswith("+commands=") else argument
-                                             for argument in plusargs])
+        # Verilator takes many minutes to build this testbench on a loaded machine, so CI keeps the Icarus runs
+        RUNS[:] = [(name, simulator, [f"+commands={int(argument.split('=')[1]) // 5}"
+                                      if argument.startswith("+commands=") else argument for argument in plusargs])
+                   for name, simulator, plusargs in RUNS if simulator == "icarus"]
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
 
