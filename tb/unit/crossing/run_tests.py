@@ -90,8 +90,8 @@ DIRECTED = ["+mode=directed"]
 CHECK_MUTANTS = [
     ("replay_not_detected", [(EXECUTOR, "replay <= key_match && stored_done != 9'd0 && !bad && plan_accepted;",
                               "replay <= 1'b0;")], DIRECTED, "replay_rule"),
-    ("replay_not_passed", [(ARBITER, "assign register_replay = !jtag_active && host_request && host_replay;",
-                            "assign register_replay = 1'b0;")], DIRECTED, "replay_rule"),
+    ("replay_not_passed", [(ARBITER, "      register_replay <= host_grant && host_replay;",
+                            "      register_replay <= 1'b0;")], DIRECTED, "replay_rule"),
     # the replay rule before the count of operations done: a key once taken skips everything
     ("replay_skips_all", [(EXECUTOR, "      key_valid <= 1'b1;\n      stored_done <= '0;",
                            "      key_valid <= 1'b1;\n      stored_done <= '1;")], DIRECTED, "replay_rule"),
