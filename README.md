@@ -71,9 +71,9 @@ or the place and route flow. CI (`make ci`) was run on commit d7d66c7.
 | Host port: ARP, ICMP echo, drops counted, command protocol, replay rule, resets of each domain alone | met in simulation: 14 host cases pass through an RGMII PHY model at ±100 ppm with drifting phase | cases `host_*`, `tb/unit/host`, `tb/unit/crossing`, `tb/unit/mac` |
 | Full weight bank load | 2,987.1 us measured for 92 requests with a 1 us host turnaround, against 2.89 ms plus 92 turnarounds derived in the interface | case `host_weights_full` |
 | Snapshot and power monitor against the model | met: 4,096 samples of all eight elements read over UDP equal the stimulus at the reported index, one capture through a converter loss; power over two periods with a bank activation inside one | cases `host_snapshot_full`, `host_power`, `tb/unit/snapshot` |
-| Every clock met on the committed seed, hold too | not decided: the committed seed (1) was still routing when these figures were taken; its placer estimate is array 75.08 MHz (the placer's estimates ran 10 to 30 % below the routed figures in every earlier run) | `runs/2026-12-21-seeds-0d2ba46` |
-| The same on at least one of three other seeds | met on seed 3: array 106.15 MHz, capture 170.94 and 172.98 MHz, output 168.66 MHz, Ethernet 131.49 MHz, RGMII receive 230.26 MHz, JTAG 216.45 MHz, no hold violation, bitstream packed | `runs/2026-12-21-seeds-0d2ba46` |
-| Clock crossings listed, synchronized and bounded in the routed delays | met on seed 3: 785 crossing paths classified, each within its class bound, including the receive buffer, host crossing and bus synchronizer classes | `flow/crossing_paths.py`, clock and reset plan |
+| Every clock met on the committed seed, hold too | met on seed 1: array 102.97 MHz, capture 178.76 and 174.37 MHz, output 181.23 MHz, Ethernet 133.39 MHz, RGMII receive 240.10 MHz, JTAG 196.54 MHz, no hold violation, 785 crossing paths within bound, bitstream packed | `runs/2026-12-21-seeds-0d2ba46` |
+| The same on at least one of three other seeds | met on seeds 2 and 3: array 101.54 and 106.15 MHz, Ethernet 126.01 and 131.49 MHz, every other clock with margin, no hold violation, bitstreams packed; seed 4 was still routing when these figures were taken | `runs/2026-12-21-seeds-0d2ba46` |
+| Clock crossings listed, synchronized and bounded in the routed delays | met on seeds 1 to 3: 785 crossing paths classified, each within its class bound, including the receive buffer, host crossing and bus synchronizer classes | `flow/crossing_paths.py`, clock and reset plan |
 | Out-of-context timing a third above the clock | met for the filterbank, DFT, beamformer, snapshot buffer (141.04 MHz), power monitor (143.45 MHz), host crossing array side (152.95 MHz), host port `ethernet_clk` (180.15 and 179.89 MHz against 167 MHz); not met on every seed for the capture path (per-lane training 195.66 MHz on seed 2 against 200 MHz, crossing array side 126.45 MHz on seed 3 against 133 MHz) | `runs/2026-12-21-out-of-context`, `runs/2026-12-21-lane-training`, `runs/2026-12-21-host-out-of-context`, `runs/2026-12-21-mac-out-of-context` |
 | Every port with pin and I/O standard | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Protocol models | met: command protocol 2,012,790 states, bank activation 4,602,296 states, no violation; 11 mutants caught; every counterexample runs against the RTL | `make model`, cases `host_protocol`, `tb/unit/crossing` |
@@ -82,16 +82,15 @@ or the place and route flow. CI (`make ci`) was run on commit d7d66c7.
 
 ## Known issues
 
-- Place and route of the whole image: seed 3 of commit 0d2ba46 meets every
-  clock with hold and all crossing bounds and its bitstream packs, but seeds
-  1 (the committed seed), 2 and 4 were still routing when these figures were
-  taken, so the committed seed is not shown to meet timing. The array clock
-  has little margin at full size (0.58 ns on seed 3; seed 2 of commit 191275f
-  missed it at 88.79 MHz on beamformer 1's weight-to-multiplier path). The
-  floorplan's beamformer row regions made nextpnr's static placer stall in
-  its strict legalisation on every seed and were taken out; the next fix is a
-  further register stage on the weight path next to the multipliers, with
-  the schedule constants moved to match.
+- The array clock has little margin at full size (seed 3 of commit 0d2ba46
+  meets it with 0.58 ns of slack; seed 2 of commit 191275f missed it at
+  88.79 MHz on beamformer 1's weight-to-multiplier path). Seed 4 of commit
+  0d2ba46 was still routing when these figures were taken; seeds 1 to 3
+  meet the array clock at 102.97, 101.54 and 106.15 MHz. The
+  floorplan's beamformer row regions made nextpnr's static placer stall in its
+  strict legalisation on every seed and were taken out; the next fix is a
+  further register stage on the weight path next to the multipliers, with the
+  schedule constants moved to match.
 - Timestamped beam switching is not built; it is planned after the first
   release.
 - Release checks not yet made: line coverage of the RTL by the testbench (no
