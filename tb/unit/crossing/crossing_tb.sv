@@ -23,6 +23,7 @@ module crossing_tb;
     REFUSAL_IN_BLOCK,
     JTAG_HOLD,
     SNAPSHOT_STORING,
+    KEY_CUT,
     CASE_FILE,
     CHECKS
   } check_t;
@@ -31,7 +32,7 @@ module crossing_tb;
     "host_view", "active_bank_write", "pending_bank_write", "answered_before_landed", "entry_replayed",
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
-    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "case_file"};
+    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "key_cut", "case_file"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -413,6 +414,9 @@ module crossing_tb;
 
   // keys that reached execution
   bit            key_taken [65536];
+
+  // host writes of the plain registers that reached control
+  int            plain_writes [512];
 
   // case commands not yet started
   int            case_opcode [$];
@@ -956,6 +960,9 @@ module crossing_tb;
 
     if (executor.key_take)
       key_taken[executor.command_key[15:0]] = 1'b1;
+    if (register_request && register_ready && register_write && register_address >= 16'h100 &&
+        register_address < 16'h300)
+      plain_writes[register_address - 16'h100]++;
 
     // operations of the command in flight that took effect
     if (command_loaded) begin
@@ -1596,6 +1603,117 @@ module crossing_tb;
     settle(20000, "end of directed tests");
   endtask
 
+  // array reset on every edge around the key write
+  // The reset lands just before the edge in one run and just after it in the
+  // other. A zero-delay simulation settles each run cleanly, but in the device a
+  // reset inside the setup window lets every flop take either value, so a
+  // multi-bit register outside the array reset must leave the edge the same way
+  // in both runs. The replay that follows must perform exactly the operations
+  // not yet performed.
+  logic [15:0] prior_sequence;
+
+  function automatic logic [11:0] key_signature(input logic [15:0] test_sequence);
+    logic [1:0] which;
+    if (!executor.key_valid)
+      which = 2'd0;
+    else if (executor.stored_key == {command_session, prior_sequence})
+      which = 2'd1;
+    else if (executor.stored_key == {command_session, test_sequence})
+      which = 2'd2;
+    else
+      which = 2'd3;
+    return {1'b0, which, executor.stored_done};
+  endfunction
+
+  function automatic string key_text(input logic [11:0] signature);
+    string names [4] = '{"no", "earlier", "cut", "other"};
+    return $sformatf("%0s key with %0d done", names[signature[10:9]], signature[8:0]);
+  endfunction
+
+  task automatic cut_once(input bit weights, input int offset, input bit late, output logic [11:0] signature);
+    int waited;
+    int first;
+    int cut_edge;
+    int writes_before [4];
+    longint edge_time;
+
+    board_reset = 1'b1;
+    repeat (20)
+      step();
+    board_reset = 1'b0;
+    waited = 0;
+    while (!(crossing_running && !crossing_clear && !ethernet_reset && !array_reset) && waited < 5000) begin
+      step();
+      waited++;
+    end
+    repeat (50)
+      step();
+
+    // a command with three operations holds the key
+    new_command(OPCODE_REGISTER_WRITE, 32'h1F0, 3, 1'b0);
+    for (int i = 0; i < 3; i++)
+      command_data.push_back(32'h0C00 + 32'(i));
+    command_effects = 0;
+    send_and_wait(5000);
+    prior_sequence = command_sequence;
+
+    if (weights) begin
+      command_bank = 1;
+      new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b0, 30'd300}, 6, 1'b0);
+      for (int i = 0; i < 6; i++)
+        command_data.push_back(32'h0_3000 + 32'(offset * 16 + i));
+    end else begin
+      new_command(OPCODE_REGISTER_WRITE, 32'h180, 4, 1'b0);
+      for (int i = 0; i < 4; i++)
+        command_data.push_back(32'h0D00 + 32'(offset * 16 + i));
+    end
+    command_effects = 0;
+    for (int i = 0; i < 4; i++)
+      writes_before[i] = plain_writes[16'h080 + i];
+
+    // the executor takes the key entry on the next array edge and writes the
+    // key four edges later, at the end of its plan cycle
+    waited = 0;
+    while (!(executor.state == 0 && command_valid) && waited < 5000) begin
+      step();
+      waited++;
+    end
+    check(LIVENESS, executor.state == 0 && command_valid, "cut command never reached the executor");
+    first = array_cycles;
+    cut_edge = first + 4 + offset;
+    edge_time = array_next + 64'(cut_edge - first) * 64'd10000;
+    reset_pending = 1'b1;
+    reset_asserted = 1'b0;
+    reset_ethernet = 1'b0;
+    reset_assert_at = late ? edge_time + 5 : edge_time - 100;
+    reset_release_at = reset_assert_at + 100000;
+    array_resets++;
+    while (array_cycles <= cut_edge)
+      step();
+    signature = key_signature(command_sequence);
+
+    send_and_wait(20000);
+    if (!weights)
+      for (int i = 0; i < 4; i++)
+        check(REPLAY_RULE, plain_writes[16'h080 + i] - writes_before[i] == 1,
+              $sformatf("reset %0s edge %0d from the key write: word %0d written %0d times", late ? "after" : "before",
+                        offset, i, plain_writes[16'h080 + i] - writes_before[i]));
+    settle(20000, "end of a cut command");
+  endtask
+
+  task automatic run_cut();
+    logic [11:0] early;
+    logic [11:0] late;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -4; offset <= 4; offset++) begin
+        cut_once(kind == 1, offset, 1'b0, early);
+        cut_once(kind == 1, offset, 1'b1, late);
+        check(KEY_CUT, early == late,
+              $sformatf("%0s, reset at edge %0d from the key write: %0s with the reset just before the edge, %0s just after",
+                        kind == 1 ? "weight block" : "register write", offset, key_text(early), key_text(late)));
+      end
+  endtask
+
   initial begin
     string path;
     if ($value$plusargs("mode=%s", mode))
@@ -1619,6 +1737,8 @@ module crossing_tb;
       run_random(commands);
     end else if (mode == "directed")
       run_directed();
+    else if (mode == "cut")
+      run_cut();
     else
       check(LIVENESS, 1'b0, "no case and no mode given");
 

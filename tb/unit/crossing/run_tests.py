@@ -1,8 +1,8 @@
 """Lint the host path (crossing, executor, register arbiter) and run its testbench.
 
 The testbench replays every bank activation case of the protocol models edge
-by edge, runs random traffic with resets of either side and the directed
-replay tests. Every run must end with "N passed, N failed" and exit cleanly,
+by edge, runs random traffic with resets of either side, the directed replay
+tests and an array reset on every edge around a key write. Every run must end with "N passed, N failed" and exit cleanly,
 or it counts as failed. With --mutants each design choice of the bank
 activation model is planted, reversed, in a copy of the RTL, and the copy must
 fail its case.
@@ -33,6 +33,7 @@ RUNS = ([(f"case_{Path(case).stem}", "icarus", [f"+case={case}"]) for case in CA
         [(f"case_{Path(case).stem}_verilator", "verilator", [f"+case={case}"]) for case in CASES] +
         [("directed", "icarus", ["+mode=directed"]),
          ("directed_verilator", "verilator", ["+mode=directed"]),
+         ("reset_cut", "icarus", ["+mode=cut"]),
          ("random_seed1", "icarus", ["+mode=random", "+seed=1", "+commands=3000"]),
          ("random_seed2", "icarus", ["+mode=random", "+seed=2", "+commands=3000"]),
          ("random_seed3_verilator", "verilator", ["+mode=random", "+seed=3", "+commands=20000"])])
