@@ -580,7 +580,9 @@ class HostChecker:
                         flags_clear += not valid
                         if valid != expected_valid or value != expected:
                             wrong.append((element, index, f"{value:#05x}/{valid}", f"{expected:#05x}/{expected_valid}"))
-            if snapshot.get("mode") == 1 and epoch is not None:
+            if snapshot.get("race") and epoch is not None:
+                self.check_race(snapshot, first_index, epoch)
+            elif snapshot.get("mode") == 1 and epoch is not None:
                 # storing starts at the first multiple of 8 at or after the trigger index, or at once if passed
                 trigger = snapshot["index"]
                 start = (trigger + 7) // 8 * 8
@@ -594,6 +596,31 @@ class HostChecker:
                        f"snapshot {snapshot['number']}: {compared} samples of {len(reads)} reads equal the stimulus "
                        f"at sample index {first_index} for all eight elements ({len(wrong)} wrong, first "
                        f"{wrong[:3]}, {flags_clear} flagged invalid)")
+
+    def check_race(self, snapshot, first_index, epoch):
+        """A trigger index inside a read of the previous capture: the capture starts after the read."""
+        race = next((entry for entry in self.log if entry["kind"] == "snapshot_race"
+                     and entry["number"] == snapshot["number"]), None)
+        reads = [entry for entry, _ in self.responses(f"snapshot_read {race['previous']}")
+                 if entry.get("first_sent") and entry["first_sent"][1] >= race["read_sent"]] if race else []
+        if not reads:
+            self.check(False, f"snapshot {snapshot['number']}: no read of capture {race and race['previous']} "
+                              f"around its trigger index")
+            return
+        read = reads[0]
+        trigger = snapshot["index"]
+        trigger_ps = epoch.origin_ps + trigger * SAMPLE_PS
+        first_ps = epoch.origin_ps + first_index * SAMPLE_PS
+        start = (trigger + 7) // 8 * 8
+        self.check(read["first_sent"][1] < trigger_ps < read["answered"][0],
+                   f"snapshot {snapshot['number']}: trigger index {trigger} reached the pins at "
+                   f"{trigger_ps / 1e6:.3f} us, between the end of the read request at "
+                   f"{read['first_sent'][1] / 1e6:.3f} us and "
+                   f"its response at {read['answered'][0] / 1e6:.3f} us")
+        self.check(first_index > start and first_ps < read["answered"][0],
+                   f"snapshot {snapshot['number']}: capture deferred past the read, first stored sample "
+                   f"{first_index} ({first_ps / 1e6:.3f} us), after the trigger's {start} and before the read's "
+                   f"response")
 
     def valid(self, epoch, converter, index):
         """Validity of a converter's sample, None within 4 samples of a loss or join."""

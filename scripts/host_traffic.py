@@ -627,6 +627,49 @@ class Scenario:
         self.host.record("snapshot", number=self.snapshot_index, status=status,
                          status_after=after.words if after else None, mode=mode, index=step.get("index"),
                          armed=arm_answered)
+        if status and mode == 0:
+            self.immediate_capture = (self.snapshot_index, status[1] | (status[2] & 0xFFFF) << 32, arm_answered)
+        self.snapshot_index += 1
+
+    def op_snapshot_race(self, step):
+        """An arm at a trigger index that falls inside a read of the previous capture, then the new capture.
+
+        The index is placed ``lead_us`` after the read request leaves the host, reckoned from the latest
+        immediate capture, whose first stored sample reached the pins ``arm_latency_us`` before its arm was
+        answered."""
+        previous, first, answered = self.immediate_capture
+        send_ps = self.link.now + 2 * self.host.turnaround_ps + int(step.get("arm_us", 6.0) * MICROSECOND)
+        sample_ps = answered - int(step.get("arm_latency_us", 1.0) * MICROSECOND)
+        index = first + (send_ps + int(step.get("lead_us", 2.0) * MICROSECOND) - sample_ps) // 10_000
+        arm = self.host.command(SNAPSHOT_ARM, 1, [index & 0xFFFFFFFF, index >> 32], label="snapshot_arm",
+                                expect=dict(result=DONE))
+        if arm is None:
+            return
+        arm_answered = self.link.now
+        read_at = max(send_ps, self.link.now + self.host.turnaround_ps)
+        self.host.command(SNAPSHOT_READ, step.get("from", 1900), count=MAX_WORDS, at_ps=read_at,
+                          label=f"snapshot_read {previous}")
+        self.host.record("snapshot_race", number=self.snapshot_index, previous=previous, index=index,
+                         read_planned=send_ps, read_sent=read_at)
+        self.op_snapshot_wait(step, index, arm_answered)
+
+    def op_snapshot_wait(self, step, index, arm_answered):
+        deadline = self.link.now + int(step.get("within_us", 200.0) * MICROSECOND)
+        status = None
+        while self.link.now < deadline:
+            response = self.host.read(SNAPSHOT_STATUS, 3, label="snapshot_status")
+            if response is None:
+                return
+            status = response.words
+            if status[0] >> 2 & 1:
+                break
+            self.link.run_until(self.link.now + int(step.get("poll_us", 5.0) * MICROSECOND))
+        per_element = step.get("per_element", 32)
+        for element in range(8):
+            self.host.command(SNAPSHOT_READ, element << 11, count=per_element,
+                              label=f"snapshot_read {self.snapshot_index}")
+        self.host.record("snapshot", number=self.snapshot_index, status=status, status_after=None, mode=1,
+                         index=index, armed=arm_answered, race=True)
         self.snapshot_index += 1
 
     def op_power(self, step):

@@ -315,8 +315,10 @@ class InputStream:
             epoch_set, epoch_start = set_now, epoch_now and not reset
 
 
-def expected_snapshots(schedule, samples, cycles):
-    """Captures by the specification's rules: arm taken, first index, stored samples, status, memory."""
+def expected_snapshots(schedule, samples, cycles, defer=True):
+    """Captures by the specification's rules: arm taken, first index, stored samples, status, memory.
+
+    With defer, a sample that reaches the buffer while a read command executes starts no capture."""
     stream = InputStream(schedule.events, cycles)
     arms = sorted((cycle, argument, index) for cycle, op, argument, index in schedule.events if op == OP_ARM)
     captures = []
@@ -332,7 +334,7 @@ def expected_snapshots(schedule, samples, cycles):
                 cut_cycle = cycle
                 break
             if not started and stream.exists[cycle] and stream.index[cycle] % 8 == 0 and \
-                    (not mode or stream.index[cycle] >= trigger):
+                    (not mode or stream.index[cycle] >= trigger) and not (defer and stream.busy[cycle]):
                 first_cycle, started = cycle, True
             if started and cycle - first_cycle + 1 == model.SNAPSHOT_SAMPLES:
                 break
@@ -463,6 +465,68 @@ def snapshot_test(simulator, seed=21):
     cut = [capture["number"] for capture in captures if capture["cut"]]
     return (f"{len(captures)} captures ({len(cut)} cut: {cut}), {reads} read words and every status check "
             f"against the model; {len(controls)} negative controls fail as they must")
+
+
+def race_scenario():
+    """A capture armed at an index that falls inside a read of the previous capture."""
+    schedule = SnapshotSchedule()
+    add = schedule.add
+    add(8, OP_RESET_OFF)
+    add(20, OP_ARM, 0)
+    add(100, OP_EPOCH)
+    checks = [("capture read afterwards", 5000)]
+    add(5000, OP_ARM, 1, 10000)
+    busy_start = 6000
+    add(busy_start - 1, OP_BUSY, 1)
+    for word in range(16384):
+        add(busy_start + word, OP_READ, word)
+    read_end = busy_start + 16384
+    add(read_end + 2, OP_BUSY, 0)
+    checks.append(("trigger index inside the read", read_end + 4700))
+    for word in range(0, 16384, 5):
+        add(read_end + 4700 + word // 5, OP_READ, word)
+    add(read_end + 4700 + 16384 // 5 + 10, OP_END)
+    return schedule, checks, (busy_start - 1, read_end + 2)
+
+
+def snapshot_race_test(simulator, seed=23):
+    directory = build_dir(f"snapshot_race_{simulator}")
+    rng = np.random.default_rng(seed)
+    samples = rng.integers(-2048, 2048, (8, TABLE_SAMPLES))
+    schedule, checks, (busy_from, busy_to) = race_scenario()
+    write_hex(os.path.join(directory, "samples.hex"), samples.reshape(-1), 12)
+    write_hex(os.path.join(directory, "events.hex"), schedule.words(), 136)
+    simulate(simulator, "snapshot_buffer_tb", [PACKAGE, SYNC, os.path.join(ROOT, "rtl", "snapshot_buffer.sv"),
+                                               os.path.join(HERE, "snapshot_buffer_tb.sv")],
+             directory, [f"+dir={directory}"])
+    lines = read_log(os.path.join(directory, "snapshot.log"))
+    cycles = int(lines[-1][1]) + 1
+    captures, stream = expected_snapshots(schedule, samples, cycles)
+    errors, reads = check_snapshot(lines, schedule, checks, captures, stream)
+
+    # every word of the read equals the earlier capture, whatever the model
+    earlier = captures[0]["memory"]
+    during = [(int(fields[1]) - 2, int(fields[2]), int(fields[3], 16)) for fields in lines
+              if fields[0] == "R" and busy_from < int(fields[1]) - 2 < busy_to]
+    mixed = [f"word {word} at cycle {cycle}: {data:08x}, earlier capture {earlier[word]:08x}"
+             for cycle, word, data in during if data != earlier[word]]
+    if len(during) != 16384:
+        errors.append(f"{len(during)} words read during the read command, 16384 sent")
+    if mixed:
+        errors.append(f"{len(mixed)} words of the read differ from the earlier capture: " + "; ".join(mixed[:2]))
+    trigger_cycle = next(cycle for cycle in range(cycles) if stream.exists[cycle] and stream.index[cycle] == 10000)
+    if not busy_from < trigger_cycle < busy_to:
+        errors.append(f"trigger index reached at cycle {trigger_cycle}, outside the read ({busy_from} to {busy_to})")
+    if errors:
+        raise Failure(summary(errors))
+
+    # negative control: a capture that starts inside the read
+    undeferred, _ = expected_snapshots(schedule, samples, cycles, defer=False)
+    if not check_snapshot(lines, schedule, checks, undeferred, stream)[0]:
+        raise Failure("negative control 'capture started inside the read' passed the checks")
+    return (f"trigger index 10000 reached at cycle {trigger_cycle} inside the read of cycles {busy_from} to "
+            f"{busy_to}; the read returned the earlier capture in all 16384 words and the capture started at "
+            f"index {captures[1]['first_index']} after it; a model that starts it inside the read fails")
 
 
 # power monitor
@@ -677,6 +741,7 @@ TESTS = {
     "lint": lint_test,
     "raw_tap": raw_tap_test,
     "snapshot": snapshot_test,
+    "snapshot_race": snapshot_race_test,
     "power": power_test,
 }
 
