@@ -160,6 +160,9 @@ module host_executor (
   logic        key_match;
   logic        key_take;
   logic        operation_done;
+  logic        take_pending;
+  logic        count_pending;
+  logic [31:0] take_key;
 
   // A replay skips the operations already done and performs the rest.
   logic [8:0]  skip_left;
@@ -187,16 +190,33 @@ module host_executor (
   assign operation_done = (host_request && host_ready && counted) || word_landing ||
                           (state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2);
 
+  // The array reset is asserted asynchronously and clears the logic that
+  // decides a take or a count, so a reset inside the setup window would leave
+  // a key written from a mix of old and new bits. Each decision is therefore
+  // taken into one flop outside the array reset, and the key is written from
+  // those flops and from its own copy of the command key on the next edge,
+  // which the reset cannot cut. A decision cut by the reset settles whole.
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      take_pending <= 1'b0;
+      count_pending <= 1'b0;
+      take_key <= '0;
+    end else begin
+      take_pending <= key_take && !key_match;
+      count_pending <= operation_done;
+      take_key <= command_key;
+    end
+
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       stored_key <= '0;
       key_valid <= 1'b0;
       stored_done <= '0;
-    end else if (key_take && !key_match) begin
-      stored_key <= command_key;
+    end else if (take_pending) begin
+      stored_key <= take_key;
       key_valid <= 1'b1;
       stored_done <= '0;
-    end else if (operation_done)
+    end else if (count_pending)
       stored_done <= stored_done + 9'd1;
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -326,11 +346,17 @@ module host_executor (
   assign head_data = command_head[31:0];
   assign data_fits = !words_done && head_kind == KIND_DATA;
 
+  // command key, kept through the array reset for take_key
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      command_key <= '0;
+    else if (state == IDLE && command_valid && !crossing_clear)
+      command_key <= head_data;
+
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       state <= IDLE;
       source <= SOURCE_REGISTER;
-      command_key <= '0;
       opcode <= '0;
       word_count <= '0;
       command_address <= '0;
@@ -444,7 +470,6 @@ module host_executor (
       case (state)
         IDLE:
           if (command_valid) begin
-            command_key <= head_data;
             bad <= head_kind != KIND_KEY;
             refused <= 1'b0;
             replay <= 1'b0;

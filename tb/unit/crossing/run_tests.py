@@ -105,6 +105,11 @@ CHECK_MUTANTS = [
                        "assign jtag_active = jtag_request;"),
                       (ARBITER, "assign jtag_ready = register_ready && !host_weight_block;",
                        "assign jtag_ready = register_ready;")], DIRECTED, "jtag_hold"),
+    # the key written straight from the logic that the array reset clears
+    ("key_from_reset_logic", [(EXECUTOR, "    end else if (take_pending) begin\n      stored_key <= take_key;",
+                               "    end else if (key_take && !key_match) begin\n      stored_key <= command_key;"),
+                              (EXECUTOR, "    end else if (count_pending)\n", "    end else if (operation_done)\n")],
+     ["+mode=cut"], "key_cut"),
     ("read_during_storing", [(EXECUTOR, "if (storing_age == 2'd2 && !snapshot_storing)", "if (1'b1)")],
      DIRECTED, "snapshot_storing"),
     ("replay_result", [(EXECUTOR, "replay ? RESULT_REPLAYED : RESULT_DONE;", "RESULT_DONE;")], RANDOM, "result"),
