@@ -87,6 +87,7 @@ module snapshot_buffer
   logic exists_1;
   logic replaced_1;
   logic arm_taken_1;
+  logic read_busy_1;
 
   assign index_next = {1'b0, epoch_cycle} - (TIMESTAMP_WIDTH + 1)'(RAW_CYCLE);
 
@@ -102,10 +103,12 @@ module snapshot_buffer
       exists_1 <= 1'b0;
       replaced_1 <= 1'b0;
       arm_taken_1 <= 1'b0;
+      read_busy_1 <= 1'b0;
     end else begin
       exists_1 <= epoch_set && !epoch_start && !index_next[TIMESTAMP_WIDTH];
       replaced_1 <= epoch_start && epoch_set;
       arm_taken_1 <= arm_taken;
+      read_busy_1 <= read_busy;
     end
 
   // stage 2: trigger decision, taken with the trigger of the arm in force
@@ -117,6 +120,7 @@ module snapshot_buffer
   logic word_end_2;
   logic replaced_2;
   logic arm_taken_2;
+  logic read_busy_2;
 
   always_ff @(posedge array_clk) begin
     sample_2 <= sample_1;
@@ -131,12 +135,14 @@ module snapshot_buffer
       word_end_2 <= 1'b0;
       replaced_2 <= 1'b0;
       arm_taken_2 <= 1'b0;
+      read_busy_2 <= 1'b0;
     end else begin
       exists_2 <= exists_1;
       eligible_2 <= exists_1 && index_1[2:0] == 3'd0 && (!held_mode || index_1 >= held_index);
       word_end_2 <= index_1[2:0] == 3'd7;
       replaced_2 <= replaced_1;
       arm_taken_2 <= arm_taken_1;
+      read_busy_2 <= read_busy_1;
     end
 
   // word assembly, free running; eight samples of one element and their flags
@@ -183,7 +189,10 @@ module snapshot_buffer
   assign capture_done = word_written && write_last;
   assign taking = storing && !sample_count[COUNT_WIDTH-1];
   assign stop = reset_seen || replaced_2 || (taking && !exists_2);
-  assign start = (arm_taken_2 || (armed && !stop)) && eligible_2;
+  // A capture armed before a read command does not start while the read
+  // executes, so the read returns one capture. It starts at the first eligible
+  // sample after the read.
+  assign start = (arm_taken_2 || (armed && !stop)) && eligible_2 && !read_busy_2;
   assign storing_next = start || (storing && !capture_done && !(stop && taking) && !arm_taken_2);
   assign count_base = start ? '0 : sample_count;
   assign take = storing_next && !count_base[COUNT_WIDTH-1] && exists_2;
