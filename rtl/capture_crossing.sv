@@ -18,6 +18,7 @@ module capture_crossing
   input  logic             power_on_reset,
   input  logic [1:0]       capture_phase,
   input  logic [4:0]       sample_offset,
+  input  logic             capture_written,
   input  logic             epoch_start,
   input  logic             sync_on_epoch,
   input  logic [31:0]      epoch_cycle,
@@ -32,7 +33,8 @@ module capture_crossing
   output logic [3:0]       recorded_edge_map,
   output logic [31:0]      loss_index,
   output logic [31:0]      join_index,
-  output logic [15:0]      training_status
+  output logic [15:0]      training_status,
+  output logic             phase_crossed
 );
 
   localparam int ENTRY_WIDTH = 4 * SAMPLE_WIDTH + 1;
@@ -192,8 +194,10 @@ module capture_crossing
   logic offset_served;
   logic [1:0] held_phase_previous;
   logic [4:0] held_offset_previous;
+  logic written;
   logic pinned;
   logic crossed;
+  logic crossed_previous;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -202,15 +206,17 @@ module capture_crossing
       offset_served <= 1'b0;
       held_phase_previous <= '0;
       held_offset_previous <= '0;
+      written <= 1'b0;
     end else begin
       held_phase <= capture_phase;
       held_offset <= sample_offset;
       offset_served <= int'(sample_offset) >= OFFSET_FIRST && int'(sample_offset) <= OFFSET_LAST;
       held_phase_previous <= held_phase;
       held_offset_previous <= held_offset;
+      written <= capture_written;
     end
 
-  assign pinned = held_phase != held_phase_previous || held_offset != held_offset_previous;
+  assign pinned = held_phase != held_phase_previous || held_offset != held_offset_previous || written;
 
   // the status is stable from before the lock flag rose
   always_ff @(posedge array_clk or posedge array_reset)
@@ -326,6 +332,15 @@ module capture_crossing
       end else if (!quarter_before && !quarter_after)
         side <= CLEAR;
     end
+
+  // crossing event, one cycle
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      crossed_previous <= 1'b0;
+    else
+      crossed_previous <= crossed;
+
+  assign phase_crossed = crossed && !crossed_previous;
 
   always_ff @(posedge array_clk or posedge read_hold)
     if (read_hold)

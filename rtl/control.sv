@@ -65,6 +65,7 @@ module control
   output logic [ELEMENTS-1:0][3:0]   align_delay,
   output logic [1:0][1:0]            capture_phase,
   output logic [1:0][4:0]            sample_offset,
+  output logic [1:0]                 capture_written,
   output logic [5:0]                 reset_request,
 
   // converter spi and resets, index 0 converter A and 1 converter B
@@ -100,6 +101,7 @@ module control
   input  logic [1:0]                 underrun,
   input  logic [1:0]                 frame_lock_lost,
   input  logic [1:0]                 clock_lost_event,
+  input  logic [1:0]                 phase_crossed,
   input  logic [1:0][3:0]            edge_map,
   input  logic [1:0][3:0]            recorded_edge_map,
   input  logic [1:0][31:0]           loss_index,
@@ -752,12 +754,20 @@ module control
       sdio_sample <= spi_sdio_in;
     end
 
+  // a write of CAPTURE_A or CAPTURE_B, also with the value held, pins the
+  // capture phase again in the crossing
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      capture_written <= '0;
+    else
+      capture_written <= {write_capture_b, write_capture_a};
+
   // events and counters, cleared only at power-on
   // Refusals are counted a cycle late from a register, off the path of the
   // refusal decode. A read cannot see the difference, because the earliest
   // read after the refused write samples the count two cycles after it.
-  logic [9:0] events;
-  logic [9:0] event_set;
+  logic [11:0] events;
+  logic [11:0] event_set;
   logic [1:0] refused_late;
   logic [32:0] refused_sum;
   logic [31:0] weight_refused_count;
@@ -765,7 +775,7 @@ module control
   logic [31:0] frames_lost_count;
   logic [31:0] replayed_count;
 
-  assign event_set = {spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
+  assign event_set = {phase_crossed, spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
                       clock_lost_event[0], refusals != 2'd0, sync_mismatch, underrun[1], underrun[0]};
   assign refused_sum = {1'b0, weight_refused_count} + 33'(refused_late);
 
@@ -778,7 +788,7 @@ module control
       frames_lost_count <= '0;
       replayed_count <= '0;
     end else begin
-      events <= (events & ~(events_clear ? register_write_data[9:0] : 10'd0)) | event_set;
+      events <= (events & ~(events_clear ? register_write_data[11:0] : 12'd0)) | event_set;
       refused_late <= refusals;
       weight_refused_count <= refused_sum[32] ? '1 : refused_sum[31:0];
       if (sync_mismatch && sync_mismatch_count != '1)
@@ -831,7 +841,7 @@ module control
           ADDRESS_IDENTITY:       register_read_data <= IDENTITY;
           ADDRESS_CONTROL:        register_read_data <= {29'd0, pattern_enable, dc_enable, resync_request};
           ADDRESS_STATUS:         register_read_data <= status_value;
-          ADDRESS_EVENTS:         register_read_data <= {22'd0, events};
+          ADDRESS_EVENTS:         register_read_data <= {20'd0, events};
           ADDRESS_REPLAYED:       register_read_data <= replayed_count;
           ADDRESS_POINTING:       register_read_data <= {17'd0, pointing_1, 1'b0, pointing_0};
           ADDRESS_OUTPUT_SHIFT:   register_read_data <= {24'd0, shift_1, shift_0};

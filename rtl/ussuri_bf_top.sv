@@ -224,6 +224,8 @@ module ussuri_bf_top
   logic [1:0]        underrun;
   logic [1:0]        frame_lock_lost;
   logic [1:0]        clock_lost_event;
+  logic [1:0]        phase_crossed;
+  logic [1:0]        capture_written;
   logic [1:0][3:0]   edge_map;
   logic [1:0][3:0]   recorded_edge_map;
   logic [1:0][31:0]  loss_index;
@@ -391,6 +393,7 @@ module ussuri_bf_top
     .align_delay        (align_delay),
     .capture_phase      (capture_phase),
     .sample_offset      (sample_offset),
+    .capture_written    (capture_written),
     .reset_request      (reset_request),
     .spi_sclk           (adc_spi_sclk),
     .spi_select_n       ({adc_b_spi_cs_n, adc_a_spi_cs_n}),
@@ -418,6 +421,7 @@ module ussuri_bf_top
     .underrun           (underrun),
     .frame_lock_lost    (frame_lock_lost),
     .clock_lost_event   (clock_lost_event),
+    .phase_crossed      (phase_crossed),
     .edge_map           (edge_map),
     .recorded_edge_map  (recorded_edge_map),
     .loss_index         (loss_index),
@@ -510,6 +514,7 @@ module ussuri_bf_top
       .power_on_reset       (power_on_reset),
       .capture_phase        (capture_phase[converter]),
       .sample_offset        (sample_offset[converter]),
+      .capture_written      (capture_written[converter]),
       .epoch_start          (epoch_start),
       .sync_on_epoch        (sync_on_epoch),
       .epoch_cycle          (epoch_cycle[31:0]),
@@ -524,7 +529,8 @@ module ussuri_bf_top
       .recorded_edge_map    (recorded_edge_map[converter]),
       .loss_index           (loss_index[converter]),
       .join_index           (join_index[converter]),
-      .training_status      (training_status[converter])
+      .training_status      (training_status[converter]),
+      .phase_crossed        (phase_crossed[converter])
     );
   end
 

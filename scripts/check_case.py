@@ -344,6 +344,7 @@ class Checker:
         self.check_pattern()
         self.check_capture_registers()
         self.check_offset_refusal()
+        self.check_phase_crossing()
         self.check_resets()
         self.check_counters()
         if self.host:
@@ -1371,6 +1372,55 @@ class Checker:
                 flagged = any(read.data >> 14 & 1 for read in reads_of(self.registers, TRAINING[converter]))
                 self.check(flagged == bool(refusals.get(letter)),
                            f"TRAINING_{letter} bit 14 {'seen' if refusals.get(letter) else 'never'} set")
+
+    # write edge across the held capture phase
+    def check_phase_crossing(self):
+        """Where a case names the converters whose write edge crosses the held capture phase, TRAINING bit 13
+        and EVENTS bit 10 (A) or 11 (B) show the crossing in the reads after it and in none before it, and
+        TRAINING bit 13 is clear again after the next CAPTURE write. Every other converter shows neither."""
+        expected = self.expect.get("phase_crossed")
+        if expected is None:
+            return
+        events = reads_of(self.registers, EVENTS)
+        clears = writes_of(self.registers, EVENTS)
+        settle_ps = 100_000
+        for converter, letter in enumerate("AB"):
+            bit = 10 + converter
+            training = reads_of(self.registers, TRAINING[converter])
+            crossed = [read for read in training if read.data >> 13 & 1]
+            flagged = [read for read in events if read.data >> bit & 1]
+            if not expected.get(letter):
+                self.check(not crossed and not flagged,
+                           f"converter {letter}: no crossing of the held capture phase shown ({len(crossed)} "
+                           f"TRAINING_{letter} and {len(flagged)} EVENTS reads with it)")
+                continue
+            if not crossed:
+                self.check(False, f"converter {letter}: TRAINING_{letter} bit 13 set in a read after the crossing "
+                                  f"({len(training)} reads, none with it)")
+                continue
+            first = crossed[0].taken_ps
+            before = max([read.taken_ps for read in training if read.taken_ps < first] + [0])
+            releases = [write.taken_ps for write in writes_of(self.registers, CAPTURE[converter])
+                        if write.taken_ps > first]
+            release = releases[0] if releases else None
+            early = [read.taken_ps for read in flagged if read.taken_ps < before]
+            after = [read for read in events if read.taken_ps > first + settle_ps and
+                     (release is None or read.taken_ps < release) and
+                     not any(first < clear.taken_ps < read.taken_ps and clear.data >> bit & 1 for clear in clears)]
+            missing = [read.taken_ps for read in after if not read.data >> bit & 1]
+            held = [read for read in training if read.taken_ps > first and (release is None or read.taken_ps < release)]
+            lost = [read.taken_ps for read in held if not read.data >> 13 & 1]
+            cleared = [read for read in training if release is not None and read.taken_ps > release + settle_ps]
+            stuck = [read.taken_ps for read in cleared if read.data >> 13 & 1]
+            self.check(not early and after and not missing and not lost,
+                       f"converter {letter}: crossing of the held capture phase shown from "
+                       f"{(before / 1e6):.2f} to {first / 1e6:.2f} us on, TRAINING_{letter} bit 13 in "
+                       f"{len(held)} reads and EVENTS bit {bit} in {len(after)} reads until the CAPTURE write "
+                       f"({len(early)} EVENTS reads with it before, {len(missing)} and {len(lost)} without it after)")
+            if release is not None:
+                self.check(cleared and not stuck,
+                           f"converter {letter}: TRAINING_{letter} bit 13 clear after the CAPTURE write at "
+                           f"{release / 1e6:.2f} us ({len(cleared)} reads, {len(stuck)} still set)")
 
     # accesses right after resets
     def check_resets(self):

@@ -242,6 +242,7 @@ module capture_path_tb
     logic [31:0] loss_index;
     logic [31:0] join_index;
     logic [15:0] training_status;
+    logic        phase_crossed;
     logic pattern_request;
     logic pattern_active = 1'b0;
     int ignore_requests = 0;
@@ -327,6 +328,7 @@ module capture_path_tb
       .power_on_reset       (power_on_reset),
       .capture_phase        (pinned_phase[converter_index]),
       .sample_offset        (pinned_offset[converter_index]),
+      .capture_written      (1'b0),
       .epoch_start          (epoch_start),
       .sync_on_epoch        (sync_on_epoch),
       .epoch_cycle          (epoch_cycle[31:0]),
@@ -341,7 +343,8 @@ module capture_path_tb
       .recorded_edge_map    (recorded_edge_map),
       .loss_index           (loss_index),
       .join_index           (join_index),
-      .training_status      (training_status)
+      .training_status      (training_status),
+      .phase_crossed        (phase_crossed)
     );
 
     release_monitor #(.CONVERTER(converter_index)) monitor (
@@ -381,6 +384,7 @@ module capture_path_tb
         .power_on_reset       (power_on_reset),
         .capture_phase        (2'(phase)),
         .sample_offset        (PROBE_OFFSET),
+        .capture_written      (1'b0),
         .epoch_start          (epoch_start),
         .sync_on_epoch        (sync_on_epoch),
         .epoch_cycle          (epoch_cycle[31:0]),
@@ -395,7 +399,8 @@ module capture_path_tb
         .recorded_edge_map    (),
         .loss_index           (),
         .join_index           (),
-        .training_status      ()
+        .training_status      (),
+        .phase_crossed        ()
       );
       /* verilator lint_on PINCONNECTEMPTY */
 

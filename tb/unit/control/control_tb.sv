@@ -41,6 +41,7 @@ module control_tb;
     SPI_SHADOW,
     SPI_CLOCK_PRESENT,
     SPI_WAIT,
+    PHASE_CROSSING,
     CHECKS
   } check_t;
 
@@ -50,7 +51,7 @@ module control_tb;
     "config_kept", "first_cycle_after_reset", "pattern_clear", "power_on_reset", "register_map", "snapshot_arm",
     "replay", "replayed", "host_weight", "weight_slot", "host_activation", "spi_frame", "spi_sclk", "spi_cs",
     "spi_sdio", "spi_read", "spi_busy", "spi_training", "converter_reset", "host_cancel", "spi_shadow",
-    "spi_clock_present", "spi_wait"};
+    "spi_clock_present", "spi_wait", "phase_crossing"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -110,6 +111,14 @@ module control_tb;
   logic [ELEMENTS-1:0][3:0] align_delay;
   logic [1:0][1:0] capture_phase;
   logic [1:0][4:0] sample_offset;
+  logic [1:0] capture_written;
+  logic [1:0] phase_crossed = '0;
+  int         capture_writes [2] = '{0, 0};
+
+  always @(posedge clk)
+    for (int c = 0; c < 2; c++)
+      if (capture_written[c] === 1'b1)
+        capture_writes[c]++;
   logic [ELEMENTS-1:0][15:0] pattern_errors;
   logic frame_lost = 1'b0;
   logic replay = 1'b0;
@@ -210,6 +219,7 @@ module control_tb;
     .align_delay        (align_delay),
     .capture_phase      (capture_phase),
     .sample_offset      (sample_offset),
+    .capture_written    (capture_written),
     .reset_request      (reset_request),
     .spi_sclk           (spi_sclk),
     .spi_select_n       (spi_select_n),
@@ -237,6 +247,7 @@ module control_tb;
     .underrun           (2'b00),
     .frame_lock_lost    (2'b00),
     .clock_lost_event   (2'b00),
+    .phase_crossed      (phase_crossed),
     .edge_map           ({4'h3, 4'h6}),
     .recorded_edge_map  ({4'h9, 4'hC}),
     .loss_index         ({32'h0000_0B0B, 32'h0000_0A0A}),
@@ -689,6 +700,7 @@ module control_tb;
     check(ACTIVATION, bank_changes == 3, $sformatf("only %0d bank changes", bank_changes));
 
     register_map_test();
+    phase_crossing_test();
     host_weight_test();
     host_activation_test();
     restart_test(1);
@@ -743,6 +755,40 @@ module control_tb;
     logic [31:0] value;
     read_register(where, value);
     check(which, value === expected, $sformatf("register %h reads %h, expected %h", where, value, expected));
+  endtask
+
+  // a crossing of the held capture phase sets EVENTS bit 10 or 11, and every
+  // CAPTURE write, also of the value held, pulses capture_written once
+  task automatic phase_crossing_test;
+    logic [31:0] value;
+    logic [31:0] held;
+    int before;
+    int other;
+
+    for (int c = 0; c < 2; c++) begin
+      read_register(16'h003, value);
+      check(PHASE_CROSSING, value[11:10] === 2'b00, $sformatf("EVENTS %h before a crossing", value));
+      @(negedge clk);
+      phase_crossed[c] = 1'b1;
+      @(negedge clk);
+      phase_crossed[c] = 1'b0;
+      read_register(16'h003, value);
+      check(PHASE_CROSSING, value[11:10] === (c == 0 ? 2'b01 : 2'b10),
+            $sformatf("EVENTS %h after a crossing of converter %0d", value, c));
+      write_register(16'h003, 32'h0000_0C00);
+      read_register(16'h003, value);
+      check(PHASE_CROSSING, value[11:10] === 2'b00, $sformatf("EVENTS %h after the clear", value));
+
+      read_register(16'h010 + 16'(c), held);
+      before = capture_writes[c];
+      other = capture_writes[1 - c];
+      write_register(16'h010 + 16'(c), held);
+      repeat (3)
+        @(negedge clk);
+      check(PHASE_CROSSING, capture_writes[c] == before + 1 && capture_writes[1 - c] == other,
+            $sformatf("CAPTURE write of the held value %h pulsed capture_written %0d times", held,
+                      capture_writes[c] - before));
+    end
   endtask
 
   // new registers: reset values, status inputs, and writes reaching the outputs
