@@ -1414,9 +1414,10 @@ class Checker:
             stuck = [read.taken_ps for read in cleared if read.data >> 13 & 1]
             self.check(not early and after and not missing and not lost,
                        f"converter {letter}: crossing of the held capture phase shown from "
-                       f"{(before / 1e6):.2f} to {first / 1e6:.2f} us on, TRAINING_{letter} bit 13 in "
-                       f"{len(held)} reads and EVENTS bit {bit} in {len(after)} reads until the CAPTURE write "
-                       f"({len(early)} EVENTS reads with it before, {len(missing)} and {len(lost)} without it after)")
+                       f"{(before / 1e6):.2f} to {first / 1e6:.2f} us on: TRAINING_{letter} bit 13 set in "
+                       f"{len(held) - len(lost)} of {len(held)} reads and EVENTS bit {bit} in "
+                       f"{len(after) - len(missing)} of {len(after)} reads until the CAPTURE write, "
+                       f"{len(early)} EVENTS reads with it before")
             if release is not None:
                 self.check(cleared and not stuck,
                            f"converter {letter}: TRAINING_{letter} bit 13 clear after the CAPTURE write at "
