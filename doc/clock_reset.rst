@@ -641,6 +641,18 @@ The RESET register (Interface, section Register map) pulses the domain reset
 requests. Its pulse counter is cleared only by the power-on reset, so an array
 reset that it requests runs to the end.
 
+A register cleared only at power-on that takes its next value from logic the
+array reset clears can be caught by an array reset inside its setup window, and
+a multi-bit register can then take a mix of its old and new value. The host
+executor's replay key and count are therefore written only from single flops
+outside the array reset, which hold the decision from the edge before
+(Microarchitecture, section Executor). A single flop settles to one value, so
+the key is taken or counted whole. The register arbiter's slot and the
+executor's count flop both read the host grant, which includes
+``register_ready`` and with it the array reset, so a reset inside the setup
+window of a grant edge can still leave an access taken by the slot and not
+counted, or counted and not taken.
+
 RGMII receive domain
 --------------------
 

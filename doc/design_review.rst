@@ -6,7 +6,9 @@ again later by reading the plan and the requirements. The plan of the host
 port, the Ethernet to array crossing, the snapshot buffer, the power monitor
 and the converter SPI engine was reviewed in the same way while those units
 were being built (DR-24 to DR-31), and a reading of the converter port and the
-top-level checker gave DR-17 to DR-23. Each row gives a failing
+top-level checker gave DR-17 to DR-23. The known weaknesses of the host
+executor, the snapshot buffer and the capture crossing gave DR-34 to DR-36.
+Each row gives a failing
 case that the review showed, its severity, the fix now in the design and the
 test or run that covers it. Where a test is still missing, the last column
 says so. The cases are in ``tests/cases`` and run in the top-level testbench,
@@ -325,3 +327,45 @@ and the models are the protocol models.
      - Restated from the design: 92 requests, 2.89 ms plus 92 host
        turnarounds (DR-11).
      - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us
+   * - DR-34
+     - medium
+     - The replay key and its count, cleared only at power-on, were written
+       from executor logic that the array reset clears asynchronously. A
+       reset inside the setup window of the edge that takes a key or counts
+       an operation could leave a key of mixed bits or a wrong count, so a
+       retransmission could skip operations never performed or repeat one.
+       With the reset just before the key write the key stayed at the earlier
+       command's with 3 done, with it just after the edge it was the new one
+       with 0 done.
+     - The take and each counted operation are registered in one flop outside
+       the array reset, with a copy of the command key, and the key is written
+       from these on the next edge, so a cut decision settles whole. The
+       arbiter's slot and the count flop still sample the grant separately
+       (Clock and reset plan, section Resets).
+     - crossing testbench run ``reset_cut`` (check ``key_cut`` over edges -4 to
+       +4 of the key write, register write and weight block, with the replay
+       checked after each; planted fault ``key_from_reset_logic``)
+   * - DR-35
+     - medium
+     - A capture armed at a trigger index before a snapshot read command
+       started storing when the index came during the read, and a read that
+       crossed from element 0 into element 1 returned words of the new
+       capture for element 1 (290 of 980 samples wrong in
+       ``host_snapshot_race``).
+     - Storing does not start while a read command executes. The capture
+       starts at the first eligible sample after the read and FIRST reports
+       it. A second bank does not fit, because one capture fills all 24
+       blocks.
+     - snapshot unit test ``snapshot_race`` and case ``host_snapshot_race``
+   * - DR-36
+     - low
+     - A write edge that drifted across the held capture phase held the
+       converter invalid with only TRAINING bit 13 to show it, outside the
+       1 ms rejoin without the specification saying so, and a write of the
+       held CAPTURE value did not release it.
+     - EVENTS bits 10 and 11 are set by the crossing, the specification
+       states that the event lies beyond the assumed drift (1.88 ns against
+       0.5 ns) and outside the unaided rejoin, and every CAPTURE write pins
+       the phase again.
+     - case ``drift_past_phase`` (TRAINING_A and EVENTS read after the
+       crossing and after the pin), control unit check ``phase_crossing``

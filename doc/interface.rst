@@ -262,7 +262,9 @@ bits, write-only registers and unassigned addresses read as zero.
        written in time), bit 1 underrun B, bit 2 sync mismatch, bit 3
        weight write refused, bit 4 bit clock lost A, bit 5 bit clock lost B,
        bit 6 frame lock lost A, bit 7 frame lock lost B, bit 8 output
-       underrun, bit 9 SPI command ignored (written while busy)
+       underrun, bit 9 SPI command ignored (written while busy), bit 10 write
+       edge crossed the held capture phase A (TRAINING_A bit 13 set), bit 11
+       the same for B
    * - ``0x004``
      - RESET
      - WO
@@ -297,7 +299,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - RW
      - image constant
      - bits 1:0 capture phase, bits 12:8 sample offset; taken by the
-       crossing one cycle after the register changes
+       crossing one cycle after the write, and every write, also of the value
+       held, pins the phase again (TRAINING_A bit 13)
    * - ``0x011``
      - CAPTURE_B
      - RW
@@ -339,7 +342,7 @@ bits, write-only registers and unassigned addresses read as zero.
      - bits 6:0 frame clock delay tap, bits 10:8 word slip, bits 12:11
        training passes of the latest lock (3 for three or more), bit 13 write
        edge crossed the held capture phase (the converter stays unaligned
-       until CAPTURE_A is written with another value), bit 14 sample offset
+       until CAPTURE_A is written), bit 14 sample offset
        refused (outside the range served by the crossing, see the
        Microarchitecture, section Capture path), bit 15 locked
    * - ``0x019``
@@ -565,6 +568,10 @@ Requests that meet
        bit 1)
      - the read waits until storing has ended, at most 4,096 + 8 array cycles
        (41 us), so its words come from one capture
+   * - capture armed before a snapshot read command, its trigger index or
+       first epoch reached while the read executes
+     - the capture starts after the read, at the first eligible sample, which
+       SNAPSHOT_FIRST shows; the read returns the earlier capture
    * - host command dropped by a reset after some of its operations
      - the retransmission performs the rest, each operation once (Host command
        protocol, section Side effects)
@@ -939,7 +946,9 @@ Side effects
 The array side keeps the key (session and sequence number) of the last command
 that reached execution, and with it the number of that command's operations
 that have taken effect. Both are reset only at power-on. A command carries its
-operations in order, and each counts on the edge where it takes effect.
+operations in order, and each counts on the edge where it takes effect. An
+array reset, whatever edge it lands on, leaves the key and the count as they
+were before that edge or as they are after it, never a mix of the two.
 
 .. list-table:: Operations counted
    :header-rows: 1
@@ -998,8 +1007,11 @@ A snapshot read command waits until the snapshot buffer has stopped storing
 (SNAPSHOT_STATUS bit 1 low) before it reads, at most 4,096 + 8 array cycles.
 It raises ``read_busy`` first and looks at the status from the third cycle on,
 because an arm taken just before ``read_busy`` rose starts storing up to three
-cycles later. A capture armed before the read that starts storing during it,
-at a trigger index or at the first epoch, is not waited for.
+cycles later. A capture armed before the read whose trigger index or first
+epoch comes while the read executes does not start during it. It starts at the
+first sample after the read that is a multiple of 8 and at or above the
+trigger index, and SNAPSHOT_FIRST reports that sample as for any capture, so
+the read returns the earlier capture in every word.
 
 The register port of ``control`` has two masters, the JTAG register bridge
 and the host port. A fixed-priority arbiter passes one access per cycle, JTAG

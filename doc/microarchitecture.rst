@@ -601,7 +601,14 @@ else, in that order of precedence.
 
 The executor keeps the key of the last command that passed its checks and a
 9-bit count of that command's operations done, both cleared only by the
-power-on reset. A new key loads the count with zero. The count steps on a
+power-on reset. A new key loads the count with zero. The decision to take a
+key (``key_take``) and each counted operation (``operation_done``) come from
+logic that the array reset clears asynchronously. Each is registered first in
+one flop outside that reset (``take_pending``, ``count_pending``), with a copy
+of the command key (``take_key``), and the key and count are written from
+these flops on the next edge. A reset inside the setup window of the first
+edge can only settle the single flop one way, so the key is taken or counted
+whole, one cycle later than the decision. The count steps on a
 grant of a counted register access (``host_request`` and ``host_ready`` with
 the access marked counted, which a status read and a repeated read are not),
 one cycle after ``control`` takes a weight word (``word_landing``, cleared by
@@ -633,7 +640,8 @@ outstanding (see the Protocol models document, section Results). Without an
 epoch there is no frame boundary, so an activation stays unanswered until an
 epoch is set or a reset drops it.
 
-An array reset clears the executor except for the key. A unit reset
+An array reset clears the executor except for the key, its count, the two
+pending flops and the command key. A unit reset
 (``crossing_clear``) drops the command in execution without an answer,
 empties the answer queue and stops a weight block. If the command was an
 activation waiting for its boundary, ``host_activate_cancel`` pulses, and

@@ -482,11 +482,12 @@ index. The converter is kept invalid instead, until the host pins it again:
   cycle that ends at the held phase), after it (only in the quarter that starts
   there), or neither. A change from before to after, or back, directly or
   through maps with edges on both sides, is a crossing.
-* A crossing sets TRAINING bit 13. From then on no sync pulse aligns the
-  converter and its elements stay invalid, through retrains, array resets and
-  resyncs, until the host writes its CAPTURE register with a value other than
-  the one held, or a power-on reset. The host pins the phase that the rule
-  above gives for the new edge map, with its offset.
+* A crossing sets TRAINING bit 13 and EVENTS bit 10 (A) or 11 (B). From then
+  on no sync pulse aligns the converter and its elements stay invalid, through
+  retrains, array resets and resyncs, until the host writes its CAPTURE
+  register, or a power-on reset. Any write pins the phase again, also one of
+  the value held. The host pins the phase that the rule above gives for the
+  new edge map, with its offset.
 * The side is kept while the converter is unlocked, so a crossing during a
   retrain is found as long as the write edges move less than 1.6 ns
   meanwhile. With the held instant in the 6.67 ns gap, a smaller move can
@@ -636,6 +637,18 @@ A third pass would end the budget at 1,080.04 us. With ``LANE_TRAINING = 0``
 (one tap for all lanes, dwell 128) a pass takes at most 143.3 us and two
 passes give 947.4 us.
 
+A write edge that drifts across the held capture phase (section Sync,
+alignment and resync) is outside the unaided 1 ms rejoin. The converter stays
+invalid until the host writes its CAPTURE register, however long that takes.
+The event lies beyond the assumed ``tpd`` drift of +-0.5 ns after
+calibration. At the image's constants the nearest write lies 3.17 ns from the
+held instant with ideal clock trees, and 1.88 ns (A) or 2.08 ns (B) with the
+routed clock delays, so a crossing needs ``tpd`` to move by more than 1.88 ns,
+nearly four times the assumed drift. The phase alarm is raised before the
+crossing, once a write comes within a quarter cycle (2.5 ns) of the held
+instant. The host sees the crossing in TRAINING bit 13 and EVENTS bit 10 (A)
+or 11 (B).
+
 A test makes the first pass fail by having the converter model acknowledge
 the first test pattern write after the loss without switching to the ramp.
 That pass finds no lane eye on the frame clock's rotation and fails at the end
@@ -674,7 +687,11 @@ Storing starts at the first sample that reaches the buffer on the cycle the arm
 is taken or later whose index is a multiple of 8 and, in trigger mode 1, is at
 or above the 48-bit trigger index. A trigger index already passed therefore
 starts at once. An arm taken while no epoch is set waits for the next epoch and
-starts at its sample 0. The index of the first stored sample is shown in FIRST,
+starts at its sample 0. Storing never starts while a snapshot read command
+executes. A sample that would start it during the command is passed over, and
+storing starts at the first sample after the command that meets the same rule,
+so an armed capture whose trigger index falls inside a read starts late and a
+read never returns words of two captures. The index of the first stored sample is shown in FIRST,
 the buffer stores 4,096 consecutive samples and then shows complete. A new arm
 while armed or storing abandons the capture in progress, and the words it wrote
 stay in the memory.
@@ -751,6 +768,10 @@ taken.
      - the arm waits until the command has finished, so one read command never
        mixes two captures; a later arm replaces a waiting one, and an arm
        waiting at an array reset is kept
+   * - trigger index or first epoch of an armed capture reached while a
+       snapshot read command executes
+     - storing starts at the first eligible sample after the command, which
+       FIRST shows
    * - Ethernet reset
      - a read in flight is dropped; the capture is untouched
    * - power-on

@@ -77,7 +77,11 @@ number of cores, or ``CI_JOBS`` where it is set.
        ``unit-host``, ``unit-snapshot``, ``unit-crossing``
      - the unit testbench runners in ``tb/unit``; ``unit-crossing`` runs
        its random traffic with a fifth of the commands (``--ci``), and the
-       full count runs without the option
+       full count runs without the option. Its run ``reset_cut`` lands an
+       array reset just before and just after each edge from four before to
+       four after a key write and requires the key to leave the edge the same
+       way in both runs, since a reset inside the setup window lets each flop
+       take either value
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
      - 900
@@ -169,8 +173,9 @@ listed below with the item they cover.
        its ramp test pattern, within the training bound
    * - ``drift_past_phase``
      - a converter delay drifting past the held capture phase, beyond the guard band of
-       the phase alarm: the converter never valid on another sample index, and joining
-       bit exact once the capture constants of the rule are pinned
+       the phase alarm: the converter never valid on another sample index, TRAINING_A
+       bit 13 and EVENTS bit 10 read after the crossing and clear again after the pin,
+       and joining bit exact once the capture constants of the rule are pinned
    * - ``dr12_full_length``
      - the full loss budget, with the rejoin held on the second sync pulse after the loss
 
@@ -207,6 +212,10 @@ simulation together. The others are release cases.
    * - ``host_snapshot_full``
      - two full snapshots of 16,384 words, the second at a trigger index across a bit
        clock stop
+   * - ``host_snapshot_race``
+     - a capture armed at a trigger index that falls inside a 362-word read of the
+       previous capture crossing from element 0 into element 1: every word of the read
+       from the previous capture, the new capture started after the read
    * - ``host_resets_full``
      - as ``host_resets`` with a full bank cut by an Ethernet reset at request 40
    * - ``host_power``
