@@ -762,8 +762,8 @@ module control_tb;
   task automatic phase_crossing_test;
     logic [31:0] value;
     logic [31:0] held;
-    int before;
-    int other;
+    int written_before;
+    int other_before;
 
     for (int c = 0; c < 2; c++) begin
       read_register(16'h003, value);
@@ -780,14 +780,14 @@ module control_tb;
       check(PHASE_CROSSING, value[11:10] === 2'b00, $sformatf("EVENTS %h after the clear", value));
 
       read_register(16'h010 + 16'(c), held);
-      before = capture_writes[c];
-      other = capture_writes[1 - c];
+      written_before = capture_writes[c];
+      other_before = capture_writes[1 - c];
       write_register(16'h010 + 16'(c), held);
       repeat (3)
         @(negedge clk);
-      check(PHASE_CROSSING, capture_writes[c] == before + 1 && capture_writes[1 - c] == other,
+      check(PHASE_CROSSING, capture_writes[c] == written_before + 1 && capture_writes[1 - c] == other_before,
             $sformatf("CAPTURE write of the held value %h pulsed capture_written %0d times", held,
-                      capture_writes[c] - before));
+                      capture_writes[c] - written_before));
     end
   endtask
 
