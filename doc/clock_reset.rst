@@ -472,6 +472,12 @@ domains are not reported.
      - ``bus_synchronizer.sv``
      - 8.00 ns
    * - ``array_clk``
+     - ``rgmii_rxc``
+     - receive delay word
+     - ``bus_synchronizer.sv``
+     - ``bus_synchronizer.sv``
+     - 8.00 ns
+   * - ``array_clk``
      - ``ethernet_clk``
      - Ethernet reset hold
      - ``control.sv``
@@ -537,7 +543,9 @@ period of the receiving clock bounds every held word. The capture domains'
 training status is held to the array period (10 ns). The bus synchronizers
 between the array and Ethernet domains (the MAC and IPv4 addresses one way,
 the host counters the other) are held to the Ethernet period (8 ns), the
-shorter of their two receiving periods. The training status is taken when the
+shorter of their two receiving periods. The RGMII_DELAY setting crosses from
+the array domain to ``rgmii_rxc`` in a bus synchronizer of its own and is held
+to the receive clock period (8 ns). The training status is taken when the
 synchronized lock flag rises.
 
 The receive buffer's pointers and handshake flags must reach their first
@@ -647,11 +655,22 @@ RGMII receive domain
 The PHY recovers the receive clock from the link partner, so ``rgmii_rxc``
 (pin D13, PCLKT1_0, 125 MHz ±100 ppm) has no fixed relation to
 ``ethernet_clk``. It is promoted to a global network and clocks only the five
-IDDRX1F cells of RX_CTL and RXD and the write side of the receive elastic
-buffer: the byte register, the preamble and start of frame delimiter parser,
-the write pointer and the write side of the reset handshake. The PHY is
-assumed to run in RGMII mode with internal receive delay, so the data at the
-pins is centred on both RXC edges.
+IDDRX1F cells of RX_CTL and RXD, the control of their input delays and the
+write side of the receive elastic buffer: the byte register, the preamble and
+start of frame delimiter parser, the write pointer and the write side of the
+reset handshake. The PHY is assumed to run in RGMII mode with internal receive
+delay, so the data at the pins is centred on both RXC edges.
+
+Each of the five inputs passes a DELAYF before its IDDRX1F. All five share one
+tap setting, which the host writes in RGMII_DELAY (Interface, section Register
+map). The setting crosses to ``rgmii_rxc`` in a bus synchronizer, and a stepper
+on ``rgmii_rxc`` moves the five cells towards it by one tap per two cycles. It
+sets DIRECTION a cycle before each MOVE pulse and counts the taps itself,
+because the cells do not report their tap. A power-on reset loads the default
+tap (DEL_VALUE) through LOADN and is the only reset of the stepper, so a receive
+or Ethernet reset leaves the setting in force. A frame that arrives while the
+tap moves may be corrupted and is then dropped by the preamble check or the
+FCS.
 
 Each IDDRX1F takes the rising-edge nibble on Q0 and the falling-edge nibble on
 Q1, so a byte is ``{Q1, Q0}`` of the four data cells. RX_DV is the rising-edge
@@ -815,10 +834,31 @@ window closes when
 
 nextpnr models clock networks as zero delay, so Δ is not reported by the
 tools used here. It must come from the vendor's timing model or a measurement
-on the board. If Δ is outside the range, a DELAYF with a fixed tap value
-(25 ps per tap, up to 3.2 ns) on each of the five inputs moves the data into
-the window without changing the RTL around it. This is a known open item of
-the budget.
+on the board. The DELAYF in front of each input cell adds its tap count times
+the step to the data path, so Δ falls by one step per tap. The step is taken as
+25 ps (ECP5 and ECP5-5G Family Data Sheet, assumed, not checked against a
+vendor timing model) and the tap runs from 0 to 127 (3.175 ns).
+
+Let Δ₀ be Δ at tap 0. The clock reaches the input cells through the global
+network and the data through its input buffer alone, so Δ₀ is expected to be
+positive, but no figure for it is used here. The default tap is the middle of
+the range, 64 (1.60 ns), so the setting can move the data by 1.6 ns either
+way. At tap ``t`` the window holds for
+
+.. code-block:: none
+
+   -0.80 + 0.025 t  <=  Δ₀  <=  0.90 + 0.025 t   (ns)
+
+   default, t = 64:    +0.80 <= Δ₀ <= +2.50 ns
+   any t, 0 to 127:    -0.80 <= Δ₀ <= +4.08 ns
+
+On the first board the window is found by stepping RGMII_DELAY while frames
+are received and counted in HOST_COUNTERS, and the setting is the middle of the
+taps that pass. The register is cleared to the default at power-on, so the
+setting must be written again after every power-on, but no new image is
+needed. The top-level testbench stands for the Δ₀ that the default assumes by
+sending the data 1.6 ns ahead of RXC, because the ECP5 models give the clock
+network no delay.
 
 Transmit
 ~~~~~~~~

@@ -91,7 +91,8 @@ module control
   // host port
   output logic [47:0]                host_mac,
   output logic [31:0]                host_ip,
-  input  logic [7:0][31:0]           host_counter,
+  output logic [6:0]                 rgmii_delay,
+  input  logic [8:0][31:0]           host_counter,
 
   // status, index 0 converter A and 1 converter B
   input  logic [1:0]                 capture_locked,
@@ -160,6 +161,7 @@ module control
   localparam logic [15:0] ADDRESS_HOST_MAC_HIGH = 16'h050;
   localparam logic [15:0] ADDRESS_HOST_MAC_LOW = 16'h051;
   localparam logic [15:0] ADDRESS_HOST_IP = 16'h052;
+  localparam logic [15:0] ADDRESS_RGMII_DELAY = 16'h053;
   localparam logic [15:0] ADDRESS_HOST_COUNTERS = 16'h054;
   localparam logic [15:0] ADDRESS_SPI_COMMAND = 16'h060;
   localparam logic [15:0] ADDRESS_SPI_STATUS = 16'h061;
@@ -169,6 +171,7 @@ module control
   localparam logic [15:0] POWER_FRAMES_DEFAULT = 16'd6250;
   localparam logic [47:0] HOST_MAC_DEFAULT = 48'h0255_4246_0001;
   localparam logic [31:0] HOST_IP_DEFAULT = 32'hC0A8_0A02;
+  localparam logic [6:0] RGMII_DELAY_DEFAULT = 7'd64;
 
   logic write_strobe;
   logic write_control;
@@ -190,6 +193,7 @@ module control
   logic write_host_mac_high;
   logic write_host_mac_low;
   logic write_host_ip;
+  logic write_rgmii_delay;
   logic write_spi_command;
   logic write_converter_reset;
 
@@ -216,6 +220,7 @@ module control
   assign write_host_mac_high = write_strobe && register_address == ADDRESS_HOST_MAC_HIGH;
   assign write_host_mac_low = write_strobe && register_address == ADDRESS_HOST_MAC_LOW;
   assign write_host_ip = write_strobe && register_address == ADDRESS_HOST_IP;
+  assign write_rgmii_delay = write_strobe && register_address == ADDRESS_RGMII_DELAY;
   assign write_spi_command = write_strobe && register_address == ADDRESS_SPI_COMMAND;
   assign write_converter_reset = write_strobe && register_address == ADDRESS_CONVERTER_RESET;
 
@@ -553,6 +558,7 @@ module control
       power_frames_written <= 1'b0;
       host_mac <= HOST_MAC_DEFAULT;
       host_ip <= HOST_IP_DEFAULT;
+      rgmii_delay <= RGMII_DELAY_DEFAULT;
       converter_reset <= '0;
     end else begin
       snapshot_arm <= snapshot_arm_write;
@@ -571,6 +577,8 @@ module control
         host_mac[31:0] <= register_write_data;
       if (write_host_ip)
         host_ip <= register_write_data;
+      if (write_rgmii_delay)
+        rgmii_delay <= register_write_data[6:0];
       if (write_converter_reset)
         converter_reset <= register_write_data[1:0];
     end
@@ -805,7 +813,7 @@ module control
   assign read_pattern_errors = read_address[15:3] == ADDRESS_PATTERN_ERRORS[15:3];
   assign read_host_counter = read_address[15:4] == ADDRESS_HOST_COUNTERS[15:4] &&
                              read_address[3:0] >= ADDRESS_HOST_COUNTERS[3:0] &&
-                             read_address[3:0] < ADDRESS_HOST_COUNTERS[3:0] + 4'd8;
+                             read_address[3:0] < ADDRESS_HOST_COUNTERS[3:0] + 4'd9;
 
   // The clear is decoded in the cycle whose edge samples the count, so the
   // front end restarts its count on that same edge and an error in that cycle
@@ -860,6 +868,7 @@ module control
           ADDRESS_HOST_MAC_HIGH:         register_read_data <= {16'd0, host_mac[47:32]};
           ADDRESS_HOST_MAC_LOW:          register_read_data <= host_mac[31:0];
           ADDRESS_HOST_IP:               register_read_data <= host_ip;
+          ADDRESS_RGMII_DELAY:           register_read_data <= {25'd0, rgmii_delay};
           ADDRESS_SPI_STATUS:            register_read_data <= {spi_busy, 23'd0, spi_read_data};
           ADDRESS_CONVERTER_RESET:       register_read_data <= {30'd0, converter_reset};
           default:
@@ -868,7 +877,7 @@ module control
             else if (read_pattern_errors)
               register_read_data <= {16'd0, pattern_errors[read_address[2:0]]};
             else if (read_host_counter)
-              register_read_data <= host_counter[3'(read_address[3:0] - ADDRESS_HOST_COUNTERS[3:0])];
+              register_read_data <= host_counter[4'(read_address[3:0] - ADDRESS_HOST_COUNTERS[3:0])];
             else
               register_read_data <= '0;
         endcase

@@ -23,7 +23,8 @@ module host_port #(
   // array domain
   input  logic [47:0]      host_mac,
   input  logic [31:0]      host_ip,
-  output logic [7:0][31:0] host_counter,
+  input  logic [6:0]       receive_delay,
+  output logic [8:0][31:0] host_counter,
 
   // Ethernet side of the crossing
   output logic        command_write,
@@ -88,6 +89,9 @@ module host_port #(
     .rgmii_rx_ctl         (rgmii_rx_ctl),
     .rgmii_rxd            (rgmii_rxd),
     .receive_reset_request(receive_reset_request),
+    .array_clk            (array_clk),
+    .power_on_reset       (power_on_reset),
+    .receive_delay        (receive_delay),
     .ethernet_clk         (ethernet_clk),
     .ethernet_reset       (ethernet_reset),
     .rx_valid             (rx_valid),
@@ -107,6 +111,7 @@ module host_port #(
   logic        count_bad_fcs;
   logic        count_runt;
   logic        count_too_long;
+  logic        count_overrun;
 
   mac_receiver mac_receiver (
     .ethernet_clk    (ethernet_clk),
@@ -124,7 +129,8 @@ module host_port #(
     .count_good      (count_good),
     .count_bad_fcs   (count_bad_fcs),
     .count_runt      (count_runt),
-    .count_too_long  (count_too_long)
+    .count_too_long  (count_too_long),
+    .count_overrun   (count_overrun)
   );
 
   // transmit
@@ -220,7 +226,7 @@ module host_port #(
     .count_udp            (count_udp)
   );
 
-  logic [7:0][31:0] counter;
+  logic [8:0][31:0] counter;
 
   command_engine #(
     .HOST_HOLD_OFF_CYCLES(HOST_HOLD_OFF_CYCLES)
@@ -255,21 +261,21 @@ module host_port #(
   );
 
   // counters, in HOST_COUNTERS order
-  logic [7:0] count_pulse;
+  logic [8:0] count_pulse;
 
-  assign count_pulse = {count_udp || count_bad_request, count_protocol, count_ipv4, count_destination,
+  assign count_pulse = {count_overrun, count_udp || count_bad_request, count_protocol, count_ipv4, count_destination,
                         count_too_long, count_runt, count_bad_fcs, count_good};
 
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset)
       counter <= '0;
     else
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < 9; i++)
         if (count_pulse[i] && counter[i] != '1)
           counter[i] <= counter[i] + 32'd1;
 
   bus_synchronizer #(
-    .WIDTH(256)
+    .WIDTH(288)
   ) counter_synchronizer (
     .source_clk       (ethernet_clk),
     .source_reset     (ethernet_reset),

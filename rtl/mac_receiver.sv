@@ -14,7 +14,8 @@ module mac_receiver (
   output logic        count_good,
   output logic        count_bad_fcs,
   output logic        count_runt,
-  output logic        count_too_long
+  output logic        count_too_long,
+  output logic        count_overrun
 );
 
   localparam int SHORTEST = 64;
@@ -120,6 +121,8 @@ module mac_receiver (
     end
 
   // verdict, one cycle after the last byte
+  // A frame that found both buffers full was never stored, so it is counted
+  // as an overrun whatever its length.
   logic accept;
 
   assign accept = frame_end && !discard && !too_long && !errored && length >= 11'(SHORTEST) && crc == RESIDUE;
@@ -130,9 +133,11 @@ module mac_receiver (
       count_bad_fcs <= 1'b0;
       count_runt <= 1'b0;
       count_too_long <= 1'b0;
+      count_overrun <= 1'b0;
     end else begin
       count_good <= accept;
-      count_too_long <= frame_end && (discard || too_long);
+      count_too_long <= frame_end && !discard && too_long;
+      count_overrun <= frame_end && discard;
       count_bad_fcs <= frame_end && !discard && !too_long && (errored || (length >= 11'(SHORTEST) && crc != RESIDUE));
       count_runt <= frame_end && !discard && !too_long && !errored && length < 11'(SHORTEST);
     end

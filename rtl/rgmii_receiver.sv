@@ -3,6 +3,9 @@ module rgmii_receiver (
   input  logic       rgmii_rx_ctl,
   input  logic [3:0] rgmii_rxd,
   input  logic       receive_reset_request,
+  input  logic       array_clk,
+  input  logic       power_on_reset,
+  input  logic [6:0] receive_delay,
   input  logic       ethernet_clk,
   input  logic       ethernet_reset,
   output logic       rx_valid,
@@ -18,6 +21,7 @@ module rgmii_receiver (
   localparam int START_WAIT = 3;
   localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
   localparam logic [7:0] SFD_BYTE = 8'hD5;
+  localparam int DEFAULT_TAP = 64;
 
   function automatic logic [INDEX_WIDTH:0] gray_to_binary(input logic [INDEX_WIDTH:0] gray);
     for (int index = 0; index <= INDEX_WIDTH; index++)
@@ -34,15 +38,79 @@ module rgmii_receiver (
 
   entry_t memory [DEPTH];
 
-  // ddr input cells, rising edge nibble first
+  // input delay, stepped from the RGMII_DELAY setting
+  // Only a power-on reset reloads the default tap, so a receive or Ethernet
+  // reset leaves the setting in force. The tap moves one step per two cycles
+  // towards the setting, and DIRECTION is set a cycle before each MOVE pulse.
+  logic       delay_reset;
+  logic [6:0] delay_target;
+  logic [6:0] delay_tap;
+  logic       delay_loadn;
+  logic       delay_move;
+  logic       delay_direction;
+
+  sync_reset delay_reset_synchronizer (
+    .clk      (rgmii_rxc),
+    .reset_in (power_on_reset),
+    .reset_out(delay_reset)
+  );
+
+  bus_synchronizer #(
+    .WIDTH      (7),
+    .RESET_VALUE(7'(DEFAULT_TAP))
+  ) delay_synchronizer (
+    .source_clk       (array_clk),
+    .source_reset     (power_on_reset),
+    .source_data      (receive_delay),
+    .destination_clk  (rgmii_rxc),
+    .destination_reset(delay_reset),
+    .destination_data (delay_target)
+  );
+
+  always_ff @(posedge rgmii_rxc or posedge delay_reset)
+    if (delay_reset) begin
+      delay_loadn <= 1'b0;
+      delay_move <= 1'b0;
+      delay_direction <= 1'b0;
+      delay_tap <= 7'(DEFAULT_TAP);
+    end else begin
+      delay_loadn <= 1'b1;
+      if (delay_move) begin
+        delay_move <= 1'b0;
+        delay_tap <= delay_direction ? delay_tap - 1'b1 : delay_tap + 1'b1;
+      end else if (delay_loadn && delay_tap != delay_target) begin
+        if (delay_direction == (delay_target < delay_tap))
+          delay_move <= 1'b1;
+        else
+          delay_direction <= delay_target < delay_tap;
+      end
+    end
+
+  // ddr input cells behind the delays, rising edge nibble first
+  logic [3:0] delayed_data;
+  logic       delayed_control;
   logic [3:0] rise_data;
   logic [3:0] fall_data;
   logic       rise_control;
   logic       fall_control;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : data_input
+    /* verilator lint_off PINCONNECTEMPTY */
+    DELAYF #(
+      .DEL_MODE ("USER_DEFINED"),
+      .DEL_VALUE(DEFAULT_TAP)
+    ) delay (
+      .A        (rgmii_rxd[bit_index]),
+      .LOADN    (delay_loadn),
+      .MOVE     (delay_move),
+      .DIRECTION(delay_direction),
+      .Z        (delayed_data[bit_index]),
+      .CFLAG    ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     IDDRX1F register (
-      .D   (rgmii_rxd[bit_index]),
+      .D   (delayed_data[bit_index]),
       .SCLK(rgmii_rxc),
       .RST (1'b0),
       .Q0  (rise_data[bit_index]),
@@ -50,8 +118,22 @@ module rgmii_receiver (
     );
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(
+    .DEL_MODE ("USER_DEFINED"),
+    .DEL_VALUE(DEFAULT_TAP)
+  ) control_delay (
+    .A        (rgmii_rx_ctl),
+    .LOADN    (delay_loadn),
+    .MOVE     (delay_move),
+    .DIRECTION(delay_direction),
+    .Z        (delayed_control),
+    .CFLAG    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   IDDRX1F control_input (
-    .D   (rgmii_rx_ctl),
+    .D   (delayed_control),
     .SCLK(rgmii_rxc),
     .RST (1'b0),
     .Q0  (rise_control),

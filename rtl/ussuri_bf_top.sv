@@ -333,7 +333,8 @@ module ussuri_bf_top
   logic [31:0] power_period_number;
   logic [47:0] host_mac;
   logic [31:0] host_ip;
-  logic [7:0][31:0] host_counter;
+  logic [6:0] rgmii_delay;
+  logic [8:0][31:0] host_counter;
   logic [1:0]  pattern_request;
   logic [1:0]  pattern_active;
   logic [1:0]  clock_present;
@@ -411,6 +412,7 @@ module ussuri_bf_top
     .power_period_number(power_period_number),
     .host_mac(host_mac),
     .host_ip(host_ip),
+    .rgmii_delay(rgmii_delay),
     .host_counter(host_counter),
     .capture_locked     (capture_locked),
     .capture_aligned    (capture_aligned),
@@ -819,6 +821,7 @@ module ussuri_bf_top
     .phy_mdio             (phy_mdio),
     .host_mac             (host_mac),
     .host_ip              (host_ip),
+    .receive_delay        (rgmii_delay),
     .host_counter         (host_counter),
     .command_write        (command_write),
     .command_entry        (command_entry),

@@ -46,6 +46,9 @@ NANOSECOND = 1000
 MICROSECOND = 1_000_000
 BYTE_PS = 8000
 GAP_BYTES = 12
+# The data leads the receive clock at the pins by the default RGMII_DELAY (64 taps of 25 ps). This stands for
+# the receive clock's network delay that the default assumes, which the ECP5 models leave at zero.
+DATA_SKEW_PS = -1600.0
 
 
 # frames
@@ -799,7 +802,7 @@ def prepare(case, directory, table_i, table_q):
     figures = [phy.get("ppm", 100.0), phy.get("start_phase_ps", float(rng.uniform(0, 8000))),
                phy.get("data_lead_ps", 2000.0), phy.get("lead_swing_ps", 800.0),
                phy.get("lead_period_us", 37.0) * 1e6, phy.get("startup_us", 1.0) * 1e6,
-               phy.get("sample_delay_ps", 2000.0)]
+               phy.get("sample_delay_ps", 2000.0), phy.get("data_skew_ps", DATA_SKEW_PS)]
     (host_dir / "phy.cfg").write_text(" ".join(f"{value}" for value in figures) + "\n")
     return host_dir
 
@@ -967,7 +970,7 @@ def selftest(directory):
     for stale in host_dir.iterdir():
         stale.unlink()
     (host_dir / "plan.json").write_text(json.dumps(SELFTEST_PLAN))
-    (host_dir / "phy.cfg").write_text("-100.0 3100.0 2000.0 800.0 7000000.0 1000000.0 0.0\n")
+    (host_dir / "phy.cfg").write_text("-100.0 3100.0 2000.0 800.0 7000000.0 1000000.0 0.0 0.0\n")
     open_pipes(host_dir)
     binary = ROOT / "build" / "sim" / "loopback" / "Vrgmii_phy_loopback"
     started = time.time()

@@ -35,27 +35,43 @@ module rgmii_phy_model (
   real setup_ps = 1000.0;
   real hold_ps = 1000.0;
 
+  // Data against clock at the FPGA pins, positive for data later. It stands
+  // for board skew and for the receive clock's network delay inside the FPGA,
+  // which the ECP5 models leave at zero, so it is applied after the PHY's own
+  // timing checks.
+  real data_skew_ps = 0.0;
+  real data_delay_ps = 0.0;
+  real clock_delay_ps = 0.0;
+  logic       phy_rxc;
+  logic       phy_rx_ctl;
+  logic [3:0] phy_rxd;
+
   initial begin
     rgmii_rxc = 1'b0;
     rgmii_rx_ctl = 1'b0;
     rgmii_rxd = 4'h0;
+    phy_rxc = 1'b0;
+    phy_rx_ctl = 1'b0;
+    phy_rxd = 4'h0;
     if ($value$plusargs("host_dir=%s", host_dir)) begin
       integer file;
       integer code;
       file = $fopen({host_dir, "/phy.cfg"}, "r");
       if (file == 0)
         $fatal(1, "rgmii_phy_model: cannot open %s/phy.cfg", host_dir);
-      code = $fscanf(file, "%f %f %f %f %f %f %f", ppm, start_phase_ps, data_lead_ps, lead_swing_ps, lead_period_ps,
-                     startup_ps, sample_delay_ps);
-      if (code != 7)
+      code = $fscanf(file, "%f %f %f %f %f %f %f %f", ppm, start_phase_ps, data_lead_ps, lead_swing_ps,
+                     lead_period_ps, startup_ps, sample_delay_ps, data_skew_ps);
+      if (code != 8)
         $fatal(1, "rgmii_phy_model: phy.cfg is short");
+      data_delay_ps = data_skew_ps > 0.0 ? data_skew_ps : 0.0;
+      clock_delay_ps = data_skew_ps < 0.0 ? -data_skew_ps : 0.0;
       $fclose(file);
       if (data_lead_ps - lead_swing_ps < setup_ps || data_lead_ps + lead_swing_ps > NOMINAL_PERIOD_PS / 2.0 - hold_ps)
         $fatal(1, "rgmii_phy_model: receive data lead outside the setup and hold window");
       sent_log = $fopen({host_dir, "/phy_sent.txt"}, "w");
       received_log = $fopen({host_dir, "/phy_received.txt"}, "w");
-      $fdisplay(sent_log, "settings %.3f %.1f %.1f %.1f %.1f %.1f %.1f", ppm, start_phase_ps, data_lead_ps,
-                lead_swing_ps, lead_period_ps, startup_ps, sample_delay_ps);
+      $fdisplay(sent_log, "settings %.3f %.1f %.1f %.1f %.1f %.1f %.1f %.1f", ppm, start_phase_ps, data_lead_ps,
+                lead_swing_ps, lead_period_ps, startup_ps, sample_delay_ps, data_skew_ps);
       active = 1'b1;
     end
   end
@@ -174,9 +190,9 @@ module rgmii_phy_model (
         if (clock_running)
           $fdisplay(sent_log, "phy_reset %0d", longint'($realtime));
         clock_running = 1'b0;
-        rgmii_rxc = 1'b0;
-        rgmii_rx_ctl = 1'b0;
-        rgmii_rxd = 4'h0;
+        phy_rxc = 1'b0;
+        phy_rx_ctl = 1'b0;
+        phy_rxd = 4'h0;
         wait (phy_reset_n === 1'b1);
         $fdisplay(sent_log, "phy_reset_release %0d", longint'($realtime));
         #(startup_ps);
@@ -194,18 +210,34 @@ module rgmii_phy_model (
           #(change - $realtime);
         if (half_cycles % 2 == 0) begin
           next_byte();
-          rgmii_rx_ctl = current_valid;
-          rgmii_rxd = current_byte[3:0];
+          phy_rx_ctl = current_valid;
+          phy_rxd = current_byte[3:0];
         end else begin
-          rgmii_rx_ctl = current_valid;
-          rgmii_rxd = current_byte[7:4];
+          phy_rx_ctl = current_valid;
+          phy_rxd = current_byte[7:4];
         end
         if (at > $realtime)
           #(at - $realtime);
-        rgmii_rxc = (half_cycles % 2 == 0);
+        phy_rxc = (half_cycles % 2 == 0);
         half_cycles++;
       end
     end
+  end
+
+  // skew at the pins
+  always @(phy_rxc) begin
+    logic level;
+    level = phy_rxc;
+    rgmii_rxc <= #(clock_delay_ps) level;
+  end
+
+  always @(phy_rx_ctl or phy_rxd) begin
+    logic control;
+    logic [3:0] data;
+    control = phy_rx_ctl;
+    data = phy_rxd;
+    rgmii_rx_ctl <= #(data_delay_ps) control;
+    rgmii_rxd <= #(data_delay_ps) data;
   end
 
   // transmit side of the MAC: sampled after the PHY's internal delay

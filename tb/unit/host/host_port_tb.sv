@@ -39,7 +39,7 @@ module host_port_tb;
   logic phy_reset_request = 1'b1;
   logic [47:0] host_mac = 48'h0255_4246_0001;
   logic [31:0] host_ip = 32'hC0A8_0A02;
-  logic [7:0][31:0] host_counter;
+  logic [8:0][31:0] host_counter;
   logic rgmii_txc;
   logic rgmii_tx_ctl;
   logic [3:0] rgmii_txd;
@@ -75,6 +75,7 @@ module host_port_tb;
     .phy_mdio             (phy_mdio),
     .host_mac             (host_mac),
     .host_ip              (host_ip),
+    .receive_delay        (7'd64),
     .host_counter         (host_counter),
     .command_write        (command_write),
     .command_entry        (command_entry),
@@ -86,7 +87,7 @@ module host_port_tb;
   );
 
   // every word seen in the array domain must be one the Ethernet side held
-  logic [255:0] source_history [4096];
+  logic [287:0] source_history [4096];
   int history_count = 0;
 
   always @(posedge ethernet_clk)
@@ -115,12 +116,12 @@ module host_port_tb;
     if (!power_on_reset && dut.counter_synchronizer.request_seen != dut.counter_synchronizer.acknowledge)
       check(STABLE_CAPTURE, $time - held_changed >= 10, "held word taken within a cycle of its change");
 
-  task automatic pulse_counters(input logic [3:0] which, input int times);
+  task automatic pulse_counters(input logic [4:0] which, input int times);
     repeat (times) begin
       @(posedge ethernet_clk);
       dut.mac_receiver.pulse <= which;
       @(posedge ethernet_clk);
-      dut.mac_receiver.pulse <= 4'b0000;
+      dut.mac_receiver.pulse <= 5'b00000;
     end
   endtask
 
@@ -153,10 +154,12 @@ module host_port_tb;
     pulse_counters(4'b0001, 5);
     pulse_counters(4'b0100, 3);
     pulse_counters(4'b1010, 2);
+    pulse_counters(5'b10000, 4);
     repeat (40) @(posedge array_clk);
     check(COUNTER_CROSSING, host_counter[0] == 5 && host_counter[1] == 2 && host_counter[2] == 3
-                            && host_counter[3] == 2 && host_counter[4] == 0,
-          $sformatf("counters %0d %0d %0d %0d", host_counter[0], host_counter[1], host_counter[2], host_counter[3]));
+                            && host_counter[3] == 2 && host_counter[4] == 0 && host_counter[8] == 4,
+          $sformatf("counters %0d %0d %0d %0d, overrun %0d", host_counter[0], host_counter[1], host_counter[2],
+                    host_counter[3], host_counter[8]));
 
     // saturation
     @(posedge ethernet_clk);
@@ -187,9 +190,9 @@ module host_port_tb;
     // a burst of pulses every cycle while the crossing samples
     for (int i = 0; i < 200; i++) begin
       @(posedge ethernet_clk);
-      dut.mac_receiver.pulse <= 4'(i);
+      dut.mac_receiver.pulse <= 5'(i);
     end
-    dut.mac_receiver.pulse <= 4'b0000;
+    dut.mac_receiver.pulse <= 5'b00000;
     repeat (40) @(posedge array_clk);
     check(COUNTER_CROSSING, host_counter == dut.counter, "counters after a burst");
 

@@ -7,6 +7,9 @@ module rgmii_receiver (
   input  logic       rgmii_rx_ctl,
   input  logic [3:0] rgmii_rxd,
   input  logic       receive_reset_request,
+  input  logic       array_clk,
+  input  logic       power_on_reset,
+  input  logic [6:0] receive_delay,
   input  logic       ethernet_clk,
   input  logic       ethernet_reset,
   output logic       rx_valid,
@@ -17,7 +20,8 @@ module rgmii_receiver (
   output logic       receive_in_reset
 );
   logic unused;
-  assign unused = ^{rgmii_rxc, rgmii_rx_ctl, rgmii_rxd, ethernet_clk, ethernet_reset};
+  assign unused = ^{rgmii_rxc, rgmii_rx_ctl, rgmii_rxd, array_clk, power_on_reset, receive_delay, ethernet_clk,
+                    ethernet_reset};
   assign {rx_valid, rx_first, rx_last, rx_error} = 4'b0000;
   assign rx_data = 8'h00;
   assign receive_in_reset = receive_reset_request;
@@ -39,16 +43,17 @@ module mac_receiver (
   output logic        count_good,
   output logic        count_bad_fcs,
   output logic        count_runt,
-  output logic        count_too_long
+  output logic        count_too_long,
+  output logic        count_overrun
 );
-  logic [3:0] pulse = 4'b0000;
+  logic [4:0] pulse = 5'b00000;
   logic unused;
   assign unused = ^{ethernet_clk, ethernet_reset, rx_valid, rx_first, rx_last, rx_error, rx_data, rx_read_address,
                     rx_frame_release};
   assign rx_frame_ready = 1'b0;
   assign rx_frame_length = 11'd0;
   assign rx_read_data = 8'h00;
-  assign {count_too_long, count_runt, count_bad_fcs, count_good} = pulse;
+  assign {count_overrun, count_too_long, count_runt, count_bad_fcs, count_good} = pulse;
 endmodule
 
 module mac_transmitter (

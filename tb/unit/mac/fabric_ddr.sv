@@ -1,7 +1,8 @@
 `pragma diagnostic ignore="-Wduplicate-definition"
-// Fabric stand-ins for the DDR I/O cells, for out-of-context timing only: nextpnr
-// packs IDDRX1F and ODDRX1F only next to a top-level pin, which an
-// out-of-context run does not have. The image uses the real cells.
+// Fabric stand-ins for the DDR I/O cells and the input delays, for
+// out-of-context timing only: nextpnr packs IDDRX1F, ODDRX1F and DELAYF only
+// next to a top-level pin, which an out-of-context run does not have. The
+// image uses the real cells.
 module IDDRX1F (input logic D, input logic SCLK, input logic RST, output logic Q0, output logic Q1);
   logic rise_bit;
   logic fall_bit;
@@ -36,4 +37,15 @@ module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D
 
   // the output multiplexer is left out, so the clock drives no logic
   assign Q = sending[0] ^ sending[1];
+endmodule
+
+module DELAYF (input logic A, input logic LOADN, input logic MOVE, input logic DIRECTION, output logic Z,
+               output logic CFLAG);
+  parameter DEL_MODE = "USER_DEFINED";
+  parameter DEL_VALUE = 0;
+
+  logic unused;
+  assign unused = ^{LOADN, MOVE, DIRECTION};
+  assign Z = A;
+  assign CFLAG = 1'b0;
 endmodule

@@ -3,7 +3,13 @@
 module mac_receive_tb;
 
   localparam int ETHERNET_HALF_PS = 4000;
-  localparam int DATA_LEAD_PS = 2000;
+  localparam int ARRAY_HALF_PS = 5000;
+  // The models give the receive clock no network delay, so the data leads
+  // each edge by a further 1.6 ns, the default input delay, to reach the
+  // input cells 2 ns before the edge.
+  localparam int DATA_LEAD_PS = 3600;
+  localparam int DEFAULT_TAP = 64;
+  localparam int SET_TAP = 48;
   localparam int RECEIVE_RESET_PS = 160000;
   localparam int ETHERNET_RESET_PS = 200000;
   localparam int LONGEST = 1522;
@@ -13,6 +19,7 @@ module mac_receive_tb;
   localparam int RUNT = 2;
   localparam int TOO_LONG = 3;
   localparam int NOT_COUNTED = 4;
+  localparam int OVERRUN = 5;
 
   localparam int NO_ACTION = 0;
   localparam int RECEIVE_RESET = 1;
@@ -29,6 +36,9 @@ module mac_receive_tb;
   logic        ethernet_clk = 1'b0;
   logic        ethernet_reset = 1'b1;
   logic        receive_reset_request = 1'b1;
+  logic        array_clk = 1'b0;
+  logic        power_on_reset = 1'b1;
+  logic [6:0]  receive_delay = 7'(DEFAULT_TAP);
   logic        rgmii_rxc = 1'b0;
   logic        rgmii_rx_ctl = 1'b0;
   logic [3:0]  rgmii_rxd = '0;
@@ -47,6 +57,7 @@ module mac_receive_tb;
   logic        count_bad_fcs;
   logic        count_runt;
   logic        count_too_long;
+  logic        count_overrun;
 
   rgmii_receiver receiver (.*);
   mac_receiver frame_receiver (.*);
@@ -76,6 +87,7 @@ module mac_receive_tb;
 
   // clocks
   always #(ETHERNET_HALF_PS) ethernet_clk = !ethernet_clk;
+  always #(ARRAY_HALF_PS) array_clk = !array_clk;
 
   // symbols on the receive pins, one per rxc cycle: action, RX_ER, RX_DV, byte
   logic [11:0] symbols [$];
@@ -109,7 +121,7 @@ module mac_receive_tb;
     longint edge_fs;
     logic [11:0] symbol;
     #1;
-    edge_fs = 64'd1000 * (3000 + $urandom % 8000);
+    edge_fs = 64'd1000 * (DATA_LEAD_PS + 3000 + $urandom % 8000);
     forever begin
       wait_until_ps(edge_fs / 1000 - DATA_LEAD_PS);
       symbol = symbols.size() > 0 ? symbols.pop_front() : 12'h000;
@@ -133,7 +145,7 @@ module mac_receive_tb;
   end
 
   // expected results
-  int expected_count [5];
+  int expected_count [6];
   logic [7:0] expected_bytes [$];
   int expected_lengths [$];
   int expected_ids [$];
@@ -296,9 +308,9 @@ module mac_receive_tb;
   end
 
   // monitors
-  int counted [5];
+  int counted [6];
   bit pulses_ok = 1'b1;
-  logic [3:0] previous_counts = '0;
+  logic [4:0] previous_counts = '0;
   bit stream_in_frame = 1'b0;
   bit stream_gap = 1'b0;
   int stream_length = 0;
@@ -323,9 +335,11 @@ module mac_receive_tb;
       deepest = int'(receiver.occupancy);
 
   always @(posedge ethernet_clk) begin
-    logic [3:0] counts;
-    counts = {count_too_long, count_runt, count_bad_fcs, count_good};
-    if (started && $isunknown({counts, rx_valid, rx_first, rx_last, rx_error, receive_in_reset, rx_frame_ready}))
+    logic [4:0] counts;
+    counts = {count_overrun, count_too_long, count_runt, count_bad_fcs, count_good};
+    // checked in two parts, because Icarus reports this concatenation as unknown when every bit is known
+    if (started && ($isunknown(counts) || $isunknown({rx_valid, rx_first, rx_last, rx_error, receive_in_reset,
+                                                       rx_frame_ready})))
       known_ok = 1'b0;
     if ((counts & previous_counts) != '0 || $countones(counts) > 1)
       pulses_ok = 1'b0;
@@ -336,6 +350,7 @@ module mac_receive_tb;
     if (count_bad_fcs) counted[BAD_FCS]++;
     if (count_runt) counted[RUNT]++;
     if (count_too_long) counted[TOO_LONG]++;
+    if (count_overrun) counted[OVERRUN]++;
 
     if (ethernet_reset && (counts != '0 || rx_frame_ready || rx_valid)) begin
       quiet_ok = 1'b0;
@@ -436,6 +451,9 @@ module mac_receive_tb;
 
     // board reset
     #(300000);
+    @(posedge array_clk);
+    #1;
+    power_on_reset = 1'b0;
     receive_reset_request = 1'b0;
     @(posedge ethernet_clk);
     #1;
@@ -443,6 +461,14 @@ module mac_receive_tb;
     started = 1'b1;
     wait (!receive_in_reset);
     repeat (10) @(posedge ethernet_clk);
+
+    // input delay moved from its default, and kept through every later reset
+    check("input_delay", taps_at(DEFAULT_TAP), $sformatf("tap %0d after power-on", receiver.delay_tap));
+    @(posedge array_clk);
+    #1;
+    receive_delay = 7'(SET_TAP);
+    repeat (2 * (DEFAULT_TAP - SET_TAP) + 20) @(posedge rgmii_rxc);
+    check("input_delay", taps_at(SET_TAP), $sformatf("tap %0d after the setting", receiver.delay_tap));
 
     if (overflow_run) begin
       // a frame far past the longest drifts the buffer to its limit
@@ -505,7 +531,8 @@ module mac_receive_tb;
         send_good(random_length(), 8);
       drain();
 
-      // both buffers full: the third frame is dropped and counted
+      // both buffers full: the third frame, short and good, is dropped and
+      // counted as an overrun, and a fourth, too long, as an overrun as well
       repeat (200) @(posedge ethernet_clk);
       wait (!rx_frame_ready && !consumer_busy);
       stall = 1'b1;
@@ -513,7 +540,9 @@ module mac_receive_tb;
       send_good(200, 12);
       send_good(LONGEST, 12);
       build_frame(100, 1'b1);
-      send(TOO_LONG, 12, 7, -1, -1, NO_ACTION);
+      send(OVERRUN, 12, 7, -1, -1, NO_ACTION);
+      build_frame(LONGEST + 40, 1'b1);
+      send(OVERRUN, 12, 7, -1, -1, NO_ACTION);
       drain();
       repeat (100) @(posedge ethernet_clk);
       stall = 1'b0;
@@ -570,6 +599,13 @@ module mac_receive_tb;
     $finish;
   end
 
+  // the five delay cells and the tap count of the stepper
+  function automatic bit taps_at(input int tap);
+    return receiver.data_input[0].delay.tap == tap && receiver.data_input[1].delay.tap == tap &&
+           receiver.data_input[2].delay.tap == tap && receiver.data_input[3].delay.tap == tap &&
+           receiver.control_delay.tap == tap && int'(receiver.delay_tap) == tap;
+  endfunction
+
   task automatic report();
     $display("%0d frames sent at the minimum gap", minimum_gap_frames);
     if (content_ok)
@@ -584,6 +620,9 @@ module mac_receive_tb;
           $sformatf("%0d, expected %0d", counted[RUNT], expected_count[RUNT]));
     check("count_too_long", counted[TOO_LONG] == expected_count[TOO_LONG],
           $sformatf("%0d, expected %0d", counted[TOO_LONG], expected_count[TOO_LONG]));
+    check("count_overrun", counted[OVERRUN] == expected_count[OVERRUN],
+          $sformatf("%0d, expected %0d", counted[OVERRUN], expected_count[OVERRUN]));
+    check("input_delay", taps_at(SET_TAP), $sformatf("tap %0d at the end", receiver.delay_tap));
     check("count_pulses", pulses_ok, "one cycle each, one counter at a time");
     if (framing_ok)
       framing_detail = $sformatf("%0d frames", stream_frames);

@@ -4,6 +4,8 @@ module mac_transmit_tb;
 
   localparam int ETHERNET_HALF_PS = 4000;
   localparam int PHY_DELAY_PS = 2000;
+  // receive clock network delay that the default input delay of 1.6 ns assumes
+  localparam int NETWORK_DELAY_PS = 1600;
   localparam int ETHERNET_RESET_PS = 200000;
   localparam int SHORTEST_BODY = 60;
   localparam int GAP_BYTES = 12;
@@ -47,14 +49,18 @@ module mac_transmit_tb;
   logic        count_bad_fcs;
   logic        count_runt;
   logic        count_too_long;
+  logic        count_overrun;
 
-  assign #(PHY_DELAY_PS) loop_rxc = rgmii_txc;
+  assign #(PHY_DELAY_PS + NETWORK_DELAY_PS) loop_rxc = rgmii_txc;
 
   rgmii_receiver loop_receiver (
     .rgmii_rxc            (loop_rxc),
     .rgmii_rx_ctl         (rgmii_tx_ctl),
     .rgmii_rxd            (rgmii_txd),
     .receive_reset_request(loop_reset),
+    .array_clk            (ethernet_clk),
+    .power_on_reset       (loop_reset),
+    .receive_delay        (7'd64),
     .ethernet_clk         (ethernet_clk),
     .ethernet_reset       (loop_reset),
     .rx_valid             (rx_valid),
@@ -81,7 +87,8 @@ module mac_transmit_tb;
     .count_good      (count_good),
     .count_bad_fcs   (count_bad_fcs),
     .count_runt      (count_runt),
-    .count_too_long  (count_too_long)
+    .count_too_long  (count_too_long),
+    .count_overrun   (count_overrun)
   );
 
   int passed = 0;

@@ -1,4 +1,6 @@
+rtl/sync_bit.sv
 rtl/sync_reset.sv
+rtl/bus_synchronizer.sv
 rtl/rgmii_receiver.sv
 rtl/mac_receiver.sv
 rtl/mac_transmitter.sv

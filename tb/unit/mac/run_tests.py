@@ -16,6 +16,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 
 RESET = "rtl/sync_reset.sv"
+SYNC_BIT = "rtl/sync_bit.sv"
+BUS = "rtl/bus_synchronizer.sv"
 RGMII_RECEIVER = "rtl/rgmii_receiver.sv"
 MAC_RECEIVER = "rtl/mac_receiver.sv"
 MAC_TRANSMITTER = "rtl/mac_transmitter.sv"
@@ -25,9 +27,9 @@ RECEIVE_TB = "tb/unit/mac/mac_receive_tb.sv"
 TRANSMIT_TB = "tb/unit/mac/mac_transmit_tb.sv"
 
 BENCHES = {
-    "mac_receive_tb": [RESET, RGMII_RECEIVER, MAC_RECEIVER, PRIMITIVES, RECEIVE_TB],
-    "mac_transmit_tb": [RESET, RGMII_RECEIVER, MAC_RECEIVER, MAC_TRANSMITTER, RGMII_TRANSMITTER, PRIMITIVES,
-                        TRANSMIT_TB],
+    "mac_receive_tb": [RESET, SYNC_BIT, BUS, RGMII_RECEIVER, MAC_RECEIVER, PRIMITIVES, RECEIVE_TB],
+    "mac_transmit_tb": [RESET, SYNC_BIT, BUS, RGMII_RECEIVER, MAC_RECEIVER, MAC_TRANSMITTER, RGMII_TRANSMITTER,
+                        PRIMITIVES, TRANSMIT_TB],
 }
 
 # run: simulator, testbench, plusargs
@@ -61,6 +63,16 @@ MUTANTS = [
      "mac_receive_tb", SHORT_RECEIVE, "count_too_long"),
     (MAC_RECEIVER, "&& !too_long && !errored && length < 11'(SHORTEST);", "&& !too_long && length < 11'(SHORTEST);",
      "mac_receive_tb", SHORT_RECEIVE, "count_pulses"),
+    (MAC_RECEIVER, "count_too_long <= frame_end && !discard && too_long;",
+     "count_too_long <= frame_end && (discard || too_long);", "mac_receive_tb", SHORT_RECEIVE, "count_too_long"),
+    (MAC_RECEIVER, "count_overrun <= frame_end && discard;", "count_overrun <= frame_end && discard && !too_long;",
+     "mac_receive_tb", SHORT_RECEIVE, "count_overrun"),
+    (RGMII_RECEIVER, "delay_tap <= delay_direction ? delay_tap - 1'b1 : delay_tap + 1'b1;",
+     "delay_tap <= delay_direction ? delay_tap + 1'b1 : delay_tap - 1'b1;", "mac_receive_tb", SHORT_RECEIVE,
+     "input_delay"),
+    (RGMII_RECEIVER, "    .MOVE     (delay_move),\n    .DIRECTION(delay_direction),\n    .Z        (delayed_control),",
+     "    .MOVE     (1'b0),\n    .DIRECTION(delay_direction),\n    .Z        (delayed_control),", "mac_receive_tb",
+     SHORT_RECEIVE, "input_delay"),
     (RGMII_RECEIVER, "rx_first <= read_enable && read_entry.first;", "rx_first <= read_enable;",
      "mac_receive_tb", SHORT_RECEIVE, "stream_framing"),
     (RGMII_RECEIVER, "localparam int START_WAIT = 3;", "localparam int START_WAIT = 0;",
@@ -136,7 +148,7 @@ def lint(build):
     blackboxes = subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE, text=True).stdout.strip()
     blackboxes += "/ecp5/cells_bb.v"
     passed = failed = 0
-    for top, files in (("rgmii_receiver", [RESET, RGMII_RECEIVER]), ("mac_receiver", [MAC_RECEIVER]),
+    for top, files in (("rgmii_receiver", [RESET, SYNC_BIT, BUS, RGMII_RECEIVER]), ("mac_receiver", [MAC_RECEIVER]),
                        ("mac_transmitter", [MAC_TRANSMITTER]), ("rgmii_transmitter", [RGMII_TRANSMITTER])):
         checks = {
             "verilator": ["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ps/1ps", "--top-module", top,
