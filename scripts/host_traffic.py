@@ -466,7 +466,7 @@ class Scenario:
 
     def op_ready(self, step):
         """The port drops requests in its hold-off after power-on; the host retransmits until answered."""
-        self.host.command(STATUS, label="ready", retries=step.get("retries", 40))
+        self.host.command(STATUS, label="ready", retries=step.get("retries", 40), expect=step.get("expect"))
 
     def op_arp(self, step):
         frame = ethernet(BROADCAST, HOST_MAC, 0x0806, arp(1, HOST_MAC, HOST_IP, bytes(6), PORT_IP))
