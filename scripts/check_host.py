@@ -30,8 +30,8 @@ def request_time_ps(words):
 
 
 # counter index of each dropped frame kind in HOST_COUNTERS
-COUNTER_OF = {"fcs": 1, "runt": 2, "destination": 4, "ip_checksum": 5, "port": 6}
-COUNTER_NAMES = ["good", "bad FCS", "runt", "too long or full", "wrong destination", "bad IPv4 header",
+COUNTER_OF = {"fcs": 1, "runt": 2, "too_long": 3, "destination": 4, "ip_checksum": 5, "port": 6, "overrun": None}
+COUNTER_NAMES = ["good", "bad FCS", "runt", "too long", "wrong destination", "bad IPv4 header",
                  "wrong protocol or port", "bad UDP"]
 # outcome of each command protocol counterexample on a correct port: the active bank at the end, and the
 # results of the delivered messages (None: no response)
@@ -388,6 +388,8 @@ class HostChecker:
         if not bad:
             return
         statuses = [entry for entry in self.log if entry["kind"] == "command" and entry["opcode"] == host.STATUS]
+        # a frame dropped at full receive buffers counts only in HOST_COUNTERS_8, which the status leaves out
+        overrun = {entry["request"] for entry in bad if entry["frame"] == "overrun"}
         for kind in COUNTER_OF:
             sent = [entry for entry in bad if entry["frame"] == kind]
             if not sent:
@@ -405,8 +407,8 @@ class HostChecker:
                 continue
             low = self.sent[before[-1]["requests"][-1]]["start"]
             high = self.sent[after[0]["requests"][-1]]["start"]
-            between = [frame for frame in self.sent.values() if low < frame.get("start", 0) < high
-                       and frame["raw"][6:12] != host.PORT_MAC]
+            between = [frame for identifier, frame in self.sent.items() if low < frame.get("start", 0) < high
+                       and frame["raw"][6:12] != host.PORT_MAC and identifier not in overrun]
             expected = [0] * 8
             for frame in between:
                 for index in self.category(frame["raw"]):
@@ -416,9 +418,20 @@ class HostChecker:
             # the status request itself is counted good on arrival, before or after its own read
             good_ok = expected[0] <= deltas[0] <= expected[0] + 1
             others = all(deltas[k] == expected[k] for k in range(1, 8))
+            if counter is None:
+                self.check(others and good_ok, f"{kind} frame dropped without a response and counted in none of the "
+                                               f"eight status counters (counter changes {deltas}, expected "
+                                               f"{expected} with good up to one more)")
+                continue
             self.check(deltas[counter] >= 1 and others and good_ok,
                        f"{kind} frame dropped without a response and counted as {COUNTER_NAMES[counter]} "
                        f"(counter changes {deltas}, expected {expected} with good up to one more)")
+        if overrun:
+            reads = [entry for entry in self.log if entry["kind"] == "command" and entry["label"] == "overrun_count"]
+            counts = [self.words_of(entry) for entry in reads]
+            ok = len(counts) >= 2 and None not in counts and counts[-1][0] - counts[0][0] == len(overrun)
+            self.check(ok, f"HOST_COUNTERS_8 counts each of the {len(overrun)} frames dropped at full receive buffers "
+                           f"exactly (read {[words[0] if words else None for words in counts]})")
         answered = []
         for entry in bad:
             frame = self.sent[entry["request"]]
@@ -438,6 +451,8 @@ class HostChecker:
         protocol's drop reason for a good frame."""
         if len(raw) < 64:
             return [2]
+        if len(raw) > 1522:
+            return [3]
         if host.fcs(raw[:-4]) != raw[-4:]:
             return [1]
         frame = host.decode(raw)

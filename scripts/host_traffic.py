@@ -510,6 +510,10 @@ class Scenario:
             frame = command_frame(payload, port=COMMAND_PORT + 1)
         elif kind == "ip_checksum":
             frame = command_frame(payload, bad_ip=True)
+        elif kind == "too_long":
+            body = command_frame(payload)[:-4]
+            body += bytes(1600 - 4 - len(body))
+            frame = body + fcs(body)
         else:
             raise ValueError(f"unknown bad frame {kind}")
         identifier = self.host.send(frame)
@@ -553,6 +557,25 @@ class Scenario:
                                           and candidate.fields["sequence"] == 103, self.link.now)
         self.host.record("ping", request=identifier, received=entry["index"] if entry else None, sequence=103,
                          expect="reply", after_trigger_ns=delay / NANOSECOND)
+
+    def op_overrun(self, step):
+        """A long echo request holds the head receive buffer while its reply is sent, a short one fills the other
+        buffer, and a third sent at the minimum gap behind it finds both full and is dropped."""
+        start = self.link.now + self.host.turnaround_ps
+        frames = []
+        for sequence, size in ((201, 1472), (202, 32), (203, 32)):
+            data = bytes((index * 5 + sequence) & 0xFF for index in range(size))
+            packet = ipv4(HOST_IP, PORT_IP, 1, icmp_echo(8, 0x4242, sequence, data), self.host.next_identification())
+            frames.append(self.link.send(ethernet(PORT_MAC, HOST_MAC, 0x0800, packet), start))
+        self.link.run_until(self.link.now + int(step.get("quiet_us", 60.0) * MICROSECOND))
+        for sequence, identifier, expect in ((201, frames[0], "reply"), (202, frames[1], "reply"),
+                                             (203, frames[2], "none")):
+            entry, _ = self.host.expect_frame(lambda candidate, sequence=sequence: candidate.kind == "icmp"
+                                              and candidate.fields["sequence"] == sequence, self.link.now,
+                                              keep_others=True)
+            self.host.record("ping", request=identifier, received=entry["index"] if entry else None,
+                             sequence=sequence, expect=expect)
+        self.host.record("bad", frame="overrun", request=frames[2])
 
     def op_jtag(self, step):
         """Register accesses through the testbench's JTAG path, for resets in mid-traffic."""
