@@ -4,7 +4,8 @@ host_tb drives host_protocol and command_engine with frames built in the
 testbench, a transmitter stand-in and a crossing and array stand-in, and
 replays the command protocol counterexamples of tests/cases/host. host_port_tb
 elaborates host_port with idle stand-ins of the MAC units and checks the PHY
-reset, the counters and the address crossing. Every run must end with
+reset, the counters and the address crossing. timer_tb runs host_port with the
+real PHY reset and hold-off counts, in Verilator only. Every run must end with
 "N passed, N failed" and exit cleanly, or it counts as failed. With --mutants
 each check is shown to fail on a faulty copy of the RTL or of the array
 stand-in.
@@ -35,6 +36,7 @@ LINT_WAIVERS = "tb/unit/host/lint.vlt"
 BENCHES = {
     "host_tb": [SYNC_BIT, BUS, PROTOCOL, ENGINE, "tb/unit/host/host_tb.sv"],
     "host_port_tb": [SYNC_BIT, SYNC_RESET, BUS, PROTOCOL, ENGINE, PORT, STAND_INS, "tb/unit/host/host_port_tb.sv"],
+    "timer_tb": [SYNC_BIT, SYNC_RESET, BUS, PROTOCOL, ENGINE, PORT, STAND_INS, "tb/unit/host/timer_tb.sv"],
 }
 
 CASES = sorted((ROOT / "tests/cases/host").glob("command_protocol_*.txt"))
@@ -105,6 +107,7 @@ MUTANTS = [
     (PORT, "if (count_pulse[i] && counter[i] != '1)", "if (count_pulse[i])", "host_port_tb", [], "counter_saturation"),
     (PORT, "count_too_long, count_runt, count_bad_fcs, count_good}", "count_too_long, count_bad_fcs, count_runt, count_good}",
      "host_port_tb", [], "counter_crossing"),
+    (PORT, "assign count_pulse = {count_overrun,", "assign count_pulse = {1'b0,", "host_port_tb", [], "counter_crossing"),
     (PORT, "    if (ethernet_reset)\n      counter <= '0;", "    if (power_on_reset)\n      counter <= '0;",
      "host_port_tb", [], "counter_reset"),
     (PORT, ".RESET_VALUE({48'h0255_4246_0001, 32'hC0A8_0A02})", ".RESET_VALUE('0)", "host_port_tb", [],
@@ -114,6 +117,16 @@ MUTANTS = [
     (BUS, "    end else if (acknowledge_seen == request) begin\n      held <= source_data;\n      request <= !request;\n    end",
      "    end else begin\n      held <= source_data;\n      if (acknowledge_seen == request)\n        request <= !request;\n    end",
      "host_port_tb", [], "stable_capture"),
+]
+
+# the port's timers at their real values, run in Verilator only because a run is 4.2 million ethernet_clk cycles
+TIMER_MUTANTS = [
+    (PORT, "phy_count <= PHY_COUNT_WIDTH'(PHY_RESET_CYCLES);", "phy_count <= PHY_COUNT_WIDTH'(PHY_RESET_CYCLES - 1);",
+     "timer_tb", [], "phy_reset_count"),
+    (ENGINE, "holding_off <= hold_off_count != '0;", "holding_off <= hold_off_count > HOLD_OFF_WIDTH'(1);",
+     "timer_tb", [], "hold_off_drop"),
+    (ENGINE, "holding_off <= hold_off_count != '0;", "holding_off <= hold_off_count != '0 || holding_off;",
+     "timer_tb", [], "hold_off_end"),
 ]
 
 # the command protocol mutants of the protocol models, at the engine level: case, file, text, replacement,
@@ -252,6 +265,7 @@ def tests(build, simulators):
     for simulator in simulators:
         runs.append((f"host_{simulator}", simulator, "host_tb", []))
     runs.append(("host_port_icarus", "icarus", "host_port_tb", []))
+    runs.append(("timer_verilator", "verilator", "timer_tb", []))
     for case in CASES:
         runs.append((f"{case.stem}_icarus", "icarus", "host_tb", case_arguments(case, build)))
     runners = {}
@@ -270,9 +284,9 @@ def tests(build, simulators):
     return passed, failed
 
 
-def mutant_run(index, target, bench, sources, plusargs, build):
+def mutant_run(index, target, bench, sources, plusargs, build, simulator="icarus"):
     directory = build / "mutants" / f"{index:02d}_{target}"
-    runner = build_bench("icarus", bench, directory, sources)
+    runner = build_bench(simulator, bench, directory, sources)
     if runner is None:
         return False, ["no build"]
     _, _, names, _ = simulate(runner, plusargs, directory / "run.log")
@@ -300,6 +314,18 @@ def mutants(build):
             failed += 1
         else:
             caught, names = mutant_run(index, target, bench, sources, plusargs, build)
+            passed, failed = (passed + 1, failed) if caught else (passed, failed + 1)
+            print(f"{'PASS' if caught else 'FAIL'} mutant {index} {'caught' if caught else 'not caught'} by {target}"
+                  + ("" if caught else f" (failing: {', '.join(sorted(set(names))) or 'none'})"))
+        index += 1
+    for path, original, replacement, bench, plusargs, target in TIMER_MUTANTS:
+        directory = build / "mutants" / f"{index:02d}_{target}"
+        sources, problem = mutated_sources(path, original, replacement, bench, directory)
+        if sources is None:
+            print(f"FAIL mutant {index} {target}: {problem}")
+            failed += 1
+        else:
+            caught, names = mutant_run(index, target, bench, sources, plusargs, build, "verilator")
             passed, failed = (passed + 1, failed) if caught else (passed, failed + 1)
             print(f"{'PASS' if caught else 'FAIL'} mutant {index} {'caught' if caught else 'not caught'} by {target}"
                   + ("" if caught else f" (failing: {', '.join(sorted(set(names))) or 'none'})"))
