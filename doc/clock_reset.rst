@@ -835,9 +835,10 @@ window closes when
 nextpnr models clock networks as zero delay, so Δ is not reported by the
 tools used here. It must come from the vendor's timing model or a measurement
 on the board. The DELAYF in front of each input cell adds its tap count times
-the step to the data path, so Δ falls by one step per tap. The step is taken as
-25 ps (ECP5 and ECP5-5G Family Data Sheet, assumed, not checked against a
-vendor timing model) and the tap runs from 0 to 127 (3.175 ns).
+the step to the data path, so Δ falls by one step per tap. The step is the
+specification's assumed DELAYF step of 25 ps (ECP5 and ECP5-5G Family Data
+Sheet, not checked against a vendor timing model), and the tap runs from 0 to
+127 (3.175 ns).
 
 Let Δ₀ be Δ at tap 0. The clock reaches the input cells through the global
 network and the data through its input buffer alone, so Δ₀ is expected to be

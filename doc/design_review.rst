@@ -325,3 +325,36 @@ and the models are the protocol models.
      - Restated from the design: 92 requests, 2.89 ms plus 92 host
        turnarounds (DR-11).
      - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us
+   * - DR-37
+     - medium
+     - The receive window holds only while the RXC network delay less the data
+       input delay lies between -0.80 and +0.90 ns. nextpnr gives the global
+       network no delay, so the figure is unknown until the first board, and a
+       board outside the window would lose every frame with no way to move the
+       data short of a new image.
+     - A DELAYF on RX_CTL and each RXD input, set from RGMII_DELAY through a
+       bus synchronizer and a stepper on ``rgmii_rxc``. The default of 64 taps
+       (1.6 ns at the assumed 25 ps per tap) leaves the setting 1.6 ns of
+       correction either way, for a network delay of -0.80 to +4.08 ns at tap 0.
+     - case ``rgmii_receive_delay`` (frames lost at the default tap, answered
+       after RGMII_DELAY is written through the JTAG register path), MAC unit
+       check ``input_delay``. The budget's delay figure is still not measured.
+   * - DR-38
+     - low
+     - A short good frame arriving while both receive frame buffers were full
+       behind a slow consumer was counted as too long, so HOST_COUNTERS could
+       not tell a lost frame from an oversize one.
+     - Such a frame is counted in HOST_COUNTERS_8 (``0x05C``) alone, whatever
+       its length, and HOST_COUNTERS_3 counts only frames above 1,522 bytes.
+     - case ``host_frames`` (a 1,600-byte frame and an overrun behind a long
+       echo request, each count checked exactly), MAC unit check
+       ``count_overrun``, host port unit check ``counter_crossing``
+   * - DR-39
+     - low
+     - The top-level testbench shortens the hold-off after a host port reset
+       to 4,096 cycles and the PHY reset to 64, so neither was simulated at
+       its real length of ``2**21`` and ``2**20`` cycles.
+     - No change to the design. The host port runs with its real counts in a
+       unit testbench of its own.
+     - ``timer_tb`` in ``tb/unit/host``: checks ``phy_reset_count``,
+       ``hold_off_drop`` and ``hold_off_end``

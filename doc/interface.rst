@@ -452,15 +452,22 @@ bits, write-only registers and unassigned addresses read as zero.
      - RW
      - ``0xC0A8_0A02``
      - IPv4 address (192.168.10.2), first octet in bits 31:24
-   * - ``0x054`` to ``0x05B``
-     - HOST_COUNTERS_0 to 7
+   * - ``0x053``
+     - RGMII_DELAY
+     - RW
+     - 64
+     - bits 6:0 tap of the input delay on RX_CTL and RXD, 25 ps per tap
+       (clock and reset plan, section RGMII timing budget)
+   * - ``0x054`` to ``0x05C``
+     - HOST_COUNTERS_0 to 8
      - RO
      - 0
      - received frames: 0 good, 1 dropped for a bad FCS, 2 dropped as runts,
-       3 dropped as too long or at a full buffer, 4 dropped for another
-       destination MAC, 5 dropped for a bad IPv4 header (checksum, version,
-       IHL, fragment or length), 6 dropped for another protocol or UDP port,
-       7 dropped for a bad UDP datagram (checksum, length, magic or count)
+       3 dropped as too long, 4 dropped for another destination MAC, 5 dropped
+       for a bad IPv4 header (checksum, version, IHL, fragment or length),
+       6 dropped for another protocol or UDP port, 7 dropped for a bad UDP
+       datagram (checksum, length, magic or count), 8 dropped at full receive
+       buffers
    * - ``0x060``
      - SPI_COMMAND
      - WO
@@ -577,7 +584,9 @@ IPv4 address. It answers ARP and ICMP echo requests and carries the host
 command protocol over UDP. The PHY is strapped, so ``phy_mdc`` is held low and
 ``phy_mdio`` is never driven. ``phy_reset_n`` is held low for ``2**20`` cycles
 of ``ethernet_clk`` (8.4 ms) after the board reset or a lock loss of the
-Ethernet PLL. A reset of the host port alone (RESET bit 4) does not reset the
+Ethernet PLL. Counted from the release of that reset request, it rises on edge
+``2**20 + 3`` of ``ethernet_clk``, after two edges of the reset synchronizer,
+the count and the output register. A reset of the host port alone (RESET bit 4) does not reset the
 PHY.
 
 A write of RESET bit 5 resets the RGMII receive side alone. A frame being
@@ -657,12 +666,14 @@ of 1,506 bytes without FCS) and a response at most 1,460 bytes (1,502 bytes).
 Counters
 ~~~~~~~~
 
-Eight 32-bit counters count the frames received and the frames dropped, in
+Nine 32-bit counters count the frames received and the frames dropped, in
 HOST_COUNTERS. Each saturates at ``0xFFFF_FFFF`` and is cleared by every reset
 of the Ethernet domain (power-on, Ethernet PLL lock loss, RESET bit 4). The
 array-domain copy that the registers show follows the counters within
 0.2 us. A frame counted as received is counted in at most one of the drop
-counters ``0x058`` to ``0x05B``. ARP frames that are not answered, and requests
+counters ``0x058`` to ``0x05B``. A frame that arrives while both receive frame
+buffers hold frames not yet released is not stored. It is counted in ``0x05C``
+alone, whatever its length or FCS, and in none of the other counters. ARP frames that are not answered, and requests
 dropped in the hold-off or while a command executes (Host command protocol,
 section Sequence rules), are not counted.
 
@@ -678,8 +689,7 @@ section Sequence rules), are not counted.
    * - ``0x056``
      - frames dropped as runts (below 64 bytes with FCS)
    * - ``0x057``
-     - frames dropped as too long (above 1,522 bytes with FCS) or because both
-       receive buffers were full
+     - frames dropped as too long (above 1,522 bytes with FCS)
    * - ``0x058``
      - frames dropped for a destination MAC address other than the own or the
        broadcast address (multicast included)
@@ -696,6 +706,8 @@ section Sequence rules), are not counted.
        checksum, UDP length, an IPv4 datagram too short for a UDP header, a
        payload shorter than the 16-byte request header, a wrong magic), and
        requests answered with result 3
+   * - ``0x05C``
+     - frames dropped because both receive frame buffers were full (overrun)
 
 Host command protocol
 ---------------------
@@ -829,7 +841,8 @@ sequence rules. Every field is big-endian.
    * - ``0x08``
      - status
      - none; the response carries 14 words: STATUS, EVENTS, SYNC_MISMATCH,
-       FRAMES_LOST, WEIGHT_REFUSED, REPLAYED and the eight HOST_COUNTERS
+       FRAMES_LOST, WEIGHT_REFUSED, REPLAYED and HOST_COUNTERS_0 to 7
+       (HOST_COUNTERS_8 is read as a register)
 
 A request is checked before the sequence rules. A datagram with a payload
 shorter than 16 bytes or a magic other than ``0x5542`` is not a request and is
@@ -919,6 +932,9 @@ and that request's response.
 After a reset of the host port, the port drops every request for a hold-off of
 ``2**21`` cycles of ``ethernet_clk`` (16.8 ms), longer than the assumed message
 lifetime of 10 ms on the local segment, and then takes the next request as new.
+At the command engine, a request whose end is taken on one of the first
+``2**21`` edges of ``ethernet_clk`` after the Ethernet reset is released is
+dropped, and one taken on edge ``2**21 + 1`` or later is executed.
 ARP and ICMP echo requests are answered during the hold-off.
 A restarted host draws a new session number, different from its previous one,
 and waits at least the message lifetime before its first request. A host

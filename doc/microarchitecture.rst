@@ -586,7 +586,7 @@ arbiter or by the weight refusal.
      - header and ``n`` words
    * - ``0x08`` status
      - reads of STATUS, EVENTS, SYNC_MISMATCH, FRAMES_LOST, WEIGHT_REFUSED,
-       REPLAYED and the 8 HOST_COUNTERS
+       REPLAYED and HOST_COUNTERS_0 to 7
      - header and 14 words
 
 The result is 3 (bad request) for an unknown opcode, a word count over 362, a
@@ -791,10 +791,11 @@ complete tag with its ``out_first``. The filterbank starts a new epoch when
 RGMII MAC
 ---------
 
-The MAC layer of the host port has four modules. ``rgmii_receiver`` decodes the
-pins, strips the preamble and the start of frame delimiter and carries the
-bytes through the receive elastic buffer into ``ethernet_clk`` (clock and reset
-plan, sections RGMII receive domain and Receive elastic buffer).
+The MAC layer of the host port has four modules. ``rgmii_receiver`` delays the
+pins by the RGMII_DELAY setting, decodes them, strips the preamble and the
+start of frame delimiter and carries the bytes through the receive elastic
+buffer into ``ethernet_clk`` (clock and reset plan, sections RGMII receive
+domain and Receive elastic buffer).
 ``mac_receiver`` checks each frame and keeps good frames in two buffers for the
 protocol logic. ``mac_transmitter`` frames a packet read from its source, and
 ``rgmii_transmitter`` drives the pins.
@@ -835,7 +836,7 @@ and exactly one counter pulses for each frame, in the first matching row.
    * - Frame
      - Counter
    * - both buffers held when its first byte arrives
-     - ``count_too_long``
+     - ``count_overrun``
    * - more than 1,522 bytes with the FCS
      - ``count_too_long``
    * - closed with ``rx_error``
@@ -862,8 +863,10 @@ frees it and presents the next kept frame in the following cycle.
 Two buffers let one frame arrive while the previous one is processed. A
 consumer that reads every byte at one per cycle needs as long as the frame
 took on the wire, so after a long frame and a short one the third frame may
-find both buffers held and is dropped and counted. The command protocol keeps
-one request outstanding, so this does not occur with a single host.
+find both buffers held and is dropped and counted as an overrun. The command
+protocol keeps one request outstanding, so this does not occur with a single
+host's commands, but an echo reply holds its buffer until it is sent, so a long
+echo request followed by two short frames shows it.
 
 Transmit
 ~~~~~~~~

@@ -185,8 +185,12 @@ simulation together. The others are release cases.
    * - Case
      - Covers
    * - ``host_frames``
-     - ARP, ICMP echo, register read and write, each kind of bad frame dropped
-       without a response and counted in HOST_COUNTERS, receive clock 100 ppm fast
+     - ARP, ICMP echo, register read and write, each kind of bad frame (a frame of
+       1,600 bytes among them) dropped without a response and counted in
+       HOST_COUNTERS, a short echo request sent at the minimum gap behind a long
+       one and a short one, which finds both receive buffers full while the long
+       one's reply is sent and is counted in HOST_COUNTERS_8 alone (read before
+       and after, the change exactly one), receive clock 100 ppm fast
    * - ``host_weights``
      - weight block writes into the inactive bank, the activation answered after the
        frame boundary whose header names the bank, the load time against the
@@ -221,6 +225,14 @@ simulation together. The others are release cases.
    * - ``host_protocol``
      - every counterexample of the command protocol model through the PHY, and a
        restarted host reusing its last sequence number
+   * - ``rgmii_receive_delay``
+     - the receive data 2.4 ns later against RXC than the default RGMII_DELAY
+       assumes (the PHY model's data skew at +0.8 ns instead of -1.6 ns, its
+       lead swing 0.2 ns): two echo requests lost at the default tap, then
+       RGMII_DELAY set to tap 0 through the JTAG register path, and a status
+       request answered at the first try with HOST_COUNTERS showing it as the
+       only frame received, an echo request, ARP and a read of RGMII_DELAY
+       answered
 
 Coverage, the netlist smoke test and the
 four-state run of the top level have no target yet and are listed as open in
@@ -475,24 +487,57 @@ CI check and fails its row until a check for it exists.
 A mutant simulation that hangs is stopped by the ``sim`` time-out and counts as
 caught, but it holds its cores until then.
 
+Host port timers
+----------------
+
+``timer_tb`` runs ``host_port`` with its own parameter defaults, the real
+PHY reset of ``2**20`` cycles and hold-off of ``2**21`` cycles, which the
+top-level testbench shortens. It is part of ``tb/unit/host/run_tests.py`` in
+Verilator (4.2 million ``ethernet_clk`` cycles) and so of CI. Status requests
+are driven into the command engine in place of the protocol layer, so the edge
+that takes their end is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``phy_reset_count``
+     - ``phy_reset_n`` rises on edge ``2**20 + 3`` after the reset request
+       falls, and stays high through a reset of the host port
+   * - ``hold_off_drop``
+     - requests ending on edge 5,000 and on edge ``2**21`` after the Ethernet
+       reset are dropped: no command entry and no response
+   * - ``hold_off_end``
+     - after a second Ethernet reset, a request ending on edge ``2**21 + 1`` is
+       executed: its three entries reach the crossing, the first one with its key
+
+``run_tests.py --mutants`` shows each check failing once, in Verilator: a PHY
+count one short, a hold-off one cycle short and a hold-off that never ends.
+
 MAC unit testbench
 ------------------
 
 ``tb/unit/mac/run_tests.py`` lints each MAC module alone (Verilator ``-Wall``,
 slang and Icarus) and runs two testbenches. ``mac_receive_tb`` drives
-``rgmii_receiver`` and ``mac_receiver`` at the pins, with the data 2 ns ahead of
-each RXC edge as a PHY with internal delay gives it, and with the receive clock
+``rgmii_receiver`` and ``mac_receiver`` at the pins, with the data 3.6 ns ahead
+of each RXC edge (2 ns as a PHY with internal delay gives it, and 1.6 ns for
+the clock network delay that the default input delay assumes, since the models
+give the clock none), and with the receive clock
 offset from ``ethernet_clk`` so that the phase between them drifts through
 every value. Frames are random, back to back at the 12-byte gap wherever the
 consumer can keep up (the run prints how many), and include the shortest and
 longest frames, bad FCS, runts, too long frames, RX_ER in a frame and in a
-preamble, a one-byte preamble, gaps of 8 bytes, both buffers full, a receive
+preamble, a one-byte preamble, gaps of 8 bytes, both buffers full (a short
+good frame and a too long one behind two frames that a stalled consumer
+holds), an input delay moved from the default 64 taps to 48, a receive
 reset and an Ethernet reset in mid-frame, and a frame whose preamble starts at
 the first RXC edge after each reset. A consumer reads every kept frame. The
 FCS of the frames is computed by the testbench, whose CRC is checked against
 the standard check value ``0xCBF43926``. ``mac_transmit_tb`` decodes the pins
 of ``mac_transmitter`` and ``rgmii_transmitter`` 2 ns after each TXC edge and
-loops them into a second receive path.
+loops them into a second receive path, whose clock lags by 3.6 ns for the
+same reason.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +563,13 @@ loops them into a second receive path.
    * - ``good_frames``
      - every good frame read from the buffers byte-exact, with its length, in
        order, and no other frame
-   * - ``count_good``, ``count_bad_fcs``, ``count_runt``, ``count_too_long``
+   * - ``count_good``, ``count_bad_fcs``, ``count_runt``, ``count_too_long``,
+       ``count_overrun``
      - each counter equals the frames of its class
+   * - ``input_delay``
+     - every one of the five DELAYF models and the stepper's count at 64 taps
+       after power-on, at 48 taps after the setting changes, and still at 48
+       after the receive and Ethernet resets
    * - ``count_pulses``
      - one cycle per pulse, one counter at a time
    * - ``stream_framing``, ``stream_contiguous``
