@@ -147,9 +147,10 @@ module control_tb;
   logic [31:0] power_period_number = 32'h0002_0777;
   logic [47:0] host_mac;
   logic [31:0] host_ip;
-  logic [7:0][31:0] host_counter;
+  logic [6:0] rgmii_delay;
+  logic [8:0][31:0] host_counter;
 
-  for (genvar k = 0; k < 8; k++) begin : counters
+  for (genvar k = 0; k < 9; k++) begin : counters
     assign host_counter[k] = 32'hC0DE_0000 + 32'(k * 17);
   end
 
@@ -230,6 +231,7 @@ module control_tb;
     .power_period_number(power_period_number),
     .host_mac           (host_mac),
     .host_ip            (host_ip),
+    .rgmii_delay        (rgmii_delay),
     .host_counter       (host_counter),
     .capture_locked     (2'b11),
     .capture_aligned    (2'b01),
@@ -758,22 +760,23 @@ module control_tb;
     expect_register(REGISTER_MAP, 16'h050, 32'h0000_0255);
     expect_register(REGISTER_MAP, 16'h051, 32'h4246_0001);
     expect_register(REGISTER_MAP, 16'h052, 32'hC0A8_0A02);
+    expect_register(REGISTER_MAP, 16'h053, 32'd64);
     expect_register(REGISTER_MAP, 16'h061, 32'd0);
     expect_register(REGISTER_MAP, 16'h062, 32'd0);
     check(REGISTER_MAP, power_frames === 16'd6250 && host_mac === 48'h0255_4246_0001 && host_ip === 32'hC0A8_0A02 &&
-                        snapshot_trigger_index === '0 && converter_reset === 2'b00, "outputs at power-on");
+                        snapshot_trigger_index === '0 && converter_reset === 2'b00 && rgmii_delay === 7'd64,
+          "outputs at power-on");
 
     // write-only registers and the addresses around the counters read as zero
     expect_register(REGISTER_MAP, 16'h040, 32'd0);
     expect_register(REGISTER_MAP, 16'h060, 32'd0);
-    expect_register(REGISTER_MAP, 16'h053, 32'd0);
-    expect_register(REGISTER_MAP, 16'h05C, 32'd0);
+    expect_register(REGISTER_MAP, 16'h05D, 32'd0);
 
     expect_register(REGISTER_MAP, 16'h043, snapshot_status);
     expect_register(REGISTER_MAP, 16'h044, snapshot_first_index[31:0]);
     expect_register(REGISTER_MAP, 16'h045, {16'd0, snapshot_first_index[47:32]});
     expect_register(REGISTER_MAP, 16'h049, power_period_number);
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 9; k++)
       expect_register(REGISTER_MAP, 16'h054 + 16'(k), host_counter[k]);
 
     write_register(16'h041, 32'h89AB_CDEF);
@@ -798,6 +801,10 @@ module control_tb;
     expect_register(REGISTER_MAP, 16'h050, 32'h0000_0A0B);
     expect_register(REGISTER_MAP, 16'h051, 32'h0C0D_0E0F);
     expect_register(REGISTER_MAP, 16'h052, 32'h0A00_0001);
+
+    write_register(16'h053, 32'h1234_5617);
+    check(REGISTER_MAP, rgmii_delay === 7'h17, $sformatf("rgmii_delay %h", rgmii_delay));
+    expect_register(REGISTER_MAP, 16'h053, 32'h0000_0017);
 
     // RESET bit 5 pulses the receive domain reset alone
     @(negedge clk);
