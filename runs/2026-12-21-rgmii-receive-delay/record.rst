@@ -62,6 +62,13 @@ committed) fails, 37 checks passed and 3 failed:
    FAIL ...: host: every command answered with its key, the expected result and data (0 commands, 3 wrong, ...
    FAIL ...: host: every request answered after retransmission (1 unanswered, first [('ready', 3061, 4)])
 
+Every host case now sends the data 1.6 ns ahead of RXC, the network delay that
+the default tap assumes. Five release host cases were run on commit 72d52a7
+with that default (``host_frames_slow_phy``, ``host_spi``,
+``host_side_effects``, ``host_protocol``, ``host_power``): 238 checks passed
+and none failed. ``host_weights_full``, ``host_snapshot_full`` and
+``host_resets_full`` were not run.
+
 Overrun count
 -------------
 
