@@ -46,6 +46,9 @@ NANOSECOND = 1000
 MICROSECOND = 1_000_000
 BYTE_PS = 8000
 GAP_BYTES = 12
+# The data leads the receive clock at the pins by the default RGMII_DELAY (64 taps of 25 ps). This stands for
+# the receive clock's network delay that the default assumes, which the ECP5 models leave at zero.
+DATA_SKEW_PS = -1600.0
 
 
 # frames
@@ -463,7 +466,7 @@ class Scenario:
 
     def op_ready(self, step):
         """The port drops requests in its hold-off after power-on; the host retransmits until answered."""
-        self.host.command(STATUS, label="ready", retries=step.get("retries", 40))
+        self.host.command(STATUS, label="ready", retries=step.get("retries", 40), expect=step.get("expect"))
 
     def op_arp(self, step):
         frame = ethernet(BROADCAST, HOST_MAC, 0x0806, arp(1, HOST_MAC, HOST_IP, bytes(6), PORT_IP))
@@ -507,6 +510,10 @@ class Scenario:
             frame = command_frame(payload, port=COMMAND_PORT + 1)
         elif kind == "ip_checksum":
             frame = command_frame(payload, bad_ip=True)
+        elif kind == "too_long":
+            body = command_frame(payload)[:-4]
+            body += bytes(1600 - 4 - len(body))
+            frame = body + fcs(body)
         else:
             raise ValueError(f"unknown bad frame {kind}")
         identifier = self.host.send(frame)
@@ -550,6 +557,25 @@ class Scenario:
                                           and candidate.fields["sequence"] == 103, self.link.now)
         self.host.record("ping", request=identifier, received=entry["index"] if entry else None, sequence=103,
                          expect="reply", after_trigger_ns=delay / NANOSECOND)
+
+    def op_overrun(self, step):
+        """A long echo request holds the head receive buffer while its reply is sent, a short one fills the other
+        buffer, and a third sent at the minimum gap behind it finds both full and is dropped."""
+        start = self.link.now + self.host.turnaround_ps
+        frames = []
+        for sequence, size in ((201, 1472), (202, 32), (203, 32)):
+            data = bytes((index * 5 + sequence) & 0xFF for index in range(size))
+            packet = ipv4(HOST_IP, PORT_IP, 1, icmp_echo(8, 0x4242, sequence, data), self.host.next_identification())
+            frames.append(self.link.send(ethernet(PORT_MAC, HOST_MAC, 0x0800, packet), start))
+        self.link.run_until(self.link.now + int(step.get("quiet_us", 60.0) * MICROSECOND))
+        for sequence, identifier, expect in ((201, frames[0], "reply"), (202, frames[1], "reply"),
+                                             (203, frames[2], "none")):
+            entry, _ = self.host.expect_frame(lambda candidate, sequence=sequence: candidate.kind == "icmp"
+                                              and candidate.fields["sequence"] == sequence, self.link.now,
+                                              keep_others=True)
+            self.host.record("ping", request=identifier, received=entry["index"] if entry else None,
+                             sequence=sequence, expect=expect)
+        self.host.record("bad", frame="overrun", request=frames[2])
 
     def op_jtag(self, step):
         """Register accesses through the testbench's JTAG path, for resets in mid-traffic."""
@@ -842,7 +868,7 @@ def prepare(case, directory, table_i, table_q):
     figures = [phy.get("ppm", 100.0), phy.get("start_phase_ps", float(rng.uniform(0, 8000))),
                phy.get("data_lead_ps", 2000.0), phy.get("lead_swing_ps", 800.0),
                phy.get("lead_period_us", 37.0) * 1e6, phy.get("startup_us", 1.0) * 1e6,
-               phy.get("sample_delay_ps", 2000.0)]
+               phy.get("sample_delay_ps", 2000.0), phy.get("data_skew_ps", DATA_SKEW_PS)]
     (host_dir / "phy.cfg").write_text(" ".join(f"{value}" for value in figures) + "\n")
     return host_dir
 
@@ -1010,7 +1036,7 @@ def selftest(directory):
     for stale in host_dir.iterdir():
         stale.unlink()
     (host_dir / "plan.json").write_text(json.dumps(SELFTEST_PLAN))
-    (host_dir / "phy.cfg").write_text("-100.0 3100.0 2000.0 800.0 7000000.0 1000000.0 0.0\n")
+    (host_dir / "phy.cfg").write_text("-100.0 3100.0 2000.0 800.0 7000000.0 1000000.0 0.0 0.0\n")
     open_pipes(host_dir)
     binary = ROOT / "build" / "sim" / "loopback" / "Vrgmii_phy_loopback"
     started = time.time()
