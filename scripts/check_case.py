@@ -222,7 +222,7 @@ def parse_events(path):
             events[kind].append(("AB".index(items[1]), int(items[2]), int(items[3])))
         elif kind == "test_pattern":
             events[kind].append((int(items[1]), int(items[2]), int(items[3])))
-        elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count"):
+        elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
             events[kind] = items[1:]
     return events
 
@@ -350,6 +350,12 @@ class Checker:
             import check_host
             check_host.check(self)
         figures = self.report.figures
+        releases = self.events.get("edge_clock_releases")
+        self.check(releases is not None and int(releases[0]) == 0,
+                   f"every divider and gearing cell left reset inside a stop of its edge clock "
+                   f"({'no count' if releases is None else f'{releases[0]} on a running clock, {releases[1]} in a stop'})")
+        if releases is not None and len(releases) > 2:
+            figures["late_edge_clock_restarts"] = int(releases[2])
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
         if not self.model_shift:
@@ -1422,9 +1428,13 @@ class Checker:
         expected = len([time_ps for time_ps in self.off_epoch if time_ps < self.registers[-1].taken_ps])
         self.check(final[SYNC_MISMATCH] == expected,
                    f"SYNC_MISMATCH counts the pulses off the epoch (read {final[SYNC_MISMATCH]}, expected {expected})")
+        # a board reset clears the counter, so only frames lost after the last one count
+        cleared_ps = max(self.events.get("board_reset_release", [0]))
         missing = 0
         for epoch in self.epochs:
             first, last = epoch.frames[0].start_ps, epoch.frames[-1].start_ps
+            if first < cleared_ps:
+                continue
             stamps = sorted({slot.decoded.header.timestamp for slot in self.received
                              if first <= slot.start_ps <= last and not slot.decoded.header.idle})
             missing += sum((b - a) // 16 - 1 for a, b in zip(stamps, stamps[1:]) if b > a)

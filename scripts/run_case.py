@@ -431,7 +431,7 @@ def generate(case, name, directory):
         f"{event['converter']} {ps_of(event['at_us'])} {event.get('writes', 1)}\n"
         for event in case.get("events", []) if event["op"] == "ignore_pattern"))
     settings = [count, ps_of(run_us), ps_of(case.get("board_reset_us", 0.2)), case.get("pll_lock_cycles", 64),
-                case.get("iddr_setup_ps", 30), case.get("late_mode", 0), len(pulses)]
+                case.get("iddr_setup_ps", 30), case.get("late_mode", 3), len(pulses)]
     settings += [int(value) for value in skews.reshape(-1)]
     (directory / "tb.cfg").write_text("".join(f"{value}\n" for value in settings))
     host_traffic.prepare(case, directory, table_i, table_q)
@@ -457,7 +457,7 @@ CHECKER_FAULTS = [("none", "domain_resets"), ("beam", "domain_resets"), ("mask",
                   ("loss", "dr12_dco_loss"), ("phase", "nominal"), ("idle_payload", "ci_array_events"),
                   ("read_delay", "ci_array_events"), ("clock_gap", "ci_array_events"),
                   ("sync_count", "ci_array_events"), ("config_reset", "domain_resets"),
-                  ("edge_alarm", "ci_array_events")]
+                  ("edge_alarm", "ci_array_events"), ("running_release", "nominal")]
 # converter loss bounds; the full-length case keeps its offset, so its loss falls where it does in simulation
 CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_loss"),
                    ("none", "dr12_full_length", 150.0), ("training", "dr12_full_length", 150.0),
@@ -510,9 +510,10 @@ def run_one(path, binary, args):
         generate(case, name, directory)
     except Exception as error:  # a case that cannot be generated fails
         return name, [("FAIL", f"{name}: stimulus generation: {error}")], time.time() - started
-    command = [str(binary), f"+case_dir={directory}"]
+    command = [str(binary), f"+case_dir={directory}", f"+release_seed={case.get('seed', 1)}"]
     if case.get("late_match"):
         command.append(f"+late_match={case['late_match']}")
+    command += case.get("plusargs", [])
     timeout = case.get("timeout_s", args.timeout)
     simulated = time.time()
     # the host runs beside the simulation, in lock-step through the PHY model's pipes

@@ -14,14 +14,26 @@
 // simulation controls, written by the testbench
 package ecp5_sim;
 
-  // CLKDIVF reset release: 0 first ECLK edge, 1 second edge, 2 random per release
-  int clkdivf_late_mode = 0;
+  // Edge that takes a reset release of CLKDIVF, IDDRX2F or ODDRX2F while the
+  // edge clock runs: 0 first edge, 1 second, 2 first or second at random,
+  // 3 any of the first release_edges at random. A release inside a stop of the
+  // edge clock is always taken on the first edge after the restart.
+  int clkdivf_late_mode = 3;
+  int release_edges = 4;
 
   // instances affected by the late catch, as a substring of the path ("" for all)
   string clkdivf_late_match = "";
 
-  // count of CLKDIVF reset releases caught late, for the testbench log
+  // releases taken after the first edge, ECLKSYNCB restarts taken late, and
+  // releases on a running or a stopped edge clock
   int clkdivf_late_count = 0;
+  int stop_late_count = 0;
+  int running_release_count = 0;
+  int stopped_release_count = 0;
+
+  // base of every instance's random stream, +release_seed=N
+  int unsigned release_seed = 1;
+  bit release_seed_read = 0;
 
   int pll_lock_cycles = 64;
 
@@ -36,6 +48,48 @@ package ecp5_sim;
         return 1;
     return 0;
   endfunction
+
+  // xorshift stream per instance, started from a hash of its path
+  task automatic next_draw(input string path, inout int unsigned state);
+    if (state == 0) begin
+      if (!release_seed_read) begin
+        release_seed_read = 1;
+        if (!$value$plusargs("release_seed=%d", release_seed))
+          release_seed = 1;
+      end
+      state = 32'h811c9dc5;
+      for (int i = 0; i < path.len(); i++)
+        state = (state ^ path[i]) * 32'h01000193;
+      state = state ^ (release_seed * 32'h9e3779b9);
+      if (state == 0)
+        state = 1;
+    end
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+  endtask
+
+  // edge that takes a release, 1 for the first edge after it
+  task automatic release_edge(input string path, inout int unsigned state, input bit stopped,
+                              output int number);
+    if (stopped) begin
+      stopped_release_count = stopped_release_count + 1;
+      number = 1;
+    end else begin
+      running_release_count = running_release_count + 1;
+      next_draw(path, state);
+      case (clkdivf_late_mode)
+        0: number = 1;
+        1: number = 2;
+        2: number = 1 + state % 2;
+        default: number = 1 + state % (release_edges > 0 ? release_edges : 1);
+      endcase
+      if (!path_matches(path, clkdivf_late_match))
+        number = 1;
+      if (number > 1)
+        clkdivf_late_count = clkdivf_late_count + 1;
+    end
+  endtask
 
 endpackage
 
@@ -254,13 +308,40 @@ module EHXPLLL (
 endmodule
 
 // STOP is taken on two falling edges of ECLKI, so ECLKO stops and starts low
-// without a runt pulse.
+// without a runt pulse. With +stop_late_mode=1 (or 2, at random per restart)
+// an instance whose path contains +stop_late_match= restarts one ECLKI cycle
+// late, as a STOP release that meets the synchronizer's sampling edge can.
 module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
+  import ecp5_sim::next_draw;
+  import ecp5_sim::path_matches;
+  import ecp5_sim::stop_late_count;
+
   reg stop_meta = 1'b0;
   reg stop_sync = 1'b0;
+  integer extra_edges = 0;
+  integer late_mode = 0;
+  string late_match = "";
+  int unsigned stream = 0;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    if (!$value$plusargs("stop_late_mode=%d", late_mode))
+      late_mode = 0;
+    if (!$value$plusargs("stop_late_match=%s", late_match))
+      late_match = "";
+  end
 
   always @(negedge ECLKI) begin
-    stop_sync = stop_meta;
+    if (stop_sync && !stop_meta && extra_edges > 0)
+      extra_edges = extra_edges - 1;
+    else
+      stop_sync = stop_meta;
+    if (stop_meta && STOP !== 1'b1 && late_mode != 0 && path_matches(path, late_match)) begin
+      next_draw(path, stream);
+      extra_edges = (late_mode == 1) ? 1 : stream % 2;
+      stop_late_count = stop_late_count + extra_edges;
+    end
     stop_meta = (STOP === 1'b1);
   end
 
@@ -277,13 +358,15 @@ module DCCA (input CLKI, input CE, output CLKO);
   assign CLKO = CLKI & enable;
 endmodule
 
-// CDIVX rises on the first CLKI rising edge after RST falls, or on the second
-// when the testbench asks for a late catch, and then toggles on every CLKI
-// rising edge. Each rising edge of ALIGNWD holds CDIVX for one extra CLKI
-// cycle. A release or an ALIGNWD edge on the same instant as a CLKI edge is
-// seen on the next edge, whatever the order of events within the time step.
+// CDIVX rises on the CLKI rising edge that takes the reset release and then
+// toggles on every CLKI rising edge. A release inside a stop of CLKI (no edge
+// for a period on either side) is taken on the first edge after it, any other
+// on the edge that ecp5_sim::release_edge picks. Each rising edge of ALIGNWD
+// holds CDIVX for one extra CLKI cycle. A release or an ALIGNWD edge on the
+// same instant as a CLKI edge is seen on the next edge, whatever the order of
+// events within the time step.
 module CLKDIVF (input CLKI, input RST, input ALIGNWD, output CDIVX);
-  import ecp5_sim::clkdivf_late_count;
+  import ecp5_sim::release_edge;
 
   parameter GSR = "DISABLED";
   parameter DIV = "2.0";
@@ -292,8 +375,13 @@ module CLKDIVF (input CLKI, input RST, input ALIGNWD, output CDIVX);
 
   reg divided = 1'b0;
   reg started = 1'b0;
-  reg catch_late = 1'b0;
-  real released_at = -1.0;
+  real released_at = 0.0;
+  real gap_before = NEVER;
+  real last_edge = -1.0;
+  real last_rise = -1.0;
+  real period = 0.0;
+  integer edges_left = 0;
+  int unsigned stream = 0;
   real align_rise = -1.0;
   real align_taken = -1.0;
   string path;
@@ -311,28 +399,36 @@ module CLKDIVF (input CLKI, input RST, input ALIGNWD, output CDIVX);
 
   always @(negedge RST) begin
     released_at = $realtime;
-    case (ecp5_sim::clkdivf_late_mode)
-      1: catch_late = 1'b1;
-      2: catch_late = $urandom % 2;
-      default: catch_late = 1'b0;
-    endcase
-    if (!ecp5_sim::path_matches(path, ecp5_sim::clkdivf_late_match))
-      catch_late = 1'b0;
-    if (catch_late)
-      clkdivf_late_count = clkdivf_late_count + 1;
+    gap_before = (last_edge < 0.0) ? NEVER : $realtime - last_edge;
+    edges_left = 0;
   end
+
+  // clock period, kept through a stop
+  always @(posedge CLKI) begin
+    if (last_rise >= 0.0 && (period == 0.0 || $realtime - last_rise < 1.5 * period))
+      period = $realtime - last_rise;
+    last_rise = $realtime;
+    last_edge = $realtime;
+  end
+
+  always @(negedge CLKI)
+    last_edge = $realtime;
 
   always @(posedge CLKI or posedge RST) begin
     if (RST === 1'b1) begin
       divided = 1'b0;
       started = 1'b0;
       released_at = NEVER;
+      edges_left = 0;
       align_taken = align_rise;
     end else if (!started) begin
       if (released_at < $realtime) begin
-        if (catch_late)
-          catch_late = 1'b0;
-        else begin
+        if (edges_left == 0)
+          release_edge(path, stream,
+                       period == 0.0 || (gap_before >= period && $realtime - released_at >= period),
+                       edges_left);
+        edges_left = edges_left - 1;
+        if (edges_left == 0) begin
           started = 1'b1;
           divided = 1'b1;
         end
@@ -397,46 +493,103 @@ module DELAYF (input A, input LOADN, input MOVE, input DIRECTION, output Z, outp
   end
 endmodule
 
-// D is sampled on both ECLK edges. On a SCLK rising edge the four bits sampled
-// strictly before it appear on Q0 (earliest) to Q3.
+// D is sampled on both ECLK edges. The gearing takes the four bits sampled
+// strictly before every second ECLK rising edge, counted from the edge that
+// takes the reset release (chosen as in CLKDIVF), and a SCLK rising edge puts
+// the last word taken on Q0 (earliest) to Q3. With the
+// release on an SCLK edge this is the word of the four bits before that SCLK
+// edge; with the release one ECLK cycle off, every word is two bits older.
 module IDDRX2F (input D, input SCLK, input ECLK, input RST, input ALIGNWD,
                 output reg Q3, output reg Q2, output reg Q1, output reg Q0);
+  import ecp5_sim::release_edge;
+
   parameter GSR = "ENABLED";
 
-  reg [4:0] history = 5'b0;
-  real history_time[0:4];
+  localparam real NEVER = 1.0e30;
+
+  reg [3:0] history = 4'b0;
+  reg [3:0] word = 4'b0;
   real last_change = -1.0e9;
   reg sampled;
   reg align_reported = 1'b0;
 
+  // release of the gearing
+  reg started = 1'b0;
+  reg skip = 1'b0;
+  real released_at = 0.0;
+  real gap_before = NEVER;
+  real last_edge = -1.0;
+  real last_rise = -1.0;
+  real period = 0.0;
+  integer edges_left = 0;
+  int unsigned stream = 0;
+  string path;
+
   initial begin
     {Q3, Q2, Q1, Q0} = 4'b0;
-    for (int i = 0; i < 5; i++)
-      history_time[i] = -1.0;
+    path = $sformatf("%m");
   end
 
   always @(posedge D or negedge D)
     last_change = $realtime;
 
+  always @(negedge RST) begin
+    released_at = $realtime;
+    gap_before = (last_edge < 0.0) ? NEVER : $realtime - last_edge;
+    edges_left = 0;
+  end
+
+  always @(posedge RST) begin
+    started = 1'b0;
+    released_at = NEVER;
+    edges_left = 0;
+    word = 4'b0;
+  end
+
+  // release and word load of a rising ECLK edge, run once by whichever of the
+  // ECLK and SCLK processes of the instant comes first
+  task automatic rise_update;
+    if (last_rise >= 0.0 && (period == 0.0 || $realtime - last_rise < 1.5 * period))
+      period = $realtime - last_rise;
+    last_rise = $realtime;
+    if (RST === 1'b1)
+      started = 1'b0;
+    else if (!started && released_at < $realtime && released_at < NEVER) begin
+      if (edges_left == 0)
+        release_edge(path, stream,
+                     period == 0.0 || (gap_before >= period && $realtime - released_at >= period),
+                     edges_left);
+      edges_left = edges_left - 1;
+      if (edges_left == 0) begin
+        started = 1'b1;
+        skip = 1'b0;
+      end
+    end
+    if (started) begin
+      if (!skip)
+        word = history;
+      skip = !skip;
+    end
+  endtask
+
   always @(posedge ECLK or negedge ECLK) begin
+    if (ECLK === 1'b1 && last_rise != $realtime)
+      rise_update();
+    last_edge = $realtime;
     sampled = D;
     if ($realtime - last_change < ecp5_sim::iddr_setup_ps)
       sampled = $urandom % 2;
-    history = {history[3:0], sampled};
-    for (int i = 4; i > 0; i--)
-      history_time[i] = history_time[i - 1];
-    history_time[0] = $realtime;
+    history = {history[2:0], sampled};
   end
 
-  // a bit sampled on this same instant belongs to the next word
-  always @(posedge SCLK or posedge RST) begin
+  always @(posedge SCLK or posedge RST)
     if (RST === 1'b1)
       {Q3, Q2, Q1, Q0} <= 4'b0;
-    else if (history_time[0] < $realtime)
-      {Q0, Q1, Q2, Q3} <= history[3:0];
-    else
-      {Q0, Q1, Q2, Q3} <= history[4:1];
-  end
+    else begin
+      if (ECLK === 1'b1 && last_rise != $realtime)
+        rise_update();
+      {Q0, Q1, Q2, Q3} <= word;
+    end
 
   always @(posedge ALIGNWD)
     if (!align_reported) begin
@@ -445,13 +598,21 @@ module IDDRX2F (input D, input SCLK, input ECLK, input RST, input ALIGNWD,
     end
 endmodule
 
-// The word on D0 to D3 is taken on a SCLK rising edge and shifted out from the
-// next SCLK rising edge, D0 first, one bit per ECLK edge. Q changes 1 ps after
-// the ECLK edge so that the SCLK and ECLK order within a time step does not
-// matter.
+// The word on D0 to D3 is taken on a SCLK rising edge. The gearing loads a
+// word on every second ECLK rising edge, counted from the edge that takes the
+// reset release (chosen as in CLKDIVF), and shifts it out D0 first, one bit per
+// ECLK edge. A load on a SCLK edge takes the word of the SCLK edge before, so
+// with the release on an SCLK edge a word leaves from the next SCLK edge; a load
+// one ECLK cycle off takes the newest word, which leaves two bits early. Q
+// changes 1 ps after the ECLK edge so that the SCLK and ECLK order within a time
+// step does not matter.
 module ODDRX2F (input SCLK, input ECLK, input RST, input D3, input D2, input D1, input D0,
                 output reg Q);
+  import ecp5_sim::release_edge;
+
   parameter GSR = "ENABLED";
+
+  localparam real NEVER = 1.0e30;
 
   reg [3:0] word_current = 4'b0;
   reg [3:0] word_previous = 4'b0;
@@ -459,9 +620,25 @@ module ODDRX2F (input SCLK, input ECLK, input RST, input D3, input D2, input D1,
   integer position = 4;
   real sclk_rise = -1.0;
   reg rising;
+  reg load;
   real edge_time;
 
-  initial Q = 1'b0;
+  // release of the gearing
+  reg started = 1'b0;
+  reg skip = 1'b0;
+  real released_at = 0.0;
+  real gap_before = NEVER;
+  real last_edge = -1.0;
+  real last_rise = -1.0;
+  real period = 0.0;
+  integer edges_left = 0;
+  int unsigned stream = 0;
+  string path;
+
+  initial begin
+    Q = 1'b0;
+    path = $sformatf("%m");
+  end
 
   always @(posedge SCLK or posedge RST) begin
     if (RST === 1'b1) begin
@@ -474,15 +651,51 @@ module ODDRX2F (input SCLK, input ECLK, input RST, input D3, input D2, input D1,
     end
   end
 
+  always @(negedge RST) begin
+    released_at = $realtime;
+    gap_before = (last_edge < 0.0) ? NEVER : $realtime - last_edge;
+    edges_left = 0;
+  end
+
+  always @(posedge RST) begin
+    started = 1'b0;
+    released_at = NEVER;
+    edges_left = 0;
+  end
+
   always @(posedge ECLK or negedge ECLK) begin
     rising = ECLK;
     edge_time = $realtime;
+    load = 1'b0;
+    if (rising) begin
+      if (last_rise >= 0.0 && (period == 0.0 || $realtime - last_rise < 1.5 * period))
+        period = $realtime - last_rise;
+      last_rise = $realtime;
+      if (RST === 1'b1)
+        started = 1'b0;
+      else if (!started && released_at < $realtime && released_at < NEVER) begin
+        if (edges_left == 0)
+          release_edge(path, stream,
+                       period == 0.0 || (gap_before >= period && $realtime - released_at >= period),
+                       edges_left);
+        edges_left = edges_left - 1;
+        if (edges_left == 0) begin
+          started = 1'b1;
+          skip = 1'b0;
+        end
+      end
+      if (started) begin
+        load = !skip;
+        skip = !skip;
+      end
+    end
+    last_edge = $realtime;
     #1;
     if (RST === 1'b1) begin
       Q = 1'b0;
       position = 4;
-    end else if (rising && sclk_rise == edge_time) begin
-      shift = word_previous;
+    end else if (load) begin
+      shift = (sclk_rise == edge_time) ? word_previous : word_current;
       Q = shift[0];
       position = 1;
     end else if (position < 4) begin

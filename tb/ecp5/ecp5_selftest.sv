@@ -143,6 +143,74 @@ module ecp5_selftest;
     x1_count <= x1_count + 1;
   end
 
+  // gearing group: one divider, eight serializers and eight deserializers on one edge clock
+  localparam int GEARING_CELLS = 8;
+  reg gear_stop = 1'b0;
+  reg gear_reset = 1'b1;
+  reg [3:0] gear_word = 4'b0;
+  reg gear_data = 1'b0;
+  wire gear_eclk;
+  wire gear_sclk;
+  wire [GEARING_CELLS-1:0] gear_serial;
+  wire [3:0] gear_q[0:GEARING_CELLS-1];
+  real gear_rise[0:GEARING_CELLS-1];
+
+  ECLKSYNCB gear_sync (.ECLKI(pll_op), .STOP(gear_stop), .ECLKO(gear_eclk));
+  CLKDIVF gear_divider (.CLKI(gear_eclk), .RST(gear_reset), .ALIGNWD(1'b0), .CDIVX(gear_sclk));
+
+  for (genvar lane = 0; lane < GEARING_CELLS; lane++) begin : gearing
+    ODDRX2F serializer (.SCLK(gear_sclk), .ECLK(gear_eclk), .RST(gear_reset), .D3(gear_word[3]),
+                        .D2(gear_word[2]), .D1(gear_word[1]), .D0(gear_word[0]), .Q(gear_serial[lane]));
+    IDDRX2F deserializer (.D(gear_data), .SCLK(gear_sclk), .ECLK(gear_eclk), .RST(gear_reset), .ALIGNWD(1'b0),
+                          .Q3(gear_q[lane][3]), .Q2(gear_q[lane][2]), .Q1(gear_q[lane][1]), .Q0(gear_q[lane][0]));
+    always @(posedge gear_serial[lane])
+      gear_rise[lane] = $realtime;
+  end
+
+  // A marker word taken on a SCLK edge leaves two ECLK cycles later from an
+  // aligned serializer and one cycle later from a shifted one. A bit sampled
+  // on the falling ECLK edge after a SCLK edge lands on Q1 of an aligned
+  // deserializer and on Q3 of a shifted one.
+  task automatic measure_gearing(output integer aligned, output integer shifted);
+    real taken;
+    begin
+    aligned = 0;
+    shifted = 0;
+    for (int index = 0; index < GEARING_CELLS; index++)
+      gear_rise[index] = -1.0;
+    @(negedge gear_sclk);
+    gear_word = 4'b0001;
+    @(posedge gear_sclk);
+    taken = $realtime;
+    @(negedge gear_sclk);
+    gear_word = 4'b0000;
+    #20000;
+    for (int index = 0; index < GEARING_CELLS; index++)
+      if (gear_rise[index] - taken > 6665.0 && gear_rise[index] - taken < 6670.0)
+        aligned = aligned + 1;
+      else if (gear_rise[index] - taken > 3331.0 && gear_rise[index] - taken < 3336.0)
+        shifted = shifted + 1;
+    @(posedge gear_sclk);
+    #800 gear_data = 1'b1;
+    #1667 gear_data = 1'b0;
+    @(posedge gear_sclk);
+    #1;
+    for (int index = 0; index < GEARING_CELLS; index++)
+      if (gear_q[index] == 4'b0010)
+        aligned = aligned + 1;
+      else if (gear_q[index] == 4'b1000)
+        shifted = shifted + 1;
+    end
+  endtask
+
+  integer gear_aligned;
+  integer gear_shifted;
+  integer total_aligned;
+  integer total_shifted;
+  integer count_before;
+  integer running_before;
+  bit starts_together;
+
   real release_time;
   real first_rise;
   real eclk_before;
@@ -162,6 +230,7 @@ module ecp5_selftest;
 
   initial begin
     pll_lock_cycles = 16;
+    clkdivf_late_mode = 0;
 
     // pll
     wait (pll_lock);
@@ -184,6 +253,7 @@ module ecp5_selftest;
     check($realtime - first_rise > 6666.0 && $realtime - first_rise < 6668.0, "CLKDIVF divides by two");
 
     // late catch
+    count_before = ecp5_sim::clkdivf_late_count;
     clkdivf_late_mode = 1;
     clkdivf_late_match = "ecp5_selftest.divider90";
     @(posedge pll_os2);
@@ -201,7 +271,8 @@ module ecp5_selftest;
     @(posedge sclk_90);
     check($realtime - release_time > 4900.0 && $realtime - release_time < 5100.0,
           "CLKDIVF late catch starts on the second ECLK edge");
-    check(ecp5_sim::clkdivf_late_count == 1, "CLKDIVF late catch counted");
+    check(ecp5_sim::clkdivf_late_count == count_before + 1, "CLKDIVF late catch counted");
+    clkdivf_late_match = "";
     clkdivf_late_mode = 0;
 
     // alignwd slip
@@ -304,6 +375,57 @@ module ecp5_selftest;
     #30_000;
     check(eclk_edges > eclk_edges_before + 4, "ECLKSYNCB restarts");
     check(eclk_min_high > 1660.0, "ECLKSYNCB no runt pulse");
+
+    // gearing released on a running edge clock
+    clkdivf_late_mode = 3;
+    total_aligned = 0;
+    total_shifted = 0;
+    running_before = ecp5_sim::running_release_count;
+    for (int round = 0; round < 4; round++) begin
+      @(posedge pll_os2);
+      #1200 gear_reset = 1'b1;
+      #20000 gear_reset = 1'b0;
+      #30000;
+      measure_gearing(gear_aligned, gear_shifted);
+      $display("  running release %0d: %0d aligned, %0d shifted", round, gear_aligned, gear_shifted);
+      total_aligned = total_aligned + gear_aligned;
+      total_shifted = total_shifted + gear_shifted;
+    end
+    check(total_aligned + total_shifted == 4 * 2 * GEARING_CELLS,
+          "every serializer and deserializer word found on one of the two phases");
+    check(total_aligned > 0 && total_shifted > 0,
+          "gearing released on a running edge clock lands on either word phase");
+    check(ecp5_sim::running_release_count == running_before + 4 * (2 * GEARING_CELLS + 1),
+          "releases on a running edge clock counted");
+
+    // gearing released inside a stop of the edge clock
+    total_aligned = 0;
+    total_shifted = 0;
+    starts_together = 1;
+    running_before = ecp5_sim::running_release_count;
+    count_before = ecp5_sim::stopped_release_count;
+    for (int round = 0; round < 4; round++) begin
+      @(posedge pll_os2);
+      #1200 gear_reset = 1'b1;
+      #10000 gear_stop = 1'b1;
+      #20000 gear_reset = 1'b0;
+      #20000 gear_stop = 1'b0;
+      @(posedge gear_eclk);
+      #1;
+      if (gear_sclk !== 1'b1)
+        starts_together = 0;
+      #30000;
+      measure_gearing(gear_aligned, gear_shifted);
+      $display("  release in a stop %0d: %0d aligned, %0d shifted", round, gear_aligned, gear_shifted);
+      total_aligned = total_aligned + gear_aligned;
+      total_shifted = total_shifted + gear_shifted;
+    end
+    check(starts_together, "CLKDIVF released in a stop starts on the first edge after the restart");
+    check(total_aligned == 4 * 2 * GEARING_CELLS,
+          "gearing released in a stop starts on the first edge after the restart, aligned to SCLK");
+    check(ecp5_sim::running_release_count == running_before &&
+          ecp5_sim::stopped_release_count == count_before + 4 * (2 * GEARING_CELLS + 1),
+          "releases inside a stop counted");
 
     // global buffer
     check(buffered_edges > 10 && buffered == pll_os2, "DCCA passes the clock with CE high");

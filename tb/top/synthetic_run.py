@@ -36,7 +36,8 @@ TRAINING_PS = 142_500_000
 DETECTION_PS = 700_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
-          "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending"]
+          "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending",
+          "running_release"]
 
 
 def load(directory):
@@ -323,6 +324,7 @@ def main():
     if args.fault == "clock_gap":
         events.append(f"link_clock_gap {run_ps // 2} {run_ps // 2 + 50000}")
     events.append(f"link_clock {50000 if args.fault == 'clock_gap' else 1667}.0 {int(args.fault == 'clock_gap')} {run_ps}")
+    events.append(f"edge_clock_releases {int(args.fault == 'running_release')} 24 0")
     events.append(f"end {run_ps} {run_ps // CYCLE} {len(slots)}")
     (args.directory / "events.txt").write_text("\n".join(events) + "\n")
     (args.directory / "slots.txt").write_text("".join(

@@ -568,6 +568,8 @@ module tb_top;
     $fdisplay(events_file, "link_phase %.1f %.1f %0d %0d", phase_min, phase_max, phase_count, misaligned_starts);
     $fdisplay(events_file, "link_clock %.1f %0d %0d", clock_gap_max, clock_gaps, longint'(previous_edge));
     $fdisplay(events_file, "clkdivf_late_count %0d", clkdivf_late_count);
+    $fdisplay(events_file, "edge_clock_releases %0d %0d %0d", running_release_count, stopped_release_count,
+              stop_late_count);
     for (int c = 0; c < 2; c++)
       $fdisplay(events_file, "pin_rising_edges %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", c, pin_edges[c][0],
                 pin_edges[c][1], pin_edges[c][2], pin_edges[c][3], pin_edges[c][4], pin_edges[c][5],
