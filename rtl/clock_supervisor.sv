@@ -11,6 +11,7 @@ module clock_supervisor #(
   output logic capture_reset_request,
   output logic edge_clock_stop,
   output logic divider_reset,
+  output logic gearing_reset,
   output logic clock_lost,
   output logic clock_lost_event
 );
@@ -91,20 +92,25 @@ module clock_supervisor #(
         endcase
     end
 
-  // The edge clock is stopped around the divider reset, so the divider
-  // restarts on a clean edge instead of a release that races the clock. The
-  // outputs drive asynchronous inputs, so they come straight from flops.
+  // The edge clock is stopped while the divider and the IDDRX2F gearing leave
+  // reset, so all of them start on the first edge after the restart. A release
+  // on a running edge clock could be taken on different edges by different
+  // cells and leave a lane two bits off. The outputs drive asynchronous
+  // inputs, so they come straight from flops.
   always_ff @(posedge array_clk or posedge reset)
     if (reset) begin
       capture_reset_request <= 1'b1;
       edge_clock_stop <= 1'b0;
       divider_reset <= 1'b0;
+      gearing_reset <= 1'b1;
       clock_lost <= 1'b1;
     end else begin
       capture_reset_request <= state != RUN;
       edge_clock_stop <= state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 2);
       divider_reset <= state == DIVIDER_RESET && count >= COUNT_WIDTH'(DIVIDER_RESET_CYCLES / 4) &&
                        count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES * 5 / 8);
+      gearing_reset <= state == LOST ||
+                       (state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES * 5 / 8));
       clock_lost <= state == LOST;
     end
 

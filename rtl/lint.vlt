@@ -17,6 +17,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'epoch_cycle'
 // the training engine is kept beside its port so both are timed together
 lint_off -rule DECLFILENAME -file "*rtl/converter_port.sv" -match "*converter_training*"
 
+// the edge clock start sequencer is kept beside the bank 3 cells it starts
+lint_off -rule DECLFILENAME -file "*rtl/lvds_transmitter.sv" -match "*edge_clock_start*"
+
 // the lanes' long history is read only by per-lane training
 lint_off -rule UNUSEDSIGNAL -file "*rtl/converter_port.sv" -match "*'long_history'*"
 

@@ -158,7 +158,7 @@ module output_sequencer #(
               end
             end
 
-          // one ALIGNWD pulse slips the divider by one edge clock cycle
+          // one pulse restarts the edge clock on the other array cycle parity
           ALIGN: begin
             wait_count <= 4'(SETTLE_CYCLES);
             state <= SETTLE;

@@ -447,6 +447,7 @@ module ussuri_bf_top
     logic capture_reset_request;
     logic edge_clock_stop;
     logic divider_reset;
+    logic gearing_reset;
     logic capture_reset;
     logic clock_toggle;
     logic clock_lost;
@@ -464,6 +465,7 @@ module ussuri_bf_top
       .capture_reset_request(capture_reset_request),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
+      .gearing_reset        (gearing_reset),
       .clock_lost           (clock_lost),
       .clock_lost_event     (clock_lost_event[converter])
     );
@@ -482,6 +484,7 @@ module ussuri_bf_top
       .lane                 (lane[converter]),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
+      .gearing_reset        (gearing_reset),
       .capture_reset_request(capture_reset_request),
       .power_on_reset       (power_on_reset),
       .pattern_active       (pattern_active[converter]),
@@ -678,6 +681,7 @@ module ussuri_bf_top
   );
 
   lvds_transmitter transmitter (
+    .array_clk         (array_clk),
     .edge_clock_data   (output_edge_clk),
     .edge_clock_forward(output_edge_clk_90),
     .divider_reset     (output_divider_reset),

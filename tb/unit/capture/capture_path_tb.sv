@@ -225,6 +225,7 @@ module capture_path_tb
     logic capture_reset_request;
     logic edge_clock_stop;
     logic divider_reset;
+    logic gearing_reset;
     logic clock_lost;
     logic capture_clk;
     logic capture_reset;
@@ -280,6 +281,7 @@ module capture_path_tb
       .capture_reset_request(capture_reset_request),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
+      .gearing_reset        (gearing_reset),
       .clock_lost           (clock_lost),
       .clock_lost_event     (clock_lost_event[converter_index])
     );
@@ -299,6 +301,7 @@ module capture_path_tb
       .lane                 (lane),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
+      .gearing_reset        (gearing_reset),
       .capture_reset_request(capture_reset_request),
       .power_on_reset       (power_on_reset),
       .pattern_active       (pattern_active),

@@ -152,7 +152,7 @@ module output_link_tb;
   );
 
   lvds_transmitter transmitter (
-    .edge_clock_data(clock_data_edge), .edge_clock_forward(clock_forward_edge),
+    .array_clk, .edge_clock_data(clock_data_edge), .edge_clock_forward(clock_forward_edge),
     .divider_reset, .divider_align, .forward_reset, .output_clk,
     .serializer_reset, .word_shift, .data_word, .frame_word,
     .link_data, .link_frame, .link_clk
@@ -316,7 +316,7 @@ module output_link_tb;
     end else
       $fatal(1, "unknown scenario %s", scenario);
 
-    $fdisplay(log_file, "END %0t %0d %0d %0d", $time, output_aligned, clock_gaps, clkdivf_late_count);
+    $fdisplay(log_file, "END %0t %0d %0d %0d", $time, output_aligned, clock_gaps, stop_late_count);
     $fclose(log_file);
     $display("output_link_tb: %s done", scenario);
     $finish;

@@ -252,7 +252,8 @@ def link_run(simulator, name, scenario, late=0, skew=0, seed=11):
     frames = frame_table(seed)
     write_frame_table(directory, frames)
     simulate(simulator, "output_link_tb", RTL + MODELS + [os.path.join(HERE, "output_link_tb.sv")], directory,
-             [f"+dir={directory}", f"+scenario={scenario}", f"+late={late}", f"+skew={skew}"])
+             [f"+dir={directory}", f"+scenario={scenario}", f"+late={late}", f"+skew={skew}",
+              f"+stop_late_mode={late}", "+stop_late_match=transmitter.data_edge"])
     return check_link(parse_link_log(os.path.join(directory, "link.log")), frames)
 
 
@@ -371,7 +372,7 @@ def check_link(events, frames):
     return {
         "note": (f"{sent} data frames bit-exact and on time, {idle_slots} idle ({len(dropped)} for frames left out), "
                  f"{len(lost_frames)} lost as counted, "
-                 f"{cut_slots} cut by resets, {alignments} ALIGNWD, word shift {shifts}, late catches {late_count}"),
+                 f"{cut_slots} cut by resets, {alignments} restarts on the other parity, word shift {shifts}, late catches {late_count}"),
         "first_offsets": [None if first[epoch] is None else first[epoch] - epoch for epoch in epochs],
         "late_count": late_count,
         "alignments": alignments,
@@ -391,7 +392,7 @@ def link_test(name, scenario, late=0, skew=0, require=None):
 
 def require_late(result):
     if result["late_count"] == 0:
-        raise Failure("the divider never caught its reset release late")
+        raise Failure("the data edge clock never restarted late")
 
 
 def require_resync(result):
@@ -406,12 +407,13 @@ def divider_phase_test(simulator):
     late = link_run(simulator, "divider_late", "start", late=1)
     require_late(late)
     if prompt["alignments"] == late["alignments"]:
-        raise Failure(f"both runs pulsed ALIGNWD {late['alignments']} times, so the divider started in the same phase")
+        raise Failure(f"both runs asked {late['alignments']} times for a restart on the other parity, so the "
+                      f"divider started in the same phase")
     if prompt["first_offsets"] != late["first_offsets"] or None in late["first_offsets"]:
         raise Failure(f"first slot {prompt['first_offsets']} ps after the epoch when caught at once, "
                       f"{late['first_offsets']} ps when caught late")
     return (f"frame 0 leaves {late['first_offsets'][0]} ps after the epoch edge in both runs "
-            f"({prompt['alignments']} and {late['alignments']} ALIGNWD pulses)")
+            f"({prompt['alignments']} and {late['alignments']} restarts on the other parity)")
 
 
 TESTS = {
