@@ -245,6 +245,140 @@ index. With the serializer instance names in use (``clock_serializer`` sorts
 before ``data_lane``), the forwarded clock takes ECLK0 and CLKDIVF R0, and the
 data takes ECLK1 and CLKDIVF R1.
 
+Gearing start
+-------------
+
+Every IDDRX2F and ODDRX2F moves a word between its SCLK and its edge clock
+once every two edge clock cycles, on an edge clock edge that the cell counts
+from the edge on which it leaves reset. CLKDIVF likewise starts dividing on the
+edge that takes its release. The reset inputs of these cells are reached
+through untimed fabric routes, so a release that arrives while the edge clock
+runs can be taken on different edges by different cells. A cell that starts
+one edge clock cycle away from its divider moves every word by two bits, and
+the receiver cannot tell that from a framing error.
+
+Every reset of a gearing group therefore follows the X2 start-up sequence of
+the vendor's I/O guide (ECP5 and ECP5-5G High-Speed I/O Interface, section on
+X2 gearing start-up and reset synchronization). The gearing resets are
+asserted, the edge clock is stopped with ECLKSYNCB STOP, CLKDIVF and the
+gearing cells leave reset while the clock is stopped, and the clock is started
+again. The divider and every cell of the group then take the same first edge
+after the restart, so each cell's transfer edge falls on the SCLK rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Sequencer
+   * - converter A
+     - ECLKSYNCB, CLKDIVF L0, nine IDDRX2F
+     - ``converter_path[0].supervisor``
+   * - converter B
+     - two ECLKSYNCB (lanes and frame clock, one STOP), CLKDIVF L1, nine
+       IDDRX2F
+     - ``converter_path[1].supervisor``
+   * - output data and frame
+     - ECLKSYNCB, CLKDIVF, nine ODDRX2F
+     - ``transmitter.data_start``
+   * - forwarded clock
+     - ECLKSYNCB, CLKDIVF, one ODDRX2F
+     - ``transmitter.forward_start``
+
+The sequencers run on ``array_clk``. It keeps running while any edge clock is
+stopped, every reset request that reaches a gearing group is already an array
+clock level (the clock supervisor's states, the output sequencer's divider
+reset and ``supervisor_reset``), and it comes from the PLL that drives the bank
+3 edge clocks, so an output restart launched on a given array edge lands on a
+fixed edge clock edge. An array PLL lock loss asserts the array and
+supervisor resets asynchronously, which hold every sequencer in its reset
+state (gearing resets asserted) until the PLL has locked again, and the
+sequence then runs as after a power-on.
+
+Capture groups
+~~~~~~~~~~~~~~
+
+The clock supervisor holds the IDDRX2F reset (``gearing_reset``) in its lost
+state, with the edge clock running so that the supervisor can see the bit
+clock toggle. As soon as the bit clock is seen, it runs the sequence below in
+its divider reset state (``DIVIDER_RESET_CYCLES`` = 16). Power-on, array PLL
+lock loss, a capture reset (RESET bit 0 or 1), a frame lock loss and a bit
+clock loss all pass through the lost state, so every one of them ends with
+this sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array cycle
+     - Action
+   * - 0
+     - STOP raised (IDDRX2F reset already asserted)
+   * - 4
+     - CLKDIVF reset asserted
+   * - 10
+     - CLKDIVF and IDDRX2F resets released
+   * - 14
+     - STOP dropped, the edge clock restarts
+   * - 14 to 270
+     - the bit clock must toggle steadily for 256 cycles
+   * - 270
+     - capture reset released through ``sync_reset`` on the capture clock, and
+       training starts
+
+Output groups
+~~~~~~~~~~~~~
+
+``edge_clock_start`` asserts STOP and both resets as soon as its hold input
+rises. For the data group the hold is the output sequencer's divider reset, so
+an output reset, an array reset, a power-on and an array PLL lock loss all
+start the sequence, and for the forwarded clock it is ``supervisor_reset``.
+The output sequencer ends its hold on the edge that starts an even epoch cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array cycle after the hold ends
+     - Action
+   * - 0
+     - STOP, CLKDIVF reset and ODDRX2F reset have been asserted since the hold
+       began (at least two cycles)
+   * - 3
+     - CLKDIVF and ODDRX2F resets released
+   * - 6
+     - STOP dropped on an even epoch cycle, the edge clock restarts
+
+The output sequencer then measures the divider phase through the output toggle
+as before. ALIGNWD is no longer used, because it would slip the divider
+against the ODDRX2F transfer edge. When the phase is wrong, the sequencer's
+``divider_align`` pulse is taken as a retry: STOP and both resets are asserted
+at once, the resets are released three cycles later, and STOP is dropped on
+the first cycle from the sixth on whose parity differs from that of the last
+restart.
+An array cycle is three edge clock cycles, so a restart one cycle later flips
+the divider phase against the 20 ns grid of coincident edges, and each retry
+flips it again. The slot counter still starts from ``run`` on an even epoch
+cycle after the phase check, so the pin-to-pin latency does not depend on how
+many retries were needed.
+
+Waits
+~~~~~
+
+ECLKSYNCB takes STOP through a synchronizer on the edge clock (two falling
+edges in the simulation model, 6.7 ns at 300 MHz). STOP is raised at least 30
+ns before a release (100 ns in the capture groups), and a release is followed
+by at least 30 ns (40 ns) before STOP is dropped. The STOP and reset routes
+from the sequencer flops to the I/O cells are not timed by nextpnr (section
+Crossings), so both waits rest on those routes staying below 20 ns. In the
+routed design of seed 3 of commit 0d2ba46 the longest route of this kind was
+3.62 ns (to the data CLKDIVF ALIGNWD input) and the one to an ODDRX2F reset
+2.87 ns. The design of this section has not been placed and routed yet.
+
+Converter B's two ECLKSYNCB take the same STOP through separate routes and
+synchronizers. A STOP release that falls next to a sampling edge of the bit
+clock could restart them one edge apart, which would put the frame clock's
+IDDRX2F two bits off the lanes until the next retrain. The simulation model
+restarts both on the same edge, so this is not simulated.
+
 Capture phase margin
 --------------------
 
@@ -482,13 +616,16 @@ domains are not reported.
      - divider and edge clock control
      - any
      - ``*.port.divider``, ``*.port.edge_clock``,
-       ``*.port.frame_edge.frame_edge_clock``, ``transmitter.data_divider``
+       ``*.port.frame_edge.frame_edge_clock``, ``transmitter.data_divider``,
+       ``transmitter.data_edge``, ``adc_*$tr_io$IOL``, ``link_data*$tr_io$IOL``,
+       ``link_frame$tr_io$IOL``
      - reported only
    * - ``array_clk``
      - ``transmitter.forward_sclk``
      - forwarded clock divider reset
      - any
-     - ``transmitter.forward_divider``, ``link_clk$tr_io$IOL``
+     - ``transmitter.forward_divider``, ``transmitter.forward_edge``,
+       ``link_clk$tr_io$IOL``
      - reported only
 
 The capture write pointer's bound is the guard that the four-phase sampler
@@ -577,17 +714,18 @@ than the write edge that advances the Gray pointer past it, and the read side
 sees that pointer only through its samplers, two or more of its own edges
 later, so there is no routed path to bound.
 
-nextpnr does not time the reset and alignment inputs of the CLKDIVF dividers
-or the stop inputs of the ECLKSYNCB buffers. The capture pipeline delay is
-made constant over the capture dividers' phase, and the output divider's
-phase is measured through the output toggle and corrected by ALIGNWD, so
-their delays set no phase and are listed only.
+nextpnr does not time the reset inputs of the CLKDIVF dividers and the DDR
+cells or the stop inputs of the ECLKSYNCB buffers. Every one of them changes
+only while its edge clock is stopped or is asserted asynchronously (section
+Gearing start), the capture pipeline delay is made constant over the capture
+dividers' phase, and the output divider's phase is measured through the output
+toggle and corrected by a restart, so their delays set no phase and are
+listed only.
 
-The forwarded clock divider and its serializer are reset from the array
-clock, and the release is not synchronized to ``transmitter.forward_sclk``.
-The serializer sends the constant pattern 1010 on the 90° edge clock, so
-neither the divider's phase nor the edge that ends the reset changes what
-leaves the pin, and the paths carry no data. They are listed only.
+The forwarded clock divider and its serializer leave reset inside a stop of
+their edge clock like the data group. The serializer sends the constant
+pattern 1010 on the 90° edge clock, so the paths carry no data. They are
+listed only.
 
 Paths to and from I/O pins are not in this table. They belong in the timing
 budgets of the external interfaces, which are not written yet.
@@ -622,14 +760,15 @@ power-on reset.
      - ``capture_clk[0]`` or ``capture_clk[1]``
      - converter port and the write side of its buffer; the read side is held
        until both pointers are clear
-   * - CLKDIVF L0 or L1
-     - clock supervisor, when the bit clock returns
-     - array clock, after 6 cycles, inside a 14-cycle stop of the edge clock
-     - divider phase
+   * - CLKDIVF L0 or L1 and the IDDRX2F of its converter
+     - clock supervisor, on every loss, retrain and capture reset
+     - array clock, inside a stop of the edge clock (section Gearing start)
+     - divider phase and IDDRX2F transfer edge
    * - output
      - board reset, array PLL lock loss, RESET bit 3, array reset
-     - released by the array side on an even epoch cycle
-     - output domain and CLKDIVF of bank 3
+     - released by the array side on an even epoch cycle, the data CLKDIVF
+       and ODDRX2F inside a stop of their edge clock (section Gearing start)
+     - output domain, CLKDIVF and ODDRX2F of bank 3
    * - Ethernet
      - board reset, Ethernet PLL lock loss, RESET bit 4
      - ``ethernet_clk``

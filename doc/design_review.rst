@@ -325,3 +325,24 @@ and the models are the protocol models.
      - Restated from the design: 92 requests, 2.89 ms plus 92 host
        turnarounds (DR-11).
      - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us
+   * - DR-33
+     - high
+     - The nine ODDRX2F of the output left reset with STOP tied low and their
+       reset released from ``output_clk``, and the IDDRX2F of both converter
+       ports left reset from the capture clock after their edge clock had
+       restarted, so each cell could take its release on another edge clock
+       edge. A cell one edge clock cycle away from its divider
+       moves every word by two bits: with the DDR models releasing each cell
+       on one of four edges, case ``nominal`` failed the check code of 1,386
+       of 1,422 slots and no converter aligned.
+     - Every gearing group leaves reset inside a stop of its edge clock, run
+       by a sequencer on the array clock (the clock supervisor for each
+       converter, ``edge_clock_start`` for the output data and the forwarded
+       clock) on every reset that reaches it. A wrong output divider phase is
+       corrected by restarting the edge clock on the other array cycle parity
+       instead of ALIGNWD, which would slip the divider against the
+       ODDRX2F (this replaces the ALIGNWD correction of DR-7 and DR-15).
+     - case ``gearing_resets`` (every reset in turn, a late edge clock restart
+       at every output start), the check that no divider or gearing cell left
+       reset on a running edge clock in every case, the ECP5 model self-test
+       and ``runs/2026-12-21-gearing-reset``

@@ -211,9 +211,11 @@ the same instants within the array cycle. They differ only in which sample of
 each pair takes the earlier of the two write delays given in the specification,
 section Sync, alignment and resync, and the sample count seen by any phase in
 the gap between the two writes is the same. The divider is therefore not
-aligned with ALIGNWD. When the bit clock returns, the clock supervisor stops
-the edge clock with ECLKSYNCB and resets CLKDIVF inside the stop, so the
-divider never leaves reset on a running clock.
+aligned with ALIGNWD. When the bit clock returns, and after every retrain or
+capture reset, the clock supervisor stops the edge clock with ECLKSYNCB and
+releases CLKDIVF and the IDDRX2F resets inside the stop, so the divider and
+every deserializer start on the same edge (Clock and reset plan, section
+Gearing start).
 
 Each DELAYF has its own MOVE input, and LOADN and DIRECTION are shared. The
 training engine (``converter_training``) runs the pass of the specification,
@@ -341,14 +343,17 @@ check code and writes the 768-bit slot into the frame buffer (EBR, Gray
 pointers). The output side reads a slot every 24 output cycles, counted from its
 first edge after the data CLKDIVF leaves reset. The array releases that reset on
 an even epoch cycle, samples an output-domain toggle on even and odd array edges
-over a timed related-clock path, pulses ALIGNWD until the divider phase is the
-design value, and only then starts the slot counter on an even epoch cycle.
+over a timed related-clock path, restarts the edge clock on the other array
+cycle parity until the divider phase is the design value, and only then starts
+the slot counter on an even epoch cycle.
 A slot whose frame is not complete in the buffer when the slot begins is sent as
 zeros and counted.
 
 ``lvds_transmitter`` holds the two ECLKSYNCB and CLKDIVF of bank 3, one for the
-data and frame pairs and one for the forwarded clock, and the ten ODDRX2F, and
-shifts the serializer word by two bits when the epoch is odd. Which edge clock
+data and frame pairs and one for the forwarded clock, the ten ODDRX2F and an
+``edge_clock_start`` sequencer per edge clock, which releases the divider and
+the serializers inside a stop of the edge clock. It shifts the serializer word
+by two bits when the epoch is odd. Which edge clock
 index each pair of cells gets is given in the Clock and reset plan, section Edge
 clocks and dividers.
 
