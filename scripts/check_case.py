@@ -1042,6 +1042,7 @@ class Checker:
 
                 # training: locked again after the disturbance; a short stall that the frame check does not see
                 # leaves the converter locked, and it only realigns
+                map_wait_ps = EDGE_MAP_WINDOW_PS
                 rejoin_ps = epoch.origin_ps + rejoin * SAMPLE_PS if rejoin is not None else 1 << 62
                 after = [read for read in status if read.taken_ps >= start_ps]
                 first_unlocked = next((index for index, read in enumerate(after)
@@ -1052,6 +1053,9 @@ class Checker:
                                    f"converter {letter} {label}: rejoined (locked throughout, no JOIN seen)")
                         continue
                     locked_ps = unlocked_ps = restore_ps
+                    # the edge map windows run on through a stall, so the first window that starts after the
+                    # last failed release can end up to two windows after it
+                    map_wait_ps = 2 * EDGE_MAP_WINDOW_PS
                     self.report.info(f"{self.name}: converter {letter} {label}: stayed locked, no retraining")
                 else:
                     first_locked = next((index for index, read in enumerate(after)
@@ -1088,7 +1092,7 @@ class Checker:
                 join_ps = rejoin_ps
                 earliest = next((time_ps for time_ps in on_epoch if time_ps > unlocked_ps - LOCK_MARGIN_PS), None)
                 latest = next((time_ps for time_ps in on_epoch
-                               if time_ps > locked_ps + EDGE_MAP_WINDOW_PS + LOCK_MARGIN_PS), None)
+                               if time_ps > locked_ps + map_wait_ps + LOCK_MARGIN_PS), None)
                 self.check(earliest is not None and earliest <= join_ps <= (latest or 1 << 62),
                            f"converter {letter} {label}: rejoined on the first sync pulse after it locked again "
                            f"(JOIN {rejoin} at {join_ps / 1e6:.2f} us, locked between {unlocked_ps / 1e6:.2f} and "
