@@ -92,6 +92,31 @@ gearing_resets dr07_divider_start nominal --jobs 3`` passed all 190 checks.
      - every frame bit-exact, slot end 1,290,001 ps, 10 late restarts, 186
        releases inside a stop and none on a running clock
 
+CI cases
+--------
+
+``python3 scripts/run_case.py --ci --jobs 2`` on commit 32168de gave 428
+checks passed and 1 failed:
+
+.. code-block:: none
+
+   FAIL ci_mixed: converter A bit clock stop at sample 16897: rejoined on the first sync pulse after it locked again (JOIN 17152 at 176.52 us, locked between 174.28 and 174.28 us)
+
+The old models caught a CLKDIVF release inside a stop on the second edge
+when the case asked for the random catch, so converter A's divider started on
+its other phase on commit aead35c (slip count 0 there, 4 on commit 32168de)
+and the same case joined on the pulse at 175.24 us. A debug copy of the
+crossing showed the cause on commit 32168de: the last failed release was at
+174.16 us, the edge map window that ended at 174.63 us held it, and the next
+window ended at 175.27 us, 30 ns after the pulse at 175.24 us, which the
+crossing therefore skipped. The 0.2 us stall leaves the converter locked, so
+its windows run on and the first clean one can end up to two windows after the
+last failed release, while the checker allowed one. Commit 36ce985 allows two
+windows for a stall that leaves the converter locked and keeps one after a
+retrain, where the windows restart at the lock. The checker of commit 36ce985,
+run again on the same simulation output of ``ci_mixed``, passes all its
+checks. The changed bound was not run against a planted late join.
+
 Checks seen to fail
 -------------------
 

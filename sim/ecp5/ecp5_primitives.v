@@ -322,6 +322,7 @@ module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
   integer late_mode = 0;
   string late_match = "";
   int unsigned stream = 0;
+  real stop_fall = 0.0;
   string path;
 
   initial begin
@@ -332,13 +333,19 @@ module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
       late_match = "";
   end
 
+  // The draw follows the time of the STOP release, so buffers that share a
+  // STOP net restart together.
+  always @(negedge STOP)
+    stop_fall = $realtime;
+
   always @(negedge ECLKI) begin
     if (stop_sync && !stop_meta && extra_edges > 0)
       extra_edges = extra_edges - 1;
     else
       stop_sync = stop_meta;
     if (stop_meta && STOP !== 1'b1 && late_mode != 0 && path_matches(path, late_match)) begin
-      next_draw(path, stream);
+      stream = 0;
+      next_draw($sformatf("%0d", stop_fall), stream);
       extra_edges = (late_mode == 1) ? 1 : stream % 2;
       stop_late_count = stop_late_count + extra_edges;
     end

@@ -875,7 +875,8 @@ module capture_path_tb
                phase == 2 ? converter[1].probe[2].minimum : converter[1].probe[3].minimum,
                phase == 0 ? converter[1].probe[0].maximum : phase == 1 ? converter[1].probe[1].maximum :
                phase == 2 ? converter[1].probe[2].maximum : converter[1].probe[3].maximum);
-    $display("late divider starts: %0d", ecp5_sim::clkdivf_late_count);
+    $display("late divider starts: %0d, late edge clock restarts: %0d", ecp5_sim::clkdivf_late_count,
+             ecp5_sim::stop_late_count);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

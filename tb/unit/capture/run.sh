@@ -56,15 +56,15 @@ start() {
 # or random within it, with the assumed eye closure (0.6 ns) or the ideal eye
 LIMIT="+skew_mode=1 +eye_closure=600"
 RANDOM_SKEW="+skew_mode=0 +eye_closure=600"
-start lane_limit_early "$BUILD/obj_lane/capture_path_tb" +divider_mode=0 +seed=1 $LIMIT
-start lane_limit_late "$BUILD/obj_lane/capture_path_tb" +divider_mode=1 +seed=2 $LIMIT
-start lane_random "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +seed=4 $RANDOM_SKEW
-start tpd_low "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +seed=2 +tpd_a=3500 +tpd_b=6000 $RANDOM_SKEW
-start tpd_high "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +seed=3 +tpd_a=4500 +tpd_b=7000 +skew_mode=0 +eye_closure=30
-start drift_rule "$BUILD/obj_lane/capture_path_tb" +scenario=drift +divider_mode=2 +seed=6 $RANDOM_SKEW
+start lane_limit_early "$BUILD/obj_lane/capture_path_tb" +divider_mode=0 +stop_late_mode=0 +seed=1 $LIMIT
+start lane_limit_late "$BUILD/obj_lane/capture_path_tb" +divider_mode=1 +stop_late_mode=1 +seed=2 $LIMIT
+start lane_random "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +stop_late_mode=2 +seed=4 $RANDOM_SKEW
+start tpd_low "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +stop_late_mode=2 +seed=2 +tpd_a=3500 +tpd_b=6000 $RANDOM_SKEW
+start tpd_high "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +stop_late_mode=2 +seed=3 +tpd_a=4500 +tpd_b=7000 +skew_mode=0 +eye_closure=30
+start drift_rule "$BUILD/obj_lane/capture_path_tb" +scenario=drift +divider_mode=2 +stop_late_mode=2 +seed=6 $RANDOM_SKEW
 start shared_tap_fails "$BUILD/obj_shared/capture_path_tb" +scenario=shared_tap +seed=1 $LIMIT
-start shared_tap_nominal "$BUILD/obj_shared/capture_path_tb" +divider_mode=2 +seed=7 +skew_limit=300 +eye_closure=30
-start full_size_first_pass "$BUILD/obj_full/capture_path_tb" +scenario=first_pass +divider_mode=2 +seed=5 $LIMIT
+start shared_tap_nominal "$BUILD/obj_shared/capture_path_tb" +divider_mode=2 +stop_late_mode=2 +seed=7 +skew_limit=300 +eye_closure=30
+start full_size_first_pass "$BUILD/obj_full/capture_path_tb" +scenario=first_pass +divider_mode=2 +stop_late_mode=2 +seed=5 $LIMIT
 start front_end "$BUILD/obj_front/element_front_end_tb"
 start front_end_four_state vvp -n "$BUILD/element_front_end_tb.vvp"
 wait
