@@ -117,6 +117,23 @@ retrain, where the windows restart at the lock. The checker of commit 36ce985,
 run again on the same simulation output of ``ci_mixed``, passes all its
 checks. The changed bound was not run against a planted late join.
 
+Late restarts and unit testbenches
+----------------------------------
+
+With every capture divider released inside a stop, the case setting
+``late_mode`` no longer moves a capture divider to its other start phase.
+Commit cb99872 draws a late ECLKSYNCB restart from the time of the STOP
+release, so converter B's two buffers restart together, and the capture unit
+testbench sets ``+stop_late_mode`` with its divider mode. On that model,
+``tb/unit/capture/run.sh`` passed 230 checks with 0 failed and covered both
+divider phases of each converter, and ``python3 scripts/run_case.py
+dr07_divider_start gearing_resets --jobs 2`` passed 157 checks with 0 failed
+(9 and 10 late output edge clock restarts, no release on a running clock). The
+ECP5 model self-test passed 35 of 35 in Icarus and in Verilator, and the
+output unit tests (``tb/unit/output/run_tests.py``, Icarus) passed 6 of 6,
+with 1 to 3 restarts on the other parity where the edge clock restarted late;
+they had passed 6 of 6 on commit 32168de as well.
+
 Checks seen to fail
 -------------------
 
@@ -142,7 +159,12 @@ edge it failed
 Not checked
 -----------
 
-The array PLL lock loss is not modelled by the top-level testbench (the
+No top-level case moves a capture divider to its other start phase any more:
+``late_mode`` acts only on releases on a running edge clock, which the design
+no longer makes, and no case sets ``+stop_late_mode`` for the converters.
+The CI cases were not run again after commit cb99872, whose model change acts
+only with ``+stop_late_mode``, which no CI case sets. The array PLL lock loss
+is not modelled by the top-level testbench (the
 reference clock never stops); it drives the same reset nets as the board
 reset, which ``gearing_resets`` runs. The two ECLKSYNCB of converter B are
 always restarted on the same edge by the model, so a restart one edge apart
