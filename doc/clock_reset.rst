@@ -371,7 +371,10 @@ from the sequencer flops to the I/O cells are not timed by nextpnr (section
 Crossings), so both waits rest on those routes staying below 20 ns. In the
 routed design of seed 3 of commit 0d2ba46 the longest route of this kind was
 3.62 ns (to the data CLKDIVF ALIGNWD input) and the one to an ODDRX2F reset
-2.87 ns. The design of this section has not been placed and routed yet.
+2.87 ns. The design of this section has been synthesized and packed but not
+yet placed and routed, so the DDR cell names of the routed netlist in the
+crossing classes above are taken from the forwarded clock's cell in that run
+(``link_clk$tr_io$IOL``) and from the packer's names, not from a routed run.
 
 Converter B's two ECLKSYNCB take the same STOP through separate routes and
 synchronizers. A STOP release that falls next to a sampling edge of the bit
@@ -617,8 +620,10 @@ domains are not reported.
      - any
      - ``*.port.divider``, ``*.port.edge_clock``,
        ``*.port.frame_edge.frame_edge_clock``, ``transmitter.data_divider``,
-       ``transmitter.data_edge``, ``adc_*$tr_io$IOL``, ``link_data*$tr_io$IOL``,
-       ``link_frame$tr_io$IOL``
+       ``transmitter.data_edge``, ``*.port.lane_capture*``,
+       ``*.port.frame_capture*``, ``transmitter.data_lane*``,
+       ``transmitter.frame_serializer``, ``adc_*$tr_io$IOL``,
+       ``link_data*$tr_io$IOL``, ``link_frame$tr_io$IOL``
      - reported only
    * - ``array_clk``
      - ``transmitter.forward_sclk``
