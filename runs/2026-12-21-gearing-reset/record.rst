@@ -168,5 +168,9 @@ is not modelled by the top-level testbench (the
 reference clock never stops); it drives the same reset nets as the board
 reset, which ``gearing_resets`` runs. The two ECLKSYNCB of converter B are
 always restarted on the same edge by the model, so a restart one edge apart
-is not simulated. The STOP and reset routes were not placed and routed in
-these runs.
+is not simulated. The RTL of commit 32168de was synthesized (``make
+synth``) and packs (``flow/pnr.sh --pack-only``: 32,779 of 83,640 flip-flops,
+35,076 of 83,640 LUTs). A place and route run on seed 1 was stopped while
+routing after 70 minutes on the shared machine, so the STOP and reset routes
+and the crossing classes of the DDR cells were not checked in a routed
+design.
