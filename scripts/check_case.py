@@ -222,7 +222,7 @@ def parse_events(path):
             events[kind].append(("AB".index(items[1]), int(items[2]), int(items[3])))
         elif kind == "test_pattern":
             events[kind].append((int(items[1]), int(items[2]), int(items[3])))
-        elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count"):
+        elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
             events[kind] = items[1:]
     return events
 
@@ -351,6 +351,12 @@ class Checker:
             import check_host
             check_host.check(self)
         figures = self.report.figures
+        releases = self.events.get("edge_clock_releases")
+        self.check(releases is not None and int(releases[0]) == 0,
+                   f"every divider and gearing cell left reset inside a stop of its edge clock "
+                   f"({'no count' if releases is None else f'{releases[0]} on a running clock, {releases[1]} in a stop'})")
+        if releases is not None and len(releases) > 2:
+            figures["late_edge_clock_restarts"] = int(releases[2])
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
         if not self.model_shift:
@@ -1037,6 +1043,7 @@ class Checker:
 
                 # training: locked again after the disturbance; a short stall that the frame check does not see
                 # leaves the converter locked, and it only realigns
+                map_wait_ps = EDGE_MAP_WINDOW_PS
                 rejoin_ps = epoch.origin_ps + rejoin * SAMPLE_PS if rejoin is not None else 1 << 62
                 after = [read for read in status if read.taken_ps >= start_ps]
                 first_unlocked = next((index for index, read in enumerate(after)
@@ -1047,6 +1054,9 @@ class Checker:
                                    f"converter {letter} {label}: rejoined (locked throughout, no JOIN seen)")
                         continue
                     locked_ps = unlocked_ps = restore_ps
+                    # the edge map windows run on through a stall, so the first window that starts after the
+                    # last failed release can end up to two windows after it
+                    map_wait_ps = 2 * EDGE_MAP_WINDOW_PS
                     self.report.info(f"{self.name}: converter {letter} {label}: stayed locked, no retraining")
                 else:
                     first_locked = next((index for index, read in enumerate(after)
@@ -1083,7 +1093,7 @@ class Checker:
                 join_ps = rejoin_ps
                 earliest = next((time_ps for time_ps in on_epoch if time_ps > unlocked_ps - LOCK_MARGIN_PS), None)
                 latest = next((time_ps for time_ps in on_epoch
-                               if time_ps > locked_ps + EDGE_MAP_WINDOW_PS + LOCK_MARGIN_PS), None)
+                               if time_ps > locked_ps + map_wait_ps + LOCK_MARGIN_PS), None)
                 self.check(earliest is not None and earliest <= join_ps <= (latest or 1 << 62),
                            f"converter {letter} {label}: rejoined on the first sync pulse after it locked again "
                            f"(JOIN {rejoin} at {join_ps / 1e6:.2f} us, locked between {unlocked_ps / 1e6:.2f} and "
@@ -1473,9 +1483,13 @@ class Checker:
         expected = len([time_ps for time_ps in self.off_epoch if time_ps < self.registers[-1].taken_ps])
         self.check(final[SYNC_MISMATCH] == expected,
                    f"SYNC_MISMATCH counts the pulses off the epoch (read {final[SYNC_MISMATCH]}, expected {expected})")
+        # a board reset clears the counter, so only frames lost after the last one count
+        cleared_ps = max(self.events.get("board_reset_release", [0]))
         missing = 0
         for epoch in self.epochs:
             first, last = epoch.frames[0].start_ps, epoch.frames[-1].start_ps
+            if first < cleared_ps:
+                continue
             stamps = sorted({slot.decoded.header.timestamp for slot in self.received
                              if first <= slot.start_ps <= last and not slot.decoded.header.idle})
             missing += sum((b - a) // 16 - 1 for a, b in zip(stamps, stamps[1:]) if b > a)

@@ -225,6 +225,7 @@ module capture_path_tb
     logic capture_reset_request;
     logic edge_clock_stop;
     logic divider_reset;
+    logic gearing_reset;
     logic clock_lost;
     logic capture_clk;
     logic capture_reset;
@@ -281,6 +282,7 @@ module capture_path_tb
       .capture_reset_request(capture_reset_request),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
+      .gearing_reset        (gearing_reset),
       .clock_lost           (clock_lost),
       .clock_lost_event     (clock_lost_event[converter_index])
     );
@@ -300,6 +302,7 @@ module capture_path_tb
       .lane                 (lane),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
+      .gearing_reset        (gearing_reset),
       .capture_reset_request(capture_reset_request),
       .power_on_reset       (power_on_reset),
       .pattern_active       (pattern_active),
@@ -877,7 +880,8 @@ module capture_path_tb
                phase == 2 ? converter[1].probe[2].minimum : converter[1].probe[3].minimum,
                phase == 0 ? converter[1].probe[0].maximum : phase == 1 ? converter[1].probe[1].maximum :
                phase == 2 ? converter[1].probe[2].maximum : converter[1].probe[3].maximum);
-    $display("late divider starts: %0d", ecp5_sim::clkdivf_late_count);
+    $display("late divider starts: %0d, late edge clock restarts: %0d", ecp5_sim::clkdivf_late_count,
+             ecp5_sim::stop_late_count);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
