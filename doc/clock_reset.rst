@@ -364,8 +364,10 @@ each pair of clock edges equals the worst path that nextpnr reports for that
 pair, so the list and nextpnr's timer cover the same paths. A register is
 matched by its signal name in the RTL (``framer.sequencer.run``), by its cell
 name in the routed netlist or by the source file that holds it
-(``sync_bit.sv``), and ``*`` stands for any text. Minimum delays between
-domains are not reported.
+(``sync_bit.sv``), and ``*`` stands for any text. Minimum delays, the
+memories that cross inside their cells and the synchronizer inputs are
+checked separately (sections Ordered pairs and minimums, Memories across
+clocks and Synchronizers below).
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +577,8 @@ every entry involved.
 The buffer memories cross inside their cells. An entry is written no later
 than the write edge that advances the Gray pointer past it, and the read side
 sees that pointer only through its samplers, two or more of its own edges
-later, so there is no routed path to bound.
+later, so there is no routed path to bound. Each such memory is listed with
+its clocks and rule in section Memories across clocks.
 
 nextpnr does not time the reset and alignment inputs of the CLKDIVF dividers
 or the stop inputs of the ECLKSYNCB buffers. The capture pipeline delay is
@@ -591,6 +594,367 @@ leaves the pin, and the paths carry no data. They are listed only.
 
 Paths to and from I/O pins are not in this table. They belong in the timing
 budgets of the external interfaces, which are not written yet.
+
+Ordered pairs and minimums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some crossings are safe only because one path arrives before another. A
+handshake word is launched on the same source edge as its toggle or earlier.
+The receiving side takes the toggle through two flops and the word on its
+next edge, so the word is taken two receiving periods after the first edge
+that can see the toggle. The word must therefore reach its capture flops
+within two receiving periods of the toggle reaching the first stage. The
+bound keeps one of those periods for the synchronizer to resolve and 0.5 ns
+for clock skew between the capture flops, which nextpnr leaves out. It is one
+period less 0.5 ns, of the shorter clock where a pair goes both ways or one
+side is the 25 MHz JTAG clock.
+
+The command count follows the entry pointer step of the command's last entry
+by one Ethernet cycle. The array side must never see the count step before
+the pointer step, so the pointer path may exceed the count path by less than
+the Ethernet period less 0.5 ns. The synthesized netlist keeps no names for
+the host FIFO pointer flops, so the check takes the slowest of all host FIFO
+pointer paths from the Ethernet side against the fastest, which is stricter.
+
+For each pair in the table the earlier path's routed maximum (clock to
+output, logic, routing and setup, as in the crossing table) less the later
+path's routed minimum (clock to output, logic and routing) must not exceed the
+bound. Where a ``*`` leads a pattern, the text it matches names the instance,
+and the paths of one instance are paired only with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - From
+     - To
+     - Earlier
+     - Later
+     - Bound
+     - Reason
+   * - held word before its request
+     - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - ``*.held*`` to any
+     - ``*.request`` to ``*.request_synchronizer.stage*``
+     - 7.50 ns
+     - Ethernet period less skew, the shorter receiving period
+   * - JTAG request word before its toggle
+     - ``jtag_bridge.jtag_clock``
+     - ``array_clk``
+     - ``jtag_bridge.request_write``, ``jtag_bridge.request_address*``, ``jtag_bridge.request_data*`` to any
+     - ``jtag_bridge.request_toggle`` to ``jtag_bridge.request_sync*``
+     - 9.50 ns
+     - array period less skew
+   * - JTAG result word before its toggle
+     - ``array_clk``
+     - ``jtag_bridge.jtag_clock``
+     - ``jtag_register_bridge.sv`` to ``jtag_register_bridge.sv``
+     - ``jtag_bridge.acknowledge_toggle`` to ``jtag_bridge.acknowledge_sync*``
+     - 9.50 ns
+     - array period less skew, the shorter of the two clocks
+   * - training status before the lock flag
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``
+     - ``*.crossing.write_training_status*`` to any
+     - any to ``*.crossing.locked_synchronizer.stage*``
+     - 9.50 ns
+     - array period less skew
+   * - command count after its entry pointer
+     - ``ethernet_clk``
+     - ``array_clk``
+     - ``host_crossing.sv`` to ``host_crossing.sv``
+     - ``host_crossing.sv`` to ``host_crossing.sv``
+     - 7.50 ns
+     - Ethernet period less skew, the count trails the pointer by one cycle
+
+A single path needs a routed minimum where its capturing clock has an edge
+that must not take it. The output toggle launched on an output edge that
+coincides with an array edge must be taken by the next array edge, one array
+period later. The output clock lags the array clock by the uncompensated
+ECLKSYNCB and CLKDIVF path, which is zero or more, so the routed minimum
+alone must cover the capture flop's hold time. The run and word shift levels
+change on the midway array edges. The output edge before such an edge lies
+3.33 ns earlier plus the lag, and with the lag at its assumed 1.5 ns at most,
+the routed minimum must exceed the hold time less 1.83 ns.
+
+A Gray pointer must step after the memory write that it covers. Every buffer
+writes the entry on the pointer's edge or an earlier one, and nextpnr's model
+completes the write in the cell at the write edge. Any pointer path of zero
+or more therefore keeps the order, and the margin is the two or more read
+periods between the first sampler and the read (three array periods for the
+capture buffers). The pointer rows hold each pointer's routed minimum to that
+floor, so a pointer path that the extraction loses fails its row.
+
+In the table a bound is a floor on the routed minimum. Where it reads hold
+plus or minus a figure, the capturing register's hold time from the SDF is
+added to the floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Minimum path
+     - From
+     - To
+     - Launch
+     - Capture
+     - Bound
+     - Reason
+   * - output toggle
+     - ``output_clk``
+     - ``array_clk``
+     - ``framer.reader.output_toggle``
+     - ``framer.sequencer.toggle_sample``
+     - hold + 0.00 ns
+     - lag of zero or more, so the next array edge takes it
+   * - run and word shift
+     - ``array_clk``
+     - ``output_clk``
+     - ``framer.sequencer.run``, ``framer.sequencer.word_shift``
+     - ``output_reader.sv``
+     - hold − 1.83 ns
+     - previous output edge 3.33 ns before launch, lag at most 1.5 ns
+   * - capture write pointer
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``, ``array_clk_90``
+     - ``*.crossing.write_gray*``
+     - ``*.crossing.rise_first*``, ``*.crossing.rise90_first*``, ``*.crossing.fall_first*``, ``*.crossing.fall90_first*``
+     - 0.00 ns
+     - written on the same edge, read three array periods after sampling
+   * - frame buffer write pointer
+     - ``array_clk``
+     - ``output_clk``
+     - ``framer.write_pointer_gray*``
+     - ``framer.reader.pointer_sync.stage*``
+     - 0.00 ns
+     - written an edge earlier, read two output periods after sampling
+   * - receive buffer write pointer
+     - ``rgmii_rxc``
+     - ``ethernet_clk``
+     - ``host.rgmii_receiver.write_gray*``
+     - ``rgmii_receiver.sv``
+     - 0.00 ns
+     - written a cycle earlier, read two Ethernet periods after sampling
+   * - host FIFO pointers
+     - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - ``host_crossing.sv``
+     - ``host_crossing.sv``
+     - 0.00 ns
+     - committed earlier, read two periods after sampling
+
+nextpnr's SDF gives each delay as a minimum, typical and maximum triple. The
+minimums and maximums differ on most cells and wires, so the minimum of each
+path is the sum of the minimum figures along its fastest route. Hold times
+are nextpnr's own figures, and clock network delays are zero, as for the
+maximums.
+
+Memories across clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every DP16KD, PDPW16KD and distributed RAM cell in the synthesized netlist is
+examined. A DP16KD port writes when its write enable is not tied low and
+reads when its outputs drive anything. In the 36-bit mode port A only writes
+and both output halves belong to port B. A distributed RAM writes on WCK and
+is read by every flop that its outputs reach through logic. Each clock is
+traced through DCCA buffers to a net of the clock table. A memory written on
+one clock and read on another must match a row below, and its clocks must
+equal the row's. An unlisted dual-clock memory, a listed memory on one clock,
+a memory type that the check does not know and a row that matches nothing
+all fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Unit
+     - Write clock
+     - Read clock
+     - Rule
+   * - capture buffer A (``converter_path[0].crossing.memory.*``)
+     - ``capture_crossing``
+     - ``capture_clk[0]``
+     - ``array_clk``
+     - An entry is written on the capture edge that steps the write pointer
+       past it. The release reads it only once the held count covers it, at
+       least three array periods after the first sampler took that step.
+   * - capture buffer B (``converter_path[1].crossing.memory.*``)
+     - ``capture_crossing``
+     - ``capture_clk[1]``
+     - ``array_clk``
+     - As capture buffer A.
+   * - frame buffer (``framer.low_block.memory.*``, ``framer.high_block.memory.*``)
+     - ``output_framer``
+     - ``array_clk``
+     - ``output_clk``
+     - A word is written on the array edge before the write pointer step that
+       covers it. The reader uses the pointer two or more output periods after
+       its first stage took the step, and the framer's schedule leaves 13 ns
+       before the slot is read.
+   * - host command FIFO (``crossing.command_memory.*``)
+     - ``host_crossing``
+     - ``ethernet_clk``
+     - ``array_clk``
+     - An entry leaves its three-cycle pipeline into the memory before the
+       entry pointer step that covers it. The array side reads it two or more
+       array periods after its first stage took the step. Both sides clear
+       their pointers only through the handshake.
+   * - host answer FIFO (``crossing.answer_memory.*``)
+     - ``host_crossing``
+     - ``array_clk``
+     - ``ethernet_clk``
+     - As the host command FIFO, with the array side writing and the Ethernet
+       side reading.
+   * - receive elastic buffer (``host.rgmii_receiver.memory.*``)
+     - ``rgmii_receiver``
+     - ``rgmii_rxc``
+     - ``ethernet_clk``
+     - An entry is written one receive cycle before the write pointer step that
+       covers it. The Ethernet side reads it two or more of its periods after
+       its first stage took the step.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Every synchronizer's first stage is found in the synthesized netlist and
+matched to a row of the table below by its name (or source file) and by the
+register that feeds it. First stages are the flops whose net carries
+``async_reg`` and whose input does not come from another such flop of the same
+clock that feeds only such flops, and every flop that takes a flop of another
+clock directly or through one LUT and feeds exactly one flop of its own clock,
+which finds hand-written two-flop chains without the attribute. A first stage
+that matches no row fails.
+
+A first stage of class bit, Gray or held must be driven by exactly one flop
+on a clock of the From column, with no logic between. A LUT whose function
+equals one of its inputs is a plain buffer and is followed. Any other LUT is
+logic and fails, including an AND with a signal of the receiving domain. The
+first stage must be clocked as the To column says, must have no enable from
+another domain and, except for a held word, must feed only its own second
+stage. The bits of one source register that one clock takes form a group. A
+group of class bit must be one bit wide. A Gray group must come from the
+register that the Source column names, and the Gray encoding is taken from
+this list, because the netlist does not show it (each named register is
+assigned ``n ^ (n >> 1)`` of its count in the RTL). A held word is stable
+from before its toggle until the receiving side has taken it, under the
+handshake of its row in the pair table, so its capture flops may carry an
+enable of their own domain.
+
+A reset synchronizer shifts a constant and is set asynchronously, so its
+crossing input is the asynchronous set. That input must be an OR of flops,
+pins and PLL lock outputs, each possibly inverted, with no other logic. The
+OR is 0 only while every input is inactive, so no input change can pulse it
+high and assert a reset that nobody asked for. A brief low while one input
+rises and another falls is taken up by the two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stage
+     - Class
+     - From
+     - To
+     - Source
+   * - reset synchronizers (``sync_reset.sv``, ``jtag_bridge.jtag_reset_stage*``)
+     - reset
+     - asynchronous
+     - any
+     - OR of reset requests
+   * - capture write pointer samplers (``*.crossing.rise_first*``, ``*.crossing.rise90_first*``, ``*.crossing.fall_first*``, ``*.crossing.fall90_first*``)
+     - Gray
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``, ``array_clk_90``
+     - ``*.crossing.write_gray*``
+   * - frame buffer write pointer (``framer.reader.pointer_sync.stage*``)
+     - Gray
+     - ``array_clk``
+     - ``output_clk``
+     - ``framer.write_pointer_gray*``
+   * - receive buffer read pointer (``host.rgmii_receiver.read_gray_first*``)
+     - Gray
+     - ``ethernet_clk``
+     - ``rgmii_rxc``
+     - ``host.rgmii_receiver.read_gray*``
+   * - receive buffer write pointer (``rgmii_receiver.sv``)
+     - Gray
+     - ``rgmii_rxc``
+     - ``ethernet_clk``
+     - ``host.rgmii_receiver.write_gray*``
+   * - receive buffer handshake (``host.rgmii_receiver.clear_seen*``, ``host.rgmii_receiver.hold_seen*``, ``host.rgmii_receiver.running_seen*``)
+     - bit
+     - ``ethernet_clk``, ``rgmii_rxc``
+     - ``rgmii_rxc``, ``ethernet_clk``
+     - ``host.rgmii_receiver.read_clear``, ``host.rgmii_receiver.write_hold``, ``host.rgmii_receiver.write_running``
+   * - host handshake (``crossing.request_sync*``, ``crossing.acknowledge_sync*``, ``crossing.need_sync*``, ``crossing.reset_sync*``, ``crossing.array_reset_sync*``)
+     - bit
+     - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - ``crossing.request``, ``crossing.acknowledge``, ``crossing.need``, ``crossing.ethernet_reset``, ``crossing.array_reset_held``
+   * - JTAG request word (``*``)
+     - held
+     - ``jtag_bridge.jtag_clock``
+     - ``array_clk``
+     - ``jtag_bridge.request_write``, ``jtag_bridge.request_address*``, ``jtag_bridge.request_data*``
+   * - host FIFO pointers (``host_crossing.sv``)
+     - Gray
+     - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - ``host_crossing.sv``
+   * - bus synchronizer handshake (``*.request_synchronizer.stage*``, ``*.acknowledge_synchronizer.stage*``)
+     - bit
+     - ``ethernet_clk``, ``array_clk``
+     - ``array_clk``, ``ethernet_clk``
+     - ``*.request``, ``*.acknowledge``
+   * - JTAG request toggle (``jtag_bridge.request_sync*``)
+     - bit
+     - ``jtag_bridge.jtag_clock``
+     - ``array_clk``
+     - ``jtag_bridge.request_toggle``
+   * - JTAG acknowledge toggle (``jtag_bridge.acknowledge_sync*``)
+     - bit
+     - ``array_clk``
+     - ``jtag_bridge.jtag_clock``
+     - ``jtag_bridge.acknowledge_toggle``
+   * - converter lock (``*.crossing.locked_synchronizer.stage*``, ``*.crossing.lock_steady_synchronizer.stage*``)
+     - bit
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``
+     - any
+   * - bit clock toggle (``*.supervisor.toggle_synchronizer.stage*``)
+     - bit
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``
+     - any
+   * - pattern request (``control.pattern_synchronizer.stage*``)
+     - bit
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``
+     - any
+   * - pattern active (``*.port.pattern_synchronizer.stage*``)
+     - bit
+     - ``array_clk``
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - any
+   * - underrun toggle (``framer.underrun_sync.stage*``)
+     - bit
+     - ``output_clk``
+     - ``array_clk``
+     - any
+   * - array reset level (``power.reset_synchronizer.stage*``, ``snapshot.reset_synchronizer.stage*``)
+     - bit
+     - ``array_clk``
+     - ``array_clk``
+     - ``array_reset_synchronizer.stage*``
+
+The host FIFO pointers and the receive buffer write pointer are held at zero
+outside Run by a synchronous clear of their first stages. In the synthesized
+netlist of commit aead35c an AND with the clear stands in front of each of
+these 55 first stages, so they fail the rule above.
+
+The crossing check runs in the place and route flow of every seed after the
+crossing extraction and fails the seed's run when any of its parts fails. It
+reads this document, the synthesized netlist and the extraction's list of
+routed minimums and maximums.
 
 Resets
 ------

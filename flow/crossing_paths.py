@@ -11,6 +11,9 @@ CLOCK_OUTPUTS = ("CDIVX", "ECLKO", "CLKO", "CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
 COLUMNS = ["kind", "source_clock", "source_edge", "destination_clock", "destination_edge",
            "launch", "launch_port", "launch_names", "capture", "capture_port", "capture_names",
            "clock_to_output_ns", "logic_ns", "routing_ns", "setup_ns", "delay_ns", "nets"]
+EXTREME_COLUMNS = ["kind", "source_clock", "source_edge", "destination_clock", "destination_edge",
+                   "launch", "launch_port", "launch_names", "capture", "capture_port", "capture_names",
+                   "minimum_ns", "maximum_ns", "hold_ns", "setup_ns"]
 
 
 class NetlistError(Exception):
@@ -40,6 +43,13 @@ def worst(triples):
     return max(values)
 
 
+def best(triples):
+    values = []
+    for triple in triples:
+        values.extend(float(value) for value in triple.split(":") if value)
+    return min(values)
+
+
 def read_sdf(path):
     interconnect = {}
     arcs = collections.defaultdict(list)
@@ -55,7 +65,7 @@ def read_sdf(path):
                 if not match:
                     raise NetlistError(f"{path}:{number}: unparsed line '{line}'")
                 source, sink = split_pin(match.group(1)), split_pin(match.group(2))
-                interconnect[(source, sink)] = worst(match.group(3, 4))
+                interconnect[(source, sink)] = (best(match.group(3, 4)), worst(match.group(3, 4)))
             elif line.startswith("(INSTANCE"):
                 match = re.match(r"^\(INSTANCE ?(.*)\)$", line)
                 instance = unescape(match.group(1))
@@ -64,19 +74,21 @@ def read_sdf(path):
                 match = re.match(r"^\(IOPATH (\w+) (\w+) \(([\d.:]+)\) \(([\d.:]+)\)\)$", line)
                 if not match:
                     raise NetlistError(f"{path}:{number}: unparsed line '{line}'")
-                arcs[instance].append((match.group(1), match.group(2), worst(match.group(3, 4))))
+                arcs[instance].append((match.group(1), match.group(2),
+                                       best(match.group(3, 4)), worst(match.group(3, 4))))
             elif line.startswith("(SETUPHOLD "):
                 match = re.match(r"^\(SETUPHOLD \((?:posedge|negedge) (\w+)\) \((posedge|negedge) (\w+)\) "
                                  r"\(([\d.:]+)\) \(([\d.:]+)\)\)$", line)
                 if not match:
                     raise NetlistError(f"{path}:{number}: unparsed line '{line}'")
                 data, edge, clock = match.group(1, 2, 3)
-                setup = worst([match.group(4)])
+                setup, hold = worst([match.group(4)]), worst([match.group(5)])
                 previous = checks[instance].get(data)
                 if previous and (previous[0], previous[1]) != (clock, edge):
                     raise NetlistError(f"{instance}.{data} is checked against two clocks")
-                if not previous or setup > previous[2]:
-                    checks[instance][data] = (clock, edge, setup)
+                if previous:
+                    setup, hold = max(setup, previous[2]), max(hold, previous[3])
+                checks[instance][data] = (clock, edge, setup, hold)
             elif line.startswith(("(SETUP ", "(HOLD ", "(RECOVERY", "(REMOVAL", "(WIDTH", "(PERIOD")):
                 raise NetlistError(f"{path}:{number}: timing check not handled '{line}'")
     if not interconnect or line != ")":
@@ -155,8 +167,9 @@ class Design:
         for cell, cell_arcs in arcs.items():
             if cell not in cells:
                 raise NetlistError(f"sdf instance {cell} is not in the routed netlist")
-            clocks = CLOCK_PORTS | {clock for clock, _, _ in checks[cell].values()}
-            for start, end, delay in cell_arcs:
+            clocks = CLOCK_PORTS | {check[0] for check in checks[cell].values()}
+            for start, end, shortest, longest in cell_arcs:
+                delay = (shortest, longest)
                 if start in clocks:
                     self.launches.append(((cell, end), start, delay))
                 else:
@@ -170,7 +183,7 @@ class Design:
             clock_nets.add(self.net(cell, port))
             timed.add((cell, port))
         for cell, checks in self.checks.items():
-            for clock, _, _ in checks.values():
+            for clock, *_ in checks.values():
                 clock_nets.add(self.net(cell, clock))
                 timed.add((cell, clock))
         clock_nets.discard(None)
@@ -179,7 +192,7 @@ class Design:
                 continue
             for port, direction in cell.get("port_directions", {}).items():
                 if direction == "input" and self.net(name, port) in clock_nets and (name, port) not in timed:
-                    if not any(start == port for start, _, _ in self.arcs.get(name, [])):
+                    if not any(arc[0] == port for arc in self.arcs.get(name, [])):
                         raise NetlistError(f"{name}.{port} takes a clock but has no timing arc in the sdf")
 
     def net(self, cell, port):
@@ -195,7 +208,7 @@ class Design:
         return clock_name(net)
 
     def edge(self, cell, port):
-        for clock, edge, _ in self.checks[cell].values():
+        for clock, edge, *_ in self.checks[cell].values():
             if clock == port:
                 return edge
         inverted = self.cells[cell]["parameters"].get(port + "MUX", port) == "INV"
@@ -208,8 +221,8 @@ class Design:
     def captures(self):
         result = {}
         for cell, checks in self.checks.items():
-            for data, (clock, edge, setup) in checks.items():
-                result[(cell, data)] = ("path", self.clock(cell, clock), edge, setup)
+            for data, (clock, edge, setup, hold) in checks.items():
+                result[(cell, data)] = ("path", self.clock(cell, clock), edge, setup, hold)
         for sink in self.fanin:
             cell, port = sink
             kind = self.cells[cell]["type"]
@@ -220,13 +233,13 @@ class Design:
             driven = [self.net(cell, output) for output in CLOCK_OUTPUTS if self.net(cell, output)]
             if not driven:
                 raise NetlistError(f"{cell} drives no clock")
-            result[sink] = ("untimed", clock_name(driven[0]), "-", 0.0)
+            result[sink] = ("untimed", clock_name(driven[0]), "-", 0.0, 0.0)
         return result
 
     def reach(self, captures):
         reached = collections.defaultdict(set)
         work = collections.deque()
-        for pin, (_, clock, _, _) in captures.items():
+        for pin, (_, clock, *_) in captures.items():
             reached[pin].add(clock)
             work.append(pin)
         while work:
@@ -270,16 +283,18 @@ class Design:
                 order.append(pin)
                 stack.pop()
         arrival = {start: (0.0, 0.0, None, None)}
+        earliest = {start: 0.0}
         for pin in reversed(order):
             if pin not in arrival:
                 continue
             routing, logic, _, _ = arrival[pin]
-            for child, delay, kind in self.successors(pin):
+            for child, (shortest, delay), kind in self.successors(pin):
                 if child not in state:
                     continue
                 candidate = (routing + delay, logic) if kind == "routing" else (routing, logic + delay)
                 if child not in arrival or sum(candidate) > sum(arrival[child][:2]):
                     arrival[child] = (candidate[0], candidate[1], pin, kind)
+                earliest[child] = min(earliest.get(child, float("inf")), earliest[pin] + shortest)
         result = []
         for pin, (routing, logic, _, _) in arrival.items():
             if pin in captures and captures[pin][1] != clock:
@@ -290,7 +305,7 @@ class Design:
                     if kind == "routing":
                         nets.append(self.net(*previous) or "?")
                     cursor = previous
-                result.append((pin, routing, logic, list(reversed(nets))))
+                result.append((pin, routing, logic, earliest[pin], list(reversed(nets))))
         return result
 
     def memories(self, reached):
@@ -315,6 +330,7 @@ def main():
     parser.add_argument("--routed", required=True, help="routed netlist written by nextpnr")
     parser.add_argument("--sdf", required=True, help="delays written by nextpnr for the same routing")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--extremes", help="also write each path's routed minimum and maximum here")
     args = parser.parse_args()
 
     try:
@@ -329,14 +345,19 @@ def main():
         captures = design.captures()
         reached = design.reach(captures)
         rows = []
-        for (cell, port), clock_port, clock_to_output in design.launches:
+        extremes = []
+        for (cell, port), clock_port, (fastest_output, clock_to_output) in design.launches:
             clock = design.clock(cell, clock_port)
             if not reached.get((cell, port), set()) - {clock}:
                 continue
             edge = design.edge(cell, clock_port)
-            for sink, routing, logic, nets in design.trace((cell, port), clock, reached, captures):
-                kind, target, target_edge, setup = captures[sink]
+            for sink, routing, logic, earliest, nets in design.trace((cell, port), clock, reached, captures):
+                kind, target, target_edge, setup, hold = captures[sink]
                 total = clock_to_output + logic + routing + setup
+                extremes.append([kind, clock, edge, target, target_edge, cell, port, design.label(cell),
+                                 sink[0], sink[1], design.label(sink[0]),
+                                 f"{(fastest_output + earliest) / 1000:.3f}", f"{total / 1000:.3f}",
+                                 f"{hold / 1000:.3f}", f"{setup / 1000:.3f}"])
                 rows.append([kind, clock, edge, target, target_edge, cell, port, design.label(cell),
                              sink[0], sink[1], design.label(sink[0]),
                              f"{clock_to_output / 1000:.3f}", f"{logic / 1000:.3f}", f"{routing / 1000:.3f}",
@@ -356,6 +377,20 @@ def main():
         for row in rows:
             handle.write("\t".join(row) + "\n")
     print(f"crossing_paths: {len(rows)} crossing paths written to {args.output}")
+
+    if args.extremes:
+        spread = sum(1 for delay in interconnect.values() if delay[0] != delay[1])
+        spread += sum(1 for cell_arcs in arcs.values() for arc in cell_arcs if arc[2] != arc[3])
+        total = len(interconnect) + sum(len(cell_arcs) for cell_arcs in arcs.values())
+        extremes.sort(key=lambda row: (row[0], row[1], row[3], row[8], row[9], row[5]))
+        with open(args.extremes, "w") as handle:
+            handle.write("# generated by flow/crossing_paths.py from the routed netlist and its sdf\n")
+            handle.write(f"# sdf delays with a minimum below the maximum: {spread} of {total}\n")
+            handle.write("\t".join(EXTREME_COLUMNS) + "\n")
+            for row in extremes:
+                handle.write("\t".join(row) + "\n")
+        print(f"crossing_paths: minimum and maximum of {len(extremes)} paths written to {args.extremes}, "
+              f"{spread} of {total} sdf delays have a minimum below the maximum")
     return 0
 
 

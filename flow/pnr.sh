@@ -30,9 +30,16 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
 pnr_status=$?
 
 # crossing paths of the routed design; a stale table must not survive a failed run
-rm -f "$build/crossings.tsv"
+rm -f "$build/crossings.tsv" "$build/crossing_extremes.tsv"
 python3 "$root/flow/crossing_paths.py" --netlist "$build/ussuri_bf.json" \
-  --routed "$build/routed.json" --sdf "$build/routed.sdf" --output "$build/crossings.tsv"
+  --routed "$build/routed.json" --sdf "$build/routed.sdf" --output "$build/crossings.tsv" \
+  --extremes "$build/crossing_extremes.tsv"
+
+# minimum delays, dual-clock memories and synchronizer inputs
+python3 "$root/flow/crossing_check.py" --clock-plan "$root/doc/clock_reset.rst" \
+  --netlist "$build/ussuri_bf.json" --extremes "$build/crossing_extremes.tsv" > "$build/crossing_check.txt"
+crossing_status=$?
+cat "$build/crossing_check.txt"
 
 # the excerpt is written for failed runs too
 python3 "$root/scripts/timing_report.py" --log "$build/pnr.log" \
@@ -45,8 +52,8 @@ if [ -f "$build/routed.json" ]; then
   python3 "$root/scripts/placement_png.py" "$build/routed.json" "$build/placement.png" || report_status=1
 fi
 
-if [ $pnr_status -ne 0 ] || [ $report_status -ne 0 ]; then
-  echo "pnr: nextpnr status $pnr_status, timing report status $report_status" >&2
+if [ $pnr_status -ne 0 ] || [ $report_status -ne 0 ] || [ $crossing_status -ne 0 ]; then
+  echo "pnr: nextpnr status $pnr_status, timing report status $report_status, crossing check status $crossing_status" >&2
   exit 1
 fi
 
