@@ -834,8 +834,8 @@ another domain and, except for a held word, must feed only its own second
 stage. The bits of one source register that one clock takes form a group. A
 group of class bit must be one bit wide. A Gray group must come from the
 register that the Source column names, and the Gray encoding is taken from
-this list, because the netlist does not show it (each named register is
-assigned ``n ^ (n >> 1)`` of its count in the RTL). A held word is stable
+this list, because the netlist does not show it. Each named register is
+assigned ``n ^ (n >> 1)`` of a count that steps by one, as read in the RTL. A held word is stable
 from before its toggle until the receiving side has taken it, under the
 handshake of its row in the pair table, so its capture flops may carry an
 enable of their own domain.
