@@ -51,6 +51,12 @@ maximum on 431,649 of its 488,807 delays, so the minimums are real figures.
      - not checked
      - 196 first stages in 59 groups, 141 pass and 55 fail (below)
 
+The new lines of ``flow/pnr.sh`` were then run once with a stand-in
+``nextpnr-ecp5`` that exits at once, on links to this run's files. The script
+ended with ``pnr: nextpnr status 0, timing report status 0, crossing check
+status 1``, exit status 1 and no bitstream, so the check now fails a seed's
+run.
+
 Failing first stages
 --------------------
 
