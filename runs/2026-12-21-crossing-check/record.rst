@@ -80,6 +80,13 @@ count outside Run, which must then be held against the clearing order of the
 Protocol models document (section Bank activation pipeline) before it lands.
 Until then every seed's place and route run fails on this check.
 
+That change was tried in a scratch copy of the RTL outside the repository
+(each first stage loads its pointer in every branch, and only the second
+stage is cleared). Its synthesized netlist passed the memory and synchronizer
+parts with all 196 first stages in 59 groups, checked against the routed
+minimums of this run. The copy was neither simulated nor model-checked and
+is not committed.
+
 Planted failures
 ----------------
 
