@@ -568,6 +568,47 @@ Requests that meet
    * - host command dropped by a reset after some of its operations
      - the retransmission performs the rest, each operation once (Host command
        protocol, section Side effects)
+   * - host access and JTAG access in the same cycle
+     - the JTAG access is granted and the host access waits for the next cycle
+       with ``register_ready`` high; each access is atomic, and the order of
+       the accesses of a host command and a JTAG sequence is otherwise free
+   * - EVENTS write that clears a bit, and the event of that bit in the same
+       cycle
+     - the event wins and the bit stays set
+   * - PATTERN_ERRORS read and a pattern error of that element in the same
+       cycle
+     - the read returns the count before the error, and the count restarts at
+       1
+   * - event on a counter at its full value
+     - the counter stays at its full value
+   * - new arm while a capture is armed or storing
+     - the capture in progress is abandoned and the new arm takes effect
+       (Specification, section Snapshot buffer)
+   * - JTAG request while the array domain is in reset
+     - not issued, reported done and refused (JTAG register bridge, section
+       Handshake and resets)
+   * - array reset between a JTAG read request and its data
+     - reported done and refused, with zero read data
+   * - array reset while a converter SPI transfer is on the bus
+     - the transfer ends as usual; the SPI engine is reset only at power-on
+   * - capture reset or bit clock loss while a training write is due or on
+       the bus
+     - a transfer on the bus ends as usual; the pattern is then taken as ended
+       and the shadow value is written back (section Register map, converter
+       SPI paragraph)
+   * - output reset while a slot is being sent
+     - the slot is cut; the link restarts at the next slot with the same
+       latency, and every slot not sent while the epoch was set is counted in
+       FRAMES_LOST
+   * - Ethernet reset while a response frame is being sent
+     - the frame is cut at the pins and the link partner drops it for its FCS;
+       the host retransmits the request (Host command protocol, section Side
+       effects)
+   * - RGMII receive reset while a frame arrives
+     - a frame already started at the buffer output is closed with an error
+       and counted as dropped; a frame none of whose bytes had left the buffer
+       is discarded without a count (Clock and reset plan, section Reset as a
+       unit)
 
 Host port
 ---------
