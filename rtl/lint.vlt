@@ -4,6 +4,10 @@
 // must see it through a synchronizer before it lets the reset go
 lint_off -rule SYNCASYNCNET -file "*rtl/ussuri_bf_top.sv" -match "*'ussuri_bf_top.ethernet_reset'*"
 
+// the snapshot buffer and the power monitor keep state through an array
+// reset, so they take the reset as data through a synchronizer
+lint_off -rule SYNCASYNCNET -file "*rtl/ussuri_bf_top.sv" -match "*'ussuri_bf_top.array_reset'*"
+
 // both beams carry the same schedule, so the framer reads beam 0's copy
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_subband'*"
