@@ -3,7 +3,7 @@ RTL := $(shell cat rtl/files.f)
 ECP5_MODELS := $(wildcard sim/ecp5/*.v)
 SEED ?= $(shell cat flow/seed)
 
-.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci synth pack pnr pnr-seeds ooc model release ci clean
+.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci coverage synth pack pnr pnr-seeds ooc model release ci clean
 
 all: lint refmodel sim-ci synth pack
 
@@ -36,6 +36,14 @@ sim:
 sim-ci:
 	python3 scripts/run_case.py --ci
 
+# line coverage of the RTL over every top-level case; the report fails on a failed case as well as on the bar
+COVERAGE_BAR ?= 90
+
+coverage:
+	mkdir -p $(BUILD)/coverage
+	python3 scripts/run_case.py --coverage --all --jobs 3 --build-jobs 3 > $(BUILD)/coverage/cases.log 2>&1; \
+	python3 scripts/coverage_report.py --log $(BUILD)/coverage/cases.log --bar $(COVERAGE_BAR)
+
 # implementation
 synth:
 	BUILD=$(BUILD)/flow flow/synth.sh
@@ -67,7 +75,7 @@ ooc:
 	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133
 
 # every result from the committed files
-release: lint refmodel sim ooc pnr-seeds model
+release: lint refmodel sim coverage ooc pnr-seeds model
 
 # protocol models
 model:

@@ -22,6 +22,7 @@ import host_traffic  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 BUILD = ROOT / "build" / "sim"
+COVERAGE = ROOT / "build" / "coverage"
 
 # register map
 IDENTITY = 0x000
@@ -441,11 +442,12 @@ def generate(case, name, directory):
                                                          capture_settings=capture_log), indent=1))
 
 
-def build(jobs):
+def build(jobs, coverage=False):
     started = time.time()
-    result = subprocess.run(["make", "-C", str(ROOT / "tb"), "top", f"JOBS={jobs}"], capture_output=True, text=True)
+    target = "top-coverage" if coverage else "top"
+    result = subprocess.run(["make", "-C", str(ROOT / "tb"), target, f"JOBS={jobs}"], capture_output=True, text=True)
     elapsed = time.time() - started
-    log = BUILD / "top" / "build.log"
+    log = (COVERAGE if coverage else BUILD) / "top" / "build.log"
     log.parent.mkdir(parents=True, exist_ok=True)
     log.write_text(result.stdout + result.stderr)
     return result.returncode == 0, elapsed, log
@@ -503,7 +505,7 @@ def run_one(path, binary, args):
     """Generate, simulate and check one case. Returns (name, lines of check results, seconds)."""
     name = path.stem
     case = json.loads(path.read_text())
-    directory = BUILD / "cases" / name
+    directory = (COVERAGE if args.coverage else BUILD) / "cases" / name
     results = []
     started = time.time()
     try:
@@ -513,6 +515,9 @@ def run_one(path, binary, args):
     command = [str(binary), f"+case_dir={directory}"]
     if case.get("late_match"):
         command.append(f"+late_match={case['late_match']}")
+    if args.coverage:
+        (directory / "coverage.dat").unlink(missing_ok=True)
+        command.append(f"+verilator+coverage+file+{directory / 'coverage.dat'}")
     timeout = case.get("timeout_s", args.timeout)
     simulated = time.time()
     # the host runs beside the simulation, in lock-step through the PHY model's pipes
@@ -581,6 +586,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="cases run side by side")
     parser.add_argument("--build-jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--coverage", action="store_true",
+                        help="run the line coverage build, each case writing coverage.dat in build/coverage/cases")
     args = parser.parse_args()
 
     paths = []
@@ -620,9 +627,9 @@ def main():
         passed = sum(1 for verdict, _ in results if verdict == "PASS")
         print(f"{passed} passed, {len(results) - passed} failed")
         return 0 if passed == len(results) else 1
-    binary = BUILD / "top" / "Vtb_top"
+    binary = (COVERAGE if args.coverage else BUILD) / "top" / "Vtb_top"
     if not args.no_build:
-        ok, seconds, log = build(args.build_jobs)
+        ok, seconds, log = build(args.build_jobs, args.coverage)
         results.append(("PASS" if ok else "FAIL", f"testbench build ({seconds:.0f} s, log {log})"))
         print(f"{results[-1][0]} {results[-1][1]}", flush=True)
         if not ok:
@@ -641,7 +648,7 @@ def main():
     # the output time after the reference edge is a constant of the image
     figures = {}
     for path in paths:
-        figure_file = BUILD / "cases" / path.stem / "figures.json"
+        figure_file = (COVERAGE if args.coverage else BUILD) / "cases" / path.stem / "figures.json"
         if figure_file.exists():
             values = json.loads(figure_file.read_text()).get("output_after_reference_ps")
             if values:

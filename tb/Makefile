@@ -2,7 +2,7 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator spi-model top phy-loopback clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator spi-model top top-coverage phy-loopback clean
 
 all: ecp5 spi-model top
 
@@ -50,6 +50,18 @@ $(BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/rgmii_phy_model.sv top/converter_
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module tb_top \
 	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) $(HOST_DEFINES) -Mdir $(BUILD)/top $(TOP_MODELS) $(RTL) \
 	  top/rgmii_phy_model.sv top/converter_spi_model.sv top/tb_top.sv
+
+# top-level testbench with line coverage of the RTL only
+COVERAGE_BUILD ?= $(ROOT)/build/coverage
+
+top-coverage: $(COVERAGE_BUILD)/top/Vtb_top
+
+$(COVERAGE_BUILD)/top/Vtb_top: $(TOP_MODELS) $(RTL) top/rgmii_phy_model.sv top/converter_spi_model.sv top/tb_top.sv \
+  top/coverage.vlt
+	mkdir -p $(COVERAGE_BUILD)/top
+	verilator --binary --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module tb_top \
+	  +define+TB_REGISTER_PATH=$(REGISTER_PATH) $(HOST_DEFINES) -Mdir $(COVERAGE_BUILD)/top top/coverage.vlt \
+	  $(TOP_MODELS) $(RTL) top/rgmii_phy_model.sv top/converter_spi_model.sv top/tb_top.sv
 
 # the PHY model with its two directions joined
 phy-loopback: $(BUILD)/loopback/Vrgmii_phy_loopback
