@@ -24,7 +24,9 @@ def rtl_files():
 
 
 def read_exclusions(path, problems):
-    """Exclusions as (file, line text, reason); a line is matched by its text, not its number."""
+    """Exclusions as (file, line texts, reason, list line). A rule is matched by text, not by line number: its
+    text is one source line, or consecutive lines joined by \\n, white space collapsed. A rule whose first line
+    opens a function or task covers it through its end."""
     exclusions = []
     if not path.exists():
         problems.append(f"exclusion list {path} is missing")
@@ -32,11 +34,15 @@ def read_exclusions(path, problems):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
-        fields = [field.strip() for field in line.split("|")]
+        # the line text may itself hold a bar, so the file is cut at the first separator and the reason at the last
+        fields = line.split(" | ", 1)
+        fields = [fields[0]] + fields[1].rsplit(" | ", 1) if len(fields) == 2 else fields
+        fields = [field.strip() for field in fields]
         if len(fields) != 3 or not all(fields):
             problems.append(f"{path.name} line {number}: needs file | line text | reason")
             continue
-        exclusions.append((fields[0], " ".join(fields[1].split()), fields[2], number))
+        texts = tuple(" ".join(part.split()) for part in fields[1].split("\\n"))
+        exclusions.append((fields[0], texts, fields[2], number))
     return exclusions
 
 
@@ -137,16 +143,30 @@ def main():
             problems.append(f"{relative}: no annotated output")
             continue
         lines = path.read_text().splitlines()[1:]
+        matches = [ANNOTATED.match(line) for line in lines]
+        texts = [" ".join((match.group(3) if match else line).split()) for match, line in zip(matches, lines)]
+        rule_of = {}
+        for file, parts, _, rule in exclusions:
+            if file != relative:
+                continue
+            for first in range(len(texts) - len(parts) + 1):
+                if tuple(texts[first:first + len(parts)]) != parts:
+                    continue
+                last = first + len(parts) - 1
+                closing = {"function": "endfunction", "task": "endtask"}.get(parts[0].split(" ")[0])
+                if closing:
+                    last = next((index for index in range(first, len(texts)) if texts[index].startswith(closing)),
+                                len(texts) - 1)
+                for index in range(first, last + 1):
+                    rule_of.setdefault(index, rule)
         counted = covered = partial = excluded = 0
-        for number, line in enumerate(lines, 1):
-            match = ANNOTATED.match(line)
+        for index, (match, text) in enumerate(zip(matches, texts)):
+            number = index + 1
             if not match:
                 continue
-            text = " ".join(match.group(3).split())
             reached = match.group(1) != "%"
-            rule = next((e for e in exclusions if e[0] == relative and e[1] == text), None)
-            if rule is not None:
-                used[rule[3]] += 1
+            if index in rule_of:
+                used[rule_of[index]] += 1
                 if reached:
                     problems.append(f"{relative}:{number}: excluded line was reached ({text[:80]})")
                 excluded += 1
@@ -158,9 +178,10 @@ def main():
             else:
                 uncovered.append(f"{relative}:{number}: {text}")
         rows.append((relative, counted, covered, partial, excluded))
-    for file, text, reason, number in exclusions:
+    for file, parts, reason, number in exclusions:
         if not used[number]:
-            problems.append(f"{args.exclusions.name} line {number}: matches no annotated line of {file} ({text[:60]})")
+            problems.append(f"{args.exclusions.name} line {number}: matches no annotated line of {file} "
+                            f"({parts[0][:60]})")
     if set(path.name for path in (ROOT / "rtl").glob("*.sv")) - set(source.name for source in rtl_files()):
         problems.append("a file in rtl/ is not in rtl/files.f, so it is not in the coverage build")
 
