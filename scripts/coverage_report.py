@@ -83,6 +83,9 @@ def main():
     parser.add_argument("--bar", type=float, default=90.0, help="total line coverage required, in percent")
     parser.add_argument("--output", type=pathlib.Path, default=COVERAGE)
     args = parser.parse_args()
+    # annotation runs in tb/, where the testbench was built
+    for name in ("data", "log", "exclusions", "output"):
+        setattr(args, name, getattr(args, name).resolve())
 
     problems = []
     names = sorted(path.stem for path in CASES.glob("*.json"))
