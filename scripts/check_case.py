@@ -222,6 +222,9 @@ def parse_events(path):
             events[kind].append(("AB".index(items[1]), int(items[2]), int(items[3])))
         elif kind == "test_pattern":
             events[kind].append((int(items[1]), int(items[2]), int(items[3])))
+        elif kind == "jtag":
+            events.setdefault(kind, []).append((int(items[1]), int(items[2]), items[3], int(items[4], 16),
+                                                int(items[5], 16), int(items[6], 16), int(items[7])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count"):
             events[kind] = items[1:]
     return events
@@ -346,6 +349,7 @@ class Checker:
         self.check_offset_refusal()
         self.check_resets()
         self.check_counters()
+        self.check_jtag()
         if self.host:
             import check_host
             check_host.check(self)
@@ -1431,6 +1435,26 @@ class Checker:
         self.report.info(f"{self.name}: FRAMES_LOST {final[FRAMES_LOST]}, {missing} timestamps missing at the output")
         self.check(final[FRAMES_LOST] is not None and final[FRAMES_LOST] >= missing,
                    f"FRAMES_LOST ({final[FRAMES_LOST]}) covers the frames missing at the output ({missing})")
+
+
+    # accesses through the JTAG tap, in the order of the case's events
+    def check_jtag(self):
+        planned = [event for event in self.case.get("events", []) if event["op"] == "jtag"]
+        done = self.events.get("jtag", [])
+        if not planned and not done:
+            return
+        self.check(len(done) == len(planned), f"every JTAG access ran ({len(done)} of {len(planned)})")
+        for event, (start_ps, end_ps, kind, address, data, result, polls) in zip(planned, done):
+            finished = result >> 35 & 1
+            read_data = result >> 3 & 0xFFFFFFFF
+            flags = result & 0x7
+            label = f"JTAG {'write' if event.get('write') else 'read'} of {address:#05x} at {start_ps / 1e6:.3f} us"
+            if event.get("write"):
+                self.check(finished and flags == 0 and kind == "W" and data == event["data"],
+                           f"{label} done, not refused or ignored (result {result:#011x}, {polls} polls)")
+            else:
+                self.check(finished and flags == 0 and kind == "R" and read_data == event["expect"],
+                           f"{label} returns {event['expect']:#x} (read {read_data:#x}, flags {flags}, {polls} polls)")
 
 
 def main():

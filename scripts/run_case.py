@@ -61,6 +61,7 @@ OP_LATE = 4
 OP_MARK = 5
 OP_WAIT_RESET = 6
 OP_BOARD_RESET = 7
+OP_JTAG = 8
 
 # converter flags per sample
 FLAG_DCO_STOP = 1
@@ -415,6 +416,10 @@ def generate(case, name, directory):
         elif op == "converter_reset":
             script.write(at, CONVERTER_RESET, event["value"])
             script.read(at, CONVERTER_RESET)
+        elif op == "jtag":
+            # an ER1 access through the JTAG tap; the checker compares a read with the event's "expect"
+            write = bool(event.get("write", False))
+            script.add(at, OP_JTAG, int(write) << 16 | event["address"] & 0xFFFF, event.get("data", 0) if write else 0)
 
     # files
     (directory / "script.txt").write_text(script.text())

@@ -9,6 +9,11 @@
 `define TB_REGISTER_PATH dut
 `endif
 
+// tap of the JTAG register bridge
+`ifndef TB_JTAG_TAP
+`define TB_JTAG_TAP dut.jtag_bridge.tap
+`endif
+
 module tb_top;
   import ecp5_sim::*;
 
@@ -26,6 +31,7 @@ module tb_top;
   localparam int OP_MARK = 5;
   localparam int OP_WAIT_RESET = 6;
   localparam int OP_BOARD_RESET = 7;
+  localparam int OP_JTAG = 8;
 
   string case_dir;
   integer events_file;
@@ -363,6 +369,79 @@ module tb_top;
     end
   endtask
 
+  // jtag pins at 25 MHz; tms and tdi change after the falling edge, tdo is taken before the rising edge
+  localparam real TCK_HALF_PS = 20000.0;
+  logic jtag_tck = 1'b0;
+  logic jtag_tms = 1'b1;
+  logic jtag_tdi = 1'b1;
+  bit jtag_driven = 1'b0;
+
+  task automatic jtag_cycle(input bit tms_value, input bit tdi_value, output logic tdo_value);
+    jtag_tms = tms_value;
+    jtag_tdi = tdi_value;
+    #(TCK_HALF_PS);
+    tdo_value = `TB_JTAG_TAP.TDO;
+    jtag_tck = 1'b1;
+    #(TCK_HALF_PS);
+    jtag_tck = 1'b0;
+  endtask
+
+  task automatic jtag_tms_cycles(input logic [7:0] pattern, input int count);
+    logic unused;
+    for (int i = 0; i < count; i++)
+      jtag_cycle(pattern[i], 1'b1, unused);
+  endtask
+
+  // scans start and end in Run-Test/Idle, least significant bit first
+  task automatic jtag_scan(input bit instruction, input logic [63:0] data_in, input int length,
+                           output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    jtag_tms_cycles(instruction ? 8'b0011 : 8'b001, instruction ? 4 : 3);
+    for (int i = 0; i < length; i++) begin
+      jtag_cycle(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    jtag_tms_cycles(8'b01, 2);
+  endtask
+
+  // one access through ER1: the testbench's hold on the bridge outputs is released, so the bridge drives the
+  // register arbiter itself; the result {done, read data, in flight, ignored, refused} is polled until done
+  task automatic jtag_access(input logic [31:0] first, input logic [31:0] second);
+    logic [63:0] shifted;
+    int polls;
+    real started;
+    started = $realtime;
+    if (!jtag_driven) begin
+      force `TB_JTAG_TAP.TCK = jtag_tck;
+      force `TB_JTAG_TAP.TMS = jtag_tms;
+      force `TB_JTAG_TAP.TDI = jtag_tdi;
+      jtag_driven = 1'b1;
+      jtag_tms_cycles(8'b011111, 6);
+    end
+    release `TB_REGISTER_PATH.register_request;
+    release `TB_REGISTER_PATH.register_write;
+    release `TB_REGISTER_PATH.register_address;
+    release `TB_REGISTER_PATH.register_write_data;
+    jtag_scan(1'b1, 64'h32, 8, shifted);
+    jtag_scan(1'b0, {14'd0, 1'b1, first[16], first[15:0], second}, 50, shifted);
+    polls = 0;
+    do begin
+      jtag_tms_cycles(8'h00, 8);
+      jtag_scan(1'b0, 64'd0, 50, shifted);
+      polls++;
+    end while (shifted[35] !== 1'b1 && polls < 20);
+    @(posedge array_clk);
+    #1;
+    force `TB_REGISTER_PATH.register_request = 1'b0;
+    force `TB_REGISTER_PATH.register_write = 1'b0;
+    force `TB_REGISTER_PATH.register_address = 16'b0;
+    force `TB_REGISTER_PATH.register_write_data = 32'b0;
+    access_end_ps = -1.0;
+    $fdisplay(events_file, "jtag %0d %0d %s %h %h %h %0d", longint'(started), $realtime, first[16] ? "W" : "R",
+              first[15:0], second, shifted[35:0], polls);
+  endtask
+
   // the case script and the host's groups share the register port; each holds it for a group of lines
   localparam int OWNER_NONE = 0;
   localparam int OWNER_SCRIPT = 1;
@@ -395,6 +474,7 @@ module tb_top;
         board_reset_n = 1'b1;
         $fdisplay(events_file, "board_reset_release %0d", $realtime);
       end
+      OP_JTAG: jtag_access(first, second);
       OP_WAIT_RESET: begin
         int waited;
         waited = 0;
