@@ -30,7 +30,7 @@ def request_time_ps(words):
 
 
 # counter index of each dropped frame kind in HOST_COUNTERS
-COUNTER_OF = {"fcs": 1, "runt": 2, "destination": 4, "ip_checksum": 5, "port": 6}
+COUNTER_OF = {"fcs": 1, "runt": 2, "destination": 4, "ip_checksum": 5, "port": 6, "magic": 7, "short": 7}
 COUNTER_NAMES = ["good", "bad FCS", "runt", "too long or full", "wrong destination", "bad IPv4 header",
                  "wrong protocol or port", "bad UDP"]
 # outcome of each command protocol counterexample on a correct port: the active bank at the end, and the
@@ -335,6 +335,10 @@ class HostChecker:
                 if fields["result"] != result:
                     wrong.append((entry["label"], entry["sequence"], f"result {fields['result']}, expected {result}"))
                     continue
+                if result == host.BAD_REQUEST:
+                    if fields["count"]:
+                        wrong.append((entry["label"], entry["sequence"], f"{fields['count']} words in a bad request"))
+                    continue
                 if entry["opcode"] in (host.READ, host.SNAPSHOT_READ, host.POWER_READ) and \
                         fields["count"] != entry["count"]:
                     wrong.append((entry["label"], entry["sequence"], f"{fields['count']} words for {entry['count']}"))
@@ -447,6 +451,10 @@ class HostChecker:
             return [0]
         if frame.fault and frame.fault.startswith("IPv4"):
             return [0, 5]
+        if frame.kind == "udp" and frame.udp["destination_port"] == host.COMMAND_PORT and frame.fault is None:
+            return [0, 7]
+        if frame.kind == "request" and request_fault(frame):
+            return [0, 7]
         if frame.kind not in ("request", "icmp"):
             return [0, 6]
         return [0]
@@ -686,6 +694,17 @@ def register_writes(directory, register_class):
                 if address in (host.CONTROL, host.ACTIVATE_REGISTER):
                     writes.append(register_class("W", time_ps, 0, time_ps, 0, address, word, True))
     return writes
+
+
+def request_fault(frame):
+    """A request that the port drops or answers as a bad request, by the Interface's rules."""
+    fields = frame.fields
+    opcode, count, words = fields["opcode"], fields["count"], len(frame.words)
+    if fields["magic"] != host.MAGIC or not 1 <= opcode <= 8 or count > host.MAX_WORDS:
+        return True
+    if opcode in (host.ACTIVATE, host.STATUS) and count or opcode == host.SNAPSHOT_ARM and count not in (0, 2):
+        return True
+    return words != (count if opcode in (host.WRITE, host.WEIGHTS, host.SNAPSHOT_ARM) else 0)
 
 
 def check(checker):

@@ -507,11 +507,26 @@ class Scenario:
             frame = command_frame(payload, port=COMMAND_PORT + 1)
         elif kind == "ip_checksum":
             frame = command_frame(payload, bad_ip=True)
+        elif kind == "magic":
+            frame = command_frame(struct.pack(">H", MAGIC ^ 0xFFFF) + payload[2:])
+        elif kind == "short":
+            frame = command_frame(payload[:12])
         else:
             raise ValueError(f"unknown bad frame {kind}")
         identifier = self.host.send(frame)
         self.link.run_until(self.link.now + int(step.get("quiet_us", 20.0) * MICROSECOND))
         self.host.record("bad", frame=kind, request=identifier)
+
+    def op_bad_request(self, step):
+        """A request answered with result 3. One that fails the command engine's checks leaves the port's key
+        unchanged, so the host sends its next request with the same sequence number; one that fails only the
+        executor's checks (``key_taken``) moves the key like any executed command."""
+        sequence = self.host.sequence
+        words = step.get("words", [])
+        self.host.command(step["opcode"], step.get("address", 0), words, count=step.get("count", len(words)),
+                          label=step.get("label", "bad_request"), expect=dict(result=BAD_REQUEST, words=[]))
+        if not step.get("key_taken"):
+            self.host.sequence = sequence
 
     def op_status(self, step):
         self.host.command(STATUS, label=step.get("label", "status"))
