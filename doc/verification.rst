@@ -144,8 +144,8 @@ A release runs the full-size set from a clean checkout with one make target,
 ``make release``, outside CI. Its figures and a short record of each deciding
 run are kept in ``runs/``. The make target covers the simulation, place and
 route on four seeds with the crossing check and bitstream, the out-of-context
-runs and the protocol models. The converter-side cases outside the CI set are
-listed below with the item they cover.
+runs, the protocol models and the line coverage of the RTL. The converter-side
+cases outside the CI set are listed below with the item they cover.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,12 @@ listed below with the item they cover.
        bit exact once the capture constants of the rule are pinned
    * - ``dr12_full_length``
      - the full loss budget, with the rejoin held on the second sync pulse after the loss
+   * - ``jtag_registers``
+     - register reads and writes through the JTAG tap and ER1 while frames flow, each
+       result done and not refused, reads against the written or power-on values
+   * - ``beam_saturation``
+     - a full-scale plane wave with both output shifts at 0, so beam 0 saturates in
+       every valid frame, bit exact against the model with the header's flags
 
 The host-side cases drive the host port through the PHY model and are listed
 below. The first four are in the CI set and take about four minutes of
@@ -221,8 +227,15 @@ simulation together. The others are release cases.
    * - ``host_protocol``
      - every counterexample of the command protocol model through the PHY, and a
        restarted host reusing its last sequence number
+   * - ``host_bad_requests``
+     - a datagram with another magic and one shorter than a request header, each
+       dropped and counted as a bad UDP datagram; every kind of bad request answered
+       with result 3 and no words, the key kept after a request that fails the
+       command engine's checks and moved after one that fails only the executor's
+       (register range, weight block range); the power-on host addresses and a
+       snapshot trigger index written and read back
 
-Coverage, the netlist smoke test and the
+The netlist smoke test and the
 four-state run of the top level have no target yet and are listed as open in
 the README.
 
@@ -240,8 +253,9 @@ the README.
        allow-unconstrained option
    * - clock crossings
      - every crossing is listed, synchronized and bounded in the routed delays
-   * - coverage
-     - the testbench covers at least 90% of the RTL lines
+   * - coverage (``make coverage``)
+     - the top-level cases together cover at least 90% of the counted RTL lines,
+       every case passes and every case's coverage data is present (below)
    * - netlist smoke test
      - the smoke case passes on the synthesized netlist
    * - four-state run (Icarus)
@@ -250,6 +264,72 @@ the README.
      - ecppack writes the bitstream
    * - protocol models (``make model``)
      - the Murphi models finish without a violation or deadlock
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the top-level testbench a second time with Verilator's
+line coverage (``--coverage-line``, target ``top-coverage`` of ``tb/Makefile``)
+and runs every case of ``tests/cases`` on it through ``scripts/run_case.py
+--coverage``, three at a time. Each case is checked as in ``make sim`` and
+writes its own ``coverage.dat`` in ``build/coverage/cases/NAME``. The ECP5
+models and the testbench carry no coverage points (``tb/top/coverage.vlt``), so
+only the files of ``rtl/files.f`` are counted. ``scripts/coverage_report.py``
+merges the data with ``verilator_coverage --write``, annotates the merged data
+with ``--annotate-all --annotate-min 1``, and writes the table per file and in
+total to ``build/coverage/summary.txt`` and the unreached lines to
+``build/coverage/uncovered.txt``. The unit testbenches are not run with
+coverage and add nothing to the figure.
+
+A line is counted when ``verilator_coverage`` annotates it, that is when it holds
+at least one line or branch point. It is covered when its mark is blank or
+``~`` (at least one of its points reached) and not covered when its mark is
+``%`` (none reached). A branch that is never taken leaves the lines of its own
+body marked ``%``, so a ``~`` line counts as covered and is shown in the
+partial column. Packages, declarations and lines of continuous assignment
+without a condition hold no point and are not counted. The bar is 90% of all
+counted lines together, after exclusions, and is set by ``COVERAGE_BAR``.
+
+The target fails when the total is under the bar, when a case has no coverage
+data or data older than the coverage build, when the runner's log has a
+``FAIL`` line, a line it cannot parse, a case that did not run or no closing
+``N passed, N failed`` line, when ``verilator_coverage`` is missing or fails,
+when a file of ``rtl/files.f`` with points has no annotated output or a file of
+``rtl/`` is missing from ``rtl/files.f``, and when an exclusion has no reason,
+matches no line or matches a line that was reached.
+
+Exclusions are listed in ``tests/coverage_exclusions.txt``, one per line as
+file, source text and reason, separated by a bar with a space on each side. A
+rule names its lines by their text with white space collapsed, never by number,
+so it follows the line when the file changes. Consecutive lines are joined by ``\n``, and a rule whose
+first line opens a function covers the function through ``endfunction``. Only
+lines that no simulation can reach are excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Lines excluded
+     - Reason
+   * - ``crc32_linear``: the functions ``advance`` and ``rows_of_map``
+     - constant functions, run only at elaboration to build the parameter ``ROWS``
+   * - the ``default`` arm of the state machine case in ``clock_supervisor``,
+       ``converter_port``, ``output_sequencer``, ``jtag_register_bridge``,
+       ``rgmii_receiver``, ``command_engine``, ``host_executor``, both in
+       ``host_protocol`` and both in ``host_crossing``
+     - the case lists every value of the state enumeration, so the default arm
+       is taken only by a state register that holds no enumerated value
+
+On commit 54795f5 the 38 cases cover 4,076 of the 4,202 counted lines (97.0%),
+with 48 lines excluded (``runs/2026-12-21-coverage-54795f5``). Only
+``rgmii_receiver`` stays under 90% (88.8%), because the PHY model never signals
+a receive error (RX_ER in a frame or a preamble), so the lines that handle one
+run in the MAC unit testbench only.
+
+Verilator does not count a branch of a function whose only statement is a
+``return``. The arms of ``clamp`` in ``beamformer`` and of ``status_address`` in
+``host_executor`` therefore read as unreached, although every beam sample and
+every status command runs them. They are counted as not covered.
 
 Planted faults
 --------------
