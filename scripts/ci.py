@@ -111,6 +111,7 @@ def check_definitions(root, build):
         "unit-crossing": ([sys.executable, "tb/unit/crossing/run_tests.py", "--ci"], 900, parse_sim),
         "unit-snapshot": ([sys.executable, "tb/unit/snapshot/run_tests.py", "--simulator", "verilator"], 900,
                           parse_sim),
+        "unit-mult": (["make", "--no-print-directory", "-C", "tb", "mult-model"], 300, parse_sim),
     }
 
 

@@ -2,7 +2,7 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator spi-model top phy-loopback clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model spi-model top phy-loopback clean
 
 all: ecp5 spi-model top
 
@@ -23,6 +23,22 @@ ecp5-verilator:
 	  -Mdir $(BUILD)/ecp5/verilator $(MODELS) ecp5/ecp5_selftest.sv > $(BUILD)/ecp5/verilator_build.log
 	$(BUILD)/ecp5/verilator/Vecp5_selftest | tee $(BUILD)/ecp5/verilator.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ecp5/verilator.log
+
+# multiplier model, then a copy with the sign extension of operand A dropped, which must fail
+MULT_MODEL := $(ROOT)/sim/ecp5/mult18x18d.v
+
+mult-model:
+	mkdir -p $(BUILD)/mult
+	iverilog -g2012 -o $(BUILD)/mult/selftest.vvp -s mult18x18d_tb $(MULT_MODEL) ecp5/mult18x18d_tb.sv
+	vvp -n $(BUILD)/mult/selftest.vvp | tee $(BUILD)/mult/icarus.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/mult/icarus.log
+	sed 's/{a_stage\[18\] & a_stage\[17\], a_stage\[17:0\]}/{1'"'"'b0, a_stage[17:0]}/' $(MULT_MODEL) \
+	  > $(BUILD)/mult/planted.v
+	! cmp -s $(MULT_MODEL) $(BUILD)/mult/planted.v
+	iverilog -g2012 -o $(BUILD)/mult/planted.vvp -s mult18x18d_tb $(BUILD)/mult/planted.v ecp5/mult18x18d_tb.sv
+	vvp -n $(BUILD)/mult/planted.vvp > $(BUILD)/mult/planted.log
+	grep -q '^FAIL config 0: .* random products' $(BUILD)/mult/planted.log
+	@echo "PASS planted fault (operand A taken as unsigned) fails the self-test"
 
 # converter SPI model
 spi-model:
