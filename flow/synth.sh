@@ -13,4 +13,5 @@ yosys -q -l "$build/synth.log" -p "
   read_slang -v $cells $sources --top ussuri_bf_top
   synth_ecp5 -top ussuri_bf_top -nowidelut -json $build/ussuri_bf.json
   tee -q -o $build/synth_stat.txt stat
+  write_verilog -noattr $build/ussuri_bf_netlist.v
 "

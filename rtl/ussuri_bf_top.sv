@@ -245,14 +245,16 @@ module ussuri_bf_top
   logic        register_replay;
 
   // register port masters: the JTAG bridge and the host executor
-  logic        jtag_request;
-  logic        jtag_write;
-  logic [15:0] jtag_address;
-  logic [31:0] jtag_write_data;
-  logic        jtag_ready;
-  logic        jtag_hold;
-  logic        jtag_read_valid;
-  logic [31:0] jtag_read_data;
+  // The JTAG bridge's side of the port is kept by name through synthesis, because
+  // the netlist simulation drives the register port at these nets.
+  (* keep *) logic        jtag_request;
+  (* keep *) logic        jtag_write;
+  (* keep *) logic [15:0] jtag_address;
+  (* keep *) logic [31:0] jtag_write_data;
+  (* keep *) logic        jtag_ready;
+  logic                   jtag_hold;
+  (* keep *) logic        jtag_read_valid;
+  (* keep *) logic [31:0] jtag_read_data;
 
   jtag_register_bridge jtag_bridge (
     .array_clk          (array_clk),
