@@ -9,6 +9,29 @@
 `define TB_REGISTER_PATH dut
 `endif
 
+// register port signals one by one, for a netlist whose nets are named apart
+`ifndef TB_REGISTER_REQUEST
+`define TB_REGISTER_REQUEST `TB_REGISTER_PATH.register_request
+`endif
+`ifndef TB_REGISTER_WRITE
+`define TB_REGISTER_WRITE `TB_REGISTER_PATH.register_write
+`endif
+`ifndef TB_REGISTER_ADDRESS
+`define TB_REGISTER_ADDRESS `TB_REGISTER_PATH.register_address
+`endif
+`ifndef TB_REGISTER_WRITE_DATA
+`define TB_REGISTER_WRITE_DATA `TB_REGISTER_PATH.register_write_data
+`endif
+`ifndef TB_REGISTER_READY
+`define TB_REGISTER_READY `TB_REGISTER_PATH.register_ready
+`endif
+`ifndef TB_REGISTER_READ_VALID
+`define TB_REGISTER_READ_VALID `TB_REGISTER_PATH.register_read_valid
+`endif
+`ifndef TB_REGISTER_READ_DATA
+`define TB_REGISTER_READ_DATA `TB_REGISTER_PATH.register_read_data
+`endif
+
 module tb_top;
   import ecp5_sim::*;
 
@@ -113,9 +136,11 @@ module tb_top;
       $fdisplay(events_file, "phy_reset_n %0d %b", $realtime, phy_reset_n);
 
   // receive buffer reset seen from the Ethernet side, to time the port's return after a receive reset
+`ifndef TB_NETLIST
   always @(dut.host.receive_in_reset)
     if (settings_loaded)
       $fdisplay(events_file, "receive_in_reset %0d %b", $realtime, dut.host.receive_in_reset);
+`endif
 
   // settings
   initial begin
@@ -141,8 +166,14 @@ module tb_top;
     clkdivf_late_mode = value;
     code = $fscanf(file, "%d", sync_count);
     for (int c = 0; c < 2; c++)
-      for (int s = 0; s < 10; s++)
+      for (int s = 0; s < 10; s++) begin
+`ifdef TB_ICARUS
+        code = $fscanf(file, "%d", value);
+        skew_ps[c][s] = value;
+`else
         code = $fscanf(file, "%d", skew_ps[c][s]);
+`endif
+      end
     if (code != 1)
       $fatal(1, "tb_top: tb.cfg is short");
     $fclose(file);
@@ -299,21 +330,26 @@ module tb_top;
 
   // the ready level seen mid-cycle is the one the next rising edge samples
   always @(negedge array_clk) begin
-    if (`TB_REGISTER_PATH.register_ready !== ready_mid_cycle && settings_loaded)
-      $fdisplay(events_file, "ready %0d %0d %0d", $realtime, edge_index(), `TB_REGISTER_PATH.register_ready);
-    ready_mid_cycle = (`TB_REGISTER_PATH.register_ready === 1'b1);
+    if (`TB_REGISTER_READY !== ready_mid_cycle && settings_loaded)
+      $fdisplay(events_file, "ready %0d %0d %0d", $realtime, edge_index(), `TB_REGISTER_READY);
+    ready_mid_cycle = (`TB_REGISTER_READY === 1'b1);
   end
 
   initial begin
-    force `TB_REGISTER_PATH.register_request = 1'b0;
-    force `TB_REGISTER_PATH.register_write = 1'b0;
-    force `TB_REGISTER_PATH.register_address = 16'b0;
-    force `TB_REGISTER_PATH.register_write_data = 32'b0;
+    force `TB_REGISTER_REQUEST = 1'b0;
+    force `TB_REGISTER_WRITE = 1'b0;
+    force `TB_REGISTER_ADDRESS = 16'b0;
+    force `TB_REGISTER_WRITE_DATA = 32'b0;
   end
 
   // one request, held until taken; the request is changed 1 ps after an edge, and a
   // write may follow the previous access in the next cycle
   real access_end_ps = -1.0;
+`ifdef TB_ICARUS
+  logic forced_write;
+  logic [15:0] forced_address;
+  logic [31:0] forced_write_data;
+`endif
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data, output bit ok);
     longint request_cycle;
@@ -325,15 +361,26 @@ module tb_top;
       @(posedge array_clk);
       #1;
     end
-    force `TB_REGISTER_PATH.register_request = 1'b1;
-    force `TB_REGISTER_PATH.register_write = write;
-    force `TB_REGISTER_PATH.register_address = address;
-    force `TB_REGISTER_PATH.register_write_data = data;
+`ifdef TB_ICARUS
+    // Icarus forces no automatic variable, so the request goes through static copies
+    forced_write = write;
+    forced_address = address;
+    forced_write_data = data;
+    force `TB_REGISTER_REQUEST = 1'b1;
+    force `TB_REGISTER_WRITE = forced_write;
+    force `TB_REGISTER_ADDRESS = forced_address;
+    force `TB_REGISTER_WRITE_DATA = forced_write_data;
+`else
+    force `TB_REGISTER_REQUEST = 1'b1;
+    force `TB_REGISTER_WRITE = write;
+    force `TB_REGISTER_ADDRESS = address;
+    force `TB_REGISTER_WRITE_DATA = data;
+`endif
     request_cycle = edge_index();
     request_time = $realtime;
     forever begin
       @(negedge array_clk);
-      if (`TB_REGISTER_PATH.register_ready === 1'b1) begin
+      if (`TB_REGISTER_READY === 1'b1) begin
         @(posedge array_clk);
         break;
       end
@@ -341,14 +388,14 @@ module tb_top;
     end
     taken_cycle = edge_index();
     #1;
-    force `TB_REGISTER_PATH.register_request = 1'b0;
+    force `TB_REGISTER_REQUEST = 1'b0;
     access_end_ps = $realtime;
     if (!write) begin
       ok = 1'b0;
       for (int wait_cycles = 0; wait_cycles < 8; wait_cycles++) begin
         @(negedge array_clk);
-        if (`TB_REGISTER_PATH.register_read_valid === 1'b1) begin
-          read_data = `TB_REGISTER_PATH.register_read_data;
+        if (`TB_REGISTER_READ_VALID === 1'b1) begin
+          read_data = `TB_REGISTER_READ_DATA;
           ok = 1'b1;
           $fdisplay(events_file, "read_valid %0d %0d", $realtime, edge_index() - taken_cycle);
           break;
@@ -399,12 +446,12 @@ module tb_top;
         int waited;
         waited = 0;
         @(negedge array_clk);
-        while (`TB_REGISTER_PATH.register_ready === 1'b1 && waited < first) begin
+        while (`TB_REGISTER_READY === 1'b1 && waited < first) begin
           @(negedge array_clk);
           waited = waited + 1;
         end
         $fdisplay(events_file, "ready_low_wait %0d %0d %0d %0d", $realtime, edge_index(), waited,
-                  `TB_REGISTER_PATH.register_ready);
+                  `TB_REGISTER_READY);
       end
       default: $fatal(1, "tb_top: unknown script opcode %0d", opcode);
     endcase
