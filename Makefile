@@ -66,8 +66,20 @@ ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133
 	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133
 
+# smoke case on the synthesized netlist, and the four-state run of the top level in Icarus
+.PHONY: netlist-smoke four-state mult-model
+
+netlist-smoke: synth
+	python3 scripts/netlist_smoke.py --netlist $(BUILD)/flow/ussuri_bf_netlist.v
+
+four-state:
+	python3 scripts/four_state.py
+
+mult-model:
+	$(MAKE) -C tb mult-model
+
 # every result from the committed files
-release: lint refmodel sim ooc pnr-seeds model
+release: lint refmodel sim ooc pnr-seeds model netlist-smoke four-state
 
 # protocol models
 model:
