@@ -112,6 +112,7 @@ def check_definitions(root, build):
         "unit-snapshot": ([sys.executable, "tb/unit/snapshot/run_tests.py", "--simulator", "verilator"], 900,
                           parse_sim),
         "unit-mult": (["make", "--no-print-directory", "-C", "tb", "mult-model"], 300, parse_sim),
+        "unit-dp16kd": (["make", "--no-print-directory", "-C", "tb", "dp16kd-model"], 300, parse_sim),
     }
 
 

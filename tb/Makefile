@@ -2,7 +2,7 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model spi-model top phy-loopback clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model dp16kd-model spi-model top phy-loopback clean
 
 all: ecp5 spi-model top
 
@@ -39,6 +39,22 @@ mult-model:
 	vvp -n $(BUILD)/mult/planted.vvp > $(BUILD)/mult/planted.log
 	grep -q '^FAIL config 0: .* random products' $(BUILD)/mult/planted.log
 	@echo "PASS planted fault (operand A taken as unsigned) fails the self-test"
+
+# block RAM model, then a copy with the two halves of a 36-bit write swapped, which must fail
+RAM_MODEL := $(ROOT)/sim/ecp5/dp16kd.v
+
+dp16kd-model:
+	mkdir -p $(BUILD)/dp16kd
+	iverilog -g2012 -o $(BUILD)/dp16kd/selftest.vvp -s dp16kd_tb $(RAM_MODEL) ecp5/dp16kd_tb.sv
+	vvp -n $(BUILD)/dp16kd/selftest.vvp | tee $(BUILD)/dp16kd/icarus.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/dp16kd/icarus.log
+	sed 's/wire \[35:0\] write_a = {data_b, data_a};/wire [35:0] write_a = {data_a, data_b};/' $(RAM_MODEL) \
+	  > $(BUILD)/dp16kd/planted.v
+	! cmp -s $(RAM_MODEL) $(BUILD)/dp16kd/planted.v
+	iverilog -g2012 -o $(BUILD)/dp16kd/planted.vvp -s dp16kd_tb $(BUILD)/dp16kd/planted.v ecp5/dp16kd_tb.sv
+	vvp -n $(BUILD)/dp16kd/planted.vvp > $(BUILD)/dp16kd/planted.log
+	grep -q '^FAIL 36-bit write' $(BUILD)/dp16kd/planted.log
+	@echo "PASS planted fault (halves of a 36-bit write swapped) fails the self-test"
 
 # converter SPI model
 spi-model:
