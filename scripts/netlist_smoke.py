@@ -45,7 +45,7 @@ def module_names(path, include_dir=None):
     text = re.sub(r"^`ifndef NO_INCLUDES\n.*?^`endif\n", "", path.read_text(), flags=re.S | re.M)
     names = [name.lstrip("\\") for name in MODULE.findall(text)]
     for include in re.findall(r'^`include "([^"]+)"', text, re.M):
-        names += module_names((include_dir or path.parent) / include, include_dir)
+        names += module_names((include_dir or yosys_datdir() / "ecp5") / include, include_dir)
     return names
 
 
@@ -81,33 +81,31 @@ def netlist_cells(text):
     return counts, multipliers
 
 
-def planted_copy(text, unit, directory):
-    """The netlist with the INIT of one LUT4 inverted: the first, in name order, that feeds a carry chain of a
-    cell whose name holds ``unit``."""
-    carry_inputs = set()
-    for block in re.finditer(r"^  CCU2C #\(.*?^  \);", text, re.S | re.M):
-        name = re.search(r"^  \)\s*(\S+.*?)\s*\($", block.group(0), re.M)
-        if not name or unit not in name.group(1):
-            continue
-        for port, net in re.findall(r"\.([ABCD][01])\(([^)]*)\)", block.group(0)):
-            carry_inputs.add(net.strip())
+def planted_copy(text, register, directory):
+    """The netlist with the INIT of one LUT4 inverted: the first, in name order, that drives the D input of a
+    flip-flop whose output net holds ``register``."""
+    flop_inputs = {}
+    for block in re.finditer(r"^  TRELLIS_FF #\(.*?^  \);", text, re.S | re.M):
+        data = re.search(r"\.DI\(([^)]*)\)", block.group(0))
+        output = re.search(r"\.Q\(([^)]*)\)", block.group(0))
+        if data and output and register in output.group(1):
+            flop_inputs[data.group(1).strip()] = output.group(1).strip()
     candidates = []
     for block in re.finditer(r"^  LUT4 #\(\n    \.INIT\(16'h([0-9a-fA-F]{4})\)\n  \) (\S+)\s*\(.*?^  \);", text,
                              re.S | re.M):
         output = re.search(r"\.Z\(([^)]*)\)", block.group(0))
-        if output and output.group(1).strip() in carry_inputs and unit in block.group(2):
-            if block.group(1).lower() not in ("0000", "ffff"):
-                candidates.append((block.group(2), block.start(), block.group(1)))
+        if output and output.group(1).strip() in flop_inputs and block.group(1).lower() not in ("0000", "ffff"):
+            candidates.append((block.group(2), block.start(), block.group(1), flop_inputs[output.group(1).strip()]))
     if not candidates:
-        raise RuntimeError(f"no LUT4 feeding a carry chain of '{unit}' in the netlist")
-    name, start, init = sorted(candidates)[0]
+        raise RuntimeError(f"no LUT4 drives a flip-flop of '{register}' in the netlist")
+    name, start, init, flop = sorted(candidates)[0]
     inverted = f"{int(init, 16) ^ 0xFFFF:04x}"
     old = f".INIT(16'h{init})"
     position = text.index(old, start)
     changed = text[:position] + f".INIT(16'h{inverted})" + text[position + len(old):]
     path = directory / "netlist_planted.v"
     path.write_text(changed)
-    return path, name, init, inverted
+    return path, f"{name} (driving {flop})", init, inverted
 
 
 def main():
@@ -115,8 +113,9 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, default=NETLIST)
     parser.add_argument("--planted", action="store_true",
                         help="invert the INIT of one LUT4 on the data path in a copy; passes only if the case fails")
-    parser.add_argument("--planted-unit", default="beamformer",
-                        help="name fragment of the unit whose carry chains the planted LUT4 feeds")
+    parser.add_argument("--planted-register", default="beamformer.out_i",
+                        help="name fragment of the flip-flops whose D input the planted LUT4 drives")
+    parser.add_argument("--no-build", action="store_true", help="run the testbench already built")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=14400)
     args = parser.parse_args()
@@ -152,6 +151,15 @@ def main():
         report("FAIL", f"no $_TBUF_ model in {datdir / 'simcells.v'}")
         return finish()
     tristate.write_text(found.group(0))
+
+    # cells_sim.v declares DP16KD with its parameters only, so the project's model replaces it in a copy
+    replaced = sorted(set(module_names(cells_sim)) & {name for path in project_models for name in module_names(path)})
+    cells_text = cells_sim.read_text()
+    for name in replaced:
+        cells_text = re.sub(rf"^module {name}\(.*?^endmodule\n", "", cells_text, flags=re.S | re.M)
+    cells_sim = directory / "cells_sim.v"
+    cells_sim.write_text(cells_text)
+    print(f"INFO yosys cell models replaced by the project's: {', '.join(replaced) or 'none'}", flush=True)
 
     defined = collections.defaultdict(list)
     for path in [cells_sim, tristate] + project_models:
@@ -190,7 +198,7 @@ def main():
     netlist = args.netlist
     if args.planted:
         try:
-            netlist, name, before, after = planted_copy(text, args.planted_unit, directory)
+            netlist, name, before, after = planted_copy(text, args.planted_register, directory)
         except RuntimeError as error:
             report("FAIL", f"planted fault: {error}")
             return finish()
@@ -207,20 +215,32 @@ def main():
     command += [str(path) for path in project_models] + [str(cells_sim), str(tristate), str(netlist)]
     command += [str(top / name) for name in ("rgmii_phy_model.sv", "converter_spi_model.sv", "tb_top.sv")]
 
-    # The planted netlist differs in one LUT, so it starts from the clean build and only the C++ files that
-    # changed are compiled again, which saves most of an hour.
+    # A build starts from the last clean build (the planted netlist differs in one LUT), and generated files
+    # that come out the same keep their dates, so make compiles only what changed.
     reference = BUILD / "clean" / "verilator"
-    reuse = args.planted and (reference / "Vtb_top").exists()
-    if reuse:
+    reuse = (reference / "Vtb_top.mk").exists()
+    if args.no_build:
+        report("PASS" if (build_dir / "Vtb_top").exists() else "FAIL", f"testbench {build_dir / 'Vtb_top'} built")
+        reuse = False
+    elif reuse and args.planted:
         if build_dir.exists():
             shutil.rmtree(build_dir)
         shutil.copytree(reference, build_dir, symlinks=True)
+    elif reuse:
+        reference = directory / "previous"
+        if reference.exists():
+            shutil.rmtree(reference)
+        shutil.copytree(build_dir, reference, symlinks=True)
     started = time.time()
     log = directory / "build.log"
-    with open(log, "w") as output:
-        output.write(" ".join(command) + "\n")
+    built = argparse.Namespace(returncode=0 if (build_dir / "Vtb_top").exists() else 1)
+    with open(log, "a" if args.no_build else "w") as output:
+        if args.no_build:
+            command = []
+        output.write(" ".join(command or ["no build"]) + "\n")
         output.flush()
-        built = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+        if command:
+            built = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
         if built.returncode == 0 and reuse:
             kept = 0
             for path in build_dir.iterdir():
@@ -230,11 +250,20 @@ def main():
                     kept += 1
             output.write(f"{kept} generated files unchanged from the clean build\n")
             output.flush()
-        if built.returncode == 0:
-            built = subprocess.run(["make", "-C", str(build_dir), "-f", "Vtb_top.mk", "-j", str(args.jobs)],
-                                   stdout=output, stderr=subprocess.STDOUT)
-    report("PASS" if built.returncode == 0 else "FAIL",
-           f"Verilator build of the netlist testbench ({time.time() - started:.0f} s, log {log})")
+            changed = [path.name for path in build_dir.glob("*.cpp")
+                       if not filecmp.cmp(path, reference / path.name, shallow=False)] \
+                if all((reference / path.name).exists() for path in build_dir.glob("*.cpp")) else ["(new files)"]
+            if args.planted and not changed:
+                report("FAIL", "planted LUT4 changes none of the generated C++, so Verilator removed it as dead logic")
+                return finish()
+            print(f"INFO generated C++ changed: {', '.join(changed) or 'none'}", flush=True)
+        if built.returncode == 0 and command:
+            # -O1 for the model code, since -Os took over an hour on its largest unit
+            built = subprocess.run(["make", "-C", str(build_dir), "-f", "Vtb_top.mk", "-j", str(args.jobs),
+                                    "OPT_FAST=-O1"], stdout=output, stderr=subprocess.STDOUT)
+    if command:
+        report("PASS" if built.returncode == 0 else "FAIL",
+               f"Verilator build of the netlist testbench ({time.time() - started:.0f} s, log {log})")
     if built.returncode != 0:
         return finish()
 
