@@ -81,6 +81,17 @@ number of cores, or ``CI_JOBS`` where it is set.
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
      - 900
+   * - ``unit-mult``
+     - ``make mult-model``
+     - the MULT18X18D model differs from the product of its operands, or a copy of
+       the model with operand A taken as unsigned passes
+     - 300
+   * - ``unit-dp16kd``
+     - ``make -C tb dp16kd-model``
+     - the DP16KD model fails its write and read checks (a 36-bit write read as
+       four 9-bit words, byte enables, old data on the writing port), or a copy
+       with the halves of a 36-bit write swapped passes
+     - 300
    * - ``ci-machinery``
      - ``python3 -m unittest`` in ``scripts/faults``
      - a unit test of the fault operators, the line following, the verdicts or
@@ -144,8 +155,9 @@ A release runs the full-size set from a clean checkout with one make target,
 ``make release``, outside CI. Its figures and a short record of each deciding
 run are kept in ``runs/``. The make target covers the simulation, place and
 route on four seeds with the crossing check and bitstream, the out-of-context
-runs and the protocol models. The converter-side cases outside the CI set are
-listed below with the item they cover.
+runs, the protocol models, the netlist smoke test and the four-state run. The
+converter-side cases outside the CI set are listed below with the item they
+cover.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +234,7 @@ simulation together. The others are release cases.
      - every counterexample of the command protocol model through the PHY, and a
        restarted host reusing its last sequence number
 
-Coverage, the netlist smoke test and the
-four-state run of the top level have no target yet and are listed as open in
-the README.
+Coverage has no target yet and is listed as open in the README.
 
 .. list-table::
    :header-rows: 1
@@ -242,14 +252,146 @@ the README.
      - every crossing is listed, synchronized and bounded in the routed delays
    * - coverage
      - the testbench covers at least 90% of the RTL lines
-   * - netlist smoke test
-     - the smoke case passes on the synthesized netlist
-   * - four-state run (Icarus)
-     - no control output is unknown after reset
+   * - netlist smoke test (``make netlist-smoke``)
+     - the case ``netlist_smoke`` passes on the synthesized netlist, every frame
+       bit-exact
+   * - four-state run (``make four-state``)
+     - no control output is X or Z after its domain's reset, and the first beams
+       match the model
    * - bitstream
      - ecppack writes the bitstream
    * - protocol models (``make model``)
      - the Murphi models finish without a violation or deadlock
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` runs ``scripts/netlist_smoke.py`` on the netlist that
+``make synth`` writes (``write_verilog`` of the ``synth_ecp5 -nowidelut``
+result). The netlist is simulated in Verilator with the top-level testbench and
+these models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Cells
+     - Model
+   * - LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4
+     - yosys's ``ecp5/cells_sim.v``
+   * - DP16KD
+     - ``sim/ecp5/dp16kd.v``, because ``cells_sim.v`` declares DP16KD with its
+       parameters and ports only, so its outputs are never driven. The script
+       removes that declaration from a copy of ``cells_sim.v``.
+   * - ``$_TBUF_`` (the converter SPI data pin)
+     - the module of yosys's ``simcells.v``, copied into the build folder
+   * - PLL, clock, I/O gearing and JTAGG cells
+     - ``sim/ecp5/ecp5_primitives.v`` and ``sim/ecp5/ecp5_jtag.v``
+   * - MULT18X18D
+     - ``sim/ecp5/mult18x18d.v``
+
+Before building, the script lists the cell types of the netlist and fails if
+one has no model or if a module is defined in two model files. It prints the
+parameter settings of every MULT18X18D. In the netlist of commit 2524cea the 90
+multipliers all use one setting, with no input, pipeline or output register and
+both operands signed, so the model's register modes are tested only by its own
+testbench
+(``tb/ecp5/mult18x18d_tb.sv``, ``make mult-model``). That testbench checks
+4,000 random products in each of six settings (no register, input, output,
+input and output, all three, and all three on other clock enable and reset
+inputs with an asynchronous reset), with signed, unsigned and mixed operands,
+the latency to the cycle, the clock enable hold and both reset modes.
+
+The same netlist uses DP16KD in four settings, all without output register: 18
+bits on both ports with byte enables (66 blocks), 36 bits on both ports (6), 36
+bits written and 9 bits read (24) and 4 bits on both ports (2). The DP16KD model
+lays out a 36-bit word as the four 9-bit words from four times its index up, as
+yosys's memory mapping assumes. That layout has not been compared with the
+device.
+
+The flattened netlist keeps no hierarchy, so the testbench reaches the register
+port through the nets between the JTAG bridge and the register arbiter. These
+nets carry a ``keep`` attribute in the top level so that they survive synthesis
+under their own names, and the script fails if one of them is missing or is only
+an alias of another net. The array clock is read from the net ``array_clk``.
+The host port cannot be used for the setup because the netlist has the full
+PHY reset (2^20 cycles) and hold-off (2^21 cycles), which would take about 25 ms
+of simulated time.
+
+The case ``netlist_smoke`` covers power-on, PLL lock, the training and alignment
+of both converters, the first sync and at least 300 valid frames of both beams
+from steering weights in bank 1. It passes only if every check of the top-level
+checker passes, which includes every frame bit-exact against the model, and if
+each setting that the setup writes (CONTROL, POINTING, OUTPUT_SHIFT and the
+alignment delays) reads back as written. The case also runs on the RTL in
+``make sim``. On commit 8201cf1 it passes on the netlist of commit 2524cea with
+451 frames of every element valid, all bit-exact, and the same slot timing as
+the RTL (runs/2026-12-21-netlist-smoke).
+
+``scripts/netlist_smoke.py --planted`` inverts the INIT of one LUT4 in a copy of
+the netlist and runs the same case. The LUT4 is the first, in name order, that
+drives the D input of a flip-flop of a beamformer's output register
+(``beamformer.out_i``). The planted build starts from the clean build where one
+exists, so only the C++ files that change are compiled again, and the run fails
+at once if no generated file changes, which means that Verilator removed the
+LUT4 as dead logic. The run passes only if a beam check fails.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` runs ``scripts/four_state.py``, which builds the whole top
+level in Icarus with the top-level testbench (define ``TB_ICARUS``) and the
+project's ECP5 models, and runs the case ``four_state`` from power-on through
+PLL lock, converter training, the first sync and the first beams. A second root
+module, ``tb/top/four_state_monitor.sv``, watches the control outputs. Each
+signal is checked at the first release of its domain's reset and at every later
+change, and any X or Z fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Signals
+     - Domain reset
+     - Checked
+   * - ``adc_a_spi_cs_n``, ``adc_b_spi_cs_n``, ``adc_a_reset``,
+       ``adc_b_reset``, ``adc_spi_sclk``, the SPI data enable, ``phy_mdc``
+     - ``power_on_reset``
+     - X or Z at any change
+   * - ``adc_spi_sdio``
+     - ``power_on_reset``
+     - X at any change (Z between transfers)
+   * - ``status_led``
+     - ``array_reset``
+     - X or Z at any change
+   * - ``link_clk``, ``link_frame``
+     - ``serializer_reset``
+     - X or Z at any change
+   * - ``link_data``, header bits (frame pair high), which hold the element valid
+       mask, the aligned flags and the other status bits of the header
+     - ``serializer_reset``
+     - X or Z at every edge of the clock pair
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``, ``phy_reset_n``
+     - ``ethernet_reset``
+     - X or Z at any change
+   * - register port ready and read valid, and the data of every read
+     - ``array_reset``
+     - X or Z at every falling array clock edge
+
+The case reads every address of the register map once near its end, besides the
+testbench's periodic reads of STATUS, EVENTS, LOSS, JOIN, EDGE_MAP, TRAINING,
+SYNC_MISMATCH and FRAMES_LOST, and the run fails if an address of the map was
+never read. The payload bits of the link are not checked for X, and
+``phy_mdio``, which the image never drives, is not checked. The run also fails
+if a domain's reset is never released, if no header bit was sampled, or if the
+top-level checker fails on the run, so the first beams are checked against the
+model.
+
+``scripts/four_state.py --planted`` removes the power-on reset of the sticky
+EVENTS register in a copy of ``rtl/control.sv`` and passes only if the X check
+fails. On commit 7ff66dc the run finds no X or Z on a listed signal, 163 frames
+of the first beams are bit-exact, and the planted copy is caught in 83 reads of
+EVENTS (runs/2026-12-21-four-state).
 
 Planted faults
 --------------
