@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG, one colour per unit."""
+"""Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG, one colour per unit, with a legend."""
 import argparse
 import json
 import re
@@ -7,35 +7,62 @@ import struct
 import sys
 import zlib
 
+# unit label, top-level instances of the unit, colour
 UNITS = [
-    ("converter_path[0]", "converter A", (230, 80, 60)),
-    ("converter_path[1]", "converter B", (240, 160, 40)),
-    ("front_end", "front ends", (200, 200, 40)),
-    ("filterbank", "filterbank", (60, 160, 60)),
-    ("dft", "DFT", (40, 170, 170)),
-    ("beam_path[0]", "beam 0", (60, 90, 220)),
-    ("beam_path[1]", "beam 1", (150, 70, 210)),
-    ("framer", "framer", (220, 70, 170)),
-    ("transmitter", "transmitter", (220, 70, 170)),
-    ("control", "control", (120, 120, 120)),
-    ("jtag", "JTAG bridge", (90, 90, 90)),
-    ("host.", "host port", (140, 80, 30)),
-    ("crossing.", "host crossing", (30, 30, 30)),
-    ("executor.", "host executor", (30, 30, 30)),
-    ("arbiter.", "register arbiter", (30, 30, 30)),
-    ("snapshot.", "snapshot buffer", (250, 160, 160)),
-    ("power.", "power monitor", (110, 200, 250)),
+    ("capture A", ["converter_path[0]"], (230, 80, 60)),
+    ("capture B", ["converter_path[1]"], (240, 160, 40)),
+    ("front ends", ["front_end"], (200, 200, 40)),
+    ("filterbank", ["filterbank"], (60, 160, 60)),
+    ("DFT", ["dft"], (40, 170, 170)),
+    ("beamformer 0", ["beam_path[0]"], (60, 90, 220)),
+    ("beamformer 1", ["beam_path[1]"], (150, 70, 210)),
+    ("output", ["framer", "transmitter"], (220, 70, 170)),
+    ("control", ["control"], (120, 120, 120)),
+    ("JTAG bridge", ["jtag_bridge"], (90, 90, 90)),
+    ("host port", ["host"], (140, 80, 30)),
+    ("host crossing", ["crossing", "executor", "arbiter"], (30, 30, 30)),
+    ("snapshot", ["snapshot"], (250, 160, 160)),
+    ("power monitor", ["power"], (110, 200, 250)),
 ]
 OTHER = (170, 170, 170)
 BACKGROUND = (250, 250, 250)
 GRID = (228, 228, 228)
+TEXT = (20, 20, 20)
+
+# 5 x 7 capitals, one byte per column, bit 0 at the top
+FONT = {
+    "A": "7c1211127c", "B": "7f49494936", "C": "3e41414122", "D": "7f4141221c", "E": "7f49494941",
+    "F": "7f09090901", "G": "3e4149497a", "H": "7f0808087f", "I": "00417f4100", "J": "2040413f01",
+    "K": "7f08142241", "L": "7f40404040", "M": "7f020c027f", "N": "7f0408107f", "O": "3e4141413e",
+    "P": "7f09090906", "Q": "3e4151215e", "R": "7f09192946", "S": "4649494931", "T": "01017f0101",
+    "U": "3f4040403f", "V": "1f2040201f", "W": "3f4038403f", "X": "6314081463", "Y": "0708700807",
+    "Z": "6151494543", "0": "3e5149453e", "1": "00427f4000", "2": "4261514946", "3": "2141454b31",
+    "4": "1814127f10", "5": "2745454539", "6": "3c4a494930", "7": "0171090503", "8": "3649494936",
+    "9": "064949291e", "[": "007f414100", "]": "0041417f00", "_": "4040404040", ".": "0060600000",
+    ",": "0050300000", "(": "001c224100", ")": "0041221c00", "-": "0808080808", " ": "0000000000",
+}
+LINE_HEIGHT = 11
 
 
-def unit_colour(name):
-    for prefix, _, colour in UNITS:
-        if name.startswith(prefix):
-            return colour
-    return OTHER
+def top_instance(name):
+    return name.split(".", 1)[0] if "." in name else ""
+
+
+def unit_of(instance):
+    base = re.sub(r"\[\d+\]$", "", instance)
+    for index, (_, instances, _) in enumerate(UNITS):
+        if instance in instances or base in instances:
+            return index
+    return len(UNITS)
+
+
+def draw_text(pixels, image_width, left, top, text):
+    for position, character in enumerate(text.upper()):
+        columns = bytes.fromhex(FONT.get(character, FONT[" "]))
+        for column, bits in enumerate(columns):
+            for row in range(7):
+                if bits >> row & 1:
+                    pixels[(top + row) * image_width + left + position * 6 + column] = TEXT
 
 
 def write_png(path, width, height, pixels):
@@ -69,8 +96,9 @@ def main():
 
     # count cells per tile and unit
     tiles = {}
+    counts = [0] * (len(UNITS) + 1)
+    others = {}
     width = height = 0
-    placed = 0
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
@@ -80,18 +108,34 @@ def main():
             continue
         x, y = int(found.group(1)), int(found.group(2))
         width, height = max(width, x + 1), max(height, y + 1)
-        tiles.setdefault((x, y), {}).setdefault(unit_colour(name), 0)
-        tiles[(x, y)][unit_colour(name)] += 1
-        placed += 1
+        instance = top_instance(name)
+        unit = unit_of(instance)
+        if unit == len(UNITS):
+            key = re.sub(r"\[\d+\]$", "", instance) or "top level"
+            others[key] = others.get(key, 0) + 1
+        tiles.setdefault((x, y), {}).setdefault(unit, 0)
+        tiles[(x, y)][unit] += 1
+        counts[unit] += 1
+    placed = sum(counts)
     if placed == 0:
         sys.exit("no placed cell in the netlist")
 
+    # legend entries: label, instances and cell count, two to a line
+    named = sorted(others, key=others.get, reverse=True)
+    entries = [(colour, f"{label} ({', '.join(instances)}) {counts[index]}")
+               for index, (label, instances, colour) in enumerate(UNITS)]
+    listed = ", ".join(named[:2]) + (", ..." if len(named) > 2 else "")
+    entries.append((OTHER, f"other ({listed}) {counts[-1]}"))
+
     scale = arguments.scale
-    legend_height = 14 * ((len(UNITS) + 3) // 4) + 4
-    image_width, image_height = width * scale, height * scale + legend_height
+    image_width = width * scale
+    columns = 2
+    legend_top = height * scale + 4
+    image_height = legend_top + LINE_HEIGHT * ((len(entries) + columns - 1) // columns) + 4
     pixels = [BACKGROUND] * (image_width * image_height)
-    for (x, y), counts in tiles.items():
-        colour = max(counts, key=counts.get)
+    colours = [colour for _, _, colour in UNITS] + [OTHER]
+    for (x, y), tile in tiles.items():
+        colour = colours[max(tile, key=tile.get)]
         for row in range(y * scale, y * scale + scale - 1):
             for column in range(x * scale, x * scale + scale - 1):
                 pixels[row * image_width + column] = colour
@@ -100,16 +144,19 @@ def main():
             if pixels[row * image_width + column] == BACKGROUND:
                 pixels[row * image_width + column] = GRID
 
-    # legend swatches, four to a row, in the order of UNITS
-    for index, (_, _, colour) in enumerate(UNITS):
-        top_row = height * scale + 4 + 14 * (index // 4)
-        left = 4 + (image_width // 4) * (index % 4)
-        for row in range(top_row, top_row + 10):
-            for column in range(left, left + 10):
+    # text longer than its column is cut, so the picture keeps the width of the die
+    column_width = image_width // columns
+    characters = (column_width - 18) // 6
+    for index, (colour, text) in enumerate(entries):
+        top_row = legend_top + LINE_HEIGHT * (index // columns)
+        left = 4 + column_width * (index % columns)
+        for row in range(top_row, top_row + 8):
+            for column in range(left, left + 8):
                 pixels[row * image_width + column] = colour
+        draw_text(pixels, image_width, left + 12, top_row, text[:characters])
     write_png(arguments.png, image_width, image_height, pixels)
-    print(f"{placed} cells in {len(tiles)} tiles, {width} x {height} grid, legend left to right, top to bottom: "
-          + ", ".join(label for _, label, _ in UNITS))
+    print(f"{placed} cells in {len(tiles)} tiles, {width} x {height} grid; legend: "
+          + "; ".join(text for _, text in entries))
 
 
 if __name__ == "__main__":
