@@ -46,15 +46,9 @@ pack: synth
 pnr: synth
 	BUILD=$(BUILD)/flow SEED=$(SEED) flow/pnr.sh
 
-# the committed seed and three others, side by side on one synthesis
-SEEDS ?= $(SEED) 2 3 4
-
+# the committed seed and seeds 2 to 4 side by side on one synthesis, judged together
 pnr-seeds: synth
-	for seed in $(SEEDS); do \
-	  mkdir -p $(BUILD)/flow/seed$$seed && ln -sf ../ussuri_bf.json $(BUILD)/flow/seed$$seed/ussuri_bf.json && \
-	  (BUILD=$(BUILD)/flow/seed$$seed SEED=$$seed flow/pnr.sh > $(BUILD)/flow/seed$$seed/run.out 2>&1; \
-	   echo "seed $$seed: exit $$?" >> $(BUILD)/flow/seeds.txt) & \
-	done; wait; cat $(BUILD)/flow/seeds.txt
+	python3 scripts/pnr_seeds.py --build $(BUILD)/flow
 
 ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133
@@ -66,8 +60,9 @@ ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133
 	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133
 
-# every result from the committed files
-release: lint refmodel sim ooc pnr-seeds model
+# every result from the committed files, summary in build/release/summary.txt
+release:
+	python3 scripts/release.py --build $(BUILD)
 
 # protocol models
 model:

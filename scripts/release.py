@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+"""Run every release part from the committed files and write the summary."""
+import argparse
+import json
+import os
+import re
+import signal
+import subprocess
+import sys
+import threading
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
+NO_TARGET = re.compile(r"No rule to make target '([^']+)'")
+HOUR = 3600
+
+
+class Part:
+    def __init__(self, name, argv, timeout, cores, parser):
+        self.name = name
+        self.argv = argv
+        self.timeout = timeout
+        self.cores = cores
+        self.parser = parser
+        self.status = "queued"
+        self.figure = ""
+        self.seconds = 0.0
+        self.log = ""
+
+
+# verdicts of single parts
+
+def first_line(text, pattern):
+    for line in text.splitlines():
+        if re.search(pattern, line):
+            return line.strip()[:200]
+    lines = [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("$ ")]
+    return lines[-1][:200] if lines else "no output"
+
+
+def failed_exit(code, text):
+    missing = NO_TARGET.search(text)
+    if missing:
+        return f"target {missing.group(1)} does not exist"
+    return f"exit {code}: {first_line(text, r'FAIL|ERROR|%Error|[Ee]rror:')}"
+
+
+def parse_exit(code, text, build):
+    if code == 0:
+        return "pass", "exit 0"
+    return "fail", failed_exit(code, text)
+
+
+def parse_counts(code, text, build):
+    summary = None
+    for line in text.splitlines():
+        found = SUMMARY.match(line)
+        if found:
+            summary = (int(found.group(1)), int(found.group(2)))
+    if summary is None:
+        return "fail", f"no 'N passed, N failed' line; {failed_exit(code, text)}"
+    passed, failed = summary
+    if code != 0 or failed or not passed:
+        first = next((line.strip() for line in text.splitlines() if line.startswith("FAIL")), "")
+        return "fail", f"{passed} passed, {failed} failed, exit {code}; {first}"[:300]
+    return "pass", f"{passed} passed, 0 failed"
+
+
+def parse_sim(code, text, build):
+    verdict, figure = parse_counts(code, text, build)
+    rates = [line.split(" ", 1)[1] for line in text.splitlines()
+             if line.startswith(("PASS ", "FAIL ")) and ": rate " in line]
+    if not rates:
+        return "fail", f"{figure}; no rate line"
+    longest = [line for line in rates if "continuous" in line]
+    return verdict, f"{figure}; {len(rates)} rate checks" + (f"; {longest[0]}" if longest else "")
+
+
+def parse_ooc(code, text, build):
+    lines = [line.strip() for line in text.splitlines() if re.search(r"MHz constraint .* MHz achieved", line)]
+    failed = [line for line in lines if line.endswith("FAIL")]
+    units = re.findall(r"ooc\.sh (\w+) (\d+)", text)
+    misses = re.findall(r"ooc: (\w+) nextpnr status", text)
+    figure = f"{len(units)} units, {len(lines)} clocks, {len(failed)} below target"
+    if misses:
+        figure += f", failed: {', '.join(misses)}"
+    if code != 0 or failed or misses or not lines:
+        return "fail", figure if lines else failed_exit(code, text)
+    return "pass", figure
+
+
+def parse_seeds(code, text, build):
+    path = os.path.join(build, "flow", "seeds", "seeds.json")
+    try:
+        with open(path) as handle:
+            seeds = json.load(handle)
+    except (OSError, ValueError):
+        return "fail", failed_exit(code, text)
+    figures = []
+    for seed, result in seeds["seeds"].items():
+        array = result["clocks"].get("array_clk", {}).get("achieved")
+        figures.append(f"seed {seed} {result['verdict']}" + (f" (array {array:.2f} MHz)" if array else ""))
+    verdict = "pass" if code == 0 and seeds["verdict"] == "pass" else "fail"
+    return verdict, ", ".join(figures) + ("" if verdict == "pass" else f"; {'; '.join(seeds['problems'])}")
+
+
+def derived_parts(build):
+    """Crossings and bitstream, judged on the seed folders that pnr-seeds left."""
+    path = os.path.join(build, "flow", "seeds", "seeds.json")
+    try:
+        with open(path) as handle:
+            seeds = json.load(handle)
+    except (OSError, ValueError):
+        return [("crossings", "fail", "no seed report"), ("bitstream", "fail", "no seed report")]
+    routed = {seed: result for seed, result in seeds["seeds"].items() if result["routed"]}
+    bad = [seed for seed, result in routed.items() if result["crossings"] is None
+           or result["crossings"]["unclassified"] or result["crossings"]["over"]]
+    paths = sorted({result["crossings"]["paths"] for result in routed.values() if result["crossings"]})
+    crossings = ("crossings", "pass" if routed and not bad else "fail",
+                 f"{len(routed)} routed seeds, {'/'.join(map(str, paths)) or 'no'} paths each"
+                 + (f", failing on seeds {', '.join(bad)}" if bad else ""))
+    committed = seeds["seeds"].get(str(seeds["committed"]), {})
+    packed = [seed for seed, result in seeds["seeds"].items() if result["packed"]]
+    bitstream = ("bitstream", "pass" if committed.get("packed") else "fail",
+                 f"packed on seeds {', '.join(packed) or 'none'}")
+    return [crossings, bitstream]
+
+
+def definitions(build):
+    make = ["make", "--no-print-directory", f"BUILD={build}"]
+    python = sys.executable
+    units = [
+        ("unit-capture", ["bash", "tb/unit/capture/run.sh"]),
+        ("unit-dsp", [python, "tb/unit/dsp/run_dsp_tests.py", "--simulator", "verilator"]),
+        ("unit-output", [python, "tb/unit/output/run_tests.py"]),
+        ("unit-control", [python, "tb/unit/control/run_tests.py"]),
+        ("unit-mac", [python, "tb/unit/mac/run_tests.py"]),
+        ("unit-host", [python, "tb/unit/host/run_tests.py"]),
+        ("unit-crossing", [python, "tb/unit/crossing/run_tests.py"]),
+        ("unit-snapshot", [python, "tb/unit/snapshot/run_tests.py", "--simulator", "verilator"]),
+    ]
+    # seeds first, since they take longest; the rest share the cores that are left
+    parts = [Part("pnr-seeds", make + ["pnr-seeds"], 6 * HOUR, 12, parse_seeds),
+             Part("sim", make + ["sim"], 4 * HOUR, 3, parse_sim),
+             Part("ooc", make + ["-k", "ooc"], 3 * HOUR, 3, parse_ooc),
+             Part("lint", make + ["lint"], 1200, 1, parse_exit),
+             Part("refmodel", make + ["refmodel"], 1200, 1, parse_exit)]
+    parts += [Part(name, argv, 2 * HOUR, 2, parse_counts) for name, argv in units]
+    parts += [Part("coverage", make + ["coverage"], 4 * HOUR, 3, parse_exit),
+              Part("netlist-smoke", make + ["netlist-smoke"], 2 * HOUR, 2, parse_exit),
+              Part("four-state", make + ["four-state"], 2 * HOUR, 1, parse_exit),
+              Part("model", make + ["model"], 2 * HOUR, 3, parse_exit)]
+    return parts
+
+
+def run(part, build, log_dir):
+    log_path = os.path.join(log_dir, f"{part.name}.log")
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    environment.setdefault("TMPDIR", "/tmp")
+    started = time.monotonic()
+    with open(log_path, "w") as log:
+        log.write("$ " + " ".join(part.argv) + "\n")
+        log.flush()
+        try:
+            process = subprocess.Popen(part.argv, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL, env=environment, start_new_session=True)
+            try:
+                code = process.wait(timeout=part.timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGTERM)
+                try:
+                    process.wait(timeout=30)
+                except subprocess.TimeoutExpired:
+                    os.killpg(process.pid, signal.SIGKILL)
+                    process.wait()
+                code = None
+        except OSError as error:
+            log.write(f"cannot start: {error}\n")
+            code = 127
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    part.seconds = time.monotonic() - started
+    part.log = log_path
+    if code is None:
+        part.status, part.figure = "fail", f"timed out after {part.timeout} s"
+        return
+    try:
+        part.status, part.figure = part.parser(code, text, build)
+    except Exception as error:
+        part.status, part.figure = "fail", f"verdict crashed: {type(error).__name__}: {error}"
+
+
+def commit_of():
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True)
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                           capture_output=True, text=True)
+    commit = head.stdout.strip() or "unknown"
+    return commit + (" with uncommitted changes" if dirty.stdout.strip() else "")
+
+
+def write_summary(path, commit, parts, extra, started):
+    lines = [f"release of commit {commit}, started {started}, {time.strftime('%Y-%m-%d %H:%M:%S')} at the end"]
+    rows = [(part.name, part.status, part.figure, part.seconds) for part in parts] + \
+           [(name, status, figure, 0.0) for name, status, figure in extra]
+    for name, status, figure, seconds in rows:
+        spent = f" ({seconds / 60:.0f} min)" if seconds else ""
+        lines.append(f"{status.upper():<7} {name:<14} {figure}{spent}")
+    failed = sum(1 for _, status, _, _ in rows if status != "pass")
+    lines.append(f"{len(rows) - failed} passed, {failed} failed")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return "\n".join(lines), failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--cores", type=int, default=int(os.environ.get("RELEASE_CORES", os.cpu_count() or 15)),
+                        help="cores shared by the parts that run side by side")
+    parser.add_argument("--only", nargs="*", help="run only these parts")
+    args = parser.parse_args()
+
+    build = os.path.abspath(args.build)
+    out = os.path.join(build, "release")
+    log_dir = os.path.join(out, "logs")
+    os.makedirs(log_dir, exist_ok=True)
+    commit = commit_of()
+    started = time.strftime("%Y-%m-%d %H:%M:%S")
+    parts = definitions(build)
+    if args.only:
+        unknown = set(args.only) - {part.name for part in parts}
+        if unknown:
+            parser.error(f"unknown part {', '.join(sorted(unknown))}")
+        parts = [part for part in parts if part.name in args.only]
+
+    # greedy in list order: a part starts once its cores are free, and a larger one is not starved by later ones
+    lock = threading.Condition()
+    free = [args.cores]
+    threads = []
+
+    def worker(part):
+        try:
+            run(part, build, log_dir)
+        finally:
+            with lock:
+                free[0] += min(part.cores, args.cores)
+                lock.notify_all()
+            print(f"{part.status.upper():<5} {part.name} ({part.seconds / 60:.0f} min) {part.figure}", flush=True)
+
+    for part in parts:
+        need = min(part.cores, args.cores)
+        with lock:
+            while free[0] < need:
+                lock.wait()
+            free[0] -= need
+        part.status = "running"
+        print(f"start {part.name}", flush=True)
+        thread = threading.Thread(target=worker, args=(part,))
+        thread.start()
+        threads.append(thread)
+    for thread in threads:
+        thread.join()
+
+    extra = derived_parts(build) if any(part.name == "pnr-seeds" for part in parts) else []
+    text, failed = write_summary(os.path.join(out, "summary.txt"), commit, parts, extra, started)
+    print(text, flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
