@@ -267,7 +267,7 @@ def window_values(writes, start_ps, end_ps, initial, transform):
 
 
 class Checker:
-    def __init__(self, directory, report, model_shift=None, tamper=None):
+    def __init__(self, directory, report, model_shift=None, tamper=None, rate_scale=1.0, drop_frame=False):
         self.directory = directory
         self.report = report
         self.case = json.loads((directory / "case.json").read_text())
@@ -281,6 +281,10 @@ class Checker:
         self.weights = (stimulus["weights_i"], stimulus["weights_q"])
         self.events = parse_events(directory / "events.txt")
         self.slots, self.partial_slots = parse_slots(directory / "slots.txt")
+        # negative controls of the rate check: a time axis stretched by rate_scale, or one frame taken out
+        self.rate_scale = rate_scale
+        if drop_frame and self.slots:
+            del self.slots[len(self.slots) // 2]
         self.registers = self.events["register"]
         self.pulses = self.events["sync"]
         self.model_shift = model_shift or {}
@@ -349,6 +353,9 @@ class Checker:
         if self.host:
             import check_host
             check_host.check(self)
+        if self.case.get("rates"):
+            import check_rates
+            check_rates.check(self, self.rate_scale)
         figures = self.report.figures
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
@@ -1440,6 +1447,9 @@ def main():
                         help="CONVERTER:SAMPLES, feed the model a converter's samples this many samples late")
     parser.add_argument("--tamper-read", action="append", default=[],
                         help="ADDRESS:DELTA, change the last read of a register by this amount")
+    parser.add_argument("--tamper-rate", type=float, default=0.0,
+                        help="PPM, stretch the time axis of the rate check by this much")
+    parser.add_argument("--drop-frame", action="store_true", help="take the middle output slot out")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     shift = {}
@@ -1450,7 +1460,7 @@ def main():
     try:
         tamper = {int(address, 0): int(delta, 0) for address, delta in
                   (item.split(":") for item in args.tamper_read)}
-        Checker(args.directory, report, shift, tamper).run()
+        Checker(args.directory, report, shift, tamper, 1.0 + args.tamper_rate * 1e-6, args.drop_frame).run()
     except Exception as error:
         report.check(False, f"checker stopped: {type(error).__name__}: {error}")
         traceback.print_exc()

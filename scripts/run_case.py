@@ -471,6 +471,8 @@ def checker_selftest(fault, case_name, offset_us=0.0):
     case = json.loads((CASES / f"{case_name}.json").read_text())
     # the ideal design trains at once
     case["offset_us"] = offset_us
+    # it has no pins, so the rate check is left to the negative controls of the full-length cases
+    case["rates"] = False
     generate(case, case_name, directory)
     synthetic = subprocess.run([sys.executable, str(ROOT / "tb" / "top" / "synthetic_run.py"), str(directory),
                                 f"--fault={fault}"], capture_output=True, text=True)
@@ -559,6 +561,12 @@ def run_one(path, binary, args):
             arguments += [f"--tamper-read={control['read']}:{control.get('delta', 1)}", "--quiet"]
             text = f"checker rejects the run with the last read of register {control['read']:#05x} changed by " \
                    f"{control.get('delta', 1)}"
+        elif "rate_ppm" in control:
+            arguments += [f"--tamper-rate={control['rate_ppm']}", "--quiet"]
+            text = f"checker rejects the run with its time axis stretched by {control['rate_ppm']} ppm"
+        elif "drop_frame" in control:
+            arguments += ["--drop-frame", "--quiet"]
+            text = "checker rejects the run with its middle output frame taken out"
         else:
             arguments += [f"--model-shift={control['converter']}:{control['samples']}", "--quiet"]
             text = f"checker rejects a model with converter {control['converter']} shifted by " \

@@ -554,6 +554,77 @@ module tb_top;
     previous_edge = now;
   end
 
+  // pin activity for the rate checks: rising edges, level changes and the bit periods between changes,
+  // written every 10 us; signals 0 to 19 are the converter pins, 20 to 27 the output data pairs, 28 the
+  // link clock and 29 the frame pair
+  localparam int ACTIVITY_SIGNALS = 30;
+  localparam real ACTIVITY_PS = 10000000.0;
+  longint activity_rises[0:ACTIVITY_SIGNALS-1];
+  longint activity_changes[0:ACTIVITY_SIGNALS-1];
+  longint activity_bits[0:ACTIVITY_SIGNALS-1];
+  real activity_last_rise[0:ACTIVITY_SIGNALS-1];
+  real activity_last_change[0:ACTIVITY_SIGNALS-1];
+  bit events_closed = 1'b0;
+
+  initial
+    for (int k = 0; k < ACTIVITY_SIGNALS; k++) begin
+      activity_rises[k] = 0;
+      activity_changes[k] = 0;
+      activity_bits[k] = 0;
+      activity_last_rise[k] = 0.0;
+      activity_last_change[k] = 0.0;
+    end
+
+  function automatic void note_activity(input int signal, input logic value);
+    real now;
+    now = $realtime;
+    if (activity_changes[signal] > 0)
+      activity_bits[signal] = activity_bits[signal] + longint'((now - activity_last_change[signal]) / BIT_PS);
+    activity_changes[signal] = activity_changes[signal] + 1;
+    activity_last_change[signal] = now;
+    if (value === 1'b1) begin
+      activity_rises[signal] = activity_rises[signal] + 1;
+      activity_last_rise[signal] = now;
+    end
+  endfunction
+
+  for (genvar c = 0; c < 2; c++) begin : converter_activity
+    for (genvar s = 0; s < 10; s++) begin : signal
+      always @(pin[c][s])
+        if (settings_loaded)
+          note_activity(c * 10 + s, pin[c][s]);
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : pair_activity
+    always @(link_data[k])
+      if (settings_loaded)
+        note_activity(20 + k, link_data[k]);
+  end
+
+  always @(link_clk)
+    if (settings_loaded)
+      note_activity(28, link_clk);
+
+  always @(link_frame)
+    if (settings_loaded)
+      note_activity(29, link_frame);
+
+  initial begin
+    wait (settings_loaded);
+    forever begin
+      string line;
+      #(ACTIVITY_PS);
+      if (events_closed)
+        break;
+      line = $sformatf("activity %0d", longint'($realtime));
+      for (int k = 0; k < ACTIVITY_SIGNALS; k++)
+        line = {line, $sformatf(" %0d %0d %0d %0d %0d", activity_rises[k], longint'(activity_last_rise[k]),
+                                activity_changes[k], activity_bits[k], longint'(activity_last_change[k]))};
+      $fdisplay(events_file, "%s", line);
+    end
+  end
+
   // status
   reg [3:0] led_previous = 4'b0;
   always @(status_led)
@@ -573,6 +644,7 @@ module tb_top;
                 pin_edges[c][1], pin_edges[c][2], pin_edges[c][3], pin_edges[c][4], pin_edges[c][5],
                 pin_edges[c][6], pin_edges[c][7], pin_edges[c][8], pin_edges[c][9]);
     $fdisplay(events_file, "end %0d %0d %0d", $realtime, edge_index(), slot_count);
+    events_closed = 1'b1;
     $fclose(events_file);
     $fclose(slots_file);
     $finish;
