@@ -62,7 +62,7 @@ ooc:
 
 # every result from the committed files, summary in build/release/summary.txt
 release:
-	python3 scripts/release.py --build $(BUILD)
+	python3 scripts/release.py
 
 # protocol models
 model:

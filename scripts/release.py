@@ -127,8 +127,10 @@ def derived_parts(build):
     return [crossings, bitstream]
 
 
-def definitions(build):
-    make = ["make", "--no-print-directory", f"BUILD={build}"]
+def definitions():
+    # the targets keep their own output folders under build/, since a BUILD given here would reach the
+    # sub-makes of the testbench through MAKEFLAGS
+    make = ["make", "--no-print-directory"]
     python = sys.executable
     units = [
         ("unit-capture", ["bash", "tb/unit/capture/run.sh"]),
@@ -215,19 +217,18 @@ def write_summary(path, commit, parts, extra, started):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--cores", type=int, default=int(os.environ.get("RELEASE_CORES", os.cpu_count() or 15)),
                         help="cores shared by the parts that run side by side")
     parser.add_argument("--only", nargs="*", help="run only these parts")
     args = parser.parse_args()
 
-    build = os.path.abspath(args.build)
+    build = os.path.join(ROOT, "build")
     out = os.path.join(build, "release")
     log_dir = os.path.join(out, "logs")
     os.makedirs(log_dir, exist_ok=True)
     commit = commit_of()
     started = time.strftime("%Y-%m-%d %H:%M:%S")
-    parts = definitions(build)
+    parts = definitions()
     if args.only:
         unknown = set(args.only) - {part.name for part in parts}
         if unknown:
