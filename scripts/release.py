@@ -70,11 +70,16 @@ def parse_counts(code, text, build):
 def parse_sim(code, text, build):
     verdict, figure = parse_counts(code, text, build)
     rates = [line.split(" ", 1)[1] for line in text.splitlines()
-             if line.startswith(("PASS ", "FAIL ")) and ": rate " in line]
+             if line.startswith(("PASS ", "FAIL ")) and ": rate: " in line]
     if not rates:
         return "fail", f"{figure}; no rate line"
-    longest = [line for line in rates if "continuous" in line]
-    return verdict, f"{figure}; {len(rates)} rate checks" + (f"; {longest[0]}" if longest else "")
+    failed = [line for line in rates if line.startswith("FAIL")]
+    longest = max((float(found.group(1)), line.split(":")[0]) for line in rates
+                  for found in [re.search(r"continuous stretch ([\d.]+) us", line)] if found) if rates else None
+    figure += f"; {len(rates)} rate checks, {len(failed)} failed"
+    if longest:
+        figure += f", longest continuous stretch {longest[0]:.1f} us ({longest[1]})"
+    return verdict, figure
 
 
 def parse_ooc(code, text, build):

@@ -99,6 +99,12 @@ class ReleaseVerdicts(unittest.TestCase):
     def test_sim_needs_rates(self):
         text = "PASS nominal: every beam sample matches\n1 passed, 0 failed\n"
         self.assertEqual(release.parse_sim(0, text, "")[0], "fail")
+        text = ("PASS full_rate_2ms: rate: longest continuous stretch 2243.840 us, 14024 frames\n"
+                "PASS full_rate_2ms: rate: output frames per second per beam and subband 6.250000 M/s\n"
+                "2 passed, 0 failed\n")
+        verdict, figure = release.parse_sim(0, text, "")
+        self.assertEqual(verdict, "pass")
+        self.assertIn("2243.8 us (full_rate_2ms)", figure)
 
     def test_seed_part_without_report_fails(self):
         with tempfile.TemporaryDirectory() as build:
