@@ -83,8 +83,8 @@ number of cores, or ``CI_JOBS`` where it is set.
      - 900
    * - ``ci-machinery``
      - ``python3 -m unittest`` in ``scripts/faults``
-     - a unit test of the fault operators, the line following, the verdicts or
-       the CI log parsers fails, or none ran
+     - a unit test of the fault operators, the line following, the verdicts,
+       the CI log parsers or the seed and release verdicts fails, or none ran
      - 300
    * - ``fault-table``
      - (internal)
@@ -222,9 +222,210 @@ simulation together. The others are release cases.
      - every counterexample of the command protocol model through the PHY, and a
        restarted host reusing its last sequence number
 
-Coverage, the netlist smoke test and the
-four-state run of the top level have no target yet and are listed as open in
-the README.
+The full-length cases ``full_rate_2ms``, ``dr12_full_length``,
+``host_weights_full``, ``host_snapshot_full`` and ``host_resets_full`` also
+measure the stated rates (section Rates below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``full_rate_2ms``
+     - both converters at nominal timing with drift and lane skew for 2.1 ms
+       after training, no reset or fault; at least 2 ms of continuous output
+       with no frame dropped, and the negative controls of the rate check
+
+``make release`` runs ``scripts/release.py``. It starts the parts below side by
+side on the cores of the machine (``RELEASE_CORES``, 15 by default), the four
+seeds first with 12 cores because they take longest, and the other parts in
+the order of the table on the cores that are left. Each part runs as a plain
+make target or testbench runner in a process of its own with its own time-out.
+The script prints one line per part and writes ``build/release/summary.txt``
+with the commit, one line per part with its verdict and key figure, and the
+closing line ``N passed, N failed``. It exits non-zero unless every part
+passes. A part whose make target does not exist fails with that reason, so a
+release check that is not yet written is never skipped. Logs are in
+``build/release/logs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Part
+     - Command
+     - Passes when
+   * - ``pnr-seeds``
+     - ``make pnr-seeds``
+     - see below
+   * - ``sim``
+     - ``make sim``
+     - every case of ``tests/cases`` passes, with the rate checks of the
+       full-length cases, and the closing ``N passed, N failed`` line
+       shows no failure
+   * - ``ooc``
+     - ``make -k ooc``
+     - every unit reaches its target, a third above its clock; ``-k`` times
+       every unit even after one has failed
+   * - ``lint``, ``refmodel``
+     - ``make lint``, ``make refmodel``
+     - the target exits 0
+   * - ``unit-capture`` to ``unit-snapshot``
+     - the unit testbench runners of the CI set, ``unit-crossing`` with the full
+       command count
+     - the closing ``N passed, N failed`` line shows no failure
+   * - ``coverage``, ``netlist-smoke``, ``four-state``
+     - ``make coverage``, ``make netlist-smoke``, ``make four-state``
+     - the target exits 0
+   * - ``model``
+     - ``make model``
+     - the target exits 0
+   * - ``crossings``
+     - (from the seed reports)
+     - every routed seed has its crossing summary with no unclassified path
+       and none over its bound
+   * - ``bitstream``
+     - (from the seed reports)
+     - ecppack wrote the bitstream of the committed seed
+
+``make pnr-seeds`` runs ``scripts/pnr_seeds.py`` after synthesis. It empties
+``build/flow/seeds``, starts ``flow/pnr.sh`` on the committed seed
+(``flow/seed``) and on seeds 2, 3 and 4 side by side, three nextpnr threads
+each, and waits for all four. Each seed is then judged from its own folder.
+It passes when ``pnr.sh`` exited 0, every clock of the timing excerpt reads
+``PASS``, the hold line is present and reports no violation, the crossing
+summary is present with no unclassified path and none over its bound, the
+excerpt ends in ``result: PASS`` and a bitstream was written in this run. A
+missing line fails the seed. The target exits non-zero unless the committed
+seed and at least one of the three others pass, and it prints a table of the
+four seeds with the Fmax of every clock, the hold violations, the crossing
+counts and the bitstream, which it also writes to
+``build/flow/seeds/seeds.txt`` and ``seeds.json``. ``scripts/pnr_seeds.py
+--judge`` judges the folders of an earlier run again. The verdicts of both
+scripts are unit-tested on planted reports in ``ci-machinery``: a committed
+seed with hold violations, an over-bound crossing, a missed clock, a missing
+hold line or bitstream, too few seeds, and a missing make target.
+
+nextpnr prints its hold line only when it finds a violation, so the excerpt's
+``hold: 0`` rests on the absence of that line in a log that finished.
+
+Rates
+~~~~~
+
+A case marked ``rates`` measures the stated rates from the pins. Every 10 us
+the testbench writes, for each converter pin, output data pair, the link clock
+and the frame pair, the count of rising edges, the time of the last one, the
+count of level changes, the bit periods between changes (each interval
+rounded to whole bits of 1.667 ns) and the time of the last change. A rate is
+the difference of two such lines divided by the difference of their times, so
+it is measured between edges and not between the sampling instants.
+
+The output stretch is the longest run of intact frames on consecutive
+timestamps (16 samples apart) with their slots one slot period apart. Each
+converter is measured over its longest stretch without a planted pin fault
+(bit clock stop, frame clock error or idle lanes). The converter rates check
+the stimulus that the testbench drives. The output rates, and a stretch with
+no frame dropped, show that the design keeps up with it.
+
+A rate passes within 100 ppm of its stated figure, the tolerance of the
+125 MHz clocks in the Clock and reset plan (section RGMII receive domain). The
+sample reference has no stated tolerance, and the testbench drives it exact.
+A frame dropped outside an output restart fails the case, and so does a
+stretch shorter than the case's ``continuous_us``. The weight load includes
+the host's turnaround and the crossings of every request, which no clock
+tolerance bounds, so it is held to the Interface's load time (section Host
+command protocol) within 2%, as the load time check holds it. The Interface states no
+figure for a snapshot readout, so its rate is reported and the check only
+requires that the whole buffer was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Rate
+     - Stated
+     - Measured from
+   * - samples per second per element
+     - 100 MS/s
+     - the bit periods of both lanes of the element, divided by 6, and the
+       rising edges of the frame clock
+   * - converter bit clock
+     - 600 Mb/s
+     - the bit periods of the bit clock
+   * - output frames per second per beam and subband
+     - 6.25 M/s
+     - the slots of the output stretch
+   * - bits per second per output pair
+     - 600 Mb/s
+     - the bit periods of each data pair, the clock pair and the frame pair
+   * - payload on the eight data pairs
+     - 2.4 Gb/s of beam data and 2.4 Gb/s of headers
+     - 384 bits of beam data and 384 of header in every frame of the stretch
+   * - weight load of a full bank (``host_weights_full``)
+     - 2.89 ms + 92 T for 32,768 words
+     - the host's first request to its last response
+   * - snapshot readout (``host_snapshot_full``)
+     - none
+     - the first read request to the last response of each snapshot
+   * - host port transmit
+     - 1 Gb/s
+     - the bytes of every frame that the port sends, over their time at TXD
+
+Two negative controls of ``full_rate_2ms`` run the checker on the same output
+again, once with every time of the rate check stretched by 150 ppm and once
+with the middle output frame taken out, and pass only when the rate check
+fails. The figures measured at a release are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Rate
+     - Measured
+     - Case
+     - Commit
+   * - samples per second per element
+     - 99.999983 to 100.000016 MS/s (-0.2 to +0.2 ppm)
+     - ``full_rate_2ms``, 2,230 us per converter
+     - 4161cd8
+   * - converter bit clock
+     - 599.9999 and 600.0001 Mb/s
+     - ``full_rate_2ms``
+     - 4161cd8
+   * - output frames per second per beam and subband
+     - 6.250000 M/s (0.0 ppm), 14,024 frames over 2,243.84 us, none dropped
+     - ``full_rate_2ms``
+     - 4161cd8
+   * - bits per second per output pair
+     - 600.0000 Mb/s on every pair (0.0 ppm)
+     - ``full_rate_2ms``
+     - 4161cd8
+   * - payload on the eight data pairs
+     - 2.400000 Gb/s of beam data and 2.400000 Gb/s of headers
+     - ``full_rate_2ms``
+     - 4161cd8
+   * - weight load of a full bank
+     - 10.9516 M words/s (2,992.1 us for 32,768 words) against 10.9726 M
+       words/s (-0.19%)
+     - ``host_weights_full``
+     - 4161cd8
+   * - snapshot readout
+     - 37.18 M samples/s (881.3 us for 32,768 samples in 46 reads), both
+       snapshots
+     - ``host_snapshot_full``
+     - 4161cd8
+   * - host port transmit
+     - 1.000000 Gb/s (0.0 ppm) in 95, 110 and 100 frames
+     - ``host_weights_full``, ``host_snapshot_full``, ``host_resets_full``
+     - 4161cd8
+
+Every rate check of the five full-length cases passed in that run (41 checks),
+and their longest continuous stretches were 1,978.72 us (``dr12_full_length``),
+2,043.84 us (``host_snapshot_full``), 2,243.84 us (``full_rate_2ms``),
+3,243.84 us (``host_weights_full``) and 3,350.08 us (``host_resets_full``),
+none with a frame dropped. Both negative controls of ``full_rate_2ms`` failed
+the rate check as they must.
 
 .. list-table::
    :header-rows: 1
