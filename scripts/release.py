@@ -240,10 +240,12 @@ def main():
             parser.error(f"unknown part {', '.join(sorted(unknown))}")
         parts = [part for part in parts if part.name in args.only]
 
-    # greedy in list order: a part starts once its cores are free, and a larger one is not starved by later ones
+    # first fit in list order: the first waiting part whose cores are free starts, so a long part that
+    # holds some cores does not keep the smaller ones behind it waiting
     lock = threading.Condition()
     free = [args.cores]
     threads = []
+    waiting = list(parts)
 
     def worker(part):
         try:
@@ -254,12 +256,15 @@ def main():
                 lock.notify_all()
             print(f"{part.status.upper():<5} {part.name} ({part.seconds / 60:.0f} min) {part.figure}", flush=True)
 
-    for part in parts:
-        need = min(part.cores, args.cores)
+    while waiting:
         with lock:
-            while free[0] < need:
+            fits = [part for part in waiting if min(part.cores, args.cores) <= free[0]]
+            while not fits:
                 lock.wait()
-            free[0] -= need
+                fits = [part for part in waiting if min(part.cores, args.cores) <= free[0]]
+            part = fits[0]
+            waiting.remove(part)
+            free[0] -= min(part.cores, args.cores)
         part.status = "running"
         print(f"start {part.name}", flush=True)
         thread = threading.Thread(target=worker, args=(part,))
