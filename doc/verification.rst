@@ -238,9 +238,10 @@ measure the stated rates (section Rates below).
        with no frame dropped, and the negative controls of the rate check
 
 ``make release`` runs ``scripts/release.py``. It starts the parts below side by
-side on the cores of the machine (``RELEASE_CORES``, 15 by default), the four
-seeds first with 12 cores because they take longest, and the other parts in
-the order of the table on the cores that are left. Each part runs as a plain
+side on the cores of the machine (``RELEASE_CORES``, all cores by default), the
+four seeds first with 12 cores because they take longest. Every other part
+starts as soon as the cores it is given are free, the earliest in the table
+first. Each part runs as a plain
 make target or testbench runner in a process of its own with its own time-out.
 The script prints one line per part and writes ``build/release/summary.txt``
 with the commit, one line per part with its verdict and key figure, and the
