@@ -194,9 +194,12 @@ module beamformer
       end
     end
 
-  // merge the one block read per lane, then form the pre-adds
+  // merge the one block read per lane and form the pre-adds
   logic signed [WORD_WIDTH-1:0] weight_merged_i [LANES];
   logic signed [WORD_WIDTH-1:0] weight_merged_q [LANES];
+  logic signed [WEIGHT_WIDTH-1:0] weight_table_re [LANES];
+  logic signed [WORD_WIDTH-1:0] weight_table_difference [LANES];
+  logic signed [WORD_WIDTH-1:0] weight_table_sum [LANES];
   logic signed [WEIGHT_WIDTH-1:0] weight_re [LANES];
   logic signed [WORD_WIDTH-1:0] weight_difference [LANES];
   logic signed [WORD_WIDTH-1:0] weight_sum [LANES];
@@ -204,14 +207,22 @@ module beamformer
   logic signed [SUBBAND_WIDTH-1:0] operand_q [LANES];
   logic signed [DATA_SUM_WIDTH-1:0] operand_sum [LANES];
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : merge
+    assign weight_merged_i[lane] = block_i[0][lane] | block_i[0][lane + LANES] | block_i[1][lane] | block_i[1][lane + LANES];
+    assign weight_merged_q[lane] = block_q[0][lane] | block_q[0][lane + LANES] | block_q[1][lane] | block_q[1][lane + LANES];
+  end
+
   always_ff @(posedge array_clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      weight_merged_i[lane] <= block_i[0][lane] | block_i[0][lane + LANES] | block_i[1][lane] | block_i[1][lane + LANES];
-      weight_merged_q[lane] <= block_q[0][lane] | block_q[0][lane + LANES] | block_q[1][lane] | block_q[1][lane + LANES];
+      weight_table_re[lane] <= weight_merged_i[lane][WEIGHT_WIDTH-1:0];
+      weight_table_difference[lane] <= weight_merged_q[lane] - weight_merged_i[lane];
+      weight_table_sum[lane] <= weight_merged_i[lane] + weight_merged_q[lane];
 
-      weight_re[lane] <= weight_merged_i[lane][WEIGHT_WIDTH-1:0];
-      weight_difference[lane] <= weight_merged_q[lane] - weight_merged_i[lane];
-      weight_sum[lane] <= weight_merged_i[lane] + weight_merged_q[lane];
+      // Registered again with the multipliers as the only load, so the route
+      // from the weight table is not in the multiply cycle.
+      weight_re[lane] <= weight_table_re[lane];
+      weight_difference[lane] <= weight_table_difference[lane];
+      weight_sum[lane] <= weight_table_sum[lane];
       operand_i[lane] <= data_i[4][lane];
       operand_q[lane] <= data_q[4][lane];
       operand_sum[lane] <= DATA_SUM_WIDTH'(data_i[4][lane]) + DATA_SUM_WIDTH'(data_q[4][lane]);
