@@ -195,12 +195,23 @@ module host_crossing (
   pointer_t           command_count;
   pointer_t           command_count_late;
 
-  assign command_ready = ethernet_running && !ethernet_reset && command_accept_count - command_read_seen != DEPTH;
+  logic               command_space;
+
+  assign command_ready = ethernet_running && !ethernet_reset && command_space;
   assign command_take = command_write && command_ready;
   assign command_commit = command_stage[2] && ethernet_running;
 
   always_ff @(posedge ethernet_clk)
     command_stage_entry <= {command_stage_entry[1:0], command_entry};
+
+  // The space flag is registered to keep the pointer subtraction out of the
+  // command engine's ready path. It drops with two entries free, because the
+  // entry taken in the cycle it is formed is not yet in the count.
+  always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
+    if (ethernet_power_on)
+      command_space <= 1'b0;
+    else
+      command_space <= command_accept_count - command_read_seen < DEPTH - 1'b1;
 
   always_ff @(posedge ethernet_clk)
     if (command_commit)
@@ -363,7 +374,6 @@ module host_crossing (
   (* async_reg = "true" *) pointer_t [1:0] command_count_sync;
   (* async_reg = "true" *) pointer_t [1:0] answer_read_sync;
   pointer_t command_write_seen;
-  pointer_t command_count_seen;
   pointer_t answer_read_seen;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
@@ -372,21 +382,18 @@ module host_crossing (
       command_count_sync <= '0;
       answer_read_sync <= '0;
       command_write_seen <= '0;
-      command_count_seen <= '0;
       answer_read_seen <= '0;
     end else if (array_state != ARRAY_RUN) begin
       command_write_sync <= '0;
       command_count_sync <= '0;
       answer_read_sync <= '0;
       command_write_seen <= '0;
-      command_count_seen <= '0;
       answer_read_seen <= '0;
     end else begin
       command_write_sync <= {command_write_sync[0], command_write_gray};
       command_count_sync <= {command_count_sync[0], command_count_gray};
       answer_read_sync <= {answer_read_sync[0], answer_read_gray};
       command_write_seen <= from_gray(command_write_sync[1]);
-      command_count_seen <= from_gray(command_count_sync[1]);
       answer_read_seen <= from_gray(answer_read_sync[1]);
     end
 
@@ -403,7 +410,10 @@ module host_crossing (
   pointer_t    command_read_pointer;
   pointer_t    commands_taken;
 
-  assign command_valid = array_open && command_head_valid && (command_open || command_count_seen != commands_taken);
+  logic        command_offer;
+  pointer_t    command_count_next;
+
+  assign command_valid = array_open && command_head_valid && command_offer;
   assign command_pop = command_read && command_valid;
   assign command_move = command_memory_valid && (!command_head_valid || command_pop);
   assign command_read_enable = array_active && command_write_seen != command_read_pointer &&
@@ -416,6 +426,23 @@ module host_crossing (
   always_ff @(posedge array_clk)
     if (command_move)
       command_head <= command_memory_data;
+
+  // The offer (an open command, or a complete one not yet taken) is registered
+  // from the next values of its terms, so the compare of the command counts is
+  // not on the path into the executor. The pop selects between the compares.
+  assign command_count_next = array_state != ARRAY_RUN ? '0 : from_gray(command_count_sync[1]);
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      command_offer <= 1'b0;
+    else if (array_clear)
+      command_offer <= command_count_next != '0;
+    else if (command_pop && command_head[35])
+      command_offer <= command_count_next != commands_taken + 1'b1;
+    else if (command_pop)
+      command_offer <= 1'b1;
+    else
+      command_offer <= command_open || command_count_next != commands_taken;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
