@@ -23,6 +23,7 @@ module crossing_tb;
     REFUSAL_IN_BLOCK,
     JTAG_HOLD,
     SNAPSHOT_STORING,
+    COMMAND_OFFER,
     CASE_FILE,
     CHECKS
   } check_t;
@@ -31,7 +32,7 @@ module crossing_tb;
     "host_view", "active_bank_write", "pending_bank_write", "answered_before_landed", "entry_replayed",
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
-    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "case_file"};
+    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "command_offer", "case_file"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -940,9 +941,16 @@ module crossing_tb;
   bit block_stopped = 1'b0;
   bit activate_waiting = 1'b0;
 
+  // count of complete commands as the crossing's landing register would hold it
+  logic [9:0] offer_count = '0;
+
   task automatic array_monitor();
     int slot;
     bit block_entry;
+    if (power_on_reset === 1'b0)
+      check(COMMAND_OFFER, crossing.command_offer == (crossing.command_open || offer_count != crossing.commands_taken),
+            "registered offer differs from the compare of the command counts");
+    offer_count = power_on_reset === 1'b0 ? crossing.command_count_next : '0;
     if (array_reset)
       check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready && !host_ready && !jtag_ready,
             "array port offers a transfer in reset");

@@ -132,6 +132,10 @@ CHECK_MUTANTS = [
     ("answer_read_slot", [(CROSSING, "answer_memory_data <= answer_memory[answer_read_pointer[ADDRESS_WIDTH-1:0]];",
                            "answer_memory_data <= answer_memory[answer_read_pointer[ADDRESS_WIDTH-1:0] ^ 9'd1];")],
      RANDOM, "answer_fifo"),
+    ("offer_always", [(CROSSING, "      command_offer <= command_open || command_count_next != commands_taken;",
+                       "      command_offer <= 1'b1;")], RANDOM, "command_offer"),
+    ("offer_misses_pop", [(CROSSING, "      command_offer <= command_count_next != commands_taken + 1'b1;",
+                           "      command_offer <= command_count_next != commands_taken;")], RANDOM, "command_offer"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
