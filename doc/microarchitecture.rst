@@ -329,6 +329,55 @@ and 4 to 7 over two cycles. It outputs ``out_valid`` with ``out_subband[2:0]``,
 writes; ``control`` does, before the port. Its latency is
 ``BEAMFORMER_LATENCY``.
 
+The pipeline below counts the edges after one input cycle, edge 1 being the
+one that takes it. A subband's outputs leave 12 edges after its second input
+cycle, which is 13 cycles after ``in_first``. The subband data wait in
+four registers to meet the weights. Each weight block's output register is a
+fabric register beside the block, and only the block that was read gives a
+non-zero word, so the four blocks of a lane are merged with an OR. The merge and
+the pre-adds share one register. The weights are then registered once more
+with a multiplier as their only load, so the placer can keep that register next
+to its multiplier and the route from the weight table falls in a cycle of its
+own. The multipliers are MULT18X18D cells without their own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Weight path
+     - Data path
+   * - 1
+     - read address and block enables
+     - muted subband data
+   * - 2
+     - block read
+     - delay
+   * - 3
+     - block output register
+     - delay
+   * - 4
+     - merge of the four blocks, pre-adds ``wq - wi`` and ``wi + wq``
+     - delay
+   * - 5
+     - weights beside the multipliers
+     - operands and the data pre-add ``di + dq``
+   * - 6
+     - three products per lane
+     -
+   * - 7 to 9
+     - real and imaginary terms per lane, pairs of lanes, sum of four lanes
+     -
+   * - 10
+     - elements 0 to 3 with the rounding constant, or elements 4 to 7 added
+       to them
+     -
+   * - 11
+     - arithmetic shift by ``16 + shift``
+     -
+   * - 12
+     - clamp to 12 bits and outputs
+     -
+
 ``control`` presents ``frame_bank``, ``frame_pointing`` and ``frame_shift`` for
 the frame that starts at the beamformer input on this cycle, with a pending
 activation already applied, and updates its active bank on the same edge.
@@ -471,6 +520,16 @@ after the memory read. The command FIFO also publishes a count of complete
 commands, one cycle after the pointer of their last entry, and offers the
 entries of a command only after that count shows it. The executor therefore
 never waits for the Ethernet side inside a command.
+
+Both flags that gate a port on its way to the other unit are registers. The
+command FIFO's space flag is formed from the previous cycle's counts and asks
+for two free entries, so the pointer subtraction is not in the command
+engine's ready path. It can stop the writer at 511 entries, but a command has
+at most 365 entries and the engine sends the next command only after the
+answer, so the FIFO never fills in use. On the array side the offer (an open
+command, or a complete command not yet taken) is loaded from the next values of
+its terms, so it equals the compare of the counts in every cycle and the
+compare is not in the path into the executor.
 
 A port takes an entry on a clock edge where its valid or write input and its
 ready output are both high. ``command_ready`` and ``answer_valid`` are low

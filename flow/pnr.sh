@@ -41,6 +41,11 @@ python3 "$root/scripts/timing_report.py" --log "$build/pnr.log" \
 report_status=$?
 cat "$build/timing.txt"
 
+# worst ten register paths of the array and Ethernet clocks, with their span on the die
+python3 "$root/flow/domain_paths.py" --netlist "$build/ussuri_bf.json" --routed "$build/routed.json" \
+  --sdf "$build/routed.sdf" --report "$build/report.json" --clock array_clk --clock ethernet_clk \
+  > "$build/domain_paths.txt" || report_status=1
+
 if [ -f "$build/routed.json" ]; then
   python3 "$root/scripts/placement_png.py" "$build/routed.json" "$build/placement.png" || report_status=1
 fi
