@@ -75,11 +75,9 @@ module polyphase_filter
     end
 
     if (k == 0) begin : current
-      always_ff @(posedge array_clk)
-        coefficient[k] <= coefficient_table[k][branch_index];
+      assign coefficient[k] = coefficient_table[k][branch_index];
     end else begin : older
-      always_ff @(posedge array_clk)
-        coefficient[k] <= (tap_age >= k) ? coefficient_table[k][branch_index] : '0;
+      assign coefficient[k] = (tap_age >= k) ? coefficient_table[k][branch_index] : '0;
     end
   end
 
@@ -107,6 +105,7 @@ module polyphase_filter
     logic [HISTORY_TAPS-1:0][SAMPLE_WIDTH-1:0] history;
     logic [SAMPLE_WIDTH-1:0] sample;
     logic signed [SAMPLE_WIDTH-1:0] operand [TAPS];
+    logic [TAPS-1:0][COEFFICIENT_WIDTH-1:0] row_lookup;
     logic [TAPS-1:0][COEFFICIENT_WIDTH-1:0] row_coefficient;
     logic signed [PRODUCT_WIDTH-1:0] product [TAPS];
     logic signed [PRODUCT_WIDTH:0] pair_sum [TAPS/2];
@@ -136,13 +135,19 @@ module polyphase_filter
         operand[k] <= $signed(history[k-1]);
     end
 
-    // each row keeps its own copy of the coefficients next to its multipliers,
-    // marked keep so that synthesis does not merge the copies into one
-    // register driving all 64 blocks across the die
+    // Each row registers the column lookup twice, the second time with a
+    // multiplier as the only load, so the route across the die and the multiply
+    // fall in different cycles. Both are marked keep so that synthesis does not
+    // merge the copies of the rows into one register driving all 64 blocks.
     (* keep *)
     always_ff @(posedge array_clk)
       for (int k = 0; k < TAPS; k++)
-        row_coefficient[k] <= coefficient[k];
+        row_lookup[k] <= coefficient[k];
+
+    (* keep *)
+    always_ff @(posedge array_clk)
+      for (int k = 0; k < TAPS; k++)
+        row_coefficient[k] <= row_lookup[k];
 
     // multipliers
     always_ff @(posedge array_clk)
