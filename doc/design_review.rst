@@ -6,7 +6,8 @@ again later by reading the plan and the requirements. The plan of the host
 port, the Ethernet to array crossing, the snapshot buffer, the power monitor
 and the converter SPI engine was reviewed in the same way while those units
 were being built (DR-24 to DR-31), and a reading of the converter port and the
-top-level checker gave DR-17 to DR-23. Each row gives a failing
+top-level checker gave DR-17 to DR-23. DR-32 comes from a place and route run
+rather than a review. Each row gives a failing
 case that the review showed, its severity, the fix now in the design and the
 test or run that covers it. Where a test is still missing, the last column
 says so. The cases are in ``tests/cases`` and run in the top-level testbench,
@@ -325,3 +326,22 @@ and the models are the protocol models.
      - Restated from the design: 92 requests, 2.89 ms plus 92 host
        turnarounds (DR-11).
      - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us
+   * - DR-32
+     - medium
+     - Seed 2 of commit 191275f missed the array clock at 88.79 MHz on beam 1's
+       weight-to-multiplier path (11.26 ns from ``weight_re`` through the
+       multiplier), and the seeds of commit 0d2ba46 that met it left little
+       margin (101.54 to 106.15 MHz) for the growth of timestamped beam
+       switching.
+     - The weights are registered a second time with a multiplier as the only
+       load, and the block merge shares its register with the pre-adds, so
+       ``BEAMFORMER_LATENCY`` stays 13. The filterbank's coefficients and the
+       host crossing's space flag and command offer were pipelined in the same
+       way.
+     - beamformer unit testbench (bit-exact, latency 13), the CI cases,
+       ``nominal``, ``dr10_latency_max_delay`` and ``domain_resets``, the
+       out-of-context beamformer, and the four-seed run of commit b7e0274
+       (``runs/2026-12-21-margin-b7e0274``): no beam weight path in the worst
+       ten of seed 2, which fails the array clock at 98.99 MHz on a
+       filterbank operand path; seeds 1, 3 and 4 and any run of the later
+       fixes are still missing
