@@ -637,6 +637,34 @@ A third pass would end the budget at 1,080.04 us. With ``LANE_TRAINING = 0``
 (one tap for all lanes, dwell 128) a pass takes at most 143.3 us and two
 passes give 947.4 us.
 
+A bit clock gap shorter than the clock supervisor's detection, or lanes that
+idle for a few samples, can leave the converter locked. Only the release
+fails, on the first sample not written in time, which LOSS then gives. That
+release falls on array cycle ``S + 1 + RELEASE_CYCLE + LOSS``, 0.19 us after
+the reference edge of sample ``LOSS``. An alignment needs an edge map that was
+completed after the lock and after the last failed release (section Sync,
+alignment and resync). After a retrain the 64-cycle windows restart at the
+lock, so the first map that can be used ends one window after it. After a gap
+that leaves the converter locked the windows run on through the gap. The
+window in which the release failed can end up to 63 cycles after it and is
+discarded, and the next window is the first clean one, so the map that can be
+used is in place at most 128 cycles (two windows) after the failed release.
+The converter realigns at the latest on the first sync pulse of the epoch
+whose sync cycle comes at or after the end of the wait in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rejoin after
+     - Wait counted from
+     - Longest wait for a usable edge map
+   * - a retrain
+     - the lock
+     - 64 array cycles, 0.64 us
+   * - a gap that leaves the converter locked
+     - the failed release of sample ``LOSS``, 0.19 us after its reference edge
+     - 128 array cycles, 1.28 us
+
 A write edge that drifts across the held capture phase (section Sync,
 alignment and resync) is outside the unaided 1 ms rejoin. The converter stays
 invalid until the host writes its CAPTURE register, however long that takes.

@@ -75,9 +75,6 @@ PATTERN_MARGIN_PS = 200_000
 SUPERVISOR_STOP_PS = 2_000_000
 # sync registration and the crossing of the locked flag, around a STATUS read
 LOCK_MARGIN_PS = 100_000
-# an alignment waits for an edge map window of 64 array cycles after the lock (Specification, section Sync,
-# alignment and resync), so a pulse within it is skipped
-EDGE_MAP_WINDOW_PS = 640_000
 
 
 def loss_bounds(text=None):
@@ -108,6 +105,34 @@ def loss_bounds(text=None):
                                                                           rows[detection + 1:wait]), 3)}
     raise ValueError("no table with detection, training and wait rows in the specification's section Converter "
                      "loss and retrain")
+
+
+def rejoin_waits(text=None):
+    """Longest wait for a usable edge map before a rejoin, from the rejoin table of the specification, section
+    Converter loss and retrain: after a retrain from the lock, after a gap that leaves the converter locked from
+    the failed release, which lies a fixed time after the reference edge of sample LOSS. Times in ps."""
+    if text is None:
+        text = (ROOT / "doc" / "specification.rst").read_text()
+    parts = re.split(r"\n(Converter loss and retrain)\n-+\n", text)
+    if len(parts) < 3:
+        raise ValueError("the specification has no section Converter loss and retrain")
+    section = re.split(r"\n[^\n]+\n-{3,}\n", parts[2])[0]
+    waits = {}
+    for table in re.split(r"\.\. list-table::", section)[1:]:
+        for row in re.split(r"\n\s*\* - ", table)[1:]:
+            cells = [" ".join(cell.split()) for cell in re.split(r"\n\s+- ", row)]
+            if len(cells) != 3 or not cells[0].startswith("a "):
+                continue
+            wait = re.search(r"([\d,.]+) us", cells[2])
+            start = re.search(r"([\d,.]+) us", cells[1])
+            if cells[0] == "a retrain" and wait:
+                waits["retrain"] = (0, round(float(wait.group(1)) * 1e6))
+            elif cells[0].startswith("a gap") and "locked" in cells[0] and wait and start:
+                waits["gap"] = (round(float(start.group(1)) * 1e6), round(float(wait.group(1)) * 1e6))
+    if set(waits) != {"retrain", "gap"}:
+        raise ValueError("no rejoin table with a retrain row and a gap row in the specification's section Converter "
+                         "loss and retrain")
+    return waits
 
 
 @dataclass
@@ -972,6 +997,7 @@ class Checker:
         the first sync pulse of the epoch after it is locked again (and on the pulse a case names)."""
         bounds = loss_bounds()
         self.report.figures["loss_bounds_us"] = bounds
+        waits = rejoin_waits()
         status = reads_of(self.registers, STATUS)
         events = reads_of(self.registers, EVENTS)
         event_clears = writes_of(self.registers, EVENTS)
@@ -1043,7 +1069,7 @@ class Checker:
 
                 # training: locked again after the disturbance; a short stall that the frame check does not see
                 # leaves the converter locked, and it only realigns
-                map_wait_ps = EDGE_MAP_WINDOW_PS
+                stalled = False
                 rejoin_ps = epoch.origin_ps + rejoin * SAMPLE_PS if rejoin is not None else 1 << 62
                 after = [read for read in status if read.taken_ps >= start_ps]
                 first_unlocked = next((index for index, read in enumerate(after)
@@ -1054,9 +1080,7 @@ class Checker:
                                    f"converter {letter} {label}: rejoined (locked throughout, no JOIN seen)")
                         continue
                     locked_ps = unlocked_ps = restore_ps
-                    # the edge map windows run on through a stall, so the first window that starts after the
-                    # last failed release can end up to two windows after it
-                    map_wait_ps = 2 * EDGE_MAP_WINDOW_PS
+                    stalled = True
                     self.report.info(f"{self.name}: converter {letter} {label}: stayed locked, no retraining")
                 else:
                     first_locked = next((index for index, read in enumerate(after)
@@ -1092,12 +1116,19 @@ class Checker:
                             if time_ps > epoch.origin_ps and (sample - epoch.origin) % 16 == 0]
                 join_ps = rejoin_ps
                 earliest = next((time_ps for time_ps in on_epoch if time_ps > unlocked_ps - LOCK_MARGIN_PS), None)
-                latest = next((time_ps for time_ps in on_epoch
-                               if time_ps > locked_ps + map_wait_ps + LOCK_MARGIN_PS), None)
+                # the edge map windows run on through a gap that leaves the converter locked, so the wait
+                # counts from the failed release of sample LOSS and ends on a sync cycle
+                if stalled:
+                    offset_ps, wait_ps = waits["gap"]
+                    bound_ps = loss_ps + offset_ps + wait_ps
+                    latest = next((time_ps for time_ps in on_epoch if time_ps >= bound_ps), None)
+                else:
+                    bound_ps = locked_ps + waits["retrain"][1] + LOCK_MARGIN_PS
+                    latest = next((time_ps for time_ps in on_epoch if time_ps > bound_ps), None)
                 self.check(earliest is not None and earliest <= join_ps <= (latest or 1 << 62),
                            f"converter {letter} {label}: rejoined on the first sync pulse after it locked again "
                            f"(JOIN {rejoin} at {join_ps / 1e6:.2f} us, locked between {unlocked_ps / 1e6:.2f} and "
-                           f"{locked_ps / 1e6:.2f} us)")
+                           f"{locked_ps / 1e6:.2f} us, edge map usable from {bound_ps / 1e6:.2f} us)")
                 ordinals.append(sum(1 for time_ps in on_epoch if start_ps < time_ps <= join_ps))
             if letter in named:
                 self.check(ordinals == named[letter],

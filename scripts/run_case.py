@@ -463,6 +463,8 @@ CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_lo
                    ("none", "dr12_full_length", 150.0), ("training", "dr12_full_length", 150.0),
                    ("short_training", "dr12_full_length", 150.0), ("spi_violation", "nominal"),
                    ("none", "late_epoch", 150.0), ("activation_pending", "late_epoch", 150.0)]
+# a bit clock gap that leaves converter A locked, with the rejoin on its bound and one sync pulse after it
+CHECKER_FAULTS += [("none", "ci_mixed"), ("late_stall_join", "ci_mixed")]
 
 
 def checker_selftest(fault, case_name, offset_us=0.0):

@@ -34,10 +34,15 @@ OUTPUT_AFTER_REFERENCE = 1_234_567
 # retraining after a loss, about what the image takes; the first training at power-on is immediate
 TRAINING_PS = 142_500_000
 DETECTION_PS = 700_000
+# a bit clock gap shorter than the supervisor's detection leaves the converter locked; only the release of the
+# first missing sample fails, and the converter realigns once a clean edge map window has followed that release
+STALL_PS = 640_000
+RELEASE_CYCLE = 18
+EDGE_MAP_WINDOW_PS = 640_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
           "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending",
-          "running_release"]
+          "running_release", "late_stall_join"]
 
 
 def load(directory):
@@ -148,11 +153,14 @@ def main():
                     disturbances.append([at // CYCLE, at // CYCLE + 1, 8])
             disturbances = sorted(item for item in disturbances if origin <= item[0] < end)
             for start, stop, kind in disturbances:
+                if kind == 1 and (stop - start) * CYCLE < STALL_PS:
+                    continue
                 unlocked.setdefault(converter, set()).add(
                     (start * CYCLE + (15_000_000 if args.fault == "detection" and converter == 0 else DETECTION_PS),
                      stop * CYCLE + training_ps(converter)))
             intervals = []
             ready_at = origin * CYCLE - 1
+            stalled = False
             for start, stop, kind in disturbances + [[None, None, 0]]:
                 joins = [pulse for pulse in pulses if pulse * CYCLE >= ready_at and (pulse - origin) >= 0
                          and (pulse - origin) % 16 == 0 and pulse < end]
@@ -161,6 +169,8 @@ def main():
                 join = joins[0]
                 if args.fault == "rejoin_pulse" and converter == 0 and ready_at > origin * CYCLE and len(joins) > 1:
                     join = joins[1]
+                if args.fault == "late_stall_join" and converter == 0 and stalled and len(joins) > 1:
+                    join = joins[1]
                 if start is not None and start < join:
                     ready_at = stop * CYCLE + training_ps(converter)
                     continue
@@ -168,7 +178,11 @@ def main():
                 intervals.append((join - origin, None if loss is None else loss - origin))
                 if start is None:
                     break
-                ready_at = stop * CYCLE + training_ps(converter)
+                stalled = kind == 1 and (stop - start) * CYCLE < STALL_PS
+                if stalled:
+                    ready_at = (loss + 1 + RELEASE_CYCLE) * CYCLE + 2 * EDGE_MAP_WINDOW_PS
+                else:
+                    ready_at = stop * CYCLE + training_ps(converter)
             result.append(intervals)
         return result
 
