@@ -247,6 +247,8 @@ def parse_events(path):
             events[kind].append(("AB".index(items[1]), int(items[2]), int(items[3])))
         elif kind == "test_pattern":
             events[kind].append((int(items[1]), int(items[2]), int(items[3])))
+        elif kind == "divider_phase":
+            events.setdefault(kind, []).append(("AB"[int(items[1])], int(items[2]), int(items[3])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
             events[kind] = items[1:]
     return events
@@ -382,6 +384,12 @@ class Checker:
                    f"({'no count' if releases is None else f'{releases[0]} on a running clock, {releases[1]} in a stop'})")
         if releases is not None and len(releases) > 2:
             figures["late_edge_clock_restarts"] = int(releases[2])
+        phases = {letter: [phase for which, _, phase in self.events.get("divider_phase", []) if which == letter]
+                  for letter in "AB"}
+        figures["capture_divider_phases"] = phases
+        for letter, named in self.expect.get("divider_phases", {}).items():
+            self.check(phases[letter] == named, f"converter {letter} locked with its capture divider on the phases "
+                                                f"the case names ({phases[letter]}, named {named})")
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
         if not self.model_shift:

@@ -281,6 +281,27 @@ module tb_top;
     end
   end
 
+  // capture divider phase at each lock: the bit clock cycle at the pins on which the capture clock rises,
+  // counted from the 20 ns grid of coincident edges, modulo 2
+  for (genvar c = 0; c < 2; c++) begin : divider_phase
+    real clock_seen = 0.0;
+
+    always @(posedge dut.converter_path[c].port.capture_clk)
+      clock_seen = $realtime;
+
+    always @(posedge dut.converter_path[c].port.locked) begin
+      logic [31:0] timing;
+      real position;
+      longint index;
+      index = longint'($floor($realtime / SAMPLE_PS));
+      timing = (c == 0) ? timing_a[index] : timing_b[index];
+      position = (clock_seen - PIN_OFFSET_PS - real'(timing[23:0]) - BIT_PS / 2.0) / (2.0 * BIT_PS);
+      index = longint'($floor(position + 0.5));
+      $fdisplay(events_file, "divider_phase %0d %0d %0d %.2f", c, longint'($realtime), ((index % 2) + 2) % 2,
+                position - real'(index));
+    end
+  end
+
   // array clock cycles are numbered by their rising edge, counted in time from the first one, so the
   // number does not depend on the order of processes within a time step
   wire array_clk = `TB_ARRAY_CLK;
