@@ -325,6 +325,15 @@ this sequence.
      - capture reset released through ``sync_reset`` on the capture clock, and
        training starts
 
+The restart fixes the capture divider on one of two phases against the bit
+clock. Which one depends on where the STOP release falls against the bit
+clock, and a release next to a sampling edge of the ECLKSYNCB synchronizer can
+restart the clock one edge later and flip it. The capture pipeline delay does
+not depend on this phase. The cases ``divider_start_late_a`` and
+``divider_start_late_b`` restart one converter's edge clocks one edge late after
+every STOP, and between them each converter locks on both phases with the
+same slot end as in every other case.
+
 Output groups
 ~~~~~~~~~~~~~
 
@@ -378,9 +387,27 @@ crossing classes above are taken from the forwarded clock's cell in that run
 
 Converter B's two ECLKSYNCB take the same STOP through separate routes and
 synchronizers. A STOP release that falls next to a sampling edge of the bit
-clock could restart them one edge apart, which would put the frame clock's
-IDDRX2F two bits off the lanes until the next retrain. The simulation model
-restarts both on the same edge, so this is not simulated.
+clock can restart them one edge apart, which puts the frame clock's IDDRX2F
+two bits off the lanes. The training scores the lanes on the frame clock's
+rotation, and in simulation every pass then failed. A failed pass starts the
+next one inside the training engine without passing through the clock
+supervisor, so the edge clocks are not restarted and the offset stays. The
+converter is not retrained unaided. It stays unlocked and its elements
+invalid, with STATUS bits 2 and 4 and TRAINING_B bit 15 clear, no EVENTS bit
+and the edge map of B empty, until a capture reset of B (RESET bit 1), a bit
+clock loss, an array PLL lock loss or a power-on restarts the edge clocks and
+they happen to restart together. The host must therefore write RESET bit 1
+when converter B stays unlocked for longer than two training passes. The
+chance of a restart one edge apart depends on the routed skew between the two
+STOP routes against the 3.33 ns bit clock period and has not been estimated.
+
+The case ``frame_edge_apart_b`` restarts the frame clock's ECLKSYNCB one edge
+after the lanes' one at random per STOP release
+(``+stop_late_match=frame_edge_clock``). With its seed the restart after the
+second capture reset of B is the only one apart. In its run converter B ran ten training passes over the remaining 1,049 us without
+locking, while converter A and the output stayed bit-exact, and the case fails
+its rejoin checks. With every restart of the frame clock one edge late, B
+never locked after power-on either.
 
 Capture phase margin
 --------------------

@@ -8,6 +8,7 @@ and the converter SPI engine was reviewed in the same way while those units
 were being built (DR-24 to DR-31), and a reading of the converter port and the
 top-level checker gave DR-17 to DR-23. The known weaknesses of the host
 executor, the snapshot buffer and the capture crossing gave DR-34 to DR-36.
+Simulating converter B's two edge clocks restarting one edge apart gave DR-41.
 Each row gives a failing
 case that the review showed, its severity, the fix now in the design and the
 test or run that covers it. Where a test is still missing, the last column
@@ -423,3 +424,17 @@ and the models are the protocol models.
        at every output start), the check that no divider or gearing cell left
        reset on a running edge clock in every case, the ECP5 model self-test
        and ``runs/2026-12-21-gearing-reset``
+   * - DR-41
+     - high
+     - Converter B's lane and frame clock ECLKSYNCB take one STOP through
+       separate routes and synchronizers. When they restart one edge apart,
+       the frame clock's IDDRX2F works two bits off the lanes and every
+       training pass fails. A failed pass does not restart the edge clocks,
+       so converter B stays unlocked until the host resets it: in case
+       ``frame_edge_apart_b`` it did not lock in the 1,049 us after the
+       capture reset whose restart landed apart.
+     - Not fixed. The proposed fix passes a failed training pass to the
+       clock supervisor as a retrain request, so the edge clocks are stopped
+       and restarted before the next pass. Until then the host must reset
+       capture B when it stays unlocked for longer than two passes.
+     - case ``frame_edge_apart_b`` (fails)

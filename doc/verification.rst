@@ -106,7 +106,8 @@ must cover short frames with stalls, converter errors, domain resets and
 drifting converter clocks. The set also runs the self-tests of the ECP5 models
 and of the converter SPI model, and the checker on the output of an ideal design
 with and without planted faults, among them a late detection, a long and a
-short training, a rejoin one sync pulse late and an SPI timing violation. The
+short training, a rejoin one sync pulse late after a retrain and after a bit
+clock gap that leaves the converter locked, and an SPI timing violation. The
 converter-side cases of the CI set are listed below with the item they cover.
 
 .. list-table::
@@ -178,6 +179,15 @@ listed below with the item they cover.
        and joining bit exact once the capture constants of the rule are pinned
    * - ``dr12_full_length``
      - the full loss budget, with the rejoin held on the second sync pulse after the loss
+   * - ``divider_start_late_a``, ``divider_start_late_b``
+     - one converter's edge clocks restarting one bit clock cycle late after every STOP,
+       at power-on and after a capture reset of that converter: each converter's capture
+       divider locks on both start phases over the two cases (the phase at each lock is
+       checked against the case), with bit-exact beams and the slot end of every other case
+   * - ``frame_edge_apart_b``
+     - converter B's frame clock edge clock restarting one bit clock cycle after its lane
+       edge clock after the second capture reset; fails, because converter B does not
+       lock again unaided (Clock and reset plan, section Gearing start)
 
 The host-side cases drive the host port through the PHY model and are listed
 below. The first four are in the CI set and take about four minutes of
