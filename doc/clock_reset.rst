@@ -332,7 +332,9 @@ restart the clock one edge later and flip it. The capture pipeline delay does
 not depend on this phase. The cases ``divider_start_late_a`` and
 ``divider_start_late_b`` restart one converter's edge clocks one edge late after
 every STOP, and between them each converter locks on both phases with the
-same slot end as in every other case.
+same slot end as in every other case. The testbench logs the phase at every
+lock, and ``gearing_resets`` with on-time restarts also locks each converter
+on both phases.
 
 Output groups
 ~~~~~~~~~~~~~
@@ -404,10 +406,12 @@ STOP routes against the 3.33 ns bit clock period and has not been estimated.
 The case ``frame_edge_apart_b`` restarts the frame clock's ECLKSYNCB one edge
 after the lanes' one at random per STOP release
 (``+stop_late_match=frame_edge_clock``). With its seed the restart after the
-second capture reset of B is the only one apart. In its run converter B ran ten training passes over the remaining 1,049 us without
-locking, while converter A and the output stayed bit-exact, and the case fails
-its rejoin checks. With every restart of the frame clock one edge late, B
-never locked after power-on either.
+second capture reset of B is the only one apart. In its run on commit 5eb5676
+converter B started ten training passes in the remaining 1,049 us, nine of
+them failed and the tenth was still running at the end. Converter A and the
+output stayed bit-exact, and the case fails its rejoin checks. With every
+restart of the frame clock one edge late, B never locked after power-on
+either.
 
 Capture phase margin
 --------------------

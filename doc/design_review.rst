@@ -431,8 +431,8 @@ and the models are the protocol models.
        the frame clock's IDDRX2F works two bits off the lanes and every
        training pass fails. A failed pass does not restart the edge clocks,
        so converter B stays unlocked until the host resets it: in case
-       ``frame_edge_apart_b`` it did not lock in the 1,049 us after the
-       capture reset whose restart landed apart.
+       ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
+       1,049 us after the capture reset whose restart landed apart.
      - Not fixed. The proposed fix passes a failed training pass to the
        clock supervisor as a retrain request, so the edge clocks are stopped
        and restarted before the next pass. Until then the host must reset
