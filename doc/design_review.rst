@@ -8,6 +8,7 @@ and the converter SPI engine was reviewed in the same way while those units
 were being built (DR-24 to DR-31), and a reading of the converter port and the
 top-level checker gave DR-17 to DR-23. The known weaknesses of the host
 executor, the snapshot buffer and the capture crossing gave DR-34 to DR-36.
+Simulating converter B's two edge clocks restarting one edge apart gave DR-41.
 Each row gives a failing
 top-level checker gave DR-17 to DR-23. DR-32 comes from a place and route run
 rather than a review. Each row gives a failing
@@ -444,3 +445,17 @@ and the models are the protocol models.
        ten of seed 2, which fails the array clock at 98.99 MHz on a
        filterbank operand path; seeds 1, 3 and 4 and any run of the later
        fixes are still missing
+   * - DR-41
+     - high
+     - Converter B's lane and frame clock ECLKSYNCB take one STOP through
+       separate routes and synchronizers. When they restart one edge apart,
+       the frame clock's IDDRX2F works two bits off the lanes and every
+       training pass fails. A failed pass does not restart the edge clocks,
+       so converter B stays unlocked until the host resets it: in case
+       ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
+       1,049 us after the capture reset whose restart landed apart.
+     - Not fixed. The proposed fix passes a failed training pass to the
+       clock supervisor as a retrain request, so the edge clocks are stopped
+       and restarted before the next pass. Until then the host must reset
+       capture B when it stays unlocked for longer than two passes.
+     - case ``frame_edge_apart_b`` (fails)
