@@ -774,8 +774,8 @@ their edge clock like the data group. The serializer sends the constant
 pattern 1010 on the 90° edge clock, so the paths carry no data. They are
 listed only.
 
-Paths to and from I/O pins are not in this table. They belong in the timing
-budgets of the external interfaces, which are not written yet.
+Paths to and from I/O pins are not in this table. Their budgets are in the
+External interface timing document.
 
 Ordered pairs and minimums
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

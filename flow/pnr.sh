@@ -53,6 +53,10 @@ python3 "$root/flow/domain_paths.py" --netlist "$build/ussuri_bf.json" --routed 
   --sdf "$build/routed.sdf" --report "$build/report.json" --clock array_clk --clock ethernet_clk \
   > "$build/domain_paths.txt" || report_status=1
 
+# pin to register and register to pin delays of every pad, for the interface budgets
+python3 "$root/scripts/io_timing.py" --routed "$build/routed.json" --sdf "$build/routed.sdf" \
+  --output "$build/io_timing.tsv" || report_status=1
+
 if [ -f "$build/routed.json" ]; then
   python3 "$root/scripts/placement_png.py" "$build/routed.json" "$build/placement.png" || report_status=1
 fi
