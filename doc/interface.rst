@@ -901,6 +901,16 @@ dropped. A request is answered with result 3 (word count 0) when its opcode is
 opcodes. Both are counted in HOST_COUNTERS ``0x05B``, and neither changes the
 key the port holds.
 
+Some checks are made only by the array side, once the command has taken its
+key: a register access whose address range passes ``0xFFFF``, and a weight
+block write with no words or one that passes word 16,383. Such a request is
+also answered with result 3 and executes nothing, but the port holds its key,
+so the next request takes the following sequence number, and a retransmission
+of the refused request is answered from the port's cache like any other. The expected sequence number
+in the response tells the two kinds apart: it is unchanged after a request
+refused by the port's own checks and one more after a request refused by the
+array side.
+
 A weight block write names one beam, so a full bank for both beams (two blocks
 of 16,384 words) takes 46 requests per beam, 45 of 362 words and one of 94,
 92 in all. With one request outstanding, a request of ``n`` words costs the
