@@ -6,16 +6,15 @@ again later by reading the plan and the requirements. The plan of the host
 port, the Ethernet to array crossing, the snapshot buffer, the power monitor
 and the converter SPI engine was reviewed in the same way while those units
 were being built (DR-24 to DR-31), and a reading of the converter port and the
-top-level checker gave DR-17 to DR-23. The known weaknesses of the host
-executor, the snapshot buffer and the capture crossing gave DR-34 to DR-36.
-Simulating converter B's two edge clocks restarting one edge apart gave DR-41.
-Each row gives a failing
-top-level checker gave DR-17 to DR-23. DR-32 comes from a place and route run
-rather than a review. Each row gives a failing
-case that the review showed, its severity, the fix now in the design and the
-test or run that covers it. Where a test is still missing, the last column
-says so. The cases are in ``tests/cases`` and run in the top-level testbench,
-and the models are the protocol models.
+top-level checker gave DR-17 to DR-23. A reading of the whole image, with its
+known weaknesses, gave DR-32 to DR-39: DR-32 comes from place and route runs,
+DR-33 from edge-accurate models of the X2 gearing, and the others from the
+host executor, the snapshot buffer, the capture crossing and the RGMII
+receiver. Simulating converter B's two edge clocks restarting one edge apart
+gave DR-41. Each row gives a failing case, its severity, the fix now in the
+design and the test or run that covers it. Where a test is still missing, the
+last column says so. The cases are in ``tests/cases`` and run in the top-level
+testbench, and the models are the protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +329,46 @@ and the models are the protocol models.
      - Restated from the design: 92 requests, 2.89 ms plus 92 host
        turnarounds (DR-11).
      - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us
+   * - DR-32
+     - medium
+     - Seed 2 of commit 191275f missed the array clock at 88.79 MHz on beam 1's
+       weight-to-multiplier path (11.26 ns from ``weight_re`` through the
+       multiplier), and the seeds of commit 0d2ba46 that met it left little
+       margin (101.54 to 106.15 MHz) for the growth of timestamped beam
+       switching.
+     - The weights are registered a second time with a multiplier as the only
+       load, and the block merge shares its register with the pre-adds, so
+       ``BEAMFORMER_LATENCY`` stays 13. The filterbank's coefficients and the
+       host crossing's space flag and command offer were pipelined in the same
+       way.
+     - beamformer unit testbench (bit-exact, latency 13), the CI cases,
+       ``nominal``, ``dr10_latency_max_delay`` and ``domain_resets``, the
+       out-of-context beamformer, and the four-seed run of commit b7e0274
+       (``runs/2026-12-21-margin-b7e0274``): no beam weight path in the worst
+       ten of seed 2, which fails the array clock at 98.99 MHz on a
+       filterbank operand path; seeds 1, 3 and 4 and any run of the later
+       fixes are still missing
+   * - DR-33
+     - high
+     - The nine ODDRX2F of the output left reset with STOP tied low and their
+       reset released from ``output_clk``, and the IDDRX2F of both converter
+       ports left reset from the capture clock after their edge clock had
+       restarted, so each cell could take its release on another edge clock
+       edge. A cell one edge clock cycle away from its divider
+       moves every word by two bits: with the DDR models releasing each cell
+       on one of four edges, case ``nominal`` failed the check code of 1,386
+       of 1,422 slots and no converter aligned.
+     - Every gearing group leaves reset inside a stop of its edge clock, run
+       by a sequencer on the array clock (the clock supervisor for each
+       converter, ``edge_clock_start`` for the output data and the forwarded
+       clock) on every reset that reaches it. A wrong output divider phase is
+       corrected by restarting the edge clock on the other array cycle parity
+       instead of ALIGNWD, which would slip the divider against the
+       ODDRX2F (this replaces the ALIGNWD correction of DR-7 and DR-15).
+     - case ``gearing_resets`` (every reset in turn, a late edge clock restart
+       at every output start), the check that no divider or gearing cell left
+       reset on a running edge clock in every case, the ECP5 model self-test
+       and ``runs/2026-12-21-gearing-reset``
    * - DR-34
      - medium
      - The replay key and its count, cleared only at power-on, were written
@@ -405,46 +444,6 @@ and the models are the protocol models.
        unit testbench of its own.
      - ``timer_tb`` in ``tb/unit/host``: checks ``phy_reset_count``,
        ``hold_off_drop`` and ``hold_off_end``
-   * - DR-33
-     - high
-     - The nine ODDRX2F of the output left reset with STOP tied low and their
-       reset released from ``output_clk``, and the IDDRX2F of both converter
-       ports left reset from the capture clock after their edge clock had
-       restarted, so each cell could take its release on another edge clock
-       edge. A cell one edge clock cycle away from its divider
-       moves every word by two bits: with the DDR models releasing each cell
-       on one of four edges, case ``nominal`` failed the check code of 1,386
-       of 1,422 slots and no converter aligned.
-     - Every gearing group leaves reset inside a stop of its edge clock, run
-       by a sequencer on the array clock (the clock supervisor for each
-       converter, ``edge_clock_start`` for the output data and the forwarded
-       clock) on every reset that reaches it. A wrong output divider phase is
-       corrected by restarting the edge clock on the other array cycle parity
-       instead of ALIGNWD, which would slip the divider against the
-       ODDRX2F (this replaces the ALIGNWD correction of DR-7 and DR-15).
-     - case ``gearing_resets`` (every reset in turn, a late edge clock restart
-       at every output start), the check that no divider or gearing cell left
-       reset on a running edge clock in every case, the ECP5 model self-test
-       and ``runs/2026-12-21-gearing-reset``
-   * - DR-32
-     - medium
-     - Seed 2 of commit 191275f missed the array clock at 88.79 MHz on beam 1's
-       weight-to-multiplier path (11.26 ns from ``weight_re`` through the
-       multiplier), and the seeds of commit 0d2ba46 that met it left little
-       margin (101.54 to 106.15 MHz) for the growth of timestamped beam
-       switching.
-     - The weights are registered a second time with a multiplier as the only
-       load, and the block merge shares its register with the pre-adds, so
-       ``BEAMFORMER_LATENCY`` stays 13. The filterbank's coefficients and the
-       host crossing's space flag and command offer were pipelined in the same
-       way.
-     - beamformer unit testbench (bit-exact, latency 13), the CI cases,
-       ``nominal``, ``dr10_latency_max_delay`` and ``domain_resets``, the
-       out-of-context beamformer, and the four-seed run of commit b7e0274
-       (``runs/2026-12-21-margin-b7e0274``): no beam weight path in the worst
-       ten of seed 2, which fails the array clock at 98.99 MHz on a
-       filterbank operand path; seeds 1, 3 and 4 and any run of the later
-       fixes are still missing
    * - DR-41
      - high
      - Converter B's lane and frame clock ECLKSYNCB take one STOP through
