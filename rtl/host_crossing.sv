@@ -159,27 +159,42 @@ module host_crossing (
     end
 
   // array pointers seen on the ethernet side, held at zero outside Run
-  (* async_reg = "true" *) pointer_t [1:0] command_read_sync;
-  (* async_reg = "true" *) pointer_t [1:0] answer_write_sync;
+  // The first stages sample on every edge and only the later stages are
+  // cleared, to keep logic out of the first stages. A sample taken while the
+  // far side clears its pointers is replaced on the next edge, before this
+  // side can return to Run.
+  (* async_reg = "true" *) pointer_t command_read_first;
+  (* async_reg = "true" *) pointer_t answer_write_first;
+  (* async_reg = "true" *) pointer_t command_read_second;
+  (* async_reg = "true" *) pointer_t answer_write_second;
   pointer_t command_read_seen;
   pointer_t answer_write_seen;
 
   always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
     if (ethernet_power_on) begin
-      command_read_sync <= '0;
-      answer_write_sync <= '0;
+      command_read_first <= '0;
+      answer_write_first <= '0;
+    end else begin
+      command_read_first <= command_read_gray;
+      answer_write_first <= answer_write_gray;
+    end
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
+    if (ethernet_power_on) begin
+      command_read_second <= '0;
+      answer_write_second <= '0;
       command_read_seen <= '0;
       answer_write_seen <= '0;
     end else if (ethernet_state != ETHERNET_RUN) begin
-      command_read_sync <= '0;
-      answer_write_sync <= '0;
+      command_read_second <= '0;
+      answer_write_second <= '0;
       command_read_seen <= '0;
       answer_write_seen <= '0;
     end else begin
-      command_read_sync <= {command_read_sync[0], command_read_gray};
-      answer_write_sync <= {answer_write_sync[0], answer_write_gray};
-      command_read_seen <= from_gray(command_read_sync[1]);
-      answer_write_seen <= from_gray(answer_write_sync[1]);
+      command_read_second <= command_read_first;
+      answer_write_second <= answer_write_first;
+      command_read_seen <= from_gray(command_read_second);
+      answer_write_seen <= from_gray(answer_write_second);
     end
 
   // command write
@@ -359,35 +374,50 @@ module host_crossing (
     end
 
   // ethernet pointers seen on the array side, held at zero outside Run
-  (* async_reg = "true" *) pointer_t [1:0] command_write_sync;
-  (* async_reg = "true" *) pointer_t [1:0] command_count_sync;
-  (* async_reg = "true" *) pointer_t [1:0] answer_read_sync;
+  // The first stages sample on every edge, as on the ethernet side.
+  (* async_reg = "true" *) pointer_t command_write_first;
+  (* async_reg = "true" *) pointer_t command_count_first;
+  (* async_reg = "true" *) pointer_t answer_read_first;
+  (* async_reg = "true" *) pointer_t command_write_second;
+  (* async_reg = "true" *) pointer_t command_count_second;
+  (* async_reg = "true" *) pointer_t answer_read_second;
   pointer_t command_write_seen;
   pointer_t command_count_seen;
   pointer_t answer_read_seen;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
-      command_write_sync <= '0;
-      command_count_sync <= '0;
-      answer_read_sync <= '0;
+      command_write_first <= '0;
+      command_count_first <= '0;
+      answer_read_first <= '0;
+    end else begin
+      command_write_first <= command_write_gray;
+      command_count_first <= command_count_gray;
+      answer_read_first <= answer_read_gray;
+    end
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      command_write_second <= '0;
+      command_count_second <= '0;
+      answer_read_second <= '0;
       command_write_seen <= '0;
       command_count_seen <= '0;
       answer_read_seen <= '0;
     end else if (array_state != ARRAY_RUN) begin
-      command_write_sync <= '0;
-      command_count_sync <= '0;
-      answer_read_sync <= '0;
+      command_write_second <= '0;
+      command_count_second <= '0;
+      answer_read_second <= '0;
       command_write_seen <= '0;
       command_count_seen <= '0;
       answer_read_seen <= '0;
     end else begin
-      command_write_sync <= {command_write_sync[0], command_write_gray};
-      command_count_sync <= {command_count_sync[0], command_count_gray};
-      answer_read_sync <= {answer_read_sync[0], answer_read_gray};
-      command_write_seen <= from_gray(command_write_sync[1]);
-      command_count_seen <= from_gray(command_count_sync[1]);
-      answer_read_seen <= from_gray(answer_read_sync[1]);
+      command_write_second <= command_write_first;
+      command_count_second <= command_count_first;
+      answer_read_second <= answer_read_first;
+      command_write_seen <= from_gray(command_write_second);
+      command_count_seen <= from_gray(command_count_second);
+      answer_read_seen <= from_gray(answer_read_second);
     end
 
   // command read

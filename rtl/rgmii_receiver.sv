@@ -369,23 +369,29 @@ module rgmii_receiver (
   // a frame is read out only after it has had START_WAIT cycles to fill the buffer
   assign read_enable = !stopped && !empty && (in_frame || start_wait == '0);
 
+  // The first stage samples on every edge and only the second is cleared. A
+  // sample taken while the write side clears its pointer is replaced before
+  // read_clear can fall.
+  always_ff @(posedge ethernet_clk or posedge ethernet_reset)
+    if (ethernet_reset)
+      write_gray_first <= '0;
+    else
+      write_gray_first <= write_gray;
+
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset) begin
-      write_gray_first <= '0;
       write_gray_second <= '0;
       read_count <= '0;
       read_gray <= '0;
       in_frame <= 1'b0;
       start_wait <= 2'(START_WAIT);
     end else if (read_clear) begin
-      write_gray_first <= '0;
       write_gray_second <= '0;
       read_count <= '0;
       read_gray <= '0;
       in_frame <= 1'b0;
       start_wait <= 2'(START_WAIT);
     end else begin
-      write_gray_first <= write_gray;
       write_gray_second <= write_gray_first;
       if (stopped) begin
         in_frame <= 1'b0;
