@@ -1,8 +1,11 @@
 -- Each rule that fires is one clock edge of one domain, or an asynchronous
 -- reset edge, so the two clocks interleave without any ratio bound.
 -- Synchronizers are two flops deep. Pointers are kept in binary. Their Gray
--- code only ever changes by one step, or is cleared while the far side is not
--- sampling it, so a synchronizer sees either the old or the new value.
+-- code only ever changes by one step, or is cleared while the far side is out
+-- of Run, so a synchronizer sees either the old or the new value. A pointer's
+-- first stage samples on every edge and its second stage is held at zero
+-- outside Run. A first stage that samples a clear as it happens is loaded
+-- again before its side returns to Run, which the model does not show.
 -- A RAM slot is undefined once it has been read or discarded.
 
 const
@@ -145,10 +148,8 @@ procedure ClearEthernetPointers();
 begin
   ethernet.entry_write := 0;
   ethernet.answer_read := 0;
-  for s: Stage do
-    ethernet.entry_read_sync[s] := 0;
-    ethernet.answer_write_sync[s] := 0;
-  end;
+  ethernet.entry_read_sync[1] := 0;
+  ethernet.answer_write_sync[1] := 0;
   undefine answers;
 end;
 
@@ -245,10 +246,13 @@ begin
   ethernet.need_sync[0] := array_side.need;
   if ethernet.state = MasterRun then
     ethernet.entry_read_sync[1] := ethernet.entry_read_sync[0];
-    ethernet.entry_read_sync[0] := array_side.entry_read;
     ethernet.answer_write_sync[1] := ethernet.answer_write_sync[0];
-    ethernet.answer_write_sync[0] := array_side.answer_write;
+  else
+    ethernet.entry_read_sync[1] := 0;
+    ethernet.answer_write_sync[1] := 0;
   end;
+  ethernet.entry_read_sync[0] := array_side.entry_read;
+  ethernet.answer_write_sync[0] := array_side.answer_write;
 
   switch ethernet.state
   case MasterRun:
@@ -307,10 +311,8 @@ procedure ClearArrayPointers();
 begin
   array_side.entry_read := 0;
   array_side.answer_write := 0;
-  for s: Stage do
-    array_side.entry_write_sync[s] := 0;
-    array_side.answer_read_sync[s] := 0;
-  end;
+  array_side.entry_write_sync[1] := 0;
+  array_side.answer_read_sync[1] := 0;
   undefine entries;
   undefine array_side.last_serial;
 end;
@@ -395,10 +397,13 @@ ruleset boundary: boolean do
     array_side.request_sync[0] := ethernet.request;
     if array_side.state = SlaveRun then
       array_side.entry_write_sync[1] := array_side.entry_write_sync[0];
-      array_side.entry_write_sync[0] := ethernet.entry_write;
       array_side.answer_read_sync[1] := array_side.answer_read_sync[0];
-      array_side.answer_read_sync[0] := ethernet.answer_read;
+    else
+      array_side.entry_write_sync[1] := 0;
+      array_side.answer_read_sync[1] := 0;
     end;
+    array_side.entry_write_sync[0] := ethernet.entry_write;
+    array_side.answer_read_sync[0] := ethernet.answer_read;
 
     switch array_side.state
     case SlaveRun:
@@ -516,6 +521,8 @@ begin
   for s: Stage do
     ethernet.acknowledge_sync[s] := false;
     ethernet.need_sync[s] := false;
+    ethernet.entry_read_sync[s] := 0;
+    ethernet.answer_write_sync[s] := 0;
   end;
   ClearEthernetPointers();
   ethernet.engine := EngineIdle;
@@ -528,6 +535,8 @@ begin
   array_side.need := false;
   for s: Stage do
     array_side.request_sync[s] := false;
+    array_side.entry_write_sync[s] := 0;
+    array_side.answer_read_sync[s] := 0;
   end;
   ClearArrayPointers();
   undefine array_side.pending;
