@@ -218,14 +218,15 @@ module rgmii_receiver (
   end
 
   always_ff @(posedge rgmii_rxc)
+    read_gray_first <= read_gray;
+
+  always_ff @(posedge rgmii_rxc)
     if (write_hold && acknowledged) begin
       write_count <= '0;
       write_gray <= '0;
-      read_gray_first <= '0;
       read_gray_second <= '0;
       read_count_seen <= '0;
     end else begin
-      read_gray_first <= read_gray;
       read_gray_second <= read_gray_first;
       read_count_seen <= gray_to_binary(read_gray_second);
       if (write_enable) begin
