@@ -1051,6 +1051,11 @@ rises and another falls is taken up by the two stages.
      - ``ethernet_clk``, ``array_clk``
      - ``array_clk``, ``ethernet_clk``
      - ``host_crossing.sv``
+   * - receive delay handshake (``host.rgmii_receiver.delay_synchronizer.request_synchronizer.stage*``, ``host.rgmii_receiver.delay_synchronizer.acknowledge_synchronizer.stage*``)
+     - bit
+     - ``array_clk``, ``rgmii_rxc``
+     - ``rgmii_rxc``, ``array_clk``
+     - ``host.rgmii_receiver.delay_synchronizer.request``, ``host.rgmii_receiver.delay_synchronizer.acknowledge``
    * - bus synchronizer handshake (``*.request_synchronizer.stage*``, ``*.acknowledge_synchronizer.stage*``)
      - bit
      - ``ethernet_clk``, ``array_clk``
