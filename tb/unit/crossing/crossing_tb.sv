@@ -25,6 +25,7 @@ module crossing_tb;
     SNAPSHOT_STORING,
     KEY_CUT,
     CASE_FILE,
+    CLEAR_SETTLED,
     CHECKS
   } check_t;
 
@@ -32,7 +33,7 @@ module crossing_tb;
     "host_view", "active_bank_write", "pending_bank_write", "answered_before_landed", "entry_replayed",
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
-    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "key_cut", "case_file"};
+    "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "key_cut", "case_file", "clear_settled"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -829,8 +830,38 @@ module crossing_tb;
     ethernet_was_down = !crossing_running;
   endtask
 
+  // pointer samples against the far side's clear
+  // A second stage loads on every edge of its side in Run. The first receiving
+  // edge after a far clear may catch the pointer mid-jump, so the sample it
+  // loads must come from the second receiving edge after the clear or later.
+  int ethernet_edges_since_array_clear = 2;
+  int array_edges_since_ethernet_clear = 2;
+
+  task automatic ethernet_clear_order();
+    if (crossing.ethernet_state == 0)
+      check(CLEAR_SETTLED, ethernet_edges_since_array_clear >= 2,
+            $sformatf("ethernet side loads an array pointer sampled on edge %0d after the array clear",
+                      ethernet_edges_since_array_clear));
+    if (crossing.ethernet_clear)
+      array_edges_since_ethernet_clear = 0;
+    if (ethernet_edges_since_array_clear < 2)
+      ethernet_edges_since_array_clear++;
+  endtask
+
+  task automatic array_clear_order();
+    if (crossing.array_state == 0)
+      check(CLEAR_SETTLED, array_edges_since_ethernet_clear >= 2,
+            $sformatf("array side loads an ethernet pointer sampled on edge %0d after the ethernet clear",
+                      array_edges_since_ethernet_clear));
+    if (crossing.array_clear)
+      ethernet_edges_since_array_clear = 0;
+    if (array_edges_since_ethernet_clear < 2)
+      array_edges_since_ethernet_clear++;
+  endtask
+
   task automatic ethernet_monitor();
     int slot;
+    ethernet_clear_order();
     if (ethernet_reset)
       check(NO_TRANSFER_IN_RESET, !command_ready && !answer_valid, "ethernet port offers a transfer in reset");
 
@@ -947,6 +978,7 @@ module crossing_tb;
   task automatic array_monitor();
     int slot;
     bit block_entry;
+    array_clear_order();
     if (array_reset)
       check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready && !host_ready && !jtag_ready,
             "array port offers a transfer in reset");

@@ -118,6 +118,10 @@ CHECK_MUTANTS = [
     ("read_not_routed", [(ARBITER, "assign jtag_read_valid = register_read_valid && !host_read_owner[1];",
                           "assign jtag_read_valid = register_read_valid;")], RANDOM, "jtag"),
     ("power_words_not_zeroed", [(EXECUTOR, "read_word_next[5:0] > POWER_LAST_WORD;", "1'b0;")], RANDOM, "read_data"),
+    # the ethernet pointers cleared on the way back to Run, when the array side already samples them
+    ("late_clear", [(CROSSING, "assign ethernet_clear = ethernet_state == ETHERNET_CLEAR && acknowledge_seen && !reset_seen;",
+                     "assign ethernet_clear = ethernet_state == ETHERNET_RELEASE && !acknowledge_seen;")],
+     RANDOM, "clear_settled"),
     ("ready_in_reset", [(CROSSING, "assign command_ready = ethernet_running && !ethernet_reset && ",
                          "assign command_ready = ethernet_running && ")], RANDOM, "no_transfer_in_reset"),
     ("running_early", [(CROSSING, "assign crossing_running = ethernet_running;",
