@@ -708,12 +708,38 @@ keeps the bits of every pointer within one step of each other at the sampling
 flops, in both directions, so a landing register reads the old or the new
 value. The command count follows the entry pointer of the command's last entry
 by one Ethernet cycle, so the array side never sees a command before its
-entries. Each side clears its pointers only while the far side is in Clear
-and holds its pointer synchronizers at zero outside Run, so a cleared pointer
-is never sampled while it jumps (Protocol models document, section Bank
-activation pipeline). The handshake levels ``request``, ``acknowledge`` and
+entries. The handshake levels ``request``, ``acknowledge`` and
 ``need`` are single flops on free-running clocks, taken by two-flop
 synchronizers, and are only reported.
+
+Each side clears its pointers only while the far side is in Clear (Protocol
+models document, section Bank activation pipeline). The first stage of every
+pointer synchronizer samples the far pointer on every edge and is reset only
+by its own side's power-on reset. The second stage and the converted count
+are held at zero on every edge on which their side is not in Run. A first
+stage can therefore take a pointer in the middle of its jump to zero, and the
+clearing order keeps that sample from going further:
+
+#. A pointer is cleared on the edge that moves its side into the far side's
+   Clear phase, and the handshake level that the far side waits for changes
+   on the same edge (``acknowledge`` rises on the array side, ``request``
+   falls on the Ethernet side).
+#. The pointer's bits settle at the first stage within the 8 ns bound of the
+   class, which is not longer than either period. Only the first receiving
+   edge after the jump (edge 0) can take a mixed value, and edge 1 reloads
+   the first stage with the cleared pointer.
+#. The receiving side takes the level into its synchronizer on edge 0 at the
+   earliest and acts on it on edge 2. The array side moves from Clear to Run
+   on edge 2 at the earliest, so its second stages are held at zero up to
+   edge 2 and first load, on edge 3, the sample of edge 2. The Ethernet side
+   moves from Clear to Release on edge 2 at the earliest and needs the fall
+   of ``acknowledge`` before it runs, so its second stages first load later
+   still.
+
+The mixed sample of edge 0 is thus overwritten by at least two clean samples
+before a second stage takes one, and a second stage only ever takes the far
+pointer's cleared value or a later one. A metastable first stage has the
+whole period until edge 1 to settle, and its value is not used.
 
 A domain reset of the host path is asserted asynchronously and can cut a write
 in the middle of a cycle. Each FIFO therefore keeps a written entry three
@@ -1102,10 +1128,13 @@ rises and another falls is taken up by the two stages.
      - ``array_clk``
      - ``array_reset_synchronizer.stage*``
 
-The host FIFO pointers and the receive buffer write pointer are held at zero
-outside Run by a synchronous clear of their first stages. In the synthesized
-netlist of commit aead35c an AND with the clear stands in front of each of
-these 55 first stages, so they fail the rule above.
+The first stages of the host FIFO pointers and of both receive buffer
+pointers load the source pointer on every edge, and only their second stages
+and converted counts are cleared. Sections Crossings and Reset as a unit count
+the edges that keep a sample taken during a clear out of the second stage. The
+check reads only a flop's data input, so a synchronous clear on a first
+stage's own reset input (as the receive buffer read pointer had up to commit
+b9304e6) passes it unseen.
 
 The crossing check runs in the place and route flow of every seed after the
 crossing extraction and fails the seed's run when any of its parts fails. It
@@ -1278,20 +1307,24 @@ Reset as a unit
 
 Either reset (the receive reset or ``ethernet_reset``) sets ``write_hold`` on
 the write side at once, and writing stops. The pointers are then cleared by a
-handshake, so that neither side ever samples a Gray count that jumps:
+handshake, so that a Gray count that jumps never reaches a second
+synchronizer stage:
 
 #. The read side sees ``write_hold`` through two flops and sets
-   ``read_clear``, which holds its read pointer and its copy of the write
-   pointer at zero. An Ethernet reset sets ``read_clear`` directly.
+   ``read_clear``, which holds its read pointer and the second stage of its
+   write pointer synchronizer at zero. An Ethernet reset sets ``read_clear``
+   directly.
 #. The write side sees ``read_clear`` through two flops, clears its write
-   pointer and its copy of the read pointer, and drops ``write_hold`` once the
-   reset request has ended.
+   pointer, the second stage of its read pointer synchronizer and its copy of
+   the read pointer, and drops ``write_hold`` once the reset request has
+   ended.
 #. The read side sees ``write_hold`` low and drops ``read_clear``.
 #. The write side sees ``read_clear`` low and starts writing again
    (``write_running``).
 
 Writes start again only after step 4, so an acknowledge that is still high
 from an earlier reset can only ever clear pointers that are already zero.
+
 ``receive_in_reset`` is high from the moment the read side sees
 ``write_running`` low until it sees it high again, so a frame whose preamble
 starts after ``receive_in_reset`` falls is received whole. While
@@ -1301,6 +1334,30 @@ that carries ``rx_last`` and ``rx_error``, so the MAC counts it and drops it.
 A frame none of whose bytes had left the buffer is discarded with the buffer,
 as any frame that arrives during a reset. A frame whose preamble started before
 the write side was running is ignored until RX_DV falls.
+
+The first stage of the write pointer synchronizer (``write_gray_first``)
+samples on every Ethernet edge and is reset only by ``ethernet_reset``, so
+it can take the write pointer in the middle of its jump to zero in step 2.
+The write pointer jumps while ``read_clear`` is high, and ``write_hold``
+falls no earlier than the next ``rgmii_rxc`` edge. The pointer's bits settle
+within the 7.50 ns bound, so only the first Ethernet edge after the jump
+(edge 0) can take a mixed value, and edge 1 reloads the first stage with
+zero. The fall of ``write_hold`` is taken into ``hold_seen`` on edge 0 at the
+earliest and ``read_clear`` falls on edge 2, so the second stage is cleared
+up to edge 2 and first loads, on edge 3, the sample of edge 2. Two clean
+samples follow the mixed one before the second stage takes any.
+
+The first stage of the read pointer synchronizer (``read_gray_first``)
+samples on every ``rgmii_rxc`` edge and has no reset. The read pointer jumps
+to zero one Ethernet edge after ``read_clear`` rises, or together with it on
+an Ethernet reset. Counted from the ``rgmii_rxc`` edge that first takes
+``read_clear`` (edge 0), the 7.50 ns bound leaves a mixed sample on edge 2 at
+the latest. The write side clears the second stage and ``read_count_seen`` on
+every edge from edge 2 up to the edge on which ``write_hold`` falls (edge 3 at
+the earliest), so the second stage first loads the sample of edge 3 or later,
+taken after the jump had settled. The write side does not write from the rise of ``write_hold`` until
+it sees ``read_clear`` low again, so its copy of the read pointer is not used
+in between.
 
 Crossing paths
 ~~~~~~~~~~~~~~

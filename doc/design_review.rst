@@ -423,3 +423,27 @@ and the models are the protocol models.
        at every output start), the check that no divider or gearing cell left
        reset on a running edge clock in every case, the ECP5 model self-test
        and ``runs/2026-12-21-gearing-reset``
+   * - DR-40
+     - high
+     - The five Gray pointers of the host crossing and the receive buffer
+       write pointer were cleared in their synchronizer first stages outside
+       Run or while ``read_clear`` was high. Synthesis built each clear as a
+       LUT4 in front of the first stage, so a first stage could sample a
+       changing pointer through a gate that its own clear was switching, and
+       the crossing check failed 55 first stages and with them the place and
+       route run of every seed.
+     - Every pointer first stage, the receive buffer read pointer's included,
+       loads its source on every edge with no clear or enable, and only the
+       second stage and the converted count are held at zero outside Run.
+       The handshake order leaves at least one clean sample, two for the host
+       FIFOs and the write pointer, between a sample taken during a clear and
+       the first load of a second stage (Clock and reset plan, sections
+       Crossings and Reset as a unit).
+     - the synchronizer part of the crossing check on the synthesized
+       netlist (all first stages pass), the check ``clear_settled`` of the
+       crossing unit testbench (the edge order of the host FIFO clear), the
+       MAC unit testbench, the host and RGMII receive top-level cases, the
+       bank activation model with first stages that sample outside Run, and
+       ``runs/2026-12-21-pointer-first-stages``. No simulation takes a mixed
+       pointer sample, so the second stage clear itself is covered by the
+       edge count only, and place and route was not run on the fix.

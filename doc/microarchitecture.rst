@@ -540,7 +540,9 @@ takes ``array_reset`` through a similar flop, released once the array side has
 left Run. Each side sees the other's handshake level and its own held reset
 through two flops. It clears its pointers, its write pipeline and its read
 registers on the edge that moves it into the far side's Clear phase, and its
-pointer synchronizers read zero whenever it is not in Run. A domain reset of
+pointer synchronizers read zero whenever it is not in Run. Only their second
+stages and converted counts are cleared, and their first stages sample on
+every edge. A domain reset of
 either side therefore always runs the whole handshake, and ``crossing_clear``
 stays high from the array side's first step out of Run until both sides run
 again.

@@ -206,9 +206,10 @@ side leads and the array side follows.
      - on seeing ``request`` low with its domain reset released, drops
        ``acknowledge`` and goes to Run
 
-Each side clears its pointers only while the far side is in Clear, and keeps
-its pointer synchronizers at zero outside Run, so a pointer is never sampled
-while it jumps. The handshake runs on the free-running clocks and is not
+Each side clears its pointers only while the far side is in Clear. The first
+stage of each pointer synchronizer samples on every edge, and the second
+stage is held at zero while its side is out of Run, so a side that returns to
+Run sees only the far pointer's cleared value or a later one. The handshake runs on the free-running clocks and is not
 cleared by the domain resets. A domain reset is held by its synchronizer until
 the handshake has taken it (Ethernet side in Clear, array side out of Run).
 The active bank and the weights survive every reset in the model, and an
@@ -296,7 +297,9 @@ Left out
 
 The model keeps binary pointers and relies on the clearing rule above for
 Gray-code safety. It does not model the bits of a pointer resolving
-separately. The clock ratio is unbounded, which admits more interleavings than
+separately, nor a first stage that samples a pointer in the middle of its
+clear. The Clock and reset plan counts the edges that keep such a sample out
+of the second stage (section Crossings). The clock ratio is unbounded, which admits more interleavings than
 125 MHz against 100 MHz. A weight block is two words, and there are no
 sessions, sequence numbers or network (those are the command protocol
 model's). Register reads, the status path, the ``activation pending`` status
@@ -325,12 +328,17 @@ Both runs used three threads of a shared 15-core machine (load average about
      - 42.8 s
      - no violation, liveness holds
    * - bank activation
-     - 4,602,296
-     - 17,235,127
+     - 5,808,120
+     - 21,756,595
      - 120 bits
-     - 57.5 s
+     - 131.6 s
      - no violation, liveness holds
 
+The bank activation row is from ``make model`` on commit c418dcd, whose
+pointer first stages sample outside Run, at a load average of about 23. The
+command protocol model took 129.4 s in the same run. The other figures of
+this section are from the bank activation model before that change, whose
+synchronizers were held at zero as a whole outside Run.
 A second ``make model`` took 47.1 s and 68.4 s. The state search takes 16 s
 and 14 s, and the rest is the liveness proof.
 Larger sizes of the command protocol model ran too long and were cut to the
