@@ -176,7 +176,9 @@ crossing check still does not look at a first stage's synchronous reset
 input, so a clear placed there would pass it, as the read pointer's did.
 
 The Verilator runs of the crossing testbench (``run_tests.py verilator`` on
-commit 957625f, the eight case replays, ``directed_verilator`` and
-``random_seed3_verilator`` with 20,000 commands) were started, and their
-build had run for more than 20 minutes at a load average of about 23 when
-this record was written. They have no result here.
+commit 957625f, the six case replays, ``directed_verilator`` and
+``random_seed3_verilator`` with 20,000 commands) failed because their build
+timed out. The script stopped the Verilator build after its limit of 3000 s
+at a load average of about 23, still compiling the C++ of the testbench, and
+reported ``crossing: 9 passed, 8 failed`` (the nine lint checks, and eight
+runs with no build). These runs have no result on the new RTL.
