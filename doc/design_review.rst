@@ -444,6 +444,30 @@ testbench, and the models are the protocol models.
        unit testbench of its own.
      - ``timer_tb`` in ``tb/unit/host``: checks ``phy_reset_count``,
        ``hold_off_drop`` and ``hold_off_end``
+   * - DR-40
+     - high
+     - The five Gray pointers of the host crossing and the receive buffer
+       write pointer were cleared in their synchronizer first stages outside
+       Run or while ``read_clear`` was high. Synthesis built each clear as a
+       LUT4 in front of the first stage, so a first stage could sample a
+       changing pointer through a gate that its own clear was switching, and
+       the crossing check failed 55 first stages and with them the place and
+       route run of every seed.
+     - Every pointer first stage, the receive buffer read pointer's included,
+       loads its source on every edge with no clear or enable, and only the
+       second stage and the converted count are held at zero outside Run.
+       The handshake order leaves at least one clean sample, two for the host
+       FIFOs and the write pointer, between a sample taken during a clear and
+       the first load of a second stage (Clock and reset plan, sections
+       Crossings and Reset as a unit).
+     - the synchronizer part of the crossing check on the synthesized
+       netlist (all first stages pass), the check ``clear_settled`` of the
+       crossing unit testbench (the edge order of the host FIFO clear), the
+       MAC unit testbench, the host and RGMII receive top-level cases, the
+       bank activation model with first stages that sample outside Run, and
+       ``runs/2026-12-21-pointer-first-stages``. No simulation takes a mixed
+       pointer sample, so the second stage clear itself is covered by the
+       edge count only, and place and route was not run on the fix.
    * - DR-41
      - high
      - Converter B's lane and frame clock ECLKSYNCB take one STOP through
@@ -458,3 +482,22 @@ testbench, and the models are the protocol models.
        and restarted before the next pass. Until then the host must reset
        capture B when it stays unlocked for longer than two passes.
      - case ``frame_edge_apart_b`` (fails)
+     - The nine ODDRX2F of the output left reset with STOP tied low and their
+       reset released from ``output_clk``, and the IDDRX2F of both converter
+       ports left reset from the capture clock after their edge clock had
+       restarted, so each cell could take its release on another edge clock
+       edge. A cell one edge clock cycle away from its divider
+       moves every word by two bits: with the DDR models releasing each cell
+       on one of four edges, case ``nominal`` failed the check code of 1,386
+       of 1,422 slots and no converter aligned.
+     - Every gearing group leaves reset inside a stop of its edge clock, run
+       by a sequencer on the array clock (the clock supervisor for each
+       converter, ``edge_clock_start`` for the output data and the forwarded
+       clock) on every reset that reaches it. A wrong output divider phase is
+       corrected by restarting the edge clock on the other array cycle parity
+       instead of ALIGNWD, which would slip the divider against the
+       ODDRX2F (this replaces the ALIGNWD correction of DR-7 and DR-15).
+     - case ``gearing_resets`` (every reset in turn, a late edge clock restart
+       at every output start), the check that no divider or gearing cell left
+       reset on a running edge clock in every case, the ECP5 model self-test
+       and ``runs/2026-12-21-gearing-reset``
