@@ -659,7 +659,8 @@ clocks and Synchronizers below).
      - any
      - ``*.port.divider``, ``*.port.edge_clock``,
        ``*.port.frame_edge.frame_edge_clock``, ``transmitter.data_divider``,
-       ``transmitter.data_edge``, ``*.port.lane_capture*``,
+       ``transmitter.data_edge``, ``transmitter.forward_edge``,
+       ``*.port.lane_capture*``,
        ``*.port.frame_capture*``, ``transmitter.data_lane*``,
        ``transmitter.frame_serializer``, ``adc_*$tr_io$IOL``,
        ``link_data*$tr_io$IOL``, ``link_frame$tr_io$IOL``
