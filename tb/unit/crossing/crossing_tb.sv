@@ -1110,7 +1110,25 @@ module crossing_tb;
     end
   endtask
 
+  // The edges run in a process of their own and step() only hands one over.
+  // Inlined at every call, the edge tasks make one coroutine of half a million
+  // lines in the Verilator build, which takes the C++ compiler most of an hour.
+  int step_requests = 0;
+  int steps_done = 0;
+
   task automatic step();
+    step_requests++;
+    wait (steps_done == step_requests);
+  endtask
+
+  initial
+    forever begin
+      wait (steps_done != step_requests);
+      next_edge();
+      steps_done++;
+    end
+
+  task automatic next_edge();
     longint next;
     next = ethernet_next < array_next ? ethernet_next : array_next;
     apply_reset_events(next);
