@@ -524,13 +524,38 @@ module host_tb;
     build_udp(HOST_PORT, 16'(COMMAND_PORT));
   endtask
 
+  // Requests are built and responses taken in processes of their own, and the
+  // tests only hand the arguments over. Inlined at every call, these tasks make
+  // one coroutine of 84,000 lines in the Verilator build, which takes the C++
+  // compiler several minutes.
+  logic [15:0] send_session;
+  logic [15:0] send_sequence;
+  logic [7:0]  send_opcode;
+  logic [31:0] send_address;
+  int          send_count;
+  int          sends_asked = 0;
+  int          sends_done = 0;
+
   task automatic send_request(input logic [15:0] session, input logic [15:0] sequence_number,
                               input logic [7:0] opcode, input logic [31:0] address, input int count);
-    build_request(session, sequence_number, opcode, address, count,
-                  opcode == 8'h02 || opcode == 8'h03 || opcode == 8'h05 ? count : 0);
-    pad();
-    push_frame();
+    send_session = session;
+    send_sequence = sequence_number;
+    send_opcode = opcode;
+    send_address = address;
+    send_count = count;
+    sends_asked++;
+    wait (sends_done == sends_asked);
   endtask
+
+  initial
+    forever begin
+      wait (sends_done != sends_asked);
+      build_request(send_session, send_sequence, send_opcode, send_address, send_count,
+                    send_opcode == 8'h02 || send_opcode == 8'h03 || send_opcode == 8'h05 ? send_count : 0);
+      pad();
+      push_frame();
+      sends_done++;
+    end
 
   // response decoding
   logic [15:0] response_session_seen;
@@ -601,22 +626,49 @@ module host_tb;
     settled = calm >= 40;
   endtask
 
+  check_t      expect_check;
+  logic [15:0] expect_session;
+  logic [15:0] expect_sequence;
+  logic [7:0]  expect_opcode;
+  logic [7:0]  expect_result;
+  logic [15:0] expect_expected;
+  int          expect_count;
+  string       expect_what;
+  int          expects_asked = 0;
+  int          expects_done = 0;
+
   task automatic expect_response(input check_t which, input logic [15:0] session, input logic [15:0] sequence_number,
                                  input logic [7:0] opcode, input logic [7:0] result, input logic [15:0] expected,
                                  input int count, input string what);
-    bit found;
-    take_reply(found, 20000);
-    check(which, found, {what, ": no response"});
-    if (found) begin
-      decode_response(which);
-      check(which, response_session_seen == session && response_sequence_seen == sequence_number
-                   && response_opcode_seen == opcode && response_result_seen == result
-                   && response_expected_seen == expected && response_count_seen == count,
-            $sformatf("%s: response %0d:%0d opcode %0d result %0d expected %0d n %0d", what, response_session_seen,
-                      response_sequence_seen, response_opcode_seen, response_result_seen, response_expected_seen,
-                      response_count_seen));
-    end
+    expect_check = which;
+    expect_session = session;
+    expect_sequence = sequence_number;
+    expect_opcode = opcode;
+    expect_result = result;
+    expect_expected = expected;
+    expect_count = count;
+    expect_what = what;
+    expects_asked++;
+    wait (expects_done == expects_asked);
   endtask
+
+  initial
+    forever begin
+      bit found;
+      wait (expects_done != expects_asked);
+      take_reply(found, 20000);
+      check(expect_check, found, {expect_what, ": no response"});
+      if (found) begin
+        decode_response(expect_check);
+        check(expect_check, response_session_seen == expect_session && response_sequence_seen == expect_sequence
+                            && response_opcode_seen == expect_opcode && response_result_seen == expect_result
+                            && response_expected_seen == expect_expected && response_count_seen == expect_count,
+              $sformatf("%s: response %0d:%0d opcode %0d result %0d expected %0d n %0d", expect_what,
+                        response_session_seen, response_sequence_seen, response_opcode_seen, response_result_seen,
+                        response_expected_seen, response_count_seen));
+      end
+      expects_done++;
+    end
 
   task automatic expect_silence(input check_t which, input string what);
     bit found;
