@@ -8,6 +8,7 @@ module clock_supervisor #(
   input  logic reset,
   input  logic clock_toggle,
   input  logic retrain_request,
+  input  logic restart_request,
   output logic capture_reset_request,
   output logic edge_clock_stop,
   output logic divider_reset,
@@ -23,6 +24,7 @@ module clock_supervisor #(
   logic toggle_sync;
   logic toggle_previous;
   logic toggled;
+  logic restart_sync;
   logic [COUNT_WIDTH-1:0] quiet_count;
   logic [COUNT_WIDTH-1:0] count;
   state_t state;
@@ -32,6 +34,15 @@ module clock_supervisor #(
     .reset(reset),
     .d    (clock_toggle),
     .q    (toggle_sync)
+  );
+
+  // A failed training pass holds restart_request in the capture domain until
+  // the capture reset that this supervisor's lost state asserts clears it.
+  sync_bit restart_synchronizer (
+    .clk  (array_clk),
+    .reset(reset),
+    .d    (restart_request),
+    .q    (restart_sync)
   );
 
   assign toggled = toggle_sync != toggle_previous;
@@ -58,7 +69,7 @@ module clock_supervisor #(
     end else begin
       clock_lost_event <= 1'b0;
       count <= count + 1'b1;
-      if (retrain_request) begin
+      if (retrain_request || restart_sync) begin
         state <= LOST;
         count <= '0;
       end else

@@ -27,7 +27,8 @@ module converter_port #(
   output logic [3:0][11:0] write_sample,
   output logic            write_frame_ok,
   output logic            locked,
-  output logic [14:0]     training_status
+  output logic [14:0]     training_status,
+  output logic            restart_request
 );
 
   localparam int LANES = 9;
@@ -194,7 +195,8 @@ module converter_port #(
     .write_sample   (write_sample),
     .write_frame_ok (write_frame_ok),
     .locked         (locked),
-    .training_status(training_status)
+    .training_status(training_status),
+    .restart_request(restart_request)
   );
 
 endmodule
@@ -223,7 +225,8 @@ module converter_training #(
   output logic [3:0][11:0] write_sample,
   output logic             write_frame_ok,
   output logic             locked,
-  output logic [14:0]      training_status
+  output logic [14:0]      training_status,
+  output logic             restart_request
 );
 
   localparam int LANES = 9;
@@ -491,7 +494,8 @@ module converter_training #(
     PATTERN_OFF,
     PATTERN_CLEAR,
     LOCK_CHECK,
-    LOCKED
+    LOCKED,
+    RESTART
   } state_t;
 
   state_t state;
@@ -679,7 +683,7 @@ module converter_training #(
       timer <= timer_load(2);
       tap <= '0;
       slips <= '0;
-      passes <= 2'd1;
+      restart_request <= 1'b0;
       slip <= 1'b0;
       locked <= 1'b0;
       pattern_request <= 1'b0;
@@ -728,10 +732,8 @@ module converter_training #(
             state <= SWEEP_WAIT;
             timer <= timer_load(PATTERN_SETTLE);
           end else if (timer_done) begin
-            state <= START;
-            timer <= timer_load(2);
-            if (passes != 2'd3)
-              passes <= passes + 1'b1;
+            state <= RESTART;
+            restart_request <= 1'b1;
           end
 
         // every lane steps through the taps together
@@ -795,10 +797,8 @@ module converter_training #(
         // move each lane back from the last tap to its own centre
         CHOOSE:
           if (!best_valid || (LANE_TRAINING && lane_found != '1)) begin
-            state <= START;
-            timer <= timer_load(2);
-            if (passes != 2'd3)
-              passes <= passes + 1'b1;
+            state <= RESTART;
+            restart_request <= 1'b1;
           end else begin
             delay_direction <= 1'b1;
             returning <= 1'b1;
@@ -860,10 +860,8 @@ module converter_training #(
                 timer <= timer_load(LOCK_DWELL);
               end
             end else if (slips == 3'd5) begin
-              state <= START;
-              timer <= timer_load(2);
-              if (passes != 2'd3)
-                passes <= passes + 1'b1;
+              state <= RESTART;
+              restart_request <= 1'b1;
             end else begin
               slip <= 1'b1;
               slips <= slips + 1'b1;
@@ -881,10 +879,8 @@ module converter_training #(
             timer <= timer - 1'b1;
             verify_seeded <= 1'b1;
             if (ramp_error && verify_seeded) begin
-              state <= START;
-              timer <= timer_load(2);
-              if (passes != 2'd3)
-                passes <= passes + 1'b1;
+              state <= RESTART;
+              restart_request <= 1'b1;
             end else if (timer_done) begin
               state <= PATTERN_OFF;
               pattern_request <= 1'b0;
@@ -897,10 +893,8 @@ module converter_training #(
             state <= PATTERN_CLEAR;
             timer <= timer_load(PATTERN_SETTLE);
           end else if (timer_done) begin
-            state <= START;
-            timer <= timer_load(2);
-            if (passes != 2'd3)
-              passes <= passes + 1'b1;
+            state <= RESTART;
+            restart_request <= 1'b1;
           end
         PATTERN_CLEAR:
           if (timer_done) begin
@@ -914,10 +908,8 @@ module converter_training #(
           if (write) begin
             timer <= timer - 1'b1;
             if (!frame_good) begin
-              state <= START;
-              timer <= timer_load(2);
-              if (passes != 2'd3)
-                passes <= passes + 1'b1;
+              state <= RESTART;
+              restart_request <= 1'b1;
             end else if (timer_done) begin
               state <= LOCKED;
               locked <= 1'b1;
@@ -930,6 +922,19 @@ module converter_training #(
             state <= START;
             timer <= timer_load(2);
           end
+
+        // Wait for the clock supervisor to restart the edge clocks and reset
+        // this domain. A pass can fail because the two edge clocks of a
+        // converter restarted one edge apart, and only a new gearing start
+        // puts them back together. The timer is held so that timer_done stays
+        // low into the reset, which the pass count relies on.
+        RESTART: begin
+          delay_loadn <= 1'b0;
+          delay_direction <= 1'b0;
+          pattern_request <= 1'b0;
+          locked <= 1'b0;
+          timer <= timer_load(2);
+        end
 
         default: begin
           state <= START;
@@ -1200,6 +1205,25 @@ module converter_training #(
     else
       scoring <= feed_active || pick_active || select_valid || feed_valid || sums_valid || low_valid ||
                  centre_valid || offset_valid;
+
+  // Pass count, kept through the capture reset that follows a failed pass.
+  // retrying is set on entering RESTART and cleared when the next pass
+  // starts, so only a pass that does not follow a failed one starts at 1.
+  logic retrying;
+
+  always_ff @(posedge capture_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      passes <= 2'd1;
+      retrying <= 1'b0;
+    end else if (state == RESTART && !retrying) begin
+      retrying <= 1'b1;
+      if (passes != 2'd3)
+        passes <= passes + 1'b1;
+    end else if (state == START && timer_done && !(LANE_TRAINING && pattern_active)) begin
+      retrying <= 1'b0;
+      if (!retrying)
+        passes <= 2'd1;
+    end
 
   assign training_status = {2'b00, passes, slips, 1'b0, tap};
 

@@ -464,12 +464,14 @@ module ussuri_bf_top
     logic write_frame_ok;
     logic write_locked;
     logic [14:0] write_training_status;
+    logic restart_request;
 
     clock_supervisor supervisor (
       .array_clk            (array_clk),
       .reset                (supervisor_reset),
       .clock_toggle         (clock_toggle),
       .retrain_request      (reset_request[converter] || frame_lock_lost[converter]),
+      .restart_request      (restart_request),
       .capture_reset_request(capture_reset_request),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
@@ -504,7 +506,8 @@ module ussuri_bf_top
       .write_sample         (write_sample),
       .write_frame_ok       (write_frame_ok),
       .locked               (write_locked),
-      .training_status      (write_training_status)
+      .training_status      (write_training_status),
+      .restart_request      (restart_request)
     );
 
     capture_crossing crossing (

@@ -235,6 +235,7 @@ module capture_path_tb
     logic write_frame_ok;
     logic write_locked;
     logic [14:0] write_training_status;
+    logic restart_request;
     logic [3:0][11:0] sample;
     logic sample_valid;
     logic locked;
@@ -279,6 +280,7 @@ module capture_path_tb
       .reset                (power_on_reset),
       .clock_toggle         (clock_toggle),
       .retrain_request      (retrain_request[converter_index]),
+      .restart_request      (restart_request),
       .capture_reset_request(capture_reset_request),
       .edge_clock_stop      (edge_clock_stop),
       .divider_reset        (divider_reset),
@@ -314,7 +316,8 @@ module capture_path_tb
       .write_sample         (write_sample),
       .write_frame_ok       (write_frame_ok),
       .locked               (write_locked),
-      .training_status      (write_training_status)
+      .training_status      (write_training_status),
+      .restart_request      (restart_request)
     );
 
     capture_crossing crossing (
