@@ -302,9 +302,9 @@ The clock supervisor holds the IDDRX2F reset (``gearing_reset``) in its lost
 state, with the edge clock running so that the supervisor can see the bit
 clock toggle. As soon as the bit clock is seen, it runs the sequence below in
 its divider reset state (``DIVIDER_RESET_CYCLES`` = 16). Power-on, array PLL
-lock loss, a capture reset (RESET bit 0 or 1), a frame lock loss and a bit
-clock loss all pass through the lost state, so every one of them ends with
-this sequence.
+lock loss, a capture reset (RESET bit 0 or 1), a frame lock loss, a bit clock
+loss and a failed training pass all pass through the lost state, so every one
+of them ends with this sequence.
 
 .. list-table::
    :header-rows: 1
@@ -391,27 +391,52 @@ Converter B's two ECLKSYNCB take the same STOP through separate routes and
 synchronizers. A STOP release that falls next to a sampling edge of the bit
 clock can restart them one edge apart, which puts the frame clock's IDDRX2F
 two bits off the lanes. The training scores the lanes on the frame clock's
-rotation, and in simulation every pass then failed. A failed pass starts the
-next one inside the training engine without passing through the clock
-supervisor, so the edge clocks are not restarted and the offset stays. The
-converter is not retrained unaided. It stays unlocked and its elements
-invalid, with STATUS bits 2 and 4 and TRAINING_B bit 15 clear, no EVENTS bit
-and the edge map of B empty, until a capture reset of B (RESET bit 1), a bit
-clock loss, an array PLL lock loss or a power-on restarts the edge clocks and
-they happen to restart together. The host must therefore write RESET bit 1
-when converter B stays unlocked for longer than two training passes. The
-chance of a restart one edge apart depends on the routed skew between the two
-STOP routes against the 3.33 ns bit clock period and has not been estimated.
+rotation, so every pass on such a start fails. A failed pass therefore does
+not start the next one by itself. The training engine holds in its restart
+state with ``restart_request`` set, the clock supervisor takes that flag
+through a two-flop synchronizer and goes to its lost state, and the capture
+reset it asserts clears the flag. The supervisor then leaves the lost state
+and runs the sequence above, so the next pass starts on freshly restarted edge
+clocks. The flag is a level held until the capture reset acknowledges it, so
+the supervisor cannot miss it however the two clocks stand. The restart adds
+2.84 us to every failed pass (Specification, section Converter loss and
+retrain).
+
+The pass count in TRAINING bits 12:11 is kept in flops that only the power-on
+reset clears. A pass that follows a failed one continues the count, and any
+other pass starts it at 1. The count steps in the first cycle of the restart
+state and is reset when a pass starts, and the training engine's timer is held
+in the restart state so that neither condition can change while a capture
+reset is being asserted from the restart state. A capture reset from another
+source (RESET bit 0 or 1, a bit clock loss) that is asserted inside the setup
+window of the first edge in the restart state can take the count's two bits
+apart as it steps, so 1 to 2 can become 0 or 3. The wrong count is shown at
+the next lock. The window is one flop setup time per failed pass.
+
+A restart after a failed pass that lands apart again costs a third pass, and
+the rejoin may then come later than 1 ms. The model of case
+``frame_edge_apart_b`` draws every restart afresh with even odds. In the
+device the converters' bit clocks come from the array clock's reference and
+10 ns is exactly three bit clock periods, so every STOP release falls at the
+same phase of the bit clock, moved only by drift. A release that splits the
+two edge clocks once is then likely to split them again on the restarts that
+follow, and the restart after a failed pass does not cure the split until the
+delay drifts. Releasing STOP on another phase of the array clock after a
+failed pass would avoid this and is not made. The chance of a split depends
+on the routed skew between the two STOP routes against the 3.33 ns bit clock
+period and has not been estimated.
 
 The case ``frame_edge_apart_b`` restarts the frame clock's ECLKSYNCB one edge
 after the lanes' one at random per STOP release
-(``+stop_late_match=frame_edge_clock``). With its seed the restart after the
-second capture reset of B is the only one apart. In its run on commit 5eb5676
-converter B started ten training passes in the remaining 1,049 us, nine of
-them failed and the tenth was still running at the end. Converter A and the
-output stayed bit-exact, and the case fails its rejoin checks. With every
-restart of the frame clock one edge late, B never locked after power-on
-either.
+(``+stop_late_match=frame_edge_clock``). Before the restart after a failed
+pass was added, in the run on commit 5eb5676, converter B never locked in the
+1,049 us after the capture reset whose restart landed apart, and with every
+restart of the frame clock one edge late it never locked after power-on
+either. On commit 918d5bf the first pass after the split failed, the restart
+that followed landed apart again, and the pass after the second restart
+locked. Converter B locked 360.79 us after the capture reset, which is over
+the two-pass training bound of 285.13 us, and rejoined 365.95 us after it,
+within 1 ms. Every frame was bit-exact.
 
 Capture phase margin
 --------------------
@@ -1107,6 +1132,11 @@ rises and another falls is taken up by the two stages.
      - ``capture_clk[0]``, ``capture_clk[1]``
      - ``array_clk``
      - any
+   * - training restart request (``*.supervisor.restart_synchronizer.stage*``)
+     - bit
+     - ``capture_clk[0]``, ``capture_clk[1]``
+     - ``array_clk``
+     - any
    * - pattern request (``control.pattern_synchronizer.stage*``)
      - bit
      - ``capture_clk[0]``, ``capture_clk[1]``
@@ -1164,12 +1194,13 @@ power-on reset.
        ready
    * - capture A or B
      - clock supervisor (board reset, array PLL lock loss, bit clock lost,
-       RESET bit 0 or 1, frame lock lost)
+       RESET bit 0 or 1, frame lock lost, failed training pass)
      - ``capture_clk[0]`` or ``capture_clk[1]``
      - converter port and the write side of its buffer; the read side is held
        until both pointers are clear
    * - CLKDIVF L0 or L1 and the IDDRX2F of its converter
-     - clock supervisor, on every loss, retrain and capture reset
+     - clock supervisor, on every loss, retrain, failed training pass and
+       capture reset
      - array clock, inside a stop of the edge clock (section Gearing start)
      - divider phase and IDDRX2F transfer edge
    * - output

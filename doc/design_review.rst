@@ -454,8 +454,20 @@ and the models are the protocol models.
        so converter B stays unlocked until the host resets it: in case
        ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
        1,049 us after the capture reset whose restart landed apart.
-     - Not fixed. The proposed fix passes a failed training pass to the
-       clock supervisor as a retrain request, so the edge clocks are stopped
-       and restarted before the next pass. Until then the host must reset
-       capture B when it stays unlocked for longer than two passes.
-     - case ``frame_edge_apart_b`` (fails)
+     - Fixed in commit 918d5bf. A failed pass holds a restart request until
+       the capture reset, and the clock supervisor takes it through a
+       synchronizer into its lost state, so the edge clocks are stopped,
+       the divider and IDDRX2F leave reset inside the stop and the clocks
+       restart before the next pass. The pass count survives the reset. The
+       retrain budget gains 2.84 us per failed pass (943.11 us for two
+       passes). A restart that lands apart again still costs a third pass,
+       and because every STOP release falls at the same phase of the bit
+       clock in the device, a split can repeat until the delay drifts. A
+       release on another array clock phase after a failed pass is not made.
+     - case ``frame_edge_apart_b`` on commit 918d5bf: converter B locks and
+       rejoins unaided within 1 ms (365.95 us after the reset), all frames
+       bit-exact, but the restart after its first failed pass also landed
+       apart and the lock took three passes (360.79 us, over the two-pass
+       bound of 285.13 us), so the case still fails that check;
+       ``first_pass_fail`` and ``first_pass_no_ramp`` read two passes in
+       TRAINING_A (``runs/2026-12-21-split-restart``)

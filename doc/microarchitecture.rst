@@ -233,6 +233,12 @@ parameter ``LANE_TRAINING`` set to 0 trains the frame clock alone and gives its
 tap to every lane, without the pattern. The top level uses it until ``control``
 drives ``pattern_active``, and passes a dwell of 128 cycles in that case.
 
+A pass that fails does not start the next one. The engine waits in its restart
+state until the clock supervisor, which synchronizes ``restart_request``, has
+restarted the edge clocks and reset the capture domain. The pass count is
+held in flops outside the capture reset, so the pass after the restart
+continues it.
+
 .. list-table::
    :header-rows: 1
 
@@ -254,6 +260,11 @@ drives ``pattern_active``, and passes a dwell of 128 cycles in that case.
      - capture
      - frame clock tap (6:0), slips (10:8), passes (12:11), stable from
        before ``locked`` rises
+   * - ``restart_request``
+     - out
+     - capture
+     - level, set when a pass fails and cleared by the capture reset; the
+       clock supervisor restarts the edge clocks on it
 
 ``capture_crossing`` is the dual-clock buffer, depth 16, with Gray pointers.
 It registers ``capture_phase`` and ``sample_offset`` into local copies, and the

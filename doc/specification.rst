@@ -557,10 +557,14 @@ Loss of the bit clock is detected by the array-side clock supervisor, and loss
 of frame lock by the frame clock check. Either one invalidates the converter's
 samples at once, resets its capture domain and starts an unaided retrain. The
 other converter keeps flowing. The retrain takes two training passes at most
-within the budget, so a first pass that fails is covered. A converter that
-needs a third pass is still retrained without help, but may take longer than
-1 ms. The budget runs from the first invalid sample, or for a bit clock that
-stops, from its return.
+within the budget, so a first pass that fails is covered. A failed pass is
+followed by a restart of the converter's edge clocks and a capture reset
+before the next pass begins (Clock and reset plan, section Gearing start),
+because converter B's two edge clocks can restart one edge apart and every
+pass then fails until they are restarted. A converter that needs a third pass
+is still retrained without help, but may take longer than 1 ms. The budget
+runs from the first invalid sample, or for a bit clock that stops, from its
+return.
 
 One pass takes at most 139.77 us at the image's figures (capture cycles of
 6.667 ns, dwell 104, settle 16, lock check 1,024 samples):
@@ -624,6 +628,11 @@ One pass takes at most 139.77 us at the image's figures (capture cycles of
      - 2.75 us
    * - two training passes
      - 279.54 us
+   * - restart after the failed first pass: the failure flag, its
+       synchronizer, the lost state until the capture reset has cleared the
+       flag (8 array cycles and one capture cycle), then the divider restart,
+       steady clock and capture reset release as above
+     - 2.84 us
    * - wait for the next sync pulse: the longest assumed period and one edge
        map window (64 array cycles) needed before an alignment
      - 656.00 us
@@ -631,11 +640,11 @@ One pass takes at most 139.77 us at the image's figures (capture cycles of
        after the sync sample
      - 1.28 us
    * - total
-     - 940.27 us, within the 1 ms requirement
+     - 943.11 us, within the 1 ms requirement
 
-A third pass would end the budget at 1,080.04 us. With ``LANE_TRAINING = 0``
-(one tap for all lanes, dwell 128) a pass takes at most 143.3 us and two
-passes give 947.4 us.
+A third pass, with its own restart, would end the budget at 1,085.72 us. With
+``LANE_TRAINING = 0`` (one tap for all lanes, dwell 128) a pass takes at most
+143.3 us and two passes give 950.2 us.
 
 A bit clock gap shorter than the clock supervisor's detection, or lanes that
 idle for a few samples, can leave the converter locked. Only the release
@@ -680,8 +689,8 @@ or 11 (B).
 A test makes the first pass fail by having the converter model acknowledge
 the first test pattern write after the loss without switching to the ramp.
 That pass finds no lane eye on the frame clock's rotation and fails at the end
-of its sweep, about 115 us after it began. The second pass, after the next
-write, locks, and TRAINING bits 12:11 read 2.
+of its sweep, about 115 us after it began. The second pass, after the edge
+clock restart and the next write, locks, and TRAINING bits 12:11 read 2.
 
 Snapshot buffer
 ---------------

@@ -180,10 +180,10 @@ listed below with the item they cover.
        both signs on each converter, with the assumed eye closure
    * - ``first_pass_fail``
      - a retrain whose first pass fails (frame clock inverted in one sample of 40 across
-       the first eye search), within the training bound
+       the first eye search), within the training bound, with two passes in TRAINING_A
    * - ``first_pass_no_ramp``
      - a retrain whose first pass fails because the converter ignores the first write of
-       its ramp test pattern, within the training bound
+       its ramp test pattern, within the training bound, with two passes in TRAINING_A
    * - ``drift_past_phase``
      - a converter delay drifting past the held capture phase, beyond the guard band of
        the phase alarm: the converter never valid on another sample index, TRAINING_A
@@ -204,8 +204,10 @@ listed below with the item they cover.
        checked against the case), with bit-exact beams and the slot end of every other case
    * - ``frame_edge_apart_b``
      - converter B's frame clock edge clock restarting one bit clock cycle after its lane
-       edge clock after the second capture reset; fails, because converter B does not
-       lock again unaided (Clock and reset plan, section Gearing start)
+       edge clock after the second capture reset: converter B locks again unaided after
+       the edge clock restart that follows each failed pass; fails its training bound,
+       because the first of those restarts also lands apart and the lock takes three
+       passes (Clock and reset plan, section Gearing start)
 
 The host-side cases drive the host port through the PHY model and are listed
 below. The first four are in the CI set and take about four minutes of

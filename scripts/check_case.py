@@ -401,6 +401,18 @@ class Checker:
         for letter, named in self.expect.get("divider_phases", {}).items():
             self.check(phases[letter] == named, f"converter {letter} locked with its capture divider on the phases "
                                                 f"the case names ({phases[letter]}, named {named})")
+        # pass count of each lock, from the first TRAINING read with bit 15 set
+        passes = {letter: [] for letter in "AB"}
+        for converter, letter in enumerate("AB"):
+            locked = False
+            for read in reads_of(self.registers, TRAINING[converter]):
+                if read.data >> 15 & 1 and not locked:
+                    passes[letter].append(read.data >> 11 & 3)
+                locked = bool(read.data >> 15 & 1)
+        figures["training_passes"] = passes
+        for letter, named in self.expect.get("training_passes", {}).items():
+            self.check(passes[letter] == named, f"converter {letter} locked after the training passes the case "
+                                                f"names, TRAINING bits 12:11 ({passes[letter]}, named {named})")
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
         if not self.model_shift:
