@@ -454,9 +454,9 @@ and the models are the protocol models.
        so converter B stays unlocked until the host resets it: in case
        ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
        1,049 us after the capture reset whose restart landed apart.
-     - Fixed in commit 918d5bf. A failed pass holds a restart request until
-       the capture reset, and the clock supervisor takes it through a
-       synchronizer into its lost state, so the edge clocks are stopped,
+     - Partly fixed in commit 918d5bf. A failed pass holds a restart
+       request until the capture reset, and the clock supervisor takes it
+       through a synchronizer into its lost state, so the edge clocks are stopped,
        the divider and IDDRX2F leave reset inside the stop and the clocks
        restart before the next pass. The pass count survives the reset. The
        retrain budget gains 2.84 us per failed pass (943.11 us for two
