@@ -733,6 +733,7 @@ module converter_training #(
             timer <= timer_load(PATTERN_SETTLE);
           end else if (timer_done) begin
             state <= RESTART;
+            timer <= timer_load(2);
             restart_request <= 1'b1;
           end
 
@@ -798,6 +799,7 @@ module converter_training #(
         CHOOSE:
           if (!best_valid || (LANE_TRAINING && lane_found != '1)) begin
             state <= RESTART;
+            timer <= timer_load(2);
             restart_request <= 1'b1;
           end else begin
             delay_direction <= 1'b1;
@@ -861,6 +863,7 @@ module converter_training #(
               end
             end else if (slips == 3'd5) begin
               state <= RESTART;
+              timer <= timer_load(2);
               restart_request <= 1'b1;
             end else begin
               slip <= 1'b1;
@@ -880,6 +883,7 @@ module converter_training #(
             verify_seeded <= 1'b1;
             if (ramp_error && verify_seeded) begin
               state <= RESTART;
+              timer <= timer_load(2);
               restart_request <= 1'b1;
             end else if (timer_done) begin
               state <= PATTERN_OFF;
@@ -894,6 +898,7 @@ module converter_training #(
             timer <= timer_load(PATTERN_SETTLE);
           end else if (timer_done) begin
             state <= RESTART;
+            timer <= timer_load(2);
             restart_request <= 1'b1;
           end
         PATTERN_CLEAR:
@@ -909,6 +914,7 @@ module converter_training #(
             timer <= timer - 1'b1;
             if (!frame_good) begin
               state <= RESTART;
+              timer <= timer_load(2);
               restart_request <= 1'b1;
             end else if (timer_done) begin
               state <= LOCKED;
@@ -926,8 +932,8 @@ module converter_training #(
         // Wait for the clock supervisor to restart the edge clocks and reset
         // this domain. A pass can fail because the two edge clocks of a
         // converter restarted one edge apart, and only a new gearing start
-        // puts them back together. The timer is held so that timer_done stays
-        // low into the reset, which the pass count relies on.
+        // puts them back together. The timer is loaded on entry and held, so
+        // timer_done stays low into the reset, which the pass count relies on.
         RESTART: begin
           delay_loadn <= 1'b0;
           delay_direction <= 1'b0;
