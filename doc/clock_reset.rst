@@ -405,9 +405,9 @@ retrain).
 The pass count in TRAINING bits 12:11 is kept in flops that only the power-on
 reset clears. A pass that follows a failed one continues the count, and any
 other pass starts it at 1. The count steps in the first cycle of the restart
-state and is reset when a pass starts, and the training engine's timer is held
-in the restart state so that neither condition can change while a capture
-reset is being asserted from the restart state. A capture reset from another
+state and is reset when a pass starts. The training engine's timer is loaded
+on entry to the restart state and held there, so that neither condition can
+change while a capture reset is being asserted from the restart state. A capture reset from another
 source (RESET bit 0 or 1, a bit clock loss) that is asserted inside the setup
 window of the first edge in the restart state can take the count's two bits
 apart as it steps, so 1 to 2 can become 0 or 3. The wrong count is shown at
@@ -432,7 +432,7 @@ after the lanes' one at random per STOP release
 pass was added, in the run on commit 5eb5676, converter B never locked in the
 1,049 us after the capture reset whose restart landed apart, and with every
 restart of the frame clock one edge late it never locked after power-on
-either. On commit 918d5bf the first pass after the split failed, the restart
+either. On commit c24cfd8 the first pass after the split failed, the restart
 that followed landed apart again, and the pass after the second restart
 locked. Converter B locked 360.79 us after the capture reset, which is over
 the two-pass training bound of 285.13 us, and rejoined 365.95 us after it,

@@ -454,8 +454,8 @@ and the models are the protocol models.
        so converter B stays unlocked until the host resets it: in case
        ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
        1,049 us after the capture reset whose restart landed apart.
-     - Partly fixed in commit 918d5bf. A failed pass holds a restart
-       request until the capture reset, and the clock supervisor takes it
+     - Partly fixed in commits 918d5bf and c24cfd8. A failed pass holds a
+       restart request until the capture reset, and the clock supervisor takes it
        through a synchronizer into its lost state, so the edge clocks are stopped,
        the divider and IDDRX2F leave reset inside the stop and the clocks
        restart before the next pass. The pass count survives the reset. The
@@ -464,7 +464,7 @@ and the models are the protocol models.
        and because every STOP release falls at the same phase of the bit
        clock in the device, a split can repeat until the delay drifts. A
        release on another array clock phase after a failed pass is not made.
-     - case ``frame_edge_apart_b`` on commit 918d5bf: converter B locks and
+     - case ``frame_edge_apart_b`` on commit c24cfd8: converter B locks and
        rejoins unaided within 1 ms (365.95 us after the reset), all frames
        bit-exact, but the restart after its first failed pass also landed
        apart and the lock took three passes (360.79 us, over the two-pass

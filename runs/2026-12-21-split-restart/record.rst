@@ -49,12 +49,14 @@ failed):
 Results
 -------
 
+The figures below are the same on commits 918d5bf and c24cfd8.
+
 .. list-table::
    :header-rows: 1
 
    * - ``frame_edge_apart_b``, converter B after the second reset
      - Commit 5eb5676
-     - Commit 918d5bf
+     - Commit c24cfd8
    * - training passes started
      - 10, none locked
      - 3, the third locked
@@ -89,35 +91,57 @@ still fails one check:
 The miss is a third pass, which the specification places outside the 1 ms
 budget, and the case is kept as it is.
 
-Runs on commit 918d5bf
-----------------------
+Runs
+----
 
-The testbench was built once from commit 918d5bf and every run below used
-that build. The specification and ``check_case.py`` read by the checker were
-those of commit c359f4a (training bound 285.13 us). The first row of nine
-cases ran before ``first_pass_fail`` and ``first_pass_no_ramp`` named their
-pass counts, and those two were run again with them.
+Commit c24cfd8 loads the training timer on entry to the restart state, which
+918d5bf left counting for one cycle. No state reads the timer there, so the
+behaviour in simulation is the same, and the repeated runs gave the same
+figures. The specification and ``check_case.py`` read by the checker were
+those of commit c359f4a (training bound 285.13 us) in every run. The nine
+cases of the second row ran before ``first_pass_fail`` and
+``first_pass_no_ramp`` named their pass counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Command
+   * - Commit
+     - Command
      - Result
-   * - ``make lint``
+   * - 918d5bf
+     - ``make lint``
      - clean
-   * - ``python3 scripts/run_case.py frame_edge_apart_b``
-     - 50 passed, 1 failed (above)
-   * - ``python3 scripts/run_case.py first_pass_fail first_pass_no_ramp
+   * - 918d5bf
+     - ``python3 scripts/run_case.py first_pass_fail first_pass_no_ramp
        gearing_resets dr12_dco_loss dr12_full_length loss_frame lane_skew_limit
        divider_start_late_a divider_start_late_b --jobs 3``
      - 430 passed, 0 failed; TRAINING_A read 2 passes after the retrain in
        both first pass cases
-   * - ``tb/unit/capture/run.sh`` (``JOBS=2``)
+   * - 918d5bf
+     - ``python3 scripts/run_case.py --ci --jobs 3``
+     - 434 passed, 0 failed
+   * - 918d5bf
+     - ``tb/unit/capture/timing.sh converter_training clock_supervisor``
+       (seed 1)
+     - ``converter_training`` 205.63 MHz against 200 MHz,
+       ``clock_supervisor`` 238.21 MHz against 133 MHz
+   * - c24cfd8
+     - ``make lint-verilator``, ``tb/unit/capture/lint.sh``
+     - clean, 12 passed
+   * - c24cfd8
+     - ``python3 scripts/run_case.py frame_edge_apart_b first_pass_fail
+       first_pass_no_ramp --jobs 2``
+     - 134 passed, 1 failed (the training bound of ``frame_edge_apart_b``
+       above); pass counts A ``[1, 2]`` and B ``[1]`` in both first pass
+       cases
+   * - c24cfd8
+     - ``tb/unit/capture/run.sh`` (``JOBS=2``)
      - 230 passed, 0 failed
-   * - ``python3 scripts/run_case.py first_pass_fail first_pass_no_ramp
-       --jobs 2``
-     - 84 passed, 0 failed, with the pass counts A ``[1, 2]`` and B ``[1]``
-   * - ``python3 scripts/run_case.py --ci --jobs 3``
+   * - c24cfd8
+     - ``tb/unit/capture/timing.sh converter_training`` (seed 1)
+     - 220.07 MHz against 200 MHz
+   * - c24cfd8
+     - ``python3 scripts/run_case.py --ci --jobs 3``
      - 434 passed, 0 failed (model and checker self-tests and the nine CI
        cases)
 
