@@ -477,27 +477,20 @@ testbench, and the models are the protocol models.
        so converter B stays unlocked until the host resets it: in case
        ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
        1,049 us after the capture reset whose restart landed apart.
-     - Not fixed. The proposed fix passes a failed training pass to the
-       clock supervisor as a retrain request, so the edge clocks are stopped
-       and restarted before the next pass. Until then the host must reset
-       capture B when it stays unlocked for longer than two passes.
-     - case ``frame_edge_apart_b`` (fails)
-     - The nine ODDRX2F of the output left reset with STOP tied low and their
-       reset released from ``output_clk``, and the IDDRX2F of both converter
-       ports left reset from the capture clock after their edge clock had
-       restarted, so each cell could take its release on another edge clock
-       edge. A cell one edge clock cycle away from its divider
-       moves every word by two bits: with the DDR models releasing each cell
-       on one of four edges, case ``nominal`` failed the check code of 1,386
-       of 1,422 slots and no converter aligned.
-     - Every gearing group leaves reset inside a stop of its edge clock, run
-       by a sequencer on the array clock (the clock supervisor for each
-       converter, ``edge_clock_start`` for the output data and the forwarded
-       clock) on every reset that reaches it. A wrong output divider phase is
-       corrected by restarting the edge clock on the other array cycle parity
-       instead of ALIGNWD, which would slip the divider against the
-       ODDRX2F (this replaces the ALIGNWD correction of DR-7 and DR-15).
-     - case ``gearing_resets`` (every reset in turn, a late edge clock restart
-       at every output start), the check that no divider or gearing cell left
-       reset on a running edge clock in every case, the ECP5 model self-test
-       and ``runs/2026-12-21-gearing-reset``
+     - Partly fixed in commits 918d5bf and c24cfd8. A failed pass holds a
+       restart request until the capture reset, and the clock supervisor takes it
+       through a synchronizer into its lost state, so the edge clocks are stopped,
+       the divider and IDDRX2F leave reset inside the stop and the clocks
+       restart before the next pass. The pass count survives the reset. The
+       retrain budget gains 2.84 us per failed pass (943.11 us for two
+       passes). A restart that lands apart again still costs a third pass,
+       and because every STOP release falls at the same phase of the bit
+       clock in the device, a split can repeat until the delay drifts. A
+       release on another array clock phase after a failed pass is not made.
+     - case ``frame_edge_apart_b`` on commit c24cfd8: converter B locks and
+       rejoins unaided within 1 ms (365.95 us after the reset), all frames
+       bit-exact, but the restart after its first failed pass also landed
+       apart and the lock took three passes (360.79 us, over the two-pass
+       bound of 285.13 us), so the case still fails that check;
+       ``first_pass_fail`` and ``first_pass_no_ramp`` read two passes in
+       TRAINING_A (``runs/2026-12-21-split-restart``)
