@@ -26,13 +26,14 @@ def topological(design):
     successors = collections.defaultdict(list)
     count = collections.Counter()
     pins = set()
+    # the longest of each routed delay
     for source, sinks in design.fanout.items():
-        for sink, delay in sinks:
+        for sink, (_, delay) in sinks:
             successors[source].append((sink, delay))
             count[sink] += 1
             pins.update((source, sink))
     for source, ends in design.comb_out.items():
-        for end, delay in ends:
+        for end, (_, delay) in ends:
             successors[source].append((end, delay))
             count[end] += 1
             pins.update((source, end))
@@ -52,7 +53,7 @@ def topological(design):
 
 def worst_paths(design, order, successors, captures, clock, edge, period):
     arrival = {}
-    for (cell, port), clock_port, delay in design.launches:
+    for (cell, port), clock_port, (_, delay) in design.launches:
         if design.clock(cell, clock_port) == clock and design.edge(cell, clock_port) == edge:
             arrival[(cell, port)] = (delay, None)
     for pin in order:
@@ -65,7 +66,7 @@ def worst_paths(design, order, successors, captures, clock, edge, period):
 
     # the worst path into each capture cell of the clock
     endpoints = {}
-    for pin, (kind, target, target_edge, setup) in captures.items():
+    for pin, (kind, target, target_edge, setup, _) in captures.items():
         if kind != "path" or target != clock or pin not in arrival:
             continue
         allowed = period if target_edge == edge else period / 2
