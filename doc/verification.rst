@@ -297,7 +297,8 @@ measure the stated rates (section Rates below).
 
 ``make release`` runs ``scripts/release.py``. It starts the parts below side by
 side on the cores of the machine (``RELEASE_CORES``, all cores by default), the
-four seeds first with 12 cores because they take longest. Every other part
+four seeds first with four cores (nextpnr routes on one core) because they
+take longest. Every other part
 starts as soon as the cores it is given are free, the earliest in the table
 first. Each part runs as a plain
 make target or testbench runner in a process of its own with its own time-out.

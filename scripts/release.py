@@ -147,8 +147,9 @@ def definitions():
         ("unit-crossing", [python, "tb/unit/crossing/run_tests.py"]),
         ("unit-snapshot", [python, "tb/unit/snapshot/run_tests.py", "--simulator", "verilator"]),
     ]
-    # seeds first, since they take longest; the rest share the cores that are left
-    parts = [Part("pnr-seeds", make + ["pnr-seeds"], 6 * HOUR, 12, parse_seeds),
+    # seeds first, since they take longest; the rest share the cores that are left. nextpnr places on three
+    # threads for a few minutes and routes on one, so the four seeds hold four cores.
+    parts = [Part("pnr-seeds", make + ["pnr-seeds"], 6 * HOUR, 4, parse_seeds),
              Part("sim", make + ["sim"], 4 * HOUR, 3, parse_sim),
              Part("ooc", make + ["-k", "ooc"], 3 * HOUR, 3, parse_ooc),
              Part("lint", make + ["lint"], 1200, 1, parse_exit),
