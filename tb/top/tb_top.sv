@@ -318,6 +318,7 @@ module tb_top;
     end
   end
 
+`ifndef TB_NETLIST
   // capture divider phase at each lock: the bit clock cycle at the pins on which the capture clock rises,
   // counted from the 20 ns grid of coincident edges, modulo 2
   for (genvar c = 0; c < 2; c++) begin : divider_phase
@@ -338,6 +339,7 @@ module tb_top;
                 position - real'(index));
     end
   end
+`endif
 
   // array clock cycles are numbered by their rising edge, counted in time from the first one, so the
   // number does not depend on the order of processes within a time step
