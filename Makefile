@@ -58,15 +58,18 @@ pnr: synth
 pnr-seeds: synth
 	python3 scripts/pnr_seeds.py --build $(BUILD)/flow
 
+# every unit is timed even when an earlier one misses its target
 ooc:
-	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133
-	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133
-	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133
-	FILES=$(CURDIR)/tb/unit/mac/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh mac_layer 167
-	FILES=$(CURDIR)/tb/unit/host/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_port 167
-	BUILD=$(BUILD)/ooc flow/ooc.sh snapshot_buffer 133
-	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133
-	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133
+	status=0; \
+	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133 || status=1; \
+	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133 || status=1; \
+	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133 || status=1; \
+	FILES=$(CURDIR)/tb/unit/mac/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh mac_layer 167 || status=1; \
+	FILES=$(CURDIR)/tb/unit/host/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_port 167 || status=1; \
+	BUILD=$(BUILD)/ooc flow/ooc.sh snapshot_buffer 133 || status=1; \
+	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133 || status=1; \
+	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133 || status=1; \
+	exit $$status
 
 # smoke case on the synthesized netlist, and the four-state run of the top level in Icarus
 .PHONY: netlist-smoke four-state mult-model
