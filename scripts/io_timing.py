@@ -93,15 +93,16 @@ class Paths:
             for sink, delay in sinks:
                 self.fanin[sink].append((source, delay))
         self.checked = {}
+        cell_clocks = collections.defaultdict(set)
         for cell, cell_checks in checks.items():
             for data, clock, edge, setup, hold in cell_checks:
                 self.checked[(cell, data)] = (clock, edge, setup, hold)
+                cell_clocks[cell].add(clock)
         self.forward = collections.defaultdict(list)
         self.backward = collections.defaultdict(list)
         self.launch = {}
         for cell, cell_arcs in arcs.items():
-            clocks = CLOCK_PORTS | {clock for (check_cell, _), (clock, _, _, _) in self.checked.items()
-                                    if check_cell == cell}
+            clocks = CLOCK_PORTS | cell_clocks[cell]
             for start, end, delay in cell_arcs:
                 if start in clocks:
                     self.launch[(cell, end)] = (start, delay)
@@ -118,26 +119,37 @@ class Paths:
     # pad to every timing check reached through logic, smallest and largest delay
     def endpoints(self, start, delay):
         found = {}
+        seen = {}
         stack = [(start, delay)]
         while stack:
             pin, (low, high) = stack.pop()
             for sink, (wire_low, wire_high) in self.fanout.get(pin, []):
                 reach = (low + wire_low, high + wire_high)
+                # a pin is followed again only when it is reached earlier or later than before
+                previous = seen.get(sink)
+                if previous and previous[0] <= reach[0] and previous[1] >= reach[1]:
+                    continue
+                seen[sink] = (min(previous[0], reach[0]), max(previous[1], reach[1])) if previous else reach
                 if sink in self.checked:
-                    previous = found.get(sink, (float("inf"), 0.0))
-                    found[sink] = (min(previous[0], reach[0]), max(previous[1], reach[1]))
+                    found[sink] = seen[sink]
                 for output, (arc_low, arc_high) in self.forward.get(sink, []):
-                    stack.append((output, (reach[0] + arc_low, reach[1] + arc_high)))
+                    stack.append((output, (seen[sink][0] + arc_low, seen[sink][1] + arc_high)))
         return found
 
     # every launching register back to the pad, smallest and largest delay
     def startpoints(self, end, delay):
         found = {}
+        seen = {}
         stack = [(end, delay)]
         while stack:
             pin, (low, high) = stack.pop()
             for source, (wire_low, wire_high) in self.fanin.get(pin, []):
                 reach = (low + wire_low, high + wire_high)
+                previous = seen.get(source)
+                if previous and previous[0] <= reach[0] and previous[1] >= reach[1]:
+                    continue
+                seen[source] = (min(previous[0], reach[0]), max(previous[1], reach[1])) if previous else reach
+                reach = seen[source]
                 if source in self.launch:
                     clock_port, (arc_low, arc_high) = self.launch[source]
                     total = (reach[0] + arc_low, reach[1] + arc_high)
