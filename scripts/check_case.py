@@ -1152,6 +1152,12 @@ class Checker:
                 if stalled:
                     offset_ps, wait_ps = waits["gap"]
                     bound_ps = loss_ps + offset_ps + wait_ps
+                    # a crossing holds the converter until its CAPTURE write, and the map stays fresh through
+                    # the hold, so the write and its copy into the crossing end the wait
+                    held = releases and any(loss_ps <= read.taken_ps < releases[-1] and read.data >> 13 & 1
+                                            for read in reads_of(self.registers, TRAINING[converter]))
+                    if held:
+                        bound_ps = max(bound_ps, releases[-1] + LOCK_MARGIN_PS)
                     latest = next((time_ps for time_ps in on_epoch if time_ps >= bound_ps), None)
                 else:
                     bound_ps = locked_ps + waits["retrain"][1] + LOCK_MARGIN_PS
