@@ -439,6 +439,7 @@ module tb_top;
     end
   endtask
 
+`ifndef TB_NETLIST
   // jtag pins at 25 MHz; tms and tdi change after the falling edge, tdo is taken before the rising edge
   localparam real TCK_HALF_PS = 20000.0;
   logic jtag_tck = 1'b0;
@@ -511,6 +512,12 @@ module tb_top;
     $fdisplay(events_file, "jtag %0d %0d %s %h %h %h %0d", longint'(started), $realtime, first[16] ? "W" : "R",
               first[15:0], second, shifted[35:0], polls);
   endtask
+`else
+  // the netlist keeps no JTAG bridge hierarchy to drive, so no case on it may use the tap
+  task automatic jtag_access(input logic [31:0] first, input logic [31:0] second);
+    $fatal(1, "tb_top: no JTAG access on the netlist (%h %h)", first, second);
+  endtask
+`endif
 
   // the case script and the host's groups share the register port; each holds it for a group of lines
   localparam int OWNER_NONE = 0;
