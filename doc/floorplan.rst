@@ -1,0 +1,208 @@
+Floorplan
+=========
+
+The die is laid out by the pins. The converters sit at the left edge (banks 7
+and 6), the output link and the sample reference at the lower right (bank 3),
+the RGMII port at the top (bank 1), and the array PLL at the lower-right
+corner with the Ethernet PLL at the upper-right. The datapath therefore runs
+from left to right: capture, front ends, filterbank, DFT, beamformers and the
+output framer. nextpnr's static placer places every unit by itself, except the
+few cells that the pre-place regions below hold next to their banks.
+
+Placement
+---------
+
+The picture is the placement of seed 1 of the release run of commit 6246e64
+(``runs/2026-12-21-release-6246e64``), drawn by
+``scripts/placement_png.py`` from the routed netlist, one dot per occupied
+logic tile, coloured by the unit of the first instance name in the tile.
+
+.. image:: ../runs/2026-12-21-release-6246e64/placement.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Where it is placed
+     - Why
+   * - capture A and capture B (converter ports with their training engines,
+       clock supervisors and capture crossings)
+     - the upper and lower left, in front of banks 7 and 6
+     - the lanes enter through IDDRX2F cells of the left banks, and the
+       write pointer and the four-phase samplers of each crossing must lie
+       within 1.58 ns of each other (pre-place regions below)
+   * - element front ends and snapshot buffer
+     - left of centre, between the capture ports and the filterbank
+     - they take the aligned samples of both converters; the snapshot stores
+       the raw samples beside them in the left EBR columns
+   * - polyphase filter
+     - the top and the middle of the die, along the multiplier rows
+     - its 64 multipliers fill most of the MULT18X18D sites of the upper rows,
+       and each row's operand register feeds its multipliers along the row
+   * - real DFT
+     - the lower right
+     - it takes the filterbank's branch outputs and feeds the beamformers
+   * - beamformers 0 and 1
+     - right of centre, between the filterbank and the DFT
+     - each holds 32 weight blocks and 12 multipliers, which the placer
+       keeps in the lower EBR and multiplier rows near the DFT's outputs
+   * - output framer and transmitter
+     - the right edge, in front of bank 3
+     - the ten output pairs leave through ODDRX2F cells of bank 3
+   * - host port
+     - the upper right
+     - the RGMII pins are in bank 1 at the top and the Ethernet PLL at the
+       upper-right corner
+   * - host crossing, executor, arbiter, control and power monitor
+     - the middle and lower middle
+     - their registers reach most units, and the power monitor reads both
+       beams
+
+Pre-place regions
+-----------------
+
+``flow/floorplan.py`` runs before placement (``--pre-place``) and holds the
+cells below in rectangular regions of the tile grid. Every other cell is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Tiles (x0, y0 to x1, y1)
+     - Cells held
+     - What it protects
+   * - ``capture_a``
+     - 10, 36 to 17, 44
+     - converter A's buffer write count and its Gray copy, the four-phase
+       samplers (two stages each) and the reset synchronizer of the
+       crossing's lock
+     - the capture write pointer class of the crossing table (Clock and reset
+       plan, section Crossings), 1.58 ns from a pointer flop to each sampler;
+       nextpnr does not time these paths, because the clocks are unrelated
+   * - ``capture_b``
+     - 10, 48 to 17, 56
+     - the same cells of converter B
+     - the same class for converter B
+
+The regions lie between the left DSP and EBR columns, next to the banks of
+their converters. Regions that held each beamformer in a row next to its
+weight blocks were tried and taken out, because nextpnr's static placer then
+stalled in its strict legalisation on every seed
+(``runs/2026-12-21-seeds-0d2ba46``).
+
+Utilization
+-----------
+
+Cells of the routed design by unit (``scripts/unit_utilization.py``) for
+seed 1 of the release run of commit 6246e64. Carry cells are counted with the
+LUT4 cells, as nextpnr packs both into the same slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 and carry
+     - Flip-flops
+     - RAM write
+     - DP16KD
+     - MULT18X18D
+   * - converter port A
+     - 3,528
+     - 3,254
+     - 0
+     - 0
+     - 0
+   * - converter port B
+     - 3,388
+     - 3,168
+     - 0
+     - 0
+     - 0
+   * - capture crossings
+     - 1,140
+     - 619
+     - 26
+     - 0
+     - 0
+   * - element front ends
+     - 2,054
+     - 755
+     - 32
+     - 0
+     - 0
+   * - polyphase filter
+     - 3,552
+     - 7,586
+     - 168
+     - 0
+     - 64
+   * - real DFT
+     - 4,686
+     - 2,234
+     - 144
+     - 0
+     - 0
+   * - beamformer 0
+     - 1,362
+     - 3,052
+     - 0
+     - 32
+     - 12
+   * - beamformer 1
+     - 1,335
+     - 2,956
+     - 0
+     - 32
+     - 12
+   * - output framer and transmitter
+     - 1,782
+     - 1,065
+     - 0
+     - 2
+     - 0
+   * - snapshot buffer
+     - 493
+     - 1,300
+     - 0
+     - 24
+     - 0
+   * - power monitor
+     - 1,298
+     - 2,008
+     - 12
+     - 2
+     - 2
+   * - host port
+     - 4,239
+     - 3,258
+     - 3
+     - 4
+     - 0
+   * - host crossing, executor, arbiter
+     - 1,509
+     - 1,222
+     - 0
+     - 2
+     - 0
+   * - control and JTAG bridge
+     - 1,422
+     - 1,256
+     - 0
+     - 0
+     - 0
+   * - other (top level, reset synchronizers, I/O)
+     - 3,320
+     - 211
+     - 0
+     - 0
+     - 0
+   * - total
+     - 35,108
+     - 33,944
+     - 385
+     - 98
+     - 90
+
+The device holds 83,640 LUT4 and flip-flop sites, 208 DP16KD and 156
+MULT18X18D, so the image uses 42% of the logic, 47% of the block RAM and 58%
+of the multipliers.
