@@ -346,8 +346,11 @@ testbench, and the models are the protocol models.
        out-of-context beamformer, and the four-seed run of commit b7e0274
        (``runs/2026-12-21-margin-b7e0274``): no beam weight path in the worst
        ten of seed 2, which fails the array clock at 98.99 MHz on a
-       filterbank operand path; seeds 1, 3 and 4 and any run of the later
-       fixes are still missing
+       filterbank operand path; the release run of commit 6246e64
+       (``runs/2026-12-21-release-6246e64``): Ethernet clock 154 MHz on every
+       seed, array clock 101.25 and 104.36 MHz on seeds 1 and 4 and
+       98.78 MHz on seed 3 (filterbank operand), so the array margin is
+       still not shown
    * - DR-33
      - high
      - The nine ODDRX2F of the output left reset with STOP tied low and their
