@@ -595,6 +595,11 @@ Requests that meet
        1
    * - event on a counter at its full value
      - the counter stays at its full value
+   * - a capture that starts between two snapshot read commands of one
+       readout
+     - each command returns words of one capture, but the readout mixes two;
+       the host compares the capture number of SNAPSHOT_STATUS before the
+       first command and after the last
    * - new arm while a capture is armed or storing
      - the capture in progress is abandoned and the new arm takes effect
        (Specification, section Snapshot buffer)
