@@ -105,8 +105,8 @@ HOST_COUNTERS_8 (DR-38), the host port timers run at their real values in a
 unit testbench (DR-39), the pointer synchronizers have plain first stages
 (DR-40), and a failed training pass restarts the edge clocks (DR-41).
 
-CI (`make ci`) passed on commit 1db68f4 (24 checks, about 10 minutes); its
-figures for the later commits are in the run that lands them.
+CI (`make ci`) passed on commit 84288a5 (24 checks, 0 failed, about 10
+minutes); the commits after it change documents and run records only.
 
 ## Known issues
 
