@@ -268,7 +268,7 @@ def main():
         return finish()
 
     run_case.BUILD = directory
-    options = argparse.Namespace(timeout=args.timeout)
+    options = argparse.Namespace(timeout=args.timeout, coverage=False)
     name, lines, seconds = run_case.run_one(CASE, build_dir / "Vtb_top", options)
     print(f"INFO {name}: {seconds:.0f} s in all", flush=True)
     if args.planted:
