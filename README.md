@@ -55,7 +55,9 @@ release` from a fresh clone with an empty `build/`, record and excerpts in
 does not pass: the release is not met. Of its five failing parts, three were
 faults of the release flow or the checker that the run found and later
 commits fixed (the RTL is unchanged after 6246e64), and two are misses of the
-design, listed under Known issues. A second release run on the fixed commit
+design (the `frame_edge_apart_b` training bound and the snapshot buffer's
+out-of-context target), listed under Known issues; seed 3 also misses the
+array clock. A second release run on the fixed commit
 was not made.
 
 | Part | Result | Where |
@@ -65,7 +67,7 @@ was not made.
 | top-level cases, full length (`sim`) | fail: 47 cases, 2,177 checks passed, 2 failed. `drift_past_phase` failed on a checker fault (fixed in 340562d, the case then passes on the same output); `frame_edge_apart_b` misses its training bound (DR-41, listed) | release run, `runs/2026-12-21-drift-rejoin-bound` |
 | stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 37.18 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-21-release-6246e64/rates.txt` |
 | line coverage (`coverage`) | 97.5% of 4,319 counted RTL lines over all 47 cases against a 90% bar; the part fails only because of the two case checks above | release run, `runs/2026-12-21-release-6246e64/coverage.txt` |
-| netlist smoke test | fail in the release run: the netlist build stopped on testbench probes that later merges added; fixed in c81d48f and 84288a5. The smoke case passed on the netlist of commit 8201cf1 (451 frames bit-exact, 11 register read-backs) and fails on a planted LUT | release run, `runs/2026-12-21-netlist-smoke` |
+| netlist smoke test | fail in the release run: the netlist build stopped on testbench probes that later merges added, and the script then lacked a case option; fixed in c81d48f, 84288a5 and 2a929ab. Run apart on commit 2a929ab (the RTL of 6246e64): pass, 1,274 frames of which 451 with valid elements, all bit-exact, 11 register read-backs; it fails on a planted LUT (commit 8201cf1) | `runs/2026-12-21-release-6246e64`, `runs/2026-12-21-netlist-smoke` |
 | four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset, first beams bit-exact | release run, `runs/2026-12-21-four-state` |
 | out-of-context timing | fail: snapshot buffer 131.87 MHz against 133 MHz; filterbank 150.11, DFT 148.70, beamformer 169.26 MHz (133), MAC 233.92/233.32 MHz and host port 170.47 MHz (167); power monitor 143.45 MHz and host crossing 147.06/182.05 MHz (133) timed apart on commit 9e8685c, because the recipe stopped at the first miss (fixed there) | release run |
 | every clock on the committed seed and one other, hold too | met on seeds 1 and 4: array 101.25 and 104.36 MHz, Ethernet 154.46 and 154.37 MHz, capture 174.19/171.76 and 171.50/154.49 MHz, output 194.06 and 190.59 MHz, RGMII receive 216.54 and 240.91 MHz, no hold violation, bitstreams packed. Seed 3 misses the array clock (98.78 MHz); seed 2 had not finished routing when the run was recorded | `runs/2026-12-21-release-6246e64` |
@@ -138,8 +140,7 @@ minutes); the commits after it change documents and run records only.
   JTAG path nor the host port runs on the netlist; its DP16KD model is the
   project's own (yosys ships none), with yosys's layout of mixed-width words,
   not compared with the device; the MULT18X18D register modes are modelled but
-  the image uses none; the netlist run is two-state. The smoke test has not
-  been run on the testbench of commit 84288a5.
+  the image uses none; the netlist run is two-state.
 - The four-state run covers the power-on releases, on the RTL, without the
   link payload bits or `phy_mdio`.
 - Line coverage: `rgmii_receiver` is at 90.3%, because the PHY model never
