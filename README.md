@@ -108,7 +108,8 @@ unit testbench (DR-39), the pointer synchronizers have plain first stages
 (DR-40), and a failed training pass restarts the edge clocks (DR-41).
 
 CI (`make ci`) passed on commit 84288a5 (24 checks, 0 failed, about 10
-minutes); the commits after it change documents and run records only.
+minutes); the commits after it change documents, run records and the netlist
+smoke script, which CI does not run.
 
 ## Known issues
 
