@@ -160,10 +160,6 @@ smoke script, which CI does not run.
   reverse; there is no test for it. The second-stage clear of the pointer
   synchronizers rests on the edge count in the clock and reset plan, since
   no simulation takes a mixed sample.
-- A capture whose trigger index falls inside a snapshot read command starts
-  after the command, at most 3.7 us late. A host that reads one capture over
-  several commands must compare the capture number, because a trigger between
-  two commands still splits the read.
 - RGMII receive timing rests on the RXC clock network delay, which nextpnr
   does not model. RGMII_DELAY (25 ps taps, an assumed step, default 64)
   covers a network delay of -0.80 to +4.08 ns over its range, and must be set
