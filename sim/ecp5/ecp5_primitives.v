@@ -321,6 +321,7 @@ module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
   integer extra_edges = 0;
   integer late_mode = 0;
   string late_match = "";
+  integer late_window = 0;
   int unsigned stream = 0;
   real stop_fall = 0.0;
   string path;
@@ -331,6 +332,10 @@ module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
       late_mode = 0;
     if (!$value$plusargs("stop_late_match=%s", late_match))
       late_match = "";
+    if (!$value$plusargs("stop_late_window=%d", late_window))
+      late_window = 0;
+    if (late_mode == 3 && late_window <= 0)
+      $fatal(1, "%s: +stop_late_mode=3 needs +stop_late_window=N (ps)", path);
   end
 
   // The draw follows the time of the STOP release, so buffers that share a
@@ -344,9 +349,15 @@ module ECLKSYNCB (input ECLKI, input STOP, output ECLKO);
     else
       stop_sync = stop_meta;
     if (stop_meta && STOP !== 1'b1 && late_mode != 0 && path_matches(path, late_match)) begin
-      stream = 0;
-      next_draw($sformatf("%0d", stop_fall), stream);
-      extra_edges = (late_mode == 1) ? 1 : stream % 2;
+      if (late_mode == 3) begin
+        extra_edges = ($realtime - stop_fall < late_window) ? 1 : 0;
+        $display("%m: STOP release at %0.0f ps, %0.0f ps before the sampling edge, restart %s", stop_fall,
+                 $realtime - stop_fall, extra_edges ? "one cycle late" : "on time");
+      end else begin
+        stream = 0;
+        next_draw($sformatf("%0d", stop_fall), stream);
+        extra_edges = (late_mode == 1) ? 1 : stream % 2;
+      end
       stop_late_count = stop_late_count + extra_edges;
     end
     stop_meta = (STOP === 1'b1);
