@@ -25,6 +25,11 @@ module clock_supervisor #(
   logic toggle_previous;
   logic toggled;
   logic restart_sync;
+  logic restart_previous;
+  logic release_phase_next;
+  logic release_on_fall;
+  logic stop_rise;
+  logic stop_fall;
   logic [COUNT_WIDTH-1:0] quiet_count;
   logic [COUNT_WIDTH-1:0] count;
   state_t state;
@@ -103,26 +108,53 @@ module clock_supervisor #(
         endcase
     end
 
+  // release phase
+  always_ff @(posedge array_clk or posedge reset)
+    if (reset) begin
+      restart_previous <= 1'b0;
+      release_phase_next <= 1'b0;
+      release_on_fall <= 1'b0;
+    end else begin
+      restart_previous <= restart_sync;
+      if (restart_sync && !restart_previous)
+        release_phase_next <= !release_phase_next;
+      if (state == DIVIDER_RESET && count == COUNT_WIDTH'(DIVIDER_RESET_CYCLES / 4))
+        release_on_fall <= release_phase_next;
+    end
+
   // The edge clock is stopped while the divider and the IDDRX2F gearing leave
   // reset, so all of them start on the first edge after the restart. A release
   // on a running edge clock could be taken on different edges by different
   // cells and leave a lane two bits off. The outputs drive asynchronous
-  // inputs, so they come straight from flops.
+  // inputs, so they come straight from flops, apart from STOP below.
   always_ff @(posedge array_clk or posedge reset)
     if (reset) begin
       capture_reset_request <= 1'b1;
-      edge_clock_stop <= 1'b0;
+      stop_rise <= 1'b0;
       divider_reset <= 1'b0;
       gearing_reset <= 1'b1;
       clock_lost <= 1'b1;
     end else begin
       capture_reset_request <= state != RUN;
-      edge_clock_stop <= state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 2);
+      stop_rise <= state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 2);
       divider_reset <= state == DIVIDER_RESET && count >= COUNT_WIDTH'(DIVIDER_RESET_CYCLES / 4) &&
                        count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES * 5 / 8);
       gearing_reset <= state == LOST ||
                        (state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES * 5 / 8));
       clock_lost <= state == LOST;
     end
+
+  // A failed pass moves the STOP release to the falling edge of the array
+  // clock, half an edge clock period from the last one, because a release at
+  // the phase that split converter B's two edge clocks would split them again.
+  // release_on_fall changes only while stop_rise holds the output high, so the
+  // gate cannot glitch (Clock and reset plan, section Capture groups).
+  always_ff @(negedge array_clk or posedge reset)
+    if (reset)
+      stop_fall <= 1'b0;
+    else
+      stop_fall <= stop_rise;
+
+  assign edge_clock_stop = stop_rise || (release_on_fall && stop_fall);
 
 endmodule

@@ -341,6 +341,31 @@ module tb_top;
   end
 `endif
 
+`ifndef TB_NETLIST
+  // STOP release phase of the capture groups
+  // STOP must fall on the array clock edge that release_on_fall names, and release_on_fall may change only
+  // while both STOP flops are high, because the gate that joins them drives an asynchronous input.
+  for (genvar c = 0; c < 2; c++) begin : stop_release
+    real raised = 0.0;
+
+    always @(posedge dut.converter_path[c].edge_clock_stop)
+      raised = $realtime;
+
+    always @(negedge dut.converter_path[c].edge_clock_stop)
+      if ($realtime > 0 && dut.converter_path[c].supervisor.reset === 1'b0) begin
+        if ($realtime - raised < 10000.0)
+          $fatal(1, "tb_top: converter %0d STOP high for %.0f ps only", c, $realtime - raised);
+        if (`TB_ARRAY_CLK !== !dut.converter_path[c].supervisor.release_on_fall)
+          $fatal(1, "tb_top: converter %0d STOP dropped on the wrong array clock edge at %.0f ps", c, $realtime);
+      end
+
+    always @(dut.converter_path[c].supervisor.release_on_fall)
+      if ($realtime > 0 && dut.converter_path[c].supervisor.reset === 1'b0 && (dut.converter_path[c].supervisor.stop_rise !== 1'b1 ||
+                                                      dut.converter_path[c].supervisor.stop_fall !== 1'b1))
+        $fatal(1, "tb_top: converter %0d STOP release phase changed outside a stop at %.0f ps", c, $realtime);
+  end
+`endif
+
   // array clock cycles are numbered by their rising edge, counted in time from the first one, so the
   // number does not depend on the order of processes within a time step
   wire array_clk = `TB_ARRAY_CLK;
