@@ -29,6 +29,7 @@ module clock_supervisor #(
   logic release_phase_next;
   logic release_on_fall;
   logic stop_rise;
+  logic stop_short;
   logic stop_fall;
   logic [COUNT_WIDTH-1:0] quiet_count;
   logic [COUNT_WIDTH-1:0] count;
@@ -131,12 +132,14 @@ module clock_supervisor #(
     if (reset) begin
       capture_reset_request <= 1'b1;
       stop_rise <= 1'b0;
+      stop_short <= 1'b0;
       divider_reset <= 1'b0;
       gearing_reset <= 1'b1;
       clock_lost <= 1'b1;
     end else begin
       capture_reset_request <= state != RUN;
       stop_rise <= state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 2);
+      stop_short <= state == DIVIDER_RESET && count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES - 3);
       divider_reset <= state == DIVIDER_RESET && count >= COUNT_WIDTH'(DIVIDER_RESET_CYCLES / 4) &&
                        count < COUNT_WIDTH'(DIVIDER_RESET_CYCLES * 5 / 8);
       gearing_reset <= state == LOST ||
@@ -144,17 +147,18 @@ module clock_supervisor #(
       clock_lost <= state == LOST;
     end
 
-  // A failed pass moves the STOP release to the falling edge of the array
-  // clock, half an edge clock period from the last one, because a release at
-  // the phase that split converter B's two edge clocks would split them again.
-  // release_on_fall changes only while stop_rise holds the output high, so the
-  // gate cannot glitch (Clock and reset plan, section Capture groups).
+  // Each failed pass moves the STOP release between the rising edge and the
+  // falling edge half an array cycle before it, which is half an edge clock
+  // period away, so a release phase that split converter B's two edge clocks
+  // is not used twice in a row. release_on_fall changes only while both
+  // multiplexer inputs are high, so STOP cannot glitch (Clock and reset plan,
+  // section Capture groups).
   always_ff @(negedge array_clk or posedge reset)
     if (reset)
       stop_fall <= 1'b0;
     else
-      stop_fall <= stop_rise;
+      stop_fall <= stop_short;
 
-  assign edge_clock_stop = stop_rise || (release_on_fall && stop_fall);
+  assign edge_clock_stop = release_on_fall ? stop_fall : stop_rise;
 
 endmodule

@@ -344,7 +344,7 @@ module tb_top;
 `ifndef TB_NETLIST
   // STOP release phase of the capture groups
   // STOP must fall on the array clock edge that release_on_fall names, and release_on_fall may change only
-  // while both STOP flops are high, because the gate that joins them drives an asynchronous input.
+  // while both inputs of the STOP multiplexer are high, because its output drives an asynchronous input.
   for (genvar c = 0; c < 2; c++) begin : stop_release
     real raised = 0.0;
 
