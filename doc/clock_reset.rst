@@ -318,7 +318,8 @@ of them ends with this sequence.
    * - 10
      - CLKDIVF and IDDRX2F resets released
    * - 14
-     - STOP dropped, the edge clock restarts
+     - STOP dropped, the edge clock restarts (on the falling edge at 13.5
+       while the release phase is the falling one, see below)
    * - 14 to 270
      - the bit clock must toggle steadily for 256 cycles
    * - 270
@@ -335,6 +336,71 @@ every STOP, and between them each converter locks on both phases with the
 same slot end as in every other case. The testbench logs the phase at every
 lock, and ``gearing_resets`` with on-time restarts also locks each converter
 on both phases.
+
+The array clock and the converters' bit clocks come from one reference, and an
+array cycle is exactly three bit clock periods, so every STOP release of a
+capture group falls at the same phase of the bit clock, moved only by drift.
+Converter B's two ECLKSYNCB take STOP through separate routes and synchronize
+it on the same bit clock. They restart one edge apart only when a sampling
+edge falls between the arrivals of the release at the two synchronizers. The
+release phases that split them therefore form a window once per bit clock
+period, whose width is the difference of the two STOP routes plus the
+synchronizer's setup and hold window and the skew of the bit clock between
+the two buffers. A release inside the window splits the clocks on every
+restart, and every training pass then fails.
+
+The supervisor therefore keeps a release phase bit (``release_on_fall``).
+Every failed pass toggles it, and while it is set STOP is dropped on the
+falling edge of the array clock that precedes the rising edge of cycle 14.
+That edge lies 5 ns earlier, which is 1.5 bit clock periods, so the two
+release phases are half a bit clock period (1.67 ns) apart against the bit
+clock. Two phases 1.67 ns apart cannot both lie in a window narrower than
+1.67 ns. When a restart split the clocks and its pass failed, the next
+restart is therefore on time, and the pass after it locks, within the two
+passes of the retrain budget. The argument needs the window plus the movement
+of the release between the two restarts (the drift of ``tpd`` over one pass
+and the duty cycle error of the array clock) to stay under 1.67 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Bound
+     - Held by
+   * - difference of converter B's two STOP routes
+     - 1.00 ns
+     - the crossing check (section Ordered pairs and minimums)
+   * - synchronizer setup and hold window, bit clock skew between the two
+       buffers, drift over one pass and duty cycle error of the array clock
+     - 0.67 ns in all
+     - assumed, not reported by the flow
+
+nextpnr does not time the STOP routes, so their difference is checked on the
+routed design instead. In the release run of commit 6246e64, whose STOP came
+from one flop, the longest route to one buffer less the shortest to the other
+was at most 0.42 ns on seeds 1, 3 and 4. No placement rule is added, because
+the check fails a routed design that misses the bound.
+
+The phase bit keeps its value after a lock, so later restarts use the phase
+that locked. Only the power-on and supervisor resets clear it. A first pass
+that fails for another reason moves the release to the other phase. If that
+phase splits the clocks, the second pass fails as well and the third restart
+returns to the first phase, so only then can a split cost a third pass.
+
+A failed pass toggles ``release_phase_next`` on the rising edge of the
+synchronized restart request, and ``release_on_fall`` takes it on the edge of
+cycle 4 of the sequence, in the numbering of the table above. ``stop_rise`` is
+high from cycle 0 to cycle 14 and ``stop_fall`` from 0.5 to 13.5, so both
+inputs of the multiplexer that drives STOP are high before and after the
+change, and the output stays high, as a LUT output does when one input
+changes between two equal entries. ``stop_fall`` takes ``stop_short``, a copy
+of ``stop_rise`` that ends one cycle earlier, on the falling edge of the array
+clock, a half-cycle path of one route inside the supervisor. A sample taken late on it
+would move the release by one array cycle to the next falling edge, on the
+same phase against the bit clock. The top-level testbench stops if STOP falls
+on an array clock edge other than the one the phase bit selects, if STOP is
+high for less than one array cycle, or if the phase bit changes while either
+multiplexer input is low.
 
 Output groups
 ~~~~~~~~~~~~~
@@ -376,9 +442,11 @@ Waits
 
 ECLKSYNCB takes STOP through a synchronizer on the edge clock (two falling
 edges in the simulation model, 6.7 ns at 300 MHz). STOP is raised at least 30
-ns before a release (100 ns in the capture groups), and a release is followed
-by at least 30 ns (40 ns) before STOP is dropped. The STOP and reset routes
-from the sequencer flops to the I/O cells are not timed by nextpnr (section
+ns before a release (95 ns in the capture groups), and a release is followed
+by at least 30 ns (35 ns) before STOP is dropped. The capture group figures
+are those of the falling release phase, which raises STOP half a cycle later
+and drops it half a cycle earlier than the rising one. The STOP and reset
+routes from the sequencer flops to the I/O cells are not timed by nextpnr (section
 Crossings), so both waits rest on those routes staying below 20 ns. In the
 routed design of seed 3 of commit 0d2ba46 the longest route of this kind was
 3.62 ns (to the data CLKDIVF ALIGNWD input) and the one to an ODDRX2F reset
@@ -413,30 +481,29 @@ window of the first edge in the restart state can take the count's two bits
 apart as it steps, so 1 to 2 can become 0 or 3. The wrong count is shown at
 the next lock. The window is one flop setup time per failed pass.
 
-A restart after a failed pass that lands apart again costs a third pass, and
-the rejoin may then come later than 1 ms. The model of case
-``frame_edge_apart_b`` draws every restart afresh with even odds. In the
-device the converters' bit clocks come from the array clock's reference and
-10 ns is exactly three bit clock periods, so every STOP release falls at the
-same phase of the bit clock, moved only by drift. A release that splits the
-two edge clocks once is then likely to split them again on the restarts that
-follow, and the restart after a failed pass does not cure the split until the
-delay drifts. Releasing STOP on another phase of the array clock after a
-failed pass would avoid this and is not made. The chance of a split depends
-on the routed skew between the two STOP routes against the 3.33 ns bit clock
-period and has not been estimated.
+A restart after a failed pass is made on the other release phase (section
+Capture groups), so a split that depends on the release phase does not repeat
+on it.
 
 The case ``frame_edge_apart_b`` restarts the frame clock's ECLKSYNCB one edge
 after the lanes' one at random per STOP release
-(``+stop_late_match=frame_edge_clock``). Before the restart after a failed
-pass was added, in the run on commit 5eb5676, converter B never locked in the
-1,049 us after the capture reset whose restart landed apart, and with every
-restart of the frame clock one edge late it never locked after power-on
-either. On commit c24cfd8 the first pass after the split failed, the restart
-that followed landed apart again, and the pass after the second restart
-locked. Converter B locked 360.79 us after the capture reset, which is over
-the two-pass training bound of 285.13 us, and rejoined 365.95 us after it,
-within 1 ms. Every frame was bit-exact.
+(``+stop_late_match=frame_edge_clock``), whatever the release phase. Before the
+restart after a failed pass was added, in the run on commit 5eb5676, converter
+B never locked in the 1,049 us after the capture reset whose restart landed
+apart. On commit c24cfd8 the restart after the first failed pass landed apart
+again, the third pass locked 360.79 us after the capture reset, over the
+two-pass training bound of 285.13 us, and B rejoined within 1 ms. A random
+draw per release does not occur in the device, where the outcome follows the
+release phase, and the case is kept as it is.
+
+The case ``frame_edge_phase_b`` makes the frame clock restart late exactly
+when the release falls less than 800 ps before the sampling edge
+(``+stop_late_mode=3``). After a capture reset of B the rising-edge release
+falls 567 ps before the edge and splits the clocks, and the first pass fails.
+Without the release phase bit every later restart split them again and B
+never locked. With it the next release falls on the falling edge, 2,234 ps
+before the sampling edge, both clocks restart together and the second pass
+locks.
 
 Capture phase margin
 --------------------
@@ -850,6 +917,15 @@ the Ethernet period less 0.5 ns. The synthesized netlist keeps no names for
 the host FIFO pointer flops, so the check takes the slowest of all host FIFO
 pointer paths from the Ethernet side against the fastest, which is stricter.
 
+Converter B's two STOP routes must stay within 1.00 ns of each other, because
+the release phase after a failed pass rests on that (section Capture groups).
+The routes are untimed, so they have no setup time, and the two rows below
+hold the longest route to either buffer against the shortest route to the
+other. Every flop that reaches STOP through its multiplexer (``stop_rise``,
+``stop_fall`` and ``release_on_fall``) is taken on each side, which is
+stricter than pairing each flop with itself and does not rest on the names
+that synthesis gives these flops.
+
 For each pair in the table the earlier path's routed maximum (clock to
 output, logic, routing and setup, as in the crossing table) less the later
 path's routed minimum (clock to output, logic and routing) must not exceed the
@@ -901,6 +977,20 @@ and the paths of one instance are paired only with each other.
      - ``host_crossing.sv`` to ``host_crossing.sv``
      - 7.50 ns
      - Ethernet period less skew, the count trails the pointer by one cycle
+   * - converter B STOP, lanes before frame clock
+     - ``array_clk``
+     - any
+     - any to ``converter_path[1].port.edge_clock``
+     - any to ``converter_path[1].port.frame_edge.frame_edge_clock``
+     - 1.00 ns
+     - half a bit clock period less 0.67 ns for the assumed terms
+   * - converter B STOP, frame clock before lanes
+     - ``array_clk``
+     - any
+     - any to ``converter_path[1].port.frame_edge.frame_edge_clock``
+     - any to ``converter_path[1].port.edge_clock``
+     - 1.00 ns
+     - half a bit clock period less 0.67 ns for the assumed terms
 
 A single path needs a routed minimum where its capturing clock has an edge
 that must not take it. The output toggle launched on an output edge that

@@ -177,7 +177,7 @@ def check_pairs(rows, pairs, out, failures):
         earlier = collections.defaultdict(list)
         later = collections.defaultdict(list)
         for row in rows:
-            if row["kind"] != "path" or row["source_clock"] == row["destination_clock"]:
+            if row["kind"] not in ("path", "untimed") or row["source_clock"] == row["destination_clock"]:
                 continue
             if not (clocks_match(pair["source"], row["source_clock"])
                     and clocks_match(pair["target"], row["destination_clock"])):
