@@ -480,20 +480,30 @@ testbench, and the models are the protocol models.
        so converter B stays unlocked until the host resets it: in case
        ``frame_edge_apart_b`` on commit 5eb5676 it did not lock in the
        1,049 us after the capture reset whose restart landed apart.
-     - Partly fixed in commits 918d5bf and c24cfd8. A failed pass holds a
+     - Fixed in commits 918d5bf, c24cfd8 and 6b29632. A failed pass holds a
        restart request until the capture reset, and the clock supervisor takes it
        through a synchronizer into its lost state, so the edge clocks are stopped,
        the divider and IDDRX2F leave reset inside the stop and the clocks
        restart before the next pass. The pass count survives the reset. The
        retrain budget gains 2.84 us per failed pass (943.11 us for two
-       passes). A restart that lands apart again still costs a third pass,
-       and because every STOP release falls at the same phase of the bit
-       clock in the device, a split can repeat until the delay drifts. A
-       release on another array clock phase after a failed pass is not made.
-     - case ``frame_edge_apart_b`` on commit c24cfd8: converter B locks and
-       rejoins unaided within 1 ms (365.95 us after the reset), all frames
-       bit-exact, but the restart after its first failed pass also landed
-       apart and the lock took three passes (360.79 us, over the two-pass
-       bound of 285.13 us), so the case still fails that check;
-       ``first_pass_fail`` and ``first_pass_no_ramp`` read two passes in
-       TRAINING_A (``runs/2026-12-21-split-restart``)
+       passes). Because every STOP release falls at the same phase of the bit
+       clock in the device, each failed pass also toggles a release phase
+       bit, which drops STOP on the falling edge of the array clock half a
+       cycle earlier, half a bit clock period away, so a split cannot repeat
+       on the next restart while the two STOP routes differ by at most
+       1.00 ns (held by the crossing check) and the assumed terms stay within
+       0.67 ns (Clock and reset plan, section Capture groups).
+     - case ``frame_edge_phase_b``, whose frame clock restarts late exactly
+       when the release falls less than 800 ps before the sampling edge: with
+       the RTL of commit f7615d2 every restart after B's capture reset split
+       again and B never locked; on commit 6b29632 the second pass locks
+       246.91 us after the reset and B rejoins, all frames bit-exact, and the testbench
+       asserts the release edge and the glitch-free phase change
+       (``runs/2026-12-21-split-phase``). Case ``frame_edge_apart_b``, which
+       draws a split at random per release whatever its phase, still takes
+       three passes on commits c24cfd8 and 6b29632 (360.79 us, over the bound
+       of 285.13 us) and rejoins within 1 ms, so it still fails that check
+       (``runs/2026-12-21-split-restart``). ``first_pass_fail`` and
+       ``first_pass_no_ramp`` read two passes in TRAINING_A. The STOP route
+       check has been run only on the routed seeds of commit 6246e64 (at most
+       0.42 ns), not on a routed design of this RTL.
