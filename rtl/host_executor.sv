@@ -251,9 +251,9 @@ module host_executor (
     endcase
 
   // answer queue
-  // Read data returns two cycles after its request, so a read is issued only
-  // while the queue has room for it and for every read still in flight. space
-  // counts the entries neither queued nor reserved by a read in flight.
+  // Read data returns several cycles after its request, so a read is issued
+  // only while the queue has room for it and for every read still in flight.
+  // space counts the entries neither queued nor reserved by a read in flight.
   logic [3:0][35:0] queue;
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
@@ -271,8 +271,11 @@ module host_executor (
   assign queue_pop = answer_write && answer_ready;
 
   // read returns
-  logic [2:0]  pipe_valid;
-  logic [2:0]  pipe_zero;
+  // The snapshot buffer answers three cycles after its enable and the power
+  // monitor two, so a power read enters the return pipe one stage later and
+  // both leave it from the last stage.
+  logic [3:0]  pipe_valid;
+  logic [3:0]  pipe_zero;
   logic        return_strobe;
   logic [31:0] return_data;
   logic        issue;
@@ -287,9 +290,9 @@ module host_executor (
   logic from_register;
 
   assign from_register = source == SOURCE_REGISTER || source == SOURCE_STATUS;
-  assign return_strobe = from_register ? host_read_valid : pipe_valid[2];
+  assign return_strobe = from_register ? host_read_valid : pipe_valid[3];
   assign return_data = from_register ? host_read_data :
-                       pipe_zero[2] ? '0 :
+                       pipe_zero[3] ? '0 :
                        source == SOURCE_SNAPSHOT ? snapshot_read_data : power_read_data;
 
   assign issue = state == READ && !words_done && room &&
@@ -464,8 +467,8 @@ module host_executor (
       end
 
       // snapshot and power read pipeline
-      pipe_valid <= {pipe_valid[1:0], 1'b0};
-      pipe_zero <= {pipe_zero[1:0], 1'b0};
+      pipe_valid <= {pipe_valid[2:0], 1'b0};
+      pipe_zero <= {pipe_zero[2:0], 1'b0};
 
       case (state)
         IDLE:
@@ -717,8 +720,8 @@ module host_executor (
                 snapshot_read_word <= read_word_next[13:0];
               end
               default: begin
-                pipe_valid[0] <= 1'b1;
-                pipe_zero[0] <= read_word_next[31:6] != '0 || read_word_next[5:0] > POWER_LAST_WORD;
+                pipe_valid[1] <= 1'b1;
+                pipe_zero[1] <= read_word_next[31:6] != '0 || read_word_next[5:0] > POWER_LAST_WORD;
                 power_read_enable <= read_word_next[31:6] == '0 && read_word_next[5:0] <= POWER_LAST_WORD;
                 power_read_word <= read_word_next[5:0];
               end

@@ -245,6 +245,7 @@ module snapshot_buffer
   // per element one memory of 2048 sample pairs, written a word of four pairs
   // at a time, so it maps to three 512 x 36 blocks with a 9-bit read port
   logic [ELEMENTS-1:0][PAIR_WIDTH-1:0] pair_read;
+  logic [ELEMENTS-1:0][PAIR_WIDTH-1:0] pair_held;
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : element
     // A read of the word being written in the same cycle is undefined, as in
@@ -269,26 +270,35 @@ module snapshot_buffer
         pair_read[e] <= '0;
       else
         pair_read[e] <= memory[read_word[ENTRY_ADDRESS_WIDTH-1:0]];
+
+    // The block output is registered next to its element before the merge,
+    // because the block's clock-to-output and the route across the unit do
+    // not fit one array cycle together.
+    always_ff @(posedge array_clk)
+      pair_held[e] <= pair_read[e];
   end
 
   // read word: even sample in 11:0 with its flag in 15, odd sample in 27:16 with its flag in 31
   logic [PAIR_WIDTH-1:0] pair_merged;
   logic read_valid_1;
+  logic read_valid_2;
 
   always_comb begin
     pair_merged = '0;
     for (int e = 0; e < ELEMENTS; e++)
-      pair_merged = pair_merged | pair_read[e];
+      pair_merged = pair_merged | pair_held[e];
   end
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       read_valid_1 <= 1'b0;
+      read_valid_2 <= 1'b0;
       read_data_valid <= 1'b0;
       read_data <= '0;
     end else begin
       read_valid_1 <= read_enable;
-      read_data_valid <= read_valid_1;
+      read_valid_2 <= read_valid_1;
+      read_data_valid <= read_valid_2;
       read_data <= {pair_merged[25], 3'd0, pair_merged[24:13], pair_merged[12], 3'd0, pair_merged[11:0]};
     end
 

@@ -322,6 +322,7 @@ module snapshot_standin (
   logic        storing;
   int          store_left;
   logic [31:0] read_stage;
+  logic [31:0] read_held;
 
   assign status = {capture_number, 14'd0, storing, 1'b1};
 
@@ -366,7 +367,8 @@ module snapshot_standin (
 
   always_ff @(posedge array_clk) begin
     read_stage <= read_enable ? snapshot_word(read_word) : 32'hDEAD_BEEF;
-    read_data <= read_stage;
+    read_held <= read_stage;
+    read_data <= read_held;
   end
 
   function automatic logic [31:0] snapshot_word(input logic [13:0] word);

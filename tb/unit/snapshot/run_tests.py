@@ -176,6 +176,9 @@ def raw_tap_test(simulator):
 
 OP_EPOCH, OP_RESET_ON, OP_RESET_OFF, OP_ARM, OP_BUSY, OP_READ, OP_VALID, OP_END = 1, 2, 3, 4, 5, 6, 7, 8
 TABLE_SAMPLES = 16384
+# cycles from a read's enable to its data, and so from the last read to the
+# end of read_busy in the executor
+READ_LATENCY = 3
 
 
 class SnapshotSchedule:
@@ -204,8 +207,8 @@ def snapshot_scenario():
             add(cycle, OP_READ, word)
             cycle += 1
         if busy:
-            add(cycle + 2, OP_BUSY, 0)
-        return cycle + 3
+            add(cycle + READ_LATENCY, OP_BUSY, 0)
+        return cycle + READ_LATENCY + 1
 
     add(8, OP_RESET_OFF)
     # 1: immediate arm before any epoch, converter B invalid for a while
@@ -402,7 +405,7 @@ def check_snapshot(lines, schedule, checks, captures, stream):
         if fields[0] != "R":
             continue
         cycle, word, data = int(fields[1]), int(fields[2]), int(fields[3], 16)
-        issued = cycle - 2
+        issued = cycle - READ_LATENCY
         current = None
         for capture in captures:
             if capture["taken"] <= issued:
@@ -481,12 +484,12 @@ def race_scenario():
     for word in range(16384):
         add(busy_start + word, OP_READ, word)
     read_end = busy_start + 16384
-    add(read_end + 2, OP_BUSY, 0)
+    add(read_end + READ_LATENCY, OP_BUSY, 0)
     checks.append(("trigger index inside the read", read_end + 4700))
     for word in range(0, 16384, 5):
         add(read_end + 4700 + word // 5, OP_READ, word)
     add(read_end + 4700 + 16384 // 5 + 10, OP_END)
-    return schedule, checks, (busy_start - 1, read_end + 2)
+    return schedule, checks, (busy_start - 1, read_end + READ_LATENCY)
 
 
 def snapshot_race_test(simulator, seed=23):
@@ -506,8 +509,8 @@ def snapshot_race_test(simulator, seed=23):
 
     # every word of the read equals the earlier capture, whatever the model
     earlier = captures[0]["memory"]
-    during = [(int(fields[1]) - 2, int(fields[2]), int(fields[3], 16)) for fields in lines
-              if fields[0] == "R" and busy_from < int(fields[1]) - 2 < busy_to]
+    during = [(int(fields[1]) - READ_LATENCY, int(fields[2]), int(fields[3], 16)) for fields in lines
+              if fields[0] == "R" and busy_from < int(fields[1]) - READ_LATENCY < busy_to]
     mixed = [f"word {word} at cycle {cycle}: {data:08x}, earlier capture {earlier[word]:08x}"
              for cycle, word, data in during if data != earlier[word]]
     if len(during) != 16384:

@@ -55,7 +55,7 @@ module snapshot_buffer_tb;
   logic [7:0] converter_valid = 8'hFF;
   logic epoch_next = 1'b0;
   logic finished = 1'b0;
-  logic [13:0] read_pipe [3];
+  logic [13:0] read_pipe [4];
 
   always @(posedge clk) begin
     logic [135:0] entry;
@@ -133,6 +133,7 @@ module snapshot_buffer_tb;
     read_pipe[0] <= word_now;
     read_pipe[1] <= read_pipe[0];
     read_pipe[2] <= read_pipe[1];
+    read_pipe[3] <= read_pipe[2];
   end
 
   // outputs of cycle c, seen before edge c + 1
@@ -145,7 +146,7 @@ module snapshot_buffer_tb;
     last_status = status;
     last_first = first_index;
     if (read_data_valid)
-      $fdisplay(log_file, "R %0d %0d %08x", cycle - 1, read_pipe[2], read_data);
+      $fdisplay(log_file, "R %0d %0d %08x", cycle - 1, read_pipe[3], read_data);
     if (finished) begin
       $fdisplay(log_file, "END %0d", cycle - 1);
       $fclose(log_file);
