@@ -59,7 +59,7 @@ module host_executor (
   localparam logic [15:0] MAX_WORDS = 16'd362;
   localparam logic [15:0] STATUS_WORDS = 16'd14;
   localparam logic [5:0]  POWER_LAST_WORD = 6'd36;
-  localparam logic [2:0]  QUEUE_DEPTH = 3'd4;
+  localparam logic [3:0]  QUEUE_DEPTH = 4'd8;
 
   localparam logic [2:0] KIND_KEY = 3'd0;
   localparam logic [2:0] KIND_HEADER = 3'd1;
@@ -254,19 +254,21 @@ module host_executor (
   // Read data returns several cycles after its request, so a read is issued
   // only while the queue has room for it and for every read still in flight.
   // space counts the entries neither queued nor reserved by a read in flight.
-  logic [3:0][35:0] queue;
-  logic [1:0]       queue_head;
-  logic [1:0]       queue_tail;
-  logic [2:0]       queue_count;
-  logic [2:0]       space;
+  // A snapshot read holds its entry for five cycles from issue to pop, so
+  // eight entries keep one read per cycle.
+  logic [7:0][35:0] queue;
+  logic [2:0]       queue_head;
+  logic [2:0]       queue_tail;
+  logic [3:0]       queue_count;
+  logic [3:0]       space;
   logic             space_take;
   logic             room;
   logic             queue_pop;
   logic             push;
   logic [35:0]      push_entry;
 
-  assign room = space != 3'd0;
-  assign answer_write = queue_count != 3'd0;
+  assign room = space != 4'd0;
+  assign answer_write = queue_count != 4'd0;
   assign answer_entry = queue[queue_head];
   assign queue_pop = answer_write && answer_ready;
 
@@ -448,12 +450,12 @@ module host_executor (
       // answer queue
       if (push) begin
         queue[queue_tail] <= push_entry;
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
-      queue_count <= queue_count + {2'd0, push} - {2'd0, queue_pop};
-      space <= space - {2'd0, space_take} + {2'd0, queue_pop};
+        queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + {3'd0, push} - {3'd0, queue_pop};
+      space <= space - {3'd0, space_take} + {3'd0, queue_pop};
 
       // data words consumed or reads issued
       if (words_step && !words_done) begin
