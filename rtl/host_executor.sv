@@ -275,7 +275,9 @@ module host_executor (
   // read returns
   // The snapshot buffer answers three cycles after its enable and the power
   // monitor two, so a power read enters the return pipe one stage later and
-  // both leave it from the last stage.
+  // both leave it from the last stage. The two entries never meet, because a
+  // command leaves READ only after its last word has returned or at a reset,
+  // which clears the pipe.
   logic [3:0]  pipe_valid;
   logic [3:0]  pipe_zero;
   logic        return_strobe;
