@@ -724,7 +724,7 @@ empties the answer queue and stops a weight block. If the command was an
 activation waiting for its boundary, ``host_activate_cancel`` pulses, and
 ``control`` drops its pending activation unless it took effect on the same
 edge. Weights already written and the active bank are kept. Answers leave
-through a four-entry queue, and a read is issued only while the queue has room
+through an eight-entry queue, and a read is issued only while the queue has room
 for its data and for every read still in flight.
 
 .. list-table::
@@ -774,7 +774,7 @@ for its data and for every read still in flight.
    * - ``snapshot_read_enable``, ``snapshot_read_word[13:0]``,
        ``snapshot_read_busy``
      - out
-     - snapshot buffer read, data two cycles after the enable
+     - snapshot buffer read, data three cycles after the enable
    * - ``snapshot_read_data[31:0]``, ``snapshot_capture[15:0]``,
        ``snapshot_storing``
      - in
