@@ -497,3 +497,22 @@ testbench, and the models are the protocol models.
        bound of 285.13 us), so the case still fails that check;
        ``first_pass_fail`` and ``first_pass_no_ramp`` read two passes in
        TRAINING_A (``runs/2026-12-21-split-restart``)
+   * - DR-43
+     - medium
+     - Out of context the snapshot buffer reached 131.87 MHz against its
+       133 MHz target in the release run of commit 6246e64. The worst path
+       ran from the DP16KD read output of an element memory (4.26 ns from
+       clock to output) through the OR across the eight element memories into
+       ``read_data``, 7.58 ns with 2.96 ns of routing.
+     - Commits 2c4a91a and c98d174. Each element's read output is registered
+       beside its memory before the merge, so a snapshot read returns three
+       cycles after its enable. The executor's return pipe has four stages, a
+       power monitor read enters it one stage later, and the answer queue has
+       eight entries so that reads still issue one per cycle with every word
+       in flight reserved.
+     - out-of-context figures of ``runs/2026-12-21-snapshot-read-register``
+       (``snapshot_buffer`` 160.26 MHz, ``host_path`` 163.96 and 172.56 MHz on
+       commit c98d174), the snapshot unit testbench's read check, the crossing
+       unit testbench, cases ``host_snapshot``, ``host_snapshot_full``,
+       ``host_snapshot_race`` and ``host_power``. The full image was not
+       placed and routed with the fix.
