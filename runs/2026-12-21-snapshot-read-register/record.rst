@@ -88,6 +88,15 @@ After the fix the read port's worst paths are 5.15 ns from a block into
 ``read_data``. The unit's worst path (6.24 ns) is now the capture counter into
 ``write_address``. Hold had no violation in any run.
 
+Seed 2 was run on commit c98d174 only. ``snapshot_buffer`` reached 135.67 MHz
+there, with 0.15 ns of slack on the same capture path (7.37 ns, 4.52 ns of
+routing): from ``storing`` through the start decision, the sample count
+increment and the decrement that forms ``write_address``, two carry chains in
+series. It meets the target but keeps far less than a third of margin on that
+seed. It was not changed here. ``host_path`` reached 154.32 MHz (array) and
+182.55 MHz (Ethernet) on seed 2, with a 6.48 ns path into an executor
+register as its worst.
+
 Executor decode
 ---------------
 
