@@ -59,7 +59,7 @@ module host_executor (
   localparam logic [15:0] MAX_WORDS = 16'd362;
   localparam logic [15:0] STATUS_WORDS = 16'd14;
   localparam logic [5:0]  POWER_LAST_WORD = 6'd36;
-  localparam logic [2:0]  QUEUE_DEPTH = 3'd4;
+  localparam logic [3:0]  QUEUE_DEPTH = 4'd8;
 
   localparam logic [2:0] KIND_KEY = 3'd0;
   localparam logic [2:0] KIND_HEADER = 3'd1;
@@ -251,28 +251,35 @@ module host_executor (
     endcase
 
   // answer queue
-  // Read data returns two cycles after its request, so a read is issued only
-  // while the queue has room for it and for every read still in flight. space
-  // counts the entries neither queued nor reserved by a read in flight.
-  logic [3:0][35:0] queue;
-  logic [1:0]       queue_head;
-  logic [1:0]       queue_tail;
-  logic [2:0]       queue_count;
-  logic [2:0]       space;
+  // Read data returns several cycles after its request, so a read is issued
+  // only while the queue has room for it and for every read still in flight.
+  // space counts the entries neither queued nor reserved by a read in flight.
+  // A snapshot read holds its entry for five cycles from issue to pop, so
+  // eight entries keep one read per cycle.
+  logic [7:0][35:0] queue;
+  logic [2:0]       queue_head;
+  logic [2:0]       queue_tail;
+  logic [3:0]       queue_count;
+  logic [3:0]       space;
   logic             space_take;
   logic             room;
   logic             queue_pop;
   logic             push;
   logic [35:0]      push_entry;
 
-  assign room = space != 3'd0;
-  assign answer_write = queue_count != 3'd0;
+  assign room = space != 4'd0;
+  assign answer_write = queue_count != 4'd0;
   assign answer_entry = queue[queue_head];
   assign queue_pop = answer_write && answer_ready;
 
   // read returns
-  logic [2:0]  pipe_valid;
-  logic [2:0]  pipe_zero;
+  // The snapshot buffer answers three cycles after its enable and the power
+  // monitor two, so a power read enters the return pipe one stage later and
+  // both leave it from the last stage. The two entries never meet, because a
+  // command leaves READ only after its last word has returned or at a reset,
+  // which clears the pipe.
+  logic [3:0]  pipe_valid;
+  logic [3:0]  pipe_zero;
   logic        return_strobe;
   logic [31:0] return_data;
   logic        issue;
@@ -287,9 +294,9 @@ module host_executor (
   logic from_register;
 
   assign from_register = source == SOURCE_REGISTER || source == SOURCE_STATUS;
-  assign return_strobe = from_register ? host_read_valid : pipe_valid[2];
+  assign return_strobe = from_register ? host_read_valid : pipe_valid[3];
   assign return_data = from_register ? host_read_data :
-                       pipe_zero[2] ? '0 :
+                       pipe_zero[3] ? '0 :
                        source == SOURCE_SNAPSHOT ? snapshot_read_data : power_read_data;
 
   assign issue = state == READ && !words_done && room &&
@@ -445,12 +452,12 @@ module host_executor (
       // answer queue
       if (push) begin
         queue[queue_tail] <= push_entry;
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
-      queue_count <= queue_count + {2'd0, push} - {2'd0, queue_pop};
-      space <= space - {2'd0, space_take} + {2'd0, queue_pop};
+        queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + {3'd0, push} - {3'd0, queue_pop};
+      space <= space - {3'd0, space_take} + {3'd0, queue_pop};
 
       // data words consumed or reads issued
       if (words_step && !words_done) begin
@@ -464,8 +471,8 @@ module host_executor (
       end
 
       // snapshot and power read pipeline
-      pipe_valid <= {pipe_valid[1:0], 1'b0};
-      pipe_zero <= {pipe_zero[1:0], 1'b0};
+      pipe_valid <= {pipe_valid[2:0], 1'b0};
+      pipe_zero <= {pipe_zero[2:0], 1'b0};
 
       case (state)
         IDLE:
@@ -717,8 +724,8 @@ module host_executor (
                 snapshot_read_word <= read_word_next[13:0];
               end
               default: begin
-                pipe_valid[0] <= 1'b1;
-                pipe_zero[0] <= read_word_next[31:6] != '0 || read_word_next[5:0] > POWER_LAST_WORD;
+                pipe_valid[1] <= 1'b1;
+                pipe_zero[1] <= read_word_next[31:6] != '0 || read_word_next[5:0] > POWER_LAST_WORD;
                 power_read_enable <= read_word_next[31:6] == '0 && read_word_next[5:0] <= POWER_LAST_WORD;
                 power_read_word <= read_word_next[5:0];
               end
