@@ -24,6 +24,9 @@ module polyphase_filter
 
   localparam logic signed [ROUNDED_WIDTH-1:0] BRANCH_MAX = ROUNDED_WIDTH'(2 ** (BRANCH_WIDTH - 1) - 1);
   localparam logic signed [ROUNDED_WIDTH-1:0] BRANCH_MIN = -ROUNDED_WIDTH'(2 ** (BRANCH_WIDTH - 1));
+  // extreme sums, in half output steps, that still round into range
+  localparam logic signed [ROUNDED_WIDTH:0] ROUNDS_TO_MAX = {BRANCH_MAX, 1'b0};
+  localparam logic signed [ROUNDED_WIDTH:0] ROUNDS_TO_MIN = {BRANCH_MIN, 1'b0} - (ROUNDED_WIDTH + 1)'(1);
 
   // frame position
   logic [3:0] branch_count;
@@ -107,11 +110,16 @@ module polyphase_filter
     logic signed [SAMPLE_WIDTH-1:0] operand [TAPS];
     logic [TAPS-1:0][COEFFICIENT_WIDTH-1:0] row_lookup;
     logic [TAPS-1:0][COEFFICIENT_WIDTH-1:0] row_coefficient;
+    (* keep *)
     logic signed [PRODUCT_WIDTH-1:0] product [TAPS];
+    logic signed [PRODUCT_WIDTH-1:0] addend [TAPS];
     logic signed [PRODUCT_WIDTH:0] pair_sum [TAPS/2];
     logic signed [PRODUCT_WIDTH+1:0] quad_sum [TAPS/4];
     logic signed [SUM_WIDTH-1:0] total;
-    logic signed [ROUNDED_WIDTH-1:0] rounded;
+    logic signed [ROUNDED_WIDTH:0] half_steps;
+    logic [BRANCH_WIDTH-1:0] rounded;
+    logic above;
+    logic below;
     logic [COUNT_WIDTH-1:0] valid_count;
     logic [COUNT_WIDTH-1:0] next_count;
 
@@ -149,32 +157,45 @@ module polyphase_filter
       for (int k = 0; k < TAPS; k++)
         row_coefficient[k] <= row_lookup[k];
 
-    // multipliers
+    // The product is registered twice, the first register with the multiplier as
+    // its only driver and the second as its only load, so the multiply and the
+    // route back to the adder tree fall in different cycles. Keep holds the
+    // first register against merging and retiming.
     always_ff @(posedge array_clk)
       for (int k = 0; k < TAPS; k++)
         product[k] <= operand[k] * $signed(row_coefficient[k]);
 
+    always_ff @(posedge array_clk)
+      for (int k = 0; k < TAPS; k++)
+        addend[k] <= product[k];
+
     // adder tree
     always_ff @(posedge array_clk) begin
       for (int i = 0; i < TAPS / 2; i++)
-        pair_sum[i] <= (PRODUCT_WIDTH + 1)'(product[2*i]) + (PRODUCT_WIDTH + 1)'(product[2*i+1]);
+        pair_sum[i] <= (PRODUCT_WIDTH + 1)'(addend[2*i]) + (PRODUCT_WIDTH + 1)'(addend[2*i+1]);
       for (int i = 0; i < TAPS / 4; i++)
         quad_sum[i] <= (PRODUCT_WIDTH + 2)'(pair_sum[2*i]) + (PRODUCT_WIDTH + 2)'(pair_sum[2*i+1]);
       total <= SUM_WIDTH'(quad_sum[0]) + SUM_WIDTH'(quad_sum[1]);
     end
 
-    // requantization
+    // Rounding and clamping share the cycle that the second product register
+    // took. The range test reads the sum in half output steps, so it runs
+    // beside the rounding add instead of waiting for its carry.
+    assign half_steps = total[SUM_WIDTH-1:FILTER_SHIFT-1];
+    assign rounded = total[FILTER_SHIFT+BRANCH_WIDTH-1:FILTER_SHIFT] + BRANCH_WIDTH'(total[FILTER_SHIFT-1]);
+    assign above = half_steps > ROUNDS_TO_MAX;
+    assign below = half_steps < ROUNDS_TO_MIN;
+
     always_ff @(posedge array_clk) begin
-      rounded <= $signed(total[SUM_WIDTH-1:FILTER_SHIFT]) + $signed(ROUNDED_WIDTH'(total[FILTER_SHIFT-1]));
-      if (rounded > BRANCH_MAX)
+      if (above)
         out_branch[e] <= BRANCH_MAX[BRANCH_WIDTH-1:0];
-      else if (rounded < BRANCH_MIN)
+      else if (below)
         out_branch[e] <= BRANCH_MIN[BRANCH_WIDTH-1:0];
       else
-        out_branch[e] <= rounded[BRANCH_WIDTH-1:0];
+        out_branch[e] <= rounded;
     end
 
-    assign row_clamped[e] = (rounded > BRANCH_MAX) || (rounded < BRANCH_MIN);
+    assign row_clamped[e] = above || below;
 
     // consecutive valid samples of the epoch
     assign next_count = !in_valid[e] ? '0
