@@ -321,6 +321,35 @@ consecutive valid samples per element, 128 or more at the frame's last sample,
 and ``channel_saturated`` from its requantization. Its latency is the package
 constant ``FILTER_LATENCY`` from ``in_first`` to ``out_first``.
 
+The filterbank pipeline below counts the edges after an input cycle, edge 1
+being the one that takes it. The placer can put a row's MULT18X18D cells far
+from the rest of the row. The operands and the row's copy of the coefficients
+are registered with a multiplier as their only load, and each product is
+registered twice, first with the multiplier as its only driver and then beside
+the adder tree, so that the multiply and the route back fall in different
+cycles. The multipliers are MULT18X18D cells without their own registers.
+Rounding and clamping share one edge. The range test compares the sum in half
+output steps with the extreme values that still round into the 18-bit range,
+so it runs beside the rounding add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+   * - 1
+     - sample, history word, column lookup by branch index in each row
+   * - 2
+     - operands, and the coefficients again beside the multipliers
+   * - 3
+     - products at the multipliers
+   * - 4
+     - products again beside the adder tree
+   * - 5 to 7
+     - sums of two, four and eight columns
+   * - 8
+     - rounded and clamped branch (``out_branch``), saturation flags
+
 ``real_dft`` takes the branch stream and the tag and contains both corner turns.
 In output cycle ``c`` of a frame it presents subband ``s = c / 2`` of elements
 ``4g`` to ``4g + 3`` with ``g = c mod 2``, as ``out_subband_i[3:0][15:0]`` and
