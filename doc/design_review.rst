@@ -497,3 +497,25 @@ testbench, and the models are the protocol models.
        bound of 285.13 us), so the case still fails that check;
        ``first_pass_fail`` and ``first_pass_no_ramp`` read two passes in
        TRAINING_A (``runs/2026-12-21-split-restart``)
+   * - DR-42
+     - medium
+     - On seed 3 of the release run of commit 6246e64 the array clock missed
+       at 98.78 MHz on the path from ``filterbank.row[4].operand[0][47]`` to
+       ``filterbank.row[4].product[0][107]`` (slack -0.12 ns, across 57% of
+       the die width). The row's operand and product registers were placed
+       together and its MULT18X18D far away, so one cycle held the route out,
+       the multiply and the route back. Seed 4 had rows 6 and 3 on the same
+       kind of path in its worst ten.
+     - Each product is registered a second time. The first register, marked
+       keep, has the multiplier as its only driver and the second register as
+       its only load. The requantization gives up its register to keep
+       ``FILTER_LATENCY`` at 8: rounding and clamping share one cycle, with
+       the range tested on the sum in half output steps beside the rounding
+       add.
+     - DSP unit testbench, bit-exact with latency 8 in Verilator and Icarus,
+       the CI cases (slot end 1,290,001 ps in all nine), a proof that the new
+       requantization equals the old for every reachable sum, and the
+       out-of-context filterbank at 143.14 and 144.11 MHz on seeds 1 and 2
+       against 133 MHz, all on commit 284d975, where commit f7615d2 reached
+       150.11 and 145.20 MHz (``runs/2026-12-21-filter-register``). No full place and route of the
+       fix has been run yet, so the seed 3 path is not yet shown closed.
