@@ -517,5 +517,6 @@ testbench, and the models are the protocol models.
        requantization equals the old for every reachable sum, and the
        out-of-context filterbank at 143.14 and 144.11 MHz on seeds 1 and 2
        against 133 MHz, all on commit 284d975, where commit f7615d2 reached
-       150.11 and 145.20 MHz (``runs/2026-12-21-filter-register``). No full place and route of the
-       fix has been run yet, so the seed 3 path is not yet shown closed.
+       150.11 and 145.20 MHz (``runs/2026-12-21-filter-register``). A full
+       place and route of the fix on seed 3 was stopped before routing
+       ended, so the seed 3 path is not yet shown closed in the full device

@@ -122,16 +122,32 @@ On commit 284d975:
        1,202.8 to 1,206.6 ns (up to 1,233.4 ns in ``pattern_check``, whose
        element 5 has alignment delay 3)
 
-The unit testbench was run on two altered copies of the filterbank. With the
-requantization one cycle late it fails (8,625 of 15,629 checks in
-``filter_random``). With ``row_clamped`` one cycle late against
+The unit testbench was run in Icarus on two altered copies of the
+filterbank. With the requantization one cycle late it fails (8,625 of 15,629
+checks in ``filter_random``). With ``row_clamped`` one cycle late against
 ``out_branch`` it passes, because its vectors saturate several branches of a
 frame and the flag is checked only once per frame. The equal timing of the
 flag therefore rests on the code, where ``row_clamped`` and ``out_branch`` are
-taken from the same ``total`` on the same edge, and on the proof above.
+taken from the same ``total`` on the same edge, while the proof above shows
+the flag's value equal to the release form's.
+
+Full place and route
+--------------------
+
+Seed 3 of the full image was started on commit 284d975 with ``make pnr``
+and one nextpnr thread, where the release run used three. Synthesis gave
+35,689 flip-flops, 18,867 LUT4, 5,592 CCU2C and 90 MULT18X18D. The run was
+stopped after 47 minutes of placement and routing, with 63,173 of 170,043
+arcs still to route, because the result was due. Its only timing figure is
+nextpnr's estimate after placement, 69.26 MHz for the array clock, against
+72.71 MHz at the same point for seed 3 of the release run, which then routed
+to 98.78 MHz. The estimate is made before routing and decides nothing. The
+seed 3 path is therefore not yet shown closed in the full device.
 
 Not run
 -------
 
-The full suite of top-level cases, coverage, the netlist smoke test and the
-other out-of-context units were not run on this commit.
+A routed full image of the fix on any seed, the full suite of top-level
+cases, coverage, the netlist smoke test, the four-state run and the other
+out-of-context units were not run on this commit. ``make lint`` on the whole
+RTL was run and is clean.
