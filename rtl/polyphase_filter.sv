@@ -44,16 +44,13 @@ module polyphase_filter
   // a new epoch restarts the history at zero, as the window of the first
   // frames holds no sample from before the epoch, so each older column is
   // muted through its coefficient until its samples belong to the epoch
-  always_comb begin
-    if (!in_first)
-      tap_age = frame_age;
-    else if (epoch_start || !framing)
-      tap_age = '0;
-    else if (frame_age == '1)
-      tap_age = frame_age;
-    else
-      tap_age = frame_age + 1'b1;
-  end
+  logic [$clog2(TAPS)-1:0] first_age;
+
+  assign first_age = in_tag.epoch_first || !framing ? '0 :
+                     frame_age == '1                ? frame_age :
+                                                      frame_age + 1'b1;
+
+  assign tap_age = in_first ? first_age : frame_age;
 
   always_ff @(posedge array_clk) begin
     if (array_reset) begin
@@ -72,16 +69,26 @@ module polyphase_filter
   logic signed [COEFFICIENT_WIDTH-1:0] coefficient_table [TAPS][BRANCHES];
   logic signed [COEFFICIENT_WIDTH-1:0] coefficient [TAPS];
 
+  // in_first comes from control across the die, so every column is looked up
+  // from local flops for a frame start and for a running frame, and in_first
+  // only selects between the two in the last gate. The keep holds that split.
+  (* keep *) logic signed [COEFFICIENT_WIDTH-1:0] coefficient_first [TAPS];
+  (* keep *) logic signed [COEFFICIENT_WIDTH-1:0] coefficient_running [TAPS];
+
   for (genvar k = 0; k < TAPS; k++) begin : column
     for (genvar p = 0; p < BRANCHES; p++) begin : phase
       assign coefficient_table[k][p] = prototype_pkg::prototype_coefficient(BRANCHES * (TAPS - 1 - k) + p);
     end
 
     if (k == 0) begin : current
-      assign coefficient[k] = coefficient_table[k][branch_index];
+      assign coefficient_first[k] = coefficient_table[k][0];
+      assign coefficient_running[k] = coefficient_table[k][branch_count];
     end else begin : older
-      assign coefficient[k] = (tap_age >= k) ? coefficient_table[k][branch_index] : '0;
+      assign coefficient_first[k] = (first_age >= k) ? coefficient_table[k][0] : '0;
+      assign coefficient_running[k] = (frame_age >= k) ? coefficient_table[k][branch_count] : '0;
     end
+
+    assign coefficient[k] = in_first ? coefficient_first[k] : coefficient_running[k];
   end
 
   // delay line slot, free running so that the history is a pure delay
