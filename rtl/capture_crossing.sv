@@ -369,7 +369,10 @@ module capture_crossing
   typedef enum logic [1:0] {IDLE, ARMING, RELEASING} read_state_t;
 
   read_state_t read_state;
-  logic [2:0] align_delay;
+  logic align_ready;
+  logic align_idle;
+  logic [1:0] align_delay;
+  logic aligned_held;
   logic [4:0] read_pointer;
   logic [WAIT_WIDTH-1:0] wait_count;
   logic [4:0] occupancy;
@@ -387,7 +390,11 @@ module capture_crossing
 
   assign occupancy = held_count - read_pointer;
   assign present = occupancy != '0 && occupancy <= 5'(PRESENT_LIMIT);
-  assign read_active = read_state == RELEASING || (read_state == ARMING && wait_count == '0);
+  // The release of the sync cycle S is stopped only in S + 1, when epoch_start
+  // comes, so S + 1 is blocked here and aligned is dropped at the output. The
+  // alignment takes its conditions from S through align_ready and align_idle.
+  assign read_active = (read_state == RELEASING || (read_state == ARMING && wait_count == '0)) && !epoch_start;
+  assign aligned = aligned_held && !epoch_start;
   assign entry = memory[read_pointer[3:0]];
   assign release_ok = read_active && present && !slip_reached && entry[ENTRY_WIDTH-1];
   assign release_failed = read_active && !release_ok;
@@ -424,11 +431,14 @@ module capture_crossing
   // The count sampled at phase p in the sync cycle lands three cycles later.
   // The pointer is loaded so that it reaches count + offset in cycle
   // RELEASE_CYCLE after the sync, whose read is registered onto the output in
-  // the cycle with epoch_cycle = RELEASE_CYCLE.
+  // the cycle with epoch_cycle = RELEASE_CYCLE. A load due in S + 1 goes
+  // ahead of the epoch start, whose own pulse is not yet in align_delay.
   always_ff @(posedge array_clk or posedge read_hold)
     if (read_hold) begin
       read_state <= IDLE;
-      aligned <= 1'b0;
+      aligned_held <= 1'b0;
+      align_ready <= 1'b0;
+      align_idle <= 1'b1;
       align_delay <= '0;
       read_pointer <= '0;
       wait_count <= '0;
@@ -436,9 +446,9 @@ module capture_crossing
       sample_valid <= 1'b0;
       underrun <= 1'b0;
     end else begin
-      align_delay <= {align_delay[1:0],
-                      sync_on_epoch && locked && map_fresh && !straddle && !crossed &&
-                      (read_state == IDLE || epoch_start)};
+      align_ready <= locked && map_fresh && !straddle && !crossed;
+      align_idle <= read_state == IDLE;
+      align_delay <= {align_delay[0], sync_on_epoch && align_ready && (align_idle || epoch_start)};
       sample_valid <= release_ok;
       sample <= release_ok ? entry[ENTRY_WIDTH-2:0] : '0;
       underrun <= read_active && (!present || slip_reached);
@@ -451,18 +461,18 @@ module capture_crossing
         read_state <= RELEASING;
       if (read_active && !release_ok) begin
         read_state <= IDLE;
-        aligned <= 1'b0;
+        aligned_held <= 1'b0;
       end else if (read_active)
-        aligned <= locked;
+        aligned_held <= locked;
 
-      if (epoch_start) begin
-        read_state <= IDLE;
-        aligned <= 1'b0;
-      end else if (align_delay[2] && offset_served) begin
+      if (epoch_start)
+        aligned_held <= 1'b0;
+      if (align_delay[1] && offset_served) begin
         read_state <= ARMING;
         read_pointer <= held_count + held_offset - 5'(RELEASE_CYCLE - LEAD);
         wait_count <= WAIT_WIDTH'(RELEASE_CYCLE - LEAD);
-      end
+      end else if (epoch_start)
+        read_state <= IDLE;
     end
 
   // A lost frame lock is passed on only once the release has stopped, so the
@@ -478,7 +488,7 @@ module capture_crossing
       frame_lock_lost <= 1'b0;
       if (locked_previous && !locked)
         lock_loss_pending <= 1'b1;
-      else if (lock_loss_pending && read_state == IDLE) begin
+      else if (lock_loss_pending && (read_state == IDLE || epoch_start)) begin
         lock_loss_pending <= 1'b0;
         frame_lock_lost <= 1'b1;
       end
@@ -489,19 +499,36 @@ module capture_crossing
   logic tracking;
   logic tracking_start;
   logic previous_valid;
+  logic previous_valid_before;
   logic [31:0] released_index;
+  logic [31:0] loss_held;
+  logic [31:0] join_held;
+  logic [31:0] loss_before;
+  logic [31:0] join_before;
 
   assign tracking_start = epoch_pending && epoch_cycle == 32'(RELEASE_CYCLE);
   assign released_index = epoch_cycle - 32'(RELEASE_CYCLE);
+
+  // The sync cycle S may still record a loss or a join of the old epoch. In
+  // S + 1 the indices and the valid flag of the cycle before S are restored,
+  // and shown at the outputs in that cycle already.
+  assign loss_index = epoch_start ? loss_before : loss_held;
+  assign join_index = epoch_start ? join_before : join_held;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       epoch_pending <= 1'b0;
       tracking <= 1'b0;
       previous_valid <= 1'b0;
-      loss_index <= '0;
-      join_index <= '0;
+      previous_valid_before <= 1'b0;
+      loss_held <= '0;
+      join_held <= '0;
+      loss_before <= '0;
+      join_before <= '0;
     end else begin
+      previous_valid_before <= previous_valid;
+      loss_before <= loss_held;
+      join_before <= join_held;
       if (epoch_start) begin
         epoch_pending <= 1'b1;
         tracking <= 1'b0;
@@ -509,11 +536,15 @@ module capture_crossing
         epoch_pending <= 1'b0;
         tracking <= 1'b1;
       end
-      if (!epoch_start && (tracking || tracking_start)) begin
+      if (epoch_start) begin
+        previous_valid <= previous_valid_before;
+        loss_held <= loss_before;
+        join_held <= join_before;
+      end else if (tracking || tracking_start) begin
         if (sample_valid && (!previous_valid || tracking_start))
-          join_index <= released_index;
+          join_held <= released_index;
         if (!sample_valid && previous_valid)
-          loss_index <= released_index;
+          loss_held <= released_index;
         previous_valid <= sample_valid;
       end
     end

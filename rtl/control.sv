@@ -241,47 +241,69 @@ module control
   assign snapshot_arm_write = write_snapshot_control && register_write_data[0] && !register_replay;
   assign spi_command_write = write_spi_command && !register_replay;
 
-  // board sync, first register in the i/o cell
+  // board sync, first register in the i/o cell and the second in the fabric
+  // The i/o register drives only sync_registered, so every use of the pulse
+  // starts from a flop that can be placed near its loads. The logic below
+  // learns of the pulse in S + 1 and makes up that cycle.
   (* syn_useioff *) logic sync_input;
+  logic sync_registered;
 
-  always_ff @(posedge array_clk)
+  always_ff @(posedge array_clk) begin
     sync_input <= board_sync;
+    sync_registered <= sync_input;
+  end
 
   // epoch
-  // epoch_start and sync_on_epoch belong to the cycle in which the i/o register
-  // first shows the pulse, so they are that register gated by a flop armed one
-  // cycle earlier. A flop of their own would need a second sampler on the pin.
-  logic resync_request;
-  logic sync_sets_epoch;
-  logic start_next;
-  logic boundary_next;
+  // The arming flops hold what arming flops behind the i/o register would
+  // have held a cycle earlier. They take the decodes of the cycle before from
+  // start_wanted and epoch_wanted, sync_ready keeps them clear for one cycle
+  // past an array reset, and they are not reset themselves, so a pulse in
+  // the last cycle before an array reset is still seen by the units that the
+  // reset leaves running.
+  logic sync_ready;
+  logic start_wanted;
+  logic epoch_wanted;
   logic edge_armed;
   logic start_armed;
   logic epoch_armed;
-  logic epoch_restart;
+  logic epoch_set_held;
+  logic resync_request;
+  logic resync_write_previous;
+  logic resync_pending;
+  logic start_next;
+  logic boundary_next;
 
-  assign sync_sets_epoch = sync_input && start_armed;
-  assign epoch_start = sync_sets_epoch;
-  assign sync_on_epoch = sync_input && epoch_armed;
+  assign epoch_start = sync_registered && start_armed;
+  assign sync_on_epoch = sync_registered && epoch_armed;
+  assign sync_mismatch = sync_ready && sync_registered && edge_armed && !epoch_armed;
+  assign epoch_set = epoch_set_held || (epoch_start && sync_ready);
 
-  // The arming flops are loaded only in cycles without the sync input, and in
-  // those no epoch starts, so their decodes leave the sync decode out.
-  assign start_next = !epoch_set || resync_write || resync_request;
-  assign boundary_next = epoch_set && epoch_cycle[3:0] == 4'hE;
+  // an epoch start ends the requests made before its pulse
+  assign resync_pending = epoch_start ? resync_write_previous : resync_request;
+
+  // epoch_cycle still holds the old count in S + 1, hence the gate on the boundary
+  assign start_next = !epoch_set || resync_write || resync_pending;
+  assign boundary_next = epoch_set && !epoch_start && epoch_cycle[3:0] == 4'hE;
 
   always_ff @(posedge array_clk or posedge array_reset)
-    if (array_reset) begin
+    if (array_reset)
+      sync_ready <= 1'b0;
+    else
+      sync_ready <= 1'b1;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      start_wanted <= 1'b0;
+      epoch_wanted <= 1'b0;
       edge_armed <= 1'b0;
       start_armed <= 1'b0;
       epoch_armed <= 1'b0;
-      sync_mismatch <= 1'b0;
-      epoch_restart <= 1'b0;
     end else begin
-      edge_armed <= !sync_input;
-      start_armed <= !sync_input && start_next;
-      epoch_armed <= !sync_input && (start_next || boundary_next);
-      sync_mismatch <= sync_input && edge_armed && !epoch_armed;
-      epoch_restart <= sync_sets_epoch;
+      start_wanted <= start_next;
+      epoch_wanted <= start_next || boundary_next;
+      edge_armed <= sync_ready && !sync_registered;
+      start_armed <= sync_ready && !sync_registered && start_wanted;
+      epoch_armed <= sync_ready && !sync_registered && epoch_wanted;
     end
 
   // schedule
@@ -292,40 +314,45 @@ module control
   logic beam_early;
   logic filter_first_next;
   logic beam_first_next;
+  logic filter_first_decoded;
+  logic beam_first_decoded;
   logic beam_first;
 
   // The frame starts are decoded from the schedule a cycle before they are
-  // needed, as if the epoch went on. A restart in the cycle of the decode is
-  // removed a cycle later by epoch_restart, and a restart in the cycle of use
-  // by the sync decode itself, so the sync input register reaches the frame
-  // start flops through one gate instead of the schedule compares.
-  assign filter_first_next = filter_early && !epoch_restart && !sync_sets_epoch;
-  assign beam_first_next = beam_early && !epoch_restart && !sync_sets_epoch;
+  // needed, as if the epoch went on. A decode made in S is dropped at the
+  // output in S + 1, and no decode is made in S + 1, whose epoch_cycle is
+  // still the old one.
+  assign filter_first_next = filter_early && !epoch_start;
+  assign beam_first_next = beam_early && !epoch_start;
+  assign filter_first = filter_first_decoded && !epoch_start;
+  assign beam_first = beam_first_decoded && !epoch_start;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
-      epoch_set <= 1'b0;
+      epoch_set_held <= 1'b0;
       epoch_cycle <= '0;
       schedule_count <= '0;
       filter_early <= 1'b0;
       beam_early <= 1'b0;
-      filter_first <= 1'b0;
+      filter_first_decoded <= 1'b0;
       filter_tag <= '0;
-      beam_first <= 1'b0;
+      beam_first_decoded <= 1'b0;
     end else begin
-      epoch_set <= epoch_set || sync_sets_epoch;
-      if (sync_sets_epoch) begin
-        epoch_cycle <= '0;
-        schedule_count <= '0;
+      epoch_set_held <= epoch_set;
+      if (epoch_start) begin
+        epoch_cycle <= 48'd1;
+        schedule_count <= SCHEDULE_WIDTH'(1);
       end else if (epoch_set) begin
         epoch_cycle <= epoch_cycle + 48'd1;
         if (schedule_count != SCHEDULE_LIMIT)
           schedule_count <= schedule_count + 1'b1;
       end
-      filter_early <= epoch_set && schedule_count >= FILTER_EARLY && epoch_cycle[3:0] == FILTER_EARLY[3:0];
-      beam_early <= epoch_set && schedule_count >= BEAM_EARLY && epoch_cycle[3:0] == BEAM_EARLY[3:0];
-      filter_first <= filter_first_next;
-      beam_first <= beam_first_next;
+      filter_early <= epoch_set && !epoch_start && schedule_count >= FILTER_EARLY &&
+                      epoch_cycle[3:0] == FILTER_EARLY[3:0];
+      beam_early <= epoch_set && !epoch_start && schedule_count >= BEAM_EARLY &&
+                    epoch_cycle[3:0] == BEAM_EARLY[3:0];
+      filter_first_decoded <= filter_first_next;
+      beam_first_decoded <= beam_first_next;
       if (filter_first_next) begin
         filter_tag.epoch_first <= schedule_count == FILTER_AHEAD;
         filter_tag.timestamp <= epoch_cycle - FILTER_TIMESTAMP_OFFSET;
@@ -348,13 +375,14 @@ module control
   logic activation_by_host;
   logic host_activate_taken;
   logic activation_withdrawn;
-  (* keep *) logic frame_bank_boundary;
-  (* keep *) logic frame_bank_held;
+  logic frame_bank_boundary;
+  logic frame_bank_decoded;
   logic [14:0] weight_address;
   logic [WEIGHT_WIDTH-1:0] weight_i_register;
 
-  // frame_bank is registered one cycle ahead. It follows active_bank again on
-  // the first edge of an array reset that cancels the boundary it announced.
+  // frame_bank is registered one cycle ahead, and in S + 1 it is the bank that
+  // S left in force. It follows active_bank again on the first edge of an
+  // array reset that cancels the boundary it announced.
   // A register write and a host activation in one cycle: the register wins.
   // A cancel or an array reset withdraws the pending activation only while the
   // host made it. A cancel in the boundary cycle comes too late, because
@@ -367,15 +395,14 @@ module control
   assign activation_pending_next = write_activate || host_activate_taken ||
                                    (activation_pending && !beam_first && !activation_withdrawn);
 
-  // The two candidates are kept as nets of their own, so the sync decode
-  // selects between them in the last gate before frame_bank.
-  assign frame_bank_boundary = beam_early && !epoch_restart && activation_pending_next ? pending_bank_next :
-                                                                                         active_bank_next;
-  assign frame_bank_held = active_bank_next;
+  assign frame_bank_boundary = beam_early && !epoch_start && activation_pending_next ? pending_bank_next :
+                                                                                       active_bank_next;
+  assign frame_bank = epoch_start ? active_bank : frame_bank_decoded;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       resync_request <= 1'b0;
+      resync_write_previous <= 1'b0;
       dc_enable <= 1'b1;
       pattern_enable <= 1'b0;
       pointing_0 <= '0;
@@ -386,7 +413,7 @@ module control
       sample_offset <= {SAMPLE_OFFSET_B, SAMPLE_OFFSET_A};
       align_delay <= '0;
       active_bank <= 1'b0;
-      frame_bank <= 1'b0;
+      frame_bank_decoded <= 1'b0;
       pending_bank <= 1'b0;
       activation_pending <= 1'b0;
       activation_by_host <= 1'b0;
@@ -397,7 +424,8 @@ module control
         dc_enable <= register_write_data[1];
         pattern_enable <= register_write_data[2];
       end
-      resync_request <= resync_write || (resync_request && !sync_sets_epoch);
+      resync_request <= resync_write || resync_pending;
+      resync_write_previous <= resync_write;
 
       if (write_pointing) begin
         pointing_0 <= register_write_data[6:0];
@@ -426,7 +454,7 @@ module control
       else if (host_activate_taken)
         activation_by_host <= 1'b1;
       active_bank <= active_bank_next;
-      frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;
+      frame_bank_decoded <= frame_bank_boundary;
 
       if (write_weight_address)
         weight_address <= register_write_data[14:0];
@@ -773,12 +801,15 @@ module control
   // events and counters, cleared only at power-on
   // Refusals are counted a cycle late from a register, off the path of the
   // refusal decode. A read cannot see the difference, because the earliest
-  // read after the refused write samples the count two cycles after it.
+  // read after the refused write samples the count two cycles after it. The
+  // carry out of the refusal count sets a sticky flag that the read turns
+  // into all ones, so the carry drives one flop, and the count wraps behind it.
   logic [11:0] events;
   logic [11:0] event_set;
   logic [1:0] refused_late;
   logic [32:0] refused_sum;
   logic [31:0] weight_refused_count;
+  logic weight_refused_full;
   logic [31:0] sync_mismatch_count;
   logic [31:0] frames_lost_count;
   logic [31:0] replayed_count;
@@ -792,13 +823,15 @@ module control
       events <= '0;
       refused_late <= '0;
       weight_refused_count <= '0;
+      weight_refused_full <= 1'b0;
       sync_mismatch_count <= '0;
       frames_lost_count <= '0;
       replayed_count <= '0;
     end else begin
       events <= (events & ~(events_clear ? register_write_data[11:0] : 12'd0)) | event_set;
       refused_late <= refusals;
-      weight_refused_count <= refused_sum[32] ? '1 : refused_sum[31:0];
+      weight_refused_count <= refused_sum[31:0];
+      weight_refused_full <= weight_refused_full || refused_sum[32];
       if (sync_mismatch && sync_mismatch_count != '1)
         sync_mismatch_count <= sync_mismatch_count + 32'd1;
       if (frame_lost && epoch_set && frames_lost_count != '1)
@@ -847,7 +880,7 @@ module control
       if (read_pending) begin
         case (read_address)
           ADDRESS_IDENTITY:       register_read_data <= IDENTITY;
-          ADDRESS_CONTROL:        register_read_data <= {29'd0, pattern_enable, dc_enable, resync_request};
+          ADDRESS_CONTROL:        register_read_data <= {29'd0, pattern_enable, dc_enable, resync_pending};
           ADDRESS_STATUS:         register_read_data <= status_value;
           ADDRESS_EVENTS:         register_read_data <= {20'd0, events};
           ADDRESS_REPLAYED:       register_read_data <= replayed_count;
@@ -865,7 +898,7 @@ module control
           ADDRESS_TRAINING_B:     register_read_data <= {16'd0, training_status[1]};
           ADDRESS_WEIGHT_ADDRESS: register_read_data <= {17'd0, weight_address};
           ADDRESS_WEIGHT_I:       register_read_data <= {{(32 - WEIGHT_WIDTH){1'b0}}, weight_i_register};
-          ADDRESS_WEIGHT_REFUSED: register_read_data <= weight_refused_count;
+          ADDRESS_WEIGHT_REFUSED: register_read_data <= weight_refused_full ? '1 : weight_refused_count;
           ADDRESS_SYNC_MISMATCH:  register_read_data <= sync_mismatch_count;
           ADDRESS_FRAMES_LOST:    register_read_data <= frames_lost_count;
           ADDRESS_SNAPSHOT_TRIGGER_LOW:  register_read_data <= snapshot_trigger_index[31:0];

@@ -24,7 +24,8 @@ module element_front_end
   localparam int FIRST_CYCLE = RELEASE_CYCLE + 2;
 
   // cycles since the epoch was set, saturating; the delay line stage sees
-  // sample n at DELAYED_CYCLE + n and the DC stage at FIRST_CYCLE + n
+  // sample n at DELAYED_CYCLE + n and the DC stage at FIRST_CYCLE + n. The
+  // count restarts at 1, because epoch_start comes in the cycle of count 0.
   logic epoch_seen;
   logic [COUNT_WIDTH-1:0] since_epoch;
   logic first_sample;
@@ -38,7 +39,7 @@ module element_front_end
       first_sample <= epoch_seen && !epoch_start && since_epoch == COUNT_WIDTH'(FIRST_CYCLE - 1);
       if (epoch_start) begin
         epoch_seen <= 1'b1;
-        since_epoch <= '0;
+        since_epoch <= COUNT_WIDTH'(1);
       end else if (since_epoch != '1)
         since_epoch <= since_epoch + 1'b1;
     end
@@ -48,6 +49,7 @@ module element_front_end
   logic [3:0] write_address;
   logic [SAMPLE_WIDTH:0] tapped;
   logic [SAMPLE_WIDTH-1:0] delayed_sample;
+  logic delayed_in_epoch;
   logic delayed_valid;
   logic epoch_reached;
 
@@ -62,16 +64,19 @@ module element_front_end
 
   assign tapped = delay_line[write_address - 4'd1 - align_delay];
 
-  // samples before the epoch are invalid, whatever the line still holds
+  // Samples before the epoch are invalid, whatever the line still holds. The
+  // sample taken in the sync cycle passed the check before the pulse was
+  // known here, so it is dropped a cycle later.
   assign epoch_reached = epoch_seen && !epoch_start &&
                          since_epoch >= COUNT_WIDTH'(DELAYED_CYCLE) + COUNT_WIDTH'(align_delay);
+  assign delayed_valid = delayed_in_epoch && !epoch_start;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       delayed_sample <= '0;
-      delayed_valid <= 1'b0;
+      delayed_in_epoch <= 1'b0;
     end else begin
-      delayed_valid <= tapped[SAMPLE_WIDTH] && epoch_reached;
+      delayed_in_epoch <= tapped[SAMPLE_WIDTH] && epoch_reached;
       delayed_sample <= tapped[SAMPLE_WIDTH-1:0];
     end
 

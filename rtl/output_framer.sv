@@ -71,23 +71,22 @@ module output_framer
   logic beam_reached;
   logic slot_reached;
 
+  assign epoch_restart = epoch_start;
   assign frame_boundary = (phase == 4'd0) && !epoch_restart;
   assign reference_odd = phase[0] ^ 1'(FRAME_LEAD % 2);
   assign frame_allowed = epoch_running && beam_reached;
   assign slot_allowed = epoch_running && slot_reached;
   assign start_allowed = epoch_running ? frame_allowed : !epoch_set;
 
-  // The framer follows a new epoch one cycle late, from epoch_restart, so the
-  // sync pin's register drives one flop here instead of the whole schedule. The
-  // phase counter is loaded for the cycle after, and the boundary is blanked in
-  // the one cycle whose phase may still be the old epoch's.
+  // The framer follows a new epoch from epoch_start, which comes in the cycle
+  // after the sync cycle. The phase counter is loaded for the cycle after,
+  // and the boundary is blanked in the one cycle whose phase may still be the
+  // old epoch's.
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       epoch_running <= 1'b0;
-      epoch_restart <= 1'b0;
       phase <= '0;
     end else begin
-      epoch_restart <= epoch_start;
       epoch_running <= epoch_restart || (epoch_running && epoch_set);
       phase <= epoch_restart ? 4'(1 - BEAM_CYCLE) : phase + 4'd1;
     end
@@ -422,6 +421,8 @@ module output_framer
   logic slot_start;
   logic slot_counted;
   logic slot_ok;
+  logic slot_ok_previous;
+  logic slot_lost;
 
   sync_bit underrun_sync (
     .clk(array_clk),
@@ -433,25 +434,36 @@ module output_framer
   assign underrun_event = underrun_seen[0] ^ underrun_seen[1];
   assign slot_start = (phase == 4'(SLOT_PHASE));
 
+  // The sync cycle S was judged as a slot of the old epoch before epoch_start
+  // came. In S + 1 that judgement is undone: the loss is dropped, slot_ok
+  // returns to its value before S, and S + 1 is judged on its own.
+  assign frame_lost = slot_lost && !epoch_start;
+
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       underrun_seen[1] <= 1'b0;
       output_underrun <= 1'b0;
-      frame_lost <= 1'b0;
+      slot_lost <= 1'b0;
       slot_counted <= 1'b0;
       slot_ok <= 1'b0;
+      slot_ok_previous <= 1'b0;
     end else begin
       underrun_seen[1] <= underrun_seen[0];
       output_underrun <= underrun_event;
-      frame_lost <= 1'b0;
-      if (epoch_start)
-        slot_counted <= 1'b0;
-      else if (slot_start) begin
-        frame_lost <= slot_counted && !slot_ok;
+      slot_lost <= 1'b0;
+      slot_ok_previous <= slot_ok;
+      if (slot_start) begin
+        slot_lost <= slot_counted && !slot_ok && !epoch_start;
         slot_counted <= slot_allowed;
         slot_ok <= run && previous_enable && previous_data;
-      end else if (!run || underrun_event)
-        slot_ok <= 1'b0;
+      end else begin
+        if (epoch_start)
+          slot_counted <= 1'b0;
+        if (!run || underrun_event)
+          slot_ok <= 1'b0;
+        else if (epoch_start)
+          slot_ok <= slot_ok_previous;
+      end
     end
 
 endmodule

@@ -57,7 +57,6 @@ module power_monitor
   logic bank_1;
   logic [BEAMS-1:0][POINTING_WIDTH-1:0] pointing_1;
   frame_tag_t tag_1;
-  logic epoch_start_1;
   logic written_1;
   logic [15:0] frames_1;
 
@@ -75,19 +74,18 @@ module power_monitor
     if (power_on_reset) begin
       first_1 <= '0;
       valid_1 <= '0;
-      epoch_start_1 <= 1'b0;
       written_1 <= 1'b0;
     end else begin
       first_1 <= beam_first;
       valid_1 <= beam_valid;
-      epoch_start_1 <= epoch_start;
       written_1 <= frames_written;
     end
 
   logic cancel;
   logic unused_tag;
 
-  assign cancel = epoch_start_1 || reset_seen;
+  // epoch_start comes a cycle after the sync cycle, in step with stage 1
+  assign cancel = epoch_start || reset_seen;
   assign unused_tag = tag_1.channel_saturated;
 
   // frame arrival: a frame counts when both beams deliver subbands 0 to 7 in

@@ -85,11 +85,19 @@ module snapshot_buffer
   logic [ELEMENTS-1:0] valid_1;
   logic [TIMESTAMP_WIDTH-1:0] index_1;
   logic exists_1;
+  logic exists_held_1;
   logic replaced_1;
+  logic epoch_set_1;
   logic arm_taken_1;
   logic read_busy_1;
 
   assign index_next = {1'b0, epoch_cycle} - (TIMESTAMP_WIDTH + 1)'(RAW_CYCLE);
+
+  // Stage 1 holds the sync cycle itself when epoch_start comes, so the epoch
+  // start is applied to it here. epoch_cycle is still the old count in that
+  // cycle, which the gate on exists_held_1 removes a cycle later.
+  assign exists_1 = exists_held_1 && !epoch_start;
+  assign replaced_1 = epoch_start && epoch_set_1;
 
   always_ff @(posedge array_clk) begin
     for (int e = 0; e < ELEMENTS; e++)
@@ -100,13 +108,13 @@ module snapshot_buffer
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
-      exists_1 <= 1'b0;
-      replaced_1 <= 1'b0;
+      exists_held_1 <= 1'b0;
+      epoch_set_1 <= 1'b0;
       arm_taken_1 <= 1'b0;
       read_busy_1 <= 1'b0;
     end else begin
-      exists_1 <= epoch_set && !epoch_start && !index_next[TIMESTAMP_WIDTH];
-      replaced_1 <= epoch_start && epoch_set;
+      exists_held_1 <= epoch_set && !epoch_start && !index_next[TIMESTAMP_WIDTH];
+      epoch_set_1 <= epoch_set;
       arm_taken_1 <= arm_taken;
       read_busy_1 <= read_busy;
     end

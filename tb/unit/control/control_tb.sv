@@ -281,8 +281,13 @@ module control_tb;
       expected_cycle = 0;
       check(SCHEDULE, epoch_set === 1'b0 && filter_first === 1'b0, "epoch or filter_first during reset");
     end else begin
+      // epoch_start comes in S + 1, epoch cycle 0, when epoch_cycle still holds the old count
+      if (epoch_start === 1'b1) begin
+        expected_set = 1'b1;
+        expected_cycle = 0;
+      end
       check(SCHEDULE, epoch_set === expected_set, "epoch_set");
-      if (expected_set)
+      if (expected_set && epoch_start !== 1'b1)
         check(SCHEDULE, epoch_cycle === 48'(expected_cycle),
               $sformatf("epoch_cycle %0d, expected %0d", epoch_cycle, expected_cycle));
       check(SCHEDULE, filter_first === (expected_set && expected_cycle >= FILTER_CYCLE &&
@@ -296,10 +301,7 @@ module control_tb;
         filter_frames++;
       end else if (expected_set && expected_cycle > FILTER_CYCLE)
         check(SCHEDULE, filter_tag.timestamp === held_timestamp, "tag not held between frames");
-      if (epoch_start === 1'b1) begin
-        expected_set = 1'b1;
-        expected_cycle = 0;
-      end else if (expected_set)
+      if (expected_set)
         expected_cycle++;
     end
 
@@ -432,15 +434,17 @@ module control_tb;
     check(ACTIVATION, activation_pending === 1'b1 && frame_bank === 1'b0, "activated without an epoch");
     write_register(16'h008, 32'h0);
 
-    // first sync sets the epoch on the cycle the i/o register shows it
+    // first sync sets the epoch in S + 1, from the fabric register behind the i/o register
     @(negedge clk);
     board_sync = 1'b1;
     check(EPOCH, epoch_start === 1'b0 && sync_on_epoch === 1'b0, "epoch_start before the i/o register");
     @(negedge clk);
     board_sync = 1'b0;
-    check(EPOCH, epoch_start === 1'b1 && sync_on_epoch === 1'b1 && epoch_set === 1'b0, "no epoch_start in S");
+    check(EPOCH, epoch_start === 1'b0 && sync_on_epoch === 1'b0 && epoch_set === 1'b0, "epoch_start in S");
     @(negedge clk);
-    check(EPOCH, epoch_start === 1'b0 && epoch_set === 1'b1 && epoch_cycle === 48'd0, "epoch_cycle not 0 after S");
+    check(EPOCH, epoch_start === 1'b1 && sync_on_epoch === 1'b1 && epoch_set === 1'b1, "no epoch_start in S + 1");
+    @(negedge clk);
+    check(EPOCH, epoch_start === 1'b0 && epoch_set === 1'b1 && epoch_cycle === 48'd1, "epoch_cycle not 1 in S + 2");
     check(ACTIVATION, activation_pending === 1'b1, "activation lost before its boundary");
 
     // the first filterbank frame and the bank boundary
@@ -462,10 +466,10 @@ module control_tb;
     wait_epoch_phase(14);
     board_sync = 1'b1;
     @(negedge clk);
-    check(SYNC_ON_EPOCH, sync_on_epoch === 1'b1 && epoch_start === 1'b0 && epoch_cycle[3:0] === 4'hF,
-          "sync on the epoch not accepted");
+    check(SYNC_ON_EPOCH, sync_on_epoch === 1'b0 && epoch_cycle[3:0] === 4'hF, "sync on the epoch taken in S");
     @(negedge clk);
-    check(SYNC_ON_EPOCH, sync_on_epoch === 1'b0 && sync_mismatch === 1'b0, "long pulse seen twice");
+    check(SYNC_ON_EPOCH, sync_on_epoch === 1'b1 && epoch_start === 1'b0 && epoch_cycle[3:0] === 4'h0,
+          "sync on the epoch not accepted");
     @(negedge clk);
     board_sync = 1'b0;
     check(SYNC_ON_EPOCH, sync_on_epoch === 1'b0 && sync_mismatch === 1'b0, "long pulse seen twice");
@@ -658,9 +662,12 @@ module control_tb;
     board_sync = 1'b1;
     @(negedge clk);
     board_sync = 1'b0;
-    check(RESYNC, epoch_start === 1'b1 && sync_on_epoch === 1'b1, "resync pulse did not set the epoch");
+    check(RESYNC, epoch_start === 1'b0 && sync_mismatch === 1'b0, "resync pulse taken in S");
     @(negedge clk);
-    check(RESYNC, epoch_cycle === 48'd0 && sync_mismatch === 1'b0, "resync did not restart epoch_cycle");
+    check(RESYNC, epoch_start === 1'b1 && sync_on_epoch === 1'b1 && sync_mismatch === 1'b0,
+          "resync pulse did not set the epoch");
+    @(negedge clk);
+    check(RESYNC, epoch_cycle === 48'd1, "resync did not restart epoch_cycle");
     first_filter = filter_frames;
     while (epoch_cycle != 48'(FILTER_CYCLE + 16 * 4 + 1))
       @(negedge clk);
@@ -1059,10 +1066,11 @@ module control_tb;
     while (!(epoch_cycle >= 48'(BEAM_START) && epoch_cycle[3:0] == 4'(BEAM_START % 16 - lead - 2)))
       @(negedge clk);
     sync_pulse(1);
-    check(SCHEDULE, epoch_start === 1'b1 && epoch_cycle[3:0] === 4'(BEAM_START % 16 - lead),
+    check(SCHEDULE, epoch_start === 1'b0 && epoch_cycle[3:0] === 4'(BEAM_START % 16 - lead),
           $sformatf("sync cycle at epoch_cycle %0d", epoch_cycle));
-    repeat (3) begin
+    for (int step = 1; step <= 3; step++) begin
       @(negedge clk);
+      check(SCHEDULE, epoch_start === (step == 1), $sformatf("epoch_start %b in S + %0d", epoch_start, step));
       check(SCHEDULE, filter_first === 1'b0, "frame start of the old epoch after the restart");
       check(ACTIVATION, frame_bank === !bank && activation_pending === 1'b1, "bank changed after the restart");
     end

@@ -225,6 +225,25 @@ module equivalence_tb;
 
   assign current.reset_request = reset_request[4:0];
 
+  // With +late_sync the reference takes the pulse from its i/o register and the
+  // current control a cycle later, so the reference's epoch_start and
+  // sync_on_epoch are compared a cycle late, and epoch_cycle is not compared in
+  // the cycle of the current epoch_start, which still holds the old count.
+  // filter_tag is compared only with filter_first, the only cycle the
+  // filterbank reads it, because the current control may load it in S for a
+  // frame start that it then drops.
+  bit late_sync = 1'b0;
+  outputs_t compared;
+  logic reference_start_previous = 1'b0;
+  logic reference_on_epoch_previous = 1'b0;
+
+  initial late_sync = $test$plusargs("late_sync");
+
+  always @(posedge clk) begin
+    reference_start_previous <= reference.epoch_start;
+    reference_on_epoch_previous <= reference.sync_on_epoch;
+  end
+
   // comparison on every falling edge
   longint cycles = 0;
   longint mismatches = 0;
@@ -236,11 +255,20 @@ module equivalence_tb;
 
   always @(negedge clk) begin
     cycles++;
-    if (current !== reference || reset_request[5] !== 1'b0 ||
+    compared = reference;
+    if (late_sync) begin
+      compared.epoch_start = reference_start_previous;
+      compared.sync_on_epoch = reference_on_epoch_previous;
+      if (current.epoch_start === 1'b1)
+        compared.epoch_cycle = current.epoch_cycle;
+      if (reference.filter_first !== 1'b1)
+        compared.filter_tag = current.filter_tag;
+    end
+    if (current !== compared || reset_request[5] !== 1'b0 ||
         (current.weight_write != '0 && weight_write_part !== 2'b11)) begin
       if (mismatches < 5)
         $display("FAIL lockstep: outputs differ at cycle %0d (epoch_cycle %0d)\n  reference %h\n  current   %h",
-                 cycles, reference.epoch_cycle, reference, current);
+                 cycles, reference.epoch_cycle, compared, current);
       mismatches++;
     end
     if (reference.epoch_start === 1'b1) begin

@@ -46,28 +46,33 @@ RUNS = [
 MUTANTS = [
     (CONTROL, "shift_1 <= 4'd4;", "shift_1 <= 4'd5;", "control_tb", "reset_values"),
     (CONTROL, "      filter_tag <= '0;", "      filter_tag <= 'x;", "control_tb", "no_unknown_output"),
-    (CONTROL, "        epoch_cycle <= '0;", "        epoch_cycle <= 48'd1;", "control_tb", "epoch"),
+    (CONTROL, "        epoch_cycle <= 48'd1;", "        epoch_cycle <= 48'd0;", "control_tb", "epoch"),
     (CONTROL, "SCHEDULE_WIDTH'(FILTER_CYCLE - 2)", "SCHEDULE_WIDTH'(FILTER_CYCLE - 1)", "control_tb", "schedule"),
     (CONTROL, "SCHEDULE_WIDTH'(FILTER_CYCLE - 1)", "SCHEDULE_WIDTH'(FILTER_CYCLE)", "control_tb", "schedule"),
-    (CONTROL, "assign filter_first_next = filter_early && !epoch_restart && !sync_sets_epoch;",
-     "assign filter_first_next = filter_early && !sync_sets_epoch;", "control_tb", "schedule"),
-    (CONTROL, "assign beam_first_next = beam_early && !epoch_restart && !sync_sets_epoch;",
-     "assign beam_first_next = beam_early && !sync_sets_epoch;", "control_tb", "activation"),
+    (CONTROL, "assign filter_first_next = filter_early && !epoch_start;", "assign filter_first_next = filter_early;",
+     "control_tb", "schedule"),
+    (CONTROL, "assign filter_first = filter_first_decoded && !epoch_start;", "assign filter_first = filter_first_decoded;",
+     "control_tb", "schedule"),
+    (CONTROL, "assign beam_first_next = beam_early && !epoch_start;", "assign beam_first_next = beam_early;",
+     "control_tb", "activation"),
+    (CONTROL, "assign beam_first = beam_first_decoded && !epoch_start;", "assign beam_first = beam_first_decoded;",
+     "control_tb", "activation"),
     (CONTROL, "epoch_cycle[3:0] == 4'hE", "epoch_cycle[3:0] == 4'hD", "control_tb", "sync_on_epoch"),
-    (CONTROL, "sync_mismatch <= sync_input && edge_armed && !epoch_armed;", "sync_mismatch <= 1'b0;",
-     "control_tb", "sync_mismatch"),
-    (CONTROL, "(resync_request && !sync_sets_epoch)", "resync_request", "control_tb", "resync"),
+    (CONTROL, "assign sync_mismatch = sync_ready && sync_registered && edge_armed && !epoch_armed;",
+     "assign sync_mismatch = 1'b0;", "control_tb", "sync_mismatch"),
+    (CONTROL, "assign resync_pending = epoch_start ? resync_write_previous : resync_request;",
+     "assign resync_pending = resync_request;", "control_tb", "resync"),
     (CONTROL, "register_read_valid <= read_pending;", "register_read_valid <= register_request && !register_write;",
      "control_tb", "read_latency"),
     (CONTROL, "weight_write[register_weight_address[13]] <= 1'b1;", "weight_write[0] <= 1'b1;", "control_tb",
      "weight_write"),
     (CONTROL, "weight_address[14] == frame_bank", "weight_address[14] != frame_bank", "control_tb", "weight_refusal"),
-    (CONTROL, "frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;",
-     "frame_bank <= frame_bank_held;", "control_tb", "activation"),
-    (CONTROL, "beam_early && !epoch_restart && activation_pending_next", "beam_early && activation_pending_next",
+    (CONTROL, "frame_bank_decoded <= frame_bank_boundary;", "frame_bank_decoded <= active_bank_next;",
      "control_tb", "activation"),
-    (CONTROL, "frame_bank <= sync_sets_epoch ? frame_bank_held : frame_bank_boundary;",
-     "frame_bank <= frame_bank_boundary;", "control_tb", "activation"),
+    (CONTROL, "beam_early && !epoch_start && activation_pending_next", "beam_early && activation_pending_next",
+     "control_tb", "activation"),
+    (CONTROL, "assign frame_bank = epoch_start ? active_bank : frame_bank_decoded;",
+     "assign frame_bank = frame_bank_decoded;", "control_tb", "activation"),
     (CONTROL, "reset_count <= 4'd15;", "reset_count <= 4'd14;", "control_tb", "reset_pulse"),
     (CONTROL, "assign register_ready = !array_reset;", "assign register_ready = 1'b1;", "control_tb", "ready_in_reset"),
     (CONTROL, "    if (power_on_reset) begin\n      resync_request <= 1'b0;",
@@ -340,7 +345,7 @@ def mutants(build):
     return passed, failed
 
 
-def equivalence(build, revision, cycles):
+def equivalence(build, revision, cycles, late_sync=False):
     """Run the lockstep testbench of the current control against the control of a git revision."""
     directory = build / "equivalence"
     directory.mkdir(parents=True, exist_ok=True)
@@ -359,7 +364,8 @@ def equivalence(build, revision, cycles):
             failed += 1
             continue
         name = f"equivalence_{simulator}_{revision}"
-        run_passed, run_failed, names, output = simulate(name, runner, [f"+cycles={run_cycles}"],
+        plusargs = [f"+cycles={run_cycles}"] + (["+late_sync"] if late_sync else [])
+        run_passed, run_failed, names, output = simulate(name, runner, plusargs,
                                                          directory / f"{simulator}.log")
         for line in output.splitlines():
             if " cycles, " in line:
@@ -377,6 +383,8 @@ def main():
     parser.add_argument("--depth-of", metavar="FILE", help="run only the sync depth check, on another control source")
     parser.add_argument("--against", metavar="REV", help="lockstep comparison with the control of a git revision")
     parser.add_argument("--cycles", type=int, default=2_000_000, help="cycles of the lockstep comparison")
+    parser.add_argument("--late-sync", action="store_true",
+                        help="with --against, a reference that takes the sync pulse a cycle before the current control")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
     args = parser.parse_args()
     build = Path(args.build)
@@ -389,7 +397,7 @@ def main():
         passed, failed = sync_depth(build, args.depth_of)
         print(f"control sync depth: {passed} passed, {failed} failed")
     elif args.against:
-        passed, failed = equivalence(build, args.against, args.cycles)
+        passed, failed = equivalence(build, args.against, args.cycles, args.late_sync)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
         passed, failed = mutants(build)

@@ -1,10 +1,12 @@
-"""Count the LUT levels from control's sync input register to every flop it reaches.
+"""Check that control's board sync i/o register drives one flop, and count the LUT levels behind that flop.
 
-The synthesized netlist (yosys JSON of control alone) is walked forward from the
-flop whose output is sync_input through LUT4 and carry cells, a carry cell
-counting one level at its sum outputs and none along its chain. The check fails
-when any flop input lies deeper than the limit, when the sync flop is not found
-or when no flop is reached.
+In the synthesized netlist (yosys JSON of control alone) the flop whose output
+is sync_input (the i/o register) must drive exactly one load, the D input of a
+second flop in the fabric. The check fails when it has any other load or when
+either flop is missing. From the second flop the netlist is walked forward
+through LUT4 and carry cells, a carry cell counting one level at its sum outputs
+and none along its chain, and the levels are reported; they are timed by place
+and route, not held to a limit here, and the check fails when no flop is reached.
 """
 
 import argparse
@@ -31,10 +33,14 @@ def levels(netlist, top):
              any("sync_input" in aliases[bit] for bit in cell["connections"]["Q"])]
     if len(start) != 1:
         raise ValueError(f"{len(start)} flops drive sync_input")
+    input_loads = [load for bit in cells[start[0]]["connections"]["Q"] for load in loads[bit]]
+    if len(input_loads) != 1 or cells[input_loads[0][0]]["type"] != "TRELLIS_FF" or input_loads[0][1] != "DI":
+        raise ValueError(f"the sync input register drives {input_loads} instead of one flop's D input")
+    second = input_loads[0][0]
 
     deepest = {}
     seen = {}
-    queue = collections.deque((bit, 0) for bit in cells[start[0]]["connections"]["Q"])
+    queue = collections.deque((bit, 0) for bit in cells[second]["connections"]["Q"])
     while queue:
         bit, level = queue.popleft()
         if seen.get(bit, -1) >= level:
@@ -58,7 +64,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--top", default="control")
-    parser.add_argument("--limit", type=int, default=2)
     args = parser.parse_args()
     try:
         deepest = levels(json.load(open(args.netlist)), args.top)
@@ -70,11 +75,12 @@ def main():
     worst = sorted(deepest.items(), key=lambda item: -item[1])[:3]
     detail = ", ".join(f"{port} of {name} at {level}" for (name, port), level in worst)
     summary = ", ".join(f"{count} at {level}" for level, count in sorted(histogram.items()))
-    if deepest and max(deepest.values()) <= args.limit:
-        print(f"PASS sync_depth: flop inputs by LUT levels from sync_input: {summary}")
+    if deepest:
+        print(f"PASS sync_depth: sync_input drives one flop; flop inputs by LUT levels from that flop: {summary}; "
+              f"deepest {detail}")
         print("1 passed, 0 failed")
         return 0
-    print(f"FAIL sync_depth: limit {args.limit}, flop inputs by LUT levels: {summary or 'none reached'}; deepest {detail}")
+    print("FAIL sync_depth: no flop reached from the second sync flop")
     print("0 passed, 1 failed")
     return 1
 
