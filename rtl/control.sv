@@ -314,17 +314,17 @@ module control
   logic beam_early;
   logic filter_first_next;
   logic beam_first_next;
-  logic filter_first_decoded;
   logic beam_first_decoded;
   logic beam_first;
 
   // The frame starts are decoded from the schedule a cycle before they are
-  // needed, as if the epoch went on. A decode made in S is dropped at the
-  // output in S + 1, and no decode is made in S + 1, whose epoch_cycle is
-  // still the old one.
+  // needed, as if the epoch went on, and no decode is made in S + 1, whose
+  // epoch_cycle is still the old one. A beamformer start decoded in S is
+  // dropped here in S + 1. A filterbank start decoded in S is left on
+  // filter_first and dropped by the filterbank, because a gate here would
+  // put the sync register in front of the coefficient lookup of every row.
   assign filter_first_next = filter_early && !epoch_start;
   assign beam_first_next = beam_early && !epoch_start;
-  assign filter_first = filter_first_decoded && !epoch_start;
   assign beam_first = beam_first_decoded && !epoch_start;
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -334,7 +334,7 @@ module control
       schedule_count <= '0;
       filter_early <= 1'b0;
       beam_early <= 1'b0;
-      filter_first_decoded <= 1'b0;
+      filter_first <= 1'b0;
       filter_tag <= '0;
       beam_first_decoded <= 1'b0;
     end else begin
@@ -351,7 +351,7 @@ module control
                       epoch_cycle[3:0] == FILTER_EARLY[3:0];
       beam_early <= epoch_set && !epoch_start && schedule_count >= BEAM_EARLY &&
                     epoch_cycle[3:0] == BEAM_EARLY[3:0];
-      filter_first_decoded <= filter_first_next;
+      filter_first <= filter_first_next;
       beam_first_decoded <= beam_first_next;
       if (filter_first_next) begin
         filter_tag.epoch_first <= schedule_count == FILTER_AHEAD;

@@ -5,6 +5,7 @@ module polyphase_filter
   input  logic array_reset,
 
   input  logic in_first,
+  input  logic epoch_restart,
   input  logic [ELEMENTS-1:0][SAMPLE_WIDTH-1:0] in_sample,
   input  logic [ELEMENTS-1:0] in_valid,
   input  frame_tag_t in_tag,
@@ -193,6 +194,10 @@ module polyphase_filter
   end
 
   // frame control along the pipeline
+  // epoch_restart (the cycle after the sync cycle) withdraws a frame start of
+  // the old epoch from the frame marker only. The rest of this frame's work
+  // is left to run unmarked, which the DFT does not take, and the next frame
+  // start sets the position, the history age and the counts again.
   logic [STAGES-1:1] first_stage;
   logic [STAGES-1:1] last_stage;
   logic [ELEMENTS-1:0] frame_valid;
@@ -210,7 +215,7 @@ module polyphase_filter
       clamped_sticky <= '0;
       out_tag <= '0;
     end else begin
-      first_stage <= {first_stage[STAGES-2:1], in_first};
+      first_stage <= {first_stage[STAGES-2:1], in_first && !epoch_restart};
       last_stage <= {last_stage[STAGES-2:1], last_sample};
       out_first <= first_stage[STAGES-1];
       if (last_sample)

@@ -578,6 +578,7 @@ module ussuri_bf_top
     .array_clk  (array_clk),
     .array_reset(array_reset),
     .in_first   (filter_first),
+    .epoch_restart(epoch_start),
     .in_sample  (filter_sample),
     .in_valid   (filter_valid),
     .in_tag     (filter_tag),

@@ -231,7 +231,9 @@ module equivalence_tb;
   // the cycle of the current epoch_start, which still holds the old count.
   // filter_tag is compared only with filter_first, the only cycle the
   // filterbank reads it, because the current control may load it in S for a
-  // frame start that it then drops.
+  // frame start that the new epoch withdraws. That start stays on
+  // filter_first in S + 1, where the filterbank drops it, so filter_first is
+  // not compared in that cycle.
   bit late_sync = 1'b0;
   outputs_t compared;
   logic reference_start_previous = 1'b0;
@@ -251,6 +253,7 @@ module equivalence_tb;
   longint restarts_on_decode = 0;
   longint boundaries = 0;
   longint filter_frames = 0;
+  longint all_ones_reads = 0;
   int restart_phase [16];
 
   always @(negedge clk) begin
@@ -259,8 +262,10 @@ module equivalence_tb;
     if (late_sync) begin
       compared.epoch_start = reference_start_previous;
       compared.sync_on_epoch = reference_on_epoch_previous;
-      if (current.epoch_start === 1'b1)
+      if (current.epoch_start === 1'b1) begin
         compared.epoch_cycle = current.epoch_cycle;
+        compared.filter_first = current.filter_first;
+      end
       if (reference.filter_first !== 1'b1)
         compared.filter_tag = current.filter_tag;
     end
@@ -282,6 +287,8 @@ module equivalence_tb;
     end
     if (reference.filter_first === 1'b1)
       filter_frames++;
+    if (reference.read_valid === 1'b1 && reference.read_data === 32'hFFFF_FFFF)
+      all_ones_reads++;
   end
 
   // bank changes seen
@@ -315,6 +322,7 @@ module equivalence_tb;
   endtask
 
   longint total_cycles = 2_000_000;
+  logic [31:0] refused_from;
 
   initial begin
     int gap;
@@ -365,9 +373,19 @@ module equivalence_tb;
       end
     join_none
 
+    // +refused_from=N starts both refusal counts at N after the first reset,
+    // so that a run reaches the saturation of WEIGHT_REFUSED
+    if ($value$plusargs("refused_from=%h", refused_from)) begin
+      wait (power_on_reset === 1'b0);
+      @(negedge clk);
+      reference_control.weight_refused_count = refused_from;
+      dut.weight_refused_count = refused_from;
+    end
+
     wait (cycles >= total_cycles);
     $display("%0d cycles, %0d epoch starts (%0d with a frame start of the old epoch due next), %0d bank changes, %0d filterbank frames",
              cycles, restarts, restarts_on_decode, boundaries, filter_frames);
+    $display("%0d reads returned all ones", all_ones_reads);
     for (int p = 0; p < 16; p++)
       $display("epoch starts at old epoch_cycle phase %0d: %0d", p, restart_phase[p]);
     if (mismatches == 0 && restarts_on_decode > 0 && boundaries > 0 && filter_frames > 0) begin

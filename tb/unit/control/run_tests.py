@@ -51,8 +51,6 @@ MUTANTS = [
     (CONTROL, "SCHEDULE_WIDTH'(FILTER_CYCLE - 1)", "SCHEDULE_WIDTH'(FILTER_CYCLE)", "control_tb", "schedule"),
     (CONTROL, "assign filter_first_next = filter_early && !epoch_start;", "assign filter_first_next = filter_early;",
      "control_tb", "schedule"),
-    (CONTROL, "assign filter_first = filter_first_decoded && !epoch_start;", "assign filter_first = filter_first_decoded;",
-     "control_tb", "schedule"),
     (CONTROL, "assign beam_first_next = beam_early && !epoch_start;", "assign beam_first_next = beam_early;",
      "control_tb", "activation"),
     (CONTROL, "assign beam_first = beam_first_decoded && !epoch_start;", "assign beam_first = beam_first_decoded;",
@@ -345,7 +343,7 @@ def mutants(build):
     return passed, failed
 
 
-def equivalence(build, revision, cycles, late_sync=False):
+def equivalence(build, revision, cycles, late_sync=False, refused_from=None):
     """Run the lockstep testbench of the current control against the control of a git revision."""
     directory = build / "equivalence"
     directory.mkdir(parents=True, exist_ok=True)
@@ -365,10 +363,12 @@ def equivalence(build, revision, cycles, late_sync=False):
             continue
         name = f"equivalence_{simulator}_{revision}"
         plusargs = [f"+cycles={run_cycles}"] + (["+late_sync"] if late_sync else [])
+        if refused_from is not None:
+            plusargs.append(f"+refused_from={refused_from:x}")
         run_passed, run_failed, names, output = simulate(name, runner, plusargs,
                                                          directory / f"{simulator}.log")
         for line in output.splitlines():
-            if " cycles, " in line:
+            if " cycles, " in line or "all ones" in line:
                 print(f"INFO {simulator}: {line}")
         passed += run_passed
         failed += run_failed
@@ -383,6 +383,8 @@ def main():
     parser.add_argument("--depth-of", metavar="FILE", help="run only the sync depth check, on another control source")
     parser.add_argument("--against", metavar="REV", help="lockstep comparison with the control of a git revision")
     parser.add_argument("--cycles", type=int, default=2_000_000, help="cycles of the lockstep comparison")
+    parser.add_argument("--refused-from", type=lambda text: int(text, 0), metavar="N",
+                        help="with --against, both WEIGHT_REFUSED counts start at N after the first reset")
     parser.add_argument("--late-sync", action="store_true",
                         help="with --against, a reference that takes the sync pulse a cycle before the current control")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
@@ -397,7 +399,7 @@ def main():
         passed, failed = sync_depth(build, args.depth_of)
         print(f"control sync depth: {passed} passed, {failed} failed")
     elif args.against:
-        passed, failed = equivalence(build, args.against, args.cycles, args.late_sync)
+        passed, failed = equivalence(build, args.against, args.cycles, args.late_sync, args.refused_from)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
         passed, failed = mutants(build)

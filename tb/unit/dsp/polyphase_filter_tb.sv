@@ -13,6 +13,7 @@ module polyphase_filter_tb;
   logic array_clk = 1'b0;
   logic array_reset = 1'b1;
   logic in_first = 1'b0;
+  logic epoch_restart = 1'b0;
   logic [ELEMENTS-1:0][SAMPLE_WIDTH-1:0] in_sample = '0;
   logic [ELEMENTS-1:0] in_valid = '0;
   frame_tag_t in_tag = '0;

@@ -39,6 +39,7 @@ module real_dft_tb #(
       .array_clk,
       .array_reset,
       .in_first(sample_first),
+      .epoch_restart(1'b0),
       .in_sample(sample),
       .in_valid(sample_valid),
       .in_tag(sample_tag),
