@@ -533,7 +533,9 @@ The board sync is taken by a register in its I/O cell (``syn_useioff``), clocked
 by the array clock. Because the array clock is zero-delay to the reference
 pins, the sync pulse meets the same setup and hold window at the FPGA as a
 signal launched by the reference edge. The sync cycle ``S`` is the cycle in
-which this I/O register first holds a high value.
+which this I/O register first holds a high value. Its only load is a second
+register in the fabric, which the placer can put near the epoch logic, and
+every use of the pulse starts from that register in cycle ``S + 1``.
 
 Crossings
 ---------

@@ -497,3 +497,31 @@ testbench, and the models are the protocol models.
        bound of 285.13 us), so the case still fails that check;
        ``first_pass_fail`` and ``first_pass_no_ramp`` read two passes in
        TRAINING_A (``runs/2026-12-21-split-restart``)
+   * - DR-44
+     - medium
+     - In the release run of commit 6246e64 the worst array clock paths of
+       seeds 1 and 4 started at the board sync I/O register, fixed by the pin
+       plan at X126/Y89 on the right edge, and ended in the epoch logic of
+       ``control`` 61% and 57% of the die width away, with 0.12 ns and
+       0.42 ns of slack at 100 MHz. The I/O register drove the epoch
+       counter, the schedule and every unit that follows the epoch. On seed 1
+       the weight refusal count, whose 33-bit carry selected all 32 flops,
+       had 0.29 ns.
+     - Commits aad7299 and 7e19eb1. The I/O register drives only a register
+       in the fabric, so every unit learns of the sync cycle ``S`` in
+       ``S + 1`` and makes up the cycle there (Microarchitecture, section
+       Epoch and schedule). Counters restart at 1, and whatever a unit did
+       in ``S`` for the old epoch is undone in ``S + 1``. The filterbank
+       drops a frame start of the old epoch from its frame marker. The
+       refusal count's carry sets a sticky flag that a read turns into all
+       ones.
+     - the control unit testbench, the lockstep testbench against the
+       control of f7615d2 with the pulse a cycle later (also through the
+       refusal count's saturation), the CI cases and the cases
+       ``full_rate_2ms``, ``dr02_phase_sweep``, ``dr03_phase_alarm``,
+       ``dr08_resync_late``, ``drift_past_phase``, ``late_epoch`` and
+       ``gearing_resets`` with pin captures identical to commit f7615d2, and
+       place and route of seed 1 (``runs/2026-12-21-sync-register``). Seed 1
+       of aad7299 failed the array clock (94.82 MHz) on the fabric register's
+       paths into the filterbank, which 7e19eb1 removes; its path into the
+       host executor through ``frame_bank`` (-0.06 ns) is not changed.

@@ -129,11 +129,14 @@ Multi-element ports are packed two-dimensional vectors, outer index first, for
 example ``logic [7:0][11:0] sample`` with ``sample[e]`` for element ``e``.
 Signed quantities are declared ``signed`` at the point of use. Resets are active
 high and named after their domain (``array_reset``). Each unit registers its
-outputs, with three exceptions in ``control``. ``epoch_start`` and
-``sync_on_epoch`` are the AND of the sync input register and a flop prepared a
-cycle earlier, because they must be high on the first cycle the input register
-shows the pulse, and ``register_ready`` is the inverse of the array reset flop,
-so an access is taken on the first cycle after the reset ends.
+outputs, with the exceptions below. ``register_ready`` is the inverse of the
+array reset flop, so an access is taken on the first cycle after the reset
+ends. ``epoch_start``, ``sync_on_epoch`` and ``sync_mismatch`` are the AND of
+the fabric sync register and flops prepared a cycle earlier, and a few outputs
+are gated or selected by ``epoch_start`` in the cycle after the sync cycle
+(section Epoch and schedule): ``epoch_set`` and ``frame_bank`` in
+``control``, ``aligned``, ``loss_index`` and ``join_index`` in
+``capture_crossing``, and ``frame_lost`` in ``output_framer``.
 
 A streaming interface carries ``*_first`` (high on the first cycle of a frame),
 the data of that cycle and a per-frame tag. The tag is valid on the cycle
@@ -165,7 +168,10 @@ the data of that cycle and a per-frame tag. The tag is valid on the cycle
 Epoch and schedule
 ------------------
 
-``control`` registers ``board_sync`` and keeps the epoch. It broadcasts:
+``control`` registers ``board_sync`` twice, in its I/O cell and then in the
+fabric, and keeps the epoch. Every use of the pulse starts from the fabric
+register, so the units learn of a sync cycle ``S`` in ``S + 1``, which is epoch
+cycle 0. It broadcasts:
 
 .. list-table::
    :header-rows: 1
@@ -173,18 +179,24 @@ Epoch and schedule
    * - Signal
      - Meaning
    * - ``epoch_set``
-     - an epoch is in force
+     - an epoch is in force; high from ``S + 1`` on
    * - ``epoch_start``
-     - one-cycle pulse on the sync cycle ``S`` that sets a new epoch
+     - one-cycle pulse on ``S + 1`` for a sync cycle ``S`` that sets a new
+       epoch
    * - ``sync_on_epoch``
-     - one-cycle pulse on a sync cycle that agrees with the epoch (every later
-       sync on a frame boundary), and on ``S`` itself
+     - one-cycle pulse on ``S + 1`` for a sync cycle that agrees with the epoch
+       (every later sync on a frame boundary), and for ``S`` itself
+   * - ``sync_mismatch``
+     - one-cycle pulse on ``S + 1`` for a sync cycle off the epoch
    * - ``epoch_cycle[47:0]``
-     - array cycles since ``S``; 0 on the cycle after ``epoch_start``
+     - array cycles since ``S + 1``; it restarts at 1 on the cycle after
+       ``epoch_start`` and still holds the old count in the cycle of
+       ``epoch_start``
    * - ``filter_first``
      - high when the sample entering the filterbank this cycle has index
        ``16f``; that is, ``epoch_cycle - FILTER_CYCLE`` is a non-negative
-       multiple of 16
+       multiple of 16. In the cycle of ``epoch_start`` it can also carry a
+       start of the old epoch, which the filterbank drops
    * - ``filter_tag``
      - tag for the frame starting at the filterbank input this cycle
 
@@ -194,6 +206,57 @@ The package holds the schedule constants. ``RELEASE_CYCLE`` is the value of
 ``FILTER_CYCLE = RELEASE_CYCLE + FRONT_END_LATENCY`` is the value on which
 sample 0 enters the filterbank. ``SLOT_CYCLE`` is the value on which the slot of
 frame 0 is launched from the array side.
+
+Because ``S`` is seen only in ``S + 1``, the arming flops of ``control`` work
+one cycle behind the pulse, from decodes registered a cycle earlier, and every
+unit makes up the cycle itself. Whatever a unit did in ``S`` as part of the
+old epoch is undone in ``S + 1``, and no decode of the stale ``epoch_cycle`` is
+used in ``S + 1``. The table gives what each unit does in ``S + 1``. Every
+release, frame, slot, timestamp, snapshot index and resync stays on the array
+cycle that the specification's section Frame schedule gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - In ``S + 1``, on ``epoch_start`` or ``sync_on_epoch``
+   * - ``control``
+     - loads 1 into ``epoch_cycle`` and ``schedule_count``, drops a
+       beamformer frame start decoded in ``S`` and its bank boundary,
+       decodes no frame start, shows the bank left in force by ``S`` on
+       ``frame_bank``, and ends a resync request made before ``S``. A
+       filterbank frame start decoded in ``S`` stays on ``filter_first``,
+       because a gate there would put the sync register in front of the
+       filterbank's coefficient lookup. The arming flops are not cleared by
+       the array reset itself but a cycle after it, so a pulse in the last
+       cycle before an array reset still reaches the units the reset leaves
+       running.
+   * - ``capture_crossing``
+     - stops the release and drops ``aligned``, blocks the read of that cycle,
+       takes the alignment conditions of ``S`` from registers, loads an
+       alignment due in ``S + 1`` ahead of the restart, and restores and shows
+       the loss and join indices and the valid flag of the cycle before ``S``.
+       The alignment pipeline is one stage shorter, so the read pointer is
+       loaded on the same cycle as before.
+   * - ``element_front_end``
+     - restarts its count at 1 and drops the sample released in ``S``, which
+       passed the epoch check before the pulse was known.
+   * - ``output_framer``
+     - loads the phase counter as before (its epoch restart flop is now the
+       fabric register), drops a frame loss judged in ``S`` and takes
+       ``slot_ok`` back to its value before ``S``.
+   * - ``snapshot_buffer``
+     - applies the epoch start to its first stage, which holds ``S``, and sets
+       no sample as present from the stale count.
+   * - ``power_monitor``
+     - cancels the frame in arrival, as its registered copy of
+       ``epoch_start`` did before.
+   * - ``polyphase_filter``
+     - drops a frame start of the old epoch from its frame marker, so no
+       ``out_first`` follows it. The rest of that start's work runs unmarked,
+       which the DFT does not take, and the next frame start sets the frame
+       position, the history age and the valid counts again. The tag that
+       ``control`` loaded in ``S`` is read only with a kept frame start.
 
 Capture path
 ------------

@@ -375,9 +375,10 @@ epoch alone.
    * - slot of frame ``f`` starts at the output pins
      - ``S + 1 + SLOT_CYCLE + 16f`` (plus the fixed output path delay)
 
-The counter ``epoch_cycle`` is 0 on cycle ``S + 1``. The constants are those
-of the package ``ussuri_pkg`` and are derived in the Microarchitecture, section
-Latency budget. The frame timestamp is the
+Cycle ``S + 1`` is epoch cycle 0, from which the constants count, and the
+counter ``epoch_cycle`` holds the epoch cycle from epoch cycle 1 on. The
+constants are those of the package ``ussuri_pkg`` and are derived in the
+Microarchitecture, section Latency budget. The frame timestamp is the
 sample index of the frame's first sample, ``16f``, as a 48-bit count. It
 restarts at 0 when an epoch is set.
 
