@@ -225,6 +225,27 @@ module equivalence_tb;
 
   assign current.reset_request = reset_request[4:0];
 
+  // With +late_sync the reference takes the pulse from its i/o register and the
+  // current control a cycle later, so the reference's epoch_start and
+  // sync_on_epoch are compared a cycle late, and epoch_cycle is not compared in
+  // the cycle of the current epoch_start, which still holds the old count.
+  // filter_tag is compared only with filter_first, the only cycle the
+  // filterbank reads it, because the current control may load it in S for a
+  // frame start that the new epoch withdraws. That start stays on
+  // filter_first in S + 1, where the filterbank drops it, so filter_first is
+  // not compared in that cycle.
+  bit late_sync = 1'b0;
+  outputs_t compared;
+  logic reference_start_previous = 1'b0;
+  logic reference_on_epoch_previous = 1'b0;
+
+  initial late_sync = $test$plusargs("late_sync");
+
+  always @(posedge clk) begin
+    reference_start_previous <= reference.epoch_start;
+    reference_on_epoch_previous <= reference.sync_on_epoch;
+  end
+
   // comparison on every falling edge
   longint cycles = 0;
   longint mismatches = 0;
@@ -232,15 +253,27 @@ module equivalence_tb;
   longint restarts_on_decode = 0;
   longint boundaries = 0;
   longint filter_frames = 0;
+  longint all_ones_reads = 0;
   int restart_phase [16];
 
   always @(negedge clk) begin
     cycles++;
-    if (current !== reference || reset_request[5] !== 1'b0 ||
+    compared = reference;
+    if (late_sync) begin
+      compared.epoch_start = reference_start_previous;
+      compared.sync_on_epoch = reference_on_epoch_previous;
+      if (current.epoch_start === 1'b1) begin
+        compared.epoch_cycle = current.epoch_cycle;
+        compared.filter_first = current.filter_first;
+      end
+      if (reference.filter_first !== 1'b1)
+        compared.filter_tag = current.filter_tag;
+    end
+    if (current !== compared || reset_request[5] !== 1'b0 ||
         (current.weight_write != '0 && weight_write_part !== 2'b11)) begin
       if (mismatches < 5)
         $display("FAIL lockstep: outputs differ at cycle %0d (epoch_cycle %0d)\n  reference %h\n  current   %h",
-                 cycles, reference.epoch_cycle, reference, current);
+                 cycles, reference.epoch_cycle, compared, current);
       mismatches++;
     end
     if (reference.epoch_start === 1'b1) begin
@@ -254,6 +287,8 @@ module equivalence_tb;
     end
     if (reference.filter_first === 1'b1)
       filter_frames++;
+    if (reference.read_valid === 1'b1 && reference.read_data === 32'hFFFF_FFFF)
+      all_ones_reads++;
   end
 
   // bank changes seen
@@ -287,6 +322,7 @@ module equivalence_tb;
   endtask
 
   longint total_cycles = 2_000_000;
+  logic [31:0] refused_from;
 
   initial begin
     int gap;
@@ -337,9 +373,19 @@ module equivalence_tb;
       end
     join_none
 
+    // +refused_from=N starts both refusal counts at N after the first reset,
+    // so that a run reaches the saturation of WEIGHT_REFUSED
+    if ($value$plusargs("refused_from=%h", refused_from)) begin
+      wait (power_on_reset === 1'b0);
+      @(negedge clk);
+      reference_control.weight_refused_count = refused_from;
+      dut.weight_refused_count = refused_from;
+    end
+
     wait (cycles >= total_cycles);
     $display("%0d cycles, %0d epoch starts (%0d with a frame start of the old epoch due next), %0d bank changes, %0d filterbank frames",
              cycles, restarts, restarts_on_decode, boundaries, filter_frames);
+    $display("%0d reads returned all ones", all_ones_reads);
     for (int p = 0; p < 16; p++)
       $display("epoch starts at old epoch_cycle phase %0d: %0d", p, restart_phase[p]);
     if (mismatches == 0 && restarts_on_decode > 0 && boundaries > 0 && filter_frames > 0) begin
