@@ -520,7 +520,15 @@ module control
   logic register_weight_refused;
   logic [1:0] refusals;
 
-  assign host_weight_refused = host_weight_write && host_weight_bank == frame_bank;
+  // The host's refusal is decoded for both banks that frame_bank can show, and
+  // epoch_start picks one in the last gate, so the sync register reaches the
+  // executor through one gate instead of the bank compare.
+  (* keep *) logic host_refused_held;
+  (* keep *) logic host_refused_decoded;
+
+  assign host_refused_held = host_weight_write && host_weight_bank == active_bank;
+  assign host_refused_decoded = host_weight_write && host_weight_bank == frame_bank_decoded;
+  assign host_weight_refused = epoch_start ? host_refused_held : host_refused_decoded;
   assign register_weight_refused = register_weight_issue && register_weight_address[14] == frame_bank;
   assign refusals = 2'(host_weight_refused) + 2'(register_weight_refused || register_weight_lost);
 
