@@ -54,9 +54,12 @@ pack: synth
 pnr: synth
 	BUILD=$(BUILD)/flow SEED=$(SEED) flow/pnr.sh
 
-# the committed seed and seeds 2 to 4 side by side on one synthesis, judged together
+# the committed seed and seeds 2 to 4 side by side on one synthesis, judged together;
+# a seed still routing at the time-out counts as failed
+PNR_SEEDS_TIMEOUT ?= 14400
+
 pnr-seeds: synth
-	python3 scripts/pnr_seeds.py --build $(BUILD)/flow
+	python3 scripts/pnr_seeds.py --build $(BUILD)/flow --timeout $(PNR_SEEDS_TIMEOUT)
 
 # every unit is timed even when an earlier one misses its target
 ooc:
