@@ -6,6 +6,7 @@ rtl/converter_port.sv
 rtl/capture_crossing.sv
 rtl/clock_supervisor.sv
 rtl/element_front_end.sv
+rtl/filter_multiplier.sv
 rtl/polyphase_filter.sv
 rtl/dft_core.sv
 rtl/dft_rotator.sv

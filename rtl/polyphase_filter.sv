@@ -117,7 +117,6 @@ module polyphase_filter
     logic signed [SAMPLE_WIDTH-1:0] operand [TAPS];
     logic [TAPS-1:0][COEFFICIENT_WIDTH-1:0] row_lookup;
     logic [TAPS-1:0][COEFFICIENT_WIDTH-1:0] row_coefficient;
-    (* keep *)
     logic signed [PRODUCT_WIDTH-1:0] product [TAPS];
     logic signed [PRODUCT_WIDTH-1:0] addend [TAPS];
     logic signed [PRODUCT_WIDTH:0] pair_sum [TAPS/2];
@@ -164,13 +163,17 @@ module polyphase_filter
       for (int k = 0; k < TAPS; k++)
         row_coefficient[k] <= row_lookup[k];
 
-    // The product is registered twice, the first register with the multiplier as
-    // its only driver and the second as its only load, so the multiply and the
-    // route back to the adder tree fall in different cycles. Keep holds the
-    // first register against merging and retiming.
-    always_ff @(posedge array_clk)
-      for (int k = 0; k < TAPS; k++)
-        product[k] <= operand[k] * $signed(row_coefficient[k]);
+    // The product is registered twice, first in the multiplier block and then
+    // in fabric, so the multiply and the route back to the adder tree fall in
+    // different cycles.
+    for (genvar k = 0; k < TAPS; k++) begin : tap
+      filter_multiplier multiplier (
+        .clock(array_clk),
+        .operand(operand[k]),
+        .coefficient($signed(row_coefficient[k])),
+        .product(product[k])
+      );
+    end
 
     always_ff @(posedge array_clk)
       for (int k = 0; k < TAPS; k++)

@@ -19,7 +19,8 @@ RTL_ROOT = ROOT
 
 PACKAGE = "rtl/ussuri_pkg.sv"
 PROTOTYPE = "rtl/generated/prototype_pkg.sv"
-FILTER = ["rtl/polyphase_filter.sv"]
+FILTER = ["rtl/filter_multiplier.sv", "rtl/polyphase_filter.sv"]
+MULTIPLIER_MODEL = "sim/ecp5/mult18x18d.v"
 DFT = ["rtl/dft_rotator.sv", "rtl/dft_core.sv", "rtl/real_dft.sv"]
 
 # case: testbench, RTL, CHAIN parameter, random coefficients
@@ -31,6 +32,8 @@ CASES = {
     "chain": ("real_dft_tb", FILTER + DFT, 1, False),
 }
 
+# MULT18X18D inputs that the filterbank leaves open, as synthesis does for an inferred multiply
+OPEN_PORTS = re.compile(r"MULT18X18D with dangling input port \d+ \((CLK[123]|CE[123]|RST[123]|SRI[AB]\d+)\) floating")
 SUMMARY = re.compile(r"^[\w ]+: (\d+) passed, (\d+) failed$", re.MULTILINE)
 
 
@@ -66,10 +69,16 @@ def lint(build):
     failures = 0
     for top, files in (("polyphase_filter", FILTER), ("real_dft", DFT)):
         sources = [str(RTL_ROOT / name) for name in [PACKAGE, PROTOTYPE] + files]
+        # the filterbank instantiates MULT18X18D: the simulators take the model, first so that its timescale
+        # holds for every file, and slang takes yosys's cell declarations
+        models = [str(RTL_ROOT / MULTIPLIER_MODEL)] if files == FILTER else []
+        library = f"-v {yosys_cells()} " if files == FILTER else ""
         checks = {
-            "verilator": ["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--top-module", top] + sources,
-            "slang": ["yosys", "-q", "-p", f"read_slang --top {top} " + " ".join(sources)],
-            "icarus": ["iverilog", "-g2012", "-Wall", "-o", str(directory / f"{top}.vvp"), "-s", top] + sources,
+            "verilator": ["verilator", "--lint-only", "-Wall", "-Wno-DECLFILENAME", "--top-module", top]
+            + models + sources,
+            "slang": ["yosys", "-q", "-p", f"read_slang {library}--top {top} " + " ".join(sources)],
+            "icarus": ["iverilog", "-g2012", "-Wall", "-o", str(directory / f"{top}.vvp"), "-s", top]
+            + (["-Wno-timescale"] if models else []) + models + sources,
         }
         for tool, command in checks.items():
             status, output = run(command, directory / f"{top}_{tool}.log")
@@ -78,7 +87,8 @@ def lint(build):
                 reported = [line for line in reported if "Exiting due to" not in line]
             else:
                 reported = [
-                    line for line in output.splitlines() if re.search(r"warning|error|sorry", line, re.IGNORECASE)
+                    line for line in output.splitlines()
+                    if re.search(r"warning|error|sorry", line, re.IGNORECASE) and not OPEN_PORTS.search(line)
                 ]
             findings = [line for line in reported if PACKAGE not in line]
             if tool == "verilator" and status != 0 and reported and not findings:
@@ -93,8 +103,14 @@ def lint(build):
     return failures
 
 
+def yosys_cells():
+    result = subprocess.run(["yosys-config", "--datdir"], stdout=subprocess.PIPE, text=True, check=True)
+    return Path(result.stdout.strip()) / "ecp5" / "cells_bb.v"
+
+
 def build_testbench(simulator, testbench, rtl, chain, package, directory):
-    sources = [str(RTL_ROOT / PACKAGE), str(package)] + [str(RTL_ROOT / name) for name in rtl]
+    models = [str(RTL_ROOT / MULTIPLIER_MODEL)] if "rtl/filter_multiplier.sv" in rtl else []
+    sources = models + [str(RTL_ROOT / PACKAGE), str(package)] + [str(RTL_ROOT / name) for name in rtl]
     sources.append(str(HERE / f"{testbench}.sv"))
     directory.mkdir(parents=True, exist_ok=True)
     if simulator == "verilator":
@@ -170,7 +186,7 @@ def main():
     tools = {"verilator": ["verilator"], "icarus": ["iverilog", "vvp"]}
     needed = sum((tools[simulator] for simulator in simulators), [])
     if "lint" in cases:
-        needed += ["verilator", "yosys", "iverilog"]
+        needed += ["verilator", "yosys", "yosys-config", "iverilog"]
     passed = failed = 0
     if not require(sorted(set(needed))):
         failed += 1

@@ -1,0 +1,66 @@
+module filter_multiplier
+  import ussuri_pkg::*;
+(
+  input  logic clock,
+  input  logic signed [SAMPLE_WIDTH-1:0] operand,
+  input  logic signed [COEFFICIENT_WIDTH-1:0] coefficient,
+  output logic signed [SAMPLE_WIDTH+COEFFICIENT_WIDTH-1:0] product
+);
+
+  logic [17:0] a;
+  logic [17:0] b;
+
+  assign a = 18'(operand);
+  assign b = 18'(coefficient);
+
+  // The product register is the multiplier's own output register, so the
+  // multiply ends at the block and the route to the adder tree has a cycle of
+  // its own. The cascade, shift and spare clock inputs are left open, as
+  // synthesis leaves them for an inferred multiply, so that no constant is
+  // routed to them.
+  /* verilator lint_off PINMISSING */
+  MULT18X18D #(
+    .REG_INPUTA_CLK("NONE"),
+    .REG_INPUTA_CE("CE0"),
+    .REG_INPUTA_RST("RST0"),
+    .REG_INPUTB_CLK("NONE"),
+    .REG_INPUTB_CE("CE0"),
+    .REG_INPUTB_RST("RST0"),
+    .REG_INPUTC_CLK("NONE"),
+    .REG_INPUTC_CE("CE0"),
+    .REG_INPUTC_RST("RST0"),
+    .REG_PIPELINE_CLK("NONE"),
+    .REG_PIPELINE_CE("CE0"),
+    .REG_PIPELINE_RST("RST0"),
+    .REG_OUTPUT_CLK("CLK0"),
+    .REG_OUTPUT_CE("CE0"),
+    .REG_OUTPUT_RST("RST0"),
+    .CLK0_DIV("ENABLED"),
+    .CLK1_DIV("ENABLED"),
+    .CLK2_DIV("ENABLED"),
+    .CLK3_DIV("ENABLED"),
+    .HIGHSPEED_CLK("NONE"),
+    .GSR("DISABLED"),
+    .CAS_MATCH_REG("FALSE"),
+    .SOURCEB_MODE("B_SHIFT"),
+    .MULT_BYPASS("DISABLED"),
+    .RESETMODE("SYNC")
+  ) multiplier (
+    .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]), .A10(a[10]), .A9(a[9]),
+    .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
+    .B17(b[17]), .B16(b[16]), .B15(b[15]), .B14(b[14]), .B13(b[13]), .B12(b[12]), .B11(b[11]), .B10(b[10]), .B9(b[9]),
+    .B8(b[8]), .B7(b[7]), .B6(b[6]), .B5(b[5]), .B4(b[4]), .B3(b[3]), .B2(b[2]), .B1(b[1]), .B0(b[0]),
+    .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0), .C9(1'b0),
+    .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
+    .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clock), .CE0(1'b1), .RST0(1'b0),
+    .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]), .P25(product[25]),
+    .P24(product[24]), .P23(product[23]), .P22(product[22]), .P21(product[21]), .P20(product[20]),
+    .P19(product[19]), .P18(product[18]), .P17(product[17]), .P16(product[16]), .P15(product[15]),
+    .P14(product[14]), .P13(product[13]), .P12(product[12]), .P11(product[11]), .P10(product[10]),
+    .P9(product[9]), .P8(product[8]), .P7(product[7]), .P6(product[6]), .P5(product[5]),
+    .P4(product[4]), .P3(product[3]), .P2(product[2]), .P1(product[1]), .P0(product[0])
+  );
+  /* verilator lint_on PINMISSING */
+
+endmodule
