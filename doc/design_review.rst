@@ -516,9 +516,12 @@ testbench, and the models are the protocol models.
        together and its MULT18X18D far away, so one cycle held the route out,
        the multiply and the route back. Seed 4 had rows 6 and 3 on the same
        kind of path in its worst ten.
-     - Each product is registered a second time. The first register, marked
-       keep, has the multiplier as its only driver and the second register as
-       its only load. The requantization gives up its register to keep
+     - Each product is registered a second time. The first register is the
+       MULT18X18D output register (``filter_multiplier``, only
+       ``REG_OUTPUT_CLK`` set, on ``array_clk``), the second a fabric register
+       beside the adder tree. This removes the 1,920 fabric flip-flops that
+       first held the products (commit 284d975), which the placer put beside
+       the multiplier rows. The requantization gives up its register to keep
        ``FILTER_LATENCY`` at 8: rounding and clamping share one cycle, with
        the range tested on the sum in half output steps beside the rounding
        add.
@@ -527,9 +530,13 @@ testbench, and the models are the protocol models.
        requantization equals the old for every reachable sum, and the
        out-of-context filterbank at 143.14 and 144.11 MHz on seeds 1 and 2
        against 133 MHz, all on commit 284d975, where commit f7615d2 reached
-       150.11 and 145.20 MHz (``runs/2026-12-21-filter-register``). A full
-       place and route of the fix on seed 3 was stopped before routing
-       ended, so the seed 3 path is not yet shown closed in the full device
+       150.11 and 145.20 MHz (``runs/2026-12-21-filter-register``). With the
+       multiplier's register, on commit 579e82a: the same unit testbench and
+       CI cases pass, the filterbank has 7,412 flip-flops instead of 9,332
+       and reaches 137.46 and 138.48 MHz out of context on seeds 1 and 2,
+       and nextpnr times the multiplier as registered. No full place and
+       route of either form has finished, so the seed 3 path is not yet shown
+       closed in the full device
    * - DR-43
      - medium
      - Out of context the snapshot buffer reached 131.87 MHz against its

@@ -325,9 +325,11 @@ The filterbank pipeline below counts the edges after an input cycle, edge 1
 being the one that takes it. The placer can put a row's MULT18X18D cells far
 from the rest of the row. The operands and the row's copy of the coefficients
 are registered with a multiplier as their only load, and each product is
-registered twice, first with the multiplier as its only driver and then beside
-the adder tree, so that the multiply and the route back fall in different
-cycles. The multipliers are MULT18X18D cells without their own registers.
+registered twice, first in the MULT18X18D output register and then in fabric
+beside the adder tree, so that the multiply and the route back fall in
+different cycles. ``filter_multiplier`` instantiates the cell with only its
+output register, clocked by ``array_clk`` with the enable high and the reset
+low, and leaves its other settings at synthesis's own values for a multiply.
 Rounding and clamping share one edge. The range test compares the sum in half
 output steps with the extreme values that still round into the 18-bit range,
 so it runs beside the rounding add.
@@ -342,9 +344,9 @@ so it runs beside the rounding add.
    * - 2
      - operands, and the coefficients again beside the multipliers
    * - 3
-     - products at the multipliers
+     - products in the MULT18X18D output registers
    * - 4
-     - products again beside the adder tree
+     - products again in fabric beside the adder tree (``addend``)
    * - 5 to 7
      - sums of two, four and eight columns
    * - 8

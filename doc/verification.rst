@@ -619,6 +619,10 @@ testbench
 input and output, all three, and all three on other clock enable and reset
 inputs with an asynchronous reset), with signed, unsigned and mixed operands,
 the latency to the cycle, the clock enable hold and both reset modes.
+From commit 579e82a the 64 filterbank multipliers are instantiated with the
+output register on CLK0, so the model's output register also runs in the DSP
+unit testbench and in every top-level case. The other 26 keep the setting
+above.
 
 The same netlist uses DP16KD in four settings, all without output register: 18
 bits on both ports with byte enables (66 blocks), 36 bits on both ports (6), 36

@@ -151,3 +151,85 @@ A routed full image of the fix on any seed, the full suite of top-level
 cases, coverage, the netlist smoke test, the four-state run and the other
 out-of-context units were not run on this commit. ``make lint`` on the whole
 RTL was run and is clean.
+
+Product register in the multiplier
+----------------------------------
+
+The first product register of commit 284d975 added 1,920 fabric flip-flops,
+which the placer packed beside the multiplier rows, and the seed 3 run above
+had not finished routing after 47 minutes. Commit 579e82a moves that register
+into the MULT18X18D. ``filter_multiplier`` instantiates the cell with
+``REG_OUTPUT_CLK`` on CLK0 (``array_clk``), CE0 high, RST0 low and
+``GSR`` disabled. Every other parameter keeps the value that yosys's own
+multiply mapping leaves, and the cascade, shift and spare clock, enable and
+reset inputs stay open as that mapping leaves them, so no constant is routed
+to them. ``addend`` stays in fabric, so ``FILTER_LATENCY`` is still 8.
+
+The synthesized image of 579e82a has 90 MULT18X18D. The 64 filterbank cells
+have ``REG_OUTPUT_CLK`` CLK0, ``GSR`` DISABLED and no input or pipeline
+register, and the other 26 have no parameter set, as before. In a routed
+probe of one multiplier (operand register, ``filter_multiplier``, result
+register, a small top in the build folder that is not committed) nextpnr ends the operand path at the A input
+with a setup time that holds the multiply, and starts the result path at the
+P output with a clock-to-output delay, so no path runs through the block in
+one cycle::
+
+   clk-to-q  0.40  0.40 Source operand_TRELLIS_FF_Q_11.Q
+   routing   1.08  1.47 Net operand[11] (74,57) -> (74,58)
+   setup     2.63  4.11 Source multiplier.multiplier.A17
+
+   clk-to-q  0.58  0.58 Source multiplier.multiplier.P23
+   routing   0.88  1.46 Net product[23] (70,58) -> (70,59)
+   setup     0.00  1.46 Source result_TRELLIS_FF_Q_22.M
+
+The configuration written for the probe (``--textcfg``, full device) has
+``REG_OUTPUT_CLK`` CLK0, ``GSR`` DISABLED and ``CLK0_DIV`` ENABLED, and CE0
+and RST0 are routed from constant drivers (``CE0MUX`` CE0, ``RST0MUX`` RST0),
+two routes per cell. The Trellis database holds no bits for ``REG_OUTPUT_CE``, so nextpnr writes none,
+and the output register takes CE0 only if that is the cell's unprogrammed
+choice. This has not been checked on a device.
+
+``flow/ooc.sh polyphase_filter 133`` with one nextpnr thread, on the RTL of
+579e82a. The counts are those of synthesis; commit a097bbc (coefficient
+lookup from local flops) synthesizes to the same 9,332 flip-flops as 284d975.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - array_clk
+     - Worst path
+     - LUT4, CCU2C, flip-flops
+   * - before, 284d975
+     - 1, 2
+     - 143.14, 144.11 MHz
+     - ``row[2].total`` to ``out_tag``
+     - 579, 1,178, 9,332 (a097bbc)
+   * - after, 579e82a
+     - 1
+     - 137.46 MHz
+     - ``row[5].total`` to ``out_tag``, 7.28 ns
+     - 583, 1,177, 7,412
+   * - after, 579e82a
+     - 2
+     - 138.48 MHz
+     - ``row[7].total`` to ``out_tag``, 7.22 ns
+     - 583, 1,177, 7,412
+
+Both seeds meet 133 MHz, and their worst path is still the saturation gather
+described above, 5.7 and 5.6 MHz lower than 284d975 on the same seeds.
+Commit a097bbc, which lies between, was not timed out of context, so the drop
+is not traced to either change. The full image synthesizes to 34,129
+flip-flops and 90 MULT18X18D, against 36,049 flip-flops on a097bbc.
+
+With ``REG_OUTPUT_CLK`` set to NONE in a copy of the RTL, ``filter_random``
+fails in Icarus (8,623 of 15,629 checks), so the unit testbench sees the
+register. With SOURCEA left open in a copy, the Icarus lint of the filterbank
+fails, so only the listed inputs may stay open.
+
+On the RTL of 579e82a the DSP unit testbench passes in both simulators (11
+passed, 0 failed, with the same check counts as above), ``make lint`` and
+``make mult-model`` (34 passed) are clean, and ``run_case.py --ci`` passes
+435 checks with none failed, slot end 1,290,001 ps in all nine cases.
+No full place and route of this form was run.
