@@ -232,4 +232,6 @@ On the RTL of 579e82a the DSP unit testbench passes in both simulators (11
 passed, 0 failed, with the same check counts as above), ``make lint`` and
 ``make mult-model`` (34 passed) are clean, and ``run_case.py --ci`` passes
 435 checks with none failed, slot end 1,290,001 ps in all nine cases.
-No full place and route of this form was run.
+``make four-state`` passes (7 passed, 0 failed, no X or Z on a listed control
+output, 30 of 30 beam and register checks, 399 s of simulation); its planted
+fault was not run. No full place and route of this form was run.
