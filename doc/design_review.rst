@@ -517,11 +517,11 @@ testbench, and the models are the protocol models.
        the multiply and the route back. Seed 4 had rows 6 and 3 on the same
        kind of path in its worst ten.
      - Each product is registered a second time. The first register is the
-       MULT18X18D output register (``filter_multiplier``, only
-       ``REG_OUTPUT_CLK`` set, on ``array_clk``), the second a fabric register
+       MULT18X18D output register on ``array_clk`` (``filter_multiplier``,
+       no input or pipeline register), the second a fabric register
        beside the adder tree. This removes the 1,920 fabric flip-flops that
-       first held the products (commit 284d975), which the placer put beside
-       the multiplier rows. The requantization gives up its register to keep
+       first held the products (commit 284d975), each the only load of a
+       multiplier output. The requantization gives up its register to keep
        ``FILTER_LATENCY`` at 8: rounding and clamping share one cycle, with
        the range tested on the sum in half output steps beside the rounding
        add.

@@ -156,8 +156,8 @@ Product register in the multiplier
 ----------------------------------
 
 The first product register of commit 284d975 added 1,920 fabric flip-flops,
-which the placer packed beside the multiplier rows, and the seed 3 run above
-had not finished routing after 47 minutes. Commit 579e82a moves that register
+each the only load of a multiplier output, and the seed 3 run above had not
+finished routing after 47 minutes. Commit 579e82a moves that register
 into the MULT18X18D. ``filter_multiplier`` instantiates the cell with
 ``REG_OUTPUT_CLK`` on CLK0 (``array_clk``), CE0 high, RST0 low and
 ``GSR`` disabled. Every other parameter keeps the value that yosys's own
