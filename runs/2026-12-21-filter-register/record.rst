@@ -167,12 +167,14 @@ to them. ``addend`` stays in fabric, so ``FILTER_LATENCY`` is still 8.
 
 The synthesized image of 579e82a has 90 MULT18X18D. The 64 filterbank cells
 have ``REG_OUTPUT_CLK`` CLK0, ``GSR`` DISABLED and no input or pipeline
-register, and the other 26 have no parameter set, as before. In a routed
-probe of one multiplier (operand register, ``filter_multiplier``, result
-register, a small top in the build folder that is not committed) nextpnr ends the operand path at the A input
-with a setup time that holds the multiply, and starts the result path at the
-P output with a clock-to-output delay, so no path runs through the block in
-one cycle::
+register, and the other 26 have no parameter set, as before. The
+out-of-context logs below have no warning at all. Two routed probes of
+one multiplier, small tops in the build folder that are not committed, show
+how nextpnr times the cell. With an operand register, ``filter_multiplier``
+and a result register, the worst path ends at the A input with a setup time
+that holds the multiply. With the operands from ports, the worst path starts at
+the P output with a clock-to-output delay. No path therefore runs through the
+block in one cycle::
 
    clk-to-q  0.40  0.40 Source operand_TRELLIS_FF_Q_11.Q
    routing   1.08  1.47 Net operand[11] (74,57) -> (74,58)
@@ -182,12 +184,13 @@ one cycle::
    routing   0.88  1.46 Net product[23] (70,58) -> (70,59)
    setup     0.00  1.46 Source result_TRELLIS_FF_Q_22.M
 
-The configuration written for the probe (``--textcfg``, full device) has
-``REG_OUTPUT_CLK`` CLK0, ``GSR`` DISABLED and ``CLK0_DIV`` ENABLED, and CE0
+The configuration written for the first probe (``--textcfg``, placed and
+routed as a full device) has ``REG_OUTPUT_CLK`` CLK0, ``GSR`` DISABLED and ``CLK0_DIV`` ENABLED, and CE0
 and RST0 are routed from constant drivers (``CE0MUX`` CE0, ``RST0MUX`` RST0),
-two routes per cell. The Trellis database holds no bits for ``REG_OUTPUT_CE``, so nextpnr writes none,
-and the output register takes CE0 only if that is the cell's unprogrammed
-choice. This has not been checked on a device.
+two routes per cell. The Trellis database holds no bits for
+``REG_OUTPUT_CE``, so nextpnr writes none, and the output register takes CE0
+only if that is the cell's unprogrammed choice. This has not been checked on
+a device.
 
 ``flow/ooc.sh polyphase_filter 133`` with one nextpnr thread, on the RTL of
 579e82a. The counts are those of synthesis; commit a097bbc (coefficient
