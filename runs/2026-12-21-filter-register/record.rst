@@ -237,4 +237,8 @@ passed, 0 failed, with the same check counts as above), ``make lint`` and
 435 checks with none failed, slot end 1,290,001 ps in all nine cases.
 ``make four-state`` passes (7 passed, 0 failed, no X or Z on a listed control
 output, 30 of 30 beam and register checks, 399 s of simulation); its planted
-fault was not run. No full place and route of this form was run.
+fault was not run. The netlist smoke test on the synthesized image of
+579e82a (``scripts/netlist_smoke.py --jobs 2``, build 753 s, simulation 108 s)
+passes 36 checks with none failed: 1,274 frames, 451 with valid elements, all
+bit-exact, with the 64 registered multipliers in the MULT18X18D model. Its
+planted fault was not run. No full place and route of this form was run.
