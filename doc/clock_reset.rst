@@ -923,10 +923,15 @@ Converter B's two STOP routes must stay within 1.00 ns of each other, because
 the release phase after a failed pass rests on that (section Capture groups).
 The routes are untimed, so they have no setup time, and the two rows below
 hold the longest route to either buffer against the shortest route to the
-other. Every flop that reaches STOP through its multiplexer (``stop_rise``,
-``stop_fall`` and ``release_on_fall``) is taken on each side, which is
-stricter than pairing each flop with itself and does not rest on the names
-that synthesis gives these flops.
+other. A release is launched by one flop (``stop_rise``, ``stop_fall`` or
+``release_on_fall``) and reaches both buffers through the one multiplexer, so
+the two routes of each launching flop are held against each other. Where both
+sides of a pair read any launch, the check pairs paths by their launching cell
+in the routed netlist, which does not rest on the names that synthesis gives
+these flops. Taking the slowest flop's route to one buffer against the fastest
+flop's route to the other compares two releases that never happen together,
+and on seed 1 of commit ce10e74 it gave 1.035 ns where no flop exceeds
+0.694 ns.
 
 For each pair in the table the earlier path's routed maximum (clock to
 output, logic, routing and setup, as in the crossing table) less the later

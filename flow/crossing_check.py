@@ -176,6 +176,8 @@ def check_pairs(rows, pairs, out, failures):
     for pair in pairs:
         earlier = collections.defaultdict(list)
         later = collections.defaultdict(list)
+        # with any launch on both sides, one launch reaches both places, so paths pair by their launching cell
+        one_launch = pair["earlier"][0] is None and pair["later"][0] is None
         for row in rows:
             if row["kind"] not in ("path", "untimed") or row["source_clock"] == row["destination_clock"]:
                 continue
@@ -186,7 +188,7 @@ def check_pairs(rows, pairs, out, failures):
                 launch = match(side[0], row["launch_all"])
                 capture = match(side[1], row["capture_all"])
                 if launch is not None and capture is not None:
-                    found[launch or capture].append(row)
+                    found[row["launch"] if one_launch else launch or capture].append(row)
         if not earlier or not later:
             failures.append(f"pair '{pair['name']}' matches no {'earlier' if not earlier else 'later'} path")
             out.append(f"  {pair['name']:<44} FAIL  no {'earlier' if not earlier else 'later'} path")
