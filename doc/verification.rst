@@ -208,6 +208,12 @@ listed below with the item they cover.
        the edge clock restart that follows each failed pass; fails its training bound,
        because the first of those restarts also lands apart and the lock takes three
        passes (Clock and reset plan, section Gearing start)
+   * - ``frame_edge_phase_b``
+     - converter B's frame clock edge clock restarting one bit clock cycle late exactly
+       when the STOP release falls less than 800 ps before its sampling edge, so every
+       release on the rising array edge splits: the first pass fails, the restart on the
+       falling edge does not split, and converter B locks on the second pass within the
+       training bound and rejoins, bit-exact
 
 The host-side cases drive the host port through the PHY model and are listed
 below. The first four are in the CI set and take about four minutes of
