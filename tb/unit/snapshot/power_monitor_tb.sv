@@ -64,6 +64,8 @@ module power_monitor_tb;
   int next_start = 0;
   int stale = -1;
   int epoch_cycle_count = -1;
+  logic sync_previous = 1'b0;
+  logic reset_before = 1'b1;
   int read_gap = 0;
   int read_count = 0;
   int read_wait = 0;
@@ -81,14 +83,17 @@ module power_monitor_tb;
     cycle <= cycle + 1;
     power_on_reset <= cycle < 3;
     reset_now = array_reset;
-    epoch_start <= 1'b0;
+    // control pulses epoch_start a cycle after the sync cycle, if sync_ready was high in it
+    epoch_start <= sync_previous && !array_reset && !reset_before;
+    sync_previous <= 1'b0;
+    reset_before <= array_reset;
     frames_written <= 1'b0;
     read_start <= 1'b0;
     while (next_event < MAX_EVENTS && events[next_event][71:40] == 32'(cycle)) begin
       entry = events[next_event];
       case (int'(entry[39:32]))
         OP_EPOCH: begin
-          epoch_start <= 1'b1;
+          sync_previous <= 1'b1;
           epoch_cycle_count = 0;
           if (running)
             stale = int'(entry[7:0]);

@@ -43,7 +43,8 @@ module raw_tap_tb;
 
     cycle <= cycle + 1;
     array_reset <= cycle < 3;
-    epoch_start <= cycle == sync_cycle;
+    // control pulses epoch_start a cycle after the sync cycle
+    epoch_start <= cycle == sync_cycle + 1;
     if (cycle == sync_cycle + 1)
       epoch_cycle = 0;
     else if (epoch_cycle >= 0)

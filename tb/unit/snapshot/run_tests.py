@@ -274,7 +274,6 @@ class InputStream:
     """The inputs of every cycle, as the testbench drives them."""
 
     def __init__(self, events, cycles):
-        self.exists = np.zeros(cycles, dtype=bool)
         self.index = np.full(cycles, -1, dtype=np.int64)
         self.epoch_start = np.zeros(cycles, dtype=bool)
         self.epoch_set = np.zeros(cycles, dtype=bool)
@@ -285,7 +284,10 @@ class InputStream:
         by_cycle = {}
         for cycle, op, argument, index in events:
             by_cycle.setdefault(cycle, []).append((op, argument, index))
-        reset, epoch_set, epoch_start, count, busy, mask, epoch_id = True, False, False, 0, False, 0xFF, 0
+        self.sync = np.zeros(cycles, dtype=bool)
+        tapped = np.zeros(cycles, dtype=bool)
+        reset, reset_previous, reset_before = True, True, True
+        sync_previous, start_previous, epoch_set, count, busy, mask, epoch_id = False, False, False, 0, False, 0xFF, 0
         for cycle in range(cycles):
             epoch_now = False
             for op, argument, _ in by_cycle.get(cycle, []):
@@ -299,23 +301,33 @@ class InputStream:
                     busy = bool(argument)
                 elif op == OP_VALID:
                     mask = argument
-            set_now = epoch_set
+
+            # control's epoch outputs for a pulse in sync cycle S
+            start_now = sync_previous and not reset_previous and not reset_before
             if reset:
-                set_now, count = False, 0
-            elif epoch_start:
-                set_now, count = True, 0
+                count = 0
+            elif start_previous and not reset_previous:
+                count = 1
                 epoch_id += 1
             elif epoch_set:
                 count += 1
+            set_now = not reset and (epoch_set or (start_now and not reset_previous))
+
             self.reset[cycle] = reset
             self.epoch_set[cycle] = set_now
-            self.epoch_start[cycle] = epoch_now and not reset
+            self.epoch_start[cycle] = start_now
             self.index[cycle] = count - FILTER_CYCLE
-            self.exists[cycle] = set_now and not reset and not (epoch_now and set_now) and count >= FILTER_CYCLE
+            tapped[cycle] = set_now and count >= FILTER_CYCLE
             self.busy[cycle] = busy
             self.mask[cycle] = mask
             self.epoch_id[cycle] = epoch_id
-            epoch_set, epoch_start = set_now, epoch_now and not reset
+            reset_before, reset_previous = reset_previous, reset
+            sync_previous, start_previous, epoch_set = epoch_now, start_now, set_now
+
+        # The buffer drops the raw samples of S and S + 1, which the front end
+        # still presents from the old epoch.
+        self.sync[:-1] = self.epoch_start[1:]
+        self.exists = tapped & ~self.epoch_start & ~self.sync
 
 
 def expected_snapshots(schedule, samples, cycles, defer=True):
@@ -332,7 +344,7 @@ def expected_snapshots(schedule, samples, cycles, defer=True):
         end = min(following + [cycles])
         first_cycle, cut_cycle, started = None, None, False
         for cycle in range(taken, end):
-            replaced = stream.epoch_start[cycle] and stream.epoch_set[cycle] and cycle > taken
+            replaced = stream.sync[cycle] and stream.epoch_set[cycle] and cycle > taken
             if stream.reset[cycle] or replaced or (started and not stream.exists[cycle]):
                 cut_cycle = cycle
                 break
@@ -574,6 +586,12 @@ def power_scenario():
     add(62000, P_EPOCH)
     for cycle in range(62500, 64000, 171):
         add(cycle, P_READ, 3)
+    # These epochs come when the last sample of a period's last frame is on
+    # the sync cycle (62992, the frame is dropped) or on the cycle before
+    # (63889, the frame counts), and the reads at 63013 and 64100 take the sets.
+    add(62992, P_EPOCH)
+    add(63889, P_EPOCH)
+    add(64100, P_READ, 0)
     add(64500, P_END)
     return events
 

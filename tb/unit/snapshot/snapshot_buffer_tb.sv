@@ -53,7 +53,8 @@ module snapshot_buffer_tb;
   int cycle = 0;
   int next_event = 0;
   logic [7:0] converter_valid = 8'hFF;
-  logic epoch_next = 1'b0;
+  logic sync_previous = 1'b0;
+  logic reset_before = 1'b1;
   logic finished = 1'b0;
   logic [13:0] read_pipe [4];
 
@@ -62,6 +63,7 @@ module snapshot_buffer_tb;
     logic [47:0] epoch_count;
     logic epoch_now;
     logic set_now;
+    logic start_now;
     logic reset_now;
     logic read_now;
     logic [13:0] word_now;
@@ -98,31 +100,36 @@ module snapshot_buffer_tb;
       next_event++;
     end
 
-    // control's epoch: set by the pulse, counting from the next cycle, cleared by the reset
-    set_now = epoch_set;
+    // control's epoch outputs for a pulse in sync cycle S
+    // The pulse reaches epoch_start in S + 1 only while sync_ready was high in
+    // S, and epoch_cycle keeps the old count in S + 1 and reads 1 in S + 2.
+    start_now = sync_previous && !array_reset && !reset_before;
+    set_now = !reset_now && (epoch_set || (start_now && !array_reset));
     epoch_count = epoch_cycle;
-    if (reset_now) begin
-      set_now = 1'b0;
+    if (reset_now)
       epoch_count = '0;
-    end else if (epoch_start) begin
-      set_now = 1'b1;
-      epoch_count = '0;
-    end else if (epoch_set)
+    else if (epoch_start && !array_reset)
+      epoch_count = 48'd1;
+    else if (epoch_set)
       epoch_count = epoch_cycle + 48'd1;
+    reset_before <= array_reset;
+    sync_previous <= epoch_now;
     array_reset <= reset_now;
     epoch_set <= set_now;
     epoch_cycle <= epoch_count;
-    epoch_start <= epoch_now && !reset_now;
+    epoch_start <= start_now;
     arm <= arm_now;
     read_enable <= read_now;
     read_word <= word_now;
 
     // raw tap of the front ends; an invalid sample carries a wrong value here
     // to show that the buffer stores zero
+    // The front end goes on with the old epoch's samples in S and S + 1, so
+    // they are driven valid here and the buffer has to drop them itself.
     index = longint'(epoch_count) - longint'(FILTER_CYCLE);
     for (int e = 0; e < ELEMENTS; e++) begin
       logic exists;
-      exists = set_now && !reset_now && !(epoch_now && set_now) && index >= 0;
+      exists = set_now && index >= 0;
       raw_valid[e] <= exists && converter_valid[e];
       if (exists && converter_valid[e])
         raw_sample[e] <= samples[e * TABLE_SAMPLES + int'(index % TABLE_SAMPLES)];
