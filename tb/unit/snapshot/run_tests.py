@@ -266,6 +266,14 @@ def snapshot_scenario():
     during = read_range(arm_cycle + 2100, list(range(0, 64)) + list(range(1900, 2048)) + list(range(14000, 14100)))
     checks.append(("reads while storing", during + 3000))
     after = read_range(during + 3000, range(6144, 8192))
+    # 9: an immediate arm on the sync cycle of a new epoch, where the old epoch
+    # presents an eligible sample that the buffer must not take
+    sync_cycle = after + 100
+    sync_cycle += -int(InputStream(schedule.events, sync_cycle + 8).index[sync_cycle]) % 8
+    add(sync_cycle, OP_ARM, 0)
+    add(sync_cycle, OP_EPOCH)
+    checks.append(("immediate arm on the sync cycle of a new epoch", sync_cycle + 4200))
+    after = read_range(sync_cycle + 4200, range(0, 16384, 13))
     add(after + 10, OP_END)
     return schedule, checks
 
