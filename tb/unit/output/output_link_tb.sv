@@ -38,9 +38,14 @@ module output_link_tb;
   );
 
   // control stand-in
+  // The sync cycle S reaches control through the fabric sync register, so
+  // epoch_start and the rise of epoch_set come in S + 1, epoch_cycle holds
+  // the old count in S + 1 and reads 1 in S + 2, as control drives them.
+  // EPOCH is logged at the edge that ends S.
   logic array_reset = 1'b1;
   logic output_reset = 1'b0;
   logic forward_reset = 1'b1;
+  logic sync_cycle = 1'b0;
   logic epoch_set = 1'b0;
   logic epoch_start = 1'b0;
   logic [47:0] epoch_cycle = '0;
@@ -49,13 +54,17 @@ module output_link_tb;
 
   always @(posedge array_clk) begin
     array_cycles <= array_cycles + 1;
+    epoch_start <= sync_cycle;
+    if (sync_cycle) begin
+      epoch_set <= 1'b1;
+      $fdisplay(log_file, "EPOCH %0t", $time);
+    end
     if (array_reset) begin
       epoch_counting <= 1'b0;
       epoch_cycle <= '0;
     end else if (epoch_start) begin
       epoch_counting <= 1'b1;
-      epoch_cycle <= '0;
-      $fdisplay(log_file, "EPOCH %0t", $time);
+      epoch_cycle <= 48'd1;
     end else if (epoch_counting)
       epoch_cycle <= epoch_cycle + 1;
   end
@@ -74,7 +83,8 @@ module output_link_tb;
   frame_tag_t beam_tag;
 
   // beamformer stand-in: frame f starts at epoch cycle BEAM_CYCLE + 16f, subband s two cycles apart;
-  // a frame marked in bit 0 of its control word is left out
+  // a frame marked in bit 0 of its control word is left out. The old epoch's
+  // stream ends with S, because epoch_cycle in S + 1 is still the old count.
   always_comb begin
     int offset;
     int frame;
@@ -89,7 +99,7 @@ module output_link_tb;
     beam_shift = '0;
     beam_saturated = '0;
     beam_tag = '0;
-    if (epoch_counting && epoch_cycle >= 48'(BEAM_CYCLE)) begin
+    if (epoch_counting && !epoch_start && epoch_cycle >= 48'(BEAM_CYCLE)) begin
       offset = int'(epoch_cycle) - BEAM_CYCLE;
       frame = offset / 16;
       position = offset % 16;
@@ -223,10 +233,9 @@ module output_link_tb;
   endtask
 
   task automatic new_epoch();
-    epoch_start <= 1'b1;
-    epoch_set <= 1'b1;
+    sync_cycle <= 1'b1;
     @(posedge array_clk);
-    epoch_start <= 1'b0;
+    sync_cycle <= 1'b0;
   endtask
 
   task automatic reset_output(input int count);
