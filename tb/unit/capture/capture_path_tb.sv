@@ -34,6 +34,16 @@ module release_monitor
   logic [31:0] expected_loss = '0;
   logic [31:0] expected_join = '0;
 
+  // state before the last cycle, put back on epoch_start
+  bit previous_valid_before = 1'b0;
+  logic [31:0] loss_before = '0;
+  logic [31:0] join_before = '0;
+  int joins_before = 0;
+  int losses_before = 0;
+  longint last_join_before = -1;
+  longint last_loss_before = -1;
+  longint last_join_time_before = 0;
+
   always @(negedge array_clk) begin
     longint n;
     longint index;
@@ -41,6 +51,28 @@ module release_monitor
     n = longint'(epoch_cycle) - RELEASE_CYCLE;
     index = epoch_origin + n;
     valid_now = sample_valid;
+
+    // The crossing learns of the sync cycle S only in S + 1, so whatever S
+    // recorded for the old epoch is undone here and LOSS and JOIN read as
+    // they did before S.
+    if (!array_reset && epoch_start) begin
+      previous_valid = previous_valid_before;
+      expected_loss = loss_before;
+      expected_join = join_before;
+      joins = joins_before;
+      losses = losses_before;
+      last_join = last_join_before;
+      last_loss = last_loss_before;
+      last_join_time = last_join_time_before;
+    end
+    previous_valid_before = previous_valid;
+    loss_before = expected_loss;
+    join_before = expected_join;
+    joins_before = joins;
+    losses_before = losses;
+    last_join_before = last_join;
+    last_loss_before = last_loss;
+    last_join_time_before = last_join_time;
 
     if (array_reset) begin
       pending = 1'b0;
@@ -164,9 +196,14 @@ module capture_path_tb
   end
 
   // control stand-in: board sync, epoch and epoch_cycle
+  // The sync cycle S is decided here but shown only in S + 1, as the fabric
+  // sync register in control does. epoch_cycle keeps the old count in S + 1,
+  // reads 1 in S + 2 and stands still without an epoch.
   longint sync_phase = 150;
   bit resync_request = 1'b0;
   bit epoch_set = 1'b0;
+  bit start_due = 1'b0;
+  bit on_epoch_due = 1'b0;
   longint epoch_sync = 0;
   longint epoch_origin = 0;
   int sync_mismatches = 0;
@@ -179,27 +216,31 @@ module capture_path_tb
     bit sync;
     cycle = $time / 10000;
     sync = cycle >= sync_phase && (cycle - sync_phase) % SYNC_PERIOD == 0;
-    epoch_start <= 1'b0;
-    sync_on_epoch <= 1'b0;
-    if (array_reset)
-      epoch_set = 1'b0;
-    else if (sync) begin
+
+    if (array_reset) begin
+      epoch_cycle <= '0;
+    end else if (epoch_start) begin
+      epoch_cycle <= 48'd1;
+      epoch_origin = epoch_sync;
+    end else if (epoch_set)
+      epoch_cycle <= epoch_cycle + 1'b1;
+    epoch_set = !array_reset && (epoch_set || epoch_start);
+
+    epoch_start <= start_due;
+    sync_on_epoch <= on_epoch_due;
+    start_due = 1'b0;
+    on_epoch_due = 1'b0;
+    if (!array_reset && sync) begin
       if (!epoch_set || resync_request) begin
-        epoch_set = 1'b1;
         resync_request = 1'b0;
         epoch_sync = cycle;
-        epoch_start <= 1'b1;
-        sync_on_epoch <= 1'b1;
+        start_due = 1'b1;
+        on_epoch_due = 1'b1;
       end else if ((cycle - epoch_sync) % 16 == 0)
-        sync_on_epoch <= 1'b1;
+        on_epoch_due = 1'b1;
       else
         sync_mismatches++;
     end
-    if (epoch_set && cycle == epoch_sync + 1) begin
-      epoch_cycle <= '0;
-      epoch_origin = epoch_sync;
-    end else
-      epoch_cycle <= epoch_cycle + 1'b1;
   end
 
   // two converters, each with its supervisor, port, crossing and four probes

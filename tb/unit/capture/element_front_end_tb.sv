@@ -82,24 +82,39 @@ module element_front_end_tb
     return gap_period == 0 || index < effects_from || index % gap_period >= 8;
   endfunction
 
+  // The pulse of the sync cycle S reaches the unit in S + 1 (epoch cycle 0).
+  // The crossing goes on with the old epoch's samples through S + 1, since
+  // it stops its release only there.
+  bit start_due = 1'b0;
+  bit stream_on = 1'b0;
+  longint stream_index = 0;
+
   always @(posedge array_clk) begin
     longint cycle;
     longint index;
+    bit carry;
     cycle = $time / 10000;
-    epoch_start <= 1'b0;
+    epoch_start <= start_due;
+    start_due = 1'b0;
     if (array_reset)
       epoch_set = 1'b0;
     else if (epoch_request) begin
       epoch_request = 1'b0;
       epoch_set = 1'b1;
       epoch_sync = cycle;
-      epoch_start <= 1'b1;
+      start_due = 1'b1;
     end
     epoch_cycle = cycle == epoch_sync + 1 ? 0 : epoch_cycle + 1;
     index = epoch_cycle - RELEASE_CYCLE;
-    if (epoch_set && cycle > epoch_sync && index >= 0) begin
-      in_sample <= converter_sample(index);
-      in_valid <= converter_valid(index);
+    carry = !array_reset && stream_on && (cycle == epoch_sync || cycle == epoch_sync + 1);
+    if (carry)
+      stream_index++;
+    else
+      stream_index = index;
+    stream_on = carry || (epoch_set && cycle > epoch_sync && index >= 0);
+    if (stream_on) begin
+      in_sample <= converter_sample(stream_index);
+      in_valid <= converter_valid(stream_index);
     end else begin
       in_sample <= 12'hABC;
       in_valid <= cycle % 3 == 0;
@@ -113,6 +128,7 @@ module element_front_end_tb
   int model_errors = 0;
   int sample_mismatches = 0;
   int count_mismatches = 0;
+  int early_outputs = 0;
   longint checked = 0;
   longint valid_checked = 0;
   int expected_count = 0;
@@ -166,6 +182,10 @@ module element_front_end_tb
         end
         if (valid)
           valid_checked++;
+      end else if (epoch_set && $time / 10000 > epoch_sync + 1 && sample_valid !== 1'b0) begin
+        if (early_outputs < 10)
+          $display("%0t valid output at epoch cycle %0d, before sample 0", $time, epoch_cycle);
+        early_outputs++;
       end
 
       // the pattern check sees the delayed stream one cycle before the output
@@ -289,6 +309,7 @@ module element_front_end_tb
     cycles(70000);
     check(pattern_errors == 16'hFFFF && count_mismatches == 0, "pattern count saturates at 65535");
 
+    check(early_outputs == 0, "no valid output between an epoch start and its sample 0");
     $display("%0d samples checked, %0d valid, %0d clamped", checked, valid_checked, clamps);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
