@@ -20,6 +20,7 @@ module release_monitor
 
   int value_errors = 0;
   int index_errors = 0;
+  int early_releases = 0;
   longint valid_count = 0;
   int joins = 0;
   int losses = 0;
@@ -100,6 +101,12 @@ module release_monitor
     end
 
     start = pending && epoch_cycle == RELEASE_CYCLE;
+    if (!array_reset && pending && !start && sample_valid) begin
+      if (early_releases < 10)
+        $display("%0t converter %0d: release at epoch_cycle %0d, before sample 0", $time, CONVERTER,
+                 epoch_cycle);
+      early_releases++;
+    end
     if (array_reset)
       ;
     else if (epoch_start) begin
@@ -909,6 +916,8 @@ module capture_path_tb
 
     if (scenario != "shared_tap")
       check(value_errors() == 0, "every released sample matched its index");
+    check(converter[0].monitor.early_releases == 0 && converter[1].monitor.early_releases == 0,
+          "no release between an epoch start and sample 0");
     for (int index = 0; index < 2; index++)
       $display("converter %0d: %0d samples checked, %0d joins, %0d losses, %0d underruns, write edges at%s",
                index, index == 0 ? converter[0].monitor.valid_count : converter[1].monitor.valid_count,
