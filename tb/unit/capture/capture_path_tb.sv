@@ -20,6 +20,7 @@ module release_monitor
 
   int value_errors = 0;
   int index_errors = 0;
+  int early_releases = 0;
   longint valid_count = 0;
   int joins = 0;
   int losses = 0;
@@ -34,6 +35,16 @@ module release_monitor
   logic [31:0] expected_loss = '0;
   logic [31:0] expected_join = '0;
 
+  // state before the last cycle, put back on epoch_start
+  bit previous_valid_before = 1'b0;
+  logic [31:0] loss_before = '0;
+  logic [31:0] join_before = '0;
+  int joins_before = 0;
+  int losses_before = 0;
+  longint last_join_before = -1;
+  longint last_loss_before = -1;
+  longint last_join_time_before = 0;
+
   always @(negedge array_clk) begin
     longint n;
     longint index;
@@ -41,6 +52,28 @@ module release_monitor
     n = longint'(epoch_cycle) - RELEASE_CYCLE;
     index = epoch_origin + n;
     valid_now = sample_valid;
+
+    // The crossing learns of the sync cycle S only in S + 1, so whatever S
+    // recorded for the old epoch is undone here and LOSS and JOIN read as
+    // they did before S.
+    if (!array_reset && epoch_start) begin
+      previous_valid = previous_valid_before;
+      expected_loss = loss_before;
+      expected_join = join_before;
+      joins = joins_before;
+      losses = losses_before;
+      last_join = last_join_before;
+      last_loss = last_loss_before;
+      last_join_time = last_join_time_before;
+    end
+    previous_valid_before = previous_valid;
+    loss_before = expected_loss;
+    join_before = expected_join;
+    joins_before = joins;
+    losses_before = losses;
+    last_join_before = last_join;
+    last_loss_before = last_loss;
+    last_join_time_before = last_join_time;
 
     if (array_reset) begin
       pending = 1'b0;
@@ -68,6 +101,12 @@ module release_monitor
     end
 
     start = pending && epoch_cycle == RELEASE_CYCLE;
+    if (!array_reset && pending && !start && sample_valid) begin
+      if (early_releases < 10)
+        $display("%0t converter %0d: release at epoch_cycle %0d, before sample 0", $time, CONVERTER,
+                 epoch_cycle);
+      early_releases++;
+    end
     if (array_reset)
       ;
     else if (epoch_start) begin
@@ -164,9 +203,14 @@ module capture_path_tb
   end
 
   // control stand-in: board sync, epoch and epoch_cycle
+  // The sync cycle S is decided here but shown only in S + 1, as the fabric
+  // sync register in control does. epoch_cycle keeps the old count in S + 1,
+  // reads 1 in S + 2 and stands still without an epoch.
   longint sync_phase = 150;
   bit resync_request = 1'b0;
   bit epoch_set = 1'b0;
+  bit start_due = 1'b0;
+  bit on_epoch_due = 1'b0;
   longint epoch_sync = 0;
   longint epoch_origin = 0;
   int sync_mismatches = 0;
@@ -179,27 +223,31 @@ module capture_path_tb
     bit sync;
     cycle = $time / 10000;
     sync = cycle >= sync_phase && (cycle - sync_phase) % SYNC_PERIOD == 0;
-    epoch_start <= 1'b0;
-    sync_on_epoch <= 1'b0;
-    if (array_reset)
-      epoch_set = 1'b0;
-    else if (sync) begin
+
+    if (array_reset) begin
+      epoch_cycle <= '0;
+    end else if (epoch_start) begin
+      epoch_cycle <= 48'd1;
+      epoch_origin = epoch_sync;
+    end else if (epoch_set)
+      epoch_cycle <= epoch_cycle + 1'b1;
+    epoch_set = !array_reset && (epoch_set || epoch_start);
+
+    epoch_start <= start_due;
+    sync_on_epoch <= on_epoch_due;
+    start_due = 1'b0;
+    on_epoch_due = 1'b0;
+    if (!array_reset && sync) begin
       if (!epoch_set || resync_request) begin
-        epoch_set = 1'b1;
         resync_request = 1'b0;
         epoch_sync = cycle;
-        epoch_start <= 1'b1;
-        sync_on_epoch <= 1'b1;
+        start_due = 1'b1;
+        on_epoch_due = 1'b1;
       end else if ((cycle - epoch_sync) % 16 == 0)
-        sync_on_epoch <= 1'b1;
+        on_epoch_due = 1'b1;
       else
         sync_mismatches++;
     end
-    if (epoch_set && cycle == epoch_sync + 1) begin
-      epoch_cycle <= '0;
-      epoch_origin = epoch_sync;
-    end else
-      epoch_cycle <= epoch_cycle + 1'b1;
   end
 
   // two converters, each with its supervisor, port, crossing and four probes
@@ -868,6 +916,8 @@ module capture_path_tb
 
     if (scenario != "shared_tap")
       check(value_errors() == 0, "every released sample matched its index");
+    check(converter[0].monitor.early_releases == 0 && converter[1].monitor.early_releases == 0,
+          "no release between an epoch start and sample 0");
     for (int index = 0; index < 2; index++)
       $display("converter %0d: %0d samples checked, %0d joins, %0d losses, %0d underruns, write edges at%s",
                index, index == 0 ? converter[0].monitor.valid_count : converter[1].monitor.valid_count,
