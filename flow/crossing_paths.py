@@ -191,9 +191,20 @@ class Design:
             if cell["type"] in CLOCK_TYPES:
                 continue
             for port, direction in cell.get("port_directions", {}).items():
+                if not self.clock_used(name, port):
+                    continue
                 if direction == "input" and self.net(name, port) in clock_nets and (name, port) not in timed:
                     if not any(arc[0] == port for arc in self.arcs.get(name, [])):
                         raise NetlistError(f"{name}.{port} takes a clock but has no timing arc in the sdf")
+
+    def clock_used(self, cell, port):
+        # The two multipliers of a DSP slice share its clocks, so the packer wires a clock to both; a
+        # multiplier takes the clock only where one of its register settings names that port.
+        if self.cells[cell]["type"] != "MULT18X18D" or not re.match(r"^CLK[0-3]$", port):
+            return True
+        parameters = self.cells[cell].get("parameters", {})
+        return any(key.startswith("REG_") and key.endswith("_CLK") and value == port
+                   for key, value in parameters.items())
 
     def net(self, cell, port):
         bits = self.cells[cell]["connections"].get(port, [])
