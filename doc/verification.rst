@@ -441,7 +441,9 @@ requires that the whole buffer was read.
 Two negative controls of ``full_rate_2ms`` run the checker on the same output
 again, once with every time of the rate check stretched by 150 ppm and once
 with the middle output frame taken out, and pass only when the rate check
-fails. The figures measured at a release are in the table below.
+fails. The figures measured at a release are in the table below; those of
+commit 3138d7f come from its release run, in which every rate check passed
+again with the same figures for the rows that still name 4161cd8.
 
 .. list-table::
    :header-rows: 1
@@ -472,25 +474,25 @@ fails. The figures measured at a release are in the table below.
      - ``full_rate_2ms``
      - 4161cd8
    * - weight load of a full bank
-     - 10.9516 M words/s (2,992.1 us for 32,768 words) against 10.9726 M
-       words/s (-0.19%)
+     - 10.9508 M words/s (2,992.3 us for 32,768 words) against 10.9726 M
+       words/s (-0.20%)
      - ``host_weights_full``
-     - 4161cd8
+     - 3138d7f
    * - snapshot readout
-     - 37.18 M samples/s (881.3 us for 32,768 samples in 46 reads), both
-       snapshots
+     - 38.96 M samples/s (841.1 us for 32,768 samples in 46 reads), both
+       snapshots, with the read register beside each block
      - ``host_snapshot_full``
-     - 4161cd8
+     - 3138d7f
    * - host port transmit
-     - 1.000000 Gb/s (0.0 ppm) in 95, 110 and 100 frames
+     - 1.000000 Gb/s (0.0 ppm) in 95, 115 and 100 frames
      - ``host_weights_full``, ``host_snapshot_full``, ``host_resets_full``
-     - 4161cd8
+     - 3138d7f
 
 Every rate check of the five full-length cases passed in that run (41 checks),
 and their longest continuous stretches were 1,978.72 us (``dr12_full_length``),
 2,043.84 us (``host_snapshot_full``), 2,243.84 us (``full_rate_2ms``),
-3,243.84 us (``host_weights_full``) and 3,350.08 us (``host_resets_full``),
-none with a frame dropped. Both negative controls of ``full_rate_2ms`` failed
+3,243.84 us (``host_weights_full``) and 3,350.08 us (``host_resets_full``;
+3,348.48 us on commit 3138d7f), none with a frame dropped. Both negative controls of ``full_rate_2ms`` failed
 the rate check as they must.
 
 .. list-table::
