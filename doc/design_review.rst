@@ -534,9 +534,13 @@ testbench, and the models are the protocol models.
        multiplier's register, on commit 579e82a: the same unit testbench and
        CI cases pass, the filterbank has 7,412 flip-flops instead of 9,332
        and reaches 137.46 and 138.48 MHz out of context on seeds 1 and 2,
-       and nextpnr times the multiplier as registered. No full place and
-       route of either form has finished, so the seed 3 path is not yet shown
-       closed in the full device
+       and nextpnr times the multiplier as registered. In the full device the
+       fabric form routed on four seeds of commit ce10e74 without a
+       filterbank multiplier path in any worst ten, and the multiplier form
+       on seed 2 of the 3138d7f release run (103.50 MHz, no filterbank path
+       in the worst ten); seed 3 of that run did not finish routing, so the
+       seed 3 placement of the miss is not shown closed
+       (``runs/2026-12-22-seeds-ce10e74``, ``runs/2026-12-22-release-3138d7f``)
    * - DR-43
      - medium
      - Out of context the snapshot buffer reached 131.87 MHz against its
@@ -583,4 +587,10 @@ testbench, and the models are the protocol models.
        place and route of seed 1 (``runs/2026-12-21-sync-register``). Seed 1
        of aad7299 failed the array clock (94.82 MHz) on the fabric register's
        paths into the filterbank, which 7e19eb1 removes; its path into the
-       host executor through ``frame_bank`` (-0.06 ns) is not changed.
+       host executor through ``frame_bank`` is changed in commit 57e96cf to
+       decode the refusal for both banks with the sync as the last gate. On
+       seed 2 of the 3138d7f release run the I/O register is in no worst
+       path, but the fabric register, placed beside control, leads the worst
+       array path into the output sequencer across 65% of the die (0.34 ns),
+       so a copy of it per unit is still needed
+       (``runs/2026-12-22-release-3138d7f``).

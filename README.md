@@ -49,33 +49,34 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 
 ## Release 1.0
 
-Every figure below comes from the release run of commit 6246e64 (`make
+Every figure below comes from the release run of commit 3138d7f (`make
 release` from a fresh clone with an empty `build/`, record and excerpts in
-`runs/2026-12-21-release-6246e64`), unless a row names another run. The run
-does not pass: the release is not met. Of its five failing parts, three were
-faults of the release flow or the checker that the run found and later
-commits fixed (the RTL is unchanged after 6246e64), and two are misses of the
-design (the `frame_edge_apart_b` training bound and the snapshot buffer's
-out-of-context target), listed under Known issues; seed 3 also misses the
-array clock. A second release run on the fixed commit
-was not made.
+`runs/2026-12-22-release-3138d7f`), unless a row names another run. The run
+does not pass, so the release is not met. The simulation and coverage parts
+fail on one listed design miss (`frame_edge_apart_b`, DR-41), and the place
+and route part failed on a fault of the crossing extraction (fixed in
+03a1390 and rerun apart on the routed seed). Of its four seeds only seed 2
+finished routing within the 110 minutes given. A first release
+run of commit 6db8bce, with the same RTL, failed three unit testbenches on
+stimulus that still drove the old epoch timing (fixed in 3138d7f), and its
+seeds were stopped to give their cores to this run.
 
 | Part | Result | Where |
 |---|---|---|
 | lint, reference model, protocol models | pass: Verilator `-Wall`, slang and Icarus clean; reference model tests and coefficient check; both Murphi models without a violation | release run |
-| unit testbenches | pass: capture 230, DSP 7,219, output 6, control 131, MAC 159, host 99, host crossing 377 (Icarus and Verilator), snapshot 5 checks | release run |
-| top-level cases, full length (`sim`) | fail: 47 cases, 2,177 checks passed, 2 failed. `drift_past_phase` failed on a checker fault (fixed in 340562d, the case then passes on the same output); `frame_edge_apart_b` misses its training bound (DR-41, listed) | release run, `runs/2026-12-21-drift-rejoin-bound` |
-| stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 37.18 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-21-release-6246e64/rates.txt` |
-| line coverage (`coverage`) | 97.5% of 4,319 counted RTL lines over all 47 cases against a 90% bar; the part fails only because of the two case checks above | release run, `runs/2026-12-21-release-6246e64/coverage.txt` |
-| netlist smoke test | fail in the release run: the netlist build stopped on testbench probes that later merges added, and the script then lacked a case option; fixed in c81d48f, 84288a5 and 2a929ab. Run apart on commit 2a929ab (the RTL of 6246e64): pass, 1,274 frames of which 451 with valid elements, all bit-exact, 11 register read-backs; it fails on a planted LUT (commit 8201cf1) | `runs/2026-12-21-release-6246e64`, `runs/2026-12-21-netlist-smoke` |
-| four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset, first beams bit-exact | release run, `runs/2026-12-21-four-state` |
-| out-of-context timing | fail: snapshot buffer 131.87 MHz against 133 MHz; filterbank 150.11, DFT 148.70, beamformer 169.26 MHz (133), MAC 233.92/233.32 MHz and host port 170.47 MHz (167); power monitor 143.45 MHz and host crossing 147.06/182.05 MHz (133) timed apart on commit 9e8685c, because the recipe stopped at the first miss (fixed there) | release run |
-| every clock on the committed seed and one other, hold too | met on seeds 1 and 4: array 101.25 and 104.36 MHz, Ethernet 154.46 and 154.37 MHz, capture 174.19/171.76 and 171.50/154.49 MHz, output 194.06 and 190.59 MHz, RGMII receive 216.54 and 240.91 MHz, no hold violation, bitstreams packed. Seed 3 misses the array clock (98.78 MHz); seed 2 had not finished routing when the run was recorded | `runs/2026-12-21-release-6246e64` |
-| clock crossings listed, synchronized and bounded | met on seeds 1, 3 and 4: 858 crossing paths within their class bounds, ordered pairs and routed minimums within bound, 33 dual-clock memories on the clocks of the plan, 199 synchronizer first stages each driven by one source flop | release run, `flow/crossing_check.py`, clock and reset plan |
+| unit testbenches | pass: capture 241, DSP 7,219, output 6, control 131, MAC 159, host 99, host crossing 377 (Icarus and Verilator), snapshot 5 checks | release run |
+| top-level cases, full length (`sim`) | fail: 48 cases, 2,222 checks passed, 1 failed: `frame_edge_apart_b` misses its two-pass training bound (DR-41, listed) | release run |
+| stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 38.96 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-22-release-3138d7f/rates.txt` |
+| line coverage (`coverage`) | 97.5% of 4,367 counted RTL lines over all 48 cases against a 90% bar; the part fails only because of the case check above | release run, `runs/2026-12-22-release-3138d7f/coverage.txt` |
+| netlist smoke test | pass: 36 checks, every frame bit-exact (451 with all eight elements valid), register read-backs against the model; it fails on a planted LUT (commit 8201cf1) | release run, `runs/2026-12-21-netlist-smoke` |
+| four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset, first beams and registers bit-exact (7 checks) | release run, `runs/2026-12-21-four-state` |
+| out-of-context timing | pass: filterbank 143.43, DFT 148.70, beamformer 169.26, snapshot buffer 151.29, power monitor 156.18, host crossing 163.96/172.56 MHz (target 133); MAC 233.92/233.32 MHz and host port 170.47 MHz (167) | release run |
+| every clock on the committed seed and one other, hold too | not met: seed 2 meets every clock (array 103.50 MHz, Ethernet 136.97 MHz, capture 167.36/181.16 MHz, output 194.63 MHz, RGMII receive 168.72 MHz), no hold violation, and packs; the committed seed 1 and seeds 3 and 4 had not finished routing at the time-out | `runs/2026-12-22-release-3138d7f` |
+| clock crossings listed, synchronized and bounded | met on seed 2 when rerun with commit 03a1390: 864 crossing paths within their class bounds, ordered pairs and routed minimums within bound, 33 dual-clock memories on the clocks of the plan, 201 synchronizer first stages each driven by one source flop | `runs/2026-12-22-release-3138d7f`, `flow/crossing_check.py`, clock and reset plan |
 | pin and I/O standard on every port | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
-| timing budget of every external interface | written, with every assumed figure marked and the routed pin figures of the release run's committed seed | External interface timing |
-| hand-off | pin plan, clock and reset plan, floorplan (placement of seed 1 with unit names, pre-place regions, utilization by unit), interface with the outcome of every pair of requests that can meet | `doc/` |
-| utilization | 35,108 LUT4 and carry cells (42%), 33,944 flip-flops, 98 DP16KD, 90 MULT18X18D on seed 1 | Floorplan |
+| timing budget of every external interface | written, with every assumed figure marked and the routed pin figures of the committed seed of the 6246e64 release run | External interface timing |
+| utilization | 36,058 LUT4 and carry cells (43%), 34,264 flip-flops, 98 DP16KD, 90 MULT18X18D on seed 2 | `runs/2026-12-22-release-3138d7f` |
+| hand-off | pin plan, clock and reset plan, floorplan (placement of seed 1 of the 6246e64 release run with unit names, pre-place regions, utilization by unit), interface with the outcome of every pair of requests that can meet | `doc/` |
 
 ## Status
 
@@ -90,9 +91,10 @@ built.
 
 The simulation invariants hold in every case of the release run: every frame
 bit-exact against the reference model, the slot end 1,290,001 ps after the
-reference edge of its frame's first sample in every frame of every case and
-after every reset and resync, pin-to-pin latency 1,202 to 1,206 ns at
-alignment delay 0 (1,353.9 to 1,356.8 ns at the maximum alignment delay,
+reference edge of its frame's first sample in every frame of all 48 cases and
+after every reset and resync, pin-to-pin latency 1,201 to 1,207 ns at
+alignment delay 0 (1,183 ns at the earliest converter phase of
+`dr02_phase_sweep`, 1,353.9 to 1,356.8 ns at the maximum alignment delay,
 `dr10_latency_max_delay`), a lost converter flagged in the header while the
 other flows, and the rejoin within 1 ms unaided.
 
@@ -105,43 +107,86 @@ bits 10 and 11 (DR-36), the RGMII inputs have a delay set from RGMII_DELAY
 (DR-37), a frame that finds both receive buffers full is counted in
 HOST_COUNTERS_8 (DR-38), the host port timers run at their real values in a
 unit testbench (DR-39), the pointer synchronizers have plain first stages
-(DR-40), and a failed training pass restarts the edge clocks (DR-41).
+(DR-40), and a failed training pass restarts the edge clocks, on the other
+array clock phase (DR-41).
 
-CI (`make ci`) passed on commit 84288a5 (24 checks, 0 failed, about 10
-minutes); the commits after it change documents, run records and the netlist
-smoke script, which CI does not run.
+For timing margin the filterbank's products are held in the MULT18X18D output
+registers (DR-42), each column's coefficient is looked up from local flops with
+the frame start as the last multiplexer, the snapshot memories are read through
+a register beside each block (DR-43), and the board sync I/O register drives
+only a fabric register, behind which every unit makes up the cycle (DR-44).
+
+CI (`make ci`) passed on commit 3138d7f (24 checks, 0 failed, about 10
+minutes); the commits after it change documents, run records and the
+crossing scripts of the place and route flow, which CI does not run.
 
 ## Known issues
 
-- Release 1.0 is not met: the release run of commit 6246e64 failed five parts
-  (above). The fixes of the three flow and checker faults were not run again
-  in a second release run.
-- The array clock has no proven margin: 101.25 and 104.36 MHz on seeds 1 and 4
-  of the release run, 98.78 MHz (fails) on seed 3. The worst paths are the
-  board sync register into `control`'s epoch logic and a filterbank row's
-  operand register into its multipliers, both across more than half the die.
-  Their fixes (an epoch register near the front ends with their constants
-  moved, and a latency-neutral operand register in the filterbank) were not
-  made. The host crossing's command head into the executor's decode missed
-  by 0.22 ns on seed 3 of commit 7f498c7. Seed 2 of the release run was not
-  finished when it was recorded.
+- Release 1.0 is not met: the release run of commit 3138d7f failed its
+  simulation and coverage parts on `frame_edge_apart_b`, and its place and
+  route part on the crossing extraction fault and on three seeds, the
+  committed one among them, that had not finished routing in 110 minutes
+  (above). A release run of the commit with the extraction fix was not made.
+- The array clock has little margin, and the seeds route slowly. Seed 2 of
+  the 3138d7f release run meets it at 103.50 MHz; seeds 1, 3 and 4 had not finished routing
+  after 110 minutes. Its worst
+  paths start at the board sync's fabric register (DR-44), which is placed
+  beside control and drives the output sequencer across 65% of the die
+  (0.34 ns); one copy of that register and its arming flops per unit is the
+  next step and is not made. On seeds 1 and 3 of commit ce10e74 the
+  beamformer's weight sums and operands reach their multipliers across 55%
+  to 84% of the die (0.42 to 0.80 ns); the MULT18X18D output register that
+  now holds the filterbank's products would serve the beamformer's too, and
+  is not used there.
+  The Ethernet clock fell to 136.97 MHz on seed 2 (host crossing's
+  `need_sync` into its running count, 34% of the die). Out of context the
+  executor keeps more than a third of margin (worst 6.07 to 6.80 ns), so its
+  0.22 ns miss on seed 3 of commit 7f498c7 came from full-image routing.
+  Routing took 24 to 87 minutes a seed on commit ce10e74, and some
+  placements do not route in the time given (seed 2 of 6246e64).
 - Converter B's two edge clocks can restart one edge apart (DR-41). A failed
-  pass now restarts them, so converter B retrains unaided, but a second split
-  costs a third pass: `frame_edge_apart_b` fails its two-pass training bound
-  (360.79 us against 285.13 us) although it rejoins within 1 ms (365.95 us).
-  In the device every STOP release falls at the same bit clock phase, so a
-  split may repeat; a release on another array clock phase after a failed
-  pass is not made. The gearing waits rest on STOP and reset routes under
-  20 ns, which nextpnr does not time, and PLL lock loss is not modelled in the
-  testbench.
-- The snapshot buffer misses its out-of-context target (131.87 MHz against
-  133 MHz) since the deferred capture start; it meets the array clock in the
-  full image.
+  pass restarts them on the other array clock phase, half a bit clock period
+  away, so a split that depends on the release phase does not repeat
+  (`frame_edge_phase_b`). This rests on converter B's two STOP routes
+  differing by at most 1.00 ns (crossing check, per launching flop) and on an
+  assumed 0.67 ns for the synchronizer window, bit clock skew, drift and duty
+  cycle. `frame_edge_apart_b`, whose model draws a split at random per
+  release whatever its phase, still takes three passes (360.79 us against the
+  two-pass bound of 285.13 us) and rejoins within 1 ms; it stays a listed
+  miss. A first pass that fails for another reason can cost a third pass if
+  the other phase splits. The gearing waits rest on STOP and reset routes
+  under 20 ns, which nextpnr does not time, and PLL lock loss is not modelled
+  in the testbench.
+- The board sync register (DR-44) leaves `epoch_cycle` at the old count in
+  the cycle after the sync cycle, and every unit ignores it there. Three
+  corners of that cycle are not reached by any test: the gate that keeps the
+  stale count from arming a boundary in control, the front end's gate on an
+  old-epoch sample at a re-epoch (the raw tap unit testbench has one epoch),
+  and the output framer's restore of `slot_ok`. A power monitor cancel one
+  cycle early is not detected by its unit testbench. No case was shown to
+  reach the filterbank's withdrawal of an old-epoch frame start. The capture,
+  output and snapshot unit testbenches model control's epoch outputs rather
+  than instantiate control, so a later change of that timing must be copied
+  into them by hand; the capture testbench's sample check cannot see a
+  one-cycle error in the sync cycle (only its join checks do), and no case
+  forces a loss or join into the sync cycle itself.
+- A unit scenario with a sync pulse on an output slot start (not committed)
+  shows the output framer counting a frame of the old epoch as lost 16 cycles
+  into the new epoch; the behaviour predates the board sync register, and
+  whether FRAMES_LOST should count it is not settled.
+- The filterbank's product register is the MULT18X18D output register. The
+  Trellis database has no bits for its clock enable select, so the register
+  relies on the device's default (CE0), not checked on hardware. Out of
+  context the filterbank's worst path is now the saturation flag's gather over
+  the eight rows (7.28 ns at 133 MHz), and the DSP unit testbench would not
+  catch a one-cycle skew of that flag against the samples.
+- The snapshot buffer's capture counter path (two carry chains in series)
+  kept only 0.15 ns at 133 MHz on one out-of-context seed.
 - The netlist smoke test drives the register port at kept nets, so neither the
   JTAG path nor the host port runs on the netlist; its DP16KD model is the
   project's own (yosys ships none), with yosys's layout of mixed-width words,
-  not compared with the device; the MULT18X18D register modes are modelled but
-  the image uses none; the netlist run is two-state.
+  not compared with the device; of the MULT18X18D register modes the image
+  uses only the output register; the netlist run is two-state.
 - The four-state run covers the power-on releases, on the RTL, without the
   link payload bits or `phy_mdio`.
 - Line coverage: `rgmii_receiver` is at 90.3%, because the PHY model never
