@@ -34,7 +34,7 @@ registers, weight loads, snapshot readout, power readings and status.
 | `make refmodel` | reference model tests and the coefficient check |
 | `make sim` | every top-level case in `tests/cases/` |
 | `make synth`, `make pack`, `make pnr` | synthesis, pack only, full place and route on the committed seed |
-| `make pnr-seeds` | place and route on the committed seed and seeds 2 to 4 side by side, each with the routed crossing check; fails unless the committed seed and one other meet every clock, hold and crossing bound and pack |
+| `make pnr-seeds` | place and route on the committed seed and seeds 2 to 4 side by side, each with the routed crossing check; fails unless the committed seed and one other meet every clock, hold and crossing bound and pack; a seed still routing after `PNR_SEEDS_TIMEOUT` seconds (four hours by default) fails |
 | `make ooc` | out-of-context timing of the filterbank, DFT, beamformer, MAC layer, host port, snapshot buffer, power monitor and host crossing |
 | `make coverage` | every top-level case on a line-coverage build, merged; fails under 90% of the counted RTL lines |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models |
