@@ -71,7 +71,7 @@ seeds were stopped to give their cores to this run.
 | netlist smoke test | pass: 36 checks, every frame bit-exact (451 with all eight elements valid), register read-backs against the model; it fails on a planted LUT (commit 8201cf1) | release run, `runs/2026-12-21-netlist-smoke` |
 | four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset, first beams and registers bit-exact (7 checks) | release run, `runs/2026-12-21-four-state` |
 | out-of-context timing | pass: filterbank 143.43, DFT 148.70, beamformer 169.26, snapshot buffer 151.29, power monitor 156.18, host crossing 163.96/172.56 MHz (target 133); MAC 233.92/233.32 MHz and host port 170.47 MHz (167) | release run |
-| every clock on the committed seed and one other, hold too | not met: seed 2 meets every clock (array 103.50 MHz, Ethernet 136.97 MHz, capture 167.36/181.16 MHz, output 194.63 MHz, RGMII receive 168.72 MHz), no hold violation, and packs; the committed seed 1 and seeds 3 and 4 had not finished routing at the time-out | `runs/2026-12-22-release-3138d7f` |
+| every clock on the committed seed and one other, hold too | not met: seed 2 meets every clock (array 103.50 MHz, Ethernet 136.97 MHz, capture 167.36/181.16 MHz, output 194.63 MHz, RGMII receive 168.72 MHz), no hold violation, and its routed configuration packs when run apart; the committed seed 1 and seeds 3 and 4 had not finished routing at the time-out | `runs/2026-12-22-release-3138d7f` |
 | clock crossings listed, synchronized and bounded | met on seed 2 when rerun with commit 03a1390: 864 crossing paths within their class bounds, ordered pairs and routed minimums within bound, 33 dual-clock memories on the clocks of the plan, 201 synchronizer first stages each driven by one source flop | `runs/2026-12-22-release-3138d7f`, `flow/crossing_check.py`, clock and reset plan |
 | pin and I/O standard on every port | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | timing budget of every external interface | written, with every assumed figure marked and the routed pin figures of the committed seed of the 6246e64 release run | External interface timing |
