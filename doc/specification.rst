@@ -147,6 +147,24 @@ is nearest the frame clock's. An eye cut by tap 0 or tap 127 is centred half
 an eye from its inner edge, using half the width of the frame clock's eye when
 that eye is uncut and 33 taps otherwise.
 
+Converter B deserializes its frame clock on an edge clock of its own. When
+that clock and the lanes' one restart one edge apart (Clock and reset plan,
+section Gearing start), the frame clock's words are two bits off the lanes and
+no lane has an eye on the frame clock's rotation. The lanes are then scored
+again on the rotation two bits later and then on the one two bits earlier,
+and the first of the three rotations on which every lane has an eye is
+taken. A rotation on which some lane has no run of good taps at all is passed
+over. Within the assumed skew a lane's eye two rotations away from the one
+next to the frame clock's eye would start at least 112 taps above or below
+that eye's centre, which leaves it under 12 taps, so at most one of the three
+rotations can hold an eye for every lane. The chosen offset (0, +2 or -2 bits) then applies to every use of
+the frame clock in the pass and in the locked state. The word alignment, the
+ramp check and the frame checks take the frame pattern two bits from the
+lanes' sample boundary, while the samples and their write times follow the
+lanes alone, so the latency is that of a pass without the offset. The offset
+is cleared at the start of every pass and by a capture reset, and TRAINING
+bit 7 is set when the lock was made on a non-zero offset.
+
 The delays then step back to their own centres, the word alignment is found on
 the frame clock with up to five bit slips, and for 128 samples every element
 must count up by one from sample to sample. The port drops
@@ -155,8 +173,8 @@ cycles more, and checks the frame clock for 1,024 samples before it reports
 lock. The ramp is therefore never sent while the converter is locked.
 
 A pass fails when ``pattern_active`` does not rise or fall within 2,048
-capture cycles (13.65 us), when the frame clock has no eye of 12 taps or any
-lane has none on the frame clock's rotation, when no word alignment is found,
+capture cycles (13.65 us), when the frame clock has no eye of 12 taps or some
+lane has none on each of the three rotations, when no word alignment is found,
 or when the ramp check or the lock check sees an error. A failed pass is
 followed at once by another. TRAINING bits 12:11 give the number of passes of
 the latest lock (3 for three or more).
@@ -560,14 +578,16 @@ samples at once, resets its capture domain and starts an unaided retrain. The
 other converter keeps flowing. The retrain takes two training passes at most
 within the budget, so a first pass that fails is covered. A failed pass is
 followed by a restart of the converter's edge clocks and a capture reset
-before the next pass begins (Clock and reset plan, section Gearing start),
-because converter B's two edge clocks can restart one edge apart and every
-pass then fails until they are restarted. A converter that needs a third pass
+before the next pass begins (Clock and reset plan, section Gearing start), so
+that the next pass starts on a fresh gearing start. When converter B's two
+edge clocks restart one edge apart, the pass takes the frame clock two bits
+off the lanes (section Lane training) and locks without a restart. A
+converter that needs a third pass
 is still retrained without help, but may take longer than 1 ms. The budget
 runs from the first invalid sample, or for a bit clock that stops, from its
 return.
 
-One pass takes at most 139.77 us at the image's figures (capture cycles of
+One pass takes at most 140.00 us at the image's figures (capture cycles of
 6.667 ns, dwell 104, settle 16, lock check 1,024 samples):
 
 .. list-table::
@@ -591,9 +611,11 @@ One pass takes at most 139.77 us at the image's figures (capture cycles of
        settle 16; the first tap without step and settle)
      - 16,108
      - 107.39 us
-   * - scoring of the eyes
-     - 39
-     - 0.26 us
+   * - scoring of the eyes, with two more rounds of the lane scoring (17
+       cycles each) when the lanes are not found on the frame clock's
+       rotation
+     - 73
+     - 0.49 us
    * - return to the lane centres, 127 steps of 5 cycles at most
      - 636
      - 4.24 us
@@ -614,7 +636,7 @@ One pass takes at most 139.77 us at the image's figures (capture cycles of
      - 10.24 us
    * - pass
      -
-     - 139.77 us
+     - 140.00 us
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +650,7 @@ One pass takes at most 139.77 us at the image's figures (capture cycles of
        capture reset release
      - 2.75 us
    * - two training passes
-     - 279.54 us
+     - 280.00 us
    * - restart after the failed first pass: the failure flag, its
        synchronizer, the lost state until the capture reset has cleared the
        flag (8 array cycles and one capture cycle), then the divider restart,
@@ -641,9 +663,9 @@ One pass takes at most 139.77 us at the image's figures (capture cycles of
        after the sync sample
      - 1.28 us
    * - total
-     - 943.11 us, within the 1 ms requirement
+     - 943.57 us, within the 1 ms requirement
 
-A third pass, with its own restart, would end the budget at 1,085.72 us. With
+A third pass, with its own restart, would end the budget at 1,086.41 us. With
 ``LANE_TRAINING = 0`` (one tap for all lanes, dwell 128) a pass takes at most
 143.3 us and two passes give 950.2 us.
 

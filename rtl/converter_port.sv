@@ -288,18 +288,38 @@ module converter_training #(
 
   // Frame clock match for word alignment, computed from the incoming word one
   // cycle ahead of the history it describes. frame_match[s] holds when the
-  // frame pattern ends at bit s of the newest word.
-  logic [11:0] frame_next;
+  // frame pattern goes with a sample that ends at bit s of the newest word,
+  // which is frame_end[s + 4] on the lanes' own rotation. When the frame
+  // clock's edge clock restarted one edge away from the lanes', the training
+  // sets frame_offset and the pattern is taken two bits earlier
+  // (frame_end[s + 2]) or two bits later, one frame period back (frame_end[s]).
+  logic [12:0] frame_next;
+  logic [7:0][5:0] frame_window;
+  logic [7:0] frame_end;
+  logic [1:0] frame_offset;
   logic [3:0] frame_match;
 
-  assign frame_next = {deserialized[FRAME_LANE], word_now[FRAME_LANE], word_previous[FRAME_LANE]};
+  assign frame_next = {deserialized[FRAME_LANE], word_now[FRAME_LANE], word_previous[FRAME_LANE],
+                       word_older[FRAME_LANE][3]};
+
+  for (genvar shift = 0; shift < 8; shift++) begin : frame_shift
+    for (genvar position = 0; position < 6; position++) begin : bits
+      assign frame_window[shift][5-position] = frame_next[shift + position];
+    end
+
+    assign frame_end[shift] = frame_window[shift] == FRAME_PATTERN;
+  end
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset)
       frame_match <= '0;
     else
       for (int shift = 0; shift < 4; shift++)
-        frame_match[shift] <= sample_bits(frame_next, 2'(shift)) == FRAME_PATTERN;
+        case (frame_offset)
+          2'd1: frame_match[shift] <= frame_end[shift + 2];
+          2'd2: frame_match[shift] <= frame_end[shift];
+          default: frame_match[shift] <= frame_end[shift + 4];
+        endcase
 
   // Gearbox: a sample is taken in the cycle whose word holds its last bit, so
   // the write time depends only on when the bits arrive, not on the slip
@@ -528,6 +548,10 @@ module converter_training #(
   logic [6:0] half_eye;
   logic [FRAME_LANE-1:0] lane_found;
   logic [FRAME_LANE-1:0][6:0] lane_centre;
+  logic [2:0] rotation_later;
+  logic [2:0] rotation_earlier;
+  logic listed_later;
+  logic listed_earlier;
 
   assign timer_done = timer[TIMER_WIDTH-1];
   assign dwell_active = state == SWEEP_COUNT;
@@ -695,6 +719,7 @@ module converter_training #(
       feed_lane_index <= '0;
       feed_rotation <= '0;
       feed_active <= 1'b0;
+      frame_offset <= '0;
       delay_loadn <= 1'b0;
       delay_move <= '0;
       delay_direction <= 1'b0;
@@ -711,6 +736,7 @@ module converter_training #(
           pattern_request <= 1'b0;
           tap <= '0;
           slips <= '0;
+          frame_offset <= '0;
           locked <= 1'b0;
           if (timer_done && !(LANE_TRAINING && pattern_active)) begin
             delay_loadn <= 1'b1;
@@ -792,8 +818,22 @@ module converter_training #(
             feed_index <= feed_index + 1'b1;
             if (feed_active)
               feed_lane_index <= feed_lane_index + 1'b1;
-          end else if (!feed_active && !scoring)
+          end else if (!feed_active && !scoring) begin
             state <= CHOOSE;
+            if (lane_found != '1 && frame_offset != 2'd2 &&
+                (listed_later || (frame_offset == 2'd0 && listed_earlier))) begin
+              state <= SCORE_LANES;
+              feed_index <= '0;
+              feed_lane_index <= '0;
+              if (listed_later) begin
+                frame_offset <= frame_offset + 1'b1;
+                feed_rotation <= rotation_later;
+              end else begin
+                frame_offset <= 2'd2;
+                feed_rotation <= rotation_earlier;
+              end
+            end
+          end
 
         // move each lane back from the last tap to its own centre
         CHOOSE:
@@ -930,10 +970,8 @@ module converter_training #(
           end
 
         // Wait for the clock supervisor to restart the edge clocks and reset
-        // this domain. A pass can fail because the two edge clocks of a
-        // converter restarted one edge apart, and only a new gearing start
-        // puts them back together. The timer is loaded on entry and held, so
-        // timer_done stays low into the reset, which the pass count relies on.
+        // this domain. The timer is loaded on entry and held, so timer_done
+        // stays low into the reset, which the pass count relies on.
         RESTART: begin
           delay_loadn <= 1'b0;
           delay_direction <= 1'b0;
@@ -950,9 +988,10 @@ module converter_training #(
     end
 
   // Eye scoring, one table entry per cycle: the frame clock's six rotations,
-  // then each data lane at the frame clock's rotation. A run cut by an end of
-  // the range is centred half an eye from its inner edge, with the frame
-  // clock's own half width once it has been measured on an uncut eye.
+  // then each data lane at the frame clock's rotation or at the one two bits
+  // away that is being tried. A run cut by an end of the range is centred
+  // half an eye from its inner edge, with the frame clock's own half width
+  // once it has been measured on an uncut eye.
   // each lane's entry on the rotation, then the lane
   logic pick_active;
   logic pick_lane;
@@ -1192,16 +1231,41 @@ module converter_training #(
       half_eye <= offset_uncut ? {1'b0, offset_half} : 7'(HALF_EYE_TAPS);
     end
 
-  // lane centres on the frame clock's rotation
+  // lane centres on the rotation being scored
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       lane_found <= '0;
       lane_centre <= '0;
-    end else if (state == START)
+    end else if (state == START || (state == SCORE_LANES && feed_index == '0))
       lane_found <= '0;
     else if (centre_valid && centre_lane) begin
       lane_found[centre_slot] <= 1'b1;
       lane_centre[centre_slot] <= centre;
+    end
+
+  // The lanes are scored again two bits after the frame clock's rotation,
+  // then two bits before it, while some lane has no eye on the last one. A
+  // rotation on which some lane has no run at all is passed over, so a pass
+  // without the ramp fails as soon as before.
+  logic [ROTATIONS-1:0] rotation_listed;
+
+  assign rotation_later = feed_rotation >= 3'd4 ? feed_rotation - 3'd4 : feed_rotation + 3'd2;
+  assign rotation_earlier = feed_rotation >= 3'd2 ? feed_rotation - 3'd2 : feed_rotation + 3'd4;
+
+  always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset) begin
+      rotation_listed <= '0;
+      listed_later <= 1'b0;
+      listed_earlier <= 1'b0;
+    end else begin
+      for (int rotation = 0; rotation < ROTATIONS; rotation++) begin
+        rotation_listed[rotation] <= 1'b1;
+        for (int index = 0; index < FRAME_LANE; index++)
+          if (!eye_valid[index * ROTATIONS + rotation])
+            rotation_listed[rotation] <= 1'b0;
+      end
+      listed_later <= rotation_listed[rotation_later];
+      listed_earlier <= rotation_listed[rotation_earlier];
     end
 
   // an entry is in the scoring pipeline
@@ -1231,6 +1295,6 @@ module converter_training #(
         passes <= 2'd1;
     end
 
-  assign training_status = {2'b00, passes, slips, 1'b0, tap};
+  assign training_status = {2'b00, passes, slips, frame_offset != 2'd0, tap};
 
 endmodule
