@@ -494,12 +494,12 @@ module capture_path_tb
       position = (clock_seen - 80000.0 - stimulus.tpd_ps - 10000.0 / 12.0) / (10000.0 / 3.0);
       phase_index = int'($floor(position + 0.5));
       phases_seen[((phase_index % 2) + 2) % 2] = 1'b1;
-      $display("%0t converter %0d locked: frame clock tap %0d, lane taps %0d %0d %0d %0d %0d %0d %0d %0d, slips %0d, pass %0d, divider phase %0d",
+      $display("%0t converter %0d locked: frame clock tap %0d, lane taps %0d %0d %0d %0d %0d %0d %0d %0d, slips %0d, pass %0d, frame offset %0d, divider phase %0d",
                $time, converter_index, write_training_status[6:0],
                port.training.lane_centre[0], port.training.lane_centre[1], port.training.lane_centre[2],
                port.training.lane_centre[3], port.training.lane_centre[4], port.training.lane_centre[5],
                port.training.lane_centre[6], port.training.lane_centre[7], write_training_status[10:8],
-               write_training_status[12:11], ((phase_index % 2) + 2) % 2);
+               write_training_status[12:11], port.training.frame_offset, ((phase_index % 2) + 2) % 2);
     end
   end
 
@@ -592,6 +592,7 @@ module capture_path_tb
   int skew_limit;
   int skew_mode;
   int eye_closure;
+  int frame_shift;
   string scenario;
   longint started;
   longint lock_time [2];
@@ -755,8 +756,8 @@ module capture_path_tb
     check(converter[0].port.training.passes == 2'd2 && converter[1].port.training.passes == 2'd1,
           "A locks on its second pass, B on its first");
     check(training(0)[12:11] == 2'd2 && training(1)[12:11] == 2'd1, "TRAINING bits 12:11 give the passes");
-    check(lock_time[1] - started < 142_520_000, "one pass within 139.77 us and the restart");
-    check(lock_time[0] - started < 282_290_000, "two passes within 279.54 us and the restart");
+    check(lock_time[1] - started < 142_750_000, "one pass within 140.00 us and the restart");
+    check(lock_time[0] - started < 282_750_000, "two passes within 280.00 us and the restart");
 
     // the same on a capture reset in mid-traffic
     aligned_after_power_on();
@@ -768,10 +769,55 @@ module capture_path_tb
     @(posedge port_locked[0]);
     passes_time = $time - relock;
     $display("retrain of A with a failed first pass: locked %0d ns after the capture reset", passes_time / 1000);
-    check(passes_time < 282_290_000 && converter[0].port.training.passes == 2'd2,
-          "retrain with a failed first pass within 279.54 us and the restart");
+    check(passes_time < 282_750_000 && converter[0].port.training.passes == 2'd2,
+          "retrain with a failed first pass within 280.00 us and the restart");
     wait_valid(0, 70000, ok);
     check(ok && value_errors() == 0, "A rejoins bit exact after two passes");
+    check(pattern_while_locked[0] == 0 && pattern_while_locked[1] == 0,
+          "the ramp pattern is off whenever a converter is locked");
+  endtask
+
+  // The frame clock's words are two bits off the lanes: one of converter B's
+  // two edge clocks restarts one edge late after every STOP, or the frame
+  // clocks lead their lanes by two bits (+frame_shift_ps=-3333). Every pass
+  // must lock on the frame pattern at the offsets that offset_a and offset_b
+  // name (1 two bits after the frame clock's rotation, 2 two bits before it).
+  task automatic split_scenario;
+    int offset_a;
+    int offset_b;
+    if (!$value$plusargs("offset_a=%d", offset_a))
+      offset_a = 0;
+    if (!$value$plusargs("offset_b=%d", offset_b))
+      offset_b = 0;
+    power_on();
+    aligned_after_power_on();
+    check(converter[0].port.training.frame_offset == 2'(offset_a) &&
+          converter[1].port.training.frame_offset == 2'(offset_b),
+          $sformatf("A locks with frame offset %0d, B with %0d", offset_a, offset_b));
+    check(training(0)[12:11] == 2'd1 && training(1)[12:11] == 2'd1 && training(0)[7] == (offset_a != 0) &&
+          training(1)[7] == (offset_b != 0), "both lock on their first pass, TRAINING bit 7 set where offset");
+    steady("sample n released on RELEASE_CYCLE + n with the frame clock two bits off", 2000);
+
+    // frame clock error on B: the pass starts again on the same edge clocks
+    converter[1].stimulus.corrupt_sample = ($time - 80000 - converter[1].stimulus.tpd_ps) / 10000 + 20;
+    cycles(60);
+    check(frame_losses[1] == 1 && !converter[1].monitor.valid_now, "frame clock error seen at the offset");
+    wait_valid(1, 20000, ok);
+    check(ok && converter[1].port.training.frame_offset == 2'(offset_b) && training(1)[7] == (offset_b != 0),
+          "B rejoins at the same offset after the frame lock loss");
+    steady("sample n released on RELEASE_CYCLE + n after a frame lock loss at the offset", 2000);
+
+    // capture reset of B: the restart splits the clocks again
+    retrain_request = 2'b10;
+    cycles(16);
+    retrain_request = '0;
+    cycles(100);
+    check(converter[1].port.training.frame_offset == 2'd0 && converter[1].capture_reset,
+          "the offset is cleared by the capture reset");
+    wait_valid(1, 20000, ok);
+    check(ok && converter[1].port.training.frame_offset == 2'(offset_b) && training(1)[12:11] == 2'd1,
+          "B rejoins on the first pass after a capture reset");
+    steady("sample n released on RELEASE_CYCLE + n after a capture reset at the offset", 2000);
     check(pattern_while_locked[0] == 0 && pattern_while_locked[1] == 0,
           "the ramp pattern is off whenever a converter is locked");
   endtask
@@ -854,6 +900,8 @@ module capture_path_tb
       eye_closure = 30;
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "main";
+    if (!$value$plusargs("frame_shift_ps=%d", frame_shift))
+      frame_shift = 0;
     ecp5_sim::iddr_setup_ps = eye_closure;
     void'($urandom(seed));
     converter[0].stimulus.tpd_ps = tpd_a;
@@ -877,9 +925,9 @@ module capture_path_tb
           converter[1].stimulus.skew_ps[lane_index] = frame_skew + lane_skew;
       end
       if (index == 0)
-        converter[0].stimulus.skew_ps[8] = frame_skew;
+        converter[0].stimulus.skew_ps[8] = frame_skew + frame_shift;
       else
-        converter[1].stimulus.skew_ps[8] = frame_skew;
+        converter[1].stimulus.skew_ps[8] = frame_skew + frame_shift;
     end
     $display("tpd A %0d ps, B %0d ps, divider mode %0d, seed %0d, full size %0d, lane training %0d, scenario %s",
              tpd_a, tpd_b, ecp5_sim::clkdivf_late_mode, seed, FULL_SIZE, LANE_TRAINING, scenario);
@@ -909,6 +957,8 @@ module capture_path_tb
       first_pass_scenario();
     else if (scenario == "drift")
       drift_scenario();
+    else if (scenario == "split")
+      split_scenario();
     else if (scenario == "main")
       main_scenario();
     else

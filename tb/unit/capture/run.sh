@@ -64,6 +64,14 @@ start tpd_high "$BUILD/obj_lane/capture_path_tb" +divider_mode=2 +stop_late_mode
 start drift_rule "$BUILD/obj_lane/capture_path_tb" +scenario=drift +divider_mode=2 +stop_late_mode=2 +seed=6 $RANDOM_SKEW
 start shared_tap_fails "$BUILD/obj_shared/capture_path_tb" +scenario=shared_tap +seed=1 $LIMIT
 start shared_tap_nominal "$BUILD/obj_shared/capture_path_tb" +divider_mode=2 +stop_late_mode=2 +seed=7 +skew_limit=300 +eye_closure=30
+# frame clock two bits off the lanes, from a split restart of converter B's
+# edge clocks or from frame clocks two bits early
+start split_frame_late "$BUILD/obj_lane/capture_path_tb" +scenario=split +offset_b=2 +divider_mode=2 \
+  +stop_late_mode=1 +stop_late_match=frame_edge_clock +seed=8 $RANDOM_SKEW
+start split_lanes_late "$BUILD/obj_lane/capture_path_tb" +scenario=split +offset_b=2 +divider_mode=2 \
+  +stop_late_mode=1 +stop_late_match=converter[1].port.edge_clock +seed=9 $LIMIT
+start frame_lead "$BUILD/obj_lane/capture_path_tb" +scenario=split +offset_a=1 +offset_b=1 +frame_shift_ps=-3333 \
+  +divider_mode=2 +stop_late_mode=2 +seed=10 $RANDOM_SKEW
 start full_size_first_pass "$BUILD/obj_full/capture_path_tb" +scenario=first_pass +divider_mode=2 +stop_late_mode=2 +seed=5 $LIMIT
 start front_end "$BUILD/obj_front/element_front_end_tb"
 start front_end_four_state vvp -n "$BUILD/element_front_end_tb.vvp"
