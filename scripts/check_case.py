@@ -413,6 +413,18 @@ class Checker:
         for letter, named in self.expect.get("training_passes", {}).items():
             self.check(passes[letter] == named, f"converter {letter} locked after the training passes the case "
                                                 f"names, TRAINING bits 12:11 ({passes[letter]}, named {named})")
+        # frame clock taken two bits off the lanes at each lock, from the same reads
+        offsets = {letter: [] for letter in "AB"}
+        for converter, letter in enumerate("AB"):
+            locked = False
+            for read in reads_of(self.registers, TRAINING[converter]):
+                if read.data >> 15 & 1 and not locked:
+                    offsets[letter].append(read.data >> 7 & 1)
+                locked = bool(read.data >> 15 & 1)
+        figures["frame_offsets"] = offsets
+        for letter, named in self.expect.get("frame_offsets", {}).items():
+            self.check(offsets[letter] == named, f"converter {letter} locked with the frame clock offsets the case "
+                                                 f"names, TRAINING bit 7 ({offsets[letter]}, named {named})")
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
         if not self.model_shift:
