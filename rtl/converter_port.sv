@@ -1180,9 +1180,7 @@ module converter_training #(
   logic [5:0] offset_half;
   logic [2:0] offset_slot;
   logic [6:0] offset_centre;
-  logic centre_above;
-  logic [6:0] offset_up;
-  logic [6:0] offset_down;
+  logic [6:0] offset_distance;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
@@ -1191,26 +1189,20 @@ module converter_training #(
       offset_half <= '0;
       offset_slot <= '0;
       offset_centre <= '0;
-      centre_above <= 1'b0;
-      offset_up <= '0;
-      offset_down <= '0;
+      offset_distance <= '0;
     end else begin
       offset_valid <= centre_valid && !centre_lane;
       offset_uncut <= centre_uncut;
       offset_half <= centre_half;
       offset_slot <= centre_slot;
       offset_centre <= centre;
-      centre_above <= centre > preferred_tap;
-      offset_up <= centre - preferred_tap;
-      offset_down <= preferred_tap - centre;
+      offset_distance <= centre > preferred_tap ? centre - preferred_tap : preferred_tap - centre;
     end
 
   // the nearest wide eye of the frame clock wins
-  logic [6:0] offset_distance;
   logic [6:0] best_distance;
   logic improves;
 
-  assign offset_distance = centre_above ? offset_up : offset_down;
   assign improves = offset_valid && (!best_valid || offset_distance < best_distance);
 
   always_ff @(posedge capture_clk or posedge capture_reset)
