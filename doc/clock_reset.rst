@@ -347,17 +347,21 @@ release phases that split them therefore form a window once per bit clock
 period, whose width is the difference of the two STOP routes plus the
 synchronizer's setup and hold window and the skew of the bit clock between
 the two buffers. A release inside the window splits the clocks on every
-restart, and every training pass then fails.
+restart. The frame clock's IDDRX2F then works two bits off the lanes, and the
+training pass absorbs this. It finds the lanes' eyes two bits from the frame
+clock's rotation, takes the frame pattern at that offset and locks on the
+split clocks (Specification, section Lane training), so a split of one edge
+costs neither a failed pass nor a restart. A split of more than one edge, or
+one that meets another fault in the same pass, still fails the pass.
 
-The supervisor therefore keeps a release phase bit (``release_on_fall``).
-Every failed pass toggles it, and while it is set STOP is dropped on the
-falling edge of the array clock that precedes the rising edge of cycle 14.
-That edge lies 5 ns earlier, which is 1.5 bit clock periods, so the two
-release phases are half a bit clock period (1.67 ns) apart against the bit
-clock. Two phases 1.67 ns apart cannot both lie in a window narrower than
+For the passes that fail, the supervisor keeps a release phase bit
+(``release_on_fall``). Every failed pass toggles it, and while it is set STOP
+is dropped on the falling edge of the array clock that precedes the rising
+edge of cycle 14. That edge lies 5 ns earlier, which is 1.5 bit clock
+periods, so the two release phases are half a bit clock period (1.67 ns)
+apart against the bit clock. Two phases 1.67 ns apart cannot both lie in a window narrower than
 1.67 ns. When a restart split the clocks and its pass failed, the next
-restart is therefore on time, and the pass after it locks, within the two
-passes of the retrain budget. The argument needs the window plus the movement
+restart is therefore on time. The argument needs the window plus the movement
 of the release between the two restarts (the drift of ``tpd`` over one pass
 and the duty cycle error of the array clock) to stay under 1.67 ns.
 
@@ -383,9 +387,9 @@ the check fails a routed design that misses the bound.
 
 The phase bit keeps its value after a lock, so later restarts use the phase
 that locked. Only the power-on and supervisor resets clear it. A first pass
-that fails for another reason moves the release to the other phase. If that
-phase splits the clocks, the second pass fails as well and the third restart
-returns to the first phase, so only then can a split cost a third pass.
+that fails for another reason moves the release to the other phase, and a
+split of one edge on that phase is absorbed by the second pass as by any
+other.
 
 A failed pass toggles ``release_phase_next`` on the rising edge of the
 synchronized restart request, and ``release_on_fall`` takes it on the edge of
@@ -458,10 +462,12 @@ crossing classes above are taken from the forwarded clock's cell in that run
 Converter B's two ECLKSYNCB take the same STOP through separate routes and
 synchronizers. A STOP release that falls next to a sampling edge of the bit
 clock can restart them one edge apart, which puts the frame clock's IDDRX2F
-two bits off the lanes. The training scores the lanes on the frame clock's
-rotation, so every pass on such a start fails. A failed pass therefore does
-not start the next one by itself. The training engine holds in its restart
-state with ``restart_request`` set, the clock supervisor takes that flag
+two bits off the lanes. The training takes this offset into its frame checks
+and locks (section Capture groups), but a pass can still fail for other
+reasons, and a gearing start that went wrong in another way is not repaired
+inside the pass. A failed pass therefore does not start the next one by
+itself. The training engine holds in its restart state with
+``restart_request`` set, the clock supervisor takes that flag
 through a two-flop synchronizer and goes to its lost state, and the capture
 reset it asserts clears the flag. The supervisor then leaves the lost state
 and runs the sequence above, so the next pass starts on freshly restarted edge
@@ -490,20 +496,22 @@ after the lanes' one at random per STOP release
 (``+stop_late_match=frame_edge_clock``), whatever the release phase. Before the
 restart after a failed pass was added, in the run on commit 5eb5676, converter
 B never locked in the 1,049 us after the capture reset whose restart landed
-apart. On commit c24cfd8 the restart after the first failed pass landed apart
-again, the third pass locked 360.79 us after the capture reset, over the
-two-pass training bound of 285.13 us, and B rejoined within 1 ms. A random
-draw per release does not occur in the device, where the outcome follows the
-release phase, and the case is kept as it is.
+apart. On commits c24cfd8 and 3138d7f the restart after the first failed pass
+landed apart again, the third pass locked 360.79 us after the capture reset,
+over the two-pass training bound, and B rejoined within 1 ms. Since commit
+b66677f the first pass after that reset locks on the split clocks, 132.79 us
+after the reset, and B is valid again after 135.55 us.
 
 The case ``frame_edge_phase_b`` makes the frame clock restart late exactly
 when the release falls less than 800 ps before the sampling edge
 (``+stop_late_mode=3``). After a capture reset of B the rising-edge release
-falls 567 ps before the edge and splits the clocks, and the first pass fails.
-Without the release phase bit every later restart split them again and B
-never locked. With it the next release falls on the falling edge, 2,234 ps
-before the sampling edge, both clocks restart together and the second pass
-locks.
+falls 567 ps before the edge and splits the clocks. On commit f7615d2 every
+pass failed, every later restart split the clocks again and B never locked.
+With the release phase bit (commit 6b29632) the restart after the first
+failed pass fell on the falling edge, 2,234 ps before the sampling edge, and
+the second pass locked. Since commit b66677f the first pass after the reset
+locks on the split clocks with the frame clock two bits off the lanes, and
+the case expects one pass and TRAINING bit 7 set at that lock.
 
 Capture phase margin
 --------------------

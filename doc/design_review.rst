@@ -11,9 +11,9 @@ known weaknesses, gave DR-32 to DR-39: DR-32 comes from place and route runs,
 DR-33 from edge-accurate models of the X2 gearing, and the others from the
 host executor, the snapshot buffer, the capture crossing and the RGMII
 receiver. Simulating converter B's two edge clocks restarting one edge apart
-gave DR-41. Each row gives a failing case, its severity, the fix now in the
-design and the test or run that covers it. Where a test is still missing, the
-last column says so. The cases are in ``tests/cases`` and run in the top-level
+gave DR-41 and DR-45. Each row gives a failing case, its severity, the fix
+now in the design and the test or run that covers it. Where a test is still
+missing, the last column says so. The cases are in ``tests/cases`` and run in the top-level
 testbench, and the models are the protocol models.
 
 .. list-table::
@@ -594,3 +594,34 @@ testbench, and the models are the protocol models.
        array path into the output sequencer across 65% of the die (0.34 ns),
        so a copy of it per unit is still needed
        (``runs/2026-12-22-release-3138d7f``).
+   * - DR-45
+     - high
+     - Case ``frame_edge_apart_b`` failed in the release run of commit
+       3138d7f, its only failing case. After the second capture reset of
+       converter B, the frame clock's edge clock restarted one edge after the
+       lanes', the first pass failed, the restart on the other release phase
+       (DR-41) split the clocks again under the case's random draw, and only
+       the third pass locked, 358.79 to 360.79 us after the reset against the
+       two-pass bound of 285.13 us. Every split cost a failed pass and a
+       restart, and two splits in a row cost a third pass.
+     - Commits b66677f and 27d9292. When some lane has no eye on the frame
+       clock's rotation, the training scores the lanes again two bits later
+       and two bits earlier and takes the first rotation on which every lane
+       has an eye. The word alignment, the ramp check and the frame checks
+       of the lock check and the locked state then take the frame pattern at
+       that offset, while the samples and their write time follow the lanes
+       alone. TRAINING bit 7 shows a non-zero offset but not its sign,
+       because it is the only free bit. A pass grows by two rounds of the
+       lane scoring (34 capture cycles) to 140.00 us, and the retrain budget
+       to 943.57 us.
+     - case ``frame_edge_apart_b`` on commit 27d9292: the first pass after
+       the second reset locks, 130.79 to 132.79 us after it, with TRAINING_B
+       bit 7 set, B is valid again after 135.55 us and every frame is
+       bit-exact. Case ``frame_edge_phase_b`` now expects its split to be
+       absorbed (passes ``[1, 1]``, bit 7 ``[0, 1]``). The capture unit
+       testbench runs ``split_frame_late`` and ``split_lanes_late`` (offset 2
+       on B at power-on and after a frame lock loss and a capture reset) and
+       ``frame_lead`` (offset 1 on both converters). The other passing cases
+       of the capture path give output identical to the release run of
+       3138d7f (``runs/2026-12-22-split-absorb``). No place and route was run
+       on the fix.

@@ -339,7 +339,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - TRAINING_A
      - RO
      -
-     - bits 6:0 frame clock delay tap, bits 10:8 word slip, bits 12:11
+     - bits 6:0 frame clock delay tap, bit 7 frame clock taken two bits off
+       the lanes (either way), bits 10:8 word slip, bits 12:11
        training passes of the latest lock (3 for three or more), bit 13 write
        edge crossed the held capture phase (the converter stays unaligned
        until CAPTURE_A is written), bit 14 sample offset

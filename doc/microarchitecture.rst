@@ -291,7 +291,18 @@ end of each dwell the longest run of good taps
 of each lane and rotation goes into a table of 54 entries (last tap and length).
 After the sweep one scoring pipeline takes the frame clock's six entries and
 then each lane's entry on the frame clock's rotation, one per cycle, and per
-lane step counters bring every delay back from tap 127 to its own centre. The
+lane step counters bring every delay back from tap 127 to its own centre.
+When some lane has no eye on that rotation, the lane entries go through the
+pipeline again on the rotation two bits later and then two bits earlier,
+skipping a rotation on which some lane has no run at all. The rotation that
+finds every lane sets ``frame_offset`` (0, 1 for two bits later, 2 for two
+bits earlier). The frame clock's pattern is compared at all eight shifts of
+a 13-bit window, one bit longer than the sample history at its older end,
+and the match register takes the four shifts that ``frame_offset`` selects,
+so the word alignment, the ramp check and the frame monitoring see the
+pattern at the lanes' sample boundary. Because the select is a flop, the
+offset adds no logic between the match register and the gearbox's frame
+flag. The
 parameter ``LANE_TRAINING`` set to 0 trains the frame clock alone and gives its
 tap to every lane, without the pattern. The top level uses it until ``control``
 drives ``pattern_active``, and passes a dwell of 128 cycles in that case.
@@ -321,8 +332,8 @@ continues it.
    * - ``training_status[14:0]``
      - out
      - capture
-     - frame clock tap (6:0), slips (10:8), passes (12:11), stable from
-       before ``locked`` rises
+     - frame clock tap (6:0), frame offset not zero (7), slips (10:8),
+       passes (12:11), stable from before ``locked`` rises
    * - ``restart_request``
      - out
      - capture

@@ -204,16 +204,16 @@ listed below with the item they cover.
        checked against the case), with bit-exact beams and the slot end of every other case
    * - ``frame_edge_apart_b``
      - converter B's frame clock edge clock restarting one bit clock cycle after its lane
-       edge clock after the second capture reset: converter B locks again unaided after
-       the edge clock restart that follows each failed pass; fails its training bound,
-       because the first of those restarts also lands apart and the lock takes three
-       passes (Clock and reset plan, section Gearing start)
+       edge clock after the second capture reset, at random per STOP release: converter B
+       locks on the first pass after that reset with the frame clock two bits off the
+       lanes, within the training bound, and rejoins, bit-exact (Clock and reset plan,
+       section Gearing start)
    * - ``frame_edge_phase_b``
      - converter B's frame clock edge clock restarting one bit clock cycle late exactly
        when the STOP release falls less than 800 ps before its sampling edge, so every
-       release on the rising array edge splits: the first pass fails, the restart on the
-       falling edge does not split, and converter B locks on the second pass within the
-       training bound and rejoins, bit-exact
+       release on the rising array edge splits: converter B locks on the first pass after
+       its capture reset with TRAINING bit 7 set, within the training bound, and rejoins,
+       bit-exact
 
 The host-side cases drive the host port through the PHY model and are listed
 below. The first four are in the CI set and take about four minutes of
