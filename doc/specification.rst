@@ -155,10 +155,11 @@ again on the rotation two bits later and then on the one two bits earlier,
 and the first of the three rotations on which every lane has an eye is
 taken. A rotation on which some lane has no run of good taps at all is passed
 over. Within the assumed skew a lane's eye two rotations away from the one
-next to the frame clock's eye would start at least 112 taps above or below
-that eye's centre, which leaves it under 12 taps, so at most one of the three
-rotations can hold an eye for every lane. The chosen offset (0, +2 or -2 bits) then applies to every use of
-the frame clock in the pass and in the locked state. The word alignment, the
+next to the frame clock's eye would start at least 112 taps from that eye's
+centre, so fewer than 12 of its taps lie on the delay line, and at most one
+of the three rotations can hold an eye for every lane. The chosen offset (0,
++2 or -2 bits) then applies to every use of the frame clock in the pass and
+in the locked state. The word alignment, the
 ramp check and the frame checks take the frame pattern two bits from the
 lanes' sample boundary, while the samples and their write times follow the
 lanes alone, so the latency is that of a pass without the offset. The offset
@@ -582,10 +583,9 @@ before the next pass begins (Clock and reset plan, section Gearing start), so
 that the next pass starts on a fresh gearing start. When converter B's two
 edge clocks restart one edge apart, the pass takes the frame clock two bits
 off the lanes (section Lane training) and locks without a restart. A
-converter that needs a third pass
-is still retrained without help, but may take longer than 1 ms. The budget
-runs from the first invalid sample, or for a bit clock that stops, from its
-return.
+converter that needs a third pass is still retrained without help, but may
+take longer than 1 ms. The budget runs from the first invalid sample, or for
+a bit clock that stops, from its return.
 
 One pass takes at most 140.00 us at the image's figures (capture cycles of
 6.667 ns, dwell 104, settle 16, lock check 1,024 samples):
