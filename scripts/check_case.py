@@ -413,6 +413,15 @@ class Checker:
         for letter, named in self.expect.get("training_passes", {}).items():
             self.check(passes[letter] == named, f"converter {letter} locked after the training passes the case "
                                                 f"names, TRAINING bits 12:11 ({passes[letter]}, named {named})")
+        # a case built on late restarts proves nothing if the model's match took none
+        late = self.expect.get("late_edge_clock_restarts")
+        if late is not None:
+            count = int(releases[2]) if releases is not None and len(releases) > 2 else None
+            low, high = late.get("min", 0), late.get("max")
+            self.check(count is not None and count >= low and (high is None or count <= high),
+                       f"edge clock restarts taken one cycle late by the ECLKSYNCB model within the range the case "
+                       f"names ({'no count' if count is None else count}, named {low} to "
+                       f"{'any' if high is None else high})")
         if self.events.get("clkdivf_late_count"):
             figures["clkdivf_late_catches"] = int(self.events["clkdivf_late_count"][0])
         if not self.model_shift:
