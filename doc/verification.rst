@@ -214,6 +214,18 @@ listed below with the item they cover.
        release on the rising array edge splits: the first pass fails, the restart on the
        falling edge does not split, and converter B locks on the second pass within the
        training bound and rejoins, bit-exact
+   * - ``frame_edge_late_b``
+     - converter B's frame clock edge clock one bit clock cycle after its lane edge clock on
+       every restart from power-on, absorbed inside the training pass: one pass in
+       TRAINING_B, both converters aligned within 165 us of power-on, bit-exact beams with
+       the slot end of every other case, at least one late restart taken by the model
+   * - ``lane_edge_late_b``
+     - the same with the lane edge clock late against the frame clock (the other sign)
+   * - ``frame_edge_split_reset_b``
+     - converter B's edge clocks starting together at power-on and split by the restart after
+       a capture reset in mid-run (800 ps window, delay and drift of ``frame_edge_phase_b``):
+       one pass in TRAINING_B at each lock, locked again within the training bound, rejoin
+       and bit-exact beams, exactly one late restart
 
 The host-side cases drive the host port through the PHY model and are listed
 below. The first four are in the CI set and take about four minutes of
