@@ -85,7 +85,37 @@ cells below in rectangular regions of the tile grid. Every other cell is free.
      - the same class for converter B
 
 The regions lie between the left DSP and EBR columns, next to the banks of
-their converters. Regions that held each beamformer in a row next to its
+their converters.
+
+The same script puts every multiplier of the filterbank and the beamformers on
+a fixed MULT18X18D site. The device has three multiplier rows (y = 10, 34 and
+58), each of 13 DSP blocks with four sites at x, x + 1, x + 4 and x + 5 for
+x = 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multipliers
+     - Sites
+   * - filter rows 0 to 3 (converter A's elements), taps 0 to 7
+     - row 34, blocks 2e + 1 and 2e + 2 for element e, in tap order
+   * - filter rows 4 to 7 (converter B's elements)
+     - row 58, blocks 2(e - 4) + 1 and 2(e - 4) + 2
+   * - beamformer 0, lanes 0 to 3, three products each
+     - row 34, blocks 10 to 12
+   * - beamformer 1
+     - row 58, blocks 10 to 12
+   * - power monitor
+     - free
+
+Left to itself, the placer spread one filter row's eight multipliers over all
+three rows and most of the die width, so the row's eight 30-bit products
+crossed the die to its adder tree. The router then spent most of its time on
+those buses, and on the 3138d7f release run three of four seeds had not
+finished routing after 110 minutes. With the fixed sites the same netlist
+routed on seeds 1 and 3 in 23 and 11 minutes, and the placer's estimate of
+the array clock rose from 66 to 70 MHz to 80 to 82 MHz
+(``runs/2026-12-22-multiplier-sites``). Regions that held each beamformer in a row next to its
 weight blocks were tried and taken out, because nextpnr's static placer then
 stalled in its strict legalisation on every seed
 (``runs/2026-12-21-seeds-0d2ba46``).

@@ -33,3 +33,36 @@ for region, count in placed.items():
     if count == 0:
         raise RuntimeError(f"floorplan: no cell found for region {region}")
     print(f"floorplan: {count} cells kept in region {region}")
+
+# Multiplier sites. The placer scatters one filter row's eight multipliers
+# along all three multiplier rows, and their 30-bit products then cross the
+# die to the row's adder tree, which left the router with tens of thousands
+# of overused wires on most seeds. Each filter row gets two neighbouring DSP
+# blocks instead, converter A's elements on row 34 and converter B's on row
+# 58, and each beamformer the three blocks at the right end of one row.
+blocks = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
+slots = [(0, "MULT18_0"), (1, "MULT18_1"), (4, "MULT18_4"), (5, "MULT18_5")]
+
+
+def sites(row, first, count):
+    return [f"X{blocks[block] + offset}/Y{row}/{slot}"
+            for block in range(first, first + count) for offset, slot in slots]
+
+
+multipliers = {cell_name: cell for cell_name, cell in ctx.cells if cell.type == "MULT18X18D"}
+wanted = []
+for element in range(8):
+    row_sites = sites(34 if element < 4 else 58, 1 + 2 * (element % 4), 2)
+    names = [f"filterbank.row[{element}].tap[{tap}].multiplier.multiplier" for tap in range(8)]
+    wanted += zip(names, row_sites)
+for beam in range(2):
+    names = sorted(name for name in multipliers if name.startswith(f"beam_path[{beam}].beamformer."))
+    if len(names) != 12:
+        raise RuntimeError(f"floorplan: beamformer {beam} has {len(names)} multipliers, not 12")
+    wanted += zip(names, sites(34 if beam == 0 else 58, 10, 3))
+
+for cell_name, site in wanted:
+    if cell_name not in multipliers:
+        raise RuntimeError(f"floorplan: no multiplier {cell_name}")
+    multipliers[cell_name].setAttr("BEL", site)
+print(f"floorplan: {len(wanted)} multipliers placed on fixed sites")
