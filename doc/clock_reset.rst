@@ -399,7 +399,10 @@ inputs of the multiplexer that drives STOP are high before and after the
 change, and the output stays high, as a LUT output does when one input
 changes between two equal entries. ``stop_fall`` takes ``stop_short``, a copy
 of ``stop_rise`` that ends one cycle earlier, on the falling edge of the array
-clock, a half-cycle path of one route inside the supervisor. A sample taken late on it
+clock, a half-cycle path of one route inside the supervisor. ``stop_fall`` has no
+reset, so that the supervisor's reset does not reach it in half a cycle from
+across the die. ``release_on_fall`` is reset and keeps it off STOP until it
+has followed ``stop_short``. A sample taken late on it
 would move the release by one array cycle to the next falling edge, on the
 same phase against the bit clock. The top-level testbench stops if STOP falls
 on an array clock edge other than the one the phase bit selects, if STOP is

@@ -153,11 +153,11 @@ module clock_supervisor #(
   // is not used twice in a row. release_on_fall changes only while both
   // multiplexer inputs are high, so STOP cannot glitch (Clock and reset plan,
   // section Capture groups).
-  always_ff @(negedge array_clk or posedge reset)
-    if (reset)
-      stop_fall <= 1'b0;
-    else
-      stop_fall <= stop_short;
+  // The falling-edge flop has no reset: its reset would be a half-cycle path
+  // from the supervisor's reset synchronizer, and release_on_fall, which is
+  // reset, keeps it off STOP until it has followed stop_short for many cycles.
+  always_ff @(negedge array_clk)
+    stop_fall <= stop_short;
 
   assign edge_clock_stop = release_on_fall ? stop_fall : stop_rise;
 
