@@ -111,13 +111,16 @@ module host_crossing (
   logic acknowledge_seen;
   logic need_seen;
   logic reset_seen;
+  logic ethernet_run;
   logic ethernet_running;
   logic ethernet_clear;
 
   assign acknowledge_seen = acknowledge_sync[1];
   assign need_seen = need_sync[1];
   assign reset_seen = reset_sync[1];
-  assign ethernet_running = ethernet_state == ETHERNET_RUN && !reset_seen;
+  // The Run decode is a flop set with the state, so the port gates and clock
+  // enables that follow it see one flop and the reset synchronizer.
+  assign ethernet_running = ethernet_run && !reset_seen;
   assign ethernet_clear = ethernet_state == ETHERNET_CLEAR && acknowledge_seen && !reset_seen;
   assign crossing_running = ethernet_running;
 
@@ -128,6 +131,7 @@ module host_crossing (
       reset_sync <= '1;
       request <= 1'b0;
       ethernet_state <= ETHERNET_RUN;
+      ethernet_run <= 1'b1;
     end else begin
       acknowledge_sync <= {acknowledge_sync[0], acknowledge};
       need_sync <= {need_sync[0], need};
@@ -138,6 +142,7 @@ module host_crossing (
           if (reset_seen || need_seen) begin
             request <= 1'b1;
             ethernet_state <= ETHERNET_CLEAR;
+            ethernet_run <= 1'b0;
           end
 
         // the array side is in Clear and does not sample the pointers
@@ -148,12 +153,15 @@ module host_crossing (
           end
 
         ETHERNET_RELEASE:
-          if (!acknowledge_seen)
+          if (!acknowledge_seen) begin
             ethernet_state <= ETHERNET_RUN;
+            ethernet_run <= 1'b1;
+          end
 
         default: begin
           request <= 1'b1;
           ethernet_state <= ETHERNET_CLEAR;
+          ethernet_run <= 1'b0;
         end
       endcase
     end
@@ -168,7 +176,6 @@ module host_crossing (
   (* async_reg = "true" *) pointer_t command_read_second;
   (* async_reg = "true" *) pointer_t answer_write_second;
   pointer_t command_read_seen;
-  pointer_t answer_write_seen;
 
   always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
     if (ethernet_power_on) begin
@@ -184,17 +191,14 @@ module host_crossing (
       command_read_second <= '0;
       answer_write_second <= '0;
       command_read_seen <= '0;
-      answer_write_seen <= '0;
-    end else if (ethernet_state != ETHERNET_RUN) begin
+    end else if (!ethernet_run) begin
       command_read_second <= '0;
       answer_write_second <= '0;
       command_read_seen <= '0;
-      answer_write_seen <= '0;
     end else begin
       command_read_second <= command_read_first;
       answer_write_second <= answer_write_first;
       command_read_seen <= from_gray(command_read_second);
-      answer_write_seen <= from_gray(answer_write_second);
     end
 
   // command write
@@ -274,12 +278,44 @@ module host_crossing (
   logic        answer_move;
   logic        answer_read_enable;
   pointer_t    answer_read_pointer;
+  logic        answer_pending;
+  pointer_t    answer_write_landed;
+  pointer_t    answer_read_code;
+  pointer_t    answer_read_code_plus;
 
   assign answer_valid = ethernet_running && !ethernet_reset && answer_head_valid;
   assign answer_pop = answer_read && ethernet_running && answer_head_valid;
   assign answer_move = answer_memory_valid && (!answer_head_valid || answer_pop);
-  assign answer_read_enable = ethernet_running && answer_write_seen != answer_read_pointer &&
-                              (!answer_memory_valid || answer_move);
+  assign answer_read_enable = ethernet_running && answer_pending && (!answer_memory_valid || answer_move);
+
+  // An entry waits in the memory whenever the landed write pointer differs
+  // from the read pointer. The flag is loaded with that compare for the next
+  // cycle, made in Gray code against flops holding the codes of the read
+  // pointer and of its successor, and the read enable only selects between
+  // the two. The conversion and the increment stay out of the read enable.
+  assign answer_write_landed = ethernet_run ? answer_write_second : '0;
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
+    if (ethernet_power_on)
+      answer_pending <= 1'b0;
+    else if (ethernet_clear)
+      answer_pending <= answer_write_landed != '0;
+    else if (answer_read_enable)
+      answer_pending <= answer_write_landed != answer_read_code_plus;
+    else
+      answer_pending <= answer_write_landed != answer_read_code;
+
+  always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
+    if (ethernet_power_on) begin
+      answer_read_code <= '0;
+      answer_read_code_plus <= to_gray(POINTER_WIDTH'(1));
+    end else if (ethernet_clear) begin
+      answer_read_code <= '0;
+      answer_read_code_plus <= to_gray(POINTER_WIDTH'(1));
+    end else if (answer_read_enable) begin
+      answer_read_code <= answer_read_code_plus;
+      answer_read_code_plus <= to_gray(answer_read_pointer + POINTER_WIDTH'(2));
+    end
 
   always_ff @(posedge ethernet_clk)
     if (answer_read_enable)
@@ -331,13 +367,14 @@ module host_crossing (
   (* async_reg = "true" *) logic [1:0] array_reset_sync;
   logic request_seen;
   logic array_reset_seen;
+  logic array_run;
   logic array_active;
   logic array_open;
   logic array_clear;
 
   assign request_seen = request_sync[1];
   assign array_reset_seen = array_reset_sync[1];
-  assign array_active = array_state == ARRAY_RUN && !array_reset_seen;
+  assign array_active = array_run && !array_reset_seen;
   assign array_open = array_active && !array_reset_held;
   assign array_clear = array_state != ARRAY_CLEAR && request_seen;
   assign crossing_clear = !array_open;
@@ -349,6 +386,7 @@ module host_crossing (
       acknowledge <= 1'b0;
       need <= 1'b0;
       array_state <= ARRAY_RUN;
+      array_run <= 1'b1;
     end else begin
       request_sync <= {request_sync[0], request};
       array_reset_sync <= {array_reset_sync[0], array_reset_held};
@@ -359,9 +397,11 @@ module host_crossing (
           if (request_seen) begin
             acknowledge <= 1'b1;
             array_state <= ARRAY_CLEAR;
+            array_run <= 1'b0;
           end else if (array_reset_seen) begin
             need <= 1'b1;
             array_state <= ARRAY_HOLD;
+            array_run <= 1'b0;
           end
 
         ARRAY_HOLD:
@@ -375,11 +415,13 @@ module host_crossing (
           if (!request_seen && !array_reset_seen) begin
             acknowledge <= 1'b0;
             array_state <= ARRAY_RUN;
+            array_run <= 1'b1;
           end
 
         default: begin
           need <= 1'b1;
           array_state <= ARRAY_HOLD;
+          array_run <= 1'b0;
         end
       endcase
     end
@@ -392,8 +434,6 @@ module host_crossing (
   (* async_reg = "true" *) pointer_t command_write_second;
   (* async_reg = "true" *) pointer_t command_count_second;
   (* async_reg = "true" *) pointer_t answer_read_second;
-  pointer_t command_write_seen;
-  pointer_t answer_read_seen;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -411,20 +451,14 @@ module host_crossing (
       command_write_second <= '0;
       command_count_second <= '0;
       answer_read_second <= '0;
-      command_write_seen <= '0;
-      answer_read_seen <= '0;
-    end else if (array_state != ARRAY_RUN) begin
+    end else if (!array_run) begin
       command_write_second <= '0;
       command_count_second <= '0;
       answer_read_second <= '0;
-      command_write_seen <= '0;
-      answer_read_seen <= '0;
     end else begin
       command_write_second <= command_write_first;
       command_count_second <= command_count_first;
       answer_read_second <= answer_read_first;
-      command_write_seen <= from_gray(command_write_second);
-      answer_read_seen <= from_gray(answer_read_second);
     end
 
   // command read
@@ -439,6 +473,10 @@ module host_crossing (
   logic        command_read_enable;
   pointer_t    command_read_pointer;
   pointer_t    commands_taken;
+  logic        command_pending;
+  pointer_t    command_write_landed;
+  pointer_t    command_read_code;
+  pointer_t    command_read_code_plus;
 
   logic        command_offer;
   pointer_t    command_count_next;
@@ -446,8 +484,7 @@ module host_crossing (
   assign command_valid = array_open && command_head_valid && command_offer;
   assign command_pop = command_read && command_valid;
   assign command_move = command_memory_valid && (!command_head_valid || command_pop);
-  assign command_read_enable = array_active && command_write_seen != command_read_pointer &&
-                               (!command_memory_valid || command_move);
+  assign command_read_enable = array_active && command_pending && (!command_memory_valid || command_move);
 
   always_ff @(posedge array_clk)
     if (command_read_enable)
@@ -461,6 +498,7 @@ module host_crossing (
   // from the next values of its terms, so the compare of the command counts is
   // not on the path into the executor. The pop selects between the compares.
   assign command_count_next = array_state != ARRAY_RUN ? '0 : from_gray(command_count_second);
+  assign command_write_landed = array_run ? command_write_second : '0;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset)
@@ -473,6 +511,29 @@ module host_crossing (
       command_offer <= 1'b1;
     else
       command_offer <= command_open || command_count_next != commands_taken;
+
+  // pending entry, registered like the answer side's
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      command_pending <= 1'b0;
+    else if (array_clear)
+      command_pending <= command_write_landed != '0;
+    else if (command_read_enable)
+      command_pending <= command_write_landed != command_read_code_plus;
+    else
+      command_pending <= command_write_landed != command_read_code;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      command_read_code <= '0;
+      command_read_code_plus <= to_gray(POINTER_WIDTH'(1));
+    end else if (array_clear) begin
+      command_read_code <= '0;
+      command_read_code_plus <= to_gray(POINTER_WIDTH'(1));
+    end else if (command_read_enable) begin
+      command_read_code <= command_read_code_plus;
+      command_read_code_plus <= to_gray(command_read_pointer + POINTER_WIDTH'(2));
+    end
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -514,13 +575,48 @@ module host_crossing (
   logic               answer_commit;
   pointer_t           answer_accept_count;
   pointer_t           answer_write_pointer;
+  logic               answer_space;
+  pointer_t           answer_read_landed;
+  pointer_t           answer_accept_code;
+  pointer_t           answer_accept_code_plus;
 
-  assign answer_ready = array_open && answer_accept_count - answer_read_seen != DEPTH;
+  assign answer_ready = array_open && answer_space;
   assign answer_take = answer_write && answer_ready;
   assign answer_commit = answer_stage[2] && array_active;
 
   always_ff @(posedge array_clk)
     answer_stage_entry <= {answer_stage_entry[1:0], answer_entry_in};
+
+  // The FIFO is full when the accepted count leads the landed read pointer by
+  // DEPTH, that is when the landed code equals the count's code with the code
+  // of DEPTH added (Gray code is linear over XOR). The flag is loaded with that
+  // compare for the next cycle, and the take only selects, so the subtraction
+  // is not in the executor's write path.
+  localparam pointer_t DEPTH_CODE = DEPTH ^ (DEPTH >> 1);
+
+  assign answer_read_landed = array_run ? answer_read_second : '0;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      answer_space <= 1'b1;
+    else if (array_clear)
+      answer_space <= answer_read_landed != DEPTH_CODE;
+    else if (answer_take)
+      answer_space <= answer_read_landed != (answer_accept_code_plus ^ DEPTH_CODE);
+    else
+      answer_space <= answer_read_landed != (answer_accept_code ^ DEPTH_CODE);
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      answer_accept_code <= '0;
+      answer_accept_code_plus <= to_gray(POINTER_WIDTH'(1));
+    end else if (array_clear) begin
+      answer_accept_code <= '0;
+      answer_accept_code_plus <= to_gray(POINTER_WIDTH'(1));
+    end else if (answer_take) begin
+      answer_accept_code <= answer_accept_code_plus;
+      answer_accept_code_plus <= to_gray(answer_accept_count + POINTER_WIDTH'(2));
+    end
 
   always_ff @(posedge array_clk)
     if (answer_commit)

@@ -27,6 +27,7 @@ module crossing_tb;
     COMMAND_OFFER,
     CASE_FILE,
     CLEAR_SETTLED,
+    REGISTERED_FLAGS,
     CHECKS
   } check_t;
 
@@ -35,7 +36,7 @@ module crossing_tb;
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
     "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "key_cut", "command_offer",
-    "case_file", "clear_settled"};
+    "case_file", "clear_settled", "registered_flags"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -861,9 +862,34 @@ module crossing_tb;
       array_edges_since_ethernet_clear++;
   endtask
 
+  function automatic logic [9:0] binary(input logic [9:0] code);
+    for (int i = 8; i >= 0; i--)
+      code[i] = code[i+1] ^ code[i];
+    return code;
+  endfunction
+
+  // far pointers as a landing register would hold them
+  logic [9:0] answer_write_landed = '0;
+  logic [9:0] command_write_landed = '0;
+  logic [9:0] answer_read_landed = '0;
+
+  // flags compared only after a power-on reset was seen
+  // Flops start at zero in a two-state simulator before the first power-on edge.
+  bit ethernet_power_seen = 1'b0;
+  bit array_power_seen = 1'b0;
+
   task automatic ethernet_monitor();
     int slot;
     ethernet_clear_order();
+    if (crossing.ethernet_power_on === 1'b1)
+      ethernet_power_seen = 1'b1;
+    if (ethernet_power_seen && crossing.ethernet_power_on === 1'b0) begin
+      check(REGISTERED_FLAGS, crossing.ethernet_run == (crossing.ethernet_state == 0),
+            "ethernet run flag differs from the state");
+      check(REGISTERED_FLAGS, crossing.answer_pending == (answer_write_landed != crossing.answer_read_pointer),
+            "answer pending flag differs from the pointer compare");
+    end
+    answer_write_landed = crossing.ethernet_run === 1'b1 ? binary(crossing.answer_write_second) : '0;
     if (ethernet_reset)
       check(NO_TRANSFER_IN_RESET, !command_ready && !answer_valid, "ethernet port offers a transfer in reset");
 
@@ -987,6 +1013,17 @@ module crossing_tb;
       check(COMMAND_OFFER, crossing.command_offer == (crossing.command_open || offer_count != crossing.commands_taken),
             "registered offer differs from the compare of the command counts");
     offer_count = power_on_reset === 1'b0 ? crossing.command_count_next : '0;
+    if (power_on_reset === 1'b1)
+      array_power_seen = 1'b1;
+    if (array_power_seen && power_on_reset === 1'b0) begin
+      check(REGISTERED_FLAGS, crossing.array_run == (crossing.array_state == 0), "array run flag differs from the state");
+      check(REGISTERED_FLAGS, crossing.command_pending == (command_write_landed != crossing.command_read_pointer),
+            "command pending flag differs from the pointer compare");
+      check(REGISTERED_FLAGS, crossing.answer_space == (10'(crossing.answer_accept_count - answer_read_landed) != 10'd512),
+            "answer space flag differs from the count compare");
+    end
+    command_write_landed = crossing.array_run === 1'b1 ? binary(crossing.command_write_second) : '0;
+    answer_read_landed = crossing.array_run === 1'b1 ? binary(crossing.answer_read_second) : '0;
     array_clear_order();
     if (array_reset)
       check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready && !host_ready && !jtag_ready,

@@ -47,6 +47,7 @@ HANDSHAKE_POWER_ON = """  always_ff @(posedge ethernet_clk or posedge ethernet_p
       reset_sync <= '1;
       request <= 1'b0;
       ethernet_state <= ETHERNET_RUN;
+      ethernet_run <= 1'b1;
     end else begin"""
 
 MUTANTS = [
@@ -66,7 +67,7 @@ MUTANTS = [
          HANDSHAKE_POWER_ON.replace("posedge ethernet_power_on)", "posedge ethernet_power_on or posedge ethernet_reset)")
          .replace("    end else begin", "    end else if (ethernet_reset) begin\n      acknowledge_sync <= '0;\n"
                   "      need_sync <= '0;\n      reset_sync <= '1;\n      request <= 1'b1;\n"
-                  "      ethernet_state <= ETHERNET_CLEAR;\n    end else begin")),
+                  "      ethernet_state <= ETHERNET_CLEAR;\n      ethernet_run <= 1'b0;\n    end else begin")),
      ], ["tests/cases/host/bank_activation_handshake_on_domain_reset.txt",
          "tests/cases/crossing/bank_activation_handshake_spread.txt"]),
     ("short_reset", [
@@ -146,6 +147,12 @@ CHECK_MUTANTS = [
                        "      command_offer <= 1'b1;")], RANDOM, "command_offer"),
     ("offer_misses_pop", [(CROSSING, "      command_offer <= command_count_next != commands_taken + 1'b1;",
                            "      command_offer <= command_count_next != commands_taken;")], RANDOM, "command_offer"),
+    ("pending_misses_read", [(CROSSING, "      answer_pending <= answer_write_landed != answer_read_code_plus;",
+                              "      answer_pending <= answer_write_landed != answer_read_code;")],
+     RANDOM, "registered_flags"),
+    ("space_misses_take", [(CROSSING, "      answer_space <= answer_read_landed != (answer_accept_code_plus ^ DEPTH_CODE);",
+                            "      answer_space <= answer_read_landed != (answer_accept_code ^ DEPTH_CODE);")],
+     RANDOM, "registered_flags"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
