@@ -2,7 +2,9 @@
 
 The testbench replays every bank activation case of the protocol models edge
 by edge, runs random traffic with resets of either side, the directed replay
-tests and an array reset on every edge around a key write. Every run must end with "N passed, N failed" and exit cleanly,
+tests and an array reset on every edge around a key write. A second testbench
+fills the answer FIFO of the crossing alone against a stopped and a slow reader.
+Every run must end with "N passed, N failed" and exit cleanly,
 or it counts as failed. With --mutants each design choice of the bank
 activation model is planted, reversed, in a copy of the RTL, and the copy must
 fail its case.
@@ -24,6 +26,8 @@ CROSSING = "rtl/host_crossing.sv"
 EXECUTOR = "rtl/host_executor.sv"
 ARBITER = "rtl/register_arbiter.sv"
 SOURCES = [RESET, CROSSING, EXECUTOR, ARBITER, "tb/unit/crossing/standins.sv", "tb/unit/crossing/crossing_tb.sv"]
+# the crossing alone, its answer FIFO filled against a stopped and a slow reader
+FILL_SOURCES = [RESET, CROSSING, "tb/unit/crossing/fill_tb.sv"]
 
 CASES = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tests/cases/host").glob("bank_activation_*.txt"))
 EXTRA_CASES = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tests/cases/crossing").glob("*.txt"))
@@ -37,6 +41,7 @@ RUNS = ([(f"case_{Path(case).stem}", "icarus", [f"+case={case}"]) for case in CA
          ("random_seed1", "icarus", ["+mode=random", "+seed=1", "+commands=3000"]),
          ("random_seed2", "icarus", ["+mode=random", "+seed=2", "+commands=3000"]),
          ("random_seed3_verilator", "verilator", ["+mode=random", "+seed=3", "+commands=20000"])])
+FILL_RUNS = [("fill", "icarus", []), ("fill_verilator", "verilator", [])]
 
 # mutant of the bank activation model: replacements in the RTL (each text exactly once), and its cases; at least
 # one case must fail on the planted copy
@@ -150,8 +155,12 @@ CHECK_MUTANTS = [
     ("pending_misses_read", [(CROSSING, "      answer_pending <= answer_write_landed != answer_read_code_plus;",
                               "      answer_pending <= answer_write_landed != answer_read_code;")],
      RANDOM, "registered_flags"),
+    # wrong only at 512 entries, which the executor never fills
     ("space_misses_take", [(CROSSING, "      answer_space <= answer_read_landed != (answer_accept_code_plus ^ DEPTH_CODE);",
                             "      answer_space <= answer_read_landed != (answer_accept_code ^ DEPTH_CODE);")],
+     [], "answer_space", "fill_tb"),
+    ("space_as_empty", [(CROSSING, "      answer_space <= answer_read_landed != (answer_accept_code ^ DEPTH_CODE);",
+                         "      answer_space <= answer_read_landed != answer_accept_code;")],
      RANDOM, "registered_flags"),
 ]
 
@@ -209,21 +218,21 @@ def lint(build):
     return passed, failed
 
 
-def build_bench(simulator, directory, sources):
+def build_bench(simulator, directory, sources, top="crossing_tb"):
     """Compile the testbench; return the command that runs it, or None."""
     directory.mkdir(parents=True, exist_ok=True)
     if simulator == "icarus":
         command_file = directory / "timescale.f"
         command_file.write_text("+timescale+1ps/1ps\n")
-        binary = directory / "crossing_tb.vvp"
-        command = ["iverilog", "-g2012", "-c", str(command_file), "-o", str(binary), "-s", "crossing_tb"] + sources
+        binary = directory / f"{top}.vvp"
+        command = ["iverilog", "-g2012", "-c", str(command_file), "-o", str(binary), "-s", top] + sources
         runner = ["vvp", "-n", str(binary)]
     else:
         jobs = os.environ.get("JOBS", "3")
         command = ["verilator", "--binary", "--timing", "-j", jobs, "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--timescale", "1ps/1ps", "--top-module", "crossing_tb", "-Mdir", str(directory / "obj"),
-                   "-o", "crossing_tb"] + sources
-        runner = [str(directory / "obj" / "crossing_tb")]
+                   "--timescale", "1ps/1ps", "--top-module", top, "-Mdir", str(directory / "obj"),
+                   "-o", top] + sources
+        runner = [str(directory / "obj" / top)]
     status, _ = run(command, directory / "build.log")
     if status != 0:
         print(f"FAIL build {simulator} (see {directory / 'build.log'})")
@@ -249,16 +258,19 @@ def simulate(runner, plusargs, log):
 def tests(build, names):
     passed, failed = lint(build)
     runners = {}
-    for name, simulator, plusargs in RUNS:
+    for name, simulator, plusargs, top in ([run + ("crossing_tb",) for run in RUNS] +
+                                           [run + ("fill_tb",) for run in FILL_RUNS]):
         if names and not any(part in name for part in names):
             continue
-        if simulator not in runners:
-            runners[simulator] = build_bench(simulator, build / simulator, SOURCES)
-        if runners[simulator] is None:
+        if (simulator, top) not in runners:
+            directory = build / simulator if top == "crossing_tb" else build / f"{top}_{simulator}"
+            runners[simulator, top] = build_bench(simulator, directory, SOURCES if top == "crossing_tb" else FILL_SOURCES,
+                                                  top)
+        if runners[simulator, top] is None:
             failed += 1
             print(f"FAIL {name}: no build")
             continue
-        run_passed, run_failed, failing = simulate(runners[simulator], plusargs, build / f"{name}.log")
+        run_passed, run_failed, failing = simulate(runners[simulator, top], plusargs, build / f"{name}.log")
         passed += run_passed
         failed += run_failed
         state = "PASS" if run_failed == 0 else "FAIL"
@@ -267,7 +279,7 @@ def tests(build, names):
     return passed, failed
 
 
-def plant(name, replacements, directory):
+def plant(name, replacements, directory, base=SOURCES):
     """Write the mutated copies; return the source list, or None when a text to replace is not found once."""
     texts = {}
     for path, original, replacement in replacements:
@@ -277,7 +289,7 @@ def plant(name, replacements, directory):
             return None
         texts[path] = text.replace(original, replacement)
     sources = []
-    for path in SOURCES:
+    for path in base:
         if path in texts:
             mutated = directory / Path(path).name
             mutated.write_text(texts[path])
@@ -289,11 +301,12 @@ def plant(name, replacements, directory):
 
 def check_mutants(build):
     passed = failed = 0
-    for name, replacements, plusargs, target in CHECK_MUTANTS:
+    for name, replacements, plusargs, target, *bench in CHECK_MUTANTS:
+        top = bench[0] if bench else "crossing_tb"
         directory = build / "check_mutants" / name
         directory.mkdir(parents=True, exist_ok=True)
-        sources = plant(name, replacements, directory)
-        runner = build_bench("icarus", directory, sources) if sources else None
+        sources = plant(name, replacements, directory, SOURCES if top == "crossing_tb" else FILL_SOURCES)
+        runner = build_bench("icarus", directory, sources, top) if sources else None
         if runner is None:
             failed += 1
             continue
@@ -344,6 +357,7 @@ def main():
         RUNS[:] = [(name, simulator, [f"+commands={int(argument.split('=')[1]) // 5}"
                                       if argument.startswith("+commands=") else argument for argument in plusargs])
                    for name, simulator, plusargs in RUNS if simulator == "icarus"]
+        FILL_RUNS[:] = [run for run in FILL_RUNS if run[1] == "icarus"]
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
 
