@@ -864,8 +864,11 @@ clearing order keeps that sample from going further:
 
 The mixed sample of edge 0 is thus overwritten by at least two clean samples
 before a second stage takes one, and a second stage only ever takes the far
-pointer's cleared value or a later one. A metastable first stage has the
-whole period until edge 1 to settle, and its value is not used.
+pointer's cleared value or a later one. The pending and space flags of the host
+FIFOs (Microarchitecture, section Crossing) read the far pointer only from the
+second stages, as the landing registers do, so the same holds for them. A
+metastable first stage has the whole period until edge 1 to settle, and its
+value is not used.
 
 A domain reset of the host path is asserted asynchronously and can cut a write
 in the middle of a cycle. Each FIFO therefore keeps a written entry three

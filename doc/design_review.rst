@@ -594,3 +594,37 @@ testbench, and the models are the protocol models.
        array path into the output sequencer across 65% of the die (0.34 ns),
        so a copy of it per unit is still needed
        (``runs/2026-12-22-release-3138d7f``).
+   * - DR-48
+     - medium
+     - On seed 2 of the release run of commit 3138d7f the Ethernet clock met
+       at 136.97 MHz. Its worst paths ran from the host crossing's handshake
+       state (the register whose clock enable is ``need_sync`` through two
+       LUTs) to a register behind the ``ethernet_running`` gate, 7.30 ns of
+       8.00 ns across 34% of the die (X68/Y50 to X112/Y42). The fourth
+       worst array path ran from the array side's state, behind
+       ``request_sync``, to ``command_move`` (0.72 ns of slack, 30% of the
+       die). Seed 3 of commit 7f498c7 had missed the Ethernet clock by
+       0.22 ns. Out of context the worst crossing path of each clock was a
+       pointer compare into a read enable (6.10 ns on the array clock,
+       5.80 ns on the Ethernet clock), and with the crossing alone the answer
+       FIFO's full compare on the array clock (6.06 ns).
+     - Commit 75aa635. Each side keeps its Run decode in a flop set with its
+       state (``ethernet_run``, ``array_run``). The read enables take
+       ``answer_pending`` and ``command_pending``, and ``answer_ready`` takes
+       ``answer_space``. Each flag is loaded with its compare for the next
+       cycle, made in Gray code against the second synchronizer stage and
+       flops holding the codes of the local pointer and of its successor, and
+       the read enable or the take only selects (Microarchitecture, section
+       Crossing). The flags equal the old compares in every cycle, so no
+       synchronizer latency and no crossing bound changes.
+     - crossing unit testbench, 405 checks in Icarus and Verilator on
+       commit df8fc48, with the check ``registered_flags`` on every edge and
+       ``fill_tb``, which fills the answer FIFO to 512 entries as the executor
+       never does (each fails on its planted faults), the host unit
+       testbench, the CI cases and the host, register, weight, snapshot and
+       JTAG cases, all on the RTL of 75aa635
+       (``runs/2026-12-22-host-crossing-paths``). Out of context at 133 MHz
+       ``host_path`` reaches 184.91 and 188.29 MHz on the Ethernet clock on
+       seeds 1 and 2 (172.56 and 182.55 MHz on e053bf5). Its array figure
+       stays set by executor paths (155.59 and 164.53 MHz against 163.96 and
+       154.32 MHz). The full image was not placed and routed with the fix.

@@ -620,10 +620,11 @@ Crossing
 ~~~~~~~~
 
 Each FIFO is 512 entries deep in one DP16KD of 512 × 36. Pointers are 10-bit
-binary counters whose Gray copies are registered before they cross, pass two
-synchronizer flops and are converted back to binary in a landing register. A
-write waits three cycles in a pipeline before it reaches the memory, and it is
-dropped if the writing side has stopped running by then (see the Clock and
+binary counters whose Gray copies are registered before they cross and pass two
+synchronizer flops. The command read pointer and the command count are
+converted back to binary in a landing register, and the other pointers are
+compared in Gray code (below). A write waits three cycles in a pipeline before
+it reaches the memory, and it is dropped if the writing side has stopped running by then (see the Clock and
 reset plan, section Crossings). The read side registers the memory output once
 more in the fabric, so an entry is offered from a fabric register one cycle
 after the memory read. The command FIFO also publishes a count of complete
@@ -640,6 +641,20 @@ answer, so the FIFO never fills in use. On the array side the offer (an open
 command, or a complete command not yet taken) is loaded from the next values of
 its terms, so it equals the compare of the counts in every cycle and the
 compare is not in the path into the executor.
+
+The read enables and the answer FIFO's ready are decided by flags in the same
+way, so no pointer compare lies between a register and a clock enable. Each
+read side holds ``answer_pending`` or ``command_pending``, the compare of the
+landed write pointer with the read pointer, and the array side holds
+``answer_space``, the compare of the accepted count with the landed read
+pointer. Each flag is loaded with the compare for the next cycle. The compare
+is made in Gray code, against the second synchronizer stage and flops that
+hold the codes of the local pointer and of its successor, and the read enable
+or the take only selects between the two. The far pointer therefore needs no
+conversion to binary on these paths, and the flag equals the compare of the
+binary pointers in every cycle. Each side also keeps the decode of its Run
+state in a flop set with the state (``ethernet_run``, ``array_run``), so each
+port gate reads that flop and the synchronized domain reset.
 
 A port takes an entry on a clock edge where its valid or write input and its
 ready output are both high. ``command_ready`` and ``answer_valid`` are low

@@ -81,7 +81,9 @@ number of cores, or ``CI_JOBS`` where it is set.
        array reset just before and just after each edge from four before to
        four after a key write and requires the key to leave the edge the same
        way in both runs, since a reset inside the setup window lets each flop
-       take either value
+       take either value. Its run ``fill`` fills the answer FIFO of the
+       crossing alone, which the executor never does, and checks
+       ``answer_ready`` at 512 entries
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
      - 900
