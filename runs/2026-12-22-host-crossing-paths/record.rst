@@ -114,6 +114,19 @@ into ``command_head`` on seed 2 (5.24 ns). ``host_path`` grows from 1,456 to
 1,597 LUT4 and carry cells and from 1,263 to 1,299 flip-flops. No hold
 violation was reported in any run.
 
+The worst ten paths of each clock of ``host_path`` on seed 1 were listed with
+``flow/domain_paths.py`` from a second nextpnr run of the same netlists and
+settings that also wrote the routed netlist and SDF (same frequencies as the
+first runs, lines in ``domain_paths.txt``). Before the fix the array list held
+the command read enable (6.10 ns), the answer FIFO's ready from its count
+subtraction into the executor (6.07 and 5.85 ns), the array side's state
+through ``command_valid`` into the executor's weight write (5.93 ns, four
+lines) and ``command_move`` (5.86 ns), and the Ethernet list the answer read
+enable (5.79 and 5.26 ns) beside the memory output. After the fix all ten array
+paths are inside the executor (6.43 to 5.91 ns), and the Ethernet list holds
+the memory output and one path from the Ethernet side's state flops to the
+answer read registers (5.32 ns, 2.20 ns of slack).
+
 The host port alone (``tb/unit/host/ooc_files.f`` at 167 MHz, seed 1) was run
 on commit e053bf5: 170.47 MHz on the Ethernet clock, led by the command
 engine's staging address into its queue entry (5.87 ns). That path is inside
@@ -150,6 +163,9 @@ Tests
      - df8fc48
      - 405 passed, 0 failed (377 on 3138d7f; 20 more from ``registered_flags``
        in each run, 8 from ``fill`` and ``fill_verilator``)
+   * - planted faults of the crossing unit testbench (``--mutants``)
+     - df8fc48
+     - 30 passed, 0 failed
    * - host unit testbench
      - 75aa635
      - 99 passed, 0 failed
