@@ -147,8 +147,15 @@ full boundary), and the planted fault fails all four of its checks::
    FAIL answer_order: 4996 of 4998 evaluations failed
    FAIL drained: 6 of 6 evaluations failed
 
-Not run: place and route of the full image with the fix, so the release
-path of seed 2 is not shown closed there.
+The full image was synthesized on the RTL of 75aa635 (``make synth``) and
+placed and routed by ``flow/pnr.sh`` on seeds 2 and 1 with one thread each,
+beside other place and route runs on the machine. Neither had finished
+routing when they were stopped, after 52 and 36 minutes of routing, so there
+is no routed figure and the release path of seed 2 is not shown closed in the
+full image. The last router1 lines::
+
+   seed 2: 229000 |    56344     170731 |  405   574 |     56681|      53.49    3105.91|
+   seed 1: 192000 |    44547     146635 |  372   626 |     70897|       5.35    1545.89|
 
 Tests
 -----
