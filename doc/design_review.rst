@@ -627,4 +627,6 @@ testbench, and the models are the protocol models.
        ``host_path`` reaches 184.91 and 188.29 MHz on the Ethernet clock on
        seeds 1 and 2 (172.56 and 182.55 MHz on e053bf5). Its array figure
        stays set by executor paths (155.59 and 164.53 MHz against 163.96 and
-       154.32 MHz). The full image was not placed and routed with the fix.
+       154.32 MHz). Place and route of the full image on seeds 2 and 1 was
+       stopped before routing finished, so the fix is not shown in the full
+       image.
