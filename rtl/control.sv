@@ -27,8 +27,16 @@ module control
   output frame_tag_t  filter_tag,
   output logic        sync_mismatch,
 
+  // inputs of the board sync copies
+  output logic        sync_io_register,
+  output logic        start_wanted,
+  output logic        epoch_wanted,
+  output logic        epoch_set_held,
+
   // beam configuration for the frame at the beamformer input
   output logic                                  frame_bank,
+  output logic                                  active_bank,
+  output logic                                  frame_bank_decoded,
   output logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] frame_pointing,
   output logic [BEAMS-1:0][3:0]                 frame_shift,
   output logic                                  activation_pending,
@@ -242,16 +250,22 @@ module control
   assign spi_command_write = write_spi_command && !register_replay;
 
   // board sync, first register in the i/o cell and the second in the fabric
-  // The i/o register drives only sync_registered, so every use of the pulse
-  // starts from a flop that can be placed near its loads. The logic below
-  // learns of the pulse in S + 1 and makes up that cycle.
+  // The i/o register drives only sync_registered here and the copies of it
+  // that the top level places beside units far from control, so every use of
+  // the pulse starts from a flop near its loads. The logic below learns of the
+  // pulse in S + 1 and makes up that cycle.
   (* syn_useioff *) logic sync_input;
   logic sync_registered;
 
+  // kept, as are sync_ready and the arming flops, so that synthesis does not
+  // merge them into a copy and take control's loads across the die with it
+  (* keep *)
   always_ff @(posedge array_clk) begin
     sync_input <= board_sync;
     sync_registered <= sync_input;
   end
+
+  assign sync_io_register = sync_input;
 
   // epoch
   // The arming flops hold what arming flops behind the i/o register would
@@ -261,12 +275,9 @@ module control
   // the last cycle before an array reset is still seen by the units that the
   // reset leaves running.
   logic sync_ready;
-  logic start_wanted;
-  logic epoch_wanted;
   logic edge_armed;
   logic start_armed;
   logic epoch_armed;
-  logic epoch_set_held;
   logic resync_request;
   logic resync_write_previous;
   logic resync_pending;
@@ -285,12 +296,14 @@ module control
   assign start_next = !epoch_set || resync_write || resync_pending;
   assign boundary_next = epoch_set && !epoch_start && epoch_cycle[3:0] == 4'hE;
 
+  (* keep *)
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset)
       sync_ready <= 1'b0;
     else
       sync_ready <= 1'b1;
 
+  (* keep *)
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       start_wanted <= 1'b0;
@@ -367,7 +380,6 @@ module control
   logic [6:0] pointing_1;
   logic [3:0] shift_0;
   logic [3:0] shift_1;
-  logic active_bank;
   logic pending_bank;
   logic active_bank_next;
   logic pending_bank_next;
@@ -376,7 +388,6 @@ module control
   logic host_activate_taken;
   logic activation_withdrawn;
   logic frame_bank_boundary;
-  logic frame_bank_decoded;
   logic [14:0] weight_address;
   logic [WEIGHT_WIDTH-1:0] weight_i_register;
 

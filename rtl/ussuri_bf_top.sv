@@ -196,8 +196,12 @@ module ussuri_bf_top
   logic [47:0] epoch_cycle;
   logic        filter_first;
   frame_tag_t  filter_tag;
-  logic        sync_mismatch;
-  logic        frame_bank;
+  logic        sync_io_register;
+  logic        start_wanted;
+  logic        epoch_wanted;
+  logic        epoch_set_held;
+  logic        active_bank;
+  logic        frame_bank_decoded;
   logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] frame_pointing;
   logic [BEAMS-1:0][3:0] frame_shift;
   logic        activation_pending;
@@ -343,6 +347,7 @@ module ussuri_bf_top
   logic [1:0]  pattern_active;
   logic [1:0]  clock_present;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   control control (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
@@ -364,8 +369,14 @@ module ussuri_bf_top
     .epoch_cycle        (epoch_cycle),
     .filter_first       (filter_first),
     .filter_tag         (filter_tag),
-    .sync_mismatch      (sync_mismatch),
-    .frame_bank         (frame_bank),
+    .sync_mismatch      (),
+    .sync_io_register   (sync_io_register),
+    .start_wanted       (start_wanted),
+    .epoch_wanted       (epoch_wanted),
+    .epoch_set_held     (epoch_set_held),
+    .frame_bank         (),
+    .active_bank        (active_bank),
+    .frame_bank_decoded (frame_bank_decoded),
     .frame_pointing     (frame_pointing),
     .frame_shift        (frame_shift),
     .activation_pending (activation_pending),
@@ -436,6 +447,69 @@ module ussuri_bf_top
     .output_underrun    (output_underrun),
     .frame_lost         (frame_lost)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // board sync copies
+  // The output framer, the beamformers, the power monitor and the front ends
+  // are placed far from control. Each takes the epoch pulses from its own
+  // copy of the board sync register, fed from the i/o register, so the copy
+  // can be placed beside its loads.
+  logic output_epoch_set;
+  logic output_epoch_start;
+  logic output_sync_mismatch;
+  logic output_idle_bank;
+  logic power_epoch_start;
+  logic front_end_epoch_start;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  board_sync_copy output_sync (
+    .array_clk         (array_clk),
+    .array_reset       (array_reset),
+    .power_on_reset    (power_on_reset),
+    .sync_io_register  (sync_io_register),
+    .start_wanted      (start_wanted),
+    .epoch_wanted      (epoch_wanted),
+    .epoch_set_held    (epoch_set_held),
+    .active_bank       (active_bank),
+    .frame_bank_decoded(frame_bank_decoded),
+    .epoch_start       (output_epoch_start),
+    .epoch_set         (output_epoch_set),
+    .sync_mismatch     (output_sync_mismatch),
+    .frame_bank        (output_idle_bank)
+  );
+
+  board_sync_copy power_sync (
+    .array_clk         (array_clk),
+    .array_reset       (array_reset),
+    .power_on_reset    (power_on_reset),
+    .sync_io_register  (sync_io_register),
+    .start_wanted      (start_wanted),
+    .epoch_wanted      (epoch_wanted),
+    .epoch_set_held    (epoch_set_held),
+    .active_bank       (active_bank),
+    .frame_bank_decoded(frame_bank_decoded),
+    .epoch_start       (power_epoch_start),
+    .epoch_set         (),
+    .sync_mismatch     (),
+    .frame_bank        ()
+  );
+
+  board_sync_copy front_end_sync (
+    .array_clk         (array_clk),
+    .array_reset       (array_reset),
+    .power_on_reset    (power_on_reset),
+    .sync_io_register  (sync_io_register),
+    .start_wanted      (start_wanted),
+    .epoch_wanted      (epoch_wanted),
+    .epoch_set_held    (epoch_set_held),
+    .active_bank       (active_bank),
+    .frame_bank_decoded(frame_bank_decoded),
+    .epoch_start       (front_end_epoch_start),
+    .epoch_set         (),
+    .sync_mismatch     (),
+    .frame_bank        ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign adc_spi_sdio = spi_sdio_enable ? spi_sdio_out : 1'bz;
 
@@ -554,7 +628,7 @@ module ussuri_bf_top
     element_front_end front_end (
       .array_clk     (array_clk),
       .array_reset   (array_reset),
-      .epoch_start   (epoch_start),
+      .epoch_start   (front_end_epoch_start),
       .align_delay   (align_delay[element]),
       .dc_enable     (dc_enable),
       .pattern_enable(pattern_enable),
@@ -618,6 +692,26 @@ module ussuri_bf_top
   frame_tag_t [BEAMS-1:0] beam_tag;
 
   for (genvar beam = 0; beam < BEAMS; beam++) begin : beam_path
+    logic frame_bank;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    board_sync_copy bank_sync (
+      .array_clk         (array_clk),
+      .array_reset       (array_reset),
+      .power_on_reset    (power_on_reset),
+      .sync_io_register  (sync_io_register),
+      .start_wanted      (start_wanted),
+      .epoch_wanted      (epoch_wanted),
+      .epoch_set_held    (epoch_set_held),
+      .active_bank       (active_bank),
+      .frame_bank_decoded(frame_bank_decoded),
+      .epoch_start       (),
+      .epoch_set         (),
+      .sync_mismatch     (),
+      .frame_bank        (frame_bank)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     beamformer beamformer (
       .array_clk      (array_clk),
       .array_reset    (array_reset),
@@ -662,8 +756,8 @@ module ussuri_bf_top
     .array_clk         (array_clk),
     .array_reset       (array_reset),
     .output_reset      (!board_reset_n || !array_pll_locked || reset_request[3]),
-    .epoch_set         (epoch_set),
-    .epoch_start       (epoch_start),
+    .epoch_set         (output_epoch_set),
+    .epoch_start       (output_epoch_start),
     .epoch_cycle       (epoch_cycle),
     .beam_first        (beam_first),
     .beam_i            (beam_i),
@@ -673,14 +767,14 @@ module ussuri_bf_top
     .beam_shift        (beam_shift),
     .beam_saturated    (beam_saturated),
     .beam_tag          (beam_tag[0]),
-    .idle_bank         (frame_bank),
+    .idle_bank         (output_idle_bank),
     .idle_pointing     (frame_pointing),
     .idle_shift        (frame_shift),
     .aligned_a         (capture_aligned[0]),
     .aligned_b         (capture_aligned[1]),
     .phase_alarm_a     (phase_alarm[0]),
     .phase_alarm_b     (phase_alarm[1]),
-    .sync_mismatch     (sync_mismatch),
+    .sync_mismatch     (output_sync_mismatch),
     .activation_pending(activation_pending),
     .frame_lost        (frame_lost),
     .output_underrun   (output_underrun),
@@ -751,7 +845,7 @@ module ussuri_bf_top
     .array_clk     (array_clk),
     .power_on_reset(power_on_reset),
     .array_reset   (array_reset),
-    .epoch_start   (epoch_start),
+    .epoch_start   (power_epoch_start),
     .beam_first    (beam_first),
     .beam_valid    (beam_valid),
     .beam_subband  (beam_subband),

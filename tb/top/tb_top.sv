@@ -366,6 +366,20 @@ module tb_top;
   end
 `endif
 
+`ifndef TB_NETLIST
+  // board sync copies against control, in the middle of every array cycle after power-on
+  always @(negedge dut.array_clk)
+    if (dut.power_on_reset === 1'b0) begin
+      if (dut.output_epoch_start !== dut.control.epoch_start || dut.output_epoch_set !== dut.control.epoch_set ||
+          dut.output_sync_mismatch !== dut.control.sync_mismatch || dut.output_idle_bank !== dut.control.frame_bank)
+        $fatal(1, "tb_top: output board sync copy differs from control at %.0f ps", $realtime);
+      if (dut.power_epoch_start !== dut.control.epoch_start || dut.front_end_epoch_start !== dut.control.epoch_start)
+        $fatal(1, "tb_top: power or front end board sync copy differs from control at %.0f ps", $realtime);
+      if (dut.beam_path[0].frame_bank !== dut.control.frame_bank || dut.beam_path[1].frame_bank !== dut.control.frame_bank)
+        $fatal(1, "tb_top: beamformer board sync copy differs from control at %.0f ps", $realtime);
+    end
+`endif
+
   // array clock cycles are numbered by their rising edge, counted in time from the first one, so the
   // number does not depend on the order of processes within a time step
   wire array_clk = `TB_ARRAY_CLK;
