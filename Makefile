@@ -47,6 +47,7 @@ coverage:
 # implementation
 synth:
 	BUILD=$(BUILD)/flow flow/synth.sh
+	python3 flow/sync_copies.py $(BUILD)/flow/ussuri_bf.json
 
 pack: synth
 	BUILD=$(BUILD)/flow flow/pnr.sh --pack-only
