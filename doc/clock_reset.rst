@@ -600,9 +600,12 @@ The board sync is taken by a register in its I/O cell (``syn_useioff``), clocked
 by the array clock. Because the array clock is zero-delay to the reference
 pins, the sync pulse meets the same setup and hold window at the FPGA as a
 signal launched by the reference edge. The sync cycle ``S`` is the cycle in
-which this I/O register first holds a high value. Its only load is a second
-register in the fabric, which the placer can put near the epoch logic, and
-every use of the pulse starts from that register in cycle ``S + 1``.
+which this I/O register first holds a high value. Its only loads are
+registers in the fabric, one in ``control`` near the epoch logic and one in
+each copy beside the output framer, the two beamformers, the power monitor
+and the front ends, and every use of the pulse starts from one of them in
+cycle ``S + 1``. Each path from the I/O register to a fabric register is a
+single route with no logic.
 
 Crossings
 ---------

@@ -60,6 +60,10 @@ Units and files
      - 1
      - array
      - ``rtl/control.sv``
+   * - ``board_sync_copy``
+     - 5
+     - array
+     - ``rtl/board_sync_copy.sv``
    * - ``jtag_register_bridge``
      - 1
      - JTAG and array
@@ -207,6 +211,38 @@ The package holds the schedule constants. ``RELEASE_CYCLE`` is the value of
 sample 0 enters the filterbank. ``SLOT_CYCLE`` is the value on which the slot of
 frame 0 is launched from the array side.
 
+The output framer, the beamformers, the power monitor and the front ends are
+placed far from ``control``. Each takes these pulses from its own copy of the
+fabric register (``board_sync_copy``), which is fed from the I/O register and
+can be placed beside its loads. A copy repeats ``sync_ready`` and the arming
+flops of ``control`` and takes their decodes (``start_wanted``,
+``epoch_wanted``) from ``control``, so every output of a copy equals the
+signal of ``control`` with the same name in every cycle. The top-level
+testbench stops a case on any cycle in which they differ. The registers of
+``control`` and of every copy are kept in synthesis, which would otherwise
+merge them into one flop. The capture crossings, the filterbank and the
+snapshot buffer, placed near ``control``, take the pulses from ``control``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Loads
+     - Outputs used
+   * - ``output_sync``
+     - ``output_framer`` and its sequencer
+     - ``epoch_start``, ``epoch_set``, ``sync_mismatch``, and ``frame_bank``
+       as the idle bank
+   * - ``beam_path[b].bank_sync``
+     - beamformer ``b``
+     - ``frame_bank``
+   * - ``power_sync``
+     - ``power_monitor``
+     - ``epoch_start``
+   * - ``front_end_sync``
+     - the eight ``element_front_end``
+     - ``epoch_start``
+
 Because ``S`` is seen only in ``S + 1``, the arming flops of ``control`` work
 one cycle behind the pulse, from decodes registered a cycle earlier, and every
 unit makes up the cycle itself. Whatever a unit did in ``S`` as part of the
@@ -243,8 +279,8 @@ cycle that the specification's section Frame schedule gives.
        passed the epoch check before the pulse was known.
    * - ``output_framer``
      - loads the phase counter as before (its epoch restart flop is now the
-       fabric register), drops a frame loss judged in ``S`` and takes
-       ``slot_ok`` back to its value before ``S``.
+       output copy of the fabric register), drops a frame loss judged in
+       ``S`` and takes ``slot_ok`` back to its value before ``S``.
    * - ``snapshot_buffer``
      - applies the epoch start to its first stage, which holds ``S``, and sets
        no sample as present from the stale count.
