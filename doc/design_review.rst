@@ -594,3 +594,34 @@ testbench, and the models are the protocol models.
        array path into the output sequencer across 65% of the die (0.34 ns),
        so a copy of it per unit is still needed
        (``runs/2026-12-22-release-3138d7f``).
+   * - DR-47
+     - medium
+     - On seed 2 of the release run of commit 3138d7f the board sync's fabric
+       register (DR-44), placed beside ``control`` at X31/Y66, led five of
+       the ten worst array clock paths. Three ended in the output sequencer's
+       ``word_shift`` at X114/Y49, 65% of the die width away, with 0.34 ns of
+       slack at 100 MHz, and two in its ``even_to_odd_change`` (1.00 ns) and
+       the framer's ``current_entry`` (1.03 ns). From the same register,
+       paths crossed 61% of the die width to beamformer 1's weight read
+       enables through ``frame_bank`` (2.70 ns), 35% to the power monitor
+       (2.11 ns) and 36% of the die height to the front ends (3.22 ns).
+     - Commit 368fc59. The output framer, each beamformer, the power monitor
+       and the front ends take the epoch pulses from their own copy of the
+       fabric register, fed from the I/O register and with its own
+       ``sync_ready`` and arming flops, so each copy's outputs equal those of
+       ``control`` in every cycle and the copy can be placed beside its loads
+       (Microarchitecture, section Epoch and schedule). The flops of
+       ``control`` and of every copy are kept in synthesis, which otherwise
+       merged ``control``'s fabric register into a copy.
+     - the top-level testbench, which stops a case on any cycle where a copy
+       differs from ``control`` (shown failing on a copy whose start arming
+       takes ``epoch_wanted``), the synthesis check ``flow/sync_copies.py``
+       (shown failing on a netlist synthesized without the copies' keep),
+       the CI cases and the cases ``dr02_phase_sweep``, ``dr03_phase_alarm``,
+       ``dr08_resync_late``, ``drift_past_phase``, ``frame_edge_phase_b``,
+       ``late_epoch``, ``full_rate_2ms`` and ``gearing_resets`` with events
+       and pin captures identical to the 3138d7f release run, the output and
+       control unit testbenches, and out-of-context timing of ``control``
+       and the output framer (``runs/2026-12-22-sync-copy``). Place and
+       route of seed 2 had not finished routing when the row was written, so
+       the array clock figure with the copies is missing.
