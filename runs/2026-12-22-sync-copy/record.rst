@@ -106,7 +106,10 @@ Place and route
 ---------------
 
 Seed 2 (``BUILD=build/flow SEED=2 THREADS=2 flow/pnr.sh``) was started on
-the synthesis of 368fc59 at 05:35. The placer's estimate of the array clock
+the synthesis of 368fc59 at 05:35. With six loads the I/O register is
+still packed into its I/O cell ("IOLOGIC component
+control.sync_input_TRELLIS_FF_Q connected to PIO Bel X126/Y89/PIOC"). The
+placer's estimate of the array clock
 was 67.20 MHz (78.00 MHz for seed 2 of the release run, which then routed
 at 103.50 MHz). Routing had not finished when this record was written. At
 06:37, after 3,089 s of routing, router1 was at iteration 235,000 with
