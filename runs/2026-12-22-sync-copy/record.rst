@@ -76,6 +76,10 @@ Results
        failed on the rebuilt testbench; check lines, figures, events and pin
        captures identical to the release run in both; slot end 1,290,001 ps
        in every case, pin-to-pin latency 1,183.251 to 1,206.751 ns
+   * - ``make four-state`` (Icarus, with the copy comparison of the
+       top-level testbench)
+     - 7 passed, 0 failed, no unknown control output after its domain's
+       reset
    * - ``make synth`` (ac91cd8)
      - 19,397 LUT4, 5,608 CCU2C, 34,282 flip-flops (release run: 19,391,
        5,605, 34,265); ``sync_copies`` passes: six fabric registers on the
