@@ -41,14 +41,15 @@ of 10 to 16.
      - 167.79 MHz
    * - 4
      - 69.53 / 81.46 MHz
-     - not finished in 110 min / still routing at 25 min
-     -
-     -
+     - not finished in 110 min / 2,465 s
+     - 114.27 MHz
+     - 152.84 MHz
 
-Every other clock met on seeds 1 and 3 (capture 177.15 and 184.43, 176.34 and
-174.67 MHz; output 195.85 and 179.66 MHz; RGMII receive 241.78 and 233.75
-MHz). Most of the routing time of seeds 1 and 4 went to the last few hundred
-arcs (seed 1 spent 529 s on its last 668). The crossing check, the hold report
+Every other clock met on the three seeds (capture 176.34 to 184.43 MHz,
+output 179.66 to 195.85 MHz, RGMII receive 233.75 to 246.67 MHz). Most of the
+routing time of seeds 1 and 4 went to the last thousand arcs (seed 1 spent
+529 s on its last 668, seed 4 975 s on its last 1,000), so some smaller
+congestion remains that these runs did not locate. The crossing check, the hold report
 and the worst-path report were not run on these experiments, which used the
 3138d7f netlist and not the RTL that followed. The placement of seed 3 is in
 ``placement.png``.
