@@ -24,7 +24,7 @@ ecp5-verilator:
 	$(BUILD)/ecp5/verilator/Vecp5_selftest | tee $(BUILD)/ecp5/verilator.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ecp5/verilator.log
 
-# multiplier model, then a copy with the sign extension of operand A dropped, which must fail
+# multiplier model, then copies with the sign extension of operand A or the input register of B dropped, which must fail
 MULT_MODEL := $(ROOT)/sim/ecp5/mult18x18d.v
 
 mult-model:
@@ -39,6 +39,13 @@ mult-model:
 	vvp -n $(BUILD)/mult/planted.vvp > $(BUILD)/mult/planted.log
 	grep -q '^FAIL config 0: .* random products' $(BUILD)/mult/planted.log
 	@echo "PASS planted fault (operand A taken as unsigned) fails the self-test"
+	sed 's/\.CLOCK(select(REG_INPUTB_CLK, "CLK"))/.CLOCK(-1)/' $(MULT_MODEL) > $(BUILD)/mult/planted_input.v
+	! cmp -s $(MULT_MODEL) $(BUILD)/mult/planted_input.v
+	iverilog -g2012 -o $(BUILD)/mult/planted_input.vvp -s mult18x18d_tb $(BUILD)/mult/planted_input.v ecp5/mult18x18d_tb.sv
+	vvp -n $(BUILD)/mult/planted_input.vvp > $(BUILD)/mult/planted_input.log
+	grep -q '^FAIL config 3: .* random products' $(BUILD)/mult/planted_input.log
+	grep -q '^FAIL config 7: .* random products' $(BUILD)/mult/planted_input.log
+	@echo "PASS planted fault (input register B left out) fails the self-test"
 
 # block RAM model, then a copy with the two halves of a 36-bit write swapped, which must fail
 RAM_MODEL := $(ROOT)/sim/ecp5/dp16kd.v

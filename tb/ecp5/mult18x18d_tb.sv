@@ -25,7 +25,7 @@ module mult18x18d_tb;
   reg [3:0] reset = 4'h0;
 
   // configurations: register stages, sign and reset mode
-  localparam integer CONFIGS = 6;
+  localparam integer CONFIGS = 8;
   wire [35:0] product[0:CONFIGS-1];
   wire [CONFIGS-1:0] product_signed;
   wire [17:0] registered_a[0:CONFIGS-1];
@@ -50,13 +50,30 @@ module mult18x18d_tb;
     .clock(clock), .enable(enable), .reset(reset), .a(a), .b(b), .signed_a(signed_a), .signed_b(signed_b),
     .p(product[5]), .signed_p(product_signed[5]), .registered_a(registered_a[5]));
 
+  // one input register only, so that each register is seen to follow its own setting
+  mult_under_test #(.INPUT("CLK0"), .INPUT_B("NONE"), .PIPELINE("NONE"), .OUTPUT("CLK0")) input_a_only (
+    .clock(clock), .enable(enable), .reset(reset), .a(a), .b(b), .signed_a(signed_a), .signed_b(signed_b),
+    .p(product[6]), .signed_p(product_signed[6]), .registered_a(registered_a[6]));
+  mult_under_test #(.INPUT("NONE"), .INPUT_B("CLK0"), .PIPELINE("NONE"), .OUTPUT("CLK0")) input_b_only (
+    .clock(clock), .enable(enable), .reset(reset), .a(a), .b(b), .signed_a(signed_a), .signed_b(signed_b),
+    .p(product[7]), .signed_p(product_signed[7]), .registered_a(registered_a[7]));
+
   function automatic integer latency(input integer config_index);
     case (config_index)
       0: latency = 0;
       1, 2: latency = 1;
-      3: latency = 2;
+      3, 6, 7: latency = 2;
       default: latency = 3;
     endcase
+  endfunction
+
+  // edges from each operand to the product
+  function automatic integer latency_a(input integer config_index);
+    latency_a = config_index == 7 ? 1 : latency(config_index);
+  endfunction
+
+  function automatic integer latency_b(input integer config_index);
+    latency_b = config_index == 6 ? 1 : latency(config_index);
   endfunction
 
   localparam integer VECTORS = 4000;
@@ -107,17 +124,20 @@ module mult18x18d_tb;
       @(negedge clock);
       // history[k] holds the operands applied k + 1 edges ago
       for (int c = 1; c < CONFIGS; c++) begin
-        if (n >= 8 && product[c] !== reference(history_a[latency(c) - 1], history_b[latency(c) - 1],
-                                               history_sa[latency(c) - 1], history_sb[latency(c) - 1]))
+        integer la;
+        integer lb;
+        la = latency_a(c);
+        lb = latency_b(c);
+        if (n >= 8 && product[c] !== reference(history_a[la - 1], history_b[lb - 1],
+                                               history_sa[la - 1], history_sb[lb - 1]))
           mismatches[c] = mismatches[c] + 1;
-        if (n >= 8 && (product[c] === reference(history_a[latency(c)], history_b[latency(c)],
-                                                history_sa[latency(c)], history_sb[latency(c)]) ||
-                       (latency(c) > 1 && product[c] === reference(history_a[latency(c) - 2],
-                                                                   history_b[latency(c) - 2],
-                                                                   history_sa[latency(c) - 2],
-                                                                   history_sb[latency(c) - 2]))))
+        if (n >= 8 && (product[c] === reference(history_a[la], history_b[lb], history_sa[la], history_sb[lb]) ||
+                       (la > 1 && lb > 1 && product[c] === reference(history_a[la - 2], history_b[lb - 2],
+                                                                     history_sa[la - 2], history_sb[lb - 2])) ||
+                       (la != lb && product[c] === reference(history_a[lb - 1], history_b[la - 1],
+                                                             history_sa[lb - 1], history_sb[la - 1]))))
           early_matches[c] = early_matches[c] + 1;
-        if (n >= 8 && product_signed[c] !== (history_sa[latency(c) - 1] | history_sb[latency(c) - 1]))
+        if (n >= 8 && product_signed[c] !== (history_sa[la - 1] | history_sb[lb - 1]))
           sign_mismatches[c] = sign_mismatches[c] + 1;
       end
       kind = (n / 8) % 4;
@@ -214,6 +234,7 @@ endmodule
 
 module mult_under_test #(
   parameter INPUT = "NONE",
+  parameter INPUT_B = INPUT,
   parameter PIPELINE = "NONE",
   parameter OUTPUT = "NONE",
   parameter CE = "CE0",
@@ -235,7 +256,7 @@ module mult_under_test #(
 
   MULT18X18D #(
     .REG_INPUTA_CLK(INPUT), .REG_INPUTA_CE(CE), .REG_INPUTA_RST(RST),
-    .REG_INPUTB_CLK(INPUT), .REG_INPUTB_CE(CE), .REG_INPUTB_RST(RST),
+    .REG_INPUTB_CLK(INPUT_B), .REG_INPUTB_CE(CE), .REG_INPUTB_RST(RST),
     .REG_PIPELINE_CLK(PIPELINE), .REG_PIPELINE_CE(CE), .REG_PIPELINE_RST(RST),
     .REG_OUTPUT_CLK(OUTPUT), .REG_OUTPUT_CE(CE), .REG_OUTPUT_RST(RST),
     .RESETMODE(RESETMODE)
