@@ -200,12 +200,7 @@ module beamformer
   logic signed [WEIGHT_WIDTH-1:0] weight_table_re [LANES];
   logic signed [WORD_WIDTH-1:0] weight_table_difference [LANES];
   logic signed [WORD_WIDTH-1:0] weight_table_sum [LANES];
-  logic signed [WEIGHT_WIDTH-1:0] weight_re [LANES];
-  logic signed [WORD_WIDTH-1:0] weight_difference [LANES];
-  logic signed [WORD_WIDTH-1:0] weight_sum [LANES];
-  logic signed [SUBBAND_WIDTH-1:0] operand_i [LANES];
-  logic signed [SUBBAND_WIDTH-1:0] operand_q [LANES];
-  logic signed [DATA_SUM_WIDTH-1:0] operand_sum [LANES];
+  logic signed [DATA_SUM_WIDTH-1:0] data_sum [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : merge
     assign weight_merged_i[lane] = block_i[0][lane] | block_i[0][lane + LANES] | block_i[1][lane] | block_i[1][lane + LANES];
@@ -218,14 +213,9 @@ module beamformer
       weight_table_difference[lane] <= weight_merged_q[lane] - weight_merged_i[lane];
       weight_table_sum[lane] <= weight_merged_i[lane] + weight_merged_q[lane];
 
-      // Registered again with the multipliers as the only load, so the route
-      // from the weight table is not in the multiply cycle.
-      weight_re[lane] <= weight_table_re[lane];
-      weight_difference[lane] <= weight_table_difference[lane];
-      weight_sum[lane] <= weight_table_sum[lane];
-      operand_i[lane] <= data_i[4][lane];
-      operand_q[lane] <= data_q[4][lane];
-      operand_sum[lane] <= DATA_SUM_WIDTH'(data_i[4][lane]) + DATA_SUM_WIDTH'(data_q[4][lane]);
+      // The data sum is formed beside data_i[4], so every multiplier operand
+      // comes straight from a register with no logic on its route.
+      data_sum[lane] <= DATA_SUM_WIDTH'(data_i[3][lane]) + DATA_SUM_WIDTH'(data_q[3][lane]);
     end
 
   // three-multiplier complex product: re = k1 - k3, im = k1 + k2
@@ -235,12 +225,32 @@ module beamformer
   logic signed [TERM_WIDTH-1:0] term_re [LANES];
   logic signed [TERM_WIDTH-1:0] term_im [LANES];
 
+  // operand and product registers inside each MULT18X18D
+  for (genvar lane = 0; lane < LANES; lane++) begin : multiply
+    beam_multiplier #(.A_WIDTH(WEIGHT_WIDTH), .B_WIDTH(DATA_SUM_WIDTH)) multiplier_1 (
+      .clock(array_clk),
+      .a(weight_table_re[lane]),
+      .b(data_sum[lane]),
+      .product(product_1[lane])
+    );
+
+    beam_multiplier #(.A_WIDTH(SUBBAND_WIDTH), .B_WIDTH(WORD_WIDTH)) multiplier_2 (
+      .clock(array_clk),
+      .a(data_i[4][lane]),
+      .b(weight_table_difference[lane]),
+      .product(product_2[lane])
+    );
+
+    beam_multiplier #(.A_WIDTH(SUBBAND_WIDTH), .B_WIDTH(WORD_WIDTH)) multiplier_3 (
+      .clock(array_clk),
+      .a(data_q[4][lane]),
+      .b(weight_table_sum[lane]),
+      .product(product_3[lane])
+    );
+  end
+
   always_ff @(posedge array_clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      product_1[lane] <= weight_re[lane] * operand_sum[lane];
-      product_2[lane] <= operand_i[lane] * weight_difference[lane];
-      product_3[lane] <= operand_q[lane] * weight_sum[lane];
-
       term_re[lane] <= TERM_WIDTH'(product_1[lane]) - TERM_WIDTH'(product_3[lane]);
       term_im[lane] <= TERM_WIDTH'(product_1[lane]) + TERM_WIDTH'(product_2[lane]);
     end

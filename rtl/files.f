@@ -12,6 +12,7 @@ rtl/dft_core.sv
 rtl/dft_rotator.sv
 rtl/real_dft.sv
 rtl/weight_block.sv
+rtl/beam_multiplier.sv
 rtl/beamformer.sv
 rtl/crc32_linear.sv
 rtl/frame_buffer.sv

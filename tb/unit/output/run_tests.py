@@ -16,9 +16,11 @@ import ussuri_model as model  # noqa: E402
 
 HERE = os.path.join(ROOT, "tb", "unit", "output")
 RTL = [os.path.join(ROOT, "rtl", name) for name in (
-    "ussuri_pkg.sv", "sync_bit.sv", "sync_reset.sv", "weight_block.sv", "beamformer.sv", "crc32_linear.sv",
+    "ussuri_pkg.sv", "sync_bit.sv", "sync_reset.sv", "weight_block.sv", "beam_multiplier.sv", "beamformer.sv",
+    "crc32_linear.sv",
     "frame_buffer.sv", "output_sequencer.sv", "output_reader.sv", "output_framer.sv", "lvds_transmitter.sv")]
 MODELS = [os.path.join(ROOT, "sim", "ecp5", "ecp5_primitives.v")]
+MULTIPLIER_MODEL = os.path.join(ROOT, "sim", "ecp5", "mult18x18d.v")
 
 
 class Failure(Exception):
@@ -130,8 +132,8 @@ def beamformer_test(simulator, seed=5):
     write_hex(os.path.join(directory, "frame_data.hex"),
               [(to_unsigned(i, 16) << 16) | to_unsigned(q, 16) for i, q in zip(x_i.reshape(-1), x_q.reshape(-1))], 32)
 
-    output = simulate(simulator, "beamformer_tb", RTL[:1] + [os.path.join(ROOT, "rtl", name) for name in
-                      ("weight_block.sv", "beamformer.sv")] + [os.path.join(HERE, "beamformer_tb.sv")],
+    output = simulate(simulator, "beamformer_tb", [MULTIPLIER_MODEL] + RTL[:1] + [os.path.join(ROOT, "rtl", name) for name in
+                      ("weight_block.sv", "beam_multiplier.sv", "beamformer.sv")] + [os.path.join(HERE, "beamformer_tb.sv")],
                       directory, [f"+dir={directory}", f"+frames={frames}", f"+rewrite={rewrite}", f"+switch={switch}",
                                   f"+late_index={late_index}",
                                   f"+late_word={(to_unsigned(late_i, 17) << 17) | to_unsigned(late_q, 17):09x}"])
@@ -251,7 +253,7 @@ def link_run(simulator, name, scenario, late=0, skew=0, seed=11):
     directory = build_dir(f"link_{name}_{simulator}")
     frames = frame_table(seed)
     write_frame_table(directory, frames)
-    simulate(simulator, "output_link_tb", RTL + MODELS + [os.path.join(HERE, "output_link_tb.sv")], directory,
+    simulate(simulator, "output_link_tb", [MULTIPLIER_MODEL] + RTL + MODELS + [os.path.join(HERE, "output_link_tb.sv")], directory,
              [f"+dir={directory}", f"+scenario={scenario}", f"+late={late}", f"+skew={skew}",
               f"+stop_late_mode={late}", "+stop_late_match=transmitter.data_edge"])
     return check_link(parse_link_log(os.path.join(directory, "link.log")), frames)
