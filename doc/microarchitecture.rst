@@ -442,10 +442,12 @@ cycle, which is 13 cycles after ``in_first``. The subband data wait in
 four registers to meet the weights. Each weight block's output register is a
 fabric register beside the block, and only the block that was read gives a
 non-zero word, so the four blocks of a lane are merged with an OR. The merge and
-the pre-adds share one register. The weights are then registered once more
-with a multiplier as their only load, so the placer can keep that register next
-to its multiplier and the route from the weight table falls in a cycle of its
-own. The multipliers are MULT18X18D cells without their own registers.
+the pre-adds share one register. The operands are taken by the MULT18X18D
+input registers and each product is held in the cell's output register
+(``beam_multiplier``, all three on ``array_clk``), so the route into the cell,
+the multiply and the route out each have a cycle of their own. The data pre-add
+is formed one edge earlier, beside the last data delay, so every operand comes
+straight from a register.
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +466,12 @@ own. The multipliers are MULT18X18D cells without their own registers.
      - delay
    * - 4
      - merge of the four blocks, pre-adds ``wq - wi`` and ``wi + wq``
-     - delay
+     - delay, data pre-add ``di + dq``
    * - 5
-     - weights beside the multipliers
-     - operands and the data pre-add ``di + dq``
+     - weights in the MULT18X18D input registers
+     - operands in the MULT18X18D input registers
    * - 6
-     - three products per lane
+     - three products per lane in the MULT18X18D output registers
      -
    * - 7 to 9
      - real and imaginary terms per lane, pairs of lanes, sum of four lanes

@@ -88,7 +88,8 @@ number of cores, or ``CI_JOBS`` where it is set.
    * - ``unit-mult``
      - ``make mult-model``
      - the MULT18X18D model differs from the product of its operands, or a copy of
-       the model with operand A taken as unsigned passes
+       the model with operand A taken as unsigned, or with operand B's input
+       register left out, passes
      - 300
    * - ``unit-dp16kd``
      - ``make -C tb dp16kd-model``
@@ -623,14 +624,18 @@ multipliers all use one setting, with no input, pipeline or output register and
 both operands signed, so the model's register modes are tested only by its own
 testbench
 (``tb/ecp5/mult18x18d_tb.sv``, ``make mult-model``). That testbench checks
-4,000 random products in each of six settings (no register, input, output,
-input and output, all three, and all three on other clock enable and reset
-inputs with an asynchronous reset), with signed, unsigned and mixed operands,
+4,000 random products in each of eight settings (no register, input, output,
+input and output, all three, all three on other clock enable and reset
+inputs with an asynchronous reset, and the output register with only the A or
+only the B input register), with signed, unsigned and mixed operands,
 the latency to the cycle, the clock enable hold and both reset modes.
 From commit 579e82a the 64 filterbank multipliers are instantiated with the
 output register on CLK0, so the model's output register also runs in the DSP
-unit testbench and in every top-level case. The other 26 keep the setting
-above.
+unit testbench and in every top-level case. From commit a57b5a0 the 24
+beamformer multipliers use both input registers and the output register on
+CLK0, so the input registers run in the output unit testbench's beamformer
+test, in every top-level case and in the netlist smoke test. The other 2 keep
+the setting above.
 
 The same netlist uses DP16KD in four settings, all without output register: 18
 bits on both ports with byte enables (66 blocks), 36 bits on both ports (6), 36
