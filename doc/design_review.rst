@@ -594,3 +594,32 @@ testbench, and the models are the protocol models.
        array path into the output sequencer across 65% of the die (0.34 ns),
        so a copy of it per unit is still needed
        (``runs/2026-12-22-release-3138d7f``).
+   * - DR-46
+     - medium
+     - On seed 2 of the release run of commit 3138d7f the path from
+       ``beam_path[1].beamformer.weight_difference[2]`` to
+       ``beam_path[1].beamformer.product_2[2]`` spanned 59% of the die
+       (X67/Y57 to X111/Y59) with 1.01 ns of slack at 100 MHz, and on seeds
+       1 and 3 of commit ce10e74 the beamformer's weight sums and operands
+       reached their multipliers across 55% to 84% of the die (0.42 to
+       0.80 ns). Each operand register had one multiplier as its only load
+       and each product register was in the fabric, so one cycle held the
+       route to the multiplier, the multiply and the route back.
+     - Commit a57b5a0. Each of the twelve multiplies of a beamformer runs in
+       a MULT18X18D whose input registers A and B and output register, all on
+       ``array_clk`` (``beam_multiplier``), replace the operand and product
+       registers, so the route in, the multiply and the route out each have a
+       cycle. The data pre-add is formed one edge earlier beside the last
+       data delay, so ``BEAMFORMER_LATENCY`` and every schedule constant stay
+       as they were. The image has 1,496 fewer fabric flip-flops.
+     - the output unit testbench's beamformer test (bit-exact, latency
+       check) in Icarus, the CI cases (435 checks, slot end 1,290,001 ps in
+       all nine), the netlist smoke test (36 checks, every frame bit-exact),
+       the MULT18X18D model self-test with input registers (44 checks), and
+       the out-of-context beamformer at 173.40 MHz against 133 MHz, all on
+       commit a57b5a0. Seed 2 of that commit has no beamformer path in the
+       array clock's worst ten (worst beamformer path 3.04 ns of slack, into
+       a multiplier 5.99 ns, out of one 3.67 ns) but fails the array clock at
+       97.24 MHz on the supervisor reset into converter B's falling-edge STOP
+       flop across 80% of the die, a path outside the beamformer
+       (``runs/2026-12-22-beam-multiplier``)
