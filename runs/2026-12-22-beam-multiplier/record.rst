@@ -39,8 +39,8 @@ commit, with the same RTL.
 
    * - Test
      - Result
-   * - output unit testbench, ``beamformer`` (Icarus)
-     - pass: 96 frames, 768 beam samples bit-exact, 37 frames saturated,
+   * - output unit testbench, ``beamformer`` (Icarus and Verilator)
+     - pass in both: 96 frames, 768 beam samples bit-exact, 37 frames saturated,
        latency check clean
    * - CI cases, ``run_case.py --ci --jobs 2``
      - 435 passed, 0 failed; every frame bit-exact, slot end 1,290,001 ps in
@@ -49,8 +49,10 @@ commit, with the same RTL.
      - clean (Verilator ``-Wall``, slang, Icarus)
    * - ``make mult-model`` (commit 8d0e254)
      - 44 passed, 0 failed; both planted faults fail the self-test
-   * - DSP unit testbench, Icarus
-     - 6 passed, 0 failed (lint and five cases; ``chain`` 6,902 checks)
+   * - DSP unit testbench, Icarus and Verilator
+     - 6 passed, 0 failed in each (lint and five cases; ``filter_signals``
+       10,119 checks, ``filter_random`` 15,629, ``dft_random`` 9,682,
+       ``dft_structured`` 7,219, ``chain`` 6,902)
    * - ``make netlist-smoke`` (``netlist_smoke.py --jobs 2``)
      - 36 passed, 0 failed; 1,274 frames bit-exact, 451 with all eight
        elements valid, pin-to-pin latency 1,202.9 to 1,206.4 ns
@@ -58,8 +60,10 @@ commit, with the same RTL.
      - 173.40 MHz against 133 MHz (169.26 MHz in the 3138d7f release run);
        worst path a weight block read into its output register, 5.77 ns
 
-The Verilator runs of the DSP and output unit testbenches were not made.
-The beamformer runs in Verilator in every CI case.
+The Verilator builds of the two unit testbenches were run with two make jobs
+instead of the scripts' three, to stay within the machine's share beside
+place and route. The whole output unit testbench passes in Icarus (6 passed,
+0 failed, the five link tests included). ``make coverage`` was not run.
 
 The model self-test has two new settings with only the A or only the B input
 register. A copy of the model with B's input register left out fails
@@ -109,8 +113,15 @@ There is no hold violation. The crossing extraction lists 864 crossing paths,
 all classified and within bound, and the crossing check passes. The 24
 beamformer multipliers name CLK0 in ``REG_INPUTA_CLK``, ``REG_INPUTB_CLK``
 and ``REG_OUTPUT_CLK``, and the extraction's multiplier clock rule (commit
-03a1390) finds their launch arcs and setup checks, so it raises nothing. The
-flow did not run ``ecppack`` because the array clock failed. Run by hand on
+03a1390) finds their launch arcs and setup checks, so it raises nothing.
+The rule was also run on three altered copies of the routed netlist and SDF
+in which one beamformer multiplier changes. With its output register set to
+``NONE`` and its CLK0 to P arcs removed, so that only ``REG_INPUTA_CLK`` and
+``REG_INPUTB_CLK`` name CLK0 and only the setup checks time it, the
+extraction passes (864 paths). With its setup checks removed as well, it
+fails with "takes a clock but has no timing arc in the sdf". With no register
+naming CLK0 and neither arcs nor checks, it passes, as for an unregistered
+multiplier. The flow did not run ``ecppack`` because the array clock failed. Run by hand on
 the routed configuration, it packs.
 
 No beamformer path is in the array clock's worst ten. Over all 24,207
