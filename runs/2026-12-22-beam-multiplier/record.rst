@@ -61,7 +61,7 @@ commit, with the same RTL.
        worst path a weight block read into its output register, 5.77 ns
 
 The Verilator builds of the two unit testbenches were run with two make jobs
-instead of the scripts' three, to stay within the machine's share beside
+instead of the scripts' three, to leave cores for the
 place and route. The whole output unit testbench passes in Icarus (6 passed,
 0 failed, the five link tests included). ``make coverage`` was not run.
 
@@ -148,9 +148,14 @@ falling-edge STOP flop (``stop_fall``) of both clock supervisors at X18/Y47,
 
 In the 3138d7f release run this path was not in the worst ten of seed 2. A
 supervisor reset flop for each converter port, placed beside it, would remove
-the long route. That fix is not made here. Only one seed was run on
-this commit, so the run does not show how often the path fails. The
-placement is in ``placement.png``.
+the long route. That fix is not made here. The placement is in
+``placement.png``.
+
+Seed 1, the committed seed, was started on the same synthesis after seed 2
+finished (array clock 70.74 MHz placed, placement 244 s). It was stopped
+after about 55 minutes of routing, with 27,849 wires still overused at
+iteration 307,000, to keep the report on time. It gives no routed figure, so
+how often the supervisor reset path fails is not shown.
 
 Multiplier clock enables
 ------------------------
