@@ -613,7 +613,7 @@ testbench, and the models are the protocol models.
        data delay, so ``BEAMFORMER_LATENCY`` and every schedule constant stay
        as they were. The image has 1,496 fewer fabric flip-flops.
      - the output unit testbench's beamformer test (bit-exact, latency
-       check) in Icarus, the CI cases (435 checks, slot end 1,290,001 ps in
+       check) in Icarus and Verilator, the CI cases (435 checks, slot end 1,290,001 ps in
        all nine), the netlist smoke test (36 checks, every frame bit-exact),
        the MULT18X18D model self-test with input registers (44 checks), and
        the out-of-context beamformer at 173.40 MHz against 133 MHz, all on

@@ -30,9 +30,10 @@ bits (17 by 17 for the first product, 16 by 18 for the other two) and the
 Tests
 -----
 
-All on commit a57b5a0 unless stated. The synthesis used for the netlist smoke
-test and place and route was made from the working tree just before that
-commit, with the same RTL.
+All on commit a57b5a0 unless stated. The lint, the CI cases, the
+out-of-context run and the synthesis used by the netlist smoke test and place
+and route were started from the working tree shortly before that commit was
+made, with the same RTL and testbench files.
 
 .. list-table::
    :header-rows: 1
@@ -61,19 +62,20 @@ commit, with the same RTL.
        worst path a weight block read into its output register, 5.77 ns
 
 The Verilator builds of the two unit testbenches were run with two make jobs
-instead of the scripts' three, to leave cores for the
-place and route. The whole output unit testbench passes in Icarus (6 passed,
+instead of the scripts' three, to leave cores for the place and route. The whole output unit testbench passes in Icarus (6 passed,
 0 failed, the five link tests included). ``make coverage`` was not run.
 
 The model self-test has two new settings with only the A or only the B input
 register. A copy of the model with B's input register left out fails
-configurations 1, 3, 4, 5 and 7, and ``make mult-model`` now requires that.
+configurations 1, 3, 4, 5 and 7, and ``make mult-model`` now requires
+configurations 3 and 7 to fail on it.
 A copy whose B register follows ``REG_INPUTA_CLK`` passed all 34 checks of
 the earlier self-test and fails configurations 6 and 7 of the new one (run by
 hand, not in the Makefile).
 
-Out of context nextpnr times the beamformer multipliers as registered at
-both ends. In the routed SDF of seed 2 a beamformer multiplier has a setup
+nextpnr times the beamformer multipliers as registered at both ends. Out of
+context every A and B input is a timed endpoint of ``array_clk``, and in the
+routed SDF of seed 2 a beamformer multiplier has a setup
 check of 0.042 ns on A and B against CLK0 and 36 arcs from CLK0 to P, where a
 filterbank multiplier, with only its output register, has a setup of
 2.635 ns, which holds the multiply.
@@ -82,7 +84,7 @@ Place and route
 ---------------
 
 ``BUILD=build/flow SEED=2 flow/pnr.sh``, three threads, beside other runs on
-the machine. Placement took 310 s and routing 839 s.
+the machine. The annealing placer took 310 s and the router 839 s.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +123,8 @@ in which one beamformer multiplier changes. With its output register set to
 extraction passes (864 paths). With its setup checks removed as well, it
 fails with "takes a clock but has no timing arc in the sdf". With no register
 naming CLK0 and neither arcs nor checks, it passes, as for an unregistered
-multiplier. The flow did not run ``ecppack`` because the array clock failed. Run by hand on
-the routed configuration, it packs.
+multiplier. The flow did not run ``ecppack`` because the array clock failed.
+Run by hand on the routed configuration, it packs.
 
 No beamformer path is in the array clock's worst ten. Over all 24,207
 endpoints the worst beamformer path has 3.04 ns of slack (a weight block
