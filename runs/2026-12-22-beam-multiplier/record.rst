@@ -156,7 +156,7 @@ the long route. That fix is not made here. The placement is in
 Seed 1, the committed seed, was started on the same synthesis after seed 2
 finished (array clock 70.74 MHz placed, placement 244 s). It was stopped
 after about 55 minutes of routing, with 27,849 wires still overused at
-iteration 307,000, to keep the report on time. It gives no routed figure, so
+iteration 307,000, for lack of time. It gives no routed figure, so
 how often the supervisor reset path fails is not shown.
 
 Multiplier clock enables
