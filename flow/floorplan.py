@@ -49,7 +49,10 @@ def sites(row, first, count):
             for block in range(first, first + count) for offset, slot in slots]
 
 
-multipliers = {cell_name: cell for cell_name, cell in ctx.cells if cell.type == "MULT18X18D"}
+multipliers = {}
+for cell_name, cell in ctx.cells:
+    if cell.type == "MULT18X18D":
+        multipliers[cell_name] = cell
 wanted = []
 for element in range(8):
     row_sites = sites(34 if element < 4 else 58, 1 + 2 * (element % 4), 2)
