@@ -20,6 +20,13 @@ UNITS="converter_training:capture_clk=200
        element_front_end:array_clk=133
        clock_supervisor:array_clk=133"
 
+# where each unit sits in the image, so the crossing table's register names apply
+declare -A INSTANCES=(
+  [converter_training]="converter_path[0].port.training"
+  [capture_crossing]="converter_path[0].crossing"
+  [element_front_end]="front_end[0].front_end"
+  [clock_supervisor]="converter_path[0].supervisor")
+
 # the units named on the command line, or all
 for unit in $UNITS; do
   top=${unit%%:*}
@@ -50,7 +57,8 @@ for unit in $UNITS; do
   pnr_status=$?
 
   python3 tb/unit/capture/timing_check.py --log "$BUILD/$top/pnr.log" --clocks "$clocks" \
-    --clock-plan doc/clock_reset.rst "$BUILD/$top/report.json" > "$BUILD/$top/timing.txt"
+    --clock-plan doc/clock_reset.rst --netlist "$BUILD/$top/$top.json" --instance "${INSTANCES[$top]}" \
+    "$BUILD/$top/report.json" > "$BUILD/$top/timing.txt"
   check_status=$?
   echo "$top:"
   sed 's/^/  /' "$BUILD/$top/timing.txt"

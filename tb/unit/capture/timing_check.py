@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks an out-of-context nextpnr-ecp5 report of one capture path unit against its clock targets."""
+"""Checks an out-of-context nextpnr-ecp5 report of one capture path unit against its clock targets and crossing classes."""
 
 import argparse
 import json
@@ -7,11 +7,13 @@ import os
 import re
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
-from rst_tables import TableError, find_list_table, literal  # noqa: E402
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from crossing_paths import NetlistError, identities  # noqa: E402
+from rst_tables import TableError  # noqa: E402
+from timing_report import load_plan, matches  # noqa: E402
 
-# out-of-context clock name -> clock plan net; both converters share their bounds
-PLAN_NETS = {"capture_clk": "capture_clk[0]", "array_clk": "array_clk", "array_clk_90": "array_clk_90"}
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"]
 
 
@@ -20,14 +22,22 @@ def clock_name(domain):
     return name.replace("$glbnet$", "")
 
 
-def load_bounds(path):
-    with open(path) as handle:
-        text = handle.read()
-    bounds = {}
-    for row in find_list_table(text, "From")[1:]:
-        match = re.match(r"^([0-9.]+) ns", row[-1].strip())
-        bounds[(literal(row[0]), literal(row[1]))] = float(match.group(1)) if match else None
-    return bounds
+def plan_nets(name, plan_clocks):
+    # a per-converter clock is one net of the unit and an indexed net in the plan
+    return [net for net in plan_clocks if net == name or re.sub(r"\[\d+\]$", "", net) == name]
+
+
+def register_names(cell, names, instance):
+    prefix = instance + "." if instance else ""
+    return [prefix + cell] + [name if re.search(r"\.s?vh?$", name) else prefix + name for name in names.get(cell, [])]
+
+
+def classify(source, target, launch, capture, classes):
+    for rule in classes:
+        if (matches(rule["source"], source) and matches(rule["target"], target)
+                and matches(rule["launch"], launch) and matches(rule["capture"], capture)):
+            return rule
+    return None
 
 
 def main():
@@ -35,7 +45,9 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--log", required=True, help="nextpnr log, read for hold violations and errors")
     parser.add_argument("--clocks", required=True, help="targets as name=MHz,name=MHz")
-    parser.add_argument("--clock-plan", required=True, help="clock plan with the crossing table")
+    parser.add_argument("--clock-plan", required=True, help="clock plan with the clock and crossing tables")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, read for register names")
+    parser.add_argument("--instance", default="", help="the unit's instance path in the image")
     args = parser.parse_args()
     failures = []
     out = []
@@ -47,10 +59,11 @@ def main():
         utilization = report["utilization"]
         fmax = report["fmax"]
         paths = report["critical_paths"]
-        bounds = load_bounds(args.clock_plan)
+        plan_clocks, classes = load_plan(args.clock_plan)
+        names = identities(args.netlist)
         with open(args.log) as handle:
             log = handle.read()
-    except (OSError, ValueError, KeyError, TableError, IndexError) as error:
+    except (OSError, ValueError, KeyError, TableError, NetlistError, IndexError, re.error) as error:
         print(f"timing_check: cannot read the inputs: {error}", file=sys.stderr)
         print("result: FAIL")
         return 1
@@ -79,6 +92,9 @@ def main():
     for name in sorted(set(achieved) - set(targets)):
         failures.append(f"clock {name} has no target")
         out.append(f"  {name:<14} no target  FAIL")
+    for name in sorted(targets):
+        if not plan_nets(name, plan_clocks):
+            failures.append(f"clock {name} is not in the clock plan")
 
     out.append("paths")
     for path in paths:
@@ -91,17 +107,31 @@ def main():
         elif "<async>" in (source, target):
             verdict = "I/O, reported only"
         else:
-            pair = (PLAN_NETS.get(source, source), PLAN_NETS.get(target, target))
-            if pair not in bounds:
+            source_nets, target_nets = plan_nets(source, plan_clocks), plan_nets(target, plan_clocks)
+            rule = classify(source_nets, target_nets, register_names(start, names, args.instance),
+                            register_names(end, names, args.instance), classes)
+
+            # nextpnr shows only the worst path of a pair, which vouches for the pair's
+            # other classes only where it is within their bounds as well
+            hidden = [other for other in classes
+                      if other is not rule and other["bound"] is not None and other["bound"] < delay
+                      and matches(other["source"], source_nets) and matches(other["target"], target_nets)]
+            if rule is None:
                 verdict = "FAIL, not in the crossing table"
-                failures.append(f"crossing {source} -> {target} is not listed")
-            elif bounds[pair] is None:
-                verdict = "no bound in plan"
-            elif delay <= bounds[pair]:
-                verdict = f"PASS, bound {bounds[pair]:.2f} ns"
+                failures.append(f"crossing {source} -> {target} ({start} -> {end}) is not listed")
+            elif rule["bound"] is not None and delay > rule["bound"]:
+                verdict = f"{rule['name']}, FAIL, bound {rule['bound']:.2f} ns"
+                failures.append(f"crossing {path['from']} -> {path['to']} is {delay:.2f} ns, "
+                                f"over the {rule['bound']:.2f} ns of {rule['name']}")
+            elif hidden:
+                verdict = f"{rule['name']}, FAIL, hides {hidden[0]['name']} ({hidden[0]['bound']:.2f} ns)"
+                failures.append(f"crossing {path['from']} -> {path['to']} is {delay:.2f} ns, so paths of "
+                                f"{hidden[0]['name']} on the same clocks are not known to be within "
+                                f"{hidden[0]['bound']:.2f} ns")
+            elif rule["bound"] is None:
+                verdict = f"{rule['name']}, reported only"
             else:
-                verdict = f"FAIL, bound {bounds[pair]:.2f} ns"
-                failures.append(f"crossing {path['from']} -> {path['to']} is {delay:.2f} ns")
+                verdict = f"{rule['name']}, PASS, bound {rule['bound']:.2f} ns"
         out.append(f"  {path['from']} -> {path['to']}: {delay:.2f} ns  {verdict}")
         out.append(f"    {start} -> {end}")
 
