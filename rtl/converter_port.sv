@@ -297,6 +297,7 @@ module converter_training #(
   logic [7:0][5:0] frame_window;
   logic [7:0] frame_end;
   logic [1:0] frame_offset;
+  logic       offset_shown;
   logic [3:0] frame_match;
 
   assign frame_next = {deserialized[FRAME_LANE], word_now[FRAME_LANE], word_previous[FRAME_LANE],
@@ -1287,6 +1288,16 @@ module converter_training #(
         passes <= 2'd1;
     end
 
-  assign training_status = {2'b00, passes, slips, frame_offset != 2'd0, tap};
+  // Bit 7 of the status is a flop of its own, so that the status word crosses
+  // to the array clock from flops alone (Clock and reset plan, section
+  // Crossings): the compare of frame_offset is made one capture cycle
+  // earlier, long before the lock flag that takes the word rises.
+  always_ff @(posedge capture_clk or posedge capture_reset)
+    if (capture_reset)
+      offset_shown <= 1'b0;
+    else
+      offset_shown <= frame_offset != 2'd0;
+
+  assign training_status = {2'b00, passes, slips, offset_shown, tap};
 
 endmodule
