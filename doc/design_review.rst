@@ -721,3 +721,20 @@ testbench, and the models are the protocol models.
        154.32 MHz). Place and route of the full image on seeds 2 and 1 was
        stopped before routing finished, so the fix is not shown in the full
        image.
+   * - DR-49
+     - medium
+     - In the release run of commit fc66b88 the crossing check of every seed
+       found four crossing paths from converter training flops into the
+       array side's training status register that no class of the clock and
+       reset plan names. TRAINING bit 7 (DR-45) was the compare
+       ``frame_offset != 0``, a LUT on two capture clock flops, so that bit
+       crossed from flops outside the training status word's class. The word
+       is held from before the lock flag that takes it rises, so the bit was
+       stable when taken.
+     - Commit 0841167. Bit 7 is a flop of its own (``offset_shown``), set
+       one capture cycle after ``frame_offset``, long before the lock flag
+       rises. In the synthesized netlist its output carries the name
+       ``converter_path[n].crossing.write_training_status[7]``.
+     - the CI cases (24 checks) on commit 0841167 and its synthesized
+       netlist. Place and route and the crossing check of that commit were
+       not run (``runs/2026-12-22-release-fc66b88``).

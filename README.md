@@ -49,34 +49,35 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 
 ## Release 1.0
 
-Every figure below comes from the release run of commit 3138d7f (`make
+Every figure below comes from the release run of commit fc66b88 (`make
 release` from a fresh clone with an empty `build/`, record and excerpts in
-`runs/2026-12-22-release-3138d7f`), unless a row names another run. The run
-does not pass, so the release is not met. The simulation and coverage parts
-fail on one listed design miss (`frame_edge_apart_b`, DR-41), and the place
-and route part failed on a fault of the crossing extraction (fixed in
-03a1390 and rerun apart on the routed seed). Of its four seeds only seed 2
-finished routing within the 110 minutes given. A first release
-run of commit 6db8bce, with the same RTL, failed three unit testbenches on
-stimulus that still drove the old epoch timing (fixed in 3138d7f), and its
-seeds were stopped to give their cores to this run.
+`runs/2026-12-22-release-fc66b88`), unless a row names another run. The run
+does not pass, so the release is not met: every part passed and every clock
+met on all four seeds, but the crossing check of every seed found four
+crossing paths that no class of the clock and reset plan names (TRAINING
+bit 7 was a LUT across the crossing, DR-49). Commit 0841167 makes that bit a
+flop; it passed CI, and its synthesized netlist names the flop as the class
+expects, but no release run was made on it. A first release run of commit
+1b43a73 stopped every seed before placement on a fault of the floorplan
+script (fixed in 5505844).
 
 | Part | Result | Where |
 |---|---|---|
 | lint, reference model, protocol models | pass: Verilator `-Wall`, slang and Icarus clean; reference model tests and coefficient check; both Murphi models without a violation | release run |
-| unit testbenches | pass: capture 241, DSP 7,219, output 6, control 131, MAC 159, host 99, host crossing 377 (Icarus and Verilator), snapshot 5 checks | release run |
-| top-level cases, full length (`sim`) | fail: 48 cases, 2,222 checks passed, 1 failed: `frame_edge_apart_b` misses its two-pass training bound (DR-41, listed) | release run |
-| stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 38.96 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-22-release-3138d7f/rates.txt` |
-| line coverage (`coverage`) | 97.5% of 4,367 counted RTL lines over all 48 cases against a 90% bar; the part fails only because of the case check above | release run, `runs/2026-12-22-release-3138d7f/coverage.txt` |
-| netlist smoke test | pass: 36 checks, every frame bit-exact (451 with all eight elements valid), register read-backs against the model; it fails on a planted LUT (commit 8201cf1) | release run, `runs/2026-12-21-netlist-smoke` |
-| four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset, first beams and registers bit-exact (7 checks) | release run, `runs/2026-12-21-four-state` |
-| out-of-context timing | pass: filterbank 143.43, DFT 148.70, beamformer 169.26, snapshot buffer 151.29, power monitor 156.18, host crossing 163.96/172.56 MHz (target 133); MAC 233.92/233.32 MHz and host port 170.47 MHz (167) | release run |
-| every clock on the committed seed and one other, hold too | not met: seed 2 meets every clock (array 103.50 MHz, Ethernet 136.97 MHz, capture 167.36/181.16 MHz, output 194.63 MHz, RGMII receive 168.72 MHz), no hold violation, and its routed configuration packs when run apart; the committed seed 1 and seeds 3 and 4 had not finished routing at the time-out | `runs/2026-12-22-release-3138d7f` |
-| clock crossings listed, synchronized and bounded | met on seed 2 when rerun with commit 03a1390: 864 crossing paths within their class bounds, ordered pairs and routed minimums within bound, 33 dual-clock memories on the clocks of the plan, 201 synchronizer first stages each driven by one source flop | `runs/2026-12-22-release-3138d7f`, `flow/crossing_check.py`, clock and reset plan |
+| unit testbenches | pass: capture 280, DSP 7,219, output 6, control 131, MAC 159, host 99, host crossing 405, snapshot 5 checks | release run |
+| top-level cases, full length (`sim`) | pass: 51 cases, 2,343 checks, none failed; slot end 1,290,001 ps in all 51 | release run |
+| stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 38.96 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-22-release-fc66b88/rates.txt` |
+| line coverage (`coverage`) | pass: 97.4% of 4,456 counted RTL lines over all 51 cases against a 90% bar | release run, `runs/2026-12-22-release-fc66b88/coverage.txt` |
+| netlist smoke test | pass: 36 checks, every frame bit-exact, register read-backs against the model; it fails on a planted LUT (commit 8201cf1) | release run, `runs/2026-12-21-netlist-smoke` |
+| four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset (7 checks) | release run, `runs/2026-12-21-four-state` |
+| out-of-context timing | pass: 8 units, 12 clocks, none below target (beamformer 173.40 MHz, host crossing 155.59/184.91 MHz against 133) | release run |
+| every clock on the committed seed and one other, hold too | met on all four seeds, no hold violation: array 116.81, 113.48, 109.89, 115.37 MHz; Ethernet 157.48, 150.15, 148.68, 156.52 MHz; capture 167.17 to 182.48 MHz; output 190.04 to 196.97 MHz; RGMII receive 234.14 to 262.61 MHz; routed in 739 to 4,202 s | `runs/2026-12-22-release-fc66b88` |
+| clock crossings listed, synchronized and bounded | not met: 868 crossing paths a seed, none over bound, 4 unclassified (DR-49, fixed in 0841167, not rerun); minimums, dual-clock memories and synchronizer first stages pass | `runs/2026-12-22-release-fc66b88`, `flow/crossing_check.py` |
+| bitstream | not made: `make pnr-seeds` packs only a seed that passes every check | release run |
 | pin and I/O standard on every port | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | timing budget of every external interface | written, with every assumed figure marked and the routed pin figures of the committed seed of the 6246e64 release run | External interface timing |
-| utilization | 36,058 LUT4 and carry cells (43%), 34,264 flip-flops, 98 DP16KD, 90 MULT18X18D on seed 2 | `runs/2026-12-22-release-3138d7f` |
-| hand-off | pin plan, clock and reset plan, floorplan (placement of seed 1 of the 6246e64 release run with unit names, pre-place regions, utilization by unit), interface with the outcome of every pair of requests that can meet | `doc/` |
+| utilization | 36,342 LUT4 and carry cells (43.5%), 32,827 flip-flops, 98 DP16KD, 90 MULT18X18D on seed 1 | `runs/2026-12-22-release-fc66b88` |
+| hand-off | pin plan, clock and reset plan, floorplan (placement of seed 1 of the 6246e64 release run with unit names, pre-place regions, utilization by unit; multiplier sites of the present script), interface with the outcome of every pair of requests that can meet | `doc/` |
 
 ## Status
 
@@ -110,51 +111,55 @@ unit testbench (DR-39), the pointer synchronizers have plain first stages
 (DR-40), and a failed training pass restarts the edge clocks, on the other
 array clock phase (DR-41).
 
+The training absorbs converter B's frame clock restarting two bits off its
+lanes (DR-45, TRAINING bit 7), the beamformer multiplies inside the MULT18X18D
+input and output registers (DR-46), every unit that needs the board sync has
+its own copy of its fabric register (DR-47), the host crossing's flags are
+registered (DR-48), and every filterbank and beamformer multiplier is put on
+a fixed site (Floorplan, section Pre-place regions).
+
 For timing margin the filterbank's products are held in the MULT18X18D output
 registers (DR-42), each column's coefficient is looked up from local flops with
 the frame start as the last multiplexer, the snapshot memories are read through
 a register beside each block (DR-43), and the board sync I/O register drives
 only a fabric register, behind which every unit makes up the cycle (DR-44).
 
-CI (`make ci`) passed on commit 3138d7f (24 checks, 0 failed, about 10
-minutes); the commits after it change documents, run records and the
-crossing scripts of the place and route flow, which CI does not run.
+CI (`make ci`) passed on commit 0841167 (24 checks, 0 failed, about 10
+minutes) in a clean clone with an empty HOME; the commits after it change
+documents and run records only.
 
 ## Known issues
 
-- Release 1.0 is not met: the release run of commit 3138d7f failed its
-  simulation and coverage parts on `frame_edge_apart_b`, and its place and
-  route part on the crossing extraction fault and on three seeds, the
-  committed one among them, that had not finished routing in 110 minutes
-  (above). A release run of the commit with the extraction fix was not made.
-- The array clock has little margin, and the seeds route slowly. Seed 2 of
-  the 3138d7f release run meets it at 103.50 MHz; seeds 1, 3 and 4 had not finished routing
-  after 110 minutes. Its worst
-  paths start at the board sync's fabric register (DR-44), which is placed
-  beside control and drives the output sequencer across 65% of the die
-  (0.34 ns); one copy of that register and its arming flops per unit is the
-  next step and is not made. On seeds 1 and 3 of commit ce10e74 the
-  beamformer's weight sums and operands reach their multipliers across 55%
-  to 84% of the die (0.42 to 0.80 ns); the MULT18X18D output register that
-  now holds the filterbank's products would serve the beamformer's too, and
-  is not used there.
-  The Ethernet clock fell to 136.97 MHz on seed 2 (host crossing's
-  `need_sync` into its running count, 34% of the die). Out of context the
-  executor keeps more than a third of margin (worst 6.07 to 6.80 ns), so its
-  0.22 ns miss on seed 3 of commit 7f498c7 came from full-image routing.
-  Routing took 24 to 87 minutes a seed on commit ce10e74, and some
-  placements do not route in the time given (seed 2 of 6246e64).
+- Release 1.0 is not met: the release run of commit fc66b88 failed its
+  crossing check on four unclassified training status paths on every seed
+  (DR-49), so no seed passed and no bitstream was packed. The fix (commit
+  0841167) was checked in CI and in its synthesized netlist only; no release
+  run or place and route was made on it.
+- The array clock meets at 109.89 to 116.81 MHz and the Ethernet clock at
+  148.68 to 157.48 MHz on the four seeds of the fc66b88 release run, with no
+  path among either clock's worst ten crossing more than 26% of the die
+  width. Paths that stay in the worst ten on two or more seeds are left as
+  they are, since none is long: the capture crossing's half-cycle
+  `fall90_third` stage (0.76 to 0.98 ns, every seed, within 6% of the die)
+  and the power monitor's reset synchronizer into the snapshot write address
+  (0.90 and 1.19 ns on seeds 2 and 3, 23%). Routing took 739 to 4,202 s a
+  seed; most of the long runs go to the last thousand arcs, a congestion the
+  runs did not locate. The filterbank and beamformer multipliers are on fixed
+  sites chosen by hand (Floorplan), so a change of their number needs the
+  floorplan script changed too.
 - Converter B's two edge clocks can restart one edge apart (DR-41). A failed
   pass restarts them on the other array clock phase, half a bit clock period
   away, so a split that depends on the release phase does not repeat
   (`frame_edge_phase_b`). This rests on converter B's two STOP routes
   differing by at most 1.00 ns (crossing check, per launching flop) and on an
   assumed 0.67 ns for the synchronizer window, bit clock skew, drift and duty
-  cycle. `frame_edge_apart_b`, whose model draws a split at random per
-  release whatever its phase, still takes three passes (360.79 us against the
-  two-pass bound of 285.13 us) and rejoins within 1 ms; it stays a listed
-  miss. A first pass that fails for another reason can cost a third pass if
-  the other phase splits. The gearing waits rest on STOP and reset routes
+  cycle. A split of two bits between the frame clock and the lanes is
+  absorbed in the same pass (DR-45, `frame_edge_apart_b` locks in one pass);
+  TRAINING bit 7 shows that an offset was taken but not its sign, and a
+  split of more than one edge is not absorbed. With the split absorbed, the
+  restart on the other release phase (DR-41) is reached only by the cases
+  whose first pass fails for another reason (`first_pass_fail`,
+  `first_pass_no_ramp`). The gearing waits rest on STOP and reset routes
   under 20 ns, which nextpnr does not time, and PLL lock loss is not modelled
   in the testbench.
 - The board sync register (DR-44) leaves `epoch_cycle` at the old count in
@@ -174,19 +179,33 @@ crossing scripts of the place and route flow, which CI does not run.
   shows the output framer counting a frame of the old epoch as lost 16 cycles
   into the new epoch; the behaviour predates the board sync register, and
   whether FRAMES_LOST should count it is not settled.
-- The filterbank's product register is the MULT18X18D output register. The
-  Trellis database has no bits for its clock enable select, so the register
-  relies on the device's default (CE0), not checked on hardware. Out of
+- The filterbank's and the beamformers' product registers are the MULT18X18D
+  output registers. The Trellis database has no bits for the output
+  register's clock enable select, so it relies on the device's default (CE0),
+  not checked on hardware; the beamformers' input registers have bits. Out of
   context the filterbank's worst path is now the saturation flag's gather over
   the eight rows (7.28 ns at 133 MHz), and the DSP unit testbench would not
   catch a one-cycle skew of that flag against the samples.
 - The snapshot buffer's capture counter path (two carry chains in series)
   kept only 0.15 ns at 133 MHz on one out-of-context seed.
+- The board sync copies (DR-47) serve the output framer, the beamformers, the
+  power monitor and the front ends; the host executor, the host crossing and
+  the filterbank's restart gate still take the epoch pulses from control's
+  register. Synthesis keeps the copies with `keep`; an ABC `&mfs` abort seen
+  once in synthesis gave only a warning, which the synthesis check would not
+  catch.
+- The fault-planting script (`scripts/faults/plant.py`) does not map
+  `beam_multiplier.sv` to the output unit testbench, so a fault planted in
+  the beamformer's multiplier wrapper is not run against the testbench that
+  instantiates it.
+- The capture path's out-of-context run (`tb/unit/capture/timing.sh`, 4
+  passed on commit db9400a) is in neither CI nor `make release`, and out of
+  context nextpnr gives only the worst path of each pair of clock edges.
 - The netlist smoke test drives the register port at kept nets, so neither the
   JTAG path nor the host port runs on the netlist; its DP16KD model is the
   project's own (yosys ships none), with yosys's layout of mixed-width words,
   not compared with the device; of the MULT18X18D register modes the image
-  uses only the output register; the netlist run is two-state.
+  uses the input and output registers; the netlist run is two-state.
 - The four-state run covers the power-on releases, on the RTL, without the
   link payload bits or `phy_mdio`.
 - Line coverage: `rgmii_receiver` is at 90.3%, because the PHY model never
