@@ -90,9 +90,10 @@ register arbiter, control with the converter SPI engine, and the JTAG register
 bridge. Timestamped beam switching, planned after the first release, is not
 built.
 
-The simulation invariants hold in every case of the release run: every frame
+The simulation invariants hold in every case of the release run of commit
+fc66b88: every frame
 bit-exact against the reference model, the slot end 1,290,001 ps after the
-reference edge of its frame's first sample in every frame of all 48 cases and
+reference edge of its frame's first sample in every frame of all 51 cases and
 after every reset and resync, pin-to-pin latency 1,201 to 1,207 ns at
 alignment delay 0 (1,183 ns at the earliest converter phase of
 `dr02_phase_sweep`, 1,353.9 to 1,356.8 ns at the maximum alignment delay,
