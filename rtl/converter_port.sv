@@ -398,6 +398,7 @@ module converter_training #(
   logic check;
   logic [LANES-1:0][ROTATIONS-1:0] survivors;
   logic [LANES-1:0] lane_good;
+  logic [LANES-1:0][2:0] lane_survivor;
   logic [LANES-1:0][2:0] lane_rotation;
   logic dwell_active;
 
@@ -486,6 +487,8 @@ module converter_training #(
         lane_rotation[index] <= survivor;
       end
 
+    assign lane_survivor[index] = survivor;
+
     always_comb begin
       survivor = '0;
       for (int rotation = 0; rotation < ROTATIONS; rotation++)
@@ -568,17 +571,22 @@ module converter_training #(
   // reads the table. The table keeps the longest run of each rotation,
   // so a tap that passes by chance at the edge of an eye, where the ramp's
   // high-order lanes have few transitions, forms a short run of its own.
+  // SWEEP_HOLD always moves to SWEEP_EVALUATE, so evaluating is high
+  // exactly in SWEEP_EVALUATE, from a flop rather than the state decode
+  logic evaluating;
   logic sweep_end;
   logic at_last_tap;
   logic [6:0] tap_before;
 
-  assign sweep_end = state == SWEEP_EVALUATE && at_last_tap;
+  assign sweep_end = evaluating && at_last_tap;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
+      evaluating <= 1'b0;
       at_last_tap <= 1'b0;
       tap_before <= '0;
     end else begin
+      evaluating <= state == SWEEP_HOLD;
       at_last_tap <= tap == LAST_TAP;
       tap_before <= tap - 1'b1;
     end
@@ -586,6 +594,7 @@ module converter_training #(
   for (genvar index = 0; index < LANES; index++) begin : lane_eye
     logic run_active;
     logic [2:0] run_rotation;
+    logic rotation_moved;
     logic [6:0] run_start;
     logic close_valid;
     logic [2:0] close_rotation;
@@ -599,13 +608,18 @@ module converter_training #(
 
     // the lengths of a run that ends before this tap or on it, ready in
     // SWEEP_HOLD
+    // and whether the lane's rotation differs from the run's, registered
+    // beside lane_rotation: run_rotation changes only in SWEEP_EVALUATE, so
+    // in SWEEP_EVALUATE this equals lane_rotation[index] != run_rotation
     always_ff @(posedge capture_clk or posedge capture_reset)
       if (capture_reset) begin
         length_before <= '0;
         length_here <= '0;
+        rotation_moved <= 1'b0;
       end else begin
         length_before <= tap_before - run_start;
         length_here <= tap - run_start;
+        rotation_moved <= lane_survivor[index] != run_rotation;
       end
 
     always_ff @(posedge capture_clk or posedge capture_reset)
@@ -621,19 +635,19 @@ module converter_training #(
         close_valid <= 1'b0;
         if (state == START)
           run_active <= 1'b0;
-        else if (state == SWEEP_EVALUATE) begin
-          if (run_active && (sweep_end || !lane_good[index] || lane_rotation[index] != run_rotation)) begin
+        else if (evaluating) begin
+          if (run_active && (sweep_end || !lane_good[index] || rotation_moved)) begin
             close_valid <= 1'b1;
             close_rotation <= run_rotation;
             close_end <= tap_before;
             close_length <= length_before;
           end
-          if (lane_good[index] && sweep_end && lane_rotation[index] == run_rotation) begin
+          if (lane_good[index] && sweep_end && !rotation_moved) begin
             close_end <= LAST_TAP;
             close_length <= length_here;
           end
           run_active <= lane_good[index] && !sweep_end;
-          if (lane_good[index] && (!run_active || lane_rotation[index] != run_rotation)) begin
+          if (lane_good[index] && (!run_active || rotation_moved)) begin
             run_rotation <= lane_rotation[index];
             run_start <= tap;
           end
@@ -646,8 +660,7 @@ module converter_training #(
       assign lane_length[rotation] = eye_length[index * ROTATIONS + rotation];
     end
 
-    logic compare_valid;
-    logic [2:0] compare_rotation;
+    logic [ROTATIONS-1:0] compare_select;
     logic [6:0] compare_last;
     logic [6:0] compare_length;
     logic stored_valid;
@@ -660,8 +673,7 @@ module converter_training #(
 
     always_ff @(posedge capture_clk or posedge capture_reset)
       if (capture_reset) begin
-        compare_valid <= 1'b0;
-        compare_rotation <= '0;
+        compare_select <= '0;
         compare_last <= '0;
         compare_length <= '0;
         stored_valid <= 1'b0;
@@ -670,15 +682,16 @@ module converter_training #(
         write_last <= '0;
         write_length <= '0;
       end else begin
-        compare_valid <= close_valid;
-        compare_rotation <= close_rotation;
+        // the entry a closed run would replace, decoded a cycle ahead so
+        // that only the length compare stands before write_entry
+        compare_select <= '0;
+        if (close_valid)
+          compare_select[close_rotation] <= 1'b1;
         compare_last <= close_end;
         compare_length <= close_length;
         stored_valid <= lane_valid[close_rotation];
         stored_length <= lane_length[close_rotation];
-        write_entry <= '0;
-        if (compare_valid && longer)
-          write_entry[compare_rotation] <= 1'b1;
+        write_entry <= longer ? compare_select : '0;
         write_last <= compare_last;
         write_length <= compare_length;
       end
