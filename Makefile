@@ -3,7 +3,7 @@ RTL := $(shell cat rtl/files.f)
 ECP5_MODELS := $(wildcard sim/ecp5/*.v)
 SEED ?= $(shell cat flow/seed)
 
-.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci coverage synth pack pnr pnr-seeds ooc model release ci clean
+.PHONY: all lint lint-verilator lint-slang lint-icarus refmodel coefficients sim sim-ci coverage synth pack pnr pnr-seeds ooc ooc-capture model release ci clean
 
 all: lint refmodel sim-ci synth pack
 
@@ -47,6 +47,7 @@ coverage:
 # implementation
 synth:
 	BUILD=$(BUILD)/flow flow/synth.sh
+	python3 flow/abc_check.py $(BUILD)/flow/synth.log
 	python3 flow/sync_copies.py $(BUILD)/flow/ussuri_bf.json
 
 pack: synth
@@ -74,6 +75,10 @@ ooc:
 	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133 || status=1; \
 	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133 || status=1; \
 	exit $$status
+
+# the capture path's units: training at 200 MHz, the crossing at 200 and 133 MHz with its crossing bounds
+ooc-capture:
+	BUILD=$(BUILD)/ooc bash tb/unit/capture/timing.sh
 
 # smoke case on the synthesized netlist, and the four-state run of the top level in Icarus
 .PHONY: netlist-smoke four-state mult-model

@@ -21,10 +21,12 @@ yosys -q -l "$build/synth.log" -p "
   tee -q -o $build/synth_stat.txt stat
 " || exit 1
 
-# every clock of the block is held to the one target frequency
+# every clock of the block is held to the one target frequency. One thread by
+# default: with three, the static placer gave the same host_port netlist
+# 166.69 MHz in one run and 170.47 MHz in another on seed 1.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
   --json "$build/$module.json" --freq "$mhz" \
-  --placer static --seed "${SEED:-1}" --threads "${THREADS:-3}" \
+  --placer static --seed "${SEED:-1}" --threads "${THREADS:-1}" \
   --report "$build/report.json" \
   --log "$build/pnr.log" > "$build/pnr.out" 2>&1
 pnr_status=$?

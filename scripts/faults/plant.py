@@ -22,7 +22,7 @@ IGNORED = {".git", "build", "__pycache__"}
 UNIT_TESTS = [
     ("unit-capture", ("converter_port", "capture_crossing", "clock_supervisor", "element_front_end", "sync_")),
     ("unit-dsp", ("polyphase_filter", "filter_multiplier", "dft_", "real_dft", "prototype_pkg")),
-    ("unit-output", ("beamformer", "weight_block", "output_", "frame_buffer", "crc32", "lvds_transmitter")),
+    ("unit-output", ("beamformer", "beam_multiplier", "weight_block", "output_", "frame_buffer", "crc32", "lvds_transmitter")),
     ("unit-control", ("control", "jtag_register_bridge")),
     ("unit-mac", ("rgmii_", "mac_")),
     ("unit-host", ("host_protocol", "command_engine", "host_port", "bus_synchronizer")),

@@ -70,5 +70,5 @@ for unit in $UNITS; do
   fi
 done
 
-echo "capture timing: $passed passed, $failed failed"
+echo "capture_timing: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
