@@ -545,6 +545,12 @@ def run_one(path, binary, args):
     except subprocess.TimeoutExpired:
         sim_ok = False
         detail = f"timed out after {timeout} s"
+    except OSError as error:
+        # the simulator did not start (a missing binary, say): the host process would wait on its pipes
+        sim_ok = False
+        detail = f"cannot start the simulator: {error}"
+        if host is not None:
+            host.kill()
     if host is not None:
         try:
             host_exit = host.wait(timeout=60)
