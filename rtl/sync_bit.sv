@@ -10,6 +10,10 @@ module sync_bit #(
 
   (* async_reg = "true" *) logic [STAGES-1:0][WIDTH-1:0] stage;
 
+  // keep on the flops, not the wire: two synchronizers of the same signal in
+  // one clock would otherwise be merged into one, placed beside one of their
+  // users and routed to the other (a keep on the wire does not stop the merge)
+  (* keep *)
   always_ff @(posedge clk or posedge reset)
     if (reset)
       stage <= '0;
