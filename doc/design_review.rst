@@ -738,3 +738,39 @@ testbench, and the models are the protocol models.
      - the CI cases (24 checks) on commit 0841167 and its synthesized
        netlist. Place and route and the crossing check of that commit were
        not run (``runs/2026-12-22-release-fc66b88``).
+   * - DR-50
+     - low
+     - In the release run of commit 78b149d the converter training unit,
+       timed alone at 200 MHz (a third above the 150 MHz capture clock),
+       reached 196.97 MHz on seed 1: the closed run's length compare fed the
+       eye table's write enable through the decode of its rotation, 5.08 ns
+       with 3.17 ns of routing. The capture path's out-of-context run was in
+       neither CI nor the release, so the miss had gone unseen since DR-45.
+     - Commit 2f0cf04. The entry a closed run would replace is decoded a
+       cycle ahead (``compare_select``), SWEEP_EVALUATE is taken from a flop
+       set in SWEEP_HOLD (``evaluating``; SWEEP_HOLD always moves to
+       SWEEP_EVALUATE), and each lane's rotation change is registered beside
+       ``lane_rotation`` (``rotation_moved``; the run's rotation changes
+       only in SWEEP_EVALUATE). Commit da1df02 puts the capture path's
+       out-of-context run into ``make release`` (``make ooc-capture``).
+     - ``tb/unit/capture/timing.sh converter_training`` on seeds 1 to 3
+       (213.68, 212.86 and 200.72 MHz) and the capture unit testbench (280
+       checks) on commit 2f0cf04; the release run of commit 2111fc1
+       (``runs/2026-12-22-release-2111fc1``)
+   * - DR-51
+     - medium
+     - On seed 4 of the release run of commit 78b149d the array clock met
+       with 0.04 ns to spare. Its eight worst paths ran from the power
+       monitor's array reset synchronizer at X83/Y64 into the snapshot
+       buffer's write address at X47/Y59, 29% of the die width, and the
+       same path was the array clock's worst on the other three seeds
+       (0.72, 0.75 and 0.91 ns). The snapshot
+       buffer and the power monitor each synchronize the array reset with a
+       ``sync_bit`` of the same input, reset and clock, and synthesis had
+       merged the two into one, placed beside the power monitor. The same
+       path was in the worst ten of seeds 2 and 3 of the fc66b88 release run.
+     - The flops of ``sync_bit`` carry ``keep`` (on the ``always_ff``; a
+       ``keep`` on the wire leaves the merge in place), so every synchronizer
+       stays its own and is placed beside its user.
+     - the synthesized netlist (the two synchronizers are separate flops);
+       place and route in the release run that follows
