@@ -67,7 +67,11 @@ number of cores, or ``CI_JOBS`` where it is set.
      - 1200
    * - ``synth``
      - ``make synth``
-     - yosys exits with an error
+     - yosys exits with an error; an ABC run of the log stops before its
+       ``&verify`` reports equivalent networks, or reports an assertion or
+       error (``flow/abc_check.py``, which fails on the three planted logs of
+       ``tests/cases/synth`` in ``ci-machinery``); or the board sync copies
+       did not survive as flops of their own (``flow/sync_copies.py``)
      - 1200
    * - ``pack``
      - ``make pack`` (after ``synth``)
@@ -348,7 +352,15 @@ release check that is not yet written is never skipped. Logs are in
    * - ``ooc``
      - ``make -k ooc``
      - every unit reaches its target, a third above its clock; ``-k`` times
-       every unit even after one has failed
+       every unit even after one has failed. Each unit is placed on one
+       thread, since on three the static placer gave one netlist two results
+       (release run of commit 78b149d)
+   * - ``ooc-capture``
+     - ``make ooc-capture`` (``tb/unit/capture/timing.sh``)
+     - the converter training unit reaches 200 MHz, the capture crossing
+       200 MHz and 133 MHz with every crossing inside its bound in the clock
+       and reset plan, the front end and the clock supervisor 133 MHz; the
+       closing ``N passed, N failed`` line shows no failure
    * - ``lint``, ``refmodel``
      - ``make lint``, ``make refmodel``
      - the target exits 0
