@@ -33,9 +33,10 @@ registers, weight loads, snapshot readout, power readings and status.
 | `make lint` | Verilator `-Wall`, slang and Icarus on the whole RTL |
 | `make refmodel` | reference model tests and the coefficient check |
 | `make sim` | every top-level case in `tests/cases/` |
-| `make synth`, `make pack`, `make pnr` | synthesis, pack only, full place and route on the committed seed |
+| `make synth`, `make pack`, `make pnr` | synthesis (failing when an ABC run stops before its equivalence check or a board sync copy is merged), pack only, full place and route on the committed seed |
 | `make pnr-seeds` | place and route on the committed seed and seeds 2 to 4 side by side, each with the routed crossing check; fails unless the committed seed and one other meet every clock, hold and crossing bound and pack; a seed still routing after `PNR_SEEDS_TIMEOUT` seconds (four hours by default) fails |
-| `make ooc` | out-of-context timing of the filterbank, DFT, beamformer, MAC layer, host port, snapshot buffer, power monitor and host crossing |
+| `make ooc` | out-of-context timing of the filterbank, DFT, beamformer, MAC layer, host port, snapshot buffer, power monitor and host crossing, each placed on one thread |
+| `make ooc-capture` | out-of-context timing of the capture path: converter training at 200 MHz, the capture crossing with its crossing bounds, the front end and the clock supervisor |
 | `make coverage` | every top-level case on a line-coverage build, merged; fails under 90% of the counted RTL lines |
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models |
 | `make four-state` | a four-state Icarus run of the top level from power-on to the first beams, failing on any unknown control output |
@@ -192,16 +193,14 @@ documents and run records only.
 - The board sync copies (DR-47) serve the output framer, the beamformers, the
   power monitor and the front ends; the host executor, the host crossing and
   the filterbank's restart gate still take the epoch pulses from control's
-  register. Synthesis keeps the copies with `keep`; an ABC `&mfs` abort seen
-  once in synthesis gave only a warning, which the synthesis check would not
-  catch.
-- The fault-planting script (`scripts/faults/plant.py`) does not map
-  `beam_multiplier.sv` to the output unit testbench, so a fault planted in
-  the beamformer's multiplier wrapper is not run against the testbench that
-  instantiates it.
-- The capture path's out-of-context run (`tb/unit/capture/timing.sh`, 4
-  passed on commit db9400a) is in neither CI nor `make release`, and out of
-  context nextpnr gives only the worst path of each pair of clock edges.
+  register. Synthesis keeps the copies with `keep`. An ABC `&mfs` abort,
+  seen once, now fails synthesis (`flow/abc_check.py`), but the abort itself
+  was not reproduced, so the check was shown to fail only on planted logs.
+- The fault table has no fault in `beam_multiplier.sv`; the planter now maps
+  that file to the output unit testbench, but no row exercises the mapping.
+- The capture path's out-of-context run (`make ooc-capture`) is in `make
+  release` but not in CI, and out of context nextpnr gives only the worst
+  path of each pair of clock edges.
 - The netlist smoke test drives the register port at kept nets, so neither the
   JTAG path nor the host port runs on the netlist; its DP16KD model is the
   project's own (yosys ships none), with yosys's layout of mixed-width words,
@@ -253,10 +252,8 @@ documents and run records only.
   stimulus, hold the weight load to the interface's figure within 2% and only
   report the snapshot readout rate, for which the interface states no figure.
   The hold verdict rests on nextpnr printing no hold line.
-- `make ooc` does not include the capture path (timed by
-  `tb/unit/capture/timing.sh`) and holds every clock of a unit to one
-  frequency; out of context the MAC layer's DDR cells and the RGMII DELAYF are
-  stand-ins.
+- `make ooc` holds every clock of a unit to one frequency; out of context
+  the MAC layer's DDR cells and the RGMII DELAYF are stand-ins.
 - The per-lane training engine is about 3,500 LUT and carry cells and 3,200
   flip-flops per converter port, against 3,200 LUTs for both ports in the
   plan's estimate.
@@ -276,8 +273,6 @@ documents and run records only.
 - The top-level checker dates the host port's register writes 0.5 us before
   their response, and the snapshot check ignores valid flags within 4 samples
   of a loss or join.
-- `run_case.py` leaves its `host_traffic.py` processes running when the
-  simulator binary is missing.
 - CI does not place or route, so a fault that changes only placement or timing
   cannot be caught in CI. CI runs the host crossing testbench in Icarus only.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
