@@ -12,12 +12,12 @@ few cells that the pre-place regions below hold next to their banks.
 Placement
 ---------
 
-The picture is the placement of seed 1 of the release run of commit 6246e64
-(``runs/2026-12-21-release-6246e64``), drawn by
+The picture is the placement of seed 1 of the release run of commit 2111fc1
+(``runs/2026-12-22-release-2111fc1``), drawn by
 ``scripts/placement_png.py`` from the routed netlist, one dot per occupied
 logic tile, coloured by the unit of the first instance name in the tile.
 
-.. image:: ../runs/2026-12-21-release-6246e64/placement.png
+.. image:: ../runs/2026-12-22-release-2111fc1/placement.png
 
 .. list-table::
    :header-rows: 1
@@ -31,30 +31,31 @@ logic tile, coloured by the unit of the first instance name in the tile.
      - the lanes enter through IDDRX2F cells of the left banks, and the
        write pointer and the four-phase samplers of each crossing must lie
        within 1.58 ns of each other (pre-place regions below)
+   * - polyphase filter
+     - a band across the middle of the die, from the capture ports to the
+       centre
+     - its 64 multipliers are fixed on the left blocks of multiplier rows 34
+       and 58 (below), and each row's adder tree stays beside them
    * - element front ends and snapshot buffer
-     - left of centre, between the capture ports and the filterbank
+     - among the filterbank's rows in the left half
      - they take the aligned samples of both converters; the snapshot stores
        the raw samples beside them in the left EBR columns
-   * - polyphase filter
-     - the top and the middle of the die, along the multiplier rows
-     - its 64 multipliers fill most of the MULT18X18D sites of the upper rows,
-       and each row's operand register feeds its multipliers along the row
    * - real DFT
-     - the lower right
+     - right of centre, in the middle rows
      - it takes the filterbank's branch outputs and feeds the beamformers
    * - beamformers 0 and 1
-     - right of centre, between the filterbank and the DFT
-     - each holds 32 weight blocks and 12 multipliers, which the placer
-       keeps in the lower EBR and multiplier rows near the DFT's outputs
+     - the upper right and the right of the lower middle
+     - their multipliers are fixed on blocks 10 to 12 of rows 34 and 58, and
+       the placer keeps their weight blocks in the EBR columns beside them
    * - output framer and transmitter
-     - the right edge, in front of bank 3
+     - the lower right
      - the ten output pairs leave through ODDRX2F cells of bank 3
    * - host port
-     - the upper right
+     - the top, right of centre
      - the RGMII pins are in bank 1 at the top and the Ethernet PLL at the
        upper-right corner
    * - host crossing, executor, arbiter, control and power monitor
-     - the middle and lower middle
+     - the lower middle
      - their registers reach most units, and the power monitor reads both
        beams
 
