@@ -125,7 +125,7 @@ Utilization
 -----------
 
 Cells of the routed design by unit (``scripts/unit_utilization.py``) for
-seed 1 of the release run of commit 6246e64. Carry cells are counted with the
+seed 1 of the release run of commit 2111fc1. Carry cells are counted with the
 LUT4 cells, as nextpnr packs both into the same slices.
 
 .. list-table::
@@ -138,32 +138,32 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - DP16KD
      - MULT18X18D
    * - converter port A
-     - 3,528
-     - 3,254
+     - 3,573
+     - 3,225
      - 0
      - 0
      - 0
    * - converter port B
-     - 3,388
-     - 3,168
+     - 3,559
+     - 3,211
      - 0
      - 0
      - 0
    * - capture crossings
-     - 1,140
-     - 619
+     - 740
+     - 618
      - 26
      - 0
      - 0
    * - element front ends
-     - 2,054
-     - 755
+     - 2,041
+     - 723
      - 32
      - 0
      - 0
    * - polyphase filter
-     - 3,552
-     - 7,586
+     - 3,941
+     - 7,410
      - 168
      - 0
      - 64
@@ -174,66 +174,66 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - 0
      - 0
    * - beamformer 0
-     - 1,362
-     - 3,052
+     - 1,376
+     - 2,316
      - 0
      - 32
      - 12
    * - beamformer 1
-     - 1,335
-     - 2,956
+     - 1,334
+     - 2,207
      - 0
      - 32
      - 12
    * - output framer and transmitter
-     - 1,782
-     - 1,065
+     - 2,457
+     - 1,493
      - 0
      - 2
      - 0
    * - snapshot buffer
-     - 493
-     - 1,300
+     - 415
+     - 1,488
      - 0
      - 24
      - 0
    * - power monitor
-     - 1,298
-     - 2,008
+     - 1,310
+     - 2,017
      - 12
      - 2
      - 2
    * - host port
-     - 4,239
+     - 4,249
      - 3,258
      - 3
      - 4
      - 0
    * - host crossing, executor, arbiter
-     - 1,509
-     - 1,222
+     - 1,518
+     - 1,283
      - 0
      - 2
      - 0
    * - control and JTAG bridge
-     - 1,422
-     - 1,256
+     - 1,878
+     - 1,203
      - 0
      - 0
      - 0
    * - other (top level, reset synchronizers, I/O)
-     - 3,320
-     - 211
+     - 3,377
+     - 197
      - 0
      - 0
      - 0
    * - total
-     - 35,108
-     - 33,944
+     - 36,454
+     - 32,883
      - 385
      - 98
      - 90
 
 The device holds 83,640 LUT4 and flip-flop sites, 208 DP16KD and 156
-MULT18X18D, so the image uses 42% of the logic, 47% of the block RAM and 58%
+MULT18X18D, so the image uses 44% of the logic, 47% of the block RAM and 58%
 of the multipliers.
