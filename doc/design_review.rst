@@ -11,7 +11,7 @@ known weaknesses, gave DR-32 to DR-39: DR-32 comes from place and route runs,
 DR-33 from edge-accurate models of the X2 gearing, and the others from the
 host executor, the snapshot buffer, the capture crossing and the RGMII
 receiver. Simulating converter B's two edge clocks restarting one edge apart
-gave DR-41 and DR-45. Each row gives a failing case, its severity, the fix
+gave DR-41 and DR-45, and the release runs gave DR-46 to DR-51. Each row gives a failing case, its severity, the fix
 now in the design and the test or run that covers it. Where a test is still
 missing, the last column says so. The cases are in ``tests/cases`` and run in the top-level
 testbench, and the models are the protocol models.
@@ -755,8 +755,8 @@ testbench, and the models are the protocol models.
        out-of-context run into ``make release`` (``make ooc-capture``).
      - ``tb/unit/capture/timing.sh converter_training`` on seeds 1 to 3
        (213.68, 212.86 and 200.72 MHz) and the capture unit testbench (280
-       checks) on commit 2f0cf04; the release run of commit 2111fc1
-       (``runs/2026-12-22-release-2111fc1``)
+       checks) on commit 2f0cf04; ``ooc-capture`` in the release runs of
+       commits 2111fc1 and f07a8a0 (213.68 MHz on seed 1)
    * - DR-51
      - medium
      - On seed 4 of the release run of commit 78b149d the array clock met
@@ -769,8 +769,12 @@ testbench, and the models are the protocol models.
        ``sync_bit`` of the same input, reset and clock, and synthesis had
        merged the two into one, placed beside the power monitor. The same
        path was in the worst ten of seeds 2 and 3 of the fc66b88 release run.
-     - The flops of ``sync_bit`` carry ``keep`` (on the ``always_ff``; a
-       ``keep`` on the wire leaves the merge in place), so every synchronizer
-       stays its own and is placed beside its user.
-     - the synthesized netlist (the two synchronizers are separate flops);
-       place and route in the release run that follows
+     - Commit f07a8a0. The flops of ``sync_bit`` carry ``keep`` (on the
+       ``always_ff``; a ``keep`` on the wire leaves the merge in place), so
+       every synchronizer stays its own and is placed beside its user. The
+       image gains the snapshot's two flops.
+     - the release run of commit f07a8a0 (``runs/2026-12-22-release-f07a8a0``):
+       no path from the power monitor's synchronizer among the array
+       clock's worst ten on any seed, against eight on every seed of the
+       78b149d run; the crossing check lists the snapshot's synchronizer as
+       a first stage of its own

@@ -12,12 +12,12 @@ few cells that the pre-place regions below hold next to their banks.
 Placement
 ---------
 
-The picture is the placement of seed 1 of the release run of commit 2111fc1
-(``runs/2026-12-22-release-2111fc1``), drawn by
+The picture is the placement of seed 1 of the release run of commit f07a8a0
+(``runs/2026-12-22-release-f07a8a0``), drawn by
 ``scripts/placement_png.py`` from the routed netlist, one dot per occupied
 logic tile, coloured by the unit of the first instance name in the tile.
 
-.. image:: ../runs/2026-12-22-release-2111fc1/placement.png
+.. image:: ../runs/2026-12-22-release-f07a8a0/placement.png
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Utilization
 -----------
 
 Cells of the routed design by unit (``scripts/unit_utilization.py``) for
-seed 1 of the release run of commit 2111fc1. Carry cells are counted with the
+seed 1 of the release run of commit f07a8a0. Carry cells are counted with the
 LUT4 cells, as nextpnr packs both into the same slices.
 
 .. list-table::
@@ -138,31 +138,31 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - DP16KD
      - MULT18X18D
    * - converter port A
-     - 3,573
-     - 3,225
+     - 3,684
+     - 3,296
      - 0
      - 0
      - 0
    * - converter port B
-     - 3,559
-     - 3,211
+     - 4,094
+     - 3,562
      - 0
      - 0
      - 0
    * - capture crossings
-     - 740
-     - 618
+     - 1,043
+     - 804
      - 26
      - 0
      - 0
    * - element front ends
-     - 2,041
+     - 1,989
      - 723
      - 32
      - 0
      - 0
    * - polyphase filter
-     - 3,941
+     - 3,937
      - 7,410
      - 168
      - 0
@@ -174,66 +174,66 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - 0
      - 0
    * - beamformer 0
-     - 1,376
-     - 2,316
+     - 1,392
+     - 2,338
      - 0
      - 32
      - 12
    * - beamformer 1
-     - 1,334
-     - 2,207
+     - 1,442
+     - 2,240
      - 0
      - 32
      - 12
    * - output framer and transmitter
-     - 2,457
-     - 1,493
+     - 1,651
+     - 971
      - 0
      - 2
      - 0
    * - snapshot buffer
-     - 415
-     - 1,488
+     - 476
+     - 1,502
      - 0
      - 24
      - 0
    * - power monitor
-     - 1,310
-     - 2,017
+     - 1,309
+     - 2,014
      - 12
      - 2
      - 2
    * - host port
-     - 4,249
-     - 3,258
+     - 4,088
+     - 3,172
      - 3
      - 4
      - 0
    * - host crossing, executor, arbiter
-     - 1,518
-     - 1,283
+     - 2,127
+     - 1,545
      - 0
      - 2
      - 0
    * - control and JTAG bridge
-     - 1,878
-     - 1,203
+     - 976
+     - 857
      - 0
      - 0
      - 0
    * - other (top level, reset synchronizers, I/O)
-     - 3,377
-     - 197
+     - 3,413
+     - 217
      - 0
      - 0
      - 0
    * - total
-     - 36,454
-     - 32,883
+     - 36,307
+     - 32,885
      - 385
      - 98
      - 90
 
 The device holds 83,640 LUT4 and flip-flop sites, 208 DP16KD and 156
-MULT18X18D, so the image uses 44% of the logic, 47% of the block RAM and 58%
+MULT18X18D, so the image uses 43% of the logic, 47% of the block RAM and 58%
 of the multipliers.
