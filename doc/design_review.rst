@@ -11,7 +11,8 @@ known weaknesses, gave DR-32 to DR-39: DR-32 comes from place and route runs,
 DR-33 from edge-accurate models of the X2 gearing, and the others from the
 host executor, the snapshot buffer, the capture crossing and the RGMII
 receiver. Simulating converter B's two edge clocks restarting one edge apart
-gave DR-41 and DR-45, and the release runs gave DR-46 to DR-51. Each row gives a failing case, its severity, the fix
+gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
+to DR-51. Each row gives a failing case, its severity, the fix
 now in the design and the test or run that covers it. Where a test is still
 missing, the last column says so. The cases are in ``tests/cases`` and run in the top-level
 testbench, and the models are the protocol models.

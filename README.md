@@ -50,35 +50,33 @@ needs and runs `make ci`, which ends with the line `N passed, N failed`.
 
 ## Release 1.0
 
-Every figure below comes from the release run of commit fc66b88 (`make
-release` from a fresh clone with an empty `build/`, record and excerpts in
-`runs/2026-12-22-release-fc66b88`), unless a row names another run. The run
-does not pass, so the release is not met: every part passed and every clock
-met on all four seeds, but the crossing check of every seed found four
-crossing paths that no class of the clock and reset plan names (TRAINING
-bit 7 was a LUT across the crossing, DR-49). Commit 0841167 makes that bit a
-flop; it passed CI, and its synthesized netlist names the flop as the class
-expects, but no release run was made on it. A first release run of commit
-1b43a73 stopped every seed before placement on a fault of the floorplan
-script (fixed in 5505844).
+Release 1.0 is commit 2111fc1. Its release run (`make release` from a fresh
+clone with an empty `build/`, record and excerpts in
+`runs/2026-12-22-release-2111fc1`) passed all 20 parts, and every figure
+below comes from it unless a row names another run. The run before it, of
+commit 78b149d (`runs/2026-12-22-release-78b149d`), passed every part but
+`ooc`, whose host port missed its target by 0.01 ns on a placement that
+three threads did not repeat; that run also showed the converter training
+unit under its out-of-context target (DR-50) and the merged array reset
+synchronizers (DR-51).
 
 | Part | Result | Where |
 |---|---|---|
 | lint, reference model, protocol models | pass: Verilator `-Wall`, slang and Icarus clean; reference model tests and coefficient check; both Murphi models without a violation | release run |
 | unit testbenches | pass: capture 280, DSP 7,219, output 6, control 131, MAC 159, host 99, host crossing 405, snapshot 5 checks | release run |
 | top-level cases, full length (`sim`) | pass: 51 cases, 2,343 checks, none failed; slot end 1,290,001 ps in all 51 | release run |
-| stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 38.96 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-22-release-fc66b88/rates.txt` |
-| line coverage (`coverage`) | pass: 97.4% of 4,456 counted RTL lines over all 51 cases against a 90% bar | release run, `runs/2026-12-22-release-fc66b88/coverage.txt` |
+| stated rates | met: 100.000 MS/s per element at the converter pins, 6.250000 M frames/s per beam and subband, 600.0000 Mb/s on every output pair, 2.400000 Gb/s of beam data plus 2.400000 Gb/s of headers, a full weight bank in 2,992.3 us (10.95 M words/s, -0.20% from the interface's figure), snapshot readout 38.96 M samples/s; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`), 41 rate checks | release run, `runs/2026-12-22-release-2111fc1/rates.txt` |
+| line coverage (`coverage`) | pass: 97.4% of 4,462 counted RTL lines over all 51 cases against a 90% bar | release run, `runs/2026-12-22-release-2111fc1/coverage.txt` |
 | netlist smoke test | pass: 36 checks, every frame bit-exact, register read-backs against the model; it fails on a planted LUT (commit 8201cf1) | release run, `runs/2026-12-21-netlist-smoke` |
 | four-state run (Icarus) | pass: no X or Z on any listed control output after its domain's reset (7 checks) | release run, `runs/2026-12-21-four-state` |
-| out-of-context timing | pass: 8 units, 12 clocks, none below target (beamformer 173.40 MHz, host crossing 155.59/184.91 MHz against 133) | release run |
-| every clock on the committed seed and one other, hold too | met on all four seeds, no hold violation: array 116.81, 113.48, 109.89, 115.37 MHz; Ethernet 157.48, 150.15, 148.68, 156.52 MHz; capture 167.17 to 182.48 MHz; output 190.04 to 196.97 MHz; RGMII receive 234.14 to 262.61 MHz; routed in 739 to 4,202 s | `runs/2026-12-22-release-fc66b88` |
-| clock crossings listed, synchronized and bounded | not met: 868 crossing paths a seed, none over bound, 4 unclassified (DR-49, fixed in 0841167, not rerun); minimums, dual-clock memories and synchronizer first stages pass | `runs/2026-12-22-release-fc66b88`, `flow/crossing_check.py` |
-| bitstream | not made: `make pnr-seeds` packs only a seed that passes every check | release run |
+| out-of-context timing | pass: 8 units, 12 clocks, none below target (host port 170.47 MHz against 167, beamformer 173.40 MHz and host crossing 155.59/184.91 MHz against 133); capture path 4 units, converter training 213.68 MHz against 200 | release run |
+| every clock on the committed seed and one other, hold too | met on all four seeds, no hold violation: array 114.69, 113.58, 107.47, 115.27 MHz; Ethernet 147.51, 155.42, 142.31, 145.58 MHz; capture 169.58 to 186.74 MHz; output 194.33 to 196.97 MHz; RGMII receive 230.36 to 256.87 MHz; routed in 560 to 2,530 s | `runs/2026-12-22-release-2111fc1` |
+| clock crossings listed, synchronized and bounded | met: 866 crossing paths a seed, none unclassified, none over its bound; routed minimums, dual-clock memories and 201 synchronizer first stages pass on every seed | `runs/2026-12-22-release-2111fc1`, `flow/crossing_check.py` |
+| bitstream | made: packed on all four seeds; the committed seed is 1 | release run (not committed) |
 | pin and I/O standard on every port | met: 59 ports, checked against the Trellis database and the pin plan | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
-| timing budget of every external interface | written, with every assumed figure marked and the routed pin figures of the committed seed of the 6246e64 release run | External interface timing |
-| utilization | 36,342 LUT4 and carry cells (43.5%), 32,827 flip-flops, 98 DP16KD, 90 MULT18X18D on seed 1 | `runs/2026-12-22-release-fc66b88` |
-| hand-off | pin plan, clock and reset plan, floorplan (placement of seed 1 of the 6246e64 release run with unit names, pre-place regions, utilization by unit; multiplier sites of the present script), interface with the outcome of every pair of requests that can meet | `doc/` |
+| timing budget of every external interface | written, with every assumed figure marked and the routed pin figures of seed 1 | External interface timing |
+| utilization | 36,454 LUT4 and carry cells (43.6%), 32,883 flip-flops, 98 DP16KD, 90 MULT18X18D on seed 1 | `runs/2026-12-22-release-2111fc1` |
+| hand-off | pin plan, clock and reset plan, floorplan (placement of seed 1 with unit names, pre-place regions, multiplier sites, utilization by unit), interface with the outcome of every pair of requests that can meet | `doc/` |
 
 ## Status
 
@@ -92,7 +90,7 @@ bridge. Timestamped beam switching, planned after the first release, is not
 built.
 
 The simulation invariants hold in every case of the release run of commit
-fc66b88: every frame
+2111fc1: every frame
 bit-exact against the reference model, the slot end 1,290,001 ps after the
 reference edge of its frame's first sample in every frame of all 51 cases and
 after every reset and resync, pin-to-pin latency 1,201 to 1,207 ns at
@@ -132,23 +130,34 @@ documents and run records only.
 
 ## Known issues
 
-- Release 1.0 is not met: the release run of commit fc66b88 failed its
-  crossing check on four unclassified training status paths on every seed
-  (DR-49), so no seed passed and no bitstream was packed. The fix (commit
-  0841167) was checked in CI and in its synthesized netlist only; no release
-  run or place and route was made on it.
-- The array clock meets at 109.89 to 116.81 MHz and the Ethernet clock at
-  148.68 to 157.48 MHz on the four seeds of the fc66b88 release run, with no
-  path among either clock's worst ten crossing more than 26% of the die
-  width. Paths that stay in the worst ten on two or more seeds are left as
-  they are, since none is long: the capture crossing's half-cycle
-  `fall90_third` stage (0.76 to 0.98 ns, every seed, within 6% of the die)
-  and the power monitor's reset synchronizer into the snapshot write address
-  (0.90 and 1.19 ns on seeds 2 and 3, 23%). Routing took 739 to 4,202 s a
-  seed; most of the long runs go to the last thousand arcs, a congestion the
-  runs did not locate. The filterbank and beamformer multipliers are on fixed
-  sites chosen by hand (Floorplan), so a change of their number needs the
-  floorplan script changed too.
+- The array clock meets at 107.47 to 115.27 MHz and the Ethernet clock at
+  142.31 to 155.42 MHz on the four seeds of the 2111fc1 release run. The
+  array clock's worst path is the capture crossing's half-cycle
+  `fall90_third` stage on seeds 1, 2 and 4 (1.02 to 1.13 ns, within 3% of the
+  die), and on seed 3 the array reset synchronizer that synthesis shares
+  between the power monitor and the snapshot buffer, into the snapshot write
+  address (0.70 ns, 15% of the die width, DR-51). The Ethernet clock's worst
+  paths lie in the host protocol, the command engine and the host crossing
+  (0.97 to 1.57 ns). Routing took 560 to 2,530 s a seed. The filterbank and
+  beamformer multipliers are on fixed sites chosen by hand (Floorplan), so a
+  change of their number needs the floorplan script changed too.
+- DR-51 is not in the release. Commit f07a8a0 kept every `sync_bit` so that
+  the two array reset synchronizers stay apart, but in its release run
+  (`runs/2026-12-22-release-f07a8a0`) seed 1 did not finish routing within
+  7,800 s: nextpnr's router slowed from seconds to more than an hour per
+  thousand iterations with about 200 arcs left, the slow end of routing
+  that also made seed 4 of the fc66b88 run take 4,202 s, a congestion the
+  runs did not locate. Seeds 2 and 4 met
+  every clock and check. The change was taken out again, so the image is
+  that of the release run.
+- Out of context the host port reaches 170.47, 161.60 and 170.30 MHz on
+  seeds 1 to 3 against its 167 MHz target, each with a different worst path
+  of 1.7 ns of logic and 4 to 4.5 ns of routing, and the converter training
+  unit 213.68, 212.86 and 200.72 MHz against 200 MHz. The release times seed
+  1 only. nextpnr's placement on three threads did not repeat its result on
+  the same host port netlist (166.69 and 170.47 MHz), so `make ooc` places on
+  one thread; the full image is still placed on three, and a seed's figures
+  may differ in a rerun.
 - Converter B's two edge clocks can restart one edge apart (DR-41). A failed
   pass restarts them on the other array clock phase, half a bit clock period
   away, so a split that depends on the release phase does not repeat
@@ -189,7 +198,8 @@ documents and run records only.
   the eight rows (7.28 ns at 133 MHz), and the DSP unit testbench would not
   catch a one-cycle skew of that flag against the samples.
 - The snapshot buffer's capture counter path (two carry chains in series)
-  kept only 0.15 ns at 133 MHz on one out-of-context seed.
+  kept only 0.15 ns at 133 MHz on one out-of-context seed, and it was the
+  array clock's worst path on seed 2 of the f07a8a0 release run (0.84 ns).
 - The board sync copies (DR-47) serve the output framer, the beamformers, the
   power monitor and the front ends; the host executor, the host crossing and
   the filterbank's restart gate still take the epoch pulses from control's
