@@ -10,8 +10,8 @@ PLL and the ECLKSYNCB, CLKDIVF and DCCA cells no delay, so a routed figure
 holds the I/O buffer, the I/O logic and the fabric routing only. Figures
 marked assumed are taken neither from a routed design nor from the timing
 database, and the board or the far device must hold them. The routed figures
-below are from seed 1 of the release run of commit 2111fc1
-(``runs/2026-12-22-release-2111fc1``).
+below are from seed 1 of the release run of commit f07a8a0
+(``runs/2026-12-22-release-f07a8a0``).
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ below are from seed 1 of the release run of commit 2111fc1
      - PHY in RGMII mode with internal transmit delay, traces matched to
        within +-0.1 ns
    * - converter SPI
-     - 34.2 ns write, 18.5 ns read setup
+     - 34.4 ns write, 18.2 ns read setup
      - board delay out and back at most 2 ns, skew of SCLK, SDIO and the
        chip selects at most 1 ns
    * - JTAG
@@ -184,22 +184,22 @@ database (output 1.74 to 1.77 ns, output enable 1.75 to 1.94 ns, input 0.83 to
    * - Path
      - Delay (routed, with the buffer)
    * - ``adc_spi_sclk``, flop clock to pad (``o``)
-     - 4.80 to 5.24 ns
+     - 4.64 to 5.08 ns
    * - ``adc_spi_sdio`` output, flop clock to pad
-     - 4.79 to 5.28 ns
+     - 4.72 to 5.13 ns
    * - ``adc_spi_sdio`` output enable, flop clock to pad
-     - 5.58 to 6.34 ns
+     - 5.22 to 6.10 ns
    * - ``adc_a_spi_cs_n``, ``adc_b_spi_cs_n``, flop clock to pad
-     - 6.79 to 7.48 ns, 4.68 to 5.16 ns
+     - 6.56 to 7.20 ns, 4.59 to 4.98 ns
    * - ``adc_spi_sdio`` input, pad to flop (``i``)
-     - 3.93 to 4.28 ns
+     - 4.30 to 4.74 ns
 
-With these figures ``o + i`` is 9.52 ns against the 15 ns allowance, and the
+With these figures ``o + i`` is 9.82 ns against the 15 ns allowance, and the
 launches of SCLK, SDIO, its output enable and the chip selects reach their
-pads within 2.8 ns of each other. With the board holding ``b`` to 2 ns and its own
-skew to 1 ns, ``d`` is 3.8 ns, the converter sees 36.2 ns of setup and hold on every
-write bit against its assumed 2 ns (34.2 ns of margin), and the read setup
-margin is ``40 - (5.24 + 2 + 10 + 4.28)`` = 18.5 ns.
+pads within 2.6 ns of each other. With the board holding ``b`` to 2 ns and its own
+skew to 1 ns, ``d`` is 3.6 ns, the converter sees 36.4 ns of setup and hold on every
+write bit against its assumed 2 ns (34.4 ns of margin), and the read setup
+margin is ``40 - (5.08 + 2 + 10 + 4.74)`` = 18.2 ns.
 
 JTAG
 ----
@@ -209,18 +209,18 @@ device's own. The bridge samples every JTAGG output on the falling JTCK edge
 after the rising edge on which the cell changes it, and drives JTDO1 a full
 TCK period before the falling edge on which the cell takes it (JTAG register
 bridge, section JTAGG timing). At 25 MHz that leaves 20 ns for the routed path
-from a JTAGG output to its flop, whose longest routed delay is 6.19 ns (JUPDATE), and
-40 ns for the path to JTDO1, whose longest routed delay is 5.91 ns. The JTAGG cell's own delays are not in
+from a JTAGG output to its flop, whose longest routed delay is 6.18 ns (JUPDATE), and
+40 ns for the path to JTDO1, whose longest routed delay is 5.60 ns. The JTAGG cell's own delays are not in
 the timing database and are assumed to be below 5 ns, which leaves 8.8 ns of
-the half period and 29.1 ns of the full one.
+the half period and 29.4 ns of the full one.
 
 Board reset
 -----------
 
 ``board_reset_n`` is an LVCMOS25 input that asserts every domain reset
 asynchronously and is released in each domain by its own synchronizer, so its
-release needs no timing relation to any clock. Its delay from the pad to the furthest reset synchronizer is 9.1 ns (the
-LVCMOS25 input buffer, 0.88 ns, and 8.24 ns routed). The board must hold it low
+release needs no timing relation to any clock. Its delay from the pad to the furthest reset synchronizer is 9.6 ns (the
+LVCMOS25 input buffer, 0.88 ns, and 8.74 ns routed). The board must hold it low
 for at least 1 us after the supplies and the reference are stable, drive it
 from a supervisor with monotonic edges, and keep it free of pulses, because
 any low pulse resets the domains that it reaches. The PLLs lock after the
