@@ -125,9 +125,9 @@ the frame start as the last multiplexer, the snapshot memories are read through
 a register beside each block (DR-43), and the board sync I/O register drives
 only a fabric register, behind which every unit makes up the cycle (DR-44).
 
-CI (`make ci`) passed on commit 0841167 (24 checks, 0 failed, about 10
+CI (`make ci`) passed on commit 8f5a11c (24 checks, 0 failed, about 11
 minutes) in a clean clone with an empty HOME; the commits after it change
-documents and run records only.
+documents only.
 
 ## Known issues
 
