@@ -117,7 +117,7 @@ def derived_parts(build):
         with open(path) as handle:
             seeds = json.load(handle)
     except (OSError, ValueError):
-        return [("crossings", "fail", "no seed report"), ("bitstream", "fail", "no seed report")]
+        return [(name, "fail", "no seed report") for name in ("crossings", "bitstream", "growth")]
     routed = {seed: result for seed, result in seeds["seeds"].items() if result["routed"]}
     bad = [seed for seed, result in routed.items() if result["crossings"] is None
            or result["crossings"]["unclassified"] or result["crossings"]["over"]]
@@ -129,7 +129,33 @@ def derived_parts(build):
     packed = [seed for seed, result in seeds["seeds"].items() if result["packed"]]
     bitstream = ("bitstream", "pass" if committed.get("packed") else "fail",
                  f"packed on seeds {', '.join(packed) or 'none'}")
-    return [crossings, bitstream]
+    return [crossings, bitstream, growth_part(build, seeds["committed"])]
+
+
+# the pins and clocks are frozen at release 1.0
+FROZEN = ("f07a8a0", ["constraints", "doc/pin_plan.rst", "scripts/pin_plan.py"])
+
+
+def frozen_part():
+    commit, paths = FROZEN
+    diff = subprocess.run(["git", "diff", "--stat", commit, "--", *paths], cwd=ROOT, capture_output=True, text=True)
+    if diff.returncode != 0:
+        return ("frozen-pins", "fail", f"git diff against {commit} failed: {diff.stderr.strip()[:200]}")
+    if diff.stdout.strip():
+        return ("frozen-pins", "fail", f"changed since {commit}: {' '.join(diff.stdout.split())[:200]}")
+    return ("frozen-pins", "pass", f"{', '.join(paths)} unchanged since {commit}")
+
+
+def growth_part(build, seed):
+    routed = os.path.join(build, "flow", "seeds", f"seed{seed}", "routed.json")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "unit_utilization.py"), "--budget", routed],
+                            capture_output=True, text=True)
+    with open(os.path.join(build, "release", "utilization.txt"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    line = next((line for line in result.stdout.splitlines() if line.startswith("growth ")), None)
+    if line is None:
+        return ("growth", "fail", f"no growth line from seed {seed}: {first_line(result.stderr, 'rror')}")
+    return ("growth", "pass" if result.returncode == 0 else "fail", f"seed {seed}: {line}")
 
 
 def definitions():
@@ -276,6 +302,8 @@ def main():
         thread.join()
 
     extra = derived_parts(build) if any(part.name == "pnr-seeds" for part in parts) else []
+    if not args.only:
+        extra.append(frozen_part())
     text, failed = write_summary(os.path.join(out, "summary.txt"), commit, parts, extra, started)
     print(text, flush=True)
     return 1 if failed else 0
