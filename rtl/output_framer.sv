@@ -436,7 +436,8 @@ module output_framer
 
   // The sync cycle S was judged as a slot of the old epoch before epoch_start
   // came. In S + 1 that judgement is undone: the loss is dropped, slot_ok
-  // returns to its value before S, and S + 1 is judged on its own.
+  // returns to its value before S, and S + 1 is judged on its own. An old
+  // slot that starts in S + 1 is never counted, as it is cut by the restart.
   assign frame_lost = slot_lost && !epoch_start;
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -454,7 +455,7 @@ module output_framer
       slot_ok_previous <= slot_ok;
       if (slot_start) begin
         slot_lost <= slot_counted && !slot_ok && !epoch_start;
-        slot_counted <= slot_allowed;
+        slot_counted <= slot_allowed && !epoch_start;
         slot_ok <= run && previous_enable && previous_data;
       end else begin
         if (epoch_start)

@@ -298,6 +298,15 @@ module output_link_tb;
       cycles(16 * 20 + 9);
       new_epoch();
       cycles(16 * 20);
+    end else if (scenario == "resync_on_slot") begin
+      // S on the slot start that ends the left-out frame 13, then S + 1 on a slot start
+      cycles(150);
+      new_epoch();
+      cycles(16 * 21);
+      new_epoch();
+      cycles(16 * 20 - 1);
+      new_epoch();
+      cycles(16 * 20);
     end else if (scenario == "output_reset") begin
       cycles(100);
       new_epoch();

@@ -423,6 +423,7 @@ TESTS = {
     "divider_phase": divider_phase_test,
     "resync": link_test("resync", "resync", late=2, require=require_resync),
     "resync_skew": link_test("resync_skew", "resync", late=1, skew=2500, require=require_resync),
+    "resync_on_slot": link_test("resync_on_slot", "resync_on_slot"),
     "output_reset": link_test("output_reset", "output_reset", late=0),
     "array_reset": link_test("array_reset", "array_reset", late=1, skew=1500),
 }
