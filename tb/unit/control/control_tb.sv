@@ -42,6 +42,7 @@ module control_tb;
     SPI_CLOCK_PRESENT,
     SPI_WAIT,
     PHASE_CROSSING,
+    STALE_BOUNDARY,
     CHECKS
   } check_t;
 
@@ -51,7 +52,7 @@ module control_tb;
     "config_kept", "first_cycle_after_reset", "pattern_clear", "power_on_reset", "register_map", "snapshot_arm",
     "replay", "replayed", "host_weight", "weight_slot", "host_activation", "spi_frame", "spi_sclk", "spi_cs",
     "spi_sdio", "spi_read", "spi_busy", "spi_training", "converter_reset", "host_cancel", "spi_shadow",
-    "spi_clock_present", "spi_wait", "phase_crossing"};
+    "spi_clock_present", "spi_wait", "phase_crossing", "stale_boundary"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -719,6 +720,7 @@ module control_tb;
     replay_test();
     spi_test();
     spi_training_test();
+    stale_boundary_test();
     report();
     $finish;
   end
@@ -1082,6 +1084,40 @@ module control_tb;
     end
     check(ACTIVATION, frame_bank === bank && epoch_cycle === 48'(BEAM_START + 1),
           $sformatf("activation ended at epoch_cycle %0d", epoch_cycle));
+  endtask
+
+  // A resync whose S + 1 still shows the old epoch_cycle at 14 must not arm
+  // an epoch boundary from it, so a pulse seen two cycles later is off the
+  // new epoch.
+  task automatic stale_boundary_test;
+    logic [31:0] control_value;
+    logic [31:0] mismatches;
+
+    if (epoch_set !== 1'b1) begin
+      sync_pulse(1);
+      repeat (3) @(negedge clk);
+    end
+    read_register(16'h034, mismatches);
+    read_register(16'h001, control_value);
+    write_register(16'h001, control_value | 32'h1);
+
+    wait_epoch_phase(12);
+    board_sync = 1'b1;
+    @(negedge clk);
+    board_sync = 1'b0;
+    @(negedge clk);
+    check(STALE_BOUNDARY, epoch_start === 1'b1 && epoch_cycle[3:0] === 4'hE,
+          $sformatf("S + 1 with epoch_start %b and epoch_cycle %0d", epoch_start, epoch_cycle));
+    board_sync = 1'b1;
+    @(negedge clk);
+    board_sync = 1'b0;
+    check(STALE_BOUNDARY, epoch_cycle === 48'd1, $sformatf("epoch_cycle %0d in S + 2", epoch_cycle));
+    @(negedge clk);
+    check(STALE_BOUNDARY, sync_on_epoch === 1'b0 && epoch_start === 1'b0 && sync_mismatch === 1'b1,
+          $sformatf("pulse in S + 3: on epoch %b, start %b, mismatch %b", sync_on_epoch, epoch_start, sync_mismatch));
+    read_register(16'h034, control_value);
+    check(STALE_BOUNDARY, control_value === mismatches + 32'd1,
+          $sformatf("SYNC_MISMATCH %0d, %0d before", control_value, mismatches));
   endtask
 
   // unit reset of the host crossing: the host's pending activation is withdrawn

@@ -56,6 +56,8 @@ MUTANTS = [
     (CONTROL, "assign beam_first = beam_first_decoded && !epoch_start;", "assign beam_first = beam_first_decoded;",
      "control_tb", "activation"),
     (CONTROL, "epoch_cycle[3:0] == 4'hE", "epoch_cycle[3:0] == 4'hD", "control_tb", "sync_on_epoch"),
+    (CONTROL, "assign boundary_next = epoch_set && !epoch_start && epoch_cycle[3:0] == 4'hE;",
+     "assign boundary_next = epoch_set && epoch_cycle[3:0] == 4'hE;", "control_tb", "stale_boundary"),
     (CONTROL, "assign sync_mismatch = sync_ready && sync_registered && edge_armed && !epoch_armed;",
      "assign sync_mismatch = 1'b0;", "control_tb", "sync_mismatch"),
     (CONTROL, "assign resync_pending = epoch_start ? resync_write_previous : resync_request;",
