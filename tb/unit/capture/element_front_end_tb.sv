@@ -204,6 +204,13 @@ module element_front_end_tb
     dc_previous = dc_enable;
   end
 
+  // re-epochs whose S + 1 still holds a valid old-epoch sample in the delay stage
+  int stale_samples = 0;
+
+  always @(negedge array_clk)
+    if (epoch_start && dut.delayed_in_epoch)
+      stale_samples++;
+
   task automatic cycles(int count);
     repeat (count) @(posedge array_clk);
   endtask
@@ -310,6 +317,7 @@ module element_front_end_tb
     check(pattern_errors == 16'hFFFF && count_mismatches == 0, "pattern count saturates at 65535");
 
     check(early_outputs == 0, "no valid output between an epoch start and its sample 0");
+    check(stale_samples >= 4, $sformatf("old-epoch sample in S + 1 at %0d re-epochs, 4 or more", stale_samples));
     $display("%0d samples checked, %0d valid, %0d clamped", checked, valid_checked, clamps);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
