@@ -592,13 +592,15 @@ def power_scenario():
     add(60200, P_READ, 0)
     add(61000, P_WRITE, 3)
     add(62000, P_EPOCH)
-    for cycle in range(62500, 64000, 171):
+    for cycle in range(62500, 63800, 171):
         add(cycle, P_READ, 3)
     # These epochs come when the last sample of a period's last frame is on
     # the sync cycle (62992, the frame is dropped) or on the cycle before
-    # (63889, the frame counts), and the reads at 63013 and 64100 take the sets.
+    # (63889, the frame counts). The reads at 63013 and 63915 take those two
+    # sets, and the one at 64100 the new epoch's.
     add(62992, P_EPOCH)
     add(63889, P_EPOCH)
+    add(63915, P_READ, 0)
     add(64100, P_READ, 0)
     add(64500, P_END)
     return events
