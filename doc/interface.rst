@@ -395,7 +395,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - RO
      - 0
      - count of slots sent idle, sent as zeros or not sent while the epoch
-       was set
+       was set. At a new epoch a slot of the old one counts only when the
+       slot after it was due to start before the sync cycle.
    * - ``0x040``
      - SNAPSHOT_CONTROL
      - WO

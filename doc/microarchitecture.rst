@@ -280,7 +280,8 @@ cycle that the specification's section Frame schedule gives.
    * - ``output_framer``
      - loads the phase counter as before (its epoch restart flop is now the
        output copy of the fabric register), drops a frame loss judged in
-       ``S`` and takes ``slot_ok`` back to its value before ``S``.
+       ``S``, takes ``slot_ok`` back to its value before ``S`` and does not
+       count an old-epoch slot that starts in ``S + 1``.
    * - ``snapshot_buffer``
      - applies the epoch start to its first stage, which holds ``S``, and sets
        no sample as present from the stale count.

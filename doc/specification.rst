@@ -533,9 +533,12 @@ otherwise ignored, unless the host has requested a resync. A requested resync
 sets a new epoch at the next sync pulse. All elements are realigned on the new
 epoch, their DC estimates are cleared and they are invalid until their windows
 refill, the timestamp restarts at 0, and the output domain restarts from the new
-epoch. Frames of the old epoch that have not left the output are dropped. When the new epoch falls on
-an odd array cycle relative to the output clock, the serializer word is shifted
-by two bits (3.33 ns), so the pin-to-pin latency is unchanged.
+epoch. Frames of the old epoch that have not left the output are dropped, and
+FRAMES_LOST does not count them. A slot of the old epoch counts there only when
+the slot after it was due to start before the sync cycle ``S``, so the counter
+shows gaps within an epoch's stream and not the end of an epoch. When the new
+epoch falls on an odd array cycle relative to the output clock, the serializer
+word is shifted by two bits (3.33 ns), so the pin-to-pin latency is unchanged.
 
 Resets
 ------
