@@ -217,12 +217,16 @@ module capture_path_tb
   logic epoch_start = 1'b0;
   logic sync_on_epoch = 1'b0;
   logic [47:0] epoch_cycle = '0;
+  bit extra_sync = 1'b0;
+  bit extra_sync_taken = 1'b0;
 
   always @(posedge array_clk) begin
     longint cycle;
     bit sync;
     cycle = $time / 10000;
-    sync = cycle >= sync_phase && (cycle - sync_phase) % SYNC_PERIOD == 0;
+    sync = cycle >= sync_phase && (cycle - sync_phase) % SYNC_PERIOD == 0 || extra_sync;
+    extra_sync_taken = extra_sync;
+    extra_sync = 1'b0;
 
     if (array_reset) begin
       epoch_cycle <= '0;
@@ -732,6 +736,30 @@ module capture_path_tb
           "measured offset at the default phase equals the default offset");
   endtask
 
+  // A resync whose sync cycle is the cycle in which A's crossing records its
+  // first join after power-on. S + 1 must put JOIN back to its value before
+  // S, and A must join the new epoch on its sample 0.
+  task automatic join_in_sync_scenario;
+    power_on();
+    forever begin
+      @(negedge array_clk);
+      if (converter[0].crossing.read_state == 2'd1 && converter[0].crossing.wait_count == '0 && !epoch_start)
+        break;
+    end
+    resync_request = 1'b1;
+    extra_sync = 1'b1;
+    @(negedge array_clk);
+    check(extra_sync_taken && converter[0].crossing.sample_valid && !converter[0].crossing.previous_valid &&
+          converter[0].crossing.tracking, "A's first join recorded in the sync cycle");
+    @(negedge array_clk);
+    check(epoch_start && converter[0].join_index == 32'd0, "JOIN of A as before S in S + 1");
+    cycles(RELEASE_CYCLE + 4);
+    wait_valid(0, 4000, ok);
+    wait_valid(1, 4000, ok_b);
+    check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both join the new epoch on its sample 0");
+    steady("sample n released on RELEASE_CYCLE + n after a join in the sync cycle", 1000);
+  endtask
+
   // A shared tap must lose bits at the assumed skew and eye closure, which
   // shows that the skew limit is one that needs per-lane training.
   task automatic shared_tap_scenario;
@@ -959,6 +987,8 @@ module capture_path_tb
       drift_scenario();
     else if (scenario == "split")
       split_scenario();
+    else if (scenario == "join_in_sync")
+      join_in_sync_scenario();
     else if (scenario == "main")
       main_scenario();
     else

@@ -72,6 +72,7 @@ start split_lanes_late "$BUILD/obj_lane/capture_path_tb" +scenario=split +offset
   +stop_late_mode=1 +stop_late_match=converter[1].port.edge_clock +seed=9 $LIMIT
 start frame_lead "$BUILD/obj_lane/capture_path_tb" +scenario=split +offset_a=1 +offset_b=1 +frame_shift_ps=-3333 \
   +divider_mode=2 +stop_late_mode=2 +seed=10 $RANDOM_SKEW
+start join_in_sync "$BUILD/obj_lane/capture_path_tb" +scenario=join_in_sync +divider_mode=2 +stop_late_mode=2 +seed=11 $RANDOM_SKEW
 start full_size_first_pass "$BUILD/obj_full/capture_path_tb" +scenario=first_pass +divider_mode=2 +stop_late_mode=2 +seed=5 $LIMIT
 start front_end "$BUILD/obj_front/element_front_end_tb"
 start front_end_four_state vvp -n "$BUILD/element_front_end_tb.vvp"
