@@ -1096,3 +1096,59 @@ of after ``receive_in_reset`` falls. The RTL faults that were tried for
 ``first_after_reset`` (``receive_in_reset`` falling before the write side
 runs) are absorbed by the two-cycle latency of the input registers, so the
 check cannot tell them from the design.
+
+Sync cycle corners
+------------------
+
+Every unit learns of the sync cycle ``S`` in ``S + 1`` and undoes there what
+it did in ``S`` for the old epoch (Microarchitecture, section Epoch and
+schedule). The top-level testbench cannot put an event on one exact array
+cycle, so each of these gates has a unit test that places the event on
+``S`` or ``S + 1``. Each test fails on a copy of the RTL with the gate
+removed or moved by a cycle, except the framer's restore of ``slot_ok``,
+whose value is never read while ``slot_counted`` is clear and which no test
+can see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Runner and test
+     - Event and check
+   * - ``boundary_next`` ignores the stale ``epoch_cycle`` in ``control``
+     - ``tb/unit/control/run_tests.py``, ``control_tb``
+     - a resync whose ``S + 1`` shows an old ``epoch_cycle`` of 14, then a
+       pulse two cycles later, which must count as off the epoch
+       (``stale_boundary``)
+   * - the front end drops the old-epoch sample of ``S + 1``
+     - ``tb/unit/capture/run.sh``, ``front_end`` and ``front_end_four_state``
+     - six re-epochs with a valid old sample in the delay stage in ``S + 1``,
+       no valid output before sample 0
+   * - the framer drops a loss judged in ``S``, restores ``slot_ok`` and
+       counts no old slot that starts in ``S + 1``
+     - ``tb/unit/output/run_tests.py``, ``resync_on_slot``
+     - ``S`` on the slot start after a left-out frame, then ``S + 1`` on a
+       slot start; the frames reported lost must equal the frames not sent
+       within each epoch, and the restore must change ``slot_ok`` once
+   * - the filterbank withdraws an old-epoch frame start
+     - ``tb/unit/dsp/run_dsp_tests.py``, ``filter_signals``
+     - a frame start with ``epoch_restart`` between two epochs, which must
+       give no ``out_first``
+   * - the saturation flag is gathered over the frame's own 16 branch values
+     - ``tb/unit/dsp/run_dsp_tests.py``, ``filter_edges``
+     - single clamps on branch 15 of frame 12 and branch 0 of frame 24, with
+       clean frames around them
+   * - the crossing restores LOSS, JOIN and its valid flag in ``S + 1``
+     - ``tb/unit/capture/run.sh``, ``join_in_sync``
+     - a resync on the cycle in which converter A records its first join,
+       JOIN back to its value before ``S`` in ``S + 1`` and both converters
+       joined on sample 0 of the new epoch
+   * - the power monitor cancels the frame whose last sample arrives in ``S``
+       and keeps the one before
+     - ``tb/unit/snapshot/run_tests.py``, ``power``
+     - a read of the set that ends with a frame completed in the cycle
+       before the sync cycle
+
+A loss forced into the sync cycle has no test. The capture testbench's
+converters stop or corrupt their lanes only through a retrain, whose first
+failed release cannot be placed on a chosen cycle.

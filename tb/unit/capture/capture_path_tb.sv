@@ -226,6 +226,8 @@ module capture_path_tb
     cycle = $time / 10000;
     sync = cycle >= sync_phase && (cycle - sync_phase) % SYNC_PERIOD == 0 || extra_sync;
     extra_sync_taken = extra_sync;
+    if (extra_sync)
+      sync_phase = cycle;
     extra_sync = 1'b0;
 
     if (array_reset) begin
@@ -737,8 +739,8 @@ module capture_path_tb
   endtask
 
   // A resync whose sync cycle is the cycle in which A's crossing records its
-  // first join after power-on. S + 1 must put JOIN back to its value before
-  // S, and A must join the new epoch on its sample 0.
+  // first join after power-on, then one on the cycle that records its loss.
+  // S + 1 must put JOIN and LOSS back to their values before S.
   task automatic join_in_sync_scenario;
     power_on();
     forever begin
@@ -758,6 +760,25 @@ module capture_path_tb
     wait_valid(1, 4000, ok_b);
     check(ok && ok_b && last_join(0) == 0 && last_join(1) == 0, "both join the new epoch on its sample 0");
     steady("sample n released on RELEASE_CYCLE + n after a join in the sync cycle", 1000);
+
+    // the same with A's loss from a frame clock error
+    converter[0].stimulus.corrupt_sample = ($time - 80000 - converter[0].stimulus.tpd_ps) / 10000 + 20;
+    forever begin
+      @(negedge array_clk);
+      if (converter[0].crossing.release_failed && !epoch_start)
+        break;
+    end
+    resync_request = 1'b1;
+    extra_sync = 1'b1;
+    @(negedge array_clk);
+    check(extra_sync_taken && !converter[0].crossing.sample_valid && converter[0].crossing.previous_valid &&
+          converter[0].crossing.tracking, "A's loss recorded in the sync cycle");
+    @(negedge array_clk);
+    check(epoch_start && converter[0].loss_index == 32'd0, "LOSS of A as before S in S + 1");
+    wait_valid(0, 40000, ok);
+    check(ok && last_join(0) % 16 == 0 && converter[1].monitor.losses == 0,
+          "A rejoins after retraining, B undisturbed");
+    steady("sample n released on RELEASE_CYCLE + n after a loss in the sync cycle", 1000);
   endtask
 
   // A shared tap must lose bits at the assumed skew and eye closure, which
