@@ -35,6 +35,7 @@ def package_constant(name):
 
 
 FILTER_LATENCY = package_constant("FILTER_LATENCY")
+FILTER_CYCLE = package_constant("RELEASE_CYCLE") + package_constant("FRONT_END_LATENCY")
 DFT_LATENCY = package_constant("DFT_LATENCY")
 
 
@@ -111,6 +112,26 @@ class Stream:
                     )
                 )
 
+    def withdrawn_start(self, timestamp, rng):
+        """A resync whose S + 1 falls on a frame start of the old epoch.
+
+        Control leaves that start on filter_first in S + 1 with epoch_restart,
+        and the front ends send invalid samples until the new epoch's sample 0
+        arrives FILTER_CYCLE cycles later. No frame may leave for that start.
+        """
+        for cycle in range(FILTER_CYCLE):
+            self.cycles.append(
+                dict(
+                    reset=False,
+                    restart=cycle == 0,
+                    first=cycle == 0,
+                    idle=False,
+                    timestamp=timestamp,
+                    valid=np.full(ELEMENTS, int(cycle == 0)),
+                    sample=rng.integers(-2048, 2048, ELEMENTS),
+                )
+            )
+
     def reset(self, start, count, latency):
         """Assert reset on cycles start to start + count - 1, which ends the epoch."""
         del self.cycles[start + count :]
@@ -174,11 +195,27 @@ def filter_case(name, rng):
         coefficients[rng.integers(0, 128, 6)] = (1 << 17) - 1
 
     stream.idle(37, rng)
-    if name == "filter_signals":
+    if name == "filter_edges":
+        # Single full-scale samples meet a coefficient of -2**17 and clamp one
+        # branch only: branch 15 of frame 12 and branch 0 of frame 24, each
+        # with clean frames on both sides.
+        coefficients = rng.integers(-300, 300, 128)
+        coefficients[7 * BRANCHES + 15] = -(1 << 17)
+        coefficients[7 * BRANCHES + 0] = -(1 << 17)
+        samples = 36 * BRANCHES
+        y = np.zeros((samples, ELEMENTS), dtype=np.int64)
+        y[12 * BRANCHES + 15, 2] = -2048
+        y[24 * BRANCHES + 0, 6] = -2048
+        stream.epoch(y, np.ones((samples, ELEMENTS), dtype=bool), coefficients=coefficients)
+        flagged = [index for index, frame in enumerate(stream.frames) if frame["channel_saturated"]]
+        if flagged != [12, 24]:
+            raise SystemExit(f"filter_edges: frames {flagged} report saturation, 12 and 24 expected")
+    elif name == "filter_signals":
         samples = 40 * BRANCHES
         validity = [(0, None), [(300, 500), (530, None)]]
         y, sample_valid = element_stream(samples, validity, [0, 3, 7, 15, 0, 1, 2, 15], signal_mix(samples, rng, 11))
         stream.epoch(y, sample_valid)
+        stream.withdrawn_start(samples, rng)
 
         # an early resync cuts the last frame short
         samples = 3 * BRANCHES + 9
@@ -224,6 +261,7 @@ def write_filter(stream, directory):
         fields += [(s, SAMPLE_WIDTH) for s in reversed(c["sample"])]
         words.append(pack(fields))
     write_words(directory / "stimulus.hex", words, 3 + TIMESTAMP_WIDTH + ELEMENTS + ELEMENTS * SAMPLE_WIDTH)
+    write_words(directory / "restart.hex", [int(c.get("restart", False)) for c in stream.cycles], 4)
 
     width = ELEMENTS * BRANCH_WIDTH
     words = []
@@ -445,7 +483,7 @@ def write_package(coefficients, directory):
         handle.write("      default: return 18'sd0;\n    endcase\n  endfunction\n\nendpackage\n")
 
 
-CASES = ("filter_signals", "filter_random", "dft_random", "dft_structured", "chain")
+CASES = ("filter_signals", "filter_random", "filter_edges", "dft_random", "dft_structured", "chain")
 
 
 def main():

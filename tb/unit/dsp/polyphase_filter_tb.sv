@@ -27,6 +27,7 @@ module polyphase_filter_tb;
 
   logic [STIMULUS_WIDTH-1:0] stimulus [MAX_CYCLES + 1];
   logic [EXPECTED_WIDTH-1:0] expected [MAX_FRAMES * (BRANCHES + 1) + 1];
+  logic [3:0] restart [MAX_CYCLES + 1];
 
   int cycles;
   int frames;
@@ -68,7 +69,9 @@ module polyphase_filter_tb;
     end
     $readmemh({directory, "/stimulus.hex"}, stimulus, 0, cycles);
     $readmemh({directory, "/expected.hex"}, expected, 0, frames * (BRANCHES + 1));
-    if (stimulus[cycles] !== STIMULUS_END || expected[frames*(BRANCHES+1)] !== EXPECTED_END) begin
+    $readmemh({directory, "/restart.hex"}, restart, 0, cycles);
+    if (stimulus[cycles] !== STIMULUS_END || expected[frames*(BRANCHES+1)] !== EXPECTED_END ||
+        restart[cycles] !== 4'ha) begin
       $display("polyphase_filter_tb: vector files in %s do not end where +cycles and +frames say", directory);
       $fatal(1);
     end
@@ -113,6 +116,7 @@ module polyphase_filter_tb;
 
     if (cycle >= 0 && cycle < cycles) begin
       {array_reset, in_first, in_tag.idle, in_tag.timestamp, in_valid, in_sample} = stimulus[cycle];
+      epoch_restart = restart[cycle][0];
       in_tag.epoch_first = in_tag.timestamp == '0;
       in_tag.element_valid = '0;
       in_tag.channel_saturated = 1'b0;

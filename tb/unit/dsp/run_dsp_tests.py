@@ -27,6 +27,7 @@ DFT = ["rtl/dft_rotator.sv", "rtl/dft_core.sv", "rtl/real_dft.sv"]
 CASES = {
     "filter_signals": ("polyphase_filter_tb", FILTER, None, False),
     "filter_random": ("polyphase_filter_tb", FILTER, None, True),
+    "filter_edges": ("polyphase_filter_tb", FILTER, None, True),
     "dft_random": ("real_dft_tb", FILTER + DFT, 0, False),
     "dft_structured": ("real_dft_tb", FILTER + DFT, 0, False),
     "chain": ("real_dft_tb", FILTER + DFT, 1, False),
