@@ -437,7 +437,7 @@ module output_framer
   // The sync cycle S was judged as a slot of the old epoch before epoch_start
   // came. In S + 1 that judgement is undone: the loss is dropped, slot_ok
   // returns to its value before S, and S + 1 is judged on its own. An old
-  // slot that starts in S + 1 is never counted, as it is cut by the restart.
+  // slot that starts in S + 1 is not counted, because the restart cuts it.
   assign frame_lost = slot_lost && !epoch_start;
 
   always_ff @(posedge array_clk or posedge array_reset)
