@@ -141,7 +141,8 @@ def run_case(case, simulator, build, seed):
     counts = (vectors / "counts.txt").read_text().split()
     package = vectors / "prototype_pkg.sv" if random_coefficients else RTL_ROOT / PROTOTYPE
 
-    key = f"{simulator}_{testbench}_chain{chain}_{'random' if random_coefficients else 'design'}"
+    # a case with coefficients of its own compiles them in, so it gets its own build
+    key = f"{simulator}_{testbench}_chain{chain}_{case if random_coefficients else 'design'}"
     directory = build / key
     if key not in run_case.built:
         built, executable = build_testbench(simulator, testbench, rtl, chain, package, directory)
