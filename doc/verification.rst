@@ -1141,14 +1141,12 @@ can see.
    * - the crossing restores LOSS, JOIN and its valid flag in ``S + 1``
      - ``tb/unit/capture/run.sh``, ``join_in_sync``
      - a resync on the cycle in which converter A records its first join,
-       JOIN back to its value before ``S`` in ``S + 1`` and both converters
-       joined on sample 0 of the new epoch
+       and one on the cycle in which a frame clock error records its loss.
+       JOIN and LOSS must read their values before ``S`` in ``S + 1``, both
+       converters join the first new epoch on its sample 0 and A rejoins the
+       second after its retrain
    * - the power monitor cancels the frame whose last sample arrives in ``S``
        and keeps the one before
      - ``tb/unit/snapshot/run_tests.py``, ``power``
      - a read of the set that ends with a frame completed in the cycle
        before the sync cycle
-
-A loss forced into the sync cycle has no test. The capture testbench's
-converters stop or corrupt their lanes only through a retrain, whose first
-failed release cannot be placed on a chosen cycle.
