@@ -68,6 +68,23 @@ The restore of `slot_ok` cannot be seen. It acts only in a cycle with
 `slot_counted`, where it is overwritten. The restore is an equivalent
 mutant. Removing it and `slot_ok_previous` would not change `frame_lost`.
 
+## Unit runners after the change
+
+| Runner | Result |
+|---|---|
+| `tb/unit/output/run_tests.py` (Icarus) | 7 passed, 0 failed |
+| `tb/unit/control/run_tests.py` | 133 passed, 0 failed (`control_tb` 38 checks in Icarus and Verilator) |
+| `tb/unit/capture/run.sh` | 292 passed, 0 failed, `join_in_sync` 10 and `front_end` 17 of them |
+| `tb/unit/dsp/run_dsp_tests.py --simulator verilator` | 7 passed, 0 failed, `filter_edges` 5,395 checks |
+| `tb/unit/snapshot/run_tests.py --simulator verilator` | 5 passed, 0 failed |
+| `make lint` | clean |
+
+The first Verilator run of the DSP runner failed `filter_edges` with 16
+branch mismatches, because the runner keyed its builds by testbench and
+"random" and so ran `filter_edges` on the binary compiled with
+`filter_random`'s coefficients. A case with coefficients of its own now gets
+its own build.
+
 ## Not checked
 
 The planted runs used Icarus for the front end, filterbank and power monitor
