@@ -32,7 +32,7 @@ else in `output_framer.sv` or `control.sv` changed.
 |---|---|---|
 | output unit tests, Icarus | not run | 7 passed, 0 failed |
 | `resync_on_slot` alone | FAIL, loss reported 16 cycles into the new epoch | PASS, 0 lost as counted |
-| `run_case.py --ci --jobs 2 --build-jobs 2` | not run on the parent | 435 passed, 0 failed, slot end 1,290,001 ps in all 9 cases |
+| `run_case.py --ci --jobs 2 --build-jobs 2` | not run on the parent | 435 passed, 0 failed, slot end 1,290,001 ps in all 9 cases (run on the fix and again on the final tree) |
 
 ## Corners and planted errors
 
