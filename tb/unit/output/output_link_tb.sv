@@ -222,6 +222,8 @@ module output_link_tb;
       $fdisplay(log_file, "ALIGNWD %0t", $time);
     if (sync_mismatch)
       $fdisplay(log_file, "MISMATCH %0t", $time);
+    if (epoch_start && !framer.slot_start && framer.slot_ok !== framer.slot_ok_previous)
+      $fdisplay(log_file, "RESTORE %0t", $time);
   end
 
   always @(word_shift)
@@ -296,6 +298,15 @@ module output_link_tb;
       aligned_b <= 1'b0;
       new_epoch();
       cycles(16 * 20 + 9);
+      new_epoch();
+      cycles(16 * 20);
+    end else if (scenario == "resync_on_slot") begin
+      // S on the slot start that ends the left-out frame 13, then S + 1 on a slot start
+      cycles(150);
+      new_epoch();
+      cycles(16 * 21);
+      new_epoch();
+      cycles(16 * 20 - 1);
       new_epoch();
       cycles(16 * 20);
     end else if (scenario == "output_reset") begin
