@@ -18,8 +18,10 @@ module host_executor (
   output logic [15:0] host_address,
   output logic [31:0] host_write_data,
   output logic        host_replay,
+  output logic        host_counted,
   output logic        host_weight_block,
   input  logic        host_ready,
+  input  logic        host_taken,
   input  logic        host_read_valid,
   input  logic [31:0] host_read_data,
   output logic        replay_command,
@@ -168,7 +170,6 @@ module host_executor (
   logic [8:0]  skip_left;
   logic        skipping;
   logic        skip_step;
-  logic        counted;
   logic        word_landing;
 
   assign key_match = key_valid && stored_key == command_key;
@@ -182,12 +183,13 @@ module host_executor (
   assign words_next = words_left - 16'd1;
 
   // An operation counts on the edge where it takes effect: a register access
-  // when granted, a weight word when it reaches the table (a cycle after
-  // control takes it, because an array reset in between drops it), an
-  // activation when it is answered at its boundary. A unit reset of the
-  // crossing does not stop an operation already handed over, so these do not
-  // look at crossing_clear.
-  assign operation_done = (host_request && host_ready && counted) || word_landing ||
+  // when the arbiter's slot takes it (host_taken comes from the slot flop
+  // itself, so the access and its count are one decision), a weight word when
+  // it reaches the table (a cycle after control takes it, because an array
+  // reset in between drops it), an activation when it is answered at its
+  // boundary. A unit reset of the crossing does not stop an operation already
+  // handed over, so these do not look at crossing_clear.
+  assign operation_done = host_taken || word_landing ||
                           (state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2);
 
   // The array reset is asserted asynchronously and clears the logic that
@@ -353,6 +355,63 @@ module host_executor (
   assign head_data = command_head[31:0];
   assign data_fits = !words_done && head_kind == KIND_DATA;
 
+  // register request
+  // The fields of a request are kept through the array reset, so they are
+  // steady on every grant edge and only host_request is cut by the reset.
+  logic        request_load;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic        request_replay;
+  logic        request_counted;
+  logic [31:0] arm_data;
+
+  assign arm_data = {30'd0, command_address[0], 1'b1};
+
+  always_comb begin
+    request_load = 1'b0;
+    request_write = 1'b1;
+    request_address = register_address;
+    request_data = head_data;
+    request_replay = 1'b0;
+    request_counted = 1'b1;
+    case (state)
+      REGISTER_WRITE, ARM_TRIGGER:
+        request_load = command_valid && request_free && data_fits && !skipping;
+      ARM_CONTROL: begin
+        request_load = request_free && !skipping;
+        request_address = ADDRESS_SNAPSHOT_CONTROL;
+        request_data = arm_data;
+      end
+      READ: begin
+        request_load = issue && from_register;
+        request_write = 1'b0;
+        request_replay = skipping;
+        request_counted = source == SOURCE_REGISTER && !skipping;
+        if (source == SOURCE_STATUS)
+          request_address = status_address(status_word);
+      end
+      default: ;
+    endcase
+    if (crossing_clear)
+      request_load = 1'b0;
+  end
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      host_write <= 1'b0;
+      host_address <= '0;
+      host_write_data <= '0;
+      host_replay <= 1'b0;
+      host_counted <= 1'b0;
+    end else if (request_load) begin
+      host_write <= request_write;
+      host_address <= request_address;
+      host_write_data <= request_data;
+      host_replay <= request_replay;
+      host_counted <= request_counted;
+    end
+
   // command key, kept through the array reset for take_key
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset)
@@ -396,11 +455,6 @@ module host_executor (
       pipe_valid <= '0;
       pipe_zero <= '0;
       host_request <= 1'b0;
-      host_write <= 1'b0;
-      host_address <= '0;
-      host_write_data <= '0;
-      host_replay <= 1'b0;
-      counted <= 1'b0;
       replay_command <= 1'b0;
       host_weight_block <= 1'b0;
       host_weight_write <= 1'b0;
@@ -594,15 +648,9 @@ module host_executor (
         // register write and snapshot trigger words, one access per data entry
         REGISTER_WRITE, ARM_TRIGGER:
           if (command_valid && request_free) begin
-            if (data_fits) begin
-              host_request <= !skipping;
-              host_replay <= 1'b0;
-              counted <= 1'b1;
-              host_write <= 1'b1;
-              host_address <= register_address;
-              host_write_data <= head_data;
+            if (data_fits)
               register_address <= register_address + 16'd1;
-            end else
+            else
               bad <= 1'b1;
             if (head_last) begin
               if (!words_final || words_done)
@@ -671,15 +719,8 @@ module host_executor (
           if (request_free) begin
             if (skipping)
               state <= FINISH;
-            else begin
-              host_request <= 1'b1;
-              host_replay <= 1'b0;
-              counted <= 1'b1;
-              host_write <= 1'b1;
-              host_address <= ADDRESS_SNAPSHOT_CONTROL;
-              host_write_data <= {30'd0, command_address[0], 1'b1};
+            else
               state <= ARM_GRANT;
-            end
           end
 
         ARM_GRANT:
@@ -710,25 +751,19 @@ module host_executor (
             read_word_next <= read_word_next + 32'd1;
             register_address <= register_address + 16'd1;
             case (source)
-              SOURCE_REGISTER, SOURCE_STATUS: begin
-                host_request <= 1'b1;
-                host_replay <= skipping;
-                counted <= source == SOURCE_REGISTER && !skipping;
-                host_write <= 1'b0;
-                host_address <= source == SOURCE_STATUS ? status_address(status_word) : register_address;
-              end
               SOURCE_SNAPSHOT: begin
                 pipe_valid[0] <= 1'b1;
                 pipe_zero[0] <= read_word_next[31:14] != '0;
                 snapshot_read_enable <= read_word_next[31:14] == '0;
                 snapshot_read_word <= read_word_next[13:0];
               end
-              default: begin
+              SOURCE_POWER: begin
                 pipe_valid[1] <= 1'b1;
                 pipe_zero[1] <= read_word_next[31:6] != '0 || read_word_next[5:0] > POWER_LAST_WORD;
                 power_read_enable <= read_word_next[31:6] == '0 && read_word_next[5:0] <= POWER_LAST_WORD;
                 power_read_word <= read_word_next[5:0];
               end
+              default: ;
             endcase
           end
           if (return_strobe) begin
@@ -758,7 +793,9 @@ module host_executor (
         default:
           state <= IDLE;
       endcase
-    end
 
+      if (request_load)
+        host_request <= 1'b1;
+    end
 
 endmodule

@@ -19,8 +19,10 @@ module register_arbiter (
   input  logic [15:0] host_address,
   input  logic [31:0] host_write_data,
   input  logic        host_replay,
+  input  logic        host_counted,
   input  logic        host_weight_block,
   output logic        host_ready,
+  output logic        host_taken,
   output logic        host_read_valid,
   output logic [31:0] host_read_data,
 
@@ -50,14 +52,16 @@ module register_arbiter (
   logic host_grant;
   logic slot_request;
   logic slot_host;
+  logic slot_counted;
+  logic slot_was_full;
   logic after_reset;
 
   assign jtag_active = jtag_request && !host_weight_block;
   assign jtag_ready = register_ready && !host_weight_block;
   assign jtag_hold = host_weight_block;
-  assign host_ready = register_ready && !jtag_active;
+  assign host_ready = register_ready && !jtag_active && !slot_request;
   assign jtag_grant = jtag_active && register_ready;
-  assign host_grant = host_request && !jtag_active && register_ready;
+  assign host_grant = host_request && host_ready;
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset)
@@ -67,22 +71,42 @@ module register_arbiter (
 
   assign register_request = slot_request && !(after_reset && !register_write);
 
+  // The array reset clears the host request and ready asynchronously, so an
+  // array reset in the setup window of a host grant edge can be seen by one
+  // flop and missed by another. slot_request is therefore the only flop that
+  // samples a host grant. A host access enters only an empty slot, the other
+  // fields load only then or with a JTAG grant, and host_taken, from which the
+  // executor counts the access, is decoded from the slot itself.
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      slot_request <= 1'b0;
+    else if (!slot_request || register_ready)
+      slot_request <= jtag_grant || host_grant;
+
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
-      slot_request <= 1'b0;
       register_write <= 1'b0;
       register_address <= '0;
       register_write_data <= '0;
       register_replay <= 1'b0;
       slot_host <= 1'b0;
-    end else if (!slot_request || register_ready) begin
-      slot_request <= jtag_grant || host_grant;
+      slot_counted <= 1'b0;
+    end else if (!slot_request || jtag_grant) begin
       register_write <= jtag_active ? jtag_write : host_write;
       register_address <= jtag_active ? jtag_address : host_address;
       register_write_data <= jtag_active ? jtag_write_data : host_write_data;
-      register_replay <= host_grant && host_replay;
-      slot_host <= host_grant;
+      register_replay <= !jtag_active && host_replay;
+      slot_host <= !jtag_active;
+      slot_counted <= !jtag_active && host_counted;
     end
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      slot_was_full <= 1'b0;
+    else
+      slot_was_full <= slot_request;
+
+  assign host_taken = slot_request && !slot_was_full && slot_host && slot_counted;
 
   // owner of each read in flight, two cycles from control taking it to its data
   logic [1:0] host_read_owner;

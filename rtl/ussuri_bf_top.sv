@@ -280,8 +280,10 @@ module ussuri_bf_top
   logic [15:0] host_address;
   logic [31:0] host_write_data;
   logic        host_replay;
+  logic        host_counted;
   logic        host_weight_block;
   logic        host_ready;
+  logic        host_taken;
   logic        host_read_valid;
   logic [31:0] host_read_data;
 
@@ -302,8 +304,10 @@ module ussuri_bf_top
     .host_address       (host_address),
     .host_write_data    (host_write_data),
     .host_replay        (host_replay),
+    .host_counted       (host_counted),
     .host_weight_block  (host_weight_block),
     .host_ready         (host_ready),
+    .host_taken         (host_taken),
     .host_read_valid    (host_read_valid),
     .host_read_data     (host_read_data),
     .register_request   (register_request),
@@ -958,8 +962,10 @@ module ussuri_bf_top
     .host_address        (host_address),
     .host_write_data     (host_write_data),
     .host_replay         (host_replay),
+    .host_counted        (host_counted),
     .host_weight_block   (host_weight_block),
     .host_ready          (host_ready),
+    .host_taken          (host_taken),
     .host_read_valid     (host_read_valid),
     .host_read_data      (host_read_data),
     .replay_command      (replay_command),

@@ -90,9 +90,11 @@ module crossing_tb;
   logic [15:0] host_address;
   logic [31:0] host_write_data;
   logic        host_replay;
+  logic        host_counted;
   logic        host_weight_block;
   logic        jtag_hold;
   logic        host_ready;
+  logic        host_taken;
   logic        host_read_valid;
   logic [31:0] host_read_data;
   logic        replay_command;
@@ -191,8 +193,10 @@ module crossing_tb;
     .host_address        (host_address),
     .host_write_data     (host_write_data),
     .host_replay         (host_replay),
+    .host_counted        (host_counted),
     .host_weight_block   (host_weight_block),
     .host_ready          (host_ready),
+    .host_taken          (host_taken),
     .host_read_valid     (host_read_valid),
     .host_read_data      (host_read_data),
     .replay_command      (replay_command),
@@ -238,8 +242,10 @@ module crossing_tb;
     .host_address       (host_address),
     .host_write_data    (host_write_data),
     .host_replay        (host_replay),
+    .host_counted       (host_counted),
     .host_weight_block  (host_weight_block),
     .host_ready         (host_ready),
+    .host_taken         (host_taken),
     .host_read_valid    (host_read_valid),
     .host_read_data     (host_read_data),
     .register_request   (register_request),

@@ -72,8 +72,10 @@ module host_path (
   logic [15:0] host_address;
   logic [31:0] host_write_data;
   logic        host_replay;
+  logic        host_counted;
   logic        host_weight_block;
   logic        host_ready;
+  logic        host_taken;
   logic        host_read_valid;
   logic [31:0] host_read_data;
 
@@ -87,7 +89,8 @@ module host_path (
   host_executor executor (
     .array_clk, .array_reset, .power_on_reset, .command_valid, .command_head, .command_read, .answer_write,
     .answer_entry(answer_entry_array), .answer_ready, .crossing_clear, .host_request, .host_write, .host_address,
-    .host_write_data, .host_replay, .host_weight_block, .host_ready, .host_read_valid, .host_read_data, .replay_command,
+    .host_write_data, .host_replay, .host_counted, .host_weight_block, .host_ready, .host_taken, .host_read_valid,
+    .host_read_data, .replay_command,
     .host_weight_write, .host_weight_bank, .host_weight_beam, .host_weight_element, .host_weight_part,
     .host_weight_pointing, .host_weight_subband, .host_weight_value, .host_weight_refused, .host_activate,
     .host_activate_bank, .host_activate_cancel, .activation_done, .snapshot_read_enable, .snapshot_read_word,
@@ -96,10 +99,10 @@ module host_path (
   );
 
   register_arbiter arbiter (
-    .array_clk, .array_reset, .jtag_request, .jtag_write, .jtag_address, .jtag_write_data, .jtag_ready,
+    .array_clk, .array_reset, .power_on_reset, .jtag_request, .jtag_write, .jtag_address, .jtag_write_data, .jtag_ready,
     .jtag_hold, .jtag_read_valid, .jtag_read_data, .host_request, .host_write, .host_address, .host_write_data, .host_replay,
-    .host_weight_block,
-    .host_ready, .host_read_valid, .host_read_data, .register_request, .register_write, .register_address,
+    .host_counted, .host_weight_block,
+    .host_ready, .host_taken, .host_read_valid, .host_read_data, .register_request, .register_write, .register_address,
     .register_write_data, .register_replay, .register_ready, .register_read_valid, .register_read_data
   );
 
