@@ -1374,11 +1374,17 @@ a multi-bit register can then take a mix of its old and new value. The host
 executor's replay key and count are therefore written only from single flops
 outside the array reset, which hold the decision from the edge before
 (Microarchitecture, section Executor). A single flop settles to one value, so
-the key is taken or counted whole. The register arbiter's slot and the
-executor's count flop both read the host grant, which includes
-``register_ready`` and with it the array reset, so a reset inside the setup
-window of a grant edge can still leave an access taken by the slot and not
-counted, or counted and not taken.
+the key is taken or counted whole. The host grant includes ``register_ready``
+and with it the array reset, so it is sampled by the register arbiter's slot
+flop alone. The fields of the access are loaded from registers that the array
+reset leaves alone, and the executor counts the access from the slot flop
+(``host_taken``), so an access is taken and counted whole. Two edges still
+have two flops that read the array reset. On the edge that passes the slot to
+``control``, the slot may hold a write that ``control`` has taken or release
+one that it has not, so the write is done again in the first ready cycle or
+lost although counted. On the edge that writes a host weight word into the
+table, the table write and the executor's count flop may settle differently,
+so the word is written and not counted or counted and not written.
 
 RGMII receive domain
 --------------------

@@ -584,7 +584,7 @@ Requests that meet
      - the retransmission performs the rest, each operation once (Host command
        protocol, section Side effects)
    * - host access and JTAG access in the same cycle
-     - the JTAG access is granted and the host access waits for the next cycle
+     - the JTAG access is granted and the host access waits for a later cycle
        with ``register_ready`` high; each access is atomic, and the order of
        the accesses of a host command and a JTAG sequence is otherwise free
    * - EVENTS write that clears a bit, and the event of that bit in the same
@@ -1021,7 +1021,10 @@ that reached execution, and with it the number of that command's operations
 that have taken effect. Both are reset only at power-on. A command carries its
 operations in order, and each counts on the edge where it takes effect. An
 array reset, whatever edge it lands on, leaves the key and the count as they
-were before that edge or as they are after it, never a mix of the two.
+were before that edge or as they are after it, never a mix of the two. An
+operation and its count are never split either, so a reset on the edge where
+a register access is granted or a weight word reaches the table leaves that
+operation performed and counted, or neither.
 
 .. list-table:: Operations counted
    :header-rows: 1

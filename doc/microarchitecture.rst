@@ -843,12 +843,16 @@ one flop outside that reset (``take_pending``, ``count_pending``), with a copy
 of the command key (``take_key``), and the key and count are written from
 these flops on the next edge. A reset inside the setup window of the first
 edge can only settle the single flop one way, so the key is taken or counted
-whole, one cycle later than the decision. The count steps on a
-grant of a counted register access (``host_request`` and ``host_ready`` with
-the access marked counted, which a status read and a repeated read are not),
-one cycle after ``control`` takes a weight word (``word_landing``, cleared by
-an array reset like ``control``'s weight write register), and on the
-``activation_done`` that answers the activation. None of these look at
+whole, one cycle later than the decision. The count steps on
+``host_taken`` from the arbiter, which follows from the slot flop that took a
+counted register access (``host_counted``, which a status read and a repeated
+read do not carry), one cycle after ``control`` takes a weight word
+(``word_landing``, cleared by an array reset like ``control``'s weight write
+register), and on the ``activation_done`` that answers the activation. The
+request fields (``host_write``, ``host_address``, ``host_write_data``,
+``host_replay``, ``host_counted``) are cleared only at power-on and change
+only when a request is raised, so they are steady on every grant edge and
+only ``host_request`` is cut by the array reset. None of these look at
 ``crossing_clear``, because an operation handed over before a unit reset still
 takes effect. A replay loads ``skip_left`` with the count, and while it is not
 zero each operation is skipped: a write or a weight word is consumed without a
@@ -901,16 +905,21 @@ for its data and for every read still in flight.
      - in
      - unit reset of the crossing
    * - ``host_request``, ``host_write``, ``host_address[15:0]``,
-       ``host_write_data[31:0]``, ``host_replay``
+       ``host_write_data[31:0]``, ``host_replay``, ``host_counted``
      - out
      - register master, request held until ``host_ready``; ``host_replay``
-       marks a read repeated by a replay
+       marks a read repeated by a replay, ``host_counted`` an access that
+       counts as an operation
    * - ``host_weight_block``
      - out
      - a weight block is being written, JTAG is held
    * - ``host_ready``, ``host_read_valid``, ``host_read_data[31:0]``
      - in
      - from the arbiter
+   * - ``host_taken``
+     - in
+     - from the arbiter, high for one cycle after the slot took a counted
+       access
    * - ``replay_command``
      - out
      - one pulse per replayed command, counted in REPLAYED
@@ -954,8 +963,9 @@ JTAG has fixed priority except during a host weight block: ``jtag_ready`` is
 ``register_ready`` without ``host_weight_block``, which also goes to the
 bridge as ``jtag_hold`` so that its request waits instead of being refused,
 and ``host_ready`` is ``register_ready`` with no JTAG request granted in the
-cycle. The grant is combinational, because both masters count a request as
-taken on the edge that ends a cycle with ready high. The granted access is
+cycle and the slot register empty, so the executor passes at most one access
+every two cycles. The grant is combinational, because both masters count a
+request as taken on the edge that ends a cycle with ready high. The granted access is
 registered and reaches ``control`` one cycle later, which keeps the path from
 either master out of ``control``'s decode, so a read returns its data three
 cycles after its grant. The register is cleared only at power-on: a write
@@ -963,8 +973,16 @@ granted just before an array reset is held and reaches ``control`` in its
 first ready cycle, and a read held that way is dropped, because both masters
 give up a read at an array reset. Every access is one cycle, so accesses are
 atomic, and a host command of several accesses may have JTAG accesses between
-them. ``register_replay`` is ``host_replay`` on a cycle that grants the
-executor. The owner of each read is kept for the two cycles of ``control``'s
+them. ``register_replay`` is ``host_replay`` of a host access.
+
+The array reset clears ``register_ready`` and ``host_request``
+asynchronously, so the slot's request bit is the only flop that samples the
+host grant. The other fields of the slot load while it is empty or takes a JTAG
+access, from the executor's fields that the reset leaves alone, and
+``host_taken`` is decoded from the slot itself (its request bit newly set with
+a counted host access in it). A reset in the setup window of a grant edge
+therefore leaves the access in the slot and counted, or neither (Clock and
+reset plan, section Resets). The owner of each read is kept for the two cycles of ``control``'s
 read latency, and ``register_read_valid`` and the read data go to that master
 only.
 

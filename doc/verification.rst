@@ -85,7 +85,13 @@ number of cores, or ``CI_JOBS`` where it is set.
        array reset just before and just after each edge from four before to
        four after a key write and requires the key to leave the edge the same
        way in both runs, since a reset inside the setup window lets each flop
-       take either value. Its run ``fill`` fills the answer FIFO of the
+       take either value. Its runs ``grant_cut`` and ``grant_cut_weight`` land
+       an array reset on each edge from four before to four after the grant of
+       a register write, a register read and a host weight word, run every mix
+       of the arbiter's and executor's registers outside the reset that differ
+       between the two sides of the edge, and require every word to take
+       effect once over the retransmission, with a JTAG write between the
+       attempts surviving. Its run ``fill`` fills the answer FIFO of the
        crossing alone, which the executor never does, and checks
        ``answer_ready`` at 512 entries
      - a unit check fails, or the closing ``N passed, N failed`` line is

@@ -28,6 +28,9 @@ module crossing_tb;
     CASE_FILE,
     CLEAR_SETTLED,
     REGISTERED_FLAGS,
+    GRANT_WRITE,
+    GRANT_READ,
+    GRANT_WEIGHT,
     CHECKS
   } check_t;
 
@@ -36,7 +39,7 @@ module crossing_tb;
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
     "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "key_cut", "command_offer",
-    "case_file", "clear_settled", "registered_flags"};
+    "case_file", "clear_settled", "registered_flags", "grant_write", "grant_read", "grant_weight"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -382,6 +385,7 @@ module crossing_tb;
   logic [35:0]   transmit [$];
   int            transmit_index;
   bit            hold_answers = 1'b0;
+  bit            hold_commands = 1'b0;
 
   // the command in flight
   bit            command_loaded = 1'b0;
@@ -427,6 +431,31 @@ module crossing_tb;
 
   // host writes of the plain registers that reached control
   int            plain_writes [512];
+
+  // grant cut: the edge that takes the watched word, and each word's table writes
+  bit            grant_watching = 1'b0;
+  int            grant_kind;
+  int            grant_seen;
+  int            grant_table_writes [6];
+
+  localparam logic [15:0] GRANT_ADDRESS = 16'h180;
+  localparam int          GRANT_WORD = 1;
+  localparam int          GRANT_TABLE_WORD = 300;
+
+  task automatic grant_watch();
+    int word;
+    if (!grant_watching)
+      return;
+    if (grant_kind != 2 && host_request && host_ready && host_address == GRANT_ADDRESS + 16'(GRANT_WORD))
+      grant_seen = array_cycles;
+    if (grant_kind == 2 && host_weight_write && !host_weight_refused && host_weight_bank && !host_weight_beam &&
+        {host_weight_element, host_weight_part, host_weight_pointing, host_weight_subband} ==
+        14'(GRANT_TABLE_WORD + GRANT_WORD))
+      grant_seen = array_cycles;
+    word = control.landing_index - ((1 << 15) | GRANT_TABLE_WORD);
+    if (control.landing_valid && !array_reset && word >= 0 && word < 6)
+      grant_table_writes[word]++;
+  endtask
 
   // case commands not yet started
   int            case_opcode [$];
@@ -735,7 +764,8 @@ module crossing_tb;
       // a malformed write keeps the words it wrote before its end was seen
       OPCODE_REGISTER_WRITE:
         foreach (command_data[i])
-          if (i < command_count && command_address + i >= 32'h100 && command_address + i < 32'h300) begin
+          if (i < command_count && command_address + i >= 32'h100 && command_address + i < 32'h300 &&
+              !(mode == "grant" && command_address + i == 32'(GRANT_ADDRESS) + GRANT_WORD)) begin
             register_model[command_address + i - 32'h100] = command_data[i];
             data_ok &= control.plain[command_address + i - 32'h100] == command_data[i];
           end
@@ -823,7 +853,7 @@ module crossing_tb;
         load_case_command();
       if (mode == "random" && !command_loaded && random_commands)
         make_random_command();
-      if (command_loaded)
+      if (command_loaded && !hold_commands)
         start_transmission();
     end
 
@@ -1044,6 +1074,7 @@ module crossing_tb;
 
     if (executor.key_take)
       key_taken[executor.command_key[15:0]] = 1'b1;
+    grant_watch();
     if (register_request && register_ready && register_write && register_address >= 16'h100 &&
         register_address < 16'h300)
       plain_writes[register_address - 16'h100]++;
@@ -1816,6 +1847,308 @@ module crossing_tb;
       end
   endtask
 
+  // array reset around a host grant
+  // A zero-delay simulation settles both sides of an edge whole, but a reset
+  // inside the setup window lets each flop outside the array reset take the
+  // value it would have with the reset just before the edge or just after it.
+  // Each such register of the arbiter and the executor whose two values differ
+  // is therefore also run in every mix with the others. Control and its table
+  // take the side of the arbiter's slot flop, or each side in turn when that
+  // flop does not differ, so the split between the slot and control's own
+  // registers is not modelled. After the retransmission every word must have
+  // taken effect once.
+  localparam int CUT_REGISTERS = 20;
+  localparam int SLOT_REGISTER = 0;
+  localparam int MIX_LIMIT = 6;
+
+  string cut_register_name [CUT_REGISTERS] = '{
+    "slot_request", "slot_host", "slot_counted", "slot_was_full", "register_write", "register_address",
+    "register_write_data", "register_replay", "take_pending", "count_pending", "take_key", "stored_key", "key_valid",
+    "stored_done", "command_key", "host_write", "host_address", "host_write_data", "host_replay", "host_counted"};
+
+  function automatic logic [31:0] cut_register(input int index);
+    case (index)
+      0:  return 32'(arbiter.slot_request);
+      1:  return 32'(arbiter.slot_host);
+      2:  return 32'(arbiter.slot_counted);
+      3:  return 32'(arbiter.slot_was_full);
+      4:  return 32'(arbiter.register_write);
+      5:  return 32'(arbiter.register_address);
+      6:  return arbiter.register_write_data;
+      7:  return 32'(arbiter.register_replay);
+      8:  return 32'(executor.take_pending);
+      9:  return 32'(executor.count_pending);
+      10: return executor.take_key;
+      11: return executor.stored_key;
+      12: return 32'(executor.key_valid);
+      13: return 32'(executor.stored_done);
+      14: return executor.command_key;
+      15: return 32'(executor.host_write);
+      16: return 32'(executor.host_address);
+      17: return executor.host_write_data;
+      18: return 32'(executor.host_replay);
+      19: return 32'(executor.host_counted);
+      default: return '0;
+    endcase
+  endfunction
+
+  // the testbench writes flops of the design in Icarus only
+  task automatic deposit_register(input int index, input logic [31:0] value);
+`ifdef VERILATOR
+    check(GRANT_WRITE, 1'b0, $sformatf("cannot deposit %s in a Verilator build", cut_register_name[index]));
+`else
+    case (index)
+      0:  arbiter.slot_request = value[0];
+      1:  arbiter.slot_host = value[0];
+      2:  arbiter.slot_counted = value[0];
+      3:  arbiter.slot_was_full = value[0];
+      4:  arbiter.register_write = value[0];
+      5:  arbiter.register_address = value[15:0];
+      6:  arbiter.register_write_data = value;
+      7:  arbiter.register_replay = value[0];
+      8:  executor.take_pending = value[0];
+      9:  executor.count_pending = value[0];
+      10: executor.take_key = value;
+      11: executor.stored_key = value;
+      12: executor.key_valid = value[0];
+      13: executor.stored_done = value[8:0];
+      14: executor.command_key = value;
+      15: executor.host_write = value[0];
+      16: executor.host_address = value[15:0];
+      17: executor.host_write_data = value;
+      18: executor.host_replay = value[0];
+      19: executor.host_counted = value[0];
+      default: ;
+    endcase
+`endif
+  endtask
+
+  logic [31:0] cut_early [CUT_REGISTERS];
+  logic [31:0] cut_late [CUT_REGISTERS];
+  int          grant_edge;
+
+  function automatic string grant_kind_name(input int kind);
+    return kind == 0 ? "register write" : kind == 1 ? "register read" : "weight block";
+  endfunction
+
+  function automatic string mix_text(input bit late, input int swap);
+    string text;
+    text = late ? "reset after the edge" : "reset before the edge";
+    for (int i = 0; i < CUT_REGISTERS; i++)
+      if (((swap >> i) & 1) != 0)
+        text = {text, ", ", cut_register_name[i], late ? " before" : " after"};
+    return text;
+  endfunction
+
+  // cut: 0 no reset (finds grant_edge), 1 reset before the edge, 2 after it; swap: registers given the other side's value
+  task automatic grant_once(input int kind, input int offset, input int cut, input int swap);
+    int          waited;
+    int          first;
+    int          cut_edge;
+    int          writes_before [4];
+    int          host_writes;
+    bit          done_before_jtag;
+    logic [31:0] jtag_value;
+    longint      edge_time;
+    string       where;
+
+    board_reset = 1'b1;
+    repeat (20)
+      step();
+    board_reset = 1'b0;
+    waited = 0;
+    while (!(crossing_running && !crossing_clear && !ethernet_reset && !array_reset) && waited < 5000) begin
+      step();
+      waited++;
+    end
+    repeat (50)
+      step();
+
+    // an earlier command holds a key and sets the words the read returns; the
+    // same keys in every run keep the registers recorded from two runs alike
+    command_sequence = 16'h0FFF;
+    key_taken[16'h1000] = 1'b0;
+    key_taken[16'h1001] = 1'b0;
+    new_command(OPCODE_REGISTER_WRITE, 32'(GRANT_ADDRESS), 4, 1'b0);
+    for (int i = 0; i < 4; i++)
+      command_data.push_back(32'h0C00 + 32'(i));
+    command_effects = 0;
+    send_and_wait(5000);
+    register_model[GRANT_ADDRESS - 16'h100 + 16'(GRANT_WORD)] = 32'h0C00 + 32'(GRANT_WORD);
+
+    case (kind)
+      0: begin
+        new_command(OPCODE_REGISTER_WRITE, 32'(GRANT_ADDRESS), 4, 1'b0);
+        for (int i = 0; i < 4; i++)
+          command_data.push_back(32'h0D00 + 32'((offset + 8) * 16 + i));
+      end
+      1:
+        new_command(OPCODE_REGISTER_READ, 32'(GRANT_ADDRESS), 4, 1'b0);
+      default: begin
+        command_bank = 1;
+        new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b0, 30'(GRANT_TABLE_WORD)}, 6, 1'b0);
+        for (int i = 0; i < 6; i++)
+          command_data.push_back(32'h0_3000 + 32'((offset + 8) * 16 + i));
+      end
+    endcase
+    command_effects = 0;
+    for (int i = 0; i < 4; i++)
+      writes_before[i] = plain_writes[GRANT_ADDRESS - 16'h100 + 16'(i)];
+    for (int i = 0; i < 6; i++)
+      grant_table_writes[i] = 0;
+    grant_kind = kind;
+    grant_seen = -1;
+    grant_watching = 1'b1;
+
+    waited = 0;
+    while (!(executor.state == 0 && command_valid) && waited < 5000) begin
+      step();
+      waited++;
+    end
+    check(LIVENESS, executor.state == 0 && command_valid, "grant cut command never reached the executor");
+    first = array_cycles;
+
+    if (cut == 0) begin
+      send_and_wait(20000);
+      grant_edge = grant_seen - first;
+      check(LIVENESS, grant_seen >= 0, $sformatf("%s: the watched word was never taken", grant_kind_name(kind)));
+    end else begin
+      cut_edge = first + grant_edge + offset;
+      edge_time = array_next + 64'(cut_edge - first) * 64'd10000;
+      reset_pending = 1'b1;
+      reset_asserted = 1'b0;
+      reset_ethernet = 1'b0;
+      reset_assert_at = cut == 2 ? edge_time + 5 : edge_time - 100;
+      reset_release_at = reset_assert_at + 100000;
+      array_resets++;
+      hold_commands = 1'b1;
+      while (array_cycles <= cut_edge)
+        step();
+
+      // the edge has been taken and the late reset is still to come
+      for (int i = 0; i < CUT_REGISTERS; i++)
+        if (((swap >> i) & 1) != 0)
+          deposit_register(i, cut == 2 ? cut_early[i] : cut_late[i]);
+        else if (cut == 1)
+          cut_early[i] = cut_register(i);
+        else
+          cut_late[i] = cut_register(i);
+
+      // a JTAG write of the watched register between the attempts must survive
+      while (reset_pending || array_reset)
+        step();
+      repeat (20)
+        step();
+      done_before_jtag = plain_writes[GRANT_ADDRESS - 16'h100 + 16'(GRANT_WORD)] != writes_before[GRANT_WORD];
+      jtag_value = 32'h7A6_0000 + 32'(offset + 8);
+      if (kind == 0) begin
+        jtag_oneshot = 1'b1;
+        jtag_oneshot_address = GRANT_ADDRESS + 16'(GRANT_WORD);
+        jtag_oneshot_data = jtag_value;
+        waited = 0;
+        while (jtag_oneshot && waited < 1000) begin
+          step();
+          waited++;
+        end
+        check(LIVENESS, !jtag_oneshot, "JTAG write between the attempts not taken");
+      end
+      hold_commands = 1'b0;
+      send_and_wait(20000);
+
+      where = $sformatf("%s, edge %0d from the grant of word %0d, %s", grant_kind_name(kind), offset, GRANT_WORD,
+                        mix_text(cut == 2, swap));
+      case (kind)
+        0: begin
+          for (int i = 0; i < 4; i++) begin
+            host_writes = plain_writes[GRANT_ADDRESS - 16'h100 + 16'(i)] - writes_before[i] - int'(i == GRANT_WORD);
+            check(GRANT_WRITE, host_writes == 1, $sformatf("%s: word %0d written %0d times", where, i, host_writes));
+          end
+          check(GRANT_WRITE, control.plain[GRANT_ADDRESS - 16'h100 + 16'(GRANT_WORD)] ==
+                (done_before_jtag ? jtag_value : command_data[GRANT_WORD]),
+                $sformatf("%s: word %0d holds %h after a JTAG write of %h between the attempts, expected %h", where,
+                          GRANT_WORD, control.plain[GRANT_ADDRESS - 16'h100 + 16'(GRANT_WORD)], jtag_value,
+                          done_before_jtag ? jtag_value : command_data[GRANT_WORD]));
+        end
+        1: begin
+          check(GRANT_READ, (last_result == 0 || last_result == 4) && answer_words.size() == 4,
+                $sformatf("%s: answered %0d with %0d words", where, last_result, answer_words.size()));
+          foreach (answer_words[i])
+            check(GRANT_READ, answer_words[i] == 32'h0C00 + 32'(i),
+                  $sformatf("%s: word %0d read as %h", where, i, answer_words[i]));
+        end
+        default:
+          for (int i = 0; i < 6; i++) begin
+            check(GRANT_WEIGHT, grant_table_writes[i] == 1,
+                  $sformatf("%s: word %0d written %0d times", where, i, grant_table_writes[i]));
+            check(GRANT_WEIGHT, table_word(1, 0, GRANT_TABLE_WORD + i) == 17'(command_data[i]),
+                  $sformatf("%s: word %0d holds %h", where, i, table_word(1, 0, GRANT_TABLE_WORD + i)));
+          end
+      endcase
+    end
+    grant_watching = 1'b0;
+    settle(20000, "end of a grant cut");
+  endtask
+
+  task automatic run_grant(input int first_kind, input int last_kind);
+    int    differ [CUT_REGISTERS];
+    int    count;
+    int    mixes;
+    int    runs;
+    int    swap;
+    bit    slot_differs;
+    string names;
+    int    only_edge;
+    bit    one_edge;
+
+    one_edge = $value$plusargs("grant_edge=%d", only_edge);
+    boundary_period = 0;
+    for (int kind = first_kind; kind <= last_kind; kind++) begin
+      grant_once(kind, 0, 0, 0);
+      for (int offset = -4; offset <= 4; offset++) begin
+        if (one_edge && offset != only_edge)
+          continue;
+        grant_once(kind, offset, 1, 0);
+        grant_once(kind, offset, 2, 0);
+        count = 0;
+        names = "";
+        for (int i = 0; i < CUT_REGISTERS; i++)
+          if (cut_early[i] != cut_late[i]) begin
+            differ[count] = i;
+            count++;
+            if (names != "")
+              names = {names, " "};
+            names = {names, cut_register_name[i]};
+          end
+        slot_differs = cut_early[SLOT_REGISTER] != cut_late[SLOT_REGISTER];
+
+        // every mix when few registers differ, else each register alone on either side
+        runs = 0;
+        mixes = count <= MIX_LIMIT ? 1 << count : 0;
+        for (int late = 0; late < 2; late++) begin
+          for (int mix = 0; mix < mixes; mix++) begin
+            swap = 0;
+            for (int i = 0; i < count; i++)
+              if (((mix >> i) & 1) != late)
+                swap = swap | (1 << differ[i]);
+            if (swap == 0 || (slot_differs && ((swap >> SLOT_REGISTER) & 1) != 0))
+              continue;
+            grant_once(kind, offset, late + 1, swap);
+            runs++;
+          end
+          if (mixes == 0)
+            for (int i = 0; i < count; i++)
+              if (!(slot_differs && differ[i] == SLOT_REGISTER)) begin
+                grant_once(kind, offset, late + 1, 1 << differ[i]);
+                runs++;
+              end
+        end
+        $display("grant: %s, edge %0d: %0d registers differ (%s), %0d mixed runs", grant_kind_name(kind), offset,
+                 count, names, runs);
+      end
+    end
+    boundary_period = 16;
+  endtask
+
   initial begin
     string path;
     if ($value$plusargs("mode=%s", mode))
@@ -1841,6 +2174,10 @@ module crossing_tb;
       run_directed();
     else if (mode == "cut")
       run_cut();
+    else if (mode == "grant")
+      run_grant(0, 1);
+    else if (mode == "grant_weight")
+      run_grant(2, 2);
     else
       check(LIVENESS, 1'b0, "no case and no mode given");
 

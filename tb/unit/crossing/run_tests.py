@@ -2,7 +2,10 @@
 
 The testbench replays every bank activation case of the protocol models edge
 by edge, runs random traffic with resets of either side, the directed replay
-tests and an array reset on every edge around a key write. A second testbench
+tests, an array reset on every edge around a key write, and an array reset on
+every edge around the grant of a register write, a register read and a weight
+word, with the registers outside the reset taking either side of the edge in
+every mix. A second testbench
 fills the answer FIFO of the crossing alone against a stopped and a slow reader.
 Every run must end with "N passed, N failed" and exit cleanly,
 or it counts as failed. With --mutants each design choice of the bank
@@ -38,6 +41,8 @@ RUNS = ([(f"case_{Path(case).stem}", "icarus", [f"+case={case}"]) for case in CA
         [("directed", "icarus", ["+mode=directed"]),
          ("directed_verilator", "verilator", ["+mode=directed"]),
          ("reset_cut", "icarus", ["+mode=cut"]),
+         ("grant_cut", "icarus", ["+mode=grant"]),
+         ("grant_cut_weight", "icarus", ["+mode=grant_weight"]),
          ("random_seed1", "icarus", ["+mode=random", "+seed=1", "+commands=3000"]),
          ("random_seed2", "icarus", ["+mode=random", "+seed=2", "+commands=3000"]),
          ("random_seed3_verilator", "verilator", ["+mode=random", "+seed=3", "+commands=20000"])])
@@ -97,12 +102,13 @@ DIRECTED = ["+mode=directed"]
 CHECK_MUTANTS = [
     ("replay_not_detected", [(EXECUTOR, "replay <= key_match && stored_done != 9'd0 && !bad && plan_accepted;",
                               "replay <= 1'b0;")], DIRECTED, "replay_rule"),
-    ("replay_not_passed", [(ARBITER, "      register_replay <= host_grant && host_replay;",
+    ("replay_not_passed", [(ARBITER, "      register_replay <= !jtag_active && host_replay;",
                             "      register_replay <= 1'b0;")], DIRECTED, "replay_rule"),
     # the replay rule before the count of operations done: a key once taken skips everything
     ("replay_skips_all", [(EXECUTOR, "      key_valid <= 1'b1;\n      stored_done <= '0;",
                            "      key_valid <= 1'b1;\n      stored_done <= '1;")], DIRECTED, "replay_rule"),
-    ("replay_repeats_writes", [(EXECUTOR, "host_request <= !skipping;", "host_request <= 1'b1;"),
+    ("replay_repeats_writes", [(EXECUTOR, "request_load = command_valid && request_free && data_fits && !skipping;",
+                                "request_load = command_valid && request_free && data_fits;"),
                                (EXECUTOR, "host_weight_write <= data_fits && !skipping;",
                                 "host_weight_write <= data_fits;")], DIRECTED, "replay_rule"),
     ("activation_counted_when_sent", [(EXECUTOR, "(state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2)",
@@ -119,8 +125,12 @@ CHECK_MUTANTS = [
     ("read_during_storing", [(EXECUTOR, "if (storing_age == 2'd2 && !snapshot_storing)", "if (1'b1)")],
      DIRECTED, "snapshot_storing"),
     ("replay_result", [(EXECUTOR, "replay ? RESULT_REPLAYED : RESULT_DONE;", "RESULT_DONE;")], RANDOM, "result"),
-    ("no_priority", [(ARBITER, "assign host_ready = register_ready && !jtag_active;",
-                      "assign host_ready = register_ready;")], RANDOM, "liveness"),
+    ("no_priority", [(ARBITER, "assign host_ready = register_ready && !jtag_active && !slot_request;",
+                      "assign host_ready = register_ready && !slot_request;")], RANDOM, "liveness"),
+    # the count sampled from the grant by a flop of its own, as in release 1.0
+    ("count_from_grant", [(EXECUTOR, "  assign operation_done = host_taken || word_landing ||",
+                           "  assign operation_done = (host_request && host_ready && host_counted) || word_landing ||")],
+     ["+mode=grant"], "grant_write"),
     ("read_not_routed", [(ARBITER, "assign jtag_read_valid = register_read_valid && !host_read_owner[1];",
                           "assign jtag_read_valid = register_read_valid;")], RANDOM, "jtag"),
     ("power_words_not_zeroed", [(EXECUTOR, "read_word_next[5:0] > POWER_LAST_WORD;", "1'b0;")], RANDOM, "read_data"),
