@@ -333,9 +333,9 @@ of weight times subband sample:
 ``Xm[e][b]`` is ``X[b]`` of element ``e`` when that element is valid in the
 frame, and zero when it is not, so an invalid element is muted in both beams.
 The complex product may be computed with three real multipliers, because the
-result is exact. The bank is the active bank of the frame and the pointing is
-beam ``q``'s pointing register, both taken at the frame boundary and both
-reported in the frame header.
+result is exact. The bank and the pointing are those in force for the frame,
+taken at its boundary (section Timestamped beam switching) and reported in the
+frame header.
 
 Element validity
 ----------------
@@ -400,6 +400,319 @@ constants are those of the package ``ussuri_pkg`` and are derived in the
 Microarchitecture, section Latency budget. The frame timestamp is the
 sample index of the frame's first sample, ``16f``, as a 48-bit count. It
 restarts at 0 when an epoch is set.
+
+Timestamped beam switching
+--------------------------
+
+The host can queue changes of both beams' pointings and of the bank, each to
+take effect on a named frame. A switch entry holds a target time ``T``, the
+pointing of beam 0 (7 bits), the pointing of beam 1 (7 bits) and a bank. ``T``
+is the 48-bit sample index of the first sample of the frame whose beams first
+use the entry, so it is a multiple of 16, and frame ``T`` is the frame whose
+header timestamp is ``T``. The three fields take effect together on frame ``T``
+for both beams and stay in force until the next change. An entry that is meant
+to keep the bank names the bank in force.
+
+Timestamps restart at 0 whenever an epoch is set, so every entry also names the
+epoch that its ``T`` belongs to. The epoch count is 8 bits wide, cleared only at
+power-on, and incremented, wrapping from 255 to 0, each time an epoch is set:
+by the first sync pulse after power-on, after the array PLL has locked again or
+after an array reset, and by a sync pulse that serves a resync request
+(``epoch_start`` in ``control``). The first epoch after power-on is therefore
+epoch 1. The count is shown in STATUS bits 23:16 and in the frame header. A
+frame carries the count of the epoch it belongs to, and an idle frame carries
+the current count.
+
+Frame boundary
+~~~~~~~~~~~~~~
+
+The boundary cycle of frame ``f`` is the array cycle whose edge registers the
+bank and the pointings that the beamformers take at the start of that frame
+(``beam_early`` in ``control``). It is epoch cycle ``FILTER_CYCLE +
+FILTER_LATENCY + DFT_LATENCY - 1 + 16f``, which is ``68 + 16f`` with the
+constants of ``ussuri_pkg``, and the frame starts at the beamformers on the
+next cycle. An epoch has no boundary cycle before the one of its frame 0, and
+none is made while no epoch is set. The bank and the pointings in force are
+those registered on the latest boundary cycle. The beams of a frame and the
+bank and pointing fields of its header are always the values in force for it.
+
+The entry slot takes precedence on a boundary cycle. If it holds an entry, the
+entry is applied. Otherwise the held pointing change and the pending activation
+are applied, as described under Held changes below.
+
+Queue and entry slot
+~~~~~~~~~~~~~~~~~~~~
+
+The queue holds up to 16 accepted entries, kept in increasing ``T``, in block or
+distributed RAM of ``control`` on the array clock. Frame ``F`` runs from its
+boundary cycle to the cycle before the boundary cycle of frame ``F + 1``. In
+frame ``F`` the head of the queue is compared with the frame number ``F + 1``,
+and a head that matches is moved into the entry slot (pointing of beam 0,
+pointing of beam 1, bank and a valid flag). The compare and the move are made
+in the 15 cycles between two boundary cycles.
+
+On the boundary cycle of frame ``T`` the slot drives the bank and pointings of
+the frame in place of the registers. On the edge that ends this cycle, POINTING
+takes the slot's pointings, the slot's bank becomes the bank against which
+weight writes are checked, the slot empties and SWITCH_APPLIED counts the
+entry. STATUS bit 8 shows the new bank from the next edge, when the frame
+starts at the beamformers, as it does after an activation. POINTING and STATUS
+bit 8 therefore read the values in force.
+
+The header of frame ``T`` carries the entry's bank and pointings. Its status
+bit 5 (switched) is set when the entry changes the bank or the pointing of
+either beam, and is clear in every other header. An entry that names exactly
+the values in force is applied and counted, but leaves bit 5 clear.
+
+Held changes
+~~~~~~~~~~~~
+
+A write of POINTING and a bank activation (a write of ACTIVATE or the host's
+activate command) do not reach the beams directly. A POINTING write is kept as
+the held pointing change, and a later write replaces it. An activation is kept
+as the pending activation, and a later activation replaces it. On a boundary
+cycle whose slot holds an entry, both stay held, so the activation stays
+pending and is not answered. On a boundary cycle with an empty slot, the held
+pointing change is applied and cleared, and the pending activation takes
+effect and is answered. This includes a write or an activation made in that
+boundary cycle itself.
+
+A pointing change or an activation that falls due on the boundary of an entry
+therefore takes effect, and is answered, on the first later boundary that
+carries no entry. Entries on consecutive frames postpone it further. POINTING
+reads the pointings in force and not the held change, so a POINTING write is
+read back only after it has taken effect, and while no epoch is set it stays
+held. OUTPUT_SHIFT is not part of an entry, and a write of it takes effect on
+the next boundary as before.
+
+Bank protection
+~~~~~~~~~~~~~~~
+
+A weight write, from WEIGHT_Q or a host weight word, that names a bank named by
+a queued entry or by the entry slot is refused, exactly as a write to the bank
+in force is, and is counted in WEIGHT_REFUSED. ``control`` keeps a count of the
+queued and slot entries that name each bank for this check. A host weight block
+whose first word is refused is refused whole (Interface, section Host command
+protocol).
+
+Acceptance
+~~~~~~~~~~
+
+Entries are checked one at a time, in the order in which they reach
+``control``. The check cycle of an entry is the cycle in which its acceptance
+is decided, and its edge writes an accepted entry into the queue. The checks
+are made in the order of the table, and the first that applies refuses the
+entry with its code. The code is given in SWITCH_RESULT bits 2:0 for a push
+through the registers and in the answer of a schedule command. SWITCH_REFUSED
+counts every refused entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Refusal
+     - Condition
+   * - 0
+     - none, accepted
+     -
+   * - 1
+     - stale epoch
+     - no epoch is set, or the epoch named is not the current epoch count
+   * - 2
+     - not a frame start
+     - bits 3:0 of ``T`` are not zero
+   * - 3
+     - queue full
+     - 16 entries are queued (the slot does not count)
+   * - 4
+     - out of order
+     - the queue is not empty and ``T`` is not later than the ``T`` of the
+       last queued entry
+   * - 5
+     - too late
+     - ``(T/16 - F) mod 2**44`` is not in ``[L, 2**43)``, with ``L = 2``
+
+``F`` is the frame whose boundary cycle is the latest at or before the check
+cycle, and ``F = -1`` before the first boundary cycle of the epoch. A frame
+number ``a`` is later than ``b`` when ``(a - b) mod 2**44`` lies in ``[1,
+2**43)``. The queue stores ``T/16`` as a 44-bit frame number and makes every
+comparison on it in this way. An accepted entry is applied on frame ``T`` and
+on no other frame, unless it is flushed or cleared first.
+
+The lead ``L = 2`` follows from the compare and load. An entry checked in frame
+``F`` is written into the queue at the latest on the edge that ends epoch cycle
+``67 + 16(F + 1)``, the cycle before the boundary cycle of frame ``F + 1``. The
+compare for frame ``F + 2`` is made in frame ``F + 1``, in epoch cycles ``69 +
+16(F + 1)`` to ``83 + 16(F + 1)``, so it always finds an entry with ``T = 16(F +
+2)`` in the queue. The compare for frame ``F + 1`` is made in frame ``F`` and
+may come before the check cycle, so an entry for frame ``F + 1`` could miss its
+frame and is refused instead. The first frame of an epoch that an entry can
+name is frame 1.
+
+The sample index is 48 bits wide and wraps after ``2**48`` samples, 32.6 days
+at 100 MS/s. Because every comparison looks only at the difference modulo
+``2**44``, entries keep their order across the wrap. An entry more than
+``2**43`` frames (16.3 days) ahead of frame ``F`` reads as one in the past and
+is refused as too late.
+
+New epoch and other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new epoch flushes the queue and the slot, because their ``T`` name frames of
+the old time base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on the queue and the slot
+   * - new epoch (``epoch_start``)
+     - queue and slot flushed, and the entries flushed (queue and slot) are
+       added to SWITCH_FLUSHED; EVENTS bit 12 set when there were any; epoch
+       count incremented
+   * - periodic sync on the epoch, sync off the epoch
+     - none
+   * - converter loss, retrain and rejoin
+     - none; the entries apply on their frames, with the invalid elements
+       flagged in the header
+   * - array reset
+     - queue and slot emptied, not counted in SWITCH_FLUSHED; the held
+       pointing change is dropped; SWITCH_APPLIED, SWITCH_REFUSED,
+       SWITCH_FLUSHED, the epoch count and POINTING keep their values
+   * - host port reset, or unit reset of the crossing to the host port
+     - none; a command in flight is completed by its retransmission
+       (Interface, section Side effects)
+   * - output reset
+     - none
+   * - clear (host command ``0x0A`` or SWITCH_COMMAND bit 1)
+     - queue and slot emptied, not counted in SWITCH_FLUSHED; an entry whose
+       boundary cycle is the cycle of the clear still takes effect
+   * - POINTING write or activation due on an entry's boundary
+     - the entry is applied, and the change is held (section Held changes
+       above)
+   * - weight write to a bank named by a queued entry or the slot
+     - refused (section Bank protection above); the queue is unchanged
+
+After an array reset no epoch is set until the next sync pulse sets a new one,
+so every entry that names the old epoch is refused as stale from the reset on.
+
+Power monitor flags
+~~~~~~~~~~~~~~~~~~~
+
+The power monitor needs no change for switching. Word 2 of a result set
+already flags a period in which a frame's pointing of either beam (bit 17) or
+its bank (bit 16) differs from the period's first frame (section Power
+monitor), and a change inside a period does not end it. A switch that changes
+a pointing or the bank inside a period therefore sets the flag of that period.
+A switch on the first frame of a period sets neither flag, unless a later frame
+of the period differs again, and an entry that names the values in force sets
+none.
+
+Host responsibilities
+~~~~~~~~~~~~~~~~~~~~~
+
+The queue checks each entry against the frame at the boundary and against the
+last queued entry, but it does not know what a bank holds. The host loads a
+bank completely before it queues a switch to that bank, because weight writes
+to a bank named by the queue are refused. An entry that should leave the bank
+unchanged names the bank in force. The host keeps its entries in increasing
+``T`` within one epoch, waits for room when 16 are queued, and sends entries
+far enough ahead that they reach ``control`` at least two frames before their
+frame. After an array reset or a new epoch it reads the epoch count from STATUS
+and schedules afresh.
+
+Growth estimate
+~~~~~~~~~~~~~~~
+
+The beamformers and ``control`` may grow by a tenth at most, taken together.
+Their release 1.0 figures are those of the floorplan's utilization by unit for
+seed 1 of the release run of commit f07a8a0: beamformer 0 with 1,392 LUT4 and
+carry cells and 2,338 flip-flops, beamformer 1 with 1,442 and 2,240, and
+control with the JTAG bridge with 976 and 857. Together that is 3,810 cells and
+5,435 flip-flops, so the limits are 381 cells and 543 flip-flops.
+
+The estimate counts one cell per bit of a carry chain or of a two-way select,
+about 0.7 cells per bit of an equality compare, about half a cell per data bit
+added to the read multiplexer, and a LUT RAM of 16 words as four cells and one
+RAM write cell per four bits. A register loaded from one source costs no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - LUT4 and carry
+     - Flip-flops
+   * - queue storage, 16 entries of 59 bits (frame number, two pointings,
+       bank) in 15 LUT RAMs of 16 x 4 (and 15 RAM write cells)
+     - 60
+     - 0
+   * - read and write pointers (4 bits each), depth (0 to 16), full and empty
+     - 17
+     - 13
+   * - last-T register, 44 bits
+     - 0
+     - 44
+   * - entry register and the select between a register push and a host
+       entry (48-bit ``T``, 15 setting bits, 8-bit epoch)
+     - 71
+     - 61
+   * - one shared 44-bit subtractor, its operand select (last ``T`` or frame
+       number) and the half-range window
+     - 103
+     - 2
+   * - order of the checks, epoch and frame start checks, reason code and
+       SWITCH_RESULT
+     - 12
+     - 6
+   * - head equality compare, 44 bits
+     - 30
+     - 1
+   * - frame number, 44-bit count of the next frame
+     - 44
+     - 44
+   * - entry slot, its select into the frame's bank and pointings, and the
+       change compare for header bit 5
+     - 23
+     - 17
+   * - held pointing change and the hold of the pending activation
+     - 4
+     - 15
+   * - entry counts per bank, two of 5 bits, and the weight refusal
+     - 20
+     - 10
+   * - SWITCH_APPLIED, SWITCH_REFUSED and SWITCH_FLUSHED, 16 bits each,
+       saturating
+     - 65
+     - 48
+   * - epoch count
+     - 8
+     - 8
+   * - SWITCH_TIME and SWITCH_SETTING, write decode and read multiplexer
+       (172 new read bits)
+     - 95
+     - 71
+   * - header fields in beamformer 0: epoch count and switched, taken at the
+       frame start and held to the output
+     - 0
+     - 18
+   * - total
+     - 552
+     - 358
+   * - limit
+     - 381
+     - 543
+
+The flip-flops fit with 185 to spare, but the cells exceed the limit by 171.
+With the queue in block RAM (two DP16KD in 512 x 36 mode, 100 of the 208 blocks
+in use) the total is 492 cells, still 111 over. The three largest items, the
+shared subtractor with its operand select, the entry select and the read
+multiplexer, take 269 cells between them. The 44-bit width of the subtractor,
+the compare and the frame number is set by the wrap rule above, and the
+registers and counts are those of the Interface. The epoch count and the switched
+flag also add 18 flip-flops and about 10 cells to the output framer, and the
+decode of the two host commands adds to the host executor, both outside this
+limit. The utilization by unit of the first routed design with the switching
+RTL decides whether the limit is met.
 
 Latency
 -------
@@ -563,7 +876,8 @@ cleared. No port accepts a transfer while the logic behind it is in reset.
      - datapath state (DC estimates, filter history, epoch, timestamp) restarts
        and configuration registers keep their values; the output sends idle
        frames until the next sync sets the epoch, and the output domain is
-       restarted from that epoch
+       restarted from that epoch; the switch queue is emptied (section
+       Timestamped beam switching)
    * - output alone
      - the link restarts at the next slot with the same latency; frames not
        sent meanwhile are counted
@@ -878,7 +1192,8 @@ The write takes effect three frames late because the monitor finds the phase of
 the next frame within the new period by a serial remainder of its 44-bit frame
 number, which takes 44 cycles.
 
-A bank activation or a pointing change inside a period does not end it. A
+A bank activation, a pointing change or a switch inside a period does not end
+it. A
 completed period is published as a result set of 37 words. POWER_STATUS holds
 the number of the latest published period, counted from 1 after power-on (0
 before the first). A period that ends with its last frame is published 22 cycles
