@@ -152,7 +152,10 @@ Frame header
      - output shift of beam 1
    * - 287:272
      - status, below
-   * - 271:32
+   * - 271:264
+     - epoch count of the frame's epoch (Specification, section Timestamped
+       beam switching)
+   * - 263:32
      - zero
    * - 31:0
      - check code
@@ -194,14 +197,22 @@ Frame header
      - a branch value or subband sample of a valid element of this frame was clamped
    * - 6
      - activation_pending
-     - a bank activation is waiting for a frame boundary
-   * - 5:0
+     - a bank activation is waiting for a frame boundary, also one held
+       behind a switch entry
+   * - 5
+     - switched
+     - the frame's beams use a switch entry that changed the bank or a
+       pointing (frame ``T`` of the entry)
+   * - 4:0
      - zero
      -
 
 Bits 15 and 9 to 7 follow from the data and are predicted by the reference
-model. Bits 14 to 10 and 6 depend on when asynchronous events happened, so the
-testbench bounds them against the event times instead.
+model. Bit 5 is predicted by the model as well, from the switch entries that
+were accepted and the bank and pointings of the frame before, and so is the
+epoch count, from the epochs set since power-on. Bits 14 to 10 and 6 depend on
+when asynchronous events happened, so the testbench bounds them against the
+event times instead.
 
 The check code is CRC-32 with polynomial ``04C11DB7``, initial value
 ``FFFFFFFF``, no bit reflection and a final inversion (the CRC-32/BZIP2
@@ -209,9 +220,10 @@ parameters). It covers 736 bits, most significant bit first: the payload of
 subbands 0 to 7 in order, each as beam 0 I, beam 0 Q, beam 1 I, beam 1 Q of 12
 bits, then header bits ``H[383]`` down to ``H[32]``. These are exactly 92 bytes.
 
-An idle frame carries the marker, zero timestamp, zero mask, the configured bank,
-pointings and shifts, the idle status bit with bits 14 to 10 and 6 as in any
-other frame, a zero payload and a valid check code. A slot whose frame was not
+An idle frame carries the marker, zero timestamp, zero mask, the bank and
+pointings in force, the configured shifts, the current epoch count, the idle
+status bit with bits 14 to 10 and 6 as in any other frame and bit 5 clear, a
+zero payload and a valid check code. A slot whose frame was not
 complete in the frame buffer when the slot began is sent as zeros on the data
 pairs with the frame pair running, so its marker and check code fail, and it
 sets the output underrun event. Before the output domain has been started, the
@@ -220,8 +232,9 @@ data and frame pairs are held low and the clock pair runs.
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses. Configuration registers, EVENTS
-and the counters WEIGHT_REFUSED, SYNC_MISMATCH, FRAMES_LOST and REPLAYED are
+Registers are 32 bits wide at word addresses. Configuration registers, EVENTS,
+SWITCH_RESULT, the epoch count and the counters WEIGHT_REFUSED, SYNC_MISMATCH,
+FRAMES_LOST, REPLAYED, SWITCH_APPLIED, SWITCH_REFUSED and SWITCH_FLUSHED are
 reset only at power-on, never by an array reset. PATTERN_ERRORS is also cleared
 by an array reset, HOST_COUNTERS by an Ethernet reset, and LOSS and JOIN follow
 the specification, section Element validity. Every counter saturates. Unused
@@ -253,7 +266,7 @@ bits, write-only registers and unassigned addresses read as zero.
      - bit 0 epoch set, bit 1 converter A locked, bit 2 converter B locked,
        bit 3 converter A aligned, bit 4 converter B aligned, bit 5 phase alarm
        A, bit 6 phase alarm B, bit 7 activation pending, bit 8 active bank,
-       bit 9 output aligned, bit 10 array PLL locked
+       bit 9 output aligned, bit 10 array PLL locked, bits 23:16 epoch count
    * - ``0x003``
      - EVENTS
      - RW1C
@@ -264,7 +277,7 @@ bits, write-only registers and unassigned addresses read as zero.
        bit 6 frame lock lost A, bit 7 frame lock lost B, bit 8 output
        underrun, bit 9 SPI command ignored (written while busy), bit 10 write
        edge crossed the held capture phase A (TRAINING_A bit 13 set), bit 11
-       the same for B
+       the same for B, bit 12 switch entries flushed at a new epoch
    * - ``0x004``
      - RESET
      - WO
@@ -283,12 +296,15 @@ bits, write-only registers and unassigned addresses read as zero.
      - ACTIVATE
      - WO
      -
-     - bit 0 bank to activate at the next frame boundary
+     - bit 0 bank to activate; takes effect at the next frame boundary that
+       carries no switch entry
    * - ``0x009``
      - POINTING
      - RW
      - 0
-     - bits 6:0 beam 0, bits 14:8 beam 1; taken at the next frame boundary
+     - bits 6:0 beam 0, bits 14:8 beam 1; a write is held and takes effect
+       at the next frame boundary that carries no switch entry; reads the
+       pointings in force, not a held write
    * - ``0x00A``
      - OUTPUT_SHIFT
      - RW
@@ -383,8 +399,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - RO
      - 0
      - count of weight writes, from WEIGHT_Q or the host, refused because they
-       named the active bank, and of WEIGHT_Q writes refused at a full write
-       slot (below)
+       named the active bank or a bank named by a queued switch entry or the
+       entry slot, and of WEIGHT_Q writes refused at a full write slot (below)
    * - ``0x034``
      - SYNC_MISMATCH
      - RO
@@ -491,11 +507,79 @@ bits, write-only registers and unassigned addresses read as zero.
      - RW
      - 0
      - bit 0 drives ``adc_a_reset``, bit 1 drives ``adc_b_reset``
+   * - ``0x070``
+     - SWITCH_TIME_LOW
+     - RW
+     - 0
+     - bits 31:0 of ``T`` for a push
+   * - ``0x071``
+     - SWITCH_TIME_HIGH
+     - RW
+     - 0
+     - bits 47:32 of ``T`` in bits 15:0
+   * - ``0x072``
+     - SWITCH_SETTING
+     - RW
+     - 0
+     - bits 6:0 pointing of beam 0, bits 14:8 pointing of beam 1, bit 15
+       bank, bits 23:16 epoch named
+   * - ``0x073``
+     - SWITCH_COMMAND
+     - WO
+     -
+     - bit 0 push SWITCH_TIME and SWITCH_SETTING as one entry, bit 1 clear the
+       queue and the entry slot; bit 1 wins when both are set
+   * - ``0x074``
+     - SWITCH_RESULT
+     - RO
+     - 0
+     - bits 2:0 code of the latest push (0 accepted)
+   * - ``0x075``
+     - SWITCH_STATUS
+     - RO
+     -
+     - bits 4:0 entries queued (0 to 16), bit 8 the entry slot holds an entry
+   * - ``0x076``
+     - SWITCH_HEAD_LOW
+     - RO
+     -
+     - bits 31:0 of ``T`` of the head entry (0 when the queue is empty)
+   * - ``0x077``
+     - SWITCH_HEAD_HIGH
+     - RO
+     -
+     - bits 47:32 of that ``T`` in bits 15:0
+   * - ``0x078``
+     - SWITCH_APPLIED
+     - RO
+     - 0
+     - entries applied, 16-bit count
+   * - ``0x079``
+     - SWITCH_REFUSED
+     - RO
+     - 0
+     - entries refused, pushed or from the host, 16-bit count
+   * - ``0x07A``
+     - SWITCH_FLUSHED
+     - RO
+     - 0
+     - entries flushed at a new epoch, 16-bit count
 
 A weight write takes effect in the bank and location of WEIGHT_ADDRESS at the
-time WEIGHT_Q is written. A pointing or output shift write and a bank activation
-take effect at the next frame boundary of the beamformer, and the frame header
-reports the values actually used.
+time WEIGHT_Q is written. An output shift write takes effect at the next frame
+boundary of the beamformer. A POINTING write and a bank activation take effect
+at the next frame boundary that carries no switch entry (Specification, section
+Timestamped beam switching). The frame header reports the values actually
+used.
+
+A write of SWITCH_COMMAND with bit 0 set pushes SWITCH_TIME and SWITCH_SETTING
+as one entry, naming the epoch in SWITCH_SETTING bits 23:16. The entry is
+checked as the specification, section Timestamped beam switching, states, and
+its code is written into SWITCH_RESULT, where the next register access can read
+it. A write with bit 1 set clears the queue and the entry slot. SWITCH_TIME and
+SWITCH_SETTING are shared by the JTAG bridge and the host port, like the weight
+registers, so the host schedules with the schedule switch command, which does
+not use them. A push or a clear through JTAG always has its full effect.
 
 The host activates a bank through a port of its own, and is answered at the
 boundary where the activation takes effect or is replaced. When the crossing
@@ -517,9 +601,9 @@ refused and counted. WEIGHT_ADDRESS advances on every WEIGHT_Q write.
 An access marked as replayed by the host port is executed without its side
 effects. A replayed write does not set the resync request (CONTROL bit 0, the
 other bits are written), does not clear EVENTS, pulse RESET, commit WEIGHT_Q or
-advance WEIGHT_ADDRESS, arm the snapshot through SNAPSHOT_CONTROL or start an
-SPI_COMMAND, and a replayed read of PATTERN_ERRORS returns the count without
-clearing it. The host port marks only the reads it repeats in a replay (see the
+advance WEIGHT_ADDRESS, arm the snapshot through SNAPSHOT_CONTROL, start an
+SPI_COMMAND or push or clear through SWITCH_COMMAND, and a replayed read of
+PATTERN_ERRORS returns the count without clearing it. The host port marks only the reads it repeats in a replay (see the
 Host command protocol, section Side effects), because it skips every write
 already done. REPLAYED counts each command answered with result 4 once.
 
@@ -552,7 +636,28 @@ Requests that meet
      - the host's activation is withdrawn and not answered; a pending one made
        by a write of ACTIVATE is kept
    * - activation of the bank that is already active
-     - no change, answered at the next frame boundary
+     - no change, answered at the next frame boundary that carries no switch
+       entry
+   * - schedule switch and clear commands
+     - executed in the order of the command FIFO; a clear made in the
+       boundary cycle of the entry in the slot comes too late for it, and the
+       entry is applied
+   * - push or schedule entry from the host port and a JTAG push
+     - checked one at a time in the order the register port grants them, a
+       JTAG push first when both come in one cycle, each against the queue as
+       the one before left it
+   * - switch entry and a POINTING write or activation due on its boundary
+     - the entry is applied; the write or activation is held and takes effect,
+       and an activation is answered, on the first later boundary that carries
+       no entry
+   * - switch entry and a weight write to its bank
+     - the write is refused whole and counted in WEIGHT_REFUSED
+   * - switch entry and a new epoch
+     - the entry is flushed and counted in SWITCH_FLUSHED, and EVENTS bit 12
+       is set
+   * - array reset and a schedule switch in flight
+     - the queue is emptied; the retransmission is refused as a stale epoch
+       (result 2, code 1), because the epoch it names is no longer current
    * - resync request and a periodic sync on the epoch
      - the pulse sets the new epoch (a resync is served by the next pulse, on or
        off the epoch)
@@ -850,7 +955,9 @@ sequence rules. Every field is big-endian.
      - nothing executed, the expected number is in the response
    * - 2
      - refused
-     - a weight block write named the active bank, nothing written
+     - a weight block write named the active bank or a bank named by a switch
+       entry, nothing written; or a schedule switch had an entry refused
+       (section Switch commands)
    * - 3
      - bad request
      - the request failed a check below, nothing executed
@@ -897,15 +1004,29 @@ sequence rules. Every field is big-endian.
      - none; the response carries 14 words: STATUS, EVENTS, SYNC_MISMATCH,
        FRAMES_LOST, WEIGHT_REFUSED, REPLAYED and HOST_COUNTERS_0 to 7
        (HOST_COUNTERS_8 is read as a register)
+   * - ``0x09``
+     - schedule switch
+     - bits 7:0 the epoch named, bits 31:8 zero; ``n = 2k`` words carrying
+       ``k`` entries (1 to 16); the response carries one word
+   * - ``0x0A``
+     - clear switch queue
+     - address 0, no words; empties the queue and the entry slot
 
 A request is checked before the sequence rules. A datagram with a payload
 shorter than 16 bytes or a magic other than ``0x5542`` is not a request and is
-dropped. A request is answered with result 3 (word count 0) when its opcode is
-0 or above 8, its word count is above 362, its word count is not 0 for
-``0x04`` and ``0x08`` or not 0 or 2 for ``0x05``, or its UDP payload is not
-16 + 4n bytes for ``0x02``, ``0x03`` and ``0x05`` and 16 bytes for the other
-opcodes. Both are counted in HOST_COUNTERS ``0x05B``, and neither changes the
-key the port holds.
+dropped. A request is answered with result 3 (word count 0) when
+
+* its opcode is 0 or above ``0x0A``, or its word count is above 362,
+* its word count is not 0 for ``0x04``, ``0x08`` and ``0x0A``, or not 0 or 2
+  for ``0x05``,
+* for ``0x09``, its word count is odd, 0 or above 32, or an address bit of
+  31:8 is set,
+* for ``0x0A``, its address is not 0,
+* or its UDP payload is not 16 + 4n bytes for ``0x02``, ``0x03``, ``0x05`` and
+  ``0x09`` and 16 bytes for the other opcodes.
+
+Both are counted in HOST_COUNTERS ``0x05B``, and neither changes the key the
+port holds.
 
 Some checks are made only by the array side, once the command has taken its
 key: a register access whose address range passes ``0xFFFF``, and a weight
@@ -968,6 +1089,58 @@ testbench on requests of 8 words.
 The load time of a full bank is therefore 90 × (31.94 us + T) +
 2 × (9.96 us + T) = 2.89 ms + 92 T, or 2.99 ms with T = 1 us.
 
+Switch commands
+~~~~~~~~~~~~~~~
+
+A schedule switch names one epoch in its address and carries ``k`` entries of
+two words each, entry ``j`` (0 to ``k - 1``) in words ``2j`` and ``2j + 1``.
+The entries are checked in order, each as the specification, section
+Timestamped beam switching, states, until the first refusal, and the entries
+after it are not checked.
+
+.. list-table:: Schedule switch entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - ``2j``
+     - 31:0
+     - bits 31:0 of ``T``
+   * - ``2j + 1``
+     - 15:0
+     - bits 47:32 of ``T``
+   * - ``2j + 1``
+     - 22:16
+     - pointing of beam 0
+   * - ``2j + 1``
+     - 23
+     - ignored
+   * - ``2j + 1``
+     - 30:24
+     - pointing of beam 1
+   * - ``2j + 1``
+     - 31
+     - bank
+
+.. list-table:: Schedule switch answer
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 4:0
+     - entries accepted over all attempts with this key, those skipped as
+       done by an earlier attempt included
+   * - 10:8
+     - code of the first refusal, 0 when none
+   * - 31:11, 7:5
+     - zero
+
+The result is 2 when an entry was refused, otherwise 4 when at least one entry
+was skipped as done by an earlier attempt, and otherwise 0. A clear switch
+queue is answered with no words and result 0, or result 4 when an earlier
+attempt had already cleared the queue.
+
 Sequence rules
 ~~~~~~~~~~~~~~
 
@@ -1006,12 +1179,16 @@ discards every response whose session and sequence number differ from its
 outstanding request. A rejection of its outstanding request is a protocol error,
 after which the host starts a new session.
 
-Every command is idempotent. A weight block write names its bank, beam and
-address and is refused as a whole if the bank is active when it reaches the
-table, and an activation names its bank. A command in flight when the host port,
+Every command except the two switch commands is idempotent. A weight block
+write names its bank, beam and address and is refused as a whole if the bank
+is active or named by a switch entry when it reaches the table, and an
+activation names its bank. A schedule switch and a clear rely on the operation
+count instead (section Side effects). A command in flight when the host port,
 the array or the crossing between them is reset is dropped without a response,
 so the host retransmits it, and a pending activation or a partly written block
-is dropped while the active bank and the weights keep their values.
+is dropped while the active bank and the weights keep their values. Switch
+entries already queued stay queued, except that an array reset empties the
+queue.
 
 Side effects
 ~~~~~~~~~~~~
@@ -1042,6 +1219,12 @@ were before that edge or as they are after it, never a mix of the two.
      - the two trigger writes when ``n`` = 2, then the arm
      - the arbiter grants the write (the snapshot buffer keeps an arm through
        an array reset)
+   * - schedule switch
+     - one per entry accepted
+     - it is written into the queue
+   * - clear switch queue
+     - the clear
+     - it empties the queue
    * - snapshot read, power read, status
      - none
      -
@@ -1069,6 +1252,14 @@ between the attempts or end a power period a second time. A write of RESET
 bit 4 through the host port resets the port before its response is sent. The
 host retransmits after the hold-off, and the retransmission skips the write
 and is answered with result 4 without resetting the port again.
+
+A replay of a schedule switch checks the epoch it names before it skips any
+entry. When that epoch is stale (no epoch is set, or another one is current),
+the replay is refused with result 2 and code 1, and the answer gives the count
+already done as the number accepted. Otherwise it skips as many entries as the
+count holds, which the answer counts as accepted, and checks the rest in order. A
+retransmission after an array reset or a new epoch is therefore refused, never
+skipped, and the entries it names are not queued again.
 
 An activation withdrawn by a reset before its boundary is not counted and is
 performed again. An activation withdrawn in the boundary cycle itself takes
