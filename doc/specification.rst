@@ -410,8 +410,7 @@ pointing of beam 0 (7 bits), the pointing of beam 1 (7 bits) and a bank. ``T``
 is the 48-bit sample index of the first sample of the frame whose beams first
 use the entry, so it is a multiple of 16, and frame ``T`` is the frame whose
 header timestamp is ``T``. The three fields take effect together on frame ``T``
-for both beams and stay in force until the next change. An entry that is meant
-to keep the bank names the bank in force.
+for both beams and stay in force until the next change.
 
 Timestamps restart at 0 whenever an epoch is set, so every entry also names the
 epoch that its ``T`` belongs to. The epoch count is 8 bits wide, cleared only at
@@ -449,7 +448,7 @@ boundary cycle to the cycle before the boundary cycle of frame ``F + 1``. In
 frame ``F`` the head of the queue is compared with the frame number ``F + 1``,
 and a head that matches is moved into the entry slot (pointing of beam 0,
 pointing of beam 1, bank and a valid flag). The compare and the move are made
-in the 15 cycles between two boundary cycles.
+in the 15 cycles that follow the boundary cycle of frame ``F``.
 
 On the boundary cycle of frame ``T`` the slot drives the bank and pointings of
 the frame in place of the registers. On the edge that ends this cycle, POINTING
@@ -489,8 +488,8 @@ Bank protection
 ~~~~~~~~~~~~~~~
 
 A weight write, from WEIGHT_Q or a host weight word, that names a bank named by
-a queued entry or by the entry slot is refused, exactly as a write to the bank
-in force is, and is counted in WEIGHT_REFUSED. ``control`` keeps a count of the
+a queued entry or by the entry slot is refused, as a write to the bank in force
+is, and is counted in WEIGHT_REFUSED. ``control`` keeps a count of the
 queued and slot entries that name each bank for this check. A host weight block
 whose first word is refused is refused whole (Interface, section Host command
 protocol).
@@ -688,7 +687,7 @@ RAM write cell per four bits. A register loaded from one source costs no cell.
      - 8
      - 8
    * - SWITCH_TIME and SWITCH_SETTING, write decode and read multiplexer
-       (172 new read bits)
+       (181 new read bits)
      - 95
      - 71
    * - header fields in beamformer 0: epoch count and switched, taken at the
