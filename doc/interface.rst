@@ -533,7 +533,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - SWITCH_RESULT
      - RO
      - 0
-     - bits 2:0 code of the latest push (0 accepted)
+     - bits 2:0 code of the latest push through SWITCH_COMMAND (0
+       accepted); a schedule switch command leaves it unchanged
    * - ``0x075``
      - SWITCH_STATUS
      - RO
@@ -1132,7 +1133,8 @@ after it are not checked.
      - entries accepted over all attempts with this key, those skipped as
        done by an earlier attempt included
    * - 10:8
-     - code of the first refusal, 0 when none
+     - code of the first refusal (Specification, section Timestamped beam
+       switching), 0 when none
    * - 31:11, 7:5
      - zero
 
