@@ -201,15 +201,15 @@ Frame header
        behind a switch entry
    * - 5
      - switched
-     - the frame's beams use a switch entry that changed the bank or a
-       pointing (frame ``T`` of the entry)
+     - a switch entry was applied on this frame's boundary (frame ``T`` of
+       the entry), also one that names the values already in force
    * - 4:0
      - zero
      -
 
 Bits 15 and 9 to 7 follow from the data and are predicted by the reference
 model. Bit 5 is predicted by the model as well, from the switch entries that
-were accepted and the bank and pointings of the frame before, and so is the
+were accepted, and so is the
 epoch count, from the epochs set since power-on. Bits 14 to 10 and 6 depend on
 when asynchronous events happened, so the testbench bounds them against the
 event times instead.

@@ -459,9 +459,9 @@ starts at the beamformers, as it does after an activation. POINTING and STATUS
 bit 8 therefore read the values in force.
 
 The header of frame ``T`` carries the entry's bank and pointings. Its status
-bit 5 (switched) is set when the entry changes the bank or the pointing of
-either beam, and is clear in every other header. An entry that names exactly
-the values in force is applied and counted, but leaves bit 5 clear.
+bit 5 (switched) is set, also when the entry names exactly the values already
+in force, and is clear in every other header, so the host sees on which frame
+each of its entries was applied.
 
 Held changes
 ~~~~~~~~~~~~
@@ -669,8 +669,7 @@ RAM write cell per four bits. A register loaded from one source costs no cell.
    * - frame number, 44-bit count of the next frame
      - 44
      - 44
-   * - entry slot, its select into the frame's bank and pointings, and the
-       change compare for header bit 5
+   * - entry slot and its select into the frame's bank and pointings
      - 23
      - 17
    * - held pointing change and the hold of the pending activation
