@@ -3,7 +3,7 @@ CASES := ../tests/cases/host
 THREADS := 3
 TIME_LIMIT := 300
 
-MODELS := command_protocol bank_activation
+MODELS := command_protocol bank_activation beam_switching
 
 # model:name:constant:correct:broken:scope
 MUTANTS := \
@@ -17,7 +17,22 @@ MUTANTS := \
 	bank_activation:short_reset:ResetHeldForHandshake:true:false:port \
 	bank_activation:pending_survives_reset:ResetDropsPending:true:false:port \
 	bank_activation:early_answer:AnswerAfterEffect:true:false:port \
-	bank_activation:no_refusal:RefuseActiveBank:true:false:port
+	bank_activation:no_refusal:RefuseActiveBank:true:false:port \
+	beam_switching:stale_on_first_entry:StaleCheckEveryEntry:true:false:port \
+	beam_switching:held_change_after_later_entry:LaterEntrySupersedes:true:false:port \
+	beam_switching:late_apply:CompareAhead:1:0:port \
+	beam_switching:early_apply:CompareAhead:1:2:port \
+	beam_switching:short_lead:Lead:2:1:port \
+	beam_switching:stale_epoch_accepted:RefuseStaleEpoch:true:false:port \
+	beam_switching:skip_before_stale:StaleBeforeSkip:true:false:port \
+	beam_switching:count_per_command:CountPerEntry:true:false:port \
+	beam_switching:named_bank_written:RefuseNamedBank:true:false:port \
+	beam_switching:slot_bank_written:SlotNamesBank:true:false:port \
+	beam_switching:activation_on_entry:HoldActivationOnEntry:true:false:port \
+	beam_switching:activation_lost_on_entry:KeepActivationOnEntry:true:false:port \
+	beam_switching:pointing_lost_on_entry:HoldPointingOnEntry:true:false:port \
+	beam_switching:activation_survives_port_reset:ResetWithdrawsActivation:true:false:port \
+	beam_switching:no_sync_after_reset:SyncAfterArrayReset:true:false:port
 
 # one verifier at a time keeps the run to THREADS cores
 .NOTPARALLEL:

@@ -205,10 +205,70 @@ def bank_activation(steps):
     return events
 
 
+def beam_switching(steps, frame_count):
+    events = []
+    epoch = 1
+    epochs = {steps[0][2]['epoch']: epoch}
+    frame = -1
+    epoch_set = True
+
+    def unwrap(value):
+        current = frame % frame_count
+        return frame + signed_offset(int(value) - current, frame_count)
+
+    for (_, _, before), (rule, params, after) in zip(steps, steps[1:]):
+        state = dict(before)
+        state.update(after)
+        if rule == 'host starts a schedule':
+            total = int(params['total'])
+            frames = ','.join(str(unwrap(state[f'command.entries[{i}].frame'])) for i in range(total))
+            banks = ','.join(state[f'command.entries[{i}].bank'] for i in range(total))
+            named = epochs.get(state['command.epoch'], 'stale')
+            events.append(f'command opcode=Schedule epoch={named} frames={frames} settings={banks}')
+        elif rule == 'host starts a command':
+            text = f'command opcode={params["opcode"]}'
+            if params['opcode'] in ('Activate', 'WeightWrite'):
+                text += f' bank={params["bank"]}'
+            elif params['opcode'] == 'PointingWrite':
+                text += f' pointing={params["value"]}'
+            events.append(text)
+        elif rule == 'host port takes the answer':
+            text = f'answer opcode={before["answer.opcode"]} result={before["answer.result"]}'
+            if before['answer.opcode'] == 'Schedule':
+                text += f' accepted={before["answer.accepted"]} reason={before["answer.reason"]}'
+            events.append(text)
+        elif rule == 'host retransmits':
+            events.append('retransmit')
+        elif rule == 'host port reset':
+            events.append('port_reset')
+        elif rule == 'array reset':
+            events.append('array_reset')
+            epoch_set = False
+        elif rule == 'sync starts a new epoch':
+            epoch += 1
+            epochs[after['epoch']] = epoch
+            frame = -1
+            epoch_set = True
+            events.append(f'sync new_epoch={epoch}')
+        elif rule == 'array clock':
+            if params['event'] == 'Boundary':
+                frame += 1
+                events.append(f'array_clock frame_boundary frame={frame}')
+            elif params['event'] == 'Compare':
+                events.append(f'array_clock compare frame={frame}')
+            else:
+                events.append('array_clock')
+        else:
+            raise TraceError(f'no event for rule "{rule}"')
+        if not epoch_set and rule == 'array clock' and params['event'] != 'Plain':
+            raise TraceError('frame event without an epoch')
+    return events
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('log')
-    parser.add_argument('--model', required=True, choices=['command_protocol', 'bank_activation'])
+    parser.add_argument('--model', required=True, choices=['command_protocol', 'bank_activation', 'beam_switching'])
     parser.add_argument('--mutant', required=True)
     parser.add_argument('--switch', required=True, help='CONSTANT=VALUE')
     parser.add_argument('--source', required=True, help='the Murphi file that was checked')
@@ -223,8 +283,10 @@ def main():
         if arguments.model == 'command_protocol':
             events = command_protocol(steps, int(constants['SequenceCount']),
                                       int(constants['MessageLifetime']))
-        else:
+        elif arguments.model == 'bank_activation':
             events = bank_activation(steps)
+        else:
+            events = beam_switching(steps, int(constants['FrameCount']))
     except (OSError, KeyError, TraceError) as error:
         sys.exit(f'{arguments.log}: {error}')
 
