@@ -1,16 +1,17 @@
 Protocol models
 ===============
 
-Two Murphi models check the host command protocol and the bank activation
-pipeline before the host port is written. The command protocol model works on
+Three Murphi models check the host command protocol, the bank activation
+pipeline and the timestamped beam switching before their RTL is written. The command protocol model works on
 messages: a host and the host port exchange requests and responses over a
 network that loses, duplicates and reorders them. The bank activation model
 works clock edge by clock edge: the command engine in the Ethernet domain
 sends weight writes and activations through an ordered dual-clock FIFO to the
 array, which answers through a second FIFO, and either domain may be reset
-while commands are in flight.
+while commands are in flight. The beam switching model adds the switch queue,
+its entry slot and the frame boundary to that pipeline.
 
-Both models are checked with rumur. ``make model`` (``make -C models``)
+The models are checked with rumur. ``make model`` (``make -C models``)
 generates each verifier with three threads, compiles it with ``cc -O2
 -mcx16``, runs it under a 300 s limit and prints its states and wall time. It
 fails on a violation, a deadlock, a liveness failure, a time-out or a missing
@@ -306,6 +307,221 @@ model's). Register reads, the status path, the ``activation pending`` status
 bit and a stopped clock (PLL lock loss resets every domain) are left out. The
 engine starts a command only while the crossing runs.
 
+Beam switching
+--------------
+
+The beam switching model extends the bank activation pipeline with the switch
+queue in ``control``. Every ``array clock`` rule is one array edge, which is
+a plain edge, the edge of the head compare or a boundary cycle
+(``beam_early``). The host port sends one command at a time into the ordered
+command FIFO, and the array takes one word per edge. The FIFO carries weight
+writes, activations, POINTING writes, schedule commands of one or two entries
+and clears. A reset of either domain empties the FIFO and the answer path at
+once, because the bank activation model already shows that the handshake
+does so.
+
+An entry holds a frame number T and a setting, which stands for the bank and
+both pointings. Frame numbers are kept modulo 8 and compared over half that
+range, so "a later than b" means ``(a - b) mod 8`` in ``[1, 4)``. The window
+of accepted entries is then ``[F + 2, F + 4)``, and every run that passes
+frame 7 wraps. The queue holds two entries, head first.
+
+Once per frame, on an edge after the boundary cycle, the head is compared
+with F + 1 and a match moves into the entry slot. On a boundary cycle the
+frame number steps, and an entry in the slot is applied. It writes the
+active bank and the pointing, and a POINTING write or an activation held at
+that boundary stays held. On a boundary cycle without an entry the held
+POINTING change is applied and a pending activation takes effect and is
+answered. A command word taken on a boundary cycle sees the entry of that
+boundary already applied, and a change it makes is applied by that boundary
+when it carries no entry. A clear on a compare edge also empties the slot
+that the compare has just loaded.
+
+Each schedule entry is checked in the order of the Interface: stale epoch,
+queue full, out of order, too late. The array keeps the key of the last
+command that reached execution and its operation count through every reset.
+An entry counts on the edge that queues it, a clear on the edge that empties
+the queue, a POINTING write and a weight word when taken, and an activation
+when it is answered. A replay checks the epoch, then skips the counted
+operations and performs the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect in the model
+   * - new epoch (sync)
+     - queue and slot flushed, epoch count + 1, frame number −1 until the
+       first boundary
+   * - array reset
+     - queue, slot, held POINTING change and the host's pending activation
+       dropped, command FIFO emptied, no epoch and no boundaries until the
+       next sync, key and count kept
+   * - host port reset
+     - command FIFO and answer emptied, the host's pending activation
+       withdrawn, queue kept, the host retransmits with the same key
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+     - Reason
+   * - frame numbers
+     - 8
+     - 2^44
+     - the smallest power of two whose half range holds the lead of 2 and
+       a second entry
+   * - queue depth
+     - 2
+     - 16
+     - a full queue, an order check against the tail and a compare that
+       shifts the queue
+   * - entries per schedule
+     - 1 or 2
+     - 1 to 16
+     - a reset between the entries of one command
+   * - epoch count
+     - 2 values
+     - 256
+     - one new epoch per run, so the count never aliases
+   * - settings (bank and pointings)
+     - 2
+     -
+     - an entry that changes the bank and one that keeps it
+   * - host port resets per run
+     - 1
+     -
+     - two doubled the states
+   * - new epochs per run
+     - 1 (array reset and sync, or resync)
+     -
+     -
+   * - command keys
+     - 2
+     - session and 16-bit sequence
+     - the host retransmits until answered, so the next key always differs
+       from the held one
+
+The host names the current epoch and asks for a first entry 2 or 3 frames
+after the frame at the beamformer, and a second entry one frame after the
+first. Entries become too late or stale only by the frames and epochs that
+pass before the array takes them, which the interleaving covers.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kind
+     - Fails when
+   * - entry applied on another frame
+     - error
+     - the slot is applied on a boundary other than its T
+   * - entry missed its frame
+     - error
+     - a queued entry is still waiting when its frame starts
+   * - queued entries are ahead of the beamformer
+     - invariant
+     - a queued entry is not later than F, or the slot holds another frame
+       than F + 1
+   * - entry of another epoch accepted
+     - error
+     - an entry is queued in an epoch other than the one its command named
+   * - answer accepts entries of a stale epoch
+     - error
+     - a schedule answer without a refusal is made while its epoch is not
+       the current one
+   * - answered count differs from the entries queued
+     - assertion
+     - the accepted count of an answer differs from the entries of that
+       command queued over all its attempts
+   * - entry queued twice
+     - error
+     - an attempt queues an entry that an earlier attempt queued
+   * - pointing write lost
+     - error
+     - the first boundary without an entry after a POINTING write leaves
+       another pointing in force
+   * - pointing write applied after a later entry
+     - error
+     - a held POINTING change overrides an entry that was accepted after
+       the write and has been applied
+   * - activation answered before it took effect
+     - error
+     - an activation is answered while another bank is in force
+   * - weight write landed in a bank in force or named by a switch
+     - error
+     - a word is written to the bank in force before or after its edge, or
+       to a bank that a queued entry or the slot names
+   * - answer FIFO overflow, answer to another command, answer to an attempt
+       the array has not received, answer with no command waiting
+     - error
+     - an answer is doubled or belongs to another command or attempt
+   * - a command whose words are all taken is answered or pending
+     - invariant
+     - a command is dropped without an answer while the crossing runs
+   * - commands are answered
+     - liveness
+     - from some reachable state the host can never again be idle
+   * - deadlock
+     - rumur
+     - no rule is enabled
+
+Decisions
+~~~~~~~~~
+
+These are the rules with which the model passes. Two of them differ from
+the Interface's wording and are marked.
+
+#. A replay checks the epoch on every entry before it skips it, not only on
+   the first entry (differs). Otherwise a new epoch between two entries of a
+   replay lets the second be skipped, and the answer reports every entry
+   accepted after the epoch has flushed them (``stale_on_first_entry``).
+#. A held POINTING change is dropped when an entry accepted after the write
+   is applied before any boundary without an entry (differs). With the
+   Interface's rule alone, the held change is applied on the first boundary
+   without an entry even when that boundary follows an entry scheduled after
+   the write, so an older write overrides a later switch
+   (``held_change_after_later_entry``). The array keeps, beside the held
+   change, the number of entries in the queue and slot when it was written.
+   Each applied entry counts it down, a flush or clear sets it to zero, and
+   an entry applied at zero drops the held change. The count needs five bits
+   for a queue of 16.
+#. The head is compared once per frame with F + 1, on any edge after the
+   boundary cycle. The lead L = 2 is then the smallest that works
+   (``short_lead``).
+#. A weight word is refused when it names the bank in force before or after
+   its edge, or a bank with a nonzero count of queued and slot entries. The
+   slot must stay in that count until it is applied (``slot_bank_written``).
+#. An activation is counted when it is answered, so a replay after a reset
+   that withdrew it activates again.
+#. After an array reset no boundary is made until the sync that starts the
+   next epoch, which must always come (``no_sync_after_reset``).
+
+Left out
+~~~~~~~~
+
+JTAG pushes, SWITCH_COMMAND and the register arbiter are not modelled, so an
+ACTIVATE write or a JTAG push that meets a held change is not checked. A
+superseded activation would need its own rule, because the host's activation
+waits for its answer. T's low bits (refusal 2), the counts APPLIED, REFUSED
+and FLUSHED, EVENTS bit 12, the header's switched bit and epoch field, and
+converter and output resets are left out. A weight write is one word, so
+the model does not show a block split by a flush or clear, whose first words
+are refused and later words written. The command FIFO is atomic at reset and
+has no pointers or synchronizers. The host sends a whole command at once,
+never retransmits while an attempt is still in the crossing, and names
+the current epoch count in a new command. The epoch count wraps at 2, and the
+aliasing of the 8-bit count after 256 new epochs between two attempts is
+left out.
+
 Results
 -------
 
@@ -333,7 +549,22 @@ Both runs used three threads of a shared 15-core machine (load average about
      - 120 bits
      - 131.6 s
      - no violation, liveness holds
+   * - beam switching
+     - 8,971,570
+     - 30,023,641
+     - 138 bits
+     - 177.0 s
+     - no violation, liveness holds
 
+The beam switching row is from ``make model`` on commit eb50091 at a load
+average of about 8, in which the command protocol and bank activation models
+took 58.5 s and 160.0 s (6 min 55 s for the three). Its state search takes
+57 s, and the rest is the liveness proof. A first version with two host port
+resets per run, a pointing of its own in each entry, first entries one
+frame ahead, a choice of a second entry on the first entry's frame and the host port sending a command word by
+word had passed 49 million states when the 600 s limit stopped it. Dropping
+the POINTING write alone left 1,730,874 states (25 s), so the held change is
+the largest part of the state space.
 The bank activation row is from ``make model`` on commit c418dcd, whose
 pointer first stages sample outside Run, at a load average of about 23. The
 command protocol model took 129.4 s in the same run. The other figures of
@@ -475,6 +706,80 @@ answered is executed again ahead of the next request. That execution leaves
 the array unchanged, so the check was narrowed to changes of the array. The
 two handshake faults are the ``handshake_on_domain_reset`` and
 ``short_reset`` mutants.
+
+The beam switching mutants and their traces follow. The first two keep the
+Interface's wording where the model's decisions 1 and 2 differ from it. The
+others are planted errors, one or more for each check, and each is caught
+by ``make -C models check-mutants`` within 771,737 states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Trace
+   * - ``stale_on_first_entry``
+     - a replay checks the epoch on its first entry only
+     - two entries queued, host port reset, the retransmission's first entry
+       passes the check and is skipped, a sync starts a new epoch, the second
+       entry is skipped and the answer reports both accepted
+   * - ``held_change_after_later_entry``
+     - a held POINTING change waits for a boundary without an entry
+     - an entry for frame 1 is in the slot, POINTING 0 is written and held,
+       an entry with setting 1 is queued for frame 2, and on boundary 3 the
+       held write returns the pointing to 0
+   * - ``late_apply``
+     - the head is compared with F instead of F + 1
+     - the entry is still queued when its frame starts
+   * - ``early_apply``
+     - the head is compared with F + 2
+     - the slot holds the entry one frame early
+   * - ``short_lead``
+     - L = 1
+     - an entry for F + 1 is accepted after the compare of frame F and
+       misses its frame
+   * - ``stale_epoch_accepted``
+     - the named epoch is not compared (an unset epoch is still refused)
+     - a schedule sent in epoch 1 is queued after the sync of epoch 2
+   * - ``skip_before_stale``
+     - a replay skips before it checks the epoch
+     - array reset after the entry was queued, the retransmission is
+       skipped and answered as accepted with no epoch set
+   * - ``count_per_command``
+     - the count is raised once a schedule is accepted whole
+     - the first entry is queued, the second is too late, and the answer
+       gives 0 accepted
+   * - ``named_bank_written``
+     - only the bank in force is refused
+     - a write lands in the bank of a queued entry
+   * - ``slot_bank_written``
+     - an entry leaves the bank count when it moves into the slot
+     - a write lands in the slot's bank
+   * - ``activation_on_entry``
+     - a pending activation is answered on a boundary with an entry and
+       dropped
+     - the answer comes while the entry's bank is in force
+   * - ``activation_lost_on_entry``
+     - a pending activation is dropped on a boundary with an entry
+     - the activation is never answered
+   * - ``pointing_lost_on_entry``
+     - a held POINTING change is dropped on a boundary with an entry
+     - the next boundary without an entry leaves the entry's pointing in
+       force
+   * - ``activation_survives_port_reset``
+     - a host port reset keeps the host's pending activation
+     - it takes effect and is answered before the retransmission arrives
+   * - ``no_sync_after_reset``
+     - no sync after an array reset
+     - an activation waits for a boundary that never comes (deadlock)
+
+The liveness property is shown to fail by a run outside ``check-mutants``,
+because its proof needs the whole state space and one thread takes longer
+than the mutant limit. With ``ApplyActivation`` set to false, so that a
+pending activation never takes effect, rumur with three threads reported
+``liveness property "commands are answered" violated`` after 8,952,970
+states in 169 s. Its trace ends with an activation that waits while the
+frames run on.
 
 Test cases
 ----------
@@ -624,6 +929,48 @@ one of the mutant's cases fails on it.
      - the executor ignores ``host_weight_refused``
      - fails its case (host view); the refusal itself is in ``control``
 
+Beam switching events, in which the testbench is the host and drives the
+array clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``command opcode=Schedule epoch=e frames=t0[,t1] settings=s0[,s1]``
+     - the host sends a schedule (0x09) naming epoch ``e``, with entries for
+       frames ``t0`` and ``t1`` of that epoch (T = 16 × frame). Setting ``s``
+       is bank ``s`` with pointing ``s`` on both beams. ``epoch=stale`` names
+       an epoch other than the current one
+   * - ``command opcode=ClearQueue``
+     - the host sends a clear (0x0A)
+   * - ``command opcode=Activate bank=b``, ``command opcode=WeightWrite
+       bank=b``
+     - an activation, or a weight write of one word to bank ``b``
+   * - ``command opcode=PointingWrite pointing=p``
+     - a register write of POINTING with ``p`` on both beams
+   * - ``answer opcode=o result=r [accepted=n reason=c]``
+     - the host takes the answer, which the model gives for reference
+   * - ``retransmit``
+     - the host sends the command in flight again with the same key
+   * - ``port_reset``, ``array_reset``
+     - a host port or array domain reset
+   * - ``sync new_epoch=e``
+     - a sync that starts epoch ``e`` (after an array reset, or a resync)
+   * - ``array_clock``
+     - one array edge, on which the array takes the next command word
+   * - ``array_clock compare frame=f``
+     - the edge of frame ``f`` on which the head is compared with ``f + 1``
+   * - ``array_clock frame_boundary frame=f``
+     - the boundary cycle of frame ``f``
+
+Frame numbers are unwrapped from the model's 8 values, counting from −1 at
+each new epoch. The epoch numbers are the design's, starting at 1. No
+testbench replays these cases yet, because the host traffic generator
+(``scripts/host_traffic.py``) has no opcodes 0x09 and 0x0A. A replay must
+place each ``compare`` event on the design's compare cycle of that frame and
+map a command event to all of its words.
+
 Open points
 -----------
 
@@ -639,4 +986,7 @@ or a JTAG access can cut, and the register arbiter are not modelled. They are
 checked by the host crossing unit testbench (planted faults
 ``replay_skips_all``, ``replay_repeats_writes`` and
 ``activation_counted_when_sent``) and the top-level case
-``host_side_effects``.
+``host_side_effects``. The beam switching model has the key and the count
+for its own commands (schedule, clear, activation, POINTING and a weight
+word), one word per edge, but not the other register accesses or the
+arbiter.
