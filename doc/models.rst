@@ -559,7 +559,9 @@ Both runs used three threads of a shared 15-core machine (load average about
 The beam switching row is from ``make model`` on commit eb50091 at a load
 average of about 8, in which the command protocol and bank activation models
 took 58.5 s and 160.0 s (6 min 55 s for the three). Its state search takes
-57 s, and the rest is the liveness proof. A first version with two host port
+57 s, and the rest is the liveness proof. A second ``make model``, after a
+comment was added to the model, took 48.6 s, 129.9 s and 147.5 s (5 min 31 s)
+at a load average of about 8, with the same state counts. A first version with two host port
 resets per run, a pointing of its own in each entry, first entries one
 frame ahead, a choice of a second entry on the first entry's frame and the host port sending a command word by
 word had passed 49 million states when the 600 s limit stopped it. Dropping
@@ -577,7 +579,8 @@ sizes above: four sequence numbers with two response slots took 32,280,435
 states and 456 s, and three sequence numbers with two response slots took
 24,195,933 states and 741 s (both with an earlier, looser restart rule and
 an extra cover statement).
-``make -C models check-mutants`` took 54 s and 68 s in two runs.
+``make -C models check-mutants`` took 54 s and 68 s in two runs before the
+beam switching model, and 2 min 32 s with its fifteen mutants.
 
 The command protocol model shows that a host that keeps its obligations never
 has its outstanding request rejected. Rejections reach the host only for stale

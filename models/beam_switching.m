@@ -333,6 +333,8 @@ begin
     pending := command.bank;
 
   case PointingWrite:
+    -- Entries already in the queue or slot go ahead of the write. One accepted
+    -- after it overtakes it, so the held change is dropped when that one applies.
     held_pointing := command.pointing;
     held_ahead := queued + (SlotValid() ? 1 : 0);
     done_count := 1;
