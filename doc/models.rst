@@ -396,7 +396,8 @@ Sizes
    * - host port resets per run
      - 1
      -
-     - two doubled the states
+     - a retransmission after a reset (two were cut, with the host choices
+       below, for run time)
    * - new epochs per run
      - 1 (array reset and sync, or resync)
      -
