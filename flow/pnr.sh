@@ -11,7 +11,8 @@ if [ "${1:-}" = "--pack-only" ]; then
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$build/ussuri_bf.json" \
     --lpf "$root/constraints/ussuri_bf.lpf" \
-    --pack-only --log "$build/pack.log" > "$build/pack.out" 2>&1
+    --pack-only --write "$build/packed.json" \
+    --log "$build/pack.log" > "$build/pack.out" 2>&1
   exit $?
 fi
 

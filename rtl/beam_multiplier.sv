@@ -20,9 +20,11 @@ module beam_multiplier #(
 
   // Both operands and the product are held in the multiplier's own registers
   // on CLK0, so the routes into and out of the block have a cycle each and the
-  // multiply has one of its own. The other clocks, enables, resets, cascade
-  // and shift inputs are left open, as synthesis leaves them for an inferred
-  // multiply, so that no constant is routed to them.
+  // multiply has one of its own. Every CE is tied high and every RST low, so
+  // each register runs whichever enable and reset it selects. The output
+  // register's enable select has no configuration bits, and its reset select
+  // has bits at only two of the four multiplier positions of a slice, so
+  // nextpnr cannot set it.
   /* verilator lint_off PINMISSING */
   MULT18X18D #(
     .REG_INPUTA_CLK("CLK0"),
@@ -62,7 +64,9 @@ module beam_multiplier #(
     .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0), .C9(1'b0),
     .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clock), .CE0(1'b1), .RST0(1'b0),
+    .CLK0(clock),
+    .CE3(1'b1), .CE2(1'b1), .CE1(1'b1), .CE0(1'b1),
+    .RST3(1'b0), .RST2(1'b0), .RST1(1'b0), .RST0(1'b0),
     .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]),
     .P29(p[29]), .P28(p[28]), .P27(p[27]), .P26(p[26]), .P25(p[25]),
     .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]),

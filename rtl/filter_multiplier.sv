@@ -15,9 +15,10 @@ module filter_multiplier
 
   // The product register is the multiplier's own output register, so the
   // multiply ends at the block and the route to the adder tree has a cycle of
-  // its own. The cascade, shift and spare clock inputs are left open, as
-  // synthesis leaves them for an inferred multiply, so that no constant is
-  // routed to them.
+  // its own. Every CE is tied high and every RST low, so each register runs
+  // whichever enable and reset it selects. The output register's enable
+  // select has no configuration bits, and its reset select has bits at only
+  // two of the four multiplier positions of a slice, so nextpnr cannot set it.
   /* verilator lint_off PINMISSING */
   MULT18X18D #(
     .REG_INPUTA_CLK("NONE"),
@@ -53,7 +54,9 @@ module filter_multiplier
     .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0), .C10(1'b0), .C9(1'b0),
     .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clock), .CE0(1'b1), .RST0(1'b0),
+    .CLK0(clock),
+    .CE3(1'b1), .CE2(1'b1), .CE1(1'b1), .CE0(1'b1),
+    .RST3(1'b0), .RST2(1'b0), .RST1(1'b0), .RST0(1'b0),
     .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]), .P25(product[25]),
     .P24(product[24]), .P23(product[23]), .P22(product[22]), .P21(product[21]), .P20(product[20]),
     .P19(product[19]), .P18(product[18]), .P17(product[17]), .P16(product[16]), .P15(product[15]),
