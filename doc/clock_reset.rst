@@ -1303,6 +1303,11 @@ rises and another falls is taken up by the two stages.
      - ``array_clk``
      - ``array_clk``
      - ``array_reset_synchronizer.stage*``
+   * - Ethernet reset level (``host.engine_reset_synchronizer.stage*``)
+     - bit
+     - ``ethernet_clk``
+     - ``ethernet_clk``
+     - ``crossing.ethernet_reset``
 
 The first stages of the host FIFO pointers and of both receive buffer
 pointers load the source pointer on every edge, and only their second stages
@@ -1367,6 +1372,25 @@ power-on reset.
 The RESET register (Interface, section Register map) pulses the domain reset
 requests. Its pulse counter is cleared only by the power-on reset, so an array
 reset that it requests runs to the end.
+
+A domain reset level that two units use is synchronized once for each of
+them, and each copy is placed beside its user. The power monitor and the
+snapshot buffer take the array reset through a ``sync_bit`` each, and the host
+crossing (``crossing.reset_sync``) and the command engine
+(``host.engine_reset_synchronizer``) take ``ethernet_reset`` through one each.
+The flops of ``sync_bit`` carry ``keep``, because synthesis would otherwise
+merge two synchronizers of one signal on one clock.
+
+``ethernet_reset`` rises asynchronously, so its two copies can take the rise
+one edge apart. The request synchronizer holds it for two edges after the
+request ends, and its release waits for the Clear state, so it falls on the
+third edge after the rise at the earliest. Both copies are high by then, and
+they follow the synchronous fall together. The copies therefore differ only
+while ``ethernet_reset`` holds the command engine in reset and keeps
+``command_ready`` and ``answer_valid`` low. The crossing's port flags carry
+its Run flop but not its own copy. Run rises only after the acknowledge has
+fallen, a round trip through the array side after the release, so Run and
+the crossing's copy are never both high while ``ethernet_reset`` is low.
 
 A register cleared only at power-on that takes its next value from logic the
 array reset clears can be caught by an array reset inside its setup window, and

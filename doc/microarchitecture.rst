@@ -703,7 +703,11 @@ or the take only selects between the two. The far pointer therefore needs no
 conversion to binary on these paths, and the flag equals the compare of the
 binary pointers in every cycle. Each side also keeps the decode of its Run
 state in a flop set with the state (``ethernet_run``, ``array_run``), so each
-port gate reads that flop and the synchronized domain reset.
+port gate reads that flop and the synchronized domain reset. The Ethernet
+side's port flags leave with the Run flop and ``ethernet_reset`` only, and the
+host port gates them with its own synchronizer of ``ethernet_reset``
+(``host.engine_reset_synchronizer``), so the crossing's synchronizer is not
+routed to the command engine (Clock and reset plan, section Resets).
 
 A port takes an entry on a clock edge where its valid or write input and its
 ready output are both high. ``command_ready`` and ``answer_valid`` are low
@@ -738,8 +742,9 @@ Run or its reset is held.
    * - ``crossing_running``
      - out
      - Ethernet
-     - Ethernet side in Run with its reset released; the host port starts a
-       command only while it is high and drops its command when it falls
+     - Ethernet side in Run; the host port gates it with its own
+       synchronized ``ethernet_reset``, starts a command only while the result
+       is high and drops its command when it falls
    * - ``array_reset``, ``power_on_reset``
      - in
      - array

@@ -122,7 +122,13 @@ module host_crossing (
   // enables that follow it see one flop and the reset synchronizer.
   assign ethernet_running = ethernet_run && !reset_seen;
   assign ethernet_clear = ethernet_state == ETHERNET_CLEAR && acknowledge_seen && !reset_seen;
-  assign crossing_running = ethernet_running;
+
+  // The port flags leave without reset_seen, because the command engine
+  // gates them with its own synchronizer of ethernet_reset. Run rises only
+  // after the acknowledge has fallen, a round trip after the release, so Run
+  // and reset_seen are never both high while ethernet_reset is low, and the
+  // ready and valid flags are unchanged by this.
+  assign crossing_running = ethernet_run;
 
   always_ff @(posedge ethernet_clk or posedge ethernet_power_on)
     if (ethernet_power_on) begin
@@ -216,8 +222,8 @@ module host_crossing (
 
   logic               command_space;
 
-  assign command_ready = ethernet_running && !ethernet_reset && command_space;
-  assign command_take = command_write && command_ready;
+  assign command_ready = ethernet_run && !ethernet_reset && command_space;
+  assign command_take = command_write && command_ready && !reset_seen;
   assign command_commit = command_stage[2] && ethernet_running;
 
   always_ff @(posedge ethernet_clk)
@@ -283,7 +289,7 @@ module host_crossing (
   pointer_t    answer_read_code;
   pointer_t    answer_read_code_plus;
 
-  assign answer_valid = ethernet_running && !ethernet_reset && answer_head_valid;
+  assign answer_valid = ethernet_run && !ethernet_reset && answer_head_valid;
   assign answer_pop = answer_read && ethernet_running && answer_head_valid;
   assign answer_move = answer_memory_valid && (!answer_head_valid || answer_pop);
   assign answer_read_enable = ethernet_running && answer_pending && (!answer_memory_valid || answer_move);

@@ -228,6 +228,29 @@ module host_port #(
 
   logic [8:0][31:0] counter;
 
+  // crossing flags through the engine's own reset synchronizer
+  // A copy beside the engine keeps the crossing's synchronizer off a route
+  // across the die. The copies can differ only on the first two edges after
+  // ethernet_reset rises, and ethernet_reset falls on the third at the
+  // earliest, so the engine is held in reset whenever they differ. The copy
+  // needs no reset, because ethernet_reset is high from power-on until long
+  // after both stages have taken it.
+  logic engine_reset_seen;
+  logic engine_command_ready;
+  logic engine_answer_valid;
+  logic engine_crossing_running;
+
+  sync_bit engine_reset_synchronizer (
+    .clk  (ethernet_clk),
+    .reset(1'b0),
+    .d    (ethernet_reset),
+    .q    (engine_reset_seen)
+  );
+
+  assign engine_command_ready = command_ready && !engine_reset_seen;
+  assign engine_answer_valid = answer_valid && !engine_reset_seen;
+  assign engine_crossing_running = crossing_running && !engine_reset_seen;
+
   command_engine #(
     .HOST_HOLD_OFF_CYCLES(HOST_HOLD_OFF_CYCLES)
   ) command_engine (
@@ -252,11 +275,11 @@ module host_port #(
     .response_done        (response_done),
     .command_write        (command_write),
     .command_entry        (command_entry),
-    .command_ready        (command_ready),
-    .answer_valid         (answer_valid),
+    .command_ready        (engine_command_ready),
+    .answer_valid         (engine_answer_valid),
     .answer_entry         (answer_entry),
     .answer_read          (answer_read),
-    .crossing_running     (crossing_running),
+    .crossing_running     (engine_crossing_running),
     .count_bad_request    (count_bad_request)
   );
 

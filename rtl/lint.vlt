@@ -1,7 +1,8 @@
 `verilator_config
 
 // the held Ethernet reset is also sampled by the crossing's handshake, which
-// must see it through a synchronizer before it lets the reset go
+// must see it through a synchronizer before it lets the reset go, and by the
+// command engine's own synchronizer
 lint_off -rule SYNCASYNCNET -file "*rtl/ussuri_bf_top.sv" -match "*'ussuri_bf_top.ethernet_reset'*"
 
 // the snapshot buffer and the power monitor keep state through an array

@@ -380,6 +380,17 @@ module tb_top;
     end
 `endif
 
+`ifndef TB_NETLIST
+  // Ethernet reset copies of the crossing and the command engine, and the crossing's Run against its copy
+  always @(negedge dut.ethernet_clk)
+    if (dut.ethernet_reset === 1'b0) begin
+      if (dut.host.engine_reset_seen !== dut.crossing.reset_seen)
+        $fatal(1, "tb_top: command engine's Ethernet reset copy differs from the crossing's at %.0f ps", $realtime);
+      if (dut.crossing.ethernet_run === 1'b1 && dut.crossing.reset_seen !== 1'b0)
+        $fatal(1, "tb_top: crossing in Run with its reset copy high at %.0f ps", $realtime);
+    end
+`endif
+
   // array clock cycles are numbered by their rising edge, counted in time from the first one, so the
   // number does not depend on the order of processes within a time step
   wire array_clk = `TB_ARRAY_CLK;
