@@ -64,14 +64,25 @@ PNR_SEEDS_TIMEOUT ?= 14400
 pnr-seeds: synth
 	python3 scripts/pnr_seeds.py --build $(BUILD)/flow --timeout $(PNR_SEEDS_TIMEOUT)
 
-# every unit is timed even when an earlier one misses its target
+# every unit is timed even when an earlier one misses its target; the host
+# port is placed on three seeds side by side and must meet on all three
+HOST_PORT_SEEDS ?= 1 2 3
+
 ooc:
 	status=0; \
 	BUILD=$(BUILD)/ooc flow/ooc.sh polyphase_filter 133 || status=1; \
 	BUILD=$(BUILD)/ooc flow/ooc.sh real_dft 133 || status=1; \
 	BUILD=$(BUILD)/ooc flow/ooc.sh beamformer 133 || status=1; \
 	FILES=$(CURDIR)/tb/unit/mac/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh mac_layer 167 || status=1; \
-	FILES=$(CURDIR)/tb/unit/host/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_port 167 || status=1; \
+	pids=""; \
+	for seed in $(HOST_PORT_SEEDS); do \
+	  mkdir -p $(BUILD)/ooc/seed$$seed; \
+	  SEED=$$seed FILES=$(CURDIR)/tb/unit/host/ooc_files.f BUILD=$(BUILD)/ooc/seed$$seed \
+	    flow/ooc.sh host_port 167 > $(BUILD)/ooc/seed$$seed/host_port.txt 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(HOST_PORT_SEEDS); do echo "host_port seed $$seed"; cat $(BUILD)/ooc/seed$$seed/host_port.txt; done; \
 	BUILD=$(BUILD)/ooc flow/ooc.sh snapshot_buffer 133 || status=1; \
 	BUILD=$(BUILD)/ooc flow/ooc.sh power_monitor 133 || status=1; \
 	FILES=$(CURDIR)/tb/unit/crossing/ooc_files.f BUILD=$(BUILD)/ooc flow/ooc.sh host_path 133 || status=1; \

@@ -58,6 +58,18 @@ module host_protocol #(
     return address[8 * (3 - 32'(index)) +: 8];
   endfunction
 
+  function automatic logic [7:0] mac_byte(input logic [47:0] address, input logic [2:0] index);
+    case (index)
+      3'd0:    return address[47:40];
+      3'd1:    return address[39:32];
+      3'd2:    return address[31:24];
+      3'd3:    return address[23:16];
+      3'd4:    return address[15:8];
+      3'd5:    return address[7:0];
+      default: return 8'h00;
+    endcase
+  endfunction
+
   typedef enum logic [3:0] {
     RX_IDLE,
     RX_READ,
@@ -102,6 +114,8 @@ module host_protocol #(
   logic        byte_valid;
   logic [5:0]  offset;
   logic [7:0]  data;
+  logic [7:0]  mac_expected;
+  logic [7:0]  ip_expected;
   logic [10:0] read_next;
   logic        in_ip_payload;
   logic        near;
@@ -207,6 +221,8 @@ module host_protocol #(
       byte_valid <= 1'b0;
       offset <= '0;
       data <= '0;
+      mac_expected <= '0;
+      ip_expected <= '0;
       destination_own <= 1'b0;
       destination_broadcast <= 1'b0;
       source_mac <= '0;
@@ -271,6 +287,11 @@ module host_protocol #(
       byte_valid <= fetch_valid;
       offset <= fetch_offset[5:0];
       data <= rx_read_data;
+
+      // own address bytes, picked a cycle ahead of the compares
+      mac_expected <= mac_byte(host_mac, fetch_offset[2:0]);
+      ip_expected <= address_byte(host_ip, fetch_offset[1:0] + 2'd2);
+
       in_ip_payload <= 17'(fetch_offset) < ip_limit;
       near <= fetch_offset < 11'd64;
       in_header <= fetch_offset >= 11'd14 && fetch_offset < 11'd34;
@@ -292,7 +313,7 @@ module host_protocol #(
       // fields
       if (byte_valid) begin
         if (near && offset < 6'd6) begin
-          destination_own <= destination_own && data == host_mac[8 * (5 - offset[2:0]) +: 8];
+          destination_own <= destination_own && data == mac_expected;
           destination_broadcast <= destination_broadcast && data == 8'hFF;
         end
         if (near && offset >= 6'd6 && offset < 6'd12)
@@ -315,7 +336,7 @@ module host_protocol #(
         if (near && offset >= 6'd28 && offset < 6'd32)
           arp_sender_ip <= {arp_sender_ip[23:0], data};
         if (near && offset >= 6'd38 && offset < 6'd42)
-          arp_target_own <= arp_target_own && data == address_byte(host_ip, offset[1:0] + 2'd2);
+          arp_target_own <= arp_target_own && data == ip_expected;
 
         if (near && offset == 6'd14)
           ip_format_ok <= data == 8'h45;
@@ -332,7 +353,7 @@ module host_protocol #(
         if (near && offset >= 6'd26 && offset < 6'd30)
           ip_source <= {ip_source[23:0], data};
         if (near && offset >= 6'd30 && offset < 6'd34)
-          ip_destination_own <= ip_destination_own && data == address_byte(host_ip, offset[1:0] + 2'd2);
+          ip_destination_own <= ip_destination_own && data == ip_expected;
         if (near && offset >= 6'd34 && offset < 6'd36)
           transport_first <= {transport_first[7:0], data};
         if (near && offset >= 6'd36 && offset < 6'd38)
@@ -694,8 +715,6 @@ module host_protocol #(
   byte_source_t byte_source;
   logic [15:0] udp_checksum_sent;
 
-  // an all-zero UDP checksum is sent as all ones
-  assign udp_checksum_sent = tx_udp_checksum == 16'h0000 ? 16'hFFFF : tx_udp_checksum;
 
   // 64 bytes with the first in the top element, so that the inverted address indexes them
   logic [63:0][7:0] arp_frame;
@@ -737,7 +756,13 @@ module host_protocol #(
       tx_ahead <= '0;
       response_read_address <= '0;
       byte_source <= BYTE_HEADER;
+      udp_checksum_sent <= '0;
     end else begin
+      // An all-zero UDP checksum is sent as all ones. The value is registered
+      // to keep the compare out of the header byte select. It lags the fold by
+      // one cycle, long before the transmitter reaches byte 40.
+      udp_checksum_sent <= tx_udp_checksum == 16'h0000 ? 16'hFFFF : tx_udp_checksum;
+
       for (int group = 0; group < 8; group++)
         header_group[group] <= header_frame[{3'(group), ~tx_ahead[2:0]}];
       group_index <= ~tx_ahead[5:3];

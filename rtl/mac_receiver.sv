@@ -143,9 +143,39 @@ module mac_receiver (
     end
 
   // buffer states
-  logic claim;
+  // The head buffer's ready flag and length leave from their own flops,
+  // loaded with the next state, so the head select stays out of the
+  // protocol's frame load. They equal ready[head] and stored_length[head]
+  // in every cycle.
+  logic        claim;
+  logic        head_next;
+  logic [1:0]  busy_next;
+  logic [1:0]  ready_next;
+  logic [10:0] stored_length_next [2];
 
   assign claim = rx_valid && rx_first && !receiving && claim_possible;
+
+  always_comb begin
+    head_next = head;
+    busy_next = busy;
+    ready_next = ready;
+    stored_length_next[0] = stored_length[0];
+    stored_length_next[1] = stored_length[1];
+    if (rx_frame_release && ready[head]) begin
+      busy_next[head] = 1'b0;
+      ready_next[head] = 1'b0;
+      head_next = !head;
+    end
+    if (frame_end && !discard) begin
+      if (accept) begin
+        ready_next[target] = 1'b1;
+        stored_length_next[target] = length - 11'(FCS_BYTES);
+      end else
+        busy_next[target] = 1'b0;
+    end
+    if (claim)
+      busy_next[claim_target] = 1'b1;
+  end
 
   always_ff @(posedge ethernet_clk or posedge ethernet_reset)
     if (ethernet_reset) begin
@@ -154,24 +184,16 @@ module mac_receiver (
       ready <= '0;
       stored_length[0] <= '0;
       stored_length[1] <= '0;
+      rx_frame_ready <= 1'b0;
+      rx_frame_length <= '0;
     end else begin
-      if (rx_frame_release && ready[head]) begin
-        busy[head] <= 1'b0;
-        ready[head] <= 1'b0;
-        head <= !head;
-      end
-      if (frame_end && !discard) begin
-        if (accept) begin
-          ready[target] <= 1'b1;
-          stored_length[target] <= length - 11'(FCS_BYTES);
-        end else
-          busy[target] <= 1'b0;
-      end
-      if (claim)
-        busy[claim_target] <= 1'b1;
+      head <= head_next;
+      busy <= busy_next;
+      ready <= ready_next;
+      stored_length[0] <= stored_length_next[0];
+      stored_length[1] <= stored_length_next[1];
+      rx_frame_ready <= ready_next[head_next];
+      rx_frame_length <= stored_length_next[head_next];
     end
-
-  assign rx_frame_ready = ready[head];
-  assign rx_frame_length = stored_length[head];
 
 endmodule

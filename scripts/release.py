@@ -151,7 +151,7 @@ def definitions():
     # threads for a few minutes and routes on one, so the four seeds hold four cores.
     parts = [Part("pnr-seeds", make + ["pnr-seeds"], 6 * HOUR, 4, parse_seeds),
              Part("sim", make + ["sim"], 4 * HOUR, 3, parse_sim),
-             Part("ooc", make + ["-k", "ooc"], 3 * HOUR, 1, parse_ooc),
+             Part("ooc", make + ["-k", "ooc"], 3 * HOUR, 3, parse_ooc),
              Part("ooc-capture", make + ["ooc-capture"], HOUR, 1, parse_counts),
              Part("lint", make + ["lint"], 1200, 1, parse_exit),
              Part("refmodel", make + ["refmodel"], 1200, 1, parse_exit)]
