@@ -52,7 +52,7 @@ synth:
 
 pack: synth
 	BUILD=$(BUILD)/flow flow/pnr.sh --pack-only
-	python3 flow/multiplier_ties.py $(BUILD)/flow/packed.json
+	python3 flow/multiplier_ties.py --top top $(BUILD)/flow/packed.json
 
 pnr: synth
 	BUILD=$(BUILD)/flow SEED=$(SEED) flow/pnr.sh

@@ -5,9 +5,9 @@ The output register's enable select has no bits in the Trellis database, and
 its reset select has bits at only two of the four positions of a slice, so
 the register may use any of the four. The check reads a synthesized netlist
 (constant bits "0" and "1") or the netlist that nextpnr writes after packing
-(constant nets driven by $PACKER_VCC and $PACKER_GND). A multiplier whose five
-register clock selects are all NONE clocks no register and is listed as
-combinational.
+(module top, constant nets driven by $PACKER_VCC and $PACKER_GND). A
+multiplier whose five register clock selects are all NONE clocks no register
+and is listed as combinational.
 """
 
 import argparse

@@ -8,14 +8,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 CASES = os.path.join(ROOT, "tests", "cases", "synth")
 
 
-def run(name):
-    return subprocess.run([sys.executable, os.path.join(ROOT, "flow", "multiplier_ties.py"), os.path.join(CASES, name)],
-                          capture_output=True, text=True)
+def run(name, top="ussuri_bf_top"):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "flow", "multiplier_ties.py"), "--top", top,
+                           os.path.join(CASES, name)], capture_output=True, text=True)
 
 
 class MultiplierTies(unittest.TestCase):
     def test_tied_multiplier_passes(self):
-        result = run("multiplier_ties_packed.json")
+        result = run("multiplier_ties_packed.json", "top")
         self.assertEqual(result.returncode, 0, result.stdout)
         self.assertIn("PASS multiplier ties: 1 registered MULT18X18D", result.stdout)
         self.assertIn("combinational: power.beam[0]", result.stdout)
@@ -28,7 +28,7 @@ class MultiplierTies(unittest.TestCase):
         self.assertNotIn("CE0 is", result.stdout)
 
     def test_reset_on_a_net_fails(self):
-        result = run("multiplier_ties_net_reset.json")
+        result = run("multiplier_ties_net_reset.json", "top")
         self.assertEqual(result.returncode, 1)
         self.assertIn("RST2 is net, expected constant 0", result.stdout)
 
@@ -38,9 +38,7 @@ class MultiplierTies(unittest.TestCase):
         self.assertIn("cannot read", result.stdout)
 
     def test_netlist_without_multipliers_fails(self):
-        result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "multiplier_ties.py"),
-                                 os.path.join(CASES, "multiplier_ties_packed.json"), "--top", "other"],
-                                capture_output=True, text=True)
+        result = run("multiplier_ties_packed.json", "other")
         self.assertEqual(result.returncode, 1)
         self.assertIn("no module other", result.stdout)
 
