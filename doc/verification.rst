@@ -153,6 +153,13 @@ the CABGA554 package and reads its log. It fails on any of the following:
 - a packed port has no ``IO_TYPE`` in ``constraints/ussuri_bf.lpf``, or a
   ``LOCATE`` names no packed port
 - a flow script contains ``--lpf-allow-unconstrained``
+- a MULT18X18D that clocks any of its registers has one of CE0 to CE3 not tied
+  high or one of RST0 to RST3 not tied low in the packed netlist
+  (``flow/multiplier_ties.py``, which fails on two netlist excerpts of
+  ``tests/cases/synth`` in ``ci-machinery``). The output register's enable
+  select has no bits in the Trellis database, so every enable and reset must
+  be inactive whichever the register uses. Multipliers without a register
+  clock (the power monitor's two) are listed and not checked.
 
 The derived clock frequencies that nextpnr reports after packing are recorded
 in ``results.json`` but are not compared with the clock plan.
