@@ -332,10 +332,12 @@ frame number steps, and an entry in the slot is applied. It writes the
 active bank and the pointing, and a POINTING write or an activation held at
 that boundary stays held. On a boundary cycle without an entry the held
 POINTING change is applied and a pending activation takes effect and is
-answered. A command word taken on a boundary cycle sees the entry of that
-boundary already applied, and a change it makes is applied by that boundary
-when it carries no entry. A clear on a compare edge also empties the slot
-that the compare has just loaded.
+answered. Only an array reset drops a held POINTING change. An entry accepted
+after the write does not drop it, even when that entry is applied first. A
+command word taken on a boundary cycle sees the entry of that boundary
+already applied, and a change it makes is applied by that boundary when it
+carries no entry. A clear on a compare edge also empties the slot that the
+compare has just loaded.
 
 Each schedule entry is checked in the order of the Interface: stale epoch,
 queue full, out of order, too late. The array keeps the key of the last
@@ -446,14 +448,12 @@ Checks
    * - entry queued twice
      - error
      - an attempt queues an entry that an earlier attempt queued
-   * - pointing write lost
+   * - pointing write not in force after the first boundary without an
+       entry
      - error
      - the first boundary without an entry after a POINTING write leaves
-       another pointing in force
-   * - pointing write applied after a later entry
-     - error
-     - a held POINTING change overrides an entry that was accepted after
-       the write and has been applied
+       another pointing in force, because the held change was lost or is
+       still held
    * - activation answered before it took effect
      - error
      - an activation is answered while another bank is in force
@@ -478,23 +478,22 @@ Checks
 Decisions
 ~~~~~~~~~
 
-These are the rules with which the model passes. Two of them differ from
-the Interface's wording and are marked.
+These are the rules with which the model passes.
 
-#. A replay checks the epoch on every entry before it skips it, not only on
-   the first entry (differs). Otherwise a new epoch between two entries of a
-   replay lets the second be skipped, and the answer reports every entry
-   accepted after the epoch has flushed them (``stale_on_first_entry``).
-#. A held POINTING change is dropped when an entry accepted after the write
-   is applied before any boundary without an entry (differs). With the
-   Interface's rule alone, the held change is applied on the first boundary
-   without an entry even when that boundary follows an entry scheduled after
-   the write, so an older write overrides a later switch
-   (``held_change_after_later_entry``). The array keeps, beside the held
-   change, the number of entries in the queue and slot when it was written.
-   Each applied entry counts it down, a flush or clear sets it to zero, and
-   an entry applied at zero drops the held change. The count needs five bits
-   for a queue of 16.
+#. A replay checks the epoch on every entry, skipped or not, and the first
+   stale one ends the command with reason 1. A check of the first entry alone
+   lets a new epoch between two entries of a replay go unseen, and the answer
+   reports every entry accepted after the epoch has flushed them
+   (``stale_on_first_entry``).
+#. A held POINTING change is applied on the first boundary without an entry
+   after it fell due and is never dropped, also when entries accepted after
+   the write are applied before it. A POINTING write made before a
+   later-queued entry therefore applies after that entry and overrides its
+   pointings, and a host that wants the entry to stay in force avoids mixing
+   POINTING writes with a running schedule. The rule in which the later entry
+   drops the held change needs a count of the entries ahead of the write, and
+   the ``held_change_dropped_by_later_entry`` mutant shows that it loses the
+   write.
 #. The head is compared once per frame with F + 1, on any edge after the
    boundary cycle. The lead L = 2 is then the smallest that works
    (``short_lead``).
@@ -551,23 +550,24 @@ Both runs used three threads of a shared 15-core machine (load average about
      - 131.6 s
      - no violation, liveness holds
    * - beam switching
-     - 8,971,570
-     - 30,023,641
-     - 138 bits
-     - 177.0 s
+     - 4,337,386
+     - 14,249,105
+     - 126 bits
+     - 71.4 s
      - no violation, liveness holds
 
-The beam switching row is from ``make model`` on commit eb50091 at a load
-average of about 8, in which the command protocol and bank activation models
-took 58.5 s and 160.0 s (6 min 55 s for the three). Its state search takes
-57 s, and the rest is the liveness proof. A second ``make model``, after a
-comment was added to the model, took 48.6 s, 129.9 s and 147.5 s (5 min 31 s)
-at a load average of about 8, with the same state counts. A first version with two host port
-resets per run, a pointing of its own in each entry, first entries one
-frame ahead, a choice of a second entry on the first entry's frame and the host port sending a command word by
-word had passed 49 million states when the 600 s limit stopped it. Dropping
-the POINTING write alone left 1,730,874 states (25 s), so the held change is
-the largest part of the state space.
+The beam switching row is from ``make -C models`` with decision 2 above, at a
+load average of about 9, in which the command protocol and bank activation
+models took 54.6 s and 139.6 s (4 min 31 s for the three). Its state search
+takes 25 s, and the rest is the liveness proof. An earlier run of the same
+state space took 57.3 s, 144.5 s and 81.7 s (4 min 49 s). The model before
+decision 2 carried a flag in every entry and a count of the entries ahead of
+the held change. It had 8,971,570 states and took 147.5 s to 177.0 s. A first
+version with two host port resets per run, a pointing of its own in each
+entry, first entries one frame ahead, a choice of a second entry on the first
+entry's frame and the host port sending a command word by word had passed 49
+million states when the 600 s limit stopped it. In the model before decision
+2, dropping the POINTING write alone left 1,730,874 states (25 s).
 The bank activation row is from ``make model`` on commit c418dcd, whose
 pointer first stages sample outside Run, at a load average of about 23. The
 command protocol model took 129.4 s in the same run. The other figures of
@@ -581,7 +581,9 @@ states and 456 s, and three sequence numbers with two response slots took
 24,195,933 states and 741 s (both with an earlier, looser restart rule and
 an extra cover statement).
 ``make -C models check-mutants`` took 54 s and 68 s in two runs before the
-beam switching model, and 2 min 32 s with its fifteen mutants.
+beam switching model, 2 min 32 s with its fifteen mutants, and 2 min 31 s
+and 2 min 46 s (``make -C models cases``, then ``check-mutants``) after
+decision 2.
 
 The command protocol model shows that a host that keeps its obligations never
 has its outstanding request rejected. Rejections reach the host only for stale
@@ -711,10 +713,10 @@ the array unchanged, so the check was narrowed to changes of the array. The
 two handshake faults are the ``handshake_on_domain_reset`` and
 ``short_reset`` mutants.
 
-The beam switching mutants and their traces follow. The first two keep the
-Interface's wording where the model's decisions 1 and 2 differ from it. The
-others are planted errors, one or more for each check, and each is caught
-by ``make -C models check-mutants`` within 771,737 states.
+The beam switching mutants and their traces follow. The first two reverse
+the model's decisions 1 and 2. The others are planted errors, one or more
+for each check, and each is caught by ``make -C models check-mutants``
+within 771,737 states.
 
 .. list-table::
    :header-rows: 1
@@ -727,11 +729,13 @@ by ``make -C models check-mutants`` within 771,737 states.
      - two entries queued, host port reset, the retransmission's first entry
        passes the check and is skipped, a sync starts a new epoch, the second
        entry is skipped and the answer reports both accepted
-   * - ``held_change_after_later_entry``
-     - a held POINTING change waits for a boundary without an entry
-     - an entry for frame 1 is in the slot, POINTING 0 is written and held,
-       an entry with setting 1 is queued for frame 2, and on boundary 3 the
-       held write returns the pointing to 0
+   * - ``held_change_dropped_by_later_entry``
+     - a held POINTING change is dropped when an entry accepted after the
+       write is applied before a boundary without an entry
+     - an entry for frame 1 is queued, POINTING 0 is written and held, an
+       entry with setting 1 is queued for frame 2 and drops the held change
+       on boundary 2, and boundary 3 leaves pointing 1 in force. A correct
+       port applies the write on boundary 3, after the later entry
    * - ``late_apply``
      - the head is compared with F instead of F + 1
      - the entry is still queued when its frame starts
@@ -781,9 +785,9 @@ The liveness property is shown to fail by a run outside ``check-mutants``,
 because its proof needs the whole state space and one thread takes longer
 than the mutant limit. With ``ApplyActivation`` set to false, so that a
 pending activation never takes effect, rumur with three threads reported
-``liveness property "commands are answered" violated`` after 8,952,970
-states in 169 s. Its trace ends with an activation that waits while the
-frames run on.
+``liveness property "commands are answered" violated`` after 4,318,786
+states in 68 s (8,952,970 states and 169 s before decision 2). Its trace ends with a host port reset that withdraws a
+pending activation, whose retransmission can then only wait.
 
 Test cases
 ----------

@@ -19,7 +19,7 @@ MUTANTS := \
 	bank_activation:early_answer:AnswerAfterEffect:true:false:port \
 	bank_activation:no_refusal:RefuseActiveBank:true:false:port \
 	beam_switching:stale_on_first_entry:StaleCheckEveryEntry:true:false:port \
-	beam_switching:held_change_after_later_entry:LaterEntrySupersedes:true:false:port \
+	beam_switching:held_change_dropped_by_later_entry:LaterEntryKeepsHeldChange:true:false:port \
 	beam_switching:late_apply:CompareAhead:1:0:port \
 	beam_switching:early_apply:CompareAhead:1:2:port \
 	beam_switching:short_lead:Lead:2:1:port \

@@ -26,7 +26,7 @@ const
   HoldActivationOnEntry: true;
   KeepActivationOnEntry: true;
   HoldPointingOnEntry: true;
-  LaterEntrySupersedes: true;
+  LaterEntryKeepsHeldChange: true;
   ResetWithdrawsActivation: true;
   SyncAfterArrayReset: true;
   ApplyActivation: true;
@@ -48,8 +48,6 @@ type
     frame: Frame;
     bank: Bank;
     pointing: Pointing;
-    -- ghost, accepted while a host pointing write was not yet in force
-    after_write: boolean;
   end;
 
   Opcode: enum { Schedule, ClearQueue, Activate, PointingWrite, WeightWrite };
@@ -103,8 +101,10 @@ var
   active: Bank;
   pointing: Pointing;
   held_pointing: Pointing;
-  held_ahead: NamedCount;
   pending: Bank;
+
+  -- entries ahead of the held change, kept only by the held_change_dropped_by_later_entry mutant
+  held_ahead: NamedCount;
 
   -- budgets
   port_resets: 0..PortResetLimit;
@@ -115,7 +115,6 @@ var
   command_serial: EpochSerial;
   queued_entries: array [EntryIndex] of boolean;
   written_pointing: Pointing;
-  write_superseded: boolean;
 
 function Later(a: Frame; b: Frame): boolean;
 begin
@@ -168,18 +167,6 @@ end;
 
 -- queue
 
-procedure ForgetWriteOrder();
-begin
-  for i: QueueIndex do
-    if i < queued then
-      queue[i].after_write := false;
-    end;
-  end;
-  if SlotValid() then
-    slot.after_write := false;
-  end;
-end;
-
 procedure ShiftQueue();
 begin
   for i: QueueIndex do
@@ -199,7 +186,7 @@ begin
   for b: Bank do
     named[b] := 0;
   end;
-  if !isundefined(held_pointing) then
+  if !LaterEntryKeepsHeldChange & !isundefined(held_pointing) then
     held_ahead := 0;
   end;
 end;
@@ -217,7 +204,6 @@ begin
   queued_entries[index] := true;
 
   entry := command.entries[index];
-  entry.after_write := !isundefined(written_pointing) & !write_superseded;
   queue[queued] := entry;
   queued := queued + 1;
   named[entry.bank] := named[entry.bank] + 1;
@@ -333,14 +319,12 @@ begin
     pending := command.bank;
 
   case PointingWrite:
-    -- Entries already in the queue or slot go ahead of the write. One accepted
-    -- after it overtakes it, so the held change is dropped when that one applies.
     held_pointing := command.pointing;
-    held_ahead := queued + (SlotValid() ? 1 : 0);
+    if !LaterEntryKeepsHeldChange then
+      held_ahead := queued + (SlotValid() ? 1 : 0);
+    end;
     done_count := 1;
     written_pointing := command.pointing;
-    write_superseded := false;
-    ForgetWriteOrder();
     PushAnswer(PointingWrite, Done, 0, NoReason);
 
   case WeightWrite:
@@ -360,20 +344,16 @@ end;
 procedure ApplyHeldChanges();
 begin
   if !isundefined(held_pointing) then
-    if write_superseded & held_pointing != pointing then
-      error "pointing write applied after a later entry";
-    end;
     pointing := held_pointing;
     undefine held_pointing;
     undefine held_ahead;
   end;
+  -- a lost write is seen here only when its value differs from the pointing in force
   if !isundefined(written_pointing) then
-    if !write_superseded & pointing != written_pointing then
-      error "pointing write lost";
+    if pointing != written_pointing then
+      error "pointing write not in force after the first boundary without an entry";
     end;
     undefine written_pointing;
-    write_superseded := false;
-    ForgetWriteOrder();
   end;
 
   if !isundefined(pending) & ApplyActivation then
@@ -412,14 +392,10 @@ ruleset event: enum { Plain, Compare, Boundary } do
         if SlotNamesBank then
           named[slot.bank] := named[slot.bank] - 1;
         end;
-        if slot.after_write & !isundefined(written_pointing) then
-          write_superseded := true;
-          ForgetWriteOrder();
-        end;
-        if !isundefined(held_pointing) then
+        if !LaterEntryKeepsHeldChange & !isundefined(held_pointing) then
           if held_ahead > 0 then
             held_ahead := held_ahead - 1;
-          elsif LaterEntrySupersedes then
+          else
             undefine held_pointing;
             undefine held_ahead;
           end;
@@ -598,7 +574,6 @@ begin
   undefine held_pointing;
   undefine held_ahead;
   undefine written_pointing;
-  write_superseded := false;
   undefine pending;
   epoch_set := false;
   compared := false;
@@ -658,7 +633,6 @@ begin
   undefine command_serial;
   undefine queued_entries;
   undefine written_pointing;
-  write_superseded := false;
 end;
 
 -- checks
