@@ -149,8 +149,10 @@ module beamformer
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     for (genvar e = 0; e < ELEMENTS; e++) begin : element
+      // No array reset gate here. Control decides each write in a flop that
+      // samples the reset, and a gate after it would drop a word already counted.
       logic write_here;
-      assign write_here = weight_write && !array_reset && (weight_bank == 1'(b)) &&
+      assign write_here = weight_write && (weight_bank == 1'(b)) &&
                           (weight_element == ($clog2(ELEMENTS))'(e));
 
       weight_block #(.WIDTH(WORD_WIDTH), .DEPTH(2 ** ADDRESS_WIDTH)) weight_i_block (

@@ -55,6 +55,7 @@ module control
   input  logic [$clog2(SUBBANDS)-1:0]     host_weight_subband,
   input  logic [WEIGHT_WIDTH-1:0]         host_weight_value,
   output logic                            host_weight_refused,
+  output logic                            host_weight_landed,
 
   // weight table write port
   output logic [BEAMS-1:0]                weight_write,
@@ -543,41 +544,69 @@ module control
   assign register_weight_refused = register_weight_issue && register_weight_address[14] == frame_bank;
   assign refusals = 2'(host_weight_refused) + 2'(register_weight_refused || register_weight_lost);
 
-  always_ff @(posedge array_clk or posedge array_reset)
-    if (array_reset) begin
-      weight_write <= '0;
-      weight_write_part <= '0;
-      weight_bank <= 1'b0;
-      weight_pointing <= '0;
-      weight_subband <= '0;
-      weight_element <= '0;
-      weight_i <= '0;
-      weight_q <= '0;
+  // The write is decided in one flop for each port, outside the array reset,
+  // and the executor counts a host word from host_weight_landed itself. The
+  // fields behind the flops load every cycle from sources that the reset
+  // leaves alone, so a decision cut by the reset writes a whole word or none.
+  logic register_weight_landed;
+  logic landed_bank;
+  logic landed_beam;
+  logic landed_part;
+  logic [$clog2(POINTINGS)-1:0] landed_pointing;
+  logic [$clog2(SUBBANDS)-1:0] landed_subband;
+  logic [$clog2(ELEMENTS)-1:0] landed_element;
+  logic [WEIGHT_WIDTH-1:0] landed_value;
+  logic [14:0] register_landed_address;
+  logic [WEIGHT_WIDTH-1:0] register_landed_i;
+  logic [WEIGHT_WIDTH-1:0] register_landed_q;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      host_weight_landed <= 1'b0;
+      register_weight_landed <= 1'b0;
+      landed_bank <= 1'b0;
+      landed_beam <= 1'b0;
+      landed_part <= 1'b0;
+      landed_pointing <= '0;
+      landed_subband <= '0;
+      landed_element <= '0;
+      landed_value <= '0;
+      register_landed_address <= '0;
+      register_landed_i <= '0;
+      register_landed_q <= '0;
     end else begin
-      weight_write <= '0;
-      weight_write_part <= '0;
-      if (host_weight_write) begin
-        if (!host_weight_refused) begin
-          weight_write[host_weight_beam] <= 1'b1;
-          weight_write_part <= host_weight_part ? 2'b10 : 2'b01;
-          weight_bank <= host_weight_bank;
-          weight_pointing <= host_weight_pointing;
-          weight_subband <= host_weight_subband;
-          weight_element <= host_weight_element;
-          weight_i <= host_weight_value;
-          weight_q <= host_weight_value;
-        end
-      end else if (register_weight_issue && !register_weight_refused) begin
-        weight_write[register_weight_address[13]] <= 1'b1;
-        weight_write_part <= 2'b11;
-        weight_bank <= register_weight_address[14];
-        weight_pointing <= register_weight_address[12:6];
-        weight_subband <= register_weight_address[5:3];
-        weight_element <= register_weight_address[2:0];
-        weight_i <= register_weight_i;
-        weight_q <= register_weight_q;
-      end
+      host_weight_landed <= host_weight_write && !host_weight_refused && !array_reset;
+      register_weight_landed <= register_weight_issue && !register_weight_refused;
+      landed_bank <= host_weight_bank;
+      landed_beam <= host_weight_beam;
+      landed_part <= host_weight_part;
+      landed_pointing <= host_weight_pointing;
+      landed_subband <= host_weight_subband;
+      landed_element <= host_weight_element;
+      landed_value <= host_weight_value;
+      register_landed_address <= register_weight_address;
+      register_landed_i <= register_weight_i;
+      register_landed_q <= register_weight_q;
     end
+
+  // table write port, host word first
+  logic weight_beam;
+
+  assign weight_beam = host_weight_landed ? landed_beam : register_landed_address[13];
+
+  always_comb begin
+    weight_write = '0;
+    weight_write[weight_beam] = host_weight_landed || register_weight_landed;
+  end
+
+  assign weight_write_part = host_weight_landed ? (landed_part ? 2'b10 : 2'b01) :
+                             register_weight_landed ? 2'b11 : 2'b00;
+  assign weight_bank = host_weight_landed ? landed_bank : register_landed_address[14];
+  assign weight_pointing = host_weight_landed ? landed_pointing : register_landed_address[12:6];
+  assign weight_subband = host_weight_landed ? landed_subband : register_landed_address[5:3];
+  assign weight_element = host_weight_landed ? landed_element : register_landed_address[2:0];
+  assign weight_i = host_weight_landed ? landed_value : register_landed_i;
+  assign weight_q = host_weight_landed ? landed_value : register_landed_q;
 
   // domain reset pulses; the counter survives the array reset it causes
   logic [5:0] reset_mask;

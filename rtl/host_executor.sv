@@ -36,6 +36,7 @@ module host_executor (
   output logic [2:0]  host_weight_subband,
   output logic [16:0] host_weight_value,
   input  logic        host_weight_refused,
+  input  logic        host_weight_landed,
 
   // bank activation
   output logic        host_activate,
@@ -170,7 +171,6 @@ module host_executor (
   logic [8:0]  skip_left;
   logic        skipping;
   logic        skip_step;
-  logic        word_landing;
 
   assign key_match = key_valid && stored_key == command_key;
   assign key_take = state == PLAN && !bad && plan_accepted && !crossing_clear;
@@ -183,13 +183,13 @@ module host_executor (
   assign words_next = words_left - 16'd1;
 
   // An operation counts on the edge where it takes effect: a register access
-  // when the arbiter's slot takes it (host_taken comes from the slot flop
-  // itself, so the access and its count are one decision), a weight word when
-  // it reaches the table (a cycle after control takes it, because an array
-  // reset in between drops it), an activation when it is answered at its
-  // boundary. A unit reset of the crossing does not stop an operation already
-  // handed over, so these do not look at crossing_clear.
-  assign operation_done = host_taken || word_landing ||
+  // when the arbiter's slot takes it, a weight word when control's landing
+  // flop takes it, an activation when it is answered at its boundary.
+  // host_taken and host_weight_landed are the very flops that decide the
+  // access and the table write, so the array reset cannot split a count from
+  // its operation. A unit reset of the crossing does not stop an operation
+  // already handed over, so these do not look at crossing_clear.
+  assign operation_done = host_taken || host_weight_landed ||
                           (state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2);
 
   // The array reset is asserted asynchronously and clears the logic that
@@ -220,12 +220,6 @@ module host_executor (
       stored_done <= '0;
     end else if (count_pending)
       stored_done <= stored_done + 9'd1;
-
-  always_ff @(posedge array_clk or posedge array_reset)
-    if (array_reset)
-      word_landing <= 1'b0;
-    else
-      word_landing <= host_weight_write && !host_weight_refused;
 
   // plan checks
   logic count_fits;
@@ -412,6 +406,34 @@ module host_executor (
       host_counted <= request_counted;
     end
 
+  // weight word fields
+  // Like the request fields they are kept through the array reset and load
+  // only with a raised word, so they are steady on the edge where control
+  // decides the previous word.
+  logic weight_load;
+
+  assign weight_load = state == WEIGHT_WRITE && !weight_stop && command_valid && data_fits && !skipping &&
+                       !crossing_clear;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      host_weight_bank <= 1'b0;
+      host_weight_beam <= 1'b0;
+      host_weight_element <= '0;
+      host_weight_part <= 1'b0;
+      host_weight_pointing <= '0;
+      host_weight_subband <= '0;
+      host_weight_value <= '0;
+    end else if (weight_load) begin
+      host_weight_bank <= command_address[31];
+      host_weight_beam <= command_address[30];
+      host_weight_element <= weight_index[13:11];
+      host_weight_part <= weight_index[10];
+      host_weight_pointing <= weight_index[9:3];
+      host_weight_subband <= weight_index[2:0];
+      host_weight_value <= head_data[16:0];
+    end
+
   // command key, kept through the array reset for take_key
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset)
@@ -458,13 +480,6 @@ module host_executor (
       replay_command <= 1'b0;
       host_weight_block <= 1'b0;
       host_weight_write <= 1'b0;
-      host_weight_bank <= 1'b0;
-      host_weight_beam <= 1'b0;
-      host_weight_element <= '0;
-      host_weight_part <= 1'b0;
-      host_weight_pointing <= '0;
-      host_weight_subband <= '0;
-      host_weight_value <= '0;
       host_activate <= 1'b0;
       host_activate_bank <= 1'b0;
       host_activate_cancel <= 1'b0;
@@ -677,16 +692,9 @@ module host_executor (
             state <= DISCARD;
           end else if (command_valid) begin
             host_weight_write <= data_fits && !skipping;
-            if (data_fits) begin
-              host_weight_bank <= command_address[31];
-              host_weight_beam <= command_address[30];
-              host_weight_element <= weight_index[13:11];
-              host_weight_part <= weight_index[10];
-              host_weight_pointing <= weight_index[9:3];
-              host_weight_subband <= weight_index[2:0];
-              host_weight_value <= head_data[16:0];
+            if (data_fits)
               weight_index <= weight_index + 14'd1;
-            end else
+            else
               bad <= 1'b1;
             if (head_last) begin
               if (!words_final || words_done)

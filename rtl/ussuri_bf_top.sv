@@ -335,6 +335,7 @@ module ussuri_bf_top
   logic [2:0]  host_weight_subband;
   logic [16:0] host_weight_value;
   logic        host_weight_refused;
+  logic        host_weight_landed;
   logic        snapshot_arm;
   logic        snapshot_trigger_mode;
   logic [47:0] snapshot_trigger_index;
@@ -397,6 +398,7 @@ module ussuri_bf_top
     .host_weight_subband(host_weight_subband),
     .host_weight_value(host_weight_value),
     .host_weight_refused(host_weight_refused),
+    .host_weight_landed(host_weight_landed),
     .weight_write       (weight_write),
     .weight_write_part  (weight_write_part),
     .weight_bank        (weight_bank),
@@ -978,6 +980,7 @@ module ussuri_bf_top
     .host_weight_subband (host_weight_subband),
     .host_weight_value   (host_weight_value),
     .host_weight_refused (host_weight_refused),
+    .host_weight_landed  (host_weight_landed),
     .host_activate       (host_activate),
     .host_activate_bank  (host_activate_bank),
     .host_activate_cancel(host_activate_cancel),

@@ -43,6 +43,7 @@ module host_path (
   output logic [2:0]  host_weight_subband,
   output logic [16:0] host_weight_value,
   input  logic        host_weight_refused,
+  input  logic        host_weight_landed,
   output logic        host_activate,
   output logic        host_activate_bank,
   output logic        host_activate_cancel,
@@ -92,8 +93,8 @@ module host_path (
     .host_write_data, .host_replay, .host_counted, .host_weight_block, .host_ready, .host_taken, .host_read_valid,
     .host_read_data, .replay_command,
     .host_weight_write, .host_weight_bank, .host_weight_beam, .host_weight_element, .host_weight_part,
-    .host_weight_pointing, .host_weight_subband, .host_weight_value, .host_weight_refused, .host_activate,
-    .host_activate_bank, .host_activate_cancel, .activation_done, .snapshot_read_enable, .snapshot_read_word,
+    .host_weight_pointing, .host_weight_subband, .host_weight_value, .host_weight_refused, .host_weight_landed,
+    .host_activate, .host_activate_bank, .host_activate_cancel, .activation_done, .snapshot_read_enable, .snapshot_read_word,
     .snapshot_read_busy, .snapshot_read_data, .snapshot_capture, .snapshot_storing, .power_read_start, .power_read_enable,
     .power_read_word, .power_read_data
   );
