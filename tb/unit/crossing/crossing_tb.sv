@@ -128,6 +128,7 @@ module crossing_tb;
   logic [2:0]  host_weight_subband;
   logic [16:0] host_weight_value;
   logic        host_weight_refused;
+  logic        host_weight_landed;
   logic        frame_bank;
   logic        host_activate;
   logic        host_activate_bank;
@@ -212,6 +213,7 @@ module crossing_tb;
     .host_weight_subband (host_weight_subband),
     .host_weight_value   (host_weight_value),
     .host_weight_refused (host_weight_refused),
+    .host_weight_landed  (host_weight_landed),
     .host_activate       (host_activate),
     .host_activate_bank  (host_activate_bank),
     .host_activate_cancel(host_activate_cancel),
@@ -285,6 +287,7 @@ module crossing_tb;
     .host_weight_subband   (host_weight_subband),
     .host_weight_value     (host_weight_value),
     .host_weight_refused   (host_weight_refused),
+    .host_weight_landed    (host_weight_landed),
     .frame_bank            (frame_bank),
     .host_activate         (host_activate),
     .host_activate_bank    (host_activate_bank),
@@ -453,7 +456,7 @@ module crossing_tb;
         14'(GRANT_TABLE_WORD + GRANT_WORD))
       grant_seen = array_cycles;
     word = control.landing_index - ((1 << 15) | GRANT_TABLE_WORD);
-    if (control.landing_valid && !array_reset && word >= 0 && word < 6)
+    if (control.table_write && word >= 0 && word < 6)
       grant_table_writes[word]++;
   endtask
 
@@ -1085,7 +1088,7 @@ module crossing_tb;
           (command_opcode == OPCODE_REGISTER_READ || command_opcode == OPCODE_REGISTER_WRITE ||
            command_opcode == OPCODE_SNAPSHOT_ARM))
         operations_done++;
-      if (control.landing_valid && !array_reset && command_opcode == OPCODE_WEIGHT_WRITE)
+      if (control.table_write && command_opcode == OPCODE_WEIGHT_WRITE)
         operations_done++;
       if (activation_done && activate_waiting && activate_age >= 2 && !array_reset) begin
         operations_done++;
@@ -1852,19 +1855,23 @@ module crossing_tb;
   // inside the setup window lets each flop outside the array reset take the
   // value it would have with the reset just before the edge or just after it.
   // Each such register of the arbiter and the executor whose two values differ
-  // is therefore also run in every mix with the others. Control and its table
+  // is therefore also run in every mix with the others. Control's registers
   // take the side of the arbiter's slot flop, or each side in turn when that
   // flop does not differ, so the split between the slot and control's own
-  // registers is not modelled. After the retransmission every word must have
-  // taken effect once.
-  localparam int CUT_REGISTERS = 20;
+  // registers is not modelled. Control's weight landing flop and its field
+  // copies are mixed like the others, and the table takes the side of the
+  // landing flop because it is written from it. After the retransmission
+  // every word must have taken effect once.
+  localparam int CUT_REGISTERS = 30;
   localparam int SLOT_REGISTER = 0;
   localparam int MIX_LIMIT = 6;
 
   string cut_register_name [CUT_REGISTERS] = '{
     "slot_request", "slot_host", "slot_counted", "slot_was_full", "register_write", "register_address",
     "register_write_data", "register_replay", "take_pending", "count_pending", "take_key", "stored_key", "key_valid",
-    "stored_done", "command_key", "host_write", "host_address", "host_write_data", "host_replay", "host_counted"};
+    "stored_done", "command_key", "host_write", "host_address", "host_write_data", "host_replay", "host_counted",
+    "host_weight_landed", "landing_index", "landing_value", "host_weight_bank", "host_weight_beam",
+    "host_weight_element", "host_weight_part", "host_weight_pointing", "host_weight_subband", "host_weight_value"};
 
   function automatic logic [31:0] cut_register(input int index);
     case (index)
@@ -1888,6 +1895,16 @@ module crossing_tb;
       17: return executor.host_write_data;
       18: return 32'(executor.host_replay);
       19: return 32'(executor.host_counted);
+      20: return 32'(control.host_weight_landed);
+      21: return 32'(control.landing_index);
+      22: return 32'(control.landing_value);
+      23: return 32'(executor.host_weight_bank);
+      24: return 32'(executor.host_weight_beam);
+      25: return 32'(executor.host_weight_element);
+      26: return 32'(executor.host_weight_part);
+      27: return 32'(executor.host_weight_pointing);
+      28: return 32'(executor.host_weight_subband);
+      29: return 32'(executor.host_weight_value);
       default: return '0;
     endcase
   endfunction
@@ -1918,6 +1935,16 @@ module crossing_tb;
       17: executor.host_write_data = value;
       18: executor.host_replay = value[0];
       19: executor.host_counted = value[0];
+      20: control.host_weight_landed = value[0];
+      21: control.landing_index = int'(value);
+      22: control.landing_value = value[16:0];
+      23: executor.host_weight_bank = value[0];
+      24: executor.host_weight_beam = value[0];
+      25: executor.host_weight_element = value[2:0];
+      26: executor.host_weight_part = value[0];
+      27: executor.host_weight_pointing = value[6:0];
+      28: executor.host_weight_subband = value[2:0];
+      29: executor.host_weight_value = value[16:0];
       default: ;
     endcase
 `endif

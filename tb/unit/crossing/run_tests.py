@@ -98,6 +98,16 @@ MUTANTS = [
 
 # fault planted in a copy of the RTL to show that a check of the testbench fails: name, replacements, plusargs, check
 RANDOM = ["+mode=random", "+seed=5", "+commands=400"]
+STANDINS = "tb/unit/crossing/standins.sv"
+WORD_LANDING = """  logic word_landing;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      word_landing <= 1'b0;
+    else
+      word_landing <= host_weight_write && !host_weight_refused;
+
+"""
 DIRECTED = ["+mode=directed"]
 CHECK_MUTANTS = [
     ("replay_not_detected", [(EXECUTOR, "replay <= key_match && stored_done != 9'd0 && !bad && plan_accepted;",
@@ -128,9 +138,22 @@ CHECK_MUTANTS = [
     ("no_priority", [(ARBITER, "assign host_ready = register_ready && !jtag_active && !slot_request;",
                       "assign host_ready = register_ready && !slot_request;")], RANDOM, "liveness"),
     # the count sampled from the grant by a flop of its own, as in release 1.0
-    ("count_from_grant", [(EXECUTOR, "  assign operation_done = host_taken || word_landing ||",
-                           "  assign operation_done = (host_request && host_ready && host_counted) || word_landing ||")],
+    ("count_from_grant", [(EXECUTOR, "  assign operation_done = host_taken || host_weight_landed ||",
+                           "  assign operation_done = (host_request && host_ready && host_counted) || host_weight_landed ||")],
      ["+mode=grant"], "grant_write"),
+    # a weight word counted from an executor flop and written from a control flop, both cleared by the array reset,
+    # with the table write gated by the reset, as in release 1.0
+    ("weight_count_split", [(EXECUTOR, "  assign operation_done = host_taken || host_weight_landed ||",
+                             WORD_LANDING + "  assign operation_done = host_taken || word_landing ||"),
+                            (STANDINS, "  always_ff @(posedge array_clk or posedge power_on_reset)\n"
+                                       "    if (power_on_reset) begin\n      host_weight_landed <= 1'b0;",
+                             "  always_ff @(posedge array_clk or posedge array_reset)\n"
+                             "    if (array_reset) begin\n      host_weight_landed <= 1'b0;"),
+                            (STANDINS, "host_weight_landed <= host_weight_write && !host_weight_refused && !array_reset;",
+                             "host_weight_landed <= host_weight_write && !host_weight_refused;"),
+                            (STANDINS, "assign table_write = host_weight_landed;",
+                             "assign table_write = host_weight_landed && !array_reset;")],
+     ["+mode=grant_weight"], "grant_weight"),
     ("read_not_routed", [(ARBITER, "assign jtag_read_valid = register_read_valid && !host_read_owner[1];",
                           "assign jtag_read_valid = register_read_valid;")], RANDOM, "jtag"),
     ("power_words_not_zeroed", [(EXECUTOR, "read_word_next[5:0] > POWER_LAST_WORD;", "1'b0;")], RANDOM, "read_data"),

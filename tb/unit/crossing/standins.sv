@@ -31,6 +31,7 @@ module control_standin #(
   input  logic [2:0]  host_weight_subband,
   input  logic [16:0] host_weight_value,
   output logic        host_weight_refused,
+  output logic        host_weight_landed,
   output logic        frame_bank,
 
   // activation
@@ -105,22 +106,25 @@ module control_standin #(
   assign host_word = {host_weight_element, host_weight_part, host_weight_pointing, host_weight_subband};
 
   // activation and weights
-  // A word taken from the host port reaches the table a cycle later, and an
-  // array reset in between drops it, as in control.
-  logic        landing_valid;
+  // As in control, a host word is decided in one flop outside the array reset
+  // that samples the reset, and the table is written from that flop and from
+  // copies of the executor's fields on the next edge.
   int          landing_index;
   logic [16:0] landing_value;
+  logic        table_write;
 
-  always_ff @(posedge array_clk or posedge array_reset)
-    if (array_reset) begin
-      landing_valid <= 1'b0;
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      host_weight_landed <= 1'b0;
       landing_index <= 0;
       landing_value <= '0;
     end else begin
-      landing_valid <= host_weight_write && !host_weight_refused;
+      host_weight_landed <= host_weight_write && !host_weight_refused && !array_reset;
       landing_index <= weight_index(host_weight_bank, host_weight_beam, host_word);
       landing_value <= host_weight_value;
     end
+
+  assign table_write = host_weight_landed;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -146,7 +150,7 @@ module control_standin #(
       end else if (host_activate_cancel || frame_boundary || array_reset)
         activation_pending <= 1'b0;
 
-      if (landing_valid && !array_reset) begin
+      if (table_write) begin
         weights[landing_index] <= landing_value;
         weight_write_count <= weight_write_count + 1;
       end
