@@ -575,7 +575,7 @@ module control
       register_landed_i <= '0;
       register_landed_q <= '0;
     end else begin
-      host_weight_landed <= host_weight_write && !host_weight_refused && !array_reset;
+      host_weight_landed <= host_weight_write && !host_weight_refused && register_ready;
       register_weight_landed <= register_weight_issue && !register_weight_refused;
       landed_bank <= host_weight_bank;
       landed_beam <= host_weight_beam;
