@@ -1378,13 +1378,16 @@ the key is taken or counted whole. The host grant includes ``register_ready``
 and with it the array reset, so it is sampled by the register arbiter's slot
 flop alone. The fields of the access are loaded from registers that the array
 reset leaves alone, and the executor counts the access from the slot flop
-(``host_taken``), so an access is taken and counted whole. Two edges still
-have two flops that read the array reset. On the edge that passes the slot to
-``control``, the slot may hold a write that ``control`` has taken or release
-one that it has not, so the write is done again in the first ready cycle or
-lost although counted. On the edge that writes a host weight word into the
-table, the table write and the executor's count flop may settle differently,
-so the word is written and not counted or counted and not written.
+(``host_taken``), so an access is taken and counted whole. A host weight word
+is decided in the same way by ``control``'s ``host_weight_landed``, a flop
+outside the array reset that samples the reset with the word and its
+refusal. The table is written on the next edge from that flop and from
+registers that the reset leaves alone, without a reset gate at the table, and
+the executor counts the word from the same flop, so a word is written and
+counted whole. One edge still has two flops that read the array reset. On the
+edge that passes the slot to ``control``, the slot may hold a write that
+``control`` has taken or release one that it has not, so the write is done
+again in the first ready cycle or lost although counted.
 
 RGMII receive domain
 --------------------

@@ -847,13 +847,15 @@ edge can only settle the single flop one way, so the key is taken or counted
 whole, one cycle later than the decision. The count steps on
 ``host_taken`` from the arbiter, which follows from the slot flop that took a
 counted register access (``host_counted``, which a status read and a repeated
-read do not carry), one cycle after ``control`` takes a weight word
-(``word_landing``, cleared by an array reset like ``control``'s weight write
-register), and on the ``activation_done`` that answers the activation. The
-request fields (``host_write``, ``host_address``, ``host_write_data``,
-``host_replay``, ``host_counted``) are cleared only at power-on and change
-only when a request is raised, so they are steady on every grant edge and
-only ``host_request`` is cut by the array reset. None of these look at
+read do not carry), on ``host_weight_landed``, the flop in ``control`` that
+decides the table write of a host weight word, and on the
+``activation_done`` that answers the activation. The request fields
+(``host_write``, ``host_address``, ``host_write_data``, ``host_replay``,
+``host_counted``) and the weight fields (``host_weight_bank`` to
+``host_weight_value``) are cleared only at power-on and change only when a
+request or a word is raised, so they are steady on every grant and landing
+edge and only ``host_request`` and ``host_weight_write`` are cut by the array
+reset. None of these look at
 ``crossing_clear``, because an operation handed over before a unit reset still
 takes effect. A replay loads ``skip_left`` with the count, and while it is not
 zero each operation is skipped: a write or a weight word is consumed without a
@@ -933,6 +935,9 @@ for its data and for every read still in flight.
    * - ``host_weight_refused``
      - in
      - the word offered in this cycle names the bank in use
+   * - ``host_weight_landed``
+     - in
+     - high for one cycle after ``control`` took a word for the table
    * - ``host_activate``, ``host_activate_bank``, ``host_activate_cancel``
      - out
      - activation and its withdrawal

@@ -90,6 +90,73 @@ this way. A fix needs the table write to follow from a flop outside the array
 reset in ``control`` and the beamformer, with the count taken from that flop,
 and was not made here.
 
+Weight word
+-----------
+
+Commit 2a7a092 decides the table write of a host weight word in one flop of
+``control``, ``host_weight_landed``. The flop is cleared only at power-on and
+samples ``host_weight_write``, the refusal and the array reset (through
+``register_ready``). The executor counts the word from that flop in place of
+``word_landing``. The executor's weight fields are now cleared only at
+power-on and load only with a raised word, and ``control`` copies them on
+every edge into registers that the array reset leaves alone. The table write
+on the next edge therefore follows from the flop and from fields that the
+reset cannot change, and the count is taken on the same edge from the same
+flop. A WEIGHT_Q write from the register port has its own flop,
+``register_weight_landed``, which takes ``register_weight_issue`` and so
+decides no write while the reset is asserted. The refusal decode and its
+selection by ``epoch_start`` are unchanged.
+
+The beamformer's array reset gate on the table write enable was removed,
+because the write is decided by a flop that already samples the reset and a
+gate after it would drop a word that has been counted. A word that
+``control`` takes on the edge before an array reset is therefore written and
+counted on the next edge, inside the reset, where release 1.0 dropped it.
+
+The stand-in of ``control`` writes its table from a landing flop of the same
+structure, and ``grant_cut`` now records 30 registers. The landing flop, the
+stand-in's two field copies and the seven weight fields of the executor are
+mixed with the others. On edges -1 to 4 the fixed design differs only in
+``host_weight_landed`` and the executor's weight fields, and ``count_pending``
+never differs. The check mutant ``weight_count_split`` restores the split in
+a copy. The executor counts from an array reset flop of its own, and the
+stand-in's landing flop is cleared by the array reset, with the table write
+gated by it. The copy fails ``grant_weight`` 210 of 6408 times:
+
+.. code-block:: none
+
+   FAIL grant_weight: weight block, edge 0 from the grant of word 1, reset before the edge, count_pending after: word 0 written 0 times
+   FAIL grant_weight: 210 of 6408 evaluations failed
+   FAIL result: 64 of 1070 evaluations failed
+   FAIL side_effects: 210 of 1605 evaluations failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit a13d64a
+     - Commits 2a7a092 and cdd7298
+     - Mutant ``weight_count_split``
+   * - ``grant_cut_weight``
+     - 18 passed, 3 failed (``grant_weight`` 10 of 360)
+     - 21 passed, 0 failed (``grant_weight`` 1656 evaluations)
+     - 18 passed, 3 failed (``grant_weight`` 210 of 6408)
+   * - ``grant_cut``
+     - 22 passed, 0 failed
+     - 22 passed, 0 failed
+     - not run
+
+The evaluation counts of the two commits differ because the later testbench
+records more registers, so more mixes are run. The WEIGHT_Q slot is still
+cleared by ``register_weight_issue`` while ``register_weight_landed`` samples
+it separately, so a reset in the setup window can lose or repeat a register
+port word. That path has no count and is not mixed in the testbench. Both
+landing flops could also decide a write on one cut edge, and the host word
+then wins and the register word is lost. The crossing testbench uses the
+stand-in, so ``control`` itself is covered here only by its unit testbench
+and the CI cases. The weight outputs of ``control`` now pass a two-way select
+after the flops, and place and route was not run on this change.
+
 Not checked
 -----------
 
