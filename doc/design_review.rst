@@ -12,7 +12,7 @@ DR-33 from edge-accurate models of the X2 gearing, and the others from the
 host executor, the snapshot buffer, the capture crossing and the RGMII
 receiver. Simulating converter B's two edge clocks restarting one edge apart
 gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
-to DR-51. Each row gives a failing case, its severity, the fix
+to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57. Each row gives a failing case, its severity, the fix
 now in the design and the test or run that covers it. Where a test is still
 missing, the last column says so. The cases are in ``tests/cases`` and run in the top-level
 testbench, and the models are the protocol models.
@@ -779,3 +779,94 @@ testbench, and the models are the protocol models.
        clock's worst ten on any seed, against eight on every seed of the
        78b149d run; the crossing check lists the snapshot's synchronizer as
        a first stage of its own
+   * - DR-52
+     - medium
+     - Both multiplier wrappers tied CE0 high and RST0 low and left CE1 to
+       CE3 and RST1 to RST3 open. The output register's enable select has no
+       bits in the Trellis database and its reset select has bits only at
+       MULT18_0 and MULT18_4, so the product register of most multipliers
+       rested on the device's default.
+     - Commit a4b9529. Every CE input is tied high and every RST input low in
+       both wrappers, so the register is enabled and never reset whichever
+       input it selects. ``make pack`` runs ``flow/multiplier_ties.py`` on the
+       packed design.
+     - ``flow/multiplier_ties.py`` in ``make pack`` (88 registered
+       multipliers pass); it fails on the f07a8a0 netlist and on the
+       committed bad excerpts in ``tests/cases/synth``
+       (``scripts/faults/test_multiplier_ties.py``). The power monitor's two
+       inferred multipliers have no register clock and are not checked.
+   * - DR-53
+     - medium
+     - The host crossing's Ethernet reset synchronizer drove the crossing and
+       the command engine. On seed 1 of the f07a8a0 release run it spanned
+       28% of the die, and it was among the Ethernet clock's worst paths on
+       seeds 3 and 4.
+     - Commit a6c9f1b. The command engine has its own synchronizer
+       (``host.engine_reset_synchronizer``) beside it, and the crossing's
+       outputs no longer include the crossing's synchronized reset. The reset
+       plan and the crossing check's table carry the new first stage.
+     - the crossing check on the synthesized netlist (203 first stages in 66
+       groups, failing with the row removed) and a testbench assertion that
+       the engine's synchronizer follows the Ethernet reset (seen to fire on a
+       planted copy in ``host_resets``); the release 1.1 run
+   * - DR-54
+     - medium
+     - An array reset inside the setup window of a host grant edge could be
+       seen by the arbiter's slot and missed by the executor's count, or the
+       reverse. With release 1.0's count, a write was done twice (undoing a
+       JTAG write made between the attempts) or skipped as done (34 of 350
+       evaluations fail on nine edges). A host weight word split the same way
+       between the executor's ``word_landing``, control's weight write
+       register and the beamformer's reset gate (10 of 360).
+     - Commit a13d64a. ``slot_request`` is the only flop that samples a host
+       grant, the executor's request fields are cleared only at power-on, and
+       the count comes from ``host_taken``, decoded from the slot. The host
+       passes at most one register access every two cycles. Commit 2a7a092
+       decides each host weight word in one power-on flop of control
+       (``host_weight_landed``), which writes the table and is the executor's
+       count.
+     - crossing testbench runs ``grant_cut`` and ``grant_cut_weight`` (an
+       array reset on every edge from four before to four after the grant or
+       landing, with every split of the flops the reset leaves alone), and
+       the check mutants ``count_from_grant`` and ``weight_count_split``,
+       which fail them (``runs/2026-12-22-grant-cut``). The slot's release
+       against control's take, and the WEIGHT_Q slot, are not covered
+   * - DR-55
+     - medium
+     - A resync served by a sync pulse on the epoch puts the cycle after the
+       sync cycle on an old-epoch slot start, and the output framer counted
+       the cut slot in FRAMES_LOST 16 cycles into the new epoch, so every such
+       resync added one to the count although no frame of the stream was
+       missing.
+     - Commit e2729eb and its followers. A slot of the old epoch counts only
+       when the slot after it was due before the sync cycle
+       (``slot_counted`` gated by ``epoch_start``). FRAMES_LOST's definition
+       says so.
+     - output unit case ``resync_on_slot``, which failed before the fix
+   * - DR-56
+     - low
+     - The gates that handle the cycle after the sync cycle had no test that
+       could fail: control's boundary gate, the front end's old-epoch sample,
+       the output framer's loss drop, the filterbank's withdrawal of an
+       old-epoch frame start, a converter loss or join in the sync cycle, a
+       power monitor cancel one cycle early, and a one-cycle skew of the
+       filterbank's saturation flag.
+     - A unit test for each (Verification, section Sync cycle corners). The
+       output framer's restore of ``slot_ok`` had no effect at
+       ``frame_lost``, since ``slot_ok`` is overwritten before it is read,
+       and is removed.
+     - the unit tests listed there, each seen to fail on a planted one-cycle
+       error (``runs/2026-12-22-sync-corners``); the output unit tests pass
+       without the ``slot_ok`` restore
+   * - DR-57
+     - low
+     - Out of context the host port reached 161.60 MHz on seed 2 of the
+       78b149d release run against 167 MHz, and the release timed seed 1
+       only. The worst path ran from the MAC receiver's buffer select through
+       four LUT levels into the protocol's frame load.
+     - Commit 7caa81b. The receive buffer's ready flag and length leave from
+       flops of their own, the own address bytes are picked a cycle ahead and
+       the sent UDP checksum is a register. ``make ooc`` places the host port
+       on seeds 1 to 3 side by side and fails unless all three meet.
+     - ``runs/2026-12-22-ooc-host-port-seeds``: 169.87, 174.22 and 173.34 MHz
+       on seeds 1 to 3 (commit 7caa81b)

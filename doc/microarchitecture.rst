@@ -280,8 +280,7 @@ cycle that the specification's section Frame schedule gives.
    * - ``output_framer``
      - loads the phase counter as before (its epoch restart flop is now the
        output copy of the fabric register), drops a frame loss judged in
-       ``S``, takes ``slot_ok`` back to its value before ``S`` and does not
-       count an old-epoch slot that starts in ``S + 1``.
+       ``S`` and does not count an old-epoch slot that starts in ``S + 1``.
    * - ``snapshot_buffer``
      - applies the epoch start to its first stage, which holds ``S``, and sets
        no sample as present from the stale count.

@@ -1118,9 +1118,9 @@ it did in ``S`` for the old epoch (Microarchitecture, section Epoch and
 schedule). The top-level testbench cannot put an event on one exact array
 cycle, so each of these gates has a unit test that places the event on
 ``S`` or ``S + 1``. Each test fails on a copy of the RTL with the gate
-removed or moved by a cycle, except the framer's restore of ``slot_ok``,
-whose value is never read while ``slot_counted`` is clear and which no test
-can see.
+removed or moved by a cycle. The framer also restored ``slot_ok`` in
+``S + 1``, but that value was never read while ``slot_counted`` was clear, so
+no test could see it and the restore was removed.
 
 .. list-table::
    :header-rows: 1
@@ -1137,12 +1137,12 @@ can see.
      - ``tb/unit/capture/run.sh``, ``front_end`` and ``front_end_four_state``
      - six re-epochs with a valid old sample in the delay stage in ``S + 1``,
        no valid output before sample 0
-   * - the framer drops a loss judged in ``S``, restores ``slot_ok`` and
-       counts no old slot that starts in ``S + 1``
+   * - the framer drops a loss judged in ``S`` and counts no old slot that
+       starts in ``S + 1``
      - ``tb/unit/output/run_tests.py``, ``resync_on_slot``
      - ``S`` on the slot start after a left-out frame, then ``S + 1`` on a
        slot start; the frames reported lost must equal the frames not sent
-       within each epoch, and the restore must change ``slot_ok`` once
+       within each epoch
    * - the filterbank withdraws an old-epoch frame start
      - ``tb/unit/dsp/run_dsp_tests.py``, ``filter_signals``
      - a frame start with ``epoch_restart`` between two epochs, which must

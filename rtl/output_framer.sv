@@ -421,7 +421,6 @@ module output_framer
   logic slot_start;
   logic slot_counted;
   logic slot_ok;
-  logic slot_ok_previous;
   logic slot_lost;
 
   sync_bit underrun_sync (
@@ -435,9 +434,9 @@ module output_framer
   assign slot_start = (phase == 4'(SLOT_PHASE));
 
   // The sync cycle S was judged as a slot of the old epoch before epoch_start
-  // came. In S + 1 that judgement is undone: the loss is dropped, slot_ok
-  // returns to its value before S, and S + 1 is judged on its own. An old
-  // slot that starts in S + 1 is not counted, because the restart cuts it.
+  // came. In S + 1 that judgement is undone: the loss is dropped and S + 1 is
+  // judged on its own. An old slot that starts in S + 1 is not counted,
+  // because the restart cuts it.
   assign frame_lost = slot_lost && !epoch_start;
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -447,12 +446,10 @@ module output_framer
       slot_lost <= 1'b0;
       slot_counted <= 1'b0;
       slot_ok <= 1'b0;
-      slot_ok_previous <= 1'b0;
     end else begin
       underrun_seen[1] <= underrun_seen[0];
       output_underrun <= underrun_event;
       slot_lost <= 1'b0;
-      slot_ok_previous <= slot_ok;
       if (slot_start) begin
         slot_lost <= slot_counted && !slot_ok && !epoch_start;
         slot_counted <= slot_allowed && !epoch_start;
@@ -462,8 +459,6 @@ module output_framer
           slot_counted <= 1'b0;
         if (!run || underrun_event)
           slot_ok <= 1'b0;
-        else if (epoch_start)
-          slot_ok <= slot_ok_previous;
       end
     end
 

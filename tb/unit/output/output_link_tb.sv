@@ -222,8 +222,6 @@ module output_link_tb;
       $fdisplay(log_file, "ALIGNWD %0t", $time);
     if (sync_mismatch)
       $fdisplay(log_file, "MISMATCH %0t", $time);
-    if (epoch_start && !framer.slot_start && framer.slot_ok !== framer.slot_ok_previous)
-      $fdisplay(log_file, "RESTORE %0t", $time);
   end
 
   always @(word_shift)
