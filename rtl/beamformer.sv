@@ -12,6 +12,8 @@ module beamformer
   input  logic frame_bank,
   input  logic [$clog2(POINTINGS)-1:0] frame_pointing,
   input  logic [3:0] frame_shift,
+  input  logic [7:0] frame_epoch,
+  input  logic frame_switched,
 
   input  logic weight_write,
   input  logic [1:0] weight_write_part,
@@ -31,6 +33,8 @@ module beamformer
   output logic [$clog2(POINTINGS)-1:0] out_pointing,
   output logic [3:0] out_shift,
   output logic out_saturated,
+  output logic [7:0] out_epoch,
+  output logic out_switched,
   output frame_tag_t out_tag
 );
 
@@ -61,6 +65,8 @@ module beamformer
   logic bank_latched;
   logic [POINTING_WIDTH-1:0] pointing_latched;
   logic [3:0] shift_latched;
+  logic [7:0] epoch_latched;
+  logic switched_latched;
   frame_tag_t tag_latched;
   logic bank_now;
   logic [POINTING_WIDTH-1:0] pointing_now;
@@ -92,6 +98,8 @@ module beamformer
       bank_latched <= frame_bank;
       pointing_latched <= frame_pointing;
       shift_latched <= frame_shift;
+      epoch_latched <= frame_epoch;
+      switched_latched <= frame_switched;
       tag_latched <= in_tag;
     end
 
@@ -339,6 +347,8 @@ module beamformer
       out_bank <= bank_latched;
       out_pointing <= pointing_latched;
       out_shift <= shift_latched;
+      out_epoch <= epoch_latched;
+      out_switched <= switched_latched;
       out_tag <= tag_latched;
     end
   end

@@ -44,6 +44,8 @@ module command_engine #(
   localparam logic [7:0] OPCODE_ACTIVATE = 8'h04;
   localparam logic [7:0] OPCODE_SNAPSHOT_ARM = 8'h05;
   localparam logic [7:0] OPCODE_STATUS = 8'h08;
+  localparam logic [7:0] OPCODE_SCHEDULE_SWITCH = 8'h09;
+  localparam logic [7:0] OPCODE_CLEAR_SWITCHES = 8'h0A;
   localparam logic [7:0] RESULT_REJECTED = 8'd1;
   localparam logic [7:0] RESULT_BAD_REQUEST = 8'd3;
   localparam logic [2:0] KIND_KEY = 3'd0;
@@ -179,7 +181,8 @@ module command_engine #(
 
   always_comb begin
     carried = 16'd0;
-    if (opcode == OPCODE_REGISTER_WRITE || opcode == OPCODE_WEIGHT_WRITE || opcode == OPCODE_SNAPSHOT_ARM)
+    if (opcode == OPCODE_REGISTER_WRITE || opcode == OPCODE_WEIGHT_WRITE || opcode == OPCODE_SNAPSHOT_ARM ||
+        opcode == OPCODE_SCHEDULE_SWITCH)
       carried = word_count;
   end
 
@@ -196,10 +199,13 @@ module command_engine #(
       final_index <= '0;
       no_words <= 1'b1;
     end else begin
-      header_ok <= opcode >= 8'h01 && opcode <= 8'h08 && word_count <= 16'(MAXIMUM_WORDS)
+      header_ok <= opcode >= 8'h01 && opcode <= 8'h0A && word_count <= 16'(MAXIMUM_WORDS)
                    && (opcode != OPCODE_ACTIVATE || word_count == 16'd0)
                    && (opcode != OPCODE_STATUS || word_count == 16'd0)
-                   && (opcode != OPCODE_SNAPSHOT_ARM || word_count == 16'd0 || word_count == 16'd2);
+                   && (opcode != OPCODE_SNAPSHOT_ARM || word_count == 16'd0 || word_count == 16'd2)
+                   && (opcode != OPCODE_SCHEDULE_SWITCH || (word_count[0] == 1'b0 && word_count != 16'd0 &&
+                                                            word_count <= 16'd32 && address[31:8] == 24'd0))
+                   && (opcode != OPCODE_CLEAR_SWITCHES || (word_count == 16'd0 && address == 32'd0));
       expected_length <= 18'd16 + {carried, 2'b00};
       same_session <= session == key_session;
       same_sequence <= sequence_number == key_sequence;

@@ -44,6 +44,21 @@ module control
   input  logic                                  host_activate_bank,
   input  logic                                  host_activate_cancel,
   output logic                                  activation_done,
+  output logic                                  frame_switched,
+  output logic [7:0]                            epoch_count,
+
+  // switch entries from the host executor
+  input  logic                                  host_switch_push,
+  input  logic                                  host_switch_clear,
+  input  logic [43:0]                           host_switch_frame,
+  input  logic                                  host_switch_misaligned,
+  input  logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] host_switch_pointing,
+  input  logic                                  host_switch_bank,
+  input  logic [7:0]                            host_switch_epoch,
+  output logic                                  host_switch_taken,
+  output logic                                  host_switch_answer,
+  output logic                                  host_switch_accepted,
+  output logic [2:0]                            host_switch_reason,
 
   // host weight port
   input  logic                            host_weight_write,
@@ -176,6 +191,17 @@ module control
   localparam logic [15:0] ADDRESS_SPI_COMMAND = 16'h060;
   localparam logic [15:0] ADDRESS_SPI_STATUS = 16'h061;
   localparam logic [15:0] ADDRESS_CONVERTER_RESET = 16'h062;
+  localparam logic [15:0] ADDRESS_SWITCH_TIME_LOW = 16'h070;
+  localparam logic [15:0] ADDRESS_SWITCH_TIME_HIGH = 16'h071;
+  localparam logic [15:0] ADDRESS_SWITCH_SETTING = 16'h072;
+  localparam logic [15:0] ADDRESS_SWITCH_COMMAND = 16'h073;
+  localparam logic [15:0] ADDRESS_SWITCH_RESULT = 16'h074;
+  localparam logic [15:0] ADDRESS_SWITCH_STATUS = 16'h075;
+  localparam logic [15:0] ADDRESS_SWITCH_HEAD_LOW = 16'h076;
+  localparam logic [15:0] ADDRESS_SWITCH_HEAD_HIGH = 16'h077;
+  localparam logic [15:0] ADDRESS_SWITCH_APPLIED = 16'h078;
+  localparam logic [15:0] ADDRESS_SWITCH_REFUSED = 16'h079;
+  localparam logic [15:0] ADDRESS_SWITCH_FLUSHED = 16'h07A;
 
   // reset values
   localparam logic [15:0] POWER_FRAMES_DEFAULT = 16'd6250;
@@ -206,10 +232,17 @@ module control
   logic write_rgmii_delay;
   logic write_spi_command;
   logic write_converter_reset;
+  logic write_switch_time_low;
+  logic write_switch_time_high;
+  logic write_switch_setting;
+  logic write_switch_command;
+  logic switch_checking;
 
   // register_ready is the inverse of the reset synchronizer flop rather than a
   // flop of its own, so that a request in the first cycle after the reset is taken.
-  assign register_ready = !array_reset;
+  // It also drops for the one cycle in which a switch entry is checked, because
+  // a second push in that cycle would replace the entry under test.
+  assign register_ready = !array_reset && !switch_checking;
   assign write_strobe = register_request && register_ready && register_write;
   assign write_control = write_strobe && register_address == ADDRESS_CONTROL;
   assign write_events = write_strobe && register_address == ADDRESS_EVENTS;
@@ -233,6 +266,10 @@ module control
   assign write_rgmii_delay = write_strobe && register_address == ADDRESS_RGMII_DELAY;
   assign write_spi_command = write_strobe && register_address == ADDRESS_SPI_COMMAND;
   assign write_converter_reset = write_strobe && register_address == ADDRESS_CONVERTER_RESET;
+  assign write_switch_time_low = write_strobe && register_address == ADDRESS_SWITCH_TIME_LOW;
+  assign write_switch_time_high = write_strobe && register_address == ADDRESS_SWITCH_TIME_HIGH;
+  assign write_switch_setting = write_strobe && register_address == ADDRESS_SWITCH_SETTING;
+  assign write_switch_command = write_strobe && register_address == ADDRESS_SWITCH_COMMAND;
 
   // side effects, skipped for an access of a replayed host command
   logic resync_write;
@@ -241,6 +278,9 @@ module control
   logic weight_commit;
   logic snapshot_arm_write;
   logic spi_command_write;
+  logic register_switch_push;
+  logic register_switch_clear;
+  logic register_switch_command;
 
   assign resync_write = write_control && register_write_data[0] && !register_replay;
   assign events_clear = write_events && !register_replay;
@@ -248,6 +288,9 @@ module control
   assign weight_commit = write_weight_q && !register_replay;
   assign snapshot_arm_write = write_snapshot_control && register_write_data[0] && !register_replay;
   assign spi_command_write = write_spi_command && !register_replay;
+  assign register_switch_command = write_switch_command && !register_replay && register_write_data[1:0] != 2'b00;
+  assign register_switch_clear = register_switch_command && register_write_data[1];
+  assign register_switch_push = register_switch_command && !register_write_data[1];
 
   // board sync, first register in the i/o cell and the second in the fabric
   // The i/o register drives only sync_registered here and the copies of it
@@ -329,6 +372,7 @@ module control
   logic beam_first_next;
   logic beam_first_decoded;
   logic beam_first;
+  logic boundary_ahead;
 
   // The frame starts are decoded from the schedule a cycle before they are
   // needed, as if the epoch went on, and no decode is made in S + 1, whose
@@ -339,6 +383,8 @@ module control
   assign filter_first_next = filter_early && !epoch_start;
   assign beam_first_next = beam_early && !epoch_start;
   assign beam_first = beam_first_decoded && !epoch_start;
+  assign boundary_ahead = epoch_set && !epoch_start && schedule_count >= BEAM_EARLY &&
+                          epoch_cycle[3:0] == BEAM_EARLY[3:0];
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
@@ -362,8 +408,7 @@ module control
       end
       filter_early <= epoch_set && !epoch_start && schedule_count >= FILTER_EARLY &&
                       epoch_cycle[3:0] == FILTER_EARLY[3:0];
-      beam_early <= epoch_set && !epoch_start && schedule_count >= BEAM_EARLY &&
-                    epoch_cycle[3:0] == BEAM_EARLY[3:0];
+      beam_early <= boundary_ahead;
       filter_first <= filter_first_next;
       beam_first_decoded <= beam_first_next;
       if (filter_first_next) begin
@@ -373,6 +418,334 @@ module control
         filter_tag.element_valid <= '0;
         filter_tag.channel_saturated <= 1'b0;
       end
+    end
+
+  // epoch count
+  logic epoch_started;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      epoch_count <= '0;
+    else if (epoch_start && sync_ready)
+      epoch_count <= epoch_count + 8'd1;
+
+  // The queue is flushed a cycle after epoch_start, off the sync register's
+  // path. No boundary, head compare or accepted check falls in that cycle.
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      epoch_started <= 1'b0;
+    else
+      epoch_started <= epoch_start && sync_ready;
+
+  // frame number reference
+  // frame_base is F + 4, F being the frame of the latest boundary cycle, and
+  // is loaded from epoch_cycle[47:4] in the cycle before each boundary. It is
+  // 3 (F = -1) until the epoch's first boundary. It has no reset, so that the
+  // set at a new epoch needs no logic in front of the flops.
+  localparam logic [43:0] FRAME_BASE_START = 44'd3;
+  localparam logic [3:0] COMPARE_AHEAD = 4'd7;
+
+  logic [43:0] frame_base;
+  logic compare_cycle;
+
+  always_ff @(posedge array_clk)
+    if (epoch_started)
+      frame_base <= FRAME_BASE_START;
+    else if (boundary_ahead)
+      frame_base <= epoch_cycle[47:4];
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset)
+      compare_cycle <= 1'b0;
+    else
+      compare_cycle <= epoch_set && !epoch_start && epoch_cycle[3:0] == COMPARE_AHEAD;
+
+  // switch registers, cleared only at power-on
+  logic [47:0] switch_time;
+  logic [6:0] switch_pointing_0;
+  logic [6:0] switch_pointing_1;
+  logic switch_bank;
+  logic [7:0] switch_epoch;
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      switch_time <= '0;
+      switch_pointing_0 <= '0;
+      switch_pointing_1 <= '0;
+      switch_bank <= 1'b0;
+      switch_epoch <= '0;
+    end else begin
+      if (write_switch_time_low)
+        switch_time[31:0] <= register_write_data;
+      if (write_switch_time_high)
+        switch_time[47:32] <= register_write_data[15:0];
+      if (write_switch_setting) begin
+        switch_pointing_0 <= register_write_data[6:0];
+        switch_pointing_1 <= register_write_data[14:8];
+        switch_bank <= register_write_data[15];
+        switch_epoch <= register_write_data[23:16];
+      end
+    end
+
+  // entry under test
+  // A push is taken in cycle C0, checked in C1 against the epoch, the queue
+  // and frame_base of that cycle, and written into the queue on the edge that
+  // ends C2. A register push goes first when both ports push in one cycle.
+  logic switch_deciding;
+  logic check_host;
+  logic host_switch_take_push;
+  logic switch_clear;
+  logic [43:0] candidate_frame;
+  logic candidate_misaligned;
+  logic [6:0] candidate_pointing_0;
+  logic [6:0] candidate_pointing_1;
+  logic candidate_bank;
+  logic [7:0] candidate_epoch;
+
+  assign host_switch_taken = (host_switch_push || host_switch_clear) && !switch_checking && !register_switch_command;
+  assign host_switch_take_push = host_switch_taken && host_switch_push;
+  assign switch_clear = register_switch_clear || (host_switch_taken && host_switch_clear);
+
+  always_ff @(posedge array_clk)
+    if (register_switch_push) begin
+      candidate_frame <= switch_time[47:4];
+      candidate_misaligned <= switch_time[3:0] != 4'd0;
+      candidate_pointing_0 <= switch_pointing_0;
+      candidate_pointing_1 <= switch_pointing_1;
+      candidate_bank <= switch_bank;
+      candidate_epoch <= switch_epoch;
+    end else if (host_switch_take_push) begin
+      candidate_frame <= host_switch_frame;
+      candidate_misaligned <= host_switch_misaligned;
+      candidate_pointing_0 <= host_switch_pointing[0];
+      candidate_pointing_1 <= host_switch_pointing[1];
+      candidate_bank <= host_switch_bank;
+      candidate_epoch <= host_switch_epoch;
+    end
+
+  // acceptance checks
+  // Both differences are modulo 2^44. T is later than the last queued T when
+  // T - last is in [1, 2^43). T is not too late when T - F is in [2, 2^43),
+  // that is when T - frame_base is in [-2, 2^43 - 4), which bit 0 of the
+  // difference does not decide.
+  logic [4:0] queue_count;
+  logic [43:0] last_frame;
+  logic [43:0] order_difference;
+  logic [43:1] late_difference;
+  logic later_than_last;
+  logic in_time;
+  logic stale_found;
+  logic misaligned_found;
+  logic full_found;
+  logic order_found;
+  logic late_found;
+  logic [2:0] switch_reason;
+  logic queue_write;
+
+  assign order_difference = candidate_frame - last_frame;
+  assign late_difference = 43'((candidate_frame - frame_base) >> 1);
+  assign later_than_last = !order_difference[43] && order_difference[42:0] != '0;
+  assign in_time = late_difference[43] ? &late_difference[42:1] : !(&late_difference[42:2]);
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      switch_checking <= 1'b0;
+      switch_deciding <= 1'b0;
+      check_host <= 1'b0;
+      stale_found <= 1'b0;
+      misaligned_found <= 1'b0;
+      full_found <= 1'b0;
+      order_found <= 1'b0;
+      late_found <= 1'b0;
+    end else begin
+      switch_checking <= register_switch_push || host_switch_take_push;
+      switch_deciding <= switch_checking;
+      if (register_switch_push || host_switch_take_push)
+        check_host <= !register_switch_push;
+      if (switch_checking) begin
+        stale_found <= !epoch_set_held || epoch_start || epoch_started || candidate_epoch != epoch_count;
+        misaligned_found <= candidate_misaligned;
+        full_found <= queue_count[4];
+        order_found <= queue_count != 5'd0 && !later_than_last;
+        late_found <= !in_time;
+      end
+    end
+
+  always_comb
+    if (stale_found)
+      switch_reason = 3'd1;
+    else if (misaligned_found)
+      switch_reason = 3'd2;
+    else if (full_found)
+      switch_reason = 3'd3;
+    else if (order_found)
+      switch_reason = 3'd4;
+    else if (late_found)
+      switch_reason = 3'd5;
+    else
+      switch_reason = 3'd0;
+
+  assign queue_write = switch_deciding && switch_reason == 3'd0;
+  assign host_switch_answer = switch_deciding && check_host;
+  assign host_switch_accepted = host_switch_answer && switch_reason == 3'd0;
+  assign host_switch_reason = switch_reason;
+
+  // queue, 16 entries of frame number, pointings and bank
+  (* ram_style = "block" *) logic [58:0] queue_memory [16];
+  logic [58:0] queue_read;
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [43:0] head_frame;
+  logic [6:0] head_pointing_0;
+  logic [6:0] head_pointing_1;
+  logic head_bank;
+  logic [43:0] head_difference;
+  logic head_due;
+  logic [1:0] head_age;
+  logic slot_load;
+  logic slot_valid;
+  logic [6:0] slot_pointing_0;
+  logic [6:0] slot_pointing_1;
+  logic slot_bank;
+  logic entry_applied;
+
+  initial
+    for (int i = 0; i < 16; i++)
+      queue_memory[i] = '0;
+
+  always_ff @(posedge array_clk)
+    if (queue_write)
+      queue_memory[queue_tail] <= {candidate_bank, candidate_pointing_1, candidate_pointing_0, candidate_frame};
+
+  always_ff @(posedge array_clk)
+    queue_read <= queue_memory[queue_head];
+
+  // The head is registered beside the block and held at zero while the queue
+  // is empty, for SWITCH_HEAD. head_age counts the cycles since the head last
+  // changed. A head written into an empty queue, or uncovered by a load into
+  // the slot, is in head_due from the fourth cycle on, and until then head_due
+  // may still show the word that the address held before.
+  assign head_difference = head_frame + ~frame_base;
+
+  always_ff @(posedge array_clk) begin
+    if (queue_count == 5'd0)
+      head_frame <= '0;
+    else
+      head_frame <= queue_read[43:0];
+    {head_bank, head_pointing_1, head_pointing_0} <= queue_read[58:44];
+
+    // head_frame is F + 1 when head_frame - frame_base - 1 is -4
+    head_due <= &head_difference[43:2] && head_difference[1:0] == 2'b00;
+  end
+
+  // The compare for frame N is made in phase 8 of the frame before N's
+  // boundary (phase 4), on the head of four cycles before, so an entry written
+  // at the end of a boundary cycle is due at the next boundary but one. That
+  // gives L = 2.
+  assign slot_load = compare_cycle && head_due && head_age == 2'd3 && queue_count != 5'd0;
+  assign entry_applied = beam_first_next && slot_valid;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      head_age <= '0;
+      slot_valid <= 1'b0;
+    end else begin
+      if (epoch_started || switch_clear) begin
+        queue_head <= '0;
+        queue_tail <= '0;
+        queue_count <= '0;
+        slot_valid <= 1'b0;
+      end else begin
+        if (queue_write)
+          queue_tail <= queue_tail + 4'd1;
+        if (slot_load)
+          queue_head <= queue_head + 4'd1;
+        queue_count <= queue_count + 5'(queue_write) - 5'(slot_load);
+        if (slot_load)
+          slot_valid <= 1'b1;
+        else if (entry_applied)
+          slot_valid <= 1'b0;
+      end
+
+      if (queue_count == 5'd0 || slot_load)
+        head_age <= '0;
+      else if (head_age != 2'd3)
+        head_age <= head_age + 2'd1;
+    end
+
+  always_ff @(posedge array_clk)
+    if (slot_load) begin
+      slot_pointing_0 <= head_pointing_0;
+      slot_pointing_1 <= head_pointing_1;
+      slot_bank <= head_bank;
+    end
+
+  always_ff @(posedge array_clk)
+    if (queue_write)
+      last_frame <= candidate_frame;
+
+  // entries that name each bank, in the queue or the slot
+  // The slot is counted out on beam_early alone, because an epoch_start in that
+  // cycle flushes it on the next edge anyway.
+  logic [1:0][4:0] bank_entries;
+  logic [1:0][4:0] bank_entries_next;
+  logic [1:0] bank_named;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      bank_entries_next[b] = bank_entries[b] + 5'(queue_write && candidate_bank == 1'(b)) -
+                             5'(beam_early && slot_valid && slot_bank == 1'(b));
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      bank_entries <= '0;
+      bank_named <= '0;
+    end else
+      for (int b = 0; b < 2; b++)
+        if (epoch_started || switch_clear) begin
+          bank_entries[b] <= '0;
+          bank_named[b] <= 1'b0;
+        end else begin
+          bank_entries[b] <= bank_entries_next[b];
+          bank_named[b] <= bank_entries_next[b] != 5'd0;
+        end
+
+  // switch counts, cleared only at power-on
+  // Each count is taken a cycle late from a register, off the decision paths.
+  logic [2:0] switch_result;
+  logic applied_late;
+  logic refused_late_switch;
+  logic [4:0] flushed_late;
+  logic [16:0] flushed_sum;
+  logic [15:0] switch_applied;
+  logic [15:0] switch_refused;
+  logic [15:0] switch_flushed;
+
+  assign flushed_sum = {1'b0, switch_flushed} + 17'(flushed_late);
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset) begin
+      switch_result <= '0;
+      applied_late <= 1'b0;
+      refused_late_switch <= 1'b0;
+      flushed_late <= '0;
+      switch_applied <= '0;
+      switch_refused <= '0;
+      switch_flushed <= '0;
+    end else begin
+      if (switch_deciding && !check_host)
+        switch_result <= switch_reason;
+      applied_late <= entry_applied;
+      refused_late_switch <= switch_deciding && switch_reason != 3'd0;
+      flushed_late <= epoch_started ? queue_count + 5'(slot_valid) : 5'd0;
+      if (applied_late && switch_applied != '1)
+        switch_applied <= switch_applied + 16'd1;
+      if (refused_late_switch && switch_refused != '1)
+        switch_refused <= switch_refused + 16'd1;
+      switch_flushed <= flushed_sum[16] ? '1 : flushed_sum[15:0];
     end
 
   // configuration, cleared only at power-on
@@ -388,6 +761,13 @@ module control
   logic host_activate_taken;
   logic activation_withdrawn;
   logic frame_bank_boundary;
+  logic entry_taken;
+  logic activation_boundary;
+  logic held_valid;
+  logic held_take;
+  logic compare_window;
+  logic [6:0] held_pointing_0;
+  logic [6:0] held_pointing_1;
   logic [14:0] weight_address;
   logic [WEIGHT_WIDTH-1:0] weight_i_register;
 
@@ -398,15 +778,21 @@ module control
   // A cancel or an array reset withdraws the pending activation only while the
   // host made it. A cancel in the boundary cycle comes too late, because
   // frame_bank has already announced the bank.
+  // A boundary that applies a switch entry sets the bank and the pointings in
+  // force on its own edge, and the activation and the held pointing change
+  // wait for the next boundary without an entry.
   assign host_activate_taken = host_activate && !host_activate_cancel;
   assign activation_withdrawn = activation_by_host && (host_activate_cancel || array_reset);
-  assign active_bank_next = beam_first && activation_pending ? pending_bank : active_bank;
+  assign activation_boundary = beam_first && !entry_taken;
+  assign active_bank_next = entry_applied ? slot_bank :
+                            activation_boundary && activation_pending ? pending_bank : active_bank;
   assign pending_bank_next = write_activate ? register_write_data[0] :
                              host_activate_taken ? host_activate_bank : pending_bank;
   assign activation_pending_next = write_activate || host_activate_taken ||
-                                   (activation_pending && !beam_first && !activation_withdrawn);
+                                   (activation_pending && !activation_boundary && !activation_withdrawn);
 
-  assign frame_bank_boundary = beam_early && !epoch_start && activation_pending_next ? pending_bank_next :
+  assign frame_bank_boundary = entry_applied ? slot_bank :
+                               beam_early && !epoch_start && activation_pending_next ? pending_bank_next :
                                                                                        active_bank_next;
   assign frame_bank = epoch_start ? active_bank : frame_bank_decoded;
 
@@ -425,6 +811,7 @@ module control
       align_delay <= '0;
       active_bank <= 1'b0;
       frame_bank_decoded <= 1'b0;
+      entry_taken <= 1'b0;
       pending_bank <= 1'b0;
       activation_pending <= 1'b0;
       activation_by_host <= 1'b0;
@@ -438,9 +825,15 @@ module control
       resync_request <= resync_write || resync_pending;
       resync_write_previous <= resync_write;
 
-      if (write_pointing) begin
+      if (entry_applied) begin
+        pointing_0 <= slot_pointing_0;
+        pointing_1 <= slot_pointing_1;
+      end else if (held_take && write_pointing) begin
         pointing_0 <= register_write_data[6:0];
         pointing_1 <= register_write_data[14:8];
+      end else if (held_take) begin
+        pointing_0 <= held_pointing_0;
+        pointing_1 <= held_pointing_1;
       end
       if (write_output_shift) begin
         shift_0 <= register_write_data[3:0];
@@ -466,6 +859,7 @@ module control
         activation_by_host <= 1'b1;
       active_bank <= active_bank_next;
       frame_bank_decoded <= frame_bank_boundary;
+      entry_taken <= entry_applied;
 
       if (write_weight_address)
         weight_address <= register_write_data[14:0];
@@ -478,6 +872,37 @@ module control
   assign frame_pointing = {pointing_1, pointing_0};
   assign frame_shift = {shift_1, shift_0};
 
+  // held pointing change
+  // A POINTING write is held while the next boundary may still apply an
+  // entry: from the cycle after a boundary until that frame's head compare,
+  // and while the slot holds an entry. In any other cycle no entry can reach
+  // the next boundary, so the change is taken at once, as it always was, and
+  // the next frame sees it exactly as it would at the boundary.
+  assign held_take = (write_pointing || held_valid) && !slot_valid && !slot_load && !compare_window;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      compare_window <= 1'b0;
+      held_valid <= 1'b0;
+      held_pointing_0 <= '0;
+      held_pointing_1 <= '0;
+      frame_switched <= 1'b0;
+    end else begin
+      if (beam_early)
+        compare_window <= 1'b1;
+      else if (compare_cycle)
+        compare_window <= 1'b0;
+      if (write_pointing) begin
+        held_pointing_0 <= register_write_data[6:0];
+        held_pointing_1 <= register_write_data[14:8];
+      end
+      if (held_take)
+        held_valid <= 1'b0;
+      else if (write_pointing)
+        held_valid <= 1'b1;
+      frame_switched <= entry_applied;
+    end
+
   // host activation, answered at the boundary that ends the pending activation
   // unless the host's command was cancelled first
   logic activation_waiting;
@@ -488,8 +913,9 @@ module control
       activation_done <= 1'b0;
     end else begin
       activation_waiting <= host_activate_taken ||
-                            (activation_waiting && !(beam_first && activation_pending) && !host_activate_cancel);
-      activation_done <= activation_waiting && beam_first && activation_pending && !host_activate_cancel;
+                            (activation_waiting && !(activation_boundary && activation_pending) &&
+                             !host_activate_cancel);
+      activation_done <= activation_waiting && activation_boundary && activation_pending && !host_activate_cancel;
     end
 
   // register weight writes
@@ -533,14 +959,17 @@ module control
 
   // The host's refusal is decoded for both banks that frame_bank can show, and
   // epoch_start picks one in the last gate, so the sync register reaches the
-  // executor through one gate instead of the bank compare.
+  // executor through one gate instead of the bank compare. A bank that a
+  // switch entry names is refused like the bank in use.
   (* keep *) logic host_refused_held;
   (* keep *) logic host_refused_decoded;
 
-  assign host_refused_held = host_weight_write && host_weight_bank == active_bank;
-  assign host_refused_decoded = host_weight_write && host_weight_bank == frame_bank_decoded;
+  assign host_refused_held = host_weight_write && (host_weight_bank == active_bank || bank_named[host_weight_bank]);
+  assign host_refused_decoded = host_weight_write &&
+                                (host_weight_bank == frame_bank_decoded || bank_named[host_weight_bank]);
   assign host_weight_refused = epoch_start ? host_refused_held : host_refused_decoded;
-  assign register_weight_refused = register_weight_issue && register_weight_address[14] == frame_bank;
+  assign register_weight_refused = register_weight_issue && (register_weight_address[14] == frame_bank ||
+                                                             bank_named[register_weight_address[14]]);
   assign refusals = 2'(host_weight_refused) + 2'(register_weight_refused || register_weight_lost);
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -823,8 +1252,8 @@ module control
   // read after the refused write samples the count two cycles after it. The
   // carry out of the refusal count sets a sticky flag that the read turns
   // into all ones, so the carry drives one flop, and the count wraps behind it.
-  logic [11:0] events;
-  logic [11:0] event_set;
+  logic [12:0] events;
+  logic [12:0] event_set;
   logic [1:0] refused_late;
   logic [32:0] refused_sum;
   logic [31:0] weight_refused_count;
@@ -833,7 +1262,7 @@ module control
   logic [31:0] frames_lost_count;
   logic [31:0] replayed_count;
 
-  assign event_set = {phase_crossed, spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
+  assign event_set = {flushed_late != 5'd0, phase_crossed, spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
                       clock_lost_event[0], refusals != 2'd0, sync_mismatch, underrun[1], underrun[0]};
   assign refused_sum = {1'b0, weight_refused_count} + 33'(refused_late);
 
@@ -847,7 +1276,7 @@ module control
       frames_lost_count <= '0;
       replayed_count <= '0;
     end else begin
-      events <= (events & ~(events_clear ? register_write_data[11:0] : 12'd0)) | event_set;
+      events <= (events & ~(events_clear ? register_write_data[12:0] : 13'd0)) | event_set;
       refused_late <= refusals;
       weight_refused_count <= refused_sum[31:0];
       weight_refused_full <= weight_refused_full || refused_sum[32];
@@ -867,12 +1296,15 @@ module control
   logic        read_align_delay;
   logic        read_pattern_errors;
   logic        read_host_counter;
+  logic        read_switch;
+  logic [31:0] switch_read;
 
-  assign status_value = {21'd0, array_pll_locked, output_aligned, active_bank, activation_pending,
+  assign status_value = {8'd0, epoch_count, 5'd0, array_pll_locked, output_aligned, active_bank, activation_pending,
                          phase_alarm[1], phase_alarm[0], capture_aligned[1], capture_aligned[0],
                          capture_locked[1], capture_locked[0], epoch_set};
   assign read_align_delay = read_address[15:3] == ADDRESS_ALIGN_DELAY[15:3];
   assign read_pattern_errors = read_address[15:3] == ADDRESS_PATTERN_ERRORS[15:3];
+  assign read_switch = read_address[15:4] == ADDRESS_SWITCH_TIME_LOW[15:4];
   assign read_host_counter = read_address[15:4] == ADDRESS_HOST_COUNTERS[15:4] &&
                              read_address[3:0] >= ADDRESS_HOST_COUNTERS[3:0] &&
                              read_address[3:0] < ADDRESS_HOST_COUNTERS[3:0] + 4'd9;
@@ -882,6 +1314,23 @@ module control
   // is kept for the next read instead of being lost.
   assign pattern_clear = (read_pending && read_pattern_errors && !read_replay) ? ELEMENTS'(1) << read_address[2:0] : '0;
 
+  // The switch registers are chosen a cycle early, in the request cycle, so
+  // they add one input to the read multiplexer instead of ten.
+  always_ff @(posedge array_clk)
+    case (register_address)
+      ADDRESS_SWITCH_TIME_LOW:  switch_read <= switch_time[31:0];
+      ADDRESS_SWITCH_TIME_HIGH: switch_read <= {16'd0, switch_time[47:32]};
+      ADDRESS_SWITCH_SETTING:   switch_read <= {8'd0, switch_epoch, switch_bank, switch_pointing_1, 1'b0, switch_pointing_0};
+      ADDRESS_SWITCH_RESULT:    switch_read <= {29'd0, switch_result};
+      ADDRESS_SWITCH_STATUS:    switch_read <= {23'd0, slot_valid, 3'd0, queue_count};
+      ADDRESS_SWITCH_HEAD_LOW:  switch_read <= {head_frame[27:0], 4'd0};
+      ADDRESS_SWITCH_HEAD_HIGH: switch_read <= {16'd0, head_frame[43:28]};
+      ADDRESS_SWITCH_APPLIED:   switch_read <= {16'd0, switch_applied};
+      ADDRESS_SWITCH_REFUSED:   switch_read <= {16'd0, switch_refused};
+      ADDRESS_SWITCH_FLUSHED:   switch_read <= {16'd0, switch_flushed};
+      default:                  switch_read <= '0;
+    endcase
+
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
       read_pending <= 1'b0;
@@ -890,8 +1339,8 @@ module control
       register_read_valid <= 1'b0;
       register_read_data <= '0;
     end else begin
-      read_pending <= register_request && !register_write;
-      if (register_request && !register_write) begin
+      read_pending <= register_request && !register_write && register_ready;
+      if (register_request && !register_write && register_ready) begin
         read_address <= register_address;
         read_replay <= register_replay;
       end
@@ -901,7 +1350,7 @@ module control
           ADDRESS_IDENTITY:       register_read_data <= IDENTITY;
           ADDRESS_CONTROL:        register_read_data <= {29'd0, pattern_enable, dc_enable, resync_pending};
           ADDRESS_STATUS:         register_read_data <= status_value;
-          ADDRESS_EVENTS:         register_read_data <= {20'd0, events};
+          ADDRESS_EVENTS:         register_read_data <= {19'd0, events};
           ADDRESS_REPLAYED:       register_read_data <= replayed_count;
           ADDRESS_POINTING:       register_read_data <= {17'd0, pointing_1, 1'b0, pointing_0};
           ADDRESS_OUTPUT_SHIFT:   register_read_data <= {24'd0, shift_1, shift_0};
@@ -940,6 +1389,8 @@ module control
               register_read_data <= {16'd0, pattern_errors[read_address[2:0]]};
             else if (read_host_counter)
               register_read_data <= host_counter[4'(read_address[3:0] - ADDRESS_HOST_COUNTERS[3:0])];
+            else if (read_switch)
+              register_read_data <= switch_read;
             else
               register_read_data <= '0;
         endcase

@@ -41,6 +41,21 @@ module host_executor (
   output logic        host_activate_cancel,
   input  logic        activation_done,
 
+  // switch entries
+  input  logic [7:0]  epoch_count,
+  input  logic        epoch_valid,
+  output logic        host_switch_push,
+  output logic        host_switch_clear,
+  output logic [43:0] host_switch_frame,
+  output logic        host_switch_misaligned,
+  output logic [1:0][6:0] host_switch_pointing,
+  output logic        host_switch_bank,
+  output logic [7:0]  host_switch_epoch,
+  input  logic        host_switch_taken,
+  input  logic        host_switch_answer,
+  input  logic        host_switch_accepted,
+  input  logic [2:0]  host_switch_reason,
+
   // snapshot buffer
   output logic        snapshot_read_enable,
   output logic [13:0] snapshot_read_word,
@@ -81,6 +96,8 @@ module host_executor (
   localparam logic [7:0] OPCODE_SNAPSHOT_READ = 8'h06;
   localparam logic [7:0] OPCODE_POWER_READ = 8'h07;
   localparam logic [7:0] OPCODE_STATUS = 8'h08;
+  localparam logic [7:0] OPCODE_SCHEDULE_SWITCH = 8'h09;
+  localparam logic [7:0] OPCODE_CLEAR_SWITCHES = 8'h0A;
 
   localparam logic [15:0] ADDRESS_SNAPSHOT_CONTROL = 16'h040;
   localparam logic [15:0] ADDRESS_SNAPSHOT_TRIGGER_LOW = 16'h041;
@@ -104,7 +121,15 @@ module host_executor (
     READ,
     FINISH,
     CHECK,
-    SNAPSHOT_WAIT
+    SNAPSHOT_WAIT,
+    SCHEDULE_FIRST,
+    SCHEDULE_SECOND,
+    SCHEDULE_PUSH,
+    SCHEDULE_WAIT,
+    SCHEDULE_DRAIN,
+    SCHEDULE_HEADER,
+    SCHEDULE_ANSWER,
+    CLEAR_WAIT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -151,6 +176,9 @@ module host_executor (
   logic [1:0]  activation_age;
   logic [15:0] capture_before;
   logic [1:0]  storing_age;
+  logic        entry_last;
+  logic [4:0]  schedule_accepted;
+  logic [2:0]  schedule_reason;
 
   // replay key and the count of the operations of its command that took effect,
   // kept through every reset but power-on
@@ -187,8 +215,12 @@ module host_executor (
   // activation when it is answered at its boundary. A unit reset of the
   // crossing does not stop an operation already handed over, so these do not
   // look at crossing_clear.
+  // A switch entry counts on the edge that writes it into control's queue, and
+  // a clear on the edge that empties it. An array reset empties the queue, so
+  // the count and the write cannot be told apart by any later state.
   assign operation_done = (host_request && host_ready && counted) || word_landing ||
-                          (state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2);
+                          (state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2) ||
+                          host_switch_accepted || (host_switch_clear && host_switch_taken);
 
   // The array reset is asserted asynchronously and clears the logic that
   // decides a take or a count, so a reset inside the setup window would leave
@@ -229,6 +261,8 @@ module host_executor (
   logic count_fits;
   logic register_range_fits;
   logic weight_range_fits;
+  logic schedule_fits;
+  logic clear_fits;
   logic plan_valid;
 
   assign count_fits = word_count <= MAX_WORDS;
@@ -236,6 +270,9 @@ module host_executor (
                                {1'b0, command_address[15:0]} + {1'b0, word_count} <= 17'h10000;
   assign weight_range_fits = word_count != 16'd0 &&
                              {1'b0, command_address[13:0]} + word_count[14:0] <= 15'd16384;
+  assign schedule_fits = word_count[0] == 1'b0 && word_count != 16'd0 && word_count <= 16'd32 &&
+                         command_address[31:8] == 24'd0;
+  assign clear_fits = word_count == 16'd0 && command_address == 32'd0;
 
   always_comb
     case (opcode)
@@ -247,6 +284,8 @@ module host_executor (
       OPCODE_SNAPSHOT_READ:  plan_valid = count_fits && !data_follows;
       OPCODE_POWER_READ:     plan_valid = count_fits && !data_follows;
       OPCODE_STATUS:         plan_valid = !data_follows;
+      OPCODE_SCHEDULE_SWITCH: plan_valid = data_follows && schedule_fits;
+      OPCODE_CLEAR_SWITCHES:  plan_valid = !data_follows && clear_fits;
       default:               plan_valid = 1'b0;
     endcase
 
@@ -322,6 +361,16 @@ module host_executor (
           push = 1'b1;
           push_entry = {1'b1, ANSWER_HEADER, result, 24'd0};
         end
+      SCHEDULE_HEADER:
+        if (room) begin
+          push = 1'b1;
+          push_entry = {1'b0, ANSWER_HEADER, result, 8'd0, 16'd1};
+        end
+      SCHEDULE_ANSWER:
+        if (room) begin
+          push = 1'b1;
+          push_entry = {1'b1, ANSWER_DATA, 21'd0, schedule_reason, 3'd0, schedule_accepted};
+        end
       default: ;
     endcase
   end
@@ -329,7 +378,7 @@ module host_executor (
   // entries taken from the command FIFO
   always_comb
     case (state)
-      IDLE, HEADER, ADDRESS, DISCARD:
+      IDLE, HEADER, ADDRESS, DISCARD, SCHEDULE_FIRST, SCHEDULE_SECOND, SCHEDULE_DRAIN:
         command_read = command_valid;
       REGISTER_WRITE, ARM_TRIGGER:
         command_read = command_valid && request_free;
@@ -386,6 +435,16 @@ module host_executor (
       activation_age <= '0;
       capture_before <= '0;
       storing_age <= '0;
+      entry_last <= 1'b0;
+      schedule_accepted <= '0;
+      schedule_reason <= '0;
+      host_switch_push <= 1'b0;
+      host_switch_clear <= 1'b0;
+      host_switch_frame <= '0;
+      host_switch_misaligned <= 1'b0;
+      host_switch_pointing <= '0;
+      host_switch_bank <= 1'b0;
+      host_switch_epoch <= '0;
       skip_left <= '0;
       skipping <= 1'b0;
       queue <= '0;
@@ -435,6 +494,8 @@ module host_executor (
       host_weight_block <= 1'b0;
       host_weight_write <= 1'b0;
       host_activate <= 1'b0;
+      host_switch_push <= 1'b0;
+      host_switch_clear <= 1'b0;
       snapshot_read_enable <= 1'b0;
       snapshot_read_busy <= 1'b0;
       power_read_start <= 1'b0;
@@ -574,6 +635,25 @@ module host_executor (
                 power_read_start <= 1'b1;
                 state <= READ_HEADER;
               end
+              // a retransmission is checked for a stale epoch before any entry is skipped
+              OPCODE_SCHEDULE_SWITCH: begin
+                schedule_accepted <= key_match ? stored_done[4:0] : 5'd0;
+                schedule_reason <= '0;
+                host_switch_epoch <= command_address[7:0];
+                if (key_match && stored_done != 9'd0 && (!epoch_valid || command_address[7:0] != epoch_count)) begin
+                  schedule_reason <= 3'd1;
+                  refused <= 1'b1;
+                  state <= SCHEDULE_DRAIN;
+                end else
+                  state <= SCHEDULE_FIRST;
+              end
+              OPCODE_CLEAR_SWITCHES:
+                if (key_match && stored_done != 9'd0)
+                  state <= FINISH;
+                else begin
+                  host_switch_clear <= 1'b1;
+                  state <= CLEAR_WAIT;
+                end
               default: begin
                 source <= SOURCE_STATUS;
                 word_count <= STATUS_WORDS;
@@ -754,6 +834,87 @@ module host_executor (
         FINISH:
           if (room)
             state <= IDLE;
+
+        // switch entries, two words each, pushed to control one at a time
+        SCHEDULE_FIRST:
+          if (command_valid) begin
+            host_switch_frame[27:0] <= head_data[31:4];
+            host_switch_misaligned <= head_data[3:0] != 4'd0;
+            if (!data_fits || head_last) begin
+              bad <= 1'b1;
+              if (head_last)
+                state <= FINISH;
+              else
+                state <= DISCARD;
+            end else
+              state <= SCHEDULE_SECOND;
+          end
+
+        SCHEDULE_SECOND:
+          if (command_valid) begin
+            host_switch_frame[43:28] <= head_data[15:0];
+            host_switch_pointing[0] <= head_data[22:16];
+            host_switch_pointing[1] <= head_data[30:24];
+            host_switch_bank <= head_data[31];
+            entry_last <= head_last;
+            if (!data_fits) begin
+              bad <= 1'b1;
+              if (head_last)
+                state <= FINISH;
+              else
+                state <= DISCARD;
+            end else if (skipping) begin
+              skip_left <= skip_left - 9'd1;
+              skipping <= skip_left != 9'd1;
+              if (head_last)
+                state <= SCHEDULE_HEADER;
+              else
+                state <= SCHEDULE_FIRST;
+            end else begin
+              host_switch_push <= 1'b1;
+              state <= SCHEDULE_PUSH;
+            end
+          end
+
+        SCHEDULE_PUSH:
+          if (host_switch_taken) begin
+            host_switch_push <= 1'b0;
+            state <= SCHEDULE_WAIT;
+          end
+
+        SCHEDULE_WAIT:
+          if (host_switch_answer) begin
+            if (host_switch_reason == 3'd0)
+              schedule_accepted <= schedule_accepted + 5'd1;
+            else begin
+              schedule_reason <= host_switch_reason;
+              refused <= 1'b1;
+            end
+            if (entry_last)
+              state <= SCHEDULE_HEADER;
+            else if (host_switch_reason != 3'd0)
+              state <= SCHEDULE_DRAIN;
+            else
+              state <= SCHEDULE_FIRST;
+          end
+
+        SCHEDULE_DRAIN:
+          if (command_valid && head_last)
+            state <= SCHEDULE_HEADER;
+
+        SCHEDULE_HEADER:
+          if (room)
+            state <= SCHEDULE_ANSWER;
+
+        SCHEDULE_ANSWER:
+          if (room)
+            state <= IDLE;
+
+        CLEAR_WAIT:
+          if (host_switch_taken) begin
+            host_switch_clear <= 1'b0;
+            state <= FINISH;
+          end
 
         default:
           state <= IDLE;

@@ -13,6 +13,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_valid'*
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_subband'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_tag'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_bank'\[1\]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_epoch'\[15:8\]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ussuri_bf_top.sv" -match "*'beam_switched'\[1\]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/output_framer.sv" -match "*'beam_tag'\[58\]*"
 
 // the framer's schedule needs only the low byte of the epoch count

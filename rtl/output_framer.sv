@@ -17,10 +17,13 @@ module output_framer
   input  logic [BEAMS-1:0][3:0] beam_shift,
   input  logic [BEAMS-1:0] beam_saturated,
   input  frame_tag_t beam_tag,
+  input  logic [7:0] beam_epoch,
+  input  logic beam_switched,
 
   input  logic idle_bank,
   input  logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] idle_pointing,
   input  logic [BEAMS-1:0][3:0] idle_shift,
+  input  logic [7:0] idle_epoch,
 
   input  logic aligned_a,
   input  logic aligned_b,
@@ -48,6 +51,7 @@ module output_framer
   localparam int PAYLOAD_WIDTH = 4 * BEAM_WIDTH;
   localparam int FIELD_WIDTH = 96;
   localparam int STATUS_WIDTH = 16;
+  localparam int EPOCH_WIDTH = 8;
   localparam int HEADER_WIDTH = 384;
   localparam int WORDS = 12;
   localparam int HEADER_WORDS = 6;
@@ -193,7 +197,10 @@ module output_framer
   // header fields, taken at phase 0; status and a copy of the fields in phase 14
   logic [FIELD_WIDTH-1:0] fields;
   logic channel_saturated;
+  logic [EPOCH_WIDTH-1:0] epoch_field;
+  logic switched;
   logic [FIELD_WIDTH-1:0] header_fields;
+  logic [EPOCH_WIDTH-1:0] header_epoch;
   logic [STATUS_WIDTH-1:0] status;
   logic mismatch_seen;
 
@@ -206,6 +213,8 @@ module output_framer
         fields <= {HEADER_MARKER, 48'h0, 8'h0, idle_bank, idle_pointing[0], 1'b0, idle_pointing[1], idle_shift[0],
                    idle_shift[1]};
       channel_saturated <= take_data && beam_tag.channel_saturated;
+      epoch_field <= take_data ? beam_epoch : idle_epoch;
+      switched <= take_data && beam_switched;
     end
 
   always_ff @(posedge array_clk or posedge array_reset)
@@ -219,9 +228,10 @@ module output_framer
   always_ff @(posedge array_clk)
     if (phase == 4'd14) begin
       header_fields <= fields;
+      header_epoch <= epoch_field;
       status <= {!current_data, aligned_a, aligned_b, phase_alarm_a, phase_alarm_b, mismatch_seen || sync_mismatch,
                  current_data && beam_saturated[0], current_data && beam_saturated[1], channel_saturated,
-                 activation_pending, 6'b0};
+                 activation_pending, switched, 5'b0};
     end
 
   // Check code over the payload and then H[383:32]. The payload register is
@@ -240,9 +250,9 @@ module output_framer
     .result(payload_crc_next)
   );
 
-  crc32_linear #(.DATA_WIDTH(FIELD_WIDTH + STATUS_WIDTH), .ZEROS(240)) header_share (
+  crc32_linear #(.DATA_WIDTH(FIELD_WIDTH + STATUS_WIDTH + EPOCH_WIDTH), .ZEROS(232)) header_share (
     .state(32'h0),
-    .data({fields, 16'h0}),
+    .data({fields, 16'h0, epoch_field}),
     .result(header_crc)
   );
 
@@ -265,7 +275,7 @@ module output_framer
   logic [WORDS-1:0][31:0] word_low;
   logic [WORDS-1:0][31:0] word_high;
 
-  assign header = {header_fields, status, 240'h0, check_code};
+  assign header = {header_fields, status, header_epoch, 232'h0, check_code};
 
   function automatic logic [7:0] header_byte(input logic [HEADER_WIDTH-1:0] bits, input int pair, input int word);
     logic [7:0] value;

@@ -205,6 +205,8 @@ module ussuri_bf_top
   logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] frame_pointing;
   logic [BEAMS-1:0][3:0] frame_shift;
   logic        activation_pending;
+  logic        frame_switched;
+  logic [7:0]  epoch_count;
   logic [BEAMS-1:0] weight_write;
   logic [1:0]  weight_write_part;
   logic        weight_bank;
@@ -322,6 +324,17 @@ module ussuri_bf_top
   logic        host_activate_bank;
   logic        host_activate_cancel;
   logic        activation_done;
+  logic        host_switch_push;
+  logic        host_switch_clear;
+  logic [43:0] host_switch_frame;
+  logic        host_switch_misaligned;
+  logic [BEAMS-1:0][$clog2(POINTINGS)-1:0] host_switch_pointing;
+  logic        host_switch_bank;
+  logic [7:0]  host_switch_epoch;
+  logic        host_switch_taken;
+  logic        host_switch_answer;
+  logic        host_switch_accepted;
+  logic [2:0]  host_switch_reason;
   logic        host_weight_write;
   logic        host_weight_bank;
   logic        host_weight_beam;
@@ -384,6 +397,19 @@ module ussuri_bf_top
     .host_activate_bank(host_activate_bank),
     .host_activate_cancel(host_activate_cancel),
     .activation_done(activation_done),
+    .frame_switched     (frame_switched),
+    .epoch_count        (epoch_count),
+    .host_switch_push   (host_switch_push),
+    .host_switch_clear  (host_switch_clear),
+    .host_switch_frame  (host_switch_frame),
+    .host_switch_misaligned(host_switch_misaligned),
+    .host_switch_pointing(host_switch_pointing),
+    .host_switch_bank   (host_switch_bank),
+    .host_switch_epoch  (host_switch_epoch),
+    .host_switch_taken  (host_switch_taken),
+    .host_switch_answer (host_switch_answer),
+    .host_switch_accepted(host_switch_accepted),
+    .host_switch_reason (host_switch_reason),
     .host_weight_write(host_weight_write),
     .host_weight_bank(host_weight_bank),
     .host_weight_beam(host_weight_beam),
@@ -690,6 +716,8 @@ module ussuri_bf_top
   logic [BEAMS-1:0][3:0] beam_shift;
   logic [BEAMS-1:0] beam_saturated;
   frame_tag_t [BEAMS-1:0] beam_tag;
+  logic [BEAMS-1:0][7:0] beam_epoch;
+  logic [BEAMS-1:0] beam_switched;
 
   for (genvar beam = 0; beam < BEAMS; beam++) begin : beam_path
     logic frame_bank;
@@ -722,6 +750,8 @@ module ussuri_bf_top
       .frame_bank     (frame_bank),
       .frame_pointing (frame_pointing[beam]),
       .frame_shift    (frame_shift[beam]),
+      .frame_epoch    (epoch_count),
+      .frame_switched (frame_switched),
       .weight_write   (weight_write[beam]),
       .weight_write_part(weight_write_part),
       .weight_bank    (weight_bank),
@@ -739,6 +769,8 @@ module ussuri_bf_top
       .out_pointing   (beam_pointing[beam]),
       .out_shift      (beam_shift[beam]),
       .out_saturated  (beam_saturated[beam]),
+      .out_epoch      (beam_epoch[beam]),
+      .out_switched   (beam_switched[beam]),
       .out_tag        (beam_tag[beam])
     );
   end
@@ -767,9 +799,12 @@ module ussuri_bf_top
     .beam_shift        (beam_shift),
     .beam_saturated    (beam_saturated),
     .beam_tag          (beam_tag[0]),
+    .beam_epoch        (beam_epoch[0]),
+    .beam_switched     (beam_switched[0]),
     .idle_bank         (output_idle_bank),
     .idle_pointing     (frame_pointing),
     .idle_shift        (frame_shift),
+    .idle_epoch        (epoch_count),
     .aligned_a         (capture_aligned[0]),
     .aligned_b         (capture_aligned[1]),
     .phase_alarm_a     (phase_alarm[0]),
@@ -976,6 +1011,19 @@ module ussuri_bf_top
     .host_activate_bank  (host_activate_bank),
     .host_activate_cancel(host_activate_cancel),
     .activation_done     (activation_done),
+    .epoch_count         (epoch_count),
+    .epoch_valid         (epoch_set_held),
+    .host_switch_push    (host_switch_push),
+    .host_switch_clear   (host_switch_clear),
+    .host_switch_frame   (host_switch_frame),
+    .host_switch_misaligned(host_switch_misaligned),
+    .host_switch_pointing(host_switch_pointing),
+    .host_switch_bank    (host_switch_bank),
+    .host_switch_epoch   (host_switch_epoch),
+    .host_switch_taken   (host_switch_taken),
+    .host_switch_answer  (host_switch_answer),
+    .host_switch_accepted(host_switch_accepted),
+    .host_switch_reason  (host_switch_reason),
     .snapshot_read_enable(snapshot_read_enable),
     .snapshot_read_word  (snapshot_read_word),
     .snapshot_read_busy  (snapshot_read_busy),

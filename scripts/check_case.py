@@ -166,6 +166,8 @@ class Slot:
     frame_errors: int
     pairs: list
     decoded: object = None
+    epoch_count: int = 0
+    switched: int = 0
 
 
 @dataclass
@@ -271,6 +273,31 @@ def parse_slots(path):
     return slots, partial
 
 
+def split_switch_fields(pairs):
+    """Epoch count (H[271:264]) and switched flag (H[277]) of one slot, and the slot without them.
+
+    When the check code holds over the received bits, both fields are cleared and the check code is formed again,
+    so the model sees a header without them. A slot whose check code fails is returned as received.
+    """
+    half = model.frame.HEADER_BITS_PER_PAIR
+    mask = (1 << half) - 1
+    header_word = payload = 0
+    for word in pairs:
+        header_word = (header_word << half) | (word >> half)
+        payload = (payload << half) | (word & mask)
+    epoch_count = header_word >> 264 & 0xFF
+    switched = header_word >> 277 & 1
+    if model.check_code(header_word & ~0xFFFFFFFF, payload) != header_word & 0xFFFFFFFF:
+        return pairs, epoch_count, switched
+    cleared = header_word & ~((0xFF << 264) | (1 << 277) | 0xFFFFFFFF)
+    cleared |= model.check_code(cleared, payload)
+    stripped = []
+    for pair in range(len(pairs)):
+        shift = half * (len(pairs) - 1 - pair)
+        stripped.append(((cleared >> shift & mask) << half) | (payload >> shift & mask))
+    return stripped, epoch_count, switched
+
+
 def reads_of(registers, address):
     return [register for register in registers if register.kind == "R" and register.address == address and register.ok]
 
@@ -371,6 +398,7 @@ class Checker:
         self.check_grid()
         self.check_latency()
         self.check_status_bits()
+        self.check_epoch_counts()
         self.check_converter_events()
         self.check_loss_bounds()
         self.check_loss_frames()
@@ -480,6 +508,7 @@ class Checker:
             self.check(False, "link clock gaps were not reported")
         bad = []
         for slot in self.slots:
+            slot.pairs, slot.epoch_count, slot.switched = split_switch_fields(slot.pairs)
             slot.decoded = model.decode_frame(slot.pairs)
             slot.intact = slot.decoded.check_ok and slot.decoded.marker_ok and slot.frame_errors == 0
             if not (slot.intact and slot.decoded.reserved_zero) and not near_restart(slot.start_ps, slot.end_ps):
@@ -548,6 +577,25 @@ class Checker:
                                  f"{len(bad_idle)} wrong)")
         self.report.info(f"{self.name}: {len(self.epochs)} epochs with "
                          f"{[len(epoch.frames) for epoch in self.epochs]} frames")
+
+    def check_epoch_counts(self):
+        """No slot is marked switched, and every frame of an epoch carries the count that STATUS shows in it."""
+        switched = [slot.index for slot in self.slots if slot.switched]
+        self.check(not switched, f"no slot carries the switched status bit without a switch entry "
+                                 f"({len(switched)} do, first {switched[:5]})")
+        status = reads_of(self.registers, STATUS)
+        wrong = []
+        for number, epoch in enumerate(self.epochs):
+            counts = {slot.epoch_count for slot in epoch.frames}
+            end_ps = getattr(epoch, "end_ps", epoch.frames[-1].end_ps)
+            shown = {read.data >> 16 & 0xFF for read in status
+                     if epoch.frames[0].start_ps < read.taken_ps < min(end_ps, epoch.frames[-1].end_ps)}
+            if len(counts) != 1 or (shown and shown != counts):
+                wrong.append((number, sorted(counts), sorted(shown)))
+            if number and getattr(epoch, "trigger", None) != "continued" and counts == {self.epochs[number - 1].frames[-1].epoch_count}:
+                wrong.append((number, "same count as the epoch before"))
+        self.check(not wrong, f"the frames of each epoch carry one epoch count, the count in STATUS bits 23:16 "
+                              f"and a new one at each new epoch ({len(wrong)} wrong, first {wrong[:3]})")
 
     def triggers(self):
         """Events after which the next sync pulse sets an epoch: power-on, array resets and resyncs."""

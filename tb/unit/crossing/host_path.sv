@@ -90,7 +90,11 @@ module host_path (
     .host_write_data, .host_replay, .host_weight_block, .host_ready, .host_read_valid, .host_read_data, .replay_command,
     .host_weight_write, .host_weight_bank, .host_weight_beam, .host_weight_element, .host_weight_part,
     .host_weight_pointing, .host_weight_subband, .host_weight_value, .host_weight_refused, .host_activate,
-    .host_activate_bank, .host_activate_cancel, .activation_done, .snapshot_read_enable, .snapshot_read_word,
+    .host_activate_bank, .host_activate_cancel, .activation_done, .epoch_count(8'd0), .epoch_valid(1'b0),
+    .host_switch_push(), .host_switch_clear(), .host_switch_frame(), .host_switch_misaligned(),
+    .host_switch_pointing(), .host_switch_bank(), .host_switch_epoch(), .host_switch_taken(1'b0),
+    .host_switch_answer(1'b0), .host_switch_accepted(1'b0), .host_switch_reason(3'd0),
+    .snapshot_read_enable, .snapshot_read_word,
     .snapshot_read_busy, .snapshot_read_data, .snapshot_capture, .snapshot_storing, .power_read_start, .power_read_enable,
     .power_read_word, .power_read_data
   );

@@ -51,11 +51,11 @@ module beamformer_tb;
   beamformer dut (
     .array_clk(clk), .array_reset(reset),
     .in_first, .in_subband_i, .in_subband_q, .in_tag,
-    .frame_bank, .frame_pointing, .frame_shift,
+    .frame_bank, .frame_pointing, .frame_shift, .frame_epoch(8'd0), .frame_switched(1'b0),
     .weight_write, .weight_write_part(2'b11), .weight_bank, .weight_pointing, .weight_subband, .weight_element,
     .weight_i, .weight_q,
     .out_first, .out_valid, .out_subband, .out_i, .out_q, .out_bank, .out_pointing, .out_shift,
-    .out_saturated, .out_tag
+    .out_saturated, .out_epoch(), .out_switched(), .out_tag
   );
 
   // weight port, one write per cycle; table index = ((bank * 128 + pointing) * 8 + subband) * 8 + element
