@@ -237,12 +237,14 @@ module control
   logic write_switch_setting;
   logic write_switch_command;
   logic switch_checking;
+  logic switch_deciding;
 
   // register_ready is the inverse of the reset synchronizer flop rather than a
   // flop of its own, so that a request in the first cycle after the reset is taken.
-  // It also drops for the one cycle in which a switch entry is checked, because
-  // a second push in that cycle would replace the entry under test.
-  assign register_ready = !array_reset && !switch_checking;
+  // It also drops for the two cycles in which a switch entry is checked and
+  // decided, so that a second push cannot replace the entry under test and a
+  // read that follows the push sees its result.
+  assign register_ready = !array_reset && !switch_checking && !switch_deciding;
   assign write_strobe = register_request && register_ready && register_write;
   assign write_control = write_strobe && register_address == ADDRESS_CONTROL;
   assign write_events = write_strobe && register_address == ADDRESS_EVENTS;
@@ -491,7 +493,6 @@ module control
   // A push is taken in cycle C0, checked in C1 against the epoch, the queue
   // and frame_base of that cycle, and written into the queue on the edge that
   // ends C2. A register push goes first when both ports push in one cycle.
-  logic switch_deciding;
   logic check_host;
   logic host_switch_take_push;
   logic switch_clear;
