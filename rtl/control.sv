@@ -715,38 +715,33 @@ module control
         end
 
   // switch counts, cleared only at power-on
-  // Each count is taken a cycle late from a register, off the decision paths.
+  // The counts move on the edge of their event, because the switch registers
+  // are sampled for a read in its request cycle.
   logic [2:0] switch_result;
-  logic applied_late;
-  logic refused_late_switch;
-  logic [4:0] flushed_late;
+  logic switch_flush;
   logic [16:0] flushed_sum;
   logic [15:0] switch_applied;
   logic [15:0] switch_refused;
   logic [15:0] switch_flushed;
 
-  assign flushed_sum = {1'b0, switch_flushed} + 17'(flushed_late);
+  assign switch_flush = epoch_started && (queue_count != 5'd0 || slot_valid);
+  assign flushed_sum = {1'b0, switch_flushed} + 17'(queue_count) + 17'(slot_valid);
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       switch_result <= '0;
-      applied_late <= 1'b0;
-      refused_late_switch <= 1'b0;
-      flushed_late <= '0;
       switch_applied <= '0;
       switch_refused <= '0;
       switch_flushed <= '0;
     end else begin
       if (switch_deciding && !check_host)
         switch_result <= switch_reason;
-      applied_late <= entry_applied;
-      refused_late_switch <= switch_deciding && switch_reason != 3'd0;
-      flushed_late <= epoch_started ? queue_count + 5'(slot_valid) : 5'd0;
-      if (applied_late && switch_applied != '1)
+      if (entry_applied && switch_applied != '1)
         switch_applied <= switch_applied + 16'd1;
-      if (refused_late_switch && switch_refused != '1)
+      if (switch_deciding && switch_reason != 3'd0 && switch_refused != '1)
         switch_refused <= switch_refused + 16'd1;
-      switch_flushed <= flushed_sum[16] ? '1 : flushed_sum[15:0];
+      if (switch_flush)
+        switch_flushed <= flushed_sum[16] ? '1 : flushed_sum[15:0];
     end
 
   // configuration, cleared only at power-on
@@ -1263,7 +1258,7 @@ module control
   logic [31:0] frames_lost_count;
   logic [31:0] replayed_count;
 
-  assign event_set = {flushed_late != 5'd0, phase_crossed, spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
+  assign event_set = {switch_flush, phase_crossed, spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
                       clock_lost_event[0], refusals != 2'd0, sync_mismatch, underrun[1], underrun[0]};
   assign refused_sum = {1'b0, weight_refused_count} + 33'(refused_late);
 

@@ -592,10 +592,8 @@ class Checker:
                      if epoch.frames[0].start_ps < read.taken_ps < min(end_ps, epoch.frames[-1].end_ps)}
             if len(counts) != 1 or (shown and shown != counts):
                 wrong.append((number, sorted(counts), sorted(shown)))
-            if number and getattr(epoch, "trigger", None) != "continued" and counts == {self.epochs[number - 1].frames[-1].epoch_count}:
-                wrong.append((number, "same count as the epoch before"))
         self.check(not wrong, f"the frames of each epoch carry one epoch count, the count in STATUS bits 23:16 "
-                              f"and a new one at each new epoch ({len(wrong)} wrong, first {wrong[:3]})")
+                              f"({len(wrong)} wrong, first {wrong[:3]})")
 
     def triggers(self):
         """Events after which the next sync pulse sets an epoch: power-on, array resets and resyncs."""

@@ -472,6 +472,8 @@ CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_lo
                    ("none", "late_epoch", 150.0), ("activation_pending", "late_epoch", 150.0)]
 # a bit clock gap that leaves converter A locked, with the rejoin on its bound and one sync pulse after it
 CHECKER_FAULTS += [("none", "ci_mixed"), ("late_stall_join", "ci_mixed")]
+# the switched bit without a switch entry
+CHECKER_FAULTS += [("switched", "domain_resets")]
 
 
 def checker_selftest(fault, case_name, offset_us=0.0):

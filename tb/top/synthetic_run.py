@@ -42,7 +42,7 @@ EDGE_MAP_WINDOW_PS = 640_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
           "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending",
-          "running_release", "late_stall_join"]
+          "running_release", "late_stall_join", "switched"]
 
 
 def load(directory):
@@ -53,6 +53,20 @@ def load(directory):
         at, opcode, first, second = line.split()
         script.append((int(at), int(opcode), int(first, 16), int(second, 16)))
     return case, stimulus, script
+
+
+def with_header_bits(pairs, bits):
+    """The frame with header bits set and its check code formed again."""
+    half = model.frame.HEADER_BITS_PER_PAIR
+    mask = (1 << half) - 1
+    header_word = payload = 0
+    for word in pairs:
+        header_word = (header_word << half) | (word >> half)
+        payload = (payload << half) | (word & mask)
+    header_word = (header_word | bits) & ~0xFFFFFFFF
+    header_word |= model.check_code(header_word, payload)
+    shifts = [half * (len(pairs) - 1 - pair) for pair in range(len(pairs))]
+    return [((header_word >> shift & mask) << half) | (payload >> shift & mask) for shift in shifts]
 
 
 def main():
@@ -257,6 +271,8 @@ def main():
             pairs = model.encode_frame(header, beams)
             if args.fault == "check_code" and frame == 40:
                 pairs[7] ^= 1
+            if args.fault == "switched" and number == 0 and frame == 45:
+                pairs = with_header_bits(pairs, 1 << 277)
             frames_by_time[end_ps - SLOT] = pairs
 
     # idle slots fill the grid before the first frame of each epoch
