@@ -639,10 +639,10 @@ module control
     head_due <= &head_difference[43:2] && head_difference[1:0] == 2'b00;
   end
 
-  // The compare for frame N is made in phase 8 of the frame before N's
-  // boundary (phase 4), on the head of four cycles before, so an entry written
-  // at the end of a boundary cycle is due at the next boundary but one. That
-  // gives L = 2.
+  // The compare for frame N is made where epoch_cycle[3:0] is 8, in the frame
+  // before N's boundary (epoch_cycle[3:0] is 4), on the head of four cycles
+  // before. An entry written on the edge that ends a boundary cycle therefore
+  // reaches the slot in time for the boundary after next.
   assign slot_load = compare_cycle && head_due && head_age == 2'd3 && queue_count != 5'd0;
   assign entry_applied = beam_first_next && slot_valid;
 
@@ -757,6 +757,7 @@ module control
   logic host_activate_taken;
   logic activation_withdrawn;
   logic frame_bank_boundary;
+  logic boundary_bank;
   logic entry_taken;
   logic activation_boundary;
   logic held_valid;
@@ -787,9 +788,8 @@ module control
   assign activation_pending_next = write_activate || host_activate_taken ||
                                    (activation_pending && !activation_boundary && !activation_withdrawn);
 
-  assign frame_bank_boundary = entry_applied ? slot_bank :
-                               beam_early && !epoch_start && activation_pending_next ? pending_bank_next :
-                                                                                       active_bank_next;
+  assign boundary_bank = slot_valid ? slot_bank : activation_pending_next ? pending_bank_next : active_bank;
+  assign frame_bank_boundary = beam_early && !epoch_start ? boundary_bank : active_bank_next;
   assign frame_bank = epoch_start ? active_bank : frame_bank_decoded;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
@@ -870,10 +870,10 @@ module control
 
   // held pointing change
   // A POINTING write is held while the next boundary may still apply an
-  // entry: from the cycle after a boundary until that frame's head compare,
-  // and while the slot holds an entry. In any other cycle no entry can reach
-  // the next boundary, so the change is taken at once, as it always was, and
-  // the next frame sees it exactly as it would at the boundary.
+  // entry, from the cycle after a boundary until that frame's head compare
+  // and while the slot holds an entry. At any other time no entry can reach
+  // the next boundary, so the write is taken at once and the next frame sees
+  // the same pointings as if it had waited for the boundary.
   assign held_take = (write_pointing || held_valid) && !slot_valid && !slot_load && !compare_window;
 
   always_ff @(posedge array_clk or posedge array_reset)
