@@ -493,6 +493,8 @@ module control
   // A push is taken in cycle C0, checked in C1 against the epoch, the queue
   // and frame_base of that cycle, and written into the queue on the edge that
   // ends C2. A register push goes first when both ports push in one cycle.
+  // The entry is read from its source until C2 ends, because the register
+  // port waits in C1 and C2 and the executor holds its entry until answered.
   logic check_host;
   logic host_switch_take_push;
   logic switch_clear;
@@ -507,22 +509,12 @@ module control
   assign host_switch_take_push = host_switch_taken && host_switch_push;
   assign switch_clear = register_switch_clear || (host_switch_taken && host_switch_clear);
 
-  always_ff @(posedge array_clk)
-    if (register_switch_push) begin
-      candidate_frame <= switch_time[47:4];
-      candidate_misaligned <= switch_time[3:0] != 4'd0;
-      candidate_pointing_0 <= switch_pointing_0;
-      candidate_pointing_1 <= switch_pointing_1;
-      candidate_bank <= switch_bank;
-      candidate_epoch <= switch_epoch;
-    end else if (host_switch_take_push) begin
-      candidate_frame <= host_switch_frame;
-      candidate_misaligned <= host_switch_misaligned;
-      candidate_pointing_0 <= host_switch_pointing[0];
-      candidate_pointing_1 <= host_switch_pointing[1];
-      candidate_bank <= host_switch_bank;
-      candidate_epoch <= host_switch_epoch;
-    end
+  assign candidate_frame = check_host ? host_switch_frame : switch_time[47:4];
+  assign candidate_misaligned = check_host ? host_switch_misaligned : switch_time[3:0] != 4'd0;
+  assign candidate_pointing_0 = check_host ? host_switch_pointing[0] : switch_pointing_0;
+  assign candidate_pointing_1 = check_host ? host_switch_pointing[1] : switch_pointing_1;
+  assign candidate_bank = check_host ? host_switch_bank : switch_bank;
+  assign candidate_epoch = check_host ? host_switch_epoch : switch_epoch;
 
   // acceptance checks
   // Both differences are modulo 2^44. T is later than the last queued T when
@@ -592,7 +584,9 @@ module control
   assign host_switch_reason = switch_reason;
 
   // queue, 16 entries of frame number, pointings and bank
-  (* ram_style = "block" *) logic [58:0] queue_memory [16];
+  // A read of the word written on the same edge is left undefined, as in the
+  // block, so yosys adds no bypass. head_age covers that read.
+  (* ram_style = "block", no_rw_check *) logic [58:0] queue_memory [16];
   logic [58:0] queue_read;
   logic [3:0] queue_head;
   logic [3:0] queue_tail;
