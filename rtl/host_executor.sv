@@ -635,17 +635,11 @@ module host_executor (
                 power_read_start <= 1'b1;
                 state <= READ_HEADER;
               end
-              // a retransmission is checked for a stale epoch before any entry is skipped
               OPCODE_SCHEDULE_SWITCH: begin
                 schedule_accepted <= key_match ? stored_done[4:0] : 5'd0;
                 schedule_reason <= '0;
                 host_switch_epoch <= command_address[7:0];
-                if (key_match && stored_done != 9'd0 && (!epoch_valid || command_address[7:0] != epoch_count)) begin
-                  schedule_reason <= 3'd1;
-                  refused <= 1'b1;
-                  state <= SCHEDULE_DRAIN;
-                end else
-                  state <= SCHEDULE_FIRST;
+                state <= SCHEDULE_FIRST;
               end
               OPCODE_CLEAR_SWITCHES:
                 if (key_match && stored_done != 9'd0)
@@ -863,6 +857,15 @@ module host_executor (
                 state <= FINISH;
               else
                 state <= DISCARD;
+            end else if (skipping && (!epoch_valid || host_switch_epoch != epoch_count)) begin
+              // A skipped entry is checked for a stale epoch as it passes, not once at the
+              // start, because a new epoch can fall while the earlier entries are skipped.
+              schedule_reason <= 3'd1;
+              refused <= 1'b1;
+              if (head_last)
+                state <= SCHEDULE_HEADER;
+              else
+                state <= SCHEDULE_DRAIN;
             end else if (skipping) begin
               skip_left <= skip_left - 9'd1;
               skipping <= skip_left != 9'd1;
