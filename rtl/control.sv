@@ -196,11 +196,6 @@ module control
   localparam logic [15:0] ADDRESS_SWITCH_SETTING = 16'h072;
   localparam logic [15:0] ADDRESS_SWITCH_COMMAND = 16'h073;
   localparam logic [15:0] ADDRESS_SWITCH_RESULT = 16'h074;
-  localparam logic [15:0] ADDRESS_SWITCH_STATUS = 16'h075;
-  localparam logic [15:0] ADDRESS_SWITCH_HEAD_LOW = 16'h076;
-  localparam logic [15:0] ADDRESS_SWITCH_HEAD_HIGH = 16'h077;
-  localparam logic [15:0] ADDRESS_SWITCH_APPLIED = 16'h078;
-  localparam logic [15:0] ADDRESS_SWITCH_REFUSED = 16'h079;
   localparam logic [15:0] ADDRESS_SWITCH_FLUSHED = 16'h07A;
 
   // reset values
@@ -521,9 +516,14 @@ module control
   // T - last is in [1, 2^43). T is not too late when T - F is in [2, 2^43),
   // that is when T - frame_base is in [-2, 2^43 - 4), which bit 0 of the
   // difference does not decide.
+  // Each difference is formed as the complement of b + ~T. The complement of
+  // T comes out of the candidate multiplexer at no cost, where ~b on a flop
+  // would take a LUT per bit in front of the carry chain.
   logic [4:0] queue_count;
   logic [43:0] last_frame;
   logic [43:0] order_difference;
+  logic [43:0] candidate_inverse;
+  logic [43:0] late_full;
   logic [43:1] late_difference;
   logic later_than_last;
   logic in_time;
@@ -535,8 +535,10 @@ module control
   logic [2:0] switch_reason;
   logic queue_write;
 
-  assign order_difference = candidate_frame - last_frame;
-  assign late_difference = 43'((candidate_frame - frame_base) >> 1);
+  assign candidate_inverse = ~candidate_frame;
+  assign order_difference = ~(last_frame + candidate_inverse);
+  assign late_full = ~(frame_base + candidate_inverse);
+  assign late_difference = late_full[43:1];
   assign later_than_last = !order_difference[43] && order_difference[42:0] != '0;
   assign in_time = late_difference[43] ? &late_difference[42:1] : !(&late_difference[42:2]);
 
@@ -584,13 +586,14 @@ module control
   assign host_switch_reason = switch_reason;
 
   // queue, 16 entries of frame number, pointings and bank
+  // The frame number is stored complemented, for the head compare below.
   // A read of the word written on the same edge is left undefined, as in the
   // block, so yosys adds no bypass. head_age covers that read.
   (* ram_style = "block", no_rw_check *) logic [58:0] queue_memory [16];
   logic [58:0] queue_read;
   logic [3:0] queue_head;
   logic [3:0] queue_tail;
-  logic [43:0] head_frame;
+  logic [43:0] head_inverse;
   logic [6:0] head_pointing_0;
   logic [6:0] head_pointing_1;
   logic head_bank;
@@ -610,27 +613,27 @@ module control
 
   always_ff @(posedge array_clk)
     if (queue_write)
-      queue_memory[queue_tail] <= {candidate_bank, candidate_pointing_1, candidate_pointing_0, candidate_frame};
+      queue_memory[queue_tail] <= {candidate_bank, candidate_pointing_1, candidate_pointing_0, candidate_inverse};
 
   always_ff @(posedge array_clk)
     queue_read <= queue_memory[queue_head];
 
-  // The head is registered beside the block and held at zero while the queue
-  // is empty, for SWITCH_HEAD. head_age counts the cycles since the head last
+  // The head is registered beside the block and held at zero (all ones in
+  // head_inverse) while the queue is empty, for SWITCH_HEAD. head_age counts the cycles since the head last
   // changed. A head written into an empty queue, or uncovered by a load into
   // the slot, is in head_due from the fourth cycle on, and until then head_due
   // may still show the word that the address held before.
-  assign head_difference = head_frame + ~frame_base;
+  assign head_difference = frame_base + head_inverse;
 
   always_ff @(posedge array_clk) begin
     if (queue_count == 5'd0)
-      head_frame <= '0;
+      head_inverse <= '1;
     else
-      head_frame <= queue_read[43:0];
+      head_inverse <= queue_read[43:0];
     {head_bank, head_pointing_1, head_pointing_0} <= queue_read[58:44];
 
-    // head_frame is F + 1 when head_frame - frame_base - 1 is -4
-    head_due <= &head_difference[43:2] && head_difference[1:0] == 2'b00;
+    // the head is F + 1 when frame_base - head - 1 is 2
+    head_due <= head_difference == 44'd2;
   end
 
   // The compare for frame N is made where epoch_cycle[3:0] is 8, in the frame
@@ -1286,7 +1289,6 @@ module control
   logic        read_align_delay;
   logic        read_pattern_errors;
   logic        read_host_counter;
-  logic        read_switch;
   logic [31:0] switch_read;
 
   assign status_value = {8'd0, epoch_count, 5'd0, array_pll_locked, output_aligned, active_bank, activation_pending,
@@ -1294,7 +1296,6 @@ module control
                          capture_locked[1], capture_locked[0], epoch_set};
   assign read_align_delay = read_address[15:3] == ADDRESS_ALIGN_DELAY[15:3];
   assign read_pattern_errors = read_address[15:3] == ADDRESS_PATTERN_ERRORS[15:3];
-  assign read_switch = read_address[15:4] == ADDRESS_SWITCH_TIME_LOW[15:4];
   assign read_host_counter = read_address[15:4] == ADDRESS_HOST_COUNTERS[15:4] &&
                              read_address[3:0] >= ADDRESS_HOST_COUNTERS[3:0] &&
                              read_address[3:0] < ADDRESS_HOST_COUNTERS[3:0] + 4'd9;
@@ -1304,22 +1305,24 @@ module control
   // is kept for the next read instead of being lost.
   assign pattern_clear = (read_pending && read_pattern_errors && !read_replay) ? ELEMENTS'(1) << read_address[2:0] : '0;
 
-  // The switch registers are chosen a cycle early, in the request cycle, so
-  // they add one input to the read multiplexer instead of ten.
+  // The switch registers are chosen a cycle early, in the request cycle, and
+  // only address bits 3:0 steer the choice. Every other address clears
+  // switch_read, so the read multiplexer takes it as its last input unguarded.
+  logic switch_read_zero;
+
+  assign switch_read_zero = register_address[15:4] != ADDRESS_SWITCH_RESULT[15:4] ||
+                            register_address[3:0] < ADDRESS_SWITCH_RESULT[3:0] ||
+                            register_address[3:0] > ADDRESS_SWITCH_FLUSHED[3:0];
+
   always_ff @(posedge array_clk)
-    case (register_address)
-      ADDRESS_SWITCH_TIME_LOW:  switch_read <= switch_time[31:0];
-      ADDRESS_SWITCH_TIME_HIGH: switch_read <= {16'd0, switch_time[47:32]};
-      ADDRESS_SWITCH_SETTING:   switch_read <= {8'd0, switch_epoch, switch_bank, switch_pointing_1, 1'b0, switch_pointing_0};
-      ADDRESS_SWITCH_RESULT:    switch_read <= {29'd0, switch_result};
-      ADDRESS_SWITCH_STATUS:    switch_read <= {23'd0, slot_valid, 3'd0, queue_count};
-      ADDRESS_SWITCH_HEAD_LOW:  switch_read <= {head_frame[27:0], 4'd0};
-      ADDRESS_SWITCH_HEAD_HIGH: switch_read <= {16'd0, head_frame[43:28]};
-      ADDRESS_SWITCH_APPLIED:   switch_read <= {16'd0, switch_applied};
-      ADDRESS_SWITCH_REFUSED:   switch_read <= {16'd0, switch_refused};
-      ADDRESS_SWITCH_FLUSHED:   switch_read <= {16'd0, switch_flushed};
-      default:                  switch_read <= '0;
-    endcase
+    if (switch_read_zero)
+      switch_read <= '0;
+    else if (register_address[3])
+      switch_read <= {16'd0, register_address[1] ? switch_flushed : register_address[0] ? switch_refused : switch_applied};
+    else if (register_address[1])
+      switch_read <= register_address[0] ? {16'd0, ~head_inverse[43:28]} : {~head_inverse[27:0], 4'd0};
+    else
+      switch_read <= register_address[0] ? {23'd0, slot_valid, 3'd0, queue_count} : {29'd0, switch_result};
 
   always_ff @(posedge array_clk or posedge array_reset)
     if (array_reset) begin
@@ -1379,10 +1382,8 @@ module control
               register_read_data <= {16'd0, pattern_errors[read_address[2:0]]};
             else if (read_host_counter)
               register_read_data <= host_counter[4'(read_address[3:0] - ADDRESS_HOST_COUNTERS[3:0])];
-            else if (read_switch)
-              register_read_data <= switch_read;
             else
-              register_read_data <= '0;
+              register_read_data <= switch_read;
         endcase
       end
     end
