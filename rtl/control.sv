@@ -523,7 +523,10 @@ module control
   logic [43:0] last_frame;
   logic [43:0] order_difference;
   logic [43:0] candidate_inverse;
+  // bit 0 of the too-late difference does not decide its window
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [43:0] late_full;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [43:1] late_difference;
   logic later_than_last;
   logic in_time;
@@ -619,10 +622,11 @@ module control
     queue_read <= queue_memory[queue_head];
 
   // The head is registered beside the block and held at zero (all ones in
-  // head_inverse) while the queue is empty, for SWITCH_HEAD. head_age counts the cycles since the head last
-  // changed. A head written into an empty queue, or uncovered by a load into
-  // the slot, is in head_due from the fourth cycle on, and until then head_due
-  // may still show the word that the address held before.
+  // head_inverse) while the queue is empty, for SWITCH_HEAD. head_age counts
+  // the cycles since the head last changed. A head written into an empty
+  // queue, or uncovered by a load into the slot, is in head_due from the
+  // fourth cycle on, and until then head_due may still show the word that the
+  // address held before.
   assign head_difference = frame_base + head_inverse;
 
   always_ff @(posedge array_clk) begin

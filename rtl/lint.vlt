@@ -31,6 +31,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/converter_port.sv" -match "*'long_histor
 
 // the receive buffer's reset state is watched only by the testbench
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host_port.sv" -match "*'receive_in_reset'*"
-
-// bit 0 of the too-late difference does not decide its window
-lint_off -rule UNUSEDSIGNAL -file "*rtl/control.sv" -match "*'late_full'*"
