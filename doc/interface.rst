@@ -510,17 +510,17 @@ bits, write-only registers and unassigned addresses read as zero.
      - bit 0 drives ``adc_a_reset``, bit 1 drives ``adc_b_reset``
    * - ``0x070``
      - SWITCH_TIME_LOW
-     - RW
+     - WO
      - 0
      - bits 31:0 of ``T`` for a push
    * - ``0x071``
      - SWITCH_TIME_HIGH
-     - RW
+     - WO
      - 0
      - bits 47:32 of ``T`` in bits 15:0
    * - ``0x072``
      - SWITCH_SETTING
-     - RW
+     - WO
      - 0
      - bits 6:0 pointing of beam 0, bits 14:8 pointing of beam 1, bit 15
        bank, bits 23:16 epoch named
@@ -560,7 +560,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - SWITCH_REFUSED
      - RO
      - 0
-     - entries refused, pushed or from the host, 16-bit count
+     - entries that ``control`` refused, pushed or from the host, 16-bit
+       count
    * - ``0x07A``
      - SWITCH_FLUSHED
      - RO
@@ -577,11 +578,14 @@ used.
 A write of SWITCH_COMMAND with bit 0 set pushes SWITCH_TIME and SWITCH_SETTING
 as one entry, naming the epoch in SWITCH_SETTING bits 23:16. The entry is
 checked as the specification, section Timestamped beam switching, states, and
-its code is written into SWITCH_RESULT, where the next register access can read
-it. A write with bit 1 set clears the queue and the entry slot. SWITCH_TIME and
-SWITCH_SETTING are shared by the JTAG bridge and the host port, like the weight
-registers, so the host schedules with the schedule switch command, which does
-not use them. A push or a clear through JTAG always has its full effect.
+its code is written into SWITCH_RESULT on the edge that ends the second cycle
+after the write. ``register_ready`` is low in those two cycles, so the next
+register access waits and then reads the result. A write with bit 1 set clears
+the queue and the entry slot. SWITCH_TIME and SWITCH_SETTING are write-only and
+read as zero. They are shared by the JTAG bridge and the host port, like the
+weight registers, so the host schedules with the schedule switch command,
+which does not use them. A push or a clear through JTAG always has its full
+effect.
 
 The host activates a bank through a port of its own, and is answered at the
 boundary where the activation takes effect or is replaced. When the crossing
@@ -1259,13 +1263,17 @@ bit 4 through the host port resets the port before its response is sent. The
 host retransmits after the hold-off, and the retransmission skips the write
 and is answered with result 4 without resetting the port again.
 
-A replay of a schedule switch checks the epoch it names before it skips any
-entry. When that epoch is stale (no epoch is set, or another one is current),
-the replay is refused with result 2 and code 1, and the answer gives the count
-already done as the number accepted. Otherwise it skips as many entries as the
-count holds, which the answer counts as accepted, and checks the rest in order. A
-retransmission after an array reset or a new epoch is therefore refused, never
-skipped, and the entries it names are not queued again.
+A replay of a schedule switch skips as many entries as the count holds, which
+the answer counts as accepted, and has ``control`` check the rest in order. The
+executor checks the epoch named against the current one at every entry it
+skips, in the cycle the entry's second word is read, because a new epoch can
+fall while earlier entries are skipped. At the first skipped entry whose epoch
+is stale (no epoch is set, or another one is current) the replay ends with
+result 2 and code 1, and the answer gives the count already done as the number
+accepted. Such a refusal is made by the executor and is not counted in
+SWITCH_REFUSED. A retransmission after an array reset or a new epoch is
+therefore refused, never skipped past, and the entries it names are not queued
+again.
 
 An activation withdrawn by a reset before its boundary is not counted and is
 performed again. An activation withdrawn in the boundary cycle itself takes

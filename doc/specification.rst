@@ -442,13 +442,15 @@ are applied, as described under Held changes below.
 Queue and entry slot
 ~~~~~~~~~~~~~~~~~~~~
 
-The queue holds up to 16 accepted entries, kept in increasing ``T``, in block or
-distributed RAM of ``control`` on the array clock. Frame ``F`` runs from its
+The queue holds up to 16 accepted entries, kept in increasing ``T``, in two
+DP16KD blocks of ``control`` on the array clock. Frame ``F`` runs from its
 boundary cycle to the cycle before the boundary cycle of frame ``F + 1``. In
 frame ``F`` the head of the queue is compared with the frame number ``F + 1``,
 and a head that matches is moved into the entry slot (pointing of beam 0,
 pointing of beam 1, bank and a valid flag). The compare and the move are made
-in the 15 cycles that follow the boundary cycle of frame ``F``.
+in the cycle at phase 8 of the epoch count, the fourth cycle after the
+boundary cycle of frame ``F``. SWITCH_HEAD follows a write into an empty queue,
+and a move into the slot, within three cycles.
 
 On the boundary cycle of frame ``T`` the slot drives the bank and pointings of
 the frame in place of the registers. On the edge that ends this cycle, POINTING
@@ -466,23 +468,30 @@ each of its entries was applied.
 Held changes
 ~~~~~~~~~~~~
 
-A write of POINTING and a bank activation (a write of ACTIVATE or the host's
-activate command) do not reach the beams directly. A POINTING write is kept as
-the held pointing change, and a later write replaces it. An activation is kept
-as the pending activation, and a later activation replaces it. On a boundary
-cycle whose slot holds an entry, both stay held, so the activation stays
-pending and is not answered. On a boundary cycle with an empty slot, the held
-pointing change is applied and cleared, and the pending activation takes
-effect and is answered. This includes a write or an activation made in that
-boundary cycle itself.
+A bank activation (a write of ACTIVATE or the host's activate command) is
+kept as the pending activation, and a later activation replaces it. On a
+boundary cycle whose slot holds an entry it stays pending and is not answered.
+On a boundary cycle with an empty slot it takes effect and is answered, also
+when it was made in that boundary cycle itself.
+
+A POINTING write is taken into POINTING at once when no entry can reach the
+next boundary: while no epoch is set, and while the slot is empty outside the
+window that runs from a boundary cycle to the head compare of that frame. The
+next boundary then applies it, as in a design without switching, and POINTING
+reads the written value. A write inside that window, or while the slot holds
+an entry, is kept as the held pointing change, and a later write replaces it.
+POINTING then reads the pointings in force. The held change is taken into
+POINTING in the first cycle outside the window with an empty slot, so it is
+applied on the first later boundary that carries no entry. It is never
+dropped, also when entries queued after the write are applied before it. A
+host that wants a scheduled entry to stay in force therefore does not write
+POINTING while the schedule runs.
 
 A pointing change or an activation that falls due on the boundary of an entry
-therefore takes effect, and is answered, on the first later boundary that
-carries no entry. Entries on consecutive frames postpone it further. POINTING
-reads the pointings in force and not the held change, so a POINTING write is
-read back only after it has taken effect, and while no epoch is set it stays
-held. OUTPUT_SHIFT is not part of an entry, and a write of it takes effect on
-the next boundary as before.
+thus takes effect, and an activation is answered, on the first later boundary
+that carries no entry, and entries on consecutive frames postpone it further.
+OUTPUT_SHIFT is not part of an entry, and a write of it takes effect on the
+next boundary as before. An array reset drops the held pointing change.
 
 Bank protection
 ~~~~~~~~~~~~~~~
@@ -498,12 +507,21 @@ Acceptance
 ~~~~~~~~~~
 
 Entries are checked one at a time, in the order in which they reach
-``control``. The check cycle of an entry is the cycle in which its acceptance
-is decided, and its edge writes an accepted entry into the queue. The checks
-are made in the order of the table, and the first that applies refuses the
-entry with its code. The code is given in SWITCH_RESULT bits 2:0 for a push
-through the registers and in the answer of a schedule command. SWITCH_REFUSED
-counts every refused entry.
+``control``. An entry is taken in cycle C0 (the cycle in which the register
+port grants the write of SWITCH_COMMAND, or in which ``control`` takes the
+executor's entry), checked in C1, the cycle after it, and decided in C2. The
+epoch, the queue depth, the last queued ``T`` and the frame ``F`` are those of
+C1, which is the check cycle. The edge that ends C2 writes an accepted entry
+into the queue and updates SWITCH_RESULT and the counts. The register port is
+not ready in C1 and C2 (``register_ready`` low), so a second push cannot
+replace the entry under test and a read granted after the push returns its
+result. When a register push and an entry of the executor arrive in one
+cycle, the register push is taken first. The checks are made in the order of
+the table, and the first that applies refuses the entry with its code. The
+code is given in SWITCH_RESULT bits 2:0 for a push through the registers and
+in the answer of a schedule command. SWITCH_REFUSED counts every entry that
+``control`` refuses. An entry whose check cycle is the sync cycle of a new
+epoch or the cycle after it is refused as stale.
 
 .. list-table::
    :header-rows: 1
@@ -538,15 +556,18 @@ number ``a`` is later than ``b`` when ``(a - b) mod 2**44`` lies in ``[1,
 comparison on it in this way. An accepted entry is applied on frame ``T`` and
 on no other frame, unless it is flushed or cleared first.
 
-The lead ``L = 2`` follows from the compare and load. An entry checked in frame
-``F`` is written into the queue at the latest on the edge that ends epoch cycle
-``67 + 16(F + 1)``, the cycle before the boundary cycle of frame ``F + 1``. The
-compare for frame ``F + 2`` is made in frame ``F + 1``, in epoch cycles ``69 +
-16(F + 1)`` to ``83 + 16(F + 1)``, so it always finds an entry with ``T = 16(F +
-2)`` in the queue. The compare for frame ``F + 1`` is made in frame ``F`` and
-may come before the check cycle, so an entry for frame ``F + 1`` could miss its
-frame and is refused instead. The first frame of an epoch that an entry can
-name is frame 1.
+The lead ``L = 2`` follows from the compare and load. The head is compared
+once per frame, in the cycle at phase 8 of the epoch count (epoch cycle ``72 +
+16F`` in frame ``F``), and a head that matches ``F + 1`` is moved into the slot
+on that edge. The latest check cycle in frame ``F`` is epoch cycle ``67 + 16(F
++ 1)``, the cycle before the boundary cycle of frame ``F + 1``, so the entry is
+written into the queue on the edge that ends that boundary cycle. The queue's
+head is read again and its compare flag settles within four cycles, in time for
+the compare at epoch cycle ``72 + 16(F + 1)``, which loads an entry for frame
+``F + 2`` into the slot before its boundary. The compare for frame ``F + 1``
+is made in frame ``F`` and may come before the check cycle, so an entry for
+frame ``F + 1`` could miss its frame and is refused instead. The first frame
+of an epoch that an entry can name is frame 1.
 
 The sample index is 48 bits wide and wraps after ``2**48`` samples, 32.6 days
 at 100 MS/s. Because every comparison looks only at the difference modulo
@@ -711,6 +732,42 @@ flag also add 18 flip-flops and about 10 cells to the output framer, and the
 decode of the two host commands adds to the host executor, both outside this
 limit. The utilization by unit of the first routed design with the switching
 RTL decides whether the limit is met.
+
+Each unit synthesized alone (``synth_ecp5 -nowidelut`` of the unit with its
+packages, then ``stat``, counting a CCU2C as two cells) gives the figures
+below for release 1.0 and for the built design. The queue sits in block RAM,
+the difference chains are formed as the complement of ``b + ~T`` so that no
+inverter stands in front of them, and SWITCH_TIME and SWITCH_SETTING are
+write-only. A single subtractor shared by the order and too-late checks was
+tried and costs 14 cells more, because its 44-bit operand select is as large
+as a carry chain, and it is not exact, since an entry later than the last
+queued one can still lie beyond the half-range window of ``F``. A frame count
+with an equality compare in place of the head's adder costs 126 cells more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - With switching
+   * - ``control``
+     - 1,806 cells, 802 flip-flops
+     - 2,400 cells, 1,184 flip-flops
+   * - ``beamformer`` (one of two)
+     - 1,353 cells, 2,306 flip-flops
+     - 1,351 cells, 2,324 flip-flops
+   * - ``output_framer``
+     - 1,583 cells, 899 flip-flops
+     - 1,625 cells, 917 flip-flops
+   * - ``host_executor``
+     - 1,057 cells, 735 flip-flops
+     - 1,211 cells, 822 flip-flops
+
+The beamformers and ``control`` together grow by about 590 cells against the
+limit of 381, and by 400 to 418 flip-flops against 543, so the cell limit is
+missed. The largest items are the read of the switch registers with the three
+counts (233 cells and 83 flip-flops) and the two difference chains with their
+windows (109 cells).
 
 Latency
 -------
