@@ -109,7 +109,20 @@ class ReleaseVerdicts(unittest.TestCase):
     def test_seed_part_without_report_fails(self):
         with tempfile.TemporaryDirectory() as build:
             self.assertEqual(release.parse_seeds(0, "", build)[0], "fail")
-            self.assertEqual([item[1] for item in release.derived_parts(build)], ["fail", "fail"])
+            self.assertEqual([item[1] for item in release.derived_parts(build)], ["fail", "fail", "fail"])
+
+    def test_growth_without_routed_design_fails(self):
+        with tempfile.TemporaryDirectory() as build:
+            os.makedirs(os.path.join(build, "release"))
+            self.assertEqual(release.growth_part(build, 1)[1], "fail")
+
+    def test_frozen_pins_against_unknown_commit_fail(self):
+        saved = release.FROZEN
+        try:
+            release.FROZEN = ("0000000", saved[1])
+            self.assertEqual(release.frozen_part()[1], "fail")
+        finally:
+            release.FROZEN = saved
 
 
 if __name__ == "__main__":
