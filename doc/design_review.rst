@@ -12,7 +12,10 @@ DR-33 from edge-accurate models of the X2 gearing, and the others from the
 host executor, the snapshot buffer, the capture crossing and the RGMII
 receiver. Simulating converter B's two edge clocks restarting one edge apart
 gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
-to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57. Each row gives a failing case, its severity, the fix
+to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57. The plan
+of timestamped beam switching was reviewed in the same way before its RTL,
+which gave BS-1 to BS-5, and its protocol model, its unit testbench and the
+synthesis of its RTL gave BS-6 to BS-10. Each row gives a failing case, its severity, the fix
 now in the design and the test or run that covers it. Where a test is still
 missing, the last column says so. The cases are in ``tests/cases`` and run in the top-level
 testbench, and the models are the protocol models.
@@ -870,3 +873,118 @@ testbench, and the models are the protocol models.
        on seeds 1 to 3 side by side and fails unless all three meet.
      - ``runs/2026-12-22-ooc-host-port-seeds``: 169.87, 174.22 and 173.34 MHz
        on seeds 1 to 3 (commit 7caa81b)
+   * - BS-1
+     - high
+     - A schedule command of three entries is accepted whole and its response
+       is lost to a host port reset. Taken as new, the retransmission's first
+       entry is "not later than the last queued", so the answer says 0
+       accepted while all three stay queued. A lost clear response,
+       retransmitted after a JTAG push, deletes the JTAG entry.
+     - No duplicate rule. A schedule switch counts one operation per entry on
+       the edge that writes it into the queue, and a clear one when it empties
+       the queue, in the existing operation count, so a retransmission skips
+       what was done and answers result 4 with the total.
+     - case ``switch_host_retransmit`` (a host port reset after each entry of
+       a schedule and after a clear, with a JTAG push between the attempts);
+       the beam switching model (answered count equals the entries queued,
+       applied, flushed or cleared; mutant ``count_per_command``)
+   * - BS-2
+     - high
+     - The growth limit is 381 LUT4 and carry cells for the beamformers and
+       control together; the items of the plan at their stated widths come to
+       550 to 650.
+     - An item-by-item estimate in the specification before the RTL, 44-bit
+       frame numbers, no duplicate compares, 16-bit counts and the queue in
+       block RAM. The built design also drops the inverters in front of its
+       difference chains and makes SWITCH_TIME and SWITCH_SETTING
+       write-only.
+     - not met: each unit synthesized alone grows the beamformers and control
+       by about 590 cells (Specification, section Timestamped beam switching);
+       the release run's utilization by unit reports the routed figure
+   * - BS-3
+     - medium
+     - After an array PLL lock loss and a new epoch, a retransmitted entry
+       with ``T`` from the old epoch is accepted and applied on a frame the host
+       never meant, and every entry of the new epoch is refused as out of
+       order until then.
+     - An 8-bit epoch count in STATUS and header ``H[271:264]``. Each schedule
+       command and register push names its epoch, and a stale epoch is
+       refused first, before any skip.
+     - cases ``switch_stale_retransmission`` and ``switch_resync``; the model's
+       mutants ``stale_epoch_accepted`` and ``skip_before_stale``
+   * - BS-4
+     - high
+     - With the entry loaded through POINTING and the single pending
+       activation, an activation and a POINTING write due on frame ``T``'s
+       boundary are overwritten: the activation is answered but never takes
+       effect, and POINTING reads a value the host did not write.
+     - The entry has a slot of its own, which drives frame ``T`` and writes
+       POINTING and the active bank on the same edge. A change due on that
+       boundary is held and applied, and an activation answered, on the
+       first later boundary without an entry.
+     - case ``switch_held_changes``; the unit testbench ``switch_tb``, which
+       makes the write and the activation in every cycle of the frame before
+       the boundary and on the boundary cycle; the model's mutants
+       ``activation_on_entry``, ``activation_lost_on_entry`` and
+       ``pointing_lost_on_entry``
+   * - BS-5
+     - medium
+     - A bank load that runs late straddles frame ``T``: part of a block is
+       written before the switch and the rest refused, the executor answers
+       "nothing written", and the beams use a half-written bank from ``T`` on.
+     - A weight write to a bank that a queued entry or the slot names is
+       refused as a write to the bank in force is, so a bank is loaded before
+       its switch is queued.
+     - case ``switch_weights``; ``switch_tb``; the model's mutants
+       ``named_bank_written`` and ``slot_bank_written``
+   * - BS-6
+     - high
+     - Found by the beam switching model. Two entries are queued and the
+       port is reset. The retransmission's first entry passes a one-time epoch
+       check and is skipped, a sync then sets a new epoch, and the second is
+       skipped too, so the answer claims two entries that were flushed.
+     - Commit e2ecc5d. The executor checks the epoch at every entry it skips,
+       and the first stale one ends the command with code 1.
+     - the model's mutant ``stale_on_first_entry`` and its trace; no
+       top-level case can place the sync between two skipped entries
+   * - BS-7
+     - low
+     - Found by the beam switching model. A POINTING write held at an entry's
+       boundary is applied on the first boundary without an entry, after an
+       entry that the host queued later, and overrides its pointings.
+     - None in the design. The held change is never dropped, which the plan
+       asks, and the specification tells the host not to write POINTING
+       while a schedule runs.
+     - the model's mutant ``held_change_dropped_by_later_entry``, which drops
+       the change and fails the model
+   * - BS-8
+     - medium
+     - The first switching RTL enabled the 44 flops of ``frame_base`` from a
+       decode that contains ``epoch_start``, so the sync register drove a
+       wide enable through five LUT levels.
+     - Commit 5acb40d. The load is decoded without ``epoch_start``. A load
+       in the sync cycle is overwritten in the cycle after it, which holds no
+       compare, and a check in either cycle is refused as stale.
+     - the control unit testbench and the switching cases; timing in the
+       place and route runs
+   * - BS-9
+     - medium
+     - Holding every POINTING write until a boundary leaves a write made
+       while no epoch is set without effect until the first epoch, and nine
+       JTAG bridge tests and three control tests, which write POINTING
+       without an epoch, fail.
+     - A POINTING write is taken at once when no entry can reach the next
+       boundary, and held only from a boundary cycle to that frame's head
+       compare and while the slot holds an entry.
+     - ``control_tb`` (``first_cycle_after_reset``, ``ready_in_reset``), the
+       JTAG bridge runs, ``switch_tb``
+   * - BS-10
+     - medium
+     - The first switching specification named the cycle that writes the
+       queue as the check cycle, while the RTL samples the frame a cycle
+       earlier, so a push in the last two cycles before a boundary was
+       accepted one frame later than the text allowed.
+     - The specification defines C0, C1 and C2 and takes the frame of C1,
+       which keeps every accepted entry on its frame with ``L = 2``.
+     - ``switch_tb`` (``switch_too_late_edge``, a push in every cycle of the
+       frame)
