@@ -109,6 +109,7 @@ def slot(fields, beams):
         | fields["beam0_saturated"] << 9
         | fields["beam1_saturated"] << 8
         | fields["channel_saturated"] << 7
+        | fields.get("switched", 0) << 5
         | fields.get("other_status", 0)
     )
     header = (
@@ -122,7 +123,8 @@ def slot(fields, beams):
         + bits_of(fields["shift"][0], 4)
         + bits_of(fields["shift"][1], 4)
         + bits_of(status, 16)
-        + [0] * 240
+        + bits_of(fields.get("epoch", 0), 8)
+        + [0] * 232
     )
     assert len(header) == 352
     payload = []

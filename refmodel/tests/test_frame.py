@@ -25,6 +25,7 @@ def random_frame(seed):
         bank=int(random.integers(0, 2)),
         pointing=tuple(int(value) for value in random.integers(0, 128, size=2)),
         shift=tuple(int(value) for value in random.integers(0, 16, size=2)),
+        epoch=int(random.integers(0, 256)),
         **{name: bool(random.integers(0, 2)) for name in um.STATUS_BITS},
     )
     beam_i = random.integers(-2048, 2048, size=(2, 8))
@@ -44,6 +45,8 @@ def direct_fields(header):
         "beam0_saturated": int(header.beam0_saturated),
         "beam1_saturated": int(header.beam1_saturated),
         "channel_saturated": int(header.channel_saturated),
+        "switched": int(header.switched),
+        "epoch": header.epoch,
         "other_status": other,
     }
 

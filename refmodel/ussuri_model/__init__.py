@@ -66,4 +66,21 @@ from .stimulus import (
     weight_words,
     write_memory,
 )
+from .switching import (
+    ACCEPTED,
+    LEAD_FRAMES,
+    NOT_FRAME_START,
+    OUT_OF_ORDER,
+    QUEUE_DEPTH,
+    QUEUE_FULL,
+    REASONS,
+    STALE_EPOCH,
+    TOO_LATE,
+    FrameSwitch,
+    ScheduleAnswer,
+    SwitchEntry,
+    SwitchState,
+    later,
+    run_schedule,
+)
 from .validity import converter_of, converter_valid_samples, element_sample_valid, window_valid

@@ -22,8 +22,10 @@ STATUS_BITS = {
     "beam1_saturated": 8,
     "channel_saturated": 7,
     "activation_pending": 6,
+    "switched": 5,
 }
-PREDICTED_STATUS = sum(1 << STATUS_BITS[name] for name in ("idle", "beam0_saturated", "beam1_saturated", "channel_saturated"))
+PREDICTED_STATUS = sum(1 << STATUS_BITS[name] for name in ("idle", "beam0_saturated", "beam1_saturated", "channel_saturated",
+                                                           "switched"))
 ASYNCHRONOUS_STATUS = sum(1 << bit for bit in STATUS_BITS.values()) & ~PREDICTED_STATUS
 
 
@@ -34,6 +36,7 @@ class FrameHeader:
     bank: int = 0
     pointing: tuple = (0, 0)
     shift: tuple = (4, 4)
+    epoch: int = 0
     idle: bool = False
     aligned_a: bool = False
     aligned_b: bool = False
@@ -44,6 +47,7 @@ class FrameHeader:
     beam1_saturated: bool = False
     channel_saturated: bool = False
     activation_pending: bool = False
+    switched: bool = False
 
     @property
     def status(self):
@@ -75,6 +79,7 @@ def header_bits(header):
     bits |= _field(shift[0], 4, "shift of beam 0") << 292
     bits |= _field(shift[1], 4, "shift of beam 1") << 288
     bits |= header.status << 272
+    bits |= _field(header.epoch, 8, "epoch count") << 264
     return bits
 
 
@@ -180,10 +185,11 @@ def decode_frame(pairs):
         bank=header_word >> 311 & 1,
         pointing=(header_word >> 304 & 0x7F, header_word >> 296 & 0x7F),
         shift=(header_word >> 292 & 0xF, header_word >> 288 & 0xF),
+        epoch=header_word >> 264 & 0xFF,
     ).with_status(status)
 
     received = header_word & 0xFFFFFFFF
-    reserved = (header_word >> 303 & 1) | (header_word >> 32 & ((1 << 240) - 1)) | (status & 0x3F)
+    reserved = (header_word >> 303 & 1) | (header_word >> 32 & ((1 << 232) - 1)) | (status & 0x1F)
     return DecodedFrame(
         header=header,
         beam_i=beam_i,
@@ -195,8 +201,8 @@ def decode_frame(pairs):
     )
 
 
-def idle_frame(bank, pointings, shifts, **status):
-    header = FrameHeader(bank=bank, pointing=tuple(pointings), shift=tuple(shifts), idle=True, **status)
+def idle_frame(bank, pointings, shifts, epoch=0, **status):
+    header = FrameHeader(bank=bank, pointing=tuple(pointings), shift=tuple(shifts), epoch=epoch, idle=True, **status)
     zero = np.zeros((BEAMS, SUBBANDS), dtype=np.int64)
     return encode_frame(header, (zero, zero))
 

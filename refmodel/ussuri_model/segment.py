@@ -13,6 +13,7 @@ class FrameConfig:
     bank: int = 0
     pointing: tuple = (0, 0)
     shift: tuple = (4, 4)
+    switched: bool = False
 
 
 @dataclass
@@ -62,6 +63,7 @@ def run_segment(
     dc_enable=True,
     first_index=0,
     frames=None,
+    epoch=0,
 ):
     converter_samples = np.asarray(converter_samples, dtype=np.int64)
     if converter_samples.ndim != 2 or converter_samples.shape[0] != ELEMENTS:
@@ -125,6 +127,8 @@ def run_segment(
             bank=int(config.bank),
             pointing=tuple(int(value) for value in config.pointing),
             shift=tuple(int(value) for value in config.shift),
+            epoch=int(epoch),
+            switched=bool(config.switched),
             beam0_saturated=bool(beam_saturated[frame, 0]),
             beam1_saturated=bool(beam_saturated[frame, 1]),
             channel_saturated=bool(channel_saturated[frame]),
