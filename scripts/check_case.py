@@ -250,6 +250,8 @@ def parse_events(path):
         elif kind == "jtag":
             events.setdefault(kind, []).append((int(items[1]), int(items[2]), items[3], int(items[4], 16),
                                                 int(items[5], 16), int(items[6], 16), int(items[7])))
+        elif kind in ("boundary", "epoch_start"):
+            events.setdefault(kind, []).append((int(items[1]), int(items[2])))
         elif kind == "divider_phase":
             events.setdefault(kind, []).append(("AB"[int(items[1])], int(items[2]), int(items[3])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
@@ -320,6 +322,8 @@ class Checker:
         self.model_shift = model_shift or {}
         self.expect = self.case.get("expect", {})
         self.host = (directory / "host" / "plan.json").exists()
+        self.switching = bool(self.case.get("switching"))
+        self.activation_effects = {}
         if self.host:
             import check_host
             self.registers = sorted(self.registers + check_host.register_writes(directory, Register),
@@ -367,7 +371,11 @@ class Checker:
             return
         self.find_origins()
         self.find_validity()
+        self.count_epochs()
         self.check_frames()
+        if self.switching:
+            import check_switch
+            check_switch.check(self)
         self.check_grid()
         self.check_latency()
         self.check_status_bits()
@@ -668,6 +676,26 @@ class Checker:
                                      f"{within_ps / 1e6:.0f} us of the {epoch.trigger}, or on the first pulse of an "
                                      f"epoch set later (not aligned: {late})")
 
+    # epoch count of each epoch, from power-on
+    def count_epochs(self):
+        """Epoch count that the headers of each epoch carry: the epoch starts since the latest power-on, from the
+        testbench's log of epoch_start when it has one, otherwise one per epoch."""
+        starts = [time_ps for time_ps, _ in self.events.get("epoch_start", [])]
+        powers = self.events.get("board_reset", [])
+        count = 0
+        for number, epoch in enumerate(self.epochs):
+            if epoch.trigger == "continued":
+                epoch.count = self.epochs[number - 1].count
+                continue
+            since = max([time_ps for time_ps in powers if time_ps < epoch.origin_ps] + [-1])
+            if starts:
+                count = sum(1 for time_ps in starts if since < time_ps <= epoch.origin_ps + 100_000)
+            else:
+                previous = [other for other in self.epochs[:number] if other.origin_ps > since
+                            and other.trigger != "continued"]
+                count = len(previous) + 1
+            epoch.count = count & 0xFF
+
     # frames against the model
     def with_power_on(self, writes, value):
         """Writes of a configuration register with its reset value at every board reset."""
@@ -688,9 +716,13 @@ class Checker:
             pointings = window_values(pointing_writes, start, slot.start_ps, 0, lambda v: (v & 0x7F, v >> 8 & 0x7F))
             shifts = window_values(shift_writes, start, slot.start_ps, 0x44, lambda v: (v & 0xF, v >> 4 & 0xF))
             banks = window_values(activate_writes, start, slot.start_ps, 0, lambda v: v & 1)
+            # with switching the bank and pointings are checked frame by frame by the switch model
+            if self.switching:
+                pointings, banks = {header.pointing}, {header.bank}
             if header.pointing not in pointings or header.shift not in shifts or header.bank not in banks:
                 wrong.append((slot.index, header.bank, header.pointing, header.shift))
-            configs[header.timestamp // 16] = model.FrameConfig(header.bank, tuple(header.pointing), tuple(header.shift))
+            configs[header.timestamp // 16] = model.FrameConfig(header.bank, tuple(header.pointing), tuple(header.shift),
+                                                                header.switched)
         return configs, wrong
 
     def check_frames(self):
@@ -701,7 +733,8 @@ class Checker:
             if epoch.origin < 0:
                 continue
             configs, wrong_config = self.frame_configs(epoch)
-            self.check(not wrong_config, f"epoch {number}: bank, pointings and shifts in the headers follow the "
+            followed = "shifts" if self.switching else "bank, pointings and shifts"
+            self.check(not wrong_config, f"epoch {number}: {followed} in the headers follow the "
                                          f"register writes ({len(wrong_config)} wrong, first {wrong_config[:2]})")
             frames = max(configs) + 1
             history = 16
@@ -715,7 +748,8 @@ class Checker:
                 converter_samples[element, inside] = self.samples[element, indices[inside]]
             frame_config = [configs.get(frame, model.FrameConfig()) for frame in range(frames)]
             result = model.run_segment(converter_samples, epoch.validity, align_delay, frame_config, self.weights,
-                                       dc_enable=self.config["dc_enable"], first_index=-history, frames=frames)
+                                       dc_enable=self.config["dc_enable"], first_index=-history, frames=frames,
+                                       epoch=epoch.count)
             mismatches = {}
             for slot in epoch.frames:
                 frame = slot.decoded.header.timestamp // 16
@@ -933,7 +967,9 @@ class Checker:
             inside = any(start <= write.taken_ps < end for start, end in running)
             later = [start for start, _ in running if start > write.taken_ps]
             boundary_ps = write.taken_ps if inside else (later[0] if later else 1 << 62)
-            windows.append((write.taken_ps, boundary_ps + PROPAGATION_PS))
+            # an activation held behind switch entries waits for the boundary the switch model found
+            start_ps, effect_ps = self.activation_effects.get(write.taken_ps, (write.taken_ps, boundary_ps))
+            windows.append((min(start_ps, write.taken_ps), max(boundary_ps, effect_ps) + PROPAGATION_PS))
         pending = [slot.index for slot in self.slots if slot.decoded.header.activation_pending
                    and not any(start <= slot.start_ps <= end for start, end in windows)]
         waited = max([(end - start) / 1e6 for start, end in windows] or [0.0])

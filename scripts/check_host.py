@@ -333,6 +333,9 @@ class HostChecker:
                     continue
                 expect = entry.get("expect") or {}
                 result = expect.get("result", host.DONE)
+                # a result left open is judged by the switch model
+                if result is None:
+                    result = fields["result"]
                 if fields["result"] != result:
                     wrong.append((entry["label"], entry["sequence"], f"result {fields['result']}, expected {result}"))
                     continue
@@ -345,8 +348,11 @@ class HostChecker:
                     wrong.append((entry["label"], entry["sequence"], f"{fields['count']} words for {entry['count']}"))
                 if entry["opcode"] == host.STATUS and fields["count"] != 14:
                     wrong.append((entry["label"], entry["sequence"], f"status of {fields['count']} words"))
-                if entry["opcode"] in (host.WRITE, host.WEIGHTS, host.ACTIVATE, host.SNAPSHOT_ARM) and fields["count"]:
+                if entry["opcode"] in (host.WRITE, host.WEIGHTS, host.ACTIVATE, host.SNAPSHOT_ARM, host.CLEAR) and \
+                        fields["count"]:
                     wrong.append((entry["label"], entry["sequence"], f"{fields['count']} words in a write response"))
+                if entry["opcode"] == host.SCHEDULE and fields["count"] != 1:
+                    wrong.append((entry["label"], entry["sequence"], f"schedule answer of {fields['count']} words"))
                 if "words" in expect and expect["words"] and decoded.words != expect["words"]:
                     wrong.append((entry["label"], entry["sequence"],
                                   f"words {[hex(word) for word in decoded.words[:4]]}, expected "
@@ -677,21 +683,27 @@ class HostChecker:
                 continue
             expected = [0] * 16
             banks = set()
+            pointings = set()
             for frame in range(start, start + frames):
                 beam_i, beam_q = epoch.result.beams(frame)
                 banks.add(epoch.result.headers[frame].bank)
+                pointings.add(tuple(epoch.result.headers[frame].pointing))
                 for beam in range(2):
                     for subband in range(8):
                         expected[beam * 8 + subband] += int(beam_i[beam, subband]) ** 2 + int(beam_q[beam, subband]) ** 2
             bank_changed = len(banks) > 1
+            pointing_changed = len(pointings) > 1
             if integrators != expected or bool(flags & 1) != bank_changed or \
-                    (words[4] & 1) != epoch.result.headers[start].bank:
+                    bool(flags >> 1 & 1) != pointing_changed or (words[4] & 1) != epoch.result.headers[start].bank:
                 wrong.append((number, first, frames, flags, integrators[:2], expected[:2]))
-            checked.append((number, frames, bank_changed))
+            checked.append((number, frames, bank_changed, pointing_changed))
         with_change = sum(1 for item in checked if item[2])
-        self.check(len(checked) >= 2 and with_change >= 1 and not wrong,
-                   f"power of {len(checked)} periods equals the sum of I^2 + Q^2 of the model's beams, bank flag and "
-                   f"first bank as the headers ({with_change} with a bank change, {len(wrong)} wrong, "
+        with_pointing = sum(1 for item in checked if item[3])
+        need_pointing = self.checker.expect.get("power_pointing_change", False)
+        self.check(len(checked) >= 2 and with_change >= 1 and (with_pointing >= 1 or not need_pointing) and not wrong,
+                   f"power of {len(checked)} periods equals the sum of I^2 + Q^2 of the model's beams, bank and "
+                   f"pointing flags and first bank as the headers ({with_change} with a bank change, {with_pointing} "
+                   f"with a pointing change{', at least one named' if need_pointing else ''}, {len(wrong)} wrong, "
                    f"first {wrong[:2]})")
 
 
@@ -743,8 +755,12 @@ def request_fault(frame):
     """A request that the port drops or answers as a bad request, by the Interface's rules."""
     fields = frame.fields
     opcode, count, words = fields["opcode"], fields["count"], len(frame.words)
-    if fields["magic"] != host.MAGIC or not 1 <= opcode <= 8 or count > host.MAX_WORDS:
+    if fields["magic"] != host.MAGIC or not 1 <= opcode <= 10 or count > host.MAX_WORDS:
         return True
+    if opcode == host.SCHEDULE:
+        return count % 2 or not 2 <= count <= 32 or fields["address"] >> 8 or words != count
+    if opcode == host.CLEAR:
+        return count or fields["address"] or words
     if opcode in (host.ACTIVATE, host.STATUS) and count or opcode == host.SNAPSHOT_ARM and count not in (0, 2):
         return True
     return words != (count if opcode in (host.WRITE, host.WEIGHTS, host.SNAPSHOT_ARM) else 0)

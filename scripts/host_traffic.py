@@ -27,7 +27,7 @@ MAGIC = 0x5542
 MAX_WORDS = 362
 
 # opcodes and results
-READ, WRITE, WEIGHTS, ACTIVATE, SNAPSHOT_ARM, SNAPSHOT_READ, POWER_READ, STATUS = range(1, 9)
+READ, WRITE, WEIGHTS, ACTIVATE, SNAPSHOT_ARM, SNAPSHOT_READ, POWER_READ, STATUS, SCHEDULE, CLEAR = range(1, 11)
 DONE, REJECTED, REFUSED, BAD_REQUEST, REPLAYED = range(5)
 
 # registers
@@ -37,6 +37,9 @@ WEIGHT_ADDRESS, WEIGHT_I, WEIGHT_REFUSED = 0x030, 0x031, 0x033
 SNAPSHOT_STATUS, SNAPSHOT_FIRST_LOW = 0x043, 0x044
 POWER_FRAMES = 0x048
 SPI_COMMAND, SPI_STATUS = 0x060, 0x061
+STATUS_REGISTER = 0x002
+SWITCH_TIME_LOW, SWITCH_TIME_HIGH, SWITCH_SETTING, SWITCH_COMMAND = 0x070, 0x071, 0x072, 0x073
+SWITCH_RESULT, SWITCH_STATUS = 0x074, 0x075
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4, "receive": 5}
 
 # testbench script opcodes (tb_top.sv)
@@ -392,6 +395,7 @@ class Host:
                     return None
                 self.sequence = (sequence + 1) & 0xFFFF
                 started = self.link.sent.get(requests[0])
+                self.last_exchange = dict(requests=requests, sent=started, answered=[entry["start"], entry["end"]])
                 self.record("command", label=label, session=self.session, sequence=sequence, opcode=opcode,
                             address=address, count=len(words) if count is None else count, requests=requests,
                             received=entry["index"], result=response.fields["result"], words=response.words[:8],
@@ -454,8 +458,10 @@ class Scenario:
             self.host.record("step", step=number, op=step["op"], at=self.link.now, settings=step)
             # register accesses and resets through the JTAG path while the step's command is in flight
             for lines in step.get("jtag_during", []):
-                self.link.script([tuple(line) for line in lines["lines"]],
-                                 self.link.now + int(lines["delay_us"] * MICROSECOND))
+                script = [tuple(line) for line in lines.get("lines", [])]
+                if "push" in lines:
+                    script += self.push_lines(lines["push"], lines.get("epoch", "current"))
+                self.link.script(script, self.link.now + int(lines["delay_us"] * MICROSECOND))
             if "reset" in step:
                 self.op_reset(step["reset"])
             getattr(self, "op_" + step["op"])(step)
@@ -760,6 +766,148 @@ class Scenario:
         self.host.write(RESET, [1 << RESET_BITS["ethernet"]], label="reset_write", retries=step.get("retries", 12),
                         expect=dict(result=REPLAYED))
 
+    # switch entries
+    def origin_sample(self, step):
+        """Sample index of the sync pulse that set the epoch the step's entries belong to: the first pulse, or the
+        first after ``origin_after_us``."""
+        sync = self.plan.get("sync", {})
+        first = int(round(sync.get("first_us", 4.0) * 100))
+        period = sync.get("period_samples", 256)
+        after = step.get("origin_after_us", self.plan.get("origin_after_us"))
+        if after is None:
+            return first
+        after_sample = (self.offset_ps + int(after * MICROSECOND)) // 10_000
+        return first + max(0, -(-(after_sample - first) // period)) * period
+
+    def frame_now(self, step):
+        return (self.link.now // 10_000 - self.origin_sample(step)) // 16
+
+    def entries(self, step):
+        """Switch entries of a step: a list, or a series with ``count``, ``first_ahead`` and ``spacing``."""
+        now = self.frame_now(step)
+        specs = step.get("entries", [])
+        if isinstance(specs, dict):
+            series = specs
+            pointings = series.get("pointings", [[40, 88]])
+            banks = series.get("banks", [1])
+            specs = [dict(frames_ahead=series["first_ahead"] + k * series.get("spacing", 1),
+                          pointing=pointings[k % len(pointings)], bank=banks[k % len(banks)])
+                     for k in range(series["count"])]
+        entries = []
+        for spec in specs:
+            if "time" in spec:
+                time = spec["time"]
+            elif "frame" in spec:
+                time = 16 * spec["frame"]
+            else:
+                time = 16 * (now + spec["frames_ahead"])
+            time += spec.get("sample_offset", 0)
+            entries.append((time & 0xFFFF_FFFF_FFFF, tuple(spec.get("pointing", [40, 88])), spec.get("bank", 1)))
+        self.last_entries = entries
+        return entries
+
+    def epoch_named(self, epoch):
+        if isinstance(epoch, int):
+            return epoch & 0xFF
+        response = self.host.read(STATUS_REGISTER, label="epoch_read")
+        self.current_epoch = response.words[0] >> 16 & 0xFF if response else 0
+        offset = int(epoch.split("current", 1)[1] or 0) if epoch.startswith("current") else 0
+        return (self.current_epoch + offset) & 0xFF
+
+    @staticmethod
+    def entry_words(entries):
+        words = []
+        for time, pointing, bank in entries:
+            words += [time & 0xFFFFFFFF,
+                      (time >> 32 & 0xFFFF) | (pointing[0] & 0x7F) << 16 | (pointing[1] & 0x7F) << 24 | (bank & 1) << 31]
+        return words
+
+    def push_lines(self, spec, epoch):
+        """A register push through the JTAG path: SWITCH_STATUS, the entry, SWITCH_COMMAND, SWITCH_RESULT and
+        SWITCH_STATUS. ``after_last`` places the entry that many frames after the host's latest entry."""
+        if "after_last" in spec:
+            time = self.last_entries[-1][0] + 16 * spec["after_last"]
+        else:
+            time = 16 * (self.frame_now(spec) + spec["frames_ahead"])
+        pointing = spec.get("pointing", [40, 88])
+        epoch = epoch if isinstance(epoch, int) else getattr(self, "current_epoch", 1)
+        setting = (pointing[0] & 0x7F) | (pointing[1] & 0x7F) << 8 | (spec.get("bank", 1) & 1) << 15 | (epoch & 0xFF) << 16
+        return [(OP_READ, SWITCH_STATUS, 0), (OP_WRITE, SWITCH_TIME_LOW, time & 0xFFFFFFFF),
+                (OP_WRITE, SWITCH_TIME_HIGH, time >> 32 & 0xFFFF), (OP_WRITE, SWITCH_SETTING, setting),
+                (OP_WRITE, SWITCH_COMMAND, 1), (OP_READ, SWITCH_RESULT, 0), (OP_READ, SWITCH_STATUS, 0)]
+
+    def op_schedule(self, step):
+        """Schedule switch (opcode 0x09); ``expect`` may name ``accepted`` and ``reason`` as well as the result."""
+        epoch = self.epoch_named(step.get("epoch", "current"))
+        entries = self.entries(step)
+        expect = dict(step.get("expect", {}))
+        if "accepted" in expect or "reason" in expect:
+            expect["words"] = [expect.pop("accepted", len(entries)) | expect.pop("reason", 0) << 8]
+        expect.setdefault("result", DONE)
+        self.host.command(SCHEDULE, epoch | step.get("address_bits", 0), self.entry_words(entries),
+                          label=step.get("label", "schedule"), expect=expect, lose_responses=step.get("lose", 0),
+                          retries=step.get("retries"))
+
+    def op_clear(self, step):
+        self.host.command(CLEAR, 0, label=step.get("label", "clear"), expect=dict(result=step.get("result", DONE)),
+                          lose_responses=step.get("lose", 0), retries=step.get("retries"))
+
+    def probe(self, step, delay_ps, first_ahead):
+        """A schedule whose response is dropped, a host port reset ``delay_ps`` after the step began, then through
+        the JTAG path the queue depth and a push behind the schedule's entries, and the retransmission. Returns
+        the entries the first attempt had queued."""
+        begin = self.link.now
+        epoch = getattr(self, "current_epoch", 1)
+        count = step.get("count", 3)
+        entries = self.entries(dict(entries=dict(count=count, first_ahead=first_ahead, spacing=step.get("spacing", 2),
+                                                 pointings=step.get("pointings", [[30, 31], [32, 33], [34, 35]]),
+                                                 banks=step.get("banks", [1]))))
+        self.op_reset(dict(domains=["ethernet"], delay_us=delay_ps / MICROSECOND))
+        group = self.link.script(self.push_lines(dict(after_last=2, pointing=[77, 78], bank=1), epoch),
+                                 begin + delay_ps + int(step.get("push_after_us", 6.0) * MICROSECOND))
+        self.host.command(SCHEDULE, epoch, self.entry_words(entries), label="schedule_probe", lose_responses=1,
+                          retries=step.get("retries", 4), expect=dict(result=step.get("result_any", None)))
+        done = self.link.groups.get(group)
+        depth = done[1] & 0x1F if done else None
+        self.host.record("schedule_probe", delay=delay_ps, queued_before_push=depth, group=group)
+        self.host.command(CLEAR, 0, label="clear_after_probe", expect=dict(result=DONE))
+        return depth
+
+    def op_schedule_reset_sweep(self, step):
+        """Host port resets after each entry of a schedule: the cut is searched between the end of the request and
+        its response, measured first on a command without a reset."""
+        self.epoch_named("current")
+        first_ahead = step.get("first_ahead", 400)
+        count = step.get("count", 3)
+        entries = self.entries(dict(entries=dict(count=count, first_ahead=first_ahead, spacing=step.get("spacing", 2))))
+        begin = self.link.now
+        self.host.command(SCHEDULE, self.current_epoch, self.entry_words(entries), label="schedule_calibration",
+                          expect=dict(result=DONE, words=[count]))
+        exchange = self.host.last_exchange
+        self.host.command(CLEAR, 0, label="clear_after_calibration", expect=dict(result=DONE))
+        low = exchange["sent"][1] - begin
+        high = exchange["answered"][0] - begin + int(step.get("past_answer_us", 2.0) * MICROSECOND)
+        self.host.record("schedule_calibration", request_end=low, answer=high)
+        seen = {}
+        probes = 0
+
+        def measure(delay):
+            nonlocal probes
+            probes += 1
+            depth = self.probe(step, delay, first_ahead)
+            seen[delay] = depth
+            return depth
+
+        spans = [(low, measure(low), high, measure(high))]
+        while spans and probes < step.get("probes", 14):
+            start, done_start, end, done_end = spans.pop(0)
+            if done_start is None or done_end is None or done_end - done_start <= 1 or end - start < 10_000:
+                continue
+            middle = (start + end) // 2 // 1000 * 1000
+            done_middle = measure(middle)
+            spans += [(start, done_start, middle, done_middle), (middle, done_middle, end, done_end)]
+        self.host.record("schedule_sweep", seen=sorted(seen.items()), count=count)
+
     def op_trace(self, step):
         run_trace(self, ROOT / "tests" / "cases" / "host" / f"{step['file']}.txt", step)
 
@@ -861,7 +1009,7 @@ def prepare(case, directory, table_i, table_q):
     host_dir.mkdir(parents=True, exist_ok=True)
     for stale in host_dir.iterdir():
         stale.unlink()
-    plan = dict(settings, offset_us=case.get("offset_us", 150.0))
+    plan = dict(settings, offset_us=case.get("offset_us", 150.0), sync=case.get("sync", {}))
     loaded = settings.get("weights")
     if loaded:
         bank = loaded["bank"]

@@ -7,6 +7,7 @@ import json
 import math
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -46,6 +47,13 @@ WEIGHT_Q = 0x032
 WEIGHT_REFUSED = 0x033
 SYNC_MISMATCH = 0x034
 FRAMES_LOST = 0x035
+SWITCH_TIME_LOW = 0x070
+SWITCH_TIME_HIGH = 0x071
+SWITCH_SETTING = 0x072
+SWITCH_COMMAND = 0x073
+SWITCH_RESULT = 0x074
+SWITCH_STATUS = 0x075
+SWITCH_READS = list(range(0x070, 0x07B))
 SPI_COMMAND = 0x060
 SPI_STATUS = 0x061
 CONVERTER_RESET = 0x062
@@ -189,6 +197,88 @@ def register_words(value_a, value_b):
     return (value_a & 3) | ((value_b & 0x1F) << 8)
 
 
+def package_constant(name):
+    found = re.search(rf"localparam int {name} = (\d+);", (ROOT / "rtl" / "ussuri_pkg.sv").read_text())
+    if not found:
+        raise ValueError(f"{name} not found in the package")
+    return int(found.group(1))
+
+
+def boundary_edge():
+    """Array edge, counted from the edge of the sync sample, that ends the boundary cycle of frame 0: the pulse
+    is registered in the I/O cell and in the fabric, epoch cycle 0 follows, and the beamformer boundary is two
+    cycles before the first frame reaches the beamformer."""
+    return 3 + package_constant("RELEASE_CYCLE") + package_constant("FRONT_END_LATENCY") + \
+        package_constant("FILTER_LATENCY") + package_constant("DFT_LATENCY") - 1
+
+
+def epoch_origin(pulses, after_sample):
+    return next(pulse for pulse in pulses if pulse > after_sample)
+
+
+def epoch_count(case, at_us):
+    """Epoch count in force at a time, when every power-on, array reset and resync sets one epoch."""
+    count = 1
+    for event in case.get("events", []):
+        if event["at_us"] >= at_us:
+            continue
+        if event["op"] == "board_reset":
+            count = 1
+        elif event["op"] == "resync" or (event["op"] == "reset" and "array" in event["domains"]):
+            count += 1
+    return count & 0xFF
+
+
+def switch_pointings(case):
+    found = []
+    for step in case.get("host", {}).get("steps", []):
+        entries = step.get("entries", [])
+        if isinstance(entries, dict):
+            found += [tuple(pointing) for pointing in entries.get("pointings", [[40, 88]])]
+        else:
+            found += [tuple(entry["pointing"]) for entry in entries if "pointing" in entry]
+    return found
+
+
+def push(script, event, pulses, case, memory):
+    """A register push of one switch entry. The time, setting and epoch are written 0.2 us ahead, so the
+    SWITCH_COMMAND write is taken on the edge that ``at_us`` names; ``mid_frame`` moves that edge to the middle
+    of a beamformer frame. ``boundary_ahead`` counts frames from the latest boundary at that edge, and
+    ``frames_ahead`` from the frame whose samples reach the pins then."""
+    at = event["at_us"]
+    after = event.get("origin_after_us")
+    origin = epoch_origin(pulses, 0 if after is None else sample_of(after + case["offset_us"]))
+    edge = int(math.ceil(at * 100))
+    lag = boundary_edge()
+    if event.get("mid_frame"):
+        edge = origin + lag + 16 * math.ceil((edge - origin - lag - 8) / 16) + 8
+    boundary_frame = (edge - origin - lag) // 16
+    if event.get("repeat_last"):
+        time = memory["time"]
+    elif "time" in event:
+        time = event["time"]
+    elif "frame" in event:
+        time = 16 * event["frame"]
+    elif "boundary_ahead" in event:
+        time = 16 * (boundary_frame + event["boundary_ahead"])
+    else:
+        time = 16 * ((edge - origin) // 16 + event.get("frames_ahead", 100))
+    time = (time + event.get("sample_offset", 0)) % (1 << 48)
+    memory["time"] = time
+    epoch = event.get("epoch", "current")
+    if isinstance(epoch, str):
+        epoch = epoch_count(case, at) + int(epoch.split("current", 1)[1] or 0)
+    pointing = event.get("pointing", [40, 88])
+    setting = (pointing[0] & 0x7F) | (pointing[1] & 0x7F) << 8 | (event.get("bank", 1) & 1) << 15 | (epoch & 0xFF) << 16
+    command_at = (edge - 1) * 0.01 - 0.005
+    script.write(command_at - 0.2, SWITCH_TIME_LOW, time & 0xFFFFFFFF)
+    script.write(command_at - 0.2, SWITCH_TIME_HIGH, time >> 32 & 0xFFFF)
+    script.write(command_at - 0.2, SWITCH_SETTING, setting)
+    script.write(command_at, SWITCH_COMMAND, 1)
+    script.read(command_at, SWITCH_RESULT)
+    script.read(command_at, SWITCH_STATUS)
+
+
 def shifted(case):
     """The case with its event times moved past the converters' first training."""
     offset = case.get("offset_us", TRAINING_ALLOWANCE_US)
@@ -299,7 +389,10 @@ def generate(case, name, directory):
     weights = dict(weights, later_banks=[event["bank"] for event in case.get("events", [])
                                          if event["op"] == "load_weights"])
     used = [{config["pointing"][beam]} | {event["pointing"][beam] for event in case.get("events", [])
-                                           if event["op"] == "pointing"} for beam in range(2)]
+                                           if event["op"] in ("pointing", "switch_push")} for beam in range(2)]
+    for pointing in switch_pointings(case):
+        for beam in range(2):
+            used[beam].add(pointing[beam])
     table_i, table_q, loads = weight_tables(weights, used)
 
     def load(at, banks):
@@ -339,11 +432,13 @@ def generate(case, name, directory):
 
     poll = case.get("poll_us", 2.0)
     at = case.get("setup_us", 1.0) + 0.5
+    polled = POLLED + ([SWITCH_STATUS] if case.get("switching") else [])
     while at < run_us - 0.5:
-        for address in POLLED:
+        for address in polled:
             script.read(at, address)
         at += poll
-    for address in POLLED + [CAPTURE["A"], CAPTURE["B"], WEIGHT_REFUSED, POINTING, OUTPUT_SHIFT, CONTROL]:
+    for address in polled + [CAPTURE["A"], CAPTURE["B"], WEIGHT_REFUSED, POINTING, OUTPUT_SHIFT, CONTROL] + (
+            SWITCH_READS if case.get("switching") else []):
         script.read(run_us - 0.4, address)
 
     # STATUS back to back (one read in three cycles) for about 1.5 us after each converter disturbance, then
@@ -356,11 +451,13 @@ def generate(case, name, directory):
             script.read(event["at_us"] + 0.5, EVENTS)
 
     pointing = list(config["pointing"])
+    pushed = {}
     for number, event in enumerate(case.get("events", [])):
         op = event["op"]
         at = event.get("at_us")
         if op in ("reset", "resync", "write", "read", "activate", "pointing", "shift", "late_mode", "mark",
-                  "board_reset", "load_weights", "spi", "converter_reset"):
+                  "board_reset", "load_weights", "spi", "converter_reset", "switch_push", "switch_clear",
+                  "switch_read"):
             script.add(at, OP_MARK, number, 0)
         if op == "reset":
             bits = sum(1 << RESET_BITS[domain] for domain in event["domains"])
@@ -416,6 +513,14 @@ def generate(case, name, directory):
         elif op == "converter_reset":
             script.write(at, CONVERTER_RESET, event["value"])
             script.read(at, CONVERTER_RESET)
+        elif op == "switch_push":
+            push(script, event, pulses, case, pushed)
+        elif op == "switch_clear":
+            script.write(at, SWITCH_COMMAND, 2 | event.get("also_push", 0))
+            script.read(at, SWITCH_STATUS)
+        elif op == "switch_read":
+            for address in SWITCH_READS + [STATUS, POINTING]:
+                script.read(at, address)
         elif op == "jtag":
             # an ER1 access through the JTAG tap; the checker compares a read with the event's "expect"
             write = bool(event.get("write", False))
@@ -472,6 +577,12 @@ CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_lo
                    ("none", "late_epoch", 150.0), ("activation_pending", "late_epoch", 150.0)]
 # a bit clock gap that leaves converter A locked, with the rejoin on its bound and one sync pulse after it
 CHECKER_FAULTS += [("none", "ci_mixed"), ("late_stall_join", "ci_mixed")]
+# switch entries, their answers, the switched bit and the epoch count
+CHECKER_FAULTS += [("none", "switch_refusals"), ("switch_late", "switch_refusals"), ("switch_extra", "switch_refusals"),
+                   ("switch_result", "switch_refusals"), ("switch_count", "switch_refusals"),
+                   ("epoch_count", "switch_refusals"), ("idle_epoch", "switch_refusals"),
+                   ("none", "switch_held_changes"), ("held_change", "switch_held_changes"),
+                   ("none", "switch_resync"), ("flush_event", "switch_resync")]
 
 
 def checker_selftest(fault, case_name, offset_us=0.0):

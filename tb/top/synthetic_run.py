@@ -9,6 +9,7 @@ of its first sample. ``--fault`` plants one fault in the output.
 
 import argparse
 import json
+from dataclasses import replace
 import pathlib
 import sys
 
@@ -19,6 +20,7 @@ sys.path.insert(0, str(ROOT / "refmodel"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import ussuri_model as model  # noqa: E402
+from run_case import boundary_edge  # noqa: E402
 from run_case import (ACTIVATE, CONTROL, FRAMES_LOST, IDENTITY, OP_BOARD_RESET, OP_CYCLES,  # noqa: E402
                       OP_LATE, OP_MARK, OP_READ, OP_WAIT_RESET, OP_WRITE, OUTPUT_SHIFT, POINTING, RESET, STATUS,
                       SYNC_MISMATCH, WEIGHT_ADDRESS, WEIGHT_Q)
@@ -42,7 +44,13 @@ EDGE_MAP_WINDOW_PS = 640_000
 FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle", "loss", "phase", "aligned",
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
           "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending",
-          "running_release", "late_stall_join"]
+          "running_release", "late_stall_join", "switch_late", "switch_extra", "switch_result", "switch_count",
+          "epoch_count", "flush_event", "idle_epoch", "held_change"]
+SWITCH_READ = {model.switching.STATUS, model.switching.EVENTS, model.switching.POINTING} | set(range(0x070, 0x07B))
+
+
+def switch_state_at(reads, cycle):
+    return next(state for at, state in reads if at == cycle + 1)
 
 
 def load(directory):
@@ -186,6 +194,48 @@ def main():
             result.append(intervals)
         return result
 
+    # switch entries, boundaries and epoch starts through the switch model
+    switching = bool(case.get("switching"))
+    switch_frames = {}
+    switch_reads = []
+    if switching:
+        lag = boundary_edge()
+        timeline = []
+        stops = sorted([at // CYCLE for at, _, address, data in writes if address == RESET and data & 4])
+        for number, origin in enumerate(epochs):
+            timeline.append((origin + 2, 0, "epoch_start", number))
+            events.append(f"epoch_start {(origin + 2) * CYCLE - 5000} {origin + 2}")
+            end = min([epochs[number + 1] + 2 if number + 1 < len(epochs) else run_ps // CYCLE] +
+                      [stop for stop in stops if stop > origin])
+            frame = 0
+            while origin + lag + 16 * frame < end:
+                cycle = origin + lag + 16 * frame
+                timeline.append((cycle, 0, "boundary", (number, frame)))
+                events.append(f"boundary {cycle * CYCLE - 5000} {cycle}")
+                frame += 1
+        for at, cycle, address, data in writes:
+            if address == RESET and data & 4:
+                timeline.append((cycle + 1, 1, "array_reset", None))
+            elif address in SWITCH_READ | {ACTIVATE}:
+                timeline.append((cycle + 1, 1, "write", (address, data)))
+        for kind, at, cycle, address, data in register_lines:
+            if kind == "R" and address in SWITCH_READ:
+                timeline.append((hold_until.get((kind, at), cycle) + 1, 2, "read", None))
+        timeline.sort(key=lambda item: (item[0], item[1]))
+        state = model.SwitchState()
+        for cycle, _, kind, item in timeline:
+            if kind == "epoch_start":
+                state = state.epoch_start()
+            elif kind == "boundary":
+                state, settings = state.boundary()
+                switch_frames[item] = settings
+            elif kind == "array_reset":
+                state = state.array_reset()
+            elif kind == "write":
+                state, _ = state.write_register(*item)
+            else:
+                switch_reads.append((cycle, state))
+
     unlocked = {}
     off_epoch = []
     for number, origin in enumerate(epochs):
@@ -199,6 +249,9 @@ def main():
         end = epochs[number + 1] if number + 1 < len(epochs) else stimulus["samples"].shape[1]
         last_frame = (min(end, run_ps // CYCLE) - origin) // 16
         frames = max(last_frame - 8, 0)
+        if switching:
+            # an array reset ends the boundaries, and the ideal design sends no frame after it
+            frames = min(frames, sum(1 for key in switch_frames if key[0] == number))
         if frames == 0:
             continue
         valid = validity(origin, end)
@@ -212,6 +265,15 @@ def main():
             samples[:4] = np.roll(samples[:4], 1, axis=1)
         configs = []
         for frame in range(frames):
+            if switching:
+                settings = switch_frames.get((number, frame))
+                shift = 0x44
+                for at, _, address, data in writes:
+                    if address == OUTPUT_SHIFT and at <= (origin + 16 * frame) * CYCLE:
+                        shift = data
+                configs.append(model.FrameConfig(settings.bank, settings.pointing, (shift & 0xF, shift >> 4),
+                                                 settings.switched))
+                continue
             taken = (origin + 16 * frame) * CYCLE
             bank = 0
             pointing = 0
@@ -229,8 +291,23 @@ def main():
             configs.append(model.FrameConfig(bank, (pointing & 0x7F, pointing >> 8 & 0x7F), (shift & 0xF, shift >> 4)))
         if args.fault == "pointing" and number == 0:
             configs = [model.FrameConfig(config.bank, (1, 2), config.shift) for config in configs]
+        switched = [frame for frame, config in enumerate(configs) if config.switched]
+        if args.fault in ("switch_late", "held_change") and number == 0 and switched:
+            frame = switched[0]
+            entry = configs[frame]
+            if args.fault == "switch_late":
+                configs[frame] = replace(configs[frame - 1], switched=False)
+                configs[frame + 1] = entry
+            else:
+                configs[frame] = replace(configs[frame + 1], switched=True)
+        if args.fault == "switch_extra" and number == 0 and switched:
+            configs[switched[0] + 1] = replace(configs[switched[0] + 1], switched=True)
+        count = sum(1 for other in epochs[:number + 1]
+                    if other * CYCLE > max([reset for reset in board_resets if reset < origin * CYCLE] + [-1]))
+        if args.fault == "epoch_count" and number == 0:
+            count += 1
         result = model.run_segment(samples, valid, config["align_delay"], configs, weights,
-                                   dc_enable=config["dc_enable"], first_index=-history, frames=frames)
+                                   dc_enable=config["dc_enable"], first_index=-history, frames=frames, epoch=count)
         for frame in range(frames):
             end_ps = (origin + 16 * frame) * CYCLE + OUTPUT_AFTER_REFERENCE
             if args.fault == "latency" and number == 1 and frame > 20:
@@ -262,6 +339,11 @@ def main():
     # idle slots fill the grid before the first frame of each epoch
     start_ps = 2_000_000
     idle = model.idle_frame(0, (0, 0), (4, 4))
+    idle_after = {}
+    if switching:
+        for number, origin in enumerate(epochs):
+            idle_after[origin * CYCLE + 2 * CYCLE] = model.idle_frame(0, (0, 0), (4, 4), epoch=(
+                number + 1 if args.fault != "idle_epoch" else 0))
     if args.fault == "idle_payload":
         one = np.zeros((2, 8), dtype=np.int64)
         one[0, 3] = 1
@@ -274,12 +356,15 @@ def main():
     current = start_ps
     for frame_start in times:
         while current + SLOT <= frame_start:
-            slots.append((current, waiting if activated <= current < first_boundary else idle))
+            later = [time for time in idle_after if time <= current]
+            quiet = idle_after[max(later)] if later else idle
+            slots.append((current, waiting if activated <= current < first_boundary else quiet))
             current += SLOT
         slots.append((frame_start, frames_by_time[frame_start]))
         current = frame_start + SLOT
     while current + SLOT < run_ps:
-        slots.append((current, idle))
+        later = [time for time in idle_after if time <= current]
+        slots.append((current, idle_after[max(later)] if later else idle))
         current += SLOT
 
     # register values at read time
@@ -329,6 +414,16 @@ def main():
             value = 0
         elif address == FRAMES_LOST:
             value = 1000
+        if switching and address in SWITCH_READ:
+            state = switch_state_at(switch_reads, taken_cycle)
+            switch_value, mask = state.read_register(address)
+            value = (value & ~mask) | (switch_value & mask)
+            if args.fault == "switch_result" and address == model.switching.SWITCH_RESULT and switch_value:
+                value += 1
+            if args.fault == "switch_count" and address == model.switching.SWITCH_APPLIED and switch_value:
+                value += 1
+            if args.fault == "flush_event" and address == model.switching.EVENTS:
+                value &= ~(1 << 12)
         events.append(f"read_valid {taken_ps + 35000} {4 if args.fault == 'read_delay' else 3}")
         events.append(f"register R {at + 1} {cycle} {taken_ps} {taken_cycle} {address:04x} {value:08x} 1")
 

@@ -396,6 +396,17 @@ module tb_top;
     return longint'($ceil(($realtime - array_phase) / SAMPLE_PS - 0.25));
   endfunction
 
+`ifndef TB_NETLIST
+  // epoch starts and beamformer boundary cycles, numbered by the edge that ends the cycle
+  always @(negedge array_clk)
+    if (settings_loaded && dut.power_on_reset === 1'b0) begin
+      if (dut.control.epoch_start === 1'b1)
+        $fdisplay(events_file, "epoch_start %0d %0d", $realtime, edge_index());
+      else if (dut.control.beam_early === 1'b1)
+        $fdisplay(events_file, "boundary %0d %0d", $realtime, edge_index());
+    end
+`endif
+
   // the ready level seen mid-cycle is the one the next rising edge samples
   always @(negedge array_clk) begin
     if (`TB_REGISTER_READY !== ready_mid_cycle && settings_loaded)
