@@ -1585,7 +1585,10 @@ class Checker:
                            f"(taken in cycle {marker.taken_cycle}, ready from {highs[0][1]}, "
                            f"low for {highs[0][1] - lows[0][1]} cycles)")
                 before = [register for register in self.registers if register.taken_ps < write.taken_ps]
-                for address, name in ((POINTING, "POINTING"), (OUTPUT_SHIFT, "OUTPUT_SHIFT")):
+                # with switching POINTING reads the entry in force, which the switch model checks
+                kept = ((OUTPUT_SHIFT, "OUTPUT_SHIFT"),) if self.switching else (
+                    (POINTING, "POINTING"), (OUTPUT_SHIFT, "OUTPUT_SHIFT"))
+                for address, name in kept:
                     written = [register for register in before if register.kind == "W" and register.address == address]
                     reads = [register for register in after if register.kind == "R" and register.address == address]
                     if written and reads:

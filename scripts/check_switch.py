@@ -135,6 +135,17 @@ class SwitchChecker:
                 self.add("write" if register.kind == "W" else "read", cycle, cycle + ACCESS_CYCLES, REGISTER_LANE,
                          address=register.address, data=register.data, label=f"{register.taken_ps}")
                 self.reads += register.kind == "R"
+        # accesses through the JTAG tap land somewhere between the start of the scan and the end of the polls
+        for start_ps, end_ps, kind, address, data, result, _ in self.events.get("jtag", []):
+            if address not in REGISTERS or not result >> 35 & 1 or result & 7:
+                continue
+            if kind == "W":
+                self.add("write", self.cycle_of(start_ps), self.cycle_of(end_ps), REGISTER_LANE, address=address,
+                         data=data, label=f"jtag {start_ps}")
+            else:
+                self.add("read", self.cycle_of(start_ps), self.cycle_of(end_ps), REGISTER_LANE, address=address,
+                         data=result >> 3 & 0xFFFFFFFF, label=f"jtag {start_ps}")
+                self.reads += 1
         for time_ps in self.events.get("board_reset", []):
             self.timeline.append((self.cycle_of(time_ps), -1, "power_on", None))
         # an access taken on the edge that ends a boundary cycle comes after that boundary
@@ -482,6 +493,9 @@ class SwitchChecker:
 def expected_results(checker, switch):
     """Reasons that the case names for its register pushes, against SWITCH_RESULT read after each push."""
     planned = [event for event in checker.case.get("events", []) if event["op"] == "switch_push"]
+    planned += [dict(event["switch_push"], at_us=event["at_us"]) for event in checker.case.get("events", [])
+                if event["op"] == "reset" and "switch_push" in event]
+    planned.sort(key=lambda event: event["at_us"])
     pushes = [operation for operation in switch.operations
               if operation.kind == "write" and operation.address == sw.SWITCH_COMMAND and operation.data & 3 == 1]
     reads = [operation for operation in switch.operations
@@ -538,6 +552,18 @@ def case_expectations(checker, switch):
                  if operation.kind == "read" and operation.address == sw.EVENTS and operation.data >> 12 & 1]
         switch.check(bool(reads) == expect["flush_event"],
                      f"EVENTS bit 12 {'seen' if expect['flush_event'] else 'never'} set ({len(reads)} reads with it)")
+    if "held_after_entry" in expect:
+        held = 0
+        for epoch in checker.epochs:
+            frames = sorted(epoch.frames, key=lambda slot: slot.decoded.header.timestamp)
+            for previous, slot in zip(frames, frames[1:]):
+                first, second = previous.decoded.header, slot.decoded.header
+                if second.timestamp == first.timestamp + 16 and first.switched and not second.switched and (
+                        (second.bank, second.pointing) != (first.bank, first.pointing)):
+                    held += 1
+        switch.check(held >= expect["held_after_entry"],
+                     f"a held register change takes effect on the frame after an entry's frame at least "
+                     f"{expect['held_after_entry']} times ({held})")
     if "host_done" in expect:
         done = set()
         for candidate in getattr(switch, "candidates", []):

@@ -620,6 +620,7 @@ class Scenario:
         marker = 0x2000 + len(self.link.groups)
         delay = int(step.get("delay_us", 0.0) * MICROSECOND)
         self.link.script(self.reset_lines(step["domains"], marker), self.link.now + delay)
+        self.last_reset_ps = self.link.now + delay
         self.host.record("reset", domains=step["domains"], planned=self.link.now + delay)
 
     def op_load_weights(self, step):
@@ -776,7 +777,10 @@ class Scenario:
         after = step.get("origin_after_us", self.plan.get("origin_after_us"))
         if after is None:
             return first
-        after_sample = (self.offset_ps + int(after * MICROSECOND)) // 10_000
+        if after == "last_reset":
+            after_sample = self.last_reset_ps // 10_000
+        else:
+            after_sample = (self.offset_ps + int(after * MICROSECOND)) // 10_000
         return first + max(0, -(-(after_sample - first) // period)) * period
 
     def frame_now(self, step):
@@ -790,8 +794,13 @@ class Scenario:
             series = specs
             pointings = series.get("pointings", [[40, 88]])
             banks = series.get("banks", [1])
-            specs = [dict(frames_ahead=series["first_ahead"] + k * series.get("spacing", 1),
-                          pointing=pointings[k % len(pointings)], bank=banks[k % len(banks)])
+            if "first_after_last" in series:
+                last = self.last_entries[-1][0] // 16
+                firsts = dict(frame=last + series["first_after_last"])
+            else:
+                firsts = dict(frames_ahead=series["first_ahead"])
+            specs = [{key: value + k * series.get("spacing", 1) for key, value in firsts.items()}
+                     | dict(pointing=pointings[k % len(pointings)], bank=banks[k % len(banks)])
                      for k in range(series["count"])]
         entries = []
         for spec in specs:
@@ -847,6 +856,15 @@ class Scenario:
         self.host.command(SCHEDULE, epoch | step.get("address_bits", 0), self.entry_words(entries),
                           label=step.get("label", "schedule"), expect=expect, lose_responses=step.get("lose", 0),
                           retries=step.get("retries"))
+
+    def op_weights_block(self, step):
+        """One weight block request of random values that the case's tables do not hold, for a refusal."""
+        generator = random.Random(step.get("seed", 99))
+        words = [generator.randrange(0, 1 << 17) for _ in range(step.get("words", 8))]
+        first = step.get("element", 0) << 11 | step.get("part", 0) << 10 | step["pointing"] << 3
+        address = step["bank"] << 31 | step.get("beam", 0) << 30 | first
+        self.host.command(WEIGHTS, address, words, label=step.get("label", "weights_block"),
+                          expect=dict(result=step.get("result", REFUSED), words=[]))
 
     def op_clear(self, step):
         self.host.command(CLEAR, 0, label=step.get("label", "clear"), expect=dict(result=step.get("result", DONE)),

@@ -208,7 +208,7 @@ def boundary_edge():
     """Array edge, counted from the edge of the sync sample, that ends the boundary cycle of frame 0: the pulse
     is registered in the I/O cell and in the fabric, epoch cycle 0 follows, and the beamformer boundary is two
     cycles before the first frame reaches the beamformer."""
-    return 3 + package_constant("RELEASE_CYCLE") + package_constant("FRONT_END_LATENCY") + \
+    return 2 + package_constant("RELEASE_CYCLE") + package_constant("FRONT_END_LATENCY") + \
         package_constant("FILTER_LATENCY") + package_constant("DFT_LATENCY") - 1
 
 
@@ -240,7 +240,7 @@ def switch_pointings(case):
     return found
 
 
-def push(script, event, pulses, case, memory):
+def push(script, event, pulses, case, memory, command=True):
     """A register push of one switch entry. The time, setting and epoch are written 0.2 us ahead, so the
     SWITCH_COMMAND write is taken on the edge that ``at_us`` names; ``mid_frame`` moves that edge to the middle
     of a beamformer frame. ``boundary_ahead`` counts frames from the latest boundary at that edge, and
@@ -255,6 +255,8 @@ def push(script, event, pulses, case, memory):
     boundary_frame = (edge - origin - lag) // 16
     if event.get("repeat_last"):
         time = memory["time"]
+    elif "after_last" in event:
+        time = memory["time"] + 16 * event["after_last"]
     elif "time" in event:
         time = event["time"]
     elif "frame" in event:
@@ -263,8 +265,12 @@ def push(script, event, pulses, case, memory):
         time = 16 * (boundary_frame + event["boundary_ahead"])
     else:
         time = 16 * ((edge - origin) // 16 + event.get("frames_ahead", 100))
+    if "frame_modulo" in event:
+        modulus, residue = event["frame_modulo"]
+        time = 16 * ((time // 16 - residue + modulus - 1) // modulus * modulus + residue)
     time = (time + event.get("sample_offset", 0)) % (1 << 48)
     memory["time"] = time
+    memory["origin"] = origin
     epoch = event.get("epoch", "current")
     if isinstance(epoch, str):
         epoch = epoch_count(case, at) + int(epoch.split("current", 1)[1] or 0)
@@ -274,6 +280,8 @@ def push(script, event, pulses, case, memory):
     script.write(command_at - 0.2, SWITCH_TIME_LOW, time & 0xFFFFFFFF)
     script.write(command_at - 0.2, SWITCH_TIME_HIGH, time >> 32 & 0xFFFF)
     script.write(command_at - 0.2, SWITCH_SETTING, setting)
+    if not command:
+        return
     script.write(command_at, SWITCH_COMMAND, 1)
     script.read(command_at, SWITCH_RESULT)
     script.read(command_at, SWITCH_STATUS)
@@ -455,6 +463,10 @@ def generate(case, name, directory):
     for number, event in enumerate(case.get("events", [])):
         op = event["op"]
         at = event.get("at_us")
+        if "entry_boundary_minus" in event:
+            # taken that many edges before the edge that ends the boundary cycle of the latest pushed entry
+            edge = pushed["origin"] + boundary_edge() + pushed["time"] - event["entry_boundary_minus"]
+            at = (edge - 1) * 0.01 - 0.005
         if op in ("reset", "resync", "write", "read", "activate", "pointing", "shift", "late_mode", "mark",
                   "board_reset", "load_weights", "spi", "converter_reset", "switch_push", "switch_clear",
                   "switch_read"):
@@ -463,10 +475,15 @@ def generate(case, name, directory):
             bits = sum(1 << RESET_BITS[domain] for domain in event["domains"])
             script.write(at, RESET, bits)
             marker = 0x1000 + number
+            entry = event.get("switch_push")
+            if entry is not None:
+                push(script, dict(entry, at_us=at), pulses, case, pushed, command=False)
             if "array" in event["domains"]:
                 # a request raised while the array is in reset is taken in its first ready cycle
                 script.add(at, OP_WAIT_RESET, 64)
                 script.write(at, WEIGHT_ADDRESS, marker)
+                if entry is not None:
+                    script.write(at, SWITCH_COMMAND, 1)
                 script.read(at, WEIGHT_ADDRESS)
                 script.read(at, POINTING)
                 script.read(at, OUTPUT_SHIFT)
@@ -476,12 +493,16 @@ def generate(case, name, directory):
                 # the first after it
                 script.add(at, OP_CYCLES, 14)
                 script.write(at, WEIGHT_ADDRESS, marker)
+                if entry is not None:
+                    script.write(at, SWITCH_COMMAND, 1)
                 script.read(at, STATUS)
                 script.read(at, WEIGHT_ADDRESS)
                 script.read(at, POINTING)
                 for letter in "AB":
                     if f"capture_{letter.lower()}" in event["domains"]:
                         script.read(at, TRAINING[letter])
+            if entry is not None:
+                script.read(at, SWITCH_RESULT)
         elif op == "board_reset":
             script.add(at, OP_BOARD_RESET, int(event.get("for_us", 0.2) * 1000))
             setup(at + event.get("setup_after_us", 1.0))
@@ -578,11 +599,11 @@ CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_lo
 # a bit clock gap that leaves converter A locked, with the rejoin on its bound and one sync pulse after it
 CHECKER_FAULTS += [("none", "ci_mixed"), ("late_stall_join", "ci_mixed")]
 # switch entries, their answers, the switched bit and the epoch count
-CHECKER_FAULTS += [("none", "switch_refusals"), ("switch_late", "switch_refusals"), ("switch_extra", "switch_refusals"),
-                   ("switch_result", "switch_refusals"), ("switch_count", "switch_refusals"),
-                   ("epoch_count", "switch_refusals"), ("idle_epoch", "switch_refusals"),
-                   ("none", "switch_held_changes"), ("held_change", "switch_held_changes"),
-                   ("none", "switch_resync"), ("flush_event", "switch_resync")]
+CHECKER_FAULTS += [("none", "switch_refusals", 150.0), ("switch_late", "switch_refusals", 150.0), ("switch_extra", "switch_refusals", 150.0),
+                   ("switch_result", "switch_refusals", 150.0), ("switch_count", "switch_refusals", 150.0),
+                   ("epoch_count", "switch_refusals", 150.0), ("idle_epoch", "switch_refusals", 150.0),
+                   ("none", "switch_held_changes", 150.0), ("held_change", "switch_held_changes", 150.0),
+                   ("none", "switch_resync", 150.0), ("flush_event", "switch_resync", 150.0)]
 
 
 def checker_selftest(fault, case_name, offset_us=0.0):
