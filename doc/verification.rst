@@ -1096,3 +1096,106 @@ of after ``receive_in_reset`` falls. The RTL faults that were tried for
 ``first_after_reset`` (``receive_in_reset`` falling before the write side
 runs) are absorbed by the two-cycle latency of the input registers, so the
 check cannot tell them from the design.
+
+Beam switching
+--------------
+
+The switch model of the reference model (``ussuri_model.switching``) holds the
+queue, the entry slot, the held pointing change, the pending activation, the
+epoch count and the switching counters of ``control``. It is stepped by frame
+boundaries, epoch starts, array resets and register and host operations, and
+gives every frame's bank, pointings, switched bit and epoch count and the
+answer of every push, schedule and clear command.
+
+A case with ``switching`` set is checked against it by
+``scripts/check_switch.py``. The testbench logs the cycles of ``epoch_start``
+and of every beamformer boundary cycle (``beam_early`` in ``control``), which
+fix where each frame's settings are taken. Register accesses are placed on the
+edge that takes them, and each may reach ``control`` up to three cycles later.
+A host command may take effect anywhere between the end of its request and the
+start of its response, and a cut attempt may have queued any leading part of
+its entries. The checker follows every placement that the model allows as a
+separate candidate state, drops a candidate that disagrees with an observation
+and fails when none is left. The observations are the bank, pointings, switched
+bit and epoch count of every header, every read of STATUS bits 23:16, 8 and 7,
+EVENTS bit 12, POINTING and the switching registers, and every answer of
+opcodes 0x03, 0x04, 0x09 and 0x0A. A host activation must be answered within
+5 us after the boundary where it takes effect. An outcome that differs between
+placements is accepted in either form, so a push that a case marks exact must
+have no boundary within its three cycles. The headers' epoch count is also
+compared with the epoch starts since power-on for every case, and idle frames
+carry the count in force.
+
+The beam samples of every frame are compared with the model as in every
+other case, using the bank and pointings of its header, and the slot end after
+the reference edge must equal that of all other cases. A case names the
+reasons its register pushes must be answered with, and the counts, switched
+frames and flush events it must show, so that a case whose timing drifts away
+from its purpose fails rather than passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Covers
+   * - ``switch_refusals`` (CI)
+     - every refusal through the register port: stale epoch, no epoch after an
+       array reset, a time off the frame grid, queue full at 16, out of order
+       and equal, and too late with T at the frame at the beamformer and the
+       next one, beside T two frames ahead accepted (all three pushed in the
+       middle of a frame)
+   * - ``switch_held_changes`` (CI)
+     - a POINTING write and an activation made 4 to 12 edges before an entry's
+       boundary and before the fifth of sixteen consecutive entries, applied on
+       the first later boundary without an entry
+   * - ``switch_scan``
+     - 48 entries through the host port: consecutive frames, spaced entries,
+       the queue filled to 16, a refusal as full and refills while it drains,
+       both beams' pointings and the bank stepped
+   * - ``switch_bank``
+     - bank 1 loaded in full over the host port, then switches to bank 1 with
+       unused pointings, back to bank 0 and again on consecutive frames
+   * - ``switch_host_retransmit``
+     - BS-1: host port resets searched between request and response so that
+       one, two and all three entries of a schedule are done, a JTAG push
+       between the attempts, and a lost clear replayed after a reset
+   * - ``switch_stale_retransmission``
+     - BS-3: array and host port reset after a lost response, the
+       retransmission refused as stale with the count already done
+   * - ``switch_resync``
+     - BS-3: a resync flushing four entries into SWITCH_FLUSHED and EVENTS bit
+       12, the old epoch refused, an array reset emptying the queue without a
+       count
+   * - ``switch_host_activation``
+     - BS-4: a host activation behind sixteen consecutive entries, answered
+       after the first boundary without an entry
+   * - ``switch_weights``
+     - BS-5: host and register weight writes to a bank a queued entry names,
+       refused whole, and the load made before the schedule used bit-exact
+   * - ``switch_loss_output``
+     - entries across a bit clock loss, retrain and rejoin of converter A and
+       across an output reset
+   * - ``switch_domain_resets``
+     - each domain reset alone during a schedule, with a push in the first
+       cycle after each pulse ends
+   * - ``switch_jtag``
+     - the same schedule through the JTAG tap and through the testbench's
+       register port
+   * - ``switch_power``
+     - a power period that holds a switch, with its bank and pointing flags
+
+``run_case.py --checker`` runs the checker on the ideal output of
+``switch_refusals``, ``switch_held_changes`` and ``switch_resync`` and on
+copies with one planted fault each: an entry applied a frame late, a switched
+bit on the frame after T, a wrong SWITCH_RESULT, a wrong SWITCH_APPLIED, an
+epoch count one high in the headers, idle frames with epoch count 0, a held
+change applied on the entry's frame, and a flush that does not set EVENTS bit
+12.
+
+The boundary at which a push is checked is placed at the top level only to
+within the three cycles above. The exact cycle of the decision, and a
+POINTING write or activation on every cycle before and on a boundary, are left
+to the unit testbench of ``control``. The cut points of ``switch_host_retransmit``
+are found by the host while the case runs, so the case fails when the search
+does not reach every count it names.

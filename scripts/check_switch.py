@@ -505,7 +505,7 @@ def expected_results(checker, switch):
     wrong = []
     inexact = []
     for event, push in zip(planned, pushes):
-        after = [read for read in reads if read.taken > push.taken]
+        after = [read for read in reads if read.number > push.number]
         seen = after[0].data & 7 if after else None
         if "expect" in event and seen != event["expect"]:
             wrong.append((event["at_us"], event["expect"], seen))
