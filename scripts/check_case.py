@@ -379,6 +379,7 @@ class Checker:
         self.check_grid()
         self.check_latency()
         self.check_status_bits()
+        self.check_epoch_status()
         self.check_converter_events()
         self.check_loss_bounds()
         self.check_loss_frames()
@@ -721,8 +722,9 @@ class Checker:
                 pointings, banks = {header.pointing}, {header.bank}
             if header.pointing not in pointings or header.shift not in shifts or header.bank not in banks:
                 wrong.append((slot.index, header.bank, header.pointing, header.shift))
+            # without switching no frame is switched; with it the switch model checks the bit
             configs[header.timestamp // 16] = model.FrameConfig(header.bank, tuple(header.pointing), tuple(header.shift),
-                                                                header.switched)
+                                                                header.switched and self.switching)
         return configs, wrong
 
     def check_frames(self):
@@ -975,6 +977,21 @@ class Checker:
         waited = max([(end - start) / 1e6 for start, end in windows] or [0.0])
         self.check(not pending, f"activation_pending only between an activation and the first frame boundary after "
                                 f"it ({len(pending)} frames outside, longest wait {waited:.1f} us)")
+
+    # epoch count in STATUS
+    def check_epoch_status(self):
+        """STATUS bits 23:16 read within an epoch show the count its headers carry."""
+        status = reads_of(self.registers, STATUS)
+        wrong = []
+        for number, epoch in enumerate(self.epochs):
+            if epoch.origin < 0:
+                continue
+            end_ps = min(getattr(epoch, "end_ps", 1 << 62), epoch.frames[-1].end_ps)
+            shown = {read.data >> 16 & 0xFF for read in status if epoch.frames[0].start_ps < read.taken_ps < end_ps}
+            if shown and shown != {epoch.count}:
+                wrong.append((number, epoch.count, sorted(shown)))
+        self.check(not wrong, f"STATUS bits 23:16 show the epoch count of the epoch's headers ({len(wrong)} epochs "
+                              f"wrong, first {wrong[:3]})")
 
     # converter loss and rejoin
     def check_converter_events(self):

@@ -44,6 +44,7 @@ class Operation:
     epoch: int = 0
     answer: object = None
     label: str = ""
+    skipped: int = None
 
 
 @dataclass(frozen=True)
@@ -216,16 +217,16 @@ class SwitchChecker:
                     self.host_activations.append((key[:2], attempts[0][0]["end"], item["start"]))
 
     # candidate steps
-    def apply(self, candidate, operation, cycle):
+    def apply(self, candidate, operation, cycle, forced=False):
         """Every candidate that the operation can leave, given its observation."""
-        results = self.apply_one(candidate, operation, cycle)
+        results = self.apply_one(candidate, operation, cycle, forced)
         if candidate.compare_due and operation.kind in ("write", "read", "schedule", "weights"):
             moved = replace(candidate, state=candidate.state.compare(), compare_due=False)
             if moved.state != candidate.state:
-                results += self.apply_one(moved, operation, cycle)
+                results += self.apply_one(moved, operation, cycle, forced)
         return results
 
-    def apply_one(self, candidate, operation, cycle):
+    def apply_one(self, candidate, operation, cycle, forced=False):
         state = candidate.state
         kind = operation.kind
         if kind == "array_reset":
@@ -245,23 +246,32 @@ class SwitchChecker:
             value, mask = expected
             return [candidate] if (operation.data & mask) == (value & mask) else []
         if kind == "schedule":
+            # entries are queued one at a time, so a read or a boundary can fall between two of them
             out = []
+            started = operation.skipped is not None
             cached = candidate.answered(operation.key)
-            if operation.answer is None or (cached is not None and self.schedule_matches(cached, operation.answer)):
+            if not started and (operation.answer is None or (
+                    cached is not None and self.schedule_matches(cached, operation.answer))):
                 out.append(replace(candidate, memo=candidate.memo + ((operation.number, "not executed"),)))
-            remaining = len(operation.entries) - (state.host_count if state.host_key == operation.key else 0)
-            if operation.answer is None:
-                for limit in range(max(remaining, 0) + 1):
-                    cut, answer = state.schedule(operation.key, operation.entries, operation.epoch, limit=limit)
-                    if answer is None:
-                        out.append(replace(candidate, state=cut, memo=candidate.memo + (
-                            (operation.number, f"cut after {cut.host_count}"),)))
-            done, answer = state.schedule(operation.key, operation.entries, operation.epoch)
+            held = state.host_count if state.host_key == operation.key else 0
+            skipped = operation.skipped if started else held
+            for limit in range(max(len(operation.entries) - held, 0) + 1):
+                part, answer = state.schedule(operation.key, operation.entries, operation.epoch, limit=limit,
+                                              skipped=skipped)
+                if answer is not None:
+                    continue
+                if operation.answer is None:
+                    out.append(replace(candidate, state=part, memo=candidate.memo + (
+                        (operation.number, f"cut after {part.host_count}"),)))
+                if not forced:
+                    lanes = list(candidate.lanes)
+                    lanes[HOST_LANE] = (replace(operation, skipped=skipped),) + lanes[HOST_LANE]
+                    out.append(replace(candidate, state=part, lanes=tuple(lanes)))
+            done, answer = state.schedule(operation.key, operation.entries, operation.epoch, skipped=skipped)
             if operation.answer is None or self.schedule_matches(answer, operation.answer):
                 out.append(replace(candidate, state=done, memo=candidate.memo + (
                     (operation.number, f"answered {answer.accepted} {answer.reason} {answer.result} "
-                                       f"after {state.host_count if state.host_key == operation.key else 0}"),)
-                                   ).with_answer(operation.key, answer))
+                                       f"after {skipped}"),)).with_answer(operation.key, answer))
             return out
         if kind == "clear":
             out = []
@@ -308,7 +318,7 @@ class SwitchChecker:
                     for each in current:
                         lanes = list(each.lanes)
                         lanes[lane] = queue
-                        following += self.apply(replace(each, lanes=tuple(lanes)), operation, cycle)
+                        following += self.apply(replace(each, lanes=tuple(lanes)), operation, cycle, forced=True)
                     if current and not following:
                         self.killer = (operation, current)
                     current = following
@@ -496,10 +506,10 @@ def expected_results(checker, switch):
     planned += [dict(event["switch_push"], at_us=event["at_us"]) for event in checker.case.get("events", [])
                 if event["op"] == "reset" and "switch_push" in event]
     planned.sort(key=lambda event: event["at_us"])
-    pushes = [operation for operation in switch.operations
-              if operation.kind == "write" and operation.address == sw.SWITCH_COMMAND and operation.data & 3 == 1]
+    pushes = [operation for operation in switch.operations if operation.kind == "write" and
+              operation.address == sw.SWITCH_COMMAND and operation.data & 3 == 1 and not operation.label.startswith("jtag")]
     reads = [operation for operation in switch.operations
-             if operation.kind == "read" and operation.address == sw.SWITCH_RESULT]
+             if operation.kind == "read" and operation.address == sw.SWITCH_RESULT and not operation.label.startswith("jtag")]
     if not planned:
         return
     wrong = []

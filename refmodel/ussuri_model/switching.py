@@ -159,20 +159,22 @@ class SwitchState:
         state, reason = self.push(entry, epoch)
         return replace(state, result=reason), reason
 
-    def schedule(self, key, entries, epoch, limit=None):
+    def schedule(self, key, entries, epoch, limit=None, skipped=None):
         """A schedule switch command with the host key ``key``. A command with the held key skips the entries
-        queued by its earlier attempts. ``limit`` cuts the execution after that many entries are looked at, as a
-        reset does; the answer is then None. Returns (state, answer)."""
+        queued by its earlier attempts. ``limit`` stops the execution after that many entries are looked at, as a
+        reset does or as the middle of an execution looks; the answer is then None. An execution continued from
+        such a stop names the entries its attempt skipped in ``skipped``. Returns (state, answer)."""
         state = self
         if key != state.host_key:
             state = replace(state, host_key=key, host_count=0)
-        done = state.host_count
+        done = state.host_count if skipped is None else skipped
         if not state.epoch_set or epoch != state.epoch:
             if limit is not None and limit < 1:
                 return state, None
-            return replace(state, refused=_count(state.refused)), ScheduleAnswer(done, STALE_EPOCH, REFUSED)
+            return replace(state, refused=_count(state.refused)), ScheduleAnswer(state.host_count, STALE_EPOCH,
+                                                                                 REFUSED)
         looked = 0
-        for entry in entries[done:]:
+        for entry in entries[state.host_count:]:
             if limit is not None and looked >= limit:
                 return state, None
             looked += 1

@@ -406,6 +406,8 @@ def main():
                     value |= 1 << (3 + converter)
                 if not any(lost <= taken_ps < back for lost, back in unlocked.get(converter, ())):
                     value |= 1 << (1 + converter)
+            since = max([reset for reset in board_resets if reset < taken_ps] + [-1])
+            value |= (sum(1 for origin in epochs if since < (origin + 2) * CYCLE <= taken_ps) & 0xFF) << 16
         elif address == 0x012 and args.fault == "edge_alarm":
             value = 0xFF
         elif address == SYNC_MISMATCH:
