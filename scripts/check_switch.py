@@ -88,6 +88,11 @@ class SwitchChecker:
         self.ambiguous = []
         self.first_failure = None
         self.candidates = []
+        self.ignored = set()
+        self.read_failures = []
+        self.read_kills = {}
+        self.counting = True
+        self.epoch_number = -1
         self.boundary_count = 0
         self.switched_frames = 0
         self.host_activations = []
@@ -241,10 +246,15 @@ class SwitchChecker:
             return [replace(candidate, state=state, activation=activation)]
         if kind == "read":
             expected = state.read_register(operation.address)
-            if expected is None:
+            if expected is None or operation.number in self.ignored:
                 return [candidate]
             value, mask = expected
-            return [candidate] if (operation.data & mask) == (value & mask) else []
+            if (operation.data & mask) == (value & mask):
+                return [candidate]
+            self.read_kills.setdefault(operation.number, (
+                f"read of {operation.address:#05x} at {self.ps_of(operation.taken) / 1e6:.3f} us gave "
+                f"{operation.data:#x}, the model {value & mask:#x} (mask {mask:#x})"))
+            return []
         if kind == "schedule":
             # entries are queued one at a time, so a read or a boundary can fall between two of them
             out = []
@@ -378,79 +388,99 @@ class SwitchChecker:
                 if self.window_cycles(operation):
                     self.ambiguous.append(operation)
         candidates = [Candidate(sw.SwitchState())]
-        epoch_number = -1
-        boundaries = 0
-        switched = 0
+        self.epoch_number = -1
+        self.boundary_count = 0
+        self.switched_frames = 0
         for cycle, _, kind, item in self.timeline:
-            self.killer = None
-            forced = self.force(candidates, cycle)
-            if candidates and not forced:
-                operation, states = self.killer
-                self.fail(operation.deadline, self.describe("operation", operation, states), states)
+            self.read_kills = {}
+            stepped, failure = self.step(candidates, cycle, kind, item)
+            if not stepped and candidates and self.read_kills:
+                # a read that no candidate explains is reported, and the run is followed without it
+                self.ignored.update(self.read_kills)
+                self.read_failures += [text for text in self.read_kills.values()]
+                self.counting = False
+                stepped, failure = self.step(candidates, cycle, kind, item)
+                self.counting = True
+            if not stepped and candidates:
+                self.fail(cycle, failure, candidates)
                 return
-            candidates = forced
-            before = candidates
-            if kind == "operation":
-                candidates = [self.enqueue(candidate, item) for candidate in candidates]
-            elif kind == "power_on":
-                candidates = [Candidate(sw.SwitchState())]
-            elif kind == "epoch_start":
-                epoch_number += 1
-                candidates = [replace(candidate, state=candidate.state.epoch_start(), compare_due=False)
-                              for candidate in self.branch(candidates, cycle)]
-            elif kind == "boundary":
-                boundaries += 1
-                stepped = []
-                frame = None
-                for candidate in self.branch(candidates, cycle):
-                    result, frame = self.boundary(candidate, cycle, epoch_number)
-                    stepped += result
-                if frame is not None and (epoch_number, frame.frame) in self.headers:
-                    self.compared += 1
-                    switched += self.headers[(epoch_number, frame.frame)].switched
-                candidates = stepped
-                if not candidates and before:
-                    observed = self.headers.get((epoch_number, frame.frame)) if frame else None
-                    expected = self.boundary(self.branch(before, cycle)[0], cycle, -2)[1]
-                    self.fail(cycle, f"frame {expected.frame} of epoch start {epoch_number}: the model gives bank "
-                                     f"{expected.bank}, pointings {expected.pointing}, switched "
-                                     f"{int(expected.switched)}, epoch count {expected.epoch}; the header shows "
-                                     + (f"bank {observed.bank}, pointings {observed.pointing}, switched "
-                                        f"{int(observed.switched)}, epoch count {observed.epoch}" if observed else
-                                        "nothing"), before)
-                    return
-            elif kind == "activation_answer":
-                key, answer_ps = item
-                candidates = [candidate for candidate in candidates if any(
-                    fact[0] == "activated" and fact[1] == ("host", key) and fact[2] <= cycle
-                    and answer_ps - self.ps_of(fact[2]) <= ANSWER_PS for fact in candidate.memo)]
-                if not candidates and before:
-                    self.fail(cycle, f"host activation {key} answered at {answer_ps / 1e6:.3f} us, not within "
-                                     f"{ANSWER_PS / 1e6:.0f} us after a boundary where the model applies it", before)
-                    return
-            candidates = list(dict.fromkeys(candidates))
-            if not candidates and before:
-                self.fail(cycle, self.describe(kind, item, before), before)
-                return
+            candidates = list(dict.fromkeys(stepped))
             if len(candidates) > CANDIDATE_LIMIT:
                 self.check(False, f"the switch model ran out of bounds ({len(candidates)} candidate states at "
                                   f"{self.ps_of(cycle) / 1e6:.3f} us)")
                 return
         self.killer = None
+        self.read_kills = {}
         finished = list(dict.fromkeys(self.drain_all(candidates)))
+        if candidates and not finished and self.read_kills:
+            self.ignored.update(self.read_kills)
+            self.read_failures += [text for text in self.read_kills.values()]
+            finished = list(dict.fromkeys(self.drain_all(candidates)))
         if candidates and not finished:
             operation, states = self.killer
             self.fail(operation.deadline, self.describe("operation", operation, states), states)
             return
         candidates = finished
         self.candidates = candidates
-        self.boundary_count = boundaries
-        self.switched_frames = switched
-        self.check(True, f"every frame's bank, pointings, switched bit and epoch count, every switching register "
-                         f"read and every schedule, clear, activation and weight answer follow the switch model "
-                         f"({boundaries} boundaries, {self.compared} headers compared, {switched} switched, "
-                         f"{self.reads} register reads, {self.host_commands} host commands, "
-                         f"{len(candidates)} candidate states left)")
+        self.check(not self.read_failures,
+                   f"every switching register read follows the switch model ({self.reads} reads, "
+                   f"{len(self.read_failures)} that no candidate explains, first {self.read_failures[:2]})")
+        self.check(True, f"every frame's bank, pointings, switched bit and epoch count and every schedule, clear, "
+                         f"activation and weight answer follow the switch model ({self.boundary_count} boundaries, "
+                         f"{self.compared} headers compared, {self.switched_frames} switched, {self.host_commands} "
+                         f"host commands, {len(candidates)} candidate states left)")
+
+    def step(self, candidates, cycle, kind, item):
+        """Candidates after one event of the timeline, and the reason when none is left."""
+        self.killer = None
+        forced = self.force(candidates, cycle)
+        if candidates and not forced:
+            operation, states = self.killer
+            return [], self.describe("operation", operation, states)
+        candidates = forced
+        before = candidates
+        if kind == "operation":
+            candidates = [self.enqueue(candidate, item) for candidate in candidates]
+        elif kind == "power_on":
+            candidates = [Candidate(sw.SwitchState())]
+        elif kind == "epoch_start":
+            self.epoch_number += self.counting
+            candidates = [replace(candidate, state=candidate.state.epoch_start(), compare_due=False)
+                          for candidate in self.branch(candidates, cycle)]
+        elif kind == "boundary":
+            stepped = []
+            frame = None
+            for candidate in self.branch(candidates, cycle):
+                result, frame = self.boundary(candidate, cycle, self.epoch_number)
+                stepped += result
+            if self.counting:
+                self.boundary_count += 1
+                if frame is not None and (self.epoch_number, frame.frame) in self.headers:
+                    self.compared += 1
+                    self.switched_frames += self.headers[(self.epoch_number, frame.frame)].switched
+            candidates = stepped
+            if not candidates and before:
+                observed = self.headers.get((self.epoch_number, frame.frame)) if frame else None
+                branched = self.branch(before, cycle)
+                if not branched:
+                    return [], "the operations before a boundary"
+                expected = self.boundary(branched[0], cycle, -2)[1]
+                return [], (f"frame {expected.frame} of epoch start {self.epoch_number}: the model gives bank "
+                            f"{expected.bank}, pointings {expected.pointing}, switched {int(expected.switched)}, "
+                            f"epoch count {expected.epoch}; the header shows " +
+                            (f"bank {observed.bank}, pointings {observed.pointing}, switched "
+                             f"{int(observed.switched)}, epoch count {observed.epoch}" if observed else "nothing"))
+        elif kind == "activation_answer":
+            key, answer_ps = item
+            candidates = [candidate for candidate in candidates if any(
+                fact[0] == "activated" and fact[1] == ("host", key) and fact[2] <= cycle
+                and answer_ps - self.ps_of(fact[2]) <= ANSWER_PS for fact in candidate.memo)]
+            if not candidates and before:
+                return [], (f"host activation {key} answered at {answer_ps / 1e6:.3f} us, not within "
+                            f"{ANSWER_PS / 1e6:.0f} us after a boundary where the model applies it")
+        if not candidates and before:
+            return [], self.describe(kind, item, before)
+        return candidates, None
 
     def window_cycles(self, operation):
         return [cycle for cycle in self.boundaries if operation.taken < cycle <= operation.deadline] + \
