@@ -54,7 +54,7 @@ class Candidate:
     compare_due: bool = False
     answers: tuple = ()
     activation: object = None
-    memo: tuple = ()
+    memo: frozenset = frozenset()
 
     def answered(self, key):
         return next((answer for stored, answer in self.answers if stored == key), None)
@@ -260,9 +260,10 @@ class SwitchChecker:
             out = []
             started = operation.skipped is not None
             cached = candidate.answered(operation.key)
-            if not started and (operation.answer is None or (
-                    cached is not None and self.schedule_matches(cached, operation.answer))):
-                out.append(replace(candidate, memo=candidate.memo + ((operation.number, "not executed"),)))
+            if not started and operation.answer is None:
+                out.append(candidate)
+            elif not started and cached is not None and self.schedule_matches(cached[0], operation.answer):
+                out.append(replace(candidate, memo=candidate.memo | {("answered", operation.key, cached[1])}))
             held = state.host_count if state.host_key == operation.key else 0
             skipped = operation.skipped if started else held
             for limit in range(max(len(operation.entries) - held, 0) + 1):
@@ -271,17 +272,15 @@ class SwitchChecker:
                 if answer is not None:
                     continue
                 if operation.answer is None:
-                    out.append(replace(candidate, state=part, memo=candidate.memo + (
-                        (operation.number, f"cut after {part.host_count}"),)))
+                    out.append(replace(candidate, state=part))
                 if not forced:
                     lanes = list(candidate.lanes)
                     lanes[HOST_LANE] = (replace(operation, skipped=skipped),) + lanes[HOST_LANE]
                     out.append(replace(candidate, state=part, lanes=tuple(lanes)))
             done, answer = state.schedule(operation.key, operation.entries, operation.epoch, skipped=skipped)
             if operation.answer is None or self.schedule_matches(answer, operation.answer):
-                out.append(replace(candidate, state=done, memo=candidate.memo + (
-                    (operation.number, f"answered {answer.accepted} {answer.reason} {answer.result} "
-                                       f"after {skipped}"),)).with_answer(operation.key, answer))
+                memo = candidate.memo | {("answered", operation.key, skipped)} if operation.answer else candidate.memo
+                out.append(replace(candidate, state=done, memo=memo).with_answer(operation.key, (answer, skipped)))
             return out
         if kind == "clear":
             out = []
@@ -365,7 +364,7 @@ class SwitchChecker:
         memo = candidate.memo
         activation = candidate.activation
         if frame.activation_done:
-            memo += (("activated", activation, cycle),)
+            memo = memo | {("activated", activation, cycle)}
             activation = None
         observed = self.headers.get((epoch_number, frame.frame))
         if observed is not None:
@@ -577,7 +576,6 @@ def idle_epochs(checker, switch):
 
 def case_expectations(checker, switch):
     expect = checker.case.get("expect", {}).get("switch", {})
-    state = switch.candidates[0].state if getattr(switch, "candidates", None) else None
     if "min_switched" in expect:
         switch.check(switch.compared and switch.switched_frames >= expect["min_switched"],
                      f"at least {expect['min_switched']} frames with the switched bit reached the output "
@@ -605,16 +603,15 @@ def case_expectations(checker, switch):
                      f"a held register change takes effect on the frame after an entry's frame at least "
                      f"{expect['held_after_entry']} times ({held})")
     if "host_done" in expect:
-        done = set()
-        for candidate in getattr(switch, "candidates", []):
-            for fact in candidate.memo:
-                if isinstance(fact[0], int) and fact[1].startswith("answered") and fact[1].endswith(tuple(
-                        f"after {count}" for count in range(1, 17))):
-                    done.add(int(fact[1].split()[-1]))
+        # the queue depth read through the JTAG path between the attempts, which the switch model also checks
+        import json
+        log = checker.directory / "host" / "host_log.jsonl"
+        records = [json.loads(line) for line in log.read_text().splitlines()] if log.exists() else []
+        done = {record["queued_before_push"] for record in records
+                if record["kind"] == "schedule_probe" and record["queued_before_push"] is not None}
         missing = sorted(set(expect["host_done"]) - done)
-        switch.check(not missing, f"retransmissions found the entries the case names already done by the cut "
-                                  f"attempt ({sorted(done)} seen, {missing} missing)")
-    del state
+        switch.check(not missing and switch.candidates, f"host port resets cut schedules after the numbers of entries "
+                                                        f"the case names ({sorted(done)} seen, {missing} missing)")
 
 
 def activation_effects(checker, switch):
