@@ -598,6 +598,8 @@ CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_lo
                    ("none", "late_epoch", 150.0), ("activation_pending", "late_epoch", 150.0)]
 # a bit clock gap that leaves converter A locked, with the rejoin on its bound and one sync pulse after it
 CHECKER_FAULTS += [("none", "ci_mixed"), ("late_stall_join", "ci_mixed")]
+# the switched bit without a switch entry
+CHECKER_FAULTS += [("switched", "domain_resets")]
 # switch entries, their answers, the switched bit and the epoch count
 CHECKER_FAULTS += [("none", "switch_refusals", 150.0), ("switch_late", "switch_refusals", 150.0), ("switch_extra", "switch_refusals", 150.0),
                    ("switch_result", "switch_refusals", 150.0), ("switch_count", "switch_refusals", 150.0),
