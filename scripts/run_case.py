@@ -445,9 +445,12 @@ def generate(case, name, directory):
         for address in polled:
             script.read(at, address)
         at += poll
-    for address in polled + [CAPTURE["A"], CAPTURE["B"], WEIGHT_REFUSED, POINTING, OUTPUT_SHIFT, CONTROL] + (
-            SWITCH_READS if case.get("switching") else []):
+    for address in POLLED + [CAPTURE["A"], CAPTURE["B"], WEIGHT_REFUSED, POINTING, OUTPUT_SHIFT, CONTROL]:
         script.read(run_us - 0.4, address)
+    # the switching registers before the last reads, which take the last 0.4 us
+    if case.get("switching"):
+        for address in SWITCH_READS:
+            script.read(run_us - 1.2, address)
 
     # STATUS back to back (one read in three cycles) for about 1.5 us after each converter disturbance, then
     # EVENTS, so the detection time of a loss is resolved finely enough for the specification's bound
