@@ -231,7 +231,9 @@ class EpochsAndResets(unittest.TestCase):
         state = state.array_reset().epoch_start()
         state, answer = state.schedule((5, 1), entries, 1)
         self.assertEqual(answer, um.ScheduleAnswer(3, um.STALE_EPOCH, 2))
-        self.assertEqual((state.queue, state.refused), ((), 1))
+        self.assertEqual((state.queue, state.refused), ((), 0))
+        state, answer = state.schedule((5, 2), entries, 1)
+        self.assertEqual((answer, state.refused), (um.ScheduleAnswer(0, um.STALE_EPOCH, 2), 1))
 
 
 class HostCommands(unittest.TestCase):

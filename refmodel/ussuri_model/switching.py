@@ -171,8 +171,9 @@ class SwitchState:
         if not state.epoch_set or epoch != state.epoch:
             if limit is not None and limit < 1:
                 return state, None
-            return replace(state, refused=_count(state.refused)), ScheduleAnswer(state.host_count, STALE_EPOCH,
-                                                                                 REFUSED)
+            # a replay with entries done is refused before any entry is checked, so no entry counts as refused
+            refused = state.refused if state.host_count else _count(state.refused)
+            return replace(state, refused=refused), ScheduleAnswer(state.host_count, STALE_EPOCH, REFUSED)
         looked = 0
         for entry in entries[state.host_count:]:
             if limit is not None and looked >= limit:
