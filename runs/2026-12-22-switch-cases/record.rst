@@ -137,6 +137,12 @@ answered with result 4 and the JTAG entry stayed queued. The slot
 end after the reference edge was 1,290,001 ps in all twelve cases of the
 run.
 
+``python3 scripts/run_case.py --ci --jobs 1 --no-build`` on the same commit
+gave 532 passed and 2 failed, the read latency check of the two CI switch
+cases. Every other CI case and every checker self-test passed with the
+header's epoch count and switched bit checked by the model. The two switch
+cases add 44 s and 54 s of simulation to the CI set.
+
 Not run: the exact check cycle and a POINTING write or activation on every
 cycle before a boundary (left to the unit testbench of ``control``), line
 coverage and the netlist smoke test with the switching RTL.
