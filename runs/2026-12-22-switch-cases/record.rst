@@ -4,10 +4,8 @@ Switch cases on the first switching RTL
 The thirteen ``switch_`` cases were run in Verilator with ``python3
 scripts/run_case.py --jobs 1`` on commit b2198b0, the merge of the switching
 RTL (switch-rtl at d441cd1) with the switch model and checker, using the
-scripts of commit 0d82aec. ``switch_bank`` ran on the same RTL with the scripts
-of commit 7dc9d90, before the switching registers were read at the end of a
-case, and ``switch_stale_retransmission`` was run again on 0d82aec after the
-change to the model below.
+scripts of commit aa342e1. ``switch_bank`` and ``switch_stale_retransmission``
+were run again on commit 0d82aec after the change to the model below.
 
 The switch model accepted every header, every host answer and every switching
 register read in every case but the two reads below, so the queue, the entry slot, the
@@ -93,7 +91,7 @@ Results
    * - ``switch_bank``
      - 50
      - 0
-     - 658
+     - 590
    * - ``switch_stale_retransmission``
      - 56 (54 before the model change)
      - 0 (2 before, both from SWITCH_REFUSED)
