@@ -1191,7 +1191,9 @@ copies with one planted fault each: an entry applied a frame late, a switched
 bit on the frame after T, a wrong SWITCH_RESULT, a wrong SWITCH_APPLIED, an
 epoch count one high in the headers, idle frames with epoch count 0, a held
 change applied on the entry's frame, and a flush that does not set EVENTS bit
-12.
+12. The negative controls of ``switch_scan`` and ``switch_stale_retransmission``
+change the last read of SWITCH_APPLIED or SWITCH_REFUSED and the first answer
+to a schedule switch of a real run, and the checker must reject each.
 
 The boundary at which a push is checked is placed at the top level only to
 within the three cycles above. The exact cycle of the decision, and a

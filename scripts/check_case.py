@@ -1673,6 +1673,8 @@ def main():
     parser.add_argument("--tamper-rate", type=float, default=0.0,
                         help="PPM, stretch the time axis of the rate check by this much")
     parser.add_argument("--drop-frame", action="store_true", help="take the middle output slot out")
+    parser.add_argument("--tamper-answer", default=None,
+                        help="OPCODE:DELTA, change the first data word of the first answer to a host command")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     shift = {}
@@ -1683,7 +1685,11 @@ def main():
     try:
         tamper = {int(address, 0): int(delta, 0) for address, delta in
                   (item.split(":") for item in args.tamper_read)}
-        Checker(args.directory, report, shift, tamper, 1.0 + args.tamper_rate * 1e-6, args.drop_frame).run()
+        checker = Checker(args.directory, report, shift, tamper, 1.0 + args.tamper_rate * 1e-6, args.drop_frame)
+        if args.tamper_answer:
+            opcode, delta = (int(item, 0) for item in args.tamper_answer.split(":"))
+            checker.tamper_answer = (opcode, delta)
+        checker.run()
     except Exception as error:
         report.check(False, f"checker stopped: {type(error).__name__}: {error}")
         traceback.print_exc()

@@ -185,7 +185,8 @@ class SwitchChecker:
             fields = decoded.fields
             responses.setdefault((fields["session"], fields["sequence"], fields["opcode"]), []).append((frame, decoded))
         self.host_activations = []
-        for key, attempts in requests.items():
+        self.tampered = False
+        for key, attempts in sorted(requests.items(), key=lambda item: item[1][0][0]["end"]):
             opcode = key[2]
             answers = responses.get(key, [])
             self.host_commands += 1
@@ -200,7 +201,13 @@ class SwitchChecker:
                 answer = None
                 if response is not None:
                     fields = response[1].fields
-                    answer = (fields["result"], tuple(response[1].words))
+                    words = tuple(response[1].words)
+                    # a negative control: the first answer to this opcode changed
+                    tamper = getattr(self.checker, "tamper_answer", None)
+                    if tamper and tamper[0] == opcode and words and not self.tampered:
+                        words = ((words[0] + tamper[1]) & 0xFFFFFFFF,) + words[1:]
+                        self.tampered = True
+                    answer = (fields["result"], words)
                 label = f"host {opcode:#04x} {key[1]} attempt {number + 1}"
                 if opcode == host.SCHEDULE:
                     words = decoded.words

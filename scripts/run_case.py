@@ -720,6 +720,10 @@ def run_one(path, binary, args):
         elif "rate_ppm" in control:
             arguments += [f"--tamper-rate={control['rate_ppm']}", "--quiet"]
             text = f"checker rejects the run with its time axis stretched by {control['rate_ppm']} ppm"
+        elif "answer" in control:
+            arguments += [f"--tamper-answer={control['answer']}:{control.get('delta', 1)}", "--quiet"]
+            text = f"checker rejects the run with the first answer to opcode {control['answer']:#04x} changed by " \
+                   f"{control.get('delta', 1)}"
         elif "drop_frame" in control:
             arguments += ["--drop-frame", "--quiet"]
             text = "checker rejects the run with its middle output frame taken out"
