@@ -146,6 +146,12 @@ class Register:
     data: int
     ok: bool
     read_delay: int = -1
+    grant_cycle: int = -1
+
+    @property
+    def wait(self):
+        """Cycles the access spent in the arbiter's slot while control was not ready."""
+        return max(self.grant_cycle - self.taken_cycle - 1, 0) if self.grant_cycle >= 0 else 0
 
 
 @dataclass
@@ -252,11 +258,31 @@ def parse_events(path):
                                                 int(items[5], 16), int(items[6], 16), int(items[7])))
         elif kind in ("boundary", "epoch_start"):
             events.setdefault(kind, []).append((int(items[1]), int(items[2])))
+        elif kind in ("granted", "switch_hold"):
+            events.setdefault(kind, []).append(int(items[2]))
         elif kind == "divider_phase":
             events.setdefault(kind, []).append(("AB"[int(items[1])], int(items[2]), int(items[3])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
             events[kind] = items[1:]
+    pair_grants(events)
     return events
+
+
+def pair_grants(events):
+    """Each testbench access is given the edge on which control takes it from the arbiter's slot, the first
+    grant after the arbiter's own and no later than the next access's."""
+    grants = sorted(events.get("granted", []))
+    if not grants:
+        return
+    registers = [register for register in events["register"] if register.taken_cycle or register.request_cycle]
+    position = 0
+    for number, register in enumerate(registers):
+        limit = registers[number + 1].taken_cycle if number + 1 < len(registers) else 1 << 62
+        while position < len(grants) and grants[position] <= register.taken_cycle:
+            position += 1
+        if position < len(grants) and grants[position] <= limit:
+            register.grant_cycle = grants[position]
+            position += 1
 
 
 def parse_slots(path):
@@ -529,9 +555,21 @@ class Checker:
                    f"IDENTITY reads its constant ({[hex(read.data) for read in identity[:2]]})")
         failed = [register for register in self.registers if not register.ok]
         self.check(not failed, f"every register access completed ({len(failed)} without read data)")
-        delays = sorted({register.read_delay for register in self.registers if register.kind == "R" and register.ok})
-        # two cycles in control and one in the register arbiter's grant register
-        self.check(delays == [3], f"read data valid three cycles after the request (seen {delays})")
+        # two cycles in control after it takes the read, and one in the register arbiter's grant register
+        reads = [register for register in self.registers if register.kind == "R" and register.ok]
+        delays = sorted({register.read_delay - register.wait for register in reads})
+        waited = sorted({register.wait for register in reads if register.wait})
+        self.check(delays == [3], f"read data valid two cycles after control takes the read, three after the grant "
+                                  f"(seen {delays} after the grant, less the cycles held, "
+                                  f"{sum(1 for register in reads if register.wait)} reads held {waited} cycles)")
+        if self.events.get("granted"):
+            holds = set(self.events.get("switch_hold", []))
+            reset_cycles = [write.taken_cycle for write in writes_of(self.registers, RESET) if write.data & 4]
+            stray = [register.taken_ps for register in self.registers if register.wait and not (
+                all(cycle in holds for cycle in range(register.taken_cycle + 1, register.grant_cycle)) or
+                any(cycle <= register.grant_cycle <= cycle + 64 for cycle in reset_cycles))]
+            self.check(not stray, f"an access waits for control only in a switch entry check or an array reset "
+                                  f"({len(stray)} other waits, first {stray[:3]})")
         refused = reads_of(self.registers, WEIGHT_REFUSED)
         self.check(bool(refused) and refused[0].data == 0, "weight writes to the inactive bank accepted (WEIGHT_REFUSED 0)")
 
@@ -1612,7 +1650,10 @@ class Checker:
                         self.check(reads[0].data == written[-1].data,
                                    f"{label}: {name} kept through the array reset ({reads[0].data:#x})")
             else:
-                dropped = [item for item in ready if write.taken_cycle <= item[1] <= write.taken_cycle + 40 and item[2] == 0]
+                # the port is held for the two cycles of a switch entry check, also right after a reset
+                holds = set(self.events.get("switch_hold", []))
+                dropped = [item for item in ready if write.taken_cycle <= item[1] <= write.taken_cycle + 40
+                           and item[2] == 0 and item[1] not in holds]
                 offsets = [register.taken_cycle - write.taken_cycle for register in after]
                 self.check(not dropped and all(register.ok for register in after) and offsets[:2] == [16, 17],
                            f"{label}: register port kept serving across the end of the reset "

@@ -134,7 +134,7 @@ class Application(unittest.TestCase):
 
     def test_slot_moves_during_the_frame_before(self):
         state, _ = running(2).push(Entry(16 * 3, (1, 2), 1), 1)
-        self.assertEqual(state.compare(), state)
+        self.assertEqual((state.compare().queue, state.compare().slot), (state.queue, None))
         state, _ = state.boundary()
         moved = state.compare()
         self.assertEqual((len(moved.queue), moved.slot), (0, Entry(16 * 3, (1, 2), 1)))
@@ -179,6 +179,31 @@ class HeldChanges(unittest.TestCase):
         self.assertEqual(state.read_register(switching.POINTING)[0], 0)
         state, _ = state.boundary()
         self.assertEqual(state.read_register(switching.POINTING)[0], 0x0605)
+
+    def test_pointing_taken_at_once_when_no_entry_can_come(self):
+        state = um.SwitchState().write_pointing((5, 6))
+        self.assertEqual(state.read_register(switching.POINTING)[0], 0x0605)
+        state = running(1).compare().write_pointing((7, 8))
+        self.assertEqual((state.pointing, state.held_pointing), ((7, 8), None))
+        state = running(1).write_pointing((9, 10)).compare()
+        self.assertEqual(state.read_register(switching.POINTING)[0], 0x0A09)
+
+    def test_pointing_held_while_the_slot_holds_an_entry(self):
+        state, _ = running(1).push(Entry(16 * 3, (1, 2), 0), 1)
+        state, _ = boundaries(state, 2)
+        state = state.compare().write_pointing((30, 31))
+        self.assertEqual(state.read_register(switching.POINTING)[0], 0)
+        state, _ = state.push(Entry(16 * 4, (3, 4), 0), 1)
+        state, frames = boundaries(state, 3)
+        self.assertEqual([(f.pointing, f.switched) for f in frames], [((1, 2), True), ((3, 4), True), ((30, 31), False)])
+
+    def test_entry_registers_read_zero(self):
+        state = um.SwitchState()
+        for address, data in ((switching.SWITCH_TIME_LOW, 0x40), (switching.SWITCH_TIME_HIGH, 1),
+                              (switching.SWITCH_SETTING, 0x10203)):
+            state, _ = state.write_register(address, data)
+            self.assertEqual(state.read_register(address)[0], 0)
+        self.assertEqual((state.time_low, state.time_high, state.setting), (0x40, 1, 0x10203))
 
     def test_weight_refusal_by_named_bank(self):
         state, _ = running(1).push(Entry(16 * 9, (1, 1), 1), 1)

@@ -133,6 +133,7 @@ class SwitchState:
     setting: int = 0
     host_key: tuple = None
     host_count: int = 0
+    compare_pending: bool = False
 
     # acceptance
     def reason(self, entry, epoch):
@@ -197,8 +198,14 @@ class SwitchState:
         return state, DONE
 
     # register changes held for a boundary
+    def entry_possible(self):
+        """An entry can still reach the next boundary: the slot holds one or the head compare is still to come."""
+        return self.epoch_set and (self.slot is not None or self.compare_pending)
+
     def write_pointing(self, pointing):
-        return replace(self, held_pointing=tuple(pointing))
+        if self.entry_possible():
+            return replace(self, held_pointing=tuple(pointing))
+        return replace(self, pointing=tuple(pointing), held_pointing=None)
 
     def activate(self, bank, by_host=False):
         return replace(self, pending_bank=bank & 1, pending_by_host=by_host)
@@ -212,11 +219,15 @@ class SwitchState:
 
     # frame schedule
     def compare(self):
-        """The head moves into the entry slot when it names the next frame."""
-        if self.slot is None and self.queue and self.epoch_set and \
-                self.queue[0].frame == (self.frame + 1) % FRAME_MODULUS:
-            return replace(self, queue=self.queue[1:], slot=self.queue[0])
-        return self
+        """The head moves into the entry slot when it names the next frame. A held pointing change is taken when
+        no entry is loaded, because no entry can reach the next boundary after the compare."""
+        state = replace(self, compare_pending=False)
+        if state.slot is None and state.queue and state.epoch_set and \
+                state.queue[0].frame == (state.frame + 1) % FRAME_MODULUS:
+            return replace(state, queue=state.queue[1:], slot=state.queue[0])
+        if state.slot is None and state.held_pointing is not None:
+            return replace(state, pointing=state.held_pointing, held_pointing=None)
+        return state
 
     def boundary(self):
         """Boundary cycle of the next frame. Returns (state, FrameSwitch)."""
@@ -225,14 +236,14 @@ class SwitchState:
         if state.slot is not None and state.slot.frame == frame:
             entry = state.slot
             state = replace(state, frame=frame, slot=None, pointing=tuple(entry.pointing), bank=entry.bank,
-                            applied=_count(state.applied))
+                            applied=_count(state.applied), compare_pending=True)
             return state, FrameSwitch(frame, state.epoch, state.bank, state.pointing, True)
         done = state.pending_bank is not None
         state = replace(state, frame=frame,
                         pointing=state.held_pointing if state.held_pointing is not None else state.pointing,
                         held_pointing=None,
                         bank=state.pending_bank if done else state.bank,
-                        pending_bank=None, pending_by_host=False)
+                        pending_bank=None, pending_by_host=False, compare_pending=True)
         return state, FrameSwitch(frame, state.epoch, state.bank, state.pointing, False, done)
 
     def epoch_start(self):
@@ -244,7 +255,7 @@ class SwitchState:
         withdrawn = self.pending_by_host
         return replace(self, epoch_set=False, frame=-1, queue=(), slot=None, held_pointing=None,
                        pending_bank=None if withdrawn else self.pending_bank,
-                       pending_by_host=False)
+                       pending_by_host=False, compare_pending=False)
 
     @classmethod
     def power_on(cls):
@@ -279,9 +290,9 @@ class SwitchState:
         occupy. Returns (value, mask), or None for another register."""
         head = self.queue[0].time if self.queue else 0
         values = {
-            SWITCH_TIME_LOW: (self.time_low, 0xFFFFFFFF),
-            SWITCH_TIME_HIGH: (self.time_high, 0xFFFFFFFF),
-            SWITCH_SETTING: (self.setting, 0xFFFFFFFF),
+            SWITCH_TIME_LOW: (0, 0xFFFFFFFF),
+            SWITCH_TIME_HIGH: (0, 0xFFFFFFFF),
+            SWITCH_SETTING: (0, 0xFFFFFFFF),
             SWITCH_COMMAND: (0, 0xFFFFFFFF),
             SWITCH_RESULT: (self.result, 0xFFFFFFFF),
             SWITCH_STATUS: (len(self.queue) | int(self.slot is not None) << 8, 0xFFFFFFFF),

@@ -407,6 +407,17 @@ module tb_top;
     end
 `endif
 
+`ifndef TB_NETLIST
+  // control's own grant of an access from the arbiter slot, and the cycles of a switch entry check
+  always @(negedge array_clk)
+    if (settings_loaded && dut.power_on_reset === 1'b0) begin
+      if (dut.register_request === 1'b1 && dut.register_ready === 1'b1 && dut.arbiter.slot_host === 1'b0)
+        $fdisplay(events_file, "granted %0d %0d", $realtime, edge_index());
+      if (dut.control.switch_checking === 1'b1 || dut.control.switch_deciding === 1'b1)
+        $fdisplay(events_file, "switch_hold %0d %0d", $realtime, edge_index());
+    end
+`endif
+
   // the ready level seen mid-cycle is the one the next rising edge samples
   always @(negedge array_clk) begin
     if (`TB_REGISTER_READY !== ready_mid_cycle && settings_loaded)
