@@ -1118,13 +1118,37 @@ its entries. The checker follows every placement that the model allows as a
 separate candidate state, drops a candidate that disagrees with an observation
 and fails when none is left. The observations are the bank, pointings, switched
 bit and epoch count of every header, every read of STATUS bits 23:16, 8 and 7,
-EVENTS bit 12, POINTING and the switching registers, and every answer of
-opcodes 0x03, 0x04, 0x09 and 0x0A. A host activation must be answered within
+EVENTS bit 12, POINTING and the switching registers (SWITCH_TIME_LOW,
+SWITCH_TIME_HIGH and SWITCH_SETTING are write-only and read as zero), and every
+answer of opcodes 0x03, 0x04, 0x09 and 0x0A. A host activation must be answered within
 5 us after the boundary where it takes effect. An outcome that differs between
 placements is accepted in either form, so a push that a case marks exact must
 have no boundary within its three cycles. The headers' epoch count is also
 compared with the epoch starts since power-on for every case, and idle frames
 carry the count in force.
+
+A POINTING write is held only while an entry can still reach the next
+boundary, from a boundary cycle until that frame's head compare and while the
+slot holds an entry. Outside that window, and while no epoch is set, it is
+taken at once and POINTING reads the written value. The model marks the part
+of each frame before the compare, and the checker follows the compare as one
+more placement between a boundary and the next one. A held change is taken on
+the first later boundary without an entry, also behind entries queued after
+the write. A retransmission that names a stale epoch after some of its entries
+were done is ended by the executor and is not counted in SWITCH_REFUSED. Only
+entries that ``control`` refuses are counted.
+
+``control`` holds ``register_ready`` low for the two cycles after it takes a
+switch push (the check cycle and the decision cycle), so that a read after a
+push sees its result. The arbiter registers a granted access for one cycle, so
+an access granted in the cycle after a push waits in that register for the
+hold. The testbench logs the edge on which ``control`` takes each of its own
+accesses (``granted``) and every cycle of an entry check (``switch_hold``).
+Read latency is counted from ``control``'s grant and must be two cycles,
+that is three after the arbiter's grant less the cycles held. An access may
+wait only in the cycles of an entry check or after an array reset, and the
+checks after a capture, output or Ethernet reset accept a drop of
+``register_ready`` in those cycles only.
 
 The beam samples of every frame are compared with the model as in every
 other case, using the bank and pointings of its header, and the slot end after
@@ -1184,6 +1208,84 @@ from its purpose fails rather than passes.
        register port
    * - ``switch_power``
      - a power period that holds a switch, with its bank and pointing flags
+   * - ``switch_traces``
+     - seven counterexamples of the beam switching model replayed through the
+       host port (below)
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+The counterexamples of the beam switching model (``tests/cases/host/
+beam_switching_*.txt``) are replayed by the case step ``switch_trace`` of
+``scripts/host_traffic.py``. A host command takes several microseconds to reach
+``control`` and a frame lasts 160 ns, so the replay is made in kind rather than
+edge by edge. Frame numbers of the trace count from a base 100 frames ahead of
+the host's view of the current frame. A command whose answer the trace places
+after a reset, a sync or a retransmission loses its response, and the resets
+and the resync are made 5 us and 9 us after the request is sent. The host port
+is always reset with them, so that the retransmission is executed again
+rather than answered from the port's cache. A sync that comes before an answer
+without a retransmission is made before the command, which still names the
+epoch in force before it. Setting ``s`` is bank ``s`` with the case's pointing
+pair ``s``. After each trace the host waits until the last entry's frame has
+passed and clears the queue. The outcomes are judged by the switch model, and
+the case names three applied entries, one refused entry and a flush event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trace
+     - Replayed as
+   * - ``early_apply``, ``late_apply``
+     - one entry, applied on exactly its frame
+   * - ``named_bank_written``
+     - a weight word to bank 1 while an entry naming bank 1 is queued and
+       bank 0 is in force, refused
+   * - ``stale_epoch_accepted``
+     - a resync, then a schedule naming the epoch before it, refused as
+       stale and counted in SWITCH_REFUSED
+   * - ``skip_before_stale``
+     - one entry queued, response lost, array and host port reset, the
+       retransmission refused as stale with one accepted and not counted
+   * - ``stale_on_first_entry``
+     - two entries queued, response lost, host port reset and a resync, the
+       retransmission refused as stale with two accepted and not counted, the
+       two entries flushed
+   * - ``no_sync_after_reset``
+     - host port and array reset, then an activation, answered after the
+       first boundary of the epoch that the next sync pulse starts
+
+The other eight traces need an event placed on a given cycle relative to a
+boundary or a head compare, which the host cannot do:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trace
+     - Event the top level cannot place
+   * - ``activation_on_entry``, ``activation_lost_on_entry``
+     - a host activation that arrives in the single frame before the
+       entry's boundary, so that it is pending on that boundary
+       (``switch_host_activation`` reaches the same state behind sixteen
+       consecutive entries)
+   * - ``activation_survives_port_reset``
+     - a host port reset between the arrival of an activation and the next
+       boundary, less than one frame later
+   * - ``count_per_command``
+     - a boundary between the checks of two entries of one command, so that
+       the second is too late
+   * - ``held_change_dropped_by_later_entry``, ``pointing_lost_on_entry``
+     - a POINTING write from the host inside the frame before an entry's
+       boundary, so that it is held (``switch_held_changes`` places the
+       write through the register port instead)
+   * - ``short_lead``
+     - a schedule checked in the frame just before T - 1, which needs the
+       check cycle relative to the compare
+   * - ``slot_bank_written``
+     - a weight word taken in the cycles between the head compare and the
+       boundary, while the entry is in the slot
 
 ``run_case.py --checker`` runs the checker on the ideal output of
 ``switch_refusals``, ``switch_held_changes`` and ``switch_resync`` and on

@@ -38,6 +38,7 @@ SNAPSHOT_STATUS, SNAPSHOT_FIRST_LOW = 0x043, 0x044
 POWER_FRAMES = 0x048
 SPI_COMMAND, SPI_STATUS = 0x060, 0x061
 STATUS_REGISTER = 0x002
+POINTING_REGISTER = 0x009
 SWITCH_TIME_LOW, SWITCH_TIME_HIGH, SWITCH_SETTING, SWITCH_COMMAND = 0x070, 0x071, 0x072, 0x073
 SWITCH_RESULT, SWITCH_STATUS = 0x074, 0x075
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4, "receive": 5}
@@ -929,6 +930,10 @@ class Scenario:
     def op_trace(self, step):
         run_trace(self, ROOT / "tests" / "cases" / "host" / f"{step['file']}.txt", step)
 
+    def op_switch_trace(self, step):
+        for name in step["files"]:
+            run_switch_trace(self, ROOT / "tests" / "cases" / "host" / f"{name}.txt", step)
+
 
 def run_trace(scenario, path, step):
     """A counterexample of the command protocol model, with the testbench as host and network."""
@@ -991,6 +996,105 @@ def run_trace(scenario, path, step):
     host.new_session()
     response = host.command(STATUS, label="trace_status", retries=12)
     host.record("trace_end", file=path.stem, scope=scope, status=response.words[0] if response else None)
+
+
+def run_switch_trace(scenario, path, step):
+    """A counterexample of the beam switching model in kind: frames count from a base far enough ahead for the
+    host's latency, a cut command loses its response and is retransmitted after the resets and syncs that the
+    trace places before its answer, and a sync before an answer comes ahead of the command."""
+    host = scenario.host
+    link = scenario.link
+    events = []
+    for line in path.read_text().splitlines():
+        items = line.split()
+        if items and not line.startswith("#") and items[0] not in ("model", "mutant", "violation", "scope", "end"):
+            events.append((items[0], dict(item.split("=", 1) for item in items[1:] if "=" in item)))
+    pointings = [tuple(pointing) for pointing in step.get("pointings", [[40, 88], [41, 87]])]
+    timing = dict(origin_after_us="last_reset") if getattr(scenario, "last_reset_ps", None) is not None else {}
+    epoch = scenario.epoch_named("current")
+    base = scenario.frame_now(timing) + step.get("frames_ahead", 400)
+    last_frame = base
+    host.record("switch_trace", file=path.stem, base=base, epoch=epoch)
+
+    def resync(delay_ps, value=None):
+        if value is None:
+            value = control_value()
+        link.script([(OP_WRITE, CONTROL, value)], link.now + delay_ps)
+        scenario.last_reset_ps = link.now + delay_ps
+
+    def control_value():
+        response = host.read(CONTROL, label="trace_control")
+        return (response.words[0] & 6 if response else 2) | 1
+
+    number = 0
+    while number < len(events):
+        kind, arguments = events[number]
+        number += 1
+        if kind == "port_reset" or kind == "array_reset":
+            domains = ["ethernet"] if kind == "port_reset" else ["array"]
+            if number < len(events) and {kind, events[number][0]} == {"port_reset", "array_reset"}:
+                domains = ["array", "ethernet"]
+                number += 1
+            scenario.op_reset(dict(domains=domains))
+            link.run_until(link.now + int(step.get("reset_wait_us", 6.0) * MICROSECOND))
+            continue
+        if kind == "sync":
+            resync(0)
+            link.run_until(link.now + int(step.get("sync_wait_us", 6.0) * MICROSECOND))
+            continue
+        if kind != "command":
+            continue
+
+        # the command's span, up to its answer, the next command or the end
+        span = []
+        while number < len(events) and events[number][0] not in ("command", "answer"):
+            span.append(events[number][0])
+            number += 1
+        number += number < len(events) and events[number][0] == "answer"
+        opcode = arguments["opcode"]
+        named = epoch if arguments.get("epoch") != "stale" else (epoch - 1) & 0xFF
+        if "sync" in span and "retransmit" not in span:
+            resync(0)
+            link.run_until(link.now + int(step.get("sync_wait_us", 6.0) * MICROSECOND))
+            span.remove("sync")
+        if opcode == "Schedule":
+            frames = [int(frame) for frame in arguments["frames"].split(",")]
+            settings = [int(setting) for setting in arguments["settings"].split(",")]
+            entries = [(16 * (base + frame), pointings[setting], setting) for frame, setting in zip(frames, settings)]
+            last_frame = max(last_frame, base + max(frames))
+            if "retransmit" in span:
+                # the cut is placed after the lost response, with the host port reset so that the
+                # retransmission is executed again instead of answered from the port's cache
+                domains = ["ethernet"] + (["array"] if "array_reset" in span else [])
+                delay_ps = int(step.get("cut_us", 5.0) * MICROSECOND)
+                value = control_value() if "sync" in span else None
+                scenario.op_reset(dict(domains=domains, delay_us=delay_ps / MICROSECOND))
+                if value is not None:
+                    resync(delay_ps + 4 * MICROSECOND, value)
+                host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}",
+                             lose_responses=1, retries=step.get("retries", 4))
+            else:
+                host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}")
+        elif opcode == "ClearQueue":
+            host.command(CLEAR, 0, label=f"trace_clear {path.stem}")
+        elif opcode == "Activate":
+            host.command(ACTIVATE, int(arguments["bank"]), label=f"trace_activate {path.stem}")
+        elif opcode == "PointingWrite":
+            pointing = pointings[int(arguments["pointing"])]
+            host.write(POINTING_REGISTER, [pointing[0] | pointing[1] << 8], label=f"trace_pointing {path.stem}")
+        elif opcode == "WeightWrite":
+            bank = int(arguments["bank"])
+            pointing = pointings[bank][0]
+            host.command(WEIGHTS, bank << 31 | pointing << 3, [0x1ABCD], label=f"trace_weights {path.stem}")
+        else:
+            raise ValueError(f"{path.name}: no replay of opcode {opcode}")
+
+    # the entries are left to reach their frames, then the queue is emptied for the next trace
+    timing = dict(origin_after_us="last_reset") if getattr(scenario, "last_reset_ps", None) is not None else {}
+    frames_left = last_frame + 2 - scenario.frame_now(timing)
+    link.run_until(link.now + max(frames_left, 0) * 16 * 10_000 + int(step.get("settle_us", 4.0) * MICROSECOND))
+    host.command(CLEAR, 0, label=f"trace_end {path.stem}")
+    host.record("switch_trace_end", file=path.stem)
 
 
 # plan written at case generation

@@ -232,6 +232,7 @@ def epoch_count(case, at_us):
 def switch_pointings(case):
     found = []
     for step in case.get("host", {}).get("steps", []):
+        found += [tuple(pointing) for pointing in step.get("pointings", [])]
         entries = step.get("entries", [])
         if isinstance(entries, dict):
             found += [tuple(pointing) for pointing in entries.get("pointings", [[40, 88]])]
