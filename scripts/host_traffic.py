@@ -39,6 +39,8 @@ POWER_FRAMES = 0x048
 SPI_COMMAND, SPI_STATUS = 0x060, 0x061
 STATUS_REGISTER = 0x002
 POINTING_REGISTER = 0x009
+# answers that the switch model judges
+ANY_RESULT = dict(result=None)
 SWITCH_TIME_LOW, SWITCH_TIME_HIGH, SWITCH_SETTING, SWITCH_COMMAND = 0x070, 0x071, 0x072, 0x073
 SWITCH_RESULT, SWITCH_STATUS = 0x074, 0x075
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4, "receive": 5}
@@ -1013,7 +1015,7 @@ def run_switch_trace(scenario, path, step):
     timing = dict(origin_after_us="last_reset") if getattr(scenario, "last_reset_ps", None) is not None else {}
     epoch = scenario.epoch_named("current")
     base = scenario.frame_now(timing) + step.get("frames_ahead", 400)
-    last_frame = base
+    passed_ps = link.now
     host.record("switch_trace", file=path.stem, base=base, epoch=epoch)
 
     def resync(delay_ps, value=None):
@@ -1061,7 +1063,8 @@ def run_switch_trace(scenario, path, step):
             frames = [int(frame) for frame in arguments["frames"].split(",")]
             settings = [int(setting) for setting in arguments["settings"].split(",")]
             entries = [(16 * (base + frame), pointings[setting], setting) for frame, setting in zip(frames, settings)]
-            last_frame = max(last_frame, base + max(frames))
+            frames_left = base + max(frames) + 2 - scenario.frame_now(timing)
+            passed_ps = max(passed_ps, link.now + frames_left * 16 * 10_000)
             if "retransmit" in span:
                 # the cut is placed after the lost response, with the host port reset so that the
                 # retransmission is executed again instead of answered from the port's cache
@@ -1072,28 +1075,30 @@ def run_switch_trace(scenario, path, step):
                 if value is not None:
                     resync(delay_ps + 4 * MICROSECOND, value)
                 host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}",
-                             lose_responses=1, retries=step.get("retries", 4))
+                             expect=ANY_RESULT, lose_responses=1, retries=step.get("retries", 4))
             else:
-                host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}")
+                host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}",
+                             expect=ANY_RESULT)
         elif opcode == "ClearQueue":
-            host.command(CLEAR, 0, label=f"trace_clear {path.stem}")
+            host.command(CLEAR, 0, label=f"trace_clear {path.stem}", expect=ANY_RESULT)
         elif opcode == "Activate":
-            host.command(ACTIVATE, int(arguments["bank"]), label=f"trace_activate {path.stem}")
+            host.command(ACTIVATE, int(arguments["bank"]), label=f"trace_activate {path.stem}",
+                         expect=ANY_RESULT)
         elif opcode == "PointingWrite":
             pointing = pointings[int(arguments["pointing"])]
-            host.write(POINTING_REGISTER, [pointing[0] | pointing[1] << 8], label=f"trace_pointing {path.stem}")
+            host.write(POINTING_REGISTER, [pointing[0] | pointing[1] << 8], label=f"trace_pointing {path.stem}",
+                       expect=ANY_RESULT)
         elif opcode == "WeightWrite":
             bank = int(arguments["bank"])
             pointing = pointings[bank][0]
-            host.command(WEIGHTS, bank << 31 | pointing << 3, [0x1ABCD], label=f"trace_weights {path.stem}")
+            host.command(WEIGHTS, bank << 31 | pointing << 3, [0x1ABCD], label=f"trace_weights {path.stem}",
+                         expect=ANY_RESULT)
         else:
             raise ValueError(f"{path.name}: no replay of opcode {opcode}")
 
     # the entries are left to reach their frames, then the queue is emptied for the next trace
-    timing = dict(origin_after_us="last_reset") if getattr(scenario, "last_reset_ps", None) is not None else {}
-    frames_left = last_frame + 2 - scenario.frame_now(timing)
-    link.run_until(link.now + max(frames_left, 0) * 16 * 10_000 + int(step.get("settle_us", 4.0) * MICROSECOND))
-    host.command(CLEAR, 0, label=f"trace_end {path.stem}")
+    link.run_until(max(passed_ps, link.now) + int(step.get("settle_us", 4.0) * MICROSECOND))
+    host.command(CLEAR, 0, label=f"trace_end {path.stem}", expect=ANY_RESULT)
     host.record("switch_trace_end", file=path.stem)
 
 
