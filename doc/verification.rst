@@ -1229,7 +1229,7 @@ without a retransmission is made before the command, which still names the
 epoch in force before it. Setting ``s`` is bank ``s`` with the case's pointing
 pair ``s``. After each trace the host waits until the last entry's frame has
 passed and clears the queue. The outcomes are judged by the switch model, and
-the case names three applied entries, one refused entry and two entries flushed.
+the case names three applied entries, one refused entry and two flushed.
 
 .. list-table::
    :header-rows: 1

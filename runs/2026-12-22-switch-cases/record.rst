@@ -144,3 +144,142 @@ cases add 44 s and 54 s of simulation to the CI set.
 Not run: the exact check cycle and a POINTING write or activation on every
 cycle before a boundary (left to the unit testbench of ``control``), line
 coverage and the netlist smoke test with the switching RTL.
+
+Port hold, POINTING and write-only entry registers
+--------------------------------------------------
+
+Both register port faults above were settled in the interface rather than in
+the RTL. ``control`` keeps ``register_ready`` low for the two cycles after it
+takes a switch push, and read latency counts from that grant. The testbench
+drives the JTAG side of the register arbiter, so the read in the cycle after a
+push was granted by the arbiter while ``control`` was still ready and then
+waited two cycles in the arbiter's register. The testbench now logs the edge on
+which ``control`` takes each of its accesses and every cycle of an entry check,
+and the checker subtracts the cycles held. The reset checks accept a drop of
+``register_ready`` in an entry check. A POINTING write is now taken at once
+when no entry can reach the next boundary, so the read at 3.95 us in
+``switch_host_retransmit`` is the written value. The switch model marks the
+part of a frame before the head compare for this rule, and it reads
+SWITCH_TIME_LOW, SWITCH_TIME_HIGH and SWITCH_SETTING as zero.
+
+The thirteen cases were run again with ``python3 scripts/run_case.py --jobs 2
+--build-jobs 2`` on commit 748774c, before the second RTL commits were merged.
+Every failure left was a read of SWITCH_TIME_LOW or SWITCH_SETTING that the RTL
+still returned:
+
+.. code-block:: none
+
+   FAIL switch_resync: switch: every switching register read follows the switch model (399 reads, 10 that no candidate explains, first ['read of 0x070 at 162.010 us gave 0x6320, the model 0x0 (mask 0xffffffff)', ...])
+
+switch-rtl at 9f9678f makes those registers write-only and has the executor
+check the epoch of every skipped entry. It was merged as commit 4169382, and
+the cases, the new ``switch_traces`` and the CI set were run on it.
+
+The new checks were seen to fail on changed copies of real runs.
+``switch_domain_resets`` with the ``switch_hold`` lines taken out of its
+events failed the wait check (44 other waits) and the four reset checks, with
+accesses at [16, 17, 18, 24, 28, 32] cycles as before. ``switch_refusals``
+with one held read made a cycle later failed the latency check (seen [3, 4]).
+``switch_traces`` with the first schedule answer changed by one was rejected by
+the switch model at 160.260 us.
+
+Every check of the fourteen cases passed on commit 4169382:
+
+.. code-block:: none
+
+   PASS switch_refusals: read data valid two cycles after control takes the read, three after the grant (seen [3] after the grant, less the cycles held, 32 reads held [2] cycles)
+   PASS switch_domain_resets: capture_a reset at 165.400 us: register port kept serving across the end of the reset (accesses [16, 17, 18, 24, 28, 32] cycles after the reset write)
+   PASS switch_host_retransmit: switch: every switching register read follows the switch model (404 reads, 0 that no candidate explains, first [])
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Passed / failed on d441cd1 (first run)
+     - Passed / failed on 748774c with d441cd1
+     - Passed / failed on 4169382
+     - Wall time on 4169382 (s)
+   * - ``switch_refusals``
+     - 41 / 1
+     - 42 / 1
+     - 43 / 0
+     - 51
+   * - ``switch_held_changes``
+     - 36 / 1
+     - 37 / 1
+     - 38 / 0
+     - 44
+   * - ``switch_resync``
+     - 46 / 1
+     - 47 / 1
+     - 48 / 0
+     - 39
+   * - ``switch_scan``
+     - 49 / 0
+     - 51 / 0
+     - 51 / 0
+     - 56
+   * - ``switch_bank``
+     - 50 / 0
+     - 51 / 0
+     - 51 / 0
+     - 625
+   * - ``switch_stale_retransmission``
+     - 56 / 0
+     - 57 / 0
+     - 57 / 0
+     - 50
+   * - ``switch_host_activation``
+     - 51 / 0
+     - 52 / 0
+     - 52 / 0
+     - 44
+   * - ``switch_weights``
+     - 50 / 0
+     - 51 / 0
+     - 51 / 0
+     - 64
+   * - ``switch_loss_output``
+     - 47 / 1
+     - 48 / 1
+     - 49 / 0
+     - 75
+   * - ``switch_jtag``
+     - 59 / 1
+     - 60 / 1
+     - 61 / 0
+     - 76
+   * - ``switch_power``
+     - 50 / 1
+     - 51 / 1
+     - 52 / 0
+     - 79
+   * - ``switch_domain_resets``
+     - 60 / 5
+     - 65 / 1
+     - 66 / 0
+     - 118
+   * - ``switch_host_retransmit``
+     - 62 / 5
+     - 67 / 1
+     - 68 / 0
+     - 231
+   * - ``switch_traces``
+     -
+     -
+     - 72 / 0
+     - 120
+
+The failure left in each case on 748774c is the read of the entry registers.
+The check counts rise by one because every case now also checks where its
+accesses waited. The reset sweep of ``switch_host_retransmit`` again cut
+schedules after none, one, two and all three entries, and the slot end after
+the reference edge was 1,290,001 ps in every case.
+
+``switch_traces`` replays seven counterexamples of the beam switching model.
+The schedule naming the epoch before a resync was answered with result 2 and
+word 0x100, the retransmission after the array reset with 0x101 and the one
+after the resync with 0x102. The weight word to the bank of a queued entry was
+refused. The activation after the array and host port reset was answered at
+433 us, 51 us after the reset, behind the hold-off and the first sync pulse.
+The eight traces that need a cycle-exact event were not replayed.
