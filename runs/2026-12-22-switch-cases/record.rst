@@ -271,8 +271,8 @@ Every check of the fourteen cases passed on commit 4169382:
      - 120
 
 The failure left in each case on 748774c is the read of the entry registers.
-The check counts rise by one because every case now also checks where its
-accesses waited. The reset sweep of ``switch_host_retransmit`` again cut
+The counts rise mainly because every case now also checks where its accesses
+waited. The reset sweep of ``switch_host_retransmit`` again cut
 schedules after none, one, two and all three entries, and the slot end after
 the reference edge was 1,290,001 ps in every case.
 
