@@ -283,3 +283,16 @@ after the resync with 0x102. The weight word to the bank of a queued entry was
 refused. The activation after the array and host port reset was answered at
 433 us, 51 us after the reset, behind the hold-off and the first sync pulse.
 The eight traces that need a cycle-exact event were not replayed.
+
+``python3 scripts/run_case.py --ci --jobs 2 --build-jobs 2 --no-build`` on
+commit 4169382 gave 545 passed and 0 failed in about 10 minutes, with the
+checker self-tests, the model self-test and the eleven CI cases, whose slot
+end was 1,290,001 ps in every case.
+
+Not run: the netlist smoke test (the testbench logs neither grants nor entry
+checks on a netlist, so its read latency is still counted from the arbiter),
+line coverage, and a planted fault of the new wait and latency checks in
+``run_case.py --checker``, which were shown to fail only by the changed copies
+above. The checker still places a register access anywhere in its three
+cycles and the head compare anywhere between two boundaries, so the POINTING
+window is checked only as loosely as that.
