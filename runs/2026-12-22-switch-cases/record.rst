@@ -296,3 +296,11 @@ line coverage, and a planted fault of the new wait and latency checks in
 above. The checker still places a register access anywhere in its three
 cycles and the head compare anywhere between two boundaries, so the POINTING
 window is checked only as loosely as that.
+
+switch-rtl at cf1c411 moved a lint waiver into ``control`` and rewrapped a
+comment, with no change of logic. It was merged as commit 15443da.
+``run_case.py --ci --jobs 2 --build-jobs 2`` gave 546 passed and 0 failed
+(the 545 above and the testbench build), and ``switch_traces``,
+``switch_resync``, ``switch_stale_retransmission`` and
+``switch_host_activation`` gave 230 passed and 0 failed. The other nine switch
+cases were not run again on that commit.
