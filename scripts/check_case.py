@@ -146,6 +146,12 @@ class Register:
     data: int
     ok: bool
     read_delay: int = -1
+    grant_cycle: int = -1
+
+    @property
+    def wait(self):
+        """Cycles the access spent in the arbiter's slot while control was not ready."""
+        return max(self.grant_cycle - self.taken_cycle - 1, 0) if self.grant_cycle >= 0 else 0
 
 
 @dataclass
@@ -166,8 +172,6 @@ class Slot:
     frame_errors: int
     pairs: list
     decoded: object = None
-    epoch_count: int = 0
-    switched: int = 0
 
 
 @dataclass
@@ -252,11 +256,33 @@ def parse_events(path):
         elif kind == "jtag":
             events.setdefault(kind, []).append((int(items[1]), int(items[2]), items[3], int(items[4], 16),
                                                 int(items[5], 16), int(items[6], 16), int(items[7])))
+        elif kind in ("boundary", "epoch_start"):
+            events.setdefault(kind, []).append((int(items[1]), int(items[2])))
+        elif kind in ("granted", "switch_hold"):
+            events.setdefault(kind, []).append(int(items[2]))
         elif kind == "divider_phase":
             events.setdefault(kind, []).append(("AB"[int(items[1])], int(items[2]), int(items[3])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
             events[kind] = items[1:]
+    pair_grants(events)
     return events
+
+
+def pair_grants(events):
+    """Each testbench access is given the edge on which control takes it from the arbiter's slot, the first
+    grant after the arbiter's own and no later than the next access's."""
+    grants = sorted(events.get("granted", []))
+    if not grants:
+        return
+    registers = [register for register in events["register"] if register.taken_cycle or register.request_cycle]
+    position = 0
+    for number, register in enumerate(registers):
+        limit = registers[number + 1].taken_cycle if number + 1 < len(registers) else 1 << 62
+        while position < len(grants) and grants[position] <= register.taken_cycle:
+            position += 1
+        if position < len(grants) and grants[position] <= limit:
+            register.grant_cycle = grants[position]
+            position += 1
 
 
 def parse_slots(path):
@@ -271,31 +297,6 @@ def parse_slots(path):
             raise ValueError(f"unparsed slot line: {line}")
         slots.append(Slot(int(items[1]), int(items[2]), int(items[3]), int(items[4]), [int(word, 16) for word in items[5:]]))
     return slots, partial
-
-
-def split_switch_fields(pairs):
-    """Epoch count (H[271:264]) and switched flag (H[277]) of one slot, and the slot without them.
-
-    When the check code holds over the received bits, both fields are cleared and the check code is formed again,
-    so the model sees a header without them. A slot whose check code fails is returned as received.
-    """
-    half = model.frame.HEADER_BITS_PER_PAIR
-    mask = (1 << half) - 1
-    header_word = payload = 0
-    for word in pairs:
-        header_word = (header_word << half) | (word >> half)
-        payload = (payload << half) | (word & mask)
-    epoch_count = header_word >> 264 & 0xFF
-    switched = header_word >> 277 & 1
-    if model.check_code(header_word & ~0xFFFFFFFF, payload) != header_word & 0xFFFFFFFF:
-        return pairs, epoch_count, switched
-    cleared = header_word & ~((0xFF << 264) | (1 << 277) | 0xFFFFFFFF)
-    cleared |= model.check_code(cleared, payload)
-    stripped = []
-    for pair in range(len(pairs)):
-        shift = half * (len(pairs) - 1 - pair)
-        stripped.append(((cleared >> shift & mask) << half) | (payload >> shift & mask))
-    return stripped, epoch_count, switched
 
 
 def reads_of(registers, address):
@@ -347,6 +348,8 @@ class Checker:
         self.model_shift = model_shift or {}
         self.expect = self.case.get("expect", {})
         self.host = (directory / "host" / "plan.json").exists()
+        self.switching = bool(self.case.get("switching"))
+        self.activation_effects = {}
         if self.host:
             import check_host
             self.registers = sorted(self.registers + check_host.register_writes(directory, Register),
@@ -394,11 +397,15 @@ class Checker:
             return
         self.find_origins()
         self.find_validity()
+        self.count_epochs()
         self.check_frames()
+        if self.switching:
+            import check_switch
+            check_switch.check(self)
         self.check_grid()
         self.check_latency()
         self.check_status_bits()
-        self.check_epoch_counts()
+        self.check_epoch_status()
         self.check_converter_events()
         self.check_loss_bounds()
         self.check_loss_frames()
@@ -508,7 +515,6 @@ class Checker:
             self.check(False, "link clock gaps were not reported")
         bad = []
         for slot in self.slots:
-            slot.pairs, slot.epoch_count, slot.switched = split_switch_fields(slot.pairs)
             slot.decoded = model.decode_frame(slot.pairs)
             slot.intact = slot.decoded.check_ok and slot.decoded.marker_ok and slot.frame_errors == 0
             if not (slot.intact and slot.decoded.reserved_zero) and not near_restart(slot.start_ps, slot.end_ps):
@@ -549,9 +555,21 @@ class Checker:
                    f"IDENTITY reads its constant ({[hex(read.data) for read in identity[:2]]})")
         failed = [register for register in self.registers if not register.ok]
         self.check(not failed, f"every register access completed ({len(failed)} without read data)")
-        delays = sorted({register.read_delay for register in self.registers if register.kind == "R" and register.ok})
-        # two cycles in control and one in the register arbiter's grant register
-        self.check(delays == [3], f"read data valid three cycles after the request (seen {delays})")
+        # two cycles in control after it takes the read, and one in the register arbiter's grant register
+        reads = [register for register in self.registers if register.kind == "R" and register.ok]
+        delays = sorted({register.read_delay - register.wait for register in reads})
+        waited = sorted({register.wait for register in reads if register.wait})
+        self.check(delays == [3], f"read data valid two cycles after control takes the read, three after the grant "
+                                  f"(seen {delays} after the grant, less the cycles held, "
+                                  f"{sum(1 for register in reads if register.wait)} reads held {waited} cycles)")
+        if self.events.get("granted"):
+            holds = set(self.events.get("switch_hold", []))
+            reset_cycles = [write.taken_cycle for write in writes_of(self.registers, RESET) if write.data & 4]
+            stray = [register.taken_ps for register in self.registers if register.wait and not (
+                all(cycle in holds for cycle in range(register.taken_cycle + 1, register.grant_cycle)) or
+                any(cycle <= register.grant_cycle <= cycle + 64 for cycle in reset_cycles))]
+            self.check(not stray, f"an access waits for control only in a switch entry check or an array reset "
+                                  f"({len(stray)} other waits, first {stray[:3]})")
         refused = reads_of(self.registers, WEIGHT_REFUSED)
         self.check(bool(refused) and refused[0].data == 0, "weight writes to the inactive bank accepted (WEIGHT_REFUSED 0)")
 
@@ -577,23 +595,6 @@ class Checker:
                                  f"{len(bad_idle)} wrong)")
         self.report.info(f"{self.name}: {len(self.epochs)} epochs with "
                          f"{[len(epoch.frames) for epoch in self.epochs]} frames")
-
-    def check_epoch_counts(self):
-        """No slot is marked switched, and every frame of an epoch carries the count that STATUS shows in it."""
-        switched = [slot.index for slot in self.slots if slot.switched]
-        self.check(not switched, f"no slot carries the switched status bit without a switch entry "
-                                 f"({len(switched)} do, first {switched[:5]})")
-        status = reads_of(self.registers, STATUS)
-        wrong = []
-        for number, epoch in enumerate(self.epochs):
-            counts = {slot.epoch_count for slot in epoch.frames}
-            end_ps = getattr(epoch, "end_ps", epoch.frames[-1].end_ps)
-            shown = {read.data >> 16 & 0xFF for read in status
-                     if epoch.frames[0].start_ps < read.taken_ps < min(end_ps, epoch.frames[-1].end_ps)}
-            if len(counts) != 1 or (shown and shown != counts):
-                wrong.append((number, sorted(counts), sorted(shown)))
-        self.check(not wrong, f"the frames of each epoch carry one epoch count, the count in STATUS bits 23:16 "
-                              f"({len(wrong)} wrong, first {wrong[:3]})")
 
     def triggers(self):
         """Events after which the next sync pulse sets an epoch: power-on, array resets and resyncs."""
@@ -714,6 +715,26 @@ class Checker:
                                      f"{within_ps / 1e6:.0f} us of the {epoch.trigger}, or on the first pulse of an "
                                      f"epoch set later (not aligned: {late})")
 
+    # epoch count of each epoch, from power-on
+    def count_epochs(self):
+        """Epoch count that the headers of each epoch carry: the epoch starts since the latest power-on, from the
+        testbench's log of epoch_start when it has one, otherwise one per epoch."""
+        starts = [time_ps for time_ps, _ in self.events.get("epoch_start", [])]
+        powers = self.events.get("board_reset", [])
+        count = 0
+        for number, epoch in enumerate(self.epochs):
+            if epoch.trigger == "continued":
+                epoch.count = self.epochs[number - 1].count
+                continue
+            since = max([time_ps for time_ps in powers if time_ps < epoch.origin_ps] + [-1])
+            if starts:
+                count = sum(1 for time_ps in starts if since < time_ps <= epoch.origin_ps + 100_000)
+            else:
+                previous = [other for other in self.epochs[:number] if other.origin_ps > since
+                            and other.trigger != "continued"]
+                count = len(previous) + 1
+            epoch.count = count & 0xFF
+
     # frames against the model
     def with_power_on(self, writes, value):
         """Writes of a configuration register with its reset value at every board reset."""
@@ -734,9 +755,14 @@ class Checker:
             pointings = window_values(pointing_writes, start, slot.start_ps, 0, lambda v: (v & 0x7F, v >> 8 & 0x7F))
             shifts = window_values(shift_writes, start, slot.start_ps, 0x44, lambda v: (v & 0xF, v >> 4 & 0xF))
             banks = window_values(activate_writes, start, slot.start_ps, 0, lambda v: v & 1)
+            # with switching the bank and pointings are checked frame by frame by the switch model
+            if self.switching:
+                pointings, banks = {header.pointing}, {header.bank}
             if header.pointing not in pointings or header.shift not in shifts or header.bank not in banks:
                 wrong.append((slot.index, header.bank, header.pointing, header.shift))
-            configs[header.timestamp // 16] = model.FrameConfig(header.bank, tuple(header.pointing), tuple(header.shift))
+            # without switching no frame is switched; with it the switch model checks the bit
+            configs[header.timestamp // 16] = model.FrameConfig(header.bank, tuple(header.pointing), tuple(header.shift),
+                                                                header.switched and self.switching)
         return configs, wrong
 
     def check_frames(self):
@@ -747,7 +773,8 @@ class Checker:
             if epoch.origin < 0:
                 continue
             configs, wrong_config = self.frame_configs(epoch)
-            self.check(not wrong_config, f"epoch {number}: bank, pointings and shifts in the headers follow the "
+            followed = "shifts" if self.switching else "bank, pointings and shifts"
+            self.check(not wrong_config, f"epoch {number}: {followed} in the headers follow the "
                                          f"register writes ({len(wrong_config)} wrong, first {wrong_config[:2]})")
             frames = max(configs) + 1
             history = 16
@@ -761,7 +788,8 @@ class Checker:
                 converter_samples[element, inside] = self.samples[element, indices[inside]]
             frame_config = [configs.get(frame, model.FrameConfig()) for frame in range(frames)]
             result = model.run_segment(converter_samples, epoch.validity, align_delay, frame_config, self.weights,
-                                       dc_enable=self.config["dc_enable"], first_index=-history, frames=frames)
+                                       dc_enable=self.config["dc_enable"], first_index=-history, frames=frames,
+                                       epoch=epoch.count)
             mismatches = {}
             for slot in epoch.frames:
                 frame = slot.decoded.header.timestamp // 16
@@ -979,12 +1007,29 @@ class Checker:
             inside = any(start <= write.taken_ps < end for start, end in running)
             later = [start for start, _ in running if start > write.taken_ps]
             boundary_ps = write.taken_ps if inside else (later[0] if later else 1 << 62)
-            windows.append((write.taken_ps, boundary_ps + PROPAGATION_PS))
+            # an activation held behind switch entries waits for the boundary the switch model found
+            start_ps, effect_ps = self.activation_effects.get(write.taken_ps, (write.taken_ps, boundary_ps))
+            windows.append((min(start_ps, write.taken_ps), max(boundary_ps, effect_ps) + PROPAGATION_PS))
         pending = [slot.index for slot in self.slots if slot.decoded.header.activation_pending
                    and not any(start <= slot.start_ps <= end for start, end in windows)]
         waited = max([(end - start) / 1e6 for start, end in windows] or [0.0])
         self.check(not pending, f"activation_pending only between an activation and the first frame boundary after "
                                 f"it ({len(pending)} frames outside, longest wait {waited:.1f} us)")
+
+    # epoch count in STATUS
+    def check_epoch_status(self):
+        """STATUS bits 23:16 read within an epoch show the count its headers carry."""
+        status = reads_of(self.registers, STATUS)
+        wrong = []
+        for number, epoch in enumerate(self.epochs):
+            if epoch.origin < 0:
+                continue
+            end_ps = min(getattr(epoch, "end_ps", 1 << 62), epoch.frames[-1].end_ps)
+            shown = {read.data >> 16 & 0xFF for read in status if epoch.frames[0].start_ps < read.taken_ps < end_ps}
+            if shown and shown != {epoch.count}:
+                wrong.append((number, epoch.count, sorted(shown)))
+        self.check(not wrong, f"STATUS bits 23:16 show the epoch count of the epoch's headers ({len(wrong)} epochs "
+                              f"wrong, first {wrong[:3]})")
 
     # converter loss and rejoin
     def check_converter_events(self):
@@ -1595,14 +1640,20 @@ class Checker:
                            f"(taken in cycle {marker.taken_cycle}, ready from {highs[0][1]}, "
                            f"low for {highs[0][1] - lows[0][1]} cycles)")
                 before = [register for register in self.registers if register.taken_ps < write.taken_ps]
-                for address, name in ((POINTING, "POINTING"), (OUTPUT_SHIFT, "OUTPUT_SHIFT")):
+                # with switching POINTING reads the entry in force, which the switch model checks
+                kept = ((OUTPUT_SHIFT, "OUTPUT_SHIFT"),) if self.switching else (
+                    (POINTING, "POINTING"), (OUTPUT_SHIFT, "OUTPUT_SHIFT"))
+                for address, name in kept:
                     written = [register for register in before if register.kind == "W" and register.address == address]
                     reads = [register for register in after if register.kind == "R" and register.address == address]
                     if written and reads:
                         self.check(reads[0].data == written[-1].data,
                                    f"{label}: {name} kept through the array reset ({reads[0].data:#x})")
             else:
-                dropped = [item for item in ready if write.taken_cycle <= item[1] <= write.taken_cycle + 40 and item[2] == 0]
+                # the port is held for the two cycles of a switch entry check, also right after a reset
+                holds = set(self.events.get("switch_hold", []))
+                dropped = [item for item in ready if write.taken_cycle <= item[1] <= write.taken_cycle + 40
+                           and item[2] == 0 and item[1] not in holds]
                 offsets = [register.taken_cycle - write.taken_cycle for register in after]
                 self.check(not dropped and all(register.ok for register in after) and offsets[:2] == [16, 17],
                            f"{label}: register port kept serving across the end of the reset "
@@ -1663,6 +1714,8 @@ def main():
     parser.add_argument("--tamper-rate", type=float, default=0.0,
                         help="PPM, stretch the time axis of the rate check by this much")
     parser.add_argument("--drop-frame", action="store_true", help="take the middle output slot out")
+    parser.add_argument("--tamper-answer", default=None,
+                        help="OPCODE:DELTA, change the first data word of the first answer to a host command")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
     shift = {}
@@ -1673,7 +1726,11 @@ def main():
     try:
         tamper = {int(address, 0): int(delta, 0) for address, delta in
                   (item.split(":") for item in args.tamper_read)}
-        Checker(args.directory, report, shift, tamper, 1.0 + args.tamper_rate * 1e-6, args.drop_frame).run()
+        checker = Checker(args.directory, report, shift, tamper, 1.0 + args.tamper_rate * 1e-6, args.drop_frame)
+        if args.tamper_answer:
+            opcode, delta = (int(item, 0) for item in args.tamper_answer.split(":"))
+            checker.tamper_answer = (opcode, delta)
+        checker.run()
     except Exception as error:
         report.check(False, f"checker stopped: {type(error).__name__}: {error}")
         traceback.print_exc()
