@@ -2,7 +2,8 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model dp16kd-model spi-model top top-coverage phy-loopback clean
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model dp16kd-model spi-model switch switch-planted top top-coverage \
+  phy-loopback clean
 
 all: ecp5 spi-model top
 
@@ -70,6 +71,13 @@ spi-model:
 	  top/converter_spi_selftest.sv
 	cd $(BUILD)/spi && vvp -n selftest.vvp | tee icarus.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/spi/icarus.log
+
+# beam switching in control, on Icarus and Verilator, then each check against its planted fault
+switch:
+	cd $(ROOT) && JOBS=$(JOBS) python3 tb/unit/control/run_tests.py --bench switch_tb --build $(BUILD)/switch
+
+switch-planted:
+	cd $(ROOT) && python3 tb/unit/control/run_tests.py --bench switch_tb --mutants --build $(BUILD)/switch
 
 # top-level testbench
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))

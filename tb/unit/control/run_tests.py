@@ -30,6 +30,7 @@ PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
 BENCHES = {
     "control_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
     "bridge_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
+    "switch_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/switch_tb.sv"],
 }
 
 # run: simulator, testbench, plusargs
@@ -40,6 +41,8 @@ RUNS = [
     ("bridge_icarus_tck_7.7MHz", "icarus", "bridge_tb", ["+tck_half_ns=65"]),
     ("bridge_icarus_tck_150MHz", "icarus", "bridge_tb", ["+tck_half_ns=3.3"]),
     ("bridge_verilator_tck_25MHz", "verilator", "bridge_tb", ["+tck_half_ns=20"]),
+    ("switch_icarus", "icarus", "switch_tb", []),
+    ("switch_verilator", "verilator", "switch_tb", []),
 ]
 
 # mutant: file, text replaced (exactly once), replacement, testbench, check that must fail
@@ -183,6 +186,10 @@ MUTANTS = [
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
+# testbenches whose result line of every check is printed, and that line
+LISTED = ("switch_tb",)
+CHECK_LINE = re.compile(r"^(PASS|FAIL) (\w+(?: \(\d+(?: of \d+)?\)|: never evaluated))$", re.MULTILINE)
+
 
 def run(command, log, timeout=1200):
     """Run a command from the repository root, keep its output in log and return (status, output)."""
@@ -293,13 +300,18 @@ def sync_depth(build, control=CONTROL):
     return (1, 0) if status == 0 and output.startswith("PASS") else (0, 1)
 
 
-def tests(build):
-    passed, failed = lint(build)
-    depth_passed, depth_failed = sync_depth(build)
-    passed += depth_passed
-    failed += depth_failed
+def tests(build, only=None):
+    if only:
+        passed = failed = 0
+    else:
+        passed, failed = lint(build)
+        depth_passed, depth_failed = sync_depth(build)
+        passed += depth_passed
+        failed += depth_failed
     runners = {}
     for name, simulator, bench, plusargs in RUNS:
+        if only and bench != only:
+            continue
         key = (simulator, bench)
         if key not in runners:
             runners[key] = build_bench(simulator, bench, build, BENCHES[bench])
@@ -307,18 +319,23 @@ def tests(build):
             failed += 1
             print(f"FAIL {name}: no build")
             continue
-        run_passed, run_failed, names, _ = simulate(name, runners[key], plusargs, build / f"{name}.log")
+        run_passed, run_failed, names, output = simulate(name, runners[key], plusargs, build / f"{name}.log")
         passed += run_passed
         failed += run_failed
+        if bench in LISTED:
+            for line in CHECK_LINE.findall(output):
+                print(f"{line[0]} {name} {line[1]}")
         state = "PASS" if run_failed == 0 else "FAIL"
         detail = "" if run_failed == 0 else " (" + ", ".join(sorted(set(names))) + ")"
         print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")
     return passed, failed
 
 
-def mutants(build):
+def mutants(build, only=None):
     passed = failed = 0
     for index, (path, original, replacement, bench, target) in enumerate(MUTANTS):
+        if only and bench != only:
+            continue
         directory = build / "mutants" / f"{index:02d}_{target}"
         directory.mkdir(parents=True, exist_ok=True)
         text = (ROOT / path).read_text()
@@ -387,6 +404,8 @@ def main():
                         help="with --against, both WEIGHT_REFUSED counts start at N after the first reset")
     parser.add_argument("--late-sync", action="store_true",
                         help="with --against, a reference that takes the sync pulse a cycle before the current control")
+    parser.add_argument("--bench", choices=sorted(BENCHES),
+                        help="run only this testbench, without the lint and sync depth checks")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
     args = parser.parse_args()
     build = Path(args.build)
@@ -402,10 +421,10 @@ def main():
         passed, failed = equivalence(build, args.against, args.cycles, args.late_sync, args.refused_from)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
-        passed, failed = mutants(build)
+        passed, failed = mutants(build, args.bench)
         print(f"control mutants: {passed} passed, {failed} failed")
     else:
-        passed, failed = tests(build)
+        passed, failed = tests(build, args.bench)
         print(f"control: {passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 

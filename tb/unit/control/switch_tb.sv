@@ -1,0 +1,1277 @@
+module switch_tb;
+  import ussuri_pkg::*;
+
+  localparam int BEAM_START = FILTER_CYCLE + FILTER_LATENCY + DFT_LATENCY;
+  localparam int FIRST_BOUNDARY = BEAM_START - 1;
+  localparam logic [43:0] LEAD = 44'd2;
+  localparam logic [43:0] HALF_RANGE = 44'h800_0000_0000;
+
+  // cycles from the SWITCH_COMMAND write to the cycle whose state the push or clear is decided on
+  localparam int COMMAND_DELAY = 0;
+
+  // The frame count is moved by depositing this register. Whole frames are
+  // added, so every phase of the schedule stays where it was.
+  `define SWITCH_FRAME_REGISTER dut.epoch_cycle
+
+  localparam logic [15:0] ADDRESS_STATUS = 16'h002;
+  localparam logic [15:0] ADDRESS_EVENTS = 16'h003;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h001;
+  localparam logic [15:0] ADDRESS_ACTIVATE = 16'h008;
+  localparam logic [15:0] ADDRESS_POINTING = 16'h009;
+  localparam logic [15:0] ADDRESS_WEIGHT_ADDRESS = 16'h030;
+  localparam logic [15:0] ADDRESS_WEIGHT_I = 16'h031;
+  localparam logic [15:0] ADDRESS_WEIGHT_Q = 16'h032;
+  localparam logic [15:0] ADDRESS_WEIGHT_REFUSED = 16'h033;
+  localparam logic [15:0] ADDRESS_TIME_LOW = 16'h070;
+  localparam logic [15:0] ADDRESS_TIME_HIGH = 16'h071;
+  localparam logic [15:0] ADDRESS_SETTING = 16'h072;
+  localparam logic [15:0] ADDRESS_COMMAND = 16'h073;
+  localparam logic [15:0] ADDRESS_RESULT = 16'h074;
+  localparam logic [15:0] ADDRESS_QUEUE = 16'h075;
+  localparam logic [15:0] ADDRESS_HEAD_LOW = 16'h076;
+  localparam logic [15:0] ADDRESS_HEAD_HIGH = 16'h077;
+  localparam logic [15:0] ADDRESS_APPLIED = 16'h078;
+  localparam logic [15:0] ADDRESS_REFUSED = 16'h079;
+  localparam logic [15:0] ADDRESS_FLUSHED = 16'h07A;
+
+  localparam logic [31:0] PUSH = 32'h1;
+  localparam logic [31:0] CLEAR = 32'h2;
+
+  localparam int ACCEPTED = 0;
+  localparam int STALE_EPOCH = 1;
+  localparam int NOT_FRAME_START = 2;
+  localparam int QUEUE_FULL = 3;
+  localparam int OUT_OF_ORDER = 4;
+  localparam int TOO_LATE = 5;
+
+  // checks
+  typedef enum int {
+    RESET_VALUES,
+    NO_UNKNOWN_OUTPUT,
+    NO_EPOCH,
+    FIRST_FRAME,
+    ON_FRAME,
+    CHANGE_ON_BOUNDARY,
+    TOO_LATE_EDGE,
+    WRAP,
+    HELD_CHANGE,
+    ACTIVATION_DONE,
+    POINTING_READ,
+    CONSECUTIVE,
+    WEIGHT_NAMED,
+    WEIGHT_RELEASED,
+    ORDER,
+    QUEUE_FULL_AT_16,
+    SLOT_NOT_COUNTED,
+    HEAD,
+    FLUSH,
+    EPOCH_COUNT,
+    ARRAY_RESET,
+    FIRST_CYCLE_AFTER_RESET,
+    CLEAR_ON_BOUNDARY,
+    CLEAR_BEFORE,
+    CLEAR_WINS,
+    REPLAY,
+    COUNTS,
+    WAITS,
+    CHECKS
+  } check_t;
+
+  string check_name [CHECKS] = '{
+    "switch_reset_values", "switch_no_unknown_output", "switch_no_epoch", "switch_first_frame", "switch_on_frame",
+    "switch_change_on_boundary", "switch_too_late_edge", "switch_wrap", "switch_held_change",
+    "switch_activation_done", "switch_pointing_read", "switch_consecutive", "switch_weight_named",
+    "switch_weight_released", "switch_order", "switch_queue_full_at_16", "switch_slot_not_counted", "switch_head",
+    "switch_flush", "switch_epoch_count", "switch_array_reset", "switch_first_cycle_after_reset",
+    "switch_clear_on_boundary", "switch_clear_before", "switch_clear_wins", "switch_replay", "switch_counts",
+    "switch_waits"};
+  int evaluated [CHECKS];
+  int failed [CHECKS];
+
+  task automatic check(input check_t which, input bit ok, input string detail);
+    evaluated[which]++;
+    if (!ok) begin
+      if (failed[which] < 3)
+        $display("FAIL %s: %s (at %0t)", check_name[which], detail, $time);
+      failed[which]++;
+    end
+  endtask
+
+  // clock and resets as in the top level
+  logic clk = 1'b0;
+  logic board_reset = 1'b1;
+  logic extra_array_reset = 1'b0;
+  logic power_on_reset;
+  logic array_reset;
+  logic [5:0] reset_request;
+
+  always #5 clk = !clk;
+
+  sync_reset power_on_synchronizer (.clk(clk), .reset_in(board_reset), .reset_out(power_on_reset));
+  sync_reset array_reset_synchronizer (.clk(clk), .reset_in(board_reset || extra_array_reset || reset_request[2]),
+                                       .reset_out(array_reset));
+
+  // device under test
+  logic board_sync = 1'b0;
+  logic request = 1'b0;
+  logic write = 1'b0;
+  logic [15:0] address = '0;
+  logic [31:0] write_data = '0;
+  logic replay = 1'b0;
+  logic ready;
+  logic read_valid;
+  logic [31:0] read_data;
+  logic epoch_set;
+  logic epoch_start;
+  logic sync_on_epoch;
+  logic [47:0] epoch_cycle;
+  logic filter_first;
+  frame_tag_t filter_tag;
+  logic sync_mismatch;
+  logic frame_bank;
+  logic [BEAMS-1:0][6:0] frame_pointing;
+  logic [BEAMS-1:0][3:0] frame_shift;
+  logic activation_pending;
+  logic host_activate = 1'b0;
+  logic host_activate_bank = 1'b0;
+  logic activation_done;
+  logic host_weight_write = 1'b0;
+  logic host_weight_bank = 1'b0;
+  logic host_weight_refused;
+  logic [BEAMS-1:0] weight_write;
+  logic [1:0] weight_write_part;
+  logic weight_bank;
+  logic [6:0] weight_pointing;
+  logic [2:0] weight_subband;
+  logic [2:0] weight_element;
+  logic [WEIGHT_WIDTH-1:0] weight_i;
+  logic [WEIGHT_WIDTH-1:0] weight_q;
+
+  control dut (
+    .array_clk           (clk),
+    .array_reset         (array_reset),
+    .power_on_reset      (power_on_reset),
+    .array_pll_locked    (1'b1),
+    .board_sync          (board_sync),
+    .register_request    (request),
+    .register_write      (write),
+    .register_address    (address),
+    .register_write_data (write_data),
+    .register_replay     (replay),
+    .register_ready      (ready),
+    .register_read_valid (read_valid),
+    .register_read_data  (read_data),
+    .replay_command      (1'b0),
+    .epoch_set           (epoch_set),
+    .epoch_start         (epoch_start),
+    .sync_on_epoch       (sync_on_epoch),
+    .epoch_cycle         (epoch_cycle),
+    .filter_first        (filter_first),
+    .filter_tag          (filter_tag),
+    .sync_mismatch       (sync_mismatch),
+    .sync_io_register    (),
+    .start_wanted        (),
+    .epoch_wanted        (),
+    .epoch_set_held      (),
+    .frame_bank          (frame_bank),
+    .active_bank         (),
+    .frame_bank_decoded  (),
+    .frame_pointing      (frame_pointing),
+    .frame_shift         (frame_shift),
+    .activation_pending  (activation_pending),
+    .host_activate       (host_activate),
+    .host_activate_bank  (host_activate_bank),
+    .host_activate_cancel(1'b0),
+    .activation_done     (activation_done),
+    .host_weight_write   (host_weight_write),
+    .host_weight_bank    (host_weight_bank),
+    .host_weight_beam    (1'b0),
+    .host_weight_element (3'd1),
+    .host_weight_part    (1'b0),
+    .host_weight_pointing(7'h05),
+    .host_weight_subband (3'd2),
+    .host_weight_value   (17'h00123),
+    .host_weight_refused (host_weight_refused),
+    .weight_write        (weight_write),
+    .weight_write_part   (weight_write_part),
+    .weight_bank         (weight_bank),
+    .weight_pointing     (weight_pointing),
+    .weight_subband      (weight_subband),
+    .weight_element      (weight_element),
+    .weight_i            (weight_i),
+    .weight_q            (weight_q),
+    .dc_enable           (),
+    .pattern_enable      (),
+    .pattern_clear       (),
+    .align_delay         (),
+    .capture_phase       (),
+    .sample_offset       (),
+    .capture_written     (),
+    .reset_request       (reset_request),
+    .spi_sclk            (),
+    .spi_select_n        (),
+    .spi_sdio_out        (),
+    .spi_sdio_enable     (),
+    .spi_sdio_in         (1'b0),
+    .converter_reset     (),
+    .pattern_request     (2'b00),
+    .clock_present       (2'b11),
+    .pattern_active      (),
+    .snapshot_arm        (),
+    .snapshot_trigger_mode(),
+    .snapshot_trigger_index(),
+    .snapshot_status     (32'd0),
+    .snapshot_first_index(48'd0),
+    .power_frames        (),
+    .power_frames_written(),
+    .power_period_number (32'd0),
+    .host_mac            (),
+    .host_ip             (),
+    .rgmii_delay         (),
+    .host_counter        ('0),
+    .capture_locked      (2'b11),
+    .capture_aligned     (2'b11),
+    .phase_alarm         (2'b00),
+    .underrun            (2'b00),
+    .frame_lock_lost     (2'b00),
+    .clock_lost_event    (2'b00),
+    .phase_crossed       (2'b00),
+    .edge_map            ('0),
+    .recorded_edge_map   ('0),
+    .loss_index          ('0),
+    .join_index          ('0),
+    .training_status     ('0),
+    .pattern_errors      ('0),
+    .output_aligned      (1'b1),
+    .output_underrun     (1'b0),
+    .frame_lost          (1'b0)
+  );
+
+  // frame arithmetic modulo 2^44
+  function automatic bit later(input logic [43:0] a, input logic [43:0] b);
+    logic [43:0] difference;
+    difference = a - b;
+    return difference != 44'd0 && !difference[43];
+  endfunction
+
+  function automatic bit in_time(input logic [43:0] frame, input logic [43:0] now);
+    logic [43:0] difference;
+    difference = frame - now;
+    return difference >= LEAD && !difference[43];
+  endfunction
+
+  function automatic logic [47:0] time_of(input logic [43:0] frame);
+    return {frame, 4'd0};
+  endfunction
+
+  // model of the queue, the slot, the held change and the configuration in force
+  // entry: frame 58:15, pointing 0 14:8, pointing 1 7:1, bank 0
+  logic [58:0] queue [$];
+
+  function automatic logic [43:0] frame_of(input logic [58:0] entry);
+    return entry[58:15];
+  endfunction
+  logic [6:0] force_pointing_0;
+  logic [6:0] force_pointing_1;
+  logic force_bank;
+  logic held_valid;
+  logic [6:0] held_pointing_0;
+  logic [6:0] held_pointing_1;
+  logic activation_model;
+  logic activation_bank;
+  logic activation_by_host;
+  logic host_waiting;
+  longint cycle;
+  longint done_due;
+  longint last_boundary;
+  longint skip_until;
+  int age;
+  logic [43:0] frame_now;
+  logic [7:0] epoch_count;
+  int applied_count;
+  int refused_count;
+  int flushed_count;
+  logic flush_event;
+  int result_model;
+  int done_count;
+  logic [31:0] time_low;
+  logic [31:0] time_high;
+  logic [31:0] setting;
+  longint command_due [$];
+  logic [31:0] command_value [$];
+  logic [47:0] command_time [$];
+  logic [31:0] command_setting [$];
+  logic [BEAMS-1:0][6:0] last_pointing;
+  logic last_bank;
+  int host_refusals;
+
+  function automatic int queued_count(input logic [43:0] now);
+    // a head due on the next frame is counted as being in the slot
+    if (queue.size() != 0 && frame_of(queue[0]) == now + 44'd1)
+      return queue.size() - 1;
+    return queue.size();
+  endfunction
+
+  function automatic bit bank_named(input logic bank);
+    logic [58:0] entry;
+    foreach (queue[k]) begin
+      entry = queue[k];
+      if (entry[0] == bank)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int decide(input logic [47:0] target, input logic [31:0] named, input logic [43:0] now);
+    if (epoch_set !== 1'b1 || named[23:16] != epoch_count)
+      return STALE_EPOCH;
+    if (target[3:0] != 4'd0)
+      return NOT_FRAME_START;
+    if (queued_count(now) >= 16)
+      return QUEUE_FULL;
+    if (queue.size() != 0 && !later(target[47:4], frame_of(queue[$])))
+      return OUT_OF_ORDER;
+    if (!in_time(target[47:4], now))
+      return TOO_LATE;
+    return ACCEPTED;
+  endfunction
+
+  function automatic bit boundary_cycle(input int cycle_age);
+    return epoch_set === 1'b1 && epoch_start !== 1'b1 && cycle_age >= FIRST_BOUNDARY &&
+           (cycle_age - FIRST_BOUNDARY) % 16 == 0;
+  endfunction
+
+  task automatic model_reset;
+    queue.delete();
+    force_pointing_0 = '0;
+    force_pointing_1 = '0;
+    force_bank = 1'b0;
+    held_valid = 1'b0;
+    held_pointing_0 = '0;
+    held_pointing_1 = '0;
+    activation_model = 1'b0;
+    activation_bank = 1'b0;
+    activation_by_host = 1'b0;
+    host_waiting = 1'b0;
+    cycle = 0;
+    done_due = -1;
+    last_boundary = -10;
+    skip_until = 2;
+    age = -1;
+    frame_now = '1;
+    epoch_count = '0;
+    applied_count = 0;
+    refused_count = 0;
+    flushed_count = 0;
+    flush_event = 1'b0;
+    result_model = 0;
+    time_low = '0;
+    time_high = '0;
+    setting = '0;
+    command_due.delete();
+    command_value.delete();
+    command_time.delete();
+    command_setting.delete();
+  endtask
+
+  initial
+    model_reset();
+
+  // every cycle: outputs against the model, then the events of the cycle
+  int weight_skip;
+
+  always @(posedge clk)
+    if (power_on_reset !== 1'b0)
+      model_reset();
+    else begin
+      int cycle_age;
+      bit boundary;
+      bit check_due;
+      logic [58:0] entry;
+      logic [31:0] command;
+      logic [47:0] target;
+      logic [31:0] named;
+
+      check_due = command_due.size() != 0 && command_due[0] == cycle;
+
+      if (cycle > skip_until && array_reset === 1'b0 && epoch_start !== 1'b1) begin
+        if (cycle == last_boundary + 1)
+          check(ON_FRAME, frame_pointing === {force_pointing_1, force_pointing_0} && frame_bank === force_bank,
+                $sformatf("frame %h: pointing %h %h bank %b, expected %h %h bank %b", frame_now, frame_pointing[1],
+                          frame_pointing[0], frame_bank, force_pointing_1, force_pointing_0, force_bank));
+        else
+          check(CHANGE_ON_BOUNDARY, frame_pointing === last_pointing && frame_bank === last_bank,
+                $sformatf("pointing %h bank %b changed off a boundary, %0d cycles after frame %h", frame_pointing,
+                          frame_bank, cycle - last_boundary, frame_now));
+        check(ACTIVATION_DONE, activation_done === (cycle == done_due),
+              $sformatf("activation_done %b, expected in cycle %0d, now %0d", activation_done, done_due, cycle));
+        if (host_weight_write === 1'b1 && !check_due) begin
+          check(WEIGHT_NAMED, host_weight_refused === (host_weight_bank === frame_bank || bank_named(host_weight_bank)),
+                $sformatf("host write to bank %b refused %b, bank in force %b, named %b, %0d cycles after frame %h",
+                          host_weight_bank, host_weight_refused, frame_bank, bank_named(host_weight_bank),
+                          cycle - last_boundary, frame_now));
+          if (host_weight_refused === 1'b1)
+            host_refusals++;
+        end
+      end
+      if (activation_done === 1'b1)
+        done_count++;
+      last_pointing = frame_pointing;
+      last_bank = frame_bank;
+
+      if (array_reset === 1'b1) begin
+        queue.delete();
+        held_valid = 1'b0;
+        if (activation_by_host)
+          activation_model = 1'b0;
+        host_waiting = 1'b0;
+        done_due = -1;
+        age = -1;
+        last_boundary = -10;
+        skip_until = cycle + 2;
+        command_due.delete();
+        command_value.delete();
+        command_time.delete();
+        command_setting.delete();
+      end else begin
+        // a new epoch flushes the queue and the slot
+        if (epoch_start === 1'b1) begin
+          flushed_count += queue.size();
+          if (queue.size() != 0)
+            flush_event = 1'b1;
+          queue.delete();
+          epoch_count++;
+          age = 0;
+          frame_now = '1;
+        end
+        cycle_age = age;
+
+        if (request === 1'b1 && ready === 1'b1 && write === 1'b1)
+          case (address)
+            ADDRESS_POINTING: begin
+              held_valid = 1'b1;
+              held_pointing_0 = write_data[6:0];
+              held_pointing_1 = write_data[14:8];
+            end
+            ADDRESS_ACTIVATE: begin
+              activation_model = 1'b1;
+              activation_bank = write_data[0];
+              activation_by_host = 1'b0;
+            end
+            ADDRESS_EVENTS:
+              if (!replay && write_data[12])
+                flush_event = 1'b0;
+            ADDRESS_TIME_LOW: time_low = write_data;
+            ADDRESS_TIME_HIGH: time_high = write_data;
+            ADDRESS_SETTING: setting = write_data;
+            ADDRESS_COMMAND:
+              if (!replay && write_data[1:0] != 2'b00) begin
+                command_due.push_back(cycle + COMMAND_DELAY);
+                command_value.push_back(write_data);
+                command_time.push_back({time_high[15:0], time_low});
+                command_setting.push_back(setting);
+              end
+            default: ;
+          endcase
+        if (host_activate === 1'b1) begin
+          host_waiting = 1'b1;
+          if (!(request === 1'b1 && ready === 1'b1 && write === 1'b1 && address == ADDRESS_ACTIVATE)) begin
+            activation_model = 1'b1;
+            activation_bank = host_activate_bank;
+            activation_by_host = 1'b1;
+          end
+        end
+
+        // the boundary: an entry due on this frame, else the held change and the activation
+        boundary = cycle_age >= 0 && boundary_cycle(cycle_age);
+        if (boundary) begin
+          frame_now = 44'((epoch_cycle - 48'(FIRST_BOUNDARY)) >> 4);
+          last_boundary = cycle;
+          while (queue.size() != 0 && later(frame_now, frame_of(queue[0]))) begin
+            check(ON_FRAME, 1'b0, $sformatf("entry of frame %h not applied, now frame %h", frame_of(queue[0]), frame_now));
+            void'(queue.pop_front());
+          end
+          if (queue.size() != 0 && frame_of(queue[0]) == frame_now) begin
+            entry = queue[0];
+            force_pointing_0 = entry[14:8];
+            force_pointing_1 = entry[7:1];
+            force_bank = entry[0];
+            applied_count++;
+            void'(queue.pop_front());
+          end else begin
+            if (held_valid) begin
+              force_pointing_0 = held_pointing_0;
+              force_pointing_1 = held_pointing_1;
+              held_valid = 1'b0;
+            end
+            if (activation_model) begin
+              force_bank = activation_bank;
+              activation_model = 1'b0;
+              if (host_waiting)
+                done_due = cycle + 2;
+              host_waiting = 1'b0;
+            end
+          end
+        end
+
+        // pushes and clears decided in this cycle
+        while (command_due.size() != 0 && command_due[0] == cycle) begin
+          command = command_value[0];
+          target = command_time[0];
+          named = command_setting[0];
+          if (command[1])
+            queue.delete();
+          else begin
+            result_model = decide(target, named, frame_now);
+            if (result_model == ACCEPTED)
+              queue.push_back({target[47:4], named[6:0], named[14:8], named[15]});
+            else
+              refused_count++;
+          end
+          void'(command_due.pop_front());
+          void'(command_value.pop_front());
+          void'(command_time.pop_front());
+          void'(command_setting.pop_front());
+        end
+
+        if (age >= 0)
+          age++;
+      end
+      cycle++;
+    end
+
+  // four-state check of the outputs the switching drives
+  always @(negedge clk)
+    if (power_on_reset === 1'b0)
+      check(NO_UNKNOWN_OUTPUT, (^{ready, read_valid, read_data, epoch_set, epoch_start, epoch_cycle, frame_bank,
+                                  frame_pointing, activation_pending, activation_done, host_weight_refused,
+                                  weight_write, weight_bank, weight_write_part}) !== 1'bx, "unknown output");
+
+  // array reset on the previous falling edge
+  logic array_reset_before = 1'b1;
+
+  always @(negedge clk)
+    array_reset_before <= array_reset;
+
+  // position in the frame, seen at a falling edge
+  function automatic int age_now();
+    return epoch_start === 1'b1 ? 0 : age;
+  endfunction
+
+  function automatic int offset_now();
+    return ((age_now() - FIRST_BOUNDARY) % 16 + 16) % 16;
+  endfunction
+
+  // the frame whose boundary is the latest at or before the cycle k cycles from now
+  function automatic logic [43:0] frame_ahead(input int k);
+    logic [43:0] frame;
+    int now;
+    now = age_now();
+    frame = boundary_cycle(now) ? 44'((epoch_cycle - 48'(FIRST_BOUNDARY)) >> 4) : frame_now;
+    for (int m = 1; m <= k; m++)
+      if (now + m >= FIRST_BOUNDARY && (now + m - FIRST_BOUNDARY) % 16 == 0)
+        frame = frame + 44'd1;
+    return frame;
+  endfunction
+
+  task automatic wait_offset(input int offset);
+    @(negedge clk);
+    while (!(age_now() >= FIRST_BOUNDARY && offset_now() == offset))
+      @(negedge clk);
+  endtask
+
+  // waits for the given offset in the given frame
+  task automatic wait_in_frame(input logic [43:0] frame, input int offset);
+    int count;
+    count = 0;
+    @(negedge clk);
+    while (!(age_now() >= FIRST_BOUNDARY && frame_ahead(0) == frame && offset_now() == offset) && count < 4000) begin
+      count++;
+      @(negedge clk);
+    end
+    check(WAITS, count < 4000, $sformatf("frame %h offset %0d never came", frame, offset));
+  endtask
+
+  task automatic wait_past(input logic [43:0] frame);
+    wait_in_frame(frame, 3);
+  endtask
+
+  // register access; the request is changed on falling edges and held until taken
+  task automatic access(input bit is_write, input logic [15:0] where, input logic [31:0] data,
+                        output logic [31:0] value);
+    @(negedge clk);
+    request = 1'b1;
+    write = is_write;
+    address = where;
+    write_data = data;
+    while (ready !== 1'b1)
+      @(negedge clk);
+    @(negedge clk);
+    request = 1'b0;
+    value = 'x;
+    if (!is_write) begin
+      @(negedge clk);
+      value = read_data;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic write_register(input logic [15:0] where, input logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, where, data, unused);
+  endtask
+
+  task automatic read_register(input logic [15:0] where, output logic [31:0] value);
+    access(1'b0, where, 32'd0, value);
+  endtask
+
+  task automatic expect_register(input check_t which, input logic [15:0] where, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    read_register(where, value);
+    check(which, value === expected, $sformatf("%s: register %h reads %h, expected %h", what, where, value, expected));
+  endtask
+
+  // a write driven in the current cycle, from a falling edge
+  task automatic write_now(input logic [15:0] where, input logic [31:0] data);
+    request = 1'b1;
+    write = 1'b1;
+    address = where;
+    write_data = data;
+    @(negedge clk);
+    request = 1'b0;
+  endtask
+
+  task automatic sync_pulse;
+    @(negedge clk);
+    board_sync = 1'b1;
+    @(negedge clk);
+    board_sync = 1'b0;
+  endtask
+
+  task automatic new_epoch;
+    int count;
+    sync_pulse();
+    count = 0;
+    while (epoch_start !== 1'b1 && count < 10) begin
+      count++;
+      @(negedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  function automatic logic [31:0] setting_of(input logic [6:0] pointing_0, input logic [6:0] pointing_1,
+                                             input logic bank, input logic [7:0] epoch);
+    return {8'd0, epoch, bank, pointing_1, 1'b0, pointing_0};
+  endfunction
+
+  task automatic prepare(input logic [47:0] target, input logic [31:0] named);
+    write_register(ADDRESS_TIME_LOW, target[31:0]);
+    write_register(ADDRESS_TIME_HIGH, {16'd0, target[47:32]});
+    write_register(ADDRESS_SETTING, named);
+  endtask
+
+  // reads SWITCH_RESULT and REFUSED after a push and compares them with the model and the expected code
+  task automatic expect_result(input check_t which, input int expected, input string what);
+    logic [31:0] value;
+    repeat (COMMAND_DELAY) @(negedge clk);
+    read_register(ADDRESS_RESULT, value);
+    check(which, value === 32'(expected) && result_model == expected,
+          $sformatf("%s: SWITCH_RESULT %0d, expected %0d (model %0d)", what, value, expected, result_model));
+  endtask
+
+  task automatic push(input check_t which, input logic [47:0] target, input logic [31:0] named, input int expected,
+                      input string what);
+    prepare(target, named);
+    write_register(ADDRESS_COMMAND, PUSH);
+    expect_result(which, expected, what);
+  endtask
+
+  // a push whose command write is in the cycle at the given offset, lead cycles from now or later
+  task automatic push_at(input check_t which, input int offset, input logic [43:0] frame_from_check,
+                         input logic [31:0] named, input int expected, input string what);
+    logic [43:0] now;
+    wait_offset((offset + 4) % 16);
+    now = frame_ahead(12 + COMMAND_DELAY);
+    prepare(time_of(now + frame_from_check), named);
+    while (offset_now() != offset)
+      @(negedge clk);
+    write_now(ADDRESS_COMMAND, PUSH);
+    expect_result(which, expected, $sformatf("%s, offset %0d, T = F + %0d", what, offset, frame_from_check));
+  endtask
+
+  task automatic expect_counts(input string what);
+    logic [31:0] value;
+    read_register(ADDRESS_APPLIED, value);
+    check(COUNTS, value === 32'(applied_count), $sformatf("%s: APPLIED %0d, expected %0d", what, value, applied_count));
+    read_register(ADDRESS_REFUSED, value);
+    check(COUNTS, value === 32'(refused_count), $sformatf("%s: REFUSED %0d, expected %0d", what, value, refused_count));
+    read_register(ADDRESS_FLUSHED, value);
+    check(COUNTS, value === 32'(flushed_count), $sformatf("%s: FLUSHED %0d, expected %0d", what, value, flushed_count));
+  endtask
+
+  task automatic expect_queue(input check_t which, input int queued, input bit slot, input string what);
+    logic [31:0] value;
+    read_register(ADDRESS_QUEUE, value);
+    check(which, value === {23'd0, slot, 3'd0, 5'(queued)},
+          $sformatf("%s: SWITCH_STATUS %h, expected %0d queued, slot %b", what, value, queued, slot));
+  endtask
+
+  task automatic expect_head(input logic [47:0] target, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(ADDRESS_HEAD_LOW, low);
+    read_register(ADDRESS_HEAD_HIGH, high);
+    check(HEAD, {high, low} === {16'd0, target}, $sformatf("%s: head %h %h, expected %h", what, high, low, target));
+  endtask
+
+  task automatic expect_pointing(input check_t which, input string what);
+    logic [31:0] value;
+    read_register(ADDRESS_POINTING, value);
+    check(which, value === {17'd0, force_pointing_1, 1'b0, force_pointing_0},
+          $sformatf("%s: POINTING %h, in force %h %h", what, value, force_pointing_1, force_pointing_0));
+  endtask
+
+  // polls SWITCH_STATUS until the slot holds an entry; returns the offset of the read
+  task automatic wait_slot(output bit seen);
+    logic [31:0] value;
+    int count;
+    seen = 1'b0;
+    count = 0;
+    while (!seen && count < 200) begin
+      read_register(ADDRESS_QUEUE, value);
+      seen = value[8] === 1'b1;
+      count++;
+    end
+  endtask
+
+  // The deposit is made in a cycle away from the boundary, so that the next
+  // boundary is the given frame and no decode of the schedule sees a jump.
+  logic [47:0] deposit;
+
+  task automatic preset_frame(input logic [43:0] frame);
+    wait_offset(8);
+    deposit = 48'(FIRST_BOUNDARY) + time_of(frame - 44'd1) + 48'(offset_now());
+    force `SWITCH_FRAME_REGISTER = deposit;
+    #1;
+    release `SWITCH_FRAME_REGISTER;
+  endtask
+
+  logic [31:0] value;
+  bit seen;
+  logic [43:0] frame;
+  logic [43:0] target;
+
+  initial begin
+    // a push held through the power-on reset is taken in the first cycle and refused: no epoch
+    repeat (4) @(negedge clk);
+    request = 1'b1;
+    write = 1'b1;
+    address = ADDRESS_COMMAND;
+    write_data = PUSH;
+    board_reset = 1'b0;
+    while (ready !== 1'b1)
+      @(negedge clk);
+    check(FIRST_CYCLE_AFTER_RESET, array_reset_before === 1'b1, "ready not high in the first cycle after power-on");
+    @(negedge clk);
+    request = 1'b0;
+    expect_result(NO_EPOCH, STALE_EPOCH, "push in the first cycle after power-on");
+
+    reset_values_test();
+    first_epoch_test();
+    too_late_test();
+    wrap_test();
+    held_change_test(1'b1);
+    held_change_test(1'b0);
+    consecutive_test();
+    weight_test();
+    order_test();
+    flush_test();
+    clear_test();
+    replay_test();
+    array_reset_test();
+    expect_counts("end");
+    report();
+    $finish;
+  end
+
+  task automatic reset_values_test;
+    expect_register(RESET_VALUES, ADDRESS_TIME_LOW, 32'd0, "SWITCH_TIME_LOW");
+    expect_register(RESET_VALUES, ADDRESS_TIME_HIGH, 32'd0, "SWITCH_TIME_HIGH");
+    expect_register(RESET_VALUES, ADDRESS_SETTING, 32'd0, "SWITCH_SETTING");
+    expect_register(RESET_VALUES, ADDRESS_QUEUE, 32'd0, "SWITCH_STATUS");
+    expect_register(RESET_VALUES, ADDRESS_HEAD_LOW, 32'd0, "SWITCH_HEAD_LOW");
+    expect_register(RESET_VALUES, ADDRESS_HEAD_HIGH, 32'd0, "SWITCH_HEAD_HIGH");
+    expect_register(RESET_VALUES, ADDRESS_APPLIED, 32'd0, "SWITCH_APPLIED");
+    expect_register(RESET_VALUES, ADDRESS_REFUSED, 32'd1, "SWITCH_REFUSED after the refused push");
+    expect_register(RESET_VALUES, ADDRESS_FLUSHED, 32'd0, "SWITCH_FLUSHED");
+    read_register(ADDRESS_STATUS, value);
+    check(RESET_VALUES, value[23:16] === 8'd0, $sformatf("epoch count %0d at power-on", value[23:16]));
+    read_register(ADDRESS_EVENTS, value);
+    check(RESET_VALUES, value[12] === 1'b0, "EVENTS bit 12 set at power-on");
+
+    // the setting registers read back what was written
+    write_register(ADDRESS_TIME_LOW, 32'hA5A5_5A50);
+    write_register(ADDRESS_TIME_HIGH, 32'h0000_C3C3);
+    write_register(ADDRESS_SETTING, setting_of(7'h55, 7'h2A, 1'b1, 8'hE7));
+    expect_register(RESET_VALUES, ADDRESS_TIME_LOW, 32'hA5A5_5A50, "SWITCH_TIME_LOW written");
+    expect_register(RESET_VALUES, ADDRESS_TIME_HIGH, 32'h0000_C3C3, "SWITCH_TIME_HIGH written");
+    read_register(ADDRESS_SETTING, value);
+    check(RESET_VALUES, value[23:0] === setting_of(7'h55, 7'h2A, 1'b1, 8'hE7),
+          $sformatf("SWITCH_SETTING reads %h", value));
+  endtask
+
+  // F is -1 before the first boundary of an epoch, so frame 1 is the earliest accepted
+  task automatic first_epoch_test;
+    new_epoch();
+    read_register(ADDRESS_STATUS, value);
+    check(EPOCH_COUNT, value[23:16] === 8'd1, $sformatf("epoch count %0d in the first epoch", value[23:16]));
+    push(FIRST_FRAME, time_of(44'd0), setting_of(7'h01, 7'h02, 1'b1, 8'd1), TOO_LATE, "frame 0 before the first boundary");
+    push(FIRST_FRAME, time_of(44'd1), setting_of(7'h03, 7'h04, 1'b1, 8'd1), ACCEPTED, "frame 1 before the first boundary");
+    check(FIRST_FRAME, age_now() < FIRST_BOUNDARY, $sformatf("pushes ended in epoch cycle %0d", age_now()));
+    wait_past(44'd1);
+    check(FIRST_FRAME, frame_pointing === {7'h04, 7'h03} && frame_bank === 1'b1, "frame 1 entry not in force");
+    expect_pointing(FIRST_FRAME, "after frame 1");
+    expect_counts("first epoch");
+  endtask
+
+  // too late at L - 1, accepted at L, with the push in every cycle of a frame
+  task automatic too_late_test;
+    for (int offset = 0; offset < 16; offset++) begin
+      push_at(TOO_LATE_EDGE, offset, LEAD - 44'd1, setting_of(7'(offset), 7'(offset + 64), 1'(offset), 8'd1),
+              TOO_LATE, "L - 1");
+      push_at(TOO_LATE_EDGE, offset, LEAD, setting_of(7'(offset + 16), 7'(offset + 80), 1'(offset), 8'd1), ACCEPTED,
+              "L");
+      if (queue.size() != 0)
+        wait_past(frame_of(queue[$]));
+      check(TOO_LATE_EDGE, queue.size() == 0, "entry left in the model queue");
+    end
+    expect_pointing(POINTING_READ, "after the offsets");
+    expect_counts("offsets");
+  endtask
+
+  // entries on both sides of the 2^44 wrap of the frame number
+  task automatic wrap_test;
+    preset_frame(44'hFFF_FFFF_FFF0);
+    wait_past(44'hFFF_FFFF_FFF0);
+    check(WRAP, frame_now === 44'hFFF_FFFF_FFF0, $sformatf("frame %h after the deposit", frame_now));
+    push(WRAP, time_of(44'hFFF_FFFF_FFFD), setting_of(7'h11, 7'h12, 1'b0, 8'd1), ACCEPTED, "frame 2^44 - 3");
+    expect_head(time_of(44'hFFF_FFFF_FFFD), "head before the wrap");
+    push(WRAP, time_of(44'hFFF_FFFF_FFFF), setting_of(7'h13, 7'h14, 1'b1, 8'd1), ACCEPTED, "frame 2^44 - 1");
+    push(WRAP, time_of(44'h000_0000_0000), setting_of(7'h15, 7'h16, 1'b0, 8'd1), ACCEPTED, "frame 0 after the wrap");
+    push(WRAP, time_of(44'h000_0000_0002), setting_of(7'h17, 7'h18, 1'b1, 8'd1), ACCEPTED, "frame 2 after the wrap");
+    push_at(WRAP, 6, HALF_RANGE, setting_of(7'h19, 7'h1A, 1'b0, 8'd1), TOO_LATE, "half a range ahead, queue filled");
+    wait_past(44'h000_0000_0002);
+    check(WRAP, queue.size() == 0, "entries across the wrap not applied");
+    push(WRAP, time_of(44'hFFF_FFFF_FFFF), setting_of(7'h1B, 7'h1C, 1'b0, 8'd1), TOO_LATE, "frame before the wrap, now past");
+    push_at(WRAP, 9, HALF_RANGE, setting_of(7'h1D, 7'h1E, 1'b0, 8'd1), TOO_LATE, "half a range ahead");
+    push_at(WRAP, 9, HALF_RANGE - 44'd1, setting_of(7'h1F, 7'h20, 1'b0, 8'd1), ACCEPTED, "half a range less one");
+    expect_queue(WRAP, 1, 1'b0, "entry half a range ahead");
+    write_register(ADDRESS_COMMAND, CLEAR);
+    expect_queue(WRAP, 0, 1'b0, "after the clear");
+    expect_counts("wrap");
+  endtask
+
+  // BS-4: a POINTING write and an activation in each cycle of the frame before
+  // T's boundary and in the boundary cycle; with host, the activation comes
+  // from the host port and POINTING is written in the same cycle
+  task automatic held_change_test(input bit host);
+    logic old_bank;
+    int done_before;
+    for (int k = 0; k <= 16; k++) begin
+      frame = frame_ahead(0);
+      target = frame + 44'd4;
+      old_bank = force_bank;
+      push(HELD_CHANGE, time_of(target), setting_of(7'(8 * k), 7'(8 * k + 1), old_bank, 8'd1), ACCEPTED, "entry");
+      done_before = done_count;
+      wait_in_frame(target - 44'd1, 0);
+      repeat (k)
+        @(negedge clk);
+      if (host) begin
+        host_activate = 1'b1;
+        host_activate_bank = !old_bank;
+        write_now(ADDRESS_POINTING, {17'd0, 7'(8 * k + 3), 1'b0, 7'(8 * k + 2)});
+        host_activate = 1'b0;
+      end else
+        write_now(ADDRESS_ACTIVATE, {31'd0, !old_bank});
+
+      // in frame T the entry is in force and the change is held unless it came before frame T - 1 began
+      wait_in_frame(target, 2);
+      check(HELD_CHANGE, frame_pointing === {7'(8 * k + 1), 7'(8 * k)} && frame_bank === old_bank,
+            $sformatf("cycle %0d of frame T - 1: frame T has pointing %h bank %b", k, frame_pointing, frame_bank));
+      check(HELD_CHANGE, activation_pending === (k != 0),
+            $sformatf("cycle %0d of frame T - 1: activation_pending %b in frame T", k, activation_pending));
+      expect_pointing(POINTING_READ, $sformatf("frame T, change in cycle %0d", k));
+      read_register(ADDRESS_STATUS, value);
+      check(HELD_CHANGE, value[8] === old_bank && value[7] === (k != 0),
+            $sformatf("cycle %0d: STATUS %h in frame T", k, value));
+
+      wait_past(target + 44'd1);
+      check(HELD_CHANGE, frame_bank === (k == 0 ? old_bank : !old_bank) && activation_pending === 1'b0,
+            $sformatf("cycle %0d: bank %b pending %b in frame T + 1", k, frame_bank, activation_pending));
+      if (host) begin
+        check(HELD_CHANGE, frame_pointing === (k == 0 ? {7'(8 * k + 1), 7'(8 * k)} : {7'(8 * k + 3), 7'(8 * k + 2)}),
+              $sformatf("cycle %0d: pointing %h in frame T + 1", k, frame_pointing));
+        check(ACTIVATION_DONE, done_count == done_before + 1,
+              $sformatf("cycle %0d: %0d answers", k, done_count - done_before));
+      end else
+        check(ACTIVATION_DONE, done_count == done_before, "register activation answered");
+      expect_pointing(POINTING_READ, $sformatf("frame T + 1, change in cycle %0d", k));
+    end
+    expect_counts("held changes");
+  endtask
+
+  // entries on three consecutive frames hold the change for three boundaries
+  task automatic consecutive_test;
+    logic old_bank;
+    int done_before;
+    frame = frame_ahead(0);
+    target = frame + 44'd6;
+    old_bank = force_bank;
+    push(CONSECUTIVE, time_of(target), setting_of(7'h41, 7'h42, !old_bank, 8'd1), ACCEPTED, "frame T");
+    push(CONSECUTIVE, time_of(target + 44'd1), setting_of(7'h43, 7'h44, old_bank, 8'd1), ACCEPTED, "frame T + 1");
+    push(CONSECUTIVE, time_of(target + 44'd2), setting_of(7'h45, 7'h46, !old_bank, 8'd1), ACCEPTED, "frame T + 2");
+    done_before = done_count;
+    wait_in_frame(target - 44'd1, 5);
+    host_activate = 1'b1;
+    host_activate_bank = old_bank;
+    write_now(ADDRESS_POINTING, 32'h0000_4748);
+    host_activate = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      wait_in_frame(target + 44'(k), 2);
+      check(CONSECUTIVE, activation_pending === 1'b1 && done_count == done_before,
+            $sformatf("frame T + %0d: pending %b, %0d answers", k, activation_pending, done_count - done_before));
+      check(CONSECUTIVE, frame_pointing === {force_pointing_1, force_pointing_0} && frame_pointing !== {7'h47, 7'h48},
+            $sformatf("frame T + %0d: pointing %h", k, frame_pointing));
+    end
+    wait_past(target + 44'd3);
+    check(CONSECUTIVE, frame_pointing === {7'h47, 7'h48} && frame_bank === old_bank && activation_pending === 1'b0 &&
+                       done_count == done_before + 1,
+          $sformatf("frame T + 3: pointing %h bank %b pending %b, %0d answers", frame_pointing, frame_bank,
+                    activation_pending, done_count - done_before));
+    expect_pointing(POINTING_READ, "after consecutive entries");
+  endtask
+
+  // BS-5: weight writes to a bank named by the queue or the slot
+  int weight_writes = 0;
+  logic last_weight_bank;
+
+  always @(posedge clk)
+    if (weight_write !== '0 && weight_write !== 'x) begin
+      weight_writes++;
+      last_weight_bank = weight_bank;
+    end
+
+  task automatic weight_test;
+    logic in_force;
+    logic other;
+    logic [31:0] refused;
+    int writes;
+    int refusals;
+
+    in_force = force_bank;
+    other = !in_force;
+    frame = frame_ahead(0);
+    target = frame + 44'd6;
+    push(WEIGHT_NAMED, time_of(target), setting_of(7'h51, 7'h52, other, 8'd1), ACCEPTED, "entry naming the other bank");
+    push(WEIGHT_NAMED, time_of(target + 44'd1), setting_of(7'h53, 7'h54, in_force, 8'd1), ACCEPTED, "entry back");
+
+    // register write while queued
+    read_register(ADDRESS_WEIGHT_REFUSED, refused);
+    write_register(ADDRESS_WEIGHT_ADDRESS, {17'd0, other, 14'h0123});
+    write_register(ADDRESS_WEIGHT_I, 32'h0000_0111);
+    writes = weight_writes;
+    write_register(ADDRESS_WEIGHT_Q, 32'h0000_0222);
+    repeat (2) @(negedge clk);
+    check(WEIGHT_NAMED, weight_writes == writes, "WEIGHT_Q write to a bank named by a queued entry passed");
+    expect_register(WEIGHT_NAMED, ADDRESS_WEIGHT_REFUSED, refused + 32'd1, "WEIGHT_Q to a named bank");
+
+    // host writes in every cycle until the bank is free again
+    refusals = host_refusals;
+    writes = weight_writes;
+    @(negedge clk);
+    host_weight_write = 1'b1;
+    host_weight_bank = other;
+    wait_in_frame(target + 44'd1, 4);
+    host_weight_write = 1'b0;
+    check(WEIGHT_RELEASED, weight_writes >= writes + 2 && last_weight_bank === other,
+          $sformatf("%0d host writes to bank %b taken after frame T + 1", weight_writes - writes, other));
+    expect_register(WEIGHT_NAMED, ADDRESS_WEIGHT_REFUSED, refused + 32'd1 + 32'(host_refusals - refusals),
+                    "host writes to a named bank");
+
+    // accepted again from the register port
+    writes = weight_writes;
+    write_register(ADDRESS_WEIGHT_Q, 32'h0000_0333);
+    repeat (2) @(negedge clk);
+    check(WEIGHT_RELEASED, weight_writes == writes + 1 && last_weight_bank === other,
+          "WEIGHT_Q write refused once the bank was free");
+
+    // a clear frees the bank as well
+    frame = frame_ahead(0);
+    push(WEIGHT_NAMED, time_of(frame + 44'd8), setting_of(7'h55, 7'h56, other, 8'd1), ACCEPTED, "entry to clear");
+    @(negedge clk);
+    host_weight_write = 1'b1;
+    host_weight_bank = other;
+    #1;
+    check(WEIGHT_NAMED, host_weight_refused === 1'b1, "host write to a bank named by a queued entry passed");
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    write_register(ADDRESS_COMMAND, CLEAR);
+    @(negedge clk);
+    host_weight_write = 1'b1;
+    #1;
+    check(WEIGHT_RELEASED, host_weight_refused === 1'b0, "host write refused after the clear");
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // acceptance order, queue full at 16 and the slot not counted
+  task automatic order_test;
+    logic [43:0] base;
+    logic [7:0] epoch;
+    epoch = epoch_count;
+    frame = frame_ahead(0);
+    base = frame + 44'd40;
+    for (int k = 0; k < 15; k++)
+      push(ORDER, time_of(base + 44'(k)), setting_of(7'(k), 7'(k + 100), 1'(k), epoch), ACCEPTED,
+           $sformatf("entry %0d", k));
+    expect_queue(ORDER, 15, 1'b0, "15 entries");
+    expect_head(time_of(base), "15 entries");
+
+    frame = frame_ahead(0);
+    push(ORDER, time_of(frame), setting_of(7'h00, 7'h00, 1'b0, epoch), OUT_OF_ORDER, "out of order and too late");
+    push(ORDER, time_of(base + 44'd14), setting_of(7'h00, 7'h00, 1'b0, epoch), OUT_OF_ORDER, "same T as the last");
+    push(ORDER, time_of(base + 44'd13), setting_of(7'h00, 7'h00, 1'b0, epoch), OUT_OF_ORDER, "before the last");
+    push(ORDER, time_of(base + 44'd15), setting_of(7'h0F, 7'h73, 1'b1, epoch), ACCEPTED, "entry 15");
+    expect_queue(QUEUE_FULL_AT_16, 16, 1'b0, "16 entries");
+
+    frame = frame_ahead(0);
+    push(QUEUE_FULL_AT_16, time_of(base + 44'd16), setting_of(7'h00, 7'h00, 1'b0, epoch), QUEUE_FULL, "17th entry");
+    push(ORDER, time_of(frame), setting_of(7'h00, 7'h00, 1'b0, epoch), QUEUE_FULL,
+         "full, out of order and too late");
+    push(ORDER, time_of(frame) | 48'h8, setting_of(7'h00, 7'h00, 1'b0, epoch), NOT_FRAME_START,
+         "not a frame start, full, out of order and too late");
+    push(ORDER, time_of(frame) | 48'h8, setting_of(7'h00, 7'h00, 1'b0, epoch + 8'd1), STALE_EPOCH,
+         "next epoch, not a frame start, full, out of order and too late");
+    push(ORDER, time_of(base + 44'd16), setting_of(7'h00, 7'h00, 1'b0, epoch - 8'd1), STALE_EPOCH,
+         "previous epoch, otherwise valid");
+    push(ORDER, time_of(base + 44'd16) | 48'h1, setting_of(7'h00, 7'h00, 1'b0, epoch), NOT_FRAME_START,
+         "bit 0 of T set, full");
+    expect_queue(ORDER, 16, 1'b0, "after the refusals");
+    expect_counts("order");
+
+    // Once the head has moved to the slot, a 16th entry fits in the queue. The
+    // slot holds it for part of one frame only, so both pushes are written
+    // back to back as soon as the slot is seen.
+    wait_in_frame(base - 44'd2, 2);
+    prepare(time_of(base + 44'd16), setting_of(7'h10, 7'h74, 1'b0, epoch));
+    check(SLOT_NOT_COUNTED, time_of(base + 44'd16) >> 32 == time_of(base + 44'd17) >> 32, "T high words differ");
+    wait_slot(seen);
+    check(SLOT_NOT_COUNTED, seen && frame_ahead(0) == base - 44'd1,
+          $sformatf("slot %b in frame %h, expected frame %h", seen, frame_ahead(0), base - 44'd1));
+    write_now(ADDRESS_COMMAND, PUSH);
+    write_now(ADDRESS_TIME_LOW, time_of(base + 44'd17));
+    write_now(ADDRESS_COMMAND, PUSH);
+    expect_queue(SLOT_NOT_COUNTED, 16, 1'b1, "16 queued beside the slot");
+    check(SLOT_NOT_COUNTED, frame_ahead(0) == base - 44'd1, "slot test ran past frame T - 1");
+    expect_result(SLOT_NOT_COUNTED, QUEUE_FULL, "17 queued beside the slot");
+    expect_head(time_of(base + 44'd1), "head in the slot");
+    wait_past(base + 44'd16);
+    expect_queue(ORDER, 0, 1'b0, "all applied");
+    expect_head(48'd0, "empty queue");
+    expect_counts("queue drained");
+  endtask
+
+  // a new epoch flushes the queue and the slot
+  task automatic flush_test;
+    logic [7:0] epoch;
+    int flushed_before;
+    epoch = epoch_count;
+    frame = frame_ahead(0);
+    target = frame + 44'd5;
+    flushed_before = flushed_count;
+    push(FLUSH, time_of(target), setting_of(7'h61, 7'h62, !force_bank, epoch), ACCEPTED, "entry 0");
+    push(FLUSH, time_of(target + 44'd1), setting_of(7'h63, 7'h64, force_bank, epoch), ACCEPTED, "entry 1");
+    push(FLUSH, time_of(target + 44'd2), setting_of(7'h65, 7'h66, force_bank, epoch), ACCEPTED, "entry 2");
+    write_register(ADDRESS_CONTROL, 32'h0000_0003);
+    wait_in_frame(target - 44'd1, 1);
+    wait_slot(seen);
+    check(FLUSH, seen && offset_now() < 12, $sformatf("slot seen %b, offset %0d", seen, offset_now()));
+    new_epoch();
+    check(FLUSH, flushed_count == flushed_before + 3, "model did not flush three entries with the slot");
+    expect_queue(FLUSH, 0, 1'b0, "after the new epoch");
+    expect_register(FLUSH, ADDRESS_FLUSHED, 32'(flushed_before + 3), "flushed count");
+    read_register(ADDRESS_EVENTS, value);
+    check(FLUSH, value[12] === 1'b1, "EVENTS bit 12 not set by a flush");
+    read_register(ADDRESS_STATUS, value);
+    check(EPOCH_COUNT, value[23:16] === epoch + 8'd1, $sformatf("epoch count %0d after a resync", value[23:16]));
+    write_register(ADDRESS_EVENTS, 32'h0000_1000);
+    read_register(ADDRESS_EVENTS, value);
+    check(FLUSH, value[12] === 1'b0, "EVENTS bit 12 not cleared");
+
+    // the old epoch's number is stale now
+    push(FLUSH, time_of(44'd20), setting_of(7'h67, 7'h68, force_bank, epoch), STALE_EPOCH, "old epoch after a resync");
+
+    // a new epoch with nothing queued flushes nothing
+    write_register(ADDRESS_CONTROL, 32'h0000_0003);
+    repeat (20) @(negedge clk);
+    new_epoch();
+    expect_register(FLUSH, ADDRESS_FLUSHED, 32'(flushed_before + 3), "flushed count after an empty flush");
+    read_register(ADDRESS_EVENTS, value);
+    check(FLUSH, value[12] === 1'b0, "EVENTS bit 12 set by a new epoch without entries");
+    read_register(ADDRESS_STATUS, value);
+    check(EPOCH_COUNT, value[23:16] === epoch + 8'd2, $sformatf("epoch count %0d after a second resync", value[23:16]));
+    wait_past(44'd2);
+    expect_counts("flush");
+  endtask
+
+  // clear in the boundary cycle of the slot's entry and in the cycle before
+  task automatic clear_test;
+    int applied_before;
+    int flushed_before;
+    int refused_before;
+    flushed_before = flushed_count;
+
+    frame = frame_ahead(0);
+    target = frame + 44'd5;
+    push(CLEAR_ON_BOUNDARY, time_of(target), setting_of(7'h71, 7'h72, !force_bank, epoch_count), ACCEPTED, "entry");
+    push(CLEAR_ON_BOUNDARY, time_of(target + 44'd1), setting_of(7'h73, 7'h74, force_bank, epoch_count), ACCEPTED,
+         "next entry");
+    applied_before = applied_count;
+    if (COMMAND_DELAY == 0)
+      wait_in_frame(target, 0);
+    else
+      wait_in_frame(target - 44'd1, 16 - COMMAND_DELAY);
+    write_now(ADDRESS_COMMAND, CLEAR);
+    wait_past(target + 44'd1);
+    check(CLEAR_ON_BOUNDARY, applied_count == applied_before + 1 && frame_pointing === {7'h72, 7'h71},
+          $sformatf("clear in the boundary cycle: pointing %h", frame_pointing));
+    expect_queue(CLEAR_ON_BOUNDARY, 0, 1'b0, "after a clear in the boundary cycle");
+    expect_register(CLEAR_ON_BOUNDARY, ADDRESS_APPLIED, 32'(applied_count), "applied after the clear");
+
+    frame = frame_ahead(0);
+    target = frame + 44'd5;
+    push(CLEAR_BEFORE, time_of(target), setting_of(7'h75, 7'h76, !force_bank, epoch_count), ACCEPTED, "entry");
+    applied_before = applied_count;
+    wait_in_frame(target - 44'd1, 15 - COMMAND_DELAY);
+    write_now(ADDRESS_COMMAND, CLEAR);
+    wait_past(target);
+    check(CLEAR_BEFORE, applied_count == applied_before && frame_pointing !== {7'h76, 7'h75},
+          "entry applied after a clear in the cycle before its boundary");
+    expect_queue(CLEAR_BEFORE, 0, 1'b0, "after a clear before the boundary");
+    expect_register(CLEAR_BEFORE, ADDRESS_APPLIED, 32'(applied_count), "applied after the clear");
+    expect_register(CLEAR_BEFORE, ADDRESS_FLUSHED, 32'(flushed_before), "clears not counted as flushed");
+
+    // bit 1 wins over bit 0
+    frame = frame_ahead(0);
+    push(CLEAR_WINS, time_of(frame + 44'd8), setting_of(7'h77, 7'h78, force_bank, epoch_count), ACCEPTED, "entry");
+    refused_before = refused_count;
+    prepare(time_of(frame + 44'd9), setting_of(7'h79, 7'h7A, force_bank, epoch_count));
+    write_register(ADDRESS_COMMAND, PUSH | CLEAR);
+    expect_queue(CLEAR_WINS, 0, 1'b0, "push and clear in one write");
+    expect_register(CLEAR_WINS, ADDRESS_REFUSED, 32'(refused_before), "push and clear in one write");
+    expect_counts("clear");
+  endtask
+
+  // a replayed SWITCH_COMMAND write is skipped
+  task automatic replay_test;
+    frame = frame_ahead(0);
+    push(REPLAY, time_of(frame), setting_of(7'h01, 7'h01, force_bank, epoch_count), TOO_LATE, "refused first");
+    prepare(time_of(frame + 44'd10), setting_of(7'h02, 7'h03, force_bank, epoch_count));
+    replay = 1'b1;
+    write_register(ADDRESS_COMMAND, PUSH);
+    replay = 1'b0;
+    expect_register(REPLAY, ADDRESS_RESULT, TOO_LATE, "result after a replayed push");
+    expect_queue(REPLAY, 0, 1'b0, "after a replayed push");
+    write_register(ADDRESS_COMMAND, PUSH);
+    expect_queue(REPLAY, 1, 1'b0, "after the push");
+    replay = 1'b1;
+    write_register(ADDRESS_COMMAND, CLEAR);
+    replay = 1'b0;
+    expect_queue(REPLAY, 1, 1'b0, "after a replayed clear");
+    write_register(ADDRESS_COMMAND, CLEAR);
+    expect_queue(REPLAY, 0, 1'b0, "after the clear");
+  endtask
+
+  // an array reset empties the queue and the slot without a count, drops the
+  // held change and keeps the counts and the epoch count
+  task automatic array_reset_test;
+    logic [6:0] kept_0;
+    logic [6:0] kept_1;
+    logic [7:0] epoch;
+    int flushed_before;
+    epoch = epoch_count;
+    frame = frame_ahead(0);
+    target = frame + 44'd5;
+    push(ARRAY_RESET, time_of(target), setting_of(7'h21, 7'h22, !force_bank, epoch), ACCEPTED, "entry 0");
+    push(ARRAY_RESET, time_of(target + 44'd1), setting_of(7'h23, 7'h24, force_bank, epoch), ACCEPTED, "entry 1");
+    write_register(ADDRESS_POINTING, 32'h0000_2526);
+    kept_0 = force_pointing_0;
+    kept_1 = force_pointing_1;
+    flushed_before = flushed_count;
+    wait_in_frame(target - 44'd1, 1);
+    wait_slot(seen);
+    check(ARRAY_RESET, seen, "no entry in the slot before the array reset");
+
+    // a push held through the reset is taken in its first cycle and refused: no epoch
+    prepare(time_of(target + 44'd4), setting_of(7'h27, 7'h28, force_bank, epoch));
+    @(negedge clk);
+    extra_array_reset = 1'b1;
+    repeat (3) @(negedge clk);
+    request = 1'b1;
+    write = 1'b1;
+    address = ADDRESS_COMMAND;
+    write_data = PUSH;
+    extra_array_reset = 1'b0;
+    while (ready !== 1'b1)
+      @(negedge clk);
+    check(FIRST_CYCLE_AFTER_RESET, array_reset_before === 1'b1, "ready not high in the first cycle after the reset");
+    @(negedge clk);
+    request = 1'b0;
+    expect_result(NO_EPOCH, STALE_EPOCH, "push in the first cycle after an array reset");
+    expect_queue(ARRAY_RESET, 0, 1'b0, "after the array reset");
+    expect_register(ARRAY_RESET, ADDRESS_FLUSHED, 32'(flushed_before), "array reset counted as flushed");
+    read_register(ADDRESS_STATUS, value);
+    check(ARRAY_RESET, value[23:16] === epoch, $sformatf("epoch count %0d after the array reset", value[23:16]));
+    expect_counts("array reset");
+
+    new_epoch();
+    read_register(ADDRESS_STATUS, value);
+    check(EPOCH_COUNT, value[23:16] === epoch + 8'd1, $sformatf("epoch count %0d after the array reset", value[23:16]));
+    read_register(ADDRESS_EVENTS, value);
+    check(ARRAY_RESET, value[12] === 1'b0, "EVENTS bit 12 set after an array reset");
+    wait_past(44'd2);
+    check(ARRAY_RESET, frame_pointing === {kept_1, kept_0}, $sformatf("held change not dropped: pointing %h",
+                                                                     frame_pointing));
+    expect_pointing(ARRAY_RESET, "after the array reset");
+  endtask
+
+  task automatic report;
+    int passed;
+    int failures;
+    passed = 0;
+    failures = 0;
+    for (int i = 0; i < CHECKS; i++) begin
+      if (evaluated[i] == 0) begin
+        $display("FAIL %s: never evaluated", check_name[i]);
+        failures++;
+      end else if (failed[i] != 0) begin
+        $display("FAIL %s (%0d of %0d)", check_name[i], failed[i], evaluated[i]);
+        failures++;
+      end else begin
+        $display("PASS %s (%0d)", check_name[i], evaluated[i]);
+        passed++;
+      end
+    end
+    $display("%0d passed, %0d failed", passed, failures);
+  endtask
+
+  initial begin
+    #5ms;
+    $display("FAIL timeout");
+    report();
+    $finish;
+  end
+
+endmodule
