@@ -777,6 +777,11 @@ some operator applies to and that no earlier row holds. It then picks one of the
 operators that apply to that line, and one of the places on the line where that
 operator applies. Comment and blank lines take no operator.
 
+With ``--changed-since REV`` the pool holds only the lines that ``git diff
+-U0 REV`` adds to the working copy, and ``--file`` narrows it to the named
+files, so faults can be drawn from the lines of a change alone. The draw then
+also depends on the revision.
+
 Before a row is appended, an RTL fault is elaborated by slang and a fault in a
 shell script is parsed with ``sh -n``. A row that fails is appended with the
 status ``removed`` and another is drawn. Later draws only append rows.
@@ -965,6 +970,7 @@ Commands
 
    python3 scripts/faults/draw.py --seed SEED --rtl 2 --settings 1   # new table
    python3 scripts/faults/draw.py --rtl 1                            # one more row
+   python3 scripts/faults/draw.py --rtl 4 --changed-since f07a8a0 --file rtl/control.sv
    python3 scripts/faults/plant.py --show                            # locate every row
    python3 scripts/faults/plant.py --id F002                         # plant one row
 

@@ -2,6 +2,8 @@
 import argparse
 import os
 import random
+import re
+import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -14,14 +16,41 @@ import plant  # noqa: E402
 import table  # noqa: E402
 
 
-def eligible_lines(root, pool, taken):
+HUNK = re.compile(r"^@@ -\d+(?:,\d+)? \+(\d+)(?:,(\d+))? @@", re.MULTILINE)
+
+
+def added_lines(diff):
+    # indices of the lines that a unified diff with no context adds to the new file
+    found = set()
+    for match in HUNK.finditer(diff):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        found.update(range(start - 1, start - 1 + count))
+    return found
+
+
+def changed_since(root, revision, files):
+    changed = {}
+    for name in files:
+        diff = subprocess.run(["git", "diff", "-U0", "--no-color", "--no-ext-diff", revision, "--", name], cwd=root,
+                              capture_output=True, text=True)
+        if diff.returncode != 0:
+            raise table.TableError(f"git diff {revision} -- {name} failed: {diff.stderr.strip()}")
+        changed[name] = added_lines(diff.stdout)
+    return changed
+
+
+def eligible_lines(root, pool, taken, only=None):
     files = table.rtl_files(root) if pool == "rtl" else table.settings_files(root)
     found = []
     for name in files:
+        if only is not None and name not in only:
+            continue
         lines = table.read_lines(root, name)
         context = table.context_for(root, name, lines, random.Random(0))
         for index, text in enumerate(lines):
             if not text.strip() or (name, table.normalized(text)) in taken:
+                continue
+            if only is not None and index not in only[name]:
                 continue
             names = operators.applicable(text, context)
             if names:
@@ -29,9 +58,9 @@ def eligible_lines(root, pool, taken):
     return found
 
 
-def draw_row(root, pool, number, seed, taken):
+def draw_row(root, pool, number, seed, taken, only=None):
     rng = random.Random(f"{seed}:{number}")
-    candidates = eligible_lines(root, pool, taken)
+    candidates = eligible_lines(root, pool, taken, only)
     if not candidates:
         raise table.TableError(f"no line in the {pool} files takes any operator")
     name, index, lines, names = rng.choice(candidates)
@@ -75,7 +104,13 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "ci", "draw"))
     parser.add_argument("--no-screen", action="store_true",
                         help="append drawn faults without checking that they build")
+    parser.add_argument("--changed-since", metavar="REV",
+                        help="draw only from lines added or changed since git revision REV")
+    parser.add_argument("--file", action="append", metavar="NAME",
+                        help="with --changed-since, draw only from this file (repeatable)")
     args = parser.parse_args()
+    if args.file and not args.changed_since:
+        parser.error("--file needs --changed-since")
 
     root = os.path.abspath(args.root)
     rows = []
@@ -99,10 +134,15 @@ def main():
     taken = {(row["file"], table.normalized(row["anchor"])) for row in rows}
     added = []
     for pool, count in (("rtl", args.rtl), ("settings", args.settings)):
+        only = None
+        if args.changed_since:
+            files = table.rtl_files(root) if pool == "rtl" else table.settings_files(root)
+            files = [name for name in files if not args.file or name in args.file]
+            only = changed_since(root, args.changed_since, files)
         active = 0
         while active < count:
             number = len(rows) + len(added) + 1
-            row = draw_row(root, pool, number, seed, taken)
+            row = draw_row(root, pool, number, seed, taken, only)
             taken.add((row["file"], table.normalized(row["anchor"])))
             if not args.no_screen and (pool == "rtl" or row["file"].endswith(".sh")):
                 error = screen(root, row, os.path.abspath(args.out))

@@ -10,6 +10,7 @@ sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.dirname(HERE))
 
 import ci  # noqa: E402
+import draw  # noqa: E402
 import operators  # noqa: E402
 import plant  # noqa: E402
 import table  # noqa: E402
@@ -200,6 +201,18 @@ class Following(unittest.TestCase):
                    'IOBUF PORT "adc_b_reset" IO_TYPE=LVCMOS25 SLEWRATE=SLOW DRIVE=8;\n')
         with self.assertRaises(table.TableError):
             table.locate(self.root, row)
+
+    def test_draw_from_changed_lines(self):
+        diff = ("diff --git a/rtl/counter.sv b/rtl/counter.sv\n--- a/rtl/counter.sv\n+++ b/rtl/counter.sv\n"
+                "@@ -13,0 +14,2 @@ module counter\n+  logic spare;\n+  assign spare = enable;\n"
+                "@@ -20 +22 @@\n-    count_delayed <= count;\n+    count_delayed <= count + 1'b1;\n"
+                "@@ -22 +23,0 @@\n-\n")
+        self.assertEqual(draw.added_lines(diff), {13, 14, 21})
+        lines = MODULE.split("\n")
+        index = lines.index("  assign wrapped = (count_delayed == 4'd9) ? enable : 1'b0;")
+        found = draw.eligible_lines(self.root, "rtl", set(), {"rtl/counter.sv": {index, index + 1}})
+        self.assertEqual([(name, line) for name, line, _, _ in found], [("rtl/counter.sv", index)])
+        self.assertEqual(draw.eligible_lines(self.root, "rtl", set(), {}), [])
 
     def test_table_round_trip(self):
         path = os.path.join(self.root, "faults.tsv")
