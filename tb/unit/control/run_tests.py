@@ -188,7 +188,7 @@ SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 # testbenches whose result line of every check is printed, and that line
 LISTED = ("switch_tb",)
-CHECK_LINE = re.compile(r"^(PASS|FAIL) (\w+(?: \(\d+(?: of \d+)?\)|: never evaluated))$", re.MULTILINE)
+CHECK_LINE = re.compile(r"^(PASS|FAIL) (\w+)( \(\d+(?: of \d+)?\)|: never evaluated)$", re.MULTILINE)
 
 
 def run(command, log, timeout=1200):
@@ -323,8 +323,9 @@ def tests(build, only=None):
         passed += run_passed
         failed += run_failed
         if bench in LISTED:
-            for line in CHECK_LINE.findall(output):
-                print(f"{line[0]} {name} {line[1]}")
+            # a failing check is printed without its figures, which a planted fault may change alone
+            for state, check, figures in CHECK_LINE.findall(output):
+                print(f"{state} {name} {check}{figures if state == 'PASS' else ''}")
         state = "PASS" if run_failed == 0 else "FAIL"
         detail = "" if run_failed == 0 else " (" + ", ".join(sorted(set(names))) + ")"
         print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")

@@ -6,8 +6,9 @@ module switch_tb;
   localparam logic [43:0] LEAD = 44'd2;
   localparam logic [43:0] HALF_RANGE = 44'h800_0000_0000;
 
-  // cycles from the SWITCH_COMMAND write to the cycle whose state the push or clear is decided on
-  localparam int COMMAND_DELAY = 0;
+  // cycles from a SWITCH_COMMAND write to the check cycle of its push, and to its clear
+  localparam int PUSH_DELAY = 2;
+  localparam int CLEAR_DELAY = 0;
 
   // The frame count is moved by depositing this register. Whole frames are
   // added, so every phase of the schedule stays where it was.
@@ -305,9 +306,10 @@ module switch_tb;
   logic last_bank;
   int host_refusals;
 
+  // A head due on the next frame is taken to be in the slot, except in the
+  // boundary cycle, whose edge is the earliest the slot can take it.
   function automatic int queued_count(input logic [43:0] now);
-    // a head due on the next frame is counted as being in the slot
-    if (queue.size() != 0 && frame_of(queue[0]) == now + 44'd1)
+    if (queue.size() != 0 && frame_of(queue[0]) == now + 44'd1 && last_boundary != cycle)
       return queue.size() - 1;
     return queue.size();
   endfunction
@@ -466,7 +468,7 @@ module switch_tb;
             ADDRESS_SETTING: setting = write_data;
             ADDRESS_COMMAND:
               if (!replay && write_data[1:0] != 2'b00) begin
-                command_due.push_back(cycle + COMMAND_DELAY);
+                command_due.push_back(cycle + (write_data[1] ? CLEAR_DELAY : PUSH_DELAY));
                 command_value.push_back(write_data);
                 command_time.push_back({time_high[15:0], time_low});
                 command_setting.push_back(setting);
@@ -632,14 +634,22 @@ module switch_tb;
     check(which, value === expected, $sformatf("%s: register %h reads %h, expected %h", what, where, value, expected));
   endtask
 
-  // a write driven in the current cycle, from a falling edge
+  // a write driven from the current falling edge, taken in this cycle unless the port is not ready
   task automatic write_now(input logic [15:0] where, input logic [31:0] data);
     request = 1'b1;
     write = 1'b1;
     address = where;
     write_data = data;
+    while (ready !== 1'b1)
+      @(negedge clk);
     @(negedge clk);
     request = 1'b0;
+  endtask
+
+  task automatic write_in_this_cycle(input check_t which, input logic [15:0] where, input logic [31:0] data);
+    check(which, ready === 1'b1, $sformatf("register port not ready for a write of %h at offset %0d", where,
+                                           offset_now()));
+    write_now(where, data);
   endtask
 
   task automatic sync_pulse;
@@ -674,7 +684,6 @@ module switch_tb;
   // reads SWITCH_RESULT and REFUSED after a push and compares them with the model and the expected code
   task automatic expect_result(input check_t which, input int expected, input string what);
     logic [31:0] value;
-    repeat (COMMAND_DELAY) @(negedge clk);
     read_register(ADDRESS_RESULT, value);
     check(which, value === 32'(expected) && result_model == expected,
           $sformatf("%s: SWITCH_RESULT %0d, expected %0d (model %0d)", what, value, expected, result_model));
@@ -692,22 +701,26 @@ module switch_tb;
                          input logic [31:0] named, input int expected, input string what);
     logic [43:0] now;
     wait_offset((offset + 4) % 16);
-    now = frame_ahead(12 + COMMAND_DELAY);
+    now = frame_ahead(12 + PUSH_DELAY);
     prepare(time_of(now + frame_from_check), named);
     while (offset_now() != offset)
       @(negedge clk);
-    write_now(ADDRESS_COMMAND, PUSH);
+    write_in_this_cycle(which, ADDRESS_COMMAND, PUSH);
     expect_result(which, expected, $sformatf("%s, offset %0d, T = F + %0d", what, offset, frame_from_check));
   endtask
 
   task automatic expect_counts(input string what);
     logic [31:0] value;
+    // after a miss the model takes the counts read, so that later checks see only new differences
     read_register(ADDRESS_APPLIED, value);
     check(COUNTS, value === 32'(applied_count), $sformatf("%s: APPLIED %0d, expected %0d", what, value, applied_count));
+    applied_count = value;
     read_register(ADDRESS_REFUSED, value);
     check(COUNTS, value === 32'(refused_count), $sformatf("%s: REFUSED %0d, expected %0d", what, value, refused_count));
+    refused_count = value;
     read_register(ADDRESS_FLUSHED, value);
     check(COUNTS, value === 32'(flushed_count), $sformatf("%s: FLUSHED %0d, expected %0d", what, value, flushed_count));
+    flushed_count = value;
   endtask
 
   task automatic expect_queue(input check_t which, input int queued, input bit slot, input string what);
@@ -890,10 +903,10 @@ module switch_tb;
       if (host) begin
         host_activate = 1'b1;
         host_activate_bank = !old_bank;
-        write_now(ADDRESS_POINTING, {17'd0, 7'(8 * k + 3), 1'b0, 7'(8 * k + 2)});
+        write_in_this_cycle(HELD_CHANGE, ADDRESS_POINTING, {17'd0, 7'(8 * k + 3), 1'b0, 7'(8 * k + 2)});
         host_activate = 1'b0;
       end else
-        write_now(ADDRESS_ACTIVATE, {31'd0, !old_bank});
+        write_in_this_cycle(HELD_CHANGE, ADDRESS_ACTIVATE, {31'd0, !old_bank});
 
       // in frame T the entry is in force and the change is held unless it came before frame T - 1 began
       wait_in_frame(target, 2);
@@ -935,7 +948,7 @@ module switch_tb;
     wait_in_frame(target - 44'd1, 5);
     host_activate = 1'b1;
     host_activate_bank = old_bank;
-    write_now(ADDRESS_POINTING, 32'h0000_4748);
+    write_in_this_cycle(CONSECUTIVE, ADDRESS_POINTING, 32'h0000_4748);
     host_activate = 1'b0;
     for (int k = 0; k < 3; k++) begin
       wait_in_frame(target + 44'(k), 2);
@@ -1062,21 +1075,27 @@ module switch_tb;
     expect_counts("order");
 
     // Once the head has moved to the slot, a 16th entry fits in the queue. The
-    // slot holds it for part of one frame only, so both pushes are written
-    // back to back as soon as the slot is seen.
+    // slot holds it for part of one frame only, so the entry is pushed twice
+    // back to back as soon as the slot is seen. The second push is refused as
+    // full, which comes before out of order.
     wait_in_frame(base - 44'd2, 2);
     prepare(time_of(base + 44'd16), setting_of(7'h10, 7'h74, 1'b0, epoch));
-    check(SLOT_NOT_COUNTED, time_of(base + 44'd16) >> 32 == time_of(base + 44'd17) >> 32, "T high words differ");
+    wait_in_frame(base - 44'd1, 1);
     wait_slot(seen);
     check(SLOT_NOT_COUNTED, seen && frame_ahead(0) == base - 44'd1,
           $sformatf("slot %b in frame %h, expected frame %h", seen, frame_ahead(0), base - 44'd1));
     write_now(ADDRESS_COMMAND, PUSH);
-    write_now(ADDRESS_TIME_LOW, time_of(base + 44'd17));
+    while (ready !== 1'b1)
+      @(negedge clk);
+    check(SLOT_NOT_COUNTED, frame_ahead(PUSH_DELAY - 1) == base - 44'd1,
+          $sformatf("second push checked after the slot emptied, from offset %0d of frame %h", offset_now(),
+                    frame_ahead(0)));
     write_now(ADDRESS_COMMAND, PUSH);
-    expect_queue(SLOT_NOT_COUNTED, 16, 1'b1, "16 queued beside the slot");
-    check(SLOT_NOT_COUNTED, frame_ahead(0) == base - 44'd1, "slot test ran past frame T - 1");
-    expect_result(SLOT_NOT_COUNTED, QUEUE_FULL, "17 queued beside the slot");
-    expect_head(time_of(base + 44'd1), "head in the slot");
+    expect_result(SLOT_NOT_COUNTED, QUEUE_FULL, "16 queued beside the slot, pushed again");
+    wait_past(base);
+    read_register(ADDRESS_QUEUE, value);
+    check(SLOT_NOT_COUNTED, value[4:0] + 5'(value[8]) == 5'd16,
+          $sformatf("SWITCH_STATUS %h after the slot entry was applied, 16 entries left", value));
     wait_past(base + 44'd16);
     expect_queue(ORDER, 0, 1'b0, "all applied");
     expect_head(48'd0, "empty queue");
@@ -1139,11 +1158,11 @@ module switch_tb;
     push(CLEAR_ON_BOUNDARY, time_of(target + 44'd1), setting_of(7'h73, 7'h74, force_bank, epoch_count), ACCEPTED,
          "next entry");
     applied_before = applied_count;
-    if (COMMAND_DELAY == 0)
+    if (CLEAR_DELAY == 0)
       wait_in_frame(target, 0);
     else
-      wait_in_frame(target - 44'd1, 16 - COMMAND_DELAY);
-    write_now(ADDRESS_COMMAND, CLEAR);
+      wait_in_frame(target - 44'd1, 16 - CLEAR_DELAY);
+    write_in_this_cycle(CLEAR_ON_BOUNDARY, ADDRESS_COMMAND, CLEAR);
     wait_past(target + 44'd1);
     check(CLEAR_ON_BOUNDARY, applied_count == applied_before + 1 && frame_pointing === {7'h72, 7'h71},
           $sformatf("clear in the boundary cycle: pointing %h", frame_pointing));
@@ -1154,8 +1173,8 @@ module switch_tb;
     target = frame + 44'd5;
     push(CLEAR_BEFORE, time_of(target), setting_of(7'h75, 7'h76, !force_bank, epoch_count), ACCEPTED, "entry");
     applied_before = applied_count;
-    wait_in_frame(target - 44'd1, 15 - COMMAND_DELAY);
-    write_now(ADDRESS_COMMAND, CLEAR);
+    wait_in_frame(target - 44'd1, 15 - CLEAR_DELAY);
+    write_in_this_cycle(CLEAR_BEFORE, ADDRESS_COMMAND, CLEAR);
     wait_past(target);
     check(CLEAR_BEFORE, applied_count == applied_before && frame_pointing !== {7'h76, 7'h75},
           "entry applied after a clear in the cycle before its boundary");
@@ -1201,24 +1220,28 @@ module switch_tb;
     logic [6:0] kept_1;
     logic [7:0] epoch;
     int flushed_before;
+    int applied_before;
     epoch = epoch_count;
     frame = frame_ahead(0);
     target = frame + 44'd5;
     push(ARRAY_RESET, time_of(target), setting_of(7'h21, 7'h22, !force_bank, epoch), ACCEPTED, "entry 0");
     push(ARRAY_RESET, time_of(target + 44'd1), setting_of(7'h23, 7'h24, force_bank, epoch), ACCEPTED, "entry 1");
-    write_register(ADDRESS_POINTING, 32'h0000_2526);
+    prepare(time_of(target + 44'd4), setting_of(7'h27, 7'h28, force_bank, epoch));
+    flushed_before = flushed_count;
+    applied_before = applied_count;
+
+    // a change held for the boundary after frame T, then the reset while the slot holds frame T
+    wait_in_frame(target - 44'd1, 1);
+    write_in_this_cycle(ARRAY_RESET, ADDRESS_POINTING, 32'h0000_2526);
     kept_0 = force_pointing_0;
     kept_1 = force_pointing_1;
-    flushed_before = flushed_count;
-    wait_in_frame(target - 44'd1, 1);
     wait_slot(seen);
-    check(ARRAY_RESET, seen, "no entry in the slot before the array reset");
-
-    // a push held through the reset is taken in its first cycle and refused: no epoch
-    prepare(time_of(target + 44'd4), setting_of(7'h27, 7'h28, force_bank, epoch));
-    @(negedge clk);
+    check(ARRAY_RESET, seen && frame_ahead(0) == target - 44'd1, "no entry in the slot before the array reset");
     extra_array_reset = 1'b1;
     repeat (3) @(negedge clk);
+    check(ARRAY_RESET, applied_count == applied_before, "entry applied before the array reset");
+
+    // a push held through the reset is taken in its first cycle and refused: no epoch
     request = 1'b1;
     write = 1'b1;
     address = ADDRESS_COMMAND;
@@ -1245,6 +1268,26 @@ module switch_tb;
     check(ARRAY_RESET, frame_pointing === {kept_1, kept_0}, $sformatf("held change not dropped: pointing %h",
                                                                      frame_pointing));
     expect_pointing(ARRAY_RESET, "after the array reset");
+
+    // without an epoch a POINTING write stays held until the first boundary of the next one
+    @(negedge clk);
+    extra_array_reset = 1'b1;
+    repeat (3) @(negedge clk);
+    extra_array_reset = 1'b0;
+    wait_array_reset_end();
+    write_register(ADDRESS_POINTING, 32'h0000_3132);
+    repeat (20) @(negedge clk);
+    check(HELD_CHANGE, frame_pointing === {kept_1, kept_0}, $sformatf("pointing %h without an epoch", frame_pointing));
+    expect_pointing(POINTING_READ, "POINTING written without an epoch");
+    new_epoch();
+    wait_past(44'd0);
+    check(HELD_CHANGE, frame_pointing === {7'h31, 7'h32}, $sformatf("pointing %h after frame 0", frame_pointing));
+    expect_pointing(POINTING_READ, "after the first boundary");
+  endtask
+
+  task automatic wait_array_reset_end;
+    while (array_reset !== 1'b0)
+      @(negedge clk);
   endtask
 
   task automatic report;
