@@ -1102,3 +1102,107 @@ of after ``receive_in_reset`` falls. The RTL faults that were tried for
 ``first_after_reset`` (``receive_in_reset`` falling before the write side
 runs) are absorbed by the two-cycle latency of the input registers, so the
 check cannot tell them from the design.
+
+Beam switching unit testbench
+-----------------------------
+
+``switch_tb`` drives ``control`` alone through its register port, the board
+sync and the host activation and weight ports, and checks the switching rules
+of the specification, section Timestamped beam switching, cycle by cycle. It is
+part of ``tb/unit/control/run_tests.py`` (runs ``switch_icarus`` and
+``switch_verilator``) and so of the CI check ``unit-control``, and
+``make -C tb switch`` runs it alone. The runner prints one line per check and
+run.
+
+A model inside the testbench follows every cycle. It takes the register writes
+and host activations as the port takes them, decides each push in its check
+cycle, two cycles after the SWITCH_COMMAND write, whose edge writes the queue,
+and applies a clear in the cycle of its write. On every boundary cycle it
+applies the due entry, or else the held pointing change and the pending
+activation. From this it expects ``frame_pointing`` and ``frame_bank`` in the
+cycle after each boundary cycle, no change of them in any other cycle,
+``activation_done`` exactly two cycles after the boundary that answers a host
+activation, the refusal of every host weight word, SWITCH_RESULT and the three
+counts. A head due on the next frame is taken to be in the slot when a push is
+decided, except in a boundary cycle.
+
+The frame number is preset by depositing ``epoch_cycle``, from which
+``control`` takes the frame of every boundary. A whole number of frames is
+added away from a boundary, so that every phase of the schedule is kept. The
+signal is named once, in ``SWITCH_FRAME_REGISTER``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``switch_reset_values``
+     - the switch registers at power-on, and SWITCH_TIME and SWITCH_SETTING
+       read back as written
+   * - ``switch_no_epoch``, ``switch_first_cycle_after_reset``
+     - a push held through the power-on reset and through an array reset is
+       taken in the first cycle after it and refused as stale, also when it
+       names epoch 0 at power-on
+   * - ``switch_first_frame``
+     - before the first boundary of an epoch frame 0 is too late and frame 1
+       is accepted and applied
+   * - ``switch_on_frame``, ``switch_change_on_boundary``
+     - the pointings and the bank of every frame are those of the model, and
+       change only on the edge of a boundary cycle
+   * - ``switch_too_late_edge``
+     - with the push written in each of the 16 cycles of a frame, ``T = F +
+       1`` is refused as too late and ``T = F + 2`` is accepted and applied on
+       frame ``T``, ``F`` being the frame of the check cycle
+   * - ``switch_wrap``
+     - from frame ``2**44 - 16``, entries for frames ``2**44 - 3``, ``2**44 -
+       1``, 0 and 2 are accepted in order and applied on their frames; an entry
+       ``2**43`` frames ahead is too late, with the queue filled and empty,
+       one ``2**43 - 1`` ahead is accepted, and a frame before the wrap is too
+       late after it
+   * - ``switch_held_change``, ``switch_activation_done``, ``switch_pointing_read``
+     - a POINTING write and a host activation in the same cycle, and a write
+       of ACTIVATE alone, in each cycle from the boundary cycle of frame ``T -
+       1`` to that of frame ``T``: the entry is in force on frame ``T``, the
+       change on frame ``T + 1``, except one made in the boundary cycle of ``T
+       - 1``, which is in force on that frame. The host activation is answered
+       once, on the boundary where it takes effect. POINTING and STATUS bit 8
+       read the values in force, and a POINTING write without an epoch stays
+       held until frame 0
+   * - ``switch_consecutive``
+     - with entries on frames ``T``, ``T + 1`` and ``T + 2``, a change made in
+       frame ``T - 1`` stays pending, unanswered, until frame ``T + 3``
+   * - ``switch_weight_named``, ``switch_weight_released``
+     - a WEIGHT_Q write and host weight words in every cycle to a bank named
+       by a queued entry or the slot are refused and counted in WEIGHT_REFUSED,
+       and pass again once the entries naming the bank are applied or cleared
+   * - ``switch_order``, ``switch_queue_full_at_16``, ``switch_slot_not_counted``, ``switch_head``
+     - each refusal code with the later conditions true at once, the queue
+       full at 16, a 16th queued entry beside a full slot, SWITCH_STATUS and
+       the head
+   * - ``switch_flush``, ``switch_epoch_count``
+     - a resync while the slot and the queue hold three entries flushes them
+       into SWITCH_FLUSHED and sets EVENTS bit 12, a resync with nothing
+       queued does neither, the epoch count moves on at each, and the old
+       epoch is stale
+   * - ``switch_array_reset``
+     - an array reset while the slot holds an entry empties the queue and the
+       slot without a count, drops the held change, and keeps the counts and
+       the epoch count
+   * - ``switch_clear_on_boundary``, ``switch_clear_before``, ``switch_clear_wins``
+     - a clear in the boundary cycle of the slot's entry lets it take effect
+       and removes the next one, a clear in the cycle before removes it, and
+       a write with both bits clears without a push
+   * - ``switch_replay``, ``switch_counts``
+     - a replayed push or clear has no effect; SWITCH_APPLIED,
+       SWITCH_REFUSED and SWITCH_FLUSHED equal the model's counts
+   * - ``switch_waits``, ``switch_no_unknown_output``
+     - every frame that the testbench waits for comes, and the outputs it
+       reads carry no X or Z
+
+``run_tests.py --bench switch_tb --mutants`` (``make -C tb switch-planted``)
+shows each check failing once on a copy of ``control.sv`` with one planted
+fault.
+
+The host's schedule and clear commands enter ``control`` through a port of
+their own, which this testbench ties off, so they are not checked here.
