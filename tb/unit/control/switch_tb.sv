@@ -74,6 +74,7 @@ module switch_tb;
     CLEAR_WINS,
     REPLAY,
     COUNTS,
+    SWITCHED,
     WAITS,
     CHECKS
   } check_t;
@@ -85,7 +86,7 @@ module switch_tb;
     "switch_weight_released", "switch_order", "switch_queue_full_at_16", "switch_slot_not_counted", "switch_head",
     "switch_flush", "switch_epoch_count", "switch_array_reset", "switch_first_cycle_after_reset",
     "switch_clear_on_boundary", "switch_clear_before", "switch_clear_wins", "switch_replay", "switch_counts",
-    "switch_waits"};
+    "switch_switched", "switch_waits"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -136,6 +137,8 @@ module switch_tb;
   logic host_activate = 1'b0;
   logic host_activate_bank = 1'b0;
   logic activation_done;
+  logic frame_switched;
+  logic [7:0] epoch_number;
   logic host_weight_write = 1'b0;
   logic host_weight_bank = 1'b0;
   logic host_weight_refused;
@@ -184,6 +187,19 @@ module switch_tb;
     .host_activate_bank  (host_activate_bank),
     .host_activate_cancel(1'b0),
     .activation_done     (activation_done),
+    .frame_switched      (frame_switched),
+    .epoch_count         (epoch_number),
+    .host_switch_push    (1'b0),
+    .host_switch_clear   (1'b0),
+    .host_switch_frame   ('0),
+    .host_switch_misaligned(1'b0),
+    .host_switch_pointing('0),
+    .host_switch_bank    (1'b0),
+    .host_switch_epoch   ('0),
+    .host_switch_taken   (),
+    .host_switch_answer  (),
+    .host_switch_accepted(),
+    .host_switch_reason  (),
     .host_weight_write   (host_weight_write),
     .host_weight_bank    (host_weight_bank),
     .host_weight_beam    (1'b0),
@@ -305,6 +321,8 @@ module switch_tb;
   logic [BEAMS-1:0][6:0] last_pointing;
   logic last_bank;
   int host_refusals;
+  logic [58:0] decided_entry;
+  logic applied_last;
 
   // A head due on the next frame is taken to be in the slot, except in the
   // boundary cycle, whose edge is the earliest the slot can take it.
@@ -359,6 +377,7 @@ module switch_tb;
     done_due = -1;
     last_boundary = -10;
     skip_until = 2;
+    applied_last = 1'b0;
     age = -1;
     frame_now = '1;
     epoch_count = '0;
@@ -405,6 +424,11 @@ module switch_tb;
           check(CHANGE_ON_BOUNDARY, frame_pointing === last_pointing && frame_bank === last_bank,
                 $sformatf("pointing %h bank %b changed off a boundary, %0d cycles after frame %h", frame_pointing,
                           frame_bank, cycle - last_boundary, frame_now));
+        check(SWITCHED, frame_switched === (cycle == last_boundary + 1 && applied_last),
+              $sformatf("frame_switched %b, %0d cycles after frame %h, entry applied %b", frame_switched,
+                        cycle - last_boundary, frame_now, applied_last));
+        check(EPOCH_COUNT, epoch_number === epoch_count,
+              $sformatf("epoch_count %0d, expected %0d", epoch_number, epoch_count));
         check(ACTIVATION_DONE, activation_done === (cycle == done_due),
               $sformatf("activation_done %b, expected in cycle %0d, now %0d", activation_done, done_due, cycle));
         if (host_weight_write === 1'b1 && !check_due) begin
@@ -489,6 +513,7 @@ module switch_tb;
         if (boundary) begin
           frame_now = 44'((epoch_cycle - 48'(FIRST_BOUNDARY)) >> 4);
           last_boundary = cycle;
+          applied_last = 1'b0;
           while (queue.size() != 0 && later(frame_now, frame_of(queue[0]))) begin
             check(ON_FRAME, 1'b0, $sformatf("entry of frame %h not applied, now frame %h", frame_of(queue[0]), frame_now));
             void'(queue.pop_front());
@@ -499,6 +524,7 @@ module switch_tb;
             force_pointing_1 = entry[7:1];
             force_bank = entry[0];
             applied_count++;
+            applied_last = 1'b1;
             void'(queue.pop_front());
           end else begin
             if (held_valid) begin
@@ -525,8 +551,9 @@ module switch_tb;
             queue.delete();
           else begin
             result_model = decide(target, named, frame_now);
+            decided_entry = {target[47:4], named[6:0], named[14:8], named[15]};
             if (result_model == ACCEPTED)
-              queue.push_back({target[47:4], named[6:0], named[14:8], named[15]});
+              queue.push_back(decided_entry);
             else
               refused_count++;
           end
@@ -547,7 +574,8 @@ module switch_tb;
     if (power_on_reset === 1'b0)
       check(NO_UNKNOWN_OUTPUT, (^{ready, read_valid, read_data, epoch_set, epoch_start, epoch_cycle, frame_bank,
                                   frame_pointing, activation_pending, activation_done, host_weight_refused,
-                                  weight_write, weight_bank, weight_write_part}) !== 1'bx, "unknown output");
+                                  weight_write, weight_bank, weight_write_part, frame_switched, epoch_number}) !== 1'bx,
+            "unknown output");
 
   // array reset on the previous falling edge
   logic array_reset_before = 1'b1;
@@ -681,12 +709,24 @@ module switch_tb;
     write_register(ADDRESS_SETTING, named);
   endtask
 
-  // reads SWITCH_RESULT and REFUSED after a push and compares them with the model and the expected code
+  // Reads SWITCH_RESULT after a push and compares it with the model and the
+  // expected code. Where control accepted or refused an entry against the
+  // model, the model follows control, so that one miss does not fail the
+  // frames and counts after it.
   task automatic expect_result(input check_t which, input int expected, input string what);
     logic [31:0] value;
     read_register(ADDRESS_RESULT, value);
     check(which, value === 32'(expected) && result_model == expected,
           $sformatf("%s: SWITCH_RESULT %0d, expected %0d (model %0d)", what, value, expected, result_model));
+    if (value === 32'(ACCEPTED) && result_model != ACCEPTED) begin
+      queue.push_back(decided_entry);
+      refused_count--;
+    end else if (value !== 32'(ACCEPTED) && result_model == ACCEPTED && queue.size() != 0 &&
+                 queue[$] == decided_entry) begin
+      void'(queue.pop_back());
+      refused_count++;
+    end
+    result_model = value;
   endtask
 
   task automatic push(input check_t which, input logic [47:0] target, input logic [31:0] named, input int expected,
