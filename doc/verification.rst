@@ -1107,7 +1107,8 @@ Beam switching unit testbench
 -----------------------------
 
 ``switch_tb`` drives ``control`` alone through its register port, the board
-sync and the host activation and weight ports, and checks the switching rules
+sync, the host activation and weight ports and the executor's entry port, and
+checks the switching rules
 of the specification, section Timestamped beam switching, cycle by cycle. It is
 part of ``tb/unit/control/run_tests.py`` (runs ``switch_icarus`` and
 ``switch_verilator``) and so of the CI check ``unit-control``, and
@@ -1122,8 +1123,10 @@ applies the due entry, or else the held pointing change and the pending
 activation. From this it expects ``frame_pointing`` and ``frame_bank`` in the
 cycle after each boundary cycle, no change of them in any other cycle,
 ``activation_done`` exactly two cycles after the boundary that answers a host
-activation, the refusal of every host weight word, SWITCH_RESULT and the three
-counts. A head due on the next frame is taken to be in the slot when a push is
+activation, the refusal of every host weight word, SWITCH_RESULT, the answers
+on the executor's port and the three counts. Where ``control`` decides a push
+against the model, the model takes the decision read, so that one miss does
+not fail every later frame. A head due on the next frame is taken to be in the slot when a push is
 decided, except in a boundary cycle.
 
 The frame number is preset by depositing ``epoch_cycle``, from which
@@ -1196,6 +1199,14 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
    * - ``switch_replay``, ``switch_counts``
      - a replayed push or clear has no effect; SWITCH_APPLIED,
        SWITCH_REFUSED and SWITCH_FLUSHED equal the model's counts
+   * - ``switch_host_port``
+     - entries and a clear from the executor's port: accepted and refused
+       with the code in the answer, counted in SWITCH_REFUSED but not shown in
+       SWITCH_RESULT, and a register push in the same cycle checked first
+   * - ``switch_switched``
+     - ``frame_switched`` is set in the cycle after each boundary that applies
+       an entry and in no other cycle, and the ``epoch_count`` port equals
+       the model's count
    * - ``switch_waits``, ``switch_no_unknown_output``
      - every frame that the testbench waits for comes, and the outputs it
        reads carry no X or Z
@@ -1204,5 +1215,6 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
 shows each check failing once on a copy of ``control.sv`` with one planted
 fault.
 
-The host's schedule and clear commands enter ``control`` through a port of
-their own, which this testbench ties off, so they are not checked here.
+The testbench drives the executor's entry port of ``control`` directly. The
+decode of the schedule and clear commands in the executor, the operation count
+and retransmission are not checked here.

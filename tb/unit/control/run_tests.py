@@ -214,6 +214,8 @@ MUTANTS = [
     (CONTROL, "switch_applied <= switch_applied + 16'd1;", "switch_applied <= switch_applied + 16'd2;", "switch_tb",
      "switch_counts"),
     (CONTROL, "frame_switched <= entry_applied;", "frame_switched <= 1'b0;", "switch_tb", "switch_switched"),
+    (CONTROL, "(host_switch_taken && host_switch_clear);", "(host_switch_taken || host_switch_clear);", "switch_tb",
+     "switch_host_port"),
     (CONTROL, "assign epoch_start = sync_registered && start_armed;", "assign epoch_start = 1'b0;", "switch_tb",
      "switch_waits"),
     (JTAG_MODEL, "assign JTCK = tck;", "assign JTCK = TCK;", "bridge_tb", "jtag_idle"),

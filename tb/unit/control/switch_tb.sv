@@ -75,6 +75,7 @@ module switch_tb;
     REPLAY,
     COUNTS,
     SWITCHED,
+    HOST_PORT,
     WAITS,
     CHECKS
   } check_t;
@@ -86,7 +87,7 @@ module switch_tb;
     "switch_weight_released", "switch_order", "switch_queue_full_at_16", "switch_slot_not_counted", "switch_head",
     "switch_flush", "switch_epoch_count", "switch_array_reset", "switch_first_cycle_after_reset",
     "switch_clear_on_boundary", "switch_clear_before", "switch_clear_wins", "switch_replay", "switch_counts",
-    "switch_switched", "switch_waits"};
+    "switch_switched", "switch_host_port", "switch_waits"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -139,6 +140,17 @@ module switch_tb;
   logic activation_done;
   logic frame_switched;
   logic [7:0] epoch_number;
+  logic host_push = 1'b0;
+  logic host_clear = 1'b0;
+  logic [43:0] host_frame = '0;
+  logic host_misaligned = 1'b0;
+  logic [BEAMS-1:0][6:0] host_pointing = '0;
+  logic host_bank = 1'b0;
+  logic [7:0] host_epoch = '0;
+  logic host_taken;
+  logic host_answer;
+  logic host_accepted;
+  logic [2:0] host_reason;
   logic host_weight_write = 1'b0;
   logic host_weight_bank = 1'b0;
   logic host_weight_refused;
@@ -189,17 +201,17 @@ module switch_tb;
     .activation_done     (activation_done),
     .frame_switched      (frame_switched),
     .epoch_count         (epoch_number),
-    .host_switch_push    (1'b0),
-    .host_switch_clear   (1'b0),
-    .host_switch_frame   ('0),
-    .host_switch_misaligned(1'b0),
-    .host_switch_pointing('0),
-    .host_switch_bank    (1'b0),
-    .host_switch_epoch   ('0),
-    .host_switch_taken   (),
-    .host_switch_answer  (),
-    .host_switch_accepted(),
-    .host_switch_reason  (),
+    .host_switch_push    (host_push),
+    .host_switch_clear   (host_clear),
+    .host_switch_frame   (host_frame),
+    .host_switch_misaligned(host_misaligned),
+    .host_switch_pointing(host_pointing),
+    .host_switch_bank    (host_bank),
+    .host_switch_epoch   (host_epoch),
+    .host_switch_taken   (host_taken),
+    .host_switch_answer  (host_answer),
+    .host_switch_accepted(host_accepted),
+    .host_switch_reason  (host_reason),
     .host_weight_write   (host_weight_write),
     .host_weight_bank    (host_weight_bank),
     .host_weight_beam    (1'b0),
@@ -318,6 +330,8 @@ module switch_tb;
   logic [31:0] command_value [$];
   logic [47:0] command_time [$];
   logic [31:0] command_setting [$];
+  bit command_host [$];
+  int host_result_model;
   logic [BEAMS-1:0][6:0] last_pointing;
   logic last_bank;
   int host_refusals;
@@ -393,6 +407,8 @@ module switch_tb;
     command_value.delete();
     command_time.delete();
     command_setting.delete();
+    command_host.delete();
+    host_result_model = 0;
   endtask
 
   initial
@@ -459,6 +475,7 @@ module switch_tb;
         command_value.delete();
         command_time.delete();
         command_setting.delete();
+        command_host.delete();
       end else begin
         // a new epoch flushes the queue and the slot
         if (epoch_start === 1'b1) begin
@@ -496,9 +513,17 @@ module switch_tb;
                 command_value.push_back(write_data);
                 command_time.push_back({time_high[15:0], time_low});
                 command_setting.push_back(setting);
+                command_host.push_back(1'b0);
               end
             default: ;
           endcase
+        if (host_taken === 1'b1 && (host_push === 1'b1 || host_clear === 1'b1)) begin
+          command_due.push_back(cycle + (host_push === 1'b1 ? PUSH_DELAY : CLEAR_DELAY));
+          command_value.push_back(host_push === 1'b1 ? PUSH : CLEAR);
+          command_time.push_back({host_frame, host_misaligned, 3'd0});
+          command_setting.push_back({8'd0, host_epoch, host_bank, host_pointing[1], 1'b0, host_pointing[0]});
+          command_host.push_back(1'b1);
+        end
         if (host_activate === 1'b1) begin
           host_waiting = 1'b1;
           if (!(request === 1'b1 && ready === 1'b1 && write === 1'b1 && address == ADDRESS_ACTIVATE)) begin
@@ -549,7 +574,13 @@ module switch_tb;
           named = command_setting[0];
           if (command[1])
             queue.delete();
-          else begin
+          else if (command_host[0]) begin
+            host_result_model = decide(target, named, frame_now);
+            if (host_result_model == ACCEPTED)
+              queue.push_back({target[47:4], named[6:0], named[14:8], named[15]});
+            else
+              refused_count++;
+          end else begin
             result_model = decide(target, named, frame_now);
             decided_entry = {target[47:4], named[6:0], named[14:8], named[15]};
             if (result_model == ACCEPTED)
@@ -561,6 +592,7 @@ module switch_tb;
           void'(command_value.pop_front());
           void'(command_time.pop_front());
           void'(command_setting.pop_front());
+          void'(command_host.pop_front());
         end
 
         if (age >= 0)
@@ -842,6 +874,7 @@ module switch_tb;
     flush_test();
     clear_test();
     replay_test();
+    host_port_test();
     array_reset_test();
     expect_counts("end");
     report();
@@ -1231,6 +1264,83 @@ module switch_tb;
     expect_queue(CLEAR_WINS, 0, 1'b0, "push and clear in one write");
     expect_register(CLEAR_WINS, ADDRESS_REFUSED, 32'(refused_before), "push and clear in one write");
     expect_counts("clear");
+  endtask
+
+  // an entry or a clear from the executor's port, held until taken and, for an entry, until answered
+  task automatic host_command(input bit clear, input logic [43:0] frame, input bit misaligned,
+                              input logic [31:0] named, input int expected, input string what);
+    int count;
+    host_push = !clear;
+    host_clear = clear;
+    host_frame = frame;
+    host_misaligned = misaligned;
+    host_pointing = {named[14:8], named[6:0]};
+    host_bank = named[15];
+    host_epoch = named[23:16];
+    count = 0;
+    #1;
+    while (host_taken !== 1'b1 && count < 20) begin
+      @(negedge clk);
+      count++;
+    end
+    check(HOST_PORT, host_taken === 1'b1, $sformatf("%s: not taken", what));
+    @(negedge clk);
+    host_push = 1'b0;
+    host_clear = 1'b0;
+    if (!clear) begin
+      count = 0;
+      while (host_answer !== 1'b1 && count < 20) begin
+        @(negedge clk);
+        count++;
+      end
+      check(HOST_PORT, host_answer === 1'b1 && host_accepted === (expected == ACCEPTED) && host_reason === 3'(expected),
+            $sformatf("%s: answer %b accepted %b reason %0d, expected %0d", what, host_answer, host_accepted,
+                      host_reason, expected));
+      @(negedge clk);
+      check(HOST_PORT, host_result_model == expected, $sformatf("%s: model decided %0d", what, host_result_model));
+    end
+    host_frame = '0;
+    host_pointing = '0;
+  endtask
+
+  // entries and clears from the executor's port beside register pushes
+  task automatic host_port_test;
+    logic [31:0] result;
+    frame = frame_ahead(0);
+    push(HOST_PORT, time_of(frame + 44'd10), setting_of(7'h0A, 7'h0B, force_bank, epoch_count), ACCEPTED,
+         "register entry");
+    read_register(ADDRESS_RESULT, result);
+    host_command(1'b0, frame + 44'd11, 1'b0, setting_of(7'h0C, 7'h0D, !force_bank, epoch_count), ACCEPTED,
+                 "host entry");
+    expect_queue(HOST_PORT, 2, 1'b0, "register and host entries");
+    host_command(1'b0, frame + 44'd12, 1'b0, setting_of(7'h0E, 7'h0F, force_bank, epoch_count + 8'd1), STALE_EPOCH,
+                 "host entry of the next epoch");
+    host_command(1'b0, frame + 44'd12, 1'b1, setting_of(7'h0E, 7'h0F, force_bank, epoch_count), NOT_FRAME_START,
+                 "host entry off a frame start");
+    host_command(1'b0, frame + 44'd11, 1'b0, setting_of(7'h0E, 7'h0F, force_bank, epoch_count), OUT_OF_ORDER,
+                 "host entry repeated");
+    expect_register(HOST_PORT, ADDRESS_RESULT, result, "SWITCH_RESULT after host entries");
+    host_command(1'b1, '0, 1'b0, '0, ACCEPTED, "host clear");
+    expect_queue(HOST_PORT, 0, 1'b0, "after the host clear");
+
+    // a register push and a host entry in one cycle: the register goes first
+    frame = frame_ahead(0);
+    prepare(time_of(frame + 44'd10), setting_of(7'h10, 7'h11, force_bank, epoch_count));
+    @(negedge clk);
+    host_push = 1'b1;
+    host_frame = frame + 44'd11;
+    host_pointing = {7'h13, 7'h12};
+    host_bank = !force_bank;
+    host_epoch = epoch_count;
+    write_in_this_cycle(HOST_PORT, ADDRESS_COMMAND, PUSH);
+    host_command(1'b0, frame + 44'd11, 1'b0, setting_of(7'h12, 7'h13, !force_bank, epoch_count), ACCEPTED,
+                 "host entry behind a register push");
+    expect_register(HOST_PORT, ADDRESS_RESULT, ACCEPTED, "register push beside a host entry");
+    expect_queue(HOST_PORT, 2, 1'b0, "register and host entries in one cycle");
+    wait_past(frame + 44'd11);
+    check(HOST_PORT, queue.size() == 0 && frame_pointing === {7'h13, 7'h12},
+          $sformatf("host entry not in force: pointing %h", frame_pointing));
+    expect_counts("host port");
   endtask
 
   // a replayed SWITCH_COMMAND write is skipped
