@@ -190,7 +190,7 @@ MUTANTS = [
     (CONTROL, "full_found <= queue_count[4];", "full_found <= 1'b0;", "switch_tb", "switch_queue_full_at_16"),
     (CONTROL, "full_found <= queue_count[4];", "full_found <= queue_count >= 5'd15;", "switch_tb",
      "switch_slot_not_counted"),
-    (CONTROL, "      head_frame <= '0;", "      head_frame <= queue_read[43:0];", "switch_tb", "switch_head"),
+    (CONTROL, "      head_inverse <= '1;", "      head_inverse <= queue_read[43:0];", "switch_tb", "switch_head"),
     (CONTROL, "17'(queue_count) + 17'(slot_valid);", "17'(queue_count);", "switch_tb", "switch_flush"),
     (CONTROL, "epoch_count <= epoch_count + 8'd1;", "epoch_count <= epoch_count + 8'd2;", "switch_tb",
      "switch_epoch_count"),
