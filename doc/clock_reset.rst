@@ -1303,6 +1303,11 @@ rises and another falls is taken up by the two stages.
      - ``array_clk``
      - ``array_clk``
      - ``array_reset_synchronizer.stage*``
+   * - Ethernet reset level (``host.engine_reset_synchronizer.stage*``)
+     - bit
+     - ``ethernet_clk``
+     - ``ethernet_clk``
+     - ``crossing.ethernet_reset``
 
 The first stages of the host FIFO pointers and of both receive buffer
 pointers load the source pointer on every edge, and only their second stages
@@ -1368,17 +1373,45 @@ The RESET register (Interface, section Register map) pulses the domain reset
 requests. Its pulse counter is cleared only by the power-on reset, so an array
 reset that it requests runs to the end.
 
+A domain reset level that two units use is synchronized once for each of
+them, and each copy is placed beside its user. The power monitor and the
+snapshot buffer take the array reset through a ``sync_bit`` each, and the host
+crossing (``crossing.reset_sync``) and the command engine
+(``host.engine_reset_synchronizer``) take ``ethernet_reset`` through one each.
+The flops of ``sync_bit`` carry ``keep``, because synthesis would otherwise
+merge two synchronizers of one signal on one clock.
+
+``ethernet_reset`` rises asynchronously, so its two copies can take the rise
+one edge apart. The request synchronizer holds it for two edges after the
+request ends, and its release waits for the Clear state, so it falls on the
+third edge after the rise at the earliest. Both copies are high by then, and
+they follow the synchronous fall together. The copies therefore differ only
+while ``ethernet_reset`` holds the command engine in reset and keeps
+``command_ready`` and ``answer_valid`` low. The crossing's port flags carry
+its Run flop but not its own copy. Run rises only after the acknowledge has
+fallen, a round trip through the array side after the release, so Run and
+the crossing's copy are never both high while ``ethernet_reset`` is low.
+
 A register cleared only at power-on that takes its next value from logic the
 array reset clears can be caught by an array reset inside its setup window, and
 a multi-bit register can then take a mix of its old and new value. The host
 executor's replay key and count are therefore written only from single flops
 outside the array reset, which hold the decision from the edge before
 (Microarchitecture, section Executor). A single flop settles to one value, so
-the key is taken or counted whole. The register arbiter's slot and the
-executor's count flop both read the host grant, which includes
-``register_ready`` and with it the array reset, so a reset inside the setup
-window of a grant edge can still leave an access taken by the slot and not
-counted, or counted and not taken.
+the key is taken or counted whole. The host grant includes ``register_ready``
+and with it the array reset, so it is sampled by the register arbiter's slot
+flop alone. The fields of the access are loaded from registers that the array
+reset leaves alone, and the executor counts the access from the slot flop
+(``host_taken``), so an access is taken and counted whole. A host weight word
+is decided in the same way by ``control``'s ``host_weight_landed``, a flop
+outside the array reset that samples the reset with the word and its
+refusal. The table is written on the next edge from that flop and from
+registers that the reset leaves alone, without a reset gate at the table, and
+the executor counts the word from the same flop, so a word is written and
+counted whole. One edge still has two flops that read the array reset. On the
+edge that passes the slot to ``control``, the slot may hold a write that
+``control`` has taken or release one that it has not, so the write is done
+again in the first ready cycle or lost although counted.
 
 RGMII receive domain
 --------------------

@@ -85,7 +85,13 @@ number of cores, or ``CI_JOBS`` where it is set.
        array reset just before and just after each edge from four before to
        four after a key write and requires the key to leave the edge the same
        way in both runs, since a reset inside the setup window lets each flop
-       take either value. Its run ``fill`` fills the answer FIFO of the
+       take either value. Its runs ``grant_cut`` and ``grant_cut_weight`` land
+       an array reset on each edge from four before to four after the grant of
+       a register write, a register read and a host weight word, run every mix
+       of the arbiter's and executor's registers outside the reset that differ
+       between the two sides of the edge, and require every word to take
+       effect once over the retransmission, with a JTAG write between the
+       attempts surviving. Its run ``fill`` fills the answer FIFO of the
        crossing alone, which the executor never does, and checks
        ``answer_ready`` at 512 entries
      - a unit check fails, or the closing ``N passed, N failed`` line is
@@ -153,6 +159,13 @@ the CABGA554 package and reads its log. It fails on any of the following:
 - a packed port has no ``IO_TYPE`` in ``constraints/ussuri_bf.lpf``, or a
   ``LOCATE`` names no packed port
 - a flow script contains ``--lpf-allow-unconstrained``
+- a MULT18X18D that clocks any of its registers has one of CE0 to CE3 not tied
+  high or one of RST0 to RST3 not tied low in the packed netlist
+  (``flow/multiplier_ties.py``, which fails on two netlist excerpts of
+  ``tests/cases/synth`` in ``ci-machinery``). The output register's enable
+  select has no bits in the Trellis database, so every enable and reset must
+  be inactive whichever the register uses. Multipliers without a register
+  clock (the power monitor's two) are listed and not checked.
 
 The derived clock frequencies that nextpnr reports after packing are recorded
 in ``results.json`` but are not compared with the clock plan.
@@ -1102,6 +1115,60 @@ of after ``receive_in_reset`` falls. The RTL faults that were tried for
 ``first_after_reset`` (``receive_in_reset`` falling before the write side
 runs) are absorbed by the two-cycle latency of the input registers, so the
 check cannot tell them from the design.
+
+Sync cycle corners
+------------------
+
+Every unit learns of the sync cycle ``S`` in ``S + 1`` and undoes there what
+it did in ``S`` for the old epoch (Microarchitecture, section Epoch and
+schedule). The top-level testbench cannot put an event on one exact array
+cycle, so each of these gates has a unit test that places the event on
+``S`` or ``S + 1``. Each test fails on a copy of the RTL with the gate
+removed or moved by a cycle. The framer also restored ``slot_ok`` in
+``S + 1``, but that value was never read while ``slot_counted`` was clear, so
+no test could see it and the restore was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Runner and test
+     - Event and check
+   * - ``boundary_next`` ignores the stale ``epoch_cycle`` in ``control``
+     - ``tb/unit/control/run_tests.py``, ``control_tb``
+     - a resync whose ``S + 1`` shows an old ``epoch_cycle`` of 14, then a
+       pulse two cycles later, which must count as off the epoch
+       (``stale_boundary``)
+   * - the front end drops the old-epoch sample of ``S + 1``
+     - ``tb/unit/capture/run.sh``, ``front_end`` and ``front_end_four_state``
+     - six re-epochs with a valid old sample in the delay stage in ``S + 1``,
+       no valid output before sample 0
+   * - the framer drops a loss judged in ``S`` and counts no old slot that
+       starts in ``S + 1``
+     - ``tb/unit/output/run_tests.py``, ``resync_on_slot``
+     - ``S`` on the slot start after a left-out frame, then ``S + 1`` on a
+       slot start; the frames reported lost must equal the frames not sent
+       within each epoch
+   * - the filterbank withdraws an old-epoch frame start
+     - ``tb/unit/dsp/run_dsp_tests.py``, ``filter_signals``
+     - a frame start with ``epoch_restart`` between two epochs, which must
+       give no ``out_first``
+   * - the saturation flag is gathered over the frame's own 16 branch values
+     - ``tb/unit/dsp/run_dsp_tests.py``, ``filter_edges``
+     - single clamps on branch 15 of frame 12 and branch 0 of frame 24, with
+       clean frames around them
+   * - the crossing restores LOSS, JOIN and its valid flag in ``S + 1``
+     - ``tb/unit/capture/run.sh``, ``join_in_sync``
+     - a resync on the cycle in which converter A records its first join,
+       and one on the cycle in which a frame clock error records its loss.
+       JOIN and LOSS must read their values before ``S`` in ``S + 1``, both
+       converters join the first new epoch on its sample 0 and A rejoins the
+       second after its retrain
+   * - the power monitor cancels the frame whose last sample arrives in ``S``
+       and keeps the one before
+     - ``tb/unit/snapshot/run_tests.py``, ``power``
+     - a read of the set that ends with a frame completed in the cycle
+       before the sync cycle
 
 Beam switching unit testbench
 -----------------------------

@@ -1,7 +1,8 @@
 `verilator_config
 
 // the held Ethernet reset is also sampled by the crossing's handshake, which
-// must see it through a synchronizer before it lets the reset go
+// must see it through a synchronizer before it lets the reset go, and by the
+// command engine's own synchronizer
 lint_off -rule SYNCASYNCNET -file "*rtl/ussuri_bf_top.sv" -match "*'ussuri_bf_top.ethernet_reset'*"
 
 // the snapshot buffer and the power monitor keep state through an array
@@ -31,6 +32,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/converter_port.sv" -match "*'long_histor
 
 // the receive buffer's reset state is watched only by the testbench
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host_port.sv" -match "*'receive_in_reset'*"
-
-// bit 0 of the too-late difference does not decide its window
-lint_off -rule UNUSEDSIGNAL -file "*rtl/control.sv" -match "*'late_full'*"

@@ -282,8 +282,10 @@ module ussuri_bf_top
   logic [15:0] host_address;
   logic [31:0] host_write_data;
   logic        host_replay;
+  logic        host_counted;
   logic        host_weight_block;
   logic        host_ready;
+  logic        host_taken;
   logic        host_read_valid;
   logic [31:0] host_read_data;
 
@@ -304,8 +306,10 @@ module ussuri_bf_top
     .host_address       (host_address),
     .host_write_data    (host_write_data),
     .host_replay        (host_replay),
+    .host_counted       (host_counted),
     .host_weight_block  (host_weight_block),
     .host_ready         (host_ready),
+    .host_taken         (host_taken),
     .host_read_valid    (host_read_valid),
     .host_read_data     (host_read_data),
     .register_request   (register_request),
@@ -344,6 +348,7 @@ module ussuri_bf_top
   logic [2:0]  host_weight_subband;
   logic [16:0] host_weight_value;
   logic        host_weight_refused;
+  logic        host_weight_landed;
   logic        snapshot_arm;
   logic        snapshot_trigger_mode;
   logic [47:0] snapshot_trigger_index;
@@ -419,6 +424,7 @@ module ussuri_bf_top
     .host_weight_subband(host_weight_subband),
     .host_weight_value(host_weight_value),
     .host_weight_refused(host_weight_refused),
+    .host_weight_landed(host_weight_landed),
     .weight_write       (weight_write),
     .weight_write_part  (weight_write_part),
     .weight_bank        (weight_bank),
@@ -993,8 +999,10 @@ module ussuri_bf_top
     .host_address        (host_address),
     .host_write_data     (host_write_data),
     .host_replay         (host_replay),
+    .host_counted        (host_counted),
     .host_weight_block   (host_weight_block),
     .host_ready          (host_ready),
+    .host_taken          (host_taken),
     .host_read_valid     (host_read_valid),
     .host_read_data      (host_read_data),
     .replay_command      (replay_command),
@@ -1007,6 +1015,7 @@ module ussuri_bf_top
     .host_weight_subband (host_weight_subband),
     .host_weight_value   (host_weight_value),
     .host_weight_refused (host_weight_refused),
+    .host_weight_landed  (host_weight_landed),
     .host_activate       (host_activate),
     .host_activate_bank  (host_activate_bank),
     .host_activate_cancel(host_activate_cancel),
