@@ -7,8 +7,11 @@ module switch_tb;
   localparam logic [43:0] HALF_RANGE = 44'h800_0000_0000;
 
   // cycles from a SWITCH_COMMAND write to the check cycle of its push, and to its clear
-  localparam int PUSH_DELAY = 2;
+  localparam int CHECK_DELAY = 1;
   localparam int CLEAR_DELAY = 0;
+
+  // epoch_cycle[3:0] in the cycle before a head compare
+  localparam logic [3:0] COMPARE_AHEAD = 4'd7;
 
   // The frame count is moved by depositing this register. Whole frames are
   // added, so every phase of the schedule stays where it was.
@@ -332,18 +335,21 @@ module switch_tb;
   logic [31:0] command_setting [$];
   bit command_host [$];
   int host_result_model;
-  logic [BEAMS-1:0][6:0] last_pointing;
   logic last_bank;
   int host_refusals;
   logic [58:0] decided_entry;
   logic applied_last;
+  logic slot_busy;
+  logic compare_window;
+  logic compare_now;
+  logic early_now;
+  logic epoch_started;
+  bit pointing_read_due;
+  logic [13:0] pointing_read_model;
 
-  // A head due on the next frame is taken to be in the slot, except in the
-  // boundary cycle, whose edge is the earliest the slot can take it.
-  function automatic int queued_count(input logic [43:0] now);
-    if (queue.size() != 0 && frame_of(queue[0]) == now + 44'd1 && last_boundary != cycle)
-      return queue.size() - 1;
-    return queue.size();
+  // the head stays in the model queue while it waits in the slot
+  function automatic int queued_count();
+    return queue.size() - int'(slot_busy && queue.size() != 0);
   endfunction
 
   function automatic bit bank_named(input logic bank);
@@ -361,9 +367,9 @@ module switch_tb;
       return STALE_EPOCH;
     if (target[3:0] != 4'd0)
       return NOT_FRAME_START;
-    if (queued_count(now) >= 16)
+    if (queued_count() >= 16)
       return QUEUE_FULL;
-    if (queue.size() != 0 && !later(target[47:4], frame_of(queue[$])))
+    if (queued_count() != 0 && !later(target[47:4], frame_of(queue[$])))
       return OUT_OF_ORDER;
     if (!in_time(target[47:4], now))
       return TOO_LATE;
@@ -392,6 +398,13 @@ module switch_tb;
     last_boundary = -10;
     skip_until = 2;
     applied_last = 1'b0;
+    slot_busy = 1'b0;
+    compare_window = 1'b0;
+    compare_now = 1'b0;
+    early_now = 1'b0;
+    epoch_started = 1'b0;
+    pointing_read_due = 1'b0;
+    pointing_read_model = '0;
     age = -1;
     frame_now = '1;
     epoch_count = '0;
@@ -428,6 +441,12 @@ module switch_tb;
       logic [31:0] command;
       logic [47:0] target;
       logic [31:0] named;
+      bit pointing_written;
+      logic [6:0] written_0;
+      logic [6:0] written_1;
+      bit slot_before;
+      bit clear_now;
+      bit take;
 
       check_due = command_due.size() != 0 && command_due[0] == cycle;
 
@@ -437,9 +456,11 @@ module switch_tb;
                 $sformatf("frame %h: pointing %h %h bank %b, expected %h %h bank %b", frame_now, frame_pointing[1],
                           frame_pointing[0], frame_bank, force_pointing_1, force_pointing_0, force_bank));
         else
-          check(CHANGE_ON_BOUNDARY, frame_pointing === last_pointing && frame_bank === last_bank,
-                $sformatf("pointing %h bank %b changed off a boundary, %0d cycles after frame %h", frame_pointing,
-                          frame_bank, cycle - last_boundary, frame_now));
+          check(CHANGE_ON_BOUNDARY,
+                frame_pointing === {force_pointing_1, force_pointing_0} && frame_bank === last_bank,
+                $sformatf("pointing %h bank %b off a boundary, %0d cycles after frame %h, expected pointing %h %h",
+                          frame_pointing, frame_bank, cycle - last_boundary, frame_now, force_pointing_1,
+                          force_pointing_0));
         check(SWITCHED, frame_switched === (cycle == last_boundary + 1 && applied_last),
               $sformatf("frame_switched %b, %0d cycles after frame %h, entry applied %b", frame_switched,
                         cycle - last_boundary, frame_now, applied_last));
@@ -458,12 +479,21 @@ module switch_tb;
       end
       if (activation_done === 1'b1)
         done_count++;
-      last_pointing = frame_pointing;
       last_bank = frame_bank;
+
+      // POINTING is read in the cycle after the request
+      if (pointing_read_due)
+        pointing_read_model = {force_pointing_1, force_pointing_0};
+      pointing_read_due = request === 1'b1 && ready === 1'b1 && write === 1'b0 && address == ADDRESS_POINTING;
 
       if (array_reset === 1'b1) begin
         queue.delete();
         held_valid = 1'b0;
+        slot_busy = 1'b0;
+        compare_window = 1'b0;
+        compare_now = 1'b0;
+        early_now = 1'b0;
+        epoch_started = 1'b0;
         if (activation_by_host)
           activation_model = 1'b0;
         host_waiting = 1'b0;
@@ -488,13 +518,18 @@ module switch_tb;
           frame_now = '1;
         end
         cycle_age = age;
+        pointing_written = 1'b0;
+        written_0 = '0;
+        written_1 = '0;
+        clear_now = 1'b0;
+        slot_before = slot_busy;
 
         if (request === 1'b1 && ready === 1'b1 && write === 1'b1)
           case (address)
             ADDRESS_POINTING: begin
-              held_valid = 1'b1;
-              held_pointing_0 = write_data[6:0];
-              held_pointing_1 = write_data[14:8];
+              pointing_written = 1'b1;
+              written_0 = write_data[6:0];
+              written_1 = write_data[14:8];
             end
             ADDRESS_ACTIVATE: begin
               activation_model = 1'b1;
@@ -509,7 +544,7 @@ module switch_tb;
             ADDRESS_SETTING: setting = write_data;
             ADDRESS_COMMAND:
               if (!replay && write_data[1:0] != 2'b00) begin
-                command_due.push_back(cycle + (write_data[1] ? CLEAR_DELAY : PUSH_DELAY));
+                command_due.push_back(cycle + (write_data[1] ? CLEAR_DELAY : CHECK_DELAY));
                 command_value.push_back(write_data);
                 command_time.push_back({time_high[15:0], time_low});
                 command_setting.push_back(setting);
@@ -518,7 +553,7 @@ module switch_tb;
             default: ;
           endcase
         if (host_taken === 1'b1 && (host_push === 1'b1 || host_clear === 1'b1)) begin
-          command_due.push_back(cycle + (host_push === 1'b1 ? PUSH_DELAY : CLEAR_DELAY));
+          command_due.push_back(cycle + (host_push === 1'b1 ? CHECK_DELAY : CLEAR_DELAY));
           command_value.push_back(host_push === 1'b1 ? PUSH : CLEAR);
           command_time.push_back({host_frame, host_misaligned, 3'd0});
           command_setting.push_back({8'd0, host_epoch, host_bank, host_pointing[1], 1'b0, host_pointing[0]});
@@ -533,7 +568,7 @@ module switch_tb;
           end
         end
 
-        // the boundary: an entry due on this frame, else the held change and the activation
+        // the boundary: an entry due on this frame, else the activation
         boundary = cycle_age >= 0 && boundary_cycle(cycle_age);
         if (boundary) begin
           frame_now = 44'((epoch_cycle - 48'(FIRST_BOUNDARY)) >> 4);
@@ -550,13 +585,9 @@ module switch_tb;
             force_bank = entry[0];
             applied_count++;
             applied_last = 1'b1;
+            slot_busy = 1'b0;
             void'(queue.pop_front());
           end else begin
-            if (held_valid) begin
-              force_pointing_0 = held_pointing_0;
-              force_pointing_1 = held_pointing_1;
-              held_valid = 1'b0;
-            end
             if (activation_model) begin
               force_bank = activation_bank;
               activation_model = 1'b0;
@@ -567,14 +598,29 @@ module switch_tb;
           end
         end
 
-        // pushes and clears decided in this cycle
+        // A POINTING write goes to the pointings at once when no entry can reach
+        // the next boundary. Otherwise it is held, and the held change goes in
+        // on the first such cycle.
+        take = (pointing_written || held_valid) && !slot_before && !compare_window;
+        if (take && !(boundary && applied_last)) begin
+          force_pointing_0 = pointing_written ? written_0 : held_pointing_0;
+          force_pointing_1 = pointing_written ? written_1 : held_pointing_1;
+        end
+        if (pointing_written) begin
+          held_pointing_0 = written_0;
+          held_pointing_1 = written_1;
+        end
+        held_valid = !take && (held_valid || pointing_written);
+
+        // pushes checked and clears taken in this cycle
         while (command_due.size() != 0 && command_due[0] == cycle) begin
           command = command_value[0];
           target = command_time[0];
           named = command_setting[0];
-          if (command[1])
+          if (command[1]) begin
             queue.delete();
-          else if (command_host[0]) begin
+            clear_now = 1'b1;
+          end else if (command_host[0]) begin
             host_result_model = decide(target, named, frame_now);
             if (host_result_model == ACCEPTED)
               queue.push_back({target[47:4], named[6:0], named[14:8], named[15]});
@@ -594,6 +640,20 @@ module switch_tb;
           void'(command_setting.pop_front());
           void'(command_host.pop_front());
         end
+
+        // slot, compare window and the compare and boundary of the next cycle
+        if (epoch_started || clear_now)
+          slot_busy = 1'b0;
+        else if (compare_now && !slot_busy && queue.size() != 0 && frame_of(queue[0]) == frame_now + 44'd1)
+          slot_busy = 1'b1;
+        if (early_now)
+          compare_window = 1'b1;
+        else if (compare_now)
+          compare_window = 1'b0;
+        compare_now = epoch_set === 1'b1 && epoch_start !== 1'b1 && epoch_cycle[3:0] == COMPARE_AHEAD;
+        early_now = epoch_set === 1'b1 && epoch_start !== 1'b1 && cycle_age >= 0 && cycle_age + 1 >= FIRST_BOUNDARY &&
+                    (cycle_age + 1 - FIRST_BOUNDARY) % 16 == 0;
+        epoch_started = epoch_start === 1'b1;
 
         if (age >= 0)
           age++;
@@ -773,7 +833,7 @@ module switch_tb;
                          input logic [31:0] named, input int expected, input string what);
     logic [43:0] now;
     wait_offset((offset + 4) % 16);
-    now = frame_ahead(12 + PUSH_DELAY);
+    now = frame_ahead(12 + CHECK_DELAY);
     prepare(time_of(now + frame_from_check), named);
     while (offset_now() != offset)
       @(negedge clk);
@@ -813,8 +873,9 @@ module switch_tb;
   task automatic expect_pointing(input check_t which, input string what);
     logic [31:0] value;
     read_register(ADDRESS_POINTING, value);
-    check(which, value === {17'd0, force_pointing_1, 1'b0, force_pointing_0},
-          $sformatf("%s: POINTING %h, in force %h %h", what, value, force_pointing_1, force_pointing_0));
+    check(which, value === {17'd0, pointing_read_model[13:7], 1'b0, pointing_read_model[6:0]},
+          $sformatf("%s: POINTING %h, expected %h %h", what, value, pointing_read_model[13:7],
+                    pointing_read_model[6:0]));
   endtask
 
   // polls SWITCH_STATUS until the slot holds an entry; returns the offset of the read
@@ -896,15 +957,9 @@ module switch_tb;
     read_register(ADDRESS_EVENTS, value);
     check(RESET_VALUES, value[12] === 1'b0, "EVENTS bit 12 set at power-on");
 
-    // the setting registers read back what was written
-    write_register(ADDRESS_TIME_LOW, 32'hA5A5_5A50);
-    write_register(ADDRESS_TIME_HIGH, 32'h0000_C3C3);
+    // the entry registers are write-only
     write_register(ADDRESS_SETTING, setting_of(7'h55, 7'h2A, 1'b1, 8'hE7));
-    expect_register(RESET_VALUES, ADDRESS_TIME_LOW, 32'hA5A5_5A50, "SWITCH_TIME_LOW written");
-    expect_register(RESET_VALUES, ADDRESS_TIME_HIGH, 32'h0000_C3C3, "SWITCH_TIME_HIGH written");
-    read_register(ADDRESS_SETTING, value);
-    check(RESET_VALUES, value[23:0] === setting_of(7'h55, 7'h2A, 1'b1, 8'hE7),
-          $sformatf("SWITCH_SETTING reads %h", value));
+    expect_register(RESET_VALUES, ADDRESS_SETTING, 32'd0, "SWITCH_SETTING written");
   endtask
 
   // F is -1 before the first boundary of an epoch, so frame 1 is the earliest accepted
@@ -912,9 +967,15 @@ module switch_tb;
     new_epoch();
     read_register(ADDRESS_STATUS, value);
     check(EPOCH_COUNT, value[23:16] === 8'd1, $sformatf("epoch count %0d in the first epoch", value[23:16]));
+    // SWITCH_TIME is seen only through a push, so its reset value, frame 0, must be too late here
+    write_register(ADDRESS_SETTING, setting_of(7'h01, 7'h02, 1'b1, 8'd1));
+    write_register(ADDRESS_COMMAND, PUSH);
+    expect_result(RESET_VALUES, TOO_LATE, "SWITCH_TIME at its power-on value");
     push(FIRST_FRAME, time_of(44'd0), setting_of(7'h01, 7'h02, 1'b1, 8'd1), TOO_LATE, "frame 0 before the first boundary");
     push(FIRST_FRAME, time_of(44'd1), setting_of(7'h03, 7'h04, 1'b1, 8'd1), ACCEPTED, "frame 1 before the first boundary");
     check(FIRST_FRAME, age_now() < FIRST_BOUNDARY, $sformatf("pushes ended in epoch cycle %0d", age_now()));
+    expect_register(RESET_VALUES, ADDRESS_TIME_LOW, 32'd0, "SWITCH_TIME_LOW written");
+    expect_register(RESET_VALUES, ADDRESS_TIME_HIGH, 32'd0, "SWITCH_TIME_HIGH written");
     wait_past(44'd1);
     check(FIRST_FRAME, frame_pointing === {7'h04, 7'h03} && frame_bank === 1'b1, "frame 1 entry not in force");
     expect_pointing(FIRST_FRAME, "after frame 1");
@@ -1007,7 +1068,7 @@ module switch_tb;
     expect_counts("held changes");
   endtask
 
-  // entries on three consecutive frames hold the change for three boundaries
+  // entries on four consecutive frames hold the change, also the one queued after it
   task automatic consecutive_test;
     logic old_bank;
     int done_before;
@@ -1017,23 +1078,26 @@ module switch_tb;
     push(CONSECUTIVE, time_of(target), setting_of(7'h41, 7'h42, !old_bank, 8'd1), ACCEPTED, "frame T");
     push(CONSECUTIVE, time_of(target + 44'd1), setting_of(7'h43, 7'h44, old_bank, 8'd1), ACCEPTED, "frame T + 1");
     push(CONSECUTIVE, time_of(target + 44'd2), setting_of(7'h45, 7'h46, !old_bank, 8'd1), ACCEPTED, "frame T + 2");
+    prepare(time_of(target + 44'd3), setting_of(7'h49, 7'h4A, !old_bank, 8'd1));
     done_before = done_count;
     wait_in_frame(target - 44'd1, 5);
     host_activate = 1'b1;
     host_activate_bank = old_bank;
     write_in_this_cycle(CONSECUTIVE, ADDRESS_POINTING, 32'h0000_4748);
     host_activate = 1'b0;
-    for (int k = 0; k < 3; k++) begin
+    write_register(ADDRESS_COMMAND, PUSH);
+    expect_result(CONSECUTIVE, ACCEPTED, "frame T + 3, queued after the change");
+    for (int k = 0; k < 4; k++) begin
       wait_in_frame(target + 44'(k), 2);
       check(CONSECUTIVE, activation_pending === 1'b1 && done_count == done_before,
             $sformatf("frame T + %0d: pending %b, %0d answers", k, activation_pending, done_count - done_before));
       check(CONSECUTIVE, frame_pointing === {force_pointing_1, force_pointing_0} && frame_pointing !== {7'h47, 7'h48},
             $sformatf("frame T + %0d: pointing %h", k, frame_pointing));
     end
-    wait_past(target + 44'd3);
+    wait_past(target + 44'd4);
     check(CONSECUTIVE, frame_pointing === {7'h47, 7'h48} && frame_bank === old_bank && activation_pending === 1'b0 &&
                        done_count == done_before + 1,
-          $sformatf("frame T + 3: pointing %h bank %b pending %b, %0d answers", frame_pointing, frame_bank,
+          $sformatf("frame T + 4: pointing %h bank %b pending %b, %0d answers", frame_pointing, frame_bank,
                     activation_pending, done_count - done_before));
     expect_pointing(POINTING_READ, "after consecutive entries");
   endtask
@@ -1160,7 +1224,7 @@ module switch_tb;
     write_now(ADDRESS_COMMAND, PUSH);
     while (ready !== 1'b1)
       @(negedge clk);
-    check(SLOT_NOT_COUNTED, frame_ahead(PUSH_DELAY - 1) == base - 44'd1,
+    check(SLOT_NOT_COUNTED, frame_ahead(CHECK_DELAY) == base - 44'd1,
           $sformatf("second push checked after the slot emptied, from offset %0d of frame %h", offset_now(),
                     frame_ahead(0)));
     write_now(ADDRESS_COMMAND, PUSH);
@@ -1419,15 +1483,14 @@ module switch_tb;
                                                                      frame_pointing));
     expect_pointing(ARRAY_RESET, "after the array reset");
 
-    // without an epoch a POINTING write stays held until the first boundary of the next one
+    // without an epoch no entry can come, so a POINTING write goes in at once
     @(negedge clk);
     extra_array_reset = 1'b1;
     repeat (3) @(negedge clk);
     extra_array_reset = 1'b0;
     wait_array_reset_end();
     write_register(ADDRESS_POINTING, 32'h0000_3132);
-    repeat (20) @(negedge clk);
-    check(HELD_CHANGE, frame_pointing === {kept_1, kept_0}, $sformatf("pointing %h without an epoch", frame_pointing));
+    check(HELD_CHANGE, frame_pointing === {7'h31, 7'h32}, $sformatf("pointing %h without an epoch", frame_pointing));
     expect_pointing(POINTING_READ, "POINTING written without an epoch");
     new_epoch();
     wait_past(44'd0);
