@@ -1183,18 +1183,26 @@ part of ``tb/unit/control/run_tests.py`` (runs ``switch_icarus`` and
 run.
 
 A model inside the testbench follows every cycle. It takes the register writes
-and host activations as the port takes them, decides each push in its check
-cycle, two cycles after the SWITCH_COMMAND write, whose edge writes the queue,
-and applies a clear in the cycle of its write. On every boundary cycle it
-applies the due entry, or else the held pointing change and the pending
-activation. From this it expects ``frame_pointing`` and ``frame_bank`` in the
-cycle after each boundary cycle, no change of them in any other cycle,
+and host activations as the port takes them and checks each push in its check
+cycle, the cycle after the SWITCH_COMMAND write or the executor's push. The
+frame of that check is the one whose boundary cycle is the latest at or before
+it. A clear is applied in the cycle of its write. On every boundary cycle the
+model applies the due entry, or else the pending activation. The model also
+keeps the entry slot, which is loaded on the head compare (the cycle after
+``epoch_cycle[3:0]`` is 7) when the head is due on the next frame, and the
+window from the cycle after a boundary cycle to that frame's head compare. A
+POINTING write made outside the window while the slot is empty goes into the
+pointings at once, and any other write is held until the first such cycle.
+
+From this model the testbench expects ``frame_pointing`` and ``frame_bank`` in
+the cycle after each boundary cycle, and in every other cycle the bank
+unchanged and the pointings of the model. It also expects
 ``activation_done`` exactly two cycles after the boundary that answers a host
-activation, the refusal of every host weight word, SWITCH_RESULT, the answers
-on the executor's port and the three counts. Where ``control`` decides a push
-against the model, the model takes the decision read, so that one miss does
-not fail every later frame. A head due on the next frame is taken to be in the slot when a push is
-decided, except in a boundary cycle.
+activation, the refusal of every host weight word, SWITCH_RESULT, POINTING as
+read in the cycle after the request, the answers on the executor's port and
+the three counts. Where ``control`` decides a push against the model, the
+model takes the decision read, so that one miss does not fail every later
+frame.
 
 The frame number is preset by depositing ``epoch_cycle``, from which
 ``control`` takes the frame of every boundary. A whole number of frames is
@@ -1208,8 +1216,10 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
    * - Check
      - Rule
    * - ``switch_reset_values``
-     - the switch registers at power-on, and SWITCH_TIME and SWITCH_SETTING
-       read back as written
+     - the switch registers at power-on, SWITCH_TIME_LOW, SWITCH_TIME_HIGH
+       and SWITCH_SETTING read as zero after a write, and a push before any
+       SWITCH_TIME write names frame 0 and is too late before the first
+       boundary
    * - ``switch_no_epoch``, ``switch_first_cycle_after_reset``
      - a push held through the power-on reset and through an array reset is
        taken in the first cycle after it and refused as stale, also when it
@@ -1223,7 +1233,9 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
    * - ``switch_too_late_edge``
      - with the push written in each of the 16 cycles of a frame, ``T = F +
        1`` is refused as too late and ``T = F + 2`` is accepted and applied on
-       frame ``T``, ``F`` being the frame of the check cycle
+       frame ``T``, ``F`` being the frame of the check cycle. With the write
+       at offset 14 the check cycle is the cycle before a boundary and the
+       queue write falls on the boundary edge
    * - ``switch_wrap``
      - from frame ``2**44 - 16``, entries for frames ``2**44 - 3``, ``2**44 -
        1``, 0 and 2 are accepted in order and applied on their frames; an entry
@@ -1237,11 +1249,12 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
        change on frame ``T + 1``, except one made in the boundary cycle of ``T
        - 1``, which is in force on that frame. The host activation is answered
        once, on the boundary where it takes effect. POINTING and STATUS bit 8
-       read the values in force, and a POINTING write without an epoch stays
-       held until frame 0
+       read the values in force, and a POINTING write without an epoch goes
+       into the pointings at once and is read back
    * - ``switch_consecutive``
-     - with entries on frames ``T``, ``T + 1`` and ``T + 2``, a change made in
-       frame ``T - 1`` stays pending, unanswered, until frame ``T + 3``
+     - with entries on frames ``T`` to ``T + 3``, the last one queued after
+       the change, a change made in frame ``T - 1`` stays pending,
+       unanswered, until frame ``T + 4``
    * - ``switch_weight_named``, ``switch_weight_released``
      - a WEIGHT_Q write and host weight words in every cycle to a bank named
        by a queued entry or the slot are refused and counted in WEIGHT_REFUSED,
@@ -1284,4 +1297,12 @@ fault.
 
 The testbench drives the executor's entry port of ``control`` directly. The
 decode of the schedule and clear commands in the executor, the operation count
-and retransmission are not checked here.
+and retransmission are not checked here. This includes the epoch check of
+every entry of a retransmission, skipped or not, which the executor makes
+itself, so a stale entry found there never reaches ``control`` and is not
+counted in SWITCH_REFUSED.
+
+A head compare that falls in a sync cycle loads the slot in ``control``, which
+flushes it on the next edge, but not in the model, which empties its queue in
+the sync cycle. A POINTING write in the cycle after such a sync cycle would be
+held by ``control`` and taken by the model. No test writes POINTING there.
