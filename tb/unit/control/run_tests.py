@@ -136,7 +136,8 @@ MUTANTS = [
      "assign activation_withdrawn = activation_by_host && host_activate_cancel;", "control_tb", "host_cancel"),
     (CONTROL, "assign host_activate_taken = host_activate && !host_activate_cancel;",
      "assign host_activate_taken = host_activate;", "control_tb", "host_cancel"),
-    (CONTROL, "(activation_waiting && !(activation_boundary && activation_pending) &&\n                             !host_activate_cancel);",
+    (CONTROL, "(activation_waiting && !(activation_boundary && activation_pending) &&\n"
+     "                             !host_activate_cancel);",
      "(activation_waiting && !(activation_boundary && activation_pending));", "control_tb", "host_cancel"),
     (CONTROL, "spi_sdio_out <= transfer_bus && transfer_frame[23];", "spi_sdio_out <= transfer_bus && transfer_frame[22];",
      "control_tb", "spi_frame"),
