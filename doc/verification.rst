@@ -1306,3 +1306,210 @@ A head compare that falls in a sync cycle loads the slot in ``control``, which
 flushes it on the next edge, but not in the model, which empties its queue in
 the sync cycle. A POINTING write in the cycle after such a sync cycle would be
 held by ``control`` and taken by the model. No test writes POINTING there.
+
+Beam switching
+--------------
+
+The switch model of the reference model (``ussuri_model.switching``) holds the
+queue, the entry slot, the held pointing change, the pending activation, the
+epoch count and the switching counters of ``control``. It is stepped by frame
+boundaries, epoch starts, array resets and register and host operations, and
+gives every frame's bank, pointings, switched bit and epoch count and the
+answer of every push, schedule and clear command.
+
+A case with ``switching`` set is checked against it by
+``scripts/check_switch.py``. The testbench logs the cycles of ``epoch_start``
+and of every beamformer boundary cycle (``beam_early`` in ``control``), which
+fix where each frame's settings are taken. Register accesses are placed on the
+edge that takes them, and each may reach ``control`` up to three cycles later.
+A host command may take effect anywhere between the end of its request and the
+start of its response, and a cut attempt may have queued any leading part of
+its entries. The checker follows every placement that the model allows as a
+separate candidate state, drops a candidate that disagrees with an observation
+and fails when none is left. The observations are the bank, pointings, switched
+bit and epoch count of every header, every read of STATUS bits 23:16, 8 and 7,
+EVENTS bit 12, POINTING and the switching registers (SWITCH_TIME_LOW,
+SWITCH_TIME_HIGH and SWITCH_SETTING are write-only and read as zero), and every
+answer of opcodes 0x03, 0x04, 0x09 and 0x0A. A host activation must be answered within
+5 us after the boundary where it takes effect. An outcome that differs between
+placements is accepted in either form, so a push that a case marks exact must
+have no boundary within its three cycles. The headers' epoch count is also
+compared with the epoch starts since power-on for every case, and idle frames
+carry the count in force.
+
+A POINTING write is held only while an entry can still reach the next
+boundary, from a boundary cycle until that frame's head compare and while the
+slot holds an entry. Outside that window, and while no epoch is set, it is
+taken at once and POINTING reads the written value. The model marks the part
+of each frame before the compare, and the checker follows the compare as one
+more placement between a boundary and the next one. A held change is taken on
+the first later boundary without an entry, also behind entries queued after
+the write. A retransmission that names a stale epoch after some of its entries
+were done is ended by the executor and is not counted in SWITCH_REFUSED. Only
+entries that ``control`` refuses are counted.
+
+``control`` holds ``register_ready`` low for the two cycles after it takes a
+switch push (the check cycle and the decision cycle), so that a read after a
+push sees its result. The arbiter registers a granted access for one cycle, so
+an access granted in the cycle after a push waits in that register for the
+hold. The testbench logs the edge on which ``control`` takes each of its own
+accesses (``granted``) and every cycle of an entry check (``switch_hold``).
+Read latency is counted from ``control``'s grant and must be two cycles,
+that is three after the arbiter's grant less the cycles held. An access may
+wait only in the cycles of an entry check or after an array reset, and the
+checks after a capture, output or Ethernet reset accept a drop of
+``register_ready`` in those cycles only.
+
+The beam samples of every frame are compared with the model as in every
+other case, using the bank and pointings of its header, and the slot end after
+the reference edge must equal that of all other cases. A case names the
+reasons its register pushes must be answered with, and the counts, switched
+frames and flush events it must show, so that a case whose timing drifts away
+from its purpose fails rather than passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Covers
+   * - ``switch_refusals`` (CI)
+     - every refusal through the register port: stale epoch, no epoch after an
+       array reset, a time off the frame grid, queue full at 16, out of order
+       and equal, and too late with T at the frame at the beamformer and the
+       next one, beside T two frames ahead accepted (all three pushed in the
+       middle of a frame)
+   * - ``switch_held_changes`` (CI)
+     - a POINTING write and an activation made 4 to 12 edges before an entry's
+       boundary and before the fifth of sixteen consecutive entries, applied on
+       the first later boundary without an entry
+   * - ``switch_scan``
+     - 48 entries through the host port: consecutive frames, spaced entries,
+       the queue filled to 16, a refusal as full and refills while it drains,
+       both beams' pointings and the bank stepped
+   * - ``switch_bank``
+     - bank 1 loaded in full over the host port, then switches to bank 1 with
+       unused pointings, back to bank 0 and again on consecutive frames
+   * - ``switch_host_retransmit``
+     - BS-1: host port resets searched between request and response so that
+       one, two and all three entries of a schedule are done, a JTAG push
+       between the attempts, and a lost clear replayed after a reset
+   * - ``switch_stale_retransmission``
+     - BS-3: array and host port reset after a lost response, the
+       retransmission refused as stale with the count already done
+   * - ``switch_resync``
+     - BS-3: a resync flushing four entries into SWITCH_FLUSHED and EVENTS bit
+       12, the old epoch refused, an array reset emptying the queue without a
+       count
+   * - ``switch_host_activation``
+     - BS-4: a host activation behind sixteen consecutive entries, answered
+       after the first boundary without an entry
+   * - ``switch_weights``
+     - BS-5: host and register weight writes to a bank a queued entry names,
+       refused whole, and the load made before the schedule used bit-exact
+   * - ``switch_loss_output``
+     - entries across a bit clock loss, retrain and rejoin of converter A and
+       across an output reset
+   * - ``switch_domain_resets``
+     - each domain reset alone during a schedule, with a push in the first
+       cycle after each pulse ends
+   * - ``switch_jtag``
+     - the same schedule through the JTAG tap and through the testbench's
+       register port
+   * - ``switch_power``
+     - a power period that holds a switch, with its bank and pointing flags
+   * - ``switch_traces``
+     - seven counterexamples of the beam switching model replayed through the
+       host port (below)
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+The counterexamples of the beam switching model (``tests/cases/host/
+beam_switching_*.txt``) are replayed by the case step ``switch_trace`` of
+``scripts/host_traffic.py``. A host command takes several microseconds to reach
+``control`` and a frame lasts 160 ns, so the replay is made in kind rather than
+edge by edge. Frame numbers of the trace count from a base 100 frames ahead of
+the host's view of the current frame. A command whose answer the trace places
+after a reset, a sync or a retransmission loses its response, and the resets
+and the resync are made 5 us and 9 us after the request is sent. The host port
+is always reset with them, so that the retransmission is executed again
+rather than answered from the port's cache. A sync that comes before an answer
+without a retransmission is made before the command, which still names the
+epoch in force before it. Setting ``s`` is bank ``s`` with the case's pointing
+pair ``s``. After each trace the host waits until the last entry's frame has
+passed and clears the queue. The outcomes are judged by the switch model, and
+the case names three applied entries, one refused entry and two flushed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trace
+     - Replayed as
+   * - ``early_apply``, ``late_apply``
+     - one entry, applied on exactly its frame
+   * - ``named_bank_written``
+     - a weight word to bank 1 while an entry naming bank 1 is queued and
+       bank 0 is in force, refused
+   * - ``stale_epoch_accepted``
+     - a resync, then a schedule naming the epoch before it, refused as
+       stale and counted in SWITCH_REFUSED
+   * - ``skip_before_stale``
+     - one entry queued, response lost, array and host port reset, the
+       retransmission refused as stale with one accepted and not counted
+   * - ``stale_on_first_entry``
+     - two entries queued, response lost, host port reset and a resync, the
+       retransmission refused as stale with two accepted and not counted, the
+       two entries flushed
+   * - ``no_sync_after_reset``
+     - host port and array reset, then an activation, answered after the
+       first boundary of the epoch that the next sync pulse starts
+
+The other eight traces need an event placed on a given cycle relative to a
+boundary or a head compare, which the host cannot do:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trace
+     - Event the top level cannot place
+   * - ``activation_on_entry``, ``activation_lost_on_entry``
+     - a host activation that arrives in the single frame before the
+       entry's boundary, so that it is pending on that boundary
+       (``switch_host_activation`` reaches the same state behind sixteen
+       consecutive entries)
+   * - ``activation_survives_port_reset``
+     - a host port reset between the arrival of an activation and the next
+       boundary, less than one frame later
+   * - ``count_per_command``
+     - a boundary between the checks of two entries of one command, so that
+       the second is too late
+   * - ``held_change_dropped_by_later_entry``, ``pointing_lost_on_entry``
+     - a POINTING write from the host inside the frame before an entry's
+       boundary, so that it is held (``switch_held_changes`` places the
+       write through the register port instead)
+   * - ``short_lead``
+     - a schedule checked in the frame just before T - 1, which needs the
+       check cycle relative to the compare
+   * - ``slot_bank_written``
+     - a weight word taken in the cycles between the head compare and the
+       boundary, while the entry is in the slot
+
+``run_case.py --checker`` runs the checker on the ideal output of
+``switch_refusals``, ``switch_held_changes`` and ``switch_resync`` and on
+copies with one planted fault each: an entry applied a frame late, a switched
+bit on the frame after T, a wrong SWITCH_RESULT, a wrong SWITCH_APPLIED, an
+epoch count one high in the headers, idle frames with epoch count 0, a held
+change applied on the entry's frame, and a flush that does not set EVENTS bit
+12. The negative controls of ``switch_scan`` and ``switch_stale_retransmission``
+change the last read of SWITCH_APPLIED or SWITCH_REFUSED and the first answer
+to a schedule switch of a real run, and the checker must reject each.
+
+The boundary at which a push is checked is placed at the top level only to
+within the three cycles above. The exact cycle of the decision, and a
+POINTING write or activation on every cycle before and on a boundary, are left
+to the unit testbench of ``control``. The cut points of ``switch_host_retransmit``
+are found by the host while the case runs, so the case fails when the search
+does not reach every count it names.

@@ -27,7 +27,7 @@ MAGIC = 0x5542
 MAX_WORDS = 362
 
 # opcodes and results
-READ, WRITE, WEIGHTS, ACTIVATE, SNAPSHOT_ARM, SNAPSHOT_READ, POWER_READ, STATUS = range(1, 9)
+READ, WRITE, WEIGHTS, ACTIVATE, SNAPSHOT_ARM, SNAPSHOT_READ, POWER_READ, STATUS, SCHEDULE, CLEAR = range(1, 11)
 DONE, REJECTED, REFUSED, BAD_REQUEST, REPLAYED = range(5)
 
 # registers
@@ -37,6 +37,12 @@ WEIGHT_ADDRESS, WEIGHT_I, WEIGHT_REFUSED = 0x030, 0x031, 0x033
 SNAPSHOT_STATUS, SNAPSHOT_FIRST_LOW = 0x043, 0x044
 POWER_FRAMES = 0x048
 SPI_COMMAND, SPI_STATUS = 0x060, 0x061
+STATUS_REGISTER = 0x002
+POINTING_REGISTER = 0x009
+# answers that the switch model judges
+ANY_RESULT = dict(result=None)
+SWITCH_TIME_LOW, SWITCH_TIME_HIGH, SWITCH_SETTING, SWITCH_COMMAND = 0x070, 0x071, 0x072, 0x073
+SWITCH_RESULT, SWITCH_STATUS = 0x074, 0x075
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4, "receive": 5}
 
 # testbench script opcodes (tb_top.sv)
@@ -392,6 +398,7 @@ class Host:
                     return None
                 self.sequence = (sequence + 1) & 0xFFFF
                 started = self.link.sent.get(requests[0])
+                self.last_exchange = dict(requests=requests, sent=started, answered=[entry["start"], entry["end"]])
                 self.record("command", label=label, session=self.session, sequence=sequence, opcode=opcode,
                             address=address, count=len(words) if count is None else count, requests=requests,
                             received=entry["index"], result=response.fields["result"], words=response.words[:8],
@@ -454,8 +461,10 @@ class Scenario:
             self.host.record("step", step=number, op=step["op"], at=self.link.now, settings=step)
             # register accesses and resets through the JTAG path while the step's command is in flight
             for lines in step.get("jtag_during", []):
-                self.link.script([tuple(line) for line in lines["lines"]],
-                                 self.link.now + int(lines["delay_us"] * MICROSECOND))
+                script = [tuple(line) for line in lines.get("lines", [])]
+                if "push" in lines:
+                    script += self.push_lines(lines["push"], lines.get("epoch", "current"))
+                self.link.script(script, self.link.now + int(lines["delay_us"] * MICROSECOND))
             if "reset" in step:
                 self.op_reset(step["reset"])
             getattr(self, "op_" + step["op"])(step)
@@ -614,6 +623,7 @@ class Scenario:
         marker = 0x2000 + len(self.link.groups)
         delay = int(step.get("delay_us", 0.0) * MICROSECOND)
         self.link.script(self.reset_lines(step["domains"], marker), self.link.now + delay)
+        self.last_reset_ps = self.link.now + delay
         self.host.record("reset", domains=step["domains"], planned=self.link.now + delay)
 
     def op_load_weights(self, step):
@@ -760,8 +770,171 @@ class Scenario:
         self.host.write(RESET, [1 << RESET_BITS["ethernet"]], label="reset_write", retries=step.get("retries", 12),
                         expect=dict(result=REPLAYED))
 
+    # switch entries
+    def origin_sample(self, step):
+        """Sample index of the sync pulse that set the epoch the step's entries belong to: the first pulse, or the
+        first after ``origin_after_us``."""
+        sync = self.plan.get("sync", {})
+        first = int(round(sync.get("first_us", 4.0) * 100))
+        period = sync.get("period_samples", 256)
+        after = step.get("origin_after_us", self.plan.get("origin_after_us"))
+        if after is None:
+            return first
+        if after == "last_reset":
+            after_sample = self.last_reset_ps // 10_000
+        else:
+            after_sample = (self.offset_ps + int(after * MICROSECOND)) // 10_000
+        return first + max(0, -(-(after_sample - first) // period)) * period
+
+    def frame_now(self, step):
+        return (self.link.now // 10_000 - self.origin_sample(step)) // 16
+
+    def entries(self, step):
+        """Switch entries of a step: a list, or a series with ``count``, ``first_ahead`` and ``spacing``."""
+        now = self.frame_now(step)
+        specs = step.get("entries", [])
+        if isinstance(specs, dict):
+            series = specs
+            pointings = series.get("pointings", [[40, 88]])
+            banks = series.get("banks", [1])
+            if "first_after_last" in series:
+                last = self.last_entries[-1][0] // 16
+                firsts = dict(frame=last + series["first_after_last"])
+            else:
+                firsts = dict(frames_ahead=series["first_ahead"])
+            specs = [{key: value + k * series.get("spacing", 1) for key, value in firsts.items()}
+                     | dict(pointing=pointings[k % len(pointings)], bank=banks[k % len(banks)])
+                     for k in range(series["count"])]
+        entries = []
+        for spec in specs:
+            if "time" in spec:
+                time = spec["time"]
+            elif "frame" in spec:
+                time = 16 * spec["frame"]
+            else:
+                time = 16 * (now + spec["frames_ahead"])
+            time += spec.get("sample_offset", 0)
+            entries.append((time & 0xFFFF_FFFF_FFFF, tuple(spec.get("pointing", [40, 88])), spec.get("bank", 1)))
+        self.last_entries = entries
+        return entries
+
+    def epoch_named(self, epoch):
+        if isinstance(epoch, int):
+            return epoch & 0xFF
+        response = self.host.read(STATUS_REGISTER, label="epoch_read")
+        self.current_epoch = response.words[0] >> 16 & 0xFF if response else 0
+        offset = int(epoch.split("current", 1)[1] or 0) if epoch.startswith("current") else 0
+        return (self.current_epoch + offset) & 0xFF
+
+    @staticmethod
+    def entry_words(entries):
+        words = []
+        for time, pointing, bank in entries:
+            words += [time & 0xFFFFFFFF,
+                      (time >> 32 & 0xFFFF) | (pointing[0] & 0x7F) << 16 | (pointing[1] & 0x7F) << 24 | (bank & 1) << 31]
+        return words
+
+    def push_lines(self, spec, epoch):
+        """A register push through the JTAG path: SWITCH_STATUS, the entry, SWITCH_COMMAND, SWITCH_RESULT and
+        SWITCH_STATUS. ``after_last`` places the entry that many frames after the host's latest entry."""
+        if "after_last" in spec:
+            time = self.last_entries[-1][0] + 16 * spec["after_last"]
+        else:
+            time = 16 * (self.frame_now(spec) + spec["frames_ahead"])
+        pointing = spec.get("pointing", [40, 88])
+        epoch = epoch if isinstance(epoch, int) else getattr(self, "current_epoch", 1)
+        setting = (pointing[0] & 0x7F) | (pointing[1] & 0x7F) << 8 | (spec.get("bank", 1) & 1) << 15 | (epoch & 0xFF) << 16
+        return [(OP_READ, SWITCH_STATUS, 0), (OP_WRITE, SWITCH_TIME_LOW, time & 0xFFFFFFFF),
+                (OP_WRITE, SWITCH_TIME_HIGH, time >> 32 & 0xFFFF), (OP_WRITE, SWITCH_SETTING, setting),
+                (OP_WRITE, SWITCH_COMMAND, 1), (OP_READ, SWITCH_RESULT, 0), (OP_READ, SWITCH_STATUS, 0)]
+
+    def op_schedule(self, step):
+        """Schedule switch (opcode 0x09); ``expect`` may name ``accepted`` and ``reason`` as well as the result."""
+        epoch = self.epoch_named(step.get("epoch", "current"))
+        entries = self.entries(step)
+        expect = dict(step.get("expect", {}))
+        if "accepted" in expect or "reason" in expect:
+            expect["words"] = [expect.pop("accepted", len(entries)) | expect.pop("reason", 0) << 8]
+        expect.setdefault("result", DONE)
+        self.host.command(SCHEDULE, epoch | step.get("address_bits", 0), self.entry_words(entries),
+                          label=step.get("label", "schedule"), expect=expect, lose_responses=step.get("lose", 0),
+                          retries=step.get("retries"))
+
+    def op_weights_block(self, step):
+        """One weight block request of random values that the case's tables do not hold, for a refusal."""
+        generator = random.Random(step.get("seed", 99))
+        words = [generator.randrange(0, 1 << 17) for _ in range(step.get("words", 8))]
+        first = step.get("element", 0) << 11 | step.get("part", 0) << 10 | step["pointing"] << 3
+        address = step["bank"] << 31 | step.get("beam", 0) << 30 | first
+        self.host.command(WEIGHTS, address, words, label=step.get("label", "weights_block"),
+                          expect=dict(result=step.get("result", REFUSED), words=[]))
+
+    def op_clear(self, step):
+        self.host.command(CLEAR, 0, label=step.get("label", "clear"), expect=dict(result=step.get("result", DONE)),
+                          lose_responses=step.get("lose", 0), retries=step.get("retries"))
+
+    def probe(self, step, delay_ps, first_ahead):
+        """A schedule whose response is dropped, a host port reset ``delay_ps`` after the step began, then through
+        the JTAG path the queue depth and a push behind the schedule's entries, and the retransmission. Returns
+        the entries the first attempt had queued."""
+        begin = self.link.now
+        epoch = getattr(self, "current_epoch", 1)
+        count = step.get("count", 3)
+        entries = self.entries(dict(entries=dict(count=count, first_ahead=first_ahead, spacing=step.get("spacing", 2),
+                                                 pointings=step.get("pointings", [[30, 31], [32, 33], [34, 35]]),
+                                                 banks=step.get("banks", [1]))))
+        self.op_reset(dict(domains=["ethernet"], delay_us=delay_ps / MICROSECOND))
+        group = self.link.script(self.push_lines(dict(after_last=2, pointing=[77, 78], bank=1), epoch),
+                                 begin + delay_ps + int(step.get("push_after_us", 6.0) * MICROSECOND))
+        self.host.command(SCHEDULE, epoch, self.entry_words(entries), label="schedule_probe", lose_responses=1,
+                          retries=step.get("retries", 4), expect=dict(result=step.get("result_any", None)))
+        done = self.link.groups.get(group)
+        depth = done[1] & 0x1F if done else None
+        self.host.record("schedule_probe", delay=delay_ps, queued_before_push=depth, group=group)
+        self.host.command(CLEAR, 0, label="clear_after_probe", expect=dict(result=DONE))
+        return depth
+
+    def op_schedule_reset_sweep(self, step):
+        """Host port resets after each entry of a schedule: the cut is searched between the end of the request and
+        its response, measured first on a command without a reset."""
+        self.epoch_named("current")
+        first_ahead = step.get("first_ahead", 400)
+        count = step.get("count", 3)
+        entries = self.entries(dict(entries=dict(count=count, first_ahead=first_ahead, spacing=step.get("spacing", 2))))
+        begin = self.link.now
+        self.host.command(SCHEDULE, self.current_epoch, self.entry_words(entries), label="schedule_calibration",
+                          expect=dict(result=DONE, words=[count]))
+        exchange = self.host.last_exchange
+        self.host.command(CLEAR, 0, label="clear_after_calibration", expect=dict(result=DONE))
+        low = exchange["sent"][1] - begin
+        high = exchange["answered"][0] - begin + int(step.get("past_answer_us", 2.0) * MICROSECOND)
+        self.host.record("schedule_calibration", request_end=low, answer=high)
+        seen = {}
+        probes = 0
+
+        def measure(delay):
+            nonlocal probes
+            probes += 1
+            depth = self.probe(step, delay, first_ahead)
+            seen[delay] = depth
+            return depth
+
+        spans = [(low, measure(low), high, measure(high))]
+        while spans and probes < step.get("probes", 14):
+            start, done_start, end, done_end = spans.pop(0)
+            if done_start is None or done_end is None or done_end - done_start <= 1 or end - start < 10_000:
+                continue
+            middle = (start + end) // 2 // 1000 * 1000
+            done_middle = measure(middle)
+            spans += [(start, done_start, middle, done_middle), (middle, done_middle, end, done_end)]
+        self.host.record("schedule_sweep", seen=sorted(seen.items()), count=count)
+
     def op_trace(self, step):
         run_trace(self, ROOT / "tests" / "cases" / "host" / f"{step['file']}.txt", step)
+
+    def op_switch_trace(self, step):
+        for name in step["files"]:
+            run_switch_trace(self, ROOT / "tests" / "cases" / "host" / f"{name}.txt", step)
 
 
 def run_trace(scenario, path, step):
@@ -827,6 +1000,108 @@ def run_trace(scenario, path, step):
     host.record("trace_end", file=path.stem, scope=scope, status=response.words[0] if response else None)
 
 
+def run_switch_trace(scenario, path, step):
+    """A counterexample of the beam switching model in kind: frames count from a base far enough ahead for the
+    host's latency, a cut command loses its response and is retransmitted after the resets and syncs that the
+    trace places before its answer, and a sync before an answer comes ahead of the command."""
+    host = scenario.host
+    link = scenario.link
+    events = []
+    for line in path.read_text().splitlines():
+        items = line.split()
+        if items and not line.startswith("#") and items[0] not in ("model", "mutant", "violation", "scope", "end"):
+            events.append((items[0], dict(item.split("=", 1) for item in items[1:] if "=" in item)))
+    pointings = [tuple(pointing) for pointing in step.get("pointings", [[40, 88], [41, 87]])]
+    timing = dict(origin_after_us="last_reset") if getattr(scenario, "last_reset_ps", None) is not None else {}
+    epoch = scenario.epoch_named("current")
+    base = scenario.frame_now(timing) + step.get("frames_ahead", 400)
+    passed_ps = link.now
+    host.record("switch_trace", file=path.stem, base=base, epoch=epoch)
+
+    def resync(delay_ps, value=None):
+        if value is None:
+            value = control_value()
+        link.script([(OP_WRITE, CONTROL, value)], link.now + delay_ps)
+        scenario.last_reset_ps = link.now + delay_ps
+
+    def control_value():
+        response = host.read(CONTROL, label="trace_control")
+        return (response.words[0] & 6 if response else 2) | 1
+
+    number = 0
+    while number < len(events):
+        kind, arguments = events[number]
+        number += 1
+        if kind == "port_reset" or kind == "array_reset":
+            domains = ["ethernet"] if kind == "port_reset" else ["array"]
+            if number < len(events) and {kind, events[number][0]} == {"port_reset", "array_reset"}:
+                domains = ["array", "ethernet"]
+                number += 1
+            scenario.op_reset(dict(domains=domains))
+            link.run_until(link.now + int(step.get("reset_wait_us", 6.0) * MICROSECOND))
+            continue
+        if kind == "sync":
+            resync(0)
+            link.run_until(link.now + int(step.get("sync_wait_us", 6.0) * MICROSECOND))
+            continue
+        if kind != "command":
+            continue
+
+        # the command's span, up to its answer, the next command or the end
+        span = []
+        while number < len(events) and events[number][0] not in ("command", "answer"):
+            span.append(events[number][0])
+            number += 1
+        number += number < len(events) and events[number][0] == "answer"
+        opcode = arguments["opcode"]
+        named = epoch if arguments.get("epoch") != "stale" else (epoch - 1) & 0xFF
+        if "sync" in span and "retransmit" not in span:
+            resync(0)
+            link.run_until(link.now + int(step.get("sync_wait_us", 6.0) * MICROSECOND))
+            span.remove("sync")
+        if opcode == "Schedule":
+            frames = [int(frame) for frame in arguments["frames"].split(",")]
+            settings = [int(setting) for setting in arguments["settings"].split(",")]
+            entries = [(16 * (base + frame), pointings[setting], setting) for frame, setting in zip(frames, settings)]
+            frames_left = base + max(frames) + 2 - scenario.frame_now(timing)
+            passed_ps = max(passed_ps, link.now + frames_left * 16 * 10_000)
+            if "retransmit" in span:
+                # the cut is placed after the lost response, with the host port reset so that the
+                # retransmission is executed again instead of answered from the port's cache
+                domains = ["ethernet"] + (["array"] if "array_reset" in span else [])
+                delay_ps = int(step.get("cut_us", 5.0) * MICROSECOND)
+                value = control_value() if "sync" in span else None
+                scenario.op_reset(dict(domains=domains, delay_us=delay_ps / MICROSECOND))
+                if value is not None:
+                    resync(delay_ps + 4 * MICROSECOND, value)
+                host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}",
+                             expect=ANY_RESULT, lose_responses=1, retries=step.get("retries", 4))
+            else:
+                host.command(SCHEDULE, named, scenario.entry_words(entries), label=f"trace_schedule {path.stem}",
+                             expect=ANY_RESULT)
+        elif opcode == "ClearQueue":
+            host.command(CLEAR, 0, label=f"trace_clear {path.stem}", expect=ANY_RESULT)
+        elif opcode == "Activate":
+            host.command(ACTIVATE, int(arguments["bank"]), label=f"trace_activate {path.stem}",
+                         expect=ANY_RESULT)
+        elif opcode == "PointingWrite":
+            pointing = pointings[int(arguments["pointing"])]
+            host.write(POINTING_REGISTER, [pointing[0] | pointing[1] << 8], label=f"trace_pointing {path.stem}",
+                       expect=ANY_RESULT)
+        elif opcode == "WeightWrite":
+            bank = int(arguments["bank"])
+            pointing = pointings[bank][0]
+            host.command(WEIGHTS, bank << 31 | pointing << 3, [0x1ABCD], label=f"trace_weights {path.stem}",
+                         expect=ANY_RESULT)
+        else:
+            raise ValueError(f"{path.name}: no replay of opcode {opcode}")
+
+    # the entries are left to reach their frames, then the queue is emptied for the next trace
+    link.run_until(max(passed_ps, link.now) + int(step.get("settle_us", 4.0) * MICROSECOND))
+    host.command(CLEAR, 0, label=f"trace_end {path.stem}", expect=ANY_RESULT)
+    host.record("switch_trace_end", file=path.stem)
+
+
 # plan written at case generation
 def weight_requests(bank, table_i, table_q, words):
     """Weight block requests for one bank: ``all`` covers both beams, otherwise the pointings named."""
@@ -861,7 +1136,7 @@ def prepare(case, directory, table_i, table_q):
     host_dir.mkdir(parents=True, exist_ok=True)
     for stale in host_dir.iterdir():
         stale.unlink()
-    plan = dict(settings, offset_us=case.get("offset_us", 150.0))
+    plan = dict(settings, offset_us=case.get("offset_us", 150.0), sync=case.get("sync", {}))
     loaded = settings.get("weights")
     if loaded:
         bank = loaded["bank"]
