@@ -790,6 +790,11 @@ some operator applies to and that no earlier row holds. It then picks one of the
 operators that apply to that line, and one of the places on the line where that
 operator applies. Comment and blank lines take no operator.
 
+With ``--changed-since REV`` the pool holds only the lines that ``git diff
+-U0 REV`` adds to the working copy, and ``--file`` narrows it to the named
+files, so faults can be drawn from the lines of a change alone. The draw then
+also depends on the revision.
+
 Before a row is appended, an RTL fault is elaborated by slang and a fault in a
 shell script is parsed with ``sh -n``. A row that fails is appended with the
 status ``removed`` and another is drawn. Later draws only append rows.
@@ -978,6 +983,7 @@ Commands
 
    python3 scripts/faults/draw.py --seed SEED --rtl 2 --settings 1   # new table
    python3 scripts/faults/draw.py --rtl 1                            # one more row
+   python3 scripts/faults/draw.py --rtl 4 --changed-since f07a8a0 --file rtl/control.sv
    python3 scripts/faults/plant.py --show                            # locate every row
    python3 scripts/faults/plant.py --id F002                         # plant one row
 
@@ -1163,6 +1169,143 @@ no test could see it and the restore was removed.
      - ``tb/unit/snapshot/run_tests.py``, ``power``
      - a read of the set that ends with a frame completed in the cycle
        before the sync cycle
+
+Beam switching unit testbench
+-----------------------------
+
+``switch_tb`` drives ``control`` alone through its register port, the board
+sync, the host activation and weight ports and the executor's entry port, and
+checks the switching rules
+of the specification, section Timestamped beam switching, cycle by cycle. It is
+part of ``tb/unit/control/run_tests.py`` (runs ``switch_icarus`` and
+``switch_verilator``) and so of the CI check ``unit-control``, and
+``make -C tb switch`` runs it alone. The runner prints one line per check and
+run.
+
+A model inside the testbench follows every cycle. It takes the register writes
+and host activations as the port takes them and checks each push in its check
+cycle, the cycle after the SWITCH_COMMAND write or the executor's push. The
+frame of that check is the one whose boundary cycle is the latest at or before
+it. A clear is applied in the cycle of its write. On every boundary cycle the
+model applies the due entry, or else the pending activation. The model also
+keeps the entry slot, which is loaded on the head compare (the cycle after
+``epoch_cycle[3:0]`` is 7) when the head is due on the next frame, and the
+window from the cycle after a boundary cycle to that frame's head compare. A
+POINTING write made outside the window while the slot is empty goes into the
+pointings at once, and any other write is held until the first such cycle.
+
+From this model the testbench expects ``frame_pointing`` and ``frame_bank`` in
+the cycle after each boundary cycle, and in every other cycle the bank
+unchanged and the pointings of the model. It also expects
+``activation_done`` exactly two cycles after the boundary that answers a host
+activation, the refusal of every host weight word, SWITCH_RESULT, POINTING as
+read in the cycle after the request, the answers on the executor's port and
+the three counts. Where ``control`` decides a push against the model, the
+model takes the decision read, so that one miss does not fail every later
+frame.
+
+The frame number is preset by depositing ``epoch_cycle``, from which
+``control`` takes the frame of every boundary. A whole number of frames is
+added away from a boundary, so that every phase of the schedule is kept. The
+signal is named once, in ``SWITCH_FRAME_REGISTER``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``switch_reset_values``
+     - the switch registers at power-on, SWITCH_TIME_LOW, SWITCH_TIME_HIGH
+       and SWITCH_SETTING read as zero after a write, and a push before any
+       SWITCH_TIME write names frame 0 and is too late before the first
+       boundary
+   * - ``switch_no_epoch``, ``switch_first_cycle_after_reset``
+     - a push held through the power-on reset and through an array reset is
+       taken in the first cycle after it and refused as stale, also when it
+       names epoch 0 at power-on
+   * - ``switch_first_frame``
+     - before the first boundary of an epoch frame 0 is too late and frame 1
+       is accepted and applied
+   * - ``switch_on_frame``, ``switch_change_on_boundary``
+     - the pointings and the bank of every frame are those of the model, and
+       change only on the edge of a boundary cycle
+   * - ``switch_too_late_edge``
+     - with the push written in each of the 16 cycles of a frame, ``T = F +
+       1`` is refused as too late and ``T = F + 2`` is accepted and applied on
+       frame ``T``, ``F`` being the frame of the check cycle. With the write
+       at offset 14 the check cycle is the cycle before a boundary and the
+       queue write falls on the boundary edge
+   * - ``switch_wrap``
+     - from frame ``2**44 - 16``, entries for frames ``2**44 - 3``, ``2**44 -
+       1``, 0 and 2 are accepted in order and applied on their frames; an entry
+       ``2**43`` frames ahead is too late, with the queue filled and empty,
+       one ``2**43 - 1`` ahead is accepted, and a frame before the wrap is too
+       late after it
+   * - ``switch_held_change``, ``switch_activation_done``, ``switch_pointing_read``
+     - a POINTING write and a host activation in the same cycle, and a write
+       of ACTIVATE alone, in each cycle from the boundary cycle of frame ``T -
+       1`` to that of frame ``T``: the entry is in force on frame ``T``, the
+       change on frame ``T + 1``, except one made in the boundary cycle of ``T
+       - 1``, which is in force on that frame. The host activation is answered
+       once, on the boundary where it takes effect. POINTING and STATUS bit 8
+       read the values in force, and a POINTING write without an epoch goes
+       into the pointings at once and is read back
+   * - ``switch_consecutive``
+     - with entries on frames ``T`` to ``T + 3``, the last one queued after
+       the change, a change made in frame ``T - 1`` stays pending,
+       unanswered, until frame ``T + 4``
+   * - ``switch_weight_named``, ``switch_weight_released``
+     - a WEIGHT_Q write and host weight words in every cycle to a bank named
+       by a queued entry or the slot are refused and counted in WEIGHT_REFUSED,
+       and pass again once the entries naming the bank are applied or cleared
+   * - ``switch_order``, ``switch_queue_full_at_16``, ``switch_slot_not_counted``, ``switch_head``
+     - each refusal code with the later conditions true at once, the queue
+       full at 16, a 16th queued entry beside a full slot, SWITCH_STATUS and
+       the head
+   * - ``switch_flush``, ``switch_epoch_count``
+     - a resync while the slot and the queue hold three entries flushes them
+       into SWITCH_FLUSHED and sets EVENTS bit 12, a resync with nothing
+       queued does neither, the epoch count moves on at each, and the old
+       epoch is stale
+   * - ``switch_array_reset``
+     - an array reset while the slot holds an entry empties the queue and the
+       slot without a count, drops the held change, and keeps the counts and
+       the epoch count
+   * - ``switch_clear_on_boundary``, ``switch_clear_before``, ``switch_clear_wins``
+     - a clear in the boundary cycle of the slot's entry lets it take effect
+       and removes the next one, a clear in the cycle before removes it, and
+       a write with both bits clears without a push
+   * - ``switch_replay``, ``switch_counts``
+     - a replayed push or clear has no effect; SWITCH_APPLIED,
+       SWITCH_REFUSED and SWITCH_FLUSHED equal the model's counts
+   * - ``switch_host_port``
+     - entries and a clear from the executor's port: accepted and refused
+       with the code in the answer, counted in SWITCH_REFUSED but not shown in
+       SWITCH_RESULT, and a register push in the same cycle checked first
+   * - ``switch_switched``
+     - ``frame_switched`` is set in the cycle after each boundary that applies
+       an entry and in no other cycle, and the ``epoch_count`` port equals
+       the model's count
+   * - ``switch_waits``, ``switch_no_unknown_output``
+     - every frame that the testbench waits for comes, and the outputs it
+       reads carry no X or Z
+
+``run_tests.py --bench switch_tb --mutants`` (``make -C tb switch-planted``)
+shows each check failing once on a copy of ``control.sv`` with one planted
+fault.
+
+The testbench drives the executor's entry port of ``control`` directly. The
+decode of the schedule and clear commands in the executor, the operation count
+and retransmission are not checked here. This includes the epoch check of
+every entry of a retransmission, skipped or not, which the executor makes
+itself, so a stale entry found there never reaches ``control`` and is not
+counted in SWITCH_REFUSED.
+
+A head compare that falls in a sync cycle loads the slot in ``control``, which
+flushes it on the next edge, but not in the model, which empties its queue in
+the sync cycle. A POINTING write in the cycle after such a sync cycle would be
+held by ``control`` and taken by the model. No test writes POINTING there.
 
 Beam switching
 --------------

@@ -30,6 +30,7 @@ PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
 BENCHES = {
     "control_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
     "bridge_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
+    "switch_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/switch_tb.sv"],
 }
 
 # run: simulator, testbench, plusargs
@@ -40,6 +41,8 @@ RUNS = [
     ("bridge_icarus_tck_7.7MHz", "icarus", "bridge_tb", ["+tck_half_ns=65"]),
     ("bridge_icarus_tck_150MHz", "icarus", "bridge_tb", ["+tck_half_ns=3.3"]),
     ("bridge_verilator_tck_25MHz", "verilator", "bridge_tb", ["+tck_half_ns=20"]),
+    ("switch_icarus", "icarus", "switch_tb", []),
+    ("switch_verilator", "verilator", "switch_tb", []),
 ]
 
 # mutant: file, text replaced (exactly once), replacement, testbench, check that must fail
@@ -64,27 +67,29 @@ MUTANTS = [
      "assign resync_pending = resync_request;", "control_tb", "resync"),
     (CONTROL, "register_read_valid <= read_pending;", "register_read_valid <= register_request && !register_write;",
      "control_tb", "read_latency"),
-    (CONTROL, "weight_write[register_weight_address[13]] <= 1'b1;", "weight_write[0] <= 1'b1;", "control_tb",
-     "weight_write"),
+    (CONTROL, "host_weight_landed ? landed_beam : register_landed_address[13];",
+     "host_weight_landed ? landed_beam : 1'b0;", "control_tb", "weight_write"),
     (CONTROL, "weight_address[14] == frame_bank", "weight_address[14] != frame_bank", "control_tb", "weight_refusal"),
     (CONTROL, "frame_bank_decoded <= frame_bank_boundary;", "frame_bank_decoded <= active_bank_next;",
      "control_tb", "activation"),
-    (CONTROL, "beam_early && !epoch_start && activation_pending_next", "beam_early && activation_pending_next",
-     "control_tb", "activation"),
+    (CONTROL, "frame_bank_boundary = beam_early && !epoch_start ? boundary_bank",
+     "frame_bank_boundary = beam_early ? boundary_bank", "control_tb", "activation"),
     (CONTROL, "assign frame_bank = epoch_start ? active_bank : frame_bank_decoded;",
      "assign frame_bank = frame_bank_decoded;", "control_tb", "activation"),
     (CONTROL, "reset_count <= 4'd15;", "reset_count <= 4'd14;", "control_tb", "reset_pulse"),
-    (CONTROL, "assign register_ready = !array_reset;", "assign register_ready = 1'b1;", "control_tb", "ready_in_reset"),
+    (CONTROL, "assign register_ready = array_running && !switch_checking && !switch_deciding;",
+     "assign register_ready = !switch_checking && !switch_deciding;", "control_tb", "ready_in_reset"),
     (CONTROL, "    if (power_on_reset) begin\n      resync_request <= 1'b0;",
      "    if (power_on_reset || array_reset) begin\n      resync_request <= 1'b0;", "control_tb", "config_kept"),
-    (CONTROL, "assign register_ready = !array_reset;",
+    (CONTROL, "assign register_ready = array_running && !switch_checking && !switch_deciding;",
      "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
-     "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n  assign register_ready = ready_late;",
+     "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
+     "  assign register_ready = ready_late && !switch_checking && !switch_deciding;",
      "control_tb", "first_cycle_after_reset"),
     (CONTROL, "ELEMENTS'(1) << read_address[2:0]", "ELEMENTS'(1)", "control_tb", "pattern_clear"),
     (CONTROL, "      pointing_1 <= '0;", "      pointing_1 <= pointing_1;", "control_tb", "power_on_reset"),
     (CONTROL, "HOST_IP_DEFAULT = 32'hC0A8_0A02;", "HOST_IP_DEFAULT = 32'hC0A8_0A01;", "control_tb", "register_map"),
-    (CONTROL, "ADDRESS_HOST_COUNTERS[3:0] + 4'd8;", "ADDRESS_HOST_COUNTERS[3:0] + 4'd7;", "control_tb", "register_map"),
+    (CONTROL, "ADDRESS_HOST_COUNTERS[3:0] + 4'd9;", "ADDRESS_HOST_COUNTERS[3:0] + 4'd8;", "control_tb", "register_map"),
     (CONTROL, "register_write_data[5:0] != 6'd0", "register_write_data[4:0] != 5'd0", "control_tb", "register_map"),
     (CONTROL, "power_frames_written <= write_power_frames;", "power_frames_written <= 1'b0;", "control_tb",
      "register_map"),
@@ -105,19 +110,20 @@ MUTANTS = [
      "assign spi_command_write = write_spi_command;", "control_tb", "replay"),
     (CONTROL, "replayed_count <= replayed_count + 32'd1;", "replayed_count <= replayed_count + 32'd2;", "control_tb",
      "replayed"),
-    (CONTROL, "host_weight_write && host_weight_bank == frame_bank;", "host_weight_write && 1'b0;", "control_tb",
-     "host_weight"),
-    (CONTROL, "weight_write_part <= host_weight_part ? 2'b10 : 2'b01;", "weight_write_part <= 2'b11;", "control_tb",
+    (CONTROL, "assign host_refused_decoded = host_weight_write &&", "assign host_refused_decoded = 1'b0 &&",
+     "control_tb", "host_weight"),
+    (CONTROL, "host_weight_landed ? (landed_part ? 2'b10 : 2'b01) :", "host_weight_landed ? 2'b11 :", "control_tb",
      "host_weight"),
     (CONTROL, "register_weight_request && !host_weight_write && !array_reset;", "register_weight_request && !array_reset;",
      "control_tb", "weight_slot"),
     (CONTROL, "assign register_weight_lost = weight_commit && weight_slot_valid && !register_weight_issue;",
      "assign register_weight_lost = 1'b0;", "control_tb", "weight_slot"),
-    (CONTROL, "assign event_set = {phase_crossed, spi_ignored,", "assign event_set = {2'b00, spi_ignored,",
+    (CONTROL, "assign event_set = {switch_flush, phase_crossed, spi_ignored,",
+     "assign event_set = {switch_flush, 2'b00, spi_ignored,",
      "control_tb", "phase_crossing"),
     (CONTROL, "capture_written <= {write_capture_b, write_capture_a};", "capture_written <= '0;", "control_tb",
      "phase_crossing"),
-    (CONTROL, "activation_done <= activation_waiting && beam_first && activation_pending && !host_activate_cancel;",
+    (CONTROL, "activation_done <= activation_waiting && activation_boundary && activation_pending && !host_activate_cancel;",
      "activation_done <= activation_waiting && activation_pending && !host_activate_cancel;", "control_tb",
      "host_activation"),
     (CONTROL, "activation_waiting <= host_activate_taken ||", "activation_waiting <= write_activate || host_activate_taken ||",
@@ -130,8 +136,9 @@ MUTANTS = [
      "assign activation_withdrawn = activation_by_host && host_activate_cancel;", "control_tb", "host_cancel"),
     (CONTROL, "assign host_activate_taken = host_activate && !host_activate_cancel;",
      "assign host_activate_taken = host_activate;", "control_tb", "host_cancel"),
-    (CONTROL, "(activation_waiting && !(beam_first && activation_pending) && !host_activate_cancel);",
-     "(activation_waiting && !(beam_first && activation_pending));", "control_tb", "host_cancel"),
+    (CONTROL, "(activation_waiting && !(activation_boundary && activation_pending) &&\n"
+     "                             !host_activate_cancel);",
+     "(activation_waiting && !(activation_boundary && activation_pending));", "control_tb", "host_cancel"),
     (CONTROL, "spi_sdio_out <= transfer_bus && transfer_frame[23];", "spi_sdio_out <= transfer_bus && transfer_frame[22];",
      "control_tb", "spi_frame"),
     (CONTROL, "spi_sclk <= transfer_bus && transfer_count[2];", "spi_sclk <= transfer_bus && transfer_count[1];",
@@ -162,6 +169,61 @@ MUTANTS = [
      "        if (1'b0)\n          pattern_shadow[c] <= '0;", "control_tb", "spi_shadow"),
     (CONTROL, "converter_reset <= register_write_data[1:0];",
      "converter_reset <= {register_write_data[0], register_write_data[1]};", "control_tb", "converter_reset"),
+    (CONTROL, "      switch_time <= '0;", "      switch_time <= 48'd16;", "switch_tb", "switch_reset_values"),
+    (CONTROL, "      switch_flushed <= '0;", "      switch_flushed <= 'x;", "switch_tb", "switch_no_unknown_output"),
+    (CONTROL, "stale_found <= !epoch_set_held || ", "stale_found <= ", "switch_tb", "switch_no_epoch"),
+    (CONTROL, "FRAME_BASE_START = 44'd3;", "FRAME_BASE_START = 44'd4;", "switch_tb", "switch_first_frame"),
+    (CONTROL, "frame_base <= epoch_cycle[47:4];", "frame_base <= epoch_cycle[47:4] - 44'd1;", "switch_tb",
+     "switch_on_frame"),
+    (CONTROL, "frame_bank_decoded <= frame_bank_boundary;", "frame_bank_decoded <= pending_bank_next;", "switch_tb",
+     "switch_change_on_boundary"),
+    (CONTROL, "? &late_difference[42:1] :", "? &late_difference[42:2] :", "switch_tb", "switch_too_late_edge"),
+    (CONTROL, "assign later_than_last = !order_difference[43] && order_difference[42:0] != '0;",
+     "assign later_than_last = candidate_frame > last_frame;", "switch_tb", "switch_wrap"),
+    (CONTROL, "assign activation_boundary = beam_first && !entry_taken;", "assign activation_boundary = beam_first;",
+     "switch_tb", "switch_held_change"),
+    (CONTROL, "activation_done <= activation_waiting && activation_boundary &&",
+     "activation_done <= activation_waiting && beam_first &&", "switch_tb", "switch_activation_done"),
+    (CONTROL, "        pointing_0 <= slot_pointing_0;", "        pointing_0 <= pointing_0;", "switch_tb",
+     "switch_pointing_read"),
+    (CONTROL, "entry_taken <= entry_applied;", "entry_taken <= 1'b0;", "switch_tb", "switch_consecutive"),
+    (CONTROL, "(host_weight_bank == frame_bank_decoded || bank_named[host_weight_bank]);",
+     "(host_weight_bank == frame_bank_decoded);", "switch_tb", "switch_weight_named"),
+    (CONTROL, "5'(beam_early && slot_valid && slot_bank == 1'(b));", "5'(1'b0);", "switch_tb", "switch_weight_released"),
+    (CONTROL, "    else if (misaligned_found)\n      switch_reason = 3'd2;\n    else if (full_found)\n      switch_reason = 3'd3;",
+     "    else if (full_found)\n      switch_reason = 3'd3;\n    else if (misaligned_found)\n      switch_reason = 3'd2;",
+     "switch_tb", "switch_order"),
+    (CONTROL, "full_found <= queue_count[4];", "full_found <= 1'b0;", "switch_tb", "switch_queue_full_at_16"),
+    (CONTROL, "full_found <= queue_count[4];", "full_found <= queue_count >= 5'd15;", "switch_tb",
+     "switch_slot_not_counted"),
+    (CONTROL, "      head_inverse <= '1;", "      head_inverse <= queue_read[43:0];", "switch_tb", "switch_head"),
+    (CONTROL, "17'(queue_count) + 17'(slot_valid);", "17'(queue_count);", "switch_tb", "switch_flush"),
+    (CONTROL, "epoch_count <= epoch_count + 8'd1;", "epoch_count <= epoch_count + 8'd2;", "switch_tb",
+     "switch_epoch_count"),
+    (CONTROL, "      compare_window <= 1'b0;\n      held_valid <= 1'b0;\n", "      compare_window <= 1'b0;\n",
+     "switch_tb", "switch_array_reset"),
+    (CONTROL, "assign register_ready = array_running && !switch_checking && !switch_deciding;",
+     "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
+     "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
+     "  assign register_ready = ready_late && !switch_checking && !switch_deciding;",
+     "switch_tb", "switch_first_cycle_after_reset"),
+    (CONTROL, "assign entry_applied = beam_first_next && slot_valid;",
+     "assign entry_applied = beam_first_next && slot_valid && !switch_clear;", "switch_tb", "switch_clear_on_boundary"),
+    (CONTROL, "        queue_count <= '0;\n        slot_valid <= 1'b0;\n      end else begin",
+     "        queue_count <= '0;\n        slot_valid <= slot_valid && !epoch_started;\n      end else begin",
+     "switch_tb", "switch_clear_before"),
+    (CONTROL, "assign register_switch_push = register_switch_command && !register_write_data[1];",
+     "assign register_switch_push = register_switch_command && register_write_data[0];", "switch_tb",
+     "switch_clear_wins"),
+    (CONTROL, "register_switch_command = write_switch_command && !register_replay",
+     "register_switch_command = write_switch_command", "switch_tb", "switch_replay"),
+    (CONTROL, "switch_applied <= switch_applied + 16'd1;", "switch_applied <= switch_applied + 16'd2;", "switch_tb",
+     "switch_counts"),
+    (CONTROL, "frame_switched <= entry_applied;", "frame_switched <= 1'b0;", "switch_tb", "switch_switched"),
+    (CONTROL, "(host_switch_taken && host_switch_clear);", "(host_switch_taken || host_switch_clear);", "switch_tb",
+     "switch_host_port"),
+    (CONTROL, "assign epoch_start = sync_registered && start_armed;", "assign epoch_start = 1'b0;", "switch_tb",
+     "switch_waits"),
     (JTAG_MODEL, "assign JTCK = tck;", "assign JTCK = TCK;", "bridge_tb", "jtag_idle"),
     (JTAG_MODEL, "data_shift <= {tdi, data_shift[31:1]};", "data_shift <= {data_shift[30:0], tdi};",
      "bridge_tb", "jtag_idcode"),
@@ -184,6 +246,10 @@ MUTANTS = [
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
+
+# testbenches whose result line of every check is printed, and that line
+LISTED = ("switch_tb",)
+CHECK_LINE = re.compile(r"^(PASS|FAIL) (\w+)( \(\d+(?: of \d+)?\)|: never evaluated)$", re.MULTILINE)
 
 
 def run(command, log, timeout=1200):
@@ -295,13 +361,18 @@ def sync_depth(build, control=CONTROL):
     return (1, 0) if status == 0 and output.startswith("PASS") else (0, 1)
 
 
-def tests(build):
-    passed, failed = lint(build)
-    depth_passed, depth_failed = sync_depth(build)
-    passed += depth_passed
-    failed += depth_failed
+def tests(build, only=None):
+    if only:
+        passed = failed = 0
+    else:
+        passed, failed = lint(build)
+        depth_passed, depth_failed = sync_depth(build)
+        passed += depth_passed
+        failed += depth_failed
     runners = {}
     for name, simulator, bench, plusargs in RUNS:
+        if only and bench != only:
+            continue
         key = (simulator, bench)
         if key not in runners:
             runners[key] = build_bench(simulator, bench, build, BENCHES[bench])
@@ -309,18 +380,24 @@ def tests(build):
             failed += 1
             print(f"FAIL {name}: no build")
             continue
-        run_passed, run_failed, names, _ = simulate(name, runners[key], plusargs, build / f"{name}.log")
+        run_passed, run_failed, names, output = simulate(name, runners[key], plusargs, build / f"{name}.log")
         passed += run_passed
         failed += run_failed
+        if bench in LISTED:
+            # a failing check is printed without its figures, which a planted fault may change alone
+            for state, check, figures in CHECK_LINE.findall(output):
+                print(f"{state} {name} {check}{figures if state == 'PASS' else ''}")
         state = "PASS" if run_failed == 0 else "FAIL"
         detail = "" if run_failed == 0 else " (" + ", ".join(sorted(set(names))) + ")"
         print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")
     return passed, failed
 
 
-def mutants(build):
+def mutants(build, only=None):
     passed = failed = 0
     for index, (path, original, replacement, bench, target) in enumerate(MUTANTS):
+        if only and bench != only:
+            continue
         directory = build / "mutants" / f"{index:02d}_{target}"
         directory.mkdir(parents=True, exist_ok=True)
         text = (ROOT / path).read_text()
@@ -389,6 +466,8 @@ def main():
                         help="with --against, both WEIGHT_REFUSED counts start at N after the first reset")
     parser.add_argument("--late-sync", action="store_true",
                         help="with --against, a reference that takes the sync pulse a cycle before the current control")
+    parser.add_argument("--bench", choices=sorted(BENCHES),
+                        help="run only this testbench, without the lint and sync depth checks")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/control/unit")
     args = parser.parse_args()
     build = Path(args.build)
@@ -404,10 +483,10 @@ def main():
         passed, failed = equivalence(build, args.against, args.cycles, args.late_sync, args.refused_from)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
-        passed, failed = mutants(build)
+        passed, failed = mutants(build, args.bench)
         print(f"control mutants: {passed} passed, {failed} failed")
     else:
-        passed, failed = tests(build)
+        passed, failed = tests(build, args.bench)
         print(f"control: {passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 

@@ -87,8 +87,20 @@ the output framer and transmitter, the snapshot buffer, the power monitor, the
 gigabit host port (RGMII MAC, ARP, ICMP echo, IPv4 and UDP, the command engine
 and its replay cache), the Ethernet to array crossing with its executor, the
 register arbiter, control with the converter SPI engine, and the JTAG register
-bridge. Timestamped beam switching, planned after the first release, is not
-built.
+bridge.
+
+Timestamped beam switching, the change after the first release, is built and
+tested but not released. The host queues up to 16 entries (frame, both beams'
+pointings and the bank) with the schedule switch command (0x09) or through
+the switch registers, and each is applied on exactly its frame for both beams,
+with the epoch count in every header and the switched bit on frame `T`
+(Specification and Interface, sections Timestamped beam switching). Its
+protocol model passes with 26 planted mutants caught, its unit testbench
+`switch_tb` checks control cycle by cycle, and 14 top-level cases check every
+frame against the reference model. The beamformers and control grow by about
+590 LUT4 and carry cells against the limit of 381 (each unit synthesized
+alone), so that target is missed after two attempts, and the release 1.1 run
+has not been made (Known issues).
 
 The simulation invariants hold in every case of the release run of commit
 f07a8a0: every frame
@@ -131,6 +143,39 @@ documents only.
 
 ## Known issues
 
+- Timestamped beam switching misses its growth limit. Each unit synthesized
+  alone, control grows from 1,806 to 2,400 LUT4 and carry cells and the two
+  beamformers by a few flip-flops, about 590 cells against the 381 that a
+  tenth of release 1.0 allows (flip-flops 400 to 418 against 543). Two
+  attempts were made: the first RTL (+800 to +880 cells) and a second that
+  removed the inverters in front of the difference chains and made
+  SWITCH_TIME and SWITCH_SETTING write-only. The largest remaining items are
+  the read of the switch registers with their three counts (233 cells) and
+  the two 44-bit difference chains (109 cells); a shared subtractor and a
+  frame counter with an equality compare were measured and cost more
+  (Specification, section Timestamped beam switching). The utilization by
+  unit of a routed design assigns cells to units by yosys's merged names,
+  which move logic between control, the executor and the arbiter, so its
+  control figure (+1,911 cells on the trial run) overstates the growth.
+- The release 1.1 run has not been made, because the growth limit is missed.
+  RELEASE_SEEDS_PLACEHOLDER
+- A POINTING write or an activation due on an entry's boundary is held until
+  the first boundary without an entry, so a POINTING write made before a
+  later-queued entry takes effect after that entry and overrides its
+  pointings (BS-7). The register port is held for two cycles after every
+  switch push. SWITCH_HEAD follows a write into an empty queue within three
+  cycles. An answer that accepted an entry does not tell that a later new
+  epoch flushed it; the host reads SWITCH_FLUSHED or EVENTS bit 12. A flush or
+  clear in the middle of a weight block lets the rest of the block into a
+  bank that was named before, under an answer of result 2, because a weight
+  write is refused word by word.
+- Eight of the fifteen counterexamples of the beam switching model need an
+  event on an exact cycle and are not replayed at the top level; seven are
+  replayed in kind, with frames counted from a base 100 frames ahead
+  (Verification, section Beam switching). The model leaves out JTAG pushes,
+  ACTIVATE register writes, the register arbiter, weight blocks longer than
+  one word and the epoch count repeating after 256 epochs. BS-6 (a new epoch
+  between two skipped entries of a retransmission) has no top-level case.
 - The array clock meets at 109.16 to 117.79 MHz and the Ethernet clock at
   135.78 to 146.37 MHz on the four seeds of the f07a8a0 release run. The
   array clock's worst path is the capture crossing's half-cycle
@@ -141,9 +186,8 @@ documents only.
   the host protocol's offset decode (seed 1), the MAC transmitter's enable
   (seed 2) and the host crossing's Ethernet reset synchronizer into the
   command engine and the crossing's answer read (seeds 3 and 4, and 28% of the
-  die width on seed 1). That synchronizer drives both the host crossing and
-  the host port's command engine, which the placer can put far apart, and it
-  is not split as the array reset's was (DR-51). The 135.78 MHz of seed 1 is
+  die width on seed 1); the command engine now has its own synchronizer
+  (DR-53), which no release run has placed yet. The 135.78 MHz of seed 1 is
   the lowest Ethernet figure of the release runs (138.91 to 157.48 MHz in the
   fc66b88, 78b149d and 2111fc1 runs); DR-51 changes no Ethernet logic, so the
   change comes from placement. Routing took 880 to 5,019 s a
@@ -152,15 +196,17 @@ documents only.
   runs did not locate. The filterbank and beamformer multipliers are on fixed
   sites chosen by hand (Floorplan), so a change of their number needs the
   floorplan script changed too.
-- Out of context on one thread the host port reaches 170.47, 161.60 and
-  170.30 MHz on seeds 1 to 3 against its 167 MHz target, each with a different
-  worst path of 1.7 ns of logic and 4 to 4.5 ns of routing (commit 78b149d),
-  and 175.78 MHz on seed 1 with DR-51. The converter training unit reaches
-  213.68, 212.86 and 200.72 MHz against 200 MHz. The release times seed 1
-  only. nextpnr's placement on three threads did not repeat its result on the
-  same host port netlist (166.69 and 170.47 MHz), so `make ooc` places on one
-  thread. The full image is still placed on three, so a seed's figures may
-  differ in a rerun.
+- Out of context on one thread the host port reaches 169.87, 174.22 and
+  173.34 MHz on seeds 1 to 3 against its 167 MHz target (commit 7caa81b,
+  DR-57), and `make ooc` fails unless all three meet. Each worst path has
+  about 4 ns of routing, so a small change of the host port can move a seed
+  below target; the seeds 1 to 3 figures of the host port have not been taken
+  since the command engine's reset synchronizer was added. The converter
+  training unit reaches 213.68, 212.86 and 200.72 MHz against 200 MHz, and
+  `make ooc-capture` times seed 1 only. nextpnr's placement on three threads
+  did not repeat its result on the same host port netlist (166.69 and 170.47
+  MHz), so `make ooc` places on one thread. The full image is still placed on
+  three, so a seed's figures may differ in a rerun.
 - Converter B's two edge clocks can restart one edge apart (DR-41). A failed
   pass restarts them on the other array clock phase, half a bit clock period
   away, so a split that depends on the release phase does not repeat
@@ -177,29 +223,25 @@ documents only.
   under 20 ns, which nextpnr does not time, and PLL lock loss is not modelled
   in the testbench.
 - The board sync register (DR-44) leaves `epoch_cycle` at the old count in
-  the cycle after the sync cycle, and every unit ignores it there. Three
-  corners of that cycle are not reached by any test: the gate that keeps the
-  stale count from arming a boundary in control, the front end's gate on an
-  old-epoch sample at a re-epoch (the raw tap unit testbench has one epoch),
-  and the output framer's restore of `slot_ok`. A power monitor cancel one
-  cycle early is not detected by its unit testbench. No case was shown to
-  reach the filterbank's withdrawal of an old-epoch frame start. The capture,
-  output and snapshot unit testbenches model control's epoch outputs rather
-  than instantiate control, so a later change of that timing must be copied
-  into them by hand; the capture testbench's sample check cannot see a
-  one-cycle error in the sync cycle (only its join checks do), and no case
-  forces a loss or join into the sync cycle itself.
-- A unit scenario with a sync pulse on an output slot start (not committed)
-  shows the output framer counting a frame of the old epoch as lost 16 cycles
-  into the new epoch; the behaviour predates the board sync register, and
-  whether FRAMES_LOST should count it is not settled.
+  the cycle after the sync cycle, and every unit ignores it there. Each unit's
+  gate has a unit test that places an event on that cycle and fails on a
+  planted one-cycle error (DR-56, Verification, section Sync cycle corners),
+  but those runs used one simulator each and only the test named for the
+  corner. The capture, output and snapshot unit testbenches model control's
+  epoch outputs rather than instantiate control, so a later change of that
+  timing must be copied into them by hand. The top-level check accepts any
+  FRAMES_LOST at or above the frames missing at the output, and no top-level
+  case shows the count of DR-55 at a resync; `ci_mixed` reads 6 for 5 missing
+  frames, which was not looked into.
 - The filterbank's and the beamformers' product registers are the MULT18X18D
   output registers. The Trellis database has no bits for the output
-  register's clock enable select, so it relies on the device's default (CE0),
-  not checked on hardware; the beamformers' input registers have bits. Out of
-  context the filterbank's worst path is now the saturation flag's gather over
-  the eight rows (7.28 ns at 133 MHz), and the DSP unit testbench would not
-  catch a one-cycle skew of that flag against the samples.
+  register's clock enable select, and its reset select has bits only at two
+  of the sites, so every CE input is tied high and every RST input low
+  (DR-52), which `make pack` checks on 88 registered multipliers. The power
+  monitor's two inferred multipliers have no register clock and are not
+  checked, and the select bits that nextpnr writes have not been checked on
+  hardware. Out of context the filterbank's worst path is the saturation
+  flag's gather over the eight rows (7.28 ns at 133 MHz).
 - The snapshot buffer's capture counter path (two carry chains in series)
   kept only 0.15 ns at 133 MHz on one out-of-context seed, and it was the
   array clock's worst path on seed 2 of the f07a8a0 release run (0.84 ns).
@@ -232,11 +274,17 @@ documents only.
   host writes CAPTURE_A or CAPTURE_B (any value). This is outside the unaided
   1 ms rejoin, because it needs about 1.88 ns of converter drift against the
   assumed 0.5 ns.
-- An array reset inside the setup window of a host grant edge can leave an
-  access taken by the arbiter's slot and not counted for the replay, or the
-  reverse; there is no test for it. The second-stage clear of the pointer
-  synchronizers rests on the edge count in the clock and reset plan, since
-  no simulation takes a mixed sample.
+- A host access and a host weight word are each one decision that an array
+  reset cannot split from its replay count (DR-54), which the crossing
+  testbench shows with a control stand-in, not the real control. On the edge
+  that passes the arbiter's slot to control, the slot's release and control's
+  take can still split, so a held write could be done twice or a counted one
+  lost; a WEIGHT_Q write issued from its one-word slot can be lost or
+  repeated in the same way (it has no count); a JTAG grant into a full slot
+  still loads the slot under `register_ready`. None of these is modelled. The
+  host passes at most one register access every two cycles. The second-stage
+  clear of the pointer synchronizers rests on the edge count in the clock and
+  reset plan, since no simulation takes a mixed sample.
 - RGMII receive timing rests on the RXC clock network delay, which nextpnr
   does not model. RGMII_DELAY (25 ps taps, an assumed step, default 64)
   covers a network delay of -0.80 to +4.08 ns over its range, and must be set
