@@ -1401,6 +1401,11 @@ from its purpose fails rather than passes.
      - BS-3: a resync flushing four entries into SWITCH_FLUSHED and EVENTS bit
        12, the old epoch refused, an array reset emptying the queue without a
        count
+   * - ``switch_host_commands`` (CI)
+     - BS-1: host schedule and clear commands, entries applied on their
+       frames, and a clear whose response is lost to a host port reset,
+       replayed with result 4; it is the CI case that sends opcodes ``0x09``
+       and ``0x0A``
    * - ``switch_host_activation``
      - BS-4: a host activation behind sixteen consecutive entries, answered
        after the first boundary without an entry
