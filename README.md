@@ -137,9 +137,9 @@ the frame start as the last multiplexer, the snapshot memories are read through
 a register beside each block (DR-43), and the board sync I/O register drives
 only a fabric register, behind which every unit makes up the cycle (DR-44).
 
-CI (`make ci`) passed on commit 8f5a11c (24 checks, 0 failed, about 11
-minutes) in a clean clone with an empty HOME; the commits after it change
-documents only.
+CI (`make ci`) passed on commit 755f637 (33 checks, 0 failed, about 15
+minutes, with 12 planted faults each caught) in the working tree with an
+empty HOME; the commits after it change documents only.
 
 ## Known issues
 
@@ -157,8 +157,19 @@ documents only.
   unit of a routed design assigns cells to units by yosys's merged names,
   which move logic between control, the executor and the arbiter, so its
   control figure (+1,911 cells on the trial run) overstates the growth.
-- The release 1.1 run has not been made, because the growth limit is missed.
-  RELEASE_SEEDS_PLACEHOLDER
+- The release 1.1 run has not been made, because the growth limit is missed
+  and the array clock does not yet meet on enough seeds. Place and route of
+  commit 9c52472 (the switching RTL with the review fixes) on four seeds
+  (`runs/2026-12-23-switching-seeds`) met every clock on seed 3 (array
+  101.75 MHz, Ethernet 147.54 MHz) and missed the array clock on seed 4
+  (96.94 MHz); SEEDS_ONE_TWO. The worst array path on seeds 3 and 4 is the
+  host crossing's command read: from the crossing's array side through the
+  executor's weight load decision back into the crossing's read pointer
+  enable, 8.2 to 8.7 ns of routing, because the placer moved the crossing's
+  array side beside the host port (median row 28 against 64 in release 1.0)
+  while the executor stayed beside control. On seed 3 the path starts at
+  control's `epoch_start` through the host weight refusal. The pins and
+  constraints are unchanged since release 1.0.
 - A POINTING write or an activation due on an entry's boundary is held until
   the first boundary without an entry, so a POINTING write made before a
   later-queued entry takes effect after that entry and overrides its
