@@ -162,7 +162,10 @@ empty HOME; the commits after it change documents only.
   commit 9c52472 (the switching RTL with the review fixes) on four seeds
   (`runs/2026-12-23-switching-seeds`) met every clock on seed 3 (array
   101.75 MHz, Ethernet 147.54 MHz) and missed the array clock on seed 4
-  (96.94 MHz); SEEDS_ONE_TWO. The worst array path on seeds 3 and 4 is the
+  (96.94 MHz). Seed 2 met every clock (array 103.79 MHz), and seed 1, the
+committed seed, was still routing 4,300 s after it started with 36,999 arcs
+overused, so
+the committed seed does not meet. The worst array path on seeds 3 and 4 is the
   host crossing's command read: from the crossing's array side through the
   executor's weight load decision back into the crossing's read pointer
   enable, 8.2 to 8.7 ns of routing, because the placer moved the crossing's
