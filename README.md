@@ -137,42 +137,45 @@ the frame start as the last multiplexer, the snapshot memories are read through
 a register beside each block (DR-43), and the board sync I/O register drives
 only a fabric register, behind which every unit makes up the cycle (DR-44).
 
-CI (`make ci`) passed on commit 755f637 (33 checks, 0 failed, about 15
-minutes, with 12 planted faults each caught) in the working tree with an
-empty HOME; the commits after it change documents only.
+CI (`.ci/run`, which runs `make ci`) passed on commit 4ec1f84 in a clean
+clone with an empty HOME (33 checks, 0 failed, 12 planted faults each caught,
+about 22 minutes); the commits after it change the README and run records
+only.
 
 ## Known issues
 
 - Timestamped beam switching misses its growth limit. Each unit synthesized
-  alone, control grows from 1,806 to 2,400 LUT4 and carry cells and the two
-  beamformers by a few flip-flops, about 590 cells against the 381 that a
-  tenth of release 1.0 allows (flip-flops 400 to 418 against 543). Two
-  attempts were made: the first RTL (+800 to +880 cells) and a second that
-  removed the inverters in front of the difference chains and made
-  SWITCH_TIME and SWITCH_SETTING write-only. The largest remaining items are
-  the read of the switch registers with their three counts (233 cells) and
-  the two 44-bit difference chains (109 cells); a shared subtractor and a
-  frame counter with an equality compare were measured and cost more
-  (Specification, section Timestamped beam switching). The utilization by
-  unit of a routed design assigns cells to units by yosys's merged names,
-  which move logic between control, the executor and the arbiter, so its
-  control figure (+1,911 cells on the trial run) overstates the growth.
+  alone (RTL of commit cf1c411), control grows from 1,806 to 2,400 LUT4 and
+  carry cells and the two beamformers by a few flip-flops, about 590 cells
+  against the 381 that a tenth of release 1.0 allows (flip-flops 400 to 418
+  against 543). Two attempts were made: the first RTL (+800 to +880 cells)
+  and a second that removed the inverters in front of the difference chains
+  and made SWITCH_TIME and SWITCH_SETTING write-only. The largest remaining
+  items are the read of the switch registers with their three counts (233
+  cells) and the two 44-bit difference chains (109 cells); a shared
+  subtractor and a frame counter with an equality compare were measured and
+  cost more (Specification, section Timestamped beam switching). The
+  utilization by unit of a routed design assigns cells to units by yosys's
+  merged names, which move logic between control, the executor and the
+  arbiter, so its figure for control and the beamformers (+716 cells and +619
+  flip-flops on seed 3 of the run below) overstates the growth.
 - The release 1.1 run has not been made, because the growth limit is missed
-  and the array clock does not yet meet on enough seeds. Place and route of
-  commit 9c52472 (the switching RTL with the review fixes) on four seeds
-  (`runs/2026-12-23-switching-seeds`) met every clock on seed 3 (array
-  101.75 MHz, Ethernet 147.54 MHz) and missed the array clock on seed 4
-  (96.94 MHz). Seed 2 met every clock (array 103.79 MHz), and seed 1, the
-committed seed, was still routing 4,300 s after it started with 36,999 arcs
-overused, so
-the committed seed does not meet. The worst array path on seeds 3 and 4 is the
-  host crossing's command read: from the crossing's array side through the
-  executor's weight load decision back into the crossing's read pointer
-  enable, 8.2 to 8.7 ns of routing, because the placer moved the crossing's
-  array side beside the host port (median row 28 against 64 in release 1.0)
-  while the executor stayed beside control. On seed 3 the path starts at
-  control's `epoch_start` through the host weight refusal. The pins and
-  constraints are unchanged since release 1.0.
+  and the committed seed does not meet. Place and route of commit 9c52472
+  (the switching RTL with the review fixes) on four seeds
+  (`runs/2026-12-23-switching-seeds`) met every clock on seeds 2 and 3
+  (array 103.79 and 101.75 MHz, Ethernet 149.19 and 147.54 MHz) and missed
+  the array clock on seed 4 (96.94 MHz). Seed 1, the committed seed, was
+  still routing 4,300 s after it started, with 36,999 arcs overused against
+  about 200 at the slow end of release 1.0's seeds. The worst array path on
+  seeds 3 and 4 is the host crossing's command read, from the crossing's
+  array side through the executor's weight load decision back into the
+  crossing's read pointer enable, with 8.2 to 8.7 ns of routing: the placer
+  moved the crossing's array side beside the host port (median row 28
+  against 64 in release 1.0) while the executor stayed beside control. Seed
+  4 also misses on the snapshot buffer's capture counter path (-0.23 ns).
+  Registering the command read handshake and splitting the counter's carry
+  chains are the planned fixes, not yet made. The pins and constraints are
+  unchanged since release 1.0.
 - A POINTING write or an activation due on an entry's boundary is held until
   the first boundary without an entry, so a POINTING write made before a
   later-queued entry takes effect after that entry and overrides its
@@ -200,8 +203,9 @@ the committed seed does not meet. The worst array path on seeds 3 and 4 is the
   the host protocol's offset decode (seed 1), the MAC transmitter's enable
   (seed 2) and the host crossing's Ethernet reset synchronizer into the
   command engine and the crossing's answer read (seeds 3 and 4, and 28% of the
-  die width on seed 1); the command engine now has its own synchronizer
-  (DR-53), which no release run has placed yet. The 135.78 MHz of seed 1 is
+  die width on seed 1). The command engine now has its own synchronizer
+  (DR-53); on seeds 2 to 4 of the switching run the Ethernet clock met at
+  147.54 to 149.19 MHz. The 135.78 MHz of seed 1 is
   the lowest Ethernet figure of the release runs (138.91 to 157.48 MHz in the
   fc66b88, 78b149d and 2111fc1 runs); DR-51 changes no Ethernet logic, so the
   change comes from placement. Routing took 880 to 5,019 s a
