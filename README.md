@@ -337,8 +337,8 @@ only.
   flip-flops per converter port, against 3,200 LUTs for both ports in the
   plan's estimate.
 - The replay rule and the execution of a command as several operations are
-  not in the Murphi models; the protocol models bound the number of resets and
-  keep one response slot.
+  modelled only for the schedule switch command (beam switching model); the
+  protocol models bound the number of resets and keep one response slot.
 - An activation without an epoch stays unanswered until an epoch is set or a
   reset drops it. A host activation withdrawn in its boundary cycle takes
   effect without an answer.
