@@ -4,9 +4,9 @@ module host_executor (
   input  logic        power_on_reset,
 
   // command and answer FIFOs
-  input  logic        command_valid,
-  input  logic [35:0] command_head,
-  output logic        command_read,
+  input  logic        fifo_valid,
+  input  logic [35:0] fifo_head,
+  output logic        fifo_read,
   output logic        answer_write,
   output logic [35:0] answer_entry,
   input  logic        answer_ready,
@@ -153,6 +153,40 @@ module host_executor (
       default: return 16'h04E + {12'd0, word};
     endcase
   endfunction
+
+  // command entry register
+  // The crossing is placed near the host port and the executor near control,
+  // so the take of an entry must not run back through the executor's decode
+  // into the crossing's read pointer. Entries pass a two-entry register
+  // slice whose ready is a flop, and both wires between the units start at a
+  // flop. The slice empties with the crossing, whose FIFO is cleared after
+  // every crossing_clear.
+  logic        command_valid;
+  logic [35:0] command_head;
+  logic        command_read;
+  logic        spare_valid;
+  logic [35:0] spare_head;
+
+  assign fifo_read = fifo_valid && !spare_valid;
+
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      command_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (crossing_clear) begin
+      command_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (command_read || !command_valid) begin
+      command_valid <= spare_valid || fifo_valid;
+      spare_valid <= 1'b0;
+    end else if (fifo_read)
+      spare_valid <= 1'b1;
+
+  always_ff @(posedge array_clk)
+    if (command_read || !command_valid)
+      command_head <= spare_valid ? spare_head : fifo_head;
+    else if (fifo_read)
+      spare_head <= fifo_head;
 
   state_t      state;
   source_t     source;

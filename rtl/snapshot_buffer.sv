@@ -204,7 +204,17 @@ module snapshot_buffer
   assign storing_next = start || (storing && !capture_done && !(stop && taking) && !arm_taken_2);
   assign count_base = start ? '0 : sample_count;
   assign take = storing_next && !count_base[COUNT_WIDTH-1] && exists_2;
-  assign count_next = take ? count_base + 1'b1 : count_base;
+
+  // The increment and the write address are formed from sample_count beside
+  // the start and take decisions, which then only select, so no carry chain
+  // follows them. The address is used only with write_enable, that is when
+  // the sample is taken and count_next is count_base + 1.
+  logic [COUNT_WIDTH-1:0] count_plus;
+  logic [WORD_ADDRESS_WIDTH-1:0] address_next;
+
+  assign count_plus = sample_count + 1'b1;
+  assign count_next = start ? COUNT_WIDTH'(take) : take ? count_plus : sample_count;
+  assign address_next = start ? '1 : count_plus[COUNT_WIDTH-2:$clog2(WORD_SAMPLES)] - 1'b1;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -245,7 +255,7 @@ module snapshot_buffer
 
       write_enable <= take && word_end_2;
       write_last <= count_next[COUNT_WIDTH-1];
-      write_address <= count_next[COUNT_WIDTH-2:$clog2(WORD_SAMPLES)] - 1'b1;
+      write_address <= address_next;
     end
 
   assign status = {capture_number, element_valid, 4'd0, cut, complete, storing, armed};

@@ -185,9 +185,9 @@ module crossing_tb;
     .array_clk           (array_clk),
     .array_reset         (array_reset),
     .power_on_reset      (power_on_reset),
-    .command_valid       (command_valid),
-    .command_head        (command_head),
-    .command_read        (command_read),
+    .fifo_valid          (command_valid),
+    .fifo_head           (command_head),
+    .fifo_read           (command_read),
     .answer_write        (answer_write),
     .answer_entry        (answer_entry_array),
     .answer_ready        (answer_ready),
@@ -1118,8 +1118,9 @@ module crossing_tb;
 
     // no JTAG access is granted while the host writes a weight block
     check(JTAG_HOLD, !(jtag_taken && block_open), "JTAG access granted in the middle of a host weight block");
-    block_entry = command_read && command_valid && command_head[34:32] == 3'd3 && command_loaded &&
-                  command_opcode == OPCODE_WEIGHT_WRITE;
+    // the block is seen where the executor takes its entries, behind its entry register
+    block_entry = executor.command_read && executor.command_valid && executor.command_head[34:32] == 3'd3 &&
+                  command_loaded && command_opcode == OPCODE_WEIGHT_WRITE;
     if (block_closing || crossing_clear || array_reset || (host_weight_write && host_weight_refused)) begin
       block_open = 1'b0;
       block_closing = 1'b0;
@@ -1128,9 +1129,9 @@ module crossing_tb;
       block_stopped = 1'b1;
     if (block_entry && !block_stopped && !crossing_clear) begin
       block_open = 1'b1;
-      block_closing = command_head[35];
+      block_closing = executor.command_head[35];
     end
-    if ((block_entry && command_head[35]) || crossing_clear || array_reset)
+    if ((block_entry && executor.command_head[35]) || crossing_clear || array_reset)
       block_stopped = 1'b0;
 
     if (crossing.command_read_enable) begin
@@ -1823,11 +1824,11 @@ module crossing_tb;
     // the executor takes the key entry on the next array edge and writes the
     // key four edges later, at the end of its plan cycle
     waited = 0;
-    while (!(executor.state == 0 && command_valid) && waited < 5000) begin
+    while (!(executor.state == 0 && executor.command_valid) && waited < 5000) begin
       step();
       waited++;
     end
-    check(LIVENESS, executor.state == 0 && command_valid, "cut command never reached the executor");
+    check(LIVENESS, executor.state == 0 && executor.command_valid, "cut command never reached the executor");
     first = array_cycles;
     cut_edge = first + 4 + offset;
     edge_time = array_next + 64'(cut_edge - first) * 64'd10000;
@@ -2041,11 +2042,11 @@ module crossing_tb;
     grant_watching = 1'b1;
 
     waited = 0;
-    while (!(executor.state == 0 && command_valid) && waited < 5000) begin
+    while (!(executor.state == 0 && executor.command_valid) && waited < 5000) begin
       step();
       waited++;
     end
-    check(LIVENESS, executor.state == 0 && command_valid, "grant cut command never reached the executor");
+    check(LIVENESS, executor.state == 0 && executor.command_valid, "grant cut command never reached the executor");
     first = array_cycles;
 
     if (cut == 0) begin

@@ -88,7 +88,8 @@ module host_path (
   );
 
   host_executor executor (
-    .array_clk, .array_reset, .power_on_reset, .command_valid, .command_head, .command_read, .answer_write,
+    .array_clk, .array_reset, .power_on_reset, .fifo_valid(command_valid), .fifo_head(command_head),
+    .fifo_read(command_read), .answer_write,
     .answer_entry(answer_entry_array), .answer_ready, .crossing_clear, .host_request, .host_write, .host_address,
     .host_write_data, .host_replay, .host_counted, .host_weight_block, .host_ready, .host_taken, .host_read_valid,
     .host_read_data, .replay_command,
