@@ -886,6 +886,15 @@ outstanding (see the Protocol models document, section Results). Without an
 epoch there is no frame boundary, so an activation stays unanswered until an
 epoch is set or a reset drops it.
 
+The executor takes command entries through a two-entry register slice.
+``fifo_read`` is high while the slice's spare register is empty, so it comes
+from a flop, and the executor's decode only selects between the slice's two
+registers. The crossing is placed near the host port and the executor near
+``control``, and without the slice the take of an entry ran from one to the
+other and back within a cycle. The slice adds one cycle before the first
+entry of a command and empties with every ``crossing_clear``, after which the
+crossing's FIFO is cleared in any case.
+
 An array reset clears the executor except for the key, its count, the two
 pending flops and the command key. A unit reset
 (``crossing_clear``) drops the command in execution without an answer,
@@ -902,9 +911,10 @@ for its data and for every read still in flight.
    * - Signal
      - Direction
      - Meaning
-   * - ``command_valid``, ``command_head[35:0]``, ``command_read``
+   * - ``fifo_valid``, ``fifo_head[35:0]``, ``fifo_read``
      - in, in, out
-     - command FIFO
+     - command FIFO (the crossing's ``command_valid``, ``command_head`` and
+       ``command_read``)
    * - ``answer_write``, ``answer_entry[35:0]``, ``answer_ready``
      - out, out, in
      - answer FIFO
