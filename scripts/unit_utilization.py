@@ -250,7 +250,7 @@ def main():
 
 def growth(counts):
     print()
-    print(f"{'growth over release 1.0':<34}{'LUT4 and carry':>16}{'flip-flops':>16}")
+    print(f"{'change from release 1.0':<34}{'LUT4 and carry':>16}{'flip-flops':>16}")
     sums = [0, 0, 0, 0]
     for unit, (cells, flops) in BASELINE.items():
         now = (counts[unit]["TRELLIS_COMB"], counts[unit]["TRELLIS_FF"])
