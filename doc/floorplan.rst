@@ -138,92 +138,98 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - DP16KD
      - MULT18X18D
    * - converter port A
-     - 3,684
-     - 3,296
+     - 4,237
+     - 3,230
      - 0
      - 0
      - 0
    * - converter port B
-     - 4,094
-     - 3,562
+     - 4,248
+     - 3,224
      - 0
      - 0
      - 0
    * - capture crossings
-     - 1,043
-     - 804
+     - 933
+     - 774
      - 26
      - 0
      - 0
    * - element front ends
-     - 1,989
-     - 723
+     - 2,635
+     - 849
      - 32
      - 0
      - 0
    * - polyphase filter
-     - 3,937
+     - 4,309
      - 7,410
      - 168
      - 0
      - 64
    * - real DFT
-     - 4,686
+     - 4,934
      - 2,234
      - 144
      - 0
      - 0
    * - beamformer 0
-     - 1,392
-     - 2,338
+     - 1,476
+     - 2,310
      - 0
      - 32
      - 12
    * - beamformer 1
-     - 1,442
-     - 2,240
+     - 1,470
+     - 2,198
      - 0
      - 32
      - 12
    * - output framer and transmitter
-     - 1,651
-     - 971
+     - 1,649
+     - 962
      - 0
      - 2
      - 0
    * - snapshot buffer
-     - 476
-     - 1,502
+     - 434
+     - 1,580
      - 0
      - 24
      - 0
    * - power monitor
-     - 1,309
-     - 2,014
+     - 1,356
+     - 2,072
      - 12
      - 2
      - 2
    * - host port
-     - 4,088
-     - 3,172
+     - 4,679
+     - 3,577
      - 3
      - 4
      - 0
-   * - host crossing, executor, arbiter
-     - 2,127
-     - 1,545
+   * - host executor
+     - 846
+     - 734
+     - 0
+     - 0
+     - 0
+   * - host crossing and arbiter
+     - 1,054
+     - 691
      - 0
      - 2
      - 0
    * - control and JTAG bridge
-     - 976
-     - 857
+     - 2,046
+     - 1,040
      - 0
      - 0
      - 0
    * - other (top level, reset synchronizers, I/O)
-     - 3,413
-     - 217
+     - 1
+     - 0
      - 0
      - 0
      - 0
@@ -233,6 +239,96 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - 385
      - 98
      - 90
+
+After flattening, yosys and ABC name a cell after a net that it drives, and a
+net at a unit boundary often carries the name of the other unit, so the
+instance name is not evidence of the unit. The script therefore assigns each
+cell by the first of these rules that decides it:
+
+#. The RTL file in the cell's ``src`` attribute, where only one unit holds
+   instances of that module. Carry cells, most flip-flops and the multipliers
+   carry one.
+#. The same file together with the instance name, where several units hold the
+   module (the two beamformers, the two converter ports, the synchronizers).
+   The name is used only when its unit is one of those units.
+#. The memory's own name, for block RAM, LUT RAM and RAM write cells, which
+   have no RTL file.
+#. Fan-out. A cell takes the unit that most of the decided cells it drives
+   belong to, and the rule is applied again until no cell changes, so a cone
+   of LUTs without ``src`` takes the unit of the flip-flops it feeds. A tie
+   goes to the unit of the cell's name if that unit is among the tied ones,
+   otherwise to the unit listed first in the table. A cell of a shared module
+   whose name points elsewhere counts only the units that hold the module.
+#. Fan-in, the same rule on the cells that drive it, for cells that drive no
+   decided cell.
+#. The instance name, and ``other`` if the name matches no unit.
+
+Package files say nothing about the unit and are ignored. A file missing from
+the script's table, an unknown cell type or a netlist without a top module is
+an error. The script prints how many cells each rule decided. On the design
+above they are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - LUT4 and carry
+     - Flip-flops
+     - Other cells
+   * - source file
+     - 7,080
+     - 15,884
+     - 66
+   * - source file and name
+     - 3,998
+     - 8,351
+     - 24
+   * - memory name
+     - 2,310
+     - 0
+     - 483
+   * - fan-out
+     - 21,390
+     - 8,635
+     - 0
+   * - fan-in
+     - 1,528
+     - 4
+     - 0
+   * - name
+     - 1
+     - 11
+     - 0
+
+Of the cells decided by their source file, 2,063 carry another unit's name.
+The LUT4 and carry counts also hold 3,154 feed-in and feed-out cells that
+nextpnr adds to carry chains (named ``$nextpnr_CCU2C``), which synthesis of a
+unit alone does not count.
+
+The figures for control and the beamformers agree with each unit synthesized
+alone (``synth_ecp5 -nowidelut`` and ``stat``, a CCU2C counted as two cells)
+once those carry feed cells are set aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Routed, without carry feed cells
+     - Synthesized alone
+   * - control and JTAG bridge
+     - 1,998 cells, 1,040 flip-flops
+     - 1,966 cells, 1,041 flip-flops (control 1,806 and 802, bridge 160 and 239)
+   * - beamformer 0
+     - 1,342 cells, 2,310 flip-flops
+     - 1,353 cells, 2,306 flip-flops
+   * - beamformer 1
+     - 1,336 cells, 2,198 flip-flops
+     - 1,353 cells, 2,306 flip-flops
+
+Beamformer 1 has 108 fewer flip-flops in the full design, because only beam
+0's frame tag is used downstream, so beam 1's tag registers (``out_tag`` and
+most of ``tag_latched``) are removed. Logic that yosys shares between the two
+beamformers is counted in one of them.
 
 The device holds 83,640 LUT4 and flip-flop sites, 208 DP16KD and 156
 MULT18X18D, so the image uses 43% of the logic, 47% of the block RAM and 58%
