@@ -15,7 +15,9 @@ Placement
 The picture is the placement of seed 1 of the release run of commit f07a8a0
 (``runs/2026-12-22-release-f07a8a0``), drawn by
 ``scripts/placement_png.py`` from the routed netlist, one dot per occupied
-logic tile, coloured by the unit of the first instance name in the tile.
+logic tile, coloured by the unit that holds most of the tile's cells. It was
+drawn when units were taken from instance names. The script now takes them
+from the rules of the Utilization section below, with the units of that table.
 
 .. image:: ../runs/2026-12-22-release-f07a8a0/placement.png
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG, one colour per unit, with a legend."""
+"""Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG, one colour per unit of the utilization by
+unit, with a legend."""
 import argparse
 import json
 import re
@@ -7,23 +8,26 @@ import struct
 import sys
 import zlib
 
-# unit label, top-level instances of the unit, colour
-UNITS = [
-    ("capture A", ["converter_path[0]"], (230, 80, 60)),
-    ("capture B", ["converter_path[1]"], (240, 160, 40)),
-    ("front ends", ["front_end"], (200, 200, 40)),
-    ("filterbank", ["filterbank"], (60, 160, 60)),
-    ("DFT", ["dft"], (40, 170, 170)),
-    ("beamformer 0", ["beam_path[0]"], (60, 90, 220)),
-    ("beamformer 1", ["beam_path[1]"], (150, 70, 210)),
-    ("output", ["framer", "transmitter"], (220, 70, 170)),
-    ("control", ["control"], (120, 120, 120)),
-    ("JTAG bridge", ["jtag_bridge"], (90, 90, 90)),
-    ("host port", ["host"], (140, 80, 30)),
-    ("host crossing", ["crossing", "executor", "arbiter"], (30, 30, 30)),
-    ("snapshot", ["snapshot"], (250, 160, 160)),
-    ("power monitor", ["power"], (110, 200, 250)),
-]
+import unit_utilization
+
+# colour of each unit of the utilization by unit
+COLOURS = {
+    "converter port A": (230, 80, 60),
+    "converter port B": (240, 160, 40),
+    "capture crossings": (170, 60, 40),
+    "element front ends": (200, 200, 40),
+    "polyphase filter": (60, 160, 60),
+    "real DFT": (40, 170, 170),
+    "beamformer 0": (60, 90, 220),
+    "beamformer 1": (150, 70, 210),
+    "output framer and transmitter": (220, 70, 170),
+    "snapshot buffer": (250, 160, 160),
+    "power monitor": (110, 200, 250),
+    "host port": (140, 80, 30),
+    "host executor": (80, 50, 20),
+    "host crossing and arbiter": (30, 30, 30),
+    "control and JTAG bridge": (120, 120, 120),
+}
 OTHER = (170, 170, 170)
 BACKGROUND = (250, 250, 250)
 GRID = (228, 228, 228)
@@ -42,18 +46,6 @@ FONT = {
     ",": "0050300000", "(": "001c224100", ")": "0041221c00", "-": "0808080808", " ": "0000000000",
 }
 LINE_HEIGHT = 11
-
-
-def top_instance(name):
-    return name.split(".", 1)[0] if "." in name else ""
-
-
-def unit_of(instance):
-    base = re.sub(r"\[\d+\]$", "", instance)
-    for index, (_, instances, _) in enumerate(UNITS):
-        if instance in instances or base in instances:
-            return index
-    return len(UNITS)
 
 
 def draw_text(pixels, image_width, left, top, text):
@@ -92,14 +84,22 @@ def main():
 
     with open(arguments.netlist) as handle:
         design = json.load(handle)
-    top = next(module for module in design["modules"].values() if module.get("attributes", {}).get("top"))
+    try:
+        cells = unit_utilization.top_cells(design)
+        units, _, _ = unit_utilization.attribute(cells)
+    except unit_utilization.Malformed as error:
+        sys.exit(f"placement_png: {arguments.netlist}: {error}")
+    labels = list(COLOURS) + [unit_utilization.OTHER]
+    if labels[:-1] != [unit for unit, _ in unit_utilization.UNITS]:
+        sys.exit("placement_png: the colours do not name the units of unit_utilization.py")
+    patterns = [(unit, re.compile(pattern)) for unit, pattern in unit_utilization.UNITS]
 
-    # count cells per tile and unit
+    # count cells per tile and unit; cells that the utilization does not count go by their name
     tiles = {}
-    counts = [0] * (len(UNITS) + 1)
+    counts = [0] * len(labels)
     others = {}
     width = height = 0
-    for name, cell in top["cells"].items():
+    for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
             continue
@@ -108,9 +108,10 @@ def main():
             continue
         x, y = int(found.group(1)), int(found.group(2))
         width, height = max(width, x + 1), max(height, y + 1)
-        instance = top_instance(name)
-        unit = unit_of(instance)
-        if unit == len(UNITS):
+        label = units.get(name) or unit_utilization.unit_of_name(name, patterns) or unit_utilization.OTHER
+        unit = labels.index(label)
+        if label == unit_utilization.OTHER:
+            instance = name.split(".", 1)[0] if "." in name else ""
             key = re.sub(r"\[\d+\]$", "", instance) or "top level"
             others[key] = others.get(key, 0) + 1
         tiles.setdefault((x, y), {}).setdefault(unit, 0)
@@ -120,10 +121,9 @@ def main():
     if placed == 0:
         sys.exit("no placed cell in the netlist")
 
-    # legend entries: label, instances and cell count, two to a line
+    # legend entries: unit and cell count, two to a line
     named = sorted(others, key=others.get, reverse=True)
-    entries = [(colour, f"{label} ({', '.join(instances)}) {counts[index]}")
-               for index, (label, instances, colour) in enumerate(UNITS)]
+    entries = [(colour, f"{label} {counts[index]}") for index, (label, colour) in enumerate(COLOURS.items())]
     listed = ", ".join(named[:2]) + (", ..." if len(named) > 2 else "")
     entries.append((OTHER, f"other ({listed}) {counts[-1]}"))
 
@@ -133,7 +133,7 @@ def main():
     legend_top = height * scale + 4
     image_height = legend_top + LINE_HEIGHT * ((len(entries) + columns - 1) // columns) + 4
     pixels = [BACKGROUND] * (image_width * image_height)
-    colours = [colour for _, _, colour in UNITS] + [OTHER]
+    colours = list(COLOURS.values()) + [OTHER]
     for (x, y), tile in tiles.items():
         colour = colours[max(tile, key=tile.get)]
         for row in range(y * scale, y * scale + scale - 1):
