@@ -76,7 +76,7 @@ FILES = {
 PACKAGES = ("rtl/ussuri_pkg.sv", "rtl/generated/prototype_pkg.sv")
 
 # release 1.0 (commit f07a8a0), seed 1 of its release run, by the rules below: LUT4 and carry cells, flip-flops
-BASELINE = {"beamformer 0": (1476, 2310), "beamformer 1": (1470, 2198), "control and JTAG bridge": (2046, 1040)}
+BASELINE = {"beamformer 0": (1476, 2303), "beamformer 1": (1470, 2198), "control and JTAG bridge": (2044, 1040)}
 
 KINDS = {"TRELLIS_COMB": "LUT4 and carry", "TRELLIS_FF": "flip-flops", "TRELLIS_RAMW": "RAM write",
          "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
@@ -161,7 +161,7 @@ def attribute(cells):
             if kind not in UNCOUNTED:
                 raise Malformed(f"cell {name} has type {kind}, which is not known")
             continue
-        named[name] = unit_of_name(name, patterns)
+        named[name] = unit_of_name(name, patterns) or OTHER
         files = source_files(cell)
         unknown = [file for file in files if file not in FILES]
         if unknown:
@@ -170,12 +170,12 @@ def attribute(cells):
         if len(units) == 1:
             unit[name], rule[name] = units[0], "source file"
             if named[name] != units[0]:
-                disagree[(named[name] or OTHER, units[0])] += 1
+                disagree[(named[name], units[0])] += 1
         elif units and named[name] in units:
             unit[name], rule[name] = named[name], "source file and name"
         elif units:
             allowed[name] = set(units)
-        elif is_memory(cell) and named[name]:
+        elif is_memory(cell) and named[name] != OTHER:
             unit[name], rule[name] = named[name], "memory name"
 
     # connectivity, one layer at a time, so that a cell takes the unit of its nearest decided neighbours
@@ -198,11 +198,8 @@ def attribute(cells):
     # name, where nothing else decides
     for name in named:
         if name not in unit:
-            choices = allowed.get(name)
-            if choices:
-                unit[name] = named[name] if named[name] in choices else min(choices, key=order.get)
-            else:
-                unit[name] = named[name] or OTHER
+            choices = allowed.get(name, {named[name]})
+            unit[name] = named[name] if named[name] in choices else min(choices, key=order.get)
             rule[name] = "name"
     return unit, rule, disagree
 

@@ -19,6 +19,7 @@ EXPECTED = {
     "arbiter.register_replay_LUT4_Z_CCU2C_S0$CCU2_COMB0": ("control and JTAG bridge", "source file"),
     "beam_path[1].beamformer.sum_TRELLIS_FF_Q": ("beamformer 1", "source file and name"),
     "beam_path[0].beamformer.total_TRELLIS_FF_Q": ("beamformer 0", "source file and name"),
+    "output_sync.sync_registered_TRELLIS_FF_Q": ("other", "source file and name"),
     "control.weight_TRELLIS_FF_Q": ("beamformer 0", "fan-out"),
     "host.decode_LUT4_Z": ("control and JTAG bridge", "fan-out"),
     "host.decode_LUT4_Z_1": ("control and JTAG bridge", "fan-out"),
