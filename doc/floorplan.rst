@@ -140,14 +140,14 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - DP16KD
      - MULT18X18D
    * - converter port A
-     - 4,237
-     - 3,230
+     - 4,236
+     - 3,228
      - 0
      - 0
      - 0
    * - converter port B
      - 4,248
-     - 3,224
+     - 3,223
      - 0
      - 0
      - 0
@@ -177,7 +177,7 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - 0
    * - beamformer 0
      - 1,476
-     - 2,310
+     - 2,303
      - 0
      - 32
      - 12
@@ -218,20 +218,20 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - 0
      - 0
    * - host crossing and arbiter
-     - 1,054
-     - 691
+     - 1,052
+     - 689
      - 0
      - 2
      - 0
    * - control and JTAG bridge
-     - 2,046
+     - 2,044
      - 1,040
      - 0
      - 0
      - 0
    * - other (top level, reset synchronizers, I/O)
-     - 1
-     - 0
+     - 6
+     - 12
      - 0
      - 0
      - 0
@@ -283,23 +283,23 @@ above they are the following.
      - 66
    * - source file and name
      - 3,998
-     - 8,351
+     - 8,363
      - 24
    * - memory name
      - 2,310
      - 0
      - 483
    * - fan-out
-     - 21,390
-     - 8,635
+     - 21,393
+     - 8,630
      - 0
    * - fan-in
-     - 1,528
+     - 1,526
      - 4
      - 0
    * - name
-     - 1
-     - 11
+     - 0
+     - 4
      - 0
 
 Of the cells decided by their source file, 2,063 carry another unit's name.
@@ -318,10 +318,10 @@ once those carry feed cells are set aside.
      - Routed, without carry feed cells
      - Synthesized alone
    * - control and JTAG bridge
-     - 1,998 cells, 1,040 flip-flops
+     - 1,996 cells, 1,040 flip-flops
      - 1,966 cells, 1,041 flip-flops (control 1,806 and 802, bridge 160 and 239)
    * - beamformer 0
-     - 1,342 cells, 2,310 flip-flops
+     - 1,342 cells, 2,303 flip-flops
      - 1,353 cells, 2,306 flip-flops
    * - beamformer 1
      - 1,336 cells, 2,198 flip-flops

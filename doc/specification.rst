@@ -647,9 +647,9 @@ Growth estimate
 The beamformers and ``control`` may grow by a tenth at most, taken together.
 Their release 1.0 figures are those of the floorplan's utilization by unit for
 seed 1 of the release run of commit f07a8a0: beamformer 0 with 1,476 LUT4 and
-carry cells and 2,310 flip-flops, beamformer 1 with 1,470 and 2,198, and
-control with the JTAG bridge with 2,046 and 1,040. Together that is 4,992 cells
-and 5,548 flip-flops, so the limits are 499 cells and 554 flip-flops. These
+carry cells and 2,303 flip-flops, beamformer 1 with 1,470 and 2,198, and
+control with the JTAG bridge with 2,044 and 1,040. Together that is 4,990 cells
+and 5,541 flip-flops, so the limits are 499 cells and 554 flip-flops. These
 figures replace the earlier 3,810 cells and 5,435 flip-flops (limits 381 and
 543), which were counted by instance name and gave control with the JTAG bridge
 only 976 cells, against 1,966 for the two synthesized alone.
@@ -769,8 +769,8 @@ with an equality compare in place of the head's adder costs 126 cells more.
 The beamformers and ``control`` together grow by about 590 cells against the
 limit of 499, and by 400 to 418 flip-flops against 554, so the cell limit is
 missed. In the routed design of commit 9c52472 (seed 3) the utilization by unit
-gives +682 cells and +432 flip-flops (control with the JTAG bridge +631 and
-+414, beamformer 0 +50 and +18, beamformer 1 +1 and 0), which misses the cell
+gives +682 cells and +433 flip-flops (control with the JTAG bridge +631 and
++414, beamformer 0 +50 and +19, beamformer 1 +1 and 0), which misses the cell
 limit as well. The largest items are the read of the switch registers with the three
 counts (233 cells and 83 flip-flops) and the two difference chains with their
 windows (109 cells).

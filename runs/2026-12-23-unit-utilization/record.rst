@@ -28,9 +28,9 @@ Cells are now assigned by their RTL file, by the memory name for RAM cells,
 by the units of the cells they drive (then of the cells that drive them), and
 by name only where nothing else decides (floorplan, section Utilization). On
 release 1.0, 25,219 LUT4 and carry cells have no RTL file in ``src``. Memory
-names decided 2,310 of them, fan-out decided 21,390 LUT4 and carry cells and
-fan-in 1,528 (10 of them cells of a shared module whose name pointed
-elsewhere), and the name alone decided one LUT and 11 flip-flops. 2,063 cells decided by their source file carry another unit's
+names decided 2,310 of them, fan-out 21,393 LUT4 and carry cells (10 of them
+from a shared module whose name pointed elsewhere) and fan-in 1,526. The name
+alone decided four flip-flops and no LUT. 2,063 cells decided by their source file carry another unit's
 name.
 
 .. list-table::
@@ -43,9 +43,9 @@ name.
      - 9c52472 seed 3, new rules
    * - beamformer 0
      - 1,392 / 2,338
-     - 1,476 / 2,310
+     - 1,476 / 2,303
      - 1,404 / 2,396
-     - 1,526 / 2,328
+     - 1,526 / 2,322
    * - beamformer 1
      - 1,442 / 2,240
      - 1,470 / 2,198
@@ -53,9 +53,9 @@ name.
      - 1,471 / 2,198
    * - control and JTAG bridge
      - 976 / 857
-     - 2,046 / 1,040
+     - 2,044 / 1,040
      - 1,780 / 1,449
-     - 2,677 / 1,454
+     - 2,675 / 1,454
    * - host executor
      - 918 / 484
      - 846 / 734
@@ -63,16 +63,16 @@ name.
      - 1,048 / 819
    * - other
      - 3,413 / 217
-     - 1 / 0
+     - 6 / 12
      - 4,013 / 345
-     - 0 / 0
+     - 5 / 11
 
 Figures are LUT4 and carry cells / flip-flops. The growth of the beamformers
-and control on seed 3 is now +682 cells and +432 flip-flops. The new baseline
-of release 1.0 is 4,992 cells and 5,548 flip-flops, so a tenth is 499 cells
+and control on seed 3 is now +682 cells and +433 flip-flops. The new baseline
+of release 1.0 is 4,990 cells and 5,541 flip-flops, so a tenth is 499 cells
 and 554 flip-flops in place of 381 and 543, and the script reports::
 
-  growth over a tenth: +682 of 499 cells, +432 of 554 flip-flops
+  growth over a tenth: +682 of 499 cells, +433 of 554 flip-flops
 
 Check against synthesis of each unit alone
 ------------------------------------------
@@ -92,14 +92,14 @@ release 1.0 and 88 on the switching image, and they are left out below.
      - 9c52472 routed
      - 12276ba alone (same RTL)
    * - control and JTAG bridge
-     - 1,998 / 1,040
+     - 1,996 / 1,040
      - 1,966 / 1,041
-     - 2,589 / 1,454
+     - 2,587 / 1,454
      - 2,551 / 1,455
    * - beamformer 0
-     - 1,342 / 2,310
+     - 1,342 / 2,303
      - 1,353 / 2,306
-     - 1,392 / 2,328
+     - 1,392 / 2,322
      - 1,341 / 2,324
    * - beamformer 1
      - 1,336 / 2,198
@@ -107,7 +107,7 @@ release 1.0 and 88 on the switching image, and they are left out below.
      - 1,337 / 2,198
      - 1,341 / 2,324
 
-Control with the bridge comes within 38 cells (under 2%) and one flip-flop of
+Control with the bridge comes within 36 cells (under 2%) and one flip-flop of
 the units alone on both commits. The bridge alone is 160 cells and 239
 flip-flops. Beamformer 1 lacks 108 flip-flops because its frame tag is unused
 downstream and removed. On seed 3 beamformer 0 holds 51 cells more than
