@@ -645,14 +645,16 @@ Growth estimate
 ~~~~~~~~~~~~~~~
 
 The beamformers and ``control`` may grow by a tenth at most, taken together.
-Their release 1.0 figures are those of the floorplan's utilization by unit for
-seed 1 of the release run of commit f07a8a0: beamformer 0 with 1,476 LUT4 and
-carry cells and 2,303 flip-flops, beamformer 1 with 1,470 and 2,198, and
-control with the JTAG bridge with 2,044 and 1,040. Together that is 4,990 cells
-and 5,541 flip-flops, so the limits are 499 cells and 554 flip-flops. These
-figures replace the earlier 3,810 cells and 5,435 flip-flops (limits 381 and
-543), which were counted by instance name and gave control with the JTAG bridge
-only 976 cells, against 1,966 for the two synthesized alone.
+The limit was set from the floorplan's utilization by unit for seed 1 of the
+release run of commit f07a8a0 as it was counted then, by instance name: 3,810
+LUT4 and carry cells and 5,435 flip-flops, so at most 381 cells and 543
+flip-flops. The utilization by unit now assigns cells by their source file and
+their connections (Floorplan, section Utilization). Counted that way the same
+units hold 4,990 cells and 5,541 flip-flops in release 1.0 (beamformer 0 with
+1,476 and 2,303, beamformer 1 with 1,470 and 2,198, control with the JTAG bridge
+with 2,044 and 1,040), a tenth of which would be 499 cells and 554
+flip-flops. The growth is measured against the new figures and judged against
+the limits of 381 and 543, which are kept.
 
 The estimate counts one cell per bit of a carry chain or of a two-way select,
 about 0.7 cells per bit of an equality compare, about half a cell per data bit
@@ -721,12 +723,12 @@ RAM write cell per four bits. A register loaded from one source costs no cell.
      - 552
      - 358
    * - limit
-     - 499
-     - 554
+     - 381
+     - 543
 
-The flip-flops fit with 196 to spare, but the cells exceed the limit by 53.
+The flip-flops fit with 185 to spare, but the cells exceed the limit by 171.
 With the queue in block RAM (two DP16KD in 512 x 36 mode, 100 of the 208 blocks
-in use) the total is 492 cells, 7 under the limit. The three largest items, the
+in use) the total is 492 cells, still 111 over. The three largest items, the
 shared subtractor with its operand select, the entry select and the read
 multiplexer, take 269 cells between them. The 44-bit width of the subtractor,
 the compare and the frame number is set by the wrap rule above, and the
@@ -767,7 +769,7 @@ with an equality compare in place of the head's adder costs 126 cells more.
      - 1,211 cells, 822 flip-flops
 
 The beamformers and ``control`` together grow by about 590 cells against the
-limit of 499, and by 400 to 418 flip-flops against 554, so the cell limit is
+limit of 381, and by 400 to 418 flip-flops against 543, so the cell limit is
 missed. In the routed design of commit 9c52472 (seed 3) the utilization by unit
 gives +682 cells and +433 flip-flops (control with the JTAG bridge +631 and
 +414, beamformer 0 +50 and +19, beamformer 1 +1 and 0), which misses the cell

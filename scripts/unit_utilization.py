@@ -77,6 +77,10 @@ PACKAGES = ("rtl/ussuri_pkg.sv", "rtl/generated/prototype_pkg.sv")
 
 # release 1.0 (commit f07a8a0), seed 1 of its release run, by the rules below: LUT4 and carry cells, flip-flops
 BASELINE = {"beamformer 0": (1476, 2303), "beamformer 1": (1470, 2198), "control and JTAG bridge": (2044, 1040)}
+# The limit was set at release 1.0 as a tenth of these units counted by instance name (3,810 cells, 5,435
+# flip-flops). It is kept, although a tenth of the figures above is larger, so the budget is not eased by a
+# change of counting.
+LIMIT = (381, 543)
 
 KINDS = {"TRELLIS_COMB": "LUT4 and carry", "TRELLIS_FF": "flip-flops", "TRELLIS_RAMW": "RAM write",
          "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
@@ -253,13 +257,14 @@ def growth(counts):
         now = (counts[unit]["TRELLIS_COMB"], counts[unit]["TRELLIS_FF"])
         sums = [sums[0] + cells, sums[1] + flops, sums[2] + now[0], sums[3] + now[1]]
         print(f"{unit:<34}{now[0] - cells:>+16,}{now[1] - flops:>+16,}")
-    limit = (sums[0] // 10, sums[1] // 10)
+    tenth = (sums[0] // 10, sums[1] // 10)
     grown = (sums[2] - sums[0], sums[3] - sums[1])
-    over = grown[0] > limit[0] or grown[1] > limit[1]
+    over = grown[0] > LIMIT[0] or grown[1] > LIMIT[1]
     print(f"{'together':<34}{grown[0]:>+16,}{grown[1]:>+16,}")
-    print(f"{'a tenth of release 1.0':<34}{limit[0]:>16,}{limit[1]:>16,}")
-    print(f"growth {'over' if over else 'within'} a tenth: {grown[0]:+,} of {limit[0]:,} cells, "
-          f"{grown[1]:+,} of {limit[1]:,} flip-flops")
+    print(f"{'limit set at release 1.0':<34}{LIMIT[0]:>16,}{LIMIT[1]:>16,}")
+    print(f"{'a tenth of the figures above':<34}{tenth[0]:>16,}{tenth[1]:>16,}")
+    print(f"growth {'over' if over else 'within'} the limit: {grown[0]:+,} of {LIMIT[0]:,} cells, "
+          f"{grown[1]:+,} of {LIMIT[1]:,} flip-flops")
     return 1 if over else 0
 
 

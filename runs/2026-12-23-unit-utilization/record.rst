@@ -69,10 +69,12 @@ name.
 
 Figures are LUT4 and carry cells / flip-flops. The growth of the beamformers
 and control on seed 3 is now +682 cells and +433 flip-flops. The new baseline
-of release 1.0 is 4,990 cells and 5,541 flip-flops, so a tenth is 499 cells
-and 554 flip-flops in place of 381 and 543, and the script reports::
+of release 1.0 is 4,990 cells and 5,541 flip-flops, a tenth of which would be
+499 cells and 554 flip-flops. The limit of 381 cells and 543 flip-flops set at
+release 1.0 from the count by instance name is kept, so the budget is not
+eased by the new counting, and the script reports::
 
-  growth over a tenth: +682 of 499 cells, +433 of 554 flip-flops
+  growth over the limit: +682 of 381 cells, +433 of 543 flip-flops
 
 Check against synthesis of each unit alone
 ------------------------------------------

@@ -82,7 +82,7 @@ class CommandLine(unittest.TestCase):
         self.assertEqual(control.split()[-5:], ["4", "2", "0", "0", "0"])
         growth = [line for line in lines if line.startswith("growth ")]
         self.assertEqual(len(growth), 1)
-        self.assertIn("within a tenth", growth[0])
+        self.assertIn("within the limit", growth[0])
         self.assertEqual(result.returncode, 0)
 
     def expect_error(self, design, words):
