@@ -639,7 +639,10 @@ module crossing_tb;
       command_effects = 1;
     end else if (choice < 93) begin
       case (random_below(4))
-        0: new_command(9 + random_below(200), 32'd0, 0, 1'b1);
+        // a schedule switch without entries is refused by the port checks, but a
+        // clear (0x0A) with address 0 and no data is a real command, which the
+        // control stand-in never takes
+        0: new_command(random_below(2) == 0 ? 9 : 11 + random_below(198), 32'd0, 0, 1'b1);
         1: new_command(OPCODE_REGISTER_READ, 32'h100, 363 + random_below(100), 1'b1);
         2: new_command(OPCODE_WEIGHT_WRITE, 32'd0, 0, 1'b1);
         default: begin
