@@ -131,7 +131,7 @@ testbench, and the models are the protocol models.
      - medium
      - A full weight bank cannot be loaded in 1.2 ms with one request
        outstanding.
-     - The figure is 92 requests, 2.89 ms plus 92 host turnarounds, as
+     - The figure is 92 requests, 2.90 ms plus 92 host turnarounds, as
        derived in the Interface, section Host command protocol.
      - case ``host_weights_full`` (2.987 ms measured against 2.986 ms with a
        1 us turnaround)
@@ -330,7 +330,7 @@ testbench, and the models are the protocol models.
      - The full-bank load figure of 91 requests and 1.5 ms was optimistic: a
        block write cannot cross beams, and the parser reads the stored frame
        before the copy into the command FIFO.
-     - Restated from the design: 92 requests, 2.89 ms plus 92 host
+     - Restated from the design: 92 requests, 2.90 ms plus 92 host
        turnarounds (DR-11).
      - case ``host_weights_full``: 2,987.1 us measured against 2,986.3 us
    * - DR-32

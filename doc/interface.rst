@@ -1053,7 +1053,8 @@ crossing offers a command to the array only once its last entry is in the
 command FIFO, so the execution follows the copy. The fixed latency covers the
 receive buffer and the frame check, both crossings, the response assembly and
 its checksums and the start of transmission. It was measured in the top-level
-testbench on requests of 8 words.
+testbench on requests of 8 words (case ``switch_weights``, with the executor's
+command entry register).
 
 .. list-table:: Weight block write
    :header-rows: 1
@@ -1080,20 +1081,20 @@ testbench on requests of 8 words.
      - 3.65 us
      - 0.97 us
    * - fixed latency
-     - 0.60 us
-     - 0.60 us
-     - 0.60 us
+     - 0.68 us
+     - 0.68 us
+     - 0.68 us
    * - response frame (72 bytes with preamble, padding and FCS)
      - 0.58 us
      - 0.58 us
      - 0.58 us
    * - total, before the host's turnaround ``T``
      -
-     - 31.94 us
-     - 9.96 us
+     - 32.02 us
+     - 10.04 us
 
-The load time of a full bank is therefore 90 × (31.94 us + T) +
-2 × (9.96 us + T) = 2.89 ms + 92 T, or 2.99 ms with T = 1 us.
+The load time of a full bank is therefore 90 × (32.02 us + T) +
+2 × (10.04 us + T) = 2.90 ms + 92 T, or 2.99 ms with T = 1 us.
 
 Switch commands
 ~~~~~~~~~~~~~~~

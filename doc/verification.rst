@@ -397,7 +397,7 @@ release check that is not yet written is never skipped. Logs are in
 
 ``make pnr-seeds`` runs ``scripts/pnr_seeds.py`` after synthesis. It empties
 ``build/flow/seeds``, starts ``flow/pnr.sh`` on the committed seed
-(``flow/seed``) and on seeds 2, 3 and 4 side by side, three nextpnr threads
+(``flow/seed``) and on the other three of seeds 1 to 4 side by side, three nextpnr threads
 each, and waits for all four. Each seed is then judged from its own folder.
 It passes when ``pnr.sh`` exited 0, every clock of the timing excerpt reads
 ``PASS``, the hold line is present and reports no violation, the crossing
@@ -469,7 +469,7 @@ requires that the whole buffer was read.
      - 2.4 Gb/s of beam data and 2.4 Gb/s of headers
      - 384 bits of beam data and 384 of header in every frame of the stretch
    * - weight load of a full bank (``host_weights_full``)
-     - 2.89 ms + 92 T for 32,768 words
+     - 2.90 ms + 92 T for 32,768 words
      - the host's first request to its last response
    * - snapshot readout (``host_snapshot_full``)
      - none

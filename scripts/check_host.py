@@ -20,7 +20,7 @@ RECEIVE_RETURN_PS = 300_000
 # weight block request of n words, from the interface's load time figure: the request frame on the wire, the pass
 # over the stored frame, the copy into the command FIFO, the execution, the fixed latency of the port and the
 # 72-byte response frame
-LOAD_FIXED_PS = 600_000
+LOAD_FIXED_PS = 680_000
 LOAD_TOLERANCE = 0.02
 
 

@@ -34,7 +34,7 @@ registers, weight loads, snapshot readout, power readings and status.
 | `make refmodel` | reference model tests and the coefficient check |
 | `make sim` | every top-level case in `tests/cases/` |
 | `make synth`, `make pack`, `make pnr` | synthesis (failing when an ABC run stops before its equivalence check or a board sync copy is merged), pack only (failing unless every MULT18X18D has its CE inputs tied high and its RST inputs low), full place and route on the committed seed |
-| `make pnr-seeds` | place and route on the committed seed and seeds 2 to 4 side by side, each with the routed crossing check; fails unless the committed seed and one other meet every clock, hold and crossing bound and pack; a seed still routing after `PNR_SEEDS_TIMEOUT` seconds (four hours by default) fails |
+| `make pnr-seeds` | place and route on the committed seed and the other three of seeds 1 to 4 side by side, each with the routed crossing check; fails unless the committed seed and one other meet every clock, hold and crossing bound and pack; a seed still routing after `PNR_SEEDS_TIMEOUT` seconds (four hours by default) fails |
 | `make ooc` | out-of-context timing of the filterbank, DFT, beamformer, MAC layer, host port, snapshot buffer, power monitor and host crossing, each placed on one thread; the host port on seeds 1 to 3 side by side, failing unless all three meet |
 | `make ooc-capture` | out-of-context timing of the capture path: converter training at 200 MHz, the capture crossing with its crossing bounds, the front end and the clock supervisor |
 | `make coverage` | every top-level case on a line-coverage build, merged; fails under 90% of the counted RTL lines |
@@ -316,7 +316,7 @@ only.
   top-level testbench shortens them.
 - HOST_COUNTERS_8 (receive overrun) is read as a register; the status command
   carries HOST_COUNTERS_0 to 7 only.
-- A full weight bank takes 2.89 ms plus 92 host turnarounds, because the
+- A full weight bank takes 2.90 ms plus 92 host turnarounds, because the
   protocol layer reads the whole stored frame before the command engine copies
   it. No requirement sets a figure.
 - The external interface budgets use nextpnr's routed figures, which give the
