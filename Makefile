@@ -57,7 +57,7 @@ pack: synth
 pnr: synth
 	BUILD=$(BUILD)/flow SEED=$(SEED) flow/pnr.sh
 
-# the committed seed and seeds 2 to 4 side by side on one synthesis, judged together;
+# the committed seed and the other three of seeds 1 to 4 side by side on one synthesis, judged together;
 # a seed still routing at the time-out counts as failed
 PNR_SEEDS_TIMEOUT ?= 14400
 

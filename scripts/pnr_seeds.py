@@ -13,7 +13,8 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
-OTHER_SEEDS = [2, 3, 4]
+# the committed seed is run with the other three of seeds 1 to 4
+SEEDS = [1, 2, 3, 4]
 
 CLOCK_LINE = re.compile(r"^\s+(\S+)\s+([\d.]+) MHz constraint\s+([\d.]+) MHz achieved\s+(PASS|FAIL)(.*)$")
 HOLD_LINE = re.compile(r"^hold: (\d+) violations")
@@ -179,14 +180,14 @@ def run_seeds(seeds, build, netlist, timeout, threads):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "flow")
-    parser.add_argument("--seeds", type=int, nargs="*", help="default: the committed seed and 2, 3, 4")
+    parser.add_argument("--seeds", type=int, nargs="*", help="default: the committed seed and the other three of 1 to 4")
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds for all seeds together")
     parser.add_argument("--threads", type=int, default=3, help="nextpnr threads per seed")
     parser.add_argument("--judge", action="store_true", help="judge the seed folders of an earlier run only")
     args = parser.parse_args()
 
     committed = committed_seed()
-    seeds = list(dict.fromkeys(args.seeds or [committed] + OTHER_SEEDS))
+    seeds = args.seeds or [committed] + [seed for seed in SEEDS if seed != committed]
     build = args.build.resolve()
     folder = build / "seeds"
     netlist = build / "ussuri_bf.json"
