@@ -178,6 +178,7 @@ module command_engine #(
   logic        holding_off;
   logic [8:0]  final_index;
   logic        no_words;
+  logic        length_ok;
 
   always_comb begin
     carried = 16'd0;
@@ -198,6 +199,7 @@ module command_engine #(
       holding_off <= 1'b1;
       final_index <= '0;
       no_words <= 1'b1;
+      length_ok <= 1'b0;
     end else begin
       header_ok <= opcode >= 8'h01 && opcode <= 8'h0A && word_count <= 16'(MAXIMUM_WORDS)
                    && (opcode != OPCODE_ACTIVATE || word_count == 16'd0)
@@ -215,9 +217,12 @@ module command_engine #(
       holding_off <= hold_off_count != '0;
       final_index <= carried[8:0] - 9'd1;
       no_words <= carried[8:0] == 9'd0;
+      length_ok <= 18'(byte_count) == expected_length;
     end
 
-  assign request_valid = header_ok && 18'(byte_count) == expected_length;
+  // byte_count is final at least four cycles before CHECK, so the length
+  // compare is registered too and only its flag reaches the CHECK decision
+  assign request_valid = header_ok && length_ok;
 
   // Entries pass through a queue of four, so command_ready drives only the
   // queue pointers. An entry is issued two cycles before it is queued (the
