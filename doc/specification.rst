@@ -735,19 +735,14 @@ the compare and the frame number is set by the wrap rule above, and the
 registers and counts are those of the Interface. The epoch count and the switched
 flag also add 18 flip-flops and about 10 cells to the output framer, and the
 decode of the two host commands adds to the host executor, both outside this
-limit. The utilization by unit of the first routed design with the switching
-RTL decides whether the limit is met.
+limit.
 
-Each unit synthesized alone (``synth_ecp5 -nowidelut`` of the unit with its
-packages, then ``stat``, counting a CCU2C as two cells) gives the figures
-below for release 1.0 and for the built design. The queue sits in block RAM,
-the difference chains are formed as the complement of ``b + ~T`` so that no
-inverter stands in front of them, and SWITCH_TIME and SWITCH_SETTING are
-write-only. A single subtractor shared by the order and too-late checks was
-tried and costs 14 cells more, because its 44-bit operand select is as large
-as a carry chain, and it is not exact, since an entry later than the last
-queued one can still lie beyond the half-range window of ``F``. A frame count
-with an equality compare in place of the head's adder costs 126 cells more.
+Each unit synthesized alone (``scripts/unit_cells.py``, which runs
+``synth_ecp5 -nowidelut`` on the unit with its packages and counts a CCU2C as
+two cells, yosys 0.69) gives the figures below for release 1.0 and for the
+built design. The queue sits in block RAM, the difference chains are formed as
+the complement of ``b + ~T`` so that no inverter stands in front of them, and
+SWITCH_TIME and SWITCH_SETTING are write-only.
 
 .. list-table::
    :header-rows: 1
@@ -757,25 +752,44 @@ with an equality compare in place of the head's adder costs 126 cells more.
      - With switching
    * - ``control``
      - 1,806 cells, 802 flip-flops
-     - 2,400 cells, 1,184 flip-flops
+     - 2,391 cells, 1,216 flip-flops
    * - ``beamformer`` (one of two)
      - 1,353 cells, 2,306 flip-flops
-     - 1,351 cells, 2,324 flip-flops
+     - 1,341 cells, 2,324 flip-flops
    * - ``output_framer``
      - 1,583 cells, 899 flip-flops
-     - 1,625 cells, 917 flip-flops
+     - 1,630 cells, 916 flip-flops
    * - ``host_executor``
      - 1,057 cells, 735 flip-flops
-     - 1,211 cells, 822 flip-flops
+     - 1,213 cells, 895 flip-flops
 
-The beamformers and ``control`` together grow by about 590 cells against the
-limit of 381, and by 400 to 418 flip-flops against 543, so the cell limit is
-missed. In the routed design of commit 9c52472 (seed 3) the utilization by unit
-gives +682 cells and +433 flip-flops (control with the JTAG bridge +631 and
-+414, beamformer 0 +50 and +19, beamformer 1 +1 and 0), which misses the cell
-limit as well. The largest items are the read of the switch registers with the three
-counts (233 cells and 83 flip-flops) and the two difference chains with their
-windows (109 cells).
+The beamformers and ``control`` together grow by 561 cells against the limit
+of 381, and by 450 flip-flops against 543, so the cell limit is missed. The
+executor's flip-flops include its command entry register (72). In the routed
+design of the release run the utilization by unit gives the figure of the
+Release 1.1 record. Of control's growth, the read of the switch registers with
+the three counts takes 210 cells and 83 flip-flops, the select of an entry's
+frame number between a register push and a host entry 88 cells (the value is
+needed in both polarities), and the three 44-bit difference chains 132 cells.
+
+Three attempts were made. The first RTL grew the units by 800 to 880 cells.
+The second removed the inverters in front of the difference chains and made
+SWITCH_TIME and SWITCH_SETTING write-only. A third read the switch registers
+through the main read multiplexer, from copies of the queue state registered a
+cycle earlier and with SWITCH_APPLIED and SWITCH_FLUSHED counted a cycle after
+their event, and stopped each count at its adder's carry out. It brings
+control to 2,322 cells and 1,240 flip-flops, a growth of 492 cells, and it
+deepens the deepest path into ``register_read_data`` by one LUT level. It was
+not placed and routed and is not in the built design. Forms that cost more
+were also measured: a single subtractor shared by the order and too-late
+checks (14 cells more, and not exact, since an entry later than the last
+queued one can still lie beyond the half-range window of ``F``), a frame count
+with an equality compare in place of the head's adder (126 more), a select of
+the switch registers on address bits 3:0 behind a registered range decode (91
+to 159 more) and a head compare on the sign and the two low bits of the
+difference (31 more). One saturating incrementer cannot serve the three
+counts, because an entry can be applied on the edge that refuses another. A
+trivial change of the source moves the figure by about 6 cells.
 
 Latency
 -------
