@@ -14,7 +14,7 @@ receiver. Simulating converter B's two edge clocks restarting one edge apart
 gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
 to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57, and
 the place and route and release runs of the switching image gave DR-58 to
-DR-65. The plan
+DR-66. The plan
 of timestamped beam switching was reviewed in the same way before its RTL,
 which gave BS-1 to BS-5, and its protocol model, its unit testbench and the
 synthesis of its RTL gave BS-6 to BS-10. Each row gives a failing case, its severity, the fix
@@ -955,6 +955,17 @@ testbench, and the models are the protocol models.
      - ``scripts/faults/test_unit_utilization.py``;
        ``runs/2026-12-23-unit-utilization``: within 2% of control
        synthesized alone on f07a8a0 and 12276ba
+   * - DR-66
+     - low
+     - The host crossing testbench counted an activation as done only from
+       three cycles after ``host_activate``, one later than the executor,
+       which takes ``activation_done`` as its own from the second cycle after
+       it. On Verilator seeds 5 and 11 of 20,000 commands a retransmitted
+       activation was then expected to execute again and the testbench
+       reported result 4 as wrong.
+     - The testbench's age bound is one lower.
+     - Verilator seeds 4 to 11 of 20,000 commands pass; not among the
+       committed runs, which use seeds 1 to 3
    * - BS-1
      - high
      - A schedule command of three entries is accepted whole and its response

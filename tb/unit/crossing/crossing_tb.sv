@@ -1106,7 +1106,9 @@ module crossing_tb;
         operations_done++;
       if (control.table_write && command_opcode == OPCODE_WEIGHT_WRITE)
         operations_done++;
-      if (activation_done && activate_waiting && activate_age >= 2 && !array_reset) begin
+      // activate_age is 0 in the cycle after host_activate, so the first
+      // activation_done that belongs to this activation comes at age 1
+      if (activation_done && activate_waiting && activate_age >= 1 && !array_reset) begin
         operations_done++;
         activate_waiting = 1'b0;
       end
