@@ -940,7 +940,8 @@ testbench, and the models are the protocol models.
        to 4 met it.
      - Commit f6ac5ec. The committed seed is 4, run with seeds 1 to 3. The
        training engine's path is unchanged.
-     - not fixed in the RTL (Known issues); the release run judges seed 4
+     - not fixed in the RTL (Known issues); in the release run of 72d435b
+       seed 4 meets it at 157.21 MHz and seed 1 at 169.72 MHz
    * - DR-65
      - medium
      - The utilization by unit assigned cells by instance name, which yosys
@@ -991,9 +992,11 @@ testbench, and the models are the protocol models.
        block RAM. The built design also drops the inverters in front of its
        difference chains and makes SWITCH_TIME and SWITCH_SETTING
        write-only.
-     - not met: each unit synthesized alone grows the beamformers and control
-       by about 590 cells (Specification, section Timestamped beam switching);
-       the release run's utilization by unit reports the routed figure
+     - not met after three attempts: each unit synthesized alone grows the
+       beamformers and control by 561 cells (Specification, section Growth
+       estimate), the third attempt, not in the built design, by 492; the
+       release run of 72d435b gives +831 cells and +433 flip-flops routed
+       (``runs/2026-12-23-release-72d435b``)
    * - BS-3
      - medium
      - After an array PLL lock loss and a new epoch, a retransmitted entry

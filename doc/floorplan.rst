@@ -12,14 +12,13 @@ few cells that the pre-place regions below hold next to their banks.
 Placement
 ---------
 
-The picture is the placement of seed 1 of the release run of commit f07a8a0
-(``runs/2026-12-22-release-f07a8a0``), drawn by
+The picture is the placement of seed 4, the committed seed, of the release run
+of commit 72d435b (``runs/2026-12-23-release-72d435b``), drawn by
 ``scripts/placement_png.py`` from the routed netlist, one dot per occupied
-logic tile, coloured by the unit that holds most of the tile's cells. It was
-drawn when units were taken from instance names. The script now takes them
-from the rules of the Utilization section below, with the units of that table.
+logic tile, coloured by the unit that holds most of the tile's cells under the
+rules of the Utilization section below.
 
-.. image:: ../runs/2026-12-22-release-f07a8a0/placement.png
+.. image:: ../runs/2026-12-23-release-72d435b/placement.png
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +55,12 @@ from the rules of the Utilization section below, with the units of that table.
      - the top, right of centre
      - the RGMII pins are in bank 1 at the top and the Ethernet PLL at the
        upper-right corner
-   * - host crossing, executor, arbiter, control and power monitor
+   * - host crossing and arbiter
+     - the top, beside the host port
+     - the crossing's Ethernet side and its command and answer memories
+       serve the host port; the executor takes its entries through a
+       register slice, so the distance to the executor costs no logic level
+   * - executor, control and power monitor
      - the lower middle
      - their registers reach most units, and the power monitor reads both
        beams
@@ -127,8 +131,9 @@ Utilization
 -----------
 
 Cells of the routed design by unit (``scripts/unit_utilization.py``) for
-seed 1 of the release run of commit f07a8a0. Carry cells are counted with the
-LUT4 cells, as nextpnr packs both into the same slices.
+seed 4 of the release run of commit 72d435b, with release 1.0 (seed 1 of the
+release run of commit f07a8a0) counted by the same rules beside it. Carry cells
+are counted with the LUT4 cells, as nextpnr packs both into the same slices.
 
 .. list-table::
    :header-rows: 1
@@ -139,108 +144,126 @@ LUT4 cells, as nextpnr packs both into the same slices.
      - RAM write
      - DP16KD
      - MULT18X18D
+     - Release 1.0, LUT4 and carry and flip-flops
    * - converter port A
-     - 4,236
+     - 4,239
      - 3,228
      - 0
      - 0
      - 0
+     - 4,236 and 3,228
    * - converter port B
-     - 4,248
+     - 4,242
      - 3,223
      - 0
      - 0
      - 0
+     - 4,248 and 3,223
    * - capture crossings
-     - 933
+     - 922
      - 774
      - 26
      - 0
      - 0
+     - 933 and 774
    * - element front ends
-     - 2,635
+     - 2,633
      - 849
      - 32
      - 0
      - 0
+     - 2,635 and 849
    * - polyphase filter
-     - 4,309
+     - 4,310
      - 7,410
      - 168
      - 0
      - 64
+     - 4,309 and 7,410
    * - real DFT
      - 4,934
      - 2,234
      - 144
      - 0
      - 0
+     - 4,934 and 2,234
    * - beamformer 0
-     - 1,476
-     - 2,303
+     - 1,524
+     - 2,322
      - 0
      - 32
      - 12
+     - 1,476 and 2,303
    * - beamformer 1
-     - 1,470
+     - 1,473
      - 2,198
      - 0
      - 32
      - 12
+     - 1,470 and 2,198
    * - output framer and transmitter
-     - 1,649
-     - 962
+     - 1,693
+     - 979
      - 0
      - 2
      - 0
+     - 1,649 and 962
    * - snapshot buffer
-     - 434
+     - 427
      - 1,580
      - 0
      - 24
      - 0
+     - 434 and 1,580
    * - power monitor
-     - 1,356
+     - 1,353
      - 2,072
      - 12
      - 2
      - 2
+     - 1,356 and 2,072
    * - host port
-     - 4,679
-     - 3,577
+     - 4,755
+     - 3,624
      - 3
      - 4
      - 0
+     - 4,679 and 3,577
    * - host executor
-     - 846
-     - 734
+     - 1,039
+     - 895
      - 0
      - 0
      - 0
+     - 846 and 734
    * - host crossing and arbiter
-     - 1,052
-     - 689
+     - 1,037
+     - 690
      - 0
      - 2
      - 0
+     - 1,052 and 689
    * - control and JTAG bridge
-     - 2,044
-     - 1,040
+     - 2,824
+     - 1,454
      - 0
+     - 2
      - 0
-     - 0
+     - 2,044 and 1,040
    * - other (top level, reset synchronizers, I/O)
-     - 6
-     - 12
+     - 5
+     - 11
      - 0
      - 0
      - 0
+     - 6 and 12
    * - total
-     - 36,307
-     - 32,885
+     - 37,410
+     - 33,543
      - 385
-     - 98
+     - 100
      - 90
+     - 36,307 and 32,885
 
 After flattening, yosys and ABC name a cell after a net that it drives, and a
 net at a unit boundary often carries the name of the other unit, so the
@@ -267,8 +290,8 @@ cell by the first of these rules that decides it:
 
 Package files say nothing about the unit and are ignored. A file missing from
 the script's table, an unknown cell type or a netlist without a top module is
-an error. The script prints how many cells each rule decided. On the design
-above they are the following.
+an error. The script prints how many cells each rule decided, here for the
+release 1.1 design of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -278,38 +301,43 @@ above they are the following.
      - Flip-flops
      - Other cells
    * - source file
-     - 7,080
-     - 15,884
+     - 7,298
+     - 16,517
      - 66
    * - source file and name
-     - 3,998
-     - 8,363
+     - 4,008
+     - 8,392
      - 24
    * - memory name
      - 2,310
      - 0
-     - 483
+     - 485
    * - fan-out
-     - 21,393
-     - 8,630
+     - 22,241
+     - 8,624
      - 0
    * - fan-in
-     - 1,526
-     - 4
+     - 1,553
+     - 5
      - 0
    * - name
      - 0
-     - 4
+     - 5
      - 0
 
-Of the cells decided by their source file, 2,063 carry another unit's name.
-The LUT4 and carry counts also hold 3,154 feed-in and feed-out cells that
+Of the cells decided by their source file, 1,988 carry another unit's name.
+The LUT4 and carry counts also hold 3,206 feed-in and feed-out cells that
 nextpnr adds to carry chains (named ``$nextpnr_CCU2C``), which synthesis of a
-unit alone does not count.
+unit alone does not count. The fan-out rule gives a LUT that combines one
+unit's outputs into another unit's registers to the unit of the registers, so
+the split of such cones between control, the executor and the beamformers
+moves from one placement to the next: control with the JTAG bridge shows +631,
++672 and +780 cells over release 1.0 on three routed switching designs, while
+control synthesized alone grows by 585.
 
-The figures for control and the beamformers agree with each unit synthesized
-alone (``synth_ecp5 -nowidelut`` and ``stat``, a CCU2C counted as two cells)
-once those carry feed cells are set aside.
+In release 1.0 the figures for control and the beamformers agree with each
+unit synthesized alone (``synth_ecp5 -nowidelut`` and ``stat``, a CCU2C
+counted as two cells) once those carry feed cells are set aside.
 
 .. list-table::
    :header-rows: 1
@@ -333,5 +361,5 @@ most of ``tag_latched``) are removed. Logic that yosys shares between the two
 beamformers is counted in one of them.
 
 The device holds 83,640 LUT4 and flip-flop sites, 208 DP16KD and 156
-MULT18X18D, so the image uses 43% of the logic, 47% of the block RAM and 58%
+MULT18X18D, so release 1.1 uses 45% of the logic, 48% of the block RAM and 58%
 of the multipliers.

@@ -48,6 +48,36 @@ Test command: `make ci`
 `build/` holds every output and is not committed. `.ci/run` installs what CI
 needs and runs `make ci`, which ends with the line `N passed, N failed`.
 
+## Release 1.1
+
+Release 1.1 is commit 72d435b. It adds timestamped beam switching to release
+1.0 on the same pins and constraints. Its release run (`make release` from a
+fresh clone with an empty `build/`, record and excerpts in
+`runs/2026-12-23-release-72d435b`) passed every part but `growth`, and every
+figure below comes from it unless a row names another run.
+
+| Part | Result | Where |
+|---|---|---|
+| lint, reference model, protocol models | pass: Verilator `-Wall`, slang and Icarus clean; reference model tests and coefficient check; the three Murphi models without a violation | release run |
+| unit testbenches | pass: capture 292, DSP 7,219, output 7, control 193, MAC 159, host 99, host crossing 448, snapshot 5 checks | release run |
+| top-level cases, full length (`sim`) | pass: 66 cases, 3,257 checks, none failed; slot end 1,290,001 ps in all 66 | release run |
+| stated rates | met: 41 rate checks, none failed; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`); a full weight bank in 2,993.4 us (10.95 M words/s, +0.01% from the interface's figure); snapshot readout 38.94 M samples/s | release run, `runs/2026-12-23-release-72d435b/rates.txt` |
+| line coverage (`coverage`) | pass: 97.4% of 4,835 counted RTL lines over all 66 cases against a 90% bar | release run, `runs/2026-12-23-release-72d435b/coverage.txt` |
+| netlist smoke test, four-state run | pass: 37 checks on the synthesized netlist; no X or Z on a listed control output (7 checks) | release run |
+| out-of-context timing | pass: 8 units, 19 clocks, none below target (host port 179.95, 174.86 and 180.93 MHz on seeds 1 to 3 and MAC layer 189.43 MHz against 167, beamformer 176.06 MHz and host crossing 158.63/181.75 MHz against 133); capture path 4 units, converter training 213.68 MHz against 200 | release run |
+| every clock on the committed seed and one other, hold too | met on all four seeds, no hold violation: array 113.83, 104.48, 108.07, 106.99 MHz on seeds 4 (committed), 1, 2, 3; Ethernet 152.67 to 166.67 MHz; capture 157.21 to 180.90 MHz; output 188.68 to 196.97 MHz; RGMII receive 228.78 to 259.67 MHz; routed in 847 to 3,214 s | `runs/2026-12-23-release-72d435b` |
+| clock crossings listed, synchronized and bounded | met: 866 crossing paths a seed, none unclassified, none over its bound; routed minimums, dual-clock memories and 203 synchronizer first stages in 66 groups pass on every seed | `runs/2026-12-23-release-72d435b`, `flow/crossing_check.py` |
+| bitstream | made: packed on all four seeds; the committed seed is 4 | release run (not committed) |
+| pins and constraints frozen at release 1.0 | met: `constraints/`, the pin plan and its generator unchanged since f07a8a0 (empty diff) | release run |
+| growth of the beamformers and control | not met: +831 LUT4 and carry cells and +433 flip-flops on seed 4 against 381 and 543 (control with the JTAG bridge +780 and +414, beamformer 0 +48 and +19, beamformer 1 +3 and 0); synthesized alone, +561 cells and +450 flip-flops; the host executor 1,039 cells and 895 flip-flops routed (846 and 734 in release 1.0) | release run, Specification section Growth estimate |
+| utilization | 37,410 LUT4 and carry cells (44.7%), 33,543 flip-flops, 100 DP16KD, 90 MULT18X18D on seed 4 | `runs/2026-12-23-release-72d435b` |
+| hand-off | floorplan with the placement and utilization by unit of seed 4, Specification and Interface sections Timestamped beam switching, design review rows BS-1 to BS-10 and DR-52 to DR-66 | `doc/` |
+
+The external interface budgets are those of release 1.0 and were not derived
+again. Every I/O logic path of seed 4 has the same cell and routed figure as
+seed 1 of release 1.0; of the fabric paths, a static LED output is 3.0 ns
+longer and the SPI data input 1.37 ns shorter.
+
 ## Release 1.0
 
 Release 1.0 is commit f07a8a0. Its release run (`make release` from a fresh
@@ -89,26 +119,24 @@ and its replay cache), the Ethernet to array crossing with its executor, the
 register arbiter, control with the converter SPI engine, and the JTAG register
 bridge.
 
-Timestamped beam switching, the change after the first release, is built and
-tested but not released. The host queues up to 16 entries (frame, both beams'
-pointings and the bank) with the schedule switch command (0x09) or through
-the switch registers, and each is applied on exactly its frame for both beams,
-with the epoch count in every header and the switched bit on frame `T`
-(Specification and Interface, sections Timestamped beam switching). Its
-protocol model passes with 26 planted mutants caught, its unit testbench
-`switch_tb` checks control cycle by cycle, and 14 top-level cases check every
-frame against the reference model. The beamformers and control grow by about
-590 LUT4 and carry cells against the limit of 381 (each unit synthesized
-alone), so that target is missed after two attempts, and the release 1.1 run
-has not been made (Known issues).
+Timestamped beam switching, the change after the first release, is in
+release 1.1. The host queues up to 16 entries (frame, both beams' pointings
+and the bank) with the schedule switch command (0x09) or through the switch
+registers, and each is applied on exactly its frame for both beams, with the
+epoch count in every header and the switched bit on frame `T` (Specification
+and Interface, sections Timestamped beam switching). Its protocol model passes
+with 26 planted mutants caught, its unit testbench `switch_tb` checks control
+cycle by cycle, and 15 top-level cases check every frame against the
+reference model. The image meets every clock again on the pins of release
+1.0. The beamformers and control grow by more than the tenth that the
+requirements allow, after three attempts (Known issues).
 
 The simulation invariants hold in every case of the release run of commit
-f07a8a0: every frame
-bit-exact against the reference model, the slot end 1,290,001 ps after the
-reference edge of its frame's first sample in every frame of all 51 cases and
-after every reset and resync, pin-to-pin latency 1,201 to 1,207 ns at
-alignment delay 0 (1,183 ns at the earliest converter phase of
-`dr02_phase_sweep`, 1,353.9 to 1,356.8 ns at the maximum alignment delay,
+72d435b: every frame bit-exact against the reference model, the slot end
+1,290,001 ps after the reference edge of its frame's first sample in every
+frame of all 66 cases and after every reset and resync, pin-to-pin latency
+1,183.3 to 1,356.8 ns over all 66 cases (the lowest at the earliest converter
+phase of `dr02_phase_sweep`, the highest at the maximum alignment delay of
 `dr10_latency_max_delay`), a lost converter flagged in the header while the
 other flows, and the rejoin within 1 ms unaided.
 
@@ -144,38 +172,35 @@ only.
 
 ## Known issues
 
-- Timestamped beam switching misses its growth limit. Each unit synthesized
-  alone (RTL of commit cf1c411), control grows from 1,806 to 2,400 LUT4 and
-  carry cells and the two beamformers by a few flip-flops, about 590 cells
-  against the 381 that a tenth of release 1.0 allows (flip-flops 400 to 418
-  against 543). Two attempts were made: the first RTL (+800 to +880 cells)
-  and a second that removed the inverters in front of the difference chains
-  and made SWITCH_TIME and SWITCH_SETTING write-only. The largest remaining
-  items are the read of the switch registers with their three counts (233
-  cells) and the two 44-bit difference chains (109 cells); a shared
-  subtractor and a frame counter with an equality compare were measured and
-  cost more (Specification, section Timestamped beam switching). The
-  utilization by unit of a routed design assigns cells to units by yosys's
-  merged names, which move logic between control, the executor and the
-  arbiter, so its figure for control and the beamformers (+716 cells and +619
-  flip-flops on seed 3 of the run below) overstates the growth.
-- The release 1.1 run has not been made, because the growth limit is missed
-  and the committed seed does not meet. Place and route of commit 9c52472
-  (the switching RTL with the review fixes) on four seeds
-  (`runs/2026-12-23-switching-seeds`) met every clock on seeds 2 and 3
-  (array 103.79 and 101.75 MHz, Ethernet 149.19 and 147.54 MHz) and missed
-  the array clock on seed 4 (96.94 MHz). Seed 1, the committed seed, was
-  still routing 4,300 s after it started, with 36,999 arcs overused against
-  about 200 at the slow end of release 1.0's seeds. The worst array path on
-  seeds 3 and 4 is the host crossing's command read, from the crossing's
-  array side through the executor's weight load decision back into the
-  crossing's read pointer enable, with 8.2 to 8.7 ns of routing: the placer
-  moved the crossing's array side beside the host port (median row 28
-  against 64 in release 1.0) while the executor stayed beside control. Seed
-  4 also misses on the snapshot buffer's capture counter path (-0.23 ns).
-  Registering the command read handshake and splitting the counter's carry
-  chains are the planned fixes, not yet made. The pins and constraints are
-  unchanged since release 1.0.
+- Timestamped beam switching misses its growth limit after three attempts.
+  Each unit synthesized alone (`scripts/unit_cells.py`), control grows from
+  1,806 to 2,391 LUT4 and carry cells and each beamformer shrinks by 12, so
+  the beamformers and control grow by 561 cells against the 381 that a tenth
+  of release 1.0 allows (flip-flops +450 against 543). The routed figure of
+  the release run is +831 cells and +433 flip-flops, with control's share
+  (+780) larger than alone because the fan-out rule of the utilization by
+  unit gives control the LUTs that feed its registers from other units; three
+  routed switching designs gave control +631, +672 and +780. The first RTL
+  grew the units by 800 to 880 cells, the second removed the inverters in
+  front of the difference chains and made SWITCH_TIME and SWITCH_SETTING
+  write-only, and the third read the switch registers through the main read
+  multiplexer from copies a cycle old and stopped the counts at their carry
+  out, 492 cells alone (`runs/2026-12-23-switch-area`). The third is not in
+  release 1.1, because it was not placed and routed and it deepens the read
+  path by a LUT level. What remains is the 44-bit frame arithmetic that the
+  wrap rule sets (three difference chains, 132 cells, and the entry frame
+  select needed in both polarities, 88) and the read of the registers and
+  counts that the Interface defines (210 cells). The limit of 381 cells was
+  set from release 1.0 counted by instance name; counted by the present rules
+  a tenth of release 1.0 would be 499 cells and 554 flip-flops, and the limit
+  was kept.
+- The committed seed is 4. Seed 1 missed capture clock 0 on two switching
+  netlists (145.79 MHz on d441cd1, 145.33 MHz on 02aea6b) in converter A's
+  training engine, ten LUT levels of its state decode inside a few tiles,
+  while the unit reaches 213.68 MHz out of context against 200 MHz (DR-64).
+  The engine's path was not changed.In the release 1.1 run
+  seed 1 met it at 169.72 MHz, so the miss follows the placement, and the
+  lowest capture figure of that run is 157.21 MHz on seed 4.
 - A POINTING write or an activation due on an entry's boundary is held until
   the first boundary without an entry, so a POINTING write made before a
   later-queued entry takes effect after that entry and overrides its
@@ -193,38 +218,30 @@ only.
   ACTIVATE register writes, the register arbiter, weight blocks longer than
   one word and the epoch count repeating after 256 epochs. BS-6 (a new epoch
   between two skipped entries of a retransmission) has no top-level case.
-- The array clock meets at 109.16 to 117.79 MHz and the Ethernet clock at
-  135.78 to 146.37 MHz on the four seeds of the f07a8a0 release run. The
-  array clock's worst path is the capture crossing's half-cycle
-  `fall90_third` stage on seeds 1 and 3 (0.87 and 0.75 ns, within 1% of the
-  die), the snapshot buffer's capture counter into its write address on seed
-  2 (0.84 ns) and the arbiter's host grant into the JTAG read data on seed 4
-  (1.16 ns). The Ethernet clock keeps 0.63 to 1.17 ns. Its worst paths are
-  the host protocol's offset decode (seed 1), the MAC transmitter's enable
-  (seed 2) and the host crossing's Ethernet reset synchronizer into the
-  command engine and the crossing's answer read (seeds 3 and 4, and 28% of the
-  die width on seed 1). The command engine now has its own synchronizer
-  (DR-53); on seeds 2 to 4 of the switching run the Ethernet clock met at
-  147.54 to 149.19 MHz. The 135.78 MHz of seed 1 is
-  the lowest Ethernet figure of the release runs (138.91 to 157.48 MHz in the
-  fc66b88, 78b149d and 2111fc1 runs); DR-51 changes no Ethernet logic, so the
-  change comes from placement. Routing took 880 to 5,019 s a
-  seed. On seeds 1 and 3 nextpnr's router needed over an hour for its last
-  thousand iterations with about 200 arcs still overused, a congestion the
-  runs did not locate. The filterbank and beamformer multipliers are on fixed
-  sites chosen by hand (Floorplan), so a change of their number needs the
-  floorplan script changed too.
-- Out of context on one thread the host port reaches 169.87, 174.22 and
-  173.34 MHz on seeds 1 to 3 against its 167 MHz target (commit 7caa81b,
-  DR-57), and `make ooc` fails unless all three meet. Each worst path has
-  about 4 ns of routing, so a small change of the host port can move a seed
-  below target; the seeds 1 to 3 figures of the host port have not been taken
-  since the command engine's reset synchronizer was added. The converter
-  training unit reaches 213.68, 212.86 and 200.72 MHz against 200 MHz, and
-  `make ooc-capture` times seed 1 only. nextpnr's placement on three threads
-  did not repeat its result on the same host port netlist (166.69 and 170.47
-  MHz), so `make ooc` places on one thread. The full image is still placed on
-  three, so a seed's figures may differ in a rerun.
+- The array clock meets at 104.48 to 113.83 MHz and the Ethernet clock at
+  152.67 to 166.67 MHz on the four seeds of the release 1.1 run. The array
+  clock's worst path is the capture crossing's half-cycle `fall90_third`
+  stage on seed 4 (0.63 ns, 5% of the die), the array reset synchronizer's
+  output across 38% of the die height on seed 1 (0.43 ns), and control's
+  resync write on seeds 2 and 3 (0.75 and 0.65 ns). The Ethernet clock keeps
+  1.45 to 2.00 ns, in the command engine. Routing took 847 to 3,214 s a seed;
+  the router's slow end with a few hundred arcs overused, seen in release 1.0
+  and on 9c52472 (36,999 arcs on seed 1, which did not finish), was not
+  located; with the registered command read (DR-58) every seed of the
+  02aea6b and 72d435b runs finished.
+  The filterbank and beamformer multipliers are on fixed sites chosen by
+  hand (Floorplan), so a change of their number needs the floorplan script
+  changed too.
+- Out of context on one thread the host port reaches 179.95, 174.86 and
+  180.93 MHz on seeds 1 to 3 against its 167 MHz target (release run, DR-60),
+  and `make ooc` fails unless all three meet. Before the length compare was
+  registered it reached 161.73 and 164.88 MHz on seeds 1 and 2, so a small
+  change of the host port can move a seed below target. The converter
+  training unit reaches 213.68, 212.86 and 200.72 MHz against 200 MHz (release
+  1.0), and `make ooc-capture` times seed 1 only. nextpnr's placement on three
+  threads did not repeat its result on the same host port netlist (166.69 and
+  170.47 MHz), so `make ooc` places on one thread. The full image is still
+  placed on three, so a seed's figures may differ in a rerun.
 - Converter B's two edge clocks can restart one edge apart (DR-41). A failed
   pass restarts them on the other array clock phase, half a bit clock period
   away, so a split that depends on the release phase does not repeat
@@ -260,9 +277,6 @@ only.
   checked, and the select bits that nextpnr writes have not been checked on
   hardware. Out of context the filterbank's worst path is the saturation
   flag's gather over the eight rows (7.28 ns at 133 MHz).
-- The snapshot buffer's capture counter path (two carry chains in series)
-  kept only 0.15 ns at 133 MHz on one out-of-context seed, and it was the
-  array clock's worst path on seed 2 of the f07a8a0 release run (0.84 ns).
 - The board sync copies (DR-47) serve the output framer, the beamformers, the
   power monitor and the front ends; the host executor, the host crossing and
   the filterbank's restart gate still take the epoch pulses from control's
@@ -353,7 +367,16 @@ only.
   their response, and the snapshot check ignores valid flags within 4 samples
   of a loss or join.
 - CI does not place or route, so a fault that changes only placement or timing
-  cannot be caught in CI. CI runs the host crossing testbench in Icarus only.
+  cannot be caught in CI. CI runs the host crossing testbench in Icarus only,
+  with a fifth of the random commands, which hid a stall of the random run
+  (DR-61) and the testbench's late activation count (DR-66). The crossing
+  mutants (`run_tests.py --mutants`, 32 caught) are not run by CI or the
+  release, and two of them could not be planted after a rename until commit
+  cc02bc2. Verilator's outcome of one random seed changed with a `$display`
+  added elsewhere in the testbench, so the random runs depend on Verilator's
+  order of evaluation; Verilator seeds 4 to 19 of 20,000 commands pass. On
+  12276ba seed 6 failed `side_effects` on a register read, which was not
+  looked into.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
   because nextpnr assigns edge clocks by cell name.
 - The LVDS I/O type is `LVDS` at VCCIO 2.5 V; `LVDS25` does not pack with this
