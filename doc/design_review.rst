@@ -965,7 +965,7 @@ testbench, and the models are the protocol models.
        activation was then expected to execute again and the testbench
        reported result 4 as wrong.
      - The testbench's age bound is one lower.
-     - Verilator seeds 4 to 11 of 20,000 commands pass; not among the
+     - Verilator seeds 4 to 27 of 20,000 commands pass; not among the
        committed runs, which use seeds 1 to 3
    * - BS-1
      - high

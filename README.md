@@ -174,10 +174,10 @@ unit follows source files and connections instead of instance names (DR-65).
 The host crossing testbench's random run no longer stalls on a clear and
 counts an activation on the executor's cycle (DR-61, DR-66).
 
-CI (`.ci/run`, which runs `make ci`) passed on commit 4ec1f84 in a clean
-clone with an empty HOME (33 checks, 0 failed, 12 planted faults each caught,
-about 22 minutes); the commits after it change the README and run records
-only.
+CI (`.ci/run`, which runs `make ci`) passed on commit fd600a7 in a clean
+clone with an empty HOME (33 checks, 0 failed, about 20 minutes). The
+planted-fault rows F017 to F020 were added after it and are run by the CI of
+the commit that adds them.
 
 ## Known issues
 
@@ -383,7 +383,7 @@ only.
   release, and two of them could not be planted after a rename until commit
   cc02bc2. Verilator's outcome of one random seed changed with a `$display`
   added elsewhere in the testbench, so the random runs depend on Verilator's
-  order of evaluation; Verilator seeds 4 to 19 of 20,000 commands pass. On
+  order of evaluation; Verilator seeds 4 to 27 of 20,000 commands pass. On
   12276ba seed 6 failed `side_effects` on a register read, which was not
   looked into.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
