@@ -175,9 +175,9 @@ The host crossing testbench's random run no longer stalls on a clear and
 counts an activation on the executor's cycle (DR-61, DR-66).
 
 CI (`.ci/run`, which runs `make ci`) passed on commit fd600a7 in a clean
-clone with an empty HOME (33 checks, 0 failed, about 20 minutes). The
-planted-fault rows F017 to F020 were added after it and are run by the CI of
-the commit that adds them.
+clone with an empty HOME (33 checks, 0 failed, about 20 minutes). On commit
+7059b25, with fault rows F017 to F020 added, it failed only on F017, which
+was then marked equivalent.
 
 ## Known issues
 
@@ -292,8 +292,15 @@ the commit that adds them.
   register. Synthesis keeps the copies with `keep`. An ABC `&mfs` abort,
   seen once, now fails synthesis (`flow/abc_check.py`), but the abort itself
   was not reproduced, so the check was shown to fail only on planted logs.
-- The fault table has no fault in `beam_multiplier.sv`; the planter now maps
-  that file to the output unit testbench, but no row exercises the mapping.
+- Rows F017 to F020 of the fault table come from the executor's command entry
+  register and from `beam_multiplier.sv`. F018 and F020 are caught by
+  Verilator's lint only (a width and a port fault), so the mapping of
+  `beam_multiplier.sv` to the output unit testbench is still not exercised.
+  F017 (the entry register valid after an array reset) was not caught and is
+  marked equivalent, because the array reset also raises `crossing_clear`,
+  which empties the register before the executor reads it. F005 and F008 are
+  marked equivalent as well, and F015 removed, each with its reason in the
+  table.
 - The capture path's out-of-context run (`make ooc-capture`) is in `make
   release` but not in CI, and out of context nextpnr gives only the worst
   path of each pair of clock edges.
