@@ -174,9 +174,10 @@ unit follows source files and connections instead of instance names (DR-65).
 The host crossing testbench's random run no longer stalls on a clear and
 counts an activation on the executor's cycle (DR-61, DR-66).
 
-CI (`.ci/run`, which runs `make ci`) passed on commit fd600a7 in a clean
-clone with an empty HOME (33 checks, 0 failed, about 20 minutes). On commit
-7059b25, with fault rows F017 to F020 added, it failed only on F017, which
+CI (`.ci/run`, which runs `make ci`) passed on commit 0adcc6c in a clean
+clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
+about 20 minutes); the commits after it change the README only. On commit
+7059b25, with fault rows F017 to F020 added, it had failed only on F017, which
 was then marked equivalent.
 
 ## Known issues
