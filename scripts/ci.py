@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FAULT_TABLE = "tests/faults/faults.tsv"
 LPF = "constraints/ussuri_bf.lpf"
 DEVICE_LUTS = 83640
-SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
+SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, (\d+) skipped)?\s*$")
 CASE = re.compile(r"^(PASS|FAIL) (.+)$")
 DIAGNOSTIC = re.compile(r"^\s*(%(Error|Warning)[-\w]*:|ERROR:|Error:|Warning:|FAIL\b|TIMEOUT\b|Traceback|"
                         r"\w*Error:|\S+:\d+:(\d+:)?\s*(fatal error|error|warning|sorry)\b)")
@@ -171,6 +171,9 @@ def parse_unittest(name, code, text, root, build, started):
         return Result(name, "fail", f"exit {code}: {first_error(text)}")
     if ran is None or int(ran.group(1)) == 0:
         return Result(name, "fail", "no test ran")
+    skipped = re.search(r"^OK \(skipped=(\d+)\)", text, re.MULTILINE)
+    if skipped:
+        return Result(name, "fail", f"{skipped.group(1)} of {ran.group(1)} tests skipped")
     return Result(name, "pass", f"{ran.group(1)} tests")
 
 
@@ -201,7 +204,8 @@ def parse_sim(name, code, text, root, build, started):
     for line in text.splitlines():
         found = SUMMARY.match(line)
         if found:
-            summary = (int(found.group(1)), int(found.group(2)))
+            # a skipped check counts as failed
+            summary = (int(found.group(1)), int(found.group(2)) + int(found.group(3) or 0))
     cases = parse_cases(text)
     if summary is None:
         return Result(name, "fail", f"exit {code}, no 'N passed, N failed' line: {last_line(text)}", cases=cases)

@@ -11,7 +11,7 @@ import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
+SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed(?:, (\d+) skipped)?\s*$")
 NO_TARGET = re.compile(r"No rule to make target '([^']+)'")
 HOUR = 3600
 
@@ -57,7 +57,8 @@ def parse_counts(code, text, build):
     for line in text.splitlines():
         found = SUMMARY.match(line)
         if found:
-            summary = (int(found.group(1)), int(found.group(2)))
+            # a skipped check counts as failed
+            summary = (int(found.group(1)), int(found.group(2)) + int(found.group(3) or 0))
     if summary is None:
         return "fail", f"no 'N passed, N failed' line; {failed_exit(code, text)}"
     passed, failed = summary
@@ -147,15 +148,24 @@ def frozen_part():
 
 
 def growth_part(build, seed):
+    """Judged on each unit synthesized alone; the routed utilization by unit is reported beside it."""
     routed = os.path.join(build, "flow", "seeds", f"seed{seed}", "routed.json")
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "unit_utilization.py"), "--budget", routed],
-                            capture_output=True, text=True)
+    utilization = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "unit_utilization.py"), "--budget",
+                                  routed], capture_output=True, text=True)
     with open(os.path.join(build, "release", "utilization.txt"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    line = next((line for line in result.stdout.splitlines() if line.startswith("growth ")), None)
+        handle.write(utilization.stdout + utilization.stderr)
+    routed_line = next((line for line in utilization.stdout.splitlines() if line.startswith("routed growth ")), None)
+    if utilization.returncode != 0 or routed_line is None:
+        return ("growth", "fail", f"no routed utilization of seed {seed}: {first_line(utilization.stderr, 'rror')}")
+    synthesized = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "unit_growth.py"), "--check-baseline"],
+                                 cwd=ROOT, capture_output=True, text=True)
+    with open(os.path.join(build, "release", "growth.txt"), "w") as handle:
+        handle.write(synthesized.stdout + synthesized.stderr)
+    line = next((line for line in synthesized.stdout.splitlines() if line.startswith("growth ")), None)
     if line is None:
-        return ("growth", "fail", f"no growth line from seed {seed}: {first_line(result.stderr, 'rror')}")
-    return ("growth", "pass" if result.returncode == 0 else "fail", f"seed {seed}: {line}")
+        return ("growth", "fail", f"no growth line from unit synthesis: {first_line(synthesized.stderr, 'rror')}")
+    verdict = "pass" if synthesized.returncode == 0 else "fail"
+    return ("growth", verdict, f"{line}; seed {seed} {routed_line}")
 
 
 def definitions():

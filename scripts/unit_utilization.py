@@ -77,10 +77,8 @@ PACKAGES = ("rtl/ussuri_pkg.sv", "rtl/generated/prototype_pkg.sv")
 
 # release 1.0 (commit f07a8a0), seed 1 of its release run, by the rules below: LUT4 and carry cells, flip-flops
 BASELINE = {"beamformer 0": (1476, 2303), "beamformer 1": (1470, 2198), "control and JTAG bridge": (2044, 1040)}
-# The limit was set at release 1.0 as a tenth of these units counted by instance name (3,810 cells, 5,435
-# flip-flops). It is kept, although a tenth of the figures above is larger, so the budget is not eased by a
-# change of counting.
-LIMIT = (381, 543)
+# The routed share of a unit moves by about 150 cells from one placement to the next, so the change is
+# reported and not judged; scripts/unit_growth.py judges the growth on each unit synthesized alone.
 
 KINDS = {"TRELLIS_COMB": "LUT4 and carry", "TRELLIS_FF": "flip-flops", "TRELLIS_RAMW": "RAM write",
          "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
@@ -212,7 +210,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed")
     parser.add_argument("--budget", action="store_true",
-                        help="also compare the beamformers and control with release 1.0, failing above a tenth")
+                        help="also report the change of the beamformers and control from release 1.0")
     args = parser.parse_args()
     try:
         with open(args.routed) as handle:
@@ -251,21 +249,15 @@ def main():
 
 def growth(counts):
     print()
-    print(f"{'change from release 1.0':<34}{'LUT4 and carry':>16}{'flip-flops':>16}")
-    sums = [0, 0, 0, 0]
+    print(f"{'change from release 1.0, routed':<34}{'LUT4 and carry':>16}{'flip-flops':>16}")
+    grown = [0, 0]
     for unit, (cells, flops) in BASELINE.items():
-        now = (counts[unit]["TRELLIS_COMB"], counts[unit]["TRELLIS_FF"])
-        sums = [sums[0] + cells, sums[1] + flops, sums[2] + now[0], sums[3] + now[1]]
-        print(f"{unit:<34}{now[0] - cells:>+16,}{now[1] - flops:>+16,}")
-    tenth = (sums[0] // 10, sums[1] // 10)
-    grown = (sums[2] - sums[0], sums[3] - sums[1])
-    over = grown[0] > LIMIT[0] or grown[1] > LIMIT[1]
+        change = (counts[unit]["TRELLIS_COMB"] - cells, counts[unit]["TRELLIS_FF"] - flops)
+        grown = [grown[0] + change[0], grown[1] + change[1]]
+        print(f"{unit:<34}{change[0]:>+16,}{change[1]:>+16,}")
     print(f"{'together':<34}{grown[0]:>+16,}{grown[1]:>+16,}")
-    print(f"{'limit set at release 1.0':<34}{LIMIT[0]:>16,}{LIMIT[1]:>16,}")
-    print(f"{'a tenth of the figures above':<34}{tenth[0]:>16,}{tenth[1]:>16,}")
-    print(f"growth {'over' if over else 'within'} the limit: {grown[0]:+,} of {LIMIT[0]:,} cells, "
-          f"{grown[1]:+,} of {LIMIT[1]:,} flip-flops")
-    return 1 if over else 0
+    print(f"routed growth (reported, not judged): {grown[0]:+,} cells, {grown[1]:+,} flip-flops")
+    return 0
 
 
 if __name__ == "__main__":

@@ -6,6 +6,11 @@ Each unit was synthesized alone with ``scripts/unit_cells.py`` (yosys 0.69,
 commit f07a8a0 (release 1.0), on commit 12276ba and on the changed RTL of
 commit 0fab5ce.
 
+Commit 0fab5ce was made on a branch that was never merged, and it is not in
+the repository. Its figures below (2,340 and 2,322 cells) therefore have no
+committed source and cannot be rebuilt. The figures of f07a8a0 and 12276ba
+can be.
+
 The change of 0fab5ce was checked by unit synthesis, the control unit
 testbenches, a lockstep comparison with 12276ba and the switching cases. It
 was not placed and routed, and it is not part of release 1.1, whose RTL of

@@ -80,9 +80,9 @@ class CommandLine(unittest.TestCase):
         lines = result.stdout.splitlines()
         control = next(line for line in lines if line.startswith("control and JTAG bridge "))
         self.assertEqual(control.split()[-5:], ["4", "2", "0", "0", "0"])
-        growth = [line for line in lines if line.startswith("growth ")]
+        growth = [line for line in lines if line.startswith("routed growth ")]
         self.assertEqual(len(growth), 1)
-        self.assertIn("within the limit", growth[0])
+        self.assertIn("not judged", growth[0])
         self.assertEqual(result.returncode, 0)
 
     def expect_error(self, design, words):
