@@ -645,16 +645,22 @@ Growth estimate
 ~~~~~~~~~~~~~~~
 
 The beamformers and ``control`` may grow by a tenth at most, taken together.
-The limit was set from the floorplan's utilization by unit for seed 1 of the
-release run of commit f07a8a0 as it was counted then, by instance name: 3,810
-LUT4 and carry cells and 5,435 flip-flops, so at most 381 cells and 543
-flip-flops. The utilization by unit now assigns cells by their source file and
-their connections (Floorplan, section Utilization). Counted that way the same
-units hold 4,990 cells and 5,541 flip-flops in release 1.0 (beamformer 0 with
-1,476 and 2,303, beamformer 1 with 1,470 and 2,198, control with the JTAG bridge
-with 2,044 and 1,040), a tenth of which would be 499 cells and 554
-flip-flops. The growth is measured against the new figures and judged against
-the limits of 381 and 543, which are kept.
+Both the growth and its baseline are counted one way, each unit synthesized
+alone by ``scripts/unit_cells.py`` with the same modules in the unit at both
+commits. In release 1.0 (commit f07a8a0) ``control`` has 1,806 cells and 802
+flip-flops and each beamformer 1,353 cells and 2,306 flip-flops, so the three
+units hold 1,806 + 2 x 1,353 = 4,512 cells and 802 + 2 x 2,306 = 5,414
+flip-flops. The limit is a tenth of that, rounded down: 451 LUT4 and carry
+cells and 541 flip-flops. ``scripts/unit_growth.py`` judges it in the
+``growth`` part of ``make release``.
+
+Release 1.0 set a limit of 381 cells and 543 flip-flops from the floorplan's
+utilization by unit counted by instance name (3,810 cells and 5,435
+flip-flops), which gave ``control`` about half its size alone. Counted by
+source file and connections (Floorplan, section Utilization) the same units
+hold 4,990 cells and 5,541 flip-flops in release 1.0, and a unit's routed
+share moves by about 150 cells from one placement to the next. Both routed
+figures are reported beside the limit and neither is judged.
 
 The estimate counts one cell per bit of a carry chain or of a two-way select,
 about 0.7 cells per bit of an equality compare, about half a cell per data bit
