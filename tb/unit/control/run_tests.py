@@ -245,6 +245,57 @@ MUTANTS = [
     (BRIDGE, "      jtag_reset_stage <= '1;", "      jtag_reset_stage <= '0;", "bridge_tb", "jtag_power_on"),
 ]
 
+# The fault of each beam switching model mutant whose counterexample switch_tb replays on its cycle, translated
+# to control: name, replacements in control.sv (each text exactly once), check that must fail. The anchors are
+# in control's switch code.
+HELD_CLEAR = "      if (held_take)\n        held_valid <= 1'b0;\n      else if (write_pointing)\n        held_valid <= 1'b1;"
+ANSWER_DONE = "activation_done <= activation_waiting && activation_boundary && activation_pending && !host_activate_cancel;"
+ANSWER_WAIT = "(activation_waiting && !(activation_boundary && activation_pending) &&"
+PENDING_KEPT = "(activation_pending && !activation_boundary && !activation_withdrawn);"
+TRACE_MUTANTS = [
+    # a pending activation is answered on a boundary with an entry and dropped
+    ("activation_on_entry", [
+        (ANSWER_DONE, ANSWER_DONE.replace("activation_boundary", "beam_first")),
+        (ANSWER_WAIT, ANSWER_WAIT.replace("activation_boundary", "beam_first")),
+        (PENDING_KEPT, PENDING_KEPT.replace("activation_boundary", "beam_first")),
+     ], "switch_trace_activation_on_entry"),
+    # a pending activation is dropped on a boundary with an entry
+    ("activation_lost_on_entry", [
+        (PENDING_KEPT, PENDING_KEPT.replace("activation_boundary", "beam_first")),
+     ], "switch_trace_activation_lost_on_entry"),
+    # the executor's cancel at a host port reset leaves the host's activation pending and answered
+    ("activation_survives_port_reset", [
+        ("assign activation_withdrawn = activation_by_host && (host_activate_cancel || array_reset);",
+         "assign activation_withdrawn = activation_by_host && array_reset;"),
+        (ANSWER_WAIT + "\n                             !host_activate_cancel);",
+         "(activation_waiting && !(activation_boundary && activation_pending));"),
+        (ANSWER_DONE, ANSWER_DONE.replace(" && !host_activate_cancel", "")),
+     ], "switch_trace_activation_survives_port_reset"),
+    # a held POINTING change is dropped when an entry queued after the write is applied, which needs the count of
+    # the entries ahead of the write
+    ("held_change_dropped_by_later_entry", [
+        ("  logic held_valid;\n", "  logic held_valid;\n  logic [4:0] held_ahead;\n"),
+        ("      compare_window <= 1'b0;\n      held_valid <= 1'b0;",
+         "      compare_window <= 1'b0;\n      held_valid <= 1'b0;\n      held_ahead <= '0;"),
+        (HELD_CLEAR, "      if (held_take || (entry_applied && held_ahead == 5'd0))\n        held_valid <= 1'b0;\n"
+                     "      else if (write_pointing)\n        held_valid <= 1'b1;\n"
+                     "      if (write_pointing)\n        held_ahead <= queue_count + 5'(slot_valid);\n"
+                     "      else if (entry_applied && held_ahead != 5'd0)\n        held_ahead <= held_ahead - 5'd1;"),
+     ], "switch_trace_held_change_dropped_by_later_entry"),
+    # a held POINTING change is dropped on a boundary with an entry
+    ("pointing_lost_on_entry", [
+        (HELD_CLEAR, HELD_CLEAR.replace("if (held_take)", "if (held_take || entry_applied)")),
+     ], "switch_trace_pointing_lost_on_entry"),
+    # L = 1: T - F in [1, 2^43) is in time, which bit 0 of the difference decides
+    ("short_lead", [
+        ("? &late_difference[42:1] :", "? &late_difference[42:1] || (&late_difference[42:2] && late_full[0]) :"),
+     ], "switch_trace_short_lead"),
+    # an entry leaves its bank's count when it moves into the slot
+    ("slot_bank_written", [
+        ("5'(beam_early && slot_valid && slot_bank == 1'(b));", "5'(slot_load && head_bank == 1'(b));"),
+     ], "switch_trace_slot_bank_written"),
+]
+
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 # testbenches whose result line of every check is printed, and that line
@@ -394,19 +445,28 @@ def tests(build, only=None):
 
 
 def mutants(build, only=None):
+    planted = [(str(index), f"{index:02d}_{target}", path, [(original, replacement)], bench, target)
+               for index, (path, original, replacement, bench, target) in enumerate(MUTANTS)]
+    planted += [(name, f"trace_{name}", CONTROL, replacements, "switch_tb", target)
+                for name, replacements, target in TRACE_MUTANTS]
     passed = failed = 0
-    for index, (path, original, replacement, bench, target) in enumerate(MUTANTS):
+    for label, folder, path, replacements, bench, target in planted:
         if only and bench != only:
             continue
-        directory = build / "mutants" / f"{index:02d}_{target}"
+        directory = build / "mutants" / folder
         directory.mkdir(parents=True, exist_ok=True)
         text = (ROOT / path).read_text()
-        if text.count(original) != 1:
-            print(f"FAIL mutant {index} {target}: the text to replace occurs {text.count(original)} times in {path}")
+        for original, replacement in replacements:
+            if text.count(original) != 1:
+                print(f"FAIL mutant {label} {target}: a text to replace occurs {text.count(original)} times in {path}")
+                text = None
+                break
+            text = text.replace(original, replacement)
+        if text is None:
             failed += 1
             continue
         mutated = directory / Path(path).name
-        mutated.write_text(text.replace(original, replacement))
+        mutated.write_text(text)
         sources = [str(mutated) if name == path else name for name in BENCHES[bench]]
         runner = build_bench("icarus", bench, directory, sources)
         if runner is None:
@@ -415,10 +475,10 @@ def mutants(build, only=None):
         _, _, names, _ = simulate(target, runner, [], directory / "run.log")
         if target in names:
             passed += 1
-            print(f"PASS mutant {index} caught by {target}")
+            print(f"PASS mutant {label} caught by {target}")
         else:
             failed += 1
-            print(f"FAIL mutant {index} not caught by {target} (failing: {', '.join(sorted(set(names))) or 'none'})")
+            print(f"FAIL mutant {label} not caught by {target} (failing: {', '.join(sorted(set(names))) or 'none'})")
     return passed, failed
 
 

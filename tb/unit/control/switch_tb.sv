@@ -80,6 +80,13 @@ module switch_tb;
     SWITCHED,
     HOST_PORT,
     WAITS,
+    TRACE_ACTIVATION_ON_ENTRY,
+    TRACE_ACTIVATION_LOST_ON_ENTRY,
+    TRACE_ACTIVATION_SURVIVES_PORT_RESET,
+    TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY,
+    TRACE_POINTING_LOST_ON_ENTRY,
+    TRACE_SHORT_LEAD,
+    TRACE_SLOT_BANK_WRITTEN,
     CHECKS
   } check_t;
 
@@ -90,7 +97,10 @@ module switch_tb;
     "switch_weight_released", "switch_order", "switch_queue_full_at_16", "switch_slot_not_counted", "switch_head",
     "switch_flush", "switch_epoch_count", "switch_array_reset", "switch_first_cycle_after_reset",
     "switch_clear_on_boundary", "switch_clear_before", "switch_clear_wins", "switch_replay", "switch_counts",
-    "switch_switched", "switch_host_port", "switch_waits"};
+    "switch_switched", "switch_host_port", "switch_waits", "switch_trace_activation_on_entry",
+    "switch_trace_activation_lost_on_entry", "switch_trace_activation_survives_port_reset",
+    "switch_trace_held_change_dropped_by_later_entry", "switch_trace_pointing_lost_on_entry",
+    "switch_trace_short_lead", "switch_trace_slot_bank_written"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -140,6 +150,7 @@ module switch_tb;
   logic activation_pending;
   logic host_activate = 1'b0;
   logic host_activate_bank = 1'b0;
+  logic host_activate_cancel = 1'b0;
   logic activation_done;
   logic frame_switched;
   logic [7:0] epoch_number;
@@ -200,7 +211,7 @@ module switch_tb;
     .activation_pending  (activation_pending),
     .host_activate       (host_activate),
     .host_activate_bank  (host_activate_bank),
-    .host_activate_cancel(1'b0),
+    .host_activate_cancel(host_activate_cancel),
     .activation_done     (activation_done),
     .frame_switched      (frame_switched),
     .epoch_count         (epoch_number),
@@ -559,7 +570,13 @@ module switch_tb;
           command_setting.push_back({8'd0, host_epoch, host_bank, host_pointing[1], 1'b0, host_pointing[0]});
           command_host.push_back(1'b1);
         end
-        if (host_activate === 1'b1) begin
+        // a cancel withdraws the host's activation and its answer
+        if (host_activate_cancel === 1'b1) begin
+          if (activation_by_host)
+            activation_model = 1'b0;
+          host_waiting = 1'b0;
+        end
+        if (host_activate === 1'b1 && host_activate_cancel !== 1'b1) begin
           host_waiting = 1'b1;
           if (!(request === 1'b1 && ready === 1'b1 && write === 1'b1 && address == ADDRESS_ACTIVATE)) begin
             activation_model = 1'b1;
@@ -937,6 +954,7 @@ module switch_tb;
     replay_test();
     host_port_test();
     array_reset_test();
+    trace_tests();
     expect_counts("end");
     report();
     $finish;
@@ -1496,6 +1514,284 @@ module switch_tb;
     wait_past(44'd0);
     check(HELD_CHANGE, frame_pointing === {7'h31, 7'h32}, $sformatf("pointing %h after frame 0", frame_pointing));
     expect_pointing(POINTING_READ, "after the first boundary");
+  endtask
+
+  // Counterexamples of the beam switching model, each replayed on its cycle.
+  // A trace starts in a new epoch with bank 0 and pointing 0 in force and the
+  // queue empty, and its frame numbers are those of the epoch (F = -1 until
+  // the first boundary). An edge of the model that takes a command word is
+  // the cycle that takes it here: the check cycle C1 of a schedule entry, the
+  // cycle of a register write, a host activation or a host weight word. The
+  // model applies a compare before the word taken on the same edge, so a
+  // word that follows a compare is taken in the cycle after the compare.
+  localparam int COMPARE_OFFSET = ((int'(COMPARE_AHEAD) + 1 - FIRST_BOUNDARY) % 16 + 16) % 16;
+
+  function automatic int epoch_age(input int frame, input int offset);
+    return FIRST_BOUNDARY + 16 * frame + offset;
+  endfunction
+
+  function automatic int compare_age(input int frame);
+    return epoch_age(frame, COMPARE_OFFSET);
+  endfunction
+
+  // setting s of a trace: bank s and pointing s on both beams
+  function automatic logic [6:0] trace_pointing(input int beam, input int pointing);
+    return 7'(8'h40 + 8'(16 * beam) + 8'(pointing));
+  endfunction
+
+  function automatic logic [13:0] trace_pointings(input int pointing);
+    return {trace_pointing(1, pointing), trace_pointing(0, pointing)};
+  endfunction
+
+  function automatic logic [31:0] trace_pointing_word(input int pointing);
+    return {17'd0, trace_pointing(1, pointing), 1'b0, trace_pointing(0, pointing)};
+  endfunction
+
+  // waits for the falling edge inside the cycle of the given epoch age
+  task automatic wait_age(input check_t which, input int target);
+    int count;
+    count = 0;
+    @(negedge clk);
+    while (age_now() < target && count < 4000) begin
+      count++;
+      @(negedge clk);
+    end
+    check(which, age_now() == target, $sformatf("epoch cycle %0d reached at %0d", target, age_now()));
+  endtask
+
+  task automatic trace_start(input check_t which);
+    write_register(ADDRESS_COMMAND, CLEAR);
+    write_register(ADDRESS_POINTING, trace_pointing_word(0));
+    write_register(ADDRESS_ACTIVATE, 32'd0);
+    wait_past(frame_ahead(0) + 44'd2);
+    write_register(ADDRESS_CONTROL, 32'h0000_0003);
+    new_epoch();
+    check(which, frame_bank === 1'b0 && frame_pointing === trace_pointings(0) && age_now() < compare_age(-1) - 2,
+          $sformatf("trace start: bank %b pointing %h in epoch cycle %0d", frame_bank, frame_pointing, age_now()));
+  endtask
+
+  // a schedule entry from the executor's port whose check cycle is the given
+  // epoch cycle; the model follows control's decision
+  task automatic trace_entry(input check_t which, input int check_age, input int frame, input int setting,
+                             output bit accepted, output logic [2:0] reason);
+    logic [58:0] entry;
+    wait_age(which, check_age - 1);
+    host_push = 1'b1;
+    host_frame = 44'(frame);
+    host_misaligned = 1'b0;
+    host_pointing = trace_pointings(setting);
+    host_bank = 1'(setting);
+    host_epoch = epoch_count;
+    #1;
+    check(which, host_taken === 1'b1, $sformatf("entry for frame %0d not taken in epoch cycle %0d", frame,
+                                                 check_age - 1));
+    @(negedge clk);
+    host_push = 1'b0;
+    @(negedge clk);
+    check(which, host_answer === 1'b1, $sformatf("entry for frame %0d not answered in C2", frame));
+    accepted = host_accepted === 1'b1;
+    reason = host_reason;
+    entry = {44'(frame), trace_pointing(0, setting), trace_pointing(1, setting), 1'(setting)};
+    if (accepted && host_result_model != ACCEPTED) begin
+      queue.push_back(entry);
+      refused_count--;
+    end else if (!accepted && host_result_model == ACCEPTED && queue.size() != 0 && queue[$] == entry) begin
+      void'(queue.pop_back());
+      refused_count++;
+    end
+    host_result_model = accepted ? ACCEPTED : int'(reason);
+    @(negedge clk);
+    host_frame = '0;
+    host_pointing = '0;
+  endtask
+
+  task automatic trace_end;
+    host_activate_cancel = 1'b0;
+    host_weight_write = 1'b0;
+    write_register(ADDRESS_COMMAND, CLEAR);
+    repeat (2) @(negedge clk);
+  endtask
+
+  // answers of the host activation, each with the bank in force, up to the given epoch cycle
+  task automatic watch_answers(input check_t which, input int last_age, input logic bank, output int answers);
+    answers = 0;
+    while (age_now() < last_age) begin
+      @(negedge clk);
+      if (activation_done === 1'b1) begin
+        answers++;
+        check(which, frame_bank === bank, $sformatf("activation of bank %b answered in epoch cycle %0d with bank %b in force",
+                                                    bank, age_now(), frame_bank));
+      end
+    end
+  endtask
+
+  // An entry for frame 1 is in the slot, and a host activation of bank 1 is
+  // taken in the boundary cycle of frame 1. It must not be answered before
+  // bank 1 is in force, which is from frame 2.
+  task automatic trace_activation_on_entry;
+    bit accepted;
+    logic [2:0] reason;
+    int answers;
+    trace_start(TRACE_ACTIVATION_ON_ENTRY);
+    trace_entry(TRACE_ACTIVATION_ON_ENTRY, compare_age(-1), 1, 0, accepted, reason);
+    check(TRACE_ACTIVATION_ON_ENTRY, accepted, $sformatf("entry for frame 1 refused with %0d", reason));
+    wait_age(TRACE_ACTIVATION_ON_ENTRY, epoch_age(1, 0));
+    host_activate = 1'b1;
+    host_activate_bank = 1'b1;
+    @(negedge clk);
+    host_activate = 1'b0;
+    if (activation_done === 1'b1)
+      check(TRACE_ACTIVATION_ON_ENTRY, 1'b0, "activation answered in the cycle after it was made");
+    watch_answers(TRACE_ACTIVATION_ON_ENTRY, epoch_age(3, 3), 1'b1, answers);
+    check(TRACE_ACTIVATION_ON_ENTRY, answers == 1, $sformatf("activation answered %0d times", answers));
+    check(TRACE_ACTIVATION_ON_ENTRY, frame_bank === 1'b1, $sformatf("bank %b in force in frame 3", frame_bank));
+    trace_end();
+  endtask
+
+  // the same with an activation of bank 0, the entry's bank: it must stay
+  // pending over the entry's boundary and be answered on the next one
+  task automatic trace_activation_lost_on_entry;
+    bit accepted;
+    logic [2:0] reason;
+    int answers;
+    trace_start(TRACE_ACTIVATION_LOST_ON_ENTRY);
+    trace_entry(TRACE_ACTIVATION_LOST_ON_ENTRY, compare_age(-1), 1, 0, accepted, reason);
+    check(TRACE_ACTIVATION_LOST_ON_ENTRY, accepted, $sformatf("entry for frame 1 refused with %0d", reason));
+    wait_age(TRACE_ACTIVATION_LOST_ON_ENTRY, epoch_age(1, 0));
+    host_activate = 1'b1;
+    host_activate_bank = 1'b0;
+    @(negedge clk);
+    host_activate = 1'b0;
+    wait_age(TRACE_ACTIVATION_LOST_ON_ENTRY, epoch_age(1, 2));
+    check(TRACE_ACTIVATION_LOST_ON_ENTRY, activation_pending === 1'b1,
+          $sformatf("frame 1: activation_pending %b after the entry's boundary", activation_pending));
+    watch_answers(TRACE_ACTIVATION_LOST_ON_ENTRY, epoch_age(2, 3), 1'b0, answers);
+    check(TRACE_ACTIVATION_LOST_ON_ENTRY, answers == 1 && activation_pending === 1'b0,
+          $sformatf("activation answered %0d times by frame 2, pending %b", answers, activation_pending));
+    trace_end();
+  endtask
+
+  // A host activation taken in the compare cycle of frame -1 is withdrawn by a
+  // cancel (the executor's, at a host port reset) in the cycle before the
+  // boundary cycle of frame 0. It must neither take effect nor be answered.
+  task automatic trace_activation_survives_port_reset;
+    int answers;
+    trace_start(TRACE_ACTIVATION_SURVIVES_PORT_RESET);
+    wait_age(TRACE_ACTIVATION_SURVIVES_PORT_RESET, compare_age(-1));
+    host_activate = 1'b1;
+    host_activate_bank = 1'b0;
+    @(negedge clk);
+    host_activate = 1'b0;
+    check(TRACE_ACTIVATION_SURVIVES_PORT_RESET, activation_pending === 1'b1, "activation not pending");
+    wait_age(TRACE_ACTIVATION_SURVIVES_PORT_RESET, epoch_age(0, -1));
+    host_activate_cancel = 1'b1;
+    @(negedge clk);
+    host_activate_cancel = 1'b0;
+    watch_answers(TRACE_ACTIVATION_SURVIVES_PORT_RESET, epoch_age(1, 3), 1'b0, answers);
+    check(TRACE_ACTIVATION_SURVIVES_PORT_RESET, answers == 0 && activation_pending === 1'b0,
+          $sformatf("withdrawn activation answered %0d times, pending %b", answers, activation_pending));
+    trace_end();
+  endtask
+
+  // BS-7: POINTING 0 is written after boundary 0, inside the window before
+  // the compare, while an entry for frame 1 is queued. An entry for frame 2
+  // with setting 1 is queued after the write. Both entries are applied, and
+  // the held write must be in force from frame 3, the first boundary without
+  // an entry.
+  task automatic trace_held_change_dropped_by_later_entry;
+    bit accepted;
+    logic [2:0] reason;
+    trace_start(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY);
+    trace_entry(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, compare_age(-1), 1, 0, accepted, reason);
+    check(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, accepted, $sformatf("entry for frame 1 refused with %0d", reason));
+    wait_age(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, epoch_age(0, 1));
+    write_in_this_cycle(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, ADDRESS_POINTING, trace_pointing_word(0));
+    trace_entry(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, compare_age(0), 2, 1, accepted, reason);
+    check(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, accepted, $sformatf("entry for frame 2 refused with %0d", reason));
+    wait_age(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, epoch_age(2, 1));
+    check(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, frame_switched === 1'b1 && frame_bank === 1'b1 &&
+                                                   frame_pointing === trace_pointings(1),
+          $sformatf("frame 2: switched %b bank %b pointing %h", frame_switched, frame_bank, frame_pointing));
+    wait_age(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, epoch_age(3, 1));
+    check(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, frame_pointing === trace_pointings(0),
+          $sformatf("frame 3: pointing %h, the held write %h", frame_pointing, trace_pointings(0)));
+    expect_pointing(TRACE_HELD_CHANGE_DROPPED_BY_LATER_ENTRY, "frame 3");
+    trace_end();
+  endtask
+
+  // POINTING 1 is written in the boundary cycle of frame 1, whose entry is in
+  // the slot. The write is held over that boundary and must be in force from
+  // frame 2.
+  task automatic trace_pointing_lost_on_entry;
+    bit accepted;
+    logic [2:0] reason;
+    trace_start(TRACE_POINTING_LOST_ON_ENTRY);
+    trace_entry(TRACE_POINTING_LOST_ON_ENTRY, compare_age(-1), 1, 0, accepted, reason);
+    check(TRACE_POINTING_LOST_ON_ENTRY, accepted, $sformatf("entry for frame 1 refused with %0d", reason));
+    wait_age(TRACE_POINTING_LOST_ON_ENTRY, epoch_age(1, 0));
+    write_in_this_cycle(TRACE_POINTING_LOST_ON_ENTRY, ADDRESS_POINTING, trace_pointing_word(1));
+    check(TRACE_POINTING_LOST_ON_ENTRY, frame_switched === 1'b1 && frame_pointing === trace_pointings(0),
+          $sformatf("frame 1: switched %b pointing %h", frame_switched, frame_pointing));
+    wait_age(TRACE_POINTING_LOST_ON_ENTRY, epoch_age(2, 1));
+    check(TRACE_POINTING_LOST_ON_ENTRY, frame_pointing === trace_pointings(1),
+          $sformatf("frame 2: pointing %h, the held write %h", frame_pointing, trace_pointings(1)));
+    expect_pointing(TRACE_POINTING_LOST_ON_ENTRY, "frame 2");
+    trace_end();
+  endtask
+
+  // The first attempt of a schedule for frame 1 is lost to a host port reset,
+  // and the retransmission's entry is checked in the compare cycle of frame 0,
+  // after the compare that would load it. It must be refused as too late, or
+  // else be applied on frame 1.
+  task automatic trace_short_lead;
+    bit accepted;
+    logic [2:0] reason;
+    trace_start(TRACE_SHORT_LEAD);
+    trace_entry(TRACE_SHORT_LEAD, compare_age(0), 1, 0, accepted, reason);
+    check(TRACE_SHORT_LEAD, accepted || reason == 3'(TOO_LATE),
+          $sformatf("entry for frame 1 checked in frame 0 refused with %0d", reason));
+    wait_age(TRACE_SHORT_LEAD, epoch_age(1, 1));
+    check(TRACE_SHORT_LEAD, frame_switched === accepted,
+          $sformatf("entry for frame 1 accepted %b, frame 1 switched %b", accepted, frame_switched));
+    trace_end();
+  endtask
+
+  // An entry for frame 1 names bank 1 and moves into the slot at the compare
+  // of frame 0. A host weight word to bank 1 in every cycle from that compare
+  // to the boundary cycle of frame 1, the first in the cycle after the compare,
+  // must be refused.
+  task automatic trace_slot_bank_written;
+    bit accepted;
+    logic [2:0] reason;
+    int writes;
+    trace_start(TRACE_SLOT_BANK_WRITTEN);
+    trace_entry(TRACE_SLOT_BANK_WRITTEN, compare_age(-1), 1, 1, accepted, reason);
+    check(TRACE_SLOT_BANK_WRITTEN, accepted, $sformatf("entry for frame 1 refused with %0d", reason));
+    wait_age(TRACE_SLOT_BANK_WRITTEN, compare_age(0));
+    writes = weight_writes;
+    for (int age = compare_age(0); age <= epoch_age(1, 0); age++) begin
+      host_weight_write = 1'b1;
+      host_weight_bank = 1'b1;
+      #1;
+      check(TRACE_SLOT_BANK_WRITTEN, host_weight_refused === 1'b1,
+            $sformatf("host weight word to bank 1, named by the slot, taken in epoch cycle %0d", age_now()));
+      @(negedge clk);
+    end
+    host_weight_write = 1'b0;
+    repeat (4) @(negedge clk);
+    check(TRACE_SLOT_BANK_WRITTEN, weight_writes == writes, $sformatf("%0d words written to bank 1", weight_writes - writes));
+    trace_end();
+  endtask
+
+  task automatic trace_tests;
+    trace_activation_on_entry();
+    trace_activation_lost_on_entry();
+    trace_activation_survives_port_reset();
+    trace_held_change_dropped_by_later_entry();
+    trace_pointing_lost_on_entry();
+    trace_short_lead();
+    trace_slot_bank_written();
+    expect_counts("traces");
   endtask
 
   task automatic wait_array_reset_end;
