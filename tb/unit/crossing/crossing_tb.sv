@@ -31,6 +31,8 @@ module crossing_tb;
     GRANT_WRITE,
     GRANT_READ,
     GRANT_WEIGHT,
+    TRACE_COUNT_PER_COMMAND,
+    TRACE_STALE_ON_FIRST_ENTRY,
     CHECKS
   } check_t;
 
@@ -39,7 +41,8 @@ module crossing_tb;
     "entry_lost", "entry_order", "entry_content", "unexpected_answer", "answer_fifo", "liveness",
     "no_transfer_in_reset", "first_cycle_after_reset", "result", "read_data", "side_effects", "replay_rule",
     "jtag", "refusal_in_block", "jtag_hold", "snapshot_storing", "key_cut", "command_offer",
-    "case_file", "clear_settled", "registered_flags", "grant_write", "grant_read", "grant_weight"};
+    "case_file", "clear_settled", "registered_flags", "grant_write", "grant_read", "grant_weight",
+    "trace_count_per_command", "trace_stale_on_first_entry"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -155,6 +158,21 @@ module crossing_tb;
   logic        frame_boundary = 1'b0;
   logic [8:0]  event_set = '0;
 
+  logic        host_switch_push;
+  logic        host_switch_clear;
+  logic [43:0] host_switch_frame;
+  logic        host_switch_misaligned;
+  logic [1:0][6:0] host_switch_pointing;
+  logic        host_switch_bank;
+  logic [7:0]  host_switch_epoch;
+  logic        host_switch_taken;
+  logic        host_switch_answer;
+  logic        host_switch_accepted;
+  logic [2:0]  host_switch_reason;
+  logic [7:0]  epoch_count;
+  logic        epoch_valid;
+  logic        new_epoch = 1'b0;
+
   localparam logic [16:0] PATTERN_FALSE = 17'h0A5A5;
   localparam logic [16:0] PATTERN_TRUE = 17'h15A5A;
 
@@ -218,19 +236,19 @@ module crossing_tb;
     .host_activate_bank  (host_activate_bank),
     .host_activate_cancel(host_activate_cancel),
     .activation_done     (activation_done),
-    .epoch_count         (8'd0),
-    .epoch_valid         (1'b0),
-    .host_switch_push    (),
-    .host_switch_clear   (),
-    .host_switch_frame   (),
-    .host_switch_misaligned(),
-    .host_switch_pointing(),
-    .host_switch_bank    (),
-    .host_switch_epoch   (),
-    .host_switch_taken   (1'b0),
-    .host_switch_answer  (1'b0),
-    .host_switch_accepted(1'b0),
-    .host_switch_reason  (3'd0),
+    .epoch_count         (epoch_count),
+    .epoch_valid         (epoch_valid),
+    .host_switch_push    (host_switch_push),
+    .host_switch_clear   (host_switch_clear),
+    .host_switch_frame   (host_switch_frame),
+    .host_switch_misaligned(host_switch_misaligned),
+    .host_switch_pointing(host_switch_pointing),
+    .host_switch_bank    (host_switch_bank),
+    .host_switch_epoch   (host_switch_epoch),
+    .host_switch_taken   (host_switch_taken),
+    .host_switch_answer  (host_switch_answer),
+    .host_switch_accepted(host_switch_accepted),
+    .host_switch_reason  (host_switch_reason),
     .snapshot_read_enable(snapshot_read_enable),
     .snapshot_read_word  (snapshot_read_word),
     .snapshot_read_busy  (snapshot_read_busy),
@@ -316,6 +334,24 @@ module crossing_tb;
     .reset_request         (reset_request)
   );
 
+  switch_standin switch_port (
+    .array_clk     (array_clk),
+    .array_reset   (array_reset),
+    .power_on_reset(power_on_reset),
+    .new_epoch     (new_epoch),
+    .push          (host_switch_push),
+    .clear         (host_switch_clear),
+    .frame         (host_switch_frame),
+    .misaligned    (host_switch_misaligned),
+    .epoch         (host_switch_epoch),
+    .taken         (host_switch_taken),
+    .answer        (host_switch_answer),
+    .accepted      (host_switch_accepted),
+    .reason        (host_switch_reason),
+    .epoch_count   (epoch_count),
+    .epoch_valid   (epoch_valid)
+  );
+
   snapshot_standin snapshot (
     .array_clk     (array_clk),
     .power_on_reset(power_on_reset),
@@ -393,6 +429,8 @@ module crossing_tb;
   localparam int OPCODE_SNAPSHOT_READ = 6;
   localparam int OPCODE_POWER_READ = 7;
   localparam int OPCODE_STATUS = 8;
+  localparam int OPCODE_SCHEDULE_SWITCH = 9;
+  localparam int OPCODE_CLEAR_SWITCHES = 10;
 
   string         mode = "case";
   bit            trace = 1'b0;
@@ -747,6 +785,9 @@ module crossing_tb;
     logic [31:0] word;
     logic [31:0] period;
 
+    // the switch mode judges its own answers
+    if (!command_bad && (command_opcode == OPCODE_SCHEDULE_SWITCH || command_opcode == OPCODE_CLEAR_SWITCHES))
+      return;
     if (command_bad)
       expected = 3;
     else if (command_opcode == OPCODE_WEIGHT_WRITE && operations_start < command_count &&
@@ -1173,16 +1214,34 @@ module crossing_tb;
     end
   endtask
 
+  // a new epoch on the next array edge, and one on the edge after the executor
+  // has taken a given count of entries, counted behind its entry register
+  // where its state steps
+  bit epoch_request = 1'b0;
+  int epoch_after_entries = -1;
+  int entries_taken = 0;
+  int skipped_at_epoch = -1;
+
   task automatic array_edge(input bit boundary);
     frame_boundary = boundary;
+    new_epoch = epoch_request;
+    epoch_request = 1'b0;
+    if (new_epoch)
+      skipped_at_epoch = executor.skipping ? int'(executor.stored_done) - int'(executor.skip_left) : -1;
     jtag_prepare();
     #1;
     array_monitor();
+    if (executor.command_read && executor.command_valid) begin
+      entries_taken++;
+      if (entries_taken == epoch_after_entries)
+        epoch_request = 1'b1;
+    end
     array_clk = 1'b1;
     #1;
     jtag_commit();
     array_clk = 1'b0;
     frame_boundary = 1'b0;
+    new_epoch = 1'b0;
   endtask
 
   // state checks after every event
@@ -1758,6 +1817,99 @@ module crossing_tb;
     settle(20000, "end of directed tests");
   endtask
 
+  // Schedule switch commands against the switch port stand-in, and the two
+  // counterexamples of the beam switching model whose fault is the
+  // executor's, each with its event on the cycle the model gives it. An
+  // entry names frame T/16 and setting 0.
+  localparam logic [43:0] HALF_RANGE = 44'h800_0000_0000;
+
+  task automatic schedule(input logic [43:0] first, input int entries);
+    new_command(OPCODE_SCHEDULE_SWITCH, 32'(epoch_count), 2 * entries, 1'b0);
+    for (int k = 0; k < entries; k++) begin
+      command_data.push_back({first[27:0] + 28'(k), 4'd0});
+      command_data.push_back({1'b0, 7'h50, 1'b0, 7'h40, 16'((first + 44'(k)) >> 28)});
+    end
+    command_effects = 0;
+  endtask
+
+  function automatic string schedule_answer();
+    logic [31:0] word;
+    if (answer_words.size() != 1)
+      return $sformatf("result %0d with %0d words", last_result, answer_words.size());
+    word = answer_words[0];
+    return $sformatf("result %0d, %0d accepted, reason %0d", last_result, word[4:0], word[10:8]);
+  endfunction
+
+  function automatic bit schedule_answered(input int result, input int accepted, input int reason);
+    return last_result == result && answer_words.size() == 1 &&
+           answer_words[0] == {21'd0, 3'(reason), 3'd0, 5'(accepted)};
+  endfunction
+
+  task automatic run_switch();
+    int accepted_before;
+    int pushes_before;
+    int flushed_before;
+    logic [7:0] epoch_before;
+
+    boundary_period = 0;
+    epoch_request = 1'b1;
+    while (epoch_request)
+      step();
+    repeat (4)
+      step();
+    check(TRACE_COUNT_PER_COMMAND, epoch_valid && epoch_count == 8'd1, "no epoch after the first sync");
+
+    // count_per_command: both entries are checked in frame F, the first
+    // 2^43 - 1 frames ahead and accepted, the second exactly half the range
+    // ahead and so too late; the answer counts the first
+    accepted_before = switch_port.accepted_count;
+    schedule(switch_port.frame_now + HALF_RANGE - 44'd1, 2);
+    send_and_wait(5000);
+    check(TRACE_COUNT_PER_COMMAND, switch_port.accepted_count == accepted_before + 1 && switch_port.queued == 1,
+          $sformatf("%0d entries queued, expected 1", switch_port.accepted_count - accepted_before));
+    check(TRACE_COUNT_PER_COMMAND, schedule_answered(2, 1, 5),
+          $sformatf("schedule with its second entry too late: %s, expected result 2, 1 accepted, reason 5",
+                    schedule_answer()));
+
+    new_command(OPCODE_CLEAR_SWITCHES, 32'd0, 0, 1'b0);
+    command_effects = 0;
+    send_and_wait(5000);
+    check(TRACE_STALE_ON_FIRST_ENTRY, last_result == 0 && answer_words.size() == 0 && switch_port.queued == 0,
+          $sformatf("clear answered %0d with %0d words, %0d entries left", last_result, answer_words.size(),
+                    switch_port.queued));
+
+    // stale_on_first_entry (BS-6): two entries are queued and the answer is
+    // lost to a host port reset. The executor takes the retransmission as
+    // key, header, address and two words per entry and skips an entry on its
+    // second word. The sync that starts a new epoch falls on the edge after
+    // the fifth word, between the skip of the first entry and that of the
+    // second, and the second must end the command as stale.
+    accepted_before = switch_port.accepted_count;
+    schedule(switch_port.frame_now + 44'd2, 2);
+    lose_answer(5000);
+    check(TRACE_STALE_ON_FIRST_ENTRY, switch_port.accepted_count == accepted_before + 2,
+          $sformatf("first attempt queued %0d entries, expected 2", switch_port.accepted_count - accepted_before));
+    pushes_before = switch_port.push_count;
+    flushed_before = switch_port.flushed_count;
+    epoch_before = epoch_count;
+    entries_taken = 0;
+    epoch_after_entries = 5;
+    send_and_wait(20000);
+    epoch_after_entries = -1;
+    check(TRACE_STALE_ON_FIRST_ENTRY, transmissions == 2 && entries_taken == 7 && epoch_count == epoch_before + 8'd1 &&
+                                      switch_port.flushed_count == flushed_before + 2,
+          $sformatf("%0d transmissions, %0d entries taken, epoch %0d to %0d, %0d flushed", transmissions, entries_taken,
+                    epoch_before, epoch_count, switch_port.flushed_count - flushed_before));
+    check(TRACE_STALE_ON_FIRST_ENTRY, skipped_at_epoch == 1,
+          $sformatf("the new epoch came with %0d entries of the retransmission skipped, expected 1", skipped_at_epoch));
+    check(TRACE_STALE_ON_FIRST_ENTRY, switch_port.push_count == pushes_before,
+          $sformatf("retransmission pushed %0d entries again", switch_port.push_count - pushes_before));
+    check(TRACE_STALE_ON_FIRST_ENTRY, schedule_answered(2, 2, 1),
+          $sformatf("retransmission with a new epoch between its skips: %s, expected result 2, 2 accepted, reason 1",
+                    schedule_answer()));
+    settle(20000, "end of the switch commands");
+  endtask
+
   // array reset on every edge around the key write
   // The reset lands just before the edge in one run and just after it in the
   // other. A zero-delay simulation settles each run cleanly, but in the device a
@@ -2220,6 +2372,8 @@ module crossing_tb;
       run_directed();
     else if (mode == "cut")
       run_cut();
+    else if (mode == "switch")
+      run_switch();
     else if (mode == "grant")
       run_grant(0, 1);
     else if (mode == "grant_weight")

@@ -40,6 +40,8 @@ RUNS = ([(f"case_{Path(case).stem}", "icarus", [f"+case={case}"]) for case in CA
         [(f"case_{Path(case).stem}_verilator", "verilator", [f"+case={case}"]) for case in CASES] +
         [("directed", "icarus", ["+mode=directed"]),
          ("directed_verilator", "verilator", ["+mode=directed"]),
+         ("switch", "icarus", ["+mode=switch"]),
+         ("switch_verilator", "verilator", ["+mode=switch"]),
          ("reset_cut", "icarus", ["+mode=cut"]),
          ("grant_cut", "icarus", ["+mode=grant"]),
          ("grant_cut_weight", "icarus", ["+mode=grant_weight"]),
@@ -109,6 +111,7 @@ WORD_LANDING = """  logic word_landing;
 
 """
 DIRECTED = ["+mode=directed"]
+SWITCH = ["+mode=switch"]
 CHECK_MUTANTS = [
     ("replay_not_detected", [(EXECUTOR, "replay <= key_match && stored_done != 9'd0 && !bad && plan_accepted;",
                               "replay <= 1'b0;")], DIRECTED, "replay_rule"),
@@ -195,6 +198,16 @@ CHECK_MUTANTS = [
     ("space_as_empty", [(CROSSING, "      answer_space <= answer_read_landed != (answer_accept_code ^ DEPTH_CODE);",
                          "      answer_space <= answer_read_landed != answer_accept_code;")],
      RANDOM, "registered_flags"),
+    # the beam switching model's count_per_command: a schedule's accepted count is kept only when every entry was
+    # accepted, so one cut by a refusal answers 0
+    ("count_per_command", [(EXECUTOR, "              schedule_reason <= host_switch_reason;\n              refused <= 1'b1;",
+                            "              schedule_reason <= host_switch_reason;\n              refused <= 1'b1;\n"
+                            "              schedule_accepted <= '0;")], SWITCH, "trace_count_per_command"),
+    # the beam switching model's stale_on_first_entry: a retransmission checks the epoch on its first skipped entry
+    # only
+    ("stale_on_first_entry", [(EXECUTOR, "end else if (skipping && (!epoch_valid ||",
+                               "end else if (skipping && skip_left == stored_done && (!epoch_valid ||")],
+     SWITCH, "trace_stale_on_first_entry"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)

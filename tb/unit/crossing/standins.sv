@@ -1,4 +1,5 @@
-// Behavioural stand-ins of control, the snapshot buffer and the power monitor,
+// Behavioural stand-ins of control, its switch entry port, the snapshot buffer
+// and the power monitor,
 // with only the behaviour that the host path sees at their ports.
 
 module control_standin #(
@@ -412,5 +413,108 @@ module power_standin (
     read_stage <= read_enable ? {read_period[15:0], 10'd0, read_word} : 32'hDEAD_BEEF;
     read_data <= read_stage;
   end
+
+endmodule
+
+// Control's switch entry port. An entry taken in C0 is checked in C1 against
+// the epoch, the queue and the frame at the beamformer, and answered in C2.
+// The testbench moves the frame and starts epochs. Entries are kept as a count
+// and the last frame and are never applied.
+module switch_standin (
+  input  logic        array_clk,
+  input  logic        array_reset,
+  input  logic        power_on_reset,
+  input  logic        new_epoch,
+  input  logic        push,
+  input  logic        clear,
+  input  logic [43:0] frame,
+  input  logic        misaligned,
+  input  logic [7:0]  epoch,
+  output logic        taken,
+  output logic        answer,
+  output logic        accepted,
+  output logic [2:0]  reason,
+  output logic [7:0]  epoch_count,
+  output logic        epoch_valid
+);
+
+  logic [43:0] frame_now = '0;
+  int queued = 0;
+  int accepted_count = 0;
+  int refused_count = 0;
+  int flushed_count = 0;
+  int push_count = 0;
+  int clear_count = 0;
+
+  logic [43:0] last_frame;
+  logic checking;
+  logic [2:0] decision;
+  logic [2:0] code;
+
+  assign taken = (push || clear) && !checking;
+  assign accepted = answer && decision == 3'd0;
+  assign reason = decision;
+
+  function automatic bit later(input logic [43:0] a, input logic [43:0] b);
+    logic [43:0] difference;
+    difference = a - b;
+    return difference != 44'd0 && !difference[43];
+  endfunction
+
+  function automatic bit in_time(input logic [43:0] target, input logic [43:0] now);
+    logic [43:0] difference;
+    difference = target - now;
+    return difference >= 44'd2 && !difference[43];
+  endfunction
+
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      epoch_count <= '0;
+    else if (new_epoch)
+      epoch_count <= epoch_count + 8'd1;
+
+  always @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      epoch_valid <= 1'b0;
+      checking <= 1'b0;
+      answer <= 1'b0;
+      decision <= '0;
+      queued = 0;
+    end else begin
+      answer <= checking;
+      checking <= taken && push;
+      if (taken && push)
+        push_count++;
+      if (checking) begin
+        if (!epoch_valid || epoch != epoch_count)
+          code = 3'd1;
+        else if (misaligned)
+          code = 3'd2;
+        else if (queued >= 16)
+          code = 3'd3;
+        else if (queued != 0 && !later(frame, last_frame))
+          code = 3'd4;
+        else if (!in_time(frame, frame_now))
+          code = 3'd5;
+        else
+          code = 3'd0;
+        decision <= code;
+        if (code == 3'd0) begin
+          queued++;
+          accepted_count++;
+          last_frame <= frame;
+        end else
+          refused_count++;
+      end
+      if (taken && clear) begin
+        clear_count++;
+        queued = 0;
+      end
+      if (new_epoch) begin
+        epoch_valid <= 1'b1;
+        flushed_count += queued;
+        queued = 0;
+      end
+    end
 
 endmodule
