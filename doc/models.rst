@@ -973,11 +973,17 @@ array clock:
      - the boundary cycle of frame ``f``
 
 Frame numbers are unwrapped from the model's 8 values, counting from −1 at
-each new epoch. The epoch numbers are the design's, starting at 1. No
-testbench replays these cases yet, because the host traffic generator
-(``scripts/host_traffic.py``) has no opcodes 0x09 and 0x0A. A replay must
-place each ``compare`` event on the design's compare cycle of that frame and
-map a command event to all of its words.
+each new epoch. The epoch numbers are the design's, starting at 1. The
+model's half range of 4 frames stands for the design's ``2**43``, so an entry
+that the model refuses as too late because it is 4 frames ahead is one
+``2**43`` frames ahead in the design. Seven cases are replayed in kind
+through the host port at the top level, with frames counted from a base
+ahead of the host's view. The eight whose events need an exact cycle, and
+``stale_on_first_entry``, are replayed on their cycles by the unit
+testbenches: each ``compare`` event on the compare cycle of that frame, each
+``frame_boundary`` event on its boundary cycle and a command word on the
+cycle that takes it (Verification, sections Beam switching unit testbench
+and Beam switching).
 
 Open points
 -----------

@@ -91,8 +91,10 @@ number of cores, or ``CI_JOBS`` where it is set.
        of the arbiter's and executor's registers outside the reset that differ
        between the two sides of the edge, and require every word to take
        effect once over the retransmission, with a JTAG write between the
-       attempts surviving. Its run ``fill`` fills the answer FIFO of the
-       crossing alone, which the executor never does, and checks
+       attempts surviving. Its run ``switch`` replays two beam switching
+       counterexamples against a stand-in of control's switch port (section
+       Beam switching unit testbench). Its run ``fill`` fills the answer
+       FIFO of the crossing alone, which the executor never does, and checks
        ``answer_ready`` at 512 entries
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
@@ -1174,7 +1176,7 @@ Beam switching unit testbench
 -----------------------------
 
 ``switch_tb`` drives ``control`` alone through its register port, the board
-sync, the host activation and weight ports and the executor's entry port, and
+sync, the host activation, cancel and weight ports and the executor's entry port, and
 checks the switching rules
 of the specification, section Timestamped beam switching, cycle by cycle. It is
 part of ``tb/unit/control/run_tests.py`` (runs ``switch_icarus`` and
@@ -1300,7 +1302,124 @@ decode of the schedule and clear commands in the executor, the operation count
 and retransmission are not checked here. This includes the epoch check of
 every entry of a retransmission, skipped or not, which the executor makes
 itself, so a stale entry found there never reaches ``control`` and is not
-counted in SWITCH_REFUSED.
+counted in SWITCH_REFUSED. The host path testbench checks the answer count and
+that epoch check against a stand-in of the port (below).
+
+Model counterexamples on their cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven counterexamples of the beam switching model are replayed in
+``switch_tb`` on the cycles that the model gives their events, each as a
+check of its own, after the tests above. A trace starts with a resync, with
+bank 0 and the pointings of setting 0 in force and the queue empty, and names
+the frames of that epoch, whose frame ``F`` is -1 until the boundary cycle of
+frame 0. The boundary cycle of frame ``f`` is epoch cycle ``68 + 16f`` and its
+head compare is epoch cycle ``72 + 16f``. A model edge that takes a command
+word is the cycle in which ``control`` takes it: the check cycle C1 of an entry
+from the executor's port, or the cycle of a register write, of
+``host_activate``, of ``host_activate_cancel`` or of a host weight word. The
+model makes its compare before it takes a word on the same edge, so a word
+that follows a compare is taken in the cycle after it. Setting ``s`` is bank
+``s`` with the pointings ``0x40 + s`` (beam 0) and ``0x50 + s`` (beam 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check (trace)
+     - Events, by epoch cycle
+     - Passes when
+   * - ``switch_trace_activation_on_entry``
+     - entry for frame 1 checked in 56; host activation of bank 1 in 84, the
+       boundary cycle that applies the entry
+     - the activation is answered once, two cycles after the boundary of
+       frame 2, with bank 1 in force
+   * - ``switch_trace_activation_lost_on_entry``
+     - the same with an activation of bank 0
+     - the activation is pending in frame 1 and answered by frame 2
+   * - ``switch_trace_activation_survives_port_reset``
+     - host activation of bank 0 in 56; the executor's cancel (a host port
+       reset) in 67, the cycle before the boundary cycle of frame 0
+     - the activation is never answered and is not pending after the cancel
+   * - ``switch_trace_held_change_dropped_by_later_entry``
+     - entry for frame 1 (setting 0) checked in 56; POINTING of setting 0
+       written in 69, inside the window before the compare; entry for frame
+       2 (setting 1) checked in 72
+     - both entries are applied on their frames, and from frame 3 the written
+       pointings are in force and read back (BS-7)
+   * - ``switch_trace_pointing_lost_on_entry``
+     - entry for frame 1 checked in 56; POINTING of setting 1 written in 84,
+       the boundary cycle that applies the entry
+     - the written pointings are in force from frame 2 and read back
+   * - ``switch_trace_short_lead``
+     - entry for frame 1 checked in 72, the compare cycle of frame 0, as a
+       retransmission that arrives after its first attempt was lost
+     - the entry is refused as too late, or else applied on frame 1
+   * - ``switch_trace_slot_bank_written``
+     - entry for frame 1 naming bank 1 checked in 56; a host weight word to
+       bank 1 in every cycle from 72 to 84, the first after the compare in 73
+     - every word is refused and none is written
+
+``run_tests.py --bench switch_tb --mutants`` also plants the fault of each of
+these model mutants in a copy of ``control.sv`` and requires its check to
+fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Model mutant
+     - Fault planted in ``control``
+   * - ``activation_on_entry``
+     - the host activation is answered and dropped on the cycle after any
+       boundary cycle, also one that applies an entry
+   * - ``activation_lost_on_entry``
+     - the pending activation is dropped on the cycle after any boundary
+       cycle
+   * - ``activation_survives_port_reset``
+     - ``host_activate_cancel`` neither withdraws the pending activation nor
+       stops its answer
+   * - ``held_change_dropped_by_later_entry``
+     - a count of the entries ahead of a POINTING write, and the held change
+       dropped when an entry is applied with none ahead
+   * - ``pointing_lost_on_entry``
+     - the held change dropped when an entry is applied
+   * - ``short_lead``
+     - ``L = 1``, so that ``T - F`` in ``[1, 2**43)`` is in time
+   * - ``slot_bank_written``
+     - an entry leaves its bank's count when it moves into the slot
+
+The host path testbench (``tb/unit/crossing``, run ``switch``) drives the
+executor's switch port with ``switch_standin``, a stand-in of ``control`` that
+checks an entry in C1 against the epoch, the queue and a frame that the
+testbench holds, answers it in C2 and starts an epoch on the testbench's
+sync. It replays the two traces whose fault is the executor's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check (trace)
+     - Events
+     - Passes when
+   * - ``trace_count_per_command``
+     - a schedule whose two entries are checked in frame ``F``, the first for
+       ``F + 2**43 - 1`` and the second for ``F + 2**43``, half the range
+       ahead and so too late
+     - the answer is result 2 with 1 accepted and reason 5, and one entry is
+       queued
+   * - ``trace_stale_on_first_entry``
+     - BS-6: a schedule of two entries, both queued, its answer lost to a
+       host port reset; the retransmission, and a sync on the edge after the
+       executor takes the second word of the first entry, which it skips
+     - the answer is result 2 with 2 accepted and reason 1, no entry is
+       pushed again, and the sync came with exactly one entry skipped
+
+``run_tests.py --mutants`` plants the executor's side of each model mutant:
+for ``count_per_command`` the accepted count of a schedule is kept only when
+every entry was accepted, so one cut by a refusal answers 0, and for
+``stale_on_first_entry`` a retransmission checks the epoch at its first
+skipped entry only. Each fails its check.
 
 A head compare that falls in a sync cycle loads the slot in ``control``, which
 flushes it on the next edge, but not in the model, which empties its queue in
@@ -1472,35 +1591,52 @@ the case names three applied entries, one refused entry and two flushed.
        first boundary of the epoch that the next sync pulse starts
 
 The other eight traces need an event placed on a given cycle relative to a
-boundary or a head compare, which the host cannot do:
+boundary or a head compare, which the host cannot do. They are replayed on
+their cycles by the unit testbenches (section Beam switching unit testbench),
+and so is ``stale_on_first_entry`` with its sync between the two skipped
+entries, which the top level makes before the retransmission:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 40 30
 
    * - Trace
      - Event the top level cannot place
+     - Replayed by
    * - ``activation_on_entry``, ``activation_lost_on_entry``
      - a host activation that arrives in the single frame before the
        entry's boundary, so that it is pending on that boundary
        (``switch_host_activation`` reaches the same state behind sixteen
        consecutive entries)
+     - ``switch_tb``, ``switch_trace_activation_on_entry`` and
+       ``switch_trace_activation_lost_on_entry``
    * - ``activation_survives_port_reset``
      - a host port reset between the arrival of an activation and the next
        boundary, less than one frame later
+     - ``switch_tb``, ``switch_trace_activation_survives_port_reset``
    * - ``count_per_command``
-     - a boundary between the checks of two entries of one command, so that
-       the second is too late
+     - two entries of one command checked in the same frame ``F``, the second
+       exactly ``2**43`` frames after ``F``, so that it is too late and the
+       first is not
+     - host path testbench, ``trace_count_per_command``
    * - ``held_change_dropped_by_later_entry``, ``pointing_lost_on_entry``
      - a POINTING write from the host inside the frame before an entry's
        boundary, so that it is held (``switch_held_changes`` places the
        write through the register port instead)
+     - ``switch_tb``, ``switch_trace_held_change_dropped_by_later_entry`` and
+       ``switch_trace_pointing_lost_on_entry``
    * - ``short_lead``
      - a schedule checked in the frame just before T - 1, which needs the
        check cycle relative to the compare
+     - ``switch_tb``, ``switch_trace_short_lead``
    * - ``slot_bank_written``
      - a weight word taken in the cycles between the head compare and the
        boundary, while the entry is in the slot
+     - ``switch_tb``, ``switch_trace_slot_bank_written``
+   * - ``stale_on_first_entry`` (BS-6)
+     - a sync between the executor's skips of two entries of a
+       retransmission
+     - host path testbench, ``trace_stale_on_first_entry``
 
 ``run_case.py --checker`` runs the checker on the ideal output of
 ``switch_refusals``, ``switch_held_changes`` and ``switch_resync`` and on
