@@ -2,7 +2,8 @@
 
 The testbench replays every bank activation case of the protocol models edge
 by edge, runs random traffic with resets of either side, the directed replay
-tests, an array reset on every edge around a key write, and an array reset on
+tests, two beam switching counterexamples against a stand-in of control's
+switch port, an array reset on every edge around a key write, and an array reset on
 every edge around the grant of a register write, a register read and a weight
 word, with the registers outside the reset taking either side of the edge in
 every mix. A second testbench
