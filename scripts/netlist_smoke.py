@@ -4,6 +4,7 @@
 import argparse
 import collections
 import filecmp
+import json
 import os
 import pathlib
 import re
@@ -30,6 +31,20 @@ ARRAY_CLOCK = "array_clk"
 
 # settings that read back as written: CONTROL, POINTING, OUTPUT_SHIFT and the alignment delays
 READ_BACK = {0x001, 0x009, 0x00A} | set(range(0x020, 0x028))
+
+# the JTAGG cell, whose pins the testbench drives
+JTAG_TAP = "jtag_bridge.tap"
+
+# Host port counters that the top-level testbench shortens by parameter: the statement that counts each one
+# down, the top-level parameter that sets its full count in the netlist and the variable of tb/Makefile that
+# holds the testbench's count.
+HOST_TIMERS = [("phy_count", "rtl/host_port.sv", "phy_count <= phy_count - 1'b1;", "PHY_RESET_CYCLES"),
+               ("hold_off_count", "rtl/command_engine.sv", "hold_off_count <= hold_off_count - 1'b1;",
+                "HOST_HOLD_OFF_CYCLES")]
+
+# planted faults: the name fragment of the flip-flops whose D input the planted LUT4 drives, and the text of
+# the failed check that must show it
+PLANTED = {"beam": ("beamformer.out_i", "beam"), "host": ("host.command_engine.stage_entry [9]", "host:")}
 
 CELL = re.compile(r"^  (\\?\S+)\s+(?:#\(|\\?\S+\s+\()")
 MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.M)
@@ -81,6 +96,66 @@ def netlist_cells(text):
     return counts, multipliers
 
 
+def top_parameter(name):
+    """Default of a parameter of the top level, written as an integer or a power of two."""
+    found = re.search(rf"parameter int {name} = (?:2 \*\* (\d+)|(\d+))[,)\s]", (ROOT / "rtl" / "ussuri_bf_top.sv").read_text())
+    if not found:
+        raise RuntimeError(f"parameter {name} not found in rtl/ussuri_bf_top.sv")
+    return 2 ** int(found.group(1)) if found.group(1) else int(found.group(2))
+
+
+def testbench_count(name):
+    """A host port count as tb/Makefile gives it to the RTL build of the testbench."""
+    found = re.search(rf"^{name} \?= (\d+)$", (ROOT / "tb" / "Makefile").read_text(), re.M)
+    if not found:
+        raise RuntimeError(f"{name} not found in tb/Makefile")
+    return int(found.group(1))
+
+
+def counter_flops(design, source, statement, width):
+    """Flip-flops of a down counter of ``width`` bits in the JSON netlist, by bit: those whose D input is a bit
+    of the difference that ``statement`` forms, found by its source position. Returns the cell names by bit and
+    the reset value that their REGSET parameters give."""
+    lines = (ROOT / source).read_text().splitlines()
+    numbers = [index + 1 for index, line in enumerate(lines) if line.strip() == statement]
+    if len(numbers) != 1:
+        raise RuntimeError(f"'{statement}' found {len(numbers)} times in {source}")
+    position = re.compile(rf"(^|/){re.escape(source)}:{numbers[0]}\.")
+    differences = [net["bits"] for net in design["netnames"].values() if len(net["bits"]) == width
+                   and position.search(net["attributes"].get("src", "").split("|")[0])]
+    if len(differences) != 1:
+        raise RuntimeError(f"{len(differences)} nets of {width} bits named from {source} line {numbers[0]}, "
+                           f"expected one")
+    bit_of = {bit: index for index, bit in enumerate(differences[0]) if isinstance(bit, int)}
+    flops = {}
+    value = 0
+    for name, cell in design["cells"].items():
+        if cell["type"] != "TRELLIS_FF" or cell["connections"]["DI"][0] not in bit_of:
+            continue
+        index = bit_of[cell["connections"]["DI"][0]]
+        if index in flops:
+            raise RuntimeError(f"bit {index} of the count of {source} line {numbers[0]} drives two flip-flops")
+        flops[index] = name
+        value |= (cell["parameters"].get("REGSET", "RESET") == "SET") << index
+    if sorted(flops) != list(range(width)):
+        raise RuntimeError(f"flip-flops found for bits {sorted(flops)} of the {width}-bit count of {source} "
+                           f"line {numbers[0]}")
+    return flops, value
+
+
+def reset_value_copy(text, flops, value):
+    """The netlist with the reset value of a counter's flip-flops changed to ``value``."""
+    for index, name in sorted(flops.items()):
+        escaped = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+        end = text.find(f"\n  ) {escaped} (")
+        start = text.rfind("\n  TRELLIS_FF #(", 0, end)
+        if end < 0 or start < 0 or ";" in text[start:end] or text[start:end].count('.REGSET("') != 1:
+            raise RuntimeError(f"flip-flop {name} or its REGSET not found in the netlist")
+        setting = '.REGSET("SET")' if value >> index & 1 else '.REGSET("RESET")'
+        text = text[:start] + re.sub(r'\.REGSET\("\w+"\)', setting, text[start:end]) + text[end:]
+    return text
+
+
 def planted_copy(text, register, directory):
     """The netlist with the INIT of one LUT4 inverted: the first, in name order, that drives the D input of a
     flip-flop whose output net holds ``register``."""
@@ -111,10 +186,14 @@ def planted_copy(text, register, directory):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, default=NETLIST)
-    parser.add_argument("--planted", action="store_true",
-                        help="invert the INIT of one LUT4 on the data path in a copy; passes only if the case fails")
-    parser.add_argument("--planted-register", default="beamformer.out_i",
-                        help="name fragment of the flip-flops whose D input the planted LUT4 drives")
+    parser.add_argument("--json", type=pathlib.Path,
+                        help="JSON netlist of the same synthesis (default: ussuri_bf.json beside the netlist)")
+    parser.add_argument("--planted", nargs="?", const="beam", choices=sorted(PLANTED),
+                        help="invert the INIT of one LUT4 in a copy, on a beamformer output (beam) or in the host "
+                             "port's command engine (host); passes only if the case fails on that check")
+    parser.add_argument("--planted-register",
+                        help="name fragment of the flip-flops whose D input the planted LUT4 drives, in place of "
+                             "the one that --planted names")
     parser.add_argument("--no-build", action="store_true", help="run the testbench already built")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=14400)
@@ -135,7 +214,7 @@ def main():
         report("FAIL", f"netlist {args.netlist} missing (make synth writes it)")
         return finish()
     text = args.netlist.read_text()
-    directory = BUILD / ("planted" if args.planted else "clean")
+    directory = BUILD / (f"planted_{args.planted}" if args.planted else "clean")
     directory.mkdir(parents=True, exist_ok=True)
 
     # models: yosys's ECP5 cells, the project's primitives and the one tristate cell of yosys's library
@@ -190,22 +269,53 @@ def main():
             problems.append(f"{net} is an alias, so a force would not reach its loads")
     if ARRAY_CLOCK not in declared:
         problems.append(f"{ARRAY_CLOCK} not in the netlist")
+    taps = re.findall(r"^  JTAGG #\([^;]*?^  \) (\\?\S+) +\(", text, re.M)
+    if taps != ["\\" + JTAG_TAP]:
+        problems.append(f"JTAGG cells {taps}, expected one named {JTAG_TAP}")
     report("PASS" if not problems else "FAIL",
-           "register port nets and the array clock found by name" + (f" ({'; '.join(problems)})" if problems else ""))
+           "register port nets, the array clock and the JTAG tap found by name"
+           + (f" ({'; '.join(problems)})" if problems else ""))
     if problems or missing or duplicates:
         return finish()
 
-    netlist = args.netlist
+    # The netlist has the host port's full PHY reset and hold-off counts, which the RTL build of the testbench
+    # shortens by parameter. The reset value of each count's flip-flops is set to the testbench's count in the
+    # copy that is simulated, so the counts load, run and end in the netlist's own logic.
+    json_path = args.json or args.netlist.parent / "ussuri_bf.json"
+    try:
+        if not json_path.exists() or abs(json_path.stat().st_mtime - args.netlist.stat().st_mtime) > 600:
+            raise RuntimeError(f"{json_path} missing or not written by the synthesis of {args.netlist}")
+        design = json.loads(json_path.read_text())["modules"]["ussuri_bf_top"]
+        shortened = []
+        for name, source, statement, parameter in HOST_TIMERS:
+            full = top_parameter(parameter)
+            value = testbench_count(parameter)
+            flops, reset_value = counter_flops(design, source, statement, (full + 1).bit_length())
+            if reset_value != full:
+                raise RuntimeError(f"{name} resets to {reset_value} in the netlist, expected {parameter} = {full}")
+            text = reset_value_copy(text, flops, value)
+            shortened.append(f"{name} of {len(flops)} flip-flops from {full} to {value}")
+        del design
+    except (RuntimeError, KeyError, ValueError) as error:
+        report("FAIL", f"host port counts in the netlist: {error}")
+        return finish()
+    report("PASS", f"host port counts set to the testbench's in the simulated copy ({'; '.join(shortened)})")
+    netlist = directory / "netlist_host_counts.v"
+    netlist.write_text(text)
+
     if args.planted:
+        register, expected = PLANTED[args.planted]
         try:
-            netlist, name, before, after = planted_copy(text, args.planted_register, directory)
+            netlist, name, before, after = planted_copy(text, args.planted_register or register, directory)
         except RuntimeError as error:
             report("FAIL", f"planted fault: {error}")
             return finish()
         print(f"INFO planted fault: LUT4 {name} INIT 16'h{before} -> 16'h{after}", flush=True)
 
+    # an escaped name ends at white space, which a macro loses at its end, so an empty comment follows it
     defines = [f"+define+TB_REGISTER_{key}=dut.{net}" for key, net in PORT_NETS.items()]
-    defines += ["+define+TB_NETLIST", f"+define+TB_ARRAY_CLK=dut.{ARRAY_CLOCK}"]
+    defines += ["+define+TB_NETLIST", f"+define+TB_ARRAY_CLK=dut.{ARRAY_CLOCK}",
+                f"+define+TB_JTAG_TAP=dut.\\{JTAG_TAP} /**/"]
     top = ROOT / "tb" / "top"
     build_dir = directory / "verilator"
     command = ["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -275,12 +385,16 @@ def main():
         for verdict, text_line in lines:
             print(f"INFO {verdict} {text_line}")
         ran = any(verdict == "PASS" and "simulation ran to the end" in line for verdict, line in lines)
-        beams = [line for verdict, line in lines if verdict == "FAIL" and "beam" in line]
-        report("PASS" if ran and beams else "FAIL",
-               "planted LUT4 fault caught by the beam check" + (f" ({beams[0]})" if beams else ""))
+        caught = [line for verdict, line in lines if verdict == "FAIL" and expected in line]
+        report("PASS" if ran and caught else "FAIL",
+               f"planted LUT4 fault caught by a check naming '{expected}'" + (f" ({caught[0]})" if caught else ""))
         return finish()
     for verdict, text_line in lines:
         report(verdict, text_line)
+    host = [line for _, line in lines if line.startswith(f"{name}: host: ")]
+    jtag = [line for _, line in lines if line.startswith(f"{name}: JTAG ")]
+    report("PASS" if host and jtag else "FAIL",
+           f"the case's host port and JTAG checks ran on the netlist ({len(host)} host, {len(jtag)} JTAG)")
 
     # each setting written by the case's setup reads back through the register port
     events = directory / "cases" / name / "events.txt"

@@ -511,7 +511,6 @@ module tb_top;
     end
   endtask
 
-`ifndef TB_NETLIST
   // jtag pins at 25 MHz; tms and tdi change after the falling edge, tdo is taken before the rising edge
   localparam real TCK_HALF_PS = 20000.0;
   logic jtag_tck = 1'b0;
@@ -562,10 +561,10 @@ module tb_top;
       jtag_driven = 1'b1;
       jtag_tms_cycles(8'b011111, 6);
     end
-    release `TB_REGISTER_PATH.register_request;
-    release `TB_REGISTER_PATH.register_write;
-    release `TB_REGISTER_PATH.register_address;
-    release `TB_REGISTER_PATH.register_write_data;
+    release `TB_REGISTER_REQUEST;
+    release `TB_REGISTER_WRITE;
+    release `TB_REGISTER_ADDRESS;
+    release `TB_REGISTER_WRITE_DATA;
     jtag_scan(1'b1, 64'h32, 8, shifted);
     jtag_scan(1'b0, {14'd0, 1'b1, first[16], first[15:0], second}, 50, shifted);
     polls = 0;
@@ -576,20 +575,14 @@ module tb_top;
     end while (shifted[35] !== 1'b1 && polls < 20);
     @(posedge array_clk);
     #1;
-    force `TB_REGISTER_PATH.register_request = 1'b0;
-    force `TB_REGISTER_PATH.register_write = 1'b0;
-    force `TB_REGISTER_PATH.register_address = 16'b0;
-    force `TB_REGISTER_PATH.register_write_data = 32'b0;
+    force `TB_REGISTER_REQUEST = 1'b0;
+    force `TB_REGISTER_WRITE = 1'b0;
+    force `TB_REGISTER_ADDRESS = 16'b0;
+    force `TB_REGISTER_WRITE_DATA = 32'b0;
     access_end_ps = -1.0;
     $fdisplay(events_file, "jtag %0d %0d %s %h %h %h %0d", longint'(started), $realtime, first[16] ? "W" : "R",
               first[15:0], second, shifted[35:0], polls);
   endtask
-`else
-  // the netlist keeps no JTAG bridge hierarchy to drive, so no case on it may use the tap
-  task automatic jtag_access(input logic [31:0] first, input logic [31:0] second);
-    $fatal(1, "tb_top: no JTAG access on the netlist (%h %h)", first, second);
-  endtask
-`endif
 
   // the case script and the host's groups share the register port; each holds it for a group of lines
   localparam int OWNER_NONE = 0;
