@@ -6,6 +6,7 @@ import json
 import os
 import pathlib
 import random
+import shutil
 import struct
 import subprocess
 import sys
@@ -1127,12 +1128,15 @@ def weight_requests(bank, table_i, table_q, words):
 def prepare(case, directory, table_i, table_q):
     """Fill the weights that the host loads into the model's tables and write the host's files."""
     settings = case.get("host")
+    host_dir = directory / "host"
     if not settings:
+        # a host folder left by an earlier version of the case would be checked as this run's
+        if host_dir.exists():
+            shutil.rmtree(host_dir)
         return None
     import numpy as np
     sys.path.insert(0, str(ROOT / "refmodel"))
     import ussuri_model as model
-    host_dir = directory / "host"
     host_dir.mkdir(parents=True, exist_ok=True)
     for stale in host_dir.iterdir():
         stale.unlink()

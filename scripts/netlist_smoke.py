@@ -194,6 +194,7 @@ def main():
     parser.add_argument("--planted-register",
                         help="name fragment of the flip-flops whose D input the planted LUT4 drives, in place of "
                              "the one that --planted names")
+    parser.add_argument("--case", type=pathlib.Path, default=CASE)
     parser.add_argument("--no-build", action="store_true", help="run the testbench already built")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=14400)
@@ -379,7 +380,7 @@ def main():
 
     run_case.BUILD = directory
     options = argparse.Namespace(timeout=args.timeout, coverage=False)
-    name, lines, seconds = run_case.run_one(CASE, build_dir / "Vtb_top", options)
+    name, lines, seconds = run_case.run_one(args.case, build_dir / "Vtb_top", options)
     print(f"INFO {name}: {seconds:.0f} s in all", flush=True)
     if args.planted:
         for verdict, text_line in lines:
