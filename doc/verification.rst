@@ -554,7 +554,7 @@ the rate check as they must.
        every case passes and every case's coverage data is present (below)
    * - netlist smoke test (``make netlist-smoke``)
      - the case ``netlist_smoke`` passes on the synthesized netlist, every frame
-       bit-exact
+       bit-exact and every host command and JTAG read answered as on the RTL
    * - four-state run (``make four-state``)
      - no control output is X or Z after its domain's reset, and the first beams
        match the model
@@ -688,27 +688,62 @@ port through the nets between the JTAG bridge and the register arbiter. These
 nets carry a ``keep`` attribute in the top level so that they survive synthesis
 under their own names, and the script fails if one of them is missing or is only
 an alias of another net. The array clock is read from the net ``array_clk``.
-The host port cannot be used for the setup because the netlist has the full
-PHY reset (2^20 cycles) and hold-off (2^21 cycles), which would take about 25 ms
-of simulated time.
+The JTAG tap is the JTAGG cell ``jtag_bridge.tap``, whose TCK, TMS and TDI the
+testbench forces and whose TDO it reads as on the RTL, and the script fails
+unless the netlist has exactly this one JTAGG cell.
+
+The netlist has the host port's full PHY reset (``2**20`` cycles) and hold-off
+(``2**21`` cycles), about 25 ms of simulated time, which the RTL build of the
+testbench shortens by parameter to 64 and 4,096 cycles (``tb/Makefile``). The
+synthesized netlist keeps no name for either count, so the script finds each
+count's flip-flops in the JSON netlist of the same synthesis
+(``ussuri_bf.json``): they are the flip-flops whose D inputs are the bits of the
+difference named by the source line of the count's decrement. The script fails
+unless every bit has exactly one flip-flop and their REGSET parameters give the
+top level's defaults, and then sets the REGSET parameters to the testbench's
+values in the copy that it simulates. The counts load, run and end in the
+netlist's own logic, as on the RTL, and only these two reset values differ from
+the image. The full counts are checked on the RTL by ``timer_tb`` (Host port
+timers).
 
 The case ``netlist_smoke`` covers power-on, PLL lock, the training and alignment
 of both converters, the first sync and at least 300 valid frames of both beams
-from steering weights in bank 1. It passes only if every check of the top-level
-checker passes, which includes every frame bit-exact against the model, and if
-each setting that the setup writes (CONTROL, POINTING, OUTPUT_SHIFT and the
-alignment delays) reads back as written. The case also runs on the RTL in
-``make sim``. On commit 8201cf1 it passes on the netlist of commit 2524cea with
-451 frames of every element valid, all bit-exact, and the same slot timing as
-the RTL (runs/2026-12-21-netlist-smoke).
+from steering weights in bank 1, loaded through the register port. The host
+port is driven through its RGMII pins by the PHY model and the host process of
+the top-level host cases, and checked by the same host checker. The host
+waits for the port with a status request, writes SNAPSHOT_TRIGGER_LOW and
+SNAPSHOT_TRIGGER_HIGH and reads them back, loads the weights of the pointings in
+use into bank 0 in 32 weight blocks of 8 words while bank 1 runs, activates bank
+0 and reads WEIGHT_REFUSED. Three registers are read through the JTAG tap:
+IDENTITY, POINTING and SNAPSHOT_TRIGGER_LOW after the host has written it.
+
+The case passes only if every check of the top-level checker passes. These
+include every frame bit-exact against the model, so the frames after the
+activation are checked against the weights that the host loaded, and the host
+checker's checks of every frame at the PHY, of every response's key, result and
+words, of the load time and of the frame on which the activation lands. The
+script also requires that each setting written by the setup (CONTROL, POINTING,
+OUTPUT_SHIFT and the alignment delays) reads back as written through the
+register port, and that host and JTAG checks are among the results, so a case
+without them fails. The case also runs on the RTL in ``make sim``.
+
+On commit ff82430 the case passes on the netlist of commit 5f69824 with 57
+checks (runs/2026-12-23-netlist-host). The frames that the PHY model received
+from the host port and the output slots are identical to those of the RTL run.
+The Verilator build takes about 10 minutes on three jobs and the simulation
+107 s, against 100 s for the case of release 1.1 without the host traffic on the
+same netlist.
 
 ``scripts/netlist_smoke.py --planted`` inverts the INIT of one LUT4 in a copy of
-the netlist and runs the same case. The LUT4 is the first, in name order, that
-drives the D input of a flip-flop of a beamformer's output register
-(``beamformer.out_i``). The planted build starts from the clean build where one
-exists, so only the C++ files that change are compiled again, and the run fails
-at once if no generated file changes, which means that Verilator removed the
-LUT4 as dead logic. The run passes only if a beam check fails.
+the netlist and runs the same case. With ``--planted`` alone or ``--planted beam`` the
+LUT4 is the first, in name order, that drives the D input of a flip-flop of a
+beamformer's output register (``beamformer.out_i``), and the run passes only if
+a beam check fails. With ``--planted host`` it is the LUT4 that drives bit 9 of
+the command engine's entry stage (``host.command_engine.stage_entry``), and the
+run passes only if a host check fails. The planted build starts from the clean
+build where one exists, so only the C++ files that change are compiled again,
+and the run fails at once if no generated file changes, which means that
+Verilator removed the LUT4 as dead logic.
 
 Four-state run
 ~~~~~~~~~~~~~~
