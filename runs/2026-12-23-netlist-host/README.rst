@@ -72,8 +72,11 @@ simulation 107 s, 12 minutes in all)::
 
 The PHY model's log of the frames received from the port
 (``host/phy_received.txt``) and the output slots (``slots.txt``) are
-byte-identical between this run and the RTL run of the same case, and
-``phy_reset_n`` rose at 1,236,000 ps in both.
+byte-identical between this run and the RTL run of the same case
+(``python3 scripts/run_case.py netlist_smoke`` on 91a48b9, 51 checks passed,
+simulation 34 s), and ``phy_reset_n`` rose at 1,236,000 ps in both. The RTL
+cases ``jtag_registers``, ``switch_jtag`` and ``host_weights`` pass on 91a48b9
+with the changed JTAG access (212 checks with ``netlist_smoke``, none failed).
 
 Planted fault in the host port, ``python3 scripts/netlist_smoke.py --planted
 host`` on ff82430. The LUT4 that drives bit 9 of ``host.command_engine.stage_entry``
