@@ -98,7 +98,8 @@ def netlist_cells(text):
 
 def top_parameter(name):
     """Default of a parameter of the top level, written as an integer or a power of two."""
-    found = re.search(rf"parameter int {name} = (?:2 \*\* (\d+)|(\d+))[,)\s]", (ROOT / "rtl" / "ussuri_bf_top.sv").read_text())
+    top = (ROOT / "rtl" / "ussuri_bf_top.sv").read_text()
+    found = re.search(rf"parameter int {name} = (?:2 \*\* (\d+)|(\d+))[,)\s]", top)
     if not found:
         raise RuntimeError(f"parameter {name} not found in rtl/ussuri_bf_top.sv")
     return 2 ** int(found.group(1)) if found.group(1) else int(found.group(2))
