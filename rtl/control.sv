@@ -3,6 +3,7 @@ module control
 (
   input  logic array_clk,
   input  logic array_reset,
+  input  logic array_reset_next,
   input  logic power_on_reset,
   input  logic array_pll_locked,
   input  logic board_sync,
@@ -235,15 +236,21 @@ module control
   logic switch_checking;
   logic switch_deciding;
 
-  // register_ready is the inverse of the reset synchronizer flop rather than a
-  // flop of its own, so that a request in the first cycle after the reset is taken.
-  // It also drops for the two cycles in which a switch entry is checked and
-  // decided, so that a second push cannot replace the entry under test and a
-  // read that follows the push sees its result.
+  // register_ready comes from two flops outside the array reset, so that the
+  // slot, the masters and the registers here see one value on every edge and
+  // take or hold an access together. port_running follows the first stage of
+  // the reset synchronizer, so ready rises in the first cycle after the reset,
+  // but falls only on the first edge after an asynchronous assertion, and a
+  // write taken in that cycle is kept by the registers that the reset leaves
+  // alone. port_busy covers the two cycles in which a switch entry is checked
+  // and decided, so that a second push cannot replace the entry under test and
+  // a read that follows the push sees its result.
   logic array_running;
+  logic port_running;
+  logic port_busy;
 
   assign array_running = !array_reset;
-  assign register_ready = array_running && !switch_checking && !switch_deciding;
+  assign register_ready = port_running && !port_busy;
   assign write_strobe = register_request && register_ready && register_write;
   assign write_control = write_strobe && register_address == ADDRESS_CONTROL;
   assign write_events = write_strobe && register_address == ADDRESS_EVENTS;
@@ -928,26 +935,47 @@ module control
       activation_done <= activation_waiting && activation_boundary && activation_pending && !host_activate_cancel;
     end
 
+  // register port state
+  // A RESET write of bit 2 ends ready on the edge that takes it, ahead of the
+  // array reset that it requests.
+  always_ff @(posedge array_clk)
+    port_running <= !array_reset_next && !(reset_write && register_write_data[2]);
+
+  // the next value of switch_checking || switch_deciding
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      port_busy <= 1'b0;
+    else
+      port_busy <= register_switch_push || host_switch_take_push || switch_checking;
+
   // register weight writes
-  // A WEIGHT_Q write that meets a host weight write waits in a one-word slot
-  // until the port is free. A second one while the slot is held is refused.
+  // A WEIGHT_Q write waits in a one-word slot, which offers it to the table on
+  // every edge outside the array reset, and it is written or refused in the
+  // first cycle in which no host word lands. A second one while the slot is
+  // held is refused. The array reset clears the inputs of the offer and of
+  // the refusal asynchronously, so each is taken by one flop below, and the
+  // slot, the table and the count follow those two flops.
   logic weight_slot_valid;
   logic [14:0] weight_slot_address;
   logic [WEIGHT_WIDTH-1:0] weight_slot_i;
   logic [WEIGHT_WIDTH-1:0] weight_slot_q;
-  logic register_weight_request;
-  logic register_weight_issue;
+  logic register_weight_landed;
+  logic register_landed_refused;
+  logic register_weight_done;
+  logic register_weight_free;
   logic register_weight_lost;
-  logic [14:0] register_weight_address;
-  logic [WEIGHT_WIDTH-1:0] register_weight_i;
-  logic [WEIGHT_WIDTH-1:0] register_weight_q;
+  logic register_weight_waiting;
+  logic register_weight_written;
+  logic register_table_refused;
+  logic register_weight_bank;
 
-  assign register_weight_request = weight_commit || weight_slot_valid;
-  assign register_weight_issue = register_weight_request && !host_weight_write && !array_reset;
-  assign register_weight_lost = weight_commit && weight_slot_valid && !register_weight_issue;
-  assign register_weight_address = weight_slot_valid ? weight_slot_address : weight_address;
-  assign register_weight_i = weight_slot_valid ? weight_slot_i : weight_i_register;
-  assign register_weight_q = weight_slot_valid ? weight_slot_q : register_write_data[WEIGHT_WIDTH-1:0];
+  assign register_weight_done = register_weight_landed && !host_weight_landed;
+  assign register_weight_free = !weight_slot_valid || register_weight_done;
+  assign register_weight_lost = weight_commit && !register_weight_free;
+  assign register_weight_waiting = !register_weight_free || weight_commit;
+  assign register_weight_bank = register_weight_free ? weight_address[14] : weight_slot_address[14];
+  assign register_weight_written = register_weight_done && !register_landed_refused;
+  assign register_table_refused = register_weight_done && register_landed_refused;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -955,13 +983,14 @@ module control
       weight_slot_address <= '0;
       weight_slot_i <= '0;
       weight_slot_q <= '0;
-    end else if (weight_commit && (weight_slot_valid ? register_weight_issue : !register_weight_issue)) begin
-      weight_slot_valid <= 1'b1;
-      weight_slot_address <= weight_address;
-      weight_slot_i <= weight_i_register;
-      weight_slot_q <= register_write_data[WEIGHT_WIDTH-1:0];
-    end else if (register_weight_issue)
-      weight_slot_valid <= 1'b0;
+    end else begin
+      weight_slot_valid <= register_weight_waiting;
+      if (weight_commit && register_weight_free) begin
+        weight_slot_address <= weight_address;
+        weight_slot_i <= weight_i_register;
+        weight_slot_q <= register_write_data[WEIGHT_WIDTH-1:0];
+      end
+    end
 
   // weight writes; a write that names the bank in use this cycle is refused
   logic register_weight_refused;
@@ -978,15 +1007,15 @@ module control
   assign host_refused_decoded = host_weight_write &&
                                 (host_weight_bank == frame_bank_decoded || bank_named[host_weight_bank]);
   assign host_weight_refused = epoch_start ? host_refused_held : host_refused_decoded;
-  assign register_weight_refused = register_weight_issue && (register_weight_address[14] == frame_bank ||
-                                                             bank_named[register_weight_address[14]]);
-  assign refusals = 2'(host_weight_refused) + 2'(register_weight_refused || register_weight_lost);
+  assign register_weight_refused = register_weight_bank == frame_bank || bank_named[register_weight_bank];
+  assign refusals = 2'(host_weight_refused) + 2'(register_weight_lost);
 
   // The write is decided in one flop for each port, outside the array reset,
   // and the executor counts a host word from host_weight_landed itself. The
   // fields behind the flops load every cycle from sources that the reset
   // leaves alone, so a decision cut by the reset writes a whole word or none.
-  logic register_weight_landed;
+  // A register word that meets a landing host word, also on an edge that the
+  // reset splits between the two flops, stays in its slot and is offered again.
   logic landed_bank;
   logic landed_beam;
   logic landed_part;
@@ -994,14 +1023,12 @@ module control
   logic [$clog2(SUBBANDS)-1:0] landed_subband;
   logic [$clog2(ELEMENTS)-1:0] landed_element;
   logic [WEIGHT_WIDTH-1:0] landed_value;
-  logic [14:0] register_landed_address;
-  logic [WEIGHT_WIDTH-1:0] register_landed_i;
-  logic [WEIGHT_WIDTH-1:0] register_landed_q;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       host_weight_landed <= 1'b0;
       register_weight_landed <= 1'b0;
+      register_landed_refused <= 1'b0;
       landed_bank <= 1'b0;
       landed_beam <= 1'b0;
       landed_part <= 1'b0;
@@ -1009,12 +1036,10 @@ module control
       landed_subband <= '0;
       landed_element <= '0;
       landed_value <= '0;
-      register_landed_address <= '0;
-      register_landed_i <= '0;
-      register_landed_q <= '0;
     end else begin
       host_weight_landed <= host_weight_write && !host_weight_refused && array_running;
-      register_weight_landed <= register_weight_issue && !register_weight_refused;
+      register_weight_landed <= register_weight_waiting && array_running;
+      register_landed_refused <= register_weight_refused;
       landed_bank <= host_weight_bank;
       landed_beam <= host_weight_beam;
       landed_part <= host_weight_part;
@@ -1022,29 +1047,26 @@ module control
       landed_subband <= host_weight_subband;
       landed_element <= host_weight_element;
       landed_value <= host_weight_value;
-      register_landed_address <= register_weight_address;
-      register_landed_i <= register_weight_i;
-      register_landed_q <= register_weight_q;
     end
 
   // table write port, host word first
   logic weight_beam;
 
-  assign weight_beam = host_weight_landed ? landed_beam : register_landed_address[13];
+  assign weight_beam = host_weight_landed ? landed_beam : weight_slot_address[13];
 
   always_comb begin
     weight_write = '0;
-    weight_write[weight_beam] = host_weight_landed || register_weight_landed;
+    weight_write[weight_beam] = host_weight_landed || register_weight_written;
   end
 
   assign weight_write_part = host_weight_landed ? (landed_part ? 2'b10 : 2'b01) :
-                             register_weight_landed ? 2'b11 : 2'b00;
-  assign weight_bank = host_weight_landed ? landed_bank : register_landed_address[14];
-  assign weight_pointing = host_weight_landed ? landed_pointing : register_landed_address[12:6];
-  assign weight_subband = host_weight_landed ? landed_subband : register_landed_address[5:3];
-  assign weight_element = host_weight_landed ? landed_element : register_landed_address[2:0];
-  assign weight_i = host_weight_landed ? landed_value : register_landed_i;
-  assign weight_q = host_weight_landed ? landed_value : register_landed_q;
+                             register_weight_written ? 2'b11 : 2'b00;
+  assign weight_bank = host_weight_landed ? landed_bank : weight_slot_address[14];
+  assign weight_pointing = host_weight_landed ? landed_pointing : weight_slot_address[12:6];
+  assign weight_subband = host_weight_landed ? landed_subband : weight_slot_address[5:3];
+  assign weight_element = host_weight_landed ? landed_element : weight_slot_address[2:0];
+  assign weight_i = host_weight_landed ? landed_value : weight_slot_i;
+  assign weight_q = host_weight_landed ? landed_value : weight_slot_q;
 
   // domain reset pulses; the counter survives the array reset it causes
   logic [5:0] reset_mask;
@@ -1286,10 +1308,12 @@ module control
 
   // events and counters, cleared only at power-on
   // Refusals are counted a cycle late from a register, off the path of the
-  // refusal decode. A read cannot see the difference, because the earliest
-  // read after the refused write samples the count two cycles after it. The
-  // carry out of the refusal count sets a sticky flag that the read turns
-  // into all ones, so the carry drives one flop, and the count wraps behind it.
+  // refusal decode, except a WEIGHT_Q word refused at the table, which is
+  // counted from its landing flops. A read cannot see the difference, because
+  // the earliest read after the refused write samples the count two cycles
+  // after it. The carry out of the refusal count sets a sticky flag that the
+  // read turns into all ones, so the carry drives one flop, and the count
+  // wraps behind it.
   logic [12:0] events;
   logic [12:0] event_set;
   logic [1:0] refused_late;
@@ -1301,8 +1325,8 @@ module control
   logic [31:0] replayed_count;
 
   assign event_set = {switch_flush, phase_crossed, spi_ignored, output_underrun, frame_lock_lost[1], frame_lock_lost[0], clock_lost_event[1],
-                      clock_lost_event[0], refusals != 2'd0, sync_mismatch, underrun[1], underrun[0]};
-  assign refused_sum = {1'b0, weight_refused_count} + 33'(refused_late);
+                      clock_lost_event[0], refusals != 2'd0 || register_table_refused, sync_mismatch, underrun[1], underrun[0]};
+  assign refused_sum = {1'b0, weight_refused_count} + 33'(refused_late) + 33'(register_table_refused);
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin

@@ -2,6 +2,7 @@ rtl/ussuri_pkg.sv
 rtl/generated/prototype_pkg.sv
 rtl/sync_bit.sv
 rtl/sync_reset.sv
+rtl/sync_reset_next.sv
 rtl/board_sync_copy.sv
 rtl/converter_port.sv
 rtl/capture_crossing.sv

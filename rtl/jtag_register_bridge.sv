@@ -183,6 +183,7 @@ module jtag_register_bridge (
 
   (* async_reg = "true" *) logic [1:0] request_sync;
   logic         request_seen;
+  logic         read_over;
   array_state_t array_state;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
@@ -190,6 +191,7 @@ module jtag_register_bridge (
       request_sync <= '0;
       request_seen <= 1'b0;
       array_state <= IDLE;
+      read_over <= 1'b0;
       register_request <= 1'b0;
       register_write <= 1'b0;
       register_address <= '0;
@@ -231,12 +233,20 @@ module jtag_register_bridge (
           end else
             array_state <= READ;
 
-        // an array reset before the data returns loses the read
+        // An array reset before the data returns loses the read. The reset
+        // clears the data and its valid flag asynchronously, so read_over
+        // alone decides the end of the read, and the acknowledge follows it on
+        // the next edge, together with the result taken beside it.
         READ:
-          if (register_read_valid || !register_ready) begin
-            acknowledge_toggle <= !acknowledge_toggle;
+          if (!read_over) begin
+            read_over <= register_read_valid || (!register_ready && !register_hold);
             array_refused <= !register_read_valid;
-            array_read_data <= register_read_valid ? register_read_data : '0;
+            array_read_data <= register_read_data;
+          end else begin
+            read_over <= 1'b0;
+            acknowledge_toggle <= !acknowledge_toggle;
+            if (array_refused)
+              array_read_data <= '0;
             array_state <= IDLE;
           end
 

@@ -47,18 +47,31 @@ module register_arbiter (
   // in its first ready cycle. A read held that way is dropped instead, because
   // both masters give up a read at an array reset and its data would answer
   // their next read.
+  // register_ready comes from flops outside the array reset, and so does the
+  // hold: the executor clears host_weight_block asynchronously, so the hold is
+  // its copy a cycle later, which the block's first word still follows. Every
+  // edge therefore sees one grant, one take by control and one answer to the
+  // bridge, and a JTAG grant into a full slot loads it only when control
+  // takes the access in it.
   logic jtag_active;
   logic jtag_grant;
   logic host_grant;
+  logic weight_block_held;
   logic slot_request;
   logic slot_host;
   logic slot_counted;
   logic slot_was_full;
   logic after_reset;
 
-  assign jtag_active = jtag_request && !host_weight_block;
-  assign jtag_ready = register_ready && !host_weight_block;
-  assign jtag_hold = host_weight_block;
+  always_ff @(posedge array_clk or posedge power_on_reset)
+    if (power_on_reset)
+      weight_block_held <= 1'b0;
+    else
+      weight_block_held <= host_weight_block;
+
+  assign jtag_active = jtag_request && !weight_block_held;
+  assign jtag_ready = register_ready && !weight_block_held;
+  assign jtag_hold = weight_block_held;
   assign host_ready = register_ready && !jtag_active && !slot_request;
   assign jtag_grant = jtag_active && register_ready;
   assign host_grant = host_request && host_ready;
@@ -71,10 +84,10 @@ module register_arbiter (
 
   assign register_request = slot_request && !(after_reset && !register_write);
 
-  // The array reset clears the host request and ready asynchronously, so an
-  // array reset in the setup window of a host grant edge can be seen by one
-  // flop and missed by another. slot_request is therefore the only flop that
-  // samples a host grant. A host access enters only an empty slot, the other
+  // The array reset clears the host request asynchronously, so an array reset
+  // in the setup window of a host grant edge can be seen by one flop and
+  // missed by another. slot_request is therefore the only flop that samples a
+  // host grant. A host access enters only an empty slot, the other
   // fields load only then or with a JTAG grant, and host_taken, from which the
   // executor counts the access, is decoded from the slot itself.
   always_ff @(posedge array_clk or posedge power_on_reset)

@@ -165,6 +165,7 @@ module ussuri_bf_top
   // array domain resets
   logic power_on_reset;
   logic array_reset;
+  logic array_reset_next;
   logic [5:0] reset_request;
 
   sync_reset power_on_synchronizer (
@@ -183,10 +184,13 @@ module ussuri_bf_top
     .reset_out(supervisor_reset)
   );
 
-  sync_reset array_reset_synchronizer (
-    .clk      (array_clk),
-    .reset_in (!board_reset_n || !array_pll_locked || reset_request[2]),
-    .reset_out(array_reset)
+  // the first stage also goes to control, whose register port takes the
+  // reset through a flop of its own
+  sync_reset_next array_reset_synchronizer (
+    .clk       (array_clk),
+    .reset_in  (!board_reset_n || !array_pll_locked || reset_request[2]),
+    .reset_out (array_reset),
+    .reset_next(array_reset_next)
   );
 
   // control
@@ -369,6 +373,7 @@ module ussuri_bf_top
   control control (
     .array_clk          (array_clk),
     .array_reset        (array_reset),
+    .array_reset_next   (array_reset_next),
     .power_on_reset     (power_on_reset),
     .array_pll_locked   (array_pll_locked),
     .board_sync         (board_sync),

@@ -70,6 +70,7 @@ FILES = {
     "rtl/sync_bit.sv": (PORT_A, PORT_B, "capture crossings", FRAMER, "snapshot buffer", "power monitor", HOST,
                         CONTROL),
     "rtl/sync_reset.sv": (PORT_A, PORT_B, "capture crossings", FRAMER, HOST, "host crossing and arbiter", OTHER),
+    "rtl/sync_reset_next.sv": (OTHER,),
     "rtl/board_sync_copy.sv": (BEAM_0, BEAM_1, OTHER),
 }
 # functions of the packages are used by many units, so their source line says nothing about the unit

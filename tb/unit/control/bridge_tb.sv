@@ -52,11 +52,12 @@ module bridge_tb;
   logic extra_array_reset = 1'b0;
   logic power_on_reset;
   logic array_reset;
+  logic array_reset_next;
   logic [5:0] reset_request;
 
   sync_reset power_on_synchronizer (.clk(clk), .reset_in(board_reset), .reset_out(power_on_reset));
-  sync_reset array_reset_synchronizer (.clk(clk), .reset_in(board_reset || extra_array_reset || reset_request[2]),
-                                       .reset_out(array_reset));
+  sync_reset_next array_reset_synchronizer (.clk(clk), .reset_in(board_reset || extra_array_reset || reset_request[2]),
+                                       .reset_out(array_reset), .reset_next(array_reset_next));
 
   // bridge and control
   logic register_request;
@@ -86,6 +87,7 @@ module bridge_tb;
   control control (
     .array_clk          (clk),
     .array_reset        (array_reset),
+    .array_reset_next   (array_reset_next),
     .power_on_reset     (power_on_reset),
     .array_pll_locked   (1'b1),
     .board_sync         (1'b0),

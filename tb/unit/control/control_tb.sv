@@ -71,13 +71,14 @@ module control_tb;
   logic extra_array_reset = 1'b0;
   logic power_on_reset;
   logic array_reset;
+  logic array_reset_next;
   logic [5:0] reset_request;
 
   always #5 clk = !clk;
 
   sync_reset power_on_synchronizer (.clk(clk), .reset_in(board_reset), .reset_out(power_on_reset));
-  sync_reset array_reset_synchronizer (.clk(clk), .reset_in(board_reset || extra_array_reset || reset_request[2]),
-                                       .reset_out(array_reset));
+  sync_reset_next array_reset_synchronizer (.clk(clk), .reset_in(board_reset || extra_array_reset || reset_request[2]),
+                                       .reset_out(array_reset), .reset_next(array_reset_next));
 
   // device under test
   logic board_sync = 1'b0;
@@ -171,6 +172,7 @@ module control_tb;
   control dut (
     .array_clk          (clk),
     .array_reset        (array_reset),
+    .array_reset_next   (array_reset_next),
     .power_on_reset     (power_on_reset),
     .array_pll_locked   (1'b1),
     .board_sync         (board_sync),

@@ -20,6 +20,7 @@ HERE = Path(__file__).resolve().parent
 
 PACKAGE = "rtl/ussuri_pkg.sv"
 RESET = "rtl/sync_reset.sv"
+RESET_NEXT = "rtl/sync_reset_next.sv"
 SYNC_BIT = "rtl/sync_bit.sv"
 CONTROL = "rtl/control.sv"
 BRIDGE = "rtl/jtag_register_bridge.sv"
@@ -28,9 +29,9 @@ PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
 
 # testbench: sources in compile order; the ECP5 models carry their own timescale and come last
 BENCHES = {
-    "control_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
-    "bridge_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
-    "switch_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/switch_tb.sv"],
+    "control_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
+    "bridge_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
+    "switch_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, "tb/unit/control/switch_tb.sv"],
 }
 
 # run: simulator, testbench, plusargs
@@ -67,9 +68,9 @@ MUTANTS = [
      "assign resync_pending = resync_request;", "control_tb", "resync"),
     (CONTROL, "register_read_valid <= read_pending;", "register_read_valid <= register_request && !register_write;",
      "control_tb", "read_latency"),
-    (CONTROL, "host_weight_landed ? landed_beam : register_landed_address[13];",
+    (CONTROL, "host_weight_landed ? landed_beam : weight_slot_address[13];",
      "host_weight_landed ? landed_beam : 1'b0;", "control_tb", "weight_write"),
-    (CONTROL, "weight_address[14] == frame_bank", "weight_address[14] != frame_bank", "control_tb", "weight_refusal"),
+    (CONTROL, "register_weight_bank == frame_bank", "register_weight_bank != frame_bank", "control_tb", "weight_refusal"),
     (CONTROL, "frame_bank_decoded <= frame_bank_boundary;", "frame_bank_decoded <= active_bank_next;",
      "control_tb", "activation"),
     (CONTROL, "frame_bank_boundary = beam_early && !epoch_start ? boundary_bank",
@@ -77,14 +78,12 @@ MUTANTS = [
     (CONTROL, "assign frame_bank = epoch_start ? active_bank : frame_bank_decoded;",
      "assign frame_bank = frame_bank_decoded;", "control_tb", "activation"),
     (CONTROL, "reset_count <= 4'd15;", "reset_count <= 4'd14;", "control_tb", "reset_pulse"),
-    (CONTROL, "assign register_ready = array_running && !switch_checking && !switch_deciding;",
-     "assign register_ready = !switch_checking && !switch_deciding;", "control_tb", "ready_in_reset"),
+    (CONTROL, "port_running <= !array_reset_next && !(reset_write && register_write_data[2]);",
+     "port_running <= !(reset_write && register_write_data[2]);", "control_tb", "ready_in_reset"),
     (CONTROL, "    if (power_on_reset) begin\n      resync_request <= 1'b0;",
      "    if (power_on_reset || array_reset) begin\n      resync_request <= 1'b0;", "control_tb", "config_kept"),
-    (CONTROL, "assign register_ready = array_running && !switch_checking && !switch_deciding;",
-     "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
-     "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
-     "  assign register_ready = ready_late && !switch_checking && !switch_deciding;",
+    (CONTROL, "port_running <= !array_reset_next && !(reset_write && register_write_data[2]);",
+     "port_running <= !array_reset && !(reset_write && register_write_data[2]);",
      "control_tb", "first_cycle_after_reset"),
     (CONTROL, "ELEMENTS'(1) << read_address[2:0]", "ELEMENTS'(1)", "control_tb", "pattern_clear"),
     (CONTROL, "      pointing_1 <= '0;", "      pointing_1 <= pointing_1;", "control_tb", "power_on_reset"),
@@ -114,9 +113,9 @@ MUTANTS = [
      "control_tb", "host_weight"),
     (CONTROL, "host_weight_landed ? (landed_part ? 2'b10 : 2'b01) :", "host_weight_landed ? 2'b11 :", "control_tb",
      "host_weight"),
-    (CONTROL, "register_weight_request && !host_weight_write && !array_reset;", "register_weight_request && !array_reset;",
-     "control_tb", "weight_slot"),
-    (CONTROL, "assign register_weight_lost = weight_commit && weight_slot_valid && !register_weight_issue;",
+    (CONTROL, "assign register_weight_done = register_weight_landed && !host_weight_landed;",
+     "assign register_weight_done = register_weight_landed;", "control_tb", "weight_slot"),
+    (CONTROL, "assign register_weight_lost = weight_commit && !register_weight_free;",
      "assign register_weight_lost = 1'b0;", "control_tb", "weight_slot"),
     (CONTROL, "assign event_set = {switch_flush, phase_crossed, spi_ignored,",
      "assign event_set = {switch_flush, 2'b00, spi_ignored,",
@@ -202,10 +201,8 @@ MUTANTS = [
      "switch_epoch_count"),
     (CONTROL, "      compare_window <= 1'b0;\n      held_valid <= 1'b0;\n", "      compare_window <= 1'b0;\n",
      "switch_tb", "switch_array_reset"),
-    (CONTROL, "assign register_ready = array_running && !switch_checking && !switch_deciding;",
-     "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
-     "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
-     "  assign register_ready = ready_late && !switch_checking && !switch_deciding;",
+    (CONTROL, "port_running <= !array_reset_next && !(reset_write && register_write_data[2]);",
+     "port_running <= !array_reset && !(reset_write && register_write_data[2]);",
      "switch_tb", "switch_first_cycle_after_reset"),
     (CONTROL, "assign entry_applied = beam_first_next && slot_valid;",
      "assign entry_applied = beam_first_next && slot_valid && !switch_clear;", "switch_tb", "switch_clear_on_boundary"),
@@ -228,14 +225,14 @@ MUTANTS = [
     (JTAG_MODEL, "data_shift <= {tdi, data_shift[31:1]};", "data_shift <= {data_shift[30:0], tdi};",
      "bridge_tb", "jtag_idcode"),
     (BRIDGE, "request_write <= scan[48];", "request_write <= scan[47];", "bridge_tb", "jtag_write"),
-    (BRIDGE, "array_read_data <= register_read_valid ? register_read_data : '0;", "array_read_data <= '0;",
-     "bridge_tb", "jtag_read"),
+    (BRIDGE, "            array_read_data <= register_read_data;\n          end else begin",
+     "            array_read_data <= '0;\n          end else begin", "bridge_tb", "jtag_read"),
     (BRIDGE, "            if (register_ready || register_hold) begin", "            if (1'b1) begin", "bridge_tb",
      "jtag_refused"),
     (BRIDGE, "          if (register_hold)\n            register_request <= 1'b1;\n          else if",
      "          if", "bridge_tb", "jtag_hold"),
-    (BRIDGE, "if (register_read_valid || !register_ready) begin", "if (register_read_valid) begin",
-     "bridge_tb", "jtag_refused_mid_read"),
+    (BRIDGE, "read_over <= register_read_valid || (!register_ready && !register_hold);",
+     "read_over <= register_read_valid;", "bridge_tb", "jtag_refused_mid_read"),
     (BRIDGE, "        if (in_flight)\n          ignored <= 1'b1;", "        if (1'b0)\n          ignored <= 1'b1;",
      "bridge_tb", "jtag_in_flight"),
     (BRIDGE, "        if (in_flight)\n          ignored <= 1'b1;", "        if (1'b0)\n          ignored <= 1'b1;",
@@ -433,7 +430,7 @@ def equivalence(build, revision, cycles, late_sync=False, refused_from=None):
         return 0, 1
     reference = directory / "control_reference.sv"
     reference.write_text(shown.stdout.replace("module control\n", "module control_reference\n"))
-    sources = [PACKAGE, RESET, SYNC_BIT, str(reference), CONTROL, "tb/unit/control/equivalence_tb.sv"]
+    sources = [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, str(reference), CONTROL, "tb/unit/control/equivalence_tb.sv"]
     passed = failed = 0
     for simulator, run_cycles in (("verilator", cycles), ("icarus", cycles // 20)):
         runner = build_bench(simulator, "equivalence_tb", directory, sources)
