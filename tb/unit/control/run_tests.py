@@ -26,12 +26,15 @@ CONTROL = "rtl/control.sv"
 BRIDGE = "rtl/jtag_register_bridge.sv"
 JTAG_MODEL = "sim/ecp5/ecp5_jtag.v"
 PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
+ARBITER = "rtl/register_arbiter.sv"
 
 # testbench: sources in compile order; the ECP5 models carry their own timescale and come last
 BENCHES = {
     "control_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
     "bridge_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
     "switch_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, "tb/unit/control/switch_tb.sv"],
+    "slot_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, CONTROL, BRIDGE, ARBITER, "tb/unit/control/slot_tb.sv", JTAG_MODEL,
+                PRIMITIVES],
 }
 
 # run: simulator, testbench, plusargs
@@ -44,6 +47,9 @@ RUNS = [
     ("bridge_verilator_tck_25MHz", "verilator", "bridge_tb", ["+tck_half_ns=20"]),
     ("switch_icarus", "icarus", "switch_tb", []),
     ("switch_verilator", "verilator", "switch_tb", []),
+    # Icarus only: the mixes need writes into the design's flops, and Verilator
+    # takes about seven minutes to build this testbench
+    ("slot_icarus", "icarus", "slot_tb", []),
 ]
 
 # mutant: file, text replaced (exactly once), replacement, testbench, check that must fail
@@ -240,6 +246,38 @@ MUTANTS = [
     (BRIDGE, "er1_scanned && scan_count == SCAN_FULL &&", "er1_scanned &&", "bridge_tb", "jtag_short_scan"),
     (BRIDGE, "jtag_update && er1_scanned &&", "jtag_update &&", "bridge_tb", "jtag_other_instruction"),
     (BRIDGE, "      jtag_reset_stage <= '1;", "      jtag_reset_stage <= '0;", "bridge_tb", "jtag_power_on"),
+    # the register port's decisions at an array reset, each reverted to a split between flops
+    (CONTROL, "assign register_ready = port_running && !port_busy;", "assign register_ready = array_running && !port_busy;",
+     "slot_tb", "slot_host_write"),
+    (CONTROL, "assign register_ready = port_running && !port_busy;", "assign register_ready = array_running && !port_busy;",
+     "slot_tb", "slot_jtag_write"),
+    (CONTROL, "assign register_ready = port_running && !port_busy;", "assign register_ready = array_running && !port_busy;",
+     "slot_tb", "slot_jtag_full"),
+    (CONTROL, "      weight_slot_valid <= register_weight_waiting;",
+     "      weight_slot_valid <= register_weight_waiting && (host_weight_write || array_reset);", "slot_tb", "slot_weight"),
+    (ARBITER, "  assign jtag_active = jtag_request && !weight_block_held;\n"
+     "  assign jtag_ready = register_ready && !weight_block_held;\n  assign jtag_hold = weight_block_held;",
+     "  assign jtag_active = jtag_request && !host_weight_block;\n"
+     "  assign jtag_ready = register_ready && !host_weight_block;\n  assign jtag_hold = host_weight_block;",
+     "slot_tb", "slot_jtag_hold"),
+    (BRIDGE, "          if (!read_over) begin\n"
+     "            read_over <= register_read_valid || (!register_ready && !register_hold);\n"
+     "            array_refused <= !register_read_valid;\n"
+     "            array_read_data <= register_read_data;\n"
+     "          end else begin\n"
+     "            read_over <= 1'b0;\n"
+     "            acknowledge_toggle <= !acknowledge_toggle;\n"
+     "            if (array_refused)\n"
+     "              array_read_data <= '0;\n"
+     "            array_state <= IDLE;\n"
+     "          end",
+     "          if (register_read_valid || !register_ready) begin\n"
+     "            acknowledge_toggle <= !acknowledge_toggle;\n"
+     "            array_refused <= !register_read_valid;\n"
+     "            array_read_data <= register_read_valid ? register_read_data : '0;\n"
+     "            array_state <= IDLE;\n"
+     "          end",
+     "slot_tb", "slot_jtag_read"),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
