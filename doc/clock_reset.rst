@@ -1326,7 +1326,9 @@ Resets
 ------
 
 Every domain reset is asserted asynchronously and released by a two-flop
-synchronizer on its own clock (``sync_reset``). The board reset acts as the
+synchronizer on its own clock (``sync_reset``). The array reset's synchronizer
+(``sync_reset_next``) also gives its first stage, the level that the reset
+takes on the next edge, to ``control``'s register port. The board reset acts as the
 power-on reset.
 
 .. list-table::
@@ -1345,7 +1347,7 @@ power-on reset.
      - ``array_clk``
      - epoch, timestamp and datapath state, and both sides of the capture
        buffers (the converters stay trained); the register port reports not
-       ready
+       ready from the first edge after the assertion
    * - capture A or B
      - clock supervisor (board reset, array PLL lock loss, bit clock lost,
        RESET bit 0 or 1, frame lock lost, failed training pass)
@@ -1398,20 +1400,60 @@ a multi-bit register can then take a mix of its old and new value. The host
 executor's replay key and count are therefore written only from single flops
 outside the array reset, which hold the decision from the edge before
 (Microarchitecture, section Executor). A single flop settles to one value, so
-the key is taken or counted whole. The host grant includes ``register_ready``
-and with it the array reset, so it is sampled by the register arbiter's slot
+the key is taken or counted whole. The host grant includes ``host_request``,
+which the array reset clears, so it is sampled by the register arbiter's slot
 flop alone. The fields of the access are loaded from registers that the array
 reset leaves alone, and the executor counts the access from the slot flop
-(``host_taken``), so an access is taken and counted whole. A host weight word
-is decided in the same way by ``control``'s ``host_weight_landed``, a flop
-outside the array reset that samples the reset with the word and its
-refusal. The table is written on the next edge from that flop and from
-registers that the reset leaves alone, without a reset gate at the table, and
-the executor counts the word from the same flop, so a word is written and
-counted whole. One edge still has two flops that read the array reset. On the
-edge that passes the slot to ``control``, the slot may hold a write that
-``control`` has taken or release one that it has not, so the write is done
-again in the first ready cycle or lost although counted.
+(``host_taken``), so an access is taken and counted whole.
+
+``register_ready`` does not read the array reset itself. It is the AND of two
+flops of ``control`` outside the reset: ``port_running``, which samples the
+first stage of the array reset synchronizer (``sync_reset_next``), and
+``port_busy``, which holds the two cycles of a switch entry check. Every flop
+that takes an access on an edge therefore sees one ready on that edge: the
+arbiter's slot and its fields, ``control``'s registers and the JTAG bridge. The
+slot releases exactly the write that ``control`` takes, a JTAG grant into a
+full slot loads it exactly when ``control`` takes the access in it, and the
+bridge answers done exactly when the slot holds its access. The JTAG hold is
+the executor's ``host_weight_block`` taken through a flop of the arbiter,
+because the executor clears it asynchronously. It follows the block a cycle
+late, and the block's first word lands a cycle after that.
+
+The cost is one cycle at an asynchronous assertion. An array reset from the
+board reset or the array PLL reaches ``register_ready`` on the first edge
+after it is asserted, and an access taken in that cycle takes effect in the
+registers that the reset leaves alone, as if it had come a cycle earlier. A
+read taken then is lost, and a switch entry pushed then is emptied with the
+queue, as they would be a cycle earlier. A RESET write of bit 2 clears
+``port_running`` on the edge that takes it, so the reset that it requests
+meets a closed port. The release costs nothing: the first stage falls an edge
+before the reset, so ``register_ready`` rises in the first cycle after it.
+
+A host weight word is decided by ``control``'s ``host_weight_landed``, a flop
+outside the array reset that samples the reset with the word and its refusal.
+The table is written on the next edge from that flop and from registers that
+the reset leaves alone, without a reset gate at the table, and the executor
+counts the word from the same flop, so a word is written and counted whole. A
+WEIGHT_Q word waits in ``control``'s one-word slot, which offers it to the
+table on every edge outside the reset. ``register_weight_landed`` alone samples
+the offer with the reset and ``register_landed_refused`` alone samples its
+refusal, whose ``bank_named`` the reset clears. The slot empties, the table is
+written and WEIGHT_REFUSED counts from those two flops on the next edge, and a
+word that meets a landing host word stays in the slot, also when a reset
+splits the two landing flops. A WEIGHT_Q word is therefore written once or
+refused and counted once. Either of the two refusal outcomes is right at a
+reset, because the reset empties the queue that named the bank.
+
+The JTAG bridge ends a read in one flop (``read_over``), which samples
+``register_read_valid`` and the reset, and toggles its acknowledge on the next
+edge. The read data and its valid flag are both cleared by the array reset
+and taken by separate flops of the bridge, so a reset on the data edge of a
+JTAG read can still answer done with a partly cleared word.
+
+``slot_tb`` lands an array reset on each edge from four before to four after
+each of these hand-offs and runs every mix of the flops outside the reset that
+differ between the two sides of the edge (Verification, section Register port
+at an array reset).
 
 RGMII receive domain
 --------------------

@@ -600,8 +600,8 @@ effect there but is still not answered.
 The host writes weights through a port of its own, one table word (the I or the
 Q part) per cycle, and is told in the same cycle when the word names the active
 bank and is refused. A WEIGHT_Q write that meets a host weight write waits in a
-one-word slot and reaches the table in the first cycle without one, where the
-active bank is checked again. A second WEIGHT_Q write while the slot is held is
+one-word slot and reaches the table in the first cycle in which no host word is
+written, where the active bank is checked again. A second WEIGHT_Q write while the slot is held is
 refused and counted. WEIGHT_ADDRESS advances on every WEIGHT_Q write.
 
 An access marked as replayed by the host port is executed without its side
@@ -680,9 +680,10 @@ Requests that meet
      - cannot happen; the register port carries one request per cycle
    * - JTAG access while the host port writes a weight block
      - the JTAG access waits (``register_ready`` low at the bridge with the
-       hold set) from the command's plan to its last word, at most 362 + 3
-       array cycles (3.65 us); neither a WEIGHT_Q write nor an activation
-       through JTAG can fall between two words of a block
+       hold set) from the cycle after the command's plan to the cycle after
+       its last word, at most 362 + 3 array cycles (3.65 us); neither a
+       WEIGHT_Q write nor an activation through JTAG can fall between two
+       words of a block
    * - snapshot read command while a capture is stored (SNAPSHOT_STATUS
        bit 1)
      - the read waits until storing has ended, at most 4,096 + 8 array cycles
@@ -718,8 +719,26 @@ Requests that meet
    * - JTAG request while the array domain is in reset
      - not issued, reported done and refused (JTAG register bridge, section
        Handshake and resets)
+   * - register access in the cycle in which an array reset from the board
+       reset or the array PLL is asserted
+     - taken: a write takes effect in the registers that the reset leaves
+       alone and is counted or reported done, a read is lost, and the port
+       is not ready from the next edge; a RESET write of bit 2 closes the
+       port on its own edge
+   * - array reset on the edge that grants a register write, passes it from
+       the arbiter to ``control`` or grants a JTAG write into the arbiter's
+       full register
+     - the write takes effect once, on that edge or in the first ready cycle
+       after the reset, exactly when the host port counted it or the bridge
+       reported it done, and otherwise not at all
+   * - array reset on the edge that offers a WEIGHT_Q word to the table
+     - the word is written once, or refused and counted in WEIGHT_REFUSED
+       once; a word for a bank named by a switch entry may be written after
+       the reset, which empties the queue
    * - array reset between a JTAG read request and its data
-     - reported done and refused, with zero read data
+     - reported done and refused, with zero read data; a reset on the very
+       edge that returns the data can also report done with a partly cleared
+       data word
    * - array reset while a converter SPI transfer is on the bus
      - the transfer ends as usual; the SPI engine is reset only at power-on
    * - capture reset or bit clock loss while a training write is due or on
@@ -1208,8 +1227,8 @@ operations in order, and each counts on the edge where it takes effect. An
 array reset, whatever edge it lands on, leaves the key and the count as they
 were before that edge or as they are after it, never a mix of the two. An
 operation and its count are never split either, so a reset on the edge where
-a register access is granted or a weight word reaches the table leaves that
-operation performed and counted, or neither.
+a register access is granted, passed to ``control`` or a weight word reaches
+the table leaves that operation performed and counted, or neither.
 
 .. list-table:: Operations counted
    :header-rows: 1

@@ -106,8 +106,9 @@ The host selects ER1 once with an instruction scan of ``0x32``. An access is
 then a request scan with valid high, some cycles in Run-Test/Idle and a second
 scan, which returns the result. The second scan may carry the next request.
 
-A request completes within six array cycles after its Update-DR and is reported
-three falling TCK edges later. With TCK at 25 MHz or below, eight TCK cycles in
+On an idle register port a write completes within four array cycles after its
+Update-DR and a read within eight, as measured in ``slot_tb``, and either is reported three falling
+TCK edges later. With TCK at 25 MHz or below, eight TCK cycles in
 Run-Test/Idle before the next scan are enough for done to be set. When the
 result shows busy with done low, the host scans again with valid low until done
 is set.
@@ -124,7 +125,10 @@ The JTAG side holds the request word unchanged from Update-DR until the array
 side acknowledges it. The array side passes the toggle through two flops, takes
 the request word, and issues it on the register port in the next cycle if
 ``register_ready`` is high. A write is complete when the request is taken, and
-a read when ``register_read_valid`` returns. The array side holds the read data
+a read a cycle after ``register_read_valid`` returns or the array reset takes
+``register_ready`` low without the hold. That end is decided by one flop
+(``read_over``), which samples the valid flag and the reset together, so a
+reset on the data edge gives one acknowledge. The array side holds the read data
 and the refused flag unchanged until the next request and then toggles the
 acknowledge, which the JTAG side passes through two flops before it takes the
 result.

@@ -133,9 +133,10 @@ Multi-element ports are packed two-dimensional vectors, outer index first, for
 example ``logic [7:0][11:0] sample`` with ``sample[e]`` for element ``e``.
 Signed quantities are declared ``signed`` at the point of use. Resets are active
 high and named after their domain (``array_reset``). Each unit registers its
-outputs, with the exceptions below. ``register_ready`` is the inverse of the
-array reset flop, so an access is taken on the first cycle after the reset
-ends. ``epoch_start``, ``sync_on_epoch`` and ``sync_mismatch`` are the AND of
+outputs, with the exceptions below. ``register_ready`` is the AND of two
+flops outside the array reset, one of which samples the first stage of the
+array reset synchronizer, so an access is taken on the first cycle after the
+reset ends. ``epoch_start``, ``sync_on_epoch`` and ``sync_mismatch`` are the AND of
 the fabric sync register and flops prepared a cycle earlier, and a few outputs
 are gated or selected by ``epoch_start`` in the cycle after the sync cycle
 (section Epoch and schedule): ``epoch_set`` and ``frame_bank`` in
@@ -593,7 +594,10 @@ forcing the request nets of the bridge instance.
      - write data
    * - ``register_ready``
      - out
-     - low while the array domain is in reset
+     - low from the first edge after the array reset is asserted (from the
+       edge that takes a RESET write of bit 2) until the reset ends, and in
+       the two cycles of a switch entry check; a request is taken on every
+       edge that it meets with ready high
    * - ``register_read_valid``
      - out
      - read data valid, two cycles after ``control`` takes the request (three
@@ -980,9 +984,10 @@ Register arbiter
 ``register_arbiter`` joins the JTAG bridge and the executor on ``control``'s
 register port, with the signals of the Register port section for each master.
 JTAG has fixed priority except during a host weight block: ``jtag_ready`` is
-``register_ready`` without ``host_weight_block``, which also goes to the
-bridge as ``jtag_hold`` so that its request waits instead of being refused,
-and ``host_ready`` is ``register_ready`` with no JTAG request granted in the
+``register_ready`` without the hold, which is ``host_weight_block`` taken a
+cycle late through a flop of the arbiter and also goes to the bridge as
+``jtag_hold``, so that its request waits instead of being refused, and
+``host_ready`` is ``register_ready`` with no JTAG request granted in the
 cycle and the slot register empty, so the executor passes at most one access
 every two cycles. The grant is combinational, because both masters count a
 request as taken on the edge that ends a cycle with ready high. The granted access is
@@ -995,10 +1000,11 @@ give up a read at an array reset. Every access is one cycle, so accesses are
 atomic, and a host command of several accesses may have JTAG accesses between
 them. ``register_replay`` is ``host_replay`` of a host access.
 
-The array reset clears ``register_ready`` and ``host_request``
-asynchronously, so the slot's request bit is the only flop that samples the
-host grant. The other fields of the slot load while it is empty or takes a JTAG
-access, from the executor's fields that the reset leaves alone, and
+The array reset clears ``host_request`` asynchronously, so the slot's request
+bit is the only flop that samples the host grant. ``register_ready`` and the
+hold come from flops, so every flop that takes an access on an edge sees one
+ready there, and the slot releases exactly the access that ``control`` takes.
+The other fields of the slot load while it is empty or takes a JTAG access, from the executor's fields that the reset leaves alone, and
 ``host_taken`` is decoded from the slot itself (its request bit newly set with
 a counted host access in it). A reset in the setup window of a grant edge
 therefore leaves the access in the slot and counted, or neither (Clock and

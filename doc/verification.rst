@@ -93,7 +93,8 @@ number of cores, or ``CI_JOBS`` where it is set.
        effect once over the retransmission, with a JTAG write between the
        attempts surviving. Its run ``fill`` fills the answer FIFO of the
        crossing alone, which the executor never does, and checks
-       ``answer_ready`` at 512 entries
+       ``answer_ready`` at 512 entries. ``unit-control`` runs ``slot_tb``
+       (section Register port at an array reset) in Icarus
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
      - 900
@@ -1169,6 +1170,125 @@ no test could see it and the restore was removed.
      - ``tb/unit/snapshot/run_tests.py``, ``power``
      - a read of the set that ends with a frame completed in the cycle
        before the sync cycle
+
+Register port at an array reset
+-------------------------------
+
+``slot_tb`` connects the register arbiter, ``control`` and the JTAG register
+bridge as the top level does, with the JTAGG model behind the bridge, host
+weight words into ``control``, and a host master modelled on the executor: its
+request is cleared by the array reset, its fields only at power-on, and it
+counts an access on ``host_taken``. It is part of
+``tb/unit/control/run_tests.py`` (run ``slot_icarus``, about 9 s of simulation
+in Icarus).
+
+Every run starts from a power-on reset, so that all runs of a trial agree to
+the picosecond up to the reset. A run without a reset finds the hand-off edge.
+On each edge from four before to four after it, the array reset request is
+then raised 100 ps before the edge in one run and 5 ps after it in another,
+and the flops outside the array reset listed below are recorded just after the
+edge. A zero-delay simulation takes every flop to the same side of the edge,
+while a reset inside the setup window lets each flop take either side, so every
+mix of the listed flops whose two values differ is also run, by writing one
+side's values into the other side's run just after the edge (all mixes up to
+five flops, otherwise each flop alone). After the reset the host retransmits
+its command, skipping the accesses already counted as the executor's replay
+does, and the JTAG side retries a refused access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trial and hand-off edge
+     - Required outcome
+   * - ``slot_host_write``
+     - a host write of SNAPSHOT_CONTROL (arm, mode 1), on the edge that passes
+       it from the slot to ``control``; a JTAG write with mode 0 between the
+       attempts
+     - exactly two arms: mode 1 first when the write was counted before the
+       retransmission, mode 0 first otherwise, so the JTAG write survives
+   * - ``slot_jtag_write``
+     - a JTAG write with mode 1 on the same edge; a host write with mode 0
+       between the attempts
+     - mode 1 first when answered done, mode 0 first when refused; never no
+       answer
+   * - ``slot_jtag_full``
+     - a host write with mode 1 granted a cycle before a JTAG write with mode
+       0, which is granted into the full slot on the edge on which ``control``
+       takes the host write
+     - each write takes effect once over the attempts, and before them
+       exactly when counted or answered done
+   * - ``slot_jtag_hold``
+     - a JTAG write held by a host weight block that ends on the hand-off
+       edge
+     - one arm, before the retry exactly when answered done
+   * - ``slot_weight``
+     - a WEIGHT_Q word that meets twelve host words and waits in its slot, on
+       the edge that offers it to a free table port
+     - written once with its value, or refused and counted once, never both
+   * - ``slot_weight_named``
+     - a WEIGHT_Q word for a bank named by a queued switch entry, on its
+       landing edge
+     - written once or refused and counted once; the reset empties the
+       queue, so both occur
+   * - ``slot_jtag_read``
+     - a JTAG read of OUTPUT_SHIFT, on the edge that takes its data into the
+       bridge
+     - answered with the data or refused with zero data, and the next read
+       answered with the data
+   * - ``slot_liveness``
+     - every trial
+     - the hand-off is found in the run without a reset, the write between
+       the attempts is answered done, every other access is taken
+
+The listed flops are the arbiter's slot, its fields and its weight block hold,
+the bridge's request, request word, acknowledge, result, ``read_over`` and
+``request_seen``, and ``control``'s ``port_running``, ``port_busy``, snapshot
+arm and mode, WEIGHT_ADDRESS, WEIGHT_I, the WEIGHT_Q slot and its two landing
+flops, ``host_weight_landed``, the refusal counts, EVENTS and the output
+shifts. The bits of one register always take one side together. The bridge's
+refused flag and read data are taken as one register, because ``control``
+clears the data and its valid flag alike and a split between them is not
+closed, and the bridge's state register is left to its own run, because Icarus
+takes no assignment to an enumeration from outside its module.
+
+On commit 607a515 every check passed (evaluations: ``slot_host_write`` 40,
+``slot_jtag_write`` 36, ``slot_jtag_full`` 40, ``slot_jtag_hold`` 56,
+``slot_weight`` 229, ``slot_weight_named`` 88, ``slot_jtag_read`` 48,
+``slot_liveness`` 828). ``port_running`` differed on every one of the 63
+edges. Besides it, the slot's request flop differed on the grant edge of a
+host access, the weight block hold while a JTAG write waited for the block,
+the two landing flops of the weight port while host words landed, the refusal
+flop while a switch entry named the bank, and the bridge's ``read_over`` and
+result on a read's data edge. No other listed flop differed on any edge.
+
+``run_tests.py --bench slot_tb --mutants`` (about six minutes) runs the
+copies below, each of which puts one decision back into several flops. Each
+was seen to fail its check, and each passes the runs without a mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fails
+   * - ``register_ready`` from the array reset instead of ``port_running``
+       (three copies)
+     - ``slot_host_write`` (a counted write lost, and one done twice),
+       ``slot_jtag_write``, ``slot_jtag_full``
+   * - the WEIGHT_Q slot emptied by the offer itself instead of by the
+       landing flops
+     - ``slot_weight`` (a word neither written nor counted)
+   * - the JTAG hold from the executor's ``host_weight_block``
+     - ``slot_jtag_hold`` (a write answered done and not applied)
+   * - the bridge's read end decided by the acknowledge, result and state
+       flops each
+     - ``slot_jtag_read`` (no answer until power-on)
+
+Not covered: flops outside the list (the executor's own flops are covered by
+the host crossing testbench with its ``control`` stand-in), a split between
+the bits of one register, a POINTING write held for the next boundary, which
+an array reset drops, and Verilator, which takes about seven minutes to build
+this testbench.
 
 Beam switching unit testbench
 -----------------------------
