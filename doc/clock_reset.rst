@@ -1203,7 +1203,7 @@ rises and another falls is taken up by the two stages.
      - From
      - To
      - Source
-   * - reset synchronizers (``sync_reset.sv``, ``jtag_bridge.jtag_reset_stage*``)
+   * - reset synchronizers (``sync_reset.sv``, ``sync_reset_next.sv``, ``jtag_bridge.jtag_reset_stage*``)
      - reset
      - asynchronous
      - any
@@ -1327,8 +1327,8 @@ Resets
 
 Every domain reset is asserted asynchronously and released by a two-flop
 synchronizer on its own clock (``sync_reset``). The array reset's synchronizer
-(``sync_reset_next``) also gives its first stage, the level that the reset
-takes on the next edge, to ``control``'s register port. The board reset acts as the
+(``sync_reset_next``) has three stages and gives its second, the level that
+the reset takes on the next edge, to ``control``'s register port. The board reset acts as the
 power-on reset.
 
 .. list-table::
@@ -1407,9 +1407,10 @@ reset leaves alone, and the executor counts the access from the slot flop
 (``host_taken``), so an access is taken and counted whole.
 
 ``register_ready`` does not read the array reset itself. It is the AND of two
-flops of ``control`` outside the reset: ``port_running``, which samples the
-first stage of the array reset synchronizer (``sync_reset_next``), and
-``port_busy``, which holds the two cycles of a switch entry check. Every flop
+flops of ``control`` outside the reset: ``port_reset``, a copy of the array
+reset synchronizer's last stage without its asynchronous set, which takes the
+stage before it, and ``port_busy``, which holds the two cycles of a switch
+entry check. Every flop
 that takes an access on an edge therefore sees one ready on that edge: the
 arbiter's slot and its fields, ``control``'s registers and the JTAG bridge. The
 slot releases exactly the write that ``control`` takes, a JTAG grant into a
@@ -1424,10 +1425,14 @@ board reset or the array PLL reaches ``register_ready`` on the first edge
 after it is asserted, and an access taken in that cycle takes effect in the
 registers that the reset leaves alone, as if it had come a cycle earlier. A
 read taken then is lost, and a switch entry pushed then is emptied with the
-queue, as they would be a cycle earlier. A RESET write of bit 2 clears
-``port_running`` on the edge that takes it, so the reset that it requests
-meets a closed port. The release costs nothing: the first stage falls an edge
-before the reset, so ``register_ready`` rises in the first cycle after it.
+queue, as they would be a cycle earlier. A RESET write of bit 2 sets
+``port_busy`` on the edge that takes it, so the reset that it requests meets a
+closed port. The release costs nothing, because ``port_reset`` falls with the
+reset. The synchronizer has a third stage for ``port_reset``, so that the
+stage that it takes has settled through two flops, like the reset itself, and
+the array reset is released on the third edge after its request ends, an edge
+later than the other domain resets. ``port_reset`` is marked
+``async_reg``, so the crossing check takes it as a later stage.
 
 A host weight word is decided by ``control``'s ``host_weight_landed``, a flop
 outside the array reset that samples the reset with the word and its refusal.

@@ -133,10 +133,10 @@ Multi-element ports are packed two-dimensional vectors, outer index first, for
 example ``logic [7:0][11:0] sample`` with ``sample[e]`` for element ``e``.
 Signed quantities are declared ``signed`` at the point of use. Resets are active
 high and named after their domain (``array_reset``). Each unit registers its
-outputs, with the exceptions below. ``register_ready`` is the AND of two
-flops outside the array reset, one of which samples the first stage of the
-array reset synchronizer, so an access is taken on the first cycle after the
-reset ends. ``epoch_start``, ``sync_on_epoch`` and ``sync_mismatch`` are the AND of
+outputs, with the exceptions below. ``register_ready`` comes from two
+flops outside the array reset, one of which takes the array reset a stage
+early from its synchronizer, so an access is taken on the first cycle after
+the reset ends. ``epoch_start``, ``sync_on_epoch`` and ``sync_mismatch`` are the AND of
 the fabric sync register and flops prepared a cycle earlier, and a few outputs
 are gated or selected by ``epoch_start`` in the cycle after the sync cycle
 (section Epoch and schedule): ``epoch_set`` and ``frame_bank`` in

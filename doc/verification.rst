@@ -1243,7 +1243,7 @@ does, and the JTAG side retries a refused access.
 
 The listed flops are the arbiter's slot, its fields and its weight block hold,
 the bridge's request, request word, acknowledge, result, ``read_over`` and
-``request_seen``, and ``control``'s ``port_running``, ``port_busy``, snapshot
+``request_seen``, and ``control``'s ``port_reset``, ``port_busy``, snapshot
 arm and mode, WEIGHT_ADDRESS, WEIGHT_I, the WEIGHT_Q slot and its two landing
 flops, ``host_weight_landed``, the refusal counts, EVENTS and the output
 shifts. The bits of one register always take one side together. The bridge's
@@ -1255,7 +1255,7 @@ takes no assignment to an enumeration from outside its module.
 On commit 607a515 every check passed (evaluations: ``slot_host_write`` 40,
 ``slot_jtag_write`` 36, ``slot_jtag_full`` 40, ``slot_jtag_hold`` 56,
 ``slot_weight`` 229, ``slot_weight_named`` 88, ``slot_jtag_read`` 48,
-``slot_liveness`` 828). ``port_running`` differed on every one of the 63
+``slot_liveness`` 828). ``port_reset`` differed on every one of the 63
 edges. Besides it, the slot's request flop differed on the grant edge of a
 host access, the weight block hold while a JTAG write waited for the block,
 the two landing flops of the weight port while host words landed, the refusal
@@ -1271,7 +1271,7 @@ was seen to fail its check, and each passes the runs without a mix.
 
    * - Copy
      - Fails
-   * - ``register_ready`` from the array reset instead of ``port_running``
+   * - ``register_ready`` from the array reset instead of ``port_reset``
        (three copies)
      - ``slot_host_write`` (a counted write lost, and one done twice),
        ``slot_jtag_write``, ``slot_jtag_full``

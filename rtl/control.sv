@@ -238,19 +238,19 @@ module control
 
   // register_ready comes from two flops outside the array reset, so that the
   // slot, the masters and the registers here see one value on every edge and
-  // take or hold an access together. port_running follows the first stage of
-  // the reset synchronizer, so ready rises in the first cycle after the reset,
-  // but falls only on the first edge after an asynchronous assertion, and a
-  // write taken in that cycle is kept by the registers that the reset leaves
-  // alone. port_busy covers the two cycles in which a switch entry is checked
-  // and decided, so that a second push cannot replace the entry under test and
-  // a read that follows the push sees its result.
+  // take or hold an access together. port_reset takes the reset from the
+  // synchronizer a stage early, so ready rises in the first cycle after the
+  // reset, but falls only on the first edge after an asynchronous assertion,
+  // and a write taken in that cycle is kept by the registers that the reset
+  // leaves alone. port_busy covers the two cycles in which a switch entry is
+  // checked and decided, so that a second push cannot replace the entry under
+  // test and a read that follows the push sees its result.
   logic array_running;
-  logic port_running;
+  (* async_reg = "true" *) logic port_reset;
   logic port_busy;
 
   assign array_running = !array_reset;
-  assign register_ready = port_running && !port_busy;
+  assign register_ready = !port_reset && !port_busy;
   assign write_strobe = register_request && register_ready && register_write;
   assign write_control = write_strobe && register_address == ADDRESS_CONTROL;
   assign write_events = write_strobe && register_address == ADDRESS_EVENTS;
@@ -936,17 +936,19 @@ module control
     end
 
   // register port state
-  // A RESET write of bit 2 ends ready on the edge that takes it, ahead of the
-  // array reset that it requests.
+  // port_reset is a third stage beside the synchronizer's last, so it takes
+  // the stage before with no logic in between. port_busy is the next value of
+  // switch_checking || switch_deciding, and a RESET write of bit 2 sets it on
+  // the edge that takes the write, ahead of the array reset that it requests.
   always_ff @(posedge array_clk)
-    port_running <= !array_reset_next && !(reset_write && register_write_data[2]);
+    port_reset <= array_reset_next;
 
-  // the next value of switch_checking || switch_deciding
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset)
       port_busy <= 1'b0;
     else
-      port_busy <= register_switch_push || host_switch_take_push || switch_checking;
+      port_busy <= register_switch_push || host_switch_take_push || switch_checking ||
+                   (reset_write && register_write_data[2]);
 
   // register weight writes
   // A WEIGHT_Q write waits in a one-word slot, which offers it to the table on

@@ -518,7 +518,7 @@ module slot_tb;
     "arbiter.slot_request", "arbiter.slot_host", "arbiter.slot_counted", "arbiter.slot_was_full",
     "arbiter.register_write", "arbiter.register_address", "arbiter.register_write_data",
     "arbiter.weight_block_held", "bridge.register_request", "bridge.request_word", "bridge.acknowledge_toggle",
-    "bridge.result", "bridge.read_over", "bridge.request_seen", "control.port_running", "control.port_busy",
+    "bridge.result", "bridge.read_over", "bridge.request_seen", "control.port_reset", "control.port_busy",
     "control.snapshot_arm", "control.snapshot_trigger_mode", "control.weight_address",
     "control.weight_i_register", "control.weight_slot_valid", "control.weight_slot_word",
     "control.register_weight_landed", "control.register_landed_refused", "control.host_weight_landed",
@@ -540,7 +540,7 @@ module slot_tb;
       11: return 64'({bridge.array_refused, bridge.array_read_data});
       12: return 64'(bridge.read_over);
       13: return 64'(bridge.request_seen);
-      14: return 64'(control.port_running);
+      14: return 64'(control.port_reset);
       15: return 64'(control.port_busy);
       16: return 64'(control.snapshot_arm);
       17: return 64'(control.snapshot_trigger_mode);
@@ -575,7 +575,7 @@ module slot_tb;
       11: {bridge.array_refused, bridge.array_read_data} = value[32:0];
       12: bridge.read_over = value[0];
       13: bridge.request_seen = value[0];
-      14: control.port_running = value[0];
+      14: control.port_reset = value[0];
       15: control.port_busy = value[0];
       16: control.snapshot_arm = value[0];
       17: control.snapshot_trigger_mode = value[0];
