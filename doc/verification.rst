@@ -1252,7 +1252,7 @@ clears the data and its valid flag alike and a split between them is not
 closed, and the bridge's state register is left to its own run, because Icarus
 takes no assignment to an enumeration from outside its module.
 
-On commit 607a515 every check passed (evaluations: ``slot_host_write`` 40,
+On commit f4d357a every check passed (evaluations: ``slot_host_write`` 40,
 ``slot_jtag_write`` 36, ``slot_jtag_full`` 40, ``slot_jtag_hold`` 56,
 ``slot_weight`` 229, ``slot_weight_named`` 88, ``slot_jtag_read`` 48,
 ``slot_liveness`` 828). ``port_reset`` differed on every one of the 63
