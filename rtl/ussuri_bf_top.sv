@@ -184,8 +184,8 @@ module ussuri_bf_top
     .reset_out(supervisor_reset)
   );
 
-  // the first stage also goes to control, whose register port takes the
-  // reset through a flop of its own
+  // the stage before the last also goes to control, whose register port takes
+  // the reset through a flop of its own
   sync_reset_next array_reset_synchronizer (
     .clk       (array_clk),
     .reset_in  (!board_reset_n || !array_pll_locked || reset_request[2]),
