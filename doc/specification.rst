@@ -647,12 +647,15 @@ Growth estimate
 The beamformers and ``control`` may grow by a tenth at most, taken together.
 Both the growth and its baseline are counted one way, each unit synthesized
 alone by ``scripts/unit_cells.py`` with the same modules in the unit at both
-commits. In release 1.0 (commit f07a8a0) ``control`` has 1,806 cells and 802
-flip-flops and each beamformer 1,353 cells and 2,306 flip-flops, so the three
-units hold 1,806 + 2 x 1,353 = 4,512 cells and 802 + 2 x 2,306 = 5,414
-flip-flops. The limit is a tenth of that, rounded down: 451 LUT4 and carry
-cells and 541 flip-flops. ``scripts/unit_growth.py`` judges it in the
-``growth`` part of ``make release``.
+commits. The JTAG bridge is counted with ``control``, because the change
+touched it. In release 1.0 (commit f07a8a0) ``control`` has 1,806 cells and
+802 flip-flops, the JTAG bridge 160 and 239, and each beamformer 1,353 and
+2,306, so the units hold 1,806 + 160 + 2 x 1,353 = 4,672 cells and 802 + 239 +
+2 x 2,306 = 5,653 flip-flops. The limit is a tenth of that, rounded down: 467
+LUT4 and carry cells and 565 flip-flops. Without the bridge it would be 451
+cells and 541 flip-flops. ``scripts/unit_growth.py`` judges the limit in the
+``growth`` part of ``make release`` and fails if a file that the utilization by
+unit gives to these units is not synthesized with them.
 
 Release 1.0 set a limit of 381 cells and 543 flip-flops from the floorplan's
 utilization by unit counted by instance name (3,810 cells and 5,435

@@ -16,19 +16,17 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BASELINE_COMMIT = "f07a8a0"
 
-# unit, instances in the image, sources after the package
+# unit, instances in the image, and the modules synthesized for it with their sources after the package;
+# the JTAG bridge is counted with control, because the change touched it
 UNITS = [
-    ("control", 1, ["rtl/sync_bit.sv", "rtl/control.sv"]),
-    ("beamformer", 2, ["rtl/board_sync_copy.sv", "rtl/beam_multiplier.sv", "rtl/weight_block.sv",
-                       "rtl/beamformer.sv"]),
+    ("control and JTAG bridge", 1, [("control", ["rtl/sync_bit.sv", "rtl/control.sv"]),
+                                    ("jtag_register_bridge", ["rtl/jtag_register_bridge.sv"])]),
+    ("beamformer", 2, [("beamformer", ["rtl/board_sync_copy.sv", "rtl/beam_multiplier.sv", "rtl/weight_block.sv",
+                                       "rtl/beamformer.sv"])]),
 ]
 
-# files that sit with a counted unit in the routed utilization but are not synthesized with it; a change
-# to one of them must add it to its unit at both commits
-NEIGHBOURS = ["rtl/jtag_register_bridge.sv"]
-
 # release 1.0 by unit_cells.py (yosys 0.69): cells, flip-flops of one instance; --check-baseline repeats it
-BASELINE = {"control": (1806, 802), "beamformer": (1353, 2306)}
+BASELINE = {"control": (1806, 802), "jtag_register_bridge": (160, 239), "beamformer": (1353, 2306)}
 INSTANCE_LIMIT = (381, 543)
 
 FIGURE = re.compile(r"^(\w+): (\d+) cells \(\d+ LUT4, \d+ CCU2C\), (\d+) flip-flops$")
@@ -52,31 +50,40 @@ def count(top, sources, commit=None, tree=None):
     return int(match.group(2)), int(match.group(3))
 
 
-def unchanged_neighbours(commit):
-    result = subprocess.run(["git", "diff", "--stat", commit, "--", *NEIGHBOURS], cwd=ROOT, capture_output=True,
-                            text=True)
-    if result.returncode != 0:
-        raise Failure(f"git diff against {commit} failed: {result.stderr.strip()[:200]}")
-    if result.stdout.strip():
-        raise Failure(f"changed since {commit} but not counted with its unit: {' '.join(result.stdout.split())}")
+def unit_figures(modules):
+    return {unit: tuple(sum(modules[top][index] for top, _ in parts) for index in (0, 1))
+            for unit, _, parts in UNITS}
+
+
+def check_units():
+    """Every file that the routed utilization gives to a judged unit alone is synthesized with it."""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import unit_utilization
+    judged = {"control and JTAG bridge": {unit_utilization.CONTROL},
+              "beamformer": {unit_utilization.BEAM_0, unit_utilization.BEAM_1}}
+    for unit, _, parts in UNITS:
+        sources = {source for _, files in parts for source in files}
+        for path, owners in unit_utilization.FILES.items():
+            if set(owners) <= judged[unit] and path not in sources:
+                raise Failure(f"{path} belongs to {unit} in the utilization by unit but is not synthesized with it")
 
 
 def judge(baseline, now):
     """Lines of the report and whether the growth is within a tenth of the baseline."""
-    lines = [f"{'':<24}{'release 1.0':>22}{'now':>22}{'change':>18}",
-             f"{'unit':<24}" + f"{'cells':>11}{'flip-flops':>11}" * 2 + f"{'cells':>9}{'flops':>9}"]
+    lines = [f"{'':<26}{'release 1.0':>22}{'now':>22}{'change':>18}",
+             f"{'unit':<26}" + f"{'cells':>11}{'flip-flops':>11}" * 2 + f"{'cells':>9}{'flops':>9}"]
     totals = [0, 0, 0, 0]
     for top, instances, _ in UNITS:
         before, after = baseline[top], now[top]
         totals = [totals[0] + instances * before[0], totals[1] + instances * before[1],
                   totals[2] + instances * after[0], totals[3] + instances * after[1]]
-        lines.append(f"{top + (f' x{instances}' if instances > 1 else ''):<24}"
+        lines.append(f"{top + (f' x{instances}' if instances > 1 else ''):<26}"
                      f"{before[0]:>11,}{before[1]:>11,}{after[0]:>11,}{after[1]:>11,}"
                      f"{instances * (after[0] - before[0]):>+9,}{instances * (after[1] - before[1]):>+9,}")
     limit = (totals[0] // 10, totals[1] // 10)
     grown = (totals[2] - totals[0], totals[3] - totals[1])
     within = grown[0] <= limit[0] and grown[1] <= limit[1]
-    lines.append(f"{'together':<24}{totals[0]:>11,}{totals[1]:>11,}{totals[2]:>11,}{totals[3]:>11,}"
+    lines.append(f"{'together':<26}{totals[0]:>11,}{totals[1]:>11,}{totals[2]:>11,}{totals[3]:>11,}"
                  f"{grown[0]:>+9,}{grown[1]:>+9,}")
     lines.append(f"limit, a tenth of release 1.0: {limit[0]:,} cells, {limit[1]:,} flip-flops")
     lines.append(f"limit of release 1.0 by instance name (not judged): {INSTANCE_LIMIT[0]:,} cells, "
@@ -94,20 +101,22 @@ def main():
                              "typed-in baseline")
     args = parser.parse_args()
     try:
-        if not args.tree:
-            unchanged_neighbours(BASELINE_COMMIT)
-        now = {top: count(top, sources, tree=args.tree) for top, _, sources in UNITS}
+        check_units()
+        modules = {top: count(top, sources, tree=args.tree) for _, _, parts in UNITS for top, sources in parts}
         if args.check_baseline:
-            for top, _, sources in UNITS:
-                found = count(top, sources, commit=BASELINE_COMMIT)
-                if found != BASELINE[top]:
-                    raise Failure(f"{top} at {BASELINE_COMMIT} gives {found[0]} cells and {found[1]} flip-flops, "
-                                  f"not the baseline {BASELINE[top][0]} and {BASELINE[top][1]}")
+            for _, _, parts in UNITS:
+                for top, sources in parts:
+                    found = count(top, sources, commit=BASELINE_COMMIT)
+                    if found != BASELINE[top]:
+                        raise Failure(f"{top} at {BASELINE_COMMIT} gives {found[0]} cells and {found[1]} "
+                                      f"flip-flops, not the baseline {BASELINE[top][0]} and {BASELINE[top][1]}")
             print(f"baseline of {BASELINE_COMMIT} synthesized again: equal to the typed-in figures")
     except Failure as error:
         print(f"unit_growth: {error}", file=sys.stderr)
         return 1
-    lines, within = judge(BASELINE, now)
+    for top, figure in modules.items():
+        print(f"{top}: {figure[0]} cells, {figure[1]} flip-flops")
+    lines, within = judge(unit_figures(BASELINE), unit_figures(modules))
     print("\n".join(lines))
     return 0 if within else 1
 

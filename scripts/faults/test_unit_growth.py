@@ -23,20 +23,26 @@ endmodule
 
 
 class Judge(unittest.TestCase):
+    def setUp(self):
+        self.baseline = unit_growth.unit_figures(unit_growth.BASELINE)
+
     def test_limit_is_a_tenth(self):
-        lines, within = unit_growth.judge(unit_growth.BASELINE, unit_growth.BASELINE)
+        lines, within = unit_growth.judge(self.baseline, self.baseline)
         self.assertTrue(within)
-        self.assertIn("limit, a tenth of release 1.0: 451 cells, 541 flip-flops", lines)
+        self.assertIn("limit, a tenth of release 1.0: 467 cells, 565 flip-flops", lines)
 
     def test_edges(self):
-        control, beamformer = unit_growth.BASELINE["control"], unit_growth.BASELINE["beamformer"]
-        at_limit = {"control": (control[0] + 451, control[1] + 541), "beamformer": beamformer}
-        self.assertTrue(unit_growth.judge(unit_growth.BASELINE, at_limit)[1])
-        one_cell = {"control": (control[0] + 452, control[1]), "beamformer": beamformer}
-        self.assertFalse(unit_growth.judge(unit_growth.BASELINE, one_cell)[1])
+        control, beamformer = self.baseline["control and JTAG bridge"], self.baseline["beamformer"]
+        at_limit = {"control and JTAG bridge": (control[0] + 467, control[1] + 565), "beamformer": beamformer}
+        self.assertTrue(unit_growth.judge(self.baseline, at_limit)[1])
+        one_cell = {"control and JTAG bridge": (control[0] + 468, control[1]), "beamformer": beamformer}
+        self.assertFalse(unit_growth.judge(self.baseline, one_cell)[1])
         # a beamformer counts twice
-        beam = {"control": control, "beamformer": (beamformer[0], beamformer[1] + 271)}
-        self.assertFalse(unit_growth.judge(unit_growth.BASELINE, beam)[1])
+        beam = {"control and JTAG bridge": control, "beamformer": (beamformer[0], beamformer[1] + 283)}
+        self.assertFalse(unit_growth.judge(self.baseline, beam)[1])
+
+    def test_every_unit_file_is_synthesized(self):
+        unit_growth.check_units()
 
 
 class PlantedUnit(unittest.TestCase):
