@@ -2,7 +2,8 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/sim
 JOBS ?= 4
 
-.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model dp16kd-model spi-model switch switch-planted top top-coverage \
+.PHONY: all ecp5 ecp5-icarus ecp5-verilator mult-model dp16kd-model spi-model switch switch-planted lockstep \
+  lockstep-planted top top-coverage \
   phy-loopback clean
 
 all: ecp5 spi-model top
@@ -78,6 +79,21 @@ switch:
 
 switch-planted:
 	cd $(ROOT) && python3 tb/unit/control/run_tests.py --bench switch_tb --mutants --build $(BUILD)/switch
+
+# control against the control of release 1.1, full length on several seeds; LOCKSTEP_CONTROL names another
+# control source from the repository root, LOCKSTEP_EXEMPT the exemption classes to apply
+LOCKSTEP_CYCLES ?= 1000000
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_CONTROL ?=
+LOCKSTEP_EXEMPT ?=
+
+lockstep:
+	cd $(ROOT) && JOBS=$(JOBS) python3 tb/unit/control/run_tests.py --lockstep --cycles $(LOCKSTEP_CYCLES) \
+	  --seeds $(LOCKSTEP_SEEDS) $(if $(LOCKSTEP_CONTROL),--control $(LOCKSTEP_CONTROL)) \
+	  $(if $(LOCKSTEP_EXEMPT),--exempt $(LOCKSTEP_EXEMPT)) --build $(BUILD)/lockstep
+
+lockstep-planted:
+	cd $(ROOT) && JOBS=$(JOBS) python3 tb/unit/control/run_tests.py --bench lockstep_tb --mutants --build $(BUILD)/lockstep
 
 # top-level testbench
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))

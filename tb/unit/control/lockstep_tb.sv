@@ -371,11 +371,17 @@ module lockstep_tb;
       return frame + 44'(pick(2, 300));
   endfunction
 
-  function automatic logic [7:0] target_epoch();
+  // An entry may also name the epoch that a coming sync will set, so that a
+  // check in the sync cycle or the one after finds the epoch count it names.
+  function automatic logic [7:0] target_epoch(input bit at_sync);
     int unsigned choice;
     choice = pick(0, 99);
-    if (choice < 92)
+    if (at_sync && choice < 50)
+      return reference.epoch_count + 8'd1;
+    else if (choice < 88)
       return reference.epoch_count;
+    else if (choice < 92)
+      return reference.epoch_count + 8'd1;
     else if (choice < 96)
       return reference.epoch_count - 8'd1;
     else
@@ -412,9 +418,16 @@ module lockstep_tb;
       if (history_cycle[index] == 0)
         continue;
       case (history_kind[index])
-        EVENT_READ:           text = $sformatf("read %h%s", history_a[index][15:0], history_b[index][0] ? " replayed" : "");
-        EVENT_WRITE:          text = $sformatf("write %h = %h%s", history_a[index][15:0], history_b[index][31:0],
-                                               history_b[index][32] ? " replayed" : "");
+        EVENT_READ: begin
+          text = $sformatf("read %h", history_a[index][15:0]);
+          if (history_b[index][0])
+            text = {text, " replayed"};
+        end
+        EVENT_WRITE: begin
+          text = $sformatf("write %h = %h", history_a[index][15:0], history_b[index][31:0]);
+          if (history_b[index][32])
+            text = {text, " replayed"};
+        end
         EVENT_HOST_PUSH:      text = $sformatf("host push frame %h misaligned %b pointings %h bank %b epoch %h",
                                                history_a[index][43:0], history_b[index][24], history_b[index][13:0],
                                                history_b[index][14], history_b[index][23:16]);
@@ -643,7 +656,7 @@ module lockstep_tb;
           plan_step = PLAN_COMMAND;
       end
       PLAN_SETTING: begin
-        data[23:16] = target_epoch();
+        data[23:16] = target_epoch(1'b0);
         if (chance(2))
           data[15] = !reference.active_bank;
         load_access(1'b1, ADDRESS_SETTING, data);
@@ -679,6 +692,7 @@ module lockstep_tb;
   int which;
   bit held;
   bit start;
+  bit at_sync;
   logic [43:0] deposit_frame;
 
   always @(posedge clk) begin
@@ -856,7 +870,8 @@ module lockstep_tb;
       start = burst_left > 0;
       if (!start)
         start = chance(40);
-      if (!start && since_pulse < 4 && (reference_control.resync_request || !reference.epoch_set))
+      at_sync = since_pulse < 4 && (reference_control.resync_request || !reference.epoch_set);
+      if (!start && at_sync)
         start = chance(2);
       if (start) begin
         if (burst_left > 0 && reference_control.queue_count != 5'd0)
@@ -871,7 +886,7 @@ module lockstep_tb;
           entry_bank <= !reference.active_bank;
         else
           entry_bank <= random_bit();
-        entry_epoch <= target_epoch();
+        entry_epoch <= target_epoch(at_sync);
         push_pending <= 1'b1;
         if (burst_left > 0)
           burst_left--;
@@ -1087,6 +1102,7 @@ module lockstep_tb;
   logic check_empty;
   logic check_in_sync;
   logic check_after_sync;
+  logic check_epoch_named;
   logic check_wrapped;
   logic [43:0] check_frame;
   logic wrapped_in_epoch = 1'b0;
@@ -1139,6 +1155,7 @@ module lockstep_tb;
       check_empty = reference_control.queue_count == 5'd0;
       check_in_sync = reference.epoch_start;
       check_after_sync = reference_control.epoch_started;
+      check_epoch_named = reference_control.epoch_set_held && reference_control.candidate_epoch == reference.epoch_count;
       check_wrapped = check_frame != '1 && reference_control.candidate_frame < check_frame;
     end
     if (reference_control.switch_deciding === 1'b1) begin
@@ -1153,9 +1170,9 @@ module lockstep_tb;
         due_writes[reference.epoch_cycle[3:0]]++;
       if (reference_control.switch_reason == 3'd0 && check_wrapped)
         wrap_accepted++;
-      if (reference_control.switch_reason == 3'd1 && check_in_sync)
+      if (reference_control.switch_reason == 3'd1 && check_in_sync && check_epoch_named)
         checks_in_sync++;
-      if (reference_control.switch_reason == 3'd1 && check_after_sync)
+      if (reference_control.switch_reason == 3'd1 && check_after_sync && check_epoch_named)
         checks_after_sync++;
     end
 
@@ -1257,8 +1274,11 @@ module lockstep_tb;
     wait (cycle >= total_cycles);
     @(negedge clk);
     #1;
-    $display("lockstep: %0d cycles compared, %0d differ, first in cycle %0d", compared_cycles, mismatches,
-             first_mismatch);
+    if (mismatches == 0)
+      $display("lockstep: %0d cycles compared, none differ", compared_cycles);
+    else
+      $display("lockstep: %0d cycles compared, %0d differ, the first in cycle %0d", compared_cycles, mismatches,
+               first_mismatch);
     $display("lockstep: %0d reads, %0d writes, %0d register pushes, %0d host pushes, %0d epochs, %0d array resets, %0d frame deposits, %0d wraps of 2**44",
              reads, writes, register_pushes, host_pushes, epochs, array_resets, deposits, wraps);
     $display("lockstep: register codes 0-5: %0d %0d %0d %0d %0d %0d, host codes 0-5: %0d %0d %0d %0d %0d %0d",
@@ -1268,7 +1288,7 @@ module lockstep_tb;
     $display("lockstep: T = F + 2 accepted by phase of epoch_cycle:%s", phase_table(1));
     $display("lockstep: written into an empty queue by phase:%s", phase_table(2));
     $display("lockstep: written into an empty queue with T = F + 2 by phase:%s", phase_table(3));
-    $display("lockstep: %0d stale in the sync cycle, %0d in the cycle after, %0d accepted across the wrap, %0d applied after it",
+    $display("lockstep: %0d stale in the sync cycle and %0d in the cycle after with the epoch named, %0d accepted across the wrap, %0d applied after it",
              checks_in_sync, checks_after_sync, wrap_accepted, wrap_applied);
     $display("lockstep: %0d applied, %0d flushes, %0d clears on an entry's boundary, %0d held pointing changes, %0d host words refused for a named bank",
              applied, flushes, clears_on_boundary, held_changes, named_refusals);

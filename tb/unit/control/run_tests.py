@@ -4,7 +4,9 @@ Every testbench run must end with "N passed, N failed" and exit cleanly, or it
 counts as failed. With --mutants each check is shown to fail on a faulty copy
 of the RTL or of the JTAGG model instead. With --against REV the control of
 revision REV and the current one run in lockstep on random traffic, and every
-output of the older port list must agree on every cycle.
+output of the older port list must agree on every cycle. With --lockstep the
+lockstep testbench against the control of release 1.1 runs on several seeds,
+after the committed copy of that control is checked against git.
 """
 
 import argparse
@@ -25,12 +27,14 @@ CONTROL = "rtl/control.sv"
 BRIDGE = "rtl/jtag_register_bridge.sv"
 JTAG_MODEL = "sim/ecp5/ecp5_jtag.v"
 PRIMITIVES = "sim/ecp5/ecp5_primitives.v"
+RELEASE_CONTROL = "tb/unit/control/control_release_1_1.sv"
 
 # testbench: sources in compile order; the ECP5 models carry their own timescale and come last
 BENCHES = {
     "control_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/control_tb.sv"],
     "bridge_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, BRIDGE, "tb/unit/control/bridge_tb.sv", JTAG_MODEL, PRIMITIVES],
     "switch_tb": [PACKAGE, RESET, SYNC_BIT, CONTROL, "tb/unit/control/switch_tb.sv"],
+    "lockstep_tb": [PACKAGE, RESET, SYNC_BIT, RELEASE_CONTROL, CONTROL, "tb/unit/control/lockstep_tb.sv"],
 }
 
 # run: simulator, testbench, plusargs
@@ -43,6 +47,9 @@ RUNS = [
     ("bridge_verilator_tck_25MHz", "verilator", "bridge_tb", ["+tck_half_ns=20"]),
     ("switch_icarus", "icarus", "switch_tb", []),
     ("switch_verilator", "verilator", "switch_tb", []),
+    ("lockstep_verilator", "verilator", "lockstep_tb", ["+cycles=1000000", "+seed=1"]),
+    # a short run shows that Icarus builds it and agrees; its coverage is judged on the Verilator run
+    ("lockstep_icarus", "icarus", "lockstep_tb", ["+cycles=20000", "+seed=2", "+coverage_bar=0"]),
 ]
 
 # mutant: file, text replaced (exactly once), replacement, testbench, check that must fail
@@ -224,6 +231,17 @@ MUTANTS = [
      "switch_host_port"),
     (CONTROL, "assign epoch_start = sync_registered && start_armed;", "assign epoch_start = 1'b0;", "switch_tb",
      "switch_waits"),
+    (CONTROL, "? &late_difference[42:1] :", "? &late_difference[42:2] :", "lockstep_tb", "lockstep"),
+    (CONTROL, "assign later_than_last = !order_difference[43] && order_difference[42:0] != '0;",
+     "assign later_than_last = candidate_frame > last_frame;", "lockstep_tb", "lockstep"),
+    (CONTROL, "head_due <= head_difference == 44'd2;", "head_due <= head_difference[3:0] == 4'd2;", "lockstep_tb",
+     "lockstep"),
+    (CONTROL, "stale_found <= !epoch_set_held || epoch_start || epoch_started ||",
+     "stale_found <= !epoch_set_held || epoch_start ||", "lockstep_tb", "lockstep"),
+    (CONTROL, "full_found <= queue_count[4];", "full_found <= queue_count[4] && queue_count[0];", "lockstep_tb",
+     "lockstep"),
+    (CONTROL, "assign switch_read_zero = register_address[15:4] != ADDRESS_SWITCH_RESULT[15:4] ||",
+     "assign switch_read_zero = register_address[11:4] != ADDRESS_SWITCH_RESULT[11:4] ||", "lockstep_tb", "lockstep"),
     (JTAG_MODEL, "assign JTCK = tck;", "assign JTCK = TCK;", "bridge_tb", "jtag_idle"),
     (JTAG_MODEL, "data_shift <= {tdi, data_shift[31:1]};", "data_shift <= {data_shift[30:0], tdi};",
      "bridge_tb", "jtag_idcode"),
@@ -245,10 +263,13 @@ MUTANTS = [
     (BRIDGE, "      jtag_reset_stage <= '1;", "      jtag_reset_stage <= '0;", "bridge_tb", "jtag_power_on"),
 ]
 
+# a lockstep mutant needs more cycles than Icarus runs in a few minutes
+MUTANT_RUNS = {"lockstep_tb": ("verilator", ["+cycles=300000", "+seed=3", "+coverage_bar=0"])}
+
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 # testbenches whose result line of every check is printed, and that line
-LISTED = ("switch_tb",)
+LISTED = ("switch_tb", "lockstep_tb")
 CHECK_LINE = re.compile(r"^(PASS|FAIL) (\w+)( \(\d+(?: of \d+)?\)|: never evaluated)$", re.MULTILINE)
 
 
@@ -387,6 +408,10 @@ def tests(build, only=None):
             # a failing check is printed without its figures, which a planted fault may change alone
             for state, check, figures in CHECK_LINE.findall(output):
                 print(f"{state} {name} {check}{figures if state == 'PASS' else ''}")
+        if bench == "lockstep_tb":
+            for line in output.splitlines():
+                if line.startswith("lockstep: "):
+                    print(f"INFO {name} {line[len('lockstep: '):]}")
         state = "PASS" if run_failed == 0 else "FAIL"
         detail = "" if run_failed == 0 else " (" + ", ".join(sorted(set(names))) + ")"
         print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")
@@ -408,11 +433,12 @@ def mutants(build, only=None):
         mutated = directory / Path(path).name
         mutated.write_text(text.replace(original, replacement))
         sources = [str(mutated) if name == path else name for name in BENCHES[bench]]
-        runner = build_bench("icarus", bench, directory, sources)
+        simulator, plusargs = MUTANT_RUNS.get(bench, ("icarus", []))
+        runner = build_bench(simulator, bench, directory, sources)
         if runner is None:
             failed += 1
             continue
-        _, _, names, _ = simulate(target, runner, [], directory / "run.log")
+        _, _, names, _ = simulate(target, runner, plusargs, directory / "run.log")
         if target in names:
             passed += 1
             print(f"PASS mutant {index} caught by {target}")
@@ -456,12 +482,64 @@ def equivalence(build, revision, cycles, late_sync=False, refused_from=None):
     return passed, failed
 
 
+def lockstep(build, cycles, seeds, control, exempt, simulator, check_reference=True):
+    """Run the lockstep testbench on each seed against a control source (default the present one)."""
+    passed = failed = 0
+    if check_reference:
+        status, output = run([sys.executable, str(HERE / "release_reference.py"), "--check"],
+                             build / "release_reference.log")
+        print(output.strip() or "FAIL release_reference: no output")
+        if status == 0:
+            passed += 1
+        else:
+            failed += 1
+    directory = build / "lockstep"
+    directory.mkdir(parents=True, exist_ok=True)
+    source = Path(control).resolve() if control else ROOT / CONTROL
+    if not source.is_file():
+        print(f"FAIL lockstep: no control source {source}")
+        return passed, failed + 1
+    sources = [str(source) if name == CONTROL else name for name in BENCHES["lockstep_tb"]]
+    runner = build_bench(simulator, "lockstep_tb", directory, sources)
+    if runner is None:
+        return passed, failed + 1
+    plusargs = [f"+cycles={cycles}"] + [f"+exempt_{name}" for name in exempt]
+    for seed in seeds:
+        name = f"lockstep_{simulator}_seed{seed}"
+        run_passed, run_failed, names, output = simulate(name, runner, plusargs + [f"+seed={seed}"],
+                                                         directory / f"seed{seed}.log")
+        for line in output.splitlines():
+            if line.startswith("lockstep: "):
+                print(f"INFO {name} {line[len('lockstep: '):]}")
+        # a class that the testbench does not know would otherwise exempt nothing unnoticed
+        for exemption in exempt:
+            if f"lockstep: exemption {exemption}:" not in output:
+                print(f"FAIL {name}: the testbench has no exemption class {exemption}")
+                run_failed += 1
+                names.append("exemption")
+        passed += run_passed
+        failed += run_failed
+        state = "PASS" if run_failed == 0 else "FAIL"
+        detail = "" if run_failed == 0 else " (" + ", ".join(sorted(set(names))) + f", see {directory / f'seed{seed}.log'})"
+        print(f"{state} {name}: {run_passed} passed, {run_failed} failed{detail}")
+    return passed, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", action="store_true", help="show that each check fails on its planted fault")
     parser.add_argument("--depth-of", metavar="FILE", help="run only the sync depth check, on another control source")
     parser.add_argument("--against", metavar="REV", help="lockstep comparison with the control of a git revision")
-    parser.add_argument("--cycles", type=int, default=2_000_000, help="cycles of the lockstep comparison")
+    parser.add_argument("--cycles", type=int,
+                        help="cycles of the comparison (2,000,000 with --against, 1,000,000 with --lockstep)")
+    parser.add_argument("--lockstep", action="store_true",
+                        help="the lockstep testbench against the control of release 1.1 on each of --seeds")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4], help="seeds of --lockstep")
+    parser.add_argument("--control", metavar="FILE", help="with --lockstep, the control source to compare")
+    parser.add_argument("--exempt", nargs="*", default=[], metavar="CLASS",
+                        help="with --lockstep, exemption classes of the testbench to apply")
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator",
+                        help="simulator of --lockstep")
     parser.add_argument("--refused-from", type=lambda text: int(text, 0), metavar="N",
                         help="with --against, both WEIGHT_REFUSED counts start at N after the first reset")
     parser.add_argument("--late-sync", action="store_true",
@@ -479,8 +557,13 @@ def main():
     if args.depth_of:
         passed, failed = sync_depth(build, args.depth_of)
         print(f"control sync depth: {passed} passed, {failed} failed")
+    elif args.lockstep:
+        passed, failed = lockstep(build, args.cycles or 1_000_000, args.seeds, args.control, args.exempt,
+                                  args.simulator)
+        print(f"control lockstep: {passed} passed, {failed} failed")
     elif args.against:
-        passed, failed = equivalence(build, args.against, args.cycles, args.late_sync, args.refused_from)
+        passed, failed = equivalence(build, args.against, args.cycles or 2_000_000, args.late_sync,
+                                     args.refused_from)
         print(f"control equivalence: {passed} passed, {failed} failed")
     elif args.mutants:
         passed, failed = mutants(build, args.bench)
