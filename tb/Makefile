@@ -83,7 +83,7 @@ switch-planted:
 # control against the control of release 1.1, full length on several seeds; LOCKSTEP_CONTROL names another
 # control source from the repository root, LOCKSTEP_EXEMPT the exemption classes to apply
 LOCKSTEP_CYCLES ?= 1000000
-LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CONTROL ?=
 LOCKSTEP_EXEMPT ?=
 

@@ -1218,10 +1218,12 @@ module lockstep_tb;
       if (due_writes[p] == 0)
         text = {text, $sformatf(" due-write-at-phase-%0d", p)};
     end
-    for (int port = 0; port < 2; port++)
-      for (int r = 0; r < 6; r++)
-        if (reasons[port][r] == 0)
-          text = {text, $sformatf(" %s-code-%0d", port ? "host" : "register", r)};
+    for (int r = 0; r < 6; r++) begin
+      if (reasons[0][r] == 0)
+        text = {text, $sformatf(" register-code-%0d", r)};
+      if (reasons[1][r] == 0)
+        text = {text, $sformatf(" host-code-%0d", r)};
+    end
     if (checks_in_sync == 0)
       text = {text, " check-in-sync-cycle"};
     if (checks_after_sync == 0)

@@ -534,7 +534,7 @@ def main():
                         help="cycles of the comparison (2,000,000 with --against, 1,000,000 with --lockstep)")
     parser.add_argument("--lockstep", action="store_true",
                         help="the lockstep testbench against the control of release 1.1 on each of --seeds")
-    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4], help="seeds of --lockstep")
+    parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)), help="seeds of --lockstep")
     parser.add_argument("--control", metavar="FILE", help="with --lockstep, the control source to compare")
     parser.add_argument("--exempt", nargs="*", default=[], metavar="CLASS",
                         help="with --lockstep, exemption classes of the testbench to apply")
