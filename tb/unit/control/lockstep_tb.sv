@@ -437,7 +437,11 @@ module lockstep_tb;
         EVENT_WEIGHT_BLOCK:   text = $sformatf("host weight block bank %b beam %b, %0d words", history_a[index][1],
                                                history_a[index][0], history_b[index][31:0]);
         EVENT_SYNC:           text = $sformatf("board sync for %0d cycles", history_a[index][1:0]);
-        EVENT_ARRAY_RESET:    text = "array reset";
+        EVENT_ARRAY_RESET:
+          if (history_a[index][0])
+            text = "PLL lock lost";
+          else
+            text = "array reset";
         EVENT_POWER_ON:       text = "power-on reset";
         EVENT_DEPOSIT:        text = $sformatf("frame number deposited, epoch_cycle %h", history_a[index][47:0]);
         EVENT_CROSSING_CLEAR: text = "host crossing unit reset";
@@ -693,6 +697,8 @@ module lockstep_tb;
   bit held;
   bit start;
   bit at_sync;
+  logic block_bank;
+  logic block_beam;
   logic [43:0] deposit_frame;
 
   always @(posedge clk) begin
@@ -945,15 +951,17 @@ module lockstep_tb;
       if (chance(400)) begin
         weight_left = pick(1, 24);
         if (chance(3))
-          weight_bank_held <= reference.frame_bank;
+          block_bank = reference.frame_bank;
         else begin
-          weight_bank_held <= random_bit();
+          block_bank = random_bit();
           if (reference_control.bank_named != 2'b00)
             if (chance(2))
-              weight_bank_held <= reference_control.bank_named[1];
+              block_bank = reference_control.bank_named[1];
         end
-        weight_beam_held <= random_bit();
-        note(EVENT_WEIGHT_BLOCK, {62'd0, weight_bank_held, weight_beam_held}, 64'(weight_left));
+        block_beam = random_bit();
+        weight_bank_held <= block_bank;
+        weight_beam_held <= block_beam;
+        note(EVENT_WEIGHT_BLOCK, {62'd0, block_bank, block_beam}, 64'(weight_left));
       end
     end
 
