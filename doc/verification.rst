@@ -1407,7 +1407,7 @@ is ``epoch_cycle[3:0]``, 4 being the boundary cycle.
 ``unit-control`` runs seed 1 for 1,000,000 cycles in Verilator
 (``lockstep_verilator``) with the coverage judged, and seed 2 for 20,000 cycles
 in Icarus (``lockstep_icarus``), which judges only the comparison. Built and
-run from an empty build folder the two took 26 s. ``make -C tb lockstep`` runs seeds 1 to 8 for
+run from an empty build folder the two took 26 s and 36 s in two runs. ``make -C tb lockstep`` runs seeds 1 to 8 for
 1,000,000 cycles each (``LOCKSTEP_SEEDS``, ``LOCKSTEP_CYCLES``) and first runs
 ``release_reference.py --check``, which needs the history. ``LOCKSTEP_CONTROL``
 names another control source from the repository root and

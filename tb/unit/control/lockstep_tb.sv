@@ -540,10 +540,7 @@ module lockstep_tb;
   int pll_hold = 0;
   longint total_cycles = 1_000_000;
 
-  // The next access is prepared in these and loaded into the slot by the
-  // stimulus process itself, because Verilator did not always propagate a
-  // nonblocking write made inside a task to the continuous assignments that
-  // read it.
+  // next access, loaded into the slot by the stimulus process
   logic next_request;
   logic next_write;
   logic [15:0] next_address;
