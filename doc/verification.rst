@@ -1410,9 +1410,9 @@ in Icarus (``lockstep_icarus``), which judges only the comparison. Built and
 run from an empty build folder the two took 26 s and 36 s in two runs. ``make -C tb lockstep`` runs seeds 1 to 8 for
 1,000,000 cycles each (``LOCKSTEP_SEEDS``, ``LOCKSTEP_CYCLES``) and first runs
 ``release_reference.py --check``, which needs the history. ``LOCKSTEP_CONTROL``
-names another control source from the repository root and
-``LOCKSTEP_EXEMPT`` the exemption classes to apply, and a class that the
-testbench does not know fails the run. ``make -C tb lockstep-planted`` shows
+names another control source from the repository root,
+``LOCKSTEP_EXEMPT`` the exemption classes to apply (a class that the testbench
+does not know fails the run) and ``LOCKSTEP_SIMULATOR`` the simulator. ``make -C tb lockstep-planted`` shows
 the comparison failing on six copies of ``control.sv`` with one planted fault
 each, 300,000 cycles of seed 3 in Verilator: the too-late window one frame
 short, the order check by numeric compare (wrong only across the wrap), a head

@@ -86,10 +86,11 @@ LOCKSTEP_CYCLES ?= 1000000
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CONTROL ?=
 LOCKSTEP_EXEMPT ?=
+LOCKSTEP_SIMULATOR ?= verilator
 
 lockstep:
 	cd $(ROOT) && JOBS=$(JOBS) python3 tb/unit/control/run_tests.py --lockstep --cycles $(LOCKSTEP_CYCLES) \
-	  --seeds $(LOCKSTEP_SEEDS) $(if $(LOCKSTEP_CONTROL),--control $(LOCKSTEP_CONTROL)) \
+	  --seeds $(LOCKSTEP_SEEDS) --simulator $(LOCKSTEP_SIMULATOR) $(if $(LOCKSTEP_CONTROL),--control $(LOCKSTEP_CONTROL)) \
 	  $(if $(LOCKSTEP_EXEMPT),--exempt $(LOCKSTEP_EXEMPT)) --build $(BUILD)/lockstep
 
 lockstep-planted:
