@@ -1246,7 +1246,11 @@ below the count and performs the rest with their full effect, each counted in
 turn. A skipped write is not issued at all, and a skipped weight word is not
 written. A skipped read is issued again with the replay mark, so the host still
 receives its data, and a read of PATTERN_ERRORS then returns the count without
-clearing it. A replay is answered with result 4 and counted in REPLAYED when it
+clearing it. A host read granted before an array reset stays counted when the
+reset drops it in the arbiter's register or in ``control`` before its data
+returns. Its one effect, the clear of a PATTERN_ERRORS count, is then made by
+the reset itself, so the retransmission returns the count since the reset
+without clearing it, as after a read that completed before the reset. A replay is answered with result 4 and counted in REPLAYED when it
 skipped at least one operation, and otherwise it is executed like a new
 command and answered with result 0. A refusal (result 2) and a bad request
 (result 3) take precedence. A JTAG access carries no key and always has its

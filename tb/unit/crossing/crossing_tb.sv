@@ -445,6 +445,17 @@ module crossing_tb;
   // keys that reached execution
   bit            key_taken [65536];
 
+  // A host read of PATTERN_ERRORS is held in the arbiter's register and in
+  // control from its grant to the edge that clears the count. An array reset
+  // in that time drops it but clears every count itself, as the front ends do,
+  // and that clear is its side effect.
+  bit            pattern_read_held = 1'b0;
+  int            pattern_reset_clears = 0;
+
+  function automatic int effects();
+    return control.effects() + pattern_reset_clears;
+  endfunction
+
   // host writes of the plain registers that reached control
   int            plain_writes [512];
 
@@ -457,12 +468,15 @@ module crossing_tb;
   localparam logic [15:0] GRANT_ADDRESS = 16'h180;
   localparam int          GRANT_WORD = 1;
   localparam int          GRANT_TABLE_WORD = 300;
+  localparam logic [15:0] GRANT_PATTERN_ADDRESS = 16'h02A;
 
   task automatic grant_watch();
     int word;
     if (!grant_watching)
       return;
-    if (grant_kind != 2 && host_request && host_ready && host_address == GRANT_ADDRESS + 16'(GRANT_WORD))
+    if (grant_kind < 2 && host_request && host_ready && host_address == GRANT_ADDRESS + 16'(GRANT_WORD))
+      grant_seen = array_cycles;
+    if (grant_kind == 3 && host_request && host_ready && host_address == GRANT_PATTERN_ADDRESS)
       grant_seen = array_cycles;
     if (grant_kind == 2 && host_weight_write && !host_weight_refused && host_weight_bank && !host_weight_beam &&
         {host_weight_element, host_weight_part, host_weight_pointing, host_weight_subband} ==
@@ -507,7 +521,7 @@ module crossing_tb;
     command_loaded = 1'b1;
     retransmit = 1'b0;
     transmissions = 0;
-    effects_first = control.effects();
+    effects_first = effects();
     writes_first = control.weight_write_count;
     taken_first = snapshot.taken_count;
     operations_done = 0;
@@ -556,7 +570,7 @@ module crossing_tb;
     transmissions++;
     expect_replay = key_taken[command_sequence];
     operations_start = operations_done;
-    effects_start = control.effects();
+    effects_start = effects();
     writes_start = control.weight_write_count;
     taken_start = snapshot.taken_count;
     engine_state = ENGINE_SENDING;
@@ -759,7 +773,7 @@ module crossing_tb;
                     answer_result, expected));
 
     // every operation takes effect once over all transmissions of a command
-    effects_now = control.effects();
+    effects_now = effects();
     effects_total = effects_now - effects_first;
     if (answer_result == 0 || answer_result == 4)
       check(SIDE_EFFECTS, effects_total == command_effects,
@@ -1093,6 +1107,14 @@ module crossing_tb;
 
     if (executor.key_take)
       key_taken[executor.command_key[15:0]] = 1'b1;
+    if (array_reset && pattern_read_held) begin
+      pattern_reset_clears++;
+      pattern_read_held = 1'b0;
+    end
+    if (control.pattern_clear)
+      pattern_read_held = 1'b0;
+    if (host_request && host_ready && !host_write && !host_replay && host_address[15:3] == 13'h005)
+      pattern_read_held = 1'b1;
     grant_watch();
     if (register_request && register_ready && register_write && register_address >= 16'h100 &&
         register_address < 16'h300)
@@ -1974,7 +1996,8 @@ module crossing_tb;
   int          grant_edge;
 
   function automatic string grant_kind_name(input int kind);
-    return kind == 0 ? "register write" : kind == 1 ? "register read" : "weight block";
+    return kind == 0 ? "register write" : kind == 1 ? "register read" : kind == 2 ? "weight block" :
+           "PATTERN_ERRORS read";
   endfunction
 
   function automatic string mix_text(input bit late, input int swap);
@@ -1997,6 +2020,8 @@ module crossing_tb;
     logic [31:0] jtag_value;
     longint      edge_time;
     string       where;
+    int          pattern_clears_first;
+    int          pattern_resets_first;
 
     board_reset = 1'b1;
     repeat (20)
@@ -2030,6 +2055,8 @@ module crossing_tb;
       end
       1:
         new_command(OPCODE_REGISTER_READ, 32'(GRANT_ADDRESS), 4, 1'b0);
+      3:
+        new_command(OPCODE_REGISTER_READ, 32'(GRANT_PATTERN_ADDRESS), 1, 1'b0);
       default: begin
         command_bank = 1;
         new_command(OPCODE_WEIGHT_WRITE, {1'b1, 1'b0, 30'(GRANT_TABLE_WORD)}, 6, 1'b0);
@@ -2037,7 +2064,9 @@ module crossing_tb;
           command_data.push_back(32'h0_3000 + 32'((offset + 8) * 16 + i));
       end
     endcase
-    command_effects = 0;
+    command_effects = kind == 3 ? 1 : 0;
+    pattern_clears_first = control.pattern_clear_count;
+    pattern_resets_first = pattern_reset_clears;
     for (int i = 0; i < 4; i++)
       writes_before[i] = plain_writes[GRANT_ADDRESS - 16'h100 + 16'(i)];
     for (int i = 0; i < 6; i++)
@@ -2101,8 +2130,11 @@ module crossing_tb;
       hold_commands = 1'b0;
       send_and_wait(20000);
 
-      where = $sformatf("%s, edge %0d from the grant of word %0d, %s", grant_kind_name(kind), offset, GRANT_WORD,
-                        mix_text(cut == 2, swap));
+      if (kind == 3)
+        where = $sformatf("%s, edge %0d from the grant, %s", grant_kind_name(kind), offset, mix_text(cut == 2, swap));
+      else
+        where = $sformatf("%s, edge %0d from the grant of word %0d, %s", grant_kind_name(kind), offset, GRANT_WORD,
+                          mix_text(cut == 2, swap));
       case (kind)
         0: begin
           for (int i = 0; i < 4; i++) begin
@@ -2121,6 +2153,14 @@ module crossing_tb;
           foreach (answer_words[i])
             check(GRANT_READ, answer_words[i] == 32'h0C00 + 32'(i),
                   $sformatf("%s: word %0d read as %h", where, i, answer_words[i]));
+        end
+        3: begin
+          check(GRANT_READ, (last_result == 0 || last_result == 4) && answer_words.size() == 1,
+                $sformatf("%s: answered %0d with %0d words", where, last_result, answer_words.size()));
+          check(GRANT_READ, effects() - effects_first == 1,
+                $sformatf("%s: count cleared %0d times by the read and %0d by the reset over %0d transmissions",
+                          where, control.pattern_clear_count - pattern_clears_first,
+                          pattern_reset_clears - pattern_resets_first, transmissions));
         end
         default:
           for (int i = 0; i < 6; i++) begin
@@ -2224,6 +2264,8 @@ module crossing_tb;
       run_grant(0, 1);
     else if (mode == "grant_weight")
       run_grant(2, 2);
+    else if (mode == "grant_pattern")
+      run_grant(3, 3);
     else
       check(LIVENESS, 1'b0, "no case and no mode given");
 

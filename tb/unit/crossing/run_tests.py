@@ -43,6 +43,7 @@ RUNS = ([(f"case_{Path(case).stem}", "icarus", [f"+case={case}"]) for case in CA
          ("reset_cut", "icarus", ["+mode=cut"]),
          ("grant_cut", "icarus", ["+mode=grant"]),
          ("grant_cut_weight", "icarus", ["+mode=grant_weight"]),
+         ("grant_cut_pattern", "icarus", ["+mode=grant_pattern"]),
          ("random_seed1", "icarus", ["+mode=random", "+seed=1", "+commands=3000"]),
          ("random_seed2", "icarus", ["+mode=random", "+seed=2", "+commands=3000"]),
          ("random_seed3_verilator", "verilator", ["+mode=random", "+seed=3", "+commands=20000"])])
@@ -154,6 +155,10 @@ CHECK_MUTANTS = [
                             (STANDINS, "assign table_write = host_weight_landed;",
                              "assign table_write = host_weight_landed && !array_reset;")],
      ["+mode=grant_weight"], "grant_weight"),
+    # a host read held in the arbiter's register through an array reset is still sent to control, so the count
+    # that the reset cleared is cleared again by a read already counted
+    ("held_read_kept", [(ARBITER, "assign register_request = slot_request && !(after_reset && !register_write);",
+                         "assign register_request = slot_request;")], ["+mode=grant_pattern"], "grant_read"),
     ("read_not_routed", [(ARBITER, "assign jtag_read_valid = register_read_valid && !host_read_owner[1];",
                           "assign jtag_read_valid = register_read_valid;")], RANDOM, "jtag"),
     ("power_words_not_zeroed", [(EXECUTOR, "read_word_next[5:0] > POWER_LAST_WORD;", "1'b0;")], RANDOM, "read_data"),

@@ -170,6 +170,9 @@ module control_standin #(
   logic        read_pending;
   logic        read_replay;
   logic [15:0] read_address;
+  logic        pattern_clear;
+
+  assign pattern_clear = read_pending && read_address[15:3] == 13'h005 && !read_replay;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -181,8 +184,6 @@ module control_standin #(
       reset_count <= '0;
       snapshot_arm <= 1'b0;
       snapshot_trigger_mode <= 1'b0;
-      for (int e = 0; e < 8; e++)
-        pattern_errors[e] <= '0;
       resync_count <= 0;
       events_clear_count <= 0;
       reset_write_count <= 0;
@@ -195,9 +196,6 @@ module control_standin #(
     end else begin
       snapshot_arm <= 1'b0;
       events <= events | event_set;
-      for (int e = 0; e < 8; e++)
-        if (pattern_errors[e] != 16'hFFFF)
-          pattern_errors[e] <= pattern_errors[e] + 16'd1;
       if (replay_command)
         replayed_count <= replayed_count + 1;
       if (register_request && register_ready && register_replay)
@@ -248,12 +246,22 @@ module control_standin #(
         endcase
       end
 
-      // clear on read, decoded on the cycle that samples the count
-      if (read_pending && read_address[15:3] == 13'h005 && !read_replay) begin
-        pattern_errors[read_address[2:0]] <= '0;
+      if (pattern_clear)
         pattern_clear_count <= pattern_clear_count + 1;
-      end
     end
+
+  // PATTERN_ERRORS counts one error a cycle and, as in the front ends, is
+  // cleared by an array reset and by a read on the cycle that samples it
+  always_ff @(posedge array_clk or posedge array_reset)
+    if (array_reset) begin
+      for (int e = 0; e < 8; e++)
+        pattern_errors[e] <= '0;
+    end else
+      for (int e = 0; e < 8; e++)
+        if (pattern_clear && read_address[2:0] == 3'(e))
+          pattern_errors[e] <= '0;
+        else if (pattern_errors[e] != 16'hFFFF)
+          pattern_errors[e] <= pattern_errors[e] + 16'd1;
 
   assign reset_request = reset_mask;
   assign snapshot_trigger_index = {trigger_high, trigger_low};
