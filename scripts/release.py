@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run every release part from the committed files and write the summary."""
 import argparse
+import importlib.util
 import json
 import os
 import re
@@ -80,6 +81,41 @@ def parse_sim(code, text, build):
     if longest:
         figure += f", longest continuous stretch {longest[0]:.1f} us ({longest[1]})"
     return verdict, figure
+
+
+MUTANTS_RUNNER = os.path.join(ROOT, "tb", "unit", "crossing", "run_tests.py")
+MUTANT_LINE = re.compile(r"^(PASS|FAIL) (?:check )?mutant (\w+)", re.MULTILINE)
+MUTANT_SUMMARY = re.compile(r"^crossing mutants: (\d+) passed, (\d+) failed$", re.MULTILINE)
+
+
+def defined_mutants(path=MUTANTS_RUNNER):
+    """Names of the mutants that the crossing runner plants, read from its own lists."""
+    spec = importlib.util.spec_from_file_location("crossing_runner", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return [mutant[0] for mutant in module.MUTANTS + module.CHECK_MUTANTS]
+
+
+def parse_mutants(code, text, build, names=None):
+    """Every mutant that the runner defines must have its own PASS line, and the closing line must count them all."""
+    try:
+        names = defined_mutants() if names is None else names
+    except Exception as error:
+        return "fail", f"cannot read the mutant list: {type(error).__name__}: {error}"
+    verdicts = {}
+    for verdict, name in MUTANT_LINE.findall(text):
+        verdicts[name] = verdicts.get(name, "PASS") if verdict == "PASS" else "FAIL"
+    summary = MUTANT_SUMMARY.findall(text)
+    missed = [name for name in names if verdicts.get(name) != "PASS"]
+    figure = f"{len(names) - len(missed)} of {len(names)} mutants caught"
+    if missed:
+        return "fail", f"{figure}, not caught: {', '.join(missed)}"[:300]
+    if not summary:
+        return "fail", f"{figure}; no 'crossing mutants: N passed, N failed' line; {failed_exit(code, text)}"
+    passed, failed = (int(value) for value in summary[-1])
+    if code != 0 or failed or passed != len(names):
+        return "fail", f"{figure}; closing line {passed} passed, {failed} failed, exit {code}"
+    return "pass", figure
 
 
 def parse_ooc(code, text, build):
@@ -182,6 +218,8 @@ def definitions():
              Part("lint", make + ["lint"], 1200, 1, parse_exit),
              Part("refmodel", make + ["refmodel"], 1200, 1, parse_exit)]
     parts += [Part(name, argv, 2 * HOUR, 2, parse_counts) for name, argv in units]
+    parts.append(Part("crossing-mutants", [python, "tb/unit/crossing/run_tests.py", "--mutants"], HOUR, 1,
+                      parse_mutants))
     parts += [Part("coverage", make + ["coverage"], 4 * HOUR, 3, parse_exit),
               Part("netlist-smoke", make + ["netlist-smoke"], 2 * HOUR, 2, parse_exit),
               Part("four-state", make + ["four-state"], 2 * HOUR, 1, parse_exit),

@@ -106,6 +106,34 @@ class ReleaseVerdicts(unittest.TestCase):
         self.assertEqual(verdict, "pass")
         self.assertIn("2243.8 us (full_rate_2ms)", figure)
 
+    def test_crossing_mutants_all_caught(self):
+        names = ["one_sided_reset", "replay_result", "held_read_kept"]
+        text = ("  one_sided_reset on bank_activation_one_sided_reset: caught by entry_lost\n"
+                "PASS mutant one_sided_reset: caught by 1 of 1 cases\n"
+                "PASS check mutant replay_result caught by result\n"
+                "PASS check mutant held_read_kept caught by grant_read\n"
+                "crossing mutants: 3 passed, 0 failed\n")
+        self.assertEqual(release.parse_mutants(0, text, "", names), ("pass", "3 of 3 mutants caught"))
+        # a mutant that its check does not catch
+        missed = text.replace("PASS check mutant replay_result caught by result",
+                              "FAIL check mutant replay_result not caught by result (failing: none)")
+        missed = missed.replace("3 passed, 0 failed", "2 passed, 1 failed")
+        verdict, figure = release.parse_mutants(1, missed, "", names)
+        self.assertEqual(verdict, "fail")
+        self.assertIn("not caught: replay_result", figure)
+        # a mutant with no line of its own, and a closing line that counts too few
+        dropped = text.replace("PASS check mutant held_read_kept caught by grant_read\n", "")
+        self.assertIn("not caught: held_read_kept", release.parse_mutants(0, dropped, "", names)[1])
+        short = text.replace("3 passed", "2 passed")
+        self.assertEqual(release.parse_mutants(0, short, "", names)[0], "fail")
+        self.assertEqual(release.parse_mutants(0, text.replace("crossing mutants: ", ""), "", names)[0], "fail")
+
+    def test_crossing_mutant_list_is_read(self):
+        names = release.defined_mutants()
+        self.assertGreaterEqual(len(names), 32)
+        self.assertEqual(len(names), len(set(names)))
+        self.assertEqual(release.parse_mutants(0, "", "", ["missing"])[0], "fail")
+
     def test_seed_part_without_report_fails(self):
         with tempfile.TemporaryDirectory() as build:
             self.assertEqual(release.parse_seeds(0, "", build)[0], "fail")
