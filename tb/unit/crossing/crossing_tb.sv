@@ -577,29 +577,41 @@ module crossing_tb;
   endtask
 
   // random commands
+  // The generator is the testbench's own xorshift, because $random with a seed
+  // variable gives Icarus and Verilator different sequences, and a seed must
+  // name the same traffic in both.
   logic [31:0] jtag_plain [256];
-  int          random_state;
+  logic [31:0] random_state;
 
-  function automatic int random_below(input int limit);
-    int value;
-    value = $random(random_state);
-    if (value < 0)
-      value = -value;
-    return value % limit;
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
   endfunction
 
+  function automatic int random_below(input int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // Each draw is a statement of its own, because the order in which a
+  // simulator evaluates the arguments of a call is not defined, and the two
+  // simulators took two draws of one call in opposite orders.
   task automatic make_random_command();
     int choice;
     int count;
     int start;
+    int opcode;
     choice = random_below(100);
     if (choice < 14) begin
       count = 1 + random_below(8);
       new_command(OPCODE_REGISTER_WRITE, 32'h100 + 32'(random_below(200)), count, 1'b0);
       repeat (count)
-        command_data.push_back($random(random_state));
+        command_data.push_back(random_word());
     end else if (choice < 24) begin
-      new_command(OPCODE_REGISTER_READ, 32'h100 + 32'(random_below(200)), 1 + random_below(8), 1'b0);
+      start = random_below(200);
+      count = 1 + random_below(8);
+      new_command(OPCODE_REGISTER_READ, 32'h100 + 32'(start), count, 1'b0);
     end else if (choice < 28) begin
       new_command(OPCODE_REGISTER_READ, 32'h100, 1 + random_below(256), 1'b0);
     end else if (choice < 48) begin
@@ -608,7 +620,7 @@ module crossing_tb;
       command_bank = random_below(2);
       new_command(OPCODE_WEIGHT_WRITE, {1'(command_bank), 1'(random_below(2)), 16'd0, 14'(start)}, count, 1'b0);
       repeat (count)
-        command_data.push_back({15'd0, 17'($random(random_state))});
+        command_data.push_back({15'd0, 17'(random_word())});
     end else if (choice < 56) begin
       command_bank = random_below(2);
       new_command(OPCODE_ACTIVATE, 32'(command_bank), 0, 1'b0);
@@ -617,14 +629,20 @@ module crossing_tb;
         new_command(OPCODE_SNAPSHOT_ARM, 32'(random_below(2)), 0, 1'b0);
       else begin
         new_command(OPCODE_SNAPSHOT_ARM, 32'(random_below(2)), 2, 1'b0);
-        command_data.push_back($random(random_state));
+        command_data.push_back(random_word());
         command_data.push_back(32'(random_below(65536)));
       end
     end else if (choice < 66) begin
-      new_command(OPCODE_SNAPSHOT_READ, random_below(3) == 0 ? 32'(16300 + random_below(200)) : 32'(random_below(16384)),
-                  1 + random_below(362), 1'b0);
+      if (random_below(3) == 0)
+        start = 16300 + random_below(200);
+      else
+        start = random_below(16384);
+      count = 1 + random_below(362);
+      new_command(OPCODE_SNAPSHOT_READ, 32'(start), count, 1'b0);
     end else if (choice < 71) begin
-      new_command(OPCODE_POWER_READ, 32'(random_below(40)), 1 + random_below(50), 1'b0);
+      start = random_below(40);
+      count = 1 + random_below(50);
+      new_command(OPCODE_POWER_READ, 32'(start), count, 1'b0);
     end else if (choice < 76) begin
       new_command(OPCODE_STATUS, 32'd0, 0, 1'b0);
     end else if (choice < 86) begin
@@ -640,7 +658,7 @@ module crossing_tb;
         end
         2: begin
           new_command(OPCODE_REGISTER_WRITE, 32'h060, 1, 1'b0);
-          command_data.push_back($random(random_state));
+          command_data.push_back(random_word());
         end
         default:
           new_command(OPCODE_REGISTER_READ, 32'h028 + 32'(random_below(8)), 1, 1'b0);
@@ -656,7 +674,12 @@ module crossing_tb;
         // a schedule switch without entries is refused by the port checks, but a
         // clear (0x0A) with address 0 and no data is a real command, which the
         // control stand-in never takes
-        0: new_command(random_below(2) == 0 ? 9 : 11 + random_below(198), 32'd0, 0, 1'b1);
+        0: begin
+          opcode = 9;
+          if (random_below(2) != 0)
+            opcode = 11 + random_below(198);
+          new_command(opcode, 32'd0, 0, 1'b1);
+        end
         1: new_command(OPCODE_REGISTER_READ, 32'h100, 363 + random_below(100), 1'b1);
         2: new_command(OPCODE_WEIGHT_WRITE, 32'd0, 0, 1'b1);
         default: begin
@@ -666,7 +689,7 @@ module crossing_tb;
       endcase
     end else begin
       new_command(OPCODE_REGISTER_WRITE, 32'h100 + 32'(random_below(200)), 1, 1'b0);
-      command_data.push_back($random(random_state));
+      command_data.push_back(random_word());
     end
     if (choice < 76 || choice >= 93)
       command_effects = 0;
@@ -909,8 +932,15 @@ module crossing_tb;
   int ethernet_edges_since_array_clear = 2;
   int array_edges_since_ethernet_clear = 2;
 
+  // checks made only after a power-on reset was seen
+  // Flops start at zero in a two-state simulator and unknown in a four-state
+  // one, so a check made before the first power-on edge is counted by one
+  // simulator and not by the other.
+  bit ethernet_power_seen = 1'b0;
+  bit array_power_seen = 1'b0;
+
   task automatic ethernet_clear_order();
-    if (crossing.ethernet_state == 0)
+    if (ethernet_power_seen && crossing.ethernet_state == 0)
       check(CLEAR_SETTLED, ethernet_edges_since_array_clear >= 2,
             $sformatf("ethernet side loads an array pointer sampled on edge %0d after the array clear",
                       ethernet_edges_since_array_clear));
@@ -921,7 +951,7 @@ module crossing_tb;
   endtask
 
   task automatic array_clear_order();
-    if (crossing.array_state == 0)
+    if (array_power_seen && crossing.array_state == 0)
       check(CLEAR_SETTLED, array_edges_since_ethernet_clear >= 2,
             $sformatf("array side loads an ethernet pointer sampled on edge %0d after the ethernet clear",
                       array_edges_since_ethernet_clear));
@@ -942,16 +972,11 @@ module crossing_tb;
   logic [9:0] command_write_landed = '0;
   logic [9:0] answer_read_landed = '0;
 
-  // flags compared only after a power-on reset was seen
-  // Flops start at zero in a two-state simulator before the first power-on edge.
-  bit ethernet_power_seen = 1'b0;
-  bit array_power_seen = 1'b0;
-
   task automatic ethernet_monitor();
     int slot;
-    ethernet_clear_order();
     if (crossing.ethernet_power_on === 1'b1)
       ethernet_power_seen = 1'b1;
+    ethernet_clear_order();
     if (ethernet_power_seen && crossing.ethernet_power_on === 1'b0) begin
       check(REGISTERED_FLAGS, crossing.ethernet_run == (crossing.ethernet_state == 0),
             "ethernet run flag differs from the state");
@@ -959,7 +984,7 @@ module crossing_tb;
             "answer pending flag differs from the pointer compare");
     end
     answer_write_landed = crossing.ethernet_run === 1'b1 ? binary(crossing.answer_write_second) : '0;
-    if (ethernet_reset)
+    if (ethernet_power_seen && ethernet_reset)
       check(NO_TRANSFER_IN_RESET, !command_ready && !answer_valid, "ethernet port offers a transfer in reset");
 
     did_write = command_write && command_ready;
@@ -1026,8 +1051,10 @@ module crossing_tb;
       jtag_first = array_was_reset;
       jtag_request = 1'b1;
       jtag_write = !array_was_reset && random_below(2) == 0;
-      jtag_address = random_below(8) == 0 ? 16'h000 : 16'h200 + 16'(random_below(256));
-      jtag_write_data = $random(random_state);
+      jtag_address = 16'h000;
+      if (random_below(8) != 0)
+        jtag_address = 16'h200 + 16'(random_below(256));
+      jtag_write_data = random_word();
       if (jtag_write && jtag_address == 16'h000)
         jtag_address = 16'h200;
     end
@@ -1078,12 +1105,12 @@ module crossing_tb;
   task automatic array_monitor();
     int slot;
     bit block_entry;
-    if (power_on_reset === 1'b0)
+    if (power_on_reset === 1'b1)
+      array_power_seen = 1'b1;
+    if (array_power_seen && power_on_reset === 1'b0)
       check(COMMAND_OFFER, crossing.command_offer == (crossing.command_open || offer_count != crossing.commands_taken),
             "registered offer differs from the compare of the command counts");
     offer_count = power_on_reset === 1'b0 ? crossing.command_count_next : '0;
-    if (power_on_reset === 1'b1)
-      array_power_seen = 1'b1;
     if (array_power_seen && power_on_reset === 1'b0) begin
       check(REGISTERED_FLAGS, crossing.array_run == (crossing.array_state == 0), "array run flag differs from the state");
       check(REGISTERED_FLAGS, crossing.command_pending == (command_write_landed != crossing.command_read_pointer),
@@ -1094,12 +1121,12 @@ module crossing_tb;
     command_write_landed = crossing.array_run === 1'b1 ? binary(crossing.command_write_second) : '0;
     answer_read_landed = crossing.array_run === 1'b1 ? binary(crossing.answer_read_second) : '0;
     array_clear_order();
-    if (array_reset)
+    if (array_power_seen && array_reset)
       check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready && !host_ready && !jtag_ready,
             "array port offers a transfer in reset");
-    if (crossing.array_state != 0)
+    if (array_power_seen && crossing.array_state != 0)
       check(NO_TRANSFER_IN_RESET, !command_valid && !answer_ready, "array side transfers outside Run");
-    if (!power_on_reset)
+    if (array_power_seen && !power_on_reset)
       check(JTAG, !(jtag_read_valid && jtag_state != JTAG_READ), "JTAG read data with no JTAG read in flight");
     jtag_taken = jtag_request && jtag_ready;
     jtag_valid_sample = jtag_read_valid;
@@ -1451,6 +1478,8 @@ module crossing_tb;
 
   // random traffic with resets of either side in mid-command and mid-block
   task automatic run_random(input int commands);
+    bit reset_side;
+    int reset_width;
     int done;
     int cooldown;
     int last_answers;
@@ -1474,11 +1503,15 @@ module crossing_tb;
         cooldown--;
       else if (!reset_pending && !ethernet_reset && !array_reset && !crossing_clear) begin
         if (executor.state == 7 && random_below(150) == 0) begin
-          schedule_reset(random_below(2) == 0, 64'(1 + random_below(200000)));
+          reset_side = random_below(2) == 0;
+          reset_width = 1 + random_below(200000);
+          schedule_reset(reset_side, 64'(reset_width));
           block_resets++;
           cooldown = 3000;
         end else if (engine_state != ENGINE_IDLE && random_below(20000) == 0) begin
-          schedule_reset(random_below(2) == 0, 64'(1 + random_below(200000)));
+          reset_side = random_below(2) == 0;
+          reset_width = 1 + random_below(200000);
+          schedule_reset(reset_side, 64'(reset_width));
           cooldown = 3000;
         end
       end
@@ -2242,7 +2275,9 @@ module crossing_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     trace = $test$plusargs("trace");
-    random_state = seed;
+    random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h5EED_0001;
+    if (random_state == 32'd0)
+      random_state = 32'd1;
     for (int i = 0; i < 256; i++)
       jtag_plain[i] = 32'h0;
     for (int i = 0; i < 512; i++)
