@@ -410,9 +410,10 @@ bits, write-only registers and unassigned addresses read as zero.
      - FRAMES_LOST
      - RO
      - 0
-     - count of slots sent idle, sent as zeros or not sent while the epoch
-       was set. At a new epoch a slot of the old one counts only when the
-       slot after it was due to start before the sync cycle.
+     - count of slots that did not carry their frame whole while the epoch
+       was set: sent idle, sent as zeros, cut by an output reset or not sent.
+       At a new epoch a slot of the old one counts only when the slot after
+       it was due to start before the sync cycle.
    * - ``0x040``
      - SNAPSHOT_CONTROL
      - WO
@@ -729,8 +730,8 @@ Requests that meet
        SPI paragraph)
    * - output reset while a slot is being sent
      - the slot is cut; the link restarts at the next slot with the same
-       latency, and every slot not sent while the epoch was set is counted in
-       FRAMES_LOST
+       latency, and the cut slot and every slot not sent while the epoch was
+       set are counted in FRAMES_LOST
    * - Ethernet reset while a response frame is being sent
      - the frame is cut at the pins and the link partner drops it for its FCS;
        the host retransmits the request (Host command protocol, section Side

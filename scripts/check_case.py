@@ -75,6 +75,8 @@ PATTERN_MARGIN_PS = 200_000
 SUPERVISOR_STOP_PS = 2_000_000
 # sync registration and the crossing of the locked flag, around a STATUS read
 LOCK_MARGIN_PS = 100_000
+# a lost frame is counted within this time of its slot at the pins, so a FRAMES_LOST read nearer is not decided
+FRAMES_LOST_MARGIN_PS = 1_000_000
 
 
 def loss_bounds(text=None):
@@ -260,6 +262,13 @@ def parse_events(path):
             events.setdefault(kind, []).append((int(items[1]), int(items[2])))
         elif kind in ("granted", "switch_hold"):
             events.setdefault(kind, []).append(int(items[2]))
+        elif kind == "host_word":
+            events.setdefault(kind, []).append((int(items[1]), int(items[2]), int(items[3], 16), int(items[4])))
+        elif kind == "word_event":
+            events.setdefault(kind, []).append((int(items[1]), int(items[2], 16), int(items[3]), int(items[4]),
+                                                int(items[5])))
+        elif kind == "word_event_missed":
+            events.setdefault(kind, []).append(items[1:])
         elif kind == "divider_phase":
             events.setdefault(kind, []).append(("AB"[int(items[1])], int(items[2]), int(items[3])))
         elif kind in ("start", "end", "link_phase", "link_clock", "clkdivf_late_count", "edge_clock_releases"):
@@ -528,7 +537,6 @@ class Checker:
         stretched = [slot.index for slot in self.slots if slot.decoded.check_ok and not slot.intact]
         if stretched:
             self.report.info(f"{self.name}: slots {stretched[:8]} span a stop of the link clock and are left out")
-        self.received = [slot for slot in self.slots if slot.decoded.marker_ok]
         self.slots = [slot for slot in self.slots if slot.intact]
     def output_restarts(self):
         """Windows (start, end) in ps in which the output link may restart."""
@@ -1669,19 +1677,31 @@ class Checker:
         expected = len([time_ps for time_ps in self.off_epoch if time_ps < self.registers[-1].taken_ps])
         self.check(final[SYNC_MISMATCH] == expected,
                    f"SYNC_MISMATCH counts the pulses off the epoch (read {final[SYNC_MISMATCH]}, expected {expected})")
-        # a board reset clears the counter, so only frames lost after the last one count
+        # FRAMES_LOST counts every frame of an epoch's stream that did not leave the pins whole: a gap between
+        # two whole frames, whether its slots were cut, sent as zeros, sent idle or not sent. A board reset
+        # clears the counter, so only frames after the last one count.
         cleared_ps = max(self.events.get("board_reset_release", [0]))
-        missing = 0
+        lost = []
         for epoch in self.epochs:
-            first, last = epoch.frames[0].start_ps, epoch.frames[-1].start_ps
-            if first < cleared_ps:
+            if epoch.frames[0].start_ps < cleared_ps:
                 continue
-            stamps = sorted({slot.decoded.header.timestamp for slot in self.received
-                             if first <= slot.start_ps <= last and not slot.decoded.header.idle})
-            missing += sum((b - a) // 16 - 1 for a, b in zip(stamps, stamps[1:]) if b > a)
-        self.report.info(f"{self.name}: FRAMES_LOST {final[FRAMES_LOST]}, {missing} timestamps missing at the output")
-        self.check(final[FRAMES_LOST] is not None and final[FRAMES_LOST] >= missing,
-                   f"FRAMES_LOST ({final[FRAMES_LOST]}) covers the frames missing at the output ({missing})")
+            for before, after in zip(epoch.frames, epoch.frames[1:]):
+                first = before.decoded.header.timestamp // 16
+                last = after.decoded.header.timestamp // 16
+                lost += [before.start_ps + (frame - first) * SLOT_PS for frame in range(first + 1, last)]
+        reads = [read for read in reads_of(self.registers, FRAMES_LOST) if read.taken_ps > cleared_ps]
+        decided = [(read, sum(1 for due_ps in lost if due_ps < read.taken_ps)) for read in reads
+                   if all(abs(due_ps - read.taken_ps) >= FRAMES_LOST_MARGIN_PS for due_ps in lost)]
+        wrong = [(round(read.taken_ps / 1e6, 3), read.data, expected) for read, expected in decided
+                 if read.data != expected]
+        final_decided = bool(reads) and bool(decided) and decided[-1][0] is reads[-1]
+        self.report.figures["frames_lost"] = [round(due_ps / 1e6, 3) for due_ps in lost]
+        self.report.info(f"{self.name}: FRAMES_LOST {final[FRAMES_LOST]}, {len(lost)} frames lost at the output")
+        self.check(final_decided and not wrong,
+                   f"FRAMES_LOST equals the frames lost at the output at every read away from a loss "
+                   f"(last read {final[FRAMES_LOST]}, {len(lost)} lost, {len(decided)} of {len(reads)} reads "
+                   f"decided{'' if final_decided else ', the last read not decided'}, {len(wrong)} wrong, "
+                   f"first {wrong[:2]})")
 
 
     # accesses through the JTAG tap, in the order of the case's events

@@ -604,6 +604,8 @@ CHECKER_FAULTS += [("detection", "dr12_dco_loss"), ("rejoin_pulse", "dr12_dco_lo
 CHECKER_FAULTS += [("none", "ci_mixed"), ("late_stall_join", "ci_mixed")]
 # the switched bit without a switch entry
 CHECKER_FAULTS += [("switched", "domain_resets")]
+# FRAMES_LOST one above the frames lost at the output
+CHECKER_FAULTS += [("frames_lost", "domain_resets")]
 # switch entries, their answers, the switched bit and the epoch count
 CHECKER_FAULTS += [("none", "switch_refusals", 150.0), ("switch_late", "switch_refusals", 150.0), ("switch_extra", "switch_refusals", 150.0),
                    ("switch_result", "switch_refusals", 150.0), ("switch_count", "switch_refusals", 150.0),

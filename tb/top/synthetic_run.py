@@ -45,7 +45,7 @@ FAULTS = ["none", "latency", "beam", "mask", "slip", "check_code", "first_cycle"
           "pointing", "idle_payload", "read_delay", "clock_gap", "sync_count", "config_reset", "edge_alarm",
           "detection", "training", "short_training", "rejoin_pulse", "spi_violation", "activation_pending",
           "running_release", "late_stall_join", "switched", "switch_late", "switch_extra", "switch_result",
-          "switch_count", "epoch_count", "flush_event", "idle_epoch", "held_change"]
+          "switch_count", "epoch_count", "flush_event", "idle_epoch", "held_change", "frames_lost"]
 SWITCH_READ = {model.switching.STATUS, model.switching.EVENTS, model.switching.POINTING} | set(range(0x070, 0x07B))
 
 
@@ -431,7 +431,8 @@ def main():
         elif address == POINTING and args.fault == "config_reset" and (kind, at) in hold_until:
             value = 0
         elif address == FRAMES_LOST:
-            value = 1000
+            # the ideal design sends every frame of an epoch's stream
+            value = int(args.fault == "frames_lost")
         if switching and address in SWITCH_READ:
             state = switch_state_at(switch_reads, taken_cycle)
             switch_value, mask = state.read_register(address)
