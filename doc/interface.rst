@@ -400,7 +400,9 @@ bits, write-only registers and unassigned addresses read as zero.
      - 0
      - count of weight writes, from WEIGHT_Q or the host, refused because they
        named the active bank or a bank named by a queued switch entry or the
-       entry slot, and of WEIGHT_Q writes refused at a full write slot (below)
+       entry slot, of host weight blocks refused for a pending activation of
+       their bank (one for each block), and of WEIGHT_Q writes refused at a
+       full write slot (below)
    * - ``0x034``
      - SYNC_MISMATCH
      - RO
@@ -600,7 +602,17 @@ effect there but is still not answered.
 
 The host writes weights through a port of its own, one table word (the I or the
 Q part) per cycle, and is told in the same cycle when the word names the active
-bank and is refused. A WEIGHT_Q write that meets a host weight write waits in a
+bank and is refused. A weight block write is decided whole at its first word.
+It is refused whole, with nothing written, when its first word reaches the
+table while its bank is in force, is named by a queued switch entry or the
+entry slot, or is named by a pending activation. Otherwise every word of the
+block is written, because nothing can name its bank while it runs. The JTAG
+master is held from the block's plan to its last word, and the first word
+waits until an access granted before the hold has taken effect (a switch push
+is decided two cycles after control takes it), so no activation or entry can
+arrive between two words. A clear or a new epoch in the middle of a refused
+block does not let its later words in, and one in the middle of a written
+block changes nothing. A WEIGHT_Q write that meets a host weight write waits in a
 one-word slot and reaches the table in the first cycle without one, where the
 active bank is checked again. A second WEIGHT_Q write while the slot is held is
 refused and counted. WEIGHT_ADDRESS advances on every WEIGHT_Q write.
@@ -659,6 +671,18 @@ Requests that meet
        no entry
    * - switch entry and a weight write to its bank
      - the write is refused whole and counted in WEIGHT_REFUSED
+   * - host weight block and a clear or a new epoch while it is written
+     - decided at the first word: a clear taken by ``control``, or the flush
+       of a new epoch (the cycle after ``epoch_start``), in a cycle before the
+       first word reaches the table lets the block be written whole, and one
+       in the first word's cycle or later leaves it refused whole (result 2)
+       with nothing written; a JTAG clear requested after the plan waits for
+       the end of the block
+   * - host weight block and a pending activation of its bank, or a JTAG
+       activation or push of an entry naming its bank granted before the plan
+     - the block is refused whole (result 2) and counted once in
+       WEIGHT_REFUSED; the first word waits for an access still in
+       ``control``, at most three cycles
    * - switch entry and a new epoch
      - the entry is flushed and counted in SWITCH_FLUSHED, and EVENTS bit 12
        is set
@@ -963,8 +987,8 @@ sequence rules. Every field is big-endian.
    * - 2
      - refused
      - a weight block write named the active bank or a bank named by a switch
-       entry, nothing written; or a schedule switch had an entry refused
-       (section Switch commands)
+       entry or a pending activation, nothing written; or a schedule switch had
+       an entry refused (section Switch commands)
    * - 3
      - bad request
      - the request failed a check below, nothing executed
@@ -1190,8 +1214,9 @@ after which the host starts a new session.
 
 Every command except the two switch commands is idempotent. A weight block
 write names its bank, beam and address and is refused as a whole if the bank
-is active or named by a switch entry when it reaches the table, and an
-activation names its bank. A schedule switch and a clear rely on the operation
+is active or named by a switch entry or a pending activation when its first
+word reaches the table (section Register map), and an activation names its
+bank. A schedule switch and a clear rely on the operation
 count instead (section Side effects). A command in flight when the host port,
 the array or the crossing between them is reset is dropped without a response,
 so the host retransmits it, and a pending activation or a partly written block

@@ -871,10 +871,16 @@ From its plan to its last word a weight block raises ``host_weight_block``,
 which holds the JTAG master off the register port.
 
 A weight block is refused as a whole when ``host_weight_refused`` is high for
-its first word, and ``control`` counts one refusal. When a JTAG activation of
-the block's bank takes effect in the middle of a block, the words offered
-before that frame boundary are written, the word offered on the boundary is
-refused and counted, the rest of the block is skipped and the answer is 2.
+its first word, and ``control`` counts one refusal. ``control`` refuses a host
+word also while a pending activation names its bank (``host_bank_named``), so a
+JTAG activation written before the block cannot take effect in its middle. A
+JTAG access granted in the plan cycle reaches ``control`` a cycle later through
+the arbiter's slot, and a push is decided two cycles after that. The executor
+therefore offers the first word only once ``host_ready`` has been high in
+``WEIGHT_WRITE`` (``weight_settled``), which costs no cycle when the port is
+idle and at most three otherwise. A refusal of a later word cannot then come
+from the ports. One would still end the block, so no word reaches a bank in
+use.
 
 ``control`` takes ``host_activate`` like a write of ACTIVATE, on the edge that
 ends its cycle, and raises ``activation_done`` for one cycle after the edge on

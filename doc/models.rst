@@ -514,8 +514,10 @@ superseded activation would need its own rule, because the host's activation
 waits for its answer. T's low bits (refusal 2), the counts APPLIED, REFUSED
 and FLUSHED, EVENTS bit 12, the header's switched bit and epoch field, and
 converter and output resets are left out. A weight write is one word, so
-the model does not show a block split by a flush or clear, whose first words
-are refused and later words written. The command FIFO is atomic at reset and
+the model does not show a block split in its middle. The RTL decides a host
+block whole at its first word, which the top-level cases ``weight_block_clear``,
+``weight_block_flush`` and ``weight_block_in_flight`` check (Verification,
+section Beam switching). The command FIFO is atomic at reset and
 has no pointers or synchronizers. The host sends a whole command at once,
 never retransmits while an attempt is still in the crossing, and names
 the current epoch count in a new command. The epoch count wraps at 2, and the

@@ -499,9 +499,17 @@ Bank protection
 A weight write, from WEIGHT_Q or a host weight word, that names a bank named by
 a queued entry or by the entry slot is refused, as a write to the bank in force
 is, and is counted in WEIGHT_REFUSED. ``control`` keeps a count of the
-queued and slot entries that name each bank for this check. A host weight block
-whose first word is refused is refused whole (Interface, section Host command
-protocol).
+queued and slot entries that name each bank for this check.
+
+A host weight block is decided whole at its first word (Interface, section
+Register map). A host word is also refused while a pending activation names its
+bank, so a block cannot be cut by the boundary that activates its bank. The
+JTAG master is held from the block's plan, and the executor offers the first
+word only when the register port is free, so a JTAG activation or push granted
+in the plan cycle is in force before it, a push after its two check cycles. No
+name can then be added while the block runs. A clear or a new epoch can only
+remove names, and the block has already been written whole or ended at its
+refused first word, so neither splits it.
 
 Acceptance
 ~~~~~~~~~~

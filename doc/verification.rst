@@ -1170,6 +1170,37 @@ no test could see it and the restore was removed.
      - a read of the set that ends with a frame completed in the cycle
        before the sync cycle
 
+Frame loss count
+----------------
+
+The top-level checker counts the frames of each epoch's stream that did not
+leave the pins whole, since the last board reset: every timestamp missing
+between two whole frames (marker and check code good) of one epoch. A slot cut
+by an output reset is lost although its marker arrived. Every read of
+FRAMES_LOST must equal the number of lost frames whose slot was due before it.
+A read within 1 us of a lost frame's slot is not decided, and the last read
+of a case must be decided. Frames after the last whole frame of an epoch are
+taken as not lost, so a case that loses one there fails. ``run_case.py
+--checker`` plants FRAMES_LOST one high in the ideal output of
+``domain_resets``, which the earlier rule (at or above the frames missing)
+accepted.
+
+Under that earlier rule ``ci_mixed`` read 6 for 5 frames missing at the
+output. The output reset at 171.38 us cut the slot of frame 1032, whose
+marker arrived with a bad check code, and frames 1033 to 1037 were not sent.
+The count rose to 5 by the read at 172.06 us and to 6 when frame 1037's slot
+was judged, so the count was right and the checker had taken the cut slot as
+received.
+
+``frames_lost_resync`` (CI) reads FRAMES_LOST every 2 us across a resync
+served by a periodic pulse on the epoch, whose next cycle is an old-epoch slot
+start (DR-55), an output reset that cuts one slot and leaves five unsent, and
+a resync served by a pulse one sample late. The count stays 0 across the
+first resync, reads 6 after the reset and stays 6 across the second resync.
+With the framer's ``slot_counted`` no longer gated by ``epoch_start`` (DR-55
+undone) the first resync adds one and the case fails (22 reads wrong, the last
+7 against 6).
+
 Beam switching unit testbench
 -----------------------------
 
@@ -1412,6 +1443,17 @@ from its purpose fails rather than passes.
    * - ``switch_weights``
      - BS-5: host and register weight writes to a bank a queued entry names,
        refused whole, and the load made before the schedule used bit-exact
+   * - ``weight_block_clear`` (CI)
+     - a host block to a bank a queued entry names, with a JTAG-side clear
+       requested so that it would act from word 0, 1, 4 and the last word 7:
+       written whole from word 0, refused whole from the others, the clear
+       held back by the JTAG hold
+   * - ``weight_block_flush``
+     - the same with the flush of a new epoch acting from word 0, 1, 4 and 7,
+       made by a sync pulse that the testbench places on the block
+   * - ``weight_block_in_flight``
+     - a JTAG activation of the block's bank and a JTAG push naming it, both
+       granted in the block's plan cycle: each block refused whole
    * - ``switch_loss_output``
      - entries across a bit clock loss, retrain and rejoin of converter A and
        across an output reset
@@ -1426,6 +1468,61 @@ from its purpose fails rather than passes.
    * - ``switch_traces``
      - seven counterexamples of the beam switching model replayed through the
        host port (below)
+
+Weight block events
+~~~~~~~~~~~~~~~~~~~
+
+A ``weights_block`` step of a case may carry an ``event`` on one of its words.
+The host sends a script group with it, which the testbench (opcode 9 of its
+script) runs against the next host weight block. The executor takes the
+block's header in cycle ``H`` and, with entries in every cycle, offers word
+``k`` to ``control`` in cycle ``H + 5 + k``. A register write (a clear, an
+activation or a switch push) is requested at the JTAG side of the arbiter in
+cycle ``H + 3 + k``, so that ``control`` takes it in ``H + 4 + k``. A flush
+writes the resync request first, holds back the case's periodic pulses and
+drives a sync pulse on sample ``H + 1 + k``, whose ``epoch_start`` falls in
+``H + 3 + k``. Either event then acts from word ``k`` on. The testbench logs
+the header cycle, the event and every word that ``control`` is offered, with
+its refusal.
+
+``check_host.py`` requires for each event that it was placed as planned
+(``control`` took the write in ``H + 4 + k``, or after the last word of the
+block when the JTAG hold kept it back, and ``epoch_start`` fell in
+``H + 3 + k``), and that the block was written whole (every word offered
+once, in consecutive cycles, none refused) or refused whole (the first word
+offered alone and refused), as the step's expected result says, with that
+result in the answer. A step expecting result 0 puts its words into the
+model's table, so the frames of the bank after its activation show what was
+written. On the RTL of commit 5f69824 ``weight_block_clear`` and
+``weight_block_flush`` pass, because the executor ended a block at its first
+refused word, and ``weight_block_in_flight`` fails: 15 of the 40 words of the
+first block and 2 of the 16 of the second were written under result 2, and
+the frames of bank 0 differ from the model. Each case also fails on a planted
+fault of the present RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault planted
+     - Failing checks
+   * - a refused word does not end the block (the crossing mutant
+       ``block_not_stopped``)
+     - ``weight_block_flush``: the words after the flush written under result
+       2 in three blocks, frames of bank 0; ``weight_block_clear``: the block
+       waits on its refused first word behind the held clear and is never
+       answered
+   * - a clear leaves the bank counts of the queue in place
+     - ``weight_block_clear``: the block with the clear before its first word
+       refused
+   * - the bank names follow a clear or a new epoch one cycle late
+     - ``weight_block_flush``: the block with the flush acting from word 0
+       refused (``weight_block_clear`` passes, because the first word waits a
+       cycle for the clear in the arbiter's slot)
+   * - no refusal for a pending activation
+     - ``weight_block_in_flight``: 14 of 40 words written under result 2
+   * - the first word does not wait for the register port
+     - ``weight_block_in_flight``: 2 of 16 words written under result 2
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~

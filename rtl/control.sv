@@ -970,13 +970,16 @@ module control
   // The host's refusal is decoded for both banks that frame_bank can show, and
   // epoch_start picks one in the last gate, so the sync register reaches the
   // executor through one gate instead of the bank compare. A bank that a
-  // switch entry names is refused like the bank in use.
+  // switch entry names is refused like the bank in use. A host word is also
+  // refused for a pending activation of its bank, so that a block whose first
+  // word passes is never cut by the boundary that activates its bank.
   (* keep *) logic host_refused_held;
   (* keep *) logic host_refused_decoded;
+  logic host_bank_named;
 
-  assign host_refused_held = host_weight_write && (host_weight_bank == active_bank || bank_named[host_weight_bank]);
-  assign host_refused_decoded = host_weight_write &&
-                                (host_weight_bank == frame_bank_decoded || bank_named[host_weight_bank]);
+  assign host_bank_named = bank_named[host_weight_bank] || (activation_pending && pending_bank == host_weight_bank);
+  assign host_refused_held = host_weight_write && (host_weight_bank == active_bank || host_bank_named);
+  assign host_refused_decoded = host_weight_write && (host_weight_bank == frame_bank_decoded || host_bank_named);
   assign host_weight_refused = epoch_start ? host_refused_held : host_refused_decoded;
   assign register_weight_refused = register_weight_issue && (register_weight_address[14] == frame_bank ||
                                                              bank_named[register_weight_address[14]]);

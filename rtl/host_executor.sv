@@ -359,6 +359,15 @@ module host_executor (
 
   assign request_free = !host_request || host_ready;
   assign weight_stop = host_weight_write && host_weight_refused;
+
+  // The first word of a block waits for the register port to be free. A JTAG
+  // access granted before host_weight_block rose is then in effect, a switch
+  // push included, so every name that can refuse the block is set at its first
+  // word and the block is written whole or refused whole.
+  logic weight_settled;
+  logic weight_wait;
+
+  assign weight_wait = state == WEIGHT_WRITE && !weight_settled && !host_ready;
   assign result = bad ? RESULT_BAD : refused ? RESULT_REFUSED : replay ? RESULT_REPLAYED : RESULT_DONE;
 
   logic from_register;
@@ -414,7 +423,7 @@ module host_executor (
       REGISTER_WRITE, ARM_TRIGGER:
         command_read = command_valid && request_free;
       WEIGHT_WRITE:
-        command_read = command_valid && !weight_stop;
+        command_read = command_valid && !weight_stop && !weight_wait;
       default:
         command_read = 1'b0;
     endcase
@@ -496,8 +505,8 @@ module host_executor (
   // decides the previous word.
   logic weight_load;
 
-  assign weight_load = state == WEIGHT_WRITE && !weight_stop && command_valid && data_fits && !skipping &&
-                       !crossing_clear;
+  assign weight_load = state == WEIGHT_WRITE && !weight_stop && !weight_wait && command_valid && data_fits &&
+                       !skipping && !crossing_clear;
 
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
@@ -548,6 +557,7 @@ module host_executor (
       register_address <= '0;
       read_word_next <= '0;
       weight_index <= '0;
+      weight_settled <= 1'b0;
       activation_age <= '0;
       capture_before <= '0;
       storing_age <= '0;
@@ -597,6 +607,7 @@ module host_executor (
       replay_command <= 1'b0;
       host_weight_block <= 1'b0;
       host_weight_write <= 1'b0;
+      weight_settled <= 1'b0;
       host_activate <= 1'b0;
       host_switch_push <= 1'b0;
       host_switch_clear <= 1'b0;
@@ -613,6 +624,7 @@ module host_executor (
       power_read_enable <= 1'b0;
       if (host_ready)
         host_request <= 1'b0;
+      weight_settled <= state == WEIGHT_WRITE && !weight_wait;
 
       // answer queue
       if (push) begin
@@ -790,16 +802,16 @@ module host_executor (
           if (request_free)
             state <= FINISH;
 
-        // The block is refused as a whole when its first word is refused. A
-        // later refusal means an activation took effect in the block, and the
-        // rest of the block is skipped.
+        // The block is refused as a whole when its first word is refused. No
+        // name is added while it runs, so the ports cannot refuse a later word,
+        // but one that is refused still ends the block before the bank in use.
         WEIGHT_WRITE:
           if (weight_stop) begin
             refused <= 1'b1;
             host_weight_write <= 1'b0;
             host_weight_block <= 1'b0;
             state <= DISCARD;
-          end else if (command_valid) begin
+          end else if (command_valid && !weight_wait) begin
             host_weight_write <= data_fits && !skipping;
             if (data_fits)
               weight_index <= weight_index + 14'd1;

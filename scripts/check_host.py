@@ -154,6 +154,7 @@ class HostChecker:
         if self.checker is not None:
             self.check_receive_return()
             self.check_activation()
+            self.check_word_events()
             self.check_snapshots()
             self.check_power()
 
@@ -564,6 +565,54 @@ class HostChecker:
                        f"(its first sample at {sample_ps / 1e6 if sample_ps else 0:.3f} us, answer at "
                        f"{answer / 1e6:.3f} us, slot end {first.end_ps / 1e6:.3f} us, {len(before)} frames of the "
                        f"old bank after the request)")
+
+    # weight blocks with a clear, a new epoch, an activation or a push placed on one of their words
+    def check_word_events(self):
+        steps = [step for step in self.plan.get("steps", []) if step["op"] == "weights_block" and step.get("event")]
+        if not steps:
+            return
+        events = self.checker.events
+        fired = events.get("word_event", [])
+        missed = events.get("word_event_missed", [])
+        self.check(len(fired) == len(steps) and not missed,
+                   f"every word event found its weight block ({len(fired)} of {len(steps)}, {len(missed)} missed)")
+        starts = {cycle for _, cycle in events.get("epoch_start", [])}
+        commands = {entry["label"]: entry for entry in self.log
+                    if entry["kind"] == "command" and entry["opcode"] == host.WEIGHTS}
+        for step, (kind, address, word, header, due) in zip(steps, fired):
+            event = step["event"]
+            label = step.get("label", "weights_block")
+            first, values = host.block_words(step)
+            words = [item for item in events.get("host_word", []) if header < item[0] <= header + len(values) + 16]
+            # control takes the write, or epoch_start falls, so that the event acts from the word named on; a
+            # write that the JTAG hold keeps back is taken after the last word of the block
+            if kind == host.WORD_WRITE:
+                takes = [register.grant_cycle for register in self.checker.registers
+                         if register.kind == "W" and register.address == address and register.grant_cycle >= due
+                         and register.taken_cycle >= header]
+                take = min(takes) if takes else None
+                landed = take is not None and (take == due or all(cycle < take for cycle, _, _, _ in words))
+                where = f"taken {take - header if take else None} cycles after the header"
+            else:
+                landed = due + 2 in starts
+                where = f"epoch_start {due + 2 - header} cycles after the header"
+            indices = [index for _, _, index, _ in words]
+            refusals = [refused for _, _, _, refused in words]
+            whole = (indices == list(range(first, first + len(values))) and not any(refusals) and
+                     [cycle for cycle, _, _, _ in words] == list(range(words[0][0], words[0][0] + len(values))))
+            refused = indices == [first] and refusals == [1]
+            expected = step.get("result", host.REFUSED)
+            entry = commands.get(label)
+            result = entry["result"] if entry else None
+            outcome = "written whole" if whole else "refused whole" if refused else \
+                f"{len(words) - sum(refusals)} of {len(values)} words written, {sum(refusals)} refused"
+            self.check(word == event["word"] and landed and result == expected and
+                       (whole if expected == host.DONE else refused),
+                       f"{label}: {event['kind']} on word {event['word']} of {len(values)} "
+                       f"({where}{'' if landed else ', not as planned'}, first word "
+                       f"{words[0][0] - header if words else None} cycles after it): {outcome}, answered {result}, "
+                       f"expected "
+                       f"{'written whole' if expected == host.DONE else 'refused whole'} with result {expected}")
 
     def responses(self, label_prefix):
         found = []

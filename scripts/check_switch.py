@@ -302,7 +302,7 @@ class SwitchChecker:
             if operation.answer is None:
                 return [candidate]
             refused = operation.answer[0] == sw.REFUSED
-            return [candidate] if refused == state.weight_refused(operation.data) else []
+            return [candidate] if refused == state.block_refused(operation.data) else []
         if kind == "activate":
             activated = replace(candidate, state=state.activate(operation.data, by_host=True),
                                 activation=("host", operation.key))
@@ -520,7 +520,7 @@ class SwitchChecker:
                     f"{'nothing' if seen is None else f'result {seen[0]}, words {[hex(word) for word in seen[1]]}'}, "
                     f"the model result {answer.result}, word {answer.word:#x}")
         if operation.kind in ("clear", "weights"):
-            refused = state.weight_refused(operation.data) if operation.kind == "weights" else None
+            refused = state.block_refused(operation.data) if operation.kind == "weights" else None
             return (f"{operation.label} answered {operation.answer}" +
                     (f", the model {'refuses' if refused else 'takes'} bank {operation.data}" if refused is not None
                      else ""))

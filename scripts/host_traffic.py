@@ -46,7 +46,9 @@ SWITCH_RESULT, SWITCH_STATUS = 0x074, 0x075
 RESET_BITS = {"capture_a": 0, "capture_b": 1, "array": 2, "output": 3, "ethernet": 4, "receive": 5}
 
 # testbench script opcodes (tb_top.sv)
-OP_WRITE, OP_READ, OP_CYCLES, OP_MARK, OP_WAIT_RESET = 1, 2, 3, 5, 6
+OP_WRITE, OP_READ, OP_CYCLES, OP_MARK, OP_WAIT_RESET, OP_WORD_EVENT = 1, 2, 3, 5, 6, 9
+# word events of a weight block: a register write taken in its cycle, or a sync pulse
+WORD_WRITE, WORD_SYNC = 1, 2
 
 NANOSECOND = 1000
 MICROSECOND = 1_000_000
@@ -861,13 +863,34 @@ class Scenario:
                           retries=step.get("retries"))
 
     def op_weights_block(self, step):
-        """One weight block request of random values that the case's tables do not hold, for a refusal."""
-        generator = random.Random(step.get("seed", 99))
-        words = [generator.randrange(0, 1 << 17) for _ in range(step.get("words", 8))]
-        first = step.get("element", 0) << 11 | step.get("part", 0) << 10 | step["pointing"] << 3
+        """One weight block request of random values. The case's tables hold them only when the step expects the
+        block written (result 0). ``event`` places a clear, a new epoch, an activation or a switch push on one of
+        its words through the testbench."""
+        first, words = block_words(step)
         address = step["bank"] << 31 | step.get("beam", 0) << 30 | first
+        event = step.get("event")
+        if event:
+            self.link.script(self.word_event_lines(event), self.link.now)
         self.host.command(WEIGHTS, address, words, label=step.get("label", "weights_block"),
                           expect=dict(result=step.get("result", REFUSED), words=[]))
+
+    def word_event_lines(self, event):
+        """Script lines of a word event. A clear, an activation or a push is a register write that control takes
+        in the cycle before the word named; a flush is a resync request and a sync pulse on the sample that starts
+        the new epoch two cycles before it."""
+        word = event["word"]
+        kind = event["kind"]
+        if kind == "flush":
+            return [(OP_WORD_EVENT, WORD_SYNC << 30 | word, self.plan.get("control", 2) | 1)]
+        if kind == "clear":
+            return [(OP_WORD_EVENT, WORD_WRITE << 30 | SWITCH_COMMAND << 16 | word, 2)]
+        if kind == "activate":
+            return [(OP_WORD_EVENT, WORD_WRITE << 30 | ACTIVATE_REGISTER << 16 | word, event["bank"])]
+        if kind == "push":
+            entry = self.push_lines(dict(frames_ahead=event.get("frames_ahead", 400), bank=event["bank"],
+                                         pointing=event.get("pointing", [40, 88])), "current")
+            return entry[1:4] + [(OP_WORD_EVENT, WORD_WRITE << 30 | SWITCH_COMMAND << 16 | word, 1)] + entry[5:]
+        raise ValueError(f"unknown word event {kind}")
 
     def op_clear(self, step):
         self.host.command(CLEAR, 0, label=step.get("label", "clear"), expect=dict(result=step.get("result", DONE)),
@@ -1124,6 +1147,14 @@ def weight_requests(bank, table_i, table_q, words):
     return requests
 
 
+def block_words(step):
+    """First word and data words of a weights_block step."""
+    generator = random.Random(step.get("seed", 99))
+    words = [generator.randrange(0, 1 << 17) for _ in range(step.get("words", 8))]
+    first = step.get("element", 0) << 11 | step.get("part", 0) << 10 | step["pointing"] << 3
+    return first, words
+
+
 def prepare(case, directory, table_i, table_q):
     """Fill the weights that the host loads into the model's tables and write the host's files."""
     settings = case.get("host")
@@ -1152,6 +1183,17 @@ def prepare(case, directory, table_i, table_q):
                 table_i[bank, beam, words[beam]] = random_i[bank, beam, words[beam]]
                 table_q[bank, beam, words[beam]] = random_q[bank, beam, words[beam]]
         plan["weights"] = dict(loaded, requests=weight_requests(bank, table_i, table_q, words))
+    # a block expected to be written whole lands in the model's table, after the load
+    for step in settings.get("steps", []):
+        if step["op"] == "weights_block" and step.get("result", REFUSED) == DONE:
+            first, words = block_words(step)
+            for offset, value in enumerate(words):
+                index = first + offset
+                element, part, pointing, subband = index >> 11, index >> 10 & 1, index >> 3 & 0x7F, index & 7
+                table = table_q if part else table_i
+                table[step["bank"], step.get("beam", 0), pointing, subband, element] = value - (value >> 16 << 17)
+    config = case.get("config", {})
+    plan["control"] = (2 if config.get("dc_enable", True) else 0) | (4 if config.get("pattern_check", False) else 0)
     (host_dir / "plan.json").write_text(json.dumps(plan))
     phy = settings.get("phy", {})
     rng = np.random.Generator(np.random.PCG64(case.get("seed", 1)))

@@ -218,6 +218,17 @@ class HeldChanges(unittest.TestCase):
         state, _ = state.boundary()
         self.assertFalse(state.bank_named(1))
 
+    def test_block_refusal_by_pending_activation(self):
+        state = replace(running(1), bank=1)
+        self.assertFalse(state.block_refused(0))
+        state = state.activate(0)
+        self.assertFalse(state.weight_refused(0))
+        self.assertTrue(state.block_refused(0))
+        self.assertFalse(state.activate(1).block_refused(0))
+        state, _ = state.boundary()
+        self.assertTrue(state.block_refused(0))
+        self.assertFalse(state.block_refused(1))
+
 
 class EpochsAndResets(unittest.TestCase):
     def queued(self, count):

@@ -217,6 +217,11 @@ class SwitchState:
         """A weight write to ``bank`` is refused: the bank in force or one a queued entry or the slot names."""
         return bank == self.bank or self.bank_named(bank)
 
+    def block_refused(self, bank):
+        """A host weight block to ``bank`` is refused whole at its first word: a weight write would be, or a pending
+        activation names the bank."""
+        return self.weight_refused(bank) or self.pending_bank == bank
+
     # frame schedule
     def compare(self):
         """The head moves into the entry slot when it names the next frame. A held pointing change is taken when

@@ -55,6 +55,7 @@ module tb_top;
   localparam int OP_WAIT_RESET = 6;
   localparam int OP_BOARD_RESET = 7;
   localparam int OP_JTAG = 8;
+  localparam int OP_WORD_EVENT = 9;
 
   string case_dir;
   integer events_file;
@@ -213,7 +214,10 @@ module tb_top;
     $fdisplay(events_file, "board_reset_release %0d", $realtime);
   end
 
-  // board sync, high for one reference period centred on the edge of its sample
+  // board sync, high for one reference period centred on the edge of its sample; a pulse due while a
+  // word event holds the sync for its own pulse is left out and not logged
+  bit sync_held = 1'b0;
+
   initial begin
     wait (settings_loaded);
     for (int i = 0; i < sync_count; i++) begin
@@ -221,6 +225,8 @@ module tb_top;
       rise = sync_samples[i] * SAMPLE_PS - SAMPLE_PS / 2.0;
       if (rise > $realtime)
         #(rise - $realtime);
+      if (sync_held)
+        continue;
       board_sync = 1'b1;
       $fdisplay(events_file, "sync %0d %0d", sync_samples[i], longint'(sync_samples[i]) * 10000);
       #(SAMPLE_PS);
@@ -591,6 +597,77 @@ module tb_top;
   endtask
 `endif
 
+`ifndef TB_NETLIST
+  // word events: a register write or a sync pulse placed on a word of the next host weight block. The
+  // executor takes a block's header in cycle H and, with entries in every cycle, offers word k to control in
+  // cycle H + 5 + k. A write requested at the arbiter in cycle H + 3 + k is taken by control in H + 4 + k, and
+  // a pulse on sample H + 1 + k gives epoch_start in H + 3 + k, so both act from word k on. The JTAG hold
+  // keeps a write requested from H + 4 on until the block ends. The words of the block are logged.
+  longint block_header = -1;
+  bit block_logged = 1'b0;
+
+  always @(negedge array_clk)
+    if (settings_loaded && dut.power_on_reset === 1'b0) begin
+      if (dut.executor.command_read === 1'b1 && dut.executor.command_head[34:32] === 3'd1 &&
+          dut.executor.command_head[31:24] === 8'h03)
+        block_header = edge_index();
+      if (block_logged && dut.control.host_weight_write === 1'b1)
+        $fdisplay(events_file, "host_word %0d %0d %h %0d", edge_index(), dut.control.host_weight_bank,
+                  {dut.control.host_weight_element, dut.control.host_weight_part, dut.control.host_weight_pointing,
+                   dut.control.host_weight_subband}, dut.control.host_weight_refused);
+    end
+
+  task automatic word_event(input logic [31:0] first, input logic [31:0] second);
+    int kind;
+    int word;
+    longint due;
+    real started;
+    logic [31:0] unused;
+    bit ok;
+    kind = first[31:30];
+    word = first[15:0];
+    started = $realtime;
+    if (kind == 2) begin
+      sync_held = 1'b1;
+      register_access(1'b1, 16'h0001, second, unused, ok);
+    end
+    block_header = -1;
+    block_logged = 1'b1;
+    while (block_header < 0 && $realtime - started < 200.0e6)
+      @(negedge array_clk);
+    if (block_header < 0) begin
+      $fdisplay(events_file, "word_event_missed %0d %0d %0d", kind, word, longint'($realtime));
+      sync_held = 1'b0;
+      block_logged = 1'b0;
+      return;
+    end
+    if (kind == 1) begin
+      due = block_header + 4 + word;
+      while (edge_index() < due - 2)
+        @(negedge array_clk);
+      register_access(1'b1, {2'b00, first[29:16]}, second, unused, ok);
+    end else begin
+      due = block_header + 1 + word;
+      while (edge_index() < due)
+        @(negedge array_clk);
+      board_sync = 1'b1;
+      $fdisplay(events_file, "sync %0d %0d", due, due * 10000);
+      #(SAMPLE_PS);
+      board_sync = 1'b0;
+      sync_held = 1'b0;
+    end
+    $fdisplay(events_file, "word_event %0d %h %0d %0d %0d", kind, first[29:16], word, block_header, due);
+    while (edge_index() < block_header + 4 || dut.executor.host_weight_block === 1'b1)
+      @(negedge array_clk);
+    repeat (4) @(negedge array_clk);
+    block_logged = 1'b0;
+  endtask
+`else
+  task automatic word_event(input logic [31:0] first, input logic [31:0] second);
+    $fatal(1, "tb_top: no word event on the netlist (%h %h)", first, second);
+  endtask
+`endif
+
   // the case script and the host's groups share the register port; each holds it for a group of lines
   localparam int OWNER_NONE = 0;
   localparam int OWNER_SCRIPT = 1;
@@ -624,6 +701,7 @@ module tb_top;
         $fdisplay(events_file, "board_reset_release %0d", $realtime);
       end
       OP_JTAG: jtag_access(first, second);
+      OP_WORD_EVENT: word_event(first, second);
       OP_WAIT_RESET: begin
         int waited;
         waited = 0;

@@ -187,7 +187,7 @@ MUTANTS = [
     (CONTROL, "        pointing_0 <= slot_pointing_0;", "        pointing_0 <= pointing_0;", "switch_tb",
      "switch_pointing_read"),
     (CONTROL, "entry_taken <= entry_applied;", "entry_taken <= 1'b0;", "switch_tb", "switch_consecutive"),
-    (CONTROL, "(host_weight_bank == frame_bank_decoded || bank_named[host_weight_bank]);",
+    (CONTROL, "(host_weight_bank == frame_bank_decoded || host_bank_named);",
      "(host_weight_bank == frame_bank_decoded);", "switch_tb", "switch_weight_named"),
     (CONTROL, "5'(beam_early && slot_valid && slot_bank == 1'(b));", "5'(1'b0);", "switch_tb", "switch_weight_released"),
     (CONTROL, "    else if (misaligned_found)\n      switch_reason = 3'd2;\n    else if (full_found)\n      switch_reason = 3'd3;",

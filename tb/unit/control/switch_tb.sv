@@ -469,10 +469,12 @@ module switch_tb;
         check(ACTIVATION_DONE, activation_done === (cycle == done_due),
               $sformatf("activation_done %b, expected in cycle %0d, now %0d", activation_done, done_due, cycle));
         if (host_weight_write === 1'b1 && !check_due) begin
-          check(WEIGHT_NAMED, host_weight_refused === (host_weight_bank === frame_bank || bank_named(host_weight_bank)),
-                $sformatf("host write to bank %b refused %b, bank in force %b, named %b, %0d cycles after frame %h",
-                          host_weight_bank, host_weight_refused, frame_bank, bank_named(host_weight_bank),
-                          cycle - last_boundary, frame_now));
+          check(WEIGHT_NAMED, host_weight_refused === (host_weight_bank === frame_bank || bank_named(host_weight_bank) ||
+                                                       (activation_model && activation_bank === host_weight_bank)),
+                $sformatf("host write to bank %b refused %b, bank in force %b, named %b, activation of %b pending %b, "
+                          "%0d cycles after frame %h", host_weight_bank, host_weight_refused, frame_bank,
+                          bank_named(host_weight_bank), activation_bank, activation_model, cycle - last_boundary,
+                          frame_now));
           if (host_weight_refused === 1'b1)
             host_refusals++;
         end
