@@ -1289,7 +1289,9 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
    * - ``switch_weight_named``, ``switch_weight_released``
      - a WEIGHT_Q write and host weight words in every cycle to a bank named
        by a queued entry or the slot are refused and counted in WEIGHT_REFUSED,
-       and pass again once the entries naming the bank are applied or cleared
+       and pass again once the entries naming the bank are applied or cleared;
+       a host word to a bank that a pending activation names is refused, and
+       passes once a later activation replaces it
    * - ``switch_order``, ``switch_queue_full_at_16``, ``switch_slot_not_counted``, ``switch_head``
      - each refusal code with the later conditions true at once, the queue
        full at 16, a 16th queued entry beside a full slot, SWITCH_STATUS and

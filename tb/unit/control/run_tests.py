@@ -189,6 +189,8 @@ MUTANTS = [
     (CONTROL, "entry_taken <= entry_applied;", "entry_taken <= 1'b0;", "switch_tb", "switch_consecutive"),
     (CONTROL, "(host_weight_bank == frame_bank_decoded || host_bank_named);",
      "(host_weight_bank == frame_bank_decoded);", "switch_tb", "switch_weight_named"),
+    (CONTROL, "assign host_bank_named = bank_named[host_weight_bank] || (activation_pending && pending_bank == host_weight_bank);",
+     "assign host_bank_named = bank_named[host_weight_bank];", "switch_tb", "switch_weight_named"),
     (CONTROL, "5'(beam_early && slot_valid && slot_bank == 1'(b));", "5'(1'b0);", "switch_tb", "switch_weight_released"),
     (CONTROL, "    else if (misaligned_found)\n      switch_reason = 3'd2;\n    else if (full_found)\n      switch_reason = 3'd3;",
      "    else if (full_found)\n      switch_reason = 3'd3;\n    else if (misaligned_found)\n      switch_reason = 3'd2;",

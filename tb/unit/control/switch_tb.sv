@@ -471,10 +471,9 @@ module switch_tb;
         if (host_weight_write === 1'b1 && !check_due) begin
           check(WEIGHT_NAMED, host_weight_refused === (host_weight_bank === frame_bank || bank_named(host_weight_bank) ||
                                                        (activation_model && activation_bank === host_weight_bank)),
-                $sformatf("host write to bank %b refused %b, bank in force %b, named %b, activation of %b pending %b, "
-                          "%0d cycles after frame %h", host_weight_bank, host_weight_refused, frame_bank,
-                          bank_named(host_weight_bank), activation_bank, activation_model, cycle - last_boundary,
-                          frame_now));
+                $sformatf("host write to bank %b refused %b, bank in force %b, named %b, pending %b of %b, %0d cycles after frame %h",
+                          host_weight_bank, host_weight_refused, frame_bank, bank_named(host_weight_bank),
+                          activation_model, activation_bank, cycle - last_boundary, frame_now));
           if (host_weight_refused === 1'b1)
             host_refusals++;
         end
@@ -1176,6 +1175,25 @@ module switch_tb;
     @(negedge clk);
     host_weight_write = 1'b0;
     repeat (2) @(negedge clk);
+
+    // a pending activation of the other bank refuses its host words until a later activation replaces it
+    wait_in_frame(frame_ahead(0) + 44'd1, 1);
+    write_register(ADDRESS_ACTIVATE, {31'd0, other});
+    @(negedge clk);
+    host_weight_write = 1'b1;
+    host_weight_bank = other;
+    #1;
+    check(WEIGHT_NAMED, host_weight_refused === 1'b1, "host write to a bank with a pending activation passed");
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    write_register(ADDRESS_ACTIVATE, {31'd0, in_force});
+    @(negedge clk);
+    host_weight_write = 1'b1;
+    #1;
+    check(WEIGHT_RELEASED, host_weight_refused === 1'b0, "host write refused after the activation was replaced");
+    @(negedge clk);
+    host_weight_write = 1'b0;
+    wait_past(frame_ahead(0) + 44'd1);
   endtask
 
   // acceptance order, queue full at 16 and the slot not counted
