@@ -803,8 +803,8 @@ module host_executor (
             state <= FINISH;
 
         // The block is refused as a whole when its first word is refused. No
-        // name is added while it runs, so the ports cannot refuse a later word,
-        // but one that is refused still ends the block before the bank in use.
+        // name is added while it runs, so the ports cannot refuse a later word.
+        // A refused word still ends the block, so no word reaches a bank in use.
         WEIGHT_WRITE:
           if (weight_stop) begin
             refused <= 1'b1;
