@@ -1,17 +1,27 @@
 External interface timing
 =========================
 
+.. include:: generated/external_timing_routed.rst
+
 Each external interface has a budget at the FPGA pins. Cell figures (setup,
 hold, clock to output, buffer delays) are those of the speed grade 8 timing
 database that nextpnr uses. Routed figures are the pin-to-register and
-register-to-pin delays of the routed design, written by ``scripts/io_timing.py``
-from nextpnr's routed netlist and SDF; nextpnr gives the clock networks, the
+register-to-pin delays of the routed design, traced by ``scripts/io_timing.py``
+through nextpnr's routed netlist and SDF; nextpnr gives the clock networks, the
 PLL and the ECLKSYNCB, CLKDIVF and DCCA cells no delay, so a routed figure
 holds the I/O buffer, the I/O logic and the fabric routing only. Figures
 marked assumed are taken neither from a routed design nor from the timing
-database, and the board or the far device must hold them. The routed figures
-below are from seed 1 of the release run of commit f07a8a0
-(``runs/2026-12-22-release-f07a8a0``).
+database, and the board or the far device must hold them. Figures marked board
+are limits that the board design must meet.
+
+The routed figures and the margins that follow from them are those of
+|routed_source|. They are written into ``doc/generated/external_timing_routed.rst``
+by ``scripts/io_timing.py``, which reads the other figures from the tables of
+this document whose first column is Symbol. Every release runs it on the
+committed seed's routed design (``scripts/release.py``, part ``io-budgets``),
+which fails when a routed figure cannot be read, a pin that the budgets take
+as registered in its I/O logic cell is on a fabric path, or a margin below is
+negative.
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +49,11 @@ below are from seed 1 of the release run of commit f07a8a0
      - PHY in RGMII mode with internal transmit delay, traces matched to
        within +-0.1 ns
    * - converter SPI
-     - 34.4 ns write, 18.2 ns read setup
+     - |spi_write_margin| write, |spi_read_margin| read setup
      - board delay out and back at most 2 ns, skew of SCLK, SDIO and the
        chip selects at most 1 ns
    * - JTAG
-     - 8.8 ns of the 20 ns half TCK period
+     - |jtag_in_margin| of the half TCK period
      - TCK at most 25 MHz
    * - board reset
      - asynchronous
@@ -85,7 +95,8 @@ specification's +-0.6 ns. It is shared as follows.
 The bit clock must reach its ECLKSYNCB from the PCLKT pin of its own bank
 (pin plan, section Clock pins), because the edge clock is the only capture
 clock of the lanes. Its drift against the lanes within the converter is part
-of the eye closure. The converter's ``tpd`` drift (+-0.5 ns after calibration)
+of the eye closure. The converter's ``tpd`` drift (an assumed +-0.5 ns after
+calibration)
 moves the write instants against the array clock and is budgeted in the clock
 and reset plan, section Capture phase margin.
 
@@ -169,14 +180,64 @@ that nextpnr gives no delay, so the budget uses the cell figures only.
 Converter SPI
 -------------
 
-The SPI budget is derived in the specification, section Converter SPI, with
-an allowance of 15 ns for the clock-to-pin delay of SCLK (``o``) plus the
-pin-to-flop delay of SDIO (``i``), 2 ns for the board delay out and back
-(``b``) and 5 ns for the skew of SCLK, SDIO and the chip selects (``d``). The
-routed design gives the following, from the launching flop's clock to the pad
-and from the pad to the sampling flop. The LVCMOS25 buffer delays of the timing
-database (output 1.74 to 1.77 ns, output enable 1.75 to 1.94 ns, input 0.83 to
-0.88 ns) are added, because nextpnr's SDF gives the I/O cell no delay.
+The SPI timing is derived in the specification, section Converter SPI. With
+``o`` the clock-to-pin delay of SCLK, ``i`` the pin-to-flop delay of SDIO,
+``b`` the board delay out and back, ``v`` the converter's output valid time
+and ``d`` the spread of the clock-to-pin delays of SCLK, SDIO, its output
+enable and both chip selects plus the board's own skew, the converter sees
+the SCLK half period less ``d`` of setup and hold on every write bit, and the
+read setup margin is the half period less ``o + b + v + i``. The routed delays
+run from the launching flop's clock to the pad and from the pad to the
+sampling flop. nextpnr's SDF gives the I/O cell no delay, so the LVCMOS25
+buffer delays of the timing database are added to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Figure
+     - Value
+     - Source
+   * - ``sclk_half``
+     - SCLK half period, the array clock divided by 8
+     - 40 ns
+     - design
+   * - ``converter_setup``
+     - converter SDIO and chip select setup and hold to SCLK
+     - 2 ns
+     - assumed (Specification, section Converter SPI)
+   * - ``converter_valid``
+     - converter SDIO output valid after the falling SCLK edge (``v``)
+     - 10 ns
+     - assumed (Specification, section Converter SPI)
+   * - ``board_delay``
+     - board delay of SCLK out and SDIO back (``b``)
+     - 2 ns
+     - board
+   * - ``board_skew``
+     - board skew of SCLK, SDIO and the chip selects
+     - 1 ns
+     - board
+   * - ``allowance_pins``
+     - allowance for ``o + i``
+     - 15 ns
+     - specification, section Converter SPI
+   * - ``allowance_skew``
+     - allowance for ``d``
+     - 5 ns
+     - specification, section Converter SPI
+   * - ``buffer_out``
+     - LVCMOS25 output buffer
+     - 1.74 to 1.77 ns
+     - timing database
+   * - ``buffer_enable``
+     - LVCMOS25 output enable
+     - 1.75 to 1.94 ns
+     - timing database
+   * - ``buffer_in``
+     - LVCMOS25 input buffer
+     - 0.83 to 0.88 ns
+     - timing database
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +245,25 @@ database (output 1.74 to 1.77 ns, output enable 1.75 to 1.94 ns, input 0.83 to
    * - Path
      - Delay (routed, with the buffer)
    * - ``adc_spi_sclk``, flop clock to pad (``o``)
-     - 4.64 to 5.08 ns
+     - |spi_sclk|
    * - ``adc_spi_sdio`` output, flop clock to pad
-     - 4.72 to 5.13 ns
+     - |spi_sdio_out|
    * - ``adc_spi_sdio`` output enable, flop clock to pad
-     - 5.22 to 6.10 ns
-   * - ``adc_a_spi_cs_n``, ``adc_b_spi_cs_n``, flop clock to pad
-     - 6.56 to 7.20 ns, 4.59 to 4.98 ns
+     - |spi_sdio_enable|
+   * - ``adc_a_spi_cs_n``, flop clock to pad
+     - |spi_cs_a|
+   * - ``adc_b_spi_cs_n``, flop clock to pad
+     - |spi_cs_b|
    * - ``adc_spi_sdio`` input, pad to flop (``i``)
-     - 4.30 to 4.74 ns
+     - |spi_sdio_in|
 
-With these figures ``o + i`` is 9.82 ns against the 15 ns allowance, and the
-launches of SCLK, SDIO, its output enable and the chip selects reach their
-pads within 2.6 ns of each other. With the board holding ``b`` to 2 ns and its own
-skew to 1 ns, ``d`` is 3.6 ns, the converter sees 36.4 ns of setup and hold on every
-write bit against its assumed 2 ns (34.4 ns of margin), and the read setup
-margin is ``40 - (5.08 + 2 + 10 + 4.74)`` = 18.2 ns.
+With these figures ``o + i`` is |spi_pins| (|spi_pins_margin| within its
+allowance), and the launches of SCLK, SDIO, its output enable and the chip
+selects reach their pads within |spi_spread| of each other. With the board's
+skew added, ``d`` is |spi_skew| (|spi_skew_margin| within its allowance). The
+converter then sees |spi_write_window| of setup and hold on every write bit,
+which leaves |spi_write_margin| over its own setup and hold, and the read
+setup margin is |spi_read_margin|.
 
 JTAG
 ----
@@ -208,19 +272,38 @@ The TAP pins are the device's dedicated JTAG pins and their timing is the
 device's own. The bridge samples every JTAGG output on the falling JTCK edge
 after the rising edge on which the cell changes it, and drives JTDO1 a full
 TCK period before the falling edge on which the cell takes it (JTAG register
-bridge, section JTAGG timing). At 25 MHz that leaves 20 ns for the routed path
-from a JTAGG output to its flop, whose longest routed delay is 6.18 ns (JUPDATE), and
-40 ns for the path to JTDO1, whose longest routed delay is 5.60 ns. The JTAGG cell's own delays are not in
-the timing database and are assumed to be below 5 ns, which leaves 8.8 ns of
-the half period and 29.4 ns of the full one.
+bridge, section JTAGG timing). That leaves half a TCK period for the routed
+path from a JTAGG output to its flop and a full period for the path from a
+flop to JTDO1. The JTAGG cell's own delays are not in the timing database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Figure
+     - Value
+     - Source
+   * - ``tck_half``
+     - half a TCK period at the highest TCK, 25 MHz
+     - 20 ns
+     - board
+   * - ``jtagg_delay``
+     - JTAGG output delay and JTDO1 input setup
+     - 5 ns
+     - assumed
+
+The longest routed path from a JTAGG output to a flop is |jtag_in_worst|
+(|jtag_in_pin|), and the longest from a flop to JTDO1 is
+|jtag_out_worst|, which leaves |jtag_in_margin| of the half period and
+|jtag_out_margin| of the full one.
 
 Board reset
 -----------
 
 ``board_reset_n`` is an LVCMOS25 input that asserts every domain reset
 asynchronously and is released in each domain by its own synchronizer, so its
-release needs no timing relation to any clock. Its delay from the pad to the furthest reset synchronizer is 9.6 ns (the
-LVCMOS25 input buffer, 0.88 ns, and 8.74 ns routed). The board must hold it low
+release needs no timing relation to any clock. Its delay from the pad to the furthest reset synchronizer is |reset_pad| (the
+LVCMOS25 input buffer and |reset_routed| routed). The board must hold it low
 for at least 1 us after the supplies and the reference are stable, drive it
 from a supervisor with monotonic edges, and keep it free of pulses, because
 any low pulse resets the domains that it reaches. The PLLs lock after the

@@ -117,7 +117,7 @@ def derived_parts(build):
         with open(path) as handle:
             seeds = json.load(handle)
     except (OSError, ValueError):
-        return [(name, "fail", "no seed report") for name in ("crossings", "bitstream", "growth")]
+        return [(name, "fail", "no seed report") for name in ("crossings", "bitstream", "growth", "io-budgets")]
     routed = {seed: result for seed, result in seeds["seeds"].items() if result["routed"]}
     bad = [seed for seed, result in routed.items() if result["crossings"] is None
            or result["crossings"]["unclassified"] or result["crossings"]["over"]]
@@ -129,7 +129,8 @@ def derived_parts(build):
     packed = [seed for seed, result in seeds["seeds"].items() if result["packed"]]
     bitstream = ("bitstream", "pass" if committed.get("packed") else "fail",
                  f"packed on seeds {', '.join(packed) or 'none'}")
-    return [crossings, bitstream, growth_part(build, seeds["committed"])]
+    return [crossings, bitstream, growth_part(build, seeds["committed"]),
+            budgets_part(build, seeds["committed"], commit_of().split()[0])]
 
 
 # the pins and clocks are frozen at release 1.0
@@ -156,6 +157,33 @@ def growth_part(build, seed):
     if line is None:
         return ("growth", "fail", f"no growth line from seed {seed}: {first_line(result.stderr, 'rror')}")
     return ("growth", "pass" if result.returncode == 0 else "fail", f"seed {seed}: {line}")
+
+
+# the interface budgets take their routed figures from the committed seed, and the generated file is
+# rewritten in the checkout so that the release commit carries it
+BUDGET_DOCUMENT = "doc/external_timing.rst"
+BUDGET_INCLUDE = "doc/generated/external_timing_routed.rst"
+
+
+def budgets_part(build, seed, commit):
+    folder = os.path.join(build, "flow", "seeds", f"seed{seed}")
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "io_timing.py"),
+                             "--routed", os.path.join(folder, "routed.json"), "--sdf", os.path.join(folder, "routed.sdf"),
+                             "--budgets", os.path.join(ROOT, BUDGET_DOCUMENT),
+                             "--include", os.path.join(ROOT, BUDGET_INCLUDE),
+                             "--source", f"seed {seed} of commit {commit}"], capture_output=True, text=True)
+    with open(os.path.join(build, "release", "io_budgets.txt"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+        return ("io-budgets", "fail", f"seed {seed}: {'; '.join(failed) or first_line(result.stderr, 'io_timing')}"[:300])
+    margins = re.findall(r"^PASS (\w+):.*margin ([-\d.]+) ns$", result.stdout, re.MULTILINE)
+    if not margins:
+        return ("io-budgets", "fail", f"seed {seed}: no budget line from io_timing.py")
+    changed = subprocess.run(["git", "diff", "--quiet", "--", BUDGET_INCLUDE], cwd=ROOT).returncode != 0
+    return ("io-budgets", "pass", f"seed {seed}: {len(margins)} budgets met, least "
+            f"{min(float(margin) for _, margin in margins):.2f} ns; {BUDGET_INCLUDE} "
+            f"{'rewritten' if changed else 'unchanged'}")
 
 
 def definitions():

@@ -109,12 +109,19 @@ class ReleaseVerdicts(unittest.TestCase):
     def test_seed_part_without_report_fails(self):
         with tempfile.TemporaryDirectory() as build:
             self.assertEqual(release.parse_seeds(0, "", build)[0], "fail")
-            self.assertEqual([item[1] for item in release.derived_parts(build)], ["fail", "fail", "fail"])
+            self.assertEqual([item[1] for item in release.derived_parts(build)], ["fail"] * 4)
 
     def test_growth_without_routed_design_fails(self):
         with tempfile.TemporaryDirectory() as build:
             os.makedirs(os.path.join(build, "release"))
             self.assertEqual(release.growth_part(build, 1)[1], "fail")
+
+    def test_budgets_without_routed_design_fail(self):
+        with tempfile.TemporaryDirectory() as build:
+            os.makedirs(os.path.join(build, "release"))
+            verdict, figure = release.budgets_part(build, 1, "0000000")[1:]
+            self.assertEqual(verdict, "fail")
+            self.assertIn("routed.json", figure)
 
     def test_frozen_pins_against_unknown_commit_fail(self):
         saved = release.FROZEN
