@@ -366,38 +366,24 @@ module converter_training #(
       end
     end
 
-  // Ramp check, a cycle after each write: ramp_fault is set when a sample is
+  // Ramp check, a cycle after each write: ramp_error is set when a sample is
   // not one more than the previous one on some element.
   logic [3:0][11:0] ramp_expected;
   logic ramp_checked;
-  logic ramp_fault;
+  logic ramp_error;
 
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       ramp_expected <= '0;
       ramp_checked <= 1'b0;
-      ramp_fault <= 1'b0;
+      ramp_error <= 1'b0;
     end else begin
       ramp_checked <= write;
-      ramp_fault <= write && (!frame_good || write_sample != ramp_expected);
       if (write) begin
+        ramp_error <= !frame_good || write_sample != ramp_expected;
         for (int element = 0; element < 4; element++)
           ramp_expected[element] <= write_sample[element] + 12'd1;
       end
-    end
-
-  // the frame check of each write, a cycle ahead of the write itself so that
-  // the training engine reads one flop instead of two
-  logic frame_hit;
-  logic frame_miss;
-
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset) begin
-      frame_hit <= 1'b0;
-      frame_miss <= 1'b0;
-    end else begin
-      frame_hit <= emit && frame_found;
-      frame_miss <= emit && !frame_found;
     end
 
   // Sweep check. Every third cycle a lane's last five words hold two whole
@@ -577,7 +563,7 @@ module converter_training #(
   always_ff @(posedge capture_clk or posedge power_on_reset)
     if (power_on_reset)
       preferred_tap <= MIDDLE_TAP;
-    else if (state == LOCK_CHECK && frame_hit && timer_done)
+    else if (state == LOCK_CHECK && write && frame_good && timer_done)
       preferred_tap <= tap;
 
   // Runs of good taps on one rotation. A run closes one cycle after the
@@ -728,97 +714,11 @@ module converter_training #(
     end
   end
 
-  // Decode inputs taken from flops a cycle old. Each is read only where its
-  // source has been still for at least a cycle: tap changes in none of the
-  // states before SWEEP_EVALUATE's one predecessor SWEEP_HOLD, slips only on
-  // leaving ALIGN_CHECK for at least SETTLE_CYCLES in ALIGN_WAIT, and
-  // lane_found not in the cycle after the scoring pipeline has drained,
-  // which SCORE_LANES and CHOOSE wait for. The remaining taps from the last
-  // one are a complement, since LAST_TAP is all ones.
-  logic slips_limit;
-  logic lanes_found;
-
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset) begin
-      slips_limit <= 1'b0;
-      lanes_found <= 1'b0;
-    end else begin
-      slips_limit <= slips == 3'd5;
-      lanes_found <= lane_found == '1;
-    end
-
-  // Timer loads. Every load goes with a change of state (RESTART reloads
-  // itself), so each load is a state and its exit condition, formed flat and
-  // apart from the state case below to keep the timer's input shallow.
-  logic state_listed;
-  logic load_two;
-  logic load_four;
-  logic load_settle;
-  logic load_dwell;
-  logic load_pattern_settle;
-  logic load_pattern_timeout;
-  logic load_verify;
-  logic load_lock;
-  logic timer_hold;
-  logic [TIMER_WIDTH-1:0] timer_value;
-
-  always_comb begin
-    state_listed = 1'b1;
-    case (state)
-      START, PATTERN_ON, SWEEP_WAIT, SWEEP_COUNT, SWEEP_HOLD, SWEEP_EVALUATE, SWEEP_FINISH, SCORE_FRAME,
-      SCORE_LANES, CHOOSE, RETURN, STEP_HIGH, STEP_LOW, ALIGN_WAIT, ALIGN_CHECK, VERIFY, PATTERN_OFF,
-      PATTERN_CLEAR, LOCK_CHECK, LOCKED, RESTART: ;
-      default: state_listed = 1'b0;
-    endcase
-  end
-
-  assign load_two = (state == PATTERN_ON && !pattern_active && timer_done) ||
-                    (state == SWEEP_EVALUATE && !at_last_tap) ||
-                    state == CHOOSE ||
-                    (state == RETURN && !returned) ||
-                    (state == STEP_HIGH && timer_done) ||
-                    (state == ALIGN_CHECK && frame_miss && slips_limit) ||
-                    (state == VERIFY && ramp_fault && verify_seeded) ||
-                    (state == PATTERN_OFF && pattern_active && timer_done) ||
-                    (state == LOCK_CHECK && frame_miss) ||
-                    (state == LOCKED && frame_miss) ||
-                    state == RESTART || !state_listed;
-  assign load_four = state == SWEEP_EVALUATE && at_last_tap;
-  assign load_settle = (state == START && timer_done && !LANE_TRAINING) ||
-                       (state == RETURN && returned) ||
-                       (state == STEP_LOW && timer_done && !returning) ||
-                       (state == ALIGN_CHECK && frame_miss && !slips_limit);
-  assign load_dwell = state == SWEEP_WAIT && timer_done;
-  assign load_pattern_settle = (state == PATTERN_ON && pattern_active) || (state == PATTERN_OFF && !pattern_active);
-  assign load_pattern_timeout = (state == START && timer_done && !pattern_active && LANE_TRAINING) ||
-                                (state == VERIFY && ramp_checked && !(ramp_fault && verify_seeded) && timer_done);
-  assign load_verify = state == ALIGN_CHECK && frame_hit && LANE_TRAINING;
-  assign load_lock = (state == ALIGN_CHECK && frame_hit && !LANE_TRAINING) ||
-                     (state == PATTERN_CLEAR && timer_done);
-  assign timer_hold = (state == VERIFY && !ramp_checked) || (state == LOCK_CHECK && !write);
-
-  // the loads are exclusive, so the value is an OR of the selected constants
-  assign timer_value = (load_four ? timer_load(4) : '0) |
-                       (load_settle ? timer_load(SETTLE_CYCLES) : '0) |
-                       (load_dwell ? timer_load(SWEEP_DWELL) : '0) |
-                       (load_pattern_settle ? timer_load(PATTERN_SETTLE) : '0) |
-                       (load_pattern_timeout ? timer_load(PATTERN_TIMEOUT) : '0) |
-                       (load_verify ? timer_load(VERIFY_SAMPLES + 1) : '0) |
-                       (load_lock ? timer_load(LOCK_DWELL) : '0);
-
-  always_ff @(posedge capture_clk or posedge capture_reset)
-    if (capture_reset)
-      timer <= timer_load(2);
-    else if (load_two || load_four || load_settle || load_dwell || load_pattern_settle || load_pattern_timeout ||
-             load_verify || load_lock)
-      timer <= timer_value;
-    else if (!timer_hold)
-      timer <= timer - 1'b1;
-
   always_ff @(posedge capture_clk or posedge capture_reset)
     if (capture_reset) begin
       state <= START;
       returning <= 1'b0;
+      timer <= timer_load(2);
       tap <= '0;
       slips <= '0;
       restart_request <= 1'b0;
@@ -840,6 +740,7 @@ module converter_training #(
     end else begin
       slip <= 1'b0;
       feed_active <= 1'b0;
+      timer <= timer - 1'b1;
       returned <= remaining == '0;
 
       case (state)
@@ -856,34 +757,43 @@ module converter_training #(
             if (LANE_TRAINING) begin
               pattern_request <= 1'b1;
               state <= PATTERN_ON;
-            end else
+              timer <= timer_load(PATTERN_TIMEOUT);
+            end else begin
               state <= SWEEP_WAIT;
+              timer <= timer_load(SETTLE_CYCLES);
+            end
           end
         end
 
         // the converter sends its ramp from PATTERN_SETTLE cycles after the
         // acknowledge at the latest
         PATTERN_ON:
-          if (pattern_active)
+          if (pattern_active) begin
             state <= SWEEP_WAIT;
-          else if (timer_done) begin
+            timer <= timer_load(PATTERN_SETTLE);
+          end else if (timer_done) begin
             state <= RESTART;
+            timer <= timer_load(2);
             restart_request <= 1'b1;
           end
 
         // every lane steps through the taps together
         SWEEP_WAIT:
-          if (timer_done)
+          if (timer_done) begin
             state <= SWEEP_COUNT;
+            timer <= timer_load(SWEEP_DWELL);
+          end
         SWEEP_COUNT:
           if (timer_done)
             state <= SWEEP_HOLD;
         SWEEP_HOLD:
           state <= SWEEP_EVALUATE;
         SWEEP_EVALUATE: begin
-          if (at_last_tap)
+          timer <= timer_load(2);
+          if (tap == LAST_TAP) begin
             state <= SWEEP_FINISH;
-          else begin
+            timer <= timer_load(4);
+          end else begin
             tap <= tap + 1'b1;
             stepping <= '1;
             returning <= 1'b0;
@@ -924,7 +834,7 @@ module converter_training #(
               feed_lane_index <= feed_lane_index + 1'b1;
           end else if (!feed_active && !scoring) begin
             state <= CHOOSE;
-            if (!lanes_found && frame_offset != 2'd2 &&
+            if (lane_found != '1 && frame_offset != 2'd2 &&
                 (listed_later || (frame_offset == 2'd0 && listed_earlier))) begin
               state <= SCORE_LANES;
               feed_index <= '0;
@@ -941,27 +851,31 @@ module converter_training #(
 
         // move each lane back from the last tap to its own centre
         CHOOSE:
-          if (!best_valid || (LANE_TRAINING && !lanes_found)) begin
+          if (!best_valid || (LANE_TRAINING && lane_found != '1)) begin
             state <= RESTART;
+            timer <= timer_load(2);
             restart_request <= 1'b1;
           end else begin
             delay_direction <= 1'b1;
             returning <= 1'b1;
             tap <= best_tap;
-            remaining[FRAME_LANE] <= ~best_tap;
+            remaining[FRAME_LANE] <= LAST_TAP - best_tap;
             for (int index = 0; index < FRAME_LANE; index++)
-              remaining[index] <= ~(LANE_TRAINING ? lane_centre[index] : best_tap);
+              remaining[index] <= LAST_TAP - (LANE_TRAINING ? lane_centre[index] : best_tap);
             state <= STEP_LOW;
+            timer <= timer_load(2);
           end
 
         // remaining changes only in CHOOSE and STEP_HIGH, two or more cycles
         // ahead, so the registered returned is current here
         RETURN: begin
+          timer <= timer_load(2);
           for (int index = 0; index < LANES; index++)
             stepping[index] <= remaining[index] != '0;
-          if (returned)
+          if (returned) begin
             state <= ALIGN_WAIT;
-          else
+            timer <= timer_load(SETTLE_CYCLES);
+          end else
             state <= STEP_HIGH;
         end
         STEP_HIGH: begin
@@ -969,6 +883,7 @@ module converter_training #(
           if (timer_done) begin
             delay_move <= '0;
             state <= STEP_LOW;
+            timer <= timer_load(2);
             if (returning)
               for (int index = 0; index < LANES; index++)
                 if (stepping[index])
@@ -979,8 +894,10 @@ module converter_training #(
           if (timer_done) begin
             if (returning)
               state <= RETURN;
-            else
+            else begin
               state <= SWEEP_WAIT;
+              timer <= timer_load(SETTLE_CYCLES);
+            end
           end
 
         // word alignment on the frame pattern
@@ -988,60 +905,82 @@ module converter_training #(
           if (timer_done)
             state <= ALIGN_CHECK;
         ALIGN_CHECK:
-          if (frame_hit) begin
-            if (LANE_TRAINING) begin
-              state <= VERIFY;
-              verify_seeded <= 1'b0;
-            end else
-              state <= LOCK_CHECK;
-          end else if (frame_miss && slips_limit) begin
-            state <= RESTART;
-            restart_request <= 1'b1;
-          end else if (frame_miss) begin
-            slip <= 1'b1;
-            slips <= slips + 1'b1;
-            state <= ALIGN_WAIT;
+          if (write) begin
+            if (frame_good) begin
+              if (LANE_TRAINING) begin
+                state <= VERIFY;
+                verify_seeded <= 1'b0;
+                timer <= timer_load(VERIFY_SAMPLES + 1);
+              end else begin
+                state <= LOCK_CHECK;
+                timer <= timer_load(LOCK_DWELL);
+              end
+            end else if (slips == 3'd5) begin
+              state <= RESTART;
+              timer <= timer_load(2);
+              restart_request <= 1'b1;
+            end else begin
+              slip <= 1'b1;
+              slips <= slips + 1'b1;
+              state <= ALIGN_WAIT;
+              timer <= timer_load(SETTLE_CYCLES);
+            end
           end
 
         // Every element must count up by one from sample to sample, which
         // shows that every lane takes its bits from the same sample as the
         // frame clock. The first sample only seeds the comparison.
         VERIFY: begin
+          timer <= timer;
           if (ramp_checked) begin
+            timer <= timer - 1'b1;
             verify_seeded <= 1'b1;
-            if (ramp_fault && verify_seeded) begin
+            if (ramp_error && verify_seeded) begin
               state <= RESTART;
+              timer <= timer_load(2);
               restart_request <= 1'b1;
             end else if (timer_done) begin
               state <= PATTERN_OFF;
               pattern_request <= 1'b0;
+              timer <= timer_load(PATTERN_TIMEOUT);
             end
           end
         end
         PATTERN_OFF:
-          if (!pattern_active)
+          if (!pattern_active) begin
             state <= PATTERN_CLEAR;
-          else if (timer_done) begin
+            timer <= timer_load(PATTERN_SETTLE);
+          end else if (timer_done) begin
             state <= RESTART;
+            timer <= timer_load(2);
             restart_request <= 1'b1;
           end
         PATTERN_CLEAR:
-          if (timer_done)
+          if (timer_done) begin
             state <= LOCK_CHECK;
+            timer <= timer_load(LOCK_DWELL);
+          end
 
         // lock check and frame monitoring
-        LOCK_CHECK:
-          if (frame_miss) begin
-            state <= RESTART;
-            restart_request <= 1'b1;
-          end else if (frame_hit && timer_done) begin
-            state <= LOCKED;
-            locked <= 1'b1;
+        LOCK_CHECK: begin
+          timer <= timer;
+          if (write) begin
+            timer <= timer - 1'b1;
+            if (!frame_good) begin
+              state <= RESTART;
+              timer <= timer_load(2);
+              restart_request <= 1'b1;
+            end else if (timer_done) begin
+              state <= LOCKED;
+              locked <= 1'b1;
+            end
           end
+        end
         LOCKED:
-          if (frame_miss) begin
+          if (write && !frame_good) begin
             locked <= 1'b0;
             state <= START;
+            timer <= timer_load(2);
           end
 
         // Wait for the clock supervisor to restart the edge clocks and reset
@@ -1052,10 +991,13 @@ module converter_training #(
           delay_direction <= 1'b0;
           pattern_request <= 1'b0;
           locked <= 1'b0;
+          timer <= timer_load(2);
         end
 
-        default:
+        default: begin
           state <= START;
+          timer <= timer_load(2);
+        end
       endcase
     end
 
