@@ -137,7 +137,7 @@ clock edge lies at the centre of a data bit (Interface, section Output link).
 Every pair has the same cells: ODDRX2F clock to output 0.973 to 0.977 ns and
 the LVDS output buffer 0.957 to 0.959 ns, so the cell delays cancel to within
 6 ps. The connection from each ODDRX2F to its pad is dedicated, and nextpnr
-gives it a fixed 0.1 ns for every pair.
+gives it the same fixed delay for every pair.
 
 .. list-table::
    :header-rows: 1

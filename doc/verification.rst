@@ -394,6 +394,16 @@ release check that is not yet written is never skipped. Logs are in
    * - ``bitstream``
      - (from the seed reports)
      - ecppack wrote the bitstream of the committed seed
+   * - ``io-budgets``
+     - ``scripts/io_timing.py --budgets`` on the committed seed's routed
+       design
+     - every routed figure of External interface timing is read, every pin
+       that the budgets take as registered in its I/O logic cell is, and no
+       margin is negative; the part rewrites
+       ``doc/generated/external_timing_routed.rst``. Its verdicts are
+       unit-tested in ``ci-machinery`` on a routed design written by the test:
+       a truncated SDF, a negative margin, a lane on a fabric path, a missing
+       or unreadable figure and an unknown substitution each fail
 
 ``make pnr-seeds`` runs ``scripts/pnr_seeds.py`` after synthesis. It empties
 ``build/flow/seeds``, starts ``flow/pnr.sh`` on the committed seed
