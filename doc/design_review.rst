@@ -14,7 +14,7 @@ receiver. Simulating converter B's two edge clocks restarting one edge apart
 gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
 to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57, and
 the place and route and release runs of the switching image gave DR-58 to
-DR-66. The plan
+DR-66. A reading of release 1.1 gave DR-67 to DR-74. The plan
 of timestamped beam switching was reviewed in the same way before its RTL,
 which gave BS-1 to BS-5, and its protocol model, its unit testbench and the
 synthesis of its RTL gave BS-6 to BS-10. Each row gives a failing case, its severity, the fix
@@ -967,6 +967,91 @@ testbench, and the models are the protocol models.
      - The testbench's age bound is one lower.
      - Verilator seeds 4 to 27 of 20,000 commands pass; not among the
        committed runs, which use seeds 1 to 3
+   * - DR-67
+     - medium
+     - An array reset in the setup window of the edge that passes a write
+       from the arbiter's slot to ``control`` could be seen by the slot and
+       missed by ``control``'s registers, or the reverse, so the write was
+       done twice or lost although counted. A JTAG grant into a full slot
+       loaded its fields under the same asynchronous ready, a WEIGHT_Q word
+       leaving its one-word slot was sampled by both the slot and the landing
+       flop, and the JTAG bridge ended a read in several flops, which could
+       hang it until power-on.
+     - ``register_ready`` comes from ``port_reset``, a flop on a stage of a
+       three-stage array reset synchronizer, and ``port_busy``. The JTAG hold
+       is a flop copy of the weight block flag, the WEIGHT_Q offer and its
+       refusal are one flop each, and the bridge's read end is one flop.
+     - ``slot_tb`` (8 checks, the reset on every edge from four before to
+       four after each hand-off with every split of the listed flops forced)
+       and its six planted copies, each caught
+   * - DR-68
+     - medium
+     - A JTAG activation of bank b written before a host weight block to b
+       takes effect at a boundary inside the block: 15 of 40 words were
+       written under result 2. A JTAG push naming b granted in the block's
+       plan cycle is decided while the first words are written: 2 of 16
+       words were written under result 2.
+     - A host word is also refused while a pending activation names its
+       bank, and the executor offers the first word only when the register
+       port is free, so a block is decided whole at its first word.
+     - ``weight_block_in_flight`` (failed on 5f69824), ``weight_block_clear``,
+       ``weight_block_flush``; ``switch_tb`` ``switch_weight_named`` with its
+       planted copy
+   * - DR-69
+     - low
+     - The top-level check accepted any FRAMES_LOST at or above the frames
+       missing and took a slot cut by an output reset as received, so
+       ``ci_mixed`` read 6 for a count that the checker put at 5.
+     - Frames that do not leave the pins whole are counted, every read more
+       than 1 us from a lost frame's slot must be exact, and the Interface
+       names the cut slot. The RTL's 6 was right.
+     - checker self-test with a count one high; ``frames_lost_resync`` fails
+       with DR-55 undone; all 70 cases
+   * - DR-70
+     - medium
+     - A synthesis fault in the host port, the host crossing and executor or
+       the JTAG bridge passed every release check, because the netlist smoke
+       test drove the register port at kept nets and the full PHY reset and
+       hold-off kept the host port out of the netlist run.
+     - The smoke case sends a register write and read-back, 32 weight blocks
+       and an activation through RGMII and reads three registers through the
+       JTAG tap. The simulated copy of the netlist gives the two host timers
+       the testbench's reset values.
+     - ``make netlist-smoke`` (57 checks); a planted LUT in the command
+       engine is caught; ``runs/2026-12-23-netlist-host``
+   * - DR-71
+     - low
+     - On 12276ba the host crossing testbench's seed 6 failed
+       ``side_effects`` on a register read. An array reset drops a held read
+       of PATTERN_ERRORS, and the stand-in of control did not clear its
+       counts at the reset as the front ends do, so the testbench miscounted.
+     - The stand-in clears its counts at an array reset, and the Interface
+       states the outcome of such a read.
+     - crossing testbench run ``grant_cut_pattern`` and check mutant
+       ``held_read_kept``
+   * - DR-72
+     - low
+     - The crossing testbench's random traffic came from ``$urandom`` calls
+       inside expressions, whose order of evaluation differs between Icarus,
+       Verilator and an unrelated ``$display``, so a seed named different
+       traffic in each.
+     - Traffic is drawn from the testbench's own xorshift, one draw per
+       statement, and checks before the first power-on reset are skipped.
+     - seeds 6 and 7 give the same closing lines in both simulators
+   * - DR-73
+     - low
+     - The 32 crossing mutants ran in neither CI nor the release.
+     - ``make release`` has a part ``crossing-mutants`` that passes only when
+       every mutant has its own PASS line.
+     - unit-tested on planted runner output
+   * - DR-74
+     - medium
+     - In the image's one ABC run the converter training engines' state
+       decode was relaxed from five to nine LUT levels towards the array
+       clock's deepest cone, so seed 1 missed capture clock 0 on two
+       netlists while the unit alone met 200 MHz.
+     - Synthesis maps the training engines by an ABC run of their own.
+     - ``make ooc-capture``; not yet placed on all four seeds
    * - BS-1
      - high
      - A schedule command of three entries is accepted whole and its response
