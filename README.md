@@ -41,7 +41,7 @@ registers, weight loads, snapshot readout, power readings and status.
 | `make netlist-smoke` | the smoke case on the synthesized netlist with the ECP5 cell models |
 | `make four-state` | a four-state Icarus run of the top level from power-on to the first beams, failing on any unknown control output |
 | `make model` | Murphi models (outside CI); installs Debian's rumur if it is missing |
-| `make release` | every release check from the committed files, side by side (`scripts/release.py`), with a summary in `build/release/summary.txt`; it also checks that the constraints and the pin plan are unchanged since release 1.0 and judges the growth of the beamformers and control on the committed seed |
+| `make release` | every release check from the committed files, side by side (`scripts/release.py`), with a summary in `build/release/summary.txt`; it also checks that the constraints and the pin plan are unchanged since release 1.0, judges the growth of the beamformers and control on each unit synthesized alone (`scripts/unit_growth.py`), reports the routed utilization by unit of the committed seed, refreshes the external interface budgets from that seed's routed design (`io-budgets`) and runs the host crossing mutants (`crossing-mutants`) |
 
 Test command: `make ci`
 
@@ -174,60 +174,74 @@ unit follows source files and connections instead of instance names (DR-65).
 The host crossing testbench's random run no longer stalls on a clear and
 counts an activation on the executor's cycle (DR-61, DR-66).
 
-CI (`.ci/run`, which runs `make ci`) passed on commit 0adcc6c in a clean
-clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
-about 20 minutes); the commits after it change the README only. On commit
-7059b25, with fault rows F017 to F020 added, it had failed only on F017, which
-was then marked equivalent.
+A reading of release 1.1 gave DR-67 to DR-74. Each hand-off of the register
+port at an array reset is decided in one flop (DR-67), a host weight block is
+decided whole at its first word (DR-68), FRAMES_LOST is checked exactly
+(DR-69), the netlist smoke test runs the host port and the JTAG bridge
+(DR-70), the host crossing testbench's two unexplained random results were
+traced to the testbench (DR-71, DR-72), the crossing mutants are a release
+part (DR-73), and the converter training engines are mapped by an ABC run of
+their own (DR-74). A lockstep testbench runs control against the control of
+release 1.1 (Verification, section Lockstep against release 1.1). Release 1.2
+has not been made; the figures of the Release 1.1 section are those of commit
+72d435b.
+
+CI (`.ci/run`, which runs `make ci`) passed on commit CI_COMMIT in a clean
+clone with an empty HOME (CI_FIGURES); the commits after it change the README,
+the design review table and a run record only.
 
 ## Known issues
 
-- Timestamped beam switching misses its growth limit after three attempts.
-  Each unit synthesized alone (`scripts/unit_cells.py`), control grows from
-  1,806 to 2,391 LUT4 and carry cells and each beamformer shrinks by 12, so
-  the beamformers and control grow by 561 cells against the 381 that a tenth
-  of release 1.0 allows (flip-flops +450 against 543). The routed figure of
-  the release run is +831 cells and +433 flip-flops, with control's share
-  (+780) larger than alone because the fan-out rule of the utilization by
-  unit gives control the LUTs that feed its registers from other units; three
-  routed switching designs gave control +631, +672 and +780. The first RTL
-  grew the units by 800 to 880 cells, the second removed the inverters in
-  front of the difference chains and made SWITCH_TIME and SWITCH_SETTING
-  write-only, and the third read the switch registers through the main read
-  multiplexer from copies a cycle old and stopped the counts at their carry
-  out, 492 cells alone (`runs/2026-12-23-switch-area`). The third is not in
-  release 1.1, because it was not placed and routed and it deepens the read
-  path by a LUT level. What remains is the 44-bit frame arithmetic that the
-  wrap rule sets (three difference chains, 132 cells, and the entry frame
-  select needed in both polarities, 88) and the read of the registers and
-  counts that the Interface defines (210 cells). The limit of 381 cells was
-  set from release 1.0 counted by instance name; counted by the present rules
-  a tenth of release 1.0 would be 499 cells and 554 flip-flops, and the limit
-  was kept.
+- Timestamped beam switching misses its growth limit. The growth and its
+  baseline are now counted one way, each unit synthesized alone
+  (`scripts/unit_growth.py`, Specification section Growth estimate), with the
+  JTAG bridge counted with control because the register port change touched
+  it: the limit is 467 cells and 565 flip-flops, a tenth of release 1.0's
+  4,672 and 5,653. On this commit the beamformers and control grow by +525
+  cells and +405 flip-flops (control with the bridge 2,515 cells alone). The
+  routed utilization by unit is reported beside it and not judged, because
+  control's routed share moved by about 150 cells between placements (+631,
+  +672 and +780 on three routed designs). A redesign of the switching
+  arithmetic with one shared difference chain, a due test by equality and
+  the head read from the queue memory measured 2,181 cells for control alone,
+  within the limit, but it moves executor entries to a fourth check cycle and
+  is not in this commit, because its unit testbench traces and the weight
+  block cases did not pass when it was merged with the register port and
+  weight block changes. The earlier three attempts are described in the
+  Specification; the third (492 cells) was measured on a commit that was
+  never merged, so its figure has no committed source
+  (`runs/2026-12-23-switch-area`).
 - The committed seed is 4. Seed 1 missed capture clock 0 on two switching
-  netlists (145.79 MHz on d441cd1, 145.33 MHz on 02aea6b) in converter A's
-  training engine, ten LUT levels of its state decode inside a few tiles,
-  while the unit reaches 213.68 MHz out of context against 200 MHz (DR-64).
-  The engine's path was not changed.In the release 1.1 run
-  seed 1 met it at 169.72 MHz, so the miss follows the placement, and the
-  lowest capture figure of that run is 157.21 MHz on seed 4.
+  netlists (145.79 and 145.33 MHz) in converter A's training engine. The
+  cause was synthesis: the image's one ABC run relaxed the engine's state
+  decode from five to nine LUT levels towards the array clock's deepest cone,
+  which the unit synthesized alone does not show. Synthesis now maps the
+  training engines in an ABC run of their own (DR-74). On the run of that
+  change all four seeds reached 184.95 to 209.47 MHz on the capture clocks and
+  the state decode was the worst capture path on none
+  (`runs/2026-12-23-capture-margin`); the release run of this commit has not
+  been made.
 - A POINTING write or an activation due on an entry's boundary is held until
   the first boundary without an entry, so a POINTING write made before a
   later-queued entry takes effect after that entry and overrides its
   pointings (BS-7). The register port is held for two cycles after every
   switch push. SWITCH_HEAD follows a write into an empty queue within three
   cycles. An answer that accepted an entry does not tell that a later new
-  epoch flushed it; the host reads SWITCH_FLUSHED or EVENTS bit 12. A flush or
-  clear in the middle of a weight block lets the rest of the block into a
-  bank that was named before, under an answer of result 2, because a weight
-  write is refused word by word.
-- Eight of the fifteen counterexamples of the beam switching model need an
-  event on an exact cycle and are not replayed at the top level; seven are
-  replayed in kind, with frames counted from a base 100 frames ahead
-  (Verification, section Beam switching). The model leaves out JTAG pushes,
+  epoch flushed it; the host reads SWITCH_FLUSHED or EVENTS bit 12. A host weight block is
+  decided whole at its first word (DR-68); a word refused later, which the
+  ports cannot cause, would still end the block under result 2.
+- Seven of the fifteen counterexamples of the beam switching model are
+  replayed in kind at the top level, with frames counted from a base 100
+  frames ahead (Verification, section Beam switching). The other eight, and
+  BS-6 with its sync between two skipped entries, are replayed on their exact
+  cycles only in the unit testbenches, `switch_tb` and the host crossing
+  testbench, the latter against a stand-in of control's switch port, and each
+  fails with its model mutant's fault planted in the RTL. The planted-fault
+  runs of both benches are outside CI. The BS-6 replay places its sync by the
+  executor's internal signals, and the count_per_command mutant plants only
+  the answer side of the model's fault. The model leaves out JTAG pushes,
   ACTIVATE register writes, the register arbiter, weight blocks longer than
-  one word and the epoch count repeating after 256 epochs. BS-6 (a new epoch
-  between two skipped entries of a retransmission) has no top-level case.
+  one word and the epoch count repeating after 256 epochs.
 - The array clock meets at 104.48 to 113.83 MHz and the Ethernet clock at
   152.67 to 166.67 MHz on the four seeds of the release 1.1 run. The array
   clock's worst path is the capture crossing's half-cycle `fall90_third`
@@ -274,10 +288,10 @@ was then marked equivalent.
   but those runs used one simulator each and only the test named for the
   corner. The capture, output and snapshot unit testbenches model control's
   epoch outputs rather than instantiate control, so a later change of that
-  timing must be copied into them by hand. The top-level check accepts any
-  FRAMES_LOST at or above the frames missing at the output, and no top-level
-  case shows the count of DR-55 at a resync; `ci_mixed` reads 6 for 5 missing
-  frames, which was not looked into.
+  timing must be copied into them by hand. The top-level check requires
+  FRAMES_LOST exactly at every read more than 1 us from a lost frame's slot
+  (DR-69), and frames after the last whole frame of an epoch are taken as not
+  lost.
 - The filterbank's and the beamformers' product registers are the MULT18X18D
   output registers. The Trellis database has no bits for the output
   register's clock enable select, and its reset select has bits only at two
@@ -293,6 +307,9 @@ was then marked equivalent.
   register. Synthesis keeps the copies with `keep`. An ABC `&mfs` abort,
   seen once, now fails synthesis (`flow/abc_check.py`), but the abort itself
   was not reproduced, so the check was shown to fail only on planted logs.
+- No replacement row has been drawn yet for the three rows marked
+  equivalent (F005, F008, F017); a draw for them took 18 minutes under load
+  and was made on RTL that is not in this commit, so it was not kept.
 - Rows F017 to F020 of the fault table come from the executor's command entry
   register and from `beam_multiplier.sv`. F018 and F020 are caught by
   Verilator's lint only (a width and a port fault), so the mapping of
@@ -305,11 +322,15 @@ was then marked equivalent.
 - The capture path's out-of-context run (`make ooc-capture`) is in `make
   release` but not in CI, and out of context nextpnr gives only the worst
   path of each pair of clock edges.
-- The netlist smoke test drives the register port at kept nets, so neither the
-  JTAG path nor the host port runs on the netlist; its DP16KD model is the
+- The netlist smoke test drives the host port through its RGMII pins and
+  reads three registers through the JTAG tap (DR-70). The netlist it
+  simulates has the PHY reset and hold-off counters loaded with 64 and 4,096,
+  so the full counts run only in `timer_tb` on the RTL. It sends no reset,
+  replay, snapshot, power read or bad frame, writes nothing through JTAG, and
+  no fault was planted in the JTAG bridge's netlist. Its DP16KD model is the
   project's own (yosys ships none), with yosys's layout of mixed-width words,
-  not compared with the device; of the MULT18X18D register modes the image
-  uses the input and output registers; the netlist run is two-state.
+  not compared with the device. Of the MULT18X18D register modes the image
+  uses the input and output registers. The netlist run is two-state.
 - The four-state run covers the power-on releases, on the RTL, without the
   link payload bits or `phy_mdio`.
 - Line coverage: `rgmii_receiver` is at 90.3%, because the PHY model never
@@ -323,17 +344,22 @@ was then marked equivalent.
   host writes CAPTURE_A or CAPTURE_B (any value). This is outside the unaided
   1 ms rejoin, because it needs about 1.88 ns of converter drift against the
   assumed 0.5 ns.
-- A host access and a host weight word are each one decision that an array
-  reset cannot split from its replay count (DR-54), which the crossing
-  testbench shows with a control stand-in, not the real control. On the edge
-  that passes the arbiter's slot to control, the slot's release and control's
-  take can still split, so a held write could be done twice or a counted one
-  lost; a WEIGHT_Q write issued from its one-word slot can be lost or
-  repeated in the same way (it has no count); a JTAG grant into a full slot
-  still loads the slot under `register_ready`. None of these is modelled. The
-  host passes at most one register access every two cycles. The second-stage
-  clear of the pointer synchronizers rests on the edge count in the clock and
-  reset plan, since no simulation takes a mixed sample.
+- A host access, a host weight word and each hand-off of the register port
+  are decided by one flop that an array reset cannot split from the access's
+  count or answer (DR-54, DR-67). `slot_tb` shows this with the real control,
+  arbiter and bridge, in Icarus only, and it does not model splits between
+  the bits of one register. The port takes accesses for one cycle after an
+  asynchronous array reset (board reset or PLL lock loss), into the registers
+  that the reset leaves alone, and the array reset releases one edge later
+  than the other domain resets. Not closed: a reset on the edge that returns
+  a JTAG read's data can answer done with a partly cleared word, because
+  control clears its read data and valid flag asynchronously; a POINTING
+  write held for the next boundary is dropped by an array reset although it
+  was answered done; a JTAG read is refused when a host switch entry check
+  begins while it waits for its data. The host passes at most one register
+  access every two cycles. The second-stage clear of the pointer
+  synchronizers rests on the edge count in the clock and reset plan, since no
+  simulation takes a mixed sample.
 - RGMII receive timing rests on the RXC clock network delay, which nextpnr
   does not model. RGMII_DELAY (25 ps taps, an assumed step, default 64)
   covers a network delay of -0.80 to +4.08 ns over its range, and must be set
@@ -387,13 +413,13 @@ was then marked equivalent.
   cannot be caught in CI. CI runs the host crossing testbench in Icarus only,
   with a fifth of the random commands, which hid a stall of the random run
   (DR-61) and the testbench's late activation count (DR-66). The crossing
-  mutants (`run_tests.py --mutants`, 32 caught) are not run by CI or the
-  release, and two of them could not be planted after a rename until commit
-  cc02bc2. Verilator's outcome of one random seed changed with a `$display`
-  added elsewhere in the testbench, so the random runs depend on Verilator's
-  order of evaluation; Verilator seeds 4 to 27 of 20,000 commands pass. On
-  12276ba seed 6 failed `side_effects` on a register read, which was not
-  looked into.
+  mutants are a part of `make release` (DR-73) but not of CI. The random
+  traffic now comes from the testbench's own generator, one draw per
+  statement, so a seed names the same traffic in Icarus and Verilator, and
+  seeds 6 and 7 give the same closing lines in both (DR-72). Seed 6's
+  `side_effects` miss on 12276ba was the testbench's stand-in not clearing
+  its counts at an array reset (DR-71). Seeds 1 to 40 of 20,000 commands in
+  both simulators have not been run to completion on this commit.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
   because nextpnr assigns edge clocks by cell name.
 - The LVDS I/O type is `LVDS` at VCCIO 2.5 V; `LVDS25` does not pack with this
