@@ -181,8 +181,9 @@ decided whole at its first word (DR-68), FRAMES_LOST is checked exactly
 (DR-70), the host crossing testbench's two unexplained random results were
 traced to the testbench (DR-71, DR-72), the crossing mutants are a release
 part (DR-73), and the converter training engines are mapped by an ABC run of
-their own (DR-74). A lockstep testbench runs control against the control of
-release 1.1 (Verification, section Lockstep against release 1.1). Release 1.2
+their own (DR-74). A lockstep testbench compares control with the control of
+release 1.1 (Verification, section Lockstep against release 1.1), but it fails
+on this commit and is not in CI (Known issues). Release 1.2
 has not been made; the figures of the Release 1.1 section are those of commit
 72d435b.
 
@@ -307,6 +308,13 @@ the design review table and a run record only.
   register. Synthesis keeps the copies with `keep`. An ABC `&mfs` abort,
   seen once, now fails synthesis (`flow/abc_check.py`), but the abort itself
   was not reproduced, so the check was shown to fail only on planted logs.
+- The lockstep testbench of control against release 1.1 (`make -C tb
+  lockstep`) fails on this commit from cycle 7 on: 952,135 of 1,000,000
+  cycles differ on seed 1. It was written and passed against release 1.1's
+  own control, and the register port change (DR-67) moves the ready and
+  reset cycles of control, which the bench does not exempt. It was taken out
+  of `unit-control` and stays as a listed miss until its exemptions follow
+  DR-67.
 - No replacement row has been drawn yet for the three rows marked
   equivalent (F005, F008, F017); a draw for them took 18 minutes under load
   and was made on RTL that is not in this commit, so it was not kept.
