@@ -230,7 +230,12 @@ the design review table and a run record only.
   cycles. An answer that accepted an entry does not tell that a later new
   epoch flushed it; the host reads SWITCH_FLUSHED or EVENTS bit 12. A host weight block is
   decided whole at its first word (DR-68); a word refused later, which the
-  ports cannot cause, would still end the block under result 2.
+  ports cannot cause, would still end the block under result 2. Because the
+  JTAG hold became a register (DR-67), a JTAG write requested in the cycle
+  after a block's plan still enters before the hold and acts before the
+  first word, so `weight_block_clear` expects its clear placed for word 1 to
+  leave the block written whole; a JTAG clear can never act in the middle of
+  a block.
 - Seven of the fifteen counterexamples of the beam switching model are
   replayed in kind at the top level, with frames counted from a base 100
   frames ahead (Verification, section Beam switching). The other eight, and
