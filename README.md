@@ -187,9 +187,9 @@ on this commit and is not in CI (Known issues). Release 1.2
 has not been made; the figures of the Release 1.1 section are those of commit
 72d435b.
 
-CI (`.ci/run`, which runs `make ci`) passed on commit CI_COMMIT in a clean
-clone with an empty HOME (CI_FIGURES); the commits after it change the README,
-the design review table and a run record only.
+CI (`.ci/run`, which runs `make ci`) passed on commit 4b2bcf9 in a clean
+clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
+about 18 minutes); the commit after it changes the README only.
 
 ## Known issues
 
