@@ -189,7 +189,7 @@ has not been made; the figures of the Release 1.1 section are those of commit
 
 CI (`.ci/run`, which runs `make ci`) passed on commit 4b2bcf9 in a clean
 clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
-about 18 minutes); the commit after it changes the README only.
+about 13 minutes); the commit after it changes the README only.
 
 ## Known issues
 
