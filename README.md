@@ -221,7 +221,13 @@ about 13 minutes); the commit after it changes the README only.
   change all four seeds reached 184.95 to 209.47 MHz on the capture clocks and
   the state decode was the worst capture path on none
   (`runs/2026-12-23-capture-margin`); the release run of this commit has not
-  been made.
+  been made. The state machine still ends the worst capture path on five of
+  the eight seed and clock pairs of that run, through other logic of five
+  LUT levels (the CHOOSE load, the scoring pipeline's drained flag), which is
+  the 4-input LUT minimum for those cones. On the same run the Ethernet clock
+  reached 135.50 to 147.49 MHz (146.52 to 166.67 before), in logic the change
+  did not touch, the array clock 107.14 to 112.40 MHz, and seed 4 took 4,938 s
+  to route, about 45 minutes of it near 43,000 remaining arcs.
 - A POINTING write or an activation due on an entry's boundary is held until
   the first boundary without an entry, so a POINTING write made before a
   later-queued entry takes effect after that entry and overrides its
