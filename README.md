@@ -208,7 +208,11 @@ about 13 minutes); the commit after it changes the README only.
   within the limit, but it moves executor entries to a fourth check cycle and
   is not in this commit, because its unit testbench traces and the weight
   block cases did not pass when it was merged with the register port and
-  weight block changes. The earlier three attempts are described in the
+  weight block changes. The lockstep testbench found two differences of that
+  redesign from release 1.1 outside the cycles it moves on purpose: an array
+  reset in the fourth check cycle of a refused executor entry leaves the
+  refusal unanswered and SWITCH_REFUSED one lower, and `host_switch_reason`
+  changes between decisions (no answered code differs). The earlier three attempts are described in the
   Specification; the third (492 cells) was measured on a commit that was
   never merged, so its figure has no committed source
   (`runs/2026-12-23-switch-area`).
