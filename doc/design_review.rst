@@ -14,7 +14,8 @@ receiver. Simulating converter B's two edge clocks restarting one edge apart
 gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
 to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57, and
 the place and route and release runs of the switching image gave DR-58 to
-DR-66. A reading of release 1.1 gave DR-67 to DR-74. The plan
+DR-66. A reading of release 1.1 gave DR-67 to DR-74, and a reading of the
+head after it DR-75. The plan
 of timestamped beam switching was reviewed in the same way before its RTL,
 which gave BS-1 to BS-5, and its protocol model, its unit testbench and the
 synthesis of its RTL gave BS-6 to BS-10. Each row gives a failing case, its severity, the fix
@@ -1052,6 +1053,19 @@ testbench, and the models are the protocol models.
        netlists while the unit alone met 200 MHz.
      - Synthesis maps the training engines by an ABC run of their own.
      - ``make ooc-capture``; not yet placed on all four seeds
+   * - DR-75
+     - medium
+     - A converter that was already invalid at the sync of a new epoch (a
+       gap that leaves it locked, with its failed release a few tens of
+       cycles before the pulse) kept the old epoch's LOSS, so LOSS and JOIN
+       showed it valid in the new epoch from its realignment up to an old
+       index. A converter aligned on the epoch kept its old LOSS, and one
+       not aligned its old JOIN, in the same way.
+     - LOSS and JOIN both become 0 on the release of sample 0 of a new
+       epoch, and the Specification states the valid set that follows.
+     - ``epoch_loss_resync`` (fails on the old RTL with LOSS 18,370, 3,020
+       and 2,995 read in the new epochs); the checker fails any LOSS or JOIN
+       past the present sample or closing no valid stretch of its epoch
    * - BS-1
      - high
      - A schedule command of three entries is accepted whole and its response

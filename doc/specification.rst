@@ -358,9 +358,11 @@ sample ``n``, together with that sample's validity. Samples before the epoch
 The registers LOSS and JOIN of each converter give the sample index of the first
 invalid sample of its latest loss and of the first valid sample after its latest
 realignment, so the set of valid samples is known exactly from outside. Both read 0 after
-power-on and after an array reset. When a resync sets a new epoch, JOIN of a
-converter that aligns on it becomes 0, and LOSS of a converter that was valid
-and misses it becomes 0.
+power-on and after an array reset, and both become 0 on the release of sample 0
+of a new epoch, so that from then on they count in its numbering. A converter that aligns on the new epoch is valid
+from sample 0, and one that is not aligned on it is invalid from sample 0 until
+the JOIN of its realignment. While both read 0, the converter's aligned bit in
+STATUS tells the two apart.
 
 The first missing sample or frame clock error makes the converter's samples
 invalid from that sample on, so the element is invalid in the header of the

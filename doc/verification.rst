@@ -1368,6 +1368,27 @@ With the framer's ``slot_counted`` no longer gated by ``epoch_start`` (DR-55
 undone) the first resync adds one and the case fails (22 reads wrong, the last
 7 against 6).
 
+Loss and join indices at an epoch start
+---------------------------------------
+
+The top-level checker takes a converter's valid set in each epoch from the
+changes of LOSS and JOIN, and from 1 us after the epoch's sync cycle on it
+fails any read that gives an index past the present sample (less the 0.5 us by
+which a read may be dated early) or a LOSS that ends no valid stretch opened in
+that epoch. A resync request does not end the old epoch's reads, which describe
+it until the new epoch starts.
+
+``epoch_loss_resync`` (CI) stops a converter's bit clock for 100 ns, short
+enough to leave it locked, so that its failed release falls 43, 33 and 58
+array cycles before the pulse that serves each of three resyncs (converters A,
+B and A). LOSS of that converter is read between the failed release and the
+pulse, and the converter with the gap realigns on the next periodic pulse. The
+case names its valid set in each new epoch (LOSS 0, JOIN 512), which the last
+reads of the epoch must give. On the RTL before DR-75 it fails 8 checks: LOSS
+reads 18,370, 3,020 and 2,995, the old epoch's indices, in the three new
+epochs, the converter aligned on each new epoch keeps its old LOSS, and the
+other its old JOIN until it realigns.
+
 Beam switching unit testbench
 -----------------------------
 

@@ -540,8 +540,13 @@ module capture_crossing
         previous_valid <= previous_valid_before;
         loss_held <= loss_before;
         join_held <= join_before;
-      end else if (tracking || tracking_start) begin
-        if (sample_valid && (!previous_valid || tracking_start))
+      end else if (tracking_start) begin
+        // both restart in the new epoch's numbering
+        loss_held <= '0;
+        join_held <= '0;
+        previous_valid <= sample_valid;
+      end else if (tracking) begin
+        if (sample_valid && !previous_valid)
           join_held <= released_index;
         if (!sample_valid && previous_valid)
           loss_held <= released_index;

@@ -21,6 +21,8 @@ SAMPLE_PS = 10000
 SLOT_PS = 160000
 PIN_OFFSET_PS = 80000
 LATENCY_LIMIT_PS = 2_000_000
+# LOSS and JOIN count in an epoch's numbering from its first release, RELEASE_CYCLE after the sync cycle
+INDEX_SETTLED_PS = 1_000_000
 HALF_BIT_PS = 10000 / 12
 IDENTITY = 0x55424630
 
@@ -406,6 +408,7 @@ class Checker:
             return
         self.find_origins()
         self.find_validity()
+        self.check_epoch_indices()
         self.count_epochs()
         self.check_frames()
         if self.switching:
@@ -668,11 +671,11 @@ class Checker:
                 epoch.validity = self.epochs[number - 1].validity
                 continue
             end_ps = self.epochs[number + 1].origin_ps if number + 1 < len(self.epochs) else 1 << 62
-            # registers read after the next reset or resync no longer describe this epoch
+            # registers read after the next reset no longer describe this epoch; after a resync request they
+            # do until the new epoch starts
             stops = self.events.get("board_reset", []) + [
-                write.taken_ps for write in self.registers if write.kind == "W" and (
-                    (write.address == RESET and write.data & (1 << RESET_BITS["array"])) or
-                    (write.address == CONTROL and write.data & 1))]
+                write.taken_ps for write in self.registers if write.kind == "W" and
+                write.address == RESET and write.data & (1 << RESET_BITS["array"])]
             end_ps = min([end_ps] + [time_ps for time_ps in stops if time_ps > epoch.origin_ps])
             epoch.validity = []
             epoch.end_ps = end_ps
@@ -680,6 +683,7 @@ class Checker:
             for converter in (0, 1):
                 status = reads_of(self.registers, STATUS)
                 intervals = []
+                foreign = []
                 # a value counts when it changes; the first JOIN of the epoch also counts while aligned
                 for address in (JOIN[converter], LOSS[converter]):
                     previous = None
@@ -693,7 +697,12 @@ class Checker:
                         index_now = (read.taken_ps - epoch.origin_ps) // SAMPLE_PS
                         changed = read.data != previous
                         previous = read.data
+                        # from the epoch's first release on both registers count in its numbering, and a read is
+                        # dated at most 0.5 us early
+                        settled = read.taken_ps - epoch.origin_ps > INDEX_SETTLED_PS
                         if read.data > index_now:
+                            if settled and read.data > index_now + INDEX_SETTLED_PS // SAMPLE_PS:
+                                foreign.append(("JOIN" if address == JOIN[converter] else "LOSS", read.data, round(read.taken_ps / 1e6, 3)))
                             continue
                         if address == JOIN[converter]:
                             nearby = [item for item in status if abs(item.taken_ps - read.taken_ps) <= poll_ps
@@ -703,11 +712,20 @@ class Checker:
                                 intervals.append([read.data, None])
                             first = False
                         elif changed:
+                            closed = False
                             for interval in intervals:
                                 if interval[0] < read.data and interval[1] is None:
                                     interval[1] = read.data
+                                    closed = True
+                            # a loss past sample 0 ends a valid stretch that a JOIN of this epoch opened
+                            if settled and read.data and not closed and not any(
+                                    interval[1] == read.data for interval in intervals):
+                                foreign.append(("JOIN" if address == JOIN[converter] else "LOSS", read.data, round(read.taken_ps / 1e6, 3)))
                 intervals.sort()
                 epoch.validity.append([tuple(interval) for interval in intervals])
+                self.check(not foreign, f"epoch {number}: LOSS and JOIN of converter {'AB'[converter]} count in "
+                                        f"the epoch's numbering and give its valid set ({len(foreign)} reads "
+                                        f"not, first {foreign[:3]})")
             self.report.info(f"{self.name}: epoch {number} validity A {epoch.validity[0]}, B {epoch.validity[1]}")
 
             # every converter aligns within the training budget of the epoch's start
@@ -722,6 +740,28 @@ class Checker:
                 self.check(not late, f"epoch {number}: both converters aligned within "
                                      f"{within_ps / 1e6:.0f} us of the {epoch.trigger}, or on the first pulse of an "
                                      f"epoch set later (not aligned: {late})")
+
+    # LOSS and JOIN that the case names for an epoch, at the epoch's last reads
+    def check_epoch_indices(self):
+        for item in self.expect.get("epoch_indices", []):
+            number, letter = item["epoch"], item["converter"]
+            converter = "AB".index(letter)
+            if number >= len(self.epochs):
+                self.check(False, f"epoch {number}: LOSS and JOIN of converter {letter} as the case names "
+                                  f"(only {len(self.epochs)} epochs)")
+                continue
+            epoch = self.epochs[number]
+            last = {}
+            for name, address in (("loss", LOSS[converter]), ("join", JOIN[converter])):
+                reads = [read.data for read in reads_of(self.registers, address)
+                         if epoch.origin_ps + INDEX_SETTLED_PS < read.taken_ps < epoch.end_ps]
+                last[name] = reads[-1] if reads else None
+            named = {"loss": item["loss"], "join": item["join"]}
+            validity = epoch.validity[converter]
+            expected_validity = [(item["join"], None)] if item["join"] > item["loss"] else None
+            self.check(last == named and (expected_validity is None or validity == expected_validity),
+                       f"epoch {number}: LOSS and JOIN of converter {letter} give the valid set the case names "
+                       f"(last reads {last}, named {named}, valid set {validity})")
 
     # epoch count of each epoch, from power-on
     def count_epochs(self):

@@ -454,11 +454,12 @@ def generate(case, name, directory):
             script.read(run_us - 1.2, address)
 
     # STATUS back to back (one read in three cycles) for about 1.5 us after each converter disturbance, then
-    # EVENTS, so the detection time of a loss is resolved finely enough for the specification's bound
+    # EVENTS, so the detection time of a loss is resolved finely enough for the specification's bound; a case
+    # that reads other registers right after a disturbance turns the burst off for it
     for event in case.get("events", []):
         if event["op"] in ("dco_stop", "fco_error", "lanes_idle") or (
                 event["op"] == "reset" and {"capture_a", "capture_b"} & set(event["domains"])):
-            for step in range(50):
+            for step in range(50 if event.get("status_burst", True) else 0):
                 script.read(event["at_us"] + 0.01 * step, STATUS)
             script.read(event["at_us"] + 0.5, EVENTS)
 

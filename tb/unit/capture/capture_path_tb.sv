@@ -116,8 +116,21 @@ module release_monitor
       pending = 1'b0;
       tracking = 1'b1;
     end
-    if (!epoch_start && (tracking || start)) begin
-      if (sample_valid && (!previous_valid || start)) begin
+    // both indices restart in the new epoch's numbering at its first release
+    if (!epoch_start && start) begin
+      expected_loss = '0;
+      expected_join = '0;
+      if (sample_valid) begin
+        joins++;
+        last_join = 0;
+        last_join_time = $time;
+      end else if (previous_valid) begin
+        losses++;
+        last_loss = 0;
+      end
+      previous_valid = sample_valid;
+    end else if (!epoch_start && tracking) begin
+      if (sample_valid && !previous_valid) begin
         expected_join = 32'(n);
         joins++;
         last_join = n;
