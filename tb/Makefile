@@ -81,17 +81,17 @@ switch-planted:
 	cd $(ROOT) && python3 tb/unit/control/run_tests.py --bench switch_tb --mutants --build $(BUILD)/switch
 
 # control against the control of release 1.1, full length on several seeds; LOCKSTEP_CONTROL names another
-# control source from the repository root, LOCKSTEP_EXEMPT the exemption classes to apply
+# control source from the repository root, LOCKSTEP_EXEMPT the exemption classes to apply (empty for none)
 LOCKSTEP_CYCLES ?= 1000000
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CONTROL ?=
-LOCKSTEP_EXEMPT ?=
+LOCKSTEP_EXEMPT ?= ready_at_reset activation_refusal
 LOCKSTEP_SIMULATOR ?= verilator
 
 lockstep:
 	cd $(ROOT) && JOBS=$(JOBS) python3 tb/unit/control/run_tests.py --lockstep --cycles $(LOCKSTEP_CYCLES) \
 	  --seeds $(LOCKSTEP_SEEDS) --simulator $(LOCKSTEP_SIMULATOR) $(if $(LOCKSTEP_CONTROL),--control $(LOCKSTEP_CONTROL)) \
-	  $(if $(LOCKSTEP_EXEMPT),--exempt $(LOCKSTEP_EXEMPT)) --build $(BUILD)/lockstep
+	  --exempt $(LOCKSTEP_EXEMPT) --build $(BUILD)/lockstep
 
 lockstep-planted:
 	cd $(ROOT) && JOBS=$(JOBS) python3 tb/unit/control/run_tests.py --bench lockstep_tb --mutants --build $(BUILD)/lockstep

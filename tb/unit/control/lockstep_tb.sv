@@ -21,6 +21,7 @@ module lockstep_tb;
   localparam logic [15:0] ADDRESS_WEIGHT_ADDRESS = 16'h030;
   localparam logic [15:0] ADDRESS_WEIGHT_I = 16'h031;
   localparam logic [15:0] ADDRESS_WEIGHT_Q = 16'h032;
+  localparam logic [15:0] ADDRESS_WEIGHT_REFUSED = 16'h033;
   localparam logic [15:0] ADDRESS_SPI_COMMAND = 16'h060;
   localparam logic [15:0] ADDRESS_CONVERTER_RESET = 16'h062;
   localparam logic [15:0] ADDRESS_TIME_LOW = 16'h070;
@@ -467,7 +468,18 @@ module lockstep_tb;
     else
       after_reset <= 1'b0;
 
-  assign request = slot_request && !power_on_reset && !(after_reset && !slot_write);
+  // In the cycle in which an array reset is asserted, the present control
+  // takes a write that release 1.1 refuses (DR-67), and the slot here follows
+  // release 1.1, so it would offer the write again after the reset. The slot
+  // therefore offers nothing in that cycle.
+  logic array_reset_sampled = 1'b0;
+  logic reset_fresh;
+
+  always @(posedge clk)
+    array_reset_sampled <= array_reset;
+
+  assign reset_fresh = array_reset === 1'b1 && array_reset_sampled === 1'b0;
+  assign request = slot_request && !power_on_reset && !(after_reset && !slot_write) && !reset_fresh;
   assign write = slot_write;
   assign address = slot_address;
   assign write_data = slot_data;
@@ -540,6 +552,9 @@ module lockstep_tb;
   int reset_hold = 0;
   int pll_hold = 0;
   longint total_cycles = 1_000_000;
+  longint withheld_writes = 0;
+  longint dropped_weight_writes = 0;
+  longint dropped_events_writes = 0;
 
   // next access, loaded into the slot by the stimulus process
   logic next_request;
@@ -693,6 +708,7 @@ module lockstep_tb;
   // the sequence of draws would then differ between the simulators.
   int which;
   bit held;
+  bit slot_weight_q;
   bit start;
   bit at_sync;
   logic block_bank;
@@ -811,7 +827,14 @@ module lockstep_tb;
     if (quiet > 0)
       quiet--;
 
-    // register slot; a host weight block holds the JTAG side and the executor's own accesses
+    // Register slot. A host weight block holds most other accesses. The slot
+    // takes no WEIGHT_Q write while a block runs, and no word is offered while
+    // the slot holds one, as the arbiter's hold and the executor's wait for a
+    // free port keep the two apart, because a WEIGHT_Q word that waits beside
+    // a refused host word is decided a cycle earlier in the present control.
+    // No EVENTS write follows a WEIGHT_Q write directly, because the present
+    // control sets the refusal event of a WEIGHT_Q word a cycle later, and a
+    // clear in that cycle would leave the event set in one design only.
     if (!slot_request || reference.ready) begin
       held = weight_writing;
       if (held)
@@ -821,6 +844,15 @@ module lockstep_tb;
       next_request = 1'b0;
       if (!held)
         next_access();
+      if (next_request && next_write && next_address == ADDRESS_WEIGHT_Q && (weight_left > 0 || weight_writing)) begin
+        next_request = 1'b0;
+        dropped_weight_writes++;
+      end
+      if (next_request && next_write && next_address == ADDRESS_EVENTS && slot_request && slot_write &&
+          slot_address == ADDRESS_WEIGHT_Q) begin
+        next_request = 1'b0;
+        dropped_events_writes++;
+      end
       slot_request <= next_request;
       if (next_request) begin
         slot_write <= next_write;
@@ -828,7 +860,9 @@ module lockstep_tb;
         slot_data <= next_data;
         slot_replay <= next_replay;
       end
-    end
+      slot_weight_q = next_request && next_write && next_address == ADDRESS_WEIGHT_Q;
+    end else
+      slot_weight_q = slot_write && slot_address == ADDRESS_WEIGHT_Q;
 
     // executor: schedule entries and clears, one at a time, each held until taken
     if (array_reset) begin
@@ -931,10 +965,12 @@ module lockstep_tb;
       weight_writing <= 1'b0;
       weight_left = 0;
     end else if (weight_left > 0) begin
-      if (host_weight_write && reference.weight_refused) begin
+      if (host_weight_write && (reference.weight_refused || current.weight_refused)) begin
         weight_writing <= 1'b0;
         weight_left = 0;
-      end else if (!chance(5)) begin
+      end else if (slot_weight_q)
+        weight_writing <= 1'b0;
+      else if (!chance(5)) begin
         weight_writing <= 1'b1;
         weight_element_held <= 3'(random32());
         weight_part_held <= random_bit();
@@ -1006,13 +1042,37 @@ module lockstep_tb;
 
   // comparison of every output on every falling edge
   outputs_t compared;
+  outputs_t observed;
   longint compared_cycles = 0;
   longint mismatches = 0;
   longint first_mismatch = 0;
+  int shown = 5;
+
+  // exemptions, each enabled by +exempt_<name>
+  bit exempt_ready_at_reset = 1'b0;
+  bit exempt_activation_refusal = 1'b0;
+  longint ready_at_reset_cycles = 0;
+  longint activation_refusal_cycles = 0;
+  longint refused_words = 0;
+  longint refused_reads = 0;
+  longint refused_read_cycles = 0;
+  longint refused_event_reads = 0;
+  longint refused_event_cycles = 0;
+  longint idle_bus_cycles = 0;
+  logic exempted;
+  logic activation_refusal;
+  logic refusal_landing = 1'b0;
+  logic [15:0] read_taken [2] = '{16'hFFFF, 16'hFFFF};
+  logic [15:0] read_shown = 16'hFFFF;
+  longint refused_offset [3] = '{0, 0, 0};
+  longint read_offset = 0;
+  logic event_owed = 1'b0;
+  logic [1:0] event_owed_history = '0;
+  logic read_event_owed = 1'b0;
 
 `define DIFF(field, name) \
-    if (current.field !== compared.field) \
-      text = {text, $sformatf("\n    %s: release 1.1 %h, control %h", name, compared.field, current.field)};
+    if (observed.field !== compared.field) \
+      text = {text, $sformatf("\n    %s: release 1.1 %h, control %h", name, compared.field, observed.field)};
 
   function automatic string differences();
     string text;
@@ -1118,10 +1178,74 @@ module lockstep_tb;
   always @(negedge clk) begin
     compared_cycles++;
     compared = reference;
-    if (current !== compared) begin
+    observed = current;
+    exempted = 1'b0;
+
+    // ready_at_reset: release 1.1 drops ready with the asynchronous array
+    // reset, the present control on the first edge after it
+    if (exempt_ready_at_reset && reset_fresh && reference.ready === 1'b0 && current.ready === 1'b1) begin
+      compared.ready = 1'b1;
+      ready_at_reset_cycles++;
+    end
+
+    // activation_refusal: the present control refuses a host word while an
+    // activation of its bank is pending, release 1.1 writes it a cycle later
+    activation_refusal = host_weight_write === 1'b1 && current.weight_refused === 1'b1 &&
+                         reference.weight_refused === 1'b0 && current.activation_pending === 1'b1 &&
+                         dut.pending_bank === host_weight_bank;
+    if (exempt_activation_refusal && activation_refusal) begin
+      compared.weight_refused = 1'b1;
+      refused_words++;
+      exempted = 1'b1;
+    end
+    if (exempt_activation_refusal && refusal_landing && reference.weight_landed === 1'b1 &&
+        current.weight_landed === 1'b0) begin
+      compared.weight_landed = 1'b0;
+      compared.weight_write = '0;
+      compared.weight_write_part = 2'b00;
+      exempted = 1'b1;
+    end
+
+    // WEIGHT_REFUSED and the refusal event of EVENTS count the words refused
+    // above, the count since power-on and the event until a clear
+    if (reference.read_valid === 1'b1) begin
+      read_shown = read_taken[1];
+      read_offset = refused_offset[2];
+    end
+    if (exempt_activation_refusal && read_shown == ADDRESS_WEIGHT_REFUSED && read_offset != 0 &&
+        current.read_data === reference.read_data + 32'(read_offset)) begin
+      compared.read_data = current.read_data;
+      refused_read_cycles++;
+      if (reference.read_valid === 1'b1)
+        refused_reads++;
+    end
+    if (reference.read_valid === 1'b1)
+      read_event_owed = event_owed_history[1];
+    if (exempt_activation_refusal && read_shown == ADDRESS_EVENTS && read_event_owed &&
+        reference.read_data[3] === 1'b0 && current.read_data === (reference.read_data | 32'h8)) begin
+      compared.read_data = current.read_data;
+      refused_event_cycles++;
+      if (reference.read_valid === 1'b1)
+        refused_event_reads++;
+    end
+    if (exempted)
+      activation_refusal_cycles++;
+
+    // the table reads the write bus only with a write
+    if (compared.weight_write == '0 && observed.weight_write == '0) begin
+      compared.weight_write_part = observed.weight_write_part;
+      compared.weight_bank = observed.weight_bank;
+      compared.weight_pointing = observed.weight_pointing;
+      compared.weight_subband = observed.weight_subband;
+      compared.weight_element = observed.weight_element;
+      compared.weight_i = observed.weight_i;
+      compared.weight_q = observed.weight_q;
+    end
+
+    if (observed !== compared) begin
       if (mismatches == 0)
         first_mismatch = cycle;
-      if (mismatches < 5) begin
+      if (mismatches < shown) begin
         $display("FAIL lockstep: outputs differ in cycle %0d (epoch_cycle %h, epoch count %h)%s", cycle,
                  reference.epoch_cycle, reference.epoch_count, differences());
         if (mismatches == 0) begin
@@ -1131,6 +1255,31 @@ module lockstep_tb;
       end
       mismatches++;
     end
+
+    // state of the exemptions for the next cycle
+    refusal_landing = exempt_activation_refusal && activation_refusal;
+    if (request === 1'b1 && write === 1'b1 && reference.ready === 1'b1 && address == ADDRESS_EVENTS &&
+        write_data[3] === 1'b1 && replay === 1'b0)
+      event_owed = 1'b0;
+    if (refusal_landing)
+      event_owed = 1'b1;
+    if (power_on_reset === 1'b1)
+      event_owed = 1'b0;
+    event_owed_history[1] = event_owed_history[0];
+    event_owed_history[0] = event_owed;
+    read_taken[1] = read_taken[0];
+    read_taken[0] = request === 1'b1 && write === 1'b0 && reference.ready === 1'b1 ? address : 16'hFFFF;
+    refused_offset[2] = refused_offset[1];
+    refused_offset[1] = refused_offset[0];
+    refused_offset[0] = power_on_reset === 1'b1 ? 0 : refused_offset[0] + longint'(exempt_activation_refusal && activation_refusal);
+    if (reset_fresh && slot_request && slot_write && !power_on_reset)
+      withheld_writes++;
+    if (reference.weight_write == '0 && current.weight_write == '0 &&
+        {reference.weight_bank, reference.weight_pointing, reference.weight_subband, reference.weight_element,
+         reference.weight_i, reference.weight_q} !=
+        {current.weight_bank, current.weight_pointing, current.weight_subband, current.weight_element,
+         current.weight_i, current.weight_q})
+      idle_bus_cycles++;
 
     // accesses and pushes as control takes them
     if (request === 1'b1 && reference.ready === 1'b1) begin
@@ -1273,6 +1422,10 @@ module lockstep_tb;
     void'($value$plusargs("cycles=%d", total_cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("coverage_bar=%d", judged));
+    void'($value$plusargs("shown=%d", shown));
+    exempt_ready_at_reset = $test$plusargs("exempt_ready_at_reset");
+    exempt_activation_refusal = $test$plusargs("exempt_activation_refusal");
+
     random_state = 64'h9E37_79B9_7F4A_7C15 * longint'(seed + 1);
     #1 board_reset = 1'b1;
     repeat (8)
@@ -1300,6 +1453,15 @@ module lockstep_tb;
              checks_in_sync, checks_after_sync, wrap_accepted, wrap_applied);
     $display("lockstep: %0d applied, %0d flushes, %0d clears on an entry's boundary, %0d held pointing changes, %0d host words refused for a named bank",
              applied, flushes, clears_on_boundary, held_changes, named_refusals);
+    $display("lockstep: writes withheld in the first cycle of an array reset %0d, WEIGHT_Q writes left out in a host weight block %0d, EVENTS writes left out after a WEIGHT_Q write %0d",
+             withheld_writes, dropped_weight_writes, dropped_events_writes);
+    $display("lockstep: %0d cycles without a table write in which the weight bus differs", idle_bus_cycles);
+    if (exempt_ready_at_reset)
+      $display("lockstep: exemption ready_at_reset: %0d cycles", ready_at_reset_cycles);
+    if (exempt_activation_refusal)
+      $display("lockstep: exemption activation_refusal: %0d cycles, %0d host words, WEIGHT_REFUSED read %0d times (%0d cycles), EVENTS bit 3 read %0d times (%0d cycles)",
+               activation_refusal_cycles, refused_words, refused_reads, refused_read_cycles, refused_event_reads,
+               refused_event_cycles);
     gaps = missing();
     if (mismatches == 0)
       $display("PASS lockstep (%0d)", compared_cycles);

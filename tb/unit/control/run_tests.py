@@ -6,7 +6,8 @@ of the RTL or of the JTAGG model instead. With --against REV the control of
 revision REV and the current one run in lockstep on random traffic, and every
 output of the older port list must agree on every cycle. With --lockstep the
 lockstep testbench against the control of release 1.1 runs on several seeds,
-after the committed copy of that control is checked against git.
+with the exemptions of the present register port, after the committed copy of
+that control is checked against git.
 """
 
 import argparse
@@ -41,6 +42,10 @@ BENCHES = {
     "lockstep_tb": [PACKAGE, RESET, RESET_NEXT, SYNC_BIT, RELEASE_CONTROL, CONTROL, "tb/unit/control/lockstep_tb.sv"],
 }
 
+# exemption classes of the lockstep testbench that the present control needs against release 1.1
+LOCKSTEP_EXEMPTIONS = ["ready_at_reset", "activation_refusal"]
+LOCKSTEP_PLUSARGS = [f"+exempt_{name}" for name in LOCKSTEP_EXEMPTIONS]
+
 # run: simulator, testbench, plusargs
 RUNS = [
     ("control_icarus", "icarus", "control_tb", []),
@@ -54,8 +59,10 @@ RUNS = [
     # Icarus only: the mixes need writes into the design's flops, and Verilator
     # takes about seven minutes to build this testbench
     ("slot_icarus", "icarus", "slot_tb", []),
-    # the lockstep runs against release 1.1 (make -C tb lockstep) are left out: the register port's
-    # hand-offs at an array reset move cycles that the bench does not yet exempt, so they fail
+    ("lockstep_verilator", "verilator", "lockstep_tb", ["+cycles=1000000", "+seed=1"] + LOCKSTEP_PLUSARGS),
+    # a short run shows that Icarus builds it and agrees, with both exemptions taken; its coverage is judged on
+    # the Verilator run
+    ("lockstep_icarus", "icarus", "lockstep_tb", ["+cycles=50000", "+seed=2", "+coverage_bar=0"] + LOCKSTEP_PLUSARGS),
 ]
 
 # mutant: file, text replaced (exactly once), replacement, testbench, check that must fail
@@ -243,6 +250,11 @@ MUTANTS = [
      "lockstep"),
     (CONTROL, "assign switch_read_zero = register_address[15:4] != ADDRESS_SWITCH_RESULT[15:4] ||",
      "assign switch_read_zero = register_address[11:4] != ADDRESS_SWITCH_RESULT[11:4] ||", "lockstep_tb", "lockstep"),
+    # just outside each exemption: ready back a cycle late after an array reset, and a host word refused for a
+    # pending activation of either bank
+    (CONTROL, "port_reset <= array_reset_next;", "port_reset <= array_reset;", "lockstep_tb", "lockstep"),
+    (CONTROL, "(activation_pending && pending_bank == host_weight_bank)", "activation_pending", "lockstep_tb",
+     "lockstep"),
     (JTAG_MODEL, "assign JTCK = tck;", "assign JTCK = TCK;", "bridge_tb", "jtag_idle"),
     (JTAG_MODEL, "data_shift <= {tdi, data_shift[31:1]};", "data_shift <= {data_shift[30:0], tdi};",
      "bridge_tb", "jtag_idcode"),
@@ -348,7 +360,7 @@ TRACE_MUTANTS = [
 ]
 
 # a lockstep mutant needs more cycles than Icarus runs in a few minutes
-MUTANT_RUNS = {"lockstep_tb": ("verilator", ["+cycles=300000", "+seed=3", "+coverage_bar=0"])}
+MUTANT_RUNS = {"lockstep_tb": ("verilator", ["+cycles=300000", "+seed=3", "+coverage_bar=0"] + LOCKSTEP_PLUSARGS)}
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
@@ -629,8 +641,9 @@ def main():
                         help="the lockstep testbench against the control of release 1.1 on each of --seeds")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)), help="seeds of --lockstep")
     parser.add_argument("--control", metavar="FILE", help="with --lockstep, the control source to compare")
-    parser.add_argument("--exempt", nargs="*", default=[], metavar="CLASS",
-                        help="with --lockstep, exemption classes of the testbench to apply")
+    parser.add_argument("--exempt", nargs="*", default=LOCKSTEP_EXEMPTIONS, metavar="CLASS",
+                        help="with --lockstep, exemption classes of the testbench to apply (default "
+                             + " ".join(LOCKSTEP_EXEMPTIONS) + ", none when given without a class)")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator",
                         help="simulator of --lockstep")
     parser.add_argument("--refused-from", type=lambda text: int(text, 0), metavar="N",
