@@ -1043,6 +1043,7 @@ module lockstep_tb;
   // comparison of every output on every falling edge
   outputs_t compared;
   outputs_t observed;
+  longint exempted_cycles = 0;
   longint compared_cycles = 0;
   longint mismatches = 0;
   longint first_mismatch = 0;
@@ -1069,6 +1070,20 @@ module lockstep_tb;
   logic event_owed = 1'b0;
   logic [1:0] event_owed_history = '0;
   logic read_event_owed = 1'b0;
+
+  // the table reads the write bus only with a write
+  function automatic outputs_t idle_bus(input outputs_t expected, input outputs_t seen);
+    idle_bus = expected;
+    if (expected.weight_write == '0 && seen.weight_write == '0) begin
+      idle_bus.weight_write_part = seen.weight_write_part;
+      idle_bus.weight_bank = seen.weight_bank;
+      idle_bus.weight_pointing = seen.weight_pointing;
+      idle_bus.weight_subband = seen.weight_subband;
+      idle_bus.weight_element = seen.weight_element;
+      idle_bus.weight_i = seen.weight_i;
+      idle_bus.weight_q = seen.weight_q;
+    end
+  endfunction
 
 `define DIFF(field, name) \
     if (observed.field !== compared.field) \
@@ -1231,17 +1246,9 @@ module lockstep_tb;
     if (exempted)
       activation_refusal_cycles++;
 
-    // the table reads the write bus only with a write
-    if (compared.weight_write == '0 && observed.weight_write == '0) begin
-      compared.weight_write_part = observed.weight_write_part;
-      compared.weight_bank = observed.weight_bank;
-      compared.weight_pointing = observed.weight_pointing;
-      compared.weight_subband = observed.weight_subband;
-      compared.weight_element = observed.weight_element;
-      compared.weight_i = observed.weight_i;
-      compared.weight_q = observed.weight_q;
-    end
-
+    compared = idle_bus(compared, observed);
+    if (observed === compared && current !== idle_bus(reference, current))
+      exempted_cycles++;
     if (observed !== compared) begin
       if (mismatches == 0)
         first_mismatch = cycle;
@@ -1455,7 +1462,8 @@ module lockstep_tb;
              applied, flushes, clears_on_boundary, held_changes, named_refusals);
     $display("lockstep: writes withheld in the first cycle of an array reset %0d, WEIGHT_Q writes left out in a host weight block %0d, EVENTS writes left out after a WEIGHT_Q write %0d",
              withheld_writes, dropped_weight_writes, dropped_events_writes);
-    $display("lockstep: %0d cycles without a table write in which the weight bus differs", idle_bus_cycles);
+    $display("lockstep: %0d cycles without a table write in which the weight bus differs, %0d cycles agree only by an exemption",
+             idle_bus_cycles, exempted_cycles);
     if (exempt_ready_at_reset)
       $display("lockstep: exemption ready_at_reset: %0d cycles", ready_at_reset_cycles);
     if (exempt_activation_refusal)
