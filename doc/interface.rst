@@ -258,7 +258,9 @@ bits, write-only registers and unassigned addresses read as zero.
      - RW
      - ``0x2``
      - bit 0 resync request (cleared when served), bit 1 DC removal enable,
-       bit 2 pattern check enable
+       bit 2 pattern check enable; a write of bit 1 acts at once in the
+       running epoch, so frames whose windows span the write mix the old and
+       the new setting
    * - ``0x002``
      - STATUS
      - RO
@@ -371,7 +373,9 @@ bits, write-only registers and unassigned addresses read as zero.
      - ALIGN_DELAY_0 to 7
      - RW
      - 0
-     - bits 3:0 alignment delay of element ``e`` in samples
+     - bits 3:0 alignment delay of element ``e`` in samples; a write acts at
+       once in the running epoch, so frames whose windows span the write mix
+       the old and the new setting
    * - ``0x028`` to ``0x02F``
      - PATTERN_ERRORS_0 to 7
      - RC
@@ -415,7 +419,8 @@ bits, write-only registers and unassigned addresses read as zero.
      - count of slots that did not carry their frame whole while the epoch
        was set: sent idle, sent as zeros, cut by an output reset or not sent.
        At a new epoch a slot of the old one counts only when the slot after
-       it was due to start before the sync cycle.
+       it was due to start before the sync cycle. A slot cut by an array
+       reset is not counted, because the reset clears the epoch.
    * - ``0x040``
      - SNAPSHOT_CONTROL
      - WO
@@ -838,9 +843,11 @@ microsecond. These registers are reset only at power-on.
 Received frames
 ~~~~~~~~~~~~~~~
 
-The MAC passes on a frame with a good FCS and a length of 64 to 1,522 bytes
-including the FCS. The host port takes it when its destination MAC address is
-the own address or the broadcast address, and then by its EtherType:
+A frame is taken after any number of preamble bytes (``0x55``), also none,
+followed by the delimiter ``0xD5``. The MAC passes on a frame with a good FCS
+and a length of 64 to 1,522 bytes including the FCS. The host port takes it
+when its destination MAC address is the own address or the broadcast address,
+and then by its EtherType:
 
 * ARP (``0x0806``). A request (hardware type 1, protocol type ``0x0800``,
   address lengths 6 and 4, operation 1) whose target protocol address is the
@@ -868,7 +875,9 @@ address and port of the request it answers, with a computed UDP checksum
 (``0xFFFF`` when it computes to zero). ARP replies, echo replies and responses
 wait for the transmitter in turn, so none is lost to another. An ARP request
 that arrives while an earlier ARP reply waits is held in the receive buffer
-until that reply has been sent.
+until that reply has been sent. A frame that arrives behind a waiting reply is
+stored while a receive buffer is free and is otherwise counted in ``0x05C``.
+Which of those frames are stored is free.
 
 A request carries at most 16 + 4 × 362 = 1,464 bytes of UDP payload (a frame
 of 1,506 bytes without FCS) and a response at most 1,460 bytes (1,502 bytes).
@@ -883,9 +892,10 @@ array-domain copy that the registers show follows the counters within
 0.2 us. A frame counted as received is counted in at most one of the drop
 counters ``0x058`` to ``0x05B``. A frame that arrives while both receive frame
 buffers hold frames not yet released is not stored. It is counted in ``0x05C``
-alone, whatever its length or FCS, and in none of the other counters. ARP frames that are not answered, and requests
-dropped in the hold-off or while a command executes (Host command protocol,
-section Sequence rules), are not counted.
+alone, whatever its length or FCS, and in none of the other counters. ARP
+frames that are not answered, and requests dropped in the hold-off or while a
+command executes (Host command protocol, section Sequence rules), are counted
+as received (``0x054``) and in no drop counter.
 
 .. list-table:: HOST_COUNTERS
    :header-rows: 1
@@ -895,11 +905,12 @@ section Sequence rules), are not counted.
    * - ``0x054``
      - frames received with a good FCS and an accepted length
    * - ``0x055``
-     - frames dropped for a bad FCS
+     - frames dropped for a bad FCS or closed with a receive error
    * - ``0x056``
      - frames dropped as runts (below 64 bytes with FCS)
    * - ``0x057``
-     - frames dropped as too long (above 1,522 bytes with FCS)
+     - frames dropped as too long (above 1,522 bytes with FCS), whatever
+       their FCS or error
    * - ``0x058``
      - frames dropped for a destination MAC address other than the own or the
        broadcast address (multicast included)
@@ -915,7 +926,7 @@ section Sequence rules), are not counted.
      - UDP datagrams to port 4950 dropped for their UDP header or payload (UDP
        checksum, UDP length, an IPv4 datagram too short for a UDP header, a
        payload shorter than the 16-byte request header, a wrong magic), and
-       requests answered with result 3
+       requests refused with result 3 by the port's own checks
    * - ``0x05C``
      - frames dropped because both receive frame buffers were full (overrun)
 
@@ -1082,12 +1093,13 @@ port holds.
 Some checks are made only by the array side, once the command has taken its
 key: a register access whose address range passes ``0xFFFF``, and a weight
 block write with no words or one that passes word 16,383. Such a request is
-also answered with result 3 and executes nothing, but the port holds its key,
-so the next request takes the following sequence number, and a retransmission
-of the refused request is answered from the port's cache like any other. The expected sequence number
-in the response tells the two kinds apart: it is unchanged after a request
-refused by the port's own checks and one more after a request refused by the
-array side.
+also answered with result 3 and executes nothing, and is not counted in
+HOST_COUNTERS, but the port holds its key, so the next request takes the
+following sequence number, and a retransmission of the refused request is
+answered from the port's cache like any other. The expected sequence number in
+the response tells the two kinds apart: it is unchanged after a request refused
+by the port's own checks and one more after a request refused by the array
+side.
 
 A weight block write names one beam, so a full bank for both beams (two blocks
 of 16,384 words) takes 46 requests per beam, 45 of 362 words and one of 94,
