@@ -976,8 +976,8 @@ cleared. No port accepts a transfer while the logic behind it is in reset.
        restarted from that epoch; the switch queue is emptied (section
        Timestamped beam switching)
    * - output alone
-     - the link restarts at the next slot with the same latency; frames not
-       sent meanwhile are counted
+     - the link restarts with the same latency within 1 us of the end of the
+       reset, and the slots not sent whole meanwhile are counted
    * - Ethernet alone
      - the command in flight is dropped; processing and tables are untouched
 
@@ -1213,7 +1213,8 @@ contents through every reset.
      - the capture ended early, below
    * - 15:8
      - element valid
-     - bit ``e`` set when every sample of element ``e`` written so far was valid
+     - bit ``e`` set when every sample of element ``e`` written so far was
+       valid; set at power-on and when an arm is taken
    * - 31:16
      - capture number
      - incremented when an arm is taken, 0 at power-on
@@ -1246,7 +1247,8 @@ taken.
    * - Ethernet reset
      - a read in flight is dropped; the capture is untouched
    * - power-on
-     - status, capture number and FIRST are cleared
+     - status bits 3:0, capture number and FIRST are cleared and bits 15:8
+       set
 
 Power monitor
 -------------
