@@ -905,9 +905,9 @@ module control
       held_pointing_1 <= '0;
       frame_switched <= 1'b0;
     end else begin
-      if (beam_early)
+      if (beam_early && !epoch_start)
         compare_window <= 1'b1;
-      else if (compare_cycle)
+      else if (compare_cycle || epoch_start)
         compare_window <= 1'b0;
       if (write_pointing) begin
         held_pointing_0 <= register_write_data[6:0];
