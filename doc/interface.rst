@@ -227,7 +227,9 @@ zero payload and a valid check code. A slot whose frame was not
 complete in the frame buffer when the slot began is sent as zeros on the data
 pairs with the frame pair running, so its marker and check code fail, and it
 sets the output underrun event. Before the output domain has been started, the
-data and frame pairs are held low and the clock pair runs.
+data and frame pairs are held low and the clock pair runs. After power-on the
+output starts within 1 us of the later of the board reset release and the
+array PLL lock, and sends idle frames until the first epoch.
 
 Register map
 ------------
@@ -778,9 +780,9 @@ Requests that meet
        and the shadow value is written back (section Register map, converter
        SPI paragraph)
    * - output reset while a slot is being sent
-     - the slot is cut; the link restarts at the next slot with the same
-       latency, and the cut slot and every slot not sent while the epoch was
-       set are counted in FRAMES_LOST
+     - the slot is cut; the link restarts with the same latency within 1 us
+       of the end of the reset, and the cut slot and every slot not sent
+       while the epoch was set are counted in FRAMES_LOST
    * - Ethernet reset while a response frame is being sent
      - the frame is cut at the pins and the link partner drops it for its FCS;
        the host retransmits the request (Host command protocol, section Side
@@ -843,8 +845,8 @@ microsecond. These registers are reset only at power-on.
 Received frames
 ~~~~~~~~~~~~~~~
 
-A frame is taken after any number of preamble bytes (``0x55``), also none,
-followed by the delimiter ``0xD5``. The MAC passes on a frame with a good FCS
+A frame is taken after any number of preamble bytes (``0x55``), including
+none, followed by the delimiter ``0xD5``. The MAC passes on a frame with a good FCS
 and a length of 64 to 1,522 bytes including the FCS. The host port takes it
 when its destination MAC address is the own address or the broadcast address,
 and then by its EtherType:
@@ -905,9 +907,11 @@ as received (``0x054``) and in no drop counter.
    * - ``0x054``
      - frames received with a good FCS and an accepted length
    * - ``0x055``
-     - frames dropped for a bad FCS or closed with a receive error
+     - frames dropped for a bad FCS or closed with a receive error, runts
+       with a receive error included
    * - ``0x056``
-     - frames dropped as runts (below 64 bytes with FCS)
+     - frames dropped as runts (below 64 bytes with FCS) without a receive
+       error, whatever their FCS
    * - ``0x057``
      - frames dropped as too long (above 1,522 bytes with FCS), whatever
        their FCS or error

@@ -530,8 +530,10 @@ cycle, the register push is taken first. The checks are made in the order of
 the table, and the first that applies refuses the entry with its code. The
 code is given in SWITCH_RESULT bits 2:0 for a push through the registers and
 in the answer of a schedule command. SWITCH_REFUSED counts every entry that
-``control`` refuses. An entry whose check cycle is the sync cycle of a new
-epoch or the cycle after it is refused as stale.
+``control`` refuses. An entry whose check cycle is epoch cycle 0 or 1 of a
+new epoch (``S + 1`` or ``S + 2``) is refused as stale. An entry checked in
+the sync cycle ``S`` itself is checked against the old epoch, and when it is
+accepted the new epoch flushes it.
 
 .. list-table::
    :header-rows: 1
@@ -1160,7 +1162,7 @@ Storing starts at the first sample that reaches the buffer on the cycle the arm
 is taken or later whose index is a multiple of 8 and, in trigger mode 1, is at
 or above the 48-bit trigger index. A trigger index already passed therefore
 starts at once. An arm taken while no epoch is set waits for the next epoch and
-starts at its sample 0. Storing never starts while a snapshot read command
+starts in it by the same rule, at its sample 0 in trigger mode 0. Storing never starts while a snapshot read command
 executes. A sample that would start it during the command is passed over, and
 storing starts at the first sample after the command that meets the same rule,
 so an armed capture whose trigger index falls inside a read starts late and a
@@ -1241,7 +1243,9 @@ taken.
    * - arm while a snapshot read command executes
      - the arm waits until the command has finished, so one read command never
        mixes two captures; a later arm replaces a waiting one, and an arm
-       waiting at an array reset is kept
+       waiting at an array reset is kept. A waiting arm is not cut by a new
+       epoch, and its trigger index counts in the epoch in force when it is
+       taken
    * - trigger index or first epoch of an armed capture reached while a
        snapshot read command executes
      - storing starts at the first eligible sample after the command, which

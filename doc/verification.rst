@@ -1752,8 +1752,8 @@ is ``epoch_cycle[3:0]``, 4 being the boundary cycle.
      - each code 0 to 5 from the register port and from the executor (3 is a
        full queue)
    * - sync cycle
-     - an entry refused as stale with its check cycle in the sync cycle and one
-       in the cycle after, each naming the epoch count of its check cycle
+     - an entry refused as stale with its check cycle in epoch cycle 0 and one
+       in epoch cycle 1, each naming the epoch count of its check cycle
    * - wrap
      - an entry accepted across the wrap of ``2**44`` and one applied after it
    * - other
@@ -1879,7 +1879,7 @@ seed 5).
 ``control.sv`` with one planted fault each, 300,000 cycles of seed 3 in
 Verilator with both classes: the too-late window one frame short, the order
 check by numeric compare (wrong only across the wrap), a head compare on the
-low four bits, no stale refusal in the cycle after the sync cycle, a queue
+low four bits, no stale refusal in epoch cycle 1, a queue
 that is never full, the switch registers decoded from address bits 11:4,
 ``register_ready`` back a cycle late after an array reset (``port_reset``
 taken from the last synchronizer stage) and a host word refused for a pending
@@ -1907,7 +1907,7 @@ Seed 1 gives the figures below.
      - 102, 148
    * - epochs, array resets, deposits, wraps of ``2**44``
      - 321, 74, 297, 181
-   * - stale in the sync cycle and in the cycle after
+   * - stale in epoch cycles 0 and 1
      - 20, 24
    * - entries applied, 1,631 of them after a wrap
      - 3,033
