@@ -96,7 +96,8 @@ number of cores, or ``CI_JOBS`` where it is set.
        Beam switching unit testbench). Its run ``fill`` fills the answer
        FIFO of the crossing alone, which the executor never does, and checks
        ``answer_ready`` at 512 entries. ``unit-control`` runs ``slot_tb``
-       (section Register port at an array reset) in Icarus
+       (section Register port at an array reset) in Icarus and the lockstep
+       runs against release 1.1 (section Lockstep against release 1.1)
      - a unit check fails, or the closing ``N passed, N failed`` line is
        missing
      - 900
