@@ -182,10 +182,10 @@ decided whole at its first word (DR-68), FRAMES_LOST is checked exactly
 traced to the testbench (DR-71, DR-72), the crossing mutants are a release
 part (DR-73), and the converter training engines are mapped by an ABC run of
 their own (DR-74). A lockstep testbench compares control with the control of
-release 1.1 (Verification, section Lockstep against release 1.1), but it fails
-on this commit and is not in CI (Known issues). Release 1.2
-has not been made; the figures of the Release 1.1 section are those of commit
-72d435b.
+release 1.1 in `unit-control`, with two named exemptions for the intended
+changes of DR-67 and DR-68 (Verification, section Lockstep against release
+1.1). LOSS and JOIN restart at sample 0 of every new epoch (DR-75), and the
+held pointing window closes at an epoch start.
 
 CI (`.ci/run`, which runs `make ci`) passed on commit 4b2bcf9 in a clean
 clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
@@ -323,25 +323,30 @@ about 13 minutes); the commit after it changes the README only.
   register. Synthesis keeps the copies with `keep`. An ABC `&mfs` abort,
   seen once, now fails synthesis (`flow/abc_check.py`), but the abort itself
   was not reproduced, so the check was shown to fail only on planted logs.
-- The lockstep testbench of control against release 1.1 (`make -C tb
-  lockstep`) fails on this commit from cycle 7 on: 952,135 of 1,000,000
-  cycles differ on seed 1. It was written and passed against release 1.1's
-  own control, and the register port change (DR-67) moves the ready and
-  reset cycles of control, which the bench does not exempt. It was taken out
-  of `unit-control` and stays as a listed miss until its exemptions follow
-  DR-67.
-- No replacement row has been drawn yet for the three rows marked
-  equivalent (F005, F008, F017); a draw for them took 18 minutes under load
-  and was made on RTL that is not in this commit, so it was not kept.
-- Rows F017 to F020 of the fault table come from the executor's command entry
+- The lockstep testbench of control against release 1.1 runs in
+  `unit-control` (seed 1 for 1,000,000 cycles in Verilator, coverage judged,
+  and seed 2 for 50,000 in Icarus) and in `make -C tb lockstep` (seeds 1 to
+  8), with two exemptions, `ready_at_reset` (DR-67) and `activation_refusal`
+  (DR-68), each counted per run. Three stimulus rules leave cases out of the
+  comparison: no access in the cycle in which an array reset is asserted
+  (`slot_tb` covers it), no WEIGHT_Q write during a host weight block, and no
+  EVENTS write directly after a WEIGHT_Q write. The last can occur at the top
+  level, where the present control sets the WEIGHT_Q refusal event a cycle
+  after release 1.1, so it is not compared. The EVENTS part of
+  `activation_refusal` fired on seeds 4 and 6 only, never in the CI runs.
+- Rows F017 to F021 of the fault table come from the executor's command entry
   register and from `beam_multiplier.sv`. F018 and F020 are caught by
   Verilator's lint only (a width and a port fault), so the mapping of
   `beam_multiplier.sv` to the output unit testbench is still not exercised.
   F017 (the entry register valid after an array reset) was not caught and is
   marked equivalent, because the array reset also raises `crossing_clear`,
-  which empties the register before the executor reads it. F005 and F008 are
-  marked equivalent as well, and F015 removed, each with its reason in the
-  table.
+  which empties the register before the executor reads it; F021 was drawn in
+  its place from the same lines and is caught by `unit-crossing`, which fails
+  three of its runs and then runs into its 900 s time-out, so this row takes
+  about 15 minutes of CI. F005 and F008 are marked equivalent too, with F011
+  and F015 drawn in their places, F015 is removed (its line was deleted) with
+  F016 drawn for it, and F002 was marked equivalent before the first run,
+  beside three active rows; each reason is in the table.
 - The capture path's out-of-context run (`make ooc-capture`) is in `make
   release` but not in CI, and out of context nextpnr gives only the worst
   path of each pair of clock edges.
@@ -426,6 +431,9 @@ about 13 minutes); the commit after it changes the README only.
   to 0x00; no other converter register is shadowed.
 - The power monitor assumes both beams run in lockstep and an epoch's first
   frame has timestamp 0; a POWER_FRAMES write takes effect three frames late.
+  Its result set has no epoch field, so a period ended by a new epoch, which
+  is published after the epoch start with the old epoch's first-frame
+  timestamp, is told apart only by when it was read.
 - The phase alarm resolves a quarter cycle (2.5 ns).
 - The JTAG bridge relies on JTAGG timing taken from public open-source use of
   the primitive, not from vendor documentation; it has not been on a board.
