@@ -239,6 +239,11 @@ MUTANTS = [
      "switch_host_port"),
     (CONTROL, "assign epoch_start = sync_registered && start_armed;", "assign epoch_start = 1'b0;", "switch_tb",
      "switch_waits"),
+    # the window of an old-epoch boundary left open through an epoch start
+    (CONTROL, "      if (beam_early && !epoch_start)\n        compare_window <= 1'b1;\n"
+     "      else if (compare_cycle || epoch_start)",
+     "      if (beam_early)\n        compare_window <= 1'b1;\n      else if (compare_cycle)", "switch_tb",
+     "switch_pointing_at_epoch_start"),
     (CONTROL, "? &late_difference[42:1] :", "? &late_difference[42:2] :", "lockstep_tb", "lockstep"),
     (CONTROL, "assign later_than_last = !order_difference[43] && order_difference[42:0] != '0;",
      "assign later_than_last = candidate_frame > last_frame;", "lockstep_tb", "lockstep"),

@@ -17,6 +17,10 @@ module switch_tb;
   // added, so every phase of the schedule stays where it was.
   `define SWITCH_FRAME_REGISTER dut.epoch_cycle
 
+  // boundary decode and held change flag of control, watched around an epoch start
+  `define SWITCH_BOUNDARY_DECODE dut.beam_early
+  `define SWITCH_HELD_FLAG dut.held_valid
+
   localparam logic [15:0] ADDRESS_STATUS = 16'h002;
   localparam logic [15:0] ADDRESS_EVENTS = 16'h003;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h001;
@@ -87,6 +91,8 @@ module switch_tb;
     TRACE_POINTING_LOST_ON_ENTRY,
     TRACE_SHORT_LEAD,
     TRACE_SLOT_BANK_WRITTEN,
+    POINTING_AT_EPOCH_START,
+    POINTING_IN_EPOCH_START_CYCLE,
     CHECKS
   } check_t;
 
@@ -100,7 +106,8 @@ module switch_tb;
     "switch_switched", "switch_host_port", "switch_waits", "switch_trace_activation_on_entry",
     "switch_trace_activation_lost_on_entry", "switch_trace_activation_survives_port_reset",
     "switch_trace_held_change_dropped_by_later_entry", "switch_trace_pointing_lost_on_entry",
-    "switch_trace_short_lead", "switch_trace_slot_bank_written"};
+    "switch_trace_short_lead", "switch_trace_slot_bank_written", "switch_pointing_at_epoch_start",
+    "switch_pointing_in_epoch_start_cycle"};
   int evaluated [CHECKS];
   int failed [CHECKS];
 
@@ -666,9 +673,12 @@ module switch_tb;
           slot_busy = 1'b0;
         else if (compare_now && !slot_busy && queue.size() != 0 && frame_of(queue[0]) == frame_now + 44'd1)
           slot_busy = 1'b1;
-        if (early_now)
+        // The window closes on the edge that ends the epoch_start cycle, so a
+        // write in that cycle is held for one cycle, as control holds it. The
+        // check switch_pointing_in_epoch_start_cycle fails on that hold.
+        if (early_now && epoch_start !== 1'b1)
           compare_window = 1'b1;
-        else if (compare_now)
+        else if (compare_now || epoch_start === 1'b1)
           compare_window = 1'b0;
         compare_now = epoch_set === 1'b1 && epoch_start !== 1'b1 && epoch_cycle[3:0] == COMPARE_AHEAD;
         early_now = epoch_set === 1'b1 && epoch_start !== 1'b1 && cycle_age >= 0 && cycle_age + 1 >= FIRST_BOUNDARY &&
@@ -957,6 +967,7 @@ module switch_tb;
     replay_test();
     host_port_test();
     array_reset_test();
+    epoch_start_pointing_test();
     trace_tests();
     expect_counts("end");
     report();
@@ -1536,6 +1547,63 @@ module switch_tb;
     wait_past(44'd0);
     check(HELD_CHANGE, frame_pointing === {7'h31, 7'h32}, $sformatf("pointing %h after frame 0", frame_pointing));
     expect_pointing(POINTING_READ, "after the first boundary");
+  endtask
+
+  // A new epoch started from 0 to 4 cycles after a boundary of the old epoch,
+  // and a POINTING write in one cycle from the epoch start to epoch cycle 9.
+  // The queue and the slot are empty, so no entry can reach frame 0 and every
+  // write must be in POINTING on the next cycle, without a held change. A
+  // write in the epoch_start cycle itself has a check of its own.
+  task automatic epoch_start_pointing_test;
+    check_t which;
+    logic [31:0] word;
+    logic [31:0] value;
+    string where;
+    for (int offset = 0; offset <= 4; offset++)
+      for (int write_age = 0; write_age <= 9; write_age++) begin
+        which = write_age == 0 ? POINTING_IN_EPOCH_START_CYCLE : POINTING_AT_EPOCH_START;
+        word = {17'd0, 7'(64 + 10 * offset + write_age), 1'b0, 7'(10 * offset + write_age)};
+        where = $sformatf("epoch start %0d cycles after a boundary, write in epoch cycle %0d", offset, write_age);
+        write_register(ADDRESS_CONTROL, 32'h0000_0003);
+        expect_queue(POINTING_AT_EPOCH_START, 0, 1'b0, where);
+
+        // the sync pulse two cycles ahead of the epoch start
+        wait_offset((offset + 14) % 16);
+        board_sync = 1'b1;
+        @(negedge clk);
+        board_sync = 1'b0;
+        @(negedge clk);
+        check(POINTING_AT_EPOCH_START, epoch_start === 1'b1 && `SWITCH_BOUNDARY_DECODE === (offset == 0),
+              $sformatf("%s: epoch_start %b, beam_early %b", where, epoch_start, `SWITCH_BOUNDARY_DECODE));
+
+        repeat (write_age)
+          @(negedge clk);
+        check(POINTING_AT_EPOCH_START, age_now() == write_age, $sformatf("%s: written in %0d", where, age_now()));
+        write_in_this_cycle(which, ADDRESS_POINTING, word);
+        check(which, frame_pointing === {word[14:8], word[6:0]} && `SWITCH_HELD_FLAG === 1'b0,
+              $sformatf("%s: pointing %h %h, held %b on the next cycle", where, frame_pointing[1], frame_pointing[0],
+                        `SWITCH_HELD_FLAG));
+
+        // a read requested on the cycle after the write
+        request = 1'b1;
+        write = 1'b0;
+        address = ADDRESS_POINTING;
+        check(which, ready === 1'b1, $sformatf("%s: register port not ready for the read", where));
+        @(negedge clk);
+        request = 1'b0;
+        @(negedge clk);
+        value = read_data;
+        check(which, read_valid === 1'b1 && value === word,
+              $sformatf("%s: POINTING reads %h, valid %b", where, value, read_valid));
+
+        // still in force after the window that the old boundary would have left open
+        while (age_now() < 12)
+          @(negedge clk);
+        check(which, frame_pointing === {word[14:8], word[6:0]} && `SWITCH_HELD_FLAG === 1'b0,
+              $sformatf("%s: pointing %h %h, held %b in epoch cycle 12", where, frame_pointing[1], frame_pointing[0],
+                        `SWITCH_HELD_FLAG));
+      end
+    expect_counts("epoch starts");
   endtask
 
   // Counterexamples of the beam switching model, each replayed on its cycle.
