@@ -1493,6 +1493,13 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
      - an array reset while the slot holds an entry empties the queue and the
        slot without a count, drops the held change, and keeps the counts and
        the epoch count
+   * - ``switch_pointing_at_epoch_start``, ``switch_pointing_in_epoch_start_cycle``
+     - with the slot and the queue empty, a new epoch is started 0 to 4
+       cycles after a boundary of the old epoch, and POINTING is written once
+       in one cycle from epoch cycle 1 to 9, or in the ``epoch_start`` cycle
+       for the second check. The written value must be in the pointings on
+       the next cycle without a held change, read back by a read requested in
+       that cycle and still in force at epoch cycle 12
    * - ``switch_clear_on_boundary``, ``switch_clear_before``, ``switch_clear_wins``
      - a clear in the boundary cycle of the slot's entry lets it take effect
        and removes the next one, a clear in the cycle before removes it, and
