@@ -1499,7 +1499,10 @@ signal is named once, in ``SWITCH_FRAME_REGISTER``.
        in one cycle from epoch cycle 1 to 9, or in the ``epoch_start`` cycle
        for the second check. The written value must be in the pointings on
        the next cycle without a held change, read back by a read requested in
-       that cycle and still in force at epoch cycle 12
+       that cycle and still in force at epoch cycle 12. A write in the
+       ``epoch_start`` cycle of an epoch that starts 1 to 4 cycles after a
+       boundary is inside that boundary's window, so it must be held for
+       that cycle and taken in the next
    * - ``switch_clear_on_boundary``, ``switch_clear_before``, ``switch_clear_wins``
      - a clear in the boundary cycle of the slot's entry lets it take effect
        and removes the next one, a clear in the cycle before removes it, and

@@ -673,9 +673,7 @@ module switch_tb;
           slot_busy = 1'b0;
         else if (compare_now && !slot_busy && queue.size() != 0 && frame_of(queue[0]) == frame_now + 44'd1)
           slot_busy = 1'b1;
-        // The window closes on the edge that ends the epoch_start cycle, so a
-        // write in that cycle is held for one cycle, as control holds it. The
-        // check switch_pointing_in_epoch_start_cycle fails on that hold.
+        // the window closes on the edge that ends the epoch_start cycle
         if (early_now && epoch_start !== 1'b1)
           compare_window = 1'b1;
         else if (compare_now || epoch_start === 1'b1)
@@ -1580,8 +1578,16 @@ module switch_tb;
           @(negedge clk);
         check(POINTING_AT_EPOCH_START, age_now() == write_age, $sformatf("%s: written in %0d", where, age_now()));
         write_in_this_cycle(which, ADDRESS_POINTING, word);
+        // epoch cycle 0 still ends the window of a boundary 1 to 4 cycles before it, so such a write is held
+        // for that cycle and taken in the next
+        if (write_age == 0 && offset != 0) begin
+          check(which, frame_pointing !== {word[14:8], word[6:0]} && `SWITCH_HELD_FLAG === 1'b1,
+                $sformatf("%s: pointing %h %h, held %b on the next cycle", where, frame_pointing[1],
+                          frame_pointing[0], `SWITCH_HELD_FLAG));
+          @(negedge clk);
+        end
         check(which, frame_pointing === {word[14:8], word[6:0]} && `SWITCH_HELD_FLAG === 1'b0,
-              $sformatf("%s: pointing %h %h, held %b on the next cycle", where, frame_pointing[1], frame_pointing[0],
+              $sformatf("%s: pointing %h %h, held %b once taken", where, frame_pointing[1], frame_pointing[0],
                         `SWITCH_HELD_FLAG));
 
         // a read requested on the cycle after the write
