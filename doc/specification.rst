@@ -478,7 +478,8 @@ when it was made in that boundary cycle itself.
 
 A POINTING write is taken into POINTING at once when no entry can reach the
 next boundary: while no epoch is set, and while the slot is empty outside the
-window that runs from a boundary cycle to the head compare of that frame. The
+window that runs from a boundary cycle to the head compare of that frame, or
+to epoch cycle 0 of a new epoch that starts before that compare. The
 next boundary then applies it, as in a design without switching, and POINTING
 reads the written value. A write inside that window, or while the slot holds
 an entry, is kept as the held pointing change, and a later write replaces it.
