@@ -15,7 +15,7 @@ gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
 to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57, and
 the place and route and release runs of the switching image gave DR-58 to
 DR-66. A reading of release 1.1 gave DR-67 to DR-74, and a reading of the
-head after it DR-75. The plan
+head after it DR-75 and DR-76. The plan
 of timestamped beam switching was reviewed in the same way before its RTL,
 which gave BS-1 to BS-5, and its protocol model, its unit testbench and the
 synthesis of its RTL gave BS-6 to BS-10. Each row gives a failing case, its severity, the fix
@@ -1066,6 +1066,18 @@ testbench, and the models are the protocol models.
      - ``epoch_loss_resync`` (fails on the old RTL with LOSS 18,370, 3,020
        and 2,995 read in the new epochs); the checker fails any LOSS or JOIN
        past the present sample or closing no valid stretch of its epoch
+   * - DR-76
+     - low
+     - The held pointing window of an old-epoch boundary closed only on that
+       frame's head compare, which never comes once the epoch count
+       restarts, so with a new epoch starting up to four cycles after a
+       boundary a POINTING write up to epoch cycle 8 was held instead of
+       taken at once, and POINTING read the old pointings for up to about
+       12 cycles.
+     - The window neither opens nor survives in the ``epoch_start`` cycle,
+       and the Specification ends it with epoch cycle 0 of a new epoch.
+     - ``switch_tb`` checks ``switch_pointing_at_epoch_start`` (fails on the
+       old RTL, 60 of 375) and ``switch_pointing_in_epoch_start_cycle``
    * - BS-1
      - high
      - A schedule command of three entries is accepted whole and its response
