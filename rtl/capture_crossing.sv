@@ -90,8 +90,7 @@ module capture_crossing
   // Write pointer samplers on the four quarter phases. Each phase has two
   // flops on its own edge and lands on the array_clk rising edge three cycles
   // after its sampling instant, so every phase has the same total delay. The
-  // hops between edges are 5 ns or 7.5 ns and carry no logic. The landing
-  // flops convert the counts to binary.
+  // hops between edges are 5 ns or 7.5 ns and carry no logic.
   (* async_reg = "true" *) logic [4:0] rise_first;
   (* async_reg = "true" *) logic [4:0] rise_second;
   logic [4:0] rise_third;
@@ -107,10 +106,18 @@ module capture_crossing
   logic [3:0][4:0] landed;
   logic [4:0] landed_last_quarter;
   logic [3:0][4:0] third;
+  logic [4:0] held_gray;
   logic [4:0] held_count;
   logic [1:0] held_phase;
+  logic [3:0] held_select;
 
   assign third = {fall90_third, fall_third, rise90_third, rise_third};
+
+  // The fall90 phase reaches the landing flops in half a cycle, so they stay
+  // in Gray code and only a one-hot select sits on that path. The edge map
+  // compares Gray counts, which differ exactly when the binary counts do, and
+  // the held count is converted in the full cycle after its flop.
+  assign held_count = gray_to_binary(held_gray);
 
   always_ff @(posedge array_clk or posedge read_hold)
     if (read_hold) begin
@@ -121,17 +128,17 @@ module capture_crossing
       fall_third <= '0;
       landed <= '0;
       landed_last_quarter <= '0;
-      held_count <= '0;
+      held_gray <= '0;
     end else begin
       rise_first <= write_gray;
       rise_second <= rise_first;
       rise_third <= rise_second;
       rise90_third <= rise90_second;
       fall_third <= fall_second;
-      landed <= {gray_to_binary(fall90_third), gray_to_binary(fall_third),
-                 gray_to_binary(rise90_third), gray_to_binary(rise_third)};
+      landed <= third;
       landed_last_quarter <= landed[3];
-      held_count <= gray_to_binary(third[held_phase]);
+      held_gray <= ({5{held_select[0]}} & third[0]) | ({5{held_select[1]}} & third[1]) |
+                   ({5{held_select[2]}} & third[2]) | ({5{held_select[3]}} & third[3]);
     end
 
   always_ff @(posedge array_clk_90 or posedge read_hold)
@@ -202,6 +209,7 @@ module capture_crossing
   always_ff @(posedge array_clk or posedge power_on_reset)
     if (power_on_reset) begin
       held_phase <= '0;
+      held_select <= 4'b0001;
       held_offset <= '0;
       offset_served <= 1'b0;
       held_phase_previous <= '0;
@@ -209,6 +217,7 @@ module capture_crossing
       written <= 1'b0;
     end else begin
       held_phase <= capture_phase;
+      held_select <= 4'b0001 << capture_phase;
       held_offset <= sample_offset;
       offset_served <= int'(sample_offset) >= OFFSET_FIRST && int'(sample_offset) <= OFFSET_LAST;
       held_phase_previous <= held_phase;

@@ -435,9 +435,10 @@ module tb_top;
     end
 `endif
 
-  // the ready level seen mid-cycle is the one the next rising edge samples
+  // the ready level seen mid-cycle is the one the next rising edge samples; the
+  // four-state run holds it unknown until the board reset has been released
   always @(negedge array_clk) begin
-    if (`TB_REGISTER_READY !== ready_mid_cycle && settings_loaded)
+    if (`TB_REGISTER_READY !== ready_mid_cycle && settings_loaded && board_reset_n === 1'b1)
       $fdisplay(events_file, "ready %0d %0d %0d", $realtime, edge_index(), `TB_REGISTER_READY);
     ready_mid_cycle = (`TB_REGISTER_READY === 1'b1);
   end

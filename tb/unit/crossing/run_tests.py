@@ -128,9 +128,9 @@ CHECK_MUTANTS = [
                                 "host_weight_write <= data_fits;")], DIRECTED, "replay_rule"),
     ("activation_counted_when_sent", [(EXECUTOR, "(state == ACTIVATE_WAIT && activation_done && activation_age == 2'd2)",
                                        "host_activate")], DIRECTED, "replay_rule"),
-    ("no_jtag_hold", [(ARBITER, "assign jtag_active = jtag_request && !host_weight_block;",
+    ("no_jtag_hold", [(ARBITER, "assign jtag_active = jtag_request && !weight_block_held;",
                        "assign jtag_active = jtag_request;"),
-                      (ARBITER, "assign jtag_ready = register_ready && !host_weight_block;",
+                      (ARBITER, "assign jtag_ready = register_ready && !weight_block_held;",
                        "assign jtag_ready = register_ready;")], DIRECTED, "jtag_hold"),
     # the key written straight from the logic that the array reset clears
     ("key_from_reset_logic", [(EXECUTOR, "    end else if (take_pending) begin\n      stored_key <= take_key;",
@@ -175,10 +175,10 @@ CHECK_MUTANTS = [
     ("running_early", [(CROSSING, "assign crossing_running = ethernet_run;",
                         "assign crossing_running = ethernet_run || ethernet_state == ETHERNET_RELEASE;")],
      RANDOM, "first_cycle_after_reset"),
-    ("jtag_ready_late", [(ARBITER, "assign jtag_ready = register_ready && !host_weight_block;",
+    ("jtag_ready_late", [(ARBITER, "assign jtag_ready = register_ready && !weight_block_held;",
                           "logic ready_late;\n  always_ff @(posedge array_clk or posedge array_reset)\n"
                           "    if (array_reset) ready_late <= 1'b0; else ready_late <= 1'b1;\n"
-                          "  assign jtag_ready = register_ready && !host_weight_block && ready_late;")],
+                          "  assign jtag_ready = register_ready && !weight_block_held && ready_late;")],
      RANDOM, "first_cycle_after_reset"),
     ("block_not_stopped", [(EXECUTOR, "            refused <= 1'b1;\n            host_weight_write <= 1'b0;\n"
                                       "            host_weight_block <= 1'b0;\n            state <= DISCARD;",
