@@ -2373,9 +2373,15 @@ module crossing_tb;
 
     one_edge = $value$plusargs("grant_edge=%d", only_edge);
     boundary_period = 0;
+    // a stalled design ends the run at its first liveness failure instead of
+    // waiting out every mix
     for (int kind = first_kind; kind <= last_kind; kind++) begin
+      if (failed[LIVENESS] != 0)
+        break;
       grant_once(kind, 0, 0, 0);
       for (int offset = -4; offset <= 4; offset++) begin
+        if (failed[LIVENESS] != 0)
+          break;
         if (one_edge && offset != only_edge)
           continue;
         grant_once(kind, offset, 1, 0);
