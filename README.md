@@ -341,9 +341,8 @@ about 13 minutes); the commit after it changes the README only.
   F017 (the entry register valid after an array reset) was not caught and is
   marked equivalent, because the array reset also raises `crossing_clear`,
   which empties the register before the executor reads it; F021 was drawn in
-  its place from the same lines and is caught by `unit-crossing`, which fails
-  three of its runs and then runs into its 900 s time-out, so this row takes
-  about 15 minutes of CI. F005 and F008 are marked equivalent too, with F011
+  its place from the same lines and is caught by `unit-crossing` (21 checks
+  fail). F005 and F008 are marked equivalent too, with F011
   and F015 drawn in their places, F015 is removed (its line was deleted) with
   F016 drawn for it, and F002 was marked equivalent before the first run,
   beside three active rows; each reason is in the table.
