@@ -11,7 +11,9 @@ fills the answer FIFO of the crossing alone against a stopped and a slow reader.
 Every run must end with "N passed, N failed" and exit cleanly,
 or it counts as failed. With --mutants each design choice of the bank
 activation model is planted, reversed, in a copy of the RTL, and the copy must
-fail its case.
+fail its case. With --seeds FIRST-LAST the random traffic of every seed in the
+range runs in Icarus and in Verilator, and each seed's closing lines must be the
+same in both.
 """
 
 import argparse
@@ -20,6 +22,8 @@ import re
 import shutil
 import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
@@ -397,13 +401,133 @@ def mutants(build):
     return passed, failed
 
 
+RANDOM_ANSWERS = re.compile(r"^random: (\d+) answers, ", re.MULTILINE)
+RANDOM_FIGURES = re.compile(r"^random: \d+ answers, (\d+) commands dropped, (\d+) ethernet and (\d+) array resets .*\n"
+                            r"random: .* (\d+) replayed commands, (\d+) array cycles$", re.MULTILINE)
+# the simulators' own notices of $finish, the only lines allowed after the summary
+FINISH_NOTICE = re.compile(r"^(\S+: \$finish called at \d+ \(\w+\)|- \S+: Verilog \$finish"
+                           r"|- S i m u l a t i o n   R e p o r t: .*|- Verilator: .*)$")
+
+
+def seed_verdict(status, output, commands):
+    """Judge one random run; return (passed, failed, problems, closing lines)."""
+    if status == 124:
+        return 0, 1, [output.splitlines()[0]], []
+    lines = output.splitlines()
+    summaries = [index for index, line in enumerate(lines) if SUMMARY.fullmatch(line)]
+    if len(summaries) != 1:
+        return 0, 1, [f"{len(summaries)} summary lines"], []
+    last = summaries[0]
+    passed, failures = (int(value) for value in SUMMARY.fullmatch(lines[last]).groups())
+    problems = sorted(set(re.findall(r"^FAIL (\w+)", output, re.MULTILINE)))
+    trailing = [line for line in lines[last + 1:] if line.strip() and not FINISH_NOTICE.match(line)]
+    if trailing:
+        problems.append(f"output after the summary line: {trailing[0]!r}")
+    if status != 0:
+        problems.append(f"exit status {status}")
+    if passed + failures == 0:
+        problems.append("no check ran")
+    firsts = [index for index, line in enumerate(lines) if line.startswith("random: ")]
+    answers = RANDOM_ANSWERS.search(output)
+    if len(firsts) != 2 or answers is None:
+        problems.append("no random summary")
+    elif not RANDOM_FIGURES.search(output):
+        problems.append("random summary not parsed")
+    elif int(answers.group(1)) < commands:
+        problems.append(f"{answers.group(1)} of {commands} answers")
+    closing = lines[firsts[0]:last + 1] if firsts else lines[last:last + 1]
+    if problems and failures == 0:
+        failures = 1
+    return passed, failures, problems, closing
+
+
+def sweep(build, first, last, commands, jobs, timeout):
+    """Run seeds first to last in both simulators; return (runs passed, runs failed, seeds that differ)."""
+    directory = build / "seeds"
+    simulators = ("icarus", "verilator")
+    with ThreadPoolExecutor(len(simulators)) as pool:
+        builds = {simulator: pool.submit(build_bench, simulator, directory / simulator, SOURCES)
+                  for simulator in simulators}
+        runners = {simulator: future.result() for simulator, future in builds.items()}
+
+    def one(simulator, seed):
+        plusargs = ["+mode=random", f"+seed={seed}", f"+commands={commands}"]
+        start = time.monotonic()
+        status, output = run(runners[simulator] + plusargs, directory / f"{simulator}_seed{seed}.log", timeout)
+        return seed_verdict(status, output, commands) + (time.monotonic() - start,)
+
+    # the Icarus runs are the long ones, so they start first and the Verilator runs fill the tail
+    results = {}
+    with ThreadPoolExecutor(jobs) as pool:
+        futures = {}
+        for simulator in simulators:
+            for seed in range(first, last + 1):
+                if runners[simulator] is None:
+                    results[simulator, seed] = (0, 1, ["no build"], [], 0.0)
+                else:
+                    futures[pool.submit(one, simulator, seed)] = (simulator, seed)
+        for simulator, seed in sorted(results):
+            print(f"FAIL {simulator} seed {seed}: no build", flush=True)
+        for future in as_completed(futures):
+            simulator, seed = futures[future]
+            results[simulator, seed] = passed, failures, problems, closing, seconds = future.result()
+            state = "PASS" if failures == 0 else "FAIL"
+            detail = f" ({', '.join(problems)})" if problems else ""
+            print(f"{state} {simulator} seed {seed}: {passed} passed, {failures} failed, {seconds:.0f} s{detail}",
+                  flush=True)
+
+    failed = sum(1 for result in results.values() if result[1])
+    differing = []
+    for seed in range(first, last + 1):
+        icarus, verilator = results["icarus", seed][3], results["verilator", seed][3]
+        if not icarus or not verilator:
+            print(f"FAIL seed {seed}: not compared, a run has no closing lines")
+        elif icarus != verilator:
+            differing.append(seed)
+            print(f"FAIL seed {seed}: closing lines differ between the simulators")
+            for index in range(max(len(icarus), len(verilator))):
+                pair = [lines[index] if index < len(lines) else "(none)" for lines in (icarus, verilator)]
+                if pair[0] != pair[1]:
+                    print(f"  icarus:    {pair[0]}\n  verilator: {pair[1]}")
+        else:
+            traffic = RANDOM_FIGURES.search("\n".join(icarus))
+            figures = ", ".join(f"{value} {name}" for name, value in zip(
+                ("dropped", "ethernet resets", "array resets", "replayed", "array cycles"), traffic.groups()))
+            print(f"PASS seed {seed}: same closing lines in both simulators ({icarus[-1]}; {figures})")
+    return len(results) - failed, failed, differing
+
+
+def seed_range(text):
+    match = re.fullmatch(r"(\d+)-(\d+)", text)
+    if not match or int(match.group(1)) > int(match.group(2)):
+        raise argparse.ArgumentTypeError(f"not a seed range FIRST-LAST: {text}")
+    return int(match.group(1)), int(match.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mutants", action="store_true", help="show that each planted design fault fails its case")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")) + "/crossing/unit")
     parser.add_argument("--ci", action="store_true", help="the Icarus runs only, random traffic with a fifth of its commands")
+    parser.add_argument("--seeds", type=seed_range, metavar="FIRST-LAST",
+                        help="random traffic of these seeds in both simulators, closing lines compared")
+    parser.add_argument("--commands", type=int, default=20000, help="commands per seed with --seeds")
+    parser.add_argument("--jobs", type=int, default=2, help="simulations side by side with --seeds")
+    parser.add_argument("--timeout", type=int, default=14400, help="seconds a run of --seeds may take")
     parser.add_argument("runs", nargs="*", help="run only the runs whose names contain one of these words")
     args = parser.parse_args()
+    if args.seeds and (args.ci or args.mutants or args.runs):
+        parser.error("--seeds runs alone")
+    if args.seeds:
+        build = Path(args.build)
+        build.mkdir(parents=True, exist_ok=True)
+        if not require(["iverilog", "vvp", "verilator"]):
+            print("crossing seeds: 0 passed, 1 failed")
+            return 1
+        passed, failed, differing = sweep(build, *args.seeds, args.commands, args.jobs, args.timeout)
+        print(f"crossing seeds {args.seeds[0]} to {args.seeds[1]}: {passed} passed, {failed} failed, "
+              f"{len(differing)} seeds differ between the simulators")
+        return 0 if failed == 0 and not differing and passed > 0 else 1
     if args.ci:
         # Verilator takes many minutes to build this testbench on a loaded machine, so CI keeps the Icarus runs
         RUNS[:] = [(name, simulator, [f"+commands={int(argument.split('=')[1]) // 5}"
