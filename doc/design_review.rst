@@ -15,7 +15,7 @@ gave DR-41 and DR-45, and the release runs gave DR-42 to DR-44 and DR-46
 to DR-51. A reading of release 1.0 and its known issues gave DR-52 to DR-57, and
 the place and route and release runs of the switching image gave DR-58 to
 DR-66. A reading of release 1.1 gave DR-67 to DR-74, and a reading of the
-head after it DR-75 and DR-76. The plan
+head after it DR-75 and DR-76, and the release run of 1791175 DR-77. The plan
 of timestamped beam switching was reviewed in the same way before its RTL,
 which gave BS-1 to BS-5, and its protocol model, its unit testbench and the
 synthesis of its RTL gave BS-6 to BS-10. Each row gives a failing case, its severity, the fix
@@ -1078,6 +1078,16 @@ testbench, and the models are the protocol models.
        and the Specification ends it with epoch cycle 0 of a new epoch.
      - ``switch_tb`` checks ``switch_pointing_at_epoch_start`` (fails on the
        old RTL, 60 of 375) and ``switch_pointing_in_epoch_start_cycle``
+   * - DR-77
+     - medium
+     - In the release run of 1791175 the committed seed 4 stopped routing:
+       after 3,573 s of routing 90,312 arcs were left, about as many as 600 s
+       earlier, with every 1,000 iterations taking 90 to 170 s. Seeds 1 to 3
+       routed in 1,475 to 1,750 s and met every clock with their crossing
+       checks passed.
+     - The committed seed is 2, run with seeds 1, 3 and 4. The cause of the
+       router's slow end is not located (Known issues).
+     - ``make pnr-seeds`` in the release run; ``runs/2026-12-24-seed-4-stall``
    * - BS-1
      - high
      - A schedule command of three entries is accepted whole and its response
