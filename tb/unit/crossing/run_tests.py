@@ -441,19 +441,24 @@ def seed_verdict(status, output, commands):
     return passed, failures, problems, closing
 
 
-def sweep(build, first, last, commands, jobs, timeout):
-    """Run seeds first to last in both simulators; return (runs passed, runs failed, seeds that differ)."""
+def sweep(build, first, last, commands, jobs, timeout, simulators=("icarus", "verilator"), reuse=False):
+    """Run seeds first to last in the simulators; return (runs passed, runs failed, seeds that differ)."""
     directory = build / "seeds"
-    simulators = ("icarus", "verilator")
     with ThreadPoolExecutor(len(simulators)) as pool:
         builds = {simulator: pool.submit(build_bench, simulator, directory / simulator, SOURCES)
                   for simulator in simulators}
         runners = {simulator: future.result() for simulator, future in builds.items()}
 
     def one(simulator, seed):
+        log = directory / f"{simulator}_seed{seed}.log"
+        # a kept log counts only when it passes whole; its exit status was not kept
+        if reuse and log.exists():
+            kept = seed_verdict(0, log.read_text(), commands)
+            if kept[1] == 0:
+                return kept[:2] + (["kept log"],) + kept[3:] + (0.0,)
         plusargs = ["+mode=random", f"+seed={seed}", f"+commands={commands}"]
         start = time.monotonic()
-        status, output = run(runners[simulator] + plusargs, directory / f"{simulator}_seed{seed}.log", timeout)
+        status, output = run(runners[simulator] + plusargs, log, timeout)
         return seed_verdict(status, output, commands) + (time.monotonic() - start,)
 
     # the Icarus runs are the long ones, so they start first and the Verilator runs fill the tail
@@ -478,7 +483,7 @@ def sweep(build, first, last, commands, jobs, timeout):
 
     failed = sum(1 for result in results.values() if result[1])
     differing = []
-    for seed in range(first, last + 1):
+    for seed in range(first, last + 1) if len(simulators) == 2 else ():
         icarus, verilator = results["icarus", seed][3], results["verilator", seed][3]
         if not icarus or not verilator:
             print(f"FAIL seed {seed}: not compared, a run has no closing lines")
@@ -514,6 +519,10 @@ def main():
     parser.add_argument("--commands", type=int, default=20000, help="commands per seed with --seeds")
     parser.add_argument("--jobs", type=int, default=2, help="simulations side by side with --seeds")
     parser.add_argument("--timeout", type=int, default=14400, help="seconds a run of --seeds may take")
+    parser.add_argument("--simulator", choices=("icarus", "verilator"),
+                        help="with --seeds, this simulator only and no comparison")
+    parser.add_argument("--reuse", action="store_true",
+                        help="with --seeds, take a run's kept log instead of running it when the log passes")
     parser.add_argument("runs", nargs="*", help="run only the runs whose names contain one of these words")
     args = parser.parse_args()
     if args.seeds and (args.ci or args.mutants or args.runs):
@@ -524,7 +533,9 @@ def main():
         if not require(["iverilog", "vvp", "verilator"]):
             print("crossing seeds: 0 passed, 1 failed")
             return 1
-        passed, failed, differing = sweep(build, *args.seeds, args.commands, args.jobs, args.timeout)
+        simulators = (args.simulator,) if args.simulator else ("icarus", "verilator")
+        passed, failed, differing = sweep(build, *args.seeds, args.commands, args.jobs, args.timeout, simulators,
+                                          args.reuse)
         print(f"crossing seeds {args.seeds[0]} to {args.seeds[1]}: {passed} passed, {failed} failed, "
               f"{len(differing)} seeds differ between the simulators")
         return 0 if failed == 0 and not differing and passed > 0 else 1
