@@ -12,13 +12,13 @@ few cells that the pre-place regions below hold next to their banks.
 Placement
 ---------
 
-The picture is the placement of seed 4, the committed seed, of the release run
-of commit 72d435b (``runs/2026-12-23-release-72d435b``), drawn by
+The picture is the placement of seed 2, the committed seed, of the release run
+of commit 3b70356 (``runs/2026-12-24-release-3b70356``), drawn by
 ``scripts/placement_png.py`` from the routed netlist, one dot per occupied
 logic tile, coloured by the unit that holds most of the tile's cells under the
 rules of the Utilization section below.
 
-.. image:: ../runs/2026-12-23-release-72d435b/placement.png
+.. image:: ../runs/2026-12-24-release-3b70356/placement.png
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ Utilization
 -----------
 
 Cells of the routed design by unit (``scripts/unit_utilization.py``) for
-seed 4 of the release run of commit 72d435b, with release 1.0 (seed 1 of the
+seed 2 of the release run of commit 3b70356, with release 1.0 (seed 1 of the
 release run of commit f07a8a0) counted by the same rules beside it. Carry cells
 are counted with the LUT4 cells, as nextpnr packs both into the same slices.
 
@@ -146,35 +146,35 @@ are counted with the LUT4 cells, as nextpnr packs both into the same slices.
      - MULT18X18D
      - Release 1.0, LUT4 and carry and flip-flops
    * - converter port A
-     - 4,239
+     - 4,248
      - 3,228
      - 0
      - 0
      - 0
      - 4,236 and 3,228
    * - converter port B
-     - 4,242
+     - 4,249
      - 3,223
      - 0
      - 0
      - 0
      - 4,248 and 3,223
    * - capture crossings
-     - 922
-     - 774
+     - 901
+     - 782
      - 26
      - 0
      - 0
      - 933 and 774
    * - element front ends
-     - 2,633
+     - 2,634
      - 849
      - 32
      - 0
      - 0
      - 2,635 and 849
    * - polyphase filter
-     - 4,310
+     - 4,309
      - 7,410
      - 168
      - 0
@@ -189,20 +189,20 @@ are counted with the LUT4 cells, as nextpnr packs both into the same slices.
      - 4,934 and 2,234
    * - beamformer 0
      - 1,524
-     - 2,322
+     - 2,319
      - 0
      - 32
      - 12
      - 1,476 and 2,303
    * - beamformer 1
-     - 1,473
+     - 1,474
      - 2,198
      - 0
      - 32
      - 12
      - 1,470 and 2,198
    * - output framer and transmitter
-     - 1,693
+     - 1,701
      - 979
      - 0
      - 2
@@ -223,7 +223,7 @@ are counted with the LUT4 cells, as nextpnr packs both into the same slices.
      - 2
      - 1,356 and 2,072
    * - host port
-     - 4,755
+     - 4,744
      - 3,624
      - 3
      - 4
@@ -231,21 +231,21 @@ are counted with the LUT4 cells, as nextpnr packs both into the same slices.
      - 4,679 and 3,577
    * - host executor
      - 1,039
-     - 895
+     - 896
      - 0
      - 0
      - 0
      - 846 and 734
    * - host crossing and arbiter
-     - 1,037
+     - 1,012
      - 690
      - 0
      - 2
      - 0
      - 1,052 and 689
    * - control and JTAG bridge
-     - 2,824
-     - 1,454
+     - 2,739
+     - 1,409
      - 0
      - 2
      - 0
@@ -258,8 +258,8 @@ are counted with the LUT4 cells, as nextpnr packs both into the same slices.
      - 0
      - 6 and 12
    * - total
-     - 37,410
-     - 33,543
+     - 37,294
+     - 33,509
      - 385
      - 100
      - 90

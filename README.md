@@ -48,6 +48,36 @@ Test command: `make ci`
 `build/` holds every output and is not committed. `.ci/run` installs what CI
 needs and runs `make ci`, which ends with the line `N passed, N failed`.
 
+## Release 1.2
+
+Release 1.2 is commit 3b70356. It keeps the pins and constraints of release
+1.0 and adds the register port and weight block fixes of the reading of
+release 1.1 (DR-67 to DR-74), LOSS and JOIN restarting at a new epoch
+(DR-75), the held pointing window closed at an epoch start (DR-76), the
+capture crossing's write pointer landing in Gray code, and the committed seed
+2 (DR-77). Its release run (`make release` from a fresh clone with an empty
+`build/`, `PNR_SEEDS_TIMEOUT=6000`, record and excerpts in
+`runs/2026-12-24-release-3b70356`) passed every part but `growth`, and every
+figure below comes from it unless a row names another run.
+
+| Part | Result | Where |
+|---|---|---|
+| lint, reference model, protocol models | pass: Verilator `-Wall`, slang and Icarus clean; reference model tests and coefficient check; the three Murphi models without a violation | release run |
+| unit testbenches | pass: capture 292, DSP 7,219, output 7, control 222 (lockstep against release 1.1 included), MAC 159, host 99, host crossing 509, snapshot 5 checks; 35 of 35 crossing mutants caught | release run |
+| top-level cases, full length (`sim`) | pass: 71 cases, 3,759 checks, none failed; slot end 1,290,001 ps in all 71; pin-to-pin latency 1,183.3 to 1,356.8 ns | release run |
+| stated rates | met: 41 rate checks, none failed; 2,243.84 us continuous output with no frame dropped (`full_rate_2ms`); a full weight bank at 10.9464 M words/s (+0.01% from the interface's figure); snapshot readout 38.94 M samples/s | `runs/2026-12-24-release-3b70356/rates.txt` |
+| line coverage (`coverage`) | pass: 97.5% of 4,857 counted RTL lines over all 71 cases against a 90% bar | `runs/2026-12-24-release-3b70356/coverage.txt` |
+| netlist smoke test, four-state run | pass | release run |
+| out-of-context timing | pass: 8 units, 19 clocks, none below target; capture path 4 units, none below target | release run |
+| every clock on the committed seed and one other, hold too | met on seeds 2 (committed), 1 and 3, no hold violation: array 110.12, 111.43, 106.50 MHz; Ethernet 159.18, 145.41, 158.25 MHz; capture 187.09 to 213.04 MHz; output 195.12 to 197.01 MHz; RGMII receive 224.62 to 237.19 MHz; routed in 1,541 to 1,837 s. Seed 4 was still routing at the 6,000 s bound (62,622 arcs left) and counts as failed | `runs/2026-12-24-release-3b70356` |
+| clock crossings listed, synchronized and bounded | met on the three routed seeds: 866 crossing paths each, none unclassified, none over its bound; routed minimums, dual-clock memories and 203 synchronizer first stages in 66 groups pass | `runs/2026-12-24-release-3b70356` |
+| bitstream | made: packed on seeds 2, 1 and 3 | release run (not committed) |
+| external interface budgets | derived again from seed 2: 6 budgets met, the least with 1.35 ns (`doc/generated/external_timing_routed.rst`) | release run |
+| pins and constraints frozen at release 1.0 | met: `constraints/`, the pin plan and its generator unchanged since f07a8a0 | release run |
+| growth of the beamformers and control | not met: +527 cells and +405 flip-flops against 467 and 565, each unit synthesized alone (control with the JTAG bridge +551 and +369, the beamformers -24 and +36 together); routed on seed 2, not judged, +747 and +385 | release run, Specification section Growth estimate |
+| utilization | 37,294 LUT4 and carry cells (44.6%), 33,509 flip-flops, 100 DP16KD, 90 MULT18X18D on seed 2 | `runs/2026-12-24-release-3b70356/utilization.txt`, Floorplan |
+| hand-off | floorplan with the placement and utilization by unit of seed 2, design review rows DR-67 to DR-77 | `doc/` |
+
 ## Release 1.1
 
 Release 1.1 is commit 72d435b. It adds timestamped beam switching to release
@@ -132,10 +162,10 @@ reference model. The image meets every clock again on the pins of release
 requirements allow, after three attempts (Known issues).
 
 The simulation invariants hold in every case of the release run of commit
-72d435b: every frame bit-exact against the reference model, the slot end
+3b70356: every frame bit-exact against the reference model, the slot end
 1,290,001 ps after the reference edge of its frame's first sample in every
-frame of all 66 cases and after every reset and resync, pin-to-pin latency
-1,183.3 to 1,356.8 ns over all 66 cases (the lowest at the earliest converter
+frame of all 71 cases and after every reset and resync, pin-to-pin latency
+1,183.3 to 1,356.8 ns over all 71 cases (the lowest at the earliest converter
 phase of `dr02_phase_sweep`, the highest at the maximum alignment delay of
 `dr10_latency_max_delay`), a lost converter flagged in the header while the
 other flows, and the rejoin within 1 ms unaided.
@@ -169,7 +199,7 @@ The runs of the switching image gave DR-58 to DR-66. The executor takes host
 commands through a register slice (DR-58), the snapshot buffer's count no
 longer feeds two carry chains in series (DR-59), the command engine's length
 compare is registered (DR-60), the weight request's fixed latency is
-re-measured (DR-62), the committed seed is 4 (DR-64), and the utilization by
+re-measured (DR-62), the committed seed became 4 (DR-64), and the utilization by
 unit follows source files and connections instead of instance names (DR-65).
 The host crossing testbench's random run no longer stalls on a clear and
 counts an activation on the executor's cycle (DR-61, DR-66).
@@ -184,8 +214,9 @@ part (DR-73), and the converter training engines are mapped by an ABC run of
 their own (DR-74). A lockstep testbench compares control with the control of
 release 1.1 in `unit-control`, with two named exemptions for the intended
 changes of DR-67 and DR-68 (Verification, section Lockstep against release
-1.1). LOSS and JOIN restart at sample 0 of every new epoch (DR-75), and the
-held pointing window closes at an epoch start.
+1.1). LOSS and JOIN restart at sample 0 of every new epoch (DR-75), the
+held pointing window closes at an epoch start (DR-76), and the committed seed
+is 2 (DR-77). Release 1.2 is commit 3b70356 (section Release 1.2).
 
 CI (`.ci/run`, which runs `make ci`) passed on commit 4b2bcf9 in a clean
 clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
@@ -198,11 +229,12 @@ about 13 minutes); the commit after it changes the README only.
   (`scripts/unit_growth.py`, Specification section Growth estimate), with the
   JTAG bridge counted with control because the register port change touched
   it: the limit is 467 cells and 565 flip-flops, a tenth of release 1.0's
-  4,672 and 5,653. On this commit the beamformers and control grow by +525
-  cells and +405 flip-flops (control with the bridge 2,515 cells alone). The
+  4,672 and 5,653. In the release 1.2 run the beamformers and control grow
+  by +527 cells and +405 flip-flops (control with the bridge 2,517 cells
+  alone). The
   routed utilization by unit is reported beside it and not judged, because
   control's routed share moved by about 150 cells between placements (+631,
-  +672 and +780 on three routed designs). A redesign of the switching
+  +672, +780 and +747 on four routed designs). A redesign of the switching
   arithmetic with one shared difference chain, a due test by equality and
   the head read from the queue memory measured 2,181 cells for control alone,
   within the limit, but it moves executor entries to a fourth check cycle and
@@ -216,22 +248,14 @@ about 13 minutes); the commit after it changes the README only.
   Specification; the third (492 cells) was measured on a commit that was
   never merged, so its figure has no committed source
   (`runs/2026-12-23-switch-area`).
-- The committed seed is 4. Seed 1 missed capture clock 0 on two switching
-  netlists (145.79 and 145.33 MHz) in converter A's training engine. The
-  cause was synthesis: the image's one ABC run relaxed the engine's state
-  decode from five to nine LUT levels towards the array clock's deepest cone,
-  which the unit synthesized alone does not show. Synthesis now maps the
-  training engines in an ABC run of their own (DR-74). On the run of that
-  change all four seeds reached 184.95 to 209.47 MHz on the capture clocks and
-  the state decode was the worst capture path on none
-  (`runs/2026-12-23-capture-margin`); the release run of this commit has not
-  been made. The state machine still ends the worst capture path on five of
-  the eight seed and clock pairs of that run, through other logic of five
-  LUT levels (the CHOOSE load, the scoring pipeline's drained flag), which is
-  the 4-input LUT minimum for those cones. On the same run the Ethernet clock
-  reached 135.50 to 147.49 MHz (146.52 to 166.67 before), in logic the change
-  did not touch, the array clock 107.14 to 112.40 MHz, and seed 4 took 4,938 s
-  to route, about 45 minutes of it near 43,000 remaining arcs.
+- The committed seed is 2 (DR-77). Seed 4, committed since DR-64, stopped
+  making progress in routing on the netlist of release 1.2 (about 90,000
+  arcs left for 600 s in the run of 1791175, 62,622 left at the 6,000 s bound
+  in the release run), while seeds 1 to 3 routed in 1,541 to 1,837 s. The
+  release therefore meets every clock on three of the four seeds. The
+  router's slow end was not located (below). Synthesis maps the converter
+  training engines in an ABC run of their own (DR-74); in the release run
+  the capture clocks reached 187.09 to 213.04 MHz.
 - A POINTING write or an activation due on an entry's boundary is held until
   the first boundary without an entry, so a POINTING write made before a
   later-queued entry takes effect after that entry and overrides its
@@ -258,17 +282,20 @@ about 13 minutes); the commit after it changes the README only.
   the answer side of the model's fault. The model leaves out JTAG pushes,
   ACTIVATE register writes, the register arbiter, weight blocks longer than
   one word and the epoch count repeating after 256 epochs.
-- The array clock meets at 104.48 to 113.83 MHz and the Ethernet clock at
-  152.67 to 166.67 MHz on the four seeds of the release 1.1 run. The array
-  clock's worst path is the capture crossing's half-cycle `fall90_third`
-  stage on seed 4 (0.63 ns, 5% of the die), the array reset synchronizer's
-  output across 38% of the die height on seed 1 (0.43 ns), and control's
-  resync write on seeds 2 and 3 (0.75 and 0.65 ns). The Ethernet clock keeps
-  1.45 to 2.00 ns, in the command engine. Routing took 847 to 3,214 s a seed;
-  the router's slow end with a few hundred arcs overused, seen in release 1.0
-  and on 9c52472 (36,999 arcs on seed 1, which did not finish), was not
-  located; with the registered command read (DR-58) every seed of the
-  02aea6b and 72d435b runs finished.
+- The array clock meets at 106.50 to 111.43 MHz and the Ethernet clock at
+  145.41 to 159.18 MHz on the three routed seeds of the release 1.2 run. The
+  capture crossing's half-cycle landing stage, the array clock's worst path
+  in release 1.1, carries only a select now and is not among the worst ten on
+  any seed. The array clock's worst path is the held count's conversion in
+  the capture crossing on seed 2 (0.92 ns), the executor's plan decode on
+  seed 1 (1.03 ns) and control's refusal count into the JTAG read path on
+  seed 3 (0.61 ns). The Ethernet clock keeps 1.12 to 1.72 ns. Routing took
+  1,541 to 1,837 s on seeds 1 to 3; the router's slow end, seen in release
+  1.0, on 9c52472 (36,999 arcs on seed 1, which did not finish) and now on
+  seed 4 (DR-77), was not located. Out of context, seed 3 of the capture
+  crossing routed one capture write pointer wire 0.03 ns over its 1.58 ns
+  bound (`runs/2026-12-24-capture-half-cycle`); `make ooc-capture` times
+  seed 1 only.
   The filterbank and beamformer multipliers are on fixed sites chosen by
   hand (Floorplan), so a change of their number needs the floorplan script
   changed too.
@@ -448,8 +475,11 @@ about 13 minutes); the commit after it changes the README only.
   statement, so a seed names the same traffic in Icarus and Verilator, and
   seeds 6 and 7 give the same closing lines in both (DR-72). Seed 6's
   `side_effects` miss on 12276ba was the testbench's stand-in not clearing
-  its counts at an array reset (DR-71). Seeds 1 to 40 of 20,000 commands in
-  both simulators have not been run to completion on this commit.
+  its counts at an array reset (DR-71). Seeds 1 to 40 of 20,000 commands ran
+  to completion in both simulators on the bench and RTL of release 1.2, all
+  80 runs passed and every seed gave the same closing lines in both
+  (`runs/2026-12-24-crossing-seeds`, `run_tests.py --seeds`); the sweep is
+  outside CI and the release target.
 - Converter B's frame clock is captured on a second edge clock of bank 6,
   because nextpnr assigns edge clocks by cell name.
 - The LVDS I/O type is `LVDS` at VCCIO 2.5 V; `LVDS25` does not pack with this

@@ -1,36 +1,53 @@
 # Host crossing testbench, random seeds 1 to 40 in Icarus and Verilator
 
 The host crossing testbench's random traffic (`+mode=random`, 20,000
-commands) is to run on seeds 1 to 40 in both simulators, each run to its
-closing summary, with each seed's closing lines compared between the two. The
-runs use commit 31cc80b, which is 71a4720 with the runner option `--seeds`
-added. The RTL and the testbench are those of 71a4720.
+commands) ran on seeds 1 to 40 in Icarus and in Verilator, every run to its
+closing summary, and each seed's closing lines were compared between the two
+simulators. All 80 runs passed (20 checks each, none failed), and every seed
+gave the same closing lines in both simulators.
+
+The host crossing, executor, arbiter, stand-ins and testbench sources of the
+sweep are those of commit 1791175 (empty diff against 71a4720, where the
+sweep's folder was made). Release 1.2, commit 3b70356, has the same RTL and
+stand-ins; its testbench differs only in the grant runs, which end at their
+first liveness failure and which the random mode does not call.
+
+## Commands
+
+The 40 Icarus runs take about 22 minutes each alone and 18 to 34 minutes
+under the load of a release run, so the sweep was split over three runners
+and joined in one folder:
 
 ```
-python3 tb/unit/crossing/run_tests.py --seeds 1-40 --commands 20000 --jobs 6 --timeout 5400
+python3 tb/unit/crossing/run_tests.py --seeds 1-40 --commands 20000 --jobs 6 --timeout 5400   # seeds 1 to 24, stopped after 24
+python3 tb/unit/crossing/run_tests.py --seeds 25-40 --commands 20000 --simulator icarus --jobs 6 --timeout 5400 --build ...   # 25 to 30
+python3 tb/unit/crossing/run_tests.py --seeds 31-40 --commands 20000 --simulator icarus --jobs 6 --timeout 5400 --build ...
+python3 tb/unit/crossing/run_tests.py --seeds 1-40 --commands 20000 --jobs 10 --timeout 5400 --reuse   # Verilator runs and the comparison
 ```
 
-## Time per run
+The last run took the 40 Icarus logs as kept (each log must pass whole: one
+summary line, the random summary, 20,000 answers, no failure), ran the 40
+Verilator runs and compared every seed. Its closing line:
 
-Seed 1 was first run once in each simulator on 71a4720, on a machine loaded
-by other runs (load average 8 to 33 on 15 cores).
+```
+crossing seeds 1 to 40: 80 passed, 0 failed, 0 seeds differ between the simulators
+```
 
-| Step | Wall time | CPU time |
-|---|---|---|
-| Verilator build (`-j 3`) | 1,260 s | 1,201 s |
-| Verilator run, seed 1 | 62 s | 62 s |
-| Icarus build | under 1 s | |
-| Icarus run, seed 1 | 1,306 s | 1,217 s |
+## Results
 
-Both runs of seed 1 gave 20 passed, 0 failed and the same closing lines: 601
-Ethernet and 621 array resets, 1,635 replayed commands and 2,904,424 array
-cycles. The Verilator build is made once per build folder and is kept.
+| Figure | Seeds 1 to 40 |
+|---|---|
+| checks per run | 20 passed, 0 failed |
+| commands dropped | 1,781 to 1,884 |
+| Ethernet resets | 557 to 648 |
+| array resets | 554 to 660 |
+| replayed commands | 1,621 to 1,716 |
+| array cycles | 2,863,563 to 2,969,246 |
+| Icarus run time | 1,059 to 2,013 s |
+| Verilator run time | 48 to 73 s (build of 1,260 s kept) |
 
-At 6 jobs the 40 Icarus runs take 7 rounds, which is 152 minutes at the
-single-run time. In the sweep started at 04:36 the six Icarus processes got
-about 77% of a core each (load average 18), which is about 26 minutes per
-run and over 3 hours for the sweep. The sweep was still running when this
-record was written, so it holds no sweep result yet.
+Every run of a seed, each comparison line and the planted runs below are in
+`excerpt.txt`.
 
 ## Runner checks seen to fail
 
@@ -45,4 +62,11 @@ with status 1.
 | Icarus exits with status 3 after a full run | both Icarus runs fail with "exit status 3" |
 | `--timeout 5` with 2,000 commands | all four runs fail with "timed out after 5 s", both seeds not compared |
 
-The lines are in `excerpt.txt`.
+With `--reuse`, a kept log whose summary line was removed was run again
+(seeds 1 and 2, 100 commands).
+
+## Not covered
+
+The runner's verdict code has no committed tests of its own. A kept log
+carries no exit status, so `--reuse` takes a log that passes whole as a run
+that exited cleanly.
