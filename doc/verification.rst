@@ -91,7 +91,11 @@ number of cores, or ``CI_JOBS`` where it is set.
        of the arbiter's and executor's registers outside the reset that differ
        between the two sides of the edge, and require every word to take
        effect once over the retransmission, with a JTAG write between the
-       attempts surviving. Its run ``switch`` replays two beam switching
+       attempts surviving; the grant runs end at their first unanswered
+       command. Outside CI, ``run_tests.py --seeds FIRST-LAST`` runs the
+       random traffic of each seed in Icarus and Verilator and fails when a
+       run fails or a seed's closing lines differ between the two. Its run
+       ``switch`` replays two beam switching
        counterexamples against a stand-in of control's switch port (section
        Beam switching unit testbench). Its run ``fill`` fills the answer
        FIFO of the crossing alone, which the executor never does, and checks
