@@ -385,7 +385,12 @@ def main():
 
     # register values at read time
     loss_join = {}
+    # both registers restart at 0 on the first release of every epoch
+    restarts = {converter: [] for converter in (0, 1)}
     for number, origin in enumerate(epochs):
+        for converter in (0, 1):
+            for address in (LOSS[converter], JOIN[converter]):
+                restarts[converter].append((origin * CYCLE + 500000 - 1, address, 0))
         end = epochs[number + 1] if number + 1 < len(epochs) else 1 << 40
         for converter, intervals in enumerate(validity(origin, end)):
             for join, loss in intervals:
@@ -407,7 +412,7 @@ def main():
         if address in (LOSS[0], JOIN[0], LOSS[1], JOIN[1]):
             converter = 0 if address in (LOSS[0], JOIN[0]) else 1
             value = 0
-            for when, which, number in sorted(loss_join.get(converter, [])):
+            for when, which, number in sorted(loss_join.get(converter, []) + restarts[converter]):
                 if when <= taken_ps and which == address:
                     value = number
             if args.fault == "loss" and address == LOSS[0] and value:
