@@ -218,9 +218,10 @@ changes of DR-67 and DR-68 (Verification, section Lockstep against release
 held pointing window closes at an epoch start (DR-76), and the committed seed
 is 2 (DR-77). Release 1.2 is commit 3b70356 (section Release 1.2).
 
-CI (`.ci/run`, which runs `make ci`) passed on commit 4b2bcf9 in a clean
-clone with an empty HOME (36 checks, 0 failed, 15 planted faults each caught,
-about 13 minutes); the commit after it changes the README only.
+CI (`.ci/run`, which runs `make ci`) passed on commit 771d283 in a clean
+clone with an empty HOME (37 checks, 0 failed, 16 planted faults each caught,
+about 19 minutes on a machine shared with no other run); the commit after it
+changes the README only.
 
 ## Known issues
 
